@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases
+through it. Each row below is a fault that a case showed, with the fix now in the specification and the
+test or run that covers it. A run named here that has not yet been made is marked open in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Block length 16 at 256-QAM, and a packet switching layer 0 to QPSK before RE 16. About 13 REs
+       (up to 524 with full queues) sit between the scaler and the collector, and nothing they carry
+       tells the collector their block or modulation, so block 0's layer 0 is packed as QPSK. A length
+       below the current count never closes the half.
+     - serious
+     - A 20-bit tag in every RE (shift, modulation, block end, LLR scale) returned by the lane on
+       ``llr_tag``. The collector closes a half on block end and takes the modulation from the tag.
+       Configuration changes only at a block boundary, and length 0 is rejected.
+     - Bench run ``config``: modulation and length changes at and near block boundaries, lengths 1 and
+       256, a short last block.
+   * - R2
+     - An inverse pass that first forms every a_1j r puts the other entries two multiplies after r
+       (6 + 5 + 5 + 1 = 17 cycles). Four passes end at cycle 68, over T = 56 and T = 48.
+     - serious
+     - The pipelined form of "FPGA implementation of MIMO detection", section 5.8.1: 18 products before
+       the reciprocal and 15 after it, 33 a pass. The reciprocal returns +r or -r. At 12 multipliers the
+       pass loop has no slack and the scheduler keeps every unit free for B when the last r arrives.
+     - The scheduler's proof for 8 to 12 multipliers, with its negative test, and an RTL assertion that
+       the inverse ends within T.
+   * - R3
+     - 200,000 REs of 4x4 i.i.d. Rayleigh channels at 256-QAM and 30 dB. The largest entry of G^-1 has a
+       median of 30 and exceeds 16 in 70% of REs, and after the input shift sigma^2 is about half an LSB
+       in 58% of REs. The plan's scale quantity was also twice the reference's.
+     - serious
+     - A block exponent for the inverse built from the pivot reciprocals, sigma^2 as mantissa and
+       exponent, e_k as the single product sigma^2 (G^-1)_kk, and the mean-magnitude scale of section
+       5.9.5. Widths settled in the bit-true model.
+     - The model's fixed-point against floating-point comparison in the specification, and bench
+       vectors at 256-QAM and 30 dB.
+   * - R4
+     - sigma^2 = 0 gives a variance of 0, which the normaliser can't take. Two equal columns of H at
+       sigma^2 = 1 LSB give a second pivot of 0. An all-zero y drives the shift to its cap, G saturates
+       and the second pivot falls to zero or below in 93% of cases, flipping LLR signs.
+     - serious
+     - Each pivot clamped to at least max(sigma^2, 1 LSB), the reciprocal of zero is the largest code,
+       and an all-zero y gives shift 0.
+     - Bench run ``extreme``: sigma^2 = 0, rank-one H, y = 0 and full-scale H against the model.
+   * - R5
+     - Write pointer 13, read pointer 10, and a core reset alone. The read pointer returns to 0, the
+       core re-reads 10 stale beats and every later RE mixes beats of two REs. An ingress reset alone
+       slips the framing by three beats.
+     - serious
+     - The FIFO is one reset unit: each reset is synchronised into the other domain, both pointers are
+       held until both sides are released and tready is low meanwhile. The RE assembler drops a cut RE.
+     - Bench run ``reset``: each domain's reset alone in mid-traffic and mid-RE, and an access in the
+       first cycle after each release.
+   * - R6
+     - rst_ingress_n falls 0.3 ns after an edge with tvalid and tready high. tready stays high until the
+       next edge, so the source counts a transfer that the logic drops. With clk_core stopped in reset,
+       m_axis_llr_tvalid sits at a random level.
+     - serious
+     - ``s_axis_re_tready`` and ``m_axis_llr_tvalid`` are gated by the asynchronously asserted
+       synchronised resets. Clock-gate enables are forced on during reset.
+     - Bench run ``reset`` (both low from assertion) and the four-state reset simulation.
+   * - R7
+     - T = 56 with the next RE read at frame cycles 0 and 1. A write at cycle 1 pushes the read to cycle
+       2 and phase A multiplies stale operands, in about 7% of REs.
+     - serious
+     - A two-word prefetch buffer filled in any free port cycle. A frame starts only when it holds the
+       next RE.
+     - Bench run ``gaps``: random ingress gaps against the lane frame.
+   * - R8
+     - A lane about 112 um tall has 1,758 M6 tracks. 586 are reserved for the top, and power straps on
+       every other track leave no M6 signal track, while the macros block M1 to M4.
+     - serious for routing
+     - M6 strap pairs on two adjacent unreserved tracks, about one pair in ten track groups. One pair
+       every 1.92 um drops about 1 mV of the lane's 7 mV.
+     - The lane's global-route congestion map, the project's M6 reservation check and sign-off's IR
+       drop.
+   * - R9
+     - At 44.7 M RE/s a lane gets an RE every 77 cycles and holds each for 3T = 168, so every RE waits
+       for a frame boundary and latency runs from 188 to 243 cycles.
+     - minor
+     - "Without contention" means an RE that finds its lane idle. The loaded bound is 4T + 19 (243, 307
+       and 211 at 10, 8 and 12 multipliers).
+     - Bench runs ``latency`` (``FIGURE latency_cycles``) and ``loaded``
+       (``FIGURE loaded_latency_cycles``).
