@@ -18,7 +18,10 @@ port               frequency      notes
 =================  =============  ========================================================
 
 Each reset is synchronised into its own clock and into the other clock. Assertion takes effect at once
-and release after two edges of the receiving clock.
+and release after two edges of the receiving clock. The FIFO then holds each side for four more of its
+own cycles, so that a short reset pulse can't let one side start against the other side's old pointer:
+the read side is free six core edges after the later release, and ``s_axis_re_tready`` can rise seven
+ingress edges after it.
 
 Top-level ports
 ---------------
@@ -64,7 +67,7 @@ Each part is two's complement with 11 fraction bits, so it spans [-1, 1).
 
 An RE whose tlast comes before its fourth beat is dropped, and the next beat starts a new RE.
 If the fourth beat has tlast low, that RE is dropped together with every beat up to and including the
-next beat with tlast high.
+next RE beat with tlast high. A configuration packet's tlast does not end such a drop.
 
 Configuration packet
 --------------------
@@ -85,7 +88,8 @@ A packet with a block length of 0 or above 256 is ignored whole. After reset the
 QPSK on every layer, LLR scale 16 and block length 1.
 
 Each regroup block takes the configuration that was received last before the block's first RE, and
-keeps it for all of its REs. A packet received between the last RE of one block and the first RE of
+keeps it for all of its REs. An RE counts as received at its beat 3, so a packet sent between the beats
+of a block's first RE applies to that block. A packet received between the last RE of one block and the first RE of
 the next one therefore applies to the next block. Several packets received within one block leave
 only the last one in effect.
 
@@ -133,7 +137,9 @@ its lowest slots and zeros above them, and has tlast high. ``tuser`` gives the l
 
 When the readout is idle and ``m_axis_llr_tready`` is high, the first beat of a block is valid exactly
 ``READOUT_DELAY`` = 4 core cycles after the edge at which the block's last RE is written into the
-regroup buffer. Beats then follow on consecutive cycles while tready stays high.
+regroup buffer. The readout reads one RE of one layer a cycle, so a beat may wait for up to five reads
+(QPSK) and a block's beats can be separated by idle cycles. A block of N REs is read in about 4N
+cycles, well above the input rate of one RE in 14 cycles.
 
 Regroup buffer
 --------------
