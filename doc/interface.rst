@@ -209,4 +209,10 @@ port               dir    width  function
 ``scan_out``       out    16
 =================  =====  =====  ==================================================================
 
-A lane returns its REs in the order it received them.
+A lane returns its REs in the order it received them. ``re_ready`` and every ``llr_*`` output come
+straight from registers, and ``llr_ready`` acts in the cycle it is seen. Since ``rst_core_n`` is
+synchronous at the lane, ``re_ready`` and ``llr_valid`` fall at the first clock edge with the reset
+low. A lane accepts 129 REs ahead of its engine: 128 in the queue and one in the prefetch buffer.
+
+On an idle lane, the engine takes an RE 5 cycles after its beat 3 crosses the lane pins, and the first
+LLR beat leaves 1 cycle after the engine's result.
