@@ -1,0 +1,319 @@
+Lane datapath
+-------------
+
+The detection engine ``lane_engine`` computes the 192-bit LLR word of one RE every lane interval T.
+It holds three REs at once: the one taken in the current frame, and the two taken in the two frames
+before. All of their work runs on shared units that a static schedule of T rows drives:
+
+* ``LANE_MULTIPLIERS`` multiply-accumulate units (``lane_mac``),
+* one reciprocal unit (``lane_reciprocal``),
+* one demapper (``lane_demapper``),
+* one unit that takes the block exponent of the inverse (``lane_inverse_exponent``).
+
+The schedule gives, for every unit and frame cycle, the operand multiplexer selects, the shifts, the
+saturation mode and the register that takes each result. The engine keeps no per-RE state machine.
+The frame counter indexes the schedule, and an RE that enters at frame cycle 0 finds every one of
+its operations at a fixed offset from that cycle. The schedule is produced by ``model/scheduler.py``
+and committed as the generated package ``rtl/lane_schedule_pkg.sv``, which holds the schedules of all
+five multiplier counts. The engine takes the one that ``mimodet_pkg::LANE_MULTIPLIERS`` selects.
+
+The operation list that the scheduler places is the one that the bit-true model executes
+(``model/lane_program.py``). An operation's result depends only on its operands and on the RE's own
+exponents, and the scheduler proves that every operand is written before it is read. The model and
+the RTL therefore compute the same integers.
+
+Engine timing
+~~~~~~~~~~~~~
+
+=======================  ===============================================================================
+event                    cycle, counted from the frame cycle in which the RE is taken (tau = 0)
+=======================  ===============================================================================
+``re_take``              tau = 0, frame cycle 0 only
+input register           holds the RE word from tau = 1 to tau = T
+RE context               loaded at the end of tau = 2, then moves to the next copy every T cycles
+``result_valid``         fixed tau from the schedule, at most 3T (table below)
+=======================  ===============================================================================
+
+``re_take`` is high in frame cycle 0 when ``re_available`` and ``out_space`` are both high. When no RE
+is in flight the frame counter waits in cycle 0, so an RE that finds the engine idle starts at once.
+Otherwise frames run back to back, and a frame with no RE to take runs empty. ``result_valid`` pulses
+once per RE, in the order the REs were taken, with the LLR registers and the RE's own tag.
+
+Each RE carries a small context: its normalisation shift k, sigma^2, its tag, the four pivot
+exponents, the exponent of the inverse and the exponents of mu and e of each layer. There are three
+copies, one for each RE in flight, and they move together at the end of frame cycle 2. The schedule
+reads and writes the copy that holds the RE at that cycle, and no exponent is written in frame cycle
+2.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+Every register is 18 bits, except the nine wide registers of the scaled inverse (30 bits) and the 32
+LLR fields (6 bits). Multiplier operands are 18 bits. Accumulators are 64 bits (40 on the phase A units).
+
+======================  =========  =====================  =================================================
+quantity                bits       fraction bits          range or note
+======================  =========  =====================  =================================================
+H, y on input           12         11                     operands are the input parts shifted left by 6
+G (Schur entries)       18         15                     below 4 after normalisation
+z                       18         13                     saturates at 16
+scaled cross entries    18         14                     saturates at 8
+Schur products before   18         14                     scaled by the pivot exponent
+cross products before   18         13                     scaled by the pivot exponent
+new inverse entries     18         13                     new column and 1/p of each pass
+scaled inverse          30         16                     wide, read only as an addend
+inverse for the filter  18         15 + block exponent    largest diagonal in [2^15, 2^16)
+reciprocal mantissa     18         16                     (0.5, 1], exponent kept apart
+x (MMSE estimate)       18         13                     saturates at 16
+e, mu                   18         16                     mu at least 1 LSB
+axis value u            18         11                     x sqrt(norm) / mu, saturates at 64
+distance terms          18         5                      in units of the squared axis spacing
+LLR weight              18         6                      mu d^2 scale / (16 e), saturates at 2048
+LLR                     6          0                      [-31, 31]
+======================  =========  =====================  =================================================
+
+Normalisation and the input shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the queue word enters the engine, the RE gets a shift k from -2 to 9. k is the largest value
+for which the biggest part of 2^k H is at most 0.5 and sigma^2 4^k is at most 1. H and y are taken
+as 2^k H and 2^k y, and sigma^2 as the mantissa sigma^2 with the exponent 2k. The shift is not applied
+to the 12-bit fields. It enters as a dynamic shift at the output of every Gram and matched-filter
+sum, and as ``sigma_s = sigma^2 << (2k + 4)``, the exact value of sigma^2 in Schur units (below 2^15).
+After normalisation every diagonal of G is below 3.
+
+The tag's shift s, which the interface applies to H and y, scales H, y and sigma^2 together. The
+detector's output does not change under that scaling ("FPGA implementation of MIMO detection",
+section 5.9.1), and k absorbs it: an RE with shift s gets k - s, and the LLRs are the same bits. The
+engine therefore reads the tag's shift only to return it.
+
+Operations of one RE
+~~~~~~~~~~~~~~~~~~~~
+
+==================  ==========  ========  ============================================================
+phase               operations  products  work
+==================  ==========  ========  ============================================================
+A                   24          192       G = H^H H + sigma^2 I (upper triangle), z = H^H y
+B                   90          122       four passes of the inverse, with four reciprocals
+C                   121         120       filter, gain, variance, demapper, LLRs
+total                           434       458 unit slots (a pair of units counts twice)
+==================  ==========  ========  ============================================================
+
+Phase A has 24 sums of eight products. Phase C adds 16 moves without product (the inverse narrowed
+for the filter) and eight copies of z, so that no value is held longer than T.
+
+Multiply-accumulate unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ==========================================================================================
+stage  work
+=====  ==========================================================================================
+0      operand multiplexers A, B and addend, each over the sources its schedule uses, registered
+1      three partial products of A and 6-bit slices of B; shift amount of the addend, from its
+       static part and a dynamic exponent of the RE
+2      product; shifted left by 20 for the filter's operations; complemented when negated; addend
+       aligned; output shift n from its static part and a dynamic exponent
+3      carry-save accumulate: the first term starts from the shifted addend and 2^(n-1), a pair
+       adds its partner's term, and each complemented term adds its one as a carry
+4      carry-propagate sum; masks of the bits above the result for 6, 18 and 30 bits
+5      arithmetic shift right by n, saturation from the masks, write to the register file
+=====  ==========================================================================================
+
+Up to 10 multipliers the unit has all six stages, and an operation issued in cycle t with k terms
+occupies its unit from t to t + k - 1 and can be read from t + k + 5. At 11 and 12 multipliers the
+pass loop leaves no room for the sixth stage, so stages 4 and 5 share one cycle and the result can be
+read from t + k + 4. The accumulator is 64 bits, wide enough for every product, offset and shifted
+addend of the operation list. The units of phase A have 40 bits, because their sums of eight products
+of 12-bit inputs and the shifted sigma^2 stay below 2^38 for any input; the scheduler checks that
+bound for every unit it narrows. Saturation is to 18 bits, to 30 bits (scaled inverse), to
+[1, 2^17 - 1] (mu, so that 1 / mu exists) or to [-31, 31] (LLRs).
+
+Every control field of a unit comes from its own table in ``lane_schedule_pkg``, read for the next
+frame cycle and registered, so no control signal is decoded in the cycle that uses it. Register
+write enables come from per-register tables in the same way and drive one clock gate per register.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+Phase A runs on units of its own (3, 3, 4, 4 and 4 of them for 8 to 12 multipliers): each sum is a
+chain of eight products on one unit, and the input register is read only from tau = 1 to tau = T.
+The inversion and phase C share the other units, so the phase A units never need a wide addend or a
+dynamic addend shift. Chains of two products in the inversion run as a pair: two adjacent units
+multiply in the same cycle and the first one adds both products.
+
+The figures come from ``python3 model/scheduler.py``.
+
+===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
+multipliers  T     products   slots/capacity  inversion   passes              latency   registers        widest mux
+===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
+8            72    434        458/576         72          15, 22, 14, 21      153       42 + 9 wide      32
+9            64    434        458/576         64          12, 19, 14, 19      150       42 + 9 wide      32
+10           56    434        458/560         56          12, 12, 13, 19      160       52 + 9 wide      32
+11           52    434        458/572         52          10, 15, 10, 17      129       45 + 9 wide      32
+12           48    434        458/576         48          10, 11, 10, 17      135       47 + 9 wide      32
+===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
+
+"Inversion" runs from the first reciprocal to the cycle in which the last inverse entry can be read,
+and each pass from its reciprocal to the next one (the last to the end of the inversion). Latency
+is from ``re_take`` to ``result_valid``. The inversion start is chosen as the earliest one for which
+the whole proof passes, so the inversion fills the interval exactly.
+
+The scheduler proves, for every multiplier count, and fails on any violation:
+
+* no unit is used twice in a frame cycle, counted modulo T over the three REs in flight, and pairs
+  sit on adjacent units,
+* every operand, addend and exponent is written before it is read, the input register is read only
+  from tau = 1 to tau = T, and a context copy only while it holds the RE,
+* every value stays in its register from its write to its last read, modulo T, which also gives one
+  write per register and cycle,
+* wide registers are never multiplier operands,
+* the inversion ends within T of its first reciprocal, and the LLRs are ready by 3T.
+
+``python3 model/scheduler.py --self-test`` breaks a proven schedule in five ways (an update issued
+before its operands, a late inverse entry, an input read after T, two chains on one unit, registers
+shared while live) and exits with an error if the proof misses any of them.
+
+Pass loop
+~~~~~~~~~
+
+One pass is a reciprocal of the pivot, the products that need it, and the additions that give the
+next pivot and the next row. The products of two row entries that do not need the reciprocal (18 in
+the first pass) are formed while it is computed, so the loop is
+
+* reciprocal: 5 cycles from the read of the pivot to its mantissa,
+* product by the reciprocal, with the addition of the old entry in the same accumulator: the unit
+  latency, 5 or 6 cycles.
+
+A pass therefore takes twice the unit latency when its units are free: the products before the
+reciprocal need the new row of the previous pass, and the next pivot needs them. Their two terms run
+as a pair, and their output shift needs the pivot exponent only two cycles after issue, when the
+reciprocal has it. With five stages (11 and 12 multipliers) a pass takes 10 cycles, and four passes
+with the last updates of the inverse take 47 cycles. With six stages a pass takes 12 cycles, which
+the longer intervals of 8 to 10 multipliers hold. The table above gives the scheduled figures. The
+engine asserts, at the last inverse write of every RE, that no frame stalled since its first pivot.
+
+Inverse by cyclic renumbering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The passes follow simplification three of the cyclic renumbering ("FPGA implementation of MIMO
+detection", sections 3.5 and 5.8.1): only the upper triangle is kept, and the signs follow from
+whether the row of an entry is still unpivoted. Each pass also scales its pivot index by 2^-c, with
+c = floor(e / 2) and e the pivot exponent, so that the scaled pivot lies in [1, 4). Schur entries
+keep the scale of G, cross entries stay below 8, and the scaled inverse grows only with the
+conditioning. The final matrix is D^-1 G^-1 D^-1, and phase C takes the entries back as
+G^-1_ij = 2^(-c_i - c_j) times the stored entry.
+
+The update of an inverse entry uses the new column entry w of the same pass: I' = I - conj(a w), with
+a the row entry scaled by 2^-c. Its operands stay below 8 and 16 in magnitude, while the product
+before the reciprocal, which the Schur and cross updates use, would reach the size of the inverse.
+
+Reciprocal
+~~~~~~~~~~
+
+==========  ===============================================================================
+stage       work
+==========  ===============================================================================
+1           read the pivot (or mu, e), clamp it to at least max(sigma_s, 1) (B) or 1 (C)
+2           leading one L, normalised mantissa m in [1, 2), exponent L - 15 (B) or L - 16 (C)
+3           table of 128 entries: 1 / (1 + i/128) in Q1.16 and the slope to the next entry
+4           slope times the 10 fraction bits below the index
+5           mantissa = table - rounded product, in (0.5, 1]
+==========  ===============================================================================
+
+The exponent goes to the RE's context at the end of stage 2 and the mantissa to a register at the end
+of stage 5. Because every exact pivot of G is at least sigma^2 and the clamp holds every computed one
+there, a pivot at or below zero gives the largest reciprocal (mantissa 1.0 at the smallest exponent).
+The sign that the cyclic renumbering needs on a product is applied by the multiply-accumulate unit
+from the schedule, so the reciprocal is always positive. The interpolation error is below one LSB of
+the mantissa.
+
+Demapper and inverse exponent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demapper takes one axis value a cycle and writes its four distance terms four cycles later:
+stage 1 reads u, stage 2 finds the nearest level and, per bit, the nearest level across that bit's
+nearest boundary, stage 3 multiplies, stage 4 rounds, limits, signs and masks. The inverse exponent
+unit reads the four diagonal entries of the scaled inverse in one cycle and writes the exponent
+into the RE's context at the end of the next.
+
+Filter, gain and LLRs
+~~~~~~~~~~~~~~~~~~~~~
+
+The block exponent of the inverse is the largest leading-one position of its four unscaled diagonal
+entries, L_k - 2 c_k. Since the inverse is positive definite, no entry exceeds the largest diagonal,
+so every entry is narrowed to 18 bits with that one exponent. Then
+
+* x = G^-1 z, each part as a chain of four products kept wide and a chain of three,
+* e_k = sigma^2 (G^-1)_kk as one product, mu_k = 1 - e_k, never 1 - mu,
+* the variance is e_k (1 - e_k) = e_k mu_k. The LLR weight mu^2 d^2 / (e mu) is formed as mu / e,
+  so the variance is not a product of its own,
+* u = x sqrt(norm) / mu per PAM axis, with 1 / mu and 1 / e from the reciprocal unit.
+
+The demapper finds, per axis bit, the nearest level and the nearest level across that bit's
+nearest boundary in the 3GPP TS 38.211 Gray labelling, and returns
+(A_same - A_other)(2u - A_same - A_other), which is exactly the max-log distance difference in units
+of the squared level spacing. Unused bits give 0.
+
+LLR unit: an LLR is (min over bit 1 minus min over bit 0 of ``|x - mu a|^2``) / (mu (1 - mu)), in nats,
+multiplied by the tag's scale / 16, rounded and saturated to [-31, 31]. With scale 16 one LSB is one
+nat. The natural LLRs of 256-QAM at 28 to 30 dB reach about 8 nats on the least reliable bits, so the
+output keeps about five bits of them and saturates the reliable ones.
+
+Fixed point against floating point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/fixed_point_study.py --count 300`` runs 300 REs per point: i.i.d. Rayleigh 4x4 channels
+with an amplitude between 0.05 and 0.35 of full scale, the same quantised inputs for both, all four
+layers on one modulation, LLR scale 16. The reference is the same detector in double precision.
+"Sign agree" counts LLRs whose rounded reference is not zero; the bit error rates are of hard
+decisions on the transmitted bits, with an LLR of 0 counted as half an error.
+
+==========  ======  ==========  ==========  =========  =========  =========
+modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float
+==========  ======  ==========  ==========  =========  =========  =========
+QPSK        0       0.9995      0.031       1          0.2254     0.2254
+QPSK        5       0.9995      0.020       1          0.1363     0.1360
+QPSK        10      1.0000      0.030       1          0.0563     0.0563
+16-QAM      10      0.9970      0.030       1          0.1737     0.1735
+16-QAM      15      0.9973      0.040       1          0.1023     0.1022
+16-QAM      20      0.9976      0.092       1          0.0543     0.0539
+64-QAM      15      0.9937      0.065       1          0.2047     0.2042
+64-QAM      20      0.9918      0.399       7          0.1281     0.1292
+64-QAM      25      0.9953      0.389       14         0.0577     0.0573
+256-QAM     20      0.9883      0.665       23         0.2058     0.2040
+256-QAM     25      0.9893      1.399       29         0.1324     0.1328
+256-QAM     28      0.9825      1.866       35         0.0841     0.0821
+256-QAM     30      0.9874      1.737       31         0.0663     0.0639
+==========  ======  ==========  ==========  =========  =========  =========
+
+At 256-QAM and 28 to 30 dB the fixed-point bit error rate is 2 to 4% above the reference. The loss
+comes from the 15 fraction bits of G: the last pivot of an ill-conditioned channel is a small
+difference of entries of G, and its error reaches the weak direction of the inverse.
+
+The same script runs the extreme inputs of ``model/engine_cases.py`` (sigma^2 = 0, rank-one H,
+y = 0, full-scale H, H of a few LSBs, and combinations). Where the Gram matrix has a condition number
+up to 10^6, 218 of 220 LLRs of magnitude 1 or more agree in sign. The two others are 0 against an
+infinite reference at sigma^2 = 0. Results held at a saturation bound occur only in the LLR (154), the
+LLR weight (32), mu (28) and the axis value (39), which limit magnitudes and keep signs. No sum of
+the Gram matrix, the inverse or the filter saturated there. Above 10^6 (rank-one H at sigma^2 = 0)
+the reference is zero forcing on a matrix that is singular at 12-bit precision, and the clamped
+pivots make the engine's result a regularised one instead. Signs then differ in some layers.
+
+Verification
+~~~~~~~~~~~~
+
+``tb/lane_engine_tb.sv`` drives ``lane_engine`` with the RE words of ``tests/cases/lane_engine/``
+(written by ``model/engine_cases.py``: 400 REs of random channels over all modulations and 45 extreme
+REs) and compares the tag and LLR word of every result with the model. It also checks that
+``re_take`` comes only with ``re_available`` and ``out_space``, that results keep the order of the
+takes, that latency stays within 3T and that results are T apart in steady state. With Verilator,
+all 445 REs match bit for bit at 8, 9, 10, 11 and 12 multipliers, with and without 30% random gaps in
+``re_available`` and ``out_space``. Latency is the one in the schedule table. The extreme case also
+passes in Icarus (four-state) at 10 multipliers. A corrupted expected word makes the run fail.
+
+The bench runs from the repository root, for example::
+
+  verilator --binary --timing --top-module lane_engine_tb rtl/mimodet_pkg.sv rtl/lane_schedule_pkg.sv \
+    rtl/mimodet_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/lane_mac.sv rtl/lane_reciprocal.sv \
+    rtl/lane_demapper.sv rtl/lane_inverse_exponent.sv rtl/lane_engine.sv tb/lane_engine_tb.sv
+  obj_dir/Vlane_engine_tb +case=random +gaps=30

@@ -1,0 +1,489 @@
+import math
+
+# WORDS AND FORMATS
+WORD_BITS = 18
+WIDE_BITS = 30              # scaled inverse entries inside the inversion
+ACC_BITS = 64
+WIDE_OFFSET = 20            # product offset in the accumulator for operations that shift left
+K_MIN = -2                  # H normalisation shift range
+K_MAX = 9
+
+FRAC_S = 15                 # Schur entries and G
+FRAC_W = 13                 # new inverse entries
+FRAC_IW = 16                # scaled inverse entries, wide
+FRAC_GI = 15                # largest inverse diagonal, normalised
+FRAC_E = 16                 # e, mu and reciprocal mantissas
+FRAC_SQN = 12               # sqrt(norm) and s
+FRAC_U = 11                 # normalised axis value
+FRAC_D2 = 21                # d^2 / 16 constants
+FRAC_BR = 5                 # demapper distance terms
+
+SAT_WORD = "word"
+SAT_WIDE = "wide"
+SAT_POSITIVE = "positive"
+SAT_LLR = "llr"
+
+# RECIPROCAL TABLE
+RECIP_INDEX_BITS = 7
+RECIP_FRAC_BITS = 10
+
+
+def recip_tables():
+    size = 1 << RECIP_INDEX_BITS
+    base = [int(math.floor((1 << 16) * size / (size + i) + 0.5)) for i in range(size + 1)]
+    slope = [base[i] - base[i + 1] for i in range(size)]
+    return base[:size], slope
+
+
+RECIP_BASE, RECIP_SLOPE = recip_tables()
+
+# MODULATION CONSTANTS
+BITS_PER_AXIS = [1, 2, 3, 4]
+NORM = [2.0, 10.0, 42.0, 170.0]
+SQRT_NORM = [int(math.floor(math.sqrt(v) * (1 << FRAC_SQN) + 0.5)) for v in NORM]
+D2_SCALED = [int(math.floor((1 << FRAC_D2) / (16.0 * v) + 0.5)) for v in NORM]
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def leading_one(value):
+    return value.bit_length() - 1
+
+
+# OPERATIONS
+class Mac:
+    """dest = saturate(((addend << a) + 2^(n-1) + sum(+-a_i b_i << offset)) >> n), where n and a are each
+    a static part plus the offset plus a dynamic exponent of the RE"""
+
+    kind = "mac"
+
+    def __init__(self, dest, terms, out_static, out_dyn=None, addend=None, add_static=0, add_dyn=None,
+                 offset=0, sat=SAT_WORD, phase="A", group=""):
+        self.dest = dest
+        self.terms = terms
+        self.out_static = out_static
+        self.out_dyn = out_dyn
+        self.addend = addend
+        self.add_static = add_static
+        self.add_dyn = add_dyn
+        self.offset = offset
+        self.sat = sat
+        self.phase = phase
+        self.group = group
+        self.late = False
+
+    def sources(self):
+        found = []
+        for a, b, _ in self.terms:
+            found += [a, b]
+        if self.addend is not None:
+            found.append(self.addend)
+        return found
+
+
+class Recip:
+    """dest = mantissa of 1/max(src, floor) in Q1.16; exponent slot gets leading-one position - frac_in"""
+
+    kind = "recip"
+
+    def __init__(self, dest, source, floor, frac_in, slot, phase):
+        self.dest = dest
+        self.source = source
+        self.floor = floor
+        self.frac_in = frac_in
+        self.slot = slot
+        self.phase = phase
+        self.group = "recip"
+
+    def sources(self):
+        return [self.source]
+
+
+class Demap:
+    """dests[j] = max-log distance term of axis bit j for the layer's modulation"""
+
+    kind = "demap"
+
+    def __init__(self, dests, source, layer, axis):
+        self.dests = dests
+        self.source = source
+        self.layer = layer
+        self.axis = axis
+        self.phase = "C"
+        self.group = "demap"
+
+    def sources(self):
+        return [self.source]
+
+
+def reg(name):
+    return ("reg", name)
+
+
+def h_part(rx, layer, part):
+    return ("h", 4 * rx + layer, part)
+
+
+def y_part(rx, part):
+    return ("y", rx, part)
+
+
+SIGMA = ("sigma",)
+
+
+def const(value):
+    return ("const", value)
+
+
+def ctx(name, layer=0):
+    return ("ctx", name, layer)
+
+
+def llr_dest(layer, bit):
+    return f"llr_{layer}_{bit}"
+
+
+class Norm:
+    """Exponent slot gets the leading-one position of the largest of the four inverse diagonals."""
+
+    kind = "norm"
+
+    def __init__(self, sources, shifts, slot):
+        self.sources_list = sources
+        self.shifts = shifts
+        self.slot = slot
+        self.phase = "C"
+        self.group = "norm"
+
+    def sources(self):
+        return list(self.sources_list)
+
+
+# PHASE A: GRAM MATRIX AND MATCHED FILTER
+def build_a(ops):
+    for j in range(4):
+        terms = []
+        for rx in range(4):
+            terms.append((h_part(rx, j, 0), h_part(rx, j, 0), False))
+            terms.append((h_part(rx, j, 1), h_part(rx, j, 1), False))
+        ops.append(Mac(f"g_{j}{j}", terms, 19, "g", addend=SIGMA, add_static=23, phase="A", group=f"g{j}{j}"))
+    for i in range(4):
+        for j in range(i + 1, 4):
+            real = []
+            imag = []
+            for rx in range(4):
+                real.append((h_part(rx, i, 0), h_part(rx, j, 0), False))
+                real.append((h_part(rx, i, 1), h_part(rx, j, 1), False))
+                imag.append((h_part(rx, i, 0), h_part(rx, j, 1), False))
+                imag.append((h_part(rx, i, 1), h_part(rx, j, 0), True))
+            ops.append(Mac(f"g_{i}{j}_re", real, 19, "g", phase="A", group=f"g{i}{j}"))
+            ops.append(Mac(f"g_{i}{j}_im", imag, 19, "g", phase="A", group=f"g{i}{j}"))
+    for j in range(4):
+        real = []
+        imag = []
+        for rx in range(4):
+            real.append((h_part(rx, j, 0), y_part(rx, 0), False))
+            real.append((h_part(rx, j, 1), y_part(rx, 1), False))
+            imag.append((h_part(rx, j, 0), y_part(rx, 1), False))
+            imag.append((h_part(rx, j, 1), y_part(rx, 0), True))
+        ops.append(Mac(f"z_{j}_re", real, 21, "g", phase="A", group=f"z{j}"))
+        ops.append(Mac(f"z_{j}_im", imag, 21, "g", phase="A", group=f"z{j}"))
+
+
+# PHASE B: HERMITIAN INVERSE BY CYCLIC VARIABLE RENUMBERING
+# Each pass pivots index 0 of the current matrix and renumbers the indices cyclically. Index 0 is
+# scaled by 2^-c with c = floor(e/2), e the pivot's exponent, so that the scaled pivot lies in [1, 4).
+# Entries are Schur (S), scaled cross (X), new inverse (W, one word) or scaled inverse (I, wide).
+def build_b(ops):
+    matrix = {}
+    kinds_of = {}
+    for i in range(4):
+        matrix[(i, i)] = (f"g_{i}{i}", None)
+        kinds_of[(i, i)] = "S"
+        for j in range(i + 1, 4):
+            matrix[(i, j)] = (f"g_{i}{j}_re", f"g_{i}{j}_im")
+            kinds_of[(i, j)] = "S"
+    kinds = ["S"] * 4
+    for p in range(1, 5):
+        ops.append(Recip(f"r_{p}", reg(matrix[(0, 0)][0]), "sigma", FRAC_S, f"e{p}", "B"))
+        rm = reg(f"r_{p}")
+        new = {}
+        new_kinds = {}
+
+        # new last column, from row 0 scaled by 2^-c and divided by the scaled pivot
+        for i in range(3):
+            a_re, a_im = matrix[(0, i + 1)]
+            tag = f"{p}_{i}3"
+            if kinds[i + 1] == "S":
+                ops.append(Mac(f"m_{tag}_re", [(reg(a_re), rm, False)], 17, f"h{p}", phase="B", group=f"n{i}"))
+                ops.append(Mac(f"m_{tag}_im", [(reg(a_im), rm, True)], 17, f"h{p}", phase="B", group=f"n{i}"))
+                new_kinds[(i, 3)] = "X"
+            else:
+                ops.append(Mac(f"m_{tag}_re", [(reg(a_re), rm, True)], 17, f"h{p}", phase="B", group=f"n{i}"))
+                ops.append(Mac(f"m_{tag}_im", [(reg(a_im), rm, False)], 17, f"h{p}", phase="B", group=f"n{i}"))
+                new_kinds[(i, 3)] = "W"
+            new[(i, 3)] = (f"m_{tag}_re", f"m_{tag}_im")
+        ops.append(Mac(f"m_{p}_33", [(rm, const(1), False)], 3, f"pi{p}", phase="B", group="n3"))
+        new[(3, 3)] = (f"m_{p}_33", None)
+        new_kinds[(3, 3)] = "W"
+
+        for i in range(3):
+            for j in range(i, 3):
+                row_kind = kinds[i + 1]
+                col_kind = kinds[j + 1]
+                a_re, a_im = matrix[(0, i + 1)]
+                b_re, b_im = matrix[(0, j + 1)]
+                old = matrix[(i + 1, j + 1)]
+                old_kind = kinds_of[(i + 1, j + 1)]
+                tag = f"{p}_{i}{j}"
+                parts = ["re"] if i == j else ["re", "im"]
+                names = []
+                if row_kind == "S":
+                    # Schur or cross update: product before the reciprocal, then by the reciprocal
+                    q_static = 16
+                    q_fmt = "S" if col_kind == "S" else "X"
+                    u_static = 15
+                    for part in parts:
+                        if part == "re":
+                            terms = [(reg(a_re), reg(b_re), False), (reg(a_im), reg(b_im), False)]
+                        else:
+                            terms = [(reg(a_re), reg(b_im), False), (reg(a_im), reg(b_re), True)]
+                        q_name = f"q_{tag}_{part}"
+                        ops.append(Mac(q_name, terms, q_static, f"e{p}", phase="B", group=f"q{i}{j}"))
+                        dest = f"m_{tag}_{part}"
+                        source = old[0] if part == "re" else old[1]
+                        ops.append(Mac(dest, [(reg(q_name), rm, True)], u_static, addend=reg(source),
+                                       add_static=u_static, phase="B", group=f"u{i}{j}"))
+                        names.append(dest)
+                    new_kinds[(i, j)] = q_fmt
+                else:
+                    # inverse update: I - conj(a w), a = row 0 scaled by 2^-c, w the new column
+                    w_re, w_im = new[(j, 3)]
+                    add_static = 11 if old_kind == "I" else 11 + FRAC_IW - FRAC_W
+                    for part in parts:
+                        if part == "re":
+                            terms = [(reg(a_re), reg(w_re), True), (reg(a_im), reg(w_im), False)]
+                        else:
+                            terms = [(reg(a_re), reg(w_im), False), (reg(a_im), reg(w_re), False)]
+                        dest = f"m_{tag}_{part}"
+                        source = old[0] if part == "re" else old[1]
+                        ops.append(Mac(dest, terms, 11, f"c{p}", addend=reg(source), add_static=add_static,
+                                       add_dyn=f"c{p}", sat=SAT_WIDE, phase="B", group=f"i{i}{j}"))
+                        names.append(dest)
+                    new_kinds[(i, j)] = "I"
+                new[(i, j)] = (names[0], names[1] if len(names) > 1 else None)
+        matrix = new
+        kinds_of = new_kinds
+        kinds = kinds[1:] + ["I"]
+    return matrix, kinds_of
+
+
+# PHASE C: FILTER, GAIN, DEMAPPER
+def build_c(ops, inverse, kinds_of):
+    wide_shift = {"I": 0, "W": FRAC_IW - FRAC_W}
+    ops.append(Norm([reg(inverse[(i, i)][0]) for i in range(4)],
+                    [wide_shift[kinds_of[(i, i)]] for i in range(4)], "en"))
+
+    # unscaled inverse, normalised so that its largest diagonal lies in [2^15, 2^16)
+    narrow = {}
+    for key, names in inverse.items():
+        parts = []
+        for part, name in zip(("re", "im"), names):
+            if name is None:
+                continue
+            dest = f"gi_{key[0]}{key[1]}_{part}"
+            ops.append(Mac(dest, [], -FRAC_GI, f"nw{key[0]}{key[1]}", addend=reg(name),
+                           add_static=wide_shift[kinds_of[key]], offset=WIDE_OFFSET, phase="C",
+                           group=f"gi{key[0]}{key[1]}"))
+            parts.append(dest)
+        narrow[key] = (parts[0], parts[1] if len(parts) > 1 else None)
+
+    # z is copied once on its way to the filter, so that no word is held longer than an interval
+    for j in range(4):
+        for part in ("re", "im"):
+            move = Mac(f"zm_{j}_{part}", [], 1, addend=reg(f"z_{j}_{part}"), add_static=1, phase="C",
+                       group=f"zm{j}")
+            move.late = True
+            ops.append(move)
+
+    for i in range(4):
+        real = []
+        imag = []
+        for j in range(4):
+            zr = reg(f"zm_{j}_re")
+            zi = reg(f"zm_{j}_im")
+            if i == j:
+                g = reg(narrow[(i, i)][0])
+                real.append((g, zr, False))
+                imag.append((g, zi, False))
+                continue
+            entry = narrow[(min(i, j), max(i, j))]
+            g_re = reg(entry[0])
+            g_im = reg(entry[1])
+            conj = i > j
+            real.append((g_re, zr, False))
+            real.append((g_im, zi, not conj))
+            imag.append((g_re, zi, False))
+            imag.append((g_im, zr, conj))
+        # each sum is split in two chains, the first kept wide with four more fraction bits
+        for part, terms in (("re", real), ("im", imag)):
+            ops.append(Mac(f"xp_{i}_{part}", terms[:4], 27, "xn", offset=WIDE_OFFSET, sat=SAT_WIDE,
+                           phase="C", group=f"x{i}"))
+            ops.append(Mac(f"x_{i}_{part}", terms[4:], 31, "xn", addend=reg(f"xp_{i}_{part}"), add_static=27,
+                           add_dyn="xn", offset=WIDE_OFFSET, phase="C", group=f"x{i}"))
+    for i in range(4):
+        diag = reg(narrow[(i, i)][0])
+        ops.append(Mac(f"e_{i}", [(ctx("sigma_s"), diag, False)], 30, "xn", offset=WIDE_OFFSET,
+                       phase="C", group=f"e{i}"))
+        ops.append(Mac(f"mu_{i}", [(reg(f"e_{i}"), const(2), True)], 1, addend=const(1 << FRAC_E),
+                       add_static=1, sat=SAT_POSITIVE, phase="C", group=f"e{i}"))
+        ops.append(Recip(f"rmu_{i}", reg(f"mu_{i}"), "one", FRAC_E, f"mu{i}", "C"))
+        ops.append(Recip(f"re_{i}", reg(f"e_{i}"), "one", FRAC_E, f"ee{i}", "C"))
+        ops.append(Mac(f"s_{i}", [(reg(f"rmu_{i}"), ctx("sqrt_norm", i), False)], 16, phase="C",
+                       group=f"s{i}"))
+        ops.append(Mac(f"lp_{i}", [(reg(f"mu_{i}"), reg(f"re_{i}"), False)], 26, f"l{i}", phase="C",
+                       group=f"l{i}"))
+        scale = Mac(f"sd_{i}", [(ctx("scale"), ctx("d2", i), False)], 8, phase="C", group=f"l{i}")
+        scale.late = True
+        ops.append(scale)
+        ops.append(Mac(f"lam_{i}", [(reg(f"lp_{i}"), reg(f"sd_{i}"), False)], 13, phase="C",
+                       group=f"l{i}"))
+        for axis, part in enumerate(("re", "im")):
+            ops.append(Mac(f"u_{i}_{part}", [(reg(f"x_{i}_{part}"), reg(f"s_{i}"), False)], 14, f"u{i}",
+                           offset=WIDE_OFFSET, phase="C", group=f"u{i}"))
+            dests = [f"br_{i}_{2 * j + axis}" for j in range(4)]
+            ops.append(Demap(dests, reg(f"u_{i}_{part}"), i, axis))
+            for j in range(4):
+                bit = 2 * j + axis
+                ops.append(Mac(llr_dest(i, bit), [(reg(f"br_{i}_{bit}"), reg(f"lam_{i}"), False)], 11,
+                               sat=SAT_LLR, phase="C", group=f"llr{i}"))
+
+
+# The scheduler places exactly these operations and the model executes them in list order, so the
+# engine and the model compute the same integers.
+def build_program():
+    ops = []
+    build_a(ops)
+    inverse, kinds_of = build_b(ops)
+    build_c(ops, inverse, kinds_of)
+    return ops
+
+
+PROGRAM = build_program()
+
+# DYNAMIC SHIFTS
+# Every name is a small integer computed from the RE's context: k from phase A, the pivot
+# exponents e1..e4 from phase B and the gain and error exponents from phase C.
+
+
+def pivot_scale(context, index):
+    return context[f"e{index}"] >> 1
+
+
+def dyn_value(name, context):
+    if name is None:
+        return 0
+    if name == "g":
+        return -2 * context["k"]
+    if name == "xn":
+        return -context["en"]
+    head = name.rstrip("0123456789")
+    index = int(name[len(head):])
+    if head in ("e", "pi", "h", "c"):
+        e = context[f"e{index}"]
+        c = e >> 1
+        return {"e": e, "pi": e - 2 * c, "h": e - c, "c": c}[head]
+    if head == "nw":
+        i, j = divmod(index, 10)
+        return context["en"] + pivot_scale(context, i + 1) + pivot_scale(context, j + 1)
+    if head == "xn":
+        return -context["en"]
+    if head == "u":
+        return context[f"mu{index}"]
+    if head == "l":
+        return context[f"ee{index}"]
+    raise KeyError(name)
+
+
+DYN_NAMES = ["g"] + [f"{h}{p}" for p in range(1, 5) for h in ("e", "pi", "h", "c")] + ["xn"] \
+    + [f"nw{i}{j}" for i in range(4) for j in range(i, 4)] + [f"{h}{i}" for i in range(4) for h in ("u", "l")]
+
+
+# UNITS
+def saturate(value, mode):
+    if mode == SAT_LLR:
+        return max(-31, min(31, value))
+    bits = WIDE_BITS if mode == SAT_WIDE else WORD_BITS
+    high = (1 << (bits - 1)) - 1
+    low = 1 if mode == SAT_POSITIVE else -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def mac_result(op, operand, context):
+    shift = op.out_static + op.offset + dyn_value(op.out_dyn, context)
+    add_shift = op.add_static + op.offset + dyn_value(op.add_dyn, context)
+    assert 1 <= shift < ACC_BITS, (op.dest, shift)
+    acc = 1 << (shift - 1)
+    if op.addend is not None:
+        assert 0 <= add_shift < ACC_BITS, (op.dest, add_shift)
+        acc += operand(op.addend) << add_shift
+    for a, b, negate in op.terms:
+        product = operand(a) * operand(b)
+        acc += (-product if negate else product) << op.offset
+    acc = to_signed(acc, ACC_BITS)
+    return saturate(acc >> shift, op.sat)
+
+
+def recip_result(value, floor):
+    """Returns (mantissa in Q1.16, leading-one position of the clamped input)."""
+    value = max(value, floor)
+    position = leading_one(value)
+    normal = (value << (WORD_BITS - 1 - position)) & ((1 << (WORD_BITS - 1)) - 1)
+    index = normal >> RECIP_FRAC_BITS
+    fraction = normal & ((1 << RECIP_FRAC_BITS) - 1)
+    product = RECIP_SLOPE[index] * fraction + (1 << (RECIP_FRAC_BITS - 1))
+    return RECIP_BASE[index] - (product >> RECIP_FRAC_BITS), position
+
+
+def norm_result(values, shifts, context):
+    """Largest leading-one position of the unscaled inverse diagonals, in wide units."""
+    best = None
+    for index, (value, shift) in enumerate(zip(values, shifts)):
+        position = max(leading_one(abs(value) << shift), 0) - 2 * pivot_scale(context, index + 1)
+        best = position if best is None else max(best, position)
+    return best
+
+
+def demap_terms(u, modulation):
+    """Distance terms of the four axis bits of a PAM axis, in units of 2^-FRAC_BR."""
+    levels = BITS_PER_AXIS[modulation]
+    top = (1 << levels) - 1
+    nearest = ((u >> (FRAC_U + 1)) << 1) + 1
+    nearest = max(-top, min(top, nearest))
+    magnitude = abs(u)
+    folded = abs(nearest)
+    terms = []
+    for j in range(4):
+        if j >= levels:
+            terms.append(0)
+            continue
+        if j == 0:
+            boundary = 0
+            bit = int(nearest < 0)
+        else:
+            step = 1 << (levels - j)
+            bit = int(folded > step)
+            folded = abs(folded - step)
+            boundary = min((2 * (magnitude >> (FRAC_U + levels - j + 1)) + 1) * step, (1 << levels) - step)
+            if nearest < 0:
+                boundary = -boundary
+        opposite = boundary - 1 if nearest > boundary else boundary + 1
+        total = 2 * u - ((nearest + opposite) << FRAC_U)
+        value = (nearest - opposite) * total
+        value = (value + (1 << (FRAC_U - FRAC_BR - 1))) >> (FRAC_U - FRAC_BR)
+        value = min(value, (1 << (WORD_BITS - 1)) - 1)
+        terms.append(-value if bit else value)
+    return terms

@@ -1,0 +1,1153 @@
+#!/usr/bin/env python3
+
+import argparse
+import sys
+import tempfile
+from pathlib import Path
+
+import lane_program as lp
+
+INTERVAL = {8: 72, 9: 64, 10: 56, 11: 52, 12: 48}
+
+# UNIT TIMING, relative to the issue cycle t
+# A multiply-accumulate result is readable at t + terms - 1 + MAC_RESULT. Up to 10 multipliers the
+# units have a sixth stage, which splits the final sum from the scaling; at 11 and 12 the interval
+# leaves no room for it in the pass loop.
+MAC_STAGES = {8: 6, 9: 6, 10: 6, 11: 5, 12: 5}
+MAC_RESULT = 5
+
+
+def use_count(multipliers):
+    global MAC_RESULT
+    MAC_RESULT = MAC_STAGES[multipliers]
+ADD_DYN_READ = 1            # addend shift read at t + 1
+OUT_DYN_READ = 2            # output shift read at t + 2
+RECIP_EXPONENT = 2          # exponent readable at t + 2
+RECIP_RESULT = 5            # mantissa readable at t + 5
+NORM_CTX_READ = 1           # pivot exponents read at t + 1
+NORM_RESULT = 2             # exponent readable at t + 2
+DEMAP_CTX_READ = 1          # modulation read at t + 1
+DEMAP_RESULT = 4            # distance terms readable at t + 4
+
+# RE TIMELINE, tau = 0 is the cycle in which the RE is taken
+INPUT_FIRST = 1             # input register readable from tau = 1 to tau = T
+CTX_SHIFT = 2               # contexts move at the end of frame cycle 2
+CTX_FIRST = CTX_SHIFT + 1   # context of the RE readable from tau = 3 to tau = 3T + 2
+
+# Phase A takes whole units: each of its 24 chains of 8 products reads the input register between
+# tau = A_FIRST and tau = T, so a unit holds floor((T - A_FIRST + 1) / 8) chains a frame.
+A_FIRST = 1
+A_UNITS = {8: 3, 9: 3, 10: 4, 11: 4, 12: 4}
+
+REPO = Path(__file__).resolve().parent.parent
+
+
+class ScheduleError(Exception):
+    pass
+
+
+# OPERATION FOOTPRINT
+def is_pair(op):
+    return op.kind == "mac" and len(op.terms) == 2 and op.phase == "B"
+
+
+def slots_of(op):
+    return max(1, len(op.terms)) if op.kind == "mac" and not is_pair(op) else 1
+
+
+def result_time(op, t):
+    if op.kind == "mac":
+        return t + slots_of(op) - 1 + MAC_RESULT
+    if op.kind == "recip":
+        return t + RECIP_RESULT
+    if op.kind == "demap":
+        return t + DEMAP_RESULT
+    return t + NORM_RESULT
+
+
+def register_reads(op, t):
+    """(source, read time) of every operand and addend read."""
+    reads = []
+    if op.kind == "mac":
+        for index, (a, b, _) in enumerate(op.terms):
+            when = t if is_pair(op) else t + index
+            reads += [(a, when), (b, when)]
+        if op.addend is not None:
+            reads.append((op.addend, t))
+    else:
+        for source in op.sources():
+            reads.append((source, t))
+    return reads
+
+
+def context_reads(op, t):
+    """(context field, read time) of every context read."""
+    reads = []
+    if op.kind == "mac":
+        dyn_reads = [(op.add_dyn, t + ADD_DYN_READ)]
+        dyn_reads += [(op.out_dyn, t + step + OUT_DYN_READ) for step in range(slots_of(op))]
+        for name, when in dyn_reads:
+            if name is not None:
+                reads += [(field, when) for field in dyn_fields(name)]
+        for source, when in register_reads(op, t):
+            if source[0] == "ctx":
+                reads.append((ctx_field(source), when))
+    elif op.kind == "recip":
+        if op.floor == "sigma":
+            reads.append(("sigma_s", t))
+    elif op.kind == "norm":
+        reads += [(f"e{p}", t + NORM_CTX_READ) for p in range(1, 5)]
+    elif op.kind == "demap":
+        reads.append(("mods", t + DEMAP_CTX_READ))
+    return reads
+
+
+def context_write(op, t):
+    if op.kind == "recip":
+        return op.slot, t + RECIP_EXPONENT
+    if op.kind == "norm":
+        return op.slot, t + NORM_RESULT
+    return None
+
+
+def ctx_field(source):
+    name = source[1]
+    if name in ("sqrt_norm", "d2"):
+        return "mods"
+    return name
+
+
+def dyn_fields(name):
+    if name == "g":
+        return ["k"]
+    if name == "xn":
+        return ["en"]
+    head = name.rstrip("0123456789")
+    index = name[len(head):]
+    if head in ("e", "pi", "h", "c"):
+        return [f"e{index}"]
+    if head == "nw":
+        i, j = divmod(int(index), 10)
+        return ["en", f"e{i + 1}", f"e{j + 1}"]
+    if head == "u":
+        return [f"mu{index}"]
+    if head == "l":
+        return [f"ee{index}"]
+    raise KeyError(name)
+
+
+def dests_of(op):
+    if op.kind == "mac":
+        return [op.dest]
+    if op.kind == "recip":
+        return [op.dest]
+    if op.kind == "demap":
+        return list(op.dests)
+    return []
+
+
+def is_llr(name):
+    return name.startswith("llr_")
+
+
+# SCHEDULE
+class Schedule:
+    def __init__(self, multipliers):
+        self.multipliers = multipliers
+        self.interval = INTERVAL[multipliers]
+        self.ops = lp.PROGRAM
+        self.time = {}          # op index -> issue tau
+        self.unit = {}          # op index -> mac unit (lead unit of a pair)
+        self.swap = {}          # (op index, term) -> operands swapped
+        self.register = {}      # value -> ("reg" | "wide" | "llr", index)
+        self.result_tau = None
+        self.producer = {}
+        for index, op in enumerate(self.ops):
+            for dest in dests_of(op):
+                self.producer[dest] = index
+        self.assumed = {}
+        self.a_units = A_UNITS[multipliers]
+        self.wide_values = {op.dest for op in self.ops if op.kind == "mac" and op.sat == lp.SAT_WIDE}
+
+    def ready(self, value):
+        index = self.producer[value]
+        if index in self.time:
+            return result_time(self.ops[index], self.time[index])
+        if value in self.assumed:
+            return self.assumed[value]
+        raise ScheduleError(f"{value} read before it is scheduled")
+
+    def context_ready(self, field):
+        if field in ("k", "sigma_s", "mods", "scale"):
+            return CTX_FIRST
+        for index, op in enumerate(self.ops):
+            write = context_write(op, self.time.get(index, None)) if index in self.time else None
+            if write is not None and write[0] == field:
+                return write[1]
+        return None
+
+
+def mac_footprint(schedule, op, t, unit):
+    t_mod = schedule.interval
+    if is_pair(op):
+        return [(unit, t % t_mod), (unit + 1, t % t_mod)]
+    return [(unit, (t + i) % t_mod) for i in range(slots_of(op))]
+
+
+class Builder:
+    def __init__(self, multipliers, b_floor=0):
+        self.s = Schedule(multipliers)
+        self.b_floor = b_floor
+        t_mod = self.s.interval
+        self.mac_busy = [[None] * t_mod for _ in range(multipliers)]
+        self.recip_busy = [None] * t_mod
+        self.demap_busy = [None] * t_mod
+        self.norm_busy = [None] * t_mod
+        self.port_sources = [[set(), set(), set()] for _ in range(multipliers)]
+
+    def earliest(self, index):
+        op = self.s.ops[index]
+        t = 0
+        for source, offset in [(src, when) for src, when in register_reads(op, 0)]:
+            if source[0] == "reg":
+                t = max(t, self.s.ready(source[1]) - offset)
+            elif source[0] in ("h", "y", "sigma"):
+                t = max(t, INPUT_FIRST - offset)
+        for field, offset in context_reads(op, 0):
+            ready = self.s.context_ready(field)
+            if ready is None:
+                raise ScheduleError(f"context {field} read before it is written")
+            t = max(t, ready - offset)
+        return t
+
+    def free_units(self, op, t, allowed):
+        units = []
+        if is_pair(op):
+            candidates = [u for u in allowed if u % 2 == 0 and u + 1 in allowed]
+        else:
+            candidates = allowed
+        for unit in candidates:
+            if all(self.mac_busy[u][c] is None for u, c in mac_footprint(self.s, op, t, unit)):
+                units.append(unit)
+        return units
+
+    def unit_cost(self, op, unit):
+        ports = self.port_sources[unit]
+        cost = 0
+        for term_index, (a, b, _) in enumerate(op.terms):
+            port_unit = unit + 1 if is_pair(op) and term_index == 1 else unit
+            p = self.port_sources[port_unit]
+            straight = (a not in p[0]) + (b not in p[1])
+            crossed = (b not in p[0]) + (a not in p[1])
+            cost += min(straight, crossed)
+        if op.addend is not None and op.addend not in ports[2]:
+            cost += 1
+        return cost
+
+    def bind(self, index, t, unit):
+        op = self.s.ops[index]
+        self.s.time[index] = t
+        if op.kind == "mac":
+            self.s.unit[index] = unit
+            for u, c in mac_footprint(self.s, op, t, unit):
+                self.mac_busy[u][c] = index
+            for term_index, (a, b, _) in enumerate(op.terms):
+                port_unit = unit + 1 if is_pair(op) and term_index == 1 else unit
+                p = self.port_sources[port_unit]
+                straight = (a not in p[0]) + (b not in p[1])
+                crossed = (b not in p[0]) + (a not in p[1])
+                swapped = crossed < straight
+                self.s.swap[(index, term_index)] = swapped
+                p[0].add(b if swapped else a)
+                p[1].add(a if swapped else b)
+            if op.addend is not None:
+                self.port_sources[unit][2].add(op.addend)
+        else:
+            table = {"recip": self.recip_busy, "demap": self.demap_busy, "norm": self.norm_busy}[op.kind]
+            table[t % self.s.interval] = index
+
+    def ctx_write_ok(self, op, t):
+        write = context_write(op, t)
+        return write is None or (write[1] - 1) % self.s.interval != CTX_SHIFT
+
+    def place(self, index, first, last=None, descending=False, units=None):
+        op = self.s.ops[index]
+        t_mod = self.s.interval
+        times = range(first, (last if last is not None else first + 4 * t_mod) + 1)
+        if descending:
+            times = reversed(list(times))
+        for t in times:
+            if not self.ctx_write_ok(op, t):
+                continue
+            if op.kind == "mac":
+                free = self.free_units(op, t, units)
+                if free:
+                    unit = min(free, key=lambda u: (self.unit_cost(op, u), u))
+                    self.bind(index, t, unit)
+                    return t
+            else:
+                table = {"recip": self.recip_busy, "demap": self.demap_busy, "norm": self.norm_busy}[op.kind]
+                if table[t % t_mod] is None:
+                    self.bind(index, t, None)
+                    return t
+        raise ScheduleError(f"no slot for {getattr(op, 'dest', op.kind)}")
+
+    def consumers(self, indices):
+        ops = self.s.ops
+        made = {}
+        for i in indices:
+            for dest in dests_of(ops[i]):
+                made[dest] = i
+            write = context_write(ops[i], 0)
+            if write is not None:
+                made[write[0]] = i
+        succ = {i: set() for i in indices}
+        for i in indices:
+            for source in ops[i].sources():
+                if source[0] == "reg" and source[1] in made:
+                    succ[made[source[1]]].add(i)
+            for field, _ in context_reads(ops[i], 0):
+                if field in made:
+                    succ[made[field]].add(i)
+        return succ
+
+    def list_schedule(self, indices, units, floor=None):
+        floor = floor or {}
+        s = self.s
+        ops = s.ops
+        succ = self.consumers(indices)
+        priority = {}
+
+        def weight(i):
+            if i not in priority:
+                latency = result_time(ops[i], 0)
+                priority[i] = latency + max((weight(j) for j in succ[i]), default=0)
+            return priority[i]
+
+        for i in indices:
+            weight(i)
+        # late operations wait for the other inputs of their consumers
+        deferred = {i for i in indices if getattr(ops[i], "late", False)}
+        waiting = set(indices)
+        t = 0
+        while waiting:
+            ready = []
+            for i in waiting:
+                if not self.inputs_placed(i):
+                    continue
+                first = max(self.earliest(i), floor.get(i, 0))
+                if i in deferred:
+                    targets = []
+                    for consumer in succ[i]:
+                        others = [s.producer[src[1]] for src in ops[consumer].sources()
+                                  if src[0] == "reg" and s.producer[src[1]] not in deferred]
+                        if any(j not in s.time for j in others):
+                            continue
+                        targets.append(max([0] + [result_time(ops[j], s.time[j]) for j in others]))
+                    if not targets:
+                        continue
+                    first = max(first, min(targets) - MAC_RESULT - slots_of(ops[i]) + 1)
+                if first <= t:
+                    ready.append(i)
+            placed = False
+            for i in sorted(ready, key=lambda i: (-priority[i], i)):
+                if self.try_place(i, t, units):
+                    waiting.discard(i)
+                    placed = True
+            if not placed:
+                t += 1
+            if t > 6 * s.interval:
+                names = sorted(str(getattr(ops[i], "dest", ops[i].kind)) for i in waiting)
+                raise ScheduleError("list schedule does not converge: " + " ".join(names))
+
+    def inputs_placed(self, i):
+        s = self.s
+        op = s.ops[i]
+        for source in op.sources():
+            if source[0] == "reg" and s.producer[source[1]] not in s.time:
+                return False
+        for field, _ in context_reads(op, 0):
+            if field not in ("k", "sigma_s", "mods", "scale") and s.context_ready(field) is None:
+                return False
+        return True
+
+    def try_place(self, index, t, units):
+        op = self.s.ops[index]
+        if not self.ctx_write_ok(op, t):
+            return False
+        if op.kind == "mac":
+            free = self.free_units(op, t, units)
+            if not free:
+                return False
+            self.bind(index, t, min(free, key=lambda u: (self.unit_cost(op, u), u)))
+            return True
+        table = {"recip": self.recip_busy, "demap": self.demap_busy, "norm": self.norm_busy}[op.kind]
+        if table[t % self.s.interval] is not None:
+            return False
+        self.bind(index, t, None)
+        return True
+
+    def run(self):
+        s = self.s
+        ops = s.ops
+        t_mod = s.interval
+
+        # matched filter and Gram matrix tile their own units, row 0 of G first and z last
+        a_ops = [i for i, op in enumerate(ops) if op.phase == "A"]
+        a_ops.sort(key=lambda i: (ops[i].dest.startswith("z_"), ops[i].dest[2:3], ops[i].dest))
+        a_units = list(range(s.multipliers - s.a_units, s.multipliers))
+        for k, i in enumerate(a_ops):
+            start = A_FIRST + slots_of(ops[i]) * (k // len(a_units))
+            unit = a_units[k % len(a_units)]
+            if start + slots_of(ops[i]) - 1 > t_mod or start < self.earliest(i):
+                raise ScheduleError("phase A does not fit its units")
+            if not self.free_units(ops[i], start, [unit]):
+                raise ScheduleError("phase A slot taken")
+            self.bind(i, start, unit)
+
+        # inversion, filter and demapper on the other units, each by list scheduling; the
+        # matched-filter units keep only their own chains, so they need no wide or shifted addends
+        shared = list(range(s.multipliers - s.a_units))
+        b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
+        self.list_schedule(b_ops, shared, {b_ops[0]: self.b_floor})
+        self.list_schedule([i for i, op in enumerate(ops) if op.phase == "C"], shared)
+        s.result_tau = max(result_time(ops[i], s.time[i]) for i, op in enumerate(ops)
+                           if op.kind == "mac" and is_llr(op.dest))
+        allocate(s)
+        return s
+
+
+# REGISTER ALLOCATION
+def value_spans(s):
+    """value -> (first readable tau, last read tau, readers [(unit, port)])"""
+    spans = {}
+    for index, op in enumerate(s.ops):
+        for dest in dests_of(op):
+            spans[dest] = [result_time(op, s.time[index]), None, []]
+    for index, op in enumerate(s.ops):
+        t = s.time[index]
+        if op.kind == "mac":
+            for term_index, (a, b, _) in enumerate(op.terms):
+                when = t if is_pair(op) else t + term_index
+                unit = s.unit[index] + (1 if is_pair(op) and term_index == 1 else 0)
+                swapped = s.swap[(index, term_index)]
+                for port, source in ((0, b if swapped else a), (1, a if swapped else b)):
+                    if source[0] == "reg":
+                        span = spans[source[1]]
+                        span[1] = max(span[1] or when, when)
+                        span[2].append(("mac", unit, port))
+            if op.addend is not None and op.addend[0] == "reg":
+                span = spans[op.addend[1]]
+                span[1] = max(span[1] or t, t)
+                span[2].append(("mac", s.unit[index], 2))
+        else:
+            for position, source in enumerate(op.sources()):
+                span = spans[source[1]]
+                span[1] = max(span[1] or t, t)
+                span[2].append((op.kind, position, 0))
+    for name, span in spans.items():
+        if is_llr(name):
+            span[1] = s.result_tau
+    return spans
+
+
+def holds(span, t_mod):
+    first, last = span[0] - 1, span[1] - 1
+    if last - first + 1 > t_mod:
+        return None
+    return {c % t_mod for c in range(first, last + 1)}
+
+
+def allocate(s):
+    t_mod = s.interval
+    spans = value_spans(s)
+    occupied = {"reg": [], "wide": [], "llr": []}
+    readers_of = {"reg": [], "wide": [], "llr": []}
+    writers_of = {"reg": [], "wide": [], "llr": []}
+    for name in sorted(spans, key=lambda n: (spans[n][0], n)):
+        span = spans[name]
+        if span[1] is None:
+            raise ScheduleError(f"{name} is never read")
+        hold = holds(span, t_mod)
+        if hold is None:
+            raise ScheduleError(f"{name} lives longer than the interval")
+        kind = "llr" if is_llr(name) else ("wide" if name in s.wide_values else "reg")
+        if kind == "llr":
+            layer, bit = (int(v) for v in name.split("_")[1:])
+            s.register[name] = (kind, 8 * layer + bit)
+            continue
+        readers = set(span[2])
+        writer = writer_of(s, name)
+        best = None
+        for index, taken in enumerate(occupied[kind]):
+            if taken & hold:
+                continue
+            cost = len(readers - readers_of[kind][index]) + (writer not in writers_of[kind][index])
+            if best is None or cost < best[0]:
+                best = (cost, index)
+        if best is None or best[0] > len(readers) + 1:
+            occupied[kind].append(set())
+            readers_of[kind].append(set())
+            writers_of[kind].append(set())
+            best = (0, len(occupied[kind]) - 1)
+        index = best[1]
+        occupied[kind][index] |= hold
+        readers_of[kind][index] |= readers
+        writers_of[kind][index].add(writer)
+        s.register[name] = (kind, index)
+    s.spans = spans
+    s.register_count = {kind: len(occupied[kind]) for kind in ("reg", "wide")}
+
+
+def writer_of(s, name):
+    index = s.producer[name]
+    op = s.ops[index]
+    if op.kind == "mac":
+        return ("mac", s.unit[index])
+    if op.kind == "demap":
+        return ("demap", op.dests.index(name))
+    return (op.kind, 0)
+
+
+def build(multipliers):
+    """The first schedule, by start of the inversion, that passes the proof."""
+    use_count(multipliers)
+    failures = []
+    for b_floor in range(0, INTERVAL[multipliers]):
+        try:
+            schedule = Builder(multipliers, b_floor).run()
+        except ScheduleError as error:
+            failures.append(str(error))
+            continue
+        problems = check(schedule)
+        if not problems:
+            return schedule
+        failures.append(problems[0])
+    raise ScheduleError(f"no schedule for {multipliers} multipliers: {failures[-1]}")
+
+
+# PROOF
+def check(s):
+    """Every rule the engine relies on, recomputed from the schedule alone; returns the violations."""
+    use_count(s.multipliers)
+    problems = []
+    ops = s.ops
+    t_mod = s.interval
+    n = s.multipliers
+    mac_table = {}
+    unit_tables = {"recip": {}, "demap": {}, "norm": {}}
+    ready = {}
+    context_ready = {}
+
+    for index, op in enumerate(ops):
+        if index not in s.time:
+            problems.append(f"operation {index} is not scheduled")
+            return problems
+        t = s.time[index]
+        for dest in dests_of(op):
+            ready[dest] = result_time(op, t)
+        write = context_write(op, t)
+        if write is not None:
+            field, when = write
+            context_ready[field] = when
+            if (when - 1) % t_mod == CTX_SHIFT:
+                problems.append(f"context field {field} written at the context shift")
+            if not CTX_FIRST <= when - 1 < 3 * t_mod + CTX_SHIFT:
+                problems.append(f"context field {field} written outside the RE's context")
+
+    # units
+    for index, op in enumerate(ops):
+        t = s.time[index]
+        if op.kind == "mac":
+            unit = s.unit.get(index)
+            if unit is None or not 0 <= unit < n or (is_pair(op) and (unit % 2 or unit + 1 >= n)):
+                problems.append(f"{op.dest}: bad unit {unit}")
+                continue
+            for slot in mac_footprint(s, op, t, unit):
+                if slot in mac_table:
+                    problems.append(f"{op.dest} and {ops[mac_table[slot]].dest} share unit {slot[0]} "
+                                    f"in frame cycle {slot[1]}")
+                mac_table[slot] = index
+        else:
+            table = unit_tables[op.kind]
+            if t % t_mod in table:
+                problems.append(f"two {op.kind} operations in frame cycle {t % t_mod}")
+            table[t % t_mod] = index
+
+    # operands written before they are read
+    for index, op in enumerate(ops):
+        t = s.time[index]
+        name = getattr(op, "dest", op.kind)
+        for source, when in register_reads(op, t):
+            if source[0] == "reg":
+                if ready[source[1]] > when:
+                    problems.append(f"{name} reads {source[1]} at {when}, readable from {ready[source[1]]}")
+            elif source[0] in ("h", "y", "sigma"):
+                if not INPUT_FIRST <= when <= t_mod:
+                    problems.append(f"{name} reads the input register at {when}")
+        for field, when in context_reads(op, t):
+            first = context_ready.get(field, CTX_FIRST)
+            if field not in ("k", "sigma_s", "mods", "scale") and field not in context_ready:
+                problems.append(f"{name} reads context field {field} that nothing writes")
+            if not first <= when <= 3 * t_mod + CTX_SHIFT:
+                problems.append(f"{name} reads context field {field} at {when}, valid from {first}")
+
+    # registers hold every value until its last read, across the overlapped REs
+    spans = value_spans(s)
+    held = {}
+    for name, (first, last, readers) in spans.items():
+        if last is None:
+            problems.append(f"{name} is never read")
+            continue
+        if last - first + 1 > t_mod:
+            problems.append(f"{name} held {last - first + 1} cycles, longer than the interval")
+            continue
+        where = s.register.get(name)
+        kind = "llr" if is_llr(name) else ("wide" if name in s.wide_values else "reg")
+        if where is None or where[0] != kind:
+            problems.append(f"{name} has no {kind} register")
+            continue
+        if kind == "wide" and any(reader[0] == "mac" and reader[2] != 2 for reader in readers):
+            problems.append(f"wide value {name} is read as a multiplier operand")
+        for cycle in range(first - 1, last):
+            key = (where, cycle % t_mod)
+            if key in held:
+                problems.append(f"{name} and {held[key]} both need {where} in frame cycle {cycle % t_mod}")
+            held[key] = name
+
+    # inversion within one interval, LLRs within three
+    b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
+    start = min(s.time[i] for i in b_ops)
+    end = max(result_time(ops[i], s.time[i]) for i in b_ops)
+    if end - start > t_mod:
+        problems.append(f"inversion takes {end - start} cycles, over the interval {t_mod}")
+    llr_ready = max(ready[name] for name in ready if is_llr(name))
+    if s.result_tau is None or s.result_tau < llr_ready or s.result_tau > 3 * t_mod:
+        problems.append(f"result at {s.result_tau}, LLRs readable from {llr_ready}, limit {3 * t_mod}")
+    return problems
+
+
+def report(s):
+    use_count(s.multipliers)
+    ops = s.ops
+    recips = sorted(s.time[i] for i, op in enumerate(ops) if op.kind == "recip" and op.phase == "B")
+    b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
+    end = max(result_time(ops[i], s.time[i]) for i in b_ops)
+    passes = [b - a for a, b in zip(recips, recips[1:] + [end])]
+    products = sum(len(op.terms) for op in ops if op.kind == "mac")
+    slots = sum(slots_of(op) * (2 if is_pair(op) else 1) for op in ops if op.kind == "mac")
+    sources = mux_sources(s)
+    widest = max(len(v) for v in sources.values())
+    return {
+        "multipliers": s.multipliers, "interval": s.interval, "products": products, "slots": slots,
+        "capacity": s.multipliers * s.interval, "inversion": end - recips[0], "passes": passes,
+        "longest_pass": max(passes), "latency": s.result_tau, "registers": s.register_count["reg"],
+        "wide_registers": s.register_count["wide"], "widest_mux": widest,
+        "mux_inputs": sum(len(v) for v in sources.values()),
+    }
+
+
+def mux_sources(s):
+    """(unit, port) -> sources, the inputs of each operand multiplexer."""
+    sources = {}
+    for index, op in enumerate(s.ops):
+        if op.kind != "mac":
+            continue
+        for term_index, (a, b, _) in enumerate(op.terms):
+            unit = s.unit[index] + (1 if is_pair(op) and term_index == 1 else 0)
+            swapped = s.swap[(index, term_index)]
+            for port, source in ((0, b if swapped else a), (1, a if swapped else b)):
+                sources.setdefault((unit, port), set()).add(physical(s, source))
+        if op.addend is not None:
+            sources.setdefault((s.unit[index], 2), set()).add(physical(s, op.addend))
+    return sources
+
+
+def physical(s, source):
+    if source[0] == "reg":
+        return s.register[source[1]]
+    return source
+
+
+# PACKAGE ENCODING
+SLOTS = ["e1", "e2", "e3", "e4", "mu0", "mu1", "mu2", "mu3", "ee0", "ee1", "ee2", "ee3", "en"]
+SAT_CODE = {lp.SAT_WORD: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 2, lp.SAT_LLR: 3}
+CONSTANTS = [0, 1, 2, 1 << lp.FRAC_E]
+
+
+class Encoding:
+    """Source and dynamic-shift numbering shared by every multiplier count."""
+
+    def __init__(self, schedules):
+        self.registers = max(s.register_count["reg"] for s in schedules)
+        self.wide = max(s.register_count["wide"] for s in schedules)
+        self.base_wide = self.registers
+        self.base_h = self.base_wide + self.wide
+        self.base_y = self.base_h + 32
+        self.sigma = self.base_y + 8
+        self.base_const = self.sigma + 1
+        self.base_sigma_s = self.base_const + len(CONSTANTS)
+        self.base_scale = self.base_sigma_s + 3
+        self.base_sqrt_norm = self.base_scale + 3
+        self.base_d2 = self.base_sqrt_norm + 12
+        self.sources = self.base_d2 + 12
+
+    def source(self, s, source, when):
+        kind = source[0]
+        if kind == "reg":
+            where = s.register[source[1]]
+            return (self.base_wide if where[0] == "wide" else 0) + where[1]
+        if kind == "h":
+            return self.base_h + 2 * source[1] + source[2]
+        if kind == "y":
+            return self.base_y + 2 * source[1] + source[2]
+        if kind == "sigma":
+            return self.sigma
+        if kind == "const":
+            return self.base_const + CONSTANTS.index(source[1])
+        copy = copy_at(s, when)
+        name, layer = source[1], source[2]
+        if name == "sigma_s":
+            return self.base_sigma_s + copy
+        if name == "scale":
+            return self.base_scale + copy
+        if name == "sqrt_norm":
+            return self.base_sqrt_norm + 3 * layer + copy
+        return self.base_d2 + 3 * layer + copy
+
+    @staticmethod
+    def dyn(s, name, when):
+        if name is None:
+            return 0
+        return 1 + 3 * lp.DYN_NAMES.index(name) + copy_at(s, when)
+
+
+def copy_at(s, when):
+    copy = (when - CTX_FIRST) // s.interval
+    if not 0 <= copy <= 2:
+        raise ScheduleError(f"context read at {when} outside the RE's contexts")
+    return copy
+
+
+def tables(s, code):
+    """Per-cycle control of every unit and register for one multiplier count."""
+    use_count(s.multipliers)
+    t_mod = s.interval
+    ops = s.ops
+    out = {"s0": {}, "s1": {}, "s2": {}, "term": {}, "s3": {}, "s4": {}, "recip1": {}, "recip2": {}, "norm1": {}, "norm2": {},
+           "demap1": {}, "demap2": {}, "write": {}}
+    lists = {}
+
+    def listed(key, item, first=None):
+        entries = lists.setdefault(key, [] if first is None else [first])
+        if item not in entries:
+            entries.append(item)
+        return entries.index(item)
+
+    def write(where, cycle, writer):
+        key = (where, cycle % t_mod)
+        if key in out["write"]:
+            raise ScheduleError(f"two writes to {where} in frame cycle {cycle % t_mod}")
+        out["write"][key] = listed(("writers", where), writer) + 1
+
+    for index, op in enumerate(ops):
+        t = s.time[index]
+        if op.kind == "mac":
+            lead = s.unit[index]
+            steps = slots_of(op)
+            add_sel = listed(("dyn", lead), code.dyn(s, op.add_dyn, t + ADD_DYN_READ), 0)
+            addend = code.base_const if op.addend is None else code.source(s, op.addend, t)
+            out["s1"][(lead, (t + 1) % t_mod)] = (op.add_static + op.offset, add_sel)
+            for step in range(steps):
+                out["s2"][(lead, (t + step + 2) % t_mod)] = (
+                    op.out_static + op.offset, listed(("dyn", lead), code.dyn(s, op.out_dyn, t + step + 2), 0))
+            if not op.terms:
+                out["s0"][(lead, t % t_mod)] = (0, 0, listed(("port", lead, 2), addend, code.base_const))
+                out["term"][(lead, (t + 2) % t_mod)] = (0, 0, 0)
+                out["s3"][(lead, (t + 3) % t_mod)] = (1, 0)
+            for term, (a, b, negate) in enumerate(op.terms):
+                unit = lead + 1 if is_pair(op) and term == 1 else lead
+                when = t if is_pair(op) else t + term
+                if s.swap[(index, term)]:
+                    a, b = b, a
+                c_sel = listed(("port", lead, 2), addend, code.base_const) if term == 0 else 0
+                out["s0"][(unit, when % t_mod)] = (
+                    listed(("port", unit, 0), code.source(s, a, when)),
+                    listed(("port", unit, 1), code.source(s, b, when)), c_sel)
+                out["term"][(unit, (when + 2) % t_mod)] = (1, int(negate), int(op.offset > 0))
+                out["s3"][(unit, (when + 3) % t_mod)] = (int(term == 0), int(is_pair(op) and term == 0))
+            done = t + steps - 1 + MAC_RESULT - 1
+            out["s4"][(lead, done % t_mod)] = SAT_CODE[op.sat]
+            where = s.register[op.dest]
+            write(where, done, ("mac", lead))
+        elif op.kind == "recip":
+            source = listed(("recip",), code.source(s, op.source, t))
+            floor = 1 + copy_at(s, t) if op.floor == "sigma" else 0
+            out["recip1"][t % t_mod] = (source, floor)
+            out["recip2"][(t + 1) % t_mod] = (SLOTS.index(op.slot), copy_at(s, t + 1), int(op.frac_in == lp.FRAC_E))
+            write(s.register[op.dest], t + 4, ("recip", 0))
+        elif op.kind == "norm":
+            out["norm1"][t % t_mod] = tuple(code.source(s, src, t) for src in op.sources_list)
+            out["norm2"][(t + 1) % t_mod] = copy_at(s, t + 1)
+            lists["norm_shift"] = list(op.shifts)
+        else:
+            source = listed(("demap",), code.source(s, op.source, t))
+            out["demap1"][t % t_mod] = source
+            out["demap2"][(t + 1) % t_mod] = (op.layer, copy_at(s, t + 1))
+            for position, dest in enumerate(op.dests):
+                write(s.register[dest], t + 3, ("demap", position))
+    return out, lists
+
+
+def writer_code(s, writer):
+    kind, index = writer
+    if kind == "mac":
+        return index
+    if kind == "recip":
+        return 12
+    return 13 + index
+
+
+def narrow_accumulator(s, unit):
+    """40 if every operation on the unit is a sum of phase A, whose magnitude has a static bound."""
+    ops = [op for index, op in enumerate(s.ops) if op.kind == "mac" and s.unit.get(index) == unit]
+    if any(op.phase != "A" for op in ops):
+        return 64
+    for op in ops:
+        bound = len(op.terms) * (1 << 34)       # operands are 12-bit inputs shifted left by 6
+        if op.addend is not None:
+            bound += (1 << 12) << op.add_static
+        bound += 1 << (op.out_static + 2 * (-lp.K_MIN) - 1)
+        if bound >= 1 << 39:
+            return 64
+    return 40
+
+
+def mac_word(entry):
+    s0, s1, s2, term, s3, s4 = entry
+    a, b, c = s0 or (0, 0, 0)
+    add_static, add_dyn = s1 or (0, 0)
+    out_static, out_dyn = s2 or (1, 0)
+    valid, negate, offset = term or (0, 0, 0)
+    first, pair = s3 or (0, 0)
+    sat = s4 or 0
+    fields = [(a, 6), (b, 6), (c, 6), (add_static, 7), (add_dyn, 7), (out_static & 0xFF, 8), (out_dyn, 7),
+              (valid, 1), (first, 1), (negate, 1), (pair, 1), (offset, 1), (sat, 2)]
+    word = 0
+    for value, bits in fields:
+        assert 0 <= value < 1 << bits, (value, bits)
+        word = word << bits | value
+    return word
+
+
+MAC_WORD_BITS = 6 + 6 + 6 + 7 + 7 + 8 + 7 + 5 + 2
+
+
+def emit_package(schedules, path):
+    code = Encoding(schedules)
+    variants = []
+    for s in schedules:
+        out, lists = tables(s, code)
+        variants.append((s, out, lists))
+    for s, out, lists in variants:
+        for key, entries in lists.items():
+            if key[0] in ("port", "dyn", "recip", "demap") and len(entries) > 63:
+                raise ScheduleError(f"{key} has {len(entries)} sources")
+
+    lines = ["// Generated by model/scheduler.py; do not edit.",
+             "// Static modulo schedule of the lane engine for 8 to 12 multipliers.",
+             "package lane_schedule_pkg;", ""]
+    add = lines.append
+
+    def array(name, values):
+        add(f"  function automatic int {name.lower()}(int index);")
+        add("    case (index)")
+        for index, value in enumerate(values):
+            add(f"      {index}: return {value};")
+        add("      default: return 0;")
+        add("    endcase")
+        add("  endfunction")
+
+    add("  // SIZES")
+    add("  localparam int VARIANTS = 5;")
+    add(f"  localparam int REGISTERS = {code.registers};")
+    add(f"  localparam int WIDE_REGISTERS = {code.wide};")
+    add("  localparam int LLR_FIELDS = 32;")
+    add(f"  localparam int MAC_WORD_BITS = {MAC_WORD_BITS};")
+    add(f"  localparam int CTX_SHIFT_CYCLE = {CTX_SHIFT};")
+    array("INTERVAL", [s.interval for s, _, _ in variants])
+    array("MAC_STAGES", [MAC_STAGES[s.multipliers] for s, _, _ in variants])
+    array("RESULT_FRAME", [s.result_tau // s.interval for s, _, _ in variants])
+    array("RESULT_CYCLE", [s.result_tau % s.interval for s, _, _ in variants])
+    array("RESULT_COPY", [copy_at(s, s.result_tau) for s, _, _ in variants])
+    starts = []
+    ends = []
+    for s, _, _ in variants:
+        use_count(s.multipliers)
+        b_ops = [i for i, op in enumerate(s.ops) if op.phase == "B"]
+        starts.append(min(s.time[i] for i in b_ops))
+        ends.append(max(result_time(s.ops[i], s.time[i]) for i in b_ops))
+    array("INVERSE_START", starts)
+    array("INVERSE_END", ends)
+    add("")
+    add("  // SOURCE NUMBERS")
+    for name, value in (("SRC_WIDE", code.base_wide), ("SRC_H", code.base_h), ("SRC_Y", code.base_y),
+                        ("SRC_SIGMA", code.sigma), ("SRC_CONST", code.base_const),
+                        ("SRC_SIGMA_S", code.base_sigma_s), ("SRC_SCALE", code.base_scale),
+                        ("SRC_SQRT_NORM", code.base_sqrt_norm), ("SRC_D2", code.base_d2),
+                        ("SOURCES", code.sources)):
+        add(f"  localparam int {name} = {value};")
+    array("CONSTANT_VALUE", CONSTANTS)
+    add(f"  localparam int DYN_FORMULAS = {len(lp.DYN_NAMES)};")
+    add("  // dynamic shift n = 1 + 3 * formula + context copy, formulas in this order:")
+    add("  // " + " ".join(lp.DYN_NAMES))
+    array("NORM_SHIFT", variants[0][2]["norm_shift"])
+    add("")
+    add("  // FIXED-POINT CONSTANTS")
+    add(f"  localparam int K_MIN = {lp.K_MIN};")
+    add(f"  localparam int K_MAX = {lp.K_MAX};")
+    add(f"  localparam int FRAC_S = {lp.FRAC_S};")
+    add(f"  localparam int FRAC_E = {lp.FRAC_E};")
+    add(f"  localparam int FRAC_U = {lp.FRAC_U};")
+    add(f"  localparam int FRAC_BR = {lp.FRAC_BR};")
+    add(f"  localparam int RECIP_INDEX_BITS = {lp.RECIP_INDEX_BITS};")
+    add(f"  localparam int RECIP_FRAC_BITS = {lp.RECIP_FRAC_BITS};")
+    array("RECIP_BASE", lp.RECIP_BASE)
+    array("RECIP_SLOPE", lp.RECIP_SLOPE)
+    array("SQRT_NORM", lp.SQRT_NORM)
+    array("D2_SCALED", lp.D2_SCALED)
+    add("")
+
+    def function(name, ret, args, cases, default="'0"):
+        add(f"  function automatic {ret} {name}({', '.join('int ' + a for a in args)});")
+        tree = {}
+        for key, value in cases.items():
+            node = tree
+            for part in key[:-1]:
+                node = node.setdefault(part, {})
+            node[key[-1]] = value
+
+        def emit(node, depth):
+            pad = "    " + "  " * (2 * depth)
+            add(f"{pad}case ({args[depth]})")
+            for key in sorted(node):
+                value = node[key]
+                if isinstance(value, dict):
+                    add(f"{pad}  {key}: begin")
+                    emit(value, depth + 1)
+                    add(f"{pad}  end")
+                else:
+                    add(f"{pad}  {key}: return {value};")
+            add(f"{pad}  default: return {default};")
+            add(f"{pad}endcase")
+
+        emit(tree, 0)
+        add("  endfunction")
+        add("")
+
+    counts = {}
+    sources = {}
+    for v, (s, out, lists) in enumerate(variants):
+        for key, entries in lists.items():
+            if key[0] == "port":
+                counts[("port", v, key[1], key[2])] = len(entries)
+                for k, src in enumerate(entries):
+                    sources[("port", v, key[1], key[2], k)] = src
+            elif key[0] == "dyn":
+                counts[("dyn", v, key[1])] = len(entries)
+                for k, src in enumerate(entries):
+                    sources[("dyn", v, key[1], k)] = src
+            elif key[0] in ("recip", "demap"):
+                counts[(key[0], v)] = len(entries)
+                for k, src in enumerate(entries):
+                    sources[(key[0], v, k)] = src
+            elif key[0] == "writers":
+                kind, index = key[1]
+                kind_code = {"reg": 0, "wide": 1, "llr": 2}[kind]
+                counts[("writers", v, kind_code, index)] = len(entries)
+                for k, writer in enumerate(entries):
+                    sources[("writers", v, kind_code, index, k)] = writer_code(s, writer)
+
+    add("  // ACCUMULATOR WIDTH")
+    add("  // 40 bits on units that run only phase A, whose sums are bounded below 2^38 for any input.")
+    function("accumulator_bits", "int", ["variant", "unit"],
+             {(v, unit): narrow_accumulator(s, unit) for v, (s, _, _) in enumerate(variants)
+              for unit in range(s.multipliers)}, "64")
+    add("  // MULTIPLEXER INPUTS")
+    function("port_count", "int", ["variant", "unit", "port"],
+             {k[1:]: v for k, v in counts.items() if k[0] == "port"}, "0")
+    function("port_source", "int", ["variant", "unit", "port", "index"],
+             {k[1:]: v for k, v in sources.items() if k[0] == "port"}, "0")
+    function("dyn_count", "int", ["variant", "unit"], {k[1:]: v for k, v in counts.items() if k[0] == "dyn"}, "1")
+    function("dyn_source", "int", ["variant", "unit", "index"],
+             {k[1:]: v for k, v in sources.items() if k[0] == "dyn"}, "0")
+    for unit in ("recip", "demap"):
+        function(f"{unit}_count", "int", ["variant"], {k[1:]: v for k, v in counts.items() if k[0] == unit}, "0")
+        function(f"{unit}_source", "int", ["variant", "index"],
+                 {k[1:]: v for k, v in sources.items() if k[0] == unit}, "0")
+    function("norm_source", "int", ["variant", "position"],
+             {(v, k): src for v, (s, out, lists) in enumerate(variants)
+              for cycle, srcs in out["norm1"].items() for k, src in enumerate(srcs)}, "0")
+    add("  // writer codes: multiply-accumulate unit 0 to 11, reciprocal 12, demapper output 13 to 16")
+    function("writer_count", "int", ["variant", "kind", "index"],
+             {k[1:]: v for k, v in counts.items() if k[0] == "writers"}, "0")
+    function("writer", "int", ["variant", "kind", "index", "position"],
+             {k[1:]: v for k, v in sources.items() if k[0] == "writers"}, "0")
+
+    add("  // PER-CYCLE CONTROL")
+    mac = {}
+    recip = {}
+    norm = {}
+    demap = {}
+    writes = {}
+    for v, (s, out, lists) in enumerate(variants):
+        keys = set()
+        for table in ("s0", "s1", "s2", "term", "s3", "s4"):
+            keys |= set(out[table])
+        for unit, cycle in keys:
+            entry = tuple(out[table].get((unit, cycle)) for table in ("s0", "s1", "s2", "term", "s3", "s4"))
+            mac[(v, unit, cycle)] = f"{MAC_WORD_BITS}'h{mac_word(entry):x}"
+        for cycle in set(out["recip1"]) | set(out["recip2"]):
+            source, floor = out["recip1"].get(cycle, (0, 0))
+            slot, copy, frac16 = out["recip2"].get(cycle, (0, 0, 0))
+            word = (int(cycle in out["recip1"]) << 16 | source << 10 | floor << 8
+                    | int(cycle in out["recip2"]) << 7 | slot << 3 | copy << 1 | frac16)
+            recip[(v, cycle)] = f"17'h{word:x}"
+        for cycle in set(out["norm1"]) | set(out["norm2"]):
+            word = int(cycle in out["norm1"]) << 3 | int(cycle in out["norm2"]) << 2 | out["norm2"].get(cycle, 0)
+            norm[(v, cycle)] = f"4'h{word:x}"
+        for cycle in set(out["demap1"]) | set(out["demap2"]):
+            layer, copy = out["demap2"].get(cycle, (0, 0))
+            word = (int(cycle in out["demap1"]) << 11 | out["demap1"].get(cycle, 0) << 5
+                    | int(cycle in out["demap2"]) << 4 | layer << 2 | copy)
+            demap[(v, cycle)] = f"12'h{word:x}"
+        for (where, cycle), position in out["write"].items():
+            kind_code = {"reg": 0, "wide": 1, "llr": 2}[where[0]]
+            writes[(v, kind_code, where[1], cycle)] = position
+    add("  // control word, high to low: operand A, operand B and addend selects (stage 0), addend shift and")
+    add("  // its dynamic source (1), output shift and its dynamic source (2), term valid (2), first (3),")
+    add("  // negate (2), pair (3), wide offset (2), saturation (4)")
+    function("mac_control", f"logic [{MAC_WORD_BITS - 1}:0]", ["variant", "unit", "cycle"], mac)
+    add("  // high to low: issue, source select, floor, exponent write, slot, context copy, 16 fraction bits")
+    function("recip_control", "logic [16:0]", ["variant", "cycle"], recip)
+    add("  // high to low: issue, exponent write, context copy")
+    function("norm_control", "logic [3:0]", ["variant", "cycle"], norm)
+    add("  // high to low: issue, source select, mode valid, layer, context copy")
+    function("demap_control", "logic [11:0]", ["variant", "cycle"], demap)
+    add("  // writer position plus one in the register's writer list, 0 for no write")
+    function("register_write", "int", ["variant", "kind", "index", "cycle"], writes, "0")
+    add("endpackage")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# NEGATIVE TEST
+def self_test():
+    """Breaks a proven schedule in several ways; every break must be caught."""
+    base = build(INTERVAL_SELF_TEST)
+    ops = base.ops
+    b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
+    first_update = next(i for i in b_ops if ops[i].kind == "mac" and ops[i].addend is not None)
+    last_inverse = max(b_ops, key=lambda i: result_time(ops[i], base.time[i]))
+    a_chain = next(i for i, op in enumerate(ops) if op.phase == "A")
+    other = next(i for i, op in enumerate(ops) if op.kind == "mac" and i != a_chain
+                 and base.time[i] % base.interval == base.time[a_chain] % base.interval)
+    word_values = [name for name, where in base.register.items() if where[0] == "reg"]
+
+    def moved(index, delta):
+        s = copy_schedule(base)
+        s.time[index] += delta
+        return s
+
+    def same_unit():
+        s = copy_schedule(base)
+        s.unit[other] = s.unit[a_chain]
+        return s
+
+    def merged_registers():
+        s = copy_schedule(base)
+        for name in word_values:
+            s.register[name] = ("reg", 0)
+        return s
+
+    cases = [
+        ("update issued before its operands", moved(first_update, -3), "readable from"),
+        ("inverse entry late", moved(last_inverse, 6), "inversion takes"),
+        ("input read after the interval", moved(a_chain, base.interval), "reads the input register"),
+        ("two chains on one unit", same_unit(), "share unit"),
+        ("registers shared while live", merged_registers(), "both need"),
+    ]
+    failures = 0
+    for name, broken, rule in cases:
+        found = [problem for problem in check(broken) if rule in problem]
+        print(f"self-test {name}: {'caught, ' + found[0] if found else 'NOT CAUGHT'}")
+        failures += not found
+    if check(base):
+        print("self-test: the unbroken schedule fails its proof")
+        failures += 1
+    return failures
+
+
+INTERVAL_SELF_TEST = 12
+
+
+def copy_schedule(s):
+    twin = Schedule(s.multipliers)
+    twin.time = dict(s.time)
+    twin.unit = dict(s.unit)
+    twin.swap = dict(s.swap)
+    twin.register = dict(s.register)
+    twin.result_tau = s.result_tau
+    twin.register_count = dict(s.register_count)
+    return twin
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Modulo schedule of the lane, its proof and rtl/lane_schedule_pkg.sv.")
+    parser.add_argument("--self-test", action="store_true", help="check that broken schedules are caught")
+    parser.add_argument("--out", default=str(REPO / "rtl" / "lane_schedule_pkg.sv"))
+    parser.add_argument("--no-write", action="store_true", help="prove and report only")
+    parser.add_argument("--check", action="store_true", help="fail if the committed package differs")
+    args = parser.parse_args()
+    if args.self_test:
+        failures = self_test()
+        print(f"self-test: {failures} uncaught")
+        return 1 if failures else 0
+    schedules = []
+    failed = False
+    print("multipliers  T  products  slots/capacity  inversion  passes           latency  registers  widest mux")
+    for multipliers in sorted(INTERVAL):
+        try:
+            schedule = build(multipliers)
+        except ScheduleError as error:
+            print(f"{multipliers:11d}  no schedule: {error}")
+            failed = True
+            continue
+        problems = check(schedule)
+        if problems:
+            print(f"{multipliers:11d}  proof fails: {problems[0]}")
+            failed = True
+            continue
+        r = report(schedule)
+        print(f"{r['multipliers']:11d} {r['interval']:3d} {r['products']:9d} {r['slots']:8d}/{r['capacity']:<6d}"
+              f" {r['inversion']:9d}  {str(r['passes']):16s} {r['latency']:8d} {r['registers']:5d}+{r['wide_registers']:<4d}"
+              f" {r['widest_mux']:9d}")
+        schedules.append(schedule)
+    if failed:
+        print("proof: FAIL")
+        return 1
+    print("proof: every count schedules, with its units, registers, operand order and interval checked")
+    if args.check:
+        fresh = Path(tempfile.mkdtemp()) / "lane_schedule_pkg.sv"
+        emit_package(schedules, fresh)
+        if fresh.read_text() != Path(args.out).read_text():
+            print(f"{args.out} differs from the schedule its generator makes")
+            return 1
+        print(f"{args.out} is current")
+    elif not args.no_write:
+        emit_package(schedules, args.out)
+        print(f"wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,445 @@
+// Detection engine of a lane: three REs in flight on a scheduled multiply-accumulate pool.
+module lane_engine (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic         re_available,
+  input  logic [511:0] re_word,
+  input  logic         out_space,
+  output logic         re_take,
+  output logic         result_valid,
+  output logic [191:0] result_llr,
+  output logic [19:0]  result_tag
+);
+
+  import lane_schedule_pkg::*;
+
+  localparam int VARIANT = mimodet_pkg::LANE_MULTIPLIERS - 8;
+  localparam int UNITS = mimodet_pkg::LANE_MULTIPLIERS;
+  localparam int T = interval(VARIANT);
+  localparam int WRITER_CODES = 17;
+  localparam int RECIP_WRITER = 12;
+  localparam int DEMAP_WRITER = 13;
+
+  logic test_enable;
+
+  assign test_enable = scan_en | test_mode;
+
+  // FRAME CONTROL
+  // An RE is taken only in frame cycle 0. Frames run back to back while any RE is in flight and
+  // the counter waits in cycle 0 when none is.
+  logic [6:0] cycle;
+  logic [6:0] cycle_next;
+  logic [2:0] in_flight;        // bit f: an RE in its frame f
+  logic       advance;
+
+  assign re_take = rst_core_n & (cycle == 7'd0) & re_available & out_space;
+  assign advance = (cycle != 7'd0) | re_take | in_flight[1] | in_flight[2];
+  assign cycle_next = (cycle == 7'(T - 1)) ? 7'd0 : cycle + 7'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      cycle <= '0;
+      in_flight <= '0;
+    end else begin
+      if (advance) begin
+        cycle <= cycle_next;
+      end
+      if (cycle == 7'(T - 1)) begin
+        in_flight <= {in_flight[1:0], 1'b0};
+      end else if (cycle == 7'd0) begin
+        in_flight[0] <= re_take;
+      end
+    end
+  end
+
+  // INPUT REGISTER
+  logic         input_clk;
+  logic [511:0] input_q;
+
+  mimodet_clock_gate u_input_gate (
+    .clk         (clk_core),
+    .enable      (re_take),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_q <= re_word;
+  end
+
+  logic signed [11:0] h_part [32];
+  logic signed [11:0] y_part [8];
+  logic [11:0]        sigma;
+
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      h_part[2 * entry] = input_q[mimodet_pkg::RE_H_LSB + 24 * entry +: 12];
+      h_part[2 * entry + 1] = input_q[mimodet_pkg::RE_H_LSB + 24 * entry + 12 +: 12];
+    end
+    for (int rx = 0; rx < 4; rx++) begin
+      y_part[2 * rx] = input_q[mimodet_pkg::RE_Y_LSB + 24 * rx +: 12];
+      y_part[2 * rx + 1] = input_q[mimodet_pkg::RE_Y_LSB + 24 * rx + 12 +: 12];
+    end
+  end
+
+  assign sigma = input_q[mimodet_pkg::RE_SIGMA2_LSB +: 12];
+
+  // NORMALISATION SHIFT OF THE RE
+  // k puts the largest part of H in (0.25, 0.5] and keeps sigma^2 at most 1 after scaling by 4^k.
+  logic [11:0] h_magnitude_q;
+
+  always_ff @(posedge clk_core) begin
+    logic [11:0] merged;
+    merged = '0;
+    for (int part = 0; part < 32; part++) begin
+      merged = merged | (h_part[part][11] ? 12'(-h_part[part]) : 12'(h_part[part]));
+    end
+    h_magnitude_q <= merged;
+  end
+
+  logic signed [4:0] k_new;
+
+  always_comb begin
+    logic signed [4:0] k_h;
+    logic signed [4:0] k_s;
+    logic [3:0]        h_lead;
+    logic [3:0]        s_lead;
+    h_lead = '0;
+    s_lead = '0;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      if (h_magnitude_q[bit_index]) begin
+        h_lead = 4'(bit_index);
+      end
+      if (sigma[bit_index]) begin
+        s_lead = 4'(bit_index);
+      end
+    end
+    if (h_magnitude_q == '0) begin
+      k_h = 5'(K_MAX);
+    end else if (h_lead > 4'(9 - K_MIN)) begin
+      k_h = 5'(K_MIN);
+    end else begin
+      k_h = 5'sd9 - $signed({1'b0, h_lead});
+    end
+    k_s = (sigma == '0) ? 5'(K_MAX) : (5'sd10 - $signed({1'b0, s_lead})) >>> 1;
+    k_new = (k_s < k_h) ? k_s : k_h;
+  end
+
+  // RE CONTEXTS
+  // Copy 0 is the RE in its first frame, 1 and 2 the older ones; all move at the end of frame
+  // cycle CTX_SHIFT_CYCLE. Exponent writes never fall in that cycle.
+  logic               ctx_shift;
+  logic signed [4:0]  ctx_k [3];
+  logic [11:0]        ctx_sigma [3];
+  logic [19:0]        ctx_tag [3];
+  logic signed [5:0]  ctx_pivot [3][4];   // e1 to e4
+  logic signed [5:0]  ctx_gain [3][4];    // exponent of mu
+  logic signed [5:0]  ctx_error [3][4];   // exponent of e
+  logic signed [7:0]  ctx_inverse [3];    // exponent of the inverse
+
+  logic               recip_exponent_write;
+  logic [3:0]         recip_slot;
+  logic [1:0]         recip_copy;
+  logic signed [5:0]  recip_exponent;
+  logic               norm_write;
+  logic [1:0]         norm_copy;
+  logic signed [7:0]  norm_exponent;
+
+  assign ctx_shift = advance & (cycle == 7'(CTX_SHIFT_CYCLE));
+
+  always_ff @(posedge clk_core) begin
+    if (ctx_shift) begin
+      ctx_k[0] <= k_new;
+      ctx_sigma[0] <= sigma;
+      ctx_tag[0] <= input_q[mimodet_pkg::RE_TAG_LSB +: 20];
+      for (int copy = 1; copy < 3; copy++) begin
+        ctx_k[copy] <= ctx_k[copy - 1];
+        ctx_sigma[copy] <= ctx_sigma[copy - 1];
+        ctx_tag[copy] <= ctx_tag[copy - 1];
+        ctx_inverse[copy] <= ctx_inverse[copy - 1];
+        for (int index = 0; index < 4; index++) begin
+          ctx_pivot[copy][index] <= ctx_pivot[copy - 1][index];
+          ctx_gain[copy][index] <= ctx_gain[copy - 1][index];
+          ctx_error[copy][index] <= ctx_error[copy - 1][index];
+        end
+      end
+    end else begin
+      if (recip_exponent_write) begin
+        if (recip_slot < 4'd4) begin
+          ctx_pivot[recip_copy][recip_slot[1:0]] <= recip_exponent;
+        end else if (recip_slot < 4'd8) begin
+          ctx_gain[recip_copy][recip_slot[1:0]] <= recip_exponent;
+        end else begin
+          ctx_error[recip_copy][recip_slot[1:0]] <= recip_exponent;
+        end
+      end
+      if (norm_write) begin
+        ctx_inverse[norm_copy] <= norm_exponent;
+      end
+    end
+  end
+
+  // DYNAMIC SHIFT VALUES
+  // Entry 1 + 3 * formula + copy, formulas in the order of lane_schedule_pkg; entry 0 is zero.
+  logic signed [7:0] dyn_value [1 + 3 * DYN_FORMULAS];
+  logic signed [7:0] pivot_scale [3][4];
+  logic [15:0]       sigma_s [3];
+
+  always_comb begin
+    dyn_value[0] = '0;
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int p = 0; p < 4; p++) begin
+        pivot_scale[copy][p] = 8'(ctx_pivot[copy][p] >>> 1);
+      end
+      dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2;
+      for (int p = 0; p < 4; p++) begin
+        dyn_value[1 + 3 * (1 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]);
+        dyn_value[1 + 3 * (2 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]) - pivot_scale[copy][p] * 2;
+        dyn_value[1 + 3 * (3 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]) - pivot_scale[copy][p];
+        dyn_value[1 + 3 * (4 + 4 * p) + copy] = pivot_scale[copy][p];
+      end
+      dyn_value[1 + 3 * 17 + copy] = -ctx_inverse[copy];
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (j >= i) begin
+            dyn_value[1 + 3 * (18 + 4 * i - i * (i - 1) / 2 + j - i) + copy] =
+              ctx_inverse[copy] + pivot_scale[copy][i] + pivot_scale[copy][j];
+          end
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        dyn_value[1 + 3 * (28 + 2 * i) + copy] = 8'(ctx_gain[copy][i]);
+        dyn_value[1 + 3 * (29 + 2 * i) + copy] = 8'(ctx_error[copy][i]);
+      end
+      sigma_s[copy] = 16'(32'(ctx_sigma[copy]) << (2 * ctx_k[copy] + 4));
+    end
+  end
+
+  // SOURCES OF THE OPERAND MULTIPLEXERS
+  wire logic signed [17:0] register_q [REGISTERS];
+  wire logic signed [29:0] wide_q [WIDE_REGISTERS];
+  logic signed [29:0] source_value [SOURCES];
+
+  always_comb begin
+    for (int index = 0; index < SOURCES; index++) begin
+      source_value[index] = '0;
+    end
+    for (int r = 0; r < REGISTERS; r++) begin
+      if (writer_count(VARIANT, 0, r) > 0) begin
+        source_value[r] = 30'(register_q[r]);
+      end
+    end
+    for (int r = 0; r < WIDE_REGISTERS; r++) begin
+      if (writer_count(VARIANT, 1, r) > 0) begin
+        source_value[SRC_WIDE + r] = wide_q[r];
+      end
+    end
+    for (int part = 0; part < 32; part++) begin
+      source_value[SRC_H + part] = 30'(h_part[part]) <<< 6;
+    end
+    for (int part = 0; part < 8; part++) begin
+      source_value[SRC_Y + part] = 30'(y_part[part]) <<< 6;
+    end
+    source_value[SRC_SIGMA] = 30'(sigma);
+    for (int index = 0; index < 4; index++) begin
+      source_value[SRC_CONST + index] = 30'(constant_value(index));
+    end
+    for (int copy = 0; copy < 3; copy++) begin
+      source_value[SRC_SIGMA_S + copy] = 30'(sigma_s[copy]);
+      source_value[SRC_SCALE + copy] = 30'(ctx_tag[copy][mimodet_pkg::TAG_SCALE_LSB +: 8]);
+      for (int layer = 0; layer < 4; layer++) begin
+        logic [1:0] modulation;
+        modulation = ctx_tag[copy][mimodet_pkg::TAG_MOD_LSB + 2 * layer +: 2];
+        source_value[SRC_SQRT_NORM + 3 * layer + copy] = 30'(sqrt_norm(int'(modulation)));
+        source_value[SRC_D2 + 3 * layer + copy] = 30'(d2_scaled(int'(modulation)));
+      end
+    end
+  end
+
+  // MULTIPLY-ACCUMULATE POOL
+  logic signed [29:0] writer_value [WRITER_CODES];
+  logic signed [63:0] term [UNITS + 1];
+  logic               term_carry [UNITS + 1];
+
+  assign term[UNITS] = '0;
+  assign term_carry[UNITS] = 1'b0;
+
+  for (genvar u = 0; u < UNITS; u++) begin : gen_mac
+    lane_mac #(
+      .VARIANT (VARIANT),
+      .UNIT    (u)
+    ) u_mac (
+      .clk_core     (clk_core),
+      .cycle_next   (cycle_next),
+      .advance      (advance),
+      .source_value (source_value),
+      .dyn_value    (dyn_value),
+      .partner_term  (term[u + 1]),
+      .partner_carry (term_carry[u + 1]),
+      .term          (term[u]),
+      .term_carry    (term_carry[u]),
+      .result       (writer_value[u])
+    );
+  end
+
+  for (genvar u = UNITS; u < RECIP_WRITER; u++) begin : gen_unused_writer
+    assign writer_value[u] = '0;
+  end
+
+  // RECIPROCAL
+  logic [17:0] recip_mantissa;
+
+  lane_reciprocal #(
+    .VARIANT (VARIANT)
+  ) u_reciprocal (
+    .clk_core       (clk_core),
+    .cycle_next     (cycle_next),
+    .advance        (advance),
+    .source_value   (source_value),
+    .sigma_s        (sigma_s),
+    .exponent_write (recip_exponent_write),
+    .exponent_slot  (recip_slot),
+    .exponent_copy  (recip_copy),
+    .exponent       (recip_exponent),
+    .mantissa       (recip_mantissa)
+  );
+
+  assign writer_value[RECIP_WRITER] = 30'(recip_mantissa);
+
+  // DEMAPPER
+  logic [7:0]         modulation [3];
+  logic signed [17:0] distance [4];
+
+  always_comb begin
+    for (int copy = 0; copy < 3; copy++) begin
+      modulation[copy] = ctx_tag[copy][mimodet_pkg::TAG_MOD_LSB +: 8];
+    end
+  end
+
+  lane_demapper #(
+    .VARIANT (VARIANT)
+  ) u_demapper (
+    .clk_core     (clk_core),
+    .cycle_next   (cycle_next),
+    .advance      (advance),
+    .source_value (source_value),
+    .modulation   (modulation),
+    .distance     (distance)
+  );
+
+  for (genvar j = 0; j < 4; j++) begin : gen_distance
+    assign writer_value[DEMAP_WRITER + j] = 30'(distance[j]);
+  end
+
+  // INVERSE EXPONENT
+  lane_inverse_exponent #(
+    .VARIANT (VARIANT)
+  ) u_inverse_exponent (
+    .clk_core       (clk_core),
+    .cycle_next     (cycle_next),
+    .advance        (advance),
+    .source_value   (source_value),
+    .pivot_exponent (ctx_pivot),
+    .exponent_write (norm_write),
+    .exponent_copy  (norm_copy),
+    .exponent       (norm_exponent)
+  );
+
+  // REGISTER FILES
+  // Every register is written only in the frame cycles its schedule gives, through its own gate.
+  wire logic [5:0] llr_q [LLR_FIELDS];
+
+  for (genvar kind = 0; kind < 3; kind++) begin : gen_kind
+    localparam int COUNT = (kind == 0) ? REGISTERS : ((kind == 1) ? WIDE_REGISTERS : LLR_FIELDS);
+    for (genvar r = 0; r < COUNT; r++) begin : gen_register
+      localparam int WRITERS = writer_count(VARIANT, kind, r);
+      if (WRITERS > 0) begin : gen_written
+        logic [3:0]         position;
+        logic               write_clk;
+        logic signed [29:0] data;
+
+        always_ff @(posedge clk_core) begin
+          position <= advance ? 4'(register_write(VARIANT, kind, r, int'(cycle_next)))
+                              : 4'(register_write(VARIANT, kind, r, 0));
+        end
+
+        always_comb begin
+          data = '0;
+          for (int k = 0; k < WRITERS; k++) begin
+            if (position == 4'(k + 1)) begin
+              data = writer_value[writer(VARIANT, kind, r, k)];
+            end
+          end
+        end
+
+        mimodet_clock_gate u_gate (
+          .clk         (clk_core),
+          .enable      (position != 4'd0),
+          .test_enable (test_enable),
+          .gated_clk   (write_clk)
+        );
+
+        if (kind == 0) begin : gen_word
+          logic signed [17:0] value_q;
+          always_ff @(posedge write_clk) begin
+            value_q <= data[17:0];
+          end
+          assign register_q[r] = value_q;
+        end else if (kind == 1) begin : gen_wide
+          logic signed [29:0] value_q;
+          always_ff @(posedge write_clk) begin
+            value_q <= data;
+          end
+          assign wide_q[r] = value_q;
+        end else begin : gen_llr
+          logic [5:0] value_q;
+          always_ff @(posedge write_clk) begin
+            value_q <= data[5:0];
+          end
+          assign llr_q[r] = value_q;
+        end
+      end
+    end
+  end
+
+  // RESULT
+  assign result_valid = (cycle == 7'(result_cycle(VARIANT))) & in_flight[result_frame(VARIANT)];
+  assign result_tag = ctx_tag[result_copy(VARIANT)];
+
+  always_comb begin
+    for (int field = 0; field < LLR_FIELDS; field++) begin
+      result_llr[6 * field +: 6] = llr_q[field];
+    end
+  end
+
+  // INVERSION TIME
+  // The schedule finishes each inverse within T of its first pivot; this checks that no frame
+  // stalls while an RE is inside its inversion.
+  localparam int INVERSE_START_FRAME = inverse_start(VARIANT) / T;
+  localparam int INVERSE_END_FRAME = inverse_end(VARIANT) / T;
+  logic [7:0] inverse_age;
+  logic       inverse_begins;
+  logic       inverse_done;
+
+  assign inverse_begins = (cycle == 7'(inverse_start(VARIANT) % T)) & in_flight[INVERSE_START_FRAME];
+  assign inverse_done = (cycle == 7'(inverse_end(VARIANT) % T)) & in_flight[INVERSE_END_FRAME];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      inverse_age <= '0;
+    end else if (inverse_begins) begin
+      inverse_age <= 8'd1;
+    end else if (inverse_age != 8'hff) begin
+      inverse_age <= inverse_age + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && inverse_done) begin
+      assert (inverse_age <= 8'(T));
+    end
+  end
+
+endmodule

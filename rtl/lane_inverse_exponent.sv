@@ -1,0 +1,58 @@
+// Block exponent of the inverse: largest leading-one position of its unscaled diagonal.
+module lane_inverse_exponent #(
+  parameter int VARIANT = 2
+) (
+  input  logic                clk_core,
+  input  logic [6:0]          cycle_next,           // frame cycle after this one
+  input  logic                advance,              // the frame counter moves
+  input  logic signed [29:0]  source_value [lane_schedule_pkg::SOURCES],
+  input  logic signed [5:0]   pivot_exponent [3][4], // e1 to e4, by context copy
+  output logic                exponent_write,
+  output logic [1:0]          exponent_copy,
+  output logic signed [7:0]   exponent
+);
+
+  import lane_schedule_pkg::*;
+
+  logic [3:0] control;
+
+  always_ff @(posedge clk_core) begin
+    control <= advance ? norm_control(VARIANT, int'(cycle_next)) : norm_control(VARIANT, 0);
+  end
+  assign exponent_write = control[2];
+  assign exponent_copy = control[1:0];
+
+  // STAGE 1: LEADING ONE OF EACH DIAGONAL
+  logic [5:0] position_q [4];
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      logic signed [29:0] value;
+      logic [32:0]        magnitude;
+      logic [5:0]         position;
+      value = source_value[norm_source(VARIANT, k)];
+      magnitude = 33'(value[29] ? 30'(-value) : 30'(value)) << norm_shift(k);
+      position = '0;
+      for (int bit_index = 0; bit_index < 33; bit_index++) begin
+        if (magnitude[bit_index]) begin
+          position = 6'(bit_index);
+        end
+      end
+      position_q[k] <= position;
+    end
+  end
+
+  // STAGE 2: UNSCALED AND LARGEST
+  // Diagonal k carries the pivot scale 2^(2c) of its pass, c = floor(e/2).
+  always_comb begin
+    logic signed [7:0] candidate;
+    exponent = -8'sd128;
+    for (int k = 0; k < 4; k++) begin
+      candidate = $signed({2'b00, position_q[k]}) - 8'(pivot_exponent[exponent_copy][k] >>> 1) * 2;
+      if (candidate > exponent) begin
+        exponent = candidate;
+      end
+    end
+  end
+
+endmodule
