@@ -67,7 +67,8 @@ Each part is two's complement with 11 fraction bits, so it spans [-1, 1).
 
 An RE whose tlast comes before its fourth beat is dropped, and the next beat starts a new RE.
 If the fourth beat has tlast low, that RE is dropped together with every beat up to and including the
-next RE beat with tlast high. A configuration packet's tlast does not end such a drop.
+next RE beat with tlast high. A configuration packet received during such a drop is taken, and its
+tlast does not end the drop.
 
 Configuration packet
 --------------------
@@ -138,8 +139,9 @@ its lowest slots and zeros above them, and has tlast high. ``tuser`` gives the l
 When the readout is idle and ``m_axis_llr_tready`` is high, the first beat of a block is valid exactly
 ``READOUT_DELAY`` = 4 core cycles after the edge at which the block's last RE is written into the
 regroup buffer. The readout reads one RE of one layer a cycle, so a beat may wait for up to five reads
-(QPSK) and a block's beats can be separated by idle cycles. A block of N REs is read in about 4N
-cycles, well above the input rate of one RE in 14 cycles.
+(QPSK) and a block's beats can be separated by idle cycles. With tready high, two beats of one block
+are never more than five idle cycles apart, and the last beat of a block of N REs leaves at most
+4N + 8 cycles after its first beat. That is well within the input rate of one RE in 14 cycles.
 
 Regroup buffer
 --------------
@@ -172,7 +174,8 @@ Resets
 ------
 
 A reset of the ingress domain alone loses the contents of the input FIFO and any part of an RE that
-had not left it. REs that had left the FIFO finish normally and are sent. A reset of the core domain
+had not left it: at most the eight beats in the FIFO and the one in the input register, which can touch
+three REs. REs that had left the FIFO finish normally and are sent. A reset of the core domain
 alone loses every RE and LLR in the core domain and the FIFO contents, returns the configuration to
 its reset values and ends an LLR block in progress without tlast. In both cases the FIFO is emptied,
 since it is one reset unit.

@@ -209,8 +209,9 @@ QPSK         0      3      6      9      12     28      124     812
 256-QAM      0      3      4      4      4      8       32      204
 ===========  =====  =====  =====  =====  =====  ======  ======  =======
 
-The interface document asks for consecutive beats in every block. Single-port macros that hold one RE
-a word cannot give that, so this is an open point of the interface.
+Single-port macros that hold one RE a word can't give consecutive beats in a longer block, so the
+interface document bounds the gaps instead: at most five idle cycles between two beats of a block, and
+at most 4N + 8 cycles from a block's first beat to its last, with tready high.
 
 The egress is the AXI4-Stream master register with one skid entry behind it. It takes a beat whenever
 the skid entry is empty, so ``m_axis_llr_tready`` only reaches the output register and the skid

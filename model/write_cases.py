@@ -1,0 +1,617 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import mimodet_model as model  # noqa: E402
+
+# CASE FILE FORMAT
+# Input items are 160 bits: op [159:156], tuser [153], tlast [152], RE number [151:128], data [127:0].
+# Expected items are 112 bits: kind [111:108], block start [107], REs closed [106:98],
+# RE number [97:74], tuser [66:65], tlast [64], tdata [63:0].
+MAGIC = 0x4D494D4F
+
+OP_HEADER = 0
+OP_BEAT = 1
+OP_WAIT_OUTPUT = 2
+OP_RESET = 3
+OP_PACE = 4
+OP_READY = 5
+OP_WAIT = 6
+OP_END = 15
+
+KIND_HEADER = 0
+KIND_BEAT = 1
+KIND_RESET = 3
+KIND_WINDOW_START = 4
+KIND_WINDOW_STOP = 5
+KIND_END = 15
+
+PACE_FULL = 0
+PACE_GAPS = 1
+PACE_RATE = 2
+
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+
+# INTERFACE CONSTANTS
+QPSK, QAM16, QAM64, QAM256 = 0, 1, 2, 3
+BITS_PER_SYMBOL = {QPSK: 2, QAM16: 4, QAM64: 6, QAM256: 8}
+DEFAULT_CONFIG = ((QPSK,) * 4, 16, 1)
+BLOCK_MAX = 256
+LLRS_PER_BEAT = 10
+TAG_LSB = 492
+TAG_MASK = ((1 << 20) - 1) << TAG_LSB
+SNR_FOR = {QPSK: 10.0, QAM16: 17.0, QAM64: 23.0, QAM256: 30.0}
+
+
+def mod_code(mods):
+    return sum(m << (2 * layer) for layer, m in enumerate(mods))
+
+
+def to_field(value):
+    return int(value) & 0xFFF
+
+
+def spec_shift(y_parts):
+    total = sum(abs(int(v)) for v in y_parts)
+    if total == 0 or total >= 1 << 13:
+        return 0
+    return max(s for s in range(8) if total << s < 1 << 14)
+
+
+def llr_field(word, layer, index):
+    return (word >> (6 * (8 * layer + index))) & 0x3F
+
+
+# RE CONTENTS
+def pack_re(h_parts, y_parts, sigma2, reserved):
+    word = 0
+    for entry in range(16):
+        re_part, im_part = h_parts[entry]
+        word |= (to_field(re_part) | to_field(im_part) << 12) << (24 * entry)
+    for rx in range(4):
+        re_part, im_part = y_parts[rx]
+        word |= (to_field(re_part) | to_field(im_part) << 12) << (384 + 24 * rx)
+    word |= (int(sigma2) & 0xFFF) << 480
+    word |= (int(reserved) & 0xFFFFF) << TAG_LSB
+    return word
+
+
+def quantize(values):
+    return np.clip(np.round(np.asarray(values) * 2048.0), -2048, 2047).astype(int)
+
+
+def constellation_point(rng, modulation):
+    levels = 1 << (BITS_PER_SYMBOL[modulation] // 2)
+    axis = 2 * rng.integers(0, levels, size=2) - (levels - 1)
+    norm = np.sqrt(2.0 * (levels * levels - 1) / 3.0)
+    return complex(axis[0], axis[1]) / norm
+
+
+def random_re(rng, mods, snr_db=None, amplitude=None):
+    if amplitude is None:
+        # Most REs sit where an AGC would put them. The faint ones reach the larger shifts, but their
+        # sigma^2 rounds to a few LSBs or to 0, which saturates their LLRs.
+        low, high = (0.05, 0.4) if rng.uniform() < 0.8 else (0.004, 0.05)
+        amplitude = float(np.exp(rng.uniform(np.log(low), np.log(high))))
+    if snr_db is None:
+        snr_db = max(SNR_FOR[m] for m in mods) + rng.uniform(-4.0, 4.0)
+    h = amplitude * (rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))) / np.sqrt(2.0)
+    x = np.array([constellation_point(rng, m) for m in mods])
+    noise_var = 4.0 * amplitude * amplitude / 10.0 ** (snr_db / 10.0)
+    noise = np.sqrt(noise_var / 2.0) * (rng.normal(size=4) + 1j * rng.normal(size=4))
+    y = h @ x + noise
+    h_parts = [(re_part, im_part) for re_part, im_part in zip(quantize(h.real).ravel(), quantize(h.imag).ravel())]
+    y_parts = list(zip(quantize(y.real), quantize(y.imag)))
+    sigma2 = int(np.clip(np.round(noise_var * 2048.0), 0, 4095))
+    return h_parts, y_parts, sigma2
+
+
+def craft_re(rng, h=None, y=None, sigma2=None):
+    if h is None:
+        h = [tuple(rng.integers(-600, 600, size=2)) for _ in range(16)]
+    if y is None:
+        y = [tuple(rng.integers(-900, 900, size=2)) for _ in range(4)]
+    if sigma2 is None:
+        sigma2 = int(rng.integers(0, 200))
+    return h, y, sigma2
+
+
+# SPECIFICATION RECEIVER
+# Applies the interface rules to the beat stream in order: RE framing, configuration packets taken
+# at block starts, block closing, the tag, and the layer-major readout of every closed block.
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.inputs = []
+        self.expected = []
+        self.resets = 0
+        self.re_count = 0
+        self.dropped = 0
+        self.packets = 0
+        self.rejected = 0
+        self.shifts = [0] * 8
+        self.reset_receiver(core=True)
+
+    def reset_receiver(self, core):
+        self.dropping = False
+        self.partial = []
+        self.config_changed_in_re = False
+        if core:
+            self.pending = DEFAULT_CONFIG
+            self.block = None
+
+    # stimulus
+    def add_input(self, op, data=0, tlast=0, tuser=0, number=0):
+        self.inputs.append((op, tuser, tlast, number, data))
+
+    def beat(self, data, tlast, tuser=0):
+        number = 0
+        if tuser:
+            self.take_packet(data)
+        elif self.dropping:
+            if tlast:
+                self.dropping = False
+        else:
+            self.partial.append(data)
+            if len(self.partial) == 4 and tlast:
+                number = self.take_re(self.partial)
+                self.partial = []
+            elif len(self.partial) == 4:
+                self.partial = []
+                self.dropping = True
+                self.dropped += 1
+            elif tlast:
+                self.partial = []
+                self.dropped += 1
+            if not self.partial:
+                self.config_changed_in_re = False
+        self.add_input(OP_BEAT, data, tlast, tuser, number)
+
+    def packet(self, mods, scale, length, tlast=1):
+        reserved = int(self.rng.integers(0, 1 << 62)) | int(self.rng.integers(0, 1 << 41)) << 62
+        data = mod_code(mods) | (scale & 0xFF) << 8 | (length & 0x1FF) << 16 | reserved << 25
+        self.beat(data & ((1 << 128) - 1), tlast, 1)
+
+    def take_packet(self, data):
+        if self.dropping:
+            raise ValueError(f"{self.name}: a packet while a cut RE is dropped is left unspecified")
+        length = (data >> 16) & 0x1FF
+        self.packets += 1
+        if length == 0 or length > BLOCK_MAX:
+            self.rejected += 1
+            return
+        mods = tuple((data >> (2 * layer)) & 3 for layer in range(4))
+        config = (mods, (data >> 8) & 0xFF, length)
+        if self.partial and config != self.pending:
+            self.config_changed_in_re = True
+        self.pending = config
+
+    def send_re(self, fields, beats=4, last_on=3, insert=None):
+        word = pack_re(*fields, reserved=self.rng.integers(0, 1 << 20))
+        for index in range(beats):
+            if insert is not None and insert[0] == index:
+                insert[1]()
+            self.beat((word >> (128 * index)) & ((1 << 128) - 1), int(index == last_on))
+        return word
+
+    def re(self, mods=None, insert=None, **kwargs):
+        if mods is None:
+            mods = self.block[0][0] if self.block else self.pending[0]
+        return self.send_re(random_re(self.rng, mods, **kwargs), insert=insert)
+
+    def take_re(self, beats):
+        word = sum(beat << (128 * index) for index, beat in enumerate(beats))
+        if self.block is None:
+            if self.config_changed_in_re:
+                raise ValueError(f"{self.name}: a packet inside a block's first RE is left unspecified")
+            self.block = (self.pending, [])
+        config, members = self.block
+        mods, scale, length = config
+        y_parts = [((word >> (384 + 24 * rx)) & 0xFFF, (word >> (396 + 24 * rx)) & 0xFFF) for rx in range(4)]
+        y_signed = [v - 4096 if v >= 2048 else v for pair in y_parts for v in pair]
+        shift = spec_shift(y_signed)
+        model_shift = model.scale_shift(np.array(y_signed, dtype=np.int64))
+        if int(model_shift) != shift:
+            raise ValueError(f"{self.name}: model shift {model_shift} against {shift} for y {y_signed}")
+        self.shifts[shift] += 1
+        block_end = int(len(members) + 1 == length)
+        tag = shift | mod_code(mods) << 3 | block_end << 11 | scale << 12
+        llr = model.lane_llr((word & ~TAG_MASK) | tag << TAG_LSB)
+        self.check_llr(llr, mods)
+        self.re_count += 1
+        members.append((self.re_count, llr))
+        if block_end:
+            self.close_block()
+        return self.re_count
+
+    def check_llr(self, llr, mods):
+        for layer, modulation in enumerate(mods):
+            for index in range(8):
+                value = llr_field(llr, layer, index)
+                if index >= BITS_PER_SYMBOL[modulation] and value != 0:
+                    raise ValueError(f"{self.name}: model LLR {index} of layer {layer} is not 0")
+                if value == 0x20:
+                    raise ValueError(f"{self.name}: model LLR outside [-31, 31]")
+
+    def close_block(self):
+        (mods, _, length), members = self.block
+        first = True
+        for layer in range(4):
+            count = BITS_PER_SYMBOL[mods[layer]]
+            llrs = [llr_field(llr, layer, index) for _, llr in members for index in range(count)]
+            beats = [llrs[start:start + LLRS_PER_BEAT] for start in range(0, len(llrs), LLRS_PER_BEAT)]
+            for position, group in enumerate(beats):
+                data = sum(value << (6 * slot) for slot, value in enumerate(group))
+                last = position == len(beats) - 1
+                closed = length if last and layer == 3 else 0
+                number = members[0][0] if first and length == 1 else 0
+                self.expected.append((KIND_BEAT, int(first), closed, number, layer, int(last), data))
+                first = False
+        self.block = None
+
+    # sequencing
+    def reset(self, core, stop_clock=False, hold=8):
+        if not core and self.block is not None:
+            raise ValueError(f"{self.name}: an ingress reset needs every block closed")
+        self.add_input(OP_RESET, int(core) | int(stop_clock) << 1 | (hold & 0xFF) << 8)
+        self.expected.append((KIND_RESET, 0, 0, 0, 0, 0, int(core)))
+        self.resets += 1
+        self.reset_receiver(core)
+
+    def drain(self):
+        self.add_input(OP_WAIT_OUTPUT, len(self.expected))
+
+    def wait_for_beat(self, index):
+        self.add_input(OP_WAIT_OUTPUT, index)
+
+    def wait(self, cycles):
+        self.add_input(OP_WAIT, cycles)
+
+    def pace(self, mode, gap_percent=0, gap_max=0, period_ps=0):
+        self.add_input(OP_PACE, mode | gap_percent << 8 | gap_max << 16 | period_ps << 32)
+
+    def ready(self, mode, percent=100, hold=0, after=READY_HIGH):
+        self.add_input(OP_READY, mode | percent << 8 | hold << 16 | after << 48)
+
+    def window(self, start):
+        self.expected.append((KIND_WINDOW_START if start else KIND_WINDOW_STOP, 0, 0, 0, 0, 0, 0))
+
+    # output
+    def check_reset_choices(self):
+        beats = [item for item in self.expected]
+        for position, item in enumerate(beats):
+            if item[0] != KIND_RESET or item[6] == 1:
+                continue
+            after = beats[position + 1]
+            if after[0] != KIND_BEAT:
+                raise ValueError(f"{self.name}: an ingress reset must be followed by a beat")
+            before = [b for b in beats[max(0, position - 64):position] if b[0] == KIND_BEAT and b[1]]
+            if any(b[6] == after[6] and b[4] == after[4] for b in before):
+                raise ValueError(f"{self.name}: the first block after a reset repeats an earlier one")
+
+    def write(self, folder):
+        if self.block is not None or self.partial or self.dropping:
+            raise ValueError(f"{self.name}: the stream ends inside a block or an RE")
+        self.check_reset_choices()
+        header = "// Generated by model/write_cases.py\n"
+        inputs = [(OP_HEADER, 0, 0, 0, len(self.inputs) + 2 | MAGIC << 32)] + self.inputs + [(OP_END, 0, 0, 0, 0)]
+        with open(folder / f"{self.name}_in.hex", "w") as out:
+            out.write(header)
+            for op, tuser, tlast, number, data in inputs:
+                value = op << 156 | tuser << 153 | tlast << 152 | number << 128 | data
+                out.write(f"{value:040x}\n")
+        expected = [(KIND_HEADER, 0, 0, 0, 0, 0, len(self.expected) + 2 | MAGIC << 32)] + self.expected
+        expected.append((KIND_END, 0, 0, 0, 0, 0, 0))
+        with open(folder / f"{self.name}_out.hex", "w") as out:
+            out.write(header)
+            for kind, first, closed, number, layer, last, data in expected:
+                value = kind << 108 | first << 107 | closed << 98 | number << 74 | layer << 65 | last << 64 | data
+                out.write(f"{value:028x}\n")
+        beats = sum(1 for item in self.expected if item[0] == KIND_BEAT)
+        print(f"{self.name}: {self.re_count} REs, {beats} LLR beats, {self.dropped} REs dropped, "
+              f"{self.packets} packets ({self.rejected} rejected), {self.resets} resets, shifts {self.shifts}")
+
+
+def random_mods(rng):
+    return tuple(int(m) for m in rng.integers(0, 4, size=4))
+
+
+ROTATIONS = [(QPSK, QAM16, QAM64, QAM256), (QAM16, QAM64, QAM256, QPSK),
+             (QAM64, QAM256, QPSK, QAM16), (QAM256, QPSK, QAM16, QAM64)]
+
+
+# RUNS
+def workload():
+    case = Case("workload", 101)
+    plan = [(QAM256,) * 4, (QPSK,) * 4, (QAM16,) * 4, (QAM64,) * 4] + ROTATIONS
+    scales = [2, 16, 8, 4, 4, 6, 8, 3]
+    length = 128
+    case.pace(PACE_FULL)
+    for block, mods in enumerate(plan):
+        if block == 2:
+            case.window(True)
+        if block == len(plan) - 1:
+            case.window(False)
+        case.packet(mods, scales[block], length)
+        for _ in range(length):
+            case.re()
+    return case
+
+
+def latency():
+    case = Case("latency", 102)
+    case.pace(PACE_FULL)
+    plan = [(QAM256,) * 4] * 8 + ROTATIONS + [(QPSK,) * 4] * 4 + [(QAM64,) * 4] * 4
+    for mods in plan:
+        case.packet(mods, 16, 1)
+        case.re()
+        case.drain()
+        case.wait(int(case.rng.integers(5, 60)))
+    return case
+
+
+def loaded():
+    case = Case("loaded", 103)
+    case.packet((QAM256,) * 4, 4, 1)
+    case.pace(PACE_RATE, period_ps=22371)
+    for _ in range(160):
+        case.re()
+    return case
+
+
+def config():
+    case = Case("config", 104)
+    rng = case.rng
+    case.pace(PACE_GAPS, gap_percent=10, gap_max=6)
+
+    # reset values, then length 1 with every modulation on every layer
+    for _ in range(3):
+        case.re()
+    for mods in ROTATIONS + [random_mods(rng) for _ in range(8)]:
+        case.packet(mods, 16, 1)
+        case.re()
+
+    # a shorter length arriving mid-block waits for the next block
+    case.packet((QAM256,) * 4, 16, 16)
+    for index in range(16):
+        if index == 10:
+            case.packet((QPSK, QAM256, QAM16, QAM64), 16, 4)
+        case.re()
+    for _ in range(4):
+        case.re()
+
+    # just before the last RE, just after the first RE, and inside the last RE
+    case.packet((QAM64,) * 4, 16, 6)
+    for index in range(6):
+        if index == 5:
+            case.packet((QAM16, QAM16, QAM256, QPSK), 40, 5)
+        case.re()
+    for index in range(5):
+        if index == 1:
+            case.packet((QPSK, QAM64, QAM64, QAM256), 9, 3)
+        case.re()
+    for index in range(3):
+        if index == 2:
+            case.re(insert=(2, lambda: case.packet((QAM256, QAM16, QPSK, QPSK), 16, 2)))
+        else:
+            case.re()
+    for _ in range(2):
+        case.re()
+
+    # rejected lengths and the last of several packets
+    case.packet((QAM16,) * 4, 16, 3)
+    case.packet((QAM64,) * 4, 200, 5)
+    for length in (0, 257, 300, 511):
+        case.packet(random_mods(rng), int(rng.integers(0, 256)), length)
+    for _ in range(5):
+        case.re()
+    case.packet((QPSK,) * 4, 16, 0)
+    for _ in range(5):
+        case.re()
+
+    # LLR scale
+    for scale in (0, 1, 8, 15, 17, 32, 100, 255):
+        case.packet((QAM256, QAM64, QAM16, QPSK), scale, 2)
+        for _ in range(2):
+            case.re()
+
+    # full block of 256
+    case.packet((QAM16, QAM64, QAM256, QPSK), 16, 256)
+    for _ in range(256):
+        case.re()
+
+    # blocks of 40 and a short last block
+    case.packet((QAM256,) * 4, 24, 40)
+    for _ in range(40 * 3):
+        case.re()
+    case.packet((QAM256, QAM256, QAM64, QAM64), 24, 7)
+    for _ in range(7):
+        case.re()
+    return case
+
+
+def extreme():
+    case = Case("extreme", 105)
+    rng = case.rng
+    case.pace(PACE_GAPS, gap_percent=5, gap_max=4)
+    full = [(-2048, 2047), (2047, -2048), (-2048, -2048), (2047, 2047)]
+
+    def full_scale_h():
+        return [full[int(i)] for i in rng.integers(0, 4, size=16)]
+
+    def rank_one_h(scale=400):
+        u = rng.integers(-scale, scale, size=4)
+        v = rng.integers(-4, 5, size=4)
+        return [(int(u[rx] * v[layer]) // 4, int(u[rx] * v[(layer + 1) % 4]) // 4)
+                for rx in range(4) for layer in range(4)]
+
+    def equal_columns_h():
+        column = [tuple(int(v) for v in rng.integers(-800, 800, size=2)) for _ in range(4)]
+        return [column[rx] for rx in range(4) for _ in range(4)]
+
+    def y_with_sum(total):
+        parts = [0] * 8
+        for index in range(8):
+            share = total // (8 - index)
+            parts[index] = share
+            total -= share
+        signs = rng.choice([-1, 1], size=8)
+        return [(int(signs[2 * rx] * parts[2 * rx]), int(signs[2 * rx + 1] * parts[2 * rx + 1]))
+                for rx in range(4)]
+
+    zero_y = [(0, 0)] * 4
+    cases = []
+    for _ in range(4):
+        cases.append(craft_re(rng, sigma2=0))
+        cases.append(craft_re(rng, h=rank_one_h()))
+        cases.append(craft_re(rng, h=rank_one_h(), sigma2=0))
+        cases.append(craft_re(rng, h=equal_columns_h(), sigma2=1))
+        cases.append(craft_re(rng, y=zero_y))
+        cases.append(craft_re(rng, h=full_scale_h()))
+        cases.append(craft_re(rng, h=full_scale_h(), sigma2=0))
+        cases.append(craft_re(rng, h=full_scale_h(), y=[full[int(i)] for i in rng.integers(0, 4, size=4)]))
+    cases.append(craft_re(rng, h=[(0, 0)] * 16, sigma2=0))
+    cases.append(craft_re(rng, h=[(0, 0)] * 16, y=zero_y, sigma2=0))
+    cases.append(craft_re(rng, h=rank_one_h(), y=zero_y, sigma2=0))
+    cases.append(craft_re(rng, h=full_scale_h(), y=[(-2048, -2048)] * 4, sigma2=4095))
+    cases.append(craft_re(rng, sigma2=4095))
+    for total in (1, 127, 128, 4095, 4096, 8191, 8192, 16384):
+        cases.append(craft_re(rng, y=y_with_sum(total)))
+    plan = [(QAM256,) * 4, ROTATIONS[0], (QPSK,) * 4, ROTATIONS[2]]
+    block = 4
+    for start in range(0, len(cases), block):
+        chunk = cases[start:start + block]
+        mods = plan[(start // block) % len(plan)]
+        scale = 255 if (start // block) % 5 == 4 else 16
+        case.packet(mods, scale, len(chunk))
+        for fields in chunk:
+            case.send_re(fields)
+    return case
+
+
+def reset():
+    case = Case("reset", 106)
+    mods = (QAM256, QAM64, QAM16, QPSK)
+    case.pace(PACE_FULL)
+    case.packet(mods, 2, 1)
+
+    def cut(fields, after, core, stop_clock=False):
+        word = pack_re(*fields, reserved=0)
+        for index in range(after + 1):
+            case.beat((word >> (128 * index)) & ((1 << 128) - 1), int(index == 3))
+        case.reset(core, stop_clock=stop_clock, hold=int(case.rng.integers(4, 16)))
+        for index in range(after + 1, 4):
+            case.beat((word >> (128 * index)) & ((1 << 128) - 1), int(index == 3))
+
+    # ingress alone, mid-RE
+    for _ in range(60):
+        case.re()
+    cut(random_re(case.rng, mods), 1, core=False)
+    for _ in range(60):
+        case.re()
+
+    # core alone, mid-RE, then the reset configuration
+    cut(random_re(case.rng, mods), 2, core=True)
+    for _ in range(6):
+        case.re()
+    case.packet(mods, 2, 1)
+    for _ in range(60):
+        case.re()
+
+    # ingress alone, between REs
+    cut(random_re(case.rng, mods), 3, core=False)
+    for _ in range(60):
+        case.re()
+
+    # core alone with clk_core stopped, a packet first after the release
+    cut(random_re(case.rng, mods), 0, core=True, stop_clock=True)
+    case.packet((QAM16, QAM256, QAM256, QAM64), 20, 1)
+    for _ in range(60):
+        case.re()
+
+    # core alone while a long block is read out
+    case.packet((QAM256,) * 4, 16, 48)
+    for _ in range(48):
+        case.re()
+    case.wait_for_beat(len(case.expected) - 60)
+    case.reset(True, hold=6)
+    case.packet(mods, 2, 1)
+    for _ in range(20):
+        case.re()
+
+    # ingress alone with the lanes busy
+    for _ in range(40):
+        case.re()
+    cut(random_re(case.rng, mods), 2, core=False)
+    for _ in range(40):
+        case.re()
+    return case
+
+
+def gaps():
+    case = Case("gaps", 107)
+    rng = case.rng
+    case.pace(PACE_GAPS, gap_percent=15, gap_max=40)
+    case.ready(READY_RANDOM, percent=70)
+    length = 5
+    case.packet((QAM256,) * 4, 3, length)
+    count = 0
+    while count < 200:
+        position = len(case.block[1]) if case.block else 0
+        choice = rng.integers(0, 10)
+        if choice == 0:
+            # tlast early, the RE is dropped
+            fields = random_re(rng, (QPSK,) * 4)
+            beats = int(rng.integers(1, 4))
+            case.send_re(fields, beats=beats, last_on=beats - 1)
+        if choice == 1:
+            # tlast missing, dropped up to the next tlast
+            fields = random_re(rng, (QPSK,) * 4)
+            case.send_re(fields, beats=4, last_on=-1)
+            for _ in range(int(rng.integers(0, 5))):
+                case.beat(int(rng.integers(0, 1 << 62)), 0)
+            case.beat(int(rng.integers(0, 1 << 62)), 1)
+        if choice == 2 and position != 0:
+            mods = random_mods(rng)
+            where = int(rng.integers(1, 4))
+            case.re(insert=(where, lambda m=mods: case.packet(m, int(rng.integers(1, 20)), length,
+                                                             tlast=int(rng.integers(0, 2)))))
+        else:
+            case.re()
+        count += 1
+    while case.block is not None:
+        case.re()
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", 109)
+    case.pace(PACE_FULL)
+    case.ready(READY_LOW, hold=6500, after=READY_RANDOM, percent=60)
+    case.packet((QAM256, QAM64, QAM256, QAM16), 3, 8)
+    for _ in range(704):
+        case.re()
+    case.ready(READY_HIGH)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests/cases/bench"))
+    args = parser.parse_args()
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for case in (workload(), latency(), loaded(), config(), extreme(), reset(),
+                 gaps(), backpressure()):
+        case.write(folder)
+
+
+if __name__ == "__main__":
+    main()
