@@ -1,0 +1,201 @@
+Top floorplan
+-------------
+
+The top is one row of four lanes with bands of its own logic above and below it. RE data enter on
+the north edge, cross the FIFO and run south over the lane row to the spine, where the dealer feeds
+the lanes from below. The LLRs come back down into the collector and the regroup memories and leave
+through the readout on the south edge. From south to north the die holds:
+
+==================  ==============  =====================================================================
+band                height (um)     contents
+==================  ==============  =====================================================================
+south band          8.64            LLR egress pins, egress and readout registers
+regroup band        51.84           six ``fakeram_256x64`` in facing pairs, collector and write path
+lane feed band      17.28           lane feed and return registers (``u_lane_feed*``, ``u_lane_return*``)
+lane row            lane height     four ``mimodet_lane`` west to east, plain channels between
+north band          17.28           RE pins, ingress registers, FIFO storage and its read multiplexer
+==================  ==============  =====================================================================
+
+Heights are multiples of 8.64 um, which is both 32 rows of 0.27 um and 45 groups of three M6
+tracks (0.192 um), so every band edge lies on the row grid and on the M6 track groups. Widths and x
+positions snap to 0.432 um, a multiple of the site (0.054 um) and of the M5 pitch (0.048 um).
+
+The outline follows from the lane's abstract. With lane width W and height H (um):
+
+* die width = 2 x 6.912 + 4 W + 3 x 6.912, rounded up to 0.432,
+* die height = 8.64 + 51.84 + 17.28 + H + 17.28, rounded up to 8.64, the rounding going to the
+  lane feed band,
+* core = die less 1.08 um (four rows) on every side, so that the outer rails keep their vias.
+
+The floorplan script (``flow/top/outline.tcl``) reads W and H from the lane master in the database,
+so a new lane abstract moves the die with it. The placed lane of this trial is 123.984 x 123.84 um,
+which gives a die of 530.496 x 224.64 um.
+
+Lanes
+~~~~~
+
+The lanes stand in one row directly under the north band, in the order of their instance names, so
+that the round robin runs west to east. Each lane is placed upright (R0) with its pins on its south
+edge, facing the spine. Its y position is a multiple of 0.192 um: the lane's M6 track grid then
+coincides with the top's, and its reserved tracks (every third, from the lane's origin) are the
+top's tracks 0, 3, 6 and so on. The lane's x position is a multiple of 0.432 um.
+
+The channels between the lanes, and the strips between the outer lanes and the die edge, are plain:
+a placement blockage over the lane row keeps every top cell out of them. They are 6.912 um wide,
+below the 12 um that the floorplan allows, because nothing of the top runs through them below M7.
+The FIFO's core-side output and the scan and reset wires cross the lane row on M7, which the lanes
+do not use. Rows beside a lane end 2 um short of it (the row halo), so the 2.9 um left in a channel
+holds no row worth placing in.
+
+Regroup memories
+~~~~~~~~~~~~~~~~
+
+The six memories are 16.72 x 42 um and have all their pins on one edge. Both halves of one bank
+(``u_ram_h0_mN`` and ``u_ram_h1_mN``) share the bank's write data and feed the same read
+multiplexer, so they form a facing pair: the western one mirrored (MY, pins east), the eastern one
+upright (R0, pins west), with a 12.96 um logic channel between their pin edges. The three pairs
+stand back to back 3.456 um apart, which is less than the two row halos and so holds no row. The
+row is 6 x 16.72 + 3 x 12.96 + 2 x 3.456 = 146.1 um wide and centred on the die, under the middle
+lanes and right above the egress pins.
+
+The script finds a pair by the net on ``wd_in[0]``, which both halves share. Where the netlist has
+no such pairs (a register per half), it pairs the memories whose names sort i and i + 3, which gives
+the same pairs for the names in ``top_regroup``.
+
+A channel holds the memories' pin logic and their hold buffers. At 75 inputs a memory and about
+five hold buffers an input at the fast corner, a channel takes about 2 x 375 buffers of 0.073 um2,
+55 um2 of its 544 um2, which leaves the rest for the write data registers and the read multiplexer.
+
+Band sizes
+~~~~~~~~~~
+
+The bands are sized from the synthesised netlist of run ``top-place-01`` (3,392 um2 of standard
+cells and 5,337 flops before the scan swap, which makes each flop 25% larger):
+
+* North band: the FIFO storage (8 x 130 flops), the ingress registers and the write pointer come
+  to about 1,200 flops, 440 um2 as scan flops, and the FIFO read multiplexer adds about 270 um2.
+  The band first had 8.64 um, of which the rows leave 6.5 um beside the lanes' row halo, and the
+  placer refused the fence at 125% (run ``top-place-01``). At 17.28 um the fence offers about
+  7,700 um2 of rows for about 1,250 um2 of cells with their repair buffers.
+* Lane feed band: each lane has a three-entry feed buffer of 129 bits and a two-entry return
+  buffer of 85 bits at its pins, 557 flops a lane and about 1,000 um2 for all four with their
+  multiplexers. They sit under the lanes' pins, and the dealer and collector fill in between.
+* Regroup band: the memories are 42 um tall, and the rows keep a 2 um halo around them. The band
+  is 51.84 um tall, so that the collector and the write path have rows above and below the pairs.
+* South band: the readout and the egress register, about 360 um2, next to the egress pins.
+
+Placement
+~~~~~~~~~
+
+A fence over the whole north band holds every clk_ingress register, all of the FIFO read side
+(``u_fifo_read``) and the cells that gate ``s_axis_re_tready``. Only the registered FIFO output,
+the Gray pointers and the reset crossings then cross the lane row. A fence only 198.72 um wide,
+centred under the RE pins, would have kept the FIFO's read select shorter, but the global placer
+counts the fixed cells of the whole core against a fence's own area and diverged on it
+(GPL-0305), so the fence spans the band.
+
+The resizer buffers a long wire near its middle, which for a wire across the lane row lies over a
+lane. Before legalisation every such cell moves straight to the nearer edge of the lane row, and
+every loose cell left in the north band joins the fence, since the detailed placer keeps cells
+outside a fence out of it. The channel blockages are soft, so repeaters may also land there.
+
+Pins
+~~~~
+
+=====================================================  ======  ===================
+pins                                                   edge    span
+=====================================================  ======  ===================
+``s_axis_re_*``, ``clk_ingress``, ``rst_ingress_n``    north   centre +- 60 um
+``scan_in``/``scan_out`` 72 to 75 (clk_ingress)        north   centre +- 60 um
+``m_axis_llr_*``, ``clk_core``, ``rst_core_n``         south   centre +- 40 um
+``scan_en``, ``test_mode``, chains 64 to 71            south   centre +- 40 um
+``scan_in``/``scan_out`` [16l +: 16] of lane l         south   outer half of lane l
+=====================================================  ======  ===================
+
+Pins are placed on M5 on both edges by the flow's pin placer inside these spans.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Top signals use M2 to M7. Over a lane only M7 and the free third of the M6 tracks are open to them:
+the lane's abstract blocks M1 to M5 whole and M6 in bands over the lane's own two tracks of every
+three. M8 and M9 carry the supply mesh only.
+
+Top clocking
+------------
+
+``clk_core`` enters in the middle of the south edge, next to the readout, and drives the top's
+core registers, the six memories and the four lanes' ``clk_core`` pins. ``clk_ingress`` enters in
+the middle of the north edge and drives only the north band. Each clock gets a tree of its own.
+The core tree must reach the lanes' pins early by the lanes' own insertion delay, which their timing
+views carry, so that the lanes' registers and the top's registers are balanced. This trial stops at
+placement, so both clocks are still ideal.
+
+The two clocks meet only in the FIFO (Gray pointers through two-flop synchronisers and the words
+that the synchronised pointer qualifies) and in the reset synchronisers. Each such path is bounded
+to 1.16 ns from the launching register without clock latency, and hold is not checked on it.
+
+Top power grid
+--------------
+
+===========  ===========  ===========  ===========  ==============================================
+layer        width (um)   pitch (um)   direction    role
+===========  ===========  ===========  ===========  ==============================================
+M1, M2       0.018        0.54         horizontal   rails of the top's rows
+M5           0.12         5.4          vertical     top rows, and the memories' M4 rails
+M6           0.288        5.4          horizontal   top rows only, never over a lane
+M7           0.544        10.8         vertical     whole die, lands on the lanes' M6 strap pairs
+M8           1.6          21.6         horizontal   mesh
+M9           1.6          21.6         vertical     mesh, the top's supply pins
+===========  ===========  ===========  ===========  ==============================================
+
+A lane's supply pins are its M6 strap pairs, one VDD and one VSS track in every tenth group of three
+M6 tracks (1.92 um). The top's M7 straps cross them every 10.8 um, and the lane grid joins them there
+with V6 arrays. The top's own M5 and M6 straps stop at the lane's edge: the grid script blocks M5
+and M6 over the lanes while the grid is built and frees them afterwards.
+
+The via arrays between M6 and M7 use a cut pitch of 0.078 um, since the default arrays place V6
+cuts 34 nm apart where the rules want 45. Those between M8 and M9 use 0.114 um for the same reason.
+M8 and M9 have no resistance in the platform, so the final report sets it from the extraction rules
+(8.4e-3 and 8.9e-3 per um of minimum width) before its drop analysis.
+
+The static drop budget at the top is 2.0% of 0.7 V, 14 mV; each lane takes 1.0% inside itself. An
+M7 strap over a lane feeds a column 10.8 um wide and is itself fed by the M8 straps every 21.6 um.
+With the lane drawing about 36 mW over 12,600 um2 (four memories at 2.5 mW and about 26 mW of logic,
+an estimate until the lane's power run), a segment between two M8 straps carries about 1.0 mA. At
+0.40 ohm a square, a 0.544 um strap has 0.74 ohm/um, so a 21.6 um segment fed from both ends drops
+1.0 mA x 16 ohm / 8 = 2 mV, 0.3% of the supply. The rest of the budget is for the M8/M9 mesh and the
+bumps, whose positions sign-off takes as power sources; the mesh's drop has not been analysed yet.
+
+Top flow
+--------
+
+The top runs OpenROAD-flow-scripts with the hooks in ``flow/top`` and the make rules in
+``flow/top/top.mk``. Each stage is redone only when the content of its inputs or its settings
+changes (``flow/scripts/stage.sh``), never because of a file's date.
+
+=====================  ==============================================================================
+target                 result
+=====================  ==============================================================================
+``top-synth``          ``build/mimodet/out/synth.v``; the lane is a black box cut from its RTL's port list
+``lane-views``         the lane's LEF and SS, TT and FF Liberty from its placed database, one session each
+``top-floorplan``      outline, lanes, memories, north-band fence, scan swap, taps and power grid
+``top-place``          pins, global placement, scan chains, repair and legalisation: ``out/placed.odb``
+``top-timing``         placed setup at SS and hold at FF, each in a session with that corner alone
+``top-early``          ``signoff run signoff/mimodet.toml --early`` on the synthesised netlist
+``top-image``          a picture of the placed top
+``top-ci``             ``top-synth`` and ``top-early``, the top's share of CI
+=====================  ==============================================================================
+
+Synthesis settings are the lane's: LVT first (flops, ties and clock buffers), RVT and SLVT next,
+no adder map, ABC for delay at the core period, hierarchy kept above 1,000 gates and DFFHQx4 barred
+because it has no scan twin. Later stages time both the slow and the fast corner.
+
+The lane's abstract blocks M1 to M5 over the whole lane. Its M6 obstruction is rewritten as bands
+over the lane's own two tracks of every three, so that the top's reserved tracks stay open. Its
+timing views are written from the lane's SDC with the clock port's driving cell left out, because
+the view would otherwise count that cell into every arc.
+
+Scan flops replace every flop but the four reset synchronisers after the floorplan. After global
+placement the top's flops are stitched by location into eight chains in clk_core (ports 64 to 71)
+and four in clk_ingress (72 to 75), none ending on a synchroniser's first stage.

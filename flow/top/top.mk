@@ -1,0 +1,110 @@
+ifndef STAGE
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+endif
+
+TOP := mimodet
+TOP_DIR = $(BUILD_ROOT)/$(TOP)
+TOP_OUT = $(TOP_DIR)/out
+TOP_STAMPS = $(TOP_DIR)/stamps
+TOP_RESULTS = $(TOP_DIR)/results/asap7/$(TOP)/base
+TOP_REPORTS = $(TOP_DIR)/reports/asap7/$(TOP)/base
+TOP_LOGS = $(TOP_DIR)/logs/asap7/$(TOP)/base
+TOP_FLOW = $(REPO_ROOT)/flow/top
+TOP_SDC = $(REPO_ROOT)/constraints/$(TOP).sdc
+
+# LANE VIEWS
+# The lane's abstract and timing views come from its own placed database.
+TOP_LANE_DIR = $(BUILD_ROOT)/mimodet_lane
+TOP_LANE_OUT = $(TOP_LANE_DIR)/out
+TOP_LANE_SDC = $(REPO_ROOT)/constraints/mimodet_lane.sdc
+TOP_LANE_VIEWS = $(TOP_LANE_OUT)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane_ss.lib \
+                 $(TOP_LANE_OUT)/mimodet_lane_tt.lib $(TOP_LANE_OUT)/mimodet_lane_ff.lib
+
+# SOURCES
+# The lane counts only by its port list, which lies in its top file.
+TOP_RTL_FILES = $(sort $(wildcard $(REPO_ROOT)/rtl/top_*.sv)) $(REPO_ROOT)/rtl/mimodet.sv \
+                $(REPO_ROOT)/rtl/mimodet_pkg.sv $(REPO_ROOT)/rtl/mimodet_sync.sv \
+                $(REPO_ROOT)/rtl/mimodet_reset_sync.sv $(REPO_ROOT)/rtl/mimodet_clock_gate.sv \
+                $(REPO_ROOT)/rtl/mimodet_sram_256x64.sv $(REPO_ROOT)/rtl/mimodet_lane.sv
+
+# SETTINGS
+TOP_KNOBS := TOP_RTL PLACE_DENSITY SYNTH_MINIMUM_KEEP_SIZE SKIP_REPORT_METRICS LANE_CHANNEL_UM SIDE_MARGIN_UM \
+             NORTH_BAND_UM LANE_FEED_BAND_UM REGROUP_BAND_UM SOUTH_BAND_UM REGROUP_CHANNEL_UM \
+             REGROUP_BACK_GAP_UM
+TOP_SET_KNOBS = $(foreach knob,$(TOP_KNOBS),$(if $(filter command line environment,$(origin $(knob))),$(knob)='$($(knob))'))
+TOP_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(ASAP7_DONT_USE) $(TOP_SET_KNOBS)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR) \
+           LANE_VIEW_DIR=$(TOP_LANE_OUT) $(TOP_SET_KNOBS)
+TOP_HOOKS = $(TOP_FLOW)/config.mk $(TOP_SDC) $(REPO_ROOT)/flow/scripts/scan.tcl
+
+.PHONY: top-synth lane-views top-floorplan top-place top-timing top-early top-ci top-image top-clean
+
+# SYNTHESIS
+# The lane is a black box with its RTL's ports, so this stage needs no lane view and runs in CI.
+top-synth: kit
+	@$(STAGE) $(TOP_STAMPS)/synth "$(TOP_RTL_FILES) $(TOP_HOOKS) $(KIT_STAMP)" "$(TOP_SETTINGS)" \
+	  "$(TOP_OUT)/synth.v" \
+	  sh -c "mkdir -p $(TOP_OUT) && \
+	         sed -n '/^module mimodet_lane/,/^);/p' $(REPO_ROOT)/rtl/mimodet_lane.sv > $(TOP_DIR)/lane_ports.sv && \
+	         echo endmodule >> $(TOP_DIR)/lane_ports.sv && \
+	         $(TOP_ORFS) do-yosys-canonicalize do-yosys && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v"
+
+# LANE VIEWS
+# One openroad session a corner, so that no view carries another corner's clock-to-output. Where
+# lane.mk is loaded too, the lane is placed first.
+lane-views: kit $(if $(LANE_STAMPS),lane-place)
+	@$(STAGE) $(TOP_LANE_DIR)/stamps/views \
+	  "$(TOP_LANE_OUT)/placed.odb $(TOP_LANE_SDC) $(TOP_FLOW)/lane_views.tcl $(KIT_STAMP)" \
+	  "$(TOP_SETTINGS)" "$(TOP_LANE_VIEWS)" \
+	  sh -c "for corner in SS TT FF; do \
+	    KIT_DIR=$(KIT_DIR) LANE_ODB=$(TOP_LANE_OUT)/placed.odb LANE_SDC=$(TOP_LANE_SDC) \
+	    VIEW_CORNER=\$$corner VIEW_DIR=$(TOP_LANE_OUT) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(TOP_FLOW)/lane_views.tcl \
+	      > $(TOP_LANE_DIR)/views_\$$corner.log 2>&1 || { tail -20 $(TOP_LANE_DIR)/views_\$$corner.log; exit 1; }; \
+	  done"
+
+# FLOORPLAN, MACROS, TAPS AND POWER GRID
+# The die follows from the lane's abstract.
+top-floorplan: top-synth lane-views
+	@$(STAGE) $(TOP_STAMPS)/floorplan \
+	  "$(TOP_STAMPS)/synth $(TOP_LANE_VIEWS) $(TOP_HOOKS) $(wildcard $(TOP_FLOW)/*.tcl)" "$(TOP_SETTINGS)" \
+	  "$(TOP_RESULTS)/2_floorplan.odb" \
+	  $(TOP_ORFS) TOP_LANE_VIEWS=1 do-1_synth do-floorplan
+
+# PLACEMENT
+top-place: top-floorplan
+	@$(STAGE) $(TOP_STAMPS)/place \
+	  "$(TOP_STAMPS)/floorplan $(TOP_HOOKS) $(wildcard $(TOP_FLOW)/*.tcl)" "$(TOP_SETTINGS)" \
+	  "$(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb" \
+	  sh -c "$(TOP_ORFS) TOP_LANE_VIEWS=1 do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb"
+
+# PLACED TIMING
+# Setup at the slow corner and hold at the fast one, each in a session with that corner alone.
+top-timing: top-place
+	@$(STAGE) $(TOP_STAMPS)/timing \
+	  "$(TOP_STAMPS)/place $(TOP_FLOW)/placed_timing.tcl" "$(TOP_SETTINGS)" \
+	  "$(TOP_REPORTS)/placed_timing_SS.txt $(TOP_REPORTS)/placed_timing_FF.txt" \
+	  sh -c "for corner in SS FF; do \
+	    KIT_DIR=$(KIT_DIR) TOP_ODB=$(TOP_OUT)/placed.odb TOP_SDC=$(TOP_SDC) LANE_VIEW_DIR=$(TOP_LANE_OUT) \
+	    TIMING_CORNER=\$$corner openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	      $(TOP_FLOW)/placed_timing.tcl > $(TOP_REPORTS)/placed_timing_\$$corner.txt 2>&1 || exit 1; \
+	  done"
+
+# PICTURE
+top-image: top-place
+	@$(STAGE) $(TOP_STAMPS)/image "$(TOP_STAMPS)/place $(TOP_FLOW)/image.tcl" "$(TOP_SETTINGS)" \
+	  "$(TOP_OUT)/placed.png" \
+	  sh -c "TOP_ODB=$(TOP_OUT)/placed.odb IMAGE=$(TOP_OUT)/placed.png \
+	    xvfb-run -a openroad -gui -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_DIR)/image.log 2>&1"
+
+# EARLY SIGN-OFF
+# The top's constraints against its synthesised netlist, as CI runs them.
+top-early: top-synth
+	cd $(REPO_ROOT) && signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(TOP_OUT)/synth.v --out $(TOP_DIR)/signoff_early
+
+# CI
+# Synthesis and the early sign-off of the top; the lane's views are not built in CI.
+top-ci: top-early
+
+top-clean:
+	rm -rf $(TOP_DIR)
