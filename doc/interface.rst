@@ -200,7 +200,7 @@ port               dir    width  function
 ``re_valid``       in     1
 ``re_ready``       out    1
 ``re_data``        in     128    RE beat as on the input, with the tag in bits [127:108] of beat 3
-``re_last``        in     1      high on beat 3
+``re_last``        in     1      high on beat 3. REs are framed and dropped by the RE packet rule
 ``llr_valid``      out    1
 ``llr_ready``      in     1
 ``llr_data``       out    64     LLR word bits ``[64n+63:64n]`` on beat *n*

@@ -17,6 +17,10 @@ its operations at a fixed offset from that cycle. The schedule is produced by ``
 and committed as the generated package ``rtl/lane_schedule_pkg.sv``, which holds the schedules of all
 five multiplier counts. The engine takes the one that ``mimodet_pkg::LANE_MULTIPLIERS`` selects.
 
+The configured count is 8 multipliers, with T = 72. The first synthesis at 10 gave 93,861 cells
+against the plan's 26,000 (run record "Lane placement 01"), and the plan sets the count, within 8 to
+12, nearest that estimate. The other four counts stay scheduled, proven and generated.
+
 The operation list that the scheduler places is the one that the bit-true model executes
 (``model/lane_program.py``). An operation's result depends only on its operands and on the RE's own
 exponents, and the scheduler proves that every operand is written before it is read. The model and
@@ -131,6 +135,12 @@ bound for every unit it narrows. Saturation is to 18 bits, to 30 bits (scaled in
 Every control field of a unit comes from its own table in ``lane_schedule_pkg``, read for the next
 frame cycle and registered, so no control signal is decoded in the cycle that uses it. Register
 write enables come from per-register tables in the same way and drive one clock gate per register.
+
+The package holds each table as one constant vector with an entry for every frame cycle, and each
+multiplexer's source list as a vector of 8-bit source numbers. A module takes its own vectors into
+local parameters and indexes them with the frame cycle or a loop index. We avoid functions over the
+frame cycle and source lookups inside loops, because Verilator copies a function's whole case table
+into every call and loop pass, which took most of its conversion time and memory.
 
 Lane schedule
 ~~~~~~~~~~~~~
@@ -308,8 +318,8 @@ REs) and compares the tag and LLR word of every result with the model. It also c
 ``re_take`` comes only with ``re_available`` and ``out_space``, that results keep the order of the
 takes, that latency stays within 3T and that results are T apart in steady state. With Verilator,
 all 445 REs match bit for bit at 8, 9, 10, 11 and 12 multipliers, with and without 30% random gaps in
-``re_available`` and ``out_space``. Latency is the one in the schedule table. The extreme case also
-passes in Icarus (four-state) at 10 multipliers. A corrupted expected word makes the run fail.
+``re_available`` and ``out_space``. Latency is the one in the schedule table. Both cases also pass
+in Icarus (four-state) at 8 multipliers. A corrupted expected word makes the run fail.
 
 The bench runs from the repository root, for example::
 

@@ -24,10 +24,21 @@ RE queue
 Feed and pin register
 ~~~~~~~~~~~~~~~~~~~~~
 
-The pin register captures ``re_data`` on every edge and ``re_valid & re_ready`` as the beat's valid
-bit. ``re_ready`` is itself a register. The lane counts beats 0 to 3 from reset and does not use
-``re_last``. The dealer always sends whole REs, so the count and ``re_last`` agree. A beat sequence of
-another length is outside the contract and misaligns the lane's framing until the next reset.
+The pin register captures ``re_data`` and ``re_last`` on every edge and ``re_valid & re_ready`` as
+the beat's valid bit. ``re_ready`` is itself a register. The dealer always sends whole REs, with
+``re_last`` on beat 3, and then the lane simply counts beats 0 to 3.
+
+The lane frames REs by ``re_last``, with the rule of the detector's input applied to the lane's feed:
+
+* A beat with ``re_last`` ends the RE, and the next beat is beat 0.
+* An RE whose ``re_last`` comes before its beat 3 is dropped.
+* An RE whose beat 3 has ``re_last`` low is dropped together with every beat up to and including the
+  next beat with ``re_last``.
+
+A dropped RE is never committed, gives its slot back at the edge after its last beat is in the pin
+register, and never reaches the engine. Its beats are still taken at the pins. A word already written
+for it lies in an uncommitted slot and is overwritten by the next RE. The REs around it are kept whole
+and in order.
 
 Queue memories
 ~~~~~~~~~~~~~~
@@ -51,18 +62,21 @@ Slot count and re_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``used_slots`` counts slots that hold or are about to hold an RE. It goes up when a beat 0 enters the
-pin register and down when word 1 of the oldest RE is read into the prefetch buffer. Since
-``re_ready`` is a register, the value for the next cycle is computed without knowing whether a beat
-crosses the pins in the present cycle. It looks ahead over up to three beats: the one in the pin
-register, one crossing the pins now (possible only while ``re_ready`` is high) and one in the next
-cycle. ``re_ready`` falls only when ``used_slots`` is 128 and one of these can be a beat 0:
+pin register, and down when word 1 of the oldest RE is read into the prefetch buffer or when an RE is
+dropped. Since ``re_ready`` is a register, the value for the next cycle is computed without knowing
+whether a beat crosses the pins in the present cycle. It looks ahead over up to three beats: the one
+in the pin register, one crossing the pins now (possible only while ``re_ready`` is high) and one in
+the next cycle. ``re_ready`` falls only when ``used_slots`` is 128 and one of these can be a beat 0:
 
 * a beat 2 or 3 is in the pin register,
 * the pin register is empty and the next beat is beat 0,
 * the pin register is empty, the next beat is beat 3 and ``re_ready`` is high.
 
 So the beats that complete an RE already started are always taken, and a beat 0 is refused only when
-no slot is free. A beat 0 is never in the pin register with the count at 128.
+no slot is free. A beat 0 is never in the pin register with the count at 128. The look-ahead does not
+read ``re_last``. A beat 0 that follows a dropped RE enters the pin register at the earliest one edge
+after the dropped RE's last beat, when its slot has already been given back, so it always finds one.
+Beats discarded after a beat 3 without ``re_last`` take no slot.
 
 With the engine stopped, the lane accepts exactly 129 REs (516 beats): 128 in the macros and one in
 the prefetch buffer, whose slot is freed when it is read. Once full, each ``re_take`` lets exactly one
@@ -129,7 +143,7 @@ With three REs in flight, one RE can wait in the FIFO without holding back the e
 is a result that appears at a frame boundary, where the new RE taken at that boundary brings ``held``
 to four. The credit returns when beat 2 of the result enters the output register, three cycles later
 if the return is not held, and must be back by the next boundary. The return can therefore stall for
-at least T - 3 cycles (53 at 10 multipliers) without delaying a frame. A longer stall holds the
+at least T - 3 cycles (69 at 8 multipliers) without delaying a frame. A longer stall holds the
 engine's next frame until the credit returns.
 
 Serialiser and output register
@@ -184,11 +198,11 @@ Reset
 -----
 
 ``rst_core_n`` is synchronous in the lane. At the first edge with it low, every control register
-clears: ``re_ready``, ``llr_valid``, ``llr_last`` and ``re_available`` go low, all counts and
-pointers go to zero and the prefetch state to FETCH_EMPTY. The lane's outputs fall at that edge and
-not at the assertion of the reset. The top's feed and return FIFOs at the lane's pins take the same
-reset at the same edge, so a transfer at that edge is lost on both sides alike. The top gates its own
-ports with the asynchronously asserted reset.
+clears: ``re_ready``, ``llr_valid``, ``llr_last`` and ``re_available`` go low, all counts and pointers
+go to zero, a drop in progress ends and the prefetch state goes to FETCH_EMPTY. The lane's outputs fall
+at that edge and not at the assertion of the reset. The top's feed and return FIFOs at the lane's pins
+take the same reset at the same edge, so a transfer at that edge is lost on both sides alike. The top
+gates its own ports with the asynchronously asserted reset.
 
 A core reset loses every RE in the queue, the prefetch buffer, the engine and the result FIFO, and cuts
 an LLR packet in progress without ``llr_last``. The queue macros are not cleared, since a word is read
@@ -201,7 +215,7 @@ test enable is ``scan_en | test_mode``.
 ===========================  ==========  ==================================================
 register                     bits        clock-gate enable
 ===========================  ==========  ==================================================
-pin register                 128         none, captures every cycle
+pin register                 129         none, captures every cycle
 even-beat register           128         even beat in the pin register
 prefetch word 0, word 1      2 x 256     word read in the previous cycle
 FIFO entries                 4 x 212     ``result_valid`` with the write pointer at the entry
@@ -239,6 +253,11 @@ run                       checks
                           after beat 2 of an RE at the pins and with an RE in the prefetch
                           buffer, with ports low during reset and a beat taken in the first cycle
                           after each one
+``+test=framing``         30% of packets malformed (1 to 3 beats, or 5 to 9 beats with
+                          ``re_last`` only on the last), with feed gaps, back to back and
+                          against a full queue: no malformed packet reaches the engine, every
+                          whole RE arrives in order, and a stopped engine still fills with
+                          exactly 129 REs
 ========================  ====================================================================
 
 With no ``+test`` every run is made in turn. The bench is run with Verilator::

@@ -841,6 +841,13 @@ def mac_word(entry):
 
 
 MAC_WORD_BITS = 6 + 6 + 6 + 7 + 7 + 8 + 7 + 5 + 2
+RECIP_WORD_BITS = 17
+NORM_WORD_BITS = 4
+DEMAP_WORD_BITS = 12
+WRITE_WORD_BITS = 4
+MAX_INTERVAL = max(INTERVAL.values())
+LIST_BITS = 8               # source numbers, dynamic shift entries and writer codes
+LIST_SIZE = 64
 
 
 def emit_package(schedules, path):
@@ -951,22 +958,34 @@ def emit_package(schedules, path):
         for key, entries in lists.items():
             if key[0] == "port":
                 counts[("port", v, key[1], key[2])] = len(entries)
-                for k, src in enumerate(entries):
-                    sources[("port", v, key[1], key[2], k)] = src
+                sources[("port", v, key[1], key[2])] = entries
             elif key[0] == "dyn":
                 counts[("dyn", v, key[1])] = len(entries)
-                for k, src in enumerate(entries):
-                    sources[("dyn", v, key[1], k)] = src
+                sources[("dyn", v, key[1])] = entries
             elif key[0] in ("recip", "demap"):
                 counts[(key[0], v)] = len(entries)
-                for k, src in enumerate(entries):
-                    sources[(key[0], v, k)] = src
+                sources[(key[0], v)] = entries
             elif key[0] == "writers":
                 kind, index = key[1]
                 kind_code = {"reg": 0, "wide": 1, "llr": 2}[kind]
                 counts[("writers", v, kind_code, index)] = len(entries)
-                for k, writer in enumerate(entries):
-                    sources[("writers", v, kind_code, index, k)] = writer_code(s, writer)
+                sources[("writers", v, kind_code, index)] = [writer_code(s, writer) for writer in entries]
+
+    def packed(entries, bits, size):
+        """Verilog literal of a list, entry k in bits [bits * k +: bits]."""
+        if len(entries) > size:
+            raise ScheduleError(f"{len(entries)} entries in a table of {size}")
+        word = 0
+        for position, value in enumerate(entries):
+            assert 0 <= value < 1 << bits, (value, bits)
+            word |= value << (bits * position)
+        return f"{bits * size}'h{word:x}"
+
+    def packed_cycles(table, bits):
+        entries = [0] * MAX_INTERVAL
+        for cycle, value in table.items():
+            entries[cycle] = value
+        return packed(entries, bits, MAX_INTERVAL)
 
     add("  // ACCUMULATOR WIDTH")
     add("  // 40 bits on units that run only phase A, whose sums are bounded below 2^38 for any input.")
@@ -974,27 +993,38 @@ def emit_package(schedules, path):
              {(v, unit): narrow_accumulator(s, unit) for v, (s, _, _) in enumerate(variants)
               for unit in range(s.multipliers)}, "64")
     add("  // MULTIPLEXER INPUTS")
+    add("  // Each list holds up to LIST_SIZE numbers of LIST_BITS bits, entry k in bits [LIST_BITS * k +: LIST_BITS].")
+    add(f"  localparam int LIST_BITS = {LIST_BITS};")
+    add(f"  localparam int LIST_SIZE = {LIST_SIZE};")
+    list_type = "logic [LIST_BITS*LIST_SIZE-1:0]"
     function("port_count", "int", ["variant", "unit", "port"],
              {k[1:]: v for k, v in counts.items() if k[0] == "port"}, "0")
-    function("port_source", "int", ["variant", "unit", "port", "index"],
-             {k[1:]: v for k, v in sources.items() if k[0] == "port"}, "0")
+    function("port_sources", list_type, ["variant", "unit", "port"],
+             {k[1:]: packed(v, LIST_BITS, LIST_SIZE) for k, v in sources.items() if k[0] == "port"})
     function("dyn_count", "int", ["variant", "unit"], {k[1:]: v for k, v in counts.items() if k[0] == "dyn"}, "1")
-    function("dyn_source", "int", ["variant", "unit", "index"],
-             {k[1:]: v for k, v in sources.items() if k[0] == "dyn"}, "0")
+    function("dyn_sources", list_type, ["variant", "unit"],
+             {k[1:]: packed(v, LIST_BITS, LIST_SIZE) for k, v in sources.items() if k[0] == "dyn"})
     for unit in ("recip", "demap"):
         function(f"{unit}_count", "int", ["variant"], {k[1:]: v for k, v in counts.items() if k[0] == unit}, "0")
-        function(f"{unit}_source", "int", ["variant", "index"],
-                 {k[1:]: v for k, v in sources.items() if k[0] == unit}, "0")
-    function("norm_source", "int", ["variant", "position"],
-             {(v, k): src for v, (s, out, lists) in enumerate(variants)
-              for cycle, srcs in out["norm1"].items() for k, src in enumerate(srcs)}, "0")
+        function(f"{unit}_sources", list_type, ["variant"],
+                 {k[1:]: packed(v, LIST_BITS, LIST_SIZE) for k, v in sources.items() if k[0] == unit})
+    function("norm_sources", list_type, ["variant"],
+             {(v,): packed([src for cycle, srcs in out["norm1"].items() for src in srcs], LIST_BITS, LIST_SIZE)
+              for v, (s, out, lists) in enumerate(variants)})
     add("  // writer codes: multiply-accumulate unit 0 to 11, reciprocal 12, demapper output 13 to 16")
     function("writer_count", "int", ["variant", "kind", "index"],
              {k[1:]: v for k, v in counts.items() if k[0] == "writers"}, "0")
-    function("writer", "int", ["variant", "kind", "index", "position"],
-             {k[1:]: v for k, v in sources.items() if k[0] == "writers"}, "0")
+    function("writers", list_type, ["variant", "kind", "index"],
+             {k[1:]: packed(v, LIST_BITS, LIST_SIZE) for k, v in sources.items() if k[0] == "writers"})
 
     add("  // PER-CYCLE CONTROL")
+    add("  // Each table holds one entry for every frame cycle up to MAX_INTERVAL, entry c in bits")
+    add("  // [WIDTH * c +: WIDTH]; cycles at and above the interval are zero.")
+    add(f"  localparam int MAX_INTERVAL = {MAX_INTERVAL};")
+    add(f"  localparam int RECIP_WORD_BITS = {RECIP_WORD_BITS};")
+    add(f"  localparam int NORM_WORD_BITS = {NORM_WORD_BITS};")
+    add(f"  localparam int DEMAP_WORD_BITS = {DEMAP_WORD_BITS};")
+    add(f"  localparam int WRITE_WORD_BITS = {WRITE_WORD_BITS};")
     mac = {}
     recip = {}
     norm = {}
@@ -1006,36 +1036,42 @@ def emit_package(schedules, path):
             keys |= set(out[table])
         for unit, cycle in keys:
             entry = tuple(out[table].get((unit, cycle)) for table in ("s0", "s1", "s2", "term", "s3", "s4"))
-            mac[(v, unit, cycle)] = f"{MAC_WORD_BITS}'h{mac_word(entry):x}"
+            mac.setdefault((v, unit), {})[cycle] = mac_word(entry)
+        recip[(v,)] = {}
         for cycle in set(out["recip1"]) | set(out["recip2"]):
             source, floor = out["recip1"].get(cycle, (0, 0))
             slot, copy, frac16 = out["recip2"].get(cycle, (0, 0, 0))
-            word = (int(cycle in out["recip1"]) << 16 | source << 10 | floor << 8
-                    | int(cycle in out["recip2"]) << 7 | slot << 3 | copy << 1 | frac16)
-            recip[(v, cycle)] = f"17'h{word:x}"
+            recip[(v,)][cycle] = (int(cycle in out["recip1"]) << 16 | source << 10 | floor << 8
+                                  | int(cycle in out["recip2"]) << 7 | slot << 3 | copy << 1 | frac16)
+        norm[(v,)] = {}
         for cycle in set(out["norm1"]) | set(out["norm2"]):
-            word = int(cycle in out["norm1"]) << 3 | int(cycle in out["norm2"]) << 2 | out["norm2"].get(cycle, 0)
-            norm[(v, cycle)] = f"4'h{word:x}"
+            norm[(v,)][cycle] = (int(cycle in out["norm1"]) << 3 | int(cycle in out["norm2"]) << 2
+                                 | out["norm2"].get(cycle, 0))
+        demap[(v,)] = {}
         for cycle in set(out["demap1"]) | set(out["demap2"]):
             layer, copy = out["demap2"].get(cycle, (0, 0))
-            word = (int(cycle in out["demap1"]) << 11 | out["demap1"].get(cycle, 0) << 5
-                    | int(cycle in out["demap2"]) << 4 | layer << 2 | copy)
-            demap[(v, cycle)] = f"12'h{word:x}"
+            demap[(v,)][cycle] = (int(cycle in out["demap1"]) << 11 | out["demap1"].get(cycle, 0) << 5
+                                  | int(cycle in out["demap2"]) << 4 | layer << 2 | copy)
         for (where, cycle), position in out["write"].items():
             kind_code = {"reg": 0, "wide": 1, "llr": 2}[where[0]]
-            writes[(v, kind_code, where[1], cycle)] = position
+            writes.setdefault((v, kind_code, where[1]), {})[cycle] = position
     add("  // control word, high to low: operand A, operand B and addend selects (stage 0), addend shift and")
     add("  // its dynamic source (1), output shift and its dynamic source (2), term valid (2), first (3),")
     add("  // negate (2), pair (3), wide offset (2), saturation (4)")
-    function("mac_control", f"logic [{MAC_WORD_BITS - 1}:0]", ["variant", "unit", "cycle"], mac)
+    function("mac_table", "logic [MAC_WORD_BITS*MAX_INTERVAL-1:0]", ["variant", "unit"],
+             {k: packed_cycles(v, MAC_WORD_BITS) for k, v in mac.items()})
     add("  // high to low: issue, source select, floor, exponent write, slot, context copy, 16 fraction bits")
-    function("recip_control", "logic [16:0]", ["variant", "cycle"], recip)
+    function("recip_table", "logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
+             {k: packed_cycles(v, RECIP_WORD_BITS) for k, v in recip.items()})
     add("  // high to low: issue, exponent write, context copy")
-    function("norm_control", "logic [3:0]", ["variant", "cycle"], norm)
+    function("norm_table", "logic [NORM_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
+             {k: packed_cycles(v, NORM_WORD_BITS) for k, v in norm.items()})
     add("  // high to low: issue, source select, mode valid, layer, context copy")
-    function("demap_control", "logic [11:0]", ["variant", "cycle"], demap)
+    function("demap_table", "logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
+             {k: packed_cycles(v, DEMAP_WORD_BITS) for k, v in demap.items()})
     add("  // writer position plus one in the register's writer list, 0 for no write")
-    function("register_write", "int", ["variant", "kind", "index", "cycle"], writes, "0")
+    function("write_table", "logic [WRITE_WORD_BITS*MAX_INTERVAL-1:0]", ["variant", "kind", "index"],
+             {k: packed_cycles(v, WRITE_WORD_BITS) for k, v in writes.items()})
     add("endpackage")
     Path(path).write_text("\n".join(lines) + "\n")
 

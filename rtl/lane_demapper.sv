@@ -13,14 +13,19 @@ module lane_demapper #(
   import lane_schedule_pkg::*;
 
   localparam int SOURCE_COUNT = demap_count(VARIANT);
+  localparam logic [LIST_BITS*LIST_SIZE-1:0] SOURCES_USED = demap_sources(VARIANT);
+  localparam logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] CONTROL_TABLE = demap_table(VARIANT);
 
   logic [11:0] control;
+  logic [6:0]  control_cycle;
   logic [5:0]  select;
   logic [1:0]  layer;
   logic [1:0]  copy;
 
+  assign control_cycle = advance ? cycle_next : 7'd0;
+
   always_ff @(posedge clk_core) begin
-    control <= advance ? demap_control(VARIANT, int'(cycle_next)) : demap_control(VARIANT, 0);
+    control <= CONTROL_TABLE[DEMAP_WORD_BITS * control_cycle +: DEMAP_WORD_BITS];
   end
   assign select = control[10:5];
   assign layer = control[3:2];
@@ -35,7 +40,7 @@ module lane_demapper #(
     value = '0;
     for (int k = 0; k < SOURCE_COUNT; k++) begin
       if (select == 6'(k)) begin
-        value = source_value[demap_source(VARIANT, k)][17:0];
+        value = source_value[SOURCES_USED[LIST_BITS * k +: LIST_BITS]][17:0];
       end
     end
   end

@@ -227,14 +227,10 @@ module lane_engine (
       source_value[index] = '0;
     end
     for (int r = 0; r < REGISTERS; r++) begin
-      if (writer_count(VARIANT, 0, r) > 0) begin
-        source_value[r] = 30'(register_q[r]);
-      end
+      source_value[r] = 30'(register_q[r]);
     end
     for (int r = 0; r < WIDE_REGISTERS; r++) begin
-      if (writer_count(VARIANT, 1, r) > 0) begin
-        source_value[SRC_WIDE + r] = wide_q[r];
-      end
+      source_value[SRC_WIDE + r] = wide_q[r];
     end
     for (int part = 0; part < 32; part++) begin
       source_value[SRC_H + part] = 30'(h_part[part]) <<< 6;
@@ -350,26 +346,30 @@ module lane_engine (
   // REGISTER FILES
   // Every register is written only in the frame cycles its schedule gives, through its own gate.
   wire logic [5:0] llr_q [LLR_FIELDS];
+  logic [6:0]      write_cycle;
+
+  assign write_cycle = advance ? cycle_next : 7'd0;
 
   for (genvar kind = 0; kind < 3; kind++) begin : gen_kind
     localparam int COUNT = (kind == 0) ? REGISTERS : ((kind == 1) ? WIDE_REGISTERS : LLR_FIELDS);
     for (genvar r = 0; r < COUNT; r++) begin : gen_register
       localparam int WRITERS = writer_count(VARIANT, kind, r);
       if (WRITERS > 0) begin : gen_written
+        localparam logic [LIST_BITS*LIST_SIZE-1:0] WRITER_LIST = writers(VARIANT, kind, r);
+        localparam logic [WRITE_WORD_BITS*MAX_INTERVAL-1:0] WRITE_TABLE = write_table(VARIANT, kind, r);
         logic [3:0]         position;
         logic               write_clk;
         logic signed [29:0] data;
 
         always_ff @(posedge clk_core) begin
-          position <= advance ? 4'(register_write(VARIANT, kind, r, int'(cycle_next)))
-                              : 4'(register_write(VARIANT, kind, r, 0));
+          position <= WRITE_TABLE[WRITE_WORD_BITS * write_cycle +: WRITE_WORD_BITS];
         end
 
         always_comb begin
           data = '0;
           for (int k = 0; k < WRITERS; k++) begin
             if (position == 4'(k + 1)) begin
-              data = writer_value[writer(VARIANT, kind, r, k)];
+              data = writer_value[int'(WRITER_LIST[LIST_BITS * k +: LIST_BITS])];
             end
           end
         end
@@ -399,6 +399,14 @@ module lane_engine (
             value_q <= data[5:0];
           end
           assign llr_q[r] = value_q;
+        end
+      end else begin : gen_unwritten
+        if (kind == 0) begin : gen_word
+          assign register_q[r] = '0;
+        end else if (kind == 1) begin : gen_wide
+          assign wide_q[r] = '0;
+        end else begin : gen_llr
+          assign llr_q[r] = '0;
         end
       end
     end

@@ -14,10 +14,16 @@ module lane_inverse_exponent #(
 
   import lane_schedule_pkg::*;
 
+  localparam logic [LIST_BITS*LIST_SIZE-1:0] SOURCES_USED = norm_sources(VARIANT);
+  localparam logic [NORM_WORD_BITS*MAX_INTERVAL-1:0] CONTROL_TABLE = norm_table(VARIANT);
+
   logic [3:0] control;
+  logic [6:0] control_cycle;
+
+  assign control_cycle = advance ? cycle_next : 7'd0;
 
   always_ff @(posedge clk_core) begin
-    control <= advance ? norm_control(VARIANT, int'(cycle_next)) : norm_control(VARIANT, 0);
+    control <= CONTROL_TABLE[NORM_WORD_BITS * control_cycle +: NORM_WORD_BITS];
   end
   assign exponent_write = control[2];
   assign exponent_copy = control[1:0];
@@ -30,7 +36,7 @@ module lane_inverse_exponent #(
       logic signed [29:0] value;
       logic [32:0]        magnitude;
       logic [5:0]         position;
-      value = source_value[norm_source(VARIANT, k)];
+      value = source_value[SOURCES_USED[LIST_BITS * k +: LIST_BITS]];
       magnitude = 33'(value[29] ? 30'(-value) : 30'(value)) << norm_shift(k);
       position = '0;
       for (int bit_index = 0; bit_index < 33; bit_index++) begin

@@ -23,6 +23,11 @@ module lane_mac #(
   localparam int DYN_COUNT = dyn_count(VARIANT, UNIT);
   localparam int ACC = accumulator_bits(VARIANT, UNIT);
   localparam int STAGES = mac_stages(VARIANT);
+  localparam logic [LIST_BITS*LIST_SIZE-1:0] A_SOURCES = port_sources(VARIANT, UNIT, 0);
+  localparam logic [LIST_BITS*LIST_SIZE-1:0] B_SOURCES = port_sources(VARIANT, UNIT, 1);
+  localparam logic [LIST_BITS*LIST_SIZE-1:0] C_SOURCES = port_sources(VARIANT, UNIT, 2);
+  localparam logic [LIST_BITS*LIST_SIZE-1:0] DYN_SOURCES = dyn_sources(VARIANT, UNIT);
+  localparam logic [MAC_WORD_BITS*MAX_INTERVAL-1:0] CONTROL_TABLE = mac_table(VARIANT, UNIT);
 
   // CONTROL WORD
   logic [MAC_WORD_BITS-1:0] control;
@@ -40,8 +45,12 @@ module lane_mac #(
   logic                     wide_offset;
   logic [1:0]               saturation;
 
+  logic [6:0]               control_cycle;
+
+  assign control_cycle = advance ? cycle_next : 7'd0;
+
   always_ff @(posedge clk_core) begin
-    control <= advance ? mac_control(VARIANT, UNIT, int'(cycle_next)) : mac_control(VARIANT, UNIT, 0);
+    control <= CONTROL_TABLE[MAC_WORD_BITS * control_cycle +: MAC_WORD_BITS];
   end
 
   assign {select_a, select_b, select_c, add_static, add_dyn, out_static, out_dyn,
@@ -56,7 +65,7 @@ module lane_mac #(
     operand_a = '0;
     for (int k = 0; k < A_COUNT; k++) begin
       if (select_a == 6'(k)) begin
-        operand_a = source_value[port_source(VARIANT, UNIT, 0, k)][17:0];
+        operand_a = source_value[A_SOURCES[LIST_BITS * k +: LIST_BITS]][17:0];
       end
     end
   end
@@ -65,7 +74,7 @@ module lane_mac #(
     operand_b = '0;
     for (int k = 0; k < B_COUNT; k++) begin
       if (select_b == 6'(k)) begin
-        operand_b = source_value[port_source(VARIANT, UNIT, 1, k)][17:0];
+        operand_b = source_value[B_SOURCES[LIST_BITS * k +: LIST_BITS]][17:0];
       end
     end
   end
@@ -74,7 +83,7 @@ module lane_mac #(
     operand_c = '0;
     for (int k = 0; k < C_COUNT; k++) begin
       if (select_c == 6'(k)) begin
-        operand_c = source_value[port_source(VARIANT, UNIT, 2, k)];
+        operand_c = source_value[C_SOURCES[LIST_BITS * k +: LIST_BITS]];
       end
     end
   end
@@ -98,10 +107,10 @@ module lane_mac #(
     out_dyn_value = '0;
     for (int k = 1; k < DYN_COUNT; k++) begin
       if (add_dyn == 7'(k)) begin
-        add_dyn_value = dyn_value[dyn_source(VARIANT, UNIT, k)];
+        add_dyn_value = dyn_value[int'(DYN_SOURCES[LIST_BITS * k +: LIST_BITS])];
       end
       if (out_dyn == 7'(k)) begin
-        out_dyn_value = dyn_value[dyn_source(VARIANT, UNIT, k)];
+        out_dyn_value = dyn_value[int'(DYN_SOURCES[LIST_BITS * k +: LIST_BITS])];
       end
     end
   end

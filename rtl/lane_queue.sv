@@ -8,6 +8,7 @@ module lane_queue (
   input  logic         re_valid,
   output logic         re_ready,
   input  logic [127:0] re_data,
+  input  logic         re_last,
 
   output logic         re_available,
   output logic [511:0] re_word,
@@ -25,19 +26,47 @@ module lane_queue (
   // PIN REGISTER
   logic         beat_valid;
   logic [127:0] beat_data;
+  logic         beat_last;
   logic [1:0]   beat_index;      // of the beat in the pin register, else of the next beat
 
   always_ff @(posedge clk_core) begin
     beat_data <= re_data;
+    beat_last <= re_last;
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       beat_valid <= 1'b0;
-      beat_index <= 2'd0;
     end else begin
       beat_valid <= re_valid & re_ready;
-      if (beat_valid) begin
+    end
+  end
+
+  // FRAMING
+  // An RE cut short by re_last, or whose beat 3 lacks it, is abandoned: never committed, and its slot
+  // given back. After a beat 3 without re_last, beats are discarded up to the next one with re_last.
+  logic accepted;
+  logic ends_short;
+  logic overrun;
+  logic abandon;
+  logic discard;
+
+  assign accepted = beat_valid & ~discard;
+  assign ends_short = accepted & beat_last & (beat_index != 2'd3);
+  assign overrun = accepted & ~beat_last & (beat_index == 2'd3);
+  assign abandon = ends_short | overrun;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      beat_index <= 2'd0;
+      discard <= 1'b0;
+    end else if (beat_valid) begin
+      if (discard) begin
+        discard <= ~beat_last;
+      end else if (beat_last | (beat_index == 2'd3)) begin
+        beat_index <= 2'd0;
+        discard <= overrun;
+      end else begin
         beat_index <= beat_index + 2'd1;
       end
     end
@@ -48,7 +77,7 @@ module lane_queue (
   logic         even_clk;
   logic [127:0] even_beat;
 
-  assign even_enable = (beat_valid & ~beat_index[0]) | ~rst_core_n;
+  assign even_enable = (accepted & ~beat_index[0]) | ~rst_core_n;
 
   mimodet_clock_gate u_even_gate (
     .clk         (clk_core),
@@ -66,8 +95,8 @@ module lane_queue (
   logic                 commit;
   logic [SLOT_BITS-1:0] write_slot;
 
-  assign write = beat_valid & beat_index[0];
-  assign commit = write & beat_index[1];
+  assign write = accepted & beat_index[0];
+  assign commit = write & beat_index[1] & beat_last;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -123,21 +152,23 @@ module lane_queue (
 
   // SLOT ACCOUNTING
   // A slot is taken when beat 0 reaches the pin register and freed when the second word of its RE is
-  // read. re_ready is a register, so with every slot taken it looks ahead over the beat in the pin
-  // register, a beat crossing the pins now (only if re_ready is high) and one in the next cycle, and
-  // drops only if one of them can be a beat 0. A beat 0 in the pin register never meets a full count.
+  // read or the RE is abandoned. re_ready is a register, so with every slot taken it looks ahead over
+  // the beat in the pin register, a beat crossing the pins now (only if re_ready is high) and one in
+  // the next cycle, and drops only if one of them can be a beat 0. A beat 0 in the pin register never
+  // meets a full count. The look-ahead ignores re_last, because the beat 0 that follows an abandoned
+  // RE always reaches the pin register after the abandoned RE has given back its slot.
   logic [COUNT_BITS-1:0] used_slots;
   logic                  reserve;
   logic                  start_possible;
 
-  assign reserve = beat_valid & (beat_index == 2'd0);
+  assign reserve = accepted & (beat_index == 2'd0);
   assign start_possible = beat_valid ? beat_index[1] : ((beat_index == 2'd0) | (re_ready & (beat_index == 2'd3)));
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       used_slots <= '0;
     end else begin
-      used_slots <= used_slots + COUNT_BITS'(reserve) - COUNT_BITS'(read_second);
+      used_slots <= used_slots + COUNT_BITS'(reserve) - COUNT_BITS'(read_second) - COUNT_BITS'(abandon);
     end
   end
 

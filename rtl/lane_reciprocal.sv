@@ -17,15 +17,20 @@ module lane_reciprocal #(
   import lane_schedule_pkg::*;
 
   localparam int SOURCE_COUNT = recip_count(VARIANT);
+  localparam logic [LIST_BITS*LIST_SIZE-1:0] SOURCES_USED = recip_sources(VARIANT);
+  localparam logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] CONTROL_TABLE = recip_table(VARIANT);
 
   logic [16:0] control;
+  logic [6:0]  control_cycle;
   logic        issue;
   logic [5:0]  select;
   logic [1:0]  floor_select;
   logic        frac16;
 
+  assign control_cycle = advance ? cycle_next : 7'd0;
+
   always_ff @(posedge clk_core) begin
-    control <= advance ? recip_control(VARIANT, int'(cycle_next)) : recip_control(VARIANT, 0);
+    control <= CONTROL_TABLE[RECIP_WORD_BITS * control_cycle +: RECIP_WORD_BITS];
   end
   assign issue = control[16];
   assign select = control[15:10];
@@ -46,7 +51,7 @@ module lane_reciprocal #(
     value = '0;
     for (int k = 0; k < SOURCE_COUNT; k++) begin
       if (select == 6'(k)) begin
-        value = source_value[recip_source(VARIANT, k)][17:0];
+        value = source_value[SOURCES_USED[LIST_BITS * k +: LIST_BITS]][17:0];
       end
     end
   end

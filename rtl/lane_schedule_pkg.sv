@@ -491,6 +491,9 @@ package lane_schedule_pkg;
   endfunction
 
   // MULTIPLEXER INPUTS
+  // Each list holds up to LIST_SIZE numbers of LIST_BITS bits, entry k in bits [LIST_BITS * k +: LIST_BITS].
+  localparam int LIST_BITS = 8;
+  localparam int LIST_SIZE = 64;
   function automatic int port_count(int variant, int unit, int port);
     case (variant)
       0: begin
@@ -922,3420 +925,434 @@ package lane_schedule_pkg;
     endcase
   endfunction
 
-  function automatic int port_source(int variant, int unit, int port, int index);
+  function automatic logic [LIST_BITS*LIST_SIZE-1:0] port_sources(int variant, int unit, int port);
     case (variant)
       0: begin
         case (unit)
           0: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 2;
-                  1: return 103;
-                  2: return 6;
-                  3: return 8;
-                  4: return 3;
-                  5: return 9;
-                  6: return 18;
-                  7: return 4;
-                  8: return 14;
-                  9: return 1;
-                  10: return 5;
-                  11: return 16;
-                  12: return 13;
-                  13: return 32;
-                  14: return 37;
-                  15: return 107;
-                  16: return 110;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 5;
-                  1: return 2;
-                  2: return 3;
-                  3: return 4;
-                  4: return 8;
-                  5: return 10;
-                  6: return 17;
-                  7: return 9;
-                  8: return 24;
-                  9: return 19;
-                  10: return 33;
-                  11: return 31;
-                  12: return 34;
-                  13: return 104;
-                  14: return 113;
-                  15: return 32;
-                  16: return 40;
-                  17: return 116;
-                  18: return 21;
-                  19: return 134;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 11;
-                  2: return 14;
-                  3: return 15;
-                  4: return 0;
-                  5: return 7;
-                  6: return 6;
-                  7: return 4;
-                  8: return 5;
-                  9: return 52;
-                  10: return 9;
-                  11: return 53;
-                  12: return 16;
-                  13: return 59;
-                  14: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h6e6b25200d1005010e0412090308066702;
+              1: return 512'h86157428207168221f21131809110a0804030205;
+              2: return 512'h693b1035093405040607000f0e0b66;
+              default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 1;
-                  1: return 7;
-                  2: return 10;
-                  3: return 0;
-                  4: return 13;
-                  5: return 4;
-                  6: return 2;
-                  7: return 16;
-                  8: return 103;
-                  9: return 15;
-                  10: return 17;
-                  11: return 29;
-                  12: return 26;
-                  13: return 28;
-                  14: return 39;
-                  15: return 38;
-                  16: return 20;
-                  17: return 14;
-                  18: return 110;
-                  19: return 107;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 5;
-                  1: return 1;
-                  2: return 0;
-                  3: return 10;
-                  4: return 3;
-                  5: return 4;
-                  6: return 14;
-                  7: return 17;
-                  8: return 15;
-                  9: return 13;
-                  10: return 30;
-                  11: return 19;
-                  12: return 31;
-                  13: return 35;
-                  14: return 34;
-                  15: return 33;
-                  16: return 104;
-                  17: return 131;
-                  18: return 20;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 12;
-                  2: return 16;
-                  3: return 19;
-                  4: return 4;
-                  5: return 7;
-                  6: return 53;
-                  7: return 58;
-                  8: return 23;
-                  9: return 56;
-                  10: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h6b6e0e1426271c1a1d110f671002040d000a0701;
+              1: return 512'h1483682122231f131e0d0f110e04030a000105;
+              2: return 512'h6938173a35070413100c66;
+              default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 5;
-                  1: return 2;
-                  2: return 3;
-                  3: return 10;
-                  4: return 8;
-                  5: return 1;
-                  6: return 14;
-                  7: return 15;
-                  8: return 4;
-                  9: return 16;
-                  10: return 13;
-                  11: return 17;
-                  12: return 22;
-                  13: return 36;
-                  14: return 27;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 0;
-                  1: return 10;
-                  2: return 3;
-                  3: return 17;
-                  4: return 14;
-                  5: return 1;
-                  6: return 16;
-                  7: return 13;
-                  8: return 19;
-                  9: return 30;
-                  10: return 33;
-                  11: return 34;
-                  12: return 24;
-                  13: return 41;
-                  14: return 31;
-                  15: return 104;
-                  16: return 119;
-                  17: return 122;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 15;
-                  2: return 16;
-                  3: return 2;
-                  4: return 6;
-                  5: return 0;
-                  6: return 13;
-                  7: return 54;
-                  8: return 55;
-                  9: return 14;
-                  10: return 20;
-                  11: return 8;
-                  12: return 25;
-                  13: return 19;
-                  14: return 21;
-                  15: return 22;
-                  16: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h1b2416110d10040f0e01080a030205;
+              1: return 512'h7a77681f291822211e130d10010e11030a00;
+              2: return 512'h691615131908140e37360d000602100f66;
+              default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 5;
-                  1: return 1;
-                  2: return 0;
-                  3: return 4;
-                  4: return 3;
-                  5: return 10;
-                  6: return 13;
-                  7: return 29;
-                  8: return 26;
-                  9: return 28;
-                  10: return 18;
-                  11: return 27;
-                  12: return 17;
-                  13: return 21;
-                  14: return 39;
-                  15: return 38;
-                  16: return 25;
-                  17: return 24;
-                  18: return 110;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 3;
-                  1: return 4;
-                  2: return 10;
-                  3: return 103;
-                  4: return 2;
-                  5: return 8;
-                  6: return 17;
-                  7: return 14;
-                  8: return 9;
-                  9: return 24;
-                  10: return 35;
-                  11: return 31;
-                  12: return 33;
-                  13: return 30;
-                  14: return 19;
-                  15: return 34;
-                  16: return 125;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 15;
-                  2: return 24;
-                  3: return 52;
-                  4: return 55;
-                  5: return 11;
-                  6: return 18;
-                  7: return 54;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h6e1819262715111b121c1a1d0d0a0304000105;
+              1: return 512'h7d22131e211f2318090e110802670a0403;
+              2: return 512'h36120b3734180f66;
+              default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 10;
-                  1: return 4;
-                  2: return 8;
-                  3: return 14;
-                  4: return 3;
-                  5: return 30;
-                  6: return 16;
-                  7: return 13;
-                  8: return 18;
-                  9: return 34;
-                  10: return 25;
-                  11: return 31;
-                  12: return 27;
-                  13: return 24;
-                  14: return 21;
-                  15: return 39;
-                  16: return 38;
-                  17: return 17;
-                  18: return 29;
-                  19: return 20;
-                  20: return 26;
-                  21: return 28;
-                  22: return 107;
-                  23: return 110;
-                  24: return 23;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 5;
-                  1: return 3;
-                  2: return 17;
-                  3: return 14;
-                  4: return 31;
-                  5: return 33;
-                  6: return 35;
-                  7: return 27;
-                  8: return 24;
-                  9: return 19;
-                  10: return 34;
-                  11: return 15;
-                  12: return 128;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 17;
-                  2: return 56;
-                  3: return 57;
-                  4: return 60;
-                  5: return 6;
-                  6: return 52;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h176e6b1c1a141d11262715181b1f1922120d101e030e08040a;
+              1: return 512'h800f2213181b23211f0e110305;
+              2: return 512'h34063c39381166;
+              default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 67;
-                  17: return 68;
-                  18: return 75;
-                  19: return 76;
-                  20: return 83;
-                  21: return 84;
-                  22: return 91;
-                  23: return 92;
-                  24: return 63;
-                  25: return 64;
-                  26: return 71;
-                  27: return 72;
-                  28: return 79;
-                  29: return 80;
-                  30: return 87;
-                  31: return 88;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 67;
-                  17: return 68;
-                  18: return 75;
-                  19: return 76;
-                  20: return 83;
-                  21: return 84;
-                  22: return 91;
-                  23: return 92;
-                  24: return 94;
-                  25: return 93;
-                  26: return 96;
-                  27: return 95;
-                  28: return 98;
-                  29: return 97;
-                  30: return 100;
-                  31: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5857504f4847403f5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
+              1: return 512'h636461625f605d5e5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 61;
-                  9: return 62;
-                  10: return 69;
-                  11: return 70;
-                  12: return 77;
-                  13: return 78;
-                  14: return 85;
-                  15: return 86;
-                  16: return 65;
-                  17: return 66;
-                  18: return 73;
-                  19: return 74;
-                  20: return 81;
-                  21: return 82;
-                  22: return 89;
-                  23: return 90;
-                  24: return 67;
-                  25: return 68;
-                  26: return 75;
-                  27: return 76;
-                  28: return 83;
-                  29: return 84;
-                  30: return 91;
-                  31: return 92;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 68;
-                  17: return 67;
-                  18: return 76;
-                  19: return 75;
-                  20: return 84;
-                  21: return 83;
-                  22: return 92;
-                  23: return 91;
-                  24: return 94;
-                  25: return 93;
-                  26: return 96;
-                  27: return 95;
-                  28: return 98;
-                  29: return 97;
-                  30: return 100;
-                  31: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5c5b54534c4b44435a5952514a49424156554e4d46453e3d5857504f4847403f;
+              1: return 512'h636461625f605d5e5b5c53544b4c43445a5952514a4942415857504f4847403f;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 66;
-                  9: return 65;
-                  10: return 74;
-                  11: return 73;
-                  12: return 82;
-                  13: return 81;
-                  14: return 90;
-                  15: return 89;
-                  16: return 63;
-                  17: return 64;
-                  18: return 71;
-                  19: return 72;
-                  20: return 79;
-                  21: return 80;
-                  22: return 87;
-                  23: return 88;
-                  24: return 67;
-                  25: return 68;
-                  26: return 75;
-                  27: return 76;
-                  28: return 83;
-                  29: return 84;
-                  30: return 91;
-                  31: return 92;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 68;
-                  9: return 67;
-                  10: return 76;
-                  11: return 75;
-                  12: return 84;
-                  13: return 83;
-                  14: return 92;
-                  15: return 91;
-                  16: return 93;
-                  17: return 94;
-                  18: return 95;
-                  19: return 96;
-                  20: return 97;
-                  21: return 98;
-                  22: return 99;
-                  23: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5c5b54534c4b44435857504f4847403f595a5152494a414256554e4d46453e3d;
+              1: return 512'h64636261605f5e5d5b5c53544b4c43445857504f4847403f;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       1: begin
         case (unit)
           0: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 2;
-                  1: return 0;
-                  2: return 6;
-                  3: return 1;
-                  4: return 9;
-                  5: return 12;
-                  6: return 16;
-                  7: return 4;
-                  8: return 13;
-                  9: return 18;
-                  10: return 17;
-                  11: return 24;
-                  12: return 33;
-                  13: return 32;
-                  14: return 31;
-                  15: return 30;
-                  16: return 27;
-                  17: return 26;
-                  18: return 107;
-                  19: return 23;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 8;
-                  1: return 2;
-                  2: return 0;
-                  3: return 1;
-                  4: return 12;
-                  5: return 7;
-                  6: return 13;
-                  7: return 16;
-                  8: return 22;
-                  9: return 23;
-                  10: return 27;
-                  11: return 34;
-                  12: return 35;
-                  13: return 37;
-                  14: return 39;
-                  15: return 36;
-                  16: return 104;
-                  17: return 20;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 6;
-                  2: return 7;
-                  3: return 17;
-                  4: return 3;
-                  5: return 1;
-                  6: return 2;
-                  7: return 52;
-                  8: return 16;
-                  9: return 23;
-                  10: return 28;
-                  11: return 18;
-                  12: return 57;
-                  13: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h176b1a1b1e1f20211811120d04100c0901060002;
+              1: return 512'h146824272523221b1716100d070c01000208;
+              2: return 512'h6939121c17103402010311070666;
+              default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 1;
-                  1: return 5;
-                  2: return 10;
-                  3: return 2;
-                  4: return 7;
-                  5: return 8;
-                  6: return 3;
-                  7: return 32;
-                  8: return 31;
-                  9: return 30;
-                  10: return 27;
-                  11: return 26;
-                  12: return 33;
-                  13: return 110;
-                  14: return 107;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 8;
-                  1: return 1;
-                  2: return 5;
-                  3: return 11;
-                  4: return 2;
-                  5: return 7;
-                  6: return 3;
-                  7: return 17;
-                  8: return 22;
-                  9: return 26;
-                  10: return 38;
-                  11: return 36;
-                  12: return 34;
-                  13: return 35;
-                  14: return 37;
-                  15: return 24;
-                  16: return 125;
-                  17: return 104;
-                  18: return 116;
-                  19: return 25;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 7;
-                  2: return 10;
-                  3: return 19;
-                  4: return 0;
-                  5: return 14;
-                  6: return 16;
-                  7: return 22;
-                  8: return 54;
-                  9: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h6b6e211a1b1e1f20030807020a0501;
+              1: return 512'h1974687d1825232224261a16110307020b050108;
+              2: return 512'h693616100e00130a0766;
+              default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 4;
-                  1: return 103;
-                  2: return 2;
-                  3: return 3;
-                  4: return 1;
-                  5: return 0;
-                  6: return 9;
-                  7: return 7;
-                  8: return 12;
-                  9: return 13;
-                  10: return 26;
-                  11: return 29;
-                  12: return 28;
-                  13: return 31;
-                  14: return 30;
-                  15: return 110;
-                  16: return 15;
-                  17: return 24;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 8;
-                  1: return 4;
-                  2: return 5;
-                  3: return 10;
-                  4: return 9;
-                  5: return 11;
-                  6: return 103;
-                  7: return 22;
-                  8: return 25;
-                  9: return 26;
-                  10: return 39;
-                  11: return 34;
-                  12: return 36;
-                  13: return 35;
-                  14: return 37;
-                  15: return 41;
-                  16: return 128;
-                  17: return 104;
-                  18: return 119;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 9;
-                  2: return 18;
-                  3: return 13;
-                  4: return 15;
-                  5: return 52;
-                  6: return 54;
-                  7: return 8;
-                  8: return 17;
-                  9: return 25;
-                  10: return 27;
-                  11: return 55;
-                  12: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h180f6e1e1f1c1d1a0d0c0709000103026704;
+              1: return 512'h7768802925232422271a1916670b090a050408;
+              2: return 512'h69371b19110836340f0d120966;
+              default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 3;
-                  1: return 1;
-                  2: return 2;
-                  3: return 7;
-                  4: return 8;
-                  5: return 5;
-                  6: return 26;
-                  7: return 29;
-                  8: return 28;
-                  9: return 22;
-                  10: return 18;
-                  11: return 17;
-                  12: return 27;
-                  13: return 31;
-                  14: return 30;
-                  15: return 24;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 8;
-                  1: return 3;
-                  2: return 0;
-                  3: return 10;
-                  4: return 7;
-                  5: return 12;
-                  6: return 13;
-                  7: return 22;
-                  8: return 24;
-                  9: return 27;
-                  10: return 38;
-                  11: return 36;
-                  12: return 34;
-                  13: return 35;
-                  14: return 37;
-                  15: return 113;
-                  16: return 32;
-                  17: return 122;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 14;
-                  2: return 24;
-                  3: return 26;
-                  4: return 59;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h181e1f1b1112161c1d1a050807020103;
+              1: return 512'h7a207125232224261b18160d0c070a000308;
+              2: return 512'h3b1a180e66;
+              default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 8;
-                  1: return 2;
-                  2: return 4;
-                  3: return 1;
-                  4: return 12;
-                  5: return 9;
-                  6: return 13;
-                  7: return 18;
-                  8: return 17;
-                  9: return 24;
-                  10: return 33;
-                  11: return 40;
-                  12: return 22;
-                  13: return 25;
-                  14: return 23;
-                  15: return 110;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 0;
-                  1: return 3;
-                  2: return 10;
-                  3: return 7;
-                  4: return 9;
-                  5: return 1;
-                  6: return 17;
-                  7: return 22;
-                  8: return 24;
-                  9: return 25;
-                  10: return 27;
-                  11: return 35;
-                  12: return 34;
-                  13: return 36;
-                  14: return 38;
-                  15: return 39;
-                  16: return 131;
-                  17: return 37;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 4;
-                  2: return 9;
-                  3: return 53;
-                  4: return 55;
-                  5: return 56;
-                  6: return 57;
-                  7: return 58;
-                  8: return 11;
-                  9: return 21;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h6e17191628211811120d090c01040208;
+              1: return 512'h258327262422231b191816110109070a0300;
+              2: return 512'h150b3a39383735090466;
+              default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 8;
-                  1: return 1;
-                  2: return 3;
-                  3: return 10;
-                  4: return 2;
-                  5: return 7;
-                  6: return 11;
-                  7: return 5;
-                  8: return 6;
-                  9: return 34;
-                  10: return 18;
-                  11: return 17;
-                  12: return 27;
-                  13: return 23;
-                  14: return 40;
-                  15: return 22;
-                  16: return 107;
-                  17: return 110;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 5;
-                  1: return 4;
-                  2: return 9;
-                  3: return 7;
-                  4: return 16;
-                  5: return 22;
-                  6: return 25;
-                  7: return 24;
-                  8: return 26;
-                  9: return 37;
-                  10: return 36;
-                  11: return 39;
-                  12: return 34;
-                  13: return 38;
-                  14: return 104;
-                  15: return 134;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 52;
-                  2: return 55;
-                  3: return 60;
-                  4: return 19;
-                  5: return 20;
-                  6: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h6e6b1628171b11122206050b07020a030108;
+              1: return 512'h866826222724251a1819161007090405;
+              2: return 512'h6914133c373466;
+              default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 67;
-                  17: return 68;
-                  18: return 75;
-                  19: return 76;
-                  20: return 83;
-                  21: return 84;
-                  22: return 91;
-                  23: return 92;
-                  24: return 63;
-                  25: return 64;
-                  26: return 71;
-                  27: return 72;
-                  28: return 79;
-                  29: return 80;
-                  30: return 87;
-                  31: return 88;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 67;
-                  17: return 68;
-                  18: return 75;
-                  19: return 76;
-                  20: return 83;
-                  21: return 84;
-                  22: return 91;
-                  23: return 92;
-                  24: return 94;
-                  25: return 93;
-                  26: return 96;
-                  27: return 95;
-                  28: return 98;
-                  29: return 97;
-                  30: return 100;
-                  31: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5857504f4847403f5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
+              1: return 512'h636461625f605d5e5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 61;
-                  9: return 62;
-                  10: return 69;
-                  11: return 70;
-                  12: return 77;
-                  13: return 78;
-                  14: return 85;
-                  15: return 86;
-                  16: return 65;
-                  17: return 66;
-                  18: return 73;
-                  19: return 74;
-                  20: return 81;
-                  21: return 82;
-                  22: return 89;
-                  23: return 90;
-                  24: return 67;
-                  25: return 68;
-                  26: return 75;
-                  27: return 76;
-                  28: return 83;
-                  29: return 84;
-                  30: return 91;
-                  31: return 92;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 68;
-                  17: return 67;
-                  18: return 76;
-                  19: return 75;
-                  20: return 84;
-                  21: return 83;
-                  22: return 92;
-                  23: return 91;
-                  24: return 94;
-                  25: return 93;
-                  26: return 96;
-                  27: return 95;
-                  28: return 98;
-                  29: return 97;
-                  30: return 100;
-                  31: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5c5b54534c4b44435a5952514a49424156554e4d46453e3d5857504f4847403f;
+              1: return 512'h636461625f605d5e5b5c53544b4c43445a5952514a4942415857504f4847403f;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 66;
-                  9: return 65;
-                  10: return 74;
-                  11: return 73;
-                  12: return 82;
-                  13: return 81;
-                  14: return 90;
-                  15: return 89;
-                  16: return 63;
-                  17: return 64;
-                  18: return 71;
-                  19: return 72;
-                  20: return 79;
-                  21: return 80;
-                  22: return 87;
-                  23: return 88;
-                  24: return 67;
-                  25: return 68;
-                  26: return 75;
-                  27: return 76;
-                  28: return 83;
-                  29: return 84;
-                  30: return 91;
-                  31: return 92;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 68;
-                  9: return 67;
-                  10: return 76;
-                  11: return 75;
-                  12: return 84;
-                  13: return 83;
-                  14: return 92;
-                  15: return 91;
-                  16: return 93;
-                  17: return 94;
-                  18: return 95;
-                  19: return 96;
-                  20: return 97;
-                  21: return 98;
-                  22: return 99;
-                  23: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5c5b54534c4b44435857504f4847403f595a5152494a414256554e4d46453e3d;
+              1: return 512'h64636261605f5e5d5b5c53544b4c43445857504f4847403f;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       2: begin
         case (unit)
           0: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 2;
-                  1: return 4;
-                  2: return 17;
-                  3: return 103;
-                  4: return 7;
-                  5: return 8;
-                  6: return 33;
-                  7: return 32;
-                  8: return 31;
-                  9: return 25;
-                  10: return 40;
-                  11: return 39;
-                  12: return 107;
-                  13: return 110;
-                  14: return 43;
-                  15: return 22;
-                  16: return 49;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 11;
-                  1: return 2;
-                  2: return 6;
-                  3: return 3;
-                  4: return 22;
-                  5: return 24;
-                  6: return 28;
-                  7: return 42;
-                  8: return 45;
-                  9: return 26;
-                  10: return 125;
-                  11: return 48;
-                  12: return 116;
-                  13: return 47;
-                  14: return 46;
-                  15: return 35;
-                  16: return 119;
-                  17: return 36;
-                  18: return 50;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 7;
-                  2: return 10;
-                  3: return 9;
-                  4: return 2;
-                  5: return 3;
-                  6: return 52;
-                  7: return 22;
-                  8: return 26;
-                  9: return 29;
-                  10: return 19;
-                  11: return 20;
-                  12: return 55;
-                  13: return 54;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h31162b6e6b2728191f2021080767110402;
+              1: return 512'h322477232e2f74307d1a2d2a1c18160306020b;
+              2: return 512'h363714131d1a16340302090a0766;
+              default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 1;
-                  1: return 3;
-                  2: return 2;
-                  3: return 16;
-                  4: return 23;
-                  5: return 10;
-                  6: return 6;
-                  7: return 33;
-                  8: return 32;
-                  9: return 31;
-                  10: return 26;
-                  11: return 19;
-                  12: return 37;
-                  13: return 34;
-                  14: return 25;
-                  15: return 40;
-                  16: return 39;
-                  17: return 107;
-                  18: return 44;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 11;
-                  1: return 1;
-                  2: return 5;
-                  3: return 2;
-                  4: return 22;
-                  5: return 16;
-                  6: return 3;
-                  7: return 18;
-                  8: return 27;
-                  9: return 41;
-                  10: return 26;
-                  11: return 45;
-                  12: return 35;
-                  13: return 36;
-                  14: return 23;
-                  15: return 48;
-                  16: return 46;
-                  17: return 47;
-                  18: return 122;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 8;
-                  2: return 9;
-                  3: return 13;
-                  4: return 1;
-                  5: return 11;
-                  6: return 25;
-                  7: return 52;
-                  8: return 17;
-                  9: return 54;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2c6b2728192225131a1f2021060a1710020301;
+              1: return 512'h7a2f2e301724232d1a291b120310160205010b;
+              2: return 512'h361134190b010d090866;
+              default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 4;
-                  1: return 2;
-                  2: return 1;
-                  3: return 17;
-                  4: return 16;
-                  5: return 8;
-                  6: return 22;
-                  7: return 6;
-                  8: return 29;
-                  9: return 28;
-                  10: return 27;
-                  11: return 40;
-                  12: return 39;
-                  13: return 24;
-                  14: return 23;
-                  15: return 107;
-                  16: return 41;
-                  17: return 47;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 11;
-                  1: return 4;
-                  2: return 5;
-                  3: return 16;
-                  4: return 22;
-                  5: return 3;
-                  6: return 26;
-                  7: return 27;
-                  8: return 41;
-                  9: return 45;
-                  10: return 42;
-                  11: return 104;
-                  12: return 46;
-                  13: return 48;
-                  14: return 35;
-                  15: return 25;
-                  16: return 36;
-                  17: return 49;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 0;
-                  2: return 12;
-                  3: return 8;
-                  4: return 18;
-                  5: return 54;
-                  6: return 23;
-                  7: return 9;
-                  8: return 28;
-                  9: return 57;
-                  10: return 21;
-                  11: return 53;
-                  12: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2f296b171827281b1c1d0616081011010204;
+              1: return 512'h31241923302e682a2d291b1a03161005040b;
+              2: return 512'h693515391c09173612080c0066;
+              default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 3;
-                  1: return 103;
-                  2: return 1;
-                  3: return 16;
-                  4: return 10;
-                  5: return 22;
-                  6: return 5;
-                  7: return 6;
-                  8: return 26;
-                  9: return 19;
-                  10: return 23;
-                  11: return 34;
-                  12: return 30;
-                  13: return 29;
-                  14: return 33;
-                  15: return 37;
-                  16: return 107;
-                  17: return 42;
-                  18: return 48;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 11;
-                  1: return 3;
-                  2: return 6;
-                  3: return 9;
-                  4: return 25;
-                  5: return 28;
-                  6: return 36;
-                  7: return 35;
-                  8: return 38;
-                  9: return 42;
-                  10: return 37;
-                  11: return 30;
-                  12: return 48;
-                  13: return 104;
-                  14: return 24;
-                  15: return 34;
-                  16: return 49;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 14;
-                  2: return 27;
-                  3: return 53;
-                  4: return 60;
-                  5: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h302a6b25211d1e2217131a0605160a10016703;
+              1: return 512'h31221868301e252a2623241c190906030b;
+              2: return 512'h693c351b0e66;
+              default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 6;
-                  1: return 2;
-                  2: return 4;
-                  3: return 5;
-                  4: return 17;
-                  5: return 22;
-                  6: return 11;
-                  7: return 8;
-                  8: return 26;
-                  9: return 19;
-                  10: return 30;
-                  11: return 29;
-                  12: return 28;
-                  13: return 27;
-                  14: return 34;
-                  15: return 33;
-                  16: return 9;
-                  17: return 110;
-                  18: return 38;
-                  19: return 45;
-                  20: return 50;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 11;
-                  1: return 3;
-                  2: return 4;
-                  3: return 6;
-                  4: return 17;
-                  5: return 2;
-                  6: return 9;
-                  7: return 25;
-                  8: return 26;
-                  9: return 28;
-                  10: return 36;
-                  11: return 38;
-                  12: return 37;
-                  13: return 42;
-                  14: return 45;
-                  15: return 35;
-                  16: return 113;
-                  17: return 128;
-                  18: return 104;
-                  19: return 134;
-                  20: return 49;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 10;
-                  2: return 53;
-                  3: return 55;
-                  4: return 5;
-                  5: return 24;
-                  6: return 56;
-                  7: return 59;
-                  8: return 15;
-                  9: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h322d266e0921221b1c1d1e131a080b161105040206;
+              1: return 512'h3186688071232d2a2526241c1a190902110604030b;
+              2: return 512'h690f3b38180537350a66;
+              default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 5;
-                  1: return 1;
-                  2: return 3;
-                  3: return 6;
-                  4: return 16;
-                  5: return 22;
-                  6: return 10;
-                  7: return 26;
-                  8: return 19;
-                  9: return 30;
-                  10: return 28;
-                  11: return 27;
-                  12: return 32;
-                  13: return 31;
-                  14: return 110;
-                  15: return 40;
-                  16: return 15;
-                  17: return 46;
-                  18: return 51;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 11;
-                  1: return 4;
-                  2: return 3;
-                  3: return 5;
-                  4: return 16;
-                  5: return 22;
-                  6: return 26;
-                  7: return 25;
-                  8: return 27;
-                  9: return 35;
-                  10: return 37;
-                  11: return 38;
-                  12: return 41;
-                  13: return 36;
-                  14: return 131;
-                  15: return 104;
-                  16: return 49;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 18;
-                  2: return 55;
-                  3: return 58;
-                  4: return 13;
-                  5: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h332e0f286e1f201b1c1e131a0a161006030105;
+              1: return 512'h31688324292625231b191a16100503040b;
+              2: return 512'h690d3a371266;
+              default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 63;
-                  17: return 64;
-                  18: return 71;
-                  19: return 72;
-                  20: return 79;
-                  21: return 80;
-                  22: return 87;
-                  23: return 88;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 94;
-                  17: return 93;
-                  18: return 96;
-                  19: return 95;
-                  20: return 98;
-                  21: return 97;
-                  22: return 100;
-                  23: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5857504f4847403f5a5952514a49424156554e4d46453e3d;
+              1: return 512'h636461625f605d5e5a5952514a49424156554e4d46453e3d;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 64;
-                  1: return 63;
-                  2: return 72;
-                  3: return 71;
-                  4: return 80;
-                  5: return 79;
-                  6: return 88;
-                  7: return 87;
-                  8: return 68;
-                  9: return 67;
-                  10: return 76;
-                  11: return 75;
-                  12: return 84;
-                  13: return 83;
-                  14: return 92;
-                  15: return 91;
-                  16: return 93;
-                  17: return 94;
-                  18: return 95;
-                  19: return 96;
-                  20: return 97;
-                  21: return 98;
-                  22: return 99;
-                  23: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5a5952514a49424156554e4d46453e3d;
+              1: return 512'h64636261605f5e5d5b5c53544b4c434457584f5047483f40;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 63;
-                  9: return 64;
-                  10: return 71;
-                  11: return 72;
-                  12: return 79;
-                  13: return 80;
-                  14: return 87;
-                  15: return 88;
-                  16: return 65;
-                  17: return 66;
-                  18: return 73;
-                  19: return 74;
-                  20: return 81;
-                  21: return 82;
-                  22: return 89;
-                  23: return 90;
-                  24: return 67;
-                  25: return 68;
-                  26: return 75;
-                  27: return 76;
-                  28: return 83;
-                  29: return 84;
-                  30: return 91;
-                  31: return 92;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 94;
-                  17: return 93;
-                  18: return 96;
-                  19: return 95;
-                  20: return 98;
-                  21: return 97;
-                  22: return 100;
-                  23: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5c5b54534c4b44435a5952514a4942415857504f4847403f56554e4d46453e3d;
+              1: return 512'h636461625f605d5e5c5b54534c4b44435857504f4847403f;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 61;
-                  17: return 62;
-                  18: return 69;
-                  19: return 70;
-                  20: return 77;
-                  21: return 78;
-                  22: return 85;
-                  23: return 86;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 66;
-                  17: return 65;
-                  18: return 74;
-                  19: return 73;
-                  20: return 82;
-                  21: return 81;
-                  22: return 90;
-                  23: return 89;
-                  24: return 93;
-                  25: return 94;
-                  26: return 95;
-                  27: return 96;
-                  28: return 97;
-                  29: return 98;
-                  30: return 99;
-                  31: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h56554e4d46453e3d5c5b54534c4b44435857504f4847403f;
+              1: return 512'h64636261605f5e5d595a5152494a41425c5b54534c4b44435857504f4847403f;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       3: begin
         case (unit)
           0: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 103;
-                  1: return 2;
-                  2: return 0;
-                  3: return 9;
-                  4: return 4;
-                  5: return 20;
-                  6: return 13;
-                  7: return 15;
-                  8: return 11;
-                  9: return 6;
-                  10: return 24;
-                  11: return 39;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 10;
-                  1: return 2;
-                  2: return 6;
-                  3: return 13;
-                  4: return 21;
-                  5: return 15;
-                  6: return 20;
-                  7: return 28;
-                  8: return 104;
-                  9: return 113;
-                  10: return 37;
-                  11: return 116;
-                  12: return 34;
-                  13: return 38;
-                  14: return 119;
-                  15: return 29;
-                  16: return 41;
-                  17: return 33;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 7;
-                  2: return 5;
-                  3: return 16;
-                  4: return 3;
-                  5: return 8;
-                  6: return 0;
-                  7: return 13;
-                  8: return 52;
-                  9: return 20;
-                  10: return 56;
-                  11: return 60;
-                  12: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2718060b0f0d140409000267;
+              1: return 512'h21291d772622742571681c140f150d06020a;
+              2: return 512'h693c3814340d00080310050766;
+              default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 1;
-                  1: return 8;
-                  2: return 3;
-                  3: return 11;
-                  4: return 20;
-                  5: return 9;
-                  6: return 14;
-                  7: return 12;
-                  8: return 10;
-                  9: return 13;
-                  10: return 110;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 10;
-                  1: return 1;
-                  2: return 5;
-                  3: return 9;
-                  4: return 7;
-                  5: return 21;
-                  6: return 12;
-                  7: return 27;
-                  8: return 125;
-                  9: return 37;
-                  10: return 38;
-                  11: return 34;
-                  12: return 131;
-                  13: return 41;
-                  14: return 29;
-                  15: return 104;
-                  16: return 122;
-                  17: return 134;
-                  18: return 33;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 4;
-                  2: return 18;
-                  3: return 1;
-                  4: return 5;
-                  5: return 15;
-                  6: return 55;
-                  7: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h6e0d0a0c0e09140b030801;
+              1: return 512'h21867a681d29832226257d1b0c15070905010a;
+              2: return 512'h69370f0501120466;
+              default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 2;
-                  1: return 0;
-                  2: return 4;
-                  3: return 7;
-                  4: return 13;
-                  5: return 15;
-                  6: return 24;
-                  7: return 27;
-                  8: return 29;
-                  9: return 26;
-                  10: return 36;
-                  11: return 34;
-                  12: return 33;
-                  13: return 35;
-                  14: return 40;
-                  15: return 44;
-                  16: return 6;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 10;
-                  1: return 4;
-                  2: return 5;
-                  3: return 15;
-                  4: return 21;
-                  5: return 26;
-                  6: return 27;
-                  7: return 38;
-                  8: return 37;
-                  9: return 39;
-                  10: return 43;
-                  11: return 41;
-                  12: return 42;
-                  13: return 34;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 3;
-                  2: return 17;
-                  3: return 52;
-                  4: return 54;
-                  5: return 21;
-                  6: return 10;
-                  7: return 59;
-                  8: return 12;
-                  9: return 57;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h62c28232122241a1d1b180f0d07040002;
+              1: return 512'h222a292b2725261b1a150f05040a;
+              2: return 512'h390c3b0a153634110366;
+              default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 3;
-                  1: return 1;
-                  2: return 12;
-                  3: return 9;
-                  4: return 14;
-                  5: return 21;
-                  6: return 17;
-                  7: return 13;
-                  8: return 27;
-                  9: return 29;
-                  10: return 26;
-                  11: return 36;
-                  12: return 28;
-                  13: return 25;
-                  14: return 31;
-                  15: return 30;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 10;
-                  1: return 3;
-                  2: return 6;
-                  3: return 14;
-                  4: return 15;
-                  5: return 7;
-                  6: return 8;
-                  7: return 28;
-                  8: return 37;
-                  9: return 38;
-                  10: return 41;
-                  11: return 42;
-                  12: return 39;
-                  13: return 34;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 6;
-                  2: return 19;
-                  3: return 3;
-                  4: return 26;
-                  5: return 58;
-                  6: return 11;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h1e1f191c241a1d1b0d11150e090c0103;
+              1: return 512'h22272a2926251c08070f0e06030a;
+              2: return 512'hb3a1a03130666;
+              default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 4;
-                  1: return 2;
-                  2: return 6;
-                  3: return 13;
-                  4: return 103;
-                  5: return 15;
-                  6: return 24;
-                  7: return 35;
-                  8: return 31;
-                  9: return 30;
-                  10: return 40;
-                  11: return 44;
-                  12: return 28;
-                  13: return 25;
-                  14: return 107;
-                  15: return 17;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 10;
-                  1: return 3;
-                  2: return 4;
-                  3: return 6;
-                  4: return 20;
-                  5: return 14;
-                  6: return 15;
-                  7: return 21;
-                  8: return 8;
-                  9: return 26;
-                  10: return 28;
-                  11: return 43;
-                  12: return 27;
-                  13: return 42;
-                  14: return 37;
-                  15: return 38;
-                  16: return 41;
-                  17: return 39;
-                  18: return 32;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 1;
-                  2: return 53;
-                  3: return 55;
-                  4: return 25;
-                  5: return 8;
-                  6: return 9;
-                  7: return 23;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h116b191c2c281e1f23180f670d060204;
+              1: return 512'h20272926252a1b2b1c1a08150f0e140604030a;
+              2: return 512'h1709081937350166;
+              default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 6;
-                  1: return 1;
-                  2: return 3;
-                  3: return 5;
-                  4: return 9;
-                  5: return 14;
-                  6: return 12;
-                  7: return 21;
-                  8: return 13;
-                  9: return 33;
-                  10: return 28;
-                  11: return 25;
-                  12: return 35;
-                  13: return 31;
-                  14: return 30;
-                  15: return 32;
-                  16: return 40;
-                  17: return 44;
-                  18: return 110;
-                  19: return 107;
-                  20: return 15;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 10;
-                  1: return 4;
-                  2: return 3;
-                  3: return 5;
-                  4: return 20;
-                  5: return 15;
-                  6: return 14;
-                  7: return 26;
-                  8: return 8;
-                  9: return 27;
-                  10: return 42;
-                  11: return 128;
-                  12: return 41;
-                  13: return 24;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 14;
-                  2: return 27;
-                  3: return 54;
-                  4: return 16;
-                  5: return 22;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'hf6b6e2c28201e1f23191c210d150c0e0905030106;
+              1: return 512'h1829802a1b081a0e0f140503040a;
+              2: return 512'h1610361b0e66;
+              default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 5;
-                  1: return 15;
-                  2: return 10;
-                  3: return 21;
-                  4: return 27;
-                  5: return 29;
-                  6: return 34;
-                  7: return 33;
-                  8: return 28;
-                  9: return 25;
-                  10: return 36;
-                  11: return 35;
-                  12: return 32;
-                  13: return 40;
-                  14: return 44;
-                  15: return 16;
-                  16: return 17;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 10;
-                  1: return 20;
-                  2: return 21;
-                  3: return 103;
-                  4: return 38;
-                  5: return 39;
-                  6: return 41;
-                  7: return 43;
-                  8: return 37;
-                  9: return 42;
-                  10: return 26;
-                  11: return 27;
-                  12: return 104;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 28;
-                  2: return 29;
-                  3: return 52;
-                  4: return 53;
-                  5: return 57;
-                  6: return 19;
-                  7: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h11102c28202324191c21221d1b150a0f05;
+              1: return 512'h681b1a2a252b2927266715140a;
+              2: return 512'h69133935341d1c66;
+              default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 63;
-                  17: return 64;
-                  18: return 71;
-                  19: return 72;
-                  20: return 79;
-                  21: return 80;
-                  22: return 87;
-                  23: return 88;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 94;
-                  17: return 93;
-                  18: return 96;
-                  19: return 95;
-                  20: return 98;
-                  21: return 97;
-                  22: return 100;
-                  23: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5857504f4847403f5a5952514a49424156554e4d46453e3d;
+              1: return 512'h636461625f605d5e5a5952514a49424156554e4d46453e3d;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 64;
-                  1: return 63;
-                  2: return 72;
-                  3: return 71;
-                  4: return 80;
-                  5: return 79;
-                  6: return 88;
-                  7: return 87;
-                  8: return 68;
-                  9: return 67;
-                  10: return 76;
-                  11: return 75;
-                  12: return 84;
-                  13: return 83;
-                  14: return 92;
-                  15: return 91;
-                  16: return 93;
-                  17: return 94;
-                  18: return 95;
-                  19: return 96;
-                  20: return 97;
-                  21: return 98;
-                  22: return 99;
-                  23: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5a5952514a49424156554e4d46453e3d;
+              1: return 512'h64636261605f5e5d5b5c53544b4c434457584f5047483f40;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 63;
-                  9: return 64;
-                  10: return 71;
-                  11: return 72;
-                  12: return 79;
-                  13: return 80;
-                  14: return 87;
-                  15: return 88;
-                  16: return 65;
-                  17: return 66;
-                  18: return 73;
-                  19: return 74;
-                  20: return 81;
-                  21: return 82;
-                  22: return 89;
-                  23: return 90;
-                  24: return 67;
-                  25: return 68;
-                  26: return 75;
-                  27: return 76;
-                  28: return 83;
-                  29: return 84;
-                  30: return 91;
-                  31: return 92;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 94;
-                  17: return 93;
-                  18: return 96;
-                  19: return 95;
-                  20: return 98;
-                  21: return 97;
-                  22: return 100;
-                  23: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5c5b54534c4b44435a5952514a4942415857504f4847403f56554e4d46453e3d;
+              1: return 512'h636461625f605d5e5c5b54534c4b44435857504f4847403f;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 61;
-                  17: return 62;
-                  18: return 69;
-                  19: return 70;
-                  20: return 77;
-                  21: return 78;
-                  22: return 85;
-                  23: return 86;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 66;
-                  17: return 65;
-                  18: return 74;
-                  19: return 73;
-                  20: return 82;
-                  21: return 81;
-                  22: return 90;
-                  23: return 89;
-                  24: return 93;
-                  25: return 94;
-                  26: return 95;
-                  27: return 96;
-                  28: return 97;
-                  29: return 98;
-                  30: return 99;
-                  31: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h56554e4d46453e3d5c5b54534c4b44435857504f4847403f;
+              1: return 512'h64636261605f5e5d595a5152494a41425c5b54534c4b44435857504f4847403f;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       4: begin
         case (unit)
           0: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 2;
-                  1: return 11;
-                  2: return 4;
-                  3: return 1;
-                  4: return 5;
-                  5: return 7;
-                  6: return 16;
-                  7: return 18;
-                  8: return 107;
-                  9: return 110;
-                  10: return 32;
-                  11: return 43;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 2;
-                  1: return 15;
-                  2: return 5;
-                  3: return 4;
-                  4: return 6;
-                  5: return 7;
-                  6: return 22;
-                  7: return 21;
-                  8: return 24;
-                  9: return 27;
-                  10: return 125;
-                  11: return 26;
-                  12: return 30;
-                  13: return 116;
-                  14: return 41;
-                  15: return 119;
-                  16: return 28;
-                  17: return 123;
-                  18: return 44;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 7;
-                  2: return 9;
-                  3: return 0;
-                  4: return 5;
-                  5: return 14;
-                  6: return 2;
-                  7: return 52;
-                  8: return 6;
-                  9: return 26;
-                  10: return 29;
-                  11: return 12;
-                  12: return 23;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2b206e6b1210070501040b02;
+              1: return 512'h2c7b1c7729741e1a7d1b181516070604050f02;
+              2: return 512'h170c1d1a0634020e0500090766;
+              default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 103;
-                  1: return 1;
-                  2: return 13;
-                  3: return 3;
-                  4: return 16;
-                  5: return 6;
-                  6: return 21;
-                  7: return 5;
-                  8: return 2;
-                  9: return 107;
-                  10: return 27;
-                  11: return 110;
-                  12: return 37;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 15;
-                  1: return 1;
-                  2: return 6;
-                  3: return 3;
-                  4: return 7;
-                  5: return 22;
-                  6: return 18;
-                  7: return 28;
-                  8: return 21;
-                  9: return 30;
-                  10: return 26;
-                  11: return 41;
-                  12: return 16;
-                  13: return 134;
-                  14: return 44;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 8;
-                  2: return 11;
-                  3: return 4;
-                  4: return 18;
-                  5: return 1;
-                  6: return 25;
-                  7: return 54;
-                  8: return 20;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h256e1b6b0205150610030d0167;
+              1: return 512'h2c8610291a1e151c1216070306010f;
+              2: return 512'h1436190112040b0866;
+              default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 2;
-                  1: return 12;
-                  2: return 4;
-                  3: return 1;
-                  4: return 5;
-                  5: return 0;
-                  6: return 7;
-                  7: return 9;
-                  8: return 8;
-                  9: return 22;
-                  10: return 110;
-                  11: return 107;
-                  12: return 18;
-                  13: return 29;
-                  14: return 38;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 4;
-                  1: return 15;
-                  2: return 7;
-                  3: return 22;
-                  4: return 26;
-                  5: return 113;
-                  6: return 30;
-                  7: return 128;
-                  8: return 1;
-                  9: return 41;
-                  10: return 25;
-                  11: return 40;
-                  12: return 35;
-                  13: return 44;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 0;
-                  2: return 9;
-                  3: return 2;
-                  4: return 8;
-                  5: return 17;
-                  6: return 19;
-                  7: return 52;
-                  8: return 54;
-                  9: return 55;
-                  10: return 57;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h261d126b6e16080907000501040c02;
+              1: return 512'h2c2328192901801e711a16070f04;
+              2: return 512'h3937363413110802090066;
+              default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 1;
-                  1: return 14;
-                  2: return 3;
-                  3: return 103;
-                  4: return 16;
-                  5: return 10;
-                  6: return 22;
-                  7: return 6;
-                  8: return 4;
-                  9: return 5;
-                  10: return 2;
-                  11: return 36;
-                  12: return 110;
-                  13: return 21;
-                  14: return 107;
-                  15: return 39;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 3;
-                  1: return 15;
-                  2: return 6;
-                  3: return 103;
-                  4: return 25;
-                  5: return 22;
-                  6: return 30;
-                  7: return 41;
-                  8: return 1;
-                  9: return 131;
-                  10: return 40;
-                  11: return 24;
-                  12: return 44;
-                  13: return 35;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 10;
-                  2: return 13;
-                  3: return 53;
-                  4: return 60;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h276b156e2402050406160a1067030e01;
+              1: return 512'h232c18288301291e161967060f03;
+              2: return 512'h3c350d0a66;
+              default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 2;
-                  1: return 4;
-                  2: return 5;
-                  3: return 20;
-                  4: return 7;
-                  5: return 14;
-                  6: return 8;
-                  7: return 22;
-                  8: return 29;
-                  9: return 26;
-                  10: return 31;
-                  11: return 32;
-                  12: return 35;
-                  13: return 34;
-                  14: return 30;
-                  15: return 33;
-                  16: return 25;
-                  17: return 37;
-                  18: return 36;
-                  19: return 41;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 15;
-                  1: return 3;
-                  2: return 5;
-                  3: return 6;
-                  4: return 22;
-                  5: return 18;
-                  6: return 25;
-                  7: return 27;
-                  8: return 28;
-                  9: return 39;
-                  10: return 41;
-                  11: return 40;
-                  12: return 43;
-                  13: return 38;
-                  14: return 44;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 19;
-                  2: return 10;
-                  3: return 53;
-                  4: return 18;
-                  5: return 24;
-                  6: return 55;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h29242519211e2223201f1a1d16080e0714050402;
+              1: return 512'h2c262b2829271c1b1912160605030f;
+              2: return 512'h371812350a1366;
+              default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 1;
-                  1: return 3;
-                  2: return 16;
-                  3: return 22;
-                  4: return 6;
-                  5: return 5;
-                  6: return 4;
-                  7: return 29;
-                  8: return 26;
-                  9: return 31;
-                  10: return 32;
-                  11: return 35;
-                  12: return 34;
-                  13: return 30;
-                  14: return 33;
-                  15: return 25;
-                  16: return 37;
-                  17: return 36;
-                  18: return 42;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 15;
-                  1: return 4;
-                  2: return 6;
-                  3: return 16;
-                  4: return 7;
-                  5: return 21;
-                  6: return 26;
-                  7: return 28;
-                  8: return 27;
-                  9: return 38;
-                  10: return 40;
-                  11: return 41;
-                  12: return 42;
-                  13: return 39;
-                  14: return 44;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 15;
-                  2: return 56;
-                  3: return 16;
-                  4: return 55;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2a242519211e2223201f1a1d04050616100301;
+              1: return 512'h2c272a2928261b1c1a15071006040f;
+              2: return 512'h3710380f66;
+              default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 4;
-                  1: return 6;
-                  2: return 2;
-                  3: return 7;
-                  4: return 22;
-                  5: return 21;
-                  6: return 15;
-                  7: return 8;
-                  8: return 30;
-                  9: return 28;
-                  10: return 27;
-                  11: return 29;
-                  12: return 26;
-                  13: return 33;
-                  14: return 35;
-                  15: return 34;
-                  16: return 37;
-                  17: return 36;
-                  18: return 24;
-                  19: return 0;
-                  20: return 45;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 15;
-                  1: return 6;
-                  2: return 16;
-                  3: return 103;
-                  4: return 28;
-                  5: return 43;
-                  6: return 38;
-                  7: return 39;
-                  8: return 41;
-                  9: return 40;
-                  10: return 42;
-                  11: return 104;
-                  12: return 44;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 8;
-                  2: return 9;
-                  3: return 21;
-                  4: return 28;
-                  5: return 59;
-                  6: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2d001824252223211a1d1b1c1e080f151607020604;
+              1: return 512'h2c682a282927262b1c6710060f;
+              2: return 512'h693b1c15090866;
+              default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 3;
-                  1: return 5;
-                  2: return 1;
-                  3: return 6;
-                  4: return 22;
-                  5: return 18;
-                  6: return 4;
-                  7: return 30;
-                  8: return 28;
-                  9: return 27;
-                  10: return 29;
-                  11: return 26;
-                  12: return 21;
-                  13: return 33;
-                  14: return 35;
-                  15: return 34;
-                  16: return 37;
-                  17: return 36;
-                  18: return 24;
-                  19: return 9;
-                  20: return 46;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 15;
-                  1: return 5;
-                  2: return 27;
-                  3: return 42;
-                  4: return 39;
-                  5: return 38;
-                  6: return 40;
-                  7: return 41;
-                  8: return 43;
-                  9: return 104;
-                  10: return 44;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 27;
-                  2: return 58;
-                  3: return 105;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2e09182425222321151a1d1b1c1e04121606010503;
+              1: return 512'h2c682b292826272a1b050f;
+              2: return 512'h693a1b66;
+              default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 63;
-                  17: return 64;
-                  18: return 71;
-                  19: return 72;
-                  20: return 79;
-                  21: return 80;
-                  22: return 87;
-                  23: return 88;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  16: return 94;
-                  17: return 93;
-                  18: return 96;
-                  19: return 95;
-                  20: return 98;
-                  21: return 97;
-                  22: return 100;
-                  23: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5857504f4847403f5a5952514a49424156554e4d46453e3d;
+              1: return 512'h636461625f605d5e5a5952514a49424156554e4d46453e3d;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 65;
-                  9: return 66;
-                  10: return 73;
-                  11: return 74;
-                  12: return 81;
-                  13: return 82;
-                  14: return 89;
-                  15: return 90;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 64;
-                  1: return 63;
-                  2: return 72;
-                  3: return 71;
-                  4: return 80;
-                  5: return 79;
-                  6: return 88;
-                  7: return 87;
-                  8: return 68;
-                  9: return 67;
-                  10: return 76;
-                  11: return 75;
-                  12: return 84;
-                  13: return 83;
-                  14: return 92;
-                  15: return 91;
-                  16: return 93;
-                  17: return 94;
-                  18: return 95;
-                  19: return 96;
-                  20: return 97;
-                  21: return 98;
-                  22: return 99;
-                  23: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5a5952514a49424156554e4d46453e3d;
+              1: return 512'h64636261605f5e5d5b5c53544b4c434457584f5047483f40;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 61;
-                  1: return 62;
-                  2: return 69;
-                  3: return 70;
-                  4: return 77;
-                  5: return 78;
-                  6: return 85;
-                  7: return 86;
-                  8: return 63;
-                  9: return 64;
-                  10: return 71;
-                  11: return 72;
-                  12: return 79;
-                  13: return 80;
-                  14: return 87;
-                  15: return 88;
-                  16: return 65;
-                  17: return 66;
-                  18: return 73;
-                  19: return 74;
-                  20: return 81;
-                  21: return 82;
-                  22: return 89;
-                  23: return 90;
-                  24: return 67;
-                  25: return 68;
-                  26: return 75;
-                  27: return 76;
-                  28: return 83;
-                  29: return 84;
-                  30: return 91;
-                  31: return 92;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 94;
-                  17: return 93;
-                  18: return 96;
-                  19: return 95;
-                  20: return 98;
-                  21: return 97;
-                  22: return 100;
-                  23: return 99;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h5c5b54534c4b44435a5952514a4942415857504f4847403f56554e4d46453e3d;
+              1: return 512'h636461625f605d5e5c5b54534c4b44435857504f4847403f;
+              2: return 512'h66;
+              default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 61;
-                  17: return 62;
-                  18: return 69;
-                  19: return 70;
-                  20: return 77;
-                  21: return 78;
-                  22: return 85;
-                  23: return 86;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (index)
-                  0: return 63;
-                  1: return 64;
-                  2: return 71;
-                  3: return 72;
-                  4: return 79;
-                  5: return 80;
-                  6: return 87;
-                  7: return 88;
-                  8: return 67;
-                  9: return 68;
-                  10: return 75;
-                  11: return 76;
-                  12: return 83;
-                  13: return 84;
-                  14: return 91;
-                  15: return 92;
-                  16: return 66;
-                  17: return 65;
-                  18: return 74;
-                  19: return 73;
-                  20: return 82;
-                  21: return 81;
-                  22: return 90;
-                  23: return 89;
-                  24: return 93;
-                  25: return 94;
-                  26: return 95;
-                  27: return 96;
-                  28: return 97;
-                  29: return 98;
-                  30: return 99;
-                  31: return 100;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (index)
-                  0: return 102;
-                  1: return 101;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h56554e4d46453e3d5c5b54534c4b44435857504f4847403f;
+              1: return 512'h64636261605f5e5d595a5152494a41425c5b54534c4b44435857504f4847403f;
+              2: return 512'h6566;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
-      default: return 0;
+      default: return '0;
     endcase
   endfunction
 
@@ -4420,742 +1437,84 @@ package lane_schedule_pkg;
     endcase
   endfunction
 
-  function automatic int dyn_source(int variant, int unit, int index);
+  function automatic logic [LIST_BITS*LIST_SIZE-1:0] dyn_sources(int variant, int unit);
     case (variant)
       0: begin
         case (unit)
-          0: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 7;
-              3: return 4;
-              4: return 22;
-              5: return 16;
-              6: return 34;
-              7: return 28;
-              8: return 37;
-              9: return 47;
-              10: return 50;
-              11: return 74;
-              12: return 71;
-              13: return 53;
-              14: return 89;
-              15: return 92;
-              default: return 0;
-            endcase
-          end
-          1: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 44;
-              6: return 59;
-              7: return 71;
-              8: return 53;
-              9: return 95;
-              10: return 98;
-              11: return 104;
-              default: return 0;
-            endcase
-          end
-          2: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 25;
-              6: return 34;
-              7: return 28;
-              8: return 37;
-              9: return 47;
-              10: return 50;
-              11: return 65;
-              12: return 80;
-              13: return 83;
-              14: return 59;
-              15: return 53;
-              16: return 86;
-              17: return 101;
-              18: return 107;
-              default: return 0;
-            endcase
-          end
-          3: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 19;
-              4: return 34;
-              5: return 31;
-              6: return 47;
-              7: return 65;
-              8: return 80;
-              9: return 56;
-              10: return 62;
-              11: return 53;
-              default: return 0;
-            endcase
-          end
-          4: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 74;
-              6: return 62;
-              7: return 68;
-              8: return 77;
-              9: return 53;
-              10: return 92;
-              11: return 104;
-              default: return 0;
-            endcase
-          end
-          5: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          6: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          7: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          default: return 0;
+          0: return 512'h5c5935474a322f251c22101604070a00;
+          1: return 512'h68625f35473b2c2f22160a00;
+          2: return 512'h6b6556353b535041322f251c22191016040a00;
+          3: return 512'h353e3850412f1f2213160a00;
+          4: return 512'h685c354d443e4a2f22160a00;
+          5: return 512'h100;
+          6: return 512'h100;
+          7: return 512'h100;
+          default: return '0;
         endcase
       end
       1: begin
         case (unit)
-          0: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 16;
-              4: return 34;
-              5: return 28;
-              6: return 38;
-              7: return 47;
-              8: return 50;
-              9: return 65;
-              10: return 83;
-              11: return 53;
-              12: return 86;
-              default: return 0;
-            endcase
-          end
-          1: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 65;
-              6: return 56;
-              7: return 53;
-              8: return 89;
-              9: return 86;
-              default: return 0;
-            endcase
-          end
-          2: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 7;
-              3: return 4;
-              4: return 19;
-              5: return 16;
-              6: return 34;
-              7: return 31;
-              8: return 28;
-              9: return 38;
-              10: return 47;
-              11: return 44;
-              12: return 50;
-              13: return 74;
-              14: return 80;
-              15: return 53;
-              16: return 95;
-              17: return 105;
-              default: return 0;
-            endcase
-          end
-          3: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 74;
-              6: return 80;
-              7: return 71;
-              8: return 53;
-              9: return 92;
-              default: return 0;
-            endcase
-          end
-          4: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 25;
-              6: return 34;
-              7: return 28;
-              8: return 38;
-              9: return 47;
-              10: return 50;
-              11: return 59;
-              12: return 62;
-              13: return 68;
-              14: return 71;
-              15: return 53;
-              16: return 92;
-              17: return 101;
-              default: return 0;
-            endcase
-          end
-          5: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 59;
-              6: return 62;
-              7: return 77;
-              8: return 53;
-              9: return 98;
-              10: return 99;
-              11: return 107;
-              default: return 0;
-            endcase
-          end
-          6: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          7: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          8: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          default: return 0;
+          0: return 512'h56355341322f261c2210040a00;
+          1: return 512'h56593538412f22160a00;
+          2: return 512'h695f35504a322c2f261c1f22101304070a00;
+          3: return 512'h5c3547504a2f22160a00;
+          4: return 512'h655c3547443e3b322f261c22191016040a00;
+          5: return 512'h6b6362354d3e3b2f22160a00;
+          6: return 512'h100;
+          7: return 512'h100;
+          8: return 512'h100;
+          default: return '0;
         endcase
       end
       2: begin
         case (unit)
-          0: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 34;
-              6: return 31;
-              7: return 28;
-              8: return 38;
-              9: return 47;
-              10: return 44;
-              11: return 50;
-              12: return 74;
-              13: return 83;
-              14: return 54;
-              15: return 53;
-              16: return 93;
-              17: return 99;
-              18: return 107;
-              default: return 0;
-            endcase
-          end
-          1: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 74;
-              6: return 56;
-              7: return 54;
-              8: return 53;
-              9: return 93;
-              10: return 99;
-              default: return 0;
-            endcase
-          end
-          2: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 25;
-              6: return 34;
-              7: return 28;
-              8: return 38;
-              9: return 47;
-              10: return 50;
-              11: return 80;
-              12: return 59;
-              13: return 68;
-              14: return 54;
-              15: return 89;
-              16: return 53;
-              default: return 0;
-            endcase
-          end
-          3: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 7;
-              3: return 22;
-              4: return 19;
-              5: return 34;
-              6: return 47;
-              7: return 80;
-              8: return 59;
-              9: return 77;
-              10: return 53;
-              11: return 54;
-              12: return 87;
-              13: return 105;
-              default: return 0;
-            endcase
-          end
-          4: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 34;
-              6: return 28;
-              7: return 38;
-              8: return 47;
-              9: return 50;
-              10: return 65;
-              11: return 62;
-              12: return 71;
-              13: return 53;
-              14: return 54;
-              15: return 95;
-              default: return 0;
-            endcase
-          end
-          5: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 65;
-              6: return 62;
-              7: return 71;
-              8: return 53;
-              9: return 54;
-              10: return 101;
-              default: return 0;
-            endcase
-          end
-          6: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          7: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          8: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          9: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          default: return 0;
+          0: return 512'h6b635d3536534a322c2f261c1f221016040a00;
+          1: return 512'h635d3536384a2f22160a00;
+          2: return 512'h355936443b50322f261c22191016040a00;
+          3: return 512'h695736354d3b502f221316070a00;
+          4: return 512'h5f3635473e41322f261c221016040a00;
+          5: return 512'h653635473e412f22160a00;
+          6: return 512'h100;
+          7: return 512'h100;
+          8: return 512'h100;
+          9: return 512'h100;
+          default: return '0;
         endcase
       end
       3: begin
         case (unit)
-          0: begin
-            case (index)
-              0: return 0;
-              1: return 7;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 25;
-              6: return 28;
-              7: return 38;
-              8: return 47;
-              9: return 50;
-              10: return 62;
-              11: return 77;
-              12: return 89;
-              13: return 86;
-              14: return 87;
-              15: return 93;
-              16: return 99;
-              17: return 105;
-              default: return 0;
-            endcase
-          end
-          1: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 65;
-              6: return 62;
-              7: return 93;
-              8: return 99;
-              9: return 105;
-              default: return 0;
-            endcase
-          end
-          2: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 16;
-              4: return 34;
-              5: return 28;
-              6: return 38;
-              7: return 47;
-              8: return 50;
-              9: return 65;
-              10: return 71;
-              11: return 53;
-              12: return 54;
-              default: return 0;
-            endcase
-          end
-          3: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 34;
-              3: return 47;
-              4: return 74;
-              5: return 71;
-              6: return 53;
-              default: return 0;
-            endcase
-          end
-          4: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 19;
-              5: return 16;
-              6: return 34;
-              7: return 32;
-              8: return 28;
-              9: return 38;
-              10: return 47;
-              11: return 50;
-              12: return 74;
-              13: return 53;
-              14: return 54;
-              15: return 95;
-              16: return 101;
-              default: return 0;
-            endcase
-          end
-          5: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 47;
-              5: return 80;
-              6: return 59;
-              7: return 53;
-              8: return 54;
-              9: return 107;
-              default: return 0;
-            endcase
-          end
-          6: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 34;
-              4: return 44;
-              5: return 80;
-              6: return 83;
-              7: return 56;
-              8: return 59;
-              9: return 68;
-              10: return 53;
-              11: return 54;
-              default: return 0;
-            endcase
-          end
-          7: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          8: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          9: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          10: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          default: return 0;
+          0: return 512'h69635d5756594d3e322f261c191016040700;
+          1: return 512'h69635d3e412f22160a00;
+          2: return 512'h36354741322f261c2210040a00;
+          3: return 512'h35474a2f220a00;
+          4: return 512'h655f36354a322f261c2022101316040a00;
+          5: return 512'h6b36353b502f22160a00;
+          6: return 512'h3635443b3853502c22160a00;
+          7: return 512'h100;
+          8: return 512'h100;
+          9: return 512'h100;
+          10: return 512'h100;
+          default: return '0;
         endcase
       end
       4: begin
         case (unit)
-          0: begin
-            case (index)
-              0: return 0;
-              1: return 4;
-              2: return 22;
-              3: return 16;
-              4: return 28;
-              5: return 38;
-              6: return 47;
-              7: return 50;
-              8: return 74;
-              9: return 83;
-              10: return 53;
-              11: return 87;
-              12: return 99;
-              13: return 107;
-              default: return 0;
-            endcase
-          end
-          1: begin
-            case (index)
-              0: return 0;
-              1: return 7;
-              2: return 22;
-              3: return 35;
-              4: return 47;
-              5: return 74;
-              6: return 56;
-              7: return 87;
-              8: return 53;
-              9: return 95;
-              10: return 99;
-              default: return 0;
-            endcase
-          end
-          2: begin
-            case (index)
-              0: return 0;
-              1: return 4;
-              2: return 16;
-              3: return 25;
-              4: return 35;
-              5: return 28;
-              6: return 38;
-              7: return 47;
-              8: return 50;
-              9: return 59;
-              10: return 68;
-              11: return 93;
-              12: return 53;
-              13: return 101;
-              14: return 105;
-              default: return 0;
-            endcase
-          end
-          3: begin
-            case (index)
-              0: return 0;
-              1: return 19;
-              2: return 35;
-              3: return 32;
-              4: return 47;
-              5: return 59;
-              6: return 77;
-              7: return 89;
-              8: return 93;
-              9: return 53;
-              10: return 105;
-              default: return 0;
-            endcase
-          end
-          4: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 28;
-              6: return 38;
-              7: return 47;
-              8: return 50;
-              9: return 65;
-              10: return 62;
-              11: return 53;
-              12: return 54;
-              default: return 0;
-            endcase
-          end
-          5: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 35;
-              4: return 47;
-              5: return 65;
-              6: return 62;
-              7: return 53;
-              8: return 54;
-              default: return 0;
-            endcase
-          end
-          6: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 4;
-              3: return 22;
-              4: return 16;
-              5: return 35;
-              6: return 28;
-              7: return 38;
-              8: return 44;
-              9: return 50;
-              10: return 80;
-              11: return 71;
-              12: return 54;
-              13: return 53;
-              default: return 0;
-            endcase
-          end
-          7: begin
-            case (index)
-              0: return 0;
-              1: return 10;
-              2: return 22;
-              3: return 35;
-              4: return 80;
-              5: return 71;
-              6: return 54;
-              7: return 53;
-              default: return 0;
-            endcase
-          end
-          8: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          9: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          10: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          11: begin
-            case (index)
-              0: return 0;
-              1: return 1;
-              default: return 0;
-            endcase
-          end
-          default: return 0;
+          0: return 512'h6b635735534a322f261c10160400;
+          1: return 512'h635f3557384a2f23160700;
+          2: return 512'h6965355d443b322f261c2319100400;
+          3: return 512'h69355d594d3b2f20231300;
+          4: return 512'h36353e41322f261c1016040a00;
+          5: return 512'h36353e412f23160a00;
+          6: return 512'h35364750322c261c231016040a00;
+          7: return 512'h3536475023160a00;
+          8: return 512'h100;
+          9: return 512'h100;
+          10: return 512'h100;
+          11: return 512'h100;
+          default: return '0;
         endcase
       end
-      default: return 0;
+      default: return '0;
     endcase
   endfunction
 
@@ -5170,71 +1529,14 @@ package lane_schedule_pkg;
     endcase
   endfunction
 
-  function automatic int recip_source(int variant, int index);
+  function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
-      0: begin
-        case (index)
-          0: return 0;
-          1: return 3;
-          2: return 8;
-          3: return 32;
-          4: return 15;
-          5: return 14;
-          6: return 16;
-          7: return 36;
-          8: return 37;
-          default: return 0;
-        endcase
-      end
-      1: begin
-        case (index)
-          0: return 0;
-          1: return 1;
-          2: return 11;
-          3: return 9;
-          4: return 7;
-          5: return 17;
-          6: return 18;
-          7: return 10;
-          default: return 0;
-        endcase
-      end
-      2: begin
-        case (index)
-          0: return 0;
-          1: return 15;
-          2: return 2;
-          3: return 1;
-          4: return 4;
-          5: return 9;
-          6: return 16;
-          7: return 7;
-          default: return 0;
-        endcase
-      end
-      3: begin
-        case (index)
-          0: return 0;
-          1: return 11;
-          2: return 15;
-          3: return 17;
-          4: return 16;
-          5: return 20;
-          default: return 0;
-        endcase
-      end
-      4: begin
-        case (index)
-          0: return 0;
-          1: return 16;
-          2: return 2;
-          3: return 1;
-          4: return 18;
-          5: return 9;
-          default: return 0;
-        endcase
-      end
-      default: return 0;
+      0: return 512'h2524100e0f20080300;
+      1: return 512'ha121107090b0100;
+      2: return 512'h710090401020f00;
+      3: return 512'h1410110f0b00;
+      4: return 512'h91201021000;
+      default: return '0;
     endcase
   endfunction
 
@@ -5249,110 +1551,25 @@ package lane_schedule_pkg;
     endcase
   endfunction
 
-  function automatic int demap_source(int variant, int index);
+  function automatic logic [LIST_BITS*LIST_SIZE-1:0] demap_sources(int variant);
     case (variant)
-      0: begin
-        case (index)
-          0: return 2;
-          1: return 28;
-          2: return 21;
-          3: return 5;
-          4: return 29;
-          default: return 0;
-        endcase
-      end
-      1: begin
-        case (index)
-          0: return 0;
-          1: return 22;
-          2: return 1;
-          3: return 2;
-          default: return 0;
-        endcase
-      end
-      2: begin
-        case (index)
-          0: return 18;
-          1: return 39;
-          2: return 32;
-          3: return 31;
-          4: return 0;
-          default: return 0;
-        endcase
-      end
-      3: begin
-        case (index)
-          0: return 0;
-          1: return 10;
-          2: return 28;
-          3: return 32;
-          4: return 33;
-          default: return 0;
-        endcase
-      end
-      4: begin
-        case (index)
-          0: return 24;
-          1: return 15;
-          2: return 32;
-          3: return 31;
-          4: return 9;
-          5: return 22;
-          default: return 0;
-        endcase
-      end
-      default: return 0;
+      0: return 512'h1d05151c02;
+      1: return 512'h2011600;
+      2: return 512'h1f202712;
+      3: return 512'h21201c0a00;
+      4: return 512'h16091f200f18;
+      default: return '0;
     endcase
   endfunction
 
-  function automatic int norm_source(int variant, int position);
+  function automatic logic [LIST_BITS*LIST_SIZE-1:0] norm_sources(int variant);
     case (variant)
-      0: begin
-        case (position)
-          0: return 52;
-          1: return 57;
-          2: return 60;
-          3: return 25;
-          default: return 0;
-        endcase
-      end
-      1: begin
-        case (position)
-          0: return 54;
-          1: return 57;
-          2: return 60;
-          3: return 28;
-          default: return 0;
-        endcase
-      end
-      2: begin
-        case (position)
-          0: return 52;
-          1: return 57;
-          2: return 60;
-          3: return 29;
-          default: return 0;
-        endcase
-      end
-      3: begin
-        case (position)
-          0: return 52;
-          1: return 57;
-          2: return 60;
-          3: return 29;
-          default: return 0;
-        endcase
-      end
-      4: begin
-        case (position)
-          0: return 54;
-          1: return 57;
-          2: return 60;
-          3: return 29;
-          default: return 0;
-        endcase
-      end
-      default: return 0;
+      0: return 512'h193c3934;
+      1: return 512'h1c3c3936;
+      2: return 512'h1d3c3934;
+      3: return 512'h1d3c3934;
+      4: return 512'h1d3c3936;
+      default: return '0;
     endcase
   endfunction
 
@@ -5896,6165 +2113,630 @@ package lane_schedule_pkg;
     endcase
   endfunction
 
-  function automatic int writer(int variant, int kind, int index, int position);
+  function automatic logic [LIST_BITS*LIST_SIZE-1:0] writers(int variant, int kind, int index);
     case (variant)
       0: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 5;
-                  1: return 0;
-                  2: return 2;
-                  3: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 6;
-                  1: return 0;
-                  2: return 2;
-                  3: return 16;
-                  4: return 14;
-                  5: return 13;
-                  6: return 12;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 7;
-                  1: return 1;
-                  2: return 2;
-                  3: return 3;
-                  4: return 15;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 6;
-                  1: return 0;
-                  2: return 12;
-                  3: return 16;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 7;
-                  1: return 1;
-                  2: return 0;
-                  3: return 4;
-                  4: return 12;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 12;
-                  1: return 1;
-                  2: return 0;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 6;
-                  1: return 4;
-                  2: return 0;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 0;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 0;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 5;
-                  1: return 2;
-                  2: return 4;
-                  3: return 1;
-                  4: return 12;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 6;
-                  1: return 3;
-                  2: return 0;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 7;
-                  1: return 5;
-                  2: return 4;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 2;
-                  1: return 4;
-                  2: return 13;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 5;
-                  1: return 1;
-                  2: return 4;
-                  3: return 3;
-                  4: return 13;
-                  5: return 12;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 5;
-                  1: return 6;
-                  2: return 1;
-                  3: return 4;
-                  4: return 16;
-                  5: return 14;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 7;
-                  1: return 6;
-                  2: return 3;
-                  3: return 2;
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 0;
-                  1: return 12;
-                  2: return 2;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 7;
-                  1: return 2;
-                  2: return 3;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 7;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 3;
-                  1: return 2;
-                  2: return 15;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 5;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 6;
-                  1: return 16;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 7;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 0;
-                  1: return 3;
-                  2: return 16;
-                  3: return 14;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 1;
-                  1: return 2;
-                  2: return 14;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 4;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 4;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 0;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 2;
-                  1: return 12;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 4;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (position)
-                  0: return 4;
-                  1: return 12;
-                  2: return 15;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (position)
-                  0: return 1;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (position)
-                  0: return 3;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (position)
-                  0: return 0;
-                  1: return 13;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (position)
-                  0: return 1;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h1020005;
+              1: return 512'hc0d0e10020006;
+              2: return 512'hf03020107;
+              3: return 512'h100c0006;
+              4: return 512'hc04000107;
+              5: return 512'h10c;
+              6: return 512'h406;
+              7: return 512'h2;
+              8: return 512'hf00;
+              9: return 512'h300;
+              10: return 512'hc01040205;
+              11: return 512'h306;
+              12: return 512'h40507;
+              13: return 512'hd0402;
+              14: return 512'hc0d03040105;
+              15: return 512'he1004010605;
+              16: return 512'h102030607;
+              17: return 512'h20c00;
+              18: return 512'h30207;
+              19: return 512'h307;
+              20: return 512'hf0203;
+              21: return 512'h405;
+              22: return 512'h11006;
+              23: return 512'h207;
+              24: return 512'he100300;
+              25: return 512'he0201;
+              26: return 512'hf04;
+              27: return 512'h1004;
+              28: return 512'h400;
+              29: return 512'h1;
+              30: return 512'hc02;
+              31: return 512'h204;
+              32: return 512'hf0c04;
+              33: return 512'h401;
+              34: return 512'h3;
+              35: return 512'h2;
+              36: return 512'hd00;
+              37: return 512'h1;
+              38: return 512'h3;
+              39: return 512'h2;
+              40: return 512'h3;
+              41: return 512'h4;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 2;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 2;
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 0;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 0;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 0;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 2;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 2;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2;
+              1: return 512'h102;
+              2: return 512'h400;
+              3: return 512'h200;
+              4: return 512'h400;
+              5: return 512'h302;
+              6: return 512'h0;
+              7: return 512'h2;
+              8: return 512'h302;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2;
+              1: return 512'h2;
+              2: return 512'h3;
+              3: return 512'h3;
+              4: return 512'h4;
+              5: return 512'h4;
+              6: return 512'h2;
+              7: return 512'h0;
+              8: return 512'h0;
+              9: return 512'h2;
+              10: return 512'h1;
+              11: return 512'h3;
+              12: return 512'h2;
+              13: return 512'h4;
+              14: return 512'h3;
+              15: return 512'h4;
+              16: return 512'h2;
+              17: return 512'h3;
+              18: return 512'h3;
+              19: return 512'h4;
+              20: return 512'h4;
+              21: return 512'h0;
+              22: return 512'h2;
+              23: return 512'h1;
+              24: return 512'h0;
+              25: return 512'h0;
+              26: return 512'h1;
+              27: return 512'h1;
+              28: return 512'h2;
+              29: return 512'h2;
+              30: return 512'h3;
+              31: return 512'h3;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       1: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 6;
-                  1: return 0;
-                  2: return 2;
-                  3: return 5;
-                  4: return 4;
-                  5: return 12;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 7;
-                  1: return 0;
-                  2: return 4;
-                  3: return 5;
-                  4: return 2;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 8;
-                  1: return 2;
-                  2: return 1;
-                  3: return 4;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 6;
-                  1: return 2;
-                  2: return 0;
-                  3: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 7;
-                  1: return 2;
-                  2: return 1;
-                  3: return 0;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 8;
-                  1: return 4;
-                  2: return 3;
-                  3: return 0;
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 7;
-                  1: return 0;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 6;
-                  1: return 8;
-                  2: return 2;
-                  3: return 4;
-                  4: return 12;
-                  5: return 5;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 12;
-                  1: return 3;
-                  2: return 4;
-                  3: return 2;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 7;
-                  1: return 1;
-                  2: return 2;
-                  3: return 0;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 8;
-                  1: return 7;
-                  2: return 12;
-                  3: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 8;
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 0;
-                  1: return 2;
-                  2: return 12;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 3;
-                  1: return 4;
-                  2: return 0;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 6;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 6;
-                  1: return 5;
-                  2: return 2;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 4;
-                  1: return 0;
-                  2: return 2;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 6;
-                  1: return 5;
-                  2: return 2;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 7;
-                  1: return 4;
-                  2: return 5;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 8;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 7;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 8;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 12;
-                  1: return 1;
-                  2: return 3;
-                  3: return 16;
-                  4: return 15;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 0;
-                  1: return 5;
-                  2: return 16;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 3;
-                  1: return 4;
-                  2: return 12;
-                  3: return 13;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 2;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 5;
-                  1: return 1;
-                  2: return 14;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 4;
-                  1: return 13;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 2;
-                  1: return 1;
-                  2: return 15;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 3;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 2;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (position)
-                  0: return 3;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (position)
-                  0: return 5;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (position)
-                  0: return 0;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (position)
-                  0: return 2;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (position)
-                  0: return 1;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (position)
-                  0: return 2;
-                  1: return 14;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (position)
-                  0: return 12;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'hc0405020006;
+              1: return 512'h205040007;
+              2: return 512'h4010208;
+              3: return 512'h1000206;
+              4: return 512'h10207;
+              5: return 512'h100030408;
+              6: return 512'h10007;
+              7: return 512'h50c04020806;
+              8: return 512'h204030c;
+              9: return 512'h20107;
+              10: return 512'h10c0708;
+              11: return 512'h108;
+              12: return 512'hc0200;
+              13: return 512'h403;
+              14: return 512'h206;
+              15: return 512'h20506;
+              16: return 512'h20004;
+              17: return 512'h20506;
+              18: return 512'h50407;
+              19: return 512'h8;
+              20: return 512'h507;
+              21: return 512'h8;
+              22: return 512'hf1003010c;
+              23: return 512'h100500;
+              24: return 512'hd0c0403;
+              25: return 512'h2;
+              26: return 512'he0105;
+              27: return 512'hd04;
+              28: return 512'hf0102;
+              29: return 512'h0;
+              30: return 512'hf03;
+              31: return 512'h1002;
+              32: return 512'h4;
+              33: return 512'h503;
+              34: return 512'h305;
+              35: return 512'h200;
+              36: return 512'h402;
+              37: return 512'h1;
+              38: return 512'h4;
+              39: return 512'h3;
+              40: return 512'he02;
+              41: return 512'hc;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 4;
-                  1: return 2;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 4;
-                  1: return 2;
-                  2: return 3;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 0;
-                  1: return 2;
-                  2: return 3;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 0;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h10204;
+              1: return 512'h30204;
+              2: return 512'h0;
+              3: return 512'h30200;
+              4: return 512'h0;
+              5: return 512'h4;
+              6: return 512'h2;
+              7: return 512'h500;
+              8: return 512'h4;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h0;
+              1: return 512'h0;
+              2: return 512'h1;
+              3: return 512'h1;
+              4: return 512'h2;
+              5: return 512'h2;
+              6: return 512'h3;
+              7: return 512'h3;
+              8: return 512'h0;
+              9: return 512'h0;
+              10: return 512'h1;
+              11: return 512'h1;
+              12: return 512'h2;
+              13: return 512'h2;
+              14: return 512'h3;
+              15: return 512'h3;
+              16: return 512'h0;
+              17: return 512'h0;
+              18: return 512'h1;
+              19: return 512'h1;
+              20: return 512'h2;
+              21: return 512'h3;
+              22: return 512'h3;
+              23: return 512'h4;
+              24: return 512'h5;
+              25: return 512'h2;
+              26: return 512'h5;
+              27: return 512'h3;
+              28: return 512'h0;
+              29: return 512'h4;
+              30: return 512'h1;
+              31: return 512'h0;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       2: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 6;
-                  1: return 2;
-                  2: return 3;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 7;
-                  1: return 2;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 8;
-                  1: return 0;
-                  2: return 12;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 9;
-                  1: return 1;
-                  2: return 4;
-                  3: return 12;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 6;
-                  1: return 4;
-                  2: return 0;
-                  3: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 7;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 8;
-                  1: return 1;
-                  2: return 2;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 9;
-                  1: return 3;
-                  2: return 1;
-                  3: return 13;
-                  4: return 5;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 7;
-                  1: return 4;
-                  2: return 0;
-                  3: return 15;
-                  4: return 13;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 6;
-                  1: return 8;
-                  2: return 3;
-                  3: return 2;
-                  4: return 4;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 9;
-                  1: return 5;
-                  2: return 1;
-                  3: return 14;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 12;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 7;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 8;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 9;
-                  1: return 6;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 9;
-                  1: return 0;
-                  2: return 3;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 2;
-                  1: return 1;
-                  2: return 4;
-                  3: return 15;
-                  4: return 14;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 6;
-                  1: return 1;
-                  2: return 12;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 3;
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 7;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 8;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 9;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 12;
-                  1: return 5;
-                  2: return 1;
-                  3: return 13;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 2;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 2;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 0;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 4;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 1;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (position)
-                  0: return 5;
-                  1: return 13;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (position)
-                  0: return 4;
-                  1: return 14;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (position)
-                  0: return 3;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (position)
-                  0: return 2;
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (position)
-                  0: return 5;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (position)
-                  0: return 4;
-                  1: return 13;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (position)
-                  0: return 3;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (position)
-                  0: return 2;
-                  1: return 14;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (position)
-                  0: return 1;
-                  1: return 13;
-                  default: return 0;
-                endcase
-              end
-              42: begin
-                case (position)
-                  0: return 0;
-                  1: return 14;
-                  default: return 0;
-                endcase
-              end
-              43: begin
-                case (position)
-                  0: return 4;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              44: begin
-                case (position)
-                  0: return 5;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              45: begin
-                case (position)
-                  0: return 0;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              46: begin
-                case (position)
-                  0: return 0;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              47: begin
-                case (position)
-                  0: return 4;
-                  1: return 0;
-                  2: return 13;
-                  default: return 0;
-                endcase
-              end
-              48: begin
-                case (position)
-                  0: return 2;
-                  1: return 5;
-                  2: return 14;
-                  default: return 0;
-                endcase
-              end
-              49: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              50: begin
-                case (position)
-                  0: return 4;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              51: begin
-                case (position)
-                  0: return 16;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h30206;
+              1: return 512'h10207;
+              2: return 512'hc0008;
+              3: return 512'hc040109;
+              4: return 512'h1000406;
+              5: return 512'h7;
+              6: return 512'h20108;
+              7: return 512'h50d010309;
+              8: return 512'hd0f000407;
+              9: return 512'h402030806;
+              10: return 512'he010509;
+              11: return 512'hc;
+              12: return 512'h7;
+              13: return 512'h8;
+              14: return 512'h609;
+              15: return 512'h30009;
+              16: return 512'he0f040102;
+              17: return 512'hc0106;
+              18: return 512'h103;
+              19: return 512'h307;
+              20: return 512'h8;
+              21: return 512'h9;
+              22: return 512'hd01050c;
+              23: return 512'h1002;
+              24: return 512'h0;
+              25: return 512'h3;
+              26: return 512'h402;
+              27: return 512'h5;
+              28: return 512'h4;
+              29: return 512'h500;
+              30: return 512'hf04;
+              31: return 512'h1001;
+              32: return 512'h0;
+              33: return 512'hd05;
+              34: return 512'h10e04;
+              35: return 512'h3;
+              36: return 512'h102;
+              37: return 512'h1005;
+              38: return 512'hd04;
+              39: return 512'hf03;
+              40: return 512'he02;
+              41: return 512'hd01;
+              42: return 512'he00;
+              43: return 512'hf04;
+              44: return 512'h1005;
+              45: return 512'hf00;
+              46: return 512'h1000;
+              47: return 512'hd0004;
+              48: return 512'he0502;
+              49: return 512'h0;
+              50: return 512'hf04;
+              51: return 512'h10;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 2;
-                  1: return 0;
-                  2: return 4;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 4;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 2;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 2;
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 4;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h40002;
+              1: return 512'h504;
+              2: return 512'h302;
+              3: return 512'h102;
+              4: return 512'h0;
+              5: return 512'h504;
+              6: return 512'h2;
+              7: return 512'h0;
+              8: return 512'h4;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h0;
+              1: return 512'h0;
+              2: return 512'h1;
+              3: return 512'h1;
+              4: return 512'h2;
+              5: return 512'h2;
+              6: return 512'h3;
+              7: return 512'h3;
+              8: return 512'h0;
+              9: return 512'h4;
+              10: return 512'h1;
+              11: return 512'h5;
+              12: return 512'h2;
+              13: return 512'h4;
+              14: return 512'h3;
+              15: return 512'h5;
+              16: return 512'h0;
+              17: return 512'h4;
+              18: return 512'h1;
+              19: return 512'h5;
+              20: return 512'h2;
+              21: return 512'h0;
+              22: return 512'h3;
+              23: return 512'h1;
+              24: return 512'h2;
+              25: return 512'h2;
+              26: return 512'h3;
+              27: return 512'h3;
+              28: return 512'h4;
+              29: return 512'h4;
+              30: return 512'h5;
+              31: return 512'h5;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       3: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 7;
-                  1: return 0;
-                  2: return 13;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 8;
-                  1: return 6;
-                  2: return 2;
-                  3: return 1;
-                  4: return 14;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 9;
-                  1: return 4;
-                  2: return 1;
-                  3: return 0;
-                  4: return 15;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 10;
-                  1: return 5;
-                  2: return 0;
-                  3: return 16;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 7;
-                  1: return 3;
-                  2: return 1;
-                  3: return 0;
-                  4: return 12;
-                  5: return 15;
-                  6: return 13;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 8;
-                  1: return 1;
-                  2: return 16;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 9;
-                  1: return 2;
-                  2: return 5;
-                  3: return 15;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 10;
-                  1: return 2;
-                  2: return 5;
-                  3: return 13;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 4;
-                  1: return 3;
-                  2: return 14;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 8;
-                  1: return 2;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 12;
-                  1: return 5;
-                  2: return 0;
-                  3: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 7;
-                  1: return 0;
-                  2: return 5;
-                  3: return 12;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 8;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 0;
-                  1: return 3;
-                  2: return 14;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 3;
-                  1: return 1;
-                  2: return 12;
-                  3: return 16;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 2;
-                  1: return 4;
-                  2: return 0;
-                  3: return 13;
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 7;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 8;
-                  1: return 6;
-                  2: return 3;
-                  3: return 4;
-                  4: return 13;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 9;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 10;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 12;
-                  1: return 4;
-                  2: return 5;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 12;
-                  1: return 6;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 9;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 10;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 2;
-                  1: return 6;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 4;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 2;
-                  1: return 6;
-                  2: return 5;
-                  3: return 15;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 5;
-                  1: return 4;
-                  2: return 16;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 4;
-                  1: return 1;
-                  2: return 0;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 6;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (position)
-                  0: return 0;
-                  1: return 14;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (position)
-                  0: return 5;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (position)
-                  0: return 4;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (position)
-                  0: return 6;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (position)
-                  0: return 6;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              42: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              43: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              44: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'hd0007;
+              1: return 512'he01020608;
+              2: return 512'hf00010409;
+              3: return 512'h1000050a;
+              4: return 512'hd0f0c00010307;
+              5: return 512'h100108;
+              6: return 512'hf050209;
+              7: return 512'hd05020a;
+              8: return 512'he0304;
+              9: return 512'h10208;
+              10: return 512'h100050c;
+              11: return 512'hc050007;
+              12: return 512'h408;
+              13: return 512'he0300;
+              14: return 512'h100c0103;
+              15: return 512'h10d000402;
+              16: return 512'h407;
+              17: return 512'hd04030608;
+              18: return 512'h9;
+              19: return 512'ha;
+              20: return 512'h5040c;
+              21: return 512'h1060c;
+              22: return 512'h9;
+              23: return 512'ha;
+              24: return 512'h602;
+              25: return 512'h204;
+              26: return 512'hf050602;
+              27: return 512'h100405;
+              28: return 512'h104;
+              29: return 512'h6;
+              30: return 512'h4;
+              31: return 512'h3;
+              32: return 512'he00;
+              33: return 512'h1;
+              34: return 512'h0;
+              35: return 512'h3;
+              36: return 512'h2;
+              37: return 512'h205;
+              38: return 512'h304;
+              39: return 512'h6;
+              40: return 512'h6;
+              41: return 512'h1;
+              42: return 512'h3;
+              43: return 512'h2;
+              44: return 512'h5;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 0;
-                  1: return 2;
-                  2: return 6;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 4;
-                  1: return 3;
-                  2: return 6;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 0;
-                  1: return 2;
-                  2: return 6;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 0;
-                  1: return 2;
-                  2: return 3;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h60200;
+              1: return 512'h60304;
+              2: return 512'h60200;
+              3: return 512'h30200;
+              4: return 512'h0;
+              5: return 512'h4;
+              6: return 512'h2;
+              7: return 512'h0;
+              8: return 512'h4;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 6;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 6;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h0;
+              1: return 512'h0;
+              2: return 512'h1;
+              3: return 512'h1;
+              4: return 512'h2;
+              5: return 512'h2;
+              6: return 512'h3;
+              7: return 512'h3;
+              8: return 512'h0;
+              9: return 512'h0;
+              10: return 512'h1;
+              11: return 512'h1;
+              12: return 512'h2;
+              13: return 512'h2;
+              14: return 512'h3;
+              15: return 512'h3;
+              16: return 512'h6;
+              17: return 512'h2;
+              18: return 512'h6;
+              19: return 512'h3;
+              20: return 512'h0;
+              21: return 512'h4;
+              22: return 512'h1;
+              23: return 512'h5;
+              24: return 512'h0;
+              25: return 512'h0;
+              26: return 512'h1;
+              27: return 512'h1;
+              28: return 512'h2;
+              29: return 512'h2;
+              30: return 512'h3;
+              31: return 512'h3;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       4: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 8;
-                  1: return 0;
-                  2: return 5;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 9;
-                  1: return 6;
-                  2: return 4;
-                  3: return 1;
-                  4: return 0;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 10;
-                  1: return 2;
-                  2: return 6;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 11;
-                  1: return 2;
-                  2: return 4;
-                  3: return 3;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 8;
-                  1: return 1;
-                  2: return 2;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 9;
-                  1: return 3;
-                  2: return 1;
-                  3: return 0;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 10;
-                  1: return 5;
-                  2: return 2;
-                  3: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 11;
-                  1: return 4;
-                  2: return 1;
-                  3: return 0;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 9;
-                  1: return 6;
-                  2: return 3;
-                  3: return 1;
-                  4: return 15;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 10;
-                  1: return 9;
-                  2: return 0;
-                  3: return 5;
-                  4: return 3;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 11;
-                  1: return 7;
-                  2: return 3;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 10;
-                  1: return 8;
-                  2: return 0;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 9;
-                  1: return 4;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 11;
-                  1: return 10;
-                  2: return 2;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 6;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 12;
-                  1: return 0;
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 8;
-                  1: return 0;
-                  2: return 3;
-                  3: return 7;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 11;
-                  1: return 7;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 6;
-                  1: return 7;
-                  2: return 4;
-                  3: return 13;
-                  4: return 12;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 9;
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 10;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 6;
-                  1: return 2;
-                  2: return 0;
-                  3: return 14;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 12;
-                  1: return 1;
-                  2: return 15;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 11;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 2;
-                  1: return 3;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 4;
-                  1: return 0;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 6;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 5;
-                  1: return 1;
-                  2: return 13;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 4;
-                  1: return 3;
-                  2: return 14;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (position)
-                  0: return 7;
-                  1: return 2;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (position)
-                  0: return 6;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (position)
-                  0: return 1;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (position)
-                  0: return 7;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (position)
-                  0: return 6;
-                  1: return 14;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (position)
-                  0: return 1;
-                  1: return 15;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (position)
-                  0: return 0;
-                  1: return 16;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (position)
-                  0: return 3;
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (position)
-                  0: return 2;
-                  1: return 13;
-                  default: return 0;
-                endcase
-              end
-              42: begin
-                case (position)
-                  0: return 5;
-                  1: return 14;
-                  default: return 0;
-                endcase
-              end
-              43: begin
-                case (position)
-                  0: return 4;
-                  1: return 13;
-                  default: return 0;
-                endcase
-              end
-              44: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              45: begin
-                case (position)
-                  0: return 15;
-                  default: return 0;
-                endcase
-              end
-              46: begin
-                case (position)
-                  0: return 16;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h50008;
+              1: return 512'h1040609;
+              2: return 512'h6020a;
+              3: return 512'h304020b;
+              4: return 512'h20108;
+              5: return 512'h10309;
+              6: return 512'h302050a;
+              7: return 512'h1040b;
+              8: return 512'hf01030609;
+              9: return 512'h30500090a;
+              10: return 512'h3070b;
+              11: return 512'h80a;
+              12: return 512'h409;
+              13: return 512'h20a0b;
+              14: return 512'h206;
+              15: return 512'h1000c;
+              16: return 512'h7030008;
+              17: return 512'h70b;
+              18: return 512'hc0d040706;
+              19: return 512'h109;
+              20: return 512'h20a;
+              21: return 512'he000206;
+              22: return 512'hf010c;
+              23: return 512'hb;
+              24: return 512'h0;
+              25: return 512'h3;
+              26: return 512'h302;
+              27: return 512'h5;
+              28: return 512'h4;
+              29: return 512'h206;
+              30: return 512'hd0105;
+              31: return 512'he0304;
+              32: return 512'h207;
+              33: return 512'hf06;
+              34: return 512'h1001;
+              35: return 512'h0;
+              36: return 512'h1007;
+              37: return 512'he06;
+              38: return 512'hf01;
+              39: return 512'h1000;
+              40: return 512'h103;
+              41: return 512'hd02;
+              42: return 512'he05;
+              43: return 512'hd04;
+              44: return 512'h1;
+              45: return 512'hf;
+              46: return 512'h10;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 4;
-                  1: return 7;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 6;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 4;
-                  1: return 7;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 6;
-                  1: return 5;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h2;
+              1: return 512'h704;
+              2: return 512'h0;
+              3: return 512'h506;
+              4: return 512'h0;
+              5: return 512'h2;
+              6: return 512'h704;
+              7: return 512'h506;
+              8: return 512'h4;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (position)
-                  0: return 6;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (position)
-                  0: return 7;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (position)
-                  0: return 0;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (position)
-                  0: return 4;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (position)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (position)
-                  0: return 5;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (position)
-                  0: return 2;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (position)
-                  0: return 6;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (position)
-                  0: return 3;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (position)
-                  0: return 7;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 512'h0;
+              1: return 512'h0;
+              2: return 512'h1;
+              3: return 512'h1;
+              4: return 512'h2;
+              5: return 512'h2;
+              6: return 512'h3;
+              7: return 512'h3;
+              8: return 512'h0;
+              9: return 512'h0;
+              10: return 512'h1;
+              11: return 512'h1;
+              12: return 512'h2;
+              13: return 512'h2;
+              14: return 512'h3;
+              15: return 512'h3;
+              16: return 512'h2;
+              17: return 512'h4;
+              18: return 512'h3;
+              19: return 512'h5;
+              20: return 512'h4;
+              21: return 512'h6;
+              22: return 512'h5;
+              23: return 512'h7;
+              24: return 512'h0;
+              25: return 512'h4;
+              26: return 512'h1;
+              27: return 512'h5;
+              28: return 512'h2;
+              29: return 512'h6;
+              30: return 512'h3;
+              31: return 512'h7;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
-      default: return 0;
+      default: return '0;
     endcase
   endfunction
 
   // PER-CYCLE CONTROL
+  // Each table holds one entry for every frame cycle up to MAX_INTERVAL, entry c in bits
+  // [WIDTH * c +: WIDTH]; cycles at and above the interval are zero.
+  localparam int MAX_INTERVAL = 72;
+  localparam int RECIP_WORD_BITS = 17;
+  localparam int NORM_WORD_BITS = 4;
+  localparam int DEMAP_WORD_BITS = 12;
+  localparam int WRITE_WORD_BITS = 4;
   // control word, high to low: operand A, operand B and addend selects (stage 0), addend shift and
   // its dynamic source (1), output shift and its dynamic source (2), term valid (2), first (3),
   // negate (2), pair (3), wide offset (2), saturation (4)
-  function automatic logic [53:0] mac_control(int variant, int unit, int cycle);
+  function automatic logic [MAC_WORD_BITS*MAX_INTERVAL-1:0] mac_table(int variant, int unit);
     case (variant)
       0: begin
         case (unit)
-          0: begin
-            case (cycle)
-              0: return 54'hd2801c202c47b;
-              1: return 54'h2c47b;
-              2: return 54'hc30000002c069;
-              3: return 54'hc300000004021;
-              4: return 54'h2c041;
-              5: return 54'h918000002c063;
-              6: return 54'h7180000004020;
-              7: return 54'h444d3;
-              8: return 54'h444e3;
-              9: return 54'h4020;
-              10: return 54'h4000;
-              11: return 54'h9109000004000;
-              12: return 54'h91cb162804000;
-              13: return 54'h920516282c550;
-              14: return 54'ha20c1c282c568;
-              15: return 54'h1c282c568;
-              16: return 54'h2c569;
-              17: return 54'h4029;
-              18: return 54'h4001;
-              19: return 54'h4001;
-              21: return 54'h40000004000;
-              22: return 54'h80000004000;
-              23: return 54'h40800000401c0;
-              24: return 54'ha0000401e8;
-              25: return 54'hd2e00401e8;
-              26: return 54'h2800145a8;
-              27: return 54'h1000000014620;
-              28: return 54'hf4800000440e0;
-              29: return 54'h28000c160;
-              30: return 54'h20010000c86e4;
-              31: return 54'hc01e0004020;
-              32: return 54'h40c000003c050;
-              33: return 54'h82400000401e0;
-              34: return 54'hb2802800401e8;
-              35: return 54'hc2c00000bc6ec;
-              36: return 54'h63000000bc6e4;
-              37: return 54'hd34e0000bc6c4;
-              38: return 54'h30020200bc6c4;
-              39: return 54'he34e1e0004050;
-              40: return 54'h2003c070;
-              41: return 54'h7080000004071;
-              42: return 54'h4022;
-              43: return 54'h33c0000044250;
-              44: return 54'h3100000004022;
-              45: return 54'h3140000068740;
-              46: return 54'h50030000402e0;
-              47: return 54'h30401e00402e8;
-              48: return 54'h804000003c078;
-              49: return 54'hd3800000402e0;
-              50: return 54'h84400000402e8;
-              51: return 54'h81000040068;
-              52: return 54'h30811e0040060;
-              53: return 54'h30851e003c070;
-              54: return 54'h60041e003c070;
-              55: return 54'h104c01e003c070;
-              56: return 54'he40000003c070;
-              57: return 54'he000000020060;
-              58: return 54'h70c0280034060;
-              59: return 54'h71000000887e4;
-              60: return 54'h860000403e0;
-              61: return 54'h60801e00403e8;
-              62: return 54'h3c078;
-              63: return 54'h7080000034060;
-              64: return 54'h82000004020;
-              65: return 54'h70881e0044340;
-              66: return 54'h90871e003c070;
-              67: return 54'h92001e003c070;
-              68: return 54'h82c000003c070;
-              69: return 54'h10900002c060;
-              70: return 54'h810316202c060;
-              71: return 54'h814a1c202c470;
-              default: return '0;
-            endcase
-          end
-          1: begin
-            case (cycle)
-              0: return 54'h93c0000004040;
-              1: return 54'h4043;
-              2: return 54'h938000002c040;
-              3: return 54'h9380000004020;
-              4: return 54'h2c040;
-              5: return 54'h31c000002c063;
-              6: return 54'h81c0000004020;
-              7: return 54'h44243;
-              8: return 54'hc2e3;
-              9: return 54'h4020;
-              10: return 54'h4000;
-              11: return 54'h3200000004000;
-              12: return 54'h31c0000004000;
-              13: return 54'h3240000004040;
-              14: return 54'h2240000004040;
-              15: return 54'h4040;
-              16: return 54'h4040;
-              17: return 54'h4000;
-              21: return 54'h40000004000;
-              22: return 54'h80000004000;
-              23: return 54'h3080000004040;
-              24: return 54'h6000004040;
-              25: return 54'h7280004040;
-              26: return 54'h280014300;
-              27: return 54'h10000143a0;
-              28: return 54'h134800200440f0;
-              29: return 54'h280004020;
-              30: return 54'h10010000c8464;
-              31: return 54'hc01e0004020;
-              32: return 54'h30c000003c050;
-              33: return 54'h7280000004070;
-              34: return 54'h42c0280004050;
-              35: return 54'h93000000bc444;
-              36: return 54'ha3400000bc464;
-              37: return 54'h1140a0000bc444;
-              38: return 54'h20020200bc444;
-              39: return 54'h81e0004050;
-              40: return 54'h2003c070;
-              41: return 54'h100000004021;
-              42: return 54'h4022;
-              43: return 54'h90c0000044150;
-              44: return 54'h5140000004020;
-              45: return 54'h51800000684c0;
-              46: return 54'h4003000004060;
-              47: return 54'h1401e0004050;
-              48: return 54'hc000003c050;
-              49: return 54'hb386000004070;
-              50: return 54'hc3c05e2004050;
-              51: return 54'hd3000000cc454;
-              52: return 54'h31040000cc464;
-              53: return 54'h124401e00cc454;
-              54: return 54'h110100003c050;
-              55: return 54'he3891e0020060;
-              56: return 54'hf3405e203c070;
-              57: return 54'h103000000cc464;
-              58: return 54'h400000cc474;
-              59: return 54'h800000cc444;
-              60: return 54'hc280000004040;
-              61: return 54'h10280280004040;
-              62: return 54'h280088544;
-              63: return 54'h100000088564;
-              64: return 54'hc340000004020;
-              65: return 54'h61052800441d0;
-              66: return 54'h61021e00885e4;
-              67: return 54'h1e003c070;
-              68: return 54'h30000003c070;
-              69: return 54'h1080000004020;
-              70: return 54'h708000002c040;
-              71: return 54'h71c0000004060;
-              default: return '0;
-            endcase
-          end
-          2: begin
-            case (cycle)
-              0: return 54'he28000002c463;
-              1: return 54'h2c06b;
-              2: return 54'h42c000002c063;
-              3: return 54'h42c0000004021;
-              4: return 54'h2c043;
-              5: return 54'hc000002c063;
-              6: return 54'h4020;
-              7: return 54'h444d3;
-              8: return 54'h4023;
-              10: return 54'h4000;
-              11: return 54'h50c7000004000;
-              12: return 54'h51c3162804000;
-              13: return 54'hc81c282c550;
-              14: return 54'h1c916282c578;
-              15: return 54'h21ca1c282c578;
-              16: return 54'h1c282c579;
-              17: return 54'h2c579;
-              18: return 54'h4029;
-              19: return 54'h4001;
-              20: return 54'h4001;
-              21: return 54'hc000004000;
-              22: return 54'h10002e0004000;
-              23: return 54'hb000014680;
-              24: return 54'h72e0040160;
-              25: return 54'hd2800145a8;
-              26: return 54'h20014720;
-              27: return 54'he000004020;
-              28: return 54'h60200440f0;
-              29: return 54'h2e0004020;
-              30: return 54'h1040000014620;
-              31: return 54'h2040000004020;
-              32: return 54'h3040000040140;
-              33: return 54'h9200000040168;
-              34: return 54'ha240280040168;
-              35: return 54'h72800000bc7ec;
-              36: return 54'hb2c00000bc7f4;
-              37: return 54'hd3d00000bc7c4;
-              38: return 54'h810200bc7c4;
-              39: return 54'hf1e0004050;
-              40: return 54'h2003c070;
-              41: return 54'h1080000004021;
-              42: return 54'h4022;
-              43: return 54'h91000000441c0;
-              44: return 54'h4100000004020;
-              45: return 54'h41400000688c0;
-              46: return 54'hc2000040260;
-              47: return 54'h61001e0040268;
-              48: return 54'h614000003c078;
-              49: return 54'h7145000040260;
-              50: return 54'h54001c1440268;
-              51: return 54'h844000002c2f8;
-              52: return 54'h5083000040068;
-              53: return 54'hd2401e0040060;
-              54: return 54'h508400003c071;
-              55: return 54'h80001e0068960;
-              56: return 54'hc34028003c070;
-              57: return 54'h8000000088864;
-              58: return 54'h8040280034060;
-              59: return 54'h8000000088864;
-              60: return 54'h80c00000403e0;
-              61: return 54'h403e8;
-              62: return 54'h403e8;
-              63: return 54'h2000000004028;
-              64: return 54'h20c0000004000;
-              65: return 54'h6300000044340;
-              66: return 54'hc300000044360;
-              67: return 54'h630000002c060;
-              68: return 54'h138000002c060;
-              69: return 54'h538000002c060;
-              70: return 54'h418600002c063;
-              71: return 54'hd2801c202c063;
-              default: return '0;
-            endcase
-          end
-          3: begin
-            case (cycle)
-              0: return 54'h6300000004063;
-              1: return 54'h2c043;
-              2: return 54'h113c000002c063;
-              3: return 54'h113c0000004020;
-              4: return 54'h2c043;
-              5: return 54'h518000002c063;
-              6: return 54'h4020;
-              7: return 54'h44343;
-              8: return 54'h4023;
-              10: return 54'h4000;
-              11: return 54'h2200000004000;
-              12: return 54'h2240000004000;
-              13: return 54'h5200000004040;
-              14: return 54'h5240000004040;
-              15: return 54'h3240000004040;
-              16: return 54'h4040;
-              17: return 54'h4040;
-              18: return 54'h4000;
-              21: return 54'h3000004000;
-              22: return 54'h1000280004000;
-              23: return 54'h1000014480;
-              24: return 54'h42e0004070;
-              25: return 54'h5280014380;
-              26: return 54'h20014520;
-              27: return 54'h6000004020;
-              28: return 54'h20200440e0;
-              29: return 54'h2e0004020;
-              30: return 54'h1040000014420;
-              31: return 54'h2040000004020;
-              32: return 54'h3040000004040;
-              33: return 54'ha340000004040;
-              34: return 54'hb380280004040;
-              35: return 54'hc2c00000bc5c4;
-              36: return 54'h73000000bc5e4;
-              37: return 54'h103400000bc5c4;
-              38: return 54'h113802800bc5c4;
-              39: return 54'h82c00000bc5c4;
-              40: return 54'h93000000bc5e4;
-              41: return 54'h40c00000bc5c5;
-              42: return 54'hbc5c4;
-              43: return 54'h1240000000c1c0;
-              44: return 54'h3080000004020;
-              45: return 54'h3100000020041;
-              46: return 54'h4080000004060;
-              47: return 54'h5080000004040;
-              48: return 54'h5100000044150;
-              49: return 54'h6100000004060;
-              50: return 54'h7284000004040;
-              51: return 54'h82c05e2c04040;
-              52: return 54'h93000000cc5c4;
-              53: return 54'hd3c70000cc5e4;
-              54: return 54'he2c05e2ccc5c4;
-              55: return 54'hf3000000cc5c4;
-              56: return 54'hcc5e4;
-              57: return 54'hcc5c4;
-              58: return 54'h1180000004000;
-              59: return 54'h1140000004000;
-              60: return 54'h1080000004040;
-              61: return 54'h4050;
-              62: return 54'h4050;
-              63: return 54'h4140000004000;
-              64: return 54'h40c0000004000;
-              65: return 54'h10240000044250;
-              66: return 54'hc2e0;
-              67: return 54'h1024000002c060;
-              68: return 54'h42c0000004020;
-              69: return 54'h102c000002c040;
-              70: return 54'h21c000002c063;
-              71: return 54'h1030000002c060;
-              default: return '0;
-            endcase
-          end
-          4: begin
-            case (cycle)
-              0: return 54'hd14000002c063;
-              1: return 54'h2c060;
-              2: return 54'h2c063;
-              3: return 54'h4023;
-              4: return 54'h4003;
-              5: return 54'h4080000004003;
-              6: return 54'h4000;
-              7: return 54'h44250;
-              8: return 54'h4020;
-              10: return 54'h4000;
-              21: return 54'h3000004000;
-              22: return 54'h4280004000;
-              23: return 54'h1280014380;
-              24: return 54'h22e0014420;
-              25: return 54'h52800142a0;
-              26: return 54'h1000020014320;
-              27: return 54'h160c0000004020;
-              28: return 54'h162c02800440f0;
-              29: return 54'h2800c84e4;
-              30: return 54'hc84e4;
-              31: return 54'h50c0000004020;
-              32: return 54'h61002800440c0;
-              33: return 54'h71400000bc4e4;
-              34: return 54'h81800000bc4e4;
-              35: return 54'h82400000bc4d4;
-              36: return 54'h51c02800bc4c4;
-              37: return 54'h111400000bc4c4;
-              38: return 54'h121000000bc4f4;
-              39: return 54'ha2400000bc4c5;
-              40: return 54'h52002800bc4d4;
-              41: return 54'h141400000bc4c4;
-              42: return 54'h151000000bc4f4;
-              43: return 54'h173000000bc4c5;
-              44: return 54'h20400000bc4d4;
-              45: return 54'h3040000020040;
-              46: return 54'h91c2000044160;
-              47: return 54'ha1405e2444161;
-              48: return 54'hb2000000cc4f4;
-              49: return 54'hc1860000cc4e4;
-              50: return 54'ha1005e24cc4d4;
-              51: return 54'hd1400000cc4c4;
-              52: return 54'he1830000cc4e4;
-              53: return 54'hf1405e24cc4c4;
-              54: return 54'h101000000cc4c4;
-              55: return 54'hf1840000cc4e4;
-              56: return 54'h102805e24cc4d4;
-              57: return 54'h131400000cc4c4;
-              58: return 54'h80000000cc4e4;
-              59: return 54'h180002800cc4c4;
-              60: return 54'h88544;
-              61: return 54'h34060;
-              62: return 54'h4020;
-              63: return 54'h40000004000;
-              64: return 54'ha180000004000;
-              65: return 54'h132002800441d0;
-              66: return 54'h885e4;
-              67: return 54'h1320000002c060;
-              68: return 54'h4020;
-              69: return 54'h1310000002c040;
-              70: return 54'hd100000004023;
-              71: return 54'h1414000002c040;
-              default: return '0;
-            endcase
-          end
-          5: begin
-            case (cycle)
-              1: return 54'h1000004000;
-              2: return 54'h10402e0004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h24000004c0c0;
-              10: return 54'h120000004c0c0;
-              11: return 54'h22c000004c0c0;
-              12: return 54'h328000004c0f0;
-              13: return 54'h434000004c0c0;
-              14: return 54'h530000004c0d0;
-              15: return 54'h63c000004c0c0;
-              16: return 54'h738000004c0d0;
-              17: return 54'h40000004c0c0;
-              18: return 54'h144000004c0d0;
-              19: return 54'h248000004c0c0;
-              20: return 54'h34c000004c0e0;
-              21: return 54'h450000004c0c0;
-              22: return 54'h554000004c0c0;
-              23: return 54'h658000004c0c0;
-              24: return 54'h75c000004c0c0;
-              25: return 54'h1820000004c0c0;
-              26: return 54'h1924000004c0c0;
-              27: return 54'h1a28000004c0c0;
-              28: return 54'h1b2c000004c0e0;
-              29: return 54'h1c30000004c0c0;
-              30: return 54'h1d34000004c0c0;
-              31: return 54'h1e38000004c0c0;
-              32: return 54'h1f3c000004c0c0;
-              33: return 54'h820100004c0c0;
-              34: return 54'h92402e004c0c0;
-              35: return 54'ha28000004c0c0;
-              36: return 54'hb2c000004c0e0;
-              37: return 54'hc30000004c0c0;
-              38: return 54'hd34000004c0c0;
-              39: return 54'he38000004c0c0;
-              40: return 54'hf3c000004c0c0;
-              41: return 54'h1040100004c0c0;
-              42: return 54'h114402e004c0c0;
-              43: return 54'h1248000004c0c0;
-              44: return 54'h134c000004c0e0;
-              45: return 54'h1450000004c0c0;
-              46: return 54'h1554000004c0c0;
-              47: return 54'h1658000004c0c0;
-              48: return 54'h175c000004c0c0;
-              49: return 54'h1860000004c0c0;
-              50: return 54'h1964000004c0c0;
-              51: return 54'h1a6800000540c0;
-              52: return 54'h1b6c00000540f0;
-              53: return 54'h1c7000000540c0;
-              54: return 54'h1d7400000540d0;
-              55: return 54'h1e7800000540c0;
-              56: return 54'h1f7c00000540d0;
-              57: return 54'h86400000540c0;
-              58: return 54'h96000000540d0;
-              59: return 54'ha6c00000540c0;
-              60: return 54'hb6800000540e0;
-              61: return 54'hc7400000540c0;
-              62: return 54'hd7000000540c0;
-              63: return 54'he7c00000540c0;
-              64: return 54'hf7800000540c0;
-              65: return 54'h540c0;
-              66: return 54'h540c0;
-              67: return 54'h4000;
-              69: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          6: begin
-            case (cycle)
-              1: return 54'h8040000004000;
-              2: return 54'h9000000004000;
-              3: return 54'ha0c000004c0c0;
-              4: return 54'hb08000004c0f0;
-              5: return 54'hc14000004c0c0;
-              6: return 54'hd10000004c0d0;
-              7: return 54'he1c000004c0c0;
-              8: return 54'hf18000004c0d0;
-              9: return 54'h820000004c0c0;
-              10: return 54'h924000004c0d0;
-              11: return 54'ha28000004c0c0;
-              12: return 54'hb2c000004c0e0;
-              13: return 54'hc30000004c0c0;
-              14: return 54'hd34000004c0c0;
-              15: return 54'he38000004c0c0;
-              16: return 54'hf3c000004c0c0;
-              17: return 54'h100004c0c0;
-              18: return 54'h10402e004c0c0;
-              19: return 54'h208000004c0c0;
-              20: return 54'h30c000004c0e0;
-              21: return 54'h410000004c0c0;
-              22: return 54'h514000004c0c0;
-              23: return 54'h618000004c0c0;
-              24: return 54'h71c000004c0c0;
-              25: return 54'h40000004c0c0;
-              26: return 54'h144000004c0c0;
-              27: return 54'h248000004c0c0;
-              28: return 54'h34c000004c0f0;
-              29: return 54'h450000004c0c0;
-              30: return 54'h554000004c0d0;
-              31: return 54'h658000004c0c0;
-              32: return 54'h75c000004c0d0;
-              33: return 54'h1040000004c0c0;
-              34: return 54'h1144000004c0d0;
-              35: return 54'h1248000004c0c0;
-              36: return 54'h134c000004c0f0;
-              37: return 54'h1450000004c0c0;
-              38: return 54'h1554000004c0d0;
-              39: return 54'h1658000004c0c0;
-              40: return 54'h175c000004c0d0;
-              41: return 54'h860000004c0c0;
-              42: return 54'h964000004c0d0;
-              43: return 54'ha6800000540c0;
-              44: return 54'hb6c00000540f0;
-              45: return 54'hc7000000540c0;
-              46: return 54'hd7400000540d0;
-              47: return 54'he7800000540c0;
-              48: return 54'hf7c00000540d0;
-              49: return 54'h6400000540c0;
-              50: return 54'h16000000540d0;
-              51: return 54'h26c00000540c0;
-              52: return 54'h36800000540e0;
-              53: return 54'h47400000540c0;
-              54: return 54'h57000000540c0;
-              55: return 54'h67c00000540c0;
-              56: return 54'h77800000540c0;
-              57: return 54'h186000000540c0;
-              58: return 54'h196400000540c0;
-              59: return 54'h1a6800000540c0;
-              60: return 54'h1b6c00000540f0;
-              61: return 54'h1c7000000540c0;
-              62: return 54'h1d7400000540d0;
-              63: return 54'h1e7800000540c0;
-              64: return 54'h1f7c00000540d0;
-              65: return 54'h540c0;
-              66: return 54'h540d0;
-              67: return 54'h4000;
-              69: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          7: begin
-            case (cycle)
-              1: return 54'h4000;
-              2: return 54'h1040000004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0f0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0d0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0d0;
-              17: return 54'h800000004c0c0;
-              18: return 54'h904000004c0d0;
-              19: return 54'ha08000004c0c0;
-              20: return 54'hb0c000004c0f0;
-              21: return 54'hc10000004c0c0;
-              22: return 54'hd14000004c0d0;
-              23: return 54'he18000004c0c0;
-              24: return 54'hf1c000004c0d0;
-              25: return 54'h1024000004c0c0;
-              26: return 54'h1120000004c0d0;
-              27: return 54'h122c000004c0c0;
-              28: return 54'h1328000004c0e0;
-              29: return 54'h1434000004c0c0;
-              30: return 54'h1530000004c0c0;
-              31: return 54'h163c000004c0c0;
-              32: return 54'h1738000004c0c0;
-              33: return 54'h924000004c0c0;
-              34: return 54'h820000004c0c0;
-              35: return 54'hb2c000004c0c0;
-              36: return 54'ha28000004c0e0;
-              37: return 54'hd34000004c0c0;
-              38: return 54'hc30000004c0c0;
-              39: return 54'hf3c000004c0c0;
-              40: return 54'he38000004c0c0;
-              41: return 54'h40000004c0c0;
-              42: return 54'h144000004c0c0;
-              43: return 54'h24800000540c0;
-              44: return 54'h34c00000540e0;
-              45: return 54'h45000000540c0;
-              46: return 54'h55400000540c0;
-              47: return 54'h65800000540c0;
-              48: return 54'h75c00000540c0;
-              49: return 54'h94400000540c0;
-              50: return 54'h84000000540c0;
-              51: return 54'hb4c00000540c0;
-              52: return 54'ha4800000540f0;
-              53: return 54'hd5400000540c0;
-              54: return 54'hc5000000540d0;
-              55: return 54'hf5c00000540c0;
-              56: return 54'he5800000540d0;
-              57: return 54'h184000000540c0;
-              58: return 54'h194400000540d0;
-              59: return 54'h1a4800000540c0;
-              60: return 54'h1b4c00000540e0;
-              61: return 54'h1c5000000540c0;
-              62: return 54'h1d5400000540c0;
-              63: return 54'h1e5800000540c0;
-              64: return 54'h1f5c00000540c0;
-              65: return 54'h540c0;
-              66: return 54'h540c0;
-              67: return 54'h4000;
-              69: return 54'h4000;
-              default: return '0;
-            endcase
-          end
+          0: return 3888'h205287080b11c0810316202c060004240000b018082c000003c070248007800f01c090871e003c0701c220780110d0000820000040201c2000000d0180000000003c07818200780100fa000860000403e01c400000221f9070c028003406038000000080180e40000003c070413007800f01c060041e003c0700c2147800f01c030811e0040060002040001001a084400000402e834e00000100b80804000003c0780c100780100ba050030000402e00c5000001a1d0031000000040220cf0000011094000000000040221c2000000101c4000002003c07038d3878001014030020200bc6c434d380002f1b1063000000bc6e430b000002f1bb0b2802800401e82090000010078040c000003c0500030078001008020010000c86e400000a00030580f4800000440e00400000005188000002800145a800034b801007a0000a0000401e8102000001007000080000004000001000000100000000000000000000000000100040000000004001000000000100a4000000002c5690000070a0b15a0a20c1c282c5682481458a0b154091cb1628040002442400001000000000000040000000000001008000000000444e30000000011134c7180000004020246000000b018c000000002c04130c00000010084c30000002c069000000000b11ecd2801c202c47b;
+          1: return 3888'h1c700000010180708000002c04004200000010080030000003c070000007800f01c061021e00885e418414a00110740c34000000402000400000221590000028008854440a00a00010100c2800000040400020000033111000400000cc47440c00000331190f3405e203c07038e24780080180110100003c0504910078033115031040000cc46434c00000331150c3c05e20040502ce180000101c000c000003c050005007800101404003000004060146000001a1300514000000402024300000110540000000000402200400000010084000002003c0700002078001014020020200bc444450280002f1110a3400000bc46424c000002f111042c02800040501ca000000101c030c000003c0500030078001008010010000c846400000a0001008134800200440f000004000050e8000002800143000001ca0001010000060000040400c20000001010000800000040000010000001000000000000000000000000000000000000000000000000000001000000000000040400000000001010022400000040400c90000001010031c00000040000c800000010000000000000400000000000010080000000000c2e30000000011090c81c00000040200c7000000b018c000000002c04024e00000010080938000002c0400000000001010c93c0000004040;
+          2: return 3888'h34a007080b018c418600002c06314e000000b0180138000002c06018c000000b0180c30000004436018c00000110d0020c0000004000080000000100a000000000403e800000000100fa080c00000403e020000000222190804028003406020000000222190c34028003c070200007801a2580508400003c071349007801001805083000040068211000000b0be054001c14402681c514000100980614000003c078184007801009a000c2000040260105000001a2300410000000402024400000110700000000000402204200000010084000002003c0700003c78001014000810200bc7c434f400002f1f10b2c00000bc7f41ca000002f1fb0a240280040168248000001005a0304000004014008100000010080104000001462000000b8001008000060200440f000038000010080000002001472000034a000516a000072e00401600002c000051a0010002e0004000000300000100000000000004001000000000100040000000004029000000000b15e400001c282c5790872870a0b15e001c916282c5780032070a0b154051c31628040001431c00001000000000000040000000000000000000000000040230000000011134c0000000004020003000000b018c000000002c04310b0000001008442c000002c063000000000b01ace28000002c463;
+          3: return 3888'h40c000000b018021c000002c06340b000000b010042c0000004020409000000b0180000000000c2e04090000011094040c00000040001050000001000000000000040500000000001014010800000040400450000001000011800000040000000000033171000000000cc5e43cc00000331710e2c05e2ccc5c434f1c00033179093000000cc5c420b0178b01010072840000040401840000001018051000000441501420000001010040800000040600c40000008010430800000040204900000003070000000000bc5c4103000002f171493000000bc5e420b000002f171113802800bc5c440d000002f171073000000bc5e430b000002f1710b38028000404028d00000010100304000000404008100000010080104000001442000000b8001008000020200440e000018000010080000002001452000014a00050e0000042e00040700000400005120010002800040000000c00001000000000000000000000000000000000000000040000000000001010000000000040400c900000010100524000000404014800000010100224000000400008800000010000000000000400000000000000000000000000402300000000110d0c0000000004020146000000b018c000000002c04344f0000001008113c000002c063000000000b010c6300000004063;
+          4: return 3888'h505000000b0100d1000000040234c4000000b010000000000040204c8000000b018000000000885e44c800a00110740a180000004000001000000100000000000004020000000000d0180000000008854460000a0033131080000000cc4e44c50000033131102805e24cc4d43c61000033139101000000cc4c43c501789331310e1830000cc4e434500000331310a1005e24cc4d430618000331390b2000000cc4f42850178911058491c20000441600c10000008010020400000bc4d45cc000002f131551000000bc4f4505000002f131052002800bc4d4289000002f131521000000bc4f4445000002f131051c02800bc4c4209000002f135081800000bc4e41c5000002f139061002800440c01430000001008000000000c84e400000a0032139162c02800440f058300000010080100002001432000014a00050a8000022e001442000004a00050e0000042800040000000c00001000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000040000000000000000000000000040200000000011094000000000040001020000001000c00000000040030000000001008c000000002c063000000000b0180d14000002c063;
+          5: return 3888'h1000000000000000000000000001000000000000540c000000000150300f7800000540c039f00000150300d7000000540c031d00000150300b6800000540e029b0000015030096000000540d021900000150301f7c00000540d079e00000150301d7400000540d071c00000150301b6c00000540f069a00000150301964000004c0c06180000013030175c000004c0c059600000130301554000004c0c05140000013030134c000004c0e04920000013030114402e004c0c041004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c020804000130301f3c000004c0c078e00000130301d34000004c0c070c00000130301b2c000004c0e068a00000130301924000004c0c06080000013030075c000004c0c019600000130300554000004c0c01140000013030034c000004c0e009200000130300144000004c0d001000000130300738000004c0d018f00000130300530000004c0d010d00000130300328000004c0f008b00000130300120000004c0c00090000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e0004000000040000100000000000000000;
+          6: return 3888'h1000000000000000000000000001000000000000540d000000000150301f7c00000540d079e00000150301d7400000540d071c00000150301b6c00000540f069a0000015030196400000540c06180000015030077800000540c019f0000015030057000000540c011d0000015030036800000540e009b0000015030016000000540d001900000150300f7c00000540d039e00000150300d7400000540d031c00000150300b6c00000540f029a00000150300964000004c0d02180000013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f049200000130301144000004c0d04100000013030075c000004c0d019600000130300554000004c0d01140000013030034c000004c0f009200000130300144000004c0c00100000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0c000004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a00000130300924000004c0d020800000130300f18000004c0d038700000130300d10000004c0d030500000130300b08000004c0f0283000001303009000000004000201000000100000000000000000;
+          7: return 3888'h1000000000000000000000000001000000000000540c000000000150301f5c00000540c079600000150301d5400000540c071400000150301b4c00000540e06920000015030194400000540d061000000150300e5800000540d03d700000150300c5000000540d035500000150300a4800000540f02d30000015030084000000540c02510000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0c001000000130300e38000004c0c03cf00000130300c30000004c0c034d00000130300a28000004c0e02cb00000130300820000004c0c024900000130301738000004c0c058f00000130301530000004c0c050d00000130301328000004c0e048b00000130301120000004c0d040900000130300f1c000004c0d038600000130300d14000004c0d030400000130300b0c000004c0f028200000130300904000004c0d02000000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e0082000001303001040000004000000000000100000000000000000;
           default: return '0;
         endcase
       end
       1: begin
         case (unit)
-          0: begin
-            case (cycle)
-              0: return 54'h6141000088664;
-              1: return 54'h21431e0044260;
-              2: return 54'h51411e003c070;
-              3: return 54'h1e003c070;
-              4: return 54'h3c070;
-              5: return 54'h71c5000004020;
-              6: return 54'h81c61c1804000;
-              7: return 54'h1c182c350;
-              8: return 54'hb30000002c378;
-              9: return 54'hb300000004028;
-              10: return 54'hb3c000002c041;
-              11: return 54'hb3c000002c061;
-              12: return 54'hb2c000002c060;
-              13: return 54'h720000002c063;
-              14: return 54'hb2c000002c063;
-              15: return 54'hf3400000443f3;
-              16: return 54'h1334000002c063;
-              17: return 54'h2c063;
-              18: return 54'h2c060;
-              19: return 54'h7247000004023;
-              20: return 54'h7282162004003;
-              21: return 54'h82881c202c453;
-              22: return 54'h1c202c478;
-              23: return 54'h2c478;
-              24: return 54'h4029;
-              25: return 54'h4001;
-              26: return 54'h4001;
-              27: return 54'h40000004000;
-              28: return 54'ha000004000;
-              29: return 54'h92e0040140;
-              30: return 54'h802e0014528;
-              31: return 54'h10800000144a0;
-              32: return 54'h40160;
-              33: return 54'h1001000040168;
-              34: return 54'hb1e00440e8;
-              35: return 54'h1224002003c070;
-              36: return 54'h280004020;
-              37: return 54'hc85e4;
-              38: return 54'h2000004020;
-              39: return 54'h92c01e0004000;
-              40: return 54'ha30028003c050;
-              41: return 54'hb3400000bc5e4;
-              42: return 54'hc3800000bc5e4;
-              43: return 54'h340d0000bc5c4;
-              44: return 54'h30c00200bc5c4;
-              45: return 54'h3100000004050;
-              46: return 54'h10030000401e0;
-              47: return 54'h41001e00401e9;
-              48: return 54'h1030000003c07a;
-              49: return 54'h112c02800401e0;
-              50: return 54'hc3c00000bc5ec;
-              51: return 54'hd3400000bc5f4;
-              52: return 54'hbc5c4;
-              53: return 54'hbc5d4;
-              54: return 54'h2004000004000;
-              55: return 54'hd38c1e0004000;
-              56: return 54'he2c05e2c3c051;
-              57: return 54'hf3c00000cc5e4;
-              58: return 54'h51000000cc5e4;
-              59: return 54'h51800000cc5c4;
-              60: return 54'h113400000402c0;
-              61: return 54'hc4400000402e8;
-              62: return 54'hb200000034068;
-              63: return 54'h5140280034060;
-              default: return '0;
-            endcase
-          end
-          1: begin
-            case (cycle)
-              0: return 54'h51450000884c4;
-              1: return 54'h51441e00441f0;
-              2: return 54'h1e003c070;
-              3: return 54'h3c070;
-              4: return 54'h4020;
-              5: return 54'h61c0000004000;
-              6: return 54'h11c0000004000;
-              7: return 54'h4040;
-              8: return 54'hb340000004040;
-              9: return 54'hb340000004000;
-              10: return 54'hb2c000002c040;
-              11: return 54'hb2c000002c060;
-              12: return 54'hb30000002c060;
-              13: return 54'h620000002c063;
-              14: return 54'hb30000002c063;
-              15: return 54'h8380000044263;
-              16: return 54'h2c063;
-              17: return 54'h2c063;
-              18: return 54'h4020;
-              19: return 54'h6200000004003;
-              20: return 54'h6240000004003;
-              21: return 54'h1240000004040;
-              22: return 54'h4040;
-              23: return 54'h4040;
-              24: return 54'h4000;
-              27: return 54'h40000004000;
-              28: return 54'h8000004000;
-              29: return 54'h7280004040;
-              30: return 54'h802e0014300;
-              31: return 54'h10800000142a0;
-              32: return 54'h4060;
-              33: return 54'h1000004040;
-              34: return 54'h21e00440d0;
-              35: return 54'he4c002003c070;
-              36: return 54'h280004020;
-              37: return 54'hc83e4;
-              38: return 54'h2000004020;
-              39: return 54'ha3001e0004000;
-              40: return 54'hb34028003c050;
-              41: return 54'hc3800000bc3e4;
-              42: return 54'h72c00000bc3e4;
-              43: return 54'h44490000bc3c4;
-              44: return 54'h31000200bc3c4;
-              45: return 54'h30c0000004050;
-              46: return 54'h1003000004060;
-              47: return 54'h40c01e0004041;
-              48: return 54'h20c000003c052;
-              49: return 54'h3c0000004060;
-              50: return 54'hd400000044140;
-              51: return 54'h2085000068460;
-              52: return 54'h20441e0020060;
-              53: return 54'h21861e003c070;
-              54: return 54'h72881e003c070;
-              55: return 54'h82c05e1c3c070;
-              56: return 54'h93000000cc3f4;
-              57: return 54'h54800000cc3e4;
-              58: return 54'h50000000cc3d4;
-              59: return 54'h5080000040040;
-              60: return 54'h2146000004060;
-              61: return 54'h1e0004040;
-              62: return 54'h420000003c050;
-              63: return 54'h5140280004020;
-              default: return '0;
-            endcase
-          end
-          2: begin
-            case (cycle)
-              0: return 54'h7180000004000;
-              1: return 54'h11280000044350;
-              2: return 54'h28000c3e0;
-              3: return 54'h112800000888e4;
-              4: return 54'h280004020;
-              5: return 54'h70450000888c4;
-              6: return 54'h162404020;
-              7: return 54'h2c4d0;
-              8: return 54'hc340000004028;
-              9: return 54'hc340000004000;
-              10: return 54'hc30000002c041;
-              11: return 54'hc30000002c060;
-              12: return 54'hc2c000002c060;
-              13: return 54'h91c000002c063;
-              14: return 54'h11c000002c063;
-              15: return 54'h11380000044573;
-              16: return 54'hc5e3;
-              17: return 54'h2c063;
-              18: return 54'h4020;
-              19: return 54'h206000004000;
-              20: return 54'h247163004003;
-              21: return 54'h92481c302c650;
-              22: return 54'h1c302c668;
-              23: return 54'h2c668;
-              24: return 54'h4029;
-              25: return 54'h4001;
-              26: return 54'h4001;
-              27: return 54'h2040000004000;
-              28: return 54'h40000004000;
-              29: return 54'h90000401c0;
-              30: return 54'h20802e00401e8;
-              31: return 54'h800000146a8;
-              32: return 54'h401e0;
-              33: return 54'h10000000401e8;
-              34: return 54'h40000440e8;
-              35: return 54'ha02000c160;
-              36: return 54'h2e0004020;
-              37: return 54'h14720;
-              38: return 54'h1000004020;
-              39: return 54'hb2c01e0004000;
-              40: return 54'hc34028003c050;
-              41: return 54'hd3800000bc7e4;
-              42: return 54'he3000000bc7e4;
-              43: return 54'h644c0000bc7c4;
-              44: return 54'h41000200bc7c4;
-              45: return 54'h4140000004050;
-              46: return 54'h30020000402e0;
-              47: return 54'h61401e00402e9;
-              48: return 54'h10c000003c07a;
-              49: return 54'h63c00000402e0;
-              50: return 54'hf40000000c268;
-              51: return 54'h50c3000068860;
-              52: return 54'h30c11e0020060;
-              53: return 54'h20c41e003c070;
-              54: return 54'ha28b1e003c070;
-              55: return 54'hb2c05e3c3c070;
-              56: return 54'hc3000000cc7e4;
-              57: return 54'h84800000cc7e4;
-              58: return 54'h80400000cc7c4;
-              59: return 54'h8080000040040;
-              60: return 54'h10340000040460;
-              61: return 54'h40468;
-              62: return 54'h34068;
-              63: return 54'h7040000004020;
-              default: return '0;
-            endcase
-          end
-          3: begin
-            case (cycle)
-              0: return 54'h61c0000004000;
-              1: return 54'h2800441c0;
-              2: return 54'h884e4;
-              3: return 54'h4020;
-              4: return 54'h4000;
-              5: return 54'h4040000004000;
-              7: return 54'h4040;
-              8: return 54'h9340000004000;
-              9: return 54'h9340000004000;
-              10: return 54'h92c000002c040;
-              11: return 54'h92c000002c060;
-              12: return 54'h930000002c060;
-              13: return 54'h51c000002c063;
-              14: return 54'h830000002c063;
-              15: return 54'h6380000044263;
-              16: return 54'h2c063;
-              17: return 54'h2c063;
-              18: return 54'h4020;
-              19: return 54'h200000004003;
-              20: return 54'h240000004003;
-              21: return 54'h5240000004040;
-              22: return 54'h4040;
-              23: return 54'h4040;
-              24: return 54'h4000;
-              27: return 54'h1040000004000;
-              28: return 54'h40000004000;
-              29: return 54'h2000004040;
-              30: return 54'h10802e0004040;
-              31: return 54'h80000014280;
-              32: return 54'h4070;
-              33: return 54'h4000004050;
-              34: return 54'h12800440d0;
-              35: return 54'h30200143a0;
-              36: return 54'h2e0004020;
-              37: return 54'h14320;
-              38: return 54'h4020;
-              39: return 54'h4000;
-              40: return 54'h9340000004000;
-              41: return 54'ha2c0280004000;
-              42: return 54'hb3800000bc444;
-              43: return 54'hc2800000bc464;
-              44: return 54'h21000000bc444;
-              45: return 54'h21400000bc444;
-              46: return 54'h20c0000004040;
-              47: return 54'h3140000004050;
-              48: return 54'h7340000044151;
-              49: return 54'h8300280004070;
-              50: return 54'hd2c00000bc444;
-              51: return 54'he3800000bc474;
-              52: return 54'h20c10000bc444;
-              53: return 54'h62841e00bc454;
-              54: return 54'h72c05e203c050;
-              55: return 54'h83000000cc474;
-              56: return 54'hf3c00000cc465;
-              57: return 54'hf4400000cc454;
-              58: return 54'h4040000040040;
-              59: return 54'h4180000040060;
-              60: return 54'hc400000004060;
-              61: return 54'h4050;
-              62: return 54'h34040;
-              63: return 54'h3040000004020;
-              default: return '0;
-            endcase
-          end
-          4: begin
-            case (cycle)
-              0: return 54'he1c0000004000;
-              1: return 54'h280044350;
-              2: return 54'h88864;
-              3: return 54'h4020;
-              4: return 54'h4000;
-              5: return 54'h2182000004000;
-              6: return 54'h1c2004000;
-              7: return 54'h2c440;
-              8: return 54'h4028;
-              10: return 54'h4001;
-              13: return 54'h41c0000004000;
-              14: return 54'he300000004000;
-              15: return 54'hc4400000444d0;
-              16: return 54'h2c060;
-              17: return 54'h2c060;
-              18: return 54'h4020;
-              19: return 54'h2203000004003;
-              20: return 54'h6244162804003;
-              21: return 54'h428216282c540;
-              22: return 54'h1c282c578;
-              23: return 54'h2c578;
-              24: return 54'h4029;
-              25: return 54'h4001;
-              26: return 54'h4001;
-              27: return 54'h1040000004000;
-              28: return 54'h6000004000;
-              29: return 54'h3280040140;
-              30: return 54'h20002800146a8;
-              31: return 54'h50000145a0;
-              32: return 54'h280040160;
-              33: return 54'h7000014628;
-              34: return 54'h82800440e0;
-              35: return 54'h20014720;
-              36: return 54'h4020;
-              37: return 54'h4020;
-              38: return 54'h4000;
-              39: return 54'h4000;
-              40: return 54'h72c0000004000;
-              41: return 54'h8300280004000;
-              42: return 54'h93400000bc7c4;
-              43: return 54'ha3800000bc7f4;
-              44: return 54'h30c00000bc7c4;
-              45: return 54'h51000000bc7c4;
-              46: return 54'h3080000040240;
-              47: return 54'h4080000040268;
-              48: return 54'h90000441e9;
-              49: return 54'h80000200441f0;
-              50: return 54'hf400000004020;
-              51: return 54'h688e0;
-              52: return 54'h20060;
-              53: return 54'h4020;
-              54: return 54'h4141000004000;
-              55: return 54'hb3c31c1404000;
-              56: return 54'hc3805e3c2c2d0;
-              57: return 54'hd3400000cc7ec;
-              58: return 54'h40400000cc7e4;
-              59: return 54'hb3830000cc7c5;
-              60: return 54'hc3c05e3c403c0;
-              61: return 54'hd3000000cc7ec;
-              62: return 54'hcc7f4;
-              63: return 54'h60c00000cc7c4;
-              default: return '0;
-            endcase
-          end
-          5: begin
-            case (cycle)
-              0: return 54'h9180000004000;
-              1: return 54'h2800441c0;
-              2: return 54'h884e4;
-              3: return 54'h5180000004020;
-              4: return 54'h280004000;
-              5: return 54'h2100000088544;
-              6: return 54'h4020;
-              7: return 54'h4040;
-              8: return 54'h4000;
-              13: return 54'h8140000004000;
-              14: return 54'hc240000004000;
-              15: return 54'he240000044240;
-              16: return 54'h2c060;
-              17: return 54'h2c060;
-              18: return 54'h4020;
-              19: return 54'h2180000004003;
-              20: return 54'h71c0000004003;
-              21: return 54'h8200000004040;
-              22: return 54'h4040;
-              23: return 54'h4040;
-              24: return 54'h4000;
-              27: return 54'h1040000004000;
-              28: return 54'h3000004000;
-              29: return 54'h1280004050;
-              30: return 54'h2000280014380;
-              31: return 54'h20000142a0;
-              32: return 54'h280004060;
-              33: return 54'h4000014300;
-              34: return 54'h101400200440f0;
-              35: return 54'h101c0280004020;
-              36: return 54'h2800c8464;
-              37: return 54'hc8464;
-              38: return 54'h4020;
-              39: return 54'h9140000004000;
-              40: return 54'ha240280004000;
-              41: return 54'hb2800000bc444;
-              42: return 54'hc2c00000bc464;
-              43: return 54'h33860000bc454;
-              44: return 54'h40800200bc444;
-              45: return 54'h50c0000004050;
-              46: return 54'h3080000004070;
-              47: return 54'h30c0000004041;
-              48: return 54'h5000044142;
-              49: return 54'ha0c0020044170;
-              50: return 54'h113c0000004020;
-              51: return 54'h685e0;
-              52: return 54'h20060;
-              53: return 54'h4020;
-              54: return 54'h6080000004000;
-              55: return 54'hd2c1000004000;
-              56: return 54'he2805e2004040;
-              57: return 54'hf3000000cc444;
-              58: return 54'h400000cc464;
-              59: return 54'hd3420000cc454;
-              60: return 54'he3005e2004050;
-              61: return 54'hf2800000cc444;
-              62: return 54'hcc464;
-              63: return 54'h70c00000cc444;
-              default: return '0;
-            endcase
-          end
-          6: begin
-            case (cycle)
-              0: return 54'hf7800000540c0;
-              1: return 54'h10000540c0;
-              2: return 54'h10402e00540c0;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h24000004c0c0;
-              10: return 54'h120000004c0c0;
-              11: return 54'h22c000004c0c0;
-              12: return 54'h328000004c0f0;
-              13: return 54'h434000004c0c0;
-              14: return 54'h530000004c0d0;
-              15: return 54'h63c000004c0c0;
-              16: return 54'h738000004c0d0;
-              17: return 54'h40000004c0c0;
-              18: return 54'h144000004c0d0;
-              19: return 54'h248000004c0c0;
-              20: return 54'h34c000004c0e0;
-              21: return 54'h450000004c0c0;
-              22: return 54'h554000004c0c0;
-              23: return 54'h658000004c0c0;
-              24: return 54'h75c000004c0c0;
-              25: return 54'h1820000004c0c0;
-              26: return 54'h1924000004c0c0;
-              27: return 54'h1a28000004c0c0;
-              28: return 54'h1b2c000004c0e0;
-              29: return 54'h1c30000004c0c0;
-              30: return 54'h1d34000004c0c0;
-              31: return 54'h1e38000004c0c0;
-              32: return 54'h1f3c000004c0c0;
-              33: return 54'h820100004c0c0;
-              34: return 54'h92402e004c0c0;
-              35: return 54'ha28000004c0c0;
-              36: return 54'hb2c000004c0e0;
-              37: return 54'hc30000004c0c0;
-              38: return 54'hd34000004c0c0;
-              39: return 54'he38000004c0c0;
-              40: return 54'hf3c000004c0c0;
-              41: return 54'h1040100004c0c0;
-              42: return 54'h114402e004c0c0;
-              43: return 54'h1248000004c0c0;
-              44: return 54'h134c000004c0e0;
-              45: return 54'h1450000004c0c0;
-              46: return 54'h1554000004c0c0;
-              47: return 54'h1658000004c0c0;
-              48: return 54'h175c000004c0c0;
-              49: return 54'h1860000004c0c0;
-              50: return 54'h1964000004c0c0;
-              51: return 54'h1a6800000540c0;
-              52: return 54'h1b6c00000540f0;
-              53: return 54'h1c7000000540c0;
-              54: return 54'h1d7400000540d0;
-              55: return 54'h1e7800000540c0;
-              56: return 54'h1f7c00000540d0;
-              57: return 54'h86400000540c0;
-              58: return 54'h96000000540d0;
-              59: return 54'ha6c00000540c0;
-              60: return 54'hb6800000540e0;
-              61: return 54'hc7400000540c0;
-              62: return 54'hd7000000540c0;
-              63: return 54'he7c00000540c0;
-              default: return '0;
-            endcase
-          end
-          7: begin
-            case (cycle)
-              0: return 54'h1f7c00000540d0;
-              1: return 54'h80400000540c0;
-              2: return 54'h90000000540d0;
-              3: return 54'ha0c000004c0c0;
-              4: return 54'hb08000004c0f0;
-              5: return 54'hc14000004c0c0;
-              6: return 54'hd10000004c0d0;
-              7: return 54'he1c000004c0c0;
-              8: return 54'hf18000004c0d0;
-              9: return 54'h820000004c0c0;
-              10: return 54'h924000004c0d0;
-              11: return 54'ha28000004c0c0;
-              12: return 54'hb2c000004c0e0;
-              13: return 54'hc30000004c0c0;
-              14: return 54'hd34000004c0c0;
-              15: return 54'he38000004c0c0;
-              16: return 54'hf3c000004c0c0;
-              17: return 54'h100004c0c0;
-              18: return 54'h10402e004c0c0;
-              19: return 54'h208000004c0c0;
-              20: return 54'h30c000004c0e0;
-              21: return 54'h410000004c0c0;
-              22: return 54'h514000004c0c0;
-              23: return 54'h618000004c0c0;
-              24: return 54'h71c000004c0c0;
-              25: return 54'h40000004c0c0;
-              26: return 54'h144000004c0c0;
-              27: return 54'h248000004c0c0;
-              28: return 54'h34c000004c0f0;
-              29: return 54'h450000004c0c0;
-              30: return 54'h554000004c0d0;
-              31: return 54'h658000004c0c0;
-              32: return 54'h75c000004c0d0;
-              33: return 54'h1040000004c0c0;
-              34: return 54'h1144000004c0d0;
-              35: return 54'h1248000004c0c0;
-              36: return 54'h134c000004c0f0;
-              37: return 54'h1450000004c0c0;
-              38: return 54'h1554000004c0d0;
-              39: return 54'h1658000004c0c0;
-              40: return 54'h175c000004c0d0;
-              41: return 54'h860000004c0c0;
-              42: return 54'h964000004c0d0;
-              43: return 54'ha6800000540c0;
-              44: return 54'hb6c00000540f0;
-              45: return 54'hc7000000540c0;
-              46: return 54'hd7400000540d0;
-              47: return 54'he7800000540c0;
-              48: return 54'hf7c00000540d0;
-              49: return 54'h6400000540c0;
-              50: return 54'h16000000540d0;
-              51: return 54'h26c00000540c0;
-              52: return 54'h36800000540e0;
-              53: return 54'h47400000540c0;
-              54: return 54'h57000000540c0;
-              55: return 54'h67c00000540c0;
-              56: return 54'h77800000540c0;
-              57: return 54'h186000000540c0;
-              58: return 54'h196400000540c0;
-              59: return 54'h1a6800000540c0;
-              60: return 54'h1b6c00000540f0;
-              61: return 54'h1c7000000540c0;
-              62: return 54'h1d7400000540d0;
-              63: return 54'h1e7800000540c0;
-              default: return '0;
-            endcase
-          end
-          8: begin
-            case (cycle)
-              0: return 54'h1f5c00000540c0;
-              1: return 54'h540c0;
-              2: return 54'h10400000540c0;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0f0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0d0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0d0;
-              17: return 54'h800000004c0c0;
-              18: return 54'h904000004c0d0;
-              19: return 54'ha08000004c0c0;
-              20: return 54'hb0c000004c0f0;
-              21: return 54'hc10000004c0c0;
-              22: return 54'hd14000004c0d0;
-              23: return 54'he18000004c0c0;
-              24: return 54'hf1c000004c0d0;
-              25: return 54'h1024000004c0c0;
-              26: return 54'h1120000004c0d0;
-              27: return 54'h122c000004c0c0;
-              28: return 54'h1328000004c0e0;
-              29: return 54'h1434000004c0c0;
-              30: return 54'h1530000004c0c0;
-              31: return 54'h163c000004c0c0;
-              32: return 54'h1738000004c0c0;
-              33: return 54'h924000004c0c0;
-              34: return 54'h820000004c0c0;
-              35: return 54'hb2c000004c0c0;
-              36: return 54'ha28000004c0e0;
-              37: return 54'hd34000004c0c0;
-              38: return 54'hc30000004c0c0;
-              39: return 54'hf3c000004c0c0;
-              40: return 54'he38000004c0c0;
-              41: return 54'h40000004c0c0;
-              42: return 54'h144000004c0c0;
-              43: return 54'h24800000540c0;
-              44: return 54'h34c00000540e0;
-              45: return 54'h45000000540c0;
-              46: return 54'h55400000540c0;
-              47: return 54'h65800000540c0;
-              48: return 54'h75c00000540c0;
-              49: return 54'h94400000540c0;
-              50: return 54'h84000000540c0;
-              51: return 54'hb4c00000540c0;
-              52: return 54'ha4800000540f0;
-              53: return 54'hd5400000540c0;
-              54: return 54'hc5000000540d0;
-              55: return 54'hf5c00000540c0;
-              56: return 54'he5800000540d0;
-              57: return 54'h184000000540c0;
-              58: return 54'h194400000540d0;
-              59: return 54'h1a4800000540c0;
-              60: return 54'h1b4c00000540e0;
-              61: return 54'h1c5000000540c0;
-              62: return 54'h1d5400000540c0;
-              63: return 54'h1e5800000540c0;
-              default: return '0;
-            endcase
-          end
+          0: return 3888'h14500a000d0180b20000003406831100000100ba113400000402c01460000033171051000000cc5e43cf00000331790e2c05e2c3c05134e307800100002004000004000000000002f175000000000bc5c434d000002f17d0c3c00000bc5ec44b00a00100781030000003c07a104007801007a410030000401e00c40000001014030c00200bc5c40d0340002f1710c3800000bc5e42cd000002f1790a30028003c05024b007800100000002000004020000000003217900000280004020489000800f01c0000b1e00440e8040040001005a000000000401600420000005128000802e001452800024b80100500000a000004000001000000100000000000004001000000000100040000000004029000000000b11e000001c202c47820a207080b114c72821620040031c91c00001008c000000002c060000000000b018d334000002c0633cd00000110fccb2c000002c0631c8000000b018cb2c000002c0602cf000000b0184b3c000002c0412cc000000100a0b30000002c378000007060b0d4081c61c18040001c714000010080000000003c070000007800f01c051411e003c0700850c7801109806141000088664;
+          1: return 3888'h14500a00010080420000003c0500000078001010021460000040601420000010010050000000cc3d415200000330f9093000000cc3f420b017870f01c072881e003c070086187800f01c020441e0020060082140001a1180d40000004414000f0000001018020c000003c0521030078001010410030000040600c30000001014031000200bc3c4111240002f0f1072c00000bc3e430e000002f0f90b34028003c05028c00780010000000200000402000000000320f900000280004020393000800f01c000021e00440d000004000010100000000000406004200000050a8000802e00143000001ca0001010000080000040000010000001000000000000000000000000000000000000000040000000000001010000000000040400490000001010062400000040031880000001000c0000000004020000000000b018c000000002c06320e0000011098cb30000002c063188000000b018cb30000002c0602cb000000b0180b2c000002c0402cd00000010000b3400000040400000000001010011c0000004000187000000100000000000004020000000000f01c000001e003c070145107801107c051450000884c4;
+          2: return 3888'h1c1000000100800000000034068000000001011a103400000404602020000010010080400000cc7c421200000331f90c3000000cc7e42cb0178f0f01c0a28b1e003c070083107800f01c030c11e00200601430c0001a2180f40000000c26818f00000100b8010c000003c07a18500780100ba430020000402e01050000001014041000200bc7c4191300002f1f10e3000000bc7e434e000002f1f90c34028003c0502cb00780010000000100000402000000000051c8000002e00040200002808003058000040000440e8040000001007a000000000401e000200000051aa020802e00401e8000240001007000040000004000081000000100000000000004001000000000100040000000004029000000000b19a000001c302c6682492070c0b19400247163004003008180000100000000000004020000000000b018c000000000c5e344e000001115cc11c000002c063247000000b018cc2c000002c06030c000000b0180c30000002c04130d00000010000c340000004028000000000b134000001624040201c114000222310000028000402044a00000222390000028000c3e044a00000110d407180000004000;
+          3: return 3888'hc100000010080000000003404000000000010140c4000000040601060000010018040400000400403d100000331150f3c00000cc46520c000003311d072c05e203c05018a107802f115020c10000bc44438e000002f11d0d2c00000bc44420c00a000101c073400000441510c50000001014020c0000004040085000002f111021000000bc44430a000002f1190b3800000bc44428b00a00010000934000000400000000000010000000000000402000000000050c8000002e00040200000c080050e8000012800440d000010000010140000000000407000200000050a0010802e00040400000800001010000400000040000410000001000000000000000000000000000000000000000040000000000001010000000000040401490000001010002400000040030080000001000c0000000004020000000000b018c000000002c06318e0000011098c830000002c063147000000b018c930000002c06024b000000b018092c000002c04024d0000001000093400000040000000000001010000000000000001010000001000000000000040000000000001008000000000884e400000a0011070061c0000004000;
+          4: return 3888'h18300000331f1000000000cc7f434c00000331fb0c3c05e3c403c02ce0c000331f1440400000cc7e434d00000331fb0c3805e3c2c2d02cf0c7050100004141000004000000000000100800000000020060000000001a2380f400000004020200000801107c000090000441e9102000001009a03080000040240144000002f1f1030c00000bc7c428e000002f1fd093400000bc7c420c00a0001000072c000000400000000000010000000000000400000000000010080000000000402000000080051c8000082800440e00001c0000518a000002800401600001400005168020002800146a80000ca001005000006000004000041000000100000000000004001000000000100040000000004029000000000b15e000001c282c57810a0858a0b150062441628040030880c00001000c0000000004020000000000b0180000000002c06031100000111340e300000004000107000000100000000000000000000000000000000000000004001000000000000000000000004028000000000b110000001c200400008608000010000000000000400000000000010080000000008886400000a00110d40e1c0000004000;
+          5: return 3888'h1c30000033111000000000cc4643ca00000331110e3005e200405034d0800033115000400000cc4643cc00000331110e2805e200404034b040000100006080000004000000000000100800000000020060000000001a178113c0000004020283000801105c000050000441420c30000001010430800000040701430000001014040800200bc4440ce180002f1150c2c00000bc4642ca000002f1110a2402800040002450000001000000000000040200000000032119000002800c846440700a0001008101400200440f000010000050c00000028000406000008000050a80200028001438000004a0001014000030000040000410000001000000000000000000000000000000000000000040000000000001010000000000040402080000001010071c00000040030860000001000c0000000004020000000000b0180000000002c06038900000110900c2400000040002050000001000000000000000000000000000000000000000000000000000000000000000000040000000000001010000000000040200840000022151000002800040001460000001008000000000884e400000a001107009180000004000;
+          6: return 3888'h39f00000150300d7000000540c031d00000150300b6800000540e029b0000015030096000000540d021900000150301f7c00000540d079e00000150301d7400000540d071c00000150301b6c00000540f069a00000150301964000004c0c06180000013030175c000004c0c059600000130301554000004c0c05140000013030134c000004c0e04920000013030114402e004c0c041004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c020804000130301f3c000004c0c078e00000130301d34000004c0c070c00000130301b2c000004c0e068a00000130301924000004c0c06080000013030075c000004c0c019600000130300554000004c0c01140000013030034c000004c0e009200000130300144000004c0d001000000130300738000004c0d018f00000130300530000004c0d010d00000130300328000004c0f008b00000130300120000004c0c00090000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e00540c000004000150300f7800000540c0;
+          7: return 3888'h79e00000150301d7400000540d071c00000150301b6c00000540f069a0000015030196400000540c06180000015030077800000540c019f0000015030057000000540c011d0000015030036800000540e009b0000015030016000000540d001900000150300f7c00000540d039e00000150300d7400000540d031c00000150300b6c00000540f029a00000150300964000004c0d02180000013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f049200000130301144000004c0d04100000013030075c000004c0d019600000130300554000004c0d01140000013030034c000004c0f009200000130300144000004c0c00100000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0c000004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a00000130300924000004c0d020800000130300f18000004c0d038700000130300d10000004c0d030500000130300b08000004c0f02830000013030090000000540d020100000150301f7c00000540d0;
+          8: return 3888'h79600000150301d5400000540c071400000150301b4c00000540e06920000015030194400000540d061000000150300e5800000540d03d700000150300c5000000540d035500000150300a4800000540f02d30000015030084000000540c02510000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0c001000000130300e38000004c0c03cf00000130300c30000004c0c034d00000130300a28000004c0e02cb00000130300820000004c0c024900000130301738000004c0c058f00000130301530000004c0c050d00000130301328000004c0e048b00000130301120000004c0d040900000130300f1c000004c0d038600000130300d14000004c0d030400000130300b0c000004c0f028200000130300904000004c0d02000000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010400000540c000000000150301f5c00000540c0;
           default: return '0;
         endcase
       end
       2: begin
         case (unit)
-          0: begin
-            case (cycle)
-              0: return 54'h3100000040060;
-              1: return 54'h1010000442e0;
-              2: return 54'h1031e000c360;
-              3: return 54'he3401e003c070;
-              4: return 54'h1048000003c070;
-              5: return 54'h4086000034060;
-              6: return 54'h61cc162034060;
-              7: return 54'h72005e382c470;
-              8: return 54'h82400000cc76c;
-              9: return 54'h91cd0000cc764;
-              10: return 54'ha2405e38cc745;
-              11: return 54'hb2000000cc744;
-              12: return 54'h50c00000cc764;
-              13: return 54'h30c00000cc754;
-              14: return 54'h83800000444d0;
-              15: return 54'h28000c560;
-              16: return 54'h88864;
-              17: return 54'h7340000004020;
-              18: return 54'h5146280004000;
-              19: return 54'h5181162c888c4;
-              20: return 54'h11871c2c2c5f0;
-              21: return 54'h42c01c2c2c5f8;
-              22: return 54'h2c5f8;
-              23: return 54'h2c069;
-              24: return 54'h52c0000004021;
-              25: return 54'h53c0000004001;
-              26: return 54'h4000002c043;
-              27: return 54'h8000002c060;
-              28: return 54'h1080000040160;
-              29: return 54'h900004016b;
-              30: return 54'h82e004016b;
-              31: return 54'h2e00146a8;
-              32: return 54'h1000014620;
-              33: return 54'h21e00440e0;
-              34: return 54'ha1e003c070;
-              35: return 54'hc10002003c070;
-              36: return 54'h6440280004020;
-              37: return 54'he4400000c87e4;
-              38: return 54'h100300002c060;
-              39: return 54'h20c01e002c060;
-              40: return 54'h208000003c070;
-              41: return 54'h80000040263;
-              42: return 54'h4026b;
-              43: return 54'h2000000040268;
-              44: return 54'h1004000004028;
-              45: return 54'h10051e00441c0;
-              46: return 54'h11e003c070;
-              47: return 54'h21e003c070;
-              48: return 54'hb1e003c070;
-              49: return 54'hd28002003c070;
-              50: return 54'h4000000004020;
-              51: return 54'h40000020060;
-              52: return 54'h80000068960;
-              53: return 54'h23000000403e0;
-              54: return 54'hf4000000403e8;
-              55: return 54'h100000040068;
-              default: return '0;
-            endcase
-          end
-          1: begin
-            case (cycle)
-              0: return 54'h2480000004000;
-              1: return 54'h41040000441d0;
-              2: return 54'h1051e0040060;
-              3: return 54'h123c01e003c070;
-              4: return 54'h3c070;
-              5: return 54'h4080000034060;
-              6: return 54'h7249000004020;
-              7: return 54'h82805e1c04040;
-              8: return 54'h92c00000cc3d4;
-              9: return 54'he2470000cc3e4;
-              10: return 54'hf2c05e1ccc3d4;
-              11: return 54'h102800000cc3c4;
-              12: return 54'h51800000cc3e4;
-              13: return 54'hcc3c4;
-              14: return 54'h8400000044240;
-              15: return 54'h280004020;
-              16: return 54'h884c4;
-              17: return 54'h9440000004020;
-              18: return 54'h51c0280004000;
-              19: return 54'h5200000088544;
-              20: return 54'h6200000004060;
-              21: return 54'h53c0000004040;
-              22: return 54'h4040;
-              23: return 54'h2c040;
-              24: return 54'h53c0000004020;
-              25: return 54'h5300000004000;
-              26: return 54'h4000002c043;
-              27: return 54'h8000002c060;
-              28: return 54'h1080000004060;
-              29: return 54'h7000004043;
-              30: return 54'h6280004043;
-              31: return 54'h2e0014300;
-              32: return 54'h10000142a0;
-              33: return 54'h21e00440f0;
-              34: return 54'h81e003c070;
-              35: return 54'h1138002003c070;
-              36: return 54'hd340280004020;
-              37: return 54'h123400000c8464;
-              38: return 54'h200300002c060;
-              39: return 54'h30c01e002c060;
-              40: return 54'h308000003c070;
-              41: return 54'h1080000004073;
-              42: return 54'h4053;
-              43: return 54'h3000000004050;
-              44: return 54'h4000;
-              45: return 54'h2004000044150;
-              46: return 54'h10021e0004020;
-              47: return 54'ha3001e003c050;
-              48: return 54'hb34028003c070;
-              49: return 54'hc3800000bc464;
-              50: return 54'hd2400000bc474;
-              51: return 54'h31400000bc444;
-              52: return 54'h30800000bc444;
-              53: return 54'h4040;
-              54: return 54'h4040;
-              55: return 54'h3100000004001;
-              default: return '0;
-            endcase
-          end
-          2: begin
-            case (cycle)
-              0: return 54'he300000004000;
-              1: return 54'h60c1000044340;
-              2: return 54'h82091e0034060;
-              3: return 54'h91805e383c070;
-              4: return 54'ha2400000cc774;
-              5: return 54'h71030000cc764;
-              6: return 54'h1041c20cc754;
-              7: return 54'h1c202c450;
-              8: return 54'h2c478;
-              9: return 54'hb28b000004028;
-              10: return 54'hc2005e3804001;
-              11: return 54'hd1800000cc745;
-              12: return 54'h1400000cc764;
-              13: return 54'hcc744;
-              14: return 54'h444d0;
-              15: return 54'hb209000004020;
-              16: return 54'hc2805e3804000;
-              17: return 54'hd2400000cc744;
-              18: return 54'h51850000cc774;
-              19: return 54'h51c61628cc744;
-              20: return 54'h1c71c282c550;
-              21: return 54'h53401c282c568;
-              22: return 54'h2c568;
-              23: return 54'h2c069;
-              24: return 54'h4340000004021;
-              25: return 54'h4380000004001;
-              26: return 54'h104000002c043;
-              27: return 54'h108000002c060;
-              28: return 54'h80000040160;
-              29: return 54'h900004016b;
-              30: return 54'h528004016b;
-              31: return 54'h2800146a8;
-              32: return 54'h1000014620;
-              33: return 54'h21e00440e0;
-              34: return 54'h802003c070;
-              35: return 54'hf3c02e0004020;
-              36: return 54'hc4002800145a0;
-              37: return 54'h104400000c8864;
-              38: return 54'h200200002c060;
-              39: return 54'h30801e002c060;
-              40: return 54'h108000003c070;
-              41: return 54'h2cc000040263;
-              42: return 54'h1144002004026b;
-              43: return 54'h1000000004078;
-              44: return 54'h2c060;
-              45: return 54'h40010000441e0;
-              46: return 54'h20031e0004022;
-              47: return 54'ha1e003c053;
-              48: return 54'h210002003c070;
-              49: return 54'h5084000004020;
-              50: return 54'h1c14687e0;
-              51: return 54'h104000002c2f0;
-              52: return 54'h1080000004028;
-              53: return 54'h403c0;
-              54: return 54'h403e9;
-              55: return 54'h6080000004028;
-              default: return '0;
-            endcase
-          end
-          3: begin
-            case (cycle)
-              0: return 54'hc180000004000;
-              1: return 54'hd1c02800442d0;
-              2: return 54'hb2000000bc564;
-              3: return 54'he2800000bc5e4;
-              4: return 54'hbc5c4;
-              5: return 54'h60c00000bc5c4;
-              6: return 54'hc0000004000;
-              7: return 54'h4040;
-              8: return 54'h4041;
-              9: return 54'h4000;
-              10: return 54'h22c0000004000;
-              11: return 54'h280004000;
-              12: return 54'h7040000088644;
-              13: return 54'h4020;
-              14: return 54'h82c0000044340;
-              15: return 54'h280004020;
-              16: return 54'h88644;
-              17: return 54'h83c0000004020;
-              18: return 54'h4100280004000;
-              19: return 54'h41400000886c4;
-              20: return 54'h7140000004060;
-              21: return 54'ha300000004040;
-              22: return 54'h4040;
-              23: return 54'h33c000002c040;
-              24: return 54'ha300280004020;
-              25: return 54'ha1c00000886c4;
-              26: return 54'h204000002c063;
-              27: return 54'h208000002c060;
-              28: return 54'h80000004060;
-              29: return 54'h4000004053;
-              30: return 54'h3280004053;
-              31: return 54'h280014480;
-              32: return 54'h1000000014420;
-              33: return 54'h10000440f0;
-              34: return 54'h202000c160;
-              35: return 54'h103802e0004020;
-              36: return 54'hf1802800143a0;
-              37: return 54'h114000000c8564;
-              38: return 54'h100002c060;
-              39: return 54'h30801e002c060;
-              40: return 54'h8000003c070;
-              41: return 54'h2345000004063;
-              42: return 54'h12400020004043;
-              43: return 54'h4050;
-              44: return 54'h100000002c060;
-              45: return 54'h81800000441f0;
-              46: return 54'h91c028000c262;
-              47: return 54'ha2000000bc567;
-              48: return 54'hb2400000bc564;
-              49: return 54'h40800000bc544;
-              50: return 54'hbc544;
-              51: return 54'h3040000004040;
-              52: return 54'h3080000004000;
-              53: return 54'h4041;
-              54: return 54'h4050;
-              55: return 54'h5080000004000;
-              default: return '0;
-            endcase
-          end
-          4: begin
-            case (cycle)
-              0: return 54'ha3c0000004000;
-              1: return 54'hb2802800442c0;
-              2: return 54'he3000000bc6e4;
-              3: return 54'hf2c00000bc774;
-              4: return 54'hbc744;
-              5: return 54'h1810000bc754;
-              6: return 54'hb3421c1c04000;
-              7: return 54'hc3805e382c3c0;
-              8: return 54'hd2000000cc76d;
-              9: return 54'hcc764;
-              10: return 54'hcc745;
-              11: return 54'h4000;
-              12: return 54'h6040000004000;
-              13: return 54'h4000;
-              14: return 54'h44450;
-              15: return 54'h4020;
-              17: return 54'h4000;
-              18: return 54'h71c2000004000;
-              19: return 54'h2203162404000;
-              20: return 54'h624416242c4c0;
-              21: return 54'h1c242c4f8;
-              22: return 54'h2c4f8;
-              23: return 54'h4029;
-              24: return 54'h4001;
-              25: return 54'h4001;
-              26: return 54'h1040000004000;
-              27: return 54'h2080000004000;
-              28: return 54'hc0000040140;
-              29: return 54'h5000040168;
-              30: return 54'h62e0040168;
-              31: return 54'h280014528;
-              32: return 54'h70000145a0;
-              33: return 54'h82800440e0;
-              34: return 54'h53c0020014620;
-              35: return 54'ha3c0000004020;
-              36: return 54'h1228000002c060;
-              37: return 54'h1350000002c060;
-              38: return 54'h410000002c060;
-              39: return 54'h414000002c063;
-              40: return 54'h1140000040263;
-              41: return 54'h1048900004026b;
-              42: return 54'h1450002004026b;
-              43: return 54'h3000000004078;
-              44: return 54'h528000002c060;
-              45: return 54'h82c02800441f0;
-              46: return 54'h93000000bc6e6;
-              47: return 54'ha3400000bc6e7;
-              48: return 54'h100400000bc6d4;
-              49: return 54'h114400000bc6c4;
-              50: return 54'h114c00000687c0;
-              51: return 54'h1040000020060;
-              52: return 54'h6400000020061;
-              53: return 54'h40360;
-              54: return 54'h40068;
-              55: return 54'h5040000004020;
-              default: return '0;
-            endcase
-          end
-          5: begin
-            case (cycle)
-              0: return 54'ha340000004000;
-              1: return 54'hb2402800441d0;
-              2: return 54'hc2c00000bc464;
-              3: return 54'hd2800000bc4e4;
-              4: return 54'hbc4c4;
-              5: return 54'h1400000bc4c4;
-              6: return 54'ha240000004000;
-              7: return 54'hb340280004040;
-              8: return 54'hc2800000bc4c5;
-              9: return 54'hd2c00000bc4f4;
-              10: return 54'hbc4c4;
-              11: return 54'hbc4d4;
-              12: return 54'h4080000004000;
-              13: return 54'h4000;
-              14: return 54'h44241;
-              15: return 54'h4020;
-              17: return 54'h4000;
-              18: return 54'h6180000004000;
-              19: return 54'h31c0000004000;
-              20: return 54'h4200000004040;
-              21: return 54'h4040;
-              22: return 54'h4040;
-              23: return 54'h4000;
-              26: return 54'h1040000004000;
-              27: return 54'h2080000004000;
-              28: return 54'hc0000004050;
-              29: return 54'h1000004040;
-              30: return 54'h22e0004040;
-              31: return 54'h280014280;
-              32: return 54'h3000014320;
-              33: return 54'h42800440f0;
-              34: return 54'h42400200143a0;
-              35: return 54'hd240000004020;
-              36: return 54'hf34000002c060;
-              37: return 54'h1140000002c060;
-              38: return 54'h410000002c060;
-              39: return 54'h408000002c063;
-              40: return 54'h2080000004063;
-              41: return 54'h103c5000004043;
-              42: return 54'h12400020004043;
-              43: return 54'h3000000004050;
-              44: return 54'h524000002c060;
-              45: return 54'h7280280044160;
-              46: return 54'h82c00000bc466;
-              47: return 54'h93000000bc467;
-              48: return 54'h40000000bc444;
-              49: return 54'he3800000bc444;
-              50: return 54'h68540;
-              51: return 54'h4040000020060;
-              52: return 54'h4021;
-              53: return 54'h4050;
-              54: return 54'h4000;
-              55: return 54'h5040000004000;
-              default: return '0;
-            endcase
-          end
-          6: begin
-            case (cycle)
-              1: return 54'h1000004000;
-              2: return 54'h10402e0004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0e0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0c0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0c0;
-              17: return 54'h1024000004c0c0;
-              18: return 54'h1120000004c0c0;
-              19: return 54'h122c000004c0c0;
-              20: return 54'h1328000004c0f0;
-              21: return 54'h1434000004c0c0;
-              22: return 54'h1530000004c0d0;
-              23: return 54'h163c000004c0c0;
-              24: return 54'h1738000004c0d0;
-              25: return 54'h820100004c0c0;
-              26: return 54'h92402e004c0d0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0e0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0c0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0c0;
-              33: return 54'h40000004c0c0;
-              34: return 54'h144000004c0c0;
-              35: return 54'h24800000540c0;
-              36: return 54'h34c00000540f0;
-              37: return 54'h45000000540c0;
-              38: return 54'h55400000540d0;
-              39: return 54'h65800000540c0;
-              40: return 54'h75c00000540d0;
-              41: return 54'h84000000540c0;
-              42: return 54'h94400000540d0;
-              43: return 54'ha4800000540c0;
-              44: return 54'hb4c00000540f0;
-              45: return 54'hc5000000540c0;
-              46: return 54'hd5400000540d0;
-              47: return 54'he5800000540c0;
-              48: return 54'hf5c00000540d0;
-              49: return 54'h540c0;
-              50: return 54'h540d0;
-              51: return 54'h4000;
-              53: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          7: begin
-            case (cycle)
-              1: return 54'h4000;
-              2: return 54'h1040000004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0f0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0d0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0d0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0d0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0f0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0d0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0d0;
-              17: return 54'h804000004c0c0;
-              18: return 54'h900000004c0d0;
-              19: return 54'ha0c000004c0c0;
-              20: return 54'hb08000004c0e0;
-              21: return 54'hc14000004c0c0;
-              22: return 54'hd10000004c0c0;
-              23: return 54'he1c000004c0c0;
-              24: return 54'hf18000004c0c0;
-              25: return 54'h820000004c0c0;
-              26: return 54'h924000004c0c0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0f0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0d0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0d0;
-              33: return 54'h40000004c0c0;
-              34: return 54'h144000004c0d0;
-              35: return 54'h24800000540c0;
-              36: return 54'h34c00000540e0;
-              37: return 54'h45000000540c0;
-              38: return 54'h55400000540c0;
-              39: return 54'h65800000540c0;
-              40: return 54'h75c00000540c0;
-              41: return 54'h84000000540c0;
-              42: return 54'h94400000540c0;
-              43: return 54'ha4800000540c0;
-              44: return 54'hb4c00000540e0;
-              45: return 54'hc5000000540c0;
-              46: return 54'hd5400000540c0;
-              47: return 54'he5800000540c0;
-              48: return 54'hf5c00000540c0;
-              49: return 54'h540c0;
-              50: return 54'h540c0;
-              51: return 54'h4000;
-              53: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          8: begin
-            case (cycle)
-              1: return 54'h4000;
-              2: return 54'h1040000004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0e0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0c0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0c0;
-              17: return 54'h824000004c0c0;
-              18: return 54'h920000004c0c0;
-              19: return 54'ha2c000004c0c0;
-              20: return 54'hb28000004c0f0;
-              21: return 54'hc34000004c0c0;
-              22: return 54'hd30000004c0d0;
-              23: return 54'he3c000004c0c0;
-              24: return 54'hf38000004c0d0;
-              25: return 54'h1020000004c0c0;
-              26: return 54'h1124000004c0d0;
-              27: return 54'h1228000004c0c0;
-              28: return 54'h132c000004c0e0;
-              29: return 54'h1430000004c0c0;
-              30: return 54'h1534000004c0c0;
-              31: return 54'h1638000004c0c0;
-              32: return 54'h173c000004c0c0;
-              33: return 54'h840000004c0c0;
-              34: return 54'h944000004c0c0;
-              35: return 54'ha4800000540c0;
-              36: return 54'hb4c00000540f0;
-              37: return 54'hc5000000540c0;
-              38: return 54'hd5400000540d0;
-              39: return 54'he5800000540c0;
-              40: return 54'hf5c00000540d0;
-              41: return 54'h184000000540c0;
-              42: return 54'h194400000540d0;
-              43: return 54'h1a4800000540c0;
-              44: return 54'h1b4c00000540f0;
-              45: return 54'h1c5000000540c0;
-              46: return 54'h1d5400000540d0;
-              47: return 54'h1e5800000540c0;
-              48: return 54'h1f5c00000540d0;
-              49: return 54'h540c0;
-              50: return 54'h540d0;
-              51: return 54'h4000;
-              53: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          9: begin
-            case (cycle)
-              1: return 54'h10400000004000;
-              2: return 54'h11440000004000;
-              3: return 54'h1248000004c0c0;
-              4: return 54'h134c000004c0f0;
-              5: return 54'h1450000004c0c0;
-              6: return 54'h1554000004c0d0;
-              7: return 54'h1658000004c0c0;
-              8: return 54'h175c000004c0d0;
-              9: return 54'h100004c0c0;
-              10: return 54'h10402e004c0d0;
-              11: return 54'h208000004c0c0;
-              12: return 54'h30c000004c0e0;
-              13: return 54'h410000004c0c0;
-              14: return 54'h514000004c0c0;
-              15: return 54'h618000004c0c0;
-              16: return 54'h71c000004c0c0;
-              17: return 54'h20000004c0c0;
-              18: return 54'h124000004c0c0;
-              19: return 54'h228000004c0c0;
-              20: return 54'h32c000004c0e0;
-              21: return 54'h430000004c0c0;
-              22: return 54'h534000004c0c0;
-              23: return 54'h638000004c0c0;
-              24: return 54'h73c000004c0c0;
-              25: return 54'h820100004c0c0;
-              26: return 54'h92402e004c0c0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0e0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0c0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0c0;
-              33: return 54'h60000004c0c0;
-              34: return 54'h164000004c0c0;
-              35: return 54'h26800000540c0;
-              36: return 54'h36c00000540e0;
-              37: return 54'h47000000540c0;
-              38: return 54'h57400000540c0;
-              39: return 54'h67800000540c0;
-              40: return 54'h77c00000540c0;
-              41: return 54'h86000000540c0;
-              42: return 54'h96400000540c0;
-              43: return 54'ha6800000540c0;
-              44: return 54'hb6c00000540e0;
-              45: return 54'hc7000000540c0;
-              46: return 54'hd7400000540c0;
-              47: return 54'he7800000540c0;
-              48: return 54'hf7c00000540c0;
-              49: return 54'h540c0;
-              50: return 54'h540c0;
-              51: return 54'h4000;
-              53: return 54'h4000;
-              default: return '0;
-            endcase
-          end
+          0: return 3888'h4000001001a0f4000000403e808c00000100f80008000006896000100000080180400000000402034a000800f01c0000b1e003c070000087800f01c000011e003c070040147801107001004000004028080000001009a0000000004026b0020000010098c208000003c070083007800b0180100300002c06039100000321f906440280004020304000800f01c0000a1e003c07000008780110380000100001462000000b80051aa000082e004016b000240001005ac1080000040160002000000b0180004000002c04314f0000001000452c0000004021000000000b01a4000000002c5f810b0070b0b17e011871c2c2c5f01460458b22231051462800040001cd00000010080000000008886400000a0003158083800000444d00c300000331d5050c00000cc7642c800000331d10a2405e38cc74524734000331d9082400000cc76c1c80178e0b11c061cc162034060102180000d0181048000003c07038d007800f01c001031e000c36000404000110b803100000040060;
+          1: return 3888'hc40000001000400000000040400000000001010030800000bc4440c5000002f1110d2400000bc47430e000002f1190b34028003c07028c007800f014010021e00040200801000011054000000000040000c0000000101400000000004053042000000101cc308000003c0700c3007800b0180200300002c06048d00000321190d34028000402044e000800f01c000081e003c070000087801103c000010000142a000000b80050c0000062800040430001c00001010c1080000004060002000000b0180004000002c04314c0000001000053c0000004020000000000b0100000000000404014f0000001010062000000040601480000022151051c02800040002510000001008000000000884c400000a00010080840000004424000000000330f1051800000cc3e440a00000330f10f2c05e1ccc3d43891c000330f9092c00000cc3d420a017870101007249000004020102000000d0180000000003c07048f007800f01c001051e0040060104100001107402480000004000;
+          2: return 3888'h182000000100a000000000403e900000000100f001080000004028041000000b0bc000001c14687e014210000010080210002003c070000287800f014c20031e000402210004000110780000000002c060040000000101e1144002004026b00b3000010098c108000003c0700c2007800b0180200200002c06041100000322190c4002800145a03cf00b80010080000802003c07000008780110380000100001462000000a00051aa0000528004016b000240001005ac0080000040160042000000b0180104000002c04310e000000100044340000004021000000000b01a4000000002c56814d0070a0b15a001c71c282c5501471858a331d1051850000cc77434900000331d10c2805e38040002c82400001008000000000444d000000000331d1001400000cc76434600000331d14c2005e38040012ca2c0000100a0000000002c478000007080b114001041c20cc7541c40c000331d90a2400000cc7742460178e0f01c082091e003406018304000110d00e300000004000;
+          3: return 3888'h1420000001000000000000040500000000001010430800000040000c10000001010000000000bc544102000002f1510b2400000bc564288000002f159c91c028000c262206000001107c0100000002c06000000000010141240002000404308d1400001018c008000003c0700c2007800b0180000100002c06045000000321590f1802800143a040e00b80010080000202000c160000040001103c0100000001442000000a0005120000032800040530001000001014c0080000004060082000000b0180204000002c06328700000221b10a3002800040200cf000000b0100000000000404028c00000010100714000000406010500000221b10410028000400020f00000010080000000008864400000a0001008082c000004434000000000010080704000008864400000a0001000022c00000040000000000001000000000000040410000000001010000c0000004000183000002f171000000000bc5c438a000002f1790b2000000bc56434700a00110b40c180000004000;
+          4: return 3888'h14100000010080000000004006800000000100d8064000000200610410000008018114c00000687c0451000002f1b1100400000bc6d428d000002f1b9c93000000bc6e620b00a001107c0528000002c0600c0000000101e1450002004026b412240001009ac1140000040263105000000b018c410000002c0604d4000000b0181228000002c06028f0000001008053c002001462000020a0011038000070000145a000000a000514a000062e0040168000140001005a000c0000040140082000000100001040000004000000000000100040000000004001000000000100a4000000002c4f8000007090b13e0624416242c4c00880c58901000071c20000040000000000001000000000000000000000000001008000000000444500000000001000060400000040000000000001000000000000cc74500000000331d90d2000000cc76d30e0178e0b0f00b3421c1c04000006040002f1d5000000000bc7443cb000002f1dd0e3000000bc6e42ca00a00110b00a3c0000004000;
+          5: return 3888'h14100000010000000000000400000000000010140000000000402110100000080180000000006854038e000002f111040000000bc44424c000002f119c82c00000bc4661ca00a00110580524000002c0600c000000010141240002000404340f1400001010c2080000004063102000000b018c410000002c060450000000b0180f34000002c0603490000001008042400200143a000010a001103c0000300001432000000a00050a0000022e00040400000400001010000c00000040500820000001000010400000040000000000000000000000000000000000000001000000000000040400000000001010042000000040400c7000000100006180000004000000000000100000000000000000000000000100800000000044241000000000100004080000004000000000002f135000000000bc4c434b000002f13d0c2800000bc4c52cd00a00010100a240000004000005000002f131000000000bc4c434a000002f1390c2c00000bc4642c900a00110740a340000004000;
+          6: return 3888'h1000000000000000000000000001000000000000540d000000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f02920000015030094400000540d02100000015030075c00000540d01960000015030055400000540d01140000015030034c00000540f009200000150300144000004c0c001000000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0d020804000130301738000004c0d058f00000130301530000004c0d050d00000130301328000004c0f048b00000130301120000004c0c04090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e0004000000040000100000000000000000;
+          7: return 3888'h1000000000000000000000000001000000000000540c000000000150300f5c00000540c039600000150300d5400000540c031400000150300b4c00000540e02920000015030094400000540c02100000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0d001000000130300f3c000004c0d038e00000130300d34000004c0d030c00000130300b2c000004c0f028a00000130300924000004c0c020800000130300f18000004c0c038700000130300d10000004c0c030500000130300b08000004c0e028300000130300900000004c0d02010000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0d00080000013030071c000004c0d018600000130300514000004c0d01040000013030030c000004c0f0082000001303001040000004000000000000100000000000000000;
+          8: return 3888'h1000000000000000000000000001000000000000540d000000000150301f5c00000540d079600000150301d5400000540d071400000150301b4c00000540f06920000015030194400000540d061000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f029200000150300944000004c0c02100000013030173c000004c0c058e00000130301534000004c0c050c0000013030132c000004c0e048a00000130301124000004c0d040800000130300f38000004c0d038f00000130300d30000004c0d030d00000130300b28000004c0f028b00000130300920000004c0c02090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e0082000001303001040000004000000000000100000000000000000;
+          9: return 3888'h1000000000000000000000000001000000000000540c000000000150300f7c00000540c039e00000150300d7400000540c031c00000150300b6c00000540e029a0000015030096400000540c02180000015030077c00000540c019e0000015030057400000540c011c0000015030036c00000540e009a00000150300164000004c0c001800000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c02080400013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0d00000400013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f0492000001303011440000004000410000000100000000000000000;
           default: return '0;
         endcase
       end
       3: begin
         case (unit)
-          0: begin
-            case (cycle)
-              0: return 54'h81010000886c4;
-              1: return 54'h91061e0034060;
-              2: return 54'hb1c01e003c070;
-              3: return 54'h930028003c070;
-              4: return 54'h280088764;
-              5: return 54'h41870000887e4;
-              6: return 54'h71851c1c04020;
-              7: return 54'h22801c1c2c3d0;
-              8: return 54'hb3c000002c3f8;
-              9: return 54'h144028002c069;
-              10: return 54'h4000280088865;
-              11: return 54'h22800000888e7;
-              12: return 54'h2340000044470;
-              13: return 54'h734000002c060;
-              14: return 54'h2c060;
-              15: return 54'h414800002c063;
-              16: return 54'h41c1162404023;
-              17: return 54'ha1c91c242c4d3;
-              18: return 54'h44001c242c4f8;
-              19: return 54'h430000002c4f9;
-              20: return 54'h430000002c069;
-              21: return 54'h2c061;
-              22: return 54'h104000002c063;
-              23: return 54'h1080000004023;
-              24: return 54'h4080000040143;
-              25: return 54'hb000040168;
-              26: return 54'ha280040168;
-              27: return 54'h20012800145a8;
-              28: return 54'h1e0014520;
-              29: return 54'h300200003c070;
-              30: return 54'h1e000c0e0;
-              31: return 54'h3c070;
-              32: return 54'h4020;
-              33: return 54'h720c000004000;
-              34: return 54'h60c0020004000;
-              35: return 54'h6080000004050;
-              36: return 54'h7080000040260;
-              37: return 54'h100300004026a;
-              38: return 54'h50801e0040268;
-              39: return 54'h800000003c078;
-              40: return 54'h50050000441f0;
-              41: return 54'h50041e0068660;
-              42: return 54'h50c41e003c070;
-              43: return 54'h60861e003c070;
-              44: return 54'h42401c143c070;
-              45: return 54'h52c000002c2f0;
-              46: return 54'h8380000040068;
-              47: return 54'h1040000040061;
-              48: return 54'h1140000040060;
-              49: return 54'h40360;
-              50: return 54'h81c0000040368;
-              51: return 54'h9100280004028;
-              default: return '0;
-            endcase
-          end
-          1: begin
-            case (cycle)
-              0: return 54'h7140000034040;
-              1: return 54'h4144000004020;
-              2: return 54'h1e00441d0;
-              3: return 54'h42c000003c070;
-              4: return 54'h280004020;
-              5: return 54'h61400000883c4;
-              6: return 54'h8140000004020;
-              7: return 54'h240000004040;
-              8: return 54'h2380000004040;
-              9: return 54'h48028002c040;
-              10: return 54'h6000280088464;
-              11: return 54'h2400000884e7;
-              12: return 54'h280000044260;
-              13: return 54'h128000002c060;
-              14: return 54'h2c060;
-              15: return 54'h600000002c063;
-              16: return 54'h61c0000004023;
-              17: return 54'h91c0000004043;
-              18: return 54'h6340000004040;
-              19: return 54'h92c0000004040;
-              20: return 54'h92c000002c040;
-              21: return 54'h2c060;
-              22: return 54'h4000002c063;
-              23: return 54'h80000004023;
-              24: return 54'h2080000004043;
-              25: return 54'h5000004040;
-              26: return 54'h62e0004040;
-              27: return 54'h280014280;
-              28: return 54'h2000014320;
-              29: return 54'h10010200440f0;
-              30: return 54'h1e0004020;
-              31: return 54'h3c070;
-              32: return 54'h4020;
-              33: return 54'h43c7000004000;
-              34: return 54'h50c0020004000;
-              35: return 54'h5080000004050;
-              36: return 54'h6080000004060;
-              37: return 54'h3002000004042;
-              38: return 54'h40801e0004040;
-              39: return 54'ha20000003c050;
-              40: return 54'h4101000044160;
-              41: return 54'h41031e0020060;
-              42: return 54'h40c11e003c070;
-              43: return 54'h801e003c070;
-              44: return 54'h640000003c070;
-              45: return 54'ha300000004060;
-              46: return 54'ha440000040040;
-              47: return 54'h7180000020060;
-              48: return 54'h7000000020060;
-              49: return 54'h4060;
-              50: return 54'h4140000004040;
-              51: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          2: begin
-            case (cycle)
-              0: return 54'h100000004000;
-              1: return 54'h102000004000;
-              2: return 54'he3091e0044240;
-              3: return 54'hf2805e303c070;
-              4: return 54'h61400000cc664;
-              5: return 54'h30430000cc674;
-              6: return 54'h1618cc644;
-              7: return 54'h20000002c350;
-              8: return 54'h4028;
-              9: return 54'h2c041;
-              10: return 54'h6000000004020;
-              11: return 54'h200000004003;
-              12: return 54'h1c00000443d0;
-              13: return 54'h91c000002c060;
-              14: return 54'h2c060;
-              15: return 54'h214400002c063;
-              16: return 54'h2182162004023;
-              17: return 54'h61851c202c453;
-              18: return 54'h32c01c202c468;
-              19: return 54'h1034000002c469;
-              20: return 54'h1034000002c069;
-              21: return 54'h2c061;
-              22: return 54'h4000002c063;
-              23: return 54'h80000004023;
-              24: return 54'h2080000040143;
-              25: return 54'h6000040168;
-              26: return 54'h72e0040168;
-              27: return 54'h2800144a8;
-              28: return 54'h8000014520;
-              29: return 54'h10010200440e0;
-              30: return 54'h1e0004020;
-              31: return 54'h3c070;
-              32: return 54'h4020;
-              33: return 54'h4000;
-              34: return 54'h40c0000004000;
-              35: return 54'h4080000004000;
-              36: return 54'h50800000401c0;
-              37: return 54'h30020000401e8;
-              38: return 54'h71c01e00401e8;
-              39: return 54'h820028003c078;
-              40: return 54'h92400000bc5e4;
-              41: return 54'ha2800000bc5e4;
-              42: return 54'hb2000000bc5c4;
-              43: return 54'hc1c02800bc5c4;
-              44: return 54'ha2c00000bc5c4;
-              45: return 54'hd2400000bc5f5;
-              46: return 54'h1000000bc5c4;
-              47: return 54'h400000bc5d4;
-              48: return 54'h34040;
-              49: return 54'h402e1;
-              50: return 54'h402e8;
-              51: return 54'h4028;
-              default: return '0;
-            endcase
-          end
-          3: begin
-            case (cycle)
-              0: return 54'h50c0000004000;
-              1: return 54'h5143000004000;
-              2: return 54'h1e0044140;
-              3: return 54'h3c070;
-              4: return 54'h4020;
-              5: return 54'h60c0000004000;
-              7: return 54'h200000004040;
-              8: return 54'h4000;
-              9: return 54'h2c040;
-              10: return 54'h7000000004020;
-              11: return 54'h200000004003;
-              12: return 54'h2400000441c0;
-              13: return 54'h824000002c060;
-              14: return 54'h2c060;
-              15: return 54'h418000002c063;
-              16: return 54'h41c0000004023;
-              17: return 54'h71c0000004043;
-              18: return 54'h7280000004040;
-              19: return 54'h4340000004040;
-              20: return 54'h434000002c040;
-              21: return 54'h2c060;
-              22: return 54'h104000002c063;
-              23: return 54'h1080000004023;
-              24: return 54'h80000004043;
-              25: return 54'h4000004050;
-              26: return 54'h52e0004050;
-              27: return 54'h280014200;
-              28: return 54'h60000142a0;
-              29: return 54'h10010200440f0;
-              30: return 54'h1e0004020;
-              31: return 54'h3c070;
-              32: return 54'h4020;
-              33: return 54'h4000;
-              34: return 54'h30c0000004000;
-              35: return 54'h3080000004000;
-              36: return 54'h4080000004040;
-              37: return 54'h2002000004050;
-              38: return 54'h82001e0004050;
-              39: return 54'h924028003c050;
-              40: return 54'ha2800000bc364;
-              41: return 54'hb2c00000bc374;
-              42: return 54'hc2400000bc344;
-              43: return 54'hd2002800bc344;
-              44: return 54'he3000000bc344;
-              45: return 54'hf2800000bc365;
-              46: return 54'h21400000bc344;
-              47: return 54'h20c00000bc344;
-              48: return 54'h2100000034040;
-              49: return 54'h4061;
-              50: return 54'h4050;
-              51: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          4: begin
-            case (cycle)
-              0: return 54'h51c00000cc6c4;
-              1: return 54'h41c0000004000;
-              2: return 54'ha2c3000044350;
-              3: return 54'hb3405e380c3e0;
-              4: return 54'h63000000cc764;
-              5: return 54'h1c10000cc764;
-              6: return 54'h1c24cc744;
-              7: return 54'h2c4c0;
-              8: return 54'h4028;
-              9: return 54'h4001;
-              10: return 54'h2000000004000;
-              11: return 54'h4000;
-              12: return 54'h44550;
-              13: return 54'h4020;
-              14: return 54'h4000;
-              15: return 54'h202000004000;
-              16: return 54'h6243162c04000;
-              17: return 54'h2284162c2c5c0;
-              18: return 54'h24001c2c2c5f8;
-              19: return 54'h2c5f9;
-              20: return 54'h2c069;
-              21: return 54'h4021;
-              22: return 54'h1040000004003;
-              23: return 54'h80000004000;
-              24: return 54'h20c0000040140;
-              25: return 54'h5000040168;
-              26: return 54'h62e0040168;
-              27: return 54'h20014628;
-              28: return 54'he1c0000004020;
-              29: return 54'he2402800440e0;
-              30: return 54'he4802800c86e4;
-              31: return 54'h2800c86e4;
-              32: return 54'hc86e4;
-              33: return 54'h4020;
-              34: return 54'h3140000004000;
-              35: return 54'h5180000004000;
-              36: return 54'h70000402c0;
-              37: return 54'h31000200402e8;
-              38: return 54'h4100000004028;
-              39: return 54'h441e0;
-              40: return 54'hf1c000000c260;
-              41: return 54'hf140000004020;
-              42: return 54'h11010000687c0;
-              43: return 54'hc3801e0068860;
-              44: return 54'hd3c028003c070;
-              45: return 54'h84000000bc6e4;
-              46: return 54'h94400000bc6f4;
-              47: return 54'h11400000bc6c4;
-              48: return 54'h72c20000bc6d4;
-              49: return 54'h82405e3440440;
-              50: return 54'h93000000cc6ed;
-              51: return 54'hcc6e4;
-              default: return '0;
-            endcase
-          end
-          5: begin
-            case (cycle)
-              0: return 54'h70400000cc3d4;
-              1: return 54'hf283000004000;
-              2: return 54'h101c05e1c441d0;
-              3: return 54'h112400000cc464;
-              4: return 54'hcc464;
-              5: return 54'h51000000cc444;
-              6: return 54'h4000;
-              7: return 54'h4040;
-              8: return 54'h4000;
-              10: return 54'h3000000004000;
-              11: return 54'h4000;
-              12: return 54'h44240;
-              13: return 54'h4020;
-              14: return 54'h4000;
-              15: return 54'h51c0000004000;
-              16: return 54'h8200000004000;
-              17: return 54'h3240000004040;
-              18: return 54'h3300000004040;
-              19: return 54'h4040;
-              20: return 54'h2c040;
-              21: return 54'h4020;
-              22: return 54'h1040000004003;
-              23: return 54'h2080000004000;
-              24: return 54'h30c0000004050;
-              25: return 54'h3000004040;
-              26: return 54'h4280004040;
-              27: return 54'h20014300;
-              28: return 54'h13340000004020;
-              29: return 54'h22800440e0;
-              30: return 54'h2e00c83e4;
-              31: return 54'h142a0;
-              32: return 54'h4020;
-              33: return 54'h4000;
-              34: return 54'h4140000004000;
-              35: return 54'h5180000004000;
-              36: return 54'h5000004050;
-              37: return 54'h4100020004040;
-              38: return 54'h5100000004000;
-              39: return 54'h44170;
-              40: return 54'h122c0000044170;
-              41: return 54'h14040000004020;
-              42: return 54'h6101000020040;
-              43: return 54'h92831e00684e0;
-              44: return 54'ha2405e1c3c070;
-              45: return 54'hb1c00000cc3f4;
-              46: return 54'hcc3e4;
-              47: return 54'h60400000cc3d4;
-              48: return 54'hc283000004000;
-              49: return 54'hd2405e1c04050;
-              50: return 54'he1c00000cc3d4;
-              51: return 54'hcc3e4;
-              default: return '0;
-            endcase
-          end
-          6: begin
-            case (cycle)
-              0: return 54'h2080000004000;
-              1: return 54'hc1c4000004000;
-              2: return 54'hd2c05e28441c0;
-              3: return 54'he2800000cc5e4;
-              4: return 54'hcc5e4;
-              5: return 54'hcc5d4;
-              6: return 54'h4000;
-              7: return 54'h4000;
-              10: return 54'h20c0000004000;
-              11: return 54'h4000;
-              12: return 54'hc240;
-              13: return 54'h4020;
-              14: return 54'h4000;
-              17: return 54'h10180000004000;
-              18: return 54'hc180000004000;
-              19: return 54'h2c040;
-              20: return 54'h2c060;
-              21: return 54'h4023;
-              22: return 54'h2000004003;
-              23: return 54'h32e0004000;
-              24: return 54'h5280014300;
-              25: return 54'h42800143a0;
-              26: return 54'h62800144a0;
-              27: return 54'h20014420;
-              28: return 54'h1000004020;
-              29: return 54'h2e00440f0;
-              30: return 54'h142a0;
-              31: return 54'h3100000004020;
-              32: return 54'h4140280004000;
-              33: return 54'h51800000bc544;
-              34: return 54'h61c00000bc564;
-              35: return 54'hf3070000bc554;
-              36: return 54'h103070200bc544;
-              37: return 54'h1040020004050;
-              38: return 54'h3200000004071;
-              39: return 54'h4180280044162;
-              40: return 54'h51400000bc566;
-              41: return 54'h62400000bc564;
-              42: return 54'h61000000bc544;
-              43: return 54'h72002800bc544;
-              44: return 54'ha1400000bc544;
-              45: return 54'hb1800000bc565;
-              46: return 54'h71c30000bc544;
-              47: return 54'h82805e28bc544;
-              48: return 54'h92c00000cc544;
-              49: return 54'hcc565;
-              50: return 54'hcc544;
-              51: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          7: begin
-            case (cycle)
-              0: return 54'h4000;
-              1: return 54'h1000004000;
-              2: return 54'h10402e0004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0e0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0c0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0c0;
-              17: return 54'h1024000004c0c0;
-              18: return 54'h1120000004c0c0;
-              19: return 54'h122c000004c0c0;
-              20: return 54'h1328000004c0f0;
-              21: return 54'h1434000004c0c0;
-              22: return 54'h1530000004c0d0;
-              23: return 54'h163c000004c0c0;
-              24: return 54'h1738000004c0d0;
-              25: return 54'h820100004c0c0;
-              26: return 54'h92402e004c0d0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0e0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0c0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0c0;
-              33: return 54'h40000004c0c0;
-              34: return 54'h144000004c0c0;
-              35: return 54'h24800000540c0;
-              36: return 54'h34c00000540f0;
-              37: return 54'h45000000540c0;
-              38: return 54'h55400000540d0;
-              39: return 54'h65800000540c0;
-              40: return 54'h75c00000540d0;
-              41: return 54'h84000000540c0;
-              42: return 54'h94400000540d0;
-              43: return 54'ha4800000540c0;
-              44: return 54'hb4c00000540f0;
-              45: return 54'hc5000000540c0;
-              46: return 54'hd5400000540d0;
-              47: return 54'he5800000540c0;
-              48: return 54'hf5c00000540d0;
-              49: return 54'h540c0;
-              50: return 54'h540d0;
-              51: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          8: begin
-            case (cycle)
-              0: return 54'h4000;
-              1: return 54'h4000;
-              2: return 54'h1040000004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0f0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0d0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0d0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0d0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0f0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0d0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0d0;
-              17: return 54'h804000004c0c0;
-              18: return 54'h900000004c0d0;
-              19: return 54'ha0c000004c0c0;
-              20: return 54'hb08000004c0e0;
-              21: return 54'hc14000004c0c0;
-              22: return 54'hd10000004c0c0;
-              23: return 54'he1c000004c0c0;
-              24: return 54'hf18000004c0c0;
-              25: return 54'h820000004c0c0;
-              26: return 54'h924000004c0c0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0f0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0d0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0d0;
-              33: return 54'h40000004c0c0;
-              34: return 54'h144000004c0d0;
-              35: return 54'h24800000540c0;
-              36: return 54'h34c00000540e0;
-              37: return 54'h45000000540c0;
-              38: return 54'h55400000540c0;
-              39: return 54'h65800000540c0;
-              40: return 54'h75c00000540c0;
-              41: return 54'h84000000540c0;
-              42: return 54'h94400000540c0;
-              43: return 54'ha4800000540c0;
-              44: return 54'hb4c00000540e0;
-              45: return 54'hc5000000540c0;
-              46: return 54'hd5400000540c0;
-              47: return 54'he5800000540c0;
-              48: return 54'hf5c00000540c0;
-              49: return 54'h540c0;
-              50: return 54'h540c0;
-              51: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          9: begin
-            case (cycle)
-              0: return 54'h4000;
-              1: return 54'h4000;
-              2: return 54'h1040000004000;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0e0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0c0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0c0;
-              17: return 54'h824000004c0c0;
-              18: return 54'h920000004c0c0;
-              19: return 54'ha2c000004c0c0;
-              20: return 54'hb28000004c0f0;
-              21: return 54'hc34000004c0c0;
-              22: return 54'hd30000004c0d0;
-              23: return 54'he3c000004c0c0;
-              24: return 54'hf38000004c0d0;
-              25: return 54'h1020000004c0c0;
-              26: return 54'h1124000004c0d0;
-              27: return 54'h1228000004c0c0;
-              28: return 54'h132c000004c0e0;
-              29: return 54'h1430000004c0c0;
-              30: return 54'h1534000004c0c0;
-              31: return 54'h1638000004c0c0;
-              32: return 54'h173c000004c0c0;
-              33: return 54'h840000004c0c0;
-              34: return 54'h944000004c0c0;
-              35: return 54'ha4800000540c0;
-              36: return 54'hb4c00000540f0;
-              37: return 54'hc5000000540c0;
-              38: return 54'hd5400000540d0;
-              39: return 54'he5800000540c0;
-              40: return 54'hf5c00000540d0;
-              41: return 54'h184000000540c0;
-              42: return 54'h194400000540d0;
-              43: return 54'h1a4800000540c0;
-              44: return 54'h1b4c00000540f0;
-              45: return 54'h1c5000000540c0;
-              46: return 54'h1d5400000540d0;
-              47: return 54'h1e5800000540c0;
-              48: return 54'h1f5c00000540d0;
-              49: return 54'h540c0;
-              50: return 54'h540d0;
-              51: return 54'h4000;
-              default: return '0;
-            endcase
-          end
-          10: begin
-            case (cycle)
-              0: return 54'h4000;
-              1: return 54'h10400000004000;
-              2: return 54'h11440000004000;
-              3: return 54'h1248000004c0c0;
-              4: return 54'h134c000004c0f0;
-              5: return 54'h1450000004c0c0;
-              6: return 54'h1554000004c0d0;
-              7: return 54'h1658000004c0c0;
-              8: return 54'h175c000004c0d0;
-              9: return 54'h100004c0c0;
-              10: return 54'h10402e004c0d0;
-              11: return 54'h208000004c0c0;
-              12: return 54'h30c000004c0e0;
-              13: return 54'h410000004c0c0;
-              14: return 54'h514000004c0c0;
-              15: return 54'h618000004c0c0;
-              16: return 54'h71c000004c0c0;
-              17: return 54'h20000004c0c0;
-              18: return 54'h124000004c0c0;
-              19: return 54'h228000004c0c0;
-              20: return 54'h32c000004c0e0;
-              21: return 54'h430000004c0c0;
-              22: return 54'h534000004c0c0;
-              23: return 54'h638000004c0c0;
-              24: return 54'h73c000004c0c0;
-              25: return 54'h820100004c0c0;
-              26: return 54'h92402e004c0c0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0e0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0c0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0c0;
-              33: return 54'h60000004c0c0;
-              34: return 54'h164000004c0c0;
-              35: return 54'h26800000540c0;
-              36: return 54'h36c00000540e0;
-              37: return 54'h47000000540c0;
-              38: return 54'h57400000540c0;
-              39: return 54'h67800000540c0;
-              40: return 54'h77c00000540c0;
-              41: return 54'h86000000540c0;
-              42: return 54'h96400000540c0;
-              43: return 54'ha6800000540c0;
-              44: return 54'hb6c00000540e0;
-              45: return 54'hc7000000540c0;
-              46: return 54'hd7400000540c0;
-              47: return 54'he7800000540c0;
-              48: return 54'hf7c00000540c0;
-              49: return 54'h540c0;
-              50: return 54'h540c0;
-              51: return 54'h4000;
-              default: return '0;
-            endcase
-          end
+          0: return 3888'h24400a000100a081c000004036800000000100d80114000004006004100000100184838000004006814b000000b0bc042401c143c070182187800f01c050c41e003c070140107801a198050050000441f0200000000f01e050801e00402680400c0001009a870800000402601820000001014060c00200040001c8300000100000000000004020000000000f01c000001e000c0e00c0080000f01c000001e001452008004a000516a0000a2800401680002c0001005a040800000401430420000001008c104000002c063000000000b0184430000002c06910c000000b13e444001c242c4f8287247090b134c41c1162404023105200000b018c000000002c0601cd000000b0180234000004447008a0000022239c400028008886505100a000b01a4b3c000002c3f808a007070b0f4071851c1c040201061c000221f90000028008876424c00a000f01c0b1c01e003c070244187800d018081010000886c4;
+          1: return 3888'h1000041400000040400000000001018070000000200601c600000080180a44000004004028c00000010180640000003c070002007800f01c040c11e003c0701040c7800801804101000044160288000000f014040801e00040400c00800001010860800000040601420000001014050c002000400010f1c0000100000000000004020000000000f01c000001e0004020040040801103c0000200001432000000a00050a0000062e00040400001400001010020800000040430020000001008c004000002c063000000000b018092c000002c04024b0000001010063400000040402470000001010c61c0000004023180000000b018c000000002c06004a000000b018002800000442600090000022139c600028008846401200a000b0100238000000404000900000010100814000000402018500000220f10000028000402010b000000f01c000001e00441d0105100000100807140000034040;
+          2: return 3888'h100a000000000402e800000000100b840000000034040001000002f175001000000bc5c4349000002f17d4a2c00000bc5c430700a002f1710b2000000bc5c428a000002f179092400000bc5e420800a000f01e071c01e00401e80c0080001007a050800000401c01020000001000040c0000004000000000000100000000000004020000000000f01c000001e000402004004080110380000800001452000000a000512a000072e0040168000180001005a020800000401430020000001008c004000002c063000000000b0185034000002c06940d000000b11a432c01c202c468186147080b114c2182162004023085100000b018c000000002c060247000000b018001c00000443d00080000001000c6000000004020000000000b01040000000004028008000000b0d4000001618cc6440c10c0003319d061400000cc6643ca0178c0f01c0e3091e0044240004080000100000100000004000;
+          3: return 3888'h100000000000004050000000000101842100000034040083000002f0d1021400000bc3443ca000002f0d94e3000000bc34434800a002f0d10c2400000bc3442cb000002f0dd0a2800000bc36424900a000f014082001e00040500800800001014040800000040400c20000001000030c0000004000000000000100000000000004020000000000f01c000001e0004020040040801103c000060000142a000000a0005080000052e00040500001000001014000800000040430420000001008c104000002c063000000000b0180434000002c04010d0000001010072800000040401c70000001010c41c0000004023106000000b018c000000002c060209000000b018002400000441c00080000001000c7000000004020000000000b01000000000004000008000000101000000000000000183000000100000000000004020000000000f01c000001e00441401450c00001000050c0000004000;
+          4: return 3888'h331b9093000000cc6ed2090178d10110072c20000bc6d4045000002f1b1094400000bc6f4210000002f1b90d3c028003c07030e007801a218011010000687c03c500000010080f1c000000c2600000000011078041000000040280c400080100ba000070000402c01460000001000031400000040000000000001008000000000c86e400000a00321b90e4802800c86e438900a00110380e1c0000004020000000800518a000062e0040168000140001005a020c000004014000200000010000104000000400300000000010084000000002c069000000000b17e424001c2c2c5f808a1058b0b17006243162c04000008080000100000000000004000000000000100800000000044550000000000100002000000004000000000000100040000000004028000000000b130000001c24cc74400704000331d9063000000cc7642cd0178e030f80a2c30000443501070000001000051c00000cc6c4;
+          5: return 3888'h330f90e1c00000cc3d434901787010140c28300000400018100000330f5000000000cc3e42c700000330fd0a2405e1c3c07024a0c7801a138061010000200405010000001008122c0000044170000000001105c0510000000400010400080010100000500000405014600000010000414000000400000000000010000000000000402000000000050a8000002e00c83e400008a00110381334000000402000000080050c0000042800040400000c00001010030c000000405008200000010000104000000400300000000010080000000002c0400000000001010033000000040400c90000001010082000000040001470000001000000000000040000000000001008000000000442400000000001000030000000040000000000000000000000000040000000000001010000000000040001440000033111000000000cc4644490000033119101c05e1c441d03ca0c00001000070400000cc3d4;
+          6: return 3888'h1000000000000cc5440000000033159492c00000cc54420a0178a2f151071c30000bc5442c6000002f1594a1400000bc5441c800a002f151061000000bc544189000002f159051400000bc56610600a0011058832000000040710410008001014103070200bc5443cc1c0002f155061c00000bc564146000002f151041402800040000c40000001008000000000142a000000b801103c000010000040200000008005108000062800144a000010a00050e8000052800143000000cb8001000000020000040030000000001008c000000002c060000000000b0100c18000000400040600000010000000000000000000000000000000000000000400000000000010080000000000c2400000000001000020c00000040000000000000000000000000000000000000001000000000000040000000000033175000000000cc5e438a00000331790d2c05e28441c0307100000100002080000004000;
+          7: return 3888'h1000000000000540d000000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f02920000015030094400000540d02100000015030075c00000540d01960000015030055400000540d01140000015030034c00000540f009200000150300144000004c0c001000000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0d020804000130301738000004c0d058f00000130301530000004c0d050d00000130301328000004c0f048b00000130301120000004c0c04090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e0004000000040000100000000000004000;
+          8: return 3888'h1000000000000540c000000000150300f5c00000540c039600000150300d5400000540c031400000150300b4c00000540e02920000015030094400000540c02100000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0d001000000130300f3c000004c0d038e00000130300d34000004c0d030c00000130300b2c000004c0f028a00000130300924000004c0c020800000130300f18000004c0c038700000130300d10000004c0c030500000130300b08000004c0e028300000130300900000004c0d02010000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0d00080000013030071c000004c0d018600000130300514000004c0d01040000013030030c000004c0f0082000001303001040000004000000000000100000000000004000;
+          9: return 3888'h1000000000000540d000000000150301f5c00000540d079600000150301d5400000540d071400000150301b4c00000540f06920000015030194400000540d061000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f029200000150300944000004c0c02100000013030173c000004c0c058e00000130301534000004c0c050c0000013030132c000004c0e048a00000130301124000004c0d040800000130300f38000004c0d038f00000130300d30000004c0d030d00000130300b28000004c0f028b00000130300920000004c0c02090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e0082000001303001040000004000000000000100000000000004000;
+          10: return 3888'h1000000000000540c000000000150300f7c00000540c039e00000150300d7400000540c031c00000150300b6c00000540e029a0000015030096400000540c02180000015030077c00000540c019e0000015030057400000540c011c0000015030036c00000540e009a00000150300164000004c0c001800000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c02080400013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0d00000400013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f0492000001303011440000004000410000000100000000000004000;
           default: return '0;
         endcase
       end
       4: begin
         case (unit)
-          0: begin
-            case (cycle)
-              0: return 54'h50800000686e0;
-              1: return 54'h7340000040260;
-              2: return 54'h73c0000040268;
-              3: return 54'h7440000040068;
-              4: return 54'h6182000040060;
-              5: return 54'h71851e0040060;
-              6: return 54'h1e003c070;
-              7: return 54'h3c070;
-              8: return 54'h4020;
-              9: return 54'h21c6000004000;
-              10: return 54'h1c1404000;
-              11: return 54'h2c2d0;
-              12: return 54'ha2c0000004028;
-              13: return 54'h280004001;
-              14: return 54'h50400000885c4;
-              15: return 54'h4020;
-              16: return 54'h44350;
-              17: return 54'hb400000004020;
-              18: return 54'h280004000;
-              19: return 54'h5207000088644;
-              20: return 54'h5248161c04020;
-              21: return 54'h73001c1c2c3d0;
-              22: return 54'h730000002c3e8;
-              23: return 54'h738000002c069;
-              24: return 54'h738000002c061;
-              25: return 54'h2c063;
-              26: return 54'h2c063;
-              27: return 54'h80000004023;
-              28: return 54'ha0000400c3;
-              29: return 54'h92e00400e8;
-              30: return 54'hb2e00144a8;
-              31: return 54'h1041020014420;
-              32: return 54'h10421e0004020;
-              33: return 54'h81801e003c070;
-              34: return 54'hb48028003c070;
-              35: return 54'hc8564;
-              36: return 54'h20c000002c060;
-              37: return 54'h43000004020;
-              38: return 54'h41001e00401c3;
-              39: return 54'h3c078;
-              40: return 54'h401e0;
-              41: return 54'h2040000004028;
-              42: return 54'h1043000004000;
-              43: return 54'h30441e0044140;
-              44: return 54'h92801e003c070;
-              45: return 54'hc00003c070;
-              46: return 54'h7180020020060;
-              47: return 54'h5140000004020;
-              default: return '0;
-            endcase
-          end
-          1: begin
-            case (cycle)
-              0: return 54'h5000000020060;
-              1: return 54'h4200000004060;
-              2: return 54'h6300000004050;
-              3: return 54'h4140000034040;
-              4: return 54'h5140000034060;
-              5: return 54'h6145000034060;
-              6: return 54'h1e00441f0;
-              7: return 54'h3c070;
-              8: return 54'h4020;
-              9: return 54'h3180000004000;
-              11: return 54'h4040;
-              12: return 54'h8280000004000;
-              13: return 54'h280004000;
-              14: return 54'h70000000883c4;
-              15: return 54'h4020;
-              16: return 54'h44240;
-              17: return 54'ha1c0000004020;
-              18: return 54'h280004000;
-              19: return 54'h7000000088544;
-              20: return 54'h71c0000004020;
-              21: return 54'h6240000004040;
-              22: return 54'h6240000004040;
-              23: return 54'h62c000002c040;
-              24: return 54'h62c000002c060;
-              25: return 54'h2c063;
-              26: return 54'h104000002c063;
-              27: return 54'h1080000004023;
-              28: return 54'h7000004043;
-              29: return 54'h6280004050;
-              30: return 54'h22e0014300;
-              31: return 54'h20010200142a0;
-              32: return 54'h1e0004020;
-              33: return 54'h920000003c070;
-              34: return 54'hc38028000c0e0;
-              35: return 54'hc8464;
-              36: return 54'h30c000002c060;
-              37: return 54'h1002000004020;
-              38: return 54'h41001e0004043;
-              39: return 54'h3c050;
-              40: return 54'h4070;
-              41: return 54'h3000000004000;
-              42: return 54'h3003000004000;
-              43: return 54'h30041e0044150;
-              44: return 54'h40001e003c070;
-              45: return 54'h800003c070;
-              46: return 54'hb3400200684e0;
-              47: return 54'h5080000004020;
-              default: return '0;
-            endcase
-          end
-          2: begin
-            case (cycle)
-              0: return 54'h914000002c1f0;
-              1: return 54'h91000000402e8;
-              2: return 54'h40069;
-              3: return 54'h34060;
-              4: return 54'h60c0000004020;
-              5: return 54'h60c1000004000;
-              6: return 54'h1e0044240;
-              7: return 54'h3c070;
-              8: return 54'h4020;
-              9: return 54'h7007000004000;
-              10: return 54'h161804000;
-              11: return 54'h2c350;
-              12: return 54'h5200000004028;
-              13: return 54'h280004001;
-              14: return 54'h80400000885c4;
-              15: return 54'h4020;
-              16: return 54'h443d0;
-              17: return 54'hd300000004020;
-              18: return 54'h280004000;
-              19: return 54'h6108000088744;
-              20: return 54'h8109162004020;
-              21: return 54'h818016202c450;
-              22: return 54'h818000002c478;
-              23: return 54'h824000002c069;
-              24: return 54'h824000002c061;
-              25: return 54'h2c063;
-              26: return 54'h2c063;
-              27: return 54'h2000000004023;
-              28: return 54'ha0000400c3;
-              29: return 54'h72800400e8;
-              30: return 54'h5280014528;
-              31: return 54'h10410200144a0;
-              32: return 54'hc2c01e0004020;
-              33: return 54'hb28000003c070;
-              34: return 54'he34028002c060;
-              35: return 54'hc8664;
-              36: return 54'h208000002c063;
-              37: return 54'h1042000004020;
-              38: return 54'h40801e0040143;
-              39: return 54'h3c078;
-              40: return 54'h40160;
-              41: return 54'h44000004028;
-              42: return 54'h30431e0004000;
-              43: return 54'h50451e003c050;
-              44: return 54'ha1c01e003c070;
-              45: return 54'h304000003c070;
-              46: return 54'h86000020060;
-              47: return 54'h60001c0c686e0;
-              default: return '0;
-            endcase
-          end
-          3: begin
-            case (cycle)
-              0: return 54'h4060;
-              1: return 54'h4040;
-              2: return 54'h4000;
-              4: return 54'h6000000004000;
-              5: return 54'h60c0000004000;
-              6: return 54'h44140;
-              7: return 54'hc1e0;
-              8: return 54'h4020;
-              9: return 54'h7000000004000;
-              11: return 54'h4040;
-              12: return 54'h2200000004000;
-              13: return 54'h280004000;
-              14: return 54'h8040000088444;
-              15: return 54'h4020;
-              16: return 54'h44240;
-              17: return 54'hb340000004020;
-              18: return 54'h280004000;
-              19: return 54'h9100000088544;
-              20: return 54'h8100000004020;
-              21: return 54'hb180000004040;
-              22: return 54'hb180000004040;
-              23: return 54'hb1c000002c040;
-              24: return 54'hb1c000002c060;
-              25: return 54'h2c063;
-              26: return 54'h2c063;
-              27: return 54'h2000000004023;
-              28: return 54'h4000004043;
-              29: return 54'h3280004040;
-              30: return 54'h2280014300;
-              31: return 54'h10410200142a0;
-              32: return 54'hd2801e0004020;
-              33: return 54'he2c000003c070;
-              34: return 54'hf30028002c060;
-              35: return 54'hc84e4;
-              36: return 54'h208000002c063;
-              37: return 54'h1042000004020;
-              38: return 54'h40801e0004043;
-              39: return 54'h3c050;
-              40: return 54'h4060;
-              41: return 54'h41000004000;
-              42: return 54'h30401e0004000;
-              43: return 54'ha14000003c050;
-              44: return 54'hc0e0;
-              45: return 54'hc2400000683e0;
-              46: return 54'h5080000004020;
-              47: return 54'h7000000020040;
-              default: return '0;
-            endcase
-          end
-          4: begin
-            case (cycle)
-              0: return 54'ha240000004000;
-              1: return 54'he3402800402c1;
-              2: return 54'hf2800000bc5ec;
-              3: return 54'hb2c00000bc664;
-              4: return 54'h31010000bc644;
-              5: return 54'hb3031e00bc644;
-              6: return 54'hc3405e303c050;
-              7: return 54'hd2400000cc665;
-              8: return 54'hcc664;
-              9: return 54'h11420000cc644;
-              10: return 54'h103031c1804000;
-              11: return 54'h112405e302c340;
-              12: return 54'h123400000cc66c;
-              13: return 54'hcc665;
-              14: return 54'h50000000cc654;
-              15: return 54'h4000;
-              16: return 54'h443d0;
-              17: return 54'h4020;
-              18: return 54'h4000;
-              19: return 54'h4183000004000;
-              20: return 54'h61c4162004000;
-              21: return 54'h52021c202c440;
-              22: return 54'h1c202c468;
-              23: return 54'h2c479;
-              24: return 54'h4029;
-              25: return 54'h4001;
-              26: return 54'h40000004000;
-              27: return 54'h1080000004000;
-              28: return 54'h5000040140;
-              29: return 54'h62e0040168;
-              30: return 54'h12800144a8;
-              31: return 54'h20014520;
-              32: return 54'h72c0000004020;
-              33: return 54'he2c00000440e0;
-              34: return 54'h1338000002c060;
-              35: return 54'h2c060;
-              36: return 54'h10c000002c063;
-              37: return 54'h1080000004023;
-              38: return 54'h2080000040243;
-              39: return 54'h40268;
-              40: return 54'h40268;
-              41: return 54'h2000000004028;
-              42: return 54'h7240000004000;
-              43: return 54'h82802800441c0;
-              44: return 54'h92c00000bc5e4;
-              45: return 54'ha3000000bc5e4;
-              46: return 54'hbc5d4;
-              47: return 54'h40400000bc5c4;
-              default: return '0;
-            endcase
-          end
-          5: begin
-            case (cycle)
-              0: return 54'h9240000004000;
-              1: return 54'hd340280004051;
-              2: return 54'he2800000bc3c4;
-              3: return 54'ha2c00000bc474;
-              4: return 54'h30400000bc444;
-              5: return 54'ha3040000bc454;
-              6: return 54'hb3405e20441d0;
-              7: return 54'hc2400000cc475;
-              8: return 54'hcc464;
-              9: return 54'h11400000cc454;
-              10: return 54'hf304000004000;
-              11: return 54'h102405e2004040;
-              12: return 54'h113400000cc444;
-              13: return 54'hcc464;
-              14: return 54'h30000000cc444;
-              15: return 54'h4000;
-              16: return 54'h44240;
-              17: return 54'h4020;
-              18: return 54'h4000;
-              19: return 54'h5180000004000;
-              20: return 54'h61c0000004000;
-              21: return 54'h3200000004040;
-              22: return 54'h4040;
-              23: return 54'h4040;
-              24: return 54'h4000;
-              26: return 54'h40000004000;
-              27: return 54'h1080000004000;
-              28: return 54'h1000004050;
-              29: return 54'h22e0004050;
-              30: return 54'h3280014280;
-              31: return 54'h20014320;
-              32: return 54'h11280000004020;
-              33: return 54'h92800000440f0;
-              34: return 54'h1238000002c060;
-              35: return 54'h2c060;
-              36: return 54'h110000002c063;
-              37: return 54'h10c0000004023;
-              38: return 54'h20c0000004053;
-              39: return 54'h4040;
-              40: return 54'h4040;
-              41: return 54'h2000000004000;
-              42: return 54'h3240000004000;
-              43: return 54'h7280280044150;
-              44: return 54'h82c00000bc3e4;
-              45: return 54'h93000000bc3e4;
-              46: return 54'hbc3c4;
-              47: return 54'h40400000bc3c4;
-              default: return '0;
-            endcase
-          end
-          6: begin
-            case (cycle)
-              0: return 54'h91c0000004000;
-              1: return 54'ha180280040341;
-              2: return 54'he2000000bc6ec;
-              3: return 54'hf2400000bc664;
-              4: return 54'h40000000bc644;
-              5: return 54'h81450000bc644;
-              6: return 54'h91805e30442d0;
-              7: return 54'ha1c00000cc665;
-              8: return 54'hcc664;
-              9: return 54'h50010000cc644;
-              10: return 54'h101451c1c04000;
-              11: return 54'h112805e302c3d0;
-              12: return 54'h121c00000cc66c;
-              13: return 54'hcc665;
-              14: return 54'h60c00000cc644;
-              15: return 54'h4000;
-              16: return 54'hc440;
-              17: return 54'h4020;
-              18: return 54'h4000;
-              19: return 54'h3102000004000;
-              20: return 54'h71031c2404000;
-              21: return 54'h1c242c4d0;
-              22: return 54'h2c4f8;
-              23: return 54'h4029;
-              24: return 54'h4001;
-              26: return 54'h2040000004000;
-              27: return 54'h40000004000;
-              28: return 54'h1040000040140;
-              29: return 54'h5000040168;
-              30: return 54'h4280040168;
-              31: return 54'h2e00145a8;
-              32: return 54'h1000000014520;
-              33: return 54'hd2400000440e0;
-              34: return 54'h143000000440e0;
-              35: return 54'h2c060;
-              36: return 54'h2c060;
-              37: return 54'h80000004023;
-              38: return 54'h132c6000004003;
-              39: return 54'h22c6020040240;
-              40: return 54'h20004078;
-              41: return 54'h3000000004070;
-              42: return 54'hb1c0000004022;
-              43: return 54'hc1802800441d2;
-              44: return 54'h52000000bc6e4;
-              45: return 54'hd1400000bc6e4;
-              46: return 54'hbc6c4;
-              47: return 54'h30000000bc6c4;
-              default: return '0;
-            endcase
-          end
-          7: begin
-            case (cycle)
-              0: return 54'h8140000004000;
-              1: return 54'h9100280004041;
-              2: return 54'he1800000bc3c4;
-              3: return 54'hf1c00000bc374;
-              4: return 54'h40400000bc344;
-              5: return 54'h70c20000bc354;
-              6: return 54'h81005e18441c0;
-              7: return 54'h91400000cc375;
-              8: return 54'hcc364;
-              9: return 54'h50400000cc354;
-              10: return 54'h100c2000004000;
-              11: return 54'h112005e1804040;
-              12: return 54'h121400000cc344;
-              13: return 54'hcc374;
-              14: return 54'hcc344;
-              15: return 54'h4000;
-              16: return 54'h4000;
-              19: return 54'h1080000004000;
-              20: return 54'h6080000004000;
-              21: return 54'h4040;
-              22: return 54'h4040;
-              23: return 54'h4000;
-              26: return 54'h2040000004000;
-              27: return 54'h40000004000;
-              28: return 54'h1040000004040;
-              29: return 54'h2000004040;
-              30: return 54'h1280004040;
-              31: return 54'h2e0014280;
-              32: return 54'h1000000014220;
-              33: return 54'hf1800000440f0;
-              34: return 54'h142800000440f0;
-              35: return 54'h2c060;
-              36: return 54'h2c060;
-              37: return 54'h40000004023;
-              38: return 54'h2243000004003;
-              39: return 54'h13243020004050;
-              40: return 54'h20004050;
-              41: return 54'h3000000004070;
-              42: return 54'ha140000004022;
-              43: return 54'hb100280044142;
-              44: return 54'hc1800000bc3e4;
-              45: return 54'hd0c00000bc3f4;
-              46: return 54'hbc3c4;
-              47: return 54'h30400000bc3c4;
-              default: return '0;
-            endcase
-          end
-          8: begin
-            case (cycle)
-              0: return 54'hf5c00000540d0;
-              1: return 54'h10000540c0;
-              2: return 54'h10402e00540d0;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0e0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0c0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0c0;
-              17: return 54'h1024000004c0c0;
-              18: return 54'h1120000004c0c0;
-              19: return 54'h122c000004c0c0;
-              20: return 54'h1328000004c0f0;
-              21: return 54'h1434000004c0c0;
-              22: return 54'h1530000004c0d0;
-              23: return 54'h163c000004c0c0;
-              24: return 54'h1738000004c0d0;
-              25: return 54'h820100004c0c0;
-              26: return 54'h92402e004c0d0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0e0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0c0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0c0;
-              33: return 54'h40000004c0c0;
-              34: return 54'h144000004c0c0;
-              35: return 54'h24800000540c0;
-              36: return 54'h34c00000540f0;
-              37: return 54'h45000000540c0;
-              38: return 54'h55400000540d0;
-              39: return 54'h65800000540c0;
-              40: return 54'h75c00000540d0;
-              41: return 54'h84000000540c0;
-              42: return 54'h94400000540d0;
-              43: return 54'ha4800000540c0;
-              44: return 54'hb4c00000540f0;
-              45: return 54'hc5000000540c0;
-              46: return 54'hd5400000540d0;
-              47: return 54'he5800000540c0;
-              default: return '0;
-            endcase
-          end
-          9: begin
-            case (cycle)
-              0: return 54'hf5c00000540c0;
-              1: return 54'h540c0;
-              2: return 54'h10400000540c0;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0f0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0d0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0d0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0d0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0f0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0d0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0d0;
-              17: return 54'h804000004c0c0;
-              18: return 54'h900000004c0d0;
-              19: return 54'ha0c000004c0c0;
-              20: return 54'hb08000004c0e0;
-              21: return 54'hc14000004c0c0;
-              22: return 54'hd10000004c0c0;
-              23: return 54'he1c000004c0c0;
-              24: return 54'hf18000004c0c0;
-              25: return 54'h820000004c0c0;
-              26: return 54'h924000004c0c0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0f0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0d0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0d0;
-              33: return 54'h40000004c0c0;
-              34: return 54'h144000004c0d0;
-              35: return 54'h24800000540c0;
-              36: return 54'h34c00000540e0;
-              37: return 54'h45000000540c0;
-              38: return 54'h55400000540c0;
-              39: return 54'h65800000540c0;
-              40: return 54'h75c00000540c0;
-              41: return 54'h84000000540c0;
-              42: return 54'h94400000540c0;
-              43: return 54'ha4800000540c0;
-              44: return 54'hb4c00000540e0;
-              45: return 54'hc5000000540c0;
-              46: return 54'hd5400000540c0;
-              47: return 54'he5800000540c0;
-              default: return '0;
-            endcase
-          end
-          10: begin
-            case (cycle)
-              0: return 54'h1f5c00000540d0;
-              1: return 54'h540c0;
-              2: return 54'h10400000540d0;
-              3: return 54'h208000004c0c0;
-              4: return 54'h30c000004c0e0;
-              5: return 54'h410000004c0c0;
-              6: return 54'h514000004c0c0;
-              7: return 54'h618000004c0c0;
-              8: return 54'h71c000004c0c0;
-              9: return 54'h20000004c0c0;
-              10: return 54'h124000004c0c0;
-              11: return 54'h228000004c0c0;
-              12: return 54'h32c000004c0e0;
-              13: return 54'h430000004c0c0;
-              14: return 54'h534000004c0c0;
-              15: return 54'h638000004c0c0;
-              16: return 54'h73c000004c0c0;
-              17: return 54'h824000004c0c0;
-              18: return 54'h920000004c0c0;
-              19: return 54'ha2c000004c0c0;
-              20: return 54'hb28000004c0f0;
-              21: return 54'hc34000004c0c0;
-              22: return 54'hd30000004c0d0;
-              23: return 54'he3c000004c0c0;
-              24: return 54'hf38000004c0d0;
-              25: return 54'h1020000004c0c0;
-              26: return 54'h1124000004c0d0;
-              27: return 54'h1228000004c0c0;
-              28: return 54'h132c000004c0e0;
-              29: return 54'h1430000004c0c0;
-              30: return 54'h1534000004c0c0;
-              31: return 54'h1638000004c0c0;
-              32: return 54'h173c000004c0c0;
-              33: return 54'h840000004c0c0;
-              34: return 54'h944000004c0c0;
-              35: return 54'ha4800000540c0;
-              36: return 54'hb4c00000540f0;
-              37: return 54'hc5000000540c0;
-              38: return 54'hd5400000540d0;
-              39: return 54'he5800000540c0;
-              40: return 54'hf5c00000540d0;
-              41: return 54'h184000000540c0;
-              42: return 54'h194400000540d0;
-              43: return 54'h1a4800000540c0;
-              44: return 54'h1b4c00000540f0;
-              45: return 54'h1c5000000540c0;
-              46: return 54'h1d5400000540d0;
-              47: return 54'h1e5800000540c0;
-              default: return '0;
-            endcase
-          end
-          11: begin
-            case (cycle)
-              0: return 54'hf7c00000540c0;
-              1: return 54'h104000000540c0;
-              2: return 54'h114400000540c0;
-              3: return 54'h1248000004c0c0;
-              4: return 54'h134c000004c0f0;
-              5: return 54'h1450000004c0c0;
-              6: return 54'h1554000004c0d0;
-              7: return 54'h1658000004c0c0;
-              8: return 54'h175c000004c0d0;
-              9: return 54'h100004c0c0;
-              10: return 54'h10402e004c0d0;
-              11: return 54'h208000004c0c0;
-              12: return 54'h30c000004c0e0;
-              13: return 54'h410000004c0c0;
-              14: return 54'h514000004c0c0;
-              15: return 54'h618000004c0c0;
-              16: return 54'h71c000004c0c0;
-              17: return 54'h20000004c0c0;
-              18: return 54'h124000004c0c0;
-              19: return 54'h228000004c0c0;
-              20: return 54'h32c000004c0e0;
-              21: return 54'h430000004c0c0;
-              22: return 54'h534000004c0c0;
-              23: return 54'h638000004c0c0;
-              24: return 54'h73c000004c0c0;
-              25: return 54'h820100004c0c0;
-              26: return 54'h92402e004c0c0;
-              27: return 54'ha28000004c0c0;
-              28: return 54'hb2c000004c0e0;
-              29: return 54'hc30000004c0c0;
-              30: return 54'hd34000004c0c0;
-              31: return 54'he38000004c0c0;
-              32: return 54'hf3c000004c0c0;
-              33: return 54'h60000004c0c0;
-              34: return 54'h164000004c0c0;
-              35: return 54'h26800000540c0;
-              36: return 54'h36c00000540e0;
-              37: return 54'h47000000540c0;
-              38: return 54'h57400000540c0;
-              39: return 54'h67800000540c0;
-              40: return 54'h77c00000540c0;
-              41: return 54'h86000000540c0;
-              42: return 54'h96400000540c0;
-              43: return 54'ha6800000540c0;
-              44: return 54'hb6c00000540e0;
-              45: return 54'hc7000000540c0;
-              46: return 54'hd7400000540c0;
-              47: return 54'he7800000540c0;
-              default: return '0;
-            endcase
-          end
+          0: return 3888'h145000000100807180020020060000300000f01c092801e003c0700c1107801105001043000004000081000000100a000000000401e0000000000f01e041001e00401c30010c00001008020c000002c06000000000321590b48028003c070206007800f01c010421e000402004104080051080000b2e00144a800024b801003a0000a0000400c30020000001008c000000002c063000000000b018c738000002c0611ce000000b01a4730000002c3e81cc007070b0f405248161c040201481c00022191000002800040002d00000001008000000000443500000000001008050400000885c400000a00010004a2c0000004028000000000b0b4000001c1404000087180000100000000000004020000000000f01c000001e003c0701c61478010018061820000400601d1000001001a073c00000402681cd0000010098050800000686e0;
+          1: return 3888'h14200000010080b3400200684e0000200000f01c040001e003c0700c01078011054030030000040000c0000000100000000000004070000000000f014041001e00040430400800001008030c000002c06000000000321190c38028000c0e0248000000f01c000001e000402008004080050a8000022e001430000018a0001014000070000040430420000001008c104000002c063000000000b018c62c000002c06018b000000b010062400000040401890000001010071c00000040201c00000022151000002800040002870000001008000000000442400000000001008070000000883c400000a0001000082800000040000000000001010000000000000000c6000000100000000000004020000000000f01c000001e00441f0185140000d01805140000034060105000000d01006300000004050108000000101805000000020060;
+          2: return 3888'h180007031a1b8000860000200600c1000000f01c0a1c01e003c070141147800f014030431e0004000001100000100a00000000040160000000000f01e040801e004014304108000010080208000002c06300000000321990e34028002c0602ca000000f01c0c2c01e00040200410408005128000052800145280001ca001003a0000a0000400c30800000001008c000000002c063000000000b018c824000002c061209000000b01a4818000002c478206005880b1140810916200402018420000221d10000028000400034c0000001008000000000443d00000000001008080400000885c400000a000100045200000004028000000000b0d4000001618040001c01c0000100000000000004020000000000f01c000001e00442401830400001000060c0000004020000000000d0180000000004006924400000100ba0914000002c1f0;
+          3: return 3888'h1c0000000801005080000004020309000001a0f80000000000c0e0285000000f014030401e0004000001040000100000000000004060000000000f014040801e000404304108000010080208000002c06300000000321390f30028002c06038b000000f01c0d2801e000402004104080050a8000022800143000000ca0001010000040000040430800000001008c000000002c063000000000b018cb1c000002c0602c7000000b0100b1800000040402c60000001010081000000040202440000022151000002800040002cd00000010080000000004424000000000010080804000008844400000a0001000022000000040000000000001010000000000000001c0000000100000000000004020000000000307800000000044140183000000100006000000004000000000000000000000000004000000000000101000000000004060;
+          4: return 3888'h101000002f171000000000bc5d428c000002f179092c00000bc5e420a00a001107007240000004000080000000100a00000000040268000000001009a020800000402430420000001008c10c000002c063000000000b0181338000002c06038b0000011038072c00000040200000008005148000012800144a800018b801005a00005000040140042000000100000040000004000000000000100040000000004029000000000b11e400001c202c468148087080b110061c41620040001060c00001000000000000040000000000001008000000000443d00000000001000050000000cc6540000000033199523400000cc66c4490178c0b0d0103031c18040000450800033191000000000cc66434900000331994c3405e303c0502cc0c7802f191031010000bc6442cb000002f1990f2800000bc5ec38d00a00100b04a240000004000;
+          5: return 3888'h101000002f0f1000000000bc3c424c000002f0f9082c00000bc3e41ca00a0011054032400000040000800000001000000000000040400000000001010020c00000040530430000001008c110000002c063000000000b0181238000002c06024a000001103c1128000000402000000080050c80000328001428000008b8001014000010000040500420000001000000400000040000000000000000000000000040000000000001010000000000040400c80000001010061c00000040001460000001000000000000040000000000001008000000000442400000000001000030000000cc4440000000033119113400000cc44440901788010100f3040000040000450000033115000000000cc464309000003311d4b3405e20441d028c100002f115030400000bc44428b000002f11d0e2800000bc3c434d00a000101449240000004000;
+          6: return 3888'hc0000002f1b1000000000bc6c4345000002f1b9052000000bc6e430600a00110748b1c00000040220c0000000101c0000002000407808b1808010090132c60000040030020000001008c000000002c060000000000b018143000000440e034900000110380100000001452000000b800516a00004280040168000140001005a01040000040140001000000100002040000004000000000000000000000000004001000000000100a4000000002c4f8000007090b134071031c24040000c408000010000000000000400000000000010080000000000c4400000000001000060c00000cc6440000000033199521c00000cc66c44a0178c0b0f4101451c1c040001400400033191000000000cc6642870000033199491805e30442d0205140002f191040000000bc6443c9000002f1990e2000000bc6ec28600a00100d0491c0000004000;
+          7: return 3888'hc1000002f0f1000000000bc3c4343000002f0fd0c1800000bc3e42c400a00110508a1400000040220c0000000101c000000200040504c90c08001014022430000040030010000001008c000000002c060000000000b018142800000440f03c6000001103c0100000001422000000b80050a0000012800040400000800001010010400000040400010000001000020400000040000000000000000000000000000000000000001000000000000040400000000001010060800000040000420000001000000000000000000000000000000000000000040000000000001000000000000cc34400000000330dd121400000cc3444480178601010100c200000400014100000330d5000000000cc36424500000330dd481005e18441c01c3080002f0d5040400000bc3443c7000002f0dd0e1800000bc3c424400a000101048140000004000;
+          8: return 3888'h39600000150300d5400000540d031400000150300b4c00000540f02920000015030094400000540d02100000015030075c00000540d01960000015030055400000540d01140000015030034c00000540f009200000150300144000004c0c001000000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0d020804000130301738000004c0d058f00000130301530000004c0d050d00000130301328000004c0f048b00000130301120000004c0c04090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e00540d000004000150300f5c00000540d0;
+          9: return 3888'h39600000150300d5400000540c031400000150300b4c00000540e02920000015030094400000540c02100000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0d001000000130300f3c000004c0d038e00000130300d34000004c0d030c00000130300b2c000004c0f028a00000130300924000004c0c020800000130300f18000004c0c038700000130300d10000004c0c030500000130300b08000004c0e028300000130300900000004c0d02010000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0d00080000013030071c000004c0d018600000130300514000004c0d01040000013030030c000004c0f00820000013030010400000540c000000000150300f5c00000540c0;
+          10: return 3888'h79600000150301d5400000540d071400000150301b4c00000540f06920000015030194400000540d061000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f029200000150300944000004c0c02100000013030173c000004c0c058e00000130301534000004c0c050c0000013030132c000004c0e048a00000130301124000004c0d040800000130300f38000004c0d038f00000130300d30000004c0d030d00000130300b28000004c0f028b00000130300920000004c0c02090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010400000540d000000000150301f5c00000540d0;
+          11: return 3888'h39e00000150300d7400000540c031c00000150300b6c00000540e029a0000015030096400000540c02180000015030077c00000540c019e0000015030057400000540c011c0000015030036c00000540e009a00000150300164000004c0c001800000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c02080400013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0d00000400013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f04920000013030114400000540c041000000150300f7c00000540c0;
           default: return '0;
         endcase
       end
@@ -12063,3807 +2745,578 @@ package lane_schedule_pkg;
   endfunction
 
   // high to low: issue, source select, floor, exponent write, slot, context copy, 16 fraction bits
-  function automatic logic [16:0] recip_control(int variant, int cycle);
+  function automatic logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] recip_table(int variant);
     case (variant)
-      0: begin
-        case (cycle)
-          0: return 17'h10900;
-          1: return 17'h98;
-          21: return 17'h10100;
-          22: return 17'h80;
-          33: return 17'h10c00;
-          34: return 17'h114c3;
-          35: return 17'h11ccb;
-          36: return 17'h105d3;
-          37: return 17'h12088;
-          38: return 17'hdb;
-          43: return 17'h10800;
-          44: return 17'h110a3;
-          45: return 17'h118ab;
-          46: return 17'h11cb3;
-          47: return 17'hbb;
-          58: return 17'h10100;
-          59: return 17'h90;
-          default: return '0;
-        endcase
-      end
-      1: begin
-        case (cycle)
-          8: return 17'h10200;
-          9: return 17'h9a;
-          27: return 17'h10100;
-          28: return 17'h80;
-          39: return 17'h10500;
-          40: return 17'h10488;
-          41: return 17'h110c3;
-          42: return 17'h10ccb;
-          43: return 17'h11cd3;
-          44: return 17'hdb;
-          49: return 17'h10400;
-          50: return 17'h10ca3;
-          51: return 17'h114ab;
-          52: return 17'h118b3;
-          53: return 17'hbb;
-          58: return 17'h10900;
-          59: return 17'h90;
-          default: return '0;
-        endcase
-      end
-      2: begin
-        case (cycle)
-          7: return 17'h10a00;
-          8: return 17'h9a;
-          26: return 17'h10100;
-          27: return 17'h80;
-          38: return 17'h10500;
-          39: return 17'h88;
-          41: return 17'h11000;
-          42: return 17'h10cc3;
-          43: return 17'h114cb;
-          44: return 17'h104d3;
-          45: return 17'hdb;
-          47: return 17'h10c00;
-          48: return 17'h114a3;
-          49: return 17'h118ab;
-          50: return 17'h109b3;
-          51: return 17'h11c90;
-          52: return 17'hbb;
-          default: return '0;
-        endcase
-      end
-      3: begin
-        case (cycle)
-          5: return 17'h10200;
-          6: return 17'h9a;
-          22: return 17'h10100;
-          23: return 17'h80;
-          32: return 17'h10100;
-          33: return 17'h10888;
-          34: return 17'h110c3;
-          35: return 17'h10ccb;
-          36: return 17'h114d3;
-          37: return 17'hdb;
-          38: return 17'h10400;
-          39: return 17'h108a3;
-          40: return 17'h10cbb;
-          41: return 17'h10cab;
-          42: return 17'hb3;
-          47: return 17'h10500;
-          48: return 17'h90;
-          default: return '0;
-        endcase
-      end
-      4: begin
-        case (cycle)
-          0: return 17'h90;
-          9: return 17'h10200;
-          10: return 17'h9a;
-          26: return 17'h10100;
-          27: return 17'h80;
-          36: return 17'h10100;
-          37: return 17'h88;
-          38: return 17'h10000;
-          39: return 17'h10cc3;
-          40: return 17'h108cb;
-          41: return 17'h114d3;
-          42: return 17'hdb;
-          43: return 17'h10800;
-          44: return 17'h104a3;
-          45: return 17'h10cab;
-          46: return 17'h110b3;
-          47: return 17'h105bb;
-          default: return '0;
-        endcase
-      end
+      0: return 1224'h4840400000000000000000000000000000000000000000000005dc72ce315710a38400000000000000000000036e411105d38e65c530e180000000000000000000000000000000000000000000000202020000000000000000000000000000000000000000000000000000000000000000000000000000000000001310900;
+      1: return 1224'h484240000000000000000000017718b38a55c328e08000000000000000000000db8e69c332e2187048882800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
+      2: return 1224'hbb8e48426ce315714a386000000001b704d38a65c330e20000000004441400000000000000000000000000000000000000000000004040400000000000000000000000000000000000000000000000000000000000000000000000000009a8500000000000000000000000000000000;
+      3: return 1224'h90828000000000000000000002ce19570cbb8451c100001b714d38665c430e1111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000;
+      4: return 1224'h82ddc42ce195704a384000036e29a708cb8661c00000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a040000000000000000000000000000000000000090;
       default: return '0;
     endcase
   endfunction
 
   // high to low: issue, exponent write, context copy
-  function automatic logic [3:0] norm_control(int variant, int cycle);
+  function automatic logic [NORM_WORD_BITS*MAX_INTERVAL-1:0] norm_table(int variant);
     case (variant)
-      0: begin
-        case (cycle)
-          21: return 4'h8;
-          22: return 4'h5;
-          default: return '0;
-        endcase
-      end
-      1: begin
-        case (cycle)
-          27: return 4'h8;
-          28: return 4'h5;
-          default: return '0;
-        endcase
-      end
-      2: begin
-        case (cycle)
-          26: return 4'h8;
-          27: return 4'h5;
-          default: return '0;
-        endcase
-      end
-      3: begin
-        case (cycle)
-          22: return 4'h8;
-          23: return 4'h5;
-          default: return '0;
-        endcase
-      end
-      4: begin
-        case (cycle)
-          26: return 4'h8;
-          27: return 4'h5;
-          default: return '0;
-        endcase
-      end
+      0: return 288'h58000000000000000000000;
+      1: return 288'h58000000000000000000000000000;
+      2: return 288'h5800000000000000000000000000;
+      3: return 288'h580000000000000000000000;
+      4: return 288'h5800000000000000000000000000;
       default: return '0;
     endcase
   endfunction
 
   // high to low: issue, source select, mode valid, layer, context copy
-  function automatic logic [11:0] demap_control(int variant, int cycle);
+  function automatic logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] demap_table(int variant);
     case (variant)
-      0: begin
-        case (cycle)
-          0: return 12'h1d;
-          61: return 12'h800;
-          62: return 12'h11;
-          63: return 12'h800;
-          64: return 12'h831;
-          65: return 12'h855;
-          66: return 12'h875;
-          67: return 12'h819;
-          68: return 12'h19;
-          70: return 12'h880;
-          71: return 12'h83d;
-          default: return '0;
-        endcase
-      end
-      1: begin
-        case (cycle)
-          4: return 12'h800;
-          5: return 12'h832;
-          6: return 12'h832;
-          7: return 12'h816;
-          8: return 12'h856;
-          9: return 12'h81a;
-          10: return 12'h87a;
-          11: return 12'h85e;
-          12: return 12'h1e;
-          default: return '0;
-        endcase
-      end
-      2: begin
-        case (cycle)
-          16: return 12'h800;
-          17: return 12'h12;
-          20: return 12'h820;
-          21: return 12'h852;
-          22: return 12'h876;
-          23: return 12'h856;
-          24: return 12'h87a;
-          25: return 12'h83a;
-          26: return 12'h1e;
-          29: return 12'h880;
-          30: return 12'h1e;
-          default: return '0;
-        endcase
-      end
-      3: begin
-        case (cycle)
-          3: return 12'h800;
-          4: return 12'h12;
-          7: return 12'h820;
-          8: return 12'h812;
-          9: return 12'h836;
-          10: return 12'h16;
-          13: return 12'h840;
-          14: return 12'h83a;
-          15: return 12'h87a;
-          16: return 12'h89e;
-          17: return 12'h1e;
-          default: return '0;
-        endcase
-      end
-      4: begin
-        case (cycle)
-          17: return 12'h800;
-          18: return 12'h832;
-          19: return 12'h852;
-          20: return 12'h876;
-          21: return 12'h16;
-          22: return 12'h880;
-          23: return 12'h8ba;
-          24: return 12'h85a;
-          25: return 12'h87e;
-          26: return 12'h1e;
-          default: return '0;
-        endcase
-      end
+      0: return 864'h83d88000001981987585583180001180000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001d;
+      1: return 864'h1e85e87a81a856816832832800000000000000;
+      2: return 864'h1e88000000001e83a87a856876852820000000012800000000000000000000000000000000000000000000000000;
+      3: return 864'h1e89e87a83a840000000016836812820000000012800000000000;
+      4: return 864'h1e87e85a8ba880016876852832800000000000000000000000000000000000000000000000000000;
       default: return '0;
     endcase
   endfunction
 
   // writer position plus one in the register's writer list, 0 for no write
-  function automatic int register_write(int variant, int kind, int index, int cycle);
+  function automatic logic [WRITE_WORD_BITS*MAX_INTERVAL-1:0] write_table(int variant, int kind, int index);
     case (variant)
       0: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (cycle)
-                  13: return 1;
-                  21: return 1;
-                  32: return 2;
-                  49: return 3;
-                  53: return 1;
-                  54: return 2;
-                  57: return 2;
-                  58: return 2;
-                  70: return 4;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  13: return 1;
-                  31: return 2;
-                  49: return 7;
-                  50: return 2;
-                  53: return 2;
-                  57: return 3;
-                  63: return 2;
-                  66: return 4;
-                  67: return 5;
-                  68: return 6;
-                  70: return 2;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  13: return 1;
-                  31: return 2;
-                  50: return 3;
-                  51: return 3;
-                  52: return 3;
-                  60: return 3;
-                  62: return 3;
-                  63: return 3;
-                  64: return 3;
-                  65: return 3;
-                  66: return 2;
-                  67: return 5;
-                  68: return 4;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  21: return 1;
-                  35: return 2;
-                  36: return 2;
-                  40: return 3;
-                  60: return 2;
-                  62: return 3;
-                  67: return 4;
-                  68: return 2;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  21: return 1;
-                  35: return 2;
-                  50: return 5;
-                  51: return 2;
-                  53: return 4;
-                  56: return 4;
-                  57: return 2;
-                  64: return 3;
-                  65: return 3;
-                  68: return 2;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  25: return 1;
-                  55: return 3;
-                  58: return 2;
-                  59: return 2;
-                  65: return 2;
-                  69: return 3;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  26: return 3;
-                  31: return 2;
-                  59: return 3;
-                  61: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  27: return 1;
-                  31: return 1;
-                  53: return 1;
-                  59: return 1;
-                  68: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  1: return 2;
-                  2: return 2;
-                  10: return 1;
-                  27: return 1;
-                  42: return 1;
-                  43: return 1;
-                  49: return 1;
-                  52: return 1;
-                  56: return 1;
-                  71: return 1;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  10: return 2;
-                  28: return 1;
-                  46: return 2;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  29: return 1;
-                  35: return 2;
-                  38: return 5;
-                  43: return 2;
-                  49: return 3;
-                  71: return 4;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  29: return 1;
-                  31: return 2;
-                  51: return 3;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  29: return 1;
-                  35: return 3;
-                  61: return 2;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  1: return 3;
-                  2: return 3;
-                  10: return 2;
-                  29: return 1;
-                  36: return 1;
-                  46: return 1;
-                  70: return 3;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  26: return 4;
-                  33: return 3;
-                  37: return 1;
-                  39: return 6;
-                  43: return 2;
-                  48: return 6;
-                  50: return 3;
-                  64: return 5;
-                  66: return 5;
-                  67: return 5;
-                  68: return 3;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  1: return 6;
-                  2: return 6;
-                  10: return 3;
-                  26: return 4;
-                  37: return 2;
-                  42: return 3;
-                  45: return 1;
-                  46: return 3;
-                  70: return 5;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  29: return 5;
-                  37: return 1;
-                  42: return 4;
-                  45: return 2;
-                  51: return 3;
-                  69: return 4;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  4: return 2;
-                  10: return 3;
-                  30: return 1;
-                  37: return 1;
-                  46: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  29: return 3;
-                  37: return 2;
-                  57: return 3;
-                  58: return 2;
-                  61: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  30: return 2;
-                  45: return 1;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  26: return 2;
-                  60: return 1;
-                  64: return 3;
-                  66: return 3;
-                  68: return 3;
-                  69: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  27: return 2;
-                  63: return 2;
-                  69: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  48: return 3;
-                  64: return 2;
-                  69: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  48: return 2;
-                  69: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  1: return 3;
-                  2: return 3;
-                  11: return 1;
-                  28: return 2;
-                  61: return 1;
-                  68: return 3;
-                  70: return 4;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  11: return 1;
-                  28: return 2;
-                  62: return 1;
-                  64: return 3;
-                  66: return 3;
-                  68: return 3;
-                  69: return 3;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  28: return 1;
-                  59: return 1;
-                  62: return 1;
-                  69: return 2;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  29: return 1;
-                  69: return 2;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  29: return 1;
-                  62: return 1;
-                  69: return 2;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  30: return 1;
-                  69: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  30: return 1;
-                  41: return 2;
-                  55: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  30: return 1;
-                  44: return 2;
-                  61: return 2;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (cycle)
-                  32: return 1;
-                  37: return 2;
-                  47: return 2;
-                  70: return 3;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (cycle)
-                  32: return 1;
-                  44: return 1;
-                  64: return 2;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (cycle)
-                  32: return 1;
-                  66: return 2;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (cycle)
-                  32: return 1;
-                  56: return 1;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (cycle)
-                  33: return 1;
-                  44: return 1;
-                  69: return 2;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (cycle)
-                  33: return 1;
-                  48: return 2;
-                  56: return 1;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (cycle)
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (cycle)
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (cycle)
-                  48: return 1;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (cycle)
-                  48: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h40000000000022002100030000000000000000200000000001000000010000000000000;
+              1: return 288'h20654002000003000200270000000000000000020000000000000000010000000000000;
+              2: return 288'h452333303000000033300000000000000000020000000000000000010000000000000;
+              3: return 288'h240000302000000000000000000030002200000000000001000000000000000000000;
+              4: return 288'h200330000002400402500000000000000200000000000001000000000000000000000;
+              5: return 288'h3000200000220030000000000000000000000000000010000000000000000000000000;
+              6: return 288'h10300000000000000000000000000020000300000000000000000000000000;
+              7: return 288'h100000000100000100000000000000000000010001000000000000000000000000000;
+              8: return 288'h100000000000000100010010000011000000000000001000000000000000010000000220;
+              9: return 288'h20000000000000000010000000000000000020000000000;
+              10: return 288'h400000000000000000000030000020000500200000100000000000000000000000000000;
+              11: return 288'h103000000000000000000020100000000000000000000000000000;
+              12: return 288'h20000000000000000000000000300000100000000000000000000000000000;
+              13: return 288'h30000000000000000000000010000000001000000100000000000000000020000000330;
+              14: return 288'h355050000000000000306000020006010003000000400000000000000000000000000;
+              15: return 288'h50000000000000000000000031003000020000000000400000000000000030000000660;
+              16: return 288'h4000000000000000003000002004000010000000500000000000000000000000000000;
+              17: return 288'h10000000010000001000000000000000000030000020000;
+              18: return 288'h10023000000000000000000020000000300000000000000000000000000000;
+              19: return 288'h100000001000000000000002000000000000000000000000000000;
+              20: return 288'h1303030001000000000000000000000000000000000200000000000000000000000000;
+              21: return 288'h1000002000000000000000000000000000000000002000000000000000000000000000;
+              22: return 288'h1000020000000000000003000000000000000000000000000000000000000000000000;
+              23: return 288'h1000000000000000000002000000000000000000000000000000000000000000000000;
+              24: return 288'h40300000010000000000000000000000000000000020000000000000000100000000330;
+              25: return 288'h3303030100000000000000000000000000000000020000000000000000100000000000;
+              26: return 288'h2000000100100000000000000000000000000000010000000000000000000000000000;
+              27: return 288'h2000000000000000000000000000000000000000100000000000000000000000000000;
+              28: return 288'h2000000100000000000000000000000000000000100000000000000000000000000000;
+              29: return 288'h1000000000000000000000000000000000000001000000000000000000000000000000;
+              30: return 288'h10000000000000200000000001000000000000000000000000000000;
+              31: return 288'h20000000000000000200000000000001000000000000000000000000000000;
+              32: return 288'h30000000000000000000000200000000020000100000000000000000000000000000000;
+              33: return 288'h20000000000000000000100000000000100000000000000000000000000000000;
+              34: return 288'h2000000000000000000000000000000000100000000000000000000000000000000;
+              35: return 288'h100000000000000000000000100000000000000000000000000000000;
+              36: return 288'h2000000000000000000000000100000000001000000000000000000000000000000000;
+              37: return 288'h100000002000000000000001000000000000000000000000000000000;
+              38: return 288'h1000000000000000000000000000000000;
+              39: return 288'h1000000000000000000000000000000000;
+              40: return 288'h1000000000000000000000000000000000000000000000000;
+              41: return 288'h1000000000000000000000000000000000000000000000000;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (cycle)
-                  2: return 2;
-                  16: return 2;
-                  41: return 2;
-                  54: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  3: return 1;
-                  16: return 1;
-                  41: return 2;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  3: return 1;
-                  17: return 1;
-                  43: return 2;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  4: return 1;
-                  17: return 2;
-                  41: return 2;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  18: return 1;
-                  39: return 2;
-                  47: return 2;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  18: return 1;
-                  41: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  19: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  19: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  20: return 1;
-                  45: return 2;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h1000000000000200000000000000000000000020000000000000200;
+              1: return 288'h200000000000000000000000010000000000001000;
+              2: return 288'h20000000000000000000000000100000000000001000;
+              3: return 288'h200000000000000000000000200000000000010000;
+              4: return 288'h200000002000000000000000000001000000000000000000;
+              5: return 288'h200000000000000000000001000000000000000000;
+              6: return 288'h10000000000000000000;
+              7: return 288'h10000000000000000000;
+              8: return 288'h2000000000000000000000000100000000000000000000;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (cycle)
-                  70: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  70: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  70: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  71: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  2: return 1;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  1: return 1;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  3: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  5: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  5: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  5: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  5: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  5: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  7: return 1;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  8: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  7: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  8: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  7: return 1;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  8: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  7: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  8: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h10000000000000000000000000000000000000000000000000000000000000000000000;
+              1: return 288'h1;
+              2: return 288'h10000000000000000000000000000000000000000000000000000000000000000000000;
+              3: return 288'h1;
+              4: return 288'h10000000000000000000000000000000000000000000000000000000000000000000000;
+              5: return 288'h1;
+              6: return 288'h100000000000000000000000000000000000000000000000000000000000000000000000;
+              7: return 288'h1;
+              8: return 288'h10;
+              9: return 288'h100;
+              10: return 288'h10;
+              11: return 288'h100;
+              12: return 288'h10;
+              13: return 288'h100;
+              14: return 288'h10;
+              15: return 288'h1000;
+              16: return 288'h10000;
+              17: return 288'h100000;
+              18: return 288'h10000;
+              19: return 288'h100000;
+              20: return 288'h10000;
+              21: return 288'h100000;
+              22: return 288'h100000;
+              23: return 288'h100000;
+              24: return 288'h10000000;
+              25: return 288'h100000000;
+              26: return 288'h10000000;
+              27: return 288'h100000000;
+              28: return 288'h10000000;
+              29: return 288'h100000000;
+              30: return 288'h10000000;
+              31: return 288'h100000000;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       1: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (cycle)
-                  3: return 2;
-                  5: return 5;
-                  7: return 2;
-                  8: return 4;
-                  13: return 1;
-                  29: return 1;
-                  32: return 2;
-                  33: return 3;
-                  46: return 6;
-                  50: return 3;
-                  51: return 2;
-                  52: return 4;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  5: return 4;
-                  8: return 5;
-                  13: return 1;
-                  32: return 3;
-                  35: return 2;
-                  38: return 2;
-                  39: return 4;
-                  43: return 2;
-                  48: return 2;
-                  49: return 2;
-                  52: return 3;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  6: return 2;
-                  13: return 1;
-                  32: return 2;
-                  38: return 3;
-                  49: return 4;
-                  52: return 2;
-                  53: return 2;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  5: return 4;
-                  21: return 1;
-                  36: return 2;
-                  49: return 2;
-                  52: return 3;
-                  53: return 1;
-                  56: return 2;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  5: return 4;
-                  21: return 1;
-                  35: return 2;
-                  38: return 2;
-                  56: return 3;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  6: return 5;
-                  21: return 1;
-                  35: return 2;
-                  50: return 4;
-                  51: return 3;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  0: return 2;
-                  1: return 3;
-                  4: return 3;
-                  29: return 1;
-                  36: return 2;
-                  58: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  2: return 6;
-                  4: return 3;
-                  29: return 2;
-                  37: return 1;
-                  40: return 6;
-                  43: return 3;
-                  47: return 5;
-                  50: return 4;
-                  61: return 3;
-                  62: return 5;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  0: return 4;
-                  4: return 2;
-                  31: return 1;
-                  54: return 1;
-                  57: return 2;
-                  63: return 3;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  5: return 3;
-                  37: return 1;
-                  40: return 4;
-                  43: return 2;
-                  48: return 2;
-                  51: return 2;
-                  53: return 2;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  37: return 1;
-                  40: return 4;
-                  43: return 3;
-                  61: return 2;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  37: return 2;
-                  57: return 2;
-                  61: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  4: return 1;
-                  37: return 1;
-                  55: return 3;
-                  57: return 2;
-                  63: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  6: return 3;
-                  37: return 1;
-                  51: return 2;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  5: return 1;
-                  37: return 2;
-                  51: return 2;
-                  58: return 2;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  37: return 2;
-                  54: return 3;
-                  61: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  4: return 1;
-                  37: return 1;
-                  59: return 2;
-                  63: return 3;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  4: return 2;
-                  34: return 2;
-                  45: return 1;
-                  48: return 3;
-                  51: return 2;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  34: return 2;
-                  45: return 1;
-                  48: return 3;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  45: return 1;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  5: return 1;
-                  55: return 2;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  5: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  3: return 2;
-                  5: return 3;
-                  7: return 4;
-                  8: return 4;
-                  9: return 4;
-                  10: return 4;
-                  11: return 4;
-                  12: return 1;
-                  14: return 5;
-                  18: return 2;
-                  33: return 2;
-                  40: return 3;
-                  61: return 3;
-                  62: return 2;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  12: return 3;
-                  14: return 3;
-                  18: return 1;
-                  33: return 2;
-                  62: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  2: return 2;
-                  7: return 4;
-                  8: return 4;
-                  9: return 4;
-                  10: return 4;
-                  11: return 4;
-                  12: return 4;
-                  14: return 4;
-                  18: return 1;
-                  33: return 2;
-                  44: return 3;
-                  53: return 3;
-                  56: return 3;
-                  60: return 1;
-                  62: return 2;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  18: return 1;
-                  33: return 2;
-                  62: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  7: return 3;
-                  8: return 3;
-                  9: return 3;
-                  10: return 3;
-                  11: return 3;
-                  12: return 3;
-                  14: return 3;
-                  18: return 1;
-                  36: return 1;
-                  54: return 2;
-                  61: return 2;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  13: return 2;
-                  18: return 1;
-                  36: return 1;
-                  54: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  7: return 3;
-                  8: return 3;
-                  9: return 3;
-                  10: return 3;
-                  11: return 3;
-                  12: return 3;
-                  19: return 1;
-                  34: return 2;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  13: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  13: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (cycle)
-                  38: return 1;
-                  55: return 1;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (cycle)
-                  38: return 1;
-                  54: return 2;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (cycle)
-                  1: return 2;
-                  38: return 1;
-                  53: return 1;
-                  62: return 1;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (cycle)
-                  1: return 1;
-                  39: return 1;
-                  55: return 2;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (cycle)
-                  1: return 1;
-                  39: return 1;
-                  53: return 2;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (cycle)
-                  2: return 2;
-                  39: return 1;
-                  55: return 1;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (cycle)
-                  39: return 1;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (cycle)
-                  39: return 1;
-                  62: return 1;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (cycle)
-                  13: return 2;
-                  40: return 1;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (cycle)
-                  45: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h42300060000000000003200100000000000000010000420502000;
+              1: return 288'h30022000020004200200300000000000000000010000500400000;
+              2: return 288'h220040000000000300000200000000000000000010000002000000;
+              3: return 288'h200130020000000000002000000000000001000000000000000400000;
+              4: return 288'h300000000000000000200200000000000001000000000000000400000;
+              5: return 288'h3400000000000000200000000000001000000000000005000000;
+              6: return 288'h30000000000000000000002000000100000000000000000000000030032;
+              7: return 288'h530000000000400500030060010000000200000000000000000000000030600;
+              8: return 288'h3000002001000000000000000000000010000000000000000000000000020004;
+              9: return 288'h202002000020040010000000000000000000000000000000300000;
+              10: return 288'h20000000000000000030040010000000000000000000000000000000000000;
+              11: return 288'h10002000000000000000000020000000000000000000000000000000000000;
+              12: return 288'h1000002030000000000000000010000000000000000000000000000000010000;
+              13: return 288'h2000000000000010000000000000000000000000000003000000;
+              14: return 288'h20000002000000000000020000000000000000000000000000000100000;
+              15: return 288'h10000003000000000000000020000000000000000000000000000000000000;
+              16: return 288'h3000200000000000000000000010000000000000000000000000000000010000;
+              17: return 288'h2003001000000000020000000000000000000000000000020000;
+              18: return 288'h100003001000000000020000000000000000000000000000000000;
+              19: return 288'h100000001000000000000000000000000000000000000000000000;
+              20: return 288'h20000000000000000000000000000000000000000000000000100000;
+              21: return 288'h100000;
+              22: return 288'h230000000000000000000030000002000000000000002000501444440302000;
+              23: return 288'h100000000000000000000000000002000000000000001000303000000000000;
+              24: return 288'h201000300300000000300000000002000000000000001000404444440000200;
+              25: return 288'h100000000000000000000000000002000000000000001000000000000000000;
+              26: return 288'h20000002000000000000000001000000000000000001000303333330000000;
+              27: return 288'h1000000000000000001000000000000000001000020000000000000;
+              28: return 288'h20000000000000010000003333330000000;
+              29: return 288'h10000000000000000000000000000000000;
+              30: return 288'h10000000000000000000020000000000000;
+              31: return 288'h10000000000000000000020000000000000;
+              32: return 288'h10000000000000000100000000000000000000000000000000000000;
+              33: return 288'h2000000000000000100000000000000000000000000000000000000;
+              34: return 288'h100000000100000000000000100000000000000000000000000000000000020;
+              35: return 288'h20000000000000001000000000000000000000000000000000000010;
+              36: return 288'h200000000000001000000000000000000000000000000000000010;
+              37: return 288'h10000000000000001000000000000000000000000000000000000200;
+              38: return 288'h1000000000000000000000000000000000000000;
+              39: return 288'h100000000000000000000001000000000000000000000000000000000000000;
+              40: return 288'h10000000000000000000000000020000000000000;
+              41: return 288'h1000000000000000000000000000000000000000000000;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (cycle)
-                  10: return 2;
-                  24: return 1;
-                  47: return 3;
-                  59: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  10: return 1;
-                  24: return 2;
-                  47: return 2;
-                  56: return 3;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  10: return 1;
-                  24: return 1;
-                  47: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  11: return 1;
-                  25: return 2;
-                  48: return 3;
-                  56: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  25: return 1;
-                  48: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  26: return 1;
-                  47: return 2;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h100000000000300000000000000000000001000000000000020000000000;
+              1: return 288'h300000000200000000000000000000002000000000000010000000000;
+              2: return 288'h100000000000000000000001000000000000010000000000;
+              3: return 288'h100000003000000000000000000000020000000000000100000000000;
+              4: return 288'h10000000000000000000000000;
+              5: return 288'h1000000000000000000000010000000000000000000000000;
+              6: return 288'h100000000000000000000000000;
+              7: return 288'h200000000000000000000100000000000000000000000000;
+              8: return 288'h100000000000000000000000000;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (cycle)
-                  13: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  14: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  13: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  14: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  13: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  14: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  13: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  14: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  19: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  19: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  19: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  19: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  19: return 1;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  20: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  20: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  20: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  20: return 1;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  20: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  20: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  21: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h10000000000000;
+              1: return 288'h100000000000000;
+              2: return 288'h10000000000000;
+              3: return 288'h100000000000000;
+              4: return 288'h10000000000000;
+              5: return 288'h100000000000000;
+              6: return 288'h10000000000000;
+              7: return 288'h100000000000000;
+              8: return 288'h1000000000000000;
+              9: return 288'h10000000000000000;
+              10: return 288'h1000000000000000;
+              11: return 288'h10000000000000000;
+              12: return 288'h1000000000000000;
+              13: return 288'h10000000000000000;
+              14: return 288'h1000000000000000;
+              15: return 288'h10000000000000000;
+              16: return 288'h100000000000000000;
+              17: return 288'h10000000000000000000;
+              18: return 288'h100000000000000000;
+              19: return 288'h10000000000000000000;
+              20: return 288'h100000000000000000;
+              21: return 288'h10000000000000000000;
+              22: return 288'h100000000000000000;
+              23: return 288'h10000000000000000000;
+              24: return 288'h10000000000000000000;
+              25: return 288'h100000000000000000000;
+              26: return 288'h100000000000000000000;
+              27: return 288'h100000000000000000000;
+              28: return 288'h100000000000000000000;
+              29: return 288'h100000000000000000000;
+              30: return 288'h100000000000000000000;
+              31: return 288'h1000000000000000000000;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       2: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (cycle)
-                  13: return 1;
-                  28: return 3;
-                  29: return 1;
-                  36: return 2;
-                  48: return 3;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  1: return 2;
-                  9: return 2;
-                  13: return 1;
-                  31: return 2;
-                  32: return 2;
-                  33: return 2;
-                  40: return 3;
-                  43: return 2;
-                  45: return 2;
-                  46: return 2;
-                  48: return 2;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  0: return 2;
-                  1: return 2;
-                  6: return 2;
-                  13: return 1;
-                  31: return 2;
-                  32: return 2;
-                  33: return 2;
-                  38: return 2;
-                  43: return 2;
-                  44: return 2;
-                  45: return 2;
-                  46: return 2;
-                  49: return 2;
-                  50: return 2;
-                  55: return 3;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  11: return 4;
-                  13: return 1;
-                  33: return 3;
-                  38: return 2;
-                  43: return 2;
-                  45: return 3;
-                  46: return 4;
-                  48: return 2;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  6: return 4;
-                  21: return 1;
-                  31: return 2;
-                  32: return 2;
-                  40: return 3;
-                  43: return 2;
-                  44: return 2;
-                  48: return 3;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  5: return 2;
-                  21: return 1;
-                  36: return 2;
-                  51: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  6: return 3;
-                  21: return 1;
-                  36: return 2;
-                  50: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  4: return 2;
-                  19: return 4;
-                  21: return 1;
-                  36: return 2;
-                  46: return 5;
-                  51: return 3;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  7: return 3;
-                  19: return 4;
-                  23: return 5;
-                  24: return 5;
-                  29: return 1;
-                  36: return 2;
-                  48: return 2;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  4: return 5;
-                  29: return 2;
-                  37: return 1;
-                  40: return 4;
-                  43: return 3;
-                  46: return 3;
-                  51: return 4;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  7: return 3;
-                  19: return 4;
-                  23: return 4;
-                  24: return 4;
-                  29: return 1;
-                  36: return 2;
-                  48: return 2;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  4: return 2;
-                  30: return 1;
-                  42: return 1;
-                  47: return 1;
-                  48: return 1;
-                  51: return 1;
-                  52: return 2;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  37: return 1;
-                  45: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  37: return 1;
-                  45: return 1;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  37: return 1;
-                  45: return 2;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  37: return 2;
-                  40: return 3;
-                  45: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  0: return 3;
-                  4: return 2;
-                  22: return 1;
-                  23: return 4;
-                  24: return 4;
-                  25: return 5;
-                  37: return 1;
-                  44: return 1;
-                  46: return 3;
-                  50: return 2;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  37: return 2;
-                  52: return 3;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  15: return 1;
-                  17: return 2;
-                  37: return 1;
-                  49: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  35: return 2;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  4: return 2;
-                  25: return 4;
-                  34: return 3;
-                  45: return 1;
-                  53: return 1;
-                  54: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  0: return 1;
-                  4: return 1;
-                  19: return 2;
-                  23: return 2;
-                  24: return 2;
-                  34: return 1;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  17: return 1;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  17: return 1;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  13: return 2;
-                  16: return 1;
-                  17: return 1;
-                  35: return 1;
-                  52: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  17: return 1;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  17: return 1;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  18: return 1;
-                  35: return 2;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  1: return 1;
-                  25: return 2;
-                  35: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  13: return 1;
-                  16: return 1;
-                  19: return 1;
-                  22: return 1;
-                  25: return 2;
-                  35: return 1;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (cycle)
-                  13: return 1;
-                  16: return 1;
-                  19: return 1;
-                  22: return 1;
-                  35: return 1;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (cycle)
-                  26: return 2;
-                  37: return 1;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (cycle)
-                  5: return 3;
-                  26: return 2;
-                  37: return 1;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (cycle)
-                  8: return 2;
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (cycle)
-                  8: return 2;
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (cycle)
-                  26: return 2;
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (cycle)
-                  27: return 2;
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (cycle)
-                  19: return 1;
-                  22: return 1;
-                  26: return 2;
-                  39: return 1;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (cycle)
-                  27: return 2;
-                  39: return 1;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (cycle)
-                  28: return 2;
-                  39: return 1;
-                  default: return 0;
-                endcase
-              end
-              42: begin
-                case (cycle)
-                  28: return 2;
-                  39: return 1;
-                  default: return 0;
-                endcase
-              end
-              43: begin
-                case (cycle)
-                  27: return 2;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              44: begin
-                case (cycle)
-                  27: return 2;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              45: begin
-                case (cycle)
-                  28: return 2;
-                  53: return 1;
-                  default: return 0;
-                endcase
-              end
-              46: begin
-                case (cycle)
-                  2: return 1;
-                  28: return 2;
-                  54: return 1;
-                  default: return 0;
-                endcase
-              end
-              47: begin
-                case (cycle)
-                  3: return 2;
-                  32: return 3;
-                  54: return 1;
-                  default: return 0;
-                endcase
-              end
-              48: begin
-                case (cycle)
-                  5: return 1;
-                  32: return 3;
-                  54: return 2;
-                  default: return 0;
-                endcase
-              end
-              49: begin
-                case (cycle)
-                  9: return 1;
-                  55: return 1;
-                  default: return 0;
-                endcase
-              end
-              50: begin
-                case (cycle)
-                  32: return 2;
-                  55: return 1;
-                  default: return 0;
-                endcase
-              end
-              51: begin
-                case (cycle)
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h3000000000002000000130000000000000010000000000000;
+              1: return 288'h2022020030000002220000000000000000010002000000020;
+              2: return 288'h30000220022220000200002220000000000000000010000002000022;
+              3: return 288'h2043020000200003000000000000000000010400000000000;
+              4: return 288'h3000220030000000220000000001000000000000004000000;
+              5: return 288'h2000000000000002000000000000001000000000000000200000;
+              6: return 288'h300000000000002000000000000001000000000000003000000;
+              7: return 288'h3000050000000002000000000000001040000000000000020000;
+              8: return 288'h2000000000002000000100005500040000000000030000000;
+              9: return 288'h4000030030040010000000200000000000000000000000050000;
+              10: return 288'h2000000000002000000100004400040000000000030000000;
+              11: return 288'h21001100001000000000001000000000000000000000000020000;
+              12: return 288'h1000000010000000000000000000000000000000000000;
+              13: return 288'h1000000010000000000000000000000000000000000000;
+              14: return 288'h2000000010000000000000000000000000000000000000;
+              15: return 288'h1000030020000000000000000000000000000000000000;
+              16: return 288'h200030100000010000000000054410000000000000000020003;
+              17: return 288'h130000000000000020000000000000000000000000000000000000;
+              18: return 288'h10000000000010000000000000000000201000000000000000;
+              19: return 288'h100000000000000000200000000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000000000000000000000000000;
+              21: return 288'h100000000000000000000000000000000000000000000000000000;
+              22: return 288'h1100000001000000000030000000040000000000000000000020000;
+              23: return 288'h100000000000000000010000000002200020000000000000010001;
+              24: return 288'h10000000000000000100000000000000000;
+              25: return 288'h10000000000000000100000000000000000;
+              26: return 288'h10000000000000000100000000000000000110020000000000000;
+              27: return 288'h10000000000000000100000000000000000;
+              28: return 288'h10000000000000000100000000000000000;
+              29: return 288'h200000000000000001000000000000000000;
+              30: return 288'h100000000020000000000000000000000010;
+              31: return 288'h100000000020010010010010000000000000;
+              32: return 288'h100000000000010010010010000000000000;
+              33: return 288'h10000000000200000000000000000000000000;
+              34: return 288'h10000000000200000000000000000000300000;
+              35: return 288'h100000000000000000000000000000200000000;
+              36: return 288'h100000000000000000000000000000200000000;
+              37: return 288'h100000000000200000000000000000000000000;
+              38: return 288'h100000000002000000000000000000000000000;
+              39: return 288'h1000000000000200010010000000000000000000;
+              40: return 288'h1000000000002000000000000000000000000000;
+              41: return 288'h1000000000020000000000000000000000000000;
+              42: return 288'h1000000000020000000000000000000000000000;
+              43: return 288'h100000000000000000000000002000000000000000000000000000;
+              44: return 288'h100000000000000000000000002000000000000000000000000000;
+              45: return 288'h100000000000000000000000020000000000000000000000000000;
+              46: return 288'h1000000000000000000000000020000000000000000000000000100;
+              47: return 288'h1000000000000000000000300000000000000000000000000002000;
+              48: return 288'h2000000000000000000000300000000000000000000000000100000;
+              49: return 288'h10000000000000000000000000000000000000000000001000000000;
+              50: return 288'h10000000000000000000000200000000000000000000000000000000;
+              51: return 288'h100000000000000000000000000000000;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (cycle)
-                  8: return 3;
-                  10: return 2;
-                  23: return 2;
-                  54: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  8: return 2;
-                  10: return 1;
-                  23: return 1;
-                  52: return 2;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  8: return 2;
-                  10: return 1;
-                  23: return 1;
-                  53: return 2;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  11: return 1;
-                  24: return 1;
-                  55: return 2;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  14: return 2;
-                  24: return 1;
-                  52: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h1000000000000000000000000000000200000000000020300000000;
+              1: return 288'h20000000000000000000000000000100000000000010200000000;
+              2: return 288'h200000000000000000000000000000100000000000010200000000;
+              3: return 288'h20000000000000000000000000000001000000000000100000000000;
+              4: return 288'h1000000000000000000000000;
+              5: return 288'h10000000000000000000000000001000000000200000000000000;
+              6: return 288'h10000000000000000000000000;
+              7: return 288'h10000000000000000000000000;
+              8: return 288'h10000000000000000000000000;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  29: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  29: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  29: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  29: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  30: return 1;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  39: return 1;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  30: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  39: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  30: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  40: return 1;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  30: return 1;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  40: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  41: return 1;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  41: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  41: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  41: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  41: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  41: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  47: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  47: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  47: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  47: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h100000000000000000000000000;
+              1: return 288'h100000000000000000000000000000;
+              2: return 288'h100000000000000000000000000;
+              3: return 288'h100000000000000000000000000000;
+              4: return 288'h100000000000000000000000000;
+              5: return 288'h100000000000000000000000000000;
+              6: return 288'h100000000000000000000000000;
+              7: return 288'h100000000000000000000000000000;
+              8: return 288'h1000000000000000000000000000000;
+              9: return 288'h1000000000000000000000000000000000000000;
+              10: return 288'h1000000000000000000000000000000;
+              11: return 288'h1000000000000000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000000;
+              13: return 288'h10000000000000000000000000000000000000000;
+              14: return 288'h1000000000000000000000000000000;
+              15: return 288'h10000000000000000000000000000000000000000;
+              16: return 288'h100000000000000000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000000000000000;
+              18: return 288'h100000000000000000000000000000000000000000;
+              19: return 288'h100000000000000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000000000000000;
+              21: return 288'h1000000000000000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000000000000000;
+              23: return 288'h1000000000000000000000000000000000000000000;
+              24: return 288'h1000000000000000000000000000000000000000000;
+              25: return 288'h100000000000000000000000000000000000000000000000;
+              26: return 288'h1000000000000000000000000000000000000000000;
+              27: return 288'h100000000000000000000000000000000000000000000000;
+              28: return 288'h1000000000000000000000000000000000000000000;
+              29: return 288'h100000000000000000000000000000000000000000000000;
+              30: return 288'h1000000000000000000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000000000000000000000;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       3: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (cycle)
-                  2: return 2;
-                  4: return 2;
-                  6: return 3;
-                  7: return 2;
-                  10: return 3;
-                  11: return 3;
-                  12: return 1;
-                  26: return 2;
-                  27: return 2;
-                  31: return 2;
-                  32: return 2;
-                  45: return 2;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  6: return 5;
-                  8: return 3;
-                  10: return 5;
-                  11: return 5;
-                  12: return 1;
-                  27: return 3;
-                  31: return 2;
-                  41: return 3;
-                  42: return 4;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  0: return 4;
-                  6: return 5;
-                  8: return 2;
-                  10: return 5;
-                  11: return 5;
-                  12: return 1;
-                  27: return 2;
-                  38: return 2;
-                  43: return 4;
-                  46: return 3;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  6: return 4;
-                  7: return 2;
-                  10: return 4;
-                  11: return 4;
-                  12: return 1;
-                  28: return 1;
-                  31: return 2;
-                  41: return 3;
-                  42: return 2;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  5: return 4;
-                  16: return 6;
-                  18: return 7;
-                  19: return 7;
-                  20: return 1;
-                  28: return 1;
-                  31: return 2;
-                  40: return 5;
-                  41: return 3;
-                  42: return 5;
-                  44: return 4;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  4: return 2;
-                  17: return 3;
-                  20: return 1;
-                  28: return 1;
-                  31: return 2;
-                  45: return 2;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  2: return 3;
-                  4: return 2;
-                  17: return 4;
-                  18: return 4;
-                  19: return 4;
-                  20: return 1;
-                  28: return 1;
-                  31: return 2;
-                  45: return 3;
-                  51: return 2;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  0: return 2;
-                  4: return 3;
-                  17: return 4;
-                  20: return 1;
-                  28: return 2;
-                  39: return 2;
-                  40: return 2;
-                  44: return 3;
-                  46: return 3;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  12: return 3;
-                  14: return 2;
-                  26: return 1;
-                  31: return 1;
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  26: return 2;
-                  33: return 3;
-                  38: return 2;
-                  44: return 1;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  6: return 3;
-                  7: return 4;
-                  9: return 1;
-                  12: return 4;
-                  14: return 4;
-                  26: return 1;
-                  37: return 1;
-                  39: return 3;
-                  40: return 3;
-                  41: return 2;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  0: return 1;
-                  28: return 2;
-                  37: return 2;
-                  45: return 4;
-                  46: return 2;
-                  49: return 3;
-                  51: return 2;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  0: return 1;
-                  28: return 2;
-                  39: return 2;
-                  44: return 2;
-                  46: return 2;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  5: return 2;
-                  17: return 3;
-                  18: return 3;
-                  19: return 3;
-                  33: return 1;
-                  38: return 1;
-                  42: return 1;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  5: return 2;
-                  16: return 4;
-                  18: return 4;
-                  19: return 4;
-                  33: return 1;
-                  39: return 3;
-                  41: return 1;
-                  43: return 3;
-                  44: return 2;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  12: return 4;
-                  14: return 3;
-                  32: return 2;
-                  33: return 1;
-                  37: return 5;
-                  41: return 2;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  33: return 2;
-                  36: return 1;
-                  44: return 1;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  4: return 3;
-                  16: return 5;
-                  34: return 4;
-                  36: return 1;
-                  39: return 2;
-                  40: return 2;
-                  41: return 2;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  36: return 1;
-                  44: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  36: return 1;
-                  44: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  2: return 2;
-                  4: return 2;
-                  32: return 3;
-                  36: return 1;
-                  44: return 1;
-                  45: return 2;
-                  51: return 2;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  4: return 2;
-                  27: return 2;
-                  38: return 1;
-                  43: return 3;
-                  49: return 3;
-                  50: return 3;
-                  51: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  0: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  5: return 1;
-                  26: return 2;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  5: return 1;
-                  29: return 2;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  12: return 4;
-                  14: return 1;
-                  28: return 2;
-                  40: return 3;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  12: return 3;
-                  14: return 1;
-                  29: return 1;
-                  40: return 2;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  12: return 3;
-                  14: return 1;
-                  29: return 2;
-                  48: return 3;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  14: return 1;
-                  29: return 1;
-                  50: return 2;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  29: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  29: return 1;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (cycle)
-                  13: return 1;
-                  16: return 2;
-                  29: return 1;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (cycle)
-                  13: return 1;
-                  30: return 1;
-                  48: return 1;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (cycle)
-                  3: return 1;
-                  30: return 1;
-                  49: return 1;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (cycle)
-                  30: return 1;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (cycle)
-                  30: return 1;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (cycle)
-                  30: return 1;
-                  50: return 2;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (cycle)
-                  30: return 1;
-                  50: return 2;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (cycle)
-                  0: return 1;
-                  7: return 1;
-                  30: return 1;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (cycle)
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (cycle)
-                  2: return 1;
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              42: begin
-                case (cycle)
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              43: begin
-                case (cycle)
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              44: begin
-                case (cycle)
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h2000000000000220002200000000000001330023020200;
+              1: return 288'h4300000000020003000000000000001550305000000;
+              2: return 288'h30040000200000000002000000000000001550205000004;
+              3: return 288'h2300000000020010000000000000001440024000000;
+              4: return 288'h405350000000020010000000177060000000000400000;
+              5: return 288'h2000000000000020010000000100300000000000020000;
+              6: return 288'h2000003000000000000020010000000144400000000000020300;
+              7: return 288'h30300022000000000020000000100400000000000030002;
+              8: return 288'h1000000000010000100000000000203000000000000;
+              9: return 288'h100000200003000000200000000000000000000000000;
+              10: return 288'h233010000000000100000000000404001043000000;
+              11: return 288'h2030024000000020000000020000000000000000000000000001;
+              12: return 288'h20200002000000000020000000000000000000000000001;
+              13: return 288'h1000100001000000000000033300000000000200000;
+              14: return 288'h230103000001000000000000044040000000000200000;
+              15: return 288'h200050001200000000000000000304000000000000;
+              16: return 288'h100000001002000000000000000000000000000000000;
+              17: return 288'h222001040000000000000000050000000000030000;
+              18: return 288'h100000001000000000000000000000000000000000000;
+              19: return 288'h100000001000000000000000000000000000000000000;
+              20: return 288'h2000002100000001000300000000000000000000000000020200;
+              21: return 288'h1330000030000100000000002000000000000000000000020000;
+              22: return 288'h1;
+              23: return 288'h1;
+              24: return 288'h200000000000000000000100000;
+              25: return 288'h200000000000000000000000100000;
+              26: return 288'h30000000000020000000000000104000000000000;
+              27: return 288'h20000000000100000000000000103000000000000;
+              28: return 288'h3000000000000000000200000000000000103000000000000;
+              29: return 288'h200000000000000000000100000000000000100000000000000;
+              30: return 288'h100000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000;
+              32: return 288'h100000000000020010000000000000;
+              33: return 288'h1000000000000000001000000000000000010000000000000;
+              34: return 288'h10000000000000000001000000000000000000000000001000;
+              35: return 288'h1000000000000000000000000000000;
+              36: return 288'h1000000000000000000000000000000;
+              37: return 288'h200000000000000000001000000000000000000000000000000;
+              38: return 288'h200000000000000000001000000000000000000000000000000;
+              39: return 288'h1000000000000000000000010000001;
+              40: return 288'h100000000000000000000000000000000;
+              41: return 288'h100000000000000000000000000000100;
+              42: return 288'h100000000000000000000000000000000;
+              43: return 288'h100000000000000000000000000000000;
+              44: return 288'h1000000000000000000000000000000000;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (cycle)
-                  9: return 2;
-                  19: return 1;
-                  45: return 3;
-                  47: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  9: return 1;
-                  19: return 1;
-                  45: return 2;
-                  49: return 3;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  9: return 1;
-                  19: return 2;
-                  38: return 3;
-                  45: return 2;
-                  49: return 2;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  10: return 1;
-                  20: return 2;
-                  49: return 3;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  20: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  20: return 1;
-                  50: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  21: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  21: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  21: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h103000000000000000000000000010000000002000000000;
+              1: return 288'h30002000000000000000000000000010000000001000000000;
+              2: return 288'h20002000000300000000000000000020000000001000000000;
+              3: return 288'h30000000000000000000000000000200000000010000000000;
+              4: return 288'h100000000000000000000;
+              5: return 288'h100000000000000000000000000000100000000000000000000;
+              6: return 288'h1000000000000000000000;
+              7: return 288'h1000000000000000000000;
+              8: return 288'h1000000000000000000000;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (cycle)
-                  11: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  11: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  11: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  11: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  15: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  16: return 1;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  17: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  21: return 1;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  22: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  22: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  22: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  22: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  22: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  22: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  22: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h100000000000;
+              1: return 288'h1000000000000000;
+              2: return 288'h100000000000;
+              3: return 288'h1000000000000000;
+              4: return 288'h100000000000;
+              5: return 288'h1000000000000000;
+              6: return 288'h100000000000;
+              7: return 288'h1000000000000000;
+              8: return 288'h10000000000000000;
+              9: return 288'h100000000000000000;
+              10: return 288'h10000000000000000;
+              11: return 288'h100000000000000000;
+              12: return 288'h10000000000000000;
+              13: return 288'h100000000000000000;
+              14: return 288'h10000000000000000;
+              15: return 288'h100000000000000000;
+              16: return 288'h1000000000000000000000;
+              17: return 288'h10000000000000000000000;
+              18: return 288'h10000000000000000000000;
+              19: return 288'h10000000000000000000000;
+              20: return 288'h10000000000000000000000;
+              21: return 288'h10000000000000000000000;
+              22: return 288'h10000000000000000000000;
+              23: return 288'h10000000000000000000000;
+              24: return 288'h100000000000000000000000;
+              25: return 288'h1000000000000000000000000;
+              26: return 288'h100000000000000000000000;
+              27: return 288'h1000000000000000000000000;
+              28: return 288'h100000000000000000000000;
+              29: return 288'h1000000000000000000000000;
+              30: return 288'h100000000000000000000000;
+              31: return 288'h1000000000000000000000000;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
       4: begin
         case (kind)
           0: begin
             case (index)
-              0: begin
-                case (cycle)
-                  8: return 2;
-                  11: return 3;
-                  12: return 1;
-                  28: return 1;
-                  35: return 2;
-                  36: return 1;
-                  37: return 2;
-                  41: return 2;
-                  42: return 2;
-                  45: return 3;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  5: return 5;
-                  12: return 1;
-                  31: return 2;
-                  37: return 4;
-                  40: return 3;
-                  41: return 2;
-                  42: return 3;
-                  43: return 2;
-                  45: return 3;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  11: return 3;
-                  12: return 1;
-                  31: return 2;
-                  37: return 2;
-                  40: return 2;
-                  41: return 2;
-                  42: return 3;
-                  45: return 3;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  11: return 3;
-                  12: return 1;
-                  35: return 2;
-                  41: return 3;
-                  42: return 2;
-                  45: return 4;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  9: return 3;
-                  20: return 1;
-                  35: return 2;
-                  41: return 2;
-                  45: return 3;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  9: return 4;
-                  20: return 1;
-                  35: return 2;
-                  41: return 2;
-                  45: return 3;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  8: return 4;
-                  20: return 1;
-                  35: return 2;
-                  46: return 3;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  4: return 4;
-                  8: return 2;
-                  20: return 1;
-                  35: return 2;
-                  46: return 3;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  9: return 4;
-                  20: return 5;
-                  21: return 5;
-                  22: return 5;
-                  23: return 5;
-                  28: return 1;
-                  35: return 2;
-                  46: return 3;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  8: return 4;
-                  21: return 3;
-                  28: return 1;
-                  36: return 2;
-                  37: return 5;
-                  47: return 3;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  9: return 3;
-                  28: return 1;
-                  35: return 2;
-                  45: return 2;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  30: return 3;
-                  31: return 3;
-                  36: return 1;
-                  40: return 3;
-                  44: return 2;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  30: return 2;
-                  31: return 2;
-                  44: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  30: return 3;
-                  36: return 1;
-                  44: return 2;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  8: return 2;
-                  30: return 1;
-                  32: return 1;
-                  47: return 2;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  13: return 1;
-                  16: return 3;
-                  18: return 3;
-                  30: return 1;
-                  40: return 1;
-                  43: return 1;
-                  44: return 1;
-                  45: return 2;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  1: return 3;
-                  2: return 2;
-                  3: return 2;
-                  4: return 1;
-                  36: return 2;
-                  42: return 4;
-                  46: return 2;
-                  47: return 3;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  36: return 2;
-                  44: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  0: return 5;
-                  1: return 5;
-                  2: return 5;
-                  3: return 3;
-                  8: return 2;
-                  20: return 4;
-                  21: return 4;
-                  22: return 4;
-                  23: return 4;
-                  25: return 4;
-                  36: return 1;
-                  43: return 2;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  4: return 1;
-                  36: return 2;
-                  47: return 2;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  3: return 2;
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  0: return 3;
-                  1: return 2;
-                  3: return 1;
-                  8: return 1;
-                  20: return 4;
-                  21: return 4;
-                  22: return 4;
-                  23: return 4;
-                  25: return 4;
-                  32: return 2;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  0: return 2;
-                  2: return 2;
-                  3: return 1;
-                  8: return 2;
-                  21: return 2;
-                  25: return 3;
-                  32: return 2;
-                  42: return 1;
-                  45: return 1;
-                  47: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  4: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  16: return 1;
-                  18: return 1;
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  18: return 1;
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  0: return 1;
-                  4: return 1;
-                  18: return 1;
-                  33: return 2;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  16: return 1;
-                  18: return 1;
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  6: return 2;
-                  18: return 1;
-                  32: return 1;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  16: return 1;
-                  18: return 1;
-                  33: return 2;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  5: return 2;
-                  26: return 3;
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  16: return 2;
-                  21: return 2;
-                  26: return 3;
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              32: begin
-                case (cycle)
-                  11: return 1;
-                  16: return 2;
-                  21: return 2;
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              33: begin
-                case (cycle)
-                  26: return 2;
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              34: begin
-                case (cycle)
-                  26: return 2;
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              35: begin
-                case (cycle)
-                  7: return 1;
-                  33: return 1;
-                  default: return 0;
-                endcase
-              end
-              36: begin
-                case (cycle)
-                  16: return 1;
-                  20: return 2;
-                  21: return 2;
-                  22: return 2;
-                  23: return 2;
-                  25: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              37: begin
-                case (cycle)
-                  27: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              38: begin
-                case (cycle)
-                  1: return 1;
-                  27: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              39: begin
-                case (cycle)
-                  1: return 1;
-                  27: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              40: begin
-                case (cycle)
-                  6: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              41: begin
-                case (cycle)
-                  5: return 1;
-                  28: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              42: begin
-                case (cycle)
-                  28: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              43: begin
-                case (cycle)
-                  16: return 1;
-                  27: return 2;
-                  34: return 1;
-                  default: return 0;
-                endcase
-              end
-              44: begin
-                case (cycle)
-                  7: return 1;
-                  default: return 0;
-                endcase
-              end
-              45: begin
-                case (cycle)
-                  28: return 1;
-                  default: return 0;
-                endcase
-              end
-              46: begin
-                case (cycle)
-                  28: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h3002200021200000010000000000000001300200000000;
+              1: return 288'h3023230040000020000000000000000001000000500000;
+              2: return 288'h3003220020000020000000000000000001300000000000;
+              3: return 288'h4002300000200000000000000000000001300000000000;
+              4: return 288'h3000200000200000000000000100000000003000000000;
+              5: return 288'h3000200000200000000000000100000000004000000000;
+              6: return 288'h30000000000200000000000000100000000000400000000;
+              7: return 288'h30000000000200000000000000100000000000200040000;
+              8: return 288'h30000000000200000010000555500000000004000000000;
+              9: return 288'h300000000052000000010000003000000000000400000000;
+              10: return 288'h2000000000200000010000000000000000003000000000;
+              11: return 288'h200030001000033000000000000000000000000000000;
+              12: return 288'h100000000000022000000000000000000000000000000;
+              13: return 288'h200000001000003000000000000000000000000000000;
+              14: return 288'h200000000000000101000000000000000000000200000000;
+              15: return 288'h2110010000000001000000000003030010000000000000;
+              16: return 288'h320004000002000000000000000000000000000000012230;
+              17: return 288'h100000002000000000000000000000000000000000000;
+              18: return 288'h20000001000000000040444400000000000200003555;
+              19: return 288'h200000000002000000000000000000000000000000010000;
+              20: return 288'h12000;
+              21: return 288'h200000040444400000000000100001023;
+              22: return 288'h101001000000000200000030002000000000000200001202;
+              23: return 288'h10000;
+              24: return 288'h100000000000001010000000000000000;
+              25: return 288'h100000000000001000000000000000000;
+              26: return 288'h2000000000000001000000000000010001;
+              27: return 288'h100000000000001010000000000000000;
+              28: return 288'h100000000000001000000000002000000;
+              29: return 288'h2000000000000001010000000000000000;
+              30: return 288'h1000000300000000000000000000200000;
+              31: return 288'h1000000300002000020000000000000000;
+              32: return 288'h1000000000002000020000100000000000;
+              33: return 288'h1000000200000000000000000000000000;
+              34: return 288'h1000000200000000000000000000000000;
+              35: return 288'h1000000000000000000000000010000000;
+              36: return 288'h10000000020222200010000000000000000;
+              37: return 288'h10000002000000000000000000000000000;
+              38: return 288'h10000002000000000000000000000000010;
+              39: return 288'h10000002000000000000000000000000010;
+              40: return 288'h10000000000000000000000000002000000;
+              41: return 288'h10000020000000000000000000000100000;
+              42: return 288'h10000020000000000000000000000000000;
+              43: return 288'h10000002000000000010000000000000000;
+              44: return 288'h10000000;
+              45: return 288'h10000000000000000000000000000;
+              46: return 288'h10000000000000000000000000000;
+              default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: begin
-                case (cycle)
-                  2: return 1;
-                  13: return 1;
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  1: return 2;
-                  7: return 1;
-                  13: return 1;
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  13: return 1;
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  1: return 1;
-                  7: return 2;
-                  13: return 1;
-                  23: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  1: return 1;
-                  7: return 2;
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  1: return 2;
-                  7: return 1;
-                  24: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h100000000010000000000100;
+              1: return 288'h100000000010000010000020;
+              2: return 288'h100000000010000000000000;
+              3: return 288'h100000000010000020000010;
+              4: return 288'h1000000000000000000000000;
+              5: return 288'h1000000000000000000000000;
+              6: return 288'h1000000000000000020000010;
+              7: return 288'h1000000000000000010000020;
+              8: return 288'h10000000000000000000000000;
+              default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              1: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              2: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              3: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              4: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              5: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              6: begin
-                case (cycle)
-                  25: return 1;
-                  default: return 0;
-                endcase
-              end
-              7: begin
-                case (cycle)
-                  26: return 1;
-                  default: return 0;
-                endcase
-              end
-              8: begin
-                case (cycle)
-                  27: return 1;
-                  default: return 0;
-                endcase
-              end
-              9: begin
-                case (cycle)
-                  28: return 1;
-                  default: return 0;
-                endcase
-              end
-              10: begin
-                case (cycle)
-                  27: return 1;
-                  default: return 0;
-                endcase
-              end
-              11: begin
-                case (cycle)
-                  28: return 1;
-                  default: return 0;
-                endcase
-              end
-              12: begin
-                case (cycle)
-                  27: return 1;
-                  default: return 0;
-                endcase
-              end
-              13: begin
-                case (cycle)
-                  28: return 1;
-                  default: return 0;
-                endcase
-              end
-              14: begin
-                case (cycle)
-                  27: return 1;
-                  default: return 0;
-                endcase
-              end
-              15: begin
-                case (cycle)
-                  28: return 1;
-                  default: return 0;
-                endcase
-              end
-              16: begin
-                case (cycle)
-                  36: return 1;
-                  default: return 0;
-                endcase
-              end
-              17: begin
-                case (cycle)
-                  37: return 1;
-                  default: return 0;
-                endcase
-              end
-              18: begin
-                case (cycle)
-                  36: return 1;
-                  default: return 0;
-                endcase
-              end
-              19: begin
-                case (cycle)
-                  37: return 1;
-                  default: return 0;
-                endcase
-              end
-              20: begin
-                case (cycle)
-                  36: return 1;
-                  default: return 0;
-                endcase
-              end
-              21: begin
-                case (cycle)
-                  37: return 1;
-                  default: return 0;
-                endcase
-              end
-              22: begin
-                case (cycle)
-                  36: return 1;
-                  default: return 0;
-                endcase
-              end
-              23: begin
-                case (cycle)
-                  37: return 1;
-                  default: return 0;
-                endcase
-              end
-              24: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              25: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              26: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              27: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              28: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              29: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              30: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              31: begin
-                case (cycle)
-                  38: return 1;
-                  default: return 0;
-                endcase
-              end
-              default: return 0;
+              0: return 288'h10000000000000000000000000;
+              1: return 288'h100000000000000000000000000;
+              2: return 288'h10000000000000000000000000;
+              3: return 288'h100000000000000000000000000;
+              4: return 288'h10000000000000000000000000;
+              5: return 288'h100000000000000000000000000;
+              6: return 288'h10000000000000000000000000;
+              7: return 288'h100000000000000000000000000;
+              8: return 288'h1000000000000000000000000000;
+              9: return 288'h10000000000000000000000000000;
+              10: return 288'h1000000000000000000000000000;
+              11: return 288'h10000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000;
+              13: return 288'h10000000000000000000000000000;
+              14: return 288'h1000000000000000000000000000;
+              15: return 288'h10000000000000000000000000000;
+              16: return 288'h1000000000000000000000000000000000000;
+              17: return 288'h10000000000000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000000000000;
+              19: return 288'h10000000000000000000000000000000000000;
+              20: return 288'h1000000000000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000000000;
+              22: return 288'h1000000000000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000000000000;
+              24: return 288'h100000000000000000000000000000000000000;
+              25: return 288'h100000000000000000000000000000000000000;
+              26: return 288'h100000000000000000000000000000000000000;
+              27: return 288'h100000000000000000000000000000000000000;
+              28: return 288'h100000000000000000000000000000000000000;
+              29: return 288'h100000000000000000000000000000000000000;
+              30: return 288'h100000000000000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000000000000;
+              default: return '0;
             endcase
           end
-          default: return 0;
+          default: return '0;
         endcase
       end
-      default: return 0;
+      default: return '0;
     endcase
   endfunction
 

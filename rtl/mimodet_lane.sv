@@ -29,7 +29,6 @@ module mimodet_lane (
   logic [19:0]  result_tag;
 
   // RE QUEUE
-  // The queue counts beats itself, so re_last is not used inside the lane.
   lane_queue u_queue (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
@@ -38,6 +37,7 @@ module mimodet_lane (
     .re_valid     (re_valid),
     .re_ready     (re_ready),
     .re_data      (re_data),
+    .re_last      (re_last),
     .re_available (re_available),
     .re_word      (re_word),
     .re_take      (re_take)

@@ -2,7 +2,7 @@
 package mimodet_pkg;
 
   // SIZING
-  localparam int LANE_MULTIPLIERS = 10;
+  localparam int LANE_MULTIPLIERS = 8;
   localparam int LANES = 4;
 
   // lane interval in core cycles: 72, 64, 56, 52 and 48 for 8 to 12 multipliers

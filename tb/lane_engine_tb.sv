@@ -7,7 +7,7 @@ module lane_engine_tb;
   logic         clk_core = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         re_available = 1'b0;
-  logic [511:0] re_word = '0;
+  logic [511:0] re_word;
   logic         out_space = 1'b0;
   logic         re_take;
   logic         result_valid;
@@ -112,7 +112,8 @@ module lane_engine_tb;
 
   initial begin
     repeat (5) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
     fork
       begin
         wait (received == count);

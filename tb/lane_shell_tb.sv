@@ -15,6 +15,7 @@ module lane_shell_tb;
   logic         re_valid = 1'b0;
   logic         re_ready;
   logic [127:0] re_data = '0;
+  logic         re_last = 1'b0;
   logic         re_available;
   logic [511:0] re_word;
   logic         re_take = 1'b0;
@@ -38,6 +39,7 @@ module lane_shell_tb;
     .re_valid     (re_valid),
     .re_ready     (re_ready),
     .re_data      (re_data),
+    .re_last      (re_last),
     .re_available (re_available),
     .re_word      (re_word),
     .re_take      (re_take)
@@ -86,6 +88,10 @@ module lane_shell_tb;
   int           feed_limit = 0;
   int           feed_started = 0;
   int           beats_accepted = 0;
+  int           feed_length = 4;        // beats of the packet on the feed, re_last on the last one
+  logic         feed_good = 1'b1;       // the packet is a whole RE that the lane must keep
+  int           feed_bad_percent = 0;   // packets sent malformed
+  int           bad_sent = 0;
   int           last_beat_cycle = -1;
 
   // engine
@@ -139,9 +145,13 @@ module lane_shell_tb;
   task automatic feed_step();
     if (feed_transfer) begin
       beats_accepted++;
-      if (feed_beat == 3) begin
-        sent.push_back(feed_word);
-        sent_count++;
+      if (feed_beat == feed_length - 1) begin
+        if (feed_good) begin
+          sent.push_back(feed_word);
+          sent_count++;
+        end else begin
+          bad_sent++;
+        end
         last_beat_cycle = cycle - 1;
         feed_active = 1'b0;
         feed_beat = 0;
@@ -150,11 +160,20 @@ module lane_shell_tb;
       end
     end
 
+    // a malformed packet ends before beat 3 or runs past it with re_last low on beat 3
     if (!feed_active && feed_started < feed_limit) begin
       feed_word = new_re();
       feed_active = 1'b1;
       feed_beat = 0;
       feed_started++;
+      feed_good = (feed_bad_percent == 0) || ($urandom_range(99) >= feed_bad_percent);
+      if (feed_good) begin
+        feed_length = 4;
+      end else if ($urandom_range(1) == 0) begin
+        feed_length = $urandom_range(1, 3);
+      end else begin
+        feed_length = $urandom_range(5, 9);
+      end
     end
 
     // a beat once offered stays until it is taken
@@ -168,7 +187,8 @@ module lane_shell_tb;
       end
     end
     feed_force = 1'b0;
-    re_data = feed_word[128*feed_beat +: 128];
+    re_data = feed_word[128*(feed_beat % 4) +: 128];
+    re_last = (feed_beat == feed_length - 1);
 
     feed_transfer = re_valid && re_ready;
   endtask
@@ -539,6 +559,44 @@ module lane_shell_tb;
     end
   endtask
 
+  // Malformed packets among whole REs: none of them reaches the engine, every whole RE arrives in
+  // order, and no slot is lost or gained, so a stopped engine still fills with exactly 129 REs.
+  task automatic test_framing();
+    int bad_before;
+
+    bad_before = bad_sent;
+    feed_bad_percent = 30;
+    run_traffic(300, 30, 9, 27, 80);
+    run_traffic(200, 0, 1, 3, 100);
+
+    engine_enable = 1'b0;
+    feed_gap_percent = 0;
+    feed_limit = feed_started + 600;
+    wait_cycles(3000);
+    if (sent.size() != SLOTS + 1) begin
+      fail($sformatf("full queue holds %0d REs after malformed packets, expected %0d", sent.size(), SLOTS + 1));
+    end
+    if (re_ready !== 1'b0) begin
+      fail("re_ready high with a full queue");
+    end
+
+    // each take lets in the next packets, malformed or not, against a full queue
+    engine_frame = 40;
+    engine_latency = 120;
+    engine_enable = 1'b1;
+    wait_cycles(4000);
+    engine_frame = 1;
+    engine_latency = 3;
+    feed_limit = feed_started;
+    wait_drained(20000);
+
+    feed_bad_percent = 0;
+    if (bad_sent - bad_before < 100) begin
+      fail($sformatf("only %0d malformed packets sent", bad_sent - bad_before));
+    end
+    $display("MEASURE framing: %0d malformed packets dropped", bad_sent - bad_before);
+  endtask
+
   task automatic test_latency();
     int queue_cycles;
     int return_cycles;
@@ -602,6 +660,7 @@ module lane_shell_tb;
     if (test == "collide" || test == "all") test_collide();
     if (test == "backpressure" || test == "all") test_backpressure();
     if (test == "reset" || test == "all") test_reset();
+    if (test == "framing" || test == "all") test_framing();
 
     $display("REs accepted %0d, returned %0d", sent_count, returned_count);
     if (returned_count == 0) begin
