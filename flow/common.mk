@@ -1,0 +1,46 @@
+ifndef MIMODET_COMMON_MK
+MIMODET_COMMON_MK := 1
+
+REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# BUILD ROOT
+# Every level builds under BUILD_ROOT/LEVEL; results for sign-off land in BUILD_ROOT/LEVEL/out.
+BUILD_ROOT ?= $(REPO_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+STAGE := $(REPO_ROOT)/flow/scripts/stage.sh
+
+# THREADS
+# Runs repeat exactly only at a fixed thread count.
+NUM_CORES := 8
+
+# KIT
+# The flow reads only this run-time copy of the platform, without the withdrawn 256x128 views.
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+KIT_DIR := $(BUILD_ROOT)/kit/asap7
+KIT_STAMP := $(BUILD_ROOT)/kit/.stamp
+
+# ASAP7 SETTINGS
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SLVT_MAX_SHARE := 0.35
+
+# M6 RESERVATION
+# The top keeps every third M6 track over a hardened block (tracks 0, 3, 6 ... from the block's
+# origin), and the block stands on a multiple of the 0.192 um track group.
+export M6_RESERVED_EVERY := 3
+export M6_RESERVED_PHASE := 0
+export M6_GROUP_PITCH := 0.192
+export M6_STRAP_GROUPS := 10
+
+ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+
+.PHONY: kit
+kit:
+	@$(STAGE) $(KIT_STAMP) "$(REPO_ROOT)/flow/kit_setup.sh" "$(KIT_CONTENT)" "$(KIT_DIR)/config.mk" \
+	  $(REPO_ROOT)/flow/kit_setup.sh $(KIT_SOURCE) $(KIT_DIR)
+
+KIT_CONTENT = $(shell cd $(KIT_SOURCE) && find . -type f -exec sha256sum {} + | sort | sha256sum)
+
+endif

@@ -1,0 +1,169 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+LANE := mimodet_lane
+LANE_FLOW = $(REPO_ROOT)/flow/lane
+LANE_SDC = $(REPO_ROOT)/constraints/$(LANE).sdc
+
+# VARIANT
+# The full flow builds in BUILD_ROOT/mimodet_lane. CI builds in BUILD_ROOT/mimodet_lane_ci and stops
+# after global placement, which it runs without the timing- and routability-driven passes and
+# without the setup repair at the floorplan, and then legalises. What CI judges (constraints,
+# macros, supplies, the floorplan and the chains) does not depend on them.
+LANE_VARIANT ?=
+LANE_CI_KNOBS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SETUP_SLACK_MARGIN=-100000 LANE_LEGALIZE_GLOBAL=1
+LANE_VARIANT_KNOBS = $(if $(filter ci,$(LANE_VARIANT)),$(LANE_CI_KNOBS))
+LANE_DIR = $(BUILD_ROOT)/$(LANE)$(if $(LANE_VARIANT),_$(LANE_VARIANT))
+LANE_OUT = $(LANE_DIR)/out
+LANE_STAMPS = $(LANE_DIR)/stamps
+LANE_RESULTS = $(LANE_DIR)/results/asap7/$(LANE)/base
+LANE_LOGS = $(LANE_DIR)/logs/asap7/$(LANE)/base
+
+# The database that the checks read: the placed lane, or in CI the globally placed one.
+LANE_CHECKED = $(if $(filter ci,$(LANE_VARIANT)),global_placed,placed)
+LANE_CHECKED_STAGE = $(if $(filter ci,$(LANE_VARIANT)),lane-global-place,lane-place)
+LANE_CHECKED_LEGAL = 1
+
+# SOURCES
+LANE_RTL ?= $(REPO_ROOT)/rtl/mimodet_pkg.sv \
+            $(sort $(wildcard $(REPO_ROOT)/rtl/lane_*.sv)) \
+            $(REPO_ROOT)/rtl/mimodet_clock_gate.sv \
+            $(REPO_ROOT)/rtl/mimodet_sram_256x64.sv \
+            $(REPO_ROOT)/rtl/$(LANE).sv
+
+# SETTINGS
+# Knobs given to this make reach the flow and count in every stage's key.
+LANE_KNOBS := LANE_AREA_GROWTH LANE_UTILIZATION LANE_ASPECT LANE_CHANNEL LANE_CORE_MARGIN \
+              LANE_PLACE_REPAIR PLACE_DENSITY SYNTH_MINIMUM_KEEP_SIZE SKIP_REPORT_METRICS SCAN_MAX_CHAIN
+LANE_SET_KNOBS = $(foreach knob,$(LANE_KNOBS),$(if $(filter command line environment,$(origin $(knob))),$(knob)='$($(knob))'))
+LANE_SYNTH_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(ASAP7_DONT_USE) \
+                      $(filter SYNTH_MINIMUM_KEEP_SIZE=%,$(LANE_SET_KNOBS))
+LANE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(ASAP7_DONT_USE) $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS) \
+                M6=$(M6_RESERVED_EVERY),$(M6_RESERVED_PHASE),$(M6_STRAP_GROUPS)
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_DIR) \
+            LANE_RTL='$(LANE_RTL)' $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS)
+
+# STAGE INPUTS
+# Synthesis reads the clock period from synth.mk. The floorplan takes the committed SDC afresh, so
+# a change of constraints starts there.
+LANE_SYNTH_INPUTS = $(LANE_RTL) $(LANE_FLOW)/synth.mk $(REPO_ROOT)/flow/scripts/synth_parallel_abc.tcl \
+  $(KIT_STAMP)
+LANE_FLOORPLAN_INPUTS = $(LANE_STAMPS)/synth $(LANE_FLOW)/config.mk $(LANE_SDC) \
+  $(addprefix $(LANE_FLOW)/,floorplan_size.tcl pins.tcl post_floorplan.tcl macros.tcl pdn.tcl post_pdn.tcl) \
+  $(addprefix $(REPO_ROOT)/flow/scripts/,scan.tcl m6_reserve.tcl)
+LANE_GLOBAL_PLACE_INPUTS = $(LANE_STAMPS)/floorplan $(LANE_FLOW)/config.mk $(LANE_SDC) \
+  $(LANE_FLOW)/post_global_place.tcl $(REPO_ROOT)/flow/scripts/scan.tcl
+LANE_PLACE_INPUTS = $(LANE_STAMPS)/global_place $(LANE_FLOW)/config.mk $(LANE_SDC) \
+  $(LANE_FLOW)/post_detail_place.tcl
+
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-report lane-checks \
+        lane-floorplan-check lane-floorplan-check-selftest lane-check-no-256x128 \
+        check-no-256x128-selftest lane-early lane-ci lane-ci-checks lane-checks-selftest lane-picture \
+        lane-clean
+
+# SYNTHESIS
+lane-synth: kit
+	@$(STAGE) $(LANE_STAMPS)/synth "$(LANE_SYNTH_INPUTS)" "$(LANE_SYNTH_SETTINGS)" \
+	  "$(LANE_RESULTS)/1_synth.odb $(LANE_OUT)/synth.v" \
+	  sh -c "$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	         mkdir -p $(LANE_OUT) && cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_OUT)/synth.v"
+
+# FLOORPLAN, MACROS, TAPS AND POWER GRID
+lane-floorplan: lane-synth
+	@$(STAGE) $(LANE_STAMPS)/floorplan "$(LANE_FLOORPLAN_INPUTS)" "$(LANE_SETTINGS)" \
+	  "$(LANE_RESULTS)/2_floorplan.odb" \
+	  sh -c "cp $(LANE_SDC) $(LANE_RESULTS)/1_synth.sdc && $(LANE_ORFS) do-floorplan"
+
+# GLOBAL PLACEMENT AND SCAN STITCH
+lane-global-place: lane-floorplan
+	@$(STAGE) $(LANE_STAMPS)/global_place "$(LANE_GLOBAL_PLACE_INPUTS)" "$(LANE_SETTINGS)" \
+	  "$(LANE_RESULTS)/3_3_place_gp.odb $(LANE_OUT)/global_placed.odb" \
+	  sh -c "$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	         cp $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_OUT)/global_placed.odb"
+
+# RESIZING, DETAILED PLACEMENT AND SETUP REPAIR
+lane-place: lane-global-place
+	@$(STAGE) $(LANE_STAMPS)/place "$(LANE_PLACE_INPUTS)" "$(LANE_SETTINGS)" \
+	  "$(LANE_RESULTS)/3_place.odb $(LANE_OUT)/placed.odb" \
+	  sh -c "$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	         cp $(LANE_RESULTS)/3_place.odb $(LANE_OUT)/placed.odb"
+
+lane-clean:
+	rm -rf $(LANE_DIR)
+
+# REPORTS AFTER PLACEMENT
+lane-report: lane-place
+	$(LANE_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+	  REPORT_STAGE=3_place REPORT_FILE=$(LANE_OUT)/place_report.txt SLVT_MAX_SHARE=$(SLVT_MAX_SHARE)
+	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/place_report.log "VT CHECK"
+
+lane-picture: lane-place
+	PICTURE_ODB=$(LANE_OUT)/placed.odb PICTURE_FILE=$(LANE_OUT)/placed.png \
+	  xvfb-run -a openroad -no_splash -exit $(REPO_ROOT)/flow/scripts/save_picture.tcl
+
+# CHECKS
+# Unconstrained endpoints, constraints that match nothing, illegal macros and open supplies.
+lane-checks: $(LANE_CHECKED_STAGE)
+	$(LANE_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks \
+	  CHECK_ODB=$(LANE_OUT)/$(LANE_CHECKED).odb CHECK_SDC=$(LANE_SDC) CHECK_MASTERS=$(LANE_OUT)/masters.txt \
+	  CHECK_CELLS_LEGAL=$(LANE_CHECKED_LEGAL)
+	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/placed_checks.log "PLACED CHECKS"
+
+lane-floorplan-check: $(LANE_CHECKED_STAGE)
+	$(LANE_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(LANE_OUT)/$(LANE_CHECKED).odb
+	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/check_floorplan.log "FLOORPLAN CHECK"
+
+# The check must fail on a lane broken in four known ways, and name each.
+lane-floorplan-check-selftest: $(LANE_CHECKED_STAGE)
+	mkdir -p $(LANE_DIR)/selftest
+	GOOD_ODB=$(LANE_OUT)/$(LANE_CHECKED).odb BAD_ODB=$(LANE_DIR)/selftest/bad.odb \
+	  openroad -no_splash -exit $(REPO_ROOT)/tests/cases/floorplan_bad.tcl > $(LANE_DIR)/selftest/break.log 2>&1
+	$(LANE_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_ODB=$(LANE_DIR)/selftest/bad.odb > /dev/null
+	! $(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/check_floorplan_bad.log "FLOORPLAN CHECK"
+	grep -q 'FLOORPLAN CHECK FAIL' $(LANE_LOGS)/check_floorplan_bad.log
+	grep -q 'is R0, expected MY' $(LANE_LOGS)/check_floorplan_bad.log
+	grep -q 'pin clk_core is on the north side' $(LANE_LOGS)/check_floorplan_bad.log
+	grep -q 'reserved M6 tracks are not blocked' $(LANE_LOGS)/check_floorplan_bad.log
+	grep -q 'is in no chain' $(LANE_LOGS)/check_floorplan_bad.log
+	@echo "lane-floorplan-check-selftest: the check failed on each broken item, as it must"
+
+# NO 256x128 ANYWHERE
+lane-check-no-256x128: lane-checks
+	$(REPO_ROOT)/scripts/check_no_256x128.sh $(LANE_OUT)/synth.v $(LANE_OUT)/masters.txt $(KIT_DIR)
+
+check-no-256x128-selftest:
+	! $(REPO_ROOT)/scripts/check_no_256x128.sh $(REPO_ROOT)/tests/cases/netlist_with_256x128.v
+	@echo "check-no-256x128-selftest: the check failed on a netlist with a 256x128 memory, as it must"
+
+# SIGN-OFF CONSTRAINTS AND TAPS
+lane-early: $(LANE_CHECKED_STAGE)
+	cd $(REPO_ROOT) && signoff run signoff/$(LANE).toml --early $(LANE_OUT)/$(LANE_CHECKED).odb \
+	  --out $(LANE_DIR)/signoff_early > $(LANE_DIR)/signoff_early.log 2>&1; \
+	  status=$$?; tail -20 $(LANE_DIR)/signoff_early.log; \
+	  [ $$status -eq 0 ] && tail -1 $(LANE_DIR)/signoff_early.log | grep -q 'SIGNOFF PARTIAL'
+
+# CONTINUOUS INTEGRATION
+# The CI variant through global placement, then its checks four at a time.
+lane-ci:
+	$(MAKE) --no-print-directory -f $(LANE_FLOW)/lane.mk LANE_VARIANT=ci lane-global-place
+	$(MAKE) --no-print-directory -f $(LANE_FLOW)/lane.mk LANE_VARIANT=ci -j4 lane-ci-checks
+
+lane-ci-checks: lane-checks lane-checks-selftest lane-floorplan-check lane-floorplan-check-selftest \
+                lane-check-no-256x128 check-no-256x128-selftest lane-early
+
+# The placed checks must fail on an SDC without port delays that names a missing port, and on a
+# lane whose memories overlap.
+lane-checks-selftest: $(LANE_CHECKED_STAGE)
+	mkdir -p $(LANE_DIR)/selftest
+	GOOD_ODB=$(LANE_OUT)/$(LANE_CHECKED).odb BAD_ODB=$(LANE_DIR)/selftest/overlap.odb \
+	  openroad -no_splash -exit $(REPO_ROOT)/tests/cases/macro_overlap.tcl > $(LANE_DIR)/selftest/overlap.log 2>&1
+	$(LANE_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks_bad \
+	  CHECK_ODB=$(LANE_DIR)/selftest/overlap.odb CHECK_SDC=$(REPO_ROOT)/tests/cases/lane_checks_bad.sdc \
+	  CHECK_MASTERS=$(LANE_DIR)/selftest/masters.txt CHECK_CELLS_LEGAL=1 > /dev/null
+	! $(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/placed_checks_bad.log "PLACED CHECKS"
+	grep -q "port 're_datum' not found" $(LANE_LOGS)/placed_checks_bad.log
+	grep -q 'unconstrained endpoints' $(LANE_LOGS)/placed_checks_bad.log
+	grep -q 'PLACED CHECKS: macros .* overlap' $(LANE_LOGS)/placed_checks_bad.log
+	grep -q 'PLACED CHECKS FAIL' $(LANE_LOGS)/placed_checks_bad.log
+	@echo "lane-checks-selftest: the placed checks failed on each bad input, as they must"
