@@ -88,3 +88,13 @@ which no run has reached yet.
      - \-
      - \-
      - \-
+   * - top-place-02
+     - top, lane views of lane-place-03
+     - detailed placement
+     - -44.8
+     - -44.8
+     - before the tree
+     - not routed
+     - not run
+     - see record
+     - see record
