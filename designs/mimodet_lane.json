@@ -59,7 +59,9 @@
       "+test=config",
       "+test=extreme",
       "+test=reset",
-      "+test=gaps",
+      "+test=stall_reset",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
       "+test=backpressure"
     ],
     "timescale": "1ns/1ps",

@@ -11,7 +11,7 @@ import mimodet_model as model  # noqa: E402
 # CASE FILE FORMAT
 # Input items are 160 bits: op [159:156], tuser [153], tlast [152], RE number [151:128], data [127:0].
 # Expected items are 112 bits: kind [111:108], block start [107], REs closed [106:98],
-# RE number [97:74], tuser [66:65], tlast [64], tdata [63:0].
+# block's first RE number [97:74] on its first beat, tuser [66:65], tlast [64], tdata [63:0].
 MAGIC = 0x4D494D4F
 
 OP_HEADER = 0
@@ -21,6 +21,7 @@ OP_RESET = 3
 OP_PACE = 4
 OP_READY = 5
 OP_WAIT = 6
+OP_SKIP_END = 7
 OP_END = 15
 
 KIND_HEADER = 0
@@ -142,7 +143,6 @@ class Case:
     def reset_receiver(self, core):
         self.dropping = False
         self.partial = []
-        self.config_changed_in_re = False
         if core:
             self.pending = DEFAULT_CONFIG
             self.block = None
@@ -170,8 +170,6 @@ class Case:
             elif tlast:
                 self.partial = []
                 self.dropped += 1
-            if not self.partial:
-                self.config_changed_in_re = False
         self.add_input(OP_BEAT, data, tlast, tuser, number)
 
     def packet(self, mods, scale, length, tlast=1):
@@ -180,18 +178,13 @@ class Case:
         self.beat(data & ((1 << 128) - 1), tlast, 1)
 
     def take_packet(self, data):
-        if self.dropping:
-            raise ValueError(f"{self.name}: a packet while a cut RE is dropped is left unspecified")
         length = (data >> 16) & 0x1FF
         self.packets += 1
         if length == 0 or length > BLOCK_MAX:
             self.rejected += 1
             return
         mods = tuple((data >> (2 * layer)) & 3 for layer in range(4))
-        config = (mods, (data >> 8) & 0xFF, length)
-        if self.partial and config != self.pending:
-            self.config_changed_in_re = True
-        self.pending = config
+        self.pending = (mods, (data >> 8) & 0xFF, length)
 
     def send_re(self, fields, beats=4, last_on=3, insert=None):
         word = pack_re(*fields, reserved=self.rng.integers(0, 1 << 20))
@@ -209,8 +202,6 @@ class Case:
     def take_re(self, beats):
         word = sum(beat << (128 * index) for index, beat in enumerate(beats))
         if self.block is None:
-            if self.config_changed_in_re:
-                raise ValueError(f"{self.name}: a packet inside a block's first RE is left unspecified")
             self.block = (self.pending, [])
         config, members = self.block
         mods, scale, length = config
@@ -251,7 +242,7 @@ class Case:
                 data = sum(value << (6 * slot) for slot, value in enumerate(group))
                 last = position == len(beats) - 1
                 closed = length if last and layer == 3 else 0
-                number = members[0][0] if first and length == 1 else 0
+                number = members[0][0] if first else 0
                 self.expected.append((KIND_BEAT, int(first), closed, number, layer, int(last), data))
                 first = False
         self.block = None
@@ -264,6 +255,21 @@ class Case:
         self.expected.append((KIND_RESET, 0, 0, 0, 0, 0, int(core)))
         self.resets += 1
         self.reset_receiver(core)
+
+    # With the LLR output stopped, the bench sends these REs until the input has stalled, resets ingress
+    # there and skips the rest, so each of them is either taken before the reset or lost. Blocks of one
+    # RE keep that exact.
+    def stalled_ingress_reset(self, count, stop_cycles, hold=8):
+        if self.block is not None or self.pending[2] != 1:
+            raise ValueError(f"{self.name}: a stalled ingress reset needs blocks of one RE")
+        self.add_input(OP_RESET, 1 << 2 | (hold & 0xFF) << 8)
+        self.ready(READY_LOW, hold=stop_cycles, after=READY_HIGH)
+        for _ in range(count):
+            self.re()
+        self.add_input(OP_SKIP_END)
+        self.expected.append((KIND_RESET, 0, 0, 0, 0, 0, 0))
+        self.resets += 1
+        self.reset_receiver(False)
 
     def drain(self):
         self.add_input(OP_WAIT_OUTPUT, len(self.expected))
@@ -403,6 +409,22 @@ def config():
         else:
             case.re()
     for _ in range(2):
+        case.re()
+
+    # a packet inside a block's first RE applies to that block
+    case.packet((QAM64,) * 4, 16, 3)
+    case.re(insert=(1, lambda: case.packet((QAM16, QPSK, QAM256, QAM64), 12, 2)))
+    case.re()
+    case.re(insert=(3, lambda: case.packet((QPSK, QAM256, QAM64, QAM16), 20, 2)))
+    case.re()
+
+    # a packet during a drop is taken and its tlast does not end the drop
+    case.send_re(random_re(rng, (QPSK,) * 4), last_on=-1)
+    case.packet((QAM256, QAM64, QAM16, QPSK), 10, 3, tlast=1)
+    case.beat(int(rng.integers(0, 1 << 62)), 0)
+    case.packet((QAM16, QAM256, QAM256, QAM16), 14, 2, tlast=1)
+    case.beat(int(rng.integers(0, 1 << 62)), 1)
+    for _ in range(4):
         case.re()
 
     # rejected lengths and the last of several packets
@@ -555,6 +577,21 @@ def reset():
     return case
 
 
+def stall_reset():
+    case = Case("stall_reset", 110)
+    mods = (QAM256, QAM64, QAM16, QPSK)
+    case.pace(PACE_FULL)
+    case.packet(mods, 2, 1)
+    for _ in range(20):
+        case.re()
+
+    # ingress alone with the output stopped, the lanes full and the FIFO full
+    case.stalled_ingress_reset(640, stop_cycles=9000)
+    for _ in range(40):
+        case.re()
+    return case
+
+
 def gaps():
     case = Case("gaps", 107)
     rng = case.rng
@@ -564,7 +601,6 @@ def gaps():
     case.packet((QAM256,) * 4, 3, length)
     count = 0
     while count < 200:
-        position = len(case.block[1]) if case.block else 0
         choice = rng.integers(0, 10)
         if choice == 0:
             # tlast early, the RE is dropped
@@ -577,8 +613,10 @@ def gaps():
             case.send_re(fields, beats=4, last_on=-1)
             for _ in range(int(rng.integers(0, 5))):
                 case.beat(int(rng.integers(0, 1 << 62)), 0)
+            if rng.integers(0, 2):
+                case.packet(random_mods(rng), int(rng.integers(1, 20)), length, tlast=1)
             case.beat(int(rng.integers(0, 1 << 62)), 1)
-        if choice == 2 and position != 0:
+        if choice == 2:
             mods = random_mods(rng)
             where = int(rng.integers(1, 4))
             case.re(insert=(where, lambda m=mods: case.packet(m, int(rng.integers(1, 20)), length,
@@ -608,7 +646,7 @@ def main():
     args = parser.parse_args()
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
-    for case in (workload(), latency(), loaded(), config(), extreme(), reset(),
+    for case in (workload(), latency(), loaded(), config(), extreme(), reset(), stall_reset(),
                  gaps(), backpressure()):
         case.write(folder)
 

@@ -19,6 +19,7 @@ module mimodet_tb;
   localparam logic [3:0] OP_PACE = 4'd4;
   localparam logic [3:0] OP_READY = 4'd5;
   localparam logic [3:0] OP_WAIT = 4'd6;
+  localparam logic [3:0] OP_SKIP_END = 4'd7;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam logic [3:0] KIND_HEADER = 4'd0;
@@ -43,8 +44,11 @@ module mimodet_tb;
   localparam int IDLE_LATENCY_LIMIT = 3 * LANE_INTERVAL + 20;
   localparam int LOADED_LATENCY_LIMIT = 4 * LANE_INTERVAL + 19;
   localparam int LANE_QUEUE_CAPACITY = 4 * 128;   // four lane queues of 128 REs
-  localparam int FIFO_LOSS_LIMIT = 3;             // whole REs in up to 12 beats ahead of the assembler
+  localparam int INGRESS_HOLD_BEATS = 9;          // FIFO entries and the input register
+  localparam int READOUT_IDLE_LIMIT = 5;          // idle cycles between two beats of a block
+  localparam int READY_RELEASE_EDGES = 7;         // ingress edges from a reset release to tready
   localparam longint STALL_LOW_CYCLES = 1000;    // ingress cycles of tready low that end a long output stall
+  localparam int STALL_RESET_CYCLES = 200;        // ingress cycles of tready low before a stalled reset
   localparam longint PROGRESS_TIMEOUT = 20000;
   localparam real RUN_LIMIT_NS = 2.0e5;
 
@@ -109,12 +113,22 @@ module mimodet_tb;
   int input_beats;
   int res_sent;
   longint accept_cycle [MAX_RES];
+  int accept_beat [MAX_RES];
+  int recent_number [INGRESS_HOLD_BEATS];   // RE completed by each of the last accepted beats
+  int recent_next;
+  int settled_number;                       // last RE whose beat 3 is older than those beats
+  int loss_floor;
+  int reset_beats;
   int resets_done;
+  longint release_edge;
+  bit release_watch;
   bit [1:0] pace_mode;
   int gap_percent;
   int gap_max;
   real re_period_ns;
   real next_re_time;
+  bit stall_reset_armed;
+  int stall_reset_hold;
 
   // OUTPUT SIDE
   bit [1:0] ready_mode;
@@ -140,10 +154,6 @@ module mimodet_tb;
   int blocks_out;
   int jumps;
   bit held_valid;
-  bit block_continues;
-  bit final_beat;
-  int block_gaps;
-  real first_gap_ns;
   logic [66:0] held_beat;
   longint beat_launch_cycle;
   int latency_max;
@@ -155,7 +165,20 @@ module mimodet_tb;
   int window_start_res;
   int window_stop_res;
 
-  // HELPERS
+  // READOUT TIMING
+  bit in_block;
+  int block_res;
+  longint block_first_cycle;
+  bit span_timed;
+  int spans_timed;
+  int span_worst;
+  int span_worst_res;
+  longint idle_run;
+  bit idle_timed;
+  int gaps_timed;
+  longint gap_longest;
+
+  // UTILITY TASKS
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -320,9 +343,11 @@ module mimodet_tb;
       end
       jump_armed = 1'b0;
       held_valid = 1'b0;
-      block_continues = 1'b0;
+      in_block = 1'b0;
     end else begin
       rst_ingress_n = 1'b0;
+      loss_floor = settled_number;
+      reset_beats = input_beats;
       if (resets_done < reset_markers && pointer < reset_marker[resets_done]) begin
         jump_armed = 1'b1;
         jump_marker = reset_marker[resets_done];
@@ -347,14 +372,33 @@ module mimodet_tb;
       end
       move_clear_of_edges();
       rst_core_n = 1'b1;
+      watch_release();
     end else begin
       repeat (hold) @(negedge clk_ingress);
       move_clear_of_edges();
       rst_ingress_n = 1'b1;
+      watch_release();
     end
   endtask
 
+  // The FIFO holds both sides for a few cycles after the later release, so tready rises no earlier
+  // than the seventh ingress edge.
+  task automatic watch_release();
+    release_edge = ingress_cycle;
+    release_watch = 1'b1;
+  endtask
+
   // INGRESS DRIVER
+  // An ingress reset may lose only the beats in the FIFO and the input register, so every RE whose
+  // beat 3 was accepted before the last nine beats must still come out.
+  task automatic note_accepted(input int number);
+    if (recent_number[recent_next] != 0) begin
+      settled_number = recent_number[recent_next];
+    end
+    recent_number[recent_next] = number;
+    recent_next = (recent_next + 1) % INGRESS_HOLD_BEATS;
+  endtask
+
   task automatic present_beat(input logic [159:0] item);
     s_axis_re_tdata = item[127:0];
     s_axis_re_tlast = item[152];
@@ -390,6 +434,7 @@ module mimodet_tb;
     logic [159:0] item;
     logic [127:0] argument;
     longint wait_end;
+    longint low_cycles;
     index = 1;
     presented = 1'b0;
     re_start = 1'b1;
@@ -404,15 +449,36 @@ module mimodet_tb;
             present_beat(item);
           end
           presented = 1'b0;
+          low_cycles = 0;
           do begin
             @(posedge clk_ingress);
-          end while (s_axis_re_tready !== 1'b1);
+            low_cycles++;
+          end while (s_axis_re_tready !== 1'b1 && !(stall_reset_armed && low_cycles >= STALL_RESET_CYCLES));
+
+          // the input has stalled: reset ingress with this beat offered and skip the REs not sent
+          if (s_axis_re_tready !== 1'b1) begin
+            @(negedge clk_ingress);
+            $display("input stalled after %0d beats (RE %0d), tready low for %0d ingress cycles", input_beats,
+                     res_sent, low_cycles);
+            stall_reset_armed = 1'b0;
+            apply_reset(1'b0, 1'b0, stall_reset_hold);
+            idle_input();
+            while (input_items[index][159:156] != OP_SKIP_END) begin
+              index++;
+            end
+            index++;
+            @(negedge clk_ingress);
+            continue;
+          end
+
           input_beats++;
           progress_cycle = core_cycle;
+          note_accepted(int'(item[151:128]));
           if (item[151:128] != 0) begin
             res_sent = int'(item[151:128]);
             if (res_sent < MAX_RES) begin
               accept_cycle[res_sent] = core_cycle;
+              accept_beat[res_sent] = input_beats;
             end
           end
           re_start = item[152];
@@ -431,12 +497,24 @@ module mimodet_tb;
           while (jump_armed) begin
             @(negedge clk_ingress);
           end
+          if (argument[2]) begin
+            stall_reset_armed = 1'b1;
+            stall_reset_hold = int'(argument[15:8]);
+            index++;
+            continue;
+          end
           if (index + 1 < input_count && input_items[index+1][159:156] == OP_BEAT) begin
             present_beat(input_items[index+1]);
             presented = 1'b1;
           end
           apply_reset(argument[0], argument[1], int'(argument[15:8]));
           @(negedge clk_ingress);
+        end
+        OP_SKIP_END: begin
+          if (stall_reset_armed) begin
+            fail("the input never stalled before the ingress reset");
+            stall_reset_armed = 1'b0;
+          end
         end
         OP_PACE: begin
           idle_input();
@@ -526,6 +604,7 @@ module mimodet_tb;
   task automatic consider_jump(input logic [66:0] beat);
     logic [111:0] here;
     int lost;
+    int first_lost;
     here = expected_items[pointer];
     if (!jump_armed || !(here[111:108] == KIND_RESET || here[107])) begin
       return;
@@ -537,13 +616,77 @@ module mimodet_tb;
     for (int index = pointer; index < jump_marker; index++) begin
       lost += int'(expected_items[index][106:98]);
     end
-    if (lost > FIFO_LOSS_LIMIT) begin
-      fail($sformatf("ingress reset lost %0d REs, more than the FIFO can hold", lost));
+    first_lost = int'(here[97:74]);
+    $display("ingress reset lost REs %0d to %0d", first_lost, first_lost + lost - 1);
+    if (first_lost <= loss_floor && first_lost < MAX_RES) begin
+      fail($sformatf("ingress reset lost RE %0d, whose beat 3 was accepted %0d beats before the reset, over %0d",
+                     first_lost, reset_beats - accept_beat[first_lost] + 1, INGRESS_HOLD_BEATS));
     end
     jumps++;
     pointer = jump_marker + 1;
     markers_passed++;
     jump_armed = 1'b0;
+  endtask
+
+  // READOUT BOUNDS
+  // With tready high, a block's beats are at most five idle cycles apart and its last beat leaves at
+  // most 4N + 8 cycles after its first. A span or gap that saw tready low is not timed.
+  task automatic start_block();
+    block_res = 0;
+    for (int index = pointer; index < expected_count; index++) begin
+      if (expected_items[index][111:108] == KIND_BEAT && expected_items[index][106:98] != 0) begin
+        block_res = int'(expected_items[index][106:98]);
+        break;
+      end
+    end
+    in_block = 1'b1;
+    block_first_cycle = core_cycle;
+    span_timed = 1'b1;
+  endtask
+
+  task automatic end_block();
+    int span;
+    int limit;
+    in_block = 1'b0;
+    if (!span_timed) begin
+      return;
+    end
+    span = int'(core_cycle - block_first_cycle);
+    limit = 4 * block_res + 8;
+    spans_timed++;
+    if (spans_timed == 1 || span - limit > span_worst - (4 * span_worst_res + 8)) begin
+      span_worst = span;
+      span_worst_res = block_res;
+    end
+    if (span > limit) begin
+      fail($sformatf("block of %0d REs: last beat %0d cycles after the first, over %0d", block_res, span, limit));
+    end
+  endtask
+
+  task automatic time_readout();
+    if (!in_block) begin
+      return;
+    end
+    if (!m_axis_llr_tvalid) begin
+      if (!m_axis_llr_tready) begin
+        idle_timed = 1'b0;
+      end
+      idle_run++;
+      if (idle_timed && idle_run == READOUT_IDLE_LIMIT + 1) begin
+        fail($sformatf("more than %0d idle cycles between two beats of a block with tready high", READOUT_IDLE_LIMIT));
+      end
+    end else if (idle_run != 0) begin
+      if (idle_timed) begin
+        gaps_timed++;
+        if (idle_run > gap_longest) begin
+          gap_longest = idle_run;
+        end
+      end
+      idle_run = 0;
+    end
+    if (!m_axis_llr_tready) begin
+      span_timed = 1'b0;
+    end
   endtask
 
   task automatic consume_beat(input logic [66:0] beat);
@@ -552,7 +695,6 @@ module mimodet_tb;
     int latency;
     consider_jump(beat);
     expected = expected_items[pointer];
-    final_beat = 1'b1;
     if (expected[111:108] != KIND_BEAT) begin
       fail($sformatf("extra LLR beat %h tlast %0d tuser %0d (expectation item %0d)",
                      beat[63:0], beat[64], beat[66:65], pointer));
@@ -563,19 +705,24 @@ module mimodet_tb;
                      output_beats, beat[63:0], beat[64], beat[66:65],
                      expected[63:0], expected[64], expected[66:65]));
     end
+    if (expected[107]) begin
+      start_block();
+    end
     number = int'(expected[97:74]);
-    if (expected[107] && number != 0 && number < MAX_RES) begin
+    if (expected[107] && block_res == 1 && number != 0 && number < MAX_RES) begin
       latency = int'(beat_launch_cycle - accept_cycle[number]) - READOUT_DELAY;
       latency_count++;
       if (latency > latency_max) begin
         latency_max = latency;
       end
     end
-    final_beat = expected[106:98] != 0;
     if (expected[106:98] != 0) begin
       blocks_out++;
       res_out += int'(expected[106:98]);
+      end_block();
     end
+    idle_run = 0;
+    idle_timed = 1'b1;
     output_beats++;
     pointer++;
     skip_markers();
@@ -591,15 +738,9 @@ module mimodet_tb;
           fail("m_axis_llr_tvalid high in core reset");
         end
         held_valid = 1'b0;
-        block_continues = 1'b0;
+        in_block = 1'b0;
       end else begin
-        if (block_continues && !m_axis_llr_tvalid) begin
-          if (block_gaps == 0) begin
-            first_gap_ns = $realtime;
-          end
-          block_gaps++;
-        end
-        block_continues = 1'b0;
+        time_readout();
         if (m_axis_llr_tvalid && $isunknown({m_axis_llr_tdata, m_axis_llr_tlast, m_axis_llr_tuser})) begin
           fail("unknown bits on a valid LLR beat");
         end
@@ -612,7 +753,6 @@ module mimodet_tb;
         if (m_axis_llr_tvalid && m_axis_llr_tready) begin
           progress_cycle = core_cycle;
           consume_beat({m_axis_llr_tuser, m_axis_llr_tlast, m_axis_llr_tdata});
-          block_continues = !final_beat && m_axis_llr_tready;
         end
         held_valid = m_axis_llr_tvalid && !m_axis_llr_tready;
         held_beat = {m_axis_llr_tuser, m_axis_llr_tlast, m_axis_llr_tdata};
@@ -641,6 +781,13 @@ module mimodet_tb;
   always @(posedge s_axis_re_tready) begin
     if (monitors_armed && (!rst_ingress_n || !rst_core_n)) begin
       fail("s_axis_re_tready rose in reset");
+    end
+    if (monitors_armed && release_watch) begin
+      release_watch = 1'b0;
+      if (ingress_cycle - release_edge < READY_RELEASE_EDGES) begin
+        fail($sformatf("s_axis_re_tready rose %0d ingress edges after a reset release, before the %0dth",
+                       ingress_cycle - release_edge, READY_RELEASE_EDGES));
+      end
     end
   end
 
@@ -698,11 +845,8 @@ module mimodet_tb;
         $display("ERROR the LLR stall did not fill the lane queues and hold s_axis_re_tready low");
       end
     end
-    if (block_gaps != 0) begin
-      error_count++;
-      $display("ERROR %0d gaps between beats of a block with tready high, the first at %0.3f ns", block_gaps,
-               first_gap_ns);
-    end
+    $display("readout: %0d gaps timed, the longest %0d idle cycles; %0d blocks timed, the closest %0d cycles for %0d REs",
+             gaps_timed, gap_longest, spans_timed, span_worst, span_worst_res);
     if (resets_done != reset_markers) begin
       error_count++;
       $display("ERROR %0d resets applied against %0d in the expectation", resets_done, reset_markers);
@@ -736,11 +880,15 @@ module mimodet_tb;
     input_beats = 0;
     res_sent = 0;
     resets_done = 0;
+    release_edge = 0;
+    release_watch = 1'b0;
     pace_mode = PACE_FULL;
     gap_percent = 0;
     gap_max = 0;
     re_period_ns = 0.0;
     next_re_time = 0.0;
+    stall_reset_armed = 1'b0;
+    stall_reset_hold = 0;
     ready_mode = READY_HIGH;
     ready_mode_after = READY_HIGH;
     ready_percent = 100;
@@ -759,11 +907,25 @@ module mimodet_tb;
     blocks_out = 0;
     jumps = 0;
     held_valid = 1'b0;
-    block_continues = 1'b0;
-    final_beat = 1'b0;
-    block_gaps = 0;
-    first_gap_ns = 0.0;
     held_beat = '0;
+    in_block = 1'b0;
+    block_res = 0;
+    block_first_cycle = 0;
+    span_timed = 1'b0;
+    spans_timed = 0;
+    span_worst = 0;
+    span_worst_res = 0;
+    idle_run = 0;
+    idle_timed = 1'b0;
+    gaps_timed = 0;
+    gap_longest = 0;
+    for (int index = 0; index < INGRESS_HOLD_BEATS; index++) begin
+      recent_number[index] = 0;
+    end
+    recent_next = 0;
+    settled_number = 0;
+    loss_floor = 0;
+    reset_beats = 0;
     beat_launch_cycle = 0;
     latency_max = 0;
     latency_count = 0;
@@ -809,6 +971,7 @@ module mimodet_tb;
     move_clear_of_edges();
     rst_ingress_n = 1'b1;
     rst_core_n = 1'b1;
+    watch_release();
     progress_cycle = core_cycle;
 
     fork

@@ -20,12 +20,12 @@ routing, GDS and the complete sign-off run are still open (see "Status").
 | idle-lane latency | at most 236 cycles at 8 multipliers | 175 cycles | bench `latency`, RESULTS_COMMIT |
 | loaded latency | at most 307 cycles at 8 multipliers | 246 cycles | bench `loaded`, RESULTS_COMMIT |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
-| lane setup slack at SS, placed | no worse than about -58 ps | LANE_WNS | runs/lane-place-03.rst |
-| top setup slack at SS, placed | no worse than about -58 ps | TOP_WNS | runs/top-place-02.rst |
+| lane setup slack at SS, placed | no worse than about -58 ps | +0.5 ps | runs/lane-place-03.rst |
+| top setup slack at SS, placed | no worse than about -58 ps | -44.8 ps | runs/top-place-02.rst |
 | lane cells (synthesised) | 26,000 planned, 78,000 allowed | 83,648 | runs/lane-place-03.rst |
-| SLVT share | at most 35% | LANE_SLVT (lane) | runs/lane-place-03.rst |
-| lane utilisation | 53% | LANE_UTIL | runs/lane-place-03.rst |
-| plain channels between lanes | at most 12 um | 6.912 um | runs/top-place-01.rst |
+| SLVT share | at most 35% | 16.6% (lane) | runs/lane-place-03.rst |
+| lane utilisation | 53% | 52.6% | runs/lane-place-03.rst |
+| plain channels between lanes | at most 12 um | 6.912 um | runs/top-place-02.rst |
 | scan chains | at most 600 flops | lane 16 chains of at most 571 | runs/lane-place-03.rst |
 | static IR drop | 2.0% top, 1.0% lane | not run | |
 | setup, hold, DRC, LVS at sign-off | clean | not run | |
