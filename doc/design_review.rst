@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases
 through it. Each row below is a fault that a case showed, with the fix now in the specification and the
-test or run that covers it. A run named here that has not yet been made is marked open in the last
-column.
+test or run that covers it. R10 to R13 were found later, while the design was built, and are
+listed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +93,35 @@ column.
        and 211 at 10, 8 and 12 multipliers).
      - Bench runs ``latency`` (``FIGURE latency_cycles``) and ``loaded``
        (``FIGURE loaded_latency_cycles``).
+   * - R10
+     - A block of 10 QPSK REs: each regroup read returns two LLRs of one layer and a beat holds ten,
+       so a beat waits for five reads. The interface promised consecutive beats inside a block, which
+       single-port macros holding one RE a word can't give for any block longer than one RE.
+     - minor
+     - The interface bounds the gaps instead: at most five idle cycles between two beats of a block
+       and at most 4N + 8 cycles from its first beat to its last, with tready high.
+     - Every bench run checks both bounds.
+   * - R11
+     - The first synthesis of the lane at 10 multipliers gave 96,004 cells against the plan's 26,000.
+       The multiply-accumulate units carry 64-bit accumulators, dynamic shifters and operand
+       multiplexers of up to 32 sources, which the plan's estimate did not count.
+     - serious for size
+     - ``LANE_MULTIPLIERS`` set to 8 by the plan's rule (83,648 cells). Still over the sign-off bound of
+       78,000; narrower accumulators and fewer multiplexer sources are open.
+     - Run records "Lane placement 02" and "Lane placement 03"; ``signoff/pending``.
+   * - R12
+     - An ingress reset while the input is stalled by backpressure. The RE whose beat 3 was accepted
+       ten beats before the reset sits in the spine buffer and the assembler, which the FIFO reset
+       unit also clears, so it is lost although the interface says only the FIFO's beats are.
+     - serious
+     - Open: either the interface counts the spine buffer and assembler as part of the FIFO reset
+       unit, or their contents survive an ingress reset.
+     - Bench run ``stall_reset``, which fails and stands in ``signoff/pending``.
+   * - R13
+     - Mutant runs of the top as Yosys reads the RTL: with no mutant on, the first beat of each block
+       in the second regroup half comes out zero and its tlast is misplaced, while the same RTL passes
+       in Verilator directly. The collector alone, read the same way, passes.
+     - serious until explained
+     - Open: the cause is not found. Keeping ``top_collector`` out of the mutant draw made the runs pass,
+       which is a workaround, not a fix. Gate simulation may show the same.
+     - Sign-off's mutants and gatesim checks of the top, both open.

@@ -49,12 +49,15 @@ Throughput and latency
 
 A lane works in frames of T cycles, the lane interval, and holds three REs at once, one in each phase.
 With ``LANE_MULTIPLIERS`` multiply-accumulate units in its pool, T is 72, 64, 56, 52 and 48 cycles for
-8 to 12 units. At the planned 10 units four lanes take one RE every 14 core cycles, which is
-61.4 M RE/s against the 44.7 M RE/s needed.
+8 to 12 units. The plan's 10 units would give four lanes one RE every 14 core cycles, 61.4 M RE/s.
+The first synthesis at 10 units came to 96,004 lane cells against the 26,000 estimated, so the plan's
+rule set ``LANE_MULTIPLIERS`` to 8, the count nearest the estimate (83,648 cells, run record "Lane
+placement 03"). With T = 72 four lanes take one RE every 18 core cycles, 47.8 M RE/s against the
+44.7 M RE/s needed.
 
 Latency is counted from the last input beat of an RE to its regroup write. An RE that finds its lane
-idle starts its frame at once and takes at most 3T + 20 cycles (188 at 10 units). The 20 cycles are
-shared out as
+idle starts its frame at once and takes at most 3T + 20 cycles (236 at 8 units, 188 at 10). The 20
+cycles are shared out as
 
 ========================================  ======
 stage                                     cycles
@@ -67,7 +70,7 @@ LLR return and regroup write              4
 ========================================  ======
 
 In steady traffic an RE also waits up to T - 1 cycles for the next frame boundary, so the loaded bound
-is 4T + 19 (243 at 10 units).
+is 4T + 19 (307 at 8 units, 243 at 10).
 
 Clocks
 ------

@@ -15,10 +15,10 @@ routing, GDS and the complete sign-off run are still open (see "Status").
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, RESULTS_COMMIT |
+| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, `make function` at 9b844b2 |
 | multipliers a lane | 8 to 12 | 8 | `mimodet_pkg` |
-| idle-lane latency | at most 236 cycles at 8 multipliers | 175 cycles | bench `latency`, RESULTS_COMMIT |
-| loaded latency | at most 307 cycles at 8 multipliers | 246 cycles | bench `loaded`, RESULTS_COMMIT |
+| idle-lane latency | at most 236 cycles at 8 multipliers | 175 cycles | bench `latency`, `make function` at 9b844b2 |
+| loaded latency | at most 307 cycles at 8 multipliers | 246 cycles | bench `loaded`, `make function` at 9b844b2 |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
 | lane setup slack at SS, placed | no worse than about -58 ps | +0.5 ps | runs/lane-place-03.rst |
 | top setup slack at SS, placed | no worse than about -58 ps | -44.8 ps | runs/top-place-02.rst |
@@ -41,6 +41,8 @@ Open, with each item in `signoff/pending` or `tb/pending`:
 * the lane synthesises to 83,648 cells against the plan's 26,000 and the sign-off bound of 78,000,
 * an ingress reset with the input stalled loses more beats than the interface allows (bench run
   `stall_reset`), so coverage and mutants are not yet measured,
+* mutant runs of the top as Yosys reads the RTL lose the first beat of blocks in the second
+  regroup half, which Verilator on the RTL does not show; the cause is not found (review R13),
 * clock trees, routing, GDS, the lane's routed views and the complete sign-off at both levels.
 
 ## Running
