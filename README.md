@@ -57,7 +57,9 @@ The test command, which CI runs, is
 
 It runs sign-off's lock, design and bench checks at both levels, the scheduler's proof and
 self-test, the project's own checks and their self-tests, the lane flow through placement with its
-placed checks and floorplan check, and `signoff run --early` at both levels.
+placed checks and floorplan check, and `signoff run --early` at both levels. From a clean clone
+with an empty home folder it took 13 minutes at commit 1cfce40. The checks that can't run without a
+routed database are not part of it; they stand in `signoff/pending`.
 
 Other targets:
 
