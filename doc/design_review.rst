@@ -119,9 +119,11 @@ listed the same way.
      - Bench run ``stall_reset``, which fails and stands in ``signoff/pending``.
    * - R13
      - Mutant runs of the top as Yosys reads the RTL: with no mutant on, the first beat of each block
-       in the second regroup half comes out zero and its tlast is misplaced, while the same RTL passes
-       in Verilator directly. The collector alone, read the same way, passes.
-     - serious until explained
-     - Open: the cause is not found. Keeping ``top_collector`` out of the mutant draw made the runs pass,
-       which is a workaround, not a fix. Gate simulation may show the same.
-     - Sign-off's mutants and gatesim checks of the top, both open.
+       in the second regroup half came out zero and its tlast was misplaced, while the same RTL passed
+       in Verilator directly. The collector's writes to half-selected slices with a variable base
+       (``first_beat[60*fill_half +: 60]`` and two more) come out of Yosys as selects that start
+       below bit 0, which Verilator reads as zero for half 1.
+     - serious for verification
+     - The collector writes each half through a constant index. Rebuilt the same way as the mutant
+       runs, the top then gives the RTL's results (9 of 10 runs, stall_reset failing as on the RTL).
+     - Sign-off's mutants check of the top, not yet run on the fix; gate simulation.

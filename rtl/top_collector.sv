@@ -84,17 +84,21 @@ module top_collector (
   end
 
   // BLOCK RECORD
-  // The block's modulation comes from the tag, never from the live configuration.
+  // The block's modulation comes from the tag, never from the live configuration. Each half is
+  // written through a constant index: Yosys writes a variable-base part-select write back out as a
+  // select that starts below bit 0, which Verilator simulates as zero for half 1.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       block_count <= '0;
       block_modulation <= '0;
     end else if (take) begin
-      if ((beat == 2'd0) && (write_count == 8'd0)) begin
-        block_modulation[8*fill_half +: 8] <= llr_tag[10:3];
-      end
-      if ((beat == 2'd2) && block_end) begin
-        block_count[9*fill_half +: 9] <= {1'b0, write_count} + 9'd1;
+      for (int h = 0; h < 2; h++) begin
+        if ((fill_half == 1'(h)) && (beat == 2'd0) && (write_count == 8'd0)) begin
+          block_modulation[8*h +: 8] <= llr_tag[10:3];
+        end
+        if ((fill_half == 1'(h)) && (beat == 2'd2) && block_end) begin
+          block_count[9*h +: 9] <= {1'b0, write_count} + 9'd1;
+        end
       end
     end
   end
@@ -112,11 +116,13 @@ module top_collector (
   assign placed = 60'({12'b0, llr_data[47:0] & layer0_mask} << (6 * first_slot));
 
   always_ff @(posedge clk_core) begin
-    if (take && (beat == 2'd0) && (write_count < 8'd5)) begin
-      if (write_count == 8'd0) begin
-        first_beat[60*fill_half +: 60] <= placed;
-      end else begin
-        first_beat[60*fill_half +: 60] <= first_beat[60*fill_half +: 60] | placed;
+    for (int h = 0; h < 2; h++) begin
+      if (take && (fill_half == 1'(h)) && (beat == 2'd0) && (write_count < 8'd5)) begin
+        if (write_count == 8'd0) begin
+          first_beat[60*h +: 60] <= placed;
+        end else begin
+          first_beat[60*h +: 60] <= first_beat[60*h +: 60] | placed;
+        end
       end
     end
   end

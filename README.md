@@ -41,8 +41,8 @@ Open, with each item in `signoff/pending` or `tb/pending`:
 * the lane synthesises to 83,648 cells against the plan's 26,000 and the sign-off bound of 78,000,
 * an ingress reset with the input stalled loses more beats than the interface allows (bench run
   `stall_reset`), so coverage and mutants are not yet measured,
-* mutant runs of the top as Yosys reads the RTL lose the first beat of blocks in the second
-  regroup half, which Verilator on the RTL does not show; the cause is not found (review R13),
+* mutants have not been drawn on the collector fix of review R13, and the placed top of
+  runs/top-place-02.rst predates that fix (the logic is unchanged),
 * clock trees, routing, GDS, the lane's routed views and the complete sign-off at both levels.
 
 ## Running
