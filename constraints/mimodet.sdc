@@ -13,12 +13,20 @@ if {$mode ni {flow func shift}} {
 set shift [expr {$mode eq "shift"}]
 
 # CORE CLOCK
+# Ideal until the flow has built the tree, propagated from then on.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 create_clock -name clk_core -period [expr {$shift ? 10000.0 : 1162.57}] [get_ports clk_core]
+if {$tree_built} {
+  set_propagated_clock [get_clocks clk_core]
+}
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # INGRESS CLOCK
 create_clock -name clk_ingress -period [expr {$shift ? 10000.0 : 2034.5}] [get_ports clk_ingress]
+if {$tree_built} {
+  set_propagated_clock [get_clocks clk_ingress]
+}
 set_clock_uncertainty -setup 60 [get_clocks clk_ingress]
 set_clock_uncertainty -hold 8 [get_clocks clk_ingress]
 
@@ -117,9 +125,9 @@ set_false_path -hold -from [get_clocks clk_ingress] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ingress]
 
 # RESETS
-# Both resets are asserted asynchronously and released through synchronisers in both domains, so the
-# ports carry no clock. Their paths are bounded to one core period, which also covers the assertion
-# path through the synchroniser to s_axis_re_tready and m_axis_llr_tvalid. Hold does not apply to an
-# input without a clock.
+# Both resets reach only the asynchronous clears of the first two synchroniser stages in each clock,
+# so the ports carry no clock. Their paths are bounded to one core period, which also covers the path
+# from a cleared stage to the next one. No port is reached from a reset without a register between.
+# Hold does not apply to an input without a clock.
 set_max_delay 1160 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingress_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ingress_n}]

@@ -13,15 +13,13 @@ port               frequency      notes
 =================  =============  ========================================================
 ``clk_core``       860.16 MHz     seven times the 122.88 MHz sample clock; 100 MHz in scan
 ``clk_ingress``    491.52 MHz     asynchronous to ``clk_core``; 100 MHz in scan
-``rst_core_n``     \-             active low, asserted asynchronously, released synchronously
-``rst_ingress_n``  \-             active low, asserted asynchronously, released synchronously
+``rst_core_n``     \-             active low, asynchronous, any pulse length
+``rst_ingress_n``  \-             active low, asynchronous, any pulse length
 =================  =============  ========================================================
 
-Each reset is synchronised into its own clock and into the other clock. Assertion takes effect at once
-and release after two edges of the receiving clock. The FIFO then holds each side for four more of its
-own cycles, so that a short reset pulse can't let one side start against the other side's old pointer:
-the read side is free six core edges after the later release, and ``s_axis_re_tready`` can rise seven
-ingress edges after it.
+Either reset input may change at any time. Each reset is synchronised into its own clock and into the
+other clock, and both its assertion and its release act at edges of the receiving clock, so every
+output port changes only at an edge of its own clock. The edge counts are given under Resets.
 
 Top-level ports
 ---------------
@@ -31,11 +29,11 @@ port                       dir    width   clock           function
 =========================  =====  ======  ==============  ==================================================
 ``s_axis_re_tdata``        in     128     clk_ingress     RE beat or configuration packet
 ``s_axis_re_tvalid``       in     1       clk_ingress
-``s_axis_re_tready``       out    1       clk_ingress     low while either domain is in reset
+``s_axis_re_tready``       out    1       clk_ingress     register, low while either domain is in reset
 ``s_axis_re_tlast``        in     1       clk_ingress     high on beat 3 of an RE and on a packet
 ``s_axis_re_tuser``        in     1       clk_ingress     high on a configuration packet
 ``m_axis_llr_tdata``       out    64      clk_core        ten packed 6-bit LLRs
-``m_axis_llr_tvalid``      out    1       clk_core        low while the core is in reset
+``m_axis_llr_tvalid``      out    1       clk_core        register, low while the core is in reset
 ``m_axis_llr_tready``      in     1       clk_core
 ``m_axis_llr_tlast``       out    1       clk_core        last beat of one layer of one block
 ``m_axis_llr_tuser``       out    2       clk_core        layer of the beat
@@ -173,19 +171,85 @@ loaded latency         307    243    211
 Resets
 ------
 
-A reset of the ingress domain alone loses the contents of the input FIFO and any part of an RE that
-had not left it: at most the eight beats in the FIFO and the one in the input register, which can touch
-three REs. REs that had left the FIFO finish normally and are sent. A reset of the core domain
-alone loses every RE and LLR in the core domain and the FIFO contents, returns the configuration to
-its reset values and ends an LLR block in progress without tlast. In both cases the FIFO is emptied,
-since it is one reset unit.
+Each reset input is caught at once by the first stages of its synchronisers, without a clock edge, and
+then acts in each clock domain at that clock's edges. The table numbers the rising edges of the named
+clock from the first one after the reset input changes. Each count can be one edge later when the
+change falls inside the setup or recovery window of that first edge.
 
-``s_axis_re_tready`` is low from the assertion of either reset, without waiting for a clock edge, and
-stays low until both domains have been released and the FIFO pointers are free again. It is also low
-while the FIFO is full. ``m_axis_llr_tvalid`` is low from the assertion of ``rst_core_n``.
+=========================================================  ===========  ======
+event                                                      clock        edge
+=========================================================  ===========  ======
+either reset asserts, ``s_axis_re_tready`` falls           clk_ingress  3
+``rst_core_n`` asserts, ``m_axis_llr_tvalid`` falls        clk_core     3
+later release of the two, ``s_axis_re_tready`` may rise    clk_ingress  7
+=========================================================  ===========  ======
 
-After either reset the RE assembler expects beat 0. A source that continues a cut RE after the reset
-sends fewer than four beats before its tlast, and those beats are dropped by the rule above.
+A port that falls at edge 3 can still complete a transfer at edges 1 to 3, and each beat that is sent
+there is a normal beat. The input register and the FIFO are held from the edge after
+``s_axis_re_tready`` falls, so a beat is never taken by logic that is held. After the release
+``s_axis_re_tready`` is also low while the FIFO is full, and ``m_axis_llr_tvalid`` stays low until a
+block closes.
+
+A reset pulse of any length is caught while both clocks run. The FIFO releases its two sides by cycle
+counts of both clocks, so a reset asserted while a clock is stopped must be held until that clock has
+run five rising edges. At power-up the two ports are unknown until their clock has run three edges
+with the resets asserted.
+
+Ingress reset alone
+~~~~~~~~~~~~~~~~~~~
+
+* Every beat taken at or after the first rising ``clk_ingress`` edge after the assertion is lost, and
+  so is every RE that such a beat belongs to.
+* Of the beats taken before the assertion, the top loses those that had not yet been framed: the beats
+  between the input pins and the RE assembler, and the RE being assembled. These are always the last
+  ones taken, so the REs that come out are the REs taken before the assertion up to some RE, in order,
+  and none after it.
+* An RE or packet followed by at least 12 beats taken before the assertion (RE beats and packets
+  alike, counted after its last beat) is never lost, so at most three complete REs are lost. The 12
+  beats are those that fit into the input register, the eight FIFO entries, the FIFO's output register
+  and the two-entry spine buffer. Up to three more beats of the RE being assembled wait in the
+  assembler.
+* REs that were framed finish and are sent, and the LLR output goes on without a break. The
+  configuration registers and the block count are kept. A packet lost with the FIFO has no effect, so a source that sends a packet shortly before an
+  ingress reset should send it again after the release.
+
+If the reset leaves a regroup block open, that is, with some of its REs framed and its last RE not,
+the top closes the block with one pad RE before any RE taken after the reset. The pad RE is 512 zero
+bits with the tag below, and it is dealt to the next lane in turn like any other RE.
+
+==============  ==================================================
+tag field       value
+==============  ==================================================
+shift           0, the shift of an all-zero y
+modulation      the block's modulation
+block end       1
+LLR scale       the block's LLR scale
+==============  ==================================================
+
+The pad RE's LLRs are the lane's result for that word (H, y and sigma^2 all zero), and the reference
+model gives them like those of any RE. The block that is read out therefore holds its REs that were not
+lost, in order, followed by the pad RE, which makes from 2 REs up to the block length. The next block
+starts with the first RE framed after the reset and takes the configuration in effect then.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* ``m_axis_llr_tvalid`` falls at ``clk_core`` edge 3. A block being read out ends there without
+  tlast, and no later LLR of an RE taken before the reset is sent.
+* ``s_axis_re_tready`` falls at ``clk_ingress`` edge 3. Every RE and packet taken before that is lost,
+  together with every RE and LLR in the core domain.
+* The configuration returns to its reset values and the block count to zero, so the first block after
+  the reset starts with the first RE taken after ``s_axis_re_tready`` rises again.
+
+Both resets together act as a core reset.
+
+After either reset
+~~~~~~~~~~~~~~~~~~
+
+The first beat taken after either reset is the start of an RE or a packet. Only the rest of an RE that
+the reset cut is dropped, and the RE packet rule drops it, since a source that finishes the cut RE sends
+fewer than four beats before its tlast. A packet or a complete RE that the source sends first after the
+reset is taken.
 
 Lane ports
 ----------

@@ -36,9 +36,9 @@ FIFO on the next ingress edge. The FIFO holds 8 entries of 130 bits in flip-flop
 Its pointers are 4 bits, kept in binary and in a registered Gray copy, and each Gray pointer reaches
 the other domain through a two-stage ``mimodet_sync``.
 
-``s_axis_re_tready`` is a register ANDed with the FIFO run enable (see below). The register is set
-when the entries seen as occupied by the write side, plus the beat in the input register, plus a beat
-accepted in this cycle, come to at most 7. The write side sees the read pointer two or three ingress
+``s_axis_re_tready`` comes straight from a register, which is set while ``ingress_port_run`` (see
+below) is high and the entries seen as occupied by the write side, plus the beat in the input register,
+plus a beat accepted in this cycle, come to at most 7. The write side sees the read pointer two or three ingress
 edges late, so it can only overestimate the occupancy, and a beat in the input register always finds
 a free entry.
 
@@ -58,39 +58,54 @@ rate (four beats at 491.52 MHz, 122.9 M RE/s) passed with tready high on every i
 FIFO reset unit
 ---------------
 
-Each reset is synchronised into both clocks by ``mimodet_reset_sync`` (asynchronous assertion, release
-after two edges, bypassed by ``test_mode``). Each FIFO side forms a run enable from the two
-synchronised resets in its own clock:
+Each reset is synchronised into both clocks by ``mimodet_reset_sync``. Its first two stages take the
+raw reset as an asynchronous reset, so an assertion of any length is caught without a clock edge, and
+two plain stages behind them pass both the assertion and the release to the clock's edges. The output
+falls two edges after the input (three in the setup window) and rises four edges after it (five in the
+recovery window). No register or port therefore sees a reset change between edges. ``test_mode``
+bypasses all four stages.
 
-* ``fifo_ingress_run`` holds the write pointer, the input register and the ready register at zero,
-* ``fifo_core_run`` holds the read pointer, the read side's output register and credits, the spine
-  buffer and the assembler's framing state at zero.
+Four signals hold the logic, each a register output or an AND of register outputs in its own clock:
 
-After both resets are released, each side stays held for four more cycles of its own clock. A pointer
-zeroed by the other side takes at most one cycle of that clock and three of its own to pass the
-synchroniser, so with the extra cycles a side never starts against a stale pointer, however short the
-reset pulse. The read side is free from the sixth core edge after the release and tready rises at the
-seventh ingress edge. Both counts may be one edge longer where the release meets a synchroniser's
-setup window.
+======================  ===========  ==================================================================
+signal                  clock        holds
+======================  ===========  ==================================================================
+``core_reset_n``        clk_core     every core register with a reset value, the lanes and the egress
+``fifo_core_run``       clk_core     read pointer, read side's output register and credits, spine
+                                     buffer, assembler framing
+``ingress_port_run``    clk_ingress  the ``s_axis_re_tready`` register
+``fifo_ingress_run``    clk_ingress  input register, write pointer, FIFO entry clock gates
+======================  ===========  ==================================================================
 
-``s_axis_re_tready`` and ``m_axis_llr_tvalid`` are gated by synchronised resets that assert
-asynchronously, so both fall at the assertion of a reset and not at the next edge.
+``fifo_core_run`` and ``ingress_port_run`` are high once both synchronised resets of their clock are
+released and a settle count has run out. ``fifo_ingress_run`` is ``ingress_port_run`` delayed by one
+ingress edge, so tready falls one edge before the input register and the write side are held, and a beat
+taken at the edge at which tready falls still reaches running logic. The egress takes ``core_reset_n``
+at the same edge as the logic behind it, since an output port has nothing to accept.
 
-What a reset loses:
+A side must not start while the pointer it sees from the other side is older than that side's reset.
+For a reset pulse of any length the worst cases are:
 
-* An ingress reset alone loses the FIFO contents, the beats in flight to the spine buffer and any RE
-  whose beat 3 the assembler has not yet taken. REs that were taken finish and are sent, and the
-  configuration and the block count are kept.
-* A core reset loses every RE and LLR in the core domain, the FIFO contents and the configuration,
-  which returns to its reset values. A block being read out ends without tlast.
-* After either reset the assembler expects beat 0 of a new RE.
+* the write side zeroes its pointer no later than the fifth ingress edge after the assertion
+  (10.2 ns), and the zero reaches the core's pointer synchroniser within the crossing's 1.16 ns,
+* the core side's synchronisers can release at the fourth core edge after the assertion, and a settle
+  count of 9 core cycles makes its first read use a pointer sampled at 12.8 ns at the earliest, 1.5 ns
+  after the zero has arrived,
+* the read side zeroes its pointer no later than the fourth core edge (4.7 ns), and with a settle
+  count of 2 ingress cycles the write side first uses a read pointer sampled at 8.1 ns at the
+  earliest, 2.3 ns after the zero has arrived.
+
+Both figures assume that both clocks run at their own frequency from the assertion on. The read side
+is free from the fourteenth core edge after the later release and tready can rise at the seventh
+ingress edge. A reset asserted with a clock stopped must be held until that clock has run five edges,
+as the interface document states.
 
 Committed REs outlive an ingress reset, so the FIFO reset must never split a transfer into logic that
 it does not reset. The assembler decides a commit, a configuration update and a slot write from
-registers alone, and the run enable only clears state. When a reset asserts in the cycle that an RE's
-beat 3 is taken, the RE is either committed whole or lost whole, decided by whether the beat was taken
-at the edge that the reset met. For the same reason the assembler's slot clock gates are forced on by
-the core reset only.
+registers alone, and ``fifo_core_run`` only clears state. When the hold starts at the edge that takes
+an RE's beat 3, the RE is committed whole, and the hold then clears only the slots of an RE that was
+still incomplete. For the same reason the assembler's slot clock gates are forced on by the core reset
+only. What each reset loses is stated in the interface document.
 
 RE assembler and configuration
 ------------------------------
@@ -109,6 +124,13 @@ The framing follows the interface document:
 A configuration packet (tuser high) is decoded whenever it reaches the head, also in the middle of an
 RE and while beats are being dropped. It never counts as an RE beat, and its tlast does not end a drop.
 A packet with a block length of 0 or above 256 is ignored whole.
+
+An ingress reset sets a pad request in the cycle that the hold starts. While it is set the assembler
+takes no beat. Once all four slots are empty, the assembler commits a pad RE into them if the scaler
+reports an open block, and clears the request either way. The slots read as zero until the pad's
+beat 3 has been dealt, and the scaler gives the pad shift 0 and the block-end bit. Because the hold has
+already cleared every uncommitted beat and no beat is taken meanwhile, the pad always follows the
+block's last committed RE and comes before any RE taken after the reset.
 
 An RE takes its position in the configuration order at its beat 3. A packet that arrives between beat 0
 and beat 3 of a block's first RE therefore applies to that block, and a packet that arrives after the
@@ -136,7 +158,8 @@ parts of -2048) give s = 0, 7, 7, 6, 1, 0, 0 and 0.
 The block counter also lives in the scaler. At the commit of a block's first RE it copies the
 configuration registers into the block's own modulation, LLR scale and length, which every RE of the
 block then carries. The tag takes the block-end bit when the RE's position in the block is the length
-less one, and the counter returns to zero.
+less one, and the counter returns to zero. A pad RE also takes the block-end bit and returns the
+counter to zero, and the block is open while the counter is not zero.
 
 Dealer and lane feeds
 ---------------------
@@ -261,11 +284,12 @@ configuration                  a packet and REs already committed             co
                                                                               the next block's first RE
 block length                   a length change within a block                 the current block keeps its length
 assembler slot                 beat k of a new RE and beat k not yet dealt    the new beat waits at the spine buffer head
-reset and an ingress transfer  a reset asserts in a cycle with tvalid high    tready falls at once, so no transfer completes after
-                                                                              the assertion, and a beat taken at an earlier edge is
-                                                                              lost with the FIFO
-reset and a commit             a FIFO reset asserts as beat 3 is taken        the RE is committed whole or lost whole
-reset and the LLR output       a core reset during a block                    tvalid falls at once and the block ends without tlast
+reset and an ingress transfer  a reset asserts in a cycle with tvalid high    tready falls at ingress edge 3, so beats can be taken
+                                                                              at edges 1 to 3, and they are lost with the FIFO
+reset and a commit             the hold starts at the edge that takes beat 3  the RE is committed whole
+reset and the LLR output       a core reset during a block                    tvalid falls at core edge 3 and the block ends without
+                                                                              tlast
+ingress reset and a block      an ingress reset with a block open             a pad RE closes the block before any later RE
 =============================  =============================================  =====================================================
 
 Crossings and test
@@ -280,7 +304,7 @@ The clock crossings of the top are:
 * ``rst_core_n`` and ``rst_ingress_n``, each through a reset synchroniser in both clocks
   (``u_reset/u_core_sync``, ``u_core_to_ingress_sync``, ``u_ingress_sync``, ``u_ingress_to_core_sync``).
 
-The reset synchronisers are the only flops with an asynchronous reset. Clock gates (``mimodet_clock_gate``)
+The first two stages of each reset synchroniser are the only flops with an asynchronous reset. Clock gates (``mimodet_clock_gate``)
 sit on the eight FIFO entries, the four assembler slots and the collector's write register. Their
 test enable is ``scan_en`` or ``test_mode``. The FIFO entry gates are forced on while the FIFO is held
 and the others while the core is in reset.

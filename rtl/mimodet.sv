@@ -31,7 +31,9 @@ module mimodet
 
   // RESETS
   logic core_reset_n;
+  logic ingress_hold;
   logic fifo_core_run;
+  logic ingress_port_run;
   logic fifo_ingress_run;
 
   top_reset u_reset (
@@ -41,7 +43,9 @@ module mimodet
     .rst_ingress_n     (rst_ingress_n),
     .test_mode         (test_mode),
     .core_reset_n      (core_reset_n),
+    .ingress_hold      (ingress_hold),
     .fifo_core_run     (fifo_core_run),
+    .ingress_port_run  (ingress_port_run),
     .fifo_ingress_run  (fifo_ingress_run)
   );
 
@@ -55,6 +59,7 @@ module mimodet
 
   top_ingress u_ingress (
     .clk_ingress      (clk_ingress),
+    .port_run         (ingress_port_run),
     .run              (fifo_ingress_run),
     .s_axis_re_tdata  (s_axis_re_tdata),
     .s_axis_re_tvalid (s_axis_re_tvalid),
@@ -113,6 +118,8 @@ module mimodet
   logic [7:0]   config_scale;
   logic [8:0]   config_length;
   logic         commit;
+  logic         pad_commit;
+  logic         block_open;
   logic         slot_valid;
   logic [127:0] slot_data;
   logic [1:0]   slot_index;
@@ -125,6 +132,8 @@ module mimodet
     .clk_core          (clk_core),
     .core_reset_n      (core_reset_n),
     .fifo_run          (fifo_core_run),
+    .ingress_hold      (ingress_hold),
+    .block_open        (block_open),
     .test_enable       (test_enable),
     .head_valid        (head_valid),
     .head_data         (head_data),
@@ -134,6 +143,7 @@ module mimodet
     .config_scale      (config_scale),
     .config_length     (config_length),
     .commit            (commit),
+    .pad_commit        (pad_commit),
     .slot_valid        (slot_valid),
     .slot_data         (slot_data),
     .slot_index        (slot_index),
@@ -145,9 +155,11 @@ module mimodet
     .core_reset_n      (core_reset_n),
     .y_data            (head_data[95:0]),
     .commit            (commit),
+    .pad_commit        (pad_commit),
     .config_modulation (config_modulation),
     .config_scale      (config_scale),
     .config_length     (config_length),
+    .block_open        (block_open),
     .tag               (tag),
     .tag_valid         (tag_valid),
     .tag_taken         (tag_taken)

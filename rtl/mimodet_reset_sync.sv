@@ -1,4 +1,4 @@
-// Reset synchroniser: asserts at once, releases after two edges of its clock.
+// Reset synchroniser: catches an assertion at once, and asserts and releases its output at clock edges.
 module mimodet_reset_sync (
   input  logic clk,
   input  logic reset_in_n,      // raw reset from any domain
@@ -6,6 +6,9 @@ module mimodet_reset_sync (
   output logic reset_out_n
 );
 
+  // CATCH AND RELEASE
+  // The raw reset clears these two at once, so a pulse of any length is held until two edges after
+  // its release.
   logic stage1;
   logic stage2;
 
@@ -19,7 +22,17 @@ module mimodet_reset_sync (
     end
   end
 
+  // ASSERTION AT AN EDGE
+  // stage2 falls between edges, so two plain stages resolve it before any register or port sees it.
+  logic stage3;
+  logic stage4;
+
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+    stage4 <= stage3;
+  end
+
   // The raw reset drives the output in test mode, so that scan can control every reset.
-  assign reset_out_n = test_mode ? reset_in_n : stage2;
+  assign reset_out_n = test_mode ? reset_in_n : stage4;
 
 endmodule

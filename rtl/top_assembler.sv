@@ -3,6 +3,8 @@ module top_assembler (
   input  logic         clk_core,
   input  logic         core_reset_n,
   input  logic         fifo_run,            // FIFO reset unit released
+  input  logic         ingress_hold,        // ingress reset seen in clk_core
+  input  logic         block_open,          // the scaler's block has committed REs but not its last
   input  logic         test_enable,
   // spine buffer head
   input  logic         head_valid,
@@ -14,6 +16,7 @@ module top_assembler (
   output logic [7:0]   config_scale,
   output logic [8:0]   config_length,
   output logic         commit,              // beat 3 of a good RE taken now
+  output logic         pad_commit,          // a pad RE closes the open block now
   // slots towards the dealer
   output logic         slot_valid,
   output logic [127:0] slot_data,
@@ -35,16 +38,19 @@ module top_assembler (
   logic [3:0] slot_full;
   logic [3:0] slot_committed;
 
+  logic pad_pending;
+  logic head_ready;
   logic re_beat;
   logic consumable;
   logic short_re;
   logic write_slot;
   logic drop_now;
 
-  assign re_beat = head_valid & ~tuser & ~dropping;
+  assign head_ready = head_valid & ~pad_pending;
+  assign re_beat = head_ready & ~tuser & ~dropping;
   assign short_re = tlast & (beat_index != 2'd3);
   assign consumable = ~slot_full[beat_index] | short_re | ((beat_index == 2'd3) & ~tlast);
-  assign head_pop = head_valid & (tuser | dropping | consumable);
+  assign head_pop = head_ready & (tuser | dropping | consumable);
 
   assign write_slot = re_beat & ~slot_full[beat_index] & ~short_re & ((beat_index != 2'd3) | tlast);
   assign commit = re_beat & (beat_index == 2'd3) & tlast & ~slot_full[3];
@@ -98,6 +104,10 @@ module top_assembler (
         end else if (clear_pending && !committed) begin
           full = 1'b0;
         end
+        if (pad_commit) begin
+          full = 1'b1;
+          committed = 1'b1;
+        end
         if (slot_take && (deal_slot == 2'(k))) begin
           full = 1'b0;
           committed = 1'b0;
@@ -137,6 +147,31 @@ module top_assembler (
     end
   end
 
+  // PAD RE
+  // An ingress reset can leave a block open. Beats wait until the slots are empty, and then one
+  // all-zero RE with the block-end bit closes the block ahead of everything sent after the reset.
+  logic pad_slots;                          // the slots hold the pad RE and read as zero
+
+  assign pad_commit = pad_pending & block_open & (slot_full == 4'b0);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      pad_pending <= 1'b0;
+      pad_slots <= 1'b0;
+    end else begin
+      if (ingress_hold) begin
+        pad_pending <= 1'b1;
+      end else if (slot_full == 4'b0) begin
+        pad_pending <= 1'b0;
+      end
+      if (pad_commit) begin
+        pad_slots <= 1'b1;
+      end else if (slot_take && (deal_slot == 2'd3)) begin
+        pad_slots <= 1'b0;
+      end
+    end
+  end
+
   // DEALING ORDER
   // Beat 0 may leave in the cycle its RE commits, which saves a cycle of latency.
   assign slot_index = deal_slot;
@@ -149,6 +184,9 @@ module top_assembler (
       2'd2:    slot_data = slot_beat[383:256];
       default: slot_data = {20'b0, slot_beat3};
     endcase
+    if (pad_slots) begin
+      slot_data = 128'b0;
+    end
   end
 
   // CONFIGURATION

@@ -1,7 +1,7 @@
 // AXI4-Stream output register for LLR beats, with a skid entry behind it.
 module top_egress (
   input  logic        clk_core,
-  input  logic        core_reset_n,          // asserts asynchronously
+  input  logic        core_reset_n,          // asserts and releases at clk_core edges
   input  logic        beat_valid,
   input  logic [59:0] beat_data,
   input  logic        beat_last,
@@ -52,8 +52,7 @@ module top_egress (
     end
   end
 
-  // The reset term drops tvalid at reset assertion instead of the next edge.
-  assign m_axis_llr_tvalid = out_valid & core_reset_n;
+  assign m_axis_llr_tvalid = out_valid;
   assign m_axis_llr_tdata = {4'b0, out_beat[59:0]};
   assign m_axis_llr_tlast = out_beat[60];
   assign m_axis_llr_tuser = out_beat[62:61];

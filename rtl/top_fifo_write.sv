@@ -46,12 +46,18 @@ module top_fifo_write (
 
   // STORAGE
   // Entries have no reset. Their gate enables are forced on while the unit is held in reset.
+  logic [7:0] entry_write;
+
+  // Decoded outside the entry loop, since Icarus takes a comparison with the genvar in a port
+  // expression as unknown.
+  assign entry_write = {8{beat_valid}} & (8'b1 << write_pointer[2:0]);
+
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     logic gated_clk;
 
     mimodet_clock_gate u_gate (
       .clk         (clk_ingress),
-      .enable      ((beat_valid & (write_pointer[2:0] == entry)) | ~run),
+      .enable      (entry_write[entry] | ~run),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );

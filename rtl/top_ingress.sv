@@ -1,7 +1,8 @@
 // AXI4-Stream input register for RE beats, with the registered ready.
 module top_ingress (
   input  logic         clk_ingress,
-  input  logic         run,                 // both resets released, asserts asynchronously
+  input  logic         port_run,            // both resets released, for the ready register
+  input  logic         run,                 // port_run one edge later
   input  logic [127:0] s_axis_re_tdata,
   input  logic         s_axis_re_tvalid,
   output logic         s_axis_re_tready,
@@ -15,9 +16,8 @@ module top_ingress (
   logic ready;
   logic accept;
 
-  // The reset term drops tready at reset assertion instead of the next edge.
-  assign s_axis_re_tready = ready & run;
-  assign accept = s_axis_re_tvalid & s_axis_re_tready;
+  assign s_axis_re_tready = ready;
+  assign accept = s_axis_re_tvalid & ready;
 
   // INPUT REGISTER
   always_ff @(posedge clk_ingress) begin
@@ -30,13 +30,21 @@ module top_ingress (
 
   assign committed = {1'b0, occupancy} + {4'b0, beat_valid} + {4'b0, accept};
 
+  // tready falls one edge before the input register is held, so a beat taken at that edge is kept
+  // until the hold clears it with the FIFO.
+  always_ff @(posedge clk_ingress) begin
+    if (!port_run) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= (committed <= 5'd7);
+    end
+  end
+
   always_ff @(posedge clk_ingress) begin
     if (!run) begin
       beat_valid <= 1'b0;
-      ready <= 1'b0;
     end else begin
       beat_valid <= accept;
-      ready <= (committed <= 5'd7);
     end
   end
 

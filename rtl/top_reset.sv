@@ -6,9 +6,16 @@ module top_reset (
   input  logic rst_ingress_n,
   input  logic test_mode,
   output logic core_reset_n,         // core reset in clk_core
+  output logic ingress_hold,         // ingress reset seen in clk_core
   output logic fifo_core_run,        // both released and settled, seen in clk_core
-  output logic fifo_ingress_run      // both released and settled, seen in clk_ingress
+  output logic ingress_port_run,     // both released and settled, seen in clk_ingress
+  output logic fifo_ingress_run      // ingress_port_run one ingress edge later
 );
+
+  // Settle counts cover the other side zeroing its pointer and the zero passing a synchroniser,
+  // for a reset pulse of any length.
+  localparam logic [3:0] CORE_SETTLE = 4'd9;
+  localparam logic [1:0] INGRESS_SETTLE = 2'd2;
 
   logic core_in_ingress_n;            // core reset in clk_ingress
   logic ingress_reset_n;              // ingress reset in clk_ingress
@@ -29,6 +36,8 @@ module top_reset (
     .reset_out_n (ingress_in_core_n)
   );
 
+  assign ingress_hold = ~ingress_in_core_n;
+
   // INGRESS CLOCK
   mimodet_reset_sync u_ingress_sync (
     .clk         (clk_ingress),
@@ -45,35 +54,39 @@ module top_reset (
   );
 
   // FIFO RESET UNIT
-  // Each side stays held for four of its own cycles after both resets are released. A pointer
-  // zeroed by the other side takes up to one foreign and three own cycles to arrive through its
-  // synchroniser, so even a reset pulse far shorter than a clock period cannot release a side that
-  // still sees a stale pointer.
+  // Each side stays held for a settle count of its own cycles after both resets are released, so
+  // that it never starts against a pointer that the other side has not yet zeroed.
   logic       core_released;
   logic       ingress_released;
-  logic [2:0] core_settle;
-  logic [2:0] ingress_settle;
+  logic [3:0] core_settle;
+  logic [1:0] ingress_settle;
 
   assign core_released = core_reset_n & ingress_in_core_n;
   assign ingress_released = ingress_reset_n & core_in_ingress_n;
 
   always_ff @(posedge clk_core) begin
     if (!core_released) begin
-      core_settle <= 3'd0;
-    end else if (core_settle != 3'd4) begin
-      core_settle <= core_settle + 3'd1;
+      core_settle <= 4'd0;
+    end else if (core_settle != CORE_SETTLE) begin
+      core_settle <= core_settle + 4'd1;
     end
   end
 
   always_ff @(posedge clk_ingress) begin
     if (!ingress_released) begin
-      ingress_settle <= 3'd0;
-    end else if (ingress_settle != 3'd4) begin
-      ingress_settle <= ingress_settle + 3'd1;
+      ingress_settle <= 2'd0;
+    end else if (ingress_settle != INGRESS_SETTLE) begin
+      ingress_settle <= ingress_settle + 2'd1;
     end
   end
 
-  assign fifo_core_run = core_released & (core_settle == 3'd4);
-  assign fifo_ingress_run = ingress_released & (ingress_settle == 3'd4);
+  assign fifo_core_run = core_released & (core_settle == CORE_SETTLE);
+  assign ingress_port_run = ingress_released & (ingress_settle == INGRESS_SETTLE);
+
+  // The write side is held one edge after tready falls, so that a beat taken at that edge still
+  // finds it running.
+  always_ff @(posedge clk_ingress) begin
+    fifo_ingress_run <= ingress_port_run;
+  end
 
 endmodule

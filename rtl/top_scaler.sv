@@ -4,9 +4,11 @@ module top_scaler (
   input  logic         core_reset_n,
   input  logic [95:0]  y_data,              // beat 3 bits [95:0] at the spine buffer head
   input  logic         commit,
+  input  logic         pad_commit,          // all-zero RE that closes the open block
   input  logic [7:0]   config_modulation,
   input  logic [7:0]   config_scale,
   input  logic [8:0]   config_length,
+  output logic         block_open,
   output logic [19:0]  tag,
   output logic         tag_valid,
   input  logic         tag_taken
@@ -19,6 +21,8 @@ module top_scaler (
   logic [14:0]      magnitude_sum;
   logic             valid_pair;
   logic             valid_sum;
+  logic             pad_pair;
+  logic             pad_sum;
 
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < 4; i++) begin
@@ -72,6 +76,7 @@ module top_scaler (
   logic       block_end;
 
   assign first = (block_position == 8'd0);
+  assign block_open = ~first;
   assign length_used = first ? config_length : block_length;
   assign block_end = ({1'b0, block_position} + 9'd1 == length_used);
 
@@ -81,6 +86,8 @@ module top_scaler (
       block_modulation <= 8'h00;
       block_scale <= 8'd16;
       block_length <= 9'd1;
+    end else if (pad_commit) begin
+      block_position <= 8'd0;
     end else if (commit) begin
       block_position <= block_end ? 8'd0 : block_position + 8'd1;
       if (first) begin
@@ -96,18 +103,23 @@ module top_scaler (
     if (!core_reset_n) begin
       valid_pair <= 1'b0;
       valid_sum <= 1'b0;
+      pad_pair <= 1'b0;
+      pad_sum <= 1'b0;
       tag_valid <= 1'b0;
       tag <= 20'b0;
     end else begin
-      valid_pair <= commit;
+      valid_pair <= commit | pad_commit;
       valid_sum <= valid_pair;
-      if (commit) begin
+      pad_pair <= pad_commit;
+      pad_sum <= pad_pair;
+      if (commit || pad_commit) begin
         tag[10:3] <= first ? config_modulation : block_modulation;
-        tag[11] <= block_end;
+        tag[11] <= block_end | pad_commit;
         tag[19:12] <= first ? config_scale : block_scale;
       end
+      // A pad RE has an all-zero y, whose shift is 0.
       if (valid_sum) begin
-        tag[2:0] <= shift;
+        tag[2:0] <= pad_sum ? 3'd0 : shift;
         tag_valid <= 1'b1;
       end else if (tag_taken) begin
         tag_valid <= 1'b0;

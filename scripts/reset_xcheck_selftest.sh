@@ -19,8 +19,9 @@ status=0
 # name | level | file | sed edit | expected miss
 faults=(
   "egress_valid_reset|mimodet|top_egress.sv|/^      out_valid <= 1'b0;\$/d|m_axis_llr_tvalid is x"
-  "egress_valid_gate|mimodet|top_egress.sv|s/^  assign m_axis_llr_tvalid = out_valid \& core_reset_n;\$/  assign m_axis_llr_tvalid = out_valid;/|m_axis_llr_tvalid is x right after both resets"
-  "ingress_ready_gate|mimodet|top_ingress.sv|s/^  assign s_axis_re_tready = ready \& run;\$/  assign s_axis_re_tready = ready;/|s_axis_re_tready is 1 right after rst_core_n alone"
+  "ready_reset_gate|mimodet|mimodet.sv|s/^    .s_axis_re_tready (s_axis_re_tready),\$/    .s_axis_re_tready (ready_planted),/;/^endmodule\$/i\\  assign s_axis_re_tready = ready_planted \& rst_core_n \& rst_ingress_n;|s_axis_re_tready changed to 0 between clk_ingress edges"
+  "reset_two_stages|mimodet|mimodet_reset_sync.sv|s/^  assign reset_out_n = test_mode ? reset_in_n : stage4;\$/  assign reset_out_n = test_mode ? reset_in_n : stage2;/|is 0 before ingress edge 3"
+  "ready_not_held|mimodet|top_ingress.sv|s/^    if (!port_run) begin\$/    if (1'b0) begin/|s_axis_re_tready is"
   "lane_valid_reset|mimodet_lane|lane_llr_return.sv|/^      llr_valid <= 1'b0;\$/d|llr_valid is x"
 )
 
@@ -47,7 +48,7 @@ for fault in "${faults[@]}"; do
   cp "$rtl_dir"/*.sv "$copy/"
   sed -i -e "$edit" "$copy/$file"
   changed=$(diff "$rtl_dir/$file" "$copy/$file" | grep -c '^[<>]' || true)
-  if [ "$changed" -lt 1 ] || [ "$changed" -gt 2 ]; then
+  if [ "$changed" -lt 1 ] || [ "$changed" -gt 3 ]; then
     echo "reset_xcheck_selftest: $name did not plant ($changed lines changed in $file)"
     status=1
     continue

@@ -50,7 +50,7 @@ reason = "FIFO entries are read in clk_core only once the synchronised write poi
 scheme = "reset"
 from = ["rst_core_n", "rst_ingress_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a synchroniser in each clock"
+reason = "each reset clears the first two stages of a four-stage synchroniser in each clock, which asserts and releases its output at that clock's edges"
 
 # SCAN
 # The flow swaps every flop but the reset synchronisers for a scan flop and stitches the top's own

@@ -1,4 +1,4 @@
-// Four-state reset run of the top level with idle inputs.
+// Four-state reset run of the top level, with one RE held at the output across the core reset.
 `timescale 1ns/1ps
 module reset_xcheck_tb;
 
@@ -8,9 +8,11 @@ module reset_xcheck_tb;
   localparam real INGRESS_PERIOD_NS = 2.0345;
   localparam int RESET_CYCLES = 8;           // ingress cycles of reset, the slower clock
   localparam int ACTED_EDGES = 3;            // edges of each clock in reset before outputs must be known
+  localparam int FALL_EDGE = 3;              // edge after an assertion at which a port falls
+  localparam int RISE_EDGE = 7;              // first ingress edge after a release at which tready may rise
   localparam int RUN_CYCLES = 300;           // core cycles after each release
+  localparam int RESULT_CYCLES = 2000;       // core cycles allowed for one RE to reach the output
   localparam real ASSERT_AFTER_EDGE_NS = 0.3;
-  localparam real SETTLE_NS = 0.01;
   localparam int MESSAGE_LIMIT = 20;
 
   // DESIGN
@@ -25,7 +27,7 @@ module reset_xcheck_tb;
   logic                   s_axis_re_tuser = 1'b0;
   logic [63:0]            m_axis_llr_tdata;
   logic                   m_axis_llr_tvalid;
-  logic                   m_axis_llr_tready = 1'b1;
+  logic                   m_axis_llr_tready = 1'b0;
   logic                   m_axis_llr_tlast;
   logic [1:0]             m_axis_llr_tuser;
   logic [SCAN_CHAINS-1:0] scan_out;
@@ -55,6 +57,8 @@ module reset_xcheck_tb;
   bit clocks_running = 1'b0;
   longint core_edges = 0;
   longint ingress_edges = 0;
+  realtime core_edge_time = -1.0;
+  realtime ingress_edge_time = -1.0;
 
   always begin
     #(CORE_PERIOD_NS / 2.0);
@@ -62,6 +66,7 @@ module reset_xcheck_tb;
       clk_core = ~clk_core;
       if (clk_core) begin
         core_edges++;
+        core_edge_time = $realtime;
       end
     end
   end
@@ -72,6 +77,7 @@ module reset_xcheck_tb;
       clk_ingress = ~clk_ingress;
       if (clk_ingress) begin
         ingress_edges++;
+        ingress_edge_time = $realtime;
       end
     end
   end
@@ -108,12 +114,6 @@ module reset_xcheck_tb;
     if ($isunknown(scan_out)) begin
       miss($sformatf("scan_out is %b %s", scan_out, where));
     end
-    if ((!rst_core_n || !rst_ingress_n) && s_axis_re_tready !== 1'b0) begin
-      miss($sformatf("s_axis_re_tready is %b in reset %s", s_axis_re_tready, where));
-    end
-    if (!rst_core_n && m_axis_llr_tvalid !== 1'b0) begin
-      miss($sformatf("m_axis_llr_tvalid is %b in core reset %s", m_axis_llr_tvalid, where));
-    end
   endtask
 
   always @(negedge clk_core) begin
@@ -128,37 +128,75 @@ module reset_xcheck_tb;
     end
   end
 
-  // HANDSHAKES AT RESET ASSERTION
-  // Both handshakes must be low a moment after the reset falls, with no clock edge in between.
-  task automatic check_low_at_assertion(input string which);
-    longint core_before;
-    longint ingress_before;
-    core_before = core_edges;
-    ingress_before = ingress_edges;
-    #(SETTLE_NS);
-    checks++;
-    if (core_edges != core_before || ingress_edges != ingress_before) begin
-      miss($sformatf("a clock edge fell inside the %0.3f ns after %s asserted", SETTLE_NS, which));
-    end
-    if (s_axis_re_tready !== 1'b0) begin
-      miss($sformatf("s_axis_re_tready is %b right after %s asserted", s_axis_re_tready, which));
-    end
-    if (m_axis_llr_tvalid !== 1'b0) begin
-      miss($sformatf("m_axis_llr_tvalid is %b right after %s asserted", m_axis_llr_tvalid, which));
-    end
-  endtask
+  // PORTS CHANGE AT THEIR OWN EDGES
+  // A flop output moves in the time step of its clock edge, so any other time is a change between
+  // edges that a running neighbour could sample.
+  bit edges_watched = 1'b0;
 
-  task automatic wait_edges(input int count);
-    repeat (count) begin
-      @(posedge clk_core);
+  always @(s_axis_re_tready) begin
+    if (edges_watched && $realtime != ingress_edge_time) begin
+      miss($sformatf("s_axis_re_tready changed to %b between clk_ingress edges", s_axis_re_tready));
     end
-    repeat (count) begin
+  end
+
+  always @(m_axis_llr_tvalid or m_axis_llr_tlast or m_axis_llr_tuser) begin
+    if (edges_watched && $realtime != core_edge_time) begin
+      miss($sformatf("m_axis_llr_tvalid, tlast or tuser changed to %b %b %b between clk_core edges",
+                     m_axis_llr_tvalid, m_axis_llr_tlast, m_axis_llr_tuser));
+    end
+  end
+
+  // FALL AT EDGE 3
+  // A port stays as it was through edge FALL_EDGE - 1 after the assertion and is low after edge
+  // FALL_EDGE. Both are read at the following falling edge.
+  task automatic check_ingress_fall(input string which);
+    repeat (FALL_EDGE - 1) begin
       @(posedge clk_ingress);
     end
+    @(negedge clk_ingress);
+    checks++;
+    if (s_axis_re_tready !== 1'b1) begin
+      miss($sformatf("s_axis_re_tready is %b before ingress edge %0d after %s", s_axis_re_tready, FALL_EDGE, which));
+    end
+    @(posedge clk_ingress);
+    @(negedge clk_ingress);
+    checks++;
+    if (s_axis_re_tready !== 1'b0) begin
+      miss($sformatf("s_axis_re_tready is %b after ingress edge %0d after %s", s_axis_re_tready, FALL_EDGE, which));
+    end
   endtask
 
-  // After a release the ingress must open, or the assertion checks below would see a low tready anyway.
-  task automatic run_and_expect_ready(input string after);
+  task automatic check_core_fall(input string which);
+    repeat (FALL_EDGE - 1) begin
+      @(posedge clk_core);
+    end
+    @(negedge clk_core);
+    checks++;
+    if (m_axis_llr_tvalid !== 1'b1) begin
+      miss($sformatf("m_axis_llr_tvalid is %b before core edge %0d after %s", m_axis_llr_tvalid, FALL_EDGE, which));
+    end
+    @(posedge clk_core);
+    @(negedge clk_core);
+    checks++;
+    if (m_axis_llr_tvalid !== 1'b0) begin
+      miss($sformatf("m_axis_llr_tvalid is %b after core edge %0d after %s", m_axis_llr_tvalid, FALL_EDGE, which));
+    end
+  endtask
+
+  // RELEASE
+  // tready stays low through ingress edge RISE_EDGE - 1 after the release, and must be high later,
+  // or the fall checks would see a low tready anyway.
+  task automatic release_and_run(input string after);
+    longint release_edges;
+    release_edges = ingress_edges;
+    while (ingress_edges < release_edges + RISE_EDGE - 1) begin
+      @(negedge clk_ingress);
+      checks++;
+      if (s_axis_re_tready !== 1'b0) begin
+        miss($sformatf("s_axis_re_tready is %b at ingress edge %0d after %s", s_axis_re_tready,
+                       ingress_edges - release_edges, after));
+      end
+    end
     repeat (RUN_CYCLES) begin
       @(posedge clk_core);
     end
@@ -166,6 +204,41 @@ module reset_xcheck_tb;
     checks++;
     if (s_axis_re_tready !== 1'b1) begin
       miss($sformatf("s_axis_re_tready is %b, %0d core cycles after %s", s_axis_re_tready, RUN_CYCLES, after));
+    end
+  endtask
+
+  // ONE RE
+  // A packet for one-RE blocks and an all-zero RE, so that a block's first LLR beat waits at the
+  // output while m_axis_llr_tready is low.
+  task automatic send_beat(input logic [127:0] data, input bit last, input bit user);
+    @(negedge clk_ingress);
+    s_axis_re_tdata = data;
+    s_axis_re_tlast = last;
+    s_axis_re_tuser = user;
+    s_axis_re_tvalid = 1'b1;
+    @(posedge clk_ingress);
+    while (s_axis_re_tready !== 1'b1) begin
+      @(posedge clk_ingress);
+    end
+    @(negedge clk_ingress);
+    s_axis_re_tvalid = 1'b0;
+    s_axis_re_tlast = 1'b0;
+    s_axis_re_tuser = 1'b0;
+  endtask
+
+  task automatic send_one_re();
+    longint start;
+    send_beat(128'h1_1000, 1'b1, 1'b1);
+    for (int beat = 0; beat < 4; beat++) begin
+      send_beat(128'b0, beat == 3, 1'b0);
+    end
+    start = core_edges;
+    while (m_axis_llr_tvalid !== 1'b1 && core_edges < start + RESULT_CYCLES) begin
+      @(negedge clk_core);
+    end
+    checks++;
+    if (m_axis_llr_tvalid !== 1'b1) begin
+      miss($sformatf("no LLR beat %0d core cycles after one RE", RESULT_CYCLES));
     end
   endtask
 
@@ -177,45 +250,59 @@ module reset_xcheck_tb;
     #(1.0);
     rst_core_n = 1'b0;
     rst_ingress_n = 1'b0;
-    check_low_at_assertion("both resets, clocks stopped,");
 
     // reset acts with both clocks running
     clocks_running = 1'b1;
-    wait_edges(ACTED_EDGES);
+    repeat (ACTED_EDGES) begin
+      @(posedge clk_core);
+    end
+    repeat (ACTED_EDGES) begin
+      @(posedge clk_ingress);
+    end
     watching = 1'b1;
+    edges_watched = 1'b1;
+    repeat (RESET_CYCLES) begin
+      @(posedge clk_ingress);
+    end
+    checks++;
+    if (s_axis_re_tready !== 1'b0 || m_axis_llr_tvalid !== 1'b0) begin
+      miss($sformatf("tready %b and tvalid %b in reset", s_axis_re_tready, m_axis_llr_tvalid));
+    end
+    @(negedge clk_ingress);
+    rst_core_n = 1'b1;
+    rst_ingress_n = 1'b1;
+    release_and_run("both resets released");
+
+    // core reset alone, between edges, with an LLR beat waiting at the output
+    send_one_re();
+    @(posedge clk_ingress);
+    #(ASSERT_AFTER_EDGE_NS);
+    rst_core_n = 1'b0;
+    fork
+      check_ingress_fall("rst_core_n alone");
+      check_core_fall("rst_core_n alone");
+    join
     repeat (RESET_CYCLES) begin
       @(posedge clk_ingress);
     end
     @(negedge clk_ingress);
     rst_core_n = 1'b1;
-    rst_ingress_n = 1'b1;
-    run_and_expect_ready("both resets released");
-
-    // core reset alone, between edges
-    @(posedge clk_core);
-    #(ASSERT_AFTER_EDGE_NS);
-    rst_core_n = 1'b0;
-    check_low_at_assertion("rst_core_n alone");
-    repeat (RESET_CYCLES) begin
-      @(posedge clk_ingress);
-    end
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
-    run_and_expect_ready("rst_core_n released");
+    release_and_run("rst_core_n released");
 
     // ingress reset alone, between edges
     @(posedge clk_ingress);
     #(ASSERT_AFTER_EDGE_NS);
     rst_ingress_n = 1'b0;
-    check_low_at_assertion("rst_ingress_n alone");
+    check_ingress_fall("rst_ingress_n alone");
     repeat (RESET_CYCLES) begin
       @(posedge clk_ingress);
     end
     @(negedge clk_ingress);
     rst_ingress_n = 1'b1;
-    run_and_expect_ready("rst_ingress_n released");
+    release_and_run("rst_ingress_n released");
 
     watching = 1'b0;
+    edges_watched = 1'b0;
     if (misses == 0 && checks > 0) begin
       $display("reset_xcheck: PASS mimodet (%0d checks, %0d core and %0d ingress edges)",
                checks, core_edges, ingress_edges);
