@@ -113,3 +113,5 @@ Clock gates are the kit's ICG behind a wrapper, with the test enable driven by `
 .. include:: spec_flow.rst
 
 .. include:: spec_flow_top.rst
+
+.. include:: spec_signoff.rst

@@ -5,7 +5,7 @@ CHECK_CASES = $(REPO_ROOT)/tests/cases
 LEVEL ?= mimodet_lane
 
 .PHONY: reset-xcheck reset-xcheck-selftest slvt-share slvt-share-selftest scan-shift scan-shift-selftest \
-        checks-selftest
+        checks-selftest signoff-selftest signoff-summary-selftest
 
 # FOUR-STATE RESET RUN
 # Both levels run, so that a miss in one does not hide the other.
@@ -59,7 +59,9 @@ $(SCAN_LANE_NETLIST): $(SCAN_LANE_ODB)
 	openroad -no_init -no_splash -exit $(CHECKS_DIR)/scan_shift/lane_netlist.tcl > $@.log 2>&1 || { rm -f $@; exit 1; }
 
 # Each broken netlist must fail for its own reason: a flop left in functional mode, a clock gate
-# that stays closed in shift (unknown outputs), a fork in a chain and a chain of 601 flops.
+# that stays closed in shift (unknown outputs), a fork in a chain and a chain of 601 flops. A top
+# whose chain nets have escaped names must pass beside a block netlist with escaped names of its
+# own, as the final top and lane netlists do.
 SCAN_SELFTEST = $(CHECKS_DIR)/scan_shift_selftest
 
 scan-shift-selftest:
@@ -68,6 +70,8 @@ scan-shift-selftest:
 	  > $(SCAN_SELFTEST)/stitched.log
 	$(REPO_ROOT)/scripts/scan_shift.sh --out $(SCAN_SELFTEST)/two_blocks $(CHECK_CASES)/scan/two_blocks.v \
 	  $(CHECK_CASES)/scan/stitched.v > $(SCAN_SELFTEST)/two_blocks.log
+	$(REPO_ROOT)/scripts/scan_shift.sh --out $(SCAN_SELFTEST)/escaped_top $(CHECK_CASES)/scan/escaped_top.v \
+	  $(CHECK_CASES)/scan/stitched.v > $(SCAN_SELFTEST)/escaped_top.log
 	! $(REPO_ROOT)/scripts/scan_shift.sh --out $(SCAN_SELFTEST)/scan_enable_open \
 	  $(CHECK_CASES)/scan/scan_enable_open.v > $(SCAN_SELFTEST)/scan_enable_open.log
 	grep -q 'chain 0 length 3 inverting, 257 bits compared, 257 mismatches' $(SCAN_SELFTEST)/scan_enable_open.log
@@ -83,4 +87,222 @@ scan-shift-selftest:
 	grep -q 'chain 0 is longer than 600 flops' $(SCAN_SELFTEST)/long_chain.log
 	@echo "scan-shift-selftest: PASS, the check failed on each broken netlist"
 
-checks-selftest: reset-xcheck-selftest slvt-share-selftest scan-shift-selftest
+# SIGN-OFF OUTPUTS
+# The final databases, and each level's final netlist and parasitics as sign-off writes them under
+# its default folder, which lies under the project's own build/ whatever BUILD_ROOT says.
+SIGNOFF_ROOT ?= $(REPO_ROOT)/build/signoff
+SIGNOFF_TOP_RUN = $(SIGNOFF_ROOT)/mimodet
+SIGNOFF_LANE_RUN = $(SIGNOFF_ROOT)/mimodet_lane
+FINAL_TOP_ODB ?= $(BUILD_ROOT)/mimodet/out/final.odb
+FINAL_LANE_ODB ?= $(BUILD_ROOT)/mimodet_lane/out/final.odb
+OPENROAD_CHECK = openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: top-flat-timing flat-timing-placed flat-timing-selftest top-scan-shift lane-scan-shift \
+        lane-final-floorplan lane-final-floorplan-selftest top-final-floorplan top-floorplan-placed \
+        top-floorplan-selftest final-slvt-share final-no-256x128 bench-figures bench-figures-selftest \
+        ir-drop-split ir-drop-split-selftest
+
+# FLAT TIMING
+# Both final netlists linked at the top, each lane copy with the lane's parasitics.
+top-flat-timing: kit
+	$(REPO_ROOT)/scripts/flat_timing.sh --out $(CHECKS_DIR)/flat_timing --kit $(KIT_DIR) \
+	  $(SIGNOFF_TOP_RUN) $(SIGNOFF_LANE_RUN)
+
+# Before the levels are routed, the placed databases stand in, with parasitics estimated from
+# placement and ideal clocks, since neither level has a clock tree yet.
+PLACED_VIEWS = $(CHECKS_DIR)/placed_views
+
+flat-timing-placed: kit
+	mkdir -p $(PLACED_VIEWS)
+	for level in mimodet mimodet_lane; do \
+	  KIT_DIR=$(KIT_DIR) PLACED_ODB=$(BUILD_ROOT)/$$level/out/placed.odb VIEW_DIR=$(PLACED_VIEWS)/$$level \
+	    $(OPENROAD_CHECK) $(REPO_ROOT)/scripts/placed_views.tcl > $(PLACED_VIEWS)/$$level.log 2>&1 || exit 1; \
+	done
+	$(REPO_ROOT)/scripts/flat_timing.sh --out $(CHECKS_DIR)/flat_timing_placed --kit $(KIT_DIR) --ideal-clocks \
+	  $(PLACED_VIEWS)/mimodet $(PLACED_VIEWS)/mimodet_lane
+
+# A small top with two lane copies. The good case passes. A slow wire inside the lanes, one on the
+# lanes' output port net and one on the top's net from a lane output to the next lane each make a
+# setup miss, an input held for no time makes a hold miss, and a missing SPEF and a missing lane
+# instance stop the run.
+FLAT_CASES = $(CHECK_CASES)/flat_timing
+FLAT_SELFTEST = $(CHECKS_DIR)/flat_timing_selftest
+FLAT_SMALL = $(REPO_ROOT)/scripts/flat_timing.sh --kit $(KIT_DIR) --sdc $(FLAT_CASES)/small.sdc \
+  --lanes "u_lane0 u_lane1" --sessions "func:SS func:FF"
+
+flat-timing-selftest: kit
+	mkdir -p $(FLAT_SELFTEST)
+	$(FLAT_SMALL) --out $(FLAT_SELFTEST)/good $(FLAT_CASES)/good/top $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/good.log
+	grep -q '^flat_timing: PASS' $(FLAT_SELFTEST)/good.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/slow_lane $(FLAT_CASES)/good/top $(FLAT_CASES)/slow_lane \
+	  > $(FLAT_SELFTEST)/slow_lane.log
+	grep -q 'MISS func SS, negative slack' $(FLAT_SELFTEST)/slow_lane.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/slow_port $(FLAT_CASES)/good/top $(FLAT_CASES)/slow_port \
+	  > $(FLAT_SELFTEST)/slow_port.log
+	grep -q 'MISS func SS, negative slack' $(FLAT_SELFTEST)/slow_port.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/slow_spine $(FLAT_CASES)/slow_spine $(FLAT_CASES)/good/lane \
+	  > $(FLAT_SELFTEST)/slow_spine.log
+	grep -q 'MISS func SS, negative slack' $(FLAT_SELFTEST)/slow_spine.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/hold --sdc $(FLAT_CASES)/hold.sdc $(FLAT_CASES)/good/top \
+	  $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/hold.log
+	grep -q 'MISS func FF, negative slack' $(FLAT_SELFTEST)/hold.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/no_spef $(FLAT_CASES)/good/top $(FLAT_CASES)/no_spef \
+	  > $(FLAT_SELFTEST)/no_spef.log
+	grep -q 'FAIL (missing .*SS.spef)' $(FLAT_SELFTEST)/no_spef.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/no_lane --lanes "u_lane0 u_lane2" $(FLAT_CASES)/good/top \
+	  $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/no_lane.log
+	grep -q 'MISS func SS, the run did not finish' $(FLAT_SELFTEST)/no_lane.log
+	@echo "flat-timing-selftest: PASS, the check passed the good case and failed each bad one"
+
+# SCAN SHIFT ON THE FINAL NETLISTS
+# The top's run fills in the four lanes from the lane's final netlist, so every lane chain shifts
+# through the top's scan ports. On the placed levels Icarus took 21 minutes for it, so the top gets
+# an hour and a half.
+top-scan-shift:
+	$(REPO_ROOT)/scripts/scan_shift.sh --out $(CHECKS_DIR)/scan_shift/mimodet_final --timeout 5400 \
+	  $(SIGNOFF_TOP_RUN)/layout/final.v $(SIGNOFF_LANE_RUN)/layout/final.v
+
+lane-scan-shift:
+	$(REPO_ROOT)/scripts/scan_shift.sh --out $(CHECKS_DIR)/scan_shift/mimodet_lane_final \
+	  $(SIGNOFF_LANE_RUN)/layout/final.v
+
+# FLOORPLAN ON THE FINAL DATABASES
+# The lane's check reads the lane's flow settings, so it runs under the flow's 'make run' with its
+# own work folder.
+LANE_FINAL_CHECK = $(CHECKS_DIR)/lane_floorplan
+LANE_FINAL_LOG = $(LANE_FINAL_CHECK)/logs/asap7/mimodet_lane/base/check_floorplan.log
+
+# A run that stops on an error leaves a log that does not end in PASS, which check_log.sh fails.
+lane-final-floorplan:
+	test -f $(FINAL_LANE_ODB) || { echo "FLOORPLAN CHECK: FAIL, missing $(FINAL_LANE_ODB)"; exit 1; }
+	rm -f $(LANE_FINAL_LOG)
+	$(ORFS) DESIGN_CONFIG=$(REPO_ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_FINAL_CHECK) run \
+	  RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(FINAL_LANE_ODB) > /dev/null || true
+	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_FINAL_LOG) "FLOORPLAN CHECK"
+
+# A signal wire drawn along a reserved M6 track of the placed lane must fail the lane's check.
+lane-final-floorplan-selftest:
+	mkdir -p $(LANE_FINAL_CHECK)
+	GOOD_ODB=$(BUILD_ROOT)/mimodet_lane/out/placed.odb BAD_ODB=$(LANE_FINAL_CHECK)/reserved_wire.odb \
+	  $(OPENROAD_CHECK) $(CHECK_CASES)/lane_reserved_wire.tcl > $(LANE_FINAL_CHECK)/break.log 2>&1
+	$(ORFS) DESIGN_CONFIG=$(REPO_ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_FINAL_CHECK) run \
+	  RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_ODB=$(LANE_FINAL_CHECK)/reserved_wire.odb > /dev/null || true
+	! $(REPO_ROOT)/flow/scripts/check_log.sh $(dir $(LANE_FINAL_LOG))check_floorplan_bad.log "FLOORPLAN CHECK"
+	grep -q 'scan_en has a M6 wire on the reserved track' $(dir $(LANE_FINAL_LOG))check_floorplan_bad.log
+	@echo "lane-final-floorplan-selftest: PASS, the check failed on a wire over a reserved track"
+
+TOP_FLOORPLAN_CHECK = $(CHECKS_DIR)/top_floorplan
+
+top-final-floorplan:
+	mkdir -p $(TOP_FLOORPLAN_CHECK)
+	test -f $(FINAL_TOP_ODB) || { echo "TOP FLOORPLAN CHECK: FAIL, missing $(FINAL_TOP_ODB)"; exit 1; }
+	CHECK_ODB=$(FINAL_TOP_ODB) $(OPENROAD_CHECK) $(REPO_ROOT)/scripts/check_top_floorplan.tcl \
+	  > $(TOP_FLOORPLAN_CHECK)/final.log 2>&1 || true
+	$(REPO_ROOT)/flow/scripts/check_log.sh $(TOP_FLOORPLAN_CHECK)/final.log "TOP FLOORPLAN CHECK"
+
+top-floorplan-placed:
+	mkdir -p $(TOP_FLOORPLAN_CHECK)
+	CHECK_ODB=$(BUILD_ROOT)/mimodet/out/placed.odb $(OPENROAD_CHECK) $(REPO_ROOT)/scripts/check_top_floorplan.tcl \
+	  > $(TOP_FLOORPLAN_CHECK)/placed.log 2>&1 || true
+	$(REPO_ROOT)/flow/scripts/check_log.sh $(TOP_FLOORPLAN_CHECK)/placed.log "TOP FLOORPLAN CHECK"
+
+# The placed top, broken in three ways: a lane moved east, a lane flipped so that its pins face
+# north, and a wire over a lane off its free M6 tracks.
+top-floorplan-selftest:
+	mkdir -p $(TOP_FLOORPLAN_CHECK)
+	GOOD_ODB=$(BUILD_ROOT)/mimodet/out/placed.odb BAD_ODB=$(TOP_FLOORPLAN_CHECK)/bad.odb \
+	  $(OPENROAD_CHECK) $(CHECK_CASES)/top_floorplan_bad.tcl > $(TOP_FLOORPLAN_CHECK)/break.log 2>&1
+	CHECK_ODB=$(TOP_FLOORPLAN_CHECK)/bad.odb $(OPENROAD_CHECK) $(REPO_ROOT)/scripts/check_top_floorplan.tcl \
+	  > $(TOP_FLOORPLAN_CHECK)/bad.log 2>&1 || true
+	! $(REPO_ROOT)/flow/scripts/check_log.sh $(TOP_FLOORPLAN_CHECK)/bad.log "TOP FLOORPLAN CHECK"
+	grep -q 'channel between u_lane2 and u_lane3 is .* over 12.0 um' $(TOP_FLOORPLAN_CHECK)/bad.log
+	grep -q 'of u_lane1 is not on its south edge' $(TOP_FLOORPLAN_CHECK)/bad.log
+	grep -q 'wire over u_lane0 off its free tracks' $(TOP_FLOORPLAN_CHECK)/bad.log
+	@echo "top-floorplan-selftest: PASS, the check failed on each broken item"
+
+# SLVT SHARE OF THE FINAL LEVELS
+# The lane alone, then the whole block: the top's netlist with the lane's, which fills in all four
+# copies.
+final-slvt-share:
+	mkdir -p $(CHECKS_DIR)/slvt_share
+	$(PYTHON) $(REPO_ROOT)/scripts/slvt_share.py --limit $(SLVT_MAX_SHARE) $(SIGNOFF_LANE_RUN)/layout/final.v
+	cat $(SIGNOFF_TOP_RUN)/layout/final.v $(SIGNOFF_LANE_RUN)/layout/final.v > $(CHECKS_DIR)/slvt_share/block.v
+	$(PYTHON) $(REPO_ROOT)/scripts/slvt_share.py --limit $(SLVT_MAX_SHARE) --top mimodet \
+	  $(CHECKS_DIR)/slvt_share/block.v
+
+# NO 256x128 IN THE FINAL LEVELS
+final-no-256x128:
+	$(REPO_ROOT)/scripts/check_no_256x128.sh $(SIGNOFF_TOP_RUN)/layout/final.v $(SIGNOFF_TOP_RUN)/layout/final.def \
+	  $(SIGNOFF_LANE_RUN)/layout/final.v $(SIGNOFF_LANE_RUN)/layout/final.def $(KIT_DIR)
+
+# BENCH FIGURES
+# The latency figures of the top's bench and the scheduler's inversion time against the
+# specification's bounds.
+BENCH_FIGURES_RUN ?= $(SIGNOFF_TOP_RUN)/bench
+
+bench-figures:
+	$(PYTHON) $(REPO_ROOT)/scripts/check_figures.py $(BENCH_FIGURES_RUN)
+
+# A saved scheduler report stands in for the scheduler's own run. One bench holds an idle-lane
+# latency over 3T + 20, one has lost its loaded run, and one schedule ends the inversion after T.
+FIGURE_CASES = $(CHECK_CASES)/figures
+FIGURE_SELFTEST = $(CHECKS_DIR)/figures_selftest
+FIGURE_CHECK = $(PYTHON) $(REPO_ROOT)/scripts/check_figures.py --package $(FIGURE_CASES)/package.sv
+
+bench-figures-selftest:
+	mkdir -p $(FIGURE_SELFTEST)
+	$(FIGURE_CHECK) --schedule $(FIGURE_CASES)/schedule.txt $(FIGURE_CASES)/good \
+	  > $(FIGURE_SELFTEST)/good.log
+	grep -q '^figures: PASS' $(FIGURE_SELFTEST)/good.log
+	! $(FIGURE_CHECK) --schedule $(FIGURE_CASES)/schedule.txt \
+	  $(FIGURE_CASES)/slow_latency > $(FIGURE_SELFTEST)/slow_latency.log
+	grep -q 'MISS latency_cycles 237 over 236' $(FIGURE_SELFTEST)/slow_latency.log
+	! $(FIGURE_CHECK) --schedule $(FIGURE_CASES)/schedule.txt \
+	  $(FIGURE_CASES)/no_loaded > $(FIGURE_SELFTEST)/no_loaded.log
+	grep -q 'FAIL (missing bench log' $(FIGURE_SELFTEST)/no_loaded.log
+	! $(FIGURE_CHECK) --schedule $(FIGURE_CASES)/late_inverse.txt \
+	  $(FIGURE_CASES)/good > $(FIGURE_SELFTEST)/late_inverse.log
+	grep -q 'MISS inversion_cycles 73 over 72' $(FIGURE_SELFTEST)/late_inverse.log
+	@echo "bench-figures-selftest: PASS, the check failed on each bad input"
+
+# IR DROP SPLIT
+ir-drop-split:
+	$(PYTHON) $(REPO_ROOT)/scripts/check_ir_split.py $(SIGNOFF_TOP_RUN) $(SIGNOFF_LANE_RUN)
+
+# The first case keeps the lane within its share, but the top's 2.2% brings the sum to 3.1%. The
+# second has no drop figure.
+IR_CASES = $(CHECK_CASES)/ir_split
+IR_SELFTEST = $(CHECKS_DIR)/ir_split_selftest
+
+ir-drop-split-selftest:
+	mkdir -p $(IR_SELFTEST)
+	! $(PYTHON) $(REPO_ROOT)/scripts/check_ir_split.py $(IR_CASES)/top $(IR_CASES)/lane > $(IR_SELFTEST)/sum.log
+	grep -q 'MISS top and lane together 3.10% over 3.0%' $(IR_SELFTEST)/sum.log
+	! $(PYTHON) $(REPO_ROOT)/scripts/check_ir_split.py $(IR_CASES)/top $(IR_CASES)/no_figure > $(IR_SELFTEST)/none.log
+	grep -q 'holds no ir_drop figure' $(IR_SELFTEST)/none.log
+	@echo "ir-drop-split-selftest: PASS, the check failed on both bad inputs"
+
+# SIGN-OFF SUMMARY
+# Recorded results of a make signoff: with the failing own check listed the summary ends OPEN, and
+# with a second one that is not listed it fails and names it.
+SUMMARY_CASES = $(CHECK_CASES)/signoff_summary
+SUMMARY_SELFTEST = $(CHECKS_DIR)/signoff_summary_selftest
+
+signoff-summary-selftest:
+	mkdir -p $(SUMMARY_SELFTEST)
+	$(REPO_ROOT)/scripts/signoff_summary.sh $(SUMMARY_CASES)/listed $(SUMMARY_CASES)/pending \
+	  > $(SUMMARY_SELFTEST)/listed.log
+	grep -q '^make signoff: OPEN' $(SUMMARY_SELFTEST)/listed.log
+	! $(REPO_ROOT)/scripts/signoff_summary.sh $(SUMMARY_CASES)/unlisted $(SUMMARY_CASES)/pending \
+	  > $(SUMMARY_SELFTEST)/unlisted.log
+	grep -q 'not in pending: top_final_floorplan$$' $(SUMMARY_SELFTEST)/unlisted.log
+	@echo "signoff-summary-selftest: PASS, the summary failed on an unlisted miss"
+
+# SELF-TESTS
+# Those that need no built database run in CI. The floorplan checks break the placed levels.
+checks-selftest: reset-xcheck-selftest slvt-share-selftest scan-shift-selftest flat-timing-selftest \
+                 bench-figures-selftest ir-drop-split-selftest signoff-summary-selftest
+
+signoff-selftest: checks-selftest top-floorplan-selftest lane-final-floorplan-selftest

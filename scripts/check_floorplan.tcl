@@ -26,14 +26,38 @@ proc um {value} {
   return [expr {double($value) / $micron}]
 }
 
+# Segments of a routed wire as {layer xMin yMin xMax yMax}; vias are left out.
+proc wire_segments {wire} {
+  set segments {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $segments
+}
+
 # UTILISATION
-# Standard cells, taps and macros over the core, after placement.
+# Standard cells, taps and macros over the core, after placement. Fill and decap cells that a
+# routed database holds are left out, so that the final lane reads as the placed one did.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set spacers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr spacers
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -52,6 +76,7 @@ set target [setting FLOORPLAN_UTILIZATION]
 set tolerance [setting FLOORPLAN_UTILIZATION_TOLERANCE]
 puts [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%%" \
   [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target}]]
+puts "$spacers fill and decap cells left out"
 if {abs($utilization - $target) > $tolerance} {
   miss [format "utilisation %.1f%% is more than %.1f points from %.1f%%" \
     [expr {100 * $utilization}] [expr {100 * $tolerance}] [expr {100 * $target}]]
@@ -198,8 +223,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
+  foreach segment [wire_segments $wire] {
+    set layer [lindex $segment 0]
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$highest getRoutingLevel]} {
       incr high_wires
     }
@@ -272,6 +297,35 @@ foreach net {VDD VSS} {
   if {![dict exists $strap_tracks $net]} {
     miss "$net has no [$reserved_layer getName] strap"
   }
+}
+
+# Once routed, no signal wire of the level may touch a reserved track, along it or across it.
+set reserved_half [expr {[$reserved_layer getWidth] / 2}]
+set reserved_ys [lsort -integer [dict keys $reserved]]
+set reserved_wires 0
+set reserved_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach segment [wire_segments $wire] {
+    lassign $segment layer x0 y0 x1 y1
+    if {$layer ne $reserved_layer} continue
+    incr reserved_shapes
+    set low [expr {$y0 - $reserved_half}]
+    set high [expr {$y1 + $reserved_half}]
+    set below [lsearch -sorted -integer -bisect $reserved_ys [expr {$high - 1}]]
+    if {$below >= 0 && [lindex $reserved_ys $below] > $low} {
+      incr reserved_wires
+      if {$reserved_wires <= 5} {
+        miss "[$net getName] has a [$reserved_layer getName] wire on the reserved track at y [um [lindex $reserved_ys $below]]"
+      }
+    }
+  }
+}
+puts "$reserved_shapes signal wire shapes on [$reserved_layer getName], $reserved_wires on reserved tracks"
+if {$reserved_wires > 5} {
+  miss "[expr {$reserved_wires - 5}] more signal wires on reserved [$reserved_layer getName] tracks"
 }
 
 # SCAN CHAINS

@@ -46,7 +46,9 @@ def parse(paths):
         text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.DOTALL)
         text = re.sub(r"^\s*`[^\n]*", " ", text, flags=re.MULTILINE)
 
-        def name(token):
+        # The file's own list is bound here, since instances keep this function for later lookups
+        # and the next file starts a new list.
+        def name(token, escaped=escaped):
             found = re.fullmatch(r"@(\d+)", token)
             return escaped[int(found.group(1))] if found else token
 

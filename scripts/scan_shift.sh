@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scan_shift.sh [--out DIR] [--top MODULE] DESIGN [BLOCK_NETLIST...]
+# Usage: scan_shift.sh [--out DIR] [--top MODULE] [--timeout SECONDS] DESIGN [BLOCK_NETLIST...]
 # DESIGN is a stitched netlist (.v) or database (.odb); block netlists fill in hardened blocks.
 set -euo pipefail
 
@@ -7,10 +7,12 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 out=""
 top=()
+timeout=1800
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
     --top) top=(--top "$2"); shift 2 ;;
+    --timeout) timeout=$2; shift 2 ;;
     *) break ;;
   esac
 done
@@ -77,7 +79,7 @@ fi
 
 # SHIFT
 status=0
-timeout 1800 vvp -n "$out/sim.vvp" +chains="$out/chains.txt" > "$out/sim.log" 2>&1 || status=$?
+timeout "$timeout" vvp -n "$out/sim.vvp" +chains="$out/chains.txt" > "$out/sim.log" 2>&1 || status=$?
 grep '^scan_shift: \(MISS\|chain\)' "$out/sim.log" | head -100 || true
 [ $status -eq 0 ] || fail "vvp exit status $status, see $out/sim.log"
 result=$(grep '^scan_shift: \(PASS\|FAIL\)' "$out/sim.log" || true)

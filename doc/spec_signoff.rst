@@ -1,0 +1,141 @@
+Sign-off
+--------
+
+The block is signed off by ``make signoff``, which starts from a clean checkout. It builds the lane
+to GDS (``lane-final``), writes the lane's abstract and timing views from its final database
+(``lane-views``) and builds the top to GDS on those views (``top-final``). It then runs the sign-off
+command on ``signoff/mimodet_lane.toml`` and on ``signoff/mimodet.toml`` with every check, mode and
+corner, each into its default folder under ``build/signoff``. The lane goes first, because the top's
+``levels`` check reads the lane's run there. Our own checks follow, on what the command wrote.
+
+Every item runs whatever the items before it gave, so that one miss does not hide the next. The
+results go to ``build/checks/signoff``, one log and one exit status an item, and the summary at the
+end prints a line for each level and each own check. ``make signoff`` then fails when
+
+* either level's run fails (``SIGNOFF FAIL`` or ``SIGNOFF ERROR``),
+* an own check fails and ``signoff/pending`` has no row under that check's key,
+* a row of ``signoff/pending`` names an own check that passed, since the row must then go.
+
+It ends in ``make signoff: PASS`` only when both levels give ``SIGNOFF PASS`` and every own check
+passes, and in ``make signoff: OPEN`` when everything that failed is listed. The whole run takes
+hours and stays out of CI.
+
+Own checks
+~~~~~~~~~~
+
+Each own check is a make target. Its key in ``signoff/pending`` is the target's name with
+underscores, with no level and no colon. Each script prints one PASS or FAIL line and exits
+non-zero on a miss. A check that cannot run (a missing file, an unparsed line, a crash or a time-out)
+fails.
+
+=====================  ==================================================  ==============================================
+key                    what is held to its target                          reads
+=====================  ==================================================  ==============================================
+reset_xcheck           no control output unknown after reset (Icarus)      the RTL of both levels
+bench_figures          inversion time, idle and loaded latency, RE rate    the top's bench logs, the scheduler's report
+lane_final_floorplan   utilisation, macro row, keep-outs, pin sides,       the lane's final database
+                       routing layers, M6 reservation, chains
+top_final_floorplan    lane row, channels, pins facing the spine, M6       the top's final database
+                       tracks over the lanes
+final_slvt_share       SLVT share of the lane and of the whole block       both final netlists
+final_no_256x128       no 256x128 memory anywhere                          both final netlists and DEFs, the kit copy
+lane_scan_shift        shift through the lane's 16 chains                  the lane's final netlist
+top_scan_shift         shift through all 76 chains at the top's ports      both final netlists
+top_flat_timing        setup and hold across both levels                   both final netlists and parasitics
+ir_drop_split          static drop of the top and a lane together          both levels' sign-off reports
+=====================  ==================================================  ==============================================
+
+The bounds are the specification's. ``bench_figures`` takes T from ``LANE_MULTIPLIERS`` and holds the
+scheduler's inversion time to T and the bench's ``FIGURE latency_cycles`` and
+``FIGURE loaded_latency_cycles`` to the bounds derived under "Throughput and latency". It also
+requires ``FIGURE re_rate_mres`` of at least 44.7, and the bench's multiplier count must equal the
+package's. The inversion figure comes from the scheduler because its proof, not a bench run, covers
+every frame position. The bench logs must also hold no failed assertion, since the engine asserts
+at every RE that its inversion ended within T. ``top_final_floorplan`` allows channels of at most 12 um.
+``ir_drop_split`` adds the worst rail of each level, since a lane's drop comes on top of the drop at
+its supply pins. The command holds each level to its own share of the budget (see "Top power
+grid"), and this check holds the sum to 3%.
+
+Flat timing
+~~~~~~~~~~~
+
+The command times each level alone, the top through the lane's timing views, so we time both levels
+flat in OpenSTA (``scripts/flat_timing.sh``). It reads the top's and the lane's final netlists as
+the command wrote them, links the top, reads the top's SPEF and then the lane's SPEF once for each
+of ``u_lane0`` to ``u_lane3`` with ``-path``, and applies the top's SDC with propagated clocks. Each
+session loads one corner, as the command does. Four sessions run, ``func`` and ``shift`` each at SS
+and at FF, and each judges setup and hold.
+
+The kit's clock gate (ICG) gives its falling arc a condition under which OpenSTA drops the default
+arc when the enable or the test enable is held at 1. In shift mode the gate would then pass no rising
+edge and 20,971 endpoints of the placed design went untimed. The script therefore reads a run-time
+copy of the kit's sequential libraries without that condition, and fails if the kit's file no longer
+holds it.
+
+A session fails on a negative worst slack, on a side with no timed path, on a net without
+parasitics, and on any warning of the timer other than the kit's known Liberty note (1212). It
+prints WNS and TNS for setup and hold and keeps the worst paths, those through the lane pins too, in
+``build/checks/flat_timing``. At 160,000 cells a session takes about four minutes on one thread,
+most of it reading the SPEF.
+
+Note that the port budgets count from the mean clock arrival over every register of the flat
+design, the lanes' included, where the top's own run counts only the top's registers. A net that
+crosses a lane's edge is timed with both its parts, the lane's from the lane's SPEF and the top's
+from the top's, which the self-test shows with a slow wire on each side of such a net.
+
+Before the levels are routed, ``make flat-timing-placed`` times the placed databases in the same
+way, with parasitics estimated from placement and ideal clocks, since neither level has a clock tree
+yet. Its figures are estimates.
+
+Results on the placed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No level is routed yet, so no own check has run on final views. We ran each one on the placed
+databases of the run records "Lane placement 03" and "Top placement 02", on netlists written from
+them, and the bench figures on the bench logs of ``make function-top``:
+
+======================  ==========================================================================
+check                   placed result
+======================  ==========================================================================
+reset_xcheck            PASS, 596 checks in the lane and 1,890 at the top
+bench_figures           PASS, inversion 72 of T = 72, idle latency 175 of 236, loaded 246 of 307,
+                        47.76 M RE/s
+lane floorplan          PASS, utilisation 52.6%, 849 of 2,547 M6 tracks reserved and blocked,
+                        16 chains of 570 or 571 flops
+top floorplan           PASS, channels of 6.912 um, all 254 signal pins of each lane on its south
+                        edge, 848 free M6 tracks over each lane on the top's grid, no top wire yet
+SLVT share              PASS, 16.63% of 81,260 cells in the lane and 15.95% of 350,993 in the block
+no 256x128              PASS on both netlists and the kit copy
+lane scan shift         PASS, 16 chains, 9,131 flops, 4.5 minutes
+top scan shift          PASS, 76 chains through the top's ports, 41,818 flops, 21 minutes
+flat timing             FAIL, as expected before the clock tree and hold repair (placement
+                        parasitics, ideal clocks): setup WNS 0.5 ps at SS and hold WNS 11.2 ps,
+                        hold WNS -12.3 ps at FF (TNS -4,391 ps in func) on the write data pins
+                        of the lanes' queue memories, shift setup WNS 562 ps at SS. Across a
+                        lane's pins setup holds by 11.1 ps at SS (lane 3's LLR return into
+                        ``u_lane_return3``) and hold by 15.6 ps at FF
+ir_drop_split           not run: neither level has a sign-off report with a drop figure
+======================  ==========================================================================
+
+Self-tests
+~~~~~~~~~~
+
+Every own script is seen to fail on a bad input in ``tests/cases``. The self-tests that need no
+built database run in CI under ``checks-selftest``. ``signoff-selftest`` adds the floorplan checks,
+which break the placed lane and top.
+
+=============================  ==================================================================
+target                         bad inputs
+=============================  ==================================================================
+flat-timing-selftest           a slow wire inside the lane copies, on the lanes' output port net
+                               and on the top's net between two lanes, an input held for no time,
+                               a missing SPEF, a missing lane instance
+bench-figures-selftest         idle latency of 3T + 21, no loaded run, an inversion of T + 1
+ir-drop-split-selftest         a top at 2.2% with a lane at 0.9%, a report without a drop figure
+lane-final-floorplan-selftest  a signal wire along a reserved M6 track
+top-floorplan-selftest         a lane moved 10 um east, a lane flipped to face north, a strap
+                               over a lane off its free M6 tracks
+scan-shift-selftest            as before, and a top with escaped chain nets beside a block
+                               netlist with escaped names of its own, which must pass
+signoff-summary-selftest       an own check that fails without a row in the pending list
+=============================  ==================================================================

@@ -1,0 +1,102 @@
+# Runs in sta with one corner loaded. The settings come from the environment, as flat_timing.sh
+# gives them.
+proc setting {name} {
+  if {![info exists ::env($name)]} {
+    error "flat_timing: setting $name is missing"
+  }
+  return $::env($name)
+}
+
+set corner [setting FLAT_CORNER]
+set kit [setting KIT_DIR]
+set parasitics [expr {[setting FLAT_PARASITICS] eq "1"}]
+set lanes [setting FLAT_LANES]
+set propagated [expr {[setting FLAT_PROPAGATED] eq "1"}]
+
+# LIBRARIES
+# The platform's own releases of each group. The kit also holds a later SIMPLE release for RVT at
+# FF, which the flow does not read. The sequential ones come from the wrapper's mended copy.
+set libraries {}
+foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  set folder [expr {$group eq "SEQ" ? [setting FLAT_SEQUENTIAL_DIR] : "$kit/lib/NLDM"}]
+  foreach vt {LVT RVT SLVT} {
+    set found [glob -nocomplain $folder/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
+    if {[llength $found] != 1} {
+      error "flat_timing: no single $group $vt library for $corner in $kit"
+    }
+    lappend libraries {*}$found
+  }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+
+# NETLISTS
+# The lane's netlist is read first, so that the top's instances of it link to its gates.
+puts "FLAT TIMING: linking"
+read_verilog [setting LANE_NETLIST]
+read_verilog [setting TOP_NETLIST]
+link_design mimodet
+puts "FLAT TIMING: linked"
+foreach lane $lanes {
+  set instance [get_cells -quiet $lane]
+  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "mimodet_lane"} {
+    error "flat_timing: no lane instance $lane in the top"
+  }
+}
+puts "FLAT TIMING: [llength [get_cells -hierarchical *]] instances"
+
+# PARASITICS
+# The top's SPEF, then the lane's once for each copy under that copy's path.
+if {$parasitics} {
+  read_spef [setting TOP_SPEF]
+  foreach lane $lanes {
+    read_spef -path $lane [setting LANE_SPEF]
+  }
+  with_output_to_variable annotation {
+    report_parasitic_annotation
+  }
+  puts $annotation
+  if {[regexp {Found 0 unannotated drivers} $annotation] && [regexp {Found 0 partially unannotated drivers} $annotation]} {
+    puts "FLAT TIMING: every net annotated"
+  }
+}
+
+# CLOCKS
+# Once the trees are built, the port budgets count from their mean arrival, as at sign-off.
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+
+# CONSTRAINTS
+puts "FLAT TIMING: reading constraints"
+read_sdc [setting TOP_SDC]
+puts "FLAT TIMING: constraints read"
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# RESULTS
+# Slack in ps. A side with no timed path gives no figure, which the wrapper counts as a miss.
+proc figure {value} {
+  if {abs($value) > 1e6} {
+    return none
+  }
+  return [format %.1f [expr {$value * 1e12}]]
+}
+
+set setup_wns [figure [sta::worst_slack_cmd max]]
+set setup_tns [figure [sta::total_negative_slack_cmd max]]
+set hold_wns [figure [sta::worst_slack_cmd min]]
+set hold_tns [figure [sta::total_negative_slack_cmd min]]
+
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -through [get_pins u_lane*/*] -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -through [get_pins u_lane*/*] -group_path_count 5 -endpoint_path_count 1 -format end
+
+puts "FLAT TIMING RESULT $corner setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns"
