@@ -19,7 +19,11 @@ five multiplier counts. The engine takes the one that ``mimodet_pkg::LANE_MULTIP
 
 The configured count is 8 multipliers, with T = 72. The first synthesis at 10 gave 93,861 cells
 against the plan's 26,000 (run record "Lane placement 01"), and the plan sets the count, within 8 to
-12, nearest that estimate. The other four counts stay scheduled, proven and generated.
+12, nearest that estimate. The other four counts stay scheduled, proven and generated. At 8 the
+lane synthesised to 83,648 cells with 64-bit accumulators on every shared unit. With the
+accumulators sized from the schedule, one saturation mask a unit and the input parts' zero bits
+tied, ``make -f flow/lane/lane.mk lane-synth NUM_CORES=3`` gives 71,035 cells (8,039 flops), under
+the sign-off bound of 78,000.
 
 The operation list that the scheduler places is the one that the bit-true model executes
 (``model/lane_program.py``). An operation's result depends only on its operands and on the RE's own
@@ -53,7 +57,8 @@ Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
 Every register is 18 bits, except the nine wide registers of the scaled inverse (30 bits) and the 32
-LLR fields (6 bits). Multiplier operands are 18 bits. Accumulators are 64 bits (40 on the phase A units).
+LLR fields (6 bits). Multiplier operands are 18 bits. Each unit's accumulator is as wide as its
+operations need (section "Accumulator width"), 36 to 58 bits at 8 multipliers.
 
 ======================  =========  =====================  =================================================
 quantity                bits       fraction bits          range or note
@@ -119,18 +124,22 @@ stage  work
        aligned; output shift n from its static part and a dynamic exponent
 3      carry-save accumulate: the first term starts from the shifted addend and 2^(n-1), a pair
        adds its partner's term, and each complemented term adds its one as a carry
-4      carry-propagate sum; masks of the bits above the result for 6, 18 and 30 bits
-5      arithmetic shift right by n, saturation from the masks, write to the register file
+4      carry-propagate sum; mask of the bits above the result, for the result width of the
+       operation that finishes next (6, 18 or 30 bits)
+5      arithmetic shift right by n, saturation from the mask, write to the register file
 =====  ==========================================================================================
 
 Up to 10 multipliers the unit has all six stages, and an operation issued in cycle t with k terms
 occupies its unit from t to t + k - 1 and can be read from t + k + 5. At 11 and 12 multipliers the
 pass loop leaves no room for the sixth stage, so stages 4 and 5 share one cycle and the result can be
-read from t + k + 4. The accumulator is 64 bits, wide enough for every product, offset and shifted
-addend of the operation list. The units of phase A have 40 bits, because their sums of eight products
-of 12-bit inputs and the shifted sigma^2 stay below 2^38 for any input; the scheduler checks that
-bound for every unit it narrows. Saturation is to 18 bits, to 30 bits (scaled inverse), to
-[1, 2^17 - 1] (mu, so that 1 / mu exists) or to [-31, 31] (LLRs).
+read from t + k + 4. Saturation is to 18 bits, to 30 bits (scaled inverse), to [1, 2^17 - 1] (mu,
+so that 1 / mu exists) or to [-31, 31] (LLRs). Stage 4 needs the result width before the control
+word of stage 5 gives the saturation mode, so the schedule puts the width of each result into the
+control word one cycle earlier. With five stages the unit registers that field for one cycle.
+
+The units of phase A read only the parts of H and y, which the engine gives shifted left by 6. A
+port whose sources are all such parts ties its six low bits to zero, so the multiplier slices and
+the registers behind them shrink. No result changes, because those bits are zero at every source.
 
 Every control field of a unit comes from its own table in ``lane_schedule_pkg``, read for the next
 frame cycle and registered, so no control signal is decoded in the cycle that uses it. Register
@@ -141,6 +150,49 @@ multiplexer's source list as a vector of 8-bit source numbers. A module takes it
 local parameters and indexes them with the frame cycle or a loop index. We avoid functions over the
 frame cycle and source lookups inside loops, because Verilator copies a function's whole case table
 into every call and loop pass, which took most of its conversion time and memory.
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+The scheduler sizes each unit's accumulator from the operations bound to it. For each operation it
+bounds the largest magnitude that the accumulator can hold: the sum of its products (operand
+magnitudes from the producer's saturation or the input format), shifted by the product offset, plus
+the shifted addend and the rounding bit 2^(n-1). Shift amounts take the top of their ranges:
+
+==================  ============  ===============================================================
+formula             range         from
+==================  ============  ===============================================================
+k, as -2k           -18 to 4      k from -2 to 9
+pivot exponent e    -15 to 1      leading one of a clamped 18-bit pivot, less 15
+c, e - c, e - 2c    -8 to 1       from e
+mu, e exponents     -16 to 0      leading one of a clamped 18-bit value, less 16
+inverse exponent    0 to 45       leading one of a 30-bit diagonal, less 2c
+==================  ============  ===============================================================
+
+The second part of each filter sum (x) takes the first part (xp) back as its addend, shifted left
+by the same amount that shifted xp right. That addend is bounded by xp's own sum plus one step of
+the shift, not by the 30-bit register shifted by the largest amount. The unit's width is the
+largest need of its operations, and at least the 36 bits of a product, so a pair partner's term
+fits. A narrower accumulator gives the same result bits, because the true sum of every operation
+fits, and its saturation mask is empty where the result width reaches past the top bit.
+
+The filter's operations with the product offset (the narrowed inverse, xp, x, e and u) need up to
+58 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
+at 9 to 12), the fewest for which each count schedules. The inversion and the rest of phase C then
+need at most 42 bits, and phase A 39.
+
+===========  ===================================================
+multipliers  accumulator bits, unit 0 upward
+===========  ===================================================
+8            42 36 42 58 58 39 39 39
+9            42 36 42 36 58 58 39 39 39
+10           42 36 58 58 58 58 39 39 39 39
+11           42 36 42 36 58 58 58 39 39 39 39
+12           42 36 42 36 42 58 58 58 39 39 39 39
+===========  ===================================================
+
+The proof checks every operation against its unit's width, and the widths are written into
+``lane_schedule_pkg`` from the same schedule, so ``--check`` also holds the package to them.
 
 Lane schedule
 ~~~~~~~~~~~~~
@@ -156,11 +208,11 @@ The figures come from ``python3 model/scheduler.py``.
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 multipliers  T     products   slots/capacity  inversion   passes              latency   registers        widest mux
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
-8            72    434        458/576         72          15, 22, 14, 21      153       42 + 9 wide      32
-9            64    434        458/576         64          12, 19, 14, 19      150       42 + 9 wide      32
-10           56    434        458/560         56          12, 12, 13, 19      160       52 + 9 wide      32
-11           52    434        458/572         52          10, 15, 10, 17      129       45 + 9 wide      32
-12           48    434        458/576         48          10, 11, 10, 17      135       47 + 9 wide      32
+8            72    434        458/576         72          15, 22, 14, 21      168       48 + 9 wide      32
+9            64    434        458/576         64          12, 19, 14, 19      174       48 + 9 wide      32
+10           56    434        458/560         56          12, 12, 13, 19      161       54 + 9 wide      32
+11           52    434        458/572         52          10, 15, 10, 17      141       48 + 9 wide      32
+12           48    434        458/576         48          10, 11, 10, 17      140       46 + 9 wide      32
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 
 "Inversion" runs from the first reciprocal to the cycle in which the last inverse entry can be read,
@@ -177,11 +229,20 @@ The scheduler proves, for every multiplier count, and fails on any violation:
 * every value stays in its register from its write to its last read, modulo T, which also gives one
   write per register and cycle,
 * wide registers are never multiplier operands,
-* the inversion ends within T of its first reciprocal, and the LLRs are ready by 3T.
+* the inversion ends within T of its first reciprocal, and the LLRs are ready before 3T, while the
+  engine still counts the RE in flight,
+* every operation fits its unit's accumulator, and no accumulator is narrower than a product.
 
-``python3 model/scheduler.py --self-test`` breaks a proven schedule in five ways (an update issued
+The LLR rule once allowed a result at exactly 3T, which the engine cannot signal, because its
+in-flight bits stop at the third frame. No committed schedule had hit it. With the filter kept on
+four units, 10 multipliers first scheduled its result at 168 = 3T and the bench saw no result at
+all, so the rule is now strict.
+
+``python3 model/scheduler.py --self-test`` breaks a proven schedule in nine ways (an update issued
 before its operands, a late inverse entry, an input read after T, two chains on one unit, registers
-shared while live) and exits with an error if the proof misses any of them.
+shared while live, a result at 3T, an accumulator one bit short, a filter operation on a narrow
+unit, an accumulator narrower than a product) and exits with an error if the proof misses any of
+them.
 
 Pass loop
 ~~~~~~~~~
@@ -272,33 +333,39 @@ output keeps about five bits of them and saturates the reliable ones.
 Fixed point against floating point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 model/fixed_point_study.py --count 300`` runs 300 REs per point: i.i.d. Rayleigh 4x4 channels
-with an amplitude between 0.05 and 0.35 of full scale, the same quantised inputs for both, all four
-layers on one modulation, LLR scale 16. The reference is the same detector in double precision.
-"Sign agree" counts LLRs whose rounded reference is not zero; the bit error rates are of hard
-decisions on the transmitted bits, with an LLR of 0 counted as half an error.
+``python3 model/fixed_point_study.py`` (300 REs per i.i.d. point, 100 per correlated point, seed 11)
+makes every figure of this section. The i.i.d. points are Rayleigh 4x4 channels with an amplitude
+between 0.05 and 0.35 of full scale, the same quantised inputs for both, all four layers on one
+modulation, LLR scale 16. The reference is the same detector in double precision. "Sign agree"
+counts LLRs whose rounded reference is not zero; the bit error rates are of hard decisions on the
+transmitted bits, with an LLR of 0 counted as half an error. "Shift" is the largest top shift s of
+the point. "Sat G+" counts results held at a saturation bound in G, z, the inverse and the filter
+sums, where a hold means that a width is short.
 
-==========  ======  ==========  ==========  =========  =========  =========
-modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float
-==========  ======  ==========  ==========  =========  =========  =========
-QPSK        0       0.9995      0.031       1          0.2254     0.2254
-QPSK        5       0.9995      0.020       1          0.1363     0.1360
-QPSK        10      1.0000      0.030       1          0.0563     0.0563
-16-QAM      10      0.9970      0.030       1          0.1737     0.1735
-16-QAM      15      0.9973      0.040       1          0.1023     0.1022
-16-QAM      20      0.9976      0.092       1          0.0543     0.0539
-64-QAM      15      0.9937      0.065       1          0.2047     0.2042
-64-QAM      20      0.9918      0.399       7          0.1281     0.1292
-64-QAM      25      0.9953      0.389       14         0.0577     0.0573
-256-QAM     20      0.9883      0.665       23         0.2058     0.2040
-256-QAM     25      0.9893      1.399       29         0.1324     0.1328
-256-QAM     28      0.9825      1.866       35         0.0841     0.0821
-256-QAM     30      0.9874      1.737       31         0.0663     0.0639
-==========  ======  ==========  ==========  =========  =========  =========
+==========  ======  ==========  ==========  =========  =========  =========  =====  ======
+modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float  shift  sat G+
+==========  ======  ==========  ==========  =========  =========  =========  =====  ======
+QPSK        0       0.9995      0.031       1          0.2254     0.2254     4      0
+QPSK        5       0.9995      0.020       1          0.1363     0.1360     5      0
+QPSK        10      1.0000      0.030       1          0.0563     0.0563     4      0
+16-QAM      10      0.9970      0.030       1          0.1737     0.1735     5      0
+16-QAM      15      0.9973      0.040       1          0.1023     0.1022     5      0
+16-QAM      20      0.9976      0.092       1          0.0543     0.0539     4      0
+64-QAM      15      0.9937      0.065       1          0.2047     0.2042     6      0
+64-QAM      20      0.9918      0.399       7          0.1281     0.1292     5      14
+64-QAM      25      0.9953      0.389       14         0.0577     0.0573     4      0
+256-QAM     20      0.9883      0.665       23         0.2058     0.2040     4      5
+256-QAM     25      0.9893      1.399       29         0.1324     0.1328     5      0
+256-QAM     28      0.9825      1.866       35         0.0841     0.0821     4      17
+256-QAM     30      0.9874      1.737       31         0.0663     0.0639     5      0
+==========  ======  ==========  ==========  =========  =========  =========  =====  ======
 
 At 256-QAM and 28 to 30 dB the fixed-point bit error rate is 2 to 4% above the reference. The loss
 comes from the 15 fraction bits of G: the last pivot of an ill-conditioned channel is a small
-difference of entries of G, and its error reaches the weak direction of the inverse.
+difference of entries of G, and its error reaches the weak direction of the inverse. The few
+saturated results (36 in 3,900 REs) are entries of the new last column of an inverse pass (limit 16)
+and the filter sums xp and x. The reference estimate stays below 5.2 in those REs, so the holds are
+errors of the inverse. G and z never saturate.
 
 The same script runs the extreme inputs of ``model/engine_cases.py`` (sigma^2 = 0, rank-one H,
 y = 0, full-scale H, H of a few LSBs, and combinations). Where the Gram matrix has a condition number
@@ -309,17 +376,59 @@ the Gram matrix, the inverse or the filter saturated there. Above 10^6 (rank-one
 the reference is zero forcing on a matrix that is singular at 12-bit precision, and the clamped
 pivots make the engine's result a regularised one instead. Signs then differ in some layers.
 
+Correlated channels
+~~~~~~~~~~~~~~~~~~~
+
+The widths above were settled on i.i.d. channels. The same script also runs Kronecker channels
+R^(1/2) W R^(1/2), with the exponential correlation ``R_ij = rho^|i-j|`` at both ends, for rho = 0.5,
+0.7, 0.9 and 0.95, every modulation and 20, 25 and 30 dB. Each point runs once with random symbols
+and once with cancelling ones, x = (s, -s, s, -s), which leave a small y and so a large top shift.
+The noise is set from the mean received power of a random symbol vector. The first row is the
+channel with 0.25 in every entry and 0.3 on the diagonal, with QPSK x = (a, -a, a, -a) and
+a = (1 + j) / sqrt(2), so that H x = 0.05 x. The table pools modulations and SNRs. "G peak" is the
+largest magnitude of an entry of G over its 18-bit bound.
+
+===========  ========  ==========  ========  =======  =========  =========  =====  ======  ======
+channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  sat G+
+===========  ========  ==========  ========  =======  =========  =========  =====  ======  ======
+0.25 + 0.05  cancel    0.9983      0.132     1        0.0540     0.0544     5      0.070   0
+rho 0.5      random    0.9845      1.034     31       0.1199     0.1191     5      0.243   57
+rho 0.5      cancel    0.9873      0.894     28       0.1171     0.1154     7      0.250   15
+rho 0.7      random    0.9668      1.764     62       0.1700     0.1656     5      0.315   150
+rho 0.7      cancel    0.9754      1.290     52       0.1771     0.1773     7      0.281   29
+rho 0.9      random    0.8618      5.661     62       0.3000     0.2819     6      0.356   675
+rho 0.9      cancel    0.9094      3.863     62       0.3095     0.3057     7      0.319   399
+rho 0.95     random    0.7694      8.806     62       0.3880     0.3520     7      0.402   2069
+rho 0.95     cancel    0.8302      6.757     62       0.3896     0.3727     7      0.423   1095
+===========  ========  ==========  ========  =======  =========  =========  =====  ======  ======
+
+The top's shift does not reach the datapath. It reaches 5 on the cancelling channel and 7 on the
+correlated ones, but the lane normalises each RE from H and sigma^2 alone (section "Normalisation
+and the input shift"), so G stays below 0.43 of its bound in every point and neither G nor z
+saturates anywhere. On the cancelling channel 99% of the LLRs are within one LSB of the reference.
+
+The correlated channels show a different weakness. Nearly every saturated result in the table is
+an entry of the new last column of an inverse pass (18 bits, limit 16) or a filter sum (xp, limit
+4096, and x, limit 16), and a few are other inverse entries. Up to rho = 0.7 the reference estimate
+stays below 13 where the filter saturates, inside the range of x, so those holds are errors of the
+inverse. From rho = 0.9 on the holds are frequent, and the reference estimate itself reaches 19
+(0.9) and 47 (0.95), above the range of x. Sign agreement falls to 0.86 to 0.91 (0.9) and 0.77 to 0.83 (0.95). The largest
+single loss is QPSK at 30 dB with rho = 0.95 and random symbols: sign agreement 0.72, bit error rate
+0.276 against 0.153. At rho = 0.5 the pooled figures match the i.i.d. ones, and at 0.7 the pooled
+bit error rate is 3% above the reference. The widths are not changed here.
+
 Verification
 ~~~~~~~~~~~~
 
 ``tb/lane_engine_tb.sv`` drives ``lane_engine`` with the RE words of ``tests/cases/lane_engine/``
-(written by ``model/engine_cases.py``: 400 REs of random channels over all modulations and 45 extreme
-REs) and compares the tag and LLR word of every result with the model. It also checks that
+(written by ``model/engine_cases.py``: 400 REs of random channels over all modulations and 109
+extreme REs) and compares the tag and LLR word of every result with the model. It also checks that
 ``re_take`` comes only with ``re_available`` and ``out_space``, that results keep the order of the
 takes, that latency stays within 3T and that results are T apart in steady state. With Verilator,
-all 445 REs match bit for bit at 8, 9, 10, 11 and 12 multipliers, with and without 30% random gaps in
+all 509 REs match bit for bit at 8, 9, 10, 11 and 12 multipliers, with and without 30% random gaps in
 ``re_available`` and ``out_space``. Latency is the one in the schedule table. Both cases also pass
-in Icarus (four-state) at 8 multipliers. A corrupted expected word makes the run fail.
+in Icarus (four-state) at 8 multipliers, with 30% gaps. A corrupted expected word makes the run
+fail.
 
 The bench runs from the repository root, for example::
 

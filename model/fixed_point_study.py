@@ -12,17 +12,83 @@ POINTS = [(0, 0.0), (0, 5.0), (0, 10.0), (1, 10.0), (1, 15.0), (1, 20.0), (2, 15
           (3, 20.0), (3, 25.0), (3, 28.0), (3, 30.0)]
 NAMES = ["QPSK", "16-QAM", "64-QAM", "256-QAM"]
 
+# CORRELATED CHANNELS
+# Kronecker channels with the exponential correlation rho^|i-j| at both ends, with random symbols
+# and with cancelling ones (s, -s, s, -s), which leave a small received vector and a large top shift.
+CORRELATIONS = [0.5, 0.7, 0.9, 0.95]
+CORRELATED_SNR = [20.0, 25.0, 30.0]
+
+# Results of these groups hold G, z, the inverse and the filter sums, so a saturation there means
+# that a width is short. The others limit magnitudes by design. Group w is the new last column of
+# each inverse pass, m the other inverse entries.
+WIDTH_GROUPS = ["g", "z", "q", "w", "m", "gi", "zm", "xp", "x", "e"]
+
 
 def transmitted_bits(rng, modulation):
     levels = lp.BITS_PER_AXIS[modulation]
     table = model.pam_bits(levels)
     codes = rng.integers(0, 1 << levels, size=2)
-    (real, real_bits), (imag, imag_bits) = table[codes[0]], table[codes[1]]
+    return symbol(modulation, table[codes[0]][0], table[codes[1]][0])
+
+
+def symbol(modulation, real, imag):
+    """The symbol of two axis levels and its bits in the layer's LLR order."""
+    levels = lp.BITS_PER_AXIS[modulation]
+    bits_of = {amplitude: bits for amplitude, bits in model.pam_bits(levels)}
     bits = [0] * 8
     for j in range(levels):
-        bits[2 * j] = real_bits[j]
-        bits[2 * j + 1] = imag_bits[j]
+        bits[2 * j] = bits_of[real][j]
+        bits[2 * j + 1] = bits_of[imag][j]
     return complex(real, imag) / np.sqrt(lp.NORM[modulation]), bits
+
+
+def negated(modulation, sent):
+    value = sent[0] * np.sqrt(lp.NORM[modulation])
+    return symbol(modulation, -int(round(value.real)), -int(round(value.imag)))
+
+
+def quantized(h, y, noise):
+    hq = [(int(a), int(b)) for a, b in zip(engine_cases.quantize(h.real).ravel(),
+                                           engine_cases.quantize(h.imag).ravel())]
+    yq = [(int(a), int(b)) for a, b in zip(engine_cases.quantize(y.real), engine_cases.quantize(y.imag))]
+    return hq, yq, int(np.clip(round(noise * 2048.0), 0, 4095))
+
+
+def received(rng, h, sent, snr_db):
+    """y = H x + n, with the noise set by the mean received power of a random symbol vector."""
+    noise = float(np.mean(np.sum(np.abs(h) ** 2, axis=1))) / 10.0 ** (snr_db / 10.0)
+    y = h @ np.array([s[0] for s in sent])
+    return y + np.sqrt(noise / 2.0) * (rng.normal(size=4) + 1j * rng.normal(size=4)), noise
+
+
+def correlation_root(rho):
+    index = np.arange(4)
+    values, vectors = np.linalg.eigh(rho ** np.abs(index[:, None] - index[None, :]))
+    return vectors @ np.diag(np.sqrt(values)) @ vectors.T
+
+
+def correlated_channel(rng, modulation, snr_db, rho, cancelling):
+    amplitude = float(np.exp(rng.uniform(np.log(0.05), np.log(0.35))))
+    white = (rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))) / np.sqrt(2.0)
+    root = correlation_root(rho)
+    h = amplitude * root @ white @ root
+    first = transmitted_bits(rng, modulation)
+    if cancelling:
+        sent = [first, negated(modulation, first), first, negated(modulation, first)]
+    else:
+        sent = [first] + [transmitted_bits(rng, modulation) for _ in range(3)]
+    y, noise = received(rng, h, sent, snr_db)
+    return (*quantized(h, y, noise), [s[1] for s in sent])
+
+
+def review_channel(rng, snr_db):
+    """QPSK on H = 0.25 everywhere plus 0.05 on the diagonal with x = (a, -a, a, -a),
+    a = (1 + j) / sqrt(2), so that H x = 0.05 x."""
+    h = np.full((4, 4), 0.25, dtype=complex) + 0.05 * np.eye(4)
+    first = symbol(0, 1, 1)
+    sent = [first, negated(0, first), first, negated(0, first)]
+    y, noise = received(rng, h, sent, snr_db)
+    return (*quantized(h, y, noise), [s[1] for s in sent])
 
 
 def channel(rng, modulation, snr_db):
@@ -32,10 +98,16 @@ def channel(rng, modulation, snr_db):
     noise = 4.0 * amplitude * amplitude / 10.0 ** (snr_db / 10.0)
     y = h @ np.array([s[0] for s in sent])
     y = y + np.sqrt(noise / 2.0) * (rng.normal(size=4) + 1j * rng.normal(size=4))
-    hq = [(int(a), int(b)) for a, b in zip(engine_cases.quantize(h.real).ravel(),
-                                           engine_cases.quantize(h.imag).ravel())]
-    yq = [(int(a), int(b)) for a, b in zip(engine_cases.quantize(y.real), engine_cases.quantize(y.imag))]
-    return hq, yq, int(np.clip(round(noise * 2048.0), 0, 4095)), [s[1] for s in sent]
+    return (*quantized(h, y, noise), [s[1] for s in sent])
+
+
+def reference_estimate(h, y, sigma2):
+    """Largest real or imaginary part of the double-precision MMSE estimate."""
+    hm = np.array([complex(a, b) for a, b in h]).reshape(4, 4) / 2048.0
+    yv = np.array([complex(a, b) for a, b in y]) / 2048.0
+    gram = hm.conj().T @ hm + sigma2 / 2048.0 * np.eye(4)
+    x = np.linalg.lstsq(gram, hm.conj().T @ yv, rcond=None)[0]
+    return float(np.max(np.abs(np.concatenate([x.real, x.imag]))))
 
 
 def integer_llr(value):
@@ -62,13 +134,22 @@ def compare(h, y, sigma2, mods, scale=16):
     return pairs
 
 
-def study_point(rng, modulation, snr_db, count):
+def study_point(rng, modulation, snr_db, count, make=None):
+    make = make or (lambda: channel(rng, modulation, snr_db))
     agree = total = 0
     errors = []
+    shifts = []
     fixed_errors = float_errors = bits = 0.0
+    census = Census()
     for _ in range(count):
-        h, y, sigma2, sent = channel(rng, modulation, snr_db)
-        for layer, bit, fixed, reference in compare(h, y, sigma2, [modulation] * 4):
+        h, y, sigma2, sent = make()
+        shifts.append(model.scale_shift([v for pair in y for v in pair]))
+        held = census.counts.get("x", 0) + census.counts.get("xp", 0)
+        with census:
+            pairs = compare(h, y, sigma2, [modulation] * 4)
+        if census.counts.get("x", 0) + census.counts.get("xp", 0) > held:
+            census.x_reference = max(census.x_reference, reference_estimate(h, y, sigma2))
+        for layer, bit, fixed, reference in pairs:
             rounded = integer_llr(reference)
             if rounded != 0:
                 total += 1
@@ -77,59 +158,153 @@ def study_point(rng, modulation, snr_db, count):
             fixed_errors += decision_error(fixed, sent[layer][bit])
             float_errors += decision_error(rounded, sent[layer][bit])
             bits += 1
+    return summary([(agree, total, errors, fixed_errors, float_errors, bits, max(shifts), census)])
+
+
+def summary(parts):
+    """Figures of one point, or of several pooled."""
+    agree = sum(part[0] for part in parts)
+    total = sum(part[1] for part in parts)
+    errors = [error for part in parts for error in part[2]]
+    bits = sum(part[5] for part in parts)
+    census = Census()
+    for part in parts:
+        census.g_peak = max(census.g_peak, part[7].g_peak)
+        census.x_reference = max(census.x_reference, part[7].x_reference)
+        for group, count in part[7].counts.items():
+            census.counts[group] = census.counts.get(group, 0) + count
     return {"agree": agree / max(total, 1), "mean_error": float(np.mean(errors)),
-            "p99_error": float(np.percentile(errors, 99)), "ber_fixed": fixed_errors / bits,
-            "ber_float": float_errors / bits}
+            "p99_error": float(np.percentile(errors, 99)), "ber_fixed": sum(part[3] for part in parts) / bits,
+            "ber_float": sum(part[4] for part in parts) / bits, "shift": max(part[6] for part in parts),
+            "census": census, "parts": parts}
+
+
+def group_of(name):
+    parts = name.split("_")
+    if parts[0] == "m" and len(parts) > 2 and parts[2].endswith("3"):
+        return "w"
+    return parts[0]
+
+
+class Census:
+    """Counts results held at a saturation bound, by operation group, and the largest magnitude of
+    G against its bound, while it is entered."""
+
+    def __init__(self):
+        self.counts = {}
+        self.g_peak = 0
+        self.x_reference = 0.0      # largest reference |x| part in REs whose filter saturated
+
+    def __enter__(self):
+        self.saturate = lp.saturate
+        self.mac_result = lp.mac_result
+        group = [None]
+
+        def watched(value, mode):
+            result = self.saturate(value, mode)
+            if result != value:
+                self.counts[group[0]] = self.counts.get(group[0], 0) + 1
+            return result
+
+        def mac(op, operand, context):
+            group[0] = group_of(op.dest)
+            result = self.mac_result(op, operand, context)
+            if group[0] == "g":
+                self.g_peak = max(self.g_peak, abs(result))
+            return result
+
+        lp.saturate = watched
+        lp.mac_result = mac
+        return self
+
+    def __exit__(self, *exc):
+        lp.saturate = self.saturate
+        lp.mac_result = self.mac_result
+        return False
+
+    def width_saturations(self):
+        return sum(self.counts.get(group, 0) for group in WIDTH_GROUPS)
+
+    def other_saturations(self):
+        return sum(count for group, count in self.counts.items() if group not in WIDTH_GROUPS)
 
 
 def saturation_census(res):
     """Counts results held at a saturation bound, by operation group, over the given REs."""
-    counts = {}
-    original = lp.saturate
+    census = Census()
+    agree = total = 0
+    for h, y, sigma2 in res:
+        hm = np.array([complex(a, b) for a, b in h]).reshape(4, 4) / 2048.0
+        gram = hm.conj().T @ hm + sigma2 / 2048.0 * np.eye(4)
+        if np.linalg.cond(gram) > 1e6:
+            continue
+        with census:
+            pairs = compare(h, y, sigma2, [3, 2, 1, 0])
+        for _, _, fixed, reference in pairs:
+            if abs(reference) >= 1.0:
+                total += 1
+                agree += (fixed > 0) == (reference > 0) and fixed != 0
+    return census.counts, agree, total
 
-    def watched(value, mode):
-        result = original(value, mode)
-        if result != value:
-            counts[watched.group] = counts.get(watched.group, 0) + 1
-        return result
 
-    original_mac = lp.mac_result
+def correlated_rows(rng, count):
+    """One row a point: the review's channel, then every correlation, symbol set, modulation and SNR."""
+    for snr_db in CORRELATED_SNR:
+        yield "review", "cancel", 0, snr_db, study_point(rng, 0, snr_db, count, lambda: review_channel(rng, snr_db))
+    for rho in CORRELATIONS:
+        for cancelling in (False, True):
+            for modulation in range(4):
+                for snr_db in CORRELATED_SNR:
+                    r = study_point(rng, modulation, snr_db, count,
+                                    lambda: correlated_channel(rng, modulation, snr_db, rho, cancelling))
+                    yield f"{rho:.2f}", "cancel" if cancelling else "random", modulation, snr_db, r
 
-    def mac(op, operand, context):
-        watched.group = op.dest.split("_")[0]
-        return original_mac(op, operand, context)
 
-    lp.saturate = watched
-    lp.mac_result = mac
-    try:
-        agree = total = 0
-        for h, y, sigma2 in res:
-            hm = np.array([complex(a, b) for a, b in h]).reshape(4, 4) / 2048.0
-            gram = hm.conj().T @ hm + sigma2 / 2048.0 * np.eye(4)
-            if np.linalg.cond(gram) > 1e6:
-                continue
-            for _, _, fixed, reference in compare(h, y, sigma2, [3, 2, 1, 0]):
-                if abs(reference) >= 1.0:
-                    total += 1
-                    agree += (fixed > 0) == (reference > 0) and fixed != 0
-    finally:
-        lp.saturate = original
-        lp.mac_result = original_mac
-    return counts, agree, total
+def print_row(first, r, groups=False):
+    census = r["census"]
+    line = (f"{first} {r['agree']:10.4f} {r['mean_error']:10.3f} {r['p99_error']:9.1f} {r['ber_fixed']:9.4f}"
+            f" {r['ber_float']:9.4f} {r['shift']:5d} {census.g_peak / (1 << (lp.WORD_BITS - 1)):6.3f}"
+            f" {census.width_saturations():6d} {census.other_saturations():9d}")
+    held = [f"{group} {census.counts[group]}" for group in WIDTH_GROUPS if group in census.counts]
+    if groups and held:
+        line += "  " + " ".join(held)
+        if census.x_reference > 0:
+            line += f", reference |x| up to {census.x_reference:.1f}"
+    print(line)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Fixed-point LLRs against the floating-point reference.")
     parser.add_argument("--count", type=int, default=300, help="REs per point")
+    parser.add_argument("--correlated-count", type=int, default=100, help="REs per correlated point")
     parser.add_argument("--seed", type=int, default=11)
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
-    print(f"{'modulation':10s} {'SNR dB':>6s} {'sign agree':>10s} {'mean |err|':>10s} {'p99 |err|':>9s}"
-          f" {'BER fixed':>9s} {'BER float':>9s}")
+    columns = (f"{'sign agree':>10s} {'mean |err|':>10s} {'p99 |err|':>9s} {'BER fixed':>9s} {'BER float':>9s}"
+               f" {'shift':>5s} {'G peak':>6s} {'sat G+':>6s} {'sat other':>9s}")
+    print(f"{'modulation':10s} {'SNR dB':>6s} " + columns)
     for modulation, snr_db in POINTS:
         r = study_point(rng, modulation, snr_db, args.count)
-        print(f"{NAMES[modulation]:10s} {snr_db:6.0f} {r['agree']:10.4f} {r['mean_error']:10.3f}"
-              f" {r['p99_error']:9.1f} {r['ber_fixed']:9.4f} {r['ber_float']:9.4f}")
+        print_row(f"{NAMES[modulation]:10s} {snr_db:6.0f}", r, groups=True)
+
+    # "shift" is the largest top shift of the point, "G peak" the largest |G| entry over its 18-bit
+    # bound, "sat G+" the saturated results of G, z, the inverse and the filter, "sat other" those of
+    # mu, the axis value, the LLR weight and the LLRs
+    print()
+    print(f"{'channel':8s} {'symbols':7s} {'modulation':10s} {'SNR dB':>6s} " + columns)
+    pooled = {}
+    for channel_name, symbols, modulation, snr_db, r in correlated_rows(rng, args.correlated_count):
+        print_row(f"{channel_name:8s} {symbols:7s} {NAMES[modulation]:10s} {snr_db:6.0f}", r)
+        pooled.setdefault((channel_name, symbols), []).extend(r["parts"])
+    print()
+    print(f"pooled over modulations and SNR\n{'channel':8s} {'symbols':7s} " + columns)
+    short = 0
+    for (channel_name, symbols), parts in pooled.items():
+        r = summary(parts)
+        print_row(f"{channel_name:8s} {symbols:7s}", r, groups=True)
+        short += r["census"].width_saturations()
+    print(f"correlated channels: {short} saturated results of G, z, the inverse and the filter")
+
     counts, agree, total = saturation_census(engine_cases.extreme_res(np.random.default_rng(args.seed)))
     print(f"extreme inputs, Gram condition number up to 1e6: sign agreement {agree}/{total} where the reference"
           " is at least 1 in magnitude")

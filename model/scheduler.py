@@ -39,6 +39,10 @@ CTX_FIRST = CTX_SHIFT + 1   # context of the RE readable from tau = 3 to tau = 3
 A_FIRST = 1
 A_UNITS = {8: 3, 9: 3, 10: 4, 11: 4, 12: 4}
 
+# The filter's operations with the product offset run on the last OFFSET_UNITS shared units, the
+# fewest for which each count schedules, so that the other units keep narrow accumulators.
+OFFSET_UNITS = {8: 2, 9: 2, 10: 4, 11: 3, 12: 3}
+
 REPO = Path(__file__).resolve().parent.parent
 
 
@@ -195,9 +199,10 @@ def mac_footprint(schedule, op, t, unit):
 
 
 class Builder:
-    def __init__(self, multipliers, b_floor=0):
+    def __init__(self, multipliers, b_floor=0, offset_units=None):
         self.s = Schedule(multipliers)
         self.b_floor = b_floor
+        self.offset_units = offset_units
         t_mod = self.s.interval
         self.mac_busy = [[None] * t_mod for _ in range(multipliers)]
         self.recip_busy = [None] * t_mod
@@ -311,7 +316,7 @@ class Builder:
                     succ[made[field]].add(i)
         return succ
 
-    def list_schedule(self, indices, units, floor=None):
+    def list_schedule(self, indices, units, floor=None, offset_units=None):
         floor = floor or {}
         s = self.s
         ops = s.ops
@@ -351,7 +356,8 @@ class Builder:
                     ready.append(i)
             placed = False
             for i in sorted(ready, key=lambda i: (-priority[i], i)):
-                if self.try_place(i, t, units):
+                allowed = offset_units if offset_units and ops[i].kind == "mac" and ops[i].offset else units
+                if self.try_place(i, t, allowed):
                     waiting.discard(i)
                     placed = True
             if not placed:
@@ -410,10 +416,16 @@ class Builder:
         shared = list(range(s.multipliers - s.a_units))
         b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
         self.list_schedule(b_ops, shared, {b_ops[0]: self.b_floor})
-        self.list_schedule([i for i, op in enumerate(ops) if op.phase == "C"], shared)
+
+        # the filter's operations with the product offset need the widest accumulators, so they go
+        # on the last shared units only and the others stay narrow
+        offset_units = shared[len(shared) - self.offset_units:] if self.offset_units else None
+        self.list_schedule([i for i, op in enumerate(ops) if op.phase == "C"], shared,
+                           offset_units=offset_units)
         s.result_tau = max(result_time(ops[i], s.time[i]) for i, op in enumerate(ops)
                            if op.kind == "mac" and is_llr(op.dest))
         allocate(s)
+        size_accumulators(s)
         return s
 
 
@@ -515,7 +527,7 @@ def build(multipliers):
     failures = []
     for b_floor in range(0, INTERVAL[multipliers]):
         try:
-            schedule = Builder(multipliers, b_floor).run()
+            schedule = Builder(multipliers, b_floor, OFFSET_UNITS[multipliers]).run()
         except ScheduleError as error:
             failures.append(str(error))
             continue
@@ -524,6 +536,118 @@ def build(multipliers):
             return schedule
         failures.append(problems[0])
     raise ScheduleError(f"no schedule for {multipliers} multipliers: {failures[-1]}")
+
+
+# ACCUMULATOR WIDTH
+# A unit's accumulator holds every operation bound to it: the products, the shifted addend and the
+# rounding bit, each at its largest magnitude. Operand magnitudes follow from the saturation of
+# their producers and from the input formats, shift amounts from the exponent ranges.
+PRODUCT_BITS = 36         # a full 18 x 18 product, the least a unit holds
+
+
+def sigma_s_limit():
+    """Largest sigma^2 << (2k + 4) over every 12-bit sigma^2, with k at most the sigma^2 bound."""
+    largest = 0
+    for sigma2 in range(1, 1 << 12):
+        k = min(lp.K_MAX, (10 - lp.leading_one(sigma2)) >> 1)
+        largest = max(largest, sigma2 << (2 * k + 4))
+    return largest
+
+
+def exponent_ranges():
+    """(lowest, highest) of every dynamic shift formula."""
+    ranges = {"g": (-2 * lp.K_MAX, -2 * lp.K_MIN)}
+    top = lp.WORD_BITS - 2          # leading one of a clamped positive word
+    pivots = range(-lp.FRAC_S, top - lp.FRAC_S + 1)
+    for p in range(1, 5):
+        for head, formula in (("e", lambda e: e), ("pi", lambda e: e - 2 * (e >> 1)),
+                              ("h", lambda e: e - (e >> 1)), ("c", lambda e: e >> 1)):
+            values = [formula(e) for e in pivots]
+            ranges[f"{head}{p}"] = (min(values), max(values))
+    for i in range(4):
+        ranges[f"u{i}"] = (-lp.FRAC_E, top - lp.FRAC_E)
+        ranges[f"l{i}"] = (-lp.FRAC_E, top - lp.FRAC_E)
+    # the inverse exponent is the largest of L_k - 2 c_k over the four diagonals, with L_k from 0 to
+    # the leading one of the diagonal's largest magnitude
+    norm = next(op for op in lp.PROGRAM if op.kind == "norm")
+    lows = []
+    highs = []
+    for index, (source, shift) in enumerate(zip(norm.sources_list, norm.shifts)):
+        c_low, c_high = ranges[f"c{index + 1}"]
+        lows.append(-2 * c_high)
+        highs.append(lp.leading_one(magnitude(source) << shift) - 2 * c_low)
+    low = max(lows)
+    high = max(highs)
+    ranges["xn"] = (-high, -low)
+    for i in range(4):
+        for j in range(i, 4):
+            ranges[f"nw{i}{j}"] = (low + ranges[f"c{i + 1}"][0] + ranges[f"c{j + 1}"][0],
+                                   high + ranges[f"c{i + 1}"][1] + ranges[f"c{j + 1}"][1])
+    return ranges
+
+
+def magnitude(source):
+    """Largest magnitude of an operand."""
+    kind = source[0]
+    if kind == "reg":
+        op = lp.PROGRAM[PRODUCERS[source[1]]]
+        if op.kind == "recip":
+            return max(lp.RECIP_BASE)
+        if op.kind == "demap":
+            return 1 << (lp.WORD_BITS - 1)
+        return {lp.SAT_WORD: 1 << (lp.WORD_BITS - 1), lp.SAT_POSITIVE: (1 << (lp.WORD_BITS - 1)) - 1,
+                lp.SAT_WIDE: 1 << (lp.WIDE_BITS - 1), lp.SAT_LLR: 31}[op.sat]
+    if kind in ("h", "y"):
+        return 2048 << 6
+    if kind == "sigma":
+        return (1 << 12) - 1
+    if kind == "const":
+        return abs(source[1])
+    return {"sigma_s": sigma_s_limit(), "scale": 255, "sqrt_norm": max(lp.SQRT_NORM),
+            "d2": max(lp.D2_SCALED)}[source[1]]
+
+
+PRODUCERS = {dest: index for index, op in enumerate(lp.PROGRAM) for dest in dests_of(op)}
+
+
+def shift_limit(static, name, ranges):
+    return static + (ranges[name][1] if name is not None else 0)
+
+
+def accumulator_bound(op, ranges):
+    """Largest magnitude that the operation's accumulator can hold."""
+    total = sum(magnitude(a) * magnitude(b) for a, b, _ in op.terms) << op.offset
+    out_shift = shift_limit(op.out_static + op.offset, op.out_dyn, ranges)
+    total += 1 << (out_shift - 1)
+    if op.addend is not None:
+        producer = lp.PROGRAM[PRODUCERS[op.addend[1]]] if op.addend[0] == "reg" else None
+        if (producer is not None and producer.kind == "mac"
+                and producer.out_static + producer.offset == op.add_static + op.offset
+                and producer.out_dyn == op.add_dyn):
+            # an addend shifted back by the shift that made it: at most its own sum and one step
+            total += accumulator_bound(producer, ranges) + (1 << out_shift_of(producer, ranges))
+        else:
+            total += magnitude(op.addend) << shift_limit(op.add_static + op.offset, op.add_dyn, ranges)
+    return total
+
+
+def out_shift_of(op, ranges):
+    return shift_limit(op.out_static + op.offset, op.out_dyn, ranges)
+
+
+def accumulator_need(op, ranges):
+    """Accumulator bits that the operation needs, sign included."""
+    return accumulator_bound(op, ranges).bit_length() + 1
+
+
+def size_accumulators(s):
+    """Each unit's width: the largest need of its operations, and at least a full product."""
+    ranges = exponent_ranges()
+    s.accumulator = {unit: PRODUCT_BITS for unit in range(s.multipliers)}
+    for index, op in enumerate(s.ops):
+        if op.kind == "mac":
+            unit = s.unit[index]
+            s.accumulator[unit] = max(s.accumulator[unit], accumulator_need(op, ranges))
 
 
 # PROOF
@@ -615,15 +739,28 @@ def check(s):
                 problems.append(f"{name} and {held[key]} both need {where} in frame cycle {cycle % t_mod}")
             held[key] = name
 
-    # inversion within one interval, LLRs within three
+    # accumulators hold every operation of their unit, and a pair partner's product
+    ranges = exponent_ranges()
+    for index, op in enumerate(ops):
+        if op.kind != "mac":
+            continue
+        need = accumulator_need(op, ranges)
+        width = s.accumulator.get(s.unit.get(index))
+        if width is None or need > width:
+            problems.append(f"{op.dest} needs {need} accumulator bits, unit {s.unit.get(index)} has {width}")
+    for unit, width in s.accumulator.items():
+        if width < PRODUCT_BITS:
+            problems.append(f"unit {unit} has {width} accumulator bits, less than a product")
+
+    # inversion within one interval, LLRs before the fourth frame, whose start the engine no longer tracks
     b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
     start = min(s.time[i] for i in b_ops)
     end = max(result_time(ops[i], s.time[i]) for i in b_ops)
     if end - start > t_mod:
         problems.append(f"inversion takes {end - start} cycles, over the interval {t_mod}")
     llr_ready = max(ready[name] for name in ready if is_llr(name))
-    if s.result_tau is None or s.result_tau < llr_ready or s.result_tau > 3 * t_mod:
-        problems.append(f"result at {s.result_tau}, LLRs readable from {llr_ready}, limit {3 * t_mod}")
+    if s.result_tau is None or s.result_tau < llr_ready or s.result_tau >= 3 * t_mod:
+        problems.append(f"result at {s.result_tau}, LLRs readable from {llr_ready}, limit {3 * t_mod - 1}")
     return problems
 
 
@@ -643,6 +780,7 @@ def report(s):
         "capacity": s.multipliers * s.interval, "inversion": end - recips[0], "passes": passes,
         "longest_pass": max(passes), "latency": s.result_tau, "registers": s.register_count["reg"],
         "wide_registers": s.register_count["wide"], "widest_mux": widest,
+        "accumulators": [s.accumulator[unit] for unit in range(s.multipliers)],
         "mux_inputs": sum(len(v) for v in sources.values()),
     }
 
@@ -672,6 +810,7 @@ def physical(s, source):
 # PACKAGE ENCODING
 SLOTS = ["e1", "e2", "e3", "e4", "mu0", "mu1", "mu2", "mu3", "ee0", "ee1", "ee2", "ee3", "en"]
 SAT_CODE = {lp.SAT_WORD: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 2, lp.SAT_LLR: 3}
+LIMIT_CODE = {lp.SAT_WORD: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 0, lp.SAT_LLR: 2}     # 18, 30 and 6 bits
 CONSTANTS = [0, 1, 2, 1 << lp.FRAC_E]
 
 
@@ -734,8 +873,8 @@ def tables(s, code):
     use_count(s.multipliers)
     t_mod = s.interval
     ops = s.ops
-    out = {"s0": {}, "s1": {}, "s2": {}, "term": {}, "s3": {}, "s4": {}, "recip1": {}, "recip2": {}, "norm1": {}, "norm2": {},
-           "demap1": {}, "demap2": {}, "write": {}}
+    out = {"s0": {}, "s1": {}, "s2": {}, "term": {}, "s3": {}, "s4": {}, "limit": {}, "recip1": {}, "recip2": {},
+           "norm1": {}, "norm2": {}, "demap1": {}, "demap2": {}, "write": {}}
     lists = {}
 
     def listed(key, item, first=None):
@@ -778,6 +917,10 @@ def tables(s, code):
                 out["s3"][(unit, (when + 3) % t_mod)] = (int(term == 0), int(is_pair(op) and term == 0))
             done = t + steps - 1 + MAC_RESULT - 1
             out["s4"][(lead, done % t_mod)] = SAT_CODE[op.sat]
+            # the result width goes one cycle ahead, to the stage that forms the saturation mask
+            if (lead, (done - 1) % t_mod) in out["limit"]:
+                raise ScheduleError(f"two result widths for unit {lead} in frame cycle {(done - 1) % t_mod}")
+            out["limit"][(lead, (done - 1) % t_mod)] = LIMIT_CODE[op.sat]
             where = s.register[op.dest]
             write(where, done, ("mac", lead))
         elif op.kind == "recip":
@@ -808,23 +951,8 @@ def writer_code(s, writer):
     return 13 + index
 
 
-def narrow_accumulator(s, unit):
-    """40 if every operation on the unit is a sum of phase A, whose magnitude has a static bound."""
-    ops = [op for index, op in enumerate(s.ops) if op.kind == "mac" and s.unit.get(index) == unit]
-    if any(op.phase != "A" for op in ops):
-        return 64
-    for op in ops:
-        bound = len(op.terms) * (1 << 34)       # operands are 12-bit inputs shifted left by 6
-        if op.addend is not None:
-            bound += (1 << 12) << op.add_static
-        bound += 1 << (op.out_static + 2 * (-lp.K_MIN) - 1)
-        if bound >= 1 << 39:
-            return 64
-    return 40
-
-
 def mac_word(entry):
-    s0, s1, s2, term, s3, s4 = entry
+    s0, s1, s2, term, s3, s4, limit = entry
     a, b, c = s0 or (0, 0, 0)
     add_static, add_dyn = s1 or (0, 0)
     out_static, out_dyn = s2 or (1, 0)
@@ -832,7 +960,7 @@ def mac_word(entry):
     first, pair = s3 or (0, 0)
     sat = s4 or 0
     fields = [(a, 6), (b, 6), (c, 6), (add_static, 7), (add_dyn, 7), (out_static & 0xFF, 8), (out_dyn, 7),
-              (valid, 1), (first, 1), (negate, 1), (pair, 1), (offset, 1), (sat, 2)]
+              (valid, 1), (first, 1), (negate, 1), (pair, 1), (offset, 1), (sat, 2), (limit or 0, 2)]
     word = 0
     for value, bits in fields:
         assert 0 <= value < 1 << bits, (value, bits)
@@ -840,7 +968,7 @@ def mac_word(entry):
     return word
 
 
-MAC_WORD_BITS = 6 + 6 + 6 + 7 + 7 + 8 + 7 + 5 + 2
+MAC_WORD_BITS = 6 + 6 + 6 + 7 + 7 + 8 + 7 + 5 + 2 + 2
 RECIP_WORD_BITS = 17
 NORM_WORD_BITS = 4
 DEMAP_WORD_BITS = 12
@@ -988,9 +1116,9 @@ def emit_package(schedules, path):
         return packed(entries, bits, MAX_INTERVAL)
 
     add("  // ACCUMULATOR WIDTH")
-    add("  // 40 bits on units that run only phase A, whose sums are bounded below 2^38 for any input.")
+    add("  // The largest need of the unit's operations, from their operand magnitudes and shift ranges.")
     function("accumulator_bits", "int", ["variant", "unit"],
-             {(v, unit): narrow_accumulator(s, unit) for v, (s, _, _) in enumerate(variants)
+             {(v, unit): s.accumulator[unit] for v, (s, _, _) in enumerate(variants)
               for unit in range(s.multipliers)}, "64")
     add("  // MULTIPLEXER INPUTS")
     add("  // Each list holds up to LIST_SIZE numbers of LIST_BITS bits, entry k in bits [LIST_BITS * k +: LIST_BITS].")
@@ -1032,10 +1160,10 @@ def emit_package(schedules, path):
     writes = {}
     for v, (s, out, lists) in enumerate(variants):
         keys = set()
-        for table in ("s0", "s1", "s2", "term", "s3", "s4"):
+        for table in ("s0", "s1", "s2", "term", "s3", "s4", "limit"):
             keys |= set(out[table])
         for unit, cycle in keys:
-            entry = tuple(out[table].get((unit, cycle)) for table in ("s0", "s1", "s2", "term", "s3", "s4"))
+            entry = tuple(out[table].get((unit, cycle)) for table in ("s0", "s1", "s2", "term", "s3", "s4", "limit"))
             mac.setdefault((v, unit), {})[cycle] = mac_word(entry)
         recip[(v,)] = {}
         for cycle in set(out["recip1"]) | set(out["recip2"]):
@@ -1057,7 +1185,7 @@ def emit_package(schedules, path):
             writes.setdefault((v, kind_code, where[1]), {})[cycle] = position
     add("  // control word, high to low: operand A, operand B and addend selects (stage 0), addend shift and")
     add("  // its dynamic source (1), output shift and its dynamic source (2), term valid (2), first (3),")
-    add("  // negate (2), pair (3), wide offset (2), saturation (4)")
+    add("  // negate (2), pair (3), wide offset (2), saturation (last stage), result width (the stage before)")
     function("mac_table", "logic [MAC_WORD_BITS*MAX_INTERVAL-1:0]", ["variant", "unit"],
              {k: packed_cycles(v, MAC_WORD_BITS) for k, v in mac.items()})
     add("  // high to low: issue, source select, floor, exponent write, slot, context copy, 16 fraction bits")
@@ -1105,12 +1233,38 @@ def self_test():
             s.register[name] = ("reg", 0)
         return s
 
+    def narrow_unit():
+        s = copy_schedule(base)
+        widest = max(s.accumulator, key=s.accumulator.get)
+        s.accumulator[widest] -= 1
+        return s
+
+    def result_in_fourth_frame():
+        s = copy_schedule(base)
+        s.result_tau = 3 * s.interval
+        return s
+
+    def unit_below_product():
+        s = copy_schedule(base)
+        s.accumulator[min(s.accumulator, key=s.accumulator.get)] = PRODUCT_BITS - 1
+        return s
+
+    def offset_on_narrow_unit():
+        s = copy_schedule(base)
+        narrowest = min(s.accumulator, key=s.accumulator.get)
+        s.unit[next(i for i, op in enumerate(ops) if op.kind == "mac" and op.offset)] = narrowest
+        return s
+
     cases = [
         ("update issued before its operands", moved(first_update, -3), "readable from"),
         ("inverse entry late", moved(last_inverse, 6), "inversion takes"),
         ("input read after the interval", moved(a_chain, base.interval), "reads the input register"),
         ("two chains on one unit", same_unit(), "share unit"),
         ("registers shared while live", merged_registers(), "both need"),
+        ("result in the fourth frame", result_in_fourth_frame(), "result at"),
+        ("accumulator one bit short", narrow_unit(), "accumulator bits"),
+        ("filter operation on a narrow unit", offset_on_narrow_unit(), "accumulator bits"),
+        ("accumulator narrower than a product", unit_below_product(), "less than a product"),
     ]
     failures = 0
     for name, broken, rule in cases:
@@ -1134,6 +1288,7 @@ def copy_schedule(s):
     twin.register = dict(s.register)
     twin.result_tau = s.result_tau
     twin.register_count = dict(s.register_count)
+    twin.accumulator = dict(s.accumulator)
     return twin
 
 
@@ -1150,7 +1305,8 @@ def main():
         return 1 if failures else 0
     schedules = []
     failed = False
-    print("multipliers  T  products  slots/capacity  inversion  passes           latency  registers  widest mux")
+    print("multipliers  T  products  slots/capacity  inversion  passes           latency  registers  widest mux"
+          "  accumulator bits by unit")
     for multipliers in sorted(INTERVAL):
         try:
             schedule = build(multipliers)
@@ -1166,7 +1322,7 @@ def main():
         r = report(schedule)
         print(f"{r['multipliers']:11d} {r['interval']:3d} {r['products']:9d} {r['slots']:8d}/{r['capacity']:<6d}"
               f" {r['inversion']:9d}  {str(r['passes']):16s} {r['latency']:8d} {r['registers']:5d}+{r['wide_registers']:<4d}"
-              f" {r['widest_mux']:9d}")
+              f" {r['widest_mux']:9d}  {' '.join(str(bits) for bits in r['accumulators'])}")
         schedules.append(schedule)
     if failed:
         print("proof: FAIL")

@@ -29,6 +29,22 @@ module lane_mac #(
   localparam logic [LIST_BITS*LIST_SIZE-1:0] DYN_SOURCES = dyn_sources(VARIANT, UNIT);
   localparam logic [MAC_WORD_BITS*MAX_INTERVAL-1:0] CONTROL_TABLE = mac_table(VARIANT, UNIT);
 
+  // The engine gives the parts of H and y shifted left by 6. A port that reads only those has six
+  // zero bits at the bottom, and they are tied here so that its multiplier slices shrink.
+  function automatic bit input_parts_only(logic [LIST_BITS*LIST_SIZE-1:0] list, int count);
+    int source;
+    for (int k = 0; k < count; k++) begin
+      source = int'(list[LIST_BITS * k +: LIST_BITS]);
+      if (source < SRC_H || source >= SRC_SIGMA) begin
+        return 1'b0;
+      end
+    end
+    return count > 0;
+  endfunction
+
+  localparam bit A_INPUT_PARTS = input_parts_only(A_SOURCES, A_COUNT);
+  localparam bit B_INPUT_PARTS = input_parts_only(B_SOURCES, B_COUNT);
+
   // CONTROL WORD
   logic [MAC_WORD_BITS-1:0] control;
   logic [5:0]               select_a;
@@ -44,6 +60,7 @@ module lane_mac #(
   logic                     pair;
   logic                     wide_offset;
   logic [1:0]               saturation;
+  logic [1:0]               limit;        // result width of the next cycle's saturation
 
   logic [6:0]               control_cycle;
 
@@ -54,7 +71,7 @@ module lane_mac #(
   end
 
   assign {select_a, select_b, select_c, add_static, add_dyn, out_static, out_dyn,
-          term_valid, first, negate, pair, wide_offset, saturation} = control;
+          term_valid, first, negate, pair, wide_offset, saturation, limit} = control;
 
   // OPERAND SELECT
   logic signed [17:0] operand_a;
@@ -68,6 +85,9 @@ module lane_mac #(
         operand_a = source_value[A_SOURCES[LIST_BITS * k +: LIST_BITS]][17:0];
       end
     end
+    if (A_INPUT_PARTS) begin
+      operand_a[5:0] = '0;
+    end
   end
 
   always_comb begin
@@ -76,6 +96,9 @@ module lane_mac #(
       if (select_b == 6'(k)) begin
         operand_b = source_value[B_SOURCES[LIST_BITS * k +: LIST_BITS]][17:0];
       end
+    end
+    if (B_INPUT_PARTS) begin
+      operand_b[5:0] = '0;
     end
   end
 
@@ -193,85 +216,88 @@ module lane_mac #(
   end
 
   // STAGE 4: SUM
-  // With six stages the sum is registered and stage 5 scales and saturates it. The bits above the
-  // result width are masked from the shift, so the saturation test runs beside the shifter.
+  // With six stages the sum is registered and stage 5 scales and saturates it. The bits from the
+  // top of the result upward are masked from the shift, so the saturation test runs beside the
+  // shifter. The control word gives the result width one cycle ahead for the mask.
   logic signed [ACC-1:0] total;
-  logic [ACC-1:0]        mask_6;
-  logic [ACC-1:0]        mask_18;
-  logic [ACC-1:0]        mask_30;
+  logic [6:0]            limit_bits;
+  logic [ACC-1:0]        mask;
   logic signed [ACC-1:0] accumulator;
   logic [5:0]            shift_out;
-  logic [ACC-1:0]        above_6;
-  logic [ACC-1:0]        above_18;
-  logic [ACC-1:0]        above_30;
+  logic [ACC-1:0]        above;
+  logic [1:0]            limit_s4;
 
   assign total = sum_q + carry_word_q;
-  assign mask_6 = ~((ACC'(1) << (7'(shift_s4) + 7'd5)) - ACC'(1));
-  assign mask_18 = ~((ACC'(1) << (7'(shift_s4) + 7'd17)) - ACC'(1));
-  assign mask_30 = ~((ACC'(1) << (7'(shift_s4) + 7'd29)) - ACC'(1));
+
+  always_comb begin
+    case (limit_s4)
+      2'd1: limit_bits = 7'd29;
+      2'd2: limit_bits = 7'd5;
+      default: limit_bits = 7'd17;
+    endcase
+  end
+
+  assign mask = ~((ACC'(1) << (7'(shift_s4) + limit_bits)) - ACC'(1));
 
   if (STAGES == 6) begin : gen_sum_stage
     logic signed [ACC-1:0] total_q;
     logic [5:0]            shift_s5;
-    logic [ACC-1:0]        mask_6_q;
-    logic [ACC-1:0]        mask_18_q;
-    logic [ACC-1:0]        mask_30_q;
+    logic [ACC-1:0]        mask_q;
+
+    assign limit_s4 = limit;
 
     always_ff @(posedge clk_core) begin
       total_q <= total;
       shift_s5 <= shift_s4;
-      mask_6_q <= mask_6;
-      mask_18_q <= mask_18;
-      mask_30_q <= mask_30;
+      mask_q <= mask;
     end
 
     assign accumulator = total_q;
     assign shift_out = shift_s5;
-    assign above_6 = mask_6_q;
-    assign above_18 = mask_18_q;
-    assign above_30 = mask_30_q;
+    assign above = mask_q;
   end else begin : gen_no_sum_stage
+    logic [1:0] limit_q;
+
+    always_ff @(posedge clk_core) begin
+      limit_q <= limit;
+    end
+
+    assign limit_s4 = limit_q;
     assign accumulator = total;
     assign shift_out = shift_s4;
-    assign above_6 = mask_6;
-    assign above_18 = mask_18;
-    assign above_30 = mask_30;
+    assign above = mask;
   end
 
   // LAST STAGE: SCALE AND SATURATE
   logic signed [ACC-1:0] scaled;
   logic [ACC-1:0]        flipped;
   logic                  negative;
-  logic                  over_6;
-  logic                  over_18;
-  logic                  over_30;
+  logic                  over;
 
   assign scaled = accumulator >>> shift_out;
   assign negative = accumulator[ACC-1];
   assign flipped = accumulator ^ {ACC{negative}};
-  assign over_6 = |(flipped & above_6);
-  assign over_18 = |(flipped & above_18);
-  assign over_30 = |(flipped & above_30);
+  assign over = |(flipped & above);
 
   always_comb begin
     case (saturation)
       2'd1: begin
-        result = over_30 ? (negative ? -30'sd536870912 : 30'sd536870911) : scaled[29:0];
+        result = over ? (negative ? -30'sd536870912 : 30'sd536870911) : scaled[29:0];
       end
       2'd2: begin
-        result = over_18 ? (negative ? 30'sd1 : 30'sd131071) : 30'($signed(scaled[17:0]));
-        if (!over_18 && $signed(scaled[17:0]) < 18'sd1) begin
+        result = over ? (negative ? 30'sd1 : 30'sd131071) : 30'($signed(scaled[17:0]));
+        if (!over && $signed(scaled[17:0]) < 18'sd1) begin
           result = 30'sd1;
         end
       end
       2'd3: begin
-        result = over_6 ? (negative ? -30'sd31 : 30'sd31) : 30'($signed(scaled[5:0]));
-        if (!over_6 && scaled[5:0] == 6'b100000) begin
+        result = over ? (negative ? -30'sd31 : 30'sd31) : 30'($signed(scaled[5:0]));
+        if (!over && scaled[5:0] == 6'b100000) begin
           result = -30'sd31;
         end
       end
       default: begin
-        result = over_18 ? (negative ? -30'sd131072 : 30'sd131071) : 30'($signed(scaled[17:0]));
+        result = over ? (negative ? -30'sd131072 : 30'sd131071) : 30'($signed(scaled[17:0]));
       end
     endcase
   end

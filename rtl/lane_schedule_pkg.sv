@@ -4,10 +4,10 @@ package lane_schedule_pkg;
 
   // SIZES
   localparam int VARIANTS = 5;
-  localparam int REGISTERS = 52;
+  localparam int REGISTERS = 54;
   localparam int WIDE_REGISTERS = 9;
   localparam int LLR_FIELDS = 32;
-  localparam int MAC_WORD_BITS = 54;
+  localparam int MAC_WORD_BITS = 56;
   localparam int CTX_SHIFT_CYCLE = 2;
   function automatic int interval(int index);
     case (index)
@@ -41,11 +41,11 @@ package lane_schedule_pkg;
   endfunction
   function automatic int result_cycle(int index);
     case (index)
-      0: return 9;
-      1: return 22;
-      2: return 48;
-      3: return 25;
-      4: return 39;
+      0: return 24;
+      1: return 46;
+      2: return 49;
+      3: return 37;
+      4: return 44;
       default: return 0;
     endcase
   endfunction
@@ -63,7 +63,7 @@ package lane_schedule_pkg;
     case (index)
       0: return 21;
       1: return 27;
-      2: return 26;
+      2: return 27;
       3: return 22;
       4: return 26;
       default: return 0;
@@ -73,7 +73,7 @@ package lane_schedule_pkg;
     case (index)
       0: return 93;
       1: return 91;
-      2: return 82;
+      2: return 83;
       3: return 74;
       4: return 74;
       default: return 0;
@@ -81,16 +81,16 @@ package lane_schedule_pkg;
   endfunction
 
   // SOURCE NUMBERS
-  localparam int SRC_WIDE = 52;
-  localparam int SRC_H = 61;
-  localparam int SRC_Y = 93;
-  localparam int SRC_SIGMA = 101;
-  localparam int SRC_CONST = 102;
-  localparam int SRC_SIGMA_S = 106;
-  localparam int SRC_SCALE = 109;
-  localparam int SRC_SQRT_NORM = 112;
-  localparam int SRC_D2 = 124;
-  localparam int SOURCES = 136;
+  localparam int SRC_WIDE = 54;
+  localparam int SRC_H = 63;
+  localparam int SRC_Y = 95;
+  localparam int SRC_SIGMA = 103;
+  localparam int SRC_CONST = 104;
+  localparam int SRC_SIGMA_S = 108;
+  localparam int SRC_SCALE = 111;
+  localparam int SRC_SQRT_NORM = 114;
+  localparam int SRC_D2 = 126;
+  localparam int SOURCES = 138;
   function automatic int constant_value(int index);
     case (index)
       0: return 0;
@@ -408,81 +408,81 @@ package lane_schedule_pkg;
   endfunction
 
   // ACCUMULATOR WIDTH
-  // 40 bits on units that run only phase A, whose sums are bounded below 2^38 for any input.
+  // The largest need of the unit's operations, from their operand magnitudes and shift ranges.
   function automatic int accumulator_bits(int variant, int unit);
     case (variant)
       0: begin
         case (unit)
-          0: return 64;
-          1: return 64;
-          2: return 64;
-          3: return 64;
-          4: return 64;
-          5: return 40;
-          6: return 40;
-          7: return 40;
+          0: return 42;
+          1: return 36;
+          2: return 42;
+          3: return 58;
+          4: return 58;
+          5: return 39;
+          6: return 39;
+          7: return 39;
           default: return 64;
         endcase
       end
       1: begin
         case (unit)
-          0: return 64;
-          1: return 64;
-          2: return 64;
-          3: return 64;
-          4: return 64;
-          5: return 64;
-          6: return 40;
-          7: return 40;
-          8: return 40;
+          0: return 42;
+          1: return 36;
+          2: return 42;
+          3: return 36;
+          4: return 58;
+          5: return 58;
+          6: return 39;
+          7: return 39;
+          8: return 39;
           default: return 64;
         endcase
       end
       2: begin
         case (unit)
-          0: return 64;
-          1: return 64;
-          2: return 64;
-          3: return 64;
-          4: return 64;
-          5: return 64;
-          6: return 40;
-          7: return 40;
-          8: return 40;
-          9: return 40;
+          0: return 42;
+          1: return 36;
+          2: return 58;
+          3: return 58;
+          4: return 58;
+          5: return 58;
+          6: return 39;
+          7: return 39;
+          8: return 39;
+          9: return 39;
           default: return 64;
         endcase
       end
       3: begin
         case (unit)
-          0: return 64;
-          1: return 64;
-          2: return 64;
-          3: return 64;
-          4: return 64;
-          5: return 64;
-          6: return 64;
-          7: return 40;
-          8: return 40;
-          9: return 40;
-          10: return 40;
+          0: return 42;
+          1: return 36;
+          2: return 42;
+          3: return 36;
+          4: return 58;
+          5: return 58;
+          6: return 58;
+          7: return 39;
+          8: return 39;
+          9: return 39;
+          10: return 39;
           default: return 64;
         endcase
       end
       4: begin
         case (unit)
-          0: return 64;
-          1: return 64;
-          2: return 64;
-          3: return 64;
-          4: return 64;
-          5: return 64;
-          6: return 64;
-          7: return 64;
-          8: return 40;
-          9: return 40;
-          10: return 40;
-          11: return 40;
+          0: return 42;
+          1: return 36;
+          2: return 42;
+          3: return 36;
+          4: return 42;
+          5: return 58;
+          6: return 58;
+          7: return 58;
+          8: return 39;
+          9: return 39;
+          10: return 39;
+          11: return 39;
           default: return 64;
         endcase
       end
@@ -500,41 +500,41 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 17;
-              1: return 20;
-              2: return 15;
+              0: return 14;
+              1: return 15;
+              2: return 17;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 20;
-              1: return 19;
-              2: return 11;
+              0: return 15;
+              1: return 20;
+              2: return 9;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 15;
-              1: return 18;
-              2: return 17;
+              0: return 13;
+              1: return 14;
+              2: return 12;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 19;
-              1: return 17;
-              2: return 8;
+              0: return 20;
+              1: return 19;
+              2: return 10;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 25;
-              1: return 13;
-              2: return 7;
+              0: return 24;
+              1: return 18;
+              2: return 9;
               default: return 0;
             endcase
           end
@@ -569,25 +569,25 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 20;
-              1: return 18;
-              2: return 14;
+              0: return 16;
+              1: return 17;
+              2: return 12;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 15;
-              1: return 20;
-              2: return 10;
+              0: return 14;
+              1: return 15;
+              2: return 9;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 18;
-              1: return 19;
-              2: return 13;
+              0: return 17;
+              1: return 16;
+              2: return 9;
               default: return 0;
             endcase
           end
@@ -595,23 +595,23 @@ package lane_schedule_pkg;
             case (port)
               0: return 16;
               1: return 18;
-              2: return 5;
+              2: return 3;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 16;
-              1: return 18;
-              2: return 10;
+              0: return 21;
+              1: return 22;
+              2: return 12;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 18;
-              1: return 16;
-              2: return 7;
+              0: return 21;
+              1: return 18;
+              2: return 9;
               default: return 0;
             endcase
           end
@@ -646,39 +646,39 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 17;
-              1: return 19;
-              2: return 14;
+              0: return 11;
+              1: return 17;
+              2: return 12;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 19;
-              1: return 19;
-              2: return 10;
+              0: return 10;
+              1: return 13;
+              2: return 8;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 18;
-              1: return 18;
-              2: return 13;
+              0: return 23;
+              1: return 22;
+              2: return 15;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 19;
-              1: return 17;
-              2: return 6;
+              0: return 20;
+              1: return 23;
+              2: return 7;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 21;
+              0: return 23;
               1: return 21;
               2: return 10;
               default: return 0;
@@ -686,8 +686,8 @@ package lane_schedule_pkg;
           end
           5: begin
             case (port)
-              0: return 19;
-              1: return 17;
+              0: return 18;
+              1: return 22;
               2: return 6;
               default: return 0;
             endcase
@@ -731,57 +731,57 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 12;
-              1: return 18;
-              2: return 13;
+              0: return 14;
+              1: return 15;
+              2: return 11;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 11;
-              1: return 19;
-              2: return 8;
+              0: return 14;
+              1: return 13;
+              2: return 7;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 17;
-              1: return 14;
-              2: return 10;
+              0: return 9;
+              1: return 12;
+              2: return 9;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 16;
-              1: return 14;
-              2: return 7;
-              default: return 0;
-            endcase
-          end
-          4: begin
-            case (port)
-              0: return 16;
-              1: return 19;
-              2: return 8;
-              default: return 0;
-            endcase
-          end
-          5: begin
-            case (port)
-              0: return 21;
+              0: return 13;
               1: return 14;
               2: return 6;
               default: return 0;
             endcase
           end
+          4: begin
+            case (port)
+              0: return 21;
+              1: return 21;
+              2: return 10;
+              default: return 0;
+            endcase
+          end
+          5: begin
+            case (port)
+              0: return 23;
+              1: return 20;
+              2: return 8;
+              default: return 0;
+            endcase
+          end
           6: begin
             case (port)
-              0: return 17;
-              1: return 13;
-              2: return 8;
+              0: return 22;
+              1: return 14;
+              2: return 9;
               default: return 0;
             endcase
           end
@@ -824,39 +824,39 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 12;
+              0: return 10;
               1: return 19;
-              2: return 13;
+              2: return 12;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 13;
-              1: return 15;
+              0: return 12;
+              1: return 16;
               2: return 9;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 15;
-              1: return 14;
+              0: return 12;
+              1: return 11;
               2: return 11;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 16;
-              1: return 14;
-              2: return 5;
+              0: return 14;
+              1: return 10;
+              2: return 4;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 20;
+              0: return 12;
               1: return 15;
               2: return 7;
               default: return 0;
@@ -864,25 +864,25 @@ package lane_schedule_pkg;
           end
           5: begin
             case (port)
-              0: return 19;
-              1: return 15;
-              2: return 5;
+              0: return 20;
+              1: return 17;
+              2: return 7;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 21;
-              1: return 13;
-              2: return 7;
+              0: return 22;
+              1: return 15;
+              2: return 9;
               default: return 0;
             endcase
           end
           7: begin
             case (port)
-              0: return 21;
-              1: return 11;
-              2: return 4;
+              0: return 18;
+              1: return 13;
+              2: return 7;
               default: return 0;
             endcase
           end
@@ -931,65 +931,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h6e6b25200d1005010e0412090308066702;
-              1: return 512'h86157428207168221f21131809110a0804030205;
-              2: return 512'h693b1035093405040607000f0e0b66;
+              0: return 512'h162e2a05010e0412090308066902;
+              1: return 512'h2d00792f18736a19110a0804030205;
+              2: return 512'h6b1712131037093605040607000f0e0b68;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h6b6e0e1426271c1a1d110f671002040d000a0701;
-              1: return 512'h1483682122231f131e0d0f110e04030a000105;
-              2: return 512'h6938173a35070413100c66;
+              0: return 512'h12031a1d1970691002040d000a0701;
+              1: return 512'h2f17887c6a2d82767f180d0f110e04030a000105;
+              2: return 512'h6b160b070413100c68;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h1b2416110d10040f0e01080a030205;
-              1: return 512'h7a77681f291822211e130d10010e11030a00;
-              2: return 512'h691615131908140e37360d000602100f66;
+              0: return 512'h17207013040f0e01080a030205;
+              1: return 512'h2f1685212d180d10010e11030a00;
+              2: return 512'h15140e39380d000602100f68;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h6e1819262715111b121c1a1d0d0a0304000105;
-              1: return 512'h7d22131e211f2318090e110802670a0403;
-              2: return 512'h36120b3734180f66;
+              0: return 512'h1a1e1c1b142b2c15271323221d0d0a0304000105;
+              1: return 512'h2f2d281d221f25242120190e110802690a0403;
+              2: return 512'h393e3c3a380918110f68;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h176e6b1c1a141d11262715181b1f1922120d101e030e08040a;
-              1: return 512'h800f2213181b23211f0e110305;
-              2: return 512'h34063c39381166;
+              0: return 512'h90d6d1a2b2c1527131e1c2923221d1f1b1426030e08040a;
+              1: return 512'h2f1a2d151318201f2521240d1d2228110305;
+              2: return 512'h3d3b393736190d0868;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h5857504f4847403f5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
-              1: return 512'h636461625f605d5e5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
-              2: return 512'h6566;
+              0: return 512'h5a5952514a4942415e5d56554e4d46455c5b54534c4b44435857504f4847403f;
+              1: return 512'h6566636461625f605e5d56554e4d46455c5b54534c4b44435857504f4847403f;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435a5952514a49424156554e4d46453e3d5857504f4847403f;
-              1: return 512'h636461625f605d5e5b5c53544b4c43445a5952514a4942415857504f4847403f;
-              2: return 512'h6566;
+              0: return 512'h5e5d56554e4d46455c5b54534c4b44435857504f4847403f5a5952514a494241;
+              1: return 512'h6566636461625f605d5e55564d4e45465c5b54534c4b44435a5952514a494241;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435857504f4847403f595a5152494a414256554e4d46453e3d;
-              1: return 512'h64636261605f5e5d5b5c53544b4c43445857504f4847403f;
-              2: return 512'h66;
+              0: return 512'h5e5d56554e4d46455a5952514a4942415b5c53544b4c43445857504f4847403f;
+              1: return 512'h666564636261605f5d5e55564d4e45465a5952514a494241;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
@@ -1000,73 +1000,73 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h176b1a1b1e1f20211811120d04100c0901060002;
-              1: return 512'h146824272523221b1716100d070c01000208;
-              2: return 512'h6939121c17103402010311070666;
+              0: return 512'h25200f1b1f1e190d040b0c0901060002;
+              1: return 512'h24792f76216a1b1716060d070c01000208;
+              2: return 512'h6b1510123602010311070668;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h6b6e211a1b1e1f20030807020a0501;
-              1: return 512'h1974687d1825232224261a16110307020b050108;
-              2: return 512'h693616100e00130a0766;
+              0: return 512'h2a192609111c14030807020a0501;
+              1: return 512'h27246a21731a16110307020b050108;
+              2: return 512'h6b14100e00130a0768;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h180f6e1e1f1c1d1a0d0c0709000103026704;
-              1: return 512'h7768802925232422271a1916670b090a050408;
-              2: return 512'h69371b19110836340f0d120966;
+              0: return 512'h2b2816210f1c700d0c0709000103026904;
+              1: return 512'h277c24852f7f1a1916690b090a050408;
+              2: return 512'h110838360f0d120968;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h181e1f1b1112161c1d1a050807020103;
-              1: return 512'h7a207125232224261b18160d0c070a000308;
-              2: return 512'h3b1a180e66;
+              0: return 512'h29101a23221e0d0b701d050807020103;
+              1: return 512'h2788136a242f82211b18160d0c070a000308;
+              2: return 512'h6b0e68;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h6e17191628211811120d090c01040208;
-              1: return 512'h258327262422231b191816110109070a0300;
-              2: return 512'h150b3a39383735090466;
+              0: return 512'h166d181a1b2b1e1f2a23272122200d090c01040208;
+              1: return 512'h17222326202c2d282924251b191816110109070a0300;
+              2: return 512'h3d3b3a1c1b19173937090468;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h6e6b1628171b11122206050b07020a030108;
-              1: return 512'h866826222724251a1819161007090405;
-              2: return 512'h6914133c373466;
+              0: return 512'h6d1e1f1a1b172b1921221c1d26050b07020a030108;
+              1: return 512'h2e24252320292c2d281a1819160607090405;
+              2: return 512'h3e3c3936381a181668;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5857504f4847403f5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
-              1: return 512'h636461625f605d5e5c5b54534c4b44435a5952514a49424156554e4d46453e3d;
-              2: return 512'h6566;
+              0: return 512'h5a5952514a4942415e5d56554e4d46455c5b54534c4b44435857504f4847403f;
+              1: return 512'h6566636461625f605e5d56554e4d46455c5b54534c4b44435857504f4847403f;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435a5952514a49424156554e4d46453e3d5857504f4847403f;
-              1: return 512'h636461625f605d5e5b5c53544b4c43445a5952514a4942415857504f4847403f;
-              2: return 512'h6566;
+              0: return 512'h5e5d56554e4d46455c5b54534c4b44435857504f4847403f5a5952514a494241;
+              1: return 512'h6566636461625f605d5e55564d4e45465c5b54534c4b44435a5952514a494241;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435857504f4847403f595a5152494a414256554e4d46453e3d;
-              1: return 512'h64636261605f5e5d5b5c53544b4c43445857504f4847403f;
-              2: return 512'h66;
+              0: return 512'h5e5d56554e4d46455a5952514a4942415b5c53544b4c43445857504f4847403f;
+              1: return 512'h666564636261605f5d5e55564d4e45465a5952514a494241;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
@@ -1077,81 +1077,81 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h31162b6e6b2728191f2021080767110402;
-              1: return 512'h322477232e2f74307d1a2d2a1c18160306020b;
-              2: return 512'h363714131d1a16340302090a0766;
+              0: return 512'h2e0e1609000d0706080402;
+              1: return 512'h7c30792e762c6a1d19090816000f06020b;
+              2: return 512'h6b15110b08360e03000a0768;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h2c6b2728192225131a1f2021060a1710020301;
-              1: return 512'h7a2f2e301724232d1a291b120310160205010b;
-              2: return 512'h361134190b010d090866;
+              0: return 512'h212c0a05170f06020301;
+              1: return 512'h30176a2c2e1c1809160f05010b;
+              2: return 512'h6b14100d0c090868;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h2f296b171827281b1c1d0616081011010204;
-              1: return 512'h31241923302e682a2d291b1a03161005040b;
-              2: return 512'h693515391c09173612080c0066;
+              0: return 512'h322d106d1b25261a241d121e1821070d0e06160f010204;
+              1: return 512'h3124302f6a2e1727201f2a1d2b291c1b090f0805040b;
+              2: return 512'h6b37133a1e1916383608040a050068;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h302a6b25211d1e2217131a0605160a10016703;
-              1: return 512'h31221868301e252a2623241c190906030b;
-              2: return 512'h693c351b0e66;
+              0: return 512'h332b11706d191c1e1824281205170a160f016903;
+              1: return 512'h31886a2f30852e2c2d2827192a1f201d1a09026906030b;
+              2: return 512'h6b123836180768;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h322d266e0921221b1c1d1e131a080b161105040206;
-              1: return 512'h3186688071232d2a2526241c1a190902110604030b;
-              2: return 512'h690f3b38180537350a66;
+              0: return 512'h342d6d1b25262924211c1923221612170d070b0f040206;
+              1: return 512'h3130222c73291f2b2a2728201d1b1a09160604030b;
+              2: return 512'h3a3d3b1d1b0439370168;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h332e0f286e1f201b1c1e131a0a161006030105;
-              1: return 512'h31688324292625231b191a16100503040b;
-              2: return 512'h690d3a371266;
+              0: return 512'h352f6d267024211c1923221612170f030105;
+              1: return 512'h313022827f201d2b2928271f1c1a1b0916080503040b;
+              2: return 512'h3e3c371c1a68;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5857504f4847403f5a5952514a49424156554e4d46453e3d;
-              1: return 512'h636461625f605d5e5a5952514a49424156554e4d46453e3d;
-              2: return 512'h6566;
+              0: return 512'h5a5952514a4942415c5b54534c4b44435857504f4847403f;
+              1: return 512'h6566636461625f605c5b54534c4b44435857504f4847403f;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5a5952514a49424156554e4d46453e3d;
-              1: return 512'h64636261605f5e5d5b5c53544b4c434457584f5047483f40;
-              2: return 512'h66;
+              0: return 512'h5c5b54534c4b44435857504f4847403f;
+              1: return 512'h666564636261605f5d5e55564d4e4546595a5152494a4142;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435a5952514a4942415857504f4847403f56554e4d46453e3d;
-              1: return 512'h636461625f605d5e5c5b54534c4b44435857504f4847403f;
-              2: return 512'h66;
+              0: return 512'h5e5d56554e4d46455c5b54534c4b44435a5952514a4942415857504f4847403f;
+              1: return 512'h6566636461625f605e5d56554e4d46455a5952514a494241;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h56554e4d46453e3d5c5b54534c4b44435857504f4847403f;
-              1: return 512'h64636261605f5e5d595a5152494a41425c5b54534c4b44435857504f4847403f;
-              2: return 512'h6566;
+              0: return 512'h5857504f4847403f5e5d56554e4d46455a5952514a494241;
+              1: return 512'h666564636261605f5b5c53544b4c43445e5d56554e4d46455a5952514a494241;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
@@ -1162,89 +1162,89 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h2718060b0f0d140409000267;
-              1: return 512'h21291d772622742571681c140f150d06020a;
-              2: return 512'h693c3814340d00080310050766;
+              0: return 512'he281f18060b0f0d140409000269;
+              1: return 512'h2a26791f7622731c140f150d06020a;
+              2: return 512'h914360d00080310050768;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h6e0d0a0c0e09140b030801;
-              1: return 512'h21867a681d29832226257d1b0c15070905010a;
-              2: return 512'h69370f0501120466;
+              0: return 512'hf2920060d0a0c0e09140b030801;
+              1: return 512'h2a7c261f221b0c15070905010a;
+              2: return 512'hc100501120468;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h62c28232122241a1d1b180f0d07040002;
-              1: return 512'h222a292b2725261b1a150f05040a;
-              2: return 512'h390c3b0a153634110366;
+              0: return 512'h2b10180f0d07040002;
+              1: return 512'h2a26071f221b1a150f05040a;
+              2: return 512'h170b13153836110368;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h1e1f191c241a1d1b0d11150e090c0103;
-              1: return 512'h22272a2926251c08070f0e06030a;
-              2: return 512'hb3a1a03130666;
+              0: return 512'h27211408700d11150e090c0103;
+              1: return 512'h2a88261f227f1c08070f0e06030a;
+              2: return 512'h161203130668;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h116b191c2c281e1f23180f670d060204;
-              1: return 512'h20272926252a1b2b1c1a08150f0e140604030a;
-              2: return 512'h1709081937350166;
+              0: return 512'h146d701d192c2d282a1c1f202129180f690d060204;
+              1: return 512'h6a82251e2423222e2f271c1a08150f0e140604030a;
+              2: return 512'h6b3e3d1c1a1939370168;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'hf6b6e2c28201e1f23191c210d150c0e0905030106;
-              1: return 512'h1829802a1b081a0e0f140503040a;
-              2: return 512'h1610361b0e66;
+              0: return 512'h2b6d7020212c2d1e292a261d191b0d150c0e0905030106;
+              1: return 512'h6a851c242522232e2f271b081a0e0f140503040a;
+              2: return 512'h6b3c3a1b080f0e68;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h11102c28202324191c21221d1b150a0f05;
-              1: return 512'h681b1a2a252b2927266715140a;
-              2: return 512'h69133935341d1c66;
+              0: return 512'h10116d1a2c2d2021292a181d191b22261c1f230a0f05;
+              1: return 512'h186a22232f2e272824256915140a;
+              2: return 512'h6b3e3b3938361d0a68;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5857504f4847403f5a5952514a49424156554e4d46453e3d;
-              1: return 512'h636461625f605d5e5a5952514a49424156554e4d46453e3d;
-              2: return 512'h6566;
+              0: return 512'h5a5952514a4942415c5b54534c4b44435857504f4847403f;
+              1: return 512'h6566636461625f605c5b54534c4b44435857504f4847403f;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5a5952514a49424156554e4d46453e3d;
-              1: return 512'h64636261605f5e5d5b5c53544b4c434457584f5047483f40;
-              2: return 512'h66;
+              0: return 512'h5c5b54534c4b44435857504f4847403f;
+              1: return 512'h666564636261605f5d5e55564d4e4546595a5152494a4142;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435a5952514a4942415857504f4847403f56554e4d46453e3d;
-              1: return 512'h636461625f605d5e5c5b54534c4b44435857504f4847403f;
-              2: return 512'h66;
+              0: return 512'h5e5d56554e4d46455c5b54534c4b44435a5952514a4942415857504f4847403f;
+              1: return 512'h6566636461625f605e5d56554e4d46455a5952514a494241;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h56554e4d46453e3d5c5b54534c4b44435857504f4847403f;
-              1: return 512'h64636261605f5e5d595a5152494a41425c5b54534c4b44435857504f4847403f;
-              2: return 512'h6566;
+              0: return 512'h5857504f4847403f5e5d56554e4d46455a5952514a494241;
+              1: return 512'h666564636261605f5b5c53544b4c43445e5d56554e4d46455a5952514a494241;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
@@ -1255,97 +1255,97 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h2b206e6b1210070501040b02;
-              1: return 512'h2c7b1c7729741e1a7d1b181516070604050f02;
-              2: return 512'h170c1d1a0634020e0500090766;
+              0: return 512'h61f000c070501040b02;
+              1: return 512'h7d240922087721736a1b0b1516070604050f02;
+              2: return 512'h6b19120636020d0500090768;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h256e1b6b0205150610030d0167;
-              1: return 512'h2c8610291a1e151c1216070306010f;
-              2: return 512'h1436190112040b0866;
+              0: return 512'h14230b7005150610030d0169;
+              1: return 512'h2d882422826a210c1c0916070306010f;
+              2: return 512'h6b18170112040b0868;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h261d126b6e16080907000501040c02;
-              1: return 512'h2c2328192901801e711a16070f04;
-              2: return 512'h3937363413110802090066;
+              0: return 512'h291509230807000501040c02;
+              1: return 512'h2d24196a22210d16070f04;
+              2: return 512'h6b39383613110802090068;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h276b156e2402050406160a1067030e01;
-              1: return 512'h232c18288301291e161967060f03;
-              2: return 512'h3c350d0a66;
+              0: return 512'h2a181f70050406160a1069030e01;
+              1: return 512'h2d0b24217f1a69060f03;
+              2: return 512'h100d0a68;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h29242519211e2223201f1a1d16080e0714050402;
-              1: return 512'h2c262b2829271c1b1912160605030f;
-              2: return 512'h371812350a1366;
+              0: return 512'ha142315701608070e050402;
+              1: return 512'h2d6a24857a221c1b1a09160605030f;
+              2: return 512'h6b1409370a1368;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h2a242519211e2223201f1a1d04050616100301;
-              1: return 512'h2c272a2928261b1c1a15071006040f;
-              2: return 512'h3710380f66;
+              0: return 512'h6d1a2a291e281c2027170e0c2204050616100301;
+              1: return 512'h251f212c2b2624231b1c0d15071006040f;
+              2: return 512'h3a36381d1a0b68;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h2d001824252223211a1d1b1c1e080f151607020604;
-              1: return 512'h2c682a282927262b1c6710060f;
-              2: return 512'h693b1c15090866;
+              0: return 512'h6d1e1f2a291d281b1c2027170e0c080f151607020604;
+              1: return 512'h1a2816222b2c252324211c6910060f;
+              2: return 512'h3d3b371b0f150c0868;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h2e09182425222321151a1d1b1c1e04121606010503;
-              1: return 512'h2c682b292826272a1b050f;
-              2: return 512'h693a1b66;
+              0: return 512'h6d1a2a291d280e0c1e1f1b04091606010503;
+              1: return 512'h2d1d24232122262b2c251b050f;
+              2: return 512'h3d3e3c391c0d68;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5857504f4847403f5a5952514a49424156554e4d46453e3d;
-              1: return 512'h636461625f605d5e5a5952514a49424156554e4d46453e3d;
-              2: return 512'h6566;
+              0: return 512'h5a5952514a4942415c5b54534c4b44435857504f4847403f;
+              1: return 512'h6566636461625f605c5b54534c4b44435857504f4847403f;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5a5952514a49424156554e4d46453e3d;
-              1: return 512'h64636261605f5e5d5b5c53544b4c434457584f5047483f40;
-              2: return 512'h66;
+              0: return 512'h5c5b54534c4b44435857504f4847403f;
+              1: return 512'h666564636261605f5d5e55564d4e4546595a5152494a4142;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435a5952514a4942415857504f4847403f56554e4d46453e3d;
-              1: return 512'h636461625f605d5e5c5b54534c4b44435857504f4847403f;
-              2: return 512'h66;
+              0: return 512'h5e5d56554e4d46455c5b54534c4b44435a5952514a4942415857504f4847403f;
+              1: return 512'h6566636461625f605e5d56554e4d46455a5952514a494241;
+              2: return 512'h68;
               default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: return 512'h56554e4d46453e3d5c5b54534c4b44435857504f4847403f;
-              1: return 512'h64636261605f5e5d595a5152494a41425c5b54534c4b44435857504f4847403f;
-              2: return 512'h6566;
+              0: return 512'h5857504f4847403f5e5d56554e4d46455a5952514a494241;
+              1: return 512'h666564636261605f5b5c53544b4c43445e5d56554e4d46455a5952514a494241;
+              2: return 512'h6768;
               default: return '0;
             endcase
           end
@@ -1360,11 +1360,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 16;
-          1: return 12;
-          2: return 19;
-          3: return 12;
-          4: return 12;
+          0: return 13;
+          1: return 7;
+          2: return 12;
+          3: return 21;
+          4: return 15;
           5: return 2;
           6: return 2;
           7: return 2;
@@ -1373,12 +1373,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 13;
-          1: return 10;
-          2: return 18;
-          3: return 10;
-          4: return 18;
-          5: return 12;
+          0: return 10;
+          1: return 6;
+          2: return 14;
+          3: return 6;
+          4: return 23;
+          5: return 17;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1387,12 +1387,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 19;
-          1: return 11;
+          0: return 12;
+          1: return 6;
           2: return 17;
-          3: return 14;
-          4: return 16;
-          5: return 11;
+          3: return 16;
+          4: return 20;
+          5: return 13;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1402,13 +1402,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 18;
-          1: return 10;
-          2: return 13;
-          3: return 7;
-          4: return 17;
-          5: return 10;
-          6: return 12;
+          0: return 10;
+          1: return 5;
+          2: return 12;
+          3: return 5;
+          4: return 23;
+          5: return 15;
+          6: return 13;
           7: return 2;
           8: return 2;
           9: return 2;
@@ -1418,14 +1418,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 14;
-          1: return 11;
-          2: return 15;
-          3: return 11;
-          4: return 13;
-          5: return 9;
-          6: return 14;
-          7: return 8;
+          0: return 9;
+          1: return 5;
+          2: return 11;
+          3: return 6;
+          4: return 9;
+          5: return 15;
+          6: return 18;
+          7: return 12;
           8: return 2;
           9: return 2;
           10: return 2;
@@ -1441,11 +1441,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 512'h5c5935474a322f251c22101604070a00;
-          1: return 512'h68625f35473b2c2f22160a00;
-          2: return 512'h6b6556353b535041322f251c22191016040a00;
-          3: return 512'h353e3850412f1f2213160a00;
-          4: return 512'h685c354d443e4a2f22160a00;
+          0: return 512'h5f59322f251c22101604070a00;
+          1: return 512'h652c2f22160a00;
+          2: return 512'h6b322f251c22191016040a00;
+          3: return 512'h69635c5636354d473e3b53504a412f1f2213160a00;
+          4: return 512'h5d3547443e3b38504a412f22160a00;
           5: return 512'h100;
           6: return 512'h100;
           7: return 512'h100;
@@ -1454,12 +1454,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 512'h56355341322f261c2210040a00;
-          1: return 512'h56593538412f22160a00;
-          2: return 512'h695f35504a322c2f261c1f22101304070a00;
-          3: return 512'h5c3547504a2f22160a00;
-          4: return 512'h655c3547443e3b322f261c22191016040a00;
-          5: return 512'h6b6362354d3e3b2f22160a00;
+          0: return 512'h59322f261c2210040a00;
+          1: return 512'h5f2f22160a00;
+          2: return 512'h65322c2f261c1f22101304070a00;
+          3: return 512'h6b2f22160a00;
+          4: return 512'h6357363547443e3b53504a41322f261c22191016040a00;
+          5: return 512'h695d36354d473e3b38504a412f22160a00;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1468,12 +1468,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 512'h6b635d3536534a322c2f261c1f221016040a00;
-          1: return 512'h635d3536384a2f22160a00;
-          2: return 512'h355936443b50322f261c22191016040a00;
-          3: return 512'h695736354d3b502f221316070a00;
-          4: return 512'h5f3635473e41322f261c221016040a00;
-          5: return 512'h653635473e412f22160a00;
+          0: return 512'h59322f261c22191016040a00;
+          1: return 512'h5f2f22160a00;
+          2: return 512'h696335363e5341322f261c221016040a00;
+          3: return 512'h635736353e38412c2f20221316070a00;
+          4: return 512'h6b655d363547443b504a322f261c221016040a00;
+          5: return 512'h5d36354d473b504a2f22160a00;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1483,13 +1483,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 512'h69635d5756594d3e322f261c191016040700;
-          1: return 512'h69635d3e412f22160a00;
-          2: return 512'h36354741322f261c2210040a00;
-          3: return 512'h35474a2f220a00;
-          4: return 512'h655f36354a322f261c2022101316040a00;
-          5: return 512'h6b36353b502f22160a00;
-          6: return 512'h3635443b3853502c22160a00;
+          0: return 512'h322f261c191016040700;
+          1: return 512'h2f22160a00;
+          2: return 512'h6b5f59322f261c2210040a00;
+          3: return 512'h652f220a00;
+          4: return 512'h69635d5735364d473b504a322f261c2022101316040a00;
+          5: return 512'h635d573635473e504a412f22160a00;
+          6: return 512'h3635443e3b3853412c22160a00;
           7: return 512'h100;
           8: return 512'h100;
           9: return 512'h100;
@@ -1499,14 +1499,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 512'h6b635735534a322f261c10160400;
-          1: return 512'h635f3557384a2f23160700;
-          2: return 512'h6965355d443b322f261c2319100400;
-          3: return 512'h69355d594d3b2f20231300;
-          4: return 512'h36353e41322f261c1016040a00;
-          5: return 512'h36353e412f23160a00;
-          6: return 512'h35364750322c261c231016040a00;
-          7: return 512'h3536475023160a00;
+          0: return 512'h5f322f261c10160400;
+          1: return 512'h2f23160700;
+          2: return 512'h6559322f261c2319100400;
+          3: return 512'h6b2f20231300;
+          4: return 512'h322f261c1016040a00;
+          5: return 512'h695736353e3b38534a412f23160a00;
+          6: return 512'h5d363547443b5041322c261c231016040a00;
+          7: return 512'h6335364d473e504a23160a00;
           8: return 512'h100;
           9: return 512'h100;
           10: return 512'h100;
@@ -1520,55 +1520,55 @@ package lane_schedule_pkg;
 
   function automatic int recip_count(int variant);
     case (variant)
-      0: return 9;
-      1: return 8;
-      2: return 8;
-      3: return 6;
-      4: return 6;
+      0: return 7;
+      1: return 9;
+      2: return 7;
+      3: return 7;
+      4: return 7;
       default: return 0;
     endcase
   endfunction
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
-      0: return 512'h2524100e0f20080300;
-      1: return 512'ha121107090b0100;
-      2: return 512'h710090401020f00;
-      3: return 512'h1410110f0b00;
-      4: return 512'h91201021000;
+      0: return 512'h1716190e080300;
+      1: return 512'h1a101b0f11050b0100;
+      2: return 512'h110d1017030800;
+      3: return 512'h2b140811100b00;
+      4: return 512'h141809150d0b00;
       default: return '0;
     endcase
   endfunction
 
   function automatic int demap_count(int variant);
     case (variant)
-      0: return 5;
-      1: return 4;
-      2: return 5;
-      3: return 5;
-      4: return 6;
+      0: return 4;
+      1: return 6;
+      2: return 7;
+      3: return 3;
+      4: return 7;
       default: return 0;
     endcase
   endfunction
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] demap_sources(int variant);
     case (variant)
-      0: return 512'h1d05151c02;
-      1: return 512'h2011600;
-      2: return 512'h1f202712;
-      3: return 512'h21201c0a00;
-      4: return 512'h16091f200f18;
+      0: return 512'h221c0902;
+      1: return 512'hd07110601;
+      2: return 512'h17000a230e071a;
+      3: return 512'h1e2008;
+      4: return 512'h251e2009080c1b;
       default: return '0;
     endcase
   endfunction
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] norm_sources(int variant);
     case (variant)
-      0: return 512'h193c3934;
-      1: return 512'h1c3c3936;
-      2: return 512'h1d3c3934;
-      3: return 512'h1d3c3934;
-      4: return 512'h1d3c3936;
+      0: return 512'h93e3b36;
+      1: return 512'h1c3e3b38;
+      2: return 512'h1e3e3b36;
+      3: return 512'h1d3e3b36;
+      4: return 512'h1d3e3b38;
       default: return '0;
     endcase
   endfunction
@@ -1581,61 +1581,67 @@ package lane_schedule_pkg;
           0: begin
             case (index)
               0: return 4;
-              1: return 7;
-              2: return 5;
-              3: return 4;
+              1: return 3;
+              2: return 4;
+              3: return 5;
               4: return 5;
-              5: return 3;
+              5: return 4;
               6: return 3;
-              7: return 1;
-              8: return 2;
-              9: return 2;
+              7: return 2;
+              8: return 3;
+              9: return 5;
               10: return 5;
               11: return 3;
               12: return 3;
               13: return 3;
-              14: return 6;
-              15: return 6;
-              16: return 5;
+              14: return 4;
+              15: return 4;
+              16: return 4;
               17: return 3;
-              18: return 3;
-              19: return 2;
-              20: return 3;
+              18: return 2;
+              19: return 3;
+              20: return 2;
               21: return 2;
               22: return 3;
               23: return 2;
-              24: return 4;
-              25: return 3;
-              26: return 2;
+              24: return 3;
+              25: return 2;
+              26: return 4;
               27: return 2;
               28: return 2;
-              29: return 1;
+              29: return 3;
               30: return 2;
               31: return 2;
-              32: return 3;
+              32: return 2;
               33: return 2;
-              34: return 2;
+              34: return 3;
               35: return 1;
-              36: return 2;
-              37: return 2;
+              36: return 1;
+              37: return 1;
               38: return 1;
               39: return 1;
               40: return 1;
               41: return 1;
+              42: return 3;
+              43: return 1;
+              44: return 1;
+              45: return 2;
+              46: return 2;
+              47: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 2;
+              0: return 3;
               1: return 2;
               2: return 2;
-              3: return 2;
-              4: return 2;
+              3: return 3;
+              4: return 1;
               5: return 2;
               6: return 1;
-              7: return 1;
-              8: return 2;
+              7: return 2;
+              8: return 1;
               default: return 0;
             endcase
           end
@@ -1683,61 +1689,67 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 6;
-              1: return 5;
+              0: return 5;
+              1: return 3;
               2: return 4;
               3: return 4;
               4: return 4;
               5: return 5;
-              6: return 3;
+              6: return 7;
               7: return 6;
-              8: return 4;
-              9: return 4;
-              10: return 4;
-              11: return 2;
-              12: return 3;
-              13: return 3;
+              8: return 5;
+              9: return 5;
+              10: return 3;
+              11: return 5;
+              12: return 4;
+              13: return 4;
               14: return 2;
-              15: return 3;
-              16: return 3;
+              15: return 4;
+              16: return 4;
               17: return 3;
-              18: return 3;
-              19: return 1;
-              20: return 2;
+              18: return 1;
+              19: return 3;
+              20: return 3;
               21: return 1;
-              22: return 5;
-              23: return 3;
-              24: return 4;
-              25: return 2;
-              26: return 3;
-              27: return 2;
-              28: return 3;
-              29: return 1;
-              30: return 2;
+              22: return 4;
+              23: return 2;
+              24: return 2;
+              25: return 3;
+              26: return 1;
+              27: return 1;
+              28: return 4;
+              29: return 3;
+              30: return 3;
               31: return 2;
-              32: return 1;
-              33: return 2;
-              34: return 2;
+              32: return 3;
+              33: return 3;
+              34: return 3;
               35: return 2;
               36: return 2;
               37: return 2;
-              38: return 1;
-              39: return 1;
+              38: return 2;
+              39: return 2;
               40: return 2;
-              41: return 1;
+              41: return 2;
+              42: return 2;
+              43: return 2;
+              44: return 1;
+              45: return 1;
+              46: return 1;
+              47: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 3;
+              0: return 2;
               1: return 3;
-              2: return 1;
+              2: return 2;
               3: return 3;
-              4: return 1;
+              4: return 2;
               5: return 1;
               6: return 1;
-              7: return 2;
+              7: return 1;
               8: return 1;
               default: return 0;
             endcase
@@ -1786,58 +1798,60 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
+              0: return 4;
               1: return 3;
               2: return 3;
-              3: return 4;
+              3: return 5;
               4: return 4;
-              5: return 2;
-              6: return 3;
-              7: return 5;
-              8: return 5;
-              9: return 5;
-              10: return 4;
-              11: return 2;
-              12: return 1;
-              13: return 1;
-              14: return 2;
-              15: return 3;
-              16: return 5;
-              17: return 3;
+              5: return 4;
+              6: return 4;
+              7: return 3;
+              8: return 4;
+              9: return 4;
+              10: return 3;
+              11: return 3;
+              12: return 2;
+              13: return 6;
+              14: return 3;
+              15: return 6;
+              16: return 2;
+              17: return 2;
               18: return 2;
-              19: return 2;
+              19: return 1;
               20: return 1;
               21: return 1;
-              22: return 4;
-              23: return 2;
-              24: return 1;
-              25: return 1;
+              22: return 3;
+              23: return 5;
+              24: return 2;
+              25: return 2;
               26: return 2;
               27: return 1;
               28: return 1;
               29: return 2;
-              30: return 2;
-              31: return 2;
+              30: return 1;
+              31: return 1;
               32: return 1;
               33: return 2;
               34: return 3;
               35: return 2;
-              36: return 2;
+              36: return 3;
               37: return 2;
               38: return 2;
-              39: return 2;
-              40: return 2;
-              41: return 2;
-              42: return 2;
+              39: return 1;
+              40: return 3;
+              41: return 1;
+              42: return 1;
               43: return 2;
               44: return 2;
               45: return 2;
-              46: return 2;
+              46: return 3;
               47: return 3;
-              48: return 3;
+              48: return 2;
               49: return 1;
-              50: return 2;
+              50: return 1;
               51: return 1;
+              52: return 1;
+              53: return 1;
               default: return 0;
             endcase
           end
@@ -1845,11 +1859,11 @@ package lane_schedule_pkg;
             case (index)
               0: return 3;
               1: return 2;
-              2: return 2;
+              2: return 3;
               3: return 2;
-              4: return 1;
-              5: return 2;
-              6: return 1;
+              4: return 2;
+              5: return 1;
+              6: return 2;
               7: return 1;
               8: return 1;
               default: return 0;
@@ -1899,61 +1913,64 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
-              1: return 5;
+              0: return 2;
+              1: return 4;
               2: return 5;
-              3: return 4;
-              4: return 7;
+              3: return 3;
+              4: return 5;
               5: return 3;
               6: return 4;
               7: return 4;
-              8: return 3;
+              8: return 2;
               9: return 3;
               10: return 4;
-              11: return 4;
+              11: return 2;
               12: return 2;
-              13: return 3;
+              13: return 4;
               14: return 4;
               15: return 5;
-              16: return 2;
-              17: return 5;
+              16: return 3;
+              17: return 4;
               18: return 1;
               19: return 1;
               20: return 3;
               21: return 3;
               22: return 1;
               23: return 1;
-              24: return 2;
+              24: return 3;
               25: return 2;
-              26: return 4;
-              27: return 3;
-              28: return 3;
-              29: return 2;
+              26: return 2;
+              27: return 2;
+              28: return 2;
+              29: return 1;
               30: return 1;
-              31: return 1;
+              31: return 3;
               32: return 2;
-              33: return 1;
+              33: return 2;
               34: return 1;
               35: return 1;
-              36: return 1;
+              36: return 2;
               37: return 2;
               38: return 2;
-              39: return 1;
-              40: return 1;
-              41: return 1;
-              42: return 1;
-              43: return 1;
+              39: return 2;
+              40: return 2;
+              41: return 2;
+              42: return 2;
+              43: return 2;
               44: return 1;
+              45: return 1;
+              46: return 1;
+              47: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 3;
-              1: return 3;
-              2: return 3;
+              0: return 2;
+              1: return 2;
+              2: return 4;
               3: return 3;
-              4: return 1;
+              4: return 2;
               5: return 1;
               6: return 1;
               7: return 1;
@@ -2005,53 +2022,52 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
-              1: return 5;
+              0: return 4;
+              1: return 3;
               2: return 3;
-              3: return 4;
-              4: return 3;
-              5: return 4;
-              6: return 4;
-              7: return 4;
-              8: return 5;
+              3: return 5;
+              4: return 4;
+              5: return 5;
+              6: return 5;
+              7: return 5;
+              8: return 6;
               9: return 5;
-              10: return 3;
-              11: return 3;
-              12: return 2;
-              13: return 3;
-              14: return 2;
+              10: return 4;
+              11: return 5;
+              12: return 5;
+              13: return 4;
+              14: return 5;
               15: return 3;
-              16: return 4;
+              16: return 2;
               17: return 2;
-              18: return 5;
+              18: return 2;
               19: return 2;
-              20: return 2;
+              20: return 3;
               21: return 4;
-              22: return 3;
-              23: return 1;
-              24: return 1;
-              25: return 1;
+              22: return 5;
+              23: return 2;
+              24: return 2;
+              25: return 2;
               26: return 2;
               27: return 1;
               28: return 2;
               29: return 2;
-              30: return 3;
+              30: return 2;
               31: return 3;
-              32: return 2;
+              32: return 1;
               33: return 2;
               34: return 2;
-              35: return 1;
-              36: return 2;
+              35: return 2;
+              36: return 1;
               37: return 2;
-              38: return 2;
-              39: return 2;
-              40: return 2;
+              38: return 1;
+              39: return 1;
+              40: return 3;
               41: return 2;
               42: return 2;
-              43: return 2;
+              43: return 1;
               44: return 1;
               45: return 1;
-              46: return 1;
               default: return 0;
             endcase
           end
@@ -2059,12 +2075,12 @@ package lane_schedule_pkg;
             case (index)
               0: return 1;
               1: return 2;
-              2: return 1;
-              3: return 2;
-              4: return 1;
-              5: return 1;
-              6: return 2;
-              7: return 2;
+              2: return 2;
+              3: return 1;
+              4: return 2;
+              5: return 2;
+              6: return 3;
+              7: return 1;
               8: return 1;
               default: return 0;
             endcase
@@ -2120,98 +2136,104 @@ package lane_schedule_pkg;
           0: begin
             case (index)
               0: return 512'h1020005;
-              1: return 512'hc0d0e10020006;
-              2: return 512'hf03020107;
-              3: return 512'h100c0006;
-              4: return 512'hc04000107;
-              5: return 512'h10c;
+              1: return 512'h20006;
+              2: return 512'h3020107;
+              3: return 512'hf040c0006;
+              4: return 512'he0c000107;
+              5: return 512'h1000010c;
               6: return 512'h406;
-              7: return 512'h2;
-              8: return 512'hf00;
-              9: return 512'h300;
+              7: return 512'hf02;
+              8: return 512'hd0c00;
+              9: return 512'hf0d010300;
               10: return 512'hc01040205;
               11: return 512'h306;
               12: return 512'h40507;
-              13: return 512'hd0402;
-              14: return 512'hc0d03040105;
-              15: return 512'he1004010605;
-              16: return 512'h102030607;
-              17: return 512'h20c00;
-              18: return 512'h30207;
-              19: return 512'h307;
-              20: return 512'hf0203;
-              21: return 512'h405;
-              22: return 512'h11006;
-              23: return 512'h207;
-              24: return 512'he100300;
-              25: return 512'he0201;
-              26: return 512'hf04;
-              27: return 512'h1004;
-              28: return 512'h400;
-              29: return 512'h1;
-              30: return 512'hc02;
-              31: return 512'h204;
-              32: return 512'hf0c04;
-              33: return 512'h401;
-              34: return 512'h3;
-              35: return 512'h2;
-              36: return 512'hd00;
-              37: return 512'h1;
+              13: return 512'he0402;
+              14: return 512'h40105;
+              15: return 512'hf010605;
+              16: return 512'h2030607;
+              17: return 512'h30c00;
+              18: return 512'h207;
+              19: return 512'h407;
+              20: return 512'h403;
+              21: return 512'h305;
+              22: return 512'hc0406;
+              23: return 512'h107;
+              24: return 512'hc0204;
+              25: return 512'h1000;
+              26: return 512'hd0e1003;
+              27: return 512'hf03;
+              28: return 512'h1004;
+              29: return 512'he0104;
+              30: return 512'hf03;
+              31: return 512'he01;
+              32: return 512'hf00;
+              33: return 512'h2;
+              34: return 512'h100003;
+              35: return 512'h4;
+              36: return 512'h1;
+              37: return 512'h2;
               38: return 512'h3;
-              39: return 512'h2;
-              40: return 512'h3;
-              41: return 512'h4;
+              39: return 512'h4;
+              40: return 512'h0;
+              41: return 512'h3;
+              42: return 512'hd100c;
+              43: return 512'h4;
+              44: return 512'h3;
+              45: return 512'h1;
+              46: return 512'h1000;
+              47: return 512'h1;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h2;
-              1: return 512'h102;
+              0: return 512'h30002;
+              1: return 512'h402;
               2: return 512'h400;
-              3: return 512'h200;
-              4: return 512'h400;
-              5: return 512'h302;
+              3: return 512'h30200;
+              4: return 512'h0;
+              5: return 512'h402;
               6: return 512'h0;
-              7: return 512'h2;
-              8: return 512'h302;
+              7: return 512'h302;
+              8: return 512'h2;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h2;
+              0: return 512'h0;
               1: return 512'h2;
-              2: return 512'h3;
-              3: return 512'h3;
-              4: return 512'h4;
-              5: return 512'h4;
-              6: return 512'h2;
-              7: return 512'h0;
-              8: return 512'h0;
-              9: return 512'h2;
-              10: return 512'h1;
-              11: return 512'h3;
+              2: return 512'h1;
+              3: return 512'h4;
+              4: return 512'h2;
+              5: return 512'h0;
+              6: return 512'h0;
+              7: return 512'h1;
+              8: return 512'h2;
+              9: return 512'h4;
+              10: return 512'h4;
+              11: return 512'h4;
               12: return 512'h2;
               13: return 512'h4;
-              14: return 512'h3;
+              14: return 512'h4;
               15: return 512'h4;
-              16: return 512'h2;
-              17: return 512'h3;
-              18: return 512'h3;
+              16: return 512'h0;
+              17: return 512'h1;
+              18: return 512'h1;
               19: return 512'h4;
               20: return 512'h4;
-              21: return 512'h0;
-              22: return 512'h2;
-              23: return 512'h1;
+              21: return 512'h2;
+              22: return 512'h0;
+              23: return 512'h3;
               24: return 512'h0;
-              25: return 512'h0;
+              25: return 512'h4;
               26: return 512'h1;
-              27: return 512'h1;
+              27: return 512'h0;
               28: return 512'h2;
-              29: return 512'h2;
+              29: return 512'h1;
               30: return 512'h3;
-              31: return 512'h3;
+              31: return 512'h2;
               default: return '0;
             endcase
           end
@@ -2222,172 +2244,65 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hc0405020006;
-              1: return 512'h205040007;
+              0: return 512'hd05020006;
+              1: return 512'h40007;
               2: return 512'h4010208;
               3: return 512'h1000206;
               4: return 512'h10207;
               5: return 512'h100030408;
-              6: return 512'h10007;
-              7: return 512'h50c04020806;
-              8: return 512'h204030c;
-              9: return 512'h20107;
-              10: return 512'h10c0708;
-              11: return 512'h108;
-              12: return 512'hc0200;
-              13: return 512'h403;
-              14: return 512'h206;
-              15: return 512'h20506;
-              16: return 512'h20004;
-              17: return 512'h20506;
-              18: return 512'h50407;
-              19: return 512'h8;
-              20: return 512'h507;
+              6: return 512'h50c0d04010007;
+              7: return 512'he0c04020806;
+              8: return 512'h100204030c;
+              9: return 512'he0f020107;
+              10: return 512'hc0708;
+              11: return 512'h30c0f0201;
+              12: return 512'h10030200;
+              13: return 512'hd000403;
+              14: return 512'h208;
+              15: return 512'h2000506;
+              16: return 512'h3020406;
+              17: return 512'hd0506;
+              18: return 512'h7;
+              19: return 512'hc0008;
+              20: return 512'h30c07;
               21: return 512'h8;
-              22: return 512'hf1003010c;
-              23: return 512'h100500;
-              24: return 512'hd0c0403;
-              25: return 512'h2;
-              26: return 512'he0105;
-              27: return 512'hd04;
-              28: return 512'hf0102;
-              29: return 512'h0;
-              30: return 512'hf03;
-              31: return 512'h1002;
-              32: return 512'h4;
-              33: return 512'h503;
-              34: return 512'h305;
-              35: return 512'h200;
-              36: return 512'h402;
-              37: return 512'h1;
-              38: return 512'h4;
-              39: return 512'h3;
-              40: return 512'he02;
-              41: return 512'hc;
-              default: return '0;
-            endcase
-          end
-          1: begin
-            case (index)
-              0: return 512'h10204;
-              1: return 512'h30204;
-              2: return 512'h0;
-              3: return 512'h30200;
-              4: return 512'h0;
-              5: return 512'h4;
-              6: return 512'h2;
-              7: return 512'h500;
-              8: return 512'h4;
-              default: return '0;
-            endcase
-          end
-          2: begin
-            case (index)
-              0: return 512'h0;
-              1: return 512'h0;
-              2: return 512'h1;
-              3: return 512'h1;
-              4: return 512'h2;
-              5: return 512'h2;
-              6: return 512'h3;
-              7: return 512'h3;
-              8: return 512'h0;
-              9: return 512'h0;
-              10: return 512'h1;
-              11: return 512'h1;
-              12: return 512'h2;
-              13: return 512'h2;
-              14: return 512'h3;
-              15: return 512'h3;
-              16: return 512'h0;
-              17: return 512'h0;
-              18: return 512'h1;
-              19: return 512'h1;
-              20: return 512'h2;
-              21: return 512'h3;
-              22: return 512'h3;
-              23: return 512'h4;
-              24: return 512'h5;
-              25: return 512'h2;
+              22: return 512'he05010c;
+              23: return 512'h500;
+              24: return 512'h403;
+              25: return 512'hd0402;
               26: return 512'h5;
-              27: return 512'h3;
-              28: return 512'h0;
-              29: return 512'h4;
-              30: return 512'h1;
-              31: return 512'h0;
-              default: return '0;
-            endcase
-          end
-          default: return '0;
-        endcase
-      end
-      2: begin
-        case (kind)
-          0: begin
-            case (index)
-              0: return 512'h30206;
-              1: return 512'h10207;
-              2: return 512'hc0008;
-              3: return 512'hc040109;
-              4: return 512'h1000406;
-              5: return 512'h7;
-              6: return 512'h20108;
-              7: return 512'h50d010309;
-              8: return 512'hd0f000407;
-              9: return 512'h402030806;
-              10: return 512'he010509;
-              11: return 512'hc;
-              12: return 512'h7;
-              13: return 512'h8;
-              14: return 512'h609;
-              15: return 512'h30009;
-              16: return 512'he0f040102;
-              17: return 512'hc0106;
-              18: return 512'h103;
-              19: return 512'h307;
-              20: return 512'h8;
-              21: return 512'h9;
-              22: return 512'hd01050c;
-              23: return 512'h1002;
-              24: return 512'h0;
-              25: return 512'h3;
-              26: return 512'h402;
-              27: return 512'h5;
-              28: return 512'h4;
-              29: return 512'h500;
-              30: return 512'hf04;
-              31: return 512'h1001;
-              32: return 512'h0;
-              33: return 512'hd05;
-              34: return 512'h10e04;
-              35: return 512'h3;
-              36: return 512'h102;
-              37: return 512'h1005;
-              38: return 512'hd04;
-              39: return 512'hf03;
-              40: return 512'he02;
-              41: return 512'hd01;
-              42: return 512'he00;
-              43: return 512'hf04;
-              44: return 512'h1005;
-              45: return 512'hf00;
-              46: return 512'h1000;
-              47: return 512'hd0004;
-              48: return 512'he0502;
-              49: return 512'h0;
-              50: return 512'hf04;
-              51: return 512'h10;
+              27: return 512'h4;
+              28: return 512'h100e0502;
+              29: return 512'he0f04;
+              30: return 512'hf1005;
+              31: return 512'h1004;
+              32: return 512'h20f03;
+              33: return 512'h100105;
+              34: return 512'hd0104;
+              35: return 512'he00;
+              36: return 512'h2;
+              37: return 512'hf01;
+              38: return 512'h1005;
+              39: return 512'h104;
+              40: return 512'hd01;
+              41: return 512'he00;
+              42: return 512'hf05;
+              43: return 512'h1004;
+              44: return 512'h1;
+              45: return 512'h0;
+              46: return 512'h0;
+              47: return 512'h0;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h40002;
-              1: return 512'h504;
-              2: return 512'h302;
-              3: return 512'h102;
-              4: return 512'h0;
-              5: return 512'h504;
+              0: return 512'h204;
+              1: return 512'h50204;
+              2: return 512'h400;
+              3: return 512'h50200;
+              4: return 512'h500;
+              5: return 512'h4;
               6: return 512'h2;
               7: return 512'h0;
               8: return 512'h4;
@@ -2400,26 +2315,141 @@ package lane_schedule_pkg;
               1: return 512'h0;
               2: return 512'h1;
               3: return 512'h1;
-              4: return 512'h2;
-              5: return 512'h2;
-              6: return 512'h3;
-              7: return 512'h3;
+              4: return 512'h3;
+              5: return 512'h0;
+              6: return 512'h0;
+              7: return 512'h1;
+              8: return 512'h2;
+              9: return 512'h3;
+              10: return 512'h3;
+              11: return 512'h2;
+              12: return 512'h3;
+              13: return 512'h3;
+              14: return 512'h2;
+              15: return 512'h0;
+              16: return 512'h1;
+              17: return 512'h3;
+              18: return 512'h1;
+              19: return 512'h3;
+              20: return 512'h0;
+              21: return 512'h0;
+              22: return 512'h2;
+              23: return 512'h1;
+              24: return 512'h1;
+              25: return 512'h2;
+              26: return 512'h2;
+              27: return 512'h3;
+              28: return 512'h3;
+              29: return 512'h1;
+              30: return 512'h1;
+              31: return 512'h2;
+              default: return '0;
+            endcase
+          end
+          default: return '0;
+        endcase
+      end
+      2: begin
+        case (kind)
+          0: begin
+            case (index)
+              0: return 512'h2050006;
+              1: return 512'h40207;
+              2: return 512'h10008;
+              3: return 512'h302040109;
+              4: return 512'h1030406;
+              5: return 512'h2040107;
+              6: return 512'hc000108;
+              7: return 512'h10309;
+              8: return 512'h4010007;
+              9: return 512'hd0c0208;
+              10: return 512'he0309;
+              11: return 512'hc07;
+              12: return 512'h206;
+              13: return 512'h30d0f020005;
+              14: return 512'hd0204;
+              15: return 512'hd100e04010c;
+              16: return 512'h408;
+              17: return 512'h509;
+              18: return 512'h406;
+              19: return 512'h7;
+              20: return 512'h8;
+              21: return 512'h9;
+              22: return 512'hf050c;
+              23: return 512'h500030102;
+              24: return 512'h201;
+              25: return 512'h400;
+              26: return 512'h503;
+              27: return 512'h2;
+              28: return 512'h5;
+              29: return 512'h104;
+              30: return 512'h3;
+              31: return 512'h1;
+              32: return 512'h0;
+              33: return 512'h1003;
+              34: return 512'hd0002;
+              35: return 512'he05;
+              36: return 512'hf04;
+              37: return 512'hf05;
+              38: return 512'h1004;
+              39: return 512'h1;
+              40: return 512'h100f00;
+              41: return 512'h3;
+              42: return 512'h2;
+              43: return 512'he00;
+              44: return 512'he01;
+              45: return 512'hf04;
+              46: return 512'h40105;
+              47: return 512'h100300;
+              48: return 512'h302;
+              49: return 512'h0;
+              50: return 512'hd;
+              51: return 512'he;
+              52: return 512'hf;
+              53: return 512'h10;
+              default: return '0;
+            endcase
+          end
+          1: begin
+            case (index)
+              0: return 512'h40200;
+              1: return 512'h504;
+              2: return 512'h50200;
+              3: return 512'h200;
+              4: return 512'h300;
+              5: return 512'h4;
+              6: return 512'h302;
+              7: return 512'h0;
+              8: return 512'h4;
+              default: return '0;
+            endcase
+          end
+          2: begin
+            case (index)
+              0: return 512'h0;
+              1: return 512'h0;
+              2: return 512'h1;
+              3: return 512'h1;
+              4: return 512'h3;
+              5: return 512'h3;
+              6: return 512'h4;
+              7: return 512'h4;
               8: return 512'h0;
-              9: return 512'h4;
+              9: return 512'h0;
               10: return 512'h1;
-              11: return 512'h5;
+              11: return 512'h1;
               12: return 512'h2;
-              13: return 512'h4;
+              13: return 512'h0;
               14: return 512'h3;
-              15: return 512'h5;
+              15: return 512'h1;
               16: return 512'h0;
               17: return 512'h4;
               18: return 512'h1;
               19: return 512'h5;
               20: return 512'h2;
-              21: return 512'h0;
+              21: return 512'h4;
               22: return 512'h3;
-              23: return 512'h1;
+              23: return 512'h5;
               24: return 512'h2;
               25: return 512'h2;
               26: return 512'h3;
@@ -2438,61 +2468,64 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd0007;
-              1: return 512'he01020608;
-              2: return 512'hf00010409;
-              3: return 512'h1000050a;
-              4: return 512'hd0f0c00010307;
-              5: return 512'h100108;
-              6: return 512'hf050209;
-              7: return 512'hd05020a;
-              8: return 512'he0304;
+              0: return 512'h7;
+              1: return 512'h1020608;
+              2: return 512'h300010409;
+              3: return 512'h50a;
+              4: return 512'hd00010307;
+              5: return 512'h30108;
+              6: return 512'hc0e0209;
+              7: return 512'hf05020a;
+              8: return 512'h304;
               9: return 512'h10208;
               10: return 512'h100050c;
-              11: return 512'hc050007;
+              11: return 512'h7;
               12: return 512'h408;
-              13: return 512'he0300;
-              14: return 512'h100c0103;
-              15: return 512'h10d000402;
-              16: return 512'h407;
-              17: return 512'hd04030608;
+              13: return 512'hd100300;
+              14: return 512'hc0e0103;
+              15: return 512'hf0c000402;
+              16: return 512'h100607;
+              17: return 512'h10030608;
               18: return 512'h9;
               19: return 512'ha;
-              20: return 512'h5040c;
-              21: return 512'h1060c;
+              20: return 512'hd040c;
+              21: return 512'h3060c;
               22: return 512'h9;
               23: return 512'ha;
-              24: return 512'h602;
-              25: return 512'h204;
-              26: return 512'hf050602;
-              27: return 512'h100405;
-              28: return 512'h104;
+              24: return 512'hf0602;
+              25: return 512'h504;
+              26: return 512'h602;
+              27: return 512'h605;
+              28: return 512'h4;
               29: return 512'h6;
               30: return 512'h4;
-              31: return 512'h3;
-              32: return 512'he00;
-              33: return 512'h1;
-              34: return 512'h0;
-              35: return 512'h3;
-              36: return 512'h2;
-              37: return 512'h205;
-              38: return 512'h304;
-              39: return 512'h6;
-              40: return 512'h6;
-              41: return 512'h1;
-              42: return 512'h3;
-              43: return 512'h2;
+              31: return 512'he0106;
+              32: return 512'hf05;
+              33: return 512'hd04;
+              34: return 512'h1;
+              35: return 512'h0;
+              36: return 512'h3;
+              37: return 512'h102;
+              38: return 512'h205;
+              39: return 512'he02;
+              40: return 512'hf01;
+              41: return 512'h1005;
+              42: return 512'h204;
+              43: return 512'h510;
               44: return 512'h5;
+              45: return 512'h4;
+              46: return 512'h3;
+              47: return 512'h2;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h60200;
-              1: return 512'h60304;
-              2: return 512'h60200;
-              3: return 512'h30200;
-              4: return 512'h0;
+              0: return 512'h200;
+              1: return 512'h604;
+              2: return 512'h5060200;
+              3: return 512'h50200;
+              4: return 512'h600;
               5: return 512'h4;
               6: return 512'h2;
               7: return 512'h0;
@@ -2518,22 +2551,22 @@ package lane_schedule_pkg;
               13: return 512'h2;
               14: return 512'h3;
               15: return 512'h3;
-              16: return 512'h6;
-              17: return 512'h2;
-              18: return 512'h6;
-              19: return 512'h3;
-              20: return 512'h0;
-              21: return 512'h4;
-              22: return 512'h1;
-              23: return 512'h5;
-              24: return 512'h0;
-              25: return 512'h0;
-              26: return 512'h1;
-              27: return 512'h1;
-              28: return 512'h2;
-              29: return 512'h2;
-              30: return 512'h3;
-              31: return 512'h3;
+              16: return 512'h0;
+              17: return 512'h3;
+              18: return 512'h1;
+              19: return 512'h0;
+              20: return 512'h2;
+              21: return 512'h1;
+              22: return 512'h3;
+              23: return 512'h2;
+              24: return 512'h3;
+              25: return 512'h2;
+              26: return 512'h3;
+              27: return 512'h0;
+              28: return 512'h0;
+              29: return 512'h1;
+              30: return 512'h1;
+              31: return 512'h2;
               default: return '0;
             endcase
           end
@@ -2544,53 +2577,52 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h50008;
-              1: return 512'h1040609;
+              0: return 512'hd050008;
+              1: return 512'h40609;
               2: return 512'h6020a;
-              3: return 512'h304020b;
-              4: return 512'h20108;
-              5: return 512'h10309;
-              6: return 512'h302050a;
-              7: return 512'h1040b;
-              8: return 512'hf01030609;
-              9: return 512'h30500090a;
-              10: return 512'h3070b;
-              11: return 512'h80a;
-              12: return 512'h409;
-              13: return 512'h20a0b;
-              14: return 512'h206;
+              3: return 512'he0304020b;
+              4: return 512'h10020108;
+              5: return 512'hd00010309;
+              6: return 512'hf0302050a;
+              7: return 512'he0001040b;
+              8: return 512'hc0f01030609;
+              9: return 512'h40700090a;
+              10: return 512'h1003070b;
+              11: return 512'h3010c000a;
+              12: return 512'hc0d030504;
+              13: return 512'h600020b;
+              14: return 512'hc0f0d0206;
               15: return 512'h1000c;
-              16: return 512'h7030008;
-              17: return 512'h70b;
-              18: return 512'hc0d040706;
-              19: return 512'h109;
-              20: return 512'h20a;
-              21: return 512'he000206;
-              22: return 512'hf010c;
-              23: return 512'hb;
-              24: return 512'h0;
-              25: return 512'h3;
-              26: return 512'h302;
+              16: return 512'h8;
+              17: return 512'h709;
+              18: return 512'h60a;
+              19: return 512'h108;
+              20: return 512'he060b;
+              21: return 512'he020506;
+              22: return 512'hd0e06010c;
+              23: return 512'h709;
+              24: return 512'h40a;
+              25: return 512'hc0b;
+              26: return 512'h503;
               27: return 512'h5;
-              28: return 512'h4;
-              29: return 512'h206;
-              30: return 512'hd0105;
-              31: return 512'he0304;
-              32: return 512'h207;
-              33: return 512'hf06;
-              34: return 512'h1001;
-              35: return 512'h0;
-              36: return 512'h1007;
-              37: return 512'he06;
-              38: return 512'hf01;
-              39: return 512'h1000;
-              40: return 512'h103;
-              41: return 512'hd02;
-              42: return 512'he05;
-              43: return 512'hd04;
-              44: return 512'h1;
-              45: return 512'hf;
-              46: return 512'h10;
+              28: return 512'h504;
+              29: return 512'h706;
+              30: return 512'h506;
+              31: return 512'hf05;
+              32: return 512'h7;
+              33: return 512'h103;
+              34: return 512'h102;
+              35: return 512'h1004;
+              36: return 512'h0;
+              37: return 512'h502;
+              38: return 512'h1;
+              39: return 512'h7;
+              40: return 512'hd0006;
+              41: return 512'hf07;
+              42: return 512'h1006;
+              43: return 512'h1;
+              44: return 512'h0;
+              45: return 512'h1;
               default: return '0;
             endcase
           end
@@ -2598,12 +2630,12 @@ package lane_schedule_pkg;
             case (index)
               0: return 512'h2;
               1: return 512'h704;
-              2: return 512'h0;
-              3: return 512'h506;
-              4: return 512'h0;
-              5: return 512'h2;
-              6: return 512'h704;
-              7: return 512'h506;
+              2: return 512'h700;
+              3: return 512'h6;
+              4: return 512'h500;
+              5: return 512'h502;
+              6: return 512'h60504;
+              7: return 512'h6;
               8: return 512'h4;
               default: return '0;
             endcase
@@ -2618,30 +2650,30 @@ package lane_schedule_pkg;
               5: return 512'h2;
               6: return 512'h3;
               7: return 512'h3;
-              8: return 512'h0;
+              8: return 512'h4;
               9: return 512'h0;
-              10: return 512'h1;
+              10: return 512'h4;
               11: return 512'h1;
-              12: return 512'h2;
-              13: return 512'h2;
-              14: return 512'h3;
-              15: return 512'h3;
-              16: return 512'h2;
-              17: return 512'h4;
-              18: return 512'h3;
-              19: return 512'h5;
-              20: return 512'h4;
-              21: return 512'h6;
-              22: return 512'h5;
-              23: return 512'h7;
-              24: return 512'h0;
-              25: return 512'h4;
-              26: return 512'h1;
-              27: return 512'h5;
-              28: return 512'h2;
-              29: return 512'h6;
-              30: return 512'h3;
-              31: return 512'h7;
+              12: return 512'h0;
+              13: return 512'h4;
+              14: return 512'h1;
+              15: return 512'h2;
+              16: return 512'h3;
+              17: return 512'h0;
+              18: return 512'h4;
+              19: return 512'h1;
+              20: return 512'h3;
+              21: return 512'h2;
+              22: return 512'h4;
+              23: return 512'h0;
+              24: return 512'h1;
+              25: return 512'h7;
+              26: return 512'h2;
+              27: return 512'h1;
+              28: return 512'h3;
+              29: return 512'h2;
+              30: return 512'h4;
+              31: return 512'h3;
               default: return '0;
             endcase
           end
@@ -2662,81 +2694,81 @@ package lane_schedule_pkg;
   localparam int WRITE_WORD_BITS = 4;
   // control word, high to low: operand A, operand B and addend selects (stage 0), addend shift and
   // its dynamic source (1), output shift and its dynamic source (2), term valid (2), first (3),
-  // negate (2), pair (3), wide offset (2), saturation (4)
+  // negate (2), pair (3), wide offset (2), saturation (last stage), result width (the stage before)
   function automatic logic [MAC_WORD_BITS*MAX_INTERVAL-1:0] mac_table(int variant, int unit);
     case (variant)
       0: begin
         case (unit)
-          0: return 3888'h205287080b11c0810316202c060004240000b018082c000003c070248007800f01c090871e003c0701c220780110d0000820000040201c2000000d0180000000003c07818200780100fa000860000403e01c400000221f9070c028003406038000000080180e40000003c070413007800f01c060041e003c0700c2147800f01c030811e0040060002040001001a084400000402e834e00000100b80804000003c0780c100780100ba050030000402e00c5000001a1d0031000000040220cf0000011094000000000040221c2000000101c4000002003c07038d3878001014030020200bc6c434d380002f1b1063000000bc6e430b000002f1bb0b2802800401e82090000010078040c000003c0500030078001008020010000c86e400000a00030580f4800000440e00400000005188000002800145a800034b801007a0000a0000401e8102000001007000080000004000001000000100000000000000000000000000100040000000004001000000000100a4000000002c5690000070a0b15a0a20c1c282c5682481458a0b154091cb1628040002442400001000000000000040000000000001008000000000444e30000000011134c7180000004020246000000b018c000000002c04130c00000010084c30000002c069000000000b11ecd2801c202c47b;
-          1: return 3888'h1c700000010180708000002c04004200000010080030000003c070000007800f01c061021e00885e418414a00110740c34000000402000400000221590000028008854440a00a00010100c2800000040400020000033111000400000cc47440c00000331190f3405e203c07038e24780080180110100003c0504910078033115031040000cc46434c00000331150c3c05e20040502ce180000101c000c000003c050005007800101404003000004060146000001a1300514000000402024300000110540000000000402200400000010084000002003c0700002078001014020020200bc444450280002f1110a3400000bc46424c000002f111042c02800040501ca000000101c030c000003c0500030078001008010010000c846400000a0001008134800200440f000004000050e8000002800143000001ca0001010000060000040400c20000001010000800000040000010000001000000000000000000000000000000000000000000000000000001000000000000040400000000001010022400000040400c90000001010031c00000040000c800000010000000000000400000000000010080000000000c2e30000000011090c81c00000040200c7000000b018c000000002c04024e00000010080938000002c0400000000001010c93c0000004040;
-          2: return 3888'h34a007080b018c418600002c06314e000000b0180138000002c06018c000000b0180c30000004436018c00000110d0020c0000004000080000000100a000000000403e800000000100fa080c00000403e020000000222190804028003406020000000222190c34028003c070200007801a2580508400003c071349007801001805083000040068211000000b0be054001c14402681c514000100980614000003c078184007801009a000c2000040260105000001a2300410000000402024400000110700000000000402204200000010084000002003c0700003c78001014000810200bc7c434f400002f1f10b2c00000bc7f41ca000002f1fb0a240280040168248000001005a0304000004014008100000010080104000001462000000b8001008000060200440f000038000010080000002001472000034a000516a000072e00401600002c000051a0010002e0004000000300000100000000000004001000000000100040000000004029000000000b15e400001c282c5790872870a0b15e001c916282c5780032070a0b154051c31628040001431c00001000000000000040000000000000000000000000040230000000011134c0000000004020003000000b018c000000002c04310b0000001008442c000002c063000000000b01ace28000002c463;
-          3: return 3888'h40c000000b018021c000002c06340b000000b010042c0000004020409000000b0180000000000c2e04090000011094040c00000040001050000001000000000000040500000000001014010800000040400450000001000011800000040000000000033171000000000cc5e43cc00000331710e2c05e2ccc5c434f1c00033179093000000cc5c420b0178b01010072840000040401840000001018051000000441501420000001010040800000040600c40000008010430800000040204900000003070000000000bc5c4103000002f171493000000bc5e420b000002f171113802800bc5c440d000002f171073000000bc5e430b000002f1710b38028000404028d00000010100304000000404008100000010080104000001442000000b8001008000020200440e000018000010080000002001452000014a00050e0000042e00040700000400005120010002800040000000c00001000000000000000000000000000000000000000040000000000001010000000000040400c900000010100524000000404014800000010100224000000400008800000010000000000000400000000000000000000000000402300000000110d0c0000000004020146000000b018c000000002c04344f0000001008113c000002c063000000000b010c6300000004063;
-          4: return 3888'h505000000b0100d1000000040234c4000000b010000000000040204c8000000b018000000000885e44c800a00110740a180000004000001000000100000000000004020000000000d0180000000008854460000a0033131080000000cc4e44c50000033131102805e24cc4d43c61000033139101000000cc4c43c501789331310e1830000cc4e434500000331310a1005e24cc4d430618000331390b2000000cc4f42850178911058491c20000441600c10000008010020400000bc4d45cc000002f131551000000bc4f4505000002f131052002800bc4d4289000002f131521000000bc4f4445000002f131051c02800bc4c4209000002f135081800000bc4e41c5000002f139061002800440c01430000001008000000000c84e400000a0032139162c02800440f058300000010080100002001432000014a00050a8000022e001442000004a00050e0000042800040000000c00001000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000040000000000000000000000000040200000000011094000000000040001020000001000c00000000040030000000001008c000000002c063000000000b0180d14000002c063;
-          5: return 3888'h1000000000000000000000000001000000000000540c000000000150300f7800000540c039f00000150300d7000000540c031d00000150300b6800000540e029b0000015030096000000540d021900000150301f7c00000540d079e00000150301d7400000540d071c00000150301b6c00000540f069a00000150301964000004c0c06180000013030175c000004c0c059600000130301554000004c0c05140000013030134c000004c0e04920000013030114402e004c0c041004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c020804000130301f3c000004c0c078e00000130301d34000004c0c070c00000130301b2c000004c0e068a00000130301924000004c0c06080000013030075c000004c0c019600000130300554000004c0c01140000013030034c000004c0e009200000130300144000004c0d001000000130300738000004c0d018f00000130300530000004c0d010d00000130300328000004c0f008b00000130300120000004c0c00090000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e0004000000040000100000000000000000;
-          6: return 3888'h1000000000000000000000000001000000000000540d000000000150301f7c00000540d079e00000150301d7400000540d071c00000150301b6c00000540f069a0000015030196400000540c06180000015030077800000540c019f0000015030057000000540c011d0000015030036800000540e009b0000015030016000000540d001900000150300f7c00000540d039e00000150300d7400000540d031c00000150300b6c00000540f029a00000150300964000004c0d02180000013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f049200000130301144000004c0d04100000013030075c000004c0d019600000130300554000004c0d01140000013030034c000004c0f009200000130300144000004c0c00100000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0c000004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a00000130300924000004c0d020800000130300f18000004c0d038700000130300d10000004c0d030500000130300b08000004c0f0283000001303009000000004000201000000100000000000000000;
-          7: return 3888'h1000000000000000000000000001000000000000540c000000000150301f5c00000540c079600000150301d5400000540c071400000150301b4c00000540e06920000015030194400000540d061000000150300e5800000540d03d700000150300c5000000540d035500000150300a4800000540f02d30000015030084000000540c02510000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0c001000000130300e38000004c0c03cf00000130300c30000004c0c034d00000130300a28000004c0e02cb00000130300820000004c0c024900000130301738000004c0c058f00000130301530000004c0c050d00000130301328000004c0e048b00000130301120000004c0d040900000130300f1c000004c0d038600000130300d14000004c0d030400000130300b0c000004c0f028200000130300904000004c0d02000000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e0082000001303001040000004000000000000100000000000000000;
+          0: return 4032'h205287080b11402040c58801000000424000010080000000000f01c0000007800f01c02421c7800f01c01c220780110d00002080000100001c200000010080000000000f01e000000780100fa000218000100f801c4000000d01001c3000000100801cd000000d0180000000000f01c030b007800f01c0180107800f01c00c2147800f01c00c204780100180002040001001a01cc00000100ba02c900000100b80201000000f01e00c100780100ba01400c000100b800c5000001a19800c4000001a17880c500000110940204000000100881c2000000101c0000000800f01c8348407800101c00c008080010080208400800101400003c080010000108400000100a0000000001007a000000000100780103000000f01400030078001008008004000010080000000800305800003800011038004000000010000000000800100a0000340001007a0000000001007a01020000010070c0020000001000e0010000001008e000000000b018e000000000b01861cb000000b01852cb000000b01a530e000000b15a52ce0070a0b15a12873070a0b15a02471458a0b15402462c58a01000c2442400001000200000000010080000000000b01800000000011138014a000001113401c60000001000c2460000001000e00000000010086000000000b0185000000000b01a52ca000000b11e114a007080b11e0;
+          1: return 4032'h1c7000000101001c20000001000004200000010080000000000f01c0000007800f014018408780010080184140001107400000000001000000400000010080000000000d01000000000001010039200000010100002000000100000010000001000000000000010080000000000f01c000000780080180044040000f01c0251007801001800c4100001a0d801500000010010028a0000001014014c000000101c0003000000f0140005007800101401000c000010180146000000801801450000008018824d0000011054024b00000010080004000000101c0000000800f014034f2078001008008008000010000000000800100000001c0000100000000000001000000000000010140000000000101c00c3000000f0140003007800100000400400001008000000000010080000000801103c0000040000100000000008001000000018000010100000000000101000c20000001010c0020000001000e0010000001008e000000000b018e000000000b0182053000000b01802d3000000b010030e000000101002ce0000001010008a000000101000ca000000101000c90000001000c0c80000001000200000000010080000000000b018000000000030b8028a00000110900207000000100000c70000001000c0000000001000200000000010080000000000b01000000000001010010a00000010100;
+          2: return 4032'h7080100001061800001000000000000010000000000000100000000000001008000000000110d8000000000110d0008300000010000080000000100a000000000100fa000000000100fa020300000100f00200000000100002010000001000000000000010080000000000f01c0000007800d0180142100000f01c4249007800801811420c0001a17a028b000000b0be030c007051009a01c514000100980185000000f01e0184007801009a0003080001009001050000001000010400000010080000000001107000000000001000004200000010080000000000f014000000780010000002040000100000000000001000000000000010000000000000100a0000000001005a0000000001005a00c100000100500081000000100000410000001008000000000010080000000801103c00002c00001000000000080010000000100000100a0000000001005000000000001000c0400000001000e0000000001008e000000000b0186000000000b018500d000000b01a508d000000b15e52c90070a0b15e50882870a0b15e10082458a0b15e00072070a0b154c1480c58a01000e1471c00001008e000000000b0182000000000b01801ca000000b018010a00000111340108000000100000030000001000c0000000001000200000000010084000000000b0101000000000100a01c8000000b1100;
+          3: return 4032'h3502400022259008700a0022231044d00a00331f503c800000331f9038f00000331f9034e0178f030b8030c140001109c01030000022231010500a00010000108000000101440000000001014104200000010100045000002f1f50046000002f1f1448a000002f1fd144b000002f1f1040900a002f1f103cd000002f1f1048b000002f1f9044a000002f1f1040d00a000101003c900000010100184000000101801440000011054014200000010100102000000101000c4000000100840c20000005128100000b800307000000c0002f1f10103000002f1f142cc000002f1f9128a000002f1f1020d00a002f1f101c9000002f1f5024c000002f1f9020b000002f1f101ca00a00010100189000000101000c10000001018008100000051a8004100a000518800001ca0005168000018a001103800001400005108000000b80050e8000008b80051c0000004a000101c00002000005140004000b8001000c0001000001000e00000000010082000000000b0180000000000b010045200000010100211000000101000c80000001010014800000010100146000000101000880000001000008600000010000000000000100800000000022299000000a0022299040b00a00110d0044b000000100801460000022279000000a0022271018900a0033211040900000331fd04cf00000331f1038c0178f010180;
+          4: return 4032'h4c30178d331b1048920000331b904c400000331b104850178d331b1044314000331b9038400000331b903450178d1107403091c000331b5000100000331b9038500000331b503440178d331b1030318000331b901c400000331b101850178d331b5414914000331b911c500000331b501840178d2f1b50143100002f1b14308000002f1bd1407000002f1b1014b00a002f1b102ca000002f1b10307000002f1b90408000002f1b9014a00a001105802cb000001105040c10000001008108100000050e0000000b802f1b100000c0002f1b14403000002f1bd13c7000002f1b1028b00a002f1b1024a000002f1b102c3000002f1b90288000002f1b9024700a00321b9020600a00321b9055000a00321b9054e00a0011038054d00000321b9000000a0005188054600a0005148000020a001103c00001800005128004000a00050c8000014b80050a8000008b8005168000004a000510000001ca0001000c0001000001000e0000000001008e000000000b018e000000000b018e511000000b018e20f000000b018e38f000000b0182348000000b01801c8000000b010c5080000001000e5c80000001008e000000000b0182000000000b0180508000000b01805880000011094058c00000010000102000000100000000000001008000000000221d1000000a00331b1034a00000331b9050400000331b10;
+          5: return 4032'h10000000000000100000000000001000000000000150300000000001503003de0000015030039f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          6: return 4032'h10000000000000100000000000001000000000000150340000000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c028300000130300240000000100002010000001000000000000000000;
+          7: return 4032'h10000000000000100000000000001000000000000150300000000001503007d7000001503007960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
           default: return '0;
         endcase
       end
       1: begin
         case (unit)
-          0: return 3888'h14500a000d0180b20000003406831100000100ba113400000402c01460000033171051000000cc5e43cf00000331790e2c05e2c3c05134e307800100002004000004000000000002f175000000000bc5c434d000002f17d0c3c00000bc5ec44b00a00100781030000003c07a104007801007a410030000401e00c40000001014030c00200bc5c40d0340002f1710c3800000bc5e42cd000002f1790a30028003c05024b007800100000002000004020000000003217900000280004020489000800f01c0000b1e00440e8040040001005a000000000401600420000005128000802e001452800024b80100500000a000004000001000000100000000000004001000000000100040000000004029000000000b11e000001c202c47820a207080b114c72821620040031c91c00001008c000000002c060000000000b018d334000002c0633cd00000110fccb2c000002c0631c8000000b018cb2c000002c0602cf000000b0184b3c000002c0412cc000000100a0b30000002c378000007060b0d4081c61c18040001c714000010080000000003c070000007800f01c051411e003c0700850c7801109806141000088664;
-          1: return 3888'h14500a00010080420000003c0500000078001010021460000040601420000010010050000000cc3d415200000330f9093000000cc3f420b017870f01c072881e003c070086187800f01c020441e0020060082140001a1180d40000004414000f0000001018020c000003c0521030078001010410030000040600c30000001014031000200bc3c4111240002f0f1072c00000bc3e430e000002f0f90b34028003c05028c00780010000000200000402000000000320f900000280004020393000800f01c000021e00440d000004000010100000000000406004200000050a8000802e00143000001ca0001010000080000040000010000001000000000000000000000000000000000000000040000000000001010000000000040400490000001010062400000040031880000001000c0000000004020000000000b018c000000002c06320e0000011098cb30000002c063188000000b018cb30000002c0602cb000000b0180b2c000002c0402cd00000010000b3400000040400000000001010011c0000004000187000000100000000000004020000000000f01c000001e003c070145107801107c051450000884c4;
-          2: return 3888'h1c1000000100800000000034068000000001011a103400000404602020000010010080400000cc7c421200000331f90c3000000cc7e42cb0178f0f01c0a28b1e003c070083107800f01c030c11e00200601430c0001a2180f40000000c26818f00000100b8010c000003c07a18500780100ba430020000402e01050000001014041000200bc7c4191300002f1f10e3000000bc7e434e000002f1f90c34028003c0502cb00780010000000100000402000000000051c8000002e00040200002808003058000040000440e8040000001007a000000000401e000200000051aa020802e00401e8000240001007000040000004000081000000100000000000004001000000000100040000000004029000000000b19a000001c302c6682492070c0b19400247163004003008180000100000000000004020000000000b018c000000000c5e344e000001115cc11c000002c063247000000b018cc2c000002c06030c000000b0180c30000002c04130d00000010000c340000004028000000000b134000001624040201c114000222310000028000402044a00000222390000028000c3e044a00000110d407180000004000;
-          3: return 3888'hc100000010080000000003404000000000010140c4000000040601060000010018040400000400403d100000331150f3c00000cc46520c000003311d072c05e203c05018a107802f115020c10000bc44438e000002f11d0d2c00000bc44420c00a000101c073400000441510c50000001014020c0000004040085000002f111021000000bc44430a000002f1190b3800000bc44428b00a00010000934000000400000000000010000000000000402000000000050c8000002e00040200000c080050e8000012800440d000010000010140000000000407000200000050a0010802e00040400000800001010000400000040000410000001000000000000000000000000000000000000000040000000000001010000000000040401490000001010002400000040030080000001000c0000000004020000000000b018c000000002c06318e0000011098c830000002c063147000000b018c930000002c06024b000000b018092c000002c04024d0000001000093400000040000000000001010000000000000001010000001000000000000040000000000001008000000000884e400000a0011070061c0000004000;
-          4: return 3888'h18300000331f1000000000cc7f434c00000331fb0c3c05e3c403c02ce0c000331f1440400000cc7e434d00000331fb0c3805e3c2c2d02cf0c7050100004141000004000000000000100800000000020060000000001a2380f400000004020200000801107c000090000441e9102000001009a03080000040240144000002f1f1030c00000bc7c428e000002f1fd093400000bc7c420c00a0001000072c000000400000000000010000000000000400000000000010080000000000402000000080051c8000082800440e00001c0000518a000002800401600001400005168020002800146a80000ca001005000006000004000041000000100000000000004001000000000100040000000004029000000000b15e000001c282c57810a0858a0b150062441628040030880c00001000c0000000004020000000000b0180000000002c06031100000111340e300000004000107000000100000000000000000000000000000000000000004001000000000000000000000004028000000000b110000001c200400008608000010000000000000400000000000010080000000008886400000a00110d40e1c0000004000;
-          5: return 3888'h1c30000033111000000000cc4643ca00000331110e3005e200405034d0800033115000400000cc4643cc00000331110e2805e200404034b040000100006080000004000000000000100800000000020060000000001a178113c0000004020283000801105c000050000441420c30000001010430800000040701430000001014040800200bc4440ce180002f1150c2c00000bc4642ca000002f1110a2402800040002450000001000000000000040200000000032119000002800c846440700a0001008101400200440f000010000050c00000028000406000008000050a80200028001438000004a0001014000030000040000410000001000000000000000000000000000000000000000040000000000001010000000000040402080000001010071c00000040030860000001000c0000000004020000000000b0180000000002c06038900000110900c2400000040002050000001000000000000000000000000000000000000000000000000000000000000000000040000000000001010000000000040200840000022151000002800040001460000001008000000000884e400000a001107009180000004000;
-          6: return 3888'h39f00000150300d7000000540c031d00000150300b6800000540e029b0000015030096000000540d021900000150301f7c00000540d079e00000150301d7400000540d071c00000150301b6c00000540f069a00000150301964000004c0c06180000013030175c000004c0c059600000130301554000004c0c05140000013030134c000004c0e04920000013030114402e004c0c041004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c020804000130301f3c000004c0c078e00000130301d34000004c0c070c00000130301b2c000004c0e068a00000130301924000004c0c06080000013030075c000004c0c019600000130300554000004c0c01140000013030034c000004c0e009200000130300144000004c0d001000000130300738000004c0d018f00000130300530000004c0d010d00000130300328000004c0f008b00000130300120000004c0c00090000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e00540c000004000150300f7800000540c0;
-          7: return 3888'h79e00000150301d7400000540d071c00000150301b6c00000540f069a0000015030196400000540c06180000015030077800000540c019f0000015030057000000540c011d0000015030036800000540e009b0000015030016000000540d001900000150300f7c00000540d039e00000150300d7400000540d031c00000150300b6c00000540f029a00000150300964000004c0d02180000013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f049200000130301144000004c0d04100000013030075c000004c0d019600000130300554000004c0d01140000013030034c000004c0f009200000130300144000004c0c00100000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0c000004000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a00000130300924000004c0d020800000130300f18000004c0d038700000130300d10000004c0d030500000130300b08000004c0f02830000013030090000000540d020100000150301f7c00000540d0;
-          8: return 3888'h79600000150301d5400000540c071400000150301b4c00000540e06920000015030194400000540d061000000150300e5800000540d03d700000150300c5000000540d035500000150300a4800000540f02d30000015030084000000540c02510000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0c001000000130300e38000004c0c03cf00000130300c30000004c0c034d00000130300a28000004c0e02cb00000130300820000004c0c024900000130301738000004c0c058f00000130301530000004c0c050d00000130301328000004c0e048b00000130301120000004c0d040900000130300f1c000004c0d038600000130300d14000004c0d030400000130300b0c000004c0f028200000130300904000004c0d02000000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010400000540c000000000150301f5c00000540c0;
+          0: return 4032'h145000000d0180000000001001a034500000100ba018f00000100b0014600000010080144000000d0180000000001001801c4000000f014008d00780010000080100000100000000000001000800000000010080000000001a1380000000000101e00450008010078030b2c0000f01e8104007801007a00400c0001007800c4000000101c00c30008001000c0cb2c0800100020002800001008c000000000b018e000000000f01c23d0007800b0180000080000b0180390000000100802ce00080010080000240800f01c0000207801103ac040040001005ae00000000100582042000000b0180002000000b01a010c0000010050008c00000010000001000000100000000000001000400000000010005000000000100a5000000000b11e1000007080b11e020a047080b11401ca0858801000c1c91c00001000e00000000010082000000000b0180000000000b018028c00000110f4024c000000100001c800000010000000000000000000000000001000400000000010005000000000100a1000000000b0de0000007060b0d40207187060100001c714000010080000000000f01c0000007800f01c0145047800f01c00850c78011090018504000010080;
+          1: return 4032'h145000000d0180000000000f01401c3007800101000850c0000101001420000001000014000000010080000000000d018000000000100180180000000f01c01ca007800f01c0086187800f014008110780010080082140001a0b800000000011050004800000010180083000000f0148103007800101000400c0000101800c3000000101cc0c40008001000e24c200800100820001c0000b018c000000000b018e34e000000f01c22cd007800b0180000080000b018028d0000001008024d000800100800000c0800f01c00000878011034c0000400001010e00000000010182042000000b0180002000000b010014b0000001010010b000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101000490000001010c1890000001000e1880000001008e000000000b0182000000000b018020e000000b018030e0000011090020b0000001000018800000010000000000000000000000000000000000000000000000000000000100000000000001010000000000010100047000000100001870000001000000000000010080000000000f01c0000007800f01c01451078011074014518000010080;
+          2: return 4032'h1c100000010080000000001001a0000000001011a038e00000101100202000000100002010000001008000000000080180000000001a1b8028c000000f01c0307007800f01c0083107800f01400c3047800100801430c000080180000000000309a028a00000100b80043000000f01e018500780100ba00c008000100b001050000001000c1040000001000e00000000010082000000000b018c000000000b018e40f000000f01ce3cf007800b0182000040000b018034d000000b01802cb0000001008020b00080030580000100001103ac040000001007a200000000100780002000000b01a0082000001007a014b0000010070000100000010000081000000100000000000001000400000000010005000000000100a5000000000b19a10000070c0b19a02492070c0b19400091c58c01000c0081800001000200000000010080000000000b01800000000003178038f00000111540047000000100002470000001000000000000000000000000000000000000000001000400000000010001000000000100a0000000000b1340000005890100001c114000010000000000000100000000000001008000000000030f8000000000110d401c600000010000;
+          3: return 4032'hc100000010000000000000100000000000001014000000000010100106000000100001010000001008000000000080180000000001a0b001d00000001008038f000000f0140000007800100080830400001008000000000080180000000000101401cb000800101c034e080001105400c50000001014008300000010100085000000100000840000001000c0000000001000e0000000001008e000000000b018e000000000b018e3d1000000b018e30d000000b01822cd000000b018028c000000b018024c0000001008020c0008011034c00004000010142000000000101c0002000000b01000420000001010018c0000001010000100000010000041000000100000000000000000000000000000000000000000100000000000001010000000000010100149000000101000090000001000c0080000001000e00000000010082000000000b0180000000000b01801910000011090018a000000100001470000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001010000000000000000101000000100000000000001000000000000010000000000000100800000000011070000000000010000;
+          4: return 4032'h183000002f271030c000002f27903cb000002f27b02d200a00100f00291000003327141010000033279148f000003327b044e017930b0b4440d0c70501000110504000010000000000002f2710000000002f271028e000002f279024b000002f279020c00a001107c02c7000001107a0102000001009a40c20000010098114400000051a000c300b802f27100001c0002f275028d000002f279024c000002f279020b00a003227901c700a003227904d500a000524804c700a000520800002ca00051e8000024a000518800000cb80110380000180000516a000000b801005800001400005228008000a00051ca000028b801005000002000001000004100000010000000000000100040000000001008500000000222db500000a000b15e13930070a0b15e010a0858a0b15801891058a222d900880ca00222b1051300a00332910314000003329d04900000033299044d0179411134040e24000010000107000003329100000000033299038f000003329103500179433295430d10000332991390000003329f434f017940b118130e0c708222b1008608a002f2950514000002f291030b000002f29d43cc000002f27911d200a00110d40293000002f2710;
+          5: return 4032'h1c3000002f1b10389000002f1bd0350000002f1b1030d00a000101402ce00000331b5000100000331b9028b00000331b5024a0178d0101042091400001000118200000010000000000002f1b10000000002f1b1038c000002f1b9034f000002f1b9030e00a001105c02cd000001105000c3000000101040c2000000101c114300000050e0010200b802f1b100000c0002f1b104d0000002f1b9048f000002f1b9028e00a00321b9024d00a00321b9050700a0005168050600a000514800001ca0005128000018a00050c8000014b801103c000008000050a0000000b800101800000400005188008000a0005100000020a00010140000100000100000410000001000000000000010000000000000100800000000022211000000a0001010014d00000010100188000000101801c700000221f9008600a00221f1035100a00331d1049100000331d9044a00000331d9040b0178e1109003c92000001000018500000331d5000000000331d9044b00000331d1040a0178e331d103cc10000331d9028a00000331d1424b0178e01018120c2000022211008400a002f1d5034d000002f1d104cf000002f1dd4490000002f1b9128d00a0011070024e000002f1b10;
+          6: return 4032'h39f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503003de00000150300;
+          7: return 4032'h79e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503007df00000150340;
+          8: return 4032'h7960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150300000000001503007d700000150300;
           default: return '0;
         endcase
       end
       2: begin
         case (unit)
-          0: return 3888'h4000001001a0f4000000403e808c00000100f80008000006896000100000080180400000000402034a000800f01c0000b1e003c070000087800f01c000011e003c070040147801107001004000004028080000001009a0000000004026b0020000010098c208000003c070083007800b0180100300002c06039100000321f906440280004020304000800f01c0000a1e003c07000008780110380000100001462000000b80051aa000082e004016b000240001005ac1080000040160002000000b0180004000002c04314f0000001000452c0000004021000000000b01a4000000002c5f810b0070b0b17e011871c2c2c5f01460458b22231051462800040001cd00000010080000000008886400000a0003158083800000444d00c300000331d5050c00000cc7642c800000331d10a2405e38cc74524734000331d9082400000cc76c1c80178e0b11c061cc162034060102180000d0181048000003c07038d007800f01c001031e000c36000404000110b803100000040060;
-          1: return 3888'hc40000001000400000000040400000000001010030800000bc4440c5000002f1110d2400000bc47430e000002f1190b34028003c07028c007800f014010021e00040200801000011054000000000040000c0000000101400000000004053042000000101cc308000003c0700c3007800b0180200300002c06048d00000321190d34028000402044e000800f01c000081e003c070000087801103c000010000142a000000b80050c0000062800040430001c00001010c1080000004060002000000b0180004000002c04314c0000001000053c0000004020000000000b0100000000000404014f0000001010062000000040601480000022151051c02800040002510000001008000000000884c400000a00010080840000004424000000000330f1051800000cc3e440a00000330f10f2c05e1ccc3d43891c000330f9092c00000cc3d420a017870101007249000004020102000000d0180000000003c07048f007800f01c001051e0040060104100001107402480000004000;
-          2: return 3888'h182000000100a000000000403e900000000100f001080000004028041000000b0bc000001c14687e014210000010080210002003c070000287800f014c20031e000402210004000110780000000002c060040000000101e1144002004026b00b3000010098c108000003c0700c2007800b0180200200002c06041100000322190c4002800145a03cf00b80010080000802003c07000008780110380000100001462000000a00051aa0000528004016b000240001005ac0080000040160042000000b0180104000002c04310e000000100044340000004021000000000b01a4000000002c56814d0070a0b15a001c71c282c5501471858a331d1051850000cc77434900000331d10c2805e38040002c82400001008000000000444d000000000331d1001400000cc76434600000331d14c2005e38040012ca2c0000100a0000000002c478000007080b114001041c20cc7541c40c000331d90a2400000cc7742460178e0f01c082091e003406018304000110d00e300000004000;
-          3: return 3888'h1420000001000000000000040500000000001010430800000040000c10000001010000000000bc544102000002f1510b2400000bc564288000002f159c91c028000c262206000001107c0100000002c06000000000010141240002000404308d1400001018c008000003c0700c2007800b0180000100002c06045000000321590f1802800143a040e00b80010080000202000c160000040001103c0100000001442000000a0005120000032800040530001000001014c0080000004060082000000b0180204000002c06328700000221b10a3002800040200cf000000b0100000000000404028c00000010100714000000406010500000221b10410028000400020f00000010080000000008864400000a0001008082c000004434000000000010080704000008864400000a0001000022c00000040000000000001000000000000040410000000001010000c0000004000183000002f171000000000bc5c438a000002f1790b2000000bc56434700a00110b40c180000004000;
-          4: return 3888'h14100000010080000000004006800000000100d8064000000200610410000008018114c00000687c0451000002f1b1100400000bc6d428d000002f1b9c93000000bc6e620b00a001107c0528000002c0600c0000000101e1450002004026b412240001009ac1140000040263105000000b018c410000002c0604d4000000b0181228000002c06028f0000001008053c002001462000020a0011038000070000145a000000a000514a000062e0040168000140001005a000c0000040140082000000100001040000004000000000000100040000000004001000000000100a4000000002c4f8000007090b13e0624416242c4c00880c58901000071c20000040000000000001000000000000000000000000001008000000000444500000000001000060400000040000000000001000000000000cc74500000000331d90d2000000cc76d30e0178e0b0f00b3421c1c04000006040002f1d5000000000bc7443cb000002f1dd0e3000000bc6e42ca00a00110b00a3c0000004000;
-          5: return 3888'h14100000010000000000000400000000000010140000000000402110100000080180000000006854038e000002f111040000000bc44424c000002f119c82c00000bc4661ca00a00110580524000002c0600c000000010141240002000404340f1400001010c2080000004063102000000b018c410000002c060450000000b0180f34000002c0603490000001008042400200143a000010a001103c0000300001432000000a00050a0000022e00040400000400001010000c00000040500820000001000010400000040000000000000000000000000000000000000001000000000000040400000000001010042000000040400c7000000100006180000004000000000000100000000000000000000000000100800000000044241000000000100004080000004000000000002f135000000000bc4c434b000002f13d0c2800000bc4c52cd00a00010100a240000004000005000002f131000000000bc4c434a000002f1390c2c00000bc4642c900a00110740a340000004000;
-          6: return 3888'h1000000000000000000000000001000000000000540d000000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f02920000015030094400000540d02100000015030075c00000540d01960000015030055400000540d01140000015030034c00000540f009200000150300144000004c0c001000000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0d020804000130301738000004c0d058f00000130301530000004c0d050d00000130301328000004c0f048b00000130301120000004c0c04090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e0004000000040000100000000000000000;
-          7: return 3888'h1000000000000000000000000001000000000000540c000000000150300f5c00000540c039600000150300d5400000540c031400000150300b4c00000540e02920000015030094400000540c02100000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0d001000000130300f3c000004c0d038e00000130300d34000004c0d030c00000130300b2c000004c0f028a00000130300924000004c0c020800000130300f18000004c0c038700000130300d10000004c0c030500000130300b08000004c0e028300000130300900000004c0d02010000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0d00080000013030071c000004c0d018600000130300514000004c0d01040000013030030c000004c0f0082000001303001040000004000000000000100000000000000000;
-          8: return 3888'h1000000000000000000000000001000000000000540d000000000150301f5c00000540d079600000150301d5400000540d071400000150301b4c00000540f06920000015030194400000540d061000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f029200000150300944000004c0c02100000013030173c000004c0c058e00000130301534000004c0c050c0000013030132c000004c0e048a00000130301124000004c0d040800000130300f38000004c0d038f00000130300d30000004c0d030d00000130300b28000004c0f028b00000130300920000004c0c02090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e0082000001303001040000004000000000000100000000000000000;
-          9: return 3888'h1000000000000000000000000001000000000000540c000000000150300f7c00000540c039e00000150300d7400000540c031c00000150300b6c00000540e029a0000015030096400000540c02180000015030077c00000540c019e0000015030057400000540c011c0000015030036c00000540e009a00000150300164000004c0c001800000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c02080400013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0d00000400013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f0492000001303011440000004000410000000100000000000000000;
+          0: return 4032'h20e00000100fa420c00000100f010c1000000100a00c2000000b0bc0000007051a178008404000010080187000800f01c0000287800f01c0003147800f01c8003107801107000030c000010080003000000101e0000000801009a018a2c0001009ac0800000010098e000000000f01c2001007800b01800400c0000b018024f0000001008020d000800f01c0000247800f01cc0000878011038200004000010080000000800b01a0000200001005ac14d000001005ae04200000100582002000000b0180001000000b010c1cd000000100061cb00000010085000000000b01a5000000000b15e11cb0070a0b15e01491c70a0b15401091458a010000108180000100000000000001000000000000010000000000000100800000000011134000000000010000107000000100000000000001000400000000010005000000000100a1000000000b11e0000007080b1140006047080100800460c0000d0180000000000f01c028f007800f01c00c5087801001800c514000110d800d0000001001800c5000001001a0;
+          1: return 4032'h14800000010100000000000101001020000001000010300000010180000000001a0b800c100000010080043000800f01c0000187800f01c0043107800f01c8003087801105400030c000010080003000000101400000008001010004a1c00001010c0c20000001018e002000000f01c2001007800b0180080080000b018020c00000010080248000800f01c0000147800f01cc000087801103c200004000010080000000800b01000000c00001010c1080000001010e04200000010182002000000b0180001000000b010c1c80000001000210900000010080000000000b0100000000000101001c90000001010014700000010100187000000100001860000001000000000000010000000000000100000000000001008000000000110900000000000100001850000001000000000000000000000000000000000000000001000000000000010100000000000101001840000001000004400000010080000000000f01c0000007800f01c0144087800d0180144100001107c020b000000d010010400000010000;
+          2: return 4032'h100da400000000100d0114200000010000141000002f1d10000000002f1d10388000002f1dd034e000002f1d9010d00a000f01cc30c007800f01ca0c2107801107cc0c20c0000b01820c2000000101c0595000800b01a0511380001009ac0d500000100982042000000f01c0043007800b018008008000321d9039300a000100804cf0008005188000030a000f01c00002c7801103800000400005148000000b800516a000024b801005ac000280001005a200200000100580042000000b0100041000000100801d00000022211400000a000100850d4000002221b500000a000b13a11d4007090b13a01c7207090b13c02070c589221f102061ca0001000029200000331b1000000000331b9048900000331b904480178d11114040b2c000331b501c500000331b9044a00000331b104090178d331b143cb18000331b912c900000331bb028a0178d0b0f4024b1c587331b5018118000331b902ca00000331bd02890178d0f01c0248347800d018010414000110b4055200000010000101000000100a0;
+          3: return 4032'h10140000000000101840c4000000801810c100000080100415000002f1910411000002f191028a000002f1990247000002f199c10900a0003098a2080000011078c0c3000000b01820c0000000101c04d6000800b01004541800001014c49600000010182080000000f01c0082007800b01800000400032199025200a000100803c70008005168000014a00030580000100001103c00400000005128000000b8005140000008a0001014c0000c00001014e00200000010182082000000b0180081000000b010c0d00000001000224f00000010080000000000b01000000000001010024f00000010100187000000101801c700000221f101c600a000100003930000001008000000000221d9000000a000311802ce00000110f040450000001008118500000221d1000000a002f1b5008e000002f1b1034d000002f1bd438c000002f1b1130800a000101002c9000002f1b10141000002f1b1034c000002f1b9024b000002f1b9030900a00030d802c800000110b001030000001000010100000010000;
+          4: return 4032'h1001a000000000100d0025000000010084001000001a2781000000001a2500184000002f1f101c4000002f1f5028c000002f1f9c24b000002f1f9e20a00a001107821c9000000b01800c3000000b01a0594000001009ac554000001009ae10300000100982100000000b0180043000000b018049300000321f9029300a0005168050600b80051c8000018a0005188000020a001103800000c00005148000000b80051aa000014a001005a00001c0001005ac0030000010050208200000010080041000000b010c0000000001000639100000010085000000000b01a5000000000b13e1391007090b13e0008105890b13001870c589332110146080003321d04c80000033219048c0179022231044f24a0001008035200000111140000000003321100050000033219048d00000332110448017903321144060800033219134d000003321b4308017900b0f012cc0c707010000084040002f2110000000002f21102cb000002f21903ca000002f219038e00a00110b402890000001000004400000010080;
+          5: return 4032'h1000000000000010140000000000100840c10000008018100000000080100352000002f1510351000002f15101cd000002f159c18c000002f159e14b00a001105c210a000000b01800c4000000b01004550000001014c4150000001010e004000000101c2003000000b0180044000000b01803940000032159021400a00050c803c700b8005108000008a00050e8000010a001103c00000c000050a8000000b8005120000004a000101000001400001010000300000010140082000000100000410000001000000000000000000000000000000000000000001000000000000010100000000000101000c9000000101001080000001000000700000010000000000000100800000000022191000000a0001008025300000110900000000000100000c60000001000000000000010000000000003317500000000033179028f0000033175424e0178b01010120d10000010000084000002f1750000000002f171020c000002f17d030b000002f17902d000a001107001ca0000001000000500000010000;
+          6: return 4032'h10000000000000100000000000001000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          7: return 4032'h10000000000000100000000000001000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000000000;
+          8: return 4032'h10000000000000100000000000001000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
+          9: return 4032'h10000000000000100000000000001000000000000150300000000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000150300218000001503001df0000015030019e0000015030015d0000015030011c000001503000db0000015038009a0000015030005900000130300018000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303005d7000001303405960000013030055500000130340514000001303004d3000001303c049200000130300451000000100004100000001000000000000000000;
           default: return '0;
         endcase
       end
       3: begin
         case (unit)
-          0: return 3888'h24400a000100a081c000004036800000000100d80114000004006004100000100184838000004006814b000000b0bc042401c143c070182187800f01c050c41e003c070140107801a198050050000441f0200000000f01e050801e00402680400c0001009a870800000402601820000001014060c00200040001c8300000100000000000004020000000000f01c000001e000c0e00c0080000f01c000001e001452008004a000516a0000a2800401680002c0001005a040800000401430420000001008c104000002c063000000000b0184430000002c06910c000000b13e444001c242c4f8287247090b134c41c1162404023105200000b018c000000002c0601cd000000b0180234000004447008a0000022239c400028008886505100a000b01a4b3c000002c3f808a007070b0f4071851c1c040201061c000221f90000028008876424c00a000f01c0b1c01e003c070244187800d018081010000886c4;
-          1: return 3888'h1000041400000040400000000001018070000000200601c600000080180a44000004004028c00000010180640000003c070002007800f01c040c11e003c0701040c7800801804101000044160288000000f014040801e00040400c00800001010860800000040601420000001014050c002000400010f1c0000100000000000004020000000000f01c000001e0004020040040801103c0000200001432000000a00050a0000062e00040400001400001010020800000040430020000001008c004000002c063000000000b018092c000002c04024b0000001010063400000040402470000001010c61c0000004023180000000b018c000000002c06004a000000b018002800000442600090000022139c600028008846401200a000b0100238000000404000900000010100814000000402018500000220f10000028000402010b000000f01c000001e00441d0105100000100807140000034040;
-          2: return 3888'h100a000000000402e800000000100b840000000034040001000002f175001000000bc5c4349000002f17d4a2c00000bc5c430700a002f1710b2000000bc5c428a000002f179092400000bc5e420800a000f01e071c01e00401e80c0080001007a050800000401c01020000001000040c0000004000000000000100000000000004020000000000f01c000001e000402004004080110380000800001452000000a000512a000072e0040168000180001005a020800000401430020000001008c004000002c063000000000b0185034000002c06940d000000b11a432c01c202c468186147080b114c2182162004023085100000b018c000000002c060247000000b018001c00000443d00080000001000c6000000004020000000000b01040000000004028008000000b0d4000001618cc6440c10c0003319d061400000cc6643ca0178c0f01c0e3091e0044240004080000100000100000004000;
-          3: return 3888'h100000000000004050000000000101842100000034040083000002f0d1021400000bc3443ca000002f0d94e3000000bc34434800a002f0d10c2400000bc3442cb000002f0dd0a2800000bc36424900a000f014082001e00040500800800001014040800000040400c20000001000030c0000004000000000000100000000000004020000000000f01c000001e0004020040040801103c000060000142a000000a0005080000052e00040500001000001014000800000040430420000001008c104000002c063000000000b0180434000002c04010d0000001010072800000040401c70000001010c41c0000004023106000000b018c000000002c060209000000b018002400000441c00080000001000c7000000004020000000000b01000000000004000008000000101000000000000000183000000100000000000004020000000000f01c000001e00441401450c00001000050c0000004000;
-          4: return 3888'h331b9093000000cc6ed2090178d10110072c20000bc6d4045000002f1b1094400000bc6f4210000002f1b90d3c028003c07030e007801a218011010000687c03c500000010080f1c000000c2600000000011078041000000040280c400080100ba000070000402c01460000001000031400000040000000000001008000000000c86e400000a00321b90e4802800c86e438900a00110380e1c0000004020000000800518a000062e0040168000140001005a020c000004014000200000010000104000000400300000000010084000000002c069000000000b17e424001c2c2c5f808a1058b0b17006243162c04000008080000100000000000004000000000000100800000000044550000000000100002000000004000000000000100040000000004028000000000b130000001c24cc74400704000331d9063000000cc7642cd0178e030f80a2c30000443501070000001000051c00000cc6c4;
-          5: return 3888'h330f90e1c00000cc3d434901787010140c28300000400018100000330f5000000000cc3e42c700000330fd0a2405e1c3c07024a0c7801a138061010000200405010000001008122c0000044170000000001105c0510000000400010400080010100000500000405014600000010000414000000400000000000010000000000000402000000000050a8000002e00c83e400008a00110381334000000402000000080050c0000042800040400000c00001010030c000000405008200000010000104000000400300000000010080000000002c0400000000001010033000000040400c90000001010082000000040001470000001000000000000040000000000001008000000000442400000000001000030000000040000000000000000000000000040000000000001010000000000040001440000033111000000000cc4644490000033119101c05e1c441d03ca0c00001000070400000cc3d4;
-          6: return 3888'h1000000000000cc5440000000033159492c00000cc54420a0178a2f151071c30000bc5442c6000002f1594a1400000bc5441c800a002f151061000000bc544189000002f159051400000bc56610600a0011058832000000040710410008001014103070200bc5443cc1c0002f155061c00000bc564146000002f151041402800040000c40000001008000000000142a000000b801103c000010000040200000008005108000062800144a000010a00050e8000052800143000000cb8001000000020000040030000000001008c000000002c060000000000b0100c18000000400040600000010000000000000000000000000000000000000000400000000000010080000000000c2400000000001000020c00000040000000000000000000000000000000000000001000000000000040000000000033175000000000cc5e438a00000331790d2c05e28441c0307100000100002080000004000;
-          7: return 3888'h1000000000000540d000000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f02920000015030094400000540d02100000015030075c00000540d01960000015030055400000540d01140000015030034c00000540f009200000150300144000004c0c001000000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0d020804000130301738000004c0d058f00000130301530000004c0d050d00000130301328000004c0f048b00000130301120000004c0c04090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e0004000000040000100000000000004000;
-          8: return 3888'h1000000000000540c000000000150300f5c00000540c039600000150300d5400000540c031400000150300b4c00000540e02920000015030094400000540c02100000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0d001000000130300f3c000004c0d038e00000130300d34000004c0d030c00000130300b2c000004c0f028a00000130300924000004c0c020800000130300f18000004c0c038700000130300d10000004c0c030500000130300b08000004c0e028300000130300900000004c0d02010000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0d00080000013030071c000004c0d018600000130300514000004c0d01040000013030030c000004c0f0082000001303001040000004000000000000100000000000004000;
-          9: return 3888'h1000000000000540d000000000150301f5c00000540d079600000150301d5400000540d071400000150301b4c00000540f06920000015030194400000540d061000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f029200000150300944000004c0c02100000013030173c000004c0c058e00000130301534000004c0c050c0000013030132c000004c0e048a00000130301124000004c0d040800000130300f38000004c0d038f00000130300d30000004c0d030d00000130300b28000004c0f028b00000130300920000004c0c02090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e0082000001303001040000004000000000000100000000000004000;
-          10: return 3888'h1000000000000540c000000000150300f7c00000540c039e00000150300d7400000540c031c00000150300b6c00000540e029a0000015030096400000540c02180000015030077c00000540c019e0000015030057400000540c011c0000015030036c00000540e009a00000150300164000004c0c001800000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c02080400013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0d00000400013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f0492000001303011440000004000410000000100000000000004000;
+          0: return 4032'h1001a000000000100da014c00000100d80045000001001800410000010010414a000000100a1148000000b0bc0000007050f01c0182187800f01c0143107800f014014010780010080140140001107c0000000000f01e0142007801009a00400c0001009a01c20000010090c1820000001008e183000000b018e000000000b018234e000000b018030e000000f01c02cd007800303800c0080000f01cc00000780010082080040800b01a0000280001005a018d000001005ac1020000010058e042000000b018e041000000b018e18b000000b018610b000000b01a5109000000b13e5109007090b13e1287247090b134010704589010000105200000100000000000001000000000000010080000000001111400000000001000010000000010004000000000100a5000000000b0fe1000007070b0f401c6147070100001061c00001000000000000010080000000000f01c0000007800f01402441878001000020404000010080;
+          1: return 4032'h1001000000000001010028b000000101801c0000000d01801c6000000d01002860000001000028200000010180000000000f01c0002007800f01c0103047800f01401040c78001008010404000110580000000000f0140102007800101000c0080000101001820000001010c1420000001008e143000000b018e000000000b018234c000000b018030c000000f01c02ca00780010080040040801103cc00018000010082000000800b01000001400001010018a0000001010c0820000001018e002000000b018e001000000b018e189000000b0182289000000b010028800000010100288000000101002470000001010018700000010000180000000100000000000001000000000000010080000000001109000000000001000018000000010000000000000100000000000001010000000000010100205000000100001850000001000000000000010080000000000f01c000000780110740105100000100001c500000010080;
+          2: return 4032'hd01a000000000100ba018400000100b80000000000d0100001000000100000090000001000000000000010080000000001a1780000000001a1580204000001a13001c3000000100801c400000010080000000800f01e0000207801007a00c0080001007a01420000010070c1020000001008e103000000b018e000000000b01821cb000000b018010b000000f01c020a007800100800400408011038c0001c000010082000000800b01a0000180001005a018a000001005ac0820000010058e002000000b018e001000000b018e188000000b01860c8000000b01a50c7000000b11a50c7007080b11a1186147080b11400860858801000008510000010000000000000100000000000001008000000000110f40000000000100001800000001000000000000010004000000000100a1000000000b0d40000005860100000c10c00001000000000000010080000000000f01c0000007801109000040800001000000400000010080;
+          3: return 4032'h1000000000000010140000000000101000840000001000008300000010000000000000100000000000001008000000000080180000000001a098020c000000801002430000001008020800000010080000000800f01400001478001014008008000010140102000000101000c20000001000c0c30000001008e000000000b0182000000000b018c30d000000f01c22cd007800b0180040040001103cc28b00000010082000000800b01000001000001014018b0000001014c0020000001018e042000000b018e041000000b018e18a000000b01821ca000000b01001c9000000101001c9000000101001c7000000101001070000001000010600000010000000000000100000000000001008000000000110700000000000100001c000000010000000000000000000000000001000000000000010100000000000000001830000001000000000000010080000000000f01c0000007801105001450c00001000014300000010000;
+          4: return 4032'h252000002f25d0210000002f25b444f00a0010110140e000002f2510045000002f251030b000002f25d0190000002f25902cf00a000f01c028e0078008010004404000010000493000000100800000000003098800000000110780104000000101e00c400080100ba051424000100b00146000000100000c50000001008000000000051a8000000b8032259000018a00051e804d100a00051c800001ca001103800000800005188000000b800520a000014a001005a0000200001005a00830000010050000200000010000041000000100000000000001008400000000222db500000a000b17e51920070b0b17e108a1058b0b17801890c58b222d9000808a00222b1045200a000100801500000022299000000a001115c004a0000022271008000a0033235024f000003323943cd000003323b138c017910b13003510c7093323500070400033239024d000003323d020c01791030f841cb08000110d41107000002f2550147000002f2510;
+          5: return 4032'h4d0000002f159048f000002f15142ce00a0001014128d000002f1510181000002f1510390000002f159034f000002f159024e00a000f01c030d007800801001840400001000051200000010080000000001105c8000000001105c014400000010140104000800101005931c000010140146000000100001050000001008000000000050e8000000b8032159000010a0005128054700a0005108000018a0011038000014000050c8000000b80050a000000cb80010100000080000101000c3000000101400820000001000004100000010000000000000000000000000001000000000000010100000000000101000c9000000101002080000001008014700000221d1000000a0001008025000000221b9000000a00110980051000002219100c000a0033171004d0000033179044b0000033171040c0178b0101003ca1400001000014400000331750000000003317902cc000003317d428b0178a11074124a140002f15101c1000002f1510;
+          6: return 4032'h2f1750000000002f1710344000002f17d4305000002f171120a00a002f171018b000002f1710306000002f17942c4000002f171114b00a002f171010a000002f1710187000002f1790144000002f179810500a001105881c2000000101c40410008001014154c200802f171050c200002f1750186000002f1790145000002f179010400a003217900c200a003217904cd00a000512804c200a001103c00001400005108000000a00050a8000010b8005148000004a00050e8000018a00050c000000cb800100000000800001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000331910000000003319d0488000003319904460178c0309004071c00033191008300000331990489000003319104470178c331910406100003319903c9000003319103880178c33191034618000331990289000003319902480178b1107002061000001000408200000010001;
+          7: return 4032'h1000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
+          8: return 4032'h1000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000010000;
+          9: return 4032'h1000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000010000;
+          10: return 4032'h1000000000000150300000000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000150300218000001503001df0000015030019e0000015030015d0000015030011c000001503000db0000015038009a0000015030005900000130300018000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303005d7000001303405960000013030055500000130340514000001303004d3000001303c049200000130300451000000100004100000001000000000000010000;
           default: return '0;
         endcase
       end
       4: begin
         case (unit)
-          0: return 3888'h145000000100807180020020060000300000f01c092801e003c0700c1107801105001043000004000081000000100a000000000401e0000000000f01e041001e00401c30010c00001008020c000002c06000000000321590b48028003c070206007800f01c010421e000402004104080051080000b2e00144a800024b801003a0000a0000400c30020000001008c000000002c063000000000b018c738000002c0611ce000000b01a4730000002c3e81cc007070b0f405248161c040201481c00022191000002800040002d00000001008000000000443500000000001008050400000885c400000a00010004a2c0000004028000000000b0b4000001c1404000087180000100000000000004020000000000f01c000001e003c0701c61478010018061820000400601d1000001001a073c00000402681cd0000010098050800000686e0;
-          1: return 3888'h14200000010080b3400200684e0000200000f01c040001e003c0700c01078011054030030000040000c0000000100000000000004070000000000f014041001e00040430400800001008030c000002c06000000000321190c38028000c0e0248000000f01c000001e000402008004080050a8000022e001430000018a0001014000070000040430420000001008c104000002c063000000000b018c62c000002c06018b000000b010062400000040401890000001010071c00000040201c00000022151000002800040002870000001008000000000442400000000001008070000000883c400000a0001000082800000040000000000001010000000000000000c6000000100000000000004020000000000f01c000001e00441f0185140000d01805140000034060105000000d01006300000004050108000000101805000000020060;
-          2: return 3888'h180007031a1b8000860000200600c1000000f01c0a1c01e003c070141147800f014030431e0004000001100000100a00000000040160000000000f01e040801e004014304108000010080208000002c06300000000321990e34028002c0602ca000000f01c0c2c01e00040200410408005128000052800145280001ca001003a0000a0000400c30800000001008c000000002c063000000000b018c824000002c061209000000b01a4818000002c478206005880b1140810916200402018420000221d10000028000400034c0000001008000000000443d00000000001008080400000885c400000a000100045200000004028000000000b0d4000001618040001c01c0000100000000000004020000000000f01c000001e00442401830400001000060c0000004020000000000d0180000000004006924400000100ba0914000002c1f0;
-          3: return 3888'h1c0000000801005080000004020309000001a0f80000000000c0e0285000000f014030401e0004000001040000100000000000004060000000000f014040801e000404304108000010080208000002c06300000000321390f30028002c06038b000000f01c0d2801e000402004104080050a8000022800143000000ca0001010000040000040430800000001008c000000002c063000000000b018cb1c000002c0602c7000000b0100b1800000040402c60000001010081000000040202440000022151000002800040002cd00000010080000000004424000000000010080804000008844400000a0001000022000000040000000000001010000000000000001c0000000100000000000004020000000000307800000000044140183000000100006000000004000000000000000000000000004000000000000101000000000004060;
-          4: return 3888'h101000002f171000000000bc5d428c000002f179092c00000bc5e420a00a001107007240000004000080000000100a00000000040268000000001009a020800000402430420000001008c10c000002c063000000000b0181338000002c06038b0000011038072c00000040200000008005148000012800144a800018b801005a00005000040140042000000100000040000004000000000000100040000000004029000000000b11e400001c202c468148087080b110061c41620040001060c00001000000000000040000000000001008000000000443d00000000001000050000000cc6540000000033199523400000cc66c4490178c0b0d0103031c18040000450800033191000000000cc66434900000331994c3405e303c0502cc0c7802f191031010000bc6442cb000002f1990f2800000bc5ec38d00a00100b04a240000004000;
-          5: return 3888'h101000002f0f1000000000bc3c424c000002f0f9082c00000bc3e41ca00a0011054032400000040000800000001000000000000040400000000001010020c00000040530430000001008c110000002c063000000000b0181238000002c06024a000001103c1128000000402000000080050c80000328001428000008b8001014000010000040500420000001000000400000040000000000000000000000000040000000000001010000000000040400c80000001010061c00000040001460000001000000000000040000000000001008000000000442400000000001000030000000cc4440000000033119113400000cc44440901788010100f3040000040000450000033115000000000cc464309000003311d4b3405e20441d028c100002f115030400000bc44428b000002f11d0e2800000bc3c434d00a000101449240000004000;
-          6: return 3888'hc0000002f1b1000000000bc6c4345000002f1b9052000000bc6e430600a00110748b1c00000040220c0000000101c0000002000407808b1808010090132c60000040030020000001008c000000002c060000000000b018143000000440e034900000110380100000001452000000b800516a00004280040168000140001005a01040000040140001000000100002040000004000000000000000000000000004001000000000100a4000000002c4f8000007090b134071031c24040000c408000010000000000000400000000000010080000000000c4400000000001000060c00000cc6440000000033199521c00000cc66c44a0178c0b0f4101451c1c040001400400033191000000000cc6642870000033199491805e30442d0205140002f191040000000bc6443c9000002f1990e2000000bc6ec28600a00100d0491c0000004000;
-          7: return 3888'hc1000002f0f1000000000bc3c4343000002f0fd0c1800000bc3e42c400a00110508a1400000040220c0000000101c000000200040504c90c08001014022430000040030010000001008c000000002c060000000000b018142800000440f03c6000001103c0100000001422000000b80050a0000012800040400000800001010010400000040400010000001000020400000040000000000000000000000000000000000000001000000000000040400000000001010060800000040000420000001000000000000000000000000000000000000000040000000000001000000000000cc34400000000330dd121400000cc3444480178601010100c200000400014100000330d5000000000cc36424500000330dd481005e18441c01c3080002f0d5040400000bc3443c7000002f0dd0e1800000bc3c424400a000101048140000004000;
-          8: return 3888'h39600000150300d5400000540d031400000150300b4c00000540f02920000015030094400000540d02100000015030075c00000540d01960000015030055400000540d01140000015030034c00000540f009200000150300144000004c0c001000000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0d020804000130301738000004c0d058f00000130301530000004c0d050d00000130301328000004c0f048b00000130301120000004c0c04090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e00540d000004000150300f5c00000540d0;
-          9: return 3888'h39600000150300d5400000540c031400000150300b4c00000540e02920000015030094400000540c02100000015030075c00000540c01960000015030055400000540c01140000015030034c00000540e009200000150300144000004c0d001000000130300f3c000004c0d038e00000130300d34000004c0d030c00000130300b2c000004c0f028a00000130300924000004c0c020800000130300f18000004c0c038700000130300d10000004c0c030500000130300b08000004c0e028300000130300900000004c0d02010000013030073c000004c0d018e00000130300534000004c0d010c0000013030032c000004c0f008a00000130300124000004c0d00080000013030071c000004c0d018600000130300514000004c0d01040000013030030c000004c0f00820000013030010400000540c000000000150300f5c00000540c0;
-          10: return 3888'h79600000150301d5400000540d071400000150301b4c00000540f06920000015030194400000540d061000000150300f5c00000540d039600000150300d5400000540d031400000150300b4c00000540f029200000150300944000004c0c02100000013030173c000004c0c058e00000130301534000004c0c050c0000013030132c000004c0e048a00000130301124000004c0d040800000130300f38000004c0d038f00000130300d30000004c0d030d00000130300b28000004c0f028b00000130300920000004c0c02090000013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010400000540d000000000150301f5c00000540d0;
-          11: return 3888'h39e00000150300d7400000540c031c00000150300b6c00000540e029a0000015030096400000540c02180000015030077c00000540c019e0000015030057400000540c011c0000015030036c00000540e009a00000150300164000004c0c001800000130300f3c000004c0c038e00000130300d34000004c0c030c00000130300b2c000004c0e028a0000013030092402e004c0c02080400013030073c000004c0c018e00000130300534000004c0c010c0000013030032c000004c0e008a00000130300124000004c0c00080000013030071c000004c0c018600000130300514000004c0c01040000013030030c000004c0e00820000013030010402e004c0d00000400013030175c000004c0d059600000130301554000004c0d05140000013030134c000004c0f04920000013030114400000540c041000000150300f7c00000540c0;
+          0: return 4032'h1450000001000004e00080010080000280000f01c0000007800f01c80c1107801105800410c000010140081000800100a01ca2c000100780000000000f01ec1040078010078e0010c0000b0182083000000b0180091000000100801d1000800f01cc000247800f01ce041087800b018e041040000b018218f000000b01a020f000001003a018c00000100300002000000100000000000001000c00000000010082000000000b0104000000000100a518c000000b0fa1000007070b0f40149205870100001481c000010000000000000100000000000001008000000000110d40000000000100001410000001000000000000010004000000000100a1000000000b0b400000070501008008718000100180000000000d0180052000000f01c0250007800f01c0186147801001800460800010010018d000000100a004b000001009a000000000100980142000001a1180;
+          1: return 4032'h1420000001000020b000800100800001c0000f01c0000007800f01c80c0107801105cc0c00c0000101c20c0000800b010008a200000101c02cf000000f014c1040078001018e040080000b01820c3000000b01801cf000000100800cd0008003038c000180000f01ce000007800b018e080040000b018218c000000b010028c0000001014018900000010100042000000100000410000001000c00000000010082000000000b01000000000001000018900000010100000000000101001c7000000100001c000000010000000000000100000000000001008000000000110900000000000100001c000000010000000000000000000000000001000000000000010100000000000100000c600000010080000000000d0180000000000f01c0244007801107c0185140000d0180145000000d0180245000000801001880000001014020e0000001018014000000080180;
+          2: return 4032'h180007031a130000218000010080141000000f01c0000007800f01c8141147800f01cc0c10c7800101c2001100800b01a0247280001005802ca000000f01ec1020078010058e041080000b0182082000000b018018a000000100801c90008001008c000180800f01c2000147800b010c04104000010082206000000b01a0000000001003a01c500000100300080000000100000000000001000c00000000010082000000000b0104000000000100a51c5000000b11e1000005880b11401c42458801000018420000010000000000000100000000000001008000000000110f40000000000100001c10000001000000000000010004000000000100a1000000000b0d40000005860100000401c00001000000000000010080000000000f01c000000780110900183040000100001830000001000000000000010080000000001a15a400000000100ba1288000000b07c0;
+          3: return 4032'h1c000000080100142000000100002850000001008000000000030380000000000f014c0c100780010082001040000b010000000000010180349000000f014c1020078001018e041080000b018e082000000b01821c9000000b01802c700000010080187000800f01400000c78001000c04104000010082000000000b01000000000001010014600000010100080000000100000000000001000c00000000010082000000000b010000000000010000146000000101000000000001010020400000010000244000000100000000000001000000000000010080000000001109000000000001000020100000010000000000000000000000000001000000000000010100000000000000001c000000010000000000000100800000000003078000000000110500183000000100001800000001000000000000010080000000001a0b000000000001010030800000010180;
+          4: return 4032'h101000000100000000000001000800000000010080000000000101c00000008011070028d18000010000080000000100a0000000001009a0000000001009ac0820000010098e042000000b018e043000000b01822ce000000b018024c0000001008c20c0008011038e000140000b018e000000000b01820c9000000b01a0189000001005a00c900000100500042000000100000010000001000000000000010004000000000100a5000000000b11e5000007080b11a10c8087080b1100147105880100001060c000010000000000000100000000000001008000000000110f40000000000100000c00000001000000000000010004000000000100a1000000000b0d0000000706010000045080000100000000000001008000000000100180000000000f01400ca007800100000c40400001000000000000010080000000000801a000000000100b001cb00000010000;
+          5: return 4032'h101000002f1710000000002f175028b000002f179024a000002f179020900a001105401c500000010000080000000100000000000001010000000000010100083000000101c00430000032179004400a000514804c500a0005128000018a00050c8000014b801103c000008000050a8000000b8005108000004a00050e0000010b800101400000c000010140042000000100000010000001008000000000221d9000000a00221d1030f00a000101003cf000000101000c80000001018018700000221b1014600a003319103060000033199048d000003319904500178c11098040b18000221b100c000a003319103060000033199034d0000033191430c0178c0101012cb100002f1910045000002f191034a000002f1990309000002f19943ce00a001107411cf000002f19500c1000002f19102c9000002f19d038a000002f17101c800a0001014428e00000010001;
+          6: return 4032'hc0000002f1f10000000002f1f10288000002f1f90247000002f1f9020600a00110740145000000100000c000000010080000000000516a000000b8010098000014000321f9000200a00321f9054e00a00051c8054c00a0005188000020a00110380000180001103800400000005148000000b80051aa000010a001005a00001c0001005a00410000010050000100000010000081000000100000000000001000000000000010084000000002223b500000a000b13e150d007090b13c01c40c7092223100c408a0033211040d000003321904890000033219044a017900311004081c000010000183000003321500000000033219434a000003321f5309017900b0f412c8187072f2150140040002f2110347000002f21d0306000002f219450b00a00110b414c5000002f2110100000002f21102c6000002f21903c7000002f1fb038500a00100d0428b00000010001;
+          7: return 4032'hc1000002f1510000000002f1510306000002f1590109000002f15902c800a001105002870000001000c0c000000010082000000000b0100000000000101c030c00000050a8000100b8032159000008a00050e8044b00a00050c8000010a001103c00000c0001103c00400000005088000000b8005100000004a0001010000014000010100041000000101000010000001000008100000010000000000000100800000000022179000000a002217102c900a000101003890000001010018200000331310042000003313d0405000003313103c601789331350383180003313903c500000331310384017893313103461000033139024400000331310205017890101001c60c0000100001410000033135000000000331390245000003313d4204017891107011c3100002f1310101000002f1310303000002f13d010a000002f15102c700a0001010428800000010001;
+          8: return 4032'h3960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503003d700000150340;
+          9: return 4032'h3960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c00820000013030004100000150300000000001503003d700000150300;
+          10: return 4032'h7960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150340000000001503007d700000150340;
+          11: return 4032'h39e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000150300218000001503001df0000015030019e0000015030015d0000015030011c000001503000db0000015038009a0000015030005900000130300018000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000150300410000001503003df00000150300;
           default: return '0;
         endcase
       end
@@ -2747,11 +2779,11 @@ package lane_schedule_pkg;
   // high to low: issue, source select, floor, exponent write, slot, context copy, 16 fraction bits
   function automatic logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] recip_table(int variant);
     case (variant)
-      0: return 1224'h4840400000000000000000000000000000000000000000000005dc72ce315710a38400000000000000000000036e411105d38e65c530e180000000000000000000000000000000000000000000000202020000000000000000000000000000000000000000000000000000000000000000000000000000000000001310900;
-      1: return 1224'h484240000000000000000000017718b38a55c328e08000000000000000000000db8e69c332e2187048882800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
-      2: return 1224'hbb8e48426ce315714a386000000001b704d38a65c330e20000000004441400000000000000000000000000000000000000000000004040400000000000000000000000000000000000000000000000000000000000000000000000000009a8500000000000000000000000000000000;
-      3: return 1224'h90828000000000000000000002ce19570cbb8451c100001b714d38665c430e1111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000;
-      4: return 1224'h82ddc42ce195704a384000036e29a708cb8661c00000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a040000000000000000000000000000000000000090;
+      0: return 1224'h4840400000000000000000000000000000000000000000000005dc62ce200000ab84000028e180000db8269c532e191105c3820000000000000000000000000000000000000000000000000000000202020000000000000000000000000000000000000000000000000000000000000000000000000000000000001310900;
+      1: return 1224'h4842400000000bb8e59c5000000000000055c328e00000000006dc834e319710c38200000000000008882800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
+      2: return 1224'h177149082d9c32ae1147000000000036e31a710cb8461c00000000008880800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
+      3: return 1224'h90828000000000000bb8c59c42ae1147080000000036e31a714cb8461c30000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000;
+      4: return 1224'h82d5c128e000000db8c69c432e118700000000000000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000005ec500001670c90;
       default: return '0;
     endcase
   endfunction
@@ -2761,7 +2793,7 @@ package lane_schedule_pkg;
     case (variant)
       0: return 288'h58000000000000000000000;
       1: return 288'h58000000000000000000000000000;
-      2: return 288'h5800000000000000000000000000;
+      2: return 288'h58000000000000000000000000000;
       3: return 288'h580000000000000000000000;
       4: return 288'h5800000000000000000000000000;
       default: return '0;
@@ -2771,11 +2803,11 @@ package lane_schedule_pkg;
   // high to low: issue, source select, mode valid, layer, context copy
   function automatic logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] demap_table(int variant);
     case (variant)
-      0: return 864'h83d88000001981987585583180001180000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001d;
-      1: return 864'h1e85e87a81a856816832832800000000000000;
-      2: return 864'h1e88000000001e83a87a856876852820000000012800000000000000000000000000000000000000000000000000;
-      3: return 864'h1e89e87a83a840000000016836812820000000012800000000000;
-      4: return 864'h1e87e85a8ba880016876852832800000000000000000000000000000000000000000000000000000;
+      0: return 864'h1180000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001e81e86000001a83a836840000000016832820000000;
+      1: return 864'h1e85a88001a87683685282000000000000000000000000000000001e8b2800000000000000000000000000000000;
+      2: return 864'h1e8c001e8a000001a89a856876852820000000012800000000000000000000000000000000000000000000000000000;
+      3: return 864'h1e84000001e85a83a856836852832800000000000000000000000000000000000000000000;
+      4: return 864'h1e8de8ba89a876840016852820000000000012800000000000000000000000000000000000000000000000000000000;
       default: return '0;
     endcase
   endfunction
@@ -2787,99 +2819,105 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h40000000000022002100030000000000000000200000000001000000010000000000000;
-              1: return 288'h20654002000003000200270000000000000000020000000000000000010000000000000;
-              2: return 288'h452333303000000033300000000000000000020000000000000000010000000000000;
-              3: return 288'h240000302000000000000000000030002200000000000001000000000000000000000;
-              4: return 288'h200330000002400402500000000000000200000000000001000000000000000000000;
-              5: return 288'h3000200000220030000000000000000000000000000010000000000000000000000000;
+              0: return 288'h40000000000022300100030000000000000000200000000001000000010000000000000;
+              1: return 288'h20000002000003000200200000000000000000020000000000000000010000000000000;
+              2: return 288'h440333000000000033300000000000000000020000000000000000014000000000000;
+              3: return 288'h200000340000000000000000000030402240000000000001000005000000000000000;
+              4: return 288'h200330000002020002440400000000000200000000000001000050000000000000000;
+              5: return 288'h3000000000200000000000000000000000000000000010000000040000000000000000;
               6: return 288'h10300000000000000000000000000020000300000000000000000000000000;
-              7: return 288'h100000000100000100000000000000000000010001000000000000000000000000000;
-              8: return 288'h100000000000000100010010000011000000000000001000000000000000010000000220;
-              9: return 288'h20000000000000000010000000000000000020000000000;
-              10: return 288'h400000000000000000000030000020000500200000100000000000000000000000000000;
+              7: return 288'h100000000100000100000000000000000000010001000000000020000000000000000;
+              8: return 288'h100000000000000100010010000011002000000000001000000000000000010003300000;
+              9: return 288'h400000000000000000000000020000000000000000010000000000000000340220500220;
+              10: return 288'h400000000000000000000030000020500000200000100000000000000000000000000000;
               11: return 288'h103000000000000000000020100000000000000000000000000000;
               12: return 288'h20000000000000000000000000300000100000000000000000000000000000;
-              13: return 288'h30000000000000000000000010000000001000000100000000000000000020000000330;
-              14: return 288'h355050000000000000306000020006010003000000400000000000000000000000000;
-              15: return 288'h50000000000000000000000031003000020000000000400000000000000030000000660;
-              16: return 288'h4000000000000000003000002004000010000000500000000000000000000000000000;
-              17: return 288'h10000000010000001000000000000000000030000020000;
-              18: return 288'h10023000000000000000000020000000300000000000000000000000000000;
-              19: return 288'h100000001000000000000002000000000000000000000000000000;
-              20: return 288'h1303030001000000000000000000000000000000000200000000000000000000000000;
-              21: return 288'h1000002000000000000000000000000000000000002000000000000000000000000000;
-              22: return 288'h1000020000000000000003000000000000000000000000000000000000000000000000;
-              23: return 288'h1000000000000000000002000000000000000000000000000000000000000000000000;
-              24: return 288'h40300000010000000000000000000000000000000020000000000000000100000000330;
-              25: return 288'h3303030100000000000000000000000000000000020000000000000000100000000000;
-              26: return 288'h2000000100100000000000000000000000000000010000000000000000000000000000;
-              27: return 288'h2000000000000000000000000000000000000000100000000000000000000000000000;
-              28: return 288'h2000000100000000000000000000000000000000100000000000000000000000000000;
-              29: return 288'h1000000000000000000000000000000000000001000000000000000000000000000000;
-              30: return 288'h10000000000000200000000001000000000000000000000000000000;
-              31: return 288'h20000000000000000200000000000001000000000000000000000000000000;
-              32: return 288'h30000000000000000000000200000000020000100000000000000000000000000000000;
-              33: return 288'h20000000000000000000100000000000100000000000000000000000000000000;
-              34: return 288'h2000000000000000000000000000000000100000000000000000000000000000000;
-              35: return 288'h100000000000000000000000100000000000000000000000000000000;
-              36: return 288'h2000000000000000000000000100000000001000000000000000000000000000000000;
-              37: return 288'h100000002000000000000001000000000000000000000000000000000;
+              13: return 288'h300000000000000000000000010000000001000000000200000000000000010003300200;
+              14: return 288'h300000000000000000300000020040013000000000000000000000000000000000000;
+              15: return 288'h400000000000000000000000031000000020000000000000000000000000030004000000;
+              16: return 288'h4000000000000000003000002000000010000000000000000000000000000000000000;
+              17: return 288'h10000000010000000000000000000000000030000020000;
+              18: return 288'h10000020000000000000000020000000000000000000000000000000000000;
+              19: return 288'h100000301000000000000000002000000000000000000000000000;
+              20: return 288'h1000020000000000000000000000000000000000020000000000000000000000000000;
+              21: return 288'h1000000000000000000000000000000000000000020000000000000000000000000000;
+              22: return 288'h1000000000000000000000000030000020000000000000000000000000000000000000;
+              23: return 288'h1000000000020000000000000200000000000000000000000000000000000000000000;
+              24: return 288'h20000000000000003000000000000000000000000000000010000000000;
+              25: return 288'h1000000000100000000000000000000000000000000100000200000;
+              26: return 288'h100000000040004030002000000;
+              27: return 288'h100000000000000000020001000001;
+              28: return 288'h100010000000000000000000000000000000000000100000000000002000020001100000;
+              29: return 288'h200000000001000000000000003000300000000000;
+              30: return 288'h1000000000000000000200000000000;
+              31: return 288'h1000000000000000000000001000000000000000002000000000000;
+              32: return 288'h10000000000000000000000001000000000000000002000000000000;
+              33: return 288'h2000000000000000000000000000001000000000000000000000000000000;
+              34: return 288'h200000000100000000000000000003100000000000;
+              35: return 288'h100000000000000000000000000000000;
+              36: return 288'h100000000000000000000000100000000000000000000000000000000;
+              37: return 288'h100000000000000000000000000000000;
               38: return 288'h1000000000000000000000000000000000;
               39: return 288'h1000000000000000000000000000000000;
-              40: return 288'h1000000000000000000000000000000000000000000000000;
-              41: return 288'h1000000000000000000000000000000000000000000000000;
+              40: return 288'h1000000000000000000000000000000000;
+              41: return 288'h10000000000000000000000000000000000;
+              42: return 288'h200000000000000000000000001000000000000000000000000000003000300000000000;
+              43: return 288'h100000000000000000000000000000000000000000000000;
+              44: return 288'h100000000000000000000000000000000000000000000000;
+              45: return 288'h200000000000000100000000000000000000000000000000000000000000000;
+              46: return 288'h1000000000000000000000000000000000000200000000000;
+              47: return 288'h100000000000000001000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h1000000000000200000000000000000000000020000000000000200;
-              1: return 288'h200000000000000000000000010000000000001000;
-              2: return 288'h20000000000000000000000000100000000000001000;
-              3: return 288'h200000000000000000000000200000000000010000;
-              4: return 288'h200000002000000000000000000001000000000000000000;
-              5: return 288'h200000000000000000000001000000000000000000;
+              0: return 288'h1000000000000300000000000000000000000020000000000000200;
+              1: return 288'h20000000000000002000000000000000000000000010000000000001000;
+              2: return 288'h2000000000000000000000000000000000000100000000000001000;
+              3: return 288'h300000000000000003000000000000000000000000000200000000000010000;
+              4: return 288'h1000000000000000000;
+              5: return 288'h20000000000000000000000000001000000000000000000;
               6: return 288'h10000000000000000000;
-              7: return 288'h10000000000000000000;
-              8: return 288'h2000000000000000000000000100000000000000000000;
+              7: return 288'h20000000000000000000000000000000000000010000000000000000000;
+              8: return 288'h100000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000000000000000000000000000000000000000000000000000000000000;
-              1: return 288'h1;
-              2: return 288'h10000000000000000000000000000000000000000000000000000000000000000000000;
-              3: return 288'h1;
-              4: return 288'h10000000000000000000000000000000000000000000000000000000000000000000000;
-              5: return 288'h1;
-              6: return 288'h100000000000000000000000000000000000000000000000000000000000000000000000;
-              7: return 288'h1;
-              8: return 288'h10;
-              9: return 288'h100;
-              10: return 288'h10;
-              11: return 288'h100;
-              12: return 288'h10;
-              13: return 288'h100;
-              14: return 288'h10;
-              15: return 288'h1000;
-              16: return 288'h10000;
-              17: return 288'h100000;
-              18: return 288'h10000;
-              19: return 288'h100000;
-              20: return 288'h10000;
-              21: return 288'h100000;
-              22: return 288'h100000;
-              23: return 288'h100000;
-              24: return 288'h10000000;
-              25: return 288'h100000000;
-              26: return 288'h10000000;
-              27: return 288'h100000000;
-              28: return 288'h10000000;
-              29: return 288'h100000000;
-              30: return 288'h10000000;
-              31: return 288'h100000000;
+              0: return 288'h100000;
+              1: return 288'h100000000000;
+              2: return 288'h100000;
+              3: return 288'h100000000000;
+              4: return 288'h100000;
+              5: return 288'h1000000000000;
+              6: return 288'h1000000;
+              7: return 288'h1000000000000;
+              8: return 288'h1000000000000;
+              9: return 288'h10000000000000000;
+              10: return 288'h1000000000000;
+              11: return 288'h100000000000000000;
+              12: return 288'h10000000000000;
+              13: return 288'h1000000000000000000;
+              14: return 288'h10000000000000;
+              15: return 288'h10000000000000000000;
+              16: return 288'h100000000000000000000;
+              17: return 288'h1000000000000000000000;
+              18: return 288'h100000000000000000000;
+              19: return 288'h1000000000000000000000;
+              20: return 288'h100000000000000000000;
+              21: return 288'h1000000000000000000000;
+              22: return 288'h1000000000000000000000;
+              23: return 288'h1000000000000000000000;
+              24: return 288'h10000000000000000000000;
+              25: return 288'h10000000000000000000000;
+              26: return 288'h10000000000000000000000;
+              27: return 288'h100000000000000000000000;
+              28: return 288'h10000000000000000000000;
+              29: return 288'h100000000000000000000000;
+              30: return 288'h10000000000000000000000;
+              31: return 288'h100000000000000000000000;
               default: return '0;
             endcase
           end
@@ -2890,99 +2928,105 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h42300060000000000003200100000000000000010000420502000;
-              1: return 288'h30022000020004200200300000000000000000010000500400000;
-              2: return 288'h220040000000000300000200000000000000000010000002000000;
-              3: return 288'h200130020000000000002000000000000001000000000000000400000;
-              4: return 288'h300000000000000000200200000000000001000000000000000400000;
-              5: return 288'h3400000000000000200000000000001000000000000005000000;
-              6: return 288'h30000000000000000000002000000100000000000000000000000030032;
-              7: return 288'h530000000000400500030060010000000200000000000000000000000030600;
-              8: return 288'h3000002001000000000000000000000010000000000000000000000000020004;
-              9: return 288'h202002000020040010000000000000000000000000000000300000;
-              10: return 288'h20000000000000000030040010000000000000000000000000000000000000;
-              11: return 288'h10002000000000000000000020000000000000000000000000000000000000;
-              12: return 288'h1000002030000000000000000010000000000000000000000000000000010000;
-              13: return 288'h2000000000000010000000000000000000000000000003000000;
-              14: return 288'h20000002000000000000020000000000000000000000000000000100000;
-              15: return 288'h10000003000000000000000020000000000000000000000000000000000000;
-              16: return 288'h3000200000000000000000000010000000000000000000000000000000010000;
-              17: return 288'h2003001000000000020000000000000000000000000000020000;
-              18: return 288'h100003001000000000020000000000000000000000000000000000;
-              19: return 288'h100000001000000000000000000000000000000000000000000000;
-              20: return 288'h20000000000000000000000000000000000000000000000000100000;
+              0: return 288'h42302000000000000003200105000000000000010004020000000;
+              1: return 288'h30020000023000200200300000000000000000010003000000000;
+              2: return 288'h220040000000000300000200000000000000000010000000000000;
+              3: return 288'h203130020000000000002000000000000001000000000000000400000;
+              4: return 288'h303000000000000000200200000000000001000000000000000400000;
+              5: return 288'h3405000000000000200000000000001000000000000005000000;
+              6: return 288'h30006000000000000000002000000100500740000000000000000040032;
+              7: return 288'h503000000000400500030000010000000200600404000000000000000030000;
+              8: return 288'h3000002004000000000000000000000010000500000000000000000000020004;
+              9: return 288'h202000000020000010000000500400000000000000000000300000;
+              10: return 288'h20000000000000000030000010000000000000000000000000000000000000;
+              11: return 288'h2005041000000000000000000010000000003000000000000000000000010000;
+              12: return 288'h1000002003000000000000000010000000004000000000000000000000010000;
+              13: return 288'h2000000000000010000000042000000000000000000003000000;
+              14: return 288'h102000000000000020000000000000000000000000000000000000;
+              15: return 288'h10400000300000000000000020000000000000000000000000000000000000;
+              16: return 288'h30000400000000000000020000000000000000000000000000000100000;
+              17: return 288'h2000001002000000000000302000020000000000000000020000;
+              18: return 288'h100000001000000000000000000000000000000000000000000000;
+              19: return 288'h10200000000300001000000000000000000000000000000000000000000000;
+              20: return 288'h300000200000000000000000000000000000000000000000000000100000;
               21: return 288'h100000;
-              22: return 288'h230000000000000000000030000002000000000000002000501444440302000;
-              23: return 288'h100000000000000000000000000002000000000000001000303000000000000;
-              24: return 288'h201000300300000000300000000002000000000000001000404444440000200;
-              25: return 288'h100000000000000000000000000002000000000000001000000000000000000;
-              26: return 288'h20000002000000000000000001000000000000000001000303333330000000;
-              27: return 288'h1000000000000000001000000000000000001000020000000000000;
-              28: return 288'h20000000000000010000003333330000000;
-              29: return 288'h10000000000000000000000000000000000;
-              30: return 288'h10000000000000000000020000000000000;
-              31: return 288'h10000000000000000000020000000000000;
-              32: return 288'h10000000000000000100000000000000000000000000000000000000;
-              33: return 288'h2000000000000000100000000000000000000000000000000000000;
-              34: return 288'h100000000100000000000000100000000000000000000000000000000000020;
-              35: return 288'h20000000000000001000000000000000000000000000000000000010;
-              36: return 288'h200000000000001000000000000000000000000000000000000010;
-              37: return 288'h10000000000000001000000000000000000000000000000000000200;
-              38: return 288'h1000000000000000000000000000000000000000;
-              39: return 288'h100000000000000000000001000000000000000000000000000000000000000;
-              40: return 288'h10000000000000000000000000020000000000000;
-              41: return 288'h1000000000000000000000000000000000000000000000;
+              22: return 288'h300100000000011000000000000003000000000000002030401000000000000;
+              23: return 288'h20000000000000001000000000000000000;
+              24: return 288'h2000000000000001000000000000000000;
+              25: return 288'h200000000000000000000000000020000000000000001020330000000000000;
+              26: return 288'h1000010000000000000000000000001000000000000000000;
+              27: return 288'h1000010000000000000000000000001000000000000000000;
+              28: return 288'h2000000030000000010000430000000000000;
+              29: return 288'h1000000003000000000000220000000000000;
+              30: return 288'h100000000030000001000000020000000000000;
+              31: return 288'h100000000020000000000000010000000000000;
+              32: return 288'h100000000200000000000000000000000000030;
+              33: return 288'h2000000000000000000001000000000300000000000000000000000000000;
+              34: return 288'h200000000000000000001000000030000000000000000000000000000000;
+              35: return 288'h1000000020000000000000000000000000000010;
+              36: return 288'h1000000000000000000000000000000000000200;
+              37: return 288'h1000000020000000000000000000000000000000;
+              38: return 288'h10000000020000000000000000000000000000000;
+              39: return 288'h10000000000000000000000000000000000000200;
+              40: return 288'h10000000200000000000000000000000000000000;
+              41: return 288'h10000000200000000000000000000000000000000;
+              42: return 288'h100000000200000000000000000010000000000000;
+              43: return 288'h100000000200000000000000000000000000000000;
+              44: return 288'h100000000000000000000000000000000000000000000000;
+              45: return 288'h100000000000000000000000000000000000000000000000;
+              46: return 288'h1000000000000000000000000000000000000000000000000000000000000;
+              47: return 288'h10000000000000000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h100000000000300000000000000000000001000000000000020000000000;
-              1: return 288'h300000000200000000000000000000002000000000000010000000000;
-              2: return 288'h100000000000000000000001000000000000010000000000;
-              3: return 288'h100000003000000000000000000000020000000000000100000000000;
-              4: return 288'h10000000000000000000000000;
-              5: return 288'h1000000000000000000000010000000000000000000000000;
+              0: return 288'h100000000000100000000000000000000001000000000000020000000000;
+              1: return 288'h300000000300000000000000000000002000000000000010000000000;
+              2: return 288'h1000000000000010000002000;
+              3: return 288'h20000000000000100000003000;
+              4: return 288'h10000000000000000200000000;
+              5: return 288'h10000000000000000000000000;
               6: return 288'h100000000000000000000000000;
-              7: return 288'h200000000000000000000100000000000000000000000000;
-              8: return 288'h100000000000000000000000000;
+              7: return 288'h100000000000000000000000000;
+              8: return 288'h100000000000000000000000000000100000000000000000100000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000;
-              1: return 288'h100000000000000;
-              2: return 288'h10000000000000;
-              3: return 288'h100000000000000;
-              4: return 288'h10000000000000;
-              5: return 288'h100000000000000;
-              6: return 288'h10000000000000;
-              7: return 288'h100000000000000;
-              8: return 288'h1000000000000000;
-              9: return 288'h10000000000000000;
-              10: return 288'h1000000000000000;
-              11: return 288'h10000000000000000;
-              12: return 288'h1000000000000000;
-              13: return 288'h10000000000000000;
-              14: return 288'h1000000000000000;
-              15: return 288'h10000000000000000;
-              16: return 288'h100000000000000000;
-              17: return 288'h10000000000000000000;
-              18: return 288'h100000000000000000;
-              19: return 288'h10000000000000000000;
-              20: return 288'h100000000000000000;
-              21: return 288'h10000000000000000000;
-              22: return 288'h100000000000000000;
-              23: return 288'h10000000000000000000;
-              24: return 288'h10000000000000000000;
-              25: return 288'h100000000000000000000;
+              0: return 288'h10000000000000000000;
+              1: return 288'h1000000000000000000000000000000000;
+              2: return 288'h10000000000000000000;
+              3: return 288'h1000000000000000000000000000000000;
+              4: return 288'h10000000000000000000;
+              5: return 288'h10000000000000000000000000000000000;
+              6: return 288'h100000000000000000000;
+              7: return 288'h10000000000000000000000000000000000;
+              8: return 288'h10000000000000000000000000000000000;
+              9: return 288'h10000000000000000000000000000000000000000;
+              10: return 288'h10000000000000000000000000000000000;
+              11: return 288'h100000000000000000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000000000000000;
+              13: return 288'h100000000000000000000000000000000000000000;
+              14: return 288'h10000000000000000000000000000000000000000;
+              15: return 288'h100000000000000000000000000000000000000000;
+              16: return 288'h100000000000000000000000000000000000000000;
+              17: return 288'h1000000000000000000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000000000000000000;
+              19: return 288'h10000000000000000000000000000000000000000000;
+              20: return 288'h1000000000000000000000000000000000000000000;
+              21: return 288'h100000000000000000000000000000000000000000000;
+              22: return 288'h1000000000000000000000000000000000000000000;
+              23: return 288'h100000000000000000000000000000000000000000000;
+              24: return 288'h100000000000000000000;
+              25: return 288'h100000000000000000000000000000000000000000000;
               26: return 288'h100000000000000000000;
-              27: return 288'h100000000000000000000;
+              27: return 288'h100000000000000000000000000000000000000000000;
               28: return 288'h100000000000000000000;
-              29: return 288'h100000000000000000000;
-              30: return 288'h100000000000000000000;
-              31: return 288'h1000000000000000000000;
+              29: return 288'h1000000000000000000000000000000000000000000000;
+              30: return 288'h1000000000000000000000;
+              31: return 288'h1000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -2993,109 +3037,111 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h3000000000002000000130000000000000010000000000000;
-              1: return 288'h2022020030000002220000000000000000010002000000020;
-              2: return 288'h30000220022220000200002220000000000000000010000002000022;
-              3: return 288'h2043020000200003000000000000000000010400000000000;
-              4: return 288'h3000220030000000220000000001000000000000004000000;
-              5: return 288'h2000000000000002000000000000001000000000000000200000;
-              6: return 288'h300000000000002000000000000001000000000000003000000;
-              7: return 288'h3000050000000002000000000000001040000000000000020000;
-              8: return 288'h2000000000002000000100005500040000000000030000000;
-              9: return 288'h4000030030040010000000200000000000000000000000050000;
-              10: return 288'h2000000000002000000100004400040000000000030000000;
-              11: return 288'h21001100001000000000001000000000000000000000000020000;
-              12: return 288'h1000000010000000000000000000000000000000000000;
-              13: return 288'h1000000010000000000000000000000000000000000000;
-              14: return 288'h2000000010000000000000000000000000000000000000;
-              15: return 288'h1000030020000000000000000000000000000000000000;
-              16: return 288'h200030100000010000000000054410000000000000000020003;
-              17: return 288'h130000000000000020000000000000000000000000000000000000;
-              18: return 288'h10000000000010000000000000000000201000000000000000;
-              19: return 288'h100000000000000000200000000000000000000000000000000000;
+              0: return 288'h30200020400210000000104000000000000010000020000000;
+              1: return 288'h30002200000200022200000000000000000010020000000000;
+              2: return 288'h20022200000300022200000000000000000010000000000000;
+              3: return 288'h400230020500000030000000000000000000010000000000000;
+              4: return 288'h400000030000000002200000000001000000000000003000000;
+              5: return 288'h20003300002010000000000000001000000000000040000000;
+              6: return 288'h3000000000000020000000000000001000000000000000300334;
+              7: return 288'h200000000000210000000000000001200000000000030000000;
+              8: return 288'h30200000000000020000000100000000000000000000000400000;
+              9: return 288'h20030020000010000000100044000400000003000000000000;
+              10: return 288'h20000000000020000000100030200300000000000000200000;
+              11: return 288'h1000003000000020000000000000000000000000000000;
+              12: return 288'h1000000020000000000000000000000000000000000000;
+              13: return 288'h20000600000000010000000000540003000000000000200000000;
+              14: return 288'h2000000000000010000000003000200100000000000000200000;
+              15: return 288'h2000100010000000000060000454300000000000000000200030;
+              16: return 288'h1000200000000000000000000000000000000000000000;
+              17: return 288'h1000200000000000000000000000000000000000000000;
+              18: return 288'h100000000000000200000000000000000000000000000000000000;
+              19: return 288'h100000000000000000000000000000000000000000000000000000;
               20: return 288'h100000000000000000000000000000000000000000000000000000;
               21: return 288'h100000000000000000000000000000000000000000000000000000;
-              22: return 288'h1100000001000000000030000000040000000000000000000020000;
-              23: return 288'h100000000000000000010000000002200020000000000000010001;
-              24: return 288'h10000000000000000100000000000000000;
-              25: return 288'h10000000000000000100000000000000000;
-              26: return 288'h10000000000000000100000000000000000110020000000000000;
-              27: return 288'h10000000000000000100000000000000000;
-              28: return 288'h10000000000000000100000000000000000;
-              29: return 288'h200000000000000001000000000000000000;
-              30: return 288'h100000000020000000000000000000000010;
-              31: return 288'h100000000020010010010010000000000000;
-              32: return 288'h100000000000010010010010000000000000;
-              33: return 288'h10000000000200000000000000000000000000;
-              34: return 288'h10000000000200000000000000000000300000;
-              35: return 288'h100000000000000000000000000000200000000;
-              36: return 288'h100000000000000000000000000000200000000;
-              37: return 288'h100000000000200000000000000000000000000;
-              38: return 288'h100000000002000000000000000000000000000;
-              39: return 288'h1000000000000200010010000000000000000000;
-              40: return 288'h1000000000002000000000000000000000000000;
-              41: return 288'h1000000000020000000000000000000000000000;
-              42: return 288'h1000000000020000000000000000000000000000;
-              43: return 288'h100000000000000000000000002000000000000000000000000000;
-              44: return 288'h100000000000000000000000002000000000000000000000000000;
-              45: return 288'h100000000000000000000000020000000000000000000000000000;
-              46: return 288'h1000000000000000000000000020000000000000000000000000100;
-              47: return 288'h1000000000000000000000300000000000000000000000000002000;
-              48: return 288'h2000000000000000000000300000000000000000000000000100000;
-              49: return 288'h10000000000000000000000000000000000000000000001000000000;
-              50: return 288'h10000000000000000000000200000000000000000000000000000000;
-              51: return 288'h100000000000000000000000000000000;
+              22: return 288'h11110011000000000200000000000300000000000000000000200000;
+              23: return 288'h54000000100000000000300000100000000000000000000200000110;
+              24: return 288'h2000000000000000001200200000000000000;
+              25: return 288'h2000000000000000001200200000000000000;
+              26: return 288'h200000000000000001010000000000000000;
+              27: return 288'h100000000000000001000000000000000000;
+              28: return 288'h1000000000000000001000100000000000000;
+              29: return 288'h200000000000000000100000000000000001000000000000000000;
+              30: return 288'h1000000000000000010000000000000000000;
+              31: return 288'h1000000000000000000000000000000000000;
+              32: return 288'h1000000000000000000000000000000000000;
+              33: return 288'h1000000000000202000200000000000000000000;
+              34: return 288'h1000000000030000000000000000000000002000;
+              35: return 288'h1000000000020000000100000000000000000000;
+              36: return 288'h1000000000002000000000000000000003000000;
+              37: return 288'h10000000000020000000000000000000000000000;
+              38: return 288'h10000000000020000000000000000000000000000;
+              39: return 288'h10000000000000000000000000000000000000000;
+              40: return 288'h10000000000003002000200000000000000000000;
+              41: return 288'h10000000000000000000000000000000000000000;
+              42: return 288'h10000000000000000000000000000000000000000;
+              43: return 288'h100000000000000000000020000000000000000000000000000000;
+              44: return 288'h1000000000000000000000000002000000000000000000000010000;
+              45: return 288'h1000000000000000000000020000000000000000000000000000100;
+              46: return 288'h31000000000000000000000000000000000000000000000002000000;
+              47: return 288'h20000000000000000000000030000000000000000000000000010000;
+              48: return 288'h1000002;
+              49: return 288'h1000000000;
+              50: return 288'h1000000000000000000000000000000000;
+              51: return 288'h1000000000000000000000000000000000;
+              52: return 288'h1000000000000000000000000000000000;
+              53: return 288'h1000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h1000000000000000000000000000000200000000000020300000000;
-              1: return 288'h20000000000000000000000000000100000000000010200000000;
-              2: return 288'h200000000000000000000000000000100000000000010200000000;
-              3: return 288'h20000000000000000000000000000001000000000000100000000000;
-              4: return 288'h1000000000000000000000000;
-              5: return 288'h10000000000000000000000000001000000000200000000000000;
-              6: return 288'h10000000000000000000000000;
-              7: return 288'h10000000000000000000000000;
-              8: return 288'h10000000000000000000000000;
+              0: return 288'h10000000000000000000000000000001000000000000203000000000;
+              1: return 288'h100000000000000000000000000001000000000000102000000000;
+              2: return 288'h300000000000000000000000000020000000000000100000000000;
+              3: return 288'h20000000000000000000000000000002000000000001000000000000;
+              4: return 288'h10000000002000020000000000;
+              5: return 288'h10000000000000000000000000;
+              6: return 288'h2000000000000000000000000000100000000000000000000000000;
+              7: return 288'h100000000000000000000000000;
+              8: return 288'h100000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h100000000000000000000000000;
-              1: return 288'h100000000000000000000000000000;
-              2: return 288'h100000000000000000000000000;
-              3: return 288'h100000000000000000000000000000;
-              4: return 288'h100000000000000000000000000;
-              5: return 288'h100000000000000000000000000000;
-              6: return 288'h100000000000000000000000000;
-              7: return 288'h100000000000000000000000000000;
-              8: return 288'h1000000000000000000000000000000;
-              9: return 288'h1000000000000000000000000000000000000000;
-              10: return 288'h1000000000000000000000000000000;
-              11: return 288'h1000000000000000000000000000000000000000;
-              12: return 288'h1000000000000000000000000000000;
-              13: return 288'h10000000000000000000000000000000000000000;
-              14: return 288'h1000000000000000000000000000000;
-              15: return 288'h10000000000000000000000000000000000000000;
-              16: return 288'h100000000000000000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000000000000000;
-              18: return 288'h100000000000000000000000000000000000000000;
-              19: return 288'h100000000000000000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000000000000000;
-              21: return 288'h1000000000000000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000000000000000;
-              23: return 288'h1000000000000000000000000000000000000000000;
-              24: return 288'h1000000000000000000000000000000000000000000;
-              25: return 288'h100000000000000000000000000000000000000000000000;
-              26: return 288'h1000000000000000000000000000000000000000000;
-              27: return 288'h100000000000000000000000000000000000000000000000;
-              28: return 288'h1000000000000000000000000000000000000000000;
-              29: return 288'h100000000000000000000000000000000000000000000000;
-              30: return 288'h1000000000000000000000000000000000000000000;
-              31: return 288'h100000000000000000000000000000000000000000000000;
+              0: return 288'h1000000000000000000000000000;
+              1: return 288'h1000000000000000000000000000000;
+              2: return 288'h1000000000000000000000000000;
+              3: return 288'h1000000000000000000000000000000;
+              4: return 288'h1000000000000000000000000000;
+              5: return 288'h1000000000000000000000000000000;
+              6: return 288'h1000000000000000000000000000;
+              7: return 288'h1000000000000000000000000000000;
+              8: return 288'h10000000000000000000000000000000;
+              9: return 288'h100000000000000000000000000000000000;
+              10: return 288'h10000000000000000000000000000000;
+              11: return 288'h100000000000000000000000000000000000;
+              12: return 288'h10000000000000000000000000000000;
+              13: return 288'h100000000000000000000000000000000000000000;
+              14: return 288'h10000000000000000000000000000000;
+              15: return 288'h100000000000000000000000000000000000000000;
+              16: return 288'h1000000000000000000000000000000000000000000;
+              17: return 288'h1000000000000000000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000000000000000000;
+              19: return 288'h1000000000000000000000000000000000000000000;
+              20: return 288'h1000000000000000000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000000000000000;
+              22: return 288'h1000000000000000000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000000000000000000;
+              24: return 288'h10000000000000000000000000000000000000000000000;
+              25: return 288'h1000000000000000000000000000000000000000000000000;
+              26: return 288'h10000000000000000000000000000000000000000000000;
+              27: return 288'h1000000000000000000000000000000000000000000000000;
+              28: return 288'h100000000000000000000000000000000000000000000000;
+              29: return 288'h1000000000000000000000000000000000000000000000000;
+              30: return 288'h100000000000000000000000000000000000000000000000;
+              31: return 288'h1000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3106,102 +3152,105 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h2000000000000220002200000000000001330023020200;
-              1: return 288'h4300000000020003000000000000001550305000000;
-              2: return 288'h30040000200000000002000000000000001550205000004;
-              3: return 288'h2300000000020010000000000000001440024000000;
-              4: return 288'h405350000000020010000000177060000000000400000;
-              5: return 288'h2000000000000020010000000100300000000000020000;
-              6: return 288'h2000003000000000000020010000000144400000000000020300;
-              7: return 288'h30300022000000000020000000100400000000000030002;
-              8: return 288'h1000000000010000100000000000203000000000000;
+              0: return 288'h2000000000000220002200000000000001000000020000;
+              1: return 288'h4300000000020003000000000000001020020000000;
+              2: return 288'h35000000200000000002000000000000001000200000004;
+              3: return 288'h2300000000020010000000000000001000000000000;
+              4: return 288'h400300000000020010000000155500000000000400000;
+              5: return 288'h2300000000000020010000000100000000000000020000;
+              6: return 288'h2000402200000000000020010000000133300000000000020000;
+              7: return 288'h33000022000000000020000000144400000000000030002;
+              8: return 288'h1010000000010000100000000000210000000000000;
               9: return 288'h100000200003000000200000000000000000000000000;
-              10: return 288'h233010000000000100000000000404001043000000;
-              11: return 288'h2030024000000020000000020000000000000000000000000001;
-              12: return 288'h20200002000000000020000000000000000000000000001;
-              13: return 288'h1000100001000000000000033300000000000200000;
-              14: return 288'h230103000001000000000000044040000000000200000;
-              15: return 288'h200050001200000000000000000304000000000000;
-              16: return 288'h100000001002000000000000000000000000000000000;
-              17: return 288'h222001040000000000000000050000000000030000;
+              10: return 288'h233000000000000100000000000400001000000000;
+              11: return 288'h2000020000000000000000020000000000000000000000000001;
+              12: return 288'h22000002000000000020000000000000000000000000001;
+              13: return 288'h1000100001000000400004433300000000000200000;
+              14: return 288'h200140000001000000300003300000000000000200000;
+              15: return 288'h204000001000000500000000000302000000000000;
+              16: return 288'h100022001020000000300000000000000000000000000;
+              17: return 288'h200001002000000000004400000000000000030000;
               18: return 288'h100000001000000000000000000000000000000000000;
               19: return 288'h100000001000000000000000000000000000000000000;
-              20: return 288'h2000002100000001000300000000000000000000000000020200;
-              21: return 288'h1330000030000100000000002000000000000000000000020000;
+              20: return 288'h2000011100000001020000000000030000000000000000020000;
+              21: return 288'h1000030000100100000000002000000000000000000000020000;
               22: return 288'h1;
               23: return 288'h1;
-              24: return 288'h200000000000000000000100000;
+              24: return 288'h10000000000000000020000003300200000000000100000;
               25: return 288'h200000000000000000000000100000;
-              26: return 288'h30000000000020000000000000104000000000000;
-              27: return 288'h20000000000100000000000000103000000000000;
-              28: return 288'h3000000000000000000200000000000000103000000000000;
-              29: return 288'h200000000000000000000100000000000000100000000000000;
-              30: return 288'h100000000000000000000000000000;
-              31: return 288'h100000000000000000000000000000;
-              32: return 288'h100000000000020010000000000000;
-              33: return 288'h1000000000000000001000000000000000010000000000000;
-              34: return 288'h10000000000000000001000000000000000000000000001000;
-              35: return 288'h1000000000000000000000000000000;
-              36: return 288'h1000000000000000000000000000000;
-              37: return 288'h200000000000000000001000000000000000000000000000000;
-              38: return 288'h200000000000000000001000000000000000000000000000000;
-              39: return 288'h1000000000000000000000010000001;
-              40: return 288'h100000000000000000000000000000000;
-              41: return 288'h100000000000000000000000000000100;
-              42: return 288'h100000000000000000000000000000000;
-              43: return 288'h100000000000000000000000000000000;
-              44: return 288'h1000000000000000000000000000000000;
+              26: return 288'h200000000000100000000000000;
+              27: return 288'h200000000000000000101000000000000;
+              28: return 288'h200000000000000000100000000000000000100000000000000;
+              29: return 288'h100000000000000110000000000000;
+              30: return 288'h100000010001101000000000000000;
+              31: return 288'h200000000000000000001000000030000000000000000000000;
+              32: return 288'h1000000020000101010000010000000;
+              33: return 288'h1000000200000000000000000000000;
+              34: return 288'h10000000000000000001000000000000000000000000000000;
+              35: return 288'h10000000000000000001000000000000000000000000000000;
+              36: return 288'h1000000000000000000000000000020;
+              37: return 288'h1000000000000000000000000000020;
+              38: return 288'h200000000000000000100000000000000000000000000000000;
+              39: return 288'h100000000200000000000000000000000;
+              40: return 288'h100000000200000000000000000000000;
+              41: return 288'h1000000000200000000000000000000000;
+              42: return 288'h1000000000000000000000000000000020;
+              43: return 288'h20000020000000000010000000000000000000000;
+              44: return 288'h100000000000000000000000000000000000;
+              45: return 288'h100000000000000000000000000000000000;
+              46: return 288'h1000000000000000000000000000000000000000000;
+              47: return 288'h1000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h103000000000000000000000000010000000002000000000;
-              1: return 288'h30002000000000000000000000000010000000001000000000;
-              2: return 288'h20002000000300000000000000000020000000001000000000;
-              3: return 288'h30000000000000000000000000000200000000010000000000;
-              4: return 288'h100000000000000000000;
+              0: return 288'h100000000000000000000000000010000000002000000000;
+              1: return 288'h20000000000000000000000000000010000000001000000000;
+              2: return 288'h3000000000000000000000000020000000001000004000;
+              3: return 288'h300000000000000000000000000000200000000010000000000;
+              4: return 288'h200000000000000000100000000000000000020;
               5: return 288'h100000000000000000000000000000100000000000000000000;
               6: return 288'h1000000000000000000000;
               7: return 288'h1000000000000000000000;
-              8: return 288'h1000000000000000000000;
+              8: return 288'h1000000000000000001000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h100000000000;
-              1: return 288'h1000000000000000;
-              2: return 288'h100000000000;
-              3: return 288'h1000000000000000;
-              4: return 288'h100000000000;
-              5: return 288'h1000000000000000;
-              6: return 288'h100000000000;
-              7: return 288'h1000000000000000;
-              8: return 288'h10000000000000000;
-              9: return 288'h100000000000000000;
-              10: return 288'h10000000000000000;
-              11: return 288'h100000000000000000;
-              12: return 288'h10000000000000000;
-              13: return 288'h100000000000000000;
-              14: return 288'h10000000000000000;
-              15: return 288'h100000000000000000;
-              16: return 288'h1000000000000000000000;
-              17: return 288'h10000000000000000000000;
-              18: return 288'h10000000000000000000000;
-              19: return 288'h10000000000000000000000;
-              20: return 288'h10000000000000000000000;
-              21: return 288'h10000000000000000000000;
-              22: return 288'h10000000000000000000000;
-              23: return 288'h10000000000000000000000;
-              24: return 288'h100000000000000000000000;
-              25: return 288'h1000000000000000000000000;
-              26: return 288'h100000000000000000000000;
-              27: return 288'h1000000000000000000000000;
-              28: return 288'h100000000000000000000000;
-              29: return 288'h1000000000000000000000000;
-              30: return 288'h100000000000000000000000;
-              31: return 288'h1000000000000000000000000;
+              0: return 288'h10000000000000000000000;
+              1: return 288'h100000000000000000000000;
+              2: return 288'h10000000000000000000000;
+              3: return 288'h100000000000000000000000;
+              4: return 288'h10000000000000000000000;
+              5: return 288'h100000000000000000000000;
+              6: return 288'h10000000000000000000000;
+              7: return 288'h100000000000000000000000;
+              8: return 288'h1000000000000000000000000;
+              9: return 288'h10000000000000000000000000;
+              10: return 288'h1000000000000000000000000;
+              11: return 288'h10000000000000000000000000;
+              12: return 288'h1000000000000000000000000;
+              13: return 288'h10000000000000000000000000;
+              14: return 288'h1000000000000000000000000;
+              15: return 288'h10000000000000000000000000;
+              16: return 288'h100000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000000;
+              18: return 288'h100000000000000000000000000000;
+              19: return 288'h10000000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000000000;
+              24: return 288'h10000000000000000000000000000000000;
+              25: return 288'h100000000000000000000000000000000000;
+              26: return 288'h100000000000000000000000000000000000;
+              27: return 288'h1000000000000000000000000000000000000;
+              28: return 288'h100000000000000000000000000000000000;
+              29: return 288'h1000000000000000000000000000000000000;
+              30: return 288'h100000000000000000000000000000000000;
+              31: return 288'h1000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3212,104 +3261,103 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h3002200021200000010000000000000001300200000000;
-              1: return 288'h3023230040000020000000000000000001000000500000;
-              2: return 288'h3003220020000020000000000000000001300000000000;
-              3: return 288'h4002300000200000000000000000000001300000000000;
-              4: return 288'h3000200000200000000000000100000000003000000000;
-              5: return 288'h3000200000200000000000000100000000004000000000;
-              6: return 288'h30000000000200000000000000100000000000400000000;
-              7: return 288'h30000000000200000000000000100000000000200040000;
-              8: return 288'h30000000000200000010000555500000000004000000000;
-              9: return 288'h300000000052000000010000003000000000000400000000;
-              10: return 288'h2000000000200000010000000000000000003000000000;
-              11: return 288'h200030001000033000000000000000000000000000000;
-              12: return 288'h100000000000022000000000000000000000000000000;
-              13: return 288'h200000001000003000000000000000000000000000000;
-              14: return 288'h200000000000000101000000000000000000000200000000;
-              15: return 288'h2110010000000001000000000003030010000000000000;
-              16: return 288'h320004000002000000000000000000000000000000012230;
+              0: return 288'h3202203001200040010000000000000001000200000000;
+              1: return 288'h3003230000000020000000000000000001000000000000;
+              2: return 288'h3000220000000020000000000000000001000000000000;
+              3: return 288'h4002300000200050000000000000000001000000000000;
+              4: return 288'h3000200000200040000000000100000000003000000000;
+              5: return 288'h3000200000200500000000000100000000004000000000;
+              6: return 288'h30000000000200500000000000100000000000400030000;
+              7: return 288'h30000000000200500000000000100000000000200340000;
+              8: return 288'h36000000000200050010520025000000000004000000000;
+              9: return 288'h300000004002000000010040000000000000000400050000;
+              10: return 288'h2000000000200400010400004000000000003000000000;
+              11: return 288'h320400020001000022000000000002000000000003052230;
+              12: return 288'h20000011400400024000000000000200001530;
+              13: return 288'h200000004001000002000000000002000000000003000000;
+              14: return 288'h10000101403000001000000000000200052000;
+              15: return 288'h2100010000000001000000000003000010000000000000;
+              16: return 288'h100000002000000000000000000000000000000000000;
               17: return 288'h100000002000000000000000000000000000000000000;
-              18: return 288'h20000001000000000040444400000000000200003555;
+              18: return 288'h100000002000000000000000000000000000000000000;
               19: return 288'h200000000002000000000000000000000000000000010000;
-              20: return 288'h12000;
-              21: return 288'h200000040444400000000000100001023;
-              22: return 288'h101001000000000200000030002000000000000200001202;
-              23: return 288'h10000;
-              24: return 288'h100000000000001010000000000000000;
-              25: return 288'h100000000000001000000000000000000;
-              26: return 288'h2000000000000001000000000000010001;
-              27: return 288'h100000000000001010000000000000000;
-              28: return 288'h100000000000001000000000002000000;
+              20: return 288'h100020000003000000000000000000000000000000000;
+              21: return 288'h300000000002004400400004000000000000100001030;
+              22: return 288'h3005004000000000000000000200001200;
+              23: return 288'h20000000000000000000000000000000010000;
+              24: return 288'h20000000000000000000000000000000000000000010000;
+              25: return 288'h20000000000000000000000000000000000000000010000;
+              26: return 288'h200000000000001000000000000000000;
+              27: return 288'h100000000000000000001100000000000000000;
+              28: return 288'h2000000000000000001000000000000000000;
               29: return 288'h2000000000000001010000000000000000;
-              30: return 288'h1000000300000000000000000000200000;
-              31: return 288'h1000000300002000020000000000000000;
-              32: return 288'h1000000000002000020000100000000000;
-              33: return 288'h1000000200000000000000000000000000;
-              34: return 288'h1000000200000000000000000000000000;
-              35: return 288'h1000000000000000000000000010000000;
-              36: return 288'h10000000020222200010000000000000000;
-              37: return 288'h10000002000000000000000000000000000;
-              38: return 288'h10000002000000000000000000000000010;
-              39: return 288'h10000002000000000000000000000000010;
-              40: return 288'h10000000000000000000000000002000000;
-              41: return 288'h10000020000000000000000000000100000;
-              42: return 288'h10000020000000000000000000000000000;
-              43: return 288'h10000002000000000010000000000000000;
-              44: return 288'h10000000;
-              45: return 288'h10000000000000000000000000000;
-              46: return 288'h10000000000000000000000000000;
+              30: return 288'h10000000200002000020000000000000000;
+              31: return 288'h10002002000000000000000300000000000;
+              32: return 288'h10000000100010000010000100000000000;
+              33: return 288'h1000000000000000000000000000002000000;
+              34: return 288'h1000000000000000000000000000020000000;
+              35: return 288'h1000002202000000000000000001000000000;
+              36: return 288'h10000000000000000000000000010000000000;
+              37: return 288'h10000000002000000000000000000000000000;
+              38: return 288'h10000000000000000000000000000000000000;
+              39: return 288'h100000000000000000000000000000000000000;
+              40: return 288'h100003000000000000000000000000020000000;
+              41: return 288'h10000002000000000000010000000000000000000;
+              42: return 288'h1000000002000000000000000000000000000000000;
+              43: return 288'h10;
+              44: return 288'h10;
+              45: return 288'h10000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
               0: return 288'h100000000010000000000100;
-              1: return 288'h100000000010000010000020;
-              2: return 288'h100000000010000000000000;
-              3: return 288'h100000000010000020000010;
-              4: return 288'h1000000000000000000000000;
-              5: return 288'h1000000000000000000000000;
-              6: return 288'h1000000000000000020000010;
-              7: return 288'h1000000000000000010000020;
+              1: return 288'h100000000010000000000020;
+              2: return 288'h100000000010000020000000;
+              3: return 288'h100000000010000000000010;
+              4: return 288'h1000000000002000000000000;
+              5: return 288'h1000000000000000020000000;
+              6: return 288'h1000000000000000030000020;
+              7: return 288'h1000000000001000000000000;
               8: return 288'h10000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000000000000000;
-              1: return 288'h100000000000000000000000000;
-              2: return 288'h10000000000000000000000000;
-              3: return 288'h100000000000000000000000000;
-              4: return 288'h10000000000000000000000000;
-              5: return 288'h100000000000000000000000000;
-              6: return 288'h10000000000000000000000000;
-              7: return 288'h100000000000000000000000000;
-              8: return 288'h1000000000000000000000000000;
-              9: return 288'h10000000000000000000000000000;
-              10: return 288'h1000000000000000000000000000;
-              11: return 288'h10000000000000000000000000000;
-              12: return 288'h1000000000000000000000000000;
-              13: return 288'h10000000000000000000000000000;
-              14: return 288'h1000000000000000000000000000;
-              15: return 288'h10000000000000000000000000000;
-              16: return 288'h1000000000000000000000000000000000000;
-              17: return 288'h10000000000000000000000000000000000000;
-              18: return 288'h1000000000000000000000000000000000000;
-              19: return 288'h10000000000000000000000000000000000000;
-              20: return 288'h1000000000000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000000000000;
-              22: return 288'h1000000000000000000000000000000000000;
-              23: return 288'h10000000000000000000000000000000000000;
-              24: return 288'h100000000000000000000000000000000000000;
-              25: return 288'h100000000000000000000000000000000000000;
-              26: return 288'h100000000000000000000000000000000000000;
-              27: return 288'h100000000000000000000000000000000000000;
-              28: return 288'h100000000000000000000000000000000000000;
-              29: return 288'h100000000000000000000000000000000000000;
-              30: return 288'h100000000000000000000000000000000000000;
-              31: return 288'h100000000000000000000000000000000000000;
+              0: return 288'h100000000000000000000000000;
+              1: return 288'h100000000000000000000000000000000;
+              2: return 288'h100000000000000000000000000;
+              3: return 288'h100000000000000000000000000000000;
+              4: return 288'h100000000000000000000000000;
+              5: return 288'h100000000000000000000000000000000;
+              6: return 288'h100000000000000000000000000;
+              7: return 288'h100000000000000000000000000000000;
+              8: return 288'h100000000000000000000000000000000;
+              9: return 288'h10000000000000000000000000000000000;
+              10: return 288'h1000000000000000000000000000000000;
+              11: return 288'h10000000000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000000000;
+              13: return 288'h10000000000000000000000000000000000;
+              14: return 288'h1000000000000000000000000000000000;
+              15: return 288'h10000000000000000000000000000000000;
+              16: return 288'h10000000000000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000000000000;
+              18: return 288'h10000000000000000000000000000000000000;
+              19: return 288'h100000000000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000000000000;
+              21: return 288'h100000000000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000000000000;
+              23: return 288'h1000000000000000000000000000000000000000;
+              24: return 288'h1000000000000000000000000000000000000000;
+              25: return 288'h1000000000000000000000000000000000000000000;
+              26: return 288'h1000000000000000000000000000000000000000;
+              27: return 288'h10000000000000000000000000000000000000000000;
+              28: return 288'h1000000000000000000000000000000000000000;
+              29: return 288'h10000000000000000000000000000000000000000000;
+              30: return 288'h1000000000000000000000000000000000000000;
+              31: return 288'h10000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
