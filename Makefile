@@ -5,19 +5,59 @@ include flow/checks.mk
 
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 
-.PHONY: all ci ci-parallel function function-lane function-top model schedule schedule-check schedule-selftest clean
+.PHONY: all ci ci-parallel function function-lane function-top function-units function-agreement model schedule \
+        schedule-check schedule-selftest clean
 
 all: lane-place top-place
 
 # FUNCTION
-# Bench, design rules and the lock at both levels, each --only run in its own folder.
-function: function-lane function-top
+# Lock, design rules, bench, coverage and mutants at both levels, each --only run in its own folder.
+# Coverage and mutants rerun the bench, so they come last. SIGNOFF_JOBS limits the cores of a run.
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?=
+
+function: function-lane function-top function-units
 
 function-lane:
-	signoff run signoff/mimodet_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mimodet_lane.function
+	signoff run signoff/mimodet_lane.toml --only $(FUNCTION_CHECKS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  --out $(SIGNOFF_OUT)/mimodet_lane.function
 
 function-top:
-	signoff run signoff/mimodet.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mimodet.function
+	signoff run signoff/mimodet.toml --only $(FUNCTION_CHECKS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  --out $(SIGNOFF_OUT)/mimodet.function
+
+# The lane's unit benches: the engine against the model's LLR words, and the queue and LLR return with
+# the engine played by the bench. A run passes only with its own pass line.
+UNITS_DIR = $(BUILD_ROOT)/function/units
+ENGINE_UNIT_FILES = rtl/mimodet_pkg.sv rtl/lane_schedule_pkg.sv rtl/mimodet_clock_gate.sv \
+  tb/models/ICGx2_ASAP7_75t_R.sv rtl/lane_mac.sv rtl/lane_reciprocal.sv rtl/lane_demapper.sv \
+  rtl/lane_inverse_exponent.sv rtl/lane_engine.sv tb/lane_engine_tb.sv
+SHELL_UNIT_FILES = rtl/mimodet_pkg.sv rtl/mimodet_clock_gate.sv rtl/mimodet_sram_256x64.sv \
+  tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_R.sv rtl/lane_queue.sv rtl/lane_llr_return.sv \
+  tb/lane_shell_tb.sv
+UNIT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+
+function-units:
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	cd $(REPO_ROOT) && $(UNIT_VERILATOR) --Mdir $(UNITS_DIR)/engine --top-module lane_engine_tb \
+	  $(ENGINE_UNIT_FILES) > $(UNITS_DIR)/engine_build.log 2>&1
+	cd $(REPO_ROOT) && $(UNIT_VERILATOR) --Mdir $(UNITS_DIR)/shell --top-module lane_shell_tb \
+	  $(SHELL_UNIT_FILES) > $(UNITS_DIR)/shell_build.log 2>&1
+	cd $(REPO_ROOT) && for run in random,0 random,30 extreme,0 extreme,30; do \
+	  log=$(UNITS_DIR)/engine_$${run%,*}_$${run#*,}.log; \
+	  $(UNITS_DIR)/engine/Vlane_engine_tb +case=$${run%,*} +gaps=$${run#*,} > $$log 2>&1; \
+	  grep -qx PASS $$log || { echo "lane_engine_tb $$run failed, see $$log"; exit 1; }; \
+	done
+	cd $(REPO_ROOT) && for seed in 1 2 3; do \
+	  log=$(UNITS_DIR)/shell_seed$$seed.log; \
+	  $(UNITS_DIR)/shell/Vlane_shell_tb +seed=$$seed > $$log 2>&1; \
+	  grep -qx 'BENCH PASS' $$log || { echo "lane_shell_tb seed $$seed failed, see $$log"; exit 1; }; \
+	done
+
+# The model against floating point on the correlated channels of the extreme run.
+function-agreement:
+	cd $(REPO_ROOT) && $(PYTHON) model/write_cases.py --agreement
 
 # CONTINUOUS INTEGRATION
 # The kit copy comes first, since both levels' stages read it; the rest runs side by side.
@@ -39,6 +79,43 @@ schedule-selftest:
 
 model:
 	$(PYTHON) model/write_cases.py
+
+# SIGN-OFF
+# From a clean checkout: the lane to GDS and its views, then the top to GDS. The command then runs at
+# both levels, the lane first because the top's levels check reads the lane's run under
+# build/signoff, and the project's own checks follow. Every item runs whatever the ones before it
+# gave, and the summary fails on a level that fails or an own check that fails unlisted.
+SIGNOFF_RESULTS = $(BUILD_ROOT)/checks/signoff
+SIGNOFF_RECORD = $(REPO_ROOT)/scripts/signoff_record.sh $(SIGNOFF_RESULTS)
+SIGNOFF_LEVELS = mimodet_lane mimodet
+SIGNOFF_OWN = reset_xcheck bench_figures lane_final_floorplan top_final_floorplan final_slvt_share \
+              final_no_256x128 lane_scan_shift top_scan_shift top_flat_timing ir_drop_split
+
+.PHONY: signoff signoff-build signoff-levels signoff-own
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	rm -rf $(SIGNOFF_RESULTS)
+	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory signoff-own
+	$(REPO_ROOT)/scripts/signoff_summary.sh $(SIGNOFF_RESULTS) $(REPO_ROOT)/signoff/pending
+
+signoff-build: kit
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-final
+
+# Each level with every check, mode and corner, into its default folder.
+signoff-levels:
+	@cd $(REPO_ROOT) && for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF_RECORD) level $$level signoff run signoff/$$level.toml -j $(NUM_CORES); \
+	done
+
+# An own check's key in signoff/pending is its target's name with underscores.
+signoff-own:
+	@for key in $(SIGNOFF_OWN); do \
+	  $(SIGNOFF_RECORD) own $$key $(MAKE) --no-print-directory $$(echo $$key | tr _ -); \
+	done
 
 clean:
 	rm -rf $(BUILD_ROOT)/*

@@ -28,44 +28,26 @@
     "sync": true
   },
   "bench": {
-    "top": "mimodet_tb",
+    "top": "mimodet_lane_tb",
     "files": [
-      "rtl/mimodet.sv",
-      "rtl/mimodet_reset_sync.sv",
-      "rtl/mimodet_sync.sv",
-      "rtl/top_assembler.sv",
-      "rtl/top_collector.sv",
-      "rtl/top_dealer.sv",
-      "rtl/top_egress.sv",
-      "rtl/top_fifo_read.sv",
-      "rtl/top_fifo_write.sv",
-      "rtl/top_ingress.sv",
-      "rtl/top_pin_fifo.sv",
-      "rtl/top_readout.sv",
-      "rtl/top_regroup.sv",
-      "rtl/top_reset.sv",
-      "rtl/top_scaler.sv",
-      "tb/mimodet_tb.sv"
+      "tb/mimodet_lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/lane_engine"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=loaded",
-      "+test=config",
-      "+test=extreme",
+      "+test=backpressure",
+      "+test=framing",
       "+test=reset",
-      "+test=stall_reset",
-      "+test=gaps +seed=1",
+      "+test=extreme",
       "+test=gaps +seed=2",
-      "+test=backpressure"
+      "+test=gaps +seed=3"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mimodet_model.py",

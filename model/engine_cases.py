@@ -7,6 +7,7 @@ import numpy as np
 
 import lane_program as lp
 import mimodet_model as model
+import write_cases
 
 SNR = {0: 8.0, 1: 15.0, 2: 22.0, 3: 29.0}
 
@@ -88,7 +89,12 @@ def main():
         amplitude = float(np.exp(rng.uniform(np.log(0.01), np.log(0.35))))
         res.append(channel_re(rng, [modulation] * 4, SNR[modulation] + rng.uniform(-4.0, 6.0), amplitude))
     write(folder / "random", rng, res, "random channels, every modulation")
-    write(folder / "extreme", rng, extreme_res(rng), "sigma^2 = 0, rank-one H, y = 0, full-scale H")
+    # the correlated channels draw from their own generator, so the cases above stay as they were
+    correlated_rng = np.random.default_rng(11)
+    correlated = [fields + ([modulation] * 4,) for modulation in range(4)
+                  for fields in write_cases.correlated_set(correlated_rng, modulation)]
+    write(folder / "extreme", rng, extreme_res(rng) + correlated,
+          "sigma^2 = 0, rank-one H, y = 0, full-scale H, correlated H with cancelling symbols")
 
 
 if __name__ == "__main__":

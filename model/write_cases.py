@@ -29,6 +29,10 @@ KIND_BEAT = 1
 KIND_RESET = 3
 KIND_WINDOW_START = 4
 KIND_WINDOW_STOP = 5
+KIND_CHOICE = 6
+KIND_OPTION = 7
+KIND_OPTION_END = 8
+KIND_CHOICE_END = 9
 KIND_END = 15
 
 PACE_FULL = 0
@@ -38,8 +42,10 @@ PACE_RATE = 2
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
+READY_BURST = 3
 
 # INTERFACE CONSTANTS
+LOSS_FREE_BEATS = 12        # an RE followed by this many beats before an ingress reset is kept
 QPSK, QAM16, QAM64, QAM256 = 0, 1, 2, 3
 BITS_PER_SYMBOL = {QPSK: 2, QAM16: 4, QAM64: 6, QAM256: 8}
 DEFAULT_CONFIG = ((QPSK,) * 4, 16, 1)
@@ -113,6 +119,57 @@ def random_re(rng, mods, snr_db=None, amplitude=None):
     return h_parts, y_parts, sigma2
 
 
+# CORRELATED CHANNELS
+# Every entry of H is 0.25 plus a small diagonal d, and the symbols of the four layers cancel, so
+# y = d x. A shift taken from y alone would carry H and G far past full scale. The lane normalises
+# each RE from H and sigma^2 and only returns the top's shift, so the LLRs must still be right.
+CANCELLING = [(1, -1, 1, -1), (1, 1, -1, -1), (1, -1, -1, 1), (1, 1j, -1, -1j)]
+AGREEMENT_THRESHOLD = 2.0    # floating-point LLRs of this magnitude or more must agree in sign
+
+
+def correlated_re(rng, modulation, pattern, diagonal, snr_db=None):
+    h = 0.25 * np.ones((4, 4)) + diagonal * np.eye(4)
+    if modulation == QPSK:
+        point = (1 + 1j) / np.sqrt(2.0)
+    else:
+        point = constellation_point(rng, modulation)
+    y = h @ (np.array(pattern) * point)
+    noise_var = 0.0
+    if snr_db is not None:
+        noise_var = float(np.sum(np.abs(h[0]) ** 2)) / 10.0 ** (snr_db / 10.0)
+        y = y + np.sqrt(noise_var / 2.0) * (rng.normal(size=4) + 1j * rng.normal(size=4))
+    h_parts = [(int(a), int(b)) for a, b in zip(quantize(h.real).ravel(), quantize(h.imag).ravel())]
+    y_parts = [(int(a), int(b)) for a, b in zip(quantize(y.real), quantize(y.imag))]
+    sigma2 = int(np.clip(np.round(noise_var * 2048.0), 0, 4095))
+    return h_parts, y_parts, sigma2
+
+
+def correlated_set(rng, modulation):
+    return [correlated_re(rng, modulation, pattern, diagonal, snr_db)
+            for diagonal in (0.05, 0.02) for pattern in CANCELLING for snr_db in (None, 30.0)]
+
+
+def sign_agreement(res):
+    """Counts (agreeing, compared) LLRs of (fields, mods) items whose floating-point value is large."""
+    agreeing = 0
+    compared = 0
+    for (h_parts, y_parts, sigma2), mods in res:
+        y_flat = [v for pair in y_parts for v in pair]
+        tag = model.make_tag(model.scale_shift(y_flat), mods, 0, 16)
+        word = model.pack_re(h_parts, y_parts, sigma2, tag)
+        fixed = model.lane_llr(word)
+        reference = model.float_llr(h_parts, y_parts, sigma2, mods, 16)
+        for layer, modulation in enumerate(mods):
+            for index in range(BITS_PER_SYMBOL[modulation]):
+                if abs(reference[layer][index]) < AGREEMENT_THRESHOLD:
+                    continue
+                value = llr_field(fixed, layer, index)
+                value = value - 64 if value >= 32 else value
+                compared += 1
+                agreeing += int(np.sign(value) == np.sign(reference[layer][index]))
+    return agreeing, compared
+
+
 def craft_re(rng, h=None, y=None, sigma2=None):
     if h is None:
         h = [tuple(rng.integers(-600, 600, size=2)) for _ in range(16)]
@@ -138,6 +195,7 @@ class Case:
         self.packets = 0
         self.rejected = 0
         self.shifts = [0] * 8
+        self.beats_since = []
         self.reset_receiver(core=True)
 
     def reset_receiver(self, core):
@@ -171,6 +229,7 @@ class Case:
                 self.partial = []
                 self.dropped += 1
         self.add_input(OP_BEAT, data, tlast, tuser, number)
+        self.beats_since.append(number)
 
     def packet(self, mods, scale, length, tlast=1):
         reserved = int(self.rng.integers(0, 1 << 62)) | int(self.rng.integers(0, 1 << 41)) << 62
@@ -232,28 +291,40 @@ class Case:
                     raise ValueError(f"{self.name}: model LLR outside [-31, 31]")
 
     def close_block(self):
-        (mods, _, length), members = self.block
-        first = True
-        for layer in range(4):
-            count = BITS_PER_SYMBOL[mods[layer]]
-            llrs = [llr_field(llr, layer, index) for _, llr in members for index in range(count)]
-            beats = [llrs[start:start + LLRS_PER_BEAT] for start in range(0, len(llrs), LLRS_PER_BEAT)]
-            for position, group in enumerate(beats):
-                data = sum(value << (6 * slot) for slot, value in enumerate(group))
-                last = position == len(beats) - 1
-                closed = length if last and layer == 3 else 0
-                number = members[0][0] if first else 0
-                self.expected.append((KIND_BEAT, int(first), closed, number, layer, int(last), data))
-                first = False
+        config, members = self.block
+        self.expected += block_beats(config[0], members)
+        self.block = None
+
+    # An ingress reset that cuts a block keeps some of the REs sent before it and closes the block with
+    # a pad RE. Only REs followed by fewer than 12 beats may be lost, so the block must hold an RE
+    # older than that, and the expectation lists every count of REs that can remain.
+    def cut_block(self):
+        (mods, scale, _), members = self.block
+        recent = self.beats_since[-LOSS_FREE_BEATS:]
+        at_risk = sum(1 for number, _ in members if number in recent)
+        if len(members) - at_risk < 1:
+            raise ValueError(f"{self.name}: the cut block must keep an RE that no ingress reset can lose")
+        tag = mod_code(mods) << 3 | 1 << 11 | scale << 12
+        pad = (0, model.lane_llr(tag << TAG_LSB))
+        self.expected.append((KIND_CHOICE, 0, 0, 0, 0, 0, 0))
+        for kept in range(len(members) - at_risk, len(members) + 1):
+            self.expected.append((KIND_OPTION, 0, 0, members[0][0], 0, 0, kept | len(members) << 16))
+            self.expected += block_beats(mods, members[:kept] + [pad])
+            self.expected.append((KIND_OPTION_END, 0, 0, 0, 0, 0, 0))
+        self.expected.append((KIND_CHOICE_END, 0, 0, 0, 0, 0, 0))
         self.block = None
 
     # sequencing
-    def reset(self, core, stop_clock=False, hold=8):
+    # An idle source offers nothing during the reset and its next beat from the release on, so that
+    # beat is taken in the first cycle of tready. Both resets together act as a core reset.
+    def reset(self, core, stop_clock=False, hold=8, idle=False, both=False):
         if not core and self.block is not None:
-            raise ValueError(f"{self.name}: an ingress reset needs every block closed")
-        self.add_input(OP_RESET, int(core) | int(stop_clock) << 1 | (hold & 0xFF) << 8)
+            self.cut_block()
+        self.add_input(OP_RESET, int(core) | int(stop_clock) << 1 | int(idle) << 3 | int(both) << 4
+                       | (hold & 0xFF) << 8)
         self.expected.append((KIND_RESET, 0, 0, 0, 0, 0, int(core)))
         self.resets += 1
+        self.beats_since = []
         self.reset_receiver(core)
 
     # With the LLR output stopped, the bench sends these REs until the input has stalled, resets ingress
@@ -283,8 +354,8 @@ class Case:
     def pace(self, mode, gap_percent=0, gap_max=0, period_ps=0):
         self.add_input(OP_PACE, mode | gap_percent << 8 | gap_max << 16 | period_ps << 32)
 
-    def ready(self, mode, percent=100, hold=0, after=READY_HIGH):
-        self.add_input(OP_READY, mode | percent << 8 | hold << 16 | after << 48)
+    def ready(self, mode, percent=100, hold=0, after=READY_HIGH, low=0, high=0):
+        self.add_input(OP_READY, mode | percent << 8 | hold << 16 | after << 48 | low << 64 | high << 96)
 
     def window(self, start):
         self.expected.append((KIND_WINDOW_START if start else KIND_WINDOW_STOP, 0, 0, 0, 0, 0, 0))
@@ -323,6 +394,24 @@ class Case:
         beats = sum(1 for item in self.expected if item[0] == KIND_BEAT)
         print(f"{self.name}: {self.re_count} REs, {beats} LLR beats, {self.dropped} REs dropped, "
               f"{self.packets} packets ({self.rejected} rejected), {self.resets} resets, shifts {self.shifts}")
+
+
+def block_beats(mods, members):
+    """Expected beats of one closed block: layer-major, ten LLRs a beat, members as (number, llr)."""
+    items = []
+    first = True
+    for layer in range(4):
+        count = BITS_PER_SYMBOL[mods[layer]]
+        llrs = [llr_field(llr, layer, index) for _, llr in members for index in range(count)]
+        beats = [llrs[start:start + LLRS_PER_BEAT] for start in range(0, len(llrs), LLRS_PER_BEAT)]
+        for position, group in enumerate(beats):
+            data = sum(value << (6 * slot) for slot, value in enumerate(group))
+            last = position == len(beats) - 1
+            closed = len(members) if last and layer == 3 else 0
+            number = members[0][0] if first else 0
+            items.append((KIND_BEAT, int(first), closed, number, layer, int(last), data))
+            first = False
+    return items
 
 
 def random_mods(rng):
@@ -515,7 +604,39 @@ def extreme():
         case.packet(mods, scale, len(chunk))
         for fields in chunk:
             case.send_re(fields)
+
+    # correlated channels with cancelling symbols, one block for each modulation
+    case.correlated = []
+    for modulation in (QPSK, QAM16, QAM64, QAM256):
+        res = correlated_set(rng, modulation)
+        case.packet((modulation,) * 4, 16, len(res))
+        for fields in res:
+            case.send_re(fields)
+            case.correlated.append((fields, (modulation,) * 4))
     return case
+
+
+# The bench checks the RTL against the model bit for bit. This checks the model against floating
+# point on the correlated REs of the extreme run, and fails on any large LLR of the wrong sign.
+def agreement():
+    groups = {}
+    for fields, mods in extreme().correlated:
+        h_parts, _, sigma2 = fields
+        diagonal = (h_parts[0][0] - h_parts[1][0]) / 2048.0
+        key = (mods[0], round(diagonal, 2), sigma2)
+        agreeing, compared = sign_agreement([(fields, mods)])
+        total = groups.setdefault(key, [0, 0, 0])
+        total[0] += agreeing
+        total[1] += compared
+        total[2] += 1
+    agreeing = sum(total[0] for total in groups.values())
+    compared = sum(total[1] for total in groups.values())
+    print("bits  diagonal  sigma^2  REs  agree")
+    for (modulation, diagonal, sigma2), total in sorted(groups.items()):
+        print(f"{BITS_PER_SYMBOL[modulation]:>4}  {diagonal:>8}  {sigma2:>7}  {total[2]:>3}  {total[0]} of {total[1]}")
+    print(f"agreement: {agreeing} of {compared} LLRs with a floating-point magnitude of {AGREEMENT_THRESHOLD:g} "
+          f"or more agree in sign ({agreeing / compared:.4f})")
+    return agreeing == compared
 
 
 def reset():
@@ -574,6 +695,57 @@ def reset():
     cut(random_re(case.rng, mods), 2, core=False)
     for _ in range(40):
         case.re()
+
+    # ingress alone inside a block: the block ends with a pad RE, and the next block starts whole
+    case.packet((QAM64, QAM256, QPSK, QAM16), 11, 16)
+    for _ in range(6):
+        case.re()
+    cut(random_re(case.rng, mods), 1, core=False)
+    for _ in range(32):
+        case.re()
+    for _ in range(9):
+        case.re()
+    cut(random_re(case.rng, mods), 3, core=False)
+    for _ in range(32):
+        case.re()
+
+    # core alone with the source idle, then a packet and a whole RE from the first cycle of tready
+    case.packet((QAM256,) * 4, 16, 8)
+    for _ in range(5):
+        case.re()
+    case.reset(True, hold=5, idle=True)
+    case.packet((QAM16, QPSK, QAM256, QAM64), 12, 1)
+    for _ in range(12):
+        case.re()
+
+    # ingress alone with the source idle, inside a block
+    case.packet((QPSK, QAM16, QAM64, QAM256), 20, 12)
+    for _ in range(7):
+        case.re()
+    case.reset(False, hold=5, idle=True)
+    for _ in range(24):
+        case.re()
+
+    # pulses of about 200 ps on each reset alone
+    case.packet(mods, 2, 1)
+    for _ in range(30):
+        case.re()
+    case.reset(False, hold=0)
+    for _ in range(30):
+        case.re()
+    case.reset(True, hold=0)
+    case.packet(mods, 2, 1)
+    for _ in range(30):
+        case.re()
+
+    # both resets together, inside a block, and a packet first after the later release
+    case.packet((QAM16,) * 4, 7, 6)
+    for _ in range(9):
+        case.re()
+    case.reset(True, hold=6, both=True)
+    case.packet((QAM64, QPSK, QAM256, QAM16), 30, 3)
+    for _ in range(30):
+        case.re()
     return case
 
 
@@ -629,12 +801,16 @@ def gaps():
     return case
 
 
+# The first stall fills both regroup halves, every lane's engine, result FIFO and queue, and holds
+# llr_ready low with every lane's phases A, B and C full, for far longer than a lane interval. The
+# decoder then reads in bursts, holding tready low while both halves fill, so the lanes stay backed up
+# and their results meet older results still waiting in the result FIFO.
 def backpressure():
     case = Case("backpressure", 109)
     case.pace(PACE_FULL)
-    case.ready(READY_LOW, hold=6500, after=READY_RANDOM, percent=60)
+    case.ready(READY_LOW, hold=6500, after=READY_BURST, low=150, high=30)
     case.packet((QAM256, QAM64, QAM256, QAM16), 3, 8)
-    for _ in range(704):
+    for _ in range(1400):
         case.re()
     case.ready(READY_HIGH)
     return case
@@ -643,7 +819,11 @@ def backpressure():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests/cases/bench"))
+    parser.add_argument("--agreement", action="store_true",
+                        help="compare the model with floating point on the correlated channels, write nothing")
     args = parser.parse_args()
+    if args.agreement:
+        sys.exit(0 if agreement() else 1)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     for case in (workload(), latency(), loaded(), config(), extreme(), reset(), stall_reset(),

@@ -27,6 +27,10 @@ module mimodet_tb;
   localparam logic [3:0] KIND_RESET = 4'd3;
   localparam logic [3:0] KIND_WINDOW_START = 4'd4;
   localparam logic [3:0] KIND_WINDOW_STOP = 4'd5;
+  localparam logic [3:0] KIND_CHOICE = 4'd6;
+  localparam logic [3:0] KIND_OPTION = 4'd7;
+  localparam logic [3:0] KIND_OPTION_END = 4'd8;
+  localparam logic [3:0] KIND_CHOICE_END = 4'd9;
   localparam logic [3:0] KIND_END = 4'd15;
 
   localparam logic [1:0] PACE_FULL = 2'd0;
@@ -36,6 +40,7 @@ module mimodet_tb;
   localparam logic [1:0] READY_HIGH = 2'd0;
   localparam logic [1:0] READY_RANDOM = 2'd1;
   localparam logic [1:0] READY_LOW = 2'd2;
+  localparam logic [1:0] READY_BURST = 2'd3;
 
   // LIMITS
   localparam real INGRESS_PERIOD_NS = 2.0345;
@@ -44,7 +49,9 @@ module mimodet_tb;
   localparam int IDLE_LATENCY_LIMIT = 3 * LANE_INTERVAL + 20;
   localparam int LOADED_LATENCY_LIMIT = 4 * LANE_INTERVAL + 19;
   localparam int LANE_QUEUE_CAPACITY = 4 * 128;   // four lane queues of 128 REs
-  localparam int INGRESS_HOLD_BEATS = 9;          // FIFO entries and the input register
+  localparam int INGRESS_HOLD_BEATS = 12;         // beats after an RE that keep it from an ingress reset
+  localparam int RESET_FALL_EDGE = 3;             // own clock edge at which tready or tvalid falls in reset
+  localparam int MAX_OPTIONS = 8;
   localparam int READOUT_IDLE_LIMIT = 5;          // idle cycles between two beats of a block
   localparam int READY_RELEASE_EDGES = 7;         // ingress edges from a reset release to tready
   localparam longint STALL_LOW_CYCLES = 1000;    // ingress cycles of tready low that end a long output stall
@@ -129,12 +136,19 @@ module mimodet_tb;
   real next_re_time;
   bit stall_reset_armed;
   int stall_reset_hold;
+  bit first_access_watch;
+  int first_accesses;
 
   // OUTPUT SIDE
   bit [1:0] ready_mode;
   bit [1:0] ready_mode_after;
   int ready_percent;
   longint ready_hold;
+  int burst_low;                            // READY_BURST: low, then high, each from one to two times these
+  int burst_high;
+  int burst_low_now;
+  int burst_high_now;
+  int burst_position;
   bit stall_active;
   bit stall_checked;
   longint stall_low_run;
@@ -153,6 +167,15 @@ module mimodet_tb;
   int res_out;
   int blocks_out;
   int jumps;
+  bit core_cut_pending;
+  int core_cut_marker;
+  bit choice_active;
+  int choice_end;
+  int options;
+  int option_pointer [MAX_OPTIONS];
+  bit option_live [MAX_OPTIONS];
+  int option_item [MAX_OPTIONS];
+  int choices;
   bit held_valid;
   logic [66:0] held_beat;
   longint beat_launch_cycle;
@@ -177,6 +200,13 @@ module mimodet_tb;
   bit idle_timed;
   int gaps_timed;
   longint gap_longest;
+
+  // RESET EDGES
+  // Edges are counted in each clock from the assertion of the first reset that is low.
+  longint reset_ingress_edge;
+  longint reset_core_edge;
+  real ingress_edge_ns;
+  real core_edge_ns;
 
   // UTILITY TASKS
   function automatic int unsigned next_random();
@@ -246,6 +276,7 @@ module mimodet_tb;
         clk_core = 1'b0;
       end else if (core_clock_run) begin
         core_cycle++;
+        core_edge_ns = $realtime;
         clk_core = 1'b1;
       end
     end
@@ -261,6 +292,7 @@ module mimodet_tb;
       #(0.3 + half * edge_index - $realtime);
       if (!clk_ingress) begin
         ingress_cycle++;
+        ingress_edge_ns = $realtime;
       end
       clk_ingress = ~clk_ingress;
     end
@@ -308,26 +340,61 @@ module mimodet_tb;
   endtask
 
   // RESETS
-  // An asynchronously reset flop settles in the NBA region of the assertion's time step, after #0
-  // resumes, so the outputs are read 1 ps later. The assertion is at least 100 ps from any clock edge.
-  task automatic check_reset_outputs(input bit core);
+  // A reset input changes at least 100 ps from any clock edge, and neither handshake output may
+  // follow it before an edge of its own clock. An asynchronously reset flop would settle in the NBA
+  // region of the change's time step, so the outputs are read again 1 ps later.
+  task automatic change_reset(input bit core, input bit level);
     longint core_edges;
     longint ingress_edges;
+    logic ready_before;
+    logic valid_before;
     core_edges = core_cycle;
     ingress_edges = ingress_cycle;
+    ready_before = s_axis_re_tready;
+    valid_before = m_axis_llr_tvalid;
+    if (!level && rst_core_n && rst_ingress_n) begin
+      reset_ingress_edge = ingress_cycle;
+      reset_core_edge = core_cycle;
+    end else if (!level && core && rst_core_n) begin
+      reset_core_edge = core_cycle;
+    end
+    if (core) begin
+      rst_core_n = level;
+    end else begin
+      rst_ingress_n = level;
+    end
     #0.001;
     if (core_cycle != core_edges || ingress_cycle != ingress_edges) begin
       fail("bench: a clock edge fell inside the reset output check");
     end
-    if (s_axis_re_tready !== 1'b0) begin
-      fail("s_axis_re_tready is not low at reset assertion");
+    if (s_axis_re_tready !== ready_before) begin
+      fail($sformatf("s_axis_re_tready followed %0s %0s between clk_ingress edges", core ? "rst_core_n" : "rst_ingress_n",
+                     level ? "release" : "assertion"));
     end
-    if (core && m_axis_llr_tvalid !== 1'b0) begin
-      fail("m_axis_llr_tvalid is not low at rst_core_n assertion");
+    if (m_axis_llr_tvalid !== valid_before) begin
+      fail($sformatf("m_axis_llr_tvalid followed %0s %0s between clk_core edges", core ? "rst_core_n" : "rst_ingress_n",
+                     level ? "release" : "assertion"));
     end
   endtask
 
-  task automatic apply_reset(input bit core, input bit stop_clock, input int hold);
+  // LLR beats taken at core edges 1 to 3 after rst_core_n asserts still belong to the old stream. The
+  // stream is cut at the third edge, where m_axis_llr_tvalid falls.
+  task automatic cut_core_stream();
+    core_cut_pending = 1'b0;
+    if (core_cut_marker < reset_markers) begin
+      pointer = reset_marker[core_cut_marker] + 1;
+      markers_passed = core_cut_marker + 1;
+    end
+    choice_active = 1'b0;
+    jump_armed = 1'b0;
+    held_valid = 1'b0;
+    in_block = 1'b0;
+    skip_markers();
+  endtask
+
+  // With both set, rst_ingress_n asserts first and rst_core_n follows, which acts as a core reset, and
+  // the two are released in random order.
+  task automatic apply_reset(input bit core, input bit stop_clock, input int hold, input bit both);
     longint presented_cycle;
     presented_cycle = ingress_cycle;
     #(real'(random_below(400)) / 1000.0);
@@ -336,16 +403,9 @@ module mimodet_tb;
       fail("bench: reset assertion slipped past an ingress edge");
     end
     if (core) begin
-      rst_core_n = 1'b0;
-      if (resets_done < reset_markers) begin
-        pointer = reset_marker[resets_done] + 1;
-        markers_passed = resets_done + 1;
-      end
-      jump_armed = 1'b0;
-      held_valid = 1'b0;
-      in_block = 1'b0;
+      core_cut_pending = 1'b1;
+      core_cut_marker = resets_done;
     end else begin
-      rst_ingress_n = 1'b0;
       loss_floor = settled_number;
       reset_beats = input_beats;
       if (resets_done < reset_markers && pointer < reset_marker[resets_done]) begin
@@ -354,11 +414,20 @@ module mimodet_tb;
       end
     end
     resets_done++;
-    $display("reset %0d of %0s at %0.3f ns, %0d beats out", resets_done, core ? "rst_core_n" : "rst_ingress_n",
-             $realtime, output_beats);
-    check_reset_outputs(core);
+    $display("reset %0d of %0s at %0.3f ns, %0d beats out", resets_done,
+             both ? "both resets" : core ? "rst_core_n" : "rst_ingress_n", $realtime, output_beats);
+    if (both) begin
+      change_reset(1'b0, 1'b0);
+      #(0.3 + real'(random_below(1500)) / 1000.0);
+      move_clear_of_edges();
+    end
+    change_reset(core, 1'b0);
     skip_markers();
 
+    // a hold of 0 is a pulse of about 200 ps, which the synchronisers must still catch
+    if (hold == 0) begin
+      #0.2;
+    end
     if (core) begin
       repeat (hold) @(negedge clk_core);
       if (stop_clock) begin
@@ -371,12 +440,24 @@ module mimodet_tb;
         repeat (3) @(negedge clk_core);
       end
       move_clear_of_edges();
-      rst_core_n = 1'b1;
+      if (both && random_below(2) == 0) begin
+        change_reset(1'b0, 1'b1);
+        #(0.3 + real'(random_below(3000)) / 1000.0);
+        move_clear_of_edges();
+        change_reset(1'b1, 1'b1);
+      end else if (both) begin
+        change_reset(1'b1, 1'b1);
+        #(0.3 + real'(random_below(3000)) / 1000.0);
+        move_clear_of_edges();
+        change_reset(1'b0, 1'b1);
+      end else begin
+        change_reset(1'b1, 1'b1);
+      end
       watch_release();
     end else begin
       repeat (hold) @(negedge clk_ingress);
       move_clear_of_edges();
-      rst_ingress_n = 1'b1;
+      change_reset(1'b0, 1'b1);
       watch_release();
     end
   endtask
@@ -448,12 +529,14 @@ module mimodet_tb;
             pace_beat(item, re_start);
             present_beat(item);
           end
+          // a beat taken at ingress edges 1 to 3 after a reset asserts is lost, so it is offered again
           presented = 1'b0;
           low_cycles = 0;
           do begin
             @(posedge clk_ingress);
             low_cycles++;
-          end while (s_axis_re_tready !== 1'b1 && !(stall_reset_armed && low_cycles >= STALL_RESET_CYCLES));
+          end while ((s_axis_re_tready !== 1'b1 || ingress_cycle - reset_ingress_edge <= RESET_FALL_EDGE)
+                     && !(stall_reset_armed && low_cycles >= STALL_RESET_CYCLES));
 
           // the input has stalled: reset ingress with this beat offered and skip the REs not sent
           if (s_axis_re_tready !== 1'b1) begin
@@ -461,7 +544,7 @@ module mimodet_tb;
             $display("input stalled after %0d beats (RE %0d), tready low for %0d ingress cycles", input_beats,
                      res_sent, low_cycles);
             stall_reset_armed = 1'b0;
-            apply_reset(1'b0, 1'b0, stall_reset_hold);
+            apply_reset(1'b0, 1'b0, stall_reset_hold, 1'b0);
             idle_input();
             while (input_items[index][159:156] != OP_SKIP_END) begin
               index++;
@@ -494,7 +577,7 @@ module mimodet_tb;
           end
         end
         OP_RESET: begin
-          while (jump_armed) begin
+          while (jump_armed || choice_active || markers_passed < resets_done) begin
             @(negedge clk_ingress);
           end
           if (argument[2]) begin
@@ -503,11 +586,19 @@ module mimodet_tb;
             index++;
             continue;
           end
-          if (index + 1 < input_count && input_items[index+1][159:156] == OP_BEAT) begin
+
+          // The next beat is offered through the reset, so it may also be taken at the edges before
+          // tready falls, and is then lost and sent again. An idle source offers it from the release on.
+          if (index + 1 < input_count && input_items[index+1][159:156] == OP_BEAT && !argument[3]) begin
             present_beat(input_items[index+1]);
             presented = 1'b1;
           end
-          apply_reset(argument[0], argument[1], int'(argument[15:8]));
+          apply_reset(argument[0], argument[1], int'(argument[15:8]), argument[4]);
+          if (index + 1 < input_count && input_items[index+1][159:156] == OP_BEAT && argument[3]) begin
+            present_beat(input_items[index+1]);
+            presented = 1'b1;
+            first_access_watch = 1'b1;
+          end
           @(negedge clk_ingress);
         end
         OP_SKIP_END: begin
@@ -530,6 +621,9 @@ module mimodet_tb;
           ready_percent = int'(argument[15:8]);
           ready_hold = longint'(argument[47:16]);
           ready_mode_after = argument[49:48];
+          burst_low = int'(argument[95:64]);
+          burst_high = int'(argument[127:96]);
+          burst_position = 0;
           stall_active = (argument[1:0] == READY_LOW && argument[47:16] != 0);
           stall_low_run = 0;
         end
@@ -569,6 +663,14 @@ module mimodet_tb;
       case (ready_mode)
         READY_HIGH: m_axis_llr_tready = 1'b1;
         READY_RANDOM: m_axis_llr_tready = random_below(100) < ready_percent;
+        READY_BURST: begin
+          if (burst_position == 0) begin
+            burst_low_now = burst_low + random_below(burst_low + 1);
+            burst_high_now = burst_high + random_below(burst_high + 1);
+          end
+          m_axis_llr_tready = burst_position >= burst_low_now;
+          burst_position = (burst_position + 1 >= burst_low_now + burst_high_now) ? 0 : burst_position + 1;
+        end
         default: m_axis_llr_tready = 1'b0;
       endcase
     end
@@ -592,10 +694,93 @@ module mimodet_tb;
         if (jump_armed && pointer == jump_marker) begin
           jump_armed = 1'b0;
         end
+      end else if (kind == KIND_CHOICE && markers_passed < resets_done) begin
+        open_choice();
+        break;
+      end else if (kind == KIND_OPTION_END) begin
+        pointer = choice_end;
       end else begin
         break;
       end
       pointer++;
+    end
+  endtask
+
+  // An ingress reset that cuts a regroup block leaves from one to all of the block's REs sent before
+  // it, followed by a pad RE. The expectation holds one option for each count, and the beats decide.
+  task automatic open_choice();
+    int index;
+    options = 0;
+    index = pointer + 1;
+    while (index < expected_count - 1 && expected_items[index][111:108] != KIND_CHOICE_END) begin
+      if (expected_items[index][111:108] == KIND_OPTION && options < MAX_OPTIONS) begin
+        option_item[options] = index;
+        option_pointer[options] = index + 1;
+        option_live[options] = 1'b1;
+        options++;
+      end
+      index++;
+    end
+    choice_end = index;
+    choice_active = 1'b1;
+  endtask
+
+  task automatic close_choice(input int chosen);
+    logic [111:0] option;
+    int kept;
+    int sent;
+    int first_lost;
+    option = expected_items[option_item[chosen]];
+    kept = int'(option[15:0]);
+    sent = int'(option[31:16]);
+    first_lost = int'(option[97:74]) + kept;
+    $display("ingress reset kept %0d of the %0d REs of the open block, then its pad RE", kept, sent);
+    if (kept < sent && first_lost <= loss_floor && first_lost < MAX_RES) begin
+      fail($sformatf("ingress reset lost RE %0d, which was followed by %0d beats before the reset, %0d or more",
+                     first_lost, reset_beats - accept_beat[first_lost], INGRESS_HOLD_BEATS));
+    end
+    choices++;
+    choice_active = 1'b0;
+    pointer = option_pointer[chosen];
+  endtask
+
+  // Returns the matching item, and fails only when the beat matches no live option.
+  task automatic choose_option(input logic [66:0] beat, output logic [111:0] matched);
+    int live;
+    int chosen;
+    live = 0;
+    chosen = -1;
+    for (int option = 0; option < options; option++) begin
+      if (option_live[option]) begin
+        if (beat_matches(expected_items[option_pointer[option]], beat)) begin
+          if (chosen < 0) begin
+            chosen = option;
+            matched = expected_items[option_pointer[option]];
+          end
+          option_pointer[option]++;
+          live++;
+        end else begin
+          option_live[option] = 1'b0;
+        end
+      end
+    end
+    if (live == 0) begin
+      fail($sformatf("LLR beat %0d: got %h tlast %0d tuser %0d, which no option of the block cut by the ingress reset holds",
+                     output_beats, beat[63:0], beat[64], beat[66:65]));
+      choice_active = 1'b0;
+      pointer = choice_end + 1;
+      matched = '0;
+      return;
+    end
+    for (int option = 0; option < options; option++) begin
+      if (option_live[option] && expected_items[option_pointer[option]][111:108] == KIND_OPTION_END) begin
+        chosen = option;
+        live = 1;
+        break;
+      end
+    end
+    if (live == 1) begin
+      close_choice(chosen);
     end
   endtask
 
@@ -619,8 +804,8 @@ module mimodet_tb;
     first_lost = int'(here[97:74]);
     $display("ingress reset lost REs %0d to %0d", first_lost, first_lost + lost - 1);
     if (first_lost <= loss_floor && first_lost < MAX_RES) begin
-      fail($sformatf("ingress reset lost RE %0d, whose beat 3 was accepted %0d beats before the reset, over %0d",
-                     first_lost, reset_beats - accept_beat[first_lost] + 1, INGRESS_HOLD_BEATS));
+      fail($sformatf("ingress reset lost RE %0d, which was followed by %0d beats before the reset, %0d or more",
+                     first_lost, reset_beats - accept_beat[first_lost], INGRESS_HOLD_BEATS));
     end
     jumps++;
     pointer = jump_marker + 1;
@@ -693,17 +878,27 @@ module mimodet_tb;
     logic [111:0] expected;
     int number;
     int latency;
-    consider_jump(beat);
-    expected = expected_items[pointer];
-    if (expected[111:108] != KIND_BEAT) begin
-      fail($sformatf("extra LLR beat %h tlast %0d tuser %0d (expectation item %0d)",
-                     beat[63:0], beat[64], beat[66:65], pointer));
-      return;
-    end
-    if (expected[66:0] != beat) begin
-      fail($sformatf("LLR beat %0d: got %h tlast %0d tuser %0d, expected %h tlast %0d tuser %0d",
-                     output_beats, beat[63:0], beat[64], beat[66:65],
-                     expected[63:0], expected[64], expected[66:65]));
+    if (choice_active) begin
+      choose_option(beat, expected);
+      if (expected[111:108] != KIND_BEAT) begin
+        output_beats++;
+        skip_markers();
+        return;
+      end
+    end else begin
+      consider_jump(beat);
+      expected = expected_items[pointer];
+      if (expected[111:108] != KIND_BEAT) begin
+        fail($sformatf("extra LLR beat %h tlast %0d tuser %0d (expectation item %0d)",
+                       beat[63:0], beat[64], beat[66:65], pointer));
+        return;
+      end
+      if (expected[66:0] != beat) begin
+        fail($sformatf("LLR beat %0d: got %h tlast %0d tuser %0d, expected %h tlast %0d tuser %0d",
+                       output_beats, beat[63:0], beat[64], beat[66:65],
+                       expected[63:0], expected[64], expected[66:65]));
+      end
+      pointer++;
     end
     if (expected[107]) begin
       start_block();
@@ -718,14 +913,16 @@ module mimodet_tb;
     end
     if (expected[106:98] != 0) begin
       blocks_out++;
-      res_out += int'(expected[106:98]);
+      block_res = int'(expected[106:98]);
+      res_out += block_res;
       end_block();
     end
     idle_run = 0;
     idle_timed = 1'b1;
     output_beats++;
-    pointer++;
-    skip_markers();
+    if (!choice_active) begin
+      skip_markers();
+    end
   endtask
 
   // LLR MONITOR
@@ -733,9 +930,9 @@ module mimodet_tb;
     if (monitors_armed) begin
       if ($isunknown(m_axis_llr_tvalid)) begin
         fail("m_axis_llr_tvalid is unknown");
-      end else if (!rst_core_n) begin
+      end else if (!rst_core_n && core_cycle - reset_core_edge > RESET_FALL_EDGE) begin
         if (m_axis_llr_tvalid) begin
-          fail("m_axis_llr_tvalid high in core reset");
+          fail($sformatf("m_axis_llr_tvalid high after clk_core edge %0d of rst_core_n", RESET_FALL_EDGE));
         end
         held_valid = 1'b0;
         in_block = 1'b0;
@@ -757,6 +954,9 @@ module mimodet_tb;
         held_valid = m_axis_llr_tvalid && !m_axis_llr_tready;
         held_beat = {m_axis_llr_tuser, m_axis_llr_tlast, m_axis_llr_tdata};
       end
+      if (core_cut_pending && core_cycle - reset_core_edge >= RESET_FALL_EDGE) begin
+        cut_core_stream();
+      end
       if (core_cycle - progress_cycle > PROGRESS_TIMEOUT) begin
         fail($sformatf("watchdog: no beat in or out for %0d core cycles", PROGRESS_TIMEOUT));
         finish_run();
@@ -769,8 +969,18 @@ module mimodet_tb;
     if (monitors_armed) begin
       if ($isunknown(s_axis_re_tready)) begin
         fail("s_axis_re_tready is unknown");
-      end else if ((!rst_ingress_n || !rst_core_n) && s_axis_re_tready) begin
-        fail("s_axis_re_tready high in reset");
+      end else if ((!rst_ingress_n || !rst_core_n || ingress_cycle - release_edge <= READY_RELEASE_EDGES)
+                   && ingress_cycle - reset_ingress_edge > RESET_FALL_EDGE && s_axis_re_tready) begin
+        fail($sformatf("s_axis_re_tready high after clk_ingress edge %0d of a reset, before edge %0d of its release",
+                       RESET_FALL_EDGE, READY_RELEASE_EDGES));
+      end
+      if (first_access_watch && s_axis_re_tready) begin
+        first_access_watch = 1'b0;
+        if (s_axis_re_tvalid) begin
+          first_accesses++;
+        end else begin
+          fail("bench: no beat offered in the first cycle of s_axis_re_tready after a reset");
+        end
       end
       if (stall_active) begin
         stall_low_run = s_axis_re_tready ? 0 : stall_low_run + 1;
@@ -778,8 +988,23 @@ module mimodet_tb;
     end
   end
 
+  // HANDSHAKE EDGES
+  // Both handshake outputs are registers of their own clock, so they change only at its edges, also
+  // when a reset input changes between edges.
+  always @(s_axis_re_tready) begin
+    if (monitors_armed && $realtime != ingress_edge_ns) begin
+      fail("s_axis_re_tready changed away from a clk_ingress edge");
+    end
+  end
+
+  always @(m_axis_llr_tvalid) begin
+    if (monitors_armed && $realtime != core_edge_ns) begin
+      fail("m_axis_llr_tvalid changed away from a clk_core edge");
+    end
+  end
+
   always @(posedge s_axis_re_tready) begin
-    if (monitors_armed && (!rst_ingress_n || !rst_core_n)) begin
+    if (monitors_armed && (!rst_ingress_n || !rst_core_n) && ingress_cycle - reset_ingress_edge >= RESET_FALL_EDGE) begin
       fail("s_axis_re_tready rose in reset");
     end
     if (monitors_armed && release_watch) begin
@@ -792,7 +1017,7 @@ module mimodet_tb;
   end
 
   always @(posedge m_axis_llr_tvalid) begin
-    if (monitors_armed && !rst_core_n) begin
+    if (monitors_armed && !rst_core_n && core_cycle - reset_core_edge >= RESET_FALL_EDGE) begin
       fail("m_axis_llr_tvalid rose in core reset");
     end
   end
@@ -851,9 +1076,13 @@ module mimodet_tb;
       error_count++;
       $display("ERROR %0d resets applied against %0d in the expectation", resets_done, reset_markers);
     end
-    $display("SUMMARY test=%s seed=%0d beats_in=%0d res_sent=%0d beats_out=%0d res_out=%0d blocks=%0d resets=%0d jumps=%0d errors=%0d",
+    if (first_access_watch) begin
+      error_count++;
+      $display("ERROR s_axis_re_tready never rose after the last reset");
+    end
+    $display("SUMMARY test=%s seed=%0d beats_in=%0d res_sent=%0d beats_out=%0d res_out=%0d blocks=%0d resets=%0d jumps=%0d pads=%0d first_accesses=%0d errors=%0d",
              test_name, seed, input_beats, res_sent, output_beats, res_out, blocks_out, resets_done, jumps,
-             error_count);
+             choices, first_accesses, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -889,10 +1118,21 @@ module mimodet_tb;
     next_re_time = 0.0;
     stall_reset_armed = 1'b0;
     stall_reset_hold = 0;
+    first_access_watch = 1'b0;
+    first_accesses = 0;
+    reset_ingress_edge = 0;
+    reset_core_edge = 0;
+    ingress_edge_ns = 0.0;
+    core_edge_ns = 0.0;
     ready_mode = READY_HIGH;
     ready_mode_after = READY_HIGH;
     ready_percent = 100;
     ready_hold = 0;
+    burst_low = 0;
+    burst_high = 0;
+    burst_low_now = 0;
+    burst_high_now = 0;
+    burst_position = 0;
     stall_active = 1'b0;
     stall_checked = 1'b0;
     stall_low_run = 0;
@@ -906,6 +1146,12 @@ module mimodet_tb;
     res_out = 0;
     blocks_out = 0;
     jumps = 0;
+    core_cut_pending = 1'b0;
+    core_cut_marker = 0;
+    choice_active = 1'b0;
+    choice_end = 0;
+    options = 0;
+    choices = 0;
     held_valid = 1'b0;
     held_beat = '0;
     in_block = 1'b0;

@@ -10,6 +10,12 @@ settings=$3
 outputs=$4
 shift 4
 
+# LOCK
+# A second make of the same stage waits here, and then finds the stage up to date.
+mkdir -p "$(dirname "$stamp")"
+exec 9> "$stamp.lock"
+flock 9
+
 # KEY
 # A file counts by its name and content, never by its date. A missing input is an error.
 key=$(
