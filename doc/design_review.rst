@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases
 through it. Each row below is a fault that a case showed, with the fix now in the specification and the
-test or run that covers it. R10 to R13 were found later, while the design was built, and are
-listed the same way.
+test or run that covers it. R10 to R13 were found later, while the design was built, and R14 to
+R19 come from a second reading of the plan against the design as built. They are listed the same
+way.
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +68,11 @@ listed the same way.
        next edge, so the source counts a transfer that the logic drops. With clk_core stopped in reset,
        m_axis_llr_tvalid sits at a random level.
      - serious
-     - ``s_axis_re_tready`` and ``m_axis_llr_tvalid`` are gated by the asynchronously asserted
-       synchronised resets. Clock-gate enables are forced on during reset.
-     - Bench run ``reset`` (both low from assertion) and the four-state reset simulation.
+     - Superseded by R17: both ports now come from registers that fall at the third edge of their own
+       clock, and a beat taken at the first three edges is part of the documented reset loss. With a
+       clock stopped, the reset must be held until that clock has run five edges. Clock-gate enables
+       are forced on during reset.
+     - Bench run ``reset`` and the four-state reset simulation.
    * - R7
      - T = 56 with the next RE read at frame cycles 0 and 1. A write at cycle 1 pushes the read to cycle
        2 and phase A multiplies stale operands, in about 7% of REs.
@@ -106,17 +109,21 @@ listed the same way.
        The multiply-accumulate units carry 64-bit accumulators, dynamic shifters and operand
        multiplexers of up to 32 sources, which the plan's estimate did not count.
      - serious for size
-     - ``LANE_MULTIPLIERS`` set to 8 by the plan's rule (83,648 cells). Still over the sign-off bound of
-       78,000; narrower accumulators and fewer multiplexer sources are open.
-     - Run records "Lane placement 02" and "Lane placement 03"; ``signoff/pending``.
+     - ``LANE_MULTIPLIERS`` set to 8 by the plan's rule (83,648 cells), then each unit's accumulator
+       sized by the scheduler's proof from the widest operation it runs, the filter's offset
+       operations kept on two units, one saturation mask per unit and the six zero bits of the phase A
+       operands tied off: 71,035 cells against the bound of 78,000.
+     - ``model/scheduler.py --check`` (widths proved for every operation); engine bench bit-exact at
+       8 to 12 multipliers; sign-off's size check.
    * - R12
      - An ingress reset while the input is stalled by backpressure. The RE whose beat 3 was accepted
        ten beats before the reset sits in the spine buffer and the assembler, which the FIFO reset
        unit also clears, so it is lost although the interface says only the FIFO's beats are.
      - serious
-     - Open: either the interface counts the spine buffer and assembler as part of the FIFO reset
-       unit, or their contents survive an ingress reset.
-     - Bench run ``stall_reset``, which fails and stands in ``signoff/pending``.
+     - The interface states the true bound: the REs lost are the last ones taken, an RE followed by
+       at least 12 beats before the assertion survives (input register, eight FIFO entries, the FIFO's
+       output register and the two-entry spine buffer), so at most three complete REs are lost.
+     - Bench run ``stall_reset`` (the lost RE was followed by 9 beats).
    * - R13
      - Mutant runs of the top as Yosys reads the RTL: with no mutant on, the first beat of each block
        in the second regroup half came out zero and its tlast was misplaced, while the same RTL passed
@@ -127,3 +134,58 @@ listed the same way.
      - The collector writes each half through a constant index. Rebuilt the same way as the mutant
        runs, the top then gives the RTL's results (9 of 10 runs, stall_reset failing as on the RTL).
      - Sign-off's mutants check of the top, not yet run on the fix; gate simulation.
+   * - R14
+     - A normalising shift taken from y alone on a correlated channel with cancelling symbols (QPSK,
+       H = 0.25 everywhere plus 0.05 on the diagonal, x = (a, -a, a, -a)): y = 0.05x, the shift is 4,
+       and H grows 16 times and G's diagonal 256 times past the 16-bit format.
+     - none as stated
+     - None needed. The lane takes its shift k from H and sigma^2 alone and absorbs the top's shift, so
+       G peaks at 0.07 of its bound on this case and at 0.43 over all correlated cases, and neither G nor
+       z saturates. The width study found a different weakness: from correlation 0.9 the new inverse
+       column and the filter sums saturate, and on near-singular noiseless 64-QAM and 256-QAM REs the
+       model's signs differ from floating point. Both are open.
+     - Width study, section "Correlated channels"; the extreme run's 64 correlated REs, bit-exact;
+       ``make function-agreement`` (782 of 812 signs agree, listed in ``signoff/pending``).
+   * - R15
+     - The decoder holds tready low until both regroup halves are full, the collector lowers
+       ``llr_ready`` with a lane holding an RE in each of phases A, B and C, and the static schedule has
+       nowhere to put the next result.
+     - none in the design
+     - Already handled: the lane starts a frame only with an engine credit, which returns when the
+       result leaves its FIFO, so backpressure delays REs and loses none.
+     - Bench run ``backpressure`` (a 6,500-cycle stall with every lane full, then decoder-like bursts);
+       the lane bench takes exactly 133 REs with ``llr_ready`` low.
+   * - R16
+     - An ingress reset alone 100 REs into a 256-RE block. The core's block count stays at 100, so the
+       first 156 REs of the source's next block complete the old one, and every later block is cut at
+       the wrong RE.
+     - serious
+     - The top closes a block that the reset left open with one pad RE (all zero, block end set, the
+       block's modulation and scale) before any RE taken after the reset. The block read out holds
+       the REs that survived and the pad.
+     - Bench run ``reset`` (ingress resets inside open blocks; 6 of 6, 10 of 10 and 6 of 7 REs kept,
+       each followed by the pad).
+   * - R17
+     - ``rst_core_n`` alone while the source sends: ``s_axis_re_tready`` fell through a gate on the
+       asynchronous reset, unrelated to ``clk_ingress``, so the source could sample a changing ready
+       (``m_axis_llr_tvalid`` likewise towards the decoder). It was also the top's worst placed path.
+     - serious
+     - Four-stage reset synchronisers whose outputs assert and release at clock edges. Both ports come
+       from registers and fall at edge 3 of their own clock. The input register and FIFO are held one
+       edge later, so no beat reaches logic that is held.
+     - Four-state reset simulation (a port change away from its edge fails; its self-test plants the
+       old gate); bench checks around every reset edge.
+   * - R18
+     - After ``rst_core_n`` alone with the source idle, the source sends a configuration packet and
+       a complete RE. A rule that drops beats up to the next RE boundary would discard both.
+     - none in the design
+     - Already handled: after either reset the assembler takes the first beat as the start of an RE or
+       packet, and only the rest of a cut RE is dropped, by the tlast rule. The interface now says so.
+     - Bench run ``reset`` (a packet and an RE in the first cycle after each reset).
+   * - R19
+     - The lane ports have no timing budgets, so the lane and the top could each take 662 ps of the
+       same path and together miss the period.
+     - none in the design
+     - Already handled: the lane's budgets (465 ps outside for inputs, 697 ps for outputs, 0 ps
+       minimum) sum with the lane's share to the period less the uncertainty, and both levels use them.
+     - Section "Lane port budgets"; flat timing across both levels in ``make signoff``.
