@@ -202,7 +202,7 @@ clears: ``re_ready``, ``llr_valid``, ``llr_last`` and ``re_available`` go low, a
 go to zero, a drop in progress ends and the prefetch state goes to FETCH_EMPTY. The lane's outputs fall
 at that edge and not at the assertion of the reset. The top's feed and return FIFOs at the lane's pins
 take the same reset at the same edge, so a transfer at that edge is lost on both sides alike. The top
-gates its own ports with the asynchronously asserted reset.
+drives its own ports from registers that follow the same synchronised reset.
 
 A core reset loses every RE in the queue, the prefetch buffer, the engine and the result FIFO, and cuts
 an LLR packet in progress without ``llr_last``. The queue macros are not cleared, since a word is read

@@ -75,12 +75,12 @@ is 4T + 19 (307 at 8 units, 243 at 10).
 Clocks
 ------
 
-============  ===========  =========  =============================================
-clock         frequency    period     domain
-============  ===========  =========  =============================================
-clk_core      860.16 MHz   1.16257 ns lanes, FIFO read side, spine, readout, egress
-clk_ingress   491.52 MHz   2.0345 ns  AXI input and FIFO write side
-============  ===========  =========  =============================================
+============  ===========  ==========  =============================================
+clock         frequency    period      domain
+============  ===========  ==========  =============================================
+clk_core      860.16 MHz   1.16257 ns  lanes, FIFO read side, spine, readout, egress
+clk_ingress   491.52 MHz   2.0345 ns   AXI input and FIFO write side
+============  ===========  ==========  =============================================
 
 The two clocks are asynchronous. The only crossings are the FIFO's Gray pointers, its data words
 (qualified by the synchronised write pointer) and the resets. Both clocks run at 100 MHz in scan
@@ -89,8 +89,9 @@ shift.
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a synchroniser. Inside the
-design every register except the synchronisers takes a synchronous reset, so scan flops need no
+Each domain has its own reset, caught asynchronously by the first two stages of a synchroniser in each
+clock and passed on at that clock's edges, both at assertion and at release. Inside the design every
+register except those first stages takes a synchronous reset, so scan flops need no
 asynchronous reset. What a reset of one domain alone does is stated in the interface document.
 Clock-gate enables are forced on while a domain is in reset, so every register with a reset value is
 reset.
