@@ -140,3 +140,111 @@ shift     10 ns           ``scan_en`` and ``test_mode`` held at 1
 
 Timing uses 5% derates early and late on cells and nets, and 10% on the memory, which has a typical
 view only. The setup uncertainty is 35 ps and the hold uncertainty 8 ps.
+
+Lane clock tree
+---------------
+
+``clk_core`` gets one tree, built by the flow's tree builder with ``BUFx12_ASAP7_75t_L`` at every
+level, so the whole tree is LVT. The kit estimates clock wires at 51 ohm/um, while the tree is routed
+on M4 to M6, so the clock wires are timed as M5 (19 ohm/um) while the tree is built and repaired.
+The builder puts the lane's clock gates on a tree of their own and balances it against the register
+tree only coarsely, so registers behind a gate are clocked earlier than free-running ones.
+
+The four queue memories are clocked from the register tree. The builder would otherwise put them on
+the tree of the clock gates, away from the registers that feed them and read them. Their
+clock pins are taken off ``clk_core`` before the tree is built (``flow/scripts/clock_tree_prepare.tcl``)
+and each is then connected to the leaf net whose buffer stands nearest to its pin
+(``flow/scripts/clock_tree_repair.tcl``). The memory's typical-only view has a hold time of 50 ps,
+which holds at every corner.
+
+Once the tree is built, ``::clock_tree_built`` is set and the lane SDC is read again, so the port
+budgets count from the registers' mean clock arrival (``at_mean_arrival``). Setup and then hold are
+repaired at both corners on placement parasitics, with a hold margin of 15 ps, and the cells are
+legalised. The flow's own repair after the tree is switched off, because it would run on the
+constraints from before the tree.
+
+The flow mode leaves ``scan_en`` free, so hold is repaired on the shift paths too. These take most
+of the hold buffers, because a chain stitched by location steps between registers of the gated and
+the free tree, whose clock arrivals differ by tens of picoseconds. Run record "Lane route 01" gives
+the counts.
+
+Lane routing
+------------
+
+Signals are routed on M2 to M6 and the clock on M4 to M6. The M6 reservation stays in the database
+as obstructions through global and detailed routing, which keeps every lane wire off the reserved
+tracks. The global router keeps back part of each layer's capacity:
+
+=====  ==========  ==============================================================
+layer  kept back   reason
+=====  ==========  ==============================================================
+M2     60%         pin access layer, the fullest in a trial at 45%
+M3     45%         second fullest
+M4     30%
+M5     20%         the memories' obstructions leave only M5 and M6 over them
+M6     15%         a third of the tracks is already reserved for the top
+=====  ==========  ==============================================================
+
+A trial global route of the placed lane with 45%, 30%, 25%, 20% and 15% had no overflow and filled
+M2 to 48% and M3 to 38% of what was left. The settings above move a fifth of that demand to M4 and
+M5, still without overflow, for 3% more wire.
+
+After global routing the flow repairs slew and capacitance and then setup and hold on global-route
+parasitics, again with a hold margin of 15 ps. ASAP7 has no antenna rules, so antenna repair finds
+nothing to do. Detailed routing is followed by filler and decap cells in every gap of the rows.
+
+The final report extracts the routed lane with the kit's extraction rules and reads the SPEF for
+the slow and the fast corner separately (``flow/scripts/final_timing.tcl``), because the flow reads
+it for one corner only. It writes slack, the mean clock arrival at each corner, the cell count and
+the utilisation to ``build/mimodet_lane/out/final_report.txt``.
+
+So far the lane has been taken through global routing only (run record "Lane route 01"). Its
+detailed route holds about 27 GB at 8 threads, and both attempts stopped before the end, so the
+detailed route, the final report and the views have not yet run on a routed lane.
+
+Lane views
+----------
+
+The top reads the lane through an abstract and three timing views, all written from the routed
+lane (``make lane-views``, ``flow/scripts/block_views.tcl``):
+
+==============================  ==================================================================
+file                            content
+==============================  ==================================================================
+``mimodet_lane.lef``            pins on the south edge, M1 to M5 blocked whole, M6 blocked in bands
+                                over the lane's own two tracks of every three
+``mimodet_lane_ss.lib``         timing model at SS with the extracted parasitics
+``mimodet_lane_tt.lib``         the same at TT
+``mimodet_lane_ff.lib``         the same at FF
+==============================  ==================================================================
+
+Each corner is written in an openroad session of its own, since a session with several corners
+loaded gives the fast view the slow corner's clock-to-output. The make rule then requires the
+clock-to-output to fall from SS to TT to FF. The views are written without driving cells on the
+ports, because the timing model would count the driving cell into every arc while the top drives
+the ports with its own cells. The clock is propagated, so every arc includes the lane's insertion
+delay, which the top's tree must match.
+
+Lane flow
+---------
+
+The lane runs OpenROAD-flow-scripts with the hooks in ``flow/lane`` and ``flow/scripts``. Up to
+placement the flow reads ``flow/lane/config.mk``. From the clock tree on it reads
+``flow/lane/route.mk``, which includes it and adds the later stages' settings, so a change there
+leaves placement alone. Each stage is redone only when the content of its inputs or its settings
+changes. ``DETAILED_ROUTE_END_ITERATION=N`` given to ``make lane-route`` caps the detailed router's
+iterations for a quick look at a route, and counts in that stage's key only.
+
+==============================  ================================================================================
+target                          result
+==============================  ================================================================================
+``lane-place``                  synthesis, floorplan, global placement, scan chains and detailed placement
+``lane-cts``                    clock tree, memory clock pins on the register tree, setup and hold repair
+``lane-global-route``           global route, repair on its parasitics, congestion reports
+``lane-route``                  detailed route, fillers
+``lane-final``                  extraction, final report and GDS: ``out/final.odb``, ``final.gds``, ``final.v``,
+                                ``final.spef``
+``lane-views``                  ``out/mimodet_lane.lef`` and the SS, TT and FF Liberty
+``lane-views-check-selftest``   the corner check of the views, seen to fail on a fast view as slow as SS
+``lane-routed-picture``         ``out/routed.png``
+==============================  ================================================================================

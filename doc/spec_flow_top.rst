@@ -88,7 +88,7 @@ Placement
 ~~~~~~~~~
 
 A fence over the whole north band holds every clk_ingress register, all of the FIFO read side
-(``u_fifo_read``) and the cells that gate ``s_axis_re_tready``. Only the registered FIFO output,
+(``u_fifo_read``) and the ``s_axis_re_tready`` register. Only the registered FIFO output,
 the Gray pointers and the reset crossings then cross the lane row. A fence only 198.72 um wide,
 centred under the RE pins, would have kept the FIFO's read select shorter, but the global placer
 counts the fixed cells of the whole core against a fence's own area and diverged on it
@@ -126,14 +126,101 @@ Top clocking
 
 ``clk_core`` enters in the middle of the south edge, next to the readout, and drives the top's
 core registers, the six memories and the four lanes' ``clk_core`` pins. ``clk_ingress`` enters in
-the middle of the north edge and drives only the north band. Each clock gets a tree of its own.
-The core tree must reach the lanes' pins early by the lanes' own insertion delay, which their timing
-views carry, so that the lanes' registers and the top's registers are balanced. This trial stops at
-placement, so both clocks are still ideal.
+the middle of the north edge and drives only the north band. The two clocks meet only in the FIFO
+(Gray pointers through two-flop synchronisers and the words that the synchronised pointer
+qualifies) and in the reset synchronisers. Each such path is bounded to 1.16 ns from the launching
+register without clock latency, and hold is not checked on it.
 
-The two clocks meet only in the FIFO (Gray pointers through two-flop synchronisers and the words
-that the synchronised pointer qualifies) and in the reset synchronisers. Each such path is bounded
-to 1.16 ns from the launching register without clock latency, and hold is not checked on it.
+Trees
+~~~~~
+
+Each clock gets a tree of its own from the tree builder, in LVT buffers (BUFx4, BUFx8 and BUFx12)
+with the clock wires estimated as M5 (19 ohm/um) rather than the platform's 51 ohm/um. The clock
+gates (four in the assembler and one in the collector on ``clk_core``, eight FIFO entries on
+``clk_ingress``) get branches of their own, which the builder balances against the register tree
+with a few delay buffers.
+
+The builder puts every macro on a separate macro tree and balances it against the registers by
+delaying the whole register tree. Both kinds of macro therefore leave the clock net before the tree
+is built (``flow/top/pre_cts.tcl``) and are hung on it afterwards (``flow/top/post_cts.tcl``):
+
+* Each memory gets a buffer of the leaf buffers' size beside its clock pin, fed from the same net as
+  the leaf buffer nearest to it, so that it is clocked with the registers around it.
+* Each lane gets a BUFx12 beside its clock pin. A lane's registers are clocked the lane's insertion
+  delay after its pin, which the lane's view states (``max_clock_tree_path``, the mean of rise and
+  fall at SS). The buffer is fed from the tree net whose arrival brings the pin closest to the mean
+  arrival of the top's registers less that delay. Where even the root is too late, the lane stays
+  on the root and its registers trail the top's.
+* A clock gate whose registers arrive more than 20 ps ahead of the mean gets a chain of BUFx2 ahead
+  of its clock pin, because an early gated branch costs a hold buffer on nearly every path out of
+  it.
+
+We checked that the builder reads the lanes' insertion delay from their Liberty views: it split
+``clk_core`` into a macro and a register tree and inserted delay buffers to balance them. With the
+views of the placed lane, whose clock pin is an unbuffered 3 pF net, that meant 1,214 delay buffers
+and 14 ns of register latency, and even with a built lane it delays every register of the top
+rather than the four lane pins. The lanes are therefore balanced by hand as above.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, which switches both clocks to
+propagated and makes the port budgets count from the registers' mean arrival. Repair then fixes
+slew and capacitance, setup and hold at both corners (hold to a margin of 15 ps), each step
+followed by legalisation.
+
+The figures of run ``top-route-01`` after the clock-tree stage's repair (lane views from the lane's
+clock-tree database, placement parasitics with clock wires as M5, the mean of the early and late
+arrival of the rising edge):
+
+=================================================  ===========  ===========
+item                                               SS           FF
+=================================================  ===========  ===========
+``clk_core`` top registers, arrival (ps)           436 to 604   251 to 407
+``clk_core`` top registers, mean arrival (ps)      492.6        316.3
+``clk_ingress`` registers, arrival (ps)            210 to 221   121 to 127
+lane insertion delay from the view (ps)            405.5        282.3
+lane pin target when the lanes were tapped (ps)    79.2
+lane clock pins, fed from the root (ps)            144 to 211   97 to 149
+lane registers behind the top's mean (ps)          57 to 124    63 to 115
+=================================================  ===========  ===========
+
+The widest spread in the top's own registers is between the collector's gated branch (earliest)
+and the FIFO read side in the north band, whose branch crosses the lane row (latest).
+
+Top routing
+-----------
+
+Signal and clock wires use M2 to M7, and M8 and M9 carry the supply mesh only. The global router
+keeps back a quarter of every layer's capacity (the platform's adjustment). Over a lane only M7 and
+every third M6 track are open to the top, because the lane's abstract blocks M1 to M5 whole and M6
+in bands over the lane's own two tracks of three. The wires that cross the lane row (the FIFO's
+core-side output, the reset and scan wires and the north band's branch of the core clock) therefore
+run on those tracks and on M7, or through the plain channels between the lanes.
+
+Note that the trees are built and repaired with their wires timed as M5, while the router may put
+clock wires on M2 and M3, which have about twice M5's resistance. A hook that set the clock layers
+to M4 to M7 before global routing wrote the same database as without it, so that setting is not
+used, and the routed clocks must be judged on the extracted parasitics.
+
+The global-route stage repairs slew and capacitance, then setup and hold at both corners, on the
+parasitics of the global routes. The new cells of every repair step pass the same clean-up as in
+placement before they are legalised (``flow/top/legalise.tcl``): a cell over a lane moves to the
+nearer edge of the lane row, and a loose cell in the north band joins the fence. A change to the
+flow is judged at this stage, whose log holds the overflow and whose reports hold the congestion map,
+before detailed routing is spent on it.
+
+The kit's technology LEF states no antenna rules and the kit has no diode cell (GRT-0246), and
+neither the lane's abstract nor the memory's states antenna areas, so antenna repair after global
+and detailed routing does nothing.
+
+Detailed routing runs with the flow's settings and is followed by filler cells. The final stage
+extracts the parasitics with the kit's rules, times both corners on them with each corner reading
+the SPEF (``flow/scripts/final_timing.tcl``), and writes the netlist and the GDS. The GDS merges the
+lane's own GDS, which must exist. The memory stays an empty cell, since the kit ships its abstract
+without a layout.
+
+No run has finished detailed routing of the top yet. Run ``top-route-01`` stopped after the
+router's first pass with 11,289 violations, most of them on M2 and M3. Its densest tiles (up to 73%
+of a 10 um tile in cells, from 54% after placement, with about 200 hold buffers each) lie in the
+strip just above the regroup memories.
 
 Top power grid
 --------------
@@ -172,16 +259,26 @@ Top flow
 
 The top runs OpenROAD-flow-scripts with the hooks in ``flow/top`` and the make rules in
 ``flow/top/top.mk``. Each stage is redone only when the content of its inputs or its settings
-changes (``flow/scripts/stage.sh``), never because of a file's date.
+changes (``flow/scripts/stage.sh``), never because of a file's date. The stages from the clock tree
+on read ``flow/top/route.mk``, which adds their settings to ``config.mk``, so that a change there
+reruns nothing up to placement.
 
 =====================  ==============================================================================
 target                 result
 =====================  ==============================================================================
 ``top-synth``          ``build/mimodet/out/synth.v``; the lane is a black box cut from its RTL's port list
-``lane-views``         the lane's LEF and SS, TT and FF Liberty from its placed database, one session each
+``lane-views``         the lane's LEF and SS, TT and FF Liberty, one session each: from the routed lane
+                       where ``lane.mk`` is loaded, else from ``build/mimodet_lane/out/placed.odb``
 ``top-floorplan``      outline, lanes, memories, north-band fence, scan swap, taps and power grid
 ``top-place``          pins, global placement, scan chains, repair and legalisation: ``out/placed.odb``
 ``top-timing``         placed setup at SS and hold at FF, each in a session with that corner alone
+``top-cts``            both trees, memories and lanes hung on them, repair at both corners
+``top-grt``            global route, repair on its parasitics, congestion report
+``top-route``          detailed route and fillers
+``top-final``          extraction, final report, netlist and the GDS merged with the lane's:
+                       ``out/final.odb``, ``final.gds``, ``final.v``, ``final.spef``
+``top-routed-timing``  routed setup at SS and hold at FF on the extracted parasitics, a session each
+``top-routed-image``   a picture of the routed top
 ``top-early``          ``signoff run signoff/mimodet.toml --early`` on the synthesised netlist
 ``top-image``          a picture of the placed top
 ``top-ci``             ``top-synth`` and ``top-early``, the top's share of CI

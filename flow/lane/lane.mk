@@ -55,10 +55,28 @@ LANE_GLOBAL_PLACE_INPUTS = $(LANE_STAMPS)/floorplan $(LANE_FLOW)/config.mk $(LAN
 LANE_PLACE_INPUTS = $(LANE_STAMPS)/global_place $(LANE_FLOW)/config.mk $(LANE_SDC) \
   $(LANE_FLOW)/post_detail_place.tcl
 
+# From the clock tree on, the flow reads route.mk, which adds the later stages' settings to
+# config.mk.
+LANE_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_FLOW)/route.mk WORK_HOME=$(LANE_DIR) \
+                  LANE_RTL='$(LANE_RTL)' $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS)
+LANE_ROUTE_CONFIG = $(LANE_FLOW)/config.mk $(LANE_FLOW)/route.mk
+# A cap on the detailed router's iterations, given to make, counts in the key of that stage only.
+LANE_ROUTE_KNOBS := DETAILED_ROUTE_END_ITERATION
+LANE_ROUTE_SET_KNOBS = $(foreach knob,$(LANE_ROUTE_KNOBS),$(if $(filter command line environment,$(origin $(knob))),$(knob)='$($(knob))'))
+LANE_CTS_INPUTS = $(LANE_STAMPS)/place $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
+  $(addprefix $(REPO_ROOT)/flow/scripts/,clock_tree_prepare.tcl clock_tree_repair.tcl)
+LANE_GLOBAL_ROUTE_INPUTS = $(LANE_STAMPS)/cts $(LANE_ROUTE_CONFIG) $(REPO_ROOT)/flow/scripts/global_route_layers.tcl
+LANE_ROUTE_INPUTS = $(LANE_STAMPS)/global_route $(LANE_ROUTE_CONFIG)
+LANE_FINAL_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(REPO_ROOT)/flow/scripts/final_timing.tcl
+LANE_VIEWS = $(LANE_OUT)/$(LANE).lef $(LANE_OUT)/$(LANE)_ss.lib $(LANE_OUT)/$(LANE)_tt.lib \
+             $(LANE_OUT)/$(LANE)_ff.lib
+LANE_VIEW_INPUTS = $(LANE_STAMPS)/final $(LANE_SDC) $(REPO_ROOT)/flow/scripts/block_views.tcl $(KIT_STAMP)
+
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-report lane-checks \
         lane-floorplan-check lane-floorplan-check-selftest lane-check-no-256x128 \
         check-no-256x128-selftest lane-early lane-ci lane-ci-checks lane-checks-selftest lane-picture \
-        lane-clean
+        lane-clean lane-cts lane-global-route lane-route lane-final lane-views lane-views-check-selftest \
+        lane-routed-picture
 
 # SYNTHESIS
 lane-synth: kit
@@ -86,6 +104,59 @@ lane-place: lane-global-place
 	  "$(LANE_RESULTS)/3_place.odb $(LANE_OUT)/placed.odb" \
 	  sh -c "$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	         cp $(LANE_RESULTS)/3_place.odb $(LANE_OUT)/placed.odb"
+
+# CLOCK TREE AND REPAIR
+lane-cts: lane-place
+	@$(STAGE) $(LANE_STAMPS)/cts "$(LANE_CTS_INPUTS)" "$(LANE_SETTINGS)" \
+	  "$(LANE_RESULTS)/4_cts.odb" \
+	  $(LANE_ROUTE_ORFS) do-cts
+
+# GLOBAL ROUTE AND REPAIR
+# The stage to judge a change by: overflow is in its log and the congestion map in its reports.
+lane-global-route: lane-cts
+	@$(STAGE) $(LANE_STAMPS)/global_route "$(LANE_GLOBAL_ROUTE_INPUTS)" "$(LANE_SETTINGS)" \
+	  "$(LANE_RESULTS)/5_1_grt.odb" \
+	  $(LANE_ROUTE_ORFS) do-5_1_grt
+
+# DETAILED ROUTE AND FILLERS
+lane-route: lane-global-route
+	@$(STAGE) $(LANE_STAMPS)/route "$(LANE_ROUTE_INPUTS)" "$(LANE_SETTINGS)$(if $(LANE_ROUTE_SET_KNOBS), $(LANE_ROUTE_SET_KNOBS))" \
+	  "$(LANE_RESULTS)/5_route.odb" \
+	  $(LANE_ROUTE_ORFS) $(LANE_ROUTE_SET_KNOBS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE, EXTRACTION, REPORT AND GDS
+lane-final: lane-route
+	@$(STAGE) $(LANE_STAMPS)/final "$(LANE_FINAL_INPUTS)" "$(LANE_SETTINGS)" \
+	  "$(addprefix $(LANE_OUT)/,final.odb final.gds final.v final.spef final_report.txt)" \
+	  sh -c "$(LANE_ROUTE_ORFS) FINAL_REPORT_FILE=$(LANE_OUT)/final_report.txt do-finish do-gds && \
+	         cp $(LANE_RESULTS)/6_final.odb $(LANE_OUT)/final.odb && \
+	         cp $(LANE_RESULTS)/6_final.gds $(LANE_OUT)/final.gds && \
+	         cp $(LANE_RESULTS)/6_final.v $(LANE_OUT)/final.v && \
+	         cp $(LANE_RESULTS)/6_final.spef $(LANE_OUT)/final.spef"
+
+# VIEWS FOR THE TOP
+# One openroad session a corner, so that no view carries another corner's clock-to-output, and
+# the fast view must then give the shortest clock-to-output of the three.
+lane-views: kit lane-final
+	@$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEW_INPUTS)" "$(LANE_SETTINGS)" "$(LANE_VIEWS)" \
+	  sh -c "for corner in SS TT FF; do \
+	    KIT_DIR=$(KIT_DIR) VIEW_ODB=$(LANE_OUT)/final.odb VIEW_SPEF=$(LANE_OUT)/final.spef \
+	    VIEW_SDC=$(LANE_SDC) VIEW_CORNER=\$$corner VIEW_DIR=$(LANE_OUT) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(REPO_ROOT)/flow/scripts/block_views.tcl \
+	      > $(LANE_DIR)/views_\$$corner.log 2>&1 || { tail -20 $(LANE_DIR)/views_\$$corner.log; exit 1; }; \
+	  done && \
+	  cat $(LANE_DIR)/views_SS.log $(LANE_DIR)/views_TT.log $(LANE_DIR)/views_FF.log | \
+	    $(REPO_ROOT)/flow/scripts/check_view_corners.sh"
+
+# The corner check must fail on views whose fast corner is no faster than the slow one.
+lane-views-check-selftest:
+	! printf 'views: SS clock to output 400.0 ps\nviews: TT clock to output 300.0 ps\nviews: FF clock to output 400.0 ps\n' | \
+	  $(REPO_ROOT)/flow/scripts/check_view_corners.sh
+	@echo "lane-views-check-selftest: the corner check failed on a fast view as slow as the slow one, as it must"
+
+lane-routed-picture: lane-final
+	PICTURE_ODB=$(LANE_OUT)/final.odb PICTURE_FILE=$(LANE_OUT)/routed.png \
+	  xvfb-run -a openroad -no_splash -exit $(REPO_ROOT)/flow/scripts/save_picture.tcl
 
 lane-clean:
 	rm -rf $(LANE_DIR)

@@ -5,7 +5,7 @@ set kit $::env(KIT_DIR)
 set name [string tolower $corner]
 
 read_db $::env(LANE_ODB)
-foreach library [lsort [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${corner}_nldm_2*]] {
+foreach library [lsort [lsearch -all -inline -not [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${corner}_nldm_2*] *_250407*]] {
   read_liberty $library
 }
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
@@ -30,6 +30,10 @@ proc ::sta::set_driving_cell {args} {
 rename ::set_driving_cell {}
 interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
 read_sdc $::env(LANE_SDC)
+
+# A database with a built tree is timed through it, so that the arcs and the insertion delay carry
+# the tree. A placed one has its bare clock net timed as it stands.
+set_propagated_clock [all_clocks]
 
 source $kit/setRC.tcl
 estimate_parasitics -placement

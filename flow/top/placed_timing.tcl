@@ -4,7 +4,7 @@ set corner $::env(TIMING_CORNER)
 set kit $::env(KIT_DIR)
 
 read_db $::env(TOP_ODB)
-foreach library [lsort [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${corner}_nldm_2*]] {
+foreach library [lsort [lsearch -all -inline -not [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${corner}_nldm_2*] *_250407*]] {
   read_liberty $library
 }
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib

@@ -37,7 +37,21 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR) \
            LANE_VIEW_DIR=$(TOP_LANE_OUT) $(TOP_SET_KNOBS)
 TOP_HOOKS = $(TOP_FLOW)/config.mk $(TOP_SDC) $(REPO_ROOT)/flow/scripts/scan.tcl
 
-.PHONY: top-synth lane-views top-floorplan top-place top-timing top-early top-ci top-image top-clean
+# From the clock tree on, the flow reads route.mk, which adds the later stages' settings to config.mk.
+TOP_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_DIR) \
+                 LANE_VIEW_DIR=$(TOP_LANE_OUT) TOP_LANE_VIEWS=1 $(TOP_SET_KNOBS)
+TOP_ROUTE_HOOKS = $(TOP_HOOKS) $(TOP_FLOW)/route.mk
+
+# Scripts of the stages after placement don't count for floorplan and placement.
+TOP_LATE_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
+                 pre_global_route.tcl routed_timing.tcl routed_image.tcl)
+TOP_PLACE_TCL = $(filter-out $(TOP_LATE_TCL),$(wildcard $(TOP_FLOW)/*.tcl))
+TOP_CTS_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_report.tcl)
+TOP_GRT_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_global_route.tcl)
+TOP_LANE_GDS = $(TOP_LANE_OUT)/final.gds
+
+.PHONY: top-synth lane-views top-floorplan top-place top-timing top-early top-ci top-image top-clean \
+        top-cts top-grt top-route top-final top-routed-timing top-routed-image
 
 # SYNTHESIS
 # The lane is a black box with its RTL's ports, so this stage needs no lane view and runs in CI.
@@ -50,9 +64,11 @@ top-synth: kit
 	         $(TOP_ORFS) do-yosys-canonicalize do-yosys && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v"
 
 # LANE VIEWS
-# One openroad session a corner, so that no view carries another corner's clock-to-output. Where
-# lane.mk is loaded too, the lane is placed first.
-lane-views: kit $(if $(LANE_STAMPS),lane-place)
+# Where lane.mk is loaded too, its own lane-views target writes these views from the routed lane.
+# Alone, top.mk writes them from the lane's placed database, one openroad session a corner, so that
+# no view carries another corner's clock-to-output.
+ifndef LANE_STAMPS
+lane-views: kit
 	@$(STAGE) $(TOP_LANE_DIR)/stamps/views \
 	  "$(TOP_LANE_OUT)/placed.odb $(TOP_LANE_SDC) $(TOP_FLOW)/lane_views.tcl $(KIT_STAMP)" \
 	  "$(TOP_SETTINGS)" "$(TOP_LANE_VIEWS)" \
@@ -62,21 +78,74 @@ lane-views: kit $(if $(LANE_STAMPS),lane-place)
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(TOP_FLOW)/lane_views.tcl \
 	      > $(TOP_LANE_DIR)/views_\$$corner.log 2>&1 || { tail -20 $(TOP_LANE_DIR)/views_\$$corner.log; exit 1; }; \
 	  done"
+endif
 
 # FLOORPLAN, MACROS, TAPS AND POWER GRID
 # The die follows from the lane's abstract.
 top-floorplan: top-synth lane-views
 	@$(STAGE) $(TOP_STAMPS)/floorplan \
-	  "$(TOP_STAMPS)/synth $(TOP_LANE_VIEWS) $(TOP_HOOKS) $(wildcard $(TOP_FLOW)/*.tcl)" "$(TOP_SETTINGS)" \
+	  "$(TOP_STAMPS)/synth $(TOP_LANE_VIEWS) $(TOP_HOOKS) $(TOP_PLACE_TCL)" "$(TOP_SETTINGS)" \
 	  "$(TOP_RESULTS)/2_floorplan.odb" \
 	  $(TOP_ORFS) TOP_LANE_VIEWS=1 do-1_synth do-floorplan
 
 # PLACEMENT
 top-place: top-floorplan
 	@$(STAGE) $(TOP_STAMPS)/place \
-	  "$(TOP_STAMPS)/floorplan $(TOP_HOOKS) $(wildcard $(TOP_FLOW)/*.tcl)" "$(TOP_SETTINGS)" \
+	  "$(TOP_STAMPS)/floorplan $(TOP_HOOKS) $(TOP_PLACE_TCL)" "$(TOP_SETTINGS)" \
 	  "$(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb" \
 	  sh -c "$(TOP_ORFS) TOP_LANE_VIEWS=1 do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb"
+
+# CLOCK TREE
+# Both trees, the memories hung on the register tree, then repair at both corners with the tree's
+# latencies (pre_cts.tcl, post_cts.tcl).
+top-cts: top-place
+	@$(STAGE) $(TOP_STAMPS)/cts "$(TOP_STAMPS)/place $(TOP_ROUTE_HOOKS) $(TOP_CTS_TCL)" "$(TOP_SETTINGS)" \
+	  "$(TOP_RESULTS)/4_cts.odb" \
+	  $(TOP_ROUTE_ORFS) do-cts
+
+# GLOBAL ROUTE
+# Repair on global-route parasitics and the congestion report; judge a change here first.
+top-grt: top-cts
+	@$(STAGE) $(TOP_STAMPS)/grt "$(TOP_STAMPS)/cts $(TOP_ROUTE_HOOKS) $(TOP_GRT_TCL)" "$(TOP_SETTINGS)" \
+	  "$(TOP_RESULTS)/5_1_grt.odb" \
+	  $(TOP_ROUTE_ORFS) do-5_1_grt
+
+# DETAILED ROUTE AND FILLERS
+top-route: top-grt
+	@$(STAGE) $(TOP_STAMPS)/route "$(TOP_STAMPS)/grt $(TOP_ROUTE_HOOKS)" "$(TOP_SETTINGS)" \
+	  "$(TOP_RESULTS)/5_route.odb" \
+	  $(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE, NETLIST AND GDS
+# The GDS merges the lane's own GDS, which must exist; only the memory's abstract stays empty.
+top-final: top-route
+	@$(STAGE) $(TOP_STAMPS)/final \
+	  "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_LANE_GDS) $(REPO_ROOT)/flow/scripts/final_timing.tcl" "$(TOP_SETTINGS)" \
+	  "$(addprefix $(TOP_OUT)/,final.odb final.gds final.v final.spef final_report.txt)" \
+	  sh -c "$(TOP_ROUTE_ORFS) FINAL_REPORT_FILE=$(TOP_OUT)/final_report.txt do-finish do-gds && \
+	         cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb && \
+	         cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds && \
+	         cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v && \
+	         cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef"
+
+# ROUTED TIMING
+# Setup at the slow corner and hold at the fast one on the final report's extracted parasitics, each
+# in a session with that corner alone.
+top-routed-timing: top-final
+	@$(STAGE) $(TOP_STAMPS)/routed_timing \
+	  "$(TOP_STAMPS)/final $(TOP_FLOW)/routed_timing.tcl" "$(TOP_SETTINGS)" \
+	  "$(TOP_REPORTS)/routed_timing_SS.txt $(TOP_REPORTS)/routed_timing_FF.txt" \
+	  sh -c "for corner in SS FF; do \
+	    KIT_DIR=$(KIT_DIR) TOP_ODB=$(TOP_OUT)/final.odb TOP_SPEF=$(TOP_OUT)/final.spef TOP_SDC=$(TOP_SDC) \
+	    LANE_VIEW_DIR=$(TOP_LANE_OUT) TIMING_CORNER=\$$corner openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	      $(TOP_FLOW)/routed_timing.tcl > $(TOP_REPORTS)/routed_timing_\$$corner.txt 2>&1 || exit 1; \
+	  done"
+
+top-routed-image: top-final
+	@$(STAGE) $(TOP_STAMPS)/routed_image "$(TOP_STAMPS)/final $(TOP_FLOW)/routed_image.tcl" "$(TOP_SETTINGS)" \
+	  "$(TOP_OUT)/routed.png" \
+	  sh -c "TOP_ODB=$(TOP_OUT)/final.odb IMAGE=$(TOP_OUT)/routed.png \
+	    xvfb-run -a openroad -gui -no_init -exit $(TOP_FLOW)/routed_image.tcl > $(TOP_DIR)/routed_image.log 2>&1"
 
 # PLACED TIMING
 # Setup at the slow corner and hold at the fast one, each in a session with that corner alone.

@@ -1,0 +1,1 @@
+source $::env(TOP_FLOW_DIR)/legalise.tcl

@@ -1,0 +1,39 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))/config.mk
+
+# The stages from the clock tree on read this file as their design configuration, so a change of
+# these settings reruns no stage up to placement.
+export TOP_FLOW_DIR
+export LANE_SLOW_LIB LANE_FAST_LIB
+
+# CONSTRAINTS
+# The hooks after synthesis read the committed SDC under this name, since SDC_FILE is unset then.
+export TOP_SDC_FILE = $(REPO_ROOT)/constraints/mimodet.sdc
+
+# CLOCK TREE
+# LVT buffers only. The memories leave the macro tree before it is built and join the register tree
+# after, and the hooks repair both corners with the tree's latencies.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TNS_END_PERCENT = 100
+
+# REPAIR MARGIN
+# In ps, as the kit's Liberty counts time. Flat timing reads hold inside a block a few ps worse than
+# the block's view, so hold is repaired to 15 ps from the tree on.
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+# Over a lane only M7 and the free third of the M6 tracks are open, which the lane's abstract
+# already states. The hook keeps the resizer's new cells off the lanes and inside the north band.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+
+# FINAL REPORT
+export FINAL_REPORT_FILE ?= $(WORK_HOME)/out/final_report.txt
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
+
+# GDS
+# The kit ships the memory as an abstract without layout, so its cell stays empty in the GDS. The
+# lane's own GDS is merged.
+export ADDITIONAL_GDS = $(LANE_VIEW_DIR)/final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x64
