@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Slacks are at SS with placement parasitics and ideal
-clocks unless the record says otherwise. Overflow, DRC and hold after the clock tree need routing,
-which no run has reached yet.
+One row for each run that decided something. Slacks are setup at SS, with placement parasitics and
+ideal clocks up to detailed placement, and with the stage's own parasitics and propagated clocks
+after it. Hold is at FF. The DRC column counts the detailed router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,56 @@ which no run has reached yet.
      - detailed placement
      - -44.8
      - -44.8
+     - before the tree
+     - not routed
+     - not run
+     - see record
+     - see record
+   * - lane-route-01
+     - lane, 83,648 cells
+     - global route (detailed route stopped)
+     - -1.8
+     - -4.0
+     - +15.0
+     - 0
+     - not reached
+     - see record
+     - see record
+   * - top-route-01
+     - top, views of the lane's clock-tree stage
+     - global route (detailed route stopped)
+     - 0
+     - 0
+     - +15.0 (GRT repair)
+     - 0
+     - 11,289 after the first pass
+     - see record
+     - 35,096
+   * - lane-route-02
+     - lane, 71,035 cells
+     - GDS
+     - +22.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,729.5
+     - 75,232
+   * - top-route-02
+     - top, scratch, views of lane-route-02's clock tree
+     - global route
+     - +3.8
+     - 0
+     - +15.0
+     - 0
+     - not reached
+     - see record
+     - see record
+   * - top-place-03
+     - top, routed lane views
+     - detailed placement
+     - -38.5
+     - -342.0
      - before the tree
      - not routed
      - not run

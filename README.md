@@ -6,44 +6,53 @@ radio unit. It serves one 50 MHz NR carrier at 30 kHz subcarrier spacing, four l
 four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `fakeram_256x64`
 (4 in each lane, 6 at the top, 22 in all). No level instantiates a 256x128 memory.
 
-![Placed top level: four lanes in a row above the spine](runs/top-placed.png)
+![Routed lane: four queue memories along the north edge, pins on the south edge](runs/lane-routed.png)
 
-The design is not signed off. Both levels are synthesised and placed at full size; the clock trees,
-routing, GDS and the complete sign-off run are still open (see "Status").
+The design is not signed off. The lane is routed to GDS and has had a whole sign-off run; the top
+is built on the routed lane's views but has not been routed to GDS yet (see "Status").
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, `make function` at 9b844b2 |
+| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, `make function-top` at 71139ba |
 | multipliers a lane | 8 to 12 | 8 | `mimodet_pkg` |
-| idle-lane latency | at most 236 cycles at 8 multipliers | 175 cycles | bench `latency`, `make function` at 9b844b2 |
-| loaded latency | at most 307 cycles at 8 multipliers | 246 cycles | bench `loaded`, `make function` at 9b844b2 |
+| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, `make function-top` at 71139ba |
+| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, `make function-top` at 71139ba |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
-| lane setup slack at SS, placed | no worse than about -58 ps | +0.5 ps | runs/lane-place-03.rst |
-| top setup slack at SS, placed | no worse than about -58 ps | -44.8 ps | runs/top-place-02.rst |
-| lane cells (synthesised) | 26,000 planned, 78,000 allowed | 83,648 | runs/lane-place-03.rst |
-| SLVT share | at most 35% | 16.6% (lane) | runs/lane-place-03.rst |
-| lane utilisation | 53% | 52.6% | runs/lane-place-03.rst |
+| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,035 | runs/lane-route-02.rst, sign-off `size` |
+| lane setup slack at SS, routed | met | +22.1 ps (extracted, flow report) | runs/lane-route-02.rst |
+| lane hold slack at FF, routed | met | +7.5 ps (extracted, flow report) | runs/lane-route-02.rst |
+| lane sign-off | SIGNOFF PASS | see "Status" | `signoff run signoff/mimodet_lane.toml` at 3cb956d |
+| top setup slack at SS | met | +3.8 ps after global-route repair, scratch build on the lane's clock-tree views | runs/top-route-02.rst |
+| SLVT share | at most 35% | 17.8% (lane, routed) | runs/lane-route-02.rst |
+| lane utilisation | 53% | 54.9% (routed, with repair and hold buffers) | runs/lane-route-02.rst |
 | plain channels between lanes | at most 12 um | 6.912 um | runs/top-place-02.rst |
-| scan chains | at most 600 flops | lane 16 chains of at most 571 | runs/lane-place-03.rst |
-| static IR drop | 2.0% top, 1.0% lane | not run | |
-| setup, hold, DRC, LVS at sign-off | clean | not run | |
+| scan chains | at most 600 flops | lane 16 chains of about 500 | runs/lane-route-02.rst |
+| static IR drop | 2.0% top, 1.0% lane | lane within 1.0% (sign-off `ir`); top not run | `signoff run` at 3cb956d |
+| coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make function` at 71139ba |
+| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 27 of 30 (20 of 20) | `make function` at 71139ba |
+| setup, hold, DRC, LVS at sign-off, top | clean | not run: the top is not routed | |
 
 ## Status
 
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
-RTL of both levels, the self-checking bench (all runs but one pass; see `tb/pending`), the
-constraints for both modes at both levels, and placement of both levels at full size with scan.
+RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
+constraints for both modes at both levels, the lane from RTL to GDS with its abstract and SS, TT and
+FF views, and the review rows R1 to R19 (`doc/design_review.rst`).
 
-Open, with each item in `signoff/pending` or `tb/pending`:
+Open, with each item in `signoff/pending`:
 
-* the lane synthesises to 83,648 cells against the plan's 26,000 and the sign-off bound of 78,000,
-* an ingress reset with the input stalled loses more beats than the interface allows (bench run
-  `stall_reset`), so coverage and mutants are not yet measured,
-* mutants have not been drawn on the collector fix of review R13, and the placed top of
-  runs/top-place-02.rst predates that fix (the logic is unchanged),
-* clock trees, routing, GDS, the lane's routed views and the complete sign-off at both levels.
+* the top is placed on the routed lane's views, but its clock tree, routing and GDS and its whole
+  sign-off run are not done; a trial of its detailed route on earlier views left 11,289 violations
+  after the first pass (runs/top-route-01.rst),
+* the lane's sign-off run is OPEN, not PASS: six pins are up to 9 ps over the 320 ps slew limit
+  (`electrical`), and the items listed in `signoff/pending` under `mimodet_lane`,
+* the width study finds saturation in the inverse and the filter sums on channels with correlation
+  0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
+  64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
+* flat timing, the top's scan shift and the IR-drop split need the routed top,
+* RTL freeze is not declared.
 
 ## Running
 
@@ -55,17 +64,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design and bench checks at both levels, the scheduler's proof and
-self-test, the project's own checks and their self-tests, the lane flow through placement with its
-placed checks and floorplan check, and `signoff run --early` at both levels. From a clean clone
-with an empty home folder it took 13 minutes at commit 1cfce40. The checks that can't run without a
-routed database are not part of it; they stand in `signoff/pending`.
+It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
+benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
+lane flow through global placement with its placed checks and floorplan check, and `signoff run
+--early` at both levels. From a clean clone with an empty home folder it took 20 minutes at commit
+3cb956d, on a machine shared with a routing run. The checks that need routed databases are not part
+of it; `make signoff` runs them.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make kit` | the run-time copy of the ASAP7 platform without 256x128 views |
+| `make signoff` | both levels to GDS, `signoff run` at the lane then the top, and the own checks |
+| `make lane-final`, `make lane-views`, `make top-final` | the lane to GDS, its views, the top to GDS |
 | `make lane-place`, `make top-place` | each level through detailed placement |
 | `make lane-report`, `make top-timing` | placed timing, Vt mix and sizes |
 | `make schedule`, `make model` | regenerate the schedule package and the bench cases |
