@@ -21,13 +21,13 @@ is built on the routed lane's views but has not been routed to GDS yet (see "Sta
 | loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, `make function-top` at 71139ba |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
 | lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,035 | runs/lane-route-02.rst, sign-off `size` |
-| lane setup slack at SS, routed | met | +22.1 ps (extracted, flow report) | runs/lane-route-02.rst |
+| lane setup slack at SS, routed | met | +22.1 ps (extracted, flow report); sign-off `slack` passes | runs/lane-route-02.rst |
 | lane hold slack at FF, routed | met | +7.5 ps (extracted, flow report) | runs/lane-route-02.rst |
-| lane sign-off | SIGNOFF PASS | see "Status" | `signoff run signoff/mimodet_lane.toml` at 3cb956d |
-| top setup slack at SS | met | +3.8 ps after global-route repair, scratch build on the lane's clock-tree views | runs/top-route-02.rst |
+| lane sign-off | SIGNOFF PASS | every check passes but `electrical` (six pins at 329.3 ps against the 320 ps slew limit) and `record` | `signoff run signoff/mimodet_lane.toml` at 3cb956d |
+| top setup slack at SS | met | placed -38.5 ps on the routed lane's views; +3.8 ps after global-route repair in a scratch build | runs/top-place-03.rst, runs/top-route-02.rst |
 | SLVT share | at most 35% | 17.8% (lane, routed) | runs/lane-route-02.rst |
-| lane utilisation | 53% | 54.9% (routed, with repair and hold buffers) | runs/lane-route-02.rst |
-| plain channels between lanes | at most 12 um | 6.912 um | runs/top-place-02.rst |
+| lane utilisation | 53% | 55.3% routed with taps (own check), 54.9% in the flow's report | runs/lane-route-02.rst |
+| plain channels between lanes | at most 12 um | 6.912 um | runs/top-place-03.rst |
 | scan chains | at most 600 flops | lane 16 chains of about 500 | runs/lane-route-02.rst |
 | static IR drop | 2.0% top, 1.0% lane | lane within 1.0% (sign-off `ir`); top not run | `signoff run` at 3cb956d |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make function` at 71139ba |
@@ -46,8 +46,9 @@ Open, with each item in `signoff/pending`:
 * the top is placed on the routed lane's views, but its clock tree, routing and GDS and its whole
   sign-off run are not done; a trial of its detailed route on earlier views left 11,289 violations
   after the first pass (runs/top-route-01.rst),
-* the lane's sign-off run is OPEN, not PASS: six pins are up to 9 ps over the 320 ps slew limit
-  (`electrical`), and the items listed in `signoff/pending` under `mimodet_lane`,
+* the lane's whole sign-off run passes every check but two: six pins are up to 9.3 ps over the
+  320 ps slew limit (`electrical`), and `runs/signoff.csv` has no row yet (`record`); the routed
+  lane is at 55.3% utilisation against 53% +- 2 points (`lane_final_floorplan`),
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
   64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
