@@ -148,3 +148,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - not run
      - see record
      - see record
+   * - top-place-03, global route
+     - top, routed lane views
+     - global route
+     - +1.0
+     - 0
+     - +15.0
+     - 0
+     - not reached
+     - see record
+     - see record

@@ -6,8 +6,9 @@ Run
 
 ``make top-final`` from the repository root in ``build/`` at 8 threads, on commit 3cb956d, after
 run record "Lane route 02" wrote the lane's abstract and its SS, TT and FF views from the routed
-lane. Then ``make top-timing top-image`` on the placed database. The same make went on into the
-clock tree and routing; those stages are not part of this record.
+lane. Then ``make top-timing top-image`` on the placed database. The same make went on through the
+clock tree and global route, whose figures close this record; its detailed route was still running
+when the landing closed.
 
 Figures
 -------
@@ -53,3 +54,20 @@ timing, 2 corners           49
 ==========================  =======
 
 The picture is ``runs/top-placed.png``.
+
+Clock tree and global route
+---------------------------
+
+The repair after the tree found 39 setup endpoints and 3,520 hold endpoints, and ended at +12.8 ps
+of setup with 6,674 hold buffers. Global route used 7.01% of the resources, with no overflow on any
+layer. Its repair found 75 slew misses, 349 setup endpoints and 547 hold endpoints, and ended at::
+
+  setup: final | 0 | 12 | 2 | 0 | 0 | +0.0% | 0.978 | 0.0 | 0.0 | 0 | u_fifo_read/beat_data[105]
+  hold:  final | 0 | 536 | 0 | +0.0% | 15.003 | 0.000 | u_egress.skid_beat[5]
+
+==========================  =======
+stage                       seconds
+==========================  =======
+clock tree and repair       543
+global route and repair     1,038
+==========================  =======

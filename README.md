@@ -9,7 +9,7 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 ![Routed lane: four queue memories along the north edge, pins on the south edge](runs/lane-routed.png)
 
 The design is not signed off. The lane is routed to GDS and has had a whole sign-off run; the top
-is built on the routed lane's views but has not been routed to GDS yet (see "Status").
+is built on the routed lane's views through global route, not yet to GDS (see "Status").
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ is built on the routed lane's views but has not been routed to GDS yet (see "Sta
 | lane setup slack at SS, routed | met | +22.1 ps (extracted, flow report); sign-off `slack` passes | runs/lane-route-02.rst |
 | lane hold slack at FF, routed | met | +7.5 ps (extracted, flow report) | runs/lane-route-02.rst |
 | lane sign-off | SIGNOFF PASS | every check passes but `electrical` (six pins at 329.3 ps against the 320 ps slew limit) and `record` | `signoff run signoff/mimodet_lane.toml` at 3cb956d |
-| top setup slack at SS | met | placed -38.5 ps on the routed lane's views; +3.8 ps after global-route repair in a scratch build | runs/top-place-03.rst, runs/top-route-02.rst |
+| top setup slack at SS | met | placed -38.5 ps on the routed lane's views; +1.0 ps (hold +15.0 ps at FF) after the global-route repair | runs/top-place-03.rst |
 | SLVT share | at most 35% | 17.8% (lane, routed) | runs/lane-route-02.rst |
 | lane utilisation | 53% | 55.3% routed with taps (own check), 54.9% in the flow's report | runs/lane-route-02.rst |
 | plain channels between lanes | at most 12 um | 6.912 um | runs/top-place-03.rst |
@@ -43,8 +43,8 @@ FF views, and the review rows R1 to R19 (`doc/design_review.rst`).
 
 Open, with each item in `signoff/pending`:
 
-* the top is placed on the routed lane's views, but its clock tree, routing and GDS and its whole
-  sign-off run are not done; a trial of its detailed route on earlier views left 11,289 violations
+* the top is built on the routed lane's views through global route (no overflow, +1.0 ps setup
+  and +15.0 ps hold after repair), but its detailed route, GDS and whole sign-off run are not done; a trial of its detailed route on earlier views left 11,289 violations
   after the first pass (runs/top-route-01.rst),
 * the lane's whole sign-off run passes every check but two: six pins are up to 9.3 ps over the
   320 ps slew limit (`electrical`), and `runs/signoff.csv` has no row yet (`record`); the routed
