@@ -421,12 +421,16 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/lane_engine_tb.sv`` drives ``lane_engine`` with the RE words of ``tests/cases/lane_engine/``
-(written by ``model/engine_cases.py``: 400 REs of random channels over all modulations and 109
+(written by ``model/engine_cases.py``: 400 REs of random channels over all modulations and 113
 extreme REs) and compares the tag and LLR word of every result with the model. It also checks that
 ``re_take`` comes only with ``re_available`` and ``out_space``, that results keep the order of the
 takes, that latency stays within 3T and that results are T apart in steady state. With Verilator,
-all 509 REs match bit for bit at 8, 9, 10, 11 and 12 multipliers, with and without 30% random gaps in
-``re_available`` and ``out_space``. Latency is the one in the schedule table. Both cases also pass
+all 513 REs match bit for bit at 8 multipliers with and without 30% random gaps in ``re_available``
+and ``out_space`` (``make function-units``). Before the last four extreme REs were added, the 509
+REs then in the set matched at 8, 9, 10, 11 and 12 multipliers; the larger counts were not run on the
+four new ones. These four are noiseless REs whose first inverse diagonal saturates in the last pass
+at its largest output shift, the only way found to drive a multiply-accumulate unit's saturation mask
+above bit 39. Latency is the one in the schedule table. Both cases also pass
 in Icarus (four-state) at 8 multipliers, with 30% gaps. A corrupted expected word makes the run
 fail.
 

@@ -33,8 +33,9 @@ key                    what is held to its target                          reads
 =====================  ==================================================  ==============================================
 reset_xcheck           no control output unknown after reset (Icarus)      the RTL of both levels
 bench_figures          inversion time, idle and loaded latency, RE rate    the top's bench logs, the scheduler's report
-lane_final_floorplan   utilisation, macro row, keep-outs, pin sides,       the lane's final database
-                       routing layers, M6 reservation, chains
+lane_final_floorplan   frozen outline, utilisation as placed, macro row,   the lane's final and placed databases
+                       keep-outs, pin sides, routing layers, M6
+                       reservation, chains
 top_final_floorplan    lane row, channels, pins facing the spine, M6       the top's final database
                        tracks over the lanes
 final_slvt_share       SLVT share of the lane and of the whole block       both final netlists
@@ -55,6 +56,47 @@ at every RE that its inversion ended within T. ``top_final_floorplan`` allows ch
 ``ir_drop_split`` adds the worst rail of each level, since a lane's drop comes on top of the drop at
 its supply pins. The command holds each level to its own share of the budget (see "Top power
 grid"), and this check holds the sum to 3%.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check passes at both levels. Each mutant that survived a run was traced to the
+logic it changes. Lane survivor 1 (bit 40 of a multiply-accumulate unit's saturation mask) now fails
+the lane bench on four extreme REs added for it (see "Verification" under the lane datapath). For the
+others no stimulus at the level's pins was found, for the reasons below. They stay survivors, and
+the draw is not changed.
+
+==============  ==========================================  ============================================
+survivor        change                                      why no port shows it
+==============  ==========================================  ============================================
+lane 3          bit 3 of the bit-index constant in          the diagonal read there is an 18-bit word,
+                ``lane_inverse_exponent``                   so after the shift by 3 its leading one is
+                                                            at most bit 20, and the mutated constant
+                                                            belongs to bit 28
+lane 10         carry bit 9 of unit 6's accumulator         unit 6 runs only Gram and matched-filter
+                stuck at 0                                  sums, whose operands carry six zero bits,
+                                                            so bits 0 to 11 depend only on the shift
+                                                            and the schedule; an emulation of every
+                                                            shift from -2 to 9 never reaches the case
+                                                            that the mutant changes
+top 3           lane 3's wide context register 3 clocked    the register is written in frame cycles 4,
+                on the falling edge                         17, 45 and 62 and read last in 13, 27, 60
+                                                            and 71 at 8 multipliers, so no read falls
+                                                            on the edge that ends a write
+top 16          bit 5 of the scaler's magnitude sum         it changes only the tag's shift field for
+                                                            y = 0, which the lane returns on
+                                                            ``llr_tag`` and the collector does not read
+top 29          address bit 0 of lane 3's gain context      layer 2's gain exponent is read only from
+                write                                       copy 2, which the reciprocal writes before
+                                                            the copy that the mutant skips is used
+top 103         lane 1's even-beat enable stuck on          it needs a gap inside an RE at the lane's
+                (control)                                   pins; the dealer sends an RE's four beats
+                                                            on consecutive cycles, and no gap was seen
+                                                            in 4,871 REs of the ten top runs
+==============  ==========================================  ============================================
+
+These arguments come from the RTL, the schedule and short simulations of mutated copies. None of
+them is a formal proof.
 
 Flat timing
 ~~~~~~~~~~~
