@@ -172,16 +172,21 @@ lane-scan-shift:
 LANE_FINAL_CHECK = $(CHECKS_DIR)/lane_floorplan
 LANE_FINAL_LOG = $(LANE_FINAL_CHECK)/logs/asap7/mimodet_lane/base/check_floorplan.log
 
-# A run that stops on an error leaves a log that does not end in PASS, which check_log.sh fails.
+# Utilisation counts as placed, so the placed database is read beside the final one. A run that stops
+# on an error leaves a log that does not end in PASS, which check_log.sh fails.
+PLACED_LANE_ODB ?= $(BUILD_ROOT)/mimodet_lane/out/placed.odb
+
 lane-final-floorplan:
 	test -f $(FINAL_LANE_ODB) || { echo "FLOORPLAN CHECK: FAIL, missing $(FINAL_LANE_ODB)"; exit 1; }
+	test -f $(PLACED_LANE_ODB) || { echo "FLOORPLAN CHECK: FAIL, missing $(PLACED_LANE_ODB)"; exit 1; }
 	rm -f $(LANE_FINAL_LOG)
 	$(ORFS) DESIGN_CONFIG=$(REPO_ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_FINAL_CHECK) run \
 	  RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(FINAL_LANE_ODB) > /dev/null || true
+	  CHECK_ODB=$(FINAL_LANE_ODB) PLACED_ODB=$(PLACED_LANE_ODB) FLOORPLAN_DIE='$(LANE_FROZEN_DIE)' > /dev/null || true
 	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_FINAL_LOG) "FLOORPLAN CHECK"
 
-# A signal wire drawn along a reserved M6 track of the placed lane must fail the lane's check.
+# A signal wire drawn along a reserved M6 track of the placed lane must fail the lane's check, and so
+# must the lane held to a utilisation of 45% and a narrower outline.
 lane-final-floorplan-selftest:
 	mkdir -p $(LANE_FINAL_CHECK)
 	GOOD_ODB=$(BUILD_ROOT)/mimodet_lane/out/placed.odb BAD_ODB=$(LANE_FINAL_CHECK)/reserved_wire.odb \
@@ -191,7 +196,14 @@ lane-final-floorplan-selftest:
 	  CHECK_ODB=$(LANE_FINAL_CHECK)/reserved_wire.odb > /dev/null || true
 	! $(REPO_ROOT)/flow/scripts/check_log.sh $(dir $(LANE_FINAL_LOG))check_floorplan_bad.log "FLOORPLAN CHECK"
 	grep -q 'scan_en has a M6 wire on the reserved track' $(dir $(LANE_FINAL_LOG))check_floorplan_bad.log
-	@echo "lane-final-floorplan-selftest: PASS, the check failed on a wire over a reserved track"
+	$(ORFS) DESIGN_CONFIG=$(REPO_ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_FINAL_CHECK) run \
+	  RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_target \
+	  CHECK_ODB=$(FINAL_LANE_ODB) PLACED_ODB=$(PLACED_LANE_ODB) FLOORPLAN_UTILIZATION=0.45 \
+	  FLOORPLAN_DIE='150.000 153.216' > /dev/null || true
+	! $(REPO_ROOT)/flow/scripts/check_log.sh $(dir $(LANE_FINAL_LOG))check_floorplan_target.log "FLOORPLAN CHECK"
+	grep -q 'utilisation of the placed database .* target 45.0%' $(dir $(LANE_FINAL_LOG))check_floorplan_target.log
+	grep -q 'is not the frozen outline 150.000 x 153.216 um' $(dir $(LANE_FINAL_LOG))check_floorplan_target.log
+	@echo "lane-final-floorplan-selftest: PASS, the check failed on a wire over a reserved track and on a 45% target and a narrower outline"
 
 TOP_FLOORPLAN_CHECK = $(CHECKS_DIR)/top_floorplan
 

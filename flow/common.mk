@@ -25,6 +25,11 @@ KIT_STAMP := $(BUILD_ROOT)/kit/.stamp
 ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SLVT_MAX_SHARE := 0.35
 
+# RTL FREEZE
+# The lane's die in um, fixed at RTL freeze. The floorplan checks hold the lane to it, so a later
+# netlist that the sizing script would give another outline fails them.
+LANE_FROZEN_DIE := 153.360 153.216
+
 # M6 RESERVATION
 # The top keeps every third M6 track over a hardened block (tracks 0, 3, 6 ... from the block's
 # origin), and the block stands on a multiple of the 0.192 um track group.

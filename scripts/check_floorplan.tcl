@@ -44,38 +44,87 @@ proc wire_segments {wire} {
   return $segments
 }
 
+# FROZEN OUTLINE
+# When FLOORPLAN_DIE gives a width and height in um, the die must have exactly that size.
+if {[info exists ::env(FLOORPLAN_DIE)] && [string trim $::env(FLOORPLAN_DIE)] ne ""} {
+  lassign [string trim $::env(FLOORPLAN_DIE)] frozen_width frozen_height
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  puts [format "die %.3f x %.3f um, frozen outline %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
+  if {round($die_width * $micron) != round($frozen_width * $micron) ||
+      round($die_height * $micron) != round($frozen_height * $micron)} {
+    miss [format "die %.3f x %.3f um is not the frozen outline %.3f x %.3f um" \
+      $die_width $die_height $frozen_width $frozen_height]
+  }
+}
+
 # UTILISATION
-# Standard cells, taps and macros over the core, after placement. Fill and decap cells that a
-# routed database holds are left out, so that the final lane reads as the placed one did.
-set cell_area 0.0
-set macro_area 0.0
+# Standard cells, taps and macros over the core, after placement. Fill and decap cells are left
+# out. A routed database also holds the clock tree and the hold buffers of the later stages, so
+# when PLACED_ODB names the level's placed database, that one is held to the target and the
+# routed figure is only reported.
+proc utilization {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  set spacers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      incr spacers
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+  return [list [expr {($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area $spacers]
+}
+
 set macros {}
 set cells {}
-set spacers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
-    incr spacers
     continue
   }
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
-    set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
   if {![$inst isPlaced]} {
     miss "[$inst getName] is not placed"
   }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
+
 set target [setting FLOORPLAN_UTILIZATION]
 set tolerance [setting FLOORPLAN_UTILIZATION_TOLERANCE]
-puts [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%%" \
-  [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target}]]
+lassign [utilization $block] utilization cell_area macro_area core_area spacers
+set counted "this database"
+if {[info exists ::env(PLACED_ODB)] && $::env(PLACED_ODB) ne ""} {
+  puts [format "utilisation of this database %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), not held to the target" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+  set placed_db [odb::dbDatabase_create]
+  odb::read_db $placed_db $::env(PLACED_ODB)
+  set placed_block [[$placed_db getChip] getBlock]
+  if {[$placed_block getName] ne [$block getName]} {
+    error "check_floorplan: $::env(PLACED_ODB) holds [$placed_block getName], not [$block getName]"
+  }
+  set placed_core [$placed_block getCoreArea]
+  if {[$placed_core dx] != [$core dx] || [$placed_core dy] != [$core dy]} {
+    miss "the placed database's core differs from this one"
+  }
+  lassign [utilization $placed_block] utilization cell_area macro_area core_area spacers
+  set counted "the placed database"
+}
+puts [format "utilisation of %s %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%%" \
+  $counted [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target}]]
 puts "$spacers fill and decap cells left out"
 if {abs($utilization - $target) > $tolerance} {
   miss [format "utilisation %.1f%% is more than %.1f points from %.1f%%" \

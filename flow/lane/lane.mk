@@ -181,7 +181,7 @@ lane-checks: $(LANE_CHECKED_STAGE)
 
 lane-floorplan-check: $(LANE_CHECKED_STAGE)
 	$(LANE_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(LANE_OUT)/$(LANE_CHECKED).odb
+	  CHECK_ODB=$(LANE_OUT)/$(LANE_CHECKED).odb FLOORPLAN_DIE='$(LANE_FROZEN_DIE)'
 	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/check_floorplan.log "FLOORPLAN CHECK"
 
 # The check must fail on a lane broken in four known ways, and name each.

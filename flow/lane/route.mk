@@ -25,6 +25,9 @@ export TNS_END_PERCENT = 100
 # more wire, so that the detailed router finds the pin layers less crowded.
 export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.60 M3 0.45 M4 0.30 M5 0.20 M6 0.15
 export MIN_CLK_ROUTING_LAYER = M4
+# The repair after global route aims 15% under the slew limit. Without it, six multiplier pins
+# came out at 329 ps against 320 ps on the extracted lane (lane route 02).
+export SLEW_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 
 # FINAL REPORT
