@@ -105,10 +105,13 @@ signoff-build: kit
 	$(MAKE) --no-print-directory lane-views
 	$(MAKE) --no-print-directory top-final
 
-# Each level with every check, mode and corner, into its default folder.
+# Each level with every check, mode and corner, into its default folder. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-levels:
 	@cd $(REPO_ROOT) && for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF_RECORD) level $$level signoff run signoff/$$level.toml -j $(NUM_CORES); \
+	  $(SIGNOFF_RECORD) level $$level signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
 	done
 
 # An own check's key in signoff/pending is its target's name with underscores.

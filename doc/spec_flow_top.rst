@@ -294,5 +294,10 @@ timing views are written from the lane's SDC with the clock port's driving cell 
 the view would otherwise count that cell into every arc.
 
 Scan flops replace every flop but the four reset synchronisers after the floorplan. After global
-placement the top's flops are stitched by location into eight chains in clk_core (ports 64 to 71)
-and four in clk_ingress (72 to 75), none ending on a synchroniser's first stage.
+placement the top's flops are stitched into eight chains in clk_core (ports 64 to 71) and four in
+clk_ingress (72 to 75), none ending on a synchroniser's first stage. Each chain takes one strip of
+its domain, west to east, and runs through the strip's registers one clock gate at a time
+(``flow/top/scan_order.tcl``). Stitched by location alone, 1,700 of the 5,300 steps of the chains
+joined registers of different gates, whose branches of the tree differ in latency, and the hold
+repair after the tree inserted 6,069 buffers, in 3,148 strings of which 2,482 ended on scan inputs.
+With the chains kept by gate, 59 steps cross gates and the same repair inserted 3,545 (run record "Top route 03").

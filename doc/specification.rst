@@ -100,10 +100,22 @@ Test
 ----
 
 The design has full scan with muxed-D flops, chains per clock domain of at most 600 flops with no
-lockup latches, stitched by location. Each lane has 16 chains, brought to the top's ``scan_in`` and
+lockup latches, stitched by location (at the top, by clock gate within each strip). Each lane has 16 chains, brought to the top's ``scan_in`` and
 ``scan_out`` ports beside the top's own chains. The reset synchronisers are bypassed by ``test_mode``.
 Clock gates are the kit's ICG behind a wrapper, with the test enable driven by ``scan_en`` or
 ``test_mode``.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and the reason is written in its commit.
+
+The lane's outline is fixed at the freeze as a die of 153.360 x 153.216 um, which is what the sizing
+in "Lane floorplan" gives for the frozen netlist at 53% utilisation. Placed, the lane reads 52.1%
+(run record "Lane route 03"). The floorplan checks hold the lane's die to this outline and its placed
+utilisation to 53% within two points. The top's die follows from the lane's abstract at
+648.000 x 250.560 um.
 
 .. include:: spec_lane_datapath.rst
 

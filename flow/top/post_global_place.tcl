@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/scan.tcl
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # SCAN CHAINS
 # Eight chains in clk_core and four in clk_ingress, after the lanes' 64.
