@@ -158,3 +158,33 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - not reached
      - see record
      - see record
+   * - lane-route-03
+     - lane, slew margin 15%
+     - GDS
+     - +28.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 9,730.0
+     - 75,236
+   * - top-route-03, by location
+     - top, scratch, views of lane-route-03's clock tree
+     - global route
+     - +3.8
+     - 0
+     - +15.0
+     - 0
+     - not reached
+     - see record
+     - see record
+   * - top-route-03, by clock gate
+     - top, scratch, views of lane-route-03's clock tree
+     - detailed route
+     - +0.6 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 0
+     - see record
+     - see record
