@@ -275,7 +275,9 @@ target                 result
 ``top-cts``            both trees, memories and lanes hung on them, repair at both corners
 ``top-grt``            global route, repair on its parasitics, congestion report
 ``top-route``          detailed route and fillers
-``top-final``          extraction, final report, netlist and the GDS merged with the lane's:
+``top-eco``            on a copy of the routed top in ``build/mimodet_eco``: extraction, then slew, setup
+                       and hold repair on the extracted wires and a new route of the touched nets
+``top-final``          from the ECO's database: extraction, final report, netlist and the GDS merged with the lane's:
                        ``out/final.odb``, ``final.gds``, ``final.v``, ``final.spef``
 ``top-routed-timing``  routed setup at SS and hold at FF on the extracted parasitics, a session each
 ``top-routed-image``   a picture of the routed top
@@ -301,3 +303,13 @@ its domain, west to east, and runs through the strip's registers one clock gate 
 joined registers of different gates, whose branches of the tree differ in latency, and the hold
 repair after the tree inserted 6,069 buffers, in 3,148 strings of which 2,482 ended on scan inputs.
 With the chains kept by gate, 59 steps cross gates and the same repair inserted 3,545 (run record "Top route 03").
+
+The repairs up to global route time the wires from the global route. Once the routed top was
+extracted, long repeater nets in the north band came out far slower than estimated: 173 slew misses
+(the worst above 500 ps on a scratch run) and hold at -24.0 ps (run record "Top route 04"). The ECO
+stage therefore repairs slew, setup and hold on the extracted wires of a copy of the routed top,
+aiming 15% under the slew limit, and routes again only the nets on new, resized or moved cells
+(``flow/scripts/routed_eco.tcl``). OpenROAD's extraction rewrites the wires that it reads. A first
+trial that extracted in the ECO's own session had 410,215 router violations at 30% of the first
+pass, against 44 at 10% once the extraction ran in a session of its own
+(``flow/scripts/routed_extract.tcl``), so the ECO reads only that SPEF.

@@ -51,7 +51,7 @@ TOP_GRT_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_glo
 TOP_LANE_GDS = $(TOP_LANE_OUT)/final.gds
 
 .PHONY: top-synth lane-views top-floorplan top-place top-timing top-early top-ci top-image top-clean \
-        top-cts top-grt top-route top-final top-routed-timing top-routed-image
+        top-cts top-grt top-route top-final top-routed-timing top-routed-image top-eco
 
 # SYNTHESIS
 # The lane is a black box with its RTL's ports, so this stage needs no lane view and runs in CI.
@@ -116,17 +116,40 @@ top-route: top-grt
 	  "$(TOP_RESULTS)/5_route.odb" \
 	  $(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO ON THE ROUTED TOP
+# A copy of the routed top in a work folder of its own, so that the routed database stays as it is.
+# Extraction runs in a session of its own, then the fill step's hook repairs slew, setup and
+# hold on those wires, aiming 15% under the slew limit, and routes again the nets that it touches.
+TOP_ECO_DIR = $(BUILD_ROOT)/$(TOP)_eco
+TOP_ECO_RESULTS = $(TOP_ECO_DIR)/results/asap7/$(TOP)/base
+TOP_ECO_SPEF = $(TOP_ECO_RESULTS)/6_eco_input.spef
+TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl)
+TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DIR) \
+               LANE_VIEW_DIR=$(TOP_LANE_OUT) TOP_LANE_VIEWS=1 $(TOP_SET_KNOBS)
+
+top-eco: top-route
+	@$(STAGE) $(TOP_STAMPS)/eco "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS)" "$(TOP_SETTINGS)" \
+	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc" \
+	  sh -c "rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) && \
+	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ && \
+	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/routed_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
+	      ECO_SPEF=$(TOP_ECO_SPEF) > /dev/null && test -s $(TOP_ECO_SPEF) && \
+	    $(TOP_ECO_ORFS) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl ECO_SDC_FILE=$(TOP_SDC) \
+	      ECO_SPEF=$(TOP_ECO_SPEF) ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl SLEW_MARGIN=15 \
+	      do-6_1_fill do-6_1_fill.sdc"
+
 # FINAL DATABASE, NETLIST AND GDS
-# The GDS merges the lane's own GDS, which must exist; only the memory's abstract stays empty.
-top-final: top-route
+# From the ECO's database, in its work folder. The GDS merges the lane's own GDS, which must exist;
+# only the memory's abstract stays empty.
+top-final: top-eco
 	@$(STAGE) $(TOP_STAMPS)/final \
-	  "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_LANE_GDS) $(REPO_ROOT)/flow/scripts/final_timing.tcl" "$(TOP_SETTINGS)" \
+	  "$(TOP_STAMPS)/eco $(TOP_ROUTE_HOOKS) $(TOP_LANE_GDS) $(REPO_ROOT)/flow/scripts/final_timing.tcl" "$(TOP_SETTINGS)" \
 	  "$(addprefix $(TOP_OUT)/,final.odb final.gds final.v final.spef final_report.txt)" \
-	  sh -c "$(TOP_ROUTE_ORFS) FINAL_REPORT_FILE=$(TOP_OUT)/final_report.txt do-finish do-gds && \
-	         cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb && \
-	         cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds && \
-	         cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v && \
-	         cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef"
+	  sh -c "$(TOP_ECO_ORFS) FINAL_REPORT_FILE=$(TOP_OUT)/final_report.txt do-6_final.sdc do-6_report elapsed do-gds && \
+	         cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OUT)/final.odb && \
+	         cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_OUT)/final.gds && \
+	         cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_OUT)/final.v && \
+	         cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_OUT)/final.spef"
 
 # ROUTED TIMING
 # Setup at the slow corner and hold at the fast one on the final report's extracted parasitics, each

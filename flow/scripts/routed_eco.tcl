@@ -1,0 +1,111 @@
+# Runs as the fill step's POST hook on the routed database and writes 6_1_fill.odb in its place.
+# The repairs before detailed routing time the wires from the global route. On the routed top, long
+# repeater nets came out far slower once extracted, so the last slew, setup and hold misses are
+# repaired here on the extracted wires, and only the nets that the repair touches are routed again.
+
+# CONSTRAINTS AND PARASITICS
+# The routed database's SPEF comes from routed_extract.tcl, run before this session.
+set ::clock_tree_built 1
+source $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc eco_report {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+  puts [format "eco: %s slew violations %d, capacitance violations %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_report before
+
+# REPAIR
+# Cells that exist now stay where they are, unless the repair resizes them. The level's own
+# legalisation wrapper, if it has one, is loaded for detailed_placement.
+if {[env_var_exists_and_non_empty ECO_LEGALISE_TCL]} {
+  source $::env(ECO_LEGALISE_TCL)
+}
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      set changed 0
+    }
+  }
+  if {!$changed} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The detailed router takes the flow's own settings.
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# RESULT
+# The new nets are timed from their estimates here; the final report extracts the whole top again.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_report after

@@ -1,0 +1,74 @@
+Top route 04: the top to GDS on the routed lane's views
+=======================================================
+
+Run
+---
+
+``make top-final`` from the repository root in the same build as "Lane route 03", at 8 threads, on
+the flow of commit 65b1e93 (chains kept by clock gate) and the views that ``lane-views`` wrote from
+the routed lane. The first pass ran the final report straight after detailed route. The ECO stage
+(``top-eco``, then ``top-final`` from its database) was added while that final report ran, once it
+was clear that the routed top missed slew and hold on its extracted wires.
+
+Figures up to detailed route
+----------------------------
+
+The hold repair after the tree inserted 3,754 buffers (3,545 in the scratch run of "Top route 03"),
+and the repair at global route 496 more. Global route had no overflow, with 6.87% of the routing
+resources used and 433,315 um of wire, and ended at +2.4 ps of setup at SS and +15.0 ps of hold at FF
+on its own parasitics. Detailed route ended with no violation::
+
+  iteration 0   11,271   26 min
+  iteration 1    1,445   29 min
+  iteration 2      897   13 min
+  iteration 3       18    7 min
+  last               0   78 min in all, peak 15.8 GB
+
+Final report without the ECO
+----------------------------
+
+On the extracted wires, each corner with its own SPEF::
+
+  cells 32036 (taps, fill and macros aside), area 4536.9 um2, flops 5330
+  vt mix: LVT 9446, RVT 19855, SLVT 2735 (8.5% SLVT)
+  slow: setup WNS 3.4 ps, TNS 0.0 ps; hold WNS -24.4 ps, TNS -24.4 ps
+  fast: setup WNS 246.4 ps, TNS 0.0 ps; hold WNS -16.6 ps, TNS -63.6 ps
+
+and 183 pins over the limits, nearly all slew at the inputs of the repeaters that global route's
+repair had put on long nets::
+
+  wire6427/A                            320.00  525.79 -205.79 (VIOLATED)
+  input31/A                             320.00  515.34 -195.34 (VIOLATED)
+  wire6763/A                            320.00  508.02 -188.02 (VIOLATED)
+
+The worst hold path at FF runs from ``u_assembler/slot_beat[11]`` to ``u_dealer.feed_data[11]``
+(-16.6 ps). The repairs before detailed route time those nets from the global route, which read them
+far faster than the extracted wires do.
+
+ECO
+---
+
+The ECO stage extracts the routed top in a session of its own, then repairs on those wires::
+
+  eco: before slow setup WNS 3.4 ps, TNS 0.0 ps; hold WNS -24.0 ps, TNS -24.0 ps
+  eco: before fast setup WNS 251.3 ps, TNS 0.0 ps; hold WNS -20.2 ps, TNS -71.9 ps
+  eco: before slew violations 173, capacitance violations 0
+  [INFO RSZ-0034] Found 155 slew violations.
+  [INFO RSZ-0038] Inserted 133 buffers in 137 nets.
+  [INFO RSZ-0094] Found 21 endpoints with setup violations.
+  [INFO RSZ-0032] Inserted 20 hold buffers.
+  eco: 348 nets routed again
+
+Time
+----
+
+==========================  =======
+stage                       seconds
+==========================  =======
+floorplan to grid           150
+placement, stitch, repair   1,364
+clock tree and repair       365
+global route and repair     729
+detailed route and fill     4,997
+final report and GDS        701
+==========================  =======
