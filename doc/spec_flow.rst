@@ -25,10 +25,12 @@ plus macro area over core area after placement:
   tracks on its own grid. Its width is rounded up to 0.432 um, a multiple of the site (0.054 um)
   and of the M5 pitch (0.048 um).
 
-The growth g is set from the placed area and fixed with the outline at RTL freeze. It is now
-0.99, from the second full-size placement of the lane (run record "Lane placement 02"), where the
-placed cells and taps came to 1.3% under the scan netlist's cell area. The floorplan check holds
-the placed utilisation to 53% within two points.
+The growth g is 0.99, from the second full-size placement of the lane (run record "Lane
+placement 02"), where the placed cells and taps came to 1.3% under the scan netlist's cell area. It
+was fixed with the outline at RTL freeze, which gave a die of 153.360 x 153.216 um. The floorplan
+checks hold the die to that outline (``LANE_FROZEN_DIE``) and the placed utilisation to 53% within
+two points. The routed lane holds more cells than the placed one, since the clock tree and its hold
+buffers come after placement, and its utilisation is reported but not held to the target.
 
 Memories and channels
 ~~~~~~~~~~~~~~~~~~~~~
