@@ -188,3 +188,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - see record
      - see record
+   * - top-route-04
+     - top, routed lane views
+     - GDS (before the ECO)
+     - +3.4
+     - 0
+     - -16.6 (FF), -24.4 (SS)
+     - 0
+     - 0
+     - 4,536.9
+     - 32,036

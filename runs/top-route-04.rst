@@ -59,6 +59,42 @@ The ECO stage extracts the routed top in a session of its own, then repairs on t
   [INFO RSZ-0032] Inserted 20 hold buffers.
   eco: 348 nets routed again
 
+Its detailed route was killed by the kernel at 17 GB, out of memory, in the second pass (2,661
+violations at 60%), while the top's sign-off run and the flat timing check shared the machine. A
+second ECO run started at once had not finished when this record was written, so there is no
+database, final report or sign-off of the top after the ECO. The checks below judge the routed top
+before the ECO, whose final files (``make top-final`` before the ECO stage existed) were still in
+``build/mimodet/out``.
+
+Own checks on the final top
+---------------------------
+
+Run through ``make signoff-own`` on the top's sign-off output, before the ECO::
+
+  top_final_floorplan: PASS, TOP FLOORPLAN CHECK: PASS
+  final_slvt_share: PASS, slvt_share: PASS 16.94% SLVT of 332980 standard cells (limit 35%)
+  final_no_256x128: PASS
+  top_scan_shift: PASS, scan_shift: PASS 76 chains, longest 516 flops
+  bench_figures: PASS, figures: PASS
+  flat_timing: func SS setup WNS 3.4 ps TNS 0.0 ps, hold WNS -15.3 ps TNS -15.3 ps
+  flat_timing: func FF setup WNS 240.5 ps TNS 0.0 ps, hold WNS -16.0 ps TNS -459.1 ps
+  flat_timing: shift SS setup WNS 598.2 ps TNS 0.0 ps, hold WNS -15.3 ps TNS -15.3 ps
+
+Flat timing finds the hold misses at FF between each lane's LLR output register and the top's
+return buffer::
+
+  250.8  250.8   clock network delay (propagated)
+  ...    u_lane1/u_llr_return/llr_data[47]$_DFF_P_/CLK
+  348.9          data arrival time
+  354.5  354.5   clock network delay (propagated)
+  ...    u_lane_return1.entry[0][132]$_DFFE_PP_/CLK
+  -16.0   slack (VIOLATED)
+
+The top's registers there are clocked 104 ps after the lane's. The top's own repair saw these paths
+through the lane's timing view and met hold by 15 ps, so the view and the flat netlist disagree by
+about 30 ps on the lane's output. Each session also fails on 3,128 drivers without parasitics and on
+a warning that clk_core and clk_ingress have no common period; neither was traced.
+
 Time
 ----
 

@@ -8,9 +8,11 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed lane: four queue memories along the north edge, pins on the south edge](runs/lane-routed.png)
 
+![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
+
 The design is not signed off. RTL freeze is declared (see "Status"). The lane is routed to GDS and
-gives SIGNOFF PASS. The top is routed to GDS on the lane's views, with an ECO on its extracted
-wires, and its whole sign-off run is not yet on record.
+gives SIGNOFF PASS. The top is routed to GDS on the lane's views but misses slew and hold on its
+extracted wires, and the ECO stage that repairs them has not yet run to its end on the top.
 
 ## Targets and results
 
@@ -24,11 +26,12 @@ wires, and its whole sign-off run is not yet on record.
 | lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/lane-route-03.rst |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | `make signoff-levels SIGNOFF_LEVELS=mimodet_lane SIGNOFF_FLAGS=--record` at 1ad6994 |
 | lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (55.3% routed) | runs/lane-route-03.rst |
-| top setup and hold, routed | met | before the ECO: setup +3.4 ps at SS, hold -24.0 ps, 173 slew misses (extracted) | runs/top-route-04.rst |
+| top setup and hold, routed | met | before the ECO: setup +3.4 ps at SS, hold -24.4 ps at SS and -16.6 ps at FF, 173 slew misses (extracted) | runs/top-route-04.rst |
+| flat timing across both levels | met | before the ECO: hold -16.0 ps at FF (lane output into the top's return buffer), setup +3.4 ps at SS | runs/top-route-04.rst |
 | top sign-off | SIGNOFF PASS | not run yet on the routed top | |
-| SLVT share | at most 35% | 17.8% (lane, routed) | runs/lane-route-03.rst |
+| SLVT share | at most 35% | 17.8% (lane), 16.94% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-04.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
-| scan chains | at most 600 flops | lane 16 chains of at most 498, top 12 chains of at most 516 | runs/lane-route-03.rst, runs/top-route-03.rst |
+| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/top-route-04.rst |
 | static IR drop | 2.0% top, 1.0% lane | lane 0.46% (sign-off `ir`); top not run | runs/lane-route-03.rst |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
 | mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994 |
@@ -47,9 +50,11 @@ and SS, TT and FF views, and the review rows R1 to R19 (`doc/design_review.rst`)
 
 Open, with each item in `signoff/pending`:
 
-* the top's whole sign-off run, flat timing across both levels, the top's scan shift on the final
-  netlists and the IR-drop split; before the ECO the routed top read 173 slew misses and hold at
-  -24.0 ps on its extracted wires,
+* the top's slew and hold: before the ECO the routed top read 173 slew misses and hold at -24.4 ps
+  on its extracted wires, and flat timing reads hold at -16.0 ps where a lane's output enters the
+  top's return buffer; the ECO stage's first run on the top was killed out of memory, so its effect
+  is not measured,
+* the top's whole sign-off run and the IR-drop split that reads it,
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
   64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
