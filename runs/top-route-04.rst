@@ -61,8 +61,11 @@ The ECO stage extracts the routed top in a session of its own, then repairs on t
 
 Its detailed route was killed by the kernel at 17 GB, out of memory, in the second pass (2,661
 violations at 60%), while the top's sign-off run and the flat timing check shared the machine. A
-second ECO run started at once had not finished when this record was written, so there is no
-database, final report or sign-off of the top after the ECO. The checks below judge the routed top
+second ECO run, started at once, ended its first pass with 5,072 violations after 21 minutes and was
+stopped in its second pass to leave the machine to the sign-off run, so there is no database, final
+report or sign-off of the top after the ECO. Beside other heavy runs, the ECO's router needs about
+18 GB and a machine of its own; its full pass over the top is about as long as the first pass of the
+top's own detailed route. The checks below judge the routed top
 before the ECO, whose final files (``make top-final`` before the ECO stage existed) were still in
 ``build/mimodet/out``.
 

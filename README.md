@@ -52,8 +52,8 @@ Open, with each item in `signoff/pending`:
 
 * the top's slew and hold: before the ECO the routed top read 173 slew misses and hold at -24.4 ps
   on its extracted wires, and flat timing reads hold at -16.0 ps where a lane's output enters the
-  top's return buffer; the ECO stage's first run on the top was killed out of memory, so its effect
-  is not measured,
+  top's return buffer; the ECO stage's runs on the top were killed out of memory and stopped for
+  time, so its effect is not measured,
 * the top's whole sign-off run and the IR-drop split that reads it,
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
