@@ -69,6 +69,29 @@ top's own detailed route. The checks below judge the routed top
 before the ECO, whose final files (``make top-final`` before the ECO stage existed) were still in
 ``build/mimodet/out``.
 
+Sign-off
+--------
+
+``make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record NUM_CORES=8`` on the final top
+before the ECO, 85 minutes, with the pending rows written before the run::
+
+  SIGNOFF FAIL mimodet (not signed off): 9 passed; failed: gatesim, size, equiv, rtl, crossings,
+  placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, levels, record;
+  open: structure, ir, slack, clocks, electrical
+
+Every check in the "failed" list passed all of its own items and failed only because its pending
+row no longer covered a miss (DRC with only stock-block markers, LVS, equivalence, gate simulation,
+crossings and the levels check among them); those rows are gone. Five checks miss:
+
+  fail constant_output: 4 constant outputs not listed under [[allow]]: m_axis_llr_tdata[60] ... [63]
+  fail slew/func/SS: 173 pins over; worst wire6427/A 0.5258 ns (at most 0.32)
+  fail hold/func/SS: -0.014142 ns (at least 0), scan_in[65] to u_lane_feed1.entry[0][307]$_DFFE_PP_/SI
+  fail port_skew/func/SS/clk_core: 0.062903 ns (at most 0.058129), 5 of 144 port registers over
+  fail drop/VDD: 4.4847 % (at most 2), 31.4 mV at u_lane0 (83.592, 155.792)
+
+The own check ``ir_drop_split`` then fails too, since the top's 4.55% and the lane's 0.46% add to
+5.01% against 3%.
+
 Own checks on the final top
 ---------------------------
 

@@ -28,11 +28,11 @@ extracted wires, and the ECO stage that repairs them has not yet run to its end 
 | lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (55.3% routed) | runs/lane-route-03.rst |
 | top setup and hold, routed | met | before the ECO: setup +3.4 ps at SS, hold -24.4 ps at SS and -16.6 ps at FF, 173 slew misses (extracted) | runs/top-route-04.rst |
 | flat timing across both levels | met | before the ECO: hold -16.0 ps at FF (lane output into the top's return buffer), setup +3.4 ps at SS | runs/top-route-04.rst |
-| top sign-off | SIGNOFF PASS | not run yet on the routed top | |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO: slew, hold, port skew, IR drop and 4 constant outputs miss; DRC, LVS, equivalence, gate simulation and the rest pass | runs/top-route-04.rst |
 | SLVT share | at most 35% | 17.8% (lane), 16.94% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-04.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
 | scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/top-route-04.rst |
-| static IR drop | 2.0% top, 1.0% lane | lane 0.46% (sign-off `ir`); top not run | runs/lane-route-03.rst |
+| static IR drop | 2.0% top, 1.0% lane | lane 0.46%, top 4.55% (sign-off `ir`) | runs/lane-route-03.rst, runs/top-route-04.rst |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
 | mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994 |
 
@@ -54,7 +54,9 @@ Open, with each item in `signoff/pending`:
   on its extracted wires, and flat timing reads hold at -16.0 ps where a lane's output enters the
   top's return buffer; the ECO stage's runs on the top were killed out of memory and stopped for
   time, so its effect is not measured,
-* the top's whole sign-off run and the IR-drop split that reads it,
+* the top's whole sign-off run fails besides on port skew at clk_core (62.9 ps against 58.1 ps),
+  static IR drop (4.55% against 2%, and 5.01% with the lane's against 3%) and four constant LLR
+  data outputs not yet traced,
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
   64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
