@@ -154,6 +154,12 @@ is built (``flow/top/pre_cts.tcl``) and are hung on it afterwards (``flow/top/po
 * A clock gate whose registers arrive more than 20 ps ahead of the mean gets a chain of BUFx2 ahead
   of its clock pin, because an early gated branch costs a hold buffer on nearly every path out of
   it.
+* A register on a port path that arrives more than 25 ps ahead of the mean gets BUFx2 cells of its
+  own ahead of its clock pin. Sign-off holds every port register within 5% of the period (58.1 ps)
+  of the mean, and the scan chains' first and last flops count among them. On the first routed top
+  eight of them (the assembler's and the collector's, which lie near the root) arrived 45 to 63 ps
+  early at SS. A late port register can't be helped this way and is only reported. The fan-out of
+  ``scan_en`` and ``test_mode`` is left out, since sign-off holds both constant in every mode.
 
 We checked that the builder reads the lanes' insertion delay from their Liberty views: it split
 ``clk_core`` into a macro and a register tree and inserted delay buffers to balance them. With the
@@ -164,7 +170,11 @@ rather than the four lane pins. The lanes are therefore balanced by hand as abov
 After the tree the SDC is read again with ``::clock_tree_built`` set, which switches both clocks to
 propagated and makes the port budgets count from the registers' mean arrival. Repair then fixes
 slew and capacitance, setup and hold at both corners (hold to a margin of 15 ps), each step
-followed by legalisation.
+followed by legalisation. Slew is repaired to half its limit from here to global route
+(``SLEW_MARGIN`` = 50), because a net that crosses a lane can't take a repeater over it and
+extraction read such nets up to 64% slower than global route's estimate. Global route repairs hold
+to a margin of 35 ps, since the routed top read hold up to 40 ps worse than global route did. The
+ECO stage then repairs on the extracted wires, with 15% slew margin.
 
 The figures of run ``top-route-01`` after the clock-tree stage's repair (lane views from the lane's
 clock-tree database, placement parasitics with clock wires as M5, the mean of the early and late
@@ -240,6 +250,17 @@ A lane's supply pins are its M6 strap pairs, one VDD and one VSS track in every 
 M6 tracks (1.92 um). The top's M7 straps cross them every 10.8 um, and the lane grid joins them there
 with V6 arrays. The top's own M5 and M6 straps stop at the lane's edge: the grid script blocks M5
 and M6 over the lanes while the grid is built and frees them afterwards.
+
+The lane's abstract states each supply strap as pieces 10.8 um long rather than as one rectangle.
+The drop analysis at the top draws a hardened block's current at the centre of each of its pin
+shapes, and a whole strap's centre lies up to 5.4 um from the nearest M7 via on a 32 nm wide M6
+strap (64 ohm). On the first routed top this put 31 mV, 4.48% of the supply, between the M7 grid
+and the lane, with less than 2 mV anywhere in the top's own rows. The pieces are cut where no M7
+strap of the same net crosses in any of the four lane positions (``LANE_SUPPLY_CUT_VDD_UM`` and
+``LANE_SUPPLY_CUT_VSS_UM`` in ``flow/common.mk``), so each piece holds one via from the top in every
+lane, and the grid script stops if a strap crosses a cut or a piece has no strap. With the lanes'
+41.7 mW each as the only load, the routed top of the first pass read 4.48% with whole straps and
+the new floorplan 0.38% with pieces (both fed over every M9 strap, as sign-off feeds them).
 
 The via arrays between M6 and M7 use a cut pitch of 0.078 um, since the default arrays place V6
 cuts 34 nm apart where the rules want 45. Those between M8 and M9 use 0.114 um for the same reason.

@@ -38,6 +38,17 @@ export M6_RESERVED_PHASE := 0
 export M6_GROUP_PITCH := 0.192
 export M6_STRAP_GROUPS := 10
 
+# LANE SUPPLY PIN PIECES
+# The lane's abstract writes each M6 supply strap as pieces of the top's M7 strap pitch, cut at
+# these offsets (um from the lane's origin, modulo the pitch). The lanes stand 160.272 um apart, so
+# the top's M7 VDD straps (0.544 um wide, 10.8 um pitch, left edges at 3.832 um in the die) fall at
+# 0.376, 2.104, 7.720 and 9.448 um in the four lanes, and its VSS straps 1.024 um to the west of
+# them. The cuts lie mid-way in the widest span that no strap of the net crosses in any lane. The
+# top's grid script fails where a strap crosses a cut.
+export LANE_SUPPLY_PIECE_UM := 10.8
+export LANE_SUPPLY_CUT_VDD_UM := 5.184
+export LANE_SUPPLY_CUT_VSS_UM := 4.160
+
 ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 

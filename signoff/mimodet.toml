@@ -52,6 +52,12 @@ from = ["rst_core_n", "rst_ingress_n"]
 modes = ["func"]
 reason = "each reset clears the first two stages of a four-stage synchroniser in each clock, which asserts and releases its output at that clock's edges"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_llr_tdata[60]", "m_axis_llr_tdata[61]", "m_axis_llr_tdata[62]", "m_axis_llr_tdata[63]"]
+reason = "a beat carries ten 6-bit LLRs in bits 59 to 0, and bits 63 to 60 are 0 by the interface specification"
+
 # SCAN
 # The flow swaps every flop but the reset synchronisers for a scan flop and stitches the top's own
 # twelve chains onto scan_in and scan_out 64 to 75, which the RTL leaves unused and tied low.

@@ -138,7 +138,8 @@ lane-final: lane-route
 # One openroad session a corner, so that no view carries another corner's clock-to-output, and
 # the fast view must then give the shortest clock-to-output of the three.
 lane-views: kit lane-final
-	@$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEW_INPUTS)" "$(LANE_SETTINGS)" "$(LANE_VIEWS)" \
+	@$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEW_INPUTS)" \
+	  "$(LANE_SETTINGS) PIECES=$(LANE_SUPPLY_PIECE_UM),$(LANE_SUPPLY_CUT_VDD_UM),$(LANE_SUPPLY_CUT_VSS_UM)" "$(LANE_VIEWS)" \
 	  sh -c "for corner in SS TT FF; do \
 	    KIT_DIR=$(KIT_DIR) VIEW_ODB=$(LANE_OUT)/final.odb VIEW_SPEF=$(LANE_OUT)/final.spef \
 	    VIEW_SDC=$(LANE_SDC) VIEW_CORNER=\$$corner VIEW_DIR=$(LANE_OUT) \

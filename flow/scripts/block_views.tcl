@@ -77,8 +77,50 @@ if {$corner eq "SS"} {
   if {![regsub {LAYER M6 ;\s*\n\s*RECT[^;]*;} $tail "LAYER M6 ;\n[join $bands \n]" tail]} {
     error "views: no M6 obstruction in $lef"
   }
-  set channel [open $lef w]
-  puts -nonewline $channel $head$tail
-  close $channel
   puts "views: M6 obstruction in [llength $bands] bands, every $::env(M6_RESERVED_EVERY) track free"
+
+  # SUPPLY PIN PIECES
+  # The parent's drop analysis draws a block's current at the centre of each pin shape, which for
+  # a strap as wide as the block lies far from the parent's vias on 32 nm of M6. Each strap is
+  # written as pieces of one pitch of the parent's M7 straps instead, cut where none of the
+  # parent's M7 straps of the same net crosses in any lane position, so that every piece holds one
+  # via from the parent and draws its share of the current between two of them.
+  set piece $::env(LANE_SUPPLY_PIECE_UM)
+  set text $head$tail
+  foreach net {VDD VSS} {
+    set cut $::env(LANE_SUPPLY_CUT_${net}_UM)
+    set start [string first "\n  PIN $net\n" $text]
+    set end [string first "\n  END $net\n" $text]
+    if {$start < 0 || $end < $start} {
+      error "views: no pin $net in $lef"
+    }
+    set section [string range $text $start [expr {$end - 1}]]
+    set first_port [string first "\n    PORT\n" $section]
+    set rects [regexp -all -inline {\n    PORT\n      LAYER M6 ;\n        RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n    END} $section]
+    set ports [regexp -all {\n    PORT\n} $section]
+    if {$first_port < 0 || [llength $rects] != 5 * $ports} {
+      error "views: pin $net in $lef has ports other than single M6 rectangles"
+    }
+    set ports_text [string range $section 0 $first_port]
+    set pieces 0
+    foreach {all x0 y0 x1 y1} $rects {
+      set edges [list $x0]
+      set k [expr {int(ceil(($x0 + $piece - $cut) / $piece))}]
+      while {$cut + $k * $piece <= $x1 - $piece} {
+        lappend edges [format %.3f [expr {$cut + $k * $piece}]]
+        incr k
+      }
+      lappend edges $x1
+      foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        append ports_text [format "    PORT\n      LAYER M6 ;\n        RECT  %s %s %s %s ;\n    END\n" $low $y0 $high $y1]
+        incr pieces
+      }
+    }
+    set text [string range $text 0 [expr {$start - 1}]][string trimright $ports_text \n][string range $text $end end]
+    puts "views: $net pin in $pieces pieces on [expr {[llength $rects] / 5}] straps"
+  }
+
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
 }

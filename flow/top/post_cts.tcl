@@ -105,6 +105,29 @@ proc mean_arrival {pins corner clock} {
 }
 
 set delay_cell BUFx2_ASAP7_75t_L
+
+# A chain of delay cells ahead of one clock pin, one first to measure its delay, then as many as
+# close the gap. Returns the count and the delay of one cell.
+proc delay_clock_pin {iterm pin_name clock early name} {
+  global delay_cell micron
+  lassign [pin_location $iterm] x y
+  set before [clock_arrival $pin_name slow $clock]
+  set count 0
+  set step 0.0
+  while {$count == 0 || ($step > 0 && $early - $count * $step > $step / 2 && $count < 20)} {
+    insert_buffer -buffer_cell $delay_cell -net [[$iterm getNet] getName] \
+      -load_pins [sta::find_pin $pin_name] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name clkdly_${name}_$count -net_name clkdly_net_${name}_$count
+    incr count
+    if {$count == 1} {
+      estimate_parasitics -placement
+      set step [expr {[clock_arrival $pin_name slow $clock] - $before}]
+    }
+  }
+  return [list $count $step]
+}
+
 foreach clock {clk_core clk_ingress} {
   set registers [mean_clock_arrival $clock slow]
   foreach gate [$block getInsts] {
@@ -118,26 +141,64 @@ foreach clock {clk_core clk_ingress} {
     if {![dict exists $times $clock]} continue
     set early [expr {$registers - [mean_arrival $sinks slow $clock]}]
     if {$early < 20} continue
-    lassign [pin_location $clock_pin] x y
     set gate_name [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
-    set before [clock_arrival [$gate getName]/CLK slow $clock]
-    set count 0
-    set step 0.0
-    while {$count == 0 || ($step > 0 && $early - $count * $step > $step / 2 && $count < 20)} {
-      insert_buffer -buffer_cell $delay_cell -net [[$clock_pin getNet] getName] \
-        -load_pins [sta::find_pin [$gate getName]/CLK] \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name clkdly_${gate_name}_$count -net_name clkdly_net_${gate_name}_$count
-      incr count
-      if {$count == 1} {
-        estimate_parasitics -placement
-        set step [expr {[clock_arrival [$gate getName]/CLK slow $clock] - $before}]
-      }
-    }
+    lassign [delay_clock_pin $clock_pin [$gate getName]/CLK $clock $early $gate_name] count step
     puts [format "post_cts: %s (%s) registers %.1f ps early, %d x %s of %.1f ps ahead of its clock pin" \
       [$gate getName] $clock $early $count $delay_cell $step]
   }
 }
+
+# PORT REGISTERS
+# Registers on port paths, the scan chains' first and last flops among them, must be clocked within
+# 5% of the period of the mean of all registers. Each one more than 25 ps early at the slow corner
+# gets its own delay cells. A late one can't be helped here and is only reported. Sign-off holds
+# scan_en and test_mode constant in every mode, so their fan-out holds no port register.
+set port_registers {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in [concat $clock_ports scan_en test_mode]} continue
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    dict set port_registers [get_full_name [$pin instance]] [list [sta::sta_to_db_inst [$pin instance]] [get_full_name $port]]
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    dict set port_registers [get_full_name [$pin instance]] [list [sta::sta_to_db_inst [$pin instance]] [get_full_name $port]]
+  }
+}
+set means {}
+foreach clock {clk_core clk_ingress} {
+  dict set means $clock [mean_clock_arrival $clock slow]
+}
+set balanced 0
+dict for {name entry} $port_registers {
+  lassign $entry inst port
+  if {[[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+  foreach clock [dict keys $times] {
+    set offset [expr {[clock_arrival $name/CLK slow $clock] - [dict get $means $clock]}]
+    if {$offset > 25} {
+      puts [format "post_cts: port register %s (%s) %.1f ps late" $name $port $offset]
+    } elseif {$offset < -25} {
+      set label port_[regsub -all {[^A-Za-z0-9_]} $name _]
+      lassign [delay_clock_pin $clock_pin $name/CLK $clock [expr {-$offset}] $label] count step
+      puts [format "post_cts: port register %s (%s) %.1f ps early, %d x %s of %.1f ps ahead of its clock pin" \
+        $name $port [expr {-$offset}] $count $delay_cell $step]
+      incr balanced
+    }
+  }
+}
+puts "post_cts: [dict size $port_registers] port registers, $balanced given delay cells"
 detailed_placement
 estimate_parasitics -placement
 

@@ -23,6 +23,11 @@ export TNS_END_PERCENT = 100
 # the block's view, so hold is repaired to 15 ps from the tree on.
 export HOLD_SLACK_MARGIN = 15
 
+# Nets that cross a lane can't take a repeater over it, and on the first routed top extraction read
+# their slew up to 64% above global route's estimate. Slew is repaired to half the limit until the
+# ECO stage, which repairs on extracted wires.
+export SLEW_MARGIN = 50
+
 # GLOBAL ROUTE
 # Over a lane only M7 and the free third of the M6 tracks are open, which the lane's abstract
 # already states. The hook keeps the resizer's new cells off the lanes and inside the north band.
