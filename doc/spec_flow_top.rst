@@ -158,8 +158,10 @@ is built (``flow/top/pre_cts.tcl``) and are hung on it afterwards (``flow/top/po
   own ahead of its clock pin. Sign-off holds every port register within 5% of the period (58.1 ps)
   of the mean, and the scan chains' first and last flops count among them. On the first routed top
   eight of them (the assembler's and the collector's, which lie near the root) arrived 45 to 63 ps
-  early at SS. A late port register can't be helped this way and is only reported. The fan-out of
-  ``scan_en`` and ``test_mode`` is left out, since sign-off holds both constant in every mode.
+  early at SS, although none was early on the clock-tree stage's estimates, so the ECO stage does
+  the same again on the extracted wires (``flow/top/port_registers.tcl``). A late port register
+  can't be helped this way and is only reported. The fan-out of ``scan_en`` and ``test_mode`` is
+  left out, since sign-off holds both constant in every mode, and so are clock gates.
 
 We checked that the builder reads the lanes' insertion delay from their Liberty views: it split
 ``clk_core`` into a macro and a register tree and inserted delay buffers to balance them. With the
@@ -173,7 +175,8 @@ slew and capacitance, setup and hold at both corners (hold to a margin of 15 ps)
 followed by legalisation. Slew is repaired to half its limit from here to global route
 (``SLEW_MARGIN`` = 50), because a net that crosses a lane can't take a repeater over it and
 extraction read such nets up to 64% slower than global route's estimate. Global route repairs hold
-to a margin of 35 ps, since the routed top read hold up to 40 ps worse than global route did. The
+to a margin of 20 ps, since the routed top read hold up to 40 ps worse than global route did (35 ps
+put 6,857 endpoints under repair, which would have taken over an hour). The
 ECO stage then repairs on the extracted wires, with 15% slew margin.
 
 The figures of run ``top-route-01`` after the clock-tree stage's repair (lane views from the lane's
@@ -296,8 +299,9 @@ target                 result
 ``top-cts``            both trees, memories and lanes hung on them, repair at both corners
 ``top-grt``            global route, repair on its parasitics, congestion report
 ``top-route``          detailed route and fillers
-``top-eco``            on a copy of the routed top in ``build/mimodet_eco``: extraction, then slew, setup
-                       and hold repair on the extracted wires and a new route of the touched nets
+``top-eco``            on a copy of the routed top in ``build/mimodet_eco``: extraction, then delay cells
+                       for early port registers, slew, setup and hold repair on the extracted wires and
+                       a new route of the touched nets (none when nothing changed)
 ``top-final``          from the ECO's database: extraction, final report, netlist and the GDS merged with the lane's:
                        ``out/final.odb``, ``final.gds``, ``final.v``, ``final.spef``
 ``top-routed-timing``  routed setup at SS and hold at FF on the extracted parasitics, a session each

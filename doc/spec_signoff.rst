@@ -115,10 +115,22 @@ copy of the kit's sequential libraries without that condition, and fails if the 
 holds it.
 
 A session fails on a negative worst slack, on a side with no timed path, on a net without
-parasitics, and on any warning of the timer other than the kit's known Liberty note (1212). It
-prints WNS and TNS for setup and hold and keeps the worst paths, those through the lane pins too, in
+parasitics, on a path between two clocks that is timed on their edges instead of a path delay of
+the SDC, and on any warning of the timer other than the kit's known Liberty note (1212). It prints
+WNS and TNS for setup and hold and keeps the worst paths, those through the lane pins too, in
 ``build/checks/flat_timing``. At 160,000 cells a session takes about four minutes on one thread,
 most of it reading the SPEF.
+
+The clock tree's dummy loads (``clkload*``) have their outputs connected to no net. They drive no
+wire, so the timer's count of drivers without parasitics leaves them out, and every other driver in
+that count fails the session. On the routed top of the run record "Top route 04" the dummy loads
+are 512 at the top and 654 in each lane, and they are the whole count of 3,128.
+
+The SDC's port budgets time the design once while it is read, before the crossing exceptions that
+follow them. The timer keeps the cycle accounting of that pass and then warns at every report that
+clk_core and clk_ingress have no common period (7 x 1162.57 ps is not 4 x 2034.5 ps). The session
+therefore passes over that warning (1010) only when it has found no path between the two clocks
+that is timed on their edges.
 
 Note that the port budgets count from the mean clock arrival over every register of the flat
 design, the lanes' included, where the top's own run counts only the top's registers. A net that
@@ -171,7 +183,8 @@ target                         bad inputs
 =============================  ==================================================================
 flat-timing-selftest           a slow wire inside the lane copies, on the lanes' output port net
                                and on the top's net between two lanes, an input held for no time,
-                               a missing SPEF, a missing lane instance
+                               a lane net left out of the SPEF, a crossing timed on the clocks'
+                               edges, a missing SPEF, a missing lane instance
 bench-figures-selftest         idle latency of 3T + 21, no loaded run, an inversion of T + 1
 ir-drop-split-selftest         a top at 2.2% with a lane at 0.9%, a report without a drop figure
 lane-final-floorplan-selftest  a signal wire along a reserved M6 track

@@ -121,10 +121,13 @@ flat-timing-placed: kit
 	$(REPO_ROOT)/scripts/flat_timing.sh --out $(CHECKS_DIR)/flat_timing_placed --kit $(KIT_DIR) --ideal-clocks \
 	  $(PLACED_VIEWS)/mimodet $(PLACED_VIEWS)/mimodet_lane
 
-# A small top with two lane copies. The good case passes. A slow wire inside the lanes, one on the
-# lanes' output port net and one on the top's net from a lane output to the next lane each make a
-# setup miss, an input held for no time makes a hold miss, and a missing SPEF and a missing lane
-# instance stop the run.
+# A small top with two lane copies. The good case passes with a dummy clock load, its output left
+# open, in the top and in each lane. A slow wire inside the lanes, one on the lanes' output port net
+# and one on the top's net from a lane output to the next lane each make a setup miss, an input held
+# for no time makes a hold miss, a lane net left out of the SPEF is a net without parasitics, and a
+# missing SPEF and a missing lane instance stop the run. A second clock whose period shares no
+# multiple with clk_core passes where its crossing is bounded as in the design's constraints, although
+# the timer warns of the periods, and fails where the crossing is timed on the clocks' edges.
 FLAT_CASES = $(CHECK_CASES)/flat_timing
 FLAT_SELFTEST = $(CHECKS_DIR)/flat_timing_selftest
 FLAT_SMALL = $(REPO_ROOT)/scripts/flat_timing.sh --kit $(KIT_DIR) --sdc $(FLAT_CASES)/small.sdc \
@@ -134,6 +137,7 @@ flat-timing-selftest: kit
 	mkdir -p $(FLAT_SELFTEST)
 	$(FLAT_SMALL) --out $(FLAT_SELFTEST)/good $(FLAT_CASES)/good/top $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/good.log
 	grep -q '^flat_timing: PASS' $(FLAT_SELFTEST)/good.log
+	grep -q 'Found 3 unannotated drivers, 3 of them outputs connected to no net' $(FLAT_SELFTEST)/good/func_SS.log
 	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/slow_lane $(FLAT_CASES)/good/top $(FLAT_CASES)/slow_lane \
 	  > $(FLAT_SELFTEST)/slow_lane.log
 	grep -q 'MISS func SS, negative slack' $(FLAT_SELFTEST)/slow_lane.log
@@ -146,13 +150,23 @@ flat-timing-selftest: kit
 	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/hold --sdc $(FLAT_CASES)/hold.sdc $(FLAT_CASES)/good/top \
 	  $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/hold.log
 	grep -q 'MISS func FF, negative slack' $(FLAT_SELFTEST)/hold.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/missing_net $(FLAT_CASES)/good/top $(FLAT_CASES)/missing_net \
+	  > $(FLAT_SELFTEST)/missing_net.log
+	grep -q 'MISS func SS, nets without parasitics' $(FLAT_SELFTEST)/missing_net.log
+	$(FLAT_SMALL) --out $(FLAT_SELFTEST)/crossing --sdc $(FLAT_CASES)/crossing.sdc $(FLAT_CASES)/crossing \
+	  $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/crossing.log
+	grep -q '^flat_timing: PASS' $(FLAT_SELFTEST)/crossing.log
+	grep -q '^Warning 1010: No common period' $(FLAT_SELFTEST)/crossing/func_SS.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/crossing_on_edges --sdc $(FLAT_CASES)/crossing_on_edges.sdc \
+	  $(FLAT_CASES)/crossing $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/crossing_on_edges.log
+	grep -q 'MISS func SS, paths between clocks timed on their edges' $(FLAT_SELFTEST)/crossing_on_edges.log
 	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/no_spef $(FLAT_CASES)/good/top $(FLAT_CASES)/no_spef \
 	  > $(FLAT_SELFTEST)/no_spef.log
 	grep -q 'FAIL (missing .*SS.spef)' $(FLAT_SELFTEST)/no_spef.log
 	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/no_lane --lanes "u_lane0 u_lane2" $(FLAT_CASES)/good/top \
 	  $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/no_lane.log
 	grep -q 'MISS func SS, the run did not finish' $(FLAT_SELFTEST)/no_lane.log
-	@echo "flat-timing-selftest: PASS, the check passed the good case and failed each bad one"
+	@echo "flat-timing-selftest: PASS, the check passed both good cases and failed each bad one"
 
 # SCAN SHIFT ON THE FINAL NETLISTS
 # The top's run fills in the four lanes from the lane's final netlist, so every lane chain shifts

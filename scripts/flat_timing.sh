@@ -103,8 +103,15 @@ for session in $sessions; do
     TOP_SDC="$sdc" timeout 1800 sta -no_init -no_splash -threads 1 -exit "$repo/scripts/flat_timing.tcl" \
     > "$log" 2>&1 || run=$?
 
-  # Anything the timer warns of, other than the kit's known Liberty notes, fails the session.
-  warnings=$(grep -i '^\(warning\|error\)' "$log" | grep -v '^Warning 1212: .*timing group from output port' || true)
+  # Anything the timer warns of, other than the kit's known Liberty notes, fails the session. The
+  # SDC's port budgets time the design before its crossing exceptions are read, and the timer keeps
+  # the cycle accounting of that pass, so every report warns that clk_core and clk_ingress have no
+  # common period. That warning is passed over only where no path between clocks is timed on edges.
+  known='^Warning 1212: .*timing group from output port'
+  bounded=0
+  grep -q '^FLAT TIMING: 0 paths between clocks timed on their edges' "$log" && bounded=1
+  [ $bounded = 0 ] || known="$known\|^Warning 1010: No common period was found between clocks"
+  warnings=$(grep -i '^\(warning\|error\)' "$log" | grep -v "$known" || true)
   result=$(grep "^FLAT TIMING RESULT $corner " "$log" || true)
   if [ $run -ne 0 ] || [ -z "$result" ]; then
     grep -i '^error' "$log" | head -5 || true
@@ -115,6 +122,10 @@ for session in $sessions; do
   if [ -n "$warnings" ]; then
     echo "$warnings" | head -10
     echo "flat_timing: MISS $mode $corner, the timer warned, see $log"
+    status=1
+  fi
+  if [ $bounded = 0 ]; then
+    echo "flat_timing: MISS $mode $corner, paths between clocks timed on their edges, see $log"
     status=1
   fi
   if [ $parasitics = 1 ]; then

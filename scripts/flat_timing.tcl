@@ -55,10 +55,38 @@ if {$parasitics} {
     read_spef -path $lane [setting LANE_SPEF]
   }
   with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
   }
-  puts $annotation
-  if {[regexp {Found 0 unannotated drivers} $annotation] && [regexp {Found 0 partially unannotated drivers} $annotation]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.(.*)} $annotation \
+          -> count listed partial loads]} {
+    error "flat_timing: cannot read the parasitic annotation report"
+  }
+  set drivers [lmap line [split $listed \n] {
+    if {[string trim $line] eq ""} continue
+    string trim $line
+  }]
+  if {[llength $drivers] != $count} {
+    error "flat_timing: the annotation report lists [llength $drivers] of $count unannotated drivers"
+  }
+
+  # An output pin that is connected to no net (the clock tree's dummy loads) drives no wire, so
+  # there is nothing to extract for it. Every other unannotated driver is a miss.
+  set open 0
+  set missing {}
+  foreach name $drivers {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] in {NULL {}}} {
+      incr open
+    } else {
+      lappend missing $name
+    }
+  }
+  puts "Found $count unannotated drivers, $open of them outputs connected to no net."
+  foreach name $missing {
+    puts " $name"
+  }
+  puts "Found $partial partially unannotated drivers.[string trimright $loads]"
+  if {![llength $missing] && $partial == 0} {
     puts "FLAT TIMING: every net annotated"
   }
 }
@@ -76,6 +104,30 @@ puts "FLAT TIMING: constraints read"
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
+
+# CLOCK CROSSINGS
+# A path from one clock to another must end on a path delay of the SDC. One that is timed on the
+# clocks' edges would be checked against a cycle relation that asynchronous clocks do not have.
+set edge_timed 0
+set bounded 0
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    if {$launch eq $capture} continue
+    foreach side {max min} {
+      set ends [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 100000 \
+                  -endpoint_path_count 1]
+      foreach end $ends {
+        if {[$end is_path_delay]} {
+          incr bounded
+        } else {
+          incr edge_timed
+          puts "FLAT TIMING: [get_name $launch] to [get_name $capture] timed on edges ($side) at [get_full_name [$end pin]]"
+        }
+      }
+    }
+  }
+}
+puts "FLAT TIMING: $edge_timed paths between clocks timed on their edges, $bounded on path delays"
 
 # RESULTS
 # Slack in ps. A side with no timed path gives no figure, which the wrapper counts as a miss.

@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# The level's own clock balancing, if it has one, runs first.
+if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
+  source $::env(ECO_CLOCK_TCL)
+}
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

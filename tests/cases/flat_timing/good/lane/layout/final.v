@@ -19,4 +19,5 @@ module mimodet_lane (clk_core,
  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk_core),
     .D(n2),
     .QN(d_out));
+ INVx2_ASAP7_75t_R clkload0 (.A(clk_core));
 endmodule

@@ -21,4 +21,5 @@ module mimodet (clk_core,
  DFFHQNx1_ASAP7_75t_R t1 (.CLK(clk_core),
     .D(a2),
     .QN(data_out));
+ INVx2_ASAP7_75t_R clkload0 (.A(clk_core));
 endmodule

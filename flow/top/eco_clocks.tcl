@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW_DIR)/port_registers.tcl
+balance_port_registers eco 0

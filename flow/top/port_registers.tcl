@@ -1,0 +1,106 @@
+# Procedures that place delay cells ahead of clock pins, read by the clock-tree hook and by the ECO
+# on the routed top.
+
+proc pin_location {pin} {
+  lassign [$pin getAvgXY] found x y
+  return [list $x $y]
+}
+
+# The mean of the early and late arrival of a rising clock at an instance pin, in ps. The slack
+# query brings the arrivals up to date after a change of the netlist.
+proc clock_arrival {pin_name corner {clock clk_core}} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock_arrival: no pin $pin_name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    error "clock_arrival: no $clock arrival at $pin_name at $corner"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# A chain of delay cells ahead of one clock pin, one first to measure its delay, then as many as
+# close the gap. Returns the count and the delay of one cell. On a routed database the new nets
+# keep no parasitics until extraction, so placement estimates are made only where asked.
+set ::delay_cell BUFx2_ASAP7_75t_L
+proc delay_clock_pin {iterm pin_name clock early name {estimate 1}} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [pin_location $iterm] x y
+  set before [clock_arrival $pin_name slow $clock]
+  set count 0
+  set step 0.0
+  while {$count == 0 || ($step > 0 && $early - $count * $step > $step / 2 && $count < 20)} {
+    insert_buffer -buffer_cell $::delay_cell -net [[$iterm getNet] getName] \
+      -load_pins [sta::find_pin $pin_name] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name clkdly_${name}_$count -net_name clkdly_net_${name}_$count
+    incr count
+    if {$count == 1} {
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set step [expr {[clock_arrival $pin_name slow $clock] - $before}]
+    }
+  }
+  return [list $count $step]
+}
+
+# PORT REGISTERS
+# Registers on port paths, the scan chains' first and last flops among them, must be clocked within
+# 5% of the period of the mean of all registers. Each one more than 25 ps early at the slow corner
+# gets its own delay cells. A late one can't be helped here and is only reported. Sign-off holds
+# scan_en and test_mode constant in every mode, so their fan-out holds no port register. A clock
+# gate's enable is no port register, since the gate's pin is clocked ahead of its registers.
+proc balance_port_registers {label {estimate 1}} {
+  set port_registers {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in [concat $clock_ports scan_en test_mode]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[$pin is_top_level_port]} continue
+      dict set port_registers [get_full_name [$pin instance]] \
+        [list [sta::sta_to_db_inst [$pin instance]] [get_full_name $port]]
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[$pin is_top_level_port]} continue
+      dict set port_registers [get_full_name [$pin instance]] \
+        [list [sta::sta_to_db_inst [$pin instance]] [get_full_name $port]]
+    }
+  }
+
+  set means {}
+  foreach clock {clk_core clk_ingress} {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  set balanced 0
+  dict for {name entry} $port_registers {
+    lassign $entry inst port
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+    foreach clock [dict keys $times] {
+      set offset [expr {[clock_arrival $name/CLK slow $clock] - [dict get $means $clock]}]
+      if {$offset > 25} {
+        puts [format "%s: port register %s (%s) %.1f ps late" $label $name $port $offset]
+      } elseif {$offset < -25} {
+        set cell_name port_[regsub -all {[^A-Za-z0-9_]} $name _]
+        lassign [delay_clock_pin $clock_pin $name/CLK $clock [expr {-$offset}] $cell_name $estimate] count step
+        puts [format "%s: port register %s (%s) %.1f ps early, %d x %s of %.1f ps ahead of its clock pin" \
+          $label $name $port [expr {-$offset}] $count $::delay_cell $step]
+        incr balanced
+      }
+    }
+  }
+  puts "$label: [dict size $port_registers] port registers, $balanced given delay cells"
+}
