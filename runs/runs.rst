@@ -198,3 +198,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 4,536.9
      - 32,036
+   * - top-route-05
+     - top, supply pin pieces
+     - detailed route (ECO running)
+     - +6.5
+     - 0
+     - -7.7 (FF), +18.6 (SS)
+     - 0
+     - 0
+     - see record
+     - see record

@@ -37,6 +37,16 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The fill step erases FILL_CELLS, so the fillers go back in as the masters that they had.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers [[$inst getMaster] getName] 1
+  }
+}
+if {![dict size $fillers]} {
+  error "eco: the routed database has no filler cells"
+}
 remove_fillers
 global_route -start_incremental
 
@@ -105,7 +115,7 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 if {[dict size $touched]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 }
-filler_placement $::env(FILL_CELLS)
+filler_placement [dict keys $fillers]
 global_connect
 check_placement
 if {![design_is_routed]} {

@@ -1,0 +1,75 @@
+Top route 05: supply pin pieces, port registers and wider margins
+=================================================================
+
+Run
+---
+
+``make top-final`` at 8 threads from the floorplan on, on the flow of commits a2f73d3 and 2f2f0f6
+and the views that ``lane-views`` wrote again from the routed lane of "Lane route 03". The lane
+itself was not rerun; its sign-off run at a2f73d3 gave SIGNOFF PASS again with the same figures.
+Four changes answer the misses of "Top route 04":
+
+* IR drop. The top's drop analysis draws a hardened block's current at the centre of each of its
+  pin shapes. With whole-width M6 straps as the lane's supply pins, all of a lane's 41.7 mW was
+  drawn half a lane from the lane's edges and up to 5.4 um from the nearest M7 via, on 32 nm of M6.
+  The lane's abstract now writes each strap as pieces one M7 pitch (10.8 um) long, cut where no M7
+  strap of the same net crosses in any lane position, and the top's grid script stops if a strap
+  crosses a cut or a piece has none. It was seen to stop with u_lane1 moved 4.5 um east.
+* Slew. Nets that cross a lane can't take a repeater over it. Slew is repaired to half its limit
+  from the tree to global route (``SLEW_MARGIN`` = 50).
+* Hold. Global route repairs hold to 20 ps instead of 15. A first try at 35 ps put 6,857 endpoints
+  under repair and was stopped after ten minutes.
+* Port skew. Registers on port paths more than 25 ps early get delay cells of their own, after the
+  tree and again in the ECO on the extracted wires, and the ECO routes nothing when it changes
+  nothing. A first try also delayed the assembler's clock gates, whose enables are on a reset path,
+  by 150 ps and was stopped in global route; clock gates are now left out.
+
+Drop with the lanes as the only load
+------------------------------------
+
+The same analysis as sign-off's (M9 straps as sources, the extraction rules' resistances), with
+41.7 mW in each lane and nothing else::
+
+  routed top of "Top route 04", whole straps    worst 31.4 mV, 4.48%  at u_lane0
+  new floorplan, pieces                         worst  2.67 mV, 0.38%
+
+Figures up to detailed route
+----------------------------
+
+=====================================  ================  ================
+item                                   Top route 04      this run
+=====================================  ================  ================
+slew repair after the tree             \-                1,126 buffers
+hold buffers after the tree            3,754             3,762
+slew repair at global route            \-                841 buffers
+hold endpoints under repair at GRT     511 (15 ps)       2,547 (20 ps)
+hold buffers at global route           496               1,326
+global route overflow                  0                 0
+global route wire length (um)          433,315           437,000
+detailed route, violations after 0     11,271            8,257
+detailed route, last                   0                 0
+detailed route time                    78 min            86 min, 16.5 GB
+=====================================  ================  ================
+
+Global route ended at +1.4 ps of setup at SS after its repair. The tree stage found no early port
+register on its placement estimates.
+
+ECO
+---
+
+On the extracted wires of the routed top, before any change::
+
+  eco: before slow setup WNS 6.5 ps, TNS 0.0 ps; hold WNS 18.6 ps, TNS 0.0 ps
+  eco: before fast setup WNS 262.1 ps, TNS 0.0 ps; hold WNS -7.7 ps, TNS -35.3 ps
+  eco: before slew violations 6, capacitance violations 0
+
+against 173 slew misses and hold at -24.4 ps (SS) and -20.2 ps (FF) before the ECO of "Top route
+04". The ECO gave eight port registers three or four BUFx2 each ahead of their clock pins (the
+assembler's and the collector's scan chain ends, 41 to 61 ps early at SS), inserted 14 buffers for
+slew and 9 for hold, and routed 78 nets again. Ten port registers on the reset ports' test bypass
+and one scan chain end (u_lane_feed0.entry[0][315], 47 ps) were late; those are only reported.
+
+The ECO's first run routed the 78 nets clean (1,081 violations after the first pass, none after the
+fourth, 55 minutes) and then stopped on the fill step's missing ``FILL_CELLS``, which that step
+erases, before it wrote its database. The ECO now puts the fillers back as the masters that the
+routed database had, and runs again from extraction.
