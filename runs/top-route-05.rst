@@ -71,5 +71,28 @@ and one scan chain end (u_lane_feed0.entry[0][315], 47 ps) were late; those are 
 
 The ECO's first run routed the 78 nets clean (1,081 violations after the first pass, none after the
 fourth, 55 minutes) and then stopped on the fill step's missing ``FILL_CELLS``, which that step
-erases, before it wrote its database. The ECO now puts the fillers back as the masters that the
-routed database had, and runs again from extraction.
+erases, before it wrote its database. With the fillers put back as the masters that the routed
+database had, the second run (commit f1e5f3b, 59 minutes) ended at::
+
+  eco: after slow setup WNS 11.4 ps, TNS 0.0 ps; hold WNS 12.8 ps, TNS 0.0 ps
+  eco: after fast setup WNS 262.1 ps, TNS 0.0 ps; hold WNS 1.9 ps, TNS 0.0 ps
+  eco: after slew violations 2, capacitance violations 0
+
+on estimates for the new nets. The final report, on the whole top extracted again, read worse than
+before the ECO::
+
+  cells 35971 (taps, fill and macros aside), area 5034.0 um2, flops 5330
+  vt mix: LVT 10336, RVT 22656, SLVT 2979 (8.3% SLVT)
+  slow: setup WNS -4.3 ps, TNS -7.4 ps; hold WNS -13.8 ps, TNS -13.8 ps
+  fast: setup WNS 257.0 ps, TNS 0.0 ps; hold WNS -19.0 ps, TNS -22.5 ps
+
+  wire6824/A                            320.00  825.40 -505.40 (VIOLATED)
+  wire6767/A                            320.00  781.43 -461.43 (VIOLATED)
+
+The repeaters ahead of wire6824, wire6767 and the other worst pins are the ECO's own
+(``wire15333`` and the like), and they are HB1xp67 delay cells. The fill step, in which the ECO's
+hook runs, erases every setting that is not its own: the list of barred cells (``*xp*`` among them),
+the fillers and the repair margins, so ``repair_timing -hold`` also ran without its 15 ps. The worst
+hold path ends on ``u_collector/write_data[8]``, one of the port registers that the ECO delayed by
+four BUFx2, which the hold repair timed without parasitics on the new nets. The ECO now calls
+``set_dont_use`` itself and runs with ``KEEP_VARS=1`` (commit after f1e5f3b); that has not been run.

@@ -3,6 +3,11 @@
 # repeater nets came out far slower once extracted, so the last slew, setup and hold misses are
 # repaired here on the extracted wires, and only the nets that the repair touches are routed again.
 
+# CELLS
+# The fill step, in which this hook runs, bars no cell by itself. Without this the repair took
+# HB1xp67 delay cells as repeaters on long nets.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # CONSTRAINTS AND PARASITICS
 # The routed database's SPEF comes from routed_extract.tcl, run before this session.
 set ::clock_tree_built 1

@@ -126,8 +126,10 @@ TOP_ECO_RESULTS = $(TOP_ECO_DIR)/results/asap7/$(TOP)/base
 TOP_ECO_SPEF = $(TOP_ECO_RESULTS)/6_eco_input.spef
 TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl) \
                   $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl legalise.tcl)
+# The ECO runs in the fill step, which would erase the settings of the other stages (the barred
+# cells, the repair margins, the fillers): KEEP_VARS keeps them.
 TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DIR) \
-               LANE_VIEW_DIR=$(TOP_LANE_OUT) TOP_LANE_VIEWS=1 $(TOP_SET_KNOBS)
+               LANE_VIEW_DIR=$(TOP_LANE_OUT) TOP_LANE_VIEWS=1 KEEP_VARS=1 $(TOP_SET_KNOBS)
 
 top-eco: top-route
 	@$(STAGE) $(TOP_STAMPS)/eco "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS)" "$(TOP_SETTINGS)" \
