@@ -95,4 +95,35 @@ hook runs, erases every setting that is not its own: the list of barred cells (`
 the fillers and the repair margins, so ``repair_timing -hold`` also ran without its 15 ps. The worst
 hold path ends on ``u_collector/write_data[8]``, one of the port registers that the ECO delayed by
 four BUFx2, which the hold repair timed without parasitics on the new nets. The ECO now calls
-``set_dont_use`` itself and runs with ``KEEP_VARS=1`` (commit after f1e5f3b); that has not been run.
+``set_dont_use`` itself and runs with ``KEEP_VARS=1`` (commit 8e5f96c); that has not been run.
+
+Sign-off
+--------
+
+``make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record NUM_CORES=13`` on the final top
+of commit f1e5f3b's flow (after the ECO above), with the rows for IR drop and structure taken out of
+``signoff/pending`` before the run::
+
+  PASS  structure    7 of 7 items passed
+  OPEN  electrical   1 of 13 items passed
+  OPEN  slack        32 of 39 items passed
+  FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row mimodet:clocks: remove the row
+  PASS  ir           2 of 2 items passed
+
+Static drop is 0.84% on VDD and 0.81% on VSS (5.9 mV and 5.7 mV), worst at the spine's clock
+buffers, against 4.48% and 4.55% in "Top route 04"; no lane is the worst point any more. Port skew
+passes at every corner, so the only miss of ``clocks`` was its stale row, which is gone now. The
+four padding bits of ``m_axis_llr_tdata`` pass ``structure`` under their ``[[allow]]`` entry.
+Slack and electrical miss as the final report read them::
+
+  fail setup/func/SS: -0.004282 ns, u_fifo_read/beat_valid$_SDFF_PN0_/QN to
+       u_spine_buffer.entry[0][47]$_DFFE_PP_/D; 5 of 11693 endpoints miss
+  fail hold/func/FF: -0.01904 ns, u_collector/write_data[0]$_DFF_P_/QN to
+       u_collector/write_data[8]$_DFF_P_/SI; 2 of 11681 endpoints miss
+  fail slew/func/SS: 30 pins over; worst wire6824/A 0.8254 ns (at most 0.32)
+  fail capacitance/func/SS: 13 pins over; worst wire15326/Y 41.59 fF (at most 23.04)
+
+Own checks on this top (``make signoff-own``): reset_xcheck, bench_figures, lane_final_floorplan,
+top_final_floorplan, final_slvt_share (16.82% SLVT of 336,915 standard cells), final_no_256x128,
+lane_scan_shift (16 chains, longest 498) and top_scan_shift (76 chains, longest 516) pass.

@@ -11,10 +11,10 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
 The design is not signed off. RTL freeze is declared (see "Status"). The lane is routed to GDS and
-gives SIGNOFF PASS. The top is routed to GDS on the lane's views. Its second routing (run
-`top-route-05`) brought the slew misses on its extracted wires from 173 to 6 and the worst hold to
--7.7 ps before the ECO stage, whose repair on that top is not yet finished, and the top's drop
-analysis no longer lumps each lane's current at the centres of whole-width straps.
+gives SIGNOFF PASS. The top is routed to GDS on the lane's views (run `top-route-05`). Its sign-off
+run passes static IR drop (0.84%), port skew, structure, LVS and the rest, and misses only slew,
+capacitance, setup (-4.3 ps) and hold (-19.0 ps), which the ECO stage made worse on that top: its
+repair ran with cells and margins that the fill step had erased. The ECO is fixed and not yet rerun.
 
 ## Targets and results
 
@@ -28,13 +28,13 @@ analysis no longer lumps each lane's current at the centres of whole-width strap
 | lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/lane-route-03.rst |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | `make signoff-levels SIGNOFF_LEVELS=mimodet_lane SIGNOFF_FLAGS=--record` at 1ad6994 and again at a2f73d3 |
 | lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (55.3% routed) | runs/lane-route-03.rst |
-| top setup and hold, routed | met | before the ECO: setup +6.5 ps at SS, hold +18.6 ps at SS and -7.7 ps at FF, 6 slew misses (extracted) | runs/top-route-05.rst |
+| top setup and hold, routed | met | sign-off after the ECO: setup -4.3 ps at SS, hold -13.8 ps at SS and -19.0 ps at FF, 30 slew and 13 capacitance misses; before the ECO +6.5 ps, -7.7 ps at FF and 6 slew misses | runs/top-route-05.rst |
 | flat timing across both levels | met | before the ECO: hold -16.0 ps at FF (lane output into the top's return buffer), setup +3.4 ps at SS | runs/top-route-04.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO: slew, hold, port skew, IR drop and 4 constant outputs miss; DRC, LVS, equivalence, gate simulation and the rest pass | runs/top-route-04.rst |
-| SLVT share | at most 35% | 17.8% (lane), 16.94% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-04.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slew, capacitance, setup and hold miss; IR drop, port skew, structure, DRC, LVS, equivalence, gate simulation and the rest pass | `make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record` at f1e5f3b, runs/top-route-05.rst |
+| SLVT share | at most 35% | 17.8% (lane), 16.82% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-05.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
-| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/top-route-04.rst |
-| static IR drop | 2.0% top, 1.0% lane | lane 0.46%; top 4.55% in its last sign-off run, 0.38% from the lanes alone with the new supply pins (not signed off) | runs/lane-route-03.rst, runs/top-route-04.rst, runs/top-route-05.rst |
+| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/top-route-05.rst |
+| static IR drop | 2.0% top, 1.0% lane | top 0.84% (VDD) and 0.81% (VSS), lane 0.46% (sign-off `ir`) | runs/lane-route-03.rst, runs/top-route-05.rst |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
 | mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994 |
 
@@ -52,13 +52,10 @@ and SS, TT and FF views, and the review rows R1 to R19 (`doc/design_review.rst`)
 
 Open, with each item in `signoff/pending`:
 
-* the top's ECO, sign-off and flat timing on run `top-route-05`: before the ECO that top read 6
-  slew misses and hold at -7.7 ps at FF on its extracted wires, and eight port registers up to 61 ps
-  early; the ECO's first run stopped on a missing filler list after its detailed route,
-* the last whole sign-off run of the top (run `top-route-04`) failed on slew, hold, port skew and
-  static IR drop (4.55% against 2%, where the analysis drew each lane's current at the centres of
-  its whole-width supply straps), and flat timing read hold at -16.0 ps where lane 1's output enters
-  the top's return buffer,
+* the top's slew, capacitance, setup and hold (run `top-route-05`): the ECO stage's repair ran in
+  the fill step, which erases the flow's barred cells and repair margins, so it put delay cells on
+  long nets as repeaters (825 ps of slew) and repaired hold with no margin; the fix (commit 8e5f96c)
+  has not been run,
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
   64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
