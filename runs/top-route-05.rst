@@ -102,7 +102,9 @@ Sign-off
 
 ``make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record NUM_CORES=13`` on the final top
 of commit f1e5f3b's flow (after the ECO above), with the rows for IR drop and structure taken out of
-``signoff/pending`` before the run::
+``signoff/pending`` before the run, 72 minutes (DRC alone 69)::
+
+  SIGNOFF FAIL mimodet (not signed off): 26 passed; failed: clocks; open: slack, electrical
 
   PASS  structure    7 of 7 items passed
   OPEN  electrical   1 of 13 items passed
@@ -124,6 +126,22 @@ Slack and electrical miss as the final report read them::
   fail slew/func/SS: 30 pins over; worst wire6824/A 0.8254 ns (at most 0.32)
   fail capacitance/func/SS: 13 pins over; worst wire15326/Y 41.59 fF (at most 23.04)
 
-Own checks on this top (``make signoff-own``): reset_xcheck, bench_figures, lane_final_floorplan,
-top_final_floorplan, final_slvt_share (16.82% SLVT of 336,915 standard cells), final_no_256x128,
-lane_scan_shift (16 chains, longest 498) and top_scan_shift (76 chains, longest 516) pass.
+DRC passes on 338 windows with no marker beyond the stock blocks' 18 rules, and the levels check
+passes. Own checks on this top (``make signoff-own``): reset_xcheck, bench_figures,
+lane_final_floorplan, top_final_floorplan, final_slvt_share (16.82% SLVT of 336,915 standard
+cells), final_no_256x128, lane_scan_shift (16 chains, longest 498) and top_scan_shift (76 chains,
+longest 516) pass. ir_drop_split passes (0.84% and 0.46% make 1.30% against 3%) when run after the
+sign-off run, whose report it reads; in the batch it ran before that report existed and failed.
+Flat timing fails on timing only::
+
+  Found 3128 unannotated drivers, 3128 of them outputs connected to no net.
+  FLAT TIMING: 0 paths between clocks timed on their edges, 138 on path delays
+  FLAT TIMING RESULT SS setup_wns -4.3 setup_tns -7.4 hold_wns -13.8 hold_tns -13.8
+  FLAT TIMING RESULT FF setup_wns 254.6 setup_tns 0.0 hold_wns -19.0 hold_tns -292.8
+
+  u_collector/write_data[8]$_DFF_P_/SI        285.97  266.93  -19.04 (VIOLATED)
+  u_lane_return1.entry[0][129]$_DFFE_PP_/D    354.26  343.48  -10.78 (VIOLATED)
+
+The lane 1 return paths miss by up to 10.8 ps flat while the top's own timing, which reads the lane
+through its FF view, meets them; the view's clock-to-output at FF has not been compared with the flat
+arrival for lane 1, whose clock pin is the earliest of the four. That is not analysed yet.

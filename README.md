@@ -12,9 +12,10 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 The design is not signed off. RTL freeze is declared (see "Status"). The lane is routed to GDS and
 gives SIGNOFF PASS. The top is routed to GDS on the lane's views (run `top-route-05`). Its sign-off
-run passes static IR drop (0.84%), port skew, structure, LVS and the rest, and misses only slew,
-capacitance, setup (-4.3 ps) and hold (-19.0 ps), which the ECO stage made worse on that top: its
-repair ran with cells and margins that the fill step had erased. The ECO is fixed and not yet rerun.
+run passes static IR drop (0.84%), port skew, structure, DRC, LVS and the rest, and misses only
+slew, capacitance, setup (-4.3 ps) and hold (-19.0 ps), which the ECO stage made worse on that top:
+its repair ran with cells and margins that the fill step had erased. The ECO is fixed and not yet
+rerun.
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ repair ran with cells and margins that the fill step had erased. The ECO is fixe
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | `make signoff-levels SIGNOFF_LEVELS=mimodet_lane SIGNOFF_FLAGS=--record` at 1ad6994 and again at a2f73d3 |
 | lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (55.3% routed) | runs/lane-route-03.rst |
 | top setup and hold, routed | met | sign-off after the ECO: setup -4.3 ps at SS, hold -13.8 ps at SS and -19.0 ps at FF, 30 slew and 13 capacitance misses; before the ECO +6.5 ps, -7.7 ps at FF and 6 slew misses | runs/top-route-05.rst |
-| flat timing across both levels | met | before the ECO: hold -16.0 ps at FF (lane output into the top's return buffer), setup +3.4 ps at SS | runs/top-route-04.rst |
+| flat timing across both levels | met | after the ECO: setup -4.3 ps at SS, hold -19.0 ps at FF (a port register the ECO delayed), -10.8 ps where lane 1's outputs enter the top's return buffer | runs/top-route-05.rst |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slew, capacitance, setup and hold miss; IR drop, port skew, structure, DRC, LVS, equivalence, gate simulation and the rest pass | `make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record` at f1e5f3b, runs/top-route-05.rst |
 | SLVT share | at most 35% | 17.8% (lane), 16.82% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-05.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
