@@ -300,8 +300,9 @@ target                 result
 ``top-grt``            global route, repair on its parasitics, congestion report
 ``top-route``          detailed route and fillers
 ``top-eco``            on a copy of the routed top in ``build/mimodet_eco``: extraction, then delay cells
-                       for early port registers, slew, setup and hold repair on the extracted wires and
-                       a new route of the touched nets (none when nothing changed)
+                       for early port registers, channel buffers on slow crossings of the lane row, slew,
+                       setup and hold repair on the extracted wires and a new route of the touched nets
+                       (none when nothing changed)
 ``top-final``          from the ECO's database: extraction, final report, netlist and the GDS merged with the lane's:
                        ``out/final.odb``, ``final.gds``, ``final.v``, ``final.spef``
 ``top-routed-timing``  routed setup at SS and hold at FF on the extracted parasitics, a session each
@@ -318,7 +319,15 @@ because it has no scan twin. Later stages time both the slow and the fast corner
 The lane's abstract blocks M1 to M5 over the whole lane. Its M6 obstruction is rewritten as bands
 over the lane's own two tracks of every three, so that the top's reserved tracks stay open. Its
 timing views are written from the lane's SDC with the clock port's driving cell left out, because
-the view would otherwise count that cell into every arc.
+the view would otherwise count that cell into every arc. Each arc of a view is
+the lane's late clock-to-output at its corner without derates (a view written with the derates
+taken out of the SDC gave the same tables). For hold the top derates that late arc by 0.95, while
+flat timing derates every cell and wire of the lane's early path, whose edges and slews make it
+faster still: at FF lane 1's ``llr_data[44]`` leaves the lane 226.4 ps after its clock pin through
+the view and 208.9 ps flat, so the top reads hold on a lane's outputs up to 17.5 ps better than flat
+timing does (run record "Top route 05"). The hold margin of 15 ps from the tree on covers most of
+it, and flat timing is the check. A smaller early derate on the lane's view in the top's SDC would
+close the gap; it changes the SDC of every stage of the top and has not been done.
 
 Scan flops replace every flop but the four reset synchronisers after the floorplan. After global
 placement the top's flops are stitched into eight chains in clk_core (ports 64 to 71) and four in
@@ -338,3 +347,17 @@ aiming 15% under the slew limit, and routes again only the nets on new, resized 
 trial that extracted in the ECO's own session had 410,215 router violations at 30% of the first
 pass, against 44 at 10% once the extraction ran in a session of its own
 (``flow/scripts/routed_extract.tcl``), so the ECO reads only that SPEF.
+
+Forty nets run from the north band to the spine straight across the lane row, 153 um over which
+no cell can stand and only M7 and a third of the M6 tracks are open. Extracted, such a crossing
+carries 6 to 7 kOhm and about 40 fF, so even a BUFx12f at its near end leaves 270 to 430 ps of slew
+at the far end against the limit of 320 ps; among them is the ``clk_core`` branch to the FIFO read
+side, whose registers therefore arrive about 63 ps late. The resizer buffers such a net near its
+middle, over a lane; the legalisation then moves that buffer to the nearer edge of the row, where a
+BUFx2 chosen for half the wire drives all of it (504 ps after the ECO of commit 8e5f96c, run record
+"Top route 05"). Before its own repair the ECO therefore gives each crossing that misses the
+repair's slew target (the limit less 15%) a buffer in the plain channel nearest to it, half way
+down the row, driving the loads beyond the row, so that each half carries about half the wire
+(``flow/top/eco_crossings.tcl``; BUFx12f_ASAP7_75t_R, and BUFx12_ASAP7_75t_L on a clock net). The
+decap cells on the row segment that a buffer takes give way to it. The placement stages still leave
+the crossings whole; buffering them in the channels from the start is not done yet.

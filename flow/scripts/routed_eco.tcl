@@ -59,6 +59,10 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
   source $::env(ECO_CLOCK_TCL)
 }
+# Then the level's own repair of what the resizer can't see to, if it has one.
+if {[env_var_exists_and_non_empty ECO_DESIGN_TCL]} {
+  source $::env(ECO_DESIGN_TCL)
+}
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

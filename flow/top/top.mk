@@ -44,7 +44,8 @@ TOP_ROUTE_HOOKS = $(TOP_HOOKS) $(TOP_FLOW)/route.mk
 
 # Scripts of the stages after placement don't count for floorplan and placement.
 TOP_LATE_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
-                 port_registers.tcl eco_clocks.tcl pre_global_route.tcl routed_timing.tcl routed_image.tcl)
+                 port_registers.tcl eco_clocks.tcl eco_crossings.tcl pre_global_route.tcl routed_timing.tcl \
+                 routed_image.tcl)
 TOP_PLACE_TCL = $(filter-out $(TOP_LATE_TCL),$(wildcard $(TOP_FLOW)/*.tcl))
 TOP_CTS_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
                 port_registers.tcl)
@@ -120,12 +121,14 @@ top-route: top-grt
 # ECO ON THE ROUTED TOP
 # A copy of the routed top in a work folder of its own, so that the routed database stays as it is.
 # Extraction runs in a session of its own, then the fill step's hook gives early port registers
-# delay cells and repairs slew, setup and hold on those wires, aiming 15% under the slew limit, and routes again the nets that it touches.
+# delay cells, buffers in the channels the nets across the lane row that miss the slew target
+# (eco_crossings.tcl; the kit's Liberty limit of 320 ps less the margin), repairs slew, setup and
+# hold on those wires, aiming 15% under the slew limit, and routes again the nets that it touches.
 TOP_ECO_DIR = $(BUILD_ROOT)/$(TOP)_eco
 TOP_ECO_RESULTS = $(TOP_ECO_DIR)/results/asap7/$(TOP)/base
 TOP_ECO_SPEF = $(TOP_ECO_RESULTS)/6_eco_input.spef
 TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl) \
-                  $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl legalise.tcl)
+                  $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl eco_crossings.tcl legalise.tcl)
 # The ECO runs in the fill step, which would erase the settings of the other stages (the barred
 # cells, the repair margins, the fillers): KEEP_VARS keeps them.
 TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DIR) \
@@ -140,7 +143,8 @@ top-eco: top-route
 	      ECO_SPEF=$(TOP_ECO_SPEF) > /dev/null && test -s $(TOP_ECO_SPEF) && \
 	    $(TOP_ECO_ORFS) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl ECO_SDC_FILE=$(TOP_SDC) \
 	      ECO_SPEF=$(TOP_ECO_SPEF) ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(TOP_FLOW)/eco_clocks.tcl \
-	      SLEW_MARGIN=15 \
+	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl ECO_SLEW_LIMIT_PS=320 \
+	      ECO_CROSSING_BUFFER=BUFx12f_ASAP7_75t_R ECO_CROSSING_CLOCK_BUFFER=BUFx12_ASAP7_75t_L SLEW_MARGIN=15 \
 	      do-6_1_fill do-6_1_fill.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS
