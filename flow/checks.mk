@@ -311,8 +311,9 @@ ir-drop-split-selftest:
 	@echo "ir-drop-split-selftest: PASS, the check failed on both bad inputs"
 
 # SIGN-OFF SUMMARY
-# Recorded results of a make signoff: with the failing own check listed the summary ends OPEN, and
-# with a second one that is not listed it fails and names it.
+# Recorded results of a make signoff: with the failing own check listed the summary ends OPEN, with
+# a second one that is not listed it fails and names it, and with every level's run ending on the
+# sign-off command's own SIGNOFF PASS line and every own check passing it passes.
 SUMMARY_CASES = $(CHECK_CASES)/signoff_summary
 SUMMARY_SELFTEST = $(CHECKS_DIR)/signoff_summary_selftest
 
@@ -324,7 +325,10 @@ signoff-summary-selftest:
 	! $(REPO_ROOT)/scripts/signoff_summary.sh $(SUMMARY_CASES)/unlisted $(SUMMARY_CASES)/pending \
 	  > $(SUMMARY_SELFTEST)/unlisted.log
 	grep -q 'not in pending: top_final_floorplan$$' $(SUMMARY_SELFTEST)/unlisted.log
-	@echo "signoff-summary-selftest: PASS, the summary failed on an unlisted miss"
+	$(REPO_ROOT)/scripts/signoff_summary.sh $(SUMMARY_CASES)/passed $(SUMMARY_CASES)/pending \
+	  > $(SUMMARY_SELFTEST)/passed.log
+	grep -q '^make signoff: PASS$$' $(SUMMARY_SELFTEST)/passed.log
+	@echo "signoff-summary-selftest: PASS, the summary failed on an unlisted miss and passed a clean run"
 
 # SELF-TESTS
 # Those that need no built database run in CI. The floorplan checks break the placed levels.

@@ -26,7 +26,7 @@ while read -r kind name status seconds; do
   if [ "$kind" = level ]; then
     if [ "$status" -ne 0 ]; then
       failed_levels+=("$name")
-    elif [ "$verdict" != "SIGNOFF PASS" ]; then
+    elif [[ "$verdict" != "SIGNOFF PASS" && "$verdict" != "SIGNOFF PASS "* ]]; then
       open_items+=("$name")
     fi
     printf '  %-22s %-8s %5s s  %s\n' "$name" level "$seconds" "$verdict"
