@@ -200,7 +200,7 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 32,036
    * - top-route-05
      - top, supply pin pieces
-     - detailed route (ECO running)
+     - detailed route, before the ECO
      - +6.5
      - 0
      - -7.7 (FF), +18.6 (SS)
@@ -208,3 +208,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - see record
      - see record
+   * - top-route-05, third ECO
+     - top, channel buffers on lane-row crossings (8f91273)
+     - GDS, SIGNOFF PASS
+     - +0.8
+     - 0
+     - +10.0 (FF), +15.0 (SS)
+     - 0
+     - 0
+     - 5,049.3
+     - 36,132

@@ -143,5 +143,123 @@ Flat timing fails on timing only::
   u_lane_return1.entry[0][129]$_DFFE_PP_/D    354.26  343.48  -10.78 (VIOLATED)
 
 The lane 1 return paths miss by up to 10.8 ps flat while the top's own timing, which reads the lane
-through its FF view, meets them; the view's clock-to-output at FF has not been compared with the flat
-arrival for lane 1, whose clock pin is the earliest of the four. That is not analysed yet.
+through its FF view, meets them (analysed below).
+
+ECO with the flow's settings
+----------------------------
+
+``make top-final`` on commit 8e5f96c's flow, from the same routed top (55 minutes, then 10 for the
+final report and GDS). With the barred cells and margins kept, the ECO gave the same eight port
+registers their delay cells, inserted 14 buffers for slew (19 nets over the target of 272 ps) and
+159 hold buffers (hold repaired to 15 ps), and routed 377 nets again (0 violations after the fourth
+pass). Its final report::
+
+  slow: setup WNS 6.5 ps, TNS 0.0 ps; hold WNS 6.6 ps, TNS 0.0 ps
+  fast: setup WNS 257.0 ps, TNS 0.0 ps; hold WNS 9.7 ps, TNS 0.0 ps
+
+  wire6824/A                            320.00  504.35 -184.35 (VIOLATED)
+  (14 pins over)
+
+``signoff run signoff/mimodet.toml --only slack,electrical,clocks`` on that top: slack and clocks
+passed (slack failed only on its pending row, since removed), capacitance passed, and slew missed
+at 14 pins at SS, 10 at TT and 9 at FF. Every one of them is at the far end of a net across the
+lane row. The 14 buffers of the slew repair were put over the lanes and the legalisation moved each
+to the nearer edge of the row, so that a BUFx2 drove the whole crossing: ``net15333`` from
+``wire15334`` (BUFx2, y = 235.6 um) to ``wire6824/A`` (y = 76.5 um) reads 7.3 kOhm and 38.4 fF in
+the extracted SPEF. The clock net ``clknet_5_27_0_clk_core_regs`` crosses lane 2 the same way
+(6.4 kOhm, 62.5 fF, 432.6 ps at ``wire7005/A``); its 14 registers in ``u_fifo_read`` are the port
+registers that arrive 62 to 65 ps late.
+
+Buffers in the channels
+-----------------------
+
+The ECO now gives each net across the lane row that misses the repair's slew target a buffer in
+the channel nearest to it, half way down the row, ahead of its own repair
+(``flow/top/eco_crossings.tcl``). ``make top-final`` from the same routed top (the ECO 59 minutes,
+the final report and GDS 11)::
+
+  crossings: 40 nets cross the lane row, 19 with over 272 ps at a far load
+  crossings: clknet_5_27_0_clk_core_regs (CLOCK) from clkbuf_5_27_0_clk_core_regs/Y, 420.5 ps,
+             1 loads behind BUFx12_ASAP7_75t_L at (323.57, 155.52) um
+  crossings: 19 buffers in the channels
+  [INFO RSZ-0034] Found 1 slew violations.
+  [INFO RSZ-0032] Inserted 165 hold buffers.
+  lane repeaters: moved 0 cells off the lanes
+  eco: 391 nets routed again
+
+The detailed router ended with 0 violations after its fourth pass. Final report on the whole top
+extracted again, with no pin over its slew or capacitance limit::
+
+  cells 36132 (taps, fill and macros aside), area 5049.3 um2, flops 5330
+  vt mix: LVT 10335, RVT 22830, SLVT 2967 (8.2% SLVT)
+  slow: setup WNS 0.8 ps, TNS 0.0 ps; hold WNS 7.1 ps, TNS 0.0 ps
+  fast: setup WNS 257.0 ps, TNS 0.0 ps; hold WNS 10.0 ps, TNS 0.0 ps
+
+Sign-off of the final top
+-------------------------
+
+``make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record NUM_CORES=14`` on that top, with
+the rows for slack and electrical taken out of ``signoff/pending`` before the run, 63 minutes (DRC
+alone 62)::
+
+  SIGNOFF PASS mimodet: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed (338 of 1690 windows; 167,299 markers in the stock
+                     blocks' 18 rules, not judged)
+
+  setup/func/SS  0.000794 ns, u_fifo_read/read_pointer[0]$_SDFFE_PN0P_/QN to
+                 u_fifo_read/beat_data[3]$_DFFE_PP_/D
+  hold/func/SS   0.015013 ns, scan_in[68] to u_assembler/slot_beat[197]$_DFF_P_/SI
+  hold/func/TT   0.020687 ns, u_collector/write_data[0]$_DFF_P_/QN to u_collector/write_data[8]$_DFF_P_/SI
+  hold/func/FF   0.009961 ns, u_lane1/llr_data[41] to u_lane_return1.entry[0][126]$_DFFE_PP_/D
+  drop/VDD       0.83771 % (at most 2), 5.86 mV at clkbuf_5_23_0_clk_core_regs
+  drop/VSS       0.80729 % (at most 2), 5.65 mV at u_regroup.u_ram_h1_m1/u_ram
+
+The worst setup path now starts in the FIFO read side, whose registers the channel buffer on their
+clock branch brought about 60 ps earlier. The lane's sign-off ran again in this session, at commit
+7060cb2: SIGNOFF PASS with the same figures as before.
+
+Own checks (``make signoff-own``; ir_drop_split after the sign-off run, whose report it reads):
+reset_xcheck, bench_figures, lane_final_floorplan, top_final_floorplan, final_slvt_share (16.81% SLVT
+of 337,076 standard cells), final_no_256x128, lane_scan_shift (16 chains, longest 498),
+top_scan_shift (76 chains, longest 516) and ir_drop_split pass. Flat timing misses hold at FF::
+
+  Found 3128 unannotated drivers, 3128 of them outputs connected to no net.
+  FLAT TIMING: 0 paths between clocks timed on their edges, 138 on path delays
+  FLAT TIMING RESULT SS setup_wns 0.8 setup_tns 0.0 hold_wns 12.0 hold_tns 0.0      (func)
+  FLAT TIMING RESULT FF setup_wns 254.9 setup_tns 0.0 hold_wns -7.3 hold_tns -76.0   (func)
+  FLAT TIMING RESULT SS setup_wns 603.3 setup_tns 0.0 hold_wns 12.0 hold_tns 0.0    (shift)
+  FLAT TIMING RESULT FF setup_wns 803.7 setup_tns 0.0 hold_wns -7.3 hold_tns -76.0   (shift)
+
+  u_lane_return1.entry[0][126]$_DFFE_PP_/D  359.89  352.64  -7.25 (VIOLATED)
+  u_lane_return1.entry[0][138]$_DFFE_PP_/D  357.88  351.01  -6.87 (VIOLATED)
+
+The summary of ``make signoff`` over the lane's run of this session, the top's run and the own
+checks::
+
+  make signoff: OPEN, every miss is listed in pending: top_flat_timing
+
+All ten worst hold endpoints at FF are lane 1's LLR outputs into ``u_lane_return1``, which the
+sign-off, timing the lane through its FF view, reads at +10.0 ps: the gap of 17.3 ps is the one
+analysed below.
+
+Flat timing and the lane's views
+--------------------------------
+
+``sta`` at FF on the sign-off's netlists and SPEF of the top after the first ECO, once with the
+lane flat and once with its FF view, to ``u_lane_return1.entry[0][129]``::
+
+  view: u_lane1/clk_core 84.3 ps, u_lane1/llr_data[44] 310.7 ps (226.4 through the view),
+        data arrival 360.8 ps, slack +6.6 ps
+  flat: lane flop CLK 242.8 ps, QN 275.5, output804/Y 293.2 ps (208.9 after the clock pin),
+        data arrival 343.5 ps, slack -10.8 ps
+
+The view's table gives 238.9 ps at 1.44 fF, the lane's late clock-to-output without derates (a view
+written with the derates taken out of the SDC gave the same table), and the top derates it by
+0.95. Flat timing derates each cell and wire of the lane's early path instead, which with its edges
+and slews comes out 17.5 ps faster. The lane alone at FF reads 249.1 ps late and 217.5 ps early to
+``llr_data[44]`` with 8 fF on the port.

@@ -10,12 +10,13 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
-The design is not signed off. RTL freeze is declared (see "Status"). The lane is routed to GDS and
-gives SIGNOFF PASS. The top is routed to GDS on the lane's views (run `top-route-05`). Its sign-off
-run passes static IR drop (0.84%), port skew, structure, DRC, LVS and the rest, and misses only
-slew, capacitance, setup (-4.3 ps) and hold (-19.0 ps), which the ECO stage made worse on that top:
-its repair ran with cells and margins that the fill step had erased. The ECO is fixed and not yet
-rerun.
+RTL freeze is declared (see "Status"). Both levels are routed to GDS and give SIGNOFF PASS: the
+lane, and the top on the lane's views (run `top-route-05` after its third ECO, commit 8f91273), with
+setup +0.8 ps and hold +10.0 ps, no slew or capacitance miss, static IR drop 0.84%, DRC and LVS.
+The project's own flat timing across both levels still misses hold by 7.3 ps at FF where lane 1's
+outputs enter the top's return buffer: the lane's timing view reads those paths 17.5 ps slower than
+flat timing, and the top meets them at +10.0 ps through the view. That miss is listed, so
+`make signoff` ends open, not passed.
 
 ## Targets and results
 
@@ -27,17 +28,17 @@ rerun.
 | loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, `make ci` at 1ad6994 |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
 | lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/lane-route-03.rst |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | `make signoff-levels SIGNOFF_LEVELS=mimodet_lane SIGNOFF_FLAGS=--record` at 1ad6994 and again at a2f73d3 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | `make signoff-levels SIGNOFF_LEVELS=mimodet_lane SIGNOFF_FLAGS=--record` at 1ad6994, again at a2f73d3 and at 7060cb2 |
 | lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (55.3% routed) | runs/lane-route-03.rst |
-| top setup and hold, routed | met | sign-off after the ECO: setup -4.3 ps at SS, hold -13.8 ps at SS and -19.0 ps at FF, 30 slew and 13 capacitance misses; before the ECO +6.5 ps, -7.7 ps at FF and 6 slew misses | runs/top-route-05.rst |
-| flat timing across both levels | met | after the ECO: setup -4.3 ps at SS, hold -19.0 ps at FF (a port register the ECO delayed), -10.8 ps where lane 1's outputs enter the top's return buffer | runs/top-route-05.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slew, capacitance, setup and hold miss; IR drop, port skew, structure, DRC, LVS, equivalence, gate simulation and the rest pass | `make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record` at f1e5f3b, runs/top-route-05.rst |
-| SLVT share | at most 35% | 17.8% (lane), 16.82% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-05.rst |
+| top setup and hold, routed | met | sign-off: setup +0.8 ps at SS, hold +15.0 ps at SS, +20.7 ps at TT and +10.0 ps at FF; no slew or capacitance miss | runs/top-route-05.rst (third ECO, commit 8f91273) |
+| flat timing across both levels | met | setup +0.8 ps at SS; hold +12.0 ps at SS and -7.3 ps at FF (TNS -76.0 ps) in both modes, all at lane 1's outputs into the top's return buffer (+10.0 ps through the lane's view) | `make signoff-own` on the top of 8f91273, runs/top-route-05.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record` on the top of 8f91273, runs/top-route-05.rst |
+| SLVT share | at most 35% | 17.8% (lane), 16.81% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-05.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
 | scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/top-route-05.rst |
 | static IR drop | 2.0% top, 1.0% lane | top 0.84% (VDD) and 0.81% (VSS), lane 0.46% (sign-off `ir`) | runs/lane-route-03.rst, runs/top-route-05.rst |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
-| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994 |
+| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; the same at the top's sign-off of 8f91273 |
 
 ## Status
 
@@ -49,14 +50,18 @@ the floorplan checks hold. The top's die is 648.000 x 250.560 um.
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
 RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
 constraints for both modes at both levels, the lane from RTL to GDS with SIGNOFF PASS, its abstract
-and SS, TT and FF views, and the review rows R1 to R19 (`doc/design_review.rst`).
+and SS, TT and FF views, the top from RTL to GDS with SIGNOFF PASS, and the review rows R1 to R19
+(`doc/design_review.rst`).
 
 Open, with each item in `signoff/pending`:
 
-* the top's slew, capacitance, setup and hold (run `top-route-05`): the ECO stage's repair ran in
-  the fill step, which erases the flow's barred cells and repair margins, so it put delay cells on
-  long nets as repeaters (825 ps of slew) and repaired hold with no margin; the fix (commit 8e5f96c)
-  has not been run,
+* flat timing across both levels (`top_flat_timing`): hold misses by up to 7.3 ps at FF on lane 1's
+  outputs into `u_lane_return1`. The lane's views give the late clock-to-output, which the top
+  derates for hold, while flat timing derates the lane's faster early path; the fix (a smaller early
+  derate on the view in the top's SDC, or a hold repair against flat timing) changes every stage of
+  the top and has not been made,
+* the top's placement stages still leave the 40 nets across the lane row whole; the ECO buffers the
+  slow ones in the channels,
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
   64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
