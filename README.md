@@ -82,8 +82,8 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 16.8 minutes at commit
-03186d8. The checks that need routed databases are not part
+--early` at both levels. From a clean clone with an empty home folder it took 16.1 minutes at commit
+763a385. The checks that need routed databases are not part
 of it; `make signoff` runs them.
 
 Other targets:
