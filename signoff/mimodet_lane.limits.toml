@@ -26,3 +26,10 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 2.5 }
+
+# OUTLINE
+# Fixed at RTL freeze: a die of 153.360 x 153.216 um, which holds the lane at 53% utilisation.
+[[goal]]
+figure = "die_area_um2"
+min = 23496
+max = 23498
