@@ -2,6 +2,7 @@ include flow/common.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
 
@@ -81,40 +82,75 @@ model:
 	$(PYTHON) model/write_cases.py
 
 # SIGN-OFF
-# From a clean checkout: the lane to GDS and its views, then the top to GDS. The command then runs at
-# both levels, the lane first because the top's levels check reads the lane's run under
-# build/signoff, and the project's own checks follow. Every item runs whatever the ones before it
-# gave, and the summary fails on a level that fails or an own check that fails unlisted.
+# From a clean checkout: both levels to GDS, the sign-off command at each level and the project's own
+# checks, as one graph run four items at a time. The lane's sign-off and its own checks run beside
+# the top's flow, and the top's sign-off after both the top's GDS and the lane's sign-off, since its
+# levels check reads the lane's run under build/signoff. The own checks run as soon as the files that
+# they read exist. The summary fails on a level that fails, on an own check that fails unlisted, and
+# on an item that did not run.
 SIGNOFF_RESULTS = $(BUILD_ROOT)/checks/signoff
 SIGNOFF_RECORD = $(REPO_ROOT)/scripts/signoff_record.sh $(SIGNOFF_RESULTS)
 SIGNOFF_LEVELS = mimodet_lane mimodet
-SIGNOFF_OWN = reset_xcheck bench_figures lane_final_floorplan top_final_floorplan final_slvt_share \
-              final_no_256x128 lane_scan_shift top_scan_shift top_flat_timing ir_drop_split
+SIGNOFF_OWN = reset_xcheck lane_final_floorplan lane_scan_shift lane_output_ratio top_final_floorplan \
+              top_scan_shift bench_figures final_slvt_share final_no_256x128 top_flat_timing ir_drop_split
+SIGNOFF_ITEMS = $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
+SIGNOFF_SUMMARY = $(REPO_ROOT)/scripts/signoff_summary.sh --expect "$(SIGNOFF_ITEMS)" $(SIGNOFF_RESULTS) \
+                  $(REPO_ROOT)/signoff/pending
 
-.PHONY: signoff signoff-build signoff-levels signoff-own
+.PHONY: signoff signoff-graph signoff-build signoff-levels signoff-own $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 
 signoff:
-	$(MAKE) --no-print-directory signoff-build
 	rm -rf $(SIGNOFF_RESULTS)
-	$(MAKE) --no-print-directory signoff-levels
-	$(MAKE) --no-print-directory signoff-own
-	$(REPO_ROOT)/scripts/signoff_summary.sh $(SIGNOFF_RESULTS) $(REPO_ROOT)/signoff/pending
+	$(REPO_ROOT)/scripts/signoff_run.sh $(SIGNOFF_RESULTS) $(MAKE) --no-print-directory -k -j 4 signoff-graph
+	$(SIGNOFF_SUMMARY)
 
-signoff-build: kit
-	$(MAKE) --no-print-directory lane-final
-	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory top-final
+signoff-graph: $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 
 # Each level with every check, mode and corner, into its default folder. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVEL = cd $(REPO_ROOT) && $(SIGNOFF_RECORD) level
+SIGNOFF_CHECK = $(SIGNOFF_RECORD) own
+
+signoff-item-mimodet_lane: lane-views
+	@$(SIGNOFF_LEVEL) mimodet_lane signoff run signoff/mimodet_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-item-mimodet: top-final signoff-item-mimodet_lane
+	@$(SIGNOFF_LEVEL) mimodet signoff run signoff/mimodet.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
+
+# Own checks, keyed in signoff/pending by their target's name with underscores.
+signoff-item-reset_xcheck:
+	@$(SIGNOFF_CHECK) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
+
+signoff-item-lane_final_floorplan: lane-final
+	@$(SIGNOFF_CHECK) lane_final_floorplan $(MAKE) --no-print-directory lane-final-floorplan
+
+signoff-item-lane_scan_shift: lane-final
+	@$(SIGNOFF_CHECK) lane_scan_shift $(MAKE) --no-print-directory lane-scan-shift
+
+signoff-item-lane_output_ratio: signoff-item-mimodet_lane
+	@$(SIGNOFF_CHECK) lane_output_ratio $(MAKE) --no-print-directory lane-output-ratio
+
+signoff-item-top_final_floorplan: top-final
+	@$(SIGNOFF_CHECK) top_final_floorplan $(MAKE) --no-print-directory top-final-floorplan
+
+signoff-item-top_scan_shift: top-final lane-final
+	@$(SIGNOFF_CHECK) top_scan_shift $(MAKE) --no-print-directory top-scan-shift
+
+signoff-item-bench_figures signoff-item-final_slvt_share signoff-item-final_no_256x128 \
+signoff-item-top_flat_timing signoff-item-ir_drop_split: signoff-item-mimodet
+	@key=$(patsubst signoff-item-%,%,$@); $(SIGNOFF_CHECK) $$key $(MAKE) --no-print-directory $$(echo $$key | tr _ -)
+
+# The same items one after another, without building: the levels, then the own checks.
+signoff-build: kit
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-final
 
 signoff-levels:
 	@cd $(REPO_ROOT) && for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF_RECORD) level $$level signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
+	  $(SIGNOFF_RECORD) level $$level signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
 	done
 
-# An own check's key in signoff/pending is its target's name with underscores.
 signoff-own:
 	@for key in $(SIGNOFF_OWN); do \
 	  $(SIGNOFF_RECORD) own $$key $(MAKE) --no-print-directory $$(echo $$key | tr _ -); \

@@ -115,13 +115,24 @@ output, max     697 ps       430 ps      inside: clock to QN and the output buff
                                          route from the lane's south edge to the collector, up
                                          to 200 um for an outer lane, and the setup of the
                                          spine register.
-either, min     0 ps                     hold of the receiving register is met by the driving
-                                         side's clock to Q; the lane repairs hold to its
-                                         registers with a margin of 15 ps.
+input, min      0 ps                     the lane holds its input registers against an input
+                                         that changes at the mean clock arrival.
+output, min     0 ps                     the lane's outputs change no earlier than the mean
+                                         clock arrival; the top meets the hold of its spine
+                                         registers beyond that.
 ==============  ===========  ==========  ====================================================
 
 T is the core period of 1162.57 ps, and the inside column leaves out the 35 ps setup
-uncertainty. The outputs get the larger share because the route to the spine is the longer one.
+uncertainty.
+
+On the hold side the lane repairs to a margin of 15 ps. On the signed-off lane of run record "Lane
+route 03", at FF, its earliest output (``scan_out[7]``) changes 27.4 ps after the mean clock arrival
+and its earliest LLR output (``llr_data[30]``) 39.8 ps after it, and its input registers hold with
+11.1 ps to spare against an input that changes at the mean arrival (``llr_valid``'s return
+register); at SS the same figures are 66.0, 86.4 and 30.1 ps. The top holds its receiving and
+launching registers (``u_lane_return*`` and ``u_lane_feed*``) to the lane's view, whose arcs it
+derates by 0.86 for hold (see "Top flow"), and its own hold repair keeps 15 ps over the hold time
+and the 8 ps hold uncertainty. The outputs get the larger share because the route to the spine is the longer one.
 In scan shift every port gets 3.0 ns outside of the 10 ns period. Inputs are driven by
 ``BUFx4_ASAP7_75t_L``, and each output sees 8 fF, the wire from the south edge to the spine. The
 reset ``rst_core_n`` comes from the top's synchroniser on a core edge and is timed like data.

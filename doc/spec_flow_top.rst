@@ -319,15 +319,32 @@ because it has no scan twin. Later stages time both the slow and the fast corner
 The lane's abstract blocks M1 to M5 over the whole lane. Its M6 obstruction is rewritten as bands
 over the lane's own two tracks of every three, so that the top's reserved tracks stay open. Its
 timing views are written from the lane's SDC with the clock port's driving cell left out, because
-the view would otherwise count that cell into every arc. Each arc of a view is
-the lane's late clock-to-output at its corner without derates (a view written with the derates
-taken out of the SDC gave the same tables). For hold the top derates that late arc by 0.95, while
-flat timing derates every cell and wire of the lane's early path, whose edges and slews make it
-faster still: at FF lane 1's ``llr_data[44]`` leaves the lane 226.4 ps after its clock pin through
-the view and 208.9 ps flat, so the top reads hold on a lane's outputs up to 17.5 ps better than flat
-timing does (run record "Top route 05"). The hold margin of 15 ps from the tree on covers most of
-it, and flat timing is the check. A smaller early derate on the lane's view in the top's SDC would
-close the gap; it changes the SDC of every stage of the top and has not been done.
+the view would otherwise count that cell into every arc.
+
+A view holds one arc a pin, the lane's late clock-to-output without derates (a view written with
+the derates taken out of the SDC gave the same tables), and a parent times hold out of the lane on
+the view's latest clock tree path (``max_clock_tree_path``, 207 ps at FF) plus that arc. The silicon
+launches on the lane's early path, derated by 0.95 cell by cell. At FF lane 1's ``llr_data[44]``
+left the lane 226.4 ps after its clock pin through the view with the global early derate of 0.95
+and 208.9 ps flat, so the top read hold on the lane's outputs 17.5 ps better than flat timing,
+which missed by 7.3 ps (run record "Top route 05"). The top's SDC therefore gives the lane's views an
+early cell derate of its own, set from the lane's measured ratio of early arrival to the view's
+arrival at each output (``make lane-output-ratio``, on sign-off's netlist and parasitics of the
+lane, at 1, 4 and 8 fF and a clock slew of 20 ps):
+
+==========  ===============  ==================================================
+corner      smallest ratio   at
+==========  ===============  ==================================================
+SS          0.864            ``scan_out[6]`` rising, 8 fF: 340.3 against 393.8 ps
+TT          0.873            ``scan_out[6]`` rising, 8 fF: 253.5 against 290.3 ps
+FF          0.880            ``scan_out[6]`` rising, 8 fF: 203.0 against 230.8 ps
+==========  ===============  ==================================================
+
+The SDC takes 0.86 at every corner, the smallest ratio rounded down, because the flow's sessions
+load the slow and the fast corner together and a derate on one library cell would reach both. The
+check fails when the SDC's value lies above a corner's ratio. Flat timing has no view and keeps the
+global derate. Every top stage that repairs hold (after the tree, at global route and in the ECO)
+reads the same SDC, so each of them times the lane's outputs with their early delay.
 
 Scan flops replace every flop but the four reset synchronisers after the floorplan. After global
 placement the top's flops are stitched into eight chains in clk_core (ports 64 to 71) and four in
@@ -352,12 +369,20 @@ Forty nets run from the north band to the spine straight across the lane row, 15
 no cell can stand and only M7 and a third of the M6 tracks are open. Extracted, such a crossing
 carries 6 to 7 kOhm and about 40 fF, so even a BUFx12f at its near end leaves 270 to 430 ps of slew
 at the far end against the limit of 320 ps; among them is the ``clk_core`` branch to the FIFO read
-side, whose registers therefore arrive about 63 ps late. The resizer buffers such a net near its
+side, whose registers therefore arrived about 63 ps late. The resizer buffers such a net near its
 middle, over a lane; the legalisation then moves that buffer to the nearer edge of the row, where a
 BUFx2 chosen for half the wire drives all of it (504 ps after the ECO of commit 8e5f96c, run record
-"Top route 05"). Before its own repair the ECO therefore gives each crossing that misses the
-repair's slew target (the limit less 15%) a buffer in the plain channel nearest to it, half way
-down the row, driving the loads beyond the row, so that each half carries about half the wire
-(``flow/top/eco_crossings.tcl``; BUFx12f_ASAP7_75t_R, and BUFx12_ASAP7_75t_L on a clock net). The
-decap cells on the row segment that a buffer takes give way to it. The placement stages still leave
-the crossings whole; buffering them in the channels from the start is not done yet.
+"Top route 05"). Each crossing that misses the slew target (the limit less 15%, 272 ps) therefore
+gets a buffer in the plain channel nearest to it, half way down the row, driving the loads beyond
+the row, so that each half carries about half the wire (``flow/top/crossings.tcl``;
+BUFx12f_ASAP7_75t_R, and BUFx12_ASAP7_75t_L on a clock net). The decap cells on the row segment that
+a buffer takes give way to it.
+
+The clock-tree stage applies the rule first, after its slew repair and before its timing repair,
+so that the timing repairs, global route and detailed route see the wires that the crossings will
+have. There the slew comes from the placement estimate, which read every crossing of the routed
+top of run ``top-route-05`` at 150 to 225 ps, while the extracted wires gave up to 1.97 times the
+estimate (401 against 203 ps), and global route's estimate was no better guide (97 ps at global
+route against 331 ps extracted on one net). The estimate is therefore multiplied by 2 before it is
+compared. The ECO applies the same target to the extracted wires, for a crossing that the repairs
+have made since.

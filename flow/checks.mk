@@ -98,6 +98,7 @@ FINAL_LANE_ODB ?= $(BUILD_ROOT)/mimodet_lane/out/final.odb
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: top-flat-timing flat-timing-placed flat-timing-selftest top-scan-shift lane-scan-shift \
+        lane-output-ratio lane-output-ratio-selftest \
         lane-final-floorplan lane-final-floorplan-selftest top-final-floorplan top-floorplan-placed \
         top-floorplan-selftest final-slvt-share final-no-256x128 bench-figures bench-figures-selftest \
         ir-drop-split ir-drop-split-selftest
@@ -169,16 +170,47 @@ flat-timing-selftest: kit
 	@echo "flat-timing-selftest: PASS, the check passed both good cases and failed each bad one"
 
 # SCAN SHIFT ON THE FINAL NETLISTS
-# The top's run fills in the four lanes from the lane's final netlist, so every lane chain shifts
-# through the top's scan ports. On the placed levels Icarus took 21 minutes for it, so the top gets
-# an hour and a half.
+# The flow's final netlists, which sign-off's layout/final.v repeats byte for byte, so that the check
+# can run beside sign-off. The top's run fills in the four lanes from the lane's final netlist, so
+# every lane chain shifts through the top's scan ports. On the placed levels Icarus took 21 minutes
+# for it, so the top gets an hour and a half.
+FINAL_TOP_NETLIST ?= $(BUILD_ROOT)/mimodet/out/final.v
+FINAL_LANE_NETLIST ?= $(BUILD_ROOT)/mimodet_lane/out/final.v
+
 top-scan-shift:
 	$(REPO_ROOT)/scripts/scan_shift.sh --out $(CHECKS_DIR)/scan_shift/mimodet_final --timeout 5400 \
-	  $(SIGNOFF_TOP_RUN)/layout/final.v $(SIGNOFF_LANE_RUN)/layout/final.v
+	  $(FINAL_TOP_NETLIST) $(FINAL_LANE_NETLIST)
 
 lane-scan-shift:
-	$(REPO_ROOT)/scripts/scan_shift.sh --out $(CHECKS_DIR)/scan_shift/mimodet_lane_final \
-	  $(SIGNOFF_LANE_RUN)/layout/final.v
+	$(REPO_ROOT)/scripts/scan_shift.sh --out $(CHECKS_DIR)/scan_shift/mimodet_lane_final $(FINAL_LANE_NETLIST)
+
+# LANE VIEWS AGAINST THE LANE
+# The early derate that the top's SDC gives the lane's views must lie at or under the lane's own
+# ratio of its early arrival (sign-off's netlist and parasitics) to the view's, at every output and
+# corner.
+lane-output-ratio: kit
+	$(REPO_ROOT)/scripts/lane_output_ratio.sh --out $(CHECKS_DIR)/lane_output_ratio --kit $(KIT_DIR) \
+	  $(SIGNOFF_LANE_RUN) $(BUILD_ROOT)/mimodet_lane/out
+
+# Saved arrivals at FF stand in for the timing sessions: a derate under the ratio passes, one over it
+# and a missing derate fail, and so does a missing arrival list.
+RATIO_CASES = $(CHECK_CASES)/lane_output_ratio
+RATIO_SELFTEST = $(CHECKS_DIR)/lane_output_ratio_selftest
+RATIO_CHECK = $(REPO_ROOT)/scripts/lane_output_ratio.sh --corners FF --arrivals $(RATIO_CASES)
+
+lane-output-ratio-selftest:
+	mkdir -p $(RATIO_SELFTEST)
+	$(RATIO_CHECK) --out $(RATIO_SELFTEST)/good --sdc $(RATIO_CASES)/good.sdc lane views > $(RATIO_SELFTEST)/good.log
+	grep -q '^lane_output_ratio: PASS (early derate 0.86' $(RATIO_SELFTEST)/good.log
+	grep -q 'FF smallest ratio 0.8696 over 3 arcs, llr_data\[0\] rise' $(RATIO_SELFTEST)/good.log
+	! $(RATIO_CHECK) --out $(RATIO_SELFTEST)/high --sdc $(RATIO_CASES)/high.sdc lane views > $(RATIO_SELFTEST)/high.log
+	grep -q 'MISS FF, the constraints. early derate 0.90 lies above the ratio 0.8696' $(RATIO_SELFTEST)/high.log
+	! $(RATIO_CHECK) --out $(RATIO_SELFTEST)/none --sdc $(RATIO_CASES)/none.sdc lane views > $(RATIO_SELFTEST)/none.log
+	grep -q 'FAIL (no single early derate on the lane views' $(RATIO_SELFTEST)/none.log
+	! $(REPO_ROOT)/scripts/lane_output_ratio.sh --corners "FF SS" --arrivals $(RATIO_CASES) \
+	  --out $(RATIO_SELFTEST)/missing --sdc $(RATIO_CASES)/good.sdc lane views > $(RATIO_SELFTEST)/missing.log
+	grep -q 'FAIL (missing .*lane_SS.log)' $(RATIO_SELFTEST)/missing.log
+	@echo "lane-output-ratio-selftest: PASS, the check failed on a derate over the ratio, on none and on a missing list"
 
 # FLOORPLAN ON THE FINAL DATABASES
 # The lane's check reads the lane's flow settings, so it runs under the flow's 'make run' with its
@@ -313,7 +345,8 @@ ir-drop-split-selftest:
 # SIGN-OFF SUMMARY
 # Recorded results of a make signoff: with the failing own check listed the summary ends OPEN, with
 # a second one that is not listed it fails and names it, and with every level's run ending on the
-# sign-off command's own SIGNOFF PASS line and every own check passing it passes.
+# sign-off command's own SIGNOFF PASS line and every own check passing it passes, unless an item
+# that it expects did not run.
 SUMMARY_CASES = $(CHECK_CASES)/signoff_summary
 SUMMARY_SELFTEST = $(CHECKS_DIR)/signoff_summary_selftest
 
@@ -328,11 +361,14 @@ signoff-summary-selftest:
 	$(REPO_ROOT)/scripts/signoff_summary.sh $(SUMMARY_CASES)/passed $(SUMMARY_CASES)/pending \
 	  > $(SUMMARY_SELFTEST)/passed.log
 	grep -q '^make signoff: PASS$$' $(SUMMARY_SELFTEST)/passed.log
-	@echo "signoff-summary-selftest: PASS, the summary failed on an unlisted miss and passed a clean run"
+	! $(REPO_ROOT)/scripts/signoff_summary.sh --expect "mimodet_lane mimodet bench_figures top_flat_timing" \
+	  $(SUMMARY_CASES)/passed $(SUMMARY_CASES)/pending > $(SUMMARY_SELFTEST)/not_run.log
+	grep -q 'items that did not run: top_flat_timing$$' $(SUMMARY_SELFTEST)/not_run.log
+	@echo "signoff-summary-selftest: PASS, the summary failed on an unlisted miss and on an item not run, and passed a clean run"
 
 # SELF-TESTS
 # Those that need no built database run in CI. The floorplan checks break the placed levels.
 checks-selftest: reset-xcheck-selftest slvt-share-selftest scan-shift-selftest flat-timing-selftest \
-                 bench-figures-selftest ir-drop-split-selftest signoff-summary-selftest
+                 bench-figures-selftest ir-drop-split-selftest signoff-summary-selftest lane-output-ratio-selftest
 
 signoff-selftest: checks-selftest top-floorplan-selftest lane-final-floorplan-selftest

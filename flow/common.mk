@@ -11,8 +11,14 @@ PYTHON ?= python3
 STAGE := $(REPO_ROOT)/flow/scripts/stage.sh
 
 # THREADS
-# Runs repeat exactly only at a fixed thread count.
+# Runs repeat exactly only at a fixed thread count. Detailed routing scales with its threads and has
+# the machine to itself, so it takes 14 of the 15 cores; the other stages run on 8.
 NUM_CORES := 8
+ROUTE_CORES := 14
+
+# The lane's sign-off runs beside the top's flow; the top's runs beside its scan shift.
+SIGNOFF_LANE_JOBS := 6
+SIGNOFF_TOP_JOBS := 13
 
 # KIT
 # The flow reads only this run-time copy of the platform, without the withdrawn 256x128 views.

@@ -80,13 +80,17 @@ mend_gates() {
 }
 
 # SESSIONS
-# One corner a session, so that no corner's clock arrival leaks into another's.
-status=0
+# One corner a session, so that no corner's clock arrival leaks into another's. The sessions read
+# the same files and run side by side; the mended libraries are written first.
+for corner in $(for session in $sessions; do echo "${session#*:}"; done | sort -u); do
+  mend_gates "$corner"
+done
+declare -A pids
 for session in $sessions; do
   mode=${session%%:*}
   corner=${session#*:}
   log=$out/${mode}_$corner.log
-  mend_gates "$corner"
+  sequential=$out/liberty/$corner
   top_spef=""
   lane_spef=""
   if [ $parasitics = 1 ]; then
@@ -95,13 +99,21 @@ for session in $sessions; do
     [ -f "$top_spef" ] || fail "missing $top_spef"
     [ -f "$lane_spef" ] || fail "missing $lane_spef"
   fi
-
-  run=0
   env SIGNOFF_MODE="$mode" FLAT_CORNER="$corner" KIT_DIR="$kit" FLAT_SEQUENTIAL_DIR="$sequential" \
     FLAT_PARASITICS=$parasitics FLAT_PROPAGATED=$propagated FLAT_LANES="$lanes" \
     TOP_NETLIST="$top_netlist" LANE_NETLIST="$lane_netlist" TOP_SPEF="$top_spef" LANE_SPEF="$lane_spef" \
     TOP_SDC="$sdc" timeout 1800 sta -no_init -no_splash -threads 1 -exit "$repo/scripts/flat_timing.tcl" \
-    > "$log" 2>&1 || run=$?
+    > "$log" 2>&1 &
+  pids[$session]=$!
+done
+
+status=0
+for session in $sessions; do
+  mode=${session%%:*}
+  corner=${session#*:}
+  log=$out/${mode}_$corner.log
+  run=0
+  wait "${pids[$session]}" || run=$?
 
   # Anything the timer warns of, other than the kit's known Liberty notes, fails the session. The
   # SDC's port budgets time the design before its crossing exceptions are read, and the timer keeps
@@ -135,13 +147,17 @@ for session in $sessions; do
     }
   fi
 
-  read -r _ _ _ _ _ setup_wns _ setup_tns _ hold_wns _ hold_tns <<< "$result"
-  echo "flat_timing: $mode $corner setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps"
-  for slack in "$setup_wns" "$hold_wns"; do
+  read -r _ _ _ _ _ setup_wns _ setup_tns _ hold_wns _ hold_tns _ lane_hold _ boundary_hold <<< "$result"
+  echo "flat_timing: $mode $corner setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps" \
+    "(inside a lane $lane_hold ps, through a lane's port $boundary_hold ps)"
+  for slack in "$setup_wns" "$hold_wns" "$lane_hold" "$boundary_hold"; do
     if ! [[ $slack =~ ^-?[0-9]+\.[0-9]$ ]]; then
       echo "flat_timing: MISS $mode $corner, no path timed on one side"
       status=1
-    elif [[ $slack == -* ]]; then
+    fi
+  done
+  for slack in "$setup_wns" "$hold_wns"; do
+    if [[ $slack == -* ]]; then
       echo "flat_timing: MISS $mode $corner, negative slack $slack ps"
       status=1
     fi

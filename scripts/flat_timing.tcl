@@ -151,4 +151,36 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -through [get_pins u_lane*/*] -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -through [get_pins u_lane*/*] -group_path_count 5 -endpoint_path_count 1 -format end
 
-puts "FLAT TIMING RESULT $corner setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns"
+# Hold inside the lanes, from a lane's register to a register of the same lane, and at the boundary,
+# through a lane's port. The overall figures above hold both; these say where the worst one lies.
+set lane_hold none
+set lane_hold_at ""
+set data_pins [dict create]
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  dict lappend data_pins [lindex [split $name /] 0] $pin
+}
+foreach lane $lanes {
+  if {![dict exists $data_pins $lane]} {
+    error "flat_timing: no register data pins in $lane"
+  }
+  set ends [find_timing_paths -path_delay min -to [dict get $data_pins $lane] -group_path_count 1000000 \
+              -endpoint_path_count 1]
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    if {![string match $lane/* $start]} continue
+    set slack [format %.1f [get_property $end slack]]
+    if { ($lane_hold eq "none" || $slack < $lane_hold)} {
+      set lane_hold $slack
+      set lane_hold_at "$start to [get_full_name [get_property $end endpoint]]"
+    }
+  }
+}
+set boundary_hold none
+set boundary_ends [find_timing_paths -path_delay min -through [get_pins u_lane*/*] -group_path_count 1 -endpoint_path_count 1]
+if {[llength $boundary_ends]} {
+  set boundary_hold [format %.1f [get_property [lindex $boundary_ends 0] slack]]
+}
+puts "FLAT TIMING: worst hold inside a lane $lane_hold ps ($lane_hold_at), through a lane's port $boundary_hold ps"
+
+puts "FLAT TIMING RESULT $corner setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns lane_hold_wns $lane_hold boundary_hold_wns $boundary_hold"

@@ -14,7 +14,11 @@ log=$results/$name.log
 start=$(date +%s)
 "$@" > "$log" 2>&1
 status=$?
-echo "$kind $name $status $(( $(date +%s) - start ))" >> "$results/items"
+end=$(date +%s)
+echo "$kind $name $status $(( end - start ))" >> "$results/items"
+if [ -n "${STAGE_TIMELINE:-}" ]; then
+  echo "$kind/$name $start $end" >> "$STAGE_TIMELINE"
+fi
 
 # The item's own verdict: the sign-off command's last line, or a script's last PASS or FAIL line.
 if [ "$kind" = level ]; then

@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
-# Usage: signoff_summary.sh RESULTS PENDING
+# Usage: signoff_summary.sh [--expect 'ITEM ...'] RESULTS PENDING
 # Ends make signoff. PASS needs SIGNOFF PASS at every level and every own check passing, and OPEN
 # means that all that failed is listed. Fails when a level's run fails, when an own check fails
 # without a row of its own key (no colon) in PENDING, when such a row covers a check that passed,
-# and when nothing ran.
+# when an expected item did not run, and when nothing ran.
 set -euo pipefail
 
+expected=""
+if [ "${1:-}" = --expect ]; then
+  expected=$2
+  shift 2
+fi
 results=$1
 pending=$2
 [ -f "$results/items" ] || { echo "make signoff: FAIL, no item was run"; exit 1; }
@@ -48,7 +53,16 @@ while read -r kind name status seconds; do
   printf '  %-22s %-8s %5s s  %s: %s\n' "$name" own "$seconds" "$state" "${verdict:-no verdict line}"
 done < "$results/items"
 
+missing=()
+for item in $expected; do
+  awk -v name="$item" '$2 == name { found = 1 } END { exit !found }' "$results/items" || missing+=("$item")
+done
+
 status=0
+if [ ${#missing[@]} -gt 0 ]; then
+  echo "make signoff: items that did not run: ${missing[*]}"
+  status=1
+fi
 if [ ${#failed_levels[@]} -gt 0 ]; then
   echo "make signoff: levels that fail: ${failed_levels[*]}"
   status=1

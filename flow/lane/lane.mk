@@ -119,10 +119,14 @@ lane-global-route: lane-cts
 	  $(LANE_ROUTE_ORFS) do-5_1_grt
 
 # DETAILED ROUTE AND FILLERS
+# The router takes ROUTE_CORES threads. Its result does not depend on them (the platform's gcd,
+# routed from one global route at 2 and at 5 threads, gave the same database), so they stay out of
+# the stage's key.
 lane-route: lane-global-route
 	@$(STAGE) $(LANE_STAMPS)/route "$(LANE_ROUTE_INPUTS)" "$(LANE_SETTINGS)$(if $(LANE_ROUTE_SET_KNOBS), $(LANE_ROUTE_SET_KNOBS))" \
 	  "$(LANE_RESULTS)/5_route.odb" \
-	  $(LANE_ROUTE_ORFS) $(LANE_ROUTE_SET_KNOBS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(LANE_ROUTE_ORFS) $(LANE_ROUTE_SET_KNOBS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route \
+	  do-5_route.sdc
 
 # FINAL DATABASE, EXTRACTION, REPORT AND GDS
 lane-final: lane-route
@@ -135,17 +139,21 @@ lane-final: lane-route
 	         cp $(LANE_RESULTS)/6_final.spef $(LANE_OUT)/final.spef"
 
 # VIEWS FOR THE TOP
-# One openroad session a corner, so that no view carries another corner's clock-to-output, and
-# the fast view must then give the shortest clock-to-output of the three.
+# One openroad session a corner, so that no view carries another corner's clock-to-output, the three
+# side by side, and the fast view must then give the shortest clock-to-output of the three.
 lane-views: kit lane-final
 	@$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEW_INPUTS)" \
 	  "$(LANE_SETTINGS) PIECES=$(LANE_SUPPLY_PIECE_UM),$(LANE_SUPPLY_CUT_VDD_UM),$(LANE_SUPPLY_CUT_VSS_UM)" "$(LANE_VIEWS)" \
-	  sh -c "for corner in SS TT FF; do \
+	  sh -c "jobs=''; for corner in SS TT FF; do \
 	    KIT_DIR=$(KIT_DIR) VIEW_ODB=$(LANE_OUT)/final.odb VIEW_SPEF=$(LANE_OUT)/final.spef \
 	    VIEW_SDC=$(LANE_SDC) VIEW_CORNER=\$$corner VIEW_DIR=$(LANE_OUT) \
-	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(REPO_ROOT)/flow/scripts/block_views.tcl \
-	      > $(LANE_DIR)/views_\$$corner.log 2>&1 || { tail -20 $(LANE_DIR)/views_\$$corner.log; exit 1; }; \
-	  done && \
+	    openroad -exit -no_init -no_splash -threads 2 $(REPO_ROOT)/flow/scripts/block_views.tcl \
+	      > $(LANE_DIR)/views_\$$corner.log 2>&1 & jobs=\"\$$jobs \$$!\"; \
+	  done; status=0; for job in \$$jobs; do wait \$$job || status=1; done; \
+	  for corner in SS TT FF; do \
+	    grep -q '^views: '\$$corner' clock to output' $(LANE_DIR)/views_\$$corner.log || \
+	      { tail -20 $(LANE_DIR)/views_\$$corner.log; status=1; }; \
+	  done; test \$$status = 0 && \
 	  cat $(LANE_DIR)/views_SS.log $(LANE_DIR)/views_TT.log $(LANE_DIR)/views_FF.log | \
 	    $(REPO_ROOT)/flow/scripts/check_view_corners.sh"
 

@@ -41,5 +41,11 @@ rm -f "$stamp"
 mkdir -p "$(dirname "$stamp")"
 start=$(date +%s)
 "$@"
-echo "stage: $(basename "$stamp") took $(( $(date +%s) - start )) s"
+end=$(date +%s)
+echo "stage: $(basename "$stamp") took $(( end - start )) s"
 echo "$key" > "$stamp"
+
+# make signoff keeps a timeline of the stages that ran.
+if [ -n "${STAGE_TIMELINE:-}" ]; then
+  echo "$(basename "$(dirname "$(dirname "$stamp")")")/$(basename "$stamp") $start $end" >> "$STAGE_TIMELINE"
+fi

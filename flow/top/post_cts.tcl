@@ -227,6 +227,16 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement
+
+# LANE-ROW CROSSINGS
+# The nets that the slew repair left whole across the lane row get their buffer in a channel here,
+# so that timing repair and global route see the wires that they will have. The placement estimate
+# reads these nets low (see CROSSING_ESTIMATE_FACTOR).
+source $::env(TOP_FLOW_DIR)/crossings.tcl
+buffer_lane_crossings cts $::env(CROSSING_SLEW_TARGET_PS) $::env(CROSSING_ESTIMATE_FACTOR)
+detailed_placement
+estimate_parasitics -placement
+
 # A hold repair that runs out of buffers (RSZ-0060) stops here and leaves the rest to global
 # route's own repair; the log says so.
 if {[catch {repair_timing_helper} message]} {

@@ -28,6 +28,17 @@ export HOLD_SLACK_MARGIN = 15
 # ECO stage, which repairs on extracted wires.
 export SLEW_MARGIN = 50
 
+# LANE-ROW CROSSINGS
+# A net that crosses the lane row gets a buffer in the nearest channel where its far load misses the
+# target, the kit's 320 ps slew limit less the ECO's 15% margin. After the tree the flow measures the
+# slew on placement estimates, which read every crossing of top-route-05 at 150 to 225 ps, while the
+# extracted wires gave up to 1.97 times that (401 against 203 ps). The estimate is therefore
+# multiplied by 2 before it is compared, and the ECO applies the same target to extracted wires.
+export CROSSING_SLEW_TARGET_PS = 272
+export CROSSING_ESTIMATE_FACTOR = 2.0
+export CROSSING_BUFFER = BUFx12f_ASAP7_75t_R
+export CROSSING_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+
 # GLOBAL ROUTE
 # Over a lane only M7 and the free third of the M6 tracks are open, which the lane's abstract
 # already states. The hook keeps the resizer's new cells off the lanes and inside the north band.

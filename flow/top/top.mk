@@ -44,11 +44,11 @@ TOP_ROUTE_HOOKS = $(TOP_HOOKS) $(TOP_FLOW)/route.mk
 
 # Scripts of the stages after placement don't count for floorplan and placement.
 TOP_LATE_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
-                 port_registers.tcl eco_clocks.tcl eco_crossings.tcl pre_global_route.tcl routed_timing.tcl \
+                 port_registers.tcl eco_clocks.tcl crossings.tcl eco_crossings.tcl pre_global_route.tcl routed_timing.tcl \
                  routed_image.tcl)
 TOP_PLACE_TCL = $(filter-out $(TOP_LATE_TCL),$(wildcard $(TOP_FLOW)/*.tcl))
 TOP_CTS_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
-                port_registers.tcl)
+                port_registers.tcl crossings.tcl)
 TOP_GRT_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_global_route.tcl)
 TOP_LANE_GDS = $(TOP_LANE_OUT)/final.gds
 
@@ -114,9 +114,9 @@ top-grt: top-cts
 
 # DETAILED ROUTE AND FILLERS
 top-route: top-grt
-	@$(STAGE) $(TOP_STAMPS)/route "$(TOP_STAMPS)/grt $(TOP_ROUTE_HOOKS)" "$(TOP_SETTINGS)" \
+	@$(STAGE) $(TOP_STAMPS)/route "$(TOP_STAMPS)/grt $(TOP_ROUTE_HOOKS)" "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES)" \
 	  "$(TOP_RESULTS)/5_route.odb" \
-	  $(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO ON THE ROUTED TOP
 # A copy of the routed top in a work folder of its own, so that the routed database stays as it is.
@@ -128,23 +128,23 @@ TOP_ECO_DIR = $(BUILD_ROOT)/$(TOP)_eco
 TOP_ECO_RESULTS = $(TOP_ECO_DIR)/results/asap7/$(TOP)/base
 TOP_ECO_SPEF = $(TOP_ECO_RESULTS)/6_eco_input.spef
 TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl) \
-                  $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl eco_crossings.tcl legalise.tcl)
+                  $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl crossings.tcl eco_crossings.tcl legalise.tcl)
 # The ECO runs in the fill step, which would erase the settings of the other stages (the barred
 # cells, the repair margins, the fillers): KEEP_VARS keeps them.
 TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DIR) \
                LANE_VIEW_DIR=$(TOP_LANE_OUT) TOP_LANE_VIEWS=1 KEEP_VARS=1 $(TOP_SET_KNOBS)
 
 top-eco: top-route
-	@$(STAGE) $(TOP_STAMPS)/eco "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS)" "$(TOP_SETTINGS)" \
+	@$(STAGE) $(TOP_STAMPS)/eco "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS)" \
+	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES)" \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) && \
 	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ && \
 	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/routed_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
 	      ECO_SPEF=$(TOP_ECO_SPEF) > /dev/null && test -s $(TOP_ECO_SPEF) && \
-	    $(TOP_ECO_ORFS) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl ECO_SDC_FILE=$(TOP_SDC) \
+	    $(TOP_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl ECO_SDC_FILE=$(TOP_SDC) \
 	      ECO_SPEF=$(TOP_ECO_SPEF) ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(TOP_FLOW)/eco_clocks.tcl \
-	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl ECO_SLEW_LIMIT_PS=320 \
-	      ECO_CROSSING_BUFFER=BUFx12f_ASAP7_75t_R ECO_CROSSING_CLOCK_BUFFER=BUFx12_ASAP7_75t_L SLEW_MARGIN=15 \
+	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl SLEW_MARGIN=15 \
 	      do-6_1_fill do-6_1_fill.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS

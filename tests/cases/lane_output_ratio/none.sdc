@@ -1,0 +1,1 @@
+set_timing_derate -early 0.95
