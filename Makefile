@@ -65,7 +65,8 @@ function-agreement:
 ci: kit
 	$(MAKE) -j4 --output-sync=target ci-parallel
 
-ci-parallel: function reset-xcheck checks-selftest check-no-256x128-selftest schedule-check schedule-selftest lane-ci top-ci
+ci-parallel: function reset-xcheck checks-selftest check-no-256x128-selftest schedule-check schedule-selftest lane-ci top-ci \
+             handoff-selftest
 
 # MODEL AND SCHEDULE
 # The committed package must equal what the scheduler makes, and the proof must catch a broken schedule.

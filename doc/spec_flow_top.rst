@@ -275,8 +275,10 @@ M7 strap over a lane feeds a column 10.8 um wide and is itself fed by the M8 str
 With the lane drawing about 36 mW over 12,600 um2 (four memories at 2.5 mW and about 26 mW of logic,
 an estimate until the lane's power run), a segment between two M8 straps carries about 1.0 mA. At
 0.40 ohm a square, a 0.544 um strap has 0.74 ohm/um, so a 21.6 um segment fed from both ends drops
-1.0 mA x 16 ohm / 8 = 2 mV, 0.3% of the supply. The rest of the budget is for the M8/M9 mesh and the
-bumps, whose positions sign-off takes as power sources; the mesh's drop has not been analysed yet.
+1.0 mA x 16 ohm / 8 = 2 mV, 0.3% of the supply. The rest of the budget is for the M8/M9 mesh. The
+sign-off configuration names no bump positions, so sign-off feeds each net at every M9 pin shape of
+the top (30 a net) as an ideal source, and the drop from the chip's bumps to those straps is the
+chip's.
 
 Top flow
 --------
