@@ -218,3 +218,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 5,049.3
      - 36,132
+   * - top-route-06
+     - top, early derate on the lane views, crossings after the tree (d173b68)
+     - ECO detailed route, stopped
+     - +1.5
+     - 0
+     - -7.8 (FF, before the ECO)
+     - 0
+     - 0
+     - see record
+     - see record

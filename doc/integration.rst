@@ -1,0 +1,458 @@
+Qeshm-MIMODET integration notes
+===============================
+
+The detector ``mimodet`` is one hard block of 648.000 x 250.560 um on ASAP7. It takes resource
+elements (REs) on a 128-bit AXI4-Stream input in its ingress clock and returns max-log LLRs on a
+64-bit AXI4-Stream output in its core clock, with the configuration in band on the input. It holds
+four copies of the hardened lane ``mimodet_lane`` and six ``fakeram_256x64`` memories, and each lane
+holds four more. The chip carries four detectors, and they share nothing. Each has its own ports,
+clock pins, resets and scan chains.
+
+The packet formats, the readout order and the cycle behaviour at the ports are stated in the
+interface document and are not repeated here. Every figure below that comes from a layout run
+stands in the table under "Figures of the current build", with the run that gave it, so that a new
+build changes them in one place. The latency figures, which come from the bench, stand with their
+measurement.
+
+Clocks and modes
+----------------
+
+===============  ============  ======  ========  =================  ================
+clock            func          shift   domain    setup uncertainty  hold uncertainty
+===============  ============  ======  ========  =================  ================
+``clk_core``     1162.57 ps    10 ns   core      35 ps              8 ps
+                 (860.16 MHz)
+``clk_ingress``  2034.5 ps     10 ns   ingress   60 ps              8 ps
+                 (491.52 MHz)
+===============  ============  ======  ========  =================  ================
+
+The two clocks are asynchronous and the parent needs no relation between them in either mode. They
+meet only in the FIFO behind the ingress register, whose Gray pointers pass through two-flop
+synchronisers and whose words are read once the synchronised pointer has passed them, and in the
+reset synchronisers. Each such path is bounded to 1.16 ns from the launching register without
+clock latency, and hold is not checked on it.
+
+One SDC (``constraints/mimodet.sdc``) serves both sign-off modes:
+
+=======  ==========================  =============================  ==========================
+mode     clocks                      ``scan_en``, ``test_mode``     resets
+=======  ==========================  =============================  ==========================
+func     860.16 MHz and 491.52 MHz   held at 0                      asynchronous inputs,
+                                                                    bounded to 1.16 ns
+shift    both 100 MHz                held at 1                      held at 1
+=======  ==========================  =============================  ==========================
+
+Timing uses derates of 5% early and late on cells and wires, and 10% on the memory, which has a
+typical view only. Sign-off times setup and hold at SS (0.63 V, 100 C), TT and FF in both modes, on
+extracted parasitics.
+
+Ports and budgets
+-----------------
+
+The budget is the share of the period used outside the block, for the maximum delay. The minimum
+delay outside is 0 ps on every port, so the block meets hold with nothing outside.
+
+==========================  ===  =====  ===========  ==================  ==============
+port                        dir  width  clock        outside, func       outside, shift
+==========================  ===  =====  ===========  ==================  ==============
+``s_axis_re_tdata``         in   128    clk_ingress  815 ps              3.0 ns
+``s_axis_re_tvalid``        in   1      clk_ingress  815 ps              3.0 ns
+``s_axis_re_tlast``         in   1      clk_ingress  815 ps              3.0 ns
+``s_axis_re_tuser``         in   1      clk_ingress  815 ps              3.0 ns
+``s_axis_re_tready``        out  1      clk_ingress  815 ps              3.0 ns
+``m_axis_llr_tdata``        out  64     clk_core     630 ps              3.0 ns
+``m_axis_llr_tvalid``       out  1      clk_core     630 ps              3.0 ns
+``m_axis_llr_tlast``        out  1      clk_core     630 ps              3.0 ns
+``m_axis_llr_tuser``        out  2      clk_core     630 ps              3.0 ns
+``m_axis_llr_tready``       in   1      clk_core     630 ps              3.0 ns
+``scan_in[71:0]``           in   72     clk_core     465 ps              3.0 ns
+``scan_out[71:0]``          out  72     clk_core     465 ps              3.0 ns
+``scan_in[75:72]``          in   4      clk_ingress  465 ps              3.0 ns
+``scan_out[75:72]``         out  4      clk_ingress  465 ps              3.0 ns
+``scan_en``, ``test_mode``  in   1      both         held at 0           held at 1
+``rst_core_n``              in   1      none         bounded, 1.16 ns    held at 1
+``rst_ingress_n``           in   1      none         bounded, 1.16 ns    held at 1
+==========================  ===  =====  ===========  ==================  ==============
+
+The RE input takes 815 ps because the FFT neighbour abuts, and the LLR output 630 ps because the
+LDPC decoder sits across the die. Each ready signal takes the budget of its stream. The chain ports
+take 40% of the core period in functional mode, where sign-off holds ``scan_en`` and ``test_mode``
+at 0. The resets have no clock, and their paths to the first synchroniser stages are bounded by
+``set_max_delay`` to 1.16 ns.
+
+Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a load of 5 fF. Note that
+the budgets count from the mean clock arrival at the top's own registers, not from the clock pins,
+so the parent must launch into the block and capture from it against the clock as it reaches those
+registers. The block's mean arrivals are given with the other figures. ``s_axis_re_tready`` and
+``m_axis_llr_tvalid`` come straight from registers. Bits 63 to 60 of ``m_axis_llr_tdata`` are
+always 0.
+
+Resets
+------
+
+Both resets are active low and asynchronous, may change at any time and may be of any length. Each
+is caught without a clock edge by the first two stages of a four-stage synchroniser in each clock,
+and then asserts and releases at that clock's edges, so every output port changes only at an edge
+of its own clock. ``test_mode`` bypasses the synchronisers.
+
+At power-up:
+
+* hold ``rst_core_n`` and ``rst_ingress_n`` low from the start, with ``scan_en`` and ``test_mode``
+  low,
+* start both clocks in any order, and keep both resets low until each clock has run at least five
+  rising edges. ``s_axis_re_tready`` and ``m_axis_llr_tvalid`` are unknown until their clock has
+  run three edges with the resets low, and a reset that is asserted while a clock is stopped must
+  be held for five of its edges,
+* release the two resets in either order. ``s_axis_re_tready`` can rise at the seventh
+  ``clk_ingress`` edge after the later release, and stays low while the FIFO is full,
+* send a configuration packet before the first RE unless the reset values (QPSK on every layer, LLR
+  scale 16, block length 1) are wanted.
+
+Either domain can be reset alone in traffic. Edge numbers count the rising edges of the named clock
+from the first one after the reset input falls, and each can be one later when the fall lands in
+that edge's setup or recovery window.
+
+=====================  ============================  =================================  ============================
+reset                  ports                         lost                               kept
+=====================  ============================  =================================  ============================
+``rst_ingress_n``      ``s_axis_re_tready`` falls    every beat taken from the first    every RE already framed,
+alone                  at ``clk_ingress`` edge 3     ingress edge after the assertion,  which finishes, the LLR
+                                                     and the beats not yet framed: at   output, the configuration
+                                                     most three complete REs, and       and the block count
+                                                     never one followed by at least 12
+                                                     beats before the assertion
+``rst_core_n`` alone,  ``m_axis_llr_tvalid`` falls   every RE, packet and LLR in the    nothing, the configuration
+or both                at ``clk_core`` edge 3,       core domain and every beat taken   returns to its reset values
+                       ``s_axis_re_tready`` at       before tready fell. A block being
+                       ``clk_ingress`` edge 3        read out ends without tlast
+=====================  ============================  =================================  ============================
+
+What the parent must handle:
+
+* An ingress reset that leaves a regroup block open closes it with one pad RE (all zero, block end
+  set), so the decoder receives a block shorter than configured whose last RE is the pad. A packet
+  sent shortly before an ingress reset can be lost with the FIFO and should be sent again.
+* After a core reset the decoder must drop the block that ended without tlast, and the source must
+  send its configuration again.
+* After either reset the first beat taken starts an RE or a packet, so a packet or a complete RE
+  that the source sends first after the reset is taken.
+
+Scan
+----
+
+The block has full scan with muxed-D flops. Every flop except those of the four reset
+synchronisers is on one of 76 chains, each within one clock domain, of at most 600 flops and with
+no lockup latches.
+
+==========  ======================================  ===========  ==================================
+chains      ports                                   clock        pins
+==========  ======================================  ===========  ==================================
+0 to 63     ``scan_in``/``scan_out`` [16l+15:16l]   clk_core     south edge, under the outer half
+            for lane l                                           of lane l
+64 to 71    the top's own                           clk_core     south edge, centre +- 40 um
+72 to 75    the top's own                           clk_ingress  north edge, centre +- 60 um
+==========  ======================================  ===========  ==================================
+
+To shift, drive ``scan_en`` and ``test_mode`` high, hold both resets high and run both clocks at
+100 MHz. No chain crosses between the clocks, so their phase is free. ``scan_en`` drives the scan
+enable of every flop, and ``scan_en`` or ``test_mode`` the test enable of every clock gate. Each port
+has 3.0 ns of the 10 ns period outside. ASAP7's scan flops have only an inverted output, so a chain
+inverts at every flop and one of odd length returns its input inverted. The chain lengths are given
+with the other figures.
+
+The scan shift check (``make scan-shift LEVEL=mimodet``) traces the length and parity of each chain
+from both final netlists and shifts a pseudo-random stream through all 76 at 100 MHz with functional
+cell models. Only shift is constrained and signed off. No capture mode is timed, and no test patterns
+have been generated.
+
+Outline and layers
+------------------
+
+The die is 648.000 x 250.560 um, with its core 1.08 um inside on every side. The four lanes, each
+153.360 x 153.216 um, stand upright (R0) in one row under the north band, west to east in the order
+of the round robin, with plain channels of 6.912 um between them and to the die edges. In the final
+top their origins are at x = 6.912, 167.184, 327.456 and 487.728 um and y = 78.912 um, a multiple
+of 0.192 um. From south to north the die holds the egress band (8.64 um), the regroup band with the
+six memories (51.84 um), the lane feed band (17.28 um), the lane row and the ingress band with the
+FIFO (17.28 um).
+
+=====================================================  ======  =====================
+pins                                                   edge    span
+=====================================================  ======  =====================
+``s_axis_re_*``, ``clk_ingress``, ``rst_ingress_n``,   north   centre +- 60 um
+``scan_in``/``scan_out`` 72 to 75
+``m_axis_llr_*``, ``clk_core``, ``rst_core_n``,        south   centre +- 40 um
+``scan_en``, ``test_mode``, chains 64 to 71
+chains of lane l (16l to 16l+15)                       south   outer half of lane l
+=====================================================  ======  =====================
+
+Every signal pin is on M5.
+
+=====  ==================================================  =============================================
+layer  lane                                                top
+=====  ==================================================  =============================================
+M1     pin access, supply rails                            supply rails
+M2     signals, supply rails                               signals, supply rails
+M3     signals                                             signals
+M4     signals and clock                                   signals
+M5     signals and clock, supply straps                    signals, supply straps beside the lanes, pins
+M6     signals and clock on two tracks of every three,     signals and supply straps beside the lanes,
+       supply strap pairs (the lane's supply pins)         every third track over the lanes left free
+M7                                                         signals, supply straps over the whole die
+M8                                                         supply mesh
+M9                                                         supply mesh, the block's supply pins
+=====  ==================================================  =============================================
+
+Over each lane every third M6 track is left to the buses that cross the block. These are the
+lane's tracks 0, 3, 6 and so on from its origin, on the top's grid because the lane stands on a
+multiple of 0.192 um. The lane keeps its own wires off them, and its abstract blocks M1 to M5 whole
+and M6 only in bands over its own two tracks of three. The top's floorplan check finds no top wire
+on them in the final top. That check covers only the tracks over the lanes. In the channels and
+the side strips of the lane row the top's own M6 straps and a few of its signal wires lie on some of
+these tracks, so a bus that must run the whole width on one track meets them there (counts with the
+other figures).
+
+Power
+-----
+
+The lane's grid ends in M6 strap pairs, one VDD and one VSS strap of one track on the two free
+tracks of one group of three, every tenth group (1.92 um). These straps are the lane's supply pins,
+and its abstract writes each one as pieces of 10.8 um. The top's M7 straps (0.544 um at a pitch of
+10.8 um) cross the whole die, lanes included, and land on those pieces. M8 (horizontal) and M9
+(vertical) form the top's mesh, 1.6 um straps at a pitch of 21.6 um, and carry no signal. The
+block's supply pins are its M9 straps, 30 of VDD and 30 of VSS, and the parent feeds the block
+there.
+
+The static drop budget of 3% a rail (21 mV of 0.7 V) is split between the levels, since their drops
+add: 2.0% for the top and 1.0% inside each lane. Each level's sign-off holds its own share, and the
+project's ``ir_drop_split`` check holds the worst rail of the top and that of a lane together to 3%.
+The figures assume ideal supplies at these points:
+
+* the top: every M9 pin shape of the net, 30 for VDD and 30 for VSS, with each lane's current drawn
+  at the centres of its supply pin pieces,
+* the lane: every one of its M6 supply pin shapes (78 a net).
+
+Neither ``signoff/mimodet.toml`` nor ``signoff/mimodet_lane.toml`` gives ``power.sources``, so no
+bump position was modelled. The drop from the bumps to the M9 straps belongs to the parent, which
+must either hold every M9 strap at the supply or analyse the drop again with its own bump map.
+
+Sign-off computes power at TT in functional mode from the activity of the bench's ``workload`` run
+on the final netlist with extracted parasitics. The run carries 1,024 REs in eight blocks of 128 at
+the full ingress pace, which keeps all four lanes at their own rate. The whole run is averaged, its
+start and drain included, since the sign-off configuration sets no window. Each lane counts with
+the figure of its own sign-off run, on the lane bench's workload of 400 REs back to back, one every
+72 cycles. Every memory counts with the power that its Liberty gives at its activity plus the
+2.5 mW that the limits add to each memory (``power.macro_mw``). The activity comes from a simulation without cell delays, so glitches are not
+counted, and the memory has a typical view only, so power and IR drop are estimates. No other corner
+was run. On these figures the four detectors of the chip draw about 830 mW at TT.
+
+Hand-off
+--------
+
+``make handoff`` writes one folder for each level, ``build/handoff/<level>/``:
+
+=======================  =====================================================================
+content                  notes
+=======================  =====================================================================
+GDS                      the top's GDS merges the lane's, and ``fakeram_256x64`` stays an empty
+                         cell, since the kit ships the memory as an abstract without layout
+LEF abstract             pins and obstructions, for the lane with every third M6 track open
+Liberty, SS, TT and FF   one timing view a corner
+netlist for simulation   the final netlist
+netlist for LVS          the final netlist with its supply connections
+SPEF, SS, TT and FF      ASAP7 has one set of extraction rules, so the corners carry the same
+                         resistances and capacitances
+SDC, func and shift      plain constraints for each mode, without the sign-off helpers
+``<level>_views.sdc``    the early cell derate that a parent sets on that level's views
+manifest                 the files of the folder
+=======================  =====================================================================
+
+The views have these limits:
+
+* Each view holds one corner and one arc for each pin. An output has one clock-to-output arc, an input
+  one setup and one hold check, and the clock pin its earliest and latest clock tree path. No path
+  inside the level is visible.
+* Each arc is the level's late clock-to-output at its corner, without derates. A parent that times
+  hold through a view reads the level's clock on its latest clock tree path and that late arc,
+  derated only by the global early derate, while the silicon launches on the level's early path,
+  which is faster by more than that derate. Hold through a view is therefore optimistic. For this
+  reason the top's constraints give the lane views an early cell derate of 0.86 (section LANE VIEWS
+  of ``constraints/mimodet.sdc``), and the parent must do the same with the views it receives, by
+  reading ``<level>_views.sdc`` with its own constraints.
+* The memory has a typical view only, which both levels use at every corner with a 10% derate. Every
+  timing, power and IR figure through a memory rests on it and is an estimate.
+* The views are written without driving cells on the ports, since the parent drives them with its
+  own cells, and with the clock propagated, so every arc includes the level's insertion delay. The
+  parent balances its tree against the clock tree path of the view.
+
+The lane's derate of 0.86 follows from its smallest ratio of early (derated) arrival to the view's
+arrival at an output (``make lane-output-ratio``, which fails where the SDC's derate lies above the
+ratio of a corner). The top's own views take 0.84 in ``mimodet_views.sdc``, measured the same way
+against the flat top by ``make handoff``; the smallest ratios there are on the lane chains that pass
+through the top to ``scan_out``, while the LLR outputs stay at 0.88 or above. The ratios are with
+the other figures.
+
+Further notes on the folder:
+
+* The top's abstract has its supply pins on the M9 straps, where the design defines them, and
+  obstructs M8 whole.
+* In the top's GDS the lane's standard cells and vias are written twice, once from each GDS that the
+  merge reads. The copies are exact, and sign-off's DRC and LVS read the same file.
+* The three SPEF files of a level are the same, since the kit has one set of extraction rules.
+* The plain SDC of each mode is resolved at SS, so its reference registers for the port budgets are
+  those nearest the mean clock arrival at SS.
+* ``make handoff`` takes only the files that sign-off read (their SHA-256 in its ``report.json``),
+  and stops on any source that is missing, empty or changed since.
+
+Flat timing and the lane's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the top through the lane's views, so the project also times both levels flat in
+OpenSTA with the lanes' own netlists and parasitics (``make top-flat-timing``). On the top of run
+``top-route-05`` the two disagreed at lane 1's LLR outputs into the top's return buffer
+(``u_lane_return1``) at FF. The view gives ``llr_data[44]`` a later clock-to-output than flat timing
+finds on the lane's own early path, so the top met hold on these paths through the view while flat
+timing missed it. That run was built before the SDC had the early derate on the lane views. The
+figures are with the others.
+
+Kit
+---
+
+``make kit`` copies the ASAP7 platform to ``build/kit/asap7``, the only copy that the flow reads, and
+removes every 256x128 view from it: each file whose name carries the shape (LEF, Liberty, Verilog,
+GDS and any later view) is deleted, and the lines that name it are dropped from the platform's
+listings. The setup stops if a compressed file names the shape or if anything naming it is left.
+The memory release withdrew the 256x128 memory and the design was rebanked on ``fakeram_256x64``,
+so no level may instantiate the old shape. With its views gone an instance of it fails at synthesis
+or linking instead of passing unnoticed. The parent should read the hand-off against this copy or a
+platform with the same views removed. ``make final-no-256x128`` checks both final netlists, both
+DEFs and the kit copy.
+
+Latency measurement
+-------------------
+
+Latency is counted in core cycles from the last ingress beat of an RE to its regroup-buffer write,
+as the interface document defines it. The bench measures it at the ports, where the regroup write
+shows only through the readout. Each RE is sent as a regroup block of one RE, and its latency is the
+time from the ingress edge that takes its beat 3, in core cycles, to the core edge that launches the
+block's first LLR beat, less ``READOUT_DELAY`` (4 cycles). Each run prints the largest latency over
+its REs and fails on its own when that is over its bound.
+
+=========  ====================================================  ==================================
+bench run  traffic                                               figure and bound
+=========  ====================================================  ==================================
+latency    20 REs one at a time, each sent 5 to 59 core cycles   ``FIGURE latency_cycles``,
+           after the LLRs of the previous one have left, so      3T + 20
+           that every RE finds its lane idle (256-QAM, QPSK,
+           64-QAM and mixed layers)
+loaded     160 REs of 256-QAM, one every 22.371 ns, which is     ``FIGURE loaded_latency_cycles``,
+           44.7 M RE/s, the carrier's rate. Each lane gets an    4T + 19
+           RE every 77 cycles and holds it for 3T, so REs wait
+           for a frame boundary
+=========  ====================================================  ==================================
+
+The measurement runs from the repository root with the sign-off command's bench check, and the
+project's figure check then holds both figures, the scheduler's inversion time and the workload's
+RE rate to the specification's bounds::
+
+  signoff run signoff/mimodet.toml --only bench -j 2 --out build/signoff/mimodet.bench
+  python3 scripts/check_figures.py build/signoff/mimodet.bench/bench
+
+The first line takes under two minutes and the second about as long, most of it the scheduler's
+proof. ``make bench-figures`` runs the second on the bench folder of the top's whole sign-off run.
+
+At 8 multipliers (T = 72):
+
+======================  ============================  ========
+figure                  specification                 measured
+======================  ============================  ========
+idle-lane latency       at most 236 cycles (3T + 20)  190
+loaded latency          at most 307 cycles (4T + 19)  261
+======================  ============================  ========
+
+These figures come from the two lines above at commit 7c891c7, on the RTL with Verilator 5.046,
+and the figure check passed (inversion 72 of 72 cycles, 47.76 M RE/s). The same figures came from
+``make ci`` at 1ad6994 and from the top's sign-off run of ``top-route-05`` (commit 8f91273), whose
+gate simulations of the synthesised and the final netlist, from three random starts and from all
+ones each, printed 190 and 261 as well. The bench runs the ingress clock at one fixed phase to the
+core clock and the FIFO crossing varies by up to one core cycle with that phase, so another phase
+can read one cycle more.
+
+Open items
+----------
+
+Both levels give SIGNOFF PASS, but ``make signoff`` ends open, not passed, so the block is not signed
+off. These items stand in ``signoff/pending``:
+
+=================  ==============================================================================
+key                item and figure
+=================  ==============================================================================
+top_flat_timing    flat timing misses hold at FF on lane 1's LLR outputs into ``u_lane_return1``,
+                   which sign-off meets through the lane's FF view (figures in the table below)
+model_agreement    the model's LLRs agree in sign with floating-point max-log LLRs of magnitude 2
+                   or more on 782 of 812 (96.3%) of the extreme run's correlated REs, and every
+                   miss is at diagonal 0.02 with sigma^2 = 0 at 64-QAM and 256-QAM
+                   (``make function-agreement``)
+correlated_widths  the width study (``python3 model/fixed_point_study.py``) saturates the new
+                   inverse column and the filter sums on Kronecker-correlated channels from
+                   correlation 0.9 (675 and 399 held results in 100 REs a point at 0.9, 2,069 and
+                   1,095 at 0.95). The worst point is QPSK at 30 dB and correlation 0.95, with a
+                   sign agreement of 0.72. The i.i.d. points hold 36 results in 3,900 REs.
+=================  ==============================================================================
+
+The README lists two more:
+
+* The top's placement stages leave the 40 nets that cross the lane row whole, and only the ECO
+  buffers the slow ones in the channels (19 of the 40 in ``top-route-05``).
+* Four mutants survive at the top and two at the lane, while sign-off's mutants check passes at
+  both levels (top 27 of 30 and 19 of 20 in control logic, lane 28 of 30 and 20 of 20, ``make ci``
+  at 1ad6994 and the top's sign-off run of ``top-route-05``). The specification gives, under
+  "Surviving mutants", why no port shows them.
+
+Figures of the current build
+----------------------------
+
+The current build is the lane of run ``lane-route-03`` and the top of run ``top-route-05`` after its
+third ECO (commit 8f91273). The latency figures are under "Latency measurement".
+
+=================================================  ===============================  ===================================
+figure                                             value                            run
+=================================================  ===============================  ===================================
+top sign-off                                       SIGNOFF PASS, 29 checks          ``top-route-05``, third ECO
+top setup WNS, SS                                  +0.8 ps                          ``top-route-05``, third ECO
+top hold WNS, SS, TT and FF                        +15.0, +20.7 and +10.0 ps        ``top-route-05``, third ECO
+lane sign-off                                      SIGNOFF PASS, 27 checks          ``lane-route-03``, again at 7060cb2
+lane setup WNS at SS, hold WNS at FF               +19.9 ps, +2.9 ps                ``lane-route-03``
+flat setup WNS, SS                                 +0.8 ps                          ``make signoff-own``, ``top-route-05``
+flat hold WNS, SS                                  +12.0 ps                         ``make signoff-own``, ``top-route-05``
+flat hold WNS and TNS, FF, func and shift          -7.3 ps, -76.0 ps                ``make signoff-own``, ``top-route-05``
+same endpoint through the lane's FF view           +10.0 ps                         ``top-route-05``, third ECO
+lane 1 ``llr_data[44]`` after the clock pin, FF    226.4 ps through the view,       ``top-route-05``, first ECO
+                                                   208.9 ps flat
+lane early over view arrival, smallest             0.864 SS, 0.873 TT, 0.880 FF     ``make lane-output-ratio``, lane of
+                                                                                    ``lane-route-03``
+early cell derate on the lane views                0.86                             from the row above
+mean ``clk_core`` arrival at the top's registers   441.3 ps SS, 287.1 ps FF         final report, ``top-route-05``,
+                                                                                    third ECO
+mean ``clk_ingress`` arrival at its registers      202.4 ps SS, 117.9 ps FF         final report, ``top-route-05``,
+                                                                                    third ECO
+static drop, top                                   0.84% VDD (5.86 mV),             ``top-route-05``, third ECO
+                                                   0.81% VSS (5.65 mV)
+static drop, lane                                  0.39% VDD (2.71 mV),             ``lane-route-03``, again at 7060cb2
+                                                   0.46% VSS (3.22 mV)
+worst rails of top and lane together               1.30% of 3%                      ``ir_drop_split``, ``top-route-05``
+power, top at TT                                   207.7 mW                         ``top-route-05``, third ECO
+top power in the four lanes                        166.8 mW (41.7 mW each)
+top power in the six memories                      29.7 mW (4.9 mW each, 2.5 mW
+                                                   of it added by the limits)
+top power in its own cells                         11.2 mW
+power, lane at TT                                  41.7 mW, of it 19.8 mW in the    ``lane-route-03``, again at 7060cb2
+                                                   four memories
+scan chains 0 to 63 (lanes)                        497 or 498 flops                 ``make signoff-own``, ``top-route-05``
+scan chains 64 to 71 (top, clk_core)               515 or 516 flops                 ``make signoff-own``, ``top-route-05``
+scan chains 72 to 75 (top, clk_ingress)            297 or 298 flops                 ``make signoff-own``, ``top-route-05``
+free M6 tracks over each lane, top wires on them   797, none                        top floorplan check, ``top-route-05``
+reserved tracks in the lane row crossed by the     92 by supply straps, 32 by       count on the final database of
+top's M6 in the channels and side strips           signal wires (of 798)            ``top-route-05``, third ECO (not a
+                                                                                    project check)
+=================================================  ===============================  ===================================

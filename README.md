@@ -6,8 +6,6 @@ radio unit. It serves one 50 MHz NR carrier at 30 kHz subcarrier spacing, four l
 four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `fakeram_256x64`
 (4 in each lane, 6 at the top, 22 in all). No level instantiates a 256x128 memory.
 
-![Routed lane: four queue memories along the north edge, pins on the south edge](runs/lane-routed.png)
-
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
 RTL freeze is declared (see "Status"). Both levels are routed to GDS and give SIGNOFF PASS: the
@@ -92,6 +90,7 @@ Other targets:
 |---|---|
 | `make kit` | the run-time copy of the ASAP7 platform without 256x128 views |
 | `make signoff` | both levels to GDS, `signoff run` at the lane then the top, and the own checks |
+| `make handoff` | each level's hand-off views into `build/handoff/<level>/`, from the databases that `make signoff` built |
 | `make lane-final`, `make lane-views`, `make top-final` | the lane to GDS, its views, the top to GDS (through `top-eco`) |
 | `make signoff-levels SIGNOFF_LEVELS=... SIGNOFF_FLAGS=--record` | a level's whole sign-off run, renewing `runs/signoff.csv` |
 | `make lane-place`, `make top-place` | each level through detailed placement |
@@ -107,4 +106,6 @@ Other targets:
   floorplans of both levels.
 * `doc/interface.rst`: ports, packet formats, tag, readout order and reset behaviour.
 * `doc/design_review.rst`: faults found in the plan, their fixes and what covers them.
+* `doc/integration.rst`: notes for the chip team: clocks, port budgets, resets, scan, outline and
+  layers, power, the hand-off views and their limits, the latency measurement and the open items.
 * `runs/`: the run table and a record of each run that decided something.
