@@ -3,6 +3,15 @@
 # repeater nets came out far slower once extracted, so the last slew, setup and hold misses are
 # repaired here on the extracted wires, and only the nets that the repair touches are routed again.
 
+# THREADS
+# The timing engine searches arrivals in one thread here. With the 14 threads of the routing
+# stages, its first search on the routed top stopped the session (signal 11, then signal 6 in a
+# second try) in sta::ArrivalVisitor::enqueueRefPinInputDelays, where the port budgets' input
+# delays with -reference_pin are seeded; with one thread the same database and constraints timed
+# through. Timing results do not depend on the thread count, and the detailed router keeps the
+# session's count (ord::thread_count).
+sta::set_thread_count 1
+
 # CELLS
 # The fill step, in which this hook runs, bars no cell by itself. Without this the repair took
 # HB1xp67 delay cells as repeaters on long nets.
