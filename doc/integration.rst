@@ -209,8 +209,9 @@ multiple of 0.192 um. The lane keeps its own wires off them, and its abstract bl
 and M6 only in bands over its own two tracks of three. The top's floorplan check finds no top wire
 on them in the final top. That check covers only the tracks over the lanes. In the channels and
 the side strips of the lane row the top's own M6 straps and a few of its signal wires lie on some of
-these tracks, so a bus that must run the whole width on one track meets them there (counts with the
-other figures).
+these tracks, so a bus that must run the whole width on one track meets them there (on the top of
+``top-route-05``, 92 of the 798 tracks were crossed by supply straps and 32 by signal wires, counted
+on its final database; not counted again on the current build).
 
 Power
 -----
@@ -289,8 +290,9 @@ The lane's derate of 0.86 follows from its smallest ratio of early (derated) arr
 arrival at an output (``make lane-output-ratio``, which fails where the SDC's derate lies above the
 ratio of a corner). The top's own views take 0.84 in ``mimodet_views.sdc``, measured the same way
 against the flat top by ``make handoff``; the smallest ratios there are on the lane chains that pass
-through the top to ``scan_out``, while the LLR outputs stay at 0.88 or above. The ratios are with
-the other figures.
+through the top to ``scan_out``, while the LLR outputs stay at 0.88 or above (measured by
+``make handoff`` on the top of ``top-route-05``; the manifest of the current hand-off states the
+value that its own measurement gave).
 
 Further notes on the folder:
 
@@ -309,11 +311,12 @@ Flat timing and the lane's views
 
 Sign-off times the top through the lane's views, so the project also times both levels flat in
 OpenSTA with the lanes' own netlists and parasitics (``make top-flat-timing``). On the top of run
-``top-route-05`` the two disagreed at lane 1's LLR outputs into the top's return buffer
-(``u_lane_return1``) at FF. The view gives ``llr_data[44]`` a later clock-to-output than flat timing
-finds on the lane's own early path, so the top met hold on these paths through the view while flat
-timing missed it. That run was built before the SDC had the early derate on the lane views. The
-figures are with the others.
+``top-route-05``, built before the early derate on the lane views, the two disagreed at lane 1's
+LLR outputs into the top's return buffer (``u_lane_return1``) at FF: the view met hold there at
++10.0 ps while flat timing missed it by 7.3 ps. On the top of sign-off run ``signoff-01``, built
+with the derate, flat hold is met at every corner and mode, +13.2 ps at FF through the lanes' ports
+and +3.7 ps inside a lane. Flat setup at SS (-6.3 ps) misses on the same egress paths as sign-off
+(-7.3 ps through the views). The figures are with the others.
 
 Kit
 ---
@@ -381,14 +384,16 @@ can read one cycle more.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS, but ``make signoff`` ends open, not passed, so the block is not signed
-off. These items stand in ``signoff/pending``:
+The lane gives SIGNOFF PASS and the top SIGNOFF FAIL on setup at SS, so the block is not signed
+off. Release 1.0 carries these items in ``signoff/pending``:
 
 =================  ==============================================================================
 key                item and figure
 =================  ==============================================================================
-top_flat_timing    flat timing misses hold at FF on lane 1's LLR outputs into ``u_lane_return1``,
-                   which sign-off meets through the lane's FF view (figures in the table below)
+mimodet:slack:     sign-off misses setup at SS in func mode by 7.3 ps (TNS -30.9 ps) on six
+setup/func/SS      registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``
+                   through four hold buffers; the flow's own report read +1.3 ps
+top_flat_timing    flat timing misses setup at SS by 6.3 ps on the same paths; flat hold is met
 model_agreement    the model's LLRs agree in sign with floating-point max-log LLRs of magnitude 2
                    or more on 782 of 812 (96.3%) of the extreme run's correlated REs, and every
                    miss is at diagonal 0.02 with sigma^2 = 0 at 64-QAM and 256-QAM
@@ -402,57 +407,43 @@ correlated_widths  the width study (``python3 model/fixed_point_study.py``) satu
 
 The README lists two more:
 
-* The top's placement stages leave the 40 nets that cross the lane row whole, and only the ECO
-  buffers the slow ones in the channels (19 of the 40 in ``top-route-05``).
+* ``make signoff`` from a clean build takes about 6.5 hours of stages, against 6 (``signoff-01``).
 * Four mutants survive at the top and two at the lane, while sign-off's mutants check passes at
   both levels (top 27 of 30 and 19 of 20 in control logic, lane 28 of 30 and 20 of 20, ``make ci``
-  at 1ad6994 and the top's sign-off run of ``top-route-05``). The specification gives, under
+  at 1ad6994; the check passed again at both levels in ``signoff-01``). The specification gives, under
   "Surviving mutants", why no port shows them.
 
 Figures of the current build
 ----------------------------
 
-The current build is the lane of run ``lane-route-03`` and the top of run ``top-route-05`` after its
-third ECO (commit 8f91273). The latency figures are under "Latency measurement".
+The current build is release 1.0: sign-off run ``signoff-01`` (``make signoff`` from a clean build
+folder at commits d117e9d and 938c118, recorded in ``runs/signoff-01.rst``). Its lane is the lane
+of ``lane-route-03`` again, with the same figures. The latency figures are under "Latency
+measurement".
 
-=================================================  ===============================  ===================================
-figure                                             value                            run
-=================================================  ===============================  ===================================
-top sign-off                                       SIGNOFF PASS, 29 checks          ``top-route-05``, third ECO
-top setup WNS, SS                                  +0.8 ps                          ``top-route-05``, third ECO
-top hold WNS, SS, TT and FF                        +15.0, +20.7 and +10.0 ps        ``top-route-05``, third ECO
-lane sign-off                                      SIGNOFF PASS, 27 checks          ``lane-route-03``, again at 7060cb2
-lane setup WNS at SS, hold WNS at FF               +19.9 ps, +2.9 ps                ``lane-route-03``
-flat setup WNS, SS                                 +0.8 ps                          ``make signoff-own``, ``top-route-05``
-flat hold WNS, SS                                  +12.0 ps                         ``make signoff-own``, ``top-route-05``
-flat hold WNS and TNS, FF, func and shift          -7.3 ps, -76.0 ps                ``make signoff-own``, ``top-route-05``
-same endpoint through the lane's FF view           +10.0 ps                         ``top-route-05``, third ECO
-lane 1 ``llr_data[44]`` after the clock pin, FF    226.4 ps through the view,       ``top-route-05``, first ECO
-                                                   208.9 ps flat
-lane early over view arrival, smallest             0.864 SS, 0.873 TT, 0.880 FF     ``make lane-output-ratio``, lane of
-                                                                                    ``lane-route-03``
-early cell derate on the lane views                0.86                             from the row above
-mean ``clk_core`` arrival at the top's registers   441.3 ps SS, 287.1 ps FF         final report, ``top-route-05``,
-                                                                                    third ECO
-mean ``clk_ingress`` arrival at its registers      202.4 ps SS, 117.9 ps FF         final report, ``top-route-05``,
-                                                                                    third ECO
-static drop, top                                   0.84% VDD (5.86 mV),             ``top-route-05``, third ECO
-                                                   0.81% VSS (5.65 mV)
-static drop, lane                                  0.39% VDD (2.71 mV),             ``lane-route-03``, again at 7060cb2
-                                                   0.46% VSS (3.22 mV)
-worst rails of top and lane together               1.30% of 3%                      ``ir_drop_split``, ``top-route-05``
-power, top at TT                                   207.7 mW                         ``top-route-05``, third ECO
-top power in the four lanes                        166.8 mW (41.7 mW each)
-top power in the six memories                      29.7 mW (4.9 mW each, 2.5 mW
-                                                   of it added by the limits)
-top power in its own cells                         11.2 mW
-power, lane at TT                                  41.7 mW, of it 19.8 mW in the    ``lane-route-03``, again at 7060cb2
-                                                   four memories
-scan chains 0 to 63 (lanes)                        497 or 498 flops                 ``make signoff-own``, ``top-route-05``
-scan chains 64 to 71 (top, clk_core)               515 or 516 flops                 ``make signoff-own``, ``top-route-05``
-scan chains 72 to 75 (top, clk_ingress)            297 or 298 flops                 ``make signoff-own``, ``top-route-05``
-free M6 tracks over each lane, top wires on them   797, none                        top floorplan check, ``top-route-05``
-reserved tracks in the lane row crossed by the     92 by supply straps, 32 by       count on the final database of
-top's M6 in the channels and side strips           signal wires (of 798)            ``top-route-05``, third ECO (not a
-                                                                                    project check)
-=================================================  ===============================  ===================================
+=================================================  ===============================
+figure                                             value (``signoff-01``)
+=================================================  ===============================
+top sign-off                                       SIGNOFF FAIL, 28 checks passed,
+                                                   slack failed
+top setup WNS, SS                                  -7.3 ps (TNS -30.9 ps)
+top hold WNS, FF                                   +12.5 ps
+lane sign-off                                      SIGNOFF PASS, 28 checks
+lane setup WNS at SS, hold WNS at FF               +19.9 ps, +2.9 ps
+flat setup WNS, SS                                 -6.3 ps (TNS -24.9 ps)
+flat hold WNS, SS and FF, func and shift           +27.7 ps and +3.7 ps
+flat hold at FF, inside a lane / through a port    +3.7 ps / +13.2 ps
+lane early over view arrival, smallest             0.864 SS, 0.873 TT, 0.880 FF
+                                                   (``make lane-output-ratio`` on
+                                                   the lane of ``lane-route-03``)
+early cell derate on the lane views                0.86
+mean ``clk_core`` arrival at the top's registers   442.8 ps SS, 287.8 ps FF
+mean ``clk_ingress`` arrival at its registers      204.1 ps SS, 119.0 ps FF
+static drop, top and lane                          0.84% and 0.46%, together 1.30%
+                                                   of 3%
+power, top at TT                                   207.7 mW, of it 41.7 mW in each
+                                                   lane
+scan chains                                        76, longest 516 flops, all
+                                                   shifting
+SLVT share, whole block                            16.78% of 337,541 cells
+=================================================  ===============================

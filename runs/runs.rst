@@ -228,3 +228,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - see record
      - see record
+   * - signoff-01
+     - both levels, make signoff from a clean build (d117e9d, ECO at 938c118)
+     - GDS, lane SIGNOFF PASS, top SIGNOFF FAIL (setup at SS)
+     - -7.3 (sign-off), +1.3 (flow)
+     - -30.9 (sign-off)
+     - +12.5 (FF), +20.7 (SS)
+     - 0
+     - 0
+     - 5,073.4
+     - 36,597
