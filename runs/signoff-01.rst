@@ -188,3 +188,36 @@ same eight port registers their delay cells as in "Top route 05", buffered no cr
 the target after the tree stage's 164 channel buffers), inserted 103 hold buffers on 67 endpoints
 and routed 235 nets again; after it, on its own extraction, setup was +1.5 ps at SS and hold +15.1
 ps at FF.
+
+Hand-off
+--------
+
+``make handoff`` in the same clone, started when the top's sign-off had ended and the own checks
+were still running, passed in 35 minutes::
+
+  handoff_output_ratio: SS smallest ratio 0.8497 over 846 arcs, scan_out[22] rise at 10 fF
+  handoff_output_ratio: TT smallest ratio 0.8606 over 846 arcs, scan_out[22] rise at 10 fF
+  handoff_output_ratio: FF smallest ratio 0.8699 over 846 arcs, scan_out[22] rise at 10 fF
+  handoff_output_ratio: early derate 0.84 (SS TT FF, smallest ratio 0.8497)
+  handoff: PASS, build/handoff/mimodet_lane and build/handoff/mimodet
+
+Each manifest names commit 938c118 with one changed file, ``runs/signoff.csv`` as sign-off's
+``--record`` left it. The manifests list these files (bytes):
+
+==========================  ===========  ======================  ===========
+``mimodet_lane/``           bytes        ``mimodet/``            bytes
+==========================  ===========  ======================  ===========
+mimodet_lane.gds            108,109,952  mimodet.gds             179,491,226
+mimodet_lane.lef            227,376      mimodet.lef             61,553
+mimodet_lane_ss.lib         201,670      mimodet_ss.lib          281,915
+mimodet_lane_tt.lib         201,375      mimodet_tt.lib          281,493
+mimodet_lane_ff.lib         201,114      mimodet_ff.lib          281,340
+mimodet_lane.v              17,241,663   mimodet.v               4,859,987
+mimodet_lane_lvs.v          25,765,602   mimodet_lvs.v           19,378,320
+mimodet_lane_ss.spef        113,131,826  mimodet_ss.spef         59,783,898
+mimodet_lane_tt.spef        113,131,826  mimodet_tt.spef         59,783,898
+mimodet_lane_ff.spef        113,131,826  mimodet_ff.spef         59,783,898
+mimodet_lane_func.sdc       119,132      mimodet_func.sdc        163,554
+mimodet_lane_shift.sdc      119,386      mimodet_shift.sdc       167,552
+mimodet_lane_views.sdc      461          mimodet_views.sdc       1,087
+==========================  ===========  ======================  ===========

@@ -8,35 +8,41 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
-RTL freeze is declared (see "Status"). Both levels are routed to GDS and give SIGNOFF PASS: the
-lane, and the top on the lane's views (run `top-route-05` after its third ECO, commit 8f91273), with
-setup +0.8 ps and hold +10.0 ps, no slew or capacitance miss, static IR drop 0.84%, DRC and LVS.
-The project's own flat timing across both levels still misses hold by 7.3 ps at FF where lane 1's
-outputs enter the top's return buffer: the lane's timing view reads those paths 17.5 ps slower than
-flat timing, and the top meets them at +10.0 ps through the view. That miss is listed, so
-`make signoff` ends open, not passed.
+Release 1.0 is commit 938c118, built from a clean build folder by `make signoff` and then
+`make handoff` (runs/signoff-01.rst, sign-off run `signoff-01`; the run was started at d117e9d
+and, after a crash in the ECO, again at 938c118, whose only change is the ECO's timing threads).
+`make handoff` passed on it and wrote both levels' views. **The design is not signed off.**
+The lane gives SIGNOFF PASS. The top gives SIGNOFF FAIL on one check, setup at SS in functional
+mode: six endpoints of the egress skid buffer, reached from the input `m_axis_llr_tready`, miss by
+up to 7.3 ps (TNS -30.9 ps). Every other check of the top passes, DRC and LVS included, and so does
+every own check except flat timing, which finds the same setup miss (-6.3 ps). Hold across the
+lanes' ports, the miss of the previous build, now passes flat at every corner (+13.2 ps at FF).
 
 ## Targets and results
 
+Figures from runs/signoff-01.rst are of the make signoff run at commits d117e9d and 938c118 (the
+second commit changed only the ECO's timing threads).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, `make ci` at 1ad6994 |
+| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, runs/signoff-01.rst |
 | multipliers a lane | 8 to 12 | 8 | `mimodet_pkg` |
-| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, `make ci` at 1ad6994 |
-| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, `make ci` at 1ad6994 |
+| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, runs/signoff-01.rst |
+| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, runs/signoff-01.rst |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
-| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/lane-route-03.rst |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | `make signoff-levels SIGNOFF_LEVELS=mimodet_lane SIGNOFF_FLAGS=--record` at 1ad6994, again at a2f73d3 and at 7060cb2 |
-| lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (55.3% routed) | runs/lane-route-03.rst |
-| top setup and hold, routed | met | sign-off: setup +0.8 ps at SS, hold +15.0 ps at SS, +20.7 ps at TT and +10.0 ps at FF; no slew or capacitance miss | runs/top-route-05.rst (third ECO, commit 8f91273) |
-| flat timing across both levels | met | setup +0.8 ps at SS; hold +12.0 ps at SS and -7.3 ps at FF (TNS -76.0 ps) in both modes, all at lane 1's outputs into the top's return buffer (+10.0 ps through the lane's view) | `make signoff-own` on the top of 8f91273, runs/top-route-05.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff-levels SIGNOFF_LEVELS=mimodet SIGNOFF_FLAGS=--record` on the top of 8f91273, runs/top-route-05.rst |
-| SLVT share | at most 35% | 17.8% (lane), 16.81% (whole block, routed) | runs/lane-route-03.rst, runs/top-route-05.rst |
+| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/signoff-01.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | runs/signoff-01.rst (commit 938c118) |
+| lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (54.9% routed) | runs/lane-route-03.rst, runs/signoff-01.rst |
+| top setup and hold, routed | met | sign-off: setup -7.3 ps at SS (6 endpoints, from `m_axis_llr_tready`), hold +12.5 ps at FF; no slew or capacitance miss | runs/signoff-01.rst (commit 938c118) |
+| flat timing across both levels | met | setup -6.3 ps at SS (the same paths); hold +27.7 ps at SS and +3.7 ps at FF in both modes, +13.2 ps at FF through the lanes' ports | runs/signoff-01.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, slack failed | runs/signoff-01.rst |
+| `make signoff` from a clean build | within 6 hours | about 6 h 31 min of stages (the run was restarted once, at the ECO) | runs/signoff-01.rst |
+| SLVT share | at most 35% | 17.8% (lane), 16.78% (whole block, routed) | runs/signoff-01.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
-| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/top-route-05.rst |
-| static IR drop | 2.0% top, 1.0% lane | top 0.84% (VDD) and 0.81% (VSS), lane 0.46% (sign-off `ir`) | runs/lane-route-03.rst, runs/top-route-05.rst |
+| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/signoff-01.rst |
+| static IR drop | 2.0% top, 1.0% lane | top 0.84%, lane 0.46%, together 1.30% of 3% (sign-off `ir`) | runs/signoff-01.rst |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
-| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; the same at the top's sign-off of 8f91273 |
+| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; sign-off `mutants` passed at both levels in runs/signoff-01.rst |
 
 ## Status
 
@@ -48,23 +54,28 @@ the floorplan checks hold. The top's die is 648.000 x 250.560 um.
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
 RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
 constraints for both modes at both levels, the lane from RTL to GDS with SIGNOFF PASS, its abstract
-and SS, TT and FF views, the top from RTL to GDS with SIGNOFF PASS, and the review rows R1 to R19
+and SS, TT and FF views, the top from RTL to GDS, hold across the lanes' ports (the early derate on
+the lane views, `make lane-output-ratio`), the buffering of the lane-row crossings after the clock
+tree, the hand-off views (`make handoff`) and the integration notes, and the review rows R1 to R19
 (`doc/design_review.rst`).
 
 Open, with each item in `signoff/pending`:
 
-* flat timing across both levels (`top_flat_timing`): hold misses by up to 7.3 ps at FF on lane 1's
-  outputs into `u_lane_return1`. The lane's views give the late clock-to-output, which the top
-  derates for hold, while flat timing derates the lane's faster early path; the fix (a smaller early
-  derate on the view in the top's SDC, or a hold repair against flat timing) changes every stage of
-  the top and has not been made,
-* the top's placement stages still leave the 40 nets across the lane row whole; the ECO buffers the
-  slow ones in the channels,
+* the top's setup at SS (`mimodet:slack:setup/func/SS`, and flat timing, `top_flat_timing`): the
+  input `m_axis_llr_tready` reaches six skid-buffer registers through four hold buffers and misses
+  by up to 7.3 ps at sign-off (6.3 ps flat), while the flow's own extraction read +1.3 ps,
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
   64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
 * four mutants survive at the top and two at the lane; the reasons no port shows them are in the
   specification ("Surviving mutants").
+
+Open, outside `signoff/pending`:
+
+* `make signoff` takes about 6.5 hours of stages against the 6 allowed. The ECO's detailed route
+  still routes the whole die (about 40 minutes of its 58 in two passes) for a few hundred nets,
+* the top's setup at SS has no margin (+1.3 ps in the flow's report), on the FIFO read side as on
+  the egress input.
 
 ## Running
 
@@ -80,9 +91,9 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 16.1 minutes at commit
-763a385. The checks that need routed databases are not part
-of it; `make signoff` runs them.
+--early` at both levels. From a clean clone with an empty home folder it took 17.6 minutes at commit
+43c5023, beside a hand-off run. The checks that need routed databases are not part
+of it; `make signoff` runs them (runs/signoff-01.rst).
 
 Other targets:
 
