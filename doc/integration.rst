@@ -377,7 +377,8 @@ These figures come from the two lines above at commit 7c891c7, on the RTL with V
 and the figure check passed (inversion 72 of 72 cycles, 47.76 M RE/s). The same figures came from
 ``make ci`` at 1ad6994 and from the top's sign-off run of ``top-route-05`` (commit 8f91273), whose
 gate simulations of the synthesised and the final netlist, from three random starts and from all
-ones each, printed 190 and 261 as well. The bench runs the ingress clock at one fixed phase to the
+ones each, printed 190 and 261 as well. The top's sign-off in run ``signoff-01`` (commit 938c118, release 1.0) gave
+190 and 261 again, and its figure check passed. The bench runs the ingress clock at one fixed phase to the
 core clock and the FIFO crossing varies by up to one core cycle with that phase, so another phase
 can read one cycle more.
 
