@@ -12,7 +12,7 @@ in the ECO's hook) changes only ``flow/scripts/routed_eco.tcl``, and ``make sign
 again in the same clone at that commit. Every stage whose inputs were unchanged in content was then
 up to date from the first start (``flow/scripts/stage.sh`` keys a stage by the content of its
 inputs and settings), so the second start ran the top's ECO, its final stage, both levels'
-sign-off and every own check. A second start in between was stopped after 8 minutes, once the
+sign-off and every own check. A second start in between was stopped after about 7 minutes, once the
 same crash had repeated, and its results were dropped.
 
 The stage tables are printed by ``scripts/signoff_timeline.py`` from each start's timeline
