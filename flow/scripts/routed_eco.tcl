@@ -17,13 +17,24 @@ sta::set_thread_count 1
 # HB1xp67 delay cells as repeaters on long nets.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# CONSTRAINTS AND PARASITICS
-# The routed database's SPEF comes from routed_extract.tcl, run before this session.
+# PARASITICS AND CONSTRAINTS
+# The routed database's SPEF comes from routed_extract.tcl, run before this session. It is read
+# before the SDC, whose port budgets count from the register nearest the mean clock arrival: that
+# register is chosen here on the extracted wires, as sign-off chooses it. The stage SDC that the
+# session loaded has no port delays (the ECO target removes them), so none is replaced.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 source $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+foreach clock [all_clocks] {
+  foreach corner {slow fast} {
+    puts [format "eco: %s mean arrival %.1f ps at %s" [get_name $clock] [mean_clock_arrival [get_name $clock] $corner] $corner]
+  }
+}
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  puts "eco: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
 }
 
 proc eco_report {label} {
@@ -142,5 +153,7 @@ if {![design_is_routed]} {
 
 # RESULT
 # The new nets are timed from their estimates here; the final report extracts the whole top again.
+# The constraints, with the port budgets' reference registers chosen above, go to ECO_SDC_OUT.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_SDC_OUT)
 eco_report after

@@ -124,6 +124,20 @@ top-route: top-grt
 # delay cells, buffers in the channels the nets across the lane row that miss the slew target
 # (eco_crossings.tcl; the kit's Liberty limit of 320 ps less the margin), repairs slew, setup and
 # hold on those wires, aiming 15% under the slew limit, and routes again the nets that it touches.
+#
+# Port budgets. The flow's stage SDCs carry the port delays with the reference register that the
+# clock tree stage chose on placement estimates (u_readout/beat_data[34] on sign-off run
+# signoff-01). On the routed top that register's clock came 8.6 ps earlier at SS than the one
+# that sign-off chooses on extracted wires, so the flow read the input m_axis_llr_tready 8.6 ps
+# better than sign-off (+1.3 against -7.3 ps). The ECO therefore starts from the routed top's SDC
+# without its port delays, reads the extracted parasitics, and only then sources the SDC, so that
+# the reference register is chosen on the wires that sign-off extracts. Its constraints then stand
+# in for 5_route.sdc in the ECO's folder, from which the flow copies 6_1_fill.sdc and 6_final.sdc.
+# No referenced input delay is replaced in a session, which OpenSTA does not survive (see the
+# signoff helper that the SDC sources).
+# The setup margin, in ps, covers the new and resized nets, which are timed on estimates until the
+# final extraction.
+TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_DIR = $(BUILD_ROOT)/$(TOP)_eco
 TOP_ECO_RESULTS = $(TOP_ECO_DIR)/results/asap7/$(TOP)/base
 TOP_ECO_SPEF = $(TOP_ECO_RESULTS)/6_eco_input.spef
@@ -136,16 +150,20 @@ TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DI
 
 top-eco: top-route
 	@$(STAGE) $(TOP_STAMPS)/eco "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS)" \
-	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES)" \
+	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)" \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) && \
-	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ && \
+	    cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/ && \
+	    grep -v -e '^set_input_delay ' -e '^set_output_delay ' $(TOP_RESULTS)/5_route.sdc > $(TOP_ECO_RESULTS)/5_route.sdc && \
 	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/routed_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
 	      ECO_SPEF=$(TOP_ECO_SPEF) > /dev/null && test -s $(TOP_ECO_SPEF) && \
 	    $(TOP_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl ECO_SDC_FILE=$(TOP_SDC) \
-	      ECO_SPEF=$(TOP_ECO_SPEF) ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(TOP_FLOW)/eco_clocks.tcl \
-	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl SLEW_MARGIN=15 \
-	      do-6_1_fill do-6_1_fill.sdc"
+	      ECO_SPEF=$(TOP_ECO_SPEF) ECO_SDC_OUT=$(TOP_ECO_RESULTS)/6_eco.sdc \
+	      ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(TOP_FLOW)/eco_clocks.tcl \
+	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl SLEW_MARGIN=15 SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	      do-6_1_fill && \
+	    test -s $(TOP_ECO_RESULTS)/6_eco.sdc && cp $(TOP_ECO_RESULTS)/6_eco.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
+	    $(TOP_ECO_ORFS) do-6_1_fill.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS
 # From the ECO's database, in its work folder. The GDS merges the lane's own GDS, which must exist;
