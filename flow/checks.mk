@@ -97,7 +97,7 @@ FINAL_TOP_ODB ?= $(BUILD_ROOT)/mimodet/out/final.odb
 FINAL_LANE_ODB ?= $(BUILD_ROOT)/mimodet_lane/out/final.odb
 OPENROAD_CHECK = openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: top-flat-timing flat-timing-placed flat-timing-selftest top-scan-shift lane-scan-shift \
+.PHONY: top-flat-timing flat-timing-placed flat-timing-selftest top-scan-shift lane-scan-shift same-abstract-selftest \
         lane-output-ratio lane-output-ratio-selftest \
         lane-final-floorplan lane-final-floorplan-selftest top-final-floorplan top-floorplan-placed \
         top-floorplan-selftest final-slvt-share final-no-256x128 bench-figures bench-figures-selftest \
@@ -369,6 +369,15 @@ signoff-summary-selftest:
 # SELF-TESTS
 # Those that need no built database run in CI. The floorplan checks break the placed levels.
 checks-selftest: reset-xcheck-selftest slvt-share-selftest scan-shift-selftest flat-timing-selftest \
-                 bench-figures-selftest ir-drop-split-selftest signoff-summary-selftest lane-output-ratio-selftest
+                 bench-figures-selftest ir-drop-split-selftest signoff-summary-selftest lane-output-ratio-selftest \
+                 same-abstract-selftest
+
+# The guard of the top's clock tree stage must fail on an abstract that differs from the early one.
+same-abstract-selftest:
+	$(REPO_ROOT)/flow/scripts/same_abstract.sh $(CHECK_CASES)/abstract/early.lef $(CHECK_CASES)/abstract/early.lef
+	! $(REPO_ROOT)/flow/scripts/same_abstract.sh $(CHECK_CASES)/abstract/early.lef \
+	  $(CHECK_CASES)/abstract/routed_other.lef
+	! $(REPO_ROOT)/flow/scripts/same_abstract.sh $(CHECK_CASES)/abstract/early.lef $(CHECK_CASES)/abstract/missing.lef
+	@echo "same-abstract-selftest: PASS, the guard passed equal abstracts and failed a changed and a missing one"
 
 signoff-selftest: checks-selftest top-floorplan-selftest lane-final-floorplan-selftest

@@ -75,7 +75,8 @@ LANE_VIEW_INPUTS = $(LANE_STAMPS)/final $(LANE_SDC) $(REPO_ROOT)/flow/scripts/bl
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-report lane-checks \
         lane-floorplan-check lane-floorplan-check-selftest lane-check-no-256x128 \
         check-no-256x128-selftest lane-early lane-ci lane-ci-checks lane-checks-selftest lane-picture \
-        lane-clean lane-cts lane-global-route lane-route lane-final lane-views lane-views-check-selftest \
+        lane-clean lane-cts lane-global-route lane-route lane-final lane-views lane-early-views \
+        lane-views-check-selftest \
         lane-routed-picture
 
 # SYNTHESIS
@@ -141,21 +142,46 @@ lane-final: lane-route
 # VIEWS FOR THE TOP
 # One openroad session a corner, so that no view carries another corner's clock-to-output, the three
 # side by side, and the fast view must then give the shortest clock-to-output of the three.
+# $(call lane_views,DATABASE,SPEF or empty,FOLDER FOR THE VIEWS,FOLDER FOR THE LOGS,THREADS A SESSION)
+lane_views = sh -c "mkdir -p $(3) && jobs=''; for corner in SS TT FF; do \
+	    KIT_DIR=$(KIT_DIR) VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) \
+	    VIEW_SDC=$(LANE_SDC) VIEW_CORNER=\$$corner VIEW_DIR=$(3) \
+	    openroad -exit -no_init -no_splash -threads $(5) $(REPO_ROOT)/flow/scripts/block_views.tcl \
+	      > $(4)/views_\$$corner.log 2>&1 & jobs=\"\$$jobs \$$!\"; \
+	  done; status=0; for job in \$$jobs; do wait \$$job || status=1; done; \
+	  for corner in SS TT FF; do \
+	    grep -q '^views: '\$$corner' clock to output' $(4)/views_\$$corner.log || \
+	      { tail -20 $(4)/views_\$$corner.log; status=1; }; \
+	  done; test \$$status = 0 && \
+	  cat $(4)/views_SS.log $(4)/views_TT.log $(4)/views_FF.log | $(REPO_ROOT)/flow/scripts/check_view_corners.sh"
+LANE_CLOCK_WIRE_LAYER := $(shell sed -n 's/^export CLOCK_TREE_WIRE_LAYER = //p' $(LANE_FLOW)/route.mk)
+
 lane-views: kit lane-final
 	@$(STAGE) $(LANE_STAMPS)/views "$(LANE_VIEW_INPUTS)" \
 	  "$(LANE_SETTINGS) PIECES=$(LANE_SUPPLY_PIECE_UM),$(LANE_SUPPLY_CUT_VDD_UM),$(LANE_SUPPLY_CUT_VSS_UM)" "$(LANE_VIEWS)" \
-	  sh -c "jobs=''; for corner in SS TT FF; do \
-	    KIT_DIR=$(KIT_DIR) VIEW_ODB=$(LANE_OUT)/final.odb VIEW_SPEF=$(LANE_OUT)/final.spef \
-	    VIEW_SDC=$(LANE_SDC) VIEW_CORNER=\$$corner VIEW_DIR=$(LANE_OUT) \
-	    openroad -exit -no_init -no_splash -threads 2 $(REPO_ROOT)/flow/scripts/block_views.tcl \
-	      > $(LANE_DIR)/views_\$$corner.log 2>&1 & jobs=\"\$$jobs \$$!\"; \
-	  done; status=0; for job in \$$jobs; do wait \$$job || status=1; done; \
-	  for corner in SS TT FF; do \
-	    grep -q '^views: '\$$corner' clock to output' $(LANE_DIR)/views_\$$corner.log || \
-	      { tail -20 $(LANE_DIR)/views_\$$corner.log; status=1; }; \
-	  done; test \$$status = 0 && \
-	  cat $(LANE_DIR)/views_SS.log $(LANE_DIR)/views_TT.log $(LANE_DIR)/views_FF.log | \
-	    $(REPO_ROOT)/flow/scripts/check_view_corners.sh"
+	  $(call lane_views,$(LANE_OUT)/final.odb,$(LANE_OUT)/final.spef,$(LANE_OUT),$(LANE_DIR),2)
+
+# EARLY VIEWS FOR THE TOP
+# The top's floorplan and placement start from these, written from the globally routed lane with
+# its wires estimated from placement, so that they run beside the lane's detailed route. The early
+# abstract is written by the same script from the same outline, pins, macros and grid, and on
+# sign-off run signoff-01's lane it was byte for byte the routed lane's abstract; the top's clock
+# tree stage fails unless the two are equal (flow/scripts/same_abstract.sh), and takes the routed
+# lane's timing views from there on. The early clock-to-output read 556.7 ps at SS and 334.2 ps at
+# FF against 520.9 and 307.0 ps on the routed lane, so placement repairs the lane's outputs with
+# some tens of ps to spare. Before the tree the top's clocks are ideal, so the views' clock latency
+# does not steer its placement.
+LANE_EARLY_DIR = $(LANE_DIR)/early
+LANE_EARLY_VIEWS = $(LANE_EARLY_DIR)/$(LANE).lef $(LANE_EARLY_DIR)/$(LANE)_ss.lib \
+                   $(LANE_EARLY_DIR)/$(LANE)_tt.lib $(LANE_EARLY_DIR)/$(LANE)_ff.lib
+LANE_EARLY_VIEW_INPUTS = $(LANE_STAMPS)/global_route $(LANE_SDC) $(REPO_ROOT)/flow/scripts/block_views.tcl \
+                         $(LANE_ROUTE_CONFIG) $(KIT_STAMP)
+
+lane-early-views: kit lane-global-route
+	@$(STAGE) $(LANE_STAMPS)/early_views "$(LANE_EARLY_VIEW_INPUTS)" \
+	  "$(LANE_SETTINGS) PIECES=$(LANE_SUPPLY_PIECE_UM),$(LANE_SUPPLY_CUT_VDD_UM),$(LANE_SUPPLY_CUT_VSS_UM)" \
+	  "$(LANE_EARLY_VIEWS)" \
+	  $(call lane_views,$(LANE_RESULTS)/5_1_grt.odb,,$(LANE_EARLY_DIR),$(LANE_EARLY_DIR),1)
 
 # The corner check must fail on views whose fast corner is no faster than the slow one.
 lane-views-check-selftest:

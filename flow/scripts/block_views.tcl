@@ -19,10 +19,23 @@ rename ::sta::set_driving_cell ::sta::sdc_set_driving_cell
 proc ::sta::set_driving_cell {args} {}
 rename ::set_driving_cell {}
 interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
-read_spef $::env(VIEW_SPEF)
+# PARASITICS
+# The routed block's views read its extracted SPEF. The early views, written from the globally
+# routed block before it is routed (VIEW_SPEF empty), estimate the wires from placement with the
+# kit's layer values and the clock wires on the layer that the block's tree stage assumed.
+set estimated [expr {$::env(VIEW_SPEF) eq ""}]
+if {$estimated} {
+  source $kit/setRC.tcl
+  set_wire_rc -clock -layer $::env(VIEW_CLOCK_WIRE_LAYER)
+} else {
+  read_spef $::env(VIEW_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+if {$estimated} {
+  estimate_parasitics -placement
+}
 
 report_checks -path_delay max -group_path_count 1 -format end
 set path [find_timing_paths -path_delay max -to [all_outputs]]

@@ -20,6 +20,19 @@ TOP_LANE_SDC = $(REPO_ROOT)/constraints/mimodet_lane.sdc
 TOP_LANE_VIEWS = $(TOP_LANE_OUT)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane_ss.lib \
                  $(TOP_LANE_OUT)/mimodet_lane_tt.lib $(TOP_LANE_OUT)/mimodet_lane_ff.lib
 
+# The floorplan and placement read the lane's early views, written from the globally routed lane
+# (lane.mk, lane-early-views), so that they run beside the lane's detailed route; from the clock
+# tree on the top reads the routed lane's views. Without lane.mk the two are the same.
+ifdef LANE_STAMPS
+TOP_LANE_EARLY = $(TOP_LANE_DIR)/early
+TOP_LANE_EARLY_TARGET = lane-early-views
+else
+TOP_LANE_EARLY = $(TOP_LANE_OUT)
+TOP_LANE_EARLY_TARGET = lane-views
+endif
+TOP_LANE_EARLY_VIEWS = $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_EARLY)/mimodet_lane_ss.lib \
+                       $(TOP_LANE_EARLY)/mimodet_lane_tt.lib $(TOP_LANE_EARLY)/mimodet_lane_ff.lib
+
 # SOURCES
 # The lane counts only by its port list, which lies in its top file.
 TOP_RTL_FILES = $(sort $(wildcard $(REPO_ROOT)/rtl/top_*.sv)) $(REPO_ROOT)/rtl/mimodet.sv \
@@ -34,7 +47,7 @@ TOP_KNOBS := TOP_RTL PLACE_DENSITY SYNTH_MINIMUM_KEEP_SIZE SKIP_REPORT_METRICS L
 TOP_SET_KNOBS = $(foreach knob,$(TOP_KNOBS),$(if $(filter command line environment,$(origin $(knob))),$(knob)='$($(knob))'))
 TOP_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(ASAP7_DONT_USE) $(TOP_SET_KNOBS)
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR) \
-           LANE_VIEW_DIR=$(TOP_LANE_OUT) $(TOP_SET_KNOBS)
+           LANE_VIEW_DIR=$(TOP_LANE_EARLY) $(TOP_SET_KNOBS)
 TOP_HOOKS = $(TOP_FLOW)/config.mk $(TOP_SDC) $(REPO_ROOT)/flow/scripts/scan.tcl
 
 # From the clock tree on, the flow reads route.mk, which adds the later stages' settings to config.mk.
@@ -84,9 +97,9 @@ endif
 
 # FLOORPLAN, MACROS, TAPS AND POWER GRID
 # The die follows from the lane's abstract.
-top-floorplan: top-synth lane-views
+top-floorplan: top-synth $(TOP_LANE_EARLY_TARGET)
 	@$(STAGE) $(TOP_STAMPS)/floorplan \
-	  "$(TOP_STAMPS)/synth $(TOP_LANE_VIEWS) $(TOP_HOOKS) $(TOP_PLACE_TCL)" "$(TOP_SETTINGS)" \
+	  "$(TOP_STAMPS)/synth $(TOP_LANE_EARLY_VIEWS) $(TOP_HOOKS) $(TOP_PLACE_TCL)" "$(TOP_SETTINGS)" \
 	  "$(TOP_RESULTS)/2_floorplan.odb" \
 	  $(TOP_ORFS) TOP_LANE_VIEWS=1 do-1_synth do-floorplan
 
@@ -100,10 +113,12 @@ top-place: top-floorplan
 # CLOCK TREE
 # Both trees, the memories hung on the register tree, then repair at both corners with the tree's
 # latencies (pre_cts.tcl, post_cts.tcl).
-top-cts: top-place
-	@$(STAGE) $(TOP_STAMPS)/cts "$(TOP_STAMPS)/place $(TOP_ROUTE_HOOKS) $(TOP_CTS_TCL)" "$(TOP_SETTINGS)" \
-	  "$(TOP_RESULTS)/4_cts.odb" \
-	  $(TOP_ROUTE_ORFS) do-cts
+top-cts: top-place lane-views
+	@$(STAGE) $(TOP_STAMPS)/cts \
+	  "$(TOP_STAMPS)/place $(TOP_LANE_VIEWS) $(TOP_ROUTE_HOOKS) $(TOP_CTS_TCL) $(REPO_ROOT)/flow/scripts/same_abstract.sh" \
+	  "$(TOP_SETTINGS)" "$(TOP_RESULTS)/4_cts.odb" \
+	  sh -c "$(REPO_ROOT)/flow/scripts/same_abstract.sh $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane.lef && \
+	         $(TOP_ROUTE_ORFS) do-cts"
 
 # GLOBAL ROUTE
 # Repair on global-route parasitics and the congestion report; judge a change here first.
@@ -204,7 +219,7 @@ top-timing: top-place
 	  "$(TOP_STAMPS)/place $(TOP_FLOW)/placed_timing.tcl" "$(TOP_SETTINGS)" \
 	  "$(TOP_REPORTS)/placed_timing_SS.txt $(TOP_REPORTS)/placed_timing_FF.txt" \
 	  sh -c "for corner in SS FF; do \
-	    KIT_DIR=$(KIT_DIR) TOP_ODB=$(TOP_OUT)/placed.odb TOP_SDC=$(TOP_SDC) LANE_VIEW_DIR=$(TOP_LANE_OUT) \
+	    KIT_DIR=$(KIT_DIR) TOP_ODB=$(TOP_OUT)/placed.odb TOP_SDC=$(TOP_SDC) LANE_VIEW_DIR=$(TOP_LANE_EARLY) \
 	    TIMING_CORNER=\$$corner openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 	      $(TOP_FLOW)/placed_timing.tcl > $(TOP_REPORTS)/placed_timing_\$$corner.txt 2>&1 || exit 1; \
 	  done"
