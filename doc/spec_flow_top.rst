@@ -179,6 +179,25 @@ to a margin of 20 ps, since the routed top read hold up to 40 ps worse than glob
 put 6,857 endpoints under repair, which would have taken over an hour). The
 ECO stage then repairs on the extracted wires, with 15% slew margin.
 
+The port budgets count from one register of each clock, the one nearest the mean arrival at every
+corner that the session has loaded (``at_mean_arrival`` in sign-off's SDC helper). The flow writes
+its constraints at each stage, so the register that the clock-tree stage chose on placement
+estimates stayed the reference through global route, detailed route and the final report. On the
+routed top of sign-off run ``signoff-01`` that register (``u_readout/beat_data[34]``) received its
+clock 8.6 ps earlier at SS than the one that sign-off chose on the extracted wires, a session a
+corner (``u_lane_feed2.entry[0][294]``). Every input path therefore read 8.6 ps better in the
+flow than at sign-off, and the ECO's hold repair, reading +1.5 ps of setup on the input
+``m_axis_llr_tready``, put a fourth hold buffer on it; sign-off then read -7.3 ps on six egress
+registers. The ECO now loads the routed top's constraints without their port delays, reads the
+extracted parasitics and only then sources the SDC, so that the reference is chosen on the same
+wires as at sign-off; its constraints become the final stage's. On the same top and SPEF a session
+with both corners chose a register within 0.2 ps of sign-off's at SS (-7.16 against -7.32 ps on
+that path). The ECO also repairs setup to a margin of 5 ps, for its new and resized nets, which it
+times on estimates until the final extraction. Replacing an input delay that has a reference pin,
+which the ECO did before by sourcing the SDC over the stage's constraints, is what sign-off's helper
+refuses because OpenSTA does not survive it; the ECO's crash at 14 timing threads on ``signoff-01``
+came in that same function (``enqueueRefPinInputDelays``), and the ECO keeps one timing thread.
+
 The figures of run ``top-route-01`` after the clock-tree stage's repair (lane views from the lane's
 clock-tree database, placement parasitics with clock wires as M5, the mean of the early and late
 arrival of the rising edge):
@@ -295,13 +314,18 @@ target                 result
 ``top-synth``          ``build/mimodet/out/synth.v``; the lane is a black box cut from its RTL's port list
 ``lane-views``         the lane's LEF and SS, TT and FF Liberty, one session each: from the routed lane
                        where ``lane.mk`` is loaded, else from ``build/mimodet_lane/out/placed.odb``
-``top-floorplan``      outline, lanes, memories, north-band fence, scan swap, taps and power grid
+``lane-early-views``   the same from the globally routed lane, wires estimated from placement, into
+                       ``build/mimodet_lane/early`` (where ``lane.mk`` is loaded)
+``top-floorplan``      outline, lanes, memories, north-band fence, scan swap, taps and power grid; this
+                       and the stages up to ``top-route`` read the lane's early views
 ``top-place``          pins, global placement, scan chains, repair and legalisation: ``out/placed.odb``
 ``top-timing``         placed setup at SS and hold at FF, each in a session with that corner alone
 ``top-cts``            both trees, memories and lanes hung on them, repair at both corners
 ``top-grt``            global route, repair on its parasitics, congestion report
-``top-route``          detailed route and fillers
-``top-eco``            on a copy of the routed top in ``build/mimodet_eco``: extraction, then delay cells
+``top-route``          detailed route and fillers, after the lane's detailed route
+``top-eco``            after checking that the routed lane's abstract equals the early one, and on the
+                       routed lane's views from here on, on a copy of the routed top in
+                       ``build/mimodet_eco``: extraction, then delay cells
                        for early port registers, channel buffers on slow crossings of the lane row, slew,
                        setup and hold repair on the extracted wires and a new route of the touched nets
                        (none when nothing changed)
@@ -313,6 +337,26 @@ target                 result
 ``top-image``          a picture of the placed top
 ``top-ci``             ``top-synth`` and ``top-early``, the top's share of CI
 =====================  ==============================================================================
+
+The top's stages up to its detailed route read the lane's early views, written from the globally
+routed lane, so that they run beside the lane's detailed route (91 minutes on ``signoff-01``,
+against 58 for the top's floorplan, placement, clock tree and global route). The early abstract
+comes from the same script, outline, pins, memories and grid as the routed one, and on
+``signoff-01``'s lane the two were equal byte for byte; the ECO stage, the first to read the routed
+lane's views, stops unless they are (``flow/scripts/same_abstract.sh``), because the top's database
+keeps the abstract that the floorplan read. The early views' clock-to-output was 556.7 ps at SS and
+334.2 ps at FF against 520.9 and 307.0 ps routed, and the lane's clock tree latency within 8 ps
+(339.0 against 331.3 ps at SS). The lanes hang on the root of the top's tree in either case: with
+the early views the clock-tree stage put their clock pins 1 to 2 ps later than with the routed
+ones (195.4 against 193.6 ps for ``u_lane0`` at SS, 136.0 against 135.0 ps at FF) and inserted
+4,009 hold buffers against 4,071, and global route 1,803 against 1,782. Timed with the routed lane's
+views on placement estimates, the two globally routed tops read setup +9.8 against +8.9 ps at SS,
+hold +36.4 ps at SS and +5.8 ps at FF for both, and +16.3 ps of hold at FF on the lanes' ports for
+both; the worst setup out of a lane fell from +73.0 to +19.2 ps on one path
+(``u_lane_return2.entry[0][48]``). These figures come from the clock-tree and global-route stages
+of the top of ``signoff-01`` run again on the early views, in a scratch build. The top's detailed
+route waits for the lane's, since both routers together would need about 46 GB (27 and 19 GB on
+``signoff-01``) of the machine's 48.
 
 Synthesis settings are the lane's: LVT first (flops, ties and clock buffers), RVT and SLVT next,
 no adder map, ABC for delay at the core period, hierarchy kept above 1,000 gates and DFFHQx4 barred

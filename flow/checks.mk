@@ -372,7 +372,7 @@ checks-selftest: reset-xcheck-selftest slvt-share-selftest scan-shift-selftest f
                  bench-figures-selftest ir-drop-split-selftest signoff-summary-selftest lane-output-ratio-selftest \
                  same-abstract-selftest
 
-# The guard of the top's clock tree stage must fail on an abstract that differs from the early one.
+# The guard of the top's ECO stage must fail on an abstract that differs from the early one.
 same-abstract-selftest:
 	$(REPO_ROOT)/flow/scripts/same_abstract.sh $(CHECK_CASES)/abstract/early.lef $(CHECK_CASES)/abstract/early.lef
 	! $(REPO_ROOT)/flow/scripts/same_abstract.sh $(CHECK_CASES)/abstract/early.lef \

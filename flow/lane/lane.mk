@@ -162,15 +162,14 @@ lane-views: kit lane-final
 	  $(call lane_views,$(LANE_OUT)/final.odb,$(LANE_OUT)/final.spef,$(LANE_OUT),$(LANE_DIR),2)
 
 # EARLY VIEWS FOR THE TOP
-# The top's floorplan and placement start from these, written from the globally routed lane with
+# The top's stages up to its detailed route read these, written from the globally routed lane with
 # its wires estimated from placement, so that they run beside the lane's detailed route. The early
 # abstract is written by the same script from the same outline, pins, macros and grid, and on
-# sign-off run signoff-01's lane it was byte for byte the routed lane's abstract; the top's clock
-# tree stage fails unless the two are equal (flow/scripts/same_abstract.sh), and takes the routed
-# lane's timing views from there on. The early clock-to-output read 556.7 ps at SS and 334.2 ps at
-# FF against 520.9 and 307.0 ps on the routed lane, so placement repairs the lane's outputs with
-# some tens of ps to spare. Before the tree the top's clocks are ideal, so the views' clock latency
-# does not steer its placement.
+# sign-off run signoff-01's lane it was byte for byte the routed lane's abstract; the top's ECO
+# stage, the first to read the routed lane's views, fails unless the two are equal
+# (flow/scripts/same_abstract.sh), since the top's database keeps the abstract that its floorplan
+# read. The early clock-to-output read 556.7 ps at SS and 334.2 ps at FF against 520.9 and 307.0 ps
+# on the routed lane, and the lane's clock tree latency 339.0 against 331.3 ps at SS.
 LANE_EARLY_DIR = $(LANE_DIR)/early
 LANE_EARLY_VIEWS = $(LANE_EARLY_DIR)/$(LANE).lef $(LANE_EARLY_DIR)/$(LANE)_ss.lib \
                    $(LANE_EARLY_DIR)/$(LANE)_tt.lib $(LANE_EARLY_DIR)/$(LANE)_ff.lib

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: same_abstract.sh EARLY ROUTED
-# The top is floorplanned and placed on the lane's early abstract and routed on the routed lane's
-# abstract, which the top's database does not read again. The two must be equal byte for byte.
+# The top is built up to its detailed route on the lane's early abstract, which its database keeps,
+# and is then judged against the routed lane's. The two must be equal byte for byte.
 set -euo pipefail
 [ $# -eq 2 ] || { echo "same_abstract: FAIL, give the early and the routed abstract"; exit 2; }
 for file in "$1" "$2"; do

@@ -20,15 +20,19 @@ TOP_LANE_SDC = $(REPO_ROOT)/constraints/mimodet_lane.sdc
 TOP_LANE_VIEWS = $(TOP_LANE_OUT)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane_ss.lib \
                  $(TOP_LANE_OUT)/mimodet_lane_tt.lib $(TOP_LANE_OUT)/mimodet_lane_ff.lib
 
-# The floorplan and placement read the lane's early views, written from the globally routed lane
-# (lane.mk, lane-early-views), so that they run beside the lane's detailed route; from the clock
-# tree on the top reads the routed lane's views. Without lane.mk the two are the same.
+# The top up to its detailed route reads the lane's early views, written from the globally routed
+# lane (lane.mk, lane-early-views), so that it runs beside the lane's detailed route; the ECO and
+# everything after it read the routed lane's views. The top's detailed route waits for the lane's,
+# since the two routers together would need about 46 GB (27 and 19 GB on signoff-01) of the
+# machine's 48. Without lane.mk the early and the routed views are the same.
 ifdef LANE_STAMPS
 TOP_LANE_EARLY = $(TOP_LANE_DIR)/early
 TOP_LANE_EARLY_TARGET = lane-early-views
+TOP_ROUTE_AFTER = lane-route
 else
 TOP_LANE_EARLY = $(TOP_LANE_OUT)
 TOP_LANE_EARLY_TARGET = lane-views
+TOP_ROUTE_AFTER =
 endif
 TOP_LANE_EARLY_VIEWS = $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_EARLY)/mimodet_lane_ss.lib \
                        $(TOP_LANE_EARLY)/mimodet_lane_tt.lib $(TOP_LANE_EARLY)/mimodet_lane_ff.lib
@@ -52,7 +56,7 @@ TOP_HOOKS = $(TOP_FLOW)/config.mk $(TOP_SDC) $(REPO_ROOT)/flow/scripts/scan.tcl
 
 # From the clock tree on, the flow reads route.mk, which adds the later stages' settings to config.mk.
 TOP_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_DIR) \
-                 LANE_VIEW_DIR=$(TOP_LANE_OUT) TOP_LANE_VIEWS=1 $(TOP_SET_KNOBS)
+                 LANE_VIEW_DIR=$(TOP_LANE_EARLY) TOP_LANE_VIEWS=1 $(TOP_SET_KNOBS)
 TOP_ROUTE_HOOKS = $(TOP_HOOKS) $(TOP_FLOW)/route.mk
 
 # Scripts of the stages after placement don't count for floorplan and placement.
@@ -113,12 +117,10 @@ top-place: top-floorplan
 # CLOCK TREE
 # Both trees, the memories hung on the register tree, then repair at both corners with the tree's
 # latencies (pre_cts.tcl, post_cts.tcl).
-top-cts: top-place lane-views
-	@$(STAGE) $(TOP_STAMPS)/cts \
-	  "$(TOP_STAMPS)/place $(TOP_LANE_VIEWS) $(TOP_ROUTE_HOOKS) $(TOP_CTS_TCL) $(REPO_ROOT)/flow/scripts/same_abstract.sh" \
-	  "$(TOP_SETTINGS)" "$(TOP_RESULTS)/4_cts.odb" \
-	  sh -c "$(REPO_ROOT)/flow/scripts/same_abstract.sh $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane.lef && \
-	         $(TOP_ROUTE_ORFS) do-cts"
+top-cts: top-place
+	@$(STAGE) $(TOP_STAMPS)/cts "$(TOP_STAMPS)/place $(TOP_ROUTE_HOOKS) $(TOP_CTS_TCL)" "$(TOP_SETTINGS)" \
+	  "$(TOP_RESULTS)/4_cts.odb" \
+	  $(TOP_ROUTE_ORFS) do-cts
 
 # GLOBAL ROUTE
 # Repair on global-route parasitics and the congestion report; judge a change here first.
@@ -128,7 +130,7 @@ top-grt: top-cts
 	  $(TOP_ROUTE_ORFS) do-5_1_grt
 
 # DETAILED ROUTE AND FILLERS
-top-route: top-grt
+top-route: top-grt $(TOP_ROUTE_AFTER)
 	@$(STAGE) $(TOP_STAMPS)/route "$(TOP_STAMPS)/grt $(TOP_ROUTE_HOOKS)" "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES)" \
 	  "$(TOP_RESULTS)/5_route.odb" \
 	  $(TOP_ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -163,11 +165,13 @@ TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl rout
 TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DIR) \
                LANE_VIEW_DIR=$(TOP_LANE_OUT) TOP_LANE_VIEWS=1 KEEP_VARS=1 $(TOP_SET_KNOBS)
 
-top-eco: top-route
-	@$(STAGE) $(TOP_STAMPS)/eco "$(TOP_STAMPS)/route $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS)" \
+top-eco: top-route lane-views
+	@$(STAGE) $(TOP_STAMPS)/eco \
+	  "$(TOP_STAMPS)/route $(TOP_LANE_VIEWS) $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS) $(REPO_ROOT)/flow/scripts/same_abstract.sh" \
 	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)" \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc" \
-	  sh -c "rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) && \
+	  sh -c "$(REPO_ROOT)/flow/scripts/same_abstract.sh $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane.lef && \
+	    rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) && \
 	    cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/ && \
 	    grep -v -e '^set_input_delay ' -e '^set_output_delay ' $(TOP_RESULTS)/5_route.sdc > $(TOP_ECO_RESULTS)/5_route.sdc && \
 	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/routed_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
