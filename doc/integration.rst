@@ -315,8 +315,11 @@ OpenSTA with the lanes' own netlists and parasitics (``make top-flat-timing``). 
 LLR outputs into the top's return buffer (``u_lane_return1``) at FF: the view met hold there at
 +10.0 ps while flat timing missed it by 7.3 ps. On the top of sign-off run ``signoff-01``, built
 with the derate, flat hold is met at every corner and mode, +13.2 ps at FF through the lanes' ports
-and +3.7 ps inside a lane. Flat setup at SS (-6.3 ps) misses on the same egress paths as sign-off
-(-7.3 ps through the views). The figures are with the others.
+and +3.7 ps inside a lane. Flat setup at SS (-6.3 ps) missed on the same egress paths as sign-off
+(-7.3 ps through the views). On the top of sign-off run ``signoff-02``, whose ECO counts the port
+budgets from the register that sign-off counts them from, flat timing passes at every corner and
+mode: setup +5.5 ps at SS, hold +3.7 ps at FF inside a lane and +5.3 ps through the lanes' ports.
+The figures are with the others.
 
 Kit
 ---
@@ -377,24 +380,24 @@ These figures come from the two lines above at commit 7c891c7, on the RTL with V
 and the figure check passed (inversion 72 of 72 cycles, 47.76 M RE/s). The same figures came from
 ``make ci`` at 1ad6994 and from the top's sign-off run of ``top-route-05`` (commit 8f91273), whose
 gate simulations of the synthesised and the final netlist, from three random starts and from all
-ones each, printed 190 and 261 as well. The top's sign-off in run ``signoff-01`` (commit 938c118, release 1.0) gave
-190 and 261 again, and its figure check passed. The bench runs the ingress clock at one fixed phase to the
+ones each, printed 190 and 261 as well. The top's sign-off in runs ``signoff-01`` (commit 938c118, release 1.0) and
+``signoff-02`` (commit b927f06) gave 190 and 261 again, and the figure check passed in both. The bench runs the ingress clock at one fixed phase to the
 core clock and the FIFO crossing varies by up to one core cycle with that phase, so another phase
 can read one cycle more.
 
 Open items
 ----------
 
-The lane gives SIGNOFF PASS and the top SIGNOFF FAIL on setup at SS, so the block is not signed
-off. Release 1.0 carries these items in ``signoff/pending``:
+Release 1.0 (``signoff-01``) was not signed off: its top missed setup at SS by 7.3 ps on six
+registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``, while the flow read
++1.3 ps, because the flow counted the port budgets from a register that the clock-tree stage had
+chosen and sign-off from another, whose clock came 8.6 ps later. On the current build
+(``signoff-02``) both levels give SIGNOFF PASS and flat timing passes. These items stay in
+``signoff/pending``:
 
 =================  ==============================================================================
 key                item and figure
 =================  ==============================================================================
-mimodet:slack:     sign-off misses setup at SS in func mode by 7.3 ps (TNS -30.9 ps) on six
-setup/func/SS      registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``
-                   through four hold buffers; the flow's own report read +1.3 ps
-top_flat_timing    flat timing misses setup at SS by 6.3 ps on the same paths; flat hold is met
 model_agreement    the model's LLRs agree in sign with floating-point max-log LLRs of magnitude 2
                    or more on 782 of 812 (96.3%) of the extreme run's correlated REs, and every
                    miss is at diagonal 0.02 with sigma^2 = 0 at 64-QAM and 256-QAM
@@ -408,7 +411,9 @@ correlated_widths  the width study (``python3 model/fixed_point_study.py``) satu
 
 The README lists two more:
 
-* ``make signoff`` from a clean build takes about 6.5 hours of stages, against 6 (``signoff-01``).
+* ``make signoff`` from a clean build took about 6.5 hours of stages, against 6 (``signoff-01``),
+  and has not run from a clean build since the flow started the top beside the lane's detailed
+  route.
 * Four mutants survive at the top and two at the lane, while sign-off's mutants check passes at
   both levels (top 27 of 30 and 19 of 20 in control logic, lane 28 of 30 and 20 of 20, ``make ci``
   at 1ad6994; the check passed again at both levels in ``signoff-01``). The specification gives, under
@@ -417,34 +422,36 @@ The README lists two more:
 Figures of the current build
 ----------------------------
 
-The current build is release 1.0: sign-off run ``signoff-01`` (``make signoff`` from a clean build
-folder at commits d117e9d and 938c118, recorded in ``runs/signoff-01.rst``). Its lane is the lane
-of ``lane-route-03`` again, with the same figures. The latency figures are under "Latency
-measurement".
+The current build is sign-off run ``signoff-02`` (``runs/signoff-02.rst``): the lane and the top up
+to its detailed route of release 1.0 (``signoff-01``, ``make signoff`` from a clean build folder at
+commits d117e9d and 938c118), then the top's ECO, final stage and both levels' sign-off again at
+commit b927f06. Its lane is the lane of ``lane-route-03`` again, with the same figures. The
+latency figures are under "Latency measurement". ``make handoff`` ran on this build and passed,
+with the same early derate on the top's views (0.84) as on release 1.0.
 
 =================================================  ===============================
-figure                                             value (``signoff-01``)
+figure                                             value (``signoff-02``)
 =================================================  ===============================
-top sign-off                                       SIGNOFF FAIL, 28 checks passed,
-                                                   slack failed
-top setup WNS, SS                                  -7.3 ps (TNS -30.9 ps)
+top sign-off                                       SIGNOFF PASS, 29 checks
+top setup WNS, SS                                  +5.5 ps
 top hold WNS, FF                                   +12.5 ps
 lane sign-off                                      SIGNOFF PASS, 28 checks
 lane setup WNS at SS, hold WNS at FF               +19.9 ps, +2.9 ps
-flat setup WNS, SS                                 -6.3 ps (TNS -24.9 ps)
-flat hold WNS, SS and FF, func and shift           +27.7 ps and +3.7 ps
-flat hold at FF, inside a lane / through a port    +3.7 ps / +13.2 ps
+flat setup WNS, SS                                 +5.5 ps
+flat hold WNS, SS and FF, func and shift           +12.8 ps and +3.7 ps
+flat hold at FF, inside a lane / through a port    +3.7 ps / +5.3 ps
 lane early over view arrival, smallest             0.864 SS, 0.873 TT, 0.880 FF
                                                    (``make lane-output-ratio`` on
                                                    the lane of ``lane-route-03``)
 early cell derate on the lane views                0.86
 mean ``clk_core`` arrival at the top's registers   442.8 ps SS, 287.8 ps FF
 mean ``clk_ingress`` arrival at its registers      204.1 ps SS, 119.0 ps FF
+port skew of ``clk_core``, SS                      52.7 ps of 58.1 ps
 static drop, top and lane                          0.84% and 0.46%, together 1.30%
                                                    of 3%
 power, top at TT                                   207.7 mW, of it 41.7 mW in each
                                                    lane
 scan chains                                        76, longest 516 flops, all
                                                    shifting
-SLVT share, whole block                            16.78% of 337,541 cells
+SLVT share, whole block                            16.79% of 337,502 cells
 =================================================  ===============================

@@ -197,6 +197,15 @@ times on estimates until the final extraction. Replacing an input delay that has
 which the ECO did before by sourcing the SDC over the stage's constraints, is what sign-off's helper
 refuses because OpenSTA does not survive it; the ECO's crash at 14 timing threads on ``signoff-01``
 came in that same function (``enqueueRefPinInputDelays``), and the ECO keeps one timing thread.
+On the routed top of ``signoff-01`` the ECO so changed found +1.5 ps of setup at SS and -3.4 ps of
+hold at FF before its repair, and left +5.4 and +15.1 ps (sign-off run ``signoff-02``, whose
+sign-off read +5.5 ps of setup at SS).
+
+The ECO's detailed route keeps the router's own schedule, whose first passes cover the whole die
+although only the ECO's nets lack wires (47.8 of the ECO's 56.5 minutes on ``signoff-02``, for 164
+nets). Stepping the router instead, one incremental pass and then only the repair passes, was no
+faster: its first repair pass had covered 40% of the die after 17 minutes (run record "Top ECO step
+01").
 
 The figures of run ``top-route-01`` after the clock-tree stage's repair (lane views from the lane's
 clock-tree database, placement parasitics with clock wires as M5, the mean of the early and late

@@ -238,3 +238,33 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 5,073.4
      - 36,597
+   * - top-early-views-01
+     - top, tree and global route of signoff-01's placed top on the lane's early views (scratch)
+     - global route
+     - +9.8 (routed lane views, placement estimates)
+     - 0
+     - +5.8
+     - see record
+     - not routed
+     - see record
+     - see record
+   * - top-eco-step-01
+     - top, signoff-01's routed top, the ECO's route stepped pass by pass (scratch)
+     - stopped in the ECO's first repair pass
+     - see record
+     - see record
+     - see record
+     - 0
+     - 401 (at 40% of a pass)
+     - see record
+     - see record
+   * - signoff-02
+     - both levels, make signoff at b927f06 from the ECO on, on signoff-01's lane and routed top
+     - GDS, SIGNOFF PASS at both levels, make signoff PASS
+     - +5.5 (sign-off and flow)
+     - 0
+     - +12.5 (FF), +13.4 (SS)
+     - 0
+     - 0
+     - 5,070.6
+     - 36,558

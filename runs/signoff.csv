@@ -5,7 +5,7 @@ mimodet,bench_multipliers,8
 mimodet,bench_re_rate_mres,47.76
 mimodet,bench_window_end_ns,19569
 mimodet,bench_window_start_ns,6169
-mimodet,cell_area_um2,5073.43
+mimodet,cell_area_um2,5070.59
 mimodet,core_area_um2,160427
 mimodet,die_area_um2,162363
 mimodet,excepted_endpoints,576
@@ -15,11 +15,11 @@ mimodet,latency_against_plan,622
 mimodet,max_delays_ns,1.16
 mimodet,period_ns,1.16257
 mimodet,planned_rate_by_interval,3438.72
-mimodet,power_mw,207.679
-mimodet,setup_slack_ns,-0.007319
+mimodet,power_mw,207.68
+mimodet,setup_slack_ns,0.005544
 mimodet,synth_cells,26391
 mimodet,timed_endpoints,23668
-mimodet,wire_length_um,384702
+mimodet,wire_length_um,384696
 mimodet_lane,bench_lane_interval_cycles,72
 mimodet_lane,bench_lane_latency_cycles,174
 mimodet_lane,cell_area_um2,9730.01

@@ -8,41 +8,44 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
-Release 1.0 is commit 938c118, built from a clean build folder by `make signoff` and then
-`make handoff` (runs/signoff-01.rst, sign-off run `signoff-01`; the run was started at d117e9d
-and, after a crash in the ECO, again at 938c118, whose only change is the ECO's timing threads).
-`make handoff` passed on it and wrote both levels' views. **The design is not signed off.**
-The lane gives SIGNOFF PASS. The top gives SIGNOFF FAIL on one check, setup at SS in functional
-mode: six endpoints of the egress skid buffer, reached from the input `m_axis_llr_tready`, miss by
-up to 7.3 ps (TNS -30.9 ps). Every other check of the top passes, DRC and LVS included, and so does
-every own check except flat timing, which finds the same setup miss (-6.3 ps). Hold across the
-lanes' ports, the miss of the previous build, now passes flat at every corner (+13.2 ps at FF).
+The current build is sign-off run `signoff-02` (runs/signoff-02.rst): the lane and the top up to
+its detailed route of `signoff-01`, then the top's ECO, final stage and both levels' sign-off again
+at commit b927f06, whose ECO counts the port budgets from the register that sign-off counts them
+from. **Both levels give SIGNOFF PASS** (the top's after the two rows of `signoff/pending` that
+listed the old setup miss were removed, which `make signoff` asked for), every own check passes,
+flat timing included, and `make handoff` passed on it. What stays open: `make signoff` has not
+yet run from a clean build in one piece within six hours (below), and the items in
+`signoff/pending`.
+
+Release 1.0 is commit 938c118 with run `signoff-01` (`make signoff` from a clean build, restarted
+once at the ECO, then `make handoff`). It is not signed off: its top missed setup at SS by 7.3 ps on
+the input `m_axis_llr_tready`, the miss that `signoff-02` closed.
 
 ## Targets and results
 
-Figures from runs/signoff-01.rst are of the make signoff run at commits d117e9d and 938c118 (the
-second commit changed only the ECO's timing threads).
+Figures name their run. `signoff-01` ran every stage of both levels from a clean build;
+`signoff-02` ran the top from its ECO on, on the same lane and routed top.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, runs/signoff-01.rst |
+| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, runs/signoff-02.rst |
 | multipliers a lane | 8 to 12 | 8 | `mimodet_pkg` |
-| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, runs/signoff-01.rst |
-| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, runs/signoff-01.rst |
+| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, runs/signoff-02.rst |
+| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, runs/signoff-02.rst |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
-| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/signoff-01.rst |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | runs/signoff-01.rst (commit 938c118) |
+| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/signoff-02.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | runs/signoff-02.rst |
 | lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (54.9% routed) | runs/lane-route-03.rst, runs/signoff-01.rst |
-| top setup and hold, routed | met | sign-off: setup -7.3 ps at SS (6 endpoints, from `m_axis_llr_tready`), hold +12.5 ps at FF; no slew or capacitance miss | runs/signoff-01.rst (commit 938c118) |
-| flat timing across both levels | met | setup -6.3 ps at SS (the same paths); hold +27.7 ps at SS and +3.7 ps at FF in both modes, +13.2 ps at FF through the lanes' ports | runs/signoff-01.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, slack failed | runs/signoff-01.rst |
-| `make signoff` from a clean build | within 6 hours | about 6 h 31 min of stages (the run was restarted once, at the ECO) | runs/signoff-01.rst |
-| SLVT share | at most 35% | 17.8% (lane), 16.78% (whole block, routed) | runs/signoff-01.rst |
+| top setup and hold, routed | met | sign-off: setup +5.5 ps at SS, hold +12.5 ps at FF; no slew or capacitance miss | runs/signoff-02.rst |
+| flat timing across both levels | met | setup +5.5 ps at SS; hold +12.8 ps at SS and +3.7 ps at FF in both modes (+3.7 ps inside a lane, +5.3 ps through a lane's port) | runs/signoff-02.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (after the two rows of the old miss left `signoff/pending`) | runs/signoff-02.rst |
+| `make signoff` from a clean build | within 6 hours | about 6 h 31 min of stages (the run was restarted once, at the ECO); not run since the flow was shortened | runs/signoff-01.rst |
+| SLVT share | at most 35% | 17.8% (lane), 16.79% (whole block, routed) | runs/signoff-02.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
-| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/signoff-01.rst |
-| static IR drop | 2.0% top, 1.0% lane | top 0.84%, lane 0.46%, together 1.30% of 3% (sign-off `ir`) | runs/signoff-01.rst |
+| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/signoff-02.rst |
+| static IR drop | 2.0% top, 1.0% lane | top 0.84%, lane 0.46%, together 1.30% of 3% (sign-off `ir`) | runs/signoff-02.rst |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
-| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; sign-off `mutants` passed at both levels in runs/signoff-01.rst |
+| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; sign-off `mutants` passed at both levels in runs/signoff-02.rst |
 
 ## Status
 
@@ -53,17 +56,14 @@ the floorplan checks hold. The top's die is 648.000 x 250.560 um.
 
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
 RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
-constraints for both modes at both levels, the lane from RTL to GDS with SIGNOFF PASS, its abstract
-and SS, TT and FF views, the top from RTL to GDS, hold across the lanes' ports (the early derate on
-the lane views, `make lane-output-ratio`), the buffering of the lane-row crossings after the clock
-tree, the hand-off views (`make handoff`) and the integration notes, and the review rows R1 to R19
-(`doc/design_review.rst`).
+constraints for both modes at both levels, both levels from RTL to GDS with SIGNOFF PASS, the
+lane's abstract and SS, TT and FF views, hold across the lanes' ports (the early derate on the lane
+views, `make lane-output-ratio`), the top's setup with the port budgets counted as sign-off counts
+them, the buffering of the lane-row crossings after the clock tree, the hand-off views
+(`make handoff`) and the integration notes, and the review rows R1 to R19 (`doc/design_review.rst`).
 
 Open, with each item in `signoff/pending`:
 
-* the top's setup at SS (`mimodet:slack:setup/func/SS`, and flat timing, `top_flat_timing`): the
-  input `m_axis_llr_tready` reaches six skid-buffer registers through four hold buffers and misses
-  by up to 7.3 ps at sign-off (6.3 ps flat), while the flow's own extraction read +1.3 ps,
 * the width study finds saturation in the inverse and the filter sums on channels with correlation
   0.9 and above, and the model's LLR signs differ from floating point on near-singular noiseless
   64-QAM and 256-QAM REs (`correlated_widths`, `model_agreement`),
@@ -72,10 +72,17 @@ Open, with each item in `signoff/pending`:
 
 Open, outside `signoff/pending`:
 
-* `make signoff` takes about 6.5 hours of stages against the 6 allowed. The ECO's detailed route
-  still routes the whole die (about 40 minutes of its 58 in two passes) for a few hundred nets,
-* the top's setup at SS has no margin (+1.3 ps in the flow's report), on the FIFO read side as on
-  the egress input.
+* `make signoff` from a clean build has taken about 6.5 hours of stages (`signoff-01`) against the
+  6 allowed, and has not run from a clean build since. The flow now runs the top's stages up to its
+  detailed route on the lane's early views, beside the lane's detailed route (runs/top-early-views-01.rst
+  judged this at global route only). The top's detailed route still waits for the lane's, since
+  both routers together need about 46 GB. On the stage times of `signoff-01` (an estimate, not a
+  run) that takes the top's floorplan to global route (about 58 minutes) off the critical path and
+  leaves about 5 h 20 min, more where the top's detailed route shares the cores with the lane's
+  sign-off, as it now will. The ECO still routes the whole die for about 160 nets (about 48 of its 57
+  minutes, `signoff-02`); stepping the router pass by pass did not shorten it (runs/top-eco-step-01.rst),
+* setup at SS keeps 5.5 ps (`signoff-02`), on the FIFO read side, and hold at FF keeps 3.7 ps flat,
+  inside a lane.
 
 ## Running
 
@@ -91,8 +98,8 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 17.6 minutes at commit
-43c5023, beside a hand-off run. The checks that need routed databases are not part
+--early` at both levels. From a clean clone with an empty home folder it took 20.1 minutes at commit
+3750900, beside a sign-off run of the top. The checks that need routed databases are not part
 of it; `make signoff` runs them (runs/signoff-01.rst).
 
 Other targets:
