@@ -363,7 +363,7 @@ views on placement estimates, the two globally routed tops read setup +9.8 again
 hold +36.4 ps at SS and +5.8 ps at FF for both, and +16.3 ps of hold at FF on the lanes' ports for
 both; the worst setup out of a lane fell from +73.0 to +19.2 ps on one path
 (``u_lane_return2.entry[0][48]``). These figures come from the clock-tree and global-route stages
-of the top of ``signoff-01`` run again on the early views, in a scratch build. The top's detailed
+of the top of ``signoff-01`` run again on the early views (run record "Top early views 01"). The top's detailed
 route waits for the lane's, since both routers together would need about 46 GB (27 and 19 GB on
 ``signoff-01``) of the machine's 48.
 

@@ -2,8 +2,11 @@ Sign-off
 --------
 
 The block is signed off by ``make signoff``, which starts from a clean checkout. It builds the lane
-to GDS (``lane-final``), writes the lane's abstract and timing views from its final database
-(``lane-views``) and builds the top to GDS on those views (``top-final``). It then runs the sign-off
+to GDS (``lane-final``) and writes the lane's abstract and timing views from its final database
+(``lane-views``). The top is built up to its detailed route on the lane's early views, written
+from the globally routed lane (``lane-early-views``), beside the lane's detailed route, and from
+its ECO to GDS on the routed lane's views (``top-final``); its detailed route waits for the lane's,
+for memory. It then runs the sign-off
 command on ``signoff/mimodet_lane.toml`` and on ``signoff/mimodet.toml`` with every check, mode and
 corner, each into its default folder under ``build/signoff``. The lane goes first, because the top's
 ``levels`` check reads the lane's run there. Our own checks follow, on what the command wrote.
