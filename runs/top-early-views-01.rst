@@ -23,7 +23,7 @@ Views
 ==============================================  ================  ================
 item                                            early views       routed lane
 ==============================================  ================  ================
-abstract (``mimodet_lane.lef``)                 equal byte for byte
+abstract (``mimodet_lane.lef``)                 byte for byte     the same file
 clock to output, SS / TT / FF                   556.7 / 414.2 /   520.9 / 383.8 /
                                                 334.2 ps          307.0 ps
 ``max_clock_tree_path`` rise, SS                339.0 ps          331.3 ps
@@ -57,8 +57,9 @@ setup WNS, SS                                   +9.8 ps           +8.9 ps
 hold WNS, SS / FF                               +36.4 / +5.8 ps   +36.4 / +5.8 ps
 worst hold into the top from a lane, FF         +16.3 ps          +16.3 ps
 worst setup into the top from a lane, SS        +19.2 ps          +71.3 ps
-                                                (``u_lane_return2.entry[0][48]``)
 ==============================================  ================  ================
+
+The worst setup into the top from a lane of this run ends at ``u_lane_return2.entry[0][48]``.
 
 Conclusion
 ----------
