@@ -319,7 +319,9 @@ and +3.7 ps inside a lane. Flat setup at SS (-6.3 ps) missed on the same egress 
 (-7.3 ps through the views). On the top of sign-off run ``signoff-02``, whose ECO counts the port
 budgets from the register that sign-off counts them from, flat timing passes at every corner and
 mode: setup +5.5 ps at SS, hold +3.7 ps at FF inside a lane and +5.3 ps through the lanes' ports.
-The figures are with the others.
+On the current build (``signoff-03``, every stage from a clean build) flat timing passes again:
+setup +23.9 ps at SS, hold +3.6 ps at FF inside a lane and +5.7 ps through the lanes' ports. The
+figures are with the others.
 
 Kit
 ---
@@ -380,8 +382,9 @@ These figures come from the two lines above at commit 7c891c7, on the RTL with V
 and the figure check passed (inversion 72 of 72 cycles, 47.76 M RE/s). The same figures came from
 ``make ci`` at 1ad6994 and from the top's sign-off run of ``top-route-05`` (commit 8f91273), whose
 gate simulations of the synthesised and the final netlist, from three random starts and from all
-ones each, printed 190 and 261 as well. The top's sign-off in runs ``signoff-01`` (commit 938c118, release 1.0) and
-``signoff-02`` (commit b927f06) gave 190 and 261 again, and the figure check passed in both. The bench runs the ingress clock at one fixed phase to the
+ones each, printed 190 and 261 as well. The top's sign-off in runs ``signoff-01`` (commit 938c118, release 1.0),
+``signoff-02`` (commit b927f06) and ``signoff-03`` (commit 1765d89) gave 190 and 261 again, and the
+figure check passed in each. The bench runs the ingress clock at one fixed phase to the
 core clock and the FIFO crossing varies by up to one core cycle with that phase, so another phase
 can read one cycle more.
 
@@ -392,7 +395,8 @@ Release 1.0 (``signoff-01``) was not signed off: its top missed setup at SS by 7
 registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``, while the flow read
 +1.3 ps, because the flow counted the port budgets from a register that the clock-tree stage had
 chosen and sign-off from another, whose clock came 8.6 ps later. On the current build
-(``signoff-02``) both levels give SIGNOFF PASS and flat timing passes. These items stay in
+(``signoff-03``, ``make signoff`` from a clean build in one piece) both levels give SIGNOFF PASS and
+every own check passes, flat timing included. These items stay in
 ``signoff/pending``:
 
 =================  ==============================================================================
@@ -411,47 +415,45 @@ correlated_widths  the width study (``python3 model/fixed_point_study.py``) satu
 
 The README lists two more:
 
-* ``make signoff`` from a clean build took about 6.5 hours of stages, against 6 (``signoff-01``),
-  and has not run from a clean build since the flow started the top beside the lane's detailed
-  route.
+* The top's ECO routes the whole die again for the nets that it changes (12.5 of its 15.7 minutes
+  in ``signoff-03``).
+* Hold at FF keeps 2.9 ps in the lane (3.6 ps flat).
 * Four mutants survive at the top and two at the lane, while sign-off's mutants check passes at
   both levels (top 27 of 30 and 19 of 20 in control logic, lane 28 of 30 and 20 of 20, ``make ci``
-  at 1ad6994; the check passed again at both levels in ``signoff-01``). The specification gives, under
+  at 1ad6994; the check passed again at both levels in ``signoff-03``). The specification gives, under
   "Surviving mutants", why no port shows them.
 
 Figures of the current build
 ----------------------------
 
-The current build is sign-off run ``signoff-02`` (``runs/signoff-02.rst``): the lane and the top up
-to its detailed route of release 1.0 (``signoff-01``, ``make signoff`` from a clean build folder at
-commits d117e9d and 938c118), then the top's ECO, final stage and both levels' sign-off again at
-commit b927f06. Its lane is the lane of ``lane-route-03`` again, with the same figures. The
-latency figures are under "Latency measurement". ``make handoff`` ran on this build and passed,
-with the same early derate on the top's views (0.84) as on release 1.0.
+The current build is sign-off run ``signoff-03`` (``runs/signoff-03.rst``): ``make signoff`` from
+a clean build folder at commit 1765d89, started once, which ended with ``make signoff: PASS`` in
+2 h 10 min. Its lane has the figures of ``lane-route-03`` again. The latency figures are under
+"Latency measurement". ``make handoff`` ran on this build and passed, with an early derate on the
+top's views of 0.84.
 
 =================================================  ===============================
-figure                                             value (``signoff-02``)
+figure                                             value (``signoff-03``)
 =================================================  ===============================
 top sign-off                                       SIGNOFF PASS, 29 checks
-top setup WNS, SS                                  +5.5 ps
-top hold WNS, FF                                   +12.5 ps
+top setup WNS, SS                                  +18.6 ps
+top hold WNS, FF                                   +11.3 ps
 lane sign-off                                      SIGNOFF PASS, 28 checks
 lane setup WNS at SS, hold WNS at FF               +19.9 ps, +2.9 ps
-flat setup WNS, SS                                 +5.5 ps
-flat hold WNS, SS and FF, func and shift           +12.8 ps and +3.7 ps
-flat hold at FF, inside a lane / through a port    +3.7 ps / +5.3 ps
+flat setup WNS, SS                                 +23.9 ps
+flat hold WNS, SS and FF, func and shift           +24.1 ps and +3.6 ps
+flat hold at FF, inside a lane / through a port    +3.6 ps / +5.7 ps
 lane early over view arrival, smallest             0.864 SS, 0.873 TT, 0.880 FF
-                                                   (``make lane-output-ratio`` on
-                                                   the lane of ``lane-route-03``)
+                                                   (``make lane-output-ratio``)
 early cell derate on the lane views                0.86
-mean ``clk_core`` arrival at the top's registers   442.8 ps SS, 287.8 ps FF
-mean ``clk_ingress`` arrival at its registers      204.1 ps SS, 119.0 ps FF
-port skew of ``clk_core``, SS                      52.7 ps of 58.1 ps
-static drop, top and lane                          0.84% and 0.46%, together 1.30%
+mean ``clk_core`` arrival at the top's registers   440.5 ps SS, 285.9 ps FF
+mean ``clk_ingress`` arrival at its registers      202.8 ps SS, 118.3 ps FF
+port skew of ``clk_core``, SS                      41.3 ps of 58.1 ps
+static drop, top and lane                          0.82% and 0.46%, together 1.28%
                                                    of 3%
-power, top at TT                                   207.7 mW, of it 41.7 mW in each
+power, top at TT                                   207.6 mW, of it 41.7 mW in each
                                                    lane
 scan chains                                        76, longest 516 flops, all
                                                    shifting
-SLVT share, whole block                            16.79% of 337,502 cells
+SLVT share, whole block                            16.80% of 337,314 cells
 =================================================  ===============================

@@ -349,7 +349,9 @@ target                 result
 
 The top's stages up to its detailed route read the lane's early views, written from the globally
 routed lane, so that they run beside the lane's detailed route (91 minutes on ``signoff-01``,
-against 58 for the top's floorplan, placement, clock tree and global route). The early abstract
+against 58 for the top's floorplan, placement, clock tree and global route; 33.7 against 36.0 on the
+faster machine of ``signoff-03``, where the top's global route ended 3 minutes after the lane's
+detailed route). The early abstract
 comes from the same script, outline, pins, memories and grid as the routed one, and on
 ``signoff-01``'s lane the two were equal byte for byte; the ECO stage, the first to read the routed
 lane's views, stops unless they are (``flow/scripts/same_abstract.sh``), because the top's database

@@ -268,3 +268,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 5,070.6
      - 36,558
+   * - signoff-03
+     - both levels, make signoff from a clean build at 1765d89, one start (2 h 10 min)
+     - GDS, SIGNOFF PASS at both levels, make signoff PASS
+     - +18.6 (sign-off), +18.7 (flow)
+     - 0
+     - +11.3 (FF), +24.1 (SS)
+     - 0
+     - 0
+     - 5,049.5
+     - 36,370

@@ -8,44 +8,42 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
-The current build is sign-off run `signoff-02` (runs/signoff-02.rst): the lane and the top up to
-its detailed route of `signoff-01`, then the top's ECO, final stage and both levels' sign-off again
-at commit b927f06, whose ECO counts the port budgets from the register that sign-off counts them
-from. **Both levels give SIGNOFF PASS** (the top's after the two rows of `signoff/pending` that
-listed the old setup miss were removed, which `make signoff` asked for), every own check passes,
-flat timing included, and `make handoff` passed on it. What stays open: `make signoff` has not
-yet run from a clean build in one piece within six hours (below), and the items in
-`signoff/pending`.
+The current build is sign-off run `signoff-03` (runs/signoff-03.rst): `make signoff` from a clean
+checkout at commit 1765d89, with an empty build folder and the kit copy made again, in one piece.
+It ended with **SIGNOFF PASS at both levels and every own check passing** (`make signoff: PASS`),
+flat timing across both levels included, in 2 h 10 min on this 15-core machine, and `make handoff`
+passed on it. What stays open is in `signoff/pending` and below.
 
 Release 1.0 is commit 938c118 with run `signoff-01` (`make signoff` from a clean build, restarted
 once at the ECO, then `make handoff`). It is not signed off: its top missed setup at SS by 7.3 ps on
-the input `m_axis_llr_tready`, the miss that `signoff-02` closed.
+the input `m_axis_llr_tready`, the miss that `signoff-02` closed and `signoff-03` confirms from a
+clean build.
 
 ## Targets and results
 
-Figures name their run. `signoff-01` ran every stage of both levels from a clean build;
-`signoff-02` ran the top from its ECO on, on the same lane and routed top.
+Figures name their run. `signoff-03` ran every stage of both levels from a clean build at one
+commit; the bench figures are sign-off's `bench` in that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, runs/signoff-02.rst |
+| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, runs/signoff-03.rst |
 | multipliers a lane | 8 to 12 | 8 | `mimodet_pkg` |
-| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, runs/signoff-02.rst |
-| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, runs/signoff-02.rst |
+| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, runs/signoff-03.rst |
+| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, runs/signoff-03.rst |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
-| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/signoff-02.rst |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +19.9 ps at SS, hold +2.9 ps at FF | runs/signoff-02.rst |
-| lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (54.9% routed) | runs/lane-route-03.rst, runs/signoff-01.rst |
-| top setup and hold, routed | met | sign-off: setup +5.5 ps at SS, hold +12.5 ps at FF; no slew or capacitance miss | runs/signoff-02.rst |
-| flat timing across both levels | met | setup +5.5 ps at SS; hold +12.8 ps at SS and +3.7 ps at FF in both modes (+3.7 ps inside a lane, +5.3 ps through a lane's port) | runs/signoff-02.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (after the two rows of the old miss left `signoff/pending`) | runs/signoff-02.rst |
-| `make signoff` from a clean build | within 6 hours | about 6 h 31 min of stages (the run was restarted once, at the ECO); not run since the flow was shortened | runs/signoff-01.rst |
-| SLVT share | at most 35% | 17.8% (lane), 16.79% (whole block, routed) | runs/signoff-02.rst |
+| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/signoff-03.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +19.9 ps at SS, hold +2.9 ps at FF | runs/signoff-03.rst |
+| lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (54.9% routed) | runs/lane-route-03.rst, runs/signoff-03.rst |
+| top setup and hold, routed | met | sign-off: setup +18.6 ps at SS, hold +11.3 ps at FF; no slew or capacitance miss | runs/signoff-03.rst |
+| flat timing across both levels | met | setup +23.9 ps at SS; hold +24.1 ps at SS and +3.6 ps at FF in both modes (+3.6 ps inside a lane, +5.7 ps through a lane's port) | runs/signoff-03.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/signoff-03.rst |
+| `make signoff` from a clean build | within 6 hours, one piece | 2 h 10 min, one start, `make signoff: PASS` (peak 41.3 GB in use) | runs/signoff-03.rst |
+| SLVT share | at most 35% | 17.84% (lane), 16.80% (whole block, routed) | runs/signoff-03.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
-| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/signoff-02.rst |
-| static IR drop | 2.0% top, 1.0% lane | top 0.84%, lane 0.46%, together 1.30% of 3% (sign-off `ir`) | runs/signoff-02.rst |
+| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/signoff-03.rst |
+| static IR drop | 2.0% top, 1.0% lane | top 0.82%, lane 0.46%, together 1.28% of 3% (sign-off `ir`) | runs/signoff-03.rst |
 | coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
-| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; sign-off `mutants` passed at both levels in runs/signoff-02.rst |
+| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; sign-off `mutants` passed at both levels in runs/signoff-03.rst |
 
 ## Status
 
@@ -56,7 +54,8 @@ the floorplan checks hold. The top's die is 648.000 x 250.560 um.
 
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
 RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
-constraints for both modes at both levels, both levels from RTL to GDS with SIGNOFF PASS, the
+constraints for both modes at both levels, both levels from RTL to GDS with SIGNOFF PASS in one
+`make signoff` from a clean build within six hours, the
 lane's abstract and SS, TT and FF views, hold across the lanes' ports (the early derate on the lane
 views, `make lane-output-ratio`), the top's setup with the port budgets counted as sign-off counts
 them, the buffering of the lane-row crossings after the clock tree, the hand-off views
@@ -72,17 +71,13 @@ Open, with each item in `signoff/pending`:
 
 Open, outside `signoff/pending`:
 
-* `make signoff` from a clean build has taken about 6.5 hours of stages (`signoff-01`) against the
-  6 allowed, and has not run from a clean build since. The flow now runs the top's stages up to its
-  detailed route on the lane's early views, beside the lane's detailed route (runs/top-early-views-01.rst
-  judged this at global route only). The top's detailed route still waits for the lane's, since
-  both routers together need about 46 GB. On the stage times of `signoff-01` (an estimate, not a
-  run) that takes the top's floorplan to global route (about 58 minutes) off the critical path and
-  leaves about 5 h 20 min, more where the top's detailed route shares the cores with the lane's
-  sign-off, as it now will. The ECO still routes the whole die for about 160 nets (about 48 of its 57
-  minutes, `signoff-02`); stepping the router pass by pass did not shorten it (runs/top-eco-step-01.rst),
-* setup at SS keeps 5.5 ps (`signoff-02`), on the FIFO read side, and hold at FF keeps 3.7 ps flat,
-  inside a lane.
+* the top's ECO still routes the whole die for the nets that it changes (188 in `signoff-03`, 12.5
+  of its 15.7 minutes); stepping the router pass by pass did not shorten it
+  (runs/top-eco-step-01.rst). `make signoff` met the six hours without it on this machine; on the
+  slower machine of `signoff-01` its stages took about 6.5 hours before the top's flow was moved
+  beside the lane's detailed route, and the reordered flow was not timed there,
+* the margins are thin: hold at FF keeps 2.9 ps in the lane and 3.6 ps flat; setup at SS keeps
+  18.6 ps at the top and 19.9 ps at the lane (`signoff-03`).
 
 ## Running
 
@@ -100,7 +95,7 @@ benches, the scheduler's proof and self-test, the project's own checks and their
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
 --early` at both levels. From a clean clone with an empty home folder it took 20.1 minutes at commit
 3750900, beside a sign-off run of the top. The checks that need routed databases are not part
-of it; `make signoff` runs them (runs/signoff-01.rst).
+of it; `make signoff` runs them (runs/signoff-03.rst).
 
 Other targets:
 
