@@ -298,8 +298,12 @@ Further notes on the folder:
 
 * The top's abstract has its supply pins on the M9 straps, where the design defines them, and
   obstructs M8 whole.
-* In the top's GDS the lane's standard cells and vias are written twice, once from each GDS that the
-  merge reads. The copies are exact, and sign-off's DRC and LVS read the same file.
+* The top's GDS defines each cell once. Each standard cell equals the kit's cell of that name, and
+  each cell of the lane (the lane itself, its vias and the kit cells that it places) equals the one in
+  the lane's own GDS, shape for shape and as often; ``make handoff`` checks both
+  (``flow/scripts/handoff_gds.py``). A stream merge with the kit's library or the lane's GDS therefore
+  finds no conflicting cell. Up to release 1.0 and run ``signoff-03`` the top's GDS held the lane's
+  kit cells and vias twice, each shape doubled.
 * The three SPEF files of a level are the same, since the kit has one set of extraction rules.
 * The plain SDC of each mode is resolved at SS, so its reference registers for the port budgets are
   those nearest the mean clock arrival at SS.

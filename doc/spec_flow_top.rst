@@ -254,9 +254,15 @@ and detailed routing does nothing.
 
 Detailed routing runs with the flow's settings and is followed by filler cells. The final stage
 extracts the parasitics with the kit's rules, times both corners on them with each corner reading
-the SPEF (``flow/scripts/final_timing.tcl``), and writes the netlist and the GDS. The GDS merges the
-lane's own GDS, which must exist. The memory stays an empty cell, since the kit ships its abstract
-without a layout.
+the SPEF (``flow/scripts/final_timing.tcl``), and writes the netlist, the DEF and the GDS. The GDS
+is merged by ``flow/scripts/gds_merge.py`` from the top's DEF, the kit's GDS files and the lane's own
+GDS, which must exist, with each cell defined once: the first file that defines a cell gives its
+layout, and a later file's cell of the same name must equal it and is skipped. The flow's own merge
+reads every file into one layout, so that the lane's copies of the kit's cells and of the vias that
+both levels use came on top of the kit's and the top's, each shape twice (release 1.0 and runs up to
+``signoff-03``). The memory stays an empty cell, since the kit ships its abstract without a layout.
+The lane's GDS keeps the flow's own merge, which reads each of its cells from one file only; the
+hand-off finds each of its kit cells equal to the kit's.
 
 No run has finished detailed routing of the top yet. Run ``top-route-01`` stopped after the
 router's first pass with 11,289 violations, most of them on M2 and M3. Its densest tiles (up to 73%
@@ -338,7 +344,7 @@ target                 result
                        for early port registers, channel buffers on slow crossings of the lane row, slew,
                        setup and hold repair on the extracted wires and a new route of the touched nets
                        (none when nothing changed)
-``top-final``          from the ECO's database: extraction, final report, netlist and the GDS merged with the lane's:
+``top-final``          from the ECO's database: extraction, final report, netlist and the GDS, each cell once:
                        ``out/final.odb``, ``final.gds``, ``final.v``, ``final.spef``
 ``top-routed-timing``  routed setup at SS and hold at FF on the extracted parasitics, a session each
 ``top-routed-image``   a picture of the routed top

@@ -8,6 +8,8 @@ REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_ROOT ?= $(REPO_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+# A Python with the klayout module, for the GDS scripts.
+PYTHON_EXE ?= python3
 STAGE := $(REPO_ROOT)/flow/scripts/stage.sh
 
 # THREADS
@@ -25,6 +27,8 @@ SIGNOFF_TOP_JOBS := 13
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 KIT_DIR := $(BUILD_ROOT)/kit/asap7
 KIT_STAMP := $(BUILD_ROOT)/kit/.stamp
+# The standard cells' layout, one file for each threshold voltage that the flow uses.
+KIT_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # ASAP7 SETTINGS
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.

@@ -15,7 +15,6 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 # Sign-off's setup corner, at which the mode constraints find their reference registers.
 HANDOFF_SDC_CORNER = SS
-PYTHON_EXE ?= python3
 HANDOFF_REPORT = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
   print(report[sys.argv[2]] if len(sys.argv) == 3 else report[sys.argv[2]].get(sys.argv[3], ""))'
 
@@ -97,7 +96,8 @@ endef
 # lane's views is the one in the top's constraints.
 handoff-lane:
 	cp $(HANDOFF_LANE_FINAL)/final.gds $(HANDOFF_LANE)/mimodet_lane.gds
-	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_gds.py $(HANDOFF_LANE)/mimodet_lane.gds mimodet_lane --empty fakeram_256x64
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_gds.py $(HANDOFF_LANE)/mimodet_lane.gds mimodet_lane --empty fakeram_256x64 \
+	  $(addprefix --kit ,$(KIT_GDS))
 	cp $(HANDOFF_LANE_FINAL)/mimodet_lane.lef $(HANDOFF_LANE)/mimodet_lane.lef
 	env ABSTRACT_ODB=$(HANDOFF_LANE_FINAL)/final.odb ABSTRACT_LEF=$(HANDOFF_LANE)/mimodet_lane.lef ABSTRACT_WRITE=0 \
 	  ABSTRACT_SIDES=south ABSTRACT_SUPPLY_LAYERS=M6 ABSTRACT_STRAP_LAYER= ABSTRACT_M6_BANDS=1 \
@@ -155,7 +155,7 @@ HANDOFF_RATIO = $(HANDOFF_SCRIPTS)/handoff_output_ratio.sh --out $(HANDOFF_LOGS)
 handoff-top:
 	cp $(HANDOFF_TOP_FINAL)/final.gds $(HANDOFF_TOP)/mimodet.gds
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_gds.py $(HANDOFF_TOP)/mimodet.gds mimodet --empty fakeram_256x64 \
-	  --block $(HANDOFF_LANE)/mimodet_lane.gds mimodet_lane 4
+	  $(addprefix --kit ,$(KIT_GDS)) --block $(HANDOFF_LANE)/mimodet_lane.gds mimodet_lane 4
 	env ABSTRACT_ODB=$(HANDOFF_TOP_FINAL)/final.odb ABSTRACT_LEF=$(HANDOFF_TOP)/mimodet.lef ABSTRACT_WRITE=1 \
 	  ABSTRACT_SIDES="north south" ABSTRACT_SUPPLY_LAYERS="M8 M9" ABSTRACT_STRAP_LAYER=M9 ABSTRACT_M6_BANDS=0 \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_abstract.tcl > $(HANDOFF_LOGS)/mimodet_abstract.log 2>&1 || \
@@ -200,7 +200,7 @@ handoff-top:
 	  --note "Constraints: constraints/mimodet.sdc $$(cd $(REPO_ROOT) && [ "$$(sha256sum < constraints/mimodet.sdc | cut -c1-64)" = "$$($(HANDOFF_REPORT) $(HANDOFF_SIGNOFF)/mimodet/report.json inputs constraints/mimodet.sdc)" ] && echo 'as sign-off read it' || echo 'changed since sign-off read it'), resolved at $(HANDOFF_SDC_CORNER)." \
 	  --note "$(HANDOFF_KIT_NOTE)" \
 	  $(HANDOFF_TOP) \
-	  "mimodet.gds|make top-final (OpenROAD-flow-scripts final stage, the lane's GDS merged), checked by flow/scripts/handoff_gds.py" \
+	  "mimodet.gds|make top-final (OpenROAD-flow-scripts final stage; the kit's cells and the lane's own cells merged once each, flow/scripts/gds_merge.py), checked by flow/scripts/handoff_gds.py" \
 	  "mimodet.lef|flow/scripts/handoff_abstract.tcl (write_abstract_lef), checked there" \
 	  "mimodet_ss.lib|flow/scripts/handoff_views.tcl, estimate" \
 	  "mimodet_tt.lib|flow/scripts/handoff_views.tcl, estimate" \
@@ -275,4 +275,50 @@ handoff-selftest:
 	  > $(HANDOFF_SELFTEST)/manifest_bad.log
 	grep -q 'empty .*/manifest/block.spef' $(HANDOFF_SELFTEST)/manifest_bad.log
 	grep -q '/manifest/block.v is not listed' $(HANDOFF_SELFTEST)/manifest_bad.log
+	$(HANDOFF_SUBMAKE) handoff-gds-selftest
 	@echo "handoff-selftest: PASS, the hand-off stopped on a missing database and each bad input, as it must"
+
+# The GDS check and the GDS merge on small made-up cases (tests/cases/handoff_gds), with a kit cell
+# that holds one shape twice, as some of the kit's do, and a via that the top and the block both
+# define. The merge passes with each cell once, and the check passes on its result. The same files
+# read one after the other into one layout, as the flow's own merge reads them, give the kit's cells
+# and the via twice their shapes, and the check fails. A block whose copy of a kit cell differs from
+# the kit fails the merge and the check, and a top merged without its block fails on the empty cell.
+HANDOFF_GDS_CASES = $(PYTHON_EXE) $(REPO_ROOT)/tests/cases/handoff_gds/make_cases.py
+HANDOFF_GDS_CHECK = $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/handoff_gds.py
+HANDOFF_GDS_MERGE = $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/gds_merge.py --top TOP --layout $(HANDOFF_GDS_TEST)/top_own.gds
+HANDOFF_GDS_TEST = $(HANDOFF_SELFTEST)/gds
+
+.PHONY: handoff-gds-selftest
+handoff-gds-selftest:
+	rm -rf $(HANDOFF_GDS_TEST)
+	$(HANDOFF_GDS_CASES) $(HANDOFF_GDS_TEST)
+	$(HANDOFF_GDS_MERGE) --out $(HANDOFF_GDS_TEST)/top_once.gds $(addprefix $(HANDOFF_GDS_TEST)/,kit.gds block.gds) \
+	  > $(HANDOFF_GDS_TEST)/merge.log
+	grep -q 'block.gds: 4 cells, 3 of them already defined and skipped$$' $(HANDOFF_GDS_TEST)/merge.log
+	grep -q 'top_once.gds: 5 cells, each defined once$$' $(HANDOFF_GDS_TEST)/merge.log
+	$(HANDOFF_GDS_CASES) --merge $(HANDOFF_GDS_TEST)/top_doubled.gds $(addprefix $(HANDOFF_GDS_TEST)/,top_own.gds kit.gds block.gds)
+	$(HANDOFF_GDS_CHECK) $(HANDOFF_GDS_TEST)/block.gds BLOCK --kit $(HANDOFF_GDS_TEST)/kit.gds > $(HANDOFF_GDS_TEST)/block.log
+	grep -q '^handoff: GDS PASS' $(HANDOFF_GDS_TEST)/block.log
+	$(HANDOFF_GDS_CHECK) $(HANDOFF_GDS_TEST)/top_once.gds TOP --kit $(HANDOFF_GDS_TEST)/kit.gds \
+	  --block $(HANDOFF_GDS_TEST)/block.gds BLOCK 2 > $(HANDOFF_GDS_TEST)/once.log
+	grep -q '^handoff: kit: 2 cells of the kit checked, 2 equal to the kit.s, 0 hold repeated shapes, 0 differ$$' \
+	  $(HANDOFF_GDS_TEST)/once.log
+	grep -q 'placed 2 times, 4 equal, 0 hold repeated shapes, 0 differ$$' $(HANDOFF_GDS_TEST)/once.log
+	grep -q '^handoff: GDS PASS' $(HANDOFF_GDS_TEST)/once.log
+	! $(HANDOFF_GDS_CHECK) $(HANDOFF_GDS_TEST)/top_doubled.gds TOP --kit $(HANDOFF_GDS_TEST)/kit.gds \
+	  --block $(HANDOFF_GDS_TEST)/block.gds BLOCK 2 > $(HANDOFF_GDS_TEST)/doubled.log
+	grep -q '^handoff: FAIL, 2 kit cells hold repeated shapes: KIT_A, KIT_B$$' $(HANDOFF_GDS_TEST)/doubled.log
+	grep -q '^handoff: FAIL, 3 cells of .*/block.gds hold repeated shapes in .*/top_doubled.gds: KIT_A, KIT_B, VIA_V1$$' \
+	  $(HANDOFF_GDS_TEST)/doubled.log
+	! $(HANDOFF_GDS_MERGE) --out $(HANDOFF_GDS_TEST)/altered_merge.gds $(addprefix $(HANDOFF_GDS_TEST)/,kit.gds block_altered.gds) \
+	  > $(HANDOFF_GDS_TEST)/altered_merge.log
+	grep -q '^gds_merge: FAIL, KIT_B of .*/block_altered.gds differs from the cell that is already read$$' \
+	  $(HANDOFF_GDS_TEST)/altered_merge.log
+	test ! -e $(HANDOFF_GDS_TEST)/altered_merge.gds
+	! $(HANDOFF_GDS_MERGE) --out $(HANDOFF_GDS_TEST)/no_block.gds $(HANDOFF_GDS_TEST)/kit.gds > $(HANDOFF_GDS_TEST)/no_block.log
+	grep -q '^gds_merge: FAIL, BLOCK has no layout$$' $(HANDOFF_GDS_TEST)/no_block.log
+	! $(HANDOFF_GDS_CHECK) $(HANDOFF_GDS_TEST)/block_altered.gds BLOCK --kit $(HANDOFF_GDS_TEST)/kit.gds \
+	  > $(HANDOFF_GDS_TEST)/altered.log
+	grep -q '^handoff: FAIL, 1 kit cells differ from the kit: KIT_B$$' $(HANDOFF_GDS_TEST)/altered.log
+	@echo "handoff-gds-selftest: PASS, the merge gave each cell once; cells held twice, a kit cell that differs and a missing block each failed"

@@ -1,29 +1,11 @@
+"""The hand-off's check of a GDS: one top cell, no empty cell but the memory's abstract, no cell of
+the withdrawn memory, each cell of the kit equal to the kit's, and each block's cells equal to the
+block's own GDS. Equal means the same shapes and instances, each as often: a cell that holds the
+kit's or the block's shapes twice fails, as one that holds other shapes does."""
 import argparse
 import sys
 
-import klayout.db as db
-
-
-def read(path):
-    layout = db.Layout()
-    layout.read(path)
-    return layout
-
-
-def content(layout, cell):
-    """Distinct shapes by layer and child instances of one cell, and its shape count."""
-    shapes = set()
-    count = 0
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        for shape in cell.shapes(index).each():
-            shapes.add((info.layer, info.datatype, str(shape)))
-            count += 1
-    instances = set()
-    for instance in cell.each_inst():
-        instances.add((layout.cell(instance.cell_index).name, str(instance.cplx_trans),
-                       instance.na, instance.nb, str(instance.a), str(instance.b)))
-    return shapes, instances, count
+from gds_cells import compare, content, kit_cells, read
 
 
 def main():
@@ -31,9 +13,12 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("top")
     parser.add_argument("--empty", default="", help="the cells that may be empty, by comma")
+    parser.add_argument("--kit", action="append", default=[], help="a GDS file of the kit's cells")
     parser.add_argument("--block", nargs=3, action="append", default=[], metavar=("GDS", "CELL", "COUNT"),
                         help="a block's own GDS, its cell and how often the top places it")
     args = parser.parse_args()
+    if not args.kit:
+        parser.error("at least one --kit GDS is needed")
     problems = []
     layout = read(args.gds)
 
@@ -54,9 +39,24 @@ def main():
     if withdrawn:
         problems.append(f"cells of the withdrawn memory: {', '.join(withdrawn)}")
 
+    # KIT CELLS
+    # Every cell with a kit cell's name holds exactly the kit's shapes and instances.
+    kit = kit_cells(args.kit)
+    verdicts = {"same": [], "repeated": [], "differ": []}
+    for cell in layout.each_cell():
+        if cell.name in kit:
+            verdicts[compare(kit[cell.name][1], content(layout, cell))].append(cell.name)
+    checked = sum(len(names) for names in verdicts.values())
+    print(f"handoff: kit: {checked} cells of the kit checked, {len(verdicts['same'])} equal to the kit's, "
+          f"{len(verdicts['repeated'])} hold repeated shapes, {len(verdicts['differ'])} differ")
+    for verdict in ("repeated", "differ"):
+        if verdicts[verdict]:
+            names = sorted(verdicts[verdict])
+            problems.append(f"{len(names)} kit cells {'hold repeated shapes' if verdict == 'repeated' else 'differ from the kit'}"
+                            f": {', '.join(names[:10])}")
+
     # MERGED BLOCKS
-    # Every cell of the block's own GDS must appear with the same shapes and instances. The merge
-    # reads the standard cells from both files, so a cell may hold each shape twice.
+    # Every cell of the block's own GDS appears with the same shapes and instances, each as often.
     for block_gds, block_cell, count in args.block:
         block = read(block_gds)
         if block.dbu != layout.dbu:
@@ -76,24 +76,23 @@ def main():
             continue
         called = set(root.called_cells())
         cells = [block.cell(index) for index in sorted(called | {root.cell_index()})]
-        differ = []
-        doubled = 0
+        block_verdicts = {"same": [], "repeated": [], "differ": []}
         for cell in cells:
             merged = layout.cell(cell.name)
             if merged is None:
-                differ.append(f"{cell.name} missing")
+                block_verdicts["differ"].append(f"{cell.name} missing")
                 continue
-            own_shapes, own_instances, own_count = content(block, cell)
-            shapes, instances, merged_count = content(layout, merged)
-            if shapes != own_shapes or instances != own_instances:
-                differ.append(cell.name)
-            elif merged_count != own_count:
-                doubled += 1
-        root_shapes = content(block, root)[2]
+            block_verdicts[compare(content(block, cell), content(layout, merged))].append(cell.name)
+        root_shapes = sum(content(block, root)[0].values())
         print(f"handoff: {block_cell}: {len(cells)} cells of {block_gds} checked, {root_shapes} shapes in "
-              f"{block_cell} itself, placed {placed} times, {len(differ)} differ, {doubled} hold repeated shapes")
-        if differ:
-            problems.append(f"{len(differ)} cells of {block_gds} differ in {args.gds}: {', '.join(differ[:10])}")
+              f"{block_cell} itself, placed {placed} times, {len(block_verdicts['same'])} equal, "
+              f"{len(block_verdicts['repeated'])} hold repeated shapes, {len(block_verdicts['differ'])} differ")
+        for verdict in ("repeated", "differ"):
+            if block_verdicts[verdict]:
+                names = sorted(block_verdicts[verdict])
+                problems.append(f"{len(names)} cells of {block_gds} "
+                                f"{'hold repeated shapes' if verdict == 'repeated' else 'differ'} in {args.gds}: "
+                                f"{', '.join(names[:10])}")
 
     for problem in problems:
         print(f"handoff: FAIL, {problem}")

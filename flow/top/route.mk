@@ -50,6 +50,5 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
 
 # GDS
 # The kit ships the memory as an abstract without layout, so its cell stays empty in the GDS. The
-# lane's own GDS is merged.
-export ADDITIONAL_GDS = $(LANE_VIEW_DIR)/final.gds
+# final stage merges the lane's own cells (top.mk, top-final).
 export GDS_ALLOW_EMPTY = fakeram_256x64

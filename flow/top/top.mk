@@ -185,13 +185,28 @@ top-eco: top-route lane-views
 	    $(TOP_ECO_ORFS) do-6_1_fill.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS
-# From the ECO's database, in its work folder. The GDS merges the lane's own GDS, which must exist;
-# only the memory's abstract stays empty.
+# From the ECO's database, in its work folder. The flow writes the final database, netlist, SPEF and
+# DEF and its KLayout technology; the GDS is then merged by flow/scripts/gds_merge.py from the DEF,
+# the kit's GDS files and the lane's GDS, which must exist, with each cell defined once (the flow's
+# own merge reads the lane's copies of the kit's cells and vias on top of the kit's and the top's, and
+# doubles their shapes). Only the memory's abstract stays empty.
+TOP_GDS_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,gds_cells.py gds_merge.py)
+TOP_ECO_OBJECTS = $(TOP_ECO_DIR)/objects/asap7/$(TOP)/base
+TOP_ECO_LOGS = $(TOP_ECO_DIR)/logs/asap7/$(TOP)/base
+
 top-final: top-eco
 	@$(STAGE) $(TOP_STAMPS)/final \
-	  "$(TOP_STAMPS)/eco $(TOP_ROUTE_HOOKS) $(TOP_LANE_GDS) $(REPO_ROOT)/flow/scripts/final_timing.tcl" "$(TOP_SETTINGS)" \
+	  "$(TOP_STAMPS)/eco $(TOP_ROUTE_HOOKS) $(TOP_LANE_GDS) $(TOP_GDS_SCRIPTS) $(KIT_STAMP) \
+	   $(REPO_ROOT)/flow/scripts/final_timing.tcl" "$(TOP_SETTINGS)" \
 	  "$(addprefix $(TOP_OUT)/,final.odb final.gds final.v final.spef final_report.txt)" \
-	  sh -c "$(TOP_ECO_ORFS) FINAL_REPORT_FILE=$(TOP_OUT)/final_report.txt do-6_final.sdc do-6_report elapsed do-gds && \
+	  sh -c "$(TOP_ECO_ORFS) FINAL_REPORT_FILE=$(TOP_OUT)/final_report.txt do-6_final.sdc do-6_report elapsed \
+	           do-klayout_tech do-klayout && \
+	         rm -f $(TOP_ECO_RESULTS)/6_final.gds && \
+	         { $(PYTHON_EXE) $(REPO_ROOT)/flow/scripts/gds_merge.py --tech $(TOP_ECO_OBJECTS)/klayout.lyt \
+	             --def $(TOP_ECO_RESULTS)/6_final.def --top $(TOP) --allow-empty fakeram_256x64 \
+	             --out $(TOP_ECO_RESULTS)/6_final.gds $(KIT_GDS) $(TOP_LANE_GDS) > $(TOP_ECO_LOGS)/6_1_merge.log 2>&1 || \
+	           { cat $(TOP_ECO_LOGS)/6_1_merge.log; exit 1; }; } && \
+	         cat $(TOP_ECO_LOGS)/6_1_merge.log && \
 	         cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OUT)/final.odb && \
 	         cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_OUT)/final.gds && \
 	         cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_OUT)/final.v && \
