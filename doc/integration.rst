@@ -302,8 +302,8 @@ Further notes on the folder:
   each cell of the lane (the lane itself, its vias and the kit cells that it places) equals the one in
   the lane's own GDS, shape for shape and as often; ``make handoff`` checks both
   (``flow/scripts/handoff_gds.py``). A stream merge with the kit's library or the lane's GDS therefore
-  finds no conflicting cell. Up to release 1.0 and run ``signoff-03`` the top's GDS held the lane's
-  kit cells and vias twice, each shape doubled.
+  finds no conflicting cell. In release 1.0 and up to run ``signoff-03`` the top's GDS held the
+  lane's kit cells and the vias that both levels define twice, each shape doubled.
 * The three SPEF files of a level are the same, since the kit has one set of extraction rules.
 * The plain SDC of each mode is resolved at SS, so its reference registers for the port budgets are
   those nearest the mean clock arrival at SS.
@@ -323,9 +323,9 @@ and +3.7 ps inside a lane. Flat setup at SS (-6.3 ps) missed on the same egress 
 (-7.3 ps through the views). On the top of sign-off run ``signoff-02``, whose ECO counts the port
 budgets from the register that sign-off counts them from, flat timing passes at every corner and
 mode: setup +5.5 ps at SS, hold +3.7 ps at FF inside a lane and +5.3 ps through the lanes' ports.
-On the current build (``signoff-03``, every stage from a clean build) flat timing passes again:
-setup +23.9 ps at SS, hold +3.6 ps at FF inside a lane and +5.7 ps through the lanes' ports. The
-figures are with the others.
+On sign-off run ``signoff-03`` and on release 1.1 (run ``release-1.1``), each with every stage
+from a clean build, flat timing passes again: setup +23.9 ps at SS, hold +3.6 ps at FF inside a
+lane and +5.7 ps through the lanes' ports. The figures are with the others.
 
 Kit
 ---
@@ -387,8 +387,8 @@ and the figure check passed (inversion 72 of 72 cycles, 47.76 M RE/s). The same 
 ``make ci`` at 1ad6994 and from the top's sign-off run of ``top-route-05`` (commit 8f91273), whose
 gate simulations of the synthesised and the final netlist, from three random starts and from all
 ones each, printed 190 and 261 as well. The top's sign-off in runs ``signoff-01`` (commit 938c118, release 1.0),
-``signoff-02`` (commit b927f06) and ``signoff-03`` (commit 1765d89) gave 190 and 261 again, and the
-figure check passed in each. The bench runs the ingress clock at one fixed phase to the
+``signoff-02`` (commit b927f06), ``signoff-03`` (commit 1765d89) and ``release-1.1`` (commit
+8871b54, release 1.1) gave 190 and 261 again, and the figure check passed in each. The bench runs the ingress clock at one fixed phase to the
 core clock and the FIFO crossing varies by up to one core cycle with that phase, so another phase
 can read one cycle more.
 
@@ -398,10 +398,10 @@ Open items
 Release 1.0 (``signoff-01``) was not signed off: its top missed setup at SS by 7.3 ps on six
 registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``, while the flow read
 +1.3 ps, because the flow counted the port budgets from a register that the clock-tree stage had
-chosen and sign-off from another, whose clock came 8.6 ps later. On the current build
-(``signoff-03``, ``make signoff`` from a clean build in one piece) both levels give SIGNOFF PASS and
-every own check passes, flat timing included. These items stay in
-``signoff/pending``:
+chosen and sign-off from another, whose clock came 8.6 ps later. Release 1.1 (commit 8871b54, run
+``release-1.1``, ``make signoff`` from a clean build in one piece) is signed off: both levels give
+SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing included. These items
+stay in ``signoff/pending``:
 
 =================  ==============================================================================
 key                item and figure
@@ -419,30 +419,31 @@ correlated_widths  the width study (``python3 model/fixed_point_study.py``) satu
 
 The README lists two more:
 
-* The top's ECO routes the whole die again for the nets that it changes (12.5 of its 15.7 minutes
-  in ``signoff-03``).
+* The top's ECO routes the whole die again for the nets that it changes (188 nets; 12.5 of its
+  15.7 minutes in ``signoff-03``, 15.5 minutes for the whole ECO in ``release-1.1``).
 * Hold at FF keeps 2.9 ps in the lane (3.6 ps flat).
 * Four mutants survive at the top and two at the lane, while sign-off's mutants check passes at
   both levels (top 27 of 30 and 19 of 20 in control logic, lane 28 of 30 and 20 of 20, ``make ci``
-  at 1ad6994; the check passed again at both levels in ``signoff-03``). The specification gives, under
+  at 1ad6994, and the same in sign-off's check in ``release-1.1``). The specification gives, under
   "Surviving mutants", why no port shows them.
 
-Figures of the current build
-----------------------------
+Figures of release 1.1
+----------------------
 
-The current build is sign-off run ``signoff-03`` (``runs/signoff-03.rst``): ``make signoff`` from
-a clean build folder at commit 1765d89, started once, which ended with ``make signoff: PASS`` in
-2 h 10 min. Its lane has the figures of ``lane-route-03`` again. The latency figures are under
-"Latency measurement". ``make handoff`` ran on this build and passed, with an early derate on the
-top's views of 0.84.
+Release 1.1 is commit 8871b54 with run ``release-1.1`` (``runs/release-1.1.rst``): ``make signoff``
+from a clean build folder at that commit, started once, which ended with ``make signoff: PASS`` in
+2 h 4 min, and ``make handoff`` in the same clone, which passed with an early derate on the top's
+views of 0.84 and manifests that name the commit with a clean working tree. Every figure below
+equals that of ``signoff-03`` (commit 1765d89). Its lane has the figures of ``lane-route-03``
+again. The latency figures are under "Latency measurement".
 
 =================================================  ===============================
-figure                                             value (``signoff-03``)
+figure                                             value (``release-1.1``)
 =================================================  ===============================
-top sign-off                                       SIGNOFF PASS, 29 checks
+top sign-off                                       SIGNOFF PASS, 30 checks
 top setup WNS, SS                                  +18.6 ps
 top hold WNS, FF                                   +11.3 ps
-lane sign-off                                      SIGNOFF PASS, 28 checks
+lane sign-off                                      SIGNOFF PASS, 29 checks
 lane setup WNS at SS, hold WNS at FF               +19.9 ps, +2.9 ps
 flat setup WNS, SS                                 +23.9 ps
 flat hold WNS, SS and FF, func and shift           +24.1 ps and +3.6 ps

@@ -257,7 +257,11 @@ extracts the parasitics with the kit's rules, times both corners on them with ea
 the SPEF (``flow/scripts/final_timing.tcl``), and writes the netlist, the DEF and the GDS. The GDS
 is merged by ``flow/scripts/gds_merge.py`` from the top's DEF, the kit's GDS files and the lane's own
 GDS, which must exist, with each cell defined once: the first file that defines a cell gives its
-layout, and a later file's cell of the same name must equal it and is skipped. The flow's own merge
+layout, and a later file's cell of the same name must equal it and is skipped. Equal means the same
+shapes on each layer, each as often, and the same instances; a box counts as the polygon of its
+outline, since the DEF reader gives a via's rectangles as polygons where a GDS gives boxes. In run
+``release-1.1`` the merge skipped 202 of the lane's 208 cells, its 194 kit cells and 8 vias that
+the top's DEF defines as well, each found equal first. The flow's own merge
 reads every file into one layout, so that the lane's copies of the kit's cells and of the vias that
 both levels use came on top of the kit's and the top's, each shape twice (release 1.0 and runs up to
 ``signoff-03``). The memory stays an empty cell, since the kit ships its abstract without a layout.

@@ -21,9 +21,9 @@ end prints a line for each level and each own check. ``make signoff`` then fails
 
 It ends in ``make signoff: PASS`` only when both levels give ``SIGNOFF PASS`` and every own check
 passes, and in ``make signoff: OPEN`` when everything that failed is listed. The whole run takes
-hours and stays out of CI: from a clean build folder, 2 h 10 min on this 15-core machine with a
-peak of 41.3 GB in use (sign-off run ``signoff-03``, whose record gives each stage's start and
-duration).
+hours and stays out of CI: from a clean build folder, 2 h 4 min on this 15-core machine with a
+peak of 40.2 GB in use (run ``release-1.1``, whose record gives each stage's start and duration;
+``signoff-03`` took 2 h 10 min).
 
 Own checks
 ~~~~~~~~~~

@@ -278,3 +278,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 5,049.5
      - 36,370
+   * - release-1.1
+     - both levels, make signoff from a clean build at 8871b54 (release 1.1), one start (2 h 4 min), then make handoff
+     - GDS with each cell once, SIGNOFF PASS at both levels with record, make signoff PASS, handoff PASS
+     - +18.6 (sign-off), +18.7 (flow)
+     - 0
+     - +11.3 (FF), +24.1 (SS)
+     - 0
+     - 0
+     - 5,049.5
+     - 36,370

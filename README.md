@@ -8,42 +8,45 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
-The current build is sign-off run `signoff-03` (runs/signoff-03.rst): `make signoff` from a clean
-checkout at commit 1765d89, with an empty build folder and the kit copy made again, in one piece.
-It ended with **SIGNOFF PASS at both levels and every own check passing** (`make signoff: PASS`),
-flat timing across both levels included, in 2 h 10 min on this 15-core machine, and `make handoff`
-passed on it. What stays open is in `signoff/pending` and below.
+The signed-off release is **release 1.1, commit 8871b54**, with run `release-1.1`
+(runs/release-1.1.rst): `make signoff` from a clean checkout at that commit, with an empty build
+folder and the kit copy made again, in one start, then `make handoff` in the same clone. It ended
+with **SIGNOFF PASS at both levels, `record` passing at both, and every own check passing**
+(`make signoff: PASS`), flat timing across both levels included, in 2 h 4 min on this 15-core
+machine, and `make handoff` passed on it with a clean working tree. Its top's GDS defines each cell
+once, each standard cell equal to the kit's and each of the lane's cells equal to the lane's GDS
+(`flow/scripts/gds_merge.py`, checked by `flow/scripts/handoff_gds.py`). `make signoff` at commit
+8871b54 rebuilds it. What stays open is in `signoff/pending` and below.
 
-Release 1.0 is commit 938c118 with run `signoff-01` (`make signoff` from a clean build, restarted
-once at the ECO, then `make handoff`). It is not signed off: its top missed setup at SS by 7.3 ps on
-the input `m_axis_llr_tready`, the miss that `signoff-02` closed and `signoff-03` confirms from a
-clean build.
+Release 1.0 (commit 938c118, run `signoff-01`) was not signed off: its top missed setup at SS by
+7.3 ps on the input `m_axis_llr_tready`, and its GDS held the lane's kit cells and shared vias twice.
 
 ## Targets and results
 
-Figures name their run. `signoff-03` ran every stage of both levels from a clean build at one
-commit; the bench figures are sign-off's `bench` in that run.
+Figures name their run. `release-1.1` ran every stage of both levels from a clean build at one
+commit; the bench, coverage and mutant figures are sign-off's in that run. Its timing, power, size,
+IR and bench figures equal those of the previous clean run, `signoff-03` at 1765d89.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, runs/signoff-03.rst |
+| sustained rate | at least 44.7 M RE/s | 47.76 M RE/s (8 multipliers) | bench `workload`, runs/release-1.1.rst |
 | multipliers a lane | 8 to 12 | 8 | `mimodet_pkg` |
-| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, runs/signoff-03.rst |
-| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, runs/signoff-03.rst |
+| idle-lane latency | at most 236 cycles at 8 multipliers | 190 cycles | bench `latency`, runs/release-1.1.rst |
+| loaded latency | at most 307 cycles at 8 multipliers | 261 cycles | bench `loaded`, runs/release-1.1.rst |
 | inverse within the lane interval | 72 cycles at 8 multipliers | 72 cycles (proved for 8 to 12) | `make schedule-check` |
-| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/signoff-03.rst |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +19.9 ps at SS, hold +2.9 ps at FF | runs/signoff-03.rst |
-| lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (54.9% routed) | runs/lane-route-03.rst, runs/signoff-03.rst |
-| top setup and hold, routed | met | sign-off: setup +18.6 ps at SS, hold +11.3 ps at FF; no slew or capacitance miss | runs/signoff-03.rst |
-| flat timing across both levels | met | setup +23.9 ps at SS; hold +24.1 ps at SS and +3.6 ps at FF in both modes (+3.6 ps inside a lane, +5.7 ps through a lane's port) | runs/signoff-03.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/signoff-03.rst |
-| `make signoff` from a clean build | within 6 hours, one piece | 2 h 10 min, one start, `make signoff: PASS` (peak 41.3 GB in use) | runs/signoff-03.rst |
-| SLVT share | at most 35% | 17.84% (lane), 16.80% (whole block, routed) | runs/signoff-03.rst |
+| lane cells (synthesised) | at most 78,000 (1.5 x 52,000) | 71,031 (sign-off `size`) | runs/release-1.1.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `record`; setup +19.9 ps at SS, hold +2.9 ps at FF | runs/release-1.1.rst |
+| lane outline | 53% utilisation, fixed at RTL freeze | die 153.360 x 153.216 um, 52.1% placed (54.9% routed) | runs/lane-route-03.rst, runs/release-1.1.rst |
+| top setup and hold, routed | met | sign-off: setup +18.6 ps at SS, hold +11.3 ps at FF; no slew or capacitance miss | runs/release-1.1.rst |
+| flat timing across both levels | met | setup +23.9 ps at SS; hold +24.1 ps at SS and +3.6 ps at FF in both modes (+3.6 ps inside a lane, +5.7 ps through a lane's port) | runs/release-1.1.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `record` | runs/release-1.1.rst |
+| `make signoff` from a clean build | within 6 hours, one piece | 2 h 4 min, one start, `make signoff: PASS` (peak 40.2 GB in use) | runs/release-1.1.rst |
+| SLVT share | at most 35% | 17.84% (lane), 16.80% (whole block, routed) | runs/release-1.1.rst |
 | plain channels between lanes | at most 12 um | 6.912 um (die 648.000 x 250.560 um) | runs/top-place-03.rst |
-| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/signoff-03.rst |
-| static IR drop | 2.0% top, 1.0% lane | top 0.82%, lane 0.46%, together 1.28% of 3% (sign-off `ir`) | runs/signoff-03.rst |
-| coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | `make ci` at 1ad6994 |
-| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | `make ci` at 1ad6994; sign-off `mutants` passed at both levels in runs/signoff-03.rst |
+| scan chains | at most 600 flops | 76 chains of at most 516, all shifting on the final netlists | runs/release-1.1.rst |
+| static IR drop | 2.0% top, 1.0% lane | top 0.82%, lane 0.46%, together 1.28% of 3% (sign-off `ir`) | runs/release-1.1.rst |
+| coverage | 90% lines and branches | top 99.56% / 98.26%, lane 99.58% / 97.47% | sign-off `coverage`, runs/release-1.1.rst |
+| mutants | sign-off's bar | top 27 of 30 (19 of 20 control), lane 28 of 30 (20 of 20) | sign-off `mutants` at both levels, runs/release-1.1.rst |
 
 ## Status
 
@@ -71,13 +74,13 @@ Open, with each item in `signoff/pending`:
 
 Open, outside `signoff/pending`:
 
-* the top's ECO still routes the whole die for the nets that it changes (188 in `signoff-03`, 12.5
-  of its 15.7 minutes); stepping the router pass by pass did not shorten it
+* the top's ECO still routes the whole die for the nets that it changes (188 in `signoff-03` and
+  `release-1.1`; 12.5 of its 15.7 minutes in `signoff-03`); stepping the router pass by pass did not shorten it
   (runs/top-eco-step-01.rst). `make signoff` met the six hours without it on this machine; on the
   slower machine of `signoff-01` its stages took about 6.5 hours before the top's flow was moved
   beside the lane's detailed route, and the reordered flow was not timed there,
 * the margins are thin: hold at FF keeps 2.9 ps in the lane and 3.6 ps flat; setup at SS keeps
-  18.6 ps at the top and 19.9 ps at the lane (`signoff-03`).
+  18.6 ps at the top and 19.9 ps at the lane (`release-1.1`).
 
 ## Running
 
@@ -95,7 +98,7 @@ benches, the scheduler's proof and self-test, the project's own checks and their
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
 --early` at both levels. From a clean clone with an empty home folder it took 20.1 minutes at commit
 3750900, beside a sign-off run of the top. The checks that need routed databases are not part
-of it; `make signoff` runs them (runs/signoff-03.rst).
+of it; `make signoff` runs them (runs/release-1.1.rst).
 
 Other targets:
 
