@@ -440,9 +440,9 @@ equals that of ``signoff-03`` (commit 1765d89). Its lane has the figures of ``la
 again. The latency figures are under "Latency measurement".
 
 The working tree holds the release 2.0 candidate, which changes only the lane's fixed-point formats
-and keeps its outline, pins and views' interface. Its run ``release-2.0`` (``runs/release-2.0.rst``)
-was not signed off, so the views to integrate are still release 1.1's, built by ``make signoff``
-and ``make handoff`` at commit 8871b54.
+and keeps its outline, pins and views' interface. Its first run, ``release-2.0-attempt-1``
+(``runs/release-2.0-attempt-1.rst``), was not signed off, so the views to integrate are still
+release 1.1's, built by ``make signoff`` and ``make handoff`` at commit 8871b54.
 
 =================================================  ===============================
 figure                                             value (``release-1.1``)

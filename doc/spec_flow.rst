@@ -35,7 +35,7 @@ buffers come after placement, and its utilisation is reported but not held to th
 Since release 2.0 the flow takes the frozen die (``LANE_FROZEN_DIE``, passed to the floorplan
 script) and no longer the sized one, which the script only prints. The changed formats of release
 2.0 made the netlist slightly smaller, and the sizing would have given 152.928 x 153.024 um. The
-frozen die then placed at 52.0% in run ``release-2.0`` (routed 55.4%), inside the two points.
+frozen die then placed at 52.0% in run ``release-2.0-attempt-1`` (routed 55.4%), inside the two points.
 
 Memories and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -174,6 +174,20 @@ clock pins are taken off ``clk_core`` before the tree is built (``flow/scripts/c
 and each is then connected to the leaf net whose buffer stands nearest to its pin
 (``flow/scripts/clock_tree_repair.tcl``). The memory's typical-only view has a hold time of 50 ps,
 which holds at every corner.
+
+The builder places each leaf buffer by its cluster of sinks, and a cluster can span two groups of
+registers that stand apart. In run ``release-2.0-attempt-1`` the queue's even-beat registers stood
+beside their clock gate and, 24 um away, beside memory bank 1's write-data pins, while every leaf
+buffer of that gate stood by the gate: two registers of the far group read 66.3 ps of clock slew at
+TT in sign-off, against the limit of 60 ps. The same hook therefore gives a buffer of the tree's own
+kind to each group of sinks that stand more than 20 um (x plus y, pin to pin) from their driver
+(``CLOCK_LEAF_REACH`` in ``flow/lane/route.mk``), placed among them and legalised with the repairs.
+Sinks that are buffers of the tree are left alone. Registers 20 to 26 um from their leaf buffer had
+read 30 to 46 ps in that run; the worst register nearer than 20 um, on the leaf that also clocks
+memory banks 0 and 1, read 52.4 ps. On the release 2.0 netlist the rule makes 14 buffers: six on
+the even-beat leaves, one for the even-beat gate itself (52 um from its driver), one for memory
+banks 2 and 3 on the register leaf nearest to them (30 and 42 um), and six for single registers at
+20 to 24 um.
 
 Once the tree is built, ``::clock_tree_built`` is set and the lane SDC is read again, so the port
 budgets count from the registers' mean clock arrival (``at_mean_arrival``). Setup and then hold are

@@ -288,7 +288,7 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 5,049.5
      - 36,370
-   * - release-2.0
+   * - release-2.0-attempt-1
      - both levels, make signoff from a clean build at 04987a3 (release 2.0 candidate), one start (1 h 32 min)
      - lane SIGNOFF FAIL (clocks, 66.3 ps slew at TT on 2 pins), top stopped in its ECO route (DRT-1231), make signoff FAIL
      - lane +8.5 (sign-off)

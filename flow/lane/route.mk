@@ -14,6 +14,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CLOCK_TREE_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
+# The hook gives a buffer of its own to each group of clock sinks farther than this from their
+# driver (x plus y, in um). In the release 2.0 lane, registers 20 to 26 um from their leaf buffer read
+# 30 to 46 ps of clock slew at TT, and two at 24.5 um behind a longer wire 66 ps (limit 60).
+export CLOCK_LEAF_REACH = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 # Every failing endpoint is repaired from the tree on, where the floorplan took a tenth.
 export TNS_END_PERCENT = 100

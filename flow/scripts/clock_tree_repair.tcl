@@ -55,6 +55,89 @@ foreach item $::clock_tree_macro_pins {
   puts "clock tree: [[$iterm getInst] getName] joins [$best getName]"
 }
 
+# LONG LEAF WIRES
+# The tree builder places a leaf buffer by its cluster of sinks, and a cluster may span two groups
+# of registers that stand apart. In the release 2.0 lane the queue's even-beat registers stand
+# beside their clock gate and, 24 um away, beside memory bank 1's write-data pins; every leaf buffer
+# of that gate stood by the gate, and two registers of the far group read 66.3 ps of clock slew at
+# TT in sign-off (limit 60 ps). So every sink of a clock net that stands farther than
+# CLOCK_LEAF_REACH um from its driver (pin to pin, x plus y) moves, with the other far sinks within
+# that reach of it, onto a buffer of the tree's own kind that stands among them. A sink that is a
+# buffer of the tree is left where it is: each such net carries the inputs of a few buffers only.
+proc clock_tree_split_far_sinks {reach_um buffer} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $micron}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+    # The farthest sink left seeds each group.
+    set far [lsort -integer -decreasing -index 3 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {double($sum_x) / [llength $group] / $micron}]
+      set y [expr {double($sum_y) / [llength $group] / $micron}]
+      set label [format "clock_leaf_split_%d" $count]
+      set pins [lmap sink $group {sta::find_pin [[lindex $sink 0] getName]}]
+      # insert_buffer appends a number to the names that it is given, and returns the buffer.
+      set made [insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
+        -location [list $x $y] -buffer_name $label -net_name ${label}_net]
+      set inst [$block findInst [get_full_name $made]]
+      if {$inst eq "NULL"} {
+        error "clock tree: the buffer for $label was not made"
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          [$output getNet] setSigType CLOCK
+        }
+      }
+      puts [format "clock tree: %s drives %d sinks of %s, the farthest %.1f um from its driver, from (%.2f, %.2f) um" \
+        [$inst getName] [llength $group] [$net getName] [expr {double([lindex $group 0 3]) / $micron}] $x $y]
+      incr count
+    }
+  }
+  puts "clock tree: $count buffers for sinks beyond $reach_um um of their driver"
+}
+# The memory pins joined their nets by odb, behind the resizer's back: the parasitics are estimated
+# again before it inserts buffers (else EST-0104).
+estimate_parasitics -placement
+clock_tree_split_far_sinks $::env(CLOCK_LEAF_REACH) [lindex $::env(CTS_BUF_LIST) 0]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival once the tree is built.
 set ::clock_tree_built 1

@@ -141,7 +141,18 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# On a routed database the router runs no pin access of its own: it takes the access points stored
+# by the first route, which the new and resized cells lack. So taken, the release 2.0 top's ECO
+# route stopped on the SE pin of a scan flop that the ECO had not changed, nor any cell beside it
+# (DRT-1231, no access point), and again after that pin's net had lost its wires. The access points
+# are therefore found again for the placement as it now stands, as the flow does before its global
+# route.
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 if {[dict size $touched]} {
+  pin_access {*}$access_args
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 }
 filler_placement [dict keys $fillers]

@@ -1,5 +1,5 @@
-Run release-2.0: the release 2.0 candidate from a clean checkout at 04987a3
-===========================================================================
+Run release-2.0-attempt-1: the release 2.0 candidate from a clean checkout at 04987a3
+=====================================================================================
 
 What was run
 ------------
@@ -104,7 +104,7 @@ The items that passed, from the summary::
 
 The lane's other 27 checks passed, with the lane's bench, coverage (99.58% of lines, 98.48% of
 branches) and mutants (27 of 30, 20 of 20 in control) among them. The lane's routed picture is
-``runs/release-2.0-lane-routed.png`` (``make lane-routed-picture`` in the run's clone).
+``runs/release-2.0-attempt-1-lane-routed.png`` (``make lane-routed-picture`` in the run's clone).
 
 Stage table (``scripts/signoff_timeline.py``)::
 

@@ -21,11 +21,14 @@ once, each standard cell equal to the kit's and each of the lane's cells equal t
 The working tree holds the **release 2.0 candidate** (detection on correlated channels, commit
 04987a3 and later), which is not signed off. It changes the lane's fixed-point formats, so that on
 Kronecker channels with correlation 0.9 the pooled bit error rate is within 3.7% of the
-double-precision reference (6.4% at release 1.1), in the same lane outline and schedule. Its run
-`release-2.0` (runs/release-2.0.rst), `make signoff` from a clean checkout at 04987a3, ended with
-`make signoff: FAIL`: the lane's sign-off failed `clocks` (two clock pins at 66.3 ps against 60 ps
-at TT), and the top's ECO stage stopped in its detailed route (DRT-1231), so the top was not signed
-off and `make handoff` was not run. What stays open is in `signoff/pending` and below.
+double-precision reference (6.4% at release 1.1), in the same lane outline and schedule. Its first
+run, `release-2.0-attempt-1` (runs/release-2.0-attempt-1.rst), `make signoff` from a clean checkout
+at 04987a3, ended with `make signoff: FAIL`: the lane's sign-off failed `clocks` (two clock pins at
+66.3 ps against 60 ps at TT), and the top's ECO stage stopped in its detailed route (DRT-1231), so
+the top was not signed off and `make handoff` was not run. The flow now gives far clock sinks a
+buffer of their own after the lane's tree, and the top's ECO finds every pin's access points again
+before it routes (specification, "Lane clock tree" and "Top flow"). What stays open is in
+`signoff/pending` and below.
 
 Release 1.0 (commit 938c118, run `signoff-01`) was not signed off: its top missed setup at SS by
 7.3 ps on the input `m_axis_llr_tready`, and its GDS held the lane's kit cells and shared vias twice.
@@ -36,7 +39,7 @@ Figures name their run. The table is release 1.1's, the signed-off release. `rel
 stage of both levels from a clean build at one commit; the bench, coverage and mutant figures are
 sign-off's in that run. Its timing, power, size, IR and bench figures equal those of the previous
 clean run, `signoff-03` at 1765d89. The release 2.0 candidate's figures against release 1.1 are in
-runs/release-2.0.rst.
+runs/release-2.0-attempt-1.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,8 +84,9 @@ them, the buffering of the lane-row crossings after the clock tree, the hand-off
 Release 2.0 is open:
 
 * the lane's clock slew at TT (66.3 ps on two pins of one leaf of the queue's gated clock, limit
-  60 ps) and the top's ECO route (DRT-1231 on a pin without access point) stopped its run; then one
-  `make signoff` from a clean checkout and `make handoff` are still to come (runs/release-2.0.rst),
+  60 ps) and the top's ECO route (DRT-1231 on a pin without access point) stopped its first run
+  (runs/release-2.0-attempt-1.rst); both have a fix in the flow, and one `make signoff` from a
+  clean checkout and `make handoff` are still to come,
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
   bit error rate is within 5% of the reference up to correlation 0.9 (at most +3.7%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
