@@ -432,13 +432,16 @@ trial that extracted in the ECO's own session had 410,215 router violations at 3
 pass, against 44 at 10% once the extraction ran in a session of its own
 (``flow/scripts/routed_extract.tcl``), so the ECO reads only that SPEF.
 
-On a routed database the detailed router runs no pin access of its own and takes the access points
-that the first route stored. In run ``release-2.0-attempt-1`` the ECO's route then stopped on the
-scan-enable pin of a lane-feed register that the ECO had not changed, with no new or resized cell
-beside it (DRT-1231, no access point); removing that pin's net's wires and routing again stopped on
-the same pin. The ECO therefore runs ``pin_access`` with the flow's own settings before its detailed
-route, as the flow does before its global route, so that every access point is found again for the
-placement as it then stands. On the same build the ECO then routed past that point.
+On a routed database the detailed router takes the first route's wires and stored access points as
+they stand. In run ``release-2.0-attempt-1`` the ECO's route then stopped at the start of its first
+pass on the scan-enable pin of a lane-feed register that the ECO had not changed, with no new or
+resized cell beside it (DRT-1231, no access point). On that run's build it stopped on the same pin
+after the pin's net had lost its wires, and again after ``pin_access`` had found access points for
+every pin of the top (none without one). In the router's source that error comes when none of a
+pin's access points lies inside the box being routed; why this pin's net was routed in such a box
+was not traced. The route stage had routed the placement before the ECO clean from its guides, so
+the ECO now does the same: after its global route of the changed nets, every signal net loses its
+wires, keeps its guides, and the detailed router routes the whole top again.
 
 Forty nets run from the north band to the spine straight across the lane row, 153 um over which
 no cell can stand and only M7 and a third of the M6 tracks are open. Extracted, such a crossing
