@@ -230,9 +230,21 @@ the slow and the fast corner separately (``flow/scripts/final_timing.tcl``), bec
 it for one corner only. It writes slack, the mean clock arrival at each corner, the cell count and
 the utilisation to ``build/mimodet_lane/out/final_report.txt``.
 
-So far the lane has been taken through global routing only (run record "Lane route 01"). Its
-detailed route holds about 27 GB at 8 threads, and both attempts stopped before the end, so the
-detailed route, the final report and the views have not yet run on a routed lane.
+The detailed route holds up to 27 GB (26.7 GB resident when the kernel stopped it in a first start
+of run ``release-2.0-attempt-2``, beside the top's placement and a test run): nothing else heavy may
+run beside ``make signoff``.
+
+The repairs up to global route time the wires from global route. On the routed lane of run
+``release-2.0-attempt-2`` one scan-shift endpoint
+(``u_engine/gen_kind[0].gen_register[20].gen_written.gen_word.value_q[0]``, SI) missed hold at FF by
+1.9 ps once extracted, in the final report and in sign-off alike. The ECO stage (``make lane-eco``)
+therefore repairs slew, setup and hold on the extracted wires of a copy of the routed lane with
+``flow/scripts/routed_eco.tcl``, as the top does, and routes again only the nets on new, resized or
+moved cells. Its hold margin is 6 ps, the most by which hold inside a hardened block read worse in
+flat timing than in the block alone on this kit in the sign-off tool's notes (``signoff help
+closing``: 4 to 6 ps). On that run's routed lane the ECO found that one miss (-1.9 ps at FF), added
+13 hold buffers and 6 slew buffers and routed 37 nets again; the final report then read hold +6.4 ps
+at FF and setup +30.2 ps at SS (a development run; the lane's sign-off was not run on it).
 
 Lane views
 ----------
@@ -274,6 +286,7 @@ target                          result
 ``lane-cts``                    clock tree, memory clock pins on the register tree, setup and hold repair
 ``lane-global-route``           global route, repair on its parasitics, congestion reports
 ``lane-route``                  detailed route, fillers
+``lane-eco``                    slew, setup and hold repair on the extracted routed lane, its nets routed again
 ``lane-final``                  extraction, final report and GDS: ``out/final.odb``, ``final.gds``, ``final.v``,
                                 ``final.spef``
 ``lane-views``                  ``out/mimodet_lane.lef`` and the SS, TT and FF Liberty

@@ -298,3 +298,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - lane 9,746.8
      - lane 75,490
+   * - release-2.0-attempt-2
+     - both levels, make signoff from a clean build at 7d800e0, one start (2 h 8 min)
+     - lane SIGNOFF FAIL (slack, hold -1.9 ps at FF on 1 endpoint), top FAIL only levels, top_flat_timing FAIL, make signoff FAIL
+     - lane +34.3 (sign-off)
+     - 0
+     - lane -1.9 (FF)
+     - 1
+     - 0
+     - lane 9,744.2
+     - lane 75,451

@@ -67,7 +67,7 @@ LANE_CTS_INPUTS = $(LANE_STAMPS)/place $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
   $(addprefix $(REPO_ROOT)/flow/scripts/,clock_tree_prepare.tcl clock_tree_repair.tcl)
 LANE_GLOBAL_ROUTE_INPUTS = $(LANE_STAMPS)/cts $(LANE_ROUTE_CONFIG) $(REPO_ROOT)/flow/scripts/global_route_layers.tcl
 LANE_ROUTE_INPUTS = $(LANE_STAMPS)/global_route $(LANE_ROUTE_CONFIG)
-LANE_FINAL_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(REPO_ROOT)/flow/scripts/final_timing.tcl
+LANE_FINAL_INPUTS = $(LANE_STAMPS)/eco $(LANE_ROUTE_CONFIG) $(REPO_ROOT)/flow/scripts/final_timing.tcl
 LANE_VIEWS = $(LANE_OUT)/$(LANE).lef $(LANE_OUT)/$(LANE)_ss.lib $(LANE_OUT)/$(LANE)_tt.lib \
              $(LANE_OUT)/$(LANE)_ff.lib
 LANE_VIEW_INPUTS = $(LANE_STAMPS)/final $(LANE_SDC) $(REPO_ROOT)/flow/scripts/block_views.tcl $(KIT_STAMP)
@@ -75,7 +75,7 @@ LANE_VIEW_INPUTS = $(LANE_STAMPS)/final $(LANE_SDC) $(REPO_ROOT)/flow/scripts/bl
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-report lane-checks \
         lane-floorplan-check lane-floorplan-check-selftest lane-check-no-256x128 \
         check-no-256x128-selftest lane-early lane-ci lane-ci-checks lane-checks-selftest lane-picture \
-        lane-clean lane-cts lane-global-route lane-route lane-final lane-views lane-early-views \
+        lane-clean lane-cts lane-global-route lane-route lane-eco lane-final lane-views lane-early-views \
         lane-views-check-selftest \
         lane-routed-picture
 
@@ -129,15 +129,50 @@ lane-route: lane-global-route
 	  $(LANE_ROUTE_ORFS) $(LANE_ROUTE_SET_KNOBS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route \
 	  do-5_route.sdc
 
+# ECO ON THE ROUTED LANE
+# The repairs before detailed routing time the wires from the global route. On the routed lane of
+# run release-2.0-attempt-2 one scan-shift endpoint missed hold at FF by 1.9 ps once extracted (the
+# final report and sign-off alike), so the last misses are repaired on the extracted wires of a copy
+# of the routed lane (flow/scripts/routed_eco.tcl, as at the top), and only the nets that the repair
+# changes are routed again. The copy's stage SDC loses its port delays, which the ECO's session
+# sources again on the extracted wires. The hold margin is 6 ps, the most by which hold inside a
+# hardened block read worse in flat timing than in the block alone on this kit in the sign-off
+# tool's notes (signoff help closing: 4 to 6 ps); the top's own check top_flat_timing judges it.
+LANE_ECO_HOLD_MARGIN = 6
+LANE_ECO_DIR = $(LANE_DIR)/eco
+LANE_ECO_RESULTS = $(LANE_ECO_DIR)/results/asap7/$(LANE)/base
+LANE_ECO_LOGS = $(LANE_ECO_DIR)/logs/asap7/$(LANE)/base
+LANE_ECO_SPEF = $(LANE_ECO_RESULTS)/6_eco_input.spef
+LANE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_FLOW)/route.mk WORK_HOME=$(LANE_ECO_DIR) \
+                LANE_RTL='$(LANE_RTL)' KEEP_VARS=1 $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS)
+LANE_ECO_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
+  $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl)
+
+lane-eco: lane-route
+	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)" \
+	  "$(LANE_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_1_fill.sdc" \
+	  sh -c "rm -rf $(LANE_ECO_DIR) && mkdir -p $(LANE_ECO_RESULTS) && \
+	    cp $(LANE_RESULTS)/5_route.odb $(LANE_ECO_RESULTS)/ && \
+	    grep -v -e '^set_input_delay ' -e '^set_output_delay ' $(LANE_RESULTS)/5_route.sdc > $(LANE_ECO_RESULTS)/5_route.sdc && \
+	    $(LANE_ECO_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/routed_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
+	      ECO_SPEF=$(LANE_ECO_SPEF) > /dev/null && test -s $(LANE_ECO_SPEF) && \
+	    $(LANE_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl \
+	      ECO_SDC_FILE=$(LANE_SDC) ECO_SPEF=$(LANE_ECO_SPEF) ECO_SDC_OUT=$(LANE_ECO_RESULTS)/6_eco.sdc \
+	      SLEW_MARGIN=15 HOLD_SLACK_MARGIN=$(LANE_ECO_HOLD_MARGIN) do-6_1_fill && \
+	    test -s $(LANE_ECO_RESULTS)/6_eco.sdc && cp $(LANE_ECO_RESULTS)/6_eco.sdc $(LANE_ECO_RESULTS)/5_route.sdc && \
+	    $(LANE_ECO_ORFS) do-6_1_fill.sdc"
+
 # FINAL DATABASE, EXTRACTION, REPORT AND GDS
-lane-final: lane-route
+# From the ECO's database, in its work folder.
+lane-final: lane-eco
 	@$(STAGE) $(LANE_STAMPS)/final "$(LANE_FINAL_INPUTS)" "$(LANE_SETTINGS)" \
 	  "$(addprefix $(LANE_OUT)/,final.odb final.gds final.v final.spef final_report.txt)" \
-	  sh -c "$(LANE_ROUTE_ORFS) FINAL_REPORT_FILE=$(LANE_OUT)/final_report.txt do-finish do-gds && \
-	         cp $(LANE_RESULTS)/6_final.odb $(LANE_OUT)/final.odb && \
-	         cp $(LANE_RESULTS)/6_final.gds $(LANE_OUT)/final.gds && \
-	         cp $(LANE_RESULTS)/6_final.v $(LANE_OUT)/final.v && \
-	         cp $(LANE_RESULTS)/6_final.spef $(LANE_OUT)/final.spef"
+	  sh -c "$(LANE_ECO_ORFS) FINAL_REPORT_FILE=$(LANE_OUT)/final_report.txt do-6_final.sdc do-6_report elapsed do-gds && \
+	         mkdir -p $(LANE_OUT) && \
+	         cp $(LANE_ECO_RESULTS)/6_final.odb $(LANE_OUT)/final.odb && \
+	         cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_OUT)/final.gds && \
+	         cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_OUT)/final.v && \
+	         cp $(LANE_ECO_RESULTS)/6_final.spef $(LANE_OUT)/final.spef"
 
 # VIEWS FOR THE TOP
 # One openroad session a corner, so that no view carries another corner's clock-to-output, the three

@@ -141,25 +141,27 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# Every signal net is then routed again in full from its guides. The router on a routed database
-# takes the first route's wires and access points as they stand, and in run
+# With ECO_ROUTE_ALL = 1 every signal net is then routed again in full from its guides. The router
+# on a routed database takes the first route's wires and access points as they stand, and in run
 # release-2.0-attempt-1 it stopped at the start of its first pass on the SE pin of a scan flop that
-# the ECO had not changed, with no new or resized cell beside it (DRT-1231, no access point). It
-# stopped on the same pin after that pin's net had lost its wires, and again after a fresh pin
+# the top's ECO had not changed, with no new or resized cell beside it (DRT-1231, no access point).
+# It stopped on the same pin after that pin's net had lost its wires, and again after a fresh pin
 # access of the whole top, which found access points for every pin. The placement before the ECO
-# had routed clean from its guides in the route stage, so the ECO routes the same way: the guides
-# stay, the wires go.
+# had routed clean from its guides in the route stage, so the top's ECO routes the same way: the
+# guides stay, the wires go. Without it only the nets that the ECO changed are routed again.
 if {[dict size $touched]} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  if {[env_var_equals ECO_ROUTE_ALL 1]} {
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
     }
+    puts "eco: the wires of $rerouted more nets removed, to be routed from their guides"
   }
-  puts "eco: the wires of $rerouted more nets removed, to be routed from their guides"
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 }
 filler_placement [dict keys $fillers]

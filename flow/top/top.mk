@@ -180,6 +180,7 @@ top-eco: top-route lane-views
 	      ECO_SPEF=$(TOP_ECO_SPEF) ECO_SDC_OUT=$(TOP_ECO_RESULTS)/6_eco.sdc \
 	      ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(TOP_FLOW)/eco_clocks.tcl \
 	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl SLEW_MARGIN=15 SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	      ECO_ROUTE_ALL=1 \
 	      do-6_1_fill && \
 	    test -s $(TOP_ECO_RESULTS)/6_eco.sdc && cp $(TOP_ECO_RESULTS)/6_eco.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
 	    $(TOP_ECO_ORFS) do-6_1_fill.sdc"

@@ -83,10 +83,13 @@ them, the buffering of the lane-row crossings after the clock tree, the hand-off
 
 Release 2.0 is open:
 
-* the lane's clock slew at TT (66.3 ps on two pins of one leaf of the queue's gated clock, limit
-  60 ps) and the top's ECO route (DRT-1231 on a pin without access point) stopped its first run
-  (runs/release-2.0-attempt-1.rst); both have a fix in the flow, and one `make signoff` from a
-  clean checkout and `make handoff` are still to come,
+* the lane's clock slew at TT and the top's ECO route stopped its first run
+  (runs/release-2.0-attempt-1.rst); both fixes held in the second, `release-2.0-attempt-2`
+  (runs/release-2.0-attempt-2.rst, clock slew 52.0 ps, the ECO routed clean), which failed on the
+  lane's hold at FF (-1.9 ps on one scan-shift endpoint), and so the top's `levels` and flat timing.
+  A lane ECO stage (`make lane-eco`) now repairs it on the routed lane (+6.4 ps in the final report
+  of a development run, sign-off not run on it); one `make signoff` from a clean checkout and
+  `make handoff` are still to come,
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
   bit error rate is within 5% of the reference up to correlation 0.9 (at most +3.7%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
