@@ -351,12 +351,12 @@ def build_c(ops, inverse, kinds_of):
         ops.append(Recip(f"re_{i}", reg(f"e_{i}"), "one", FRAC_E, f"ee{i}", "C"))
         ops.append(Mac(f"s_{i}", [(reg(f"rmu_{i}"), ctx("sqrt_norm", i), False)], 16, phase="C",
                        group=f"s{i}"))
-        ops.append(Mac(f"lp_{i}", [(reg(f"mu_{i}"), reg(f"re_{i}"), False)], 26, f"l{i}", phase="C",
+        ops.append(Mac(f"lp_{i}", [(reg(f"mu_{i}"), reg(f"re_{i}"), False)], 17, f"u{i}", phase="C",
                        group=f"l{i}"))
         scale = Mac(f"sd_{i}", [(ctx("scale"), ctx("d2", i), False)], 8, phase="C", group=f"l{i}")
         scale.late = True
         ops.append(scale)
-        ops.append(Mac(f"lam_{i}", [(reg(f"lp_{i}"), reg(f"sd_{i}"), False)], 13, phase="C",
+        ops.append(Mac(f"lam_{i}", [(reg(f"lp_{i}"), reg(f"sd_{i}"), False)], 15, phase="C",
                        group=f"l{i}"))
         for axis, part in enumerate(("re", "im")):
             ops.append(Mac(f"u_{i}_{part}", [(reg(f"x_{i}_{part}"), reg(f"s_{i}"), False)], 14 - 13 + FRAC_X, f"u{i}",
@@ -365,7 +365,7 @@ def build_c(ops, inverse, kinds_of):
             ops.append(Demap(dests, reg(f"u_{i}_{part}"), i, axis))
             for j in range(4):
                 bit = 2 * j + axis
-                ops.append(Mac(llr_dest(i, bit), [(reg(f"br_{i}_{bit}"), reg(f"lam_{i}"), False)], 11,
+                ops.append(Mac(llr_dest(i, bit), [(reg(f"br_{i}_{bit}"), reg(f"lam_{i}"), False)], 18, f"l{i}",
                                sat=SAT_LLR, phase="C", group=f"llr{i}"))
 
 
@@ -411,7 +411,7 @@ def dyn_value(name, context):
     if head == "u":
         return context[f"mu{index}"]
     if head == "l":
-        return context[f"ee{index}"]
+        return context[f"ee{index}"] - context[f"mu{index}"]
     raise KeyError(name)
 
 

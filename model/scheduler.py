@@ -136,7 +136,7 @@ def dyn_fields(name):
     if head == "u":
         return [f"mu{index}"]
     if head == "l":
-        return [f"ee{index}"]
+        return [f"ee{index}", f"mu{index}"]
     raise KeyError(name)
 
 
@@ -566,7 +566,8 @@ def exponent_ranges():
             ranges[f"{head}{p}"] = (min(values), max(values))
     for i in range(4):
         ranges[f"u{i}"] = (-lp.FRAC_E, top - lp.FRAC_E)
-        ranges[f"l{i}"] = (-lp.FRAC_E, top - lp.FRAC_E)
+        # exponent of e less the exponent of mu
+        ranges[f"l{i}"] = (-lp.FRAC_E - (top - lp.FRAC_E), top - lp.FRAC_E + lp.FRAC_E)
     # the inverse exponent is the largest of L_k - 2 c_k over the four diagonals, with L_k from 0 to
     # the leading one of the diagonal's largest magnitude
     norm = next(op for op in lp.PROGRAM if op.kind == "norm")

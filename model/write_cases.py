@@ -306,8 +306,11 @@ class Case:
         at_risk = sum(1 for number, _ in members if number in recent)
         if len(members) - at_risk < 1:
             raise ValueError(f"{self.name}: the cut block must keep an RE that no ingress reset can lose")
-        tag = mod_code(mods) << 3 | 1 << 11 | scale << 12
+        # the pad's tag carries an LLR scale of 0, so every LLR of the pad is 0
+        tag = mod_code(mods) << 3 | 1 << 11
         pad = (0, model.lane_llr(tag << TAG_LSB))
+        if pad[1] != 0:
+            raise ValueError(f"{self.name}: the pad RE's LLRs are not all 0")
         self.expected.append((KIND_CHOICE, 0, 0, 0, 0, 0, 0))
         for kept in range(len(members) - at_risk, len(members) + 1):
             self.expected.append((KIND_OPTION, 0, 0, members[0][0], 0, 0, kept | len(members) << 16))

@@ -211,7 +211,7 @@ module lane_engine (
       end
       for (int i = 0; i < 4; i++) begin
         dyn_value[1 + 3 * (28 + 2 * i) + copy] = 8'(ctx_gain[copy][i]);
-        dyn_value[1 + 3 * (29 + 2 * i) + copy] = 8'(ctx_error[copy][i]);
+        dyn_value[1 + 3 * (29 + 2 * i) + copy] = 8'(ctx_error[copy][i]) - 8'(ctx_gain[copy][i]);
       end
       sigma_s[copy] = 16'(32'(ctx_sigma[copy]) << (2 * ctx_k[copy] + 4));
     end

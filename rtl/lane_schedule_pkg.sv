@@ -4,7 +4,7 @@ package lane_schedule_pkg;
 
   // SIZES
   localparam int VARIANTS = 5;
-  localparam int REGISTERS = 54;
+  localparam int REGISTERS = 53;
   localparam int WIDE_REGISTERS = 9;
   localparam int LLR_FIELDS = 32;
   localparam int MAC_WORD_BITS = 56;
@@ -81,16 +81,16 @@ package lane_schedule_pkg;
   endfunction
 
   // SOURCE NUMBERS
-  localparam int SRC_WIDE = 54;
-  localparam int SRC_H = 63;
-  localparam int SRC_Y = 95;
-  localparam int SRC_SIGMA = 103;
-  localparam int SRC_CONST = 104;
-  localparam int SRC_SIGMA_S = 108;
-  localparam int SRC_SCALE = 111;
-  localparam int SRC_SQRT_NORM = 114;
-  localparam int SRC_D2 = 126;
-  localparam int SOURCES = 138;
+  localparam int SRC_WIDE = 53;
+  localparam int SRC_H = 62;
+  localparam int SRC_Y = 94;
+  localparam int SRC_SIGMA = 102;
+  localparam int SRC_CONST = 103;
+  localparam int SRC_SIGMA_S = 107;
+  localparam int SRC_SCALE = 110;
+  localparam int SRC_SQRT_NORM = 113;
+  localparam int SRC_D2 = 125;
+  localparam int SOURCES = 137;
   function automatic int constant_value(int index);
     case (index)
       0: return 0;
@@ -570,7 +570,7 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 16;
+              0: return 15;
               1: return 17;
               2: return 12;
               default: return 0;
@@ -578,8 +578,8 @@ package lane_schedule_pkg;
           end
           1: begin
             case (port)
-              0: return 14;
-              1: return 15;
+              0: return 16;
+              1: return 17;
               2: return 9;
               default: return 0;
             endcase
@@ -587,7 +587,7 @@ package lane_schedule_pkg;
           2: begin
             case (port)
               0: return 17;
-              1: return 16;
+              1: return 15;
               2: return 9;
               default: return 0;
             endcase
@@ -595,7 +595,7 @@ package lane_schedule_pkg;
           3: begin
             case (port)
               0: return 16;
-              1: return 18;
+              1: return 17;
               2: return 3;
               default: return 0;
             endcase
@@ -611,7 +611,7 @@ package lane_schedule_pkg;
           5: begin
             case (port)
               0: return 21;
-              1: return 18;
+              1: return 19;
               2: return 9;
               default: return 0;
             endcase
@@ -647,7 +647,7 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 11;
+              0: return 9;
               1: return 17;
               2: return 12;
               default: return 0;
@@ -655,15 +655,15 @@ package lane_schedule_pkg;
           end
           1: begin
             case (port)
-              0: return 10;
-              1: return 13;
+              0: return 11;
+              1: return 14;
               2: return 8;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 23;
+              0: return 22;
               1: return 22;
               2: return 15;
               default: return 0;
@@ -671,8 +671,8 @@ package lane_schedule_pkg;
           end
           3: begin
             case (port)
-              0: return 20;
-              1: return 23;
+              0: return 19;
+              1: return 22;
               2: return 7;
               default: return 0;
             endcase
@@ -748,7 +748,7 @@ package lane_schedule_pkg;
           end
           2: begin
             case (port)
-              0: return 9;
+              0: return 10;
               1: return 12;
               2: return 9;
               default: return 0;
@@ -757,14 +757,14 @@ package lane_schedule_pkg;
           3: begin
             case (port)
               0: return 13;
-              1: return 14;
+              1: return 16;
               2: return 6;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 21;
+              0: return 20;
               1: return 21;
               2: return 10;
               default: return 0;
@@ -772,8 +772,8 @@ package lane_schedule_pkg;
           end
           5: begin
             case (port)
-              0: return 23;
-              1: return 20;
+              0: return 22;
+              1: return 19;
               2: return 8;
               default: return 0;
             endcase
@@ -834,23 +834,23 @@ package lane_schedule_pkg;
           1: begin
             case (port)
               0: return 12;
-              1: return 16;
+              1: return 15;
               2: return 9;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 12;
-              1: return 11;
+              0: return 13;
+              1: return 12;
               2: return 11;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 14;
-              1: return 10;
+              0: return 13;
+              1: return 11;
               2: return 4;
               default: return 0;
             endcase
@@ -858,7 +858,7 @@ package lane_schedule_pkg;
           4: begin
             case (port)
               0: return 12;
-              1: return 15;
+              1: return 14;
               2: return 7;
               default: return 0;
             endcase
@@ -932,65 +932,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h162e2a05010e0412090308066902;
-              1: return 512'h2d00792f18736a19110a0804030205;
-              2: return 512'h6b1712131037093605040607000f0e0b68;
+              0: return 512'h162e2a05010e0412090308066802;
+              1: return 512'h2d00782f18726919110a0804030205;
+              2: return 512'h6a1712131036093505040607000f0e0b67;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h12031a1d1970691002040d000a0701;
-              1: return 512'h2f17887c6a2d82767f180d0f110e04030a000105;
-              2: return 512'h6b160b070413100c68;
+              0: return 512'h12031a1d196f681002040d000a0701;
+              1: return 512'h2f17877b692d81757e180d0f110e04030a000105;
+              2: return 512'h6a160b070413100c67;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h17207013040f0e01080a030205;
-              1: return 512'h2f1685212d180d10010e11030a00;
-              2: return 512'h15140e39380d000602100f68;
+              0: return 512'h17206f13040f0e01080a030205;
+              1: return 512'h2f1684212d180d10010e11030a00;
+              2: return 512'h15140e38370d000602100f67;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
               0: return 512'h1a1e1c1b142b2c15271323221d0d0a0304000105;
-              1: return 512'h2f2d281d221f25242120190e110802690a0403;
-              2: return 512'h393e3c3a380918110f68;
+              1: return 512'h2f2d281d221f25242120190e110802680a0403;
+              2: return 512'h383d3b39370918110f67;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h90d6d1a2b2c1527131e1c2923221d1f1b1426030e08040a;
+              0: return 512'h90d6c1a2b2c1527131e1c2923221d1f1b1426030e08040a;
               1: return 512'h2f1a2d151318201f2521240d1d2228110305;
-              2: return 512'h3d3b393736190d0868;
+              2: return 512'h3c3a383635190d0867;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h5a5952514a4942415e5d56554e4d46455c5b54534c4b44435857504f4847403f;
-              1: return 512'h6566636461625f605e5d56554e4d46455c5b54534c4b44435857504f4847403f;
-              2: return 512'h6768;
+              0: return 512'h59585150494841405d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5e5d56554e4d46455c5b54534c4b44435857504f4847403f5a5952514a494241;
-              1: return 512'h6566636461625f605d5e55564d4e45465c5b54534c4b44435a5952514a494241;
-              2: return 512'h6768;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e5958515049484140;
+              1: return 512'h6465626360615e5f5c5d54554c4d44455b5a53524b4a43425958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5e5d56554e4d46455a5952514a4942415b5c53544b4c43445857504f4847403f;
-              1: return 512'h666564636261605f5d5e55564d4e45465a5952514a494241;
-              2: return 512'h68;
+              0: return 512'h5d5c55544d4c454459585150494841405a5b52534a4b424357564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
@@ -1001,73 +1001,73 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h25200f1b1f1e190d040b0c0901060002;
-              1: return 512'h24792f76216a1b1716060d070c01000208;
-              2: return 512'h6b1510123602010311070668;
+              0: return 512'h25201b1f1e190d040b0c0901060002;
+              1: return 512'h23782f7521691b1716060d070c01000208;
+              2: return 512'h6a1510123502010311070667;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h2a192609111c14030807020a0501;
-              1: return 512'h27246a21731a16110307020b050108;
-              2: return 512'h6b14100e00130a0768;
+              0: return 512'h2916192609111c6f14030807020a0501;
+              1: return 512'h2b238169217e721a16110307020b050108;
+              2: return 512'h6a14100e00130a0767;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h2b2816210f1c700d0c0709000103026904;
-              1: return 512'h277c24852f7f1a1916690b090a050408;
-              2: return 512'h110838360f0d120968;
+              0: return 512'h2a271014210f1c0d0c0709000103026804;
+              1: return 512'h2b7b23132f1a1916680b090a050408;
+              2: return 512'h110837350f0d120967;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h29101a23221e0d0b701d050807020103;
-              1: return 512'h2788136a242f82211b18160d0c070a000308;
-              2: return 512'h6b0e68;
+              0: return 512'h281a24220f6f1e0d0b1d050807020103;
+              1: return 512'h2b876923842f211b18160d0c070a000308;
+              2: return 512'h6a0e67;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h166d181a1b2b1e1f2a23272122200d090c01040208;
+              0: return 512'h166c181a1b2b1e1f2a23272122200d090c01040208;
               1: return 512'h17222326202c2d282924251b191816110109070a0300;
-              2: return 512'h3d3b3a1c1b19173937090468;
+              2: return 512'h3c3a391c1b19173836090467;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h6d1e1f1a1b172b1921221c1d26050b07020a030108;
-              1: return 512'h2e24252320292c2d281a1819160607090405;
-              2: return 512'h3e3c3936381a181668;
+              0: return 512'h6c1e1f1a1b172b1921221c1d26050b07020a030108;
+              1: return 512'h272e24252320292c2d281a1819160607090405;
+              2: return 512'h3d3b3835371a181667;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5a5952514a4942415e5d56554e4d46455c5b54534c4b44435857504f4847403f;
-              1: return 512'h6566636461625f605e5d56554e4d46455c5b54534c4b44435857504f4847403f;
-              2: return 512'h6768;
+              0: return 512'h59585150494841405d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5e5d56554e4d46455c5b54534c4b44435857504f4847403f5a5952514a494241;
-              1: return 512'h6566636461625f605d5e55564d4e45465c5b54534c4b44435a5952514a494241;
-              2: return 512'h6768;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e5958515049484140;
+              1: return 512'h6465626360615e5f5c5d54554c4d44455b5a53524b4a43425958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5e5d56554e4d46455a5952514a4942415b5c53544b4c43445857504f4847403f;
-              1: return 512'h666564636261605f5d5e55564d4e45465a5952514a494241;
-              2: return 512'h68;
+              0: return 512'h5d5c55544d4c454459585150494841405a5b52534a4b424357564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
@@ -1078,81 +1078,81 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h2e0e1609000d0706080402;
-              1: return 512'h7c30792e762c6a1d19090816000f06020b;
-              2: return 512'h6b15110b08360e03000a0768;
+              0: return 512'h162c000d0706080402;
+              1: return 512'h7b2f782e752d691d19090816000f06020b;
+              2: return 512'h6a15110b08350e03000a0767;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h212c0a05170f06020301;
-              1: return 512'h30176a2c2e1c1809160f05010b;
-              2: return 512'h6b14100d0c090868;
+              0: return 512'he21096f05170f06020301;
+              1: return 512'h872f2e692d7e1c1809160f05010b;
+              2: return 512'h6a14100d0c090867;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h322d106d1b25261a241d121e1821070d0e06160f010204;
-              1: return 512'h3124302f6a2e1727201f2a1d2b291c1b090f0805040b;
-              2: return 512'h6b37133a1e1916383608040a050068;
+              0: return 512'h30106c1b25261a241d121e1821070d0e06160f010204;
+              1: return 512'h31302f2c692e1727201f2a1d2b291c1b090f0805040b;
+              2: return 512'h6a3613391e1916373508040a050067;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h332b11706d191c1e1824281205170a160f016903;
-              1: return 512'h31886a2f30852e2c2d2827192a1f201d1a09026906030b;
-              2: return 512'h6b123836180768;
+              0: return 512'h322b116c191c1e1824281205170a160f016803;
+              1: return 512'h31692c2f0f2e2d222827192a1f201d1a09026806030b;
+              2: return 512'h6a123735180767;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h342d6d1b25262924211c1923221612170d070b0f040206;
-              1: return 512'h3130222c73291f2b2a2728201d1b1a09160604030b;
-              2: return 512'h3a3d3b1d1b0439370168;
+              0: return 512'h332c6c1b25262924211c1923221612170d070b0f040206;
+              1: return 512'h312f242d72291f2b2a2728201d1b1a09160604030b;
+              2: return 512'h393c3a1d1b0438360167;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h352f6d267024211c1923221612170f030105;
-              1: return 512'h313022827f201d2b2928271f1c1a1b0916080503040b;
-              2: return 512'h3e3c371c1a68;
+              0: return 512'h342d6c266f24211c1923221612170f030105;
+              1: return 512'h312f842481201d2b2928271f1c1a1b0916080503040b;
+              2: return 512'h3d3b361c1a67;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5a5952514a4942415c5b54534c4b44435857504f4847403f;
-              1: return 512'h6566636461625f605c5b54534c4b44435857504f4847403f;
-              2: return 512'h6768;
+              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435857504f4847403f;
-              1: return 512'h666564636261605f5d5e55564d4e4546595a5152494a4142;
-              2: return 512'h68;
+              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5e5d56554e4d46455c5b54534c4b44435a5952514a4942415857504f4847403f;
-              1: return 512'h6566636461625f605e5d56554e4d46455a5952514a494241;
-              2: return 512'h68;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5857504f4847403f5e5d56554e4d46455a5952514a494241;
-              1: return 512'h666564636261605f5b5c53544b4c43445e5d56554e4d46455a5952514a494241;
-              2: return 512'h6768;
+              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
+              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1163,89 +1163,89 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'he281f18060b0f0d140409000269;
-              1: return 512'h2a26791f7622731c140f150d06020a;
-              2: return 512'h914360d00080310050768;
+              0: return 512'he281f18060b0f0d140409000268;
+              1: return 512'h2625781f7522721c140f150d06020a;
+              2: return 512'h914350d00080310050767;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
               0: return 512'hf2920060d0a0c0e09140b030801;
-              1: return 512'h2a7c261f221b0c15070905010a;
-              2: return 512'hc100501120468;
+              1: return 512'h267b251f221b0c15070905010a;
+              2: return 512'hc100501120467;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h2b10180f0d07040002;
-              1: return 512'h2a26071f221b1a150f05040a;
-              2: return 512'h170b13153836110368;
+              0: return 512'h2b0810180f0d07040002;
+              1: return 512'h2607251f221b1a150f05040a;
+              2: return 512'h170b13153735110367;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h27211408700d11150e090c0103;
-              1: return 512'h2a88261f227f1c08070f0e06030a;
-              2: return 512'h161203130668;
+              0: return 512'h272106146f0d11150e090c0103;
+              1: return 512'h268725841f81227e1c08070f0e06030a;
+              2: return 512'h161203130667;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h146d701d192c2d282a1c1f202129180f690d060204;
-              1: return 512'h6a82251e2423222e2f271c1a08150f0e140604030a;
-              2: return 512'h6b3e3d1c1a1939370168;
+              0: return 512'h146c1d192c2d282a1c1f202129180f680d060204;
+              1: return 512'h2a69251e2423222e2f271c1a08150f0e140604030a;
+              2: return 512'h6a3d3c1c1a1938360167;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h2b6d7020212c2d1e292a261d191b0d150c0e0905030106;
-              1: return 512'h6a851c242522232e2f271b081a0e0f140503040a;
-              2: return 512'h6b3c3a1b080f0e68;
+              0: return 512'h2b6c20212c2d1e292a261d191b0d150c0e0905030106;
+              1: return 512'h691c242522232e2f271b081a0e0f140503040a;
+              2: return 512'h6a3b391b080f0e67;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h10116d1a2c2d2021292a181d191b22261c1f230a0f05;
-              1: return 512'h186a22232f2e272824256915140a;
-              2: return 512'h6b3e3b3938361d0a68;
+              0: return 512'h10116c1a2c2d2021292a181d191b22261c1f230a0f05;
+              1: return 512'h186922232f2e272824256815140a;
+              2: return 512'h6a3d3a3837351d0a67;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5a5952514a4942415c5b54534c4b44435857504f4847403f;
-              1: return 512'h6566636461625f605c5b54534c4b44435857504f4847403f;
-              2: return 512'h6768;
+              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435857504f4847403f;
-              1: return 512'h666564636261605f5d5e55564d4e4546595a5152494a4142;
-              2: return 512'h68;
+              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5e5d56554e4d46455c5b54534c4b44435a5952514a4942415857504f4847403f;
-              1: return 512'h6566636461625f605e5d56554e4d46455a5952514a494241;
-              2: return 512'h68;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h5857504f4847403f5e5d56554e4d46455a5952514a494241;
-              1: return 512'h666564636261605f5b5c53544b4c43445e5d56554e4d46455a5952514a494241;
-              2: return 512'h6768;
+              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
+              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1257,96 +1257,96 @@ package lane_schedule_pkg;
           0: begin
             case (port)
               0: return 512'h61f000c070501040b02;
-              1: return 512'h7d240922087721736a1b0b1516070604050f02;
-              2: return 512'h6b19120636020d0500090768;
+              1: return 512'h7c240e2208762172691b0b1516070604050f02;
+              2: return 512'h6a19120635020d0500090767;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h14230b7005150610030d0169;
-              1: return 512'h2d882422826a210c1c0916070306010f;
-              2: return 512'h6b18170112040b0868;
+              0: return 512'h14230b6f05150610030d0168;
+              1: return 512'h2d24228169210e1c0916070306010f;
+              2: return 512'h6a18170112040b0867;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h291509230807000501040c02;
-              1: return 512'h2d24196a22210d16070f04;
-              2: return 512'h6b39383613110802090068;
+              0: return 512'h29181509230807000501040c02;
+              1: return 512'h2d0b24196922210d16070f04;
+              2: return 512'h6a38373513110802090067;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h2a181f70050406160a1069030e01;
-              1: return 512'h2d0b24217f1a69060f03;
-              2: return 512'h100d0a68;
+              0: return 512'h2a1f6f050406160a1068030e01;
+              1: return 512'h2d872484217e1a68060f03;
+              2: return 512'h100d0a67;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'ha142315701608070e050402;
-              1: return 512'h2d6a24857a221c1b1a09160605030f;
-              2: return 512'h6b1409370a1368;
+              0: return 512'ha1423150b1608070e050402;
+              1: return 512'h2d692479221c1b1a09160605030f;
+              2: return 512'h6a1409360a1367;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h6d1a2a291e281c2027170e0c2204050616100301;
+              0: return 512'h6c1a2a291e281c2027170e0c2204050616100301;
               1: return 512'h251f212c2b2624231b1c0d15071006040f;
-              2: return 512'h3a36381d1a0b68;
+              2: return 512'h3935371d1a0b67;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h6d1e1f2a291d281b1c2027170e0c080f151607020604;
-              1: return 512'h1a2816222b2c252324211c6910060f;
-              2: return 512'h3d3b371b0f150c0868;
+              0: return 512'h6c1e1f2a291d281b1c2027170e0c080f151607020604;
+              1: return 512'h1a2816222b2c252324211c6810060f;
+              2: return 512'h3c3a361b0f150c0867;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h6d1a2a291d280e0c1e1f1b04091606010503;
+              0: return 512'h6c1a2a291d280e0c1e1f1b04091606010503;
               1: return 512'h2d1d24232122262b2c251b050f;
-              2: return 512'h3d3e3c391c0d68;
+              2: return 512'h3c3d3b381c0d67;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5a5952514a4942415c5b54534c4b44435857504f4847403f;
-              1: return 512'h6566636461625f605c5b54534c4b44435857504f4847403f;
-              2: return 512'h6768;
+              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5c5b54534c4b44435857504f4847403f;
-              1: return 512'h666564636261605f5d5e55564d4e4546595a5152494a4142;
-              2: return 512'h68;
+              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h5e5d56554e4d46455c5b54534c4b44435a5952514a4942415857504f4847403f;
-              1: return 512'h6566636461625f605e5d56554e4d46455a5952514a494241;
-              2: return 512'h68;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: return 512'h5857504f4847403f5e5d56554e4d46455a5952514a494241;
-              1: return 512'h666564636261605f5b5c53544b4c43445e5d56554e4d46455a5952514a494241;
-              2: return 512'h6768;
+              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
+              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1361,11 +1361,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 13;
-          1: return 7;
-          2: return 12;
-          3: return 21;
-          4: return 15;
+          0: return 17;
+          1: return 11;
+          2: return 17;
+          3: return 23;
+          4: return 19;
           5: return 2;
           6: return 2;
           7: return 2;
@@ -1374,10 +1374,10 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 10;
-          1: return 6;
-          2: return 14;
-          3: return 6;
+          0: return 14;
+          1: return 8;
+          2: return 18;
+          3: return 9;
           4: return 23;
           5: return 17;
           6: return 2;
@@ -1388,12 +1388,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 12;
-          1: return 6;
-          2: return 17;
-          3: return 16;
-          4: return 20;
-          5: return 13;
+          0: return 15;
+          1: return 8;
+          2: return 20;
+          3: return 21;
+          4: return 22;
+          5: return 16;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1403,10 +1403,10 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 10;
-          1: return 5;
-          2: return 12;
-          3: return 5;
+          0: return 14;
+          1: return 9;
+          2: return 17;
+          3: return 8;
           4: return 23;
           5: return 15;
           6: return 13;
@@ -1419,14 +1419,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 9;
-          1: return 5;
-          2: return 11;
-          3: return 6;
-          4: return 9;
+          0: return 12;
+          1: return 9;
+          2: return 16;
+          3: return 8;
+          4: return 12;
           5: return 15;
           6: return 18;
-          7: return 12;
+          7: return 13;
           8: return 2;
           9: return 2;
           10: return 2;
@@ -1442,11 +1442,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 512'h5f59322f251c22101604070a00;
-          1: return 512'h652c2f22160a00;
-          2: return 512'h6b322f251c22191016040a00;
-          3: return 512'h69635c5636354d473e3b53504a412f1f2213160a00;
-          4: return 512'h5d3547443e3b38504a412f22160a00;
+          0: return 512'h6c665c5a5956322f251c22101604070a00;
+          1: return 512'h6c66625a592c2f22160a00;
+          2: return 512'h6c6866605a59322f251c22191016040a00;
+          3: return 512'h6c6966635c5636354d473e3b53504a412f1f2213160a00;
+          4: return 512'h6c665d605a3547443e3b38504a412f22160a00;
           5: return 512'h100;
           6: return 512'h100;
           7: return 512'h100;
@@ -1455,10 +1455,10 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 512'h59322f261c2210040a00;
-          1: return 512'h5f2f22160a00;
-          2: return 512'h65322c2f261c1f22101304070a00;
-          3: return 512'h6b2f22160a00;
+          0: return 512'h66605c5a56322f261c2210040a00;
+          1: return 512'h6c665a2f22160a00;
+          2: return 512'h6c68666260322c2f261c1f22101304070a00;
+          3: return 512'h6c66605a2f22160a00;
           4: return 512'h6357363547443e3b53504a41322f261c22191016040a00;
           5: return 512'h695d36354d473e3b38504a412f22160a00;
           6: return 512'h100;
@@ -1469,12 +1469,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 512'h59322f261c22191016040a00;
-          1: return 512'h5f2f22160a00;
-          2: return 512'h696335363e5341322f261c221016040a00;
-          3: return 512'h635736353e38412c2f20221316070a00;
-          4: return 512'h6b655d363547443b504a322f261c221016040a00;
-          5: return 512'h5d36354d473b504a2f22160a00;
+          0: return 512'h66605a56322f261c22191016040a00;
+          1: return 512'h66605a2f22160a00;
+          2: return 512'h6c6966636035363e5341322f261c221016040a00;
+          3: return 512'h6c636662605a5736353e38412c2f20221316070a00;
+          4: return 512'h6c665d5c5a363547443b504a322f261c221016040a00;
+          5: return 512'h6c68665d36354d473b504a2f22160a00;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1484,10 +1484,10 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 512'h322f261c191016040700;
-          1: return 512'h2f22160a00;
-          2: return 512'h6b5f59322f261c2210040a00;
-          3: return 512'h652f220a00;
+          0: return 512'h6c66605a322f261c191016040700;
+          1: return 512'h6c66605a2f22160a00;
+          2: return 512'h6c686662605c5a56322f261c2210040a00;
+          3: return 512'h6c66605a2f220a00;
           4: return 512'h69635d5735364d473b504a322f261c2022101316040a00;
           5: return 512'h635d573635473e504a412f22160a00;
           6: return 512'h3635443e3b3853412c22160a00;
@@ -1500,14 +1500,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 512'h5f322f261c10160400;
-          1: return 512'h2f23160700;
-          2: return 512'h6559322f261c2319100400;
-          3: return 512'h6b2f20231300;
-          4: return 512'h322f261c1016040a00;
+          0: return 512'h66605c5a322f261c10160400;
+          1: return 512'h6c66605a2f23160700;
+          2: return 512'h6c696662605a56322f261c2319100400;
+          3: return 512'h6c665a2f20231300;
+          4: return 512'h6c6660322f261c1016040a00;
           5: return 512'h695736353e3b38534a412f23160a00;
           6: return 512'h5d363547443b5041322c261c231016040a00;
-          7: return 512'h6335364d473e504a23160a00;
+          7: return 512'h6c6335364d473e504a23160a00;
           8: return 512'h100;
           9: return 512'h100;
           10: return 512'h100;
@@ -1533,8 +1533,8 @@ package lane_schedule_pkg;
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
       0: return 512'h1716190e080300;
-      1: return 512'h1a101b0f11050b0100;
-      2: return 512'h110d1017030800;
+      1: return 512'h1a101b0f11090b0100;
+      2: return 512'h11171003020800;
       3: return 512'h2b140811100b00;
       4: return 512'h141809150d0b00;
       default: return '0;
@@ -1565,11 +1565,11 @@ package lane_schedule_pkg;
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] norm_sources(int variant);
     case (variant)
-      0: return 512'h93e3b36;
-      1: return 512'h1c3e3b38;
-      2: return 512'h1e3e3b36;
-      3: return 512'h1d3e3b36;
-      4: return 512'h1d3e3b38;
+      0: return 512'h93d3a35;
+      1: return 512'h1c3d3a37;
+      2: return 512'h1e3d3a35;
+      3: return 512'h1d3d3a35;
+      4: return 512'h1d3d3a37;
       default: return '0;
     endcase
   endfunction
@@ -1694,15 +1694,15 @@ package lane_schedule_pkg;
               1: return 3;
               2: return 4;
               3: return 4;
-              4: return 4;
+              4: return 5;
               5: return 5;
-              6: return 7;
+              6: return 6;
               7: return 6;
               8: return 5;
               9: return 5;
               10: return 3;
-              11: return 5;
-              12: return 4;
+              11: return 4;
+              12: return 3;
               13: return 4;
               14: return 2;
               15: return 4;
@@ -1710,15 +1710,15 @@ package lane_schedule_pkg;
               17: return 3;
               18: return 1;
               19: return 3;
-              20: return 3;
+              20: return 2;
               21: return 1;
-              22: return 4;
+              22: return 5;
               23: return 2;
               24: return 2;
               25: return 3;
               26: return 1;
               27: return 1;
-              28: return 4;
+              28: return 3;
               29: return 3;
               30: return 3;
               31: return 2;
@@ -1729,7 +1729,7 @@ package lane_schedule_pkg;
               36: return 2;
               37: return 2;
               38: return 2;
-              39: return 2;
+              39: return 3;
               40: return 2;
               41: return 2;
               42: return 2;
@@ -1803,26 +1803,26 @@ package lane_schedule_pkg;
               1: return 3;
               2: return 3;
               3: return 5;
-              4: return 4;
+              4: return 5;
               5: return 4;
-              6: return 4;
+              6: return 3;
               7: return 3;
               8: return 4;
               9: return 4;
-              10: return 3;
+              10: return 4;
               11: return 3;
               12: return 2;
-              13: return 6;
+              13: return 4;
               14: return 3;
               15: return 6;
               16: return 2;
               17: return 2;
-              18: return 2;
+              18: return 3;
               19: return 1;
               20: return 1;
               21: return 1;
-              22: return 3;
-              23: return 5;
+              22: return 4;
+              23: return 4;
               24: return 2;
               25: return 2;
               26: return 2;
@@ -1839,20 +1839,19 @@ package lane_schedule_pkg;
               37: return 2;
               38: return 2;
               39: return 1;
-              40: return 3;
+              40: return 2;
               41: return 1;
               42: return 1;
               43: return 2;
-              44: return 2;
-              45: return 2;
-              46: return 3;
-              47: return 3;
+              44: return 4;
+              45: return 3;
+              46: return 2;
+              47: return 1;
               48: return 2;
               49: return 1;
               50: return 1;
               51: return 1;
               52: return 1;
-              53: return 1;
               default: return 0;
             endcase
           end
@@ -1916,19 +1915,19 @@ package lane_schedule_pkg;
             case (index)
               0: return 2;
               1: return 4;
-              2: return 5;
+              2: return 4;
               3: return 3;
               4: return 5;
               5: return 3;
-              6: return 4;
-              7: return 4;
+              6: return 3;
+              7: return 6;
               8: return 2;
               9: return 3;
               10: return 4;
-              11: return 2;
+              11: return 3;
               12: return 2;
               13: return 4;
-              14: return 4;
+              14: return 3;
               15: return 5;
               16: return 3;
               17: return 4;
@@ -1942,7 +1941,7 @@ package lane_schedule_pkg;
               25: return 2;
               26: return 2;
               27: return 2;
-              28: return 2;
+              28: return 3;
               29: return 1;
               30: return 1;
               31: return 3;
@@ -1951,7 +1950,7 @@ package lane_schedule_pkg;
               34: return 1;
               35: return 1;
               36: return 2;
-              37: return 2;
+              37: return 1;
               38: return 2;
               39: return 2;
               40: return 2;
@@ -2032,10 +2031,10 @@ package lane_schedule_pkg;
               6: return 5;
               7: return 5;
               8: return 6;
-              9: return 5;
+              9: return 4;
               10: return 4;
-              11: return 5;
-              12: return 5;
+              11: return 4;
+              12: return 4;
               13: return 4;
               14: return 5;
               15: return 3;
@@ -2249,15 +2248,15 @@ package lane_schedule_pkg;
               1: return 512'h40007;
               2: return 512'h4010208;
               3: return 512'h1000206;
-              4: return 512'h10207;
+              4: return 512'hc00010207;
               5: return 512'h100030408;
-              6: return 512'h50c0d04010007;
+              6: return 512'h50d04010007;
               7: return 512'he0c04020806;
               8: return 512'h100204030c;
               9: return 512'he0f020107;
               10: return 512'hc0708;
-              11: return 512'h30c0f0201;
-              12: return 512'h10030200;
+              11: return 512'hc0f0201;
+              12: return 512'h100200;
               13: return 512'hd000403;
               14: return 512'h208;
               15: return 512'h2000506;
@@ -2265,30 +2264,30 @@ package lane_schedule_pkg;
               17: return 512'hd0506;
               18: return 512'h7;
               19: return 512'hc0008;
-              20: return 512'h30c07;
+              20: return 512'hc07;
               21: return 512'h8;
-              22: return 512'he05010c;
+              22: return 512'h100305010c;
               23: return 512'h500;
               24: return 512'h403;
               25: return 512'hd0402;
               26: return 512'h5;
               27: return 512'h4;
-              28: return 512'h100e0502;
+              28: return 512'he0502;
               29: return 512'he0f04;
               30: return 512'hf1005;
               31: return 512'h1004;
-              32: return 512'h20f03;
+              32: return 512'hf0003;
               33: return 512'h100105;
               34: return 512'hd0104;
-              35: return 512'he00;
-              36: return 512'h2;
+              35: return 512'h300;
+              36: return 512'he02;
               37: return 512'hf01;
               38: return 512'h1005;
-              39: return 512'h104;
-              40: return 512'hd01;
-              41: return 512'he00;
-              42: return 512'hf05;
-              43: return 512'h1004;
+              39: return 512'hd0204;
+              40: return 512'he01;
+              41: return 512'hf00;
+              42: return 512'h1005;
+              43: return 512'h4;
               44: return 512'h1;
               45: return 512'h0;
               46: return 512'h0;
@@ -2358,26 +2357,26 @@ package lane_schedule_pkg;
               1: return 512'h40207;
               2: return 512'h10008;
               3: return 512'h302040109;
-              4: return 512'h1030406;
+              4: return 512'hc01030406;
               5: return 512'h2040107;
-              6: return 512'hc000108;
+              6: return 512'h108;
               7: return 512'h10309;
               8: return 512'h4010007;
-              9: return 512'hd0c0208;
-              10: return 512'he0309;
+              9: return 512'he0c0208;
+              10: return 512'h100f0309;
               11: return 512'hc07;
               12: return 512'h206;
-              13: return 512'h30d0f020005;
-              14: return 512'hd0204;
-              15: return 512'hd100e04010c;
+              13: return 512'hf020005;
+              14: return 512'he0204;
+              15: return 512'hd0e0f04010c;
               16: return 512'h408;
               17: return 512'h509;
-              18: return 512'h406;
+              18: return 512'hc0406;
               19: return 512'h7;
               20: return 512'h8;
               21: return 512'h9;
-              22: return 512'hf050c;
-              23: return 512'h500030102;
+              22: return 512'hd04050c;
+              23: return 512'h30102;
               24: return 512'h201;
               25: return 512'h400;
               26: return 512'h503;
@@ -2388,26 +2387,25 @@ package lane_schedule_pkg;
               31: return 512'h1;
               32: return 512'h0;
               33: return 512'h1003;
-              34: return 512'hd0002;
+              34: return 512'hd0402;
               35: return 512'he05;
-              36: return 512'hf04;
+              36: return 512'hf0004;
               37: return 512'hf05;
               38: return 512'h1004;
               39: return 512'h1;
-              40: return 512'h100f00;
+              40: return 512'h1000;
               41: return 512'h3;
               42: return 512'h2;
               43: return 512'he00;
-              44: return 512'he01;
-              45: return 512'hf04;
-              46: return 512'h40105;
-              47: return 512'h100300;
-              48: return 512'h302;
+              44: return 512'hf000c0d;
+              45: return 512'h100501;
+              46: return 512'h205;
+              47: return 512'h1;
+              48: return 512'hd00;
               49: return 512'h0;
-              50: return 512'hd;
-              51: return 512'he;
-              52: return 512'hf;
-              53: return 512'h10;
+              50: return 512'he;
+              51: return 512'hf;
+              52: return 512'h10;
               default: return '0;
             endcase
           end
@@ -2471,19 +2469,19 @@ package lane_schedule_pkg;
             case (index)
               0: return 512'h7;
               1: return 512'h1020608;
-              2: return 512'h300010409;
+              2: return 512'h10409;
               3: return 512'h50a;
               4: return 512'hd00010307;
               5: return 512'h30108;
-              6: return 512'hc0e0209;
-              7: return 512'hf05020a;
+              6: return 512'he0209;
+              7: return 512'hc030f05020a;
               8: return 512'h304;
               9: return 512'h10208;
               10: return 512'h100050c;
-              11: return 512'h7;
+              11: return 512'hc0007;
               12: return 512'h408;
               13: return 512'hd100300;
-              14: return 512'hc0e0103;
+              14: return 512'he0103;
               15: return 512'hf0c000402;
               16: return 512'h100607;
               17: return 512'h10030608;
@@ -2497,7 +2495,7 @@ package lane_schedule_pkg;
               25: return 512'h504;
               26: return 512'h602;
               27: return 512'h605;
-              28: return 512'h4;
+              28: return 512'h30004;
               29: return 512'h6;
               30: return 512'h4;
               31: return 512'he0106;
@@ -2506,12 +2504,12 @@ package lane_schedule_pkg;
               34: return 512'h1;
               35: return 512'h0;
               36: return 512'h3;
-              37: return 512'h102;
-              38: return 512'h205;
+              37: return 512'h2;
+              38: return 512'h305;
               39: return 512'he02;
               40: return 512'hf01;
               41: return 512'h1005;
-              42: return 512'h204;
+              42: return 512'h104;
               43: return 512'h510;
               44: return 512'h5;
               45: return 512'h4;
@@ -2587,12 +2585,12 @@ package lane_schedule_pkg;
               6: return 512'hf0302050a;
               7: return 512'he0001040b;
               8: return 512'hc0f01030609;
-              9: return 512'h40700090a;
+              9: return 512'h700090a;
               10: return 512'h1003070b;
-              11: return 512'h3010c000a;
-              12: return 512'hc0d030504;
+              11: return 512'hc01000a;
+              12: return 512'hd0c0504;
               13: return 512'h600020b;
-              14: return 512'hc0f0d0206;
+              14: return 512'hf0d030206;
               15: return 512'h1000c;
               16: return 512'h8;
               17: return 512'h709;
@@ -2700,11 +2698,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 4032'h205287880a11402040c50801000000424000010080000000000f01c0000007800f01c02421c7800f01c01c220780100d00002080000100001c200000010080000000000f01e000000780100fa000218000100f801c4000000d01001c3000000100801cd000000d0180000000000f01c030b007800f01c0180107800f01c00c2147800f01c00c204780100180002040001001a01cc00000100ba02c900000100b80201000000f01e00c100780100ba01400c000100b800c5000001a19800c4000001a17880c500000100940204000000100881c2000000101c0000000800f01c8348407800101c00c008080010080208400800101400003c080010000108400000100a0000000001007a000000000100780103000000f01400030078001008008004000010080000000800505800003800010038004000000010000000000800100a0000340001007a0000000001007a01020000010070c0020000001000e0010000001008e000000000b018e000000000b01861cb000000b01852cb000000b01a530e000000a15a52ce0078a0a15a12873078a0a15a02471450a0a15402462c50a01000c2442400001000200000000010080000000000b01800000000014138014a000001413401c60000001000c2460000001000e00000000010086000000000b0185000000000b01a52ca000000a11e114a007880a11e0;
-          1: return 4032'h1c7000000101001c20000001000004200000010080000000000f01c0000007800f014018408780010080184140001007400000000001000000400000010080000000000d01000000000001010039200000010100002000000100000010000001000000000000010080000000000f01c000000780080180044040000f01c0251007801001800c4100001a0d801500000010010028a0000001014014c000000101c0003000000f0140005007800101401000c000010180146000000801801450000008018824d0000014054024b00000010080004000000101c0000000800f014034f2078001008008008000010000000000800100000001c0000100000000000001000000000000010140000000000101c00c3000000f0140003007800100000400400001008000000000010080000000801003c0000040000100000000008001000000018000010100000000000101000c20000001010c0020000001000e0010000001008e000000000b018e000000000b0182053000000b01802d3000000b010030e000000101002ce0000001010008a000000101000ca000000101000c90000001000c0c80000001000200000000010080000000000b018000000000050b8028a00000140900207000000100000c70000001000c0000000001000200000000010080000000000b01000000000001010010a00000010100;
-          2: return 4032'h7880100001061800001000000000000010000000000000100000000000001008000000000140d8000000000140d0008300000010000080000000100a000000000100fa000000000100fa020300000100f00200000000100002010000001000000000000010080000000000f01c0000007800d0180142100000f01c4249007800801811420c0001a17a028b000000a0be030c007851009a01c514000100980185000000f01e0184007801009a0003080001009001050000001000010400000010080000000001407000000000001000004200000010080000000000f014000000780010000002040000100000000000001000000000000010000000000000100a0000000001005a0000000001005a00c100000100500081000000100000410000001008000000000010080000000801003c00002c00001000000000080010000000100000100a0000000001005000000000001000c0400000001000e0000000001008e000000000b0186000000000b018500d000000b01a508d000000a15e52c90078a0a15e50882878a0a15e10082450a0a15e00072078a0a154c1480c50a01000e1471c00001008e000000000b0182000000000b01801ca000000b018010a00000141340108000000100000030000001000c0000000001000200000000010084000000000b0101000000000100a01c8000000a1100;
-          3: return 4032'h3502400020259008700a0020231044d00a00351f503c800000351f9038f00000351f9034e0198f050b8030c140001409c01030000020231010500a0001000010800000010144000000000101410420000001010004500000331f5004600000331f1448a00000331fd144b00000331f1040900a00331f103cd00000331f1048b00000331f9044a00000331f1040d00a000101003c900000010100184000000101801440000010054014200000010100102000000101000c4000000100840c20000005128100000c800507000000c000331f1010300000331f142cc00000331f9128a00000331f1020d00a00331f101c900000331f5024c00000331f9020b00000331f101ca00a00010100189000000101000c10000001018008100000051a8004100a000518800001ca0005168000018a001003800001400005108000000c80050e8000008c80051c0000004a000101c00002000005140004000c8001000c0001000001000e00000000010082000000000b0180000000000b010045200000010100211000000101000c80000001010014800000010100146000000101000880000001000008600000010000000000000100800000000020299000000a0020299040b00a00140d0044b000000100801460000020279000000a0020271018900a0035211040900000351fd04cf00000351f1038c0198f010180;
-          4: return 4032'h4c30198d351b1048920000351b904c400000351b104850198d351b1044314000351b9038400000351b903450198d1407403091c000351b5000100000351b9038500000351b503440198d351b1030318000351b901c400000351b101850198d351b5414914000351b911c500000351b501840198d331b5014310000331b1430800000331bd140700000331b1014b00a00331b102ca00000331b1030700000331b9040800000331b9014a00a001005802cb000001005040c10000001008108100000050e0000000c80331b100000c000331b1440300000331bd13c700000331b1028b00a00331b1024a00000331b102c300000331b9028800000331b9024700a00321b9020600a00321b9055000a00321b9054e00a0010038054d00000321b9000000a0005188054600a0005148000020a001003c00001800005128004000a00050c8000014c80050a8000008c8005168000004a000510000001ca0001000c0001000001000e0000000001008e000000000b018e000000000b018e511000000b018e20f000000b018e38f000000b0182348000000b01801c8000000b010c5080000001000e5c80000001008e000000000b0182000000000b0180508000000b01805880000014094058c00000010000102000000100000000000001008000000000201d1000000a00351b1034a00000351b9050400000351b10;
+          0: return 4032'h205287880a11402040c50801000000424000010080000000000f01c0000007800f01c02421c7800f01c01c220780100d00002080000100001c200000010080000000000f01e000000780100fa000218000100f801c4000000f01001c3000000100801cd000000f0180000000000f01c030b007800f01c0180107800f01c00c2147800f01c00c204780100180002040001001a01cc00000100ba02c900000100b80201000000f01e00c100780100ba01400c000100b800c500000111d800c4000001117880c500000100940204000000100881c2000000101c0000000800f01c8348407800101c00c008080010080208400800101400003c080010000108400000100a0000000001007a000000000100780103000000f01400030078001008008004000010080000000800505800003800010038004000000010000000000800100a0000340001007a0000000001007a01020000010070c0020000001000e0010000001008e0000000012218e000000001221861cb00000121f852cb00000121fa530e000000a15a52ce0078a0a15a12873078a0a15a02471450a0a15402462c50a01000c244240000100020000000001008000000000121b800000000014138014a000001413401c60000001000c2460000001000e0000000001008600000000121b85000000001219a52ca000000a11e114a007880a11e0;
+          1: return 4032'h1c7000000101001c20000001000004200000010080000000000f01c0000007800f014018408780010080184140001007400000000001000000400000010080000000000f01000000000001010039200000010100002000000100000010000001000000000000010080000000000f01c000000780080180044040000f01c0251007801001800c4100001111801500000010010028a0000001014014c000000101c0003000000f0140005007800101401000c000010180146000000801801450000008018824d0000014054024b00000010080004000000101c0000000800f014034f2078001008008008000010000000000800100000001c0000100000000000001000000000000010140000000000101c00c3000000f0140003007800100000400400001008000000000010080000000801003c0000040000100000000008001000000018000010100000000000101000c20000001010c0020000001000e0010000001008e0000000012158e00000000121582053000001213802d30000012130030e000000101002ce0000001010008a000000101000ca000000101000c90000001000c0c8000000100020000000001008000000000120f8000000000050b8028a00000140900207000000100000c70000001000c000000000100020000000001008000000000120d000000000001010010a00000010100;
+          2: return 4032'h7880100001061800001000000000000010000000000000100000000000001008000000000140d8000000000140d0008300000010000080000000100a000000000100fa000000000100fa020300000100f00200000000100002010000001000000000000010080000000000f01c0000007800f0180142100000f01c4249007800801811420c000111fa028b000000a0be030c007851009a01c514000100980185000000f01e0184007801009a0003080001009001050000001000010400000010080000000001407000000000001000004200000010080000000000f014000000780010000002040000100000000000001000000000000010000000000000100a0000000001005a0000000001005a00c100000100500081000000100000410000001008000000000010080000000801003c00002c00001000000000080010000000100000100a0000000001005000000000001000c0400000001000e0000000001008e000000001221860000000012218500d00000121da508d000000a15e52c90078a0a15e50882878a0a15e10082450a0a15e00072078a0a154c1480c50a01000e1471c00001008e00000000121b8200000000121b801ca0000012198010a00000141340108000000100000030000001000c000000000100020000000001008400000000121701000000000100a01c8000000a1100;
+          3: return 4032'h3502400020259008700a0020231044d00a00351f503c800000351f9038f00000351f9034e0198f050b8030c140001409c01030000020231010500a0001000010800000010144000000000101410420000001010004500000331f5004600000331f1448a00000331fd144b00000331f1040900a00331f103cd00000331f1048b00000331f9044a00000331f1040d00a000101003c900000010100184000000101801440000010054014200000010100102000000101000c4000000100840c20000005128100000c800507000000c000331f1010300000331f142cc00000331f9128a00000331f1020d00a00331f101c900000331f5024c00000331f9020b00000331f101ca00a00010100189000000101000c10000001018008100000051a8004100a000518800001ca0005168000018a001003800001400005108000000c80050e8000008c80051c0000004a000101c00002000005140004000c8001000c0001000001000e0000000001008200000000122d800000000012290045200000010100211000000101000c800000010100148000000101001460000001010008800000010000086000000100000000000001008000000000202b9000000a00202b9040b00a00140d0044b000000100801460000020279000000a0020271018900a0035211040900000351fd04cf00000351f1038c0198f010180;
+          4: return 4032'h4c30198d351b1048920000351b904c400000351b104850198d351b1044314000351b9038400000351b903450198d1407403091c000351b5000100000351b9038500000351b503440198d351b1030318000351b901c400000351b101850198d351b5414914000351b911c500000351b501840198d331b5014310000331b1430800000331bd140700000331b1014b00a00331b102ca00000331b1030700000331b9040800000331b9014a00a001005802cb000001005040c10000001008108100000050e0000000c80331b100000c000331b1440300000331bd13c700000331b1028b00a00331b1024a00000331b102c300000331b9028800000331b9024700a00321b9020600a00321b9055000a00321b9054e00a0010038054d00000321b9000000a0005188054600a0005148000020a001003c00001800005128004000a00050c8000014c80050a8000008c8005168000004a000510000001ca0001000c0001000001000e0000000001008e0000000012258e0000000012238e5110000012238e20f00000121f8e38f00000121f8234800000121f801c800000121f0c5080000001000e5c80000001008e00000000121f8200000000121f8050800000121d805880000014094058c0000001000010200000010000000000000100800000000020211000000a00351b1034a00000351b9050400000351b10;
           5: return 4032'h10000000000000100000000000001000000000000150300000000001503003de0000015030039f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           6: return 4032'h10000000000000100000000000001000000000000150340000000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c028300000130300240000000100002010000001000000000000000000;
           7: return 4032'h10000000000000100000000000001000000000000150300000000001503007d7000001503007960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
@@ -2713,12 +2711,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 4032'h145000000d0180000000001001a034500000100ba018f00000100b0014600000010080144000000d0180000000001001801c4000000f014008d00780010000080100000100000000000001000800000000010080000000001a1380000000000101e00450008010078030b2c0000f01e8104007801007a00400c0001007800c4000000101c00c30008001000c0cb2c0800100020002800001008c000000000b018e000000000f01c23d0007800b0180000080000b0180390000000100802ce00080010080000240800f01c0000207801003ac040040001005ae00000000100582042000000b0180002000000b01a010c0000010050008c00000010000001000000100000000000001000400000000010005000000000100a5000000000a11e1000007880a11e020a047880a11401ca0850801000c1c91c00001000e00000000010082000000000b0180000000000b018028c00000140f4024c000000100001c800000010000000000000000000000000001000400000000010005000000000100a1000000000a0de0000007860a0d40207187860100001c714000010080000000000f01c0000007800f01c0145047800f01c00850c78010090018504000010080;
-          1: return 4032'h145000000d0180000000000f01401c3007800101000850c0000101001420000001000014000000010080000000000d018000000000100180180000000f01c01ca007800f01c0086187800f014008110780010080082140001a0b800000000014050004800000010180083000000f0148103007800101000400c0000101800c3000000101cc0c40008001000e24c200800100820001c0000b018c000000000b018e34e000000f01c22cd007800b0180000080000b018028d0000001008024d000800100800000c0800f01c00000878010034c0000400001010e00000000010182042000000b0180002000000b010014b0000001010010b000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101000490000001010c1890000001000e1880000001008e000000000b0182000000000b018020e000000b018030e0000014090020b0000001000018800000010000000000000000000000000000000000000000000000000000000100000000000001010000000000010100047000000100001870000001000000000000010080000000000f01c0000007800f01c01451078010074014518000010080;
-          2: return 4032'h1c100000010080000000001001a0000000001011a038e00000101100202000000100002010000001008000000000080180000000001a1b8028c000000f01c0307007800f01c0083107800f01400c3047800100801430c000080180000000000509a028a00000100b80043000000f01e018500780100ba00c008000100b001050000001000c1040000001000e00000000010082000000000b018c000000000b018e40f000000f01ce3cf007800b0182000040000b018034d000000b01802cb0000001008020b00080050580000100001003ac040000001007a200000000100780002000000b01a0082000001007a014b0000010070000100000010000081000000100000000000001000400000000010005000000000100a5000000000a19a10000078c0a19a02492078c0a19400091c50c01000c0081800001000200000000010080000000000b01800000000005178038f00000141540047000000100002470000001000000000000000000000000000000000000000001000400000000010001000000000100a0000000000a1340000005090100001c114000010000000000000100000000000001008000000000050f8000000000140d401c600000010000;
-          3: return 4032'hc100000010000000000000100000000000001014000000000010100106000000100001010000001008000000000080180000000001a0b001d00000001008038f000000f0140000007800100080830400001008000000000080180000000000101401cb000800101c034e080001005400c50000001014008300000010100085000000100000840000001000c0000000001000e0000000001008e000000000b018e000000000b018e3d1000000b018e30d000000b01822cd000000b018028c000000b018024c0000001008020c0008010034c00004000010142000000000101c0002000000b01000420000001010018c0000001010000100000010000041000000100000000000000000000000000000000000000000100000000000001010000000000010100149000000101000090000001000c0080000001000e00000000010082000000000b0180000000000b01801910000014090018a000000100001470000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001010000000000000000101000000100000000000001000000000000010000000000000100800000000014070000000000010000;
-          4: return 4032'h1830000033271030c000003327903cb000003327b02d200a00100f00291000003527141010000035279148f000003527b044e019930a0b4440d0c78501000110504000010000000000003327100000000033271028e0000033279024b0000033279020c00a001407c02c7000001007a0102000001009a40c20000010098114400000051a000c300c803327100001c00033275028d0000033279024c0000033279020b00a003227901c700a003227904d500a000524804c700a000520800002ca00051e8000024a000518800000cc80100380000180000516a000000c801005800001400005228008000a00051ca000028c801005000002000001000004100000010000000000000100040000000001008500000000202db500000a000a15e13930078a0a15e010a0850a0a15801891050a202d900880ca00202b1051300a00352910314000003529d04900000035299044d0199414134040e24000010000107000003529100000000035299038f000003529103500199435295430d10000352991390000003529f434f019940a118130e0c788202b1008608a003329505140000033291030b000003329d43cc000003327911d200a00140d4029300000332710;
-          5: return 4032'h1c300000331b1038900000331bd035000000331b1030d00a000101402ce00000351b5000100000351b9028b00000351b5024a0198d010104209140000100011820000001000000000000331b1000000000331b1038c00000331b9034f00000331b9030e00a001005c02cd000001005000c3000000101040c2000000101c114300000050e0010200c80331b100000c000331b104d000000331b9048f00000331b9028e00a00321b9024d00a00321b9050700a0005168050600a000514800001ca0005128000018a00050c8000014c801003c000008000050a0000000c800101800000400005188008000a0005100000020a00010140000100000100000410000001000000000000010000000000000100800000000020211000000a0001010014d00000010100188000000101801c700000201f9008600a00201f1035100a00351d1049100000351d9044a00000351d9040b0198e1409003c92000001000018500000351d5000000000351d9044b00000351d1040a0198e351d103cc10000351d9028a00000351d1424b0198e01018120c2000020211008400a00331d5034d00000331d104cf00000331dd449000000331b9128d00a0014070024e00000331b10;
+          0: return 4032'h145000000f0180000000001001a018800000100ba018f00000100b0014600000010080144000000f0180000000001001801c7000000f01401cd0078001000008010000010000000000000100880000000011178000000000111380108000000101e00450008010078030b2c0000f01e8104007801007a00400c0001007800c4000000101c00c30008001000c0cb2c0800100020002800001008c00000000121b8e000000000f01c239000780121b8000008000121980350000000100802ce00080010080000240800f01c0000207801003ac040040001005ae0000000010058204200000121580002000001215a010c0000010050008c00000010000001000000100000000000001000400000000010005000000000100a5000000000a11e1000007880a11e020a047880a11401ca0850801000c1c91c00001000e00000000010082000000001215800000000012158028c00000140f4024c000000100001c800000010000000000000000000000000001000400000000010005000000000100a1000000000a0de0000007860a0d40207187860100001c714000010080000000000f01c0000007800f01c0145047800f01c00850c78010090018504000010080;
+          1: return 4032'h14500000010080000000000f0140000007800101000850c0000101001420000001000014000000010080000000000f018000000000100180183000000f01c01ca007800f01c0086187800f01c0081107800801800821400008018020e0000014050020b00000010180083000000f0148103007800101000400c0000101800c3000000101cc0c40008001000e28d200800100820001c000120f8c00000000120d8e3d0000000f01c230f00780120d8000008000120d802cf0000001008028f000800100800000c0800f01c00000878010034c0000400001010e0000000001018204200000120b8000200000120b0014c0000001010010c000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101000490000001010c1890000001000e1880000001008e00000000120f8200000000120f8039000000120b803500000014090024c0000001000018800000010000000000000000000000000000000000000000000000000000000100000000000001010000000000010100047000000100001870000001000000000000010080000000000f01c0000007800f01c01451078010074014518000010000;
+          2: return 4032'h1c100000010080000000001001a0000000001011a034d0000010110020200000010000201000000100800000000011218000000000111d80387000000f01c02cb007800f01c0083107800f01400c3047800100001430c000010080000000000509a000000000100b80043000000f01e018500780100ba00c008000100b001050000001000c1040000001000e000000000100820000000012238c0000000012238e40e000000f01ce3ce00780121f8200004000121b8030c00000121b8028a0000001008020a00080050580000100001003ac040000001007a20000000010078000200000121ba0082000001007a014a0000010070000100000010000081000000100000000000001000400000000010005000000000100a5000000000a19a10000078c0a19a02492078c0a19400091c50c01000c0081800001000200000000010080000000001223800000000005178028e00000141540047000000100002470000001000000000000000000000000000000000000000001000400000000010001000000000100a0000000000a1340000005090100001c114000010000000000000100000000000001008000000000050f8000000000140d401c600000010000;
+          3: return 4032'hc100000010080000000000f0100000000000101402c7000000101001060000001000010100000010080000000000801800000000008010028f0000001008028c000000f014000000780010008083040000100000000000001008000000000010140000000800101c038e080001005400c50000001014008300000010100085000000100000840000001000c0000000001000e0000000001008e0000000012118e00000000120f8e3d000000120f8e34d00000120d8230d00000120d8024b00000120d8020b000000100801cb0008010034c00004000010142000000000101c000200000120d000420000001010018b0000001010000100000010000041000000100000000000000000000000000000000000000000100000000000001010000000000010100149000000101000090000001000c0080000001000e000000000100820000000012118000000000120b801900000014090018a000000100001470000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001010000000000000000101000000100000000000001000000000000010000000000000100800000000014070000000000010000;
+          4: return 4032'h1830000033271030c000003327903cb000003327b02d200a00100f00291000003527141010000035279148f000003527b044e019930a0b4440d0c78501000110504000010000000000003327100000000033271028e0000033279024b0000033279020c00a001407c02c7000001007a0102000001009a40c20000010098114400000051a000c300c803327100001c00033275028d0000033279024c0000033279020b00a003227901c700a003227904d500a000524804c700a000520800002ca00051e8000024a000518800000cc80100380000180000516a000000c801005800001400005228008000a00051ca000028c801005000002000001000004100000010000000000000100040000000001008500000000202db500000a000a15e13910078a0a15e010a0850a0a15801891050a202d900880ca00202b1051100a00352910314000003529d04900000035299044d0199414134040e24000010000107000003529100000000035299038f000003529103500199435295430d10000352991390000003529f434f019940a118130e0c788202b1008608a003329505140000033291030b000003329d43cc000003327911d200a00140d4029300000332710;
+          5: return 4032'h1c300000331b1038900000331bd035000000331b1030d00a000101402ce00000351b5000100000351b9028b00000351b5024a0198d010104209140000100011820000001000000000000331b1000000000331b1038c00000331b9034f00000331b9030e00a001005c02cd000001005000c3000000101040c2000000101c114300000050e0010200c80331b100000c000331b104d000000331b9048f00000331b9028e00a00321b9024d00a00321b9050700a0005168050600a000514800001ca0005128000018a00050c8000014c801003c000008000050a0000000c800101800000400005188008000a0005100000020a00010140000100000100000410000001000000000000010000000000000100800000000020211000000a0001010015200000010100188000000101801c700000201f9008600a00201f1035100a00351d1049100000351d9044a00000351d9040b0198e1409003c92000001000018500000351d5000000000351d9044b00000351d1040a0198e351d103cc10000351d9028a00000351d1424b0198e01018120c2000020211008400a00331d5035200000331d104cf00000331dd449000000331b9128d00a0014070024e00000331b10;
           6: return 4032'h39f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503003de00000150300;
           7: return 4032'h79e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503007df00000150340;
           8: return 4032'h7960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150300000000001503007d700000150300;
@@ -2727,12 +2725,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 4032'h20e00000100fa420c00000100f010c1000000100a00c2000000a0bc0000007851a178008404000010080187000800f01c0000287800f01c0003147800f01c8003107801007000030c000010080003000000101e0000000801009a018a2c0001009ac0800000010098e000000000f01c2001007800b01800400c0000b018024f0000001008020d000800f01c0000247800f01cc0000878010038200004000010080000000800b01a0000200001005ac14d000001005ae04200000100582002000000b0180001000000b010c1cd000000100061cb00000010085000000000b01a5000000000a15e11cb0078a0a15e01491c78a0a15401091450a010000108180000100000000000001000000000000010000000000000100800000000014134000000000010000107000000100000000000001000400000000010005000000000100a1000000000a11e0000007880a1140006047880100800460c0000d0180000000000f01c028f007800f01c00c5087801001800c514000100d800d0000001001800c5000001001a0;
-          1: return 4032'h14800000010100000000000101001020000001000010300000010180000000001a0b800c100000010080043000800f01c0000187800f01c0043107800f01c8003087801005400030c000010080003000000101400000008001010004a1c00001010c0c20000001018e002000000f01c2001007800b0180080080000b018020c00000010080248000800f01c0000147800f01cc000087801003c200004000010080000000800b01000000c00001010c1080000001010e04200000010182002000000b0180001000000b010c1c80000001000210900000010080000000000b0100000000000101001c90000001010014700000010100187000000100001860000001000000000000010000000000000100000000000001008000000000140900000000000100001850000001000000000000000000000000000000000000000001000000000000010100000000000101001840000001000004400000010080000000000f01c0000007800f01c0144087800d0180144100001007c020b000000d010010400000010000;
-          2: return 4032'h100da400000000100d011420000001000014100000331d1000000000331d1038800000331dd034e00000331d9010d00a000f01cc30c007800f01ca0c2107801007cc0c20c0000b01820c2000000101c0595000800b01a0511380001009ac0d500000100982042000000f01c0043007800b018008008000321d9039300a000100804cf0008005188000030a000f01c00002c7801003800000400005148000000c800516a000024c801005ac000280001005a200200000100580042000000b0100041000000100801d00000020211400000a000100850d4000002021b500000a000a13a11d4007890a13a01c7207890a13c02070c509201f102061ca0001000029200000351b1000000000351b9048900000351b904480198d14114040b2c000351b501c500000351b9044a00000351b104090198d351b143cb18000351b912c900000351bb028a0198d0a0f4024b1c507351b5018118000351b902ca00000351bd02890198d0f01c0248347800d018010414000140b4055200000010000101000000100a0;
-          3: return 4032'h10140000000000101840c4000000801810c100000080100415000003319104110000033191028a000003319902470000033199c10900a0005098a2080000010078c0c3000000b01820c0000000101c04d6000800b01004541800001014c49600000010182080000000f01c0082007800b01800000400032199025200a000100803c70008005168000014a00050580000100001003c00400000005128000000c8005140000008a0001014c0000c00001014e00200000010182082000000b0180081000000b010c0d00000001000224f00000010080000000000b01000000000001010024f00000010100187000000101801c700000201f101c600a000100003930000001008000000000201d9000000a000511802ce00000140f040450000001008118500000201d1000000a00331b5008e00000331b1034d00000331bd438c00000331b1130800a000101002c900000331b1014100000331b1034c00000331b9024b00000331b9030900a00050d802c800000140b001030000001000010100000010000;
-          4: return 4032'h1001a000000000100d0025000000010084001000001a2781000000001a250018400000331f101c400000331f5028c00000331f9c24b00000331f9e20a00a001407821c9000000b01800c3000000b01a0594000001009ac554000001009ae10300000100982100000000b0180043000000b018049300000321f9029300a0005168050600c80051c8000018a0005188000020a001003800000c00005148000000c80051aa000014a001005a00001c0001005ac0030000010050208200000010080041000000b010c0000000001000639100000010085000000000b01a5000000000a13e1391007890a13e0008105090a13001870c509352110146080003521d04c80000035219048c0199020231044f24a0001008035200000141140000000003521100050000035219048d00000352110448019903521144060800035219134d000003521b4308019900a0f012cc0c78701000008404000332110000000003321102cb000003321903ca0000033219038e00a00140b402890000001000004400000010080;
-          5: return 4032'h1000000000000010140000000000100840c1000000801810000000008010035200000331510351000003315101cd0000033159c18c0000033159e14b00a001405c210a000000b01800c4000000b01004550000001014c4150000001010e004000000101c2003000000b0180044000000b01803940000032159021400a00050c803c700c8005108000008a00050e8000010a001003c00000c000050a8000000c8005120000004a000101000001400001010000300000010140082000000100000410000001000000000000000000000000000000000000000001000000000000010100000000000101000c9000000101001080000001000000700000010000000000000100800000000020191000000a0001008025300000140900000000000100000c60000001000000000000010000000000003517500000000035179028f0000035175424e0198b01010120d10000010000084000003317500000000033171020c000003317d030b000003317902d000a001407001ca0000001000000500000010000;
+          0: return 4032'h1ce00000100fa420c00000100f010c1000000100a00c2000000a0bc00000078511178008404000010080187000800f01c0000287800f01c0003147800f01c8003107801007000030c000010080003000000101e0000000801009a018a2c0001009ac0800000010098e000000000f01c200100780121d800400c000121b8020f0000001008014d000800f01c0000247800f01cc000087801003820000400001008000000080121ba0000200001005ac1cd000001005ae0420000010058200200000121b800010000012190c1cd000000100061cb00000010085000000001219a5000000000a15e11cb0078a0a15e01491c78a0a15401091450a010000108180000100000000000001000000000000010000000000000100800000000014134000000000010000107000000100000000000001000400000000010005000000000100a1000000000a11e0000007880a1140006047880100800460c0000f0180000000000f01c0142007800f01c00c5087801001800c514000100d801d0000001001800c5000001001a0;
+          1: return 4032'h149000000101001cd000000101001020000001000010300000010180000000000801800c1000000100801c8000800f01c0000187800f01c0043107800f01c8003087801005400030c000010080003000000101400000008001010004a1c00001010c0c20000001018e002000000f01c200100780120f8008008000120d8028c0000001008024b000800f01c0000147800f01cc000087801003c20000400001008000000080120d000000c00001010c10b0000001010e0420000001018200200000120d8000100000120b0c20b000000100022090000001008000000000120b00000000000101002090000001010014700000010100187000000100001860000001000000000000010000000000000100000000000001008000000000140900000000000100001850000001000000000000000000000000000000000000000001000000000000010100000000000101001840000001000004400000010080000000000f01c0000007800f01c0144087800f0180144100001007c0149000000f018010400000080100;
+          2: return 4032'h11000000100da400000000100d011420000001000014100000331d1000000000331d1038800000331dd034e00000331d9010d00a000f01cc30c007800f01ca0c2107801007cc0c20c0001227820c2000000101c0555000801227a0511380001009ac0d500000100982042000000f01c00430078012238008008000321d9039300a000100804cf0008005188000030a000f01c00002c7801003800000400005148000000c800516a000024c801005ac000280001005a20020000010058004200000121f00041000000100800d00000020251400000a000100850d4000002025b500000a000a13a11d4007890a13a01c7207890a13c02070c5092021102061ca0001000029200000351b1000000000351b9048900000351b904480198d14114040b2c000351b501c500000351b9044a00000351b104090198d351b143cb18000351b912c900000351bb028a0198d0a0f4024b1c507351b5018118000351b902ca00000351bd02890198d0f01402483478001008010414000140bc0000000000f0100101000000100a0;
+          3: return 4032'h10140000000000101040c4000000100810c100000112300000000003319100110000033191028a000003319902470000033199c10900a0005098a2080000010078c0c3000001229820c0000000101c0495000801229004141800001014c45500000010182080000000f01c0082007801225800000400032199025200a000100803c70008005168000014a00050580000100001003c00400000005128000000c8005140000008a0001014c0000c00001014e002000000101820820000012218008100000121f0c150000000100020cf0000001008000000000121f000000000001010014f00000010100187000000101801c7000002027101c600a000100003930000001008000000000201d9000000a000511802ce00000140f040450000001008118500000201d1000000a00331b5008e00000331b1034d00000331bd438c00000331b1130800a000101002c900000331b1014100000331b1034c00000331b9024b00000331b9030900a00050d802c800000140b001030000001000010100000010000;
+          4: return 4032'h1001a000000000100d0021000000010004001000000100810000000011250000000000331f1004200000331f5028c00000331f9c24b00000331f9e20a00a001407821c900000122b800c300000122ba0594000001009ac554000001009ae10300000100982100000001229800430000012298049300000321f9029300a0005168050600c80051c8000018a0005188000020a001003800000c00005148000000c80051aa000014a001005a00001c0001005ac00300000100502082000000100800410000012230c0000000001000639100000010085000000001223a5000000000a13e1391007890a13e0008105090a13001870c509352110146080003521d04c80000035219048c0199020271044f24a0001008035200000141140000000003521100050000035219048d00000352110448019903521144060800035219134d000003521b4308019900a0f012cc0c78701000008404000332110000000003321102cb000003321903ca0000033219038e00a00140b402890000001000004400000010080;
+          5: return 4032'h111d0000000000010140105000000100840c1000000801810000000008010035300000331510351000003315101cd0000033159c18c0000033159e14b00a001405c210a00000121f800c400000121f004550000001014c4150000001010e004000000101c200300000121b8004400000121b803940000032159021400a00050c803c700c8005108000008a00050e8000010a001003c00000c000050a8000000c8005120000004a000101000001400001010000300000010140082000000100000410000001000000000000000000000000000000000000000001000000000000010100000000000101000c9000000101001080000001000000700000010000000000000100800000000020191000000a0001008025200000140900000000000100000c60000001000000000000010000000000003517500000000035179028f0000035175424e0198b01010120d10000010000084000003317500000000033171020c000003317d030b000003317902d000a001407001ca0000001000000500000010080;
           6: return 4032'h10000000000000100000000000001000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           7: return 4032'h10000000000000100000000000001000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000000000;
           8: return 4032'h10000000000000100000000000001000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
@@ -2742,12 +2740,12 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 4032'h1001a000000000100da014c00000100d80045000001001800410000010010414a000000100a1148000000a0bc0000007850f01c0182187800f01c0143107800f014014010780010080140140001407c0000000000f01e0142007801009a00400c0001009a01c20000010090c1820000001008e183000000b018e000000000b018234e000000b018030e000000f01c02cd007800503800c0080000f01cc00000780010082080040800b01a0000280001005a018d000001005ac1020000010058e042000000b018e041000000b018e18b000000b018610b000000b01a5109000000a13e5109007890a13e1287247890a134010704509010000105200000100000000000001000000000000010080000000001411400000000001000010000000010004000000000100a5000000000a0fe1000007870a0f401c6147870100001061c00001000000000000010080000000000f01c0000007800f01402441878001000020404000010080;
-          1: return 4032'h1001000000000001010028b000000101801c0000000d01801c6000000d01002860000001000028200000010180000000000f01c0002007800f01c0103047800f01401040c78001008010404000140580000000000f0140102007800101000c0080000101001820000001010c1420000001008e143000000b018e000000000b018234c000000b018030c000000f01c02ca00780010080040040801003cc00018000010082000000800b01000001400001010018a0000001010c0820000001018e002000000b018e001000000b018e189000000b0182289000000b010028800000010100288000000101002470000001010018700000010000180000000100000000000001000000000000010080000000001409000000000001000018000000010000000000000100000000000001010000000000010100205000000100001850000001000000000000010080000000000f01c000000780100740105100000100001c500000010080;
-          2: return 4032'hd01a000000000100ba018400000100b80000000000d0100001000000100000090000001000000000000010080000000001a1780000000001a1580204000001a13001c3000000100801c400000010080000000800f01e0000207801007a00c0080001007a01420000010070c1020000001008e103000000b018e000000000b01821cb000000b018010b000000f01c020a007800100800400408010038c0001c000010082000000800b01a0000180001005a018a000001005ac0820000010058e002000000b018e001000000b018e188000000b01860c8000000b01a50c7000000a11a50c7007880a11a1186147880a11400860850801000008510000010000000000000100000000000001008000000000140f40000000000100001800000001000000000000010004000000000100a1000000000a0d40000005060100000c10c00001000000000000010080000000000f01c0000007801009000040800001000000400000010080;
-          3: return 4032'h1000000000000010140000000000101000840000001000008300000010000000000000100000000000001008000000000080180000000001a098020c000000801002430000001008020800000010080000000800f01400001478001014008008000010140102000000101000c20000001000c0c30000001008e000000000b0182000000000b018c30d000000f01c22cd007800b0180040040001003cc28b00000010082000000800b01000001000001014018b0000001014c0020000001018e042000000b018e041000000b018e18a000000b01821ca000000b01001c9000000101001c9000000101001c7000000101001070000001000010600000010000000000000100000000000001008000000000140700000000000100001c000000010000000000000000000000000001000000000000010100000000000000001830000001000000000000010080000000000f01c0000007801405001450c00001000014300000010000;
-          4: return 4032'h252000003325d0210000003325b444f00a0010110140e000003325100450000033251030b000003325d0190000003325902cf00a000f01c028e0078008010004404000010000493000000100800000000005098800000000100780104000000101e00c400080100ba051424000100b00146000000100000c50000001008000000000051a8000000c8032259000018a00051e804d100a00051c800001ca001003800000800005188000000c800520a000014a001005a0000200001005a00830000010050000200000010000041000000100000000000001008400000000202db500000a000a17e51920078b0a17e108a1050b0a17801890c50b202d9000808a00202b1045200a000100801500000020299000000a001415c004a0000020271008000a0035235024f000003523943cd000003523b138c019910a13003510c7893523500070400035239024d000003523d020c01991050f841cb08000140d411070000033255014700000332510;
-          5: return 4032'h4d00000033159048f000003315142ce00a0001014128d00000331510181000003315103900000033159034f0000033159024e00a000f01c030d007800801001840400001000051200000010080000000001005c8000000001005c014400000010140104000800101005931c000010140146000000100001050000001008000000000050e8000000c8032159000010a0005128054700a0005108000018a0010038000014000050c8000000c80050a000000cc80010100000080000101000c3000000101400820000001000004100000010000000000000000000000000001000000000000010100000000000101000c9000000101002080000001008014700000201d1000000a0001008025000000201b9000000a00140980051000002019100c000a0035171004d0000035179044b0000035171040c0198b0101003ca1400001000014400000351750000000003517902cc000003517d428b0198a14074124a140003315101c100000331510;
+          0: return 4032'h1001a000000000100da014c00000100d80045000001001800410000010010414a000000100a1148000000a0bc0000007850f01c0182187800f01c0143107800f014014010780010080140140001407c0000000000f01e0142007801009a00400c0001009a01c20000010090c1820000001008e18300000121b8e00000000121b8234e0000012198030e000000f01c02cd007800503800c0080000f01cc00000780010082080040801219a0000280001005a018d000001005ac1020000010058e0420000012178e0410000012178e18b0000012158610b000001215a5109000000a13e5109007890a13e1287247890a134010704509010000105200000100000000000001000000000000010080000000001411400000000001000010000000010004000000000100a5000000000a0fe1000007870a0f401c6147870100001061c00001000000000000010080000000000f01c0000007800f01402441878001000020404000010080;
+          1: return 4032'h100100000000000101000cb000000101801c0000000f01801c6000000f01002840000001000028200000010180000000000f01c0002007800f01c0103047800f01401040c78001008010404000140580000000000f0140102007800101000c0080000101001820000001010c1420000001008e1430000012118e0000000012118234c00000120f8030c000000f01c02ca00780010080040040801003cc0001800001008200000080120f000001400001010018a0000001010c0820000001018e00200000120d8e00100000120d8e18900000120b8228900000120b0028800000010100288000000101002470000001010018700000010000180000000100000000000001000000000000010080000000001409000000000001000018000000010000000000000100000000000001010000000000010100205000000100001850000001000000000000010080000000000f01c000000780100740105100000100001c500000010080;
+          2: return 4032'hf01a000000000100ba018400000100b0000000000010000001000000100000000000001008000000000111f8000000000111b8024a00000111780204000001113001c3000000100801c400000010080000000800f01e0000207801007a00c0080001007a01420000010070c1020000001008e1030000012218e000000001221821cb00000121d8010b000000f01c0249007800100800400408010038c0001c00001008200000080121da0000180001005a0189000001005ac0820000010058e0020000012198e0010000012198e188000001215860c8000001215a50c7000000a11a50c7007880a11a1186147880a11400860850801000008510000010000000000000100000000000001008000000000140f40000000000100001800000001000000000000010004000000000100a1000000000a0d40000005060100000c10c00001000000000000010080000000000f01c0000007801009000040800001000000400000010080;
+          3: return 4032'hf01000000000001014028700000010100084000000100000830000001000000000000010080000000000801800000000008018020e0000008018020c0000008010020a0000001008020800000010080000000800f01400001478001014008008000010140102000000101000c20000001000c0c30000001008e00000000120f8200000000120f8c30f000000f01c22cf00780120d80040040001003cc24d0000001008200000080120d000001000001014018d0000001014c0020000001018e04200000120b8e04100000120b8e18b000001209821cb000001209001c9000000101001c9000000101001c7000000101001070000001000010600000010000000000000100000000000001008000000000140700000000000100001c000000010000000000000000000000000001000000000000010100000000000000001830000001000000000000010080000000000f01c0000007801405001450c00001000014300000010080;
+          4: return 4032'h252000003325d0210000003325b444f00a0010110140e000003325100450000033251030b000003325d0190000003325902cf00a000f014028e0078001000004404000010000000000000100800000000005098800000000100780104000000101e00c400080100ba04d324000100b00146000000100000c50000001008000000000051a8000000c8032259000018a00051e8049100a00051c800001ca001003800000800005188000000c800520a000014a001005a0000200001005a00830000010050000200000010000041000000100000000000001008400000000202db500000a000a17e51940078b0a17e108a1050b0a17801890c50b202d9000808a00202b1045400a000100801500000020299000000a001415c004a0000020271008000a0035235024f000003523943cd000003523b138c019910a13003510c7893523500070400035239024d000003523d020c01991050f841cb08000140d411070000033255014700000332510;
+          5: return 4032'h4d00000033159048f000003315142ce00a0001014128d00000331510181000003315103900000033159034f0000033159024e00a000f014030d007800100001840400001000000000000010080000000001005c8000000001005c014400000010140104000800101005521c000010140146000000100001050000001008000000000050e8000000c8032159000010a0005128050700a0005108000018a0010038000014000050c8000000c80050a000000cc80010100000080000101000c3000000101400820000001000004100000010000000000000000000000000001000000000000010100000000000101000c9000000101002080000001008014700000201d1000000a0001008025000000201b9000000a00140980051000002019100c000a0035171004d0000035179044b0000035171040c0198b0101003ca1400001000014400000351750000000003517902cc000003517d428b0198a14074124a140003315101c100000331510;
           6: return 4032'h33175000000000331710344000003317d43050000033171120a00a0033171018b00000331710306000003317942c40000033171114b00a0033171010a00000331710187000003317901440000033179810500a001005881c2000000101c40410008001014154c2008033171050c20000331750186000003317901450000033179010400a003217900c200a003217904cd00a000512804c200a001003c00001400005108000000a00050a8000010c8005148000004a00050e8000018a00050c000000cc800100000000800001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351910000000003519d0488000003519904460198c0509004071c00035191008300000351990489000003519104470198c351910406100003519903c9000003519103880198c35191034618000351990289000003519902480198b1407002061000001000408200000010001;
           7: return 4032'h1000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
           8: return 4032'h1000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000010000;
@@ -2758,14 +2756,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 4032'h1450000001000004e00080010080000280000f01c0000007800f01c80c1107801005800410c000010140081000800100a01ca2c000100780000000000f01ec1040078010078e0010c0000b0182083000000b0180091000000100801d1000800f01cc000247800f01ce041087800b018e041040000b018218f000000b01a020f000001003a018c00000100300002000000100000000000001000c00000000010082000000000b0104000000000100a518c000000a0fa1000007870a0f40149205070100001481c000010000000000000100000000000001008000000000140d40000000000100001410000001000000000000010004000000000100a1000000000a0b400000078501008008718000100180000000000d0180052000000f01c0250007800f01c0186147801001800460800010010018d000000100a004b000001009a000000000100980142000001a1180;
-          1: return 4032'h1420000001000020b000800100800001c0000f01c0000007800f01c80c0107801005cc0c00c0000101c20c0000800b010008a200000101c02cf000000f014c1040078001018e040080000b01820c3000000b01801cf000000100800cd0008005038c000180000f01ce000007800b018e080040000b018218c000000b010028c0000001014018900000010100042000000100000410000001000c00000000010082000000000b01000000000001000018900000010100000000000101001c7000000100001c000000010000000000000100000000000001008000000000140900000000000100001c000000010000000000000000000000000001000000000000010100000000000100000c600000010080000000000d0180000000000f01c0244007801007c0185140000d0180145000000d0180245000000801001880000001014020e0000001018014000000080180;
-          2: return 4032'h180007831a130000218000010080141000000f01c0000007800f01c8141147800f01cc0c10c7800101c2001100800b01a0247280001005802ca000000f01ec1020078010058e041080000b0182082000000b018018a000000100801c90008001008c000180800f01c2000147800b010c04104000010082206000000b01a0000000001003a01c500000100300080000000100000000000001000c00000000010082000000000b0104000000000100a51c5000000a11e1000005080a11401c42450801000018420000010000000000000100000000000001008000000000140f40000000000100001c10000001000000000000010004000000000100a1000000000a0d40000005060100000401c00001000000000000010080000000000f01c000000780100900183040000100001830000001000000000000010080000000001a15a400000000100ba1288000000a07c0;
-          3: return 4032'h1c000000080100142000000100002850000001008000000000050380000000000f014c0c100780010082001040000b010000000000010180349000000f014c1020078001018e041080000b018e082000000b01821c9000000b01802c700000010080187000800f01400000c78001000c04104000010082000000000b01000000000001010014600000010100080000000100000000000001000c00000000010082000000000b010000000000010000146000000101000000000001010020400000010000244000000100000000000001000000000000010080000000001409000000000001000020100000010000000000000000000000000001000000000000010100000000000000001c000000010000000000000100800000000005078000000000140500183000000100001800000001000000000000010080000000001a0b000000000001010030800000010180;
-          4: return 4032'h101000000100000000000001000800000000010080000000000101c00000008010070028d18000010000080000000100a0000000001009a0000000001009ac0820000010098e042000000b018e043000000b01822ce000000b018024c0000001008c20c0008010038e000140000b018e000000000b01820c9000000b01a0189000001005a00c900000100500042000000100000010000001000000000000010004000000000100a5000000000a11e5000007880a11a10c8087880a1100147105080100001060c000010000000000000100000000000001008000000000140f40000000000100000c00000001000000000000010004000000000100a1000000000a0d0000000786010000045080000100000000000001008000000000100180000000000f01400ca007800100000c40400001000000000000010080000000000801a000000000100b001cb00000010000;
+          0: return 4032'h1450000001000004e00080010080000280000f01c0000007800f01c80c1107801005800410c000010140081000800100a01ca2c000100780000000000f01ec1040078010078e0010c00012178208300000121780091000000100801d1000800f01cc000247800f01ce0410878012158e0410400012158218f000001211a020f000001003a018c00000100300002000000100000000000001000c0000000001008200000000121104000000000100a518c000000a0fa1000007870a0f40149205070100001481c000010000000000000100000000000001008000000000140d40000000000100001410000001000000000000010004000000000100a1000000000a0b400000078501008008718000100180000000000f0180052000000f01c0250007800f01c0186147801001800460800010010018d000000100a018b000001009a00000000010098014200000111380;
+          1: return 4032'h1420000001000020b000800100800001c0000f01c0000007800f01c80c0107801005cc0c00c0000101c20c00008012110008a200000101c02ce000000f014c1040078001018e040080001211820c300000120f801ce000000100800cd0008005038c000180000f01ce00000780120d8e08004000120d8218c00000120b0028c0000001014018900000010100042000000100000410000001000c0000000001008200000000120b000000000001000018900000010100000000000101001c7000000100001c000000010000000000000100000000000001008000000000140900000000000100001c000000010000000000000000000000000001000000000000010100000000000100800c6000000f010000000000010080148000000f01c0000007801007c0185140000f0180145000000f010024500000010000188000000101400000000001018014000000080180;
+          2: return 4032'h1800078311130000218000010080141000000f01c0000007800f01c8141147800f01cc0c10c7800101c200110080121fa02472800010058030b000000f01ec1020078010058e04108000121f8208200000121b8018b000000100801c90008001008c000180800f01c20001478012170c04104000010082206000001215a0000000001003a01c500000100300080000000100000000000001000c0000000001008200000000121504000000000100a51c5000000a11e1000005080a11401c42450801000018420000010000000000000100000000000001008000000000140f40000000000100001c10000001000000000000010004000000000100a1000000000a0d40000005060100000401c00001000000000000010080000000000f01c0000007801009001830400001008018300000111d00000000000100802ca000001119a400000000100ba1288000000a07c0;
+          3: return 4032'h1c000000080100142000000100002850000001008000000000050380000000000f014c0c10078001008200104000120f000000000001018030a000000f014c1020078001018e04108000120f8e08200000120d821ca00000120d802c800000010080188000800f01400000c78001000c0410400001008200000000120b000000000001010014600000010100080000000100000000000001000c0000000001008200000000120b0000000000010000146000000101000000000001010020400000010000244000000100000000000001000000000000010080000000001409000000000001000020100000010000000000000000000000000001000000000000010100000000000000001c000000010000000000000100800000000005078000000000140500183000000100801800000008010000000000010080289000000801000000000001010028700000010180;
+          4: return 4032'h101000000100000000000001000800000000010080000000000101c00000008010070028c18000010000080000000100a0000000001009a0000000001009ac0820000010098e0420000012178e043000001215822cd0000012158024b0000001008c20b0008010038e0001400012138e000000001213820c9000001213a0189000001005a00c900000100500042000000100000010000001000000000000010004000000000100a5000000000a11e5000007880a11a10c8087880a1100147105080100001060c000010000000000000100000000000001008000000000140f40000000000100000c00000001000000000000010004000000000100a1000000000a0d0000000786010000045080000100000000000001008000000000100180000000000f01401ca007800100000c40400001000000000000010000000000000100a000000000100b0000000000010000;
           5: return 4032'h101000003317100000000033175028b0000033179024a0000033179020900a001005401c500000010000080000000100000000000001010000000000010100083000000101c00430000032179004400a000514804c500a0005128000018a00050c8000014c801003c000008000050a8000000c8005108000004a00050e0000010c800101400000c000010140042000000100000010000001008000000000201d9000000a00201d1030f00a000101003cf000000101000c80000001018018700000201b1014600a003519103060000035199048d000003519904500198c14098040b18000201b100c000a003519103060000035199034d0000035191430c0198c0101012cb100003319100450000033191034a00000331990309000003319943ce00a001407411cf000003319500c1000003319102c9000003319d038a000003317101c800a0001014428e00000010001;
           6: return 4032'hc000000331f1000000000331f1028800000331f9024700000331f9020600a00140740145000000100000c000000010080000000000516a000000c8010098000014000321f9000200a00321f9054e00a00051c8054c00a0005188000020a00100380000180001003800400000005148000000c80051aa000010a001005a00001c0001005a00410000010050000100000010000081000000100000000000001000000000000010084000000002023b500000a000a13e150d007890a13c01c40c7892023100c408a0035211040d000003521904890000035219044a019900511004081c000010000183000003521500000000035219434a000003521f5309019900a0f412c81878733215014004000332110347000003321d03060000033219450b00a00140b414c500000332110100000003321102c6000003321903c700000331fb038500a00100d0428b00000010001;
-          7: return 4032'hc1000003315100000000033151030600000331590109000003315902c800a001405002870000001000c0c000000010082000000000b0100000000000101c030c00000050a8000100c8032159000008a00050e8044b00a00050c8000010a001003c00000c0001003c00400000005088000000c8005100000004a0001010000014000010100041000000101000010000001000008100000010000000000000100800000000020179000000a002017102c900a000101003890000001010018200000351310042000003513d0405000003513103c601989351350383180003513903c500000351310384019893513103461000035139024400000351310205019890101001c60c0000100001410000035135000000000351390245000003513d4204019891407011c31000033131010100000331310303000003313d010a000003315102c700a0001010428800000010001;
+          7: return 4032'hc1000003315100000000033151030600000331590109000003315902c800a001405002870000001000c0c00000001008200000000121900000000000101c030c00000050a8000100c8032159000008a00050e8044b00a00050c8000010a001003c00000c0001003c00400000005088000000c8005100000004a0001010000014000010100041000000101000010000001000008100000010000000000000100800000000020179000000a002017102c900a000101003890000001010018200000351310042000003513d0405000003513103c601989351350383180003513903c500000351310384019893513103461000035139024400000351310205019890101001c60c0000100001410000035135000000000351390245000003513d4204019891407011c31000033131010100000331310303000003313d010a000003315102c700a0001010428800000010001;
           8: return 4032'h3960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503003d700000150340;
           9: return 4032'h3960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c00820000013030004100000150300000000001503003d700000150300;
           10: return 4032'h7960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150340000000001503007d700000150340;
@@ -2782,7 +2780,7 @@ package lane_schedule_pkg;
     case (variant)
       0: return 1224'h4840400000000000000000000000000000000000000000000005dc62ce200000ab84000028e180000db8269c532e191105c3820000000000000000000000000000000000000000000000000000000202020000000000000000000000000000000000000000000000000000000000000000000000000000000000001310900;
       1: return 1224'h4842400000000bb8e59c5000000000000055c328e00000000006dc834e319710c38200000000000008882800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
-      2: return 1224'h177149082d9c32ae1147000000000036e31a710cb8461c00000000008880800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
+      2: return 1224'h177149082d9c32ae1147000000000036e31a710cb8661c00000000008880800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
       3: return 1224'h90828000000000000bb8c59c42ae1147080000000036e31a714cb8461c30000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000;
       4: return 1224'h82d5c128e000000db8c69c432e118700000000000000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000005ec500001670c90;
       default: return '0;
@@ -2933,46 +2931,46 @@ package lane_schedule_pkg;
               1: return 288'h30020000023000200200300000000000000000010003000000000;
               2: return 288'h220040000000000300000200000000000000000010000000000000;
               3: return 288'h203130020000000000002000000000000001000000000000000400000;
-              4: return 288'h303000000000000000200200000000000001000000000000000400000;
-              5: return 288'h3405000000000000200000000000001000000000000005000000;
-              6: return 288'h30006000000000000000002000000100500740000000000000000040032;
-              7: return 288'h503000000000400500030000010000000200600404000000000000000030000;
-              8: return 288'h3000002004000000000000000000000010000500000000000000000000020004;
-              9: return 288'h202000000020000010000000500400000000000000000000300000;
+              4: return 288'h345000000000000000200200000000000001000000000000000400000;
+              5: return 288'h3400000000000000200000000000001000000000000005000000;
+              6: return 288'h30030000000000000000002000000100500640000000000000000040032;
+              7: return 288'h500000000000400500030000010000000200600404000000000000000030000;
+              8: return 288'h3000002000000000000000000000000010000500000000000000000000020004;
+              9: return 288'h202002000020000010000000500400000000000000000000300000;
               10: return 288'h20000000000000000030000010000000000000000000000000000000000000;
-              11: return 288'h2005041000000000000000000010000000003000000000000000000000010000;
-              12: return 288'h1000002003000000000000000010000000004000000000000000000000010000;
+              11: return 288'h2002041001000000000000000010000000003000000000000000000000010000;
+              12: return 288'h1000002000000000000000000010000000003000000000000000000000010000;
               13: return 288'h2000000000000010000000042000000000000000000003000000;
               14: return 288'h102000000000000020000000000000000000000000000000000000;
               15: return 288'h10400000300000000000000020000000000000000000000000000000000000;
               16: return 288'h30000400000000000000020000000000000000000000000000000100000;
               17: return 288'h2000001002000000000000302000020000000000000000020000;
               18: return 288'h100000001000000000000000000000000000000000000000000000;
-              19: return 288'h10200000000300001000000000000000000000000000000000000000000000;
-              20: return 288'h300000200000000000000000000000000000000000000000000000100000;
+              19: return 288'h10200000000030001000000000000000000000000000000000000000000000;
+              20: return 288'h200000200000000000000000000000000000000000000000000000100000;
               21: return 288'h100000;
-              22: return 288'h300100000000011000000000000003000000000000002030401000000000000;
+              22: return 288'h304400000000101000000000000003000000000000002030501000000000000;
               23: return 288'h20000000000000001000000000000000000;
               24: return 288'h2000000000000001000000000000000000;
               25: return 288'h200000000000000000000000000020000000000000001020330000000000000;
               26: return 288'h1000010000000000000000000000001000000000000000000;
               27: return 288'h1000010000000000000000000000001000000000000000000;
-              28: return 288'h2000000030000000010000430000000000000;
+              28: return 288'h2000000030000000010000330000000000000;
               29: return 288'h1000000003000000000000220000000000000;
               30: return 288'h100000000030000001000000020000000000000;
               31: return 288'h100000000020000000000000010000000000000;
-              32: return 288'h100000000200000000000000000000000000030;
+              32: return 288'h100000000300000000000000000000000000020;
               33: return 288'h2000000000000000000001000000000300000000000000000000000000000;
               34: return 288'h200000000000000000001000000030000000000000000000000000000000;
-              35: return 288'h1000000020000000000000000000000000000010;
-              36: return 288'h1000000000000000000000000000000000000200;
+              35: return 288'h1000000000000000000000000000000000000020;
+              36: return 288'h1000000020000000000000000000000000000000;
               37: return 288'h1000000020000000000000000000000000000000;
               38: return 288'h10000000020000000000000000000000000000000;
-              39: return 288'h10000000000000000000000000000000000000200;
+              39: return 288'h10000000300000000000000000000000000000020;
               40: return 288'h10000000200000000000000000000000000000000;
               41: return 288'h10000000200000000000000000000000000000000;
               42: return 288'h100000000200000000000000000010000000000000;
-              43: return 288'h100000000200000000000000000000000000000000;
+              43: return 288'h100000000000000000000000000000000000000200;
               44: return 288'h100000000000000000000000000000000000000000000000;
               45: return 288'h100000000000000000000000000000000000000000000000;
               46: return 288'h1000000000000000000000000000000000000000000000000000000000000;
@@ -3040,28 +3038,28 @@ package lane_schedule_pkg;
             case (index)
               0: return 288'h30200020400210000000104000000000000010000020000000;
               1: return 288'h30002200000200022200000000000000000010020000000000;
-              2: return 288'h20022200000300022200000000000000000010000000000000;
-              3: return 288'h400230020500000030000000000000000000010000000000000;
-              4: return 288'h400000030000000002200000000001000000000000003000000;
+              2: return 288'h20322200000300022200000000000000000010000000000000;
+              3: return 288'h400430020500000030000000000000000000010000000000000;
+              4: return 288'h400500030000000002200000000001000000000000003000000;
               5: return 288'h20003300002010000000000000001000000000000040000000;
-              6: return 288'h3000000000000020000000000000001000000000000000300334;
+              6: return 288'h3000000000000020000000000000001000000000000000302330;
               7: return 288'h200000000000210000000000000001200000000000030000000;
               8: return 288'h30200000000000020000000100000000000000000000000400000;
               9: return 288'h20030020000010000000100044000400000003000000000000;
-              10: return 288'h20000000000020000000100030200300000000000000200000;
+              10: return 288'h20000000000020000000100040200300000000000000200000;
               11: return 288'h1000003000000020000000000000000000000000000000;
               12: return 288'h1000000020000000000000000000000000000000000000;
-              13: return 288'h20000600000000010000000000540003000000000000200000000;
+              13: return 288'h20000000000000010000000000400003000000000000200000100;
               14: return 288'h2000000000000010000000003000200100000000000000200000;
-              15: return 288'h2000100010000000000060000454300000000000000000200030;
+              15: return 288'h2001000010000000000060000544300000000000000000200030;
               16: return 288'h1000200000000000000000000000000000000000000000;
               17: return 288'h1000200000000000000000000000000000000000000000;
-              18: return 288'h100000000000000200000000000000000000000000000000000000;
+              18: return 288'h130000000000000200000000000000000000000000000000000000;
               19: return 288'h100000000000000000000000000000000000000000000000000000;
               20: return 288'h100000000000000000000000000000000000000000000000000000;
               21: return 288'h100000000000000000000000000000000000000000000000000000;
-              22: return 288'h11110011000000000200000000000300000000000000000000200000;
-              23: return 288'h54000000100000000000300000100000000000000000000200000110;
+              22: return 288'h13100010000000000200000000004000000000000000000000200000;
+              23: return 288'h34000000300000000000300000100000000000000000000200000110;
               24: return 288'h2000000000000000001200200000000000000;
               25: return 288'h2000000000000000001200200000000000000;
               26: return 288'h200000000000000001010000000000000000;
@@ -3072,26 +3070,25 @@ package lane_schedule_pkg;
               31: return 288'h1000000000000000000000000000000000000;
               32: return 288'h1000000000000000000000000000000000000;
               33: return 288'h1000000000000202000200000000000000000000;
-              34: return 288'h1000000000030000000000000000000000002000;
+              34: return 288'h1000000000030000000000000000000000000200;
               35: return 288'h1000000000020000000100000000000000000000;
-              36: return 288'h1000000000002000000000000000000003000000;
+              36: return 288'h1000000000003000000000000000000000002000;
               37: return 288'h10000000000020000000000000000000000000000;
               38: return 288'h10000000000020000000000000000000000000000;
               39: return 288'h10000000000000000000000000000000000000000;
-              40: return 288'h10000000000003002000200000000000000000000;
+              40: return 288'h10000000000002000000000000000000000000000;
               41: return 288'h10000000000000000000000000000000000000000;
               42: return 288'h10000000000000000000000000000000000000000;
               43: return 288'h100000000000000000000020000000000000000000000000000000;
-              44: return 288'h1000000000000000000000000002000000000000000000000010000;
-              45: return 288'h1000000000000000000000020000000000000000000000000000100;
-              46: return 288'h31000000000000000000000000000000000000000000000002000000;
-              47: return 288'h20000000000000000000000030000000000000000000000000010000;
-              48: return 288'h1000002;
+              44: return 288'h2000000000000000000000040000111000100000000000000030002;
+              45: return 288'h21000000000000000000000030000000000000000000000000010000;
+              46: return 288'h1000000000000000000000000000000000000000000000000020000;
+              47: return 288'h1000000;
+              48: return 288'h2000000000000000000000000001000000;
               49: return 288'h1000000000;
               50: return 288'h1000000000000000000000000000000000;
               51: return 288'h1000000000000000000000000000000000;
               52: return 288'h1000000000000000000000000000000000;
-              53: return 288'h1000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3155,33 +3152,33 @@ package lane_schedule_pkg;
             case (index)
               0: return 288'h2000000000000220002200000000000001000000020000;
               1: return 288'h4300000000020003000000000000001020020000000;
-              2: return 288'h35000000200000000002000000000000001000200000004;
+              2: return 288'h30000000200000000002000000000000001000200000004;
               3: return 288'h2300000000020010000000000000001000000000000;
               4: return 288'h400300000000020010000000155500000000000400000;
               5: return 288'h2300000000000020010000000100000000000000020000;
-              6: return 288'h2000402200000000000020010000000133300000000000020000;
-              7: return 288'h33000022000000000020000000144400000000000030002;
+              6: return 288'h2000202200000000000020010000000133300000000000020000;
+              7: return 288'h35000622000000000020000000144400000000000030002;
               8: return 288'h1010000000010000100000000000210000000000000;
               9: return 288'h100000200003000000200000000000000000000000000;
               10: return 288'h233000000000000100000000000400001000000000;
-              11: return 288'h2000020000000000000000020000000000000000000000000001;
-              12: return 288'h22000002000000000020000000000000000000000000001;
+              11: return 288'h2000320000000000000000020000000000000000000000000001;
+              12: return 288'h20000002000000000020000000000000000000000000001;
               13: return 288'h1000100001000000400004433300000000000200000;
-              14: return 288'h200140000001000000300003300000000000000200000;
+              14: return 288'h200100000001000000300003300000000000000200000;
               15: return 288'h204000001000000500000000000302000000000000;
               16: return 288'h100022001020000000300000000000000000000000000;
               17: return 288'h200001002000000000004400000000000000030000;
               18: return 288'h100000001000000000000000000000000000000000000;
               19: return 288'h100000001000000000000000000000000000000000000;
               20: return 288'h2000011100000001020000000000030000000000000000020000;
-              21: return 288'h1000030000100100000000002000000000000000000000020000;
+              21: return 288'h1000030000010100000000002000000000000000000000020000;
               22: return 288'h1;
               23: return 288'h1;
               24: return 288'h10000000000000000020000003300200000000000100000;
               25: return 288'h200000000000000000000000100000;
               26: return 288'h200000000000100000000000000;
               27: return 288'h200000000000000000101000000000000;
-              28: return 288'h200000000000000000100000000000000000100000000000000;
+              28: return 288'h200300000000000000100000000000000000100000000000000;
               29: return 288'h100000000000000110000000000000;
               30: return 288'h100000010001101000000000000000;
               31: return 288'h200000000000000000001000000030000000000000000000000;
@@ -3190,8 +3187,8 @@ package lane_schedule_pkg;
               34: return 288'h10000000000000000001000000000000000000000000000000;
               35: return 288'h10000000000000000001000000000000000000000000000000;
               36: return 288'h1000000000000000000000000000020;
-              37: return 288'h1000000000000000000000000000020;
-              38: return 288'h200000000000000000100000000000000000000000000000000;
+              37: return 288'h1000000000000000000000000000010;
+              38: return 288'h100000000000000000000000000000020;
               39: return 288'h100000000200000000000000000000000;
               40: return 288'h100000000200000000000000000000000;
               41: return 288'h1000000000200000000000000000000000;
@@ -3268,15 +3265,15 @@ package lane_schedule_pkg;
               3: return 288'h4002300000200050000000000000000001000000000000;
               4: return 288'h3000200000200040000000000100000000003000000000;
               5: return 288'h3000200000200500000000000100000000004000000000;
-              6: return 288'h30000000000200500000000000100000000000400030000;
-              7: return 288'h30000000000200500000000000100000000000200340000;
+              6: return 288'h30000000000200500000000000100000000000403030000;
+              7: return 288'h30000000000200500000000000100000000000200040000;
               8: return 288'h36000000000200050010520025000000000004000000000;
-              9: return 288'h300000004002000000010040000000000000000400050000;
+              9: return 288'h300000004002000000010040000000000000000400000000;
               10: return 288'h2000000000200400010400004000000000003000000000;
-              11: return 288'h320400020001000022000000000002000000000003052230;
-              12: return 288'h20000011400400024000000000000200001530;
+              11: return 288'h420300020001000022000000000002000000000004042200;
+              12: return 288'h20000011400400024000000000000200001330;
               13: return 288'h200000004001000002000000000002000000000003000000;
-              14: return 288'h10000101403000001000000000000200052000;
+              14: return 288'h10000101504000001000000000000203032030;
               15: return 288'h2100010000000001000000000003000010000000000000;
               16: return 288'h100000002000000000000000000000000000000000000;
               17: return 288'h100000002000000000000000000000000000000000000;
@@ -3307,7 +3304,7 @@ package lane_schedule_pkg;
               42: return 288'h1000000002000000000000000000000000000000000;
               43: return 288'h10;
               44: return 288'h10;
-              45: return 288'h10000000000;
+              45: return 288'h100000000000;
               default: return '0;
             endcase
           end

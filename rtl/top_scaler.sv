@@ -115,7 +115,8 @@ module top_scaler (
       if (commit || pad_commit) begin
         tag[10:3] <= first ? config_modulation : block_modulation;
         tag[11] <= block_end | pad_commit;
-        tag[19:12] <= first ? config_scale : block_scale;
+        // A pad RE carries an LLR scale of 0, so that every LLR of the RE that it stands for is 0.
+        tag[19:12] <= pad_commit ? 8'd0 : (first ? config_scale : block_scale);
       end
       // A pad RE has an all-zero y, whose shift is 0.
       if (valid_sum) begin
