@@ -114,11 +114,17 @@ proc clock_tree_split_far_sinks {reach_um buffer} {
       set y [expr {double($sum_y) / [llength $group] / $micron}]
       set label [format "clock_leaf_split_%d" $count]
       set pins [lmap sink $group {sta::find_pin [[lindex $sink 0] getName]}]
-      # insert_buffer appends a number to the names that it is given, and returns the buffer.
-      set made [insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
-        -location [list $x $y] -buffer_name $label -net_name ${label}_net]
-      set inst [$block findInst [get_full_name $made]]
-      if {$inst eq "NULL"} {
+      # insert_buffer appends a number to the names that it is given, and for a single load pin it
+      # puts the buffer in that pin's hierarchy, so the buffer is found as the driver of a sink's new net.
+      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
+        -location [list $x $y] -buffer_name $label -net_name ${label}_net
+      set inst "NULL"
+      foreach iterm [[[lindex $group 0 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $buffer} {
         error "clock tree: the buffer for $label was not made"
       }
       foreach output [$inst getITerms] {
