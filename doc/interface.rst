@@ -17,9 +17,10 @@ port               frequency      notes
 ``rst_ingress_n``  \-             active low, asynchronous, any pulse length
 =================  =============  ========================================================
 
+Outside reset the core clock runs continuously, and the ingress clock may stop while no beat is offered.
 Either reset input may change at any time. Each reset is synchronised into its own clock and into the
-other clock, and both its assertion and its release act at edges of the receiving clock, so every
-output port changes only at an edge of its own clock. The edge counts are given under Resets.
+other clock, and both its assertion and its release act at edges of the receiving clock, so every output
+port changes only at an edge of its own clock. The edge counts are given under Resets.
 
 Top-level ports
 ---------------
@@ -137,16 +138,18 @@ its lowest slots and zeros above them, and has tlast high. ``tuser`` gives the l
 When the readout is idle and ``m_axis_llr_tready`` is high, the first beat of a block is valid exactly
 ``READOUT_DELAY`` = 4 core cycles after the edge at which the block's last RE is written into the
 regroup buffer. The readout reads one RE of one layer a cycle, so a beat may wait for up to five reads
-(QPSK) and a block's beats can be separated by idle cycles. With tready high, two beats of one block
-are never more than five idle cycles apart, and the last beat of a block of N REs leaves at most
-4N + 8 cycles after its first beat. That is well within the input rate of one RE in 14 cycles.
+(QPSK) and a block's beats can be separated by idle cycles. With tready high from one beat to the
+next, two beats of one block are never more than five idle cycles apart, and with tready high from
+its first beat to its last, the last beat of a block of N REs leaves at most 4N + 8 cycles after its
+first beat. That is well within the input rate of one RE in 14 cycles.
 
 Regroup buffer
 --------------
 
-The buffer holds two halves of 256 REs. A half fills with one block while the other half is read out.
-A block closes when its RE with the block-end bit is written, and readout of that half starts as soon
-as the previous readout has finished. While both halves are closed, the collector accepts no LLRs from
+The buffer holds two halves of 256 REs. A half fills with one block while the other half is read out. A
+block closes when its RE with the block-end bit is written. Readout of that half starts as soon as the
+previous readout has finished, and with tready high its first beat follows the previous block's last
+beat after at most three idle cycles. While both halves are closed, the collector accepts no LLRs from
 the lanes, so backpressure reaches ``s_axis_re_tready`` through the lane queues.
 
 REs are dealt to lanes 0, 1, 2, 3, 0, ... and the collector takes LLRs from the lanes in the same
@@ -157,8 +160,9 @@ Latency
 
 Latency is counted in core cycles from the last beat of an RE on the input to the regroup write of
 that RE. It equals the time from that beat to the first LLR beat of a one-RE block, less
-``READOUT_DELAY``. For an RE that finds its lane idle it is at most 3T + 20, where T is the lane
-interval; in steady traffic it is at most 4T + 19.
+``READOUT_DELAY``. For an RE that finds its lane idle (every earlier RE of that lane already written
+into the regroup buffer) it is at most 3T + 20, where T is the lane interval. In steady traffic (REs
+reaching each lane at least T cycles apart, and the output taking every beat) it is at most 4T + 19.
 
 =====================  =====  =====  =====
 LANE_MULTIPLIERS       8      10     12
@@ -176,13 +180,13 @@ then acts in each clock domain at that clock's edges. The table numbers the risi
 clock from the first one after the reset input changes. Each count can be one edge later when the
 change falls inside the setup or recovery window of that first edge.
 
-=========================================================  ===========  ======
-event                                                      clock        edge
-=========================================================  ===========  ======
-either reset asserts, ``s_axis_re_tready`` falls           clk_ingress  3
-``rst_core_n`` asserts, ``m_axis_llr_tvalid`` falls        clk_core     3
-later release of the two, ``s_axis_re_tready`` may rise    clk_ingress  7
-=========================================================  ===========  ======
+==============================================================================  ===========  ======
+event                                                                           clock        edge
+==============================================================================  ===========  ======
+either reset asserts, ``s_axis_re_tready`` falls                                clk_ingress  3
+``rst_core_n`` asserts, ``m_axis_llr_tvalid`` falls                             clk_core     3
+later release of the two, ``s_axis_re_tready`` rises (unless the FIFO is full)  clk_ingress  7
+==============================================================================  ===========  ======
 
 A port that falls at edge 3 can still complete a transfer at edges 1 to 3, and each beat that is sent
 there is a normal beat. The input register and the FIFO are held from the edge after
@@ -192,8 +196,8 @@ block closes.
 
 A reset pulse of any length is caught while both clocks run. The FIFO releases its two sides by cycle
 counts of both clocks, so a reset asserted while a clock is stopped must be held until that clock has
-run five rising edges. At power-up the two ports are unknown until their clock has run three edges
-with the resets asserted.
+run five rising edges. Release the resets only while both clocks run. At power-up the two ports are
+unknown until their clock has run three edges with the resets asserted.
 
 Ingress reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -203,7 +207,8 @@ Ingress reset alone
 * Of the beats taken before the assertion, the top loses those that had not yet been framed: the beats
   between the input pins and the RE assembler, and the RE being assembled. These are always the last
   ones taken, so the REs that come out are the REs taken before the assertion up to some RE, in order,
-  and none after it.
+  and none after it. After an idle input, and with the lanes' queues not full, an RE is framed within
+  8 core cycles after the edge that takes its beat 3.
 * An RE or packet followed by at least 12 beats taken before the assertion (RE beats and packets
   alike, counted after its last beat) is never lost, so at most three complete REs are lost. The 12
   beats are those that fit into the input register, the eight FIFO entries, the FIFO's output register
@@ -223,11 +228,11 @@ tag field       value
 shift           0, the shift of an all-zero y
 modulation      the block's modulation
 block end       1
-LLR scale       the block's LLR scale
+LLR scale       0
 ==============  ==================================================
 
-The pad RE's LLRs are the lane's result for that word (H, y and sigma^2 all zero), and the reference
-model gives them like those of any RE. The block that is read out therefore holds its REs that were not
+Every LLR of the pad RE is 0, because its LLR scale is 0, so a decoder reads the bits of the RE that
+the reset lost as erasures. The block that is read out therefore holds its REs that were not
 lost, in order, followed by the pad RE, which makes from 2 REs up to the block length. The next block
 starts with the first RE framed after the reset and takes the configuration in effect then.
 

@@ -128,7 +128,7 @@ A packet with a block length of 0 or above 256 is ignored whole.
 An ingress reset sets a pad request in the cycle that the hold starts. While it is set the assembler
 takes no beat. Once all four slots are empty, the assembler commits a pad RE into them if the scaler
 reports an open block, and clears the request either way. The slots read as zero until the pad's
-beat 3 has been dealt, and the scaler gives the pad shift 0 and the block-end bit. Because the hold has
+beat 3 has been dealt, and the scaler gives the pad shift 0, LLR scale 0 and the block-end bit. Because the hold has
 already cleared every uncommitted beat and no beat is taken meanwhile, the pad always follows the
 block's last committed RE and comes before any RE taken after the reset.
 
@@ -238,7 +238,7 @@ at most 4N + 8 cycles from a block's first beat to its last, with tready high.
 
 The egress is the AXI4-Stream master register with one skid entry behind it. It takes a beat whenever
 the skid entry is empty, so ``m_axis_llr_tready`` only reaches the output register and the skid
-entry. ``tlast`` and ``tuser`` are reset with ``tvalid``, so no control output is unknown after reset.
+entry. ``tlast`` and ``tuser`` are reset to 0 with ``tvalid``, so no control output is unknown after reset.
 
 With the readout idle and tready high, the first beat of a block is valid exactly four core cycles
 after the edge that writes the block's last RE. The half closes at that edge, the readout enters LOAD
