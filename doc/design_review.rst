@@ -162,7 +162,7 @@ way.
        the wrong RE.
      - serious
      - The top closes a block that the reset left open with one pad RE (all zero, block end set, the
-       block's modulation and scale) before any RE taken after the reset. The block read out holds
+       block's modulation, LLR scale 0) before any RE taken after the reset. The block read out holds
        the REs that survived and the pad.
      - Bench run ``reset`` (ingress resets inside open blocks; 6 of 6, 10 of 10 and 6 of 7 REs kept,
        each followed by the pad).

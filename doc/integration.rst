@@ -130,8 +130,9 @@ or both                at ``clk_core`` edge 3,       core domain and every beat 
 What the parent must handle:
 
 * An ingress reset that leaves a regroup block open closes it with one pad RE (all zero, block end
-  set), so the decoder receives a block shorter than configured whose last RE is the pad. A packet
-  sent shortly before an ingress reset can be lost with the FIFO and should be sent again.
+  set), so the decoder receives a block of at most its configured length whose last RE is the pad.
+  Every LLR of the pad is 0. A packet sent shortly before an ingress reset can be lost with the FIFO
+  and should be sent again.
 * After a core reset the decoder must drop the block that ended without tlast, and the source must
   send its configuration again.
 * After either reset the first beat taken starts an RE or a packet, so a packet or a complete RE
@@ -406,13 +407,13 @@ stay in ``signoff/pending``:
 =================  ==============================================================================
 key                item and figure
 =================  ==============================================================================
-correlated_widths  ``make correlated-widths`` fails with six misses. In the width study (100 REs
+correlated_widths  ``make correlated-widths`` fails with seven misses. In the width study (100 REs
                    a point), results of the inverse and the filter sums are held at saturation
                    with the reference inside their range at correlation 0.7 (44 with random
                    symbols) and 0.9 (31 with random and 34 with cancelling symbols). The i.i.d.
-                   rows QPSK at 0 dB and 64-QAM at 15 and 20 dB make 1, 1.5 and 8 more bit
-                   errors than release 1.1. The pooled bit error rate is within 5% of the
-                   reference up to 0.9 (largest 3.7%). The holds are on near-singular REs, where
+                   rows QPSK at 5 dB, 16-QAM at 15 dB, 64-QAM at 20 dB and 256-QAM at 30 dB make
+                   0.5, 0.5, 7 and 1.5 more bit errors than release 1.1. The pooled bit error
+                   rate is within 5% of the reference up to 0.9 (largest 2.6%). The holds are on near-singular REs, where
                    the error of the inverse exceeds the reference's distance from the bound. More
                    fraction bits in the pass loop, the lane's critical path, would not remove
                    them all, because the model's ablation still left x held with exact phases A

@@ -78,7 +78,8 @@ x (MMSE estimate)       18         11                     saturates at 64
 e, mu                   18         16                     mu at least 1 LSB
 axis value u            18         11                     x sqrt(norm) / mu, saturates at 64
 distance terms          18         5                      in units of the squared axis spacing
-LLR weight              18         6                      mu d^2 scale / (16 e), saturates at 2048
+mu / e                  18         15 + l                 mantissa below 2^16, l = e's exponent less mu's
+LLR weight              18         13 + l                 mu d^2 scale / (16 e), below 2^17
 LLR                     6          0                      [-31, 31]
 ======================  =========  =====================  =================================================
 
@@ -167,6 +168,7 @@ k, as -2k           -18 to 4      k from -2 to 9
 pivot exponent e    -15 to 1      leading one of a clamped 18-bit pivot, less 15
 c, e - c, e - 2c    -8 to 1       from e
 mu, e exponents     -16 to 0      leading one of a clamped 18-bit value, less 16
+l                   -16 to 16     e's exponent less mu's
 inverse exponent    0 to 45       leading one of a 30-bit diagonal, less 2c
 ==================  ============  ===============================================================
 
@@ -320,7 +322,9 @@ so every entry is narrowed to 18 bits with that one exponent. Then
 * x = G^-1 z, each part as a chain of four products kept wide and a chain of three,
 * e_k = sigma^2 (G^-1)_kk as one product, mu_k = 1 - e_k, never 1 - mu,
 * the variance is e_k (1 - e_k) = e_k mu_k. The LLR weight mu^2 d^2 / (e mu) is formed as mu / e,
-  so the variance is not a product of its own,
+  so the variance is not a product of its own. mu / e is kept as a mantissa with the exponent
+  l = e's exponent less mu's, which the LLR's output shift removes, so the weight keeps 5 or more
+  significant bits at LLR scale 16 for any mu and e,
 * u = x sqrt(norm) / mu per PAM axis, with 1 / mu and 1 / e from the reciprocal unit.
 
 The demapper finds, per axis bit, the nearest level and the nearest level across that bit's
@@ -356,47 +360,48 @@ width or of an earlier result, and under "held out" where it lies outside.
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float  shift  held in  held out
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
-QPSK        0       0.9995      0.029       1          0.2258     0.2254     4      0        0
-QPSK        5       1.0000      0.023       1          0.1358     0.1360     5      0        0
-QPSK        10      0.9996      0.029       1          0.0563     0.0563     4      0        0
-16-QAM      10      0.9970      0.030       1          0.1736     0.1735     5      0        0
-16-QAM      15      0.9982      0.040       1          0.1022     0.1022     5      0        0
-16-QAM      20      0.9987      0.098       1          0.0542     0.0539     4      0        0
-64-QAM      15      0.9926      0.068       1          0.2049     0.2042     6      0        0
-64-QAM      20      0.9924      0.328       4          0.1292     0.1292     5      0        0
-64-QAM      25      0.9956      0.378       14         0.0572     0.0573     4      0        0
-256-QAM     20      0.9889      0.683       23         0.2056     0.2040     4      0        0
-256-QAM     25      0.9885      1.400       29         0.1323     0.1328     5      0        0
-256-QAM     28      0.9846      1.832       33         0.0828     0.0821     4      0        0
-256-QAM     30      0.9886      1.702       30         0.0663     0.0639     5      0        0
+QPSK        0       0.9995      0.002       0          0.2252     0.2254     4      0        0
+QPSK        5       1.0000      0.010       0          0.1365     0.1360     5      0        0
+QPSK        10      0.9996      0.023       1          0.0563     0.0563     4      0        0
+16-QAM      10      0.9992      0.010       0          0.1734     0.1735     5      0        0
+16-QAM      15      0.9986      0.027       1          0.1024     0.1022     5      0        0
+16-QAM      20      0.9989      0.075       1          0.0540     0.0539     4      0        0
+64-QAM      15      0.9968      0.018       1          0.2045     0.2042     6      0        0
+64-QAM      20      0.9938      0.229       1          0.1290     0.1292     5      0        0
+64-QAM      25      0.9956      0.233       1          0.0570     0.0573     4      0        0
+256-QAM     20      0.9942      0.165       1          0.2057     0.2040     4      0        0
+256-QAM     25      0.9911      0.382       1          0.1320     0.1328     5      0        0
+256-QAM     28      0.9859      0.793       62         0.0826     0.0821     4      0        0
+256-QAM     30      0.9891      0.593       7          0.0665     0.0639     5      0        0
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 
-At 256-QAM and 28 to 30 dB the fixed-point bit error rate is 0.8% and 3.7% above the reference. The
+At 256-QAM and 28 to 30 dB the fixed-point bit error rate is 0.6% and 4.1% above the reference. The
 loss comes from the 15 fraction bits of G: the last pivot of an ill-conditioned channel is a small
 difference of entries of G, and its error reaches the weak direction of the inverse. No result of G,
 z, the inverse or the filter sums is held in the 3,900 REs.
 
 ``make correlated-widths`` compares these rows with release 1.1's, which are kept in
-``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and ten rows have the same or fewer
-bit errors. Three rows have more:
+``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and nine rows have the same or fewer
+bit errors. Four rows have more:
 
 =============  ===========  ============  =========
 row            release 1.1  this release  reference
 =============  ===========  ============  =========
-QPSK 0 dB      541          542           541
-64-QAM 15 dB   1,473.5      1,475         1,470.5
-64-QAM 20 dB   922          930           930
+QPSK 5 dB      327          327.5         326.5
+16-QAM 15 dB   491          491.5         490.5
+64-QAM 20 dB   922          929           930
+256-QAM 30 dB  636.5        638           613.5
 =============  ===========  ============  =========
 
-These are bit errors in 2,400, 7,200 and 7,200 bits. At 64-QAM and 20 dB this release equals the
-reference, which release 1.1 beat by 8 errors while holding 14 results there.
+These are bit errors in 2,400, 4,800, 7,200 and 9,600 bits. At 64-QAM and 20 dB this release is one
+error below the reference, which release 1.1 beat by 8 errors while holding 14 results there.
 
 The same script runs the extreme inputs of ``model/engine_cases.py`` (sigma^2 = 0, rank-one H,
 y = 0, full-scale H, H of a few LSBs, and combinations). Where the Gram matrix has a condition number
-up to 10^6, 218 of 220 LLRs of magnitude 1 or more agree in sign. The other two are 0 against an
-infinite reference, both in the RE with full-scale H and y at sigma^2 = 0 (found by repeating the
-comparison RE by RE). Results held at a saturation bound occur only in the LLR (155), the LLR weight
-(32), mu (12) and the axis value (21), which limit magnitudes and keep signs. No sum of the Gram
+up to 10^6, 219 of 220 LLRs of magnitude 1 or more agree in sign. The other is 0 against an
+infinite reference, in the RE with full-scale H and y at sigma^2 = 0 (found by repeating the
+comparison RE by RE). Results held at a saturation bound occur only in the LLR (157), mu (12) and
+the axis value (21), which limit magnitudes and keep signs. No sum of the Gram
 matrix, the inverse or the filter saturated there. Above 10^6 (rank-one H at sigma^2 = 0) the
 reference is zero forcing on a matrix that is singular at 12-bit precision, and the clamped pivots
 make the engine's result a regularised one instead. Signs then differ in some layers.
@@ -407,7 +412,7 @@ Agreement with floating point
 The agreement that the model must meet is stated for noisy REs, and we check it with
 ``make model-agreement``, an own check of ``make signoff``. For every RE whose sigma^2 is at least
 1 LSB and whose Gram matrix has a condition number up to 10^6, every LLR whose floating-point value
-has a magnitude of 2 or more agrees in sign. The check runs the correlated REs of the top bench's
+has a magnitude of 2 or more at LLR scale 16, where one LSB is one nat, agrees in sign. The check runs the correlated REs of the top bench's
 extreme run (H = 0.25 + d I) and the extreme inputs above, and on this release 203 of 203 such LLRs
 agree.
 
@@ -436,15 +441,15 @@ largest magnitude of an entry of G over its 18-bit bound.
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  held in  held out
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
-0.25 + 0.05  cancel    0.9983      0.130     1        0.0542     0.0544     5      0.070   0        0
-rho 0.5      random    0.9857      0.975     29       0.1207     0.1191     5      0.243   0        0
-rho 0.5      cancel    0.9885      0.844     27       0.1170     0.1154     7      0.250   0        0
-rho 0.7      random    0.9723      1.469     62       0.1673     0.1656     5      0.315   44       1
-rho 0.7      cancel    0.9776      1.179     41       0.1765     0.1773     7      0.281   0        0
-rho 0.9      random    0.8819      4.729     62       0.2924     0.2819     6      0.356   31       6
-rho 0.9      cancel    0.9231      3.271     62       0.3095     0.3057     7      0.319   34       2
-rho 0.95     random    0.7963      7.672     62       0.3743     0.3520     7      0.402   279      33
-rho 0.95     cancel    0.8566      5.616     62       0.3807     0.3727     7      0.423   135      11
+0.25 + 0.05  cancel    0.9983      0.117     1        0.0542     0.0544     5      0.070   0        0
+rho 0.5      random    0.9868      0.600     2        0.1205     0.1191     5      0.243   0        0
+rho 0.5      cancel    0.9903      0.429     1        0.1169     0.1154     7      0.250   0        0
+rho 0.7      random    0.9754      1.095     62       0.1668     0.1656     5      0.315   44       1
+rho 0.7      cancel    0.9794      0.879     62       0.1766     0.1773     7      0.281   0        0
+rho 0.9      random    0.8967      4.593     62       0.2893     0.2819     6      0.356   31       6
+rho 0.9      cancel    0.9300      3.046     62       0.3093     0.3057     7      0.319   34       2
+rho 0.95     random    0.8229      7.614     62       0.3676     0.3520     7      0.402   279      33
+rho 0.95     cancel    0.8666      5.535     62       0.3792     0.3727     7      0.423   135      11
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 
 The top's shift does not reach the datapath. It reaches 5 on the cancelling channel and 7 on the
@@ -456,16 +461,16 @@ The targets of release 2.0 cover every correlated row up to rho = 0.9, with both
 result of G, z, the inverse or the filter sums held at a saturation bound while its reference lies
 inside its range, and a pooled bit error rate at most 5% above the reference. The i.i.d. rows must
 be no worse than release 1.1's. ``make correlated-widths`` judges the study against both and fails
-with six misses:
+with seven misses:
 
 * met: the pooled bit error rate is within 5% of the reference in every row up to 0.9. The largest
-  excess is 3.7% (0.9, random symbols),
+  excess is 2.6% (0.9, random symbols),
 * missed: results held with the reference in range, 44 at 0.7 with random symbols (W 6, I 9, xp 5,
   x 24), 31 at 0.9 with random symbols (W 1, xp 7, x 23) and 34 at 0.9 with cancelling symbols
   (W 5, I 3, x 26),
-* missed: the three i.i.d. rows of the previous section.
+* missed: the four i.i.d. rows of the previous section.
 
-The rows at 0.95 are reported only. They are 6.4% (random) and 2.1% (cancelling) above the
+The rows at 0.95 are reported only. They are 4.4% (random) and 1.7% (cancelling) above the
 reference, with 279 and 135 in-range holds. The largest single loss is QPSK at 30 dB with rho = 0.95
 and random symbols: sign agreement 0.78 and a bit error rate of 0.240 against 0.153 (0.106 against
 0.078 at 0.9).
@@ -480,6 +485,8 @@ rate over the reference and the number of results held with the reference in ran
 step's formats in ``model/lane_program.py``: release 1.1's from commit 0a9d697 (with FRAC_X = 13
 added, so that the shadow can read x), step 1 as committed but with the cross entries in Q14, the
 cross-column q in Q13 and xp in Q12, step 2 as committed but with xp in Q12, and step 3 as committed.
+These four rows were run at commit b4994c4, whose LLR weight had 6 fraction bits. The last row is
+this release.
 
 ===================================  ===========  ===========  ===========  ===========
 formats                              0.7 random   0.7 cancel   0.9 random   0.9 cancel
@@ -488,6 +495,7 @@ release 1.1                          +2.7%, 128   -0.1%, 25    +6.4%, 490   +1.2
 1: W and x Q11, xp Q12               +2.3%, 81    -0.1%, 2     +5.9%, 162   +0.3%, 86
 2: X Q15, cross-column q Q14         +1.1%, 80    -0.5%, 2     +3.7%, 160   +1.3%, 86
 3: xp Q9                             +1.0%, 44    -0.5%, 0     +3.7%, 31    +1.2%, 34
+this release, LLR weight exponent    +0.7%, 44    -0.4%, 0     +2.6%, 31    +1.2%, 34
 ===================================  ===========  ===========  ===========  ===========
 
 * Step 1 widened the range of W and x from 16 to 64 (Q13 to Q11) and of xp from 4096 to 2^17 (Q17
@@ -541,7 +549,7 @@ multiplier operands in the pass loop, which is the lane's critical path and has 
 12 multipliers (section "Pass loop"). They would need wider multiplier operands, operand
 multiplexers and register-file words on the units of the inversion, and the 5-cycle multiply would
 have to close again at 860.16 MHz. Release 2.0 does not take that step, so the in-range holds at 0.7
-and 0.9 and the three i.i.d. rows stay listed as missed under ``correlated_widths``.
+and 0.9 and the four i.i.d. rows stay listed as missed under ``correlated_widths``.
 
 Verification
 ~~~~~~~~~~~~
