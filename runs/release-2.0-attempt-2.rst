@@ -41,8 +41,9 @@ The lane's ``slack``: hold at FF -1.9 ps on one scan-shift endpoint,
 ``u_engine/gen_mac[2].u_mac/c_q[7]`` to
 ``u_engine/gen_kind[0].gen_register[20].gen_written.gen_word.value_q[0]/SI`` (1 of 16,152 endpoints;
 the flow's final report read the same -1.9 ps). Setup at SS is +34.3 ps (+8.5 in attempt 1). The
-top's flat timing fails at every corner and mode it judges; its report was not read before this
-record was written, and the lane's hold miss is the likely part of it (not checked).
+top's flat timing fails at every corner and mode it judges (func and shift, SS and FF). Its report
+was not read, and it was lost with the build folder before the next session, so its worst paths,
+its figures and its cause are unknown.
 
 Lane figures: 71,006 cells synthesised, 75,451 placed, 55.4% utilisation routed, 41.8 mW,
 IR 0.50%, lane latency 174 cycles, coverage 99.58% / 98.48%, mutants 27 of 30 (20 of 20).

@@ -86,7 +86,8 @@ Release 2.0 is open:
 * the lane's clock slew at TT and the top's ECO route stopped its first run
   (runs/release-2.0-attempt-1.rst); both fixes held in the second, `release-2.0-attempt-2`
   (runs/release-2.0-attempt-2.rst, clock slew 52.0 ps, the ECO routed clean), which failed on the
-  lane's hold at FF (-1.9 ps on one scan-shift endpoint), and so the top's `levels` and flat timing.
+  lane's hold at FF (-1.9 ps on one scan-shift endpoint), the top's `levels` (the lane not signed
+  off) and flat timing (func and shift at SS and FF, report lost unread, cause unknown).
   A lane ECO stage (`make lane-eco`) now repairs it on the routed lane (+6.4 ps in the final report
   of a development run, sign-off not run on it); one `make signoff` from a clean checkout and
   `make handoff` are still to come,
