@@ -56,7 +56,7 @@ function-units:
 	  grep -qx 'BENCH PASS' $$log || { echo "lane_shell_tb seed $$seed failed, see $$log"; exit 1; }; \
 	done
 
-# The model against floating point on the extreme inputs (own check model_agreement).
+# The model against floating point on the extreme, i.i.d. and reported REs (own check model_agreement).
 function-agreement: model-agreement
 
 # CONTINUOUS INTEGRATION

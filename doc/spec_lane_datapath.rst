@@ -412,15 +412,25 @@ Agreement with floating point
 The agreement that the model must meet is stated for noisy REs, and we check it with
 ``make model-agreement``, an own check of ``make signoff``. For every RE whose sigma^2 is at least
 1 LSB and whose Gram matrix has a condition number up to 10^6, every LLR whose floating-point value
-has a magnitude of 2 or more at LLR scale 16, where one LSB is one nat, agrees in sign. The check runs the correlated REs of the top bench's
-extreme run (H = 0.25 + d I) and the extreme inputs above, and on this release 203 of 203 such LLRs
-agree.
+has a magnitude of 2 or more at LLR scale 16, where one LSB is one nat, agrees in sign. The check
+runs the correlated REs of the top bench's extreme run (H = 0.25 + d I), the extreme inputs above,
+three REs that exposed the LLR weight and the inverse's precision (at the end of both benches'
+extreme runs), and 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation
+on each layer). The i.i.d. REs are drawn once from a fixed seed and committed as the check's cases,
+and ``make model-agreement-cases`` draws them again. 2,023 of them fall inside the rule.
+
+On this release the check fails. 3 of 19,080 such LLRs differ in sign, all in REs with sigma^2 of
+1 LSB: layer 0's LLR 1 of the second of the three REs (-3 against 7.57, condition number 499),
+layer 1's LLR 1 of the third (0 against -3.57, condition number 361) and one LLR of an i.i.d. RE at
+20 to 30 dB (0 against 4.02, condition number 486). The fixed-point inverse is the cause, mainly the
+rounding of G against its smallest eigenvalue, and the miss stands in the pending list.
 
 Noiseless REs are outside the claim. Their reference is zero forcing with unbounded LLRs, and where
 the channel is nearly singular the model's clamped pivots regularise it. The check lists them
-without judging them. In this release 33 of their 800 large LLRs differ in sign, 14 and 17 in the
-64-QAM and 256-QAM REs at d = 0.02 (condition number 2,596) and 2 in the extreme inputs. The same
-REs at 30 dB (sigma^2 of 1 LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where
+without judging them. In this release 32 of the 800 large LLRs of the correlated and extreme
+noiseless REs differ in sign, 14 and 17 in the 64-QAM and 256-QAM REs at d = 0.02 (condition number
+2,596) and 1 in the extreme inputs, and 118 of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0.
+The correlated REs at 30 dB (sigma^2 of 1 LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where
 the reference has no value, so its LLRs are not compared. Release 1.1 claimed agreement up to a
 condition number of 10^6 without the noise condition, which the noiseless REs at d = 0.02 missed.
 All of these REs stay in the extreme run of both benches, where the RTL matches the model bit for

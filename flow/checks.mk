@@ -6,7 +6,7 @@ LEVEL ?= mimodet_lane
 
 .PHONY: reset-xcheck reset-xcheck-selftest slvt-share slvt-share-selftest scan-shift scan-shift-selftest \
         checks-selftest signoff-selftest signoff-summary-selftest correlated-widths correlated-widths-selftest \
-        model-agreement model-agreement-selftest
+        model-agreement model-agreement-cases model-agreement-selftest
 
 # FOUR-STATE RESET RUN
 # Both levels run, so that a miss in one does not hide the other.
@@ -409,29 +409,51 @@ correlated-widths-selftest:
 	grep -q '^correlated_widths: FAIL, the results could not be read' $(WIDTHS_SELFTEST)/missing.log
 	@echo "correlated-widths-selftest: PASS, the check passed the good results and failed each bad one"
 
-# The model against floating point on the extreme inputs: every large LLR of an RE with sigma^2 of
-# 1 LSB or more must agree in sign, and noiseless REs are listed. It reads no build output either.
+# The model against floating point on the extreme inputs, the committed i.i.d. cases and the reported
+# REs: every large LLR of an RE with sigma^2 of 1 LSB or more must agree in sign, and noiseless REs are
+# listed. It reads no build output either. model-agreement-cases draws the i.i.d. cases again.
 AGREEMENT_CASES = $(CHECK_CASES)/model_agreement
+AGREEMENT_IID = $(AGREEMENT_CASES)/iid_channels.txt
 AGREEMENT_SELFTEST = $(CHECKS_DIR)/model_agreement_selftest
 AGREEMENT_CHECK = $(PYTHON) $(REPO_ROOT)/model/write_cases.py
 
 model-agreement:
-	$(AGREEMENT_CHECK) --agreement
+	$(AGREEMENT_CHECK) --agreement --agreement-cases $(AGREEMENT_IID)
 
-# Saved rows stand in for the model: the release's own pass, and two LLRs of a noisy RE of the wrong
-# sign and a set without any noisy RE each fail.
+model-agreement-cases:
+	$(AGREEMENT_CHECK) --write-agreement-cases --agreement-cases $(AGREEMENT_IID)
+
+# Saved rows stand in for the model: a set that passes, and two LLRs of a noisy RE of the wrong sign, a
+# set without any noisy RE and a set without any i.i.d. RE each fail. So do i.i.d. cases that are
+# missing, cut short or empty.
+AGREEMENT_FAILS = ! $(AGREEMENT_CHECK)
+
 model-agreement-selftest:
 	mkdir -p $(AGREEMENT_SELFTEST)
 	$(AGREEMENT_CHECK) --agreement-rows $(AGREEMENT_CASES)/good.txt > $(AGREEMENT_SELFTEST)/good.log
 	grep -q '^model_agreement: PASS' $(AGREEMENT_SELFTEST)/good.log
-	! $(AGREEMENT_CHECK) --agreement-rows $(AGREEMENT_CASES)/noisy_miss.txt > $(AGREEMENT_SELFTEST)/noisy_miss.log
+	$(AGREEMENT_FAILS) --agreement-rows $(AGREEMENT_CASES)/noisy_miss.txt > $(AGREEMENT_SELFTEST)/noisy_miss.log
 	grep -q '^model_agreement: FAIL, 2 LLRs with sigma^2 of 1 LSB or more differ in sign' \
 	  $(AGREEMENT_SELFTEST)/noisy_miss.log
-	! $(AGREEMENT_CHECK) --agreement-rows $(AGREEMENT_CASES)/noiseless_only.txt \
-	  > $(AGREEMENT_SELFTEST)/noiseless_only.log
+	$(AGREEMENT_FAILS) --agreement-rows $(AGREEMENT_CASES)/noiseless_only.txt > $(AGREEMENT_SELFTEST)/noiseless_only.log
 	grep -q '^model_agreement: FAIL, no LLR with sigma^2 of 1 LSB or more was compared' \
 	  $(AGREEMENT_SELFTEST)/noiseless_only.log
-	@echo "model-agreement-selftest: PASS, the check passed the release's rows and failed both bad sets"
+	$(AGREEMENT_FAILS) --agreement-rows $(AGREEMENT_CASES)/no_iid.txt > $(AGREEMENT_SELFTEST)/no_iid.log
+	grep -q '^model_agreement: FAIL, no i.i.d. RE with sigma^2 of 1 LSB or more up to condition 10^6 was judged' \
+	  $(AGREEMENT_SELFTEST)/no_iid.log
+	$(AGREEMENT_FAILS) --agreement --agreement-cases $(AGREEMENT_SELFTEST)/missing.txt \
+	  > $(AGREEMENT_SELFTEST)/iid_missing.log
+	grep -q '^model_agreement: FAIL, cannot read' $(AGREEMENT_SELFTEST)/iid_missing.log
+	head -3 $(AGREEMENT_IID) | cut -c1-100 > $(AGREEMENT_SELFTEST)/iid_cut.txt
+	$(AGREEMENT_FAILS) --agreement --agreement-cases $(AGREEMENT_SELFTEST)/iid_cut.txt \
+	  > $(AGREEMENT_SELFTEST)/iid_cut.log
+	grep -q '^model_agreement: FAIL, cannot read .*line 3 is not an i.i.d. case' $(AGREEMENT_SELFTEST)/iid_cut.log
+	grep '^#' $(AGREEMENT_IID) > $(AGREEMENT_SELFTEST)/iid_empty.txt
+	$(AGREEMENT_FAILS) --agreement --agreement-cases $(AGREEMENT_SELFTEST)/iid_empty.txt \
+	  > $(AGREEMENT_SELFTEST)/iid_empty.log
+	grep -q '^model_agreement: FAIL, no i.i.d. RE with sigma^2 of 1 LSB or more up to condition 10^6 was judged' \
+	  $(AGREEMENT_SELFTEST)/iid_empty.log
+	@echo "model-agreement-selftest: PASS, the check passed the good rows and failed every bad set"
 
 # SELF-TESTS
 # Those that need no built database run in CI. The floorplan checks break the placed levels.

@@ -268,7 +268,7 @@ def write(path, rng, res, header):
     for entry in res:
         h, y, sigma2 = entry[:3]
         mods = entry[3] if len(entry) > 3 else [int(m) for m in rng.integers(0, 4, size=4)]
-        scale = int(rng.choice([16, 16, 16, 8, 32, 255, 1, 0]))
+        scale = entry[4] if len(entry) > 4 else int(rng.choice([16, 16, 16, 8, 32, 255, 1, 0]))
         y_flat = [v for pair in y for v in pair]
         tag = model.make_tag(model.scale_shift(y_flat), mods, int(rng.integers(0, 2)), scale)
         word = model.pack_re(h, y, sigma2, tag)
@@ -302,9 +302,11 @@ def main():
     widths = study_res(np.random.default_rng(19)) + bound_res(np.random.default_rng(17), report=report) \
         + observed_bound_res(np.random.default_rng(29), report=report)
     print("\n".join(report))
-    write(folder / "extreme", rng, extreme_res(rng) + correlated + saturated + widths,
+    regression = [fields + (list(mods), 16) for _, fields, mods in write_cases.regression_res()]
+    write(folder / "extreme", rng, extreme_res(rng) + correlated + saturated + widths + regression,
           "sigma^2 = 0, rank-one H, y = 0, full-scale H, correlated H with cancelling symbols, "
-          "saturated inverse diagonal, Kronecker-correlated H, widened results at and inside their bounds")
+          "saturated inverse diagonal, Kronecker-correlated H, widened results at and inside their bounds, "
+          "regression REs at LLR scale 16")
 
 
 if __name__ == "__main__":

@@ -46,6 +46,7 @@ READY_BURST = 3
 
 # INTERFACE CONSTANTS
 LOSS_FREE_BEATS = 12        # an RE followed by this many beats before an ingress reset is kept
+FRAMING_CYCLES = 100        # idle input core cycles after which every beat taken has been framed
 QPSK, QAM16, QAM64, QAM256 = 0, 1, 2, 3
 BITS_PER_SYMBOL = {QPSK: 2, QAM16: 4, QAM64: 6, QAM256: 8}
 DEFAULT_CONFIG = ((QPSK,) * 4, 16, 1)
@@ -58,6 +59,10 @@ SNR_FOR = {QPSK: 10.0, QAM16: 17.0, QAM64: 23.0, QAM256: 30.0}
 
 def mod_code(mods):
     return sum(m << (2 * layer) for layer, m in enumerate(mods))
+
+
+def mods_of(code):
+    return tuple((code >> (2 * layer)) & 3 for layer in range(4))
 
 
 def to_field(value):
@@ -150,10 +155,13 @@ def correlated_set(rng, modulation):
 
 
 def sign_agreement(res):
-    """Counts (agreeing, compared) LLRs of (fields, mods) items whose floating-point value is large."""
-    agreeing = 0
+    """Compares the large LLRs of (fields, mods) items with floating point.
+
+    Returns (agreeing, compared, misses), a miss being (item, layer, LLR, model value, floating-point value).
+    """
     compared = 0
-    for (h_parts, y_parts, sigma2), mods in res:
+    misses = []
+    for item, ((h_parts, y_parts, sigma2), mods) in enumerate(res):
         y_flat = [v for pair in y_parts for v in pair]
         tag = model.make_tag(model.scale_shift(y_flat), mods, 0, 16)
         word = model.pack_re(h_parts, y_parts, sigma2, tag)
@@ -168,8 +176,9 @@ def sign_agreement(res):
                 value = llr_field(fixed, layer, index)
                 value = value - 64 if value >= 32 else value
                 compared += 1
-                agreeing += int(np.sign(value) == np.sign(reference[layer][index]))
-    return agreeing, compared
+                if np.sign(value) != np.sign(reference[layer][index]):
+                    misses.append((item, layer, index, value, float(reference[layer][index])))
+    return compared - len(misses), compared, misses
 
 
 def craft_re(rng, h=None, y=None, sigma2=None):
@@ -180,6 +189,30 @@ def craft_re(rng, h=None, y=None, sigma2=None):
     if sigma2 is None:
         sigma2 = int(rng.integers(0, 200))
     return h, y, sigma2
+
+
+# REGRESSION REs
+# RE words, as sent, with the modulation code of their block. The first lost every LLR of layers 0
+# and 1 to the rounding of the LLR weight. The other two are at sigma^2 of 1 LSB, where the inverse's
+# precision flips layer 0's LLR 1 of the second and zeroes layer 1's LLR 1 of the third.
+REGRESSION_RES = [
+    (0x5F, "aae3c07ad1c800f51197ca600d271800ba6f290260e80ac1540adf301aafe8022db6f61f81fa82190c"
+           "50f9fd630dfe2e64eec04302a043cca1561a121b14d0e0"),
+    (0xA8, "93d93001d6e4b5e2e03cacf22d800a7a231ef3e09145fae0861f428efd019ccb9011e85141e89fffe7"
+           "7faee40d2f1970d82e8ebfff626af0892ff35e66eda2e3"),
+    (0x00, "1000100132580007720a0be9cdea900202500feb6c2e50be29f20289f83fe3137182f23118e4b059f9"
+           "0e66fe1e733cbf58fef16a1ca055fa40330370912b517c"),
+]
+
+
+def regression_res():
+    """(word, fields, mods) of each regression RE."""
+    res = []
+    for code, text in REGRESSION_RES:
+        word = int(text, 16)
+        h_parts, y_parts, sigma2, _ = model.unpack_re(word)
+        res.append((word, (h_parts, y_parts, sigma2), mods_of(code)))
+    return res
 
 
 # SPECIFICATION RECEIVER
@@ -244,11 +277,13 @@ class Case:
         if length == 0 or length > BLOCK_MAX:
             self.rejected += 1
             return
-        mods = tuple((data >> (2 * layer)) & 3 for layer in range(4))
-        self.pending = (mods, (data >> 8) & 0xFF, length)
+        self.pending = (mods_of(data), (data >> 8) & 0xFF, length)
 
     def send_re(self, fields, beats=4, last_on=3, insert=None):
         word = pack_re(*fields, reserved=self.rng.integers(0, 1 << 20))
+        return self.send_word(word, beats, last_on, insert)
+
+    def send_word(self, word, beats=4, last_on=3, insert=None):
         for index in range(beats):
             if insert is not None and insert[0] == index:
                 insert[1]()
@@ -353,8 +388,12 @@ class Case:
     def wait_for_beat(self, index):
         self.add_input(OP_WAIT_OUTPUT, index)
 
+    # An idle input lets the RE assembler frame every beat taken, which no ingress reset can then lose.
+    # That holds while the lanes take REs, as in every run that waits this long.
     def wait(self, cycles):
         self.add_input(OP_WAIT, cycles)
+        if cycles >= FRAMING_CYCLES:
+            self.beats_since = []
 
     def pace(self, mode, gap_percent=0, gap_max=0, period_ps=0):
         self.add_input(OP_PACE, mode | gap_percent << 8 | gap_max << 16 | period_ps << 32)
@@ -369,7 +408,7 @@ class Case:
     def check_reset_choices(self):
         beats = [item for item in self.expected]
         for position, item in enumerate(beats):
-            if item[0] != KIND_RESET or item[6] == 1:
+            if item[0] != KIND_RESET or item[6] == 1 or position + 1 == len(beats):
                 continue
             after = beats[position + 1]
             if after[0] != KIND_BEAT:
@@ -629,15 +668,25 @@ def extreme():
         case.packet((modulation,) * 4, 16, len(res))
         for fields in res:
             case.send_re(fields)
+
+    # the regression REs, each in a block of its own
+    for word, _, mods in regression_res():
+        case.packet(mods, 16, 1)
+        case.send_word(word)
     return case
 
 
 # The bench checks the RTL against the model bit for bit. This checks the model against floating
-# point on the correlated REs of the extreme run and on the width study's extreme inputs up to a Gram
-# condition number of 10^6. Every large LLR of an RE with sigma^2 of 1 LSB or more must agree in sign.
-# Noiseless REs are listed, not judged: their reference is zero forcing with unbounded LLRs, and on
-# near-singular 64-QAM and 256-QAM channels the model's signs differ from it.
+# point on the correlated REs of the extreme run, the width study's extreme inputs, i.i.d. Rayleigh
+# REs and the regression REs, up to a Gram condition number of 10^6. Every large LLR of an RE with
+# sigma^2 of 1 LSB or more must agree in sign. Noiseless REs are listed, not judged: their reference
+# is zero forcing with unbounded LLRs, and on near-singular 64-QAM and 256-QAM channels the model's
+# signs differ from it.
 AGREEMENT_CONDITION = 1e6
+IID_CASES = Path(__file__).resolve().parent.parent / "tests/cases/model_agreement/iid_channels.txt"
+IID_SEED = 31
+IID_DRAWS = 2750
+IID_BAND_DB = 10
 
 
 def condition_number(h_parts, sigma2):
@@ -645,65 +694,160 @@ def condition_number(h_parts, sigma2):
     return float(np.linalg.cond(hm.conj().T @ hm + sigma2 / 2048.0 * np.eye(4)))
 
 
-def agreement_rows():
+# I.I.D. CASES
+# Rayleigh REs from 0 to 40 dB and an amplitude of 0.1 to 0.4, with a random modulation on each
+# layer. They are drawn once and committed, since the check must judge the same REs on every run.
+def iid_draws():
+    rng = np.random.default_rng(IID_SEED)
+    draws = []
+    for _ in range(IID_DRAWS):
+        snr_db = float(rng.uniform(0.0, 40.0))
+        amplitude = float(rng.uniform(0.1, 0.4))
+        mods = random_mods(rng)
+        word = pack_re(*random_re(rng, mods, snr_db=snr_db, amplitude=amplitude), reserved=0)
+        draws.append((snr_db, amplitude, mods, word))
+    return draws
+
+
+def write_iid_cases(path):
+    lines = [f"# Generated by python3 model/write_cases.py --write-agreement-cases: {IID_DRAWS} i.i.d. Rayleigh "
+             f"REs, seed {IID_SEED}",
+             "# SNR (dB), amplitude, modulation code, RE word"]
+    for snr_db, amplitude, mods, word in iid_draws():
+        lines.append(f"{snr_db:.3f} {amplitude:.4f} {mod_code(mods):02x} {word:0128x}")
+    Path(path).write_text("\n".join(lines) + "\n")
+    print(f"{path}: {IID_DRAWS} REs")
+
+
+def read_iid_cases(path):
+    """(SNR, fields, mods) of each RE of an i.i.d. cases file."""
+    res = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 4 or len(fields[3]) != 128:
+            raise ValueError(f"line {number} is not an i.i.d. case")
+        snr_db = float(fields[0])
+        if not 0.0 <= snr_db <= 40.0:
+            raise ValueError(f"line {number}: SNR {snr_db} dB outside 0 to 40 dB")
+        h_parts, y_parts, sigma2, _ = model.unpack_re(int(fields[3], 16))
+        res.append((snr_db, (h_parts, y_parts, sigma2), mods_of(int(fields[2], 16))))
+    return res
+
+
+def iid_band(snr_db):
+    low = min(int(snr_db // IID_BAND_DB) * IID_BAND_DB, 40 - IID_BAND_DB)
+    return f"{low}-{low + IID_BAND_DB}dB"
+
+
+# ROWS
+# A row is (set, bits, channel, sigma^2 class, REs, worst condition, agreeing, compared), with bits 0
+# for mixed modulations and a sigma^2 class of 1 for 1 LSB or more. A miss is one disagreeing LLR of a
+# judged RE: (set, bits, channel, RE, sigma^2, condition, layer, LLR, model value, floating-point value),
+# where RE counts the REs of its set from 0.
+def agreement_rows(iid):
     import engine_cases
     groups = {}
-    for fields, mods in extreme().correlated:
-        h_parts, _, sigma2 = fields
-        diagonal = (h_parts[0][0] - h_parts[1][0]) / 2048.0
-        groups.setdefault(("correlated", BITS_PER_SYMBOL[mods[0]], round(diagonal, 2), sigma2), []).append((fields, mods))
-    for fields in engine_cases.extreme_res(np.random.default_rng(11)):
-        h_parts, _, sigma2 = fields
-        if condition_number(h_parts, sigma2) <= AGREEMENT_CONDITION:
-            groups.setdefault(("extreme", 0, 0.0, min(sigma2, 1)), []).append((fields, (QAM256, QAM64, QAM16, QPSK)))
+
+    def add(key, index, fields, mods):
+        if condition_number(fields[0], fields[2]) <= AGREEMENT_CONDITION:
+            groups.setdefault(key + (min(fields[2], 1),), []).append((index, fields, mods))
+
+    for index, (fields, mods) in enumerate(extreme().correlated):
+        diagonal = (fields[0][0][0] - fields[0][1][0]) / 2048.0
+        add(("correlated", BITS_PER_SYMBOL[mods[0]], f"d={diagonal:.2f}"), index, fields, mods)
+    for index, fields in enumerate(engine_cases.extreme_res(np.random.default_rng(11))):
+        add(("extreme", 0, "-"), index, fields, (QAM256, QAM64, QAM16, QPSK))
+    for index, (snr_db, fields, mods) in enumerate(iid):
+        add(("iid", 0, iid_band(snr_db)), index, fields, mods)
+    for index, (_, fields, mods) in enumerate(regression_res()):
+        add(("regression", 0, "-"), index, fields, mods)
+
     rows = []
-    for key, res in sorted(groups.items()):
-        agreeing, compared = sign_agreement(res)
-        worst = max(condition_number(fields[0], fields[2]) for fields, _ in res)
-        rows.append((*key, len(res), worst, agreeing, compared))
-    return rows
+    misses = []
+    for key, members in sorted(groups.items()):
+        agreeing, compared, found = sign_agreement([(fields, mods) for _, fields, mods in members])
+        conditions = [condition_number(fields[0], fields[2]) for _, fields, _ in members]
+        rows.append((*key, len(members), max(conditions), agreeing, compared))
+        if key[3] >= 1:
+            for item, layer, llr, value, reference in found:
+                index, fields, _ = members[item]
+                misses.append((*key[:3], index, fields[2], conditions[item], layer, llr, value, reference))
+    return rows, misses
+
+
+def write_agreement_rows(path, rows, misses):
+    lines = ["# rows of python3 model/write_cases.py --write-agreement-rows",
+             "# set bits channel sigma2 REs condition agreeing compared"]
+    lines += [" ".join(str(value) for value in row) for row in rows]
+    if misses:
+        lines.append("# miss set bits channel RE sigma2 condition layer LLR model floating-point")
+        lines += ["miss " + " ".join(str(value) for value in miss) for miss in misses]
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def read_agreement_rows(path):
     rows = []
+    misses = []
     for line in Path(path).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
-        name, bits, diagonal, sigma2, count, worst, agreeing, compared = line.split()
-        rows.append((name, int(bits), float(diagonal), int(sigma2), int(count), float(worst), int(agreeing),
-                     int(compared)))
-    return rows
+        fields = line.split()
+        if fields[0] == "miss":
+            name, bits, channel, index, sigma2, condition, layer, llr, value, reference = fields[1:]
+            misses.append((name, int(bits), channel, int(index), int(sigma2), float(condition), int(layer), int(llr),
+                           int(value), float(reference)))
+        else:
+            name, bits, channel, sigma2, count, worst, agreeing, compared = fields
+            rows.append((name, int(bits), channel, int(sigma2), int(count), float(worst), int(agreeing),
+                         int(compared)))
+    for row in rows:
+        listed = sum(1 for miss in misses if miss[:3] == row[:3])
+        if row[3] >= 1 and listed != row[7] - row[6]:
+            raise ValueError(f"{row[7] - row[6]} LLRs of {' '.join(map(str, row[:3]))} differ, {listed} miss lines")
+    return rows, misses
 
 
-def judge_agreement(rows):
+def judge_agreement(rows, misses):
     judged = [row for row in rows if row[3] >= 1]
-    misses = [row for row in judged if row[6] != row[7]]
-    print("set         bits  diagonal  sigma^2  REs  condition  agree")
-    for name, bits, diagonal, sigma2, count, worst, agreeing, compared in rows:
+    print("set         bits  channel  sigma^2   REs  condition  agree")
+    for name, bits, channel, sigma2, count, worst, agreeing, compared in rows:
         state = "listed" if sigma2 < 1 and agreeing != compared else ("MISS" if agreeing != compared else "ok")
         sigma = "0" if sigma2 < 1 else ">= 1"
-        print(f"{name:10s}  {bits:>4}  {diagonal:>8}  {sigma:>7}  {count:>3}  {worst:9.3g}  {agreeing} of {compared}"
-              f"  {state}")
+        print(f"{name:10s}  {bits or 'mixed':>5}  {channel:>7}  {sigma:>7}  {count:>4}  {worst:9.3g}"
+              f"  {agreeing} of {compared}  {state}")
+    for name, bits, channel, index, sigma2, condition, layer, llr, value, reference in misses:
+        print(f"MISS {name} {bits or 'mixed'} {channel} RE {index}: sigma^2 {sigma2}, condition {condition:.4g}, "
+              f"layer {layer}, LLR {llr}, model {value}, floating point {reference:.2f}")
     agreeing = sum(row[6] for row in judged)
     compared = sum(row[7] for row in judged)
+    iid = sum(row[4] for row in judged if row[0] == "iid")
     listed = [row for row in rows if row[3] < 1 and row[6] != row[7]]
     print(f"sigma^2 of 1 LSB or more: {agreeing} of {compared} LLRs with a floating-point magnitude of "
-          f"{AGREEMENT_THRESHOLD:g} or more agree in sign")
+          f"{AGREEMENT_THRESHOLD:g} or more agree in sign, {iid} i.i.d. REs judged")
     print(f"noiseless REs, listed: {sum(row[7] - row[6] for row in listed)} LLRs of "
           f"{sum(row[7] for row in rows if row[3] < 1)} differ, in {len(listed)} groups")
     if compared == 0:
         print("model_agreement: FAIL, no LLR with sigma^2 of 1 LSB or more was compared")
         return False
-    if misses:
+    if iid == 0:
+        print("model_agreement: FAIL, no i.i.d. RE with sigma^2 of 1 LSB or more up to condition 10^6 was judged")
+        return False
+    if compared != agreeing:
         print(f"model_agreement: FAIL, {compared - agreeing} LLRs with sigma^2 of 1 LSB or more differ in sign")
         return False
     print("model_agreement: PASS")
     return True
 
 
-def agreement(rows_file=None):
-    rows = read_agreement_rows(rows_file) if rows_file else agreement_rows()
-    return judge_agreement(rows)
+def agreement(iid_path, rows_file=None):
+    try:
+        loaded = read_agreement_rows(rows_file) if rows_file else read_iid_cases(iid_path)
+    except (OSError, ValueError) as error:
+        print(f"model_agreement: FAIL, cannot read {rows_file or iid_path}: {error}")
+        return False
+    return judge_agreement(*(loaded if rows_file else agreement_rows(loaded)))
 
 
 def reset():
@@ -813,6 +957,14 @@ def reset():
     case.packet((QAM64, QPSK, QAM256, QAM16), 30, 3)
     for _ in range(30):
         case.re()
+
+    # ingress alone inside a block after the input has been idle long enough to frame every beat, so
+    # the block keeps all three REs and its pad
+    case.packet((QAM256,) * 4, 16, 4)
+    for _ in range(3):
+        case.re()
+    case.wait(FRAMING_CYCLES)
+    case.reset(False, hold=3, idle=True)
     return case
 
 
@@ -887,11 +1039,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests/cases/bench"))
     parser.add_argument("--agreement", action="store_true",
-                        help="compare the model with floating point on the correlated channels, write nothing")
+                        help="compare the model with floating point on the extreme, i.i.d. and regression REs")
     parser.add_argument("--agreement-rows", help="judge these agreement rows instead of running the model")
+    parser.add_argument("--agreement-cases", default=str(IID_CASES), help="the i.i.d. cases of the comparison")
+    parser.add_argument("--write-agreement-cases", action="store_true", help="draw the i.i.d. cases again")
+    parser.add_argument("--write-agreement-rows", metavar="FILE", help="write the comparison's rows to FILE")
     args = parser.parse_args()
+    if args.write_agreement_cases:
+        write_iid_cases(args.agreement_cases)
+        return
+    if args.write_agreement_rows:
+        rows, misses = agreement_rows(read_iid_cases(args.agreement_cases))
+        write_agreement_rows(args.write_agreement_rows, rows, misses)
+        return
     if args.agreement or args.agreement_rows:
-        sys.exit(0 if agreement(args.agreement_rows) else 1)
+        sys.exit(0 if agreement(args.agreement_cases, args.agreement_rows) else 1)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     for case in (workload(), latency(), loaded(), config(), extreme(), reset(), stall_reset(),

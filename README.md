@@ -98,8 +98,10 @@ Release 2.0 is open:
   release 1.1. The specification ("Correlated channels") gives the three steps taken and the cause.
 
 The model's agreement with floating point is now stated for REs with sigma^2 of 1 LSB or more and
-checked by the own check `model_agreement` (203 of 203 large LLRs agree); noiseless near-singular
-REs are listed, not judged (specification, "Agreement with floating point").
+checked by the own check `model_agreement`, which now also runs 2,023 i.i.d. REs inside the rule and
+the regression REs. It fails with 3 of 19,080 large LLRs, all at sigma^2 of 1 LSB, and stands in
+`signoff/pending`; noiseless near-singular REs are listed, not judged (specification, "Agreement with
+floating point").
 
 Open, outside `signoff/pending`:
 
