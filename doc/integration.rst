@@ -401,8 +401,9 @@ registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``, while t
 +1.3 ps, because the flow counted the port budgets from a register that the clock-tree stage had
 chosen and sign-off from another, whose clock came 8.6 ps later. Release 1.1 (commit 8871b54, run
 ``release-1.1``, ``make signoff`` from a clean build in one piece) is signed off: both levels give
-SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing included. These items
-stay in ``signoff/pending``:
+SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing included. The release
+2.0 candidate is not signed off. Its last run, ``release-2.0-attempt-3`` (``make signoff`` from a
+clean build at cc6ab1b), passed the lane and left these items in ``signoff/pending``:
 
 =================  ==============================================================================
 key                item and figure
@@ -413,14 +414,27 @@ correlated_widths  ``make correlated-widths`` fails with seven misses. In the wi
                    symbols) and 0.9 (31 with random and 34 with cancelling symbols). The i.i.d.
                    rows QPSK at 5 dB, 16-QAM at 15 dB, 64-QAM at 20 dB and 256-QAM at 30 dB make
                    0.5, 0.5, 7 and 1.5 more bit errors than release 1.1. The pooled bit error
-                   rate is within 5% of the reference up to 0.9 (largest 2.6%). The holds are on near-singular REs, where
-                   the error of the inverse exceeds the reference's distance from the bound. More
+                   rate is within 5% of the reference up to 0.9 (largest 2.6%). The holds are on
+                   near-singular REs, where the error of the inverse exceeds the reference's
+                   distance from the bound. More
                    fraction bits in the pass loop, the lane's critical path, would not remove
                    them all, because the model's ablation still left x held with exact phases A
                    and B (specification, "Correlated channels" and "What remains").
+model_agreement    ``make model-agreement`` fails with 3 of 19,080 large LLRs of REs with
+                   sigma^2 of 1 LSB or more, all at sigma^2 of 1 LSB (two regression REs and one
+                   of 2,023 i.i.d. REs). The inverse's fixed-point precision at that sigma^2,
+                   mainly the rounding of G against its smallest eigenvalue, is not mended
+                   (specification, "Agreement with floating point").
+mimodet:clocks     Port skew 68.9 ps against 58.1 ps at SS on one port register,
+                   ``u_collector/write_data[0]`` (the last flop of scan chain 69), after the top's
+                   ECO put six delay cells ahead of its clock pin at a step measured without the
+                   new nets' wires.
+top_flat_timing    Hold -23.5 ps at SS and -9.1 ps at FF on scan-in paths to the first flops of
+                   top scan chains, in both modes; setup met (+16.3 ps at SS). The cause was not
+                   found.
 =================  ==============================================================================
 
-The README lists two more:
+The README lists three more:
 
 * The top's ECO routes the whole die again for the nets that it changes (188 nets; 12.5 of its
   15.7 minutes in ``signoff-03``, 15.5 minutes for the whole ECO in ``release-1.1``).

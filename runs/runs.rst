@@ -308,3 +308,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - lane 9,744.2
      - lane 75,451
+   * - release-2.0-attempt-3
+     - both levels, make signoff from a clean build at cc6ab1b, one start (2 h 54 min)
+     - lane SIGNOFF PASS; top SIGNOFF FAIL (clocks, port skew 68.9 ps on 1 register), top_flat_timing FAIL (hold), make signoff FAIL
+     - lane +12.7, top +16.3 (sign-off)
+     - 0
+     - lane +6.2, top +5.8 (FF); flat -23.5 (SS)
+     - 0
+     - 0
+     - lane 9,824.5
+     - lane 76,049

@@ -18,17 +18,18 @@ once, each standard cell equal to the kit's and each of the lane's cells equal t
 (`flow/scripts/gds_merge.py`, checked by `flow/scripts/handoff_gds.py`). `make signoff` at commit
 8871b54 rebuilds it.
 
-The working tree holds the **release 2.0 candidate** (detection on correlated channels, commit
-04987a3 and later), which is not signed off. It changes the lane's fixed-point formats, so that on
-Kronecker channels with correlation 0.9 the pooled bit error rate is within 3.7% of the
-double-precision reference (6.4% at release 1.1), in the same lane outline and schedule. Its first
-run, `release-2.0-attempt-1` (runs/release-2.0-attempt-1.rst), `make signoff` from a clean checkout
-at 04987a3, ended with `make signoff: FAIL`: the lane's sign-off failed `clocks` (two clock pins at
-66.3 ps against 60 ps at TT), and the top's ECO stage stopped in its detailed route (DRT-1231), so
-the top was not signed off and `make handoff` was not run. The flow now gives far clock sinks a
-buffer of their own after the lane's tree, and the top's ECO finds every pin's access points again
-before it routes (specification, "Lane clock tree" and "Top flow"). What stays open is in
-`signoff/pending` and below.
+The working tree holds the **release 2.0 candidate** (detection on correlated channels), which is
+not signed off. It changes the lane's fixed-point formats, so that on Kronecker channels with
+correlation 0.9 the pooled bit error rate is within 2.6% of the double-precision reference (6.4% at
+release 1.1), in the same lane outline and schedule. From commit 91a0976 the LLR weight carries a
+dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that closes a block after an
+ingress reset has an LLR scale of 0, so its LLRs are 0. Its last run, `release-2.0-attempt-3`
+(runs/release-2.0-attempt-3.rst), `make signoff` from a clean checkout at cc6ab1b in one start
+(2 h 54 min), ended with `make signoff: FAIL`: the lane gave SIGNOFF PASS (setup +12.7 ps at SS,
+hold +6.2 ps at FF), and the top failed `clocks` on one port register (port skew 68.9 ps against
+58.1 ps, after the ECO's delay chain on its clock pin) and flat timing on hold (-23.5 ps at SS,
+-9.1 ps at FF, scan-in paths to the first flops of top scan chains; cause not found). `make handoff`
+was not run. What stays open is in `signoff/pending` and below.
 
 Release 1.0 (commit 938c118, run `signoff-01`) was not signed off: its top missed setup at SS by
 7.3 ps on the input `m_axis_llr_tready`, and its GDS held the lane's kit cells and shared vias twice.
@@ -39,7 +40,7 @@ Figures name their run. The table is release 1.1's, the signed-off release. `rel
 stage of both levels from a clean build at one commit; the bench, coverage and mutant figures are
 sign-off's in that run. Its timing, power, size, IR and bench figures equal those of the previous
 clean run, `signoff-03` at 1765d89. The release 2.0 candidate's figures against release 1.1 are in
-runs/release-2.0-attempt-1.rst.
+runs/release-2.0-attempt-3.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -83,18 +84,14 @@ them, the buffering of the lane-row crossings after the clock tree, the hand-off
 
 Release 2.0 is open:
 
-* the lane's clock slew at TT and the top's ECO route stopped its first run
-  (runs/release-2.0-attempt-1.rst); both fixes held in the second, `release-2.0-attempt-2`
-  (runs/release-2.0-attempt-2.rst, clock slew 52.0 ps, the ECO routed clean), which failed on the
-  lane's hold at FF (-1.9 ps on one scan-shift endpoint), the top's `levels` (the lane not signed
-  off) and flat timing (func and shift at SS and FF, report lost unread, cause unknown).
-  A lane ECO stage (`make lane-eco`) now repairs it on the routed lane (+6.4 ps in the final report
-  of a development run, sign-off not run on it); one `make signoff` from a clean checkout and
-  `make handoff` are still to come,
+* the top of `release-2.0-attempt-3`: one port register late after the ECO's delay chain
+  (`mimodet:clocks` in `signoff/pending`) and flat hold on scan-in paths (`top_flat_timing`). The
+  earlier runs, `release-2.0-attempt-1` and `-attempt-2`, failed on the lane's clock slew, the top's
+  ECO route and the lane's hold, which the flow since mends (the lane passed in attempt 3),
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
-  bit error rate is within 5% of the reference up to correlation 0.9 (at most +3.7%), but results
+  bit error rate is within 5% of the reference up to correlation 0.9 (at most +2.6%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
-  range at 0.7 (44) and 0.9 (31 and 34), and three i.i.d. rows are 1 to 8 bit errors worse than
+  range at 0.7 (44) and 0.9 (31 and 34), and four i.i.d. rows are 0.5 to 7 bit errors worse than
   release 1.1. The specification ("Correlated channels") gives the three steps taken and the cause.
 
 The model's agreement with floating point is now stated for REs with sigma^2 of 1 LSB or more and
@@ -129,8 +126,8 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 20.1 minutes at commit
-3750900, beside a sign-off run of the top. The checks that need routed databases are not part
+--early` at both levels. From a clean clone with an empty home folder it took 13.6 minutes at commit
+cc6ab1b, beside the start of a sign-off run. The checks that need routed databases are not part
 of it; `make signoff` runs them (runs/release-1.1.rst).
 
 Other targets:
