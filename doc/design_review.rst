@@ -140,7 +140,7 @@ way.
        and H grows 16 times and G's diagonal 256 times past the 16-bit format.
      - none as stated
      - None needed. The lane takes its shift k from H and sigma^2 alone and absorbs the top's shift, so
-       G peaks at 0.07 of its bound on this case and at 0.43 over all correlated cases, and neither G nor
+       G peaks at 0.14 of its bound on this case and at 0.43 over all correlated cases, and neither G nor
        z saturates. The width study found a different weakness on correlated channels, which
        release 2.0 narrows by formats (section "Correlated channels"); its in-range holds stay
        open under ``correlated_widths``. The agreement with floating point is stated for REs with

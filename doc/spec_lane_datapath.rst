@@ -38,6 +38,9 @@ event                    cycle, counted from the frame cycle in which the RE is 
 =======================  ===============================================================================
 ``re_take``              tau = 0, frame cycle 0 only
 input register           holds the RE word from tau = 1 to tau = T
+largest part of H        taken from the prefetch word at tau = 0 and registered with the input
+k, windows of H          formed at tau = 1 and registered
+Gram exponent t          formed at tau = 2
 RE context               loaded at the end of tau = 2, then moves to the next copy every T cycles
 ``result_valid``         fixed tau from the schedule, at most 3T (table below)
 =======================  ===============================================================================
@@ -47,7 +50,7 @@ is in flight the frame counter waits in cycle 0, so an RE that finds the engine 
 Otherwise frames run back to back, and a frame with no RE to take runs empty. ``result_valid`` pulses
 once per RE, in the order the REs were taken, with the LLR registers and the RE's own tag.
 
-Each RE carries a small context: its normalisation shift k, sigma^2, its tag, the four pivot
+Each RE carries a small context: its normalisation shift k, its Gram exponent t, sigma^2, its tag, the four pivot
 exponents, the exponent of the inverse and the exponents of mu and e of each layer. There are three
 copies, one for each RE in flight, and they move together at the end of frame cycle 2. The schedule
 reads and writes the copy that holds the RE at that cycle, and no exponent is written in frame cycle
@@ -64,7 +67,7 @@ operations need (section "Accumulator width"), 36 to 58 bits at 8 multipliers.
 quantity                bits       fraction bits          range or note
 ======================  =========  =====================  =================================================
 H, y on input           12         11                     operands are the input parts shifted left by 6
-G (Schur entries)       18         15                     below 4 after normalisation
+G (Schur entries)       18         15                     below 4, largest diagonal bound lifted to 2^14 by t
 z                       18         13                     saturates at 16
 scaled cross entries    18         15                     saturates at 4
 Schur products before   18         14                     scaled by the pivot exponent
@@ -73,7 +76,7 @@ new inverse entries W   18         11                     new column and 1/p of 
 scaled inverse          30         16                     wide, read only as an addend
 inverse for the filter  18         15 + block exponent    largest diagonal in [2^15, 2^16)
 reciprocal mantissa     18         16                     (0.5, 1], exponent kept apart
-filter chain xp         30         9                      wide, saturates at 2^20
+filter chain xp         30         8                      wide, saturates at 2^21
 x (MMSE estimate)       18         11                     saturates at 64
 e, mu                   18         16                     mu at least 1 LSB
 axis value u            18         11                     x sqrt(norm) / mu, saturates at 64
@@ -90,8 +93,39 @@ Where the queue word enters the engine, the RE gets a shift k from -2 to 9. k is
 for which the biggest part of 2^k H is at most 0.5 and sigma^2 4^k is at most 1. H and y are taken
 as 2^k H and 2^k y, and sigma^2 as the mantissa sigma^2 with the exponent 2k. The shift is not applied
 to the 12-bit fields. It enters as a dynamic shift at the output of every Gram and matched-filter
-sum, and as ``sigma_s = sigma^2 << (2k + 4)``, the exact value of sigma^2 in Schur units (below 2^15).
-After normalisation every diagonal of G is below 3.
+sum. After normalisation every diagonal of G is below 3.
+
+k alone leaves the largest diagonal of G with its leading one anywhere from bit 11 to bit 15, so up
+to four bits of G's precision go unused, and the inverse amplifies that rounding where the
+condition number is a few hundred and sigma^2 is near 1 LSB. The engine therefore lifts G, z and
+sigma^2 by a second exponent t, so that the dynamic output shift of the Gram and matched-filter sums
+is -2k - t and ``sigma_s = sigma^2 << (2k + 4 + t)``, the exact value of sigma^2 in Schur units
+(below 2^15). The estimate x and the gain e do not change under this scaling, because the inverse
+carries its own exponent.
+
+t is taken from an upper bound B of G's largest diagonal at the k scale, with no squarer of full
+width. Each part a of H is bounded by (v + 1) 2^w, where v is the four bits of the part in the window
+w = 6 - k, the window in which k puts the largest part. A negative part is read as its complement
+(its magnitude less one), and a part that reaches below the window gets ones shifted in, both of which the + 1
+covers. For each column j
+
+  B_j = 32 sum (v_i + 1)^2 + (sigma^2 << (2k + 4)),
+
+over the column's eight parts, and t = max(0, 14 - L), with L the leading one of the largest B_j. The
+bound is at or above every exact diagonal, so with t > 0 the largest diagonal stays below 2^15
+(1.0 in Q15) and neither G, z nor sigma_s saturates because of t. The largest part alone puts B at
+2^11 or more when k is set by H, and sigma^2 puts it at 2^13 or more when k is set by sigma^2, so t
+runs from 0 to 3. At k = 8 and 9 (H of one or two LSBs and sigma^2 = 0) the ones shifted in keep t
+at 2 and 0, so -2k - t is never below -18 and the sums keep an output shift of at least 1 bit. The
+scheduler derives these limits from the least bound at each k and proves the output shifts and the
+16 bits of sigma_s from them.
+
+The engine forms the bound in two registered steps beside k: the four window bits of the 32 parts at
+tau = 1, and the squares (a 16-entry table), the column sums and the leading one at tau = 2. t enters
+the context with k at the end of tau = 2, so the schedule reads it from the same cycle as k and did
+not move. We chose the target 14 on the width study. 14 and 15 both pass the agreement check
+below, but 15 left more in-range holds at 0.5 and 0.9 and would need a clamp of t at k = 9. 13
+misses the second regression RE of that check again (-3 against 7.57).
 
 The tag's shift s, which the interface applies to H and y, scales H, y and sigma^2 together. The
 detector's output does not change under that scaling ("FPGA implementation of MIMO detection",
@@ -164,7 +198,7 @@ the shifted addend and the rounding bit 2^(n-1). Shift amounts take the top of t
 ==================  ============  ===============================================================
 formula             range         from
 ==================  ============  ===============================================================
-k, as -2k           -18 to 4      k from -2 to 9
+-2k - t             -18 to 4      k from -2 to 9, t from 0 to 3 (2 at k = 8, 0 at k = 9)
 pivot exponent e    -15 to 1      leading one of a clamped 18-bit pivot, less 15
 c, e - c, e - 2c    -8 to 1       from e
 mu, e exponents     -16 to 0      leading one of a clamped 18-bit value, less 16
@@ -360,48 +394,40 @@ width or of an earlier result, and under "held out" where it lies outside.
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float  shift  held in  held out
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
-QPSK        0       0.9995      0.002       0          0.2252     0.2254     4      0        0
-QPSK        5       1.0000      0.010       0          0.1365     0.1360     5      0        0
-QPSK        10      0.9996      0.023       1          0.0563     0.0563     4      0        0
-16-QAM      10      0.9992      0.010       0          0.1734     0.1735     5      0        0
-16-QAM      15      0.9986      0.027       1          0.1024     0.1022     5      0        0
-16-QAM      20      0.9989      0.075       1          0.0540     0.0539     4      0        0
-64-QAM      15      0.9968      0.018       1          0.2045     0.2042     6      0        0
-64-QAM      20      0.9938      0.229       1          0.1290     0.1292     5      0        0
-64-QAM      25      0.9956      0.233       1          0.0570     0.0573     4      0        0
-256-QAM     20      0.9942      0.165       1          0.2057     0.2040     4      0        0
-256-QAM     25      0.9911      0.382       1          0.1320     0.1328     5      0        0
-256-QAM     28      0.9859      0.793       62         0.0826     0.0821     4      0        0
-256-QAM     30      0.9891      0.593       7          0.0665     0.0639     5      0        0
+QPSK        0       1.0000      0.001       0          0.2254     0.2254     4      0        0
+QPSK        5       0.9995      0.010       0          0.1363     0.1360     5      0        0
+QPSK        10      0.9996      0.020       1          0.0560     0.0563     4      0        0
+16-QAM      10      0.9992      0.007       0          0.1736     0.1735     5      0        0
+16-QAM      15      0.9995      0.019       1          0.1023     0.1022     5      0        0
+16-QAM      20      0.9987      0.065       1          0.0532     0.0539     4      0        0
+64-QAM      15      0.9983      0.012       1          0.2043     0.2042     6      0        0
+64-QAM      20      0.9961      0.132       1          0.1292     0.1292     5      0        0
+64-QAM      25      0.9974      0.095       1          0.0567     0.0573     4      0        0
+256-QAM     20      0.9957      0.112       1          0.2040     0.2040     4      0        0
+256-QAM     25      0.9939      0.250       1          0.1321     0.1328     5      0        0
+256-QAM     28      0.9903      0.513       1          0.0834     0.0821     4      0        0
+256-QAM     30      0.9941      0.331       1          0.0640     0.0639     5      0        0
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 
-At 256-QAM and 28 to 30 dB the fixed-point bit error rate is 0.6% and 4.1% above the reference. The
-loss comes from the 15 fraction bits of G: the last pivot of an ill-conditioned channel is a small
-difference of entries of G, and its error reaches the weak direction of the inverse. No result of G,
-z, the inverse or the filter sums is held in the 3,900 REs.
+At 256-QAM and 28 to 30 dB the fixed-point bit error rate is 1.6% and 0.2% above the reference.
+Before the Gram exponent t (section "Normalisation and the input shift") these were 0.6% and 4.1%,
+because the last pivot of an ill-conditioned channel is a small difference of entries of G, and the
+rounding of G reaches the weak direction of the inverse. No result of G, z, the inverse or the filter
+sums is held in the 3,900 REs.
 
 ``make correlated-widths`` compares these rows with release 1.1's, which are kept in
-``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and nine rows have the same or fewer
-bit errors. Four rows have more:
-
-=============  ===========  ============  =========
-row            release 1.1  this release  reference
-=============  ===========  ============  =========
-QPSK 5 dB      327          327.5         326.5
-16-QAM 15 dB   491          491.5         490.5
-64-QAM 20 dB   922          929           930
-256-QAM 30 dB  636.5        638           613.5
-=============  ===========  ============  =========
-
-These are bit errors in 2,400, 4,800, 7,200 and 9,600 bits. At 64-QAM and 20 dB this release is one
-error below the reference, which release 1.1 beat by 8 errors while holding 14 results there.
+``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and twelve rows have the same or
+fewer bit errors. One row has more. At 64-QAM and 20 dB this release makes 930.5 bit errors in 7,200
+bits, against 922 at release 1.1 and 930 for the reference, which release 1.1 beat by 8 errors while
+holding 14 results there.
 
 The same script runs the extreme inputs of ``model/engine_cases.py`` (sigma^2 = 0, rank-one H,
 y = 0, full-scale H, H of a few LSBs, and combinations). Where the Gram matrix has a condition number
-up to 10^6, 219 of 220 LLRs of magnitude 1 or more agree in sign. The other is 0 against an
-infinite reference, in the RE with full-scale H and y at sigma^2 = 0 (found by repeating the
-comparison RE by RE). Results held at a saturation bound occur only in the LLR (157), mu (12) and
-the axis value (21), which limit magnitudes and keep signs. No sum of the Gram
+up to 10^6, 218 of 220 LLRs of magnitude 1 or more agree in sign. The other two are 0 against an
+infinite reference at sigma^2 = 0, one in the RE with full-scale H and y and one in an RE with a
+condition number of 217 (found by repeating the comparison RE by RE). Both are noiseless, outside the
+rule of the next section. Results held at a saturation bound occur only in the LLR (156), mu (8) and
+the axis value (14), which limit magnitudes and keep signs. No sum of the Gram
 matrix, the inverse or the filter saturated there. Above 10^6 (rank-one H at sigma^2 = 0) the
 reference is zero forcing on a matrix that is singular at 12-bit precision, and the clamped pivots
 make the engine's result a regularised one instead. Signs then differ in some layers.
@@ -419,17 +445,18 @@ extreme runs), and 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, 
 on each layer). The i.i.d. REs are drawn once from a fixed seed and committed as the check's cases,
 and ``make model-agreement-cases`` draws them again. 2,023 of them fall inside the rule.
 
-On this release the check fails. 3 of 19,080 such LLRs differ in sign, all in REs with sigma^2 of
-1 LSB: layer 0's LLR 1 of the second of the three REs (-3 against 7.57, condition number 499),
-layer 1's LLR 1 of the third (0 against -3.57, condition number 361) and one LLR of an i.i.d. RE at
-20 to 30 dB (0 against 4.02, condition number 486). The fixed-point inverse is the cause, mainly the
-rounding of G against its smallest eigenvalue, and the miss stands in the pending list.
+On this release the check passes: all 19,080 such LLRs agree in sign. Without the Gram exponent t,
+3 of them differed, all in REs with sigma^2 of 1 LSB: layer 0's LLR 1 of the second of the three
+REs (-3 against 7.57, condition number 499), layer 1's LLR 1 of the third (0 against -3.57,
+condition number 361) and one LLR of an i.i.d. RE at 20 to 30 dB (0 against 4.02, condition number
+486). Their cause was the rounding of G against its smallest eigenvalue, with G's largest diagonal
+as low as bit 11 of its word.
 
 Noiseless REs are outside the claim. Their reference is zero forcing with unbounded LLRs, and where
 the channel is nearly singular the model's clamped pivots regularise it. The check lists them
-without judging them. In this release 32 of the 800 large LLRs of the correlated and extreme
-noiseless REs differ in sign, 14 and 17 in the 64-QAM and 256-QAM REs at d = 0.02 (condition number
-2,596) and 1 in the extreme inputs, and 118 of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0.
+without judging them. In this release 20 of the 800 large LLRs of the correlated and extreme
+noiseless REs differ in sign, 18 in the 256-QAM REs at d = 0.02 (condition number 2,596) and 2 in
+the extreme inputs, and 59 of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0 (118 before t).
 The correlated REs at 30 dB (sigma^2 of 1 LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where
 the reference has no value, so its LLRs are not compared. Release 1.1 claimed agreement up to a
 condition number of 10^6 without the noise condition, which the noiseless REs at d = 0.02 missed.
@@ -451,38 +478,39 @@ largest magnitude of an entry of G over its 18-bit bound.
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  held in  held out
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
-0.25 + 0.05  cancel    0.9983      0.117     1        0.0542     0.0544     5      0.070   0        0
-rho 0.5      random    0.9868      0.600     2        0.1205     0.1191     5      0.243   0        0
-rho 0.5      cancel    0.9903      0.429     1        0.1169     0.1154     7      0.250   0        0
-rho 0.7      random    0.9754      1.095     62       0.1668     0.1656     5      0.315   44       1
-rho 0.7      cancel    0.9794      0.879     62       0.1766     0.1773     7      0.281   0        0
-rho 0.9      random    0.8967      4.593     62       0.2893     0.2819     6      0.356   31       6
-rho 0.9      cancel    0.9300      3.046     62       0.3093     0.3057     7      0.319   34       2
-rho 0.95     random    0.8229      7.614     62       0.3676     0.3520     7      0.402   279      33
-rho 0.95     cancel    0.8666      5.535     62       0.3792     0.3727     7      0.423   135      11
+0.25 + 0.05  cancel    1.0000      0.058     1        0.0544     0.0544     5      0.140   0        0
+rho 0.5      random    0.9919      0.358     1        0.1193     0.1191     5      0.243   0        0
+rho 0.5      cancel    0.9945      0.249     1        0.1156     0.1154     7      0.250   0        0
+rho 0.7      random    0.9823      0.791     62       0.1664     0.1656     5      0.315   19       0
+rho 0.7      cancel    0.9866      0.600     1        0.1771     0.1773     7      0.281   0        0
+rho 0.9      random    0.9187      3.627     62       0.2861     0.2819     6      0.356   50       6
+rho 0.9      cancel    0.9513      2.115     62       0.3092     0.3057     7      0.319   30       2
+rho 0.95     random    0.8435      6.722     62       0.3690     0.3520     7      0.402   213      17
+rho 0.95     cancel    0.8938      4.397     62       0.3781     0.3727     7      0.423   136      16
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 
 The top's shift does not reach the datapath. It reaches 5 on the cancelling channel and 7 on the
 correlated ones, but the lane normalises each RE from H and sigma^2 alone (section "Normalisation
 and the input shift"), so G stays below 0.43 of its bound in every point and neither G nor z
-saturates anywhere. On the cancelling channel 99% of the LLRs are within one LSB of the reference.
+saturates anywhere. On the cancelling channel every LLR agrees in sign and 99% are within one LSB of
+the reference.
 
 The targets of release 2.0 cover every correlated row up to rho = 0.9, with both symbol sets: no
 result of G, z, the inverse or the filter sums held at a saturation bound while its reference lies
 inside its range, and a pooled bit error rate at most 5% above the reference. The i.i.d. rows must
 be no worse than release 1.1's. ``make correlated-widths`` judges the study against both and fails
-with seven misses:
+with four misses:
 
 * met: the pooled bit error rate is within 5% of the reference in every row up to 0.9. The largest
-  excess is 2.6% (0.9, random symbols),
-* missed: results held with the reference in range, 44 at 0.7 with random symbols (W 6, I 9, xp 5,
-  x 24), 31 at 0.9 with random symbols (W 1, xp 7, x 23) and 34 at 0.9 with cancelling symbols
-  (W 5, I 3, x 26),
-* missed: the four i.i.d. rows of the previous section.
+  excess is 1.5% (0.9, random symbols),
+* missed: results held with the reference in range, 19 at 0.7 with random symbols (W 2, I 5, x 12),
+  50 at 0.9 with random symbols (W 4, I 8, xp 4, x 34) and 30 at 0.9 with cancelling symbols
+  (W 5, I 1, x 24),
+* missed: the i.i.d. row 64-QAM at 20 dB of the previous section.
 
-The rows at 0.95 are reported only. They are 4.4% (random) and 1.7% (cancelling) above the
-reference, with 279 and 135 in-range holds. The largest single loss is QPSK at 30 dB with rho = 0.95
-and random symbols: sign agreement 0.78 and a bit error rate of 0.240 against 0.153 (0.106 against
+The rows at 0.95 are reported only. They are 4.8% (random) and 1.4% (cancelling) above the
+reference, with 213 and 136 in-range holds. The largest single loss is QPSK at 30 dB with rho = 0.95
+and random symbols: sign agreement 0.79 and a bit error rate of 0.234 against 0.153 (0.099 against
 0.078 at 0.9).
 
 Steps from release 1.1
@@ -495,8 +523,9 @@ rate over the reference and the number of results held with the reference in ran
 step's formats in ``model/lane_program.py``: release 1.1's from commit 0a9d697 (with FRAC_X = 13
 added, so that the shadow can read x), step 1 as committed but with the cross entries in Q14, the
 cross-column q in Q13 and xp in Q12, step 2 as committed but with xp in Q12, and step 3 as committed.
-These four rows were run at commit b4994c4, whose LLR weight had 6 fraction bits. The last row is
-this release.
+These four rows were run at commit b4994c4, whose LLR weight had 6 fraction bits. The row of the
+LLR weight exponent is commit a715869, before the Gram exponent. The last three rows add the Gram
+exponent t with the targets 15 and 14 (xp in Q9), and then xp in Q8, which is this release.
 
 ===================================  ===========  ===========  ===========  ===========
 formats                              0.7 random   0.7 cancel   0.9 random   0.9 cancel
@@ -505,7 +534,10 @@ release 1.1                          +2.7%, 128   -0.1%, 25    +6.4%, 490   +1.2
 1: W and x Q11, xp Q12               +2.3%, 81    -0.1%, 2     +5.9%, 162   +0.3%, 86
 2: X Q15, cross-column q Q14         +1.1%, 80    -0.5%, 2     +3.7%, 160   +1.3%, 86
 3: xp Q9                             +1.0%, 44    -0.5%, 0     +3.7%, 31    +1.2%, 34
-this release, LLR weight exponent    +0.7%, 44    -0.4%, 0     +2.6%, 31    +1.2%, 34
+LLR weight exponent                  +0.7%, 44    -0.4%, 0     +2.6%, 31    +1.2%, 34
+Gram exponent t, target 15           +0.4%, 25    -0.4%, 0     +1.5%, 81    -0.2%, 37
+Gram exponent t, target 14           +0.5%, 23    -0.2%, 0     +1.4%, 59    +1.1%, 34
+this release: target 14, xp Q8       +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1%, 30
 ===================================  ===========  ===========  ===========  ===========
 
 * Step 1 widened the range of W and x from 16 to 64 (Q13 to Q11) and of xp from 4096 to 2^17 (Q17
@@ -530,6 +562,18 @@ this release, LLR weight exponent    +0.7%, 44    -0.4%, 0     +2.6%, 31    +1.2
   chain's partial sums reach 3 x 10^5 before they cancel. The in-range holds at 0.9 fell from 160
   to 31 (random) and from 86 to 34 (cancelling), and those at 0.5 from 15 to 0. In the i.i.d. table
   the two holds of 64-QAM at 20 dB went, and that row moved from 929 to 930 bit errors.
+* Step 4 added the Gram exponent t (section "Normalisation and the input shift") to mend the
+  agreement with floating point at sigma^2 of 1 LSB. It moved the in-range holds both ways, from 44
+  to 23 at 0.7 (random) but from 31 to 59 at 0.9 (random), and brought two of the four worse i.i.d.
+  rows (16-QAM at 15 dB, 256-QAM at 30 dB) back to release 1.1 or better. The holds are on a few near-singular REs, where a changed rounding
+  of G moves the inverse's error, so the counts vary from RE to RE and not with one format. The
+  target 15 gave 25, 81 and 37 at 0.7 (random) and 0.9 (random and cancelling), against 23, 59 and
+  34 for 14, so we took 14.
+* Step 5 moved xp from Q9 to Q8 (2^21), which took the holds to 19, 50 and 30, with xp held in 4
+  results at 0.9 instead of 10. x in Q10 (range 128) left the holds where they were, xp in Q7 gave
+  19, 45 and 30 with two more i.i.d. rows worse than release 1.1, and W in Q12 (range 32) gave 24,
+  94 and 86. The scaled inverse I was not varied, because the static shifts of the filter are set
+  for its Q16.
 
 Note that the cross entries in Q15 also lower the bound on W: the inverse update's output shift is
 now 2 at c = -8, so W in Q10 (range 128) keeps it at 1. In the study (``make correlated-widths``
@@ -542,11 +586,12 @@ What remains
 
 The remaining in-range holds are inverse entries (W and I) and x on near-singular REs, where the
 error of the fixed inverse exceeds the distance of the reference from the bound. In the REs whose
-filter sums are held, the reference estimate reaches only 7.5 at 0.9 (random) and 5.4 (cancelling),
+filter sums are held, the reference estimate reaches only 12.3 at 0.9 (random) and 5.2 (cancelling),
 far inside the range of x (64), so those holds of x are errors of the inverse and not of x's range.
 The ablation scripts, with xp in Q12, still left x held with the reference in range when all of
 phases A and B were computed without rounding, so more fraction bits in the pass loop alone would
-not remove these holds.
+not remove these holds. The in-range holds at 0.9 with random symbols are now 50, against 31 before
+the Gram exponent, so that part of the target moved away.
 
 The same scripts place the remaining bit error loss in the inversion. At 0.9 with random symbols,
 G and z rounded to their formats and then inverted in double precision gave +0.1%, the reference x
@@ -559,7 +604,7 @@ multiplier operands in the pass loop, which is the lane's critical path and has 
 12 multipliers (section "Pass loop"). They would need wider multiplier operands, operand
 multiplexers and register-file words on the units of the inversion, and the 5-cycle multiply would
 have to close again at 860.16 MHz. Release 2.0 does not take that step, so the in-range holds at 0.7
-and 0.9 and the four i.i.d. rows stay listed as missed under ``correlated_widths``.
+and 0.9 and the i.i.d. row 64-QAM at 20 dB stay listed as missed under ``correlated_widths``.
 
 Verification
 ~~~~~~~~~~~~
@@ -571,7 +616,7 @@ results keep the order of the takes, that latency stays within 3T and that resul
 steady state. A corrupted expected word makes the run fail.
 
 The random set holds 400 REs of i.i.d. channels over all modulations. The extreme set holds
-201 REs in the groups below. Each group draws from its own generator, so a group added later
+214 REs in the groups below. Each group draws from its own generator, so a group added later
 leaves the earlier REs as they were.
 
 ==========================================  ====  ======================================================
@@ -586,15 +631,23 @@ first inverse diagonal saturated            4     noiseless REs kept where the d
 Kronecker channels                          72    one RE for each point of the correlated table at
                                                   rho = 0.7, 0.9 and 0.95, random and cancelling
                                                   symbols, every modulation, 20, 25 and 30 dB
-widened results on and near their bounds    11    search in the model, below
+widened results on and near their bounds    13    search in the model, below
 holds seen at the output                    5     search in the model, below
+regression                                  3     the REs of "Agreement with floating point"
+Gram exponent at both ends of k             8     one part at -2048 and the others small (k = -2,
+                                                  t = 3), H of one or two LSBs at sigma^2 = 0
+                                                  (k = 9 and 8, t = 0 and 2)
 ==========================================  ====  ======================================================
+
+The Gram exponent group came from a fault in the first RTL of the bound, which dropped the sign bit
+from the window of a part at -2048 and gave t = 0 where the model gives 3. Only the top bench's
+config run met such an RE. On that RTL the group fails with 4 mismatches.
 
 The four saturated-diagonal REs are the only way found to drive a multiply-accumulate unit's
 saturation mask above bit 39.
 
 The widened results are the new column of each inverse pass (18 bits at Q11, so its bound is
-2^17 - 1 LSB, about 64), x (18 bits at Q11) and xp (30 bits at Q9, about 2^20). No closed form
+2^17 - 1 LSB, about 64), x (18 bits at Q11) and xp (30 bits at Q8, about 2^21). No closed form
 puts them on a bound, so the generator draws 3,000 Kronecker channels at rho = 0.95 and 0.99,
 random and cancelling symbols, every modulation and 20 to 30 dB, and runs each through the model.
 For each result and sign it keeps the first two REs whose value equals the bound, then the two REs
@@ -603,9 +656,9 @@ alone, x and xp follow y nearly in proportion, so the closest RE for each is als
 steps of 0.025% and kept at the step that leaves it closest inside. With the formats of this
 release the search found (``python3 model/engine_cases.py``):
 
-* the new column of passes 3 and 4 (``m_3_13``, ``m_4_03``) at both bounds, and 151 and 335 LSB inside,
+* the new column of passes 3 and 4 (``m_3_13``, ``m_4_03``) at both bounds, and 151 and 191 LSB inside,
 * x and xp at both bounds,
-* x 141 LSB inside its bound after scaling y, and xp 300,279 LSB (0.06%) inside.
+* x 141 LSB inside its bound after scaling y, and xp 600,031 LSB (0.11%) inside.
 
 In most REs that hold one of these results, x or the LLRs hold as well, so the LLR word would be the
 same had the result wrapped instead of holding. A second search (``observed_bound_res``) therefore
@@ -615,7 +668,7 @@ and 4, and one RE holds two of them. In the model none of the 72 Kronecker REs h
 z, the inverse or the filter sums. Their holds are in the LLRs and in the demapper's inputs (lp and
 u).
 
-With Verilator, all 601 REs match bit for bit at 8 multipliers, with and without 30% random
+With Verilator, all 614 REs match bit for bit at 8 multipliers, with and without 30% random
 gaps in ``re_available`` and ``out_space`` (``make function-units``). Latency is the one in the
 schedule table (168 cycles) and results are 72 cycles apart. In Icarus (four-state) at 8
 multipliers with 30% gaps both sets passed on the formats of the first step above (W, x and xp),

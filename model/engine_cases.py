@@ -60,6 +60,25 @@ def extreme_res(rng):
     return cases
 
 
+def gram_res(rng):
+    """REs at both ends of k, where the Gram exponent t reaches its limits: one part at -2048 with the
+    others small (k = -2, t up to 3), and H of one or two LSBs at sigma^2 = 0 (k = 9 and 8, t at most 0
+    and 2)."""
+    def parts(count, low, high):
+        return [tuple(int(v) for v in rng.integers(low, high, size=2)) for _ in range(count)]
+
+    cases = []
+    for _ in range(4):
+        h = parts(16, -300, 301)
+        h[int(rng.integers(0, 16))] = (-2048, int(rng.integers(-300, 301)))
+        cases.append((h, parts(4, -900, 901), int(rng.integers(1, 4)), [3, 3, 3, 3], 16))
+    for high in (1, 1, 2, 2):
+        h = parts(16, -1, 2) if high == 1 else [(0, 0)] * 16
+        h[int(rng.integers(0, 16))] = (-high, 0)
+        cases.append((h, parts(4, -8, 9), 0, [int(m) for m in rng.integers(0, 4, size=4)], 16))
+    return cases
+
+
 def saturated_inverse_res(rng, count=4):
     """Noiseless REs whose layer-0 inverse diagonal saturates in the last pass at pivot scale 0."""
     def zero_sum(low, high):
@@ -303,10 +322,11 @@ def main():
         + observed_bound_res(np.random.default_rng(29), report=report)
     print("\n".join(report))
     regression = [fields + (list(mods), 16) for _, fields, mods in write_cases.regression_res()]
-    write(folder / "extreme", rng, extreme_res(rng) + correlated + saturated + widths + regression,
+    gram = gram_res(np.random.default_rng(31))
+    write(folder / "extreme", rng, extreme_res(rng) + correlated + saturated + widths + regression + gram,
           "sigma^2 = 0, rank-one H, y = 0, full-scale H, correlated H with cancelling symbols, "
           "saturated inverse diagonal, Kronecker-correlated H, widened results at and inside their bounds, "
-          "regression REs at LLR scale 16")
+          "regression REs at LLR scale 16, Gram exponent at both ends of k")
 
 
 if __name__ == "__main__":

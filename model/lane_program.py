@@ -7,6 +7,8 @@ ACC_BITS = 64
 WIDE_OFFSET = 20            # product offset in the accumulator for operations that shift left
 K_MIN = -2                  # H normalisation shift range
 K_MAX = 9
+GRAM_TOP = 14               # leading one of G's largest diagonal bound after the Gram exponent t
+GRAM_WINDOW = 4             # bits of each part of H in that bound
 
 FRAC_S = 15                 # Schur entries and G
 FRAC_W = 11                 # new inverse entries, range 64
@@ -14,7 +16,7 @@ FRAC_C = 15                 # scaled cross entries, range 4
 FRAC_QS = 14                # Schur products before the reciprocal, Schur column
 FRAC_QX = 14                # the same, cross column
 FRAC_X = 11                 # MMSE estimate x, range 64
-FRAC_XP = 9                 # first chain of each filter sum (xp), wide, range 2^20
+FRAC_XP = 8                 # first chain of each filter sum (xp), wide, range 2^21
 FRAC_IW = 16                # scaled inverse entries, wide
 FRAC_GI = 15                # largest inverse diagonal, normalised
 FRAC_E = 16                 # e, mu and reciprocal mantissas
@@ -394,7 +396,7 @@ def dyn_value(name, context):
     if name is None:
         return 0
     if name == "g":
-        return -2 * context["k"]
+        return -2 * context["k"] - context["t"]
     if name == "xn":
         return -context["en"]
     head = name.rstrip("0123456789")
@@ -417,6 +419,30 @@ def dyn_value(name, context):
 
 DYN_NAMES = ["g"] + [f"{h}{p}" for p in range(1, 5) for h in ("e", "pi", "h", "c")] + ["xn"] \
     + [f"nw{i}{j}" for i in range(4) for j in range(i, 4)] + [f"{h}{i}" for i in range(4) for h in ("u", "l")]
+
+
+# GRAM EXPONENT
+# t lifts G, z and sigma^2 by 2^t so that G's largest diagonal leads at bit GRAM_TOP or just below.
+# Each part of H is bounded by (v + 1) 2^w, v its GRAM_WINDOW bits in the window w that k gives, with
+# ones shifted in below a part smaller than the window; a negative part is taken as its complement,
+# which the + 1 covers. So the bound is at or above every exact diagonal at the k scale.
+def gram_bound(h, sigma2, k):
+    """Largest column bound of G's diagonal at the k scale; h: 16 (re, im) pairs, entry 4*rx + layer."""
+    fill = (1 << (GRAM_WINDOW - 1)) - 1
+    largest = 0
+    for layer in range(4):
+        total = 0
+        for rx in range(4):
+            for part in h[4 * rx + layer]:
+                folded = part if part >= 0 else ~part
+                window = ((folded << (GRAM_WINDOW - 1)) | fill) >> (9 - k)
+                total += (window + 1) ** 2
+        largest = max(largest, (total << (13 - 2 * GRAM_WINDOW)) + (sigma2 << (2 * k + 4)))
+    return largest
+
+
+def gram_exponent(bound):
+    return max(0, GRAM_TOP - leading_one(bound))
 
 
 # UNITS

@@ -86,8 +86,10 @@ def context_of(h, sigma2, tag):
         k_h = max(lp.K_MIN, min(lp.K_MAX, 9 - lp.leading_one(magnitude)))
     k_s = lp.K_MAX if sigma2 == 0 else (10 - lp.leading_one(sigma2)) >> 1
     k = min(k_h, k_s)
+    t = lp.gram_exponent(lp.gram_bound(h, sigma2, k))
     _, mods, _, scale = unpack_tag(tag)
-    return {"k": k, "sigma_s": sigma2 << (2 * k + 4), "sigma": sigma2, "mods": mods, "scale": scale}
+    return {"k": k, "t": t, "sigma_s": sigma2 << (2 * k + 4 + t), "sigma": sigma2, "mods": mods,
+            "scale": scale}
 
 
 def operand_value(source, h, y, sigma2, context, values):

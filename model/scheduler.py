@@ -33,6 +33,7 @@ DEMAP_RESULT = 4            # distance terms readable at t + 4
 INPUT_FIRST = 1             # input register readable from tau = 1 to tau = T
 CTX_SHIFT = 2               # contexts move at the end of frame cycle 2
 CTX_FIRST = CTX_SHIFT + 1   # context of the RE readable from tau = 3 to tau = 3T + 2
+ENTRY_FIELDS = ("k", "t", "sigma_s", "mods", "scale")      # formed at entry, readable from CTX_FIRST
 
 # Phase A takes whole units: each of its 24 chains of 8 products reads the input register between
 # tau = A_FIRST and tau = T, so a unit holds floor((T - A_FIRST + 1) / 8) chains a frame.
@@ -123,7 +124,7 @@ def ctx_field(source):
 
 def dyn_fields(name):
     if name == "g":
-        return ["k"]
+        return ["k", "t"]
     if name == "xn":
         return ["en"]
     head = name.rstrip("0123456789")
@@ -182,7 +183,7 @@ class Schedule:
         raise ScheduleError(f"{value} read before it is scheduled")
 
     def context_ready(self, field):
-        if field in ("k", "sigma_s", "mods", "scale"):
+        if field in ENTRY_FIELDS:
             return CTX_FIRST
         for index, op in enumerate(self.ops):
             write = context_write(op, self.time.get(index, None)) if index in self.time else None
@@ -373,7 +374,7 @@ class Builder:
             if source[0] == "reg" and s.producer[source[1]] not in s.time:
                 return False
         for field, _ in context_reads(op, 0):
-            if field not in ("k", "sigma_s", "mods", "scale") and s.context_ready(field) is None:
+            if field not in ENTRY_FIELDS and s.context_ready(field) is None:
                 return False
         return True
 
@@ -545,18 +546,63 @@ def build(multipliers):
 PRODUCT_BITS = 36         # a full 18 x 18 product, the least a unit holds
 
 
+def k_of_sigma(sigma2):
+    return min(lp.K_MAX, (10 - lp.leading_one(sigma2)) >> 1)
+
+
+def gram_exponent_limits():
+    key = (lp.GRAM_TOP, lp.GRAM_WINDOW)
+    if key not in LIMITS_MADE:
+        LIMITS_MADE[key] = least_bound_exponents()
+    return LIMITS_MADE[key]
+
+
+LIMITS_MADE = {}
+
+
+def least_bound_exponents():
+    """Highest t at each k, from the least diagonal bound that an RE with that k can give. With k set
+    by H, one part has its leading one at 9 - k and the least bound has that part at -2^(9 - k) and
+    every other part and sigma^2 at 0. With k set by sigma^2, the least bound has H at 0 and the
+    least sigma^2 of that k. The bound grows with every part's magnitude and with sigma^2."""
+    zero = [(0, 0)] * 16
+    limits = {}
+    for k in range(lp.K_MIN, lp.K_MAX + 1):
+        h = list(zero)
+        h[0] = (-(1 << (9 - k)), 0)
+        bounds = [lp.gram_bound(h, 0, k)]
+        if k == lp.K_MAX:
+            bounds.append(lp.gram_bound(zero, 0, k))
+        least = [sigma2 for sigma2 in range(1, 1 << 12) if k_of_sigma(sigma2) == k]
+        if least:
+            bounds.append(lp.gram_bound(zero, least[0], k))
+        limits[k] = lp.gram_exponent(min(bounds))
+    return limits
+
+
+def t_max():
+    return max(gram_exponent_limits().values())
+
+
+SIGMA_S_BITS = 16           # sigma_s in the engine and the reciprocal's floor
+
+
 def sigma_s_limit():
-    """Largest sigma^2 << (2k + 4) over every 12-bit sigma^2, with k at most the sigma^2 bound."""
+    """Largest sigma^2 << (2k + 4 + t) over every 12-bit sigma^2, with k at most the sigma^2 bound and t
+    at most what a diagonal bound of sigma^2 << (2k + 4) alone gives, since the bound includes it."""
+    limits = gram_exponent_limits()
     largest = 0
     for sigma2 in range(1, 1 << 12):
-        k = min(lp.K_MAX, (10 - lp.leading_one(sigma2)) >> 1)
-        largest = max(largest, sigma2 << (2 * k + 4))
+        for k in range(lp.K_MIN, k_of_sigma(sigma2) + 1):
+            t = min(limits[k], lp.gram_exponent(sigma2 << (2 * k + 4)))
+            largest = max(largest, sigma2 << (2 * k + 4 + t))
     return largest
 
 
 def exponent_ranges():
     """(lowest, highest) of every dynamic shift formula."""
-    ranges = {"g": (-2 * lp.K_MAX, -2 * lp.K_MIN)}
+    scales = [2 * k + t for k, high in gram_exponent_limits().items() for t in range(high + 1)]
+    ranges = {"g": (-max(scales), -min(scales))}
     top = lp.WORD_BITS - 2          # leading one of a clamped positive word
     pivots = range(-lp.FRAC_S, top - lp.FRAC_S + 1)
     for p in range(1, 5):
@@ -712,7 +758,7 @@ def check(s):
                     problems.append(f"{name} reads the input register at {when}")
         for field, when in context_reads(op, t):
             first = context_ready.get(field, CTX_FIRST)
-            if field not in ("k", "sigma_s", "mods", "scale") and field not in context_ready:
+            if field not in ENTRY_FIELDS and field not in context_ready:
                 problems.append(f"{name} reads context field {field} that nothing writes")
             if not first <= when <= 3 * t_mod + CTX_SHIFT:
                 problems.append(f"{name} reads context field {field} at {when}, valid from {first}")
@@ -752,6 +798,15 @@ def check(s):
     for unit, width in s.accumulator.items():
         if width < PRODUCT_BITS:
             problems.append(f"unit {unit} has {width} accumulator bits, less than a product")
+
+    # G and z keep an output shift of one bit or more at every k and t, and sigma_s fits its register
+    for op in ops:
+        if op.kind == "mac" and op.out_dyn == "g":
+            low = op.out_static + op.offset + ranges["g"][0]
+            if low < 1:
+                problems.append(f"{op.dest} has an output shift of {low} at its lowest exponent")
+    if sigma_s_limit() >= 1 << SIGMA_S_BITS:
+        problems.append(f"sigma_s reaches {sigma_s_limit()}, over its {SIGMA_S_BITS} bits")
 
     # inversion within one interval, LLRs before the fourth frame, whose start the engine no longer tracks
     b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
@@ -1043,6 +1098,9 @@ def emit_package(schedules, path):
     add("  // FIXED-POINT CONSTANTS")
     add(f"  localparam int K_MIN = {lp.K_MIN};")
     add(f"  localparam int K_MAX = {lp.K_MAX};")
+    add(f"  localparam int GRAM_TOP = {lp.GRAM_TOP};")
+    add(f"  localparam int GRAM_WINDOW = {lp.GRAM_WINDOW};")
+    add(f"  localparam int T_MAX = {t_max()};")
     add(f"  localparam int FRAC_S = {lp.FRAC_S};")
     add(f"  localparam int FRAC_E = {lp.FRAC_E};")
     add(f"  localparam int FRAC_U = {lp.FRAC_U};")
@@ -1268,9 +1326,20 @@ def self_test():
         ("filter operation on a narrow unit", offset_on_narrow_unit(), "accumulator bits"),
         ("accumulator narrower than a product", unit_below_product(), "less than a product"),
     ]
+    # G's bound lifted a bit too far: at k = K_MAX its output shift reaches 0, and then sigma_s
+    # outgrows its register
+    lifted = [("Gram exponent with no shift left", lp.GRAM_TOP + 1, "output shift of 0"),
+              ("sigma_s over its register", lp.GRAM_TOP + 2, "over its 16 bits")]
     failures = 0
-    for name, broken, rule in cases:
-        found = [problem for problem in check(broken) if rule in problem]
+    for name, top, rule in lifted:
+        kept = lp.GRAM_TOP
+        lp.GRAM_TOP = top
+        try:
+            cases.append((name, copy_schedule(base), rule, check(copy_schedule(base))))
+        finally:
+            lp.GRAM_TOP = kept
+    for name, broken, rule, *judged in cases:
+        found = [problem for problem in (judged[0] if judged else check(broken)) if rule in problem]
         print(f"self-test {name}: {'caught, ' + found[0] if found else 'NOT CAUGHT'}")
         failures += not found
     if check(base):

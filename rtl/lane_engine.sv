@@ -69,6 +69,21 @@ module lane_engine (
     input_q <= re_word;
   end
 
+  // The largest magnitude of H's parts is taken from the prefetch word as it is loaded, so that k
+  // and the Gram exponent both fit in frame cycles 1 and 2.
+  logic [11:0] h_magnitude_q;
+
+  always_ff @(posedge input_clk) begin
+    logic [11:0]        merged;
+    logic signed [11:0] part_value;
+    merged = '0;
+    for (int part = 0; part < 32; part++) begin
+      part_value = re_word[mimodet_pkg::RE_H_LSB + 12 * part +: 12];
+      merged = merged | (part_value[11] ? 12'(-part_value) : 12'(part_value));
+    end
+    h_magnitude_q <= merged;
+  end
+
   logic signed [11:0] h_part [32];
   logic signed [11:0] y_part [8];
   logic [11:0]        sigma;
@@ -88,18 +103,8 @@ module lane_engine (
 
   // NORMALISATION SHIFT OF THE RE
   // k puts the largest part of H in (0.25, 0.5] and keeps sigma^2 at most 1 after scaling by 4^k.
-  logic [11:0] h_magnitude_q;
-
-  always_ff @(posedge clk_core) begin
-    logic [11:0] merged;
-    merged = '0;
-    for (int part = 0; part < 32; part++) begin
-      merged = merged | (h_part[part][11] ? 12'(-h_part[part]) : 12'(h_part[part]));
-    end
-    h_magnitude_q <= merged;
-  end
-
   logic signed [4:0] k_new;
+  logic [3:0]        window_shift;
 
   always_comb begin
     logic signed [4:0] k_h;
@@ -125,6 +130,78 @@ module lane_engine (
     end
     k_s = (sigma == '0) ? 5'(K_MAX) : (5'sd10 - $signed({1'b0, s_lead})) >>> 1;
     k_new = (k_s < k_h) ? k_s : k_h;
+    window_shift = 4'(5'sd9 - k_new);
+  end
+
+  // GRAM EXPONENT
+  // Each part of H is bounded by (v + 1) 2^w, v its GRAM_WINDOW bits in the window that k gives.
+  // A negative part is taken as its complement and a part below the window gets ones shifted in,
+  // which the + 1 covers, so the column sums bound G's diagonal from above and t never makes G, z
+  // or sigma_s saturate.
+  localparam int WINDOW_FILL = GRAM_WINDOW - 1;
+  localparam int BOUND_SHIFT = 13 - 2 * GRAM_WINDOW;
+
+  localparam int SQUARE_BITS = 2 * GRAM_WINDOW + 1;
+
+  // (v + 1)^2 as a table, which maps to far fewer cells than a multiplier
+  function automatic logic [SQUARE_BITS*(2**GRAM_WINDOW)-1:0] square_table();
+    logic [SQUARE_BITS*(2**GRAM_WINDOW)-1:0] table_bits;
+    for (int code = 0; code < 2 ** GRAM_WINDOW; code++) begin
+      table_bits[SQUARE_BITS * code +: SQUARE_BITS] = SQUARE_BITS'((code + 1) * (code + 1));
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [SQUARE_BITS*(2**GRAM_WINDOW)-1:0] BOUND_SQUARE = square_table();
+
+  logic signed [4:0]       k_q;
+  logic [GRAM_WINDOW-1:0]  window_q [32];
+  logic [14:0]             sigma_k_q;     // sigma^2 << (2k + 4)
+
+  // The window is taken before the complement, with the fill bits set to the inverted sign so that
+  // they come out as ones. The sign bit stays in, so that a window above bit 10 reads zeros.
+  always_ff @(posedge clk_core) begin
+    for (int part = 0; part < 32; part++) begin
+      logic                    negative;
+      logic [11+WINDOW_FILL:0] filled;
+      negative = h_part[part][11];
+      filled = {h_part[part], {WINDOW_FILL{~negative}}};
+      window_q[part] <= GRAM_WINDOW'(filled >> window_shift) ^ {GRAM_WINDOW{negative}};
+    end
+    k_q <= k_new;
+    sigma_k_q <= 15'(27'(sigma) << (2 * k_new + 5'sd4));
+  end
+
+  // The bound leads at bit 11 or above for every input, so t needs only T_BITS bits.
+  localparam int T_BITS = $clog2(T_MAX + 1);
+
+  logic [T_BITS-1:0] t_new;
+  logic signed [5:0] lifted;
+
+  always_comb begin
+    logic [16:0] merged_bound;
+    logic [4:0]  bound_lead;
+    merged_bound = '0;
+    for (int layer = 0; layer < 4; layer++) begin
+      logic [2*GRAM_WINDOW+3:0] column;
+      column = '0;
+      for (int rx = 0; rx < 4; rx++) begin
+        for (int half = 0; half < 2; half++) begin
+          logic [GRAM_WINDOW-1:0] window;
+          window = window_q[2 * (4 * rx + layer) + half];
+          column = column + (2*GRAM_WINDOW+4)'(BOUND_SQUARE[SQUARE_BITS * window +: SQUARE_BITS]);
+        end
+      end
+      merged_bound = merged_bound | ((17'(column) << BOUND_SHIFT) + 17'(sigma_k_q));
+    end
+    bound_lead = '0;
+    for (int bit_index = 0; bit_index < 17; bit_index++) begin
+      if (merged_bound[bit_index]) begin
+        bound_lead = 5'(bit_index);
+      end
+    end
+    lifted = 6'(GRAM_TOP) - $signed({1'b0, bound_lead});
+    t_new = (lifted > 6'sd0) ? T_BITS'(lifted) : '0;
   end
 
   // RE CONTEXTS
@@ -132,6 +209,7 @@ module lane_engine (
   // cycle CTX_SHIFT_CYCLE. Exponent writes never fall in that cycle.
   logic               ctx_shift;
   logic signed [4:0]  ctx_k [3];
+  logic [T_BITS-1:0]  ctx_t [3];          // Gram exponent
   logic [11:0]        ctx_sigma [3];
   logic [19:0]        ctx_tag [3];
   logic signed [5:0]  ctx_pivot [3][4];   // e1 to e4
@@ -151,11 +229,13 @@ module lane_engine (
 
   always_ff @(posedge clk_core) begin
     if (ctx_shift) begin
-      ctx_k[0] <= k_new;
+      ctx_k[0] <= k_q;
+      ctx_t[0] <= t_new;
       ctx_sigma[0] <= sigma;
       ctx_tag[0] <= input_q[mimodet_pkg::RE_TAG_LSB +: 20];
       for (int copy = 1; copy < 3; copy++) begin
         ctx_k[copy] <= ctx_k[copy - 1];
+        ctx_t[copy] <= ctx_t[copy - 1];
         ctx_sigma[copy] <= ctx_sigma[copy - 1];
         ctx_tag[copy] <= ctx_tag[copy - 1];
         ctx_inverse[copy] <= ctx_inverse[copy - 1];
@@ -193,7 +273,7 @@ module lane_engine (
       for (int p = 0; p < 4; p++) begin
         pivot_scale[copy][p] = 8'(ctx_pivot[copy][p] >>> 1);
       end
-      dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2;
+      dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2 - 8'($signed({1'b0, ctx_t[copy]}));
       for (int p = 0; p < 4; p++) begin
         dyn_value[1 + 3 * (1 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]);
         dyn_value[1 + 3 * (2 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]) - pivot_scale[copy][p] * 2;
@@ -213,7 +293,7 @@ module lane_engine (
         dyn_value[1 + 3 * (28 + 2 * i) + copy] = 8'(ctx_gain[copy][i]);
         dyn_value[1 + 3 * (29 + 2 * i) + copy] = 8'(ctx_error[copy][i]) - 8'(ctx_gain[copy][i]);
       end
-      sigma_s[copy] = 16'(32'(ctx_sigma[copy]) << (2 * ctx_k[copy] + 4));
+      sigma_s[copy] = 16'(32'(ctx_sigma[copy]) << (2 * ctx_k[copy] + 4 + $signed({1'b0, ctx_t[copy]})));
     end
   end
 
@@ -447,6 +527,14 @@ module lane_engine (
   always_ff @(posedge clk_core) begin
     if (rst_core_n && inverse_done) begin
       assert (inverse_age <= 8'(T));
+    end
+  end
+
+  // GRAM EXPONENT RANGE
+  // The scheduler's bound gives t at most T_MAX for every input word.
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && ctx_shift && in_flight[0]) begin
+      assert (lifted <= 6'(T_MAX));
     end
   end
 

@@ -89,16 +89,16 @@ Release 2.0 is open:
   earlier runs, `release-2.0-attempt-1` and `-attempt-2`, failed on the lane's clock slew, the top's
   ECO route and the lane's hold, which the flow since mends (the lane passed in attempt 3),
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
-  bit error rate is within 5% of the reference up to correlation 0.9 (at most +2.6%), but results
+  bit error rate is within 5% of the reference up to correlation 0.9 (at most +1.5%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
-  range at 0.7 (44) and 0.9 (31 and 34), and four i.i.d. rows are 0.5 to 7 bit errors worse than
-  release 1.1. The specification ("Correlated channels") gives the three steps taken and the cause.
+  range at 0.7 (19) and 0.9 (50 and 30), and the i.i.d. row 64-QAM at 20 dB is 8.5 bit errors worse
+  than release 1.1. The specification ("Correlated channels") gives the steps taken and the cause.
 
 The model's agreement with floating point is now stated for REs with sigma^2 of 1 LSB or more and
 checked by the own check `model_agreement`, which now also runs 2,023 i.i.d. REs inside the rule and
-the regression REs. It fails with 3 of 19,080 large LLRs, all at sigma^2 of 1 LSB, and stands in
-`signoff/pending`; noiseless near-singular REs are listed, not judged (specification, "Agreement with
-floating point").
+the regression REs. With the Gram exponent t, which lifts G to the top of its word at entry, all
+19,080 large LLRs agree; noiseless near-singular REs are listed, not judged (specification,
+"Agreement with floating point").
 
 Open, outside `signoff/pending`:
 
