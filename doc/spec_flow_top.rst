@@ -163,6 +163,21 @@ is built (``flow/top/pre_cts.tcl``) and are hung on it afterwards (``flow/top/po
   can't be helped this way and is only reported. The fan-out of ``scan_en`` and ``test_mode`` is
   left out, since sign-off holds both constant in every mode, and so are clock gates.
 
+On the routed top the delay cells' nets have no wires until the final extraction. In run
+``release-2.0-attempt-3`` the ECO sized each chain from its first cell, timed without those wires
+and without the extracted clock wire to the pin that the cell took over. At
+``u_collector/write_data[0]`` (``scan_out[69]``) that cell read 8.8 ps, and the six cells that
+followed from it added about 124 ps once routed, so the register ended 68.9 ps late at SS against
+the limit of 58.1 ps. In the ECO each new cell is now legalised at once with every other cell
+locked, its nets are estimated from placement, and the chain is timed from its first cell's input
+to the register's clock pin. Cells are added one at a time until the chain lies within half a step
+of the gap (``flow/top/eco_clocks.tcl``, which replaces the clock-tree stage's procedure in the
+ECO's session only). The ECO stage then extracts its routed result once more, in a session of its
+own, and reports each port register's distance from the mean arrival at SS and FF
+(``flow/top/eco_port_report.tcl``, report in ``build/mimodet_eco/report``), for the registers that
+the ECO balances less those of the two resets, whose paths carry no clock. The port skew itself is
+judged by sign-off.
+
 We checked that the builder reads the lanes' insertion delay from their Liberty views: it split
 ``clk_core`` into a macro and a register tree and inserted delay buffers to balance them. With the
 views of the placed lane, whose clock pin is an unbuffered 3 pF net, that meant 1,214 delay buffers
@@ -341,13 +356,14 @@ target                 result
 ``top-timing``         placed setup at SS and hold at FF, each in a session with that corner alone
 ``top-cts``            both trees, memories and lanes hung on them, repair at both corners
 ``top-grt``            global route, repair on its parasitics, congestion report
-``top-route``          detailed route and fillers, after the lane's detailed route
+``top-route``          detailed route and fillers, after the lane's detailed route and the lane's ECO
 ``top-eco``            after checking that the routed lane's abstract equals the early one, and on the
                        routed lane's views from here on, on a copy of the routed top in
                        ``build/mimodet_eco``: extraction, then delay cells
                        for early port registers, channel buffers on slow crossings of the lane row, slew,
                        setup and hold repair on the extracted wires and a new route of the touched nets
-                       (none when nothing changed)
+                       (none when nothing changed), then a new extraction that reports each port
+                       register's distance from the mean arrival
 ``top-final``          from the ECO's database: extraction, final report, netlist and the GDS, each cell once:
                        ``out/final.odb``, ``final.gds``, ``final.v``, ``final.spef``
 ``top-routed-timing``  routed setup at SS and hold at FF on the extracted parasitics, a session each
@@ -376,8 +392,10 @@ hold +36.4 ps at SS and +5.8 ps at FF for both, and +16.3 ps of hold at FF on th
 both; the worst setup out of a lane fell from +73.0 to +19.2 ps on one path
 (``u_lane_return2.entry[0][48]``). These figures come from the clock-tree and global-route stages
 of the top of ``signoff-01`` run again on the early views (run record "Top early views 01"). The top's detailed
-route waits for the lane's, since both routers together would need about 46 GB (27 and 19 GB on
-``signoff-01``) of the machine's 48.
+route waits for the lane's detailed route and for the lane's ECO, since either beside it would
+need more than the machine's 47 GB: both routers together about 46 GB (27 and 19 GB on
+``signoff-01``), and in run ``release-2.0-attempt-3`` the lane's ECO (31 GB) beside the top's route
+(16 GB) left under 1 GB.
 
 Synthesis settings are the lane's: LVT first (flops, ties and clock buffers), RVT and SLVT next,
 no adder map, ABC for delay at the core period, hierarchy kept above 1,000 gates and DFFHQx4 barred

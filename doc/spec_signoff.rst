@@ -5,8 +5,8 @@ The block is signed off by ``make signoff``, which starts from a clean checkout.
 to GDS (``lane-final``) and writes the lane's abstract and timing views from its final database
 (``lane-views``). The top is built up to its detailed route on the lane's early views, written
 from the globally routed lane (``lane-early-views``), beside the lane's detailed route, and from
-its ECO to GDS on the routed lane's views (``top-final``); its detailed route waits for the lane's,
-for memory. It then runs the sign-off
+its ECO to GDS on the routed lane's views (``top-final``); its detailed route waits for the lane's
+detailed route and ECO, for memory. It then runs the sign-off
 command on ``signoff/mimodet_lane.toml`` and on ``signoff/mimodet.toml`` with every check, mode and
 corner, each into its default folder under ``build/signoff``. The lane goes first, because the top's
 ``levels`` check reads the lane's run there. Our own checks follow, on what the command wrote.
@@ -147,10 +147,17 @@ clk_core and clk_ingress have no common period (7 x 1162.57 ps is not 4 x 2034.5
 therefore passes over that warning (1010) only when it has found no path between the two clocks
 that is timed on their edges.
 
-Note that the port budgets count from the mean clock arrival over every register of the flat
-design, the lanes' included, where the top's own run counts only the top's registers. A net that
-crosses a lane's edge is timed with both its parts, the lane's from the lane's SPEF and the top's
-from the top's, which the self-test shows with a slow wire on each side of such a net.
+The top's port budgets count from the register nearest the mean clock arrival of the top's own
+registers, as at the top's sign-off, where the lanes are timing views and the memories are left
+out. Read flat, the lanes' registers would join that mean, since most registers are theirs, and
+their clocks arrive earlier. On the build of run ``release-2.0-attempt-3`` the mean of
+``clk_core`` at SS was 479.8 ps over the top's 4,132 registers, as at sign-off, and 435.8 ps over
+all 36,064, and the flat check missed hold on the top's scan inputs by 23.5 ps where sign-off met
+it by 18.8 ps. The script therefore reads a copy of the SDC in which ``top_mean_arrival``
+(``scripts/flat_timing.tcl``) stands for the helper's ``at_mean_arrival``. It applies the helper's
+rule to the top's own registers, and each session logs the register it chose with both means. A
+net that crosses a lane's edge is timed with both its parts, the lane's from the lane's SPEF and
+the top's from the top's, which the self-test shows with a slow wire on each side of such a net.
 
 Before the levels are routed, ``make flat-timing-placed`` times the placed databases in the same
 way, with parasitics estimated from placement and ideal clocks, since neither level has a clock tree
@@ -199,7 +206,8 @@ target                         bad inputs
 flat-timing-selftest           a slow wire inside the lane copies, on the lanes' output port net
                                and on the top's net between two lanes, an input held for no time,
                                a lane net left out of the SPEF, a crossing timed on the clocks'
-                               edges, a missing SPEF, a missing lane instance
+                               edges, a missing SPEF, a missing lane instance, a top whose input
+                               register alone is clocked late against the top's own mean
 bench-figures-selftest         idle latency of 3T + 21, no loaded run, an inversion of T + 1
 ir-drop-split-selftest         a top at 2.2% with a lane at 0.9%, a report without a drop figure
 lane-final-floorplan-selftest  a signal wire along a reserved M6 track

@@ -129,7 +129,10 @@ flat-timing-placed: kit
 # for no time makes a hold miss, a lane net left out of the SPEF is a net without parasitics, and a
 # missing SPEF and a missing lane instance stop the run. A second clock whose period shares no
 # multiple with clk_core passes where its crossing is bounded as in the design's constraints, although
-# the timer warns of the periods, and fails where the crossing is timed on the clocks' edges.
+# the timer warns of the periods, and fails where the crossing is timed on the clocks' edges. A top
+# whose own registers are clocked four buffers after the lanes' passes hold on its input only where
+# the port budget counts from the top's own registers, and a top whose input register alone is late
+# fails it.
 FLAT_CASES = $(CHECK_CASES)/flat_timing
 FLAT_SELFTEST = $(CHECKS_DIR)/flat_timing_selftest
 FLAT_SMALL = $(REPO_ROOT)/scripts/flat_timing.sh --kit $(KIT_DIR) --sdc $(FLAT_CASES)/small.sdc \
@@ -162,13 +165,20 @@ flat-timing-selftest: kit
 	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/crossing_on_edges --sdc $(FLAT_CASES)/crossing_on_edges.sdc \
 	  $(FLAT_CASES)/crossing $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/crossing_on_edges.log
 	grep -q 'MISS func SS, paths between clocks timed on their edges' $(FLAT_SELFTEST)/crossing_on_edges.log
+	$(FLAT_SMALL) --out $(FLAT_SELFTEST)/reference --sdc $(FLAT_CASES)/reference.sdc $(FLAT_CASES)/reference \
+	  $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/reference.log
+	grep -q '^flat_timing: PASS' $(FLAT_SELFTEST)/reference.log
+	grep -q '^FLAT TIMING: port budgets of clk_core count from t0/CLK' $(FLAT_SELFTEST)/reference/func_SS.log
+	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/reference_early --sdc $(FLAT_CASES)/reference.sdc \
+	  $(FLAT_CASES)/reference_early $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/reference_early.log
+	grep -q 'MISS func SS, negative slack' $(FLAT_SELFTEST)/reference_early.log
 	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/no_spef $(FLAT_CASES)/good/top $(FLAT_CASES)/no_spef \
 	  > $(FLAT_SELFTEST)/no_spef.log
 	grep -q 'FAIL (missing .*SS.spef)' $(FLAT_SELFTEST)/no_spef.log
 	! $(FLAT_SMALL) --out $(FLAT_SELFTEST)/no_lane --lanes "u_lane0 u_lane2" $(FLAT_CASES)/good/top \
 	  $(FLAT_CASES)/good/lane > $(FLAT_SELFTEST)/no_lane.log
 	grep -q 'MISS func SS, the run did not finish' $(FLAT_SELFTEST)/no_lane.log
-	@echo "flat-timing-selftest: PASS, the check passed both good cases and failed each bad one"
+	@echo "flat-timing-selftest: PASS, the check passed the three good cases and failed each bad one"
 
 # SCAN SHIFT ON THE FINAL NETLISTS
 # The flow's final netlists, which sign-off's layout/final.v repeats byte for byte, so that the check

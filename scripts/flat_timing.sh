@@ -79,6 +79,15 @@ mend_gates() {
   done
 }
 
+# PORT BUDGETS
+# The sessions read a copy of the SDC in which top_mean_arrival (flat_timing.tcl) stands for
+# at_mean_arrival, so that the top's port budgets count from the top's own registers, as sign-off
+# counts them. Each call must then report its reference register.
+flat_sdc=$out/constraints.sdc
+sed 's/\<at_mean_arrival\>/top_mean_arrival/g' "$sdc" > "$flat_sdc"
+! grep -q '\<at_mean_arrival\>' "$flat_sdc" || fail "at_mean_arrival left in $flat_sdc"
+references=$(grep -c '\<top_mean_arrival\>' "$flat_sdc" || true)
+
 # SESSIONS
 # One corner a session, so that no corner's clock arrival leaks into another's. The sessions read
 # the same files and run side by side; the mended libraries are written first.
@@ -102,7 +111,7 @@ for session in $sessions; do
   env SIGNOFF_MODE="$mode" FLAT_CORNER="$corner" KIT_DIR="$kit" FLAT_SEQUENTIAL_DIR="$sequential" \
     FLAT_PARASITICS=$parasitics FLAT_PROPAGATED=$propagated FLAT_LANES="$lanes" \
     TOP_NETLIST="$top_netlist" LANE_NETLIST="$lane_netlist" TOP_SPEF="$top_spef" LANE_SPEF="$lane_spef" \
-    TOP_SDC="$sdc" timeout 1800 sta -no_init -no_splash -threads 1 -exit "$repo/scripts/flat_timing.tcl" \
+    TOP_SDC="$flat_sdc" timeout 1800 sta -no_init -no_splash -threads 1 -exit "$repo/scripts/flat_timing.tcl" \
     > "$log" 2>&1 &
   pids[$session]=$!
 done
@@ -138,6 +147,10 @@ for session in $sessions; do
   fi
   if [ $bounded = 0 ]; then
     echo "flat_timing: MISS $mode $corner, paths between clocks timed on their edges, see $log"
+    status=1
+  fi
+  if [ "$(grep -c '^FLAT TIMING: port budgets of ' "$log" || true)" -ne "$references" ]; then
+    echo "flat_timing: MISS $mode $corner, $references port budget references expected, see $log"
     status=1
   fi
   if [ $parasitics = 1 ]; then

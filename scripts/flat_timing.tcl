@@ -97,6 +97,68 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 
+# PORT BUDGETS
+# Sign-off times the top with the lanes as timing views, so the top's port budgets count from the
+# register nearest the mean clock arrival of the top's own registers, the memories left out. Read
+# flat, the lanes' registers join that mean, and most registers are theirs. On the build of run
+# release-2.0-attempt-3 the mean of clk_core at SS fell from 479.8 ps (the top's 4,132 registers) to
+# 435.8 ps (all 36,064), so the flat run timed the top's scan inputs against budgets that the top
+# was never signed off with, and hold missed by 23.5 ps where sign-off met it by 18.8 ps. The
+# wrapper therefore gives the SDC top_mean_arrival in place of at_mean_arrival. It keeps the
+# sign-off helper's rule, on the top's own registers, and reports the mean of every register beside
+# it.
+set memories {fakeram_256x64}
+proc top_mean_arrival {clock} {
+  global lanes memories
+  set name [get_name [get_clocks $clock]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach other [all_clocks] {
+      if {![$other is_virtual] && ![$other is_propagated]} {
+        set_propagated_clock $other
+      }
+    }
+  }
+  if {![[sta::find_clock $name] is_propagated]} {
+    puts "FLAT TIMING: port budgets of $name count from the ideal clock"
+    return [list -clock $name]
+  }
+  set latencies [::clock_arrival::latencies $memories]
+  if {![dict exists $latencies $name]} {
+    error "flat_timing: $name reaches no register"
+  }
+  set own {}
+  set own_sum 0.0
+  set every_sum 0.0
+  dict for {pin corners} [dict get $latencies $name] {
+    set time [lindex [dict values $corners] 0]
+    set every_sum [expr {$every_sum + $time}]
+    if {[lindex [split [get_full_name $pin] /] 0] in $lanes} continue
+    lappend own $pin
+    set own_sum [expr {$own_sum + $time}]
+  }
+  if {![llength $own]} {
+    error "flat_timing: $name reaches no register of the top"
+  }
+  set mean [expr {$own_sum / [llength $own]}]
+  set every [expr {$every_sum / [dict size [dict get $latencies $name]]}]
+
+  set ranked {}
+  foreach pin $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set time [lindex [dict values [dict get $rising $name]] 0]
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin $time]
+  }
+  if {![llength $ranked]} {
+    error "flat_timing: $name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin time
+  puts [format "FLAT TIMING: port budgets of %s count from %s at %.1f ps, the mean of the top's %d registers %.1f ps (of all %d registers %.1f ps)" \
+    $name $label [expr {$time * 1e12}] [llength $own] [expr {$mean * 1e12}] \
+    [dict size [dict get $latencies $name]] [expr {$every * 1e12}]]
+  return [list -clock $name -reference_pin $pin]
+}
+
 # CONSTRAINTS
 puts "FLAT TIMING: reading constraints"
 read_sdc [setting TOP_SDC]

@@ -22,13 +22,15 @@ TOP_LANE_VIEWS = $(TOP_LANE_OUT)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane_s
 
 # The top up to its detailed route reads the lane's early views, written from the globally routed
 # lane (lane.mk, lane-early-views), so that it runs beside the lane's detailed route; the ECO and
-# everything after it read the routed lane's views. The top's detailed route waits for the lane's,
-# since the two routers together would need about 46 GB (27 and 19 GB on signoff-01) of the
-# machine's 48. Without lane.mk the early and the routed views are the same.
+# everything after it read the routed lane's views. The top's detailed route waits for the lane's
+# detailed route and the lane's ECO, since either of them beside it would need more than the
+# machine's 47 GB (27 and 19 GB for the two routers on signoff-01, and in run
+# release-2.0-attempt-3 the lane's ECO at 31 GB and the top's route at 16 GB left under 1 GB).
+# Without lane.mk the early and the routed views are the same.
 ifdef LANE_STAMPS
 TOP_LANE_EARLY = $(TOP_LANE_DIR)/early
 TOP_LANE_EARLY_TARGET = lane-early-views
-TOP_ROUTE_AFTER = lane-route
+TOP_ROUTE_AFTER = lane-eco
 else
 TOP_LANE_EARLY = $(TOP_LANE_OUT)
 TOP_LANE_EARLY_TARGET = lane-views
@@ -61,8 +63,8 @@ TOP_ROUTE_HOOKS = $(TOP_HOOKS) $(TOP_FLOW)/route.mk
 
 # Scripts of the stages after placement don't count for floorplan and placement.
 TOP_LATE_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
-                 port_registers.tcl eco_clocks.tcl crossings.tcl eco_crossings.tcl pre_global_route.tcl routed_timing.tcl \
-                 routed_image.tcl)
+                 port_registers.tcl eco_clocks.tcl eco_port_report.tcl crossings.tcl eco_crossings.tcl pre_global_route.tcl \
+                 routed_timing.tcl routed_image.tcl)
 TOP_PLACE_TCL = $(filter-out $(TOP_LATE_TCL),$(wildcard $(TOP_FLOW)/*.tcl))
 TOP_CTS_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
                 port_registers.tcl crossings.tcl)
@@ -141,6 +143,9 @@ top-route: top-grt $(TOP_ROUTE_AFTER)
 # delay cells, buffers in the channels the nets across the lane row that miss the slew target
 # (eco_crossings.tcl; the kit's Liberty limit of 320 ps less the margin), repairs slew, setup and
 # hold on those wires, aiming 15% under the slew limit, and routes again the nets that it touches.
+# The delay cells are timed on estimates of their new wires, so the routed result is extracted once
+# more in a session of its own (eco_port_report.tcl), which reports each port register's distance
+# from the mean clock arrival at SS and FF for the run record.
 #
 # Port budgets. The flow's stage SDCs carry the port delays with the reference register that the
 # clock tree stage chose on placement estimates (u_readout/beat_data[34] on sign-off run
@@ -158,8 +163,10 @@ TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_DIR = $(BUILD_ROOT)/$(TOP)_eco
 TOP_ECO_RESULTS = $(TOP_ECO_DIR)/results/asap7/$(TOP)/base
 TOP_ECO_SPEF = $(TOP_ECO_RESULTS)/6_eco_input.spef
+TOP_ECO_REPORT = $(TOP_ECO_DIR)/report
 TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl) \
-                  $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl crossings.tcl eco_crossings.tcl legalise.tcl)
+                  $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl eco_port_report.tcl crossings.tcl eco_crossings.tcl \
+                    legalise.tcl)
 # The ECO runs in the fill step, which would erase the settings of the other stages (the barred
 # cells, the repair margins, the fillers): KEEP_VARS keeps them.
 TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DIR) \
@@ -171,7 +178,7 @@ top-eco: top-route lane-views
 	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)" \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "$(REPO_ROOT)/flow/scripts/same_abstract.sh $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane.lef && \
-	    rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) && \
+	    rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORT) && \
 	    cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/ && \
 	    grep -v -e '^set_input_delay ' -e '^set_output_delay ' $(TOP_RESULTS)/5_route.sdc > $(TOP_ECO_RESULTS)/5_route.sdc && \
 	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/flow/scripts/routed_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract \
@@ -182,7 +189,12 @@ top-eco: top-route lane-views
 	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl SLEW_MARGIN=15 SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	      ECO_ROUTE_ALL=1 \
 	      do-6_1_fill && \
-	    test -s $(TOP_ECO_RESULTS)/6_eco.sdc && cp $(TOP_ECO_RESULTS)/6_eco.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
+	    test -s $(TOP_ECO_RESULTS)/6_eco.sdc && \
+	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_port_report.tcl RUN_LOG_NAME_STEM=6_eco_port_report \
+	      ECO_SDC_FILE=$(TOP_SDC) ECO_REPORT_SPEF=$(TOP_ECO_REPORT)/6_eco_report.spef \
+	      ECO_PORT_REPORT=$(TOP_ECO_REPORT)/port_registers.txt > /dev/null && \
+	    grep '^port registers:' $(TOP_ECO_REPORT)/port_registers.txt && \
+	    cp $(TOP_ECO_RESULTS)/6_eco.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
 	    $(TOP_ECO_ORFS) do-6_1_fill.sdc"
 
 # FINAL DATABASE, NETLIST AND GDS
