@@ -4,7 +4,7 @@ CHECKS_DIR = $(BUILD_ROOT)/checks
 CHECK_CASES = $(REPO_ROOT)/tests/cases
 LEVEL ?= mimodet_lane
 
-.PHONY: reset-xcheck reset-xcheck-selftest slvt-share slvt-share-selftest scan-shift scan-shift-selftest \
+.PHONY: check-listed-selftest reset-xcheck reset-xcheck-selftest slvt-share slvt-share-selftest scan-shift scan-shift-selftest \
         checks-selftest signoff-selftest signoff-summary-selftest correlated-widths correlated-widths-selftest \
         model-agreement model-agreement-cases model-agreement-selftest
 
@@ -465,9 +465,33 @@ model-agreement-selftest:
 	  $(AGREEMENT_SELFTEST)/iid_empty.log
 	@echo "model-agreement-selftest: PASS, the check passed the good rows and failed every bad set"
 
+# LISTED MISSES
+# A check in CI whose miss is in signoff/pending. Saved logs of the floorplan check stand in: a listed
+# utilisation miss passes, and an unlisted one, a second miss beside the listed one and a row under
+# a passing check each fail.
+LISTED_CASES = $(CHECK_CASES)/check_listed
+LISTED_SELFTEST = $(CHECKS_DIR)/check_listed_selftest
+LISTED_RUN = $(REPO_ROOT)/flow/scripts/check_listed.sh
+LISTED_LOG = $(REPO_ROOT)/flow/scripts/check_log.sh
+
+check-listed-selftest:
+	mkdir -p $(LISTED_SELFTEST)
+	$(LISTED_RUN) $(LISTED_CASES)/listed.txt lane_floorplan_check utilisation \
+	  $(LISTED_LOG) $(LISTED_CASES)/utilisation.log "FLOORPLAN CHECK" > $(LISTED_SELFTEST)/listed.log
+	grep -q '^lane_floorplan_check: FAIL, listed in listed.txt' $(LISTED_SELFTEST)/listed.log
+	! $(LISTED_RUN) $(LISTED_CASES)/unlisted.txt lane_floorplan_check utilisation \
+	  $(LISTED_LOG) $(LISTED_CASES)/utilisation.log "FLOORPLAN CHECK" > $(LISTED_SELFTEST)/unlisted.log
+	! $(LISTED_RUN) $(LISTED_CASES)/listed.txt lane_floorplan_check utilisation \
+	  $(LISTED_LOG) $(LISTED_CASES)/two_misses.log "FLOORPLAN CHECK" > $(LISTED_SELFTEST)/two_misses.log
+	grep -q "^lane_floorplan_check: misses beyond the row's (utilisation)" $(LISTED_SELFTEST)/two_misses.log
+	! $(LISTED_RUN) $(LISTED_CASES)/listed.txt lane_floorplan_check utilisation \
+	  $(LISTED_LOG) $(LISTED_CASES)/pass.log "FLOORPLAN CHECK" > $(LISTED_SELFTEST)/stale.log
+	grep -q '^lane_floorplan_check: passes, but listed.txt lists it: remove the row' $(LISTED_SELFTEST)/stale.log
+	@echo "check-listed-selftest: PASS, a listed miss passed and each bad case failed"
+
 # SELF-TESTS
 # Those that need no built database run in CI. The floorplan checks break the placed levels.
-checks-selftest: reset-xcheck-selftest slvt-share-selftest scan-shift-selftest flat-timing-selftest \
+checks-selftest: check-listed-selftest reset-xcheck-selftest slvt-share-selftest scan-shift-selftest flat-timing-selftest \
                  bench-figures-selftest ir-drop-split-selftest signoff-summary-selftest lane-output-ratio-selftest \
                  same-abstract-selftest correlated-widths-selftest \
                  model-agreement-selftest

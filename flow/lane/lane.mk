@@ -248,10 +248,12 @@ lane-checks: $(LANE_CHECKED_STAGE)
 	  CHECK_CELLS_LEGAL=$(LANE_CHECKED_LEGAL)
 	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/placed_checks.log "PLACED CHECKS"
 
+# A utilisation miss passes only while signoff/pending lists it (check_listed.sh).
 lane-floorplan-check: $(LANE_CHECKED_STAGE)
 	$(LANE_ORFS) run RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(LANE_OUT)/$(LANE_CHECKED).odb FLOORPLAN_DIE='$(LANE_FROZEN_DIE)'
-	$(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/check_floorplan.log "FLOORPLAN CHECK"
+	$(REPO_ROOT)/flow/scripts/check_listed.sh $(REPO_ROOT)/signoff/pending lane_floorplan_check utilisation \
+	  $(REPO_ROOT)/flow/scripts/check_log.sh $(LANE_LOGS)/check_floorplan.log "FLOORPLAN CHECK"
 
 # The check must fail on a lane broken in four known ways, and name each.
 lane-floorplan-check-selftest: $(LANE_CHECKED_STAGE)
