@@ -239,11 +239,13 @@ The repairs up to global route time the wires from global route. On the routed l
 (``u_engine/gen_kind[0].gen_register[20].gen_written.gen_word.value_q[0]``, SI) missed hold at FF by
 1.9 ps once extracted, in the final report and in sign-off alike. The ECO stage (``make lane-eco``)
 therefore repairs slew, setup and hold on the extracted wires of a copy of the routed lane with
-``flow/scripts/routed_eco.tcl``, as the top does, and routes again only the nets on new, resized or
-moved cells. Its hold margin is 6 ps, the most by which hold inside a hardened block read worse in
+``flow/scripts/routed_eco.tcl``, as the top does, and then routes every signal net again from its
+guides, as the top does. Routing only the nets on new, resized or moved cells (250 nets) stopped the
+router 4 minutes into its first pass in run ``release-2.0-attempt-4``, on the SE pin of a scan flop
+that the ECO had not touched (DRT-1231, no access point), as at the top before. Its hold margin is 6 ps, the most by which hold inside a hardened block read worse in
 flat timing than in the block alone on this kit in the sign-off tool's notes (``signoff help
 closing``: 4 to 6 ps). On that run's routed lane the ECO found that one miss (-1.9 ps at FF), added
-13 hold buffers and 6 slew buffers and routed 37 nets again; the final report then read hold +6.4 ps
+13 hold buffers and 6 slew buffers and routed 37 nets again (then only the changed nets); the final report then read hold +6.4 ps
 at FF and setup +30.2 ps at SS (a development run; the lane's sign-off was not run on it).
 
 Lane views

@@ -133,11 +133,16 @@ lane-route: lane-global-route
 # The repairs before detailed routing time the wires from the global route. On the routed lane of
 # run release-2.0-attempt-2 one scan-shift endpoint missed hold at FF by 1.9 ps once extracted (the
 # final report and sign-off alike), so the last misses are repaired on the extracted wires of a copy
-# of the routed lane (flow/scripts/routed_eco.tcl, as at the top), and only the nets that the repair
-# changes are routed again. The copy's stage SDC loses its port delays, which the ECO's session
-# sources again on the extracted wires. The hold margin is 6 ps, the most by which hold inside a
-# hardened block read worse in flat timing than in the block alone on this kit in the sign-off
-# tool's notes (signoff help closing: 4 to 6 ps); the top's own check top_flat_timing judges it.
+# of the routed lane (flow/scripts/routed_eco.tcl, as at the top). The copy's stage SDC loses its
+# port delays, which the ECO's session sources again on the extracted wires. The hold margin is
+# 6 ps, the most by which hold inside a hardened block read worse in flat timing than in the block
+# alone on this kit in the sign-off tool's notes (signoff help closing: 4 to 6 ps); the top's own
+# check top_flat_timing judges it.
+# Every signal net is routed again from its guides (ECO_ROUTE_ALL), as at the top. With only the
+# 250 nets that the repair changed, the router of run release-2.0-attempt-4 stopped 4 minutes into
+# its first pass on the SE pin of a scan flop that the ECO had not touched
+# (u_engine/gen_mac[1].u_mac/c_s2[5], DRT-1231, no access point), as the top's had in
+# release-2.0-attempt-1.
 LANE_ECO_HOLD_MARGIN = 6
 LANE_ECO_DIR = $(LANE_DIR)/eco
 LANE_ECO_RESULTS = $(LANE_ECO_DIR)/results/asap7/$(LANE)/base
@@ -149,7 +154,7 @@ LANE_ECO_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
   $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl)
 
 lane-eco: lane-route
-	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)" \
+	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_ROUTE_ALL=1" \
 	  "$(LANE_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "rm -rf $(LANE_ECO_DIR) && mkdir -p $(LANE_ECO_RESULTS) && \
 	    cp $(LANE_RESULTS)/5_route.odb $(LANE_ECO_RESULTS)/ && \
@@ -158,7 +163,7 @@ lane-eco: lane-route
 	      ECO_SPEF=$(LANE_ECO_SPEF) > /dev/null && test -s $(LANE_ECO_SPEF) && \
 	    $(LANE_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl \
 	      ECO_SDC_FILE=$(LANE_SDC) ECO_SPEF=$(LANE_ECO_SPEF) ECO_SDC_OUT=$(LANE_ECO_RESULTS)/6_eco.sdc \
-	      SLEW_MARGIN=15 HOLD_SLACK_MARGIN=$(LANE_ECO_HOLD_MARGIN) do-6_1_fill && \
+	      SLEW_MARGIN=15 HOLD_SLACK_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_ROUTE_ALL=1 do-6_1_fill && \
 	    test -s $(LANE_ECO_RESULTS)/6_eco.sdc && cp $(LANE_ECO_RESULTS)/6_eco.sdc $(LANE_ECO_RESULTS)/5_route.sdc && \
 	    $(LANE_ECO_ORFS) do-6_1_fill.sdc"
 
