@@ -242,9 +242,12 @@ therefore repairs slew, setup and hold on the extracted wires of a copy of the r
 ``flow/scripts/routed_eco.tcl``, as the top does, and then routes every signal net again from its
 guides, as the top does. Routing only the nets on new, resized or moved cells (250 nets) stopped the
 router 4 minutes into its first pass in run ``release-2.0-attempt-4``, on the SE pin of a scan flop
-that the ECO had not touched (DRT-1231, no access point), as at the top before. Its hold margin is 6 ps, the most by which hold inside a hardened block read worse in
-flat timing than in the block alone on this kit in the sign-off tool's notes (``signoff help
-closing``: 4 to 6 ps). On that run's routed lane the ECO found that one miss (-1.9 ps at FF), added
+that the ECO had not touched (DRT-1231, no access point), as at the top before. Its hold margin is
+6 ps, the most by which hold inside a hardened block read worse in flat timing than in the block
+alone on this kit in the sign-off tool's notes (``signoff help closing``: 4 to 6 ps). Its setup
+margin is 10 ps, for the wires of the full reroute: in ``release-2.0-attempt-4`` the reroute took
+the worst setup at SS from +4.4 ps on the extracted wires before the ECO to -2.2 ps in the final
+report, with no setup repaired at a margin of 0. The hold repair keeps the same setup margin. On that run's routed lane the ECO found that one miss (-1.9 ps at FF), added
 13 hold buffers and 6 slew buffers and routed 37 nets again (then only the changed nets); the final report then read hold +6.4 ps
 at FF and setup +30.2 ps at SS (a development run; the lane's sign-off was not run on it).
 

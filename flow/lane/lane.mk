@@ -143,7 +143,13 @@ lane-route: lane-global-route
 # its first pass on the SE pin of a scan flop that the ECO had not touched
 # (u_engine/gen_mac[1].u_mac/c_s2[5], DRT-1231, no access point), as the top's had in
 # release-2.0-attempt-1.
+# The setup margin, in ps, covers the wires of the full reroute, which are timed on estimates until
+# the final extraction: in release-2.0-attempt-4 the reroute took the lane's worst setup at SS from
+# +4.4 ps on the routed lane's extracted wires to -2.2 ps in the final report, and the ECO, with no
+# margin, had repaired no setup. The hold repair also keeps this margin: it backs out a hold buffer
+# that takes the worst setup below it.
 LANE_ECO_HOLD_MARGIN = 6
+LANE_ECO_SETUP_MARGIN = 10
 LANE_ECO_DIR = $(LANE_DIR)/eco
 LANE_ECO_RESULTS = $(LANE_ECO_DIR)/results/asap7/$(LANE)/base
 LANE_ECO_LOGS = $(LANE_ECO_DIR)/logs/asap7/$(LANE)/base
@@ -154,7 +160,7 @@ LANE_ECO_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
   $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl)
 
 lane-eco: lane-route
-	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_ROUTE_ALL=1" \
+	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1" \
 	  "$(LANE_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "rm -rf $(LANE_ECO_DIR) && mkdir -p $(LANE_ECO_RESULTS) && \
 	    cp $(LANE_RESULTS)/5_route.odb $(LANE_ECO_RESULTS)/ && \
@@ -163,7 +169,8 @@ lane-eco: lane-route
 	      ECO_SPEF=$(LANE_ECO_SPEF) > /dev/null && test -s $(LANE_ECO_SPEF) && \
 	    $(LANE_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl \
 	      ECO_SDC_FILE=$(LANE_SDC) ECO_SPEF=$(LANE_ECO_SPEF) ECO_SDC_OUT=$(LANE_ECO_RESULTS)/6_eco.sdc \
-	      SLEW_MARGIN=15 HOLD_SLACK_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_ROUTE_ALL=1 do-6_1_fill && \
+	      SLEW_MARGIN=15 HOLD_SLACK_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	      SETUP_SLACK_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1 do-6_1_fill && \
 	    test -s $(LANE_ECO_RESULTS)/6_eco.sdc && cp $(LANE_ECO_RESULTS)/6_eco.sdc $(LANE_ECO_RESULTS)/5_route.sdc && \
 	    $(LANE_ECO_ORFS) do-6_1_fill.sdc"
 
