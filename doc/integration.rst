@@ -405,34 +405,28 @@ SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing in
 2.0 candidate is not signed off. Its last run, ``release-2.0-attempt-3`` (``make signoff`` from a
 clean build at cc6ab1b), passed the lane and left these items in ``signoff/pending``:
 
-=================  ==============================================================================
-key                item and figure
-=================  ==============================================================================
-correlated_widths  ``make correlated-widths`` fails with seven misses. In the width study (100 REs
-                   a point), results of the inverse and the filter sums are held at saturation
-                   with the reference inside their range at correlation 0.7 (44 with random
-                   symbols) and 0.9 (31 with random and 34 with cancelling symbols). The i.i.d.
-                   rows QPSK at 5 dB, 16-QAM at 15 dB, 64-QAM at 20 dB and 256-QAM at 30 dB make
-                   0.5, 0.5, 7 and 1.5 more bit errors than release 1.1. The pooled bit error
-                   rate is within 5% of the reference up to 0.9 (largest 2.6%). The holds are on
-                   near-singular REs, where the error of the inverse exceeds the reference's
-                   distance from the bound. More
-                   fraction bits in the pass loop, the lane's critical path, would not remove
-                   them all, because the model's ablation still left x held with exact phases A
-                   and B (specification, "Correlated channels" and "What remains").
-model_agreement    ``make model-agreement`` fails with 3 of 19,080 large LLRs of REs with
-                   sigma^2 of 1 LSB or more, all at sigma^2 of 1 LSB (two regression REs and one
-                   of 2,023 i.i.d. REs). The inverse's fixed-point precision at that sigma^2,
-                   mainly the rounding of G against its smallest eigenvalue, is not mended
-                   (specification, "Agreement with floating point").
-mimodet:clocks     Port skew 68.9 ps against 58.1 ps at SS on one port register,
-                   ``u_collector/write_data[0]`` (the last flop of scan chain 69), after the top's
-                   ECO put six delay cells ahead of its clock pin at a step measured without the
-                   new nets' wires.
-top_flat_timing    Hold -23.5 ps at SS and -9.1 ps at FF on scan-in paths to the first flops of
-                   top scan chains, in both modes; setup met (+16.3 ps at SS). The cause was not
-                   found.
-=================  ==============================================================================
+=====================  ==========================================================================
+key                    item and figure
+=====================  ==========================================================================
+correlated_widths      ``make correlated-widths`` fails with four misses. In the width study (100
+                       REs a point), results of the inverse and the filter sums are held at
+                       saturation with the reference inside their range at correlation 0.7 (19
+                       with random symbols) and 0.9 (50 with random and 30 with cancelling
+                       symbols), and the i.i.d. row 64-QAM at 20 dB makes 930.5 bit errors against
+                       922 at release 1.1 (reference 930). The pooled bit error rate is within 5%
+                       of the reference up to 0.9 (largest +1.5%). The holds are on near-singular
+                       REs, where the error of the inverse exceeds the reference's distance from
+                       the bound. More fraction bits in the pass loop, the lane's critical path,
+                       would not remove them all, because the model's ablation still left x held
+                       with exact phases A and B (specification, "Correlated channels" and "What
+                       remains").
+lane_floorplan_check   CI's lane floorplan check reads 55.0% placed utilisation after global
+                       placement (cells 9,745 um2 and memories 2,809 um2 in the frozen core of
+                       22,821 um2), just over the 53% within two points of the specification's
+                       partition outline. The Gram exponent's entry logic added about 1.9 points
+                       in the outline fixed at RTL freeze. The outline, pins and views' interface
+                       are unchanged.
+=====================  ==========================================================================
 
 The README lists three more:
 
