@@ -402,8 +402,8 @@ registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``, while t
 chosen and sign-off from another, whose clock came 8.6 ps later. Release 1.1 (commit 8871b54, run
 ``release-1.1``, ``make signoff`` from a clean build in one piece) is signed off: both levels give
 SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing included. The release
-2.0 candidate is not signed off. Its last run, ``release-2.0-attempt-3`` (``make signoff`` from a
-clean build at cc6ab1b), passed the lane and left these items in ``signoff/pending``:
+2.0 candidate is not signed off. Its last run, ``release-2.0-attempt-5`` (``make signoff`` from a
+clean build at 5803cf7, one start), failed the lane's sign-off; the top's result is not recorded. ``signoff/pending`` lists:
 
 =====================  ==========================================================================
 key                    item and figure
@@ -426,17 +426,26 @@ lane_floorplan_check   CI's lane floorplan check reads 55.0% placed utilisation 
                        partition outline. The Gram exponent's entry logic added about 1.9 points
                        in the outline fixed at RTL freeze. The outline, pins and views' interface
                        are unchanged.
+mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port register,
+                       ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
+                       from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps). The
+                       lane's ECO does not balance port registers' clocks as the top's does.
+mimodet_lane:rtl       14 of 9,076 registers' next states differ from the RTL: the final netlist
+                       names the flops of the Gram exponent's ``window_q`` (32 words of 4 bits)
+                       and ``ctx_t`` (3 words of 2 bits) ``window_q[0..3][0..31]`` and
+                       ``ctx_t[0][0..3]``, so sign-off pairs flops of other words and bits by
+                       name. ``equiv`` and ``gatesim`` pass on the same netlist.
 =====================  ==========================================================================
 
 The README lists three more:
 
-* The top's ECO routes the whole die again for the nets that it changes (188 nets; 12.5 of its
-  15.7 minutes in ``signoff-03``, 15.5 minutes for the whole ECO in ``release-1.1``).
-* Hold at FF keeps 2.9 ps in the lane (3.6 ps flat).
-* Four mutants survive at the top and three at the lane, while sign-off's mutants check passes at
-  both levels (top 27 of 30 and 19 of 20 in control logic, lane 27 of 30 and 20 of 20, in ``make ci``
-  on a clean clone of release 2.0's commit). The specification gives, under
-  "Surviving mutants", why no port shows them.
+* The ECO stage of each level routes every signal net again from its guides, since routing only
+  the changed nets stopped the router on DRT-1231 at both levels; in ``release-2.0-attempt-5`` the
+  lane's ECO took 73 minutes.
+* Hold at FF keeps 6.1 ps in the lane (``release-2.0-attempt-5``) and 2.9 ps in release 1.1.
+* Five mutants survive at the top (26 of 30 and 19 of 20 in control logic in ``make ci`` at 5803cf7) and three at the lane (lane 3, 10 and 13, lane 27 of 30 and 20 of 20 in
+  control logic), in ``release-2.0-attempt-5``, while sign-off's mutants check passes at both
+  levels. The specification gives, under "Surviving mutants", why no port shows them.
 
 Figures of release 1.1
 ----------------------
@@ -448,10 +457,11 @@ views of 0.84 and manifests that name the commit with a clean working tree. Ever
 equals that of ``signoff-03`` (commit 1765d89). Its lane has the figures of ``lane-route-03``
 again. The latency figures are under "Latency measurement".
 
-The working tree holds the release 2.0 candidate, which changes only the lane's fixed-point formats
-and keeps its outline, pins and views' interface. Its first run, ``release-2.0-attempt-1``
-(``runs/release-2.0-attempt-1.rst``), was not signed off, so the views to integrate are still
-release 1.1's, built by ``make signoff`` and ``make handoff`` at commit 8871b54.
+The working tree holds the release 2.0 candidate, which changes the lane's fixed-point formats, adds
+the LLR weight's and the Gram matrix's exponents in the lane and gives the pad RE an LLR scale of 0
+in the top's scaler, and keeps the lane's outline, pins and views' interface. No run of it is signed off (the last is
+``release-2.0-attempt-5``, ``runs/release-2.0-attempt-5.rst``), so the views to integrate are
+still release 1.1's, built by ``make signoff`` and ``make handoff`` at commit 8871b54.
 
 =================================================  ===============================
 figure                                             value (``release-1.1``)

@@ -85,6 +85,11 @@ lane 10         carry bit 9 of unit 6's accumulator         unit 6 runs only Gra
                                                             and the schedule; an emulation of every
                                                             shift from -2 to 9 never reaches the case
                                                             that the mutant changes
+lane 13         bit 5 of one layer's sum in the Gram        t follows the leading one of the bound,
+                bound stuck at 0 (``lane_engine``, run      which the RTL states lies at bit 11 or
+                ``release-2.0-attempt-5``)                  above for every input, so a low bit of the
+                                                            sum would not move t; this was not traced
+                                                            for the mutant, and no test was added
 lane 32         bit 7 of a negative axis value held at 1    the fold sets the inner bits' boundaries
                 where the demapper folds it to a magnitude  through its bits 13 and up only, which the
                                                             mutant changes only for a value exactly on

@@ -318,3 +318,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - lane 9,824.5
      - lane 76,049
+   * - release-2.0-attempt-4
+     - both levels, make signoff from a clean build at 963582b, stopped in the lane's ECO (DRT-1231), then again at 2184afa on the same build; the machine was shut down during the lane's sign-off
+     - lane final report setup -2.2 ps at SS after the ECO's full reroute; no sign-off result
+     - lane -2.2 (final report)
+     - lane -5.5
+     - lane +6.1 (FF)
+     - \-
+     - \-
+     - \-
+     - \-

@@ -1,6 +1,12 @@
 include = "signoff/mimodet.limits.toml"
 design = "designs/mimodet.json"
 
+# Every tool's time-out is doubled. In make ci at f129f2c, run beside a detailed route of 14
+# threads, the proofs for the top's surviving mutants did not finish within their 15 minutes, so a
+# mutant on an idle RAM pin that the proof sets aside at 5803cf7 counted as a survivor, and the
+# check read 25 of 30 caught against 26 of 30 at 5803cf7.
+patience = 2
+
 # The lane's views are built from its own database; -D lane_views=FOLDER points at another build.
 [vars]
 lane_views = "build/mimodet_lane/out"

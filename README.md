@@ -20,16 +20,19 @@ once, each standard cell equal to the kit's and each of the lane's cells equal t
 
 The working tree holds the **release 2.0 candidate** (detection on correlated channels), which is
 not signed off. It changes the lane's fixed-point formats, so that on Kronecker channels with
-correlation 0.9 the pooled bit error rate is within 2.6% of the double-precision reference (6.4% at
+correlation 0.9 the pooled bit error rate is within 1.5% of the double-precision reference (6.4% at
 release 1.1), in the same lane outline and schedule. From commit 91a0976 the LLR weight carries a
 dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that closes a block after an
-ingress reset has an LLR scale of 0, so its LLRs are 0. Its last run, `release-2.0-attempt-3`
-(runs/release-2.0-attempt-3.rst), `make signoff` from a clean checkout at cc6ab1b in one start
-(2 h 54 min), ended with `make signoff: FAIL`: the lane gave SIGNOFF PASS (setup +12.7 ps at SS,
-hold +6.2 ps at FF), and the top failed `clocks` on one port register (port skew 68.9 ps against
-58.1 ps, after the ECO's delay chain on its clock pin) and flat timing on hold (-23.5 ps at SS,
--9.1 ps at FF, scan-in paths to the first flops of top scan chains; cause not found). `make handoff`
-was not run. What stays open is in `signoff/pending` and below.
+ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an exponent t lifts the
+Gram matrix to the top of its word at RE entry, so the large LLRs of REs with sigma^2 of 1 LSB keep
+their signs. Its last run, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
+from a clean checkout at 5803cf7 in one start, did not reach a sign-off verdict of the top in this record: the top's stages after its detailed route were still running when this was written. The lane failed two of sign-off's
+checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
+and `ctx_t` by other word and bit indices than the RTL, so that sign-off pairs 14 registers wrongly
+(`equiv` and `gatesim` pass on the same netlist), and `clocks`, where one register reached from
+`rst_core_n` has its clock 63.7 ps from the mean of the lane's port registers against 58.1 ps. Its
+setup is +12.7 ps at SS and hold +6.1 ps at FF. `make handoff` was not run. What stays open is in
+`signoff/pending` and below.
 
 Release 1.0 (commit 938c118, run `signoff-01`) was not signed off: its top missed setup at SS by
 7.3 ps on the input `m_axis_llr_tready`, and its GDS held the lane's kit cells and shared vias twice.
@@ -40,7 +43,7 @@ Figures name their run. The table is release 1.1's, the signed-off release. `rel
 stage of both levels from a clean build at one commit; the bench, coverage and mutant figures are
 sign-off's in that run. Its timing, power, size, IR and bench figures equal those of the previous
 clean run, `signoff-03` at 1765d89. The release 2.0 candidate's figures against release 1.1 are in
-runs/release-2.0-attempt-3.rst.
+runs/release-2.0-attempt-5.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,10 +71,12 @@ runs/release-2.0-attempt-3.rst.
 RTL freeze is declared. The RTL of both levels is frozen, and from here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit. The release 2.0 candidate changed the
 lane's formats for the width study's report on correlated channels, with static shifts in the
-schedule package and one width in the inverse exponent unit, and left the schedule, the pipeline and
-the units' interfaces as they were. The lane's outline is fixed
-at a die of 153.360 x 153.216 um (53% by the sizing of the specification, 52.1% as placed), which
-the floorplan checks hold. The top's die is 648.000 x 250.560 um.
+schedule package and one width in the inverse exponent unit, and added the LLR weight's exponent and
+the Gram exponent's entry logic for the report "LLRs lost or wrong", and left the schedule, the
+pipeline and the units' interfaces as they were. The lane's outline is fixed
+at a die of 153.360 x 153.216 um (53% by the sizing of the specification, 52.1% as placed at release 1.1), which
+the floorplan checks hold; the Gram exponent's entry logic takes the CI lane's placed utilisation to
+55.0%, just over their bound (`lane_floorplan_check`). The top's die is 648.000 x 250.560 um.
 
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
 RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
@@ -84,10 +89,14 @@ them, the buffering of the lane-row crossings after the clock tree, the hand-off
 
 Release 2.0 is open:
 
-* the top of `release-2.0-attempt-3`: one port register late after the ECO's delay chain
-  (`mimodet:clocks` in `signoff/pending`) and flat hold on scan-in paths (`top_flat_timing`). The
-  earlier runs, `release-2.0-attempt-1` and `-attempt-2`, failed on the lane's clock slew, the top's
-  ECO route and the lane's hold, which the flow since mends (the lane passed in attempt 3),
+* the lane of `release-2.0-attempt-5` fails sign-off's `rtl` and `clocks` checks
+  (`mimodet_lane:rtl` and `mimodet_lane:clocks` in `signoff/pending`, reasons above and in the run
+  record); the top's result of that run is not recorded. The earlier runs, `release-2.0-attempt-1` to `-attempt-4`, failed on the
+  lane's clock slew, the top's and then the lane's ECO route, the lane's hold and setup, the top's
+  port skew and flat hold, which the flow since mends,
+* the lane's placed utilisation in the frozen outline is 55.0% in CI's lane, over the 53% within two
+  points of the partition outline (`lane_floorplan_check`), after the Gram exponent's entry logic
+  (about 1.9 points); sign-off read 57.7% on the routed lane of `release-2.0-attempt-5`,
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
   bit error rate is within 5% of the reference up to correlation 0.9 (at most +1.5%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
@@ -102,15 +111,15 @@ the regression REs. With the Gram exponent t, which lifts G to the top of its wo
 
 Open, outside `signoff/pending`:
 
-* four mutants survive at the top and three at the lane (lane 32 is new with the release 2.0
-  formats); the reasons no port shows them are in the specification ("Surviving mutants"),
-* the top's ECO still routes the whole die for the nets that it changes (188 in `signoff-03` and
-  `release-1.1`; 12.5 of its 15.7 minutes in `signoff-03`); stepping the router pass by pass did not shorten it
-  (runs/top-eco-step-01.rst). `make signoff` met the six hours without it on this machine; on the
-  slower machine of `signoff-01` its stages took about 6.5 hours before the top's flow was moved
-  beside the lane's detailed route, and the reordered flow was not timed there,
-* the margins are thin: hold at FF keeps 2.9 ps in the lane and 3.6 ps flat; setup at SS keeps
-  18.6 ps at the top and 19.9 ps at the lane (`release-1.1`).
+* five mutants survive at the top in `make ci` at 5803cf7 (3, 16, 21 and 29, 26 of 30, and 103 in control logic, 19 of 20; top 21 is a bit of lane 3's constant, as lane survivor 3, and was not traced) and three at the lane in `release-2.0-attempt-5` (lane 3, 10 and 13; lane 13,
+  in the Gram bound, is new); the reasons no port shows them are in the specification ("Surviving
+  mutants"), where lane 13's is stated but not traced,
+* the ECO stage of each level routes every signal net again from its guides, since routing only the
+  changed nets stopped the router on DRT-1231 at both levels (runs/release-2.0-attempt-1.rst and
+  -attempt-4); in `release-2.0-attempt-5` the lane's ECO took 73 minutes, and
+  `make signoff` took more than 5 hours on this machine,
+* the margins are thin: in `release-2.0-attempt-5` hold at FF keeps 6.1 ps in the lane
+  and setup at SS 12.7 ps in the lane; release 1.1 kept 2.9 ps of hold in the lane and 3.6 ps flat.
 
 ## Running
 
@@ -126,8 +135,8 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 13.6 minutes at commit
-cc6ab1b, beside the start of a sign-off run. The checks that need routed databases are not part
+--early` at both levels. From a clean clone with an empty home folder it took 20.4 minutes at commit
+5803cf7, beside the start of a sign-off run. The checks that need routed databases are not part
 of it; `make signoff` runs them (runs/release-1.1.rst).
 
 Other targets:
