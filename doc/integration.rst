@@ -403,7 +403,7 @@ chosen and sign-off from another, whose clock came 8.6 ps later. Release 1.1 (co
 ``release-1.1``, ``make signoff`` from a clean build in one piece) is signed off: both levels give
 SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing included. The release
 2.0 candidate is not signed off. Its last run, ``release-2.0-attempt-5`` (``make signoff`` from a
-clean build at 5803cf7, one start), failed the lane's sign-off; the top's result is not recorded. ``signoff/pending`` lists:
+clean build at 5803cf7, one start), failed both levels' sign-off (lane: rtl and clocks; top: clocks on one clock pin's slew at TT, and levels) and passed flat timing. ``signoff/pending`` lists:
 
 =====================  ==========================================================================
 key                    item and figure

@@ -18,7 +18,8 @@ Stages (start and end in UTC)::
                 final -09:25, views -09:28, sign-off -10:14 (46 min)
   mimodet       synth 06:03-06:05, floorplan 06:47-06:51, place -07:12, cts -07:20,
                 global route -08:03, route 09:16-10:16 (60 min, after the lane's ECO)
-                eco from 10:16, not finished when this was written
+                eco from 10:16, then final, sign-off (2,560 s) and top_flat_timing; make signoff ended
+                at 12:35 after 23,509 s (6 h 32 min), with make ci run beside it twice
 
 The lane
 --------
@@ -82,7 +83,17 @@ Picture: ``runs/release-2.0-attempt-5-lane-routed.png``.
 The top
 -------
 
-The top's ECO, final stage and sign-off were still running when this record was written.
+The top's sign-off failed two checks::
+
+  SIGNOFF FAIL mimodet (not signed off): 27 passed; failed: clocks, levels
+  fail slew/func/TT: 186.88 ps (at most 60), u_reset.u_ingress_to_core_sync.stage1$_DFF_PN0_/CLK; 1 of 5330 pins over
+  fail mimodet_lane: build/signoff/mimodet_lane/report.json says FAIL
+
+The ECO had found the synchroniser's registers late or early as port registers of rst_ingress_n
+and put delay cells at their clock pins; the slow slew at stage1's clock pin was not traced further.
+Setup +0.8 ps at SS, hold +15.0 ps at FF, 210.4 mW, 26,426 cells synthesised. Every own check but
+correlated_widths passed, top_flat_timing included (func and shift, SS and FF), and the SLVT share
+is 15.76%. Peak memory in use was 48.1 GB at 10:51 UTC, while make ci ran beside the top's ECO.
 
 What is open
 ------------
@@ -90,4 +101,4 @@ What is open
 * The lane's ``rtl`` check: the names of ``window_q`` and ``ctx_t`` in the synthesised netlist.
 * The lane's ``clocks`` check: one port register reached from ``rst_core_n`` 63.7 ps late.
 * Both need the lane from synthesis (rtl) or from its ECO (clocks), then both levels' sign-off.
-* The top's sign-off of this run.
+* The top's clock slew at the synchroniser's stage1 after the ECO's delay cells.

@@ -328,3 +328,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - \-
      - \-
      - \-
+   * - release-2.0-attempt-5
+     - both levels, make signoff from a clean build at 5803cf7, one start (6 h 32 min)
+     - lane SIGNOFF FAIL (rtl, clocks); top SIGNOFF FAIL (clocks, levels); top_flat_timing PASS; make signoff FAIL
+     - lane +12.7, top +0.8 (sign-off)
+     - 0
+     - lane +6.1, top +15.0 (FF)
+     - \-
+     - \-
+     - lane 10,278.5
+     - lane 75,545 (synth.)

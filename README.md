@@ -26,7 +26,7 @@ dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that cl
 ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an exponent t lifts the
 Gram matrix to the top of its word at RE entry, so the large LLRs of REs with sigma^2 of 1 LSB keep
 their signs. Its last run, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
-from a clean checkout at 5803cf7 in one start, did not reach a sign-off verdict of the top in this record: the top's stages after its detailed route were still running when this was written. The lane failed two of sign-off's
+from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, after the ECO's delay cells for that synchroniser), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
 checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
 and `ctx_t` by other word and bit indices than the RTL, so that sign-off pairs 14 registers wrongly
 (`equiv` and `gatesim` pass on the same netlist), and `clocks`, where one register reached from
@@ -91,7 +91,7 @@ Release 2.0 is open:
 
 * the lane of `release-2.0-attempt-5` fails sign-off's `rtl` and `clocks` checks
   (`mimodet_lane:rtl` and `mimodet_lane:clocks` in `signoff/pending`, reasons above and in the run
-  record); the top's result of that run is not recorded. The earlier runs, `release-2.0-attempt-1` to `-attempt-4`, failed on the
+  record); the top fails `clocks` on one clock pin's slew and `levels` with the lane (`mimodet:clocks`, `mimodet:levels`). The earlier runs, `release-2.0-attempt-1` to `-attempt-4`, failed on the
   lane's clock slew, the top's and then the lane's ECO route, the lane's hold and setup, the top's
   port skew and flat hold, which the flow since mends,
 * the lane's placed utilisation in the frozen outline is 55.0% in CI's lane, over the 53% within two
@@ -117,7 +117,7 @@ Open, outside `signoff/pending`:
 * the ECO stage of each level routes every signal net again from its guides, since routing only the
   changed nets stopped the router on DRT-1231 at both levels (runs/release-2.0-attempt-1.rst and
   -attempt-4); in `release-2.0-attempt-5` the lane's ECO took 73 minutes, and
-  `make signoff` took more than 5 hours on this machine,
+  `make signoff` took 6 h 32 min on this machine,
 * the margins are thin: in `release-2.0-attempt-5` hold at FF keeps 6.1 ps in the lane
   and setup at SS 12.7 ps in the lane; release 1.1 kept 2.9 ps of hold in the lane and 3.6 ps flat.
 
