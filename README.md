@@ -24,8 +24,8 @@ correlation 0.9 the pooled bit error rate is within 1.5% of the double-precision
 release 1.1), in the same lane outline and schedule. From commit 91a0976 the LLR weight carries a
 dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that closes a block after an
 ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an exponent t lifts the
-Gram matrix to the top of its word at RE entry, so the large LLRs of REs with sigma^2 of 1 LSB keep
-their signs. Its last run, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
+Gram matrix to the top of its word at RE entry, so the large LLRs of i.i.d. REs with sigma^2 of 1 LSB
+keep their signs. Its last run, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
 from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, after the ECO's delay cells for that synchroniser), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
 checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
 and `ctx_t` by other word and bit indices than the RTL, so that sign-off pairs 14 registers wrongly
