@@ -95,6 +95,9 @@ Setup +0.8 ps at SS, hold +15.0 ps at FF, 210.4 mW, 26,426 cells synthesised. Ev
 correlated_widths passed, top_flat_timing included (func and shift, SS and FF), and the SLVT share
 is 15.76%. Peak memory in use was 48.1 GB at 10:51 UTC, while make ci ran beside the top's ECO.
 
+Picture: ``runs/release-2.0-attempt-5-top-routed.png``, made from this run's final top database by
+``flow/top/routed_image.tcl`` after the run.
+
 What is open
 ------------
 
