@@ -56,16 +56,17 @@ function-units:
 	  grep -qx 'BENCH PASS' $$log || { echo "lane_shell_tb seed $$seed failed, see $$log"; exit 1; }; \
 	done
 
-# The model against floating point on the extreme, i.i.d. and reported REs (own check model_agreement).
-function-agreement: model-agreement
+# The model against floating point on the extreme, i.i.d., Kronecker and reported REs (own check
+# model_agreement), held to its row in signoff/pending.
+function-agreement: model-agreement-listed
 
 # CONTINUOUS INTEGRATION
 # The kit copy comes first, since both levels' stages read it; the rest runs side by side.
 ci: kit
 	$(MAKE) -j4 --output-sync=target ci-parallel
 
-ci-parallel: function reset-xcheck checks-selftest check-no-256x128-selftest schedule-check schedule-selftest lane-ci top-ci \
-             handoff-selftest
+ci-parallel: function function-agreement reset-xcheck checks-selftest check-no-256x128-selftest schedule-check \
+             schedule-selftest lane-ci top-ci handoff-selftest
 
 # MODEL AND SCHEDULE
 # The committed package must equal what the scheduler makes, and the proof must catch a broken schedule.

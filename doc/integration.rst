@@ -435,6 +435,10 @@ mimodet_lane:rtl       14 of 9,076 registers' next states differ from the RTL: t
                        and ``ctx_t`` (3 words of 2 bits) ``window_q[0..3][0..31]`` and
                        ``ctx_t[0][0..3]``, so sign-off pairs flops of other words and bits by
                        name. ``equiv`` and ``gatesim`` pass on the same netlist.
+model_agreement        ``make model-agreement`` fails on its Kronecker REs: large LLRs of REs
+                       with sigma^2 of a few LSB and condition numbers above about 1,000 come
+                       out of the wrong sign or 0. The specification ("Agreement with floating
+                       point") gives the figure and the cause.
 =====================  ==========================================================================
 
 The README lists three more:

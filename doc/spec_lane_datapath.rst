@@ -124,8 +124,9 @@ The engine forms the bound in two registered steps beside k: the four window bit
 tau = 1, and the squares (a 16-entry table), the column sums and the leading one at tau = 2. t enters
 the context with k at the end of tau = 2, so the schedule reads it from the same cycle as k and did
 not move. We chose the target 14 on the width study. 14 and 15 both pass the agreement check
-below, but 15 left more in-range holds at 0.5 and 0.9 and would need a clamp of t at k = 9. 13
-misses the second regression RE of that check again (-3 against 7.57).
+below on its inputs other than the Kronecker REs, but 15 left more in-range holds at 0.5 and 0.9
+and would need a clamp of t at k = 9. 13 misses the second regression RE of that check again (-3
+against 7.57).
 
 The tag's shift s, which the interface applies to H and y, scales H, y and sigma^2 together. The
 detector's output does not change under that scaling ("FPGA implementation of MIMO detection",
@@ -436,21 +437,30 @@ Agreement with floating point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The agreement that the model must meet is stated for noisy REs, and we check it with
-``make model-agreement``, an own check of ``make signoff``. For every RE whose sigma^2 is at least
-1 LSB and whose Gram matrix has a condition number up to 10^6, every LLR whose floating-point value
-has a magnitude of 2 or more at LLR scale 16, where one LSB is one nat, agrees in sign. The check
-runs the correlated REs of the top bench's extreme run (H = 0.25 + d I), the extreme inputs above,
-three REs that exposed the LLR weight and the inverse's precision (at the end of both benches'
-extreme runs), and 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation
-on each layer). The i.i.d. REs are drawn once from a fixed seed and committed as the check's cases,
-and ``make model-agreement-cases`` draws them again. 2,023 of them fall inside the rule.
+``make model-agreement``, an own check of ``make signoff`` that CI also runs. For every RE whose
+sigma^2 is at least 1 LSB and whose Gram matrix has a condition number up to 10^6, every LLR whose
+floating-point value has a magnitude of 2 or more at LLR scale 16, where one LSB is one nat, agrees
+in sign. The check runs these inputs:
 
-On this release the check passes: all 19,080 such LLRs agree in sign. Without the Gram exponent t,
-3 of them differed, all in REs with sigma^2 of 1 LSB: layer 0's LLR 1 of the second of the three
-REs (-3 against 7.57, condition number 499), layer 1's LLR 1 of the third (0 against -3.57,
-condition number 361) and one LLR of an i.i.d. RE at 20 to 30 dB (0 against 4.02, condition number
-486). Their cause was the rounding of G against its smallest eigenvalue, with G's largest diagonal
-as low as bit 11 of its word.
+* the correlated REs of the top bench's extreme run (H = 0.25 + d I) and the extreme inputs above,
+* three REs that exposed the LLR weight and the inverse's precision (at the end of both benches'
+  extreme runs),
+* 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation on each layer),
+  2,023 of them inside the rule,
+* 4,000 Kronecker REs from the channels of "Correlated channels" below, at 20 to 40 dB, with one
+  modulation on all four layers and random and cancelling symbols in equal shares. Only REs with
+  sigma^2 of 1 LSB or more are kept. Half of them take the correlation from 0.5 to 0.99 and half
+  from 0.9 to 0.99, so that 1,084 have a condition number above 1,000.
+
+The i.i.d. and Kronecker REs are drawn once from fixed seeds and committed as the check's cases, and
+``make model-agreement-cases`` draws them again. The check also fails when no i.i.d. RE, or no
+Kronecker RE above a condition number of 1,000, is judged.
+
+On this release the check fails, and ``signoff/pending`` lists it. ``make model-agreement`` finds
+42 of the 22,583 large LLRs of the Kronecker REs of the wrong sign or 0, in 35 REs with condition
+numbers of 934 to 12,391 and sigma^2 of 1 to 4 LSB. 41 of them are in REs above a condition number
+of 1,000. The large LLRs of the other inputs agree. On three such REs the error was traced to the
+rounding in the inverse's pass loop and in the filter, which grows with the condition number.
 
 Noiseless REs are outside the claim. Their reference is zero forcing with unbounded LLRs, and where
 the channel is nearly singular the model's clamped pivots regularise it. The check lists them

@@ -6,7 +6,7 @@ LEVEL ?= mimodet_lane
 
 .PHONY: check-listed-selftest reset-xcheck reset-xcheck-selftest slvt-share slvt-share-selftest scan-shift scan-shift-selftest \
         checks-selftest signoff-selftest signoff-summary-selftest correlated-widths correlated-widths-selftest \
-        model-agreement model-agreement-cases model-agreement-selftest
+        model-agreement model-agreement-listed model-agreement-cases model-agreement-selftest
 
 # FOUR-STATE RESET RUN
 # Both levels run, so that a miss in one does not hide the other.
@@ -419,23 +419,38 @@ correlated-widths-selftest:
 	grep -q '^correlated_widths: FAIL, the results could not be read' $(WIDTHS_SELFTEST)/missing.log
 	@echo "correlated-widths-selftest: PASS, the check passed the good results and failed each bad one"
 
-# The model against floating point on the extreme inputs, the committed i.i.d. cases and the reported
-# REs: every large LLR of an RE with sigma^2 of 1 LSB or more must agree in sign, and noiseless REs are
-# listed. It reads no build output either. model-agreement-cases draws the i.i.d. cases again.
+# The model against floating point on the extreme inputs, the committed i.i.d. and Kronecker cases and
+# the reported REs: every large LLR of an RE with sigma^2 of 1 LSB or more must agree in sign, and
+# noiseless REs are listed. It reads no build output either. model-agreement-cases draws both sets of
+# cases again.
 AGREEMENT_CASES = $(CHECK_CASES)/model_agreement
 AGREEMENT_IID = $(AGREEMENT_CASES)/iid_channels.txt
+AGREEMENT_KRONECKER = $(AGREEMENT_CASES)/kronecker_channels.txt
 AGREEMENT_SELFTEST = $(CHECKS_DIR)/model_agreement_selftest
 AGREEMENT_CHECK = $(PYTHON) $(REPO_ROOT)/model/write_cases.py
+AGREEMENT_INPUTS = --agreement-cases $(AGREEMENT_IID) --kronecker-cases $(AGREEMENT_KRONECKER)
 
 model-agreement:
-	$(AGREEMENT_CHECK) --agreement --agreement-cases $(AGREEMENT_IID)
+	$(AGREEMENT_CHECK) --agreement $(AGREEMENT_INPUTS)
 
 model-agreement-cases:
-	$(AGREEMENT_CHECK) --write-agreement-cases --agreement-cases $(AGREEMENT_IID)
+	$(AGREEMENT_CHECK) --write-agreement-cases --write-kronecker-cases $(AGREEMENT_INPUTS)
+
+# CI runs the check against its row in signoff/pending. The miss line must be exactly this one, so a
+# change in the count, the REs or another set that misses fails CI, and so does a pass while the row
+# stands.
+AGREEMENT_LISTED = ^AGREEMENT MISS: kronecker, 42 of 22583 LLRs differ in sign, in 35 REs, condition 934 to 12391, \
+sigma^2 1 to 4 LSB$$
+AGREEMENT_LISTED_RUN = $(REPO_ROOT)/flow/scripts/check_listed.sh
+
+model-agreement-listed:
+	$(AGREEMENT_LISTED_RUN) $(REPO_ROOT)/signoff/pending model_agreement '$(AGREEMENT_LISTED)' \
+	  $(AGREEMENT_CHECK) --agreement $(AGREEMENT_INPUTS)
 
 # Saved rows stand in for the model: a set that passes, and two LLRs of a noisy RE of the wrong sign, a
-# set without any noisy RE and a set without any i.i.d. RE each fail. So do i.i.d. cases that are
-# missing, cut short or empty.
+# set without any noisy RE, a set without any i.i.d. RE and a set without any Kronecker RE above a
+# condition number of 1,000 each fail. So do i.i.d. and Kronecker cases that are missing, cut short or
+# empty. The rows of the listed misses pass the CI run only against a list that holds them.
 AGREEMENT_FAILS = ! $(AGREEMENT_CHECK)
 
 model-agreement-selftest:
@@ -451,18 +466,45 @@ model-agreement-selftest:
 	$(AGREEMENT_FAILS) --agreement-rows $(AGREEMENT_CASES)/no_iid.txt > $(AGREEMENT_SELFTEST)/no_iid.log
 	grep -q '^model_agreement: FAIL, no i.i.d. RE with sigma^2 of 1 LSB or more up to condition 10^6 was judged' \
 	  $(AGREEMENT_SELFTEST)/no_iid.log
-	$(AGREEMENT_FAILS) --agreement --agreement-cases $(AGREEMENT_SELFTEST)/missing.txt \
+	$(AGREEMENT_FAILS) --agreement-rows $(AGREEMENT_CASES)/no_ill_kronecker.txt \
+	  > $(AGREEMENT_SELFTEST)/no_ill_kronecker.log
+	grep -q '^model_agreement: FAIL, no Kronecker RE with sigma^2 of 1 LSB or more above condition 10^3 was judged' \
+	  $(AGREEMENT_SELFTEST)/no_ill_kronecker.log
+	$(AGREEMENT_FAILS) --agreement $(AGREEMENT_INPUTS) --agreement-cases $(AGREEMENT_SELFTEST)/missing.txt \
 	  > $(AGREEMENT_SELFTEST)/iid_missing.log
 	grep -q '^model_agreement: FAIL, cannot read' $(AGREEMENT_SELFTEST)/iid_missing.log
 	head -3 $(AGREEMENT_IID) | cut -c1-100 > $(AGREEMENT_SELFTEST)/iid_cut.txt
-	$(AGREEMENT_FAILS) --agreement --agreement-cases $(AGREEMENT_SELFTEST)/iid_cut.txt \
+	$(AGREEMENT_FAILS) --agreement $(AGREEMENT_INPUTS) --agreement-cases $(AGREEMENT_SELFTEST)/iid_cut.txt \
 	  > $(AGREEMENT_SELFTEST)/iid_cut.log
 	grep -q '^model_agreement: FAIL, cannot read .*line 3 is not an i.i.d. case' $(AGREEMENT_SELFTEST)/iid_cut.log
 	grep '^#' $(AGREEMENT_IID) > $(AGREEMENT_SELFTEST)/iid_empty.txt
-	$(AGREEMENT_FAILS) --agreement --agreement-cases $(AGREEMENT_SELFTEST)/iid_empty.txt \
+	$(AGREEMENT_FAILS) --agreement $(AGREEMENT_INPUTS) --agreement-cases $(AGREEMENT_SELFTEST)/iid_empty.txt \
 	  > $(AGREEMENT_SELFTEST)/iid_empty.log
 	grep -q '^model_agreement: FAIL, no i.i.d. RE with sigma^2 of 1 LSB or more up to condition 10^6 was judged' \
 	  $(AGREEMENT_SELFTEST)/iid_empty.log
+	$(AGREEMENT_FAILS) --agreement $(AGREEMENT_INPUTS) --kronecker-cases $(AGREEMENT_SELFTEST)/missing.txt \
+	  > $(AGREEMENT_SELFTEST)/kronecker_missing.log
+	grep -q '^model_agreement: FAIL, cannot read' $(AGREEMENT_SELFTEST)/kronecker_missing.log
+	head -3 $(AGREEMENT_KRONECKER) | cut -c1-100 > $(AGREEMENT_SELFTEST)/kronecker_cut.txt
+	$(AGREEMENT_FAILS) --agreement $(AGREEMENT_INPUTS) --kronecker-cases $(AGREEMENT_SELFTEST)/kronecker_cut.txt \
+	  > $(AGREEMENT_SELFTEST)/kronecker_cut.log
+	grep -q '^model_agreement: FAIL, cannot read .*line 3 is not a Kronecker case' \
+	  $(AGREEMENT_SELFTEST)/kronecker_cut.log
+	head -102 $(AGREEMENT_IID) > $(AGREEMENT_SELFTEST)/iid_short.txt
+	grep '^#' $(AGREEMENT_KRONECKER) > $(AGREEMENT_SELFTEST)/kronecker_empty.txt
+	$(AGREEMENT_FAILS) --agreement --agreement-cases $(AGREEMENT_SELFTEST)/iid_short.txt \
+	  --kronecker-cases $(AGREEMENT_SELFTEST)/kronecker_empty.txt > $(AGREEMENT_SELFTEST)/kronecker_empty.log
+	grep -q '^model_agreement: FAIL, no Kronecker RE with sigma^2 of 1 LSB or more above condition 10^3 was judged' \
+	  $(AGREEMENT_SELFTEST)/kronecker_empty.log
+	$(AGREEMENT_LISTED_RUN) $(AGREEMENT_CASES)/pending.txt model_agreement '$(AGREEMENT_LISTED)' \
+	  $(AGREEMENT_CHECK) --agreement-rows $(AGREEMENT_CASES)/listed_rows.txt > $(AGREEMENT_SELFTEST)/listed.log
+	grep -q '^model_agreement: FAIL, listed in pending.txt' $(AGREEMENT_SELFTEST)/listed.log
+	! $(AGREEMENT_LISTED_RUN) $(AGREEMENT_CASES)/pending.txt model_agreement '$(AGREEMENT_LISTED)' \
+	  $(AGREEMENT_CHECK) --agreement-rows $(AGREEMENT_CASES)/noisy_miss.txt > $(AGREEMENT_SELFTEST)/listed_other.log
+	grep -q "^model_agreement: misses beyond the row's" $(AGREEMENT_SELFTEST)/listed_other.log
+	! $(AGREEMENT_LISTED_RUN) $(AGREEMENT_CASES)/pending.txt model_agreement '$(AGREEMENT_LISTED)' \
+	  $(AGREEMENT_CHECK) --agreement-rows $(AGREEMENT_CASES)/good.txt > $(AGREEMENT_SELFTEST)/listed_stale.log
+	grep -q '^model_agreement: passes, but pending.txt lists it: remove the row' $(AGREEMENT_SELFTEST)/listed_stale.log
 	@echo "model-agreement-selftest: PASS, the check passed the good rows and failed every bad set"
 
 # LISTED MISSES

@@ -101,13 +101,14 @@ Release 2.0 is open:
   bit error rate is within 5% of the reference up to correlation 0.9 (at most +1.5%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
   range at 0.7 (19) and 0.9 (50 and 30), and the i.i.d. row 64-QAM at 20 dB is 8.5 bit errors worse
-  than release 1.1. The specification ("Correlated channels") gives the steps taken and the cause.
-
-The model's agreement with floating point is now stated for REs with sigma^2 of 1 LSB or more and
-checked by the own check `model_agreement`, which now also runs 2,023 i.i.d. REs inside the rule and
-the regression REs. With the Gram exponent t, which lifts G to the top of its word at entry, all
-19,080 large LLRs agree; noiseless near-singular REs are listed, not judged (specification,
-"Agreement with floating point").
+  than release 1.1. The specification ("Correlated channels") gives the steps taken and the cause,
+* the model's agreement with floating point for REs with sigma^2 of 1 LSB or more fails on
+  correlated channels (`model_agreement` in `signoff/pending`). The check runs the extreme and
+  regression REs, 2,750 committed i.i.d. Rayleigh REs and 4,000 committed Kronecker REs (correlation
+  0.5 to 0.99, 20 to 40 dB, every modulation), and `make model-agreement` finds 42 of the 22,583
+  large LLRs of the Kronecker REs of the wrong sign or 0, in 35 REs at condition numbers of 934 to
+  12,391 and sigma^2 of 1 to 4 LSB. The specification ("Agreement with floating point") gives the
+  rule and the cause.
 
 Open, outside `signoff/pending`:
 
