@@ -592,6 +592,13 @@ def config():
     return case
 
 
+# A Kronecker channel at correlation 0.95, 256-QAM, 29.8 dB and sigma^2 of 1 LSB. Its largest unscaled
+# inverse diagonal is (G^-1)_00, with its leading one at bit 24 of the wide word, and three of its LLRs
+# change when that position is read two bits too high.
+LEADING_ONE_RE = ("10dfd69293c9a2dae612ddff21ce28d1a228111c1c01551b71693851103420d02cb12429f0c73320432c"
+                  "1fc62310122520782a9fb9241f40192f811bc")
+
+
 def extreme():
     case = Case("extreme", 105)
     rng = case.rng
@@ -673,6 +680,11 @@ def extreme():
     for word, _, mods in regression_res():
         case.packet(mods, 16, 1)
         case.send_word(word)
+
+    # the leading-one RE once in each lane
+    case.packet((QAM256,) * 4, 16, 4)
+    for _ in range(4):
+        case.send_word(int(LEADING_ONE_RE, 16))
     return case
 
 
