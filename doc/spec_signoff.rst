@@ -67,9 +67,21 @@ Surviving mutants
 
 Sign-off's mutants check passes at both levels. Each mutant that survived a run was traced to the
 logic it changes. Lane survivor 1 (bit 40 of a multiply-accumulate unit's saturation mask) now fails
-the lane bench on four extreme REs added for it (see "Verification" under the lane datapath). For the
-others no stimulus at the level's pins was found, for the reasons below. They stay survivors, and
-the draw is not changed.
+the lane bench on four extreme REs added for it (see "Verification" under the lane datapath).
+
+Top survivor 21 (run ``release-2.0-attempt-5``) inverts bit 1 of the bit-index constant 24 in lane
+3's ``lane_inverse_exponent``. The leading one of the first inverse diagonal, (G^-1)_00, a wide word
+with no shift, then reads 26 when it lies at bit 24. Where that diagonal is the largest unscaled one,
+the block exponent en rises by 2 and the normalised inverse (gi) loses two bits, which x and e carry
+into the LLRs. An emulation of the mutant in the model changed the LLR word of 341 of 120,000 drawn
+REs (i.i.d., Kronecker at rho = 0.5 to 0.99, and extreme). The ten top runs held five such REs, all
+of them dealt to other lanes. The top bench's run ``extreme`` now ends with a block of four copies
+of one drawn RE (Kronecker, rho = 0.95, 256-QAM, 29.8 dB, sigma^2 of 1 LSB), so that each lane gets
+one. On that run's mutated netlist the bench fails ``extreme`` with the mutant on, at two LLR beats
+of lane 3's copy, and passes every run with no mutant.
+
+For the others no stimulus at the level's pins was found, or none exists, for the reasons below.
+They stay survivors, and the draw is not changed.
 
 ==============  ==========================================  ============================================
 survivor        change                                      why no port shows it
@@ -85,11 +97,15 @@ lane 10         carry bit 9 of unit 6's accumulator         unit 6 runs only Gra
                                                             and the schedule; an emulation of every
                                                             shift from -2 to 9 never reaches the case
                                                             that the mutant changes
-lane 13         bit 5 of one layer's sum in the Gram        t follows the leading one of the bound,
-                bound stuck at 0 (``lane_engine``, run      which the RTL states lies at bit 11 or
-                ``release-2.0-attempt-5``)                  above for every input, so a low bit of the
-                                                            sum would not move t; this was not traced
-                                                            for the mutant, and no test was added
+lane 13         bit 5 of layer 1's sum in the Gram bound    no input can: each column sums eight windows
+                stuck at 0 (``lane_engine``, run            of at least (0 + 1)^2 = 1, so each layer's
+                ``release-2.0-attempt-5``)                  sum is at least 8 << 5 = 256 and the OR of
+                                                            the four leads at bit 8 or above; the bit
+                                                            is stuck on the adder's output, so no
+                                                            carry moves, and the OR feeds only the
+                                                            leading-one search, so t never changes
+                                                            (traced in the RTL; sign-off's proof
+                                                            stopped undecided)
 lane 32         bit 7 of a negative axis value held at 1    the fold sets the inner bits' boundaries
                 where the demapper folds it to a magnitude  through its bits 13 and up only, which the
                                                             mutant changes only for a value exactly on

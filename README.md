@@ -112,9 +112,10 @@ Release 2.0 is open:
 
 Open, outside `signoff/pending`:
 
-* five mutants survive at the top in `make ci` at 5803cf7 (3, 16, 21 and 29, 26 of 30, and 103 in control logic, 19 of 20; top 21 is a bit of lane 3's constant, as lane survivor 3, and was not traced) and three at the lane in `release-2.0-attempt-5` (lane 3, 10 and 13; lane 13,
-  in the Gram bound, is new); the reasons no port shows them are in the specification ("Surviving
-  mutants"), where lane 13's is stated but not traced,
+* five mutants survived at the top in `make ci` at 5803cf7 (3, 16, 21 and 29, 26 of 30, and 103 in control logic, 19 of 20) and three at the lane in `release-2.0-attempt-5` (lane 3, 10 and 13; lane 13,
+  in the Gram bound, is new); top 21, a bit of lane 3's inverse exponent constant, now fails the
+  top bench's `extreme` run on an RE added for it, and lane 13 was traced in the RTL to change no
+  output; the specification ("Surviving mutants") gives the trace of each,
 * the ECO stage of each level routes every signal net again from its guides, since routing only the
   changed nets stopped the router on DRT-1231 at both levels (runs/release-2.0-attempt-1.rst and
   -attempt-4); in `release-2.0-attempt-5` the lane's ECO took 73 minutes, and
