@@ -78,7 +78,8 @@ REs (i.i.d., Kronecker at rho = 0.5 to 0.99, and extreme). The ten top runs held
 of them dealt to other lanes. The top bench's run ``extreme`` now ends with a block of four copies
 of one drawn RE (Kronecker, rho = 0.95, 256-QAM, 29.8 dB, sigma^2 of 1 LSB), so that each lane gets
 one. On that run's mutated netlist the bench fails ``extreme`` with the mutant on, at two LLR beats
-of lane 3's copy, and passes every run with no mutant.
+of lane 3's copy, and passes every run with no mutant. Sign-off's mutants check at commit 4efd9f9
+(``--only design,mutants``) counts it caught by ``extreme``, with 27 of 30 and 19 of 20 at the top.
 
 For the others no stimulus at the level's pins was found, or none exists, for the reasons below.
 They stay survivors, and the draw is not changed.
