@@ -687,8 +687,10 @@ only. The 509 REs of the earlier set matched at 8, 9, 10, 11 and 12 multipliers 
 formats, and the larger counts have not been run since.
 
 The lane's own testbench sends the extreme set in its run ``+test=extreme``. The top's run
-``+test=extreme`` sends the last three groups, from the same generators, after its own extreme
-REs, in one block for each modulation. On this set ``make function SIGNOFF_JOBS=4`` (lock, design,
+``+test=extreme`` sends, after its own extreme REs, the Kronecker, widened-result and
+held-result groups from the same generators in one block for each modulation, then the regression
+REs in a block each, and last four copies of one Kronecker RE whose largest inverse diagonal leads
+at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). On this set ``make function SIGNOFF_JOBS=4`` (lock, design,
 bench, coverage and mutants, at 8 multipliers, in ``make ci`` on a clean clone) passes every check at
 both levels:
 
