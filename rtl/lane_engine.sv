@@ -154,9 +154,12 @@ module lane_engine (
 
   localparam logic [SQUARE_BITS*(2**GRAM_WINDOW)-1:0] BOUND_SQUARE = square_table();
 
-  logic signed [4:0]       k_q;
-  logic [GRAM_WINDOW-1:0]  window_q [32];
-  logic [14:0]             sigma_k_q;     // sigma^2 << (2k + 4)
+  // The windows are one packed word in an array of one, so that synthesis names every flop as the
+  // RTL does. As a plain register yosys folds it into the square table and registers the squares,
+  // and as 32 words it widens the memory and names the flops by rows of 8 words.
+  logic signed [4:0]             k_q;
+  logic [31:0][GRAM_WINDOW-1:0]  window_q [1];
+  logic [14:0]                   sigma_k_q;     // sigma^2 << (2k + 4)
 
   // The window is taken before the complement, with the fill bits set to the inverted sign so that
   // they come out as ones. The sign bit stays in, so that a window above bit 10 reads zeros.
@@ -166,7 +169,7 @@ module lane_engine (
       logic [11+WINDOW_FILL:0] filled;
       negative = h_part[part][11];
       filled = {h_part[part], {WINDOW_FILL{~negative}}};
-      window_q[part] <= GRAM_WINDOW'(filled >> window_shift) ^ {GRAM_WINDOW{negative}};
+      window_q[0][part] <= GRAM_WINDOW'(filled >> window_shift) ^ {GRAM_WINDOW{negative}};
     end
     k_q <= k_new;
     sigma_k_q <= 15'(27'(sigma) << (2 * k_new + 5'sd4));
@@ -188,7 +191,7 @@ module lane_engine (
       for (int rx = 0; rx < 4; rx++) begin
         for (int half = 0; half < 2; half++) begin
           logic [GRAM_WINDOW-1:0] window;
-          window = window_q[2 * (4 * rx + layer) + half];
+          window = window_q[0][2 * (4 * rx + layer) + half];
           column = column + (2*GRAM_WINDOW+4)'(BOUND_SQUARE[SQUARE_BITS * window +: SQUARE_BITS]);
         end
       end
@@ -209,7 +212,7 @@ module lane_engine (
   // cycle CTX_SHIFT_CYCLE. Exponent writes never fall in that cycle.
   logic               ctx_shift;
   logic signed [4:0]  ctx_k [3];
-  logic [T_BITS-1:0]  ctx_t [3];          // Gram exponent
+  logic [2:0][T_BITS-1:0] ctx_t;      // Gram exponent, packed to keep the flops' names
   logic [11:0]        ctx_sigma [3];
   logic [19:0]        ctx_tag [3];
   logic signed [5:0]  ctx_pivot [3][4];   // e1 to e4
