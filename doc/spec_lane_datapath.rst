@@ -443,8 +443,9 @@ floating-point value has a magnitude of 2 or more at LLR scale 16, where one LSB
 in sign. The check runs these inputs:
 
 * the correlated REs of the top bench's extreme run (H = 0.25 + d I) and the extreme inputs above,
-* three REs that exposed the LLR weight and the inverse's precision (at the end of both benches'
-  extreme runs),
+* six regression REs (at the end of both benches' extreme runs): one that exposed the LLR weight,
+  two i.i.d. REs at sigma^2 of 1 LSB that exposed the rounding of G, and three Kronecker REs at
+  sigma^2 of 1 or 2 LSB and condition numbers of 3,280 to 7,014,
 * 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation on each layer),
   2,023 of them inside the rule,
 * 4,000 Kronecker REs from the channels of "Correlated channels" below, at 20 to 40 dB, with one
@@ -459,7 +460,8 @@ Kronecker RE above a condition number of 1,000, is judged.
 On this release the check fails, and ``signoff/pending`` lists it. ``make model-agreement`` finds
 42 of the 22,583 large LLRs of the Kronecker REs of the wrong sign or 0, in 35 REs with condition
 numbers of 934 to 12,391 and sigma^2 of 1 to 4 LSB. 41 of them are in REs above a condition number
-of 1,000. The large LLRs of the other inputs agree. On three such REs the error was traced to the
+of 1,000. It also finds one large LLR of the wrong sign or 0 in each of the three Kronecker
+regression REs. The large LLRs of the other inputs agree. On three such REs the error was traced to the
 rounding in the inverse's pass loop and in the filter, which grows with the condition number.
 
 Noiseless REs are outside the claim. Their reference is zero forcing with unbounded LLRs, and where
@@ -626,7 +628,7 @@ results keep the order of the takes, that latency stays within 3T and that resul
 steady state. A corrupted expected word makes the run fail.
 
 The random set holds 400 REs of i.i.d. channels over all modulations. The extreme set holds
-214 REs in the groups below. Each group draws from its own generator, so a group added later
+217 REs in the groups below. Each group draws from its own generator, so a group added later
 leaves the earlier REs as they were.
 
 ==========================================  ====  ======================================================
@@ -643,7 +645,7 @@ Kronecker channels                          72    one RE for each point of the c
                                                   symbols, every modulation, 20, 25 and 30 dB
 widened results on and near their bounds    13    search in the model, below
 holds seen at the output                    5     search in the model, below
-regression                                  3     the REs of "Agreement with floating point"
+regression                                  6     the REs of "Agreement with floating point"
 Gram exponent at both ends of k             8     one part at -2048 and the others small (k = -2,
                                                   t = 3), H of one or two LSBs at sigma^2 = 0
                                                   (k = 9 and 8, t = 0 and 2)
@@ -678,7 +680,7 @@ and 4, and one RE holds two of them. In the model none of the 72 Kronecker REs h
 z, the inverse or the filter sums. Their holds are in the LLRs and in the demapper's inputs (lp and
 u).
 
-With Verilator, all 614 REs match bit for bit at 8 multipliers, with and without 30% random
+With Verilator, all 617 REs match bit for bit at 8 multipliers, with and without 30% random
 gaps in ``re_available`` and ``out_space`` (``make function-units``). Latency is the one in the
 schedule table (168 cycles) and results are 72 cycles apart. In Icarus (four-state) at 8
 multipliers with 30% gaps both sets passed on the formats of the first step above (W, x and xp),

@@ -436,11 +436,12 @@ model-agreement:
 model-agreement-cases:
 	$(AGREEMENT_CHECK) --write-agreement-cases --write-kronecker-cases $(AGREEMENT_INPUTS)
 
-# CI runs the check against its row in signoff/pending. The miss line must be exactly this one, so a
-# change in the count, the REs or another set that misses fails CI, and so does a pass while the row
-# stands.
+# CI runs the check against its row in signoff/pending. Each miss line must be exactly one of these, so
+# a change in a count, in the REs or in another set that misses fails CI, and so does a pass while the
+# row stands.
 AGREEMENT_LISTED = ^AGREEMENT MISS: kronecker, 42 of 22583 LLRs differ in sign, in 35 REs, condition 934 to 12391, \
-sigma^2 1 to 4 LSB$$
+sigma^2 1 to 4 LSB$$\|^AGREEMENT MISS: regression, 3 of 52 LLRs differ in sign, in 3 REs, condition 3280 to 7014, \
+sigma^2 1 to 2 LSB$$
 AGREEMENT_LISTED_RUN = $(REPO_ROOT)/flow/scripts/check_listed.sh
 
 model-agreement-listed:

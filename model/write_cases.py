@@ -193,8 +193,11 @@ def craft_re(rng, h=None, y=None, sigma2=None):
 
 # REGRESSION REs
 # RE words, as sent, with the modulation code of their block. The first lost every LLR of layers 0
-# and 1 to the rounding of the LLR weight. The other two are at sigma^2 of 1 LSB, where the inverse's
-# precision flips layer 0's LLR 1 of the second and zeroes layer 1's LLR 1 of the third.
+# and 1 to the rounding of the LLR weight. The next two are at sigma^2 of 1 LSB, where the inverse's
+# precision flipped layer 0's LLR 1 of the second and zeroed layer 1's LLR 1 of the third. The last
+# three are Kronecker channels at sigma^2 of 1 or 2 LSB and condition numbers of 5,345, 7,014 and
+# 3,280, where the rounding of the inverse's pass loop zeroes layer 3's LLR 2 of the fourth, flips
+# layer 1's LLR 0 of the fifth and zeroes layer 1's LLR 1 of the sixth.
 REGRESSION_RES = [
     (0x5F, "aae3c07ad1c800f51197ca600d271800ba6f290260e80ac1540adf301aafe8022db6f61f81fa82190c"
            "50f9fd630dfe2e64eec04302a043cca1561a121b14d0e0"),
@@ -202,6 +205,12 @@ REGRESSION_RES = [
            "7faee40d2f1970d82e8ebfff626af0892ff35e66eda2e3"),
     (0x00, "1000100132580007720a0be9cdea900202500feb6c2e50be29f20289f83fe3137182f23118e4b059f9"
            "0e66fe1e733cbf58fef16a1ca055fa40330370912b517c"),
+    (0x5D, "00000001b7749bc8e513ce84a2d58303223d3b26bcd9273ce42bbc361c9d601ded2a20fcfb29cc35188d"
+           "0017fd0418fcf31c3c35190db216bde713fdb216ad38"),
+    (0x20, "000000026b46f864d7ff5f37ff3337ff4262ef3192c82943f437341b3cc3f83323b331a54d3b94b037f3"
+           "c02fb34f2d050234e45c2924ff2054bd1d16c529d69a"),
+    (0xAA, "0000000130459b2b258609f556167537274db12acdbb1ece602c0f382a4ddc2e0dcc1c2ea7297f862eee"
+           "f030feac202f7627e0312d5ea231ce74204f3a257f87"),
 ]
 
 

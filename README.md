@@ -107,8 +107,8 @@ Release 2.0 is open:
   regression REs, 2,750 committed i.i.d. Rayleigh REs and 4,000 committed Kronecker REs (correlation
   0.5 to 0.99, 20 to 40 dB, every modulation), and `make model-agreement` finds 42 of the 22,583
   large LLRs of the Kronecker REs of the wrong sign or 0, in 35 REs at condition numbers of 934 to
-  12,391 and sigma^2 of 1 to 4 LSB. The specification ("Agreement with floating point") gives the
-  rule and the cause.
+  12,391 and sigma^2 of 1 to 4 LSB, and one in each of the three Kronecker REs among its six
+  regression REs. The specification ("Agreement with floating point") gives the rule and the cause.
 
 Open, outside `signoff/pending`:
 
