@@ -430,11 +430,12 @@ mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port 
                        ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
                        from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps). The
                        lane's ECO does not balance port registers' clocks as the top's does.
-mimodet_lane:rtl       14 of 9,076 registers' next states differ from the RTL: the final netlist
-                       names the flops of the Gram exponent's ``window_q`` (32 words of 4 bits)
-                       and ``ctx_t`` (3 words of 2 bits) ``window_q[0..3][0..31]`` and
-                       ``ctx_t[0][0..3]``, so sign-off pairs flops of other words and bits by
-                       name. ``equiv`` and ``gatesim`` pass on the same netlist.
+mimodet_lane:rtl       14 of 9,076 registers' next states differed from the RTL in
+                       ``release-2.0-attempt-5``: synthesis named the flops of the Gram exponent's
+                       ``window_q`` and ``ctx_t`` by rows of a widened memory, so sign-off paired
+                       flops of other words and bits by name. The RTL now keeps their names
+                       through synthesis, and the check on a synthesised lane finds neither. The
+                       row stays until a sign-off run of a final netlist passes.
 model_agreement        ``make model-agreement`` fails on its Kronecker REs: large LLRs of REs
                        with sigma^2 of a few LSB and condition numbers above about 1,000 come
                        out of the wrong sign or 0. The specification ("Agreement with floating

@@ -91,7 +91,9 @@ Release 2.0 is open:
 
 * the lane of `release-2.0-attempt-5` fails sign-off's `rtl` and `clocks` checks
   (`mimodet_lane:rtl` and `mimodet_lane:clocks` in `signoff/pending`, reasons above and in the run
-  record); the top fails `clocks` on one clock pin's slew and `levels` with the lane (`mimodet:clocks`, `mimodet:levels`). The earlier runs, `release-2.0-attempt-1` to `-attempt-4`, failed on the
+  record). From commit f63871e `window_q` and `ctx_t` keep the RTL's names through synthesis, and
+  sign-off's `rtl` check on a lane synthesised at that commit finds neither; no final netlist has
+  been signed off since; the top fails `clocks` on one clock pin's slew and `levels` with the lane (`mimodet:clocks`, `mimodet:levels`). The earlier runs, `release-2.0-attempt-1` to `-attempt-4`, failed on the
   lane's clock slew, the top's and then the lane's ECO route, the lane's hold and setup, the top's
   port skew and flat hold, which the flow since mends,
 * the lane's placed utilisation in the frozen outline is 55.0% in CI's lane, over the 53% within two
