@@ -628,7 +628,7 @@ results keep the order of the takes, that latency stays within 3T and that resul
 steady state. A corrupted expected word makes the run fail.
 
 The random set holds 400 REs of i.i.d. channels over all modulations. The extreme set holds
-217 REs in the groups below. Each group draws from its own generator, so a group added later
+281 REs in the groups below. Each group draws from its own generator, so a group added later
 leaves the earlier REs as they were.
 
 ==========================================  ====  ======================================================
@@ -649,6 +649,9 @@ regression                                  6     the REs of "Agreement with flo
 Gram exponent at both ends of k             8     one part at -2048 and the others small (k = -2,
                                                   t = 3), H of one or two LSBs at sigma^2 = 0
                                                   (k = 9 and 8, t = 0 and 2)
+ill-conditioned Kronecker channels          64    the first eight REs above a condition number of
+                                                  1,000 of the agreement check's Kronecker cases for
+                                                  each modulation and symbol pattern, LLR scale 16
 ==========================================  ====  ======================================================
 
 The Gram exponent group came from a fault in the first RTL of the bound, which dropped the sign bit
@@ -680,7 +683,7 @@ and 4, and one RE holds two of them. In the model none of the 72 Kronecker REs h
 z, the inverse or the filter sums. Their holds are in the LLRs and in the demapper's inputs (lp and
 u).
 
-With Verilator, all 617 REs match bit for bit at 8 multipliers, with and without 30% random
+With Verilator, all 681 REs match bit for bit at 8 multipliers, with and without 30% random
 gaps in ``re_available`` and ``out_space`` (``make function-units``). Latency is the one in the
 schedule table (168 cycles) and results are 72 cycles apart. In Icarus (four-state) at 8
 multipliers with 30% gaps both sets passed on the formats of the first step above (W, x and xp),
