@@ -251,6 +251,22 @@ report, with no setup repaired at a margin of 0. The hold repair keeps the same 
 13 hold buffers and 6 slew buffers and routed 37 nets again (then only the changed nets); the final report then read hold +6.4 ps
 at FF and setup +30.2 ps at SS (a development run; the lane's sign-off was not run on it).
 
+The lane's ECO balances its port registers' clocks with the top's procedures
+(``flow/scripts/eco_clocks.tcl``). In run ``release-2.0-attempt-5`` the lane had no such step, and
+``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, a register reached from
+``rst_core_n`` and clocked through one of the clock tree stage's buffers for far sinks, arrived
+63.7 ps after the registers' mean at SS against sign-off's 58.1 ps (5% of the period). The ECO acts
+on a port register more than 40 ps from the mean at SS. That leaves half a delay cell (about 10 ps)
+and 8 ps for the new wires, which are timed on placement estimates until the final extraction. An
+early register gets BUFx2 cells ahead of its clock pin, as at the top. A late one climbs the tree
+through its buffers to the first net that reaches it no later than the mean, and takes its delay
+cells from there, so that its pin is still driven by a cell beside it. A buffer left without a load
+is removed. The climb stops at a clock gate, whose registers must stay behind it, and a register
+that it can't bring within the bound is reported in the ECO's log as late and left where it was.
+The ECO also gives every register clock pin over sign-off's clock slew limit of 60 ps at SS a BUFx2
+of its own, as at the top. On the routed lane of ``release-2.0-attempt-5`` that touched four of the
+queue's slot registers (65 to 73 ps at SS), which sign-off had read at up to 50.9 ps at TT.
+
 Lane views
 ----------
 

@@ -159,9 +159,10 @@ is built (``flow/top/pre_cts.tcl``) and are hung on it afterwards (``flow/top/po
   of the mean, and the scan chains' first and last flops count among them. On the first routed top
   eight of them (the assembler's and the collector's, which lie near the root) arrived 45 to 63 ps
   early at SS, although none was early on the clock-tree stage's estimates, so the ECO stage does
-  the same again on the extracted wires (``flow/top/port_registers.tcl``). A late port register
-  can't be helped this way and is only reported. The fan-out of ``scan_en`` and ``test_mode`` is
-  left out, since sign-off holds both constant in every mode, and so are clock gates.
+  the same again on the extracted wires (``flow/scripts/port_registers.tcl``, which the lane's ECO
+  shares). A late port register can't be helped this way and is only reported. The fan-out of
+  ``scan_en`` and ``test_mode`` is left out, since sign-off holds both constant in every mode, and
+  so are clock gates.
 
 On the routed top the delay cells' nets have no wires until the final extraction. In run
 ``release-2.0-attempt-3`` the ECO sized each chain from its first cell, timed without those wires
@@ -171,12 +172,23 @@ followed from it added about 124 ps once routed, so the register ended 68.9 ps l
 the limit of 58.1 ps. In the ECO each new cell is now legalised at once with every other cell
 locked, its nets are estimated from placement, and the chain is timed from its first cell's input
 to the register's clock pin. Cells are added one at a time until the chain lies within half a step
-of the gap (``flow/top/eco_clocks.tcl``, which replaces the clock-tree stage's procedure in the
+of the gap (``flow/scripts/eco_clocks.tcl``, which replaces the clock-tree stage's procedure in the
 ECO's session only). The ECO stage then extracts its routed result once more, in a session of its
 own, and reports each port register's distance from the mean arrival at SS and FF
 (``flow/top/eco_port_report.tcl``, report in ``build/mimodet_eco/report``), for the registers that
 the ECO balances less those of the two resets, whose paths carry no clock. The port skew itself is
 judged by sign-off.
+
+The tree builder can also hang a register on a branch net among the next level's buffers. On the
+routed top of run ``release-2.0-attempt-5`` the first stage of the ingress-to-core reset
+synchroniser (``u_reset.u_ingress_to_core_sync.stage1``) was clocked from
+``clknet_5_20__leaf_clk_core_regs``, a BUFx8 that drives 22 BUFx8 leaf buffers (51 fF), 63.5 ps of
+wire beyond its output, and read 199.6 ps of slew at SS on the extracted wires and 186.9 ps at TT
+in sign-off, against 60 ps. No delay cell of the flow stood on that pin. Before the port registers
+are balanced, the ECO therefore reads every register clock pin at SS, which reads above the TT
+corner that sign-off judges, and gives a pin over 60 ps one BUFx2 of its own beside it. Each chain
+of delay cells is read the same way once it is built, and a last cell that leaves the pin over the
+limit is replaced by a BUFx4.
 
 We checked that the builder reads the lanes' insertion delay from their Liberty views: it split
 ``clk_core`` into a macro and a register tree and inserted delay buffers to balance them. With the

@@ -34,6 +34,9 @@ KIT_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
 ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SLVT_MAX_SHARE := 0.35
+# Sign-off's bound on clock-pin slew on this kit, in ps at TT. The ECOs hold every register clock pin
+# to it at SS, which reads above TT.
+CLOCK_SLEW_LIMIT_PS := 60
 
 # RTL FREEZE
 # The lane's die in um, fixed at RTL freeze. The floorplan checks hold the lane to it, so a later

@@ -150,6 +150,14 @@ lane-route: lane-global-route
 # that takes the worst setup below it.
 LANE_ECO_HOLD_MARGIN = 6
 LANE_ECO_SETUP_MARGIN = 10
+# Port registers are balanced as at the top (flow/scripts/eco_clocks.tcl). Sign-off holds each
+# within 5% of the period (58.1 ps) of the registers' mean clock arrival at every corner, and in run
+# release-2.0-attempt-5 one register reached from rst_core_n, behind the clock tree stage's buffer
+# for far sinks, read 63.7 ps late at SS. The ECO acts on a register more than 40 ps from the mean at
+# SS, which leaves half a delay cell (about 10 ps) and 8 ps for the new wires, timed on estimates
+# until the final extraction. A late register climbs the tree to a net ahead of the mean and takes
+# delay cells from there (ECO_ADVANCE_LATE).
+LANE_ECO_PORT_BOUND = 40
 LANE_ECO_DIR = $(LANE_DIR)/eco
 LANE_ECO_RESULTS = $(LANE_ECO_DIR)/results/asap7/$(LANE)/base
 LANE_ECO_LOGS = $(LANE_ECO_DIR)/logs/asap7/$(LANE)/base
@@ -157,10 +165,10 @@ LANE_ECO_SPEF = $(LANE_ECO_RESULTS)/6_eco_input.spef
 LANE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_FLOW)/route.mk WORK_HOME=$(LANE_ECO_DIR) \
                 LANE_RTL='$(LANE_RTL)' KEEP_VARS=1 $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS)
 LANE_ECO_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
-  $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl)
+  $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl port_registers.tcl eco_clocks.tcl)
 
 lane-eco: lane-route
-	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1" \
+	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1 PORT_BOUND=$(LANE_ECO_PORT_BOUND) CLOCK_SLEW=$(CLOCK_SLEW_LIMIT_PS)" \
 	  "$(LANE_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "rm -rf $(LANE_ECO_DIR) && mkdir -p $(LANE_ECO_RESULTS) && \
 	    cp $(LANE_RESULTS)/5_route.odb $(LANE_ECO_RESULTS)/ && \
@@ -170,7 +178,9 @@ lane-eco: lane-route
 	    $(LANE_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl \
 	      ECO_SDC_FILE=$(LANE_SDC) ECO_SPEF=$(LANE_ECO_SPEF) ECO_SDC_OUT=$(LANE_ECO_RESULTS)/6_eco.sdc \
 	      SLEW_MARGIN=15 HOLD_SLACK_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
-	      SETUP_SLACK_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1 do-6_1_fill && \
+	      SETUP_SLACK_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1 \
+	      ECO_CLOCK_TCL=$(REPO_ROOT)/flow/scripts/eco_clocks.tcl ECO_PORT_BOUND=$(LANE_ECO_PORT_BOUND) ECO_ADVANCE_LATE=1 \
+	      ECO_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) do-6_1_fill && \
 	    test -s $(LANE_ECO_RESULTS)/6_eco.sdc && cp $(LANE_ECO_RESULTS)/6_eco.sdc $(LANE_ECO_RESULTS)/5_route.sdc && \
 	    $(LANE_ECO_ORFS) do-6_1_fill.sdc"
 

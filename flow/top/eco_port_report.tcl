@@ -1,7 +1,7 @@
 # Extraction rewrites the wires that it reads, so the ECO's routed database is extracted and reported
 # in a session of its own and is not written back.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(TOP_FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
 load_design 6_1_fill.odb 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

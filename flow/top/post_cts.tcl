@@ -1,6 +1,6 @@
 source $::env(TOP_FLOW_DIR)/legalise.tcl
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
-source $::env(TOP_FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -105,7 +105,7 @@ foreach clock {clk_core clk_ingress} {
   }
 }
 
-balance_port_registers post_cts
+balance_port_registers post_cts 25
 detailed_placement
 estimate_parasitics -placement
 

@@ -63,11 +63,11 @@ TOP_ROUTE_HOOKS = $(TOP_HOOKS) $(TOP_FLOW)/route.mk
 
 # Scripts of the stages after placement don't count for floorplan and placement.
 TOP_LATE_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
-                 port_registers.tcl eco_clocks.tcl eco_port_report.tcl crossings.tcl eco_crossings.tcl pre_global_route.tcl \
+                 eco_port_report.tcl crossings.tcl eco_crossings.tcl pre_global_route.tcl \
                  routed_timing.tcl routed_image.tcl)
 TOP_PLACE_TCL = $(filter-out $(TOP_LATE_TCL),$(wildcard $(TOP_FLOW)/*.tcl))
 TOP_CTS_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_report.tcl \
-                port_registers.tcl crossings.tcl)
+                crossings.tcl) $(REPO_ROOT)/flow/scripts/port_registers.tcl
 TOP_GRT_TCL = $(addprefix $(TOP_FLOW)/,legalise.tcl pre_detail_place.tcl pre_global_route.tcl)
 TOP_LANE_GDS = $(TOP_LANE_OUT)/final.gds
 
@@ -160,13 +160,16 @@ top-route: top-grt $(TOP_ROUTE_AFTER)
 # The setup margin, in ps, covers the new and resized nets, which are timed on estimates until the
 # final extraction.
 TOP_ECO_SETUP_MARGIN = 5
+# A port register more than this many ps early at SS gets delay cells, as in the clock tree stage; a
+# late one is only reported.
+TOP_ECO_PORT_BOUND = 25
 TOP_ECO_DIR = $(BUILD_ROOT)/$(TOP)_eco
 TOP_ECO_RESULTS = $(TOP_ECO_DIR)/results/asap7/$(TOP)/base
 TOP_ECO_SPEF = $(TOP_ECO_RESULTS)/6_eco_input.spef
 TOP_ECO_REPORT = $(TOP_ECO_DIR)/report
-TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl) \
-                  $(addprefix $(TOP_FLOW)/,port_registers.tcl eco_clocks.tcl eco_port_report.tcl crossings.tcl eco_crossings.tcl \
-                    legalise.tcl)
+TOP_ECO_SCRIPTS = $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl port_registers.tcl \
+                    eco_clocks.tcl) \
+                  $(addprefix $(TOP_FLOW)/,eco_port_report.tcl crossings.tcl eco_crossings.tcl legalise.tcl)
 # The ECO runs in the fill step, which would erase the settings of the other stages (the barred
 # cells, the repair margins, the fillers): KEEP_VARS keeps them.
 TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DIR) \
@@ -175,7 +178,7 @@ TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DI
 top-eco: top-route lane-views
 	@$(STAGE) $(TOP_STAMPS)/eco \
 	  "$(TOP_STAMPS)/route $(TOP_LANE_VIEWS) $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS) $(REPO_ROOT)/flow/scripts/same_abstract.sh" \
-	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)" \
+	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) PORT_BOUND=$(TOP_ECO_PORT_BOUND) CLOCK_SLEW=$(CLOCK_SLEW_LIMIT_PS)" \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "$(REPO_ROOT)/flow/scripts/same_abstract.sh $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane.lef && \
 	    rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORT) && \
@@ -185,7 +188,8 @@ top-eco: top-route lane-views
 	      ECO_SPEF=$(TOP_ECO_SPEF) > /dev/null && test -s $(TOP_ECO_SPEF) && \
 	    $(TOP_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl ECO_SDC_FILE=$(TOP_SDC) \
 	      ECO_SPEF=$(TOP_ECO_SPEF) ECO_SDC_OUT=$(TOP_ECO_RESULTS)/6_eco.sdc \
-	      ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(TOP_FLOW)/eco_clocks.tcl \
+	      ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(REPO_ROOT)/flow/scripts/eco_clocks.tcl \
+	      ECO_PORT_BOUND=$(TOP_ECO_PORT_BOUND) ECO_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) \
 	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl SLEW_MARGIN=15 SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	      ECO_ROUTE_ALL=1 \
 	      do-6_1_fill && \

@@ -49,12 +49,11 @@ proc delay_clock_pin {iterm pin_name clock early name {estimate 1}} {
 
 # PORT REGISTERS
 # Registers on port paths, the scan chains' first and last flops among them, must be clocked within
-# 5% of the period of the mean of all registers. Each one more than 25 ps early at the slow corner
-# gets its own delay cells. A late one can't be helped here and is only reported. Sign-off holds
-# scan_en and test_mode constant in every mode, so their fan-out holds no port register. A clock
-# gate's enable is no port register, since the gate's pin is clocked ahead of its registers.
-proc balance_port_registers {label {estimate 1}} {
-  set port_registers {}
+# 5% of the period of the mean of all registers. Sign-off holds scan_en and test_mode constant in
+# every mode, so their fan-out holds no port register. A clock gate's enable is no port register,
+# since the gate's pin is clocked ahead of its registers.
+proc port_registers {} {
+  set registers {}
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -65,24 +64,34 @@ proc balance_port_registers {label {estimate 1}} {
     if {[get_full_name $port] in [concat $clock_ports scan_en test_mode]} continue
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
       if {[$pin is_top_level_port]} continue
-      dict set port_registers [get_full_name [$pin instance]] \
+      dict set registers [get_full_name [$pin instance]] \
         [list [sta::sta_to_db_inst [$pin instance]] [get_full_name $port]]
     }
   }
   foreach port [all_outputs] {
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
       if {[$pin is_top_level_port]} continue
-      dict set port_registers [get_full_name [$pin instance]] \
+      dict set registers [get_full_name [$pin instance]] \
         [list [sta::sta_to_db_inst [$pin instance]] [get_full_name $port]]
     }
   }
+  return $registers
+}
 
+# Each port register more than bound ps early at the slow corner gets its own delay cells. A late
+# one can't be helped by delay cells alone. With advance, the ECO's advance_clock_pin moves it up
+# the tree and gives it delay cells from there; where it can't, the register is reported and left
+# as it was.
+proc balance_port_registers {label bound {estimate 1} {advance 0}} {
   set means {}
-  foreach clock {clk_core clk_ingress} {
-    dict set means $clock [mean_clock_arrival $clock slow]
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] slow]
   }
+  set registers [port_registers]
   set balanced 0
-  dict for {name entry} $port_registers {
+  set late 0
+  dict for {name entry} $registers {
     lassign $entry inst port
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
@@ -91,10 +100,23 @@ proc balance_port_registers {label {estimate 1}} {
     set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
     foreach clock [dict keys $times] {
       set offset [expr {[clock_arrival $name/CLK slow $clock] - [dict get $means $clock]}]
-      if {$offset > 25} {
-        puts [format "%s: port register %s (%s) %.1f ps late" $label $name $port $offset]
-      } elseif {$offset < -25} {
-        set cell_name port_[regsub -all {[^A-Za-z0-9_]} $name _]
+      set cell_name port_[regsub -all {[^A-Za-z0-9_]} $name _]
+      if {$offset > $bound} {
+        set moved ""
+        if {$advance} {
+          set moved [advance_clock_pin $clock_pin $name/CLK $clock [dict get $means $clock] $cell_name $estimate]
+        }
+        if {$moved eq ""} {
+          puts [format "%s: port register %s (%s) %.1f ps late, beyond %.0f ps; no delay cell can help" \
+            $label $name $port $offset $bound]
+          incr late
+        } else {
+          lassign $moved net count step now
+          puts [format "%s: port register %s (%s) %.1f ps late, moved to %s, %d x %s of %.1f ps ahead of its clock pin, now %+.1f ps" \
+            $label $name $port $offset $net $count $::delay_cell $step $now]
+          incr balanced
+        }
+      } elseif {$offset < -$bound} {
         lassign [delay_clock_pin $clock_pin $name/CLK $clock [expr {-$offset}] $cell_name $estimate] count step
         puts [format "%s: port register %s (%s) %.1f ps early, %d x %s of %.1f ps ahead of its clock pin" \
           $label $name $port [expr {-$offset}] $count $::delay_cell $step]
@@ -102,5 +124,5 @@ proc balance_port_registers {label {estimate 1}} {
       }
     }
   }
-  puts "$label: [dict size $port_registers] port registers, $balanced given delay cells"
+  puts "$label: [dict size $registers] port registers, $balanced given delay cells, $late late beyond $bound ps"
 }
