@@ -154,8 +154,9 @@ proc remove_idle_buffers {net} {
 # wire beyond it, and read 199.6 ps at SS and 186.9 ps at TT in sign-off. Every register clock pin
 # over the limit at the slow corner, which reads above the typical one that sign-off judges, gets a
 # delay cell of its own at the pin, before the port registers are balanced. The net that the cell
-# now loads is estimated again, since its extracted wires end at the register's pin, and the cell's
-# input would otherwise be timed without the wire to it.
+# now loads keeps its extracted wires, which ended at the register's pin, so the cell's input is
+# timed without the wire to it (57.4 ps early on that synchroniser). The register's arrival before
+# the cell, less the cell's input arrival, is kept as the pin's lag, which the balancing adds back.
 proc repair_clock_pin_slew {} {
   set repaired 0
   foreach pin [all_registers -clock_pins] {
@@ -170,10 +171,15 @@ proc repair_clock_pin_slew {} {
     set clock [lindex $clocks 0]
     set name slew_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     set net [[$iterm getNet] getName]
+    set before [clock_arrival $pin_name slow $clock]
     delay_clock_pin $iterm $pin_name $clock 0 $name 0
-    est::estimate_parasitic_net [sta::find_net $net]
-    puts [format "eco: clock pin %s read %.1f ps of slew on %s, %.1f ps behind %s" $pin_name $slew $net \
-      [clock_pin_slew $pin_name] [[[net_driver [$iterm getNet]] getMaster] getName]]
+    set cell [net_driver [$iterm getNet]]
+    set lag [expr {$before - [clock_arrival [$cell getName]/A slow $clock]}]
+    if {$lag > 0} {
+      dict set ::clock_wire_lag $pin_name $lag
+    }
+    puts [format "eco: clock pin %s read %.1f ps of slew on %s, %.1f ps behind %s, whose input is timed %.1f ps early" \
+      $pin_name $slew $net [clock_pin_slew $pin_name] [[$cell getMaster] getName] [expr {max($lag, 0.0)}]]
     incr repaired
   }
   puts "eco: $repaired clock pins over $::clock_slew_limit ps of slew given a cell of their own"

@@ -78,6 +78,10 @@ proc port_registers {} {
   return $registers
 }
 
+# Wire delay, in ps, that a clock pin's arrival leaves out, by pin name. The ECO fills it where a new
+# cell's input stands on a net that keeps its extracted wires.
+set ::clock_wire_lag {}
+
 # Each port register more than bound ps early at the slow corner gets its own delay cells. A late
 # one can't be helped by delay cells alone. With advance, the ECO's advance_clock_pin moves it up
 # the tree and gives it delay cells from there; where it can't, the register is reported and left
@@ -98,8 +102,12 @@ proc balance_port_registers {label bound {estimate 1} {advance 0}} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+    set lag 0.0
+    if {[dict exists $::clock_wire_lag $name/CLK]} {
+      set lag [dict get $::clock_wire_lag $name/CLK]
+    }
     foreach clock [dict keys $times] {
-      set offset [expr {[clock_arrival $name/CLK slow $clock] - [dict get $means $clock]}]
+      set offset [expr {[clock_arrival $name/CLK slow $clock] + $lag - [dict get $means $clock]}]
       set cell_name port_[regsub -all {[^A-Za-z0-9_]} $name _]
       if {$offset > $bound} {
         set moved ""
