@@ -188,7 +188,10 @@ in sign-off, against 60 ps. No delay cell of the flow stood on that pin. Before 
 are balanced, the ECO therefore reads every register clock pin at SS, which reads above the TT
 corner that sign-off judges, and gives a pin over 60 ps one BUFx2 of its own beside it. Each chain
 of delay cells is read the same way once it is built, and a last cell that leaves the pin over the
-limit is replaced by a BUFx4.
+limit is replaced by a BUFx4. The net that the new cell loads keeps its extracted wires, which end
+at the register's old pin, so the cell's input is timed without its wire (57.4 ps early at stage1).
+The balancing therefore adds back the register's arrival before the cell less the cell's input
+arrival.
 
 We checked that the builder reads the lanes' insertion delay from their Liberty views: it split
 ``clk_core`` into a macro and a register tree and inserted delay buffers to balance them. With the
