@@ -428,8 +428,9 @@ lane_floorplan_check   CI's lane floorplan check reads 55.0% placed utilisation 
                        are unchanged.
 mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port register,
                        ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
-                       from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps). The
-                       lane's ECO does not balance port registers' clocks as the top's does.
+                       from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps), in
+                       ``release-2.0-attempt-5``. The lane's ECO now balances its port registers'
+                       clocks as the top's does. No routed lane has been signed off with it.
 mimodet_lane:rtl       14 of 9,076 registers' next states differed from the RTL in
                        ``release-2.0-attempt-5``: synthesis named the flops of the Gram exponent's
                        ``window_q`` and ``ctx_t`` by rows of a widened memory, so sign-off paired

@@ -91,6 +91,10 @@ The top's sign-off failed two checks::
 
 The ECO had found the synchroniser's registers late or early as port registers of rst_ingress_n
 and put delay cells at their clock pins; the slow slew at stage1's clock pin was not traced further.
+Traced after the run on its routed top: no delay cell stood on stage1's pin. The clock tree stage
+had hung the register on ``clknet_5_20__leaf_clk_core_regs``, a BUFx8 driving 22 leaf buffers
+(51 fF), 63.5 ps of wire beyond it, 199.6 ps of slew at SS on the extracted wires. The ECO now gives
+such a pin a buffer of its own (``flow/scripts/eco_clocks.tcl``).
 Setup +0.8 ps at SS, hold +15.0 ps at FF, 210.4 mW, 26,426 cells synthesised. Every own check but
 correlated_widths passed, top_flat_timing included (func and shift, SS and FF), and the SLVT share
 is 15.76%. Peak memory in use was 48.1 GB at 10:51 UTC, while make ci ran beside the top's ECO.

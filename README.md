@@ -26,7 +26,7 @@ dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that cl
 ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an exponent t lifts the
 Gram matrix to the top of its word at RE entry, so the large LLRs of i.i.d. REs with sigma^2 of 1 LSB
 keep their signs. Its last run, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
-from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, after the ECO's delay cells for that synchroniser), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
+from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, on a leaf net of the clock tree that drives 22 buffers), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
 checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
 and `ctx_t` by other word and bit indices than the RTL, so that sign-off pairs 14 registers wrongly
 (`equiv` and `gatesim` pass on the same netlist), and `clocks`, where one register reached from
@@ -89,13 +89,18 @@ them, the buffering of the lane-row crossings after the clock tree, the hand-off
 
 Release 2.0 is open:
 
-* the lane of `release-2.0-attempt-5` fails sign-off's `rtl` and `clocks` checks
-  (`mimodet_lane:rtl` and `mimodet_lane:clocks` in `signoff/pending`, reasons above and in the run
-  record). From commit f63871e `window_q` and `ctx_t` keep the RTL's names through synthesis, and
-  sign-off's `rtl` check on a lane synthesised at that commit finds neither; no final netlist has
-  been signed off since; the top fails `clocks` on one clock pin's slew and `levels` with the lane (`mimodet:clocks`, `mimodet:levels`). The earlier runs, `release-2.0-attempt-1` to `-attempt-4`, failed on the
-  lane's clock slew, the top's and then the lane's ECO route, the lane's hold and setup, the top's
-  port skew and flat hold, which the flow since mends,
+* in `release-2.0-attempt-5` the lane failed sign-off's `rtl` and `clocks` checks and the top
+  failed `clocks` on one clock pin's slew and `levels` with the lane (`mimodet_lane:rtl`,
+  `mimodet_lane:clocks`, `mimodet:clocks` and `mimodet:levels` in `signoff/pending`). From commit
+  f63871e `window_q` and `ctx_t` keep the RTL's names through synthesis, and sign-off's `rtl` check
+  on a lane synthesised there finds neither. From commit afae71c the ECO of both levels gives every
+  register clock pin over 60 ps of slew at SS a buffer of its own, and the lane's ECO balances its
+  port registers' clocks as the top's does. In ECO sessions on that run's routed databases, on
+  estimated wires, the late lane register read +5.9 ps from the mean and the top's clock pin 12.8 ps
+  of slew. No level has been routed and signed off with these changes. The earlier runs,
+  `release-2.0-attempt-1` to `-attempt-4`, failed on the lane's clock slew, the top's and then the
+  lane's ECO route, the lane's hold and setup, the top's port skew and flat hold, which the flow
+  since mends,
 * the lane's placed utilisation in the frozen outline is 55.0% in CI's lane, over the 53% within two
   points of the partition outline (`lane_floorplan_check`), after the Gram exponent's entry logic
   (about 1.9 points); sign-off read 57.7% on the routed lane of `release-2.0-attempt-5`,
