@@ -265,7 +265,9 @@ is removed. The climb stops at a clock gate, whose registers must stay behind it
 that it can't bring within the bound is reported in the ECO's log as late and left where it was.
 The ECO also gives every register clock pin over sign-off's clock slew limit of 60 ps at SS a BUFx2
 of its own, as at the top. On the routed lane of ``release-2.0-attempt-5`` that touched four of the
-queue's slot registers (65 to 73 ps at SS), which sign-off had read at up to 50.9 ps at TT.
+queue's slot registers (65 to 73 ps at SS), which sign-off had read at up to 50.9 ps at TT. Each cell
+delays its register by about 30 ps at SS, and ``u_queue/read_slot[3]``, a port register of
+``rst_core_n``, then reads 41.7 ps late and climbs the tree as well.
 
 Lane views
 ----------
