@@ -420,9 +420,9 @@ correlated_widths      ``make correlated-widths`` fails with four misses. In the
                        would not remove them all, because the model's ablation still left x held
                        with exact phases A and B (specification, "Correlated channels" and "What
                        remains").
-lane_floorplan_check   CI's lane floorplan check reads 55.0% placed utilisation after global
-                       placement (cells 9,745 um2 and memories 2,809 um2 in the frozen core of
-                       22,821 um2), just over the 53% within two points of the specification's
+lane_floorplan_check   CI's lane floorplan check reads 55.4% placed utilisation after global
+                       placement (cells 9,833 um2 and memories 2,809 um2 in the frozen core of
+                       22,821 um2), over the 53% within two points of the specification's
                        partition outline. The Gram exponent's entry logic added about 1.9 points
                        in the outline fixed at RTL freeze. The outline, pins and views' interface
                        are unchanged.

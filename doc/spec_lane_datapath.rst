@@ -695,22 +695,20 @@ The lane's own testbench sends the extreme set in its run ``+test=extreme``. The
 ``+test=extreme`` sends, after its own extreme REs, the Kronecker, widened-result and
 held-result groups from the same generators in one block for each modulation, then the regression
 REs in a block each, and last four copies of one Kronecker RE whose largest inverse diagonal leads
-at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). On this set ``make function SIGNOFF_JOBS=4`` (lock, design,
-bench, coverage and mutants, at 8 multipliers, in ``make ci`` on a clean clone) passes every check at
-both levels:
+at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). On this set
+``make ci`` on a clean clone at commit 5e0d1e4 (lock, design, bench, coverage and mutants at 8
+multipliers) passes every check at both levels:
 
 =====  ====  ======  ========  =============  =================  ==================
 level  runs  lines   branches  mutants        control mutants    survivors
 =====  ====  ======  ========  =============  =================  ==================
-lane   8     99.58%  98.48%    27 of 30       20 of 20           3, 10 and 32
-top    10    99.56%  98.26%    27 of 30       19 of 20           3, 16, 29 and 103
+lane   8     99.61%  98.53%    27 of 30       20 of 20           3, 10 and 13
+top    10    99.58%  98.29%    27 of 30       19 of 20           3, 16, 29 and 103
 =====  ====  ======  ========  =============  =================  ==================
 
-The survivors are the ones of release 1.1 and lane 32, which is new in this draw. Lane 32 changes
-the demapper's fold of a negative axis value in a way that no output shows (specification,
-"Surviving mutants"). Two branches that bear on the widths are never reached:
-the hold of a multiply-accumulate unit in its positive saturation mode, and the limit of a rounded
-product in the demapper.
+The specification ("Surviving mutants") gives the reason that no port shows each survivor. Two
+branches that bear on the widths are never reached: the hold of a multiply-accumulate unit in its
+positive saturation mode, and the limit of a rounded product in the demapper.
 
 
 The bench runs from the repository root, for example::

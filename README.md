@@ -76,7 +76,7 @@ the Gram exponent's entry logic for the report "LLRs lost or wrong", and left th
 pipeline and the units' interfaces as they were. The lane's outline is fixed
 at a die of 153.360 x 153.216 um (53% by the sizing of the specification, 52.1% as placed at release 1.1), which
 the floorplan checks hold; the Gram exponent's entry logic takes the CI lane's placed utilisation to
-55.0%, just over their bound (`lane_floorplan_check`). The top's die is 648.000 x 250.560 um.
+55.4% in CI at 5e0d1e4, over their bound (`lane_floorplan_check`). The top's die is 648.000 x 250.560 um.
 
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
 RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
@@ -101,9 +101,10 @@ Release 2.0 is open:
   `release-2.0-attempt-1` to `-attempt-4`, failed on the lane's clock slew, the top's and then the
   lane's ECO route, the lane's hold and setup, the top's port skew and flat hold, which the flow
   since mends,
-* the lane's placed utilisation in the frozen outline is 55.0% in CI's lane, over the 53% within two
-  points of the partition outline (`lane_floorplan_check`), after the Gram exponent's entry logic
-  (about 1.9 points); sign-off read 57.7% on the routed lane of `release-2.0-attempt-5`,
+* the lane's placed utilisation in the frozen outline is 55.4% in CI's lane (`make ci` at 5e0d1e4),
+  over the 53% within two points of the partition outline (`lane_floorplan_check`), after the Gram
+  exponent's entry logic (about 1.9 points) and a synthesis 86.5 um2 larger than that of
+  `release-2.0-attempt-5`; sign-off read 57.7% on the routed lane of `release-2.0-attempt-5`,
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
   bit error rate is within 5% of the reference up to correlation 0.9 (at most +1.5%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
@@ -119,10 +120,11 @@ Release 2.0 is open:
 
 Open, outside `signoff/pending`:
 
-* five mutants survived at the top in `make ci` at 5803cf7 (3, 16, 21 and 29, 26 of 30, and 103 in control logic, 19 of 20) and three at the lane in `release-2.0-attempt-5` (lane 3, 10 and 13; lane 13,
-  in the Gram bound, is new); top 21, a bit of lane 3's inverse exponent constant, now fails the
-  top bench's `extreme` run on an RE added for it, and lane 13 was traced in the RTL to change no
-  output; the specification ("Surviving mutants") gives the trace of each,
+* in `make ci` on a clean clone at 5e0d1e4, mutants 3, 16, 29 and 103 survive at the top (27 of 30,
+  19 of 20 in control logic) and 3, 10 and 13 at the lane (27 of 30, 20 of 20); top 21, which
+  survived before, now fails the top bench's `extreme` run on an RE added for it, and lane 13 was
+  traced in the RTL to change no output; the specification ("Surviving mutants") gives the reason
+  for each,
 * the ECO stage of each level routes every signal net again from its guides, since routing only the
   changed nets stopped the router on DRT-1231 at both levels (runs/release-2.0-attempt-1.rst and
   -attempt-4); in `release-2.0-attempt-5` the lane's ECO took 73 minutes, and
