@@ -338,3 +338,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - \-
      - lane 10,278.5
      - lane 75,545 (synth.)
+   * - eco-clocks-01
+     - both levels, the ECO clock steps of afae71c and ec0c496 on copies of release-2.0-attempt-5's routed databases
+     - clock steps in ECO sessions; the lane's ECO route stopped in its third pass
+     - lane +20.1 (estimates before the route)
+     - \-
+     - lane +6.0 (estimates)
+     - \-
+     - 1,982 (lane, after pass 2)
+     - \-
+     - \-
