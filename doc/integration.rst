@@ -449,9 +449,10 @@ The README lists three more:
   the changed nets stopped the router on DRT-1231 at both levels; in ``release-2.0-attempt-5`` the
   lane's ECO took 73 minutes.
 * Hold at FF keeps 6.1 ps in the lane (``release-2.0-attempt-5``) and 2.9 ps in release 1.1.
-* Five mutants survive at the top (26 of 30 and 19 of 20 in control logic in ``make ci`` at 5803cf7) and three at the lane (lane 3, 10 and 13, lane 27 of 30 and 20 of 20 in
-  control logic), in ``release-2.0-attempt-5``, while sign-off's mutants check passes at both
-  levels. The specification gives, under "Surviving mutants", why no port shows them.
+* Four mutants survive at the top (3, 16, 29 and 103, 27 of 30 and 19 of 20 in control logic)
+  and three at the lane (3, 10 and 13, 27 of 30 and 20 of 20), in ``make ci`` at 5e0d1e4, while
+  sign-off's mutants check passes at both levels. The specification gives, under "Surviving
+  mutants", why no port shows them.
 
 Figures of release 1.1
 ----------------------
