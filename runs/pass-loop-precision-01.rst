@@ -17,7 +17,7 @@ What was run
   27 large LLRs of the wrong sign or 0.
 * The pass loop's results in 22-bit words, written into the model and the scheduler (branch
   ``pass-loop-22``, commits 9c36e49 and 267f6fc) and into the lane RTL (commits 205ab3c and 3984a3d
-  on the same branch, for 9c36e49).
+  on the same branch, for 9c36e49). The branch was not kept in this repository.
 * ``python3 model/fixed_point_study.py`` (seed 11, 100 REs a point) with ``scripts/check_widths.py``
   on the 22-bit model and on the model of a715869, the last commit before the Gram exponent.
 * Lane synthesis (``make lane-synth NUM_CORES=4``) of e109a57 and of four throw-away RTL variants.

@@ -358,3 +358,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - \-
      - 9,335 logic at e109a57, 10,519 with 22-bit pass words
      - 76,422 at e109a57
+   * - pass-loop-precision-02
+     - lane, per-pass Schur exponents in the model and scheduler, Gram exponent windows of 3 and 2 bits in synthesis
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,178 and 9,078 logic (windows of 3 and 2 bits)
+     - 74,951 and 73,997

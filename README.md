@@ -118,9 +118,10 @@ Release 2.0 is open:
   large LLRs of the Kronecker REs of the wrong sign or 0, in 35 REs at condition numbers of 934 to
   12,391 and sigma^2 of 1 to 4 LSB, and one in each of the three Kronecker REs among its six
   regression REs. The specification ("Agreement with floating point") gives the rule and the cause.
-  22-bit words in the inversion's pass loop mend it in the model and in the lane RTL of branch
-  `pass-loop-22`, but cost about 5 points of the lane's outline, so that branch is not merged (run
-  record `pass-loop-precision-01`).
+  22-bit words in the inversion's pass loop mended it in the model and in a lane RTL that was not
+  merged, at a cost of about 5 points of the lane's outline (run record `pass-loop-precision-01`).
+  One exponent per pass for the Schur block mends it in the model with 18- or 19-bit words, but
+  adds 8 cycles of latency at 8 multipliers, and its RTL was not written (`pass-loop-precision-02`).
 
 Open, outside `signoff/pending`:
 
