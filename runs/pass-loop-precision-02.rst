@@ -11,8 +11,9 @@ What was run
 ------------
 
 * The model and scheduler at bf105f1 with a Schur exponent per pass (below), with 18-bit and with
-  19-bit words in the pass loop. The model and scheduler of both were written in a working clone
-  and are not in this repository; the RTL was not changed for them.
+  19-bit words in the pass loop, and the lane RTL of the 19-bit form, synthesised
+  (``make lane-synth``) and checked against the model (``make function-units``,
+  ``make function-lane``). All of it was written in a working clone and is not in this repository.
 * ``GRAM_WINDOW`` of 3 and of 2 bits (the Gram exponent's window on each part of H), with the
   schedule package and the committed cases regenerated and the lane synthesised
   (``make lane-synth NUM_CORES=4``), ``make model-agreement``, ``make function-units``,
@@ -68,18 +69,54 @@ against -0.4%) and the holds outside the range at 0.95 with cancelling symbols (
 The study's own check fails on the three hold rows and on the i.i.d. rows QPSK at 5 dB and 64-QAM at
 20 dB against release 1.1.
 
-The schedule proof passes at 8 to 12 multipliers with the interval of 72 cycles at 8, but the
-latency from ``re_take`` to ``result_valid`` at 8 multipliers grows from 168 to 176 cycles (passes
-12, 17, 22 and 21 against 15, 22, 14 and 21), so the benches' 190 and 261 cycles would not hold.
-At 9 to 12 multipliers it is 176, 155, 141 and 135 against 174, 161, 141 and 140. The scheduler
-takes 9 minutes against 2.
+The schedule proof passes at 8 to 12 multipliers with the interval of 72 cycles at 8, but with
+main's scheduling rules the latency from ``re_take`` to ``result_valid`` at 8 multipliers grows
+from 168 to 176 cycles. The Norm before pass 2 reads all three diagonals of the second Schur block,
+so g_22 and g_33 gate pass 2, and the next RE's inversion took 31 of the 36 slots of the filter's
+two offset units inside the filter's window (25 of 30 on main). Letting an inversion product take
+an offset unit only after it has waited 5 cycles for another unit (at 8, 9 and 11 multipliers; no
+wait schedules at 10 and 12) gives, with the model's values unchanged on every committed RE word:
 
-The RTL would need three more uses of the inverse exponent unit a RE (it has the slots) with
-sources by operation and a mode that adds d_(p-1) and clamps, four context fields of 4 bits in each
-of the three copies, 55 dynamic shift formulas against 36 (22 with a minimum or maximum), a
-subtractor for the pivot exponent in each copy, a floor shifter in the reciprocal and, with 19-bit
-words, 19-bit operands on the shared units and the register words of the pass loop. Its area was
-not measured in this run.
+===========  ====  ===========  ==================  =========  ==================
+multipliers  T     latency      passes              main       main's passes
+===========  ====  ===========  ==================  =========  ==================
+8            72    164          12, 18, 18, 24      168        15, 22, 14, 21
+9            64    163          12, 19, 12, 21      174        12, 19, 14, 19
+10           56    155          12, 12, 13, 19      161        12, 12, 13, 19
+11           52    129          10, 13, 10, 19      141        10, 15, 10, 17
+12           48    135          10, 11, 10, 17      140        10, 11, 10, 17
+===========  ====  ===========  ==================  =========  ==================
+
+d4 is read by no formula, so its Norm can go. With the field lookups computed once, the scheduler
+runs in 13 s (main 1 min 54 s).
+
+The lane RTL of the 19-bit form uses the inverse exponent unit three more times a RE, with
+sources by operation and a mode that adds d_(p-1) and clamps, keeps d1 to d3 in each of the three
+context copies (d4 has no reader), forms 55 dynamic shift formulas against 36 (the 35 of the pass
+loop on 5 bits), corrects the pivot exponent in each copy, shifts the reciprocal's floor, and has
+19-bit operands on units 0 to 4 and 19-bit register words for the pass loop. With the schedule at
+176 cycles it matches the model in ``make function-units`` (680 REs, 0 mismatches) and in
+``make function-lane`` (bench 11 of 11, coverage 99.67% of lines and 97.89% of branches, 26 of 30
+mutants and 20 of 20 in control logic; main 27 of 30). Its synthesis:
+
+============================  =========  ==========  =========
+module                        main       19-bit      change
+============================  =========  ==========  =========
+lane_engine                   2,166.0    2,601.0     +435.0
+lane_mac, 8 units             5,529.8    6,098.5     +568.7
+lane_inverse_exponent         127.1      202.6       +75.5
+lane_reciprocal               207.1      261.1       +54.0
+lane_demapper, RTL unchanged  550.4      564.8       +14.4
+queue, LLR return, top        754.3      754.3       0
+lane logic                    9,334.7    10,482.2    +1,147.5
+============================  =========  ==========  =========
+
+That is about 5 points of the frozen outline, and 80,624 cells against sign-off's size limit of
+78,000 (``signoff run --only size`` fails). In ``lane_engine`` the dynamic shift values grow from
+216 to 591 um2; in unit 0 the 19 x 19 partial products add 40 um2 and the wider addend, accumulator
+and shift stages about 50. Sign-off's ``rtl``, ``equiv`` and ``gatesim`` checks, timing and
+placement were not run on it. The mutants that survive are unit 0's saturation mask bit 40, a bit
+of the new Norm mode's leading-one encoder, bit 5 of the Gram bound and a carry bit in unit 6.
 
 Gram exponent window
 --------------------
@@ -139,7 +176,7 @@ Result
 ------
 
 Per-pass Schur exponents meet the agreement rule on every set measured, and with 19-bit words
-also the width study's holds at 0.9. They lengthen the schedule by 8 cycles at 8 multipliers and
-need more lane logic, whose area is not known, while the lane is already over its bound; the Gram
-exponent's window gives back at most 257 um2, and only at a cost in agreement. Neither report is
-closed by this run.
+also the width study's holds at 0.9, with a schedule that is shorter than main's at every
+multiplier count. Their RTL costs 1,147.5 um2 of lane logic, about as much as the 22-bit words of
+``pass-loop-precision-01``, while the lane is already over its bound, and the Gram exponent's window
+gives back at most 257 um2, only at a cost in agreement. Neither report is closed by this run.

@@ -359,12 +359,12 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 9,335 logic at e109a57, 10,519 with 22-bit pass words
      - 76,422 at e109a57
    * - pass-loop-precision-02
-     - lane, per-pass Schur exponents in the model and scheduler, Gram exponent windows of 3 and 2 bits in synthesis
+     - lane, per-pass Schur exponents in the model, scheduler and RTL, Gram exponent windows of 3 and 2 bits
      - synthesis
      - \-
      - \-
      - \-
      - \-
      - \-
-     - 9,178 and 9,078 logic (windows of 3 and 2 bits)
-     - 74,951 and 73,997
+     - 10,482 logic with Schur exponents, 9,178 and 9,078 with windows of 3 and 2 bits
+     - 86,835, 74,951 and 73,997

@@ -121,7 +121,8 @@ Release 2.0 is open:
   22-bit words in the inversion's pass loop mended it in the model and in a lane RTL that was not
   merged, at a cost of about 5 points of the lane's outline (run record `pass-loop-precision-01`).
   One exponent per pass for the Schur block mends it in the model with 18- or 19-bit words, but
-  adds 8 cycles of latency at 8 multipliers, and its RTL was not written (`pass-loop-precision-02`).
+  its lane RTL (19-bit words, bit-true to that model, not merged) is 1,147.5 um2 larger, about 5
+  points, and over sign-off's size limit (`pass-loop-precision-02`).
 
 Open, outside `signoff/pending`:
 
