@@ -445,9 +445,11 @@ model_agreement        ``make model-agreement`` fails on its Kronecker REs: larg
 
 The README lists three more:
 
-* The ECO stage of each level routes every signal net again from its guides, since routing only
-  the changed nets stopped the router on DRT-1231 at both levels; in ``release-2.0-attempt-5`` the
-  lane's ECO took 73 minutes.
+* The ECO stage of each level routes again only the changed nets and the nets whose wires meet a
+  pin away from its access points, and repairs hold with 10 ps more uncertainty below the clock
+  nets that it changes or routes again (run record ``eco-route-01``, on a copy of
+  ``release-2.0-attempt-5``'s routed lane: hold +5.8 ps at FF). No level has been signed off with
+  it.
 * Hold at FF keeps 6.1 ps in the lane (``release-2.0-attempt-5``) and 2.9 ps in release 1.1.
 * Four mutants survive at the top (3, 16, 29 and 103, 27 of 30 and 19 of 20 in control logic)
   and three at the lane (3, 10 and 13, 27 of 30 and 20 of 20), in ``make ci`` at 5e0d1e4, while

@@ -239,13 +239,17 @@ The repairs up to global route time the wires from global route. On the routed l
 (``u_engine/gen_kind[0].gen_register[20].gen_written.gen_word.value_q[0]``, SI) missed hold at FF by
 1.9 ps once extracted, in the final report and in sign-off alike. The ECO stage (``make lane-eco``)
 therefore repairs slew, setup and hold on the extracted wires of a copy of the routed lane with
-``flow/scripts/routed_eco.tcl``, as the top does, and then routes every signal net again from its
-guides, as the top does. Routing only the nets on new, resized or moved cells (250 nets) stopped the
-router 4 minutes into its first pass in run ``release-2.0-attempt-4``, on the SE pin of a scan flop
-that the ECO had not touched (DRT-1231, no access point), as at the top before. Its hold margin is
+``flow/scripts/routed_eco.tcl``, as the top does, and then routes again the nets on new, resized
+or moved cells and the nets whose wires meet a pin away from its access point. Routing only the
+changed nets (250 nets) stopped the router 4 minutes into its first pass in run
+``release-2.0-attempt-4``, on the SE pin of a scan flop that the ECO had not touched (DRT-1231, no
+access point): a wire of the first route ended at a router worker's edge on that pin's M2 bar, whose
+access points lay in the next worker (run record ``eco-route-01``). The registers below a clock net
+that the ECO times on estimates or routes again take 10 ps more hold uncertainty in its repair
+(``ECO_CLOCK_HOLD_MARGIN``). Its hold margin is
 6 ps, the most by which hold inside a hardened block read worse in flat timing than in the block
 alone on this kit in the sign-off tool's notes (``signoff help closing``: 4 to 6 ps). Its setup
-margin is 10 ps, for the wires of the full reroute: in ``release-2.0-attempt-4`` the reroute took
+margin is 10 ps, for the wires routed again: in ``release-2.0-attempt-4`` a full reroute took
 the worst setup at SS from +4.4 ps on the extracted wires before the ECO to -2.2 ps in the final
 report, with no setup repaired at a margin of 0. The hold repair keeps the same setup margin. On that run's routed lane the ECO found that one miss (-1.9 ps at FF), added
 13 hold buffers and 6 slew buffers and routed 37 nets again (then only the changed nets); the final report then read hold +6.4 ps
@@ -309,7 +313,7 @@ target                          result
 ``lane-cts``                    clock tree, memory clock pins on the register tree, setup and hold repair
 ``lane-global-route``           global route, repair on its parasitics, congestion reports
 ``lane-route``                  detailed route, fillers
-``lane-eco``                    slew, setup and hold repair on the extracted routed lane, its nets routed again
+``lane-eco``                    slew, setup and hold repair on the extracted routed lane, changed nets routed again
 ``lane-final``                  extraction, final report and GDS: ``out/final.odb``, ``final.gds``, ``final.v``,
                                 ``final.spef``
 ``lane-views``                  ``out/mimodet_lane.lef`` and the SS, TT and FF Liberty

@@ -459,22 +459,22 @@ The repairs up to global route time the wires from the global route. Once the ro
 extracted, long repeater nets in the north band came out far slower than estimated: 173 slew misses
 (the worst above 500 ps on a scratch run) and hold at -24.0 ps (run record "Top route 04"). The ECO
 stage therefore repairs slew, setup and hold on the extracted wires of a copy of the routed top,
-aiming 15% under the slew limit, and routes again only the nets on new, resized or moved cells
-(``flow/scripts/routed_eco.tcl``). OpenROAD's extraction rewrites the wires that it reads. A first
-trial that extracted in the ECO's own session had 410,215 router violations at 30% of the first
-pass, against 44 at 10% once the extraction ran in a session of its own
+aiming 15% under the slew limit, and routes again the nets on new, resized or moved cells and the
+few described below (``flow/scripts/routed_eco.tcl``). OpenROAD's extraction rewrites the wires
+that it reads. A first trial that extracted in the ECO's own session had 410,215 router violations
+at 30% of the first pass, against 44 at 10% once the extraction ran in a session of its own
 (``flow/scripts/routed_extract.tcl``), so the ECO reads only that SPEF.
 
 On a routed database the detailed router takes the first route's wires and stored access points as
-they stand. In run ``release-2.0-attempt-1`` the ECO's route then stopped at the start of its first
-pass on the scan-enable pin of a lane-feed register that the ECO had not changed, with no new or
-resized cell beside it (DRT-1231, no access point). On that run's build it stopped on the same pin
-after the pin's net had lost its wires, and again after ``pin_access`` had found access points for
-every pin of the top (none without one). In the router's source that error comes when none of a
-pin's access points lies inside the box being routed; why this pin's net was routed in such a box
-was not traced. The route stage had routed the placement before the ECO clean from its guides, so
-the ECO now does the same: after its global route of the changed nets, every signal net loses its
-wires, keeps its guides, and the detailed router routes the whole top again.
+they stand, and its first pass counts a routed net's pin wherever the net's wire meets the pin's
+metal inside a worker's box. Where that box holds none of the pin's access points it stops with
+DRT-1231 (no access point), as in run ``release-2.0-attempt-1`` on the scan-enable pin of a
+lane-feed register that the ECO had not changed: a wire of the first route can end at a worker's
+edge on a pin's own metal whose access points lie in the next worker (run record
+``eco-route-01``). The ECO therefore routes again, from their guides, the nets on new, resized or
+moved cells and every net whose wires meet a pin in a gcell that holds none of that pin's
+preferred access points, and the other nets keep their wires. The registers below a clock net that
+is timed on estimates or routed again take 10 ps more hold uncertainty in the ECO's repair.
 
 Forty nets run from the north band to the spine straight across the lane row, 153 um over which
 no cell can stand and only M7 and a third of the M6 tracks are open. Extracted, such a crossing

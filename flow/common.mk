@@ -37,6 +37,9 @@ SLVT_MAX_SHARE := 0.35
 # Sign-off's bound on clock-pin slew on this kit, in ps at TT. The ECOs hold every register clock pin
 # to it at SS, which reads above TT.
 CLOCK_SLEW_LIMIT_PS := 60
+# Extra hold uncertainty, in ps, that the ECOs repair against at the clock pins below a clock net
+# timed on estimates or routed again (flow/scripts/routed_eco.tcl, "CLOCK NETS TIMED ON ESTIMATES").
+ECO_CLOCK_HOLD_MARGIN := 10
 
 # RTL FREEZE
 # The lane's die in um, fixed at RTL freeze. The floorplan checks hold the lane to it, so a later

@@ -368,3 +368,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - \-
      - 10,482 logic with Schur exponents, 9,178 and 9,078 with windows of 3 and 2 bits
      - 86,835, 74,951 and 73,997
+   * - eco-route-01
+     - both levels, the ECO's partial reroute and clock hold margin on copies of release-2.0-attempt-5's routed databases
+     - ECO and final report (lane with the margin; top without)
+     - lane +20.3, top +6.5 (final reports)
+     - 0
+     - lane +5.8, top +14.9 (FF)
+     - \-
+     - 0 (both)
+     - \-
+     - \-

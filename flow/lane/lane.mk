@@ -138,13 +138,14 @@ lane-route: lane-global-route
 # 6 ps, the most by which hold inside a hardened block read worse in flat timing than in the block
 # alone on this kit in the sign-off tool's notes (signoff help closing: 4 to 6 ps); the top's own
 # check top_flat_timing judges it.
-# Every signal net is routed again from its guides (ECO_ROUTE_ALL), as at the top. With only the
-# 250 nets that the repair changed, the router of run release-2.0-attempt-4 stopped 4 minutes into
-# its first pass on the SE pin of a scan flop that the ECO had not touched
-# (u_engine/gen_mac[1].u_mac/c_s2[5], DRT-1231, no access point), as the top's had in
-# release-2.0-attempt-1.
-# The setup margin, in ps, covers the wires of the full reroute, which are timed on estimates until
-# the final extraction: in release-2.0-attempt-4 the reroute took the lane's worst setup at SS from
+# The nets on changed cells are routed again, and so are the nets whose first-route wires meet a pin
+# away from its access point (routed_eco.tcl, "PIN MEETINGS"): with only the 250 changed nets, the
+# router of run release-2.0-attempt-4 stopped 4 minutes into its first pass on the SE pin of a scan
+# flop that the ECO had not touched (u_engine/gen_mac[1].u_mac/c_s2[5], DRT-1231, no access point),
+# where such a wire ended (run record eco-route-01). The registers below a clock net that is timed
+# on estimates or routed again take ECO_CLOCK_HOLD_MARGIN more hold uncertainty in the repair.
+# The setup margin, in ps, covers the wires routed again, which are timed on estimates until the
+# final extraction: in release-2.0-attempt-4 a full reroute took the lane's worst setup at SS from
 # +4.4 ps on the routed lane's extracted wires to -2.2 ps in the final report, and the ECO, with no
 # margin, had repaired no setup. The hold repair also keeps this margin: it backs out a hold buffer
 # that takes the worst setup below it.
@@ -168,7 +169,7 @@ LANE_ECO_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
   $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl port_registers.tcl eco_clocks.tcl)
 
 lane-eco: lane-route
-	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1 PORT_BOUND=$(LANE_ECO_PORT_BOUND) CLOCK_SLEW=$(CLOCK_SLEW_LIMIT_PS)" \
+	@$(STAGE) $(LANE_STAMPS)/eco "$(LANE_ECO_INPUTS)" "$(LANE_SETTINGS) HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) CLOCK_HOLD=$(ECO_CLOCK_HOLD_MARGIN) PORT_BOUND=$(LANE_ECO_PORT_BOUND) CLOCK_SLEW=$(CLOCK_SLEW_LIMIT_PS)" \
 	  "$(LANE_ECO_RESULTS)/6_1_fill.odb $(LANE_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "rm -rf $(LANE_ECO_DIR) && mkdir -p $(LANE_ECO_RESULTS) && \
 	    cp $(LANE_RESULTS)/5_route.odb $(LANE_ECO_RESULTS)/ && \
@@ -178,7 +179,7 @@ lane-eco: lane-route
 	    $(LANE_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_DENSITY_FILL_TCL=$(REPO_ROOT)/flow/scripts/routed_eco.tcl \
 	      ECO_SDC_FILE=$(LANE_SDC) ECO_SPEF=$(LANE_ECO_SPEF) ECO_SDC_OUT=$(LANE_ECO_RESULTS)/6_eco.sdc \
 	      SLEW_MARGIN=15 HOLD_SLACK_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
-	      SETUP_SLACK_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_ROUTE_ALL=1 \
+	      SETUP_SLACK_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_CLOCK_HOLD_MARGIN=$(ECO_CLOCK_HOLD_MARGIN) \
 	      ECO_CLOCK_TCL=$(REPO_ROOT)/flow/scripts/eco_clocks.tcl ECO_PORT_BOUND=$(LANE_ECO_PORT_BOUND) ECO_ADVANCE_LATE=1 \
 	      ECO_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) do-6_1_fill && \
 	    test -s $(LANE_ECO_RESULTS)/6_eco.sdc && cp $(LANE_ECO_RESULTS)/6_eco.sdc $(LANE_ECO_RESULTS)/5_route.sdc && \

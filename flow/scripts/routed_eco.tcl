@@ -83,9 +83,239 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
 if {[env_var_exists_and_non_empty ECO_DESIGN_TCL]} {
   source $::env(ECO_DESIGN_TCL)
 }
+
+# PIN MEETINGS
+# On a routed database the first pass of the detailed router sets up every worker, and counts a pin
+# of a routed net wherever the net's wire meets the pin's metal inside the worker's box. It stops
+# with DRT-1231 when that box holds none of the pin's access points. The first route leaves such
+# meetings where a wire ran over a pin's own metal across a worker's edge and the pin closed the
+# connection: an M2 wire of net7659 ended at x = 99.750 um, a worker's edge, on the M2 bar of the SE
+# pin of u_engine/gen_mac[1].u_mac/c_s2[5], whose access points lay 1 um east. Workers are made of
+# whole gcells, so a net keeps its wires only if every gcell that holds such a meeting also holds the
+# pin's preferred access point; otherwise it loses its wires and is routed again from its guides.
+# The meetings are found before the repair, on the first route's wires.
+# Vias up from a layer below the lowest routing layer stand on access points and are left out.
+proc gcell_spans {grid value} {
+  set index [lsearch -sorted -integer -bisect $grid $value]
+  if {$index < 0 || $index >= [llength $grid] - 1} {
+    return {}
+  }
+  set spans [list [lrange $grid $index [expr {$index + 1}]]]
+  if {$value == [lindex $grid $index] && $index > 0} {
+    lappend spans [lrange $grid [expr {$index - 1}] $index]
+  }
+  return $spans
+}
+
+set apart {}
+if {![env_var_equals ECO_ROUTE_ALL 1]} {
+  set die [$block getDieArea]
+  set gcells [$block getGCellGrid]
+  set grid_x [lsort -integer -unique [concat [$gcells getGridX] [$die xMax]]]
+  set grid_y [lsort -integer -unique [concat [$gcells getGridY] [$die yMax]]]
+  set lowest [$block getMinRoutingLayer]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+
+    # Pins that reach a gcell line
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[lindex $grid_x [lsearch -sorted -integer -bisect $grid_x [$box xMax]]] < [$box xMin]
+          && [lindex $grid_y [lsearch -sorted -integer -bisect $grid_y [$box yMax]]] < [$box yMin]} continue
+      lassign [[$iterm getInst] getLocation] origin_x origin_y
+      set points {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        lappend points [expr {$origin_x + $x}] [expr {$origin_y + $y}]
+      }
+      set shapes {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend shapes [list [$layer getName] [odb::Rect_xMin $rect] [odb::Rect_yMin $rect] \
+          [odb::Rect_xMax $rect] [odb::Rect_yMax $rect]]
+      }
+      lappend pins [list $points $shapes]
+    }
+    foreach bterm [$net getBTerms] {
+      set points {}
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach point [$bpin getAccessPoints] {
+          lappend points {*}[$point getPoint]
+        }
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins [list $points $shapes]
+    }
+    if {![llength $pins]} continue
+
+    # Access vias
+    set decoder [odb::dbWireDecoder]
+    set access {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else continue
+      if {[[$via getBottomLayer] getRoutingLevel] < $lowest} {
+        lappend access [$decoder getPoint]
+      }
+    }
+
+    # Meetings on pin metal
+    $decoder begin $wire
+    set keep 1
+    while {$keep && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set layers [list [$decoder getLayer]]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else continue
+      set point [$decoder getPoint]
+      if {$point in $access} continue
+      set names {}
+      foreach layer $layers {
+        if {[$layer getRoutingLevel] >= $lowest} {
+          lappend names [$layer getName]
+        }
+      }
+      lassign $point x y
+      foreach pin $pins {
+        lassign $pin points shapes
+        set on 0
+        foreach shape $shapes {
+          lassign $shape layer x1 y1 x2 y2
+          if {$layer in $names && $x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+            set on 1
+            break
+          }
+        }
+        if {!$on} continue
+        foreach span_x [gcell_spans $grid_x $x] {
+          foreach span_y [gcell_spans $grid_y $y] {
+            set held 0
+            foreach {access_x access_y} $points {
+              if {[lindex $span_x 0] <= $access_x && $access_x <= [lindex $span_x 1]
+                  && [lindex $span_y 0] <= $access_y && $access_y <= [lindex $span_y 1]} {
+                set held 1
+              }
+            }
+            if {!$held} {
+              set keep 0
+            }
+          }
+        }
+      }
+    }
+    if {!$keep} {
+      lappend apart $net
+    }
+  }
+}
+
+# CLOCK NETS TIMED ON ESTIMATES
+# The nets that the clock step changed are timed from placement, and the nets found above are
+# routed again, so every register below such a clock net reads a clock that moves once the lane or
+# top is routed and extracted. On the routed lane of run release-2.0-attempt-5 the clock step hung
+# a BUFx2 on clknet_6_4__leaf_clk_core_regs, the net above the leaf buffer of
+# u_queue/beat_data[108], and three paths from re_data into u_queue/beat_data read hold -2.0 ps at
+# FF in the final report where the ECO, with its 6 ps margin, had read no miss. Hold is repaired
+# against ECO_CLOCK_HOLD_MARGIN ps more of uncertainty at those registers' clock pins.
+proc clock_cone {net} {
+  set pins {}
+  set nets [list $net]
+  set known [dict create [$net getName] 1]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        lappend pins [$inst getName]/$pin
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
+        lappend pins [$inst getName]/$pin
+      } elseif {[string match ICG* [$master getName]] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $known [$next getName]]} {
+            dict set known [$next getName] 1
+            lappend nets $next
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set estimated [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set estimated [$net getName] $net
+    }
+  }
+}
+foreach net $apart {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set estimated [$net getName] $net
+  }
+}
+set uncertain {}
+dict for {name net} $estimated {
+  lappend uncertain {*}[clock_cone $net]
+}
+set uncertain [lsort -unique $uncertain]
+set hold_uncertainty {}
+set sdc_text [read [set channel [open $::env(ECO_SDC_FILE)]]]
+close $channel
+foreach {line value} [regexp -all -inline {set_clock_uncertainty -hold ([0-9.]+)} $sdc_text] {
+  lappend hold_uncertainty $value
+}
+if {[llength [lsort -unique $hold_uncertainty]] != 1} {
+  error "eco: expected one hold uncertainty in $::env(ECO_SDC_FILE), found '$hold_uncertainty'"
+}
+set uncertain_pins {}
+foreach name $uncertain {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no pin $name below a clock net timed on estimates"
+  }
+  lappend uncertain_pins $pin
+}
+if {[llength $uncertain_pins]} {
+  set_clock_uncertainty -hold [expr {[lindex $hold_uncertainty 0] + $::env(ECO_CLOCK_HOLD_MARGIN)}] $uncertain_pins
+}
+puts "eco: [dict size $estimated] nets timed on estimates or routed again, [llength $uncertain_pins] clock pins below them given $::env(ECO_CLOCK_HOLD_MARGIN) ps more hold uncertainty"
+
+# RESIZER REPAIR
+# The repair can remove nets, so those found above are kept by name.
+set apart [lmap net $apart {$net getName}]
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+if {[llength $uncertain_pins]} {
+  unset_clock_uncertainty -hold $uncertain_pins
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -141,14 +371,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# With ECO_ROUTE_ALL = 1 every signal net is then routed again in full from its guides. The router
-# on a routed database takes the first route's wires and access points as they stand, and in run
-# release-2.0-attempt-1 it stopped at the start of its first pass on the SE pin of a scan flop that
-# the top's ECO had not changed, with no new or resized cell beside it (DRT-1231, no access point).
-# It stopped on the same pin after that pin's net had lost its wires, and again after a fresh pin
-# access of the whole top, which found access points for every pin. The placement before the ECO
-# had routed clean from its guides in the route stage, so the top's ECO routes the same way: the
-# guides stay, the wires go. Without it only the nets that the ECO changed are routed again.
+
+# With ECO_ROUTE_ALL = 1 every signal net loses its wires and is routed again from its guides, which
+# took the lane's ECO 64 minutes of routing in run release-2.0-attempt-5.
 if {[dict size $touched]} {
   if {[env_var_equals ECO_ROUTE_ALL 1]} {
     set rerouted 0
@@ -161,6 +386,16 @@ if {[dict size $touched]} {
       }
     }
     puts "eco: the wires of $rerouted more nets removed, to be routed from their guides"
+  } else {
+    set removed 0
+    foreach name $apart {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "eco: the wires of $removed more nets removed, which meet a pin away from its access point"
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 }

@@ -142,7 +142,8 @@ top-route: top-grt $(TOP_ROUTE_AFTER)
 # Extraction runs in a session of its own, then the fill step's hook gives early port registers
 # delay cells, buffers in the channels the nets across the lane row that miss the slew target
 # (eco_crossings.tcl; the kit's Liberty limit of 320 ps less the margin), repairs slew, setup and
-# hold on those wires, aiming 15% under the slew limit, and routes again the nets that it touches.
+# hold on those wires, aiming 15% under the slew limit, and routes again the nets that it touches
+# and those whose wires meet a pin away from its access point, as at the lane.
 # The delay cells are timed on estimates of their new wires, so the routed result is extracted once
 # more in a session of its own (eco_port_report.tcl), which reports each port register's distance
 # from the mean clock arrival at SS and FF for the run record.
@@ -178,7 +179,7 @@ TOP_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_FLOW)/route.mk WORK_HOME=$(TOP_ECO_DI
 top-eco: top-route lane-views
 	@$(STAGE) $(TOP_STAMPS)/eco \
 	  "$(TOP_STAMPS)/route $(TOP_LANE_VIEWS) $(TOP_ROUTE_HOOKS) $(TOP_ECO_SCRIPTS) $(REPO_ROOT)/flow/scripts/same_abstract.sh" \
-	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) PORT_BOUND=$(TOP_ECO_PORT_BOUND) CLOCK_SLEW=$(CLOCK_SLEW_LIMIT_PS)" \
+	  "$(TOP_SETTINGS) ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) PORT_BOUND=$(TOP_ECO_PORT_BOUND) CLOCK_SLEW=$(CLOCK_SLEW_LIMIT_PS) CLOCK_HOLD=$(ECO_CLOCK_HOLD_MARGIN)" \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc" \
 	  sh -c "$(REPO_ROOT)/flow/scripts/same_abstract.sh $(TOP_LANE_EARLY)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane.lef && \
 	    rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORT) && \
@@ -191,7 +192,7 @@ top-eco: top-route lane-views
 	      ECO_LEGALISE_TCL=$(TOP_FLOW)/legalise.tcl ECO_CLOCK_TCL=$(REPO_ROOT)/flow/scripts/eco_clocks.tcl \
 	      ECO_PORT_BOUND=$(TOP_ECO_PORT_BOUND) ECO_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) \
 	      ECO_DESIGN_TCL=$(TOP_FLOW)/eco_crossings.tcl SLEW_MARGIN=15 SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	      ECO_ROUTE_ALL=1 \
+	      ECO_CLOCK_HOLD_MARGIN=$(ECO_CLOCK_HOLD_MARGIN) \
 	      do-6_1_fill && \
 	    test -s $(TOP_ECO_RESULTS)/6_eco.sdc && \
 	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_port_report.tcl RUN_LOG_NAME_STEM=6_eco_port_report \

@@ -131,10 +131,11 @@ Open, outside `signoff/pending`:
   survived before, now fails the top bench's `extreme` run on an RE added for it, and lane 13 was
   traced in the RTL to change no output; the specification ("Surviving mutants") gives the reason
   for each,
-* the ECO stage of each level routes every signal net again from its guides, since routing only the
-  changed nets stopped the router on DRT-1231 at both levels (runs/release-2.0-attempt-1.rst and
-  -attempt-4); in `release-2.0-attempt-5` the lane's ECO took 73 minutes, and
-  `make signoff` took 6 h 32 min on this machine,
+* `make signoff` took 6 h 32 min in `release-2.0-attempt-5`, where the lane's ECO routed every
+  signal net again (73 minutes). The ECO now routes again only the changed nets and the nets that
+  meet a pin away from its access points, with 10 ps more hold uncertainty below the clock nets that
+  it changes (run record `eco-route-01`: 74 minutes at 8 threads on a copy of that run's routed
+  lane, hold +5.8 ps at FF), but no release run has used it,
 * the margins are thin: in `release-2.0-attempt-5` hold at FF keeps 6.1 ps in the lane
   and setup at SS 12.7 ps in the lane; release 1.1 kept 2.9 ps of hold in the lane and 3.6 ps flat.
 
