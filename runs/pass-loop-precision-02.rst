@@ -69,13 +69,13 @@ against -0.4%) and the holds outside the range at 0.95 with cancelling symbols (
 The study's own check fails on the three hold rows and on the i.i.d. rows QPSK at 5 dB and 64-QAM at
 20 dB against release 1.1.
 
-The schedule proof passes at 8 to 12 multipliers with the interval of 72 cycles at 8, but with
-main's scheduling rules the latency from ``re_take`` to ``result_valid`` at 8 multipliers grows
+The schedule proof passes at 8 to 12 multipliers with the interval of 72 cycles at 8, but as first
+scheduled the latency from ``re_take`` to ``result_valid`` at 8 multipliers grows
 from 168 to 176 cycles. The Norm before pass 2 reads all three diagonals of the second Schur block,
 so g_22 and g_33 gate pass 2, and the next RE's inversion took 31 of the 36 slots of the filter's
 two offset units inside the filter's window (25 of 30 on main). Letting an inversion product take
-an offset unit only after it has waited 5 cycles for another unit (at 8, 9 and 11 multipliers; no
-wait schedules at 10 and 12) gives, with the model's values unchanged on every committed RE word:
+an offset unit only after it has waited 5 cycles for another unit (at 8, 9 and 11 multipliers; at
+10 and 12 any wait leaves no schedule, so none is applied) gives, with the model's values unchanged on every committed RE word:
 
 ===========  ====  ===========  ==================  =========  ==================
 multipliers  T     latency      passes              main       main's passes
