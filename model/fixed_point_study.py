@@ -253,14 +253,15 @@ def shadow_run(h, y, sigma2, context):
                 total += (-product if negate else product) * 2.0 ** op.offset
             values[op.dest] = total / 2.0 ** shift
         elif op.kind == "recip":
-            floor = max(context["sigma_s"], np.finfo(float).tiny) if op.floor == "sigma" else 1
+            lift = 2.0 ** context[op.floor_shift] if op.floor_shift else 1.0
+            floor = max(context["sigma_s"] * lift, np.finfo(float).tiny) if op.floor == "sigma" else 1
             position = context[op.slot] + op.frac_in
             values[op.dest] = 2.0 ** (16 + position) / max(operand(op.source), floor)
     return values
 
 
 def result_range(op):
-    bits = lp.WIDE_BITS if op.sat == lp.SAT_WIDE else lp.WORD_BITS
+    bits = {lp.SAT_WIDE: lp.WIDE_BITS, lp.SAT_LOOP: lp.LOOP_BITS}.get(op.sat, lp.WORD_BITS)
     low = 1 if op.sat == lp.SAT_POSITIVE else -(1 << (bits - 1))
     return low, (1 << (bits - 1)) - 1
 

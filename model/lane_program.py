@@ -1,7 +1,9 @@
+import itertools
 import math
 
 # WORDS AND FORMATS
 WORD_BITS = 18
+LOOP_BITS = 18              # words of the inversion's pass loop
 WIDE_BITS = 30              # scaled inverse entries inside the inversion
 ACC_BITS = 64
 WIDE_OFFSET = 20            # product offset in the accumulator for operations that shift left
@@ -9,9 +11,12 @@ K_MIN = -2                  # H normalisation shift range
 K_MAX = 9
 GRAM_TOP = 14               # leading one of G's largest diagonal bound after the Gram exponent t
 GRAM_WINDOW = 4             # bits of each part of H in that bound
+SCHUR_TOP = LOOP_BITS - 3   # leading one of the Schur block's largest diagonal after its exponent
+SCHUR_MAX = 14              # largest Schur exponent d
 
 FRAC_S = 15                 # Schur entries and G
 FRAC_W = 11                 # new inverse entries, range 64
+FRAC_P = 16                 # 1/p of each pass, below 1
 FRAC_C = 15                 # scaled cross entries, range 4
 FRAC_QS = 14                # Schur products before the reciprocal, Schur column
 FRAC_QX = 14                # the same, cross column
@@ -26,6 +31,7 @@ FRAC_D2 = 21                # d^2 / 16 constants
 FRAC_BR = 5                 # demapper distance terms
 
 SAT_WORD = "word"
+SAT_LOOP = "loop"
 SAT_WIDE = "wide"
 SAT_POSITIVE = "positive"
 SAT_LLR = "llr"
@@ -96,7 +102,7 @@ class Recip:
 
     kind = "recip"
 
-    def __init__(self, dest, source, floor, frac_in, slot, phase):
+    def __init__(self, dest, source, floor, frac_in, slot, phase, floor_shift=None):
         self.dest = dest
         self.source = source
         self.floor = floor
@@ -104,6 +110,7 @@ class Recip:
         self.slot = slot
         self.phase = phase
         self.group = "recip"
+        self.floor_shift = floor_shift      # context slot that lifts the floor to the pivot's exponent
 
     def sources(self):
         return [self.source]
@@ -154,15 +161,18 @@ def llr_dest(layer, bit):
 
 
 class Norm:
-    """Exponent slot gets the leading-one position of the largest of the four inverse diagonals."""
+    """Phase C: exponent slot gets the leading-one position of the largest of the four inverse
+    diagonals. Phase B: slot gets the Schur exponent of the pass, the previous one (base) plus the
+    headroom of the largest Schur diagonal below SCHUR_TOP."""
 
     kind = "norm"
 
-    def __init__(self, sources, shifts, slot):
+    def __init__(self, sources, shifts, slot, phase="C", base=None):
         self.sources_list = sources
         self.shifts = shifts
         self.slot = slot
-        self.phase = "C"
+        self.phase = phase
+        self.base = base
         self.group = "norm"
 
     def sources(self):
@@ -200,13 +210,259 @@ def build_a(ops):
         ops.append(Mac(f"z_{j}_im", imag, 21, "g", phase="A", group=f"z{j}"))
 
 
+# PASS-LOOP EXPONENTS
+# An exponent is an integer expression over the RE's context: a sum of atoms with coefficients. The
+# atoms are the true pivot exponent of pass p (("e", p), the reciprocal's exponent less the Schur
+# exponent that its pivot was stored with), its scale ("c", p) = e >> 1, the Schur exponent of pass p
+# ("d", p) and the floor of half, the least or the largest of other expressions.
+class Expr:
+    def __init__(self, terms=None):
+        self.terms = {key: value for key, value in (terms or {}).items() if value}
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Expr):
+            return value
+        return Expr({1: value})
+
+    def __add__(self, other):
+        other = Expr.of(other)
+        terms = dict(self.terms)
+        for key, value in other.terms.items():
+            terms[key] = terms.get(key, 0) + value
+        return Expr(terms)
+
+    __radd__ = __add__
+
+    def __neg__(self):
+        return Expr({key: -value for key, value in self.terms.items()})
+
+    def __sub__(self, other):
+        return self + (-Expr.of(other))
+
+    def __rsub__(self, other):
+        return Expr.of(other) - self
+
+    def __mul__(self, factor):
+        return Expr({key: factor * value for key, value in self.terms.items()})
+
+    __rmul__ = __mul__
+
+    def constant(self):
+        return self.terms.get(1, 0)
+
+    def variable(self):
+        return Expr({key: value for key, value in self.terms.items() if key != 1})
+
+    def key(self):
+        return tuple(sorted(self.terms.items(), key=repr))
+
+    def __eq__(self, other):
+        return isinstance(other, Expr) and self.key() == other.key()
+
+    def __hash__(self):
+        return hash(self.key())
+
+    def text(self):
+        parts = []
+        for key, value in sorted(self.terms.items(), key=lambda item: (item[0] == 1, repr(item[0]))):
+            atom = str(abs(value)) if key == 1 else atom_text(key, abs(value))
+            parts.append(("-" if value < 0 else "+") + atom)
+        text = "".join(parts) or "+0"
+        return text[1:] if text[0] == "+" else text
+
+
+def atom_text(key, factor):
+    head = key[0]
+    if head in ("e", "c", "d"):
+        name = f"{head}{key[1]}"
+    elif head == "half":
+        name = f"half({key[1].text()})"
+    else:
+        name = f"{head}({key[1].text()},{key[2].text()})"
+    return name if factor == 1 else f"{factor}*{name}"
+
+
+def atom(head, *args):
+    return Expr({(head,) + args: 1})
+
+
+ZERO = Expr()
+
+
+def pivot_exponent(p):
+    return atom("e", p)
+
+
+def pivot_scale_of(p):
+    return atom("c", p)
+
+
+def schur_exponent(p):
+    return atom("d", p) if p >= 1 else ZERO
+
+
+def half(value):
+    value = Expr.of(value)
+    return Expr.of(value.constant() >> 1) if not value.variable().terms else atom("half", value)
+
+
+def least(a, b):
+    a, b = Expr.of(a), Expr.of(b)
+    return a if a == b else atom("min", *sorted((a, b), key=lambda e: repr(e.key())))
+
+
+def largest(a, b):
+    a, b = Expr.of(a), Expr.of(b)
+    return a if a == b else atom("max", *sorted((a, b), key=lambda e: repr(e.key())))
+
+
+def schur_slot(context, p):
+    return context[f"d{p}"] if p >= 1 else 0
+
+
+def true_exponent(context, p):
+    return context[f"e{p}"] - schur_slot(context, p - 1)
+
+
+def evaluate(value, context):
+    total = 0
+    for key, factor in value.terms.items():
+        if key == 1:
+            total += factor
+            continue
+        head = key[0]
+        if head == "e":
+            part = true_exponent(context, key[1])
+        elif head == "c":
+            part = true_exponent(context, key[1]) >> 1
+        elif head == "d":
+            part = schur_slot(context, key[1])
+        elif head == "half":
+            part = evaluate(key[1], context) >> 1
+        elif head == "min":
+            part = min(evaluate(key[1], context), evaluate(key[2], context))
+        else:
+            part = max(evaluate(key[1], context), evaluate(key[2], context))
+        total += factor * part
+    return total
+
+
+def atoms_of(value):
+    """(kind, pass) of every variable that the expression reads."""
+    found = set()
+    for key in value.terms:
+        if key == 1:
+            continue
+        if key[0] in ("e", "c"):
+            found.add(("e", key[1]))
+            if key[1] > 1:
+                found.add(("d", key[1] - 1))
+        elif key[0] == "d":
+            found.add(("d", key[1]))
+        else:
+            for inner in key[1:]:
+                found |= atoms_of(inner)
+    return found
+
+
+def fields_of(value):
+    return sorted(f"{kind}{p}" for kind, p in atoms_of(value))
+
+
+# The range of an expression is found by trying every context that it can meet. A true pivot
+# exponent lies in [-15, LOOP_BITS - 17 - d of the pass before], since the floor of the reciprocal
+# is 1 LSB at the true scale and the stored pivot is a positive word; the Schur exponents never fall
+# from pass to pass and stay within [0, SCHUR_MAX].
+RANGE_MADE = {}
+
+
+def expression_range(value):
+    value = Expr.of(value)
+    if value in RANGE_MADE:
+        return RANGE_MADE[value]
+    used = sorted(atoms_of(value))
+    d_passes = sorted(p for kind, p in used if kind == "d")
+    e_passes = sorted(p for kind, p in used if kind == "e")
+    low = high = None
+    for ds in itertools.combinations_with_replacement(range(SCHUR_MAX + 1), len(d_passes)):
+        context = {f"d{p}": d for p, d in zip(d_passes, ds)}
+        spans = []
+        for p in e_passes:
+            top = LOOP_BITS - 2 - FRAC_S - context.get(f"d{p - 1}", 0)
+            spans.append(range(-FRAC_S, top + 1))
+        for es in itertools.product(*spans):
+            for p, e in zip(e_passes, es):
+                context[f"e{p}"] = e + context.get(f"d{p - 1}", 0)
+            result = evaluate(value, context)
+            low = result if low is None else min(low, result)
+            high = result if high is None else max(high, result)
+    RANGE_MADE[value] = (low, high)
+    return RANGE_MADE[value]
+
+
+FORMULAS = {}
+EXPONENTS = {}              # value of the pass loop -> its exponent
+
+
+def formula(value):
+    """Name of the dynamic shift formula of an expression with no constant part, None for zero."""
+    value = Expr.of(value)
+    if not value.terms:
+        return None
+    assert value.constant() == 0, value.text()
+    name = value.text()
+    FORMULAS.setdefault(name, value)
+    return name
+
+
+# Extra fraction bits of each result kind of pass p over its static format. H = d_p is the Schur
+# exponent of the pass, E = d_(p-1) the one that block p was stored with, x_b the exponent of the
+# cross column's entry of row 0, x_old that of the entry updated.
+def exponent_rules():
+    return {
+        "uS": lambda p, x_b, x_old: schur_exponent(p),
+        "qS": lambda p, x_b, x_old: schur_exponent(p - 1),
+        "nX": lambda p, x_b, x_old: half(schur_exponent(p) + SCHUR_TOP - 15),
+        "uX": lambda p, x_b, x_old: x_old,
+        "qX": lambda p, x_b, x_old: x_b,
+        "nW": lambda p, x_b, x_old: least(6, largest(x_b + pivot_scale_of(p) + 4, -9 - pivot_scale_of(p))),
+    }
+
+
+RULES = exponent_rules()
+
+
 # PHASE B: HERMITIAN INVERSE BY CYCLIC VARIABLE RENUMBERING
 # Each pass pivots index 0 of the current matrix and renumbers the indices cyclically. Index 0 is
-# scaled by 2^-c with c = floor(e/2), e the pivot's exponent, so that the scaled pivot lies in [1, 4).
-# Entries are Schur (S), scaled cross (X), new inverse (W, one word) or scaled inverse (I, wide).
+# scaled by 2^-c with c = floor(e/2), e the pivot's true exponent, so that the scaled pivot lies in
+# [1, 4). Entries are Schur (S), scaled cross (X), new inverse (W, one word), 1/p (P) or scaled
+# inverse (I, wide). Every value of the pass loop carries an exponent, its extra fraction bits
+# over the static format of its kind, and every consumer removes it in its own shifts.
 def build_b(ops):
     matrix = {}
     kinds_of = {}
+    exponent = {}
+
+    def x_of(source):
+        return exponent.get(source[1], ZERO) if source[0] == "reg" else ZERO
+
+    def mac(dest, terms, out_static, out_base, want=ZERO, addend=None, add_static=0, add_base=ZERO, **options):
+        options.setdefault("sat", SAT_LOOP if LOOP_BITS != WORD_BITS else SAT_WORD)
+        operand = [x_of(a) + x_of(b) for a, b, _ in terms]
+        assert all(x == operand[0] for x in operand), dest
+        operand = operand[0] if operand else ZERO
+        want = Expr.of(want)
+        # the output shift stays at 1 or more: the result takes fewer extra bits where it would not
+        room = out_base + operand - 1 + out_static
+        if expression_range(room - want)[0] < 0:
+            want = least(want, room)
+        exponent[dest] = want
+        out = out_base + operand - want
+        add = add_base + operand - x_of(addend) if addend is not None else ZERO
+        ops.append(Mac(dest, terms, out_static + out.constant(), formula(out.variable()), addend=addend,
+                       add_static=add_static + add.constant(), add_dyn=formula(add.variable()), **options))
+
     for i in range(4):
         matrix[(i, i)] = (f"g_{i}{i}", None)
         kinds_of[(i, i)] = "S"
@@ -215,8 +471,16 @@ def build_b(ops):
             kinds_of[(i, j)] = "S"
     kinds = ["S"] * 4
     for p in range(1, 5):
-        ops.append(Recip(f"r_{p}", reg(matrix[(0, 0)][0]), "sigma", FRAC_S, f"e{p}", "B"))
+        schur = kinds.count("S")
+        # the Schur exponent of pass 1 comes with t from the Gram bound
+        if p > 1:
+            ops.append(Norm([reg(matrix[(i, i)][0]) for i in range(schur)], [0] * schur, f"d{p}", phase="B",
+                            base=f"d{p - 1}"))
+        ops.append(Recip(f"r_{p}", reg(matrix[(0, 0)][0]), "sigma", FRAC_S, f"e{p}", "B",
+                         floor_shift=f"d{p - 1}" if p > 1 else None))
         rm = reg(f"r_{p}")
+        e = pivot_exponent(p)
+        c = pivot_scale_of(p)
         new = {}
         new_kinds = {}
 
@@ -225,17 +489,22 @@ def build_b(ops):
             a_re, a_im = matrix[(0, i + 1)]
             tag = f"{p}_{i}3"
             if kinds[i + 1] == "S":
-                ops.append(Mac(f"m_{tag}_re", [(reg(a_re), rm, False)], 31 - FRAC_C, f"h{p}", phase="B", group=f"n{i}"))
-                ops.append(Mac(f"m_{tag}_im", [(reg(a_im), rm, True)], 31 - FRAC_C, f"h{p}", phase="B", group=f"n{i}"))
+                want = RULES["nX"](p, ZERO, ZERO)
+                mac(f"m_{tag}_re", [(reg(a_re), rm, False)], 31 - FRAC_C, e - c, want, phase="B", group=f"n{i}")
+                mac(f"m_{tag}_im", [(reg(a_im), rm, True)], 31 - FRAC_C, e - c, want, phase="B", group=f"n{i}")
                 new_kinds[(i, 3)] = "X"
             else:
-                ops.append(Mac(f"m_{tag}_re", [(reg(a_re), rm, True)], FRAC_C + 16 - FRAC_W, f"h{p}", phase="B", group=f"n{i}"))
-                ops.append(Mac(f"m_{tag}_im", [(reg(a_im), rm, False)], FRAC_C + 16 - FRAC_W, f"h{p}", phase="B", group=f"n{i}"))
+                want = RULES["nW"](p, x_of(reg(a_re)), ZERO)
+                mac(f"m_{tag}_re", [(reg(a_re), rm, True)], FRAC_C + 16 - FRAC_W, e - c, want, phase="B",
+                    group=f"n{i}")
+                mac(f"m_{tag}_im", [(reg(a_im), rm, False)], FRAC_C + 16 - FRAC_W, e - c, want, phase="B",
+                    group=f"n{i}")
                 new_kinds[(i, 3)] = "W"
             new[(i, 3)] = (f"m_{tag}_re", f"m_{tag}_im")
-        ops.append(Mac(f"m_{p}_33", [(rm, const(1), False)], 16 - FRAC_W, f"pi{p}", phase="B", group="n3"))
+        # 1/p below 1 takes a format of its own, the mantissa times 2 so that the output shift is 1 or more
+        mac(f"m_{p}_33", [(rm, const(2), False)], 17 - FRAC_P, e - 2 * c, phase="B", group="n3")
         new[(3, 3)] = (f"m_{p}_33", None)
-        new_kinds[(3, 3)] = "W"
+        new_kinds[(3, 3)] = "P"
 
         for i in range(3):
             for j in range(i, 3):
@@ -255,23 +524,28 @@ def build_b(ops):
                     q_frac = FRAC_QS if col_kind == "S" else FRAC_QX
                     q_static = FRAC_S + b_frac - q_frac
                     u_static = q_frac + 16 - b_frac
+                    x_b = x_of(reg(b_re))
+                    x_old = x_of(reg(old[0]))
+                    q_want = RULES["q" + q_fmt](p, x_b, x_old)
+                    u_want = RULES["u" + q_fmt](p, x_b, x_old)
                     for part in parts:
                         if part == "re":
                             terms = [(reg(a_re), reg(b_re), False), (reg(a_im), reg(b_im), False)]
                         else:
                             terms = [(reg(a_re), reg(b_im), False), (reg(a_im), reg(b_re), True)]
                         q_name = f"q_{tag}_{part}"
-                        ops.append(Mac(q_name, terms, q_static, f"e{p}", phase="B", group=f"q{i}{j}"))
+                        mac(q_name, terms, q_static, e, q_want, phase="B", group=f"q{i}{j}")
                         dest = f"m_{tag}_{part}"
                         source = old[0] if part == "re" else old[1]
-                        ops.append(Mac(dest, [(reg(q_name), rm, True)], u_static, addend=reg(source),
-                                       add_static=u_static, phase="B", group=f"u{i}{j}"))
+                        mac(dest, [(reg(q_name), rm, True)], u_static, ZERO, u_want, addend=reg(source),
+                            add_static=u_static, phase="B", group=f"u{i}{j}")
                         names.append(dest)
                     new_kinds[(i, j)] = q_fmt
                 else:
                     # inverse update: I - conj(a w), a = row 0 scaled by 2^-c, w the new column
                     w_re, w_im = new[(j, 3)]
-                    add_static = FRAC_C + FRAC_W - FRAC_IW if old_kind == "I" else FRAC_C
+                    add_static = {"I": FRAC_C + FRAC_W - FRAC_IW, "W": FRAC_C,
+                                  "P": FRAC_C + FRAC_W - FRAC_P}[old_kind]
                     for part in parts:
                         if part == "re":
                             terms = [(reg(a_re), reg(w_re), True), (reg(a_im), reg(w_im), False)]
@@ -279,20 +553,20 @@ def build_b(ops):
                             terms = [(reg(a_re), reg(w_im), False), (reg(a_im), reg(w_re), False)]
                         dest = f"m_{tag}_{part}"
                         source = old[0] if part == "re" else old[1]
-                        ops.append(Mac(dest, terms, FRAC_C + FRAC_W - FRAC_IW, f"c{p}", addend=reg(source), add_static=add_static,
-                                       add_dyn=f"c{p}", sat=SAT_WIDE, phase="B", group=f"i{i}{j}"))
+                        mac(dest, terms, FRAC_C + FRAC_W - FRAC_IW, c, addend=reg(source), add_static=add_static,
+                            add_base=c, sat=SAT_WIDE, phase="B", group=f"i{i}{j}")
                         names.append(dest)
                     new_kinds[(i, j)] = "I"
                 new[(i, j)] = (names[0], names[1] if len(names) > 1 else None)
         matrix = new
         kinds_of = new_kinds
         kinds = kinds[1:] + ["I"]
-    return matrix, kinds_of
+    return matrix, kinds_of, exponent
 
 
 # PHASE C: FILTER, GAIN, DEMAPPER
-def build_c(ops, inverse, kinds_of):
-    wide_shift = {"I": 0, "W": FRAC_IW - FRAC_W}
+def build_c(ops, inverse, kinds_of, exponent):
+    wide_shift = {"I": 0, "W": FRAC_IW - FRAC_W, "P": FRAC_IW - FRAC_P}
     ops.append(Norm([reg(inverse[(i, i)][0]) for i in range(4)],
                     [wide_shift[kinds_of[(i, i)]] for i in range(4)], "en"))
 
@@ -304,9 +578,10 @@ def build_c(ops, inverse, kinds_of):
             if name is None:
                 continue
             dest = f"gi_{key[0]}{key[1]}_{part}"
+            lift = -exponent.get(name, ZERO)
             ops.append(Mac(dest, [], -FRAC_GI, f"nw{key[0]}{key[1]}", addend=reg(name),
-                           add_static=wide_shift[kinds_of[key]], offset=WIDE_OFFSET, phase="C",
-                           group=f"gi{key[0]}{key[1]}"))
+                           add_static=wide_shift[kinds_of[key]] + lift.constant(), add_dyn=formula(lift.variable()),
+                           offset=WIDE_OFFSET, phase="C", group=f"gi{key[0]}{key[1]}"))
             parts.append(dest)
         narrow[key] = (parts[0], parts[1] if len(parts) > 1 else None)
 
@@ -376,40 +651,40 @@ def build_c(ops, inverse, kinds_of):
 def build_program():
     ops = []
     build_a(ops)
-    inverse, kinds_of = build_b(ops)
-    build_c(ops, inverse, kinds_of)
+    FORMULAS.clear()
+    inverse, kinds_of, exponent = build_b(ops)
+    EXPONENTS.clear()
+    EXPONENTS.update(exponent)
+    build_c(ops, inverse, kinds_of, exponent)
     return ops
 
 
 PROGRAM = build_program()
 
 # DYNAMIC SHIFTS
-# Every name is a small integer computed from the RE's context: k from phase A, the pivot
-# exponents e1..e4 from phase B and the gain and error exponents from phase C.
+# Every name is a small integer computed from the RE's context: k and t from phase A, the pass-loop
+# formulas over the pivot exponents e1..e4 and the Schur exponents d1..d4 of phase B, and the gain
+# and error exponents from phase C.
 
 
 def pivot_scale(context, index):
-    return context[f"e{index}"] >> 1
+    return true_exponent(context, index) >> 1
 
 
 def dyn_value(name, context):
     if name is None:
         return 0
+    if name in FORMULAS:
+        return evaluate(FORMULAS[name], context)
     if name == "g":
         return -2 * context["k"] - context["t"]
     if name == "xn":
         return -context["en"]
     head = name.rstrip("0123456789")
     index = int(name[len(head):])
-    if head in ("e", "pi", "h", "c"):
-        e = context[f"e{index}"]
-        c = e >> 1
-        return {"e": e, "pi": e - 2 * c, "h": e - c, "c": c}[head]
     if head == "nw":
         i, j = divmod(index, 10)
         return context["en"] + pivot_scale(context, i + 1) + pivot_scale(context, j + 1)
-    if head == "xn":
-        return -context["en"]
     if head == "u":
         return context[f"mu{index}"]
     if head == "l":
@@ -417,8 +692,8 @@ def dyn_value(name, context):
     raise KeyError(name)
 
 
-DYN_NAMES = ["g"] + [f"{h}{p}" for p in range(1, 5) for h in ("e", "pi", "h", "c")] + ["xn"] \
-    + [f"nw{i}{j}" for i in range(4) for j in range(i, 4)] + [f"{h}{i}" for i in range(4) for h in ("u", "l")]
+DYN_NAMES = ["g"] + list(FORMULAS) + ["xn"] + [f"nw{i}{j}" for i in range(4) for j in range(i, 4)] \
+    + [f"{h}{i}" for i in range(4) for h in ("u", "l")]
 
 
 # GRAM EXPONENT
@@ -445,11 +720,16 @@ def gram_exponent(bound):
     return max(0, GRAM_TOP - leading_one(bound))
 
 
+def entry_schur_exponent(bound, t):
+    """Headroom of G's largest diagonal below SCHUR_TOP from its bound, lifted by t."""
+    return max(0, min(SCHUR_MAX, SCHUR_TOP - leading_one(bound) - t))
+
+
 # UNITS
 def saturate(value, mode):
     if mode == SAT_LLR:
         return max(-31, min(31, value))
-    bits = WIDE_BITS if mode == SAT_WIDE else WORD_BITS
+    bits = {SAT_WIDE: WIDE_BITS, SAT_LOOP: LOOP_BITS}.get(mode, WORD_BITS)
     high = (1 << (bits - 1)) - 1
     low = 1 if mode == SAT_POSITIVE else -(1 << (bits - 1))
     return max(low, min(high, value))
@@ -474,11 +754,26 @@ def recip_result(value, floor):
     """Returns (mantissa in Q1.16, leading-one position of the clamped input)."""
     value = max(value, floor)
     position = leading_one(value)
-    normal = (value << (WORD_BITS - 1 - position)) & ((1 << (WORD_BITS - 1)) - 1)
+    width = RECIP_INDEX_BITS + RECIP_FRAC_BITS
+    aligned = value << (width - position) if position <= width else value >> (position - width)
+    normal = aligned & ((1 << width) - 1)
     index = normal >> RECIP_FRAC_BITS
     fraction = normal & ((1 << RECIP_FRAC_BITS) - 1)
     product = RECIP_SLOPE[index] * fraction + (1 << (RECIP_FRAC_BITS - 1))
     return RECIP_BASE[index] - (product >> RECIP_FRAC_BITS), position
+
+
+def schur_norm_result(values, base):
+    """Schur exponent of a pass: the one before it plus the headroom of the largest diagonal."""
+    position = max(max(leading_one(abs(value)), 0) for value in values)
+    return min(SCHUR_MAX, base + max(0, SCHUR_TOP - position))
+
+
+def recip_floor(op, context):
+    if op.floor != "sigma":
+        return 1
+    floor = max(context["sigma_s"], 1) << (context[op.floor_shift] if op.floor_shift else 0)
+    return min(floor, (1 << (LOOP_BITS - 1)) - 1)
 
 
 def norm_result(values, shifts, context):

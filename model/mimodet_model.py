@@ -86,10 +86,12 @@ def context_of(h, sigma2, tag):
         k_h = max(lp.K_MIN, min(lp.K_MAX, 9 - lp.leading_one(magnitude)))
     k_s = lp.K_MAX if sigma2 == 0 else (10 - lp.leading_one(sigma2)) >> 1
     k = min(k_h, k_s)
-    t = lp.gram_exponent(lp.gram_bound(h, sigma2, k))
+    bound = lp.gram_bound(h, sigma2, k)
+    t = lp.gram_exponent(bound)
     _, mods, _, scale = unpack_tag(tag)
-    return {"k": k, "t": t, "sigma_s": sigma2 << (2 * k + 4 + t), "sigma": sigma2, "mods": mods,
-            "scale": scale}
+    context = {"k": k, "t": t, "sigma_s": sigma2 << (2 * k + 4 + t), "sigma": sigma2, "mods": mods,
+               "scale": scale, "d1": lp.entry_schur_exponent(bound, t)}
+    return context
 
 
 def operand_value(source, h, y, sigma2, context, values):
@@ -129,10 +131,12 @@ def run_program(word, trace=False):
         if op.kind == "mac":
             values[op.dest] = lp.mac_result(op, operand, context)
         elif op.kind == "recip":
-            floor = max(context["sigma_s"], 1) if op.floor == "sigma" else 1
-            mantissa, position = lp.recip_result(operand(op.source), floor)
+            mantissa, position = lp.recip_result(operand(op.source), lp.recip_floor(op, context))
             values[op.dest] = mantissa
             context[op.slot] = position - op.frac_in
+        elif op.kind == "norm" and op.phase == "B":
+            base = context[op.base] if op.base else 0
+            context[op.slot] = lp.schur_norm_result([operand(s) for s in op.sources_list], base)
         elif op.kind == "norm":
             context[op.slot] = lp.norm_result([operand(s) for s in op.sources_list], op.shifts, context)
         else:

@@ -33,11 +33,12 @@ DEMAP_RESULT = 4            # distance terms readable at t + 4
 INPUT_FIRST = 1             # input register readable from tau = 1 to tau = T
 CTX_SHIFT = 2               # contexts move at the end of frame cycle 2
 CTX_FIRST = CTX_SHIFT + 1   # context of the RE readable from tau = 3 to tau = 3T + 2
-ENTRY_FIELDS = ("k", "t", "sigma_s", "mods", "scale")      # formed at entry, readable from CTX_FIRST
+ENTRY_FIELDS = ("k", "t", "d1", "sigma_s", "mods", "scale")        # formed at entry, readable from CTX_FIRST
 
 # Phase A takes whole units: each of its 24 chains of 8 products reads the input register between
 # tau = A_FIRST and tau = T, so a unit holds floor((T - A_FIRST + 1) / 8) chains a frame.
 A_FIRST = 1
+A_ORDERS = ("rows", "diagonal after row 0", "diagonal first")
 A_UNITS = {8: 3, 9: 3, 10: 4, 11: 4, 12: 4}
 
 # The filter's operations with the product offset run on the last OFFSET_UNITS shared units, the
@@ -100,8 +101,14 @@ def context_reads(op, t):
     elif op.kind == "recip":
         if op.floor == "sigma":
             reads.append(("sigma_s", t))
+        if op.floor_shift:
+            reads.append((op.floor_shift, t))
+    elif op.kind == "norm" and op.phase == "B":
+        if op.base:
+            reads.append((op.base, t + NORM_CTX_READ))
     elif op.kind == "norm":
         reads += [(f"e{p}", t + NORM_CTX_READ) for p in range(1, 5)]
+        reads += [(f"d{p}", t + NORM_CTX_READ) for p in range(1, 4)]
     elif op.kind == "demap":
         reads.append(("mods", t + DEMAP_CTX_READ))
     return reads
@@ -123,17 +130,17 @@ def ctx_field(source):
 
 
 def dyn_fields(name):
+    if name in lp.FORMULAS:
+        return lp.fields_of(lp.FORMULAS[name])
     if name == "g":
         return ["k", "t"]
     if name == "xn":
         return ["en"]
     head = name.rstrip("0123456789")
     index = name[len(head):]
-    if head in ("e", "pi", "h", "c"):
-        return [f"e{index}"]
     if head == "nw":
         i, j = divmod(int(index), 10)
-        return ["en", f"e{i + 1}", f"e{j + 1}"]
+        return ["en"] + lp.fields_of(lp.pivot_scale_of(i + 1) + lp.pivot_scale_of(j + 1))
     if head == "u":
         return [f"mu{index}"]
     if head == "l":
@@ -200,9 +207,11 @@ def mac_footprint(schedule, op, t, unit):
 
 
 class Builder:
-    def __init__(self, multipliers, b_floor=0, offset_units=None):
+    def __init__(self, multipliers, b_floor=0, offset_units=None, a_order="rows", norm_priority=False):
         self.s = Schedule(multipliers)
         self.b_floor = b_floor
+        self.a_order = a_order
+        self.norm_priority = norm_priority
         self.offset_units = offset_units
         t_mod = self.s.interval
         self.mac_busy = [[None] * t_mod for _ in range(multipliers)]
@@ -328,6 +337,10 @@ class Builder:
             if i not in priority:
                 latency = result_time(ops[i], 0)
                 priority[i] = latency + max((weight(j) for j in succ[i]), default=0)
+                # a Schur exponent is read two cycles after the products of its pass, so by default
+                # its inputs get no priority from it
+                if ops[i].kind == "norm" and ops[i].phase == "B" and not self.norm_priority:
+                    priority[i] = 0
             return priority[i]
 
         for i in indices:
@@ -399,9 +412,20 @@ class Builder:
         ops = s.ops
         t_mod = s.interval
 
-        # matched filter and Gram matrix tile their own units, row 0 of G first and z last
+        # matched filter and Gram matrix tile their own units, row 0 of G first and z last; G's
+        # diagonal, which the Schur exponents read, can follow row 0 or lead
         a_ops = [i for i, op in enumerate(ops) if op.phase == "A"]
-        a_ops.sort(key=lambda i: (ops[i].dest.startswith("z_"), ops[i].dest[2:3], ops[i].dest))
+
+        def a_order(i):
+            dest = ops[i].dest
+            row = dest[2:3]
+            diagonal = row == dest[3:4]
+            if self.a_order == "diagonal first":
+                return (dest.startswith("z_"), not diagonal, row, dest)
+            early = row == "0" or (diagonal and self.a_order == "diagonal after row 0")
+            return (dest.startswith("z_"), not early, row, dest)
+
+        a_ops.sort(key=a_order)
         a_units = list(range(s.multipliers - s.a_units, s.multipliers))
         for k, i in enumerate(a_ops):
             start = A_FIRST + slots_of(ops[i]) * (k // len(a_units))
@@ -416,7 +440,8 @@ class Builder:
         # matched-filter units keep only their own chains, so they need no wide or shifted addends
         shared = list(range(s.multipliers - s.a_units))
         b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
-        self.list_schedule(b_ops, shared, {b_ops[0]: self.b_floor})
+        first = [i for i in b_ops if ops[i].kind != "mac"][:2]
+        self.list_schedule(b_ops, shared, {i: self.b_floor for i in first})
 
         # the filter's operations with the product offset need the widest accumulators, so they go
         # on the last shared units only and the others stay narrow
@@ -523,19 +548,29 @@ def writer_of(s, name):
 
 
 def build(multipliers):
-    """The first schedule, by start of the inversion, that passes the proof."""
+    """For each order of phase A, the first schedule by start of the inversion that passes the proof;
+    of these, the one with the lowest latency. Only where no order schedules do the inputs of the
+    Schur exponents get priority."""
     use_count(multipliers)
     failures = []
-    for b_floor in range(0, INTERVAL[multipliers]):
-        try:
-            schedule = Builder(multipliers, b_floor, OFFSET_UNITS[multipliers]).run()
-        except ScheduleError as error:
-            failures.append(str(error))
-            continue
-        problems = check(schedule)
-        if not problems:
-            return schedule
-        failures.append(problems[0])
+    found = []
+    orders = [(order, priority) for priority in (False, True) for order in A_ORDERS]
+    for a_order, norm_priority in orders:
+        if found and norm_priority:
+            break
+        for b_floor in range(0, INTERVAL[multipliers]):
+            try:
+                schedule = Builder(multipliers, b_floor, OFFSET_UNITS[multipliers], a_order, norm_priority).run()
+            except ScheduleError as error:
+                failures.append(str(error))
+                continue
+            problems = check(schedule)
+            if not problems:
+                found.append(schedule)
+                break
+            failures.append(problems[0])
+    if found:
+        return min(found, key=lambda s: s.result_tau)
     raise ScheduleError(f"no schedule for {multipliers} multipliers: {failures[-1]}")
 
 
@@ -599,12 +634,22 @@ def sigma_s_limit():
     return largest
 
 
+RANGES_MADE = {}
+
+
 def exponent_ranges():
     """(lowest, highest) of every dynamic shift formula."""
+    key = (lp.GRAM_TOP, lp.GRAM_WINDOW, len(lp.FORMULAS))
+    if key not in RANGES_MADE:
+        RANGES_MADE[key] = exponent_ranges_made()
+    return dict(RANGES_MADE[key])
+
+
+def exponent_ranges_made():
     scales = [2 * k + t for k, high in gram_exponent_limits().items() for t in range(high + 1)]
     ranges = {"g": (-max(scales), -min(scales))}
     top = lp.WORD_BITS - 2          # leading one of a clamped positive word
-    pivots = range(-lp.FRAC_S, top - lp.FRAC_S + 1)
+    pivots = range(-lp.FRAC_S, lp.LOOP_BITS - 2 - lp.FRAC_S + 1)
     for p in range(1, 5):
         for head, formula in (("e", lambda e: e), ("pi", lambda e: e - 2 * (e >> 1)),
                               ("h", lambda e: e - (e >> 1)), ("c", lambda e: e >> 1)):
@@ -616,7 +661,7 @@ def exponent_ranges():
         ranges[f"l{i}"] = (-lp.FRAC_E - (top - lp.FRAC_E), top - lp.FRAC_E + lp.FRAC_E)
     # the inverse exponent is the largest of L_k - 2 c_k over the four diagonals, with L_k from 0 to
     # the leading one of the diagonal's largest magnitude
-    norm = next(op for op in lp.PROGRAM if op.kind == "norm")
+    norm = next(op for op in lp.PROGRAM if op.kind == "norm" and op.phase == "C")
     lows = []
     highs = []
     for index, (source, shift) in enumerate(zip(norm.sources_list, norm.shifts)):
@@ -630,6 +675,8 @@ def exponent_ranges():
         for j in range(i, 4):
             ranges[f"nw{i}{j}"] = (low + ranges[f"c{i + 1}"][0] + ranges[f"c{j + 1}"][0],
                                    high + ranges[f"c{i + 1}"][1] + ranges[f"c{j + 1}"][1])
+    for name, value in lp.FORMULAS.items():
+        ranges[name] = lp.expression_range(value)
     return ranges
 
 
@@ -642,7 +689,8 @@ def magnitude(source):
             return max(lp.RECIP_BASE)
         if op.kind == "demap":
             return 1 << (lp.WORD_BITS - 1)
-        return {lp.SAT_WORD: 1 << (lp.WORD_BITS - 1), lp.SAT_POSITIVE: (1 << (lp.WORD_BITS - 1)) - 1,
+        return {lp.SAT_WORD: 1 << (lp.WORD_BITS - 1), lp.SAT_LOOP: 1 << (lp.LOOP_BITS - 1),
+                lp.SAT_POSITIVE: (1 << (lp.WORD_BITS - 1)) - 1,
                 lp.SAT_WIDE: 1 << (lp.WIDE_BITS - 1), lp.SAT_LLR: 31}[op.sat]
     if kind in ("h", "y"):
         return 2048 << 6
@@ -805,6 +853,17 @@ def check(s):
             low = op.out_static + op.offset + ranges["g"][0]
             if low < 1:
                 problems.append(f"{op.dest} has an output shift of {low} at its lowest exponent")
+    # the shifts that the pass-loop exponents change keep an output shift of one bit or more and an
+    # addend shift of zero or more at every exponent
+    for op in ops:
+        if op.kind != "mac":
+            continue
+        if op.out_dyn in lp.FORMULAS and op.out_static + op.offset + ranges[op.out_dyn][0] < 1:
+            problems.append(f"{op.dest} has an output shift of {op.out_static + op.offset + ranges[op.out_dyn][0]}"
+                            " at its lowest exponent")
+        if op.add_dyn in lp.FORMULAS and op.add_static + op.offset + ranges[op.add_dyn][0] < 0:
+            problems.append(f"{op.dest} has an addend shift of {op.add_static + op.offset + ranges[op.add_dyn][0]}"
+                            " at its lowest exponent")
     if sigma_s_limit() >= 1 << SIGMA_S_BITS:
         problems.append(f"sigma_s reaches {sigma_s_limit()}, over its {SIGMA_S_BITS} bits")
 
@@ -865,8 +924,8 @@ def physical(s, source):
 
 # PACKAGE ENCODING
 SLOTS = ["e1", "e2", "e3", "e4", "mu0", "mu1", "mu2", "mu3", "ee0", "ee1", "ee2", "ee3", "en"]
-SAT_CODE = {lp.SAT_WORD: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 2, lp.SAT_LLR: 3}
-LIMIT_CODE = {lp.SAT_WORD: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 0, lp.SAT_LLR: 2}     # 18, 30 and 6 bits
+SAT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 2, lp.SAT_LLR: 3}
+LIMIT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 3, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 0, lp.SAT_LLR: 2}  # 18, 19, 30, 6 bits
 CONSTANTS = [0, 1, 2, 1 << lp.FRAC_E]
 
 
@@ -988,7 +1047,8 @@ def tables(s, code):
         elif op.kind == "norm":
             out["norm1"][t % t_mod] = tuple(code.source(s, src, t) for src in op.sources_list)
             out["norm2"][(t + 1) % t_mod] = copy_at(s, t + 1)
-            lists["norm_shift"] = list(op.shifts)
+            if op.phase == "C":
+                lists["norm_shift"] = list(op.shifts)
         else:
             source = listed(("demap",), code.source(s, op.source, t))
             out["demap1"][t % t_mod] = source
@@ -1331,6 +1391,15 @@ def self_test():
     lifted = [("Gram exponent with no shift left", lp.GRAM_TOP + 1, "output shift of 0"),
               ("sigma_s over its register", lp.GRAM_TOP + 2, "over its 16 bits")]
     failures = 0
+    # an addend shift of the pass loop one below zero at its lowest exponent
+    shifted = next(op for op in ops if op.kind == "mac" and op.add_dyn in lp.FORMULAS)
+    kept = shifted.add_static
+    shifted.add_static = -lp.expression_range(lp.FORMULAS[shifted.add_dyn])[0] - shifted.offset - 1
+    try:
+        cases.append(("pass-loop addend shift below zero", copy_schedule(base), "addend shift of -1",
+                      check(copy_schedule(base))))
+    finally:
+        shifted.add_static = kept
     for name, top, rule in lifted:
         kept = lp.GRAM_TOP
         lp.GRAM_TOP = top
