@@ -3,7 +3,7 @@ import math
 
 # WORDS AND FORMATS
 WORD_BITS = 18
-LOOP_BITS = 18              # words of the inversion's pass loop
+LOOP_BITS = 19              # words of the inversion's pass loop
 WIDE_BITS = 30              # scaled inverse entries inside the inversion
 ACC_BITS = 64
 WIDE_OFFSET = 20            # product offset in the accumulator for operations that shift left
