@@ -178,12 +178,18 @@ module lane_engine (
   // The bound leads at bit 11 or above for every input, so t needs only T_BITS bits.
   localparam int T_BITS = $clog2(T_MAX + 1);
 
-  logic [T_BITS-1:0] t_new;
-  logic signed [5:0] lifted;
+  // t brings a bound below GRAM_TOP up to it, so d1 = SCHUR_TOP - lead - t is at most
+  // SCHUR_TOP - GRAM_TOP and needs only D1_BITS bits.
+  localparam int D1_BITS = $clog2(SCHUR_TOP - GRAM_TOP + 1);
+
+  logic [T_BITS-1:0]  t_new;
+  logic signed [5:0]  lifted;
+  logic [D1_BITS-1:0] d1_new;
 
   always_comb begin
-    logic [16:0] merged_bound;
-    logic [4:0]  bound_lead;
+    logic [16:0]       merged_bound;
+    logic [4:0]        bound_lead;
+    logic signed [5:0] schur_lifted;
     merged_bound = '0;
     for (int layer = 0; layer < 4; layer++) begin
       logic [2*GRAM_WINDOW+3:0] column;
@@ -205,6 +211,8 @@ module lane_engine (
     end
     lifted = 6'(GRAM_TOP) - $signed({1'b0, bound_lead});
     t_new = (lifted > 6'sd0) ? T_BITS'(lifted) : '0;
+    schur_lifted = 6'(SCHUR_TOP) - $signed({1'b0, bound_lead}) - $signed({1'b0, t_new});
+    d1_new = (schur_lifted > 6'sd0) ? D1_BITS'(schur_lifted) : '0;
   end
 
   // RE CONTEXTS
@@ -213,6 +221,8 @@ module lane_engine (
   logic               ctx_shift;
   logic signed [4:0]  ctx_k [3];
   logic [2:0][T_BITS-1:0] ctx_t;      // Gram exponent, packed to keep the flops' names
+  logic [2:0][D1_BITS-1:0] ctx_d1;    // Schur exponent of pass 1
+  logic [2:0][1:0][3:0]   ctx_schur;  // d2 and d3; d4 has no reader and is not kept
   logic [11:0]        ctx_sigma [3];
   logic [19:0]        ctx_tag [3];
   logic signed [5:0]  ctx_pivot [3][4];   // e1 to e4
@@ -227,6 +237,9 @@ module lane_engine (
   logic               norm_write;
   logic [1:0]         norm_copy;
   logic signed [7:0]  norm_exponent;
+  logic               schur_write;
+  logic [1:0]         schur_slot;
+  logic [3:0]         schur_value;
 
   assign ctx_shift = advance & (cycle == 7'(CTX_SHIFT_CYCLE));
 
@@ -234,11 +247,14 @@ module lane_engine (
     if (ctx_shift) begin
       ctx_k[0] <= k_q;
       ctx_t[0] <= t_new;
+      ctx_d1[0] <= d1_new;
       ctx_sigma[0] <= sigma;
       ctx_tag[0] <= input_q[mimodet_pkg::RE_TAG_LSB +: 20];
       for (int copy = 1; copy < 3; copy++) begin
         ctx_k[copy] <= ctx_k[copy - 1];
         ctx_t[copy] <= ctx_t[copy - 1];
+        ctx_d1[copy] <= ctx_d1[copy - 1];
+        ctx_schur[copy] <= ctx_schur[copy - 1];
         ctx_sigma[copy] <= ctx_sigma[copy - 1];
         ctx_tag[copy] <= ctx_tag[copy - 1];
         ctx_inverse[copy] <= ctx_inverse[copy - 1];
@@ -261,47 +277,143 @@ module lane_engine (
       if (norm_write) begin
         ctx_inverse[norm_copy] <= norm_exponent;
       end
+      if (schur_write && schur_slot != 2'd2) begin
+        ctx_schur[norm_copy][schur_slot[0]] <= schur_value;
+      end
     end
   end
 
   // DYNAMIC SHIFT VALUES
   // Entry 1 + 3 * formula + copy, formulas in the order of lane_schedule_pkg; entry 0 is zero.
+  // The pass-loop formulas read the true pivot exponents e, the reciprocal's less the Schur
+  // exponent d_(p-1) that the pivot was stored with, their scales c = floor(e/2), the Schur
+  // exponents d and the exponents of the new inverse entries.
+  localparam int LOOP_FORMULAS = 35;
+  localparam int INVERSE_FORMULA = LOOP_FORMULAS + 1;
+  localparam int WEIGHT_FORMULA = INVERSE_FORMULA + 1;
+  localparam int GAIN_FORMULA = WEIGHT_FORMULA + 10;
+
+  if (DYN_FORMULAS != GAIN_FORMULA + 8) begin : gen_formula_count
+    $error("lane_schedule_pkg lists %0d dynamic shift formulas", DYN_FORMULAS);
+  end
+
+  function automatic logic signed [7:0] least(logic signed [7:0] a, logic signed [7:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic signed [7:0] largest(logic signed [7:0] a, logic signed [7:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
   logic signed [7:0] dyn_value [1 + 3 * DYN_FORMULAS];
+  logic signed [5:0] true_pivot [3][4];
   logic signed [7:0] pivot_scale [3][4];
+  logic [3:0]        schur [3][3];
   logic [15:0]       sigma_s [3];
+
+  always_comb begin
+    for (int copy = 0; copy < 3; copy++) begin
+      schur[copy][0] = 4'(ctx_d1[copy]);
+      schur[copy][1] = ctx_schur[copy][0];
+      schur[copy][2] = ctx_schur[copy][1];
+      true_pivot[copy][0] = ctx_pivot[copy][0];
+      for (int p = 1; p < 4; p++) begin
+        true_pivot[copy][p] = ctx_pivot[copy][p] - $signed({2'b00, schur[copy][p - 1]});
+      end
+      for (int p = 0; p < 4; p++) begin
+        pivot_scale[copy][p] = 8'(true_pivot[copy][p] >>> 1);
+      end
+    end
+  end
 
   always_comb begin
     dyn_value[0] = '0;
     for (int copy = 0; copy < 3; copy++) begin
-      for (int p = 0; p < 4; p++) begin
-        pivot_scale[copy][p] = 8'(ctx_pivot[copy][p] >>> 1);
+      logic signed [7:0] e [1:4];
+      logic signed [7:0] c [1:4];
+      logic signed [7:0] d [1:3];
+      logic signed [7:0] half_d [1:3];    // half(d + 1), the exponent of a new cross entry
+      logic signed [7:0] w [2:4][1:3];    // exponent of a new inverse entry of pass p from cross column q
+      for (int p = 1; p <= 4; p++) begin
+        e[p] = 8'(true_pivot[copy][p - 1]);
+        c[p] = pivot_scale[copy][p - 1];
       end
+      for (int p = 1; p <= 3; p++) begin
+        d[p] = $signed({4'b0000, schur[copy][p - 1]});
+        half_d[p] = (d[p] + 8'sd1) >>> 1;
+      end
+      for (int p = 2; p <= 4; p++) begin
+        for (int q = 1; q <= 3; q++) begin
+          w[p][q] = least(largest(-c[p] - 8'sd9, c[p] + half_d[q] + 8'sd4), 8'sd6);
+        end
+      end
+
       dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2 - 8'($signed({1'b0, ctx_t[copy]}));
-      for (int p = 0; p < 4; p++) begin
-        dyn_value[1 + 3 * (1 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]);
-        dyn_value[1 + 3 * (2 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]) - pivot_scale[copy][p] * 2;
-        dyn_value[1 + 3 * (3 + 4 * p) + copy] = 8'(ctx_pivot[copy][p]) - pivot_scale[copy][p];
-        dyn_value[1 + 3 * (4 + 4 * p) + copy] = pivot_scale[copy][p];
-      end
-      dyn_value[1 + 3 * 17 + copy] = -ctx_inverse[copy];
+
+      // pass 1
+      dyn_value[1 + 3 * 1 + copy] = -c[1] + e[1] - half_d[1];
+      dyn_value[1 + 3 * 2 + copy] = -2 * c[1] + e[1];
+      dyn_value[1 + 3 * 3 + copy] = e[1];
+      dyn_value[1 + 3 * 4 + copy] = -d[1];
+
+      // pass 2
+      dyn_value[1 + 3 * 5 + copy] = -c[2] + d[1] + e[2] - half_d[2];
+      dyn_value[1 + 3 * 6 + copy] = -c[2] + e[2] + half_d[1] - w[2][1];
+      dyn_value[1 + 3 * 7 + copy] = -2 * c[2] + e[2];
+      dyn_value[1 + 3 * 8 + copy] = d[1] + e[2];
+      dyn_value[1 + 3 * 9 + copy] = d[1] - d[2];
+      dyn_value[1 + 3 * 10 + copy] = c[2] + half_d[1] + w[2][1];
+
+      // pass 3
+      dyn_value[1 + 3 * 11 + copy] = -c[3] + d[2] + e[3] - half_d[3];
+      dyn_value[1 + 3 * 12 + copy] = -c[3] + e[3] + half_d[1] - w[3][1];
+      dyn_value[1 + 3 * 13 + copy] = -c[3] + e[3] + half_d[2] - w[3][2];
+      dyn_value[1 + 3 * 14 + copy] = -2 * c[3] + e[3];
+      dyn_value[1 + 3 * 15 + copy] = d[2] + e[3];
+      dyn_value[1 + 3 * 16 + copy] = d[2] - d[3];
+      dyn_value[1 + 3 * 17 + copy] = c[3] + half_d[1] + w[3][1];
+      dyn_value[1 + 3 * 18 + copy] = c[3] + half_d[1] + w[3][2];
+      dyn_value[1 + 3 * 19 + copy] = c[3] + half_d[1] - w[2][1] + w[3][2];
+      dyn_value[1 + 3 * 20 + copy] = c[3] + half_d[2] + w[3][2];
+
+      // pass 4
+      dyn_value[1 + 3 * 21 + copy] = -c[4] + e[4] + half_d[1] - w[4][1];
+      dyn_value[1 + 3 * 22 + copy] = -c[4] + e[4] + half_d[2] - w[4][2];
+      dyn_value[1 + 3 * 23 + copy] = -c[4] + e[4] + half_d[3] - w[4][3];
+      dyn_value[1 + 3 * 24 + copy] = -2 * c[4] + e[4];
+      dyn_value[1 + 3 * 25 + copy] = c[4] + half_d[1] + w[4][1];
+      dyn_value[1 + 3 * 26 + copy] = c[4] + half_d[1] + w[4][2];
+      dyn_value[1 + 3 * 27 + copy] = c[4] + half_d[1] + w[4][3];
+      dyn_value[1 + 3 * 28 + copy] = c[4] + half_d[1] - w[3][1] + w[4][3];
+      dyn_value[1 + 3 * 29 + copy] = c[4] + half_d[2] + w[4][2];
+      dyn_value[1 + 3 * 30 + copy] = c[4] + half_d[2] + w[4][3];
+      dyn_value[1 + 3 * 31 + copy] = c[4] + half_d[2] - w[3][2] + w[4][3];
+      dyn_value[1 + 3 * 32 + copy] = c[4] + half_d[3] + w[4][3];
+
+      // new inverse entries of pass 4 as the filter reads them
+      dyn_value[1 + 3 * 33 + copy] = -w[4][1];
+      dyn_value[1 + 3 * 34 + copy] = -w[4][2];
+      dyn_value[1 + 3 * 35 + copy] = -w[4][3];
+
+      dyn_value[1 + 3 * INVERSE_FORMULA + copy] = -ctx_inverse[copy];
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
           if (j >= i) begin
-            dyn_value[1 + 3 * (18 + 4 * i - i * (i - 1) / 2 + j - i) + copy] =
+            dyn_value[1 + 3 * (WEIGHT_FORMULA + 4 * i - i * (i - 1) / 2 + j - i) + copy] =
               ctx_inverse[copy] + pivot_scale[copy][i] + pivot_scale[copy][j];
           end
         end
       end
       for (int i = 0; i < 4; i++) begin
-        dyn_value[1 + 3 * (28 + 2 * i) + copy] = 8'(ctx_gain[copy][i]);
-        dyn_value[1 + 3 * (29 + 2 * i) + copy] = 8'(ctx_error[copy][i]) - 8'(ctx_gain[copy][i]);
+        dyn_value[1 + 3 * (GAIN_FORMULA + 2 * i) + copy] = 8'(ctx_gain[copy][i]);
+        dyn_value[1 + 3 * (GAIN_FORMULA + 1 + 2 * i) + copy] = 8'(ctx_error[copy][i]) - 8'(ctx_gain[copy][i]);
       end
       sigma_s[copy] = 16'(32'(ctx_sigma[copy]) << (2 * ctx_k[copy] + 4 + $signed({1'b0, ctx_t[copy]})));
     end
   end
 
   // SOURCES OF THE OPERAND MULTIPLEXERS
-  wire logic signed [17:0] register_q [REGISTERS];
+  wire logic signed [LOOP_BITS-1:0] register_q [REGISTERS];
   wire logic signed [29:0] wide_q [WIDE_REGISTERS];
   logic signed [29:0] source_value [SOURCES];
 
@@ -378,6 +490,7 @@ module lane_engine (
     .advance        (advance),
     .source_value   (source_value),
     .sigma_s        (sigma_s),
+    .schur_exponent (schur),
     .exponent_write (recip_exponent_write),
     .exponent_slot  (recip_slot),
     .exponent_copy  (recip_copy),
@@ -420,10 +533,14 @@ module lane_engine (
     .cycle_next     (cycle_next),
     .advance        (advance),
     .source_value   (source_value),
-    .pivot_exponent (ctx_pivot),
+    .pivot_exponent (true_pivot),
+    .schur_exponent (schur),
     .exponent_write (norm_write),
+    .schur_write    (schur_write),
+    .schur_slot     (schur_slot),
     .exponent_copy  (norm_copy),
-    .exponent       (norm_exponent)
+    .exponent       (norm_exponent),
+    .schur_value    (schur_value)
   );
 
   // REGISTER FILES
@@ -465,11 +582,12 @@ module lane_engine (
         );
 
         if (kind == 0) begin : gen_word
-          logic signed [17:0] value_q;
+          localparam int BITS = loop_registers(VARIANT)[r] ? LOOP_BITS : WORD_BITS;
+          logic signed [BITS-1:0] value_q;
           always_ff @(posedge write_clk) begin
-            value_q <= data[17:0];
+            value_q <= data[BITS-1:0];
           end
-          assign register_q[r] = value_q;
+          assign register_q[r] = LOOP_BITS'(value_q);
         end else if (kind == 1) begin : gen_wide
           logic signed [29:0] value_q;
           always_ff @(posedge write_clk) begin

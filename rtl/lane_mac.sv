@@ -45,6 +45,25 @@ module lane_mac #(
   localparam bit A_INPUT_PARTS = input_parts_only(A_SOURCES, A_COUNT);
   localparam bit B_INPUT_PARTS = input_parts_only(B_SOURCES, B_COUNT);
 
+  // A port is LOOP_BITS wide only where one of its sources is a register of pass-loop width.
+  localparam logic [LIST_SIZE-1:0] LOOP_REGISTERS = loop_registers(VARIANT);
+
+  function automatic int port_bits(logic [LIST_BITS*LIST_SIZE-1:0] list, int count);
+    int source;
+    for (int k = 0; k < count; k++) begin
+      source = int'(list[LIST_BITS * k +: LIST_BITS]);
+      if (source < REGISTERS && LOOP_REGISTERS[source]) begin
+        return LOOP_BITS;
+      end
+    end
+    return WORD_BITS;
+  endfunction
+
+  localparam int A_BITS = port_bits(A_SOURCES, A_COUNT);
+  localparam int B_BITS = port_bits(B_SOURCES, B_COUNT);
+  localparam int HIGH_BITS = B_BITS - 12;               // signed top slice of operand B
+  localparam int PRODUCT_BITS = A_BITS + B_BITS;
+
   // CONTROL WORD
   logic [MAC_WORD_BITS-1:0] control;
   logic [5:0]               select_a;
@@ -61,6 +80,7 @@ module lane_mac #(
   logic                     wide_offset;
   logic [1:0]               saturation;
   logic [1:0]               limit;        // result width of the next cycle's saturation
+  logic [1:0]               limit_last;   // result width of this cycle's saturation
 
   logic [6:0]               control_cycle;
 
@@ -74,15 +94,15 @@ module lane_mac #(
           term_valid, first, negate, pair, wide_offset, saturation, limit} = control;
 
   // OPERAND SELECT
-  logic signed [17:0] operand_a;
-  logic signed [17:0] operand_b;
-  logic signed [29:0] operand_c;
+  logic signed [A_BITS-1:0] operand_a;
+  logic signed [B_BITS-1:0] operand_b;
+  logic signed [29:0]       operand_c;
 
   always_comb begin
     operand_a = '0;
     for (int k = 0; k < A_COUNT; k++) begin
       if (select_a == 6'(k)) begin
-        operand_a = source_value[A_SOURCES[LIST_BITS * k +: LIST_BITS]][17:0];
+        operand_a = source_value[A_SOURCES[LIST_BITS * k +: LIST_BITS]][A_BITS-1:0];
       end
     end
     if (A_INPUT_PARTS) begin
@@ -94,7 +114,7 @@ module lane_mac #(
     operand_b = '0;
     for (int k = 0; k < B_COUNT; k++) begin
       if (select_b == 6'(k)) begin
-        operand_b = source_value[B_SOURCES[LIST_BITS * k +: LIST_BITS]][17:0];
+        operand_b = source_value[B_SOURCES[LIST_BITS * k +: LIST_BITS]][B_BITS-1:0];
       end
     end
     if (B_INPUT_PARTS) begin
@@ -111,9 +131,9 @@ module lane_mac #(
     end
   end
 
-  logic signed [17:0] a_q;
-  logic signed [17:0] b_q;
-  logic signed [29:0] c_q;
+  logic signed [A_BITS-1:0] a_q;
+  logic signed [B_BITS-1:0] b_q;
+  logic signed [29:0]       c_q;
 
   always_ff @(posedge clk_core) begin
     a_q <= operand_a;
@@ -139,10 +159,10 @@ module lane_mac #(
   end
 
   // STAGE 1: PARTIAL PRODUCTS, ADDEND SHIFT AMOUNT
-  // The multiplier B operand is split in three 6-bit slices, the top one signed.
-  logic signed [24:0] slice_low_q;
-  logic signed [24:0] slice_mid_q;
-  logic signed [24:0] slice_high_q;
+  // The multiplier B operand is split in two 6-bit slices and a signed top slice.
+  logic signed [A_BITS+6:0]         slice_low_q;
+  logic signed [A_BITS+6:0]         slice_mid_q;
+  logic signed [A_BITS+HIGH_BITS:0] slice_high_q;
   logic signed [29:0] c_s2;
   logic [5:0]         add_amount_q;
   logic signed [8:0]  add_amount;
@@ -152,14 +172,14 @@ module lane_mac #(
   always_ff @(posedge clk_core) begin
     slice_low_q <= a_q * $signed({1'b0, b_q[5:0]});
     slice_mid_q <= a_q * $signed({1'b0, b_q[11:6]});
-    slice_high_q <= a_q * $signed(b_q[17:12]);
+    slice_high_q <= a_q * $signed(b_q[B_BITS-1:12]);
     c_s2 <= c_q;
     add_amount_q <= add_amount[5:0];
   end
 
   // STAGE 2: TERM, ADDEND ALIGNMENT, OUTPUT SHIFT
   // A negated term is kept as its complement, and its one goes in as a carry at stage 3.
-  logic signed [35:0]    product;
+  logic signed [PRODUCT_BITS-1:0] product;
   logic signed [ACC-1:0] shifted_product;
   logic signed [ACC-1:0] term_q;
   logic                  carry_q;
@@ -168,7 +188,8 @@ module lane_mac #(
   logic signed [8:0]     out_amount;
 
   assign out_amount = $signed({out_static[7], out_static}) + 9'(out_dyn_value);
-  assign product = 36'(slice_low_q) + (36'(slice_mid_q) <<< 6) + (36'(slice_high_q) <<< 12);
+  assign product = PRODUCT_BITS'(slice_low_q) + (PRODUCT_BITS'(slice_mid_q) <<< 6)
+                   + (PRODUCT_BITS'(slice_high_q) <<< 12);
   assign shifted_product = wide_offset ? (ACC'(product) <<< 20) : ACC'(product);
 
   always_ff @(posedge clk_core) begin
@@ -233,7 +254,8 @@ module lane_mac #(
     case (limit_s4)
       2'd1: limit_bits = 7'd29;
       2'd2: limit_bits = 7'd5;
-      default: limit_bits = 7'd17;
+      2'd3: limit_bits = 7'(LOOP_BITS - 1);
+      default: limit_bits = 7'(WORD_BITS - 1);
     endcase
   end
 
@@ -243,6 +265,7 @@ module lane_mac #(
     logic signed [ACC-1:0] total_q;
     logic [5:0]            shift_s5;
     logic [ACC-1:0]        mask_q;
+    logic [1:0]            limit_s5;
 
     assign limit_s4 = limit;
 
@@ -250,8 +273,10 @@ module lane_mac #(
       total_q <= total;
       shift_s5 <= shift_s4;
       mask_q <= mask;
+      limit_s5 <= limit;
     end
 
+    assign limit_last = limit_s5;
     assign accumulator = total_q;
     assign shift_out = shift_s5;
     assign above = mask_q;
@@ -263,6 +288,7 @@ module lane_mac #(
     end
 
     assign limit_s4 = limit_q;
+    assign limit_last = limit_q;
     assign accumulator = total;
     assign shift_out = shift_s4;
     assign above = mask;
@@ -273,6 +299,9 @@ module lane_mac #(
   logic [ACC-1:0]        flipped;
   logic                  negative;
   logic                  over;
+
+  localparam logic signed [29:0] LOOP_HIGH = 30'((1 << (LOOP_BITS - 1)) - 1);
+  localparam logic signed [29:0] LOOP_LOW = -LOOP_HIGH - 30'sd1;
 
   assign scaled = accumulator >>> shift_out;
   assign negative = accumulator[ACC-1];
@@ -297,7 +326,12 @@ module lane_mac #(
         end
       end
       default: begin
-        result = over ? (negative ? -30'sd131072 : 30'sd131071) : 30'($signed(scaled[17:0]));
+        // words of the pass loop share the word code and take their width from the limit field
+        if (limit_last == 2'd3) begin
+          result = over ? (negative ? LOOP_LOW : LOOP_HIGH) : 30'($signed(scaled[LOOP_BITS-1:0]));
+        end else begin
+          result = over ? (negative ? -30'sd131072 : 30'sd131071) : 30'($signed(scaled[WORD_BITS-1:0]));
+        end
       end
     endcase
   end

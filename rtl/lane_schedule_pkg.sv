@@ -4,7 +4,7 @@ package lane_schedule_pkg;
 
   // SIZES
   localparam int VARIANTS = 5;
-  localparam int REGISTERS = 53;
+  localparam int REGISTERS = 49;
   localparam int WIDE_REGISTERS = 9;
   localparam int LLR_FIELDS = 32;
   localparam int MAC_WORD_BITS = 56;
@@ -41,11 +41,11 @@ package lane_schedule_pkg;
   endfunction
   function automatic int result_cycle(int index);
     case (index)
-      0: return 24;
-      1: return 46;
-      2: return 49;
+      0: return 32;
+      1: return 48;
+      2: return 43;
       3: return 37;
-      4: return 44;
+      4: return 39;
       default: return 0;
     endcase
   endfunction
@@ -61,9 +61,9 @@ package lane_schedule_pkg;
   endfunction
   function automatic int inverse_start(int index);
     case (index)
-      0: return 21;
-      1: return 27;
-      2: return 27;
+      0: return 27;
+      1: return 33;
+      2: return 26;
       3: return 22;
       4: return 26;
       default: return 0;
@@ -71,9 +71,9 @@ package lane_schedule_pkg;
   endfunction
   function automatic int inverse_end(int index);
     case (index)
-      0: return 93;
-      1: return 91;
-      2: return 83;
+      0: return 99;
+      1: return 97;
+      2: return 82;
       3: return 74;
       4: return 74;
       default: return 0;
@@ -81,16 +81,16 @@ package lane_schedule_pkg;
   endfunction
 
   // SOURCE NUMBERS
-  localparam int SRC_WIDE = 53;
-  localparam int SRC_H = 62;
-  localparam int SRC_Y = 94;
-  localparam int SRC_SIGMA = 102;
-  localparam int SRC_CONST = 103;
-  localparam int SRC_SIGMA_S = 107;
-  localparam int SRC_SCALE = 110;
-  localparam int SRC_SQRT_NORM = 113;
-  localparam int SRC_D2 = 125;
-  localparam int SOURCES = 137;
+  localparam int SRC_WIDE = 49;
+  localparam int SRC_H = 58;
+  localparam int SRC_Y = 90;
+  localparam int SRC_SIGMA = 98;
+  localparam int SRC_CONST = 99;
+  localparam int SRC_SIGMA_S = 103;
+  localparam int SRC_SCALE = 106;
+  localparam int SRC_SQRT_NORM = 109;
+  localparam int SRC_D2 = 121;
+  localparam int SOURCES = 133;
   function automatic int constant_value(int index);
     case (index)
       0: return 0;
@@ -100,19 +100,19 @@ package lane_schedule_pkg;
       default: return 0;
     endcase
   endfunction
-  localparam int DYN_FORMULAS = 36;
+  localparam int DYN_FORMULAS = 55;
   // dynamic shift n = 1 + 3 * formula + context copy, formulas in this order:
-  // g e1 pi1 h1 c1 e2 pi2 h2 c2 e3 pi3 h3 c3 e4 pi4 h4 c4 xn nw00 nw01 nw02 nw03 nw11 nw12 nw13 nw22 nw23 nw33 u0 l0 u1 l1 u2 l2 u3 l3
+  // g -c1+e1-half(d1+1) -2*c1+e1 e1 -d1 -c2+d1+e2-half(d2+1) -c2+e2+half(d1+1)-min(max(-c2-9,c2+half(d1+1)+4),6) -2*c2+e2 d1+e2 d1-d2 c2+half(d1+1)+min(max(-c2-9,c2+half(d1+1)+4),6) -c3+d2+e3-half(d3+1) -c3+e3+half(d1+1)-min(max(-c3-9,c3+half(d1+1)+4),6) -c3+e3+half(d2+1)-min(max(-c3-9,c3+half(d2+1)+4),6) -2*c3+e3 d2+e3 d2-d3 c3+half(d1+1)+min(max(-c3-9,c3+half(d1+1)+4),6) c3+half(d1+1)+min(max(-c3-9,c3+half(d2+1)+4),6) c3+half(d1+1)-min(max(-c2-9,c2+half(d1+1)+4),6)+min(max(-c3-9,c3+half(d2+1)+4),6) c3+half(d2+1)+min(max(-c3-9,c3+half(d2+1)+4),6) -c4+e4+half(d1+1)-min(max(-c4-9,c4+half(d1+1)+4),6) -c4+e4+half(d2+1)-min(max(-c4-9,c4+half(d2+1)+4),6) -c4+e4+half(d3+1)-min(max(-c4-9,c4+half(d3+1)+4),6) -2*c4+e4 c4+half(d1+1)+min(max(-c4-9,c4+half(d1+1)+4),6) c4+half(d1+1)+min(max(-c4-9,c4+half(d2+1)+4),6) c4+half(d1+1)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d1+1)-min(max(-c3-9,c3+half(d1+1)+4),6)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d2+1)+min(max(-c4-9,c4+half(d2+1)+4),6) c4+half(d2+1)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d2+1)-min(max(-c3-9,c3+half(d2+1)+4),6)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d3+1)+min(max(-c4-9,c4+half(d3+1)+4),6) -min(max(-c4-9,c4+half(d1+1)+4),6) -min(max(-c4-9,c4+half(d2+1)+4),6) -min(max(-c4-9,c4+half(d3+1)+4),6) xn nw00 nw01 nw02 nw03 nw11 nw12 nw13 nw22 nw23 nw33 u0 l0 u1 l1 u2 l2 u3 l3
   function automatic int norm_shift(int index);
     case (index)
       0: return 0;
       1: return 0;
       2: return 0;
-      3: return 5;
+      3: return 0;
       default: return 0;
     endcase
   endfunction
-  localparam int NORM_SHIFT_MAX = 5;
+  localparam int NORM_SHIFT_MAX = 0;
 
   // FIXED-POINT CONSTANTS
   localparam int K_MIN = -2;
@@ -120,6 +120,10 @@ package lane_schedule_pkg;
   localparam int GRAM_TOP = 14;
   localparam int GRAM_WINDOW = 4;
   localparam int T_MAX = 3;
+  localparam int WORD_BITS = 18;
+  localparam int LOOP_BITS = 19;
+  localparam int SCHUR_TOP = 16;
+  localparam int SCHUR_MAX = 14;
   localparam int FRAC_S = 15;
   localparam int FRAC_E = 16;
   localparam int FRAC_U = 11;
@@ -417,11 +421,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 41;
-          1: return 36;
-          2: return 41;
-          3: return 58;
-          4: return 58;
+          0: return 47;
+          1: return 37;
+          2: return 47;
+          3: return 59;
+          4: return 59;
           5: return 39;
           6: return 39;
           7: return 39;
@@ -430,12 +434,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 41;
-          1: return 36;
-          2: return 41;
+          0: return 47;
+          1: return 37;
+          2: return 47;
           3: return 36;
-          4: return 58;
-          5: return 58;
+          4: return 59;
+          5: return 59;
           6: return 39;
           7: return 39;
           8: return 39;
@@ -444,11 +448,11 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 41;
-          1: return 36;
-          2: return 58;
-          3: return 58;
-          4: return 58;
+          0: return 47;
+          1: return 37;
+          2: return 59;
+          3: return 59;
+          4: return 59;
           5: return 58;
           6: return 39;
           7: return 39;
@@ -459,13 +463,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 41;
-          1: return 36;
-          2: return 41;
+          0: return 47;
+          1: return 37;
+          2: return 47;
           3: return 36;
-          4: return 58;
-          5: return 58;
-          6: return 58;
+          4: return 59;
+          5: return 59;
+          6: return 59;
           7: return 39;
           8: return 39;
           9: return 39;
@@ -475,14 +479,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 41;
+          0: return 47;
           1: return 36;
-          2: return 41;
+          2: return 47;
           3: return 36;
-          4: return 41;
-          5: return 58;
-          6: return 58;
-          7: return 58;
+          4: return 47;
+          5: return 59;
+          6: return 59;
+          7: return 59;
           8: return 39;
           9: return 39;
           10: return 39;
@@ -504,41 +508,41 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 14;
-              1: return 15;
-              2: return 17;
+              0: return 15;
+              1: return 22;
+              2: return 15;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 15;
-              1: return 20;
-              2: return 9;
+              0: return 16;
+              1: return 18;
+              2: return 10;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 13;
-              1: return 14;
-              2: return 12;
+              0: return 17;
+              1: return 19;
+              2: return 14;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 20;
-              1: return 19;
+              0: return 26;
+              1: return 24;
               2: return 10;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 24;
-              1: return 18;
-              2: return 9;
+              0: return 23;
+              1: return 17;
+              2: return 11;
               default: return 0;
             endcase
           end
@@ -552,7 +556,7 @@ package lane_schedule_pkg;
           end
           6: begin
             case (port)
-              0: return 32;
+              0: return 24;
               1: return 32;
               2: return 2;
               default: return 0;
@@ -560,9 +564,9 @@ package lane_schedule_pkg;
           end
           7: begin
             case (port)
-              0: return 32;
-              1: return 24;
-              2: return 1;
+              0: return 24;
+              1: return 32;
+              2: return 2;
               default: return 0;
             endcase
           end
@@ -573,15 +577,15 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 15;
-              1: return 17;
-              2: return 12;
+              0: return 13;
+              1: return 16;
+              2: return 13;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 16;
+              0: return 10;
               1: return 17;
               2: return 9;
               default: return 0;
@@ -589,33 +593,33 @@ package lane_schedule_pkg;
           end
           2: begin
             case (port)
-              0: return 17;
-              1: return 15;
-              2: return 9;
+              0: return 11;
+              1: return 14;
+              2: return 10;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 16;
-              1: return 17;
+              0: return 11;
+              1: return 16;
               2: return 3;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 21;
-              1: return 22;
-              2: return 12;
+              0: return 23;
+              1: return 19;
+              2: return 14;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 21;
+              0: return 24;
               1: return 19;
-              2: return 9;
+              2: return 11;
               default: return 0;
             endcase
           end
@@ -629,7 +633,7 @@ package lane_schedule_pkg;
           end
           7: begin
             case (port)
-              0: return 32;
+              0: return 24;
               1: return 32;
               2: return 2;
               default: return 0;
@@ -637,9 +641,9 @@ package lane_schedule_pkg;
           end
           8: begin
             case (port)
-              0: return 32;
-              1: return 24;
-              2: return 1;
+              0: return 24;
+              1: return 32;
+              2: return 2;
               default: return 0;
             endcase
           end
@@ -650,23 +654,23 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 9;
-              1: return 17;
-              2: return 12;
+              0: return 14;
+              1: return 14;
+              2: return 9;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
               0: return 11;
-              1: return 14;
-              2: return 8;
+              1: return 19;
+              2: return 9;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 22;
+              0: return 20;
               1: return 22;
               2: return 15;
               default: return 0;
@@ -674,25 +678,25 @@ package lane_schedule_pkg;
           end
           3: begin
             case (port)
-              0: return 19;
-              1: return 22;
-              2: return 7;
+              0: return 20;
+              1: return 16;
+              2: return 8;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 23;
-              1: return 21;
+              0: return 22;
+              1: return 19;
               2: return 10;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 18;
-              1: return 22;
-              2: return 6;
+              0: return 19;
+              1: return 17;
+              2: return 7;
               default: return 0;
             endcase
           end
@@ -735,16 +739,16 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 14;
-              1: return 15;
-              2: return 11;
+              0: return 15;
+              1: return 18;
+              2: return 12;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
               0: return 14;
-              1: return 13;
+              1: return 16;
               2: return 7;
               default: return 0;
             endcase
@@ -759,33 +763,33 @@ package lane_schedule_pkg;
           end
           3: begin
             case (port)
-              0: return 13;
-              1: return 16;
-              2: return 6;
+              0: return 10;
+              1: return 13;
+              2: return 5;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 20;
+              0: return 19;
               1: return 21;
-              2: return 10;
+              2: return 11;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 22;
+              0: return 27;
               1: return 19;
-              2: return 8;
+              2: return 9;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 22;
-              1: return 14;
-              2: return 9;
+              0: return 20;
+              1: return 13;
+              2: return 11;
               default: return 0;
             endcase
           end
@@ -828,9 +832,9 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 10;
-              1: return 19;
-              2: return 12;
+              0: return 9;
+              1: return 16;
+              2: return 7;
               default: return 0;
             endcase
           end
@@ -838,53 +842,53 @@ package lane_schedule_pkg;
             case (port)
               0: return 12;
               1: return 15;
-              2: return 9;
+              2: return 6;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 13;
-              1: return 12;
-              2: return 11;
+              0: return 12;
+              1: return 13;
+              2: return 9;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 13;
-              1: return 11;
-              2: return 4;
+              0: return 12;
+              1: return 13;
+              2: return 5;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 12;
-              1: return 14;
-              2: return 7;
+              0: return 10;
+              1: return 13;
+              2: return 9;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 20;
-              1: return 17;
-              2: return 7;
+              0: return 16;
+              1: return 19;
+              2: return 9;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 22;
-              1: return 15;
-              2: return 9;
+              0: return 21;
+              1: return 17;
+              2: return 7;
               default: return 0;
             endcase
           end
           7: begin
             case (port)
-              0: return 18;
+              0: return 20;
               1: return 13;
               2: return 7;
               default: return 0;
@@ -935,65 +939,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h162e2a05010e0412090308066802;
-              1: return 512'h2d00782f18726919110a0804030205;
-              2: return 512'h6a1712131036093505040607000f0e0b67;
+              0: return 512'h24081b262c6b14190b070f05000402;
+              1: return 512'h2f771f187471237a6e651c101117050a070f00030208;
+              2: return 512'h661a0a0d1614323100110f12070663;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h12031a1d196f681002040d000a0701;
-              1: return 512'h2f17877b692d81757e180d0f110e04030a000105;
-              2: return 512'h6a160b070413100c67;
+              0: return 512'h2917160715240f1a08040a090e020301;
+              1: return 512'h2f1f251465231b121116020b090e05040108;
+              2: return 512'h661913090e0710010663;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h17206f13040f0e01080a030205;
-              1: return 512'h2f1684212d180d10010e11030a00;
-              2: return 512'h15140e38370d000602100f67;
+              0: return 512'h26222b14206b16150507080f0d03040200;
+              1: return 512'h2f831f806525107d1b12020a0b091100050408;
+              2: return 512'h660c181734153301311007091363;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h1a1e1c1b142b2c15271323221d0d0a0304000105;
-              1: return 512'h2f2d281d221f25242120190e110802680a0403;
-              2: return 512'h383d3b39370918110f67;
+              0: return 512'h7681d201f252d1e2122292a26181615081714040d090e030105;
+              1: return 512'h2f2e1f1e251b272c2b17152823241c100b0a071105000308;
+              2: return 512'h383634321b12040d0c63;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h90d6c1a2b2c1527131e1c2923221d1f1b1426030e08040a;
-              1: return 512'h2f1a2d151318201f2521240d1d2228110305;
-              2: return 512'h3c3a383635190d0867;
+              0: return 512'h681d2d1e2a1421222926181611201f25050a0b09076504;
+              1: return 512'h2f1d1f1b25141c15282423172b2c271108;
+              2: return 512'h3937353331061c100b1163;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h59585150494841405d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h57564f4e47463f3e55544d4c45443d3c595851504948414053524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b56574e4f46473e3f595851504948414053524b4a43423b3a;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e5958515049484140;
-              1: return 512'h6465626360615e5f5c5d54554c4d44455b5a53524b4a43425958515049484140;
-              2: return 512'h6667;
+              0: return 512'h595851504948414053524b4a43423b3a55544d4c45443d3c;
+              1: return 512'h60615e5f5c5d5a5b595851504948414057564f4e47463f3e55544d4c45443d3c;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5d5c55544d4c454459585150494841405a5b52534a4b424357564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455958515049484140;
-              2: return 512'h67;
+              0: return 512'h595851504948414053524b4a43423b3a57564f4e47463f3e;
+              1: return 512'h61605f5e5d5c5b5a585950514849404155544d4c45443d3c57564f4e47463f3e;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
@@ -1004,73 +1008,73 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h25201b1f1e190d040b0c0901060002;
-              1: return 512'h23782f7521691b1716060d070c01000208;
-              2: return 512'h6a1510123502010311070667;
+              0: return 512'h150a071613050c120d03000402;
+              1: return 512'h2f2574232d6e1f1b1413000d0106020b;
+              2: return 512'hd1614310e0902120a08100763;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h2916192609111c6f14030807020a0501;
-              1: return 512'h2b238169217e721a16110307020b050108;
-              2: return 512'h6a14100e00130a0767;
+              0: return 512'h12130915020e0f0c0301;
+              1: return 512'h2f65252b2318712d1e1a1302040c05010b;
+              2: return 512'h66120c0807020f0963;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h2a271014210f1c0d0c0709000103026804;
-              1: return 512'h2b7b23132f1a1916680b090a050408;
-              2: return 512'h110837350f0d120967;
+              0: return 512'h1928070a1613060d010204;
+              1: return 512'h2f25232d18151e1d0d010a05040b;
+              2: return 512'h18101513330506110063;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h281a24220f6f1e0d0b1d050807020103;
-              1: return 512'h2b876923842f211b18160d0c070a000308;
-              2: return 512'h6a0e67;
+              0: return 512'h2b6b090e1502040c016503;
+              1: return 512'h2f83258028237d2d7a101f1c0106030b;
+              2: return 512'h661163;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h166c181a1b2b1e1f2a23272122200d090c01040208;
-              1: return 512'h17222326202c2d282924251b191816110109070a0300;
-              2: return 512'h3c3a391c1b19173836090467;
+              0: return 512'h282e6820212a291d1611171a1b1f0a0708130d01040206;
+              1: return 512'h2b2524222327282c261f1d1c1501650604030b;
+              2: return 512'h66383635331e1f1d1b1734320b63;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h6c1e1f1a1b172b1921221c1d26050b07020a030108;
-              1: return 512'h272e24252320292c2d281a1819160607090405;
-              2: return 512'h3d3b3835371a181667;
+              0: return 512'h681a1b1c2a29161f20211e141117150e090602040c030105;
+              1: return 512'h7813282c2622272524231e1c1d160d0503040b;
+              2: return 512'h35361939373432311c1a63;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h59585150494841405d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h57564f4e47463f3e55544d4c45443d3c595851504948414053524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b56574e4f46473e3f595851504948414053524b4a43423b3a;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a434257564f4e47463f3e5958515049484140;
-              1: return 512'h6465626360615e5f5c5d54554c4d44455b5a53524b4a43425958515049484140;
-              2: return 512'h6667;
+              0: return 512'h595851504948414053524b4a43423b3a55544d4c45443d3c;
+              1: return 512'h60615e5f5c5d5a5b595851504948414057564f4e47463f3e55544d4c45443d3c;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5d5c55544d4c454459585150494841405a5b52534a4b424357564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455958515049484140;
-              2: return 512'h67;
+              0: return 512'h595851504948414053524b4a43423b3a57564f4e47463f3e;
+              1: return 512'h61605f5e5d5c5b5a585950514849404155544d4c45443d3c57564f4e47463f3e;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
@@ -1081,81 +1085,81 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h162c000d0706080402;
-              1: return 512'h7b2f782e752d691d19090816000f06020b;
-              2: return 512'h6a15110b08350e03000a0767;
+              0: return 512'h262c08131800160d6506110b0402;
+              1: return 512'h27237422712e1d1916030c06020b;
+              2: return 512'h110e310d04090a0763;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'he21096f05170f06020301;
-              1: return 512'h872f2e692d7e1c1809160f05010b;
-              2: return 512'h6a14100d0c090867;
+              0: return 512'h2819166b0517100b020301;
+              1: return 512'h277723227d2e2d7a1c1803071016021105010b;
+              2: return 512'h150f0c02010d090863;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h30106c1b25261a241d121e1821070d0e06160f010204;
-              1: return 512'h31302f2c692e1727201f2a1d2b291c1b090f0805040b;
-              2: return 512'h6a3613391e1916373508040a050067;
+              0: return 512'h296b0e17681c1e23181921050b06161011010204;
+              1: return 512'h272183232c2209652d162b1d2a1c1b030a100705040b;
+              2: return 512'h6632141335091917330412080c0063;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h322b116c191c1e1824281205170a160f016803;
-              1: return 512'h31692c2f0f2e2d222827192a1f201d1a09026806030b;
-              2: return 512'h6a123735180767;
+              0: return 512'h2a681b25261a212224281317050b071610016503;
+              1: return 512'h2c222d2b2923272a1f201d1a0806030b;
+              2: return 512'h6635123331180e63;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h332c6c1b25262924211c1923221612170d070b0f040206;
-              1: return 512'h312f242d72291f2b2a2728201d1b1a09160604030b;
-              2: return 512'h393c3a1d1b0438360167;
+              0: return 512'h6b681b25261a241c1e231819212213170b1611040206;
+              1: return 512'h802e1f2b292a2728201d1b1a0802110604030b;
+              2: return 512'h3538361d1b0734320163;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h342d6c266f24211c1923221612170f030105;
-              1: return 512'h312f842481201d2b2928271f1c1a1b0916080503040b;
-              2: return 512'h3d3b361c1a67;
+              0: return 512'he0c68041c1e1819241d13170b071610030105;
+              1: return 512'h652e6e282927201f1c1a1b0a100503040b;
+              2: return 512'h663937321c1a63;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h55544d4c45443d3c57564f4e47463f3e53524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b57564f4e47463f3e53524b4a43423b3a;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
-              2: return 512'h67;
+              0: return 512'h57564f4e47463f3e53524b4a43423b3a;
+              1: return 512'h61605f5e5d5c5b5a585950514849404154554c4d44453c3d;
+              2: return 512'h63;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
-              2: return 512'h67;
+              0: return 512'h595851504948414057564f4e47463f3e55544d4c45443d3c53524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b595851504948414055544d4c45443d3c;
+              2: return 512'h63;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
-              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
-              2: return 512'h6667;
+              0: return 512'h53524b4a43423b3a595851504948414055544d4c45443d3c;
+              1: return 512'h61605f5e5d5c5b5a56574e4f46473e3f595851504948414055544d4c45443d3c;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
@@ -1166,89 +1170,89 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'he281f18060b0f0d140409000268;
-              1: return 512'h2625781f7522721c140f150d06020a;
-              2: return 512'h914350d00080310050767;
+              0: return 512'h1128172c0506140c100e0409000265;
+              1: return 512'h2c23187427137120126e1e1a05150e06020a;
+              2: return 512'h18150e310b0c020911050763;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'hf2920060d0a0c0e09140b030801;
-              1: return 512'h267b251f221b0c15070905010a;
-              2: return 512'hc100501120467;
+              0: return 512'h122915006b0c050a0f0d0b030801;
+              1: return 512'h2c83772380277d207a1d0b150d05010a;
+              2: return 512'h17161100130463;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h2b0810180f0d07040002;
-              1: return 512'h2607251f221b1a150f05040a;
-              2: return 512'h170b13153735110367;
+              0: return 512'h13151410110e07040002;
+              1: return 512'h2c231627201d1c101505040a;
+              2: return 512'h100a0f33310d120363;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h272106146f0d11150e090c0103;
-              1: return 512'h268725841f81227e1c08070f0e06030a;
-              2: return 512'h161203130667;
+              0: return 512'h27200a08150f0d0c0103;
+              1: return 512'h2c2327201e1b05010f1506030a;
+              2: return 512'h130f140663;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h146c1d192c2d282a1c1f202129180f680d060204;
-              1: return 512'h2a69251e2423222e2f271c1a08150f0e140604030a;
-              2: return 512'h6a3d3c1c1a1938360167;
+              0: return 512'h682d2e2921222a191a1d1407650c0e10060204;
+              1: return 512'h301d12252623241f2f281e1c1b05100f150604030a;
+              2: return 512'h6639381e1c193432080463;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h2b6c20212c2d1e292a261d191b0d150c0e0905030106;
-              1: return 512'h691c242522232e2f271b081a0e0f140503040a;
-              2: return 512'h6a3b391b080f0e67;
+              0: return 512'h2c682122191a2d2e1c2a1d272b161e200c08150f0b0d0705030106;
+              1: return 512'h652b2f1f26282524231d1b1c0f10150503040a;
+              2: return 512'h6637351d1b1a010363;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h10116c1a2c2d2021292a181d191b22261c1f230a0f05;
-              1: return 512'h186922232f2e272824256815140a;
-              2: return 512'h6a3d3a3837351d0a67;
+              0: return 512'h11681b2d2e21222a2b16191a1d23271e20241505;
+              1: return 512'h161e23242f282925261f15650a;
+              2: return 512'h663532363433311f0b0163;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h55544d4c45443d3c57564f4e47463f3e53524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b57564f4e47463f3e53524b4a43423b3a;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
-              2: return 512'h67;
+              0: return 512'h57564f4e47463f3e53524b4a43423b3a;
+              1: return 512'h61605f5e5d5c5b5a585950514849404154554c4d44453c3d;
+              2: return 512'h63;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
-              2: return 512'h67;
+              0: return 512'h595851504948414057564f4e47463f3e55544d4c45443d3c53524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b595851504948414055544d4c45443d3c;
+              2: return 512'h63;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
-              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
-              2: return 512'h6667;
+              0: return 512'h53524b4a43423b3a595851504948414055544d4c45443d3c;
+              1: return 512'h61605f5e5d5c5b5a56574e4f46473e3f595851504948414055544d4c45443d3c;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
@@ -1259,97 +1263,97 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h61f000c070501040b02;
-              1: return 512'h7c240e2208762172691b0b1516070604050f02;
-              2: return 512'h6a19120635020d0500090767;
+              0: return 512'h261f0d000501040b02;
+              1: return 512'h78230921721f6e1c1507160604050f02;
+              2: return 512'h1131020a090763;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h14230b6f05150610030d0168;
-              1: return 512'h2d24228169210e1c0916070306010f;
-              2: return 512'h6a18170112040b0867;
+              0: return 512'h27226b04150f110c030d0165;
+              1: return 512'h523217d1f0d7a1d0c16070306010f;
+              2: return 512'h6617130d0863;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h29181509230807000501040c02;
-              1: return 512'h2d0b24196922210d16070f04;
-              2: return 512'h6a38373513110802090067;
+              0: return 512'h25240d0e060b00050f040c02;
+              1: return 512'h20182315211f1b160001070f04;
+              2: return 512'h3433311412020b0063;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h2a1f6f050406160a1068030e01;
-              1: return 512'h2d872484217e1a68060f03;
-              2: return 512'h100d0a67;
+              0: return 512'h1f256b040d0a16110f030e01;
+              1: return 512'h20832380211f1a076506040f03;
+              2: return 512'h6619100a63;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'ha1423150b1608070e050402;
-              1: return 512'h2d692479221c1b1a09160605030f;
-              2: return 512'h6a1409360a1367;
+              0: return 512'h22241610060e050f0402;
+              1: return 512'h2023751d1c1a0716066505030f;
+              2: return 512'h661813090f32011463;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h6c1a2a291e281c2027170e0c2204050616100301;
-              1: return 512'h251f212c2b2624231b1c0d15071006040f;
-              2: return 512'h3935371d1a0b67;
+              0: return 512'h1c0c6827231d20280d04080f16110301;
+              1: return 512'h651524221721262a2b251c1d1b16071106040f;
+              2: return 512'h663531331e1c1a1563;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h6c1e1f2a291d281b1c2027170e0c080f151607020604;
-              1: return 512'h1a2816222b2c252324211c6810060f;
-              2: return 512'h3c3a361b0f150c0867;
+              0: return 512'h9681a1d201c291b151e1f27230d0e070516020604;
+              1: return 512'h271a1525172b2a262422211d650711060f;
+              2: return 512'h383632160b0c63;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h6c1a2a291d280e0c1e1f1b04091606010503;
-              1: return 512'h2d1d24232122262b2c251b050f;
-              2: return 512'h3c3d3b381c0d67;
+              0: return 512'h681d201a1c291b15230e1e1f270d04160f010503;
+              1: return 512'h1b26212224172a2b251c06050f;
+              2: return 512'h333937341d1b63;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h55544d4c45443d3c57564f4e47463f3e53524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b57564f4e47463f3e53524b4a43423b3a;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
-              2: return 512'h67;
+              0: return 512'h57564f4e47463f3e53524b4a43423b3a;
+              1: return 512'h61605f5e5d5c5b5a585950514849404154554c4d44453c3d;
+              2: return 512'h63;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
-              2: return 512'h67;
+              0: return 512'h595851504948414057564f4e47463f3e55544d4c45443d3c53524b4a43423b3a;
+              1: return 512'h60615e5f5c5d5a5b595851504948414055544d4c45443d3c;
+              2: return 512'h63;
               default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
-              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
-              2: return 512'h6667;
+              0: return 512'h53524b4a43423b3a595851504948414055544d4c45443d3c;
+              1: return 512'h61605f5e5d5c5b5a56574e4f46473e3f595851504948414055544d4c45443d3c;
+              2: return 512'h6263;
               default: return '0;
             endcase
           end
@@ -1364,11 +1368,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 17;
+          0: return 26;
           1: return 11;
-          2: return 17;
-          3: return 23;
-          4: return 19;
+          2: return 23;
+          3: return 22;
+          4: return 31;
           5: return 2;
           6: return 2;
           7: return 2;
@@ -1377,12 +1381,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 14;
-          1: return 8;
-          2: return 18;
-          3: return 9;
-          4: return 23;
-          5: return 17;
+          0: return 25;
+          1: return 12;
+          2: return 23;
+          3: return 12;
+          4: return 30;
+          5: return 16;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1391,11 +1395,11 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 15;
-          1: return 8;
-          2: return 20;
-          3: return 21;
-          4: return 22;
+          0: return 25;
+          1: return 13;
+          2: return 32;
+          3: return 19;
+          4: return 23;
           5: return 16;
           6: return 2;
           7: return 2;
@@ -1406,13 +1410,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 14;
+          0: return 25;
           1: return 9;
-          2: return 17;
-          3: return 8;
-          4: return 23;
-          5: return 15;
-          6: return 13;
+          2: return 20;
+          3: return 10;
+          4: return 28;
+          5: return 18;
+          6: return 16;
           7: return 2;
           8: return 2;
           9: return 2;
@@ -1422,14 +1426,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 12;
+          0: return 18;
           1: return 9;
-          2: return 16;
-          3: return 8;
-          4: return 12;
-          5: return 15;
-          6: return 18;
-          7: return 13;
+          2: return 19;
+          3: return 11;
+          4: return 16;
+          5: return 19;
+          6: return 21;
+          7: return 14;
           8: return 2;
           9: return 2;
           10: return 2;
@@ -1445,11 +1449,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 512'h6c665c5a5956322f251c22101604070a00;
-          1: return 512'h6c66625a592c2f22160a00;
-          2: return 512'h6c6866605a59322f251c22191016040a00;
-          3: return 512'h6c6966635c5636354d473e3b53504a412f1f2213160a00;
-          4: return 512'h6c665d605a3547443e3b38504a412f22160a00;
+          0: return 512'ha5a19f9b935c5f5356504d47413d373a312e25221f190d0a0400;
+          1: return 512'ha59f9995938f41250d0400;
+          2: return 512'ha59f99625c5f5953565044373a342e28191c100d0a0400;
+          3: return 512'ha5a29f9c9996906f6e807d7774896b83684428100400;
+          4: return 512'ha59f9c969990936f6e86807774718c896b83687a654a472b22161310070400;
           5: return 512'h100;
           6: return 512'h100;
           7: return 512'h100;
@@ -1458,12 +1462,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 512'h66605c5a56322f261c2210040a00;
-          1: return 512'h6c665a2f22160a00;
-          2: return 512'h6c68666260322c2f261c1f22101304070a00;
-          3: return 512'h6c66605a2f22160a00;
-          4: return 512'h6357363547443e3b53504a41322f261c22191016040a00;
-          5: return 512'h695d36354d473e3b38504a412f22160a00;
+          0: return 512'ha5a19f99935c5f53564d413e35322f25221f1c19100d0a0400;
+          1: return 512'ha59f9b999341251c100d0400;
+          2: return 512'ha59f9995938f5c5f53565044383b2f281913100d0a0400;
+          3: return 512'ha59f99934a44281310070400;
+          4: return 512'h9c96906f6e807d77748c896b83687a6562595047383b2f2b2319160a0400;
+          5: return 512'ha2906f6e868077747183687a65470400;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1472,12 +1476,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 512'h66605a56322f261c22191016040a00;
-          1: return 512'h66605a2f22160a00;
-          2: return 512'h6c6966636035363e5341322f261c221016040a00;
-          3: return 512'h6c636662605a5736353e38412c2f20221316070a00;
-          4: return 512'h6c665d5c5a363547443b504a322f261c221016040a00;
-          5: return 512'h6c68665d36354d473b504a2f22160a00;
+          0: return 512'ha59f9b99938f5c5f53564d4a4135322e2b22191c130d0a0400;
+          1: return 512'ha5a19f999341221c13100d0400;
+          2: return 512'ha5a29f9c999695906e6f778c7a655c5f535650443e383b2e251f19100d0a0400;
+          3: return 512'ha59f9c99906f6e77717a65442516100d070400;
+          4: return 512'ha5936f6e807d74896b836862595047383b2e28190a0400;
+          5: return 512'ha5936f6e868074896b83684728100400;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1487,13 +1491,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 512'h6c66605a322f261c191016040700;
-          1: return 512'h6c66605a2f22160a00;
-          2: return 512'h6c686662605c5a56322f261c2210040a00;
-          3: return 512'h6c66605a2f220a00;
-          4: return 512'h69635d5735364d473b504a322f261c2022101316040a00;
-          5: return 512'h635d573635473e504a412f22160a00;
-          6: return 512'h3635443e3b3853412c22160a00;
+          0: return 512'ha5a19f9b9995938f5c5f53564d413e383b312e1f190d0a0700;
+          1: return 512'ha59f999341220d0400;
+          2: return 512'ha59f99935c5f53565044352e221c19100d0a0400;
+          3: return 512'ha59f99934425100d0400;
+          4: return 512'ha29c906f6e868074896b836862595047383b2e2c28191c13100a0400;
+          5: return 512'h9c966f6e8077896b83687a6547251c130400;
+          6: return 512'h8f6f6e7d7774718c7a654a281c160400;
           7: return 512'h100;
           8: return 512'h100;
           9: return 512'h100;
@@ -1503,14 +1507,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 512'h66605c5a322f261c10160400;
-          1: return 512'h6c66605a2f23160700;
-          2: return 512'h6c696662605a56322f261c2319100400;
-          3: return 512'h6c665a2f20231300;
-          4: return 512'h6c6660322f261c1016040a00;
-          5: return 512'h695736353e3b38534a412f23160a00;
-          6: return 512'h5d363547443b5041322c261c231016040a00;
-          7: return 512'h6c6335364d473e504a23160a00;
+          0: return 512'h9f9995938f53564d41383b322e1c190d0a00;
+          1: return 512'h9f999341231c0d0700;
+          2: return 512'ha5a29f9b9993595044352e231f191c130d0a00;
+          3: return 512'ha59f9993442c2613100d00;
+          4: return 512'ha59f625c5f5047383b2e1916100a0400;
+          5: return 512'h96906e6f7774718c896b83687a654726100400;
+          6: return 512'ha2906f6e807d747a655c5f53564a3e2e29190a0400;
+          7: return 512'h9c6e6f868077896b836829100400;
           8: return 512'h100;
           9: return 512'h100;
           10: return 512'h100;
@@ -1524,55 +1528,160 @@ package lane_schedule_pkg;
 
   function automatic int recip_count(int variant);
     case (variant)
-      0: return 7;
+      0: return 9;
       1: return 9;
-      2: return 7;
-      3: return 7;
-      4: return 7;
+      2: return 9;
+      3: return 8;
+      4: return 8;
       default: return 0;
     endcase
   endfunction
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
-      0: return 512'h1716190e080300;
-      1: return 512'h1a101b0f11090b0100;
-      2: return 512'h11171003020800;
-      3: return 512'h2b140811100b00;
-      4: return 512'h141809150d0b00;
+      0: return 512'h2c1b2b0f191a050100;
+      1: return 512'h120715191028050a00;
+      2: return 512'he170408010b020f00;
+      3: return 512'h17122c1115140a00;
+      4: return 512'h1c0e100d0a050100;
       default: return '0;
     endcase
   endfunction
 
   function automatic int demap_count(int variant);
     case (variant)
-      0: return 4;
-      1: return 6;
-      2: return 7;
-      3: return 3;
-      4: return 7;
+      0: return 6;
+      1: return 3;
+      2: return 4;
+      3: return 5;
+      4: return 5;
       default: return 0;
     endcase
   endfunction
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] demap_sources(int variant);
     case (variant)
-      0: return 512'h221c0902;
-      1: return 512'hd07110601;
-      2: return 512'h17000a230e071a;
-      3: return 512'h1e2008;
-      4: return 512'h251e2009080c1b;
+      0: return 512'h2b2a1d10060b;
+      1: return 512'h15201b;
+      2: return 512'hd2a0900;
+      3: return 512'h190a211c01;
+      4: return 512'hf0816070c;
       default: return '0;
     endcase
   endfunction
 
-  function automatic logic [LIST_BITS*LIST_SIZE-1:0] norm_sources(int variant);
+  function automatic int norm_count(int variant, int lane);
     case (variant)
-      0: return 512'h93d3a35;
-      1: return 512'h1c3d3a37;
-      2: return 512'h1e3d3a35;
-      3: return 512'h1d3d3a35;
-      4: return 512'h1d3d3a37;
+      0: begin
+        case (lane)
+          0: return 4;
+          1: return 4;
+          2: return 3;
+          3: return 2;
+          default: return 0;
+        endcase
+      end
+      1: begin
+        case (lane)
+          0: return 4;
+          1: return 4;
+          2: return 3;
+          3: return 2;
+          default: return 0;
+        endcase
+      end
+      2: begin
+        case (lane)
+          0: return 4;
+          1: return 4;
+          2: return 3;
+          3: return 2;
+          default: return 0;
+        endcase
+      end
+      3: begin
+        case (lane)
+          0: return 4;
+          1: return 4;
+          2: return 3;
+          3: return 2;
+          default: return 0;
+        endcase
+      end
+      4: begin
+        case (lane)
+          0: return 3;
+          1: return 3;
+          2: return 3;
+          3: return 2;
+          default: return 0;
+        endcase
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [LIST_BITS*LIST_SIZE-1:0] norm_sources(int variant, int lane);
+    case (variant)
+      0: begin
+        case (lane)
+          0: return 512'h31050163;
+          1: return 512'h360f0763;
+          2: return 512'h391063;
+          3: return 512'h663;
+          default: return '0;
+        endcase
+      end
+      1: begin
+        case (lane)
+          0: return 512'h31050a63;
+          1: return 512'h36071263;
+          2: return 512'h390263;
+          3: return 512'hb63;
+          default: return '0;
+        endcase
+      end
+      2: begin
+        case (lane)
+          0: return 512'h31020f63;
+          1: return 512'h360a0963;
+          2: return 512'h390d63;
+          3: return 512'h963;
+          default: return '0;
+        endcase
+      end
+      3: begin
+        case (lane)
+          0: return 512'h310a0063;
+          1: return 512'h36070463;
+          2: return 512'h391263;
+          3: return 512'h1f63;
+          default: return '0;
+        endcase
+      end
+      4: begin
+        case (lane)
+          0: return 512'h330063;
+          1: return 512'h360963;
+          2: return 512'h390a63;
+          3: return 512'h1e63;
+          default: return '0;
+        endcase
+      end
+      default: return '0;
+    endcase
+  endfunction
+
+  // REGISTER WIDTH
+  // Bit r is set where word register r holds a value of the inversion's pass loop at any time, which
+  // takes LOOP_BITS bits; the others take WORD_BITS.
+  function automatic logic [LIST_SIZE-1:0] loop_registers(int variant);
+    case (variant)
+      0: return 64'h19ffffff;
+      1: return 64'hfcfcffff;
+      2: return 64'h3fc7bfff;
+      3: return 64'hfe37ffff;
+      4: return 64'h7c7effff;
       default: return '0;
     endcase
   endfunction
@@ -1584,67 +1693,67 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 4;
-              1: return 3;
-              2: return 4;
-              3: return 5;
+              0: return 3;
+              1: return 4;
+              2: return 3;
+              3: return 4;
               4: return 5;
-              5: return 4;
+              5: return 3;
               6: return 3;
-              7: return 2;
+              7: return 5;
               8: return 3;
-              9: return 5;
-              10: return 5;
-              11: return 3;
-              12: return 3;
-              13: return 3;
-              14: return 4;
-              15: return 4;
-              16: return 4;
-              17: return 3;
-              18: return 2;
-              19: return 3;
-              20: return 2;
-              21: return 2;
+              9: return 4;
+              10: return 3;
+              11: return 4;
+              12: return 2;
+              13: return 2;
+              14: return 2;
+              15: return 5;
+              16: return 2;
+              17: return 4;
+              18: return 4;
+              19: return 2;
+              20: return 4;
+              21: return 3;
               22: return 3;
               23: return 2;
-              24: return 3;
-              25: return 2;
-              26: return 4;
+              24: return 4;
+              25: return 3;
+              26: return 3;
               27: return 2;
               28: return 2;
-              29: return 3;
+              29: return 2;
               30: return 2;
               31: return 2;
               32: return 2;
               33: return 2;
-              34: return 3;
+              34: return 2;
               35: return 1;
-              36: return 1;
-              37: return 1;
-              38: return 1;
+              36: return 2;
+              37: return 2;
+              38: return 3;
               39: return 1;
               40: return 1;
-              41: return 1;
+              41: return 2;
               42: return 3;
-              43: return 1;
-              44: return 1;
-              45: return 2;
-              46: return 2;
+              43: return 2;
+              44: return 3;
+              45: return 1;
+              46: return 1;
               47: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 3;
+              0: return 2;
               1: return 2;
               2: return 2;
               3: return 3;
-              4: return 1;
+              4: return 2;
               5: return 2;
-              6: return 1;
-              7: return 2;
+              6: return 3;
+              7: return 1;
               8: return 1;
               default: return 0;
             endcase
@@ -1695,50 +1804,50 @@ package lane_schedule_pkg;
             case (index)
               0: return 5;
               1: return 3;
-              2: return 4;
+              2: return 3;
               3: return 4;
               4: return 5;
-              5: return 5;
-              6: return 6;
-              7: return 6;
-              8: return 5;
-              9: return 5;
-              10: return 3;
-              11: return 4;
+              5: return 3;
+              6: return 4;
+              7: return 4;
+              8: return 3;
+              9: return 3;
+              10: return 4;
+              11: return 3;
               12: return 3;
-              13: return 4;
-              14: return 2;
-              15: return 4;
-              16: return 4;
+              13: return 2;
+              14: return 4;
+              15: return 3;
+              16: return 2;
               17: return 3;
-              18: return 1;
-              19: return 3;
+              18: return 3;
+              19: return 6;
               20: return 2;
-              21: return 1;
-              22: return 5;
-              23: return 2;
-              24: return 2;
+              21: return 4;
+              22: return 3;
+              23: return 1;
+              24: return 3;
               25: return 3;
-              26: return 1;
-              27: return 1;
-              28: return 3;
-              29: return 3;
-              30: return 3;
+              26: return 2;
+              27: return 2;
+              28: return 2;
+              29: return 2;
+              30: return 1;
               31: return 2;
-              32: return 3;
-              33: return 3;
-              34: return 3;
-              35: return 2;
+              32: return 2;
+              33: return 1;
+              34: return 2;
+              35: return 1;
               36: return 2;
               37: return 2;
-              38: return 2;
-              39: return 3;
-              40: return 2;
-              41: return 2;
-              42: return 2;
-              43: return 2;
+              38: return 1;
+              39: return 1;
+              40: return 4;
+              41: return 1;
+              42: return 1;
+              43: return 4;
               44: return 1;
-              45: return 1;
+              45: return 3;
               46: return 1;
               47: return 1;
               default: return 0;
@@ -1746,14 +1855,14 @@ package lane_schedule_pkg;
           end
           1: begin
             case (index)
-              0: return 2;
-              1: return 3;
+              0: return 1;
+              1: return 2;
               2: return 2;
-              3: return 3;
+              3: return 2;
               4: return 2;
               5: return 1;
               6: return 1;
-              7: return 1;
+              7: return 2;
               8: return 1;
               default: return 0;
             endcase
@@ -1802,71 +1911,65 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 4;
-              1: return 3;
+              0: return 3;
+              1: return 5;
               2: return 3;
               3: return 5;
-              4: return 5;
+              4: return 4;
               5: return 4;
               6: return 3;
               7: return 3;
               8: return 4;
               9: return 4;
-              10: return 4;
+              10: return 3;
               11: return 3;
-              12: return 2;
-              13: return 4;
-              14: return 3;
-              15: return 6;
-              16: return 2;
+              12: return 4;
+              13: return 5;
+              14: return 4;
+              15: return 2;
+              16: return 5;
               17: return 2;
-              18: return 3;
-              19: return 1;
+              18: return 2;
+              19: return 3;
               20: return 1;
               21: return 1;
               22: return 4;
-              23: return 4;
-              24: return 2;
-              25: return 2;
-              26: return 2;
+              23: return 3;
+              24: return 3;
+              25: return 3;
+              26: return 3;
               27: return 1;
-              28: return 1;
+              28: return 2;
               29: return 2;
               30: return 1;
               31: return 1;
               32: return 1;
-              33: return 2;
-              34: return 3;
+              33: return 3;
+              34: return 2;
               35: return 2;
-              36: return 3;
+              36: return 2;
               37: return 2;
               38: return 2;
               39: return 1;
               40: return 2;
-              41: return 1;
-              42: return 1;
-              43: return 2;
-              44: return 4;
-              45: return 3;
+              41: return 2;
+              42: return 2;
+              43: return 1;
+              44: return 3;
+              45: return 2;
               46: return 2;
-              47: return 1;
-              48: return 2;
-              49: return 1;
-              50: return 1;
-              51: return 1;
-              52: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
               0: return 3;
-              1: return 2;
-              2: return 3;
+              1: return 1;
+              2: return 2;
               3: return 2;
               4: return 2;
               5: return 1;
-              6: return 2;
+              6: return 1;
               7: return 1;
               8: return 1;
               default: return 0;
@@ -1916,54 +2019,55 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 2;
-              1: return 4;
-              2: return 4;
-              3: return 3;
+              0: return 4;
+              1: return 6;
+              2: return 5;
+              3: return 5;
               4: return 5;
-              5: return 3;
+              5: return 5;
               6: return 3;
-              7: return 6;
-              8: return 2;
+              7: return 3;
+              8: return 5;
               9: return 3;
-              10: return 4;
-              11: return 3;
-              12: return 2;
-              13: return 4;
-              14: return 3;
-              15: return 5;
-              16: return 3;
+              10: return 5;
+              11: return 4;
+              12: return 4;
+              13: return 3;
+              14: return 4;
+              15: return 2;
+              16: return 4;
               17: return 4;
-              18: return 1;
-              19: return 1;
-              20: return 3;
-              21: return 3;
-              22: return 1;
-              23: return 1;
-              24: return 3;
+              18: return 6;
+              19: return 3;
+              20: return 5;
+              21: return 4;
+              22: return 3;
+              23: return 2;
+              24: return 2;
               25: return 2;
               26: return 2;
               27: return 2;
-              28: return 3;
-              29: return 1;
-              30: return 1;
-              31: return 3;
-              32: return 2;
-              33: return 2;
+              28: return 2;
+              29: return 3;
+              30: return 3;
+              31: return 2;
+              32: return 3;
+              33: return 1;
               34: return 1;
-              35: return 1;
-              36: return 2;
+              35: return 2;
+              36: return 1;
               37: return 1;
-              38: return 2;
-              39: return 2;
+              38: return 1;
+              39: return 3;
               40: return 2;
               41: return 2;
-              42: return 2;
+              42: return 1;
               43: return 2;
-              44: return 1;
+              44: return 3;
               45: return 1;
               46: return 1;
               47: return 1;
+              48: return 1;
               default: return 0;
             endcase
           end
@@ -1971,7 +2075,7 @@ package lane_schedule_pkg;
             case (index)
               0: return 2;
               1: return 2;
-              2: return 4;
+              2: return 3;
               3: return 3;
               4: return 2;
               5: return 1;
@@ -2026,51 +2130,49 @@ package lane_schedule_pkg;
           0: begin
             case (index)
               0: return 4;
-              1: return 3;
-              2: return 3;
-              3: return 5;
-              4: return 4;
+              1: return 5;
+              2: return 2;
+              3: return 3;
+              4: return 3;
               5: return 5;
-              6: return 5;
-              7: return 5;
-              8: return 6;
+              6: return 4;
+              7: return 6;
+              8: return 4;
               9: return 4;
-              10: return 4;
+              10: return 6;
               11: return 4;
-              12: return 4;
-              13: return 4;
-              14: return 5;
-              15: return 3;
-              16: return 2;
+              12: return 3;
+              13: return 6;
+              14: return 4;
+              15: return 4;
+              16: return 3;
               17: return 2;
               18: return 2;
               19: return 2;
-              20: return 3;
-              21: return 4;
+              20: return 2;
+              21: return 3;
               22: return 5;
               23: return 2;
               24: return 2;
-              25: return 2;
+              25: return 1;
               26: return 2;
-              27: return 1;
+              27: return 2;
               28: return 2;
               29: return 2;
-              30: return 2;
+              30: return 1;
               31: return 3;
-              32: return 1;
+              32: return 2;
               33: return 2;
               34: return 2;
               35: return 2;
-              36: return 1;
+              36: return 2;
               37: return 2;
-              38: return 1;
-              39: return 1;
-              40: return 3;
-              41: return 2;
-              42: return 2;
+              38: return 2;
+              39: return 3;
+              40: return 1;
+              41: return 1;
+              42: return 1;
               43: return 1;
-              44: return 1;
-              45: return 1;
               default: return 0;
             endcase
           end
@@ -2079,11 +2181,11 @@ package lane_schedule_pkg;
               0: return 1;
               1: return 2;
               2: return 2;
-              3: return 1;
+              3: return 2;
               4: return 2;
               5: return 2;
-              6: return 3;
-              7: return 1;
+              6: return 1;
+              7: return 2;
               8: return 1;
               default: return 0;
             endcase
@@ -2138,105 +2240,105 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h1020005;
-              1: return 512'h20006;
-              2: return 512'h3020107;
-              3: return 512'hf040c0006;
-              4: return 512'he0c000107;
-              5: return 512'h1000010c;
-              6: return 512'h406;
-              7: return 512'hf02;
-              8: return 512'hd0c00;
-              9: return 512'hf0d010300;
-              10: return 512'hc01040205;
-              11: return 512'h306;
-              12: return 512'h40507;
-              13: return 512'he0402;
-              14: return 512'h40105;
-              15: return 512'hf010605;
-              16: return 512'h2030607;
-              17: return 512'h30c00;
-              18: return 512'h207;
-              19: return 512'h407;
-              20: return 512'h403;
-              21: return 512'h305;
-              22: return 512'hc0406;
-              23: return 512'h107;
-              24: return 512'hc0204;
-              25: return 512'h1000;
-              26: return 512'hd0e1003;
-              27: return 512'hf03;
-              28: return 512'h1004;
-              29: return 512'he0104;
-              30: return 512'hf03;
-              31: return 512'he01;
-              32: return 512'hf00;
-              33: return 512'h2;
-              34: return 512'h100003;
-              35: return 512'h4;
-              36: return 512'h1;
-              37: return 512'h2;
-              38: return 512'h3;
-              39: return 512'h4;
+              0: return 512'h40005;
+              1: return 512'h4000506;
+              2: return 512'h20007;
+              3: return 512'h30205;
+              4: return 512'h104020306;
+              5: return 512'h20007;
+              6: return 512'h30406;
+              7: return 512'hd01040007;
+              8: return 512'he000c;
+              9: return 512'h2000105;
+              10: return 512'h20105;
+              11: return 512'h4010300;
+              12: return 512'h406;
+              13: return 512'h206;
+              14: return 512'h107;
+              15: return 512'hf0d010200;
+              16: return 512'h302;
+              17: return 512'h400030c;
+              18: return 512'h2040506;
+              19: return 512'h207;
+              20: return 512'he0c0301;
+              21: return 512'hd0100;
+              22: return 512'hf0c03;
+              23: return 512'h1002;
+              24: return 512'he020c04;
+              25: return 512'h20306;
+              26: return 512'h40007;
+              27: return 512'h4;
+              28: return 512'hc00;
+              29: return 512'hf04;
+              30: return 512'hd04;
+              31: return 512'h4;
+              32: return 512'he04;
+              33: return 512'hf04;
+              34: return 512'h1003;
+              35: return 512'h1;
+              36: return 512'hf00;
+              37: return 512'h204;
+              38: return 512'h100304;
+              39: return 512'h1;
               40: return 512'h0;
-              41: return 512'h3;
-              42: return 512'hd100c;
-              43: return 512'h4;
-              44: return 512'h3;
-              45: return 512'h1;
-              46: return 512'h1000;
+              41: return 512'h1004;
+              42: return 512'h100403;
+              43: return 512'h301;
+              44: return 512'h40e00;
+              45: return 512'h3;
+              46: return 512'h0;
               47: return 512'h1;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h30002;
+              0: return 512'h200;
               1: return 512'h402;
               2: return 512'h400;
-              3: return 512'h30200;
-              4: return 512'h0;
-              5: return 512'h402;
-              6: return 512'h0;
-              7: return 512'h302;
+              3: return 512'h40200;
+              4: return 512'h300;
+              5: return 512'h302;
+              6: return 512'h40300;
+              7: return 512'h2;
               8: return 512'h2;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h0;
-              1: return 512'h2;
-              2: return 512'h1;
-              3: return 512'h4;
-              4: return 512'h2;
-              5: return 512'h0;
-              6: return 512'h0;
-              7: return 512'h1;
-              8: return 512'h2;
-              9: return 512'h4;
-              10: return 512'h4;
-              11: return 512'h4;
-              12: return 512'h2;
-              13: return 512'h4;
+              0: return 512'h4;
+              1: return 512'h4;
+              2: return 512'h4;
+              3: return 512'h0;
+              4: return 512'h4;
+              5: return 512'h1;
+              6: return 512'h4;
+              7: return 512'h0;
+              8: return 512'h1;
+              9: return 512'h1;
+              10: return 512'h2;
+              11: return 512'h2;
+              12: return 512'h3;
+              13: return 512'h3;
               14: return 512'h4;
               15: return 512'h4;
               16: return 512'h0;
-              17: return 512'h1;
-              18: return 512'h1;
+              17: return 512'h3;
+              18: return 512'h0;
               19: return 512'h4;
-              20: return 512'h4;
-              21: return 512'h2;
-              22: return 512'h0;
-              23: return 512'h3;
-              24: return 512'h0;
-              25: return 512'h4;
-              26: return 512'h1;
-              27: return 512'h0;
-              28: return 512'h2;
-              29: return 512'h1;
-              30: return 512'h3;
-              31: return 512'h2;
+              20: return 512'h1;
+              21: return 512'h0;
+              22: return 512'h2;
+              23: return 512'h1;
+              24: return 512'h2;
+              25: return 512'h3;
+              26: return 512'h3;
+              27: return 512'h4;
+              28: return 512'h4;
+              29: return 512'h0;
+              30: return 512'h2;
+              31: return 512'h1;
               default: return '0;
             endcase
           end
@@ -2247,63 +2349,171 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd05020006;
-              1: return 512'h40007;
-              2: return 512'h4010208;
-              3: return 512'h1000206;
-              4: return 512'hc00010207;
-              5: return 512'h100030408;
-              6: return 512'h50d04010007;
-              7: return 512'he0c04020806;
-              8: return 512'h100204030c;
-              9: return 512'he0f020107;
-              10: return 512'hc0708;
-              11: return 512'hc0f0201;
-              12: return 512'h100200;
-              13: return 512'hd000403;
-              14: return 512'h208;
-              15: return 512'h2000506;
-              16: return 512'h3020406;
-              17: return 512'hd0506;
-              18: return 512'h7;
-              19: return 512'hc0008;
-              20: return 512'hc07;
-              21: return 512'h8;
-              22: return 512'h100305010c;
-              23: return 512'h500;
-              24: return 512'h403;
-              25: return 512'hd0402;
-              26: return 512'h5;
-              27: return 512'h4;
-              28: return 512'he0502;
-              29: return 512'he0f04;
-              30: return 512'hf1005;
-              31: return 512'h1004;
-              32: return 512'hf0003;
-              33: return 512'h100105;
-              34: return 512'hd0104;
-              35: return 512'h300;
-              36: return 512'he02;
-              37: return 512'hf01;
-              38: return 512'h1005;
-              39: return 512'hd0204;
-              40: return 512'he01;
-              41: return 512'hf00;
-              42: return 512'h1005;
-              43: return 512'h4;
-              44: return 512'h1;
-              45: return 512'h0;
-              46: return 512'h0;
-              47: return 512'h0;
+              0: return 512'hd02000706;
+              1: return 512'hc0207;
+              2: return 512'hc0008;
+              3: return 512'h2040106;
+              4: return 512'h2010407;
+              5: return 512'h10008;
+              6: return 512'hf000306;
+              7: return 512'hd010507;
+              8: return 512'h408;
+              9: return 512'he0208;
+              10: return 512'hd040006;
+              11: return 512'h30c;
+              12: return 512'h40206;
+              13: return 512'h106;
+              14: return 512'h10010403;
+              15: return 512'h20806;
+              16: return 512'h407;
+              17: return 512'h50708;
+              18: return 512'h50008;
+              19: return 512'hd0f02040100;
+              20: return 512'h400;
+              21: return 512'he0c0503;
+              22: return 512'hf0402;
+              23: return 512'h4;
+              24: return 512'hc0307;
+              25: return 512'h10408;
+              26: return 512'h501;
+              27: return 512'h400;
+              28: return 512'h403;
+              29: return 512'h502;
+              30: return 512'h5;
+              31: return 512'h504;
+              32: return 512'h405;
+              33: return 512'h4;
+              34: return 512'h2;
+              35: return 512'h1;
+              36: return 512'h503;
+              37: return 512'h201;
+              38: return 512'h1;
+              39: return 512'h0;
+              40: return 512'h4050302;
+              41: return 512'h4;
+              42: return 512'h4;
+              43: return 512'h10000c01;
+              44: return 512'h5;
+              45: return 512'h30c02;
+              46: return 512'h4;
+              47: return 512'h3;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h204;
-              1: return 512'h50204;
-              2: return 512'h400;
-              3: return 512'h50200;
+              0: return 512'h0;
+              1: return 512'h504;
+              2: return 512'h502;
+              3: return 512'h200;
+              4: return 512'h500;
+              5: return 512'h4;
+              6: return 512'h2;
+              7: return 512'h500;
+              8: return 512'h4;
+              default: return '0;
+            endcase
+          end
+          2: begin
+            case (index)
+              0: return 512'h0;
+              1: return 512'h0;
+              2: return 512'h1;
+              3: return 512'h1;
+              4: return 512'h2;
+              5: return 512'h2;
+              6: return 512'h3;
+              7: return 512'h3;
+              8: return 512'h0;
+              9: return 512'h0;
+              10: return 512'h1;
+              11: return 512'h1;
+              12: return 512'h2;
+              13: return 512'h2;
+              14: return 512'h3;
+              15: return 512'h3;
+              16: return 512'h0;
+              17: return 512'h0;
+              18: return 512'h1;
+              19: return 512'h1;
+              20: return 512'h2;
+              21: return 512'h2;
+              22: return 512'h3;
+              23: return 512'h3;
+              24: return 512'h0;
+              25: return 512'h2;
+              26: return 512'h1;
+              27: return 512'h3;
+              28: return 512'h2;
+              29: return 512'h2;
+              30: return 512'h3;
+              31: return 512'h3;
+              default: return '0;
+            endcase
+          end
+          default: return '0;
+        endcase
+      end
+      2: begin
+        case (kind)
+          0: begin
+            case (index)
+              0: return 512'h30206;
+              1: return 512'h304000207;
+              2: return 512'h20008;
+              3: return 512'hc03040109;
+              4: return 512'h3010406;
+              5: return 512'he010007;
+              6: return 512'h108;
+              7: return 512'h309;
+              8: return 512'hd050407;
+              9: return 512'h2000806;
+              10: return 512'h10509;
+              11: return 512'he020c;
+              12: return 512'he040607;
+              13: return 512'hf0d020308;
+              14: return 512'h10050709;
+              15: return 512'h8;
+              16: return 512'hc0e040102;
+              17: return 512'h109;
+              18: return 512'h306;
+              19: return 512'hc0507;
+              20: return 512'h8;
+              21: return 512'h9;
+              22: return 512'hf03000c;
+              23: return 512'h100402;
+              24: return 512'hd0301;
+              25: return 512'he0200;
+              26: return 512'hf0503;
+              27: return 512'h2;
+              28: return 512'h1005;
+              29: return 512'h204;
+              30: return 512'h4;
+              31: return 512'h1;
+              32: return 512'h0;
+              33: return 512'h10f03;
+              34: return 512'h1002;
+              35: return 512'h5;
+              36: return 512'hd04;
+              37: return 512'hf05;
+              38: return 512'hd04;
+              39: return 512'h1;
+              40: return 512'he00;
+              41: return 512'hf03;
+              42: return 512'h1002;
+              43: return 512'h1;
+              44: return 512'hd000c;
+              45: return 512'h105;
+              46: return 512'h401;
+              default: return '0;
+            endcase
+          end
+          1: begin
+            case (index)
+              0: return 512'h30002;
+              1: return 512'h4;
+              2: return 512'h502;
+              3: return 512'h302;
               4: return 512'h500;
               5: return 512'h4;
               6: return 512'h2;
@@ -2318,148 +2528,34 @@ package lane_schedule_pkg;
               1: return 512'h0;
               2: return 512'h1;
               3: return 512'h1;
-              4: return 512'h3;
-              5: return 512'h0;
-              6: return 512'h0;
-              7: return 512'h1;
-              8: return 512'h2;
-              9: return 512'h3;
-              10: return 512'h3;
-              11: return 512'h2;
-              12: return 512'h3;
-              13: return 512'h3;
-              14: return 512'h2;
-              15: return 512'h0;
-              16: return 512'h1;
-              17: return 512'h3;
-              18: return 512'h1;
-              19: return 512'h3;
-              20: return 512'h0;
-              21: return 512'h0;
-              22: return 512'h2;
-              23: return 512'h1;
-              24: return 512'h1;
-              25: return 512'h2;
-              26: return 512'h2;
-              27: return 512'h3;
-              28: return 512'h3;
-              29: return 512'h1;
-              30: return 512'h1;
-              31: return 512'h2;
-              default: return '0;
-            endcase
-          end
-          default: return '0;
-        endcase
-      end
-      2: begin
-        case (kind)
-          0: begin
-            case (index)
-              0: return 512'h2050006;
-              1: return 512'h40207;
-              2: return 512'h10008;
-              3: return 512'h302040109;
-              4: return 512'hc01030406;
-              5: return 512'h2040107;
-              6: return 512'h108;
-              7: return 512'h10309;
-              8: return 512'h4010007;
-              9: return 512'he0c0208;
-              10: return 512'h100f0309;
-              11: return 512'hc07;
-              12: return 512'h206;
-              13: return 512'hf020005;
-              14: return 512'he0204;
-              15: return 512'hd0e0f04010c;
-              16: return 512'h408;
-              17: return 512'h509;
-              18: return 512'hc0406;
-              19: return 512'h7;
-              20: return 512'h8;
-              21: return 512'h9;
-              22: return 512'hd04050c;
-              23: return 512'h30102;
-              24: return 512'h201;
-              25: return 512'h400;
-              26: return 512'h503;
-              27: return 512'h2;
-              28: return 512'h5;
-              29: return 512'h104;
-              30: return 512'h3;
-              31: return 512'h1;
-              32: return 512'h0;
-              33: return 512'h1003;
-              34: return 512'hd0402;
-              35: return 512'he05;
-              36: return 512'hf0004;
-              37: return 512'hf05;
-              38: return 512'h1004;
-              39: return 512'h1;
-              40: return 512'h1000;
-              41: return 512'h3;
-              42: return 512'h2;
-              43: return 512'he00;
-              44: return 512'hf000c0d;
-              45: return 512'h100501;
-              46: return 512'h205;
-              47: return 512'h1;
-              48: return 512'hd00;
-              49: return 512'h0;
-              50: return 512'he;
-              51: return 512'hf;
-              52: return 512'h10;
-              default: return '0;
-            endcase
-          end
-          1: begin
-            case (index)
-              0: return 512'h40200;
-              1: return 512'h504;
-              2: return 512'h50200;
-              3: return 512'h200;
-              4: return 512'h300;
+              4: return 512'h4;
               5: return 512'h4;
-              6: return 512'h302;
-              7: return 512'h0;
-              8: return 512'h4;
-              default: return '0;
-            endcase
-          end
-          2: begin
-            case (index)
-              0: return 512'h0;
-              1: return 512'h0;
-              2: return 512'h1;
-              3: return 512'h1;
-              4: return 512'h3;
-              5: return 512'h3;
-              6: return 512'h4;
-              7: return 512'h4;
+              6: return 512'h5;
+              7: return 512'h5;
               8: return 512'h0;
               9: return 512'h0;
               10: return 512'h1;
               11: return 512'h1;
               12: return 512'h2;
-              13: return 512'h0;
+              13: return 512'h2;
               14: return 512'h3;
-              15: return 512'h1;
+              15: return 512'h3;
               16: return 512'h0;
-              17: return 512'h4;
+              17: return 512'h0;
               18: return 512'h1;
-              19: return 512'h5;
-              20: return 512'h2;
-              21: return 512'h4;
-              22: return 512'h3;
-              23: return 512'h5;
-              24: return 512'h2;
-              25: return 512'h2;
-              26: return 512'h3;
-              27: return 512'h3;
+              19: return 512'h1;
+              20: return 512'h0;
+              21: return 512'h2;
+              22: return 512'h1;
+              23: return 512'h3;
+              24: return 512'h4;
+              25: return 512'h0;
+              26: return 512'h5;
+              27: return 512'h1;
               28: return 512'h4;
-              29: return 512'h4;
+              29: return 512'h2;
               30: return 512'h5;
-              31: return 512'h5;
+              31: return 512'h3;
               default: return '0;
             endcase
           end
@@ -2470,54 +2566,55 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h7;
-              1: return 512'h1020608;
-              2: return 512'h10409;
-              3: return 512'h50a;
-              4: return 512'hd00010307;
-              5: return 512'h30108;
-              6: return 512'he0209;
-              7: return 512'hc030f05020a;
-              8: return 512'h304;
-              9: return 512'h10208;
-              10: return 512'h100050c;
-              11: return 512'hc0007;
-              12: return 512'h408;
-              13: return 512'hd100300;
-              14: return 512'he0103;
-              15: return 512'hf0c000402;
-              16: return 512'h100607;
-              17: return 512'h10030608;
-              18: return 512'h9;
-              19: return 512'ha;
-              20: return 512'hd040c;
-              21: return 512'h3060c;
-              22: return 512'h9;
-              23: return 512'ha;
-              24: return 512'hf0602;
-              25: return 512'h504;
-              26: return 512'h602;
-              27: return 512'h605;
-              28: return 512'h30004;
-              29: return 512'h6;
-              30: return 512'h4;
-              31: return 512'he0106;
-              32: return 512'hf05;
-              33: return 512'hd04;
-              34: return 512'h1;
-              35: return 512'h0;
-              36: return 512'h3;
-              37: return 512'h2;
-              38: return 512'h305;
-              39: return 512'he02;
-              40: return 512'hf01;
-              41: return 512'h1005;
-              42: return 512'h104;
-              43: return 512'h510;
-              44: return 512'h5;
-              45: return 512'h4;
-              46: return 512'h3;
-              47: return 512'h2;
+              0: return 512'hd050007;
+              1: return 512'he06020308;
+              2: return 512'hf0c000409;
+              3: return 512'h100501060a;
+              4: return 512'hd04000507;
+              5: return 512'he0c030108;
+              6: return 512'h60209;
+              7: return 512'hf020a;
+              8: return 512'he10010504;
+              9: return 512'h20008;
+              10: return 512'h1006040c;
+              11: return 512'h1020600;
+              12: return 512'hd030004;
+              13: return 512'hd0401;
+              14: return 512'hd0f0500;
+              15: return 512'hf03;
+              16: return 512'hc000207;
+              17: return 512'he060407;
+              18: return 512'hf040c030a08;
+              19: return 512'h100c09;
+              20: return 512'he0006020a;
+              21: return 512'h1006040c;
+              22: return 512'h10608;
+              23: return 512'h509;
+              24: return 512'hc0a;
+              25: return 512'h604;
+              26: return 512'h500;
+              27: return 512'h603;
+              28: return 512'h402;
+              29: return 512'h605;
+              30: return 512'h10004;
+              31: return 512'h106;
+              32: return 512'hd0106;
+              33: return 512'h5;
+              34: return 512'h4;
+              35: return 512'h201;
+              36: return 512'h0;
+              37: return 512'h3;
+              38: return 512'h2;
+              39: return 512'he0105;
+              40: return 512'hf02;
+              41: return 512'h1001;
+              42: return 512'h5;
+              43: return 512'h4;
+              44: return 512'h30504;
+              45: return 512'h5;
+              46: return 512'h4;
+              47: return 512'h0;
+              48: return 512'h1;
               default: return '0;
             endcase
           end
@@ -2525,9 +2622,9 @@ package lane_schedule_pkg;
             case (index)
               0: return 512'h200;
               1: return 512'h604;
-              2: return 512'h5060200;
-              3: return 512'h50200;
-              4: return 512'h600;
+              2: return 512'h50200;
+              3: return 512'h60200;
+              4: return 512'h500;
               5: return 512'h4;
               6: return 512'h2;
               7: return 512'h0;
@@ -2579,52 +2676,50 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd050008;
-              1: return 512'h40609;
-              2: return 512'h6020a;
-              3: return 512'he0304020b;
-              4: return 512'h10020108;
-              5: return 512'hd00010309;
-              6: return 512'hf0302050a;
-              7: return 512'he0001040b;
-              8: return 512'hc0f01030609;
-              9: return 512'h700090a;
-              10: return 512'h1003070b;
-              11: return 512'hc01000a;
-              12: return 512'hd0c0504;
-              13: return 512'h600020b;
-              14: return 512'hf0d030206;
-              15: return 512'h1000c;
-              16: return 512'h8;
-              17: return 512'h709;
-              18: return 512'h60a;
-              19: return 512'h108;
-              20: return 512'he060b;
-              21: return 512'he020506;
-              22: return 512'hd0e06010c;
-              23: return 512'h709;
-              24: return 512'h40a;
-              25: return 512'hc0b;
+              0: return 512'hc010008;
+              1: return 512'h504030609;
+              2: return 512'h20a;
+              3: return 512'h1020b;
+              4: return 512'h108;
+              5: return 512'h204010309;
+              6: return 512'h104050a;
+              7: return 512'h5060c03040b;
+              8: return 512'h6010709;
+              9: return 512'h300060a;
+              10: return 512'h61002030b08;
+              11: return 512'hd050009;
+              12: return 512'h50104;
+              13: return 512'he010604020a;
+              14: return 512'hf050206;
+              15: return 512'hd07020c;
+              16: return 512'h7080b;
+              17: return 512'ha;
+              18: return 512'h709;
+              19: return 512'h60b;
+              20: return 512'h108;
+              21: return 512'hc0006;
+              22: return 512'h100e05060c;
+              23: return 512'h309;
+              24: return 512'hc0a;
+              25: return 512'hb;
               26: return 512'h503;
-              27: return 512'h5;
-              28: return 512'h504;
-              29: return 512'h706;
-              30: return 512'h506;
-              31: return 512'hf05;
-              32: return 512'h7;
-              33: return 512'h103;
-              34: return 512'h102;
-              35: return 512'h1004;
-              36: return 512'h0;
-              37: return 512'h502;
-              38: return 512'h1;
-              39: return 512'h7;
-              40: return 512'hd0006;
-              41: return 512'hf07;
-              42: return 512'h1006;
-              43: return 512'h1;
-              44: return 512'h0;
-              45: return 512'h1;
+              27: return 512'h702;
+              28: return 512'h605;
+              29: return 512'h504;
+              30: return 512'h6;
+              31: return 512'hf0105;
+              32: return 512'h107;
+              33: return 512'h102;
+              34: return 512'h1004;
+              35: return 512'h7;
+              36: return 512'hd00;
+              37: return 512'he02;
+              38: return 512'hf01;
+              39: return 512'h1005;
+              40: return 512'h7;
+              41: return 512'h7;
+              42: return 512'h4;
+              43: return 512'h3;
               default: return '0;
             endcase
           end
@@ -2632,12 +2727,12 @@ package lane_schedule_pkg;
             case (index)
               0: return 512'h2;
               1: return 512'h704;
-              2: return 512'h700;
-              3: return 512'h6;
-              4: return 512'h500;
+              2: return 512'h600;
+              3: return 512'h506;
+              4: return 512'h700;
               5: return 512'h502;
-              6: return 512'h60504;
-              7: return 512'h6;
+              6: return 512'h4;
+              7: return 512'h706;
               8: return 512'h4;
               default: return '0;
             endcase
@@ -2652,30 +2747,30 @@ package lane_schedule_pkg;
               5: return 512'h2;
               6: return 512'h3;
               7: return 512'h3;
-              8: return 512'h4;
+              8: return 512'h0;
               9: return 512'h0;
-              10: return 512'h4;
+              10: return 512'h1;
               11: return 512'h1;
-              12: return 512'h0;
-              13: return 512'h4;
-              14: return 512'h1;
-              15: return 512'h2;
-              16: return 512'h3;
-              17: return 512'h0;
+              12: return 512'h2;
+              13: return 512'h2;
+              14: return 512'h3;
+              15: return 512'h3;
+              16: return 512'h4;
+              17: return 512'h2;
               18: return 512'h4;
-              19: return 512'h1;
-              20: return 512'h3;
-              21: return 512'h2;
-              22: return 512'h4;
-              23: return 512'h0;
-              24: return 512'h1;
-              25: return 512'h7;
-              26: return 512'h2;
-              27: return 512'h1;
-              28: return 512'h3;
-              29: return 512'h2;
-              30: return 512'h4;
-              31: return 512'h3;
+              19: return 512'h3;
+              20: return 512'h0;
+              21: return 512'h0;
+              22: return 512'h1;
+              23: return 512'h1;
+              24: return 512'h2;
+              25: return 512'h4;
+              26: return 512'h3;
+              27: return 512'h2;
+              28: return 512'h4;
+              29: return 512'h3;
+              30: return 512'h3;
+              31: return 512'h4;
               default: return '0;
             endcase
           end
@@ -2690,8 +2785,8 @@ package lane_schedule_pkg;
   // Each table holds one entry for every frame cycle up to MAX_INTERVAL, entry c in bits
   // [WIDTH * c +: WIDTH]; cycles at and above the interval are zero.
   localparam int MAX_INTERVAL = 72;
-  localparam int RECIP_WORD_BITS = 17;
-  localparam int NORM_WORD_BITS = 4;
+  localparam int RECIP_WORD_BITS = 19;
+  localparam int NORM_WORD_BITS = 19;
   localparam int DEMAP_WORD_BITS = 12;
   localparam int WRITE_WORD_BITS = 4;
   // control word, high to low: operand A, operand B and addend selects (stage 0), addend shift and
@@ -2701,39 +2796,39 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 4032'h205287880a11402040c50801000000424000010080000000000f01c0000007800f01c02421c7800f01c01c220780100d00002080000100001c200000010080000000000f01e000000780100fa000218000100f801c4000000f01001c3000000100801cd000000f0180000000000f01c030b007800f01c0180107800f01c00c2147800f01c00c204780100180002040001001a01cc00000100ba02c900000100b80201000000f01e00c100780100ba01400c000100b800c500000111d800c4000001117880c500000100940204000000100881c2000000101c0000000800f01c8348407800101c00c008080010080208400800101400003c080010000108400000100a0000000001007a000000000100780103000000f01400030078001008008004000010080000000800505800003800010038004000000010000000000800100a0000340001007a0000000001007a01020000010070c0020000001000e0010000001008e0000000012218e000000001221861cb00000121f852cb00000121fa530e000000a15a52ce0078a0a15a12873078a0a15a02471450a0a15402462c50a01000c244240000100020000000001008000000000121b800000000014138014a000001413401c60000001000c2460000001000e0000000001008600000000121b85000000001219a52ca000000a11e114a007880a11e0;
-          1: return 4032'h1c7000000101001c20000001000004200000010080000000000f01c0000007800f014018408780010080184140001007400000000001000000400000010080000000000f01000000000001010039200000010100002000000100000010000001000000000000010080000000000f01c000000780080180044040000f01c0251007801001800c4100001111801500000010010028a0000001014014c000000101c0003000000f0140005007800101401000c000010180146000000801801450000008018824d0000014054024b00000010080004000000101c0000000800f014034f2078001008008008000010000000000800100000001c0000100000000000001000000000000010140000000000101c00c3000000f0140003007800100000400400001008000000000010080000000801003c0000040000100000000008001000000018000010100000000000101000c20000001010c0020000001000e0010000001008e0000000012158e00000000121582053000001213802d30000012130030e000000101002ce0000001010008a000000101000ca000000101000c90000001000c0c8000000100020000000001008000000000120f8000000000050b8028a00000140900207000000100000c70000001000c000000000100020000000001008000000000120d000000000001010010a00000010100;
-          2: return 4032'h7880100001061800001000000000000010000000000000100000000000001008000000000140d8000000000140d0008300000010000080000000100a000000000100fa000000000100fa020300000100f00200000000100002010000001000000000000010080000000000f01c0000007800f0180142100000f01c4249007800801811420c000111fa028b000000a0be030c007851009a01c514000100980185000000f01e0184007801009a0003080001009001050000001000010400000010080000000001407000000000001000004200000010080000000000f014000000780010000002040000100000000000001000000000000010000000000000100a0000000001005a0000000001005a00c100000100500081000000100000410000001008000000000010080000000801003c00002c00001000000000080010000000100000100a0000000001005000000000001000c0400000001000e0000000001008e000000001221860000000012218500d00000121da508d000000a15e52c90078a0a15e50882878a0a15e10082450a0a15e00072078a0a154c1480c50a01000e1471c00001008e00000000121b8200000000121b801ca0000012198010a00000141340108000000100000030000001000c000000000100020000000001008400000000121701000000000100a01c8000000a1100;
-          3: return 4032'h3502400020259008700a0020231044d00a00351f503c800000351f9038f00000351f9034e01a0f050b8030c140001409c01030000020231010500a0001000010800000010144000000000101410420000001010004500000341f5004600000341f1448a00000341fd144b00000341f1040900a00341f103cd00000341f1048b00000341f9044a00000341f1040d00a000101003c900000010100184000000101801440000010054014200000010100102000000101000c4000000100840c20000005128100000c800507000000c000341f1010300000341f142cc00000341f9128a00000341f1020d00a00341f101c900000341f5024c00000341f9020b00000341f101ca00a00010100189000000101000c10000001018008100000051a8004100a000518800001ca0005168000018a001003800001400005108000000c80050e8000008c80051c0000004a000101c00002000005140004000c8001000c0001000001000e0000000001008200000000122d800000000012290045200000010100211000000101000c800000010100148000000101001460000001010008800000010000086000000100000000000001008000000000202b9000000a00202b9040b00a00140d0044b000000100801460000020279000000a0020271018900a0035211040900000351fd04cf00000351f1038c01a0f010180;
-          4: return 4032'h4c301a0d351b1048920000351b904c400000351b1048501a0d351b1044314000351b9038400000351b9034501a0d1407403091c000351b5000100000351b9038500000351b5034401a0d351b1030318000351b901c400000351b1018501a0d351b5414914000351b911c500000351b5018401a0d341b5014310000341b1430800000341bd140700000341b1014b00a00341b102ca00000341b1030700000341b9040800000341b9014a00a001005802cb000001005040c10000001008108100000050e0000000c80341b100000c000341b1440300000341bd13c700000341b1028b00a00341b1024a00000341b102c300000341b9028800000341b9024700a00321b9020600a00321b9055000a00321b9054e00a0010038054d00000321b9000000a0005188054600a0005148000020a001003c00001800005128004000a00050c8000014c80050a8000008c8005168000004a000510000001ca0001000c0001000001000e0000000001008e0000000012258e0000000012238e5110000012238e20f00000121f8e38f00000121f8234800000121f801c800000121f0c5080000001000e5c80000001008e00000000121f8200000000121f8050800000121d805880000014094058c0000001000010200000010000000000000100800000000020211000000a00351b1034a00000351b9050400000351b10;
-          5: return 4032'h10000000000000100000000000001000000000000150300000000001503003de0000015030039f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
-          6: return 4032'h10000000000000100000000000001000000000000150340000000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c028300000130300240000000100002010000001000000000000000000;
-          7: return 4032'h10000000000000100000000000001000000000000150300000000001503007d7000001503007960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
+          0: return 4032'h50c0a17e30080478a1011a3188180001011a30c2000001011800c600000100d400c700000010080040000000f01830000000010018031200000140fc02140000010018018000000100180211000001001802100000011318020d00000112d8330b000000801831d2000000f07e724e007801009a10c00c0001009a0145000000a0b481050050501000818304000010080000000000101c3000000800101c328c380800f07e31cc387801009a00800c0001009801060000001000010400080010000000340000100000000000001000300000000010080000000000f0740000007800100800400800001008300000080010083000300800f07c30002c7800f07c3000087801003a3000040001005a000000000100503043000000100af003000001005ae0000000010058e0020000012338e00100000122f8e11500000122f8e39300000122f8635300000122b8511300000122ba52cf000000a29a528f007930a25a110b287910a21a014b245100a1f4014a2050f0100001491c000010000000000000100030000000001008300000000141d8000000000141b400c90000001000014900000010000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c3000007800f01c40800c7800f1345080147800100a1080100000a19e3;
+          1: return 4032'h101000480000001014014800000010140187000000101001860000001000018200000010080000000000f0183000000000f018024200000140700249000000100001400000001000000000000010000000000000100000000000001008000000000110f8000000000110b0024e0000001010020800000010100105000000101000c5000000100081410000001000000000000010083000000000101c0000000800f054020d24780010140080080000101800c6000000100000c400080010000000200000100000000000001000300000000010080000000000f05400000078001008000004000010080000000800100830001c080010083000180801003c00001400010034004000000010100000000000101000430000001000c0030000001014e0000000001018e0020000012158e0010000012138e3d10000012138e390000001211823500000012118030f00000120d002cf0000001010028c000000101001cb0000001010004b0000001010004a000000100000460000001000000000000010000000000000100030000000001008000000000140900000000000100000490000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c0000007800f0140080107800100000800c000010100;
+          2: return 4032'ha17a30000078a0a13e3286185091011a024614000101100208000000100002060000001000000000000010083000000000f018300000000140fc308c000000f0bc3040007800f0bc0184087800f0bc014410780080180144040000801832d1000000801a32cf00000100da32cb00000100da31c700000100d831c6000000f01c0145007800f0b481c4087800100000440c000010083000000000101c3000000800f07c338e347801009a00c004000100d001440000001000014600000010000000000000100000000000001000300000000010080000000000f074000000780010000100080000100000000000001008300000000010083000000801003a3000300001005a3000000001005a000300000100503082000000100af042000001005ae0000000010058e08100000122d8e04100000122d8e41200000122b86252000001229853d0000001229a534d000000a27e530d005130a25e508a2c7910a21e114a285100a1fe01492478e0a1b401ca2050d0100001c91c00001000000000000010000000000000100030000000001008000000000141940000000000100001440000001000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000400000000010005000000000100a1;
+          3: return 4032'h40f01a0d0101003cc18000010104206000000101011c60000001010018100000341b5018600000341b1044a00000341bd340b00000341b9358d00a0014078754e000000f01c1080007800f01401440c780341b5010408000341b103ca00000341bd038b00000341b1050d00a0001014034e00000010100107000000101c7106000000510810c500c870f014000014780341b1008404000341b1038c00000341b931ca00000341b9430e00a001005412cd000000101000c400000341b100c600000341b5034c00000341b9030b00000341b902ca00a00321b9028400a00321b9061400a0005188060400a0005148000024a000512830001ca00050c8000018c851003400001000001010000000000010140003000000101c00820000005160c04200a0001010e0002000001018e08100000122b8e04100000122b8e657000001227825970000012238049500000122300453000000101005d3000000101000090000001010024900000010100248000000101000890000001000008800000010000000000000100800000000020299300000a0020299041600a00140900056000000100802440000020259000000a0020219040a00a00201f1049200a00351d1038900000351dd05cf00000351d1034c01a0e351d504d120000351d9034f00000351d104d001a0d351b1048c1c000351b9045000000351b10;
+          4: return 4032'h3c301a16352d1038224000352d9724300000352d9120401a16100d001c81c000342d1018000000342d1040600000342d933c700000342d9024500a00010f0020900000352d5404000000352d9124400000352d5020301a16342d101c220000342d1038600000342d9348700000342d931c500a001007c4349000001007810c100000051e0008100c8e342d1000010000342d1048200000342dd344600000342d9330900a00010b872c5000001409810410000014094014100000342d1010100000342d1034200000342d9030700000342d902c600a00322d9028500a00322d9058f00a0005288058b00a0005268000024a0005248300020a00051a830001cc8c0105800000c0001003800400000005168000000c8a05168000008c8a052a8c00004a0005228e00028a0005208e00018a00123d8e00014000123d8e45000000123b8e5500000012358e30e0000012358e48c0000012318e38c0000012318e4c6000001231823c60000012318040600000123100246000000100004c60000001000000000000010003000000000100830000000001138000000000141140041000000100800010000020399000000a0020379028700a0020331010d00a00352f1028a00000352f9054300000352f1034201a17352f1050824000352f9034300000352f1050401a16352d504c220000352d9040400000352d50;
+          5: return 4032'h10000000000000100000000000001000000000000150300000000001503007de0000015030079f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c028300000130300240000000100002010000001000000000000000000;
+          7: return 4032'h10000000000000100000000000001000000000000150300000000001503005df0000015030059e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a00000130300249000000100002080000001000000000000000000;
           default: return '0;
         endcase
       end
       1: begin
         case (unit)
-          0: return 4032'h145000000f0180000000001001a018800000100ba018f00000100b0014600000010080144000000f0180000000001001801c7000000f01401cd0078001000008010000010000000000000100880000000011178000000000111380108000000101e00450008010078030b2c0000f01e8104007801007a00400c0001007800c4000000101c00c30008001000c0cb2c0800100020002800001008c00000000121b8e000000000f01c239000780121b8000008000121980350000000100802ce00080010080000240800f01c0000207801003ac040040001005ae0000000010058204200000121580002000001215a010c0000010050008c00000010000001000000100000000000001000400000000010005000000000100a5000000000a11e1000007880a11e020a047880a11401ca0850801000c1c91c00001000e00000000010082000000001215800000000012158028c00000140f4024c000000100001c800000010000000000000000000000000001000400000000010005000000000100a1000000000a0de0000007860a0d40207187860100001c714000010080000000000f01c0000007800f01c0145047800f01c00850c78010090018504000010080;
-          1: return 4032'h14500000010080000000000f0140000007800101000850c0000101001420000001000014000000010080000000000f018000000000100180183000000f01c01ca007800f01c0086187800f01c0081107800801800821400008018020e0000014050020b00000010180083000000f0148103007800101000400c0000101800c3000000101cc0c40008001000e28d200800100820001c000120f8c00000000120d8e3d0000000f01c230f00780120d8000008000120d802cf0000001008028f000800100800000c0800f01c00000878010034c0000400001010e0000000001018204200000120b8000200000120b0014c0000001010010c000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101000490000001010c1890000001000e1880000001008e00000000120f8200000000120f8039000000120b803500000014090024c0000001000018800000010000000000000000000000000000000000000000000000000000000100000000000001010000000000010100047000000100001870000001000000000000010080000000000f01c0000007800f01c01451078010074014518000010000;
-          2: return 4032'h1c100000010080000000001001a0000000001011a034d0000010110020200000010000201000000100800000000011218000000000111d80387000000f01c02cb007800f01c0083107800f01400c3047800100001430c000010080000000000509a000000000100b80043000000f01e018500780100ba00c008000100b001050000001000c1040000001000e000000000100820000000012238c0000000012238e40e000000f01ce3ce00780121f8200004000121b8030c00000121b8028a0000001008020a00080050580000100001003ac040000001007a20000000010078000200000121ba0082000001007a014a0000010070000100000010000081000000100000000000001000400000000010005000000000100a5000000000a19a10000078c0a19a02492078c0a19400091c50c01000c0081800001000200000000010080000000001223800000000005178028e00000141540047000000100002470000001000000000000000000000000000000000000000001000400000000010001000000000100a0000000000a1340000005090100001c114000010000000000000100000000000001008000000000050f8000000000140d401c600000010000;
-          3: return 4032'hc100000010080000000000f0100000000000101402c7000000101001060000001000010100000010080000000000801800000000008010028f0000001008028c000000f014000000780010008083040000100000000000001008000000000010140000000800101c038e080001005400c50000001014008300000010100085000000100000840000001000c0000000001000e0000000001008e0000000012118e00000000120f8e3d000000120f8e34d00000120d8230d00000120d8024b00000120d8020b000000100801cb0008010034c00004000010142000000000101c000200000120d000420000001010018b0000001010000100000010000041000000100000000000000000000000000000000000000000100000000000001010000000000010100149000000101000090000001000c0080000001000e000000000100820000000012118000000000120b801900000014090018a000000100001470000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001010000000000000000101000000100000000000001000000000000010000000000000100800000000014070000000000010000;
-          4: return 4032'h1830000034271030c000003427903cb000003427b02d200a00100f00291000003527141010000035279148f000003527b044e01a130a0b4440d0c78501000110504000010000000000003427100000000034271028e0000034279024b0000034279020c00a001407c02c7000001007a0102000001009a40c20000010098114400000051a000c300c803427100001c00034275028d0000034279024c0000034279020b00a003227901c700a003227904d500a000524804c700a000520800002ca00051e8000024a000518800000cc80100380000180000516a000000c801005800001400005228008000a00051ca000028c801005000002000001000004100000010000000000000100040000000001008500000000202db500000a000a15e13910078a0a15e010a0850a0a15801891050a202d900880ca00202b1051100a00352910314000003529d04900000035299044d01a1414134040e24000010000107000003529100000000035299038f0000035291035001a1435295430d10000352991390000003529f434f01a140a118130e0c788202b1008608a003429505140000034291030b000003429d43cc000003427911d200a00140d4029300000342710;
-          5: return 4032'h1c300000341b1038900000341bd035000000341b1030d00a000101402ce00000351b5000100000351b9028b00000351b5024a01a0d010104209140000100011820000001000000000000341b1000000000341b1038c00000341b9034f00000341b9030e00a001005c02cd000001005000c3000000101040c2000000101c114300000050e0010200c80341b100000c000341b104d000000341b9048f00000341b9028e00a00321b9024d00a00321b9050700a0005168050600a000514800001ca0005128000018a00050c8000014c801003c000008000050a0000000c800101800000400005188008000a0005100000020a00010140000100000100000410000001000000000000010000000000000100800000000020211000000a0001010015200000010100188000000101801c700000201f9008600a00201f1035100a00351d1049100000351d9044a00000351d9040b01a0e1409003c92000001000018500000351d5000000000351d9044b00000351d1040a01a0e351d103cc10000351d9028a00000351d1424b01a0e01018120c2000020211008400a00341d5035200000341d104cf00000341dd449000000341b9128d00a0014070024e00000341b10;
-          6: return 4032'h39f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503003de00000150300;
-          7: return 4032'h79e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503007df00000150340;
-          8: return 4032'h7960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150300000000001503007d700000150300;
+          0: return 4032'ha00000112f83103000000f0dc328b007800f01c4143187800f0d410030c7800100a01831c0000a0f43000005070100831c5200000f07e300000780100ba308010000100b831c2000000f0dc010200780100900043140000100001030000001000300000000010083000000000f07e000000780100b00000080000100001040000001008300000000010083000000800f07c3000307800f07cf0c0107800f07ce0400c7801003820000400012318300000000122da308f000001005af2ce000001005ae0420000010058e00200000122d8e00100000122b8e2ce00000122b862cc000001229852cc000001229a528b000000a27e128b007920a23e02c92c7900a1f402892850f0100002882400001000000000000010000000000000100030000000001008000000000141d40000000000100002800000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c0000007800f174408320780010005083040000100a1000000000a1be30000050d0a19e32421050c1015a01072400010158320200000100180206000001011c330d00000100180003000001413c3;
+          1: return 4032'h1008304100000111383000000000f01c018d007800f0940081107800100081010c00001010000000000010080040000000101400000008001010324f20000010183044000000f01c0084007801007400c1040000100000810000001000300000000010080000000000f054000000780010100000080000100000830000001008000000000010080000000800100830001c08001008f000180800f05ce000087801003c200004000121780000000001215001900000001010c1ce0000001010e0420000001018e0020000012158e0010000012118e1ce000001211821cc00000120f801cc00000120f001c9000000101001c900000010100108000000101001c8000000100001c70000001000000000000010000000000000100030000000001008000000000140d00000000000100001c00000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c0000007800f0140041047800100000411400001000000000000010100000000000101001840000001010004600000010180144000000f01801450000010010320b0000001008018a00000140b00;
+          2: return 4032'h1000010400000010080000000001127800000000011230028900000010000248000000100000000000001008300000000010083000000801009e300024000100d83081000000f01c00c100780140b400830c0000100000820000001000300000000010083000000000f07e000000780100d0c0000800001000e0c20000001008200000000122d8000000000122d8318d0000001008f14d000800f07ce0002078010038200004000122d8300000000122ba318d000001005af14c000001005ae0020000010058e04200000122b8e0410000012298e14c0000012298614b0000012258514b000001225a510a000000a21a110a0078f0a1da01c71c78d0a19402071850c0100002061400001000000000000010000000000000100030000000001008000000000141740000000000100001c0000000100000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010080000000000f01400000078001000400410000010081000000000f01a3000000000a15e3289007891011a01850400010110014100000010080145000000f01030000000001008014900000140f40;
+          3: return 4032'h801801030000008018024e0000008018024c00000080100249000000100082470000001000000000000010083000000000101c80000008010070004b080000101c3082000000101c00c200080140900046080000100000810000001000000000000000000000000000100000000000001010c0000000001000e0c10000001008200000000121780000000001217831cf0000001008f18f0008001058e000040001003c2040000001217800000000012150028f0000001014c1cd0000001014e0020000001018e0820000012158e0810000012138e1cd000001213821ca000001211801ca000001211001c8000000101001c8000000101001c5000000101002050000001000020400000010000000000000100030000000001008300000000010f8000000000140d00040000000100001c0000000100000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000010080000000000f010000000000010100288000000101401810000001010014200000010000141000000100030000000001008000000000140b80;
+          4: return 4032'h24a080003433100c40000034331438a000003433d11510000034331034e00a0034331030f0000034331038d00000343393150000003433bb34f00a001009a030e00000100983001000000101c000300080010700584340000100800c40000005268000000c9205268300020c923233b00001ca001009805080000032339010100a0005308050600a00052c8000030a00052a8000028a0005228300024c90051e8000018c8e10038000014000052e8300000a000528a30002ca001005a3000040001005a00030000010050008200000010000041000000100000000000001000400000000010005000000000100a5000000000a1be10000050d0a19e01891050c0a17002080c50b0100801c708000203b9000000a00203b9028f00a0020399328f00a002039903d200a001415c02d20000020371018000a003535105400000035359044b0000035351040c01a1a3535503ca3000035359044c0000035351040b01a1a3535143cd280003535912cb0000035351028c01a1a34351024d240003435144d100000343591490000003435b32cf00a000a138328e00788100ba010604000100f0014500000353550141000003533972cc000003533d128b01a19010d00;
+          5: return 4032'h40900a0034191030d0000034191434b0000034199144a0000034191040d00a003419103090000034191030e000003419902ca0000034191028b00a0001014424d0000001018110300000010000101000803419100002000034195030c000003419902cb0000034199028a00a0032191024900a000101c05c7000003219900c300a000514805d100a0005128000018a0005108000014a00050c8300010c8505088000008c831003c00000400005168000000a00050e000001ca000101000000c000010100003000000101400820000001000004100000010000000000000100000000000001008000000000201f1000000a0001010024a0000001010018800000010100207000000100801c600000201f1000000a00351b1058a00000351bd351000000351b904cc01a0d14058048e28000201d1018000a00351b1008000000351b9050f00000351b104ce01a0d351b1048c24000351b903cf00000351b1039001a0d351b5434c24000351b913d000000351b5038f01a0d341b5034e1c000341b103ca00000341bd038b00000341b1058900a0001018454d000001001010850000001014025200000341b501440000034191434a000003419d144b00000341910;
+          6: return 4032'h79f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503007de00000150300;
+          7: return 4032'h59e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503005df00000150340;
+          8: return 4032'h59e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000150300208000001503005df00000150300;
           default: return '0;
         endcase
       end
       2: begin
         case (unit)
-          0: return 4032'h1ce00000100fa420c00000100f010c1000000100a00c2000000a0bc00000078511178008404000010080187000800f01c0000287800f01c0003147800f01c8003107801007000030c000010080003000000101e0000000801009a018a2c0001009ac0800000010098e000000000f01c200100780121d800400c000121b8020f0000001008014d000800f01c0000247800f01cc000087801003820000400001008000000080121ba0000200001005ac1cd000001005ae0420000010058200200000121b800010000012190c1cd000000100061cb00000010085000000001219a5000000000a15e11cb0078a0a15e01491c78a0a15401091450a010000108180000100000000000001000000000000010000000000000100800000000014134000000000010000107000000100000000000001000400000000010005000000000100a1000000000a11e0000007880a1140006047880100800460c0000f0180000000000f01c0142007800f01c00c5087801001800c514000100d801d0000001001800c5000001001a0;
-          1: return 4032'h149000000101001cd000000101001020000001000010300000010180000000000801800c1000000100801c8000800f01c0000187800f01c0043107800f01c8003087801005400030c000010080003000000101400000008001010004a1c00001010c0c20000001018e002000000f01c200100780120f8008008000120d8028c0000001008024b000800f01c0000147800f01cc000087801003c20000400001008000000080120d000000c00001010c10b0000001010e0420000001018200200000120d8000100000120b0c20b000000100022090000001008000000000120b00000000000101002090000001010014700000010100187000000100001860000001000000000000010000000000000100000000000001008000000000140900000000000100001850000001000000000000000000000000000000000000000001000000000000010100000000000101001840000001000004400000010080000000000f01c0000007800f01c0144087800f0180144100001007c0149000000f018010400000080100;
-          2: return 4032'h11000000100da400000000100d011420000001000014100000341d1000000000341d1038800000341dd034e00000341d9010d00a000f01cc30c007800f01ca0c2107801007cc0c20c0001227820c2000000101c0555000801227a0511380001009ac0d500000100982042000000f01c00430078012238008008000321d9039300a000100804cf0008005188000030a000f01c00002c7801003800000400005148000000c800516a000024c801005ac000280001005a20020000010058004200000121f00041000000100800d00000020251400000a000100850d4000002025b500000a000a13a11d4007890a13a01c7207890a13c02070c5092021102061ca0001000029200000351b1000000000351b9048900000351b9044801a0d14114040b2c000351b501c500000351b9044a00000351b1040901a0d351b143cb18000351b912c900000351bb028a01a0d0a0f4024b1c507351b5018118000351b902ca00000351bd028901a0d0f01402483478001008010414000140bc0000000000f0100101000000100a0;
-          3: return 4032'h10140000000000101040c4000000100810c100000112300000000003419100110000034191028a000003419902470000034199c10900a0005098a2080000010078c0c3000001229820c0000000101c0495000801229004141800001014c45500000010182080000000f01c0082007801225800000400032199025200a000100803c70008005168000014a00050580000100001003c00400000005128000000c8005140000008a0001014c0000c00001014e002000000101820820000012218008100000121f0c150000000100020cf0000001008000000000121f000000000001010014f00000010100187000000101801c7000002027101c600a000100003930000001008000000000201d9000000a000511802ce00000140f040450000001008118500000201d1000000a00341b5008e00000341b1034d00000341bd438c00000341b1130800a000101002c900000341b1014100000341b1034c00000341b9024b00000341b9030900a00050d802c800000140b001030000001000010100000010000;
-          4: return 4032'h1001a000000000100d0021000000010004001000000100810000000011250000000000341f1004200000341f5028c00000341f9c24b00000341f9e20a00a001407821c900000122b800c300000122ba0594000001009ac554000001009ae10300000100982100000001229800430000012298049300000321f9029300a0005168050600c80051c8000018a0005188000020a001003800000c00005148000000c80051aa000014a001005a00001c0001005ac00300000100502082000000100800410000012230c0000000001000639100000010085000000001223a5000000000a13e1391007890a13e0008105090a13001870c509352110146080003521d04c80000035219048c01a1020271044f24a0001008035200000141140000000003521100050000035219048d0000035211044801a103521144060800035219134d000003521b430801a100a0f012cc0c78701000008404000342110000000003421102cb000003421903ca0000034219038e00a00140b402890000001000004400000010080;
-          5: return 4032'h111d0000000000010140105000000100840c1000000801810000000008010035300000341510351000003415101cd0000034159c18c0000034159e14b00a001405c210a00000121f800c400000121f004550000001014c4150000001010e004000000101c200300000121b8004400000121b803940000032159021400a00050c803c700c8005108000008a00050e8000010a001003c00000c000050a8000000c8005120000004a000101000001400001010000300000010140082000000100000410000001000000000000000000000000000000000000000001000000000000010100000000000101000c9000000101001080000001000000700000010000000000000100800000000020191000000a0001008025200000140900000000000100000c60000001000000000000010000000000003517500000000035179028f0000035175424e01a0b01010120d10000010000084000003417500000000034171020c000003417d030b000003417902d000a001407001ca0000001000000500000010080;
+          0: return 4032'h105000001001a330b000001013a0289000001013001000000001008010200000112d83000000001127832c0000000f01c3204007800f01c3081087800f0bc3081047800f0bc0084107801409030830c0000100a308200000100da300000000100daf00200000100d8e0c2000000f07ce0c4007801231820400c000122f8034d00000122f8330c0000001008318c000800f07c3000207800f07cc000087801003820000400001008300000080122fa30001c0001005af2cc000001005ae0420000010058200200000122b8000100000122b0c2ca000000100062ca00000010085000000001229a5000000000a25e1188007910a21e00470878f0a1d401c71450e01000c1c618000010002000000000100830000000012298300000000011b8024800000141940144000000100001c400000010000000000000000000000000001000400000000010001000000000100a0000000000a17400000050b010083180180000f0183000000000f01c3308007800f15c31051478001118010508000100f8014500000100183;
+          1: return 4032'h1050000011170020c00000010100145000000101001070000001008010600000080180000000000801831ce000000100831cb000800f0bc3000207800f0bc30c10c7801007800c4100001409400c3000000100000c2000000101400000000001014f042000000101ce102000000f05ce104007801219820800c0001215802920000012158311000000010083150000800f05c30001c7800f05cc000087801003c200004000010080000000801215000001800001010c0d00000001010e04200000010182002000001213800010000012130c0cf000000100020cf00000010080000000001211000000000001010018d000000101000ca0000001010018a0000001000c1890000001000200000000010080000000001211030000000001008024d00000140f000000000001000018800000010000000000000000000000000000000000000000000000000000000100000000000001010000000000010083147000000f0183000000000f01c0104007800f01c31051478010018014508000100dc0111000000f0180;
+          2: return 4032'h143000000801a3000000001011a449300000101101183000000100a0182000000a0dc0000005061133830021000001008308c000800f01c3000307800f01c81000c78010090810004000010080040000000101c3000000800101e344e38080100baf08e38000100b8e042000000f07c20c200780123f8008008000123b804d500000322f9025200a000100833cc00080052a830002ca000f07c0000287801003800000400005268300000c920528a300020a001005af000240001005ae00200000100582042000001237800410000012378015000000203d1415000a0001008511400000203db500000a000a23a1014007900a1fa00080c78e0a1bc01481c50d20391014718a000100803510000020359000000a0020351328f00a0001008034f00000141940000000000100800060000020311000000a00352d1408d00000352d9538b00000352db134a01a160a17e03091850b0a154020504789352d101c514000352d932cb00000352d9028a01a160f01c3249347800f01801440c000140f0040d00000010083;
+          3: return 4032'h1000000001000000000000010140000000000101040c0000000100010c10000001010000000000341910082000003419102c8000003419932850000034199324700a001009c820600000010b000c000000010080040000000101400000008001010f0401c00001018e002000000f07c20c200780122580000040001223804c90000032199030a00a000100834850008005168300014a00010580000100001003c00400000005128000000c8805140000008a0001014c0000c00001014e0020000001018208200000121f8008100000121f0020e0000001000020e00000010000000000000100000000000001010000000000010100185000000101801c5000002021101c400a0001000038f00000351b1000000000351b9344c00000351b9040b01a0d140f003c818000351b1018100000351b9040c00000351b103c501a0d01000038b0c000010000000000000101040000000001018100300000201d1014300a00341b500cd00000341b1028a00000341bd32c90000034199034600a00140d4030700000010000;
+          4: return 4032'h101000003527932c9000003527f028f01a13100b0424e0800001008100100000080100000000003427105520000034271420e000003427911cb0000034271018c00a003427101100000034275020d000003427931cc000003427b318b00a001007af10a000001007ae045000001007820c500000122d800c400000122d8048c000003227903cc00a00051e8050700c8e05248300018a0005208000020a001003800000c000051a8300000c8c0522a300014a001005a30001c0001005a000300000100500082000000100000410000001000c000000000100060000000001008500000000122ba5000000000a17e11110050b0a15e00091050a0a13000880c50935291c107080003529d24c90000035299048d01a14122b0344e240000100804110000014114000000000352950001000003529904890000035291044f01a1435295440d08000352991389000003529f434f01a140a0f0130e0c786010000146040003429100000000034291030c000003429933cb0000034279025000a0014090020a00000352750;
+          5: return 4032'h10300000010080000000001001000000000001014420e000000100010c300000010000000000003419100000000034191028c000003419d324b0000034199020a00a001005481c90000001000008000000010080000000000101400000008001010c3d01800001010e082000000101820c200000121f800c400000121f8048b0000032199044b00a0005108040600c8705148300008a0005128000010a001003c00000c000050c8000000c8505160000004a000101000001400001010000300000010140082000000100000410000001000c000000000100020000000001008000000000121d00000000000101001cf000000101000c8000000101001870000001000c006000000100020000000001008000000000121d030000000001008038f00000140904000000000100010c20000001000000000000341b5000000000341b1038d00000341bd034b00000341b1430a00a000101012c90000001000014500000341b1000000000341b1038b00000341b9334d0000034199030900a001407402ca00000010000;
           6: return 4032'h10000000000000100000000000001000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           7: return 4032'h10000000000000100000000000001000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000000000;
           8: return 4032'h10000000000000100000000000001000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
@@ -2743,13 +2838,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 4032'h1001a000000000100da014c00000100d80045000001001800410000010010414a000000100a1148000000a0bc0000007850f01c0182187800f01c0143107800f014014010780010080140140001407c0000000000f01e0142007801009a00400c0001009a01c20000010090c1820000001008e18300000121b8e00000000121b8234e0000012198030e000000f01c02cd007800503800c0080000f01cc00000780010082080040801219a0000280001005a018d000001005ac1020000010058e0420000012178e0410000012178e18b0000012158610b000001215a5109000000a13e5109007890a13e1287247890a134010704509010000105200000100000000000001000000000000010080000000001411400000000001000010000000010004000000000100a5000000000a0fe1000007870a0f401c6147870100001061c00001000000000000010080000000000f01c0000007800f01402441878001000020404000010080;
-          1: return 4032'h100100000000000101000cb000000101801c0000000f01801c6000000f01002840000001000028200000010180000000000f01c0002007800f01c0103047800f01401040c78001008010404000140580000000000f0140102007800101000c0080000101001820000001010c1420000001008e1430000012118e0000000012118234c00000120f8030c000000f01c02ca00780010080040040801003cc0001800001008200000080120f000001400001010018a0000001010c0820000001018e00200000120d8e00100000120d8e18900000120b8228900000120b0028800000010100288000000101002470000001010018700000010000180000000100000000000001000000000000010080000000001409000000000001000018000000010000000000000100000000000001010000000000010100205000000100001850000001000000000000010080000000000f01c000000780100740105100000100001c500000010080;
-          2: return 4032'hf01a000000000100ba018400000100b0000000000010000001000000100000000000001008000000000111f8000000000111b8024a00000111780204000001113001c3000000100801c400000010080000000800f01e0000207801007a00c0080001007a01420000010070c1020000001008e1030000012218e000000001221821cb00000121d8010b000000f01c0249007800100800400408010038c0001c00001008200000080121da0000180001005a0189000001005ac0820000010058e0020000012198e0010000012198e188000001215860c8000001215a50c7000000a11a50c7007880a11a1186147880a11400860850801000008510000010000000000000100000000000001008000000000140f40000000000100001800000001000000000000010004000000000100a1000000000a0d40000005060100000c10c00001000000000000010080000000000f01c0000007801009000040800001000000400000010080;
-          3: return 4032'hf01000000000001014028700000010100084000000100000830000001000000000000010080000000000801800000000008018020e0000008018020c0000008010020a0000001008020800000010080000000800f01400001478001014008008000010140102000000101000c20000001000c0c30000001008e00000000120f8200000000120f8c30f000000f01c22cf00780120d80040040001003cc24d0000001008200000080120d000001000001014018d0000001014c0020000001018e04200000120b8e04100000120b8e18b000001209821cb000001209001c9000000101001c9000000101001c7000000101001070000001000010600000010000000000000100000000000001008000000000140700000000000100001c000000010000000000000000000000000001000000000000010100000000000000001830000001000000000000010080000000000f01c0000007801405001450c00001000014300000010080;
-          4: return 4032'h252000003425d0210000003425b444f00a0010110140e000003425100450000034251030b000003425d0190000003425902cf00a000f014028e0078001000004404000010000000000000100800000000005098800000000100780104000000101e00c400080100ba04d324000100b00146000000100000c50000001008000000000051a8000000c8032259000018a00051e8049100a00051c800001ca001003800000800005188000000c800520a000014a001005a0000200001005a00830000010050000200000010000041000000100000000000001008400000000202db500000a000a17e51940078b0a17e108a1050b0a17801890c50b202d9000808a00202b1045400a000100801500000020299000000a001415c004a0000020271008000a0035235024f000003523943cd000003523b138c01a110a13003510c7893523500070400035239024d000003523d020c01a11050f841cb08000140d411070000034255014700000342510;
-          5: return 4032'h4d00000034159048f000003415142ce00a0001014128d00000341510181000003415103900000034159034f0000034159024e00a000f014030d007800100001840400001000000000000010080000000001005c8000000001005c014400000010140104000800101005521c000010140146000000100001050000001008000000000050e8000000c8032159000010a0005128050700a0005108000018a0010038000014000050c8000000c80050a000000cc80010100000080000101000c3000000101400820000001000004100000010000000000000000000000000001000000000000010100000000000101000c9000000101002080000001008014700000201d1000000a0001008025000000201b9000000a00140980051000002019100c000a0035171004d0000035179044b0000035171040c01a0b0101003ca1400001000014400000351750000000003517902cc000003517d428b01a0a14074124a140003415101c100000341510;
-          6: return 4032'h34175000000000341710344000003417d43050000034171120a00a0034171018b00000341710306000003417942c40000034171114b00a0034171010a00000341710187000003417901440000034179810500a001005881c2000000101c40410008001014154c2008034171050c20000341750186000003417901450000034179010400a003217900c200a003217904cd00a000512804c200a001003c00001400005108000000a00050a8000010c8005148000004a00050e8000018a00050c000000cc800100000000800001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351910000000003519d04880000035199044601a0c0509004071c000351910083000003519904890000035191044701a0c351910406100003519903c90000035191038801a0c351910346180003519902890000035199024801a0b1407002061000001000408200000010001;
+          0: return 4032'h1001a300000000100da318e00000100d80142000001001801430000010018028b00000112f8404800000112ba130c000000a0bc02cf005051127801c21000011230020c0000001008020900000010083000000800f07e30002c7801009a30400c0001009a31820000010090c1420000001008e1430000012318e0000000012318239100000122d83351000000f07c3210007800103830c0080000f07cc0000078001008208004080122da3000100001005a31d0000001005a31020000010050c0420000001008e0410000012298e0000000012298610d000001225a510d000000a21e510a0078f0a1de12072878d0a19401072450c0100001062000001000000000000010000000000000100830000000014174c0000000001008210500000122504000000000100a508a000000a15e10000050a0a13402441c7880100001041800001000000000000010083000000000f01c3000007800f0f402041478001000018404000010080;
+          1: return 4032'h100100000000000101002cd00000010180002000000f0180001000000f0180003000000801802820000008010024e0000001018024b00000080180042000000801002490000001008024700000010083000000800f0540000187800101000c0080000101001420000001010c1020000001008e1030000012118e0000000012118234f00000120f8330f000000f05c014c00780010083040040801003cc0001400001008200000080120f000001000001010004c000000101000820000001010c0020000001008e00100000120d8e00000000120d821ca00000120b001ca000000101001c80000001010020600000010100046000000100000450000001000000000000010000000000000100830000000014090c0000000001008204200000120b000000000001000000800000010100000000000101001c0000000100000800000001000000000000010083000000000f01c3000007801007401840c00001000000400000010080;
+          2: return 4032'hf01a3000000001011a31c900000101100102000000100001010000001000000000000010083000000000f0dc30000078010090014308000010000103000000100000000000001000000000000010083000000000f07e300000780100ba30c008000100ba318200000100b0c1020000001008e1040000012278e0000000012278224b0000012258310b000000f07c020a007800100830400408010038c00020000010082000000801225a3000080001005a310a000001005a30820000010050c0020000001008e0010000012238e000000001223860c8000001221a50c8000000a1fa50c70078e0a1ba11c61c78c0a17400861850b0100000851400001000000000000010000000000000100830000000014154c000000000100821c20000012210000000000010004007000000100a1000000000a1340000005090100001011000001000000000000010083000000000f01c300000780100f001030c00001000010300000010080;
+          3: return 4032'hf0100000000000101401c800000010100042000000100000410000001000000000000010083000000001007c300000000100740103000000100000c3000000100000000000001000000000000010083000000000f05400000078001014008008000010140102000000101000c20000001000c0c40000001008e000000001213820000000012138f24c000000f05c220c00780121183040040001003cc0cb0000001008200000080121100000100000101401cb000000101400020000001010c0420000001008e04100000120f8e00000000120f8218a00000120d0018a0000001010018900000010100088000000101001880000001000018700000010000000000000100000000000001008300000000140b0c0000000001008208600000120d00000000000100000090000001000000000000010100000000000000001010000001000000000000010083000000000f01c3000007801409001450c00001000014100000010080;
+          4: return 4032'h39100000342f9035000000342fb32cf00a0010130028e00000352f5010100000352f902cd00000352fd328c01a1710078324b0c0000f0bc30c4007800f01c3044047800f0140144047800100001440800001008b000000001409c0000000000101e308400080100da319228000100d000c600000010000105000000100800000000005268000000c92322f900001ca00052a8048900a0005288300020a001003800000c00005228000000c90052ca300018a001005a3000240001005a308300000100500002000000100000410000001000000000000010084000000002037b500000a000a1fe50940050f0a1de11ca1450e0a1b802091050d2037900080ca0020351009400a0001000035300000010083000000001419c0000000002033101c700a0035315008a0000035319444d000003531b140c01a180a17003c90c78a3531500000800035319038d000003531d334c01a1801118730b10000140f4118400000342f1008400000342f10;
+          5: return 4032'h44e00000341dd038c00000341d1440b00a000101413ca00000341d1004100000341d1038d00000341dd034c00000341d9330b00a000f07c32ca007800f01c3104047800f0140044047800100001840800001008b00000000140580000000000101400c400080010100692200000101401c600000010000145000000100800000000005168000000c8a321d9000014a00051a8064800a000518830001ca001003800001800005128000000c88050e0000010c860101000000c0000101000c30000001014008200000010000041000000100000000000000000000000000010000000000000101000000000001010014900000010100288000000100802470000020231000000a000100805490000020219300000a00140b800510000020211014300a00351f1049100000351f9051000000351f144cf01a0f01010148d18000341f5008400000341f1060e00000341fd05cc00000341f9758b00a0014094154a00000341d5020100000341d10;
+          6: return 4032'h4b00000341b1030500000341b942c400000341b111ca00a00341b1014900000341b102c600000341b9028400000341b9710a00a000f07410c900780341b1004004000341b1014700000341b9010400000341b9b0c500a00010588183000000101c4041000800101414c128080341b1004128000341b5014600000341b9010500000341b900c400a00321b9008300a00321b9048c00a0005168348300a001003c00001800005148000000a00050e8000014c8605188000008a000512800001ca0005100000010a000100000000c00001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351d1000000000351dd044300000351d9340601a0e010b003c724000351d1000100000351d9044800000351d1040701a0e351d103c61c000351d9038800000351d1034301a0e351d1030614000351d9024800000351d9320301a0d1409841c620000201f1100200a00341b10;
           7: return 4032'h1000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
           8: return 4032'h1000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000010000;
           9: return 4032'h1000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000010000;
@@ -2759,14 +2854,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 4032'h1450000001000004e00080010080000280000f01c0000007800f01c80c1107801005800410c000010140081000800100a01ca2c000100780000000000f01ec1040078010078e0010c00012178208300000121780091000000100801d1000800f01cc000247800f01ce0410878012158e0410400012158218f000001211a020f000001003a018c00000100300002000000100000000000001000c0000000001008200000000121104000000000100a518c000000a0fa1000007870a0f40149205070100001481c000010000000000000100000000000001008000000000140d40000000000100001410000001000000000000010004000000000100a1000000000a0b400000078501008008718000100180000000000f0180052000000f01c0250007800f01c0186147801001800460800010010018d000000100a018b000001009a00000000010098014200000111380;
-          1: return 4032'h1420000001000020b000800100800001c0000f01c0000007800f01c80c0107801005cc0c00c0000101c20c00008012110008a200000101c02ce000000f014c1040078001018e040080001211820c300000120f801ce000000100800cd0008005038c000180000f01ce00000780120d8e08004000120d8218c00000120b0028c0000001014018900000010100042000000100000410000001000c0000000001008200000000120b000000000001000018900000010100000000000101001c7000000100001c000000010000000000000100000000000001008000000000140900000000000100001c000000010000000000000000000000000001000000000000010100000000000100800c6000000f010000000000010080148000000f01c0000007801007c0185140000f0180145000000f010024500000010000188000000101400000000001018014000000080180;
-          2: return 4032'h1800078311130000218000010080141000000f01c0000007800f01c8141147800f01cc0c10c7800101c200110080121fa02472800010058030b000000f01ec1020078010058e04108000121f8208200000121b8018b000000100801c90008001008c000180800f01c20001478012170c04104000010082206000001215a0000000001003a01c500000100300080000000100000000000001000c0000000001008200000000121504000000000100a51c5000000a11e1000005080a11401c42450801000018420000010000000000000100000000000001008000000000140f40000000000100001c10000001000000000000010004000000000100a1000000000a0d40000005060100000401c00001000000000000010080000000000f01c0000007801009001830400001008018300000111d00000000000100802ca000001119a400000000100ba1288000000a07c0;
-          3: return 4032'h1c000000080100142000000100002850000001008000000000050380000000000f014c0c10078001008200104000120f000000000001018030a000000f014c1020078001018e04108000120f8e08200000120d821ca00000120d802c800000010080188000800f01400000c78001000c0410400001008200000000120b000000000001010014600000010100080000000100000000000001000c0000000001008200000000120b0000000000010000146000000101000000000001010020400000010000244000000100000000000001000000000000010080000000001409000000000001000020100000010000000000000000000000000001000000000000010100000000000000001c000000010000000000000100800000000005078000000000140500183000000100801800000008010000000000010080289000000801000000000001010028700000010180;
-          4: return 4032'h101000000100000000000001000800000000010080000000000101c00000008010070028c18000010000080000000100a0000000001009a0000000001009ac0820000010098e0420000012178e043000001215822cd0000012158024b0000001008c20b0008010038e0001400012138e000000001213820c9000001213a0189000001005a00c900000100500042000000100000010000001000000000000010004000000000100a5000000000a11e5000007880a11a10c8087880a1100147105080100001060c000010000000000000100000000000001008000000000140f40000000000100000c00000001000000000000010004000000000100a1000000000a0d0000000786010000045080000100000000000001008000000000100180000000000f01401ca007800100000c40400001000000000000010000000000000100a000000000100b0000000000010000;
-          5: return 4032'h101000003417100000000034175028b0000034179024a0000034179020900a001005401c500000010000080000000100000000000001010000000000010100083000000101c00430000032179004400a000514804c500a0005128000018a00050c8000014c801003c000008000050a8000000c8005108000004a00050e0000010c800101400000c000010140042000000100000010000001008000000000201d9000000a00201d1030f00a000101003cf000000101000c80000001018018700000201b1014600a003519103060000035199048d0000035199045001a0c14098040b18000201b100c000a003519103060000035199034d0000035191430c01a0c0101012cb100003419100450000034191034a00000341990309000003419943ce00a001407411cf000003419500c1000003419102c9000003419d038a000003417101c800a0001014428e00000010001;
-          6: return 4032'hc000000341f1000000000341f1028800000341f9024700000341f9020600a00140740145000000100000c000000010080000000000516a000000c8010098000014000321f9000200a00321f9054e00a00051c8054c00a0005188000020a00100380000180001003800400000005148000000c80051aa000010a001005a00001c0001005a00410000010050000100000010000081000000100000000000001000000000000010084000000002023b500000a000a13e150d007890a13c01c40c7892023100c408a0035211040d000003521904890000035219044a01a100511004081c000010000183000003521500000000035219434a000003521f530901a100a0f412c81878734215014004000342110347000003421d03060000034219450b00a00140b414c500000342110100000003421102c6000003421903c700000341fb038500a00100d0428b00000010001;
-          7: return 4032'hc1000003415100000000034151030600000341590109000003415902c800a001405002870000001000c0c00000001008200000000121900000000000101c030c00000050a8000100c8032159000008a00050e8044b00a00050c8000010a001003c00000c0001003c00400000005088000000c8005100000004a0001010000014000010100041000000101000010000001000008100000010000000000000100800000000020179000000a002017102c900a000101003890000001010018200000351310042000003513d0405000003513103c601a09351350383180003513903c50000035131038401a09351310346100003513902440000035131020501a090101001c60c0000100001410000035135000000000351390245000003513d420401a091407011c31000034131010100000341310303000003413d010a000003415102c700a0001010428800000010001;
+          0: return 4032'h10200000111b0010100000010083141000000f09c3000007800f09c30c10c7800f014004108780010000001080000100a300000000100783000000000f05e3104007801007000010c0000100000830000001008000000000010083000000800f05cf000187800f05ce0410878012238e0410400012238220e000001221a31ce000001003a304c0000010030c0020000001008e0000000012218e00000000121d8204c00000121d0404a000000100a504a000000a19a10000078b0a15401080c50a01000010714000010000000000000100000000000001008300000000141340000000000100001060000001000000000000010004000000000100a1000000000a11400000078701008008510000100180000000000f018314f000000f01c310d007800f0dc01850c7801001801450800010010014b000000100a314900000100ba300000000100b8010400000111f80;
+          1: return 4032'h1800000008010024b00000010083248000000f01c3000007800f07cb0c00c7800f01c01000478001014004004080010000001140000101c3000000000f054014400780010100040080000100000c300000010080000000000100830000008001038f000100000f05ce0000078012118e080040001211822cd00000120f0028d0000001014008c0000001010c0420000001008e04100000120f8e00000000120d8208c00000120d0008a0000001000008a00000010100000000000101002070000001000020600000010000000000000100000000000001008300000000140b000000000001000020400000010000000000000000000000000001000000000000010100000000000100800c0000000f01000000000001008308e000000f01c3000007801009c01c5040000f0180185000000f01001c9000000100001c9000000101400000000001018018400000080180;
+          2: return 4032'h1000050601000000214000010083000000000f01c3000007800f09c30c4107801407400c30c0000100000c2000000100a300000000100b83000000000f05e310200780100b0c0410800001008208200000122580000000000100802cc0008001008f000140800f05ce0001078012258e0410400012218218c00000121da328a000001003a32080000010030c0800000001008e00000000121d8e00000000121b8220800000121b04207000000100a5207000000a19e10000050c0a17401c62050b0100001061c000010000000000000100000000000001008300000000141540000000000100001c20000001000000000000010004000000000100a1000000000a1340000005090100001801800001000000000000010083000000000f01c300000780100f0014508000010080105000001123000000000001008020b00000111fa7000000001011a1249000000a0d40;
+          3: return 4032'hc00000001000000300000010080000000000100830000008010058b0000c0001407800c2000000101400c30008001000018410000010183000000000f03401030078001010c0410800001008e08300000121582000000001215802cc0000001008f14c000800f03ce0000878012158e041040001213821cc0000012110028a000000101001880000001010c0800000001008e0000000012118e00000000120f8218800000120f001870000001000018700000010100000000000101001c60000001000020600000010000000000000100000000000001008300000000140d00000000000100001c50000001000000000000000000000000000100000000000001010000000000000000180000000100000000000001008300000000010b830000000014090014400000010080140000000801000000000001008024b000000801000000000001010024900000010100;
+          4: return 4032'hc1000000100000000000001008000000000010083000000801007cb0001c00001098008100000010140083000800100a318320000100ba300000000100ba30c200000100b0c0420000001008e04400000121f8200000000121f8024c0000001008f20c0008010038e00018000121f8e00000000121d8210c00000121da31cb000001005a308b00000100500042000000100000010000001000000000000010004000000000100a5000000000a1be50000050d0a19a11091478b0a15001481050a0100000c70c000010000000000000100000000000001008300000000141340000000000100001060000001000000000000010004000000000100a1000000000a110000000787010000040080000100000000000001008000000000100183000000000f014008a007800100001050400001000000000000010000000000000100a300000000100d0000000000010000;
+          5: return 4032'h10100000342110210000003421900cf0000034219b30e00a001005c02cd00000010140080000800100803d22000005140000000c890101000000c000010100083000000101c00430000032219004400a00051c8034500a00051a800001ca0005108300018c871003c000008000050c8000000c8505188000004a0005160000014a0001014000010000010140042000000100000010000001000000000000000000000000000100000000000001010000000000010100148000000101001c7000000100801860000020251000000a000100803910000020259300000a001409803910000020231014400a00351f1021000000351f9028a00000351f1024b01a0f01010020c1c00001000004500000351f5000000000351f9028b00000351fd724a01a0f14074120914000341f500c100000341f1020f00000341fd00d00000034211430d00a000101412ce00000342110;
+          6: return 4032'h10300000342310000000003423100c900000342394307000003423111cc00a0034231018600000342350209000003423901c8000003423b318700a001007800c60000032239000200a003223904cf00a000520804ce00a00051c8300018a001003830001000010038004000000051a8000000c8c051ea300004a001005a3000140001005a3041000001005000010000001000008100000010000000000000100800000000020299400000a002029b551000a000a17e13900078a0a13400450c78801000010508000352510000000003525d048a000003525933c901a12010f8038d1800020271014400a003525502c8000003525943ca000003525b138b01a120a0d40349145060100000c304000352510000000003525902cb0000035259728a01a12140941249100003425100c30000034251044800000342590407000003423b32cc00a00100b0428600000010001;
+          7: return 4032'hc200000341910104000003419d03080000034199718a00a00100501287000003419100c1000003419102c4000003419901890000034191028800a000101c010700000050e8000100c8632199000008a000512804cc00a0005108300010a001003c30000c0001003c004000000050a8000000c8405140000004a0001010000014000010100041000000101000010000001000008100000010000000000000000000000000000000000000000010000000000000101000000000001018018300000201b9014300a00201b1034900a000100003c90000035171000000000351790405000003517103c401a0b35171038b180003517903c50000035171038601a0b0101003440c0000100000c20000035175000000000351790246000003517d720501a0b1407011c40c00034175010200000341710489000003417d04480000034191424a00a0001010120700000341910;
           8: return 4032'h3960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503003d700000150340;
           9: return 4032'h3960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c00820000013030004100000150300000000001503003d700000150300;
           10: return 4032'h7960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150340000000001503007d700000150340;
@@ -2778,26 +2873,29 @@ package lane_schedule_pkg;
     endcase
   endfunction
 
-  // high to low: issue, source select, floor, exponent write, slot, context copy, 16 fraction bits
+  // high to low: issue, source select, floor, Schur exponent of the floor shift, exponent write, slot,
+  // context copy, 16 fraction bits
   function automatic logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] recip_table(int variant);
     case (variant)
-      0: return 1224'h4840400000000000000000000000000000000000000000000005dc62ce200000ab84000028e180000db8269c532e191105c3820000000000000000000000000000000000000000000000000000000202020000000000000000000000000000000000000000000000000000000000000000000000000000000000001310900;
-      1: return 1224'h4842400000000bb8e59c5000000000000055c328e00000000006dc834e319710c38200000000000008882800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
-      2: return 1224'h177149082d9c32ae1147000000000036e31a710cb8661c00000000008880800000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502000000000000000000000000000000000000;
-      3: return 1224'h90828000000000000bb8c59c42ae1147080000000036e31a714cb8461c30000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000;
-      4: return 1224'h82d5c128e000000db8c69c432e118700000000000000111010000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000026a0400000000000000000000000005ec500001670c90;
+      0: return 1368'h2ee3848426b3881571428e18000000000000000000000000db901a71832e1861c4000000000000000000008882a000000000000000000000000000000000000000000000000000080808000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000013506c000000000000000000000000000000;
+      1: return 1368'h2ee3859c60ab8a1470c242130000000000000036e4069c30cb861871000000000000000000002220a80000000000000000000000000000000000000000000000000002020200000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac00000000000000000000000000000000000000000000000000000000000000000000;
+      2: return 1368'hbb8e12109ace2855c40a38000000000006dc80d38c1971030e1800000000011105400000000000000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000000000000009a85600000000000000000000000000000000000;
+      3: return 1368'h9082c00000000000000bb8e167142ae1051c2000000000036e2869c60cb881870c000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a0580000000000000000000000000;
+      4: return 1368'h80d570828e0000000db8e1a71432e1861c10000000000000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a05800000000000000000000000000017b180000059c4090;
       default: return '0;
     endcase
   endfunction
 
-  // high to low: issue, exponent write, context copy
+  localparam int NORM_SELECT_BITS = 3;
+  // high to low: Schur mode of the issue, source select of inputs 0 to 3 (the issue cycle), exponent
+  // write, Schur mode of the write, Schur exponent d2 to d4, context copy (the cycle after)
   function automatic logic [NORM_WORD_BITS*MAX_INTERVAL-1:0] norm_table(int variant);
     case (variant)
-      0: return 288'h58000000000000000000000;
-      1: return 288'h58000000000000000000000000000;
-      2: return 288'h58000000000000000000000000000;
-      3: return 288'h580000000000000000000000;
-      4: return 288'h5800000000000000000000000000;
+      0: return 1368'hd29000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000184920000000000000000000000000000000000000000000000000000000000000000000000000000213688000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000073200000000000000000000000000000000;
+      1: return 1368'h309240000000000000000000000000000000000000000000000000000000000000084da200000000000000000000000000000000000000000000000000000000000000000000000000000000000007340000000000000000000000000000000000000000000000000000000000000001a52000;
+      2: return 1368'h1a52000000000000000000000000000000000018492000000000000000000000000000000000000000000000000000000000000000000000000000000000426d1000000000000000000000000000000000000000000000000000000000000000000000000000000000000039a0000000000000000000000000000000000000;
+      3: return 1368'h1a52000000000000000000000000061248000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000426d10000000000000000000000000000000000000000000000000000000000000000000000000000e64000000000000000000000000000;
+      4: return 1368'h6124800000000000000000000000000000000000000000000000000000000000000000000000424910000000000000000000000000000000000000000000000000000000000000000000000000000e640000000000000000000000000000000000000001a49000;
       default: return '0;
     endcase
   endfunction
@@ -2805,11 +2903,11 @@ package lane_schedule_pkg;
   // high to low: issue, source select, mode valid, layer, context copy
   function automatic logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] demap_table(int variant);
     case (variant)
-      0: return 864'h1180000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001e81e86000001a83a836840000000016832820000000;
-      1: return 864'h1e85a88001a87683685282000000000000000000000000000000001e8b2800000000000000000000000000000000;
-      2: return 864'h1e8c001e8a000001a89a856876852820000000012800000000000000000000000000000000000000000000000000000;
-      3: return 864'h1e84000001e85a83a856836852832800000000000000000000000000000000000000000000;
-      4: return 864'h1e8de8ba89a876840016852820000000000012800000000000000000000000000000000000000000000000000000000;
+      0: return 864'h1e8be89a87a836816852832800000000000000000000000000000000000000000;
+      1: return 864'h1e82000000001e85a83a836836832832800000000000000000000000000000000000000000000000000000000000000000000000000;
+      2: return 864'h1e80001e80000001a87a840016856840000000012820000000000000012800000000000000000000000000000000;
+      3: return 864'h1e88000001e87a85a860016856852820000000000000000000000000012800000000000000;
+      4: return 864'h1e87e84001a89a876840016832832800000000000000000000000000000000000000000000000000000000;
       default: return '0;
     endcase
   endfunction
@@ -2821,105 +2919,105 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h40000000000022300100030000000000000000200000000001000000010000000000000;
-              1: return 288'h20000002000003000200200000000000000000020000000000000000010000000000000;
-              2: return 288'h440333000000000033300000000000000000020000000000000000014000000000000;
-              3: return 288'h200000340000000000000000000030402240000000000001000005000000000000000;
-              4: return 288'h200330000002020002440400000000000200000000000001000050000000000000000;
-              5: return 288'h3000000000200000000000000000000000000000000010000000040000000000000000;
-              6: return 288'h10300000000000000000000000000020000300000000000000000000000000;
-              7: return 288'h100000000100000100000000000000000000010001000000000020000000000000000;
-              8: return 288'h100000000000000100010010000011002000000000001000000000000000010003300000;
-              9: return 288'h400000000000000000000000020000000000000000010000000000000000340220500220;
-              10: return 288'h400000000000000000000030000020500000200000100000000000000000000000000000;
-              11: return 288'h103000000000000000000020100000000000000000000000000000;
-              12: return 288'h20000000000000000000000000300000100000000000000000000000000000;
-              13: return 288'h300000000000000000000000010000000001000000000200000000000000010003300200;
-              14: return 288'h300000000000000000300000020040013000000000000000000000000000000000000;
-              15: return 288'h400000000000000000000000031000000020000000000000000000000000030004000000;
-              16: return 288'h4000000000000000003000002000000010000000000000000000000000000000000000;
-              17: return 288'h10000000010000000000000000000000000030000020000;
-              18: return 288'h10000020000000000000000020000000000000000000000000000000000000;
-              19: return 288'h100000301000000000000000002000000000000000000000000000;
-              20: return 288'h1000020000000000000000000000000000000000020000000000000000000000000000;
-              21: return 288'h1000000000000000000000000000000000000000020000000000000000000000000000;
-              22: return 288'h1000000000000000000000000030000020000000000000000000000000000000000000;
-              23: return 288'h1000000000020000000000000200000000000000000000000000000000000000000000;
-              24: return 288'h20000000000000003000000000000000000000000000000010000000000;
-              25: return 288'h1000000000100000000000000000000000000000000100000200000;
-              26: return 288'h100000000040004030002000000;
-              27: return 288'h100000000000000000020001000001;
-              28: return 288'h100010000000000000000000000000000000000000100000000000002000020001100000;
-              29: return 288'h200000000001000000000000003000300000000000;
-              30: return 288'h1000000000000000000200000000000;
-              31: return 288'h1000000000000000000000001000000000000000002000000000000;
-              32: return 288'h10000000000000000000000001000000000000000002000000000000;
-              33: return 288'h2000000000000000000000000000001000000000000000000000000000000;
-              34: return 288'h200000000100000000000000000003100000000000;
-              35: return 288'h100000000000000000000000000000000;
-              36: return 288'h100000000000000000000000100000000000000000000000000000000;
-              37: return 288'h100000000000000000000000000000000;
-              38: return 288'h1000000000000000000000000000000000;
-              39: return 288'h1000000000000000000000000000000000;
-              40: return 288'h1000000000000000000000000000000000;
-              41: return 288'h10000000000000000000000000000000000;
-              42: return 288'h200000000000000000000000001000000000000000000000000000003000300000000000;
-              43: return 288'h100000000000000000000000000000000000000000000000;
-              44: return 288'h100000000000000000000000000000000000000000000000;
-              45: return 288'h200000000000000100000000000000000000000000000000000000000000000;
-              46: return 288'h1000000000000000000000000000000000000200000000000;
-              47: return 288'h100000000000000001000000000000000000000000000000000000000000000000;
+              0: return 288'h200000000000000000000030000000000000200000100000000000000010000000000022;
+              1: return 288'h400002000000300003000000000000000000010400000300000;
+              2: return 288'h300000000000000000000320000000000000303200000000000000000010000000000003;
+              3: return 288'h320000000000002000000000000001000000000000004000000;
+              4: return 288'h400000003305000000000000000000000200000300000000001000000000000000000000;
+              5: return 288'h20000300000000030000000000000000002000000000000001000000000000000000000;
+              6: return 288'h2000000000000210000000100000000000200302000000000000;
+              7: return 288'h3000002200000000002010000000100000500050000000000000400000;
+              8: return 288'h1002000000000000000000000000010000000000300000000000020000000;
+              9: return 288'h10340000002000000000000210000000000000000000000000000000000000;
+              10: return 288'h1000000000000300000000000000000020000000000000000000000000000000000000;
+              11: return 288'h20000000000000000010000000000000000000030042000000200000;
+              12: return 288'h100000000000000020000000000000000000000000000000000000;
+              13: return 288'h10200000000000000000000220000000000000000000000000000000000000;
+              14: return 288'h100000000020000000000000000000000000000000000000000000;
+              15: return 288'h20100312000030000000010000000000000000000500400000000000003000000;
+              16: return 288'h20001000000000000000010000000000000000000000000020020000000000000;
+              17: return 288'h200003000000000000000010000000004000000000000000030000010400000400;
+              18: return 288'h30000200000001000000000000000000000000000040000000000000000;
+              19: return 288'h10000000002000001000000000000000000000000000000000000000000000;
+              20: return 288'h1000030333000000030000000000000020000000000400040000000000000000000;
+              21: return 288'h1000000000000000000000000002000000000000000030003000000000000000000;
+              22: return 288'h1000000000000000002000000010000000000000000000300000000000000000000;
+              23: return 288'h1000000000000000000000000001000000000000000002000000000000000000000;
+              24: return 288'h1000030000000000200000000010000000000000000004000000000000000000000;
+              25: return 288'h1000000000000000030000000020000000000000000000000000000000000000000000;
+              26: return 288'h1000000000000000020000000030000000000000000000000000000000000000000000;
+              27: return 288'h20020000000200000000000000000000000000000000000010000000000000000;
+              28: return 288'h1000000000002000000000000000000000000000000000100000000000000000;
+              29: return 288'h100000000020002000100000000000000;
+              30: return 288'h10000000000002000220000000000100000;
+              31: return 288'h200000000000000000000000000000000100000000000000000000000000000000000;
+              32: return 288'h1000000000000020002020000000000000000;
+              33: return 288'h1000000000000000000020020000000000000000;
+              34: return 288'h1000000000000000000200020000100100000000;
+              35: return 288'h10000000000000000000000000010000000000000000000000000000000000000000;
+              36: return 288'h100000000000000000000000010000000000000000002000200000000000000000;
+              37: return 288'h20000000000000000000000000100000000000000000000000000000000000000000;
+              38: return 288'h100000000000000200000000000000000030000300000000000000000;
+              39: return 288'h100000000000000000000000000000000000000000;
+              40: return 288'h100000000000000000000000000000000000000000;
+              41: return 288'h1000000000000000000200002000000000000000000;
+              42: return 288'h200000000000000000000001000000000000000000000030100000000000000000;
+              43: return 288'h1000200000000000000000000000002000000000000000000;
+              44: return 288'h1000300000000000000000000000000200000000000000000;
+              45: return 288'h100000000000000000000000000000000000000000000000000000000;
+              46: return 288'h10000000000000000000000000000000000000000000000000000000000000000000;
+              47: return 288'h100000000000000000000000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h1000000000000300000000000000000000000020000000000000200;
-              1: return 288'h20000000000000002000000000000000000000000010000000000001000;
-              2: return 288'h2000000000000000000000000000000000000100000000000001000;
-              3: return 288'h300000000000000003000000000000000000000000000200000000000010000;
-              4: return 288'h1000000000000000000;
-              5: return 288'h20000000000000000000000000001000000000000000000;
-              6: return 288'h10000000000000000000;
-              7: return 288'h20000000000000000000000000000000000000010000000000000000000;
-              8: return 288'h100000000000000000000;
+              0: return 288'h100000000000000000000000000000000010000000000000000000020;
+              1: return 288'h20000000000000000000000000000000010000000000000000000100;
+              2: return 288'h2000000000000000000000000100000000000000000000100;
+              3: return 288'h300000000000000000000000000000000000000200000000000000000001000;
+              4: return 288'h2000000000000002000000000000000000000001000000000000000000000000;
+              5: return 288'h20000000000000000000000000000000000000000000001000000000000000000000000;
+              6: return 288'h30000000000000002000000000000000000000000000010000000000000000000000000;
+              7: return 288'h10000000000000000000000000;
+              8: return 288'h100000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h100000;
-              1: return 288'h100000000000;
-              2: return 288'h100000;
-              3: return 288'h100000000000;
-              4: return 288'h100000;
-              5: return 288'h1000000000000;
-              6: return 288'h1000000;
-              7: return 288'h1000000000000;
-              8: return 288'h1000000000000;
-              9: return 288'h10000000000000000;
-              10: return 288'h1000000000000;
-              11: return 288'h100000000000000000;
-              12: return 288'h10000000000000;
-              13: return 288'h1000000000000000000;
-              14: return 288'h10000000000000;
-              15: return 288'h10000000000000000000;
-              16: return 288'h100000000000000000000;
-              17: return 288'h1000000000000000000000;
-              18: return 288'h100000000000000000000;
-              19: return 288'h1000000000000000000000;
-              20: return 288'h100000000000000000000;
-              21: return 288'h1000000000000000000000;
-              22: return 288'h1000000000000000000000;
-              23: return 288'h1000000000000000000000;
-              24: return 288'h10000000000000000000000;
-              25: return 288'h10000000000000000000000;
-              26: return 288'h10000000000000000000000;
-              27: return 288'h100000000000000000000000;
-              28: return 288'h10000000000000000000000;
-              29: return 288'h100000000000000000000000;
-              30: return 288'h10000000000000000000000;
-              31: return 288'h100000000000000000000000;
+              0: return 288'h10000000000000000000000;
+              1: return 288'h100000000000000000000000000;
+              2: return 288'h100000000000000000000000;
+              3: return 288'h100000000000000000000000000;
+              4: return 288'h1000000000000000000000000;
+              5: return 288'h100000000000000000000000000;
+              6: return 288'h10000000000000000000000000;
+              7: return 288'h1000000000000000000000000000;
+              8: return 288'h1000000000000000000000000000;
+              9: return 288'h10000000000000000000000000000;
+              10: return 288'h1000000000000000000000000000;
+              11: return 288'h10000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000;
+              13: return 288'h10000000000000000000000000000;
+              14: return 288'h1000000000000000000000000000;
+              15: return 288'h10000000000000000000000000000;
+              16: return 288'h10000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000;
+              18: return 288'h100000000000000000000000000000;
+              19: return 288'h100000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000;
+              21: return 288'h1000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000;
+              23: return 288'h1000000000000000000000000000000;
+              24: return 288'h1000000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000000;
+              26: return 288'h1000000000000000000000000000000;
+              27: return 288'h10000000000000000000000000000000;
+              28: return 288'h1000000000000000000000000000000;
+              29: return 288'h10000000000000000000000000000000;
+              30: return 288'h10000000000000000000000000000000;
+              31: return 288'h10000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -2930,105 +3028,105 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h42302000000000000003200105000000000000010004020000000;
-              1: return 288'h30020000023000200200300000000000000000010003000000000;
-              2: return 288'h220040000000000300000200000000000000000010000000000000;
-              3: return 288'h203130020000000000002000000000000001000000000000000400000;
-              4: return 288'h345000000000000000200200000000000001000000000000000400000;
-              5: return 288'h3400000000000000200000000000001000000000000005000000;
-              6: return 288'h30030000000000000000002000000100500640000000000000000040032;
-              7: return 288'h500000000000400500030000010000000200600404000000000000000030000;
-              8: return 288'h3000002000000000000000000000000010000500000000000000000000020004;
-              9: return 288'h202002000020000010000000500400000000000000000000300000;
-              10: return 288'h20000000000000000030000010000000000000000000000000000000000000;
-              11: return 288'h2002041001000000000000000010000000003000000000000000000000010000;
-              12: return 288'h1000002000000000000000000010000000003000000000000000000000010000;
-              13: return 288'h2000000000000010000000042000000000000000000003000000;
-              14: return 288'h102000000000000020000000000000000000000000000000000000;
-              15: return 288'h10400000300000000000000020000000000000000000000000000000000000;
-              16: return 288'h30000400000000000000020000000000000000000000000000000100000;
-              17: return 288'h2000001002000000000000302000020000000000000000020000;
-              18: return 288'h100000001000000000000000000000000000000000000000000000;
-              19: return 288'h10200000000030001000000000000000000000000000000000000000000000;
-              20: return 288'h200000200000000000000000000000000000000000000000000000100000;
-              21: return 288'h100000;
-              22: return 288'h304400000000101000000000000003000000000000002030501000000000000;
-              23: return 288'h20000000000000001000000000000000000;
-              24: return 288'h2000000000000001000000000000000000;
-              25: return 288'h200000000000000000000000000020000000000000001020330000000000000;
-              26: return 288'h1000010000000000000000000000001000000000000000000;
-              27: return 288'h1000010000000000000000000000001000000000000000000;
-              28: return 288'h2000000030000000010000330000000000000;
-              29: return 288'h1000000003000000000000220000000000000;
-              30: return 288'h100000000030000001000000020000000000000;
-              31: return 288'h100000000020000000000000010000000000000;
-              32: return 288'h100000000300000000000000000000000000020;
-              33: return 288'h2000000000000000000001000000000300000000000000000000000000000;
-              34: return 288'h200000000000000000001000000030000000000000000000000000000000;
-              35: return 288'h1000000000000000000000000000000000000020;
-              36: return 288'h1000000020000000000000000000000000000000;
-              37: return 288'h1000000020000000000000000000000000000000;
-              38: return 288'h10000000020000000000000000000000000000000;
-              39: return 288'h10000000300000000000000000000000000000020;
-              40: return 288'h10000000200000000000000000000000000000000;
-              41: return 288'h10000000200000000000000000000000000000000;
-              42: return 288'h100000000200000000000000000010000000000000;
-              43: return 288'h100000000000000000000000000000000000000200;
-              44: return 288'h100000000000000000000000000000000000000000000000;
-              45: return 288'h100000000000000000000000000000000000000000000000;
-              46: return 288'h1000000000000000000000000000000000000000000000000000000000000;
-              47: return 288'h10000000000000000000000000000000000000000000000000000000000000;
+              0: return 288'h40000000000000030020005000000000000000000010000330000000;
+              1: return 288'h30000000000030000000002200000000000000000000000010000000000000;
+              2: return 288'h2300220000000000020000002200000000000000000000000010000000000000;
+              3: return 288'h400000000000020030000000000000000001000030000000440000000;
+              4: return 288'h30003500000000042200000000000000001000000000000020000000;
+              5: return 288'h200000000000020000000000000000000001000000020000000000003;
+              6: return 288'h30003000000020000000000000144000000000000000000000300000;
+              7: return 288'h3000300000000000000020000000000000144000000000000030000000000000;
+              8: return 288'h20000000000000100000000000000000000200000003;
+              9: return 288'h20000002000000020000010000333333000000000000020000000000000;
+              10: return 288'h30100300000200000010000444400000000000000200000000000000;
+              11: return 288'h20000000000000000010000000000020000001000000000000030000;
+              12: return 288'h10032000000000000200000000000000000000000000000000000000000000;
+              13: return 288'h200000000000200000000000000000000000000000000000000100000;
+              14: return 288'h12000000000000100000040000444444000000000000300000000000000;
+              15: return 288'h200300001000000000000000000000000000000000000000000000;
+              16: return 288'h100020001000000000000000000000000000000000000000000000;
+              17: return 288'h20000000000000031000000000000000000000000000000000000000000000;
+              18: return 288'h10002000003000002000000000000000000000000000000000000000000000;
+              19: return 288'h4000000000000000000003000060000555500000000000000000000000002014;
+              20: return 288'h200000000000000000000000000000000000000000001000;
+              21: return 288'h3000100003000000000000200040004000022000000000000000000000001033;
+              22: return 288'h2000000000030003000000000000000000000000000001000;
+              23: return 288'h10000000000000000000000000000000000000000001000;
+              24: return 288'h2000000030000000000000000000000000000000000000000000000000100022;
+              25: return 288'h200000000000000000000000000000000000000000000000000100030;
+              26: return 288'h200000000000000000001020000020000000000000000;
+              27: return 288'h200000000000000000001220020000000000000000000;
+              28: return 288'h200000000000000001000000000000000000000000;
+              29: return 288'h2000000000000000001000020000000000000000000;
+              30: return 288'h1000000000000000000000001000000000000000000000000;
+              31: return 288'h200000000000000000000001000000000000000000000000;
+              32: return 288'h1000000000001000022220100000000000000000000000;
+              33: return 288'h1000000000000000000000000000000000000000000000;
+              34: return 288'h1000000000000000000000000000000000000002000000;
+              35: return 288'h1000000000000000000000000000000000000001000000;
+              36: return 288'h1000000000000000000000000000000000000200000000;
+              37: return 288'h10000000000000000000000000000000000020000000000;
+              38: return 288'h100000000000000000000000000000000000000000000000;
+              39: return 288'h100000000000000000000000000000000000000000000000;
+              40: return 288'h100200004030000000000000000000000000000000000000000000000000;
+              41: return 288'h10000000000000000000000000000000000000000000000000000;
+              42: return 288'h100000000000000000000000000000000000000000000000000000;
+              43: return 288'h200000000000000000000004000000000000000000000000000100300;
+              44: return 288'h100000000000000000000000000000000000000000000000000000000;
+              45: return 288'h2000000000000000000000000000000000000000000000000000100300;
+              46: return 288'h1000000;
+              47: return 288'h10000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h100000000000100000000000000000000001000000000000020000000000;
-              1: return 288'h300000000300000000000000000000002000000000000010000000000;
-              2: return 288'h1000000000000010000002000;
-              3: return 288'h20000000000000100000003000;
-              4: return 288'h10000000000000000200000000;
-              5: return 288'h10000000000000000000000000;
-              6: return 288'h100000000000000000000000000;
-              7: return 288'h100000000000000000000000000;
-              8: return 288'h100000000000000000000000000000100000000000000000100000000;
+              0: return 288'h10000000000000000000000000000001000000000000000000001000000000;
+              1: return 288'h20000000000000000000000001000000000000000000001000000000;
+              2: return 288'h200000000000000000000000000000001000000000000000000001000000000;
+              3: return 288'h20000000000000000000010000000000;
+              4: return 288'h10000000000000000020000000000200;
+              5: return 288'h10000000000000000010000000000100;
+              6: return 288'h100000000000000000000000000000000;
+              7: return 288'h100000000000000000000000002000000;
+              8: return 288'h100000000000000000000000000000100000000000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000000000;
-              1: return 288'h1000000000000000000000000000000000;
-              2: return 288'h10000000000000000000;
-              3: return 288'h1000000000000000000000000000000000;
-              4: return 288'h10000000000000000000;
+              0: return 288'h1000000000000000000000000000000000;
+              1: return 288'h10000000000000000000000000000000000;
+              2: return 288'h1000000000000000000000000000000000;
+              3: return 288'h10000000000000000000000000000000000;
+              4: return 288'h1000000000000000000000000000000000;
               5: return 288'h10000000000000000000000000000000000;
-              6: return 288'h100000000000000000000;
+              6: return 288'h1000000000000000000000000000000000;
               7: return 288'h10000000000000000000000000000000000;
-              8: return 288'h10000000000000000000000000000000000;
-              9: return 288'h10000000000000000000000000000000000000000;
-              10: return 288'h10000000000000000000000000000000000;
-              11: return 288'h100000000000000000000000000000000000000000;
-              12: return 288'h1000000000000000000000000000000000000000;
-              13: return 288'h100000000000000000000000000000000000000000;
-              14: return 288'h10000000000000000000000000000000000000000;
-              15: return 288'h100000000000000000000000000000000000000000;
-              16: return 288'h100000000000000000000000000000000000000000;
-              17: return 288'h1000000000000000000000000000000000000000000;
-              18: return 288'h1000000000000000000000000000000000000000000;
-              19: return 288'h10000000000000000000000000000000000000000000;
-              20: return 288'h1000000000000000000000000000000000000000000;
-              21: return 288'h100000000000000000000000000000000000000000000;
-              22: return 288'h1000000000000000000000000000000000000000000;
-              23: return 288'h100000000000000000000000000000000000000000000;
-              24: return 288'h100000000000000000000;
-              25: return 288'h100000000000000000000000000000000000000000000;
-              26: return 288'h100000000000000000000;
-              27: return 288'h100000000000000000000000000000000000000000000;
-              28: return 288'h100000000000000000000;
-              29: return 288'h1000000000000000000000000000000000000000000000;
-              30: return 288'h1000000000000000000000;
-              31: return 288'h1000000000000000000000000000000000000000000000;
+              8: return 288'h100000000000000000000000000000000000;
+              9: return 288'h1000000000000000000000000000000000000;
+              10: return 288'h100000000000000000000000000000000000;
+              11: return 288'h1000000000000000000000000000000000000;
+              12: return 288'h100000000000000000000000000000000000;
+              13: return 288'h1000000000000000000000000000000000000;
+              14: return 288'h100000000000000000000000000000000000;
+              15: return 288'h1000000000000000000000000000000000000;
+              16: return 288'h10000000000000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000000000000000;
+              18: return 288'h10000000000000000000000000000000000000;
+              19: return 288'h100000000000000000000000000000000000000000;
+              20: return 288'h10000000000000000000000000000000000000;
+              21: return 288'h100000000000000000000000000000000000000000;
+              22: return 288'h10000000000000000000000000000000000000;
+              23: return 288'h100000000000000000000000000000000000000000;
+              24: return 288'h1000000000000000000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000000000000000000000;
+              26: return 288'h1000000000000000000000000000000000000000000;
+              27: return 288'h10000000000000000000000000000000000000000000000;
+              28: return 288'h1000000000000000000000000000000000000000000;
+              29: return 288'h100000000000000000000000000000000000000000000000;
+              30: return 288'h1000000000000000000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3039,110 +3137,104 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h30200020400210000000104000000000000010000020000000;
-              1: return 288'h30002200000200022200000000000000000010020000000000;
-              2: return 288'h20322200000300022200000000000000000010000000000000;
-              3: return 288'h400430020500000030000000000000000000010000000000000;
-              4: return 288'h400500030000000002200000000001000000000000003000000;
-              5: return 288'h20003300002010000000000000001000000000000040000000;
-              6: return 288'h3000000000000020000000000000001000000000000000302330;
-              7: return 288'h200000000000210000000000000001200000000000030000000;
-              8: return 288'h30200000000000020000000100000000000000000000000400000;
-              9: return 288'h20030020000010000000100044000400000003000000000000;
-              10: return 288'h20000000000020000000100040200300000000000000200000;
-              11: return 288'h1000003000000020000000000000000000000000000000;
-              12: return 288'h1000000020000000000000000000000000000000000000;
-              13: return 288'h20000000000000010000000000400003000000000000200000100;
-              14: return 288'h2000000000000010000000003000200100000000000000200000;
-              15: return 288'h2001000010000000000060000544300000000000000000200030;
-              16: return 288'h1000200000000000000000000000000000000000000000;
-              17: return 288'h1000200000000000000000000000000000000000000000;
-              18: return 288'h130000000000000200000000000000000000000000000000000000;
-              19: return 288'h100000000000000000000000000000000000000000000000000000;
+              0: return 288'h3030000000002000000120200000000000010003000000000;
+              1: return 288'h3024020050000002220000000000000000010002000000000;
+              2: return 288'h20020022200000200002220000000000000000010000002000300;
+              3: return 288'h40005300000200003000000000000000000010500000000000;
+              4: return 288'h3000030020000000220000000001400000000000003000000;
+              5: return 288'h30000000000002000000000000001040000000000030000000;
+              6: return 288'h300000000000002000000000000001000000000000000030033;
+              7: return 288'h3000000000000002000000000000001000000000000000300000;
+              8: return 288'h30030000000002000000100404400000000000000000020000;
+              9: return 288'h40000030000010000000200000000003004000000000000300;
+              10: return 288'h3000000000000002000000100000000000000000000000020000;
+              11: return 288'h200100001020000000001000303300000000000000002000000;
+              12: return 288'h2030000010000004000000000000000000000000000000;
+              13: return 288'h3000000020000010000000000500020040000000000000020000;
+              14: return 288'h2000030010000004000000000000000000000000000000;
+              15: return 288'h1000000020000000000000000000000000000000000000;
+              16: return 288'h50000200001100000010000000004000030000000000000000023213;
+              17: return 288'h1000000020000000000000000000000000000000000000;
+              18: return 288'h100000000000000020000000000000000000000000000000000000;
+              19: return 288'h133000000000000020000000000000000000000000000000000000;
               20: return 288'h100000000000000000000000000000000000000000000000000000;
               21: return 288'h100000000000000000000000000000000000000000000000000000;
-              22: return 288'h13100010000000000200000000004000000000000000000000200000;
-              23: return 288'h34000000300000000000300000100000000000000000000200000110;
-              24: return 288'h2000000000000000001200200000000000000;
-              25: return 288'h2000000000000000001200200000000000000;
-              26: return 288'h200000000000000001010000000000000000;
-              27: return 288'h100000000000000001000000000000000000;
-              28: return 288'h1000000000000000001000100000000000000;
-              29: return 288'h200000000000000000100000000000000001000000000000000000;
-              30: return 288'h1000000000000000010000000000000000000;
-              31: return 288'h1000000000000000000000000000000000000;
-              32: return 288'h1000000000000000000000000000000000000;
-              33: return 288'h1000000000000202000200000000000000000000;
-              34: return 288'h1000000000030000000000000000000000000200;
-              35: return 288'h1000000000020000000100000000000000000000;
-              36: return 288'h1000000000003000000000000000000000002000;
-              37: return 288'h10000000000020000000000000000000000000000;
-              38: return 288'h10000000000020000000000000000000000000000;
-              39: return 288'h10000000000000000000000000000000000000000;
-              40: return 288'h10000000000002000000000000000000000000000;
-              41: return 288'h10000000000000000000000000000000000000000;
-              42: return 288'h10000000000000000000000000000000000000000;
-              43: return 288'h100000000000000000000020000000000000000000000000000000;
-              44: return 288'h2000000000000000000000040000111000100000000000000030002;
-              45: return 288'h21000000000000000000000030000000000000000000000000010000;
-              46: return 288'h1000000000000000000000000000000000000000000000000020000;
-              47: return 288'h1000000;
-              48: return 288'h2000000000000000000000000001000000;
-              49: return 288'h1000000000;
-              50: return 288'h1000000000000000000000000000000000;
-              51: return 288'h1000000000000000000000000000000000;
-              52: return 288'h1000000000000000000000000000000000;
+              22: return 288'h1200001010000000000030000000004400040000000000020000000;
+              23: return 288'h100000100000000020000000000303300030000000000000010001;
+              24: return 288'h200000000000000000100030000000000000;
+              25: return 288'h200000000000000000100230000000000000;
+              26: return 288'h20000000000000000110030000000000000;
+              27: return 288'h10000000000000000100000000000000000;
+              28: return 288'h100000000000000000100020000000000000;
+              29: return 288'h20000000000000000010000000000000000100000000000000000;
+              30: return 288'h100000000000000000010010000000000000;
+              31: return 288'h100000000000000000000000000000000000;
+              32: return 288'h100000000000000000000000000000000000;
+              33: return 288'h100000000002000000000000000000000300000;
+              34: return 288'h100000000002000000000000000000000100000;
+              35: return 288'h100000000000000000000000000000200000000;
+              36: return 288'h100000002000000000000000000000000000000;
+              37: return 288'h1000000002000000000000000000000000000000;
+              38: return 288'h1000000200000000000000000000000000000000;
+              39: return 288'h1000000000000000000000000000000100000000;
+              40: return 288'h1000000200000000000000000000000000000000;
+              41: return 288'h1000000200000000000000000000000000000000;
+              42: return 288'h1000000200000000010110000000000000000000;
+              43: return 288'h10000000000000000000000000000000000000000000000000000;
+              44: return 288'h2100000000000000000000000003000000000000000000000002000;
+              45: return 288'h2200000000000000000000000000000000000000000000000000010;
+              46: return 288'h2000000000000000000000000000000000000000000000000001000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000000000000000000000000000001000000000000203000000000;
-              1: return 288'h100000000000000000000000000001000000000000102000000000;
-              2: return 288'h300000000000000000000000000020000000000000100000000000;
-              3: return 288'h20000000000000000000000000000002000000000001000000000000;
-              4: return 288'h10000000002000020000000000;
-              5: return 288'h10000000000000000000000000;
-              6: return 288'h2000000000000000000000000000100000000000000000000000000;
-              7: return 288'h100000000000000000000000000;
-              8: return 288'h100000000000000000000000000;
+              0: return 288'h1000000000000000000000000000000200000000000020300000000;
+              1: return 288'h100010000000000000000000000000100000000000010100000000;
+              2: return 288'h200000000000000000000000000001000000000000010000000000;
+              3: return 288'h200000000000000000000000000000100000000000100000000000;
+              4: return 288'h1000000000200000200000000;
+              5: return 288'h1000000000000000000000000;
+              6: return 288'h10000000000000000000000000;
+              7: return 288'h10000000000000000000000000;
+              8: return 288'h10000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h1000000000000000000000000000;
-              1: return 288'h1000000000000000000000000000000;
-              2: return 288'h1000000000000000000000000000;
-              3: return 288'h1000000000000000000000000000000;
-              4: return 288'h1000000000000000000000000000;
-              5: return 288'h1000000000000000000000000000000;
-              6: return 288'h1000000000000000000000000000;
-              7: return 288'h1000000000000000000000000000000;
-              8: return 288'h10000000000000000000000000000000;
-              9: return 288'h100000000000000000000000000000000000;
-              10: return 288'h10000000000000000000000000000000;
-              11: return 288'h100000000000000000000000000000000000;
-              12: return 288'h10000000000000000000000000000000;
-              13: return 288'h100000000000000000000000000000000000000000;
-              14: return 288'h10000000000000000000000000000000;
-              15: return 288'h100000000000000000000000000000000000000000;
-              16: return 288'h1000000000000000000000000000000000000000000;
-              17: return 288'h1000000000000000000000000000000000000000000;
-              18: return 288'h1000000000000000000000000000000000000000000;
-              19: return 288'h1000000000000000000000000000000000000000000;
-              20: return 288'h1000000000000000000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000000000000000000;
-              22: return 288'h1000000000000000000000000000000000000000000;
-              23: return 288'h10000000000000000000000000000000000000000000;
-              24: return 288'h10000000000000000000000000000000000000000000000;
-              25: return 288'h1000000000000000000000000000000000000000000000000;
-              26: return 288'h10000000000000000000000000000000000000000000000;
-              27: return 288'h1000000000000000000000000000000000000000000000000;
-              28: return 288'h100000000000000000000000000000000000000000000000;
-              29: return 288'h1000000000000000000000000000000000000000000000000;
-              30: return 288'h100000000000000000000000000000000000000000000000;
-              31: return 288'h1000000000000000000000000000000000000000000000000;
+              0: return 288'h10000000000000000000;
+              1: return 288'h100000000000000000000000000;
+              2: return 288'h10000000000000000000;
+              3: return 288'h100000000000000000000000000;
+              4: return 288'h10000000000000000000;
+              5: return 288'h100000000000000000000000000;
+              6: return 288'h10000000000000000000;
+              7: return 288'h100000000000000000000000000;
+              8: return 288'h100000000000000000000000000000;
+              9: return 288'h1000000000000000000000000000000;
+              10: return 288'h100000000000000000000000000000;
+              11: return 288'h1000000000000000000000000000000;
+              12: return 288'h100000000000000000000000000000;
+              13: return 288'h1000000000000000000000000000000;
+              14: return 288'h100000000000000000000000000000;
+              15: return 288'h1000000000000000000000000000000;
+              16: return 288'h10000000000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000000000000000;
+              18: return 288'h10000000000000000000000000000000000;
+              19: return 288'h100000000000000000000000000000000000000000;
+              20: return 288'h10000000000000000000000000000000000000000;
+              21: return 288'h100000000000000000000000000000000000000000;
+              22: return 288'h10000000000000000000000000000000000000000;
+              23: return 288'h100000000000000000000000000000000000000000;
+              24: return 288'h100000000000000000000000000000000000000000;
+              25: return 288'h1000000000000000000000000000000000000000000;
+              26: return 288'h100000000000000000000000000000000000000000;
+              27: return 288'h1000000000000000000000000000000000000000000;
+              28: return 288'h1000000000000000000000000000000000000000000;
+              29: return 288'h1000000000000000000000000000000000000000000;
+              30: return 288'h1000000000000000000000000000000000000000000;
+              31: return 288'h1000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3153,89 +3245,90 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h2000000000000220002200000000000001000000020000;
-              1: return 288'h4300000000020003000000000000001020020000000;
-              2: return 288'h30000000200000000002000000000000001000200000004;
-              3: return 288'h2300000000020010000000000000001000000000000;
-              4: return 288'h400300000000020010000000155500000000000400000;
-              5: return 288'h2300000000000020010000000100000000000000020000;
-              6: return 288'h2000202200000000000020010000000133300000000000020000;
-              7: return 288'h35000622000000000020000000144400000000000030002;
-              8: return 288'h1010000000010000100000000000210000000000000;
-              9: return 288'h100000200003000000200000000000000000000000000;
-              10: return 288'h233000000000000100000000000400001000000000;
-              11: return 288'h2000320000000000000000020000000000000000000000000001;
-              12: return 288'h20000002000000000020000000000000000000000000001;
-              13: return 288'h1000100001000000400004433300000000000200000;
-              14: return 288'h200100000001000000300003300000000000000200000;
-              15: return 288'h204000001000000500000000000302000000000000;
-              16: return 288'h100022001020000000300000000000000000000000000;
-              17: return 288'h200001002000000000004400000000000000030000;
-              18: return 288'h100000001000000000000000000000000000000000000;
-              19: return 288'h100000001000000000000000000000000000000000000;
-              20: return 288'h2000011100000001020000000000030000000000000000020000;
-              21: return 288'h1000030000010100000000002000000000000000000000020000;
-              22: return 288'h1;
-              23: return 288'h1;
-              24: return 288'h10000000000000000020000003300200000000000100000;
-              25: return 288'h200000000000000000000000100000;
-              26: return 288'h200000000000100000000000000;
-              27: return 288'h200000000000000000101000000000000;
-              28: return 288'h200300000000000000100000000000000000100000000000000;
-              29: return 288'h100000000000000110000000000000;
-              30: return 288'h100000010001101000000000000000;
-              31: return 288'h200000000000000000001000000030000000000000000000000;
-              32: return 288'h1000000020000101010000010000000;
-              33: return 288'h1000000200000000000000000000000;
-              34: return 288'h10000000000000000001000000000000000000000000000000;
-              35: return 288'h10000000000000000001000000000000000000000000000000;
-              36: return 288'h1000000000000000000000000000020;
-              37: return 288'h1000000000000000000000000000010;
-              38: return 288'h100000000000000000000000000000020;
-              39: return 288'h100000000200000000000000000000000;
+              0: return 288'h3200000000000020002200000000000001000040020000;
+              1: return 288'h46000330000000020003000000000000001040050004003;
+              2: return 288'h2400000300000000002000000000000001000050000000;
+              3: return 288'h400300000000020010000000000000001000050000000;
+              4: return 288'h400300000000020010000000155500000000000300000;
+              5: return 288'h34200000000000020010000000155500000004000000000;
+              6: return 288'h20000000000000020010000000100300030000030000000;
+              7: return 288'h200000000200000000020000000133300000000000020000;
+              8: return 288'h200000000010000100005044400000000000300000;
+              9: return 288'h100000000000200000300000000000000000000000000;
+              10: return 288'h2005020000000200000000000100004002200000000000030000;
+              11: return 288'h203000000000010000000000000400000000000000;
+              12: return 288'h122000000000010000004000000000000000300000;
+              13: return 288'h201000000000001000000000030000000000000000010000;
+              14: return 288'h20000000000001000000400003000000000000000020001;
+              15: return 288'h100000000000001000000000020000000000000000010000;
+              16: return 288'h3000040000000000002000000000000000000000000000000001;
+              17: return 288'h100002001030000000400000000000000000000000000;
+              18: return 288'h200300401050000000600000000000000000000000000;
+              19: return 288'h100202001000000000300000000000000000000000000;
+              20: return 288'h2000400000033001000000000000050000000000000000200000;
+              21: return 288'h1200100000000001003000000000040000000000000000020000;
+              22: return 288'h300000000000000000020000000000000000000000000001;
+              23: return 288'h20000000000000000000000000000000000000001;
+              24: return 288'h20000000000000000000000000000000000000001;
+              25: return 288'h200000010000000000000000100000;
+              26: return 288'h200000000000000102000000000000;
+              27: return 288'h200000000000100000000000000;
+              28: return 288'h200000000000000120000200000000;
+              29: return 288'h200000000000000000100000000000030;
+              30: return 288'h23000000000000000100000000000000000100000000000000;
+              31: return 288'h2000000000000001000000000000100000000000000;
+              32: return 288'h20000000000000000001000000300000000000000000000000;
+              33: return 288'h1000000000000101010000000000000;
+              34: return 288'h1000000000000000001000000000000;
+              35: return 288'h1000000000000000000000000000020;
+              36: return 288'h1000000000000000000000000000000;
+              37: return 288'h1000000000000000000000000000000;
+              38: return 288'h1000000000000000000000000000000;
+              39: return 288'h200000000000000000100000000300000000000000000000000;
               40: return 288'h100000000200000000000000000000000;
-              41: return 288'h1000000000200000000000000000000000;
-              42: return 288'h1000000000000000000000000000000020;
-              43: return 288'h20000020000000000010000000000000000000000;
-              44: return 288'h100000000000000000000000000000000000;
+              41: return 288'h100000000200000000000000000000000;
+              42: return 288'h1000000000000000000000000000000000;
+              43: return 288'h200000000000000001000000000000000000000000000000000;
+              44: return 288'h10000020000000000000000000000000000000030;
               45: return 288'h100000000000000000000000000000000000;
-              46: return 288'h1000000000000000000000000000000000000000000;
+              46: return 288'h100000000000000000000000000000000000;
               47: return 288'h1000000000000000000000000000000000000000000;
+              48: return 288'h10;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h100000000000000000000000000010000000002000000000;
-              1: return 288'h20000000000000000000000000000010000000001000000000;
-              2: return 288'h3000000000000000000000000020000000001000004000;
+              0: return 288'h10000000000000000000000000010000000002000000000;
+              1: return 288'h2000000200000000000000000010000000001000000200;
+              2: return 288'h300000000000000000000000000000020000000001000000000;
               3: return 288'h300000000000000000000000000000200000000010000000000;
-              4: return 288'h200000000000000000100000000000000000020;
-              5: return 288'h100000000000000000000000000000100000000000000000000;
+              4: return 288'h100000000000200002000;
+              5: return 288'h100000000000000001000;
               6: return 288'h1000000000000000000000;
               7: return 288'h1000000000000000000000;
-              8: return 288'h1000000000000000001000;
+              8: return 288'h1000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000000000000;
-              1: return 288'h100000000000000000000000;
-              2: return 288'h10000000000000000000000;
-              3: return 288'h100000000000000000000000;
-              4: return 288'h10000000000000000000000;
-              5: return 288'h100000000000000000000000;
-              6: return 288'h10000000000000000000000;
-              7: return 288'h100000000000000000000000;
-              8: return 288'h1000000000000000000000000;
-              9: return 288'h10000000000000000000000000;
-              10: return 288'h1000000000000000000000000;
-              11: return 288'h10000000000000000000000000;
-              12: return 288'h1000000000000000000000000;
-              13: return 288'h10000000000000000000000000;
-              14: return 288'h1000000000000000000000000;
-              15: return 288'h10000000000000000000000000;
+              0: return 288'h1000000000000;
+              1: return 288'h10000000000000000000000;
+              2: return 288'h1000000000000;
+              3: return 288'h10000000000000000000000;
+              4: return 288'h1000000000000;
+              5: return 288'h10000000000000000000000;
+              6: return 288'h1000000000000;
+              7: return 288'h10000000000000000000000;
+              8: return 288'h100000000000000000000000;
+              9: return 288'h1000000000000000000000000;
+              10: return 288'h100000000000000000000000;
+              11: return 288'h1000000000000000000000000;
+              12: return 288'h100000000000000000000000;
+              13: return 288'h1000000000000000000000000;
+              14: return 288'h100000000000000000000000;
+              15: return 288'h1000000000000000000000000;
               16: return 288'h100000000000000000000000000000;
               17: return 288'h100000000000000000000000000000000;
               18: return 288'h100000000000000000000000000000;
@@ -3262,65 +3355,63 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h3202203001200040010000000000000001000200000000;
-              1: return 288'h3003230000000020000000000000000001000000000000;
-              2: return 288'h3000220000000020000000000000000001000000000000;
-              3: return 288'h4002300000200050000000000000000001000000000000;
-              4: return 288'h3000200000200040000000000100000000003000000000;
-              5: return 288'h3000200000200500000000000100000000004000000000;
-              6: return 288'h30000000000200500000000000100000000000403030000;
-              7: return 288'h30000000000200500000000000100000000000200040000;
-              8: return 288'h36000000000200050010520025000000000004000000000;
-              9: return 288'h300000004002000000010040000000000000000400000000;
-              10: return 288'h2000000000200400010400004000000000003000000000;
-              11: return 288'h420300020001000022000000000002000000000004042200;
-              12: return 288'h20000011400400024000000000000200001330;
-              13: return 288'h200000004001000002000000000002000000000003000000;
-              14: return 288'h10000101504000001000000000000203032030;
-              15: return 288'h2100010000000001000000000003000010000000000000;
-              16: return 288'h100000002000000000000000000000000000000000000;
+              0: return 288'h20302000000200000010000000000000001000204022440;
+              1: return 288'h3004245000000020000000000000000001000000000000;
+              2: return 288'h2000220000000020000000000000000001000000000000;
+              3: return 288'h3002000000200000000000000000000001000000000000;
+              4: return 288'h3000000000200000000000000100000000003000000000;
+              5: return 288'h30200000000200000000000000100000000000402050000;
+              6: return 288'h30000000000200000000000000100000000004000000000;
+              7: return 288'h30000000000200000000000000160500040000000000000;
+              8: return 288'h20000300000200000010400002000000000000300000000;
+              9: return 288'h300000300000200000010000002000000000004000040000;
+              10: return 288'h400000306001000000020050555000000000000300000000;
+              11: return 288'h30000020001000022400040444000000000000300000000;
+              12: return 288'h1000100000000011000000000002330000300000000000;
+              13: return 288'h300000041000002600060666000000000002002003550;
+              14: return 288'h3000000030000101400040444000000000000200002000;
+              15: return 288'h21100010000000001000400030000000000000300010000;
+              16: return 288'h200003001000000000000000000000000000000000000;
               17: return 288'h100000002000000000000000000000000000000000000;
               18: return 288'h100000002000000000000000000000000000000000000;
-              19: return 288'h200000000002000000000000000000000000000000010000;
-              20: return 288'h100020000003000000000000000000000000000000000;
-              21: return 288'h300000000002004400400004000000000000100001030;
-              22: return 288'h3005004000000000000000000200001200;
-              23: return 288'h20000000000000000000000000000000010000;
-              24: return 288'h20000000000000000000000000000000000000000010000;
-              25: return 288'h20000000000000000000000000000000000000000010000;
+              19: return 288'h100000002000000000000000000000000000000000000;
+              20: return 288'h200000000002000000000000000000000000000000010000;
+              21: return 288'h30000000000001000000000000002000000000020001220;
+              22: return 288'h200003000500420003000000000000200001000;
+              23: return 288'h2000000000000000000000000000000010000;
+              24: return 288'h200000000000000000000000000000000000000000010000;
+              25: return 288'h10000;
               26: return 288'h200000000000001000000000000000000;
-              27: return 288'h100000000000000000001100000000000000000;
-              28: return 288'h2000000000000000001000000000000000000;
-              29: return 288'h2000000000000001010000000000000000;
-              30: return 288'h10000000200002000020000000000000000;
-              31: return 288'h10002002000000000000000300000000000;
-              32: return 288'h10000000100010000010000100000000000;
-              33: return 288'h1000000000000000000000000000002000000;
-              34: return 288'h1000000000000000000000000000020000000;
-              35: return 288'h1000002202000000000000000001000000000;
-              36: return 288'h10000000000000000000000000010000000000;
-              37: return 288'h10000000002000000000000000000000000000;
-              38: return 288'h10000000000000000000000000000000000000;
-              39: return 288'h100000000000000000000000000000000000000;
-              40: return 288'h100003000000000000000000000000020000000;
-              41: return 288'h10000002000000000000010000000000000000000;
-              42: return 288'h1000000002000000000000000000000000000000000;
-              43: return 288'h10;
-              44: return 288'h10;
-              45: return 288'h100000000000;
+              27: return 288'h2000000000000001020000000000000000;
+              28: return 288'h10020000000000000000000001020000000000000000;
+              29: return 288'h2000000000000000001000000000000000000;
+              30: return 288'h10000000000000001000000100000000000;
+              31: return 288'h10003000300000000000000000002000000;
+              32: return 288'h10000000000000000000000200000000000;
+              33: return 288'h1000000000000000000000000000020000000;
+              34: return 288'h1000002000200000000000000001000000000;
+              35: return 288'h10000000000000000000000000020000000000;
+              36: return 288'h10000002002000000000000000000001000000;
+              37: return 288'h10000002002000000000000000000000000000;
+              38: return 288'h10000000002000000000000000000000000000;
+              39: return 288'h100000000002000000000000000300000000000;
+              40: return 288'h100000000000000000000000000100000000000;
+              41: return 288'h10000000000000000000010000000000000000000;
+              42: return 288'h100000000000000000000000000000000000000000000000;
+              43: return 288'h100000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
               0: return 288'h100000000010000000000100;
-              1: return 288'h100000000010000000000020;
-              2: return 288'h100000000010000020000000;
-              3: return 288'h100000000010000000000010;
-              4: return 288'h1000000000002000000000000;
-              5: return 288'h1000000000000000020000000;
-              6: return 288'h1000000000000000030000020;
-              7: return 288'h1000000000001000000000000;
+              1: return 288'h2000000000000000000000100000000010000000000000;
+              2: return 288'h100000000010000020000020;
+              3: return 288'h1000000000000000000000100000000010000020000000;
+              4: return 288'h1000000000000000000000200;
+              5: return 288'h1000000000000000000000200;
+              6: return 288'h1000000000000000000000000;
+              7: return 288'h1000000000000000020000000;
               8: return 288'h10000000000000000000000000;
               default: return '0;
             endcase
@@ -3328,37 +3419,37 @@ package lane_schedule_pkg;
           2: begin
             case (index)
               0: return 288'h100000000000000000000000000;
-              1: return 288'h100000000000000000000000000000000;
+              1: return 288'h1000000000000000000000000000;
               2: return 288'h100000000000000000000000000;
-              3: return 288'h100000000000000000000000000000000;
+              3: return 288'h1000000000000000000000000000;
               4: return 288'h100000000000000000000000000;
-              5: return 288'h100000000000000000000000000000000;
+              5: return 288'h1000000000000000000000000000;
               6: return 288'h100000000000000000000000000;
-              7: return 288'h100000000000000000000000000000000;
-              8: return 288'h100000000000000000000000000000000;
-              9: return 288'h10000000000000000000000000000000000;
-              10: return 288'h1000000000000000000000000000000000;
-              11: return 288'h10000000000000000000000000000000000;
-              12: return 288'h1000000000000000000000000000000000;
-              13: return 288'h10000000000000000000000000000000000;
-              14: return 288'h1000000000000000000000000000000000;
-              15: return 288'h10000000000000000000000000000000000;
-              16: return 288'h10000000000000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000000000000;
-              18: return 288'h10000000000000000000000000000000000000;
-              19: return 288'h100000000000000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000000000000;
-              21: return 288'h100000000000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000000000000;
-              23: return 288'h1000000000000000000000000000000000000000;
-              24: return 288'h1000000000000000000000000000000000000000;
-              25: return 288'h1000000000000000000000000000000000000000000;
-              26: return 288'h1000000000000000000000000000000000000000;
-              27: return 288'h10000000000000000000000000000000000000000000;
-              28: return 288'h1000000000000000000000000000000000000000;
-              29: return 288'h10000000000000000000000000000000000000000000;
-              30: return 288'h1000000000000000000000000000000000000000;
-              31: return 288'h10000000000000000000000000000000000000000000;
+              7: return 288'h1000000000000000000000000000;
+              8: return 288'h10000000000000000000000000000;
+              9: return 288'h100000000000000000000000000000000;
+              10: return 288'h10000000000000000000000000000;
+              11: return 288'h100000000000000000000000000000000;
+              12: return 288'h10000000000000000000000000000;
+              13: return 288'h100000000000000000000000000000000;
+              14: return 288'h10000000000000000000000000000;
+              15: return 288'h100000000000000000000000000000000;
+              16: return 288'h100000000000000000000000000000000;
+              17: return 288'h1000000000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000000000;
+              19: return 288'h1000000000000000000000000000000000;
+              20: return 288'h1000000000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000000;
+              22: return 288'h1000000000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000000000;
+              24: return 288'h10000000000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000000000000;
+              26: return 288'h10000000000000000000000000000000000;
+              27: return 288'h100000000000000000000000000000000000000;
+              28: return 288'h10000000000000000000000000000000000;
+              29: return 288'h100000000000000000000000000000000000000;
+              30: return 288'h10000000000000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
