@@ -257,6 +257,11 @@ class Expr:
     def key(self):
         return tuple(sorted(self.terms.items(), key=repr))
 
+    # Orders and names follow the terms alone, never an object's address, so that every run of the
+    # scheduler writes the same package.
+    def __repr__(self):
+        return f"Expr({self.key()!r})"
+
     def __eq__(self, other):
         return isinstance(other, Expr) and self.key() == other.key()
 
