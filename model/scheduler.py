@@ -1176,6 +1176,10 @@ def emit_package(schedules, path):
         add(f"  localparam int {name} = {value};")
     array("CONSTANT_VALUE", CONSTANTS)
     add(f"  localparam int DYN_FORMULAS = {len(lp.DYN_NAMES)};")
+    loop_ranges = [lp.expression_range(value) for value in lp.FORMULAS.values()]
+    add("  // range of the pass-loop formulas, the ones between g and xn")
+    add(f"  localparam int LOOP_SHIFT_LOW = {min(low for low, _ in loop_ranges)};")
+    add(f"  localparam int LOOP_SHIFT_HIGH = {max(high for _, high in loop_ranges)};")
     add("  // dynamic shift n = 1 + 3 * formula + context copy, formulas in this order:")
     add("  // " + " ".join(lp.DYN_NAMES))
     array("NORM_SHIFT", variants[0][2]["norm_shift"])

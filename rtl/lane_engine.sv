@@ -297,11 +297,24 @@ module lane_engine (
     $error("lane_schedule_pkg lists %0d dynamic shift formulas", DYN_FORMULAS);
   end
 
-  function automatic logic signed [7:0] least(logic signed [7:0] a, logic signed [7:0] b);
+  // The pass-loop formulas are formed on LOOP_SHIFT_BITS and sign-extended, to keep their adders
+  // narrow. The true pivot exponent lies in [-15, 2], its scale in [-8, 1] and d in [0, SCHUR_MAX],
+  // so every operand of a min or max fits too; the package's range of the formulas is checked here.
+  localparam int LOOP_SHIFT_BITS = 5;
+
+  if (LOOP_SHIFT_LOW < -(1 << (LOOP_SHIFT_BITS - 1)) || LOOP_SHIFT_HIGH >= (1 << (LOOP_SHIFT_BITS - 1)))
+  begin : gen_formula_range
+    $error("pass-loop shifts from %0d to %0d need more than %0d bits", LOOP_SHIFT_LOW, LOOP_SHIFT_HIGH,
+           LOOP_SHIFT_BITS);
+  end
+
+  typedef logic signed [LOOP_SHIFT_BITS-1:0] loop_shift_t;
+
+  function automatic loop_shift_t least(loop_shift_t a, loop_shift_t b);
     return (a < b) ? a : b;
   endfunction
 
-  function automatic logic signed [7:0] largest(logic signed [7:0] a, logic signed [7:0] b);
+  function automatic loop_shift_t largest(loop_shift_t a, loop_shift_t b);
     return (a > b) ? a : b;
   endfunction
 
@@ -326,74 +339,83 @@ module lane_engine (
     end
   end
 
+  // e - 2c is the low bit of e, and d_(p-1) + e_p is the reciprocal's exponent of pass p.
   always_comb begin
     dyn_value[0] = '0;
     for (int copy = 0; copy < 3; copy++) begin
-      logic signed [7:0] e [1:4];
-      logic signed [7:0] c [1:4];
-      logic signed [7:0] d [1:3];
-      logic signed [7:0] half_d [1:3];    // half(d + 1), the exponent of a new cross entry
-      logic signed [7:0] w [2:4][1:3];    // exponent of a new inverse entry of pass p from cross column q
+      loop_shift_t e [1:4];
+      loop_shift_t c [1:4];
+      loop_shift_t odd [1:4];
+      loop_shift_t stored [1:4];          // the reciprocal's exponent
+      loop_shift_t d [1:3];
+      loop_shift_t half_d [1:3];          // half(d + 1), the exponent of a new cross entry
+      loop_shift_t w [2:4][1:3];          // exponent of a new inverse entry of pass p from cross column q
+      loop_shift_t loop_value [1:LOOP_FORMULAS];
       for (int p = 1; p <= 4; p++) begin
-        e[p] = 8'(true_pivot[copy][p - 1]);
-        c[p] = pivot_scale[copy][p - 1];
+        e[p] = LOOP_SHIFT_BITS'(true_pivot[copy][p - 1]);
+        c[p] = LOOP_SHIFT_BITS'(pivot_scale[copy][p - 1]);
+        odd[p] = LOOP_SHIFT_BITS'({1'b0, e[p][0]});
+        stored[p] = LOOP_SHIFT_BITS'(ctx_pivot[copy][p - 1]);
       end
       for (int p = 1; p <= 3; p++) begin
-        d[p] = $signed({4'b0000, schur[copy][p - 1]});
-        half_d[p] = (d[p] + 8'sd1) >>> 1;
+        d[p] = $signed({1'b0, schur[copy][p - 1]});
+        half_d[p] = $signed({2'b00, 3'((5'(schur[copy][p - 1]) + 5'd1) >> 1)});
       end
       for (int p = 2; p <= 4; p++) begin
         for (int q = 1; q <= 3; q++) begin
-          w[p][q] = least(largest(-c[p] - 8'sd9, c[p] + half_d[q] + 8'sd4), 8'sd6);
+          w[p][q] = least(largest(-c[p] - 5'sd9, c[p] + half_d[q] + 5'sd4), 5'sd6);
         end
       end
 
-      dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2 - 8'($signed({1'b0, ctx_t[copy]}));
-
       // pass 1
-      dyn_value[1 + 3 * 1 + copy] = -c[1] + e[1] - half_d[1];
-      dyn_value[1 + 3 * 2 + copy] = -2 * c[1] + e[1];
-      dyn_value[1 + 3 * 3 + copy] = e[1];
-      dyn_value[1 + 3 * 4 + copy] = -d[1];
+      loop_value[1] = -c[1] + e[1] - half_d[1];
+      loop_value[2] = odd[1];
+      loop_value[3] = stored[1];
+      loop_value[4] = -d[1];
 
       // pass 2
-      dyn_value[1 + 3 * 5 + copy] = -c[2] + d[1] + e[2] - half_d[2];
-      dyn_value[1 + 3 * 6 + copy] = -c[2] + e[2] + half_d[1] - w[2][1];
-      dyn_value[1 + 3 * 7 + copy] = -2 * c[2] + e[2];
-      dyn_value[1 + 3 * 8 + copy] = d[1] + e[2];
-      dyn_value[1 + 3 * 9 + copy] = d[1] - d[2];
-      dyn_value[1 + 3 * 10 + copy] = c[2] + half_d[1] + w[2][1];
+      loop_value[5] = -c[2] + d[1] + e[2] - half_d[2];
+      loop_value[6] = -c[2] + e[2] + half_d[1] - w[2][1];
+      loop_value[7] = odd[2];
+      loop_value[8] = stored[2];
+      loop_value[9] = d[1] - d[2];
+      loop_value[10] = c[2] + half_d[1] + w[2][1];
 
       // pass 3
-      dyn_value[1 + 3 * 11 + copy] = -c[3] + d[2] + e[3] - half_d[3];
-      dyn_value[1 + 3 * 12 + copy] = -c[3] + e[3] + half_d[1] - w[3][1];
-      dyn_value[1 + 3 * 13 + copy] = -c[3] + e[3] + half_d[2] - w[3][2];
-      dyn_value[1 + 3 * 14 + copy] = -2 * c[3] + e[3];
-      dyn_value[1 + 3 * 15 + copy] = d[2] + e[3];
-      dyn_value[1 + 3 * 16 + copy] = d[2] - d[3];
-      dyn_value[1 + 3 * 17 + copy] = c[3] + half_d[1] + w[3][1];
-      dyn_value[1 + 3 * 18 + copy] = c[3] + half_d[1] + w[3][2];
-      dyn_value[1 + 3 * 19 + copy] = c[3] + half_d[1] - w[2][1] + w[3][2];
-      dyn_value[1 + 3 * 20 + copy] = c[3] + half_d[2] + w[3][2];
+      loop_value[11] = -c[3] + d[2] + e[3] - half_d[3];
+      loop_value[12] = -c[3] + e[3] + half_d[1] - w[3][1];
+      loop_value[13] = -c[3] + e[3] + half_d[2] - w[3][2];
+      loop_value[14] = odd[3];
+      loop_value[15] = stored[3];
+      loop_value[16] = d[2] - d[3];
+      loop_value[17] = c[3] + half_d[1] + w[3][1];
+      loop_value[18] = c[3] + half_d[1] + w[3][2];
+      loop_value[19] = c[3] + half_d[1] - w[2][1] + w[3][2];
+      loop_value[20] = c[3] + half_d[2] + w[3][2];
 
       // pass 4
-      dyn_value[1 + 3 * 21 + copy] = -c[4] + e[4] + half_d[1] - w[4][1];
-      dyn_value[1 + 3 * 22 + copy] = -c[4] + e[4] + half_d[2] - w[4][2];
-      dyn_value[1 + 3 * 23 + copy] = -c[4] + e[4] + half_d[3] - w[4][3];
-      dyn_value[1 + 3 * 24 + copy] = -2 * c[4] + e[4];
-      dyn_value[1 + 3 * 25 + copy] = c[4] + half_d[1] + w[4][1];
-      dyn_value[1 + 3 * 26 + copy] = c[4] + half_d[1] + w[4][2];
-      dyn_value[1 + 3 * 27 + copy] = c[4] + half_d[1] + w[4][3];
-      dyn_value[1 + 3 * 28 + copy] = c[4] + half_d[1] - w[3][1] + w[4][3];
-      dyn_value[1 + 3 * 29 + copy] = c[4] + half_d[2] + w[4][2];
-      dyn_value[1 + 3 * 30 + copy] = c[4] + half_d[2] + w[4][3];
-      dyn_value[1 + 3 * 31 + copy] = c[4] + half_d[2] - w[3][2] + w[4][3];
-      dyn_value[1 + 3 * 32 + copy] = c[4] + half_d[3] + w[4][3];
+      loop_value[21] = -c[4] + e[4] + half_d[1] - w[4][1];
+      loop_value[22] = -c[4] + e[4] + half_d[2] - w[4][2];
+      loop_value[23] = -c[4] + e[4] + half_d[3] - w[4][3];
+      loop_value[24] = odd[4];
+      loop_value[25] = c[4] + half_d[1] + w[4][1];
+      loop_value[26] = c[4] + half_d[1] + w[4][2];
+      loop_value[27] = c[4] + half_d[1] + w[4][3];
+      loop_value[28] = c[4] + half_d[1] - w[3][1] + w[4][3];
+      loop_value[29] = c[4] + half_d[2] + w[4][2];
+      loop_value[30] = c[4] + half_d[2] + w[4][3];
+      loop_value[31] = c[4] + half_d[2] - w[3][2] + w[4][3];
+      loop_value[32] = c[4] + half_d[3] + w[4][3];
 
       // new inverse entries of pass 4 as the filter reads them
-      dyn_value[1 + 3 * 33 + copy] = -w[4][1];
-      dyn_value[1 + 3 * 34 + copy] = -w[4][2];
-      dyn_value[1 + 3 * 35 + copy] = -w[4][3];
+      loop_value[33] = -w[4][1];
+      loop_value[34] = -w[4][2];
+      loop_value[35] = -w[4][3];
+
+      dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2 - 8'($signed({1'b0, ctx_t[copy]}));
+      for (int f = 1; f <= LOOP_FORMULAS; f++) begin
+        dyn_value[1 + 3 * f + copy] = 8'(loop_value[f]);
+      end
 
       dyn_value[1 + 3 * INVERSE_FORMULA + copy] = -ctx_inverse[copy];
       for (int i = 0; i < 4; i++) begin

@@ -101,6 +101,9 @@ package lane_schedule_pkg;
     endcase
   endfunction
   localparam int DYN_FORMULAS = 55;
+  // range of the pass-loop formulas, the ones between g and xn
+  localparam int LOOP_SHIFT_LOW = -15;
+  localparam int LOOP_SHIFT_HIGH = 8;
   // dynamic shift n = 1 + 3 * formula + context copy, formulas in this order:
   // g -c1+e1-half(d1+1) -2*c1+e1 e1 -d1 -c2+d1+e2-half(d2+1) -c2+e2+half(d1+1)-min(max(-c2-9,c2+half(d1+1)+4),6) -2*c2+e2 d1+e2 d1-d2 c2+half(d1+1)+min(max(-c2-9,c2+half(d1+1)+4),6) -c3+d2+e3-half(d3+1) -c3+e3+half(d1+1)-min(max(-c3-9,c3+half(d1+1)+4),6) -c3+e3+half(d2+1)-min(max(-c3-9,c3+half(d2+1)+4),6) -2*c3+e3 d2+e3 d2-d3 c3+half(d1+1)+min(max(-c3-9,c3+half(d1+1)+4),6) c3+half(d1+1)+min(max(-c3-9,c3+half(d2+1)+4),6) c3+half(d1+1)-min(max(-c2-9,c2+half(d1+1)+4),6)+min(max(-c3-9,c3+half(d2+1)+4),6) c3+half(d2+1)+min(max(-c3-9,c3+half(d2+1)+4),6) -c4+e4+half(d1+1)-min(max(-c4-9,c4+half(d1+1)+4),6) -c4+e4+half(d2+1)-min(max(-c4-9,c4+half(d2+1)+4),6) -c4+e4+half(d3+1)-min(max(-c4-9,c4+half(d3+1)+4),6) -2*c4+e4 c4+half(d1+1)+min(max(-c4-9,c4+half(d1+1)+4),6) c4+half(d1+1)+min(max(-c4-9,c4+half(d2+1)+4),6) c4+half(d1+1)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d1+1)-min(max(-c3-9,c3+half(d1+1)+4),6)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d2+1)+min(max(-c4-9,c4+half(d2+1)+4),6) c4+half(d2+1)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d2+1)-min(max(-c3-9,c3+half(d2+1)+4),6)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d3+1)+min(max(-c4-9,c4+half(d3+1)+4),6) -min(max(-c4-9,c4+half(d1+1)+4),6) -min(max(-c4-9,c4+half(d2+1)+4),6) -min(max(-c4-9,c4+half(d3+1)+4),6) xn nw00 nw01 nw02 nw03 nw11 nw12 nw13 nw22 nw23 nw33 u0 l0 u1 l1 u2 l2 u3 l3
   function automatic int norm_shift(int index);
