@@ -178,6 +178,7 @@ class Schedule:
             for dest in dests_of(op):
                 self.producer[dest] = index
         self.assumed = {}
+        self.written = {}       # context field -> first readable tau, kept by Builder.bind
         self.a_units = A_UNITS[multipliers]
         self.wide_values = {op.dest for op in self.ops if op.kind == "mac" and op.sat == lp.SAT_WIDE}
 
@@ -192,11 +193,7 @@ class Schedule:
     def context_ready(self, field):
         if field in ENTRY_FIELDS:
             return CTX_FIRST
-        for index, op in enumerate(self.ops):
-            write = context_write(op, self.time.get(index, None)) if index in self.time else None
-            if write is not None and write[0] == field:
-                return write[1]
-        return None
+        return self.written.get(field)
 
 
 def mac_footprint(schedule, op, t, unit):
@@ -262,6 +259,9 @@ class Builder:
     def bind(self, index, t, unit):
         op = self.s.ops[index]
         self.s.time[index] = t
+        write = context_write(op, t)
+        if write is not None:
+            self.s.written.setdefault(write[0], write[1])
         if op.kind == "mac":
             self.s.unit[index] = unit
             for u, c in mac_footprint(self.s, op, t, unit):
@@ -622,7 +622,17 @@ def t_max():
 SIGMA_S_BITS = 16           # sigma_s in the engine and the reciprocal's floor
 
 
+SIGMA_S_MADE = {}
+
+
 def sigma_s_limit():
+    key = (lp.GRAM_TOP, lp.GRAM_WINDOW)
+    if key not in SIGMA_S_MADE:
+        SIGMA_S_MADE[key] = sigma_s_limit_made()
+    return SIGMA_S_MADE[key]
+
+
+def sigma_s_limit_made():
     """Largest sigma^2 << (2k + 4 + t) over every 12-bit sigma^2, with k at most the sigma^2 bound and t
     at most what a diagonal bound of sigma^2 << (2k + 4) alone gives, since the bound includes it."""
     limits = gram_exponent_limits()
