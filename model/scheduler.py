@@ -45,6 +45,13 @@ A_UNITS = {8: 3, 9: 3, 10: 4, 11: 4, 12: 4}
 # fewest for which each count schedules, so that the other units keep narrow accumulators.
 OFFSET_UNITS = {8: 2, 9: 2, 10: 4, 11: 3, 12: 3}
 
+# The filter of one RE runs on those units in the frame cycles of the first three passes of the
+# next RE, and at 8, 9 and 11 multipliers its work there sets the latency. An inversion product
+# takes one of them only after waiting OFFSET_WAIT cycles for another unit. With any wait, 10 and 12
+# do not schedule: at 10 the filter has four of the six shared units, and at 12 a pass needs every
+# unit in the cycle that its reciprocal arrives.
+OFFSET_WAIT = {8: 5, 9: 5, 10: 0, 11: 5, 12: 0}
+
 REPO = Path(__file__).resolve().parent.parent
 
 
@@ -216,6 +223,8 @@ class Builder:
         self.demap_busy = [None] * t_mod
         self.norm_busy = [None] * t_mod
         self.port_sources = [[set(), set(), set()] for _ in range(multipliers)]
+        shared = multipliers - self.s.a_units
+        self.offset_set = set(range(shared - offset_units, shared)) if offset_units else set()
 
     def earliest(self, index):
         op = self.s.ops[index]
@@ -397,6 +406,8 @@ class Builder:
             return False
         if op.kind == "mac":
             free = self.free_units(op, t, units)
+            if op.phase == "B" and t - self.earliest(index) < OFFSET_WAIT[self.s.multipliers]:
+                free = [u for u in free if u not in self.offset_set and not (is_pair(op) and u + 1 in self.offset_set)]
             if not free:
                 return False
             self.bind(index, t, min(free, key=lambda u: (self.unit_cost(op, u), u)))
