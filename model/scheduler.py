@@ -225,8 +225,18 @@ class Builder:
         self.port_sources = [[set(), set(), set()] for _ in range(multipliers)]
         shared = multipliers - self.s.a_units
         self.offset_set = set(range(shared - offset_units, shared)) if offset_units else set()
+        # an operation's earliest cycle is final once its inputs are placed, which is the only time
+        # it is asked for
+        self.earliest_made = {}
+        self.inputs_made = set()
+        self.inputs_of = {}
 
     def earliest(self, index):
+        if index not in self.earliest_made:
+            self.earliest_made[index] = self.earliest_of(index)
+        return self.earliest_made[index]
+
+    def earliest_of(self, index):
         op = self.s.ops[index]
         t = 0
         for source, offset in [(src, when) for src, when in register_reads(op, 0)]:
@@ -390,14 +400,18 @@ class Builder:
                 raise ScheduleError("list schedule does not converge: " + " ".join(names))
 
     def inputs_placed(self, i):
+        if i in self.inputs_made:
+            return True
         s = self.s
-        op = s.ops[i]
-        for source in op.sources():
-            if source[0] == "reg" and s.producer[source[1]] not in s.time:
-                return False
-        for field, _ in context_reads(op, 0):
-            if field not in ENTRY_FIELDS and s.context_ready(field) is None:
-                return False
+        if i not in self.inputs_of:
+            op = s.ops[i]
+            producers = {s.producer[source[1]] for source in op.sources() if source[0] == "reg"}
+            fields = {field for field, _ in context_reads(op, 0) if field not in ENTRY_FIELDS}
+            self.inputs_of[i] = (producers, fields)
+        producers, fields = self.inputs_of[i]
+        if any(j not in s.time for j in producers) or any(s.context_ready(f) is None for f in fields):
+            return False
+        self.inputs_made.add(i)
         return True
 
     def try_place(self, index, t, units):
@@ -453,6 +467,10 @@ class Builder:
         b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
         first = [i for i in b_ops if ops[i].kind != "mac"][:2]
         self.list_schedule(b_ops, shared, {i: self.b_floor for i in first})
+        # the proof rejects an inversion longer than the interval, so the filter is not placed for it
+        span = max(result_time(ops[i], s.time[i]) for i in b_ops) - min(s.time[i] for i in b_ops)
+        if span > t_mod:
+            raise ScheduleError(f"inversion takes {span} cycles, over the interval {t_mod}")
 
         # the filter's operations with the product offset need the widest accumulators, so they go
         # on the last shared units only and the others stay narrow
