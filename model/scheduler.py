@@ -47,9 +47,9 @@ OFFSET_UNITS = {8: 2, 9: 2, 10: 4, 11: 3, 12: 3}
 
 # The filter of one RE runs on those units in the frame cycles of the first three passes of the
 # next RE, and at 8, 9 and 11 multipliers its work there sets the latency. An inversion product
-# takes one of them only after waiting OFFSET_WAIT cycles for another unit. With any wait, 10 and 12
-# do not schedule: at 10 the filter has four of the six shared units, and at 12 a pass needs every
-# unit in the cycle that its reciprocal arrives.
+# takes one of them only after waiting OFFSET_WAIT cycles for another unit. With a wait of 1 to 6
+# cycles, 10 and 12 do not schedule: at 10 the filter has four of the six shared units, and at 12 a
+# pass needs every unit in the cycle that its reciprocal arrives.
 OFFSET_WAIT = {8: 5, 9: 5, 10: 0, 11: 5, 12: 0}
 
 REPO = Path(__file__).resolve().parent.parent
