@@ -210,9 +210,11 @@ inverse exponent    0 to 45       leading one of a 30-bit diagonal, less 2c
 The second part of each filter sum (x) takes the first part (xp) back as its addend, shifted left
 by the same amount that shifted xp right. That addend is bounded by xp's own sum plus one step of
 the shift, not by the 30-bit register shifted by the largest amount. The unit's width is the
-largest need of its operations, and at least the 36 bits of a product, so a pair partner's term
-fits. A narrower accumulator gives the same result bits, because the true sum of every operation
-fits, and its saturation mask is empty where the result width reaches past the top bit.
+largest need of its operations, and at least the 36 bits of a product. The partner of a pair forms
+its product in its own width before the lead unit adds it, so a unit that serves as a partner is
+also sized for those products (38 bits for two 19-bit words of the pass loop). A narrower
+accumulator gives the same result bits, because the true sum of every operation fits, and its
+saturation mask is empty where the result width reaches past the top bit.
 
 The filter's operations with the product offset (the narrowed inverse, xp, x, e and u) need up to
 58 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
@@ -269,18 +271,24 @@ The scheduler proves, for every multiplier count, and fails on any violation:
 * wide registers are never multiplier operands,
 * the inversion ends within T of its first reciprocal, and the LLRs are ready before 3T, while the
   engine still counts the RE in flight,
-* every operation fits its unit's accumulator, and no accumulator is narrower than a product.
+* every operation fits its unit's accumulator, the product of a pair fits its partner's
+  accumulator, and no accumulator is narrower than a product.
 
 The LLR rule once allowed a result at exactly 3T, which the engine cannot signal, because its
 in-flight bits stop at the third frame. No committed schedule had hit it. With the filter kept on
 four units, 10 multipliers first scheduled its result at 168 = 3T and the bench saw no result at
 all, so the rule is now strict.
 
-``python3 model/scheduler.py --self-test`` breaks a proven schedule in nine ways (an update issued
-before its operands, a late inverse entry, an input read after T, two chains on one unit, registers
-shared while live, a result at 3T, an accumulator one bit short, a filter operation on a narrow
-unit, an accumulator narrower than a product) and exits with an error if the proof misses any of
-them.
+``python3 model/scheduler.py --self-test`` breaks a proven schedule in thirteen ways and exits with
+an error if the proof misses any of them:
+
+* an update issued before its operands, a late inverse entry, an input read after T, two chains on
+  one unit, registers shared while live and a result at 3T,
+* an accumulator one bit short, a filter operation on a narrow unit, an accumulator narrower than a
+  product, and the schedule at 8 multipliers with each accumulator sized only by the operations
+  that its unit leads (unit 1 at 36 bits for the 38-bit products that it forms as a partner),
+* a pass-loop addend shift below zero, a Gram exponent that leaves G no output shift, and sigma_s
+  over its 16 bits.
 
 Pass loop
 ~~~~~~~~~

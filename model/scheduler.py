@@ -774,14 +774,24 @@ def accumulator_need(op, ranges):
     return accumulator_bound(op, ranges).bit_length() + 1
 
 
+# The partner of a pair forms the second product in its own accumulator width before the lead unit
+# adds it, so that width must hold the product too. Two pass-loop words give 38 bits.
+def partner_need(op):
+    a, b, _ = op.terms[1]
+    return ((magnitude(a) * magnitude(b)) << op.offset).bit_length() + 1
+
+
 def size_accumulators(s):
-    """Each unit's width: the largest need of its operations, and at least a full product."""
+    """Each unit's width: the largest need of its operations and of the pair products it forms as a
+    partner, and at least a full product."""
     ranges = exponent_ranges()
     s.accumulator = {unit: PRODUCT_BITS for unit in range(s.multipliers)}
     for index, op in enumerate(s.ops):
         if op.kind == "mac":
             unit = s.unit[index]
             s.accumulator[unit] = max(s.accumulator[unit], accumulator_need(op, ranges))
+            if is_pair(op):
+                s.accumulator[unit + 1] = max(s.accumulator[unit + 1], partner_need(op))
 
 
 # PROOF
@@ -882,6 +892,13 @@ def check(s):
         width = s.accumulator.get(s.unit.get(index))
         if width is None or need > width:
             problems.append(f"{op.dest} needs {need} accumulator bits, unit {s.unit.get(index)} has {width}")
+        if is_pair(op) and s.unit.get(index) is not None:
+            partner = s.unit[index] + 1
+            need = partner_need(op)
+            width = s.accumulator.get(partner)
+            if width is None or need > width:
+                problems.append(f"{op.dest} needs {need} accumulator bits on its pair partner, unit {partner} "
+                                f"has {width}")
     for unit, width in s.accumulator.items():
         if width < PRODUCT_BITS:
             problems.append(f"unit {unit} has {width} accumulator bits, less than a product")
@@ -1466,6 +1483,19 @@ def self_test():
         s.unit[next(i for i, op in enumerate(ops) if op.kind == "mac" and op.offset)] = narrowest
         return s
 
+    # the schedule at 8 multipliers with each accumulator sized only by the operations that its unit
+    # leads, which left unit 1 at 36 bits for the 38-bit products that it forms as a pair partner
+    eight = build(8)
+
+    def partner_sized_by_own_operations():
+        s = copy_schedule(eight)
+        ranges = exponent_ranges()
+        s.accumulator = {unit: PRODUCT_BITS for unit in range(s.multipliers)}
+        for index, op in enumerate(ops):
+            if op.kind == "mac":
+                s.accumulator[s.unit[index]] = max(s.accumulator[s.unit[index]], accumulator_need(op, ranges))
+        return s
+
     cases = [
         ("update issued before its operands", moved(first_update, -3), "readable from"),
         ("inverse entry late", moved(last_inverse, 6), "inversion takes"),
@@ -1476,6 +1506,7 @@ def self_test():
         ("accumulator one bit short", narrow_unit(), "accumulator bits"),
         ("filter operation on a narrow unit", offset_on_narrow_unit(), "accumulator bits"),
         ("accumulator narrower than a product", unit_below_product(), "less than a product"),
+        ("pair partner sized by its own operations", partner_sized_by_own_operations(), "on its pair partner"),
     ]
     # G's bound lifted a bit too far: at k = K_MAX its output shift reaches 0, and then sigma_s
     # outgrows its register

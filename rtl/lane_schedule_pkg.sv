@@ -4,7 +4,7 @@ package lane_schedule_pkg;
 
   // SIZES
   localparam int VARIANTS = 5;
-  localparam int REGISTERS = 49;
+  localparam int REGISTERS = 48;
   localparam int WIDE_REGISTERS = 9;
   localparam int LLR_FIELDS = 32;
   localparam int MAC_WORD_BITS = 56;
@@ -41,10 +41,10 @@ package lane_schedule_pkg;
   endfunction
   function automatic int result_cycle(int index);
     case (index)
-      0: return 32;
-      1: return 48;
+      0: return 20;
+      1: return 35;
       2: return 43;
-      3: return 37;
+      3: return 25;
       4: return 39;
       default: return 0;
     endcase
@@ -61,36 +61,36 @@ package lane_schedule_pkg;
   endfunction
   function automatic int inverse_start(int index);
     case (index)
-      0: return 27;
-      1: return 33;
+      0: return 30;
+      1: return 35;
       2: return 26;
-      3: return 22;
+      3: return 24;
       4: return 26;
       default: return 0;
     endcase
   endfunction
   function automatic int inverse_end(int index);
     case (index)
-      0: return 99;
-      1: return 97;
+      0: return 102;
+      1: return 99;
       2: return 82;
-      3: return 74;
+      3: return 76;
       4: return 74;
       default: return 0;
     endcase
   endfunction
 
   // SOURCE NUMBERS
-  localparam int SRC_WIDE = 49;
-  localparam int SRC_H = 58;
-  localparam int SRC_Y = 90;
-  localparam int SRC_SIGMA = 98;
-  localparam int SRC_CONST = 99;
-  localparam int SRC_SIGMA_S = 103;
-  localparam int SRC_SCALE = 106;
-  localparam int SRC_SQRT_NORM = 109;
-  localparam int SRC_D2 = 121;
-  localparam int SOURCES = 133;
+  localparam int SRC_WIDE = 48;
+  localparam int SRC_H = 57;
+  localparam int SRC_Y = 89;
+  localparam int SRC_SIGMA = 97;
+  localparam int SRC_CONST = 98;
+  localparam int SRC_SIGMA_S = 102;
+  localparam int SRC_SCALE = 105;
+  localparam int SRC_SQRT_NORM = 108;
+  localparam int SRC_D2 = 120;
+  localparam int SOURCES = 132;
   function automatic int constant_value(int index);
     case (index)
       0: return 0;
@@ -425,8 +425,8 @@ package lane_schedule_pkg;
       0: begin
         case (unit)
           0: return 47;
-          1: return 37;
-          2: return 47;
+          1: return 38;
+          2: return 43;
           3: return 59;
           4: return 59;
           5: return 39;
@@ -438,9 +438,9 @@ package lane_schedule_pkg;
       1: begin
         case (unit)
           0: return 47;
-          1: return 37;
+          1: return 38;
           2: return 47;
-          3: return 36;
+          3: return 38;
           4: return 59;
           5: return 59;
           6: return 39;
@@ -452,7 +452,7 @@ package lane_schedule_pkg;
       2: begin
         case (unit)
           0: return 47;
-          1: return 37;
+          1: return 38;
           2: return 59;
           3: return 59;
           4: return 59;
@@ -467,9 +467,9 @@ package lane_schedule_pkg;
       3: begin
         case (unit)
           0: return 47;
-          1: return 37;
+          1: return 38;
           2: return 47;
-          3: return 36;
+          3: return 38;
           4: return 59;
           5: return 59;
           6: return 59;
@@ -483,9 +483,9 @@ package lane_schedule_pkg;
       4: begin
         case (unit)
           0: return 47;
-          1: return 36;
+          1: return 38;
           2: return 47;
-          3: return 36;
+          3: return 38;
           4: return 47;
           5: return 59;
           6: return 59;
@@ -511,41 +511,41 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 15;
-              1: return 22;
-              2: return 15;
+              0: return 10;
+              1: return 18;
+              2: return 19;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 16;
-              1: return 18;
-              2: return 10;
+              0: return 11;
+              1: return 19;
+              2: return 7;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 17;
-              1: return 19;
-              2: return 14;
+              0: return 13;
+              1: return 14;
+              2: return 10;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 26;
-              1: return 24;
+              0: return 20;
+              1: return 16;
               2: return 10;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 23;
-              1: return 17;
-              2: return 11;
+              0: return 18;
+              1: return 13;
+              2: return 9;
               default: return 0;
             endcase
           end
@@ -580,9 +580,9 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 13;
-              1: return 16;
-              2: return 13;
+              0: return 10;
+              1: return 22;
+              2: return 15;
               default: return 0;
             endcase
           end
@@ -590,39 +590,39 @@ package lane_schedule_pkg;
             case (port)
               0: return 10;
               1: return 17;
-              2: return 9;
+              2: return 8;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 11;
+              0: return 15;
               1: return 14;
-              2: return 10;
+              2: return 12;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 11;
-              1: return 16;
+              0: return 14;
+              1: return 13;
               2: return 3;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 23;
-              1: return 19;
-              2: return 14;
+              0: return 18;
+              1: return 10;
+              2: return 10;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 24;
-              1: return 19;
-              2: return 11;
+              0: return 18;
+              1: return 10;
+              2: return 10;
               default: return 0;
             endcase
           end
@@ -636,7 +636,7 @@ package lane_schedule_pkg;
           end
           7: begin
             case (port)
-              0: return 24;
+              0: return 32;
               1: return 32;
               2: return 2;
               default: return 0;
@@ -644,9 +644,9 @@ package lane_schedule_pkg;
           end
           8: begin
             case (port)
-              0: return 24;
-              1: return 32;
-              2: return 2;
+              0: return 32;
+              1: return 24;
+              2: return 1;
               default: return 0;
             endcase
           end
@@ -742,57 +742,57 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 15;
-              1: return 18;
-              2: return 12;
+              0: return 13;
+              1: return 17;
+              2: return 14;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 14;
-              1: return 16;
-              2: return 7;
+              0: return 13;
+              1: return 12;
+              2: return 6;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 10;
-              1: return 12;
-              2: return 9;
+              0: return 12;
+              1: return 17;
+              2: return 11;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 10;
-              1: return 13;
-              2: return 5;
+              0: return 12;
+              1: return 14;
+              2: return 3;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 19;
-              1: return 21;
-              2: return 11;
+              0: return 13;
+              1: return 11;
+              2: return 7;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 27;
-              1: return 19;
-              2: return 9;
+              0: return 14;
+              1: return 10;
+              2: return 8;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 20;
-              1: return 13;
-              2: return 11;
+              0: return 11;
+              1: return 8;
+              2: return 10;
               default: return 0;
             endcase
           end
@@ -942,65 +942,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h24081b262c6b14190b070f05000402;
-              1: return 512'h2f771f187471237a6e651c101117050a070f00030208;
-              2: return 512'h661a0a0d1614323100110f12070663;
+              0: return 512'hc0f0d011107096404;
+              1: return 512'h1f15701b1c1a13120309050d080106070400;
+              2: return 512'h65170933060831320213300c10150f140e0162;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h2917160715240f1a08040a090e020301;
-              1: return 512'h2f1f251465231b121116020b090e05040108;
-              2: return 512'h661913090e0710010663;
+              0: return 512'h16a140f0c160905080603;
+              1: return 512'h201f737c791c1b131a0e190d05010807060300;
+              2: return 512'h15161104020d62;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h26222b14206b16150507080f0d03040200;
-              1: return 512'h2f831f806525107d1b12020a0b091100050408;
-              2: return 512'h660c181734153301311007091363;
+              0: return 512'h106a120e140564030c09080107;
+              1: return 512'h208276161f7f0a1a1b19130d0800;
+              2: return 512'h651819121005020a0b62;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h7681d201f252d1e2122292a26181615081714040d090e030105;
-              1: return 512'h2f2e1f1e251b272c2b17152823241c100b0a071105000308;
-              2: return 512'h383634321b12040d0c63;
+              0: return 512'he01671d1a231e282725121f20241813170f0305;
+              1: return 512'h201f1b046d0f1a142a292622211c1209;
+              2: return 512'h30373531321d1b131262;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h681d2d1e2a1421222926181611201f25050a0b09076504;
-              1: return 512'h2f1d1f1b25141c15282423172b2c271108;
-              2: return 512'h3937353331061c100b1163;
+              0: return 512'he05670319281f202425121d1e231813170f;
+              1: return 512'h20191f121a1c2a292627212214;
+              2: return 512'h38363433301c1a0e62;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h57564f4e47463f3e55544d4c45443d3c595851504948414053524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b56574e4f46473e3f595851504948414053524b4a43423b3a;
-              2: return 512'h6263;
+              0: return 512'h56554e4d46453e3d54534c4b44433c3b5857504f4847403f52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a55564d4e45463d3e5857504f4847403f52514a4942413a39;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h595851504948414053524b4a43423b3a55544d4c45443d3c;
-              1: return 512'h60615e5f5c5d5a5b595851504948414057564f4e47463f3e55544d4c45443d3c;
-              2: return 512'h6263;
+              0: return 512'h5857504f4847403f52514a4942413a3954534c4b44433c3b;
+              1: return 512'h5f605d5e5b5c595a5857504f4847403f56554e4d46453e3d54534c4b44433c3b;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h595851504948414053524b4a43423b3a57564f4e47463f3e;
-              1: return 512'h61605f5e5d5c5b5a585950514849404155544d4c45443d3c57564f4e47463f3e;
-              2: return 512'h6263;
+              0: return 512'h5857504f4847403f52514a4942413a3956554e4d46453e3d;
+              1: return 512'h605f5e5d5c5b5a5957584f5047483f4054534c4b44433c3b56554e4d46453e3d;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
@@ -1011,73 +1011,73 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h150a071613050c120d03000402;
-              1: return 512'h2f2574232d6e1f1b1413000d0106020b;
-              2: return 512'hd1614310e0902120a08100763;
+              0: return 512'h281c0b14060711040102;
+              1: return 512'h6420177370286d1e1d1b1a180108140907130503020b;
+              2: return 512'h6516180d31300b010e120009080762;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h12130915020e0f0c0301;
-              1: return 512'h2f65252b2318712d1e1a1302040c05010b;
-              2: return 512'h66120c0807020f0963;
+              0: return 512'h51b6a0e07090d110301;
+              1: return 512'h23207c791d1e1c0a1909140d030604010b;
+              2: return 512'h13150f09100a0062;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h1928070a1613060d010204;
-              1: return 512'h2f25232d18151e1d0d010a05040b;
-              2: return 512'h18101513330506110063;
+              0: return 512'h20116a160a14190f01080702640604;
+              1: return 512'h2177207f1e1c0364070d1106040b;
+              2: return 512'h65171933320a08300c0f0762;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h2b6b090e1502040c016503;
-              1: return 512'h2f83258028237d2d7a101f1c0106030b;
-              2: return 512'h661163;
+              0: return 512'h236a1a1504140e18090d02010503;
+              1: return 512'h2182201e641d1b0d071105030b;
+              2: return 512'h650c62;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h282e6820212a291d1611171a1b1f0a0708130d01040206;
-              1: return 512'h2b2524222327282c261f1d1c1501650604030b;
-              2: return 512'h66383635331e1f1d1b1734320b63;
+              0: return 512'h56718292a19230d1c1f221a1b1d1e120f0e;
+              1: return 512'h191d0e202b2726242521;
+              2: return 512'h12373533301f1e1c1a62;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h681a1b1c2a29161f20211e141117150e090602040c030105;
-              1: return 512'h7813282c2622272524231e1c1d160d0503040b;
-              2: return 512'h35361939373432311c1a63;
+              0: return 512'h246718292a191c1f2223251a1b1d1e120f0e;
+              1: return 512'h181d0d212b2627252420;
+              2: return 512'h1138363432311d1b0a62;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h57564f4e47463f3e55544d4c45443d3c595851504948414053524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b56574e4f46473e3f595851504948414053524b4a43423b3a;
-              2: return 512'h6263;
+              0: return 512'h54534c4b44433c3b5857504f4847403f56554e4d46453e3d52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a5857504f4847403f56554e4d46453e3d52514a4942413a39;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h595851504948414053524b4a43423b3a55544d4c45443d3c;
-              1: return 512'h60615e5f5c5d5a5b595851504948414057564f4e47463f3e55544d4c45443d3c;
-              2: return 512'h6263;
+              0: return 512'h5857504f4847403f56554e4d46453e3d52514a4942413a3954534c4b44433c3b;
+              1: return 512'h5f605d5e5b5c595a57584f5047483f4056554e4d46453e3d54534c4b44433c3b;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h595851504948414053524b4a43423b3a57564f4e47463f3e;
-              1: return 512'h61605f5e5d5c5b5a585950514849404155544d4c45443d3c57564f4e47463f3e;
-              2: return 512'h6263;
+              0: return 512'h5857504f4847403f54534c4b44433c3b55564d4e45463d3e52514a4942413a39;
+              1: return 512'h605f5e5d5c5b5a5957584f5047483f4054534c4b44433c3b;
+              2: return 512'h62;
               default: return '0;
             endcase
           end
@@ -1088,81 +1088,81 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h262c08131800160d6506110b0402;
-              1: return 512'h27237422712e1d1916030c06020b;
-              2: return 512'h110e310d04090a0763;
+              0: return 512'h262c08131800160d6406110b0402;
+              1: return 512'h27237322702e1d1916030c06020b;
+              2: return 512'h110e300d04090a0762;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h2819166b0517100b020301;
-              1: return 512'h277723227d2e2d7a1c1803071016021105010b;
-              2: return 512'h150f0c02010d090863;
+              0: return 512'h2819166a0517100b020301;
+              1: return 512'h277623227c2e2d791c1803071016021105010b;
+              2: return 512'h150f0c02010d090862;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h296b0e17681c1e23181921050b06161011010204;
-              1: return 512'h272183232c2209652d162b1d2a1c1b030a100705040b;
-              2: return 512'h6632141335091917330412080c0063;
+              0: return 512'h296a0e17671c1e23181921050b06161011010204;
+              1: return 512'h272182232c2209642d162b1d2a1c1b030a100705040b;
+              2: return 512'h6531141334091917320412080c0062;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h2a681b25261a212224281317050b071610016503;
+              0: return 512'h2a671b25261a212224281317050b071610016403;
               1: return 512'h2c222d2b2923272a1f201d1a0806030b;
-              2: return 512'h6635123331180e63;
+              2: return 512'h6534123230180e62;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h6b681b25261a241c1e231819212213170b1611040206;
-              1: return 512'h802e1f2b292a2728201d1b1a0802110604030b;
-              2: return 512'h3538361d1b0734320163;
+              0: return 512'h6a671b25261a241c1e231819212213170b1611040206;
+              1: return 512'h7f2e1f2b292a2728201d1b1a0802110604030b;
+              2: return 512'h3437351d1b0733310162;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'he0c68041c1e1819241d13170b071610030105;
-              1: return 512'h652e6e282927201f1c1a1b0a100503040b;
-              2: return 512'h663937321c1a63;
+              0: return 512'he0c67041c1e1819241d13170b071610030105;
+              1: return 512'h642e6d282927201f1c1a1b0a100503040b;
+              2: return 512'h653836311c1a62;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h55544d4c45443d3c57564f4e47463f3e53524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b57564f4e47463f3e53524b4a43423b3a;
-              2: return 512'h6263;
+              0: return 512'h54534c4b44433c3b56554e4d46453e3d52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a56554e4d46453e3d52514a4942413a39;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h57564f4e47463f3e53524b4a43423b3a;
-              1: return 512'h61605f5e5d5c5b5a585950514849404154554c4d44453c3d;
-              2: return 512'h63;
+              0: return 512'h56554e4d46453e3d52514a4942413a39;
+              1: return 512'h605f5e5d5c5b5a5957584f5047483f4053544b4c43443b3c;
+              2: return 512'h62;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h595851504948414057564f4e47463f3e55544d4c45443d3c53524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b595851504948414055544d4c45443d3c;
-              2: return 512'h63;
+              0: return 512'h5857504f4847403f56554e4d46453e3d54534c4b44433c3b52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a5857504f4847403f54534c4b44433c3b;
+              2: return 512'h62;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h53524b4a43423b3a595851504948414055544d4c45443d3c;
-              1: return 512'h61605f5e5d5c5b5a56574e4f46473e3f595851504948414055544d4c45443d3c;
-              2: return 512'h6263;
+              0: return 512'h52514a4942413a395857504f4847403f54534c4b44433c3b;
+              1: return 512'h605f5e5d5c5b5a5955564d4e45463d3e5857504f4847403f54534c4b44433c3b;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
@@ -1173,89 +1173,89 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h1128172c0506140c100e0409000265;
-              1: return 512'h2c23187427137120126e1e1a05150e06020a;
-              2: return 512'h18150e310b0c020911050763;
+              0: return 512'h2d121a0610170e110703040b02;
+              1: return 512'h47764112a6d1e1d0c0912070105030d02;
+              2: return 512'h651b17123230060f081109000762;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h122915006b0c050a0f0d0b030801;
-              1: return 512'h2c83772380277d207a1d0b150d05010a;
-              2: return 512'h17161100130463;
+              0: return 512'h256a190718120d0a0b030c0164;
+              1: return 512'h792a1d1e1c120a0b0604010d;
+              2: return 512'h650e130a0862;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h13151410110e07040002;
-              1: return 512'h2c231627201d1c101505040a;
-              2: return 512'h100a0f33310d120363;
+              0: return 512'h6a2b11101a05070301060402;
+              1: return 512'h267c2a171e1c01180b1207020a6406040d;
+              2: return 512'h65183331070d100e0c1262;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h27200a08150f0d0c0103;
-              1: return 512'h2c2327201e1b05010f1506030a;
-              2: return 512'h130f140663;
+              0: return 512'h6a2c07190412090a0b050301;
+              1: return 512'h4827f2a1d0c0117640a0705030d;
+              2: return 512'h651462;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h682d2e2921222a191a1d1407650c0e10060204;
-              1: return 512'h301d12252623241f2f281e1c1b05100f150604030a;
-              2: return 512'h6639381e1c193432080463;
+              0: return 512'h67182e2f19231f2022211d1c25;
+              1: return 512'h418731a1e24282927260e;
+              2: return 512'h133837321f1c62;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h2c682122191a2d2e1c2a1d272b161e200c08150f0b0d0705030106;
-              1: return 512'h652b2f1f26282524231d1b1c0f10150503040a;
-              2: return 512'h6637351d1b1a010363;
+              0: return 512'h525671f202223211d1c0e191a1e;
+              1: return 512'h41e7017252927242628;
+              2: return 512'h143633301e0c0962;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h11681b2d2e21222a2b16191a1d23271e20241505;
-              1: return 512'h161e23242f282925261f15650a;
-              2: return 512'h663532363433311f0b0163;
+              0: return 512'h76705182e2f1b23171d1c;
+              1: return 512'h41b282729262425;
+              2: return 512'h1516110a3534311d0b62;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h55544d4c45443d3c57564f4e47463f3e53524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b57564f4e47463f3e53524b4a43423b3a;
-              2: return 512'h6263;
+              0: return 512'h54534c4b44433c3b56554e4d46453e3d52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a56554e4d46453e3d52514a4942413a39;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h57564f4e47463f3e53524b4a43423b3a;
-              1: return 512'h61605f5e5d5c5b5a585950514849404154554c4d44453c3d;
-              2: return 512'h63;
+              0: return 512'h56554e4d46453e3d52514a4942413a39;
+              1: return 512'h605f5e5d5c5b5a5957584f5047483f4053544b4c43443b3c;
+              2: return 512'h62;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h595851504948414057564f4e47463f3e55544d4c45443d3c53524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b595851504948414055544d4c45443d3c;
-              2: return 512'h63;
+              0: return 512'h5857504f4847403f56554e4d46453e3d54534c4b44433c3b52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a5857504f4847403f54534c4b44433c3b;
+              2: return 512'h62;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h53524b4a43423b3a595851504948414055544d4c45443d3c;
-              1: return 512'h61605f5e5d5c5b5a56574e4f46473e3f595851504948414055544d4c45443d3c;
-              2: return 512'h6263;
+              0: return 512'h52514a4942413a395857504f4847403f54534c4b44433c3b;
+              1: return 512'h605f5e5d5c5b5a5955564d4e45463d3e5857504f4847403f54534c4b44433c3b;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
@@ -1267,16 +1267,16 @@ package lane_schedule_pkg;
           0: begin
             case (port)
               0: return 512'h261f0d000501040b02;
-              1: return 512'h78230921721f6e1c1507160604050f02;
-              2: return 512'h1131020a090763;
+              1: return 512'h77230921711f6d1c1507160604050f02;
+              2: return 512'h1130020a090762;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h27226b04150f110c030d0165;
-              1: return 512'h523217d1f0d7a1d0c16070306010f;
-              2: return 512'h6617130d0863;
+              0: return 512'h27226a04150f110c030d0164;
+              1: return 512'h523217c1f0d791d0c16070306010f;
+              2: return 512'h6517130d0862;
               default: return '0;
             endcase
           end
@@ -1284,79 +1284,79 @@ package lane_schedule_pkg;
             case (port)
               0: return 512'h25240d0e060b00050f040c02;
               1: return 512'h20182315211f1b160001070f04;
-              2: return 512'h3433311412020b0063;
+              2: return 512'h3332301412020b0062;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h1f256b040d0a16110f030e01;
-              1: return 512'h20832380211f1a076506040f03;
-              2: return 512'h6619100a63;
+              0: return 512'h1f256a040d0a16110f030e01;
+              1: return 512'h2082237f211f1a076406040f03;
+              2: return 512'h6519100a62;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
               0: return 512'h22241610060e050f0402;
-              1: return 512'h2023751d1c1a0716066505030f;
-              2: return 512'h661813090f32011463;
+              1: return 512'h2023741d1c1a0716066405030f;
+              2: return 512'h651813090f31011462;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h1c0c6827231d20280d04080f16110301;
-              1: return 512'h651524221721262a2b251c1d1b16071106040f;
-              2: return 512'h663531331e1c1a1563;
+              0: return 512'h1c0c6727231d20280d04080f16110301;
+              1: return 512'h641524221721262a2b251c1d1b16071106040f;
+              2: return 512'h653430321e1c1a1562;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h9681a1d201c291b151e1f27230d0e070516020604;
-              1: return 512'h271a1525172b2a262422211d650711060f;
-              2: return 512'h383632160b0c63;
+              0: return 512'h9671a1d201c291b151e1f27230d0e070516020604;
+              1: return 512'h271a1525172b2a262422211d640711060f;
+              2: return 512'h373531160b0c62;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h681d201a1c291b15230e1e1f270d04160f010503;
+              0: return 512'h671d201a1c291b15230e1e1f270d04160f010503;
               1: return 512'h1b26212224172a2b251c06050f;
-              2: return 512'h333937341d1b63;
+              2: return 512'h323836331d1b62;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h55544d4c45443d3c57564f4e47463f3e53524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b57564f4e47463f3e53524b4a43423b3a;
-              2: return 512'h6263;
+              0: return 512'h54534c4b44433c3b56554e4d46453e3d52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a56554e4d46453e3d52514a4942413a39;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h57564f4e47463f3e53524b4a43423b3a;
-              1: return 512'h61605f5e5d5c5b5a585950514849404154554c4d44453c3d;
-              2: return 512'h63;
+              0: return 512'h56554e4d46453e3d52514a4942413a39;
+              1: return 512'h605f5e5d5c5b5a5957584f5047483f4053544b4c43443b3c;
+              2: return 512'h62;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h595851504948414057564f4e47463f3e55544d4c45443d3c53524b4a43423b3a;
-              1: return 512'h60615e5f5c5d5a5b595851504948414055544d4c45443d3c;
-              2: return 512'h63;
+              0: return 512'h5857504f4847403f56554e4d46453e3d54534c4b44433c3b52514a4942413a39;
+              1: return 512'h5f605d5e5b5c595a5857504f4847403f54534c4b44433c3b;
+              2: return 512'h62;
               default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: return 512'h53524b4a43423b3a595851504948414055544d4c45443d3c;
-              1: return 512'h61605f5e5d5c5b5a56574e4f46473e3f595851504948414055544d4c45443d3c;
-              2: return 512'h6263;
+              0: return 512'h52514a4942413a395857504f4847403f54534c4b44433c3b;
+              1: return 512'h605f5e5d5c5b5a5955564d4e45463d3e5857504f4847403f54534c4b44433c3b;
+              2: return 512'h6162;
               default: return '0;
             endcase
           end
@@ -1371,11 +1371,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 26;
-          1: return 11;
-          2: return 23;
-          3: return 22;
-          4: return 31;
+          0: return 31;
+          1: return 12;
+          2: return 24;
+          3: return 20;
+          4: return 18;
           5: return 2;
           6: return 2;
           7: return 2;
@@ -1384,12 +1384,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 25;
-          1: return 12;
-          2: return 23;
-          3: return 12;
-          4: return 30;
-          5: return 16;
+          0: return 27;
+          1: return 13;
+          2: return 29;
+          3: return 10;
+          4: return 21;
+          5: return 21;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1413,13 +1413,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 25;
-          1: return 9;
-          2: return 20;
-          3: return 10;
-          4: return 28;
+          0: return 24;
+          1: return 14;
+          2: return 24;
+          3: return 11;
+          4: return 16;
           5: return 18;
-          6: return 16;
+          6: return 13;
           7: return 2;
           8: return 2;
           9: return 2;
@@ -1452,11 +1452,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 512'ha5a19f9b935c5f5356504d47413d373a312e25221f190d0a0400;
-          1: return 512'ha59f9995938f41250d0400;
-          2: return 512'ha59f99625c5f5953565044373a342e28191c100d0a0400;
-          3: return 512'ha5a29f9c9996906f6e807d7774896b83684428100400;
-          4: return 512'ha59f9c969990936f6e86807774718c896b83687a654a472b22161310070400;
+          0: return 512'h9f9b99938f625c5f595356504d4a44413e383b34312e251c19100d0a070400;
+          1: return 512'ha59f999347412513100d0400;
+          2: return 512'ha5a19f9995935c5f4744383b2b28221f191c1613100d0400;
+          3: return 512'ha5a29f9995938f6e807d77748c896b83687a6500;
+          4: return 512'ha59f9c9b936e8680777471896b83687a6500;
           5: return 512'h100;
           6: return 512'h100;
           7: return 512'h100;
@@ -1465,12 +1465,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 512'ha5a19f99935c5f53564d413e35322f25221f1c19100d0a0400;
-          1: return 512'ha59f9b999341251c100d0400;
-          2: return 512'ha59f9995938f5c5f53565044383b2f281913100d0a0400;
-          3: return 512'ha59f99934a44281310070400;
-          4: return 512'h9c96906f6e807d77748c896b83687a6562595047383b2f2b2319160a0400;
-          5: return 512'ha2906f6e868077747183687a65470400;
+          0: return 512'h9f9b9995938f625c5f5356504d4741383b322f231c19130d0a0400;
+          1: return 512'ha19f99934741231c13100d0400;
+          2: return 512'ha59f995c5f595356504a443e383b352f2c29261f1c1916100d0a070400;
+          3: return 512'ha59f9993442926100400;
+          4: return 512'ha5a29f9c9693906f6e807d77748c896b83687a6500;
+          5: return 512'ha2a59f9c9690936f6e8680777471896b83687a6500;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1494,13 +1494,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 512'ha5a19f9b9995938f5c5f53564d413e383b312e1f190d0a0700;
-          1: return 512'ha59f999341220d0400;
-          2: return 512'ha59f99935c5f53565044352e221c19100d0a0400;
-          3: return 512'ha59f99934425100d0400;
-          4: return 512'ha29c906f6e868074896b836862595047383b2e2c28191c13100a0400;
-          5: return 512'h9c966f6e8077896b83687a6547251c130400;
-          6: return 512'h8f6f6e7d7774718c7a654a281c160400;
+          0: return 512'ha595938f625c5f5356504d4741383b35312e261c190d0a00;
+          1: return 512'ha5a19b93474129221c13100d0700;
+          2: return 512'ha59f935c5f595356504a443e383b2e221f1c19160d0a0400;
+          3: return 512'ha593442c292513100d0400;
+          4: return 512'ha5a29f9c9996906f6e8680748c836800;
+          5: return 512'ha5a29c9f9699906e807771896b83687a6500;
+          6: return 512'ha59f996f6e7d7774896b7a6500;
           7: return 512'h100;
           8: return 512'h100;
           9: return 512'h100;
@@ -1531,8 +1531,8 @@ package lane_schedule_pkg;
 
   function automatic int recip_count(int variant);
     case (variant)
-      0: return 9;
-      1: return 9;
+      0: return 10;
+      1: return 8;
       2: return 9;
       3: return 8;
       4: return 8;
@@ -1542,10 +1542,10 @@ package lane_schedule_pkg;
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
-      0: return 512'h2c1b2b0f191a050100;
-      1: return 512'h120715191028050a00;
+      0: return 512'h16120d0f080501070c00;
+      1: return 512'h5162815140e0100;
       2: return 512'he170408010b020f00;
-      3: return 512'h17122c1115140a00;
+      3: return 512'h252c122b2d2a0200;
       4: return 512'h1c0e100d0a050100;
       default: return '0;
     endcase
@@ -1553,10 +1553,10 @@ package lane_schedule_pkg;
 
   function automatic int demap_count(int variant);
     case (variant)
-      0: return 6;
-      1: return 3;
+      0: return 2;
+      1: return 4;
       2: return 4;
-      3: return 5;
+      3: return 4;
       4: return 5;
       default: return 0;
     endcase
@@ -1564,10 +1564,10 @@ package lane_schedule_pkg;
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] demap_sources(int variant);
     case (variant)
-      0: return 512'h2b2a1d10060b;
-      1: return 512'h15201b;
+      0: return 512'hf1c;
+      1: return 512'h231f1a1b;
       2: return 512'hd2a0900;
-      3: return 512'h190a211c01;
+      3: return 512'h21201f1d;
       4: return 512'hf0816070c;
       default: return '0;
     endcase
@@ -1578,7 +1578,7 @@ package lane_schedule_pkg;
       0: begin
         case (lane)
           0: return 4;
-          1: return 4;
+          1: return 3;
           2: return 3;
           3: return 2;
           default: return 0;
@@ -1586,8 +1586,8 @@ package lane_schedule_pkg;
       end
       1: begin
         case (lane)
-          0: return 4;
-          1: return 4;
+          0: return 5;
+          1: return 3;
           2: return 3;
           3: return 2;
           default: return 0;
@@ -1604,7 +1604,7 @@ package lane_schedule_pkg;
       end
       3: begin
         case (lane)
-          0: return 4;
+          0: return 3;
           1: return 4;
           2: return 3;
           3: return 2;
@@ -1628,46 +1628,46 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (lane)
-          0: return 512'h31050163;
-          1: return 512'h360f0763;
-          2: return 512'h391063;
-          3: return 512'h663;
+          0: return 512'h30000c62;
+          1: return 512'h351062;
+          2: return 512'h381562;
+          3: return 512'h1d62;
           default: return '0;
         endcase
       end
       1: begin
         case (lane)
-          0: return 512'h31050a63;
-          1: return 512'h36071263;
-          2: return 512'h390263;
-          3: return 512'hb63;
+          0: return 512'h310e010062;
+          1: return 512'h350e62;
+          2: return 512'h380162;
+          3: return 512'h1f62;
           default: return '0;
         endcase
       end
       2: begin
         case (lane)
-          0: return 512'h31020f63;
-          1: return 512'h360a0963;
-          2: return 512'h390d63;
-          3: return 512'h963;
+          0: return 512'h30020f62;
+          1: return 512'h350a0962;
+          2: return 512'h380d62;
+          3: return 512'h962;
           default: return '0;
         endcase
       end
       3: begin
         case (lane)
-          0: return 512'h310a0063;
-          1: return 512'h36070463;
-          2: return 512'h391263;
-          3: return 512'h1f63;
+          0: return 512'h300062;
+          1: return 512'h35060862;
+          2: return 512'h381262;
+          3: return 512'h1f62;
           default: return '0;
         endcase
       end
       4: begin
         case (lane)
-          0: return 512'h330063;
-          1: return 512'h360963;
-          2: return 512'h390a63;
-          3: return 512'h1e63;
+          0: return 512'h320062;
+          1: return 512'h350962;
+          2: return 512'h380a62;
+          3: return 512'h1e62;
           default: return '0;
         endcase
       end
@@ -1680,10 +1680,10 @@ package lane_schedule_pkg;
   // takes LOOP_BITS bits; the others take WORD_BITS.
   function automatic logic [LIST_SIZE-1:0] loop_registers(int variant);
     case (variant)
-      0: return 64'h19ffffff;
-      1: return 64'hfcfcffff;
+      0: return 64'h3e7fffff;
+      1: return 64'hff19ffff;
       2: return 64'h3fc7bfff;
-      3: return 64'hfe37ffff;
+      3: return 64'hff8fffff;
       4: return 64'h7c7effff;
       default: return '0;
     endcase
@@ -1696,66 +1696,61 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
-              1: return 4;
-              2: return 3;
-              3: return 4;
-              4: return 5;
-              5: return 3;
-              6: return 3;
-              7: return 5;
-              8: return 3;
-              9: return 4;
+              0: return 5;
+              1: return 7;
+              2: return 2;
+              3: return 5;
+              4: return 3;
+              5: return 6;
+              6: return 4;
+              7: return 3;
+              8: return 4;
+              9: return 2;
               10: return 3;
-              11: return 4;
-              12: return 2;
-              13: return 2;
-              14: return 2;
-              15: return 5;
+              11: return 2;
+              12: return 3;
+              13: return 5;
+              14: return 5;
+              15: return 3;
               16: return 2;
-              17: return 4;
+              17: return 2;
               18: return 4;
-              19: return 2;
-              20: return 4;
+              19: return 5;
+              20: return 3;
               21: return 3;
               22: return 3;
               23: return 2;
-              24: return 4;
-              25: return 3;
+              24: return 2;
+              25: return 2;
               26: return 3;
-              27: return 2;
-              28: return 2;
-              29: return 2;
-              30: return 2;
+              27: return 1;
+              28: return 3;
+              29: return 3;
+              30: return 1;
               31: return 2;
               32: return 2;
-              33: return 2;
-              34: return 2;
+              33: return 1;
+              34: return 1;
               35: return 1;
-              36: return 2;
+              36: return 1;
               37: return 2;
-              38: return 3;
+              38: return 1;
               39: return 1;
               40: return 1;
-              41: return 2;
-              42: return 3;
-              43: return 2;
-              44: return 3;
-              45: return 1;
-              46: return 1;
-              47: return 1;
+              41: return 1;
+              42: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 2;
-              1: return 2;
-              2: return 2;
-              3: return 3;
-              4: return 2;
-              5: return 2;
-              6: return 3;
+              0: return 3;
+              1: return 4;
+              2: return 1;
+              3: return 2;
+              4: return 3;
+              5: return 1;
+              6: return 2;
               7: return 1;
               8: return 1;
               default: return 0;
@@ -1805,67 +1800,63 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 5;
-              1: return 3;
+              0: return 2;
+              1: return 5;
               2: return 3;
-              3: return 4;
-              4: return 5;
-              5: return 3;
-              6: return 4;
-              7: return 4;
-              8: return 3;
+              3: return 5;
+              4: return 4;
+              5: return 4;
+              6: return 3;
+              7: return 2;
+              8: return 4;
               9: return 3;
-              10: return 4;
+              10: return 5;
               11: return 3;
-              12: return 3;
-              13: return 2;
-              14: return 4;
+              12: return 2;
+              13: return 4;
+              14: return 2;
               15: return 3;
               16: return 2;
-              17: return 3;
-              18: return 3;
-              19: return 6;
-              20: return 2;
-              21: return 4;
-              22: return 3;
-              23: return 1;
-              24: return 3;
-              25: return 3;
-              26: return 2;
-              27: return 2;
-              28: return 2;
-              29: return 2;
-              30: return 1;
-              31: return 2;
-              32: return 2;
+              17: return 2;
+              18: return 2;
+              19: return 3;
+              20: return 3;
+              21: return 2;
+              22: return 2;
+              23: return 2;
+              24: return 2;
+              25: return 2;
+              26: return 3;
+              27: return 5;
+              28: return 4;
+              29: return 3;
+              30: return 5;
+              31: return 3;
+              32: return 4;
               33: return 1;
-              34: return 2;
-              35: return 1;
-              36: return 2;
-              37: return 2;
-              38: return 1;
+              34: return 3;
+              35: return 3;
+              36: return 3;
+              37: return 3;
+              38: return 2;
               39: return 1;
-              40: return 4;
-              41: return 1;
-              42: return 1;
-              43: return 4;
-              44: return 1;
-              45: return 3;
-              46: return 1;
-              47: return 1;
+              40: return 3;
+              41: return 2;
+              42: return 2;
+              43: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 1;
-              1: return 2;
-              2: return 2;
-              3: return 2;
-              4: return 2;
-              5: return 1;
+              0: return 2;
+              1: return 3;
+              2: return 3;
+              3: return 3;
+              4: return 1;
+              5: return 2;
               6: return 1;
-              7: return 2;
+              7: return 1;
               8: return 1;
               default: return 0;
             endcase
@@ -2022,68 +2013,67 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 4;
-              1: return 6;
-              2: return 5;
-              3: return 5;
-              4: return 5;
+              0: return 3;
+              1: return 4;
+              2: return 3;
+              3: return 3;
+              4: return 2;
               5: return 5;
-              6: return 3;
-              7: return 3;
-              8: return 5;
-              9: return 3;
-              10: return 5;
-              11: return 4;
-              12: return 4;
+              6: return 2;
+              7: return 4;
+              8: return 4;
+              9: return 4;
+              10: return 2;
+              11: return 3;
+              12: return 3;
               13: return 3;
               14: return 4;
               15: return 2;
-              16: return 4;
-              17: return 4;
-              18: return 6;
-              19: return 3;
-              20: return 5;
-              21: return 4;
-              22: return 3;
+              16: return 2;
+              17: return 3;
+              18: return 5;
+              19: return 2;
+              20: return 2;
+              21: return 1;
+              22: return 1;
               23: return 2;
               24: return 2;
-              25: return 2;
+              25: return 4;
               26: return 2;
               27: return 2;
-              28: return 2;
-              29: return 3;
+              28: return 3;
+              29: return 5;
               30: return 3;
-              31: return 2;
+              31: return 3;
               32: return 3;
               33: return 1;
-              34: return 1;
+              34: return 2;
               35: return 2;
-              36: return 1;
-              37: return 1;
-              38: return 1;
-              39: return 3;
-              40: return 2;
-              41: return 2;
-              42: return 1;
-              43: return 2;
-              44: return 3;
-              45: return 1;
-              46: return 1;
+              36: return 3;
+              37: return 2;
+              38: return 2;
+              39: return 1;
+              40: return 1;
+              41: return 1;
+              42: return 3;
+              43: return 1;
+              44: return 1;
+              45: return 2;
+              46: return 2;
               47: return 1;
-              48: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 2;
+              0: return 3;
               1: return 2;
               2: return 3;
-              3: return 3;
+              3: return 2;
               4: return 2;
               5: return 1;
               6: return 1;
-              7: return 1;
+              7: return 2;
               8: return 1;
               default: return 0;
             endcase
@@ -2243,105 +2233,100 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h40005;
-              1: return 512'h4000506;
-              2: return 512'h20007;
-              3: return 512'h30205;
-              4: return 512'h104020306;
-              5: return 512'h20007;
-              6: return 512'h30406;
-              7: return 512'hd01040007;
-              8: return 512'he000c;
-              9: return 512'h2000105;
-              10: return 512'h20105;
-              11: return 512'h4010300;
-              12: return 512'h406;
-              13: return 512'h206;
-              14: return 512'h107;
-              15: return 512'hf0d010200;
-              16: return 512'h302;
-              17: return 512'h400030c;
-              18: return 512'h2040506;
-              19: return 512'h207;
-              20: return 512'he0c0301;
-              21: return 512'hd0100;
-              22: return 512'hf0c03;
-              23: return 512'h1002;
-              24: return 512'he020c04;
-              25: return 512'h20306;
-              26: return 512'h40007;
-              27: return 512'h4;
-              28: return 512'hc00;
-              29: return 512'hf04;
-              30: return 512'hd04;
-              31: return 512'h4;
-              32: return 512'he04;
-              33: return 512'hf04;
-              34: return 512'h1003;
-              35: return 512'h1;
-              36: return 512'hf00;
-              37: return 512'h204;
-              38: return 512'h100304;
+              0: return 512'h20f000c05;
+              1: return 512'hc0d0301020506;
+              2: return 512'h207;
+              3: return 512'he00020106;
+              4: return 512'h207;
+              5: return 512'hd0e02100105;
+              6: return 512'h10205;
+              7: return 512'h20006;
+              8: return 512'h40c0007;
+              9: return 512'h200;
+              10: return 512'h10506;
+              11: return 512'h7;
+              12: return 512'hc0200;
+              13: return 512'h30c000605;
+              14: return 512'he10010206;
+              15: return 512'h40007;
+              16: return 512'h2;
+              17: return 512'h5;
+              18: return 512'hf030002;
+              19: return 512'hf0c040201;
+              20: return 512'h20105;
+              21: return 512'hc0206;
+              22: return 512'h40007;
+              23: return 512'h306;
+              24: return 512'h307;
+              25: return 512'h302;
+              26: return 512'h10400;
+              27: return 512'h2;
+              28: return 512'h30001;
+              29: return 512'h100400;
+              30: return 512'h3;
+              31: return 512'h104;
+              32: return 512'h203;
+              33: return 512'h2;
+              34: return 512'h1;
+              35: return 512'h4;
+              36: return 512'h4;
+              37: return 512'hc03;
+              38: return 512'h2;
               39: return 512'h1;
-              40: return 512'h0;
-              41: return 512'h1004;
-              42: return 512'h100403;
-              43: return 512'h301;
-              44: return 512'h40e00;
-              45: return 512'h3;
-              46: return 512'h0;
-              47: return 512'h1;
+              40: return 512'h4;
+              41: return 512'h1;
+              42: return 512'h1;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h200;
-              1: return 512'h402;
-              2: return 512'h400;
-              3: return 512'h40200;
-              4: return 512'h300;
-              5: return 512'h302;
-              6: return 512'h40300;
-              7: return 512'h2;
-              8: return 512'h2;
+              0: return 512'h40002;
+              1: return 512'h3040002;
+              2: return 512'h0;
+              3: return 512'h300;
+              4: return 512'h40300;
+              5: return 512'h0;
+              6: return 512'h302;
+              7: return 512'h0;
+              8: return 512'h0;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h4;
-              1: return 512'h4;
-              2: return 512'h4;
-              3: return 512'h0;
+              0: return 512'h2;
+              1: return 512'h3;
+              2: return 512'h3;
+              3: return 512'h4;
               4: return 512'h4;
-              5: return 512'h1;
-              6: return 512'h4;
-              7: return 512'h0;
-              8: return 512'h1;
-              9: return 512'h1;
-              10: return 512'h2;
-              11: return 512'h2;
-              12: return 512'h3;
-              13: return 512'h3;
-              14: return 512'h4;
-              15: return 512'h4;
+              5: return 512'h0;
+              6: return 512'h2;
+              7: return 512'h1;
+              8: return 512'h0;
+              9: return 512'h0;
+              10: return 512'h1;
+              11: return 512'h1;
+              12: return 512'h2;
+              13: return 512'h2;
+              14: return 512'h3;
+              15: return 512'h3;
               16: return 512'h0;
               17: return 512'h3;
-              18: return 512'h0;
+              18: return 512'h1;
               19: return 512'h4;
-              20: return 512'h1;
-              21: return 512'h0;
-              22: return 512'h2;
-              23: return 512'h1;
-              24: return 512'h2;
-              25: return 512'h3;
-              26: return 512'h3;
-              27: return 512'h4;
-              28: return 512'h4;
-              29: return 512'h0;
-              30: return 512'h2;
-              31: return 512'h1;
+              20: return 512'h2;
+              21: return 512'h3;
+              22: return 512'h3;
+              23: return 512'h4;
+              24: return 512'h1;
+              25: return 512'h1;
+              26: return 512'h2;
+              27: return 512'h2;
+              28: return 512'h3;
+              29: return 512'h3;
+              30: return 512'h4;
+              31: return 512'h4;
               default: return '0;
             endcase
           end
@@ -2352,81 +2337,77 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd02000706;
-              1: return 512'hc0207;
-              2: return 512'hc0008;
-              3: return 512'h2040106;
-              4: return 512'h2010407;
-              5: return 512'h10008;
-              6: return 512'hf000306;
-              7: return 512'hd010507;
-              8: return 512'h408;
-              9: return 512'he0208;
-              10: return 512'hd040006;
+              0: return 512'h6;
+              1: return 512'h30c000207;
+              2: return 512'h10008;
+              3: return 512'h100c020006;
+              4: return 512'h10030207;
+              5: return 512'hd0108;
+              6: return 512'h10006;
+              7: return 512'h107;
+              8: return 512'h2010308;
+              9: return 512'h207;
+              10: return 512'hf01020308;
               11: return 512'h30c;
-              12: return 512'h40206;
-              13: return 512'h106;
-              14: return 512'h10010403;
-              15: return 512'h20806;
-              16: return 512'h407;
-              17: return 512'h50708;
-              18: return 512'h50008;
-              19: return 512'hd0f02040100;
-              20: return 512'h400;
-              21: return 512'he0c0503;
-              22: return 512'hf0402;
-              23: return 512'h4;
-              24: return 512'hc0307;
-              25: return 512'h10408;
-              26: return 512'h501;
-              27: return 512'h400;
-              28: return 512'h403;
-              29: return 512'h502;
-              30: return 512'h5;
-              31: return 512'h504;
-              32: return 512'h405;
-              33: return 512'h4;
-              34: return 512'h2;
-              35: return 512'h1;
-              36: return 512'h503;
-              37: return 512'h201;
-              38: return 512'h1;
-              39: return 512'h0;
-              40: return 512'h4050302;
-              41: return 512'h4;
-              42: return 512'h4;
-              43: return 512'h10000c01;
-              44: return 512'h5;
-              45: return 512'h30c02;
-              46: return 512'h4;
-              47: return 512'h3;
+              12: return 512'h207;
+              13: return 512'h4030200;
+              14: return 512'h500;
+              15: return 512'hd0402;
+              16: return 512'h108;
+              17: return 512'hc06;
+              18: return 512'h506;
+              19: return 512'h30008;
+              20: return 512'h40102;
+              21: return 512'h507;
+              22: return 512'h408;
+              23: return 512'hc07;
+              24: return 512'h403;
+              25: return 512'h502;
+              26: return 512'h100500;
+              27: return 512'h2050e0403;
+              28: return 512'hd0f0502;
+              29: return 512'hd0501;
+              30: return 512'he010c0400;
+              31: return 512'h50402;
+              32: return 512'hf030201;
+              33: return 512'h0;
+              34: return 512'he0f05;
+              35: return 512'hc1004;
+              36: return 512'h100004;
+              37: return 512'he0003;
+              38: return 512'h205;
+              39: return 512'h1;
+              40: return 512'h5020c;
+              41: return 512'hd05;
+              42: return 512'hf04;
+              43: return 512'h1;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h0;
-              1: return 512'h504;
-              2: return 512'h502;
-              3: return 512'h200;
-              4: return 512'h500;
-              5: return 512'h4;
-              6: return 512'h2;
-              7: return 512'h500;
-              8: return 512'h4;
+              0: return 512'h402;
+              1: return 512'h50400;
+              2: return 512'h50002;
+              3: return 512'h40502;
+              4: return 512'h0;
+              5: return 512'h402;
+              6: return 512'h0;
+              7: return 512'h2;
+              8: return 512'h0;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h0;
-              1: return 512'h0;
-              2: return 512'h1;
-              3: return 512'h1;
-              4: return 512'h2;
-              5: return 512'h2;
+              0: return 512'h3;
+              1: return 512'h4;
+              2: return 512'h4;
+              3: return 512'h5;
+              4: return 512'h5;
+              5: return 512'h0;
               6: return 512'h3;
-              7: return 512'h3;
+              7: return 512'h1;
               8: return 512'h0;
               9: return 512'h0;
               10: return 512'h1;
@@ -2436,20 +2417,20 @@ package lane_schedule_pkg;
               14: return 512'h3;
               15: return 512'h3;
               16: return 512'h0;
-              17: return 512'h0;
+              17: return 512'h4;
               18: return 512'h1;
-              19: return 512'h1;
+              19: return 512'h5;
               20: return 512'h2;
-              21: return 512'h2;
+              21: return 512'h4;
               22: return 512'h3;
-              23: return 512'h3;
-              24: return 512'h0;
-              25: return 512'h2;
-              26: return 512'h1;
-              27: return 512'h3;
-              28: return 512'h2;
+              23: return 512'h5;
+              24: return 512'h4;
+              25: return 512'h4;
+              26: return 512'h5;
+              27: return 512'h5;
+              28: return 512'h4;
               29: return 512'h2;
-              30: return 512'h3;
+              30: return 512'h5;
               31: return 512'h3;
               default: return '0;
             endcase
@@ -2569,69 +2550,68 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd050007;
-              1: return 512'he06020308;
-              2: return 512'hf0c000409;
-              3: return 512'h100501060a;
-              4: return 512'hd04000507;
-              5: return 512'he0c030108;
-              6: return 512'h60209;
-              7: return 512'hf020a;
-              8: return 512'he10010504;
-              9: return 512'h20008;
-              10: return 512'h1006040c;
-              11: return 512'h1020600;
-              12: return 512'hd030004;
-              13: return 512'hd0401;
-              14: return 512'hd0f0500;
-              15: return 512'hf03;
-              16: return 512'hc000207;
-              17: return 512'he060407;
-              18: return 512'hf040c030a08;
-              19: return 512'h100c09;
-              20: return 512'he0006020a;
-              21: return 512'h1006040c;
-              22: return 512'h10608;
-              23: return 512'h509;
-              24: return 512'hc0a;
-              25: return 512'h604;
-              26: return 512'h500;
-              27: return 512'h603;
-              28: return 512'h402;
-              29: return 512'h605;
-              30: return 512'h10004;
-              31: return 512'h106;
-              32: return 512'hd0106;
+              0: return 512'h20007;
+              1: return 512'hc0208;
+              2: return 512'h10209;
+              3: return 512'h10a;
+              4: return 512'h7;
+              5: return 512'hd0e0f0308;
+              6: return 512'h209;
+              7: return 512'h1000010a;
+              8: return 512'h20708;
+              9: return 512'h10000309;
+              10: return 512'ha;
+              11: return 512'hd0100;
+              12: return 512'he0302;
+              13: return 512'h1000c;
+              14: return 512'hf100503;
+              15: return 512'h208;
+              16: return 512'h201;
+              17: return 512'hc0007;
+              18: return 512'hd000c0308;
+              19: return 512'h109;
+              20: return 512'h80a;
+              21: return 512'h9;
+              22: return 512'ha;
+              23: return 512'h601;
+              24: return 512'h403;
+              25: return 512'he0c0602;
+              26: return 512'h501;
+              27: return 512'h403;
+              28: return 512'hc0602;
+              29: return 512'h50d0c0401;
+              30: return 512'he0600;
+              31: return 512'h40502;
+              32: return 512'hf1004;
               33: return 512'h5;
-              34: return 512'h4;
-              35: return 512'h201;
-              36: return 512'h0;
-              37: return 512'h3;
-              38: return 512'h2;
-              39: return 512'he0105;
-              40: return 512'hf02;
-              41: return 512'h1001;
-              42: return 512'h5;
-              43: return 512'h4;
-              44: return 512'h30504;
-              45: return 512'h5;
-              46: return 512'h4;
-              47: return 512'h0;
-              48: return 512'h1;
+              34: return 512'hd05;
+              35: return 512'hf04;
+              36: return 512'h601;
+              37: return 512'h1000;
+              38: return 512'h206;
+              39: return 512'h4;
+              40: return 512'h6;
+              41: return 512'h5;
+              42: return 512'hc0204;
+              43: return 512'h5;
+              44: return 512'h6;
+              45: return 512'h402;
+              46: return 512'he06;
+              47: return 512'h5;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h200;
-              1: return 512'h604;
-              2: return 512'h50200;
-              3: return 512'h60200;
+              0: return 512'h50002;
+              1: return 512'h402;
+              2: return 512'h50600;
+              3: return 512'h402;
               4: return 512'h500;
-              5: return 512'h4;
-              6: return 512'h2;
-              7: return 512'h0;
-              8: return 512'h4;
+              5: return 512'h2;
+              6: return 512'h0;
+              7: return 512'h602;
+              8: return 512'h0;
               default: return '0;
             endcase
           end
@@ -2645,30 +2625,30 @@ package lane_schedule_pkg;
               5: return 512'h2;
               6: return 512'h3;
               7: return 512'h3;
-              8: return 512'h0;
-              9: return 512'h0;
-              10: return 512'h1;
-              11: return 512'h1;
-              12: return 512'h2;
-              13: return 512'h2;
-              14: return 512'h3;
-              15: return 512'h3;
-              16: return 512'h0;
-              17: return 512'h3;
-              18: return 512'h1;
-              19: return 512'h0;
-              20: return 512'h2;
-              21: return 512'h1;
-              22: return 512'h3;
+              8: return 512'h4;
+              9: return 512'h5;
+              10: return 512'h5;
+              11: return 512'h6;
+              12: return 512'h6;
+              13: return 512'h4;
+              14: return 512'h4;
+              15: return 512'h5;
+              16: return 512'h6;
+              17: return 512'h4;
+              18: return 512'h6;
+              19: return 512'h5;
+              20: return 512'h4;
+              21: return 512'h6;
+              22: return 512'h5;
               23: return 512'h2;
               24: return 512'h3;
               25: return 512'h2;
               26: return 512'h3;
-              27: return 512'h0;
+              27: return 512'h4;
               28: return 512'h0;
-              29: return 512'h1;
+              29: return 512'h5;
               30: return 512'h1;
-              31: return 512'h2;
+              31: return 512'h6;
               default: return '0;
             endcase
           end
@@ -2799,28 +2779,28 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 4032'h50c0a17e30080478a1011a3188180001011a30c2000001011800c600000100d400c700000010080040000000f01830000000010018031200000140fc02140000010018018000000100180211000001001802100000011318020d00000112d8330b000000801831d2000000f07e724e007801009a10c00c0001009a0145000000a0b481050050501000818304000010080000000000101c3000000800101c328c380800f07e31cc387801009a00800c0001009801060000001000010400080010000000340000100000000000001000300000000010080000000000f0740000007800100800400800001008300000080010083000300800f07c30002c7800f07c3000087801003a3000040001005a000000000100503043000000100af003000001005ae0000000010058e0020000012338e00100000122f8e11500000122f8e39300000122f8635300000122b8511300000122ba52cf000000a29a528f007930a25a110b287910a21a014b245100a1f4014a2050f0100001491c000010000000000000100030000000001008300000000141d8000000000141b400c90000001000014900000010000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c3000007800f01c40800c7800f1345080147800100a1080100000a19e3;
-          1: return 4032'h101000480000001014014800000010140187000000101001860000001000018200000010080000000000f0183000000000f018024200000140700249000000100001400000001000000000000010000000000000100000000000001008000000000110f8000000000110b0024e0000001010020800000010100105000000101000c5000000100081410000001000000000000010083000000000101c0000000800f054020d24780010140080080000101800c6000000100000c400080010000000200000100000000000001000300000000010080000000000f05400000078001008000004000010080000000800100830001c080010083000180801003c00001400010034004000000010100000000000101000430000001000c0030000001014e0000000001018e0020000012158e0010000012138e3d10000012138e390000001211823500000012118030f00000120d002cf0000001010028c000000101001cb0000001010004b0000001010004a000000100000460000001000000000000010000000000000100030000000001008000000000140900000000000100000490000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c0000007800f0140080107800100000800c000010100;
-          2: return 4032'ha17a30000078a0a13e3286185091011a024614000101100208000000100002060000001000000000000010083000000000f018300000000140fc308c000000f0bc3040007800f0bc0184087800f0bc014410780080180144040000801832d1000000801a32cf00000100da32cb00000100da31c700000100d831c6000000f01c0145007800f0b481c4087800100000440c000010083000000000101c3000000800f07c338e347801009a00c004000100d001440000001000014600000010000000000000100000000000001000300000000010080000000000f074000000780010000100080000100000000000001008300000000010083000000801003a3000300001005a3000000001005a000300000100503082000000100af042000001005ae0000000010058e08100000122d8e04100000122d8e41200000122b86252000001229853d0000001229a534d000000a27e530d005130a25e508a2c7910a21e114a285100a1fe01492478e0a1b401ca2050d0100001c91c00001000000000000010000000000000100030000000001008000000000141940000000000100001440000001000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000400000000010005000000000100a1;
-          3: return 4032'h40f01a0d0101003cc18000010104206000000101011c60000001010018100000341b5018600000341b1044a00000341bd340b00000341b9358d00a0014078754e000000f01c1080007800f01401440c780341b5010408000341b103ca00000341bd038b00000341b1050d00a0001014034e00000010100107000000101c7106000000510810c500c870f014000014780341b1008404000341b1038c00000341b931ca00000341b9430e00a001005412cd000000101000c400000341b100c600000341b5034c00000341b9030b00000341b902ca00a00321b9028400a00321b9061400a0005188060400a0005148000024a000512830001ca00050c8000018c851003400001000001010000000000010140003000000101c00820000005160c04200a0001010e0002000001018e08100000122b8e04100000122b8e657000001227825970000012238049500000122300453000000101005d3000000101000090000001010024900000010100248000000101000890000001000008800000010000000000000100800000000020299300000a0020299041600a00140900056000000100802440000020259000000a0020219040a00a00201f1049200a00351d1038900000351dd05cf00000351d1034c01a0e351d504d120000351d9034f00000351d104d001a0d351b1048c1c000351b9045000000351b10;
-          4: return 4032'h3c301a16352d1038224000352d9724300000352d9120401a16100d001c81c000342d1018000000342d1040600000342d933c700000342d9024500a00010f0020900000352d5404000000352d9124400000352d5020301a16342d101c220000342d1038600000342d9348700000342d931c500a001007c4349000001007810c100000051e0008100c8e342d1000010000342d1048200000342dd344600000342d9330900a00010b872c5000001409810410000014094014100000342d1010100000342d1034200000342d9030700000342d902c600a00322d9028500a00322d9058f00a0005288058b00a0005268000024a0005248300020a00051a830001cc8c0105800000c0001003800400000005168000000c8a05168000008c8a052a8c00004a0005228e00028a0005208e00018a00123d8e00014000123d8e45000000123b8e5500000012358e30e0000012358e48c0000012318e38c0000012318e4c6000001231823c60000012318040600000123100246000000100004c60000001000000000000010003000000000100830000000001138000000000141140041000000100800010000020399000000a0020379028700a0020331010d00a00352f1028a00000352f9054300000352f1034201a17352f1050824000352f9034300000352f1050401a16352d504c220000352d9040400000352d50;
-          5: return 4032'h10000000000000100000000000001000000000000150300000000001503007de0000015030079f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
-          6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c028300000130300240000000100002010000001000000000000000000;
-          7: return 4032'h10000000000000100000000000001000000000000150300000000001503005df0000015030059e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a00000130300249000000100002080000001000000000000000000;
+          0: return 4032'h145200001013a3087000001013a3082000001013a3089000001013801480000014114308800000010080140000000f014300000780010083085080000f0fc3000007800f0fc0085147800f0fc30c5107801001a308510000100d8324f00000100ba318800000100d83185000000f09e318600780100da01000c000100d8014700000113b83146000001135a31d000000100da30c600000100d83149000000f09cb148007800f09e80c010780100d800c0080000101c3144000800101e3046480801007a3044480001007a3144000001007a30c5000001007a30c40000010078300500000010583004000000f09c004000780100383080040000100a3000000801007a3000440001007a30c2000001007a00030000010070000200000010000001000000100000000000001000400000000010005000000000100a5000000000a33e5000005190a31e520d187970a2de50cd405160a2ba50cb3c7940a2be500e387940a27a100d345130a27e000c305130a254000b2c51201000000a20000010003000000000100830000000001238f0000000014218e04000000141fce1c000000123d8e000000001239861510000012398514e000001237a114e000000a1de324c0050e0a1bc30c82878c0f01c3148247800f01c3000087800f01c7000107800f01c10000c7800f15e30001c7800a17e30001850b1013a3;
+          1: return 4032'h20000001010008300000010140086000000101030850000001018000400000140b0308400000010080000000000f0140000007800100800440c0000f0180000000000f018304c0000010018014d00000100743190000000101800c4000001007430c100000010180044000000f01400c60078001014014408000010180047000000801800460000008010024f0000001014324e00000010183102000001409c0041000000f0540104007800101800800400001008004200080010000000180800101000001400001014008400000010100045000000101400440000001018300500000010083004000801003c0000100001003c004000000010000000000800101000000400001014004200000010100003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010020c000000101001cc000000101001ca0000001010000d0000001010000c0000001010000b0000001010c00a0000001000e00900000010082000000001217830000000012178f0d200000140fce29200000140d8e1800000012158e000000001213820d1000001213800cc000001211000cc000000101000ca000000101000c800000010000008000000100000000000000000000000000000000000000000100000000000001010000000000010140;
+          2: return 4032'h1013c300000000101383080000000117830c000000141580180000001415401c0000000100000000000001000000000000010080000000000f0184000000000f0181300000001001a3207000000a11e304b00508100f830c3040000f01c314200780100780001080000f0dc00410078008018000114000112d802cc00000080183283000001127832c800000010b831c3000000f05c0181007801409080001000001000814100000010080000000000101c00000008001014318a2408001008318124000100383000000000f05c3040007800f05c00c00c7800f05c3100087800100830c0040801003c00000400010038008000000010080000000800100000000808001000000020000010000000000000000000000000000000000000000000000000000000000000000000001000400000000010001000000000100a0000000000a2300000007900100000051c0000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008200000000122f8300000000122f8f24d00000141f8e1cd00000141dce20000000122b8e0000000012298e2890000012298628500000122581285000001225a0246000000a1b000460078c010000044180000100000000000000000000000000000000000000000100000000000001000300000000010083;
+          3: return 4032'h40c00a00201b9028c00a00201b1038200a00351910402000003519903460000035191030701a0c3519503c5180003519903470000035191030601a0c3519502c924000351990207000003519501c601a0c010100185180000101c40410000010018100000000050c0028b00c853419500000c000341914184000003419d12830000034191038800a0034191014200000341914285000003419d12430000034191010800a003419100c20000034191414500000341991104000003419100c300a0034191008200000341910203000003419901c40000034199040200a0032199034800a0032199044900a0005168044a00a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca0001000000010000010000000000000000000000000000000000000000000000000000000100000000000001010000000000000000082000000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e24f0000012238e10f0000012238e24e0000012238e48e0000012218e4ce000001221824cd00000121d804cd00000121d00489000000101800490000020251004000a00010000083000000100800000000020251000000a0001008040300000201f9000000a00201f90;
+          4: return 4032'h141000003519d03460000035191014301a0c351910304180003519903450000035191014401a0c351910303140003519902c50000035191028601a0c3519102431c0003519901850000035191014601a0c351954103180003519911860000035195014501a0c341950104100003419142c1000003419d12820000034191018000a0034191014700000341914242000003419912010000034191010700a003419100c000000341914203000003419911c10000034191008700a00341910040000003419500c3000003419900820000034199004100a00050c8000000c853219900000ca003219903cb00a000514803c900a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012238e0000000012238218c0000012218018c0000012210044a0000001000c40a0000001000e0000000001008200000000121b8000000000121b00388000000100001c800000010000000000000100000000000001008000000000201f1000000a0001008014100000201d1000000a00351910;
+          5: return 4032'h10000000000000100000000000001000000000000150300000000001503007de0000015030079f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          7: return 4032'h10000000000000100000000000001000000000000150300000000001503005df0000015030059e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           default: return '0;
         endcase
       end
       1: begin
         case (unit)
-          0: return 4032'ha00000112f83103000000f0dc328b007800f01c4143187800f0d410030c7800100a01831c0000a0f43000005070100831c5200000f07e300000780100ba308010000100b831c2000000f0dc010200780100900043140000100001030000001000300000000010083000000000f07e000000780100b00000080000100001040000001008300000000010083000000800f07c3000307800f07cf0c0107800f07ce0400c7801003820000400012318300000000122da308f000001005af2ce000001005ae0420000010058e00200000122d8e00100000122b8e2ce00000122b862cc000001229852cc000001229a528b000000a27e128b007920a23e02c92c7900a1f402892850f0100002882400001000000000000010000000000000100030000000001008000000000141d40000000000100002800000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c0000007800f174408320780010005083040000100a1000000000a1be30000050d0a19e32421050c1015a01072400010158320200000100180206000001011c330d00000100180003000001413c3;
-          1: return 4032'h1008304100000111383000000000f01c018d007800f0940081107800100081010c00001010000000000010080040000000101400000008001010324f20000010183044000000f01c0084007801007400c1040000100000810000001000300000000010080000000000f054000000780010100000080000100000830000001008000000000010080000000800100830001c08001008f000180800f05ce000087801003c200004000121780000000001215001900000001010c1ce0000001010e0420000001018e0020000012158e0010000012118e1ce000001211821cc00000120f801cc00000120f001c9000000101001c900000010100108000000101001c8000000100001c70000001000000000000010000000000000100030000000001008000000000140d00000000000100001c00000001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010083000000000f01c0000007800f0140041047800100000411400001000000000000010100000000000101001840000001010004600000010180144000000f01801450000010010320b0000001008018a00000140b00;
-          2: return 4032'h1000010400000010080000000001127800000000011230028900000010000248000000100000000000001008300000000010083000000801009e300024000100d83081000000f01c00c100780140b400830c0000100000820000001000300000000010083000000000f07e000000780100d0c0000800001000e0c20000001008200000000122d8000000000122d8318d0000001008f14d000800f07ce0002078010038200004000122d8300000000122ba318d000001005af14c000001005ae0020000010058e04200000122b8e0410000012298e14c0000012298614b0000012258514b000001225a510a000000a21a110a0078f0a1da01c71c78d0a19402071850c0100002061400001000000000000010000000000000100030000000001008000000000141740000000000100001c0000000100000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000300000000010080000000000f01400000078001000400410000010081000000000f01a3000000000a15e3289007891011a01850400010110014100000010080145000000f01030000000001008014900000140f40;
-          3: return 4032'h801801030000008018024e0000008018024c00000080100249000000100082470000001000000000000010083000000000101c80000008010070004b080000101c3082000000101c00c200080140900046080000100000810000001000000000000000000000000000100000000000001010c0000000001000e0c10000001008200000000121780000000001217831cf0000001008f18f0008001058e000040001003c2040000001217800000000012150028f0000001014c1cd0000001014e0020000001018e0820000012158e0810000012138e1cd000001213821ca000001211801ca000001211001c8000000101001c8000000101001c5000000101002050000001000020400000010000000000000100030000000001008300000000010f8000000000140d00040000000100001c0000000100000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000010080000000000f010000000000010100288000000101401810000001010014200000010000141000000100030000000001008000000000140b80;
-          4: return 4032'h24a080003433100c40000034331438a000003433d11510000034331034e00a0034331030f0000034331038d00000343393150000003433bb34f00a001009a030e00000100983001000000101c000300080010700584340000100800c40000005268000000c9205268300020c923233b00001ca001009805080000032339010100a0005308050600a00052c8000030a00052a8000028a0005228300024c90051e8000018c8e10038000014000052e8300000a000528a30002ca001005a3000040001005a00030000010050008200000010000041000000100000000000001000400000000010005000000000100a5000000000a1be10000050d0a19e01891050c0a17002080c50b0100801c708000203b9000000a00203b9028f00a0020399328f00a002039903d200a001415c02d20000020371018000a003535105400000035359044b0000035351040c01a1a3535503ca3000035359044c0000035351040b01a1a3535143cd280003535912cb0000035351028c01a1a34351024d240003435144d100000343591490000003435b32cf00a000a138328e00788100ba010604000100f0014500000353550141000003533972cc000003533d128b01a19010d00;
-          5: return 4032'h40900a0034191030d0000034191434b0000034199144a0000034191040d00a003419103090000034191030e000003419902ca0000034191028b00a0001014424d0000001018110300000010000101000803419100002000034195030c000003419902cb0000034199028a00a0032191024900a000101c05c7000003219900c300a000514805d100a0005128000018a0005108000014a00050c8300010c8505088000008c831003c00000400005168000000a00050e000001ca000101000000c000010100003000000101400820000001000004100000010000000000000100000000000001008000000000201f1000000a0001010024a0000001010018800000010100207000000100801c600000201f1000000a00351b1058a00000351bd351000000351b904cc01a0d14058048e28000201d1018000a00351b1008000000351b9050f00000351b104ce01a0d351b1048c24000351b903cf00000351b1039001a0d351b5434c24000351b913d000000351b5038f01a0d341b5034e1c000341b103ca00000341bd038b00000341b1058900a0001018454d000001001010850000001014025200000341b501440000034191434a000003419d144b00000341910;
-          6: return 4032'h79f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503007de00000150300;
-          7: return 4032'h59e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503005df00000150340;
-          8: return 4032'h59e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000150300208000001503005df00000150300;
+          0: return 4032'h4f000000f0dc0253007800f0dc00c71c780112f830c418000112b8304e000000f01c0050007800f014b0c81c7800100800c6080000f07c3000007800101c3080140801409a325538000100ba30c300000100ba310300000100ba000300000100b0300500000010080001000000f07400000078001000304010000010083000000000f07c3000007800f07c30000c7800f07c000008780100383000040000100a3000000801005a3000340001005a3083000001005a00030000010050000200000010000001000000100000000000001000400000000010005000000000100a5000000000a29e5000005140a27a51ce087920a23ad14d307900a1fae18d2c50f0a1dce18c2850e12358e18b240001231822140000012318320e00000122d8320e00000141bc020d000001419401c2000000100001820000001000400000000010001000000000100a0000000000a17000000078a01000014a0c00001000300000000010083000000000f01c3000007800f01c3009207800f13c000904780100f0000918000010083009000000f01a3000000001011a3184000001011a00030000010118000200000100180001000001001801d2000001001831d100000113383;
+          1: return 4032'h1007c0250000000f0bc0084007800801830800c0000801801ce000000f01401cd0078001000308708000010080000000000f01c300000780010080086100801409400001c000010140083000000101400c3000000101000430000001010304500000010080044000000f0540000007800100000400800001008300000000010083000000800f05c30000c7800f05c0000087801003c000004000010000000000800101400001800001014004300000010140003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010014c0000001010c18b0000001010e10b0000001018e10a0000012178e1090000012158220f0000012158320b0000012138320b0000014118004c00000140f00144000000100001040000001000000000000000000000000000100000000000001010000000000000000048000000100000000000001000300000000010083000000000f01c3000007800f01c00c114780100d400c1040000100000c10000001000000000000010140000000000101400c2000000101800c3000000f01800c5000000f01000060000001008300600000111983;
+          2: return 4032'h100b8430a000000f1141103007800100a0003080000a1340000005090100001420c0000100080000000001008000000000010083000000800101c300028080010da32c62c000100fa308300000100fa310200000100fa010500000100f030c4000000100800c2000000f0940000007800100000c004000010003000000000100830000000001058300000000100383080000001003a3040000001007a3000000001007a3042000001007a3002000001007a0001000001007000c2000000100000c1000000100000000000001000c0000000001000600000000010085000000001239a5000000000a33e538d007980a2fed049245170a2dee048207950a29ce249085141237822481c00012358028b000001235032890000001008328900000012780000000001425400870000001000404700000010005000000000100a5000000000a23e1000005110a21e02011878f0a1d402021450e0100001c2100000100030000000001008300000000011983000000001417c0186000001415401810000001000018200000010083000000001001a300000000101ba034c00000101b000c1000000100000c2000000100000000000001008300000000080183;
+          3: return 4032'h1005c030b00000100500103000000100000c30000001010000000000000000142000000100080000000001000800000000010080000000000101c00000008001014028808080010100208080000101001020000001014010500000010100004000000100000020000001000000000000010000000000000100000000000001008300000000010083000000801003c000004000100340040000000101000000000001010004200000010100002000000101000010000001010008200000010000081000000100000000000001000c0000000001000200000000010080000000001213000000000001010034c0000001010c1c70000001010e1c60000001018e1470000012118e14600000120f8e2ca00000120f822c900000120d832c900000120d8024700000140b00047000000100001c100000010000000000000100000000000001010000000000010100182000000101001810000001000010100000010000000000000100030000000001008300000000140980000000001407000820000001000008100000010080000000000f0100000000000101000860000001010010200000010000101000000100000000000001008300000000080183;
+          4: return 4032'h14501a0c34191010414000341914242000003419912010000034191018600a00341910140000003419141c2000003419912c10000034191010600a003419100c0000003419540c3000003419910820000034191004100a00341910000000003419102c4000003419d02820000034199008000a00050c8004600c853219900000ca0032199040900a000100804070008005168000024a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca00010000000100000100000000000001000c0000000001000e0000000001008e0000000012298e0000000012298e0400000012298234000000122580380000001225001c60000001000c1060000001000e0000000001008200000000121f8000000000121f00448000000100001480000001000000000000010000000000000100800000000020271000000a00010000143000000100800000000020239000000a0020219028100a00201d1020200a00351b1014000000351b903c500000351b1038401a0d351b5034318000351b9038600000351b1034501a0d351b503031c000351b9024600000351b5020501a0c3519541c41800035199118600000351950;
+          5: return 4032'h14001a0c341950104140003419142c2000003419d12810000034191018600a0034195014000000341914242000003419d12010000034191010600a003419100c0000003419140c3000003419910820000034191004100a0034191000000000341910204000003419901c70000034199008000a00050c8004600c853219900000ca0032199040900a000100804070008005148000024a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a00010000000100000100000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e24600000122782446000001225801c6000001225002000000001000c0c00000001000e0000000001008200000000121d8000000000121d00148000000100002c80000001000000000000010000000000000100800000000020291000000a00010000004000000100800000000020239000000a0020219000200a00201f1000100a00351b1030600000351bd03c000000351b1038401a0d351b1034310000351b9038500000351b1034001a0d351b1030314000351b902c500000351b1028001a0c3519142441000035199118500000351910;
+          6: return 4032'h39f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503003de00000150300;
+          7: return 4032'h79e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503007df00000150340;
+          8: return 4032'h7960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150300000000001503007d700000150300;
           default: return '0;
         endcase
       end
@@ -2841,13 +2821,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 4032'h1001a300000000100da318e00000100d80142000001001801430000010018028b00000112f8404800000112ba130c000000a0bc02cf005051127801c21000011230020c0000001008020900000010083000000800f07e30002c7801009a30400c0001009a31820000010090c1420000001008e1430000012318e0000000012318239100000122d83351000000f07c3210007800103830c0080000f07cc0000078001008208004080122da3000100001005a31d0000001005a31020000010050c0420000001008e0410000012298e0000000012298610d000001225a510d000000a21e510a0078f0a1de12072878d0a19401072450c0100001062000001000000000000010000000000000100830000000014174c0000000001008210500000122504000000000100a508a000000a15e10000050a0a13402441c7880100001041800001000000000000010083000000000f01c3000007800f0f402041478001000018404000010080;
-          1: return 4032'h100100000000000101002cd00000010180002000000f0180001000000f0180003000000801802820000008010024e0000001018024b00000080180042000000801002490000001008024700000010083000000800f0540000187800101000c0080000101001420000001010c1020000001008e1030000012118e0000000012118234f00000120f8330f000000f05c014c00780010083040040801003cc0001400001008200000080120f000001000001010004c000000101000820000001010c0020000001008e00100000120d8e00000000120d821ca00000120b001ca000000101001c80000001010020600000010100046000000100000450000001000000000000010000000000000100830000000014090c0000000001008204200000120b000000000001000000800000010100000000000101001c0000000100000800000001000000000000010083000000000f01c3000007801007401840c00001000000400000010080;
-          2: return 4032'hf01a3000000001011a31c900000101100102000000100001010000001000000000000010083000000000f0dc30000078010090014308000010000103000000100000000000001000000000000010083000000000f07e300000780100ba30c008000100ba318200000100b0c1020000001008e1040000012278e0000000012278224b0000012258310b000000f07c020a007800100830400408010038c00020000010082000000801225a3000080001005a310a000001005a30820000010050c0020000001008e0010000012238e000000001223860c8000001221a50c8000000a1fa50c70078e0a1ba11c61c78c0a17400861850b0100000851400001000000000000010000000000000100830000000014154c000000000100821c20000012210000000000010004007000000100a1000000000a1340000005090100001011000001000000000000010083000000000f01c300000780100f001030c00001000010300000010080;
-          3: return 4032'hf0100000000000101401c800000010100042000000100000410000001000000000000010083000000001007c300000000100740103000000100000c3000000100000000000001000000000000010083000000000f05400000078001014008008000010140102000000101000c20000001000c0c40000001008e000000001213820000000012138f24c000000f05c220c00780121183040040001003cc0cb0000001008200000080121100000100000101401cb000000101400020000001010c0420000001008e04100000120f8e00000000120f8218a00000120d0018a0000001010018900000010100088000000101001880000001000018700000010000000000000100000000000001008300000000140b0c0000000001008208600000120d00000000000100000090000001000000000000010100000000000000001010000001000000000000010083000000000f01c3000007801409001450c00001000014100000010080;
-          4: return 4032'h39100000342f9035000000342fb32cf00a0010130028e00000352f5010100000352f902cd00000352fd328c01a1710078324b0c0000f0bc30c4007800f01c3044047800f0140144047800100001440800001008b000000001409c0000000000101e308400080100da319228000100d000c600000010000105000000100800000000005268000000c92322f900001ca00052a8048900a0005288300020a001003800000c00005228000000c90052ca300018a001005a3000240001005a308300000100500002000000100000410000001000000000000010084000000002037b500000a000a1fe50940050f0a1de11ca1450e0a1b802091050d2037900080ca0020351009400a0001000035300000010083000000001419c0000000002033101c700a0035315008a0000035319444d000003531b140c01a180a17003c90c78a3531500000800035319038d000003531d334c01a1801118730b10000140f4118400000342f1008400000342f10;
-          5: return 4032'h44e00000341dd038c00000341d1440b00a000101413ca00000341d1004100000341d1038d00000341dd034c00000341d9330b00a000f07c32ca007800f01c3104047800f0140044047800100001840800001008b00000000140580000000000101400c400080010100692200000101401c600000010000145000000100800000000005168000000c8a321d9000014a00051a8064800a000518830001ca001003800001800005128000000c88050e0000010c860101000000c0000101000c30000001014008200000010000041000000100000000000000000000000000010000000000000101000000000001010014900000010100288000000100802470000020231000000a000100805490000020219300000a00140b800510000020211014300a00351f1049100000351f9051000000351f144cf01a0f01010148d18000341f5008400000341f1060e00000341fd05cc00000341f9758b00a0014094154a00000341d5020100000341d10;
-          6: return 4032'h4b00000341b1030500000341b942c400000341b111ca00a00341b1014900000341b102c600000341b9028400000341b9710a00a000f07410c900780341b1004004000341b1014700000341b9010400000341b9b0c500a00010588183000000101c4041000800101414c128080341b1004128000341b5014600000341b9010500000341b900c400a00321b9008300a00321b9048c00a0005168348300a001003c00001800005148000000a00050e8000014c8605188000008a000512800001ca0005100000010a000100000000c00001000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351d1000000000351dd044300000351d9340601a0e010b003c724000351d1000100000351d9044800000351d1040701a0e351d103c61c000351d9038800000351d1034301a0e351d1030614000351d9024800000351d9320301a0d1409841c620000201f1100200a00341b10;
+          0: return 4032'h2cb00000100da330d00000100da300300000100d800020000011290000000000010083009000000f01c3000007800f01cb004187800f09c00840c7800101c3084140800f01e330e347801007a300414000100783103000000f05e30c3007801007a3001100001007000c5000000100000c20000001000000000000010083000000000f05c3000007800f05c30410c7800f05c0041087800100a3041040801003a3000180001003a3083000001003a300300000100300002000000100000000000001000c0000000001008600000000122fa5000000000a27e5190005130a25a524a307910a21a52892c78f0a1dad2092850e0a1bce2082450d122b8220720000122b0004c0000001008304c000001419c30000000014174024400000010004204000000100a5000000000a15a1000007890a11401c20c508010080182200000f018000000000100183006000000f01c32cf00780140b83006080000f0fc0086007801001801461c000112da3;
+          1: return 4032'h30a000000101001c7000000101000440000001018004200000080100041000000100832cb000001007c3000000001007cb045000000f0bc0044007800101c30400c08014094000a14000010140043000000101c3143000000f0540103007800101000800c00001010010500000010000104000000100000000000001008300000000010383000000000f05c3000007800f05c00800878001000008004080010140000040000101400c30000001014004300000010100042000000100000410000001000c0000000001008200000000121b000000000001010030200000010100189000000101002880000001010c2480000001018e247000001215822440000012150008a0000001008308a000001413830000000014110018100000010000241000000100000000000001010000000000010100202000000100001c200000010080000000000f0183000000000f01c304300780140f8318610000100dc01060000011198004600000111700;
+          2: return 4032'h24d000001013a32cf0000010130000800000010004001000000100a1000000000a0fc3000005070f01c3142107800f0dcb0c10c7800f0dc00c5047800101c30c5080800109a328328000100ba30c300000100b83142000000f07e314600780100ba304004000100b001040000001000010200000010000000000000100830000000010038300000000100383080000001003a3040000001005a3000000001005a3082000001005a3042000001005a304100000100500002000000100000010000001000c0000000001008e00000000122f8600000000122da5181000000a29e5150007930a25e51cc245120a23ed1cb207900a1fce20c0c50f122b8220b1c000122b0018e0000001008318e00000011d8300000000141b400c3000000100041ca000000100a5000000000a19e10000050c0a17401890878a01000010918000010080000000000f0183000000000f01c3009007800f01c30c7107801011800c7140000f0180007000000801a3;
+          3: return 4032'h2cc000000101402cb00000010140002000000100000010000001000000000000010100000000000100831420000010078b00000000100780003000000101c3001000801409002850800001010000200000010183102000000f054010400780010140000040000101000c3000000100000c20000001000000000000010083000000001003c3000000001003c3080000001003400400000001010000000000010100082000000101000420000001010004100000010100002000000100000010000001000c0000000001008e000000001215820000000012150020d0000001010018d000000101002090000001010c2080000001018e249000001213822480000012130014a0000001000014a0000001008300000000141100000000000100002070000001000000000000010100000000000101000c6000000100001c6000000100000000000001008300000000010f8300000000140dc318500000140bc01820000008018018100000080100;
+          4: return 4032'h2440c000350f9018100000350f1014501a07350f5010310000350f9418500000350f5114101a07340f101040c000340f1018200000340f9414100000340f1120500a00340f5000700000340f1010100000340fd41c200000340f1100600a00340f100c500000340f500c300000340f9008200000340f1004100a0001008000000000320f9000000a00320f9030900a0001008030000080050a8000018a0005088000010a000504800000cc81050c8000004a0005060000014a000100000000800001000c0000000001008e00000000121f8e00000000121b8e28a00000121b8e1010000012178e141000001217821c50000012170014500000010000085000000100000000000000000000000000000000000000000100000000000001008000000000201d9000000a0020199028600a0020151004200a000100800830000020131000000a00010080185000001001000000000035111020800000350fd02c500000350f1028301a07350f10;
+          5: return 4032'h3515900810000035151004201a0a351550004100003515940820000035155104101a0a34155000014000341510281000003415d42430000034151108500a0034151004200000341510203000003415941c10000034151100200a0034151018500000341510180000003415901410000034151010300a000100800c200000050c8000000c853215900000ca000100802c6000800512800001ca0005108000018a0005088000014c8305048000008c81050e0000004a000100000001000001000c0000000001008e0000000012238e00000000121d8e24900000121d8e3410000012198e0c100000121982302000001219002020000001000000200000010000000000000000000000000000000000000000010000000000000100800000000020219000000a00201f901c800a00201b1000300a000100802440000020171000000a000100000c20000001008000000000100100000000000100000870000001000000000000351510;
+          6: return 4032'h1430c0003511901820000035111014101a083511501050c0003511901810000035111014201a0801000010310000010080000000000100840000008001000100024080341110000200003411100c5000003411d40840000034111104000a00341110001000003411100c3000003411900820000034111004100a000100800000000005088000000c8332119000008a00010080246000800100800001c080050c8000018a00050a8000010a000504800000cc81050e0000004a000100000001400001000c0000000001008e0000000012198e0000000012178e2870000012178e0c20000012178e18200000121582202000001215002010000001000020100000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351310000000003511901c20000035111018501a08351110;
           7: return 4032'h1000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
           8: return 4032'h1000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000010000;
           9: return 4032'h1000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000010000;
@@ -2880,10 +2860,10 @@ package lane_schedule_pkg;
   // context copy, 16 fraction bits
   function automatic logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] recip_table(int variant);
     case (variant)
-      0: return 1368'h2ee3848426b3881571428e18000000000000000000000000db901a71832e1861c4000000000000000000008882a000000000000000000000000000000000000000000000000000080808000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000013506c000000000000000000000000000000;
-      1: return 1368'h2ee3859c60ab8a1470c242130000000000000036e4069c30cb861871000000000000000000002220a80000000000000000000000000000000000000000000000000002020200000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac00000000000000000000000000000000000000000000000000000000000000000000;
+      0: return 1368'h484160000000000000000000000000000000005dc80b38c1571028e100000000001b72434e3865c50c38611105400000000000000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000013502c000000000000000000000000000000;
+      1: return 1368'h2ee3859c50ab82147040000000000000000000000006dc50d38c1971030e18000008880a00000000000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac00000000000000000000000000000000000000000000000000012505800000000000;
       2: return 1368'hbb8e12109ace2855c40a38000000000006dc80d38c1971030e1800000000011105400000000000000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000000000000009a85600000000000000000000000000000000000;
-      3: return 1368'h9082c00000000000000bb8e167142ae1051c2000000000036e2869c60cb881870c000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a0580000000000000000000000000;
+      3: return 1368'h1771c2ce2855c309080d47040000000000000000000000000000000001b70c34e3065c40c38411101400000000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000000000000000000000026a0580000000000000000000000000;
       4: return 1368'h80d570828e0000000db8e1a71432e1861c10000000000000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a05800000000000000000000000000017b180000059c4090;
       default: return '0;
     endcase
@@ -2894,10 +2874,10 @@ package lane_schedule_pkg;
   // write, Schur mode of the write, Schur exponent d2 to d4, context copy (the cycle after)
   function automatic logic [NORM_WORD_BITS*MAX_INTERVAL-1:0] norm_table(int variant);
     case (variant)
-      0: return 1368'hd29000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000184920000000000000000000000000000000000000000000000000000000000000000000000000000213688000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000073200000000000000000000000000000000;
-      1: return 1368'h309240000000000000000000000000000000000000000000000000000000000000084da200000000000000000000000000000000000000000000000000000000000000000000000000000000000007340000000000000000000000000000000000000000000000000000000000000001a52000;
+      0: return 1368'h3492000000000000000000000000000000000000000000000000000000000061248000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000042691000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000073400000000000000000000000000000000;
+      1: return 1368'h184920000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000002144880000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000736000000000000000000000000000000000000000000000000035a200000000000000000;
       2: return 1368'h1a52000000000000000000000000000000000018492000000000000000000000000000000000000000000000000000000000000000000000000000000000426d1000000000000000000000000000000000000000000000000000000000000000000000000000000000000039a0000000000000000000000000000000000000;
-      3: return 1368'h1a52000000000000000000000000061248000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000426d10000000000000000000000000000000000000000000000000000000000000000000000000000e64000000000000000000000000000;
+      3: return 1368'h1a4a000000000000000000000000061248000000000000000000000000000000000000000000000000000000000000000000000000000000001093440000000000000000000000000000000000000000000000000000000000000000000000000000000000000e64000000000000000000000000000;
       4: return 1368'h6124800000000000000000000000000000000000000000000000000000000000000000000000424910000000000000000000000000000000000000000000000000000000000000000000000000000e640000000000000000000000000000000000000001a49000;
       default: return '0;
     endcase
@@ -2906,10 +2886,10 @@ package lane_schedule_pkg;
   // high to low: issue, source select, mode valid, layer, context copy
   function automatic logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] demap_table(int variant);
     case (variant)
-      0: return 864'h1e8be89a87a836816852832800000000000000000000000000000000000000000;
-      1: return 864'h1e82000000001e85a83a836836832832800000000000000000000000000000000000000000000000000000000000000000000000000;
+      0: return 864'h1e80001e81a83a836816812812800000000;
+      1: return 864'h1e85e87a83a876816852832800000000000000000000000000000000000000000000000000;
       2: return 864'h1e80001e80000001a87a840016856840000000012820000000000000012800000000000000000000000000000000;
-      3: return 864'h1e88000001e87a85a860016856852820000000000000000000000000012800000000000000;
+      3: return 864'h1e87e83a81a856836812832800000000000000000000000000000;
       4: return 864'h1e87e84001a89a876840016832832800000000000000000000000000000000000000000000000000000000;
       default: return '0;
     endcase
@@ -2922,105 +2902,100 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h200000000000000000000030000000000000200000100000000000000010000000000022;
-              1: return 288'h400002000000300003000000000000000000010400000300000;
-              2: return 288'h300000000000000000000320000000000000303200000000000000000010000000000003;
-              3: return 288'h320000000000002000000000000001000000000000004000000;
-              4: return 288'h400000003305000000000000000000000200000300000000001000000000000000000000;
-              5: return 288'h20000300000000030000000000000000002000000000000001000000000000000000000;
-              6: return 288'h2000000000000210000000100000000000200302000000000000;
-              7: return 288'h3000002200000000002010000000100000500050000000000000400000;
-              8: return 288'h1002000000000000000000000000010000000000300000000000020000000;
-              9: return 288'h10340000002000000000000210000000000000000000000000000000000000;
-              10: return 288'h1000000000000300000000000000000020000000000000000000000000000000000000;
-              11: return 288'h20000000000000000010000000000000000000030042000000200000;
-              12: return 288'h100000000000000020000000000000000000000000000000000000;
-              13: return 288'h10200000000000000000000220000000000000000000000000000000000000;
-              14: return 288'h100000000020000000000000000000000000000000000000000000;
-              15: return 288'h20100312000030000000010000000000000000000500400000000000003000000;
-              16: return 288'h20001000000000000000010000000000000000000000000020020000000000000;
-              17: return 288'h200003000000000000000010000000004000000000000000030000010400000400;
-              18: return 288'h30000200000001000000000000000000000000000040000000000000000;
-              19: return 288'h10000000002000001000000000000000000000000000000000000000000000;
-              20: return 288'h1000030333000000030000000000000020000000000400040000000000000000000;
-              21: return 288'h1000000000000000000000000002000000000000000030003000000000000000000;
-              22: return 288'h1000000000000000002000000010000000000000000000300000000000000000000;
-              23: return 288'h1000000000000000000000000001000000000000000002000000000000000000000;
-              24: return 288'h1000030000000000200000000010000000000000000004000000000000000000000;
-              25: return 288'h1000000000000000030000000020000000000000000000000000000000000000000000;
-              26: return 288'h1000000000000000020000000030000000000000000000000000000000000000000000;
-              27: return 288'h20020000000200000000000000000000000000000000000010000000000000000;
-              28: return 288'h1000000000002000000000000000000000000000000000100000000000000000;
-              29: return 288'h100000000020002000100000000000000;
-              30: return 288'h10000000000002000220000000000100000;
-              31: return 288'h200000000000000000000000000000000100000000000000000000000000000000000;
-              32: return 288'h1000000000000020002020000000000000000;
-              33: return 288'h1000000000000000000020020000000000000000;
-              34: return 288'h1000000000000000000200020000100100000000;
-              35: return 288'h10000000000000000000000000010000000000000000000000000000000000000000;
-              36: return 288'h100000000000000000000000010000000000000000002000200000000000000000;
-              37: return 288'h20000000000000000000000000100000000000000000000000000000000000000000;
-              38: return 288'h100000000000000200000000000000000030000300000000000000000;
-              39: return 288'h100000000000000000000000000000000000000000;
-              40: return 288'h100000000000000000000000000000000000000000;
-              41: return 288'h1000000000000000000200002000000000000000000;
-              42: return 288'h200000000000000000000001000000000000000000000030100000000000000000;
-              43: return 288'h1000200000000000000000000000002000000000000000000;
-              44: return 288'h1000300000000000000000000000000200000000000000000;
-              45: return 288'h100000000000000000000000000000000000000000000000000000000;
-              46: return 288'h10000000000000000000000000000000000000000000000000000000000000000000;
-              47: return 288'h100000000000000000000000000000000000000000000000000000000000000000000;
+              0: return 288'h20000050002000000000000000000020000000000000000000010020004300000;
+              1: return 288'h400700000000000035000020000000000000000000000010666666600000;
+              2: return 288'h2000000000000020000000000000000000000000010000000000000;
+              3: return 288'h30000000000000000000020000000000000000001000000000000045500000;
+              4: return 288'h300000003000000000000000000000200000000000000000001000000000000003003333;
+              5: return 288'h20000000002004000000000000000000000000001000000060555553000000;
+              6: return 288'h30000000200000400000000000200000000000000100000000000000000000000000000;
+              7: return 288'h3002002000202220020000000000000100000000000000000000200000000;
+              8: return 288'h20000020000000000000000030204000000000000100000000000000000000000000000;
+              9: return 288'h20000100101010000000000000000010101100000000000000000000000000000000000;
+              10: return 288'h20000300000000000000300010000000000000000000000000000000000000;
+              11: return 288'h10000000000000000002000010000000000000000000000000000000000000;
+              12: return 288'h100000000200030000000000000100010000000000000000000000000000000000020;
+              13: return 288'h20000000003000401050000000000000000000000000000000000000000000;
+              14: return 288'h3000000000000000021000000000000000000000000000030050044440400000;
+              15: return 288'h20200000020020001000000000300000000000000000000000002003033000;
+              16: return 288'h2000000001000000000001000000000000000000000000000000000000000000001;
+              17: return 288'h1000000000000000000000002000000000000000000000000000000000000000000000;
+              18: return 288'h10010000000000003000000000000000000020040044440400000;
+              19: return 288'h10404000000003000000000000000000000020000500000000000;
+              20: return 288'h200000000000030100000000000000300000000000000000000000000000000000300;
+              21: return 288'h1000000000000000200030000000000000000000000000000000000000000000000000;
+              22: return 288'h1000000000000020200000000030000000000000000000000000000000000000000000;
+              23: return 288'h100000000000002000000000000000000000000000000000000000;
+              24: return 288'h100000000000020000000000000000000000000000000000000000;
+              25: return 288'h100000000000000000000000000000000000200000000000000000000000000000000000;
+              26: return 288'h300000000000000000000000000002000000000000000000100000000000000000;
+              27: return 288'h100000000100000000000000000000000000000000000000100000000000000000;
+              28: return 288'h30000010000000000000002000000000000000000000100000003003033330;
+              29: return 288'h2000002000000000000000000000000020000000000000000001000030300000000002;
+              30: return 288'h1000000001000000000000000000000010000000000000000000000000000000000001;
+              31: return 288'h2000000000000000000000000000100000000000000000000000000000000000000;
+              32: return 288'h2000000000000000000000000000100000000000000000000000000000000000000;
+              33: return 288'h10000000000000000000000001000000000000000000000000000000000000000;
+              34: return 288'h10000000000000000000000001000000000000000000000000000000000000000;
+              35: return 288'h1000000000000000000000000010000000000000000000000000000000000000000;
+              36: return 288'h100000000000000000000000000000000000000000;
+              37: return 288'h1000000000000200000000000100000000000000000000000000000000000000000;
+              38: return 288'h1000000000000000000000000000000000000000000;
+              39: return 288'h1000000000000000000000000000000000000000000;
+              40: return 288'h100000000000000000000000000000000000000000000;
+              41: return 288'h1000000000000000000000000000000000000000000000000;
+              42: return 288'h10000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h100000000000000000000000000000000010000000000000000000020;
-              1: return 288'h20000000000000000000000000000000010000000000000000000100;
-              2: return 288'h2000000000000000000000000100000000000000000000100;
-              3: return 288'h300000000000000000000000000000000000000200000000000000000001000;
-              4: return 288'h2000000000000002000000000000000000000001000000000000000000000000;
-              5: return 288'h20000000000000000000000000000000000000000000001000000000000000000000000;
-              6: return 288'h30000000000000002000000000000000000000000000010000000000000000000000000;
-              7: return 288'h10000000000000000000000000;
-              8: return 288'h100000000000000000000000000;
+              0: return 288'h1000000300000003000000000000000000000000020000000000000000020000;
+              1: return 288'h400000030000000000000000000000000020000000000000010000000000;
+              2: return 288'h100000000000010000000000;
+              3: return 288'h200000000000000000000001000000000000100000000000;
+              4: return 288'h3000000002000000000000000000000000100000000000000000000000000;
+              5: return 288'h1000000000000000000000000000;
+              6: return 288'h20000000000000000000000000010000000000000000000000000000;
+              7: return 288'h10000000000000000000000000000;
+              8: return 288'h100000000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000000000000;
-              1: return 288'h100000000000000000000000000;
-              2: return 288'h100000000000000000000000;
-              3: return 288'h100000000000000000000000000;
-              4: return 288'h1000000000000000000000000;
-              5: return 288'h100000000000000000000000000;
-              6: return 288'h10000000000000000000000000;
-              7: return 288'h1000000000000000000000000000;
-              8: return 288'h1000000000000000000000000000;
-              9: return 288'h10000000000000000000000000000;
-              10: return 288'h1000000000000000000000000000;
-              11: return 288'h10000000000000000000000000000;
-              12: return 288'h1000000000000000000000000000;
-              13: return 288'h10000000000000000000000000000;
-              14: return 288'h1000000000000000000000000000;
-              15: return 288'h10000000000000000000000000000;
-              16: return 288'h10000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000;
-              18: return 288'h100000000000000000000000000000;
-              19: return 288'h100000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000;
-              21: return 288'h1000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000;
-              23: return 288'h1000000000000000000000000000000;
-              24: return 288'h1000000000000000000000000000000;
-              25: return 288'h10000000000000000000000000000000;
-              26: return 288'h1000000000000000000000000000000;
-              27: return 288'h10000000000000000000000000000000;
-              28: return 288'h1000000000000000000000000000000;
-              29: return 288'h10000000000000000000000000000000;
-              30: return 288'h10000000000000000000000000000000;
-              31: return 288'h10000000000000000000000000000000;
+              0: return 288'h100000000000;
+              1: return 288'h1000000000000;
+              2: return 288'h100000000000;
+              3: return 288'h1000000000000;
+              4: return 288'h100000000000;
+              5: return 288'h1000000000000;
+              6: return 288'h1000000000000;
+              7: return 288'h1000000000000;
+              8: return 288'h10000000000000;
+              9: return 288'h100000000000000;
+              10: return 288'h10000000000000;
+              11: return 288'h100000000000000;
+              12: return 288'h10000000000000;
+              13: return 288'h100000000000000;
+              14: return 288'h10000000000000;
+              15: return 288'h100000000000000;
+              16: return 288'h1000000000000000;
+              17: return 288'h10000000000000000;
+              18: return 288'h1000000000000000;
+              19: return 288'h10000000000000000;
+              20: return 288'h1000000000000000;
+              21: return 288'h100000000000000000;
+              22: return 288'h1000000000000000;
+              23: return 288'h100000000000000000;
+              24: return 288'h1000000000000000000;
+              25: return 288'h10000000000000000000;
+              26: return 288'h1000000000000000000;
+              27: return 288'h10000000000000000000;
+              28: return 288'h1000000000000000000;
+              29: return 288'h10000000000000000000;
+              30: return 288'h1000000000000000000;
+              31: return 288'h10000000000000000000;
               default: return '0;
             endcase
           end
@@ -3031,105 +3006,101 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h40000000000000030020005000000000000000000010000330000000;
-              1: return 288'h30000000000030000000002200000000000000000000000010000000000000;
-              2: return 288'h2300220000000000020000002200000000000000000000000010000000000000;
-              3: return 288'h400000000000020030000000000000000001000030000000440000000;
-              4: return 288'h30003500000000042200000000000000001000000000000020000000;
-              5: return 288'h200000000000020000000000000000000001000000020000000000003;
-              6: return 288'h30003000000020000000000000144000000000000000000000300000;
-              7: return 288'h3000300000000000000020000000000000144000000000000030000000000000;
-              8: return 288'h20000000000000100000000000000000000200000003;
-              9: return 288'h20000002000000020000010000333333000000000000020000000000000;
-              10: return 288'h30100300000200000010000444400000000000000200000000000000;
-              11: return 288'h20000000000000000010000000000020000001000000000000030000;
-              12: return 288'h10032000000000000200000000000000000000000000000000000000000000;
-              13: return 288'h200000000000200000000000000000000000000000000000000100000;
-              14: return 288'h12000000000000100000040000444444000000000000300000000000000;
-              15: return 288'h200300001000000000000000000000000000000000000000000000;
-              16: return 288'h100020001000000000000000000000000000000000000000000000;
-              17: return 288'h20000000000000031000000000000000000000000000000000000000000000;
-              18: return 288'h10002000003000002000000000000000000000000000000000000000000000;
-              19: return 288'h4000000000000000000003000060000555500000000000000000000000002014;
-              20: return 288'h200000000000000000000000000000000000000000001000;
-              21: return 288'h3000100003000000000000200040004000022000000000000000000000001033;
-              22: return 288'h2000000000030003000000000000000000000000000001000;
-              23: return 288'h10000000000000000000000000000000000000000001000;
-              24: return 288'h2000000030000000000000000000000000000000000000000000000000100022;
-              25: return 288'h200000000000000000000000000000000000000000000000000100030;
-              26: return 288'h200000000000000000001020000020000000000000000;
-              27: return 288'h200000000000000000001220020000000000000000000;
-              28: return 288'h200000000000000001000000000000000000000000;
-              29: return 288'h2000000000000000001000020000000000000000000;
-              30: return 288'h1000000000000000000000001000000000000000000000000;
-              31: return 288'h200000000000000000000001000000000000000000000000;
-              32: return 288'h1000000000001000022220100000000000000000000000;
-              33: return 288'h1000000000000000000000000000000000000000000000;
-              34: return 288'h1000000000000000000000000000000000000002000000;
-              35: return 288'h1000000000000000000000000000000000000001000000;
-              36: return 288'h1000000000000000000000000000000000000200000000;
-              37: return 288'h10000000000000000000000000000000000020000000000;
-              38: return 288'h100000000000000000000000000000000000000000000000;
-              39: return 288'h100000000000000000000000000000000000000000000000;
-              40: return 288'h100200004030000000000000000000000000000000000000000000000000;
-              41: return 288'h10000000000000000000000000000000000000000000000000000;
-              42: return 288'h100000000000000000000000000000000000000000000000000000;
-              43: return 288'h200000000000000000000004000000000000000000000000000100300;
-              44: return 288'h100000000000000000000000000000000000000000000000000000000;
-              45: return 288'h2000000000000000000000000000000000000000000000000000100300;
-              46: return 288'h1000000;
-              47: return 288'h10000000000;
+              0: return 288'h200000000000000021000000010000000000000000000000010000000000000;
+              1: return 288'h3400355000000000020002220000000000000000000000000010000004003033;
+              2: return 288'h30022220000000000000000000000000010002220000030;
+              3: return 288'h20000000000000200030000000000000000000001504000000000000000000;
+              4: return 288'h2000000000200000000000000000000001040000000000000000030;
+              5: return 288'h40000000000002000000000000000000000001330000000000000000200;
+              6: return 288'h300000000000002000000000000000100000000000000300000000000000;
+              7: return 288'h200000000000000201000000000000000100000000000000002000000000000;
+              8: return 288'h3400000000002000000000000000100000000000000400000000000000;
+              9: return 288'h3330000000002000000010000000000000000000000300000000000000;
+              10: return 288'h3000000000021000000010000000000004555000000000000000000000;
+              11: return 288'h1000000003000000000000001000000000000000000000000003000000000201;
+              12: return 288'h10000000000000200000000000000000000000000000000000000000000000;
+              13: return 288'h1000000400000000000000000000000000003400220000020;
+              14: return 288'h1000000000020000000000000000000000001210200200000100;
+              15: return 288'h1000000200000000000000000300000000000001000000000100;
+              16: return 288'h10000000002000000000000000000000000000000000000000000000000000;
+              17: return 288'h2000000000000000000000000000000000000000000000100020;
+              18: return 288'h10000000100000000200000000000000000000000000000000000000000000;
+              19: return 288'h200000000000000000000000000000000000000000000000103000;
+              20: return 288'h2000000010100003000000000000000000000000000000000020000000002002;
+              21: return 288'h100002000000000000000000000000000000000000000000000000;
+              22: return 288'h100020000000000000000000000000000000000000000000000000;
+              23: return 288'h20000000000000000000000000000000000000000000000000100000;
+              24: return 288'h20000000000000000000000000010000000000000;
+              25: return 288'h200000000000000000000000000010000000200000;
+              26: return 288'h2000000000000000001333000202000000000000000;
+              27: return 288'h2000000000000000001333330042200000000205000;
+              28: return 288'h20000000000000000001444330000000000000000000;
+              29: return 288'h2000000000000000000013000000000000000000100000;
+              30: return 288'h3000000002000000000000000000015000000000000000004000000;
+              31: return 288'h20000000000000000010000300020000000200000000;
+              32: return 288'h200000000000000100000000000000000400000000000000003000000000;
+              33: return 288'h100000000000000000000000000000000010000010000;
+              34: return 288'h10000000000000000000302000000000000000000000000;
+              35: return 288'h300000000010000000000000000000202000100100000000000000000;
+              36: return 288'h100000000000000000000030000000000000000000200000;
+              37: return 288'h100000000000000000000030000000000000000002000000;
+              38: return 288'h100000000000000000000000000000000000002000000000;
+              39: return 288'h1000000000000000000000000000000000000000000000000;
+              40: return 288'h20000100030000000000000000000000000000000000000000000000000;
+              41: return 288'h100000000000000000000000020000000000000000000000000;
+              42: return 288'h100000000000000000000000020000000000000000000000000;
+              43: return 288'h10000000000000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000000000000000000000000000001000000000000000000001000000000;
-              1: return 288'h20000000000000000000000001000000000000000000001000000000;
-              2: return 288'h200000000000000000000000000000001000000000000000000001000000000;
-              3: return 288'h20000000000000000000010000000000;
-              4: return 288'h10000000000000000020000000000200;
-              5: return 288'h10000000000000000010000000000100;
-              6: return 288'h100000000000000000000000000000000;
-              7: return 288'h100000000000000000000000002000000;
-              8: return 288'h100000000000000000000000000000100000000000000000000000000000000;
+              0: return 288'h1000020000000000000000000000000001000000000001000000000000000000;
+              1: return 288'h2000000000000000000000001000000000010000000000000000300;
+              2: return 288'h300030000000000000000000000000020000000000010000000000000000000;
+              3: return 288'h2000000000000000000000010000000000100000000000000000300;
+              4: return 288'h100000000000000000000000000000000;
+              5: return 288'h200000000000000000000000000000100000000000000000000000000000000;
+              6: return 288'h1000000000000000000000000000000000;
+              7: return 288'h1000000000000000000000000000000000;
+              8: return 288'h10000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h1000000000000000000000000000000000;
-              1: return 288'h10000000000000000000000000000000000;
-              2: return 288'h1000000000000000000000000000000000;
-              3: return 288'h10000000000000000000000000000000000;
-              4: return 288'h1000000000000000000000000000000000;
-              5: return 288'h10000000000000000000000000000000000;
-              6: return 288'h1000000000000000000000000000000000;
-              7: return 288'h10000000000000000000000000000000000;
-              8: return 288'h100000000000000000000000000000000000;
-              9: return 288'h1000000000000000000000000000000000000;
-              10: return 288'h100000000000000000000000000000000000;
-              11: return 288'h1000000000000000000000000000000000000;
-              12: return 288'h100000000000000000000000000000000000;
-              13: return 288'h1000000000000000000000000000000000000;
-              14: return 288'h100000000000000000000000000000000000;
-              15: return 288'h1000000000000000000000000000000000000;
-              16: return 288'h10000000000000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000000000000000;
-              18: return 288'h10000000000000000000000000000000000000;
-              19: return 288'h100000000000000000000000000000000000000000;
-              20: return 288'h10000000000000000000000000000000000000;
-              21: return 288'h100000000000000000000000000000000000000000;
-              22: return 288'h10000000000000000000000000000000000000;
-              23: return 288'h100000000000000000000000000000000000000000;
-              24: return 288'h1000000000000000000000000000000000000000000;
-              25: return 288'h10000000000000000000000000000000000000000000000;
-              26: return 288'h1000000000000000000000000000000000000000000;
-              27: return 288'h10000000000000000000000000000000000000000000000;
-              28: return 288'h1000000000000000000000000000000000000000000;
-              29: return 288'h100000000000000000000000000000000000000000000000;
-              30: return 288'h1000000000000000000000000000000000000000000;
-              31: return 288'h100000000000000000000000000000000000000000000000;
+              0: return 288'h10000000000000000000000000;
+              1: return 288'h100000000000000000000000000;
+              2: return 288'h10000000000000000000000000;
+              3: return 288'h100000000000000000000000000;
+              4: return 288'h10000000000000000000000000;
+              5: return 288'h100000000000000000000000000;
+              6: return 288'h100000000000000000000000000;
+              7: return 288'h100000000000000000000000000;
+              8: return 288'h1000000000000000000000000000;
+              9: return 288'h10000000000000000000000000000;
+              10: return 288'h1000000000000000000000000000;
+              11: return 288'h10000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000;
+              13: return 288'h10000000000000000000000000000;
+              14: return 288'h1000000000000000000000000000;
+              15: return 288'h10000000000000000000000000000;
+              16: return 288'h100000000000000000000000000000;
+              17: return 288'h1000000000000000000000000000000;
+              18: return 288'h100000000000000000000000000000;
+              19: return 288'h1000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000000;
+              24: return 288'h100000000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000000000;
+              26: return 288'h100000000000000000000000000000000;
+              27: return 288'h10000000000000000000000000000000000;
+              28: return 288'h1000000000000000000000000000000000;
+              29: return 288'h10000000000000000000000000000000000;
+              30: return 288'h1000000000000000000000000000000000;
+              31: return 288'h10000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3248,106 +3219,105 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h3200000000000020002200000000000001000040020000;
-              1: return 288'h46000330000000020003000000000000001040050004003;
-              2: return 288'h2400000300000000002000000000000001000050000000;
-              3: return 288'h400300000000020010000000000000001000050000000;
-              4: return 288'h400300000000020010000000155500000000000300000;
-              5: return 288'h34200000000000020010000000155500000004000000000;
-              6: return 288'h20000000000000020010000000100300030000030000000;
-              7: return 288'h200000000200000000020000000133300000000000020000;
-              8: return 288'h200000000010000100005044400000000000300000;
-              9: return 288'h100000000000200000300000000000000000000000000;
-              10: return 288'h2005020000000200000000000100004002200000000000030000;
-              11: return 288'h203000000000010000000000000400000000000000;
-              12: return 288'h122000000000010000004000000000000000300000;
-              13: return 288'h201000000000001000000000030000000000000000010000;
-              14: return 288'h20000000000001000000400003000000000000000020001;
-              15: return 288'h100000000000001000000000020000000000000000010000;
-              16: return 288'h3000040000000000002000000000000000000000000000000001;
-              17: return 288'h100002001030000000400000000000000000000000000;
-              18: return 288'h200300401050000000600000000000000000000000000;
-              19: return 288'h100202001000000000300000000000000000000000000;
-              20: return 288'h2000400000033001000000000000050000000000000000200000;
-              21: return 288'h1200100000000001003000000000040000000000000000020000;
-              22: return 288'h300000000000000000020000000000000000000000000001;
-              23: return 288'h20000000000000000000000000000000000000001;
-              24: return 288'h20000000000000000000000000000000000000001;
-              25: return 288'h200000010000000000000000100000;
-              26: return 288'h200000000000000102000000000000;
-              27: return 288'h200000000000100000000000000;
-              28: return 288'h200000000000000120000200000000;
-              29: return 288'h200000000000000000100000000000030;
-              30: return 288'h23000000000000000100000000000000000100000000000000;
-              31: return 288'h2000000000000001000000000000100000000000000;
-              32: return 288'h20000000000000000001000000300000000000000000000000;
-              33: return 288'h1000000000000101010000000000000;
-              34: return 288'h1000000000000000001000000000000;
-              35: return 288'h1000000000000000000000000000020;
-              36: return 288'h1000000000000000000000000000000;
-              37: return 288'h1000000000000000000000000000000;
-              38: return 288'h1000000000000000000000000000000;
-              39: return 288'h200000000000000000100000000300000000000000000000000;
-              40: return 288'h100000000200000000000000000000000;
-              41: return 288'h100000000200000000000000000000000;
-              42: return 288'h1000000000000000000000000000000000;
-              43: return 288'h200000000000000001000000000000000000000000000000000;
-              44: return 288'h10000020000000000000000000000000000000030;
-              45: return 288'h100000000000000000000000000000000000;
-              46: return 288'h100000000000000000000000000000000000;
-              47: return 288'h1000000000000000000000000000000000000000000;
-              48: return 288'h10;
+              0: return 288'h3020000000000002000010000000000000001000000020000;
+              1: return 288'h20000000300000200000000000000000001003000000424;
+              2: return 288'h33022022000000002000000000000000001000000003302;
+              3: return 288'h300000000002000000000000000000001000000000000;
+              4: return 288'h200022002000000020000000000100000000000200000000;
+              5: return 288'h20000000000002000000000000150454333000000000000;
+              6: return 288'h200000000000002000000000000100000000000000020200;
+              7: return 288'h200000000020000000000000140400000000003000000;
+              8: return 288'h200400000030000010000000000000000000000000000;
+              9: return 288'h200000000020000010000000000000344000000000000;
+              10: return 288'h100000000200000010000000000000000000000000000;
+              11: return 288'h200000000000010001110000000000000233000000000000;
+              12: return 288'h100100000000010110000000000000233000000000000;
+              13: return 288'h2000000020000000000010000000000000000000000030020;
+              14: return 288'h100000000000100000020000000004030000000000010200;
+              15: return 288'h100000000200000000000000000000000000000000000;
+              16: return 288'h1000000000000100000000000000000000000000000200000;
+              17: return 288'h2200000000030001000000000000000000000000000000000001;
+              18: return 288'h3300002000200001000000000000000005000000000000402300;
+              19: return 288'h100200001000000000000000000000000000000000000;
+              20: return 288'h1000000000000000000000000000000000002;
+              21: return 288'h1;
+              22: return 288'h1;
+              23: return 288'h100000000000000000000020000000000000000000000100000;
+              24: return 288'h20000000000000000000000100100;
+              25: return 288'h200000000004000000000001000033;
+              26: return 288'h200000000000000000000001000000;
+              27: return 288'h200000000000000000000001000000;
+              28: return 288'h2000000000300000000002000000000000000100000000000000;
+              29: return 288'h2000000000003000000020000000000000001400520200000000;
+              30: return 288'h20000000000000001300000010000200;
+              31: return 288'h2000000000000000000002000000000000001003020200000000;
+              32: return 288'h1000000000030030200100000000100;
+              33: return 288'h10000000000000000001000000000000;
+              34: return 288'h100000000000000202000000000000000;
+              35: return 288'h100000000000000202000000000100000;
+              36: return 288'h20000000000000100000000000000000000000010003000;
+              37: return 288'h1000000000000100000000000002002000000000000000;
+              38: return 288'h1000000000000100000000000000000000000020000000;
+              39: return 288'h1000000000000000000000000001000000;
+              40: return 288'h1000000000000000000000000000000000;
+              41: return 288'h1000000000000000000000000000100000;
+              42: return 288'h3000000010000000000000000000000000000002000;
+              43: return 288'h10000000000000000000000000000000000;
+              44: return 288'h10000000000000000000000000000000000;
+              45: return 288'h1000000000200000000000000000000000000000000000;
+              46: return 288'h100000000000000020020000000000100000;
+              47: return 288'h100000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000000000000000000000000010000000002000000000;
-              1: return 288'h2000000200000000000000000010000000001000000200;
-              2: return 288'h300000000000000000000000000000020000000001000000000;
-              3: return 288'h300000000000000000000000000000200000000010000000000;
-              4: return 288'h100000000000200002000;
-              5: return 288'h100000000000000001000;
-              6: return 288'h1000000000000000000000;
-              7: return 288'h1000000000000000000000;
-              8: return 288'h1000000000000000000000;
+              0: return 288'h10000000030000000000000000000020000000020000000000;
+              1: return 288'h2000200000000000000000000000010000000010000000000;
+              2: return 288'h3000000020000000000000000000100000000100000000000;
+              3: return 288'h20000000000000000000100000000100000000000;
+              4: return 288'h200000000000000000000001000000000000000000000;
+              5: return 288'h1000000000000000000000;
+              6: return 288'h10000000000000000000000;
+              7: return 288'h200000000000000000000010000000000000000000000;
+              8: return 288'h100000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h1000000000000;
-              1: return 288'h10000000000000000000000;
-              2: return 288'h1000000000000;
-              3: return 288'h10000000000000000000000;
-              4: return 288'h1000000000000;
-              5: return 288'h10000000000000000000000;
-              6: return 288'h1000000000000;
-              7: return 288'h10000000000000000000000;
-              8: return 288'h100000000000000000000000;
-              9: return 288'h1000000000000000000000000;
-              10: return 288'h100000000000000000000000;
-              11: return 288'h1000000000000000000000000;
-              12: return 288'h100000000000000000000000;
-              13: return 288'h1000000000000000000000000;
-              14: return 288'h100000000000000000000000;
-              15: return 288'h1000000000000000000000000;
-              16: return 288'h100000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000000;
-              18: return 288'h100000000000000000000000000000;
-              19: return 288'h10000000000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000;
-              23: return 288'h10000000000000000000000000000000000;
-              24: return 288'h10000000000000000000000000000000000;
-              25: return 288'h100000000000000000000000000000000000;
-              26: return 288'h100000000000000000000000000000000000;
-              27: return 288'h1000000000000000000000000000000000000;
-              28: return 288'h100000000000000000000000000000000000;
-              29: return 288'h1000000000000000000000000000000000000;
-              30: return 288'h100000000000000000000000000000000000;
-              31: return 288'h1000000000000000000000000000000000000;
+              0: return 288'h100000000000000000;
+              1: return 288'h1000000000000000000;
+              2: return 288'h100000000000000000;
+              3: return 288'h1000000000000000000;
+              4: return 288'h100000000000000000;
+              5: return 288'h1000000000000000000;
+              6: return 288'h100000000000000000;
+              7: return 288'h1000000000000000000;
+              8: return 288'h10000000000000000000;
+              9: return 288'h100000000000000000000;
+              10: return 288'h10000000000000000000;
+              11: return 288'h100000000000000000000;
+              12: return 288'h10000000000000000000;
+              13: return 288'h1000000000000000000000;
+              14: return 288'h100000000000000000000;
+              15: return 288'h1000000000000000000000;
+              16: return 288'h1000000000000000000000;
+              17: return 288'h100000000000000000000000;
+              18: return 288'h10000000000000000000000;
+              19: return 288'h100000000000000000000000;
+              20: return 288'h10000000000000000000000;
+              21: return 288'h100000000000000000000000;
+              22: return 288'h10000000000000000000000;
+              23: return 288'h100000000000000000000000;
+              24: return 288'h100000000000000000000000;
+              25: return 288'h1000000000000000000000000;
+              26: return 288'h1000000000000000000000000;
+              27: return 288'h1000000000000000000000000;
+              28: return 288'h1000000000000000000000000;
+              29: return 288'h1000000000000000000000000;
+              30: return 288'h1000000000000000000000000;
+              31: return 288'h1000000000000000000000000;
               default: return '0;
             endcase
           end
