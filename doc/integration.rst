@@ -403,29 +403,33 @@ chosen and sign-off from another, whose clock came 8.6 ps later. Release 1.1 (co
 ``release-1.1``, ``make signoff`` from a clean build in one piece) is signed off: both levels give
 SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing included. The release
 2.0 candidate is not signed off. Its last run, ``release-2.0-attempt-5`` (``make signoff`` from a
-clean build at 5803cf7, one start), failed both levels' sign-off (lane: rtl and clocks; top: clocks on one clock pin's slew at TT, and levels) and passed flat timing. ``signoff/pending`` lists:
+clean build at 5803cf7, one start, before the exponents of the inversion's pass loop), failed both levels' sign-off (lane: rtl and clocks; top: clocks on one clock pin's slew at TT, and levels) and passed flat timing. ``signoff/pending`` lists:
 
 =====================  ==========================================================================
 key                    item and figure
 =====================  ==========================================================================
-correlated_widths      ``make correlated-widths`` fails with four misses. In the width study (100
-                       REs a point), results of the inverse and the filter sums are held at
-                       saturation with the reference inside their range at correlation 0.7 (19
-                       with random symbols) and 0.9 (50 with random and 30 with cancelling
-                       symbols), and the i.i.d. row 64-QAM at 20 dB makes 930.5 bit errors against
-                       922 at release 1.1 (reference 930). The pooled bit error rate is within 5%
-                       of the reference up to 0.9 (largest +1.5%). The holds are on near-singular
-                       REs, where the error of the inverse exceeds the reference's distance from
-                       the bound. More fraction bits in the pass loop, the lane's critical path,
-                       would not remove them all, because the model's ablation still left x held
-                       with exact phases A and B (specification, "Correlated channels" and "What
-                       remains").
+correlated_widths      ``make correlated-widths`` fails with five misses. In the width study (100
+                       REs a point, seed 11), results of the inverse and the filter sums are held
+                       at saturation with the reference inside their range at correlation 0.7 (6
+                       with random symbols) and 0.9 (21 with random and 7 with cancelling
+                       symbols), and two i.i.d. rows make more bit errors than release 1.1: QPSK
+                       at 5 dB (328 against 327, reference 326.5) and 64-QAM at 20 dB (928
+                       against 922, reference 930). The pooled bit error rate is within 5% of the
+                       reference up to 0.9 (largest +1.2%). The holds are on near-singular REs,
+                       where the error of the inverse exceeds the reference's distance from the
+                       bound, and they change from seed to seed (specification, "Correlated
+                       channels" and "What remains").
 lane_floorplan_check   CI's lane floorplan check reads 55.4% placed utilisation after global
                        placement (cells 9,833 um2 and memories 2,809 um2 in the frozen core of
                        22,821 um2), over the 53% within two points of the specification's
                        partition outline. The Gram exponent's entry logic is about 2.4 points
                        of the outline fixed at RTL freeze (518 um2 of synthesised logic). The
-                       outline, pins and views' interface are unchanged.
+                       outline, pins and views' interface are unchanged. That figure is from
+                       before the exponents and 19-bit words of the pass loop, which add
+                       1,147.5 um2 of synthesised logic, about 5 points, and took the lane to
+                       80,624 cells against sign-off's size limit of 78,000 with an earlier
+                       schedule (run record ``pass-loop-precision-02``). No placement of the lane
+                       with them is recorded.
 mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port register,
                        ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
                        from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps), in
@@ -437,10 +441,10 @@ mimodet_lane:rtl       14 of 9,076 registers' next states differed from the RTL 
                        flops of other words and bits by name. The RTL now keeps their names
                        through synthesis, and the check on a synthesised lane finds neither. The
                        row stays until a sign-off run of a final netlist passes.
-model_agreement        ``make model-agreement`` fails on its Kronecker REs: large LLRs of REs
-                       with sigma^2 of a few LSB and condition numbers above about 1,000 come
-                       out of the wrong sign or 0. The specification ("Agreement with floating
-                       point") gives the figure and the cause.
+model_agreement        ``make model-agreement`` passes on the formats of this release: all 41,682
+                       large LLRs of the REs inside the rule agree in sign (specification,
+                       "Agreement with floating point"). CI's check of the listed misses
+                       (``make model-agreement-listed``) fails while the row stands.
 =====================  ==========================================================================
 
 The README lists three more:
@@ -467,8 +471,9 @@ equals that of ``signoff-03`` (commit 1765d89). Its lane has the figures of ``la
 again. The latency figures are under "Latency measurement".
 
 The working tree holds the release 2.0 candidate, which changes the lane's fixed-point formats, adds
-the LLR weight's and the Gram matrix's exponents in the lane and gives the pad RE an LLR scale of 0
-in the top's scaler, and keeps the lane's outline, pins and views' interface. No run of it is signed off (the last is
+the LLR weight's and the Gram matrix's exponents and the exponents and 19-bit words of the
+inversion's pass loop in the lane, gives the pad RE an LLR scale of 0 in the top's scaler, and keeps
+the lane's outline, pins and views' interface. No run of it is signed off (the last is
 ``release-2.0-attempt-5``, ``runs/release-2.0-attempt-5.rst``), so the views to integrate are
 still release 1.1's, built by ``make signoff`` and ``make handoff`` at commit 8871b54.
 

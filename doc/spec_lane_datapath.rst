@@ -8,7 +8,8 @@ before. All of their work runs on shared units that a static schedule of T rows 
 * ``LANE_MULTIPLIERS`` multiply-accumulate units (``lane_mac``),
 * one reciprocal unit (``lane_reciprocal``),
 * one demapper (``lane_demapper``),
-* one unit that takes the block exponent of the inverse (``lane_inverse_exponent``).
+* one exponent unit, which takes the Schur exponents of the inversion and the block exponent of
+  the inverse (``lane_inverse_exponent``).
 
 The schedule gives, for every unit and frame cycle, the operand multiplexer selects, the shifts, the
 saturation mode and the register that takes each result. The engine keeps no per-RE state machine.
@@ -22,8 +23,11 @@ against the plan's 26,000 (run record "Lane placement 01"), and the plan sets th
 12, nearest that estimate. The other four counts stay scheduled, proven and generated. At 8 the
 lane synthesised to 83,648 cells with 64-bit accumulators on every shared unit. With the
 accumulators sized from the schedule, one saturation mask a unit and the input parts' zero bits
-tied, ``make -f flow/lane/lane.mk lane-synth NUM_CORES=3`` gives 71,035 cells (8,039 flops), under
-the sign-off bound of 78,000.
+tied, it came to 71,035 cells (8,039 flops) with 18-bit words throughout. The exponents and 19-bit
+words of the pass loop (section "Pass-loop exponents") took it to 80,624 cells at commit a758d8c
+(``make lane-synth``, run record ``pass-loop-precision-02``), over the sign-off bound of 78,000.
+That synthesis had an earlier schedule of the same operations (176 cycles of latency at 8
+multipliers). No synthesis with the schedule of section "Lane schedule" is recorded.
 
 The operation list that the scheduler places is the one that the bit-true model executes
 (``model/lane_program.py``). An operation's result depends only on its operands and on the RE's own
@@ -40,7 +44,7 @@ event                    cycle, counted from the frame cycle in which the RE is 
 input register           holds the RE word from tau = 1 to tau = T
 largest part of H        taken from the prefetch word at tau = 0 and registered with the input
 k, windows of H          formed at tau = 1 and registered
-Gram exponent t          formed at tau = 2
+Gram exponent t and d1   formed at tau = 2
 RE context               loaded at the end of tau = 2, then moves to the next copy every T cycles
 ``result_valid``         fixed tau from the schedule, at most 3T (table below)
 =======================  ===============================================================================
@@ -50,30 +54,41 @@ is in flight the frame counter waits in cycle 0, so an RE that finds the engine 
 Otherwise frames run back to back, and a frame with no RE to take runs empty. ``result_valid`` pulses
 once per RE, in the order the REs were taken, with the LLR registers and the RE's own tag.
 
-Each RE carries a small context: its normalisation shift k, its Gram exponent t, sigma^2, its tag, the four pivot
-exponents, the exponent of the inverse and the exponents of mu and e of each layer. There are three
-copies, one for each RE in flight, and they move together at the end of frame cycle 2. The schedule
-reads and writes the copy that holds the RE at that cycle, and no exponent is written in frame cycle
-2.
+Each RE carries a small context: its normalisation shift k, its Gram exponent t, sigma^2, its tag,
+the Schur exponents d1 to d3, the four exponents that the reciprocal unit gives for the pivots, the
+exponent of the inverse and the exponents of mu and e of each layer. There are three copies, one for
+each RE in flight, and they move together at the end of frame cycle 2. The schedule reads and writes
+the copy that holds the RE at that cycle, and no exponent is written in frame cycle 2. d1 enters
+with k and t. d2 and d3 are written by the exponent unit during the inversion.
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
-Every register is 18 bits, except the nine wide registers of the scaled inverse (30 bits) and the 32
-LLR fields (6 bits). Multiplier operands are 18 bits. Each unit's accumulator is as wide as its
-operations need (section "Accumulator width"), 36 to 58 bits at 8 multipliers.
+A word register is 19 bits if it holds a value of the inversion's pass loop at any time, and 18
+bits otherwise. At 8 multipliers 28 of the 43 word registers are 19 bits. The scheduler marks them
+in ``loop_registers`` of ``lane_schedule_pkg``. The nine wide registers of the scaled inverse are 30
+bits and the 32 LLR fields 6 bits. A multiplier operand port is 19 bits if one of its sources is a
+19-bit register, which at every multiplier count holds for both ports of every shared unit, and 18
+bits on the units of phase A. Each unit's accumulator is as wide as its operations need (section
+"Accumulator width"), 38 to 59 bits at 8 multipliers.
+
+A value of the pass loop has a static format for its kind and an exponent of its own, the
+fraction bits that it carries beyond that format (section "Pass-loop exponents"). Its fraction bits
+are the sum of the two. Every other value has a static format.
 
 ======================  =========  =====================  =================================================
 quantity                bits       fraction bits          range or note
 ======================  =========  =====================  =================================================
 H, y on input           12         11                     operands are the input parts shifted left by 6
-G (Schur entries)       18         15                     below 4, largest diagonal bound lifted to 2^14 by t
+G                       18         15                     below 4, largest diagonal bound lifted to 2^14 by t
 z                       18         13                     saturates at 16
-scaled cross entries    18         15                     saturates at 4
-Schur products before   18         14                     scaled by the pivot exponent
-cross products before   18         14                     scaled by the pivot exponent
-new inverse entries W   18         11                     new column and 1/p of each pass, saturates at 64
-scaled inverse          30         16                     wide, read only as an addend
+Schur entries, pass p   19         15 + d_p               largest diagonal below 2^17 in the word
+Schur products before   19         14 + d_(p-1)           Schur columns, before the reciprocal
+cross products before   19         14 + x                 x of the column's entry in row 0
+scaled cross entries X  19         15 + x                 x = half(d_p + 1) of the pass that made the column
+new inverse entries W   19         11 + w                 new column of inverse rows, w from -2 to 5
+1/p of each pass        19         16                     in (1/4, 1], no exponent
+scaled inverse          30         16                     wide, read only as an addend, no exponent
 inverse for the filter  18         15 + block exponent    largest diagonal in [2^15, 2^16)
 reciprocal mantissa     18         16                     (0.5, 1], exponent kept apart
 filter chain xp         30         8                      wide, saturates at 2^21
@@ -121,12 +136,12 @@ scheduler derives these limits from the least bound at each k and proves the out
 16 bits of sigma_s from them.
 
 The engine forms the bound in two registered steps beside k: the four window bits of the 32 parts at
-tau = 1, and the squares (a 16-entry table), the column sums and the leading one at tau = 2. t enters
-the context with k at the end of tau = 2, so the schedule reads it from the same cycle as k and did
-not move. We chose the target 14 on the width study. 14 and 15 both pass the agreement check
-below on its inputs other than the Kronecker REs, but 15 left more in-range holds at 0.5 and 0.9
-and would need a clamp of t at k = 9. 13 misses the second regression RE of that check again (-3
-against 7.57).
+tau = 1, and the squares (a 16-entry table), the column sums and the leading one at tau = 2. t and
+the Schur exponent d1 of the first pass, which comes from the same leading one, enter the context
+with k at the end of tau = 2, so the schedule reads them from the same cycle as k. We chose the
+target 14 on the width study. 14 and 15 both pass the agreement check below on its inputs other than
+the Kronecker REs, but 15 left more in-range holds at 0.5 and 0.9 and would need a clamp of t at
+k = 9. 13 misses the second regression RE of that check again (-3 against 7.57).
 
 The tag's shift s, which the interface applies to H and y, scales H, y and sigma^2 together. The
 detector's output does not change under that scaling ("FPGA implementation of MIMO detection",
@@ -140,7 +155,8 @@ Operations of one RE
 phase               operations  products  work
 ==================  ==========  ========  ============================================================
 A                   24          192       G = H^H H + sigma^2 I (upper triangle), z = H^H y
-B                   90          122       four passes of the inverse, with four reciprocals
+B                   93          122       four passes of the inverse, with four reciprocals and
+                                          three Schur exponents
 C                   121         120       filter, gain, variance, demapper, LLRs
 total                           434       458 unit slots (a pair of units counts twice)
 ==================  ==========  ========  ============================================================
@@ -155,24 +171,27 @@ Multiply-accumulate unit
 stage  work
 =====  ==========================================================================================
 0      operand multiplexers A, B and addend, each over the sources its schedule uses, registered
-1      three partial products of A and 6-bit slices of B; shift amount of the addend, from its
-       static part and a dynamic exponent of the RE
+1      three partial products of A and slices of B (two of 6 bits and a signed top slice of 6 or
+       7 bits); shift amount of the addend, from its static part and a dynamic exponent of the RE
 2      product; shifted left by 20 for the filter's operations; complemented when negated; addend
        aligned; output shift n from its static part and a dynamic exponent
 3      carry-save accumulate: the first term starts from the shifted addend and 2^(n-1), a pair
        adds its partner's term, and each complemented term adds its one as a carry
 4      carry-propagate sum; mask of the bits above the result, for the result width of the
-       operation that finishes next (6, 18 or 30 bits)
+       operation that finishes next (6, 18, 19 or 30 bits)
 5      arithmetic shift right by n, saturation from the mask, write to the register file
 =====  ==========================================================================================
 
 Up to 10 multipliers the unit has all six stages, and an operation issued in cycle t with k terms
 occupies its unit from t to t + k - 1 and can be read from t + k + 5. At 11 and 12 multipliers the
 pass loop leaves no room for the sixth stage, so stages 4 and 5 share one cycle and the result can be
-read from t + k + 4. Saturation is to 18 bits, to 30 bits (scaled inverse), to [1, 2^17 - 1] (mu,
-so that 1 / mu exists) or to [-31, 31] (LLRs). Stage 4 needs the result width before the control
-word of stage 5 gives the saturation mode, so the schedule puts the width of each result into the
-control word one cycle earlier. With five stages the unit registers that field for one cycle.
+read from t + k + 4. Saturation is to 18 bits, to 19 bits (values of the pass loop), to 30 bits
+(scaled inverse), to [1, 2^17 - 1] (mu, so that 1 / mu exists) or to [-31, 31] (LLRs). Stage 4
+needs the result width before the control word of stage 5 gives the saturation mode, so the schedule
+puts the width of each result into the control word one cycle earlier. With five stages the unit
+registers that field for one cycle. The pass loop's values share the saturation code of the 18-bit
+words, and the last stage takes their 19 bits from the result width, which six stages register once
+more for it.
 
 The units of phase A read only the parts of H and y, which the engine gives shifted left by 6. A
 port whose sources are all such parts ties its six low bits to zero, so the multiplier slices and
@@ -200,35 +219,41 @@ the shifted addend and the rounding bit 2^(n-1). Shift amounts take the top of t
 formula             range         from
 ==================  ============  ===============================================================
 -2k - t             -18 to 4      k from -2 to 9, t from 0 to 3 (2 at k = 8, 0 at k = 9)
-pivot exponent e    -15 to 1      leading one of a clamped 18-bit pivot, less 15
-c, e - c, e - 2c    -8 to 1       from e
+pivot exponent e    -15 to 2      leading one of a clamped 18-bit pivot, less 15, less d_(p-1)
+pivot scale c       -8 to 1       floor(e / 2)
+Schur exponent d    0 to 14       d1 from 0 to 2
+pass-loop formulas  -15 to 8      35 formulas over e, c and d (section "Pass-loop exponents")
 mu, e exponents     -16 to 0      leading one of a clamped 18-bit value, less 16
 l                   -16 to 16     e's exponent less mu's
-inverse exponent    0 to 45       leading one of a 30-bit diagonal, less 2c
+inverse exponent    -2 to 45      leading one of a 30-bit diagonal, less 2c
 ==================  ============  ===============================================================
+
+The scheduler finds the range of each pass-loop formula by evaluating it in every context that it
+can meet: every d1 <= d2 <= d3 <= d4 from 0 to 14 that the formula reads, and every pivot exponent
+from -15 to 2 - d_(p-1).
 
 The second part of each filter sum (x) takes the first part (xp) back as its addend, shifted left
 by the same amount that shifted xp right. That addend is bounded by xp's own sum plus one step of
 the shift, not by the 30-bit register shifted by the largest amount. The unit's width is the
-largest need of its operations, and at least the 36 bits of a product. The partner of a pair forms
-its product in its own width before the lead unit adds it, so a unit that serves as a partner is
-also sized for those products (38 bits for two 19-bit words of the pass loop). A narrower
-accumulator gives the same result bits, because the true sum of every operation fits, and its
-saturation mask is empty where the result width reaches past the top bit.
+largest need of its operations, and at least the 36 bits of an 18 x 18 product. The partner of a
+pair forms its product in its own width before the lead unit adds it, so a unit that serves as a
+partner is also sized for those products (38 bits for two 19-bit words of the pass loop). A
+narrower accumulator gives the same result bits, because the true sum of every operation fits, and
+its saturation mask is empty where the result width reaches past the top bit.
 
 The filter's operations with the product offset (the narrowed inverse, xp, x, e and u) need up to
-58 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
-at 9 to 12), the fewest for which each count schedules. The inversion and the rest of phase C then
-need at most 41 bits, and phase A 39.
+59 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
+at 9 to 12), the fewest for which each count schedules. The inversion then needs at most 47 bits,
+a pair partner 38, the rest of phase C 36 and phase A 39.
 
 ===========  ===================================================
 multipliers  accumulator bits, unit 0 upward
 ===========  ===================================================
-8            41 36 41 58 58 39 39 39
-9            41 36 41 36 58 58 39 39 39
-10           41 36 58 58 58 58 39 39 39 39
-11           41 36 41 36 58 58 58 39 39 39 39
-12           41 36 41 36 41 58 58 58 39 39 39 39
+8            47 38 43 59 59 39 39 39
+9            47 38 47 38 59 59 39 39 39
+10           47 38 59 59 59 58 39 39 39 39
+11           47 38 47 38 59 59 59 39 39 39 39
+12           47 38 47 38 47 59 59 59 39 39 39 39
 ===========  ===================================================
 
 The proof checks every operation against its unit's width, and the widths are written into
@@ -243,16 +268,32 @@ The inversion and phase C share the other units, so the phase A units never need
 dynamic addend shift. Chains of two products in the inversion run as a pair: two adjacent units
 multiply in the same cycle and the first one adds both products.
 
-The figures come from ``python3 model/scheduler.py``.
+The scheduler places phase A's sums in three orders (row 0 of G first and then the other rows, G's
+diagonal right after row 0, or the diagonal first, z last in each) and keeps the order that gives
+the lowest latency. That is the diagonal first at 8 multipliers and the rows at 9 to 12. The Schur
+exponents give their inputs no priority in the list schedule, because each is read two cycles after
+the products of its pass are issued. They would get it only at a count that no order schedules
+without it, and there is none.
+
+The filter of one RE runs on the offset units (section "Accumulator width") in the frame cycles of
+the first three passes of the next RE. At 8, 9 and 11 multipliers an inversion product therefore
+takes an offset unit only after it has waited ``OFFSET_WAIT`` = 5 cycles for another unit, which
+shortens the filter and the latency. At 10 and 12 multipliers the wait is 0, because a wait of 1 to
+6 cycles, with each order of phase A, leaves no schedule that passes the proof. At 10 the filter
+has four of the six shared units, and at 12 a pass needs every unit in the cycle that its
+reciprocal arrives. The wait moves operations between cycles and units and changes no value.
+
+The figures come from ``make schedule`` (``python3 model/scheduler.py``), which also writes the
+package.
 
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 multipliers  T     products   slots/capacity  inversion   passes              latency   registers        widest mux
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
-8            72    434        458/576         72          15, 22, 14, 21      168       48 + 9 wide      32
-9            64    434        458/576         64          12, 19, 14, 19      174       48 + 9 wide      32
-10           56    434        458/560         56          12, 12, 13, 19      161       54 + 9 wide      32
-11           52    434        458/572         52          10, 15, 10, 17      141       48 + 9 wide      32
-12           48    434        458/576         48          10, 11, 10, 17      140       46 + 9 wide      32
+8            72    434        458/576         72          12, 18, 18, 24      164       43 + 9 wide      32
+9            64    434        458/576         64          12, 19, 12, 21      163       44 + 9 wide      32
+10           56    434        458/560         56          12, 12, 13, 19      155       47 + 9 wide      32
+11           52    434        458/572         52          10, 13, 10, 19      129       48 + 9 wide      32
+12           48    434        458/576         48          10, 11, 10, 17      135       44 + 9 wide      32
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 
 "Inversion" runs from the first reciprocal to the cycle in which the last inverse entry can be read,
@@ -272,7 +313,9 @@ The scheduler proves, for every multiplier count, and fails on any violation:
 * the inversion ends within T of its first reciprocal, and the LLRs are ready before 3T, while the
   engine still counts the RE in flight,
 * every operation fits its unit's accumulator, the product of a pair fits its partner's
-  accumulator, and no accumulator is narrower than a product.
+  accumulator, and no accumulator is narrower than a product,
+* every output shift that a pass-loop formula sets is at least 1, and every such addend shift at
+  least 0, over the formula's whole range.
 
 The LLR rule once allowed a result at exactly 3T, which the engine cannot signal, because its
 in-flight bits stop at the third frame. No committed schedule had hit it. With the filter kept on
@@ -309,20 +352,100 @@ with the last updates of the inverse take 47 cycles. With six stages a pass take
 the longer intervals of 8 to 10 multipliers hold. The table above gives the scheduled figures. The
 engine asserts, at the last inverse write of every RE, that no frame stalled since its first pivot.
 
+From the second pass on, the products by the reciprocal that give Schur and cross entries also read
+the pass's Schur exponent d_p in their output shift at stage 2. The exponent unit forms d_p from
+every Schur diagonal of the block that the pass reads, so those diagonals, and not only the pivot,
+must be written before the pass can proceed.
+
 Inverse by cyclic renumbering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The passes follow simplification three of the cyclic renumbering ("FPGA implementation of MIMO
 detection", sections 3.5 and 5.8.1): only the upper triangle is kept, and the signs follow from
 whether the row of an entry is still unpivoted. Each pass also scales its pivot index by 2^-c, with
-c = floor(e / 2) and e the pivot exponent, so that the scaled pivot lies in [1, 4). Schur entries
-keep the scale of G, cross entries saturate at 4, and the scaled inverse grows only with the
-conditioning. The final matrix is D^-1 G^-1 D^-1, and phase C takes the entries back as
-G^-1_ij = 2^(-c_i - c_j) times the stored entry.
+c = floor(e / 2) and e the pivot's true exponent, so that the scaled pivot p_s lies in [1, 4).
+Schur entries keep the scale of G, and the scaled inverse grows only with the conditioning. The
+final matrix is D^-1 G^-1 D^-1, and phase C takes the entries back as G^-1_ij = 2^(-c_i - c_j)
+times the stored entry.
 
 The update of an inverse entry uses the new column entry w of the same pass: I' = I - conj(a w), with
-a the row entry scaled by 2^-c. Its operands are held below 4 and 64 in magnitude, while the product
-before the reciprocal, which the Schur and cross updates use, would reach the size of the inverse.
+a the row entry scaled by 2^-c. Its operands are a cross entry and a W entry, held by their formats,
+while the product before the reciprocal, which the Schur and cross updates use, would reach the size
+of the inverse.
+
+Pass-loop exponents
+~~~~~~~~~~~~~~~~~~~
+
+The Schur block shrinks from pass to pass, most on ill-conditioned channels, so with one static
+format its later pivots, cross entries and new inverse entries would keep only a few significant
+bits. Each value of the pass loop therefore carries an exponent, the fraction bits that it has
+beyond the static format of its kind. The exponents are small integers of the RE's context. A
+consumer removes the exponents of its operands and addend in its own output and addend shifts, so
+no value is ever shifted to change its exponent.
+
+The Schur exponent d_p is the exponent of the Schur entries that pass p writes. It lifts the largest
+diagonal of the block that pass p reads to bit 16 (``SCHUR_TOP``) of its word, and never past 14
+(``SCHUR_MAX``):
+
+* d1 is formed at entry from the Gram bound B and t, d1 = max(0, min(14, 16 - L - t)), with L the
+  leading one of B. It runs from 0 to 2, because t lifts a bound that leads below bit 14 to bit 14.
+* d2, d3 and d4 come from the exponent unit in its Schur mode, before passes 2 to 4:
+  d_p = min(14, d_(p-1) + max(0, 16 - L)), with L the largest leading one of the three, two and
+  one Schur diagonals of the block, which are stored with d_(p-1). No shift reads d4, so the engine
+  does not keep it.
+
+Each result of pass p takes the exponent below. x is the exponent of the cross entry in row 0 of
+the column, and c the pivot scale of the pass.
+
+============================  ===========================================================
+result                        exponent
+============================  ===========================================================
+Schur update                  d_p
+product before, Schur column  d_(p-1)
+new cross entry               half(d_p + 1), that is floor((d_p + 1) / 2)
+cross update                  the exponent of the entry that it updates
+product before, cross column  x
+new inverse entry W           w = min(6, max(x + c + 4, -9 - c)), from -2 to 5
+1/p                           none, in its own format Q16
+inverse update                none, the wide format Q16
+============================  ===========================================================
+
+Where a rule would leave a result an output shift below 1, the model gives that result the smaller
+exponent that keeps the shift at 1. With the formats of this release no result reaches that limit,
+so every exponent is the one in the table.
+
+The pivot exponent that the reciprocal unit gives is the leading one of the pivot as stored, with
+d_(p-1), less 15. The pivot's true exponent is e_p = that exponent less d_(p-1), and its scale
+c_p = floor(e_p / 2). The context keeps the reciprocal's exponent. The engine subtracts d_(p-1) in
+each context copy, and every formula and the inverse exponent read the true e_p and c_p. The
+reciprocal's floor is max(sigma_s, 1) shifted left by d_(p-1), held at 2^18 - 1, so that the clamp
+keeps its true value of sigma^2 or one LSB at G's scale.
+
+1/p is kept in Q16, as the reciprocal's mantissa times 2 with an output shift of 1 + e - 2c, so
+it is 1/p_s in (1/4, 1] and has no exponent. W's format (Q11) would give it five fraction bits
+fewer.
+
+The exponents make no Schur entry, new cross entry or 1/p saturate:
+
+* In a positive definite Schur block no entry exceeds the largest diagonal, and no diagonal rises
+  from pass to pass. Every Schur entry that pass p writes is therefore below 2^17 as a word, apart
+  from rounding, against the 19-bit limit of 2^18.
+* A new cross entry a 2^-c / p_s has a magnitude of at most sqrt(a_jj / p_s), below
+  2^(1 - d_p / 2) at G's scale, so with the exponent half(d_p + 1) its word stays below 2^16.5.
+* 1/p_s is at most 1.
+
+The cross updates and the products of cross columns have no such bound, because the cross entries
+grow with the diagonal of the inverse. They keep the exponent of their column. W's exponent
+x + c + 4 gives W the range of X 2^-c for a cross entry in its 19-bit word (W = X 2^-c / p_s).
+Where -9 - c is larger (c = -7 with x = 0, or c = -8 with x of 2 or less), it keeps the output
+shift of the inverse update at 1 or more, and W's range falls below that of X 2^-c. These results
+can saturate, as they could with static formats, and the width study counts them.
+
+The package lists the dynamic shift formulas in one order: -2k - t, the 35 of the pass loop, the
+inverse exponent, the ten narrowing shifts of the inverse and the eight of the gain and error
+exponents, 55 in all. The engine forms the 35 pass-loop formulas on 5 bits. Their range, -15 to 8,
+is given by the package as ``LOOP_SHIFT_LOW`` and ``LOOP_SHIFT_HIGH``, and elaboration stops when
+it does not fit.
 
 Reciprocal
 ~~~~~~~~~~
@@ -330,7 +453,8 @@ Reciprocal
 ==========  ===============================================================================
 stage       work
 ==========  ===============================================================================
-1           read the pivot (or mu, e), clamp it to at least max(sigma_s, 1) (B) or 1 (C)
+1           read the 19-bit pivot (or mu, e), clamp it to at least max(sigma_s, 1) << d_(p-1)
+            (B) or 1 (C), keep 18 bits
 2           leading one L, normalised mantissa m in [1, 2), exponent L - 15 (B) or L - 16 (C)
 3           table of 128 entries: 1 / (1 + i/128) in Q1.16 and the slope to the next entry
 4           slope times the 10 fraction bits below the index
@@ -339,28 +463,37 @@ stage       work
 
 The exponent goes to the RE's context at the end of stage 2 and the mantissa to a register at the end
 of stage 5. Because every exact pivot of G is at least sigma^2 and the clamp holds every computed one
-there, a pivot at or below zero gives the largest reciprocal (mantissa 1.0 at the smallest exponent).
-The sign that the cyclic renumbering needs on a product is applied by the multiply-accumulate unit
-from the schedule, so the reciprocal is always positive. The interpolation error is below one LSB of
-the mantissa.
+there, a pivot at or below zero gives the reciprocal of the floor, the largest that the pass can
+give. The sign that the cyclic renumbering needs on a product is applied by the multiply-accumulate
+unit from the schedule, so the reciprocal is always positive. The interpolation error is below one
+LSB of the mantissa.
 
 Demapper and inverse exponent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The demapper takes one axis value a cycle and writes its four distance terms four cycles later:
 stage 1 reads u, stage 2 finds the nearest level and, per bit, the nearest level across that bit's
-nearest boundary, stage 3 multiplies, stage 4 rounds, limits, signs and masks. The inverse exponent
-unit reads the four diagonal entries of the scaled inverse in one cycle and writes the exponent
-into the RE's context at the end of the next. The last diagonal is the 18-bit W entry (1/p) of the
-last pass, which the unit shifts left by 5 (FRAC_IW - FRAC_W) to the scale of the wide entries, so it compares
-magnitudes of 30 + 5 bits.
+nearest boundary, stage 3 multiplies, stage 4 rounds, limits, signs and masks.
+
+The exponent unit has two modes, which the schedule sets for each issue. It reads up to four values
+in one cycle, each through its own source list whose first entry is the constant zero, and writes
+its result into the context copy that the schedule names at the end of the next cycle:
+
+* inverse mode, once per RE: the four diagonal entries of the scaled inverse, and the block
+  exponent of section "Filter, gain and LLRs". The last diagonal is 1/p of the last pass, in Q16
+  like the wide entries, so no input is shifted and the unit compares 30-bit magnitudes.
+* Schur mode, before passes 2 to 4: the Schur diagonals of the block (three, two and one, the
+  other inputs at zero), and d_p = min(14, d_(p-1) + max(0, 16 - L)), written to the slot of d2,
+  d3 or d4. The engine keeps d2 and d3.
 
 Filter, gain and LLRs
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block exponent of the inverse is the largest leading-one position of its four unscaled diagonal
 entries, L_k - 2 c_k. Since the inverse is positive definite, no entry exceeds the largest diagonal,
-so every entry is narrowed to 18 bits with that one exponent. Then
+so every entry is narrowed to 18 bits with that one exponent. c_k is the scale of the true pivot
+exponent of pass k + 1. The last column of the inverse holds W entries of the last pass, and their
+narrowing also removes their exponent w in its addend shift. Then
 
 * x = G^-1 z, each part as a chain of four products kept wide and a chain of three,
 * e_k = sigma^2 (G^-1)_kk as one product, mu_k = 1 - e_k, never 1 - mu,
@@ -383,63 +516,68 @@ output keeps about five bits of them and saturates the reliable ones.
 Fixed point against floating point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 model/fixed_point_study.py`` (300 REs per i.i.d. point, 100 per correlated point, seed 11)
-makes every figure of this section and the next. The i.i.d. points are Rayleigh 4x4 channels with an
-amplitude between 0.05 and 0.35 of full scale, the same quantised inputs for both, all four layers on
-one modulation, LLR scale 16. The reference is the same detector in double precision. "Sign agree"
-counts LLRs whose rounded reference is not zero. The bit error rates are of hard decisions on the
-transmitted bits, with an LLR of 0 counted as half an error. "Shift" is the largest top shift s of
-the point.
+``make correlated-widths`` runs ``python3 model/fixed_point_study.py`` (300 REs per i.i.d. point,
+100 per correlated point, seed 11) and judges its results. That run makes every figure of this
+section and the next two, except where another command is named. The i.i.d. points are Rayleigh
+4x4 channels with an amplitude between 0.05 and 0.35 of full scale, the same quantised inputs for
+both, all four layers on one modulation, LLR scale 16. The reference is the same detector in
+double precision. "Sign agree" counts LLRs whose rounded reference is not zero. The bit error rates
+are of hard decisions on the transmitted bits, with an LLR of 0 counted as half an error. "Shift" is
+the largest top shift s of the point.
 
 The study also runs a shadow of the operation list in double precision, without rounding or
 saturation, with the fixed run's k and dynamic exponents, so that every result of G, z, the inverse
 and the filter sums has a reference value in its own units. A reciprocal in the shadow keeps the
-fixed run's exponent, and its pivot is clamped to sigma^2 but not to 1 LSB. Over every RE of the
-study the shadow's x and e differ from the double-precision detector by at most 3.2e-10. A result of
-those groups that is held at a saturation bound is counted under "held in" where the shadow's value,
-rounded to the result's LSB, lies inside the result's range, so that the hold is an error of the
-width or of an earlier result, and under "held out" where it lies outside.
+fixed run's exponent, and its pivot is clamped to sigma^2 (shifted by the pivot's Schur exponent)
+but not to 1 LSB. Over every RE of the study the shadow's x and e differ from the double-precision
+detector by at most 3.2e-10. A result of those groups that is held at a saturation bound is counted
+under "held in" where the shadow's value, rounded to the result's LSB, lies inside the result's
+range, so that the hold is an error of the width or of an earlier result, and under "held out"
+where it lies outside.
 
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float  shift  held in  held out
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
-QPSK        0       1.0000      0.001       0          0.2254     0.2254     4      0        0
-QPSK        5       0.9995      0.010       0          0.1363     0.1360     5      0        0
-QPSK        10      0.9996      0.020       1          0.0560     0.0563     4      0        0
-16-QAM      10      0.9992      0.007       0          0.1736     0.1735     5      0        0
-16-QAM      15      0.9995      0.019       1          0.1023     0.1022     5      0        0
-16-QAM      20      0.9987      0.065       1          0.0532     0.0539     4      0        0
-64-QAM      15      0.9983      0.012       1          0.2043     0.2042     6      0        0
-64-QAM      20      0.9961      0.132       1          0.1292     0.1292     5      0        0
-64-QAM      25      0.9974      0.095       1          0.0567     0.0573     4      0        0
-256-QAM     20      0.9957      0.112       1          0.2040     0.2040     4      0        0
-256-QAM     25      0.9939      0.250       1          0.1321     0.1328     5      0        0
-256-QAM     28      0.9903      0.513       1          0.0834     0.0821     4      0        0
-256-QAM     30      0.9941      0.331       1          0.0640     0.0639     5      0        0
+QPSK        0       0.9995      0.002       0          0.2252     0.2254     4      0        0
+QPSK        5       0.9995      0.009       0          0.1367     0.1360     5      0        0
+QPSK        10      1.0000      0.020       1          0.0563     0.0563     4      0        0
+16-QAM      10      0.9997      0.004       0          0.1736     0.1735     5      0        0
+16-QAM      15      0.9995      0.013       1          0.1021     0.1022     5      0        0
+16-QAM      20      0.9991      0.039       1          0.0534     0.0539     4      0        0
+64-QAM      15      0.9991      0.006       0          0.2043     0.2042     6      0        0
+64-QAM      20      0.9966      0.108       1          0.1289     0.1292     5      0        0
+64-QAM      25      0.9990      0.034       1          0.0570     0.0573     4      0        0
+256-QAM     20      0.9970      0.090       1          0.2049     0.2040     4      0        0
+256-QAM     25      0.9957      0.157       1          0.1317     0.1328     5      0        0
+256-QAM     28      0.9916      0.444       1          0.0833     0.0821     4      0        0
+256-QAM     30      0.9941      0.297       1          0.0653     0.0639     5      0        0
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 
-At 256-QAM and 28 to 30 dB the fixed-point bit error rate is 1.6% and 0.2% above the reference.
-Before the Gram exponent t (section "Normalisation and the input shift") these were 0.6% and 4.1%,
-because the last pivot of an ill-conditioned channel is a small difference of entries of G, and the
-rounding of G reaches the weak direction of the inverse. No result of G, z, the inverse or the filter
-sums is held in the 3,900 REs.
+At 256-QAM and 28 to 30 dB the fixed-point design makes 1.4% and 2.1% more bit errors than the
+reference (799.5 against 788.5 and 626.5 against 613.5 in 9,600 bits). The last pivot of an
+ill-conditioned channel is a small difference of entries of G, so the rounding of G and of the pass
+loop reaches the weak direction of the inverse. No result of G, z, the inverse or the filter sums is
+held in the 3,900 REs.
 
 ``make correlated-widths`` compares these rows with release 1.1's, which are kept in
-``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and twelve rows have the same or
-fewer bit errors. One row has more. At 64-QAM and 20 dB this release makes 930.5 bit errors in 7,200
-bits, against 922 at release 1.1 and 930 for the reference, which release 1.1 beat by 8 errors while
-holding 14 results there.
+``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and eleven rows have the same or
+fewer bit errors. Two rows have more:
+
+* QPSK at 5 dB: 328 bit errors in 2,400 bits, against 327 at release 1.1 and 326.5 for the
+  reference,
+* 64-QAM at 20 dB: 928 bit errors in 7,200 bits, against 922 at release 1.1 and 930 for the
+  reference, which release 1.1 beat by 8 errors while holding 14 results there.
 
 The same script runs the extreme inputs of ``model/engine_cases.py`` (sigma^2 = 0, rank-one H,
 y = 0, full-scale H, H of a few LSBs, and combinations). Where the Gram matrix has a condition number
 up to 10^6, 218 of 220 LLRs of magnitude 1 or more agree in sign. The other two are 0 against an
-infinite reference at sigma^2 = 0, one in the RE with full-scale H and y and one in an RE with a
-condition number of 217 (found by repeating the comparison RE by RE). Both are noiseless, outside the
-rule of the next section. Results held at a saturation bound occur only in the LLR (156), mu (8) and
-the axis value (14), which limit magnitudes and keep signs. No sum of the Gram
-matrix, the inverse or the filter saturated there. Above 10^6 (rank-one H at sigma^2 = 0) the
-reference is zero forcing on a matrix that is singular at 12-bit precision, and the clamped pivots
-make the engine's result a regularised one instead. Signs then differ in some layers.
+infinite reference at sigma^2 = 0, in two REs with full-scale H and y and condition numbers of 55
+and 38 (found by repeating the comparison RE by RE). Both are noiseless, outside the rule of the
+next section. Results held at a saturation bound occur only in the LLR (156), mu (24) and the axis
+value (40), which limit magnitudes and keep signs. No sum of the Gram matrix, the inverse or the
+filter saturated there. Above 10^6 (rank-one H at sigma^2 = 0) the reference is zero forcing on a
+matrix that is singular at 12-bit precision, and the clamped pivots make the engine's result a
+regularised one instead. Signs then differ in some layers.
 
 Agreement with floating point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,19 +603,19 @@ The i.i.d. and Kronecker REs are drawn once from fixed seeds and committed as th
 ``make model-agreement-cases`` draws them again. The check also fails when no i.i.d. RE, or no
 Kronecker RE above a condition number of 1,000, is judged.
 
-On this release the check fails, and ``signoff/pending`` lists it. ``make model-agreement`` finds
-42 of the 22,583 large LLRs of the Kronecker REs of the wrong sign or 0, in 35 REs with condition
-numbers of 934 to 12,391 and sigma^2 of 1 to 4 LSB. 41 of them are in REs above a condition number
-of 1,000. It also finds one large LLR of the wrong sign or 0 in each of the three Kronecker
-regression REs. The large LLRs of the other inputs agree. On three such REs the error was traced to the
-rounding in the inverse's pass loop and in the filter, which grows with the condition number.
+On this release the check passes. In ``make model-agreement`` all 41,682 large LLRs of the REs
+inside the rule agree in sign: 22,583 in the Kronecker REs, 18,844 in the i.i.d. REs, 52 in the six
+regression REs and 203 in the correlated and extreme REs. The signs of the large LLRs of
+ill-conditioned REs at sigma^2 of a few LSB depend on the rounding in the inverse's pass loop,
+which grows with the condition number. The Schur exponents (section "Pass-loop exponents") keep the
+significant bits of the later passes that decide them.
 
 Noiseless REs are outside the claim. Their reference is zero forcing with unbounded LLRs, and where
 the channel is nearly singular the model's clamped pivots regularise it. The check lists them
-without judging them. In this release 20 of the 800 large LLRs of the correlated and extreme
-noiseless REs differ in sign, 18 in the 256-QAM REs at d = 0.02 (condition number 2,596) and 2 in
-the extreme inputs, and 59 of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0 (118 before t).
-The correlated REs at 30 dB (sigma^2 of 1 LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where
+without judging them. In this release 14 of the 800 large LLRs of the correlated and extreme
+noiseless REs differ in sign, 12 in the 256-QAM REs at d = 0.02 (condition number 2,596) and 2 in
+the extreme inputs, and 52 of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0. The correlated
+REs at 30 dB (sigma^2 of 1 LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where
 the reference has no value, so its LLRs are not compared. Release 1.1 claimed agreement up to a
 condition number of 10^6 without the noise condition, which the noiseless REs at d = 0.02 missed.
 All of these REs stay in the extreme run of both benches, where the RTL matches the model bit for
@@ -498,15 +636,15 @@ largest magnitude of an entry of G over its 18-bit bound.
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  held in  held out
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
-0.25 + 0.05  cancel    1.0000      0.058     1        0.0544     0.0544     5      0.140   0        0
-rho 0.5      random    0.9919      0.358     1        0.1193     0.1191     5      0.243   0        0
-rho 0.5      cancel    0.9945      0.249     1        0.1156     0.1154     7      0.250   0        0
-rho 0.7      random    0.9823      0.791     62       0.1664     0.1656     5      0.315   19       0
-rho 0.7      cancel    0.9866      0.600     1        0.1771     0.1773     7      0.281   0        0
-rho 0.9      random    0.9187      3.627     62       0.2861     0.2819     6      0.356   50       6
-rho 0.9      cancel    0.9513      2.115     62       0.3092     0.3057     7      0.319   30       2
-rho 0.95     random    0.8435      6.722     62       0.3690     0.3520     7      0.402   213      17
-rho 0.95     cancel    0.8938      4.397     62       0.3781     0.3727     7      0.423   136      16
+0.25 + 0.05  cancel    1.0000      0.058     1        0.0542     0.0544     5      0.140   0        0
+rho 0.5      random    0.9937      0.270     1        0.1193     0.1191     5      0.243   0        0
+rho 0.5      cancel    0.9959      0.192     1        0.1153     0.1154     7      0.250   0        0
+rho 0.7      random    0.9888      0.545     1        0.1663     0.1656     5      0.315   6        0
+rho 0.7      cancel    0.9906      0.404     1        0.1780     0.1773     7      0.281   0        0
+rho 0.9      random    0.9522      2.216     62       0.2853     0.2819     6      0.356   21       3
+rho 0.9      cancel    0.9606      1.770     62       0.3064     0.3057     7      0.319   7        2
+rho 0.95     random    0.9096      4.052     62       0.3546     0.3520     7      0.402   144      11
+rho 0.95     cancel    0.9120      3.655     62       0.3763     0.3727     7      0.423   81       12
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 
 The top's shift does not reach the datapath. It reaches 5 on the cancelling channel and 7 on the
@@ -519,33 +657,37 @@ The targets of release 2.0 cover every correlated row up to rho = 0.9, with both
 result of G, z, the inverse or the filter sums held at a saturation bound while its reference lies
 inside its range, and a pooled bit error rate at most 5% above the reference. The i.i.d. rows must
 be no worse than release 1.1's. ``make correlated-widths`` judges the study against both and fails
-with four misses:
+with five misses:
 
 * met: the pooled bit error rate is within 5% of the reference in every row up to 0.9. The largest
-  excess is 1.5% (0.9, random symbols),
-* missed: results held with the reference in range, 19 at 0.7 with random symbols (W 2, I 5, x 12),
-  50 at 0.9 with random symbols (W 4, I 8, xp 4, x 34) and 30 at 0.9 with cancelling symbols
-  (W 5, I 1, x 24),
-* missed: the i.i.d. row 64-QAM at 20 dB of the previous section.
+  excess is 1.2% (0.9, random symbols),
+* missed: results held with the reference in range, 6 at 0.7 with random symbols (I 2, x 4), 21 at
+  0.9 with random symbols (I 4, xp 2, x 15) and 7 at 0.9 with cancelling symbols (I 1, x 6),
+* missed: the i.i.d. rows QPSK at 5 dB and 64-QAM at 20 dB of the previous section.
 
-The rows at 0.95 are reported only. They are 4.8% (random) and 1.4% (cancelling) above the
-reference, with 213 and 136 in-range holds. The largest single loss is QPSK at 30 dB with rho = 0.95
-and random symbols: sign agreement 0.79 and a bit error rate of 0.234 against 0.153 (0.099 against
-0.078 at 0.9).
+The rows at 0.95 are reported only. They are 0.8% (random) and 1.0% (cancelling) above the
+reference, with 144 and 81 in-range holds. The largest single losses are at 30 dB with rho = 0.95:
+16-QAM with cancelling symbols (bit error rate 0.303 against 0.277, sign agreement 0.877) and QPSK
+with random symbols (0.173 against 0.153, sign agreement 0.887, and 0.090 against 0.078 at 0.9).
 
 Steps from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We made three changes of static shifts only, so the schedule, the latency (168 cycles at 8
-multipliers) and the units stayed as they were. The table gives the pooled excess of the bit error
-rate over the reference and the number of results held with the reference in range. Each row is
-``python3 model/fixed_point_study.py`` of this release (seed 11, 100 REs a point) run with that
-step's formats in ``model/lane_program.py``: release 1.1's from commit 0a9d697 (with FRAC_X = 13
-added, so that the shadow can read x), step 1 as committed but with the cross entries in Q14, the
-cross-column q in Q13 and xp in Q12, step 2 as committed but with xp in Q12, and step 3 as committed.
-These four rows were run at commit b4994c4, whose LLR weight had 6 fraction bits. The row of the
-LLR weight exponent is commit a715869, before the Gram exponent. The last three rows add the Gram
-exponent t with the targets 15 and 14 (xp in Q9), and then xp in Q8, which is this release.
+Steps 1 to 5 and the LLR weight exponent changed static shifts or added exponents outside the pass
+loop, so the schedule, the latency (168 cycles at 8 multipliers) and the units stayed as they were.
+Step 6, which is this release, gave the pass loop its exponents and 19-bit words, and with them a
+new schedule and wider units. The table gives the pooled excess of the bit error rate over the
+reference and the number of results held with the reference in range. Each row is
+``python3 model/fixed_point_study.py`` (seed 11, 100 REs a point) run with that step's formats in
+``model/lane_program.py``: release 1.1's from commit 0a9d697 (with FRAC_X = 13 added, so that the
+shadow can read x), step 1 as committed but with the cross entries in Q14, the cross-column q in Q13
+and xp in Q12, step 2 as committed but with xp in Q12, and step 3 as committed. These four rows were
+run at commit b4994c4, whose LLR weight had 6 fraction bits. The row of the LLR weight exponent is
+commit a715869, before the Gram exponent. The next three rows add the Gram exponent t with the
+targets 15 and 14 (xp in Q9), and then xp in Q8 (commit ecb0708). The last two rows are this
+release with 18-bit words in the pass loop (``LOOP_BITS = 18``, so ``SCHUR_TOP`` = 15) and as it
+is. We ran the study again for the rows of a715869, ecb0708 and the last two. The others are the
+figures of their earlier runs.
 
 ===================================  ===========  ===========  ===========  ===========
 formats                              0.7 random   0.7 cancel   0.9 random   0.9 cancel
@@ -557,7 +699,9 @@ release 1.1                          +2.7%, 128   -0.1%, 25    +6.4%, 490   +1.2
 LLR weight exponent                  +0.7%, 44    -0.4%, 0     +2.6%, 31    +1.2%, 34
 Gram exponent t, target 15           +0.4%, 25    -0.4%, 0     +1.5%, 81    -0.2%, 37
 Gram exponent t, target 14           +0.5%, 23    -0.2%, 0     +1.4%, 59    +1.1%, 34
-this release: target 14, xp Q8       +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1%, 30
+Gram exponent t, target 14, xp Q8    +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1%, 30
+Schur exponents, 18-bit pass loop    +0.9%, 0     -0.2%, 0     +0.9%, 41    +0.3%, 7
+this release: 19-bit pass loop       +0.4%, 6     +0.4%, 0     +1.2%, 21    +0.2%, 7
 ===================================  ===========  ===========  ===========  ===========
 
 * Step 1 widened the range of W and x from 16 to 64 (Q13 to Q11) and of xp from 4096 to 2^17 (Q17
@@ -594,6 +738,13 @@ this release: target 14, xp Q8       +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1
   19, 45 and 30 with two more i.i.d. rows worse than release 1.1, and W in Q12 (range 32) gave 24,
   94 and 86. The scaled inverse I was not varied, because the static shifts of the filter are set
   for its Q16.
+* Step 6 gave every value of the pass loop an exponent of its own (section "Pass-loop
+  exponents"). With 18-bit words it met the agreement rule (section "Agreement with floating
+  point", ``make model-agreement`` with that model), took the in-range holds at 0.7 with random
+  symbols to 0 and left 41 at 0.9 with random symbols, and three i.i.d. rows were worse than
+  release 1.1 (QPSK at 5 and 10 dB, 64-QAM at 20 dB). One more bit on every pass-loop word, with
+  the Schur target at bit 16, gives 6, 21 and 7 holds and two such rows (QPSK at 5 dB, 64-QAM at
+  20 dB).
 
 Note that the cross entries in Q15 also lower the bound on W: the inverse update's output shift is
 now 2 at c = -8, so W in Q10 (range 128) keeps it at 1. In the study (``make correlated-widths``
@@ -604,27 +755,59 @@ rows were worse than release 1.1. W therefore stays in Q11.
 What remains
 ~~~~~~~~~~~~
 
-The remaining in-range holds are inverse entries (W and I) and x on near-singular REs, where the
-error of the fixed inverse exceeds the distance of the reference from the bound. In the REs whose
-filter sums are held, the reference estimate reaches only 12.3 at 0.9 (random) and 5.2 (cancelling),
-far inside the range of x (64), so those holds of x are errors of the inverse and not of x's range.
-The ablation scripts, with xp in Q12, still left x held with the reference in range when all of
-phases A and B were computed without rounding, so more fraction bits in the pass loop alone would
-not remove these holds. The in-range holds at 0.9 with random symbols are now 50, against 31 before
-the Gram exponent, so that part of the target moved away.
+The agreement rule holds on every committed set (section "Agreement with floating point"). The
+width study still misses part of its targets:
 
-The same scripts place the remaining bit error loss in the inversion. At 0.9 with random symbols,
-G and z rounded to their formats and then inverted in double precision gave +0.1%, the reference x
-with the fixed e gave 0.0%, and the exact inverse of the fixed G and z gave +0.7%, while the fixed
-inverse times the fixed z gave +6.3% (at step 1). The width of G is therefore not the limit, and the
-loss is carried by x through the precision of phase B.
+* results held with the reference in range: 6 at 0.7 with random symbols, 21 at 0.9 with random
+  symbols and 7 at 0.9 with cancelling symbols. They are entries of the scaled inverse, xp and x on
+  near-singular REs, where the error of the fixed inverse exceeds the distance of the reference from
+  the bound. In the REs whose filter sums are held, the reference estimate reaches only 12.3 at 0.9
+  (random) and 5.2 (cancelling), far inside the range of x (64), so those holds of x are errors of
+  the inverse and not of x's range,
+* the i.i.d. rows QPSK at 5 dB and 64-QAM at 20 dB, with 1 and 6 bit errors more than release 1.1.
 
-The next step would be further fraction bits on the cross entries and the Schur products. Both are
-multiplier operands in the pass loop, which is the lane's critical path and has no slack at 11 and
-12 multipliers (section "Pass loop"). They would need wider multiplier operands, operand
-multiplexers and register-file words on the units of the inversion, and the 5-cycle multiply would
-have to close again at 860.16 MHz. Release 2.0 does not take that step, so the in-range holds at 0.7
-and 0.9 and the i.i.d. row 64-QAM at 20 dB stay listed as missed under ``correlated_widths``.
+At seed 11 five figures of the study are worse than at commit a715869, the model before the Gram
+exponent, whose study we ran again with the same command:
+
+=====================================  ============  =======  =========
+figure                                 this release  a715869  reference
+=====================================  ============  =======  =========
+i.i.d. QPSK, 5 dB, bit errors          328           327.5    326.5
+i.i.d. 16-QAM, 10 dB, bit errors       833.5         832.5    833
+i.i.d. 256-QAM, 28 dB, bit errors      799.5         792.5    788.5
+0.7 cancelling, pooled excess          +0.4%         -0.4%
+0.95 cancelling, held out of range     12            11
+=====================================  ============  =======  =========
+
+In two of them a715869 made fewer bit errors than the reference (16-QAM at 10 dB, and 4,238.5
+against 4,256 at 0.7 with cancelling symbols), so a design equal to the reference would read worse
+there as well.
+
+The holds change much from one draw to the next. We ran the study with seeds 12, 13 and 14
+(``python3 model/fixed_point_study.py --seed N``) on this release and at a715869. The in-range holds
+of this release and of a715869 were:
+
+====  ============  ============  ============  ============
+seed  0.7 random    0.7 cancel    0.9 random    0.9 cancel
+====  ============  ============  ============  ============
+11    6 / 44        0 / 0         21 / 31       7 / 34
+12    2 / 0         8 / 3         33 / 90       29 / 79
+13    5 / 4         6 / 32        79 / 92       24 / 47
+14    18 / 0        3 / 0         27 / 26       35 / 77
+====  ============  ============  ============  ============
+
+At every seed the pooled bit error rate stays within 5% of the reference up to 0.9, at most +1.2%
+on this release and +4.3% at a715869. At seed 12 this release also holds three results in range in
+the i.i.d. row 256-QAM at 30 dB, where a715869 holds none and no seed 11 row holds any. At 0.9 this release holds fewer results than
+a715869 at every seed except seed 14 with random symbols (27 against 26). At 0.7 it holds more at
+seeds 12 to 14 with random symbols and at seeds 12 and 14 with cancelling ones. The target of no
+in-range hold up to 0.9 is missed at every seed. The i.i.d. rows were judged against release 1.1 at
+seed 11 only.
+
+The exponents and 19-bit words cost lane area, which the synthesis of the first section puts over
+the sign-off bound, and they widen the operands of every shared unit on the pass loop, the lane's
+critical path. No placement or timing of the lane with 19-bit operands is recorded, so the 5-cycle
+multiply has not been shown to close at 860.16 MHz with them.
 
 Verification
 ~~~~~~~~~~~~
@@ -636,7 +819,7 @@ results keep the order of the takes, that latency stays within 3T and that resul
 steady state. A corrupted expected word makes the run fail.
 
 The random set holds 400 REs of i.i.d. channels over all modulations. The extreme set holds
-281 REs in the groups below. Each group draws from its own generator, so a group added later
+280 REs in the groups below. Each group draws from its own generator, so a group added later
 leaves the earlier REs as they were.
 
 ==========================================  ====  ======================================================
@@ -652,7 +835,7 @@ Kronecker channels                          72    one RE for each point of the c
                                                   rho = 0.7, 0.9 and 0.95, random and cancelling
                                                   symbols, every modulation, 20, 25 and 30 dB
 widened results on and near their bounds    13    search in the model, below
-holds seen at the output                    5     search in the model, below
+holds seen at the output                    4     search in the model, below
 regression                                  6     the REs of "Agreement with floating point"
 Gram exponent at both ends of k             8     one part at -2048 and the others small (k = -2,
                                                   t = 3), H of one or two LSBs at sigma^2 = 0
@@ -669,35 +852,45 @@ config run met such an RE. On that RTL the group fails with 4 mismatches.
 The four saturated-diagonal REs are the only way found to drive a multiply-accumulate unit's
 saturation mask above bit 39.
 
-The widened results are the new column of each inverse pass (18 bits at Q11, so its bound is
-2^17 - 1 LSB, about 64), x (18 bits at Q11) and xp (30 bits at Q8, about 2^21). No closed form
-puts them on a bound, so the generator draws 3,000 Kronecker channels at rho = 0.95 and 0.99,
-random and cancelling symbols, every modulation and 20 to 30 dB, and runs each through the model.
-For each result and sign it keeps the first two REs whose value equals the bound, then the two REs
-whose largest magnitude comes closest below it. Since the lane normalises an RE from H and sigma^2
-alone, x and xp follow y nearly in proportion, so the closest RE for each is also scaled up in y in
-steps of 0.025% and kept at the step that leaves it closest inside. With the formats of this
-release the search found (``python3 model/engine_cases.py``):
+The widened results are the new column of each inverse pass, x (18 bits at Q11) and xp (30 bits
+at Q8, about 2^21). No closed form puts them on a bound, so the generator draws 3,000 Kronecker
+channels at rho = 0.95 and 0.99, random and cancelling symbols, every modulation and 20 to 30 dB,
+and runs each through the model. For each result and sign it keeps the first two REs whose value
+equals the bound, then the two REs whose largest magnitude comes closest below it. Since the lane
+normalises an RE from H and sigma^2 alone, x and xp follow y nearly in proportion, so the closest RE
+for each is also scaled up in y in steps of 0.025% and kept at the step that leaves it closest
+inside. ``python3 model/engine_cases.py`` writes the committed cases again, byte for byte, and
+reports:
 
-* the new column of passes 3 and 4 (``m_3_13``, ``m_4_03``) at both bounds, and 151 and 191 LSB inside,
 * x and xp at both bounds,
-* x 141 LSB inside its bound after scaling y, and xp 600,031 LSB (0.11%) inside.
+* x 283 LSB inside its bound after scaling y, and xp 254,091 LSB (0.05%) inside,
+* the new column of pass 4 at -2^17 in two draws (``m_4_13``), and 339 and 1,047 LSB inside 2^17
+  (``m_4_03``, ``m_4_13``).
+
+The search still takes 2^17 - 1, the bound of an 18-bit word, for the new column, which is now a
+19-bit word of the pass loop with the bound 2^18 - 1. So its new-column REs are not chosen at or
+near the bound. The two REs that it reports at -2^17 do hold other new-column entries (``m_3_13``,
+``m_4_03``) at +2^18 - 1. Over the whole extreme set the model holds new-column entries at
++2^18 - 1 in seven results and at -2^18 in none, so no case drives the new column to its negative
+bound.
 
 In most REs that hold one of these results, x or the LLRs hold as well, so the LLR word would be the
 same had the result wrapped instead of holding. A second search (``observed_bound_res``) therefore
 keeps an RE only where the LLR word changes when that group of results wraps, two for each of the
-new column, x and xp. Five REs serve. They hold x (two), xp (two) and the new column of passes 2
-and 4, and one RE holds two of them. In the model none of the 72 Kronecker REs holds a result of G,
-z, the inverse or the filter sums. Their holds are in the LLRs and in the demapper's inputs (lp and
-u).
+new column, x and xp. Four REs serve: two hold x and two xp. The search wraps 18-bit and wide
+results only, so a new-column result, which saturates at 19 bits, never changes the LLR word, and
+it finds no RE for the new column in 6,000 draws. In the model none of the 72 Kronecker REs holds
+a result of G, z, the inverse or the filter sums. Their holds are in the LLRs and in one axis value
+(u).
 
-With Verilator, all 681 REs match bit for bit at 8 multipliers, with and without 30% random
-gaps in ``re_available`` and ``out_space`` (``make function-units``). Latency is the one in the
-schedule table (168 cycles) and results are 72 cycles apart. In Icarus (four-state) at 8
-multipliers with 30% gaps both sets passed on the formats of the first step above (W, x and xp),
-and were not run again on the final formats. The formats of this release were run at 8 multipliers
-only. The 509 REs of the earlier set matched at 8, 9, 10, 11 and 12 multipliers under the earlier
-formats, and the larger counts have not been run since.
+With Verilator, all 680 REs match bit for bit at 8 multipliers, with and without 30% random
+gaps in ``re_available`` and ``out_space`` (``make function-units``, which also runs the queue and
+LLR return bench with seeds 1 to 3). Latency is the one in the schedule table (164 cycles) and
+results are 72 cycles apart. In Icarus (four-state) at 8 multipliers with 30% gaps both sets passed
+on the formats of the first step above (W, x and xp), and were not run again on later formats. The
+formats of this release were run at 8 multipliers only. The 509 REs of the earlier set matched at 8,
+9, 10, 11 and 12 multipliers under the earlier formats, and the larger counts have not been run
+since.
 
 The lane's own testbench sends the extreme set in its run ``+test=extreme``. The top's run
 ``+test=extreme`` sends, after its own extreme REs, the Kronecker, widened-result and
@@ -705,7 +898,7 @@ held-result groups from the same generators in one block for each modulation, th
 REs in a block each, and last four copies of one Kronecker RE whose largest inverse diagonal leads
 at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). On this set
 ``make ci`` on a clean clone at commit 5e0d1e4 (lock, design, bench, coverage and mutants at 8
-multipliers) passes every check at both levels:
+multipliers), before the pass-loop exponents, passed every check at both levels:
 
 =====  ====  ======  ========  =============  =================  ==================
 level  runs  lines   branches  mutants        control mutants    survivors
@@ -717,6 +910,13 @@ top    10    99.58%  98.29%    27 of 30       19 of 20           3, 16, 29 and 1
 The specification ("Surviving mutants") gives the reason that no port shows each survivor. Two
 branches that bear on the widths are never reached: the hold of a multiply-accumulate unit in its
 positive saturation mode, and the limit of a rounded product in the demapper.
+
+No run of ``make ci`` or of sign-off's bench, coverage and mutant checks on this release is
+recorded. On the lane RTL of the 19-bit form with an earlier schedule of 176 cycles,
+``make function-lane`` passed 11 of 11 bench runs with 99.67% of lines and 97.89% of branches
+covered and 26 of 30 mutants killed (20 of 20 in control logic). The survivors were a bit of unit
+0's saturation mask, a bit of the Schur mode's leading-one encoder, bit 5 of the Gram bound and a
+carry bit in unit 6 (run record ``pass-loop-precision-02``).
 
 
 The bench runs from the repository root, for example::

@@ -112,9 +112,14 @@ The RTL of both levels is frozen. From the freeze on, an RTL change needs a reas
 review or a failing test, and the reason is written in its commit.
 
 Release 2.0 changed the lane's fixed-point formats for correlated channels (section "Correlated
-channels"). The change is one of static shifts in the schedule package and of the width of the
-diagonal's magnitude in the inverse exponent unit. It leaves the schedule, the pipeline and every
-unit's interface as they were, so the plan review was not repeated.
+channels"). The first change was one of static shifts in the schedule package and of the width of
+the diagonal's magnitude in the inverse exponent unit, and left the schedule, the pipeline and
+every unit's interface as they were. The second gives every value of the inversion's pass loop an
+exponent and 19-bit words (section "Pass-loop exponents"). It changes the schedule (164 cycles from
+``re_take`` to ``result_valid`` at 8 multipliers), the operand width of every shared unit and the
+exponent unit's modes and interface, and keeps the lane interval, the phases and the depth of every
+unit's pipeline. The plan review was not repeated for the first change, and the design review holds
+no row for the second.
 
 The lane's outline is fixed at the freeze as a die of 153.360 x 153.216 um, which is what the sizing
 in "Lane floorplan" gives for the frozen netlist at 53% utilisation. Placed, the lane reads 52.1%
