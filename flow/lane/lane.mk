@@ -35,11 +35,11 @@ LANE_RTL ?= $(REPO_ROOT)/rtl/mimodet_pkg.sv \
 LANE_KNOBS := LANE_AREA_GROWTH LANE_UTILIZATION LANE_ASPECT LANE_CHANNEL LANE_CORE_MARGIN \
               LANE_PLACE_REPAIR PLACE_DENSITY SYNTH_MINIMUM_KEEP_SIZE SKIP_REPORT_METRICS SCAN_MAX_CHAIN
 LANE_SET_KNOBS = $(foreach knob,$(LANE_KNOBS),$(if $(filter command line environment,$(origin $(knob))),$(knob)='$($(knob))'))
-LANE_SYNTH_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(ASAP7_DONT_USE) \
+LANE_SYNTH_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(LANE_DONT_USE) \
                       $(filter SYNTH_MINIMUM_KEEP_SIZE=%,$(LANE_SET_KNOBS))
-LANE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(ASAP7_DONT_USE) $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS) \
+LANE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(LANE_DONT_USE) $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS) \
                 M6=$(M6_RESERVED_EVERY),$(M6_RESERVED_PHASE),$(M6_STRAP_GROUPS) DIE=$(word 1,$(LANE_FROZEN_DIE))x$(word 2,$(LANE_FROZEN_DIE))
-LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_DIR) \
+LANE_ORFS = $(ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' DESIGN_CONFIG=$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_DIR) \
             LANE_RTL='$(LANE_RTL)' LANE_FROZEN_DIE='$(LANE_FROZEN_DIE)' $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS)
 
 # STAGE INPUTS
@@ -57,7 +57,7 @@ LANE_PLACE_INPUTS = $(LANE_STAMPS)/global_place $(LANE_FLOW)/config.mk $(LANE_SD
 
 # From the clock tree on, the flow reads route.mk, which adds the later stages' settings to
 # config.mk.
-LANE_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_FLOW)/route.mk WORK_HOME=$(LANE_DIR) \
+LANE_ROUTE_ORFS = $(ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' DESIGN_CONFIG=$(LANE_FLOW)/route.mk WORK_HOME=$(LANE_DIR) \
                   LANE_RTL='$(LANE_RTL)' $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS)
 LANE_ROUTE_CONFIG = $(LANE_FLOW)/config.mk $(LANE_FLOW)/route.mk
 # A cap on the detailed router's iterations, given to make, counts in the key of that stage only.
@@ -163,7 +163,7 @@ LANE_ECO_DIR = $(LANE_DIR)/eco
 LANE_ECO_RESULTS = $(LANE_ECO_DIR)/results/asap7/$(LANE)/base
 LANE_ECO_LOGS = $(LANE_ECO_DIR)/logs/asap7/$(LANE)/base
 LANE_ECO_SPEF = $(LANE_ECO_RESULTS)/6_eco_input.spef
-LANE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_FLOW)/route.mk WORK_HOME=$(LANE_ECO_DIR) \
+LANE_ECO_ORFS = $(ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' DESIGN_CONFIG=$(LANE_FLOW)/route.mk WORK_HOME=$(LANE_ECO_DIR) \
                 LANE_RTL='$(LANE_RTL)' KEEP_VARS=1 $(LANE_SET_KNOBS) $(LANE_VARIANT_KNOBS)
 LANE_ECO_INPUTS = $(LANE_STAMPS)/route $(LANE_ROUTE_CONFIG) $(LANE_SDC) \
   $(addprefix $(REPO_ROOT)/flow/scripts/,routed_extract.tcl routed_eco.tcl port_registers.tcl eco_clocks.tcl)
