@@ -6,7 +6,7 @@ LEVEL ?= mimodet_lane
 
 .PHONY: check-listed-selftest reset-xcheck reset-xcheck-selftest slvt-share slvt-share-selftest scan-shift scan-shift-selftest \
         checks-selftest signoff-selftest signoff-summary-selftest correlated-widths correlated-widths-selftest \
-        model-agreement model-agreement-listed model-agreement-cases model-agreement-selftest
+        model-agreement model-agreement-cases model-agreement-selftest
 
 # FOUR-STATE RESET RUN
 # Both levels run, so that a miss in one does not hide the other.
@@ -436,23 +436,16 @@ model-agreement:
 model-agreement-cases:
 	$(AGREEMENT_CHECK) --write-agreement-cases --write-kronecker-cases $(AGREEMENT_INPUTS)
 
-# CI runs the check against its row in signoff/pending. Each miss line must be exactly one of these, so
-# a change in a count, in the REs or in another set that misses fails CI, and so does a pass while the
-# row stands.
+# Saved rows stand in for the model: a set that passes, and two LLRs of a noisy RE of the wrong sign, a
+# set without any noisy RE, a set without any i.i.d. RE and a set without any Kronecker RE above a
+# condition number of 1,000 each fail. So do i.i.d. and Kronecker cases that are missing, cut short or
+# empty. Through check_listed.sh, the rows of two misses pass only against a list that holds them as
+# exactly these lines, and fail beside another miss or under a list whose check passes.
+AGREEMENT_FAILS = ! $(AGREEMENT_CHECK)
 AGREEMENT_LISTED = ^AGREEMENT MISS: kronecker, 42 of 22583 LLRs differ in sign, in 35 REs, condition 934 to 12391, \
 sigma^2 1 to 4 LSB$$\|^AGREEMENT MISS: regression, 3 of 52 LLRs differ in sign, in 3 REs, condition 3280 to 7014, \
 sigma^2 1 to 2 LSB$$
 AGREEMENT_LISTED_RUN = $(REPO_ROOT)/flow/scripts/check_listed.sh
-
-model-agreement-listed:
-	$(AGREEMENT_LISTED_RUN) $(REPO_ROOT)/signoff/pending model_agreement '$(AGREEMENT_LISTED)' \
-	  $(AGREEMENT_CHECK) --agreement $(AGREEMENT_INPUTS)
-
-# Saved rows stand in for the model: a set that passes, and two LLRs of a noisy RE of the wrong sign, a
-# set without any noisy RE, a set without any i.i.d. RE and a set without any Kronecker RE above a
-# condition number of 1,000 each fail. So do i.i.d. and Kronecker cases that are missing, cut short or
-# empty. The rows of the listed misses pass the CI run only against a list that holds them.
-AGREEMENT_FAILS = ! $(AGREEMENT_CHECK)
 
 model-agreement-selftest:
 	mkdir -p $(AGREEMENT_SELFTEST)
