@@ -419,17 +419,6 @@ correlated_widths      ``make correlated-widths`` fails with five misses. In the
                        where the error of the inverse exceeds the reference's distance from the
                        bound, and they change from seed to seed (specification, "Correlated
                        channels" and "What remains").
-lane_floorplan_check   CI's lane floorplan check reads 55.4% placed utilisation after global
-                       placement (cells 9,833 um2 and memories 2,809 um2 in the frozen core of
-                       22,821 um2), over the 53% within two points of the specification's
-                       partition outline. The Gram exponent's entry logic is about 2.4 points
-                       of the outline fixed at RTL freeze (518 um2 of synthesised logic). The
-                       outline, pins and views' interface are unchanged. That figure is from
-                       before the exponents and 19-bit words of the pass loop, which add
-                       1,147.5 um2 of synthesised logic, about 5 points, and took the lane to
-                       80,624 cells against sign-off's size limit of 78,000 with an earlier
-                       schedule (run record ``pass-loop-precision-02``). No placement of the lane
-                       with them is recorded.
 mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port register,
                        ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
                        from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps), in
@@ -441,10 +430,6 @@ mimodet_lane:rtl       14 of 9,076 registers' next states differed from the RTL 
                        flops of other words and bits by name. The RTL now keeps their names
                        through synthesis, and the check on a synthesised lane finds neither. The
                        row stays until a sign-off run of a final netlist passes.
-model_agreement        ``make model-agreement`` passes on the formats of this release: all 41,682
-                       large LLRs of the REs inside the rule agree in sign (specification,
-                       "Agreement with floating point"). CI's check of the listed misses
-                       (``make model-agreement-listed``) fails while the row stands.
 =====================  ==========================================================================
 
 The README lists three more:

@@ -37,6 +37,15 @@ script) and no longer the sized one, which the script only prints. The changed f
 2.0 made the netlist slightly smaller, and the sizing would have given 152.928 x 153.024 um. The
 frozen die then placed at 52.0% in run ``release-2.0-attempt-1`` (routed 55.4%), inside the two points.
 
+The exponents and 19-bit words of the inversion's pass loop made the netlist 1,147.5 um2 larger with
+the platform's cell list, about 5 points of the frozen outline, and put it over sign-off's size
+limit. The lane therefore maps to the kit's fractional cells (xp33 to xp67) less the two-input NAND,
+NOR, XOR and XNOR (``LANE_DONT_USE``), and ABC maps without its own buffering and upsizing, which the
+placer's repair does on placed wires (``flow/scripts/synth_parallel_abc.tcl``). The netlist then
+places at 53.3% in the full flow and at 51.8% in CI's lane (run record ``pass-loop-precision-03``).
+With every fractional cell it placed at 50.9% and 49.3%, under the check's two points, so the
+two-input cells stay out. The top keeps the platform's list.
+
 Memories and channels
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -25,9 +25,12 @@ lane synthesised to 83,648 cells with 64-bit accumulators on every shared unit. 
 accumulators sized from the schedule, one saturation mask a unit and the input parts' zero bits
 tied, it came to 71,035 cells (8,039 flops) with 18-bit words throughout. The exponents and 19-bit
 words of the pass loop (section "Pass-loop exponents") took it to 80,624 cells at commit a758d8c
-(``make lane-synth``, run record ``pass-loop-precision-02``), over the sign-off bound of 78,000.
-That synthesis had an earlier schedule of the same operations (176 cycles of latency at 8
-multipliers). No synthesis with the schedule of section "Lane schedule" is recorded.
+with the platform's cell list (``make lane-synth``, run record ``pass-loop-precision-02``), over
+sign-off's bound of 78,000. The lane now maps to the kit's fractional cells less the two-input
+NAND, NOR, XOR and XNOR, and ABC leaves buffering to the placer (section "Outline" of the lane
+floorplan). With the schedule of section "Lane schedule" it synthesises to 8,639.0 um2 of logic and
+75,413 logic cells (sign-off ``size``), with 8,243 flops after placement (run record
+``pass-loop-precision-03``).
 
 The operation list that the scheduler places is the one that the bit-true model executes
 (``model/lane_program.py``). An operation's result depends only on its operands and on the RE's own

@@ -8,7 +8,8 @@ LANE_SDC = $(REPO_ROOT)/constraints/$(LANE).sdc
 # The full flow builds in BUILD_ROOT/mimodet_lane. CI builds in BUILD_ROOT/mimodet_lane_ci and stops
 # after global placement, which it runs without the timing- and routability-driven passes and
 # without the setup repair at the floorplan, and then legalises. What CI judges (constraints,
-# macros, supplies, the floorplan and the chains) does not depend on them.
+# macros, supplies, the floorplan and the chains) does not depend on them, except the utilisation,
+# which reads lower without the repairs' buffers and sizes (51.8% against 53.3% placed).
 LANE_VARIANT ?=
 LANE_CI_KNOBS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SETUP_SLACK_MARGIN=-100000 LANE_LEGALIZE_GLOBAL=1
 LANE_VARIANT_KNOBS = $(if $(filter ci,$(LANE_VARIANT)),$(LANE_CI_KNOBS))

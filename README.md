@@ -25,7 +25,13 @@ release 1.1), in the same lane outline and schedule. From commit 91a0976 the LLR
 dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that closes a block after an
 ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an exponent t lifts the
 Gram matrix to the top of its word at RE entry, so the large LLRs of i.i.d. REs with sigma^2 of 1 LSB
-keep their signs. Its last run, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
+keep their signs. From commit ac52dbe every value of the inversion's pass loop carries an exponent
+of its pass and the loop's words are 19 bits, so that the large LLRs of correlated channels keep
+their signs as well (`make model-agreement` passes on every committed set), with 164 cycles from
+`re_take` to `result_valid` at 8 multipliers against 168. From commit b5c8f5e the lane maps to the
+kit's fractional cells less the two-input NAND, NOR, XOR and XNOR, and ABC leaves buffering to the
+placer, which brings the lane with these changes to 53.3% placed in its frozen outline. No run of
+`make signoff` has been made since. The last, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
 from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, on a leaf net of the clock tree that drives 22 buffers), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
 checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
 and `ctx_t` by other word and bit indices than the RTL, so that sign-off pairs 14 registers wrongly
@@ -73,10 +79,14 @@ reason from a report, a review or a failing test, written in its commit. The rel
 lane's formats for the width study's report on correlated channels, with static shifts in the
 schedule package and one width in the inverse exponent unit, and added the LLR weight's exponent and
 the Gram exponent's entry logic for the report "LLRs lost or wrong", and left the schedule, the
-pipeline and the units' interfaces as they were. The lane's outline is fixed
-at a die of 153.360 x 153.216 um (53% by the sizing of the specification, 52.1% as placed at release 1.1), which
-the floorplan checks hold; the Gram exponent's entry logic takes the CI lane's placed utilisation to
-55.4% in CI at 5e0d1e4, over their bound (`lane_floorplan_check`). The top's die is 648.000 x 250.560 um.
+pipeline and the units' interfaces as they were. For the report on large LLRs of correlated
+channels it gave every value of the inversion's pass loop an exponent and 19-bit words, which
+changed the schedule, the operand width of the shared units and the exponent unit's modes, and
+kept the lane interval and every unit's pipeline depth. The lane's outline is fixed at a die of
+153.360 x 153.216 um (53% by the sizing of the specification, 52.1% as placed at release 1.1), which
+the floorplan checks hold. With the lane's cell list (`LANE_DONT_USE`) the lane places at 53.3% in
+the full flow and 51.8% in CI's lane (run record `pass-loop-precision-03`). The top's die is
+648.000 x 250.560 um.
 
 Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
 RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
@@ -101,28 +111,16 @@ Release 2.0 is open:
   `release-2.0-attempt-1` to `-attempt-4`, failed on the lane's clock slew, the top's and then the
   lane's ECO route, the lane's hold and setup, the top's port skew and flat hold, which the flow
   since mends,
-* the lane's placed utilisation in the frozen outline is 55.4% in CI's lane (`make ci` at 5e0d1e4),
-  over the 53% within two points of the partition outline (`lane_floorplan_check`), after the Gram
-  exponent's entry logic (518 um2 of synthesised logic, about 2.4 points, run record
-  `pass-loop-precision-01`) and a synthesis 86.5 um2 larger than that of `release-2.0-attempt-5`;
-  sign-off read 57.7% on the routed lane of `release-2.0-attempt-5`,
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
-  bit error rate is within 5% of the reference up to correlation 0.9 (at most +1.5%), but results
+  bit error rate is within 5% of the reference up to correlation 0.9 (at most +1.2%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
-  range at 0.7 (19) and 0.9 (50 and 30), and the i.i.d. row 64-QAM at 20 dB is 8.5 bit errors worse
-  than release 1.1. The specification ("Correlated channels") gives the steps taken and the cause,
-* the model's agreement with floating point for REs with sigma^2 of 1 LSB or more fails on
-  correlated channels (`model_agreement` in `signoff/pending`). The check runs the extreme and
-  regression REs, 2,750 committed i.i.d. Rayleigh REs and 4,000 committed Kronecker REs (correlation
-  0.5 to 0.99, 20 to 40 dB, every modulation), and `make model-agreement` finds 42 of the 22,583
-  large LLRs of the Kronecker REs of the wrong sign or 0, in 35 REs at condition numbers of 934 to
-  12,391 and sigma^2 of 1 to 4 LSB, and one in each of the three Kronecker REs among its six
-  regression REs. The specification ("Agreement with floating point") gives the rule and the cause.
-  22-bit words in the inversion's pass loop mended it in the model and in a lane RTL that was not
-  merged, at a cost of about 5 points of the lane's outline (run record `pass-loop-precision-01`).
-  One exponent per pass for the Schur block mends it in the model with 18- or 19-bit words, but
-  its lane RTL (19-bit words, bit-true to that model, not merged) is 1,147.5 um2 larger, about 5
-  points, and over sign-off's size limit (`pass-loop-precision-02`).
+  range at 0.7 (6) and 0.9 (21 and 7), the i.i.d. rows QPSK at 5 dB and 64-QAM at 20 dB make 1 and 6
+  bit errors more than release 1.1, and five figures are worse than at a715869, the model before the
+  Gram exponent. The holds move with the draw (33, 79 and 27 at 0.9 with random symbols at seeds 12
+  to 14). The specification ("What remains") gives the figures and the cause,
+* the lane with the pass loop's exponents and 19-bit words is placed (run record
+  `pass-loop-precision-03`) but has not been through `make signoff`, and nor has the top with its
+  views.
 
 Open, outside `signoff/pending`:
 
