@@ -19,6 +19,7 @@ module lane_engine (
   localparam int UNITS = mimodet_pkg::LANE_MULTIPLIERS;
   localparam int T = interval(VARIANT);
   localparam int WRITER_CODES = 17;
+  localparam logic [LIST_SIZE-1:0] LOOP_REGISTERS = loop_registers(VARIANT);
   localparam int RECIP_WRITER = 12;
   localparam int DEMAP_WRITER = 13;
 
@@ -222,7 +223,8 @@ module lane_engine (
   logic signed [4:0]  ctx_k [3];
   logic [2:0][T_BITS-1:0] ctx_t;      // Gram exponent, packed to keep the flops' names
   logic [2:0][D1_BITS-1:0] ctx_d1;    // Schur exponent of pass 1
-  logic [2:0][1:0][3:0]   ctx_schur;  // d2 and d3; d4 has no reader and is not kept
+  logic [2:0][3:0]    ctx_d2;         // Schur exponents of passes 2 and 3; d4 has no reader
+  logic [2:0][3:0]    ctx_d3;
   logic [11:0]        ctx_sigma [3];
   logic [19:0]        ctx_tag [3];
   logic signed [5:0]  ctx_pivot [3][4];   // e1 to e4
@@ -254,7 +256,8 @@ module lane_engine (
         ctx_k[copy] <= ctx_k[copy - 1];
         ctx_t[copy] <= ctx_t[copy - 1];
         ctx_d1[copy] <= ctx_d1[copy - 1];
-        ctx_schur[copy] <= ctx_schur[copy - 1];
+        ctx_d2[copy] <= ctx_d2[copy - 1];
+        ctx_d3[copy] <= ctx_d3[copy - 1];
         ctx_sigma[copy] <= ctx_sigma[copy - 1];
         ctx_tag[copy] <= ctx_tag[copy - 1];
         ctx_inverse[copy] <= ctx_inverse[copy - 1];
@@ -278,7 +281,11 @@ module lane_engine (
         ctx_inverse[norm_copy] <= norm_exponent;
       end
       if (schur_write && schur_slot != 2'd2) begin
-        ctx_schur[norm_copy][schur_slot[0]] <= schur_value;
+        if (schur_slot[0]) begin
+          ctx_d3[norm_copy] <= schur_value;
+        end else begin
+          ctx_d2[norm_copy] <= schur_value;
+        end
       end
     end
   end
@@ -327,8 +334,8 @@ module lane_engine (
   always_comb begin
     for (int copy = 0; copy < 3; copy++) begin
       schur[copy][0] = 4'(ctx_d1[copy]);
-      schur[copy][1] = ctx_schur[copy][0];
-      schur[copy][2] = ctx_schur[copy][1];
+      schur[copy][1] = ctx_d2[copy];
+      schur[copy][2] = ctx_d3[copy];
       true_pivot[copy][0] = ctx_pivot[copy][0];
       for (int p = 1; p < 4; p++) begin
         true_pivot[copy][p] = ctx_pivot[copy][p] - $signed({2'b00, schur[copy][p - 1]});
@@ -604,7 +611,7 @@ module lane_engine (
         );
 
         if (kind == 0) begin : gen_word
-          localparam int BITS = loop_registers(VARIANT)[r] ? LOOP_BITS : WORD_BITS;
+          localparam int BITS = LOOP_REGISTERS[r] ? LOOP_BITS : WORD_BITS;
           logic signed [BITS-1:0] value_q;
           always_ff @(posedge write_clk) begin
             value_q <= data[BITS-1:0];
