@@ -228,18 +228,19 @@ OBSERVED_DRAWS = 6000
 
 
 @contextmanager
-def wrapped(kind):
+def wrapped(chosen):
+    """Results whose destination name passes chosen wrap to their width instead of holding."""
     saturate = lp.saturate
     mac_result = lp.mac_result
-    current = [None]
+    current = [False]
 
     def wrap(value, mode):
-        if current[0] == kind and mode in (lp.SAT_WORD, lp.SAT_WIDE):
+        if current[0] and mode in (lp.SAT_WORD, lp.SAT_WIDE):
             return lp.to_signed(value, lp.WIDE_BITS if mode == lp.SAT_WIDE else lp.WORD_BITS)
         return saturate(value, mode)
 
     def mac(op, operand, context):
-        current[0] = study.group_of(op.dest)
+        current[0] = chosen(op.dest)
         return mac_result(op, operand, context)
 
     lp.saturate = wrap
@@ -267,7 +268,7 @@ def observed_bound_res(rng, count=2, report=None):
             if not held or len(found[kind]) >= count:
                 continue
             reference = reference if reference is not None else model.lane_llr(word)
-            with wrapped(kind):
+            with wrapped(lambda name: study.group_of(name) == kind):
                 changed = model.lane_llr(word) != reference
             if changed:
                 found[kind].append((draw, entry))
@@ -279,6 +280,68 @@ def observed_bound_res(rng, count=2, report=None):
             note(report, f"{kind}: {len(entries)} of {count} REs found in {OBSERVED_DRAWS} draws")
     chosen = {draw: entry for entries in found.values() for draw, entry in entries}
     return [chosen[draw] for draw in sorted(chosen)]
+
+
+# LAST ENTRY (0, 1) HELD AT AN OUTPUT SHIFT OF 11
+# Column 2 is an integer combination of columns 0 and 1, so the third pivot is clamped and entry
+# (0, 1) leaves the third pass at or near the wide bound. Column 3 lies near the span of columns 0 and
+# 1, so the last pivot is small but not clamped. Where the last pass then forms entry (0, 1) with an
+# output shift of 11 and holds it, its accumulator reaches bit 40, which at 8 multipliers is the
+# lowest bit of unit 0's saturation test there. An RE is kept only where the LLR word changes when
+# that result wraps.
+HELD_ENTRY = ["m_4_01_re", "m_4_01_im"]
+HELD_SHIFT = 11
+HELD_TRIES = 8
+
+
+def dependent_columns(rng):
+    def column(scale):
+        return scale * (rng.normal(size=4) + 1j * rng.normal(size=4))
+
+    first = np.round(column(1.0))
+    second = np.round(column(10 ** rng.uniform(-0.7, 0.0)))
+    last = first * complex(*rng.normal(size=2)) + second * complex(*rng.normal(size=2)) \
+        + column(rng.uniform(0.1, 0.8))
+    peak = max(np.abs(np.concatenate([part.real, part.imag])).max() for part in (first, second, last))
+    scale = rng.uniform(600.0, 2047.0) / peak
+    first = np.round(first * scale)
+    second = np.round(second * scale)
+    weights = rng.integers(-3, 4, size=4)
+    combined = np.round((first * complex(weights[0], weights[1]) + second * complex(weights[2], weights[3]))
+                        / int(rng.integers(1, 4)))
+    columns = np.stack([first, second, combined, np.round(last * scale)], axis=1)
+    if np.abs(np.concatenate([columns.real.ravel(), columns.imag.ravel()])).max() > 2047:
+        return None
+    return [(int(columns[rx, layer].real), int(columns[rx, layer].imag)) for rx in range(4) for layer in range(4)]
+
+
+def held_entry_res(rng, count=4, report=None):
+    ops = {op.dest: op for op in lp.PROGRAM if op.kind == "mac"}
+    res = []
+    draws = 0
+    while len(res) < count:
+        draws += 1
+        h = dependent_columns(rng)
+        if h is None:
+            continue
+        _, values, context = model.run_program(model.pack_re(h, [(0, 0)] * 4, 0))
+        held = [name for name in HELD_ENTRY if values[name] in (WIDE_BOUND, -WIDE_BOUND - 1)
+                and ops[name].out_static + lp.dyn_value(ops[name].out_dyn, context) == HELD_SHIFT]
+        if not held:
+            continue
+        for _ in range(HELD_TRIES):
+            y = [tuple(int(v) for v in rng.integers(-1500, 1501, size=2)) for _ in range(4)]
+            mods = [int(m) for m in rng.integers(0, 4, size=4)]
+            word = model.pack_re(h, y, 0, model.make_tag(0, mods, 0, 16))
+            reference = model.lane_llr(word)
+            with wrapped(lambda name: name == held[0]):
+                changed = model.lane_llr(word) != reference
+            if changed:
+                res.append((h, y, 0, mods, 16))
+                note(report, f"draw {draws}: {held[0]} = {values[held[0]]} at output shift {HELD_SHIFT}, "
+                             f"seen at the output")
+                break
+    return res
 
 
 # ILL-CONDITIONED KRONECKER REs
@@ -341,12 +404,15 @@ def main():
     print("\n".join(report))
     regression = [fields + (list(mods), 16) for _, fields, mods in write_cases.regression_res()]
     gram = gram_res(np.random.default_rng(31))
+    held_report = []
+    held = held_entry_res(np.random.default_rng(37), report=held_report)
+    print("\n".join(held_report))
     write(folder / "extreme", rng, extreme_res(rng) + correlated + saturated + widths + regression + gram
-          + ill_conditioned_res(),
+          + ill_conditioned_res() + held,
           "sigma^2 = 0, rank-one H, y = 0, full-scale H, correlated H with cancelling symbols, "
           "saturated inverse diagonal, Kronecker-correlated H, widened results at and inside their bounds, "
           "regression REs at LLR scale 16, Gram exponent at both ends of k, ill-conditioned Kronecker REs "
-          "at LLR scale 16")
+          "at LLR scale 16, last entry (0, 1) held at output shift 11")
 
 
 if __name__ == "__main__":
