@@ -822,7 +822,7 @@ results keep the order of the takes, that latency stays within 3T and that resul
 steady state. A corrupted expected word makes the run fail.
 
 The random set holds 400 REs of i.i.d. channels over all modulations. The extreme set holds
-280 REs in the groups below. Each group draws from its own generator, so a group added later
+284 REs in the groups below. Each group draws from its own generator, so a group added later
 leaves the earlier REs as they were.
 
 ==========================================  ====  ======================================================
@@ -846,14 +846,12 @@ Gram exponent at both ends of k             8     one part at -2048 and the othe
 ill-conditioned Kronecker channels          64    the first eight REs above a condition number of
                                                   1,000 of the agreement check's Kronecker cases for
                                                   each modulation and symbol pattern, LLR scale 16
+last entry (0, 1) held at output shift 11   4     search in the model, below
 ==========================================  ====  ======================================================
 
 The Gram exponent group came from a fault in the first RTL of the bound, which dropped the sign bit
 from the window of a part at -2048 and gave t = 0 where the model gives 3. Only the top bench's
 config run met such an RE. On that RTL the group fails with 4 mismatches.
-
-The four saturated-diagonal REs are the only way found to drive a multiply-accumulate unit's
-saturation mask above bit 39.
 
 The widened results are the new column of each inverse pass, x (18 bits at Q11) and xp (30 bits
 at Q8, about 2^21). No closed form puts them on a bound, so the generator draws 3,000 Kronecker
@@ -886,7 +884,20 @@ it finds no RE for the new column in 6,000 draws. In the model none of the 72 Kr
 a result of G, z, the inverse or the filter sums. Their holds are in the LLRs and in one axis value
 (u).
 
-With Verilator, all 680 REs match bit for bit at 8 multipliers, with and without 30% random
+At 8 multipliers unit 0 has a 47-bit accumulator. Of its operations, only the last pass's entry
+(0, 1) (``m_4_01``, real and imaginary) can reach bit 40 of it while the result's width ends there,
+which happens at an output shift of 11 when the result holds. No drawn RE does this, so the last
+group is built. Column 2 of H is an integer combination of columns 0 and 1, so the third pivot is
+clamped and entry (0, 1) leaves the third pass at or near the wide bound. Column 3 lies near the
+span of columns 0 and 1, so the last pivot is small but not clamped, and sigma^2 is 0. The
+generator keeps an RE where ``m_4_01`` holds at output shift 11 and the LLR word changes when that
+result wraps instead. It found four in 2,292 draws. With bit 40 of unit 0's mask stuck off in a
+copy of the RTL, ``lane_engine_tb`` matched the 280 earlier REs and mismatched all four of these,
+for example::
+
+  MISMATCH RE 280: got 109a1 0000000007df86186186186100000086185f000000000861 expected 109a10000000007df86186186186100000086185f00000000085f
+
+With Verilator, all 684 REs match bit for bit at 8 multipliers, with and without 30% random
 gaps in ``re_available`` and ``out_space`` (``make function-units``, which also runs the queue and
 LLR return bench with seeds 1 to 3). Latency is the one in the schedule table (164 cycles) and
 results are 72 cycles apart. In Icarus (four-state) at 8 multipliers with 30% gaps both sets passed
@@ -899,28 +910,27 @@ The lane's own testbench sends the extreme set in its run ``+test=extreme``. The
 ``+test=extreme`` sends, after its own extreme REs, the Kronecker, widened-result and
 held-result groups from the same generators in one block for each modulation, then the regression
 REs in a block each, and last four copies of one Kronecker RE whose largest inverse diagonal leads
-at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). On this set
-``make ci`` on a clean clone at commit 5e0d1e4 (lock, design, bench, coverage and mutants at 8
-multipliers), before the pass-loop exponents, passed every check at both levels:
+at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). The top's run
+does not send the group of the last entry (0, 1), so only the lane's benches carry it.
+
+``make ci`` on a clean clone at commit 4c9f7da (lock, design, bench, coverage and mutants at 8
+multipliers) passed the lane's checks, on the extreme set before its last group. The top row below
+is from ``make ci`` at commit 5e0d1e4, before the pass-loop exponents:
 
 =====  ====  ======  ========  =============  =================  ==================
 level  runs  lines   branches  mutants        control mutants    survivors
 =====  ====  ======  ========  =============  =================  ==================
-lane   8     99.61%  98.53%    27 of 30       20 of 20           3, 10 and 13
+lane   11    99.67%  97.89%    26 of 30       20 of 20           1, 3, 10 and 14
 top    10    99.58%  98.29%    27 of 30       19 of 20           3, 16, 29 and 103
 =====  ====  ======  ========  =============  =================  ==================
 
-The specification ("Surviving mutants") gives the reason that no port shows each survivor. Two
-branches that bear on the widths are never reached: the hold of a multiply-accumulate unit in its
-positive saturation mode, and the limit of a rounded product in the demapper.
-
-No run of ``make ci`` or of sign-off's bench, coverage and mutant checks on this release is
-recorded. On the lane RTL of the 19-bit form with an earlier schedule of 176 cycles,
-``make function-lane`` passed 11 of 11 bench runs with 99.67% of lines and 97.89% of branches
-covered and 26 of 30 mutants killed (20 of 20 in control logic). The survivors were a bit of unit
-0's saturation mask, a bit of the Schur mode's leading-one encoder, bit 5 of the Gram bound and a
-carry bit in unit 6 (run record ``pass-loop-precision-02``).
-
+With the last group in the extreme set, ``make function-lane SIGNOFF_JOBS=3`` at commit 65b85cf
+passed the same checks with 11 of 11 bench runs, 99.67% of lines and 97.89% of branches covered
+and 27 of 30 mutants caught (20 of 20 in control logic). The run ``extreme`` catches survivor 1,
+and survivors 3, 10 and 14 remain. The specification ("Surviving mutants") gives the reason that no
+port shows each of them. Two branches that bear on the widths are never reached: the hold of a
+multiply-accumulate unit in its positive saturation mode, and the limit of a rounded product in the
+demapper.
 
 The bench runs from the repository root, for example::
 

@@ -66,8 +66,16 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Sign-off's mutants check passes at both levels. Each mutant that survived a run was traced to the
-logic it changes. Lane survivor 1 (bit 40 of a multiply-accumulate unit's saturation mask) now fails
-the lane bench on four extreme REs added for it (see "Verification" under the lane datapath).
+logic it changes.
+
+Lane survivor 1 of ``make ci`` at commit 4c9f7da holds bit 40 of unit 0's saturation mask off. Unit
+0's accumulator is 47 bits on the lane RTL with per-pass Schur exponents, and the mask's bit 40
+decides a result only where the last pass forms entry (0, 1) of the inverse with an output shift of
+11 and holds it, which no drawn RE does. The extreme set therefore ends with four REs built for
+that case (see "Verification" under the lane datapath). The engine's unit bench mismatches on each
+of them with the mutant on, and sign-off's mutants check in ``make function-lane`` at commit
+65b85cf counts it caught by the lane bench's run ``extreme``, with 27 of 30 and 20 of 20 in control
+logic.
 
 Top survivor 21 (run ``release-2.0-attempt-5``) inverts bit 1 of the bit-index constant 24 in lane
 3's ``lane_inverse_exponent``. The leading one of the first inverse diagonal, (G^-1)_00, a wide word
@@ -82,31 +90,41 @@ of lane 3's copy, and passes every run with no mutant. Sign-off's mutants check 
 (``--only design,mutants``) counts it caught by ``extreme``, with 27 of 30 and 19 of 20 at the top.
 
 For the others no stimulus at the level's pins was found, or none exists, for the reasons below.
-They stay survivors, and the draw is not changed.
+They stay survivors, and the draw is not changed. Lane survivors 3, 10 and 14 are those of
+``make ci`` at commit 4c9f7da.
 
 ==============  ==========================================  ============================================
 survivor        change                                      why no port shows it
 ==============  ==========================================  ============================================
-lane 3          bit 3 of the bit-index constant in          the diagonal read there is an 18-bit word,
-                ``lane_inverse_exponent``                   so after the shift by 5 its leading one is
-                                                            at most bit 22; at release 1.1 the mutated
-                                                            constant was traced to bit 28, and the
-                                                            trace was not repeated for the 35-bit scan
-lane 10         carry bit 9 of unit 6's accumulator         unit 6 runs only Gram and matched-filter
-                stuck at 0                                  sums, whose operands carry six zero bits,
-                                                            so bits 0 to 11 depend only on the shift
-                                                            and the schedule; an emulation of every
-                                                            shift from -2 to 9 never reaches the case
-                                                            that the mutant changes
-lane 13         bit 5 of layer 1's sum in the Gram bound    no input can: each column sums eight windows
-                stuck at 0 (``lane_engine``, run            of at least (0 + 1)^2 = 1, so each layer's
-                ``release-2.0-attempt-5``)                  sum is at least 8 << 5 = 256 and the OR of
+lane 3          bit 3 of the bit-index constant 25 in the   input 3 selects the constant zero or one
+                leading-one search of input 3 of            word register, read there only for 1/p of
+                ``lane_inverse_exponent`` (25 reads as 17)  pass 4 (``m_4_33``); word registers are 19
+                                                            bits and sign-extended, so the magnitude
+                                                            never reaches bit 19 and the branch taken
+                                                            when bit 25 leads is never selected
+                                                            (traced in the RTL and the schedule
+                                                            package)
+lane 10         bit 9 of ``in_b`` (the round bit or the     unit 6 forms only eight Gram and
+                carry word) held at 0 in unit 6's carry     matched-filter sums, whose operands carry
+                term ``in_b & in_c``                        six zero bits, so bits 0 to 11 of its sum
+                                                            and carry words depend only on the output
+                                                            shift and on which terms are negated; an
+                                                            emulation of the accumulator for each sum
+                                                            at every output shift (1 to 23 for G, 3
+                                                            to 25 for z) never sets bit 9 of both
+                                                            ``in_b`` and ``in_c`` with ``in_a`` clear,
+                                                            the only case that the mutant changes; it
+                                                            does meet that case for a sum that starts
+                                                            with a negated term at shift 10, which
+                                                            unit 6 never forms
+lane 14         bit 5 of layer 1's sum in the Gram bound    no input can: each column sums eight windows
+                stuck at 0 (``lane_engine``)                of at least (0 + 1)^2 = 1, so each layer's
+                                                            sum is at least 8 << 5 = 256 and the OR of
                                                             the four leads at bit 8 or above; the bit
                                                             is stuck on the adder's output, so no
                                                             carry moves, and the OR feeds only the
                                                             leading-one search, so t never changes
-                                                            (traced in the RTL; sign-off's proof
-                                                            stopped undecided)
+                                                            (traced in the RTL)
 lane 32         bit 7 of a negative axis value held at 1    the fold sets the inner bits' boundaries
                 where the demapper folds it to a magnitude  through its bits 13 and up only, which the
                                                             mutant changes only for a value exactly on
@@ -132,8 +150,8 @@ top 103         lane 1's even-beat enable stuck on          it needs a gap insid
                                                             in 4,871 REs of the ten top runs
 ==============  ==========================================  ============================================
 
-These arguments come from the RTL, the schedule and short simulations of mutated copies. None of
-them is a formal proof.
+These arguments come from the RTL, the schedule, emulations of the mutated logic in the model and
+short simulations of mutated copies. None of them is a formal proof.
 
 Flat timing
 ~~~~~~~~~~~
