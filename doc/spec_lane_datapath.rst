@@ -913,15 +913,14 @@ REs in a block each, and last four copies of one Kronecker RE whose largest inve
 at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). The top's run
 does not send the group of the last entry (0, 1), so only the lane's benches carry it.
 
-``make ci`` on a clean clone at commit 4c9f7da (lock, design, bench, coverage and mutants at 8
-multipliers) passed the lane's checks, on the extreme set before its last group. The top row below
-is from ``make ci`` at commit 5e0d1e4, before the pass-loop exponents:
+``make ci`` on a clean clone at commit 7c188a5 (lock, design, bench, coverage and mutants at 8
+multipliers), on the extreme set before its last group, passed every check at both levels:
 
 =====  ====  ======  ========  =============  =================  ==================
 level  runs  lines   branches  mutants        control mutants    survivors
 =====  ====  ======  ========  =============  =================  ==================
-lane   11    99.67%  97.89%    26 of 30       20 of 20           1, 3, 10 and 14
-top    10    99.58%  98.29%    27 of 30       19 of 20           3, 16, 29 and 103
+lane   11    99.68%  97.91%    26 of 30       20 of 20           1, 3, 10 and 15
+top    10    99.62%  97.98%    27 of 30       19 of 20           4, 16, 30 and 104
 =====  ====  ======  ========  =============  =================  ==================
 
 With the last group in the extreme set, ``make function-lane SIGNOFF_JOBS=3`` at commit 65b85cf

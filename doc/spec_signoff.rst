@@ -134,21 +134,46 @@ lane 32         bit 7 of a negative axis value held at 1    the fold sets the in
                                                             same four terms for every negative 18-bit
                                                             value at every modulation (262,144 values
                                                             whose fold differs)
-top 3           lane 3's wide context register 3 clocked    the register is written in frame cycles 4,
-                on the falling edge                         17, 45 and 62 and read last in 13, 27, 60
-                                                            and 71 at 8 multipliers, so no read falls
-                                                            on the edge that ends a write
-top 16          bit 5 of the scaler's magnitude sum         it changes only the tag's shift field for
-                                                            y = 0, which the lane returns on
-                                                            ``llr_tag`` and the collector does not read
-top 29          address bit 0 of lane 3's gain context      layer 2's gain exponent is read only from
-                write                                       copy 2, which the reciprocal writes before
-                                                            the copy that the mutant skips is used
-top 103         lane 1's even-beat enable stuck on          it needs a gap inside an RE at the lane's
-                (control)                                   pins; the dealer sends an RE's four beats
-                                                            on consecutive cycles, and no gap was seen
-                                                            in 4,871 REs of the ten top runs
+top 4           lane 3's wide register 3 clocked on the     the register is written at the end of frame
+                falling edge                                cycles 11, 24 and 47 and read only as the
+                                                            addend of units 0 and 4, in cycles 22, 34
+                                                            and 65 at 8 multipliers, so no read falls in
+                                                            a cycle that ends with a write, the only
+                                                            cycle in which the early write could show
+top 16          bit 5 of the scaler's magnitude sum stuck   a sum of at least 2^7 keeps its leading one
+                at 1                                        and a smaller nonzero sum gets shift 7 either
+                                                            way, so only an RE with y = 0 changes, to
+                                                            shift 7 in its tag. No unit acts on the
+                                                            tag's shift field. The lane returns it on
+                                                            ``llr_tag`` and the collector reads only
+                                                            bits 3 to 11
+top 30          address bit 0 of the write that moves lane  the reciprocal writes every gain exponent
+                3's layer 2 gain exponent from context      into copy 1, layer 2's at the end of frame
+                copy 0 to copy 1, which then rewrites copy  cycle 52, and the first read of it is in
+                0 with itself                               cycle 53. No gain exponent is read from
+                                                            copy 0, so neither the value that copy 1
+                                                            keeps nor the rewrite of copy 0 is read
+top 104         lane 1's even-beat enable stuck on          it needs a cycle without a transfer between
+                (control logic)                             beats 0 and 1 or 2 and 3 of an RE at the
+                                                            lane's pins. The dealer sends an RE's four
+                                                            beats in consecutive cycles, because beat 0
+                                                            leaves no earlier than the commit, the tag
+                                                            that beat 3 needs is valid three cycles
+                                                            after the commit, and a lane's three feed
+                                                            credits cover the feed's three-cycle round
+                                                            trip. ``re_ready`` falls only after a cycle
+                                                            with beat 2 or 3 in the lane's pin register
+                                                            or with no RE under way, and beat 3 crosses
+                                                            in the cycle that beat 2 is there
 ==============  ==========================================  ============================================
+
+The top's rows are the survivors of ``make ci`` on a clean clone at commit 7c188a5. They are the
+mutations that survived as top 3, 16, 29 and 103 at commit 5e0d1e4, drawn again under other numbers
+after the lane's RTL changed. The frame cycles of top 4 and top 30 are those of the schedule at
+7c188a5, read from monitors in a copy of the lane engine under its unit testbench. With top 4 or top
+30 applied by hand to such a copy, the engine testbench matched all 680 REs, random and extreme,
+with and without 30% gaps. With top 104 applied to a copy of the lane queue, the queue and LLR
+return testbench, which pauses the feed inside REs, failed for seeds 1 to 3.
 
 These arguments come from the RTL, the schedule, emulations of the mutated logic in the model and
 short simulations of mutated copies. None of them is a formal proof.
