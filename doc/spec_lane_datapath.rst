@@ -807,10 +807,12 @@ seeds 12 to 14 with random symbols and at seeds 12 and 14 with cancelling ones. 
 in-range hold up to 0.9 is missed at every seed. The i.i.d. rows were judged against release 1.1 at
 seed 11 only.
 
-The exponents and 19-bit words cost lane area, which the synthesis of the first section puts over
-the sign-off bound, and they widen the operands of every shared unit on the pass loop, the lane's
-critical path. No placement or timing of the lane with 19-bit operands is recorded, so the 5-cycle
-multiply has not been shown to close at 860.16 MHz with them.
+The 19-bit operands widen every shared unit's multiplier on the pass loop, the lane's critical path.
+With the lane's cell list (section "Outline" of the lane floorplan), the lane placed at 53.3% with
+setup -2.4 ps at SS before the clock tree, and the global route's repair brought setup to +0.2 ps
+with every hold endpoint at its 15 ps margin (run record ``pass-loop-precision-03``). No level has
+been signed off with them, so the 5-cycle multiply is not yet shown to close at 860.16 MHz on
+extracted wires.
 
 Verification
 ~~~~~~~~~~~~
@@ -923,10 +925,11 @@ lane   11    99.68%  97.91%    26 of 30       20 of 20           1, 3, 10 and 15
 top    10    99.62%  97.98%    27 of 30       19 of 20           4, 16, 30 and 104
 =====  ====  ======  ========  =============  =================  ==================
 
-With the last group in the extreme set, ``make function-lane SIGNOFF_JOBS=3`` at commit 65b85cf
-passed the same checks with 11 of 11 bench runs, 99.67% of lines and 97.89% of branches covered
+With the last group in the extreme set, ``make function-lane SIGNOFF_JOBS=4`` at commit 4759a17
+passed the same checks with 11 of 11 bench runs, 99.68% of lines and 97.91% of branches covered
 and 27 of 30 mutants caught (20 of 20 in control logic). The run ``extreme`` catches survivor 1,
-and survivors 3, 10 and 14 remain. The specification ("Surviving mutants") gives the reason that no
+and survivors 3, 10 and 15 remain (15 is the mutant that was 14 at commit 4c9f7da, whose line of
+``lane_engine.sv`` moved by one). The specification ("Surviving mutants") gives the reason that no
 port shows each of them. Two branches that bear on the widths are never reached: the hold of a
 multiply-accumulate unit in its positive saturation mode, and the limit of a rounded product in the
 demapper.

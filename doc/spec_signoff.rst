@@ -68,13 +68,13 @@ Surviving mutants
 Sign-off's mutants check passes at both levels. Each mutant that survived a run was traced to the
 logic it changes.
 
-Lane survivor 1 of ``make ci`` at commit 4c9f7da holds bit 40 of unit 0's saturation mask off. Unit
+Lane survivor 1 of ``make ci`` at commits 4c9f7da and 7c188a5 holds bit 40 of unit 0's saturation mask off. Unit
 0's accumulator is 47 bits on the lane RTL with per-pass Schur exponents, and the mask's bit 40
 decides a result only where the last pass forms entry (0, 1) of the inverse with an output shift of
 11 and holds it, which no drawn RE does. The extreme set therefore ends with four REs built for
 that case (see "Verification" under the lane datapath). The engine's unit bench mismatches on each
 of them with the mutant on, and sign-off's mutants check in ``make function-lane`` at commit
-65b85cf counts it caught by the lane bench's run ``extreme``, with 27 of 30 and 20 of 20 in control
+4759a17 counts it caught by the lane bench's run ``extreme``, with 27 of 30 and 20 of 20 in control
 logic.
 
 Top survivor 21 (run ``release-2.0-attempt-5``) inverts bit 1 of the bit-index constant 24 in lane
@@ -90,8 +90,8 @@ of lane 3's copy, and passes every run with no mutant. Sign-off's mutants check 
 (``--only design,mutants``) counts it caught by ``extreme``, with 27 of 30 and 19 of 20 at the top.
 
 For the others no stimulus at the level's pins was found, or none exists, for the reasons below.
-They stay survivors, and the draw is not changed. Lane survivors 3, 10 and 14 are those of
-``make ci`` at commit 4c9f7da.
+They stay survivors, and the draw is not changed. Lane survivors 3, 10 and 15 are those of
+``make function-lane`` at commit 4759a17, where 15 was numbered 14 at commit 4c9f7da.
 
 ==============  ==========================================  ============================================
 survivor        change                                      why no port shows it
@@ -117,7 +117,7 @@ lane 10         bit 9 of ``in_b`` (the round bit or the     unit 6 forms only ei
                                                             does meet that case for a sum that starts
                                                             with a negated term at shift 10, which
                                                             unit 6 never forms
-lane 14         bit 5 of layer 1's sum in the Gram bound    no input can: each column sums eight windows
+lane 15         bit 5 of layer 1's sum in the Gram bound    no input can: each column sums eight windows
                 stuck at 0 (``lane_engine``)                of at least (0 + 1)^2 = 1, so each layer's
                                                             sum is at least 8 << 5 = 256 and the OR of
                                                             the four leads at bit 8 or above; the bit

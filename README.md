@@ -124,11 +124,10 @@ Release 2.0 is open:
 
 Open, outside `signoff/pending`:
 
-* in `make ci` on a clean clone at 5e0d1e4, mutants 3, 16, 29 and 103 survive at the top (27 of 30,
-  19 of 20 in control logic) and 3, 10 and 13 at the lane (27 of 30, 20 of 20); top 21, which
-  survived before, now fails the top bench's `extreme` run on an RE added for it, and lane 13 was
-  traced in the RTL to change no output; the specification ("Surviving mutants") gives the reason
-  for each,
+* in `make ci` on a clean clone at 7c188a5, mutants 4, 16, 30 and 104 survive at the top (27 of 30,
+  19 of 20 in control logic), and `make function-lane` at 4759a17 leaves 3, 10 and 15 at the lane
+  (27 of 30, 20 of 20) after four extreme REs added for lane 1; the specification ("Surviving
+  mutants") gives the reason that no port shows each,
 * `make signoff` took 6 h 32 min in `release-2.0-attempt-5`, where the lane's ECO routed every
   signal net again (73 minutes). The ECO now routes again only the changed nets and the nets that
   meet a pin away from its access points, with 10 ps more hold uncertainty below the clock nets that
@@ -151,8 +150,8 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 20.4 minutes at commit
-5803cf7, beside the start of a sign-off run. The checks that need routed databases are not part
+--early` at both levels. From a clean clone with an empty home folder it took 22.7 minutes at commit
+7c188a5, beside a lane layout run at 4 to 8 threads. The checks that need routed databases are not part
 of it; `make signoff` runs them (runs/release-1.1.rst).
 
 Other targets:
