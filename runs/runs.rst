@@ -378,3 +378,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0 (both)
      - \-
      - \-
+   * - pass-loop-precision-03
+     - lane, per-pass Schur exponents merged, the lane's cell list and ABC script, at the RTL and flow of 75b1183
+     - detailed route, stopped in its 13th pass
+     - +0.19 (global route repair)
+     - 0.0
+     - +15.0 at the 15 ps margin (global route repair)
+     - 0
+     - 6 (5 on M6 of a clock root net, 1 on M1)
+     - 8,639 logic (synth.), 9,253 placed
+     - 75,413 logic (synth.), 77,050 placed

@@ -21,7 +21,7 @@ once, each standard cell equal to the kit's and each of the lane's cells equal t
 The working tree holds the **release 2.0 candidate** (detection on correlated channels), which is
 not signed off. It changes the lane's fixed-point formats, so that on Kronecker channels with
 correlation 0.9 the pooled bit error rate is within 1.5% of the double-precision reference (6.4% at
-release 1.1), in the same lane outline and schedule. From commit 91a0976 the LLR weight carries a
+release 1.1), in the same lane outline and interval. From commit 91a0976 the LLR weight carries a
 dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that closes a block after an
 ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an exponent t lifts the
 Gram matrix to the top of its word at RE entry, so the large LLRs of i.i.d. REs with sigma^2 of 1 LSB
@@ -118,9 +118,11 @@ Release 2.0 is open:
   bit errors more than release 1.1, and five figures are worse than at a715869, the model before the
   Gram exponent. The holds move with the draw (33, 79 and 27 at 0.9 with random symbols at seeds 12
   to 14). The specification ("What remains") gives the figures and the cause,
-* the lane with the pass loop's exponents and 19-bit words is placed (run record
-  `pass-loop-precision-03`) but has not been through `make signoff`, and nor has the top with its
-  views.
+* the lane with the pass loop's exponents and 19-bit words has been placed (53.3%) and routed, to
+  6 violations after 13 passes of the detailed router, 5 of them on M6 of a clock root net whose
+  double spacing the reserved M6 tracks leave no room for (run record `pass-loop-precision-03`).
+  The lane's clock nets now route on M4 and M5. Neither level has been through `make signoff`
+  with these changes.
 
 Open, outside `signoff/pending`:
 
