@@ -110,15 +110,26 @@ six are:
   even-beat clock, against the reserved M6 tracks over ``u_queue/g_bank[1]``. The clock tree gives
   194 of its nets a non-default rule of double spacing, and the global route had the clock nets on
   M4 to M6. Between two reserved tracks (every third M6 track) no track keeps double spacing from
-  both, so such a net cannot be legal on M6 in the lane. The lane's clock nets are now routed on M4
-  and M5 (``MAX_CLK_ROUTING_LAYER``); the routed database keeps that range, so the ECO reroutes
-  clock nets within it too,
+  both, so such a net cannot be legal on M6 in the lane,
 * one M1 spacing violation between the outputs of two abutting fractional cells, ``MAJIxp5`` and
   ``NAND5xp2`` in ``u_inverse_exponent``, the kind of pin access for which the platform's list
   keeps the fractional cells out.
 
 No ECO, extraction or sign-off ran on this lane. The detailed route took 128 minutes at 8 threads
 against 77 minutes at 14 in ``release-2.0-attempt-5``.
+
+Clock nets on M4 and M5 only
+----------------------------
+
+The clock tree stage and the global route ran again with the clock nets held to M4 and M5 (commit
+63919d6, ``MAX_CLK_ROUTING_LAYER``). The global route reached 0 overflow after 21 extra iterations
+(12 with M6) and 639,468 um of wire (619,268 um). Its setup repair ended at +0.07 ps, but hold came
+to -143.9 ps with the 15 ps margin at 915 endpoints, the worst on ``u_queue/even_beat[36]``, whose
+clock is the even-beat clock above, against -34.3 ps at 336 endpoints with M6. The misses point to
+a later clock at the queue's registers, but the clock latencies were not reported. The run was
+stopped in the hold repair and the setting taken back in the commit after it, so the lane's clock
+nets route on M4 to M6 as before, and the M6 spacing of the clock nets' rule against the reserved
+tracks is still open.
 
 Function and checks
 -------------------

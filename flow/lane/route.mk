@@ -8,7 +8,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))/config.mk
 export TIMING_SDC = $(LANE_SDC)
 
 # CLOCK TREE
-# The kit estimates clock wires at 51 ohm/um, and the tree is routed on M4 and M5, so the hook times
+# The kit estimates clock wires at 51 ohm/um, and the tree is routed on M4 to M6, so the hook times
 # them as M5. BUFx12 in LVT drives every level of the tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CLOCK_TREE_WIRE_LAYER = M5
@@ -29,10 +29,6 @@ export TNS_END_PERCENT = 100
 # more wire, so that the detailed router finds the pin layers less crowded.
 export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.60 M3 0.45 M4 0.30 M5 0.20 M6 0.15
 export MIN_CLK_ROUTING_LAYER = M4
-# The clock tree's nets carry a non-default rule of double spacing, which no M6 track beside the
-# reserved ones meets. On M6 the root net of u_queue's even-beat clock kept 6 spacing violations
-# against the reserved tracks through 12 passes of the detailed router (pass-loop-precision-03).
-export MAX_CLK_ROUTING_LAYER = M5
 # The repair after global route aims 15% under the slew limit. Without it, six multiplier pins
 # came out at 329 ps against 320 ps on the extracted lane (lane route 02).
 export SLEW_MARGIN = 15

@@ -121,8 +121,8 @@ Release 2.0 is open:
 * the lane with the pass loop's exponents and 19-bit words has been placed (53.3%) and routed, to
   6 violations after 13 passes of the detailed router, 5 of them on M6 of a clock root net whose
   double spacing the reserved M6 tracks leave no room for (run record `pass-loop-precision-03`).
-  The lane's clock nets now route on M4 and M5. Neither level has been through `make signoff`
-  with these changes.
+  Holding the clock nets to M4 and M5 made hold at the global route -143.9 ps and was taken back.
+  Neither level has been through `make signoff` with these changes.
 
 Open, outside `signoff/pending`:
 
