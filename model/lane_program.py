@@ -1,6 +1,8 @@
 import itertools
 import math
 
+import numpy as np
+
 # WORDS AND FORMATS
 WORD_BITS = 18
 LOOP_BITS = 19              # words of the inversion's pass loop
@@ -13,6 +15,12 @@ GRAM_TOP = 14               # leading one of G's largest diagonal bound after th
 GRAM_WINDOW = 4             # bits of each part of H in that bound
 SCHUR_TOP = LOOP_BITS - 3   # leading one of the Schur block's largest diagonal after its exponent
 SCHUR_MAX = 14              # largest Schur exponent d
+CROSS_TOP = LOOP_BITS - 2   # highest leading one of a pass-loop word
+CROSS_MIN = -5              # cross exponents, from the wide inverse's range
+CROSS_MAX = 7
+HEADROOM_MAX = 15           # measured headroom of a cross column
+W_MIN = -2                  # new inverse entries, from the wide inverse's range
+W_MAX = 6
 
 FRAC_S = 15                 # Schur entries and G
 FRAC_W = 11                 # new inverse entries, range 64
@@ -162,17 +170,19 @@ def llr_dest(layer, bit):
 
 class Norm:
     """Phase C: exponent slot gets the leading-one position of the largest of the four inverse
-    diagonals. Phase B: slot gets the Schur exponent of the pass, the previous one (base) plus the
-    headroom of the largest Schur diagonal below SCHUR_TOP."""
+    diagonals. Phase B, Schur mode: slot gets the Schur exponent of the pass, the previous one (base)
+    plus the headroom of the largest Schur diagonal below SCHUR_TOP. Phase B, cross mode: slot gets
+    the headroom of the largest part of a cross column below CROSS_TOP."""
 
     kind = "norm"
 
-    def __init__(self, sources, shifts, slot, phase="C", base=None):
+    def __init__(self, sources, shifts, slot, phase="C", base=None, mode=None):
         self.sources_list = sources
         self.shifts = shifts
         self.slot = slot
         self.phase = phase
         self.base = base
+        self.mode = mode or ("schur" if phase == "B" else "inverse")
         self.group = "norm"
 
     def sources(self):
@@ -281,6 +291,8 @@ def atom_text(key, factor):
     head = key[0]
     if head in ("e", "c", "d"):
         name = f"{head}{key[1]}"
+    elif head in ("h", "x", "w"):
+        name = f"{head}{key[1]}{key[2]}"
     elif head == "half":
         name = f"half({key[1].text()})"
     else:
@@ -343,6 +355,13 @@ def evaluate(value, context):
             part = true_exponent(context, key[1]) >> 1
         elif head == "d":
             part = schur_slot(context, key[1])
+        elif head == "h":
+            part = context[f"h{key[1]}{key[2]}"]
+        elif head in ("x", "w"):
+            name = f"{head}{key[1]}{key[2]}"
+            if name not in context:
+                context[name] = evaluate(RULE_OF[head](key[1], key[2]), context)
+            part = context[name]
         elif head == "half":
             part = evaluate(key[1], context) >> 1
         elif head == "min":
@@ -353,8 +372,9 @@ def evaluate(value, context):
     return total
 
 
-def atoms_of(value):
-    """(kind, pass) of every variable that the expression reads."""
+def atoms_of(value, free=False):
+    """(kind, pass) of every variable that the expression reads. With free, a cross or inverse-entry
+    exponent or a headroom is one variable of its own; without, the fields that it is made from."""
     found = set()
     for key in value.terms:
         if key == 1:
@@ -365,9 +385,15 @@ def atoms_of(value):
                 found.add(("d", key[1] - 1))
         elif key[0] == "d":
             found.add(("d", key[1]))
+        elif free and key[0] in ("h", "x", "w"):
+            found.add(key)
+        elif key[0] == "h":
+            found.add((f"h{key[1]}", key[2]))
+        elif key[0] in ("x", "w"):
+            found |= atoms_of(RULE_OF[key[0]](key[1], key[2]))
         else:
             for inner in key[1:]:
-                found |= atoms_of(inner)
+                found |= atoms_of(inner, free)
     return found
 
 
@@ -375,33 +401,100 @@ def fields_of(value):
     return sorted(f"{kind}{p}" for kind, p in atoms_of(value))
 
 
+def latest_pass(value):
+    """Latest pass of a cross or inverse-entry exponent in an expression, 0 for none."""
+    latest = 0
+    for key in value.terms:
+        if key == 1:
+            continue
+        if key[0] in ("x", "w"):
+            latest = max(latest, key[1])
+        elif key[0] in ("half", "min", "max"):
+            latest = max([latest] + [latest_pass(part) for part in key[1:]])
+    return latest
+
+
+def expand_once(value, latest=None):
+    """The expression with each cross or inverse-entry exponent of its latest pass replaced by its
+    rule, whose exponents of the pass before stay free like the older ones."""
+    if latest is None:
+        latest = latest_pass(value)
+    total = Expr()
+    for key, factor in value.terms.items():
+        if key == 1:
+            total = total + factor
+        elif key[0] in ("x", "w") and key[1] == latest:
+            total = total + RULE_OF[key[0]](key[1], key[2]) * factor
+        elif key[0] in ("half", "min", "max"):
+            inner = [expand_once(part, latest) for part in key[1:]]
+            part = half(inner[0]) if key[0] == "half" else (least if key[0] == "min" else largest)(*inner)
+            total = total + part * factor
+        else:
+            total = total + Expr({key: factor})
+    return total
+
+
 # The range of an expression is found by trying every context that it can meet. A true pivot
 # exponent lies in [-15, LOOP_BITS - 17 - d of the pass before], since the floor of the reciprocal
 # is 1 LSB at the true scale and the stored pivot is a positive word; the Schur exponents never fall
-# from pass to pass and stay within [0, SCHUR_MAX].
+# from pass to pass and stay within [0, SCHUR_MAX]. A cross or inverse-entry exponent is replaced by
+# its rule once, and the exponents of the pass before in that rule, like the measured headrooms, take
+# every value of their own range.
 RANGE_MADE = {}
+FREE_RANGE = {"h": (0, HEADROOM_MAX), "x": (CROSS_MIN, CROSS_MAX), "w": (W_MIN, W_MAX)}
+
+
+def evaluate_grid(value, context):
+    """evaluate() over NumPy arrays of contexts."""
+    total = np.zeros(1, dtype=np.int64)
+    for key, factor in value.terms.items():
+        if key == 1:
+            total = total + factor
+            continue
+        head = key[0]
+        if head == "e":
+            part = context[f"e{key[1]}"] - context.get(f"d{key[1] - 1}", 0)
+        elif head == "c":
+            part = (context[f"e{key[1]}"] - context.get(f"d{key[1] - 1}", 0)) >> 1
+        elif head == "d":
+            part = context[f"d{key[1]}"]
+        elif head in ("h", "x", "w"):
+            part = context[f"{head}{key[1]}{key[2]}"]
+        elif head == "half":
+            part = evaluate_grid(key[1], context) >> 1
+        elif head == "min":
+            part = np.minimum(evaluate_grid(key[1], context), evaluate_grid(key[2], context))
+        else:
+            part = np.maximum(evaluate_grid(key[1], context), evaluate_grid(key[2], context))
+        total = total + factor * part
+    return total
 
 
 def expression_range(value):
     value = Expr.of(value)
     if value in RANGE_MADE:
         return RANGE_MADE[value]
-    used = sorted(atoms_of(value))
-    d_passes = sorted(p for kind, p in used if kind == "d")
-    e_passes = sorted(p for kind, p in used if kind == "e")
+    expanded = expand_once(value)
+    used = sorted(atoms_of(expanded, free=True), key=repr)
+    d_passes = sorted(key[1] for key in used if key[0] == "d")
+    e_passes = sorted(key[1] for key in used if key[0] == "e")
+    free = [key for key in used if key[0] in FREE_RANGE]
     low = high = None
     for ds in itertools.combinations_with_replacement(range(SCHUR_MAX + 1), len(d_passes)):
         context = {f"d{p}": d for p, d in zip(d_passes, ds)}
-        spans = []
+        axes = []
         for p in e_passes:
             top = LOOP_BITS - 2 - FRAC_S - context.get(f"d{p - 1}", 0)
-            spans.append(range(-FRAC_S, top + 1))
-        for es in itertools.product(*spans):
-            for p, e in zip(e_passes, es):
-                context[f"e{p}"] = e + context.get(f"d{p - 1}", 0)
-            result = evaluate(value, context)
-            low = result if low is None else min(low, result)
-            high = result if high is None else max(high, result)
+            axes.append(np.arange(-FRAC_S, top + 1) + context.get(f"d{p - 1}", 0))
+        for key in free:
+            axes.append(np.arange(FREE_RANGE[key[0]][0], FREE_RANGE[key[0]][1] + 1))
+        grids = np.meshgrid(*axes, indexing="ij") if axes else []
+        names = [f"e{p}" for p in e_passes] + [f"{key[0]}{key[1]}{key[2]}" for key in free]
+        for name, grid in zip(names, grids):
+            context[name] = grid.ravel().astype(np.int64)
+        result = evaluate_grid(expanded, context)
+        low = int(result.min()) if low is None else min(low, int(result.min()))
+        high = int(result.max()) if high is None else max(high, int(result.max()))
     RANGE_MADE[value] = (low, high)
     return RANGE_MADE[value]
 
@@ -421,20 +514,58 @@ def formula(value):
     return name
 
 
-# Extra fraction bits of each result kind of pass p over its static format. H = d_p is the Schur
-# exponent of the pass, E = d_(p-1) the one that block p was stored with, x_b the exponent of the
-# cross column's entry of row 0, x_old that of the entry updated.
+# Extra fraction bits of each result kind of pass p over its static format. The Schur entries of pass
+# p take its Schur exponent d_p, and the products of a Schur column before the reciprocal the one that
+# the block was stored with. A new cross entry takes half(d_p + 1) from its own bound. In each later
+# pass the entries of a cross column take an exponent from the measured headroom of the column and
+# from the growth that the pass allows, and a new inverse entry from the headroom of the row-0 entry
+# that it is made from (cross_rule and inverse_entry_rule).
 def exponent_rules():
     return {
-        "uS": lambda p, x_b, x_old: schur_exponent(p),
-        "qS": lambda p, x_b, x_old: schur_exponent(p - 1),
-        "nX": lambda p, x_b, x_old: half(schur_exponent(p) + SCHUR_TOP - 15),
-        "uX": lambda p, x_b, x_old: x_old,
-        "qX": lambda p, x_b, x_old: x_b,
-        "nW": lambda p, x_b, x_old: least(6, largest(x_b + pivot_scale_of(p) + 4, -9 - pivot_scale_of(p))),
+        "uS": lambda p, s: schur_exponent(p),
+        "qS": lambda p, s: schur_exponent(p - 1),
+        "nX": lambda p, s: cross_exponent(p, p),
     }
 
 
+def cross_exponent(q, s):
+    """Exponent of the entries of the cross column made in pass s, after pass q."""
+    if q == s:
+        return half(schur_exponent(s) + SCHUR_TOP - 13)
+    return atom("x", q, s)
+
+
+def growth_bits(q):
+    """Bits that a cross column can gain in pass q: each part of an update is at most
+    sqrt(2 D_q / p_q) times the largest part of the column, D_q < 2^(2 - d_q) the largest diagonal
+    of the block, p_q >= 2^e_q the pivot, so the column grows by at most
+    1 + 2^((3 - d_q - e_q) / 2) < 2^(half(3 - d_q - e_q) + 1)."""
+    return half(3 - schur_exponent(q) - pivot_exponent(q)) + 1
+
+
+def cross_rule(q, s):
+    """x_qs: the exponent of pass q-1 plus the measured headroom h_qs less the growth, at most the
+    exponent that keeps the output shift of the product before the reciprocal at 1."""
+    old = cross_exponent(q - 1, s)
+    grown = old + atom("h", q, s) - growth_bits(q)
+    room = old + pivot_exponent(q) + schur_exponent(q - 1) + 15
+    return largest(CROSS_MIN, least(CROSS_MAX, least(grown, room)))
+
+
+def inverse_entry_rule(q, s):
+    """w_qs: a new inverse entry is the row-0 entry times 2^(c - e) at most, so it takes the exponent
+    that lifts that entry's headroom to the top of its word. It is at least the exponent that keeps
+    the output shift of each inverse update that it enters at 1, since the row-0 entries of the
+    older columns multiply it there."""
+    old = cross_exponent(q - 1, s)
+    bound = old + atom("h", q, s) + pivot_exponent(q) - pivot_scale_of(q) + 4
+    rule = largest(W_MIN, least(W_MAX, bound))
+    for made in range(1, s + 1):
+        rule = largest(rule, -9 - pivot_scale_of(q) - cross_exponent(q - 1, made))
+    return rule
+
+
+RULE_OF = {"x": cross_rule, "w": inverse_entry_rule}
 RULES = exponent_rules()
 
 
@@ -459,7 +590,7 @@ def build_b(ops):
         operand = operand[0] if operand else ZERO
         want = Expr.of(want)
         # the output shift stays at 1 or more: the result takes fewer extra bits where it would not
-        room = out_base + operand - 1 + out_static
+        room = out_base + operand - 1 + out_static + options.get("offset", 0)
         if expression_range(room - want)[0] < 0:
             want = least(want, room)
         exponent[dest] = want
@@ -475,12 +606,17 @@ def build_b(ops):
             matrix[(i, j)] = (f"g_{i}{j}_re", f"g_{i}{j}_im")
             kinds_of[(i, j)] = "S"
     kinds = ["S"] * 4
+    made = [None] * 4           # pass that made each index's cross column
     for p in range(1, 5):
         schur = kinds.count("S")
         # the Schur exponent of pass 1 comes with t from the Gram bound
         if p > 1:
             ops.append(Norm([reg(matrix[(i, i)][0]) for i in range(schur)], [0] * schur, f"d{p}", phase="B",
                             base=f"d{p - 1}"))
+        # headroom of each cross column, over its parts in the Schur rows
+        for j in range(schur, 4):
+            parts = [reg(name) for i in range(schur) for name in matrix[(i, j)] if name is not None]
+            ops.append(Norm(parts, [0] * len(parts), f"h{p}{made[j]}", phase="B", mode="cross"))
         ops.append(Recip(f"r_{p}", reg(matrix[(0, 0)][0]), "sigma", FRAC_S, f"e{p}", "B",
                          floor_shift=f"d{p - 1}" if p > 1 else None))
         rm = reg(f"r_{p}")
@@ -494,12 +630,12 @@ def build_b(ops):
             a_re, a_im = matrix[(0, i + 1)]
             tag = f"{p}_{i}3"
             if kinds[i + 1] == "S":
-                want = RULES["nX"](p, ZERO, ZERO)
+                want = RULES["nX"](p, None)
                 mac(f"m_{tag}_re", [(reg(a_re), rm, False)], 31 - FRAC_C, e - c, want, phase="B", group=f"n{i}")
                 mac(f"m_{tag}_im", [(reg(a_im), rm, True)], 31 - FRAC_C, e - c, want, phase="B", group=f"n{i}")
                 new_kinds[(i, 3)] = "X"
             else:
-                want = RULES["nW"](p, x_of(reg(a_re)), ZERO)
+                want = atom("w", p, made[i + 1])
                 mac(f"m_{tag}_re", [(reg(a_re), rm, True)], FRAC_C + 16 - FRAC_W, e - c, want, phase="B",
                     group=f"n{i}")
                 mac(f"m_{tag}_im", [(reg(a_im), rm, False)], FRAC_C + 16 - FRAC_W, e - c, want, phase="B",
@@ -529,10 +665,11 @@ def build_b(ops):
                     q_frac = FRAC_QS if col_kind == "S" else FRAC_QX
                     q_static = FRAC_S + b_frac - q_frac
                     u_static = q_frac + 16 - b_frac
-                    x_b = x_of(reg(b_re))
-                    x_old = x_of(reg(old[0]))
-                    q_want = RULES["q" + q_fmt](p, x_b, x_old)
-                    u_want = RULES["u" + q_fmt](p, x_b, x_old)
+                    if q_fmt == "S":
+                        q_want = RULES["qS"](p, None)
+                        u_want = RULES["uS"](p, None)
+                    else:
+                        q_want = u_want = cross_exponent(p, made[j + 1])
                     for part in parts:
                         if part == "re":
                             terms = [(reg(a_re), reg(b_re), False), (reg(a_im), reg(b_im), False)]
@@ -566,6 +703,7 @@ def build_b(ops):
         matrix = new
         kinds_of = new_kinds
         kinds = kinds[1:] + ["I"]
+        made = made[1:] + [p]
     return matrix, kinds_of, exponent
 
 
@@ -766,6 +904,12 @@ def recip_result(value, floor):
     fraction = normal & ((1 << RECIP_FRAC_BITS) - 1)
     product = RECIP_SLOPE[index] * fraction + (1 << (RECIP_FRAC_BITS - 1))
     return RECIP_BASE[index] - (product >> RECIP_FRAC_BITS), position
+
+
+def cross_norm_result(values):
+    """Headroom of the largest part of a cross column below CROSS_TOP."""
+    position = max(max(leading_one(abs(value)), 0) for value in values)
+    return min(HEADROOM_MAX, max(0, CROSS_TOP - position))
 
 
 def schur_norm_result(values, base):

@@ -134,6 +134,8 @@ def run_program(word, trace=False):
             mantissa, position = lp.recip_result(operand(op.source), lp.recip_floor(op, context))
             values[op.dest] = mantissa
             context[op.slot] = position - op.frac_in
+        elif op.kind == "norm" and op.mode == "cross":
+            context[op.slot] = lp.cross_norm_result([operand(s) for s in op.sources_list])
         elif op.kind == "norm" and op.phase == "B":
             base = context[op.base] if op.base else 0
             context[op.slot] = lp.schur_norm_result([operand(s) for s in op.sources_list], base)

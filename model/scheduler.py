@@ -1102,18 +1102,22 @@ def tables(s, code):
             out["recip2"][(t + 1) % t_mod] = (SLOTS.index(op.slot), copy_at(s, t + 1), int(op.frac_in == lp.FRAC_E))
             write(s.register[op.dest], t + 4, ("recip", 0))
         elif op.kind == "norm":
-            # each of the four leading-one inputs has its own source list, entry 0 the constant zero
+            # each leading-one input has its own source list, entry 0 the constant zero
             selects = [listed(("norm", lane), code.source(s, src, t), code.base_const)
                        for lane, src in enumerate(op.sources_list)]
-            schur = op.phase == "B"
+            if len(selects) > NORM_LANES:
+                raise ScheduleError(f"{op.slot} measures {len(selects)} values")
+            mode = NORM_MODES.index(op.mode)
             slot = 0
-            if schur:
+            if op.mode == "schur":
                 slot = int(op.slot[1:])
                 if op.base != f"d{slot - 1}" or not 2 <= slot <= 4:
                     raise ScheduleError(f"Schur exponent {op.slot} on base {op.base}")
                 slot -= 2
-            out["norm1"][t % t_mod] = (int(schur), selects + [0] * (4 - len(selects)))
-            out["norm2"][(t + 1) % t_mod] = (int(schur), slot, copy_at(s, t + 1))
+            elif op.mode == "cross":
+                slot = CROSS_SLOTS.index(op.slot)
+            out["norm1"][t % t_mod] = (mode, selects + [0] * (NORM_LANES - len(selects)))
+            out["norm2"][(t + 1) % t_mod] = (mode, slot, copy_at(s, t + 1))
             if op.phase == "C":
                 lists["norm_shift"] = list(op.shifts)
         else:
@@ -1165,8 +1169,11 @@ def mac_word(entry):
 
 MAC_WORD_BITS = 6 + 6 + 6 + 7 + 7 + 8 + 7 + 5 + 2 + 2
 RECIP_WORD_BITS = 19
-NORM_SELECT_BITS = 3
-NORM_WORD_BITS = 1 + 4 * NORM_SELECT_BITS + 1 + 1 + 2 + 2
+NORM_SELECT_BITS = 4
+NORM_LANES = 6              # leading-one inputs of the exponent unit
+NORM_MODES = ["inverse", "schur", "cross"]
+CROSS_SLOTS = ["h21", "h31", "h32", "h41", "h42", "h43"]
+NORM_WORD_BITS = 2 + NORM_LANES * NORM_SELECT_BITS + 1 + 2 + 3 + 2
 DEMAP_WORD_BITS = 12
 WRITE_WORD_BITS = 4
 MAX_INTERVAL = max(INTERVAL.values())
@@ -1251,6 +1258,12 @@ def emit_package(schedules, path):
     add(f"  localparam int LOOP_BITS = {lp.LOOP_BITS};")
     add(f"  localparam int SCHUR_TOP = {lp.SCHUR_TOP};")
     add(f"  localparam int SCHUR_MAX = {lp.SCHUR_MAX};")
+    add(f"  localparam int CROSS_TOP = {lp.CROSS_TOP};")
+    add(f"  localparam int CROSS_MIN = {lp.CROSS_MIN};")
+    add(f"  localparam int CROSS_MAX = {lp.CROSS_MAX};")
+    add(f"  localparam int HEADROOM_MAX = {lp.HEADROOM_MAX};")
+    add(f"  localparam int W_MIN = {lp.W_MIN};")
+    add(f"  localparam int W_MAX = {lp.W_MAX};")
     add(f"  localparam int FRAC_S = {lp.FRAC_S};")
     add(f"  localparam int FRAC_E = {lp.FRAC_E};")
     add(f"  localparam int FRAC_U = {lp.FRAC_U};")
@@ -1393,13 +1406,13 @@ def emit_package(schedules, path):
                                   | int(cycle in out["recip2"]) << 7 | slot << 3 | copy << 1 | frac16)
         norm[(v,)] = {}
         for cycle in set(out["norm1"]) | set(out["norm2"]):
-            schur_issue, selects = out["norm1"].get(cycle, (0, [0] * 4))
-            schur_write, slot, copy = out["norm2"].get(cycle, (0, 0, 0))
-            word = schur_issue
+            issue_mode, selects = out["norm1"].get(cycle, (0, [0] * NORM_LANES))
+            write_mode, slot, copy = out["norm2"].get(cycle, (0, 0, 0))
+            word = issue_mode
             for select in selects:
                 word = word << NORM_SELECT_BITS | select
             word = word << 1 | int(cycle in out["norm2"])
-            norm[(v,)][cycle] = word << 5 | schur_write << 4 | slot << 2 | copy
+            norm[(v,)][cycle] = word << 7 | write_mode << 5 | slot << 2 | copy
         demap[(v,)] = {}
         for cycle in set(out["demap1"]) | set(out["demap2"]):
             layer, copy = out["demap2"].get(cycle, (0, 0))
@@ -1418,8 +1431,10 @@ def emit_package(schedules, path):
     function("recip_table", "logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, RECIP_WORD_BITS) for k, v in recip.items()})
     add(f"  localparam int NORM_SELECT_BITS = {NORM_SELECT_BITS};")
-    add("  // high to low: Schur mode of the issue, source select of inputs 0 to 3 (the issue cycle), exponent")
-    add("  // write, Schur mode of the write, Schur exponent d2 to d4, context copy (the cycle after)")
+    add(f"  localparam int NORM_LANES = {NORM_LANES};")
+    add("  // high to low: mode of the issue (0 inverse, 1 Schur, 2 cross), source select of inputs 0 to")
+    add(f"  // {NORM_LANES - 1} (the issue cycle), exponent write, mode of the write, slot (Schur d2 to d4, or cross")
+    add("  // " + " ".join(CROSS_SLOTS) + "), context copy (the cycle after)")
     function("norm_table", "logic [NORM_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, NORM_WORD_BITS) for k, v in norm.items()})
     add("  // high to low: issue, source select, mode valid, layer, context copy")

@@ -4,7 +4,7 @@ package lane_schedule_pkg;
 
   // SIZES
   localparam int VARIANTS = 5;
-  localparam int REGISTERS = 48;
+  localparam int REGISTERS = 53;
   localparam int WIDE_REGISTERS = 9;
   localparam int LLR_FIELDS = 32;
   localparam int MAC_WORD_BITS = 56;
@@ -43,9 +43,9 @@ package lane_schedule_pkg;
     case (index)
       0: return 20;
       1: return 35;
-      2: return 43;
-      3: return 25;
-      4: return 39;
+      2: return 53;
+      3: return 21;
+      4: return 38;
       default: return 0;
     endcase
   endfunction
@@ -63,7 +63,7 @@ package lane_schedule_pkg;
     case (index)
       0: return 30;
       1: return 35;
-      2: return 26;
+      2: return 27;
       3: return 24;
       4: return 26;
       default: return 0;
@@ -73,7 +73,7 @@ package lane_schedule_pkg;
     case (index)
       0: return 102;
       1: return 99;
-      2: return 82;
+      2: return 83;
       3: return 76;
       4: return 74;
       default: return 0;
@@ -81,16 +81,16 @@ package lane_schedule_pkg;
   endfunction
 
   // SOURCE NUMBERS
-  localparam int SRC_WIDE = 48;
-  localparam int SRC_H = 57;
-  localparam int SRC_Y = 89;
-  localparam int SRC_SIGMA = 97;
-  localparam int SRC_CONST = 98;
-  localparam int SRC_SIGMA_S = 102;
-  localparam int SRC_SCALE = 105;
-  localparam int SRC_SQRT_NORM = 108;
-  localparam int SRC_D2 = 120;
-  localparam int SOURCES = 132;
+  localparam int SRC_WIDE = 53;
+  localparam int SRC_H = 62;
+  localparam int SRC_Y = 94;
+  localparam int SRC_SIGMA = 102;
+  localparam int SRC_CONST = 103;
+  localparam int SRC_SIGMA_S = 107;
+  localparam int SRC_SCALE = 110;
+  localparam int SRC_SQRT_NORM = 113;
+  localparam int SRC_D2 = 125;
+  localparam int SOURCES = 137;
   function automatic int constant_value(int index);
     case (index)
       0: return 0;
@@ -100,12 +100,12 @@ package lane_schedule_pkg;
       default: return 0;
     endcase
   endfunction
-  localparam int DYN_FORMULAS = 55;
+  localparam int DYN_FORMULAS = 61;
   // range of the pass-loop formulas, the ones between g and xn
-  localparam int LOOP_SHIFT_LOW = -15;
-  localparam int LOOP_SHIFT_HIGH = 8;
+  localparam int LOOP_SHIFT_LOW = -18;
+  localparam int LOOP_SHIFT_HIGH = 16;
   // dynamic shift n = 1 + 3 * formula + context copy, formulas in this order:
-  // g -c1+e1-half(d1+1) -2*c1+e1 e1 -d1 -c2+d1+e2-half(d2+1) -c2+e2+half(d1+1)-min(max(-c2-9,c2+half(d1+1)+4),6) -2*c2+e2 d1+e2 d1-d2 c2+half(d1+1)+min(max(-c2-9,c2+half(d1+1)+4),6) -c3+d2+e3-half(d3+1) -c3+e3+half(d1+1)-min(max(-c3-9,c3+half(d1+1)+4),6) -c3+e3+half(d2+1)-min(max(-c3-9,c3+half(d2+1)+4),6) -2*c3+e3 d2+e3 d2-d3 c3+half(d1+1)+min(max(-c3-9,c3+half(d1+1)+4),6) c3+half(d1+1)+min(max(-c3-9,c3+half(d2+1)+4),6) c3+half(d1+1)-min(max(-c2-9,c2+half(d1+1)+4),6)+min(max(-c3-9,c3+half(d2+1)+4),6) c3+half(d2+1)+min(max(-c3-9,c3+half(d2+1)+4),6) -c4+e4+half(d1+1)-min(max(-c4-9,c4+half(d1+1)+4),6) -c4+e4+half(d2+1)-min(max(-c4-9,c4+half(d2+1)+4),6) -c4+e4+half(d3+1)-min(max(-c4-9,c4+half(d3+1)+4),6) -2*c4+e4 c4+half(d1+1)+min(max(-c4-9,c4+half(d1+1)+4),6) c4+half(d1+1)+min(max(-c4-9,c4+half(d2+1)+4),6) c4+half(d1+1)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d1+1)-min(max(-c3-9,c3+half(d1+1)+4),6)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d2+1)+min(max(-c4-9,c4+half(d2+1)+4),6) c4+half(d2+1)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d2+1)-min(max(-c3-9,c3+half(d2+1)+4),6)+min(max(-c4-9,c4+half(d3+1)+4),6) c4+half(d3+1)+min(max(-c4-9,c4+half(d3+1)+4),6) -min(max(-c4-9,c4+half(d1+1)+4),6) -min(max(-c4-9,c4+half(d2+1)+4),6) -min(max(-c4-9,c4+half(d3+1)+4),6) xn nw00 nw01 nw02 nw03 nw11 nw12 nw13 nw22 nw23 nw33 u0 l0 u1 l1 u2 l2 u3 l3
+  // g -c1+e1-half(d1+3) -2*c1+e1 e1 -d1 -c2+d1+e2-half(d2+3) -c2+e2+half(d1+3)-w21 -2*c2+e2 d1+e2 d1-d2 d1+e2+half(d1+3)-x21 -half(d1+3)+x21 c2+half(d1+3)+w21 -c3+d2+e3-half(d3+3) -c3+e3-w31+x21 -c3+e3+half(d2+3)-w32 -2*c3+e3 d2+e3 d2-d3 d2+e3+x21-x31 -x21+x31 d2+e3+half(d2+3)-x32 -half(d2+3)+x32 c3+w31+x21 c3+w32+x21 c3-w21+w32+x21 c3+half(d2+3)+w32 -c4+e4-w41+x31 -c4+e4-w42+x32 -c4+e4+half(d3+3)-w43 -2*c4+e4 c4+w41+x31 c4+w42+x31 c4+w43+x31 c4-w31+w43+x31 c4+w42+x32 c4+w43+x32 c4-w32+w43+x32 c4+half(d3+3)+w43 -w41 -w42 -w43 xn nw00 nw01 nw02 nw03 nw11 nw12 nw13 nw22 nw23 nw33 u0 l0 u1 l1 u2 l2 u3 l3
   function automatic int norm_shift(int index);
     case (index)
       0: return 0;
@@ -127,6 +127,12 @@ package lane_schedule_pkg;
   localparam int LOOP_BITS = 19;
   localparam int SCHUR_TOP = 16;
   localparam int SCHUR_MAX = 14;
+  localparam int CROSS_TOP = 17;
+  localparam int CROSS_MIN = -5;
+  localparam int CROSS_MAX = 7;
+  localparam int HEADROOM_MAX = 15;
+  localparam int W_MIN = -2;
+  localparam int W_MAX = 6;
   localparam int FRAC_S = 15;
   localparam int FRAC_E = 16;
   localparam int FRAC_U = 11;
@@ -424,9 +430,9 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 47;
-          1: return 38;
-          2: return 43;
+          0: return 55;
+          1: return 41;
+          2: return 51;
           3: return 59;
           4: return 59;
           5: return 39;
@@ -437,9 +443,9 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 47;
-          1: return 38;
-          2: return 47;
+          0: return 55;
+          1: return 47;
+          2: return 55;
           3: return 38;
           4: return 59;
           5: return 59;
@@ -451,12 +457,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 47;
-          1: return 38;
+          0: return 55;
+          1: return 47;
           2: return 59;
           3: return 59;
           4: return 59;
-          5: return 58;
+          5: return 59;
           6: return 39;
           7: return 39;
           8: return 39;
@@ -466,10 +472,10 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 47;
-          1: return 38;
-          2: return 47;
-          3: return 38;
+          0: return 55;
+          1: return 41;
+          2: return 55;
+          3: return 41;
           4: return 59;
           5: return 59;
           6: return 59;
@@ -482,11 +488,11 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 47;
-          1: return 38;
-          2: return 47;
+          0: return 55;
+          1: return 47;
+          2: return 55;
           3: return 38;
-          4: return 47;
+          4: return 55;
           5: return 59;
           6: return 59;
           7: return 59;
@@ -511,23 +517,23 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 10;
-              1: return 18;
+              0: return 16;
+              1: return 23;
               2: return 19;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 11;
-              1: return 19;
-              2: return 7;
+              0: return 9;
+              1: return 21;
+              2: return 10;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 13;
+              0: return 15;
               1: return 14;
               2: return 10;
               default: return 0;
@@ -535,17 +541,17 @@ package lane_schedule_pkg;
           end
           3: begin
             case (port)
-              0: return 20;
-              1: return 16;
-              2: return 10;
+              0: return 21;
+              1: return 13;
+              2: return 11;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
               0: return 18;
-              1: return 13;
-              2: return 9;
+              1: return 11;
+              2: return 10;
               default: return 0;
             endcase
           end
@@ -580,16 +586,16 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 10;
-              1: return 22;
-              2: return 15;
+              0: return 14;
+              1: return 15;
+              2: return 17;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 10;
-              1: return 17;
+              0: return 13;
+              1: return 19;
               2: return 8;
               default: return 0;
             endcase
@@ -597,32 +603,32 @@ package lane_schedule_pkg;
           2: begin
             case (port)
               0: return 15;
-              1: return 14;
-              2: return 12;
+              1: return 19;
+              2: return 11;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
               0: return 14;
-              1: return 13;
+              1: return 15;
               2: return 3;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 18;
-              1: return 10;
+              0: return 19;
+              1: return 13;
               2: return 10;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 18;
-              1: return 10;
-              2: return 10;
+              0: return 19;
+              1: return 13;
+              2: return 11;
               default: return 0;
             endcase
           end
@@ -636,7 +642,7 @@ package lane_schedule_pkg;
           end
           7: begin
             case (port)
-              0: return 32;
+              0: return 24;
               1: return 32;
               2: return 2;
               default: return 0;
@@ -644,9 +650,9 @@ package lane_schedule_pkg;
           end
           8: begin
             case (port)
-              0: return 32;
-              1: return 24;
-              2: return 1;
+              0: return 24;
+              1: return 32;
+              2: return 2;
               default: return 0;
             endcase
           end
@@ -657,49 +663,49 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 14;
-              1: return 14;
-              2: return 9;
+              0: return 12;
+              1: return 16;
+              2: return 14;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 11;
-              1: return 19;
-              2: return 9;
+              0: return 12;
+              1: return 16;
+              2: return 10;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 20;
-              1: return 22;
-              2: return 15;
+              0: return 21;
+              1: return 21;
+              2: return 13;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 20;
-              1: return 16;
-              2: return 8;
+              0: return 22;
+              1: return 22;
+              2: return 7;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 22;
-              1: return 19;
-              2: return 10;
+              0: return 20;
+              1: return 21;
+              2: return 11;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 19;
-              1: return 17;
-              2: return 7;
+              0: return 20;
+              1: return 21;
+              2: return 6;
               default: return 0;
             endcase
           end
@@ -742,57 +748,57 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 13;
-              1: return 17;
-              2: return 14;
+              0: return 9;
+              1: return 13;
+              2: return 17;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 13;
-              1: return 12;
-              2: return 6;
+              0: return 10;
+              1: return 13;
+              2: return 5;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
               0: return 12;
-              1: return 17;
-              2: return 11;
+              1: return 19;
+              2: return 9;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 12;
+              0: return 15;
               1: return 14;
-              2: return 3;
+              2: return 5;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 13;
-              1: return 11;
+              0: return 16;
+              1: return 12;
               2: return 7;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 14;
-              1: return 10;
+              0: return 17;
+              1: return 9;
               2: return 8;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 11;
+              0: return 15;
               1: return 8;
-              2: return 10;
+              2: return 8;
               default: return 0;
             endcase
           end
@@ -836,14 +842,14 @@ package lane_schedule_pkg;
           0: begin
             case (port)
               0: return 9;
-              1: return 16;
-              2: return 7;
+              1: return 15;
+              2: return 10;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 12;
+              0: return 11;
               1: return 15;
               2: return 6;
               default: return 0;
@@ -851,7 +857,7 @@ package lane_schedule_pkg;
           end
           2: begin
             case (port)
-              0: return 12;
+              0: return 9;
               1: return 13;
               2: return 9;
               default: return 0;
@@ -860,40 +866,40 @@ package lane_schedule_pkg;
           3: begin
             case (port)
               0: return 12;
-              1: return 13;
-              2: return 5;
+              1: return 14;
+              2: return 4;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
               0: return 10;
-              1: return 13;
-              2: return 9;
+              1: return 11;
+              2: return 7;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 16;
-              1: return 19;
-              2: return 9;
+              0: return 20;
+              1: return 16;
+              2: return 8;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 21;
-              1: return 17;
-              2: return 7;
+              0: return 22;
+              1: return 13;
+              2: return 8;
               default: return 0;
             endcase
           end
           7: begin
             case (port)
               0: return 20;
-              1: return 13;
-              2: return 7;
+              1: return 11;
+              2: return 6;
               default: return 0;
             endcase
           end
@@ -942,65 +948,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'hc0f0d011107096404;
-              1: return 512'h1f15701b1c1a13120309050d080106070400;
-              2: return 512'h65170933060831320213300c10150f140e0162;
+              0: return 512'h1d2010131a050c0b190e011107096904;
+              1: return 512'h257b26782421751a1613191c150309050e080106070400;
+              2: return 512'h6a17150337363816123504020c050f140e0167;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h16a140f0c160905080603;
-              1: return 512'h201f737c791c1b131a0e190d05010807060300;
-              2: return 512'h15161104020d62;
+              0: return 512'h2613016f05080b0603;
+              1: return 512'h268424817e161a19131b15090e0569010807060300;
+              2: return 512'h6a0e061504020f100d67;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h106a120e140564030c09080107;
-              1: return 512'h208276161f7f0a1a1b19130d0800;
-              2: return 512'h651819121005020a0b62;
+              0: return 512'h136f0f1129196903050e0c09080107;
+              1: return 512'h25872622241b14721a1512030b00;
+              2: return 512'h10110f180613020a0b67;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'he01671d1a231e282725121f20241813170f0305;
-              1: return 512'h201f1b046d0f1a142a292622211c1209;
-              2: return 512'h30373531321d1b131262;
+              0: return 512'h16c1910271b1e1f2318121713150e1c1d22080305;
+              1: return 512'h1a1b0e25142120282624061609;
+              2: return 512'h39383c3a3536141a191c67;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'he05670319281f202425121d1e231813170f;
-              1: return 512'h20191f121a1c2a292627212214;
-              2: return 512'h38363433301c1a0e62;
+              0: return 512'h16c1910271b1e1f2318121c1d221713150e;
+              1: return 512'h19121b2416262825202114;
+              2: return 512'h353d3b39373816131b67;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h56554e4d46453e3d54534c4b44433c3b5857504f4847403f52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a55564d4e45463d3e5857504f4847403f52514a4942413a39;
-              2: return 512'h6162;
+              0: return 512'h5b5a53524b4a434259585150494841405d5c55544d4c454457564f4e47463f3e;
+              1: return 512'h6465626360615e5f5a5b52534a4b42435d5c55544d4c454457564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5857504f4847403f52514a4942413a3954534c4b44433c3b;
-              1: return 512'h5f605d5e5b5c595a5857504f4847403f56554e4d46453e3d54534c4b44433c3b;
-              2: return 512'h6162;
+              0: return 512'h5d5c55544d4c454457564f4e47463f3e5958515049484140;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a43425958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5857504f4847403f52514a4942413a3956554e4d46453e3d;
-              1: return 512'h605f5e5d5c5b5a5957584f5047483f4054534c4b44433c3b56554e4d46453e3d;
-              2: return 512'h6162;
+              0: return 512'h5d5c55544d4c454457564f4e47463f3e5b5a53524b4a4342;
+              1: return 512'h6564636261605f5e5c5d54554c4d444559585150494841405b5a53524b4a4342;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1011,73 +1017,73 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h281c0b14060711040102;
-              1: return 512'h6420177370286d1e1d1b1a180108140907130503020b;
-              2: return 512'h6516180d31300b010e120009080762;
+              0: return 512'h19070618130f080e100300040102;
+              1: return 512'h7b201e1d1b1a160f100e080503020b;
+              2: return 512'h1512170b38350913040f0d0a0308000767;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h51b6a0e07090d110301;
-              1: return 512'h23207c791d1e1c0a1909140d030604010b;
-              2: return 512'h13150f09100a0062;
+              0: return 512'hc1b08070a040b050603026901;
+              1: return 512'h14200e1a72111d1e1c1909000205100604010b;
+              2: return 512'h6a11050a01030967;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h20116a160a14190f01080702640604;
-              1: return 512'h2177207f1e1c0364070d1106040b;
-              2: return 512'h65171933320a08300c0f0762;
+              0: return 512'h251c0b6f1316080f0e056903020604;
+              1: return 512'h29871420781a81750d7e1e1c0500021006040b;
+              2: return 512'h6a0d1637103601020c0567;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h236a1a1504140e18090d02010503;
-              1: return 512'h2182201e641d1b0d071105030b;
-              2: return 512'h650c62;
+              0: return 512'h226f1d001b0a08060b020e010503;
+              1: return 512'h290f20841a141d1b16080e1005030b;
+              2: return 512'h140c67;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h56718292a19230d1c1f221a1b1d1e120f0e;
-              1: return 512'h191d0e202b2726242521;
-              2: return 512'h12373533301f1e1c1a62;
+              0: return 512'h3286c192526162011181a1f13171d1e120e10;
+              1: return 512'h2920161d101b1e27232421221c;
+              2: return 512'hf3c3a38371f1e1c1a67;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h246718292a191c1f2223251a1b1d1e120f0e;
-              1: return 512'h181d0d212b2627252420;
-              2: return 512'h1138363432311d1b0a62;
+              0: return 512'h23216c19252616181a1f202213171d1e120e10;
+              1: return 512'h2919201d111c271e242322211b;
+              2: return 512'h370e3d3b3936351d1b1967;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h54534c4b44433c3b5857504f4847403f56554e4d46453e3d52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a5857504f4847403f56554e4d46453e3d52514a4942413a39;
-              2: return 512'h6162;
+              0: return 512'h5b5a53524b4a434259585150494841405d5c55544d4c454457564f4e47463f3e;
+              1: return 512'h6465626360615e5f5a5b52534a4b42435d5c55544d4c454457564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5857504f4847403f56554e4d46453e3d52514a4942413a3954534c4b44433c3b;
-              1: return 512'h5f605d5e5b5c595a57584f5047483f4056554e4d46453e3d54534c4b44433c3b;
-              2: return 512'h6162;
+              0: return 512'h5d5c55544d4c454457564f4e47463f3e5958515049484140;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a43425958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5857504f4847403f54534c4b44433c3b55564d4e45463d3e52514a4942413a39;
-              1: return 512'h605f5e5d5c5b5a5957584f5047483f4054534c4b44433c3b;
-              2: return 512'h62;
+              0: return 512'h5d5c55544d4c454457564f4e47463f3e5b5a53524b4a4342;
+              1: return 512'h6564636261605f5e5c5d54554c4d444559585150494841405b5a53524b4a4342;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1088,81 +1094,81 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h262c08131800160d6406110b0402;
-              1: return 512'h27237322702e1d1916030c06020b;
-              2: return 512'h110e300d04090a0762;
+              0: return 512'h131811100b09170100080402;
+              1: return 512'h347b7869302f72190f1d0c041006020b;
+              2: return 512'h6a141236380535090c0b000a0767;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h2819166a0517100b020301;
-              1: return 512'h277623227c2e2d791c1803071016021105010b;
-              2: return 512'h150f0c02010d090862;
+              0: return 512'h140c120a096f050806020301;
+              1: return 512'h3487693081752f7e1a1c0a061005010b;
+              2: return 512'h6a1613110a100e090867;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h296a0e17671c1e23181921050b06161011010204;
-              1: return 512'h272182232c2209642d162b1d2a1c1b030a100705040b;
-              2: return 512'h6531141334091917320412080c0062;
+              0: return 512'hf6f6c252627281a1b1c23242221170a0b09010204;
+              1: return 512'h333184302e2f2d2120222c292a1a1908061005040b;
+              2: return 512'h3b150e371b1d180b350d050067;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h2a671b25261a212224281317050b071610016403;
-              1: return 512'h2c222d2b2923272a1f201d1a0806030b;
-              2: return 512'h6534123230180e62;
+              0: return 512'h2e2d6c1d1f1b1c27281a2417221908070c0b05016903;
+              1: return 512'h3133302e182f2d21222b2a2920191a0f08041006030b;
+              2: return 512'h6a0d39381c0767;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h6a671b25261a241c1e231819212213170b1611040206;
-              1: return 512'h7f2e1f2b292a2728201d1b1a0802110604030b;
-              2: return 512'h3437351d1b0733310162;
+              0: return 512'h2e6c1d1f1b1c1e27282618172209100b00040206;
+              1: return 512'h3433302229192b2c2a20210f1a0a6910080604030b;
+              2: return 512'h6a3c3a351a0a3706030f67;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'he0c67041c1e1819241d13170b071610030105;
-              1: return 512'h642e6d282927201f1c1a1b0a100503040b;
-              2: return 512'h653836311c1a62;
+              0: return 512'h312f6c24261817221d1f251b1c23080604030105;
+              1: return 512'h34321e332f2a2c292120222b190c0806100503040b;
+              2: return 512'h3d3b36191067;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h54534c4b44433c3b56554e4d46453e3d52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a56554e4d46453e3d52514a4942413a39;
-              2: return 512'h6162;
+              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h56554e4d46453e3d52514a4942413a39;
-              1: return 512'h605f5e5d5c5b5a5957584f5047483f4053544b4c43443b3c;
-              2: return 512'h62;
+              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5857504f4847403f56554e4d46453e3d54534c4b44433c3b52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a5857504f4847403f54534c4b44433c3b;
-              2: return 512'h62;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h52514a4942413a395857504f4847403f54534c4b44433c3b;
-              1: return 512'h605f5e5d5c5b5a5955564d4e45463d3e5857504f4847403f54534c4b44433c3b;
-              2: return 512'h6162;
+              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
+              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1173,89 +1179,89 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h2d121a0610170e110703040b02;
-              1: return 512'h47764112a6d1e1d0c0912070105030d02;
-              2: return 512'h651b17123230060f081109000762;
+              0: return 512'h240110030607040b02;
+              1: return 512'h2a24191a0c0904060705030d02;
+              2: return 512'h151737053638040c100e0f121109000767;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h256a190718120d0a0b030c0164;
-              1: return 512'h792a1d1e1c120a0b0604010d;
-              2: return 512'h650e130a0862;
+              0: return 512'h160906050a0b030c0169;
+              1: return 512'h7b2a1a190805000a0b0604010d;
+              2: return 512'h11130a0867;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h6a2b11101a05070301060402;
-              1: return 512'h267c2a171e1c01180b1207020a6406040d;
-              2: return 512'h65183331070d100e0c1262;
+              0: return 512'h1a2a6f10080507030d060402;
+              1: return 512'h25872a097824817e721a190b05010a6906040d;
+              2: return 512'h6a0408180135021267;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h6a2c07190412090a0b050301;
-              1: return 512'h4827f2a1d0c0117640a0705030d;
-              2: return 512'h651462;
+              0: return 512'hc2b1b066f11170918040a0b050301;
+              1: return 512'h252a84756915191a0c060705030d;
+              2: return 512'h6a16081467;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h67182e2f19231f2022211d1c25;
-              1: return 512'h418731a1e24282927260e;
-              2: return 512'h133837321f1c62;
+              0: return 512'h1036c2c1f2022232d1d1b1a21191e25;
+              1: return 512'h251918281a2c241c29272610;
+              2: return 512'h133c3a361b0c67;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h525671f202223211d1c0e191a1e;
-              1: return 512'h41e7017252927242628;
-              2: return 512'h143633301e0c0962;
+              0: return 512'h1036c1b1c2c2d1d231a1f202221191e10;
+              1: return 512'h1a1719062528262724;
+              2: return 512'hf3b383d1a0d0967;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h76705182e2f1b23171d1c;
-              1: return 512'h41b282729262425;
-              2: return 512'h1516110a3534311d0b62;
+              0: return 512'h6c03182c2d1f20222317191e1b1c1a;
+              1: return 512'h1d19272926252428;
+              2: return 512'he14393735190867;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h54534c4b44433c3b56554e4d46453e3d52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a56554e4d46453e3d52514a4942413a39;
-              2: return 512'h6162;
+              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h56554e4d46453e3d52514a4942413a39;
-              1: return 512'h605f5e5d5c5b5a5957584f5047483f4053544b4c43443b3c;
-              2: return 512'h62;
+              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5857504f4847403f56554e4d46453e3d54534c4b44433c3b52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a5857504f4847403f54534c4b44433c3b;
-              2: return 512'h62;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h52514a4942413a395857504f4847403f54534c4b44433c3b;
-              1: return 512'h605f5e5d5c5b5a5955564d4e45463d3e5857504f4847403f54534c4b44433c3b;
-              2: return 512'h6162;
+              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
+              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1266,97 +1272,97 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h261f0d000501040b02;
-              1: return 512'h77230921711f6d1c1507160604050f02;
-              2: return 512'h1130020a090762;
+              0: return 512'hc0001090f08040b02;
+              1: return 512'h200b1e791f76221d06000e04050f02;
+              2: return 512'h15363802141301090767;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h27226a04150f110c030d0164;
-              1: return 512'h523217c1f0d791d0c16070306010f;
-              2: return 512'h6517130d0862;
+              0: return 512'he146f05040c06030d0169;
+              1: return 512'h20171e1c1f227e1a0b050e0306010f;
+              2: return 512'h6a13120d0867;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h25240d0e060b00050f040c02;
-              1: return 512'h20182315211f1b160001070f04;
-              2: return 512'h3332301412020b0062;
+              0: return 512'h24190d09080f040c02;
+              1: return 512'h207c1e1f22141c1a0e69050f04;
+              2: return 512'h6a12111937350a0067;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h1f256a040d0a16110f030e01;
-              1: return 512'h2082237f211f1a076406040f03;
-              2: return 512'h6519100a62;
+              0: return 512'h25221f6f0d14051104030e01;
+              1: return 512'h201e841f1c81221b1a06000e0f03;
+              2: return 512'h18100a67;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h22241610060e050f0402;
-              1: return 512'h2023741d1c1a0716066405030f;
-              2: return 512'h651813090f31011462;
+              0: return 512'h232170090f0600050402;
+              1: return 512'h20881e721c040e0b05030f;
+              2: return 512'h1716080b013567;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h1c0c6727231d20280d04080f16110301;
-              1: return 512'h641524221721262a2b251c1d1b16071106040f;
-              2: return 512'h653430321e1c1a1562;
+              0: return 512'h16156c1a2b2c2a19251b2129050d08060e110301;
+              1: return 512'h1a192826231c22242d271b691106040f;
+              2: return 512'h6a3635390a1a1d67;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h9671a1d201c291b151e1f27230d0e070516020604;
-              1: return 512'h271a1525172b2a262422211d640711060f;
-              2: return 512'h373531160b0c62;
+              0: return 512'ha6c1a2b2c1b21292a1d1f2025241019090f05020604;
+              1: return 512'h1d271c2d24282623221b11060f;
+              2: return 512'h3c3a371c0b040667;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h671d201a1c291b15230e1e1f270d04160f010503;
-              1: return 512'h1b26212224172a2b251c06050f;
-              2: return 512'h323836331d1b62;
+              0: return 512'h6c1b211e2b2c282a1d2524101f20190d11010503;
+              1: return 512'h1e222326242d271c0b050f;
+              2: return 512'h3d3b381b0e67;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h54534c4b44433c3b56554e4d46453e3d52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a56554e4d46453e3d52514a4942413a39;
-              2: return 512'h6162;
+              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h56554e4d46453e3d52514a4942413a39;
-              1: return 512'h605f5e5d5c5b5a5957584f5047483f4053544b4c43443b3c;
-              2: return 512'h62;
+              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
+              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h5857504f4847403f56554e4d46453e3d54534c4b44433c3b52514a4942413a39;
-              1: return 512'h5f605d5e5b5c595a5857504f4847403f54534c4b44433c3b;
-              2: return 512'h62;
+              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
+              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
+              2: return 512'h67;
               default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: return 512'h52514a4942413a395857504f4847403f54534c4b44433c3b;
-              1: return 512'h605f5e5d5c5b5a5955564d4e45463d3e5857504f4847403f54534c4b44433c3b;
-              2: return 512'h6162;
+              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
+              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
+              2: return 512'h6667;
               default: return '0;
             endcase
           end
@@ -1371,11 +1377,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 31;
+          0: return 36;
           1: return 12;
-          2: return 24;
+          2: return 23;
           3: return 20;
-          4: return 18;
+          4: return 19;
           5: return 2;
           6: return 2;
           7: return 2;
@@ -1384,10 +1390,10 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 27;
-          1: return 13;
-          2: return 29;
-          3: return 10;
+          0: return 33;
+          1: return 18;
+          2: return 27;
+          3: return 11;
           4: return 21;
           5: return 21;
           6: return 2;
@@ -1398,11 +1404,11 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 25;
-          1: return 13;
-          2: return 32;
-          3: return 19;
-          4: return 23;
+          0: return 28;
+          1: return 16;
+          2: return 30;
+          3: return 23;
+          4: return 28;
           5: return 16;
           6: return 2;
           7: return 2;
@@ -1413,13 +1419,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 24;
-          1: return 14;
-          2: return 24;
+          0: return 30;
+          1: return 16;
+          2: return 27;
           3: return 11;
-          4: return 16;
-          5: return 18;
-          6: return 13;
+          4: return 14;
+          5: return 16;
+          6: return 14;
           7: return 2;
           8: return 2;
           9: return 2;
@@ -1429,14 +1435,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 18;
-          1: return 9;
-          2: return 19;
-          3: return 11;
+          0: return 24;
+          1: return 17;
+          2: return 21;
+          3: return 9;
           4: return 16;
-          5: return 19;
+          5: return 16;
           6: return 21;
-          7: return 14;
+          7: return 13;
           8: return 2;
           9: return 2;
           10: return 2;
@@ -1452,11 +1458,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 512'h9f9b99938f625c5f595356504d4a44413e383b34312e251c19100d0a070400;
-          1: return 512'ha59f999347412513100d0400;
-          2: return 512'ha5a19f9995935c5f4744383b2b28221f191c1613100d0400;
-          3: return 512'ha5a29f9995938f6e807d77748c896b83687a6500;
-          4: return 512'ha59f9c9b936e8680777471896b83687a6500;
+          0: return 512'hb7b1adaba7a1746e716b6568625f5956534a4d494c4744403b3e3a342e1f190d0a070400;
+          1: return 512'hb1aba55653221c16130d0400;
+          2: return 512'hb7b3b1aba56e715c595037312e2c2b28251f13100d0400;
+          3: return 512'hb7b4b1adaba7a580928f89869e9b7d957a8c7700;
+          4: return 512'hb7b1a7aba5a18098928986839b7d957a8c7700;
           5: return 512'h100;
           6: return 512'h100;
           7: return 512'h100;
@@ -1465,12 +1471,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 512'h9f9b9995938f625c5f5356504d4741383b322f231c19130d0a0400;
-          1: return 512'ha19f99934741231c13100d0400;
-          2: return 512'ha59f995c5f595356504a443e383b352f2c29261f1c1916100d0a070400;
-          3: return 512'ha59f9993442926100400;
-          4: return 512'ha5a29f9c9693906f6e807d77748c896b83687a6500;
-          5: return 512'ha2a59f9c9690936f6e8680777471896b83687a6500;
+          0: return 512'hb1aba5746e716568625f59534a4d4744413e3b38352f2c25221f1c19130d0a0400;
+          1: return 512'hb3b1adaba55953443e2f2c2213100d070400;
+          2: return 512'hb7b1ab6e716b6568625c56504a4d413b32291f191c16100d0a0400;
+          3: return 512'hb7b1aba7a5a15629100400;
+          4: return 512'hb7b4b1aea8a5a28180928f89869e9b7d957a8c7700;
+          5: return 512'hb4b7b1aea8a2a5818098928986839b7d957a8c7700;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1479,12 +1485,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 512'ha59f9b99938f5c5f53564d4a4135322e2b22191c130d0a0400;
-          1: return 512'ha5a19f999341221c13100d0400;
-          2: return 512'ha5a29f9c999695906e6f778c7a655c5f535650443e383b2e251f19100d0a0400;
-          3: return 512'ha59f9c99906f6e77717a65442516100d070400;
-          4: return 512'ha5936f6e807d74896b836862595047383b2e28190a0400;
-          5: return 512'ha5936f6e868074896b83684728100400;
+          0: return 512'hb7aba7a5a16e71625f56534a4d4744403e383428221c19130d0a0400;
+          1: return 512'hb7aba55653443e2c28221c13100d0400;
+          2: return 512'hb1aeaba8a5a28180899e8c7774656862594a4d403b2e221f19100d0a0400;
+          3: return 512'hb3aeb1adaba8a5a2818089838c77592e2c16100d070400;
+          4: return 512'hb7b1ab8180928f869b7d957a6e716b65685c503b31251c191f0a0400;
+          5: return 512'hb7b4b1a580819892869b7d957a100400;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1494,13 +1500,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 512'ha595938f625c5f5356504d4741383b35312e261c190d0a00;
-          1: return 512'ha5a19b93474129221c13100d0700;
-          2: return 512'ha59f935c5f595356504a443e383b2e221f1c19160d0a0400;
-          3: return 512'ha593442c292513100d0400;
-          4: return 512'ha5a29f9c9996906f6e8680748c836800;
-          5: return 512'ha5a29c9f9699906e807771896b83687a6500;
-          6: return 512'ha59f996f6e7d7774896b7a6500;
+          0: return 512'hb1aba7746b6568625f56534a4d40443b3e37342f25221f1c1913100d0a00;
+          1: return 512'hb1a5a15c5653322c28221c13100d0700;
+          2: return 512'hb7b1adaba56e7165686259504a4d47403b2c281f1c19160d0a0400;
+          3: return 512'hb7b3b1a559442e100d0400;
+          4: return 512'hb7b4aeaba581809892869e957a00;
+          5: return 512'hb7aeaba5a1809289839b7d957a8c7700;
+          6: return 512'hb7a8aba7a5808f89869b7d8c7700;
           7: return 512'h100;
           8: return 512'h100;
           9: return 512'h100;
@@ -1510,14 +1516,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 512'h9f9995938f53564d41383b322e1c190d0a00;
-          1: return 512'h9f999341231c0d0700;
-          2: return 512'ha5a29f9b9993595044352e231f191c130d0a00;
-          3: return 512'ha59f9993442c2613100d00;
-          4: return 512'ha59f625c5f5047383b2e1916100a0400;
-          5: return 512'h96906e6f7774718c896b83687a654726100400;
-          6: return 512'ha2906f6e807d747a655c5f53564a3e2e29190a0400;
-          7: return 512'h9c6e6f868077896b836829100400;
+          0: return 512'hb7b1aba5a1625f56534a4d41443e3b3825221c19130d0a00;
+          1: return 512'hb7b4b1aba55653443e29221c13100d0700;
+          2: return 512'hb7b1adaba7a5746b625950413b34291c16100d0a00;
+          3: return 512'hb7b1aba5592f100d00;
+          4: return 512'hb7b16e7165684a4d472f2c1f190a0400;
+          5: return 512'hae80818986839e957a8c775c322c0400;
+          6: return 512'hb4a8a28180928f869b7d8c776e7165681f190a0400;
+          7: return 512'ha8a280819892899b7d957a0400;
           8: return 512'h100;
           9: return 512'h100;
           10: return 512'h100;
@@ -1531,8 +1537,8 @@ package lane_schedule_pkg;
 
   function automatic int recip_count(int variant);
     case (variant)
-      0: return 10;
-      1: return 8;
+      0: return 9;
+      1: return 10;
       2: return 9;
       3: return 8;
       4: return 8;
@@ -1542,21 +1548,21 @@ package lane_schedule_pkg;
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
-      0: return 512'h16120d0f080501070c00;
-      1: return 512'h5162815140e0100;
-      2: return 512'he170408010b020f00;
-      3: return 512'h252c122b2d2a0200;
-      4: return 512'h1c0e100d0a050100;
+      0: return 512'h260f0e080507010c00;
+      1: return 512'h140c0b0d1103080a0200;
+      2: return 512'h122e112d0b02100800;
+      3: return 512'h2b2a110210010400;
+      4: return 512'h160e150d0c010b00;
       default: return '0;
     endcase
   endfunction
 
   function automatic int demap_count(int variant);
     case (variant)
-      0: return 2;
+      0: return 3;
       1: return 4;
-      2: return 4;
-      3: return 4;
+      2: return 7;
+      3: return 5;
       4: return 5;
       default: return 0;
     endcase
@@ -1564,11 +1570,11 @@ package lane_schedule_pkg;
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] demap_sources(int variant);
     case (variant)
-      0: return 512'hf1c;
-      1: return 512'h231f1a1b;
-      2: return 512'hd2a0900;
-      3: return 512'h21201f1d;
-      4: return 512'hf0816070c;
+      0: return 512'h1f1d1c;
+      1: return 512'h241e1f19;
+      2: return 512'h170b0c00090f10;
+      3: return 512'h1d1b1a1c10;
+      4: return 512'h2419252107;
       default: return '0;
     endcase
   endfunction
@@ -1577,46 +1583,56 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (lane)
-          0: return 4;
-          1: return 3;
-          2: return 3;
-          3: return 2;
+          0: return 6;
+          1: return 7;
+          2: return 5;
+          3: return 3;
+          4: return 2;
+          5: return 2;
           default: return 0;
         endcase
       end
       1: begin
         case (lane)
-          0: return 5;
-          1: return 3;
-          2: return 3;
-          3: return 2;
+          0: return 9;
+          1: return 8;
+          2: return 6;
+          3: return 4;
+          4: return 2;
+          5: return 2;
           default: return 0;
         endcase
       end
       2: begin
         case (lane)
-          0: return 4;
-          1: return 4;
-          2: return 3;
-          3: return 2;
+          0: return 7;
+          1: return 7;
+          2: return 5;
+          3: return 4;
+          4: return 2;
+          5: return 2;
           default: return 0;
         endcase
       end
       3: begin
         case (lane)
-          0: return 3;
-          1: return 4;
-          2: return 3;
-          3: return 2;
+          0: return 9;
+          1: return 9;
+          2: return 5;
+          3: return 4;
+          4: return 2;
+          5: return 2;
           default: return 0;
         endcase
       end
       4: begin
         case (lane)
-          0: return 3;
-          1: return 3;
-          2: return 3;
-          3: return 2;
+          0: return 8;
+          1: return 8;
+          2: return 5;
+          3: return 4;
+          4: return 2;
+          5: return 2;
           default: return 0;
         endcase
       end
@@ -1628,46 +1644,56 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (lane)
-          0: return 512'h30000c62;
-          1: return 512'h351062;
-          2: return 512'h381562;
-          3: return 512'h1d62;
+          0: return 512'h380701090c67;
+          1: return 512'h3a05080b031067;
+          2: return 512'h3d0c021567;
+          3: return 512'h140467;
+          4: return 512'hd67;
+          5: return 512'h667;
           default: return '0;
         endcase
       end
       1: begin
         case (lane)
-          0: return 512'h310e010062;
-          1: return 512'h350e62;
-          2: return 512'h380162;
-          3: return 512'h1f62;
+          0: return 512'h35180613000a080267;
+          1: return 512'h3a080a0307060c67;
+          2: return 512'h3d05130a0d67;
+          3: return 512'h1f0a0967;
+          4: return 512'h467;
+          5: return 512'h167;
           default: return '0;
         endcase
       end
       2: begin
         case (lane)
-          0: return 512'h30020f62;
-          1: return 512'h350a0962;
-          2: return 512'h380d62;
-          3: return 512'h962;
+          0: return 512'h38170904080067;
+          1: return 512'h3a050803060767;
+          2: return 512'h3d090c0f67;
+          3: return 512'h1b100a67;
+          4: return 512'he67;
+          5: return 512'hd67;
           default: return '0;
         endcase
       end
       3: begin
         case (lane)
-          0: return 512'h300062;
-          1: return 512'h35060862;
-          2: return 512'h381262;
-          3: return 512'h1f62;
+          0: return 512'h3d1007050b04060067;
+          1: return 512'h390a0b070609051167;
+          2: return 512'h3c04091267;
+          3: return 512'h1b0c0867;
+          4: return 512'hf67;
+          5: return 512'he67;
           default: return '0;
         endcase
       end
       4: begin
         case (lane)
-          0: return 512'h320062;
-          1: return 512'h350962;
-          2: return 512'h380a62;
-          3: return 512'h1e62;
+          0: return 512'h390c090f050b0067;
+          1: return 512'h3a14050d0f060967;
+          2: return 512'h3d09070167;
+          3: return 512'ha0d0867;
+          4: return 512'h1367;
+          5: return 512'h1267;
           default: return '0;
         endcase
       end
@@ -1680,11 +1706,11 @@ package lane_schedule_pkg;
   // takes LOOP_BITS bits; the others take WORD_BITS.
   function automatic logic [LIST_SIZE-1:0] loop_registers(int variant);
     case (variant)
-      0: return 64'h3e7fffff;
-      1: return 64'hff19ffff;
-      2: return 64'h3fc7bfff;
-      3: return 64'hff8fffff;
-      4: return 64'h7c7effff;
+      0: return 64'h1e7fffff;
+      1: return 64'hffc9ffff;
+      2: return 64'h3f81ffff;
+      3: return 64'hf8fffff;
+      4: return 64'h3e1effff;
       default: return '0;
     endcase
   endfunction
@@ -1696,61 +1722,60 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 5;
-              1: return 7;
+              0: return 3;
+              1: return 6;
               2: return 2;
-              3: return 5;
+              3: return 4;
               4: return 3;
-              5: return 6;
-              6: return 4;
-              7: return 3;
-              8: return 4;
+              5: return 5;
+              6: return 2;
+              7: return 4;
+              8: return 6;
               9: return 2;
               10: return 3;
-              11: return 2;
-              12: return 3;
-              13: return 5;
+              11: return 5;
+              12: return 5;
+              13: return 2;
               14: return 5;
               15: return 3;
-              16: return 2;
+              16: return 4;
               17: return 2;
-              18: return 4;
+              18: return 3;
               19: return 5;
               20: return 3;
               21: return 3;
               22: return 3;
               23: return 2;
               24: return 2;
-              25: return 2;
-              26: return 3;
-              27: return 1;
-              28: return 3;
+              25: return 3;
+              26: return 2;
+              27: return 4;
+              28: return 5;
               29: return 3;
               30: return 1;
-              31: return 2;
-              32: return 2;
-              33: return 1;
-              34: return 1;
+              31: return 1;
+              32: return 3;
+              33: return 2;
+              34: return 2;
               35: return 1;
-              36: return 1;
+              36: return 2;
               37: return 2;
-              38: return 1;
+              38: return 2;
               39: return 1;
               40: return 1;
-              41: return 1;
-              42: return 1;
+              41: return 2;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
               0: return 3;
-              1: return 4;
-              2: return 1;
+              1: return 2;
+              2: return 2;
               3: return 2;
-              4: return 3;
+              4: return 2;
               5: return 1;
-              6: return 2;
+              6: return 1;
               7: return 1;
               8: return 1;
               default: return 0;
@@ -1800,58 +1825,56 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 2;
-              1: return 5;
-              2: return 3;
+              0: return 3;
+              1: return 3;
+              2: return 4;
               3: return 5;
               4: return 4;
-              5: return 4;
-              6: return 3;
-              7: return 2;
-              8: return 4;
+              5: return 5;
+              6: return 2;
+              7: return 4;
+              8: return 2;
               9: return 3;
-              10: return 5;
-              11: return 3;
-              12: return 2;
-              13: return 4;
-              14: return 2;
-              15: return 3;
-              16: return 2;
+              10: return 3;
+              11: return 4;
+              12: return 3;
+              13: return 3;
+              14: return 4;
+              15: return 4;
+              16: return 5;
               17: return 2;
               18: return 2;
-              19: return 3;
+              19: return 2;
               20: return 3;
-              21: return 2;
+              21: return 1;
               22: return 2;
               23: return 2;
               24: return 2;
-              25: return 2;
-              26: return 3;
-              27: return 5;
-              28: return 4;
-              29: return 3;
-              30: return 5;
-              31: return 3;
-              32: return 4;
-              33: return 1;
-              34: return 3;
-              35: return 3;
-              36: return 3;
-              37: return 3;
+              25: return 5;
+              26: return 2;
+              27: return 4;
+              28: return 3;
+              29: return 4;
+              30: return 6;
+              31: return 2;
+              32: return 3;
+              33: return 3;
+              34: return 2;
+              35: return 2;
+              36: return 1;
+              37: return 2;
               38: return 2;
               39: return 1;
-              40: return 3;
-              41: return 2;
-              42: return 2;
-              43: return 1;
+              40: return 2;
+              41: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 2;
-              1: return 3;
-              2: return 3;
+              0: return 3;
+              1: return 2;
+              2: return 2;
               3: return 3;
               4: return 1;
               5: return 2;
@@ -1905,66 +1928,72 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
-              1: return 5;
-              2: return 3;
+              0: return 4;
+              1: return 4;
+              2: return 5;
               3: return 5;
-              4: return 4;
-              5: return 4;
+              4: return 5;
+              5: return 3;
               6: return 3;
-              7: return 3;
-              8: return 4;
-              9: return 4;
+              7: return 4;
+              8: return 5;
+              9: return 6;
               10: return 3;
-              11: return 3;
-              12: return 4;
-              13: return 5;
-              14: return 4;
-              15: return 2;
-              16: return 5;
-              17: return 2;
-              18: return 2;
-              19: return 3;
-              20: return 1;
+              11: return 4;
+              12: return 3;
+              13: return 2;
+              14: return 2;
+              15: return 3;
+              16: return 4;
+              17: return 3;
+              18: return 3;
+              19: return 2;
+              20: return 2;
               21: return 1;
-              22: return 4;
-              23: return 3;
-              24: return 3;
+              22: return 1;
+              23: return 4;
+              24: return 2;
               25: return 3;
-              26: return 3;
-              27: return 1;
+              26: return 2;
+              27: return 2;
               28: return 2;
               29: return 2;
               30: return 1;
-              31: return 1;
+              31: return 2;
               32: return 1;
-              33: return 3;
+              33: return 2;
               34: return 2;
               35: return 2;
-              36: return 2;
+              36: return 3;
               37: return 2;
               38: return 2;
-              39: return 1;
+              39: return 2;
               40: return 2;
-              41: return 2;
-              42: return 2;
+              41: return 1;
+              42: return 1;
               43: return 1;
-              44: return 3;
+              44: return 1;
               45: return 2;
               46: return 2;
+              47: return 2;
+              48: return 1;
+              49: return 2;
+              50: return 1;
+              51: return 1;
+              52: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 3;
-              1: return 1;
+              0: return 2;
+              1: return 2;
               2: return 2;
-              3: return 2;
-              4: return 2;
+              3: return 1;
+              4: return 1;
               5: return 1;
-              6: return 1;
-              7: return 1;
+              6: return 2;
+              7: return 2;
               8: return 1;
               default: return 0;
             endcase
@@ -2014,53 +2043,51 @@ package lane_schedule_pkg;
           0: begin
             case (index)
               0: return 3;
-              1: return 4;
-              2: return 3;
-              3: return 3;
-              4: return 2;
-              5: return 5;
-              6: return 2;
-              7: return 4;
-              8: return 4;
+              1: return 3;
+              2: return 5;
+              3: return 4;
+              4: return 3;
+              5: return 3;
+              6: return 6;
+              7: return 3;
+              8: return 3;
               9: return 4;
-              10: return 2;
-              11: return 3;
-              12: return 3;
-              13: return 3;
-              14: return 4;
+              10: return 4;
+              11: return 2;
+              12: return 4;
+              13: return 2;
+              14: return 2;
               15: return 2;
-              16: return 2;
+              16: return 4;
               17: return 3;
-              18: return 5;
+              18: return 2;
               19: return 2;
-              20: return 2;
-              21: return 1;
-              22: return 1;
+              20: return 1;
+              21: return 2;
+              22: return 2;
               23: return 2;
-              24: return 2;
+              24: return 4;
               25: return 4;
-              26: return 2;
-              27: return 2;
-              28: return 3;
-              29: return 5;
-              30: return 3;
-              31: return 3;
-              32: return 3;
+              26: return 5;
+              27: return 5;
+              28: return 2;
+              29: return 2;
+              30: return 2;
+              31: return 1;
+              32: return 1;
               33: return 1;
-              34: return 2;
-              35: return 2;
-              36: return 3;
-              37: return 2;
-              38: return 2;
+              34: return 1;
+              35: return 1;
+              36: return 2;
+              37: return 1;
+              38: return 1;
               39: return 1;
               40: return 1;
               41: return 1;
-              42: return 3;
-              43: return 1;
+              42: return 2;
+              43: return 2;
               44: return 1;
-              45: return 2;
-              46: return 2;
-              47: return 1;
+              45: return 1;
               default: return 0;
             endcase
           end
@@ -2068,12 +2095,12 @@ package lane_schedule_pkg;
             case (index)
               0: return 3;
               1: return 2;
-              2: return 3;
-              3: return 2;
-              4: return 2;
-              5: return 1;
-              6: return 1;
-              7: return 2;
+              2: return 1;
+              3: return 3;
+              4: return 1;
+              5: return 2;
+              6: return 2;
+              7: return 1;
               8: return 1;
               default: return 0;
             endcase
@@ -2124,17 +2151,17 @@ package lane_schedule_pkg;
             case (index)
               0: return 4;
               1: return 5;
-              2: return 2;
+              2: return 4;
               3: return 3;
-              4: return 3;
-              5: return 5;
+              4: return 4;
+              5: return 3;
               6: return 4;
-              7: return 6;
+              7: return 3;
               8: return 4;
               9: return 4;
-              10: return 6;
-              11: return 4;
-              12: return 3;
+              10: return 4;
+              11: return 5;
+              12: return 5;
               13: return 6;
               14: return 4;
               15: return 4;
@@ -2142,43 +2169,45 @@ package lane_schedule_pkg;
               17: return 2;
               18: return 2;
               19: return 2;
-              20: return 2;
-              21: return 3;
-              22: return 5;
+              20: return 3;
+              21: return 2;
+              22: return 2;
               23: return 2;
-              24: return 2;
-              25: return 1;
+              24: return 1;
+              25: return 2;
               26: return 2;
-              27: return 2;
+              27: return 3;
               28: return 2;
               29: return 2;
-              30: return 1;
+              30: return 2;
               31: return 3;
               32: return 2;
-              33: return 2;
+              33: return 4;
               34: return 2;
               35: return 2;
-              36: return 2;
+              36: return 3;
               37: return 2;
-              38: return 2;
-              39: return 3;
+              38: return 1;
+              39: return 1;
               40: return 1;
               41: return 1;
               42: return 1;
               43: return 1;
+              44: return 1;
+              45: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 1;
-              1: return 2;
-              2: return 2;
+              0: return 2;
+              1: return 3;
+              2: return 3;
               3: return 2;
-              4: return 2;
+              4: return 1;
               5: return 2;
               6: return 1;
-              7: return 2;
+              7: return 1;
               8: return 1;
               default: return 0;
             endcase
@@ -2233,61 +2262,60 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h20f000c05;
-              1: return 512'hc0d0301020506;
+              0: return 512'hc05;
+              1: return 512'hd0e03020506;
               2: return 512'h207;
-              3: return 512'he00020106;
-              4: return 512'h207;
-              5: return 512'hd0e02100105;
-              6: return 512'h10205;
-              7: return 512'h20006;
-              8: return 512'h40c0007;
-              9: return 512'h200;
-              10: return 512'h10506;
-              11: return 512'h7;
-              12: return 512'hc0200;
-              13: return 512'h30c000605;
-              14: return 512'he10010206;
-              15: return 512'h40007;
-              16: return 512'h2;
-              17: return 512'h5;
-              18: return 512'hf030002;
-              19: return 512'hf0c040201;
+              3: return 512'hd020106;
+              4: return 512'h20107;
+              5: return 512'hd0e000105;
+              6: return 512'h205;
+              7: return 512'h2010006;
+              8: return 512'h100400010207;
+              9: return 512'h100;
+              10: return 512'h506;
+              11: return 512'h2010c0007;
+              12: return 512'hf100c0100;
+              13: return 512'h205;
+              14: return 512'h30c040006;
+              15: return 512'h10007;
+              16: return 512'hc030206;
+              17: return 512'h7;
+              18: return 512'hc0302;
+              19: return 512'hd0c0f0401;
               20: return 512'h20105;
-              21: return 512'hc0206;
-              22: return 512'h40007;
+              21: return 512'hc0300;
+              22: return 512'h201;
               23: return 512'h306;
               24: return 512'h307;
-              25: return 512'h302;
-              26: return 512'h10400;
-              27: return 512'h2;
-              28: return 512'h30001;
-              29: return 512'h100400;
-              30: return 512'h3;
-              31: return 512'h104;
-              32: return 512'h203;
-              33: return 512'h2;
-              34: return 512'h1;
+              25: return 512'he0300;
+              26: return 512'h1000;
+              27: return 512'h10020401;
+              28: return 512'he02100400;
+              29: return 512'hf0203;
+              30: return 512'h4;
+              31: return 512'h3;
+              32: return 512'hc0002;
+              33: return 512'h1;
+              34: return 512'h104;
               35: return 512'h4;
-              36: return 512'h4;
-              37: return 512'hc03;
-              38: return 512'h2;
-              39: return 512'h1;
-              40: return 512'h4;
-              41: return 512'h1;
-              42: return 512'h1;
+              36: return 512'h2;
+              37: return 512'h1;
+              38: return 512'h402;
+              39: return 512'h4;
+              40: return 512'h2;
+              41: return 512'hf0c;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
               0: return 512'h40002;
-              1: return 512'h3040002;
-              2: return 512'h0;
+              1: return 512'h300;
+              2: return 512'h300;
               3: return 512'h300;
-              4: return 512'h40300;
+              4: return 512'h400;
               5: return 512'h0;
-              6: return 512'h302;
+              6: return 512'h2;
               7: return 512'h0;
               8: return 512'h0;
               default: return '0;
@@ -2295,38 +2323,38 @@ package lane_schedule_pkg;
           end
           2: begin
             case (index)
-              0: return 512'h2;
-              1: return 512'h3;
-              2: return 512'h3;
-              3: return 512'h4;
-              4: return 512'h4;
-              5: return 512'h0;
-              6: return 512'h2;
-              7: return 512'h1;
-              8: return 512'h0;
-              9: return 512'h0;
-              10: return 512'h1;
-              11: return 512'h1;
-              12: return 512'h2;
-              13: return 512'h2;
-              14: return 512'h3;
-              15: return 512'h3;
+              0: return 512'h1;
+              1: return 512'h1;
+              2: return 512'h2;
+              3: return 512'h2;
+              4: return 512'h3;
+              5: return 512'h3;
+              6: return 512'h4;
+              7: return 512'h4;
+              8: return 512'h2;
+              9: return 512'h3;
+              10: return 512'h3;
+              11: return 512'h4;
+              12: return 512'h4;
+              13: return 512'h0;
+              14: return 512'h2;
+              15: return 512'h1;
               16: return 512'h0;
               17: return 512'h3;
               18: return 512'h1;
               19: return 512'h4;
               20: return 512'h2;
-              21: return 512'h3;
+              21: return 512'h1;
               22: return 512'h3;
-              23: return 512'h4;
-              24: return 512'h1;
-              25: return 512'h1;
-              26: return 512'h2;
-              27: return 512'h2;
-              28: return 512'h3;
-              29: return 512'h3;
-              30: return 512'h4;
-              31: return 512'h4;
+              23: return 512'h3;
+              24: return 512'h4;
+              25: return 512'h2;
+              26: return 512'h4;
+              27: return 512'h3;
+              28: return 512'h2;
+              29: return 512'h4;
+              30: return 512'h3;
+              31: return 512'h0;
               default: return '0;
             endcase
           end
@@ -2337,59 +2365,57 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h6;
-              1: return 512'h30c000207;
-              2: return 512'h10008;
-              3: return 512'h100c020006;
-              4: return 512'h10030207;
-              5: return 512'hd0108;
-              6: return 512'h10006;
-              7: return 512'h107;
-              8: return 512'h2010308;
-              9: return 512'h207;
-              10: return 512'hf01020308;
-              11: return 512'h30c;
-              12: return 512'h207;
-              13: return 512'h4030200;
-              14: return 512'h500;
-              15: return 512'hd0402;
-              16: return 512'h108;
-              17: return 512'hc06;
-              18: return 512'h506;
-              19: return 512'h30008;
-              20: return 512'h40102;
-              21: return 512'h507;
-              22: return 512'h408;
-              23: return 512'hc07;
-              24: return 512'h403;
-              25: return 512'h502;
-              26: return 512'h100500;
-              27: return 512'h2050e0403;
-              28: return 512'hd0f0502;
-              29: return 512'hd0501;
-              30: return 512'he010c0400;
-              31: return 512'h50402;
-              32: return 512'hf030201;
-              33: return 512'h0;
-              34: return 512'he0f05;
-              35: return 512'hc1004;
-              36: return 512'h100004;
-              37: return 512'he0003;
-              38: return 512'h205;
-              39: return 512'h1;
-              40: return 512'h5020c;
-              41: return 512'hd05;
-              42: return 512'hf04;
-              43: return 512'h1;
+              0: return 512'h20706;
+              1: return 512'h20307;
+              2: return 512'h2010008;
+              3: return 512'hd03020106;
+              4: return 512'hf000207;
+              5: return 512'h100c030008;
+              6: return 512'h106;
+              7: return 512'h3000107;
+              8: return 512'h8;
+              9: return 512'h10308;
+              10: return 512'h10206;
+              11: return 512'h301000c;
+              12: return 512'h20006;
+              13: return 512'h50007;
+              14: return 512'hc040008;
+              15: return 512'hc000206;
+              16: return 512'hd0305000c;
+              17: return 512'h407;
+              18: return 512'h508;
+              19: return 512'h500;
+              20: return 512'h50c07;
+              21: return 512'h8;
+              22: return 512'h500;
+              23: return 512'h402;
+              24: return 512'h502;
+              25: return 512'h50d0e0401;
+              26: return 512'h400;
+              27: return 512'he100103;
+              28: return 512'hf0002;
+              29: return 512'hd100501;
+              30: return 512'h50e0f030400;
+              31: return 512'h502;
+              32: return 512'he0104;
+              33: return 512'he0003;
+              34: return 512'h1002;
+              35: return 512'h1005;
+              36: return 512'h4;
+              37: return 512'hf05;
+              38: return 512'hd04;
+              39: return 512'h0;
+              40: return 512'hf04;
+              41: return 512'h3;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h402;
-              1: return 512'h50400;
-              2: return 512'h50002;
-              3: return 512'h40502;
+              0: return 512'h40200;
+              1: return 512'h500;
+              2: return 512'h502;
+              3: return 512'h40200;
               4: return 512'h0;
               5: return 512'h402;
               6: return 512'h0;
@@ -2442,104 +2468,110 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h30206;
-              1: return 512'h304000207;
-              2: return 512'h20008;
-              3: return 512'hc03040109;
-              4: return 512'h3010406;
-              5: return 512'he010007;
-              6: return 512'h108;
-              7: return 512'h309;
-              8: return 512'hd050407;
-              9: return 512'h2000806;
-              10: return 512'h10509;
-              11: return 512'he020c;
-              12: return 512'he040607;
-              13: return 512'hf0d020308;
-              14: return 512'h10050709;
-              15: return 512'h8;
-              16: return 512'hc0e040102;
-              17: return 512'h109;
-              18: return 512'h306;
-              19: return 512'hc0507;
-              20: return 512'h8;
-              21: return 512'h9;
-              22: return 512'hf03000c;
-              23: return 512'h100402;
-              24: return 512'hd0301;
-              25: return 512'he0200;
-              26: return 512'hf0503;
-              27: return 512'h2;
-              28: return 512'h1005;
-              29: return 512'h204;
-              30: return 512'h4;
-              31: return 512'h1;
-              32: return 512'h0;
-              33: return 512'h10f03;
-              34: return 512'h1002;
-              35: return 512'h5;
-              36: return 512'hd04;
+              0: return 512'hd030006;
+              1: return 512'h3010207;
+              2: return 512'h504010008;
+              3: return 512'hc00040309;
+              4: return 512'hc02000406;
+              5: return 512'he0107;
+              6: return 512'hf0108;
+              7: return 512'h1040009;
+              8: return 512'hd0c010007;
+              9: return 512'h50e00010208;
+              10: return 512'hd0309;
+              11: return 512'h1003010c;
+              12: return 512'h100502;
+              13: return 512'h506;
+              14: return 512'h407;
+              15: return 512'he0003;
+              16: return 512'hd01020c;
+              17: return 512'h40f06;
+              18: return 512'h50e07;
+              19: return 512'hd08;
+              20: return 512'he09;
+              21: return 512'h8;
+              22: return 512'h9;
+              23: return 512'hd0e0500;
+              24: return 512'h304;
+              25: return 512'hc0103;
+              26: return 512'h502;
+              27: return 512'h304;
+              28: return 512'h201;
+              29: return 512'h500;
+              30: return 512'h2;
+              31: return 512'hf04;
+              32: return 512'h1;
+              33: return 512'hf00;
+              34: return 512'h204;
+              35: return 512'hd03;
+              36: return 512'he0502;
               37: return 512'hf05;
-              38: return 512'hd04;
-              39: return 512'h1;
-              40: return 512'he00;
-              41: return 512'hf03;
-              42: return 512'h1002;
-              43: return 512'h1;
-              44: return 512'hd000c;
-              45: return 512'h105;
-              46: return 512'h401;
+              38: return 512'h1004;
+              39: return 512'h1005;
+              40: return 512'hd04;
+              41: return 512'h1;
+              42: return 512'h0;
+              43: return 512'h3;
+              44: return 512'h2;
+              45: return 512'hf00;
+              46: return 512'h1001;
+              47: return 512'hf02;
+              48: return 512'h3;
+              49: return 512'h1000;
+              50: return 512'h0;
+              51: return 512'h0;
+              52: return 512'h0;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h30002;
-              1: return 512'h4;
-              2: return 512'h502;
-              3: return 512'h302;
-              4: return 512'h500;
+              0: return 512'h4;
+              1: return 512'h402;
+              2: return 512'h304;
+              3: return 512'h0;
+              4: return 512'h2;
               5: return 512'h4;
-              6: return 512'h2;
-              7: return 512'h0;
-              8: return 512'h4;
+              6: return 512'h500;
+              7: return 512'h304;
+              8: return 512'h2;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
               0: return 512'h0;
-              1: return 512'h0;
+              1: return 512'h1;
               2: return 512'h1;
-              3: return 512'h1;
-              4: return 512'h4;
-              5: return 512'h4;
-              6: return 512'h5;
-              7: return 512'h5;
+              3: return 512'h5;
+              4: return 512'h5;
+              5: return 512'h2;
+              6: return 512'h0;
+              7: return 512'h3;
               8: return 512'h0;
-              9: return 512'h0;
+              9: return 512'h2;
               10: return 512'h1;
-              11: return 512'h1;
-              12: return 512'h2;
-              13: return 512'h2;
-              14: return 512'h3;
-              15: return 512'h3;
-              16: return 512'h0;
-              17: return 512'h0;
-              18: return 512'h1;
-              19: return 512'h1;
-              20: return 512'h0;
-              21: return 512'h2;
-              22: return 512'h1;
-              23: return 512'h3;
-              24: return 512'h4;
+              11: return 512'h3;
+              12: return 512'h0;
+              13: return 512'h4;
+              14: return 512'h1;
+              15: return 512'h4;
+              16: return 512'h5;
+              17: return 512'h4;
+              18: return 512'h5;
+              19: return 512'h2;
+              20: return 512'h2;
+              21: return 512'h3;
+              22: return 512'h3;
+              23: return 512'h4;
+              24: return 512'h0;
               25: return 512'h0;
-              26: return 512'h5;
+              26: return 512'h1;
               27: return 512'h1;
-              28: return 512'h4;
-              29: return 512'h2;
+              28: return 512'h5;
+              29: return 512'h5;
               30: return 512'h5;
-              31: return 512'h3;
+              31: return 512'h4;
               default: return '0;
             endcase
           end
@@ -2550,105 +2582,103 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h20007;
-              1: return 512'hc0208;
-              2: return 512'h10209;
-              3: return 512'h10a;
-              4: return 512'h7;
-              5: return 512'hd0e0f0308;
-              6: return 512'h209;
-              7: return 512'h1000010a;
-              8: return 512'h20708;
-              9: return 512'h10000309;
-              10: return 512'ha;
-              11: return 512'hd0100;
-              12: return 512'he0302;
-              13: return 512'h1000c;
-              14: return 512'hf100503;
+              0: return 512'h10007;
+              1: return 512'hd0208;
+              2: return 512'hf03000209;
+              3: return 512'he0c010a;
+              4: return 512'hc0007;
+              5: return 512'h10308;
+              6: return 512'hc1000010209;
+              7: return 512'h10a;
+              8: return 512'h10308;
+              9: return 512'h3000209;
+              10: return 512'h102000a;
+              11: return 512'hd00;
+              12: return 512'hc0e0002;
+              13: return 512'h10c;
+              14: return 512'h307;
               15: return 512'h208;
-              16: return 512'h201;
-              17: return 512'hc0007;
-              18: return 512'hd000c0308;
+              16: return 512'h4050201;
+              17: return 512'h50007;
+              18: return 512'h308;
               19: return 512'h109;
-              20: return 512'h80a;
-              21: return 512'h9;
+              20: return 512'ha;
+              21: return 512'h209;
               22: return 512'ha;
               23: return 512'h601;
-              24: return 512'h403;
-              25: return 512'he0c0602;
-              26: return 512'h501;
-              27: return 512'h403;
-              28: return 512'hc0602;
-              29: return 512'h50d0c0401;
-              30: return 512'he0600;
-              31: return 512'h40502;
-              32: return 512'hf1004;
+              24: return 512'h10f0402;
+              25: return 512'hf0c0403;
+              26: return 512'hd0f100602;
+              27: return 512'hd04100601;
+              28: return 512'he05;
+              29: return 512'h1004;
+              30: return 512'hf06;
+              31: return 512'h5;
+              32: return 512'h4;
               33: return 512'h5;
-              34: return 512'hd05;
-              35: return 512'hf04;
-              36: return 512'h601;
-              37: return 512'h1000;
-              38: return 512'h206;
+              34: return 512'h5;
+              35: return 512'h4;
+              36: return 512'h301;
+              37: return 512'h0;
+              38: return 512'h6;
               39: return 512'h4;
               40: return 512'h6;
               41: return 512'h5;
-              42: return 512'hc0204;
-              43: return 512'h5;
+              42: return 512'h206;
+              43: return 512'h304;
               44: return 512'h6;
-              45: return 512'h402;
-              46: return 512'he06;
-              47: return 512'h5;
+              45: return 512'h5;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h50002;
-              1: return 512'h402;
-              2: return 512'h50600;
-              3: return 512'h402;
-              4: return 512'h500;
-              5: return 512'h2;
-              6: return 512'h0;
-              7: return 512'h602;
+              0: return 512'h60400;
+              1: return 512'h502;
+              2: return 512'h2;
+              3: return 512'h60002;
+              4: return 512'h0;
+              5: return 512'h502;
+              6: return 512'h402;
+              7: return 512'h0;
               8: return 512'h0;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h0;
-              1: return 512'h0;
-              2: return 512'h1;
-              3: return 512'h1;
-              4: return 512'h2;
-              5: return 512'h2;
-              6: return 512'h3;
-              7: return 512'h3;
+              0: return 512'h1;
+              1: return 512'h1;
+              2: return 512'h2;
+              3: return 512'h4;
+              4: return 512'h3;
+              5: return 512'h5;
+              6: return 512'h4;
+              7: return 512'h6;
               8: return 512'h4;
               9: return 512'h5;
               10: return 512'h5;
               11: return 512'h6;
               12: return 512'h6;
-              13: return 512'h4;
+              13: return 512'h0;
               14: return 512'h4;
-              15: return 512'h5;
-              16: return 512'h6;
-              17: return 512'h4;
-              18: return 512'h6;
-              19: return 512'h5;
-              20: return 512'h4;
-              21: return 512'h6;
-              22: return 512'h5;
-              23: return 512'h2;
-              24: return 512'h3;
-              25: return 512'h2;
+              15: return 512'h2;
+              16: return 512'h0;
+              17: return 512'h0;
+              18: return 512'h1;
+              19: return 512'h1;
+              20: return 512'h2;
+              21: return 512'h2;
+              22: return 512'h3;
+              23: return 512'h3;
+              24: return 512'h2;
+              25: return 512'h4;
               26: return 512'h3;
-              27: return 512'h4;
-              28: return 512'h0;
-              29: return 512'h5;
-              30: return 512'h1;
-              31: return 512'h6;
+              27: return 512'h5;
+              28: return 512'h4;
+              29: return 512'h6;
+              30: return 512'h5;
+              31: return 512'h4;
               default: return '0;
             endcase
           end
@@ -2659,64 +2689,66 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hc010008;
-              1: return 512'h504030609;
-              2: return 512'h20a;
-              3: return 512'h1020b;
-              4: return 512'h108;
-              5: return 512'h204010309;
-              6: return 512'h104050a;
-              7: return 512'h5060c03040b;
-              8: return 512'h6010709;
-              9: return 512'h300060a;
-              10: return 512'h61002030b08;
-              11: return 512'hd050009;
-              12: return 512'h50104;
-              13: return 512'he010604020a;
-              14: return 512'hf050206;
-              15: return 512'hd07020c;
-              16: return 512'h7080b;
-              17: return 512'ha;
-              18: return 512'h709;
-              19: return 512'h60b;
-              20: return 512'h108;
-              21: return 512'hc0006;
-              22: return 512'h100e05060c;
-              23: return 512'h309;
-              24: return 512'hc0a;
-              25: return 512'hb;
-              26: return 512'h503;
-              27: return 512'h702;
-              28: return 512'h605;
-              29: return 512'h504;
-              30: return 512'h6;
-              31: return 512'hf0105;
-              32: return 512'h107;
-              33: return 512'h102;
-              34: return 512'h1004;
-              35: return 512'h7;
-              36: return 512'hd00;
-              37: return 512'he02;
-              38: return 512'hf01;
-              39: return 512'h1005;
-              40: return 512'h7;
+              0: return 512'hd0c0008;
+              1: return 512'h501030609;
+              2: return 512'h400020a;
+              3: return 512'h20b;
+              4: return 512'hc040108;
+              5: return 512'h10309;
+              6: return 512'h601050a;
+              7: return 512'h2060b;
+              8: return 512'hd030709;
+              9: return 512'hf000a08;
+              10: return 512'h502090b;
+              11: return 512'hc01020004;
+              12: return 512'hd0e020604;
+              13: return 512'he051001020a;
+              14: return 512'h5000c06;
+              15: return 512'he00010c;
+              16: return 512'h5080b;
+              17: return 512'h9;
+              18: return 512'h708;
+              19: return 512'h609;
+              20: return 512'hf0c01;
+              21: return 512'h70a;
+              22: return 512'h50b;
+              23: return 512'hc0a;
+              24: return 512'hb;
+              25: return 512'h1005;
+              26: return 512'h501;
+              27: return 512'h503;
+              28: return 512'h302;
+              29: return 512'h600;
+              30: return 512'h107;
+              31: return 512'hd0306;
+              32: return 512'h5;
+              33: return 512'h60e0507;
+              34: return 512'hf02;
+              35: return 512'h1004;
+              36: return 512'hf0406;
+              37: return 512'h1007;
+              38: return 512'h0;
+              39: return 512'h2;
+              40: return 512'h1;
               41: return 512'h7;
-              42: return 512'h4;
-              43: return 512'h3;
+              42: return 512'h6;
+              43: return 512'h7;
+              44: return 512'h6;
+              45: return 512'h3;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h2;
-              1: return 512'h704;
-              2: return 512'h600;
-              3: return 512'h506;
-              4: return 512'h700;
-              5: return 512'h502;
-              6: return 512'h4;
-              7: return 512'h706;
-              8: return 512'h4;
+              0: return 512'h400;
+              1: return 512'h70600;
+              2: return 512'h60702;
+              3: return 512'h504;
+              4: return 512'h0;
+              5: return 512'h702;
+              6: return 512'h6;
+              7: return 512'h4;
+              8: return 512'h2;
               default: return '0;
             endcase
           end
@@ -2738,22 +2770,22 @@ package lane_schedule_pkg;
               13: return 512'h2;
               14: return 512'h3;
               15: return 512'h3;
-              16: return 512'h4;
-              17: return 512'h2;
-              18: return 512'h4;
-              19: return 512'h3;
-              20: return 512'h0;
-              21: return 512'h0;
-              22: return 512'h1;
-              23: return 512'h1;
-              24: return 512'h2;
-              25: return 512'h4;
-              26: return 512'h3;
-              27: return 512'h2;
-              28: return 512'h4;
-              29: return 512'h3;
-              30: return 512'h3;
-              31: return 512'h4;
+              16: return 512'h0;
+              17: return 512'h4;
+              18: return 512'h1;
+              19: return 512'h0;
+              20: return 512'h2;
+              21: return 512'h1;
+              22: return 512'h3;
+              23: return 512'h2;
+              24: return 512'h3;
+              25: return 512'h0;
+              26: return 512'h4;
+              27: return 512'h1;
+              28: return 512'h3;
+              29: return 512'h2;
+              30: return 512'h4;
+              31: return 512'h3;
               default: return '0;
             endcase
           end
@@ -2769,7 +2801,7 @@ package lane_schedule_pkg;
   // [WIDTH * c +: WIDTH]; cycles at and above the interval are zero.
   localparam int MAX_INTERVAL = 72;
   localparam int RECIP_WORD_BITS = 19;
-  localparam int NORM_WORD_BITS = 19;
+  localparam int NORM_WORD_BITS = 34;
   localparam int DEMAP_WORD_BITS = 12;
   localparam int WRITE_WORD_BITS = 4;
   // control word, high to low: operand A, operand B and addend selects (stage 0), addend shift and
@@ -2779,11 +2811,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 4032'h145200001013a3087000001013a3082000001013a3089000001013801480000014114308800000010080140000000f014300000780010083085080000f0fc3000007800f0fc0085147800f0fc30c5107801001a308510000100d8324f00000100ba318800000100d83185000000f09e318600780100da01000c000100d8014700000113b83146000001135a31d000000100da30c600000100d83149000000f09cb148007800f09e80c010780100d800c0080000101c3144000800101e3046480801007a3044480001007a3144000001007a30c5000001007a30c40000010078300500000010583004000000f09c004000780100383080040000100a3000000801007a3000440001007a30c2000001007a00030000010070000200000010000001000000100000000000001000400000000010005000000000100a5000000000a33e5000005190a31e520d187970a2de50cd405160a2ba50cb3c7940a2be500e387940a27a100d345130a27e000c305130a254000b2c51201000000a20000010003000000000100830000000001238f0000000014218e04000000141fce1c000000123d8e000000001239861510000012398514e000001237a114e000000a1de324c0050e0a1bc30c82878c0f01c3148247800f01c3000087800f01c7000107800f01c10000c7800f15e30001c7800a17e30001850b1013a3;
-          1: return 4032'h20000001010008300000010140086000000101030850000001018000400000140b0308400000010080000000000f0140000007800100800440c0000f0180000000000f018304c0000010018014d00000100743190000000101800c4000001007430c100000010180044000000f01400c60078001014014408000010180047000000801800460000008010024f0000001014324e00000010183102000001409c0041000000f0540104007800101800800400001008004200080010000000180800101000001400001014008400000010100045000000101400440000001018300500000010083004000801003c0000100001003c004000000010000000000800101000000400001014004200000010100003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010020c000000101001cc000000101001ca0000001010000d0000001010000c0000001010000b0000001010c00a0000001000e00900000010082000000001217830000000012178f0d200000140fce29200000140d8e1800000012158e000000001213820d1000001213800cc000001211000cc000000101000ca000000101000c800000010000008000000100000000000000000000000000000000000000000100000000000001010000000000010140;
-          2: return 4032'h1013c300000000101383080000000117830c000000141580180000001415401c0000000100000000000001000000000000010080000000000f0184000000000f0181300000001001a3207000000a11e304b00508100f830c3040000f01c314200780100780001080000f0dc00410078008018000114000112d802cc00000080183283000001127832c800000010b831c3000000f05c0181007801409080001000001000814100000010080000000000101c00000008001014318a2408001008318124000100383000000000f05c3040007800f05c00c00c7800f05c3100087800100830c0040801003c00000400010038008000000010080000000800100000000808001000000020000010000000000000000000000000000000000000000000000000000000000000000000001000400000000010001000000000100a0000000000a2300000007900100000051c0000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008200000000122f8300000000122f8f24d00000141f8e1cd00000141dce20000000122b8e0000000012298e2890000012298628500000122581285000001225a0246000000a1b000460078c010000044180000100000000000000000000000000000000000000000100000000000001000300000000010083;
-          3: return 4032'h40c00a00201b9028c00a00201b1038200a00351910402000003519903460000035191030701a0c3519503c5180003519903470000035191030601a0c3519502c924000351990207000003519501c601a0c010100185180000101c40410000010018100000000050c0028b00c853419500000c000341914184000003419d12830000034191038800a0034191014200000341914285000003419d12430000034191010800a003419100c20000034191414500000341991104000003419100c300a0034191008200000341910203000003419901c40000034199040200a0032199034800a0032199044900a0005168044a00a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca0001000000010000010000000000000000000000000000000000000000000000000000000100000000000001010000000000000000082000000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e24f0000012238e10f0000012238e24e0000012238e48e0000012218e4ce000001221824cd00000121d804cd00000121d00489000000101800490000020251004000a00010000083000000100800000000020251000000a0001008040300000201f9000000a00201f90;
-          4: return 4032'h141000003519d03460000035191014301a0c351910304180003519903450000035191014401a0c351910303140003519902c50000035191028601a0c3519102431c0003519901850000035191014601a0c351954103180003519911860000035195014501a0c341950104100003419142c1000003419d12820000034191018000a0034191014700000341914242000003419912010000034191010700a003419100c000000341914203000003419911c10000034191008700a00341910040000003419500c3000003419900820000034199004100a00050c8000000c853219900000ca003219903cb00a000514803c900a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012238e0000000012238218c0000012218018c0000012210044a0000001000c40a0000001000e0000000001008200000000121b8000000000121b00388000000100001c800000010000000000000100000000000001008000000000201f1000000a0001008014100000201d1000000a00351910;
+          0: return 4032'h8a280001019000c900000010003142000000100a30000000010118000000000140f400c200000010080140000000f0180000000000f01803cb000001001802d100000100183395000001001a335300000100da325000000100ba318800000100da318600000100d83149000000f09e314800780100ba01000c000100b801470000011438014600000113f8318a00000113d8328d000000f09c30c6007800f09cb0c0147800f09e80c010780100b800c0080000101c3144000800101e3046480801007a3044480001007a3144000001007a30c5000001007a30c40000010078300500000010583004000000f09c004000780100383080040000100a3000000801007a3000440001007a30c2000001007a00030000010070000200000010000001000000100000000000001000400000000010005000000000100a5000000000a3be50000051d0a39e50ce2879b0a35e508e4051a0a33a508c247980a33e524f3c7980a2de124e205160a2fa024b305170a2f4c24d3851701000224c3400001008300000000124783000000001427cf2d600000142b8e240000001429c620000000124581080000001241a3294000000a1dc33120050e0f01c00812478a0f01431c00c78a0100871c0180000f01c10000078d0f01e31c02078d0a25a72001c7911017a10832c0001013a30c5000000a21e30820078f1019a0;
+          1: return 4032'hc200000010100105000000100001010000001000300000000010183000000000f01c3107007860f01c30841c7860f0bc3080047800f01c3080187860f01c3080147860f0bc0080107800f0b400830c7800101000800c00001010010100000010143107000000101800c9000000f0b400c100780010140083080000101800c8000000801800c700000080183153000000801831510000014078315000000010988081000000f054808600780010180080040000101c00c400080010140206240800101000c6240000101400c400000010100045000000101400440000001018300500000010083004000801003c0000040001003c004000000010000000000800101000002000001014004200000010100003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010008e000000101000ce000000101000cc0000001010010f0000001010010e0000001010010b0000001010010d0000001000010c0000001000f0000000001008200000000140f8f0000000012178e100000001411821d40000012178c0c00000012150e194000000101820d2000001213800c10000012130010b0000001000000b000000100000000000001000000000000010100000000000101400ca00000010100109000000101000c700000010140;
+          2: return 4032'hc000000100f0018000000010003000000000100830000000001178000000000141500200000000100001c000000010084000000000f0181000000000f01a308a000000a0de02c700506100b830c308000100183142000001007c328600000100783181000001007c0141000001007800810000008018004100000112b0034c0000001000030300000010000000000000100030000000001008000000000140940000000000100000c10000001008000000000010080000000800100030002408001008300020000100383000000000f05c3040007800f05c00c00c7800f05c3100087800100830c0040801003c00001c00010038008000000010080000000800100000000808001000000018000010000000000000000000000000000000000000000000000000000000000000000000001000400000000010001000000000100a0000000000a2300000007900100000c5140000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008200000000122d8300000000122d8f38d00000011f8e28d00000141dce2000000012298e0000000012278e10b000001227821090000012258418900000122501048000000100a0188000000a1b400000050d0100030441000001008300000000141383000000000f19c3080007801411c324004000100fc0;
+          3: return 4032'h14c00a00351910386000003519d04850000035191044901a0c351910403280003519904440000035191040501a0c3519103c3240003519903840000035191034501a0c010100309140000101400410000035195000000000351994145000003519d110401a0c050c000c318c853419500000c000341914307000003419d12c6000003419100c800a00341910241000003419142c3000003419d12860000034191020800a003419101c10000034191424300000341991207000003419101c600a0034191018100000341910386000003419903470000034199014100a0032199010800a003219904cb00a000516804ca00a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca0001000000010000010000000000000000000000000000000000000000000000000000000100000000000001010000000000000000081000000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e1490000012238e3c90000012238e1440000012238e00400000121f8e14400000121f8200300000121b8050300000121b0020b0000001000020b000000101800000000020251004200a000100804870000020259000000a0020219014700a0020219010c00a00201d10;
+          4: return 4032'ha00201b9004200a00201b1018000a00351910040000003519903c50000035191038701a0c351950343140003519903840000035191034501a0c351950303240003519902c40000035195028501a0c351914247180003519911850000035191014401a0c341950103100003419142c1000003419d12820000034191018000a0034191014600000341914242000003419912010000034191010600a003419100c000000341914203000003419911c10000034191008600a00341910040000003419500c3000003419900820000034199004100a00050c8000000c853219900000ca0032199040a00a0005148040900a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012258e000000001225821430000012258c3c30000012230e4430000001008e44500000121f8e00000000121f8244700000121d8008700000121d001880000001000018800000010000000000000000000000000000000000000000010000000000000100000000000001008000000000202190;
           5: return 4032'h10000000000000100000000000001000000000000150300000000001503007de0000015030079f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           7: return 4032'h10000000000000100000000000001000000000000150300000000001503005df0000015030059e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
@@ -2792,26 +2824,26 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 4032'h4f000000f0dc0253007800f0dc00c71c780112f830c418000112b8304e000000f01c0050007800f014b0c81c7800100800c6080000f07c3000007800101c3080140801409a325538000100ba30c300000100ba310300000100ba000300000100b0300500000010080001000000f07400000078001000304010000010083000000000f07c3000007800f07c30000c7800f07c000008780100383000040000100a3000000801005a3000340001005a3083000001005a00030000010050000200000010000001000000100000000000001000400000000010005000000000100a5000000000a29e5000005140a27a51ce087920a23ad14d307900a1fae18d2c50f0a1dce18c2850e12358e18b240001231822140000012318320e00000122d8320e00000141bc020d000001419401c2000000100001820000001000400000000010001000000000100a0000000000a17000000078a01000014a0c00001000300000000010083000000000f01c3000007800f01c3009207800f13c000904780100f0000918000010083009000000f01a3000000001011a3184000001011a00030000010118000200000100180001000001001801d2000001001831d100000113383;
-          1: return 4032'h1007c0250000000f0bc0084007800801830800c0000801801ce000000f01401cd0078001000308708000010080000000000f01c300000780010080086100801409400001c000010140083000000101400c3000000101000430000001010304500000010080044000000f0540000007800100000400800001008300000000010083000000800f05c30000c7800f05c0000087801003c000004000010000000000800101400001800001014004300000010140003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010014c0000001010c18b0000001010e10b0000001018e10a0000012178e1090000012158220f0000012158320b0000012138320b0000014118004c00000140f00144000000100001040000001000000000000000000000000000100000000000001010000000000000000048000000100000000000001000300000000010083000000000f01c3000007800f01c00c114780100d400c1040000100000c10000001000000000000010140000000000101400c2000000101800c3000000f01800c5000000f01000060000001008300600000111983;
-          2: return 4032'h100b8430a000000f1141103007800100a0003080000a1340000005090100001420c0000100080000000001008000000000010083000000800101c300028080010da32c62c000100fa308300000100fa310200000100fa010500000100f030c4000000100800c2000000f0940000007800100000c004000010003000000000100830000000001058300000000100383080000001003a3040000001007a3000000001007a3042000001007a3002000001007a0001000001007000c2000000100000c1000000100000000000001000c0000000001000600000000010085000000001239a5000000000a33e538d007980a2fed049245170a2dee048207950a29ce249085141237822481c00012358028b000001235032890000001008328900000012780000000001425400870000001000404700000010005000000000100a5000000000a23e1000005110a21e02011878f0a1d402021450e0100001c2100000100030000000001008300000000011983000000001417c0186000001415401810000001000018200000010083000000001001a300000000101ba034c00000101b000c1000000100000c2000000100000000000001008300000000080183;
-          3: return 4032'h1005c030b00000100500103000000100000c30000001010000000000000000142000000100080000000001000800000000010080000000000101c00000008001014028808080010100208080000101001020000001014010500000010100004000000100000020000001000000000000010000000000000100000000000001008300000000010083000000801003c000004000100340040000000101000000000001010004200000010100002000000101000010000001010008200000010000081000000100000000000001000c0000000001000200000000010080000000001213000000000001010034c0000001010c1c70000001010e1c60000001018e1470000012118e14600000120f8e2ca00000120f822c900000120d832c900000120d8024700000140b00047000000100001c100000010000000000000100000000000001010000000000010100182000000101001810000001000010100000010000000000000100030000000001008300000000140980000000001407000820000001000008100000010080000000000f0100000000000101000860000001010010200000010000101000000100000000000001008300000000080183;
-          4: return 4032'h14501a0c34191010414000341914242000003419912010000034191018600a00341910140000003419141c2000003419912c10000034191010600a003419100c0000003419540c3000003419910820000034191004100a00341910000000003419102c4000003419d02820000034199008000a00050c8004600c853219900000ca0032199040900a000100804070008005168000024a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca00010000000100000100000000000001000c0000000001000e0000000001008e0000000012298e0000000012298e0400000012298234000000122580380000001225001c60000001000c1060000001000e0000000001008200000000121f8000000000121f00448000000100001480000001000000000000010000000000000100800000000020271000000a00010000143000000100800000000020239000000a0020219028100a00201d1020200a00351b1014000000351b903c500000351b1038401a0d351b5034318000351b9038600000351b1034501a0d351b503031c000351b9024600000351b5020501a0c3519541c41800035199118600000351950;
-          5: return 4032'h14001a0c341950104140003419142c2000003419d12810000034191018600a0034195014000000341914242000003419d12010000034191010600a003419100c0000003419140c3000003419910820000034191004100a0034191000000000341910204000003419901c70000034199008000a00050c8004600c853219900000ca0032199040900a000100804070008005148000024a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a00010000000100000100000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e24600000122782446000001225801c6000001225002000000001000c0c00000001000e0000000001008200000000121d8000000000121d00148000000100002c80000001000000000000010000000000000100800000000020291000000a00010000004000000100800000000020239000000a0020219000200a00201f1000100a00351b1030600000351bd03c000000351b1038401a0d351b1034310000351b9038500000351b1034001a0d351b1030314000351b902c500000351b1028001a0c3519142441000035199118500000351910;
-          6: return 4032'h39f0000015030035c0000015030031d000001503002da0000015038029b0000015030025800000150340219000001503007df0000015034079e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000130300618000001303005d7000001303005960000013030055500000130300514000001303004d3000001303804920000013030045100b80130300410040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303007cf0000013030078e0000013030074d0000013030070c000001303006cb0000013038068a0000013030064900000130300608000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503003de00000150300;
-          7: return 4032'h79e0000015030075d0000015034071c000001503006db000001503c069a0000015030065900000150300618000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130340218000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130340410000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503007df00000150340;
-          8: return 4032'h7960000015030075500000150300714000001503006d300000150380692000001503006510000015034061000000150300396000001503403d7000001503003140000015034035500000150300292000001503c02d30000015030021000000150300251000001503001d7000001503001960000015030015500000150300114000001503000d30000015038009200000150300051000001303000100000013030038e000001303003cf0000013030030c0000013030034d0000013030028a000001303802cb0000013030020800000130300249000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130340409000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130340200000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150300000000001503007d700000150300;
+          0: return 4032'h20e005090f01c3084047880f0dc3145207800f0dc3141187800f0dc3143187800f01c31421c7881409e314114000100f83144000000f07e318400780100ba30c010000100ba018500000100f0010500000010083104000000100a000000080100b0300040000010083102000000f07c0000007800f074304004780010083100140000f07c3000007800f07c30800c7800f07c000008780100383000040000100a3000000801005a30003c0001005a3083000001005a00030000010050000200000010000001000000100000000000001000400000000010005000000000100a5000000000a3be50000051d0a39a528c3879b0a35ad2cb347990a31ae24b285180a2fce24a2c51712418e24930000123f8234d00000123f8334900000123d8334900000142dc008b00000142b40283000000100002430000001000000000000000000000000000000000000000001000400000000010001000000000100a3000000000a25c3000005120f01c71c62c78f0f01c1006247910f1be0006287800a2943006047930100831c8200001415e300000000101da31c6000001021a320400000101980202000001417c4207000000f01810c6000001001a3307000000a13c3;
+          1: return 4032'h18a000000f01c0106007861001800840c00011238318e00000111f83312000000f01c019000786140b030c40400001018010400000100940083000000101080840000001010808600000010180146000000101c01430008001014004d1c08001010304d1c000010080145000000f074000000780010000080080000100030000000001008300000000010583000000000f07c0040007801003c00000400001000000000080010140000180000101400c300000010140003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010024c0000001010c28b0000001010e20b0000001018e20a0000012218e20900000121d822d100000121d832cf00000121b832cf0000014198014c000001417002450000001000020500000010000000000000000000000000000000000000000000000000000000100000000000001000300000000010180000000000f014310800789010080004100000f01400000078a0101031c41400001008010000000140f0000000000010100104000000101431830000001018018700000141180180000000f01800c4000000f01032c400000010180;
+          2: return 4032'h1001001ce0000001008030b00000080180000000000801832d1000000801832cc00000010ba32c900000101183103000000f0dc3182007801009ab14308000100fa80c3000001011800c4000000101c00c2000800101401102808001000310a28000010080000000000f07400000078001000000004000010000000000000100830000000001008300000080100383000240001003a3040000001005a3000000001005a3042000001005a3002000001005a00010000010050008200000010000081000000100000000000001000c0000000001000600000000010085000000001235a5000000000a2fe5392007960a2bed048205150a29ee0471c7930a25ce288185121233822871400012318034f0000012310334d0000001008334d0000001238000000000142140106000000100000460000001000000000000000000000000000000000000000000000000000000000000000000000000000000000001000400000000010005000000000100a1000000000a1fe00000050f0a1d002451078d0100032000c0000100a300000000101783000000001013a31c2000001019801c3000000115001c5000000100001030000001008000000000100180;
+          3: return 4032'h1000000000000010000000000000100800000000008018000000000110f8030b00000110b03282000000101c300900000100580105000001005400c30000001014004300000010140044000000100800450000001000000000080010000000080000100000000000000000000000000010000000000000100000000000001008300000000010083000000801003c000004000100340040000000101000000000001010004200000010100002000000101000010000001010008200000010000081000000100000000000001000c0000000001000200000000010080000000001215000000000001010034e0000001010c1c80000001010e1c70000001018e2080000012138e2070000012118e2cc000001211822ca00000120d832ca00000120d8024800000140900008000000100001c200000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000000000000010100000000000101001410000001000018600000010003000000000101c00000000010074014500000010180143000000f01001410000001000024d0000001000000000000000000;
+          4: return 4032'h14501a0c34191010418000341914242000003419912010000034191018700a00341910140000003419141c2000003419912c10000034191010700a003419100c0000003419540c3000003419910820000034191004100a00341910000000003419102c4000003419d02820000034199008000a00050c8004700c853219900000ca0032199040a00a000100804080008005168000024a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca00010000000100000100000000000001000c0000000001000e0000000001008e0000000012298e0000000012298e00c0000012298244c0000012258034c0000012250038b0000001000c10b0000001000e0000000001008200000000121f8000000000121f00489000000100003c90000001000000000000010000000000000100800000000020271000000a000100003c2000000100800000000020239000000a002021903c100a00201d1034000a00351b1044700000351b903c500000351b1038401a0d351b503431c000351b9038600000351b1034501a0d351b5030318000351b9024600000351b5020501a0c3519541c41400035199118600000351950;
+          5: return 4032'h14501a0c341950104140003419142c2000003419d12810000034191018700a0034195014000000341914242000003419d12010000034191010700a003419100c0000003419140c3000003419910820000034191004100a0034191000000000341910204000003419901c80000034199008000a00050c8004700c853219900000ca0032199040b00a000100804080008005148000024a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a00010000000100000100000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e20c0000012278248c0000012258044c000001225001ca0000001000c0ca0000001000e0000000001008200000000121d8000000000121d003c9000000100000c90000001000000000000010000000000000100800000000020291000000a00010000181000000100800000000020239000000a0020219018200a00201f1038700a00351b1024000000351bd03c500000351b1038401a0d351b1034328000351b9038600000351b1034501a0d351b1030314000351b902c600000351b1028501a0c3519142441000035199118600000351910;
+          6: return 4032'h79f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503007de00000150300;
+          7: return 4032'h59e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503005df00000150340;
+          8: return 4032'h59e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000150300208000001503005df00000150300;
           default: return '0;
         endcase
       end
       2: begin
         case (unit)
-          0: return 4032'h105000001001a330b000001013a0289000001013001000000001008010200000112d83000000001127832c0000000f01c3204007800f01c3081087800f0bc3081047800f0bc0084107801409030830c0000100a308200000100da300000000100daf00200000100d8e0c2000000f07ce0c4007801231820400c000122f8034d00000122f8330c0000001008318c000800f07c3000207800f07cc000087801003820000400001008300000080122fa30001c0001005af2cc000001005ae0420000010058200200000122b8000100000122b0c2ca000000100062ca00000010085000000001229a5000000000a25e1188007910a21e00470878f0a1d401c71450e01000c1c618000010002000000000100830000000012298300000000011b8024800000141940144000000100001c400000010000000000000000000000000001000400000000010001000000000100a0000000000a17400000050b010083180180000f0183000000000f01c3308007800f15c31051478001118010508000100f8014500000100183;
-          1: return 4032'h1050000011170020c00000010100145000000101001070000001008010600000080180000000000801831ce000000100831cb000800f0bc3000207800f0bc30c10c7801007800c4100001409400c3000000100000c2000000101400000000001014f042000000101ce102000000f05ce104007801219820800c0001215802920000012158311000000010083150000800f05c30001c7800f05cc000087801003c200004000010080000000801215000001800001010c0d00000001010e04200000010182002000001213800010000012130c0cf000000100020cf00000010080000000001211000000000001010018d000000101000ca0000001010018a0000001000c1890000001000200000000010080000000001211030000000001008024d00000140f000000000001000018800000010000000000000000000000000000000000000000000000000000000100000000000001010000000000010083147000000f0183000000000f01c0104007800f01c31051478010018014508000100dc0111000000f0180;
-          2: return 4032'h143000000801a3000000001011a449300000101101183000000100a0182000000a0dc0000005061133830021000001008308c000800f01c3000307800f01c81000c78010090810004000010080040000000101c3000000800101e344e38080100baf08e38000100b8e042000000f07c20c200780123f8008008000123b804d500000322f9025200a000100833cc00080052a830002ca000f07c0000287801003800000400005268300000c920528a300020a001005af000240001005ae00200000100582042000001237800410000012378015000000203d1415000a0001008511400000203db500000a000a23a1014007900a1fa00080c78e0a1bc01481c50d20391014718a000100803510000020359000000a0020351328f00a0001008034f00000141940000000000100800060000020311000000a00352d1408d00000352d9538b00000352db134a01a160a17e03091850b0a154020504789352d101c514000352d932cb00000352d9028a01a160f01c3249347800f01801440c000140f0040d00000010083;
-          3: return 4032'h1000000001000000000000010140000000000101040c0000000100010c10000001010000000000341910082000003419102c8000003419932850000034199324700a001009c820600000010b000c000000010080040000000101400000008001010f0401c00001018e002000000f07c20c200780122580000040001223804c90000032199030a00a000100834850008005168300014a00010580000100001003c00400000005128000000c8805140000008a0001014c0000c00001014e0020000001018208200000121f8008100000121f0020e0000001000020e00000010000000000000100000000000001010000000000010100185000000101801c5000002021101c400a0001000038f00000351b1000000000351b9344c00000351b9040b01a0d140f003c818000351b1018100000351b9040c00000351b103c501a0d01000038b0c000010000000000000101040000000001018100300000201d1014300a00341b500cd00000341b1028a00000341bd32c90000034199034600a00140d4030700000010000;
-          4: return 4032'h101000003527932c9000003527f028f01a13100b0424e0800001008100100000080100000000003427105520000034271420e000003427911cb0000034271018c00a003427101100000034275020d000003427931cc000003427b318b00a001007af10a000001007ae045000001007820c500000122d800c400000122d8048c000003227903cc00a00051e8050700c8e05248300018a0005208000020a001003800000c000051a8300000c8c0522a300014a001005a30001c0001005a000300000100500082000000100000410000001000c000000000100060000000001008500000000122ba5000000000a17e11110050b0a15e00091050a0a13000880c50935291c107080003529d24c90000035299048d01a14122b0344e240000100804110000014114000000000352950001000003529904890000035291044f01a1435295440d08000352991389000003529f434f01a140a0f0130e0c786010000146040003429100000000034291030c000003429933cb0000034279025000a0014090020a00000352750;
-          5: return 4032'h10300000010080000000001001000000000001014420e000000100010c300000010000000000003419100000000034191028c000003419d324b0000034199020a00a001005481c90000001000008000000010080000000000101400000008001010c3d01800001010e082000000101820c200000121f800c400000121f8048b0000032199044b00a0005108040600c8705148300008a0005128000010a001003c00000c000050c8000000c8505160000004a000101000001400001010000300000010140082000000100000410000001000c000000000100020000000001008000000000121d00000000000101001cf000000101000c8000000101001870000001000c006000000100020000000001008000000000121d030000000001008038f00000140904000000000100010c20000001000000000000341b5000000000341b1038d00000341bd034b00000341b1430a00a000101012c90000001000014500000341b1000000000341b1038b00000341b9334d0000034199030900a001407402ca00000010000;
+          0: return 4032'h8d000001019a308900000101383004000000f01c0001007870f01cc1030878711338200314000112f83004000001237830c0000000f0dc30cf007800f0dc80c31078014094c0c304000010082083000000101c3000000801237a324c34000100baf2cf00000100b8e004000000f07c2001007801235800400c00012358324b0000001008320b000800f07c3000307800f07c00000878010038000004000010003000000800100a30002c0001005a3000000001005a0042000001005000020000001000c0010000001000e0000000001008600000000123185000000001231a51ca000000a2da108a007950a27e0048145130a294018624514010000187280000100000000000001000300000000010083000000001423c0000000001425401830000001000404300000010001000000000100a3000000000a1dc40000050e0f01410821c78b0100a0100180000a21800000078f0f0183085200000f0183101000000f01c02850078d0f15c3000147801001801400400010118020e00000100183000000001001a3;
+          1: return 4032'h18e0000001010304a00000010180004000000f01c00010078601008c0830c0800801820002000008018318b00000121f83188000000f0bc31cf007801007c80030800014090c003000000100820c3000000101c000000080121f0024d2400001010f2cf0000001018e002000000f05c200100780121d8008008000121d8328c0000001008324c000800f05c30001c7800f05c0000087801003c000004000010000000000800100000001800001010000000000010100042000000101000020000001000c0010000001000e0000000001008200000000121b8000000000121b00209000000101001c9000000101001470000001010010600000010000103000000100000000000001000300000000010083000000001417800000000014190010300000010000143000000100000000000001000300000000010180000000000f014004000789010000080100000101000000000001000304500000010083000000000f01c00000078a1411430001400001008010000000100fc00000000008018000000000100100;
+          2: return 4032'hc0000001015844d2000000f01c1044007870100000c30c080342d100002c000342d5024a00000342d9318900000342db320800a00100da31c600000100d800040000010090c044000000100020430000001008f00000000123ba200000000100b8f51400000123b82042000000f07c04540078012378008008000322d9019100a0001008348600080052a8300028a000f07c0000247801003800000400005268300000c920528a30001ca001005a3000200001005a0002000001005000420000001000c041000000100820000000020399400000a001233850d3000002035b51cf00a000a23e1450005110a21a01871878f0a1d000c61450e352f500c310000352f903cb00000352f1038601a1701000334a3000001008000000000141b44000000000100811830000020311000000a00342f5004e00000342f1444800000342fd140900000342fb028d00a000a194024c0078b352f1014504000352f9330600000352fb02cb01a1710130328a2400001008004500000141180000000000f0183104000000801a3;
+          3: return 4032'h3000000101c15480000011270008400000341b1050000000341b102cc00000341b9328b00000341b9024a00a00100940209000000101430c3000000101c80c500000010b0c08500000010082043000000101cc00000080122902043180000101cf51400000122982084000000f07c03940078012258000004000321b900d300a000100834d10008005188300014a00010580000100001003c00400000005148000000c8905160000008a000101400000c000010140002000000101000820000001000c0810000001008200000000202b9000000a001221801150000020231015000a000101002d200000010100188000000101001c700000351d101c600000351d9038800000351d1034d01a0e01000330c10000010080000000001411040000000001008118300000201f1000000a00341d1008f00000341d1048a00000341d9044b00000341d1040900a000101003ce000000100031410000001008000000000140d00000000000101031010000001008008100000140fc0000000000f018010400000112d04;
+          4: return 4032'h342f1428d00000342f9124c00000342fb020b00a000a0d4c1ca005060100020c40800001008300000000123783000000000f0be34d4007801007a80450400010070c08400000010082044000000101cf000000801235ae1062800010098e4d300000123582082000001233802d30000012338029200000322f9001200a0005268048800c92052c8300018a0005288000024a001003800001c00005228300000c90052aa300004a001005a3000200001005a000300000100500082000000100000410000001000000000000353114000000003531d5351000003531b530d01a180a1fe12ce2078e0a1be00881450d0a19400891078b3531101880c00035319034f0000035311030e01a180100032cd24000010080000000000115040000000001000114600000010000000000003431500000000034311444c000003431d1410000003431b03ca00a000a134038b0050901000008704000010003000000000100a0000000001011030000000001008404100000010f010000000001000010600000342f10;
+          5: return 4032'h3417103c9000003417d038d0000034171034c00a0001010c30b000000100020050000001008300000000121f80000000001005004940000001010c0c40000001010e0050000001008204500000121f8c00000000121f0e4d40000001018249400000121b8000300000121b8041100000201d9019100a0032179031300a00050c8045200c8505108300008a00050e8000010a001003c00000c00005088000000c8305120000004a0001010000014000010100003000000101400820000001000c0410000001008e00000000201d9200000a0012198039300000121900350000000101002900000001010000800000010100004000000100001480000001000000000000351510000000003515902c80000035151028a01a0a35155424e100003515912ca0000035155028801a0a3415102490c00034151024d000003415903cf0000034151018b00a0001010040c000003515501070000035159020a000003515501c801a0a0101401890c000010004046000000100010000000001000000000000341710;
           6: return 4032'h10000000000000100000000000001000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           7: return 4032'h10000000000000100000000000001000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000000000;
           8: return 4032'h10000000000000100000000000001000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
@@ -2821,13 +2853,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 4032'h2cb00000100da330d00000100da300300000100d800020000011290000000000010083009000000f01c3000007800f01cb004187800f09c00840c7800101c3084140800f01e330e347801007a300414000100783103000000f05e30c3007801007a3001100001007000c5000000100000c20000001000000000000010083000000000f05c3000007800f05c30410c7800f05c0041087800100a3041040801003a3000180001003a3083000001003a300300000100300002000000100000000000001000c0000000001008600000000122fa5000000000a27e5190005130a25a524a307910a21a52892c78f0a1dad2092850e0a1bce2082450d122b8220720000122b0004c0000001008304c000001419c30000000014174024400000010004204000000100a5000000000a15a1000007890a11401c20c508010080182200000f018000000000100183006000000f01c32cf00780140b83006080000f0fc0086007801001801461c000112da3;
-          1: return 4032'h30a000000101001c7000000101000440000001018004200000080100041000000100832cb000001007c3000000001007cb045000000f0bc0044007800101c30400c08014094000a14000010140043000000101c3143000000f0540103007800101000800c00001010010500000010000104000000100000000000001008300000000010383000000000f05c3000007800f05c00800878001000008004080010140000040000101400c30000001014004300000010100042000000100000410000001000c0000000001008200000000121b000000000001010030200000010100189000000101002880000001010c2480000001018e247000001215822440000012150008a0000001008308a000001413830000000014110018100000010000241000000100000000000001010000000000010100202000000100001c200000010080000000000f0183000000000f01c304300780140f8318610000100dc01060000011198004600000111700;
-          2: return 4032'h24d000001013a32cf0000010130000800000010004001000000100a1000000000a0fc3000005070f01c3142107800f0dcb0c10c7800f0dc00c5047800101c30c5080800109a328328000100ba30c300000100b83142000000f07e314600780100ba304004000100b001040000001000010200000010000000000000100830000000010038300000000100383080000001003a3040000001005a3000000001005a3082000001005a3042000001005a304100000100500002000000100000010000001000c0000000001008e00000000122f8600000000122da5181000000a29e5150007930a25e51cc245120a23ed1cb207900a1fce20c0c50f122b8220b1c000122b0018e0000001008318e00000011d8300000000141b400c3000000100041ca000000100a5000000000a19e10000050c0a17401890878a01000010918000010080000000000f0183000000000f01c3009007800f01c30c7107801011800c7140000f0180007000000801a3;
-          3: return 4032'h2cc000000101402cb00000010140002000000100000010000001000000000000010100000000000100831420000010078b00000000100780003000000101c3001000801409002850800001010000200000010183102000000f054010400780010140000040000101000c3000000100000c20000001000000000000010083000000001003c3000000001003c3080000001003400400000001010000000000010100082000000101000420000001010004100000010100002000000100000010000001000c0000000001008e000000001215820000000012150020d0000001010018d000000101002090000001010c2080000001018e249000001213822480000012130014a0000001000014a0000001008300000000141100000000000100002070000001000000000000010100000000000101000c6000000100001c6000000100000000000001008300000000010f8300000000140dc318500000140bc01820000008018018100000080100;
-          4: return 4032'h2440c000350f9018100000350f1014501a07350f5010310000350f9418500000350f5114101a07340f101040c000340f1018200000340f9414100000340f1120500a00340f5000700000340f1010100000340fd41c200000340f1100600a00340f100c500000340f500c300000340f9008200000340f1004100a0001008000000000320f9000000a00320f9030900a0001008030000080050a8000018a0005088000010a000504800000cc81050c8000004a0005060000014a000100000000800001000c0000000001008e00000000121f8e00000000121b8e28a00000121b8e1010000012178e141000001217821c50000012170014500000010000085000000100000000000000000000000000000000000000000100000000000001008000000000201d9000000a0020199028600a0020151004200a000100800830000020131000000a00010080185000001001000000000035111020800000350fd02c500000350f1028301a07350f10;
-          5: return 4032'h3515900810000035151004201a0a351550004100003515940820000035155104101a0a34155000014000341510281000003415d42430000034151108500a0034151004200000341510203000003415941c10000034151100200a0034151018500000341510180000003415901410000034151010300a000100800c200000050c8000000c853215900000ca000100802c6000800512800001ca0005108000018a0005088000014c8305048000008c81050e0000004a000100000001000001000c0000000001008e0000000012238e00000000121d8e24900000121d8e3410000012198e0c100000121982302000001219002020000001000000200000010000000000000000000000000000000000000000010000000000000100800000000020219000000a00201f901c800a00201b1000300a000100802440000020171000000a000100000c20000001008000000000100100000000000100000870000001000000000000351510;
-          6: return 4032'h1430c0003511901820000035111014101a083511501050c0003511901810000035111014201a0801000010310000010080000000000100840000008001000100024080341110000200003411100c5000003411d40840000034111104000a00341110001000003411100c3000003411900820000034111004100a000100800000000005088000000c8332119000008a00010080246000800100800001c080050c8000018a00050a8000010a000504800000cc81050e0000004a000100000001400001000c0000000001008e0000000012198e0000000012178e2870000012178e0c20000012178e18200000121582202000001215002010000001000020100000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351310000000003511901c20000035111018501a08351110;
+          0: return 4032'h144007880f01c31011c7880f01e7101187881017a10410c0000a13c314200509100783100200000f0de30c100780100f83081140000f0dc0102007801137800811000001008300a000801409e300040000100b83101000000f05e30c400780100ba300110000100b00144000000100001420000001000000000000010083000000000f05c3000007800f05c30410c7800f05c0041087800100a3041040801003a3000140001003a3083000001003a300300000100300002000000100000000000001000000000000010004000000000100a5000000000a2be5000005150a35e51072c51a0a33e51893c5190a31e10c8387970a2dcf109345161427ce10830000123b8e10100000123b8204c000001239831cc000001429c300b000000f01c30c10078d0f01440012478d0100a10010c0000a2500000007910100a304608000101d83000000000f01c01450078f0f018318128000141583208000000f19e30c1007801021830410c0000f01c3;
+          1: return 4032'h1470000010018324a000000f014008c0078601010008004000010183145000001007c31860000010074014000000010183100000000f0b40184007800100800800c000111b830000000014090004900000010183180000000f0540145007800101000800c00001010010500000010000104000000100000000000001008300000000010383000000000f05c3000007800f05c00800878001000008004080010140000100000101400c3000000101400430000001010004200000010000041000000100000000000000000000000000010000000000000101000000000001010010800000010100149000000101002000000001018f1090000014158e10000000121f8210000000121f8308b0000001198f0cb0000014178e00000000121d8220000000121d000490000001000004900000010100000000000100001c8000000101c300000000141140105000000100831000000001138300000000100f40000000000101c0140000000f0180;
+          2: return 4032'h80180106000001001802510000011318008e000001001a328800000100fa310a00000100fa314600000100f83142000000f0dc0106007800801800c50800008018b24c0000001098024b000000101c30c3000800f07eb28320780100b80040040000101401040008001000020320000010000000000000100830000000010038300000000100383080000001003a3040000001005a3000000001005a3082000001005a3042000001005a30410000010050000200000010000001000000100000000000000000000000000010004000000000100a5000000000a2ba5000007940a2be51481c7940a27ad149187920a238e0881451112358e0800c00012338e2d2000001233822d000000122f87010000001421ed08d000000a19c62000050c122da51870c0000a1fe11080050f0a1d401c61078d0100831c7080001413a30000000010150008000000010080107000000f01830000000010110020f000000100a310000000101780;
+          3: return 4032'hf0180103000000801802080000011138028b000001001003450000001014014a00000010100104000000101c3102000001007000c4000000100000400000001008800000000010080000000800101c30000c0800f0548349107800101c0000040000101400c3000800100002491000001000000000000010083000000001003c3000000001003c3080000001003400400000001010000000000010100082000000101000420000001010004100000010100002000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101001c60000001010c1c70000001018e0c60000012158e0c50000012118238d0000012110030c000000100832cc00000140d0c0000000001018210000000120f00184000000101001870000001010014300000010083144000000f0140000007850101001400800001000010400000010083000000001409400000000001000008000000010180;
+          4: return 4032'h1c80c000350f9000600000350f101c501a07350f1018310000350f9414500000350f1100401a07340f101030c000340f102c200000340f9428100000340f1114500a00340f5000400000340f1024100000340fd420200000340f1100700a00340f100c500000340f500c300000340f9008200000340f1004100a0001008000000000320f9000000a00320f9034900a0001008034000080050a8000018a0005088000010a000504800000cc81050c8000004a0005060000014a00010000000080000100000000000000000000000000000000000000000000000000000001000c0000000001008e00000000121b8e00000000121b8218b00000121b0014b0000001000c08b0000001008e0000000012158e0000000012158e145000001213823c50000012130038a0000001008010a0000020191000000a000100801890000020199000000a0020171010900a000100001870000035111000000000350fd000900000350f1030301a07350f50;
+          5: return 4032'h345000003515902c00000035151028401a0a351550243180003515941840000035155114001a0a34155010314000341510182000003415d41410000034151134400a003415103000000034151010100000341594202000003415111c000a003415100c4000003415100c3000003415900820000034151004100a0001008000000000050c8000000c853215900000ca00010080387000800512800001ca0005108000018a0005088000014c8305048000008c81050e0000004a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000001000c0000000001008e00000000121f8200000000121f003040000001000c3440000001008e00000000121b8e00000000121b82400000001219003c0000000100001c60000001000000000000000000000000000100000000000001008000000000201d1000000a00010000308000000100800000000020179000000a0020171024500a00351510;
+          6: return 4032'h301000003511102c001a083511102840c0003511902410000035111020201a083511501c40c0003511900820000035115004101a080100040000c0000100010000000034111000000000341110180000003411d41450000034111110200a003411100c100000341110184000003411901430000034111010100a000100800c20000005088000000c8332119000008a00010080387000800100800001c080050c8000018a00050a8000010a000504800000cc81050e0000004a0001000000014000010000000000000000000000000000000000000000000000000000000000000000000001000c0000000001008200000000121b00000000000100000c20000001000c0000000001008e0000000012178e0000000012178234100000121300001000000100000860000001000000000000000000000000000000000000000000000000000000010000000000000100800000000020199000000a0020151014600a0035111004600000351190;
           7: return 4032'h1000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
           8: return 4032'h1000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000010000;
           9: return 4032'h1000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000010000;
@@ -2837,14 +2869,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 4032'h10200000111b0010100000010083141000000f09c3000007800f09c30c10c7800f014004108780010000001080000100a300000000100783000000000f05e3104007801007000010c0000100000830000001008000000000010083000000800f05cf000187800f05ce0410878012238e0410400012238220e000001221a31ce000001003a304c0000010030c0020000001008e0000000012218e00000000121d8204c00000121d0404a000000100a504a000000a19a10000078b0a15401080c50a01000010714000010000000000000100000000000001008300000000141340000000000100001060000001000000000000010004000000000100a1000000000a11400000078701008008510000100180000000000f018314f000000f01c310d007800f0dc01850c7801001801450800010010014b000000100a314900000100ba300000000100b8010400000111f80;
-          1: return 4032'h1800000008010024b00000010083248000000f01c3000007800f07cb0c00c7800f01c01000478001014004004080010000001140000101c3000000000f054014400780010100040080000100000c300000010080000000000100830000008001038f000100000f05ce0000078012118e080040001211822cd00000120f0028d0000001014008c0000001010c0420000001008e04100000120f8e00000000120d8208c00000120d0008a0000001000008a00000010100000000000101002070000001000020600000010000000000000100000000000001008300000000140b000000000001000020400000010000000000000000000000000001000000000000010100000000000100800c0000000f01000000000001008308e000000f01c3000007801009c01c5040000f0180185000000f01001c9000000100001c9000000101400000000001018018400000080180;
-          2: return 4032'h1000050601000000214000010083000000000f01c3000007800f09c30c4107801407400c30c0000100000c2000000100a300000000100b83000000000f05e310200780100b0c0410800001008208200000122580000000000100802cc0008001008f000140800f05ce0001078012258e0410400012218218c00000121da328a000001003a32080000010030c0800000001008e00000000121d8e00000000121b8220800000121b04207000000100a5207000000a19e10000050c0a17401c62050b0100001061c000010000000000000100000000000001008300000000141540000000000100001c20000001000000000000010004000000000100a1000000000a1340000005090100001801800001000000000000010083000000000f01c300000780100f0014508000010080105000001123000000000001008020b00000111fa7000000001011a1249000000a0d40;
-          3: return 4032'hc00000001000000300000010080000000000100830000008010058b0000c0001407800c2000000101400c30008001000018410000010183000000000f03401030078001010c0410800001008e08300000121582000000001215802cc0000001008f14c000800f03ce0000878012158e041040001213821cc0000012110028a000000101001880000001010c0800000001008e0000000012118e00000000120f8218800000120f001870000001000018700000010100000000000101001c60000001000020600000010000000000000100000000000001008300000000140d00000000000100001c50000001000000000000000000000000000100000000000001010000000000000000180000000100000000000001008300000000010b830000000014090014400000010080140000000801000000000001008024b000000801000000000001010024900000010100;
-          4: return 4032'hc1000000100000000000001008000000000010083000000801007cb0001c00001098008100000010140083000800100a318320000100ba300000000100ba30c200000100b0c0420000001008e04400000121f8200000000121f8024c0000001008f20c0008010038e00018000121f8e00000000121d8210c00000121da31cb000001005a308b00000100500042000000100000010000001000000000000010004000000000100a5000000000a1be50000050d0a19a11091478b0a15001481050a0100000c70c000010000000000000100000000000001008300000000141340000000000100001060000001000000000000010004000000000100a1000000000a110000000787010000040080000100000000000001008000000000100183000000000f014008a007800100001050400001000000000000010000000000000100a300000000100d0000000000010000;
-          5: return 4032'h10100000342110210000003421900cf0000034219b30e00a001005c02cd00000010140080000800100803d22000005140000000c890101000000c000010100083000000101c00430000032219004400a00051c8034500a00051a800001ca0005108300018c871003c000008000050c8000000c8505188000004a0005160000014a0001014000010000010140042000000100000010000001000000000000000000000000000100000000000001010000000000010100148000000101001c7000000100801860000020251000000a000100803910000020259300000a001409803910000020231014400a00351f1021000000351f9028a00000351f1024b01a0f01010020c1c00001000004500000351f5000000000351f9028b00000351fd724a01a0f14074120914000341f500c100000341f1020f00000341fd00d00000034211430d00a000101412ce00000342110;
-          6: return 4032'h10300000342310000000003423100c900000342394307000003423111cc00a0034231018600000342350209000003423901c8000003423b318700a001007800c60000032239000200a003223904cf00a000520804ce00a00051c8300018a001003830001000010038004000000051a8000000c8c051ea300004a001005a3000140001005a3041000001005000010000001000008100000010000000000000100800000000020299400000a002029b551000a000a17e13900078a0a13400450c78801000010508000352510000000003525d048a000003525933c901a12010f8038d1800020271014400a003525502c8000003525943ca000003525b138b01a120a0d40349145060100000c304000352510000000003525902cb0000035259728a01a12140941249100003425100c30000034251044800000342590407000003423b32cc00a00100b0428600000010001;
-          7: return 4032'hc200000341910104000003419d03080000034199718a00a00100501287000003419100c1000003419102c4000003419901890000034191028800a000101c010700000050e8000100c8632199000008a000512804cc00a0005108300010a001003c30000c0001003c004000000050a8000000c8405140000004a0001010000014000010100041000000101000010000001000008100000010000000000000000000000000000000000000000010000000000000101000000000001018018300000201b9014300a00201b1034900a000100003c90000035171000000000351790405000003517103c401a0b35171038b180003517903c50000035171038601a0b0101003440c0000100000c20000035175000000000351790246000003517d720501a0b1407011c40c00034175010200000341710489000003417d04480000034191424a00a0001010120700000341910;
+          0: return 4032'h410450711270004014000010083184000000f0bc3000007800f0bc30010c780140740001080000100000410000001000000000000010083000000000f05e300000780100900001080000100000830000001008000000000010083000000800f05cf000247800f05ce04108780122f8e04104000122d8220e00000122da310c000001003af0cc0000010038e00200000122b8e00000000122b8e0ca000001229820ca000001229040c8000000100a50c8000000a23e1000005110a25401071c512010000104200000100000000000001008300000000141fc300000000142140104000000100001440000001000000000000010087000000000f01e10000078a0a1dc00040878d0f01830c5180000f01c008d0078b1001a30440400010138304b000000f11c0085007801001a3044080001019001c900000010083086000000f01c7000007860f01e1041107860a0fc0;
+          1: return 4032'h1000400008010010100000010083208000001007c3000000000f0bcb0c000780140980140080000101401000008001000000114000010083000000000f054000000780010100040080000100000c300000010080000000000100830000008001038f000100000f05ce0000078012218e08004000121d8208e00000121d0024c0000001014c14c0000001018e04200000121b8e04100000121b8e14a0000012198214a000001219001490000001000014900000010100000000000101000860000001000008700000010000000000000100830000000014158300000000141700084000000100001c40000001000000000000010083000000000f0140000007880101000c408000010083180000000f01c0000007890f01000c40400001018314b00000100fc00c000000111f000c40000001014028d000000100830c5000000f01c3000007860f01401400c786010180;
+          2: return 4032'h80000000100000400000001008300000000100783000000000f0bcb0c2007800109800c4080000101400c30008001000004320000010083000000000f0540000007800100000410800001000000000000010080000000000100800000008001008f0001c0800f05ce0001878012298e0410400012278220c000001227a31ca000001003af14a0000010038e0800000012238e0000000012238e14900000121f8614900000121fa5148000000a1de51480050e0a1be10461450d0a19001441050c0100000c50c000010000000000000100000000000001008300000000141740000000000100000440000001000000000000010004000000000100a1000000000a15400000050a01008010208000100100000000000100a308b0000010118300000000100d80081000000f01a3084000001013000c700000010080082000001125a300000000100f8018700000112100;
+          3: return 4032'h800000001000020800000010083000000001005c300000000100580101000000100000c1000800100000000c00001000000000000010083000000000f0340000007800100000410800001000c00000000010082000000001211800000000001008f2cd000800f03ce0000878012118e0410400012118228d00000120f0024d0000001010c1cc0000001018e08000000120d8e00000000120d8e1ca00000120b821ca00000120b001c7000000101001c70000001010018600000010100145000000100001c2000000100000000000001000000000000010083000000001409000000000001000018200000010000000000000000000000000001000000000000010100000000000000000c40000001000000000000010000000000000101c3000000001407c0083000000f0100142000000101001c900000010080084000000801000000000001018020b00000080100;
+          4: return 4032'h10000000000000100a3000000001009a3000000001009800830000001000004300080010000000180000100a3000000001007a300000000100700082000000100000420000001000000000000010000000000000100800000000001008f0000008010038e00014000121f8e00000000121f8224a00000121da320a000001005a30c80000010050004200000010000001000000100000000000000000000000000010004000000000100a5000000000a1be10000078c0a17401861078a0100001460c0000100000000000000000000000000000000000000000000000000000000000000000000010004000000000100a5000000000a0fe1000005070a13000c3047880100000c5080000100000000000001008300000000140bc300000000140d800c400000080180104000001001001c9000000100000c7000000100000000000000000000000000000000;
+          5: return 4032'h20c00000341d9034b00000341d1030a00a000101082c900000010188082000000101c0042000800101404c41c0800100004841c0000101000000000001018008300000321d9004300a00321d9044f00a0005188044e00a0005168000018a0005108300014c871003c000008000050c8000000c8505148000004a0005120000010a000101400000c000010140042000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101001c50000001008018500000201f1000000a0001008024500000201f9300000a0001090024500000351b100c400000351bd040800000351b103cd01a0d0101003861800001010010000000351b5014000000351b9028800000351bd324701a0d140587206180000107010c000000341b500c400000341b1020b00000341bd434c00000341d1130900a00341d102ca00000341d10;
+          6: return 4032'h34700000342190305000003421b320a00a001009a71c4000001009010c1000003421100010000034215024700000342190206000003421b31c500a001007801840000005188000200c8b32219000010a00051e8050c00a00051a830001ca00100383000140001003800400000005148000000c89051ca30000ca001005a3000180001005a30410000010050000100000010000081000000100000000000000000000000000010004000000000100a5000000000a11a1000007870a0d801430878520299010304a0020291054a00a0001000030a000000100800000000020279000000a0020251054600a003523103c5000003523904c90000035231048b01a1135231044714000352390409000003523103c801a11352310387180003523942c90000035231128801a1134231018714000342310406000003423943c5000003421112ca00a0034211028400000342110;
+          7: return 4032'h304000003415d02c70000034151024900a00010144203000000101410c20000034151000200000341510284000003415902480000034151020700a000101c014300000050a8000100c8432159000008a00050e804ca00a00050c8300010a001003c30000c0001003c00400000005068000000c8205100000004a00010100000140000101000410000001010000100000010000081000000100000000000000000000000000000000000000000100000000000001010000000000010100043000000100001030000001000000000000010000000000000100800000000020199000000a002017102c700a003513102c8000003513903c50000035131038601a093513504040c0003513903c60000035131038501a0935135034a0c0003513941c60000035135118501a0934135014410000341310488000003413d4447000003415111c900a0034151018300000341510;
           8: return 4032'h3960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503003d700000150340;
           9: return 4032'h3960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c00820000013030004100000150300000000001503003d700000150300;
           10: return 4032'h7960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150340000000001503007d700000150340;
@@ -2860,25 +2892,27 @@ package lane_schedule_pkg;
   // context copy, 16 fraction bits
   function automatic logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] recip_table(int variant);
     case (variant)
-      0: return 1368'h484160000000000000000000000000000000005dc80b38c1571028e100000000001b72434e3865c50c38611105400000000000000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000013502c000000000000000000000000000000;
-      1: return 1368'h2ee3859c50ab82147040000000000000000000000006dc50d38c1971030e18000008880a00000000000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac00000000000000000000000000000000000000000000000000012505800000000000;
-      2: return 1368'hbb8e12109ace2855c40a38000000000006dc80d38c1971030e1800000000011105400000000000000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000000000000009a85600000000000000000000000000000000000;
-      3: return 1368'h1771c2ce2855c309080d47040000000000000000000000000000000001b70c34e3065c40c38411101400000000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000000000000000000000026a0580000000000000000000000000;
-      4: return 1368'h80d570828e0000000db8e1a71432e1861c10000000000000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a05800000000000000000000000000017b180000059c4090;
+      0: return 1368'h484160000000000000000000000000000000005dc70b38c1571028e180000000001b72034e3065c50c3841110540000000000000000000000000000000000000000000000000001010100000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac000000000000000000000000000000;
+      1: return 1368'h484260000177202ce3855c00a38800000000006dc90d38a1971830e28000008882a00000000000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ec00000000000000000000000000000000000000000000000000000000000000000000;
+      2: return 1368'h5dc709082d67142ae1851c0000000000036e4069c60cb881870800000000008880a00000000000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000004d40b0000000000000000000000000000000000000000;
+      3: return 1368'h9082c0000000005dc70b38c000002ae2051c2000001b71c34e3065c50c38611101400000000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000000000000000000000026a0d80000000000000000000000000;
+      4: return 1368'h80d570c28e1000000db8e1a71432e1861c20000000000000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a0d800000000000000000000000000017b180000059c4090;
       default: return '0;
     endcase
   endfunction
 
-  localparam int NORM_SELECT_BITS = 3;
-  // high to low: Schur mode of the issue, source select of inputs 0 to 3 (the issue cycle), exponent
-  // write, Schur mode of the write, Schur exponent d2 to d4, context copy (the cycle after)
+  localparam int NORM_SELECT_BITS = 4;
+  localparam int NORM_LANES = 6;
+  // high to low: mode of the issue (0 inverse, 1 Schur, 2 cross), source select of inputs 0 to
+  // 5 (the issue cycle), exponent write, mode of the write, slot (Schur d2 to d4, or cross
+  // h21 h31 h32 h41 h42 h43), context copy (the cycle after)
   function automatic logic [NORM_WORD_BITS*MAX_INTERVAL-1:0] norm_table(int variant);
     case (variant)
-      0: return 1368'h3492000000000000000000000000000000000000000000000000000000000061248000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000042691000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000073400000000000000000000000000000000;
-      1: return 1368'h184920000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000002144880000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000736000000000000000000000000000000000000000000000000035a200000000000000000;
-      2: return 1368'h1a52000000000000000000000000000000000018492000000000000000000000000000000000000000000000000000000000000000000000000000000000426d1000000000000000000000000000000000000000000000000000000000000000000000000000000000000039a0000000000000000000000000000000000000;
-      3: return 1368'h1a4a000000000000000000000000061248000000000000000000000000000000000000000000000000000000000000000000000000000000001093440000000000000000000000000000000000000000000000000000000000000000000000000000000000000e64000000000000000000000000000;
-      4: return 1368'h6124800000000000000000000000000000000000000000000000000000000000000000000000424910000000000000000000000000000000000000000000000000000000000000000000000000000e640000000000000000000000000000000000000001a49000;
+      0: return 2448'h890c80000000000a444c0000000000000000000000000000000000000000000000c88c884000000000000000000000000000000000000000000000000000000000000000000000281111000000000000000000000000000000000000000000000000000000c088884440000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000002045642000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd8540000000000000000000034624000000000000000000000000000002a5300000000000003564300000000000000000000000000000000000000c4;
+      1: return 2448'h32244410000000000000000000000000000000000000000000000000000000000000000000000a044440000000000000000000000000000c088884440000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000008121d4c0000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000336550000d19980002a52000000000000000000000000000000000000000d59cc0000000000000000000000000000000000000000000000c5888c802953300000000000000000000000;
+      2: return 2448'hc88c8840291210000000000000000000000000000000000000000000000000000000000000002811110000000000000000000000000000000000000000000003022221110000000000000000000000000000000000000000000000000000000000000000000000000000000000000811990c00000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000003364400000000000000000000000000000000000000d18d40002a51000000000000035651000000000000000000000000000003162332000000000000000000000;
+      3: return 2448'h322553100a44cc00000000000000000000000000000000000000000000000000000028111100000000000000000000000000000000000000000000030222211100000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000020488430000000000000000000000000000000000000000000000000000000000000000000000000000003362600000000000000000000000000000000000000d198c00000000000000000000356770000a94c0000000000000c59108800000000000000000000000000000;
+      4: return 2448'h2811110000000000000000000000000000000000000c088884440000000000000000000000000000000000000000000000000000000000000000000000000000000000002047743000000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd9100000000000000000000034655000000000000356660000a948000000000000000000000000000000c584cc80000000000000000003263221000000000029111000000;
       default: return '0;
     endcase
   endfunction
@@ -2886,11 +2920,11 @@ package lane_schedule_pkg;
   // high to low: issue, source select, mode valid, layer, context copy
   function automatic logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] demap_table(int variant);
     case (variant)
-      0: return 864'h1e80001e81a83a836816812812800000000;
+      0: return 864'h1e83e83a85a836816832812800000000;
       1: return 864'h1e85e87a83a876816852832800000000000000000000000000000000000000000000000000;
-      2: return 864'h1e80001e80000001a87a840016856840000000012820000000000000012800000000000000000000000000000000;
-      3: return 864'h1e87e83a81a856836812832800000000000000000000000000000;
-      4: return 864'h1e87e84001a89a876840016832832800000000000000000000000000000000000000000000000000000000;
+      2: return 864'h1e84000000000000000000000000000001e8da8ba896876840000000000000000000000000012832800000000000000000000000000000000000000000000000000000;
+      3: return 864'h1e89e89a83a876876852832800000000000000;
+      4: return 864'h1e83e89a87a836856812832800000000000000000000000000000000000000000000000000000000;
       default: return '0;
     endcase
   endfunction
@@ -2902,61 +2936,60 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h20000050002000000000000000000020000000000000000000010020004300000;
-              1: return 288'h400700000000000035000020000000000000000000000010666666600000;
-              2: return 288'h2000000000000020000000000000000000000000010000000000000;
-              3: return 288'h30000000000000000000020000000000000000001000000000000045500000;
-              4: return 288'h300000003000000000000000000000200000000000000000001000000000000003003333;
-              5: return 288'h20000000002004000000000000000000000000001000000060555553000000;
-              6: return 288'h30000000200000400000000000200000000000000100000000000000000000000000000;
-              7: return 288'h3002002000202220020000000000000100000000000000000000200000000;
-              8: return 288'h20000020000000000000000030204000000000000100000000000000000000000000000;
-              9: return 288'h20000100101010000000000000000010101100000000000000000000000000000000000;
-              10: return 288'h20000300000000000000300010000000000000000000000000000000000000;
-              11: return 288'h10000000000000000002000010000000000000000000000000000000000000;
-              12: return 288'h100000000200030000000000000100010000000000000000000000000000000000020;
-              13: return 288'h20000000003000401050000000000000000000000000000000000000000000;
-              14: return 288'h3000000000000000021000000000000000000000000000030050044440400000;
-              15: return 288'h20200000020020001000000000300000000000000000000000002003033000;
-              16: return 288'h2000000001000000000001000000000000000000000000000000000000000000001;
-              17: return 288'h1000000000000000000000002000000000000000000000000000000000000000000000;
-              18: return 288'h10010000000000003000000000000000000020040044440400000;
-              19: return 288'h10404000000003000000000000000000000020000500000000000;
-              20: return 288'h200000000000030100000000000000300000000000000000000000000000000000300;
-              21: return 288'h1000000000000000200030000000000000000000000000000000000000000000000000;
-              22: return 288'h1000000000000020200000000030000000000000000000000000000000000000000000;
-              23: return 288'h100000000000002000000000000000000000000000000000000000;
-              24: return 288'h100000000000020000000000000000000000000000000000000000;
-              25: return 288'h100000000000000000000000000000000000200000000000000000000000000000000000;
-              26: return 288'h300000000000000000000000000002000000000000000000100000000000000000;
-              27: return 288'h100000000100000000000000000000000000000000000000100000000000000000;
-              28: return 288'h30000010000000000000002000000000000000000000100000003003033330;
-              29: return 288'h2000002000000000000000000000000020000000000000000001000030300000000002;
-              30: return 288'h1000000001000000000000000000000010000000000000000000000000000000000001;
-              31: return 288'h2000000000000000000000000000100000000000000000000000000000000000000;
-              32: return 288'h2000000000000000000000000000100000000000000000000000000000000000000;
-              33: return 288'h10000000000000000000000001000000000000000000000000000000000000000;
-              34: return 288'h10000000000000000000000001000000000000000000000000000000000000000;
-              35: return 288'h1000000000000000000000000010000000000000000000000000000000000000000;
-              36: return 288'h100000000000000000000000000000000000000000;
-              37: return 288'h1000000000000200000000000100000000000000000000000000000000000000000;
-              38: return 288'h1000000000000000000000000000000000000000000;
-              39: return 288'h1000000000000000000000000000000000000000000;
-              40: return 288'h100000000000000000000000000000000000000000000;
-              41: return 288'h1000000000000000000000000000000000000000000000000;
-              42: return 288'h10000000000000000000000000000000000000000000000000;
+              0: return 288'h23333030000000000000000000000020000000000000000000010020000000000;
+              1: return 288'h300000000000000034000020000000000000000000000010655555300000;
+              2: return 288'h20000000000000000000020000000000000000000000000010000000000000;
+              3: return 288'h3000000000000000000020000000000000000001000000000000003400000;
+              4: return 288'h300000000000000000000200000000000000000001000000000000000030000;
+              5: return 288'h20000000000002002000000000000000000000000001000000003055555400000;
+              6: return 288'h20000000000000000000000000000200000000000100000000000000000000000000000;
+              7: return 288'h300000002000000202220020000000000000100000000000000000000000000400;
+              8: return 288'h30020000000400000000000205000000000000100000000000000000004600000000;
+              9: return 288'h2000000000000000000000000010101100000000000000000000000000100000000;
+              10: return 288'h20000000000000000003000010000000000000000000000000000000000000;
+              11: return 288'h400000000000000000000030200000010000000000000000000000000000000005200;
+              12: return 288'h2000000000200003000000000000100010000000000000000000000000105040000000;
+              13: return 288'h1000000000000000000000021000000000000000000000000000000000000000000000;
+              14: return 288'h10000000002020401050000000300000000000000000000000000000000000;
+              15: return 288'h10200000020030001000000000000000000000000000000000000000000000;
+              16: return 288'h1000000003000040000000002000000000000000000000000000000000000000000000;
+              17: return 288'h1000000000000002000000002000000000000000000000000000000000000000000000;
+              18: return 288'h100000000000000000010300000000000002000000000000000000000000000000000000;
+              19: return 288'h10004000000002000000000000000000000010005030333300000;
+              20: return 288'h20000003000000002100000000000000300000000000000000000300000000000000000;
+              21: return 288'h10200002000000000100030000000002000000000000000000000000000000000000000;
+              22: return 288'h100000000000003000000000000000000000020000000000000000;
+              23: return 288'h100000000000020000000000000000000000000000000000000000;
+              24: return 288'h100000000000200000000000000000000000000000000000000000;
+              25: return 288'h100000000000000000000000000000000000200000000000000000010000300001101200;
+              26: return 288'h100000000010000000000000000000000000000000000000100002000000000000;
+              27: return 288'h3000000000000000000000000000002000000000000000001000000400000000000;
+              28: return 288'h2000002000040000000000000000000020000000000000000001000005033003302222;
+              29: return 288'h100000000000002000000000000000000010000000000000000000000003000101011000;
+              30: return 288'h1000000000000000000000000000100000000000000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000000100000;
+              32: return 288'h20000000300000000000000001000000000000000000000000000000000000000;
+              33: return 288'h2000000000010000000000000001000000000000000000000000000000000000000;
+              34: return 288'h200000000000000010000000000000000000000000000000000000000;
+              35: return 288'h100000000000000000000000000000000000000000;
+              36: return 288'h20000000000000000000000001000000000000000000000000000000000000000000;
+              37: return 288'h200000000000000000000000001000000000000000000000000000000000000000000;
+              38: return 288'h10000000000000000001000020000000000000000000000000000000000000000000;
+              39: return 288'h100000000000000000000000000000000000000000000;
+              40: return 288'h10000000000000000000000000000000000000000000000000;
+              41: return 288'h100000000000000000000000000000000000000000200000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h1000000300000003000000000000000000000000020000000000000000020000;
-              1: return 288'h400000030000000000000000000000000020000000000000010000000000;
-              2: return 288'h100000000000010000000000;
-              3: return 288'h200000000000000000000001000000000000100000000000;
-              4: return 288'h3000000002000000000000000000000000100000000000000000000000000;
+              0: return 288'h100000000300000003000000000000000000000020000000000000001000000000;
+              1: return 288'h20000000000000000000000000000000010000000000000000010000;
+              2: return 288'h200000000000000000000000100000000000000010000000;
+              3: return 288'h200000002000000000000000000000000001000000000010000000000000;
+              4: return 288'h2000000020000000000000000000000000100000000000000000000000000;
               5: return 288'h1000000000000000000000000000;
-              6: return 288'h20000000000000000000000000010000000000000000000000000000;
+              6: return 288'h10000000000000000000000000000;
               7: return 288'h10000000000000000000000000000;
               8: return 288'h100000000000000000000000000000;
               default: return '0;
@@ -2970,7 +3003,7 @@ package lane_schedule_pkg;
               3: return 288'h1000000000000;
               4: return 288'h100000000000;
               5: return 288'h1000000000000;
-              6: return 288'h1000000000000;
+              6: return 288'h100000000000;
               7: return 288'h1000000000000;
               8: return 288'h10000000000000;
               9: return 288'h100000000000000;
@@ -2978,7 +3011,7 @@ package lane_schedule_pkg;
               11: return 288'h100000000000000;
               12: return 288'h10000000000000;
               13: return 288'h100000000000000;
-              14: return 288'h10000000000000;
+              14: return 288'h100000000000000;
               15: return 288'h100000000000000;
               16: return 288'h1000000000000000;
               17: return 288'h10000000000000000;
@@ -2988,7 +3021,7 @@ package lane_schedule_pkg;
               21: return 288'h100000000000000000;
               22: return 288'h1000000000000000;
               23: return 288'h100000000000000000;
-              24: return 288'h1000000000000000000;
+              24: return 288'h100000000000000000;
               25: return 288'h10000000000000000000;
               26: return 288'h1000000000000000000;
               27: return 288'h10000000000000000000;
@@ -3006,61 +3039,59 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h200000000000000021000000010000000000000000000000010000000000000;
-              1: return 288'h3400355000000000020002220000000000000000000000000010000004003033;
-              2: return 288'h30022220000000000000000000000000010002220000030;
-              3: return 288'h20000000000000200030000000000000000000001504000000000000000000;
-              4: return 288'h2000000000200000000000000000000001040000000000000000030;
-              5: return 288'h40000000000002000000000000000000000001330000000000000000200;
-              6: return 288'h300000000000002000000000000000100000000000000300000000000000;
-              7: return 288'h200000000000000201000000000000000100000000000000002000000000000;
-              8: return 288'h3400000000002000000000000000100000000000000400000000000000;
-              9: return 288'h3330000000002000000010000000000000000000000300000000000000;
-              10: return 288'h3000000000021000000010000000000004555000000000000000000000;
-              11: return 288'h1000000003000000000000001000000000000000000000000003000000000201;
-              12: return 288'h10000000000000200000000000000000000000000000000000000000000000;
-              13: return 288'h1000000400000000000000000000000000003400220000020;
-              14: return 288'h1000000000020000000000000000000000001210200200000100;
-              15: return 288'h1000000200000000000000000300000000000001000000000100;
-              16: return 288'h10000000002000000000000000000000000000000000000000000000000000;
-              17: return 288'h2000000000000000000000000000000000000000000000100020;
-              18: return 288'h10000000100000000200000000000000000000000000000000000000000000;
-              19: return 288'h200000000000000000000000000000000000000000000000103000;
-              20: return 288'h2000000010100003000000000000000000000000000000000020000000002002;
-              21: return 288'h100002000000000000000000000000000000000000000000000000;
-              22: return 288'h100020000000000000000000000000000000000000000000000000;
-              23: return 288'h20000000000000000000000000000000000000000000000000100000;
-              24: return 288'h20000000000000000000000000010000000000000;
-              25: return 288'h200000000000000000000000000010000000200000;
-              26: return 288'h2000000000000000001333000202000000000000000;
-              27: return 288'h2000000000000000001333330042200000000205000;
-              28: return 288'h20000000000000000001444330000000000000000000;
-              29: return 288'h2000000000000000000013000000000000000000100000;
-              30: return 288'h3000000002000000000000000000015000000000000000004000000;
-              31: return 288'h20000000000000000010000300020000000200000000;
-              32: return 288'h200000000000000100000000000000000400000000000000003000000000;
-              33: return 288'h100000000000000000000000000000000010000010000;
-              34: return 288'h10000000000000000000302000000000000000000000000;
-              35: return 288'h300000000010000000000000000000202000100100000000000000000;
-              36: return 288'h100000000000000000000030000000000000000000200000;
-              37: return 288'h100000000000000000000030000000000000000002000000;
-              38: return 288'h100000000000000000000000000000000000002000000000;
-              39: return 288'h1000000000000000000000000000000000000000000000000;
-              40: return 288'h20000100030000000000000000000000000000000000000000000000000;
-              41: return 288'h100000000000000000000000020000000000000000000000000;
-              42: return 288'h100000000000000000000000020000000000000000000000000;
-              43: return 288'h10000000000000000000000000000000000000000000000000000000000;
+              0: return 288'h30003000000000030000020000000000000000000000010000000000000;
+              1: return 288'h30000000000000020000330000000000000000000000000010003000000000;
+              2: return 288'h34002200003000020002220000000000000000000000000010002220000000;
+              3: return 288'h43302100000021300000000000000000000001550000000000000000000;
+              4: return 288'h30000000000000020032000000000000000000001400000000000020000000;
+              5: return 288'h320004200000201000000000000000000000001504000000000000000000;
+              6: return 288'h200000000000000002000000000000000100000000000000020000000000000;
+              7: return 288'h400000000000000201000000000000000100000000000000000000400000003;
+              8: return 288'h200000000000000002000000000000000100000000000000220000000000000;
+              9: return 288'h300000000000002000000010000000000000000000000000030000000000;
+              10: return 288'h200000000000002000000010000000000000000000003000000000000300;
+              11: return 288'h2041100030000000000000001000000000000000000000000000000003000000;
+              12: return 288'h10000030000002000000000000000000000000000000000000000000000000;
+              13: return 288'h10200000000203000000000000000000000000000000000000000000000000;
+              14: return 288'h12000040002000000300000000000000000000000000000000000000000000;
+              15: return 288'h2440000000002000000000000000000000000000000000000000000000100032;
+              16: return 288'h4000000000001000000000030000000000000500000000000000020000000001;
+              17: return 288'h100022000000200000000000000000000000000000000000000000;
+              18: return 288'h100000000200000000000000000000000000000000000000000000;
+              19: return 288'h2000000000000000000000000001200200000000100;
+              20: return 288'h200200030000000000000000000000000000000000000000000100000;
+              21: return 288'h100000;
+              22: return 288'h200000000000000000000000000000000001000000;
+              23: return 288'h2000000000000000000000000000000000001000000;
+              24: return 288'h20000000000000000000000000000000000100000000;
+              25: return 288'h20000000000000001444330052200200000000000;
+              26: return 288'h20000000000000000001000000000000000000100000;
+              27: return 288'h2000000000000000000200000000000000000001444030000000000000000022;
+              28: return 288'h100000000000000000200000000000000000001333000000000000000000100;
+              29: return 288'h2000000000000000000014333000000000000000010000;
+              30: return 288'h3000000002000000000000000000015000640020000000000000000;
+              31: return 288'h20000000000000000000010000000202000000000200000;
+              32: return 288'h10000000000000000000300000000000000000000200000;
+              33: return 288'h100000000000000000000030000000000000000000020000;
+              34: return 288'h100000000000000000000202000000000000000000001000;
+              35: return 288'h100000000000000000000020000000000000000000000000;
+              36: return 288'h100000000000000000000000000100100000000000000000;
+              37: return 288'h100000000000000000000000202000000000000000100000000;
+              38: return 288'h100000000000000000000000020000000000000000100000000;
+              39: return 288'h1000000000000000000000000000000000000000000000000000000;
+              40: return 288'h20000000000000000000100000;
+              41: return 288'h1000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h1000020000000000000000000000000001000000000001000000000000000000;
-              1: return 288'h2000000000000000000000001000000000010000000000000000300;
-              2: return 288'h300030000000000000000000000000020000000000010000000000000000000;
-              3: return 288'h2000000000000000000000010000000000100000000000000000300;
+              0: return 288'h3000000000000000000000001000000000000000002000000001000;
+              1: return 288'h200020000000000000000000000000010000000000000000001000000000000;
+              2: return 288'h2000000000000000000000001000000000000000010000000000200;
+              3: return 288'h300030000000000000000000000000020000000000000010000000000000000;
               4: return 288'h100000000000000000000000000000000;
-              5: return 288'h200000000000000000000000000000100000000000000000000000000000000;
+              5: return 288'h100000000000000000000000000000200;
               6: return 288'h1000000000000000000000000000000000;
               7: return 288'h1000000000000000000000000000000000;
               8: return 288'h10000000000000000000000000000000000;
@@ -3111,104 +3142,110 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h3030000000002000000120200000000000010003000000000;
-              1: return 288'h3024020050000002220000000000000000010002000000000;
-              2: return 288'h20020022200000200002220000000000000000010000002000300;
-              3: return 288'h40005300000200003000000000000000000010500000000000;
-              4: return 288'h3000030020000000220000000001400000000000003000000;
-              5: return 288'h30000000000002000000000000001040000000000030000000;
-              6: return 288'h300000000000002000000000000001000000000000000030033;
-              7: return 288'h3000000000000002000000000000001000000000000000300000;
-              8: return 288'h30030000000002000000100404400000000000000000020000;
-              9: return 288'h40000030000010000000200000000003004000000000000300;
-              10: return 288'h3000000000000002000000100000000000000000000000020000;
-              11: return 288'h200100001020000000001000303300000000000000002000000;
-              12: return 288'h2030000010000004000000000000000000000000000000;
-              13: return 288'h3000000020000010000000000500020040000000000000020000;
-              14: return 288'h2000030010000004000000000000000000000000000000;
-              15: return 288'h1000000020000000000000000000000000000000000000;
-              16: return 288'h50000200001100000010000000004000030000000000000000023213;
-              17: return 288'h1000000020000000000000000000000000000000000000;
-              18: return 288'h100000000000000020000000000000000000000000000000000000;
-              19: return 288'h133000000000000020000000000000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000000000000000000000000000;
+              0: return 288'h20342200000210000000103000000000000010000020000000;
+              1: return 288'h3200002000000200022200000000000000000010020020004200;
+              2: return 288'h2440404000000300022200000000000000000010050040030200;
+              3: return 288'h4500000000000000200030000000000000000000010000000000004;
+              4: return 288'h40500000003000002200000000001000000000000300000000;
+              5: return 288'h20000000002010000300000000001000000000000200000000;
+              6: return 288'h200000000000020000300000000001000000000000020000000;
+              7: return 288'h3000000020000010000000000000001000000000000000400000;
+              8: return 288'h24040200000000000020000000100000000500000030000000000000;
+              9: return 288'h402000050026000010000000102000200500000040000000000003;
+              10: return 288'h20000000000000020000000100000003000000000000000200000;
+              11: return 288'h10200001010020300000000010300000300400000000000300000000;
+              12: return 288'h2000000000000010000030100000003000000000000000101000;
+              13: return 288'h100000000000000020000000000000000000000000000000000000;
+              14: return 288'h100000000000000020000000000000000000000000000000000000;
+              15: return 288'h10000010000000030000000000000002010000000000000000;
+              16: return 288'h3000000000010200000000040000000000003020001000000000021;
+              17: return 288'h1000300000000020000000000000000000000000000000;
+              18: return 288'h1000300000000020000000000000000000000000000000;
+              19: return 288'h1000000000200000000000000000000000000000000000;
+              20: return 288'h1000000000200000000000000000000000000000000000;
               21: return 288'h100000000000000000000000000000000000000000000000000000;
-              22: return 288'h1200001010000000000030000000004400040000000000020000000;
-              23: return 288'h100000100000000020000000000303300030000000000000010001;
-              24: return 288'h200000000000000000100030000000000000;
-              25: return 288'h200000000000000000100230000000000000;
-              26: return 288'h20000000000000000110030000000000000;
-              27: return 288'h10000000000000000100000000000000000;
-              28: return 288'h100000000000000000100020000000000000;
-              29: return 288'h20000000000000000010000000000000000100000000000000000;
-              30: return 288'h100000000000000000010010000000000000;
-              31: return 288'h100000000000000000000000000000000000;
-              32: return 288'h100000000000000000000000000000000000;
-              33: return 288'h100000000002000000000000000000000300000;
-              34: return 288'h100000000002000000000000000000000100000;
-              35: return 288'h100000000000000000000000000000200000000;
-              36: return 288'h100000002000000000000000000000000000000;
-              37: return 288'h1000000002000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000000000000000000000000000;
+              23: return 288'h200000400200000003000000000000000100010;
+              24: return 288'h100000000000100000000000000000100020;
+              25: return 288'h20000030000000000000100000000000000001000000000000000000;
+              26: return 288'h200000000000000001000000000000000000;
+              27: return 288'h2000000000000000001000000000000000000;
+              28: return 288'h2000000000000000010000000000000000000;
+              29: return 288'h2000000000000000010000000000000000000;
+              30: return 288'h100000000000000000000000000000000000;
+              31: return 288'h1000000000000000200000000000000000000;
+              32: return 288'h1000000000000000000000000000000000000;
+              33: return 288'h1000000000000002000000000000000000000;
+              34: return 288'h100000000100000000000000000000000000002;
+              35: return 288'h1000002000000000000000000000000000000000;
+              36: return 288'h1000003000000000002000000000000000000000;
+              37: return 288'h1000002000000000000001000000000000000000;
               38: return 288'h1000000200000000000000000000000000000000;
-              39: return 288'h1000000000000000000000000000000100000000;
-              40: return 288'h1000000200000000000000000000000000000000;
-              41: return 288'h1000000200000000000000000000000000000000;
-              42: return 288'h1000000200000000010110000000000000000000;
-              43: return 288'h10000000000000000000000000000000000000000000000000000;
-              44: return 288'h2100000000000000000000000003000000000000000000000002000;
-              45: return 288'h2200000000000000000000000000000000000000000000000000010;
-              46: return 288'h2000000000000000000000000000000000000000000000000001000;
+              39: return 288'h10000002000000000000000000000000000000000;
+              40: return 288'h10000020000000000000000000000000000000000;
+              41: return 288'h10000000000000000000000000000000000000000;
+              42: return 288'h10000000000000000000000000000000000000000;
+              43: return 288'h10000000000000000000000000000000000000000;
+              44: return 288'h10000000000000000000000000000000000000000;
+              45: return 288'h100000000000020000000000000000000000000000001000;
+              46: return 288'h120000000000020000000000000000000000000000001000;
+              47: return 288'h20000000000200000000000000000000000000000010000;
+              48: return 288'h10000;
+              49: return 288'h200000000000000000000000000000010000;
+              50: return 288'h1000000;
+              51: return 288'h1000000000;
+              52: return 288'h10000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h1000000000000000000000000000000200000000000020300000000;
-              1: return 288'h100010000000000000000000000000100000000000010100000000;
-              2: return 288'h200000000000000000000000000001000000000000010000000000;
-              3: return 288'h200000000000000000000000000000100000000000100000000000;
-              4: return 288'h1000000000200000200000000;
-              5: return 288'h1000000000000000000000000;
-              6: return 288'h10000000000000000000000000;
-              7: return 288'h10000000000000000000000000;
-              8: return 288'h10000000000000000000000000;
+              0: return 288'h10000000000000000000000000000002000000000000200000000000;
+              1: return 288'h10000000000000000000000000000001000000000000100000002000;
+              2: return 288'h1000000000000100000000002;
+              3: return 288'h10000000000100000000000000;
+              4: return 288'h10000000001000000000000000;
+              5: return 288'h10000000001000000000000000;
+              6: return 288'h100000000002000000000002000;
+              7: return 288'h100000000002000000000000000;
+              8: return 288'h100000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000000000;
-              1: return 288'h100000000000000000000000000;
-              2: return 288'h10000000000000000000;
-              3: return 288'h100000000000000000000000000;
-              4: return 288'h10000000000000000000;
-              5: return 288'h100000000000000000000000000;
-              6: return 288'h10000000000000000000;
-              7: return 288'h100000000000000000000000000;
-              8: return 288'h100000000000000000000000000000;
-              9: return 288'h1000000000000000000000000000000;
-              10: return 288'h100000000000000000000000000000;
-              11: return 288'h1000000000000000000000000000000;
-              12: return 288'h100000000000000000000000000000;
-              13: return 288'h1000000000000000000000000000000;
-              14: return 288'h100000000000000000000000000000;
-              15: return 288'h1000000000000000000000000000000;
-              16: return 288'h10000000000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000000000000000;
-              18: return 288'h10000000000000000000000000000000000;
-              19: return 288'h100000000000000000000000000000000000000000;
-              20: return 288'h10000000000000000000000000000000000000000;
-              21: return 288'h100000000000000000000000000000000000000000;
-              22: return 288'h10000000000000000000000000000000000000000;
-              23: return 288'h100000000000000000000000000000000000000000;
-              24: return 288'h100000000000000000000000000000000000000000;
-              25: return 288'h1000000000000000000000000000000000000000000;
-              26: return 288'h100000000000000000000000000000000000000000;
-              27: return 288'h1000000000000000000000000000000000000000000;
-              28: return 288'h1000000000000000000000000000000000000000000;
-              29: return 288'h1000000000000000000000000000000000000000000;
-              30: return 288'h1000000000000000000000000000000000000000000;
-              31: return 288'h1000000000000000000000000000000000000000000;
+              0: return 288'h1000000000000000000000000000;
+              1: return 288'h10000000000000000000000000000;
+              2: return 288'h1000000000000000000000000000;
+              3: return 288'h10000000000000000000000000000;
+              4: return 288'h1000000000000000000000000000;
+              5: return 288'h10000000000000000000000000000;
+              6: return 288'h10000000000000000000000000000;
+              7: return 288'h10000000000000000000000000000;
+              8: return 288'h100000000000000000000000000000000000000000;
+              9: return 288'h1000000000000000000000000000000000000000000;
+              10: return 288'h100000000000000000000000000000000000000000;
+              11: return 288'h1000000000000000000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000000000000000000;
+              13: return 288'h1000000000000000000000000000000000000000000;
+              14: return 288'h1000000000000000000000000000000000000000000;
+              15: return 288'h10000000000000000000000000000000000000000000;
+              16: return 288'h10000000000000000000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000000000000000000;
+              18: return 288'h100000000000000000000000000000000000000000000;
+              19: return 288'h10000000000000000000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000000000000000000000;
+              24: return 288'h10000000000000000000000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000000000000000000000000000;
+              26: return 288'h10000000000000000000000000000000000000000000000;
+              27: return 288'h10000000000000000000000000000000000000000000000000000;
+              28: return 288'h10000000000000000000000000000000000000000000000;
+              29: return 288'h10000000000000000000000000000000000000000000000000000;
+              30: return 288'h100000000000000000000000000000000000000000000000;
+              31: return 288'h10000000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3219,105 +3256,103 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h3020000000000002000010000000000000001000000020000;
-              1: return 288'h20000000300000200000000000000000001003000000424;
-              2: return 288'h33022022000000002000000000000000001000000003302;
-              3: return 288'h300000000002000000000000000000001000000000000;
-              4: return 288'h200022002000000020000000000100000000000200000000;
-              5: return 288'h20000000000002000000000000150454333000000000000;
-              6: return 288'h200000000000002000000000000100000000000000020200;
-              7: return 288'h200000000020000000000000140400000000003000000;
-              8: return 288'h200400000030000010000000000000000000000000000;
-              9: return 288'h200000000020000010000000000000344000000000000;
-              10: return 288'h100000000200000010000000000000000000000000000;
-              11: return 288'h200000000000010001110000000000000233000000000000;
-              12: return 288'h100100000000010110000000000000233000000000000;
-              13: return 288'h2000000020000000000010000000000000000000000030020;
-              14: return 288'h100000000000100000020000000004030000000000010200;
-              15: return 288'h100000000200000000000000000000000000000000000;
-              16: return 288'h1000000000000100000000000000000000000000000200000;
-              17: return 288'h2200000000030001000000000000000000000000000000000001;
-              18: return 288'h3300002000200001000000000000000005000000000000402300;
+              0: return 288'h30000000002000010000000000000001000000000000;
+              1: return 288'h20022000000200000000000000000001333330000000;
+              2: return 288'h30204000000002000000000000000001550320000000;
+              3: return 288'h20300000000002000000000000000000001444440000000;
+              4: return 288'h20023002002000000020000000000100000000000000222000;
+              5: return 288'h20000000000002000000000000100000000000030000000;
+              6: return 288'h222600000000000002000000000000100000004550000000003;
+              7: return 288'h2000000000000020000000000000100000000000030000000;
+              8: return 288'h30000000000000020000010000000003000000000000020000;
+              9: return 288'h3000000000000020000010000000003000000000400000034;
+              10: return 288'h30000000000200000010000000000000000000000040000;
+              11: return 288'h1000100000000000010001110000000000000012000000000001;
+              12: return 288'h4100004020000000010110000000000000233000000000210;
+              13: return 288'h1000000000000100000000010000000000000200001000000000;
+              14: return 288'h200000000000000000000000000000000001;
+              15: return 288'h200000000000000000000000000000000001;
+              16: return 288'h2000000000000000140000030000000000000000000000023200;
+              17: return 288'h100200001030000000000000000000000000000000000;
+              18: return 288'h100200001000000000000000000000000000000000000;
               19: return 288'h100200001000000000000000000000000000000000000;
-              20: return 288'h1000000000000000000000000000000000002;
-              21: return 288'h1;
-              22: return 288'h1;
-              23: return 288'h100000000000000000000020000000000000000000000100000;
-              24: return 288'h20000000000000000000000100100;
-              25: return 288'h200000000004000000000001000033;
-              26: return 288'h200000000000000000000001000000;
-              27: return 288'h200000000000000000000001000000;
-              28: return 288'h2000000000300000000002000000000000000100000000000000;
-              29: return 288'h2000000000003000000020000000000000001400520200000000;
-              30: return 288'h20000000000000001300000010000200;
-              31: return 288'h2000000000000000000002000000000000001003020200000000;
-              32: return 288'h1000000000030030200100000000100;
-              33: return 288'h10000000000000000001000000000000;
-              34: return 288'h100000000000000202000000000000000;
-              35: return 288'h100000000000000202000000000100000;
-              36: return 288'h20000000000000100000000000000000000000010003000;
-              37: return 288'h1000000000000100000000000002002000000000000000;
-              38: return 288'h1000000000000100000000000000000000000020000000;
-              39: return 288'h1000000000000000000000000001000000;
+              20: return 288'h100000001000000000000000000000000000000000000;
+              21: return 288'h200000000000000000000000000000000000000000001;
+              22: return 288'h2000000000000000000000000000000000000000000001;
+              23: return 288'h100000000000000020000000000000000000000100002;
+              24: return 288'h20000000000000000000130000040;
+              25: return 288'h100000000333000000020000000000000000140000000000010;
+              26: return 288'h1000000000000020000000000000000154004430022001;
+              27: return 288'h20000000000000000000200000000000001533003340200000;
+              28: return 288'h1000000000000000000000100000000000000200000010010100;
+              29: return 288'h1000000000000000000000100000000000000200010100100100;
+              30: return 288'h1000000000000000200000000000000;
+              31: return 288'h1000000000000000000000000000000;
+              32: return 288'h1000000000000000000000000000000;
+              33: return 288'h10000000000000000000000000000000;
+              34: return 288'h100000000000000000000000000000000;
+              35: return 288'h100000000000000000000000000000000;
+              36: return 288'h2000000020000000000100000000000000000000000000000100;
+              37: return 288'h100000000000100000000000000000000000001000000;
+              38: return 288'h100000000000000000000000000000000;
+              39: return 288'h1000000000000000000000000000000000;
               40: return 288'h1000000000000000000000000000000000;
-              41: return 288'h1000000000000000000000000000100000;
-              42: return 288'h3000000010000000000000000000000000000002000;
-              43: return 288'h10000000000000000000000000000000000;
-              44: return 288'h10000000000000000000000000000000000;
-              45: return 288'h1000000000200000000000000000000000000000000000;
-              46: return 288'h100000000000000020020000000000100000;
-              47: return 288'h100000000000000000000000000000000000;
+              41: return 288'h1000000000000000000000000000000000;
+              42: return 288'h2000000010000000000000000000000000000200000;
+              43: return 288'h2000000100000000000000000000000000000000000;
+              44: return 288'h100000000000000000000000000000000000;
+              45: return 288'h100000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000000030000000000000000000020000000020000000000;
-              1: return 288'h2000200000000000000000000000010000000010000000000;
-              2: return 288'h3000000020000000000000000000100000000100000000000;
-              3: return 288'h20000000000000000000100000000100000000000;
-              4: return 288'h200000000000000000000001000000000000000000000;
-              5: return 288'h1000000000000000000000;
-              6: return 288'h10000000000000000000000;
-              7: return 288'h200000000000000000000010000000000000000000000;
+              0: return 288'h102000300020000000000000000000010000000010000000000;
+              1: return 288'h2000000020000000000000000000010000000010000000000;
+              2: return 288'h100000000100000000000;
+              3: return 288'h30000000000000000000200000010000000000000;
+              4: return 288'h1000000000000000000000;
+              5: return 288'h200000000000000000000001000000000000000000000;
+              6: return 288'h200000000000000000000010000000000000000000000;
+              7: return 288'h10000000000000000000000;
               8: return 288'h100000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h100000000000000000;
-              1: return 288'h1000000000000000000;
-              2: return 288'h100000000000000000;
-              3: return 288'h1000000000000000000;
-              4: return 288'h100000000000000000;
-              5: return 288'h1000000000000000000;
-              6: return 288'h100000000000000000;
-              7: return 288'h1000000000000000000;
-              8: return 288'h10000000000000000000;
-              9: return 288'h100000000000000000000;
-              10: return 288'h10000000000000000000;
-              11: return 288'h100000000000000000000;
-              12: return 288'h10000000000000000000;
-              13: return 288'h1000000000000000000000;
-              14: return 288'h100000000000000000000;
-              15: return 288'h1000000000000000000000;
-              16: return 288'h1000000000000000000000;
-              17: return 288'h100000000000000000000000;
-              18: return 288'h10000000000000000000000;
-              19: return 288'h100000000000000000000000;
-              20: return 288'h10000000000000000000000;
-              21: return 288'h100000000000000000000000;
-              22: return 288'h10000000000000000000000;
-              23: return 288'h100000000000000000000000;
-              24: return 288'h100000000000000000000000;
-              25: return 288'h1000000000000000000000000;
-              26: return 288'h1000000000000000000000000;
-              27: return 288'h1000000000000000000000000;
-              28: return 288'h1000000000000000000000000;
-              29: return 288'h1000000000000000000000000;
-              30: return 288'h1000000000000000000000000;
-              31: return 288'h1000000000000000000000000;
+              0: return 288'h1000000000000;
+              1: return 288'h10000000000000;
+              2: return 288'h1000000000000;
+              3: return 288'h10000000000000;
+              4: return 288'h1000000000000;
+              5: return 288'h10000000000000;
+              6: return 288'h1000000000000;
+              7: return 288'h10000000000000;
+              8: return 288'h100000000000000;
+              9: return 288'h1000000000000000;
+              10: return 288'h100000000000000;
+              11: return 288'h1000000000000000;
+              12: return 288'h100000000000000;
+              13: return 288'h1000000000000000;
+              14: return 288'h1000000000000000;
+              15: return 288'h1000000000000000;
+              16: return 288'h10000000000000000;
+              17: return 288'h100000000000000000;
+              18: return 288'h10000000000000000;
+              19: return 288'h100000000000000000;
+              20: return 288'h10000000000000000;
+              21: return 288'h100000000000000000;
+              22: return 288'h10000000000000000;
+              23: return 288'h100000000000000000;
+              24: return 288'h1000000000000000000;
+              25: return 288'h10000000000000000000;
+              26: return 288'h1000000000000000000;
+              27: return 288'h10000000000000000000;
+              28: return 288'h1000000000000000000;
+              29: return 288'h10000000000000000000;
+              30: return 288'h1000000000000000000;
+              31: return 288'h100000000000000000000;
               default: return '0;
             endcase
           end
@@ -3328,63 +3363,65 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h20302000000200000010000000000000001000204022440;
-              1: return 288'h3004245000000020000000000000000001000000000000;
-              2: return 288'h2000220000000020000000000000000001000000000000;
-              3: return 288'h3002000000200000000000000000000001000000000000;
-              4: return 288'h3000000000200000000000000100000000003000000000;
-              5: return 288'h30200000000200000000000000100000000000402050000;
-              6: return 288'h30000000000200000000000000100000000004000000000;
-              7: return 288'h30000000000200000000000000160500040000000000000;
-              8: return 288'h20000300000200000010400002000000000000300000000;
-              9: return 288'h300000300000200000010000002000000000004000040000;
-              10: return 288'h400000306001000000020050555000000000000300000000;
-              11: return 288'h30000020001000022400040444000000000000300000000;
-              12: return 288'h1000100000000011000000000002330000300000000000;
-              13: return 288'h300000041000002600060666000000000002002003550;
-              14: return 288'h3000000030000101400040444000000000000200002000;
-              15: return 288'h21100010000000001000400030000000000000300010000;
-              16: return 288'h200003001000000000000000000000000000000000000;
+              0: return 288'h20000000000200000010400000000000001000000002330;
+              1: return 288'h4400305000000020000000000000000001000000000000;
+              2: return 288'h3004030000000020000000000000000001003000000000;
+              3: return 288'h20000000000200000000000000000000001002003000000;
+              4: return 288'h24000000000200000000000000100000000000324000000;
+              5: return 288'h20000000000200000000000000100000000300000000000;
+              6: return 288'h340000000000200000000000000100000000002000000000;
+              7: return 288'h300000000000200000000000000102200000000000000000;
+              8: return 288'h300000000000200000010044444000000000000300000000;
+              9: return 288'h300000300001000000020044444000000000300000030000;
+              10: return 288'h3000300002000000010000000004400004000000000000;
+              11: return 288'h110000000000100022000000000040000000001213053000;
+              12: return 288'h200300102000000011050044444000000000000300030000;
+              13: return 288'h500300001000002060044444000000300000000030200;
+              14: return 288'h4200100000000101000000000003000020000000002000;
+              15: return 288'h10000000001000400000000000300000000002030;
+              16: return 288'h200000031000000000000000000000000000000000000;
               17: return 288'h100000002000000000000000000000000000000000000;
-              18: return 288'h100000002000000000000000000000000000000000000;
-              19: return 288'h100000002000000000000000000000000000000000000;
-              20: return 288'h200000000002000000000000000000000000000000010000;
-              21: return 288'h30000000000001000000000000002000000000020001220;
-              22: return 288'h200003000500420003000000000000200001000;
-              23: return 288'h2000000000000000000000000000000010000;
-              24: return 288'h200000000000000000000000000000000000000000010000;
-              25: return 288'h10000;
+              18: return 288'h2000000000000000000000000000000010000;
+              19: return 288'h2000000000000000000000000000000010000;
+              20: return 288'h20000000001000000000300000000000000000100000010;
+              21: return 288'h100002000000000000000000000000000000000000000;
+              22: return 288'h100020000000000000000000000000000000000000000;
+              23: return 288'h200000000000000000000000000000000000000000010000;
+              24: return 288'h10000;
+              25: return 288'h100001000000200001000000000000100000000;
               26: return 288'h200000000000001000000000000000000;
-              27: return 288'h2000000000000001020000000000000000;
-              28: return 288'h10020000000000000000000001020000000000000000;
-              29: return 288'h2000000000000000001000000000000000000;
-              30: return 288'h10000000000000001000000100000000000;
-              31: return 288'h10003000300000000000000000002000000;
-              32: return 288'h10000000000000000000000200000000000;
-              33: return 288'h1000000000000000000000000000020000000;
-              34: return 288'h1000002000200000000000000001000000000;
-              35: return 288'h10000000000000000000000000020000000000;
-              36: return 288'h10000002002000000000000000000001000000;
-              37: return 288'h10000002002000000000000000000000000000;
-              38: return 288'h10000000002000000000000000000000000000;
-              39: return 288'h100000000002000000000000000300000000000;
-              40: return 288'h100000000000000000000000000100000000000;
-              41: return 288'h10000000000000000000010000000000000000000;
-              42: return 288'h100000000000000000000000000000000000000000000000;
-              43: return 288'h100000000000000000000000000000000000000000000000;
+              27: return 288'h2000000000000000001000000030000000000;
+              28: return 288'h2000000000000000001000000100000020200;
+              29: return 288'h2000000000000010020020020000000000;
+              30: return 288'h1000000000000000000000020000000000;
+              31: return 288'h10000003000000000000000000020000000;
+              32: return 288'h10000000000000000000002000000000000;
+              33: return 288'h10000003000040020110010010000000000;
+              34: return 288'h1000000002000000000000000000010000000;
+              35: return 288'h1000000002000000000000000000001000000;
+              36: return 288'h2000000010000000030000001000000000000000000000;
+              37: return 288'h10000000020000000001000000000000000000;
+              38: return 288'h10000000000000000000000000000010000000;
+              39: return 288'h10000000000000000000000000000000000000;
+              40: return 288'h10000000000000000000000000000000000000;
+              41: return 288'h100000000000000000000000000000000000000;
+              42: return 288'h100000000000000000000000000000000000000;
+              43: return 288'h10000000000000000000000000000000000000000;
+              44: return 288'h10000000000000000000000000000000000000000;
+              45: return 288'h1000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h100000000010000000000100;
-              1: return 288'h2000000000000000000000100000000010000000000000;
-              2: return 288'h100000000010000020000020;
-              3: return 288'h1000000000000000000000100000000010000020000000;
-              4: return 288'h1000000000000000000000200;
-              5: return 288'h1000000000000000000000200;
-              6: return 288'h1000000000000000000000000;
-              7: return 288'h1000000000000000020000000;
+              0: return 288'h100000000020000000000100;
+              1: return 288'h200000000010000030002000;
+              2: return 288'h2000000000000000000000100000000010000030000000;
+              3: return 288'h100000000100000020002000;
+              4: return 288'h1000000000000000000000000;
+              5: return 288'h1000000000000000000002000;
+              6: return 288'h1000000000000000000001000000000000000000000000;
+              7: return 288'h1000000000000000000000000;
               8: return 288'h10000000000000000000000000;
               default: return '0;
             endcase
@@ -3400,29 +3437,29 @@ package lane_schedule_pkg;
               6: return 288'h100000000000000000000000000;
               7: return 288'h1000000000000000000000000000;
               8: return 288'h10000000000000000000000000000;
-              9: return 288'h100000000000000000000000000000000;
+              9: return 288'h100000000000000000000000000000;
               10: return 288'h10000000000000000000000000000;
-              11: return 288'h100000000000000000000000000000000;
+              11: return 288'h100000000000000000000000000000;
               12: return 288'h10000000000000000000000000000;
-              13: return 288'h100000000000000000000000000000000;
+              13: return 288'h100000000000000000000000000000;
               14: return 288'h10000000000000000000000000000;
-              15: return 288'h100000000000000000000000000000000;
+              15: return 288'h100000000000000000000000000000;
               16: return 288'h100000000000000000000000000000000;
-              17: return 288'h1000000000000000000000000000000000;
-              18: return 288'h1000000000000000000000000000000000;
+              17: return 288'h100000000000000000000000000000000;
+              18: return 288'h100000000000000000000000000000000;
               19: return 288'h1000000000000000000000000000000000;
-              20: return 288'h1000000000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000000000;
-              22: return 288'h1000000000000000000000000000000000;
-              23: return 288'h10000000000000000000000000000000000;
-              24: return 288'h10000000000000000000000000000000000;
-              25: return 288'h10000000000000000000000000000000000000;
-              26: return 288'h10000000000000000000000000000000000;
-              27: return 288'h100000000000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000000;
+              21: return 288'h1000000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000000;
+              23: return 288'h1000000000000000000000000000000000;
+              24: return 288'h1000000000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000000000;
+              26: return 288'h1000000000000000000000000000000000;
+              27: return 288'h10000000000000000000000000000000000;
               28: return 288'h10000000000000000000000000000000000;
-              29: return 288'h100000000000000000000000000000000000000;
-              30: return 288'h10000000000000000000000000000000000000;
-              31: return 288'h100000000000000000000000000000000000000;
+              29: return 288'h10000000000000000000000000000000000;
+              30: return 288'h10000000000000000000000000000000000;
+              31: return 288'h10000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
