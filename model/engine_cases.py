@@ -403,16 +403,18 @@ def main():
         + observed_bound_res(np.random.default_rng(29), report=report)
     print("\n".join(report))
     regression = [fields + (list(mods), 16) for _, fields, mods in write_cases.regression_res()]
+    cross_update = [fields + (list(mods), 16)
+                    for _, fields, mods in write_cases.regression_res(write_cases.CROSS_UPDATE_RES)]
     gram = gram_res(np.random.default_rng(31))
     held_report = []
     held = held_entry_res(np.random.default_rng(37), report=held_report)
     print("\n".join(held_report))
     write(folder / "extreme", rng, extreme_res(rng) + correlated + saturated + widths + regression + gram
-          + ill_conditioned_res() + held,
+          + ill_conditioned_res() + held + cross_update,
           "sigma^2 = 0, rank-one H, y = 0, full-scale H, correlated H with cancelling symbols, "
           "saturated inverse diagonal, Kronecker-correlated H, widened results at and inside their bounds, "
           "regression REs at LLR scale 16, Gram exponent at both ends of k, ill-conditioned Kronecker REs "
-          "at LLR scale 16, last entry (0, 1) held at output shift 11")
+          "at LLR scale 16, last entry (0, 1) held at output shift 11, cross-update REs at LLR scale 16")
 
 
 if __name__ == "__main__":

@@ -214,10 +214,30 @@ REGRESSION_RES = [
 ]
 
 
-def regression_res():
+# Six more, at sigma^2 of 1 LSB. In the first four (i.i.d., condition numbers 1,014, 423 and 751,
+# Kronecker 302) a cross update of pass 3 outgrew the range that the exponent of its column left it,
+# was held, and layers came out at +-31 with wrong signs. The last two are Kronecker REs at condition
+# numbers of 12,655 and 16,894, where large LLRs of layer 2 came out 0.
+CROSS_UPDATE_RES = [
+    (0x55, "000000011aedb41420dbc2f1190a4fd223af73036fe90e20c1e9ad66e613f9f42db6177f78ffb12cf02fc4fb14cb"
+           "d09cc9d6e1bdf850c61feff3fec028d6d07b"),
+    (0xA8, "00000001f862092501dd254d24f02ed606514410106c0a3eb61faea1e99102f6f120f3413be0ee1f158e7ce6a1ed"
+           "060245f9af1add8ddb0471990d210ce81ed7"),
+    (0xA6, "0000000111816f3d31f034e0801fe15ff2618d01ae48fcf15cfede42e1d1dd1a6e44ffb281ea80f4ea218af87279"
+           "f70e6be3e11eff5001f8eefb120159dce08a"),
+    (0xAB, "000000012dbf37049eabe0d0d7cdd0ba0a90f1d21e63dfae62eb3ed913e1b0082fd614ffc30d122a056136fd0116"
+           "0800883171cad71eece24f4df16f3614c0e7"),
+    (0x00, "000000010dcf960c7eb5005da0032df6be6117b9e220bed0abd41000b0a132b1222faf9179c49fe6a6e1b4a9c263"
+           "a851d9c04f7d98d0b1a031a3a1d1fcb5dfc4"),
+    (0x4A, "0000000177f25d73f1d875c2417251ca5801315aa17a5b81515a216657b0e55a51315bd0f85a20fd5891205be172"
+           "5da12f5cf12c5680da5931345b60e45ae0e5"),
+]
+
+
+def regression_res(listed=REGRESSION_RES):
     """(word, fields, mods) of each regression RE."""
     res = []
-    for code, text in REGRESSION_RES:
+    for code, text in listed:
         word = int(text, 16)
         h_parts, y_parts, sigma2, _ = model.unpack_re(word)
         res.append((word, (h_parts, y_parts, sigma2), mods_of(code)))
@@ -694,6 +714,11 @@ def extreme():
     case.packet((QAM256,) * 4, 16, 4)
     for _ in range(4):
         case.send_word(int(LEADING_ONE_RE, 16))
+
+    # the cross-update REs, each in a block of its own
+    for word, _, mods in regression_res(CROSS_UPDATE_RES):
+        case.packet(mods, 16, 1)
+        case.send_word(word)
     return case
 
 
@@ -854,7 +879,7 @@ def agreement_rows(iid, kronecker):
         add(("iid", 0, iid_band(snr_db)), index, fields, mods)
     for index, (rho, fields, mods) in enumerate(kronecker):
         add(("kronecker", BITS_PER_SYMBOL[mods[0]], kronecker_band(rho)), index, fields, mods)
-    for index, (_, fields, mods) in enumerate(regression_res()):
+    for index, (_, fields, mods) in enumerate(regression_res(REGRESSION_RES + CROSS_UPDATE_RES)):
         add(("regression", 0, "-"), index, fields, mods)
 
     rows = []
