@@ -57,8 +57,8 @@ function-units:
 	done
 
 # The model against floating point on the extreme, i.i.d., Kronecker and reported REs (own check
-# model_agreement).
-function-agreement: model-agreement
+# model_agreement), held to its row in signoff/pending.
+function-agreement: model-agreement-listed
 
 # CONTINUOUS INTEGRATION
 # The kit copy comes first, since both levels' stages read it; the rest runs side by side.

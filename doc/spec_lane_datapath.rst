@@ -8,8 +8,8 @@ before. All of their work runs on shared units that a static schedule of T rows 
 * ``LANE_MULTIPLIERS`` multiply-accumulate units (``lane_mac``),
 * one reciprocal unit (``lane_reciprocal``),
 * one demapper (``lane_demapper``),
-* one exponent unit, which takes the Schur exponents of the inversion and the block exponent of
-  the inverse (``lane_inverse_exponent``).
+* one exponent unit, which takes the Schur exponents and the headrooms of the cross columns in the
+  inversion and the block exponent of the inverse (``lane_inverse_exponent``).
 
 The schedule gives, for every unit and frame cycle, the operand multiplexer selects, the shifts, the
 saturation mode and the register that takes each result. The engine keeps no per-RE state machine.
@@ -58,11 +58,12 @@ Otherwise frames run back to back, and a frame with no RE to take runs empty. ``
 once per RE, in the order the REs were taken, with the LLR registers and the RE's own tag.
 
 Each RE carries a small context: its normalisation shift k, its Gram exponent t, sigma^2, its tag,
-the Schur exponents d1 to d3, the four exponents that the reciprocal unit gives for the pivots, the
-exponent of the inverse and the exponents of mu and e of each layer. There are three copies, one for
+the Schur exponents d1 to d3, the six headrooms of the cross columns, the four exponents that the
+reciprocal unit gives for the pivots, the exponent of the inverse and the exponents of mu and e of
+each layer. There are three copies, one for
 each RE in flight, and they move together at the end of frame cycle 2. The schedule reads and writes
 the copy that holds the RE at that cycle, and no exponent is written in frame cycle 2. d1 enters
-with k and t. d2 and d3 are written by the exponent unit during the inversion.
+with k and t. d2, d3 and the headrooms are written by the exponent unit during the inversion.
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
@@ -87,9 +88,10 @@ G                       18         15                     below 4, largest diago
 z                       18         13                     saturates at 16
 Schur entries, pass p   19         15 + d_p               largest diagonal below 2^17 in the word
 Schur products before   19         14 + d_(p-1)           Schur columns, before the reciprocal
-cross products before   19         14 + x                 x of the column's entry in row 0
-scaled cross entries X  19         15 + x                 x = half(d_p + 1) of the pass that made the column
-new inverse entries W   19         11 + w                 new column of inverse rows, w from -2 to 5
+cross products before   19         14 + x                 x of the column after the pass
+scaled cross entries X  19         15 + x                 x from -5 to 7, from the column's headroom
+new inverse entries W   19         11 + w                 new column of inverse rows, w from -2 to 6
+inverse products        19         14 + t                 before the reciprocal, t from -13 to 5
 1/p of each pass        19         16                     in (1/4, 1], no exponent
 scaled inverse          30         16                     wide, read only as an addend, no exponent
 inverse for the filter  18         15 + block exponent    largest diagonal in [2^15, 2^16)
@@ -158,10 +160,10 @@ Operations of one RE
 phase               operations  products  work
 ==================  ==========  ========  ============================================================
 A                   24          192       G = H^H H + sigma^2 I (upper triangle), z = H^H y
-B                   93          122       four passes of the inverse, with four reciprocals and
-                                          three Schur exponents
+B                   113         136       four passes of the inverse, with four reciprocals,
+                                          three Schur exponents and six headrooms
 C                   121         120       filter, gain, variance, demapper, LLRs
-total                           434       458 unit slots (a pair of units counts twice)
+total                           448       472 unit slots (a pair of units counts twice)
 ==================  ==========  ========  ============================================================
 
 Phase A has 24 sums of eight products. Phase C adds 16 moves without product (the inverse narrowed
@@ -225,7 +227,7 @@ formula             range         from
 pivot exponent e    -15 to 2      leading one of a clamped 18-bit pivot, less 15, less d_(p-1)
 pivot scale c       -8 to 1       floor(e / 2)
 Schur exponent d    0 to 14       d1 from 0 to 2
-pass-loop formulas  -15 to 8      35 formulas over e, c and d (section "Pass-loop exponents")
+pass-loop formulas  -19 to 12     51 formulas over e, c, d and h (section "Pass-loop exponents")
 mu, e exponents     -16 to 0      leading one of a clamped 18-bit value, less 16
 l                   -16 to 16     e's exponent less mu's
 inverse exponent    -2 to 45      leading one of a 30-bit diagonal, less 2c
@@ -233,7 +235,8 @@ inverse exponent    -2 to 45      leading one of a 30-bit diagonal, less 2c
 
 The scheduler finds the range of each pass-loop formula by evaluating it in every context that it
 can meet: every d1 <= d2 <= d3 <= d4 from 0 to 14 that the formula reads, and every pivot exponent
-from -15 to 2 - d_(p-1).
+from -15 to 2 - d_(p-1). An exponent x, w or t of the pass is replaced by its rule, and the older
+exponents in that rule and the headrooms take every value of their own ranges.
 
 The second part of each filter sum (x) takes the first part (xp) back as its addend, shifted left
 by the same amount that shifted xp right. That addend is bounded by xp's own sum plus one step of
@@ -246,17 +249,17 @@ its saturation mask is empty where the result width reaches past the top bit.
 
 The filter's operations with the product offset (the narrowed inverse, xp, x, e and u) need up to
 59 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
-at 9 to 12), the fewest for which each count schedules. The inversion then needs at most 47 bits,
-a pair partner 38, the rest of phase C 36 and phase A 39.
+at 9 to 12), the fewest for which each count schedules. The inversion then needs at most 50 bits,
+the rest of phase C 36 and phase A 39.
 
 ===========  ===================================================
 multipliers  accumulator bits, unit 0 upward
 ===========  ===================================================
-8            47 38 43 59 59 39 39 39
-9            47 38 47 38 59 59 39 39 39
-10           47 38 59 59 59 58 39 39 39 39
-11           47 38 47 38 59 59 59 39 39 39 39
-12           47 38 47 38 47 59 59 59 39 39 39 39
+8            50 50 41 59 59 39 39 39
+9            50 50 39 39 59 59 39 39 39
+10           50 50 59 59 59 59 39 39 39 39
+11           50 50 46 46 59 59 59 39 39 39 39
+12           50 50 50 46 39 59 59 59 39 39 39 39
 ===========  ===================================================
 
 The proof checks every operation against its unit's width, and the widths are written into
@@ -292,17 +295,17 @@ package.
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 multipliers  T     products   slots/capacity  inversion   passes              latency   registers        widest mux
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
-8            72    434        458/576         72          12, 18, 18, 24      164       43 + 9 wide      32
-9            64    434        458/576         64          12, 19, 12, 21      163       44 + 9 wide      32
-10           56    434        458/560         56          12, 12, 13, 19      155       47 + 9 wide      32
-11           52    434        458/572         52          10, 13, 10, 19      129       48 + 9 wide      32
-12           48    434        458/576         48          10, 11, 10, 17      135       44 + 9 wide      32
+8            72    448        472/576         72          12, 17, 22, 21      158       40 + 6 wide      32
+9            64    448        472/576         63          12, 16, 19, 16      157       43 + 6 wide      32
+10           56    448        472/560         55          12, 12, 16, 15      143       47 + 7 wide      32
+11           52    448        472/572         52          10, 11, 16, 15      125       44 + 6 wide      32
+12           48    448        472/576         48          10, 11, 10, 17      136       46 + 8 wide      32
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 
 "Inversion" runs from the first reciprocal to the cycle in which the last inverse entry can be read,
 and each pass from its reciprocal to the next one (the last to the end of the inversion). Latency
 is from ``re_take`` to ``result_valid``. The inversion start is chosen as the earliest one for which
-the whole proof passes, so the inversion fills the interval exactly.
+the whole proof passes.
 
 The scheduler proves, for every multiplier count, and fails on any violation:
 
@@ -331,8 +334,8 @@ an error if the proof misses any of them:
 * an update issued before its operands, a late inverse entry, an input read after T, two chains on
   one unit, registers shared while live and a result at 3T,
 * an accumulator one bit short, a filter operation on a narrow unit, an accumulator narrower than a
-  product, and the schedule at 8 multipliers with each accumulator sized only by the operations
-  that its unit leads (unit 1 at 36 bits for the 38-bit products that it forms as a partner),
+  product, and a pair partner at 8 multipliers one bit short of the product that it forms for its
+  lead,
 * a pass-loop addend shift below zero, a Gram exponent that leaves G no output shift, and sigma_s
   over its 16 bits.
 
@@ -371,10 +374,10 @@ Schur entries keep the scale of G, and the scaled inverse grows only with the co
 final matrix is D^-1 G^-1 D^-1, and phase C takes the entries back as G^-1_ij = 2^(-c_i - c_j)
 times the stored entry.
 
-The update of an inverse entry uses the new column entry w of the same pass: I' = I - conj(a w), with
-a the row entry scaled by 2^-c. Its operands are a cross entry and a W entry, held by their formats,
-while the product before the reciprocal, which the Schur and cross updates use, would reach the size
-of the inverse.
+The update of an inverse entry is I' = I + conj(a_i) a_j r 2^-e, with a_i and a_j the row-0 entries
+of two cross columns. Like the Schur and cross updates, it forms the product t = conj(a_i) a_j 2^-e
+before the reciprocal and adds t r to the old entry after it. The product can reach the size of the
+inverse, so it carries an exponent of its own (section "Pass-loop exponents").
 
 Pass-loop exponents
 ~~~~~~~~~~~~~~~~~~~
@@ -397,25 +400,54 @@ diagonal of the block that pass p reads to bit 16 (``SCHUR_TOP``) of its word, a
   one Schur diagonals of the block, which are stored with d_(p-1). No shift reads d4, so the engine
   does not keep it.
 
-Each result of pass p takes the exponent below. x is the exponent of the cross entry in row 0 of
-the column, and c the pivot scale of the pass.
+Each result of pass p takes the exponent below, c being the pivot scale of the pass.
 
-============================  ===========================================================
-result                        exponent
-============================  ===========================================================
-Schur update                  d_p
-product before, Schur column  d_(p-1)
-new cross entry               half(d_p + 1), that is floor((d_p + 1) / 2)
-cross update                  the exponent of the entry that it updates
-product before, cross column  x
-new inverse entry W           w = min(6, max(x + c + 4, -9 - c)), from -2 to 5
-1/p                           none, in its own format Q16
-inverse update                none, the wide format Q16
-============================  ===========================================================
+=============================  ===========================================================
+result                         exponent
+=============================  ===========================================================
+Schur update                   d_p
+product before, Schur column   d_(p-1)
+new cross entry                half(d_p + 3), that is floor((d_p + 3) / 2)
+cross update                   x_ps of its column, s the pass that made the column
+product before, cross column   x_ps of its column
+new inverse entry W            w_ps of the column of its row-0 entry
+product before, inverse        t_p of the two columns of its row-0 entries
+1/p                            none, in its own format Q16
+inverse update                 none, the wide format Q16
+=============================  ===========================================================
 
-Where a rule would leave a result an output shift below 1, the model gives that result the smaller
-exponent that keeps the shift at 1. With the formats of this release no result reaches that limit,
-so every exponent is the one in the table.
+Cross columns. Before passes 2 to 4 the exponent unit measures each cross column in its cross
+mode: the headroom h_ps is 17 less the highest leading one of the real and imaginary parts of the
+column's entries in the Schur rows, at most 15. Six context fields hold them (h21, h31, h32, h41,
+h42 and h43). In pass p an update adds to each part at most sqrt(2 D_p / p) times the column's
+largest part, D_p < 2^(2 - d_p) being the largest diagonal of the block and p >= 2^e the pivot. The
+column therefore grows by less than 2^g, with g = half(3 - d_p - e) + 1, and its entries take
+
+  x_ps = x_(p-1)s + h_ps - g,
+
+held to [-5, 7] and to at most x_(p-1)s + e + d_(p-1) + 15, which keeps the output shift of the
+product before the reciprocal at 1. The products of the column before the reciprocal take the same
+exponent, because each is less than twice the update that it makes. A cross entry of column k is at
+most sqrt(G_jj (G^-1)_kk) in the scaled matrix, 2^7.5 where the wide inverse holds its diagonal, and
+-5 leaves it a range of 2^8.
+
+New inverse entries. W = a r 2^(c - e), with r <= 1 and a the row-0 entry, so
+
+  w_ps = x_(p-1)s + h_ps + e - c + 4,
+
+held to [-2, 6]. W is an entry of the scaled inverse, at most the square root of its wide diagonal
+(the new diagonal 1/p is at most 1), so -2 narrows its range only where that diagonal leaves the wide
+format's 2^13.
+
+Inverse products. The product t = conj(a_i) a_j 2^-e of the row-0 entries of columns i and j is
+below 2^(7 - m_i - m_j - e), with m = x_(p-1) + h_p the exponent that lifts a column's largest part
+to bit 17. It takes
+
+  t_p = m_i + m_j + e - 3,
+
+held to [-13, 5] and to the exponent that keeps its own output shift at 1. -13 keeps the output
+shift of the update at 1. A product that it holds is at least 2^17, and its update of at least 2^16
+carries the wide entry past its 2^13 whatever the product's value, so the hold changes no result.
 
 The pivot exponent that the reciprocal unit gives is the leading one of the pivot as stored, with
 d_(p-1), less 15. The pivot's true exponent is e_p = that exponent less d_(p-1), and its scale
@@ -428,25 +460,22 @@ keeps its true value of sigma^2 or one LSB at G's scale.
 it is 1/p_s in (1/4, 1] and has no exponent. W's format (Q11) would give it five fraction bits
 fewer.
 
-The exponents make no Schur entry, new cross entry or 1/p saturate:
+The exponents make no Schur entry, new cross entry or 1/p saturate, and no cross entry, product
+before the reciprocal or new inverse entry where the wide inverse holds its values:
 
 * In a positive definite Schur block no entry exceeds the largest diagonal, and no diagonal rises
   from pass to pass. Every Schur entry that pass p writes is therefore below 2^17 as a word, apart
   from rounding, against the 19-bit limit of 2^18.
 * A new cross entry a 2^-c / p_s has a magnitude of at most sqrt(a_jj / p_s), below
-  2^(1 - d_p / 2) at G's scale, so with the exponent half(d_p + 1) its word stays below 2^16.5.
+  2^(1 - d_p / 2) at G's scale, so with the exponent half(d_p + 3) its word stays below 2^17.5.
 * 1/p_s is at most 1.
 
-The cross updates and the products of cross columns have no such bound, because the cross entries
-grow with the diagonal of the inverse. They keep the exponent of their column. W's exponent
-x + c + 4 gives W the range of X 2^-c for a cross entry in its 19-bit word (W = X 2^-c / p_s).
-Where -9 - c is larger (c = -7 with x = 0, or c = -8 with x of 2 or less), it keeps the output
-shift of the inverse update at 1 or more, and W's range falls below that of X 2^-c. These results
-can saturate, as they could with static formats, and the width study counts them.
+* Cross entries, products before the reciprocal and new inverse entries have the bounds above.
 
-The package lists the dynamic shift formulas in one order: -2k - t, the 35 of the pass loop, the
+The package lists the dynamic shift formulas in one order: -2k - t, the 51 of the pass loop, the
 inverse exponent, the ten narrowing shifts of the inverse and the eight of the gain and error
-exponents, 55 in all. The engine forms the 35 pass-loop formulas on 5 bits. Their range, -15 to 8,
+exponents, 71 in all. The engine forms x, w and t of each context copy and the 51 pass-loop formulas
+on 6 bits. Their range, -19 to 12,
 is given by the package as ``LOOP_SHIFT_LOW`` and ``LOOP_SHIFT_HIGH``, and elaboration stops when
 it does not fit.
 
@@ -478,7 +507,7 @@ The demapper takes one axis value a cycle and writes its four distance terms fou
 stage 1 reads u, stage 2 finds the nearest level and, per bit, the nearest level across that bit's
 nearest boundary, stage 3 multiplies, stage 4 rounds, limits, signs and masks.
 
-The exponent unit has two modes, which the schedule sets for each issue. It reads up to four values
+The exponent unit has three modes, which the schedule sets for each issue. It reads up to six values
 in one cycle, each through its own source list whose first entry is the constant zero, and writes
 its result into the context copy that the schedule names at the end of the next cycle:
 
@@ -488,6 +517,8 @@ its result into the context copy that the schedule names at the end of the next 
 * Schur mode, before passes 2 to 4: the Schur diagonals of the block (three, two and one, the
   other inputs at zero), and d_p = min(14, d_(p-1) + max(0, 16 - L)), written to the slot of d2,
   d3 or d4. The engine keeps d2 and d3.
+* cross mode, before passes 2 to 4: the real and imaginary parts of one cross column in the Schur
+  rows (six, four or two), and h = min(15, max(0, 17 - L)), written to the column's headroom.
 
 Filter, gain and LLRs
 ~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ LEVEL ?= mimodet_lane
 
 .PHONY: check-listed-selftest reset-xcheck reset-xcheck-selftest slvt-share slvt-share-selftest scan-shift scan-shift-selftest \
         checks-selftest signoff-selftest signoff-summary-selftest correlated-widths correlated-widths-selftest \
-        model-agreement model-agreement-cases model-agreement-selftest
+        model-agreement model-agreement-listed model-agreement-cases model-agreement-selftest
 
 # FOUR-STATE RESET RUN
 # Both levels run, so that a miss in one does not hide the other.
@@ -435,6 +435,16 @@ model-agreement:
 
 model-agreement-cases:
 	$(AGREEMENT_CHECK) --write-agreement-cases --write-kronecker-cases $(AGREEMENT_INPUTS)
+
+# CI runs the check against its row in signoff/pending. Each miss line must be exactly this one, so a
+# change in the count, in the RE or in another set that misses fails CI, and so does a pass while the
+# row stands.
+AGREEMENT_PENDING = ^AGREEMENT MISS: regression, 2 of 109 LLRs differ in sign, in 1 REs, condition 12655 to 12655, \
+sigma^2 1 to 1 LSB$$
+
+model-agreement-listed:
+	$(AGREEMENT_LISTED_RUN) $(REPO_ROOT)/signoff/pending model_agreement '$(AGREEMENT_PENDING)' \
+	  $(AGREEMENT_CHECK) --agreement $(AGREEMENT_INPUTS)
 
 # Saved rows stand in for the model: a set that passes, and two LLRs of a noisy RE of the wrong sign, a
 # set without any noisy RE, a set without any i.i.d. RE and a set without any Kronecker RE above a

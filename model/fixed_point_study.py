@@ -206,7 +206,7 @@ def group_of(name):
 # The inverse's entries by their format: Schur entries S, scaled cross entries X, the new column W
 # of a pass whose row 0 is already an inverse row, 1/p and the wide scaled inverse I. In pass p the
 # indices below 5 - p are still Schur indices.
-KINDS = ["G", "z", "q", "S", "X", "W", "1/p", "I", "gi", "xp", "x", "e"]
+KINDS = ["G", "z", "q", "t", "S", "X", "W", "1/p", "I", "gi", "xp", "x", "e"]
 
 
 def kind_of(op):

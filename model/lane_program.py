@@ -21,6 +21,8 @@ CROSS_MAX = 7
 HEADROOM_MAX = 15           # measured headroom of a cross column
 W_MIN = -2                  # new inverse entries, from the wide inverse's range
 W_MAX = 6
+T_MIN = -13                 # inverse products before the reciprocal, update shift at least 1
+T_MAX = 5
 
 FRAC_S = 15                 # Schur entries and G
 FRAC_W = 11                 # new inverse entries, range 64
@@ -28,6 +30,7 @@ FRAC_P = 16                 # 1/p of each pass, below 1
 FRAC_C = 15                 # scaled cross entries, range 4
 FRAC_QS = 14                # Schur products before the reciprocal, Schur column
 FRAC_QX = 14                # the same, cross column
+FRAC_T = 14                 # inverse products before the reciprocal
 FRAC_X = 11                 # MMSE estimate x, range 64
 FRAC_XP = 8                 # first chain of each filter sum (xp), wide, range 2^21
 FRAC_IW = 16                # scaled inverse entries, wide
@@ -291,7 +294,7 @@ def atom_text(key, factor):
     head = key[0]
     if head in ("e", "c", "d"):
         name = f"{head}{key[1]}"
-    elif head in ("h", "x", "w"):
+    elif head in ("h", "x", "w", "t"):
         name = f"{head}{key[1]}{key[2]}"
     elif head == "half":
         name = f"half({key[1].text()})"
@@ -357,7 +360,7 @@ def evaluate(value, context):
             part = schur_slot(context, key[1])
         elif head == "h":
             part = context[f"h{key[1]}{key[2]}"]
-        elif head in ("x", "w"):
+        elif head in ("x", "w", "t"):
             name = f"{head}{key[1]}{key[2]}"
             if name not in context:
                 context[name] = evaluate(RULE_OF[head](key[1], key[2]), context)
@@ -385,11 +388,11 @@ def atoms_of(value, free=False):
                 found.add(("d", key[1] - 1))
         elif key[0] == "d":
             found.add(("d", key[1]))
-        elif free and key[0] in ("h", "x", "w"):
+        elif free and key[0] in ("h", "x", "w", "t"):
             found.add(key)
         elif key[0] == "h":
             found.add((f"h{key[1]}", key[2]))
-        elif key[0] in ("x", "w"):
+        elif key[0] in ("x", "w", "t"):
             found |= atoms_of(RULE_OF[key[0]](key[1], key[2]))
         else:
             for inner in key[1:]:
@@ -407,7 +410,7 @@ def latest_pass(value):
     for key in value.terms:
         if key == 1:
             continue
-        if key[0] in ("x", "w"):
+        if key[0] in ("x", "w", "t"):
             latest = max(latest, key[1])
         elif key[0] in ("half", "min", "max"):
             latest = max([latest] + [latest_pass(part) for part in key[1:]])
@@ -423,7 +426,7 @@ def expand_once(value, latest=None):
     for key, factor in value.terms.items():
         if key == 1:
             total = total + factor
-        elif key[0] in ("x", "w") and key[1] == latest:
+        elif key[0] in ("x", "w", "t") and key[1] == latest:
             total = total + RULE_OF[key[0]](key[1], key[2]) * factor
         elif key[0] in ("half", "min", "max"):
             inner = [expand_once(part, latest) for part in key[1:]]
@@ -441,7 +444,7 @@ def expand_once(value, latest=None):
 # its rule once, and the exponents of the pass before in that rule, like the measured headrooms, take
 # every value of their own range.
 RANGE_MADE = {}
-FREE_RANGE = {"h": (0, HEADROOM_MAX), "x": (CROSS_MIN, CROSS_MAX), "w": (W_MIN, W_MAX)}
+FREE_RANGE = {"h": (0, HEADROOM_MAX), "x": (CROSS_MIN, CROSS_MAX), "w": (W_MIN, W_MAX), "t": (T_MIN, T_MAX)}
 
 
 def evaluate_grid(value, context):
@@ -458,7 +461,7 @@ def evaluate_grid(value, context):
             part = (context[f"e{key[1]}"] - context.get(f"d{key[1] - 1}", 0)) >> 1
         elif head == "d":
             part = context[f"d{key[1]}"]
-        elif head in ("h", "x", "w"):
+        elif head in ("h", "x", "w", "t"):
             part = context[f"{head}{key[1]}{key[2]}"]
         elif head == "half":
             part = evaluate_grid(key[1], context) >> 1
@@ -482,19 +485,20 @@ def expression_range(value):
     low = high = None
     for ds in itertools.combinations_with_replacement(range(SCHUR_MAX + 1), len(d_passes)):
         context = {f"d{p}": d for p, d in zip(d_passes, ds)}
-        axes = []
+        spans = []
         for p in e_passes:
             top = LOOP_BITS - 2 - FRAC_S - context.get(f"d{p - 1}", 0)
-            axes.append(np.arange(-FRAC_S, top + 1) + context.get(f"d{p - 1}", 0))
-        for key in free:
-            axes.append(np.arange(FREE_RANGE[key[0]][0], FREE_RANGE[key[0]][1] + 1))
+            spans.append(range(-FRAC_S + context.get(f"d{p - 1}", 0), top + 1 + context.get(f"d{p - 1}", 0)))
+        axes = [np.arange(FREE_RANGE[key[0]][0], FREE_RANGE[key[0]][1] + 1) for key in free]
         grids = np.meshgrid(*axes, indexing="ij") if axes else []
-        names = [f"e{p}" for p in e_passes] + [f"{key[0]}{key[1]}{key[2]}" for key in free]
-        for name, grid in zip(names, grids):
-            context[name] = grid.ravel().astype(np.int64)
-        result = evaluate_grid(expanded, context)
-        low = int(result.min()) if low is None else min(low, int(result.min()))
-        high = int(result.max()) if high is None else max(high, int(result.max()))
+        for key, grid in zip(free, grids):
+            context[f"{key[0]}{key[1]}{key[2]}"] = grid.ravel().astype(np.int64)
+        for es in itertools.product(*spans):
+            for p, stored in zip(e_passes, es):
+                context[f"e{p}"] = stored
+            result = evaluate_grid(expanded, context)
+            low = int(result.min()) if low is None else min(low, int(result.min()))
+            high = int(result.max()) if high is None else max(high, int(result.max()))
     RANGE_MADE[value] = (low, high)
     return RANGE_MADE[value]
 
@@ -554,18 +558,26 @@ def cross_rule(q, s):
 
 def inverse_entry_rule(q, s):
     """w_qs: a new inverse entry is the row-0 entry times 2^(c - e) at most, so it takes the exponent
-    that lifts that entry's headroom to the top of its word. It is at least the exponent that keeps
-    the output shift of each inverse update that it enters at 1, since the row-0 entries of the
-    older columns multiply it there."""
+    that lifts that entry's headroom to the top of its word."""
     old = cross_exponent(q - 1, s)
     bound = old + atom("h", q, s) + pivot_exponent(q) - pivot_scale_of(q) + 4
-    rule = largest(W_MIN, least(W_MAX, bound))
-    for made in range(1, s + 1):
-        rule = largest(rule, -9 - pivot_scale_of(q) - cross_exponent(q - 1, made))
-    return rule
+    return largest(W_MIN, least(W_MAX, bound))
 
 
-RULE_OF = {"x": cross_rule, "w": inverse_entry_rule}
+def inverse_product_rule(q, pair):
+    """t_q,ij: the product conj(a_i) a_j 2^-e of two row-0 entries is below 2^(7 - m_i - m_j - e), m the
+    exponent that lifts each column's headroom to the top of its word, at most the exponent that keeps
+    its own output shift at 1. At T_MIN it could hold only a product whose update would carry the wide
+    inverse past its range anyway."""
+    made_i, made_j = divmod(pair, 10)
+    x_i = cross_exponent(q - 1, made_i)
+    x_j = cross_exponent(q - 1, made_j)
+    bound = x_i + atom("h", q, made_i) + x_j + atom("h", q, made_j) + pivot_exponent(q) + 11 - FRAC_T
+    room = x_i + x_j + pivot_exponent(q) + 29 - FRAC_T
+    return largest(T_MIN, least(T_MAX, least(bound, room)))
+
+
+RULE_OF = {"x": cross_rule, "w": inverse_entry_rule, "t": inverse_product_rule}
 RULES = exponent_rules()
 
 
@@ -684,19 +696,23 @@ def build_b(ops):
                         names.append(dest)
                     new_kinds[(i, j)] = q_fmt
                 else:
-                    # inverse update: I - conj(a w), a = row 0 scaled by 2^-c, w the new column
-                    w_re, w_im = new[(j, 3)]
-                    add_static = {"I": FRAC_C + FRAC_W - FRAC_IW, "W": FRAC_C,
-                                  "P": FRAC_C + FRAC_W - FRAC_P}[old_kind]
+                    # inverse update: I + conj(a_i) a_j r 2^-e, with the product of the two row-0 entries
+                    # formed before the reciprocal like a Schur product
+                    x_i = x_of(reg(a_re))
+                    x_j = x_of(reg(b_re))
+                    t_want = atom("t", p, 10 * made[i + 1] + made[j + 1])
+                    add_static = FRAC_T + FRAC_IW - {"I": FRAC_IW, "W": FRAC_W, "P": FRAC_P}[old_kind]
                     for part in parts:
                         if part == "re":
-                            terms = [(reg(a_re), reg(w_re), True), (reg(a_im), reg(w_im), False)]
+                            terms = [(reg(a_re), reg(b_re), False), (reg(a_im), reg(b_im), False)]
                         else:
-                            terms = [(reg(a_re), reg(w_im), False), (reg(a_im), reg(w_re), False)]
+                            terms = [(reg(a_re), reg(b_im), False), (reg(a_im), reg(b_re), True)]
+                        t_name = f"t_{tag}_{part}"
+                        mac(t_name, terms, 2 * FRAC_C - FRAC_T, e, t_want, phase="B", group=f"t{i}{j}")
                         dest = f"m_{tag}_{part}"
                         source = old[0] if part == "re" else old[1]
-                        mac(dest, terms, FRAC_C + FRAC_W - FRAC_IW, c, addend=reg(source), add_static=add_static,
-                            add_base=c, sat=SAT_WIDE, phase="B", group=f"i{i}{j}")
+                        mac(dest, [(reg(t_name), rm, False)], FRAC_T + 16 - FRAC_IW, ZERO, addend=reg(source),
+                            add_static=add_static, sat=SAT_WIDE, phase="B", group=f"i{i}{j}")
                         names.append(dest)
                     new_kinds[(i, j)] = "I"
                 new[(i, j)] = (names[0], names[1] if len(names) > 1 else None)

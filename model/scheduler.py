@@ -1498,17 +1498,13 @@ def self_test():
         s.unit[next(i for i, op in enumerate(ops) if op.kind == "mac" and op.offset)] = narrowest
         return s
 
-    # the schedule at 8 multipliers with each accumulator sized only by the operations that its unit
-    # leads, which left unit 1 at 36 bits for the 38-bit products that it forms as a pair partner
+    # the partner of a pair at 8 multipliers one bit short of the product that it forms for its lead
     eight = build(8)
 
-    def partner_sized_by_own_operations():
+    def partner_one_bit_short():
         s = copy_schedule(eight)
-        ranges = exponent_ranges()
-        s.accumulator = {unit: PRODUCT_BITS for unit in range(s.multipliers)}
-        for index, op in enumerate(ops):
-            if op.kind == "mac":
-                s.accumulator[s.unit[index]] = max(s.accumulator[s.unit[index]], accumulator_need(op, ranges))
+        index = next(i for i, op in enumerate(ops) if op.kind == "mac" and is_pair(op))
+        s.accumulator[s.unit[index] + 1] = partner_need(ops[index]) - 1
         return s
 
     cases = [
@@ -1521,7 +1517,7 @@ def self_test():
         ("accumulator one bit short", narrow_unit(), "accumulator bits"),
         ("filter operation on a narrow unit", offset_on_narrow_unit(), "accumulator bits"),
         ("accumulator narrower than a product", unit_below_product(), "less than a product"),
-        ("pair partner sized by its own operations", partner_sized_by_own_operations(), "on its pair partner"),
+        ("pair partner one bit short of its product", partner_one_bit_short(), "on its pair partner"),
     ]
     # G's bound lifted a bit too far: at k = K_MAX its output shift reaches 0, and then sigma_s
     # outgrows its register

@@ -4,8 +4,8 @@ package lane_schedule_pkg;
 
   // SIZES
   localparam int VARIANTS = 5;
-  localparam int REGISTERS = 53;
-  localparam int WIDE_REGISTERS = 9;
+  localparam int REGISTERS = 47;
+  localparam int WIDE_REGISTERS = 8;
   localparam int LLR_FIELDS = 32;
   localparam int MAC_WORD_BITS = 56;
   localparam int CTX_SHIFT_CYCLE = 2;
@@ -41,11 +41,11 @@ package lane_schedule_pkg;
   endfunction
   function automatic int result_cycle(int index);
     case (index)
-      0: return 20;
-      1: return 35;
-      2: return 53;
+      0: return 14;
+      1: return 29;
+      2: return 31;
       3: return 21;
-      4: return 38;
+      4: return 40;
       default: return 0;
     endcase
   endfunction
@@ -61,36 +61,36 @@ package lane_schedule_pkg;
   endfunction
   function automatic int inverse_start(int index);
     case (index)
-      0: return 30;
-      1: return 35;
-      2: return 27;
-      3: return 24;
+      0: return 27;
+      1: return 31;
+      2: return 28;
+      3: return 26;
       4: return 26;
       default: return 0;
     endcase
   endfunction
   function automatic int inverse_end(int index);
     case (index)
-      0: return 102;
-      1: return 99;
+      0: return 99;
+      1: return 94;
       2: return 83;
-      3: return 76;
+      3: return 78;
       4: return 74;
       default: return 0;
     endcase
   endfunction
 
   // SOURCE NUMBERS
-  localparam int SRC_WIDE = 53;
-  localparam int SRC_H = 62;
-  localparam int SRC_Y = 94;
-  localparam int SRC_SIGMA = 102;
-  localparam int SRC_CONST = 103;
-  localparam int SRC_SIGMA_S = 107;
-  localparam int SRC_SCALE = 110;
-  localparam int SRC_SQRT_NORM = 113;
-  localparam int SRC_D2 = 125;
-  localparam int SOURCES = 137;
+  localparam int SRC_WIDE = 47;
+  localparam int SRC_H = 55;
+  localparam int SRC_Y = 87;
+  localparam int SRC_SIGMA = 95;
+  localparam int SRC_CONST = 96;
+  localparam int SRC_SIGMA_S = 100;
+  localparam int SRC_SCALE = 103;
+  localparam int SRC_SQRT_NORM = 106;
+  localparam int SRC_D2 = 118;
+  localparam int SOURCES = 130;
   function automatic int constant_value(int index);
     case (index)
       0: return 0;
@@ -100,12 +100,12 @@ package lane_schedule_pkg;
       default: return 0;
     endcase
   endfunction
-  localparam int DYN_FORMULAS = 61;
+  localparam int DYN_FORMULAS = 71;
   // range of the pass-loop formulas, the ones between g and xn
-  localparam int LOOP_SHIFT_LOW = -18;
-  localparam int LOOP_SHIFT_HIGH = 16;
+  localparam int LOOP_SHIFT_LOW = -19;
+  localparam int LOOP_SHIFT_HIGH = 12;
   // dynamic shift n = 1 + 3 * formula + context copy, formulas in this order:
-  // g -c1+e1-half(d1+3) -2*c1+e1 e1 -d1 -c2+d1+e2-half(d2+3) -c2+e2+half(d1+3)-w21 -2*c2+e2 d1+e2 d1-d2 d1+e2+half(d1+3)-x21 -half(d1+3)+x21 c2+half(d1+3)+w21 -c3+d2+e3-half(d3+3) -c3+e3-w31+x21 -c3+e3+half(d2+3)-w32 -2*c3+e3 d2+e3 d2-d3 d2+e3+x21-x31 -x21+x31 d2+e3+half(d2+3)-x32 -half(d2+3)+x32 c3+w31+x21 c3+w32+x21 c3-w21+w32+x21 c3+half(d2+3)+w32 -c4+e4-w41+x31 -c4+e4-w42+x32 -c4+e4+half(d3+3)-w43 -2*c4+e4 c4+w41+x31 c4+w42+x31 c4+w43+x31 c4-w31+w43+x31 c4+w42+x32 c4+w43+x32 c4-w32+w43+x32 c4+half(d3+3)+w43 -w41 -w42 -w43 xn nw00 nw01 nw02 nw03 nw11 nw12 nw13 nw22 nw23 nw33 u0 l0 u1 l1 u2 l2 u3 l3
+  // g -c1+e1-half(d1+3) -2*c1+e1 e1 -d1 -c2+d1+e2-half(d2+3) -c2+e2+half(d1+3)-w21 -2*c2+e2 d1+e2 d1-d2 d1+e2+half(d1+3)-x21 -half(d1+3)+x21 e2+2*half(d1+3)-t211 t211 -c3+d2+e3-half(d3+3) -c3+e3-w31+x21 -c3+e3+half(d2+3)-w32 -2*c3+e3 d2+e3 d2-d3 d2+e3+x21-x31 -x21+x31 d2+e3+half(d2+3)-x32 -half(d2+3)+x32 e3-t311+2*x21 t311 e3+half(d2+3)-t312+x21 t312 t312-w21 e3+2*half(d2+3)-t322 t322 -c4+e4-w41+x31 -c4+e4-w42+x32 -c4+e4+half(d3+3)-w43 -2*c4+e4 e4-t411+2*x31 t411 e4-t412+x31+x32 t412 e4+half(d3+3)-t413+x31 t413 t413-w31 e4-t422+2*x32 t422 e4+half(d3+3)-t423+x32 t423 t423-w32 e4+2*half(d3+3)-t433 t433 -w41 -w42 -w43 xn nw00 nw01 nw02 nw03 nw11 nw12 nw13 nw22 nw23 nw33 u0 l0 u1 l1 u2 l2 u3 l3
   function automatic int norm_shift(int index);
     case (index)
       0: return 0;
@@ -430,9 +430,9 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 55;
-          1: return 41;
-          2: return 51;
+          0: return 50;
+          1: return 50;
+          2: return 41;
           3: return 59;
           4: return 59;
           5: return 39;
@@ -443,10 +443,10 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 55;
-          1: return 47;
-          2: return 55;
-          3: return 38;
+          0: return 50;
+          1: return 50;
+          2: return 39;
+          3: return 39;
           4: return 59;
           5: return 59;
           6: return 39;
@@ -457,8 +457,8 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 55;
-          1: return 47;
+          0: return 50;
+          1: return 50;
           2: return 59;
           3: return 59;
           4: return 59;
@@ -472,10 +472,10 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 55;
-          1: return 41;
-          2: return 55;
-          3: return 41;
+          0: return 50;
+          1: return 50;
+          2: return 46;
+          3: return 46;
           4: return 59;
           5: return 59;
           6: return 59;
@@ -488,11 +488,11 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 55;
-          1: return 47;
-          2: return 55;
-          3: return 38;
-          4: return 55;
+          0: return 50;
+          1: return 50;
+          2: return 50;
+          3: return 46;
+          4: return 39;
           5: return 59;
           6: return 59;
           7: return 59;
@@ -517,41 +517,41 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 16;
-              1: return 23;
-              2: return 19;
+              0: return 13;
+              1: return 19;
+              2: return 15;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 9;
-              1: return 21;
-              2: return 10;
+              0: return 14;
+              1: return 20;
+              2: return 15;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 15;
-              1: return 14;
+              0: return 20;
+              1: return 16;
               2: return 10;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 21;
+              0: return 18;
               1: return 13;
-              2: return 11;
+              2: return 8;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 18;
-              1: return 11;
-              2: return 10;
+              0: return 15;
+              1: return 13;
+              2: return 8;
               default: return 0;
             endcase
           end
@@ -586,49 +586,49 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 14;
-              1: return 15;
-              2: return 17;
+              0: return 11;
+              1: return 13;
+              2: return 18;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 13;
-              1: return 19;
-              2: return 8;
+              0: return 10;
+              1: return 15;
+              2: return 12;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 15;
-              1: return 19;
-              2: return 11;
+              0: return 11;
+              1: return 14;
+              2: return 5;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 14;
+              0: return 12;
               1: return 15;
-              2: return 3;
+              2: return 5;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 19;
-              1: return 13;
-              2: return 10;
+              0: return 18;
+              1: return 14;
+              2: return 9;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 19;
-              1: return 13;
-              2: return 11;
+              0: return 20;
+              1: return 14;
+              2: return 9;
               default: return 0;
             endcase
           end
@@ -664,8 +664,8 @@ package lane_schedule_pkg;
           0: begin
             case (port)
               0: return 12;
-              1: return 16;
-              2: return 14;
+              1: return 18;
+              2: return 16;
               default: return 0;
             endcase
           end
@@ -679,37 +679,45 @@ package lane_schedule_pkg;
           end
           2: begin
             case (port)
-              0: return 21;
-              1: return 21;
-              2: return 13;
+              0: return 13;
+              1: return 18;
+              2: return 11;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 22;
-              1: return 22;
+              0: return 14;
+              1: return 16;
               2: return 7;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 20;
-              1: return 21;
-              2: return 11;
+              0: return 19;
+              1: return 15;
+              2: return 5;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
               0: return 20;
-              1: return 21;
-              2: return 6;
+              1: return 16;
+              2: return 5;
               default: return 0;
             endcase
           end
           6: begin
+            case (port)
+              0: return 24;
+              1: return 32;
+              2: return 2;
+              default: return 0;
+            endcase
+          end
+          7: begin
             case (port)
               0: return 24;
               1: return 24;
@@ -717,26 +725,18 @@ package lane_schedule_pkg;
               default: return 0;
             endcase
           end
-          7: begin
-            case (port)
-              0: return 16;
-              1: return 24;
-              2: return 1;
-              default: return 0;
-            endcase
-          end
           8: begin
             case (port)
               0: return 32;
               1: return 24;
-              2: return 1;
+              2: return 2;
               default: return 0;
             endcase
           end
           9: begin
             case (port)
               0: return 24;
-              1: return 32;
+              1: return 24;
               2: return 2;
               default: return 0;
             endcase
@@ -749,55 +749,55 @@ package lane_schedule_pkg;
           0: begin
             case (port)
               0: return 9;
-              1: return 13;
-              2: return 17;
+              1: return 10;
+              2: return 15;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 10;
-              1: return 13;
-              2: return 5;
+              0: return 11;
+              1: return 15;
+              2: return 11;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
               0: return 12;
-              1: return 19;
-              2: return 9;
+              1: return 17;
+              2: return 6;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 15;
-              1: return 14;
-              2: return 5;
+              0: return 12;
+              1: return 15;
+              2: return 3;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 16;
-              1: return 12;
+              0: return 12;
+              1: return 11;
               2: return 7;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 17;
-              1: return 9;
+              0: return 15;
+              1: return 10;
               2: return 8;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 15;
-              1: return 8;
+              0: return 13;
+              1: return 10;
               2: return 8;
               default: return 0;
             endcase
@@ -805,23 +805,23 @@ package lane_schedule_pkg;
           7: begin
             case (port)
               0: return 24;
-              1: return 24;
+              1: return 32;
               2: return 2;
               default: return 0;
             endcase
           end
           8: begin
             case (port)
-              0: return 16;
+              0: return 24;
               1: return 24;
-              2: return 1;
+              2: return 2;
               default: return 0;
             endcase
           end
           9: begin
             case (port)
-              0: return 32;
-              1: return 24;
+              0: return 24;
+              1: return 16;
               2: return 1;
               default: return 0;
             endcase
@@ -829,7 +829,7 @@ package lane_schedule_pkg;
           10: begin
             case (port)
               0: return 24;
-              1: return 32;
+              1: return 24;
               2: return 2;
               default: return 0;
             endcase
@@ -841,65 +841,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 9;
-              1: return 15;
-              2: return 10;
+              0: return 10;
+              1: return 14;
+              2: return 9;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
               0: return 11;
-              1: return 15;
-              2: return 6;
+              1: return 14;
+              2: return 7;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 9;
-              1: return 13;
+              0: return 10;
+              1: return 15;
               2: return 9;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 12;
-              1: return 14;
-              2: return 4;
+              0: return 10;
+              1: return 12;
+              2: return 6;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 10;
-              1: return 11;
-              2: return 7;
+              0: return 7;
+              1: return 10;
+              2: return 2;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 20;
-              1: return 16;
+              0: return 17;
+              1: return 18;
               2: return 8;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 22;
-              1: return 13;
-              2: return 8;
+              0: return 19;
+              1: return 14;
+              2: return 7;
               default: return 0;
             endcase
           end
           7: begin
             case (port)
               0: return 20;
-              1: return 11;
-              2: return 6;
+              1: return 16;
+              2: return 7;
               default: return 0;
             endcase
           end
@@ -948,65 +948,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h1d2010131a050c0b190e011107096904;
-              1: return 512'h257b26782421751a1613191c150309050e080106070400;
-              2: return 512'h6a17150337363816123504020c050f140e0167;
+              0: return 512'h221e170312090c0e1000040208;
+              1: return 512'h21741f27251e0d12090a0c0e07050004026203;
+              2: return 512'h191a1432312f0b000c0f0306120560;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h2613016f05080b0603;
-              1: return 512'h268424817e161a19131b15090e0569010807060300;
-              2: return 512'h6a0e061504020f100d67;
+              0: return 512'h1a2468040062120a0e0d05030108;
+              1: return 512'h21191a710f776b120e08090c0a0d100504030100;
+              2: return 512'h63130b1030012f0f16020307110660;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h136f0f1129196903050e0c09080107;
-              1: return 512'h25872622241b14721a1512030b00;
-              2: return 512'h10110f180613020a0b67;
+              0: return 512'h251d681924166208170013090c0d0e0a05040102;
+              1: return 512'h2180261f7d7a136e1e15030e0d121008;
+              2: return 512'h630c180a150413070660;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h16c1910271b1e1f2318121713150e1c1d22080305;
-              1: return 512'h1a1b0e25142120282624061609;
-              2: return 512'h39383c3a3536141a191c67;
+              0: return 512'h6517181c1d220e0b141b200c09120d0805;
+              1: return 512'h1c1823112719211f1e0e03120d;
+              2: return 512'h31322f0f160e0960;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h16c1910271b1e1f2318121c1d221713150e;
-              1: return 512'h19121b2416262825202114;
-              2: return 512'h353d3b39373816131b67;
+              0: return 512'h46517180e0b1c1d220c090d141b20;
+              1: return 512'h1c17180e0b21121e1f11192723;
+              2: return 512'h3334302f15080d60;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h5b5a53524b4a434259585150494841405d5c55544d4c454457564f4e47463f3e;
-              1: return 512'h6465626360615e5f5a5b52534a4b42435d5c55544d4c454457564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h54534c4b44433c3b52514a4942413a3956554e4d46453e3d504f4847403f3837;
+              1: return 512'h5d5e5b5c595a575853544b4c43443b3c56554e4d46453e3d504f4847403f3837;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5d5c55544d4c454457564f4e47463f3e5958515049484140;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a43425958515049484140;
-              2: return 512'h6667;
+              0: return 512'h56554e4d46453e3d504f4847403f383752514a4942413a39;
+              1: return 512'h5d5e5b5c595a575856554e4d46453e3d54534c4b44433c3b52514a4942413a39;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5d5c55544d4c454457564f4e47463f3e5b5a53524b4a4342;
-              1: return 512'h6564636261605f5e5c5d54554c4d444559585150494841405b5a53524b4a4342;
-              2: return 512'h6667;
+              0: return 512'h56554e4d46453e3d504f4847403f383754534c4b44433c3b;
+              1: return 512'h5e5d5c5b5a59585755564d4e45463d3e52514a4942413a3954534c4b44433c3b;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
@@ -1017,73 +1017,73 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h19070618130f080e100300040102;
-              1: return 512'h7b201e1d1b1a160f100e080503020b;
-              2: return 512'h1512170b38350913040f0d0a0308000767;
+              0: return 512'he2305130c030b0d0a0904;
+              1: return 512'h1e6b030d0508130c6209060400;
+              2: return 512'h19171407313011042f120e0509020f0b0160;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'hc1b08070a040b050603026901;
-              1: return 512'h14200e1a72111d1e1c1909000205100604010b;
-              2: return 512'h6a11050a01030967;
+              0: return 512'h200b680706050c080903;
+              1: return 512'h80742a7a1e7726130d060508070300;
+              2: return 512'h180b100c15320d020a0e0160;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h251c0b6f1316080f0e056903020604;
-              1: return 512'h29871420781a81750d7e1e1c0500021006040b;
-              2: return 512'h6a0d1637103601020c0567;
+              0: return 512'h81f031e09100c13046207;
+              1: return 512'h1b1d0f6e1e29060d050309080700;
+              2: return 512'h630f0d1060;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h226f1d001b0a08060b020e010503;
-              1: return 512'h290f20841a141d1b16080e1005030b;
-              2: return 512'h140c67;
+              0: return 512'h1a120e682800070504080306;
+              1: return 512'h1b297d7121621e050d130308090600;
+              2: return 512'h630e161160;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h3286c192526162011181a1f13171d1e120e10;
-              1: return 512'h2920161d101b1e27232421221c;
-              2: return 512'hf3c3a38371f1e1c1a67;
+              0: return 512'h465151819161b1c22230f171a1d1410111f;
+              1: return 512'h1b1d29162a241e1f27262520210e;
+              2: return 512'h3231303407110d0960;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h23216c19252616181a1f202213171d1e120e10;
-              1: return 512'h2919201d111c271e242322211b;
-              2: return 512'h370e3d3b3936351d1b1967;
+              0: return 512'h2120086515181916230f1b1c221410110e171a1d;
+              1: return 512'h1d1b15292a0f251f21201e262724;
+              2: return 512'h3130332f32120a0c60;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h5b5a53524b4a434259585150494841405d5c55544d4c454457564f4e47463f3e;
-              1: return 512'h6465626360615e5f5a5b52534a4b42435d5c55544d4c454457564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h54534c4b44433c3b52514a4942413a3956554e4d46453e3d504f4847403f3837;
+              1: return 512'h5d5e5b5c595a575853544b4c43443b3c56554e4d46453e3d504f4847403f3837;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5d5c55544d4c454457564f4e47463f3e5958515049484140;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445b5a53524b4a43425958515049484140;
-              2: return 512'h6667;
+              0: return 512'h56554e4d46453e3d504f4847403f383752514a4942413a39;
+              1: return 512'h5d5e5b5c595a575856554e4d46453e3d54534c4b44433c3b52514a4942413a39;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5d5c55544d4c454457564f4e47463f3e5b5a53524b4a4342;
-              1: return 512'h6564636261605f5e5c5d54554c4d444559585150494841405b5a53524b4a4342;
-              2: return 512'h6667;
+              0: return 512'h56554e4d46453e3d504f4847403f383754534c4b44433c3b;
+              1: return 512'h5e5d5c5b5a59585755564d4e45463d3e52514a4942413a3954534c4b44433c3b;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
@@ -1094,81 +1094,81 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h131811100b09170100080402;
-              1: return 512'h347b7869302f72190f1d0c041006020b;
-              2: return 512'h6a141236380535090c0b000a0767;
+              0: return 512'h201868141617090407080005;
+              1: return 512'h24257d716220776b171509160c070f08050b;
+              2: return 512'h6313110630072f1514000e0903020160;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h140c120a096f050806020301;
-              1: return 512'h3487693081752f7e1a1c0a061005010b;
-              2: return 512'h6a1613110a100e090867;
+              0: return 512'h1815291e280a06070b0c0004;
+              1: return 512'h247425176e20140a151606080f00040b;
+              2: return 512'hf1210143208010d0a60;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'hf6f6c252627281a1b1c23242221170a0b09010204;
-              1: return 512'h333184302e2f2d2120222c292a1a1908061005040b;
-              2: return 512'h3b150e371b1d180b350d050067;
+              0: return 512'h22180203681a1b09160c0f0507;
+              1: return 512'h21801f1e7a20252a2b24171505060800070b;
+              2: return 512'hc3215143102000b030960;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h2e2d6c1d1f1b1c27281a2417221908070c0b05016903;
-              1: return 512'h3133302e182f2d21222b2a2920191a0f08041006030b;
-              2: return 512'h6a0d39381c0767;
+              0: return 512'h1926271c1d1a1b0b16080f046206;
+              1: return 512'h2a2b242520211e1f0a15040c0508060b;
+              2: return 512'h63313316080260;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h2e6c1d1f1b1c1e27282618172209100b00040206;
-              1: return 512'h3433302229192b2c2a20210f1a0a6910080604030b;
-              2: return 512'h6a3c3a351a0a3706030f67;
+              0: return 512'h652627181c1d22230d1f161715090c0f07050b;
+              1: return 512'h2c182b2a1e1f252021150b040c0608;
+              2: return 512'h3230350b60;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h312f6c24261817221d1f251b1c23080604030105;
-              1: return 512'h34321e332f2a2c292120222b190c0806100503040b;
-              2: return 512'h3d3b36191067;
+              0: return 512'h2d6526271823171c1d22090d0a1516080f06040b;
+              1: return 512'h2e19171f2a2b2421201e160508620700;
+              2: return 512'h302f340a60;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h54534c4b44433c3b52514a4942413a39504f4847403f3837;
+              1: return 512'h5d5e5b5c595a575855564d4e45463d3e5152494a4142393a504f4847403f3837;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
-              2: return 512'h67;
+              0: return 512'h54534c4b44433c3b504f4847403f383752514a4942413a39;
+              1: return 512'h5e5d5c5b5a59585756554e4d46453e3d52514a4942413a39;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
-              2: return 512'h67;
+              0: return 512'h56554e4d46453e3d52514a4942413a39504f4847403f383754534c4b44433c3b;
+              1: return 512'h5d5e5b5c595a575855564d4e45463d3e54534c4b44433c3b;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
-              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
-              2: return 512'h6667;
+              0: return 512'h52514a4942413a39504f4847403f383756554e4d46453e3d;
+              1: return 512'h5e5d5c5b5a59585754534c4b44433c3b56554e4d46453e3d;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
@@ -1179,89 +1179,89 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h240110030607040b02;
-              1: return 512'h2a24191a0c0904060705030d02;
-              2: return 512'h151737053638040c100e0f121109000767;
+              0: return 512'h170301070006040b02;
+              1: return 512'h190417160b0705030d02;
+              2: return 512'h15133032052f17100f01090a000760;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h160906050a0b030c0169;
-              1: return 512'h7b2a1a190805000a0b0604010d;
-              2: return 512'h11130a0867;
+              0: return 512'h60d050e0207040c016203;
+              1: return 512'h297118196b050816020e0b0604010d;
+              2: return 512'h63100a310416030e070860;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h1a2a6f10080507030d060402;
-              1: return 512'h25872a097824817e721a190b05010a6906040d;
-              2: return 512'h6a0408180135021267;
+              0: return 512'h250e6808160307620b060402;
+              1: return 512'h8074247d6e25197718081702010b06040d;
+              2: return 512'h63140e070060;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'hc2b1b066f11170918040a0b050301;
-              1: return 512'h252a84756915191a0c060705030d;
-              2: return 512'h6a16081467;
+              0: return 512'h2968260b160e0c0203050601;
+              1: return 512'h202462187a15190f140b020c05030d;
+              2: return 512'h630660;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h1036c2c1f2022232d1d1b1a21191e25;
-              1: return 512'h251918281a2c241c29272610;
-              2: return 512'h133c3a361b0c67;
+              0: return 512'h365131d1c1718221e121121;
+              1: return 512'h18192a2b1a1b2728232416;
+              2: return 512'hc34312f160e60;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h1036c1b1c2c2d1d231a1f202221191e10;
-              1: return 512'h1a1719062528262724;
-              2: return 512'hf3b383d1a0d0967;
+              0: return 512'h2501651a1b2a2b171e1f2320241211;
+              1: return 512'h241819131d2728172221;
+              2: return 512'h2f123032180a0b60;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h6c03182c2d1f20222317191e1b1c1a;
-              1: return 512'h1d19272926252428;
-              2: return 512'he14393735190867;
+              0: return 512'h65192a2b28201e131d1f1a1b18;
+              1: return 512'h18281c232422211e1727;
+              2: return 512'h11092f34330f0860;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h52514a4942413a3954534c4b44433c3b504f4847403f3837;
+              1: return 512'h5d5e5b5c595a575855564d4e45463d3e54534c4b44433c3b504f4847403f3837;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
-              2: return 512'h67;
+              0: return 512'h54534c4b44433c3b504f4847403f383756554e4d46453e3d;
+              1: return 512'h5e5d5c5b5a5958575152494a4142393a56554e4d46453e3d;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
-              2: return 512'h67;
+              0: return 512'h5d5e5b5c595a575853544b4c43443b3c504f4847403f3837;
+              1: return 512'h56554e4d46453e3d52514a4942413a39;
+              2: return 512'h60;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
-              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
-              2: return 512'h6667;
+              0: return 512'h56554e4d46453e3d504f4847403f383752514a4942413a39;
+              1: return 512'h5e5d5c5b5a59585753544b4c43443b3c52514a4942413a39;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
@@ -1272,97 +1272,97 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'hc0001090f08040b02;
-              1: return 512'h200b1e791f76221d06000e04050f02;
-              2: return 512'h15363802141301090767;
+              0: return 512'h1e181b07000e0c040b02;
+              1: return 512'h24236f2a6b0c0a060e0b04050f02;
+              2: return 512'h62f30141301090760;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'he146f05040c06030d0169;
-              1: return 512'h20171e1c1f227e1a0b050e0306010f;
-              2: return 512'h6a13120d0867;
+              0: return 512'h1a0e170f020c06030d0162;
+              1: return 512'h29102472232a0c0a050e0306010f;
+              2: return 512'h630431120d0860;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h24190d09080f040c02;
-              1: return 512'h207c1e1f22141c1a0e69050f04;
-              2: return 512'h6a12111937350a0067;
+              0: return 512'h111268170a030f040c02;
+              1: return 512'h291575247d237a2a77170e62050f04;
+              2: return 512'h63130b08322f0a0060;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h25221f6f0d14051104030e01;
-              1: return 512'h201e841f1c81221b1a06000e0f03;
-              2: return 512'h18100a67;
+              0: return 512'h681c09070a1104030e01;
+              1: return 512'h2980240c232a050706020f03;
+              2: return 512'h161100100a60;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h232170090f0600050402;
-              1: return 512'h20881e721c040e0b05030f;
-              2: return 512'h1716080b013567;
+              0: return 512'h91d120c050402;
+              1: return 512'h291a2417020e0b05030f;
+              2: return 512'h1560;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h16156c1a2b2c2a19251b2129050d08060e110301;
-              1: return 512'h1a192826231c22242d271b691106040f;
-              2: return 512'h6a3635390a1a1d67;
+              0: return 512'h651b192b292a171d1e180a060f0e110301;
+              1: return 512'h1b2d2c19272526232421202807621106040f;
+              2: return 512'h632f3233080e0f60;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'ha6c1a2b2c1b21292a1d1f2025241019090f05020604;
-              1: return 512'h1d271c2d24282623221b11060f;
-              2: return 512'h3c3a371c0b040667;
+              0: return 512'h652b1c221f292a1a1d1e182021191705020604;
+              1: return 512'h1a23202127282526240e0511060f;
+              2: return 512'h34313533181960;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h6c1b211e2b2c282a1d2524101f20190d11010503;
-              1: return 512'h1e222326242d271c0b050f;
-              2: return 512'h3d3b381b0e67;
+              0: return 512'h651b2b1d1e221f292a1a17202119070f11010503;
+              1: return 512'h1c1a2c21202824272625230c060b050f;
+              2: return 512'h36303234170c60;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h59585150494841405b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6465626360615e5f5b5a53524b4a434257564f4e47463f3e;
-              2: return 512'h6667;
+              0: return 512'h52514a4942413a3954534c4b44433c3b504f4847403f3837;
+              1: return 512'h5d5e5b5c595a575854534c4b44433c3b504f4847403f3837;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5b5a53524b4a434257564f4e47463f3e;
-              1: return 512'h6564636261605f5e5c5d54554c4d44455859505148494041;
-              2: return 512'h67;
+              0: return 512'h54534c4b44433c3b504f4847403f3837;
+              1: return 512'h5e5d5c5b5a59585755564d4e45463d3e5152494a4142393a;
+              2: return 512'h60;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h5d5c55544d4c45445b5a53524b4a4342595851504948414057564f4e47463f3e;
-              1: return 512'h6465626360615e5f5d5c55544d4c45445958515049484140;
-              2: return 512'h67;
+              0: return 512'h56554e4d46453e3d54534c4b44433c3b52514a4942413a39504f4847403f3837;
+              1: return 512'h5d5e5b5c595a575856554e4d46453e3d52514a4942413a39;
+              2: return 512'h60;
               default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: return 512'h57564f4e47463f3e5d5c55544d4c45445958515049484140;
-              1: return 512'h6564636261605f5e5a5b52534a4b42435d5c55544d4c45445958515049484140;
-              2: return 512'h6667;
+              0: return 512'h504f4847403f383756554e4d46453e3d52514a4942413a39;
+              1: return 512'h5e5d5c5b5a59585753544b4c43443b3c56554e4d46453e3d52514a4942413a39;
+              2: return 512'h5f60;
               default: return '0;
             endcase
           end
@@ -1377,11 +1377,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 36;
-          1: return 12;
-          2: return 23;
-          3: return 20;
-          4: return 19;
+          0: return 34;
+          1: return 21;
+          2: return 22;
+          3: return 21;
+          4: return 21;
           5: return 2;
           6: return 2;
           7: return 2;
@@ -1390,12 +1390,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 33;
-          1: return 18;
+          0: return 38;
+          1: return 19;
           2: return 27;
-          3: return 11;
-          4: return 21;
-          5: return 21;
+          3: return 12;
+          4: return 22;
+          5: return 22;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1404,12 +1404,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 28;
-          1: return 16;
-          2: return 30;
-          3: return 23;
-          4: return 28;
-          5: return 16;
+          0: return 31;
+          1: return 23;
+          2: return 37;
+          3: return 21;
+          4: return 25;
+          5: return 15;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1419,13 +1419,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 30;
-          1: return 16;
-          2: return 27;
-          3: return 11;
-          4: return 14;
-          5: return 16;
-          6: return 14;
+          0: return 34;
+          1: return 21;
+          2: return 25;
+          3: return 15;
+          4: return 15;
+          5: return 18;
+          6: return 12;
           7: return 2;
           8: return 2;
           9: return 2;
@@ -1435,13 +1435,13 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 24;
-          1: return 17;
-          2: return 21;
-          3: return 9;
-          4: return 16;
+          0: return 30;
+          1: return 22;
+          2: return 24;
+          3: return 12;
+          4: return 14;
           5: return 16;
-          6: return 21;
+          6: return 18;
           7: return 13;
           8: return 2;
           9: return 2;
@@ -1458,11 +1458,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 512'hb7b1adaba7a1746e716b6568625f5956534a4d494c4744403b3e3a342e1f190d0a070400;
-          1: return 512'hb1aba55653221c16130d0400;
-          2: return 512'hb7b3b1aba56e715c595037312e2c2b28251f13100d0400;
-          3: return 512'hb7b4b1adaba7a580928f89869e9b7d957a8c7700;
-          4: return 512'hb7b1a7aba5a18098928986839b7d957a8c7700;
+          0: return 512'hd5cfc9c3c2bf8f807a7d7774716e6b65625849433d372825221f1c19160d0a070400;
+          1: return 512'hd5cb898c83656253564d4746413a343122130d0400;
+          2: return 512'hd5d1cfc5c3c2928677685f5b50312e2b2213100d0400;
+          3: return 512'hd5d1cfcbc9c5c2bf9eb0ada7a4bcb99bb398aa9500;
+          4: return 512'hd1d5cbcfc5c9bfc29eb6b0a7a4a1b99bb398aa9500;
           5: return 512'h100;
           6: return 512'h100;
           7: return 512'h100;
@@ -1471,12 +1471,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 512'hb1aba5746e716568625f59534a4d4744413e3b38352f2c25221f1c19130d0a0400;
-          1: return 512'hb3b1adaba55953443e2f2c2213100d070400;
-          2: return 512'hb7b1ab6e716b6568625c56504a4d413b32291f191c16100d0a0400;
-          3: return 512'hb7b1aba7a5a15629100400;
-          4: return 512'hb7b4b1aea8a5a28180928f89869e9b7d957a8c7700;
-          5: return 512'hb4b7b1aea8a2a5818098928986839b7d957a8c7700;
+          0: return 512'hd1c5c38f8683807a7d7771746e655f5c585356504d4a4744413e3b3831221f1c19160d0a0400;
+          1: return 512'hc3bf898c7a7d74655f535647413122100d0400;
+          2: return 512'hd5cfcbc38677716b686250443e342f2c28251f1913100d0a070400;
+          3: return 512'hd5cfc392622f2c1c13100400;
+          4: return 512'hd5d2cfccc9c6c3c09f9eb0ada7a4bcb99bb398aa9500;
+          5: return 512'hd2d5cccfc6c9c3c09f9eb6b0a7a4a1b99bb398aa9500;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1485,12 +1485,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 512'hb7aba7a5a16e71625f56534a4d4744403e383428221c19130d0a0400;
-          1: return 512'hb7aba55653443e2c28221c13100d0400;
-          2: return 512'hb1aeaba8a5a28180899e8c7774656862594a4d403b2e221f19100d0a0400;
-          3: return 512'hb3aeb1adaba8a5a2818089838c77592e2c16100d070400;
-          4: return 512'hb7b1ab8180928f869b7d957a6e716b65685c503b31251c191f0a0400;
-          5: return 512'hb7b4b1a580819892869b7d957a100400;
+          0: return 512'hd5cfc3928f83807a7d776e6b5f5c58504d413b372c28221f1c19100d0a0400;
+          1: return 512'hd5cfc5c3bf898c7a7d745f535647412f2c221c100d0400;
+          2: return 512'hd2d5cfccc9c6c3c09eb0bcb99baa95898c8674716253564a47433e32251c1f19100d0a0400;
+          3: return 512'hd5cccfc9c39f9eb0a1b99baa95686232130d070400;
+          4: return 512'hd2cbc6c9c39f9eada7a4b3988677716550433e1f19130a0400;
+          5: return 512'hd1c9c39f9eb6a7a4b3986535160400;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1500,13 +1500,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 512'hb1aba7746b6568625f56534a4d40443b3e37342f25221f1c1913100d0a00;
-          1: return 512'hb1a5a15c5653322c28221c13100d0700;
-          2: return 512'hb7b1adaba56e7165686259504a4d47403b2c281f1c19160d0a0400;
-          3: return 512'hb7b3b1a559442e100d0400;
-          4: return 512'hb7b4aeaba581809892869e957a00;
-          5: return 512'hb7aeaba5a1809289839b7d957a8c7700;
-          6: return 512'hb7a8aba7a5808f89869b7d8c7700;
+          0: return 512'hc38683807a7d7774716e6b625853564d4a4744413e3b38312c281f22191c100d0a00;
+          1: return 512'hc9c37a7d74686253564741312f2c1c22100d070400;
+          2: return 512'hcfc9c3928f898c867771655f5c50443e34251f1916130a0400;
+          3: return 512'hd1cfc9c5c3bf898c655f2f13100400;
+          4: return 512'hd5d2cfccc9c3bf9eb6b0a4bcb39800;
+          5: return 512'hd5cfcbc6c9c5c39eb0a7a1b99bb398aa9500;
+          6: return 512'hd5cfc99eada7a4b99baa9500;
           7: return 512'h100;
           8: return 512'h100;
           9: return 512'h100;
@@ -1516,14 +1516,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 512'hb7b1aba5a1625f56534a4d41443e3b3825221c19130d0a00;
-          1: return 512'hb7b4b1aba55653443e29221c13100d0700;
-          2: return 512'hb7b1adaba7a5746b625950413b34291c16100d0a00;
-          3: return 512'hb7b1aba5592f100d00;
-          4: return 512'hb7b16e7165684a4d472f2c1f190a0400;
-          5: return 512'hae80818986839e957a8c775c322c0400;
-          6: return 512'hb4a8a28180928f869b7d8c776e7165681f190a0400;
-          7: return 512'ha8a280819892899b7d957a0400;
+          0: return 512'hcfcbc9c5c39283807a7d6e625f5356504447413e3b2825221c19130d0a00;
+          1: return 512'hd5cfc9c3bf898c7a7d74625f47412c221c13100d0700;
+          2: return 512'hd5d1cfc9c3898c8677746b655c4d443e372c1c16100d0a00;
+          3: return 512'hd5cfc9c3655356322f100d00;
+          4: return 512'hd5cf8f867771594a321f190a0400;
+          5: return 512'hccc09e9fb6a7bcb398aa9568352f0400;
+          6: return 512'hd2c69f9eb0a4a1b99baa9571501f190a0400;
+          7: return 512'hc6c09f9eb0ada4b99bb3980400;
           8: return 512'h100;
           9: return 512'h100;
           10: return 512'h100;
@@ -1537,32 +1537,32 @@ package lane_schedule_pkg;
 
   function automatic int recip_count(int variant);
     case (variant)
-      0: return 9;
-      1: return 10;
-      2: return 9;
-      3: return 8;
-      4: return 8;
+      0: return 10;
+      1: return 7;
+      2: return 8;
+      3: return 6;
+      4: return 7;
       default: return 0;
     endcase
   endfunction
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
-      0: return 512'h260f0e080507010c00;
-      1: return 512'h140c0b0d1103080a0200;
-      2: return 512'h122e112d0b02100800;
-      3: return 512'h2b2a110210010400;
-      4: return 512'h160e150d0c010b00;
+      0: return 512'h13250f24190a10020100;
+      1: return 512'h508040e030900;
+      2: return 512'hb2d091429280800;
+      3: return 512'h292526160600;
+      4: return 512'h10110a04010200;
       default: return '0;
     endcase
   endfunction
 
   function automatic int demap_count(int variant);
     case (variant)
-      0: return 3;
+      0: return 5;
       1: return 4;
-      2: return 7;
-      3: return 5;
+      2: return 5;
+      3: return 3;
       4: return 5;
       default: return 0;
     endcase
@@ -1570,11 +1570,11 @@ package lane_schedule_pkg;
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] demap_sources(int variant);
     case (variant)
-      0: return 512'h1f1d1c;
-      1: return 512'h241e1f19;
-      2: return 512'h170b0c00090f10;
-      3: return 512'h1d1b1a1c10;
-      4: return 512'h2419252107;
+      0: return 512'h201b1c1817;
+      1: return 512'h1c1a1d11;
+      2: return 512'h1922041500;
+      3: return 512'h1b1c06;
+      4: return 512'h21120a1d04;
       default: return '0;
     endcase
   endfunction
@@ -1583,16 +1583,38 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (lane)
-          0: return 6;
-          1: return 7;
+          0: return 8;
+          1: return 8;
           2: return 5;
-          3: return 3;
+          3: return 4;
           4: return 2;
           5: return 2;
           default: return 0;
         endcase
       end
       1: begin
+        case (lane)
+          0: return 7;
+          1: return 8;
+          2: return 5;
+          3: return 4;
+          4: return 2;
+          5: return 2;
+          default: return 0;
+        endcase
+      end
+      2: begin
+        case (lane)
+          0: return 8;
+          1: return 8;
+          2: return 6;
+          3: return 5;
+          4: return 2;
+          5: return 2;
+          default: return 0;
+        endcase
+      end
+      3: begin
         case (lane)
           0: return 9;
           1: return 8;
@@ -1603,34 +1625,12 @@ package lane_schedule_pkg;
           default: return 0;
         endcase
       end
-      2: begin
-        case (lane)
-          0: return 7;
-          1: return 7;
-          2: return 5;
-          3: return 4;
-          4: return 2;
-          5: return 2;
-          default: return 0;
-        endcase
-      end
-      3: begin
-        case (lane)
-          0: return 9;
-          1: return 9;
-          2: return 5;
-          3: return 4;
-          4: return 2;
-          5: return 2;
-          default: return 0;
-        endcase
-      end
       4: begin
         case (lane)
           0: return 8;
-          1: return 8;
+          1: return 7;
           2: return 5;
-          3: return 4;
+          3: return 3;
           4: return 2;
           5: return 2;
           default: return 0;
@@ -1644,56 +1644,56 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (lane)
-          0: return 512'h380701090c67;
-          1: return 512'h3a05080b031067;
-          2: return 512'h3d0c021567;
-          3: return 512'h140467;
-          4: return 512'hd67;
-          5: return 512'h667;
+          0: return 512'h2f03041202090160;
+          1: return 512'h310e080d03050f60;
+          2: return 512'h3002060060;
+          3: return 512'hf160760;
+          4: return 512'hb60;
+          5: return 512'h360;
           default: return '0;
         endcase
       end
       1: begin
         case (lane)
-          0: return 512'h35180613000a080267;
-          1: return 512'h3a080a0307060c67;
-          2: return 512'h3d05130a0d67;
-          3: return 512'h1f0a0967;
-          4: return 512'h467;
-          5: return 512'h167;
+          0: return 512'h32051300070960;
+          1: return 512'h3003080709061160;
+          2: return 512'h2f120a0e60;
+          3: return 512'h7020160;
+          4: return 512'h1260;
+          5: return 512'h260;
           default: return '0;
         endcase
       end
       2: begin
         case (lane)
-          0: return 512'h38170904080067;
-          1: return 512'h3a050803060767;
-          2: return 512'h3d090c0f67;
-          3: return 512'h1b100a67;
-          4: return 512'he67;
-          5: return 512'hd67;
+          0: return 512'h3316170007050860;
+          1: return 512'h300b0a0414060960;
+          2: return 512'h2f0115000b60;
+          3: return 512'h1500080a60;
+          4: return 512'h260;
+          5: return 512'h160;
           default: return '0;
         endcase
       end
       3: begin
         case (lane)
-          0: return 512'h3d1007050b04060067;
-          1: return 512'h390a0b070609051167;
-          2: return 512'h3c04091267;
-          3: return 512'h1b0c0867;
-          4: return 512'hf67;
-          5: return 512'he67;
+          0: return 512'h3208041703060b0060;
+          1: return 512'h2f0b0d020f050160;
+          2: return 512'h340a170f0360;
+          3: return 512'h8160e60;
+          4: return 512'h1060;
+          5: return 512'h860;
           default: return '0;
         endcase
       end
       4: begin
         case (lane)
-          0: return 512'h390c090f050b0067;
-          1: return 512'h3a14050d0f060967;
-          2: return 512'h3d09070167;
-          3: return 512'ha0d0867;
-          4: return 512'h1367;
-          5: return 512'h1267;
+          0: return 512'h330c1705020b0060;
+          1: return 512'h320e070f060960;
+          2: return 512'h2f09070160;
+          3: return 512'h120860;
+          4: return 512'h1360;
+          5: return 512'h1260;
           default: return '0;
         endcase
       end
@@ -1706,11 +1706,11 @@ package lane_schedule_pkg;
   // takes LOOP_BITS bits; the others take WORD_BITS.
   function automatic logic [LIST_SIZE-1:0] loop_registers(int variant);
     case (variant)
-      0: return 64'h1e7fffff;
-      1: return 64'hffc9ffff;
-      2: return 64'h3f81ffff;
-      3: return 64'hf8fffff;
-      4: return 64'h3e1effff;
+      0: return 64'hefffff;
+      1: return 64'h6fffff;
+      2: return 64'hf07fff;
+      3: return 64'h1c1fdff;
+      4: return 64'hf9effff;
       default: return '0;
     endcase
   endfunction
@@ -1723,61 +1723,56 @@ package lane_schedule_pkg;
           0: begin
             case (index)
               0: return 3;
-              1: return 6;
-              2: return 2;
-              3: return 4;
-              4: return 3;
-              5: return 5;
-              6: return 2;
-              7: return 4;
-              8: return 6;
-              9: return 2;
-              10: return 3;
-              11: return 5;
-              12: return 5;
-              13: return 2;
-              14: return 5;
-              15: return 3;
-              16: return 4;
+              1: return 3;
+              2: return 3;
+              3: return 3;
+              4: return 6;
+              5: return 3;
+              6: return 3;
+              7: return 3;
+              8: return 2;
+              9: return 4;
+              10: return 4;
+              11: return 3;
+              12: return 3;
+              13: return 5;
+              14: return 4;
+              15: return 2;
+              16: return 3;
               17: return 2;
-              18: return 3;
+              18: return 4;
               19: return 5;
-              20: return 3;
-              21: return 3;
-              22: return 3;
-              23: return 2;
-              24: return 2;
+              20: return 2;
+              21: return 2;
+              22: return 2;
+              23: return 4;
+              24: return 3;
               25: return 3;
-              26: return 2;
-              27: return 4;
-              28: return 5;
-              29: return 3;
-              30: return 1;
-              31: return 1;
-              32: return 3;
+              26: return 3;
+              27: return 3;
+              28: return 3;
+              29: return 2;
+              30: return 2;
+              31: return 2;
+              32: return 1;
               33: return 2;
               34: return 2;
               35: return 1;
-              36: return 2;
-              37: return 2;
-              38: return 2;
+              36: return 3;
+              37: return 1;
+              38: return 1;
               39: return 1;
-              40: return 1;
-              41: return 2;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
               0: return 3;
-              1: return 2;
-              2: return 2;
-              3: return 2;
+              1: return 4;
+              2: return 3;
+              3: return 3;
               4: return 2;
-              5: return 1;
-              6: return 1;
-              7: return 1;
-              8: return 1;
+              5: return 2;
               default: return 0;
             endcase
           end
@@ -1825,62 +1820,60 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
+              0: return 5;
               1: return 3;
-              2: return 4;
-              3: return 5;
-              4: return 4;
-              5: return 5;
-              6: return 2;
-              7: return 4;
-              8: return 2;
-              9: return 3;
-              10: return 3;
-              11: return 4;
-              12: return 3;
-              13: return 3;
+              2: return 2;
+              3: return 6;
+              4: return 7;
+              5: return 4;
+              6: return 3;
+              7: return 3;
+              8: return 8;
+              9: return 2;
+              10: return 2;
+              11: return 2;
+              12: return 2;
+              13: return 2;
               14: return 4;
               15: return 4;
-              16: return 5;
-              17: return 2;
-              18: return 2;
-              19: return 2;
-              20: return 3;
-              21: return 1;
+              16: return 4;
+              17: return 6;
+              18: return 3;
+              19: return 4;
+              20: return 2;
+              21: return 2;
               22: return 2;
               23: return 2;
               24: return 2;
-              25: return 5;
-              26: return 2;
-              27: return 4;
-              28: return 3;
+              25: return 2;
+              26: return 3;
+              27: return 2;
+              28: return 2;
               29: return 4;
-              30: return 6;
-              31: return 2;
+              30: return 3;
+              31: return 4;
               32: return 3;
               33: return 3;
-              34: return 2;
-              35: return 2;
+              34: return 3;
+              35: return 3;
               36: return 1;
-              37: return 2;
+              37: return 1;
               38: return 2;
               39: return 1;
               40: return 2;
               41: return 1;
+              42: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 3;
+              0: return 5;
               1: return 2;
               2: return 2;
               3: return 3;
               4: return 1;
               5: return 2;
-              6: return 1;
-              7: return 1;
-              8: return 1;
               default: return 0;
             endcase
           end
@@ -1929,72 +1922,64 @@ package lane_schedule_pkg;
           0: begin
             case (index)
               0: return 4;
-              1: return 4;
-              2: return 5;
-              3: return 5;
+              1: return 3;
+              2: return 2;
+              3: return 3;
               4: return 5;
               5: return 3;
               6: return 3;
               7: return 4;
               8: return 5;
               9: return 6;
-              10: return 3;
-              11: return 4;
-              12: return 3;
-              13: return 2;
+              10: return 6;
+              11: return 6;
+              12: return 2;
+              13: return 3;
               14: return 2;
-              15: return 3;
-              16: return 4;
-              17: return 3;
-              18: return 3;
-              19: return 2;
-              20: return 2;
-              21: return 1;
-              22: return 1;
-              23: return 4;
-              24: return 2;
+              15: return 2;
+              16: return 1;
+              17: return 1;
+              18: return 1;
+              19: return 1;
+              20: return 4;
+              21: return 5;
+              22: return 4;
+              23: return 6;
+              24: return 3;
               25: return 3;
-              26: return 2;
+              26: return 3;
               27: return 2;
               28: return 2;
               29: return 2;
-              30: return 1;
-              31: return 2;
+              30: return 2;
+              31: return 1;
               32: return 1;
               33: return 2;
-              34: return 2;
-              35: return 2;
-              36: return 3;
-              37: return 2;
-              38: return 2;
-              39: return 2;
+              34: return 1;
+              35: return 1;
+              36: return 1;
+              37: return 1;
+              38: return 1;
+              39: return 1;
               40: return 2;
-              41: return 1;
+              41: return 2;
               42: return 1;
               43: return 1;
               44: return 1;
-              45: return 2;
-              46: return 2;
-              47: return 2;
-              48: return 1;
-              49: return 2;
-              50: return 1;
-              51: return 1;
-              52: return 1;
+              45: return 1;
+              46: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 2;
+              0: return 3;
               1: return 2;
-              2: return 2;
-              3: return 1;
-              4: return 1;
+              2: return 3;
+              3: return 2;
+              4: return 2;
               5: return 1;
-              6: return 2;
-              7: return 2;
-              8: return 1;
+              6: return 1;
               default: return 0;
             endcase
           end
@@ -2042,66 +2027,61 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
-              1: return 3;
-              2: return 5;
+              0: return 6;
+              1: return 4;
+              2: return 4;
               3: return 4;
-              4: return 3;
+              4: return 4;
               5: return 3;
-              6: return 6;
-              7: return 3;
-              8: return 3;
-              9: return 4;
-              10: return 4;
-              11: return 2;
-              12: return 4;
-              13: return 2;
-              14: return 2;
-              15: return 2;
-              16: return 4;
-              17: return 3;
+              6: return 5;
+              7: return 4;
+              8: return 4;
+              9: return 3;
+              10: return 3;
+              11: return 3;
+              12: return 3;
+              13: return 3;
+              14: return 5;
+              15: return 3;
+              16: return 2;
+              17: return 2;
               18: return 2;
               19: return 2;
-              20: return 1;
+              20: return 2;
               21: return 2;
-              22: return 2;
-              23: return 2;
+              22: return 4;
+              23: return 4;
               24: return 4;
-              25: return 4;
-              26: return 5;
-              27: return 5;
-              28: return 2;
-              29: return 2;
+              25: return 2;
+              26: return 4;
+              27: return 3;
+              28: return 3;
+              29: return 3;
               30: return 2;
               31: return 1;
-              32: return 1;
-              33: return 1;
+              32: return 2;
+              33: return 2;
               34: return 1;
               35: return 1;
-              36: return 2;
-              37: return 1;
-              38: return 1;
-              39: return 1;
+              36: return 1;
+              37: return 2;
+              38: return 3;
+              39: return 2;
               40: return 1;
-              41: return 1;
-              42: return 2;
-              43: return 2;
-              44: return 1;
-              45: return 1;
+              41: return 2;
+              42: return 1;
+              43: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 3;
-              1: return 2;
-              2: return 1;
-              3: return 3;
-              4: return 1;
-              5: return 2;
-              6: return 2;
-              7: return 1;
-              8: return 1;
+              0: return 2;
+              1: return 3;
+              2: return 3;
+              3: return 2;
+              4: return 2;
+              5: return 3;
               default: return 0;
             endcase
           end
@@ -2149,49 +2129,49 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 4;
+              0: return 3;
               1: return 5;
-              2: return 4;
-              3: return 3;
-              4: return 4;
-              5: return 3;
-              6: return 4;
-              7: return 3;
+              2: return 6;
+              3: return 4;
+              4: return 7;
+              5: return 4;
+              6: return 6;
+              7: return 5;
               8: return 4;
-              9: return 4;
-              10: return 4;
-              11: return 5;
+              9: return 5;
+              10: return 6;
+              11: return 3;
               12: return 5;
-              13: return 6;
+              13: return 4;
               14: return 4;
-              15: return 4;
+              15: return 2;
               16: return 3;
-              17: return 2;
-              18: return 2;
+              17: return 3;
+              18: return 5;
               19: return 2;
-              20: return 3;
+              20: return 2;
               21: return 2;
-              22: return 2;
-              23: return 2;
-              24: return 1;
-              25: return 2;
-              26: return 2;
+              22: return 1;
+              23: return 4;
+              24: return 3;
+              25: return 3;
+              26: return 5;
               27: return 3;
               28: return 2;
               29: return 2;
               30: return 2;
-              31: return 3;
+              31: return 1;
               32: return 2;
-              33: return 4;
-              34: return 2;
+              33: return 2;
+              34: return 1;
               35: return 2;
-              36: return 3;
-              37: return 2;
+              36: return 2;
+              37: return 1;
               38: return 1;
               39: return 1;
               40: return 1;
-              41: return 1;
-              42: return 1;
+              41: return 2;
+              42: return 2;
               43: return 1;
               44: return 1;
               45: return 1;
@@ -2201,14 +2181,13 @@ package lane_schedule_pkg;
           1: begin
             case (index)
               0: return 2;
-              1: return 3;
+              1: return 2;
               2: return 3;
-              3: return 2;
-              4: return 1;
+              3: return 3;
+              4: return 3;
               5: return 2;
-              6: return 1;
+              6: return 2;
               7: return 1;
-              8: return 1;
               default: return 0;
             endcase
           end
@@ -2262,99 +2241,94 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hc05;
-              1: return 512'hd0e03020506;
-              2: return 512'h207;
-              3: return 512'hd020106;
-              4: return 512'h20107;
-              5: return 512'hd0e000105;
-              6: return 512'h205;
-              7: return 512'h2010006;
-              8: return 512'h100400010207;
-              9: return 512'h100;
-              10: return 512'h506;
-              11: return 512'h2010c0007;
-              12: return 512'hf100c0100;
-              13: return 512'h205;
-              14: return 512'h30c040006;
-              15: return 512'h10007;
-              16: return 512'hc030206;
-              17: return 512'h7;
-              18: return 512'hc0302;
-              19: return 512'hd0c0f0401;
-              20: return 512'h20105;
-              21: return 512'hc0300;
-              22: return 512'h201;
-              23: return 512'h306;
-              24: return 512'h307;
-              25: return 512'he0300;
-              26: return 512'h1000;
-              27: return 512'h10020401;
-              28: return 512'he02100400;
-              29: return 512'hf0203;
-              30: return 512'h4;
-              31: return 512'h3;
-              32: return 512'hc0002;
-              33: return 512'h1;
-              34: return 512'h104;
-              35: return 512'h4;
-              36: return 512'h2;
-              37: return 512'h1;
-              38: return 512'h402;
-              39: return 512'h4;
-              40: return 512'h2;
-              41: return 512'hf0c;
+              0: return 512'hd0005;
+              1: return 512'h206;
+              2: return 512'h10007;
+              3: return 512'h205;
+              4: return 512'hf0d0e010006;
+              5: return 512'h10207;
+              6: return 512'h20506;
+              7: return 512'h507;
+              8: return 512'h10c;
+              9: return 512'hf030102;
+              10: return 512'h3000106;
+              11: return 512'h30201;
+              12: return 512'h30007;
+              13: return 512'h100c040201;
+              14: return 512'hd030200;
+              15: return 512'h302;
+              16: return 512'h4010c;
+              17: return 512'h105;
+              18: return 512'hc0206;
+              19: return 512'h40c000607;
+              20: return 512'h407;
+              21: return 512'h201;
+              22: return 512'h1000;
+              23: return 512'he0f0300;
+              24: return 512'h10405;
+              25: return 512'h20006;
+              26: return 512'h20c07;
+              27: return 512'hd1003;
+              28: return 512'he04;
+              29: return 512'hf03;
+              30: return 512'hf02;
+              31: return 512'h102;
+              32: return 512'h4;
+              33: return 512'h102;
+              34: return 512'h1004;
+              35: return 512'h2;
+              36: return 512'hd0110;
+              37: return 512'h2;
+              38: return 512'hc;
+              39: return 512'h0;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h40002;
-              1: return 512'h300;
-              2: return 512'h300;
-              3: return 512'h300;
-              4: return 512'h400;
-              5: return 512'h0;
-              6: return 512'h2;
-              7: return 512'h0;
-              8: return 512'h0;
+              0: return 512'h40100;
+              1: return 512'h4030002;
+              2: return 512'h30401;
+              3: return 512'h30001;
+              4: return 512'h301;
+              5: return 512'h400;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h1;
-              1: return 512'h1;
-              2: return 512'h2;
+              0: return 512'h3;
+              1: return 512'h0;
+              2: return 512'h4;
               3: return 512'h2;
               4: return 512'h3;
-              5: return 512'h3;
+              5: return 512'h0;
               6: return 512'h4;
-              7: return 512'h4;
-              8: return 512'h2;
-              9: return 512'h3;
-              10: return 512'h3;
+              7: return 512'h2;
+              8: return 512'h3;
+              9: return 512'h0;
+              10: return 512'h4;
               11: return 512'h4;
               12: return 512'h4;
               13: return 512'h0;
-              14: return 512'h2;
-              15: return 512'h1;
-              16: return 512'h0;
-              17: return 512'h3;
-              18: return 512'h1;
-              19: return 512'h4;
+              14: return 512'h0;
+              15: return 512'h3;
+              16: return 512'h2;
+              17: return 512'h0;
+              18: return 512'h4;
+              19: return 512'h3;
               20: return 512'h2;
-              21: return 512'h1;
-              22: return 512'h3;
+              21: return 512'h2;
+              22: return 512'h4;
               23: return 512'h3;
               24: return 512'h4;
               25: return 512'h2;
               26: return 512'h4;
               27: return 512'h3;
-              28: return 512'h2;
-              29: return 512'h4;
-              30: return 512'h3;
-              31: return 512'h0;
+              28: return 512'h0;
+              29: return 512'h0;
+              30: return 512'h1;
+              31: return 512'h2;
               default: return '0;
             endcase
           end
@@ -2365,99 +2339,97 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h20706;
-              1: return 512'h20307;
-              2: return 512'h2010008;
-              3: return 512'hd03020106;
-              4: return 512'hf000207;
-              5: return 512'h100c030008;
-              6: return 512'h106;
-              7: return 512'h3000107;
-              8: return 512'h8;
-              9: return 512'h10308;
-              10: return 512'h10206;
-              11: return 512'h301000c;
-              12: return 512'h20006;
-              13: return 512'h50007;
-              14: return 512'hc040008;
-              15: return 512'hc000206;
-              16: return 512'hd0305000c;
-              17: return 512'h407;
-              18: return 512'h508;
-              19: return 512'h500;
-              20: return 512'h50c07;
-              21: return 512'h8;
-              22: return 512'h500;
-              23: return 512'h402;
-              24: return 512'h502;
-              25: return 512'h50d0e0401;
-              26: return 512'h400;
-              27: return 512'he100103;
-              28: return 512'hf0002;
-              29: return 512'hd100501;
-              30: return 512'h50e0f030400;
-              31: return 512'h502;
-              32: return 512'he0104;
-              33: return 512'he0003;
-              34: return 512'h1002;
-              35: return 512'h1005;
-              36: return 512'h4;
-              37: return 512'hf05;
-              38: return 512'hd04;
+              0: return 512'h10030c06;
+              1: return 512'h10307;
+              2: return 512'h108;
+              3: return 512'hd04000c0207;
+              4: return 512'h20d050f030008;
+              5: return 512'h3020106;
+              6: return 512'h30106;
+              7: return 512'h20007;
+              8: return 512'hd00040e0c020108;
+              9: return 512'h6;
+              10: return 512'h302;
+              11: return 512'h208;
+              12: return 512'h100;
+              13: return 512'hc02;
+              14: return 512'h3050006;
+              15: return 512'hc040207;
+              16: return 512'h5020708;
+              17: return 512'hd050f100400;
+              18: return 512'he0001;
+              19: return 512'hc010200;
+              20: return 512'h408;
+              21: return 512'h400;
+              22: return 512'h502;
+              23: return 512'h506;
+              24: return 512'h507;
+              25: return 512'h408;
+              26: return 512'h50e04;
+              27: return 512'h205;
+              28: return 512'he04;
+              29: return 512'h10f1005;
+              30: return 512'hf0201;
+              31: return 512'hd0f0c00;
+              32: return 512'h100c03;
+              33: return 512'h100102;
+              34: return 512'hf1005;
+              35: return 512'h100c04;
+              36: return 512'h1;
+              37: return 512'h0;
+              38: return 512'hc01;
               39: return 512'h0;
-              40: return 512'hf04;
-              41: return 512'h3;
+              40: return 512'h100c;
+              41: return 512'h1;
+              42: return 512'h3;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h40200;
+              0: return 512'h403010002;
               1: return 512'h500;
-              2: return 512'h502;
-              3: return 512'h40200;
-              4: return 512'h0;
-              5: return 512'h402;
-              6: return 512'h0;
-              7: return 512'h2;
-              8: return 512'h0;
+              2: return 512'h501;
+              3: return 512'h40100;
+              4: return 512'h1;
+              5: return 512'h400;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h3;
-              1: return 512'h4;
-              2: return 512'h4;
-              3: return 512'h5;
-              4: return 512'h5;
-              5: return 512'h0;
+              0: return 512'h0;
+              1: return 512'h2;
+              2: return 512'h1;
+              3: return 512'h3;
+              4: return 512'h2;
+              5: return 512'h4;
               6: return 512'h3;
-              7: return 512'h1;
-              8: return 512'h0;
-              9: return 512'h0;
-              10: return 512'h1;
-              11: return 512'h1;
-              12: return 512'h2;
-              13: return 512'h2;
-              14: return 512'h3;
-              15: return 512'h3;
-              16: return 512'h0;
+              7: return 512'h5;
+              8: return 512'h4;
+              9: return 512'h4;
+              10: return 512'h5;
+              11: return 512'h5;
+              12: return 512'h4;
+              13: return 512'h4;
+              14: return 512'h5;
+              15: return 512'h5;
+              16: return 512'h4;
               17: return 512'h4;
-              18: return 512'h1;
+              18: return 512'h5;
               19: return 512'h5;
-              20: return 512'h2;
-              21: return 512'h4;
-              22: return 512'h3;
-              23: return 512'h5;
-              24: return 512'h4;
-              25: return 512'h4;
-              26: return 512'h5;
-              27: return 512'h5;
+              20: return 512'h4;
+              21: return 512'h2;
+              22: return 512'h5;
+              23: return 512'h3;
+              24: return 512'h2;
+              25: return 512'h2;
+              26: return 512'h3;
+              27: return 512'h3;
               28: return 512'h4;
-              29: return 512'h2;
+              29: return 512'h4;
               30: return 512'h5;
-              31: return 512'h3;
+              31: return 512'h5;
               default: return '0;
             endcase
           end
@@ -2468,110 +2440,102 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd030006;
-              1: return 512'h3010207;
-              2: return 512'h504010008;
-              3: return 512'hc00040309;
-              4: return 512'hc02000406;
-              5: return 512'he0107;
-              6: return 512'hf0108;
-              7: return 512'h1040009;
-              8: return 512'hd0c010007;
-              9: return 512'h50e00010208;
-              10: return 512'hd0309;
-              11: return 512'h1003010c;
-              12: return 512'h100502;
-              13: return 512'h506;
-              14: return 512'h407;
-              15: return 512'he0003;
-              16: return 512'hd01020c;
-              17: return 512'h40f06;
-              18: return 512'h50e07;
-              19: return 512'hd08;
-              20: return 512'he09;
-              21: return 512'h8;
-              22: return 512'h9;
-              23: return 512'hd0e0500;
-              24: return 512'h304;
-              25: return 512'hc0103;
-              26: return 512'h502;
-              27: return 512'h304;
-              28: return 512'h201;
-              29: return 512'h500;
-              30: return 512'h2;
-              31: return 512'hf04;
+              0: return 512'h40206;
+              1: return 512'h10507;
+              2: return 512'h408;
+              3: return 512'h50309;
+              4: return 512'hc04010206;
+              5: return 512'h20007;
+              6: return 512'h50108;
+              7: return 512'h40109;
+              8: return 512'hd04010007;
+              9: return 512'hf0205030008;
+              10: return 512'he0d01030609;
+              11: return 512'h50f0201000c;
+              12: return 512'h8;
+              13: return 512'h40306;
+              14: return 512'h207;
+              15: return 512'hc09;
+              16: return 512'h6;
+              17: return 512'h7;
+              18: return 512'h8;
+              19: return 512'h9;
+              20: return 512'h40c0502;
+              21: return 512'he04030c00;
+              22: return 512'h504010c;
+              23: return 512'hd100c040002;
+              24: return 512'he0f05;
+              25: return 512'h40d02;
+              26: return 512'hf0e03;
+              27: return 512'hd02;
+              28: return 512'hf05;
+              29: return 512'h1004;
+              30: return 512'h1;
+              31: return 512'h0;
               32: return 512'h1;
-              33: return 512'hf00;
-              34: return 512'h204;
-              35: return 512'hd03;
-              36: return 512'he0502;
-              37: return 512'hf05;
-              38: return 512'h1004;
-              39: return 512'h1005;
-              40: return 512'hd04;
-              41: return 512'h1;
-              42: return 512'h0;
-              43: return 512'h3;
-              44: return 512'h2;
-              45: return 512'hf00;
-              46: return 512'h1001;
-              47: return 512'hf02;
-              48: return 512'h3;
-              49: return 512'h1000;
-              50: return 512'h0;
-              51: return 512'h0;
-              52: return 512'h0;
+              33: return 512'h100;
+              34: return 512'h3;
+              35: return 512'h2;
+              36: return 512'h1;
+              37: return 512'h0;
+              38: return 512'h3;
+              39: return 512'h2;
+              40: return 512'h1003;
+              41: return 512'h10;
+              42: return 512'h2;
+              43: return 512'h1;
+              44: return 512'hc;
+              45: return 512'h3;
+              46: return 512'hc;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h4;
-              1: return 512'h402;
-              2: return 512'h304;
-              3: return 512'h0;
-              4: return 512'h2;
-              5: return 512'h4;
-              6: return 512'h500;
-              7: return 512'h304;
-              8: return 512'h2;
+              0: return 512'h40100;
+              1: return 512'h500;
+              2: return 512'h30502;
+              3: return 512'h401;
+              4: return 512'h300;
+              5: return 512'h2;
+              6: return 512'h1;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h0;
-              1: return 512'h1;
-              2: return 512'h1;
-              3: return 512'h5;
-              4: return 512'h5;
-              5: return 512'h2;
-              6: return 512'h0;
-              7: return 512'h3;
-              8: return 512'h0;
-              9: return 512'h2;
-              10: return 512'h1;
+              0: return 512'h3;
+              1: return 512'h2;
+              2: return 512'h3;
+              3: return 512'h4;
+              4: return 512'h0;
+              5: return 512'h5;
+              6: return 512'h1;
+              7: return 512'h1;
+              8: return 512'h2;
+              9: return 512'h5;
+              10: return 512'h4;
               11: return 512'h3;
-              12: return 512'h0;
-              13: return 512'h4;
-              14: return 512'h1;
+              12: return 512'h5;
+              13: return 512'h3;
+              14: return 512'h4;
               15: return 512'h4;
-              16: return 512'h5;
-              17: return 512'h4;
-              18: return 512'h5;
-              19: return 512'h2;
+              16: return 512'h0;
+              17: return 512'h0;
+              18: return 512'h1;
+              19: return 512'h1;
               20: return 512'h2;
-              21: return 512'h3;
+              21: return 512'h2;
               22: return 512'h3;
-              23: return 512'h4;
+              23: return 512'h3;
               24: return 512'h0;
               25: return 512'h0;
               26: return 512'h1;
               27: return 512'h1;
-              28: return 512'h5;
-              29: return 512'h5;
-              30: return 512'h5;
-              31: return 512'h4;
+              28: return 512'h2;
+              29: return 512'h2;
+              30: return 512'h3;
+              31: return 512'h3;
               default: return '0;
             endcase
           end
@@ -2582,103 +2546,98 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h10007;
-              1: return 512'hd0208;
-              2: return 512'hf03000209;
-              3: return 512'he0c010a;
-              4: return 512'hc0007;
+              0: return 512'hd0201000907;
+              1: return 512'he010008;
+              2: return 512'hf010209;
+              3: return 512'hd10000a;
+              4: return 512'hf020007;
               5: return 512'h10308;
-              6: return 512'hc1000010209;
-              7: return 512'h10a;
-              8: return 512'h10308;
-              9: return 512'h3000209;
-              10: return 512'h102000a;
-              11: return 512'hd00;
-              12: return 512'hc0e0002;
-              13: return 512'h10c;
-              14: return 512'h307;
-              15: return 512'h208;
-              16: return 512'h4050201;
-              17: return 512'h50007;
-              18: return 512'h308;
-              19: return 512'h109;
-              20: return 512'ha;
-              21: return 512'h209;
-              22: return 512'ha;
-              23: return 512'h601;
-              24: return 512'h10f0402;
-              25: return 512'hf0c0403;
-              26: return 512'hd0f100602;
-              27: return 512'hd04100601;
-              28: return 512'he05;
-              29: return 512'h1004;
-              30: return 512'hf06;
+              6: return 512'hc04000109;
+              7: return 512'h2090a;
+              8: return 512'h3070a;
+              9: return 512'h80a07;
+              10: return 512'h30108;
+              11: return 512'h10002;
+              12: return 512'h207;
+              13: return 512'h2010c;
+              14: return 512'hc03020001;
+              15: return 512'h30102;
+              16: return 512'h307;
+              17: return 512'h609;
+              18: return 512'h40a;
+              19: return 512'h508;
+              20: return 512'hc09;
+              21: return 512'hc0a;
+              22: return 512'hf050c01;
+              23: return 512'h10030600;
+              24: return 512'hd0e0602;
+              25: return 512'h304;
+              26: return 512'he0d1006;
+              27: return 512'h100405;
+              28: return 512'h100504;
+              29: return 512'h20f04;
+              30: return 512'h205;
               31: return 512'h5;
-              32: return 512'h4;
-              33: return 512'h5;
-              34: return 512'h5;
-              35: return 512'h4;
-              36: return 512'h301;
-              37: return 512'h0;
-              38: return 512'h6;
-              39: return 512'h4;
-              40: return 512'h6;
-              41: return 512'h5;
-              42: return 512'h206;
-              43: return 512'h304;
-              44: return 512'h6;
-              45: return 512'h5;
+              32: return 512'hc04;
+              33: return 512'hc06;
+              34: return 512'h4;
+              35: return 512'h6;
+              36: return 512'h5;
+              37: return 512'h305;
+              38: return 512'h100602;
+              39: return 512'h501;
+              40: return 512'h0;
+              41: return 512'h104;
+              42: return 512'h6;
+              43: return 512'h5;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h60400;
-              1: return 512'h502;
-              2: return 512'h2;
-              3: return 512'h60002;
-              4: return 512'h0;
-              5: return 512'h502;
-              6: return 512'h402;
-              7: return 512'h0;
-              8: return 512'h0;
+              0: return 512'h400;
+              1: return 512'h50302;
+              2: return 512'h60201;
+              3: return 512'h100;
+              4: return 512'h501;
+              5: return 512'h60200;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h1;
-              1: return 512'h1;
-              2: return 512'h2;
-              3: return 512'h4;
-              4: return 512'h3;
-              5: return 512'h5;
-              6: return 512'h4;
-              7: return 512'h6;
-              8: return 512'h4;
-              9: return 512'h5;
-              10: return 512'h5;
-              11: return 512'h6;
-              12: return 512'h6;
-              13: return 512'h0;
-              14: return 512'h4;
-              15: return 512'h2;
-              16: return 512'h0;
-              17: return 512'h0;
-              18: return 512'h1;
-              19: return 512'h1;
-              20: return 512'h2;
+              0: return 512'h0;
+              1: return 512'h2;
+              2: return 512'h1;
+              3: return 512'h3;
+              4: return 512'h2;
+              5: return 512'h4;
+              6: return 512'h3;
+              7: return 512'h5;
+              8: return 512'h2;
+              9: return 512'h4;
+              10: return 512'h3;
+              11: return 512'h5;
+              12: return 512'h4;
+              13: return 512'h1;
+              14: return 512'h5;
+              15: return 512'h6;
+              16: return 512'h4;
+              17: return 512'h5;
+              18: return 512'h5;
+              19: return 512'h6;
+              20: return 512'h6;
               21: return 512'h2;
-              22: return 512'h3;
+              22: return 512'h4;
               23: return 512'h3;
-              24: return 512'h2;
-              25: return 512'h4;
-              26: return 512'h3;
-              27: return 512'h5;
-              28: return 512'h4;
-              29: return 512'h6;
-              30: return 512'h5;
-              31: return 512'h4;
+              24: return 512'h4;
+              25: return 512'h5;
+              26: return 512'h5;
+              27: return 512'h6;
+              28: return 512'h6;
+              29: return 512'h4;
+              30: return 512'h4;
+              31: return 512'h5;
               default: return '0;
             endcase
           end
@@ -2689,66 +2648,65 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd0c0008;
+              0: return 512'h100008;
               1: return 512'h501030609;
-              2: return 512'h400020a;
-              3: return 512'h20b;
-              4: return 512'hc040108;
-              5: return 512'h10309;
-              6: return 512'h601050a;
-              7: return 512'h2060b;
-              8: return 512'hd030709;
-              9: return 512'hf000a08;
-              10: return 512'h502090b;
-              11: return 512'hc01020004;
-              12: return 512'hd0e020604;
-              13: return 512'he051001020a;
-              14: return 512'h5000c06;
-              15: return 512'he00010c;
-              16: return 512'h5080b;
-              17: return 512'h9;
-              18: return 512'h708;
+              2: return 512'h60c0400020a;
+              3: return 512'hd04020b;
+              4: return 512'he070506040108;
+              5: return 512'h10020309;
+              6: return 512'hd040601050a;
+              7: return 512'hf0102060b;
+              8: return 512'h5030709;
+              9: return 512'h1003000a08;
+              10: return 512'h70f0c02090b;
+              11: return 512'h40b;
+              12: return 512'hd00020604;
+              13: return 512'h102080a;
+              14: return 512'h10c0406;
+              15: return 512'h10c;
+              16: return 512'h50a0b;
+              17: return 512'h10008;
+              18: return 512'he0f050107;
               19: return 512'h609;
-              20: return 512'hf0c01;
-              21: return 512'h70a;
-              22: return 512'h50b;
-              23: return 512'hc0a;
-              24: return 512'hb;
-              25: return 512'h1005;
-              26: return 512'h501;
-              27: return 512'h503;
-              28: return 512'h302;
-              29: return 512'h600;
-              30: return 512'h107;
-              31: return 512'hd0306;
-              32: return 512'h5;
-              33: return 512'h60e0507;
-              34: return 512'hf02;
-              35: return 512'h1004;
-              36: return 512'hf0406;
-              37: return 512'h1007;
-              38: return 512'h0;
-              39: return 512'h2;
-              40: return 512'h1;
-              41: return 512'h7;
-              42: return 512'h6;
-              43: return 512'h7;
-              44: return 512'h6;
-              45: return 512'h3;
+              20: return 512'h109;
+              21: return 512'hc0a;
+              22: return 512'hb;
+              23: return 512'hc050200;
+              24: return 512'h50403;
+              25: return 512'h60700;
+              26: return 512'h3000e0702;
+              27: return 512'hd0504;
+              28: return 512'h1005;
+              29: return 512'hf06;
+              30: return 512'h1005;
+              31: return 512'h7;
+              32: return 512'h407;
+              33: return 512'h306;
+              34: return 512'h5;
+              35: return 512'h201;
+              36: return 512'h300;
+              37: return 512'h3;
+              38: return 512'h2;
+              39: return 512'h3;
+              40: return 512'h2;
+              41: return 512'h407;
+              42: return 512'h106;
+              43: return 512'h6;
+              44: return 512'h0;
+              45: return 512'h1;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h400;
-              1: return 512'h70600;
-              2: return 512'h60702;
-              3: return 512'h504;
-              4: return 512'h0;
-              5: return 512'h702;
-              6: return 512'h6;
-              7: return 512'h4;
-              8: return 512'h2;
+              0: return 512'h200;
+              1: return 512'h702;
+              2: return 512'h60103;
+              3: return 512'h70100;
+              4: return 512'h70600;
+              5: return 512'h602;
+              6: return 512'h501;
+              7: return 512'h7;
               default: return '0;
             endcase
           end
@@ -2770,22 +2728,22 @@ package lane_schedule_pkg;
               13: return 512'h2;
               14: return 512'h3;
               15: return 512'h3;
-              16: return 512'h0;
-              17: return 512'h4;
-              18: return 512'h1;
-              19: return 512'h0;
-              20: return 512'h2;
-              21: return 512'h1;
-              22: return 512'h3;
-              23: return 512'h2;
-              24: return 512'h3;
-              25: return 512'h0;
-              26: return 512'h4;
-              27: return 512'h1;
+              16: return 512'h4;
+              17: return 512'h1;
+              18: return 512'h4;
+              19: return 512'h2;
+              20: return 512'h4;
+              21: return 512'h3;
+              22: return 512'h0;
+              23: return 512'h0;
+              24: return 512'h1;
+              25: return 512'h1;
+              26: return 512'h2;
+              27: return 512'h2;
               28: return 512'h3;
-              29: return 512'h2;
+              29: return 512'h3;
               30: return 512'h4;
-              31: return 512'h3;
+              31: return 512'h4;
               default: return '0;
             endcase
           end
@@ -2811,72 +2769,72 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 4032'h8a280001019000c900000010003142000000100a30000000010118000000000140f400c200000010080140000000f0180000000000f01803cb000001001802d100000100183395000001001a335300000100da325000000100ba318800000100da318600000100d83149000000f09e314800780100ba01000c000100b801470000011438014600000113f8318a00000113d8328d000000f09c30c6007800f09cb0c0147800f09e80c010780100b800c0080000101c3144000800101e3046480801007a3044480001007a3144000001007a30c5000001007a30c40000010078300500000010583004000000f09c004000780100383080040000100a3000000801007a3000440001007a30c2000001007a00030000010070000200000010000001000000100000000000001000400000000010005000000000100a5000000000a3be50000051d0a39e50ce2879b0a35e508e4051a0a33a508c247980a33e524f3c7980a2de124e205160a2fa024b305170a2f4c24d3851701000224c3400001008300000000124783000000001427cf2d600000142b8e240000001429c620000000124581080000001241a3294000000a1dc33120050e0f01c00812478a0f01431c00c78a0100871c0180000f01c10000078d0f01e31c02078d0a25a72001c7911017a10832c0001013a30c5000000a21e30820078f1019a0;
-          1: return 4032'hc200000010100105000000100001010000001000300000000010183000000000f01c3107007860f01c30841c7860f0bc3080047800f01c3080187860f01c3080147860f0bc0080107800f0b400830c7800101000800c00001010010100000010143107000000101800c9000000f0b400c100780010140083080000101800c8000000801800c700000080183153000000801831510000014078315000000010988081000000f054808600780010180080040000101c00c400080010140206240800101000c6240000101400c400000010100045000000101400440000001018300500000010083004000801003c0000040001003c004000000010000000000800101000002000001014004200000010100003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010008e000000101000ce000000101000cc0000001010010f0000001010010e0000001010010b0000001010010d0000001000010c0000001000f0000000001008200000000140f8f0000000012178e100000001411821d40000012178c0c00000012150e194000000101820d2000001213800c10000012130010b0000001000000b000000100000000000001000000000000010100000000000101400ca00000010100109000000101000c700000010140;
-          2: return 4032'hc000000100f0018000000010003000000000100830000000001178000000000141500200000000100001c000000010084000000000f0181000000000f01a308a000000a0de02c700506100b830c308000100183142000001007c328600000100783181000001007c0141000001007800810000008018004100000112b0034c0000001000030300000010000000000000100030000000001008000000000140940000000000100000c10000001008000000000010080000000800100030002408001008300020000100383000000000f05c3040007800f05c00c00c7800f05c3100087800100830c0040801003c00001c00010038008000000010080000000800100000000808001000000018000010000000000000000000000000000000000000000000000000000000000000000000001000400000000010001000000000100a0000000000a2300000007900100000c5140000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008200000000122d8300000000122d8f38d00000011f8e28d00000141dce2000000012298e0000000012278e10b000001227821090000012258418900000122501048000000100a0188000000a1b400000050d0100030441000001008300000000141383000000000f19c3080007801411c324004000100fc0;
-          3: return 4032'h14c00a00351910386000003519d04850000035191044901a0c351910403280003519904440000035191040501a0c3519103c3240003519903840000035191034501a0c010100309140000101400410000035195000000000351994145000003519d110401a0c050c000c318c853419500000c000341914307000003419d12c6000003419100c800a00341910241000003419142c3000003419d12860000034191020800a003419101c10000034191424300000341991207000003419101c600a0034191018100000341910386000003419903470000034199014100a0032199010800a003219904cb00a000516804ca00a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca0001000000010000010000000000000000000000000000000000000000000000000000000100000000000001010000000000000000081000000100000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e1490000012238e3c90000012238e1440000012238e00400000121f8e14400000121f8200300000121b8050300000121b0020b0000001000020b000000101800000000020251004200a000100804870000020259000000a0020219014700a0020219010c00a00201d10;
-          4: return 4032'ha00201b9004200a00201b1018000a00351910040000003519903c50000035191038701a0c351950343140003519903840000035191034501a0c351950303240003519902c40000035195028501a0c351914247180003519911850000035191014401a0c341950103100003419142c1000003419d12820000034191018000a0034191014600000341914242000003419912010000034191010600a003419100c000000341914203000003419911c10000034191008600a00341910040000003419500c3000003419900820000034199004100a00050c8000000c853219900000ca0032199040a00a0005148040900a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012258e000000001225821430000012258c3c30000012230e4430000001008e44500000121f8e00000000121f8244700000121d8008700000121d001880000001000018800000010000000000000000000000000000000000000000010000000000000100000000000001008000000000202190;
-          5: return 4032'h10000000000000100000000000001000000000000150300000000001503007de0000015030079f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
-          6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
-          7: return 4032'h10000000000000100000000000001000000000000150300000000001503005df0000015030059e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          0: return 4032'h1ca00000101ba30c500000101da30ca00000101da00cc000001019030cb000000100a30c400000102183000000000f01c320b007890f01c3104107890f0fc3104207800f0fc01061c7800f0fc3106187800f01a3109140001011a32ce000001011a318500000100d8318a000000f09e318800780100da00020c000100d8714900000100181148000000f0fc3211007800e17a31031470b1011a310318000101183145000000f09c314a00780010ba000308000100d83101000001139a31470000010158010c000000f09c01ca0078001008300610080010083000380800f09c300034780010583002040001003e3001000001007a3000000001007a30c4000001007a3085000001007a3084000001007a3083000001007a3045000001007a3044000001007a0040000001007800430000001000004200080010000000300000100040000000001000500000000010085000000000e3385000009980e338524b049980e2d8124b0c7160e2d8324b2c7160e298324b287141425c324b240001423e324b00000102fa31cb00000102ba308000000102ba308c000001027ac08a0000010350e083000000100821ca0000012438f000000001243ae0920000010378e2d20000012418e24000000123f8e09000000123f8e2cf00000123f8208f00000123d8330f00000123ba328d00000101fa30cd00000101ba3;
+          1: return 4032'hc40000001010014900000010140144000000101001cb000000101001460000001000014b00000010183000000000f018310600000010d8035200000140b4020a000000100001ca0000001000000000000010000000000000101400000000001010318900000010180184000000f0140187007840101401450c0000101801080000011278010700000100180311000001001001d0000000101431cd00000010183109000000f05c010400780140700000080000101800c500000080100106000000101082ce000000100000c40000001008b000000000101c0000000800f05c320f387800101c00010408010030020738000010100000000000101400c400000010100080000000101000840000001014008200000010100040000000101400440000001010004300000010180042000000100000410008001000000034000010000000000000100040000000001000500000000010081000000000e2584000009910e250114c3099101008314c2c0000e218300000710141f8028c28000141d0014c0000001010010c0000001014000b00000010104009000000101050060000001018d00a000000e1b821060098c0e1b8404a0898c1229011ca24000010183313000000e178314b0070b0f01c324a207880f01c324a187880f01c324a1478a0f01c024a1c7890f0f4014a0478001010014a10000010140;
+          2: return 4032'h2c010000140fc30c000000100dc020000000100d0014000000010000280000000100000000000001000000000000010083000000000f0180000000001411003c6000000100001800000001000000000000010080000000000f0180000000000801833860000008018344e000001007c344b000000f01c010100785100780241040001129801c1000000801834cd0000010018344a000001007c324800000100780181000000f05c3141007801125801000c0001409404090000001000020100000010008000000000100000000000001008b000000000101c0000000800f05c3349247800101c3100080801003c3341240001003830c0000001003c3080000000f05c00400078010030000004000010000000000000100800000000001008000000080010080000200800100800001c0800100000000808001000000018000010000000000000000000000000000000000000000000000000000000100040000000001000100000000010083000000000e1f830000070f0119a32c214000101ba334200000101da308400000101d83204000001417802050000014174c3020000001000e0820000001008e00000000122b8e00000000122b8e38f0000012278228f0000012278320c000001227af48c000001013ae3cc0000010138620300000122381202000001221833c7000000e15830870070a140f83;
+          3: return 4032'h2840000001000000000000010000000000000100800000000020271000000a0001000024c000000100800000000020239000000a00201f9024b00a00201b1018300a003519102c5000003519903c80000035191018a01a0c3519501c61c000351990187000003519101c801a0c351910386180003519903480000035191030701a0c3519102c61c000351994208000003519911c701a0c050c0018614c853419100000c000341914345000003419913040000034191020900a003419101c1000003419142c5000003419912840000034191018900a0034191014100000341914286000003419912440000034191008900a0034191010100000341950146000003419900850000034199010400a003219900c000a0032199040b00a0005168040000a000512800001ca0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca0001000000010000010000000000000000000000000000000000000000000000000000000000000000000001000000000000010140000000000101400420000001010008200000010000083000000100000000000001000c0000000001000e0000000001008e0000000012298e000000001225823c6000001225800850000012210c3c50000001014e1c80000001018e0010000012218200000000121d8044800000121d0030400000010000;
+          4: return 4032'h2050000001000000000000010000000000000100800000000020291000000a000100002cc000000100800000000020259000000a0020219000a00a00201d1004900a003519101c4000003519d03020000035191000701a0c351910040140003519900010000035191004201a0c3519502c018000351990202000003519501c101a0c3519501801c000351994082000003519d104101a0c050c0000014c853419500000c000341914205000003419d11c40000034191008600a0034195004300000341914185000003419d12840000034191000600a0034191014300000341914280000003419d1244000003419100c600a0034191010300000341910140000003419900c50000034199010400a003219900c300a0032199034b00a0005148034800a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000014a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e2070000012238e0470000012238e18400000121f8e20400000121f8e30100000121f821c100000121b8038100000121b0018500000010000;
+          5: return 4032'h10000000000000100000000000001000000000000150300000000001503007de0000015030079f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c028300000130300240000000100002010000001000000000000000000;
+          7: return 4032'h10000000000000100000000000001000000000000150300000000001503005df0000015030059e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a00000130300249000000100002080000001000000000000000000;
           default: return '0;
         endcase
       end
       1: begin
         case (unit)
-          0: return 4032'h20e005090f01c3084047880f0dc3145207800f0dc3141187800f0dc3143187800f01c31421c7881409e314114000100f83144000000f07e318400780100ba30c010000100ba018500000100f0010500000010083104000000100a000000080100b0300040000010083102000000f07c0000007800f074304004780010083100140000f07c3000007800f07c30800c7800f07c000008780100383000040000100a3000000801005a30003c0001005a3083000001005a00030000010050000200000010000001000000100000000000001000400000000010005000000000100a5000000000a3be50000051d0a39a528c3879b0a35ad2cb347990a31ae24b285180a2fce24a2c51712418e24930000123f8234d00000123f8334900000123d8334900000142dc008b00000142b40283000000100002430000001000000000000000000000000000000000000000001000400000000010001000000000100a3000000000a25c3000005120f01c71c62c78f0f01c1006247910f1be0006287800a2943006047930100831c8200001415e300000000101da31c6000001021a320400000101980202000001417c4207000000f01810c6000001001a3307000000a13c3;
-          1: return 4032'h18a000000f01c0106007861001800840c00011238318e00000111f83312000000f01c019000786140b030c40400001018010400000100940083000000101080840000001010808600000010180146000000101c01430008001014004d1c08001010304d1c000010080145000000f074000000780010000080080000100030000000001008300000000010583000000000f07c0040007801003c00000400001000000000080010140000180000101400c300000010140003000000101000020000001000000100000010000000000000000000000000000000000000000010000000000000101000000000001010024c0000001010c28b0000001010e20b0000001018e20a0000012218e20900000121d822d100000121d832cf00000121b832cf0000014198014c000001417002450000001000020500000010000000000000000000000000000000000000000000000000000000100000000000001000300000000010180000000000f014310800789010080004100000f01400000078a0101031c41400001008010000000140f0000000000010100104000000101431830000001018018700000141180180000000f01800c4000000f01032c400000010180;
-          2: return 4032'h1001001ce0000001008030b00000080180000000000801832d1000000801832cc00000010ba32c900000101183103000000f0dc3182007801009ab14308000100fa80c3000001011800c4000000101c00c2000800101401102808001000310a28000010080000000000f07400000078001000000004000010000000000000100830000000001008300000080100383000240001003a3040000001005a3000000001005a3042000001005a3002000001005a00010000010050008200000010000081000000100000000000001000c0000000001000600000000010085000000001235a5000000000a2fe5392007960a2bed048205150a29ee0471c7930a25ce288185121233822871400012318034f0000012310334d0000001008334d0000001238000000000142140106000000100000460000001000000000000000000000000000000000000000000000000000000000000000000000000000000000001000400000000010005000000000100a1000000000a1fe00000050f0a1d002451078d0100032000c0000100a300000000101783000000001013a31c2000001019801c3000000115001c5000000100001030000001008000000000100180;
-          3: return 4032'h1000000000000010000000000000100800000000008018000000000110f8030b00000110b03282000000101c300900000100580105000001005400c30000001014004300000010140044000000100800450000001000000000080010000000080000100000000000000000000000000010000000000000100000000000001008300000000010083000000801003c000004000100340040000000101000000000001010004200000010100002000000101000010000001010008200000010000081000000100000000000001000c0000000001000200000000010080000000001215000000000001010034e0000001010c1c80000001010e1c70000001018e2080000012138e2070000012118e2cc000001211822ca00000120d832ca00000120d8024800000140900008000000100001c200000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000000000000010100000000000101001410000001000018600000010003000000000101c00000000010074014500000010180143000000f01001410000001000024d0000001000000000000000000;
-          4: return 4032'h14501a0c34191010418000341914242000003419912010000034191018700a00341910140000003419141c2000003419912c10000034191010700a003419100c0000003419540c3000003419910820000034191004100a00341910000000003419102c4000003419d02820000034199008000a00050c8004700c853219900000ca0032199040a00a000100804080008005168000024a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca00010000000100000100000000000001000c0000000001000e0000000001008e0000000012298e0000000012298e00c0000012298244c0000012258034c0000012250038b0000001000c10b0000001000e0000000001008200000000121f8000000000121f00489000000100003c90000001000000000000010000000000000100800000000020271000000a000100003c2000000100800000000020239000000a002021903c100a00201d1034000a00351b1044700000351b903c500000351b1038401a0d351b503431c000351b9038600000351b1034501a0d351b5030318000351b9024600000351b5020501a0c3519541c41400035199118600000351950;
-          5: return 4032'h14501a0c341950104140003419142c2000003419d12810000034191018700a0034195014000000341914242000003419d12010000034191010700a003419100c0000003419140c3000003419910820000034191004100a0034191000000000341910204000003419901c80000034199008000a00050c8004700c853219900000ca0032199040b00a000100804080008005148000024a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000020a00010000000100000100000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e20c0000012278248c0000012258044c000001225001ca0000001000c0ca0000001000e0000000001008200000000121d8000000000121d003c9000000100000c90000001000000000000010000000000000100800000000020291000000a00010000181000000100800000000020239000000a0020219018200a00201f1038700a00351b1024000000351bd03c500000351b1038401a0d351b1034328000351b9038600000351b1034501a0d351b1030314000351b902c600000351b1028501a0c3519142441000035199118600000351910;
-          6: return 4032'h79f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503007de00000150300;
-          7: return 4032'h59e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000150340201000001503005df00000150340;
-          8: return 4032'h59e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000150300208000001503005df00000150300;
+          0: return 4032'h208007880f01c3146207880f0dc3143047800f0dc01431c7800f0dc31451c7801001a31460c000100fa324b00000100f831c2000000f07e318200780100ba010014000100b001c60000001008018600000114b830000000011498320600000010983286000000f07c3144007800f07e000018780100b000000c00001000018500000010083000000000100a300000080100583000440000f07c3043007800f07e30c010780100583080080000f07c0003007801003000400400001008000000000010083000000800100a3000400801005a00003c000100500002000000100000010000001000000000000000000000000000100040000000001000500000000010085000000000e3d850000099d0e35810493871a0e33831c9347190e41831c9307201431c314924000142fe3209000001039a3049000001037a3048000001043af04a00000103fa61c2000001045851c600000124781208000000e298314c009930e2383147287110f01c71472478d0f01c10472078f0f17c3147047800e2da3147147161025a31472c0001021a31c2000001019a31c600000101da01860000010150318200000010083185000001413e300000000102b83207000000f01c3;
+          1: return 4032'h14500784010080041100000f01c0000007840f01830810c00010018020c0000010074024d00000010143101000000101c010200000100700082000000101000c1000000101001040000001008008400000080180000000000801801ce000000801831cb000001123801c9000000f054000800780010100000080000100000830000001008000000000010003000000800101830002c000100380083000000f0543040007800101830c0040001003c0081000001003400800000001008000000000010080000000800100000002808001014000024000010100002000000100000010000001000000000000000000000000000100040000000001000500000000010085000000000e1d850000098d0e19810860c70c0e21830461898f0e21830462098f1417801061c00014150014600000010100086000000101400850000001014c0870000001010200400000010184001000001225011450000001008308a000000e1380000009880f014318314786010080003100000f0140000007870100001030c000010140000000000101001840000001010018200000010140002000000101030040000001008000100000140b0300000000010180143000000f0143;
+          2: return 4032'h1000000000000010080000000000f0180000000000f018328c000001001a31c80000010118724a00000100ba10c1000001011830c4000000e15a01010070a100f0014408000010000105000000100830000000011318300000000140de308b00000101380004000000f0940001007800100080c00400001000800000000010080000000000101c3000000800101e3042100801007a3044100001007a30020000010078300300000010580082000001003000400000001000000000000010083000000000100a3000000801007a00000c000100700001000000100000810000001000000000000000000000000000000000000000001000c0000000001000e0000000001008e000000001235820000000012358328d0000012338324d000000125831c8000001423e304600000102ba30c6000001029af187000001027ae0c300000102d8218300000122f800c500000122f00209000000100000890000001000000000000000000000000000100000000000001000300000000010083000000001419e3000000001021a30c200000101d830c5000001017a010100000101f031020000001008010500000011b000000000001000004200000010000;
+          3: return 4032'h100000000000001000000000000010080000000000f01800000000010010318a000000101801cb0000010054310100000010180084000000f0940081007800101400c40400001000008500000010083000000000801800000000014070020c0000001010000400000010000001000000100080000000001000800000000010080000000000101c000000080010140249100800101400c910000010100002000000101430030000001008004200000100340000000000100000000000001008000000000010000000000800101000000c000010100001000000100000410000001000000000000000000000000000000000000000001000c0000000001000e0000000001008e00000000121786000000001217812ce0000012158328e000000e11801cd00708140f00046080000101400460000001010c0870000001010e04300000010182083000001213800410000012130008800000010000188000000100000000000000000000000000010000000000000100030000000001008000000000140d0000000000010103143000000101c014100000100b400450000001010004300000010000041000000100000000000000000000000000000000;
+          4: return 4032'h3840000035191034501a0c351910303140003519902c50000035191028401a0c3519142431c0003519911850000035191014401a0c341910103180003419142c2000003419912810000034191018700a0034191014600000341914242000003419912010000034191010700a003419100c600000341914203000003419911c10000034191008700a00341910046000003419500c3000003419900820000034191004100a0001008000000000050c8000000c853219900000ca0032199040a00a0005168040000a000512800001ca0005108000018a0005088000014c8305048000008c8105148000004a00050e0000018a000100000001000001000c0000000001000e0000000001008e00000000122b8e00000000122b8e04d0000012278e24d0000012278e44b0000012278e10b0000012238e04b0000012238e009000001223824490000012238004900000121f0044900000010000447000000100000000000001000000000000010000000000000100800000000020291000000a0001000004c000000100800000000020259000000a002021903c200a00201d1018100a00351b1030600000351b903c50000035191038801a0c35195034320000351990;
+          5: return 4032'h3810000035191034201a0c3519503001c0003519902420000035195020101a0c3519541c0100003519910820000035195004101a0c34195000014000341914245000003419d12040000034191008600a00341950043000003419141c5000003419d12c40000034191000600a00341910183000003419142c0000003419d12840000034191014600a0034191010300000341910180000003419901450000034191010400a000100800c300000050c8000000c853219900000ca0032199040b00a0005148040800a0005128000018a0005108000014a0005088000010c8305048000008c8105168000004a00050e0000014a000100000001000001000c0000000001000e0000000001008e0000000012298e0000000012298e4cc0000012258e48c0000012258e20a0000012258e2ca0000012218e04a0000012218e1c9000001221822090000012218000900000121f00449000000100001030000001000000000000010000000000000100000000000001008000000000202b1000000a000100001cd000000100800000000020279000000a0020239030400a00201d1034500a00351b1004600000351bd03c20000035191038701a0c35191034020000351990;
+          6: return 4032'h79f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503007de00000150300;
+          7: return 4032'h59e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503005df00000150340;
+          8: return 4032'h59e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503005df00000150300;
           default: return '0;
         endcase
       end
       2: begin
         case (unit)
-          0: return 4032'h8d000001019a308900000101383004000000f01c0001007870f01cc1030878711338200314000112f83004000001237830c0000000f0dc30cf007800f0dc80c31078014094c0c304000010082083000000101c3000000801237a324c34000100baf2cf00000100b8e004000000f07c2001007801235800400c00012358324b0000001008320b000800f07c3000307800f07c00000878010038000004000010003000000800100a30002c0001005a3000000001005a0042000001005000020000001000c0010000001000e0000000001008600000000123185000000001231a51ca000000a2da108a007950a27e0048145130a294018624514010000187280000100000000000001000300000000010083000000001423c0000000001425401830000001000404300000010001000000000100a3000000000a1dc40000050e0f01410821c78b0100a0100180000a21800000078f0f0183085200000f0183101000000f01c02850078d0f15c3000147801001801400400010118020e00000100183000000001001a3;
-          1: return 4032'h18e0000001010304a00000010180004000000f01c00010078601008c0830c0800801820002000008018318b00000121f83188000000f0bc31cf007801007c80030800014090c003000000100820c3000000101c000000080121f0024d2400001010f2cf0000001018e002000000f05c200100780121d8008008000121d8328c0000001008324c000800f05c30001c7800f05c0000087801003c000004000010000000000800100000001800001010000000000010100042000000101000020000001000c0010000001000e0000000001008200000000121b8000000000121b00209000000101001c9000000101001470000001010010600000010000103000000100000000000001000300000000010083000000001417800000000014190010300000010000143000000100000000000001000300000000010180000000000f014004000789010000080100000101000000000001000304500000010083000000000f01c00000078a1411430001400001008010000000100fc00000000008018000000000100100;
-          2: return 4032'hc0000001015844d2000000f01c1044007870100000c30c080342d100002c000342d5024a00000342d9318900000342db320800a00100da31c600000100d800040000010090c044000000100020430000001008f00000000123ba200000000100b8f51400000123b82042000000f07c04540078012378008008000322d9019100a0001008348600080052a8300028a000f07c0000247801003800000400005268300000c920528a30001ca001005a3000200001005a0002000001005000420000001000c041000000100820000000020399400000a001233850d3000002035b51cf00a000a23e1450005110a21a01871878f0a1d000c61450e352f500c310000352f903cb00000352f1038601a1701000334a3000001008000000000141b44000000000100811830000020311000000a00342f5004e00000342f1444800000342fd140900000342fb028d00a000a194024c0078b352f1014504000352f9330600000352fb02cb01a1710130328a2400001008004500000141180000000000f0183104000000801a3;
-          3: return 4032'h3000000101c15480000011270008400000341b1050000000341b102cc00000341b9328b00000341b9024a00a00100940209000000101430c3000000101c80c500000010b0c08500000010082043000000101cc00000080122902043180000101cf51400000122982084000000f07c03940078012258000004000321b900d300a000100834d10008005188300014a00010580000100001003c00400000005148000000c8905160000008a000101400000c000010140002000000101000820000001000c0810000001008200000000202b9000000a001221801150000020231015000a000101002d200000010100188000000101001c700000351d101c600000351d9038800000351d1034d01a0e01000330c10000010080000000001411040000000001008118300000201f1000000a00341d1008f00000341d1048a00000341d9044b00000341d1040900a000101003ce000000100031410000001008000000000140d00000000000101031010000001008008100000140fc0000000000f018010400000112d04;
-          4: return 4032'h342f1428d00000342f9124c00000342fb020b00a000a0d4c1ca005060100020c40800001008300000000123783000000000f0be34d4007801007a80450400010070c08400000010082044000000101cf000000801235ae1062800010098e4d300000123582082000001233802d30000012338029200000322f9001200a0005268048800c92052c8300018a0005288000024a001003800001c00005228300000c90052aa300004a001005a3000200001005a000300000100500082000000100000410000001000000000000353114000000003531d5351000003531b530d01a180a1fe12ce2078e0a1be00881450d0a19400891078b3531101880c00035319034f0000035311030e01a180100032cd24000010080000000000115040000000001000114600000010000000000003431500000000034311444c000003431d1410000003431b03ca00a000a134038b0050901000008704000010003000000000100a0000000001011030000000001008404100000010f010000000001000010600000342f10;
-          5: return 4032'h3417103c9000003417d038d0000034171034c00a0001010c30b000000100020050000001008300000000121f80000000001005004940000001010c0c40000001010e0050000001008204500000121f8c00000000121f0e4d40000001018249400000121b8000300000121b8041100000201d9019100a0032179031300a00050c8045200c8505108300008a00050e8000010a001003c00000c00005088000000c8305120000004a0001010000014000010100003000000101400820000001000c0410000001008e00000000201d9200000a0012198039300000121900350000000101002900000001010000800000010100004000000100001480000001000000000000351510000000003515902c80000035151028a01a0a35155424e100003515912ca0000035155028801a0a3415102490c00034151024d000003415903cf0000034151018b00a0001010040c000003515501070000035159020a000003515501c801a0a0101401890c000010004046000000100010000000001000000000000341710;
-          6: return 4032'h10000000000000100000000000001000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
-          7: return 4032'h10000000000000100000000000001000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000000000;
-          8: return 4032'h10000000000000100000000000001000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000000000;
-          9: return 4032'h10000000000000100000000000001000000000000150300000000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000150300218000001503001df0000015030019e0000015030015d0000015030011c000001503000db0000015038009a0000015030005900000130300018000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303005d7000001303405960000013030055500000130340514000001303004d3000001303c049200000130300451000000100004100000001000000000000000000;
+          0: return 4032'h24f000001001a31ce0000010218320a000000f01c3001007880f0dc4103087800f01c100314788080183003180000e138324b007090f0dc31030c7801009a30c310000100ba80c300000100f000c50000001008b0c1000000101e000000080100b8320d3c0000101c30c4000800f07c020d3c7800f0743000047800100830800c0000f07c3000007800f07c004008780100383000040000100a3000000801005a000014000100583082000000100a00020008010058c0003800001000e0010008001008e00034000123d8e00000000123d8619100000123b8519100000123b85190000000e2f85090009960e2981008287140e338f008247190e37820082c71b1425c3008300001239a318800000102ba328c000001027a3181000001031a0189000001035041c60000001000100100000010083000000000e1d800000070e0f01430462478d010080186200000f19c0000007800f01870061c0000f01a10c100000101f832c1000000e23830c1007111015a01860c0001017801460000008018014700000100183;
+          1: return 4032'h2000000010010300e000000101830cb000000f01c3145007850f09c00430c7800f01c0043087851129830030400011258324c000001007801c900000100740083000000101000030000001010000400000010000005000000100000000000001018300000000010080001000800f0540000247800100000400400001000300000000010083000000000f05c0000007801003c0040040000100000000008001010000008000010180042000000100000020008001018c0002000001000e0010008001008e0001c000122d8e00000000122d862cf00000122b852cf00000122b8528d000000e1f8d18d0098e0e1b820071070d0e238f007149901227820071800014198024a00000122700187000000101001ca0000001010018100000010100188000000101040c00000001000100100000010083000000000e17800000098a0f01430c604788010080046100000f01c3000007890f01800060c000140f031410000001018300600000140fc000500000100d40106000000101800c6000000f01800c000000100180;
+          2: return 4032'h2100000035391020d000003539931c90000035399018a01a1c0f0f4010b187803539500810c0003539931ca000003539d318901a1c1009e310824000100da308300000100ba00c500000100d0000300000010003004000000100a00000000010118300000000010080045000800f074000028780010000000080000100830000000005328300000c980f07c00001c780100383000040000536a300000a001005a3000240001005a3002000001005a00420000010058c00100000052e8e04100c9605348e00004a0012478e000200001247821c8000001245841c8000001245052cb0000001008d14b000000e2582000007120e2b8f10618994124182106040001421c018e00000123d83106000002049b318c00a001023a0311000001027801070000020431410500a0001000128f00000010080000000000e1f000000098e01008310314000203f9000000a000f01c024e0078c203b9310110a00203bb314000a00101ba318000000101583001000001413e0141000001017801050000008018014500000080100;
+          3: return 4032'h341d1428a00000341dd124b00000341d1020800a00341d101c900000341d1028b00000341d9324a00000341d9020900a001409401c8000000101000c30000001014810100000010140084000000100880830000001014000000080010183040180000101c0001000800f074004218780010000080040000100830000000005168300000c8a0105800000c0001003c004000000051a0000000a0001014000014000010140002000000101000820000001018c0010000005128e08100c8805188e00008a0012298e0001000012298224d0000012258c24d0000012250e24c0000001008224c000001223830000000012238f18900000010f8e20900000140d82046000001221801860000012210020b0000001010034b000000101801870000020271018500a000100002880000001000000000000351f1000000000351fd034f00000351f1030c01a0f351f102cd10000351f9034e00000351f1030d01a0f0101032cc1400001018008500000140b04185000000101011410000001000018100000341d50;
+          4: return 4032'h35251414e0000035259138c0000035251034b01a123425103080c000342510307000003425932c60000034259320a00a001407a318900000100ba40c1000001009011010000001000010200000342510000000003425142c8000003425911c60000034251014a00a0034251028900000342550188000003425901470000034259328600a0032259024500a0010038048d0000032259300000a000520a048500a001005830000c000051ea008000a0010058000008000051c8004100c8d05220000004a000100000000c0000100000000000001000c0000000001000e0000000001008e00000000122b8200000000122b8f1ca00000122b8234a000001413833ca000001229a3183000001017a3187000001015a01c3000001019801c40000020311020300a0001000018600000010000000000000100000000000001008000000000202d1000000a003527501ca0000035279344b000003527b340c01a131011a03c810000100d03081000000100a014300000100f000000000001008014100000112f00;
+          5: return 4032'h3515544cf0000035159130b000003515502ca01a0a3415502890c000341510288000003415d33870000034159014c00a00010500186000000101440c200000010101104000000100001030000034151000000000341514389000003415d13470000034151024c00a0034151020600000341510189000003415902480000034159320700a0032159018600a001003c048e0000032159000000a0005100048d00a000101800000c000050e0008000a000101c000008000050c8004100c8505120000004a000100000000c000010000000000000000000000000001000c0000000001000e0000000001008200000000121b8f00000000121b821c6000001409c03060000012190018400000010140307000000101401c4000000101401c5000000100000040000001000000000000000000000000000100000000000001000000000000010000000000003517100000000035179044a0000035171040b01a0b0101433c9100000101c004400000010700001000000101401420000001008000400000111d00;
+          6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150340418000001503001df0000015034019e0000015030015d0000015034011c000001503000db000001503c009a0000015030005900000130340018000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130340210000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130340010000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          7: return 4032'h10000000000000100000000000001000000000000150300000000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000130300210000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303003c7000001303003860000013030034500000130300304000001303002c3000001303802820000013030024100000130300200000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          8: return 4032'h10000000000000100000000000001000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503005d7000001503405960000015030055500000150340514000001503004d3000001503c04920000015030045100000130340410000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303005c6000001303405870000013030054400000130340505000001303004c2000001303c04830000013030044000000130340401000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
+          9: return 4032'h10000000000000100000000000001000000000000150300000000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000150300010000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000130300410000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130300408000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           default: return '0;
         endcase
       end
       3: begin
         case (unit)
-          0: return 4032'h144007880f01c31011c7880f01e7101187881017a10410c0000a13c314200509100783100200000f0de30c100780100f83081140000f0dc0102007801137800811000001008300a000801409e300040000100b83101000000f05e30c400780100ba300110000100b00144000000100001420000001000000000000010083000000000f05c3000007800f05c30410c7800f05c0041087800100a3041040801003a3000140001003a3083000001003a300300000100300002000000100000000000001000000000000010004000000000100a5000000000a2be5000005150a35e51072c51a0a33e51893c5190a31e10c8387970a2dcf109345161427ce10830000123b8e10100000123b8204c000001239831cc000001429c300b000000f01c30c10078d0f01440012478d0100a10010c0000a2500000007910100a304608000101d83000000000f01c01450078f0f018318128000141583208000000f19e30c1007801021830410c0000f01c3;
-          1: return 4032'h1470000010018324a000000f014008c0078601010008004000010183145000001007c31860000010074014000000010183100000000f0b40184007800100800800c000111b830000000014090004900000010183180000000f0540145007800101000800c00001010010500000010000104000000100000000000001008300000000010383000000000f05c3000007800f05c00800878001000008004080010140000100000101400c3000000101400430000001010004200000010000041000000100000000000000000000000000010000000000000101000000000001010010800000010100149000000101002000000001018f1090000014158e10000000121f8210000000121f8308b0000001198f0cb0000014178e00000000121d8220000000121d000490000001000004900000010100000000000100001c8000000101c300000000141140105000000100831000000001138300000000100f40000000000101c0140000000f0180;
-          2: return 4032'h80180106000001001802510000011318008e000001001a328800000100fa310a00000100fa314600000100f83142000000f0dc0106007800801800c50800008018b24c0000001098024b000000101c30c3000800f07eb28320780100b80040040000101401040008001000020320000010000000000000100830000000010038300000000100383080000001003a3040000001005a3000000001005a3082000001005a3042000001005a30410000010050000200000010000001000000100000000000000000000000000010004000000000100a5000000000a2ba5000007940a2be51481c7940a27ad149187920a238e0881451112358e0800c00012338e2d2000001233822d000000122f87010000001421ed08d000000a19c62000050c122da51870c0000a1fe11080050f0a1d401c61078d0100831c7080001413a30000000010150008000000010080107000000f01830000000010110020f000000100a310000000101780;
-          3: return 4032'hf0180103000000801802080000011138028b000001001003450000001014014a00000010100104000000101c3102000001007000c4000000100000400000001008800000000010080000000800101c30000c0800f0548349107800101c0000040000101400c3000800100002491000001000000000000010083000000001003c3000000001003c3080000001003400400000001010000000000010100082000000101000420000001010004100000010100002000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101001c60000001010c1c70000001018e0c60000012158e0c50000012118238d0000012110030c000000100832cc00000140d0c0000000001018210000000120f00184000000101001870000001010014300000010083144000000f0140000007850101001400800001000010400000010083000000001409400000000001000008000000010180;
-          4: return 4032'h1c80c000350f9000600000350f101c501a07350f1018310000350f9414500000350f1100401a07340f101030c000340f102c200000340f9428100000340f1114500a00340f5000400000340f1024100000340fd420200000340f1100700a00340f100c500000340f500c300000340f9008200000340f1004100a0001008000000000320f9000000a00320f9034900a0001008034000080050a8000018a0005088000010a000504800000cc81050c8000004a0005060000014a00010000000080000100000000000000000000000000000000000000000000000000000001000c0000000001008e00000000121b8e00000000121b8218b00000121b0014b0000001000c08b0000001008e0000000012158e0000000012158e145000001213823c50000012130038a0000001008010a0000020191000000a000100801890000020199000000a0020171010900a000100001870000035111000000000350fd000900000350f1030301a07350f50;
-          5: return 4032'h345000003515902c00000035151028401a0a351550243180003515941840000035155114001a0a34155010314000341510182000003415d41410000034151134400a003415103000000034151010100000341594202000003415111c000a003415100c4000003415100c3000003415900820000034151004100a0001008000000000050c8000000c853215900000ca00010080387000800512800001ca0005108000018a0005088000014c8305048000008c81050e0000004a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000001000c0000000001008e00000000121f8200000000121f003040000001000c3440000001008e00000000121b8e00000000121b82400000001219003c0000000100001c60000001000000000000000000000000000100000000000001008000000000201d1000000a00010000308000000100800000000020179000000a0020171024500a00351510;
-          6: return 4032'h301000003511102c001a083511102840c0003511902410000035111020201a083511501c40c0003511900820000035115004101a080100040000c0000100010000000034111000000000341110180000003411d41450000034111110200a003411100c100000341110184000003411901430000034111010100a000100800c20000005088000000c8332119000008a00010080387000800100800001c080050c8000018a00050a8000010a000504800000cc81050e0000004a0001000000014000010000000000000000000000000000000000000000000000000000000000000000000001000c0000000001008200000000121b00000000000100000c20000001000c0000000001008e0000000012178e0000000012178234100000121300001000000100000860000001000000000000000000000000000000000000000000000000000000010000000000000100800000000020199000000a0020151014600a0035111004600000351190;
-          7: return 4032'h1000000000000150340000000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
-          8: return 4032'h1000000000000150300000000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c008200000130300041000000100000000000001000000000000010000;
-          9: return 4032'h1000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000010000;
-          10: return 4032'h1000000000000150300000000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000150300218000001503001df0000015030019e0000015030015d0000015030011c000001503000db0000015038009a0000015030005900000130300018000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303005d7000001303405960000013030055500000130340514000001303004d3000001303c049200000130300451000000100004100000001000000000000010000;
+          0: return 4032'hf01c3045007860f09c71011c7800f09c1181087800e1183141147080f01e31410c786100fa304118000100b83083000000f09c30c0007801007a310114000100f000c1000000100830c3000000f05c3000007800f05c0081107800100830010c0800f0540000387800100830410c0000f05c3000007800f05c3081107800f05c0041087800100a3041040801003a3000340001003a3083000001003a30030000010030000200000010000000000000100000000000001000400000000010085000000000e3b850000099c0e35852061871a0e31810862c7180e3f830862471f142de3206300001037a3086000001033a320500000102fa3203000001041a720700000103d85085000000e2981088009930e258f001287120f01c21012478e124383101200000f01c3109007900f19e31010c7801023a310118000101b831c2000001013a314200000101fa31410000010178314500000141540144000000100a304100000102b83;
+          1: return 4032'hf01c3186007850f0dc008004780100180140100001001831cd000000f014028a007850101401000c0000101c3184000001009830c200000100940100000000101400c0000000100830c4000000f07cb000007800f07c8000087800101c00800408001014004e2808001008304328000010583000000001003c3040000000f07c0000007800100000c0040800101400002400001014000300000010140083000000101000820000001000008100000010000000000000000000000000001000400000000010085000000000e2581000009910e218314720710011f831471c000141d000470000001014020700000010140248000000101002420000001014c2400000001018620800000122981209000000e1b8f10c0098c0f01c21801878a122783180140000f01c308b0078b141100180040000101000800000001018308100000100f401c1000000101001c0000000101831c6000001413001c50000001000018000000010183;
+          2: return 4032'h801802500000010018024d0000008018028f00000100183249000000109a328c00000100da310000000100ba304300000100b83041000001407e308100000100d000c0000000100a308300000100fa300000000100b880c300000010080082000800101400001008001000010b1400001008300000000100383000000001003a3040000001005a3000000001005a3082000001005a3042000001005a304100000100500002000000100000010000001000000000000000000000000000000000000000001000400000000010085000000000e2b81000007150e27831c80c992141dc31c008000141be31c7000001021af1c600000101f82206000001231a3046000001023af1ce0000010298e04700000122f8e20700000122d8218800000122d0018a000000100a300a000001017a3000000001017a718500000101381183000000e19a31440070c101580080040000f0183145000000111002c60000001008010000000080180;
+          3: return 4032'h111d80000000000801802ce0000011178028a00000111383249000001005401c6000000101001000000001010010200000010183104000001407001440000001010008000000010000142000000101000000000001010808200000010080143000000101400000008001008324c080001003c300000000100383080000001003400400000001010000000000010100082000000101000c2000000101000c10000001010000200000010000001000000100000000000000000000000000000000000000000000000000000001000400000000010081000000000e118300000987140d831c504000140b001c50000001010c1c00000001018220000000121b000800000001010c24d0000001018e0850000012198e2050000012158200b00000121500008000000100000c80000001014000000000010100005000000101c300400000140940181000000101400c000000010080185000000f01000000000001000018700000010080;
+          4: return 4032'h14000000350f9018800000350f100c701a07350f101c410000350f9418600000350f110c501a07340f101430c000340f1024200000340f9420100000340f1110600a00340f1000500000340f100c400000340f9408100000340f1104200a00340f1010000000340f500c300000340f9008200000340f1004100a0001008000000000320f9000000a00320f9028900a0001008028000080050a8000018a0005088000010a000504800000cc81050c8000004a0005060000014a00010000000080000100000000000000000000000000000000000000000000000000000001000c0000000001008e00000000121d8e00000000121d8e20400000121d8e1c40000012198e1440000012198e1810000012158e2c1000001215822ca0000012130020a00000010000209000000100000000000001008000000000201b9000000a00201b9000a00a002017900ca00a002017101c400a000100800040000020119000000a002011101c000a00350f10;
+          5: return 4032'h1c70000035159024401a0a111f002031c000351510380000003515941c60000035151118501a0a34155014314000341510086000003415d4105000003415112c000a00341510281000003415100c4000003415d41020000034151104000a00341510001000003415100c3000003415900820000034151004100a0001008000000000050c8000000c853215900000ca000100803020008005128000018a0005108000014a0005088000010c8305048000008c81050e0000004a00010000000100000100000000000000000000000000000000000000000000000000000001000c0000000001008e0000000012238e0000000012238e2840000012238e2c40000012218e2c40000012218e2c900000121b8e34900000121b82348000001217002c8000000100002c700000010000000000000000000000000001000000000000010080000000000f0180000000000f018038500000201d9018500a0020191028500a003515102c500000351590;
+          6: return 4032'h28801a083511502400c0003511902820000035111024101a08351150207100003511901420000035115010101a083511500c00c0003511940820000035115104101a08341150000140003411100c5000003411d41c60000034111100300a00341110184000003411100c6000003411901c50000034111000400a000100801830000005088000000c8332119000008a00010080307000800100800001c080050c8000018a00050a8000010a000504800000cc81050e0000004a0001000000014000010000000000000000000000000000000000000000000000000000000000000000000001000c0000000001008e0000000012178e0000000012178e0000000012158e10000000121582005000001213001050000001000008900000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351110000000003511d02c200000351110;
+          7: return 4032'h1000000000000150340000000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000150340218000001503001df0000015034019e0000015030015d0000015034011c000001503000db000001503c009a0000015030005900000130340018000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130300410000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
+          8: return 4032'h1000000000000150300000000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000130300210000001303001ce0000013030018f0000013030014c0000013030010d000001303000ca0000013038008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130340201000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a00000130300249000000100002080000001000000000000010000;
+          9: return 4032'h1000000000000150340000000001503005cf0000015034058e0000015030054d0000015034050c000001503004cb000001503c048a0000015030044900000150340408000001503005c7000001503405860000015030054500000150340504000001503004c3000001503c048200000150300441000001303404000000013030038e000001303403cf0000013030030c0000013034034d0000013030028a000001303c02cb0000013030020800000130340249000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130300200000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000010000;
+          10: return 4032'h1000000000000150300000000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130300010000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130300409000001303001ce0000013030018f0000013030014c0000013030010d000001303000ca0000013038008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a00000130300249000000100002080000001000000000000010000;
           default: return '0;
         endcase
       end
       4: begin
         case (unit)
-          0: return 4032'h410450711270004014000010083184000000f0bc3000007800f0bc30010c780140740001080000100000410000001000000000000010083000000000f05e300000780100900001080000100000830000001008000000000010083000000800f05cf000247800f05ce04108780122f8e04104000122d8220e00000122da310c000001003af0cc0000010038e00200000122b8e00000000122b8e0ca000001229820ca000001229040c8000000100a50c8000000a23e1000005110a25401071c512010000104200000100000000000001008300000000141fc300000000142140104000000100001440000001000000000000010087000000000f01e10000078a0a1dc00040878d0f01830c5180000f01c008d0078b1001a30440400010138304b000000f11c0085007801001a3044080001019001c900000010083086000000f01c7000007860f01e1041107860a0fc0;
-          1: return 4032'h1000400008010010100000010083208000001007c3000000000f0bcb0c000780140980140080000101401000008001000000114000010083000000000f054000000780010100040080000100000c300000010080000000000100830000008001038f000100000f05ce0000078012218e08004000121d8208e00000121d0024c0000001014c14c0000001018e04200000121b8e04100000121b8e14a0000012198214a000001219001490000001000014900000010100000000000101000860000001000008700000010000000000000100830000000014158300000000141700084000000100001c40000001000000000000010083000000000f0140000007880101000c408000010083180000000f01c0000007890f01000c40400001018314b00000100fc00c000000111f000c40000001014028d000000100830c5000000f01c3000007860f01401400c786010180;
-          2: return 4032'h80000000100000400000001008300000000100783000000000f0bcb0c2007800109800c4080000101400c30008001000004320000010083000000000f0540000007800100000410800001000000000000010080000000000100800000008001008f0001c0800f05ce0001878012298e0410400012278220c000001227a31ca000001003af14a0000010038e0800000012238e0000000012238e14900000121f8614900000121fa5148000000a1de51480050e0a1be10461450d0a19001441050c0100000c50c000010000000000000100000000000001008300000000141740000000000100000440000001000000000000010004000000000100a1000000000a15400000050a01008010208000100100000000000100a308b0000010118300000000100d80081000000f01a3084000001013000c700000010080082000001125a300000000100f8018700000112100;
-          3: return 4032'h800000001000020800000010083000000001005c300000000100580101000000100000c1000800100000000c00001000000000000010083000000000f0340000007800100000410800001000c00000000010082000000001211800000000001008f2cd000800f03ce0000878012118e0410400012118228d00000120f0024d0000001010c1cc0000001018e08000000120d8e00000000120d8e1ca00000120b821ca00000120b001c7000000101001c70000001010018600000010100145000000100001c2000000100000000000001000000000000010083000000001409000000000001000018200000010000000000000000000000000001000000000000010100000000000000000c40000001000000000000010000000000000101c3000000001407c0083000000f0100142000000101001c900000010080084000000801000000000001018020b00000080100;
-          4: return 4032'h10000000000000100a3000000001009a3000000001009800830000001000004300080010000000180000100a3000000001007a300000000100700082000000100000420000001000000000000010000000000000100800000000001008f0000008010038e00014000121f8e00000000121f8224a00000121da320a000001005a30c80000010050004200000010000001000000100000000000000000000000000010004000000000100a5000000000a1be10000078c0a17401861078a0100001460c0000100000000000000000000000000000000000000000000000000000000000000000000010004000000000100a5000000000a0fe1000005070a13000c3047880100000c5080000100000000000001008300000000140bc300000000140d800c400000080180104000001001001c9000000100000c7000000100000000000000000000000000000000;
-          5: return 4032'h20c00000341d9034b00000341d1030a00a000101082c900000010188082000000101c0042000800101404c41c0800100004841c0000101000000000001018008300000321d9004300a00321d9044f00a0005188044e00a0005168000018a0005108300014c871003c000008000050c8000000c8505148000004a0005120000010a000101400000c000010140042000000100000010000001000000000000000000000000000000000000000001000000000000010100000000000101001c50000001008018500000201f1000000a0001008024500000201f9300000a0001090024500000351b100c400000351bd040800000351b103cd01a0d0101003861800001010010000000351b5014000000351b9028800000351bd324701a0d140587206180000107010c000000341b500c400000341b1020b00000341bd434c00000341d1130900a00341d102ca00000341d10;
-          6: return 4032'h34700000342190305000003421b320a00a001009a71c4000001009010c1000003421100010000034215024700000342190206000003421b31c500a001007801840000005188000200c8b32219000010a00051e8050c00a00051a830001ca00100383000140001003800400000005148000000c89051ca30000ca001005a3000180001005a30410000010050000100000010000081000000100000000000000000000000000010004000000000100a5000000000a11a1000007870a0d801430878520299010304a0020291054a00a0001000030a000000100800000000020279000000a0020251054600a003523103c5000003523904c90000035231048b01a1135231044714000352390409000003523103c801a11352310387180003523942c90000035231128801a1134231018714000342310406000003423943c5000003421112ca00a0034211028400000342110;
-          7: return 4032'h304000003415d02c70000034151024900a00010144203000000101410c20000034151000200000341510284000003415902480000034151020700a000101c014300000050a8000100c8432159000008a00050e804ca00a00050c8300010a001003c30000c0001003c00400000005068000000c8205100000004a00010100000140000101000410000001010000100000010000081000000100000000000000000000000000000000000000000100000000000001010000000000010100043000000100001030000001000000000000010000000000000100800000000020199000000a002017102c700a003513102c8000003513903c50000035131038601a093513504040c0003513903c60000035131038501a0935135034a0c0003513941c60000035135118501a0934135014410000341310488000003413d4447000003415111c900a0034151018300000341510;
+          0: return 4032'hc104000113581085000000e1183007007080f0bc3141147800f0bc30010c78014074000108000010000041000000100a300000000100f83000000000f05e30440078010090c0010800001008e08300000123b8200000000123b8314d000000f05c324d007800f05cc0410878001008e04104080123782000140001237a31cc000001003a31cc000001003000020000001000c0000000001008e00000000123386000000001233851ca000000e2b811ca009940e27001c70871301000418718000010081000000000e2f87000007171423810c71c0000e318318700718142540207200000100a70c700000102d81000000000e21830c80098f0f01401450c78b0100000c508000010083000000000f01e30000078c101da30c504000101583006000000f13c0080007801001a30c508000101b8010b00000100183086000000f01c3009007860f01c010110786113984;
+          1: return 4032'h1000400001008000000000112383000000001007c3046000000f0bcb0c000780140988140080000101c01000008001014000c18080010183001180000f054c1020078001018e04008000122b8e0c300000122b820cd0000012298310d000000103830cb000000f05cc0000078001008e080040801227820000800012270028900000010140289000000101000420000001000c0410000001008e0000000012258600000000122585288000000e1d812880098d0e19002860c70c01000410610000010081000000000e21000000098f010083246140001415c300000000141700206000000100002460000001010000000000010083244000000f0140000007880100001840c000010083000000000f014000000789010140184040000101831c500000100fc00c0000001001000c4000000101c01ca000000f01830c5000000f01c3247007860f01401400c786010000;
+          2: return 4032'h80000000801801ca000000801831c8000001007831c6000000f0bc30c2007800109080c4080000100800c30000001014000000080010083003200000f054c0000078001008e04108000122f8e00000000122f8208e00000122b8020e0000001008308b000800f05cc0001c78001008e04104080122982000180001229a3209000001003a3149000001003000800000001000c0000000001008e000000001227820000000012270414700000010081147000000e1d000000070e01000414010000010081000000000e25a300000991101fa314214000101b8318100000141900185000000100a31410000010210400000000010081041000000e15000000070a0100041040c000010081000000000e17800000070b1001a30840800010118318c00000100d80081000000f01a3084000001013000050000001008008200000112da300000000100f8024d00000080180;
+          3: return 4032'h800000001000000000000010083000000001005c300000000100580101000000100000c1000800100000001400001000000000000010083000000000f034c0000078001008e0410800012178e0000000012178214b0000012158018b00000010083149000800f03cc0001078001008e0410408012138200008000121300207000000101001c7000000101000800000001000c0000000001008e00000000121182000000001211001c6000000100001c600000010000000000000000000000000000000000000000010000000000000101400000000001018318500000140f40184000000100001450000001014400000000010081045000000e0d00000009850100000440c0000100000000000001008300000000140740000000000101c304200000140980082000000f01000430000001010010800000010080083000000801000000000001010024a00000010000;
+          4: return 4032'h10000000000000100a3000000001009a3000000001009800830000001000004300080010000000040000100a3000000001007a30000000010070c0820000001008e04200000121b8e00000000121b8e189000001219820890000012198f1470000010038210700000121900000000000100000c7000000100a3000000001005a3000000001005000420000001000000100000010000000000000000000000000000000000000000000000000000000000000000000000000000000000010000000000000100a3000000001013a300000000101100086000000100000c6000000100a300000000101500000000000100a30c200000101700000000000100000820000001000000000000010080000000000f01a300000000100d830c800000140b40005000000100a308400000100f0000000000010000082000000100000000000000000000000000000000;
+          5: return 4032'h30c00000341b902cb00000341b101ca00a0001010028900000010100082000000100080420000001008000000000010140000000800101001841c0000101000830000001008004300000321b9000000a00321b9041100a0005148040e00a0005148300014a001003c00001000005108000000c87050c8000008c8505160000004a00010140000180000101c00420000005120000100a000100800000c000201f1000000a000100002500000001008000000000201f1000000a00351910390000003519d03c70000035191038601a0c01010034d10000010183105000000109800c500000201d1018400a0001010024f000000100000c00000001010000000000351910100000003519902480000035199320701a0c1405001c6140000101830c000000010700100000000100000c400000010100000000000100041420000001000100000000341b1000000000341b10;
+          6: return 4032'h30800000341d902c600000341db31cc00a001009a7185000001009010c100000341d1000100000341d5010800000341d901c700000341db318600a00100700145000000100800020000005148000000c89321d9000008a00051a8348d00a00100383000140001003800400000005188000000a000510a300010c871005a3000040001005a3041000001005800010000005168008100a002023900000ca0020231040600a0001000038600000010000000000000100800000000020211000000a00351f1004d00000351f9014a00000351fb344b01a0f100d0040918000351f5010400000351f9014b00000351f1044a01a0f351f5040810000351f903cb00000351f5038a01a0f351f503490c000351f9028b00000351ff324a01a0f100b042091400001000108300000341f5000000000341f1034600000341fd430700000341d1120500a00341d1010c00000341d10;
+          7: return 4032'h2c8000003413d02860000034131020900a000101441c5000000101410c2000003413100020000034131024800000341390207000003413101c600a000101401850000001008000100000050a8000000c8432139000008a000510834cf00a001003c3000140001003c004000000050c8000000a000506000000cc82010100000040000101000410000001018000100000050e0008100a00010000000100000100000000000000000000000000010000000000000100800000000020191000000a0035151034e0000035159048c0000035151018801a0a0101c044a1800020171014400a0001000024d000003515100000000035159438c0000035151134b01a0a34155030a14000341510387000003415d03460000034151040900a000101043c5000000100011030000034151000000000341510386000003415943470000034131140500a003413103c900000341310;
           8: return 4032'h3960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503003d700000150340;
           9: return 4032'h3960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c00820000013030004100000150300000000001503003d700000150300;
           10: return 4032'h7960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150340000000001503007d700000150340;
@@ -2892,11 +2850,11 @@ package lane_schedule_pkg;
   // context copy, 16 fraction bits
   function automatic logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] recip_table(int variant);
     case (variant)
-      0: return 1368'h484160000000000000000000000000000000005dc70b38c1571028e180000000001b72034e3065c50c3841110540000000000000000000000000000000000000000000000000001010100000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac000000000000000000000000000000;
-      1: return 1368'h484260000177202ce3855c00a38800000000006dc90d38a1971830e28000008882a00000000000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ec00000000000000000000000000000000000000000000000000000000000000000000;
-      2: return 1368'h5dc709082d67142ae1851c0000000000036e4069c60cb881870800000000008880a00000000000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000004d40b0000000000000000000000000000000000000000;
-      3: return 1368'h9082c0000000005dc70b38c000002ae2051c2000001b71c34e3065c50c38611101400000000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000000000000000000000026a0d80000000000000000000000000;
-      4: return 1368'h80d570c28e1000000db8e1a71432e1861c20000000000000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a0d800000000000000000000000000017b180000059c4090;
+      0: return 1368'h48426000000000000000000000000000000000000000000177202ce3055c50a38600000000006dc908882ba71c32e1861c40000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac000000000000000000000000000000;
+      1: return 1368'h9080c0000000000000000000000000000000000000177182ce2055c30a3840000036e1869c508882b971030e1000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013506c00000000000000000000000000000000000000000000000000000000000000000000;
+      2: return 1368'h48416000000000000005dc60b38a1570c28e100000000001b71c34e2044415cb8818704000000000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000000004d40b00000000000000000000000000000000000000000000000000000000000;
+      3: return 1368'h9082c00000000000000bb8a167102ae1851c20db8a1a70c32e2044405c382000000000000000000000000000000000000001010100000000000000000000000000000000000000000000000000000000000000000009a816000000000000000000000000000000000000000000000000000000;
+      4: return 1368'h82d670c2ae0851c2000001b71834e2065c10c38400000000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a0d800000000000000000000000000000000000005dc5090;
       default: return '0;
     endcase
   endfunction
@@ -2908,11 +2866,11 @@ package lane_schedule_pkg;
   // h21 h31 h32 h41 h42 h43), context copy (the cycle after)
   function automatic logic [NORM_WORD_BITS*MAX_INTERVAL-1:0] norm_table(int variant);
     case (variant)
-      0: return 2448'h890c80000000000a444c0000000000000000000000000000000000000000000000c88c884000000000000000000000000000000000000000000000000000000000000000000000281111000000000000000000000000000000000000000000000000000000c088884440000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000002045642000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd8540000000000000000000034624000000000000000000000000000002a5300000000000003564300000000000000000000000000000000000000c4;
-      1: return 2448'h32244410000000000000000000000000000000000000000000000000000000000000000000000a044440000000000000000000000000000c088884440000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000008121d4c0000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000336550000d19980002a52000000000000000000000000000000000000000d59cc0000000000000000000000000000000000000000000000c5888c802953300000000000000000000000;
-      2: return 2448'hc88c8840291210000000000000000000000000000000000000000000000000000000000000002811110000000000000000000000000000000000000000000003022221110000000000000000000000000000000000000000000000000000000000000000000000000000000000000811990c00000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000003364400000000000000000000000000000000000000d18d40002a51000000000000035651000000000000000000000000000003162332000000000000000000000;
-      3: return 2448'h322553100a44cc00000000000000000000000000000000000000000000000000000028111100000000000000000000000000000000000000000000030222211100000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000020488430000000000000000000000000000000000000000000000000000000000000000000000000000003362600000000000000000000000000000000000000d198c00000000000000000000356770000a94c0000000000000c59108800000000000000000000000000000;
-      4: return 2448'h2811110000000000000000000000000000000000000c088884440000000000000000000000000000000000000000000000000000000000000000000000000000000000002047743000000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd9100000000000000000000034655000000000000356660000a948000000000000000000000000000000c584cc80000000000000000003263221000000000029111000000;
+      0: return 2448'hc4888c80000000000a44cc000000000000000000000000000000000000000000000000000000322442300000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000a04444000000000000000000000000000000000000302222111000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000811dd0c000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000033655000000000000346240000000000002a530000000000000000000000000000003566600000000000000000000000;
+      1: return 2448'h94884000000000000000000000000000000000000000000000000000000000000000000000000000000a0444400000000000000000000000000000000000000000000000000000302222111000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000204674300000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000336150000d19180002a51000000000000000000000000000000000000000d594800000000000000000000000000000000000003164432000000000029533000000000000000000000c8;
+      2: return 2448'h32222430000000000000000000000000000000000000000000000000000000000000000000000a044440000000000000000000000000000c0888844400000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000204775400000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000336550000d19980002a54000000000000000000000000000000000000000d589000000000000000000000000000000000000003163432000000000029113000000;
+      3: return 2448'h32224430000000000000000000000000000000000000000000000000000000000000000000000000000002811110000000000030222211100000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000204875200000000000000000000000000000000000000000000000000000000000000000000000000000033655000000000000346620000a9440000000000000000000003567600000000000000000000000000000000000000c5904c802953300000000000000000000000;
+      4: return 2448'h2811110000000000000000000000000000000000000c08888444000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000811d904000000000000000000000000000000000000000000000000000000000000000000000000000000cd9500000000000000000000034665000000000000356430000a94c000000000000000000000000000000c58ccc80000000000000000003264221000000000029131000000;
       default: return '0;
     endcase
   endfunction
@@ -2920,11 +2878,11 @@ package lane_schedule_pkg;
   // high to low: issue, source select, mode valid, layer, context copy
   function automatic logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] demap_table(int variant);
     case (variant)
-      0: return 864'h1e83e83a85a836816832812800000000;
-      1: return 864'h1e85e87a83a876816852832800000000000000000000000000000000000000000000000000;
-      2: return 864'h1e84000000000000000000000000000001e8da8ba896876840000000000000000000000000012832800000000000000000000000000000000000000000000000000000;
-      3: return 864'h1e89e89a83a876876852832800000000000000;
-      4: return 864'h1e83e89a87a836856812832800000000000000000000000000000000000000000000000000000000;
+      0: return 864'h87585581183180000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001e85d879899;
+      1: return 864'h1e85e87a83a876816852832800000000000000000000000000000;
+      2: return 864'h1e89e89a87a840000000016836800012812800000000000000000000000000000000;
+      3: return 864'h1e83e85a83a856836852832800000000000000;
+      4: return 864'h1e89e83a86001a876856820000000000012812800000000000000000000000000000000000000000000000000000000;
       default: return '0;
     endcase
   endfunction
@@ -2936,99 +2894,94 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h23333030000000000000000000000020000000000000000000010020000000000;
-              1: return 288'h300000000000000034000020000000000000000000000010655555300000;
-              2: return 288'h20000000000000000000020000000000000000000000000010000000000000;
-              3: return 288'h3000000000000000000020000000000000000001000000000000003400000;
-              4: return 288'h300000000000000000000200000000000000000001000000000000000030000;
-              5: return 288'h20000000000002002000000000000000000000000001000000003055555400000;
-              6: return 288'h20000000000000000000000000000200000000000100000000000000000000000000000;
-              7: return 288'h300000002000000202220020000000000000100000000000000000000000000400;
-              8: return 288'h30020000000400000000000205000000000000100000000000000000004600000000;
-              9: return 288'h2000000000000000000000000010101100000000000000000000000000100000000;
-              10: return 288'h20000000000000000003000010000000000000000000000000000000000000;
-              11: return 288'h400000000000000000000030200000010000000000000000000000000000000005200;
-              12: return 288'h2000000000200003000000000000100010000000000000000000000000105040000000;
-              13: return 288'h1000000000000000000000021000000000000000000000000000000000000000000000;
-              14: return 288'h10000000002020401050000000300000000000000000000000000000000000;
-              15: return 288'h10200000020030001000000000000000000000000000000000000000000000;
-              16: return 288'h1000000003000040000000002000000000000000000000000000000000000000000000;
-              17: return 288'h1000000000000002000000002000000000000000000000000000000000000000000000;
-              18: return 288'h100000000000000000010300000000000002000000000000000000000000000000000000;
-              19: return 288'h10004000000002000000000000000000000010005030333300000;
-              20: return 288'h20000003000000002100000000000000300000000000000000000300000000000000000;
-              21: return 288'h10200002000000000100030000000002000000000000000000000000000000000000000;
-              22: return 288'h100000000000003000000000000000000000020000000000000000;
-              23: return 288'h100000000000020000000000000000000000000000000000000000;
-              24: return 288'h100000000000200000000000000000000000000000000000000000;
-              25: return 288'h100000000000000000000000000000000000200000000000000000010000300001101200;
-              26: return 288'h100000000010000000000000000000000000000000000000100002000000000000;
-              27: return 288'h3000000000000000000000000000002000000000000000001000000400000000000;
-              28: return 288'h2000002000040000000000000000000020000000000000000001000005033003302222;
-              29: return 288'h100000000000002000000000000000000010000000000000000000000003000101011000;
-              30: return 288'h1000000000000000000000000000100000000000000000000000000000000000000;
-              31: return 288'h100000000000000000000000000000000100000;
-              32: return 288'h20000000300000000000000001000000000000000000000000000000000000000;
-              33: return 288'h2000000000010000000000000001000000000000000000000000000000000000000;
-              34: return 288'h200000000000000010000000000000000000000000000000000000000;
-              35: return 288'h100000000000000000000000000000000000000000;
-              36: return 288'h20000000000000000000000001000000000000000000000000000000000000000000;
-              37: return 288'h200000000000000000000000001000000000000000000000000000000000000000000;
-              38: return 288'h10000000000000000001000020000000000000000000000000000000000000000000;
-              39: return 288'h100000000000000000000000000000000000000000000;
-              40: return 288'h10000000000000000000000000000000000000000000000000;
-              41: return 288'h100000000000000000000000000000000000000000200000000000;
+              0: return 288'h300000200220000000000000020000000002000000100000000000000010000000322223;
+              1: return 288'h20000000000200030000000000000000000010000200000000;
+              2: return 288'h20000000000020000000000000000200002200000000000000000010000000300000;
+              3: return 288'h3000000000000000000000000200010000000000000001233330000000000000002;
+              4: return 288'h400000000000000000000220200000000000200000000000001000002000000300605054;
+              5: return 288'h300000000000000000002010000000000000001000000000000000002000;
+              6: return 288'h3000200000000000030010000000100000000000000000000000000300;
+              7: return 288'h23003000000000000000330000000000100000000000000000000000000000;
+              8: return 288'h1000000000000000000000000000010000000000200000000002000000000;
+              9: return 288'h10000000000000000000010000300000000000000010000000002004000;
+              10: return 288'h10030000002000000000003030400000000000000000000000000000000000;
+              11: return 288'h2300300000000000000000000100000000000300000000000000000000000000000;
+              12: return 288'h10200000002000000002000000003000000000000000000000000000000000;
+              13: return 288'h200000000010040000000300030000000000200000000010005000;
+              14: return 288'h140000010000000002100000000010000000030000000000000122000000000000000021;
+              15: return 288'h100000001000000010000002000000000000001000000000000000000000;
+              16: return 288'h2000000000000000000000012000000300000000000000000000000000000000000;
+              17: return 288'h200001000000000000020000000000000000000000000000000;
+              18: return 288'h20330301000000000000040000000000000000000030020000000;
+              19: return 288'h230004001000400005000000000000000000000000000000000000;
+              20: return 288'h100000000000000000000002000000000000000000000000000000;
+              21: return 288'h10000002000000000001000000000000000000000000001000000000000000000000;
+              22: return 288'h100000000000000000001000000000000000000000000001000000000000000200000;
+              23: return 288'h301022000000000000000000000000000000000000020000000000000000100000404040;
+              24: return 288'h1002200000000030000000000000000000000000200000000000000000000000000000;
+              25: return 288'h1000000030000000000000002003000000000000000000000000000000000000000000;
+              26: return 288'h1000000000000300000000000002000000000000000000000000000000000000000000;
+              27: return 288'h100100000000100000100000000000000000000001000000000000000000000000030020;
+              28: return 288'h120010000000000300000000000000000000000010000000000000000000000000020200;
+              29: return 288'h20000000000000100000000000000000000000010000000000000000000000000000202;
+              30: return 288'h100000000000100000000000000000010000000000000000000000000020020;
+              31: return 288'h10000000000002000000000000000000000100000000000000000000000000000000;
+              32: return 288'h100000100100000100000000000000000001000000000000000000000000000000000;
+              33: return 288'h200000000000000000000000000000000001000000000000000000000000000000000;
+              34: return 288'h20000000000000100000000000000000000010000000000000000000000000000000202;
+              35: return 288'h10000000000000000000000000000000000;
+              36: return 288'h100000000000000200000000000200000000000000000000000000000000000000010300;
+              37: return 288'h10000000000100000000000000000000000000000000000000000000;
+              38: return 288'h100000000000000000000000000000000000000000000;
+              39: return 288'h1000000000000000000100000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h100000000300000003000000000000000000000020000000000000001000000000;
-              1: return 288'h20000000000000000000000000000000010000000000000000010000;
-              2: return 288'h200000000000000000000000100000000000000010000000;
-              3: return 288'h200000002000000000000000000000000001000000000010000000000000;
-              4: return 288'h2000000020000000000000000000000000100000000000000000000000000;
-              5: return 288'h1000000000000000000000000000;
-              6: return 288'h10000000000000000000000000000;
-              7: return 288'h10000000000000000000000000000;
-              8: return 288'h100000000000000000000000000000;
+              0: return 288'h1000000000000030000000000000000110000000000020000000000;
+              1: return 288'h40000000000030000000000000002010000000000000000010000;
+              2: return 288'h30000000200000000000000000001010000000010000000000000;
+              3: return 288'h3000000000000000000000020000000000100000000000000;
+              4: return 288'h200000000000000000010000000000000000000000000;
+              5: return 288'h2000000000000000000000100000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h100000000000;
-              1: return 288'h1000000000000;
-              2: return 288'h100000000000;
-              3: return 288'h1000000000000;
-              4: return 288'h100000000000;
-              5: return 288'h1000000000000;
-              6: return 288'h100000000000;
-              7: return 288'h1000000000000;
-              8: return 288'h10000000000000;
-              9: return 288'h100000000000000;
-              10: return 288'h10000000000000;
-              11: return 288'h100000000000000;
-              12: return 288'h10000000000000;
-              13: return 288'h100000000000000;
-              14: return 288'h100000000000000;
-              15: return 288'h100000000000000;
-              16: return 288'h1000000000000000;
-              17: return 288'h10000000000000000;
-              18: return 288'h1000000000000000;
-              19: return 288'h10000000000000000;
-              20: return 288'h1000000000000000;
-              21: return 288'h100000000000000000;
-              22: return 288'h1000000000000000;
-              23: return 288'h100000000000000000;
-              24: return 288'h100000000000000000;
-              25: return 288'h10000000000000000000;
-              26: return 288'h1000000000000000000;
-              27: return 288'h10000000000000000000;
-              28: return 288'h1000000000000000000;
-              29: return 288'h10000000000000000000;
-              30: return 288'h1000000000000000000;
-              31: return 288'h10000000000000000000;
+              0: return 288'h10000;
+              1: return 288'h100000;
+              2: return 288'h10000;
+              3: return 288'h100000;
+              4: return 288'h100000;
+              5: return 288'h1000000;
+              6: return 288'h100000;
+              7: return 288'h1000000;
+              8: return 288'h1000000;
+              9: return 288'h100000000;
+              10: return 288'h1000000;
+              11: return 288'h100000000;
+              12: return 288'h10000000;
+              13: return 288'h1000000000;
+              14: return 288'h10000000;
+              15: return 288'h1000000000;
+              16: return 288'h1000000000;
+              17: return 288'h10000000000;
+              18: return 288'h1000000000;
+              19: return 288'h10000000000;
+              20: return 288'h10000000000;
+              21: return 288'h100000000000;
+              22: return 288'h10000000000;
+              23: return 288'h100000000000;
+              24: return 288'h100000000000;
+              25: return 288'h1000000000000;
+              26: return 288'h1000000000000;
+              27: return 288'h1000000000000;
+              28: return 288'h1000000000000;
+              29: return 288'h10000000000000;
+              30: return 288'h1000000000000;
+              31: return 288'h10000000000000;
               default: return '0;
             endcase
           end
@@ -3039,99 +2992,97 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h30003000000000030000020000000000000000000000010000000000000;
-              1: return 288'h30000000000000020000330000000000000000000000000010003000000000;
-              2: return 288'h34002200003000020002220000000000000000000000000010002220000000;
-              3: return 288'h43302100000021300000000000000000000001550000000000000000000;
-              4: return 288'h30000000000000020032000000000000000000001400000000000020000000;
-              5: return 288'h320004200000201000000000000000000000001504000000000000000000;
-              6: return 288'h200000000000000002000000000000000100000000000000020000000000000;
-              7: return 288'h400000000000000201000000000000000100000000000000000000400000003;
-              8: return 288'h200000000000000002000000000000000100000000000000220000000000000;
-              9: return 288'h300000000000002000000010000000000000000000000000030000000000;
-              10: return 288'h200000000000002000000010000000000000000000003000000000000300;
-              11: return 288'h2041100030000000000000001000000000000000000000000000000003000000;
-              12: return 288'h10000030000002000000000000000000000000000000000000000000000000;
-              13: return 288'h10200000000203000000000000000000000000000000000000000000000000;
-              14: return 288'h12000040002000000300000000000000000000000000000000000000000000;
-              15: return 288'h2440000000002000000000000000000000000000000000000000000000100032;
-              16: return 288'h4000000000001000000000030000000000000500000000000000020000000001;
-              17: return 288'h100022000000200000000000000000000000000000000000000000;
-              18: return 288'h100000000200000000000000000000000000000000000000000000;
-              19: return 288'h2000000000000000000000000001200200000000100;
-              20: return 288'h200200030000000000000000000000000000000000000000000100000;
-              21: return 288'h100000;
-              22: return 288'h200000000000000000000000000000000001000000;
-              23: return 288'h2000000000000000000000000000000000001000000;
-              24: return 288'h20000000000000000000000000000000000100000000;
-              25: return 288'h20000000000000001444330052200200000000000;
-              26: return 288'h20000000000000000001000000000000000000100000;
-              27: return 288'h2000000000000000000200000000000000000001444030000000000000000022;
-              28: return 288'h100000000000000000200000000000000000001333000000000000000000100;
-              29: return 288'h2000000000000000000014333000000000000000010000;
-              30: return 288'h3000000002000000000000000000015000640020000000000000000;
-              31: return 288'h20000000000000000000010000000202000000000200000;
-              32: return 288'h10000000000000000000300000000000000000000200000;
-              33: return 288'h100000000000000000000030000000000000000000020000;
-              34: return 288'h100000000000000000000202000000000000000000001000;
-              35: return 288'h100000000000000000000020000000000000000000000000;
-              36: return 288'h100000000000000000000000000100100000000000000000;
-              37: return 288'h100000000000000000000000202000000000000000100000000;
-              38: return 288'h100000000000000000000000020000000000000000100000000;
-              39: return 288'h1000000000000000000000000000000000000000000000000000000;
-              40: return 288'h20000000000000000000100000;
-              41: return 288'h1000000;
+              0: return 288'h30005000000000000000000200000000000000000000014000000000000;
+              1: return 288'h300000000000000000000200010000000000000000000000010000000000000;
+              2: return 288'h2000000000000000000000000000010000000002000;
+              3: return 288'h4000000000000000320020050000000000000000001440000466442440040000;
+              4: return 288'h300200720020050000000000000000001000606644000000000000;
+              5: return 288'h200000002000400000000000000000000000001300000000000330000000;
+              6: return 288'h3000000000000000000200000000000100000000000000000000300000000;
+              7: return 288'h200000000000100030000000000000330000000200;
+              8: return 288'h4000300070000000000200600000000000100000300080002555000000000000;
+              9: return 288'h22002000100000000002000012000000000002222000002020002000000002;
+              10: return 288'h1000000000000000000100001000000000002000000000000200000000000;
+              11: return 288'h10000002000000000200000010000000000000000000000000000000000000;
+              12: return 288'h10000000000000100000010000000000002000000000000000000200010;
+              13: return 288'h100000000001000010000000000001000002000000000000000000;
+              14: return 288'h10200000020000041000300000003000000000000000000000000000000000;
+              15: return 288'h10000000002004001000000000030000000000000000000000000000000000;
+              16: return 288'h230000001000000040000000000000000000000000000000000000;
+              17: return 288'h100000001000000020000000000010000040060430005220000000;
+              18: return 288'h1000000000000000000010000003000000000000002000;
+              19: return 288'h20002000001040042000000000000000000000022000000030000000000030;
+              20: return 288'h100000000000000200000000000000000000000000000000000000;
+              21: return 288'h2000000000000000000000000000120000;
+              22: return 288'h200000000000000000000000000020000000000000000000000000000120000;
+              23: return 288'h200000000000000000000000000000100020;
+              24: return 288'h2000000000000000000000000000000000000100000;
+              25: return 288'h2000000000000000000000000000000000000100020;
+              26: return 288'h100000000000000000000000000100000000000000020020030001000000000;
+              27: return 288'h1000000000000000000000000000000000002;
+              28: return 288'h1000000000000000000202010010000000000;
+              29: return 288'h4000000040000000000000000100000000000000000000030200010100000000;
+              30: return 288'h2000000000010000000000000100000000000000000000300000000000000000;
+              31: return 288'h100000000020000000000000100000000000000000004003000000000000000;
+              32: return 288'h100000002000000000000000100000000000000000003000000000000000000;
+              33: return 288'h100000002000000000000000100000000000000000030000000000000000000;
+              34: return 288'h1000000000000000000003002000000010000000;
+              35: return 288'h2000000000001000000000000000000000030000000000000000;
+              36: return 288'h1000000000000000000000000000000000000000;
+              37: return 288'h1000000000000000000000000000000000000000;
+              38: return 288'h102000000000000000000000000000000000000000000000;
+              39: return 288'h100000000000000000000000000000000000000000000000;
+              40: return 288'h100000000000000000000000000000000000200000000000000000;
+              41: return 288'h100000000000000000000000000000000000000000000000000001;
+              42: return 288'h1000000001000000000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h3000000000000000000000001000000000000000002000000001000;
-              1: return 288'h200020000000000000000000000000010000000000000000001000000000000;
-              2: return 288'h2000000000000000000000001000000000000000010000000000200;
-              3: return 288'h300030000000000000000000000000020000000000000010000000000000000;
-              4: return 288'h100000000000000000000000000000000;
-              5: return 288'h100000000000000000000000000000200;
-              6: return 288'h1000000000000000000000000000000000;
-              7: return 288'h1000000000000000000000000000000000;
-              8: return 288'h10000000000000000000000000000000000;
+              0: return 288'h10000000000500000000000000000300040000000000002000000000000;
+              1: return 288'h20000000200000000000000000100100000000010000000000000000;
+              2: return 288'h200000002000000000000000000000000100000000010000000000000000;
+              3: return 288'h300000003000000000000000000000021000000000100000000000000000;
+              4: return 288'h1000000000000000000000000000;
+              5: return 288'h20000000000000000000000000010000000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000000000000000000000000;
-              1: return 288'h100000000000000000000000000;
-              2: return 288'h10000000000000000000000000;
-              3: return 288'h100000000000000000000000000;
-              4: return 288'h10000000000000000000000000;
-              5: return 288'h100000000000000000000000000;
-              6: return 288'h100000000000000000000000000;
-              7: return 288'h100000000000000000000000000;
-              8: return 288'h1000000000000000000000000000;
-              9: return 288'h10000000000000000000000000000;
-              10: return 288'h1000000000000000000000000000;
-              11: return 288'h10000000000000000000000000000;
-              12: return 288'h1000000000000000000000000000;
-              13: return 288'h10000000000000000000000000000;
-              14: return 288'h1000000000000000000000000000;
-              15: return 288'h10000000000000000000000000000;
-              16: return 288'h100000000000000000000000000000;
-              17: return 288'h1000000000000000000000000000000;
-              18: return 288'h100000000000000000000000000000;
-              19: return 288'h1000000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000;
-              23: return 288'h10000000000000000000000000000000;
-              24: return 288'h100000000000000000000000000000000;
-              25: return 288'h10000000000000000000000000000000000;
-              26: return 288'h100000000000000000000000000000000;
-              27: return 288'h10000000000000000000000000000000000;
-              28: return 288'h1000000000000000000000000000000000;
-              29: return 288'h10000000000000000000000000000000000;
-              30: return 288'h1000000000000000000000000000000000;
-              31: return 288'h10000000000000000000000000000000000;
+              0: return 288'h1000000000000000000;
+              1: return 288'h10000000000000000000;
+              2: return 288'h1000000000000000000;
+              3: return 288'h10000000000000000000;
+              4: return 288'h1000000000000000000;
+              5: return 288'h10000000000000000000;
+              6: return 288'h1000000000000000000;
+              7: return 288'h10000000000000000000;
+              8: return 288'h100000000000000000000;
+              9: return 288'h10000000000000000000000;
+              10: return 288'h100000000000000000000;
+              11: return 288'h10000000000000000000000;
+              12: return 288'h1000000000000000000000;
+              13: return 288'h100000000000000000000000;
+              14: return 288'h1000000000000000000000;
+              15: return 288'h100000000000000000000000;
+              16: return 288'h1000000000000000000000000;
+              17: return 288'h100000000000000000000000000;
+              18: return 288'h1000000000000000000000000;
+              19: return 288'h100000000000000000000000000;
+              20: return 288'h10000000000000000000000000;
+              21: return 288'h100000000000000000000000000;
+              22: return 288'h10000000000000000000000000;
+              23: return 288'h100000000000000000000000000;
+              24: return 288'h1000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000;
+              26: return 288'h1000000000000000000000000000;
+              27: return 288'h10000000000000000000000000000;
+              28: return 288'h1000000000000000000000000000;
+              29: return 288'h10000000000000000000000000000;
+              30: return 288'h1000000000000000000000000000;
+              31: return 288'h10000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3142,110 +3093,102 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h20342200000210000000103000000000000010000020000000;
-              1: return 288'h3200002000000200022200000000000000000010020020004200;
-              2: return 288'h2440404000000300022200000000000000000010050040030200;
-              3: return 288'h4500000000000000200030000000000000000000010000000000004;
-              4: return 288'h40500000003000002200000000001000000000000300000000;
-              5: return 288'h20000000002010000300000000001000000000000200000000;
-              6: return 288'h200000000000020000300000000001000000000000020000000;
-              7: return 288'h3000000020000010000000000000001000000000000000400000;
-              8: return 288'h24040200000000000020000000100000000500000030000000000000;
-              9: return 288'h402000050026000010000000102000200500000040000000000003;
-              10: return 288'h20000000000000020000000100000003000000000000000200000;
-              11: return 288'h10200001010020300000000010300000300400000000000300000000;
-              12: return 288'h2000000000000010000030100000003000000000000000101000;
-              13: return 288'h100000000000000020000000000000000000000000000000000000;
-              14: return 288'h100000000000000020000000000000000000000000000000000000;
-              15: return 288'h10000010000000030000000000000002010000000000000000;
-              16: return 288'h3000000000010200000000040000000000003020001000000000021;
-              17: return 288'h1000300000000020000000000000000000000000000000;
-              18: return 288'h1000300000000020000000000000000000000000000000;
-              19: return 288'h1000000000200000000000000000000000000000000000;
-              20: return 288'h1000000000200000000000000000000000000000000000;
-              21: return 288'h100000000000000000000000000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000000000000000000000000000;
-              23: return 288'h200000400200000003000000000000000100010;
-              24: return 288'h100000000000100000000000000000100020;
-              25: return 288'h20000030000000000000100000000000000001000000000000000000;
-              26: return 288'h200000000000000001000000000000000000;
-              27: return 288'h2000000000000000001000000000000000000;
-              28: return 288'h2000000000000000010000000000000000000;
-              29: return 288'h2000000000000000010000000000000000000;
-              30: return 288'h100000000000000000000000000000000000;
-              31: return 288'h1000000000000000200000000000000000000;
-              32: return 288'h1000000000000000000000000000000000000;
-              33: return 288'h1000000000000002000000000000000000000;
-              34: return 288'h100000000100000000000000000000000000002;
-              35: return 288'h1000002000000000000000000000000000000000;
-              36: return 288'h1000003000000000002000000000000000000000;
-              37: return 288'h1000002000000000000001000000000000000000;
-              38: return 288'h1000000200000000000000000000000000000000;
-              39: return 288'h10000002000000000000000000000000000000000;
-              40: return 288'h10000020000000000000000000000000000000000;
-              41: return 288'h10000000000000000000000000000000000000000;
-              42: return 288'h10000000000000000000000000000000000000000;
-              43: return 288'h10000000000000000000000000000000000000000;
-              44: return 288'h10000000000000000000000000000000000000000;
-              45: return 288'h100000000000020000000000000000000000000000001000;
-              46: return 288'h120000000000020000000000000000000000000000001000;
-              47: return 288'h20000000000200000000000000000000000000000010000;
-              48: return 288'h10000;
-              49: return 288'h200000000000000000000000000000010000;
-              50: return 288'h1000000;
-              51: return 288'h1000000000;
-              52: return 288'h10000000000;
+              0: return 288'h2320000000000200222000100000000000000012422230000000;
+              1: return 288'h3000000000000210000000000000000000000010000000000000;
+              2: return 288'h2000000000000210000000000000000000000010200000000000;
+              3: return 288'h3000000000002010000000000000000000000010000000000300;
+              4: return 288'h3050202002000002002000000000000001422200000000003220000;
+              5: return 288'h222000000000200202000000000001222200000000002223000;
+              6: return 288'h200000000000200000000000000001000000000000003003000;
+              7: return 288'h4000030004000002000303000000000001000000000000020303000;
+              8: return 288'h2000000030002042000000100000035000000000003400000003;
+              9: return 288'h20000000020000020000040000100000026000000000000003000500;
+              10: return 288'h3000000000000320000000100000036000500040000000000000;
+              11: return 288'h30200100000002006000000100000000040000500000400200000200;
+              12: return 288'h100000000020000000000000000000000000000000000000000000;
+              13: return 288'h100000000020000000030000000000000000000000000000000000;
+              14: return 288'h100000000020000000000000000000000000000000000000000000;
+              15: return 288'h100000000200000000000000000000000000000000000000000000;
+              16: return 288'h1000000000000000000000000000000000000000000000;
+              17: return 288'h1000000000000000000000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000000000000000000000;
+              19: return 288'h1000000000000000000000000000000000000000000000;
+              20: return 288'h10000030000003004020000000000000020000000000000001000000;
+              21: return 288'h4000030000000350000020504300000000001;
+              22: return 288'h1000000000000004000000000000030033000000200000000001;
+              23: return 288'h40000000000030000006660000500020000010000320;
+              24: return 288'h10000003320000030020000000000000;
+              25: return 288'h10000000000100300020000000000000;
+              26: return 288'h100000003300000200020000000000000;
+              27: return 288'h1000000000000000000000100000000000000020200000000000000;
+              28: return 288'h100000000000000020200100000000000;
+              29: return 288'h100000002222000020000000000000000;
+              30: return 288'h10000000000000000000100000000000000000000002000000100;
+              31: return 288'h100000000000000000000000000001000;
+              32: return 288'h100000000000000000010000000000000000000000000000010000;
+              33: return 288'h10000000000000000000000000000002000;
+              34: return 288'h10000000000000000000100100000000000000;
+              35: return 288'h10000000000000000000000000000000000000;
+              36: return 288'h10000000000000000000000000010000000000;
+              37: return 288'h10000000000000000000000000010000000000;
+              38: return 288'h10000000000000000000000000000000000000000;
+              39: return 288'h10000000000000000000000000000000000000000;
+              40: return 288'h100000000000000000000000000000020000000000000;
+              41: return 288'h200000000000000000000000000000100000000000000;
+              42: return 288'h100000000000000000000000000000000000000000000;
+              43: return 288'h100000000000000000000000000000000000000000000;
+              44: return 288'h1000000000000000000000000000000000000000000000;
+              45: return 288'h10000000000000000000000000000000000000000000000;
+              46: return 288'h10000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000000000000000000000000000002000000000000200000000000;
-              1: return 288'h10000000000000000000000000000001000000000000100000002000;
-              2: return 288'h1000000000000100000000002;
-              3: return 288'h10000000000100000000000000;
-              4: return 288'h10000000001000000000000000;
-              5: return 288'h10000000001000000000000000;
-              6: return 288'h100000000002000000000002000;
-              7: return 288'h100000000002000000000000000;
-              8: return 288'h100000000000000000000000000;
+              0: return 288'h10000300000000000000000000200100000000100000000000000;
+              1: return 288'h20000000200000000000000000000101000000000000000010000000;
+              2: return 288'h30000000000020000000000000000001000000000100000000000000;
+              3: return 288'h20000000000020000000000000000001000000000100000000000000;
+              4: return 288'h10000000000000000000002000;
+              5: return 288'h10000000000000000000000000;
+              6: return 288'h10000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h1000000000000000000000000000;
-              1: return 288'h10000000000000000000000000000;
-              2: return 288'h1000000000000000000000000000;
-              3: return 288'h10000000000000000000000000000;
-              4: return 288'h1000000000000000000000000000;
-              5: return 288'h10000000000000000000000000000;
-              6: return 288'h10000000000000000000000000000;
-              7: return 288'h10000000000000000000000000000;
-              8: return 288'h100000000000000000000000000000000000000000;
-              9: return 288'h1000000000000000000000000000000000000000000;
-              10: return 288'h100000000000000000000000000000000000000000;
-              11: return 288'h1000000000000000000000000000000000000000000;
-              12: return 288'h1000000000000000000000000000000000000000000;
-              13: return 288'h1000000000000000000000000000000000000000000;
-              14: return 288'h1000000000000000000000000000000000000000000;
-              15: return 288'h10000000000000000000000000000000000000000000;
-              16: return 288'h10000000000000000000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000000000000000000;
-              18: return 288'h100000000000000000000000000000000000000000000;
-              19: return 288'h10000000000000000000000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000000000000000000;
-              23: return 288'h10000000000000000000000000000000000000000000000;
-              24: return 288'h10000000000000000000000000000000000000000000000;
-              25: return 288'h10000000000000000000000000000000000000000000000000000;
-              26: return 288'h10000000000000000000000000000000000000000000000;
-              27: return 288'h10000000000000000000000000000000000000000000000000000;
-              28: return 288'h10000000000000000000000000000000000000000000000;
-              29: return 288'h10000000000000000000000000000000000000000000000000000;
-              30: return 288'h100000000000000000000000000000000000000000000000;
-              31: return 288'h10000000000000000000000000000000000000000000000000000;
+              0: return 288'h100000000000000000000;
+              1: return 288'h1000000000000000000000;
+              2: return 288'h1000000000000000000000;
+              3: return 288'h1000000000000000000000;
+              4: return 288'h1000000000000000000000;
+              5: return 288'h1000000000000000000000;
+              6: return 288'h1000000000000000000000;
+              7: return 288'h100000000000000000000000;
+              8: return 288'h100000000000000000000000;
+              9: return 288'h1000000000000000000000000;
+              10: return 288'h100000000000000000000000;
+              11: return 288'h1000000000000000000000000;
+              12: return 288'h100000000000000000000000;
+              13: return 288'h10000000000000000000000000;
+              14: return 288'h1000000000000000000000000;
+              15: return 288'h10000000000000000000000000;
+              16: return 288'h1000000000000000000000000000;
+              17: return 288'h10000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000;
+              19: return 288'h10000000000000000000000000000;
+              20: return 288'h1000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000;
+              22: return 288'h1000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000;
+              24: return 288'h100000000000000000000000000000;
+              25: return 288'h1000000000000000000000000000000;
+              26: return 288'h100000000000000000000000000000;
+              27: return 288'h1000000000000000000000000000000;
+              28: return 288'h100000000000000000000000000000;
+              29: return 288'h1000000000000000000000000000000;
+              30: return 288'h100000000000000000000000000000;
+              31: return 288'h1000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3256,66 +3199,61 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h30000000002000010000000000000001000000000000;
-              1: return 288'h20022000000200000000000000000001333330000000;
-              2: return 288'h30204000000002000000000000000001550320000000;
-              3: return 288'h20300000000002000000000000000000001444440000000;
-              4: return 288'h20023002002000000020000000000100000000000000222000;
-              5: return 288'h20000000000002000000000000100000000000030000000;
-              6: return 288'h222600000000000002000000000000100000004550000000003;
-              7: return 288'h2000000000000020000000000000100000000000030000000;
-              8: return 288'h30000000000000020000010000000003000000000000020000;
-              9: return 288'h3000000000000020000010000000003000000000400000034;
-              10: return 288'h30000000000200000010000000000000000000000040000;
-              11: return 288'h1000100000000000010001110000000000000012000000000001;
-              12: return 288'h4100004020000000010110000000000000233000000000210;
-              13: return 288'h1000000000000100000000010000000000000200001000000000;
-              14: return 288'h200000000000000000000000000000000001;
-              15: return 288'h200000000000000000000000000000000001;
-              16: return 288'h2000000000000000140000030000000000000000000000023200;
-              17: return 288'h100200001030000000000000000000000000000000000;
-              18: return 288'h100200001000000000000000000000000000000000000;
-              19: return 288'h100200001000000000000000000000000000000000000;
-              20: return 288'h100000001000000000000000000000000000000000000;
-              21: return 288'h200000000000000000000000000000000000000000001;
-              22: return 288'h2000000000000000000000000000000000000000000001;
-              23: return 288'h100000000000000020000000000000000000000100002;
-              24: return 288'h20000000000000000000130000040;
-              25: return 288'h100000000333000000020000000000000000140000000000010;
-              26: return 288'h1000000000000020000000000000000154004430022001;
-              27: return 288'h20000000000000000000200000000000001533003340200000;
-              28: return 288'h1000000000000000000000100000000000000200000010010100;
-              29: return 288'h1000000000000000000000100000000000000200010100100100;
-              30: return 288'h1000000000000000200000000000000;
-              31: return 288'h1000000000000000000000000000000;
-              32: return 288'h1000000000000000000000000000000;
-              33: return 288'h10000000000000000000000000000000;
-              34: return 288'h100000000000000000000000000000000;
-              35: return 288'h100000000000000000000000000000000;
-              36: return 288'h2000000020000000000100000000000000000000000000000100;
-              37: return 288'h100000000000100000000000000000000000001000000;
-              38: return 288'h100000000000000000000000000000000;
-              39: return 288'h1000000000000000000000000000000000;
-              40: return 288'h1000000000000000000000000000000000;
-              41: return 288'h1000000000000000000000000000000000;
-              42: return 288'h2000000010000000000000000000000000000200000;
-              43: return 288'h2000000100000000000000000000000000000000000;
-              44: return 288'h100000000000000000000000000000000000;
-              45: return 288'h100000000000000000000000000000000000;
+              0: return 288'h55000004500000300000020000000000000001033363300000;
+              1: return 288'h32200002000020000200000000000000000001444440000000;
+              2: return 288'h3000300000000020000000000000000001022242000000;
+              3: return 288'h20000000002000002000000000000000000001444430000000;
+              4: return 288'h3200200000003300000000000122000000240000000000;
+              5: return 288'h2000000000200000000000000100000000300000000000;
+              6: return 288'h30500000000240000000000000100000000000000024300;
+              7: return 288'h4000330003000002000000000000000133000000000000040000;
+              8: return 288'h30000000000032000000010000000300000000000040000000;
+              9: return 288'h300000002000000010000000000000000000000000000;
+              10: return 288'h20000000021000000010000002000000000000030000000;
+              11: return 288'h2100000000110022000000000100200000000030000000;
+              12: return 288'h100000003000002000000000000000000000000000000;
+              13: return 288'h1000000000010000000001000000000000030020000000000000;
+              14: return 288'h400555000000001000000000000002000000000000000030002;
+              15: return 288'h1000000000000001000000000000003000000000020000000002;
+              16: return 288'h2000000000000000000000000000000000001;
+              17: return 288'h100000000000002000000000000000000000000000000;
+              18: return 288'h100000000000020000000000000000000000000000000;
+              19: return 288'h2000000000000000000000000000001;
+              20: return 288'h2000000000000000000000000000000000000001;
+              21: return 288'h200000000000000000000000000000000000000001;
+              22: return 288'h100000000001000000000030000010000002004000000000010;
+              23: return 288'h10000000000020000000100010010400000000013;
+              24: return 288'h200000000000000020000000001000001343000000100001;
+              25: return 288'h10000000000000000000000020000;
+              26: return 288'h100000000000000000000100000000000000343022200000000;
+              27: return 288'h1000000000000000000000100000000000000300000202010000;
+              28: return 288'h1000000000000000000000100000000000000030001010210100;
+              29: return 288'h300000000000000000001000000000000000220202200000330;
+              30: return 288'h20000000010000000000000000000000000001001;
+              31: return 288'h100000000000000000000000000000000;
+              32: return 288'h20000000000100000000000000000000000000000000;
+              33: return 288'h2000000000100000000000000000000000000010010;
+              34: return 288'h1000000000000000000000000000000000;
+              35: return 288'h1000000000000000000000000000000000;
+              36: return 288'h1000000000000000000000000001000000;
+              37: return 288'h2000000000002000010000000000000000000000000000000020;
+              38: return 288'h1000020000000000000000000003000000000000;
+              39: return 288'h1000000000000000010000000000000000000000000020000000;
+              40: return 288'h10000000000000000000000000000000000;
+              41: return 288'h20000100000000000000000000000000000000000;
+              42: return 288'h100000000000000000000000000000000000;
+              43: return 288'h100000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h102000300020000000000000000000010000000010000000000;
-              1: return 288'h2000000020000000000000000000010000000010000000000;
-              2: return 288'h100000000100000000000;
-              3: return 288'h30000000000000000000200000010000000000000;
-              4: return 288'h1000000000000000000000;
-              5: return 288'h200000000000000000000001000000000000000000000;
-              6: return 288'h200000000000000000000010000000000000000000000;
-              7: return 288'h10000000000000000000000;
-              8: return 288'h100000000000000000000000;
+              0: return 288'h102000200020000000000000001010000000100000000000000;
+              1: return 288'h300000000000000000000020000000000000010000000;
+              2: return 288'h300000000000000000000020000000100000000000000;
+              3: return 288'h2100000001000000000000000;
+              4: return 288'h2000000020000000000000000100000000000000000000000;
+              5: return 288'h30000000000000010200000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3335,7 +3273,7 @@ package lane_schedule_pkg;
               11: return 288'h1000000000000000;
               12: return 288'h100000000000000;
               13: return 288'h1000000000000000;
-              14: return 288'h1000000000000000;
+              14: return 288'h100000000000000;
               15: return 288'h1000000000000000;
               16: return 288'h10000000000000000;
               17: return 288'h100000000000000000;
@@ -3343,15 +3281,15 @@ package lane_schedule_pkg;
               19: return 288'h100000000000000000;
               20: return 288'h10000000000000000;
               21: return 288'h100000000000000000;
-              22: return 288'h10000000000000000;
+              22: return 288'h100000000000000000;
               23: return 288'h100000000000000000;
               24: return 288'h1000000000000000000;
               25: return 288'h10000000000000000000;
               26: return 288'h1000000000000000000;
               27: return 288'h10000000000000000000;
               28: return 288'h1000000000000000000;
-              29: return 288'h10000000000000000000;
-              30: return 288'h1000000000000000000;
+              29: return 288'h100000000000000000000;
+              30: return 288'h10000000000000000000;
               31: return 288'h100000000000000000000;
               default: return '0;
             endcase
@@ -3363,66 +3301,65 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h20000000000200000010400000000000001000000002330;
-              1: return 288'h4400305000000020000000000000000001000000000000;
-              2: return 288'h3004030000000020000000000000000001003000000000;
-              3: return 288'h20000000000200000000000000000000001002003000000;
-              4: return 288'h24000000000200000000000000100000000000324000000;
-              5: return 288'h20000000000200000000000000100000000300000000000;
-              6: return 288'h340000000000200000000000000100000000002000000000;
-              7: return 288'h300000000000200000000000000102200000000000000000;
-              8: return 288'h300000000000200000010044444000000000000300000000;
-              9: return 288'h300000300001000000020044444000000000300000030000;
-              10: return 288'h3000300002000000010000000004400004000000000000;
-              11: return 288'h110000000000100022000000000040000000001213053000;
-              12: return 288'h200300102000000011050044444000000000000300030000;
-              13: return 288'h500300001000002060044444000000300000000030200;
-              14: return 288'h4200100000000101000000000003000020000000002000;
-              15: return 288'h10000000001000400000000000300000000002030;
-              16: return 288'h200000031000000000000000000000000000000000000;
-              17: return 288'h100000002000000000000000000000000000000000000;
-              18: return 288'h2000000000000000000000000000000010000;
+              0: return 288'h2002000000200030010000000000000001020000000000;
+              1: return 288'h4040300500000020000000000000000001000000000000;
+              2: return 288'h30024030600000020000000000000000001002303003035;
+              3: return 288'h20000000000204040000000000000000001003000000000;
+              4: return 288'h20050000000207070000000000146500000000303000000;
+              5: return 288'h20000000000200400000000000100030000000300000000;
+              6: return 288'h340000000000200600000000000150004000000200000000;
+              7: return 288'h300000000000200500000000000130000400002000000000;
+              8: return 288'h300000000000200000010000000004000000000300000000;
+              9: return 288'h300000300001005000025000055000000000040000030000;
+              10: return 288'h3440300602005050015000655000000040000000000000;
+              11: return 288'h100000000200033000000000000000000000000000000;
+              12: return 288'h210000100000000011500000000004040000404003033303;
+              13: return 288'h200400001000003000000000000000000000000000000;
+              14: return 288'h203000100000000101000000000004020000400000003034;
+              15: return 288'h10000000001000000000020000000000200002100;
+              16: return 288'h200003001000000000000000000000000000000000000;
+              17: return 288'h300000002000000000000000000000000000000010200;
+              18: return 288'h1000500543003000000000000030000020000;
               19: return 288'h2000000000000000000000000000000010000;
-              20: return 288'h20000000001000000000300000000000000000100000010;
-              21: return 288'h100002000000000000000000000000000000000000000;
-              22: return 288'h100020000000000000000000000000000000000000000;
-              23: return 288'h200000000000000000000000000000000000000000010000;
-              24: return 288'h10000;
-              25: return 288'h100001000000200001000000000000100000000;
-              26: return 288'h200000000000001000000000000000000;
-              27: return 288'h2000000000000000001000000030000000000;
-              28: return 288'h2000000000000000001000000100000020200;
-              29: return 288'h2000000000000010020020020000000000;
-              30: return 288'h1000000000000000000000020000000000;
-              31: return 288'h10000003000000000000000000020000000;
-              32: return 288'h10000000000000000000002000000000000;
-              33: return 288'h10000003000040020110010010000000000;
-              34: return 288'h1000000002000000000000000000010000000;
-              35: return 288'h1000000002000000000000000000001000000;
-              36: return 288'h2000000010000000030000001000000000000000000000;
-              37: return 288'h10000000020000000001000000000000000000;
-              38: return 288'h10000000000000000000000000000010000000;
-              39: return 288'h10000000000000000000000000000000000000;
-              40: return 288'h10000000000000000000000000000000000000;
-              41: return 288'h100000000000000000000000000000000000000;
-              42: return 288'h100000000000000000000000000000000000000;
-              43: return 288'h10000000000000000000000000000000000000000;
-              44: return 288'h10000000000000000000000000000000000000000;
-              45: return 288'h1000000000000000000000000000000000000000000000;
+              20: return 288'h100000002000000000000000000000000000000000000;
+              21: return 288'h20000000000000000000000000000000000000000010000;
+              22: return 288'h10000;
+              23: return 288'h3000000000000000002000130000000040020;
+              24: return 288'h30000000000000000001000200000000000000;
+              25: return 288'h2000000000300000000103000000000000000000;
+              26: return 288'h233000033100000000000040050000;
+              27: return 288'h233000033100000000000000000000;
+              28: return 288'h100020000100000000000000000000000;
+              29: return 288'h1000201000110000000001000000000000;
+              30: return 288'h1000200000000000000000000000000000;
+              31: return 288'h1000000000010000010000000000000000;
+              32: return 288'h2000000000010000000000000000000000000000000000;
+              33: return 288'h2000000000010000010000000000000000000000000000;
+              34: return 288'h10000000000000000000000000000000000;
+              35: return 288'h10000000000000000000000000020000000;
+              36: return 288'h10000000000000000000000000020000000;
+              37: return 288'h10000000000000000000000000000000000;
+              38: return 288'h10000000000000000000000010000000000;
+              39: return 288'h1000000000000000000000000000000000000;
+              40: return 288'h1000000000000000000000000000000000000;
+              41: return 288'h10000000000000000000000000020000000000;
+              42: return 288'h10000000000000000000000000000000200000;
+              43: return 288'h1000000000000000000000000000000000000000;
+              44: return 288'h100000;
+              45: return 288'h10000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h100000000020000000000100;
-              1: return 288'h200000000010000030002000;
-              2: return 288'h2000000000000000000000100000000010000030000000;
-              3: return 288'h100000000100000020002000;
-              4: return 288'h1000000000000000000000000;
-              5: return 288'h1000000000000000000002000;
-              6: return 288'h1000000000000000000001000000000000000000000000;
-              7: return 288'h1000000000000000000000000;
-              8: return 288'h10000000000000000000000000;
+              0: return 288'h10000000200000000001;
+              1: return 288'h1000000100000000002000;
+              2: return 288'h3000000000000000000000002000000100000000000000;
+              3: return 288'h3000000000000000000020001000001000000000000000;
+              4: return 288'h11000000000030000000002000;
+              5: return 288'h1000000000000000020000000;
+              6: return 288'h1000000000000000000002000;
+              7: return 288'h10000000;
               default: return '0;
             endcase
           end
@@ -3436,30 +3373,30 @@ package lane_schedule_pkg;
               5: return 288'h1000000000000000000000000000;
               6: return 288'h100000000000000000000000000;
               7: return 288'h1000000000000000000000000000;
-              8: return 288'h10000000000000000000000000000;
-              9: return 288'h100000000000000000000000000000;
-              10: return 288'h10000000000000000000000000000;
-              11: return 288'h100000000000000000000000000000;
-              12: return 288'h10000000000000000000000000000;
-              13: return 288'h100000000000000000000000000000;
-              14: return 288'h10000000000000000000000000000;
-              15: return 288'h100000000000000000000000000000;
-              16: return 288'h100000000000000000000000000000000;
-              17: return 288'h100000000000000000000000000000000;
-              18: return 288'h100000000000000000000000000000000;
-              19: return 288'h1000000000000000000000000000000000;
-              20: return 288'h100000000000000000000000000000000;
-              21: return 288'h1000000000000000000000000000000000;
-              22: return 288'h100000000000000000000000000000000;
-              23: return 288'h1000000000000000000000000000000000;
-              24: return 288'h1000000000000000000000000000000000;
-              25: return 288'h10000000000000000000000000000000000;
-              26: return 288'h1000000000000000000000000000000000;
-              27: return 288'h10000000000000000000000000000000000;
-              28: return 288'h10000000000000000000000000000000000;
-              29: return 288'h10000000000000000000000000000000000;
-              30: return 288'h10000000000000000000000000000000000;
-              31: return 288'h10000000000000000000000000000000000000;
+              8: return 288'h100000000000000000000000000000000;
+              9: return 288'h1000000000000000000000000000000000;
+              10: return 288'h100000000000000000000000000000000;
+              11: return 288'h1000000000000000000000000000000000;
+              12: return 288'h100000000000000000000000000000000;
+              13: return 288'h1000000000000000000000000000000000;
+              14: return 288'h100000000000000000000000000000000;
+              15: return 288'h1000000000000000000000000000000000;
+              16: return 288'h10000000000000000000000000000000000;
+              17: return 288'h10000000000000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000000000000;
+              19: return 288'h10000000000000000000000000000000000000;
+              20: return 288'h10000000000000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000000000;
+              22: return 288'h10000000000000000000000000000000000000;
+              23: return 288'h100000000000000000000000000000000000000;
+              24: return 288'h100000000000000000000000000000000000000;
+              25: return 288'h1000000000000000000000000000000000000000;
+              26: return 288'h100000000000000000000000000000000000000;
+              27: return 288'h1000000000000000000000000000000000000000;
+              28: return 288'h100000000000000000000000000000000000000;
+              29: return 288'h1000000000000000000000000000000000000000;
+              30: return 288'h100000000000000000000000000000000000000;
+              31: return 288'h1000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
