@@ -21,8 +21,8 @@ CROSS_MAX = 7
 HEADROOM_MAX = 15           # measured headroom of a cross column
 W_MIN = -2                  # new inverse entries, from the wide inverse's range
 W_MAX = 6
-T_MIN = -13                 # inverse products before the reciprocal, update shift at least 1
-T_MAX = 5
+PRODUCT_MIN = -13           # inverse products before the reciprocal, update shift at least 1
+PRODUCT_MAX = 5
 
 FRAC_S = 15                 # Schur entries and G
 FRAC_W = 11                 # new inverse entries, range 64
@@ -444,7 +444,8 @@ def expand_once(value, latest=None):
 # its rule once, and the exponents of the pass before in that rule, like the measured headrooms, take
 # every value of their own range.
 RANGE_MADE = {}
-FREE_RANGE = {"h": (0, HEADROOM_MAX), "x": (CROSS_MIN, CROSS_MAX), "w": (W_MIN, W_MAX), "t": (T_MIN, T_MAX)}
+FREE_RANGE = {"h": (0, HEADROOM_MAX), "x": (CROSS_MIN, CROSS_MAX), "w": (W_MIN, W_MAX),
+              "t": (PRODUCT_MIN, PRODUCT_MAX)}
 
 
 def evaluate_grid(value, context):
@@ -567,14 +568,14 @@ def inverse_entry_rule(q, s):
 def inverse_product_rule(q, pair):
     """t_q,ij: the product conj(a_i) a_j 2^-e of two row-0 entries is below 2^(7 - m_i - m_j - e), m the
     exponent that lifts each column's headroom to the top of its word, at most the exponent that keeps
-    its own output shift at 1. At T_MIN it could hold only a product whose update would carry the wide
-    inverse past its range anyway."""
+    its own output shift at 1. At PRODUCT_MIN it could hold only a product whose update would carry
+    the wide inverse past its range anyway."""
     made_i, made_j = divmod(pair, 10)
     x_i = cross_exponent(q - 1, made_i)
     x_j = cross_exponent(q - 1, made_j)
     bound = x_i + atom("h", q, made_i) + x_j + atom("h", q, made_j) + pivot_exponent(q) + 11 - FRAC_T
     room = x_i + x_j + pivot_exponent(q) + 29 - FRAC_T
-    return largest(T_MIN, least(T_MAX, least(bound, room)))
+    return largest(PRODUCT_MIN, least(PRODUCT_MAX, least(bound, room)))
 
 
 RULE_OF = {"x": cross_rule, "w": inverse_entry_rule, "t": inverse_product_rule}

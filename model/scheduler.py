@@ -979,6 +979,18 @@ def physical(s, source):
 
 
 # PACKAGE ENCODING
+def shared_formulas():
+    """Pass-loop formulas that only the inversion reads. Only one RE is in its inversion at a time, so
+    the engine forms them once, from the context copy that the phase-B table names."""
+    readers = {}
+    for op in lp.PROGRAM:
+        if op.kind == "mac":
+            for name in (op.add_dyn, op.out_dyn):
+                if name in lp.FORMULAS:
+                    readers.setdefault(name, set()).add(op.phase)
+    return [name for name in lp.FORMULAS if readers.get(name) == {"B"}]
+
+
 SLOTS = ["e1", "e2", "e3", "e4", "mu0", "mu1", "mu2", "mu3", "ee0", "ee1", "ee2", "ee3", "en"]
 SAT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 2, lp.SAT_LLR: 3}
 LIMIT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 3, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 0, lp.SAT_LLR: 2}  # 18, 19, 30, 6 bits
@@ -1045,7 +1057,7 @@ def tables(s, code):
     t_mod = s.interval
     ops = s.ops
     out = {"s0": {}, "s1": {}, "s2": {}, "term": {}, "s3": {}, "s4": {}, "limit": {}, "recip1": {}, "recip2": {},
-           "norm1": {}, "norm2": {}, "demap1": {}, "demap2": {}, "write": {}}
+           "norm1": {}, "norm2": {}, "demap1": {}, "demap2": {}, "write": {}, "phase_b": {}}
     lists = {}
 
     def listed(key, item, first=None):
@@ -1060,11 +1072,22 @@ def tables(s, code):
             raise ScheduleError(f"two writes to {where} in frame cycle {cycle % t_mod}")
         out["write"][key] = listed(("writers", where), writer) + 1
 
+    shared = set(shared_formulas())
+
+    def shared_read(name, when):
+        if name in shared:
+            copy = copy_at(s, when)
+            if out["phase_b"].setdefault(when % t_mod, copy) != copy:
+                raise ScheduleError(f"two context copies read inversion formulas in frame cycle {when % t_mod}")
+
     for index, op in enumerate(ops):
         t = s.time[index]
         if op.kind == "mac":
             lead = s.unit[index]
             steps = slots_of(op)
+            shared_read(op.add_dyn, t + ADD_DYN_READ)
+            for step in range(steps):
+                shared_read(op.out_dyn, t + step + OUT_DYN_READ)
             add_sel = listed(("dyn", lead), code.dyn(s, op.add_dyn, t + ADD_DYN_READ), 0)
             addend = code.base_const if op.addend is None else code.source(s, op.addend, t)
             out["s1"][(lead, (t + 1) % t_mod)] = (op.add_static + op.offset, add_sel)
@@ -1264,6 +1287,9 @@ def emit_package(schedules, path):
     add(f"  localparam int HEADROOM_MAX = {lp.HEADROOM_MAX};")
     add(f"  localparam int W_MIN = {lp.W_MIN};")
     add(f"  localparam int W_MAX = {lp.W_MAX};")
+    add(f"  localparam int PRODUCT_MIN = {lp.PRODUCT_MIN};")
+    add(f"  localparam int PRODUCT_MAX = {lp.PRODUCT_MAX};")
+    add(f"  localparam int FRAC_T = {lp.FRAC_T};")
     add(f"  localparam int FRAC_S = {lp.FRAC_S};")
     add(f"  localparam int FRAC_E = {lp.FRAC_E};")
     add(f"  localparam int FRAC_U = {lp.FRAC_U};")
@@ -1437,6 +1463,13 @@ def emit_package(schedules, path):
     add("  // " + " ".join(CROSS_SLOTS) + "), context copy (the cycle after)")
     function("norm_table", "logic [NORM_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, NORM_WORD_BITS) for k, v in norm.items()})
+    names = shared_formulas()
+    add("  // pass-loop formulas that only the inversion reads, by formula number (1 for each), and the")
+    add("  // context copy that such reads take in each frame cycle")
+    mask = "".join("1" if name in names else "0" for name in reversed(lp.DYN_NAMES))
+    add(f"  localparam logic [{len(lp.DYN_NAMES)}-1:0] SHARED_FORMULAS = {len(lp.DYN_NAMES)}'b{mask};")
+    function("phase_b_table", "logic [2*MAX_INTERVAL-1:0]", ["variant"],
+             {(v,): packed_cycles(out["phase_b"], 2) for v, (_, out, _) in enumerate(variants)})
     add("  // high to low: issue, source select, mode valid, layer, context copy")
     function("demap_table", "logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, DEMAP_WORD_BITS) for k, v in demap.items()})
@@ -1540,6 +1573,19 @@ def self_test():
             cases.append((name, copy_schedule(base), rule, check(copy_schedule(base))))
         finally:
             lp.GRAM_TOP = kept
+    # an inversion product one frame later reads its formula from the next context copy, in a frame cycle
+    # whose other inversion reads take the copy before
+    later = copy_schedule(base)
+    shared = shared_formulas()
+    index = min((i for i, op in enumerate(ops) if op.kind == "mac" and op.out_dyn in shared),
+                key=lambda i: later.time[i])
+    later.time[index] += later.interval
+    try:
+        tables(later, Encoding([later]))
+        problems = []
+    except ScheduleError as error:
+        problems = [str(error)]
+    cases.append(("inversion formulas of two REs in one cycle", later, "two context copies", problems))
     for name, broken, rule, *judged in cases:
         found = [problem for problem in (judged[0] if judged else check(broken)) if rule in problem]
         print(f"self-test {name}: {'caught, ' + found[0] if found else 'NOT CAUGHT'}")

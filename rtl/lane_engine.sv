@@ -225,6 +225,12 @@ module lane_engine (
   logic [2:0][D1_BITS-1:0] ctx_d1;    // Schur exponent of pass 1
   logic [2:0][3:0]    ctx_d2;         // Schur exponents of passes 2 and 3; d4 has no reader
   logic [2:0][3:0]    ctx_d3;
+  logic [2:0][3:0]    ctx_h21;        // cross headrooms h_qs, measured before pass q
+  logic [2:0][3:0]    ctx_h31;
+  logic [2:0][3:0]    ctx_h32;
+  logic [2:0][3:0]    ctx_h41;
+  logic [2:0][3:0]    ctx_h42;
+  logic [2:0][3:0]    ctx_h43;
   logic [11:0]        ctx_sigma [3];
   logic [19:0]        ctx_tag [3];
   logic signed [5:0]  ctx_pivot [3][4];   // e1 to e4
@@ -240,8 +246,10 @@ module lane_engine (
   logic [1:0]         norm_copy;
   logic signed [7:0]  norm_exponent;
   logic               schur_write;
-  logic [1:0]         schur_slot;
+  logic               cross_write;
+  logic [2:0]         norm_slot;
   logic [3:0]         schur_value;
+  logic [3:0]         headroom;
 
   assign ctx_shift = advance & (cycle == 7'(CTX_SHIFT_CYCLE));
 
@@ -258,6 +266,12 @@ module lane_engine (
         ctx_d1[copy] <= ctx_d1[copy - 1];
         ctx_d2[copy] <= ctx_d2[copy - 1];
         ctx_d3[copy] <= ctx_d3[copy - 1];
+        ctx_h21[copy] <= ctx_h21[copy - 1];
+        ctx_h31[copy] <= ctx_h31[copy - 1];
+        ctx_h32[copy] <= ctx_h32[copy - 1];
+        ctx_h41[copy] <= ctx_h41[copy - 1];
+        ctx_h42[copy] <= ctx_h42[copy - 1];
+        ctx_h43[copy] <= ctx_h43[copy - 1];
         ctx_sigma[copy] <= ctx_sigma[copy - 1];
         ctx_tag[copy] <= ctx_tag[copy - 1];
         ctx_inverse[copy] <= ctx_inverse[copy - 1];
@@ -280,12 +294,22 @@ module lane_engine (
       if (norm_write) begin
         ctx_inverse[norm_copy] <= norm_exponent;
       end
-      if (schur_write && schur_slot != 2'd2) begin
-        if (schur_slot[0]) begin
+      if (schur_write && norm_slot != 3'd2) begin
+        if (norm_slot[0]) begin
           ctx_d3[norm_copy] <= schur_value;
         end else begin
           ctx_d2[norm_copy] <= schur_value;
         end
+      end
+      if (cross_write) begin
+        case (norm_slot)
+          3'd0: ctx_h21[norm_copy] <= headroom;
+          3'd1: ctx_h31[norm_copy] <= headroom;
+          3'd2: ctx_h32[norm_copy] <= headroom;
+          3'd3: ctx_h41[norm_copy] <= headroom;
+          3'd4: ctx_h42[norm_copy] <= headroom;
+          default: ctx_h43[norm_copy] <= headroom;
+        endcase
       end
     end
   end
@@ -294,8 +318,9 @@ module lane_engine (
   // Entry 1 + 3 * formula + copy, formulas in the order of lane_schedule_pkg; entry 0 is zero.
   // The pass-loop formulas read the true pivot exponents e, the reciprocal's less the Schur
   // exponent d_(p-1) that the pivot was stored with, their scales c = floor(e/2), the Schur
-  // exponents d and the exponents of the new inverse entries.
-  localparam int LOOP_FORMULAS = 35;
+  // exponents d, the cross headrooms h and, from those, the exponents x of the cross columns, w of
+  // the new inverse entries and t of the inverse products.
+  localparam int LOOP_FORMULAS = 51;
   localparam int INVERSE_FORMULA = LOOP_FORMULAS + 1;
   localparam int WEIGHT_FORMULA = INVERSE_FORMULA + 1;
   localparam int GAIN_FORMULA = WEIGHT_FORMULA + 10;
@@ -304,10 +329,11 @@ module lane_engine (
     $error("lane_schedule_pkg lists %0d dynamic shift formulas", DYN_FORMULAS);
   end
 
-  // The pass-loop formulas are formed on LOOP_SHIFT_BITS and sign-extended, to keep their adders
-  // narrow. The true pivot exponent lies in [-15, 2], its scale in [-8, 1] and d in [0, SCHUR_MAX],
-  // so every operand of a min or max fits too; the package's range of the formulas is checked here.
-  localparam int LOOP_SHIFT_BITS = 5;
+  // The pass-loop formulas, x and w are formed on LOOP_SHIFT_BITS, and the package's range of the
+  // formulas is checked here. The true pivot exponent lies in [-15, 2], its scale in [-8, 1], d in
+  // [0, SCHUR_MAX] and h in [0, HEADROOM_MAX], so the bounds of x and w stay within 6 bits. The bound
+  // of t, a sum of two exponents and two headrooms, takes 8 bits before its limits.
+  localparam int LOOP_SHIFT_BITS = 6;
 
   if (LOOP_SHIFT_LOW < -(1 << (LOOP_SHIFT_BITS - 1)) || LOOP_SHIFT_HIGH >= (1 << (LOOP_SHIFT_BITS - 1)))
   begin : gen_formula_range
@@ -316,6 +342,7 @@ module lane_engine (
   end
 
   typedef logic signed [LOOP_SHIFT_BITS-1:0] loop_shift_t;
+  typedef logic signed [7:0] wide_shift_t;
 
   function automatic loop_shift_t least(loop_shift_t a, loop_shift_t b);
     return (a < b) ? a : b;
@@ -323,6 +350,36 @@ module lane_engine (
 
   function automatic loop_shift_t largest(loop_shift_t a, loop_shift_t b);
     return (a > b) ? a : b;
+  endfunction
+
+  // The model's rule for x is rearranged so that the exponent before the pass is added after the
+  // lesser of the two limits.
+  function automatic loop_shift_t cross_rule(loop_shift_t old, loop_shift_t measured, loop_shift_t growth,
+                                             loop_shift_t stored);
+    return largest(LOOP_SHIFT_BITS'(CROSS_MIN),
+                   least(LOOP_SHIFT_BITS'(CROSS_MAX), old + least(measured - growth, stored + 6'sd15)));
+  endfunction
+
+  function automatic loop_shift_t entry_rule(loop_shift_t old, loop_shift_t measured, loop_shift_t e,
+                                             loop_shift_t c);
+    return largest(LOOP_SHIFT_BITS'(W_MIN), least(LOOP_SHIFT_BITS'(W_MAX), old + measured + e - c + 6'sd4));
+  endfunction
+
+  // t = x_i + x_j + e + min(h_i + h_j - 3 + 14 - FRAC_T, 15 + 14 - FRAC_T), within [PRODUCT_MIN, PRODUCT_MAX]
+  function automatic loop_shift_t product_rule(loop_shift_t x_i, loop_shift_t h_i, loop_shift_t x_j,
+                                               loop_shift_t h_j, loop_shift_t e);
+    wide_shift_t base;
+    wide_shift_t bound;
+    base = wide_shift_t'(x_i) + wide_shift_t'(x_j) + wide_shift_t'(e) + 8'(14 - FRAC_T);
+    bound = base + ((wide_shift_t'(h_i) + wide_shift_t'(h_j) < 8'sd18) ? wide_shift_t'(h_i) + wide_shift_t'(h_j) - 8'sd3
+                                                                      : 8'sd15);
+    if (bound < wide_shift_t'(PRODUCT_MIN)) begin
+      return LOOP_SHIFT_BITS'(PRODUCT_MIN);
+    end
+    if (bound > wide_shift_t'(PRODUCT_MAX)) begin
+      return LOOP_SHIFT_BITS'(PRODUCT_MAX);
+    end
+    return LOOP_SHIFT_BITS'(bound);
   endfunction
 
   logic signed [7:0] dyn_value [1 + 3 * DYN_FORMULAS];
@@ -346,83 +403,165 @@ module lane_engine (
     end
   end
 
-  // e - 2c is the low bit of e, and d_(p-1) + e_p is the reciprocal's exponent of pass p.
+  // PASS-LOOP EXPONENTS
+  // Index 3 is the context copy that the phase-B table names for the cycle. Only one RE is in its
+  // inversion at a time, so the formulas that only the inversion reads are formed once, from that
+  // index, and every copy's entry of such a formula carries the value. The filter of one RE runs
+  // during the inversion of the next, so the three formulas that it reads are formed for every copy.
+  localparam logic [2*MAX_INTERVAL-1:0] PHASE_B_TABLE = phase_b_table(VARIANT);
+
+  logic [1:0]  phase_b_copy;
+  loop_shift_t e [4][1:4];
+  loop_shift_t c [4][1:4];
+  loop_shift_t stored [4][1:4];           // the reciprocal's exponent, d_(p-1) + e_p
+  loop_shift_t d [4][1:3];
+  loop_shift_t half_d [4][1:3];           // half(d + 3), the exponent of a new cross entry
+  loop_shift_t h [4][1:6];                // h21 h31 h32 h41 h42 h43
+  loop_shift_t x [4][1:3];                // x21 x31 x32
+  loop_shift_t w [4][1:6];                // w21 w31 w32 w41 w42 w43
+  loop_shift_t shared_value [1:48];
+
+  always_ff @(posedge clk_core) begin
+    phase_b_copy <= PHASE_B_TABLE[2 * (advance ? cycle_next : 7'd0) +: 2];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      int copy;
+      loop_shift_t growth [2:3];
+      copy = (k == 3) ? int'(phase_b_copy) : k;
+      for (int p = 1; p <= 4; p++) begin
+        e[k][p] = LOOP_SHIFT_BITS'(true_pivot[copy][p - 1]);
+        c[k][p] = LOOP_SHIFT_BITS'(pivot_scale[copy][p - 1]);
+        stored[k][p] = LOOP_SHIFT_BITS'(ctx_pivot[copy][p - 1]);
+      end
+      for (int p = 1; p <= 3; p++) begin
+        d[k][p] = $signed({2'b00, schur[copy][p - 1]});
+        half_d[k][p] = $signed({2'b00, 4'((5'(schur[copy][p - 1]) + 5'd3) >> 1)});
+      end
+      h[k][1] = $signed({2'b00, ctx_h21[copy]});
+      h[k][2] = $signed({2'b00, ctx_h31[copy]});
+      h[k][3] = $signed({2'b00, ctx_h32[copy]});
+      h[k][4] = $signed({2'b00, ctx_h41[copy]});
+      h[k][5] = $signed({2'b00, ctx_h42[copy]});
+      h[k][6] = $signed({2'b00, ctx_h43[copy]});
+
+      // cross columns
+      for (int q = 2; q <= 3; q++) begin
+        growth[q] = ((6'sd3 - d[k][q] - e[k][q]) >>> 1) + 6'sd1;
+      end
+      x[k][1] = cross_rule(half_d[k][1], h[k][1], growth[2], stored[k][2]);
+      x[k][2] = cross_rule(x[k][1], h[k][2], growth[3], stored[k][3]);
+      x[k][3] = cross_rule(half_d[k][2], h[k][3], growth[3], stored[k][3]);
+
+      // new inverse entries
+      w[k][1] = entry_rule(half_d[k][1], h[k][1], e[k][2], c[k][2]);
+      w[k][2] = entry_rule(x[k][1], h[k][2], e[k][3], c[k][3]);
+      w[k][3] = entry_rule(half_d[k][2], h[k][3], e[k][3], c[k][3]);
+      w[k][4] = entry_rule(x[k][2], h[k][4], e[k][4], c[k][4]);
+      w[k][5] = entry_rule(x[k][3], h[k][5], e[k][4], c[k][4]);
+      w[k][6] = entry_rule(half_d[k][3], h[k][6], e[k][4], c[k][4]);
+    end
+  end
+
+  // INVERSION FORMULAS
+  always_comb begin
+    loop_shift_t t211;
+    loop_shift_t t311;
+    loop_shift_t t312;
+    loop_shift_t t322;
+    loop_shift_t t411;
+    loop_shift_t t412;
+    loop_shift_t t413;
+    loop_shift_t t422;
+    loop_shift_t t423;
+    loop_shift_t t433;
+
+    // inverse products, from the cross columns of the pass before
+    t211 = product_rule(half_d[3][1], h[3][1], half_d[3][1], h[3][1], e[3][2]);
+    t311 = product_rule(x[3][1], h[3][2], x[3][1], h[3][2], e[3][3]);
+    t312 = product_rule(x[3][1], h[3][2], half_d[3][2], h[3][3], e[3][3]);
+    t322 = product_rule(half_d[3][2], h[3][3], half_d[3][2], h[3][3], e[3][3]);
+    t411 = product_rule(x[3][2], h[3][4], x[3][2], h[3][4], e[3][4]);
+    t412 = product_rule(x[3][2], h[3][4], x[3][3], h[3][5], e[3][4]);
+    t413 = product_rule(x[3][2], h[3][4], half_d[3][3], h[3][6], e[3][4]);
+    t422 = product_rule(x[3][3], h[3][5], x[3][3], h[3][5], e[3][4]);
+    t423 = product_rule(x[3][3], h[3][5], half_d[3][3], h[3][6], e[3][4]);
+    t433 = product_rule(half_d[3][3], h[3][6], half_d[3][3], h[3][6], e[3][4]);
+
+    // pass 1
+    shared_value[1] = -c[3][1] + e[3][1] - half_d[3][1];
+    shared_value[2] = -c[3][1] * 2 + e[3][1];
+    shared_value[3] = e[3][1];
+    shared_value[4] = -d[3][1];
+
+    // pass 2
+    shared_value[5] = -c[3][2] + stored[3][2] - half_d[3][2];
+    shared_value[6] = -c[3][2] + e[3][2] + half_d[3][1] - w[3][1];
+    shared_value[7] = -c[3][2] * 2 + e[3][2];
+    shared_value[8] = stored[3][2];
+    shared_value[9] = d[3][1] - d[3][2];
+    shared_value[10] = stored[3][2] + half_d[3][1] - x[3][1];
+    shared_value[11] = -half_d[3][1] + x[3][1];
+    shared_value[12] = e[3][2] + half_d[3][1] * 2 - t211;
+    shared_value[13] = t211;
+
+    // pass 3
+    shared_value[14] = -c[3][3] + stored[3][3] - half_d[3][3];
+    shared_value[15] = -c[3][3] + e[3][3] - w[3][2] + x[3][1];
+    shared_value[16] = -c[3][3] + e[3][3] + half_d[3][2] - w[3][3];
+    shared_value[17] = -c[3][3] * 2 + e[3][3];
+    shared_value[18] = stored[3][3];
+    shared_value[19] = d[3][2] - d[3][3];
+    shared_value[20] = stored[3][3] + x[3][1] - x[3][2];
+    shared_value[21] = -x[3][1] + x[3][2];
+    shared_value[22] = stored[3][3] + half_d[3][2] - x[3][3];
+    shared_value[23] = -half_d[3][2] + x[3][3];
+    shared_value[24] = e[3][3] - t311 + x[3][1] * 2;
+    shared_value[25] = t311;
+    shared_value[26] = e[3][3] + half_d[3][2] - t312 + x[3][1];
+    shared_value[27] = t312;
+    shared_value[28] = t312 - w[3][1];
+    shared_value[29] = e[3][3] + half_d[3][2] * 2 - t322;
+    shared_value[30] = t322;
+
+    // pass 4
+    shared_value[31] = -c[3][4] + e[3][4] - w[3][4] + x[3][2];
+    shared_value[32] = -c[3][4] + e[3][4] - w[3][5] + x[3][3];
+    shared_value[33] = -c[3][4] + e[3][4] + half_d[3][3] - w[3][6];
+    shared_value[34] = -c[3][4] * 2 + e[3][4];
+    shared_value[35] = e[3][4] - t411 + x[3][2] * 2;
+    shared_value[36] = t411;
+    shared_value[37] = e[3][4] - t412 + x[3][2] + x[3][3];
+    shared_value[38] = t412;
+    shared_value[39] = e[3][4] + half_d[3][3] - t413 + x[3][2];
+    shared_value[40] = t413;
+    shared_value[41] = t413 - w[3][2];
+    shared_value[42] = e[3][4] - t422 + x[3][3] * 2;
+    shared_value[43] = t422;
+    shared_value[44] = e[3][4] + half_d[3][3] - t423 + x[3][3];
+    shared_value[45] = t423;
+    shared_value[46] = t423 - w[3][3];
+    shared_value[47] = e[3][4] + half_d[3][3] * 2 - t433;
+    shared_value[48] = t433;
+  end
+
+  if (SHARED_FORMULAS[LOOP_FORMULAS:1] != {3'b000, {48{1'b1}}}) begin : gen_shared_formulas
+    $error("lane_schedule_pkg shares other pass-loop formulas than the first 48");
+  end
+
   always_comb begin
     dyn_value[0] = '0;
     for (int copy = 0; copy < 3; copy++) begin
-      loop_shift_t e [1:4];
-      loop_shift_t c [1:4];
-      loop_shift_t odd [1:4];
-      loop_shift_t stored [1:4];          // the reciprocal's exponent
-      loop_shift_t d [1:3];
-      loop_shift_t half_d [1:3];          // half(d + 1), the exponent of a new cross entry
-      loop_shift_t w [2:4][1:3];          // exponent of a new inverse entry of pass p from cross column q
-      loop_shift_t loop_value [1:LOOP_FORMULAS];
-      for (int p = 1; p <= 4; p++) begin
-        e[p] = LOOP_SHIFT_BITS'(true_pivot[copy][p - 1]);
-        c[p] = LOOP_SHIFT_BITS'(pivot_scale[copy][p - 1]);
-        odd[p] = LOOP_SHIFT_BITS'({1'b0, e[p][0]});
-        stored[p] = LOOP_SHIFT_BITS'(ctx_pivot[copy][p - 1]);
+      dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2 - 8'($signed({1'b0, ctx_t[copy]}));
+      for (int f = 1; f <= 48; f++) begin
+        dyn_value[1 + 3 * f + copy] = 8'(shared_value[f]);
       end
-      for (int p = 1; p <= 3; p++) begin
-        d[p] = $signed({1'b0, schur[copy][p - 1]});
-        half_d[p] = $signed({2'b00, 3'((5'(schur[copy][p - 1]) + 5'd1) >> 1)});
-      end
-      for (int p = 2; p <= 4; p++) begin
-        for (int q = 1; q <= 3; q++) begin
-          w[p][q] = least(largest(-c[p] - 5'sd9, c[p] + half_d[q] + 5'sd4), 5'sd6);
-        end
-      end
-
-      // pass 1
-      loop_value[1] = -c[1] + e[1] - half_d[1];
-      loop_value[2] = odd[1];
-      loop_value[3] = stored[1];
-      loop_value[4] = -d[1];
-
-      // pass 2
-      loop_value[5] = -c[2] + d[1] + e[2] - half_d[2];
-      loop_value[6] = -c[2] + e[2] + half_d[1] - w[2][1];
-      loop_value[7] = odd[2];
-      loop_value[8] = stored[2];
-      loop_value[9] = d[1] - d[2];
-      loop_value[10] = c[2] + half_d[1] + w[2][1];
-
-      // pass 3
-      loop_value[11] = -c[3] + d[2] + e[3] - half_d[3];
-      loop_value[12] = -c[3] + e[3] + half_d[1] - w[3][1];
-      loop_value[13] = -c[3] + e[3] + half_d[2] - w[3][2];
-      loop_value[14] = odd[3];
-      loop_value[15] = stored[3];
-      loop_value[16] = d[2] - d[3];
-      loop_value[17] = c[3] + half_d[1] + w[3][1];
-      loop_value[18] = c[3] + half_d[1] + w[3][2];
-      loop_value[19] = c[3] + half_d[1] - w[2][1] + w[3][2];
-      loop_value[20] = c[3] + half_d[2] + w[3][2];
-
-      // pass 4
-      loop_value[21] = -c[4] + e[4] + half_d[1] - w[4][1];
-      loop_value[22] = -c[4] + e[4] + half_d[2] - w[4][2];
-      loop_value[23] = -c[4] + e[4] + half_d[3] - w[4][3];
-      loop_value[24] = odd[4];
-      loop_value[25] = c[4] + half_d[1] + w[4][1];
-      loop_value[26] = c[4] + half_d[1] + w[4][2];
-      loop_value[27] = c[4] + half_d[1] + w[4][3];
-      loop_value[28] = c[4] + half_d[1] - w[3][1] + w[4][3];
-      loop_value[29] = c[4] + half_d[2] + w[4][2];
-      loop_value[30] = c[4] + half_d[2] + w[4][3];
-      loop_value[31] = c[4] + half_d[2] - w[3][2] + w[4][3];
-      loop_value[32] = c[4] + half_d[3] + w[4][3];
 
       // new inverse entries of pass 4 as the filter reads them
-      loop_value[33] = -w[4][1];
-      loop_value[34] = -w[4][2];
-      loop_value[35] = -w[4][3];
-
-      dyn_value[1 + copy] = -8'(ctx_k[copy]) * 2 - 8'($signed({1'b0, ctx_t[copy]}));
-      for (int f = 1; f <= LOOP_FORMULAS; f++) begin
-        dyn_value[1 + 3 * f + copy] = 8'(loop_value[f]);
-      end
+      dyn_value[1 + 3 * 49 + copy] = 8'(-w[copy][4]);
+      dyn_value[1 + 3 * 50 + copy] = 8'(-w[copy][5]);
+      dyn_value[1 + 3 * 51 + copy] = 8'(-w[copy][6]);
 
       dyn_value[1 + 3 * INVERSE_FORMULA + copy] = -ctx_inverse[copy];
       for (int i = 0; i < 4; i++) begin
@@ -566,10 +705,12 @@ module lane_engine (
     .schur_exponent (schur),
     .exponent_write (norm_write),
     .schur_write    (schur_write),
-    .schur_slot     (schur_slot),
+    .cross_write    (cross_write),
+    .slot           (norm_slot),
     .exponent_copy  (norm_copy),
     .exponent       (norm_exponent),
-    .schur_value    (schur_value)
+    .schur_value    (schur_value),
+    .headroom       (headroom)
   );
 
   // REGISTER FILES
