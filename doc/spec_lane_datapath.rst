@@ -91,7 +91,7 @@ Schur products before   19         14 + d_(p-1)           Schur columns, before 
 cross products before   19         14 + x                 x of the column after the pass
 scaled cross entries X  19         15 + x                 x from -5 to 7, from the column's headroom
 new inverse entries W   19         11 + w                 new column of inverse rows, w from -2 to 6
-inverse products        19         14 + t                 before the reciprocal, t from -13 to 5
+inverse products        19         14 + t                 before the reciprocal, t from -13 to 2
 1/p of each pass        19         16                     in (1/4, 1], no exponent
 scaled inverse          30         16                     wide, read only as an addend, no exponent
 inverse for the filter  18         15 + block exponent    largest diagonal in [2^15, 2^16)
@@ -227,7 +227,7 @@ formula             range         from
 pivot exponent e    -15 to 2      leading one of a clamped 18-bit pivot, less 15, less d_(p-1)
 pivot scale c       -8 to 1       floor(e / 2)
 Schur exponent d    0 to 14       d1 from 0 to 2
-pass-loop formulas  -19 to 12     51 formulas over e, c, d and h (section "Pass-loop exponents")
+pass-loop formulas  -19 to 14     51 formulas over e, c, d and h (section "Pass-loop exponents")
 mu, e exponents     -16 to 0      leading one of a clamped 18-bit value, less 16
 l                   -16 to 16     e's exponent less mu's
 inverse exponent    -2 to 45      leading one of a 30-bit diagonal, less 2c
@@ -249,17 +249,17 @@ its saturation mask is empty where the result width reaches past the top bit.
 
 The filter's operations with the product offset (the narrowed inverse, xp, x, e and u) need up to
 59 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
-at 9 to 12), the fewest for which each count schedules. The inversion then needs at most 50 bits,
+at 9 to 12), the fewest for which each count schedules. The inversion then needs at most 47 bits,
 the rest of phase C 36 and phase A 39.
 
 ===========  ===================================================
 multipliers  accumulator bits, unit 0 upward
 ===========  ===================================================
-8            50 50 41 59 59 39 39 39
-9            50 50 39 39 59 59 39 39 39
-10           50 50 59 59 59 59 39 39 39 39
-11           50 50 46 46 59 59 59 39 39 39 39
-12           50 50 50 46 39 59 59 59 39 39 39 39
+8            47 47 41 59 59 39 39 39
+9            47 47 39 38 59 59 39 39 39
+10           47 47 59 59 59 59 39 39 39 39
+11           47 47 43 43 59 59 59 39 39 39 39
+12           47 47 47 43 39 59 59 59 39 39 39 39
 ===========  ===================================================
 
 The proof checks every operation against its unit's width, and the widths are written into
@@ -328,7 +328,7 @@ in-flight bits stop at the third frame. No committed schedule had hit it. With t
 four units, 10 multipliers first scheduled its result at 168 = 3T and the bench saw no result at
 all, so the rule is now strict.
 
-``python3 model/scheduler.py --self-test`` breaks a proven schedule in thirteen ways and exits with
+``python3 model/scheduler.py --self-test`` breaks a proven schedule in fourteen ways and exits with
 an error if the proof misses any of them:
 
 * an update issued before its operands, a late inverse entry, an input read after T, two chains on
@@ -337,7 +337,9 @@ an error if the proof misses any of them:
   product, and a pair partner at 8 multipliers one bit short of the product that it forms for its
   lead,
 * a pass-loop addend shift below zero, a Gram exponent that leaves G no output shift, and sigma_s
-  over its 16 bits.
+  over its 16 bits,
+* an inversion product moved one frame later, so that two context copies read inversion formulas
+  in one frame cycle.
 
 Pass loop
 ~~~~~~~~~
@@ -445,8 +447,9 @@ to bit 17. It takes
 
   t_p = m_i + m_j + e - 3,
 
-held to [-13, 5] and to the exponent that keeps its own output shift at 1. -13 keeps the output
-shift of the update at 1. A product that it holds is at least 2^17, and its update of at least 2^16
+held to [-13, 2] and to the exponent that keeps its own output shift at 1. -13 keeps the output
+shift of the update at 1, and 2 leaves t 16 fraction bits, those of the wide entry that it updates,
+and the update's accumulator 47 bits. A product that it holds is at least 2^17, and its update of at least 2^16
 carries the wide entry past its 2^13 whatever the product's value, so the hold changes no result.
 
 The pivot exponent that the reciprocal unit gives is the leading one of the pivot as stored, with
@@ -474,10 +477,16 @@ before the reciprocal or new inverse entry where the wide inverse holds its valu
 
 The package lists the dynamic shift formulas in one order: -2k - t, the 51 of the pass loop, the
 inverse exponent, the ten narrowing shifts of the inverse and the eight of the gain and error
-exponents, 71 in all. The engine forms x, w and t of each context copy and the 51 pass-loop formulas
-on 6 bits. Their range, -19 to 12,
+exponents, 71 in all. The engine forms the pass-loop formulas on 6 bits. Their range, -19 to 14,
 is given by the package as ``LOOP_SHIFT_LOW`` and ``LOOP_SHIFT_HIGH``, and elaboration stops when
 it does not fit.
+
+Only one RE is in its inversion at a time, so the engine forms the 48 formulas that only the
+inversion reads once, with x, w and t, from the context copy that the package's phase-B table names
+for each frame cycle, and gives that value to every copy's entry of the formula. The filter of one
+RE runs during the inversion of the next, so its three formulas (the exponents -w41, -w42 and -w43
+of the last new inverse entries) are formed for every copy. The scheduler lists the shared formulas
+in ``SHARED_FORMULAS``, and fails when two copies' inversion formulas are read in one frame cycle.
 
 Reciprocal
 ~~~~~~~~~~
@@ -519,6 +528,10 @@ its result into the context copy that the schedule names at the end of the next 
   d3 or d4. The engine keeps d2 and d3.
 * cross mode, before passes 2 to 4: the real and imaginary parts of one cross column in the Schur
   rows (six, four or two), and h = min(15, max(0, 17 - L)), written to the column's headroom.
+
+The inverse diagonals keep their inputs, since each carries its own shift and pivot scale. A Schur
+or cross value goes to the input whose list holds it already, or else to the shortest list, so that
+no list passes eight entries and a select takes 3 bits.
 
 Filter, gain and LLRs
 ~~~~~~~~~~~~~~~~~~~~~

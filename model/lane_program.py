@@ -22,7 +22,7 @@ HEADROOM_MAX = 15           # measured headroom of a cross column
 W_MIN = -2                  # new inverse entries, from the wide inverse's range
 W_MAX = 6
 PRODUCT_MIN = -13           # inverse products before the reciprocal, update shift at least 1
-PRODUCT_MAX = 5
+PRODUCT_MAX = 2
 
 FRAC_S = 15                 # Schur entries and G
 FRAC_W = 11                 # new inverse entries, range 64

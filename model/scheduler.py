@@ -979,18 +979,20 @@ def physical(s, source):
 
 
 # PACKAGE ENCODING
-def shared_formulas():
-    """Pass-loop formulas that only the inversion reads. Only one RE is in its inversion at a time, so
-    the engine forms them once, from the context copy that the phase-B table names."""
+def shared_formulas(phase="B"):
+    """Pass-loop formulas that only one phase reads. Only one RE is in its inversion at a time, and one
+    in its filter, so the engine forms each such formula once, from the context copy that the phase's
+    table names for the cycle."""
     readers = {}
     for op in lp.PROGRAM:
         if op.kind == "mac":
             for name in (op.add_dyn, op.out_dyn):
                 if name in lp.FORMULAS:
                     readers.setdefault(name, set()).add(op.phase)
-    return [name for name in lp.FORMULAS if readers.get(name) == {"B"}]
+    return [name for name in lp.FORMULAS if readers.get(name) == {phase}]
 
 
+SHARED = {name: phase for phase in ("B", "C") for name in shared_formulas(phase)}
 SLOTS = ["e1", "e2", "e3", "e4", "mu0", "mu1", "mu2", "mu3", "ee0", "ee1", "ee2", "ee3", "en"]
 SAT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 2, lp.SAT_LLR: 3}
 LIMIT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 3, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 0, lp.SAT_LLR: 2}  # 18, 19, 30, 6 bits
@@ -1041,7 +1043,9 @@ class Encoding:
     def dyn(s, name, when):
         if name is None:
             return 0
-        return 1 + 3 * lp.DYN_NAMES.index(name) + copy_at(s, when)
+        # the engine gives every copy's entry of a shared formula the same value, so one entry serves
+        copy = 0 if name in SHARED else copy_at(s, when)
+        return 1 + 3 * lp.DYN_NAMES.index(name) + copy
 
 
 def copy_at(s, when):
@@ -1057,7 +1061,7 @@ def tables(s, code):
     t_mod = s.interval
     ops = s.ops
     out = {"s0": {}, "s1": {}, "s2": {}, "term": {}, "s3": {}, "s4": {}, "limit": {}, "recip1": {}, "recip2": {},
-           "norm1": {}, "norm2": {}, "demap1": {}, "demap2": {}, "write": {}, "phase_b": {}}
+           "norm1": {}, "norm2": {}, "demap1": {}, "demap2": {}, "write": {}, "phase_b": {}, "phase_c": {}}
     lists = {}
 
     def listed(key, item, first=None):
@@ -1072,13 +1076,13 @@ def tables(s, code):
             raise ScheduleError(f"two writes to {where} in frame cycle {cycle % t_mod}")
         out["write"][key] = listed(("writers", where), writer) + 1
 
-    shared = set(shared_formulas())
-
     def shared_read(name, when):
-        if name in shared:
+        if name in SHARED:
             copy = copy_at(s, when)
-            if out["phase_b"].setdefault(when % t_mod, copy) != copy:
-                raise ScheduleError(f"two context copies read inversion formulas in frame cycle {when % t_mod}")
+            table = out["phase_b" if SHARED[name] == "B" else "phase_c"]
+            if table.setdefault(when % t_mod, copy) != copy:
+                raise ScheduleError(f"two context copies read phase {SHARED[name]} formulas in frame cycle "
+                                    f"{when % t_mod}")
 
     for index, op in enumerate(ops):
         t = s.time[index]
@@ -1125,11 +1129,22 @@ def tables(s, code):
             out["recip2"][(t + 1) % t_mod] = (SLOTS.index(op.slot), copy_at(s, t + 1), int(op.frac_in == lp.FRAC_E))
             write(s.register[op.dest], t + 4, ("recip", 0))
         elif op.kind == "norm":
-            # each leading-one input has its own source list, entry 0 the constant zero
-            selects = [listed(("norm", lane), code.source(s, src, t), code.base_const)
-                       for lane, src in enumerate(op.sources_list)]
-            if len(selects) > NORM_LANES:
-                raise ScheduleError(f"{op.slot} measures {len(selects)} values")
+            # each leading-one input has its own source list, entry 0 the constant zero. The inverse
+            # diagonals keep their inputs, which carry their own shifts and pivot scales; the Schur and
+            # cross inputs go where their source is listed already, or to the shortest list.
+            if len(op.sources_list) > NORM_LANES:
+                raise ScheduleError(f"{op.slot} measures {len(op.sources_list)} values")
+            selects = [0] * NORM_LANES
+            free = list(range(NORM_LANES))
+            for position, src in enumerate(op.sources_list):
+                number = code.source(s, src, t)
+                if op.mode == "inverse":
+                    lane = position
+                else:
+                    known = [lane for lane in free if number in lists.get(("norm", lane), [])]
+                    lane = known[0] if known else min(free, key=lambda k: (len(lists.get(("norm", k), [0])), k))
+                free.remove(lane)
+                selects[lane] = listed(("norm", lane), number, code.base_const)
             mode = NORM_MODES.index(op.mode)
             slot = 0
             if op.mode == "schur":
@@ -1139,7 +1154,7 @@ def tables(s, code):
                 slot -= 2
             elif op.mode == "cross":
                 slot = CROSS_SLOTS.index(op.slot)
-            out["norm1"][t % t_mod] = (mode, selects + [0] * (NORM_LANES - len(selects)))
+            out["norm1"][t % t_mod] = (mode, selects)
             out["norm2"][(t + 1) % t_mod] = (mode, slot, copy_at(s, t + 1))
             if op.phase == "C":
                 lists["norm_shift"] = list(op.shifts)
@@ -1192,7 +1207,7 @@ def mac_word(entry):
 
 MAC_WORD_BITS = 6 + 6 + 6 + 7 + 7 + 8 + 7 + 5 + 2 + 2
 RECIP_WORD_BITS = 19
-NORM_SELECT_BITS = 4
+NORM_SELECT_BITS = 3
 NORM_LANES = 6              # leading-one inputs of the exponent unit
 NORM_MODES = ["inverse", "schur", "cross"]
 CROSS_SLOTS = ["h21", "h31", "h32", "h41", "h42", "h43"]
@@ -1463,13 +1478,15 @@ def emit_package(schedules, path):
     add("  // " + " ".join(CROSS_SLOTS) + "), context copy (the cycle after)")
     function("norm_table", "logic [NORM_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, NORM_WORD_BITS) for k, v in norm.items()})
-    names = shared_formulas()
-    add("  // pass-loop formulas that only the inversion reads, by formula number (1 for each), and the")
-    add("  // context copy that such reads take in each frame cycle")
-    mask = "".join("1" if name in names else "0" for name in reversed(lp.DYN_NAMES))
-    add(f"  localparam logic [{len(lp.DYN_NAMES)}-1:0] SHARED_FORMULAS = {len(lp.DYN_NAMES)}'b{mask};")
-    function("phase_b_table", "logic [2*MAX_INTERVAL-1:0]", ["variant"],
-             {(v,): packed_cycles(out["phase_b"], 2) for v, (_, out, _) in enumerate(variants)})
+    add("  // pass-loop formulas that only the inversion (phase B) or only the filter (phase C) reads, by")
+    add("  // formula number (1 for each), and the context copy that such reads take in each frame cycle")
+    for phase in ("B", "C"):
+        names = shared_formulas(phase)
+        mask = "".join("1" if name in names else "0" for name in reversed(lp.DYN_NAMES))
+        add(f"  localparam logic [{len(lp.DYN_NAMES)}-1:0] PHASE_{phase}_FORMULAS = {len(lp.DYN_NAMES)}'b{mask};")
+        table = f"phase_{phase.lower()}"
+        function(f"{table}_table", "logic [2*MAX_INTERVAL-1:0]", ["variant"],
+                 {(v,): packed_cycles(out[table], 2) for v, (_, out, _) in enumerate(variants)})
     add("  // high to low: issue, source select, mode valid, layer, context copy")
     function("demap_table", "logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, DEMAP_WORD_BITS) for k, v in demap.items()})
@@ -1576,7 +1593,7 @@ def self_test():
     # an inversion product one frame later reads its formula from the next context copy, in a frame cycle
     # whose other inversion reads take the copy before
     later = copy_schedule(base)
-    shared = shared_formulas()
+    shared = shared_formulas("B")
     index = min((i for i, op in enumerate(ops) if op.kind == "mac" and op.out_dyn in shared),
                 key=lambda i: later.time[i])
     later.time[index] += later.interval
@@ -1585,7 +1602,8 @@ def self_test():
         problems = []
     except ScheduleError as error:
         problems = [str(error)]
-    cases.append(("inversion formulas of two REs in one cycle", later, "two context copies", problems))
+    cases.append(("inversion formulas of two REs in one cycle", later, "two context copies read phase B",
+                  problems))
     for name, broken, rule, *judged in cases:
         found = [problem for problem in (judged[0] if judged else check(broken)) if rule in problem]
         print(f"self-test {name}: {'caught, ' + found[0] if found else 'NOT CAUGHT'}")

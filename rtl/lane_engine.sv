@@ -404,32 +404,34 @@ module lane_engine (
   end
 
   // PASS-LOOP EXPONENTS
-  // Index 3 is the context copy that the phase-B table names for the cycle. Only one RE is in its
-  // inversion at a time, so the formulas that only the inversion reads are formed once, from that
-  // index, and every copy's entry of such a formula carries the value. The filter of one RE runs
-  // during the inversion of the next, so the three formulas that it reads are formed for every copy.
+  // Only one RE is in its inversion at a time, and one in its filter, so the formulas that only one
+  // of them reads are formed once: index 0 from the context copy that the phase-B table names for
+  // the cycle, index 1 from the one that the phase-C table names. Every copy's entry of such a
+  // formula carries the value.
   localparam logic [2*MAX_INTERVAL-1:0] PHASE_B_TABLE = phase_b_table(VARIANT);
+  localparam logic [2*MAX_INTERVAL-1:0] PHASE_C_TABLE = phase_c_table(VARIANT);
 
-  logic [1:0]  phase_b_copy;
-  loop_shift_t e [4][1:4];
-  loop_shift_t c [4][1:4];
-  loop_shift_t stored [4][1:4];           // the reciprocal's exponent, d_(p-1) + e_p
-  loop_shift_t d [4][1:3];
-  loop_shift_t half_d [4][1:3];           // half(d + 3), the exponent of a new cross entry
-  loop_shift_t h [4][1:6];                // h21 h31 h32 h41 h42 h43
-  loop_shift_t x [4][1:3];                // x21 x31 x32
-  loop_shift_t w [4][1:6];                // w21 w31 w32 w41 w42 w43
+  logic [1:0]  phase_copy [2];
+  loop_shift_t e [2][1:4];
+  loop_shift_t c [2][1:4];
+  loop_shift_t stored [2][1:4];           // the reciprocal's exponent, d_(p-1) + e_p
+  loop_shift_t d [2][1:3];
+  loop_shift_t half_d [2][1:3];           // half(d + 3), the exponent of a new cross entry
+  loop_shift_t h [2][1:6];                // h21 h31 h32 h41 h42 h43
+  loop_shift_t x [2][1:3];                // x21 x31 x32
+  loop_shift_t w [2][1:6];                // w21 w31 w32 w41 w42 w43
   loop_shift_t shared_value [1:48];
 
   always_ff @(posedge clk_core) begin
-    phase_b_copy <= PHASE_B_TABLE[2 * (advance ? cycle_next : 7'd0) +: 2];
+    phase_copy[0] <= PHASE_B_TABLE[2 * (advance ? cycle_next : 7'd0) +: 2];
+    phase_copy[1] <= PHASE_C_TABLE[2 * (advance ? cycle_next : 7'd0) +: 2];
   end
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       int copy;
       loop_shift_t growth [2:3];
-      copy = (k == 3) ? int'(phase_b_copy) : k;
+      copy = int'(phase_copy[k]);
       for (int p = 1; p <= 4; p++) begin
         e[k][p] = LOOP_SHIFT_BITS'(true_pivot[copy][p - 1]);
         c[k][p] = LOOP_SHIFT_BITS'(pivot_scale[copy][p - 1]);
@@ -478,76 +480,77 @@ module lane_engine (
     loop_shift_t t433;
 
     // inverse products, from the cross columns of the pass before
-    t211 = product_rule(half_d[3][1], h[3][1], half_d[3][1], h[3][1], e[3][2]);
-    t311 = product_rule(x[3][1], h[3][2], x[3][1], h[3][2], e[3][3]);
-    t312 = product_rule(x[3][1], h[3][2], half_d[3][2], h[3][3], e[3][3]);
-    t322 = product_rule(half_d[3][2], h[3][3], half_d[3][2], h[3][3], e[3][3]);
-    t411 = product_rule(x[3][2], h[3][4], x[3][2], h[3][4], e[3][4]);
-    t412 = product_rule(x[3][2], h[3][4], x[3][3], h[3][5], e[3][4]);
-    t413 = product_rule(x[3][2], h[3][4], half_d[3][3], h[3][6], e[3][4]);
-    t422 = product_rule(x[3][3], h[3][5], x[3][3], h[3][5], e[3][4]);
-    t423 = product_rule(x[3][3], h[3][5], half_d[3][3], h[3][6], e[3][4]);
-    t433 = product_rule(half_d[3][3], h[3][6], half_d[3][3], h[3][6], e[3][4]);
+    t211 = product_rule(half_d[0][1], h[0][1], half_d[0][1], h[0][1], e[0][2]);
+    t311 = product_rule(x[0][1], h[0][2], x[0][1], h[0][2], e[0][3]);
+    t312 = product_rule(x[0][1], h[0][2], half_d[0][2], h[0][3], e[0][3]);
+    t322 = product_rule(half_d[0][2], h[0][3], half_d[0][2], h[0][3], e[0][3]);
+    t411 = product_rule(x[0][2], h[0][4], x[0][2], h[0][4], e[0][4]);
+    t412 = product_rule(x[0][2], h[0][4], x[0][3], h[0][5], e[0][4]);
+    t413 = product_rule(x[0][2], h[0][4], half_d[0][3], h[0][6], e[0][4]);
+    t422 = product_rule(x[0][3], h[0][5], x[0][3], h[0][5], e[0][4]);
+    t423 = product_rule(x[0][3], h[0][5], half_d[0][3], h[0][6], e[0][4]);
+    t433 = product_rule(half_d[0][3], h[0][6], half_d[0][3], h[0][6], e[0][4]);
 
     // pass 1
-    shared_value[1] = -c[3][1] + e[3][1] - half_d[3][1];
-    shared_value[2] = -c[3][1] * 2 + e[3][1];
-    shared_value[3] = e[3][1];
-    shared_value[4] = -d[3][1];
+    shared_value[1] = -c[0][1] + e[0][1] - half_d[0][1];
+    shared_value[2] = -c[0][1] * 2 + e[0][1];
+    shared_value[3] = e[0][1];
+    shared_value[4] = -d[0][1];
 
     // pass 2
-    shared_value[5] = -c[3][2] + stored[3][2] - half_d[3][2];
-    shared_value[6] = -c[3][2] + e[3][2] + half_d[3][1] - w[3][1];
-    shared_value[7] = -c[3][2] * 2 + e[3][2];
-    shared_value[8] = stored[3][2];
-    shared_value[9] = d[3][1] - d[3][2];
-    shared_value[10] = stored[3][2] + half_d[3][1] - x[3][1];
-    shared_value[11] = -half_d[3][1] + x[3][1];
-    shared_value[12] = e[3][2] + half_d[3][1] * 2 - t211;
+    shared_value[5] = -c[0][2] + stored[0][2] - half_d[0][2];
+    shared_value[6] = -c[0][2] + e[0][2] + half_d[0][1] - w[0][1];
+    shared_value[7] = -c[0][2] * 2 + e[0][2];
+    shared_value[8] = stored[0][2];
+    shared_value[9] = d[0][1] - d[0][2];
+    shared_value[10] = stored[0][2] + half_d[0][1] - x[0][1];
+    shared_value[11] = -half_d[0][1] + x[0][1];
+    shared_value[12] = e[0][2] + half_d[0][1] * 2 - t211;
     shared_value[13] = t211;
 
     // pass 3
-    shared_value[14] = -c[3][3] + stored[3][3] - half_d[3][3];
-    shared_value[15] = -c[3][3] + e[3][3] - w[3][2] + x[3][1];
-    shared_value[16] = -c[3][3] + e[3][3] + half_d[3][2] - w[3][3];
-    shared_value[17] = -c[3][3] * 2 + e[3][3];
-    shared_value[18] = stored[3][3];
-    shared_value[19] = d[3][2] - d[3][3];
-    shared_value[20] = stored[3][3] + x[3][1] - x[3][2];
-    shared_value[21] = -x[3][1] + x[3][2];
-    shared_value[22] = stored[3][3] + half_d[3][2] - x[3][3];
-    shared_value[23] = -half_d[3][2] + x[3][3];
-    shared_value[24] = e[3][3] - t311 + x[3][1] * 2;
+    shared_value[14] = -c[0][3] + stored[0][3] - half_d[0][3];
+    shared_value[15] = -c[0][3] + e[0][3] - w[0][2] + x[0][1];
+    shared_value[16] = -c[0][3] + e[0][3] + half_d[0][2] - w[0][3];
+    shared_value[17] = -c[0][3] * 2 + e[0][3];
+    shared_value[18] = stored[0][3];
+    shared_value[19] = d[0][2] - d[0][3];
+    shared_value[20] = stored[0][3] + x[0][1] - x[0][2];
+    shared_value[21] = -x[0][1] + x[0][2];
+    shared_value[22] = stored[0][3] + half_d[0][2] - x[0][3];
+    shared_value[23] = -half_d[0][2] + x[0][3];
+    shared_value[24] = e[0][3] - t311 + x[0][1] * 2;
     shared_value[25] = t311;
-    shared_value[26] = e[3][3] + half_d[3][2] - t312 + x[3][1];
+    shared_value[26] = e[0][3] + half_d[0][2] - t312 + x[0][1];
     shared_value[27] = t312;
-    shared_value[28] = t312 - w[3][1];
-    shared_value[29] = e[3][3] + half_d[3][2] * 2 - t322;
+    shared_value[28] = t312 - w[0][1];
+    shared_value[29] = e[0][3] + half_d[0][2] * 2 - t322;
     shared_value[30] = t322;
 
     // pass 4
-    shared_value[31] = -c[3][4] + e[3][4] - w[3][4] + x[3][2];
-    shared_value[32] = -c[3][4] + e[3][4] - w[3][5] + x[3][3];
-    shared_value[33] = -c[3][4] + e[3][4] + half_d[3][3] - w[3][6];
-    shared_value[34] = -c[3][4] * 2 + e[3][4];
-    shared_value[35] = e[3][4] - t411 + x[3][2] * 2;
+    shared_value[31] = -c[0][4] + e[0][4] - w[0][4] + x[0][2];
+    shared_value[32] = -c[0][4] + e[0][4] - w[0][5] + x[0][3];
+    shared_value[33] = -c[0][4] + e[0][4] + half_d[0][3] - w[0][6];
+    shared_value[34] = -c[0][4] * 2 + e[0][4];
+    shared_value[35] = e[0][4] - t411 + x[0][2] * 2;
     shared_value[36] = t411;
-    shared_value[37] = e[3][4] - t412 + x[3][2] + x[3][3];
+    shared_value[37] = e[0][4] - t412 + x[0][2] + x[0][3];
     shared_value[38] = t412;
-    shared_value[39] = e[3][4] + half_d[3][3] - t413 + x[3][2];
+    shared_value[39] = e[0][4] + half_d[0][3] - t413 + x[0][2];
     shared_value[40] = t413;
-    shared_value[41] = t413 - w[3][2];
-    shared_value[42] = e[3][4] - t422 + x[3][3] * 2;
+    shared_value[41] = t413 - w[0][2];
+    shared_value[42] = e[0][4] - t422 + x[0][3] * 2;
     shared_value[43] = t422;
-    shared_value[44] = e[3][4] + half_d[3][3] - t423 + x[3][3];
+    shared_value[44] = e[0][4] + half_d[0][3] - t423 + x[0][3];
     shared_value[45] = t423;
-    shared_value[46] = t423 - w[3][3];
-    shared_value[47] = e[3][4] + half_d[3][3] * 2 - t433;
+    shared_value[46] = t423 - w[0][3];
+    shared_value[47] = e[0][4] + half_d[0][3] * 2 - t433;
     shared_value[48] = t433;
   end
 
-  if (SHARED_FORMULAS[LOOP_FORMULAS:1] != {3'b000, {48{1'b1}}}) begin : gen_shared_formulas
-    $error("lane_schedule_pkg shares other pass-loop formulas than the first 48");
+  if (PHASE_B_FORMULAS[LOOP_FORMULAS:1] != {3'b000, {48{1'b1}}}
+      || PHASE_C_FORMULAS[LOOP_FORMULAS:1] != {3'b111, {48{1'b0}}}) begin : gen_shared_formulas
+    $error("lane_schedule_pkg shares other pass-loop formulas than these");
   end
 
   always_comb begin
@@ -559,9 +562,9 @@ module lane_engine (
       end
 
       // new inverse entries of pass 4 as the filter reads them
-      dyn_value[1 + 3 * 49 + copy] = 8'(-w[copy][4]);
-      dyn_value[1 + 3 * 50 + copy] = 8'(-w[copy][5]);
-      dyn_value[1 + 3 * 51 + copy] = 8'(-w[copy][6]);
+      dyn_value[1 + 3 * 49 + copy] = 8'(-w[1][4]);
+      dyn_value[1 + 3 * 50 + copy] = 8'(-w[1][5]);
+      dyn_value[1 + 3 * 51 + copy] = 8'(-w[1][6]);
 
       dyn_value[1 + 3 * INVERSE_FORMULA + copy] = -ctx_inverse[copy];
       for (int i = 0; i < 4; i++) begin

@@ -56,26 +56,50 @@ module lane_inverse_exponent #(
   // The inverse diagonals take their wide shift, the Schur diagonals and cross parts none.
   logic [5:0] position_q [NORM_LANES];
 
+  // Inputs 4 and up serve only the Schur and cross modes, whose values are words of the pass loop,
+  // so they measure LOOP_BITS.
+  localparam logic [LIST_SIZE-1:0] LOOP_REGISTERS = loop_registers(VARIANT);
+
+  function automatic bit loop_words_only(logic [LIST_BITS*LIST_SIZE-1:0] list, int count);
+    int source;
+    for (int entry = 1; entry < count; entry++) begin
+      source = int'(list[LIST_BITS * entry +: LIST_BITS]);
+      if (source >= REGISTERS || !LOOP_REGISTERS[source]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   for (genvar k = 0; k < NORM_LANES; k++) begin : gen_lead
     localparam int COUNT = norm_count(VARIANT, k);
     localparam logic [LIST_BITS*LIST_SIZE-1:0] SOURCES_USED = norm_sources(VARIANT, k);
+    localparam int BITS = (k < 4) ? 30 + NORM_SHIFT_MAX : LOOP_BITS;
+
+    if (k >= 4 && !loop_words_only(SOURCES_USED, COUNT)) begin : gen_narrow_check
+      $error("exponent unit input %0d lists a source wider than the pass loop", k);
+    end
 
     always_ff @(posedge clk_core) begin
-      logic signed [29:0]         value;
-      logic [29+NORM_SHIFT_MAX:0] magnitude;
-      logic [5:0]                 position;
+      logic signed [29:0] value;
+      logic [BITS-1:0]    magnitude;
+      logic [5:0]         position;
       value = '0;
       for (int entry = 0; entry < COUNT; entry++) begin
         if (select[k] == NORM_SELECT_BITS'(entry)) begin
           value = source_value[SOURCES_USED[LIST_BITS * entry +: LIST_BITS]];
         end
       end
-      magnitude = (30+NORM_SHIFT_MAX)'(value[29] ? 30'(-value) : 30'(value));
-      if (issue_mode == MODE_INVERSE) begin
-        magnitude = magnitude << norm_shift(k);
+      if (k < 4) begin
+        magnitude = BITS'(value[29] ? 30'(-value) : 30'(value));
+        if (issue_mode == MODE_INVERSE) begin
+          magnitude = magnitude << norm_shift(k);
+        end
+      end else begin
+        magnitude = BITS'(value[LOOP_BITS-1] ? -value[LOOP_BITS-1:0] : value[LOOP_BITS-1:0]);
       end
       position = '0;
-      for (int bit_index = 0; bit_index < 30 + NORM_SHIFT_MAX; bit_index++) begin
+      for (int bit_index = 0; bit_index < BITS; bit_index++) begin
         if (magnitude[bit_index]) begin
           position = 6'(bit_index);
         end
