@@ -408,17 +408,24 @@ clean build at 5803cf7, one start, before the exponents of the inversion's pass 
 =====================  ==========================================================================
 key                    item and figure
 =====================  ==========================================================================
-correlated_widths      ``make correlated-widths`` fails with five misses. In the width study (100
+correlated_widths      ``make correlated-widths`` fails with six misses. In the width study (100
                        REs a point, seed 11), results of the inverse and the filter sums are held
                        at saturation with the reference inside their range at correlation 0.7 (6
                        with random symbols) and 0.9 (21 with random and 7 with cancelling
-                       symbols), and two i.i.d. rows make more bit errors than release 1.1: QPSK
-                       at 5 dB (328 against 327, reference 326.5) and 64-QAM at 20 dB (928
-                       against 922, reference 930). The pooled bit error rate is within 5% of the
-                       reference up to 0.9 (largest +1.2%). The holds are on near-singular REs,
-                       where the error of the inverse exceeds the reference's distance from the
-                       bound, and they change from seed to seed (specification, "Correlated
-                       channels" and "What remains").
+                       symbols), and three i.i.d. rows make more bit errors than release 1.1:
+                       QPSK at 5 dB (328 against 327, reference 326.5), QPSK at 10 dB (135.5
+                       against 135, reference 135) and 64-QAM at 20 dB (928 against 922,
+                       reference 930). The pooled bit error rate is within 5% of the reference
+                       up to 0.9 (largest +0.9%). The holds are on near-singular REs, where the
+                       error of the inverse exceeds the reference's distance from the bound, and
+                       they change from seed to seed (specification, "Correlated channels" and
+                       "What remains").
+model_agreement        ``make model-agreement`` fails on 2 of 109 large LLRs of the regression
+                       REs, both of one Kronecker RE at sigma^2 of 1 LSB and a condition number
+                       of 12,655, which come out 0 against +3.64 and -2.98. No result is held;
+                       the rounding of the pass loop and the filter moves x. Every other large
+                       LLR of the committed sets agrees (specification, "Agreement with floating
+                       point").
 mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port register,
                        ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
                        from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps), in

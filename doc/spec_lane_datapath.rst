@@ -587,31 +587,34 @@ modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float  shi
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 QPSK        0       0.9995      0.002       0          0.2252     0.2254     4      0        0
 QPSK        5       0.9995      0.009       0          0.1367     0.1360     5      0        0
-QPSK        10      1.0000      0.020       1          0.0563     0.0563     4      0        0
+QPSK        10      1.0000      0.020       1          0.0565     0.0563     4      0        0
 16-QAM      10      0.9997      0.004       0          0.1736     0.1735     5      0        0
 16-QAM      15      0.9995      0.013       1          0.1021     0.1022     5      0        0
-16-QAM      20      0.9991      0.039       1          0.0534     0.0539     4      0        0
-64-QAM      15      0.9991      0.006       0          0.2043     0.2042     6      0        0
+16-QAM      20      0.9994      0.040       1          0.0534     0.0539     4      0        0
+64-QAM      15      0.9993      0.006       0          0.2042     0.2042     6      0        0
 64-QAM      20      0.9966      0.108       1          0.1289     0.1292     5      0        0
-64-QAM      25      0.9990      0.034       1          0.0570     0.0573     4      0        0
-256-QAM     20      0.9970      0.090       1          0.2049     0.2040     4      0        0
-256-QAM     25      0.9957      0.157       1          0.1317     0.1328     5      0        0
-256-QAM     28      0.9916      0.444       1          0.0833     0.0821     4      0        0
-256-QAM     30      0.9941      0.297       1          0.0653     0.0639     5      0        0
+64-QAM      25      0.9987      0.041       1          0.0574     0.0573     4      0        0
+256-QAM     20      0.9976      0.074       1          0.2047     0.2040     4      0        0
+256-QAM     25      0.9956      0.161       1          0.1318     0.1328     5      0        0
+256-QAM     28      0.9925      0.397       1          0.0833     0.0821     4      0        0
+256-QAM     30      0.9950      0.278       1          0.0651     0.0639     5      0        0
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 
-At 256-QAM and 28 to 30 dB the fixed-point design makes 1.4% and 2.1% more bit errors than the
-reference (799.5 against 788.5 and 626.5 against 613.5 in 9,600 bits). The last pivot of an
+At 256-QAM and 28 to 30 dB the fixed-point design makes 1.5% and 1.9% more bit errors than the
+reference (800 against 788.5 and 625 against 613.5 in 9,600 bits). The last pivot of an
 ill-conditioned channel is a small difference of entries of G, so the rounding of G and of the pass
 loop reaches the weak direction of the inverse. No result of G, z, the inverse or the filter sums is
 held in the 3,900 REs.
 
 ``make correlated-widths`` compares these rows with release 1.1's, which are kept in
-``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and eleven rows have the same or
-fewer bit errors. Two rows have more:
+``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and ten rows have the same or
+fewer bit errors. Three rows have more:
 
 * QPSK at 5 dB: 328 bit errors in 2,400 bits, against 327 at release 1.1 and 326.5 for the
   reference,
+* QPSK at 10 dB: 135.5 bit errors in 2,400 bits, against 135 at release 1.1 and 135 for the
+  reference. The half error is one LLR whose floating-point value rounds to 0 and which now comes
+  out 0, where the model before the cross exponents (commit 2000993) gave +1 with the right sign,
 * 64-QAM at 20 dB: 928 bit errors in 7,200 bits, against 922 at release 1.1 and 930 for the
   reference, which release 1.1 beat by 8 errors while holding 14 results there.
 
@@ -636,9 +639,12 @@ floating-point value has a magnitude of 2 or more at LLR scale 16, where one LSB
 in sign. The check runs these inputs:
 
 * the correlated REs of the top bench's extreme run (H = 0.25 + d I) and the extreme inputs above,
-* six regression REs (at the end of both benches' extreme runs): one that exposed the LLR weight,
-  two i.i.d. REs at sigma^2 of 1 LSB that exposed the rounding of G, and three Kronecker REs at
-  sigma^2 of 1 or 2 LSB and condition numbers of 3,280 to 7,014,
+* twelve regression REs (in both benches' extreme runs): one that exposed the LLR weight, two
+  i.i.d. REs at sigma^2 of 1 LSB that exposed the rounding of G, three Kronecker REs at sigma^2 of 1
+  or 2 LSB and condition numbers of 3,280 to 7,014, and, at the end of both runs, six cross-update
+  REs at sigma^2 of 1 LSB: four (condition numbers 302 to 1,014) in which a cross update outgrew the
+  range of its column's exponent before step 7 and whole layers came out at +-31 with wrong signs,
+  and two Kronecker REs at condition numbers of 12,655 and 16,894 with large LLRs that came out 0,
 * 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation on each layer),
   2,023 of them inside the rule,
 * 4,000 Kronecker REs from the channels of "Correlated channels" below, at 20 to 40 dB, with one
@@ -650,9 +656,14 @@ The i.i.d. and Kronecker REs are drawn once from fixed seeds and committed as th
 ``make model-agreement-cases`` draws them again. The check also fails when no i.i.d. RE, or no
 Kronecker RE above a condition number of 1,000, is judged.
 
-On this release the check passes. In ``make model-agreement`` all 41,682 large LLRs of the REs
-inside the rule agree in sign: 22,583 in the Kronecker REs, 18,844 in the i.i.d. REs, 52 in the six
-regression REs and 203 in the correlated and extreme REs. The signs of the large LLRs of
+On this release the check fails on two LLRs. In ``make model-agreement`` 41,737 of the 41,739 large
+LLRs of the REs inside the rule agree in sign: all 22,583 in the Kronecker REs, 18,844 in the i.i.d.
+REs and 203 in the correlated and extreme REs, and 107 of 109 in the regression REs. The two are
+layer 2 LLR 0 and layer 3 LLR 0 of the cross-update RE at a condition number of 12,655, which come
+out 0 against +3.64 and -2.98. No result of that RE is held: the rounding of the pass loop and the
+filter moves its x (layer 2: 0.023 + 0.472j against 0.407 + 0.384j), and the cross exponents did
+not change it. The row ``model_agreement`` of ``signoff/pending`` lists the miss, and CI holds the
+check to that one line. The signs of the large LLRs of
 ill-conditioned REs at sigma^2 of a few LSB depend on the rounding in the inverse's pass loop,
 which grows with the condition number. The Schur exponents (section "Pass-loop exponents") keep the
 significant bits of the later passes that decide them.
@@ -683,15 +694,15 @@ largest magnitude of an entry of G over its 18-bit bound.
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  held in  held out
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
-0.25 + 0.05  cancel    1.0000      0.058     1        0.0542     0.0544     5      0.140   0        0
-rho 0.5      random    0.9937      0.270     1        0.1193     0.1191     5      0.243   0        0
-rho 0.5      cancel    0.9959      0.192     1        0.1153     0.1154     7      0.250   0        0
-rho 0.7      random    0.9888      0.545     1        0.1663     0.1656     5      0.315   6        0
-rho 0.7      cancel    0.9906      0.404     1        0.1780     0.1773     7      0.281   0        0
-rho 0.9      random    0.9522      2.216     62       0.2853     0.2819     6      0.356   21       3
-rho 0.9      cancel    0.9606      1.770     62       0.3064     0.3057     7      0.319   7        2
-rho 0.95     random    0.9096      4.052     62       0.3546     0.3520     7      0.402   144      11
-rho 0.95     cancel    0.9120      3.655     62       0.3763     0.3727     7      0.423   81       12
+0.25 + 0.05  cancel    0.9996      0.058     1        0.0544     0.0544     5      0.140   0        0
+rho 0.5      random    0.9943      0.250     1        0.1191     0.1191     5      0.243   0        0
+rho 0.5      cancel    0.9960      0.174     1        0.1151     0.1154     7      0.250   0        0
+rho 0.7      random    0.9888      0.541     1        0.1663     0.1656     5      0.315   6        0
+rho 0.7      cancel    0.9904      0.422     1        0.1780     0.1773     7      0.281   0        0
+rho 0.9      random    0.9552      2.081     62       0.2845     0.2819     6      0.356   21       3
+rho 0.9      cancel    0.9611      1.734     62       0.3074     0.3057     7      0.319   7        2
+rho 0.95     random    0.9130      3.901     62       0.3536     0.3520     7      0.402   141      11
+rho 0.95     cancel    0.9123      3.644     62       0.3767     0.3727     7      0.423   83       12
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 
 The top's shift does not reach the datapath. It reaches 5 on the cancelling channel and 7 on the
@@ -704,26 +715,27 @@ The targets of release 2.0 cover every correlated row up to rho = 0.9, with both
 result of G, z, the inverse or the filter sums held at a saturation bound while its reference lies
 inside its range, and a pooled bit error rate at most 5% above the reference. The i.i.d. rows must
 be no worse than release 1.1's. ``make correlated-widths`` judges the study against both and fails
-with five misses:
+with six misses:
 
 * met: the pooled bit error rate is within 5% of the reference in every row up to 0.9. The largest
-  excess is 1.2% (0.9, random symbols),
+  excess is 0.9% (0.9, random symbols),
 * missed: results held with the reference in range, 6 at 0.7 with random symbols (I 2, x 4), 21 at
   0.9 with random symbols (I 4, xp 2, x 15) and 7 at 0.9 with cancelling symbols (I 1, x 6),
-* missed: the i.i.d. rows QPSK at 5 dB and 64-QAM at 20 dB of the previous section.
+* missed: the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB of the previous section.
 
-The rows at 0.95 are reported only. They are 0.8% (random) and 1.0% (cancelling) above the
-reference, with 144 and 81 in-range holds. The largest single losses are at 30 dB with rho = 0.95:
-16-QAM with cancelling symbols (bit error rate 0.303 against 0.277, sign agreement 0.877) and QPSK
-with random symbols (0.173 against 0.153, sign agreement 0.887, and 0.090 against 0.078 at 0.9).
+The rows at 0.95 are reported only. They are 0.5% (random) and 1.1% (cancelling) above the
+reference, with 141 and 83 in-range holds. The largest single losses are at 30 dB with rho = 0.95:
+16-QAM with cancelling symbols (bit error rate 0.306 against 0.277, sign agreement 0.878) and QPSK
+with random symbols (0.168 against 0.153, sign agreement 0.896, and 0.096 against 0.078 at 0.9).
 
 Steps from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Steps 1 to 5 and the LLR weight exponent changed static shifts or added exponents outside the pass
 loop, so the schedule, the latency (168 cycles at 8 multipliers) and the units stayed as they were.
-Step 6, which is this release, gave the pass loop its exponents and 19-bit words, and with them a
-new schedule and wider units. The table gives the pooled excess of the bit error rate over the
+Step 6 gave the pass loop its exponents and 19-bit words, and with them a new schedule and wider
+units, and step 7, which is this release, gave the cross columns measured exponents and formed the
+inverse updates like the Schur updates. The table gives the pooled excess of the bit error rate over the
 reference and the number of results held with the reference in range. Each row is
 ``python3 model/fixed_point_study.py`` (seed 11, 100 REs a point) run with that step's formats in
 ``model/lane_program.py``: release 1.1's from commit 0a9d697 (with FRAC_X = 13 added, so that the
@@ -731,10 +743,10 @@ shadow can read x), step 1 as committed but with the cross entries in Q14, the c
 and xp in Q12, step 2 as committed but with xp in Q12, and step 3 as committed. These four rows were
 run at commit b4994c4, whose LLR weight had 6 fraction bits. The row of the LLR weight exponent is
 commit a715869, before the Gram exponent. The next three rows add the Gram exponent t with the
-targets 15 and 14 (xp in Q9), and then xp in Q8 (commit ecb0708). The last two rows are this
-release with 18-bit words in the pass loop (``LOOP_BITS = 18``, so ``SCHUR_TOP`` = 15) and as it
-is. We ran the study again for the rows of a715869, ecb0708 and the last two. The others are the
-figures of their earlier runs.
+targets 15 and 14 (xp in Q9), and then xp in Q8 (commit ecb0708). The next two rows are step 6
+with 18-bit words in the pass loop (``LOOP_BITS = 18``, so ``SCHUR_TOP`` = 15) and as committed at
+2000993, and the last is this release. We ran the study again for the rows of a715869, ecb0708 and
+the last three. The others are the figures of their earlier runs.
 
 ===================================  ===========  ===========  ===========  ===========
 formats                              0.7 random   0.7 cancel   0.9 random   0.9 cancel
@@ -748,7 +760,8 @@ Gram exponent t, target 15           +0.4%, 25    -0.4%, 0     +1.5%, 81    -0.2
 Gram exponent t, target 14           +0.5%, 23    -0.2%, 0     +1.4%, 59    +1.1%, 34
 Gram exponent t, target 14, xp Q8    +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1%, 30
 Schur exponents, 18-bit pass loop    +0.9%, 0     -0.2%, 0     +0.9%, 41    +0.3%, 7
-this release: 19-bit pass loop       +0.4%, 6     +0.4%, 0     +1.2%, 21    +0.2%, 7
+Schur exponents, 19-bit pass loop    +0.4%, 6     +0.4%, 0     +1.2%, 21    +0.2%, 7
+this release: cross exponents        +0.4%, 6     +0.4%, 0     +0.9%, 21    +0.5%, 7
 ===================================  ===========  ===========  ===========  ===========
 
 * Step 1 widened the range of W and x from 16 to 64 (Q13 to Q11) and of xp from 4096 to 2^17 (Q17
@@ -791,19 +804,25 @@ this release: 19-bit pass loop       +0.4%, 6     +0.4%, 0     +1.2%, 21    +0.2
   symbols to 0 and left 41 at 0.9 with random symbols, and three i.i.d. rows were worse than
   release 1.1 (QPSK at 5 and 10 dB, 64-QAM at 20 dB). One more bit on every pass-loop word, with
   the Schur target at bit 16, gives 6, 21 and 7 holds and two such rows (QPSK at 5 dB, 64-QAM at
-  20 dB).
+  20 dB) (commit 2000993).
+* Step 7 gave the cross columns, the new inverse entries and the inverse products exponents from
+  bounds of their own (section "Pass-loop exponents"), since a cross update that outgrew the range of
+  its column's exponent was held and turned whole layers to +-31 with wrong signs. The holds stay at
+  6, 21 and 7, the excess at 0.9 with random symbols falls to 0.9%, and QPSK at 10 dB becomes a
+  third i.i.d. row worse than release 1.1, by the half error of one LLR that now equals its rounded
+  reference of 0.
 
-Note that the cross entries in Q15 also lower the bound on W: the inverse update's output shift is
-now 2 at c = -8, so W in Q10 (range 128) keeps it at 1. In the study (``make correlated-widths``
-with ``FRAC_W = 10``) the in-range holds at 0.9 fell to 23 (random) and 13 (cancelling), but the
-pooled bit error rate at 0.9 with random symbols rose to +5.4%, over the target, and four i.i.d.
-rows were worse than release 1.1. W therefore stays in Q11.
+Up to step 6 the inverse update multiplied a cross entry by W, so W's format also bounded that
+update's output shift. W in Q10 (range 128) then raised the pooled bit error rate at 0.9 with random
+symbols to +5.4% and made four i.i.d. rows worse than release 1.1, so W stayed in Q11. From step 7
+the update takes the product of two cross entries formed before the reciprocal, and W's format
+bounds no other result.
 
 What remains
 ~~~~~~~~~~~~
 
-The agreement rule holds on every committed set (section "Agreement with floating point"). The
-width study still misses part of its targets:
+The agreement rule holds on every committed set but two LLRs of one regression RE (section
+"Agreement with floating point"). The width study still misses part of its targets:
 
 * results held with the reference in range: 6 at 0.7 with random symbols, 21 at 0.9 with random
   symbols and 7 at 0.9 with cancelling symbols. They are entries of the scaled inverse, xp and x on
@@ -811,7 +830,8 @@ width study still misses part of its targets:
   the bound. In the REs whose filter sums are held, the reference estimate reaches only 12.3 at 0.9
   (random) and 5.2 (cancelling), far inside the range of x (64), so those holds of x are errors of
   the inverse and not of x's range,
-* the i.i.d. rows QPSK at 5 dB and 64-QAM at 20 dB, with 1 and 6 bit errors more than release 1.1.
+* the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB, with 1, 0.5 and 6 bit errors more than
+  release 1.1.
 
 At seed 11 five figures of the study are worse than at commit a715869, the model before the Gram
 exponent, whose study we ran again with the same command:
@@ -821,7 +841,7 @@ figure                                 this release  a715869  reference
 =====================================  ============  =======  =========
 i.i.d. QPSK, 5 dB, bit errors          328           327.5    326.5
 i.i.d. 16-QAM, 10 dB, bit errors       833.5         832.5    833
-i.i.d. 256-QAM, 28 dB, bit errors      799.5         792.5    788.5
+i.i.d. 256-QAM, 28 dB, bit errors      800           792.5    788.5
 0.7 cancelling, pooled excess          +0.4%         -0.4%
 0.95 cancelling, held out of range     12            11
 =====================================  ============  =======  =========
@@ -831,8 +851,8 @@ against 4,256 at 0.7 with cancelling symbols), so a design equal to the referenc
 there as well.
 
 The holds change much from one draw to the next. We ran the study with seeds 12, 13 and 14
-(``python3 model/fixed_point_study.py --seed N``) on this release and at a715869. The in-range holds
-of this release and of a715869 were:
+(``python3 model/fixed_point_study.py --seed N``) on step 6 (commit 2000993) and at a715869; they
+were not run again on this release. The in-range holds of step 6 and of a715869 were:
 
 ====  ============  ============  ============  ============
 seed  0.7 random    0.7 cancel    0.9 random    0.9 cancel
@@ -844,9 +864,10 @@ seed  0.7 random    0.7 cancel    0.9 random    0.9 cancel
 ====  ============  ============  ============  ============
 
 At every seed the pooled bit error rate stays within 5% of the reference up to 0.9, at most +1.2%
-on this release and +4.3% at a715869. At seed 12 this release also holds three results in range in
-the i.i.d. row 256-QAM at 30 dB, where a715869 holds none and no seed 11 row holds any. At 0.9 this release holds fewer results than
-a715869 at every seed except seed 14 with random symbols (27 against 26). At 0.7 it holds more at
+on step 6 and +4.3% at a715869. At seed 12 step 6 also holds three results in range in the i.i.d.
+row 256-QAM at 30 dB, where a715869 holds none and no seed 11 row holds any. At 0.9 step 6 holds
+fewer results than a715869 at every seed except seed 14 with random symbols (27 against 26). At 0.7
+it holds more at
 seeds 12 to 14 with random symbols and at seeds 12 and 14 with cancelling ones. The target of no
 in-range hold up to 0.9 is missed at every seed. The i.i.d. rows were judged against release 1.1 at
 seed 11 only.
@@ -856,7 +877,8 @@ With the lane's cell list (section "Outline" of the lane floorplan), the lane pl
 setup -2.4 ps at SS before the clock tree, and the global route's repair brought setup to +0.2 ps
 with every hold endpoint at its 15 ps margin (run record ``pass-loop-precision-03``). No level has
 been signed off with them, so the 5-cycle multiply is not yet shown to close at 860.16 MHz on
-extracted wires.
+extracted wires. The cross exponents add a deeper path from the context through x, w and t to the
+units' shift amounts, which no layout has timed yet (run record ``cross-exponents-01``).
 
 Verification
 ~~~~~~~~~~~~
@@ -868,7 +890,7 @@ results keep the order of the takes, that latency stays within 3T and that resul
 steady state. A corrupted expected word makes the run fail.
 
 The random set holds 400 REs of i.i.d. channels over all modulations. The extreme set holds
-284 REs in the groups below. Each group draws from its own generator, so a group added later
+290 REs in the groups below. Each group draws from its own generator, so a group added later
 leaves the earlier REs as they were.
 
 ==========================================  ====  ======================================================
@@ -885,7 +907,8 @@ Kronecker channels                          72    one RE for each point of the c
                                                   symbols, every modulation, 20, 25 and 30 dB
 widened results on and near their bounds    13    search in the model, below
 holds seen at the output                    4     search in the model, below
-regression                                  6     the REs of "Agreement with floating point"
+regression                                  6     the first six regression REs of "Agreement with
+                                                  floating point"
 Gram exponent at both ends of k             8     one part at -2048 and the others small (k = -2,
                                                   t = 3), H of one or two LSBs at sigma^2 = 0
                                                   (k = 9 and 8, t = 0 and 2)
@@ -893,6 +916,8 @@ ill-conditioned Kronecker channels          64    the first eight REs above a co
                                                   1,000 of the agreement check's Kronecker cases for
                                                   each modulation and symbol pattern, LLR scale 16
 last entry (0, 1) held at output shift 11   4     search in the model, below
+cross updates                               6     the cross-update REs of "Agreement with floating
+                                                  point", LLR scale 16
 ==========================================  ====  ======================================================
 
 The Gram exponent group came from a fault in the first RTL of the bound, which dropped the sign bit

@@ -115,11 +115,15 @@ Release 2.0 changed the lane's fixed-point formats for correlated channels (sect
 channels"). The first change was one of static shifts in the schedule package and of the width of
 the diagonal's magnitude in the inverse exponent unit, and left the schedule, the pipeline and
 every unit's interface as they were. The second gives every value of the inversion's pass loop an
-exponent and 19-bit words (section "Pass-loop exponents"). It changes the schedule (164 cycles from
-``re_take`` to ``result_valid`` at 8 multipliers), the operand width of every shared unit and the
-exponent unit's modes and interface, and keeps the lane interval, the phases and the depth of every
-unit's pipeline. The plan review was not repeated for the first change, and the design review holds
-no row for the second.
+exponent and 19-bit words (section "Pass-loop exponents"). It changes the schedule, the operand
+width of every shared unit and the exponent unit's modes and interface, and keeps the lane
+interval, the phases and the depth of every unit's pipeline. The third, for the report of whole
+layers at +-31 with wrong signs, gives the cross columns, the new inverse entries and the inverse
+products exponents from bounds of their own, adds the exponent unit's cross mode, six inputs and
+six context fields, forms the inverse updates from a product before the reciprocal (448 products),
+and forms the inversion's and the filter's exponent formulas once each; the schedule gives 158
+cycles from ``re_take`` to ``result_valid`` at 8 multipliers. The plan review was not repeated for
+the first change, and the design review holds no row for the second or the third.
 
 The lane's outline is fixed at the freeze as a die of 153.360 x 153.216 um, which is what the sizing
 in "Lane floorplan" gives for the frozen netlist at 53% utilisation. Placed, the lane reads 52.1%

@@ -388,3 +388,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 6 (5 on M6 of a clock root net, 1 on M1)
      - 8,639 logic (synth.), 9,253 placed
      - 75,413 logic (synth.), 77,050 placed
+   * - cross-exponents-01
+     - lane, measured exponents of the cross columns, new inverse entries and inverse products in the model, scheduler and RTL
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,607 with memories (11,403 at 2000993)
+     - 78,225 (size passes)

@@ -27,10 +27,17 @@ ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an e
 Gram matrix to the top of its word at RE entry, so the large LLRs of i.i.d. REs with sigma^2 of 1 LSB
 keep their signs. From commit ac52dbe every value of the inversion's pass loop carries an exponent
 of its pass and the loop's words are 19 bits, so that the large LLRs of correlated channels keep
-their signs as well (`make model-agreement` passes on every committed set), with 164 cycles from
-`re_take` to `result_valid` at 8 multipliers against 168. From commit b5c8f5e the lane maps to the
-kit's fractional cells less the two-input NAND, NOR, XOR and XNOR, and ABC leaves buffering to the
-placer, which brings the lane with these changes to 53.3% placed in its frozen outline. No run of
+their signs as well. From commit b5c8f5e the lane maps to the kit's fractional cells less the
+two-input NAND, NOR, XOR and XNOR, and ABC leaves buffering to the placer, which brought the lane
+with these changes to 53.3% placed in its frozen outline. From commit 6cf36b7 the cross columns,
+the new inverse entries and the products of the inverse updates take exponents from bounds of their
+own, measured by the exponent unit before each pass, so no cross update is held any more (the
+report of whole layers at +-31 with wrong signs); `make model-agreement` then agrees on every
+committed set but two LLRs of one regression RE, which come out 0 (`model_agreement` in
+`signoff/pending`). The lane synthesises to 78,225 cells and 203.7 um2 more logic than at 2000993,
+within sign-off's size bound, with 158 cycles from `re_take` to `result_valid` at 8 multipliers; the
+top bench measures 180 and 251 cycles of latency and 47.76 M RE/s (`make ci`). The lane with these
+changes has not been placed or routed. No run of
 `make signoff` has been made since. The last, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
 from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, on a leaf net of the clock tree that drives 22 buffers), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
 checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
@@ -112,17 +119,22 @@ Release 2.0 is open:
   lane's ECO route, the lane's hold and setup, the top's port skew and flat hold, which the flow
   since mends,
 * the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
-  bit error rate is within 5% of the reference up to correlation 0.9 (at most +1.2%), but results
+  bit error rate is within 5% of the reference up to correlation 0.9 (at most +0.9%), but results
   of the inverse and the filter sums are still held at saturation with the reference inside their
-  range at 0.7 (6) and 0.9 (21 and 7), the i.i.d. rows QPSK at 5 dB and 64-QAM at 20 dB make 1 and 6
-  bit errors more than release 1.1, and five figures are worse than at a715869, the model before the
-  Gram exponent. The holds move with the draw (33, 79 and 27 at 0.9 with random symbols at seeds 12
-  to 14). The specification ("What remains") gives the figures and the cause,
-* the lane with the pass loop's exponents and 19-bit words has been placed (53.3%) and routed, to
-  6 violations after 13 passes of the detailed router, 5 of them on M6 of a clock root net whose
-  double spacing the reserved M6 tracks leave no room for (run record `pass-loop-precision-03`).
-  Holding the clock nets to M4 and M5 made hold at the global route -143.9 ps and was taken back.
-  Neither level has been through `make signoff` with these changes.
+  range at 0.7 (6) and 0.9 (21 and 7), the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB make
+  1, 0.5 and 6 bit errors more than release 1.1, and five figures are worse than at a715869, the
+  model before the Gram exponent. The holds move with the draw (33, 79 and 27 at 0.9 with random
+  symbols at seeds 12 to 14, before the cross exponents). The specification ("What remains") gives
+  the figures and the cause,
+* the lane with the pass loop's exponents and 19-bit words (at 2000993, before the cross
+  exponents) has been placed (53.3%) and routed, to 6 violations after 13 passes of the detailed
+  router, 5 of them on M6 of a clock root net whose double spacing the reserved M6 tracks leave no
+  room for (run record `pass-loop-precision-03`). Holding the clock nets to M4 and M5 made hold at
+  the global route -143.9 ps and was taken back. Neither level has been through `make signoff`
+  with these changes, and the lane with the cross exponents has not been laid out; its new path
+  from the context to the units' shift amounts is untimed (run record `cross-exponents-01`),
+* `model_agreement` misses two LLRs of one Kronecker regression RE at a condition number of 12,655,
+  which come out 0 against +3.64 and -2.98 (rounding, no result held),
 
 Open, outside `signoff/pending`:
 
