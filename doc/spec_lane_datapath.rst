@@ -980,9 +980,11 @@ since.
 The lane's own testbench sends the extreme set in its run ``+test=extreme``. The top's run
 ``+test=extreme`` sends, after its own extreme REs, the Kronecker, widened-result and
 held-result groups from the same generators in one block for each modulation, then the regression
-REs in a block each, and last four copies of one Kronecker RE whose largest inverse diagonal leads
-at bit 24 of its wide word, one to each lane (specification, "Surviving mutants"). The top's run
-does not send the group of the last entry (0, 1), so only the lane's benches carry it.
+REs in a block each, four copies of one Kronecker RE whose largest inverse diagonal leads at bit 24
+of its wide word, one to each lane (specification, "Surviving mutants"), the six cross-update REs in
+a block each, and last four copies of a Kronecker RE whose second cross column leads at bit 16
+before pass 3, one to each lane. The top's run does not send the group of the last entry (0, 1), so
+only the lane's benches carry it.
 
 ``make ci`` on a clean clone at commit 7c188a5 (lock, design, bench, coverage and mutants at 8
 multipliers), on the extreme set before its last group, passed every check at both levels:

@@ -624,6 +624,36 @@ def config():
 # A Kronecker channel at correlation 0.95, 256-QAM, 29.8 dB and sigma^2 of 1 LSB. Its largest unscaled
 # inverse diagonal is (G^-1)_00, with its leading one at bit 24 of the wide word, and three of its LLRs
 # change when that position is read two bits too high.
+# Drawn REs whose LLRs change when one input of the exponent unit's cross mode reads its leading one
+# with bit 3 set (at 8 multipliers): the first six where that input's value enters the largest
+# position so, one for each input, the next five where only its comparison with the largest so far
+# does (inputs 3, 4, 5, 1 and 2; input 0 compares with nothing before it). The top's extreme run sends
+# each once to each lane.
+HEADROOM_RES = [
+    (0xAA, "0000000820af9f3e5f607ffc4155d18b0b10e71041b8042fa90e304304d1521331aaf04fd305cfb4f5350c0c92b6"
+           "f70443f7c486e5712c026203fd22cfe25380"),
+    (0x39, "0000000119ff2c15fe52012e99fc5cc514cf0c0c2dd2e5fff0089eb617ad04f8f2230f0ff409cce5fa5fe119f0f4"
+           "ff6f61decfac090def061fd1dd6f31000f71"),
+    (0xFF, "000000011fca9c1d6d5518ecea038e7de8dcc9da8dc9eb4df1e33e98f65db2ef5e7afececcf18f58f29de2e86e7b"
+           "f48ee0edcfd5f10ec9ec2f7afbbfd4f210f8"),
+    (0x7F, "000000011bb178f33cd7074f901fef901ff15c4b0311191f87db3e0ac86ebef010672b510ebfee21e432201c6dad"
+           "18c0c2c4f14d49e06438efb818cc0eebf12a"),
+    (0x55, "00000000fdbef1fd9f08fcef10f9af0df32031f44044f54037f6b00cf4c026f61042f77034f8c00ff5503ef68055"
+           "f7a04df88026f5c05ff6f074f82065f8d03f"),
+    (0xFF, "00000000f06e4cf28e1afb3e99f74e2b09e0020b60320e007f0ea09509f01c0ba0460df08b0f309e06a02b081050"
+           "09e08909c0970ae0490c30640db08a0d608a"),
+    (0xFF, "00000000ed7f74f40f2cfeaf97fd0f4ffd3f64018f1afddf8800afaaff9f46057eec02df6405ff99fc7fdf031f53"
+           "005f83057fc9fd5fdb048f3501cf6d063f9c"),
+    (0x8C, "0000000002401bffeff8003ff2ff7010018fffffb00a009ff800cffe001ffc007ffc006fe5ffa01300b004ff7006"
+           "feffe2ff9007ffcff4ffeff3ffeffa001016"),
+    (0x55, "00000000024fce035fc5037fe101cfedf9d033f7200bf5b012f6100bfb7065f8504af6804bf75025ff202ffd1010"
+           "fbb011fd3ff4fdd02dfb1014fb3020fd2019"),
+    (0x86, "00000000fb5f88f1bfaffdbf00051003046022f890450010070e605802308bfe6f71fed027fe3f67f84028012000"
+           "fa4fadfdcff3f8efdd02b02e042018011fe7"),
+    (0xFF, "00000000c6bfc4dcb021ec2005ffff93245137fd0166064f63d97f9219a0df09009401deede15f9a0d0071012055"
+           "08ef33f6cf6bec608af6f02115af990a9f6d"),
+]
+
 LEADING_ONE_RE = ("10dfd69293c9a2dae612ddff21ce28d1a228111c1c01551b71693851103420d02cb12429f0c73320432c"
                   "1fc62310122520782a9fb9241f40192f811bc")
 
@@ -719,6 +749,12 @@ def extreme():
     for word, _, mods in regression_res(CROSS_UPDATE_RES):
         case.packet(mods, 16, 1)
         case.send_word(word)
+
+    # the headroom REs, each once in each lane
+    for word, _, mods in regression_res(HEADROOM_RES):
+        case.packet(mods, 16, 4)
+        for _ in range(4):
+            case.send_word(word)
     return case
 
 
