@@ -447,10 +447,10 @@ The README lists three more:
   ``release-2.0-attempt-5``'s routed lane: hold +5.8 ps at FF). No level has been signed off with
   it.
 * Hold at FF keeps 6.1 ps in the lane (``release-2.0-attempt-5``) and 2.9 ps in release 1.1.
-* Four mutants survive at the top (4, 16, 30 and 104, 27 of 30 and 19 of 20 in control logic, in
-  ``make ci`` at 7c188a5) and three at the lane (3, 10 and 15, 27 of 30 and 20 of 20, in
-  ``make function-lane`` at 4759a17), while sign-off's mutants check passes at both levels. The
-  specification gives, under "Surviving mutants", why no port shows them.
+* Five mutants survive at the top (3, 14, 17, 28 and 103; 26 of 30, and 19 of 20 in control logic)
+  and four at the lane (10, 17, 95 and 103; 28 of 30 and 18 of 20) in ``make ci`` at 05fe674, while
+  sign-off's mutants check passes at both levels. The specification gives, under "Surviving
+  mutants", why no port shows them where they were traced; lane 95, top 3 and top 14 are not.
 
 Figures of release 1.1
 ----------------------

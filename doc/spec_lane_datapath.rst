@@ -986,15 +986,21 @@ a block each, and last four copies of a Kronecker RE whose second cross column l
 before pass 3, one to each lane. The top's run does not send the group of the last entry (0, 1), so
 only the lane's benches carry it.
 
-``make ci`` on a clean clone at commit 7c188a5 (lock, design, bench, coverage and mutants at 8
-multipliers), on the extreme set before its last group, passed every check at both levels:
+``make ci`` on a clean clone at commit 05fe674 (lock, design, bench, coverage and mutants at 8
+multipliers) passed every check at both levels:
 
 =====  ====  ======  ========  =============  =================  ==================
 level  runs  lines   branches  mutants        control mutants    survivors
 =====  ====  ======  ========  =============  =================  ==================
-lane   11    99.68%  97.91%    26 of 30       20 of 20           1, 3, 10 and 15
-top    10    99.62%  97.98%    27 of 30       19 of 20           4, 16, 30 and 104
+lane   11    99.71%  97.28%    28 of 30       18 of 20           10, 17, 95 and 103
+top    10    99.65%  98.06%    26 of 30       19 of 20           3, 14, 17, 28 and 103
 =====  ====  ======  ========  =============  =================  ==================
+
+The figures below this paragraph are those of earlier commits.
+
+Earlier, ``make ci`` at commit 7c188a5, on the extreme set before the group of the last entry
+(0, 1), gave the lane 99.68% of lines, 97.91% of branches and 26 of 30 mutants (20 of 20 in control
+logic), and the top 99.62%, 97.98% and 27 of 30 (19 of 20).
 
 With the last group in the extreme set, ``make function-lane SIGNOFF_JOBS=4`` at commit 4759a17
 passed the same checks with 11 of 11 bench runs, 99.68% of lines and 97.91% of branches covered

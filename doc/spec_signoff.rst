@@ -66,7 +66,39 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Sign-off's mutants check passes at both levels. Each mutant that survived a run was traced to the
-logic it changes.
+logic it changes, except where a row below says otherwise.
+
+With the cross exponents the draw changed. In ``make ci`` at commit 05fe674 the lane's check leaves
+10 and 17 of its whole draw (28 of 30) and 95 and 103 of its control draw (18 of 20), and the top's
+leaves 3, 14, 17 and 28 of its whole draw (26 of 30) and 103 of its control draw (19 of 20). Lane 10
+is the row of that number below, lane 17 the row lane 15 (bit 5 of the Gram bound), top 17 the row
+top 16 and top 103 the row top 104, the same mutations under other numbers. Top 28 is the mutation
+of row top 30 on lane 3's gain exponents; the frame cycles in that row are those of the schedule at
+7c188a5 and were not traced again on the schedule of the cross exponents. In the top's check at
+6cf36b7 survivor 29 also remained (bit 3 of one input's leading-one position held at 1 where lane
+1's exponent unit takes the largest of its inputs), and the check failed at 25 of 30. The top's
+extreme run now ends with drawn REs whose LLRs change under that mutation at each input (see
+"Verification" under the lane datapath), and from 05fe674 the run ``extreme`` catches it.
+
+==============  ==========================================  ============================================
+survivor        change                                      why no port shows it
+==============  ==========================================  ============================================
+lane 95         bit 1 of the select that writes             not traced
+                ``ctx_h32`` inverted, so a cross headroom
+                goes to another context copy
+lane 103        the cross-write condition held at 1 for     only the Schur write of d3, at frame cycle
+                ``ctx_h31``                                 68 with the same slot number, adds a write
+                                                            of h31, into the copy that the cross write
+                                                            of h31 overwrites at cycle 70, before any
+                                                            read (traced in the schedule at 8
+                                                            multipliers)
+top 3           a register gate in lane 3 clocked on the    not traced
+                inverted clock of a gate in lane 0
+top 14          the enable of regroup memory h0_m2 held     not traced
+                at 1
+==============  ==========================================  ============================================
+
+The rows below are those of earlier draws.
 
 Lane survivor 1 of ``make ci`` at commits 4c9f7da and 7c188a5 holds bit 40 of unit 0's saturation mask off. Unit
 0's accumulator is 47 bits on the lane RTL with per-pass Schur exponents, and the mask's bit 40

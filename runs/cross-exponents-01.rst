@@ -74,11 +74,26 @@ inversion's formulas and then the filter's three once each, from the copy that a
 and balancing the exponent unit's inputs to 3-bit selects brought it to 78,225 synthesised cells and
 a passing size check.
 
+Mutants
+-------
+
+``make ci`` at 6cf36b7 failed sign-off's mutants check at the top, 25 of 30 against 85%. Survivor 29
+holds bit 3 of one input's leading-one position at 1 where lane 1's exponent unit takes the largest
+of its six inputs. Drawn REs whose LLRs the model changes under that mutation, at each input and for
+the comparison alone, now close the top's extreme run, four copies each so that every lane gets
+one (05fe674). The top's check then passed with 26 of 30 and 19 of 20 in control logic. The lane's
+check passed at both commits (28 of 30, 18 of 20); its new control survivors 95 and 103 are in the
+writes of the cross headrooms.
+
 Not checked
 -----------
 
 * No placement, clock tree or routing. The new path from the context registers through x, w and t
   to the units' shift amounts is deeper than before and has not been timed.
-* Sign-off's coverage and mutants ran only in ``make ci``; gatesim, equivalence and the other
-  checks were not run.
+* Sign-off's coverage and mutants ran only in ``make ci`` and in one top run; gatesim, equivalence
+  and the other checks were not run.
+* The engine's unit bench does not reach two limits of the new exponents. In a working copy of the
+  RTL at the first version of the rules (before the inverse products), the limit of x at the q
+  product's output shift (stored + 15, changed to + 14) and the cap of a headroom (15, changed to
+  14) each changed no result of the unit bench's 690 REs. Neither was tried at 6cf36b7.
 * The width study's seeds 12 to 14 were not run again.

@@ -36,8 +36,9 @@ report of whole layers at +-31 with wrong signs); `make model-agreement` then ag
 committed set but two LLRs of one regression RE, which come out 0 (`model_agreement` in
 `signoff/pending`). The lane synthesises to 78,225 cells and 203.7 um2 more logic than at 2000993,
 within sign-off's size bound, with 158 cycles from `re_take` to `result_valid` at 8 multipliers; the
-top bench measures 180 and 251 cycles of latency and 47.76 M RE/s (`make ci`). The lane with these
-changes has not been placed or routed. No run of
+top bench measures 180 and 251 cycles of latency and 47.76 M RE/s (`make ci` at 05fe674), and CI's
+lane places at 53.6% (51.8% before). The lane with these changes has not been through the full
+flow's placement, the clock tree or routing. No run of
 `make signoff` has been made since. The last, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
 from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, on a leaf net of the clock tree that drives 22 buffers), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
 checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
@@ -138,10 +139,10 @@ Release 2.0 is open:
 
 Open, outside `signoff/pending`:
 
-* in `make ci` on a clean clone at 7c188a5, mutants 4, 16, 30 and 104 survive at the top (27 of 30,
-  19 of 20 in control logic), and `make function-lane` at 4759a17 leaves 3, 10 and 15 at the lane
-  (27 of 30, 20 of 20) after four extreme REs added for lane 1; the specification ("Surviving
-  mutants") gives the reason that no port shows each,
+* in `make ci` on a clean clone at 05fe674, mutants 3, 14, 17 and 28 of the whole draw and 103 of
+  the control draw survive at the top (26 of 30, 19 of 20), and 10 and 17, and 95 and 103, at the
+  lane (28 of 30, 18 of 20); the specification ("Surviving mutants") gives the reason that no port
+  shows each where it was traced, and lane 95, top 3 and top 14 are not traced,
 * `make signoff` took 6 h 32 min in `release-2.0-attempt-5`, where the lane's ECO routed every
   signal net again (73 minutes). The ECO now routes again only the changed nets and the nets that
   meet a pin away from its access points, with 10 ps more hold uncertainty below the clock nets that
@@ -164,8 +165,9 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 22.7 minutes at commit
-7c188a5, beside a lane layout run at 4 to 8 threads. The checks that need routed databases are not part
+--early` at both levels. From a clean clone with an empty home folder it took 9.7 minutes at commit
+05fe674 with nothing else running (22.7 minutes at 7c188a5, beside a lane layout run at 4 to 8
+threads). The checks that need routed databases are not part
 of it; `make signoff` runs them (runs/release-1.1.rst).
 
 Other targets:
