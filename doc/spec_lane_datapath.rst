@@ -878,7 +878,9 @@ setup -2.4 ps at SS before the clock tree, and the global route's repair brought
 with every hold endpoint at its 15 ps margin (run record ``pass-loop-precision-03``). No level has
 been signed off with them, so the 5-cycle multiply is not yet shown to close at 860.16 MHz on
 extracted wires. The cross exponents add a deeper path from the context through x, w and t to the
-units' shift amounts, which no layout has timed yet (run record ``cross-exponents-01``).
+units' shift amounts. At the lane's placement it missed setup at SS by 1,140.8 ps before repair and
+680 ps after most of it, on the 79 shift-amount registers (run record ``cross-exponents-01``), so
+those formulas must still be split by a register.
 
 Verification
 ~~~~~~~~~~~~

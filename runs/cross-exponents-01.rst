@@ -85,11 +85,30 @@ one (05fe674). The top's check then passed with 26 of 30 and 19 of 20 in control
 check passed at both commits (28 of 30, 18 of 20); its new control survivors 95 and 103 are in the
 writes of the cross headrooms.
 
+Placement
+---------
+
+``make lane-place`` (``NUM_CORES=12``) at 05fe674's RTL in a working clone was stopped in the
+placement stage's timing repair. Global placement reported 53.4% (12,217 um2). The repair found 79
+endpoints with setup violations at SS, all of them the shift amounts of the multiply-accumulate units
+(``shift_s3`` and ``add_amount_q``), which the new exponent formulas feed:
+
+::
+
+       0* | ... | -1140.750 |   -74712.7 |   -48774.0 |     79 | u_engine/gen_mac\[0\].u_mac/shift_s3\[4\]$_DFF_P_/D
+     990* | ... |  -680.262 |   -46986.1 |   -33752.3 |     79 | u_engine/gen_mac\[0\].u_mac/shift_s3\[3\]$_DFF_P_/D
+
+At 2000993 the same stage read -2.4 ps (run record ``pass-loop-precision-03``). The path runs from
+the context registers and the phase-B copy through the pivot exponent's subtraction, the growth, the
+rules of x and t and a formula's adders to the units' dynamic-shift multiplexers, in one cycle. The
+lane cannot close at 860.16 MHz so: the parts of x, w and t that do not depend on the pass's pivot
+exponent must be registered ahead of it, or the formulas pipelined with the schedule told of the
+extra cycle. Neither is done.
+
 Not checked
 -----------
 
-* No placement, clock tree or routing. The new path from the context registers through x, w and t
-  to the units' shift amounts is deeper than before and has not been timed.
+* No clock tree or routing.
 * Sign-off's coverage and mutants ran only in ``make ci`` and in one top run; gatesim, equivalence
   and the other checks were not run.
 * The engine's unit bench does not reach two limits of the new exponents. In a working copy of the

@@ -37,8 +37,9 @@ committed set but two LLRs of one regression RE, which come out 0 (`model_agreem
 `signoff/pending`). The lane synthesises to 78,225 cells and 203.7 um2 more logic than at 2000993,
 within sign-off's size bound, with 158 cycles from `re_take` to `result_valid` at 8 multipliers; the
 top bench measures 180 and 251 cycles of latency and 47.76 M RE/s (`make ci` at 05fe674), and CI's
-lane places at 53.6% (51.8% before). The lane with these changes has not been through the full
-flow's placement, the clock tree or routing. No run of
+lane places at 53.6% (51.8% before). In the full flow the lane with these changes was placed (53.4%
+at global placement) and stopped in the placement stage's timing repair, far from setup (below); it
+has not been through the clock tree or routing. No run of
 `make signoff` has been made since. The last, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
 from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, on a leaf net of the clock tree that drives 22 buffers), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
 checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
@@ -127,6 +128,10 @@ Release 2.0 is open:
   model before the Gram exponent. The holds move with the draw (33, 79 and 27 at 0.9 with random
   symbols at seeds 12 to 14, before the cross exponents). The specification ("What remains") gives
   the figures and the cause,
+* the lane with the cross exponents misses setup at its placement: the repair started at -1,140.8 ps
+  at SS and was stopped at -680 ps, on the 79 shift-amount registers of the multiply-accumulate
+  units, which the new exponent formulas feed in one cycle (run record `cross-exponents-01`;
+  -2.4 ps at 2000993). Those formulas must be split by a register before the lane can be laid out,
 * the lane with the pass loop's exponents and 19-bit words (at 2000993, before the cross
   exponents) has been placed (53.3%) and routed, to 6 violations after 13 passes of the detailed
   router, 5 of them on M6 of a clock root net whose double spacing the reserved M6 tracks leave no
