@@ -64,10 +64,11 @@ top bench latency idle / loaded                 186 / 257           180 / 251
 
 .. [1] with the four memories (2,751.9 um2); 2000993 synthesised again in a working clone.
 
-The drawn REs at 6cf36b7 are twelve sets of 30,000 over the intermediate versions of the rules and
-four sets on the final one (120,000 REs, 0 held). About one RE in 30,000 has a large LLR of 2 to 4
-that comes out 0 or with the wrong sign through rounding, with no result held, as RE T does; that
-rate did not change.
+The drawn REs at 6cf36b7 are twelve sets of 30,000 over the versions of the rules in these commits,
+the last four sets (120,000 REs, 0 held) on the rules of cc95b61, which differ from the final ones
+only in the upper limit of the inverse products (5, not 2), a limit that can cost fraction bits but
+hold nothing. About one RE in 30,000 has a large LLR of 2 to 4 that comes out 0 or with the wrong
+sign through rounding, with no result held, as RE T does; that rate did not change.
 
 The lane's first RTL of the rules synthesised to 79,172 cells, over the bound of 78,000. Forming the
 inversion's formulas and then the filter's three once each, from the copy that a phase table names,
