@@ -8,57 +8,25 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
-The signed-off release is **release 1.1, commit 8871b54**, with run `release-1.1`
-(runs/release-1.1.rst): `make signoff` from a clean checkout at that commit, with an empty build
-folder and the kit copy made again, in one start, then `make handoff` in the same clone. It ended
-with **SIGNOFF PASS at both levels, `record` passing at both, and every own check passing**
-(`make signoff: PASS`), flat timing across both levels included, in 2 h 4 min on this 15-core
-machine, and `make handoff` passed on it with a clean working tree. Its top's GDS defines each cell
-once, each standard cell equal to the kit's and each of the lane's cells equal to the lane's GDS
-(`flow/scripts/gds_merge.py`, checked by `flow/scripts/handoff_gds.py`). `make signoff` at commit
-8871b54 rebuilds it.
+Release 1.1 (commit 8871b54) is signed off. In run `release-1.1` (runs/release-1.1.rst), `make
+signoff` from a clean checkout of that commit, with an empty build folder and a new kit copy, ended
+in one start with SIGNOFF PASS at both levels, `record` passing at both and every own check
+passing, flat timing across both levels included (`make signoff: PASS`, 2 h 4 min on this 15-core
+machine). `make handoff` then passed in the same clone with a clean working tree. The top's GDS
+defines each cell once, each standard cell equal to the kit's and each of the lane's cells equal to
+the lane's GDS (`flow/scripts/gds_merge.py`, checked by `flow/scripts/handoff_gds.py`). `make
+signoff` at commit 8871b54 rebuilds the release.
 
-The working tree holds the **release 2.0 candidate** (detection on correlated channels), which is
-not signed off. It changes the lane's fixed-point formats, so that on Kronecker channels with
-correlation 0.9 the pooled bit error rate is within 1.5% of the double-precision reference (6.4% at
-release 1.1), in the same lane outline and interval. From commit 91a0976 the LLR weight carries a
-dynamic exponent, so no layer's LLRs round to 0 any more, and the pad RE that closes a block after an
-ingress reset has an LLR scale of 0, so its LLRs are 0. From commit dbe7890 an exponent t lifts the
-Gram matrix to the top of its word at RE entry, so the large LLRs of i.i.d. REs with sigma^2 of 1 LSB
-keep their signs. From commit ac52dbe every value of the inversion's pass loop carries an exponent
-of its pass and the loop's words are 19 bits, so that the large LLRs of correlated channels keep
-their signs as well. From commit b5c8f5e the lane maps to the kit's fractional cells less the
-two-input NAND, NOR, XOR and XNOR, and ABC leaves buffering to the placer, which brought the lane
-with these changes to 53.3% placed in its frozen outline. From commit 6cf36b7 the cross columns,
-the new inverse entries and the products of the inverse updates take exponents from bounds of their
-own, measured by the exponent unit before each pass, so no cross update is held any more (the
-report of whole layers at +-31 with wrong signs); `make model-agreement` then agrees on every
-committed set but two LLRs of one regression RE, which come out 0 (`model_agreement` in
-`signoff/pending`). The lane synthesises to 78,225 cells and 203.7 um2 more logic than at 2000993,
-within sign-off's size bound, with 158 cycles from `re_take` to `result_valid` at 8 multipliers; the
-top bench measures 180 and 251 cycles of latency and 47.76 M RE/s (`make ci` at 05fe674), and CI's
-lane places at 53.6% (51.8% before). In the full flow the lane with these changes was placed (53.4%
-at global placement) and stopped in the placement stage's timing repair, far from setup (below); it
-has not been through the clock tree or routing. No run of
-`make signoff` has been made since. The last, `release-2.0-attempt-5` (runs/release-2.0-attempt-5.rst), `make signoff`
-from a clean checkout at 5803cf7 in one start, ended with `make signoff: FAIL` after 6 h 32 min (beyond the six hours; `make ci` ran beside it for 20 minutes twice). The top failed `clocks` on one clock pin, `u_reset.u_ingress_to_core_sync.stage1` (slew 186.9 ps at TT against 60 ps, on a leaf net of the clock tree that drives 22 buffers), and `levels` because the lane failed; its setup is +0.8 ps at SS and hold +15.0 ps at FF, and flat timing across both levels passed. The lane failed two of sign-off's
-checks: `rtl`, where the final netlist names the flops of the Gram exponent's registers `window_q`
-and `ctx_t` by other word and bit indices than the RTL, so that sign-off pairs 14 registers wrongly
-(`equiv` and `gatesim` pass on the same netlist), and `clocks`, where one register reached from
-`rst_core_n` has its clock 63.7 ps from the mean of the lane's port registers against 58.1 ps. Its
-setup is +12.7 ps at SS and hold +6.1 ps at FF. `make handoff` was not run. What stays open is in
-`signoff/pending` and below.
-
-Release 1.0 (commit 938c118, run `signoff-01`) was not signed off: its top missed setup at SS by
-7.3 ps on the input `m_axis_llr_tready`, and its GDS held the lane's kit cells and shared vias twice.
+The working tree holds more than release 1.1 and is not signed off. "Status" says what it adds and
+what is open.
 
 ## Targets and results
 
-Figures name their run. The table is release 1.1's, the signed-off release. `release-1.1` ran every
-stage of both levels from a clean build at one commit; the bench, coverage and mutant figures are
-sign-off's in that run. Its timing, power, size, IR and bench figures equal those of the previous
-clean run, `signoff-03` at 1765d89. The release 2.0 candidate's figures against release 1.1 are in
-runs/release-2.0-attempt-5.rst.
+Figures name their run. The table is release 1.1's. `release-1.1` ran every stage of both levels
+from a clean build at one commit, and the bench, coverage and mutant figures are sign-off's in that
+run. Its timing, power, size, IR and bench figures equal those of `signoff-03` at 1765d89. The
+figures of `release-2.0-attempt-5`, the last `make signoff` on later RTL, stand against release
+1.1's in runs/release-2.0-attempt-5.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -83,51 +51,63 @@ runs/release-2.0-attempt-5.rst.
 
 ## Status
 
-RTL freeze is declared. The RTL of both levels is frozen, and from here on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit. The release 2.0 candidate changed the
-lane's formats for the width study's report on correlated channels, with static shifts in the
-schedule package and one width in the inverse exponent unit, and added the LLR weight's exponent and
-the Gram exponent's entry logic for the report "LLRs lost or wrong", and left the schedule, the
-pipeline and the units' interfaces as they were. For the report on large LLRs of correlated
-channels it gave every value of the inversion's pass loop an exponent and 19-bit words, which
-changed the schedule, the operand width of the shared units and the exponent unit's modes, and
-kept the lane interval and every unit's pipeline depth. The lane's outline is fixed at a die of
-153.360 x 153.216 um (53% by the sizing of the specification, 52.1% as placed at release 1.1), which
-the floorplan checks hold. With the lane's cell list (`LANE_DONT_USE`) the lane places at 53.3% in
-the full flow and 51.8% in CI's lane (run record `pass-loop-precision-03`). The top's die is
-648.000 x 250.560 um.
+The RTL of both levels is frozen, so an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The lane's outline is fixed at a die of 153.360 x 153.216 um
+(53% by the sizing of the specification, 52.1% as placed at release 1.1), which the floorplan checks
+hold. The top's die is 648.000 x 250.560 um.
 
-Closed: the specification and interface, the bit-true model and the scheduler with its proof, the
-RTL of both levels, the self-checking benches of both levels with coverage and mutants in CI, the
-constraints for both modes at both levels, both levels from RTL to GDS with SIGNOFF PASS in one
-`make signoff` from a clean build within six hours, the
-lane's abstract and SS, TT and FF views, hold across the lanes' ports (the early derate on the lane
-views, `make lane-output-ratio`), the top's setup with the port budgets counted as sign-off counts
-them, the buffering of the lane-row crossings after the clock tree, the hand-off views
-(`make handoff`) and the integration notes, and the review rows R1 to R19 (`doc/design_review.rst`).
+Release 1.1 covers the specification and interface, the bit-true model and the scheduler with its
+proof, the RTL and the self-checking benches of both levels with coverage and mutants in CI, the
+constraints of both modes, both levels from RTL to GDS in one `make signoff` within six hours, the
+lane's abstract and SS, TT and FF views, the hand-off views (`make handoff`), the integration notes
+and the review rows R1 to R19 (`doc/design_review.rst`).
 
-Release 2.0 is open:
+The working tree changes the lane's fixed-point formats for correlated channels, in the same lane
+outline and interval:
 
-* in `release-2.0-attempt-5` the lane failed sign-off's `rtl` and `clocks` checks and the top
-  failed `clocks` on one clock pin's slew and `levels` with the lane (`mimodet_lane:rtl`,
-  `mimodet_lane:clocks`, `mimodet:clocks` and `mimodet:levels` in `signoff/pending`). From commit
-  f63871e `window_q` and `ctx_t` keep the RTL's names through synthesis, and sign-off's `rtl` check
-  on a lane synthesised there finds neither. From commit afae71c the ECO of both levels gives every
-  register clock pin over 60 ps of slew at SS a buffer of its own, and the lane's ECO balances its
-  port registers' clocks as the top's does. In ECO sessions on that run's routed databases, on
-  estimated wires, the late lane register read +5.9 ps from the mean and the top's clock pin 12.8 ps
-  of slew. No level has been routed and signed off with these changes. The earlier runs,
-  `release-2.0-attempt-1` to `-attempt-4`, failed on the lane's clock slew, the top's and then the
-  lane's ECO route, the lane's hold and setup, the top's port skew and flat hold, which the flow
-  since mends,
-* the width study's targets are met in part (`correlated_widths` in `signoff/pending`): the pooled
-  bit error rate is within 5% of the reference up to correlation 0.9 (at most +0.9%), but results
-  of the inverse and the filter sums are still held at saturation with the reference inside their
-  range at 0.7 (6) and 0.9 (21 and 7), the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB make
-  1, 0.5 and 6 bit errors more than release 1.1, and five figures are worse than at a715869, the
-  model before the Gram exponent. The holds move with the draw (33, 79 and 27 at 0.9 with random
-  symbols at seeds 12 to 14, before the cross exponents). The specification ("What remains") gives
-  the figures and the cause,
+* the LLR weight carries a dynamic exponent, so that no layer's LLRs round to 0,
+* an exponent t lifts the Gram matrix to the top of its word at RE entry, so that the large LLRs of
+  i.i.d. REs at sigma^2 of 1 LSB keep their signs,
+* every value of the inversion's pass loop carries an exponent of its pass, and the loop's words
+  are 19 bits,
+* the cross columns, the new inverse entries and the inverse products take exponents from bounds of
+  their own, which the exponent unit measures before each pass, so that no cross update is held.
+
+On Kronecker channels the pooled bit error rate is then at most 0.9% above the double-precision
+reference up to correlation 0.9, against 6.4% at release 1.1 (width study, seed 11). The pad RE that
+closes a block after an ingress reset has an LLR scale of 0, so its LLRs are 0. The lane maps to the
+kit's fractional cells less the two-input NAND, NOR, XOR and XNOR (`LANE_DONT_USE`), and ABC leaves
+buffering to the placer. It synthesises to 78,225 cells and passes sign-off's size check (run
+record `cross-exponents-01`). In `make ci` at 05fe674 the top bench measures 180 and 251 cycles of idle
+and loaded latency and 47.76 M RE/s, and CI's lane places at 53.6%.
+
+No `make signoff` has run on the working tree. The last one, `release-2.0-attempt-5` at commit
+5803cf7, ran on the formats without the pass-loop and cross exponents and ended in `make signoff:
+FAIL`. Setup there was +12.7 ps at SS in the lane and +0.8 ps in the top, hold at FF +6.1 ps and
++15.0 ps, and flat timing across both levels passed. `make handoff` was not run.
+
+Open items (the first five bullets are the rows of `signoff/pending`):
+
+* The width study (`make correlated-widths`, seed 11) holds results of the inverse and the filter
+  sums at saturation with the reference inside their range, 6 at correlation 0.7 and 21 and 7 at
+  0.9 (random and cancelling symbols), and its i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB
+  make 1, 0.5 and 6 bit errors more than release 1.1 (`correlated_widths`). The specification
+  ("What remains") gives the figures and the cause.
+* `make model-agreement` misses two LLRs of one Kronecker regression RE at a condition number of
+  12,655, which come out 0 against +3.64 and -2.98 through rounding, with no result held
+  (`model_agreement`).
+* In `release-2.0-attempt-5` sign-off's `rtl` check paired 14 of the lane's 9,076 registers
+  wrongly, because synthesis named the flops of `window_q` and `ctx_t` by other indices than the
+  RTL (`mimodet_lane:rtl`). Both keep the RTL's names through synthesis in the working tree, and the
+  check finds neither on a lane synthesised from it, but no final netlist has been checked.
+* In the same run one lane port register reached from `rst_core_n` had its clock 63.7 ps from the
+  mean at SS against 58.1 ps (`mimodet_lane:clocks`). The lane's ECO balances its port registers'
+  clocks as the top's does, which put that register at +5.9 ps in an ECO session on that run's
+  routed lane (estimated wires), but no routed lane has been signed off with it.
+* In the same run the clock pin of `u_reset.u_ingress_to_core_sync.stage1` read 186.9 ps of slew at
+  TT against 60 ps (`mimodet:clocks`), and the top's `levels` check failed with the lane
+  (`mimodet:levels`). The ECO of both levels gives every register clock pin over 60 ps at SS a
+  buffer of its own, which left 12.8 ps at that pin in an ECO session on that run's routed top.
 * the lane with the cross exponents misses setup at its placement: the repair started at -1,140.8 ps
   at SS and was stopped at -680 ps, on the 79 shift-amount registers of the multiply-accumulate
   units, which the new exponent formulas feed in one cycle (run record `cross-exponents-01`;
@@ -139,22 +119,17 @@ Release 2.0 is open:
   the global route -143.9 ps and was taken back. Neither level has been through `make signoff`
   with these changes, and the lane with the cross exponents has not been laid out; its new path
   from the context to the units' shift amounts is untimed (run record `cross-exponents-01`),
-* `model_agreement` misses two LLRs of one Kronecker regression RE at a condition number of 12,655,
-  which come out 0 against +3.64 and -2.98 (rounding, no result held),
-
-Open, outside `signoff/pending`:
-
-* in `make ci` on a clean clone at 05fe674, mutants 3, 14, 17 and 28 of the whole draw and 103 of
-  the control draw survive at the top (26 of 30, 19 of 20), and 10 and 17, and 95 and 103, at the
-  lane (28 of 30, 18 of 20); the specification ("Surviving mutants") gives the reason that no port
-  shows each where it was traced, and lane 95, top 3 and top 14 are not traced,
-* `make signoff` took 6 h 32 min in `release-2.0-attempt-5`, where the lane's ECO routed every
-  signal net again (73 minutes). The ECO now routes again only the changed nets and the nets that
-  meet a pin away from its access points, with 10 ps more hold uncertainty below the clock nets that
-  it changes (run record `eco-route-01`: 74 minutes at 8 threads on a copy of that run's routed
-  lane, hold +5.8 ps at FF), but no release run has used it,
-* the margins are thin: in `release-2.0-attempt-5` hold at FF keeps 6.1 ps in the lane
-  and setup at SS 12.7 ps in the lane; release 1.1 kept 2.9 ps of hold in the lane and 3.6 ps flat.
+* In `make ci` at 05fe674 mutants 3, 14, 17 and 28 of the whole draw and 103 of the control draw
+  survive at the top (26 of 30, 19 of 20), and 10 and 17 of the whole draw and 95 and 103 of the
+  control draw at the lane (28 of 30, 18 of 20), while sign-off's mutants check passes at both
+  levels. The specification ("Surviving mutants") gives why no port shows each survivor, except
+  lane 95, top 3 and top 14, which are not traced.
+* `make signoff` took 6 h 32 min in `release-2.0-attempt-5`, beyond the six hours, because the
+  lane's ECO routed every signal net again (73 minutes). The ECO routes again only the changed nets
+  and the nets that meet a pin away from its access points (run record `eco-route-01`, 74 minutes at
+  8 threads on a copy of that run's routed lane), and no release run has used it.
+* Hold margins are thin, 6.1 ps at FF in the lane of `release-2.0-attempt-5`, and 2.9 ps in the lane
+  and 3.6 ps flat at release 1.1.
 
 ## Running
 
