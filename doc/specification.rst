@@ -50,10 +50,9 @@ Throughput and latency
 A lane works in frames of T cycles, the lane interval, and holds three REs at once, one in each phase.
 With ``LANE_MULTIPLIERS`` multiply-accumulate units in its pool, T is 72, 64, 56, 52 and 48 cycles for
 8 to 12 units. The plan's 10 units would give four lanes one RE every 14 core cycles, 61.4 M RE/s.
-The first synthesis at 10 units came to 96,004 lane cells against the 26,000 estimated, so the plan's
-rule set ``LANE_MULTIPLIERS`` to 8, the count nearest the estimate (83,648 cells, run record "Lane
-placement 03"). With T = 72 four lanes take one RE every 18 core cycles, 47.8 M RE/s against the
-44.7 M RE/s needed.
+The lane has 8 units, which by the plan's rule is the count nearest the 26,000 cells estimated: at
+10 units it synthesised to 96,004 cells and at 8 to 83,648 (run record "Lane placement 03"). With
+T = 72 four lanes take one RE every 18 core cycles, 47.8 M RE/s against the 44.7 M RE/s needed.
 
 Latency is counted from the last input beat of an RE to its regroup write. An RE that finds its lane
 idle starts its frame at once and takes at most 3T + 20 cycles (236 at 8 units, 188 at 10). The 20
@@ -111,19 +110,22 @@ RTL freeze
 The RTL of both levels is frozen. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and the reason is written in its commit.
 
-Release 2.0 changed the lane's fixed-point formats for correlated channels (section "Correlated
-channels"). The first change was one of static shifts in the schedule package and of the width of
-the diagonal's magnitude in the inverse exponent unit, and left the schedule, the pipeline and
-every unit's interface as they were. The second gives every value of the inversion's pass loop an
-exponent and 19-bit words (section "Pass-loop exponents"). It changes the schedule, the operand
-width of every shared unit and the exponent unit's modes and interface, and keeps the lane
-interval, the phases and the depth of every unit's pipeline. The third, for the report of whole
-layers at +-31 with wrong signs, gives the cross columns, the new inverse entries and the inverse
-products exponents from bounds of their own, adds the exponent unit's cross mode, six inputs and
-six context fields, forms the inverse updates from a product before the reciprocal (448 products),
-and forms the inversion's and the filter's exponent formulas once each; the schedule gives 158
-cycles from ``re_take`` to ``result_valid`` at 8 multipliers. The plan review was not repeated for
-the first change, and the design review holds no row for the second or the third.
+After the freeze the lane's fixed-point formats changed for four reports:
+
+* static shifts in the schedule package and the width of the diagonal's magnitude in the inverse
+  exponent unit, for the width study's report on correlated channels (section "Correlated
+  channels"),
+* the LLR weight's exponent and the entry logic of the Gram exponent, for the report of LLRs lost or
+  wrong,
+* an exponent for every value of the inversion's pass loop and 19-bit words, for the report on large
+  LLRs of correlated channels (section "Pass-loop exponents"), which changes the schedule, the
+  operand width of every shared unit and the exponent unit's modes and interface,
+* exponents from bounds of their own for the cross columns, the new inverse entries and the inverse
+  products, with the exponent unit's cross mode, six more inputs and six context fields, for the
+  report of whole layers at +-31 with wrong signs.
+
+They keep the lane interval, the phases and the depth of every unit's pipeline. The plan review was
+not repeated for the first of them, and the design review holds no row for any of them.
 
 The lane's outline is fixed at the freeze as a die of 153.360 x 153.216 um, which is what the sizing
 in "Lane floorplan" gives for the frozen netlist at 53% utilisation. Placed, the lane reads 52.1%
