@@ -18,19 +18,18 @@ its operations at a fixed offset from that cycle. The schedule is produced by ``
 and committed as the generated package ``rtl/lane_schedule_pkg.sv``, which holds the schedules of all
 five multiplier counts. The engine takes the one that ``mimodet_pkg::LANE_MULTIPLIERS`` selects.
 
-The configured count is 8 multipliers, with T = 72. The first synthesis at 10 gave 93,861 cells
-against the plan's 26,000 (run record "Lane placement 01"), and the plan sets the count, within 8 to
-12, nearest that estimate. The other four counts stay scheduled, proven and generated. At 8 the
-lane synthesised to 83,648 cells with 64-bit accumulators on every shared unit. With the
-accumulators sized from the schedule, one saturation mask a unit and the input parts' zero bits
-tied, it came to 71,035 cells (8,039 flops) with 18-bit words throughout. The exponents and 19-bit
-words of the pass loop (section "Pass-loop exponents") took it to 80,624 cells at commit a758d8c
-with the platform's cell list (``make lane-synth``, run record ``pass-loop-precision-02``), over
-sign-off's bound of 78,000. The lane now maps to the kit's fractional cells less the two-input
-NAND, NOR, XOR and XNOR, and ABC leaves buffering to the placer (section "Outline" of the lane
-floorplan). With the schedule of section "Lane schedule" it synthesises to 8,639.0 um2 of logic and
-75,413 logic cells (sign-off ``size``), with 8,243 flops after placement (run record
-``pass-loop-precision-03``).
+The configured count is 8 multipliers, with T = 72. The plan sets the count, within 8 to 12,
+nearest its estimate of 26,000 cells, and at 10 the lane synthesised to 93,861 cells (run record
+"Lane placement 01"). The other four counts stay scheduled, proven and generated. Each unit's
+accumulator is sized from the schedule, each unit has one saturation mask, and the zero bits of the
+input parts are tied. With 18-bit words this gave 71,035 cells (8,039 flops) at 8 multipliers,
+against 83,648 with 64-bit accumulators on every shared unit. The exponents and 19-bit words of the
+pass loop (section "Pass-loop exponents") need 80,624 cells with the platform's cell list
+(``make lane-synth`` at a758d8c, run record ``pass-loop-precision-02``), over sign-off's bound of
+78,000, so the lane maps to the kit's fractional cells less the two-input NAND, NOR, XOR and XNOR,
+and ABC leaves buffering to the placer (section "Outline" of the lane floorplan). With the schedule
+of section "Lane schedule" the lane synthesises to 78,225 cells and passes sign-off's ``size`` check
+(run record ``cross-exponents-01``).
 
 The operation list that the scheduler places is the one that the bit-true model executes
 (``model/lane_program.py``). An operation's result depends only on its operands and on the RE's own
@@ -143,10 +142,10 @@ scheduler derives these limits from the least bound at each k and proves the out
 The engine forms the bound in two registered steps beside k: the four window bits of the 32 parts at
 tau = 1, and the squares (a 16-entry table), the column sums and the leading one at tau = 2. t and
 the Schur exponent d1 of the first pass, which comes from the same leading one, enter the context
-with k at the end of tau = 2, so the schedule reads them from the same cycle as k. We chose the
-target 14 on the width study. 14 and 15 both pass the agreement check below on its inputs other than
-the Kronecker REs, but 15 left more in-range holds at 0.5 and 0.9 and would need a clamp of t at
-k = 9. 13 misses the second regression RE of that check again (-3 against 7.57).
+with k at the end of tau = 2, so the schedule reads them from the same cycle as k. The target 14
+comes from the width study. 15 also passes the agreement check below on its inputs other than the
+Kronecker REs, but leaves more in-range holds at 0.5 and 0.9 and would need a clamp of t at k = 9,
+and 13 misses the second regression RE of that check (-3 against 7.57).
 
 The tag's shift s, which the interface applies to H and y, scales H, y and sigma^2 together. The
 detector's output does not change under that scaling ("FPGA implementation of MIMO detection",
@@ -323,10 +322,8 @@ The scheduler proves, for every multiplier count, and fails on any violation:
 * every output shift that a pass-loop formula sets is at least 1, and every such addend shift at
   least 0, over the formula's whole range.
 
-The LLR rule once allowed a result at exactly 3T, which the engine cannot signal, because its
-in-flight bits stop at the third frame. No committed schedule had hit it. With the filter kept on
-four units, 10 multipliers first scheduled its result at 168 = 3T and the bench saw no result at
-all, so the rule is now strict.
+The LLR rule is strict because the engine cannot signal a result at exactly 3T. Its in-flight bits
+stop at the third frame, and the bench would see no result at all.
 
 ``python3 model/scheduler.py --self-test`` breaks a proven schedule in fourteen ways and exits with
 an error if the proof misses any of them:
@@ -607,14 +604,14 @@ loop reaches the weak direction of the inverse. No result of G, z, the inverse o
 held in the 3,900 REs.
 
 ``make correlated-widths`` compares these rows with release 1.1's, which are kept in
-``tests/cases/correlated_widths/``. The holds fell from 36 to 0, and ten rows have the same or
-fewer bit errors. Three rows have more:
+``tests/cases/correlated_widths/``. Release 1.1 holds 36 results in these rows and the present
+formats none, and ten rows have the same or fewer bit errors. Three rows have more:
 
 * QPSK at 5 dB: 328 bit errors in 2,400 bits, against 327 at release 1.1 and 326.5 for the
   reference,
 * QPSK at 10 dB: 135.5 bit errors in 2,400 bits, against 135 at release 1.1 and 135 for the
-  reference. The half error is one LLR whose floating-point value rounds to 0 and which now comes
-  out 0, where the model before the cross exponents (commit 2000993) gave +1 with the right sign,
+  reference. The half error is one LLR whose floating-point value rounds to 0 and which comes out
+  0, where the model of commit 2000993, without the cross exponents, gives +1 with the right sign,
 * 64-QAM at 20 dB: 928 bit errors in 7,200 bits, against 922 at release 1.1 and 930 for the
   reference, which release 1.1 beat by 8 errors while holding 14 results there.
 
@@ -642,9 +639,9 @@ in sign. The check runs these inputs:
 * twelve regression REs (in both benches' extreme runs): one that exposed the LLR weight, two
   i.i.d. REs at sigma^2 of 1 LSB that exposed the rounding of G, three Kronecker REs at sigma^2 of 1
   or 2 LSB and condition numbers of 3,280 to 7,014, and, at the end of both runs, six cross-update
-  REs at sigma^2 of 1 LSB: four (condition numbers 302 to 1,014) in which a cross update outgrew the
-  range of its column's exponent before step 7 and whole layers came out at +-31 with wrong signs,
-  and two Kronecker REs at condition numbers of 12,655 and 16,894 with large LLRs that came out 0,
+  REs at sigma^2 of 1 LSB: four (condition numbers 302 to 1,014) in which a cross update outgrows
+  a fixed exponent of its column, which turns whole layers to +-31 with wrong signs, and two
+  Kronecker REs at condition numbers of 12,655 and 16,894 whose large LLRs can round to 0,
 * 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation on each layer),
   2,023 of them inside the rule,
 * 4,000 Kronecker REs from the channels of "Correlated channels" below, at 20 to 40 dB, with one
@@ -656,40 +653,37 @@ The i.i.d. and Kronecker REs are drawn once from fixed seeds and committed as th
 ``make model-agreement-cases`` draws them again. The check also fails when no i.i.d. RE, or no
 Kronecker RE above a condition number of 1,000, is judged.
 
-On this release the check fails on two LLRs. In ``make model-agreement`` 41,737 of the 41,739 large
-LLRs of the REs inside the rule agree in sign: all 22,583 in the Kronecker REs, 18,844 in the i.i.d.
-REs and 203 in the correlated and extreme REs, and 107 of 109 in the regression REs. The two are
-layer 2 LLR 0 and layer 3 LLR 0 of the cross-update RE at a condition number of 12,655, which come
-out 0 against +3.64 and -2.98. No result of that RE is held: the rounding of the pass loop and the
-filter moves its x (layer 2: 0.023 + 0.472j against 0.407 + 0.384j), and the cross exponents did
-not change it. The row ``model_agreement`` of ``signoff/pending`` lists the miss, and CI holds the
-check to that one line. The signs of the large LLRs of
-ill-conditioned REs at sigma^2 of a few LSB depend on the rounding in the inverse's pass loop,
-which grows with the condition number. The Schur exponents (section "Pass-loop exponents") keep the
+The check fails on two LLRs. In ``make model-agreement`` 41,737 of the 41,739 large LLRs of the REs
+inside the rule agree in sign: all 22,583 in the Kronecker REs, 18,844 in the i.i.d. REs and 203 in
+the correlated and extreme REs, and 107 of 109 in the regression REs. The two are layer 2 LLR 0 and
+layer 3 LLR 0 of the cross-update RE at a condition number of 12,655, which come out 0 against +3.64
+and -2.98. No result of that RE is held: the rounding of the pass loop and the filter moves its x
+(layer 2: 0.023 + 0.472j against 0.407 + 0.384j). The row ``model_agreement`` of ``signoff/pending``
+lists the miss, and CI holds the check to that one line. The signs of the large LLRs of
+ill-conditioned REs at sigma^2 of a few LSB depend on the rounding in the inverse's pass loop, which
+grows with the condition number. The Schur exponents (section "Pass-loop exponents") keep the
 significant bits of the later passes that decide them.
 
 Noiseless REs are outside the claim. Their reference is zero forcing with unbounded LLRs, and where
 the channel is nearly singular the model's clamped pivots regularise it. The check lists them
-without judging them. In this release 14 of the 800 large LLRs of the correlated and extreme
-noiseless REs differ in sign, 12 in the 256-QAM REs at d = 0.02 (condition number 2,596) and 2 in
-the extreme inputs, and 52 of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0. The correlated
-REs at 30 dB (sigma^2 of 1 LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where
-the reference has no value, so its LLRs are not compared. Release 1.1 claimed agreement up to a
-condition number of 10^6 without the noise condition, which the noiseless REs at d = 0.02 missed.
-All of these REs stay in the extreme run of both benches, where the RTL matches the model bit for
-bit.
+without judging them. 14 of the 800 large LLRs of the correlated and extreme noiseless REs differ in
+sign, 12 in the 256-QAM REs at d = 0.02 (condition number 2,596) and 2 in the extreme inputs, and 52
+of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0. The correlated REs at 30 dB (sigma^2 of 1
+LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where the reference has no
+value, so its LLRs are not compared. Without the noise condition the claim would fail on the
+noiseless REs at d = 0.02. All of these REs stay in the extreme run of both benches, where the RTL
+matches the model bit for bit.
 
 Correlated channels
 ~~~~~~~~~~~~~~~~~~~
 
-The widths were first settled on i.i.d. channels. The same script also runs Kronecker channels
-R^(1/2) W R^(1/2), with the exponential correlation ``R_ij = rho^|i-j|`` at both ends, for rho = 0.5,
-0.7, 0.9 and 0.95, every modulation and 20, 25 and 30 dB. Each point runs once with random symbols
-and once with cancelling ones, x = (s, -s, s, -s), which leave a small y and so a large top shift.
-The noise is set from the mean received power of a random symbol vector. The first row is the
-channel with 0.25 in every entry and 0.3 on the diagonal, with QPSK x = (a, -a, a, -a) and
-a = (1 + j) / sqrt(2), so that H x = 0.05 x. The table pools modulations and SNRs. "G peak" is the
-largest magnitude of an entry of G over its 18-bit bound.
+The same script also runs Kronecker channels R^(1/2) W R^(1/2), with the exponential correlation
+``R_ij = rho^|i-j|`` at both ends, for rho = 0.5, 0.7, 0.9 and 0.95, every modulation and 20, 25 and
+30 dB. Each point runs once with random symbols and once with cancelling ones, x = (s, -s, s, -s),
+which leave a small y and so a large top shift. The noise is set from the mean received power of a
+random symbol vector. The first row is the channel with 0.25 in every entry and 0.3 on the diagonal,
+with QPSK x = (a, -a, a, -a) and a = (1 + j) / sqrt(2), so that H x = 0.05 x. The table pools
+modulations and SNRs. "G peak" is the largest magnitude of an entry of G over its 18-bit bound.
 
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  held in  held out
@@ -711,7 +705,7 @@ and the input shift"), so G stays below 0.43 of its bound in every point and nei
 saturates anywhere. On the cancelling channel every LLR agrees in sign and 99% are within one LSB of
 the reference.
 
-The targets of release 2.0 cover every correlated row up to rho = 0.9, with both symbol sets: no
+The targets for correlated channels cover every row up to rho = 0.9, with both symbol sets: no
 result of G, z, the inverse or the filter sums held at a saturation bound while its reference lies
 inside its range, and a pooled bit error rate at most 5% above the reference. The i.i.d. rows must
 be no worse than release 1.1's. ``make correlated-widths`` judges the study against both and fails
@@ -728,25 +722,22 @@ reference, with 141 and 83 in-range holds. The largest single losses are at 30 d
 16-QAM with cancelling symbols (bit error rate 0.306 against 0.277, sign agreement 0.878) and QPSK
 with random symbols (0.168 against 0.153, sign agreement 0.896, and 0.096 against 0.078 at 0.9).
 
-Steps from release 1.1
-~~~~~~~~~~~~~~~~~~~~~~
+Choice of formats
+~~~~~~~~~~~~~~~~~
 
-Steps 1 to 5 and the LLR weight exponent changed static shifts or added exponents outside the pass
-loop, so the schedule, the latency (168 cycles at 8 multipliers) and the units stayed as they were.
-Step 6 gave the pass loop its exponents and 19-bit words, and with them a new schedule and wider
-units, and step 7, which is this release, gave the cross columns measured exponents and formed the
-inverse updates like the Schur updates. The table gives the pooled excess of the bit error rate over the
-reference and the number of results held with the reference in range. Each row is
-``python3 model/fixed_point_study.py`` (seed 11, 100 REs a point) run with that step's formats in
-``model/lane_program.py``: release 1.1's from commit 0a9d697 (with FRAC_X = 13 added, so that the
-shadow can read x), step 1 as committed but with the cross entries in Q14, the cross-column q in Q13
-and xp in Q12, step 2 as committed but with xp in Q12, and step 3 as committed. These four rows were
-run at commit b4994c4, whose LLR weight had 6 fraction bits. The row of the LLR weight exponent is
-commit a715869, before the Gram exponent. The next three rows add the Gram exponent t with the
-targets 15 and 14 (xp in Q9), and then xp in Q8 (commit ecb0708). The next two rows are step 6
-with 18-bit words in the pass loop (``LOOP_BITS = 18``, so ``SCHUR_TOP`` = 15) and as committed at
-2000993, and the last is this release. We ran the study again for the rows of a715869, ecb0708 and
-the last three. The others are the figures of their earlier runs.
+The formats were chosen on the width study, one change at a time from release 1.1's. The table
+gives each set of formats, each with the changes of the rows above it, by the pooled excess of the
+bit error rate over the reference and the number of results held with the reference in range.
+Each row is ``python3 model/fixed_point_study.py`` (seed 11, 100 REs a point) with that set's
+formats in ``model/lane_program.py``: release 1.1's from commit 0a9d697 (with FRAC_X = 13 added, so
+that the shadow can read x), set 1 as committed but with the cross entries in Q14, the cross-column
+q in Q13 and xp in Q12, set 2 as committed but with xp in Q12, and set 3 as committed. These four
+rows ran at commit b4994c4, whose LLR weight had 6 fraction bits. The row of the LLR weight exponent
+is commit a715869, without the Gram exponent. The next three rows add the Gram exponent t with the
+targets 15 and 14 (xp in Q9), and then xp in Q8 (commit ecb0708). The next two rows are the
+pass-loop exponents with 18-bit words (``LOOP_BITS = 18``, so ``SCHUR_TOP`` = 15) and as committed
+at 2000993, and the last is the present set. We ran the study again for the rows of a715869,
+ecb0708 and the last three, and the other rows keep the figures of their first runs.
 
 ===================================  ===========  ===========  ===========  ===========
 formats                              0.7 random   0.7 cancel   0.9 random   0.9 cancel
@@ -761,68 +752,67 @@ Gram exponent t, target 14           +0.5%, 23    -0.2%, 0     +1.4%, 59    +1.1
 Gram exponent t, target 14, xp Q8    +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1%, 30
 Schur exponents, 18-bit pass loop    +0.9%, 0     -0.2%, 0     +0.9%, 41    +0.3%, 7
 Schur exponents, 19-bit pass loop    +0.4%, 6     +0.4%, 0     +1.2%, 21    +0.2%, 7
-this release: cross exponents        +0.4%, 6     +0.4%, 0     +0.9%, 21    +0.5%, 7
+present: cross exponents             +0.4%, 6     +0.4%, 0     +0.9%, 21    +0.5%, 7
 ===================================  ===========  ===========  ===========  ===========
 
-* Step 1 widened the range of W and x from 16 to 64 (Q13 to Q11) and of xp from 4096 to 2^17 (Q17
-  to Q12). At release 1.1, W was held in 104 results at 0.9 with random symbols, and x and xp then
-  held behind the wrong inverse. W obeys ``|W_i| <= sqrt(I_ii / p_s)`` with the scaled pivot p_s in
-  [1, 4) and I below 8192, so a range near 90 would match the inverse's own. With the cross entries
-  in Q14, Q11 was the widest range that kept the inverse update's output shift,
-  FRAC_C + FRAC_W - 16 + c, at 1 or more at the smallest pivot scale c = -8. The i.i.d. holds fell
-  from 36 to 0 and most correlated holds went, but the excess at 0.9 stayed at 5.9%.
-* Step 2 added a fraction bit to the cross entries X (Q14 to Q15, so they saturate at 4) and to the
-  Schur products q of the cross columns before the reciprocal (Q13 to Q14). We chose these two groups
-  from an ablation with study scripts that are not kept in the repository (seed 11, 1,200 REs for
-  each correlation and symbol set, a draw of their own, in which the fixed model at step 1 is 6.0%
-  above the reference at 0.9 with random symbols). Computing one group at a time without rounding,
-  saturation kept, gave 4.2% for the cross entries and 4.8% for the Schur products, and one extra
-  bit on both gave 4.1% (two bits 2.5%). The reciprocal, 1/p, the Schur entries and the wide inverse
-  changed nothing beyond about 0.5%. The q of the Schur columns stays in Q14, because its output
-  shift, 16 plus the pivot exponent (down to -15), would reach 0 in Q15, and the unit needs at least
-  1. The step met the 5% target at 0.9 and left the holds almost unchanged.
-* Step 3 moved xp from Q12 to Q9 (2^20). Most of the remaining x holds at 0.9 sat behind an xp held
+* Set 1 widens the range of W and x from 16 to 64 (Q13 to Q11) and that of xp from 4096 to 2^17
+  (Q17 to Q12). In release 1.1's formats W is held in 104 results at 0.9 with random symbols, and x
+  and xp then hold behind the wrong inverse. W obeys ``|W_i| <= sqrt(I_ii / p_s)`` with the scaled
+  pivot p_s in [1, 4) and I below 8192, so a range near 90 would match the inverse's own. With the
+  cross entries in Q14, Q11 is the widest range that keeps the inverse update's output shift,
+  FRAC_C + FRAC_W - 16 + c, at 1 or more at the smallest pivot scale c = -8. The set holds none of
+  the 36 i.i.d. results that release 1.1 holds and few of the correlated ones, but the excess at 0.9
+  stays at 5.9%.
+* Set 2 adds a fraction bit to the cross entries X (Q15, so they saturate at 4) and to the Schur
+  products q of the cross columns before the reciprocal (Q14). These two groups come from an
+  ablation with study scripts that are not kept in the repository (seed 11, 1,200 REs for each
+  correlation and symbol set, a draw of their own, in which set 1 is 6.0% above the reference at
+  0.9 with random symbols). Computing one group at a time without rounding, saturation kept, gave
+  4.2% for the cross entries and 4.8% for the Schur products, and one extra bit on both gave 4.1%
+  (two bits 2.5%). The reciprocal, 1/p, the Schur entries and the wide inverse changed nothing
+  beyond about 0.5%. The q of the Schur columns stays in Q14, because its output shift, 16 plus the
+  pivot exponent (down to -15), would reach 0 in Q15, and the unit needs at least 1. The set meets
+  the 5% target at 0.9 and leaves the holds almost as they are.
+* Set 3 moves xp to Q9 (2^20). Most of the x holds at 0.9 that set 2 leaves sit behind an xp held
   at 2^17 on noiseless REs, where sigma^2 is quantised to 0 on weak channels at 30 dB and the first
-  chain's partial sums reach 3 x 10^5 before they cancel. The in-range holds at 0.9 fell from 160
-  to 31 (random) and from 86 to 34 (cancelling), and those at 0.5 from 15 to 0. In the i.i.d. table
-  the two holds of 64-QAM at 20 dB went, and that row moved from 929 to 930 bit errors.
-* Step 4 added the Gram exponent t (section "Normalisation and the input shift") to mend the
-  agreement with floating point at sigma^2 of 1 LSB. It moved the in-range holds both ways, from 44
-  to 23 at 0.7 (random) but from 31 to 59 at 0.9 (random), and brought two of the four worse i.i.d.
-  rows (16-QAM at 15 dB, 256-QAM at 30 dB) back to release 1.1 or better. The holds are on a few near-singular REs, where a changed rounding
-  of G moves the inverse's error, so the counts vary from RE to RE and not with one format. The
-  target 15 gave 25, 81 and 37 at 0.7 (random) and 0.9 (random and cancelling), against 23, 59 and
-  34 for 14, so we took 14.
-* Step 5 moved xp from Q9 to Q8 (2^21), which took the holds to 19, 50 and 30, with xp held in 4
-  results at 0.9 instead of 10. x in Q10 (range 128) left the holds where they were, xp in Q7 gave
-  19, 45 and 30 with two more i.i.d. rows worse than release 1.1, and W in Q12 (range 32) gave 24,
-  94 and 86. The scaled inverse I was not varied, because the static shifts of the filter are set
-  for its Q16.
-* Step 6 gave every value of the pass loop an exponent of its own (section "Pass-loop
-  exponents"). With 18-bit words it met the agreement rule (section "Agreement with floating
-  point", ``make model-agreement`` with that model), took the in-range holds at 0.7 with random
-  symbols to 0 and left 41 at 0.9 with random symbols, and three i.i.d. rows were worse than
-  release 1.1 (QPSK at 5 and 10 dB, 64-QAM at 20 dB). One more bit on every pass-loop word, with
-  the Schur target at bit 16, gives 6, 21 and 7 holds and two such rows (QPSK at 5 dB, 64-QAM at
-  20 dB) (commit 2000993).
-* Step 7 gave the cross columns, the new inverse entries and the inverse products exponents from
-  bounds of their own (section "Pass-loop exponents"), since a cross update that outgrew the range of
-  its column's exponent was held and turned whole layers to +-31 with wrong signs. The holds stay at
-  6, 21 and 7, the excess at 0.9 with random symbols falls to 0.9%, and QPSK at 10 dB becomes a
-  third i.i.d. row worse than release 1.1, by the half error of one LLR that now equals its rounded
-  reference of 0.
+  chain's partial sums reach 3 x 10^5 before they cancel. Against set 2 the in-range holds at 0.9
+  go from 160 to 31 (random) and from 86 to 34 (cancelling), and those at 0.5 from 15 to 0. In the
+  i.i.d. table the two holds of 64-QAM at 20 dB go, and that row moves from 929 to 930 bit errors.
+* The Gram exponent t (section "Normalisation and the input shift") is there for the agreement with
+  floating point at sigma^2 of 1 LSB. It moves the in-range holds both ways, from 44 to 23 at 0.7
+  (random) but from 31 to 59 at 0.9 (random), and brings two of the four worse i.i.d. rows (16-QAM
+  at 15 dB, 256-QAM at 30 dB) back to release 1.1 or better. The holds are on a few near-singular
+  REs, where a changed rounding of G moves the inverse's error, so the counts vary from RE to RE and
+  not with one format. The target 15 gives 25, 81 and 37 at 0.7 (random) and 0.9 (random and
+  cancelling), against 23, 59 and 34 for 14, so the target is 14.
+* xp in Q8 (2^21) takes the holds to 19, 50 and 30, with xp held in 4 results at 0.9 instead of 10.
+  x in Q10 (range 128) leaves the holds where they are, xp in Q7 gives 19, 45 and 30 with two more
+  i.i.d. rows worse than release 1.1, and W in Q12 (range 32) gives 24, 94 and 86. The scaled
+  inverse I is not varied, because the static shifts of the filter are set for its Q16.
+* The exponents of the pass loop (section "Pass-loop exponents") with 18-bit words meet the
+  agreement rule (section "Agreement with floating point", ``make model-agreement`` with that
+  model), take the in-range holds at 0.7 with random symbols to 0 and leave 41 at 0.9 with random
+  symbols, with three i.i.d. rows worse than release 1.1 (QPSK at 5 and 10 dB, 64-QAM at 20 dB). One
+  more bit on every pass-loop word, with the Schur target at bit 16, gives 6, 21 and 7 holds and two
+  such rows (QPSK at 5 dB, 64-QAM at 20 dB) (commit 2000993).
+* The cross columns, the new inverse entries and the inverse products take exponents from bounds of
+  their own (section "Pass-loop exponents"), because a cross update that outgrows the range of a
+  fixed exponent of its column is held and turns whole layers to +-31 with wrong signs. The holds
+  stay at 6, 21 and 7, the excess at 0.9 with random symbols falls to 0.9%, and QPSK at 10 dB
+  becomes a third i.i.d. row worse than release 1.1, by the half error of one LLR that equals its
+  rounded reference of 0.
 
-Up to step 6 the inverse update multiplied a cross entry by W, so W's format also bounded that
-update's output shift. W in Q10 (range 128) then raised the pooled bit error rate at 0.9 with random
-symbols to +5.4% and made four i.i.d. rows worse than release 1.1, so W stayed in Q11. From step 7
-the update takes the product of two cross entries formed before the reciprocal, and W's format
-bounds no other result.
+W stays in Q11. Where the inverse update multiplies a cross entry by W, as in every set before the
+cross exponents, W's format also bounds that update's output shift, and W in Q10 (range 128) raises
+the pooled bit error rate at 0.9 with random symbols to +5.4% and makes four i.i.d. rows worse than
+release 1.1. In the present formats the update takes the product of two cross entries formed before
+the reciprocal, and W's format bounds no other result.
 
 What remains
 ~~~~~~~~~~~~
 
 The agreement rule holds on every committed set but two LLRs of one regression RE (section
-"Agreement with floating point"). The width study still misses part of its targets:
+"Agreement with floating point"). The width study misses part of its targets:
 
 * results held with the reference in range: 6 at 0.7 with random symbols, 21 at 0.9 with random
   symbols and 7 at 0.9 with cancelling symbols. They are entries of the scaled inverse, xp and x on
@@ -833,11 +823,11 @@ The agreement rule holds on every committed set but two LLRs of one regression R
 * the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB, with 1, 0.5 and 6 bit errors more than
   release 1.1.
 
-At seed 11 five figures of the study are worse than at commit a715869, the model before the Gram
-exponent, whose study we ran again with the same command:
+At seed 11 five figures of the study are worse than with the model of commit a715869, which has no
+Gram exponent (same command):
 
 =====================================  ============  =======  =========
-figure                                 this release  a715869  reference
+figure                                 present       a715869  reference
 =====================================  ============  =======  =========
 i.i.d. QPSK, 5 dB, bit errors          328           327.5    326.5
 i.i.d. 16-QAM, 10 dB, bit errors       833.5         832.5    833
@@ -846,13 +836,14 @@ i.i.d. 256-QAM, 28 dB, bit errors      800           792.5    788.5
 0.95 cancelling, held out of range     12            11
 =====================================  ============  =======  =========
 
-In two of them a715869 made fewer bit errors than the reference (16-QAM at 10 dB, and 4,238.5
+In two of them a715869 makes fewer bit errors than the reference (16-QAM at 10 dB, and 4,238.5
 against 4,256 at 0.7 with cancelling symbols), so a design equal to the reference would read worse
 there as well.
 
 The holds change much from one draw to the next. We ran the study with seeds 12, 13 and 14
-(``python3 model/fixed_point_study.py --seed N``) on step 6 (commit 2000993) and at a715869; they
-were not run again on this release. The in-range holds of step 6 and of a715869 were:
+(``python3 model/fixed_point_study.py --seed N``) at commit 2000993, the pass-loop exponents without
+the cross exponents, and at a715869. These seeds have not been run on the present formats. The
+in-range holds of 2000993 and of a715869 are:
 
 ====  ============  ============  ============  ============
 seed  0.7 random    0.7 cancel    0.9 random    0.9 cancel
@@ -864,13 +855,12 @@ seed  0.7 random    0.7 cancel    0.9 random    0.9 cancel
 ====  ============  ============  ============  ============
 
 At every seed the pooled bit error rate stays within 5% of the reference up to 0.9, at most +1.2%
-on step 6 and +4.3% at a715869. At seed 12 step 6 also holds three results in range in the i.i.d.
-row 256-QAM at 30 dB, where a715869 holds none and no seed 11 row holds any. At 0.9 step 6 holds
-fewer results than a715869 at every seed except seed 14 with random symbols (27 against 26). At 0.7
-it holds more at
-seeds 12 to 14 with random symbols and at seeds 12 and 14 with cancelling ones. The target of no
-in-range hold up to 0.9 is missed at every seed. The i.i.d. rows were judged against release 1.1 at
-seed 11 only.
+at 2000993 and +4.3% at a715869. At seed 12, 2000993 also holds three results in range in the
+i.i.d. row 256-QAM at 30 dB, where a715869 holds none and no seed 11 row holds any. At 0.9, 2000993
+holds fewer results than a715869 at every seed except seed 14 with random symbols (27 against 26).
+At 0.7 it holds more at seeds 12 to 14 with random symbols and at seeds 12 and 14 with cancelling
+ones. The target of no in-range hold up to 0.9 is missed at every seed. The i.i.d. rows are judged
+against release 1.1 at seed 11 only.
 
 The 19-bit operands widen every shared unit's multiplier on the pass loop, the lane's critical path.
 With the lane's cell list (section "Outline" of the lane floorplan), the lane placed at 53.3% with
@@ -892,8 +882,8 @@ results keep the order of the takes, that latency stays within 3T and that resul
 steady state. A corrupted expected word makes the run fail.
 
 The random set holds 400 REs of i.i.d. channels over all modulations. The extreme set holds
-290 REs in the groups below. Each group draws from its own generator, so a group added later
-leaves the earlier REs as they were.
+290 REs in the groups below. Each group draws from its own generator, so adding a group changes
+no other group's REs.
 
 ==========================================  ====  ======================================================
 group                                       REs   drawn as
@@ -922,9 +912,9 @@ cross updates                               6     the cross-update REs of "Agree
                                                   point", LLR scale 16
 ==========================================  ====  ======================================================
 
-The Gram exponent group came from a fault in the first RTL of the bound, which dropped the sign bit
-from the window of a part at -2048 and gave t = 0 where the model gives 3. Only the top bench's
-config run met such an RE. On that RTL the group fails with 4 mismatches.
+The Gram exponent group covers a bound that drops the sign bit from the window of a part at -2048
+and so gives t = 0 where the model gives 3. An RTL with that fault fails the group with 4
+mismatches, and apart from it only the top bench's config run meets such an RE.
 
 The widened results are the new column of each inverse pass, x (18 bits at Q11) and xp (30 bits
 at Q8, about 2^21). No closed form puts them on a bound, so the generator draws 3,000 Kronecker
@@ -941,9 +931,9 @@ reports:
 * the new column of pass 4 at -2^17 in two draws (``m_4_13``), and 339 and 1,047 LSB inside 2^17
   (``m_4_03``, ``m_4_13``).
 
-The search still takes 2^17 - 1, the bound of an 18-bit word, for the new column, which is now a
-19-bit word of the pass loop with the bound 2^18 - 1. So its new-column REs are not chosen at or
-near the bound. The two REs that it reports at -2^17 do hold other new-column entries (``m_3_13``,
+The search takes 2^17 - 1, the bound of an 18-bit word, for the new column, which is a 19-bit word
+of the pass loop with the bound 2^18 - 1. So its new-column REs are not chosen at or near the
+bound. The two REs that it reports at -2^17 do hold other new-column entries (``m_3_13``,
 ``m_4_03``) at +2^18 - 1. Over the whole extreme set the model holds new-column entries at
 +2^18 - 1 in seven results and at -2^18 in none, so no case drives the new column to its negative
 bound.
@@ -964,20 +954,19 @@ group is built. Column 2 of H is an integer combination of columns 0 and 1, so t
 clamped and entry (0, 1) leaves the third pass at or near the wide bound. Column 3 lies near the
 span of columns 0 and 1, so the last pivot is small but not clamped, and sigma^2 is 0. The
 generator keeps an RE where ``m_4_01`` holds at output shift 11 and the LLR word changes when that
-result wraps instead. It found four in 2,292 draws. With bit 40 of unit 0's mask stuck off in a
-copy of the RTL, ``lane_engine_tb`` matched the 280 earlier REs and mismatched all four of these,
-for example::
+result wraps instead. It finds four in 2,292 draws. With bit 40 of unit 0's mask stuck off in a
+copy of the RTL, ``lane_engine_tb`` matched the 280 REs ahead of them and mismatched all four, for
+example::
 
   MISMATCH RE 280: got 109a1 0000000007df86186186186100000086185f000000000861 expected 109a10000000007df86186186186100000086185f00000000085f
 
-With Verilator, all 684 REs match bit for bit at 8 multipliers, with and without 30% random
+With Verilator, all 690 REs match bit for bit at 8 multipliers, with and without 30% random
 gaps in ``re_available`` and ``out_space`` (``make function-units``, which also runs the queue and
-LLR return bench with seeds 1 to 3). Latency is the one in the schedule table (164 cycles) and
-results are 72 cycles apart. In Icarus (four-state) at 8 multipliers with 30% gaps both sets passed
-on the formats of the first step above (W, x and xp), and were not run again on later formats. The
-formats of this release were run at 8 multipliers only. The 509 REs of the earlier set matched at 8,
-9, 10, 11 and 12 multipliers under the earlier formats, and the larger counts have not been run
-since.
+LLR return bench with seeds 1 to 3). Latency is the one in the schedule table and results are 72
+cycles apart. The present formats have been run at 8 multipliers only. In Icarus (four-state) at 8
+multipliers with 30% gaps both sets passed on the formats of set 1 of "Choice of formats" (W, x and
+xp), and have not been run on later formats. On earlier formats a set of 509 REs matched at 8, 9,
+10, 11 and 12 multipliers, and the larger counts have not been run on the present formats.
 
 The lane's own testbench sends the extreme set in its run ``+test=extreme``. The top's run
 ``+test=extreme`` sends, after its own extreme REs, the Kronecker, widened-result and
@@ -998,20 +987,10 @@ lane   11    99.71%  97.28%    28 of 30       18 of 20           10, 17, 95 and 
 top    10    99.65%  98.06%    26 of 30       19 of 20           3, 14, 17, 28 and 103
 =====  ====  ======  ========  =============  =================  ==================
 
-The figures below this paragraph are those of earlier commits.
-
-Earlier, ``make ci`` at commit 7c188a5, on the extreme set before the group of the last entry
-(0, 1), gave the lane 99.68% of lines, 97.91% of branches and 26 of 30 mutants (20 of 20 in control
-logic), and the top 99.62%, 97.98% and 27 of 30 (19 of 20).
-
-With the last group in the extreme set, ``make function-lane SIGNOFF_JOBS=4`` at commit 4759a17
-passed the same checks with 11 of 11 bench runs, 99.68% of lines and 97.91% of branches covered
-and 27 of 30 mutants caught (20 of 20 in control logic). The run ``extreme`` catches survivor 1,
-and survivors 3, 10 and 15 remain (15 is the mutant that was 14 at commit 4c9f7da, whose line of
-``lane_engine.sv`` moved by one). The specification ("Surviving mutants") gives the reason that no
-port shows each of them. Two branches that bear on the widths are never reached: the hold of a
-multiply-accumulate unit in its positive saturation mode, and the limit of a rounded product in the
-demapper.
+The specification ("Surviving mutants") gives the reason that no port shows each survivor. In
+``make function-lane SIGNOFF_JOBS=4`` at commit 4759a17 two branches that bear on the widths were
+never reached: the hold of a multiply-accumulate unit in its positive saturation mode, and the
+limit of a rounded product in the demapper.
 
 The bench runs from the repository root, for example::
 
