@@ -25,26 +25,25 @@ plus macro area over core area after placement:
   tracks on its own grid. Its width is rounded up to 0.432 um, a multiple of the site (0.054 um)
   and of the M5 pitch (0.048 um).
 
-The growth g is 0.99, from the second full-size placement of the lane (run record "Lane
-placement 02"), where the placed cells and taps came to 1.3% under the scan netlist's cell area. It
-was fixed with the outline at RTL freeze, which gave a die of 153.360 x 153.216 um. The floorplan
+The growth g is 0.99, from the full-size placement of run record "Lane placement 02", where the
+placed cells and taps came to 1.3% under the scan netlist's cell area. It is fixed with the outline
+at RTL freeze, which gives a die of 153.360 x 153.216 um. The floorplan
 checks hold the die to that outline (``LANE_FROZEN_DIE``) and the placed utilisation to 53% within
 two points. The routed lane holds more cells than the placed one, since the clock tree and its hold
 buffers come after placement, and its utilisation is reported but not held to the target.
 
-Since release 2.0 the flow takes the frozen die (``LANE_FROZEN_DIE``, passed to the floorplan
-script) and no longer the sized one, which the script only prints. The changed formats of release
-2.0 made the netlist slightly smaller, and the sizing would have given 152.928 x 153.024 um. The
-frozen die then placed at 52.0% in run ``release-2.0-attempt-1`` (routed 55.4%), inside the two points.
+The flow takes the frozen die (``LANE_FROZEN_DIE``, passed to the floorplan script), and the script
+only prints the sized one, so a netlist changed after the freeze keeps the outline.
 
-The exponents and 19-bit words of the inversion's pass loop made the netlist 1,147.5 um2 larger with
+The exponents and 19-bit words of the inversion's pass loop make the netlist 1,147.5 um2 larger with
 the platform's cell list, about 5 points of the frozen outline, and put it over sign-off's size
 limit. The lane therefore maps to the kit's fractional cells (xp33 to xp67) less the two-input NAND,
 NOR, XOR and XNOR (``LANE_DONT_USE``), and ABC maps without its own buffering and upsizing, which the
-placer's repair does on placed wires (``flow/scripts/synth_parallel_abc.tcl``). The netlist then
-places at 53.3% in the full flow and at 51.8% in CI's lane (run record ``pass-loop-precision-03``).
-With every fractional cell it placed at 50.9% and 49.3%, under the check's two points, so the
-two-input cells stay out. The top keeps the platform's list.
+placer's repair does on placed wires (``flow/scripts/synth_parallel_abc.tcl``). With the pass-loop
+exponents the netlist places at 53.3% in the full flow and at 51.8% in CI's lane (run record
+``pass-loop-precision-03``), and with every fractional cell at 50.9% and 49.3%, under the check's
+two points, so the two-input cells stay out. With the cross exponents CI's lane places at 53.6%
+(``make ci`` at 05fe674). The top keeps the platform's list.
 
 Memories and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -185,18 +184,19 @@ and each is then connected to the leaf net whose buffer stands nearest to its pi
 which holds at every corner.
 
 The builder places each leaf buffer by its cluster of sinks, and a cluster can span two groups of
-registers that stand apart. In run ``release-2.0-attempt-1`` the queue's even-beat registers stood
-beside their clock gate and, 24 um away, beside memory bank 1's write-data pins, while every leaf
-buffer of that gate stood by the gate: two registers of the far group read 66.3 ps of clock slew at
-TT in sign-off, against the limit of 60 ps. The same hook therefore gives a buffer of the tree's own
-kind to each group of sinks that stand more than 20 um (x plus y, pin to pin) from their driver
-(``CLOCK_LEAF_REACH`` in ``flow/lane/route.mk``), placed among them and legalised with the repairs.
-Sinks that are buffers of the tree are left alone. Registers 20 to 26 um from their leaf buffer had
-read 30 to 46 ps in that run; the worst register nearer than 20 um, on the leaf that also clocks
-memory banks 0 and 1, read 52.4 ps. On the release 2.0 netlist the rule makes 14 buffers: six on
-the even-beat leaves, one for the even-beat gate itself (52 um from its driver), one for memory
-banks 2 and 3 on the register leaf nearest to them (30 and 42 um), and six for single registers at
-20 to 24 um.
+registers that stand apart, with every leaf buffer beside one of them. The queue's even-beat
+registers form such a cluster, beside their clock gate and, 24 um away, beside memory bank 1's
+write-data pins, and without a rule for it two registers of the far group read 66.3 ps of clock
+slew at TT in sign-off against the limit of 60 ps (run ``release-2.0-attempt-1``). The same hook
+therefore gives a buffer of the tree's own kind to each group of sinks that stand more than 20 um
+(x plus y, pin to pin) from their driver (``CLOCK_LEAF_REACH`` in ``flow/lane/route.mk``), placed
+among them and legalised with the repairs. Sinks that are buffers of the tree are left alone.
+Without the rule, registers 20 to 26 um from their leaf buffer read 30 to 46 ps in that run, and the
+worst register nearer than 20 um, on the leaf that also clocks memory banks 0 and 1, read 52.4 ps.
+In run ``release-2.0-attempt-2`` the rule made 14 buffers, six on the even-beat leaves, one for the
+even-beat gate itself (52 um from its driver), one for memory banks 2 and 3 on the register leaf
+nearest to them (30 and 42 um), and six for single registers at 20 to 24 um. The worst register
+clock slew at TT was then 52.0 ps.
 
 Once the tree is built, ``::clock_tree_built`` is set and the lane SDC is read again, so the port
 budgets count from the registers' mean clock arrival (``at_mean_arrival``). Setup and then hold are
@@ -239,48 +239,46 @@ the slow and the fast corner separately (``flow/scripts/final_timing.tcl``), bec
 it for one corner only. It writes slack, the mean clock arrival at each corner, the cell count and
 the utilisation to ``build/mimodet_lane/out/final_report.txt``.
 
-The detailed route holds up to 27 GB (26.7 GB resident when the kernel stopped it in a first start
-of run ``release-2.0-attempt-2``, beside the top's placement and a test run): nothing else heavy may
-run beside ``make signoff``.
+The detailed route holds up to 27 GB (26.7 GB resident in run ``release-2.0-attempt-2``), so
+nothing else heavy may run beside ``make signoff``.
 
-The repairs up to global route time the wires from global route. On the routed lane of run
-``release-2.0-attempt-2`` one scan-shift endpoint
+The repairs up to global route time the wires from global route, and the extracted wires can read
+worse. On the routed lane of run ``release-2.0-attempt-2`` one scan-shift endpoint
 (``u_engine/gen_kind[0].gen_register[20].gen_written.gen_word.value_q[0]``, SI) missed hold at FF by
 1.9 ps once extracted, in the final report and in sign-off alike. The ECO stage (``make lane-eco``)
 therefore repairs slew, setup and hold on the extracted wires of a copy of the routed lane with
 ``flow/scripts/routed_eco.tcl``, as the top does, and then routes again the nets on new, resized
-or moved cells and the nets whose wires meet a pin away from its access point. Routing only the
-changed nets (250 nets) stopped the router 4 minutes into its first pass in run
-``release-2.0-attempt-4``, on the SE pin of a scan flop that the ECO had not touched (DRT-1231, no
-access point): a wire of the first route ended at a router worker's edge on that pin's M2 bar, whose
-access points lay in the next worker (run record ``eco-route-01``). The registers below a clock net
-that the ECO times on estimates or routes again take 10 ps more hold uncertainty in its repair
-(``ECO_CLOCK_HOLD_MARGIN``). Its hold margin is
-6 ps, the most by which hold inside a hardened block read worse in flat timing than in the block
-alone on this kit in the sign-off tool's notes (``signoff help closing``: 4 to 6 ps). Its setup
-margin is 10 ps, for the wires routed again: in ``release-2.0-attempt-4`` a full reroute took
-the worst setup at SS from +4.4 ps on the extracted wires before the ECO to -2.2 ps in the final
-report, with no setup repaired at a margin of 0. The hold repair keeps the same setup margin. On that run's routed lane the ECO found that one miss (-1.9 ps at FF), added
-13 hold buffers and 6 slew buffers and routed 37 nets again (then only the changed nets); the final report then read hold +6.4 ps
-at FF and setup +30.2 ps at SS (a development run; the lane's sign-off was not run on it).
+or moved cells and the nets whose wires meet a pin away from its access point. A wire of the first
+route can end at a router worker's edge on a pin's M2 bar whose access points lie in the next
+worker, and the router then stops with DRT-1231 (no access point) on a pin that the ECO has not
+touched (run record ``eco-route-01``). The registers below a clock net that the ECO times on
+estimates or routes again take 10 ps more hold uncertainty in its repair
+(``ECO_CLOCK_HOLD_MARGIN``). Its hold margin is 6 ps, the most by which hold inside a hardened
+block read worse in flat timing than in the block alone on this kit in the sign-off tool's notes
+(``signoff help closing``: 4 to 6 ps). Its setup margin is 10 ps, for the wires routed again,
+which can cost several ps of setup. In ``release-2.0-attempt-4`` a full reroute took the worst
+setup at SS from +4.4 ps on the extracted wires before the ECO to -2.2 ps in the final report,
+where the ECO, at a margin of 0, had repaired no setup. The hold repair keeps the same setup
+margin.
 
 The lane's ECO balances its port registers' clocks with the top's procedures
-(``flow/scripts/eco_clocks.tcl``). In run ``release-2.0-attempt-5`` the lane had no such step, and
+(``flow/scripts/eco_clocks.tcl``). A register clocked through one of the clock tree stage's buffers
+for far sinks can arrive later than sign-off's bound of 58.1 ps (5% of the period) after the
+registers' mean. In run ``release-2.0-attempt-5``, whose lane had no such step,
 ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, a register reached from
-``rst_core_n`` and clocked through one of the clock tree stage's buffers for far sinks, arrived
-63.7 ps after the registers' mean at SS against sign-off's 58.1 ps (5% of the period). The ECO acts
-on a port register more than 40 ps from the mean at SS. That leaves half a delay cell (about 10 ps)
-and 8 ps for the new wires, which are timed on placement estimates until the final extraction. An
-early register gets BUFx2 cells ahead of its clock pin, as at the top. A late one climbs the tree
-through its buffers to the first net that reaches it no later than the mean, and takes its delay
-cells from there, so that its pin is still driven by a cell beside it. A buffer left without a load
-is removed. The climb stops at a clock gate, whose registers must stay behind it, and a register
-that it can't bring within the bound is reported in the ECO's log as late and left where it was.
-The ECO also gives every register clock pin over sign-off's clock slew limit of 60 ps at SS a BUFx2
-of its own, as at the top. On the routed lane of ``release-2.0-attempt-5`` that touched four of the
-queue's slot registers (65 to 73 ps at SS), which sign-off had read at up to 50.9 ps at TT. Each cell
-delays its register by about 30 ps at SS, and ``u_queue/read_slot[3]``, a port register of
-``rst_core_n``, then reads 41.7 ps late and climbs the tree as well.
+``rst_core_n``, arrived 63.7 ps after the mean at SS. The ECO acts on a port register more than 40
+ps from the mean at SS. That leaves half a delay cell (about 10 ps) and 8 ps for the new wires,
+which are timed on placement estimates until the final extraction. An early register gets BUFx2
+cells ahead of its clock pin, as at the top. A late one climbs the tree through its buffers to the
+first net that reaches it no later than the mean, and takes its delay cells from there, so that its
+pin is still driven by a cell beside it. A buffer left without a load is removed. The climb stops at
+a clock gate, whose registers must stay behind it, and a register that it can't bring within the
+bound is reported in the ECO's log as late and left where it was. The ECO also gives every register
+clock pin over sign-off's clock slew limit of 60 ps at SS a BUFx2 of its own, as at the top. On the
+routed lane of ``release-2.0-attempt-5`` this touches four of the queue's slot registers (65 to 73
+ps at SS, up to 50.9 ps at TT in sign-off). Each cell delays its register by about 30 ps at SS, so
+``u_queue/read_slot[3]``, a port register of ``rst_core_n``, then reads 41.7 ps late and climbs the
+tree as well.
 
 Lane views
 ----------
