@@ -28,8 +28,8 @@ The outline follows from the lane's abstract. With lane width W and height H (um
 * core = die less 1.08 um (four rows) on every side, so that the outer rails keep their vias.
 
 The floorplan script (``flow/top/outline.tcl``) reads W and H from the lane master in the database,
-so a new lane abstract moves the die with it. The placed lane of this trial is 123.984 x 123.84 um,
-which gives a die of 530.496 x 224.64 um.
+so a new lane abstract moves the die with it. The lane's die of 153.360 x 153.216 um gives a die of
+648.000 x 250.560 um.
 
 Lanes
 ~~~~~
@@ -74,9 +74,9 @@ cells and 5,337 flops before the scan swap, which makes each flop 25% larger):
 
 * North band: the FIFO storage (8 x 130 flops), the ingress registers and the write pointer come
   to about 1,200 flops, 440 um2 as scan flops, and the FIFO read multiplexer adds about 270 um2.
-  The band first had 8.64 um, of which the rows leave 6.5 um beside the lanes' row halo, and the
-  placer refused the fence at 125% (run ``top-place-01``). At 17.28 um the fence offers about
-  7,700 um2 of rows for about 1,250 um2 of cells with their repair buffers.
+  At 8.64 um the rows would leave 6.5 um beside the lanes' row halo, and the placer refuses the
+  fence at 125% (run ``top-place-01``). At 17.28 um the fence offers about 7,700 um2 of rows for
+  about 1,250 um2 of cells with their repair buffers.
 * Lane feed band: each lane has a three-entry feed buffer of 129 bits and a two-entry return
   buffer of 85 bits at its pins, 557 flops a lane and about 1,000 um2 for all four with their
   multiplexers. They sit under the lanes' pins, and the dealer and collector fill in between.
@@ -90,9 +90,9 @@ Placement
 A fence over the whole north band holds every clk_ingress register, all of the FIFO read side
 (``u_fifo_read``) and the ``s_axis_re_tready`` register. Only the registered FIFO output,
 the Gray pointers and the reset crossings then cross the lane row. A fence only 198.72 um wide,
-centred under the RE pins, would have kept the FIFO's read select shorter, but the global placer
-counts the fixed cells of the whole core against a fence's own area and diverged on it
-(GPL-0305), so the fence spans the band.
+centred under the RE pins, would keep the FIFO's read select shorter, but the global placer counts
+the fixed cells of the whole core against a fence's own area and diverges on it (GPL-0305), so the
+fence spans the band.
 
 The resizer buffers a long wire near its middle, which for a wire across the lane row lies over a
 lane. Before legalisation every such cell moves straight to the nearer edge of the lane row, and
@@ -156,22 +156,22 @@ is built (``flow/top/pre_cts.tcl``) and are hung on it afterwards (``flow/top/po
   it.
 * A register on a port path that arrives more than 25 ps ahead of the mean gets BUFx2 cells of its
   own ahead of its clock pin. Sign-off holds every port register within 5% of the period (58.1 ps)
-  of the mean, and the scan chains' first and last flops count among them. On the first routed top
-  eight of them (the assembler's and the collector's, which lie near the root) arrived 45 to 63 ps
-  early at SS, although none was early on the clock-tree stage's estimates, so the ECO stage does
-  the same again on the extracted wires (``flow/scripts/port_registers.tcl``, which the lane's ECO
-  shares). A late port register can't be helped this way and is only reported. The fan-out of
-  ``scan_en`` and ``test_mode`` is left out, since sign-off holds both constant in every mode, and
-  so are clock gates.
+  of the mean, and the scan chains' first and last flops count among them. The assembler's and the
+  collector's lie near the root and can arrive early on the extracted wires while none is early on
+  the clock-tree stage's estimates (eight at 45 to 63 ps early at SS on the routed top of run record
+  "Top route 04"), so the ECO stage does the same again on the extracted wires
+  (``flow/scripts/port_registers.tcl``, which the lane's ECO shares). A late port register can't be
+  helped this way and is only reported. The fan-out of ``scan_en`` and ``test_mode`` is left out,
+  since sign-off holds both constant in every mode, and so are clock gates.
 
-On the routed top the delay cells' nets have no wires until the final extraction. In run
-``release-2.0-attempt-3`` the ECO sized each chain from its first cell, timed without those wires
-and without the extracted clock wire to the pin that the cell took over. At
-``u_collector/write_data[0]`` (``scan_out[69]``) that cell read 8.8 ps, and the six cells that
-followed from it added about 124 ps once routed, so the register ended 68.9 ps late at SS against
-the limit of 58.1 ps. In the ECO each new cell is now legalised at once with every other cell
-locked, its nets are estimated from placement, and the chain is timed from its first cell's input
-to the register's clock pin. Cells are added one at a time until the chain lies within half a step
+On the routed top the delay cells' nets have no wires until the final extraction, so a chain sized
+from its first cell alone, timed without those wires and without the extracted clock wire to the
+pin that the cell takes over, can end far off. In run ``release-2.0-attempt-3`` that cell read
+8.8 ps at ``u_collector/write_data[0]`` (``scan_out[69]``), and the six cells sized from it added
+about 124 ps once routed, so the register ended 68.9 ps late at SS against the limit of 58.1 ps. In
+the ECO each new cell is therefore legalised at once with every other cell locked, its nets are
+estimated from placement, and the chain is timed from its first cell's input to the register's
+clock pin. Cells are added one at a time until the chain lies within half a step
 of the gap (``flow/scripts/eco_clocks.tcl``, which replaces the clock-tree stage's procedure in the
 ECO's session only). The ECO stage then extracts its routed result once more, in a session of its
 own, and reports each port register's distance from the mean arrival at SS and FF
@@ -179,12 +179,12 @@ own, and reports each port register's distance from the mean arrival at SS and F
 the ECO balances less those of the two resets, whose paths carry no clock. The port skew itself is
 judged by sign-off.
 
-The tree builder can also hang a register on a branch net among the next level's buffers. On the
-routed top of run ``release-2.0-attempt-5`` the first stage of the ingress-to-core reset
-synchroniser (``u_reset.u_ingress_to_core_sync.stage1``) was clocked from
+The tree builder can also hang a register on a branch net among the next level's buffers, whose
+slew is far above a leaf's. On the routed top of run ``release-2.0-attempt-5`` the first stage of
+the ingress-to-core reset synchroniser (``u_reset.u_ingress_to_core_sync.stage1``) hangs on
 ``clknet_5_20__leaf_clk_core_regs``, a BUFx8 that drives 22 BUFx8 leaf buffers (51 fF), 63.5 ps of
-wire beyond its output, and read 199.6 ps of slew at SS on the extracted wires and 186.9 ps at TT
-in sign-off, against 60 ps. No delay cell of the flow stood on that pin. Before the port registers
+wire beyond its output, with no delay cell of the flow on the pin. It reads 199.6 ps of slew at SS
+on the extracted wires and 186.9 ps at TT in sign-off, against 60 ps. Before the port registers
 are balanced, the ECO therefore reads every register clock pin at SS, which reads above the TT
 corner that sign-off judges, and gives a pin over 60 ps one BUFx2 of its own beside it. Each chain
 of delay cells is read the same way once it is built, and a last cell that leaves the pin over the
@@ -193,49 +193,48 @@ at the register's old pin, so the cell's input is timed without its wire (57.4 p
 The balancing therefore adds back the register's arrival before the cell less the cell's input
 arrival.
 
-We checked that the builder reads the lanes' insertion delay from their Liberty views: it split
-``clk_core`` into a macro and a register tree and inserted delay buffers to balance them. With the
-views of the placed lane, whose clock pin is an unbuffered 3 pF net, that meant 1,214 delay buffers
-and 14 ns of register latency, and even with a built lane it delays every register of the top
-rather than the four lane pins. The lanes are therefore balanced by hand as above.
+The builder reads the lanes' insertion delay from their Liberty views, splits ``clk_core`` into a
+macro and a register tree and inserts delay buffers to balance them. With the views of a placed
+lane, whose clock pin is an unbuffered 3 pF net, that meant 1,214 delay buffers and 14 ns of
+register latency, and even with a built lane it delays every register of the top rather than the
+four lane pins. The lanes are therefore balanced by hand as above.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, which switches both clocks to
 propagated and makes the port budgets count from the registers' mean arrival. Repair then fixes
 slew and capacitance, setup and hold at both corners (hold to a margin of 15 ps), each step
 followed by legalisation. Slew is repaired to half its limit from here to global route
 (``SLEW_MARGIN`` = 50), because a net that crosses a lane can't take a repeater over it and
-extraction read such nets up to 64% slower than global route's estimate. Global route repairs hold
-to a margin of 20 ps, since the routed top read hold up to 40 ps worse than global route did (35 ps
-put 6,857 endpoints under repair, which would have taken over an hour). The
-ECO stage then repairs on the extracted wires, with 15% slew margin.
+extraction reads such nets up to 64% slower than global route's estimate. Global route repairs
+hold to a margin of 20 ps, since a routed top reads hold up to 40 ps worse than global route does,
+and a margin of 35 ps puts 6,857 endpoints under repair, which would take over an hour (run record
+"Top route 05"). The ECO stage then repairs on the extracted wires, with 15% slew margin.
 
 The port budgets count from one register of each clock, the one nearest the mean arrival at every
 corner that the session has loaded (``at_mean_arrival`` in sign-off's SDC helper). The flow writes
-its constraints at each stage, so the register that the clock-tree stage chose on placement
-estimates stayed the reference through global route, detailed route and the final report. On the
-routed top of sign-off run ``signoff-01`` that register (``u_readout/beat_data[34]``) received its
-clock 8.6 ps earlier at SS than the one that sign-off chose on the extracted wires, a session a
-corner (``u_lane_feed2.entry[0][294]``). Every input path therefore read 8.6 ps better in the
-flow than at sign-off, and the ECO's hold repair, reading +1.5 ps of setup on the input
-``m_axis_llr_tready``, put a fourth hold buffer on it; sign-off then read -7.3 ps on six egress
-registers. The ECO now loads the routed top's constraints without their port delays, reads the
-extracted parasitics and only then sources the SDC, so that the reference is chosen on the same
-wires as at sign-off; its constraints become the final stage's. On the same top and SPEF a session
-with both corners chose a register within 0.2 ps of sign-off's at SS (-7.16 against -7.32 ps on
-that path). The ECO also repairs setup to a margin of 5 ps, for its new and resized nets, which it
-times on estimates until the final extraction. Replacing an input delay that has a reference pin,
-which the ECO did before by sourcing the SDC over the stage's constraints, is what sign-off's helper
-refuses because OpenSTA does not survive it; the ECO's crash at 14 timing threads on ``signoff-01``
-came in that same function (``enqueueRefPinInputDelays``), and the ECO keeps one timing thread.
-On the routed top of ``signoff-01`` the ECO so changed found +1.5 ps of setup at SS and -3.4 ps of
-hold at FF before its repair, and left +5.4 and +15.1 ps (sign-off run ``signoff-02``, whose
-sign-off read +5.5 ps of setup at SS).
+its constraints at each stage, so the register that the clock-tree stage chooses on placement
+estimates stays the reference through global route, detailed route and the final report, and it
+need not be the one that sign-off chooses on the extracted wires, a session a corner. On the routed
+top of sign-off run ``signoff-01`` the flow's register (``u_readout/beat_data[34]``) received its
+clock 8.6 ps earlier at SS than sign-off's (``u_lane_feed2.entry[0][294]``), so every input path
+read 8.6 ps better in the flow than at sign-off, and sign-off read -7.3 ps on six egress registers
+that the ECO had passed. The ECO therefore loads the routed top's constraints without their port
+delays, reads the extracted parasitics and only then sources the SDC, so that the reference is
+chosen on the same wires as at sign-off, and its constraints become the final stage's. On the same
+top and SPEF a session with both corners chose a register within 0.2 ps of sign-off's at SS (-7.16
+against -7.32 ps on that path). The ECO also repairs setup to a margin of 5 ps, for its new and
+resized nets, which it times on estimates until the final extraction. Sign-off's helper refuses to
+replace an input delay that has a reference pin, because OpenSTA does not survive it, and the
+ECO's crash at 14 timing threads on ``signoff-01`` came in that same function
+(``enqueueRefPinInputDelays``), so the ECO replaces no such delay and keeps one timing thread. On
+the routed top of ``signoff-01`` this ECO finds +1.5 ps of setup at SS and -3.4 ps of hold at FF
+before its repair, and leaves +5.4 and +15.1 ps (sign-off run ``signoff-02``, whose sign-off read
++5.5 ps of setup at SS).
 
 The ECO's detailed route keeps the router's own schedule, whose first passes cover the whole die
 although only the ECO's nets lack wires (47.8 of the ECO's 56.5 minutes on ``signoff-02``, for 164
-nets). Stepping the router instead, one incremental pass and then only the repair passes, was no
-faster: its first repair pass had covered 40% of the die after 17 minutes (run record "Top ECO step
-01").
+nets). Stepping the router instead, one incremental pass and then only the repair passes, is no
+faster, since its first repair pass covered 40% of the die after 17 minutes (run record "Top ECO
+step 01").
 
 The figures of run ``top-route-01`` after the clock-tree stage's repair (lane views from the lane's
 clock-tree database, placement parasitics with clock wires as M5, the mean of the early and late
@@ -268,7 +267,7 @@ run on those tracks and on M7, or through the plain channels between the lanes.
 
 Note that the trees are built and repaired with their wires timed as M5, while the router may put
 clock wires on M2 and M3, which have about twice M5's resistance. A hook that set the clock layers
-to M4 to M7 before global routing wrote the same database as without it, so that setting is not
+to M4 to M7 before global routing writes the same database as without it, so that setting is not
 used, and the routed clocks must be judged on the extracted parasitics.
 
 The global-route stage repairs slew and capacitance, then setup and hold at both corners, on the
@@ -291,17 +290,16 @@ layout, and a later file's cell of the same name must equal it and is skipped. E
 shapes on each layer, each as often, and the same instances; a box counts as the polygon of its
 outline, since the DEF reader gives a via's rectangles as polygons where a GDS gives boxes. In run
 ``release-1.1`` the merge skipped 202 of the lane's 208 cells, its 194 kit cells and 8 vias that
-the top's DEF defines as well, each found equal first. The flow's own merge
-reads every file into one layout, so that the lane's copies of the kit's cells and of the vias that
-both levels use came on top of the kit's and the top's, each shape twice (release 1.0 and runs up to
-``signoff-03``). The memory stays an empty cell, since the kit ships its abstract without a layout.
+the top's DEF defines as well, each found equal first. The flow's own merge reads every file into
+one layout, which puts the lane's copies of the kit's cells and of the vias that both levels use on
+top of the kit's and the top's, each shape twice, so the top does not use it. The memory stays an
+empty cell, since the kit ships its abstract without a layout.
 The lane's GDS keeps the flow's own merge, which reads each of its cells from one file only; the
 hand-off finds each of its kit cells equal to the kit's.
 
-No run has finished detailed routing of the top yet. Run ``top-route-01`` stopped after the
-router's first pass with 11,289 violations, most of them on M2 and M3. Its densest tiles (up to 73%
-of a 10 um tile in cells, from 54% after placement, with about 200 hold buffers each) lie in the
-strip just above the regroup memories.
+The top's densest tiles lie in the strip just above the regroup memories (up to 73% of a 10 um
+tile in cells in run ``top-route-01``, from 54% after placement, with about 200 hold buffers
+each).
 
 Top power grid
 --------------
@@ -325,13 +323,14 @@ and M6 over the lanes while the grid is built and frees them afterwards.
 The lane's abstract states each supply strap as pieces 10.8 um long rather than as one rectangle.
 The drop analysis at the top draws a hardened block's current at the centre of each of its pin
 shapes, and a whole strap's centre lies up to 5.4 um from the nearest M7 via on a 32 nm wide M6
-strap (64 ohm). On the first routed top this put 31 mV, 4.48% of the supply, between the M7 grid
-and the lane, with less than 2 mV anywhere in the top's own rows. The pieces are cut where no M7
-strap of the same net crosses in any of the four lane positions (``LANE_SUPPLY_CUT_VDD_UM`` and
-``LANE_SUPPLY_CUT_VSS_UM`` in ``flow/common.mk``), so each piece holds one via from the top in every
-lane, and the grid script stops if a strap crosses a cut or a piece has no strap. With the lanes'
-41.7 mW each as the only load, the routed top of the first pass read 4.48% with whole straps and
-the new floorplan 0.38% with pieces (both fed over every M9 strap, as sign-off feeds them).
+strap (64 ohm). With whole straps this puts 31 mV, 4.48% of the supply, between the M7 grid and the
+lane, with less than 2 mV anywhere in the top's own rows (run record "Top route 05"). The pieces are
+cut where no M7 strap of the same net crosses in any of the four lane positions
+(``LANE_SUPPLY_CUT_VDD_UM`` and ``LANE_SUPPLY_CUT_VSS_UM`` in ``flow/common.mk``), so each piece
+holds one via from the top in every lane, and the grid script stops if a strap crosses a cut or a
+piece has no strap. With the lanes' 41.7 mW each as the only load, the pieces read 0.38% against
+4.48% with whole straps (run record "Top route 05", both fed over every M9 strap, as sign-off feeds
+them).
 
 The via arrays between M6 and M7 use a cut pitch of 0.078 um, since the default arrays place V6
 cuts 34 nm apart where the rules want 45. Those between M8 and M9 use 0.114 um for the same reason.
@@ -450,50 +449,49 @@ Scan flops replace every flop but the four reset synchronisers after the floorpl
 placement the top's flops are stitched into eight chains in clk_core (ports 64 to 71) and four in
 clk_ingress (72 to 75), none ending on a synchroniser's first stage. Each chain takes one strip of
 its domain, west to east, and runs through the strip's registers one clock gate at a time
-(``flow/top/scan_order.tcl``). Stitched by location alone, 1,700 of the 5,300 steps of the chains
-joined registers of different gates, whose branches of the tree differ in latency, and the hold
-repair after the tree inserted 6,069 buffers, in 3,148 strings of which 2,482 ended on scan inputs.
-With the chains kept by gate, 59 steps cross gates and the same repair inserted 3,545 (run record "Top route 03").
+(``flow/top/scan_order.tcl``), because the branches of different gates differ in latency. Stitched
+by location alone, 1,700 of the 5,300 steps of the chains join registers of different gates, and
+the hold repair after the tree inserts 6,069 buffers, in 3,148 strings of which 2,482 end on scan
+inputs. With the chains kept by gate, 59 steps cross gates and the same repair inserts 3,545 (run
+record "Top route 03").
 
-The repairs up to global route time the wires from the global route. Once the routed top was
-extracted, long repeater nets in the north band came out far slower than estimated: 173 slew misses
-(the worst above 500 ps on a scratch run) and hold at -24.0 ps (run record "Top route 04"). The ECO
-stage therefore repairs slew, setup and hold on the extracted wires of a copy of the routed top,
-aiming 15% under the slew limit, and routes again the nets on new, resized or moved cells and the
-few described below (``flow/scripts/routed_eco.tcl``). OpenROAD's extraction rewrites the wires
-that it reads. A first trial that extracted in the ECO's own session had 410,215 router violations
-at 30% of the first pass, against 44 at 10% once the extraction ran in a session of its own
-(``flow/scripts/routed_extract.tcl``), so the ECO reads only that SPEF.
+The repairs up to global route time the wires from the global route, and extracted, long repeater
+nets in the north band read far slower than estimated (173 slew misses, the worst above 500 ps, and
+hold at -24.0 ps on the routed top of run record "Top route 04"). The ECO stage therefore repairs
+slew, setup and hold on the extracted wires of a copy of the routed top, aiming 15% under the slew
+limit, and routes again the nets on new, resized or moved cells and the few described below
+(``flow/scripts/routed_eco.tcl``). OpenROAD's extraction rewrites the wires that it reads, and the
+router then finds hundreds of thousands of violations in the ECO's session, so the extraction runs in
+a session of its own (``flow/scripts/routed_extract.tcl``) and the ECO reads only that SPEF.
 
 On a routed database the detailed router takes the first route's wires and stored access points as
 they stand, and its first pass counts a routed net's pin wherever the net's wire meets the pin's
 metal inside a worker's box. Where that box holds none of the pin's access points it stops with
-DRT-1231 (no access point), as in run ``release-2.0-attempt-1`` on the scan-enable pin of a
-lane-feed register that the ECO had not changed: a wire of the first route can end at a worker's
-edge on a pin's own metal whose access points lie in the next worker (run record
-``eco-route-01``). The ECO therefore routes again, from their guides, the nets on new, resized or
-moved cells and every net whose wires meet a pin in a gcell that holds none of that pin's
+DRT-1231 (no access point), also on a pin that the ECO has not changed, because a wire of the first
+route can end at a worker's edge on a pin's own metal whose access points lie in the next worker
+(run record ``eco-route-01``). The ECO therefore routes again, from their guides, the nets on new,
+resized or moved cells and every net whose wires meet a pin in a gcell that holds none of that pin's
 preferred access points, and the other nets keep their wires. The registers below a clock net that
 is timed on estimates or routed again take 10 ps more hold uncertainty in the ECO's repair.
 
-Forty nets run from the north band to the spine straight across the lane row, 153 um over which
-no cell can stand and only M7 and a third of the M6 tracks are open. Extracted, such a crossing
-carries 6 to 7 kOhm and about 40 fF, so even a BUFx12f at its near end leaves 270 to 430 ps of slew
-at the far end against the limit of 320 ps; among them is the ``clk_core`` branch to the FIFO read
-side, whose registers therefore arrived about 63 ps late. The resizer buffers such a net near its
-middle, over a lane; the legalisation then moves that buffer to the nearer edge of the row, where a
-BUFx2 chosen for half the wire drives all of it (504 ps after the ECO of commit 8e5f96c, run record
-"Top route 05"). Each crossing that misses the slew target (the limit less 15%, 272 ps) therefore
-gets a buffer in the plain channel nearest to it, half way down the row, driving the loads beyond
-the row, so that each half carries about half the wire (``flow/top/crossings.tcl``;
-BUFx12f_ASAP7_75t_R, and BUFx12_ASAP7_75t_L on a clock net). The decap cells on the row segment that
-a buffer takes give way to it.
+Forty nets run from the north band to the spine straight across the lane row, 153 um over which no
+cell can stand and only M7 and a third of the M6 tracks are open. Extracted, such a crossing carries
+6 to 7 kOhm and about 40 fF, so even a BUFx12f at its near end leaves 270 to 430 ps of slew at the
+far end against the limit of 320 ps. Among them is the ``clk_core`` branch to the FIFO read side,
+whose registers then arrive about 63 ps late. The resizer buffers such a net near its middle, over a
+lane; the legalisation then moves that buffer to the nearer edge of the row, where a BUFx2 chosen
+for half the wire drives all of it (504 ps after the ECO of commit 8e5f96c, run record "Top route
+05"). Each crossing that misses the slew target (the limit less 15%, 272 ps) therefore gets a buffer
+in the plain channel nearest to it, half way down the row, driving the loads beyond the row, so that
+each half carries about half the wire (``flow/top/crossings.tcl``; BUFx12f_ASAP7_75t_R, and
+BUFx12_ASAP7_75t_L on a clock net). The decap cells on the row segment that a buffer takes give way
+to it.
 
-The clock-tree stage applies the rule first, after its slew repair and before its timing repair,
-so that the timing repairs, global route and detailed route see the wires that the crossings will
-have. There the slew comes from the placement estimate, which read every crossing of the routed
-top of run ``top-route-05`` at 150 to 225 ps, while the extracted wires gave up to 1.97 times the
-estimate (401 against 203 ps), and global route's estimate was no better guide (97 ps at global
-route against 331 ps extracted on one net). The estimate is therefore multiplied by 2 before it is
-compared. The ECO applies the same target to the extracted wires, for a crossing that the repairs
-have made since.
+The clock-tree stage applies the rule first, after its slew repair and before its timing repair, so
+that the timing repairs, global route and detailed route see the wires that the crossings will have.
+There the slew comes from the placement estimate, which reads these nets low. On the routed top of
+run ``top-route-05`` it read every crossing at 150 to 225 ps, while the extracted wires gave up to
+1.97 times the estimate (401 against 203 ps), and global route's estimate is no better guide (97 ps
+at global route against 331 ps extracted on one net). The estimate is therefore multiplied by 2
+before it is compared. The ECO applies the same target to the extracted wires, for a crossing that
+the repairs have made since.
