@@ -68,17 +68,16 @@ Surviving mutants
 Sign-off's mutants check passes at both levels. Each mutant that survived a run was traced to the
 logic it changes, except where a row below says otherwise.
 
-With the cross exponents the draw changed. In ``make ci`` at commit 05fe674 the lane's check leaves
-10 and 17 of its whole draw (28 of 30) and 95 and 103 of its control draw (18 of 20), and the top's
-leaves 3, 14, 17 and 28 of its whole draw (26 of 30) and 103 of its control draw (19 of 20). Lane 10
-is the row of that number below, lane 17 the row lane 15 (bit 5 of the Gram bound), top 17 the row
-top 16 and top 103 the row top 104, the same mutations under other numbers. Top 28 is the mutation
-of row top 30 on lane 3's gain exponents; the frame cycles in that row are those of the schedule at
-7c188a5 and were not traced again on the schedule of the cross exponents. In the top's check at
-6cf36b7 survivor 29 also remained (bit 3 of one input's leading-one position held at 1 where lane
-1's exponent unit takes the largest of its inputs), and the check failed at 25 of 30. The top's
-extreme run now ends with drawn REs whose LLRs change under that mutation at each input (see
-"Verification" under the lane datapath), and from 05fe674 the run ``extreme`` catches it.
+In ``make ci`` at commit 05fe674 the lane's check leaves 10 and 17 of its whole draw (28 of 30) and
+95 and 103 of its control draw (18 of 20), and the top's leaves 3, 14, 17 and 28 of its whole draw
+(26 of 30) and 103 of its control draw (19 of 20). Several are mutations of the rows further below
+under other numbers. Lane 10 is the row of that number, lane 17 the row lane 15 (bit 5 of the Gram
+bound), top 17 the row top 16 and top 103 the row top 104. Top 28 is the mutation of row top 30 on
+lane 3's gain exponents, whose frame cycles are those of the schedule at 7c188a5 and have not been
+traced on the present schedule. The top's extreme run ends with drawn REs whose LLRs change when
+bit 3 of one input's leading-one position is held at 1 where lane 1's exponent unit takes the
+largest of its inputs (see "Verification" under the lane datapath), so the run ``extreme`` catches
+that mutation, survivor 29 of the top's check at 6cf36b7.
 
 ==============  ==========================================  ============================================
 survivor        change                                      why no port shows it
@@ -98,32 +97,33 @@ top 14          the enable of regroup memory h0_m2 held     not traced
                 at 1
 ==============  ==========================================  ============================================
 
-The rows below are those of earlier draws.
+The rows below come from earlier draws and carry their numbers in those draws.
 
 Lane survivor 1 of ``make ci`` at commits 4c9f7da and 7c188a5 holds bit 40 of unit 0's saturation mask off. Unit
 0's accumulator is 47 bits on the lane RTL with per-pass Schur exponents, and the mask's bit 40
 decides a result only where the last pass forms entry (0, 1) of the inverse with an output shift of
-11 and holds it, which no drawn RE does. The extreme set therefore ends with four REs built for
-that case (see "Verification" under the lane datapath). The engine's unit bench mismatches on each
+11 and holds it, which no drawn RE does. The extreme set therefore holds four REs built for that
+case (see "Verification" under the lane datapath). The engine's unit bench mismatches on each
 of them with the mutant on, and sign-off's mutants check in ``make function-lane`` at commit
 4759a17 counts it caught by the lane bench's run ``extreme``, with 27 of 30 and 20 of 20 in control
 logic.
 
 Top survivor 21 (run ``release-2.0-attempt-5``) inverts bit 1 of the bit-index constant 24 in lane
 3's ``lane_inverse_exponent``. The leading one of the first inverse diagonal, (G^-1)_00, a wide word
-with no shift, then reads 26 when it lies at bit 24. Where that diagonal is the largest unscaled one,
-the block exponent en rises by 2 and the normalised inverse (gi) loses two bits, which x and e carry
-into the LLRs. An emulation of the mutant in the model changed the LLR word of 341 of 120,000 drawn
-REs (i.i.d., Kronecker at rho = 0.5 to 0.99, and extreme). The ten top runs held five such REs, all
-of them dealt to other lanes. The top bench's run ``extreme`` now ends with a block of four copies
-of one drawn RE (Kronecker, rho = 0.95, 256-QAM, 29.8 dB, sigma^2 of 1 LSB), so that each lane gets
-one. On that run's mutated netlist the bench fails ``extreme`` with the mutant on, at two LLR beats
-of lane 3's copy, and passes every run with no mutant. Sign-off's mutants check at commit 4efd9f9
-(``--only design,mutants``) counts it caught by ``extreme``, with 27 of 30 and 19 of 20 at the top.
+with no shift, then reads 26 when it lies at bit 24. Where that diagonal is the largest unscaled
+one, the block exponent en rises by 2 and the normalised inverse (gi) loses two bits, which x and e
+carry into the LLRs. An emulation of the mutant in the model changed the LLR word of 341 of 120,000
+drawn REs (i.i.d., Kronecker at rho = 0.5 to 0.99, and extreme). The ten top runs held five such
+REs, all of them dealt to other lanes. The top bench's run ``extreme`` therefore holds a block of
+four copies of one drawn RE (Kronecker, rho = 0.95, 256-QAM, 29.8 dB, sigma^2 of 1 LSB), so that
+each lane gets one. On that run's mutated netlist the bench fails ``extreme`` with the mutant on, at
+two LLR beats of lane 3's copy, and passes every run with no mutant. Sign-off's mutants check at
+commit 4efd9f9 (``--only design,mutants``) counts it caught by ``extreme``, with 27 of 30 and 19 of
+20 at the top.
 
 For the others no stimulus at the level's pins was found, or none exists, for the reasons below.
-They stay survivors, and the draw is not changed. Lane survivors 3, 10 and 15 are those of
-``make function-lane`` at commit 4759a17, where 15 was numbered 14 at commit 4c9f7da.
+They stay survivors, and the draw is not changed. Lane survivors 3, 10 and 15 carry their numbers
+in ``make function-lane`` at commit 4759a17.
 
 ==============  ==========================================  ============================================
 survivor        change                                      why no port shows it
@@ -199,13 +199,13 @@ top 104         lane 1's even-beat enable stuck on          it needs a cycle wit
                                                             in the cycle that beat 2 is there
 ==============  ==========================================  ============================================
 
-The top's rows are the survivors of ``make ci`` on a clean clone at commit 7c188a5. They are the
-mutations that survived as top 3, 16, 29 and 103 at commit 5e0d1e4, drawn again under other numbers
-after the lane's RTL changed. The frame cycles of top 4 and top 30 are those of the schedule at
-7c188a5, read from monitors in a copy of the lane engine under its unit testbench. With top 4 or top
-30 applied by hand to such a copy, the engine testbench matched all 680 REs, random and extreme,
-with and without 30% gaps. With top 104 applied to a copy of the lane queue, the queue and LLR
-return testbench, which pauses the feed inside REs, failed for seeds 1 to 3.
+The top's rows are the survivors of ``make ci`` on a clean clone at commit 7c188a5, the same
+mutations as top 3, 16, 29 and 103 at commit 5e0d1e4. The frame cycles of top 4 and top 30 are those
+of the schedule at 7c188a5, read from monitors in a copy of the lane engine under its unit
+testbench. With top 4 or top 30 applied by hand to such a copy, the engine testbench matched all 680
+REs, random and extreme, with and without 30% gaps. With top 104 applied to a copy of the lane
+queue, the queue and LLR return testbench, which pauses the feed inside REs, failed for seeds 1 to
+3.
 
 These arguments come from the RTL, the schedule, emulations of the mutated logic in the model and
 short simulations of mutated copies. None of them is a formal proof.
@@ -221,10 +221,10 @@ session loads one corner, as the command does. Four sessions run, ``func`` and `
 and at FF, and each judges setup and hold.
 
 The kit's clock gate (ICG) gives its falling arc a condition under which OpenSTA drops the default
-arc when the enable or the test enable is held at 1. In shift mode the gate would then pass no rising
-edge and 20,971 endpoints of the placed design went untimed. The script therefore reads a run-time
-copy of the kit's sequential libraries without that condition, and fails if the kit's file no longer
-holds it.
+arc when the enable or the test enable is held at 1. In shift mode the gate would then pass no
+rising edge, and 20,971 endpoints of the placed design would go untimed. The script therefore reads
+a run-time copy of the kit's sequential libraries without that condition, and fails if the kit's
+file no longer holds it.
 
 A session fails on a negative worst slack, on a side with no timed path, on a net without
 parasitics, on a path between two clocks that is timed on their edges instead of a path delay of
@@ -248,24 +248,23 @@ The top's port budgets count from the register nearest the mean clock arrival of
 registers, as at the top's sign-off, where the lanes are timing views and the memories are left
 out. Read flat, the lanes' registers would join that mean, since most registers are theirs, and
 their clocks arrive earlier. On the build of run ``release-2.0-attempt-3`` the mean of
-``clk_core`` at SS was 479.8 ps over the top's 4,132 registers, as at sign-off, and 435.8 ps over
-all 36,064, and the flat check missed hold on the top's scan inputs by 23.5 ps where sign-off met
-it by 18.8 ps. The script therefore reads a copy of the SDC in which ``top_mean_arrival``
+``clk_core`` at SS is 479.8 ps over the top's 4,132 registers, as at sign-off, and 435.8 ps over
+all 36,064, which turns a hold margin of 18.8 ps at sign-off into a miss of 23.5 ps on the top's
+scan inputs. The script therefore reads a copy of the SDC in which ``top_mean_arrival``
 (``scripts/flat_timing.tcl``) stands for the helper's ``at_mean_arrival``. It applies the helper's
 rule to the top's own registers, and each session logs the register it chose with both means. A
 net that crosses a lane's edge is timed with both its parts, the lane's from the lane's SPEF and
 the top's from the top's, which the self-test shows with a slow wire on each side of such a net.
 
-Before the levels are routed, ``make flat-timing-placed`` times the placed databases in the same
-way, with parasitics estimated from placement and ideal clocks, since neither level has a clock tree
-yet. Its figures are estimates.
+``make flat-timing-placed`` times the placed databases in the same way, with parasitics estimated
+from placement and ideal clocks, since a placed level has no clock tree. Its figures are estimates.
 
 Results on the placed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No level is routed yet, so no own check has run on final views. We ran each one on the placed
-databases of the run records "Lane placement 03" and "Top placement 02", on netlists written from
-them, and the bench figures on the bench logs of ``make function-top``:
+Each own check also runs on placed databases. On those of the run records "Lane placement 03" and
+"Top placement 02", on netlists written from them, and with the bench figures on the bench logs of
+``make function-top``, they gave:
 
 ======================  ==========================================================================
 check                   placed result
@@ -281,13 +280,13 @@ SLVT share              PASS, 16.63% of 81,260 cells in the lane and 15.95% of 3
 no 256x128              PASS on both netlists and the kit copy
 lane scan shift         PASS, 16 chains, 9,131 flops, 4.5 minutes
 top scan shift          PASS, 76 chains through the top's ports, 41,818 flops, 21 minutes
-flat timing             FAIL, as expected before the clock tree and hold repair (placement
-                        parasitics, ideal clocks): setup WNS 0.5 ps at SS and hold WNS 11.2 ps,
+flat timing             FAIL before the clock tree and hold repair (placement parasitics, ideal
+                        clocks): setup WNS 0.5 ps at SS and hold WNS 11.2 ps,
                         hold WNS -12.3 ps at FF (TNS -4,391 ps in func) on the write data pins
                         of the lanes' queue memories, shift setup WNS 562 ps at SS. Across a
                         lane's pins setup holds by 11.1 ps at SS (lane 3's LLR return into
                         ``u_lane_return3``) and hold by 15.6 ps at FF
-ir_drop_split           not run: neither level has a sign-off report with a drop figure
+ir_drop_split           not run: a placed level has no sign-off report with a drop figure
 ======================  ==========================================================================
 
 Self-tests
@@ -310,7 +309,9 @@ ir-drop-split-selftest         a top at 2.2% with a lane at 0.9%, a report witho
 lane-final-floorplan-selftest  a signal wire along a reserved M6 track
 top-floorplan-selftest         a lane moved 10 um east, a lane flipped to face north, a strap
                                over a lane off its free M6 tracks
-scan-shift-selftest            as before, and a top with escaped chain nets beside a block
-                               netlist with escaped names of its own, which must pass
+scan-shift-selftest            a flop left in functional mode, a clock gate that stays closed in
+                               shift, a fork in a chain, a chain of 601 flops, and a top with
+                               escaped chain nets beside a block netlist with escaped names of
+                               its own, which must pass
 signoff-summary-selftest       an own check that fails without a row in the pending list
 =============================  ==================================================================
