@@ -10,7 +10,7 @@ clock pins, resets and scan chains.
 
 The packet formats, the readout order and the cycle behaviour at the ports are stated in the
 interface document and are not repeated here. Every figure below that comes from a layout run
-stands in the table under "Figures of the current build", with the run that gave it, so that a new
+stands in the table under "Figures of release 1.1", with the run that gave it, so that a new
 build changes them in one place. The latency figures, which come from the bench, stand with their
 measurement.
 
@@ -212,7 +212,7 @@ on them in the final top. That check covers only the tracks over the lanes. In t
 the side strips of the lane row the top's own M6 straps and a few of its signal wires lie on some of
 these tracks, so a bus that must run the whole width on one track meets them there (on the top of
 ``top-route-05``, 92 of the 798 tracks were crossed by supply straps and 32 by signal wires, counted
-on its final database; not counted again on the current build).
+on its final database; not counted on later builds).
 
 Power
 -----
@@ -303,8 +303,7 @@ Further notes on the folder:
   each cell of the lane (the lane itself, its vias and the kit cells that it places) equals the one in
   the lane's own GDS, shape for shape and as often; ``make handoff`` checks both
   (``flow/scripts/handoff_gds.py``). A stream merge with the kit's library or the lane's GDS therefore
-  finds no conflicting cell. In release 1.0 and up to run ``signoff-03`` the top's GDS held the
-  lane's kit cells and the vias that both levels define twice, each shape doubled.
+  finds no conflicting cell.
 * The three SPEF files of a level are the same, since the kit has one set of extraction rules.
 * The plain SDC of each mode is resolved at SS, so its reference registers for the port budgets are
   those nearest the mean clock arrival at SS.
@@ -315,18 +314,14 @@ Flat timing and the lane's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off times the top through the lane's views, so the project also times both levels flat in
-OpenSTA with the lanes' own netlists and parasitics (``make top-flat-timing``). On the top of run
-``top-route-05``, built before the early derate on the lane views, the two disagreed at lane 1's
-LLR outputs into the top's return buffer (``u_lane_return1``) at FF: the view met hold there at
-+10.0 ps while flat timing missed it by 7.3 ps. On the top of sign-off run ``signoff-01``, built
-with the derate, flat hold is met at every corner and mode, +13.2 ps at FF through the lanes' ports
-and +3.7 ps inside a lane. Flat setup at SS (-6.3 ps) missed on the same egress paths as sign-off
-(-7.3 ps through the views). On the top of sign-off run ``signoff-02``, whose ECO counts the port
-budgets from the register that sign-off counts them from, flat timing passes at every corner and
-mode: setup +5.5 ps at SS, hold +3.7 ps at FF inside a lane and +5.3 ps through the lanes' ports.
-On sign-off run ``signoff-03`` and on release 1.1 (run ``release-1.1``), each with every stage
-from a clean build, flat timing passes again: setup +23.9 ps at SS, hold +3.6 ps at FF inside a
-lane and +5.7 ps through the lanes' ports. The figures are with the others.
+OpenSTA with the lanes' own netlists and parasitics (``make top-flat-timing``). Without the early
+derate on the lane views the two disagree at the lanes' outputs. On the top of run
+``top-route-05`` lane 1's LLR outputs into the top's return buffer (``u_lane_return1``) met hold at
+FF at +10.0 ps through the view and missed it by 7.3 ps flat. With the derate, and with the ECO
+counting the port budgets from the register that sign-off counts them from, flat timing passes at
+every corner and mode on release 1.1 (run ``release-1.1``, as on ``signoff-03``): setup +23.9 ps
+at SS, hold +3.6 ps at FF inside a lane and +5.7 ps through the lanes' ports. The figures are with
+the others.
 
 Kit
 ---
@@ -383,27 +378,24 @@ idle-lane latency       at most 236 cycles (3T + 20)  190
 loaded latency          at most 307 cycles (4T + 19)  261
 ======================  ============================  ========
 
-These figures come from the two lines above at commit 7c891c7, on the RTL with Verilator 5.046,
-and the figure check passed (inversion 72 of 72 cycles, 47.76 M RE/s). The same figures came from
-``make ci`` at 1ad6994 and from the top's sign-off run of ``top-route-05`` (commit 8f91273), whose
-gate simulations of the synthesised and the final netlist, from three random starts and from all
-ones each, printed 190 and 261 as well. The top's sign-off in runs ``signoff-01`` (commit 938c118, release 1.0),
-``signoff-02`` (commit b927f06), ``signoff-03`` (commit 1765d89) and ``release-1.1`` (commit
-8871b54, release 1.1) gave 190 and 261 again, and the figure check passed in each. The bench runs the ingress clock at one fixed phase to the
-core clock and the FIFO crossing varies by up to one core cycle with that phase, so another phase
-can read one cycle more.
+These are release 1.1's figures: the top's sign-off in run ``release-1.1`` (commit 8871b54) gave
+190 and 261, as in runs ``signoff-01`` to ``signoff-03``, and the figure check passed in each. The
+two lines above gave the same on the RTL at commit 7c891c7 with Verilator 5.046 (inversion 72 of
+72 cycles, 47.76 M RE/s), and so did the gate simulations of the synthesised and the final netlist
+in the top's sign-off run of ``top-route-05`` (commit 8f91273), from three random starts and from
+all ones each. The working tree, which is not signed off, measures 180 and 251 in ``make ci`` at
+05fe674. The bench runs the ingress clock at one fixed phase to the core clock and the FIFO
+crossing varies by up to one core cycle with that phase, so another phase can read one cycle more.
 
 Open items
 ----------
 
-Release 1.0 (``signoff-01``) was not signed off: its top missed setup at SS by 7.3 ps on six
-registers of ``u_egress.skid_beat``, reached from ``m_axis_llr_tready``, while the flow read
-+1.3 ps, because the flow counted the port budgets from a register that the clock-tree stage had
-chosen and sign-off from another, whose clock came 8.6 ps later. Release 1.1 (commit 8871b54, run
-``release-1.1``, ``make signoff`` from a clean build in one piece) is signed off: both levels give
-SIGNOFF PASS with ``record`` passing, and every own check passes, flat timing included. The release
-2.0 candidate is not signed off. Its last run, ``release-2.0-attempt-5`` (``make signoff`` from a
-clean build at 5803cf7, one start, before the exponents of the inversion's pass loop), failed both levels' sign-off (lane: rtl and clocks; top: clocks on one clock pin's slew at TT, and levels) and passed flat timing. ``signoff/pending`` lists:
+Release 1.1 (commit 8871b54, run ``release-1.1``, ``make signoff`` from a clean build in one piece)
+is signed off: both levels give SIGNOFF PASS with ``record`` passing, and every own check passes,
+flat timing included. The working tree is not signed off. Its last ``make signoff``, run
+``release-2.0-attempt-5`` at 5803cf7, on formats without the exponents of the inversion's pass
+loop, failed both levels' sign-off (lane: rtl and clocks; top: clocks on one clock pin's slew at
+TT, and levels) and passed flat timing. ``signoff/pending`` lists:
 
 =====================  ==========================================================================
 key                    item and figure
@@ -429,17 +421,25 @@ model_agreement        ``make model-agreement`` fails on 2 of 109 large LLRs of 
 mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port register,
                        ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
                        from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps), in
-                       ``release-2.0-attempt-5``. The lane's ECO now balances its port registers'
-                       clocks as the top's does. No routed lane has been signed off with it.
+                       ``release-2.0-attempt-5``. The lane's ECO balances its port registers'
+                       clocks as the top's does, but no routed lane has been signed off with it.
 mimodet_lane:rtl       14 of 9,076 registers' next states differed from the RTL in
                        ``release-2.0-attempt-5``: synthesis named the flops of the Gram exponent's
                        ``window_q`` and ``ctx_t`` by rows of a widened memory, so sign-off paired
-                       flops of other words and bits by name. The RTL now keeps their names
-                       through synthesis, and the check on a synthesised lane finds neither. The
-                       row stays until a sign-off run of a final netlist passes.
+                       flops of other words and bits by name. The RTL keeps their names through
+                       synthesis, and the check on a synthesised lane finds neither. The row
+                       stays until a sign-off run of a final netlist passes.
+mimodet:clocks         Slew 186.9 ps against 60 ps at TT on the clock pin of
+                       ``u_reset.u_ingress_to_core_sync.stage1`` in ``release-2.0-attempt-5``,
+                       hung by the clock tree stage on a net that drives 22 leaf buffers. The
+                       ECO of both levels gives every register clock pin over 60 ps at SS a
+                       buffer of its own, which left 12.8 ps at that pin in an ECO session on
+                       that run's routed top (estimated wires). No routed top has been signed
+                       off with it.
+mimodet:levels         The top's ``levels`` check fails with the lane's report.
 =====================  ==========================================================================
 
-The README lists three more:
+Also open, outside ``signoff/pending``:
 
 * The ECO stage of each level routes again only the changed nets and the nets whose wires meet a
   pin away from its access points, and repairs hold with 10 ps more uncertainty below the clock
@@ -462,12 +462,11 @@ views of 0.84 and manifests that name the commit with a clean working tree. Ever
 equals that of ``signoff-03`` (commit 1765d89). Its lane has the figures of ``lane-route-03``
 again. The latency figures are under "Latency measurement".
 
-The working tree holds the release 2.0 candidate, which changes the lane's fixed-point formats, adds
-the LLR weight's and the Gram matrix's exponents and the exponents and 19-bit words of the
-inversion's pass loop in the lane, gives the pad RE an LLR scale of 0 in the top's scaler, and keeps
-the lane's outline, pins and views' interface. No run of it is signed off (the last is
-``release-2.0-attempt-5``, ``runs/release-2.0-attempt-5.rst``), so the views to integrate are
-still release 1.1's, built by ``make signoff`` and ``make handoff`` at commit 8871b54.
+The working tree changes the lane's fixed-point formats for correlated channels (the exponents of
+the LLR weight and the Gram matrix, the exponents and 19-bit words of the inversion's pass loop and
+the cross exponents), gives the pad RE an LLR scale of 0 in the top's scaler, and keeps the lane's
+outline, pins and the views' interface. It is not signed off, so the views to integrate are release
+1.1's, built by ``make signoff`` and ``make handoff`` at commit 8871b54.
 
 =================================================  ===============================
 figure                                             value (``release-1.1``)
