@@ -68,7 +68,7 @@ way.
        next edge, so the source counts a transfer that the logic drops. With clk_core stopped in reset,
        m_axis_llr_tvalid sits at a random level.
      - serious
-     - Superseded by R17: both ports now come from registers that fall at the third edge of their own
+     - Superseded by R17: both ports come from registers that fall at the third edge of their own
        clock, and a beat taken at the first three edges is part of the documented reset loss. With a
        clock stopped, the reset must be held until that clock has run five edges. Clock-gate enables
        are forced on during reset.
@@ -133,7 +133,7 @@ way.
      - serious for verification
      - The collector writes each half through a constant index. Rebuilt the same way as the mutant
        runs, the top then gives the RTL's results (9 of 10 runs, stall_reset failing as on the RTL).
-     - Sign-off's mutants check of the top, not yet run on the fix; gate simulation.
+     - Sign-off's mutants check of the top (run ``release-1.1``); gate simulation.
    * - R14
      - A normalising shift taken from y alone on a correlated channel with cancelling symbols (QPSK,
        H = 0.25 everywhere plus 0.05 on the diagonal, x = (a, -a, a, -a)): y = 0.05x, the shift is 4,
@@ -141,9 +141,9 @@ way.
      - none as stated
      - None needed. The lane takes its shift k from H and sigma^2 alone and absorbs the top's shift, so
        G peaks at 0.14 of its bound on this case and at 0.43 over all correlated cases, and neither G nor
-       z saturates. The width study found a different weakness on correlated channels, which
-       release 2.0 narrows by formats (section "Correlated channels"); its in-range holds stay
-       open under ``correlated_widths``. The agreement with floating point is stated for REs with
+       z saturates. The width study shows a different weakness on correlated channels, which the
+       lane's formats narrow (section "Correlated channels"). Its in-range holds stay open under
+       ``correlated_widths``. The agreement with floating point is stated for REs with
        sigma^2 of 1 LSB or more, and noiseless near-singular REs are listed.
      - Width study, section "Correlated channels", and ``make correlated-widths``; the extreme
        run's correlated, Kronecker and bound REs, bit-exact; ``make model-agreement``.
@@ -181,7 +181,7 @@ way.
        a complete RE. A rule that drops beats up to the next RE boundary would discard both.
      - none in the design
      - Already handled: after either reset the assembler takes the first beat as the start of an RE or
-       packet, and only the rest of a cut RE is dropped, by the tlast rule. The interface now says so.
+       packet, and only the rest of a cut RE is dropped, by the tlast rule. The interface says so.
      - Bench run ``reset`` (a packet and an RE in the first cycle after each reset).
    * - R19
      - The lane ports have no timing budgets, so the lane and the top could each take 662 ps of the
