@@ -35,7 +35,7 @@ KIT_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # The lane also maps to the kit's fractional cells (xp33 to xp67), less the two-input NAND, NOR,
 # XOR and XNOR. With them the pass loop's exponents and 19-bit words fit the outline frozen at RTL
-# freeze. With every fractional cell the lane placed under the floorplan check's 51% in CI.
+# freeze. With every fractional cell the lane places under the floorplan check's 51% in CI.
 LANE_DONT_USE := *x1p*_ASAP7* NAND2xp*_ASAP7* NOR2xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* SDF* ICG* \
                  DFFHQx4_ASAP7*
 SLVT_MAX_SHARE := 0.35

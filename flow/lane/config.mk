@@ -20,7 +20,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 # The setup repair at the floorplan sees no wires, so it fixes the worst tenth of the failing
-# endpoints and leaves the rest to placement; at 100% it took 14 minutes on the lane.
+# endpoints and leaves the rest to placement. At 100% it takes about 14 minutes on the lane.
 export TNS_END_PERCENT = 10
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LANE_FLOW_DIR)/post_pdn.tcl

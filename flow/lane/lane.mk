@@ -131,34 +131,26 @@ lane-route: lane-global-route
 	  do-5_route.sdc
 
 # ECO ON THE ROUTED LANE
-# The repairs before detailed routing time the wires from the global route. On the routed lane of
-# run release-2.0-attempt-2 one scan-shift endpoint missed hold at FF by 1.9 ps once extracted (the
-# final report and sign-off alike), so the last misses are repaired on the extracted wires of a copy
-# of the routed lane (flow/scripts/routed_eco.tcl, as at the top). The copy's stage SDC loses its
-# port delays, which the ECO's session sources again on the extracted wires. The hold margin is
-# 6 ps, the most by which hold inside a hardened block read worse in flat timing than in the block
-# alone on this kit in the sign-off tool's notes (signoff help closing: 4 to 6 ps); the top's own
-# check top_flat_timing judges it.
-# The nets on changed cells are routed again, and so are the nets whose first-route wires meet a pin
-# away from its access point (routed_eco.tcl, "PIN MEETINGS"): with only the 250 changed nets, the
-# router of run release-2.0-attempt-4 stopped 4 minutes into its first pass on the SE pin of a scan
-# flop that the ECO had not touched (u_engine/gen_mac[1].u_mac/c_s2[5], DRT-1231, no access point),
-# where such a wire ended (run record eco-route-01). The registers below a clock net that is timed
-# on estimates or routed again take ECO_CLOCK_HOLD_MARGIN more hold uncertainty in the repair.
-# The setup margin, in ps, covers the wires routed again, which are timed on estimates until the
-# final extraction: in release-2.0-attempt-4 a full reroute took the lane's worst setup at SS from
-# +4.4 ps on the routed lane's extracted wires to -2.2 ps in the final report, and the ECO, with no
-# margin, had repaired no setup. The hold repair also keeps this margin: it backs out a hold buffer
-# that takes the worst setup below it.
+# The repairs before detailed routing time the wires from the global route, and extracted wires can
+# still miss hold by a few ps, so the last misses are repaired on the extracted wires of a copy of
+# the routed lane (flow/scripts/routed_eco.tcl, as at the top). The copy's stage SDC loses its port
+# delays, which the ECO's session sources again on the extracted wires.
+# The hold margin is 6 ps, the most by which hold inside a hardened block reads worse flat than in
+# the block alone on this kit (signoff help closing: 4 to 6 ps), and top_flat_timing judges it. The
+# setup margin covers the wires routed again, which are timed on estimates until the final
+# extraction. The hold repair keeps it too and backs out a hold buffer that takes the worst setup
+# below it. Both in ps.
+# Besides the nets on changed cells, the nets whose first-route wires meet a pin away from its access
+# points are routed again, because the router stops on them with DRT-1231 (routed_eco.tcl, "PIN
+# MEETINGS"). The registers below a clock net that is timed on estimates or routed again take
+# ECO_CLOCK_HOLD_MARGIN more hold uncertainty in the repair.
 LANE_ECO_HOLD_MARGIN = 6
 LANE_ECO_SETUP_MARGIN = 10
-# Port registers are balanced as at the top (flow/scripts/eco_clocks.tcl). Sign-off holds each
-# within 5% of the period (58.1 ps) of the registers' mean clock arrival at every corner, and in run
-# release-2.0-attempt-5 one register reached from rst_core_n, behind the clock tree stage's buffer
-# for far sinks, read 63.7 ps late at SS. The ECO acts on a register more than 40 ps from the mean at
-# SS, which leaves half a delay cell (about 10 ps) and 8 ps for the new wires, timed on estimates
-# until the final extraction. A late register climbs the tree to a net ahead of the mean and takes
-# delay cells from there (ECO_ADVANCE_LATE).
+# Port registers are balanced as at the top (flow/scripts/eco_clocks.tcl), because a register behind
+# the clock tree stage's buffers for far sinks can sit beyond sign-off's 58.1 ps (5% of the period)
+# from the mean. The bound of 40 ps at SS leaves half a delay cell (about 10 ps) and 8 ps for the new
+# wires. A late register climbs the tree to a net ahead of the mean and takes delay cells from there
+# (ECO_ADVANCE_LATE).
 LANE_ECO_PORT_BOUND = 40
 LANE_ECO_DIR = $(LANE_DIR)/eco
 LANE_ECO_RESULTS = $(LANE_ECO_DIR)/results/asap7/$(LANE)/base
@@ -221,14 +213,11 @@ lane-views: kit lane-final
 	  $(call lane_views,$(LANE_OUT)/final.odb,$(LANE_OUT)/final.spef,$(LANE_OUT),$(LANE_DIR),2)
 
 # EARLY VIEWS FOR THE TOP
-# The top's stages up to its detailed route read these, written from the globally routed lane with
-# its wires estimated from placement, so that they run beside the lane's detailed route. The early
-# abstract is written by the same script from the same outline, pins, macros and grid, and on
-# sign-off run signoff-01's lane it was byte for byte the routed lane's abstract; the top's ECO
-# stage, the first to read the routed lane's views, fails unless the two are equal
-# (flow/scripts/same_abstract.sh), since the top's database keeps the abstract that its floorplan
-# read. The early clock-to-output read 556.7 ps at SS and 334.2 ps at FF against 520.9 and 307.0 ps
-# on the routed lane, and the lane's clock tree latency 339.0 against 331.3 ps at SS.
+# Written from the globally routed lane with its wires estimated from placement, so that the top's
+# stages up to its detailed route run beside the lane's detailed route. The early abstract comes from
+# the same script, outline, pins, macros and grid as the routed one. The top's database keeps the
+# abstract that its floorplan read, so the top's ECO stage fails unless the two are equal
+# (flow/scripts/same_abstract.sh).
 LANE_EARLY_DIR = $(LANE_DIR)/early
 LANE_EARLY_VIEWS = $(LANE_EARLY_DIR)/$(LANE).lef $(LANE_EARLY_DIR)/$(LANE)_ss.lib \
                    $(LANE_EARLY_DIR)/$(LANE)_tt.lib $(LANE_EARLY_DIR)/$(LANE)_ff.lib

@@ -15,8 +15,8 @@ export CLOCK_TREE_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
 # The hook gives a buffer of its own to each group of clock sinks farther than this from their
-# driver (x plus y, in um). In the release 2.0 lane, registers 20 to 26 um from their leaf buffer read
-# 30 to 46 ps of clock slew at TT, and two at 24.5 um behind a longer wire 66 ps (limit 60).
+# driver (x plus y, in um). Registers 20 to 26 um from their leaf buffer can read up to 66 ps of
+# clock slew at TT, over sign-off's 60 ps.
 export CLOCK_LEAF_REACH = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 # Every failing endpoint is repaired from the tree on, where the floorplan took a tenth.
@@ -29,8 +29,8 @@ export TNS_END_PERCENT = 100
 # more wire, so that the detailed router finds the pin layers less crowded.
 export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.60 M3 0.45 M4 0.30 M5 0.20 M6 0.15
 export MIN_CLK_ROUTING_LAYER = M4
-# The repair after global route aims 15% under the slew limit. Without it, six multiplier pins
-# came out at 329 ps against 320 ps on the extracted lane (lane route 02).
+# The repair after global route aims 15% under the slew limit, because the extracted wires read
+# slower than global route's estimate and multiplier pins end a few ps over 320 ps without it.
 export SLEW_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 

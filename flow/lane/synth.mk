@@ -31,8 +31,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-# The engine's schedule tables are read-only and become logic. Yosys infers them as ROMs, and at
-# 8 multipliers a unit's table came to 128 rows of 41 bits, over the stock bound of 4096 bits.
+# The engine's schedule tables are read-only and become logic. Yosys infers them as ROMs, and a
+# unit's table at 8 multipliers (128 rows) exceeds the stock bound of 4096 bits.
 export SYNTH_MEMORY_MAX_BITS = 8192
 export SYNTH_MINIMUM_KEEP_SIZE ?= 1000
 export ABC_CLOCK_PERIOD_IN_PS = 1162.57
