@@ -183,8 +183,8 @@ flat-timing-selftest: kit
 # SCAN SHIFT ON THE FINAL NETLISTS
 # The flow's final netlists, which sign-off's layout/final.v repeats byte for byte, so that the check
 # can run beside sign-off. The top's run fills in the four lanes from the lane's final netlist, so
-# every lane chain shifts through the top's scan ports. On the placed levels Icarus took 21 minutes
-# for it, so the top gets an hour and a half.
+# every lane chain shifts through the top's scan ports. Icarus takes about 21 minutes on the placed
+# levels, so the top gets an hour and a half.
 FINAL_TOP_NETLIST ?= $(BUILD_ROOT)/mimodet/out/final.v
 FINAL_LANE_NETLIST ?= $(BUILD_ROOT)/mimodet_lane/out/final.v
 

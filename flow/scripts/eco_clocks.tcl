@@ -1,13 +1,12 @@
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 
 # DELAY CELLS ON THE ROUTED DATABASE
-# The clock tree stage sizes a chain from its first cell alone. On the routed top that reading went
-# wrong twice in run release-2.0-attempt-3: the new nets had no wires, and the clock net's extracted
-# wire to the register no longer reached the cell that took its place, so the first cell read 8.8 ps
-# at u_collector/write_data[0] and the routed chain of six added about 124 ps. Here every cell is
-# legalised as soon as it is placed and its nets are estimated from placement, and the chain is timed
-# from the first cell's input to the clock pin. Cells are added until the chain is within half a
-# step of the gap. This replaces the clock tree stage's procedure in the ECO's session only.
+# The clock tree stage sizes a chain from its first cell alone. On a routed database that reading is
+# far off, since the new nets have no wires and the clock net's extracted wire ends at the register,
+# not at the cell that takes its place. Here every cell is legalised as soon as it is placed, its
+# nets are estimated from placement, and the chain is timed from the first cell's input to the clock
+# pin. Cells are added until the chain is within half a step of the gap. This replaces the clock tree
+# stage's procedure in the ECO's session only.
 proc delay_clock_pin {iterm pin_name clock early name {estimate 1}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -148,15 +147,13 @@ proc remove_idle_buffers {net} {
 }
 
 # CLOCK PIN SLEW
-# The tree builder can hang a register on a branch net among the next level's buffers. On the
-# routed top of run release-2.0-attempt-5 the first stage of the ingress-to-core reset synchroniser
-# hung on clknet_5_20__leaf_clk_core_regs, a BUFx8 with 22 BUFx8 leaf buffers and 51 fF, 63.5 ps of
-# wire beyond it, and read 199.6 ps at SS and 186.9 ps at TT in sign-off. Every register clock pin
-# over the limit at the slow corner, which reads above the typical one that sign-off judges, gets a
-# delay cell of its own at the pin, before the port registers are balanced. The net that the cell
-# now loads keeps its extracted wires, which ended at the register's pin, so the cell's input is
-# timed without the wire to it (57.4 ps early on that synchroniser). The register's arrival before
-# the cell, less the cell's input arrival, is kept as the pin's lag, which the balancing adds back.
+# The tree builder can hang a register on a branch net among the next level's buffers, where its
+# clock pin can see three times the slew limit. Every register clock pin over the limit at the slow
+# corner, which reads above the typical one that sign-off judges, gets a delay cell of its own at the
+# pin, before the port registers are balanced. The net that the cell loads keeps its extracted
+# wires, which end at the register's pin, so the cell's input is timed without the wire to it. The
+# register's arrival before the cell, less the cell's input arrival, is kept as the pin's lag, which
+# the balancing adds back.
 proc repair_clock_pin_slew {} {
   set repaired 0
   foreach pin [all_registers -clock_pins] {

@@ -1,19 +1,17 @@
 # Runs as the fill step's POST hook on the routed database and writes 6_1_fill.odb in its place.
-# The repairs before detailed routing time the wires from the global route. On the routed top, long
-# repeater nets came out far slower once extracted, so the last slew, setup and hold misses are
-# repaired here on the extracted wires, and only the nets that the repair touches are routed again.
+# The repairs before detailed routing time the wires from the global route, and long repeater nets
+# read far slower once extracted, so the last slew, setup and hold misses are repaired here on the
+# extracted wires, and only the nets that the repair touches are routed again.
 
 # THREADS
-# The timing engine searches arrivals in one thread here. With the 14 threads of the routing
-# stages, its first search on the routed top stopped the session (signal 11, then signal 6 in a
-# second try) in sta::ArrivalVisitor::enqueueRefPinInputDelays, where the port budgets' input
-# delays with -reference_pin are seeded; with one thread the same database and constraints timed
-# through. Timing results do not depend on the thread count, and the detailed router keeps the
-# session's count (ord::thread_count).
+# The timing engine searches arrivals in one thread here, because with the routing stages' 14
+# threads it crashes in sta::ArrivalVisitor::enqueueRefPinInputDelays, where the port budgets' input
+# delays with -reference_pin are seeded. Timing results do not depend on the thread count, and the
+# detailed router keeps the session's count (ord::thread_count).
 sta::set_thread_count 1
 
 # CELLS
-# The fill step, in which this hook runs, bars no cell by itself. Without this the repair took
+# The fill step, in which this hook runs, bars no cell by itself. Without this the repair takes
 # HB1xp67 delay cells as repeaters on long nets.
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -88,11 +86,10 @@ if {[env_var_exists_and_non_empty ECO_DESIGN_TCL]} {
 # On a routed database the first pass of the detailed router sets up every worker, and counts a pin
 # of a routed net wherever the net's wire meets the pin's metal inside the worker's box. It stops
 # with DRT-1231 when that box holds none of the pin's access points. The first route leaves such
-# meetings where a wire ran over a pin's own metal across a worker's edge and the pin closed the
-# connection: an M2 wire of net7659 ended at x = 99.750 um, a worker's edge, on the M2 bar of the SE
-# pin of u_engine/gen_mac[1].u_mac/c_s2[5], whose access points lay 1 um east. Workers are made of
-# whole gcells, so a net keeps its wires only if every gcell that holds such a meeting also holds the
-# pin's preferred access point; otherwise it loses its wires and is routed again from its guides.
+# meetings where a wire runs over a pin's own metal across a worker's edge and the pin closes the
+# connection. Workers are made of whole gcells, so a net keeps its wires only if every gcell that
+# holds such a meeting also holds the pin's preferred access point. Otherwise it loses its wires and
+# is routed again from its guides.
 # The meetings are found before the repair, on the first route's wires.
 # Vias up from a layer below the lowest routing layer stand on access points and are left out.
 proc gcell_spans {grid value} {
@@ -227,11 +224,8 @@ if {![env_var_equals ECO_ROUTE_ALL 1]} {
 # CLOCK NETS TIMED ON ESTIMATES
 # The nets that the clock step changed are timed from placement, and the nets found above are
 # routed again, so every register below such a clock net reads a clock that moves once the lane or
-# top is routed and extracted. On the routed lane of run release-2.0-attempt-5 the clock step hung
-# a BUFx2 on clknet_6_4__leaf_clk_core_regs, the net above the leaf buffer of
-# u_queue/beat_data[108], and three paths from re_data into u_queue/beat_data read hold -2.0 ps at
-# FF in the final report where the ECO, with its 6 ps margin, had read no miss. Hold is repaired
-# against ECO_CLOCK_HOLD_MARGIN ps more of uncertainty at those registers' clock pins.
+# top is routed and extracted, by more than the ECO's hold margin. Hold is repaired against
+# ECO_CLOCK_HOLD_MARGIN ps more of uncertainty at those registers' clock pins.
 proc clock_cone {net} {
   set pins {}
   set nets [list $net]
@@ -373,7 +367,7 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # With ECO_ROUTE_ALL = 1 every signal net loses its wires and is routed again from its guides, which
-# took the lane's ECO 64 minutes of routing in run release-2.0-attempt-5.
+# takes the lane's ECO about an hour of routing.
 if {[dict size $touched]} {
   if {[env_var_equals ECO_ROUTE_ALL 1]} {
     set rerouted 0

@@ -12,9 +12,9 @@ if {[string first $serial_call $script] < 0} {
 
 # ABC SCRIPT
 # The flow's speed script less its buffering and upsizing, which time on no wires. Without them the
-# lane's netlist held 2,761 fewer logic cells (76,721 against 79,482 with every fractional cell),
-# which brought it under sign-off's size limit. The placer's repair buffers and sizes on placed
-# wires instead.
+# lane maps to fewer logic cells (76,721 against 79,482 with every fractional cell in run record
+# pass-loop-precision-03), which keeps it under sign-off's size limit. The placer's repair buffers
+# and sizes on placed wires instead.
 set channel [open $::env(SCRIPTS_DIR)/abc_speed.script]
 set speed_lines [split [string trim [read $channel]] "\n"]
 close $channel

@@ -62,7 +62,7 @@ foreach lane $lanes {
 # gating of s_axis_re_tready are fenced into the band above the lanes. Only the registered FIFO
 # output, the Gray pointers and the reset crossings then run over the lane row. The fence spans the
 # whole band: the global placer counts the fixed cells of the whole core against a fence's own area
-# (GPL-0019), and a fence narrower than about 5,200 um2 made it diverge.
+# (GPL-0019), and a fence narrower than about 5,200 um2 makes it diverge.
 set region [odb::dbRegion_create $block north_band]
 odb::dbBox_create $region [$core xMin] $row_top [$core xMax] [$core yMax]
 $region setRegionType INCLUSIVE

@@ -23,17 +23,17 @@ export TNS_END_PERCENT = 100
 # the block's view, so hold is repaired to 15 ps from the tree on.
 export HOLD_SLACK_MARGIN = 15
 
-# Nets that cross a lane can't take a repeater over it, and on the first routed top extraction read
-# their slew up to 64% above global route's estimate. Slew is repaired to half the limit until the
-# ECO stage, which repairs on extracted wires.
+# Nets that cross a lane can't take a repeater over it, and extraction reads their slew up to 64%
+# above global route's estimate. Slew is repaired to half the limit until the ECO stage, which
+# repairs on extracted wires.
 export SLEW_MARGIN = 50
 
 # LANE-ROW CROSSINGS
 # A net that crosses the lane row gets a buffer in the nearest channel where its far load misses the
 # target, the kit's 320 ps slew limit less the ECO's 15% margin. After the tree the flow measures the
-# slew on placement estimates, which read every crossing of top-route-05 at 150 to 225 ps, while the
-# extracted wires gave up to 1.97 times that (401 against 203 ps). The estimate is therefore
-# multiplied by 2 before it is compared, and the ECO applies the same target to extracted wires.
+# slew on placement estimates, which the extracted wires exceed by up to 1.97 times on these nets.
+# The estimate is therefore multiplied by 2 before it is compared, and the ECO applies the same
+# target to extracted wires.
 export CROSSING_SLEW_TARGET_PS = 272
 export CROSSING_ESTIMATE_FACTOR = 2.0
 export CROSSING_BUFFER = BUFx12f_ASAP7_75t_R

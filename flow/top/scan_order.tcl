@@ -1,7 +1,7 @@
 # CLOCK-GATE GROUPS
 # The top's chains keep the registers of one clock gate together. Stitched by location alone, a
-# chain passed between the FIFO entries' and the assembler slots' gates at almost every step, and the
-# hold repair after the tree then buffered each of those scan inputs. Each chain still takes one
+# chain would pass between the FIFO entries' and the assembler slots' gates at almost every step, and
+# the hold repair after the tree would buffer each of those scan inputs. Each chain still takes one
 # strip of the domain, west to east, and within the strip runs gate by gate, north along the west
 # half of the gate's registers and back south along the east half.
 proc scan::clock_group {inst} {

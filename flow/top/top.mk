@@ -23,9 +23,8 @@ TOP_LANE_VIEWS = $(TOP_LANE_OUT)/mimodet_lane.lef $(TOP_LANE_OUT)/mimodet_lane_s
 # The top up to its detailed route reads the lane's early views, written from the globally routed
 # lane (lane.mk, lane-early-views), so that it runs beside the lane's detailed route; the ECO and
 # everything after it read the routed lane's views. The top's detailed route waits for the lane's
-# detailed route and the lane's ECO, since either of them beside it would need more than the
-# machine's 47 GB (27 and 19 GB for the two routers on signoff-01, and in run
-# release-2.0-attempt-3 the lane's ECO at 31 GB and the top's route at 16 GB left under 1 GB).
+# detailed route and the lane's ECO, since either of them beside it needs more than the machine's
+# 47 GB (the lane's router takes about 27 GB and its ECO 31 GB, the top's router 16 to 19 GB).
 # Without lane.mk the early and the routed views are the same.
 ifdef LANE_STAMPS
 TOP_LANE_EARLY = $(TOP_LANE_DIR)/early
@@ -149,15 +148,13 @@ top-route: top-grt $(TOP_ROUTE_AFTER)
 # from the mean clock arrival at SS and FF for the run record.
 #
 # Port budgets. The flow's stage SDCs carry the port delays with the reference register that the
-# clock tree stage chose on placement estimates (u_readout/beat_data[34] on sign-off run
-# signoff-01). On the routed top that register's clock came 8.6 ps earlier at SS than the one
-# that sign-off chooses on extracted wires, so the flow read the input m_axis_llr_tready 8.6 ps
-# better than sign-off (+1.3 against -7.3 ps). The ECO therefore starts from the routed top's SDC
-# without its port delays, reads the extracted parasitics, and only then sources the SDC, so that
-# the reference register is chosen on the wires that sign-off extracts. Its constraints then stand
-# in for 5_route.sdc in the ECO's folder, from which the flow copies 6_1_fill.sdc and 6_final.sdc.
-# No referenced input delay is replaced in a session, which OpenSTA does not survive (see the
-# signoff helper that the SDC sources).
+# clock tree stage chose on placement estimates, whose clock can differ by several ps from the
+# register that sign-off chooses on extracted wires. The ECO therefore starts from the routed top's
+# SDC without its port delays, reads the extracted parasitics, and only then sources the SDC, so
+# that the reference register is chosen on the wires that sign-off extracts. Its constraints then
+# stand in for 5_route.sdc in the ECO's folder, from which the flow copies 6_1_fill.sdc and
+# 6_final.sdc. No referenced input delay is replaced in a session, which OpenSTA does not survive
+# (see the signoff helper that the SDC sources).
 # The setup margin, in ps, covers the new and resized nets, which are timed on estimates until the
 # final extraction.
 TOP_ECO_SETUP_MARGIN = 5
