@@ -100,13 +100,11 @@ if {$propagated} {
 # PORT BUDGETS
 # Sign-off times the top with the lanes as timing views, so the top's port budgets count from the
 # register nearest the mean clock arrival of the top's own registers, the memories left out. Read
-# flat, the lanes' registers join that mean, and most registers are theirs. On the build of run
-# release-2.0-attempt-3 the mean of clk_core at SS fell from 479.8 ps (the top's 4,132 registers) to
-# 435.8 ps (all 36,064), so the flat run timed the top's scan inputs against budgets that the top
-# was never signed off with, and hold missed by 23.5 ps where sign-off met it by 18.8 ps. The
-# wrapper therefore gives the SDC top_mean_arrival in place of at_mean_arrival. It keeps the
-# sign-off helper's rule, on the top's own registers, and reports the mean of every register beside
-# it.
+# flat, the lanes' registers would join that mean, since most registers are theirs and their clocks
+# arrive earlier, and the top's inputs would be timed against budgets that the top is not signed off
+# with. The wrapper therefore gives the SDC top_mean_arrival in place of at_mean_arrival. It keeps
+# the sign-off helper's rule, on the top's own registers, and reports the mean of every register
+# beside it.
 set memories {fakeram_256x64}
 proc top_mean_arrival {clock} {
   global lanes memories
