@@ -59,6 +59,64 @@ class ScheduleError(Exception):
     pass
 
 
+# The engine forms the exponents that a shared formula adds up in registers, each a cycle ahead of
+# the registers that read it: the context's exponents, and each cross, inverse-entry and product
+# exponent from the context and the registers of the exponents in its rule. A formula's context
+# field is therefore read as many cycles ahead of its shift as registers lie on its way.
+def field_leads(value, stage=0):
+    """context field -> cycles between its read and the shift. stage is the number of cycles ahead of
+    the shift at which the expression is formed; the formula's own sum, at 0, reads the context's
+    exponents from registers formed a cycle ahead."""
+    leads = {}
+    for key in value.terms:
+        if key == 1:
+            continue
+        if key[0] in ("x", "w", "t"):
+            found = field_leads(lp.RULE_OF[key[0]](key[1], key[2]), stage + 1)
+        elif key[0] in ("half", "min", "max"):
+            found = {}
+            for inner in key[1:]:
+                for field, cycles in field_leads(inner, stage).items():
+                    found[field] = max(found.get(field, 0), cycles)
+        else:
+            found = {field: max(stage, 1) for field in lp.fields_of(lp.Expr({key: 1}))}
+        for field, cycles in found.items():
+            leads[field] = max(leads.get(field, 0), cycles)
+    return leads
+
+
+# The filter of one RE runs during the inversion of the next, so it reads the exponents of the last
+# new inverse entries from registers that the engine loads from the inversion's own once a frame.
+CAPTURED = ("-w41", "-w42", "-w43")
+
+
+def read_leads(name):
+    """context field -> cycles ahead of a shared formula's shift at which the engine reads it"""
+    leads = field_leads(lp.FORMULAS[name])
+    if name in CAPTURED:
+        return {field: lead + 1 for field, lead in leads.items()}
+    return leads
+
+
+def filter_capture(s):
+    """The cycle of the RE's timeline in which the filter's registers load the inversion's exponents of
+    the last new inverse entries: the one before the filter's first read of them."""
+    reads = []
+    for index, op in enumerate(s.ops):
+        if op.kind != "mac":
+            continue
+        t = s.time[index]
+        if op.add_dyn in CAPTURED:
+            reads.append(t + ADD_DYN_READ)
+        reads += [t + step + OUT_DYN_READ for step in range(slots_of(op)) if op.out_dyn in CAPTURED]
+    return min(reads) - 1, max(reads)
+
+
+def formula_cycles(name):
+    """The cycles ahead of its shift in which the engine forms a shared formula from the context."""
+    return range(1, max(field_leads(lp.FORMULAS[name]).values()) + 1)
+
+
 # OPERATION FOOTPRINT
 def is_pair(op):
     return op.kind == "mac" and len(op.terms) == 2 and op.phase == "B"
@@ -101,7 +159,10 @@ def context_reads(op, t):
         dyn_reads += [(op.out_dyn, t + step + OUT_DYN_READ) for step in range(slots_of(op))]
         for name, when in dyn_reads:
             if name is not None:
-                reads += [(field, when) for field in dyn_fields(name)]
+                if name in SHARED:
+                    reads += [(field, when - lead) for field, lead in read_leads(name).items()]
+                else:
+                    reads += [(field, when) for field in dyn_fields(name)]
         for source, when in register_reads(op, t):
             if source[0] == "ctx":
                 reads.append((ctx_field(source), when))
@@ -577,16 +638,14 @@ def writer_of(s, name):
 
 
 def build(multipliers):
-    """For each order of phase A, the first schedule by start of the inversion that passes the proof;
-    of these, the one with the lowest latency. Only where no order schedules do the inputs of the
-    Schur exponents get priority."""
+    """For each order of phase A, with and without priority for the inputs of the Schur exponents, the
+    first schedule by start of the inversion that passes the proof; of these, the one with the lowest
+    latency, and of those the one with the fewest accumulator and register bits."""
     use_count(multipliers)
     failures = []
     found = []
     orders = [(order, priority) for priority in (False, True) for order in A_ORDERS]
     for a_order, norm_priority in orders:
-        if found and norm_priority:
-            break
         for b_floor in range(0, INTERVAL[multipliers]):
             try:
                 schedule = Builder(multipliers, b_floor, OFFSET_UNITS[multipliers], a_order, norm_priority).run()
@@ -599,8 +658,15 @@ def build(multipliers):
                 break
             failures.append(problems[0])
     if found:
-        return min(found, key=lambda s: s.result_tau)
+        return min(found, key=lambda s: (s.result_tau, storage_cost(s)))
     raise ScheduleError(f"no schedule for {multipliers} multipliers: {failures[-1]}")
+
+
+# An accumulator bit costs about twenty register bits in cells: six more accumulator bits on one
+# unit of the lane at 8 multipliers synthesise to 632 more cells.
+def storage_cost(s):
+    return (20 * sum(s.accumulator.values()) + lp.LOOP_BITS * s.register_count["reg"]
+            + 30 * s.register_count["wide"])
 
 
 # ACCUMULATOR WIDTH
@@ -923,6 +989,12 @@ def check(s):
     if sigma_s_limit() >= 1 << SIGMA_S_BITS:
         problems.append(f"sigma_s reaches {sigma_s_limit()}, over its {SIGMA_S_BITS} bits")
 
+    # the filter reads the captured exponents before the next capture overwrites them
+    capture, last_read = filter_capture(s)
+    if last_read > capture + t_mod:
+        problems.append(f"filter reads the captured inverse-entry exponents at {last_read}, after the next "
+                        f"capture at {capture + t_mod}")
+
     # inversion within one interval, LLRs before the fourth frame, whose start the engine no longer tracks
     b_ops = [i for i, op in enumerate(ops) if op.phase == "B"]
     start = min(s.time[i] for i in b_ops)
@@ -993,6 +1065,8 @@ def shared_formulas(phase="B"):
 
 
 SHARED = {name: phase for phase in ("B", "C") for name in shared_formulas(phase)}
+if tuple(shared_formulas("C")) != CAPTURED:
+    raise SystemExit(f"the filter alone reads {shared_formulas('C')}, the engine captures {CAPTURED}")
 SLOTS = ["e1", "e2", "e3", "e4", "mu0", "mu1", "mu2", "mu3", "ee0", "ee1", "ee2", "ee3", "en"]
 SAT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 0, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 2, lp.SAT_LLR: 3}
 LIMIT_CODE = {lp.SAT_WORD: 0, lp.SAT_LOOP: 3, lp.SAT_WIDE: 1, lp.SAT_POSITIVE: 0, lp.SAT_LLR: 2}  # 18, 19, 30, 6 bits
@@ -1061,7 +1135,7 @@ def tables(s, code):
     t_mod = s.interval
     ops = s.ops
     out = {"s0": {}, "s1": {}, "s2": {}, "term": {}, "s3": {}, "s4": {}, "limit": {}, "recip1": {}, "recip2": {},
-           "norm1": {}, "norm2": {}, "demap1": {}, "demap2": {}, "write": {}, "phase_b": {}, "phase_c": {}}
+           "norm1": {}, "norm2": {}, "demap1": {}, "demap2": {}, "write": {}, "phase_b": {}}
     lists = {}
 
     def listed(key, item, first=None):
@@ -1077,12 +1151,22 @@ def tables(s, code):
         out["write"][key] = listed(("writers", where), writer) + 1
 
     def shared_read(name, when):
-        if name in SHARED:
-            copy = copy_at(s, when)
-            table = out["phase_b" if SHARED[name] == "B" else "phase_c"]
-            if table.setdefault(when % t_mod, copy) != copy:
+        # each stage forms the formula from the copy that the table names for its cycle
+        if SHARED.get(name) != "B":
+            return
+        for lead in formula_cycles(name):
+            copy = copy_at(s, when - lead)
+            if out["phase_b"].setdefault((when - lead) % t_mod, copy) != copy:
                 raise ScheduleError(f"two context copies read phase {SHARED[name]} formulas in frame cycle "
-                                    f"{when % t_mod}")
+                                    f"{(when - lead) % t_mod}")
+
+    capture = filter_capture(s)[0]
+    for name in CAPTURED:
+        for lead in formula_cycles(name):
+            copy = copy_at(s, capture - lead)
+            if out["phase_b"].setdefault((capture - lead) % t_mod, copy) != copy:
+                raise ScheduleError(f"the filter's capture meets another copy's inversion formulas in frame cycle "
+                                    f"{(capture - lead) % t_mod}")
 
     for index, op in enumerate(ops):
         t = s.time[index]
@@ -1256,6 +1340,7 @@ def emit_package(schedules, path):
     array("INTERVAL", [s.interval for s, _, _ in variants])
     array("MAC_STAGES", [MAC_STAGES[s.multipliers] for s, _, _ in variants])
     array("RESULT_FRAME", [s.result_tau // s.interval for s, _, _ in variants])
+    array("FILTER_CAPTURE", [filter_capture(s)[0] % s.interval for s, _, _ in variants])
     array("RESULT_CYCLE", [s.result_tau % s.interval for s, _, _ in variants])
     array("RESULT_COPY", [copy_at(s, s.result_tau) for s, _, _ in variants])
     starts = []
@@ -1479,14 +1564,14 @@ def emit_package(schedules, path):
     function("norm_table", "logic [NORM_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, NORM_WORD_BITS) for k, v in norm.items()})
     add("  // pass-loop formulas that only the inversion (phase B) or only the filter (phase C) reads, by")
-    add("  // formula number (1 for each), and the context copy that such reads take in each frame cycle")
+    add("  // formula number (1 for each); the context copy from which the engine forms the inversion's in")
+    add("  // each frame cycle; the filter's are loaded from the inversion's in the frame cycle FILTER_CAPTURE")
     for phase in ("B", "C"):
         names = shared_formulas(phase)
         mask = "".join("1" if name in names else "0" for name in reversed(lp.DYN_NAMES))
         add(f"  localparam logic [{len(lp.DYN_NAMES)}-1:0] PHASE_{phase}_FORMULAS = {len(lp.DYN_NAMES)}'b{mask};")
-        table = f"phase_{phase.lower()}"
-        function(f"{table}_table", "logic [2*MAX_INTERVAL-1:0]", ["variant"],
-                 {(v,): packed_cycles(out[table], 2) for v, (_, out, _) in enumerate(variants)})
+    function("phase_b_table", "logic [2*MAX_INTERVAL-1:0]", ["variant"],
+             {(v,): packed_cycles(out["phase_b"], 2) for v, (_, out, _) in enumerate(variants)})
     add("  // high to low: issue, source select, mode valid, layer, context copy")
     function("demap_table", "logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0]", ["variant"],
              {k: packed_cycles(v, DEMAP_WORD_BITS) for k, v in demap.items()})
@@ -1604,6 +1689,25 @@ def self_test():
         problems = [str(error)]
     cases.append(("inversion formulas of two REs in one cycle", later, "two context copies read phase B",
                   problems))
+    # an inversion product moved to read its formula one cycle before the register of a cross exponent
+    # in the formula's rule, formed two cycles ahead, can hold it
+    def chained_slack(i):
+        when = base.time[i] + OUT_DYN_READ
+        leads = field_leads(lp.FORMULAS[ops[i].out_dyn])
+        return min(when - lead - base.written[field] for field, lead in leads.items()
+                   if lead == 2 and field in base.written)
+    chained = [i for i, op in enumerate(ops) if op.kind == "mac" and op.out_dyn in shared
+               and any(lead == 2 and field in base.written
+                       for field, lead in field_leads(lp.FORMULAS[op.out_dyn]).items())]
+    tightest = min(chained, key=chained_slack)
+    cases.append(("formula read before its chained exponent registers", moved(tightest, -chained_slack(tightest) - 1),
+                  "valid from"))
+    # the filter's last read of a captured exponent moved past the next capture
+    capture, last_read = filter_capture(base)
+    last = max((i for i, op in enumerate(ops) if op.kind == "mac" and CAPTURED.count(op.add_dyn)),
+               key=lambda i: base.time[i])
+    cases.append(("captured exponent read after the next capture", moved(last, capture + base.interval - last_read + 1),
+                  "after the next capture"))
     for name, broken, rule, *judged in cases:
         found = [problem for problem in (judged[0] if judged else check(broken)) if rule in problem]
         print(f"self-test {name}: {'caught, ' + found[0] if found else 'NOT CAUGHT'}")

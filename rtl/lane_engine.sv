@@ -404,148 +404,205 @@ module lane_engine (
   end
 
   // PASS-LOOP EXPONENTS
-  // Only one RE is in its inversion at a time, and one in its filter, so the formulas that only one
-  // of them reads are formed once: index 0 from the context copy that the phase-B table names for
-  // the cycle, index 1 from the one that the phase-C table names. Every copy's entry of such a
-  // formula carries the value.
+  // Only one RE is in its inversion at a time, so the formulas that only the inversion reads are formed
+  // once, from the context copy that the phase-B table names for the cycle. Every copy's entry of such
+  // a formula carries the value.
+  // The exponents that the formulas add up are registered, because the chain from the context
+  // through the cross and product exponents to a multiplier's shift is longer than a clock period.
+  // Each register is formed from the context and from the registers of the exponents in its rule, so
+  // x31 follows x21 by a cycle, and the products of pass 4 follow x31 and x32. The scheduler reads a
+  // formula's context fields as many cycles ahead of its shift as registers lie on their way, and its
+  // phase-B table names the copy for each of those cycles.
   localparam logic [2*MAX_INTERVAL-1:0] PHASE_B_TABLE = phase_b_table(VARIANT);
-  localparam logic [2*MAX_INTERVAL-1:0] PHASE_C_TABLE = phase_c_table(VARIANT);
 
-  logic [1:0]  phase_copy [2];
-  loop_shift_t e [2][1:4];
-  loop_shift_t c [2][1:4];
-  loop_shift_t stored [2][1:4];           // the reciprocal's exponent, d_(p-1) + e_p
-  loop_shift_t d [2][1:3];
-  loop_shift_t half_d [2][1:3];           // half(d + 3), the exponent of a new cross entry
-  loop_shift_t h [2][1:6];                // h21 h31 h32 h41 h42 h43
-  loop_shift_t x [2][1:3];                // x21 x31 x32
-  loop_shift_t w [2][1:6];                // w21 w31 w32 w41 w42 w43
-  loop_shift_t shared_value [1:48];
+  logic [1:0] phase_copy;
 
   always_ff @(posedge clk_core) begin
-    phase_copy[0] <= PHASE_B_TABLE[2 * (advance ? cycle_next : 7'd0) +: 2];
-    phase_copy[1] <= PHASE_C_TABLE[2 * (advance ? cycle_next : 7'd0) +: 2];
+    phase_copy <= PHASE_B_TABLE[2 * (advance ? cycle_next : 7'd0) +: 2];
   end
 
+  // The copy's exponents
+  loop_shift_t e_now [1:4];
+  loop_shift_t c_now [1:4];
+  loop_shift_t stored_now [2:3];          // the reciprocal's exponent, d_(p-1) + e_p
+  loop_shift_t d_now [1:3];
+  loop_shift_t half_d_now [1:3];          // half(d + 3), the exponent of a new cross entry
+  loop_shift_t h_now [1:6];               // h21 h31 h32 h41 h42 h43
+  loop_shift_t growth_now [2:3];
+
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      int copy;
-      loop_shift_t growth [2:3];
-      copy = int'(phase_copy[k]);
-      for (int p = 1; p <= 4; p++) begin
-        e[k][p] = LOOP_SHIFT_BITS'(true_pivot[copy][p - 1]);
-        c[k][p] = LOOP_SHIFT_BITS'(pivot_scale[copy][p - 1]);
-        stored[k][p] = LOOP_SHIFT_BITS'(ctx_pivot[copy][p - 1]);
-      end
-      for (int p = 1; p <= 3; p++) begin
-        d[k][p] = $signed({2'b00, schur[copy][p - 1]});
-        half_d[k][p] = $signed({2'b00, 4'((5'(schur[copy][p - 1]) + 5'd3) >> 1)});
-      end
-      h[k][1] = $signed({2'b00, ctx_h21[copy]});
-      h[k][2] = $signed({2'b00, ctx_h31[copy]});
-      h[k][3] = $signed({2'b00, ctx_h32[copy]});
-      h[k][4] = $signed({2'b00, ctx_h41[copy]});
-      h[k][5] = $signed({2'b00, ctx_h42[copy]});
-      h[k][6] = $signed({2'b00, ctx_h43[copy]});
+    int copy;
+    copy = int'(phase_copy);
+    for (int p = 1; p <= 4; p++) begin
+      e_now[p] = LOOP_SHIFT_BITS'(true_pivot[copy][p - 1]);
+      c_now[p] = e_now[p] >>> 1;
+    end
+    for (int p = 2; p <= 3; p++) begin
+      stored_now[p] = LOOP_SHIFT_BITS'(ctx_pivot[copy][p - 1]);
+    end
+    for (int p = 1; p <= 3; p++) begin
+      d_now[p] = $signed({2'b00, schur[copy][p - 1]});
+      half_d_now[p] = $signed({2'b00, 4'((5'(schur[copy][p - 1]) + 5'd3) >> 1)});
+    end
+    h_now[1] = $signed({2'b00, ctx_h21[copy]});
+    h_now[2] = $signed({2'b00, ctx_h31[copy]});
+    h_now[3] = $signed({2'b00, ctx_h32[copy]});
+    h_now[4] = $signed({2'b00, ctx_h41[copy]});
+    h_now[5] = $signed({2'b00, ctx_h42[copy]});
+    h_now[6] = $signed({2'b00, ctx_h43[copy]});
+    for (int q = 2; q <= 3; q++) begin
+      growth_now[q] = ((6'sd3 - d_now[q] - e_now[q]) >>> 1) + 6'sd1;
+    end
+  end
 
-      // cross columns
-      for (int q = 2; q <= 3; q++) begin
-        growth[q] = ((6'sd3 - d[k][q] - e[k][q]) >>> 1) + 6'sd1;
-      end
-      x[k][1] = cross_rule(half_d[k][1], h[k][1], growth[2], stored[k][2]);
-      x[k][2] = cross_rule(x[k][1], h[k][2], growth[3], stored[k][3]);
-      x[k][3] = cross_rule(half_d[k][2], h[k][3], growth[3], stored[k][3]);
+  // Registered exponents
+  // The cross, inverse-entry and product exponents are held within their limits, so their registers
+  // keep only the bits of those ranges.
+  if (CROSS_MIN < -8 || CROSS_MAX > 7 || W_MIN < -8 || W_MAX > 7 || PRODUCT_MIN < -16 || PRODUCT_MAX > 15)
+  begin : gen_exponent_bits
+    $error("the cross, inverse-entry or product exponents outgrow their registers");
+  end
 
-      // new inverse entries
-      w[k][1] = entry_rule(half_d[k][1], h[k][1], e[k][2], c[k][2]);
-      w[k][2] = entry_rule(x[k][1], h[k][2], e[k][3], c[k][3]);
-      w[k][3] = entry_rule(half_d[k][2], h[k][3], e[k][3], c[k][3]);
-      w[k][4] = entry_rule(x[k][2], h[k][4], e[k][4], c[k][4]);
-      w[k][5] = entry_rule(x[k][3], h[k][5], e[k][4], c[k][4]);
-      w[k][6] = entry_rule(half_d[k][3], h[k][6], e[k][4], c[k][4]);
+  typedef logic signed [3:0] cross_shift_t;
+  typedef logic signed [4:0] product_shift_t;
+
+  loop_shift_t e_q [1:4];
+  loop_shift_t stored_q [2:3];
+  loop_shift_t d_q [1:3];
+  loop_shift_t half_d_q [1:3];
+  cross_shift_t x21_q;
+  cross_shift_t x31_q;
+  cross_shift_t x32_q;
+  cross_shift_t w21_q;
+  cross_shift_t w31_q;
+  cross_shift_t w32_q;
+  cross_shift_t w41_q;
+  cross_shift_t w42_q;
+  cross_shift_t w43_q;
+  product_shift_t t211_q;
+  product_shift_t t311_q;
+  product_shift_t t312_q;
+  product_shift_t t322_q;
+  product_shift_t t411_q;
+  product_shift_t t412_q;
+  product_shift_t t413_q;
+  product_shift_t t422_q;
+  product_shift_t t423_q;
+  product_shift_t t433_q;
+
+  always_ff @(posedge clk_core) begin
+    e_q <= e_now;
+    stored_q <= stored_now;
+    d_q <= d_now;
+    half_d_q <= half_d_now;
+
+    // cross columns
+    x21_q <= cross_shift_t'(cross_rule(half_d_now[1], h_now[1], growth_now[2], stored_now[2]));
+    x31_q <= cross_shift_t'(cross_rule(x21_q, h_now[2], growth_now[3], stored_now[3]));
+    x32_q <= cross_shift_t'(cross_rule(half_d_now[2], h_now[3], growth_now[3], stored_now[3]));
+
+    // new inverse entries
+    w21_q <= cross_shift_t'(entry_rule(half_d_now[1], h_now[1], e_now[2], c_now[2]));
+    w31_q <= cross_shift_t'(entry_rule(x21_q, h_now[2], e_now[3], c_now[3]));
+    w32_q <= cross_shift_t'(entry_rule(half_d_now[2], h_now[3], e_now[3], c_now[3]));
+    w41_q <= cross_shift_t'(entry_rule(x31_q, h_now[4], e_now[4], c_now[4]));
+    w42_q <= cross_shift_t'(entry_rule(x32_q, h_now[5], e_now[4], c_now[4]));
+    w43_q <= cross_shift_t'(entry_rule(half_d_now[3], h_now[6], e_now[4], c_now[4]));
+
+    // inverse products, from the cross columns of the pass before
+    t211_q <= product_shift_t'(product_rule(half_d_now[1], h_now[1], half_d_now[1], h_now[1], e_now[2]));
+    t311_q <= product_shift_t'(product_rule(x21_q, h_now[2], x21_q, h_now[2], e_now[3]));
+    t312_q <= product_shift_t'(product_rule(x21_q, h_now[2], half_d_now[2], h_now[3], e_now[3]));
+    t322_q <= product_shift_t'(product_rule(half_d_now[2], h_now[3], half_d_now[2], h_now[3], e_now[3]));
+    t411_q <= product_shift_t'(product_rule(x31_q, h_now[4], x31_q, h_now[4], e_now[4]));
+    t412_q <= product_shift_t'(product_rule(x31_q, h_now[4], x32_q, h_now[5], e_now[4]));
+    t413_q <= product_shift_t'(product_rule(x31_q, h_now[4], half_d_now[3], h_now[6], e_now[4]));
+    t422_q <= product_shift_t'(product_rule(x32_q, h_now[5], x32_q, h_now[5], e_now[4]));
+    t423_q <= product_shift_t'(product_rule(x32_q, h_now[5], half_d_now[3], h_now[6], e_now[4]));
+    t433_q <= product_shift_t'(product_rule(half_d_now[3], h_now[6], half_d_now[3], h_now[6], e_now[4]));
+  end
+
+  // The filter of one RE runs during the inversion of the next, so it reads the exponents of the last
+  // new inverse entries from registers that load the inversion's own once a frame, in the frame cycle
+  // before its first read of them.
+  localparam int FILTER_CAPTURE_CYCLE = filter_capture(VARIANT);
+
+  cross_shift_t filter_w41_q;
+  cross_shift_t filter_w42_q;
+  cross_shift_t filter_w43_q;
+
+  always_ff @(posedge clk_core) begin
+    if (advance && cycle == 7'(FILTER_CAPTURE_CYCLE)) begin
+      filter_w41_q <= w41_q;
+      filter_w42_q <= w42_q;
+      filter_w43_q <= w43_q;
     end
   end
 
   // INVERSION FORMULAS
-  always_comb begin
-    loop_shift_t t211;
-    loop_shift_t t311;
-    loop_shift_t t312;
-    loop_shift_t t322;
-    loop_shift_t t411;
-    loop_shift_t t412;
-    loop_shift_t t413;
-    loop_shift_t t422;
-    loop_shift_t t423;
-    loop_shift_t t433;
+  loop_shift_t shared_value [1:48];
 
-    // inverse products, from the cross columns of the pass before
-    t211 = product_rule(half_d[0][1], h[0][1], half_d[0][1], h[0][1], e[0][2]);
-    t311 = product_rule(x[0][1], h[0][2], x[0][1], h[0][2], e[0][3]);
-    t312 = product_rule(x[0][1], h[0][2], half_d[0][2], h[0][3], e[0][3]);
-    t322 = product_rule(half_d[0][2], h[0][3], half_d[0][2], h[0][3], e[0][3]);
-    t411 = product_rule(x[0][2], h[0][4], x[0][2], h[0][4], e[0][4]);
-    t412 = product_rule(x[0][2], h[0][4], x[0][3], h[0][5], e[0][4]);
-    t413 = product_rule(x[0][2], h[0][4], half_d[0][3], h[0][6], e[0][4]);
-    t422 = product_rule(x[0][3], h[0][5], x[0][3], h[0][5], e[0][4]);
-    t423 = product_rule(x[0][3], h[0][5], half_d[0][3], h[0][6], e[0][4]);
-    t433 = product_rule(half_d[0][3], h[0][6], half_d[0][3], h[0][6], e[0][4]);
+  always_comb begin
+    loop_shift_t c [1:4];
+    for (int p = 1; p <= 4; p++) begin
+      c[p] = e_q[p] >>> 1;
+    end
 
     // pass 1
-    shared_value[1] = -c[0][1] + e[0][1] - half_d[0][1];
-    shared_value[2] = -c[0][1] * 2 + e[0][1];
-    shared_value[3] = e[0][1];
-    shared_value[4] = -d[0][1];
+    shared_value[1] = -c[1] + e_q[1] - half_d_q[1];
+    shared_value[2] = -c[1] * 2 + e_q[1];
+    shared_value[3] = e_q[1];
+    shared_value[4] = -d_q[1];
 
     // pass 2
-    shared_value[5] = -c[0][2] + stored[0][2] - half_d[0][2];
-    shared_value[6] = -c[0][2] + e[0][2] + half_d[0][1] - w[0][1];
-    shared_value[7] = -c[0][2] * 2 + e[0][2];
-    shared_value[8] = stored[0][2];
-    shared_value[9] = d[0][1] - d[0][2];
-    shared_value[10] = stored[0][2] + half_d[0][1] - x[0][1];
-    shared_value[11] = -half_d[0][1] + x[0][1];
-    shared_value[12] = e[0][2] + half_d[0][1] * 2 - t211;
-    shared_value[13] = t211;
+    shared_value[5] = -c[2] + stored_q[2] - half_d_q[2];
+    shared_value[6] = -c[2] + e_q[2] + half_d_q[1] - w21_q;
+    shared_value[7] = -c[2] * 2 + e_q[2];
+    shared_value[8] = stored_q[2];
+    shared_value[9] = d_q[1] - d_q[2];
+    shared_value[10] = stored_q[2] + half_d_q[1] - x21_q;
+    shared_value[11] = -half_d_q[1] + x21_q;
+    shared_value[12] = e_q[2] + half_d_q[1] * 2 - t211_q;
+    shared_value[13] = t211_q;
 
     // pass 3
-    shared_value[14] = -c[0][3] + stored[0][3] - half_d[0][3];
-    shared_value[15] = -c[0][3] + e[0][3] - w[0][2] + x[0][1];
-    shared_value[16] = -c[0][3] + e[0][3] + half_d[0][2] - w[0][3];
-    shared_value[17] = -c[0][3] * 2 + e[0][3];
-    shared_value[18] = stored[0][3];
-    shared_value[19] = d[0][2] - d[0][3];
-    shared_value[20] = stored[0][3] + x[0][1] - x[0][2];
-    shared_value[21] = -x[0][1] + x[0][2];
-    shared_value[22] = stored[0][3] + half_d[0][2] - x[0][3];
-    shared_value[23] = -half_d[0][2] + x[0][3];
-    shared_value[24] = e[0][3] - t311 + x[0][1] * 2;
-    shared_value[25] = t311;
-    shared_value[26] = e[0][3] + half_d[0][2] - t312 + x[0][1];
-    shared_value[27] = t312;
-    shared_value[28] = t312 - w[0][1];
-    shared_value[29] = e[0][3] + half_d[0][2] * 2 - t322;
-    shared_value[30] = t322;
+    shared_value[14] = -c[3] + stored_q[3] - half_d_q[3];
+    shared_value[15] = -c[3] + e_q[3] - w31_q + x21_q;
+    shared_value[16] = -c[3] + e_q[3] + half_d_q[2] - w32_q;
+    shared_value[17] = -c[3] * 2 + e_q[3];
+    shared_value[18] = stored_q[3];
+    shared_value[19] = d_q[2] - d_q[3];
+    shared_value[20] = stored_q[3] + x21_q - x31_q;
+    shared_value[21] = -x21_q + x31_q;
+    shared_value[22] = stored_q[3] + half_d_q[2] - x32_q;
+    shared_value[23] = -half_d_q[2] + x32_q;
+    shared_value[24] = e_q[3] - t311_q + x21_q * 2;
+    shared_value[25] = t311_q;
+    shared_value[26] = e_q[3] + half_d_q[2] - t312_q + x21_q;
+    shared_value[27] = t312_q;
+    shared_value[28] = t312_q - w21_q;
+    shared_value[29] = e_q[3] + half_d_q[2] * 2 - t322_q;
+    shared_value[30] = t322_q;
 
     // pass 4
-    shared_value[31] = -c[0][4] + e[0][4] - w[0][4] + x[0][2];
-    shared_value[32] = -c[0][4] + e[0][4] - w[0][5] + x[0][3];
-    shared_value[33] = -c[0][4] + e[0][4] + half_d[0][3] - w[0][6];
-    shared_value[34] = -c[0][4] * 2 + e[0][4];
-    shared_value[35] = e[0][4] - t411 + x[0][2] * 2;
-    shared_value[36] = t411;
-    shared_value[37] = e[0][4] - t412 + x[0][2] + x[0][3];
-    shared_value[38] = t412;
-    shared_value[39] = e[0][4] + half_d[0][3] - t413 + x[0][2];
-    shared_value[40] = t413;
-    shared_value[41] = t413 - w[0][2];
-    shared_value[42] = e[0][4] - t422 + x[0][3] * 2;
-    shared_value[43] = t422;
-    shared_value[44] = e[0][4] + half_d[0][3] - t423 + x[0][3];
-    shared_value[45] = t423;
-    shared_value[46] = t423 - w[0][3];
-    shared_value[47] = e[0][4] + half_d[0][3] * 2 - t433;
-    shared_value[48] = t433;
+    shared_value[31] = -c[4] + e_q[4] - w41_q + x31_q;
+    shared_value[32] = -c[4] + e_q[4] - w42_q + x32_q;
+    shared_value[33] = -c[4] + e_q[4] + half_d_q[3] - w43_q;
+    shared_value[34] = -c[4] * 2 + e_q[4];
+    shared_value[35] = e_q[4] - t411_q + x31_q * 2;
+    shared_value[36] = t411_q;
+    shared_value[37] = e_q[4] - t412_q + x31_q + x32_q;
+    shared_value[38] = t412_q;
+    shared_value[39] = e_q[4] + half_d_q[3] - t413_q + x31_q;
+    shared_value[40] = t413_q;
+    shared_value[41] = t413_q - w31_q;
+    shared_value[42] = e_q[4] - t422_q + x32_q * 2;
+    shared_value[43] = t422_q;
+    shared_value[44] = e_q[4] + half_d_q[3] - t423_q + x32_q;
+    shared_value[45] = t423_q;
+    shared_value[46] = t423_q - w32_q;
+    shared_value[47] = e_q[4] + half_d_q[3] * 2 - t433_q;
+    shared_value[48] = t433_q;
   end
 
   if (PHASE_B_FORMULAS[LOOP_FORMULAS:1] != {3'b000, {48{1'b1}}}
@@ -562,9 +619,9 @@ module lane_engine (
       end
 
       // new inverse entries of pass 4 as the filter reads them
-      dyn_value[1 + 3 * 49 + copy] = 8'(-w[1][4]);
-      dyn_value[1 + 3 * 50 + copy] = 8'(-w[1][5]);
-      dyn_value[1 + 3 * 51 + copy] = 8'(-w[1][6]);
+      dyn_value[1 + 3 * 49 + copy] = 8'(-filter_w41_q);
+      dyn_value[1 + 3 * 50 + copy] = 8'(-filter_w42_q);
+      dyn_value[1 + 3 * 51 + copy] = 8'(-filter_w43_q);
 
       dyn_value[1 + 3 * INVERSE_FORMULA + copy] = -ctx_inverse[copy];
       for (int i = 0; i < 4; i++) begin

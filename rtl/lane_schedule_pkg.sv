@@ -4,7 +4,7 @@ package lane_schedule_pkg;
 
   // SIZES
   localparam int VARIANTS = 5;
-  localparam int REGISTERS = 47;
+  localparam int REGISTERS = 45;
   localparam int WIDE_REGISTERS = 8;
   localparam int LLR_FIELDS = 32;
   localparam int MAC_WORD_BITS = 56;
@@ -39,13 +39,23 @@ package lane_schedule_pkg;
       default: return 0;
     endcase
   endfunction
+  function automatic int filter_capture(int index);
+    case (index)
+      0: return 26;
+      1: return 31;
+      2: return 29;
+      3: return 26;
+      4: return 28;
+      default: return 0;
+    endcase
+  endfunction
   function automatic int result_cycle(int index);
     case (index)
-      0: return 14;
-      1: return 29;
-      2: return 31;
-      3: return 21;
-      4: return 40;
+      0: return 16;
+      1: return 30;
+      2: return 33;
+      3: return 22;
+      4: return 41;
       default: return 0;
     endcase
   endfunction
@@ -61,36 +71,36 @@ package lane_schedule_pkg;
   endfunction
   function automatic int inverse_start(int index);
     case (index)
-      0: return 27;
+      0: return 28;
       1: return 31;
-      2: return 28;
-      3: return 26;
-      4: return 26;
+      2: return 29;
+      3: return 27;
+      4: return 29;
       default: return 0;
     endcase
   endfunction
   function automatic int inverse_end(int index);
     case (index)
-      0: return 99;
-      1: return 94;
-      2: return 83;
-      3: return 78;
-      4: return 74;
+      0: return 100;
+      1: return 95;
+      2: return 85;
+      3: return 79;
+      4: return 76;
       default: return 0;
     endcase
   endfunction
 
   // SOURCE NUMBERS
-  localparam int SRC_WIDE = 47;
-  localparam int SRC_H = 55;
-  localparam int SRC_Y = 87;
-  localparam int SRC_SIGMA = 95;
-  localparam int SRC_CONST = 96;
-  localparam int SRC_SIGMA_S = 100;
-  localparam int SRC_SCALE = 103;
-  localparam int SRC_SQRT_NORM = 106;
-  localparam int SRC_D2 = 118;
-  localparam int SOURCES = 130;
+  localparam int SRC_WIDE = 45;
+  localparam int SRC_H = 53;
+  localparam int SRC_Y = 85;
+  localparam int SRC_SIGMA = 93;
+  localparam int SRC_CONST = 94;
+  localparam int SRC_SIGMA_S = 98;
+  localparam int SRC_SCALE = 101;
+  localparam int SRC_SQRT_NORM = 104;
+  localparam int SRC_D2 = 116;
+  localparam int SOURCES = 128;
   function automatic int constant_value(int index);
     case (index)
       0: return 0;
@@ -478,7 +488,7 @@ package lane_schedule_pkg;
           0: return 47;
           1: return 47;
           2: return 43;
-          3: return 43;
+          3: return 38;
           4: return 59;
           5: return 59;
           6: return 59;
@@ -520,41 +530,41 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 13;
-              1: return 19;
-              2: return 15;
+              0: return 12;
+              1: return 16;
+              2: return 17;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 14;
-              1: return 20;
+              0: return 12;
+              1: return 17;
               2: return 15;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 20;
-              1: return 16;
-              2: return 10;
+              0: return 17;
+              1: return 20;
+              2: return 8;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
               0: return 18;
-              1: return 13;
-              2: return 8;
+              1: return 16;
+              2: return 9;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 15;
-              1: return 13;
-              2: return 8;
+              0: return 16;
+              1: return 11;
+              2: return 10;
               default: return 0;
             endcase
           end
@@ -589,49 +599,49 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 11;
-              1: return 13;
-              2: return 18;
+              0: return 10;
+              1: return 12;
+              2: return 16;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 10;
-              1: return 15;
+              0: return 12;
+              1: return 16;
               2: return 12;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 11;
-              1: return 14;
-              2: return 5;
+              0: return 12;
+              1: return 16;
+              2: return 3;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 12;
+              0: return 11;
               1: return 15;
-              2: return 5;
+              2: return 4;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
               0: return 18;
-              1: return 14;
-              2: return 9;
+              1: return 13;
+              2: return 10;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 20;
-              1: return 14;
-              2: return 9;
+              0: return 21;
+              1: return 13;
+              2: return 8;
               default: return 0;
             endcase
           end
@@ -666,32 +676,32 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 12;
-              1: return 18;
-              2: return 16;
+              0: return 11;
+              1: return 16;
+              2: return 13;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 12;
+              0: return 10;
               1: return 16;
-              2: return 10;
+              2: return 11;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 13;
-              1: return 18;
+              0: return 17;
+              1: return 19;
               2: return 11;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 14;
-              1: return 16;
+              0: return 17;
+              1: return 17;
               2: return 7;
               default: return 0;
             endcase
@@ -699,16 +709,16 @@ package lane_schedule_pkg;
           4: begin
             case (port)
               0: return 19;
-              1: return 15;
-              2: return 5;
+              1: return 18;
+              2: return 8;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 20;
-              1: return 16;
-              2: return 5;
+              0: return 18;
+              1: return 18;
+              2: return 6;
               default: return 0;
             endcase
           end
@@ -751,57 +761,57 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 9;
-              1: return 10;
-              2: return 15;
+              0: return 12;
+              1: return 14;
+              2: return 12;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 11;
-              1: return 15;
-              2: return 11;
+              0: return 10;
+              1: return 14;
+              2: return 10;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
-              0: return 12;
+              0: return 8;
               1: return 17;
-              2: return 6;
+              2: return 7;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
               0: return 12;
-              1: return 15;
-              2: return 3;
+              1: return 16;
+              2: return 4;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 12;
-              1: return 11;
-              2: return 7;
+              0: return 16;
+              1: return 9;
+              2: return 9;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 15;
-              1: return 10;
-              2: return 8;
+              0: return 14;
+              1: return 12;
+              2: return 5;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 13;
-              1: return 10;
-              2: return 8;
+              0: return 15;
+              1: return 11;
+              2: return 7;
               default: return 0;
             endcase
           end
@@ -823,9 +833,9 @@ package lane_schedule_pkg;
           end
           9: begin
             case (port)
-              0: return 24;
-              1: return 16;
-              2: return 1;
+              0: return 32;
+              1: return 24;
+              2: return 2;
               default: return 0;
             endcase
           end
@@ -844,69 +854,77 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 10;
-              1: return 14;
-              2: return 9;
+              0: return 12;
+              1: return 16;
+              2: return 11;
               default: return 0;
             endcase
           end
           1: begin
             case (port)
-              0: return 11;
-              1: return 14;
-              2: return 7;
+              0: return 8;
+              1: return 12;
+              2: return 9;
               default: return 0;
             endcase
           end
           2: begin
             case (port)
               0: return 10;
-              1: return 15;
-              2: return 9;
+              1: return 10;
+              2: return 6;
               default: return 0;
             endcase
           end
           3: begin
             case (port)
-              0: return 10;
-              1: return 12;
-              2: return 6;
+              0: return 13;
+              1: return 13;
+              2: return 4;
               default: return 0;
             endcase
           end
           4: begin
             case (port)
-              0: return 7;
-              1: return 10;
-              2: return 2;
+              0: return 13;
+              1: return 12;
+              2: return 3;
               default: return 0;
             endcase
           end
           5: begin
             case (port)
-              0: return 17;
-              1: return 18;
+              0: return 22;
+              1: return 15;
               2: return 8;
               default: return 0;
             endcase
           end
           6: begin
             case (port)
-              0: return 19;
-              1: return 14;
-              2: return 7;
+              0: return 22;
+              1: return 15;
+              2: return 6;
               default: return 0;
             endcase
           end
           7: begin
             case (port)
-              0: return 20;
-              1: return 16;
-              2: return 7;
+              0: return 21;
+              1: return 12;
+              2: return 8;
               default: return 0;
             endcase
           end
           8: begin
+            case (port)
+              0: return 24;
+              1: return 32;
+              2: return 2;
+              default: return 0;
+            endcase
+          end
+          9: begin
             case (port)
               0: return 24;
               1: return 24;
@@ -914,18 +932,10 @@ package lane_schedule_pkg;
               default: return 0;
             endcase
           end
-          9: begin
-            case (port)
-              0: return 16;
-              1: return 24;
-              2: return 1;
-              default: return 0;
-            endcase
-          end
           10: begin
             case (port)
-              0: return 32;
-              1: return 24;
+              0: return 24;
+              1: return 16;
               2: return 1;
               default: return 0;
             endcase
@@ -933,7 +943,7 @@ package lane_schedule_pkg;
           11: begin
             case (port)
               0: return 24;
-              1: return 32;
+              1: return 24;
               2: return 2;
               default: return 0;
             endcase
@@ -951,65 +961,65 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h221e170312090c0e1000040208;
-              1: return 512'h21741f27251e0d12090a0c0e07050004026203;
-              2: return 512'h191a1432312f0b000c0f0306120560;
+              0: return 512'h1c272a0c060d000701026004;
+              1: return 512'h1f28201e230a0c010d13050003040208;
+              2: return 512'h6119120703302f2d0b040f050e0a11095e;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h1a2468040062120a0e0d05030108;
-              1: return 512'h21191a710f776b120e08090c0a0d100504030100;
-              2: return 512'h63130b1030012f0f16020307110660;
+              0: return 512'h121911140a08020b0c010503;
+              1: return 512'h206f601669060a0d020c13000504030108;
+              2: return 512'h61101513142e2d03160b0a0900065e;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h251d681924166208170013090c0d0e0a05040102;
-              1: return 512'h2180261f7d7a136e1e15030e0d121008;
-              2: return 512'h630c180a150413070660;
+              0: return 512'h19292766170804600c0d10050b09000102;
+              1: return 512'h1f7e72207b1a1e78196c23750a060c0105130408;
+              2: return 512'h1a0f180e1207065e;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h6517181c1d220e0b141b200c09120d0805;
-              1: return 512'h1c1823112719211f1e0e03120d;
-              2: return 512'h31322f0f160e0960;
+              0: return 512'h106315171c1d24250c181b220f0d0e1f0803;
+              1: return 512'h1760261f1e2b25232120040a010c0005;
+              2: return 512'h61302d2f2e06080a5e;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h46517180e0b1c1d220c090d141b20;
-              1: return 512'h1c17180e0b21121e1f11192723;
-              2: return 512'h3334302f15080d60;
+              0: return 512'h6315171c1d24250c0f0d0e0a181b2204;
+              1: return 512'h150c231f20211e252b2606;
+              2: return 512'h2f32312d2e1614150c5e;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h54534c4b44433c3b52514a4942413a3956554e4d46453e3d504f4847403f3837;
-              1: return 512'h5d5e5b5c595a575853544b4c43443b3c56554e4d46453e3d504f4847403f3837;
-              2: return 512'h5f60;
+              0: return 512'h52514a4942413a39504f4847403f383754534c4b44433c3b4e4d46453e3d3635;
+              1: return 512'h5b5c595a575855565152494a4142393a54534c4b44433c3b4e4d46453e3d3635;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h56554e4d46453e3d504f4847403f383752514a4942413a39;
-              1: return 512'h5d5e5b5c595a575856554e4d46453e3d54534c4b44433c3b52514a4942413a39;
-              2: return 512'h5f60;
+              0: return 512'h54534c4b44433c3b4e4d46453e3d3635504f4847403f3837;
+              1: return 512'h5b5c595a5758555654534c4b44433c3b52514a4942413a39504f4847403f3837;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h56554e4d46453e3d504f4847403f383754534c4b44433c3b;
-              1: return 512'h5e5d5c5b5a59585755564d4e45463d3e52514a4942413a3954534c4b44433c3b;
-              2: return 512'h5f60;
+              0: return 512'h54534c4b44433c3b4e4d46453e3d363552514a4942413a39;
+              1: return 512'h5c5b5a595857565553544b4c43443b3c504f4847403f383752514a4942413a39;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
@@ -1020,73 +1030,73 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'he2305130c030b0d0a0904;
-              1: return 512'h1e6b030d0508130c6209060400;
-              2: return 512'h19171407313011042f120e0509020f0b0160;
+              0: return 512'hb0507060e120d0c0804;
+              1: return 512'h132408110e050c0907060400;
+              2: return 512'h1816132f2e0d2d120311050b090a015e;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h200b680706050c080903;
-              1: return 512'h80742a7a1e7726130d060508070300;
-              2: return 512'h180b100c15320d020a0e0160;
+              0: return 512'h6628041401080b0e060d6003;
+              1: return 512'h7e20782475690c041106050809070300;
+              2: return 512'h610e15300400100f02050b5e;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h81f031e09100c13046207;
-              1: return 512'h1b1d0f6e1e29060d050309080700;
-              2: return 512'h630f0d1060;
+              0: return 512'h1424661d1e110e050c040907;
+              1: return 512'h25727b6c2429051106600c0804090700;
+              2: return 512'h610a5e;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h1a120e682800070504080306;
-              1: return 512'h1b297d7121621e050d130308090600;
-              2: return 512'h630e161160;
+              0: return 512'h1b19241f0011040e080306;
+              1: return 512'h2527296f1f240411070c0e09080600;
+              2: return 512'h1709035e;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h465151819161b1c22230f171a1d1410111f;
-              1: return 512'h1b1d29162a241e1f27262520210e;
-              2: return 512'h3231303407110d0960;
+              0: return 512'h563141718151a1b21121316191c110b0f1e;
+              1: return 512'h29151924221d1e2625231f200e;
+              2: return 512'h302f2e323108110d0c5e;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h2120086515181916230f1b1c221410110e171a1d;
-              1: return 512'h1d1b15292a0f251f21201e262724;
-              2: return 512'h3130332f32120a0c60;
+              0: return 512'h22201e1d631417181512131a1b21110b0f0e16191c;
+              1: return 512'h1429191324231e201f1d252622;
+              2: return 512'h2f2e2d30120b0e5e;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h54534c4b44433c3b52514a4942413a3956554e4d46453e3d504f4847403f3837;
-              1: return 512'h5d5e5b5c595a575853544b4c43443b3c56554e4d46453e3d504f4847403f3837;
-              2: return 512'h5f60;
+              0: return 512'h52514a4942413a39504f4847403f383754534c4b44433c3b4e4d46453e3d3635;
+              1: return 512'h5b5c595a575855565152494a4142393a54534c4b44433c3b4e4d46453e3d3635;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h56554e4d46453e3d504f4847403f383752514a4942413a39;
-              1: return 512'h5d5e5b5c595a575856554e4d46453e3d54534c4b44433c3b52514a4942413a39;
-              2: return 512'h5f60;
+              0: return 512'h54534c4b44433c3b4e4d46453e3d3635504f4847403f3837;
+              1: return 512'h5b5c595a5758555654534c4b44433c3b52514a4942413a39504f4847403f3837;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h56554e4d46453e3d504f4847403f383754534c4b44433c3b;
-              1: return 512'h5e5d5c5b5a59585755564d4e45463d3e52514a4942413a3954534c4b44433c3b;
-              2: return 512'h5f60;
+              0: return 512'h54534c4b44433c3b4e4d46453e3d363552514a4942413a39;
+              1: return 512'h5c5b5a595857565553544b4c43443b3c504f4847403f383752514a4942413a39;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
@@ -1097,81 +1107,81 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h201868141617090407080005;
-              1: return 512'h24257d716220776b171509160c070f08050b;
-              2: return 512'h6313110630072f1514000e0903020160;
+              0: return 512'h191a1500130c040b076005;
+              1: return 512'h20726f1e216c15170716060c1308050b;
+              2: return 512'h610f12102d2e14090e0302015e;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h1815291e280a06070b0c0004;
-              1: return 512'h247425176e20140a151606080f00040b;
-              2: return 512'hf1210143208010d0a60;
+              0: return 512'h10662b1416130a030604;
+              1: return 512'h217b601e782969170616070a1300040b;
+              2: return 512'h611108300215050d000a5e;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h22180203681a1b09160c0f0507;
-              1: return 512'h21801f1e7a20252a2b24171505060800070b;
-              2: return 512'hc3215143102000b030960;
+              0: return 512'h2c66182728191a1f201415170b13080507;
+              1: return 512'h132975252a202621221e14150604160a00070b;
+              2: return 512'h33161513042f2d0f07095e;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h1926271c1d1a1b0b16080f046206;
-              1: return 512'h2a2b242520211e1f0a15040c0508060b;
-              2: return 512'h63313316080260;
+              0: return 512'h166327282324201415191a1f170a130406;
+              1: return 512'h1729091e22211d202a250713160c08060b;
+              2: return 512'h2e3231140b025e;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h652627181c1d22230d1f161715090c0f07050b;
-              1: return 512'h2c182b2a1e1f252021150b040c0608;
-              2: return 512'h3230350b60;
+              0: return 512'h631827281b1c2324140b1517160c1309070508;
+              1: return 512'h2c182921202a2526221d1e13600c0807060b;
+              2: return 512'h2f0e0c2d3009035e;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h2d6526271823171c1d22090d0a1516080f06040b;
-              1: return 512'h2e19171f2a2b2421201e160508620700;
-              2: return 512'h302f340a60;
+              0: return 512'h66110b63191a241f201b1c23160a13060400;
+              1: return 512'h7e6016291322211e1d2a2026040a0006070b;
+              2: return 512'h612f302d0a5e;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h54534c4b44433c3b52514a4942413a39504f4847403f3837;
-              1: return 512'h5d5e5b5c595a575855564d4e45463d3e5152494a4142393a504f4847403f3837;
-              2: return 512'h5f60;
+              0: return 512'h52514a4942413a39504f4847403f38374e4d46453e3d3635;
+              1: return 512'h5b5c595a5758555653544b4c43443b3c4f5047483f4037384e4d46453e3d3635;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h54534c4b44433c3b504f4847403f383752514a4942413a39;
-              1: return 512'h5e5d5c5b5a59585756554e4d46453e3d52514a4942413a39;
-              2: return 512'h5f60;
+              0: return 512'h52514a4942413a394e4d46453e3d3635504f4847403f3837;
+              1: return 512'h5c5b5a595857565554534c4b44433c3b504f4847403f3837;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h56554e4d46453e3d52514a4942413a39504f4847403f383754534c4b44433c3b;
-              1: return 512'h5d5e5b5c595a575855564d4e45463d3e54534c4b44433c3b;
-              2: return 512'h5f60;
+              0: return 512'h54534c4b44433c3b504f4847403f38374e4d46453e3d363552514a4942413a39;
+              1: return 512'h5b5c595a5758555653544b4c43443b3c52514a4942413a39;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h52514a4942413a39504f4847403f383756554e4d46453e3d;
-              1: return 512'h5e5d5c5b5a59585754534c4b44433c3b56554e4d46453e3d;
-              2: return 512'h5f60;
+              0: return 512'h504f4847403f38374e4d46453e3d363554534c4b44433c3b;
+              1: return 512'h5c5b5a595857565552514a4942413a3954534c4b44433c3b;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
@@ -1182,89 +1192,89 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h170301070006040b02;
-              1: return 512'h190417160b0705030d02;
-              2: return 512'h15133032052f17100f01090a000760;
+              0: return 512'h66061600180e07100c080405;
+              1: return 512'h217b04160917070c0e080006050b;
+              2: return 512'h1511302e2d0b060d0309015e;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h60d050e0207040c016203;
-              1: return 512'h297118196b050816020e0b0604010d;
-              2: return 512'h63100a310416030e070860;
+              0: return 512'h662317020e0805006004;
+              1: return 512'h7e212014060905170e000807040b;
+              2: return 512'h14100e0c2f160f020a5e;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h250e6808160307620b060402;
-              1: return 512'h8074247d6e25197718081702010b06040d;
-              2: return 512'h63140e070060;
+              0: return 512'h322060e0c050807;
+              1: return 512'h211f6f20601d270e16090417050008070b;
+              2: return 512'h6113050b06035e;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h2968260b160e0c0203050601;
-              1: return 512'h202462187a15190f140b020c05030d;
-              2: return 512'h630660;
+              0: return 512'h182366260a0817050e040006;
+              1: return 512'h257221781d756909170c60070800060b;
+              2: return 512'h6112185e;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h365131d1c1718221e121121;
-              1: return 512'h18192a2b1a1b2728232416;
-              2: return 512'hc34312f160e60;
+              0: return 512'h180a03161719241a1f131b1c1e1d0d0c;
+              1: return 512'h1f2010151d2112110f;
+              2: return 512'h2f0d31302d0e0b095e;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h2501651a1b2a2b171e1f2320241211;
-              1: return 512'h241819131d2728172221;
-              2: return 512'h2f123032180a0b60;
+              0: return 512'h30663191f241a1b1c1e1d0c0d10;
+              1: return 512'h1f211a17130f1d152011120c;
+              2: return 512'h322e0a0c5e;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h65192a2b28201e131d1f1a1b18;
-              1: return 512'h18281c232422211e1727;
-              2: return 512'h11092f34330f0860;
+              0: return 512'h221a0663161e24111f120c0d171913;
+              1: return 512'h1f16006c0e0f1020151d21;
+              2: return 512'hf2d312f18085e;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h52514a4942413a3954534c4b44433c3b504f4847403f3837;
-              1: return 512'h5d5e5b5c595a575855564d4e45463d3e54534c4b44433c3b504f4847403f3837;
-              2: return 512'h5f60;
+              0: return 512'h52514a4942413a39504f4847403f38374e4d46453e3d3635;
+              1: return 512'h5b5c595a5758555653544b4c43443b3c4f5047483f4037384e4d46453e3d3635;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h54534c4b44433c3b504f4847403f383756554e4d46453e3d;
-              1: return 512'h5e5d5c5b5a5958575152494a4142393a56554e4d46453e3d;
-              2: return 512'h5f60;
+              0: return 512'h52514a4942413a394e4d46453e3d3635504f4847403f3837;
+              1: return 512'h5c5b5a595857565554534c4b44433c3b504f4847403f3837;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h5d5e5b5c595a575853544b4c43443b3c504f4847403f3837;
-              1: return 512'h56554e4d46453e3d52514a4942413a39;
-              2: return 512'h60;
+              0: return 512'h54534c4b44433c3b504f4847403f38374e4d46453e3d363552514a4942413a39;
+              1: return 512'h5b5c595a5758555653544b4c43443b3c52514a4942413a39;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h56554e4d46453e3d504f4847403f383752514a4942413a39;
-              1: return 512'h5e5d5c5b5a59585753544b4c43443b3c52514a4942413a39;
-              2: return 512'h5f60;
+              0: return 512'h504f4847403f38374e4d46453e3d363554534c4b44433c3b;
+              1: return 512'h5c5b5a595857565552514a4942413a3954534c4b44433c3b;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
@@ -1275,97 +1285,97 @@ package lane_schedule_pkg;
         case (unit)
           0: begin
             case (port)
-              0: return 512'h1e181b07000e0c040b02;
-              1: return 512'h24236f2a6b0c0a060e0b04050f02;
-              2: return 512'h62f30141301090760;
+              0: return 512'h1a120a040b0e000c05070302;
+              1: return 512'h1d60216d18690e1708160c0704050200;
+              2: return 512'h61150f112d2e010e0a075e;
               default: return '0;
             endcase
           end
           1: begin
             case (port)
-              0: return 512'h1a0e170f020c06030d0162;
-              1: return 512'h29102472232a0c0a050e0306010f;
-              2: return 512'h630431120d0860;
+              0: return 512'h1b190e160b050601;
+              1: return 512'h1d2118091716050b04060100;
+              2: return 512'h14100b2f06030d095e;
               default: return '0;
             endcase
           end
           2: begin
             case (port)
-              0: return 512'h111268170a030f040c02;
-              1: return 512'h291575247d237a2a77170e62050f04;
-              2: return 512'h63130b08322f0a0060;
+              0: return 512'h2512201a0c1607050204;
+              1: return 512'h241d21180e17050b0400;
+              2: return 512'h13302d0f085e;
               default: return '0;
             endcase
           end
           3: begin
             case (port)
-              0: return 512'h681c09070a1104030e01;
-              1: return 512'h2980240c232a050706020f03;
-              2: return 512'h161100100a60;
+              0: return 512'h1310142066080b160006040103;
+              1: return 512'h241d7b211875161705080c0300;
+              2: return 512'h1209025e;
               default: return '0;
             endcase
           end
           4: begin
             case (port)
-              0: return 512'h91d120c050402;
-              1: return 512'h291a2417020e0b05030f;
-              2: return 512'h1560;
+              0: return 512'h23111815660e1708160c040200;
+              1: return 512'h247e731d707808600c060305;
+              2: return 512'h610b5e;
               default: return '0;
             endcase
           end
           5: begin
             case (port)
-              0: return 512'h651b192b292a171d1e180a060f0e110301;
-              1: return 512'h1b2d2c19272526232421202807621106040f;
-              2: return 512'h632f3233080e0f60;
+              0: return 512'h63191d1e1c2925261823101a1b240616170b04030100;
+              1: return 512'h1a192721221f202b2a280c0b000406;
+              2: return 512'h2e30343209160e5e;
               default: return '0;
             endcase
           end
           6: begin
             case (port)
-              0: return 512'h652b1c221f292a1a1d1e182021191705020604;
-              1: return 512'h1a23202127282526240e0511060f;
-              2: return 512'h34313533181960;
+              0: return 512'h11631c261d1e291a1b242523100e1708160c06040200;
+              1: return 512'h1a181f2a2b27282122200405000660;
+              2: return 512'h612e310c085e;
               default: return '0;
             endcase
           end
           7: begin
             case (port)
-              0: return 512'h651b2b1d1e221f292a1a17202119070f11010503;
-              1: return 512'h1c1a2c21202824272625230c060b050f;
-              2: return 512'h36303234170c60;
+              0: return 512'h630919171a1b1d1e2926182523100c04160b050301;
+              1: return 512'h1c0f2b2a28202722211f0005;
+              2: return 512'h302e2f2d33170b5e;
               default: return '0;
             endcase
           end
           8: begin
             case (port)
-              0: return 512'h52514a4942413a3954534c4b44433c3b504f4847403f3837;
-              1: return 512'h5d5e5b5c595a575854534c4b44433c3b504f4847403f3837;
-              2: return 512'h5f60;
+              0: return 512'h504f4847403f383752514a4942413a394e4d46453e3d3635;
+              1: return 512'h5b5c595a5758555653544b4c43443b3c52514a4942413a394e4d46453e3d3635;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           9: begin
             case (port)
-              0: return 512'h54534c4b44433c3b504f4847403f3837;
-              1: return 512'h5e5d5c5b5a59585755564d4e45463d3e5152494a4142393a;
-              2: return 512'h60;
+              0: return 512'h52514a4942413a394e4d46453e3d363554534c4b44433c3b;
+              1: return 512'h5c5b5a59585756554f5047483f40373854534c4b44433c3b;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
           10: begin
             case (port)
-              0: return 512'h56554e4d46453e3d54534c4b44433c3b52514a4942413a39504f4847403f3837;
-              1: return 512'h5d5e5b5c595a575856554e4d46453e3d52514a4942413a39;
-              2: return 512'h60;
+              0: return 512'h5b5c595a575855565152494a4142393a4e4d46453e3d3635;
+              1: return 512'h54534c4b44433c3b504f4847403f3837;
+              2: return 512'h5e;
               default: return '0;
             endcase
           end
           11: begin
             case (port)
-              0: return 512'h504f4847403f383756554e4d46453e3d52514a4942413a39;
-              1: return 512'h5e5d5c5b5a59585753544b4c43443b3c56554e4d46453e3d52514a4942413a39;
-              2: return 512'h5f60;
+              0: return 512'h54534c4b44433c3b4e4d46453e3d3635504f4847403f3837;
+              1: return 512'h5c5b5a59585756555152494a4142393a504f4847403f3837;
+              2: return 512'h5d5e;
               default: return '0;
             endcase
           end
@@ -1380,11 +1390,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 34;
-          1: return 20;
-          2: return 22;
-          3: return 21;
-          4: return 21;
+          0: return 32;
+          1: return 17;
+          2: return 24;
+          3: return 17;
+          4: return 20;
           5: return 2;
           6: return 2;
           7: return 2;
@@ -1393,10 +1403,10 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 38;
-          1: return 19;
-          2: return 27;
-          3: return 12;
+          0: return 40;
+          1: return 23;
+          2: return 22;
+          3: return 10;
           4: return 22;
           5: return 22;
           6: return 2;
@@ -1407,12 +1417,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 31;
-          1: return 23;
-          2: return 37;
-          3: return 21;
-          4: return 25;
-          5: return 15;
+          0: return 34;
+          1: return 25;
+          2: return 39;
+          3: return 22;
+          4: return 24;
+          5: return 12;
           6: return 2;
           7: return 2;
           8: return 2;
@@ -1423,12 +1433,12 @@ package lane_schedule_pkg;
       3: begin
         case (unit)
           0: return 34;
-          1: return 21;
-          2: return 25;
-          3: return 15;
-          4: return 15;
-          5: return 18;
-          6: return 12;
+          1: return 24;
+          2: return 26;
+          3: return 12;
+          4: return 17;
+          5: return 16;
+          6: return 13;
           7: return 2;
           8: return 2;
           9: return 2;
@@ -1438,14 +1448,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 30;
-          1: return 22;
-          2: return 24;
-          3: return 12;
-          4: return 14;
-          5: return 16;
-          6: return 18;
-          7: return 13;
+          0: return 32;
+          1: return 18;
+          2: return 26;
+          3: return 16;
+          4: return 16;
+          5: return 15;
+          6: return 21;
+          7: return 14;
           8: return 2;
           9: return 2;
           10: return 2;
@@ -1461,11 +1471,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 512'hd5cfc9c3c2bf8e7f797c7673706d6a64615849433d372825221f1c19160d0a070400;
-          1: return 512'hd5cb888b82646152554c46403a343122130d0400;
-          2: return 512'hd5d1cfc5c3c2918576675e5b4f312e2b2213100d0400;
-          3: return 512'hd5d1cfcbc9c5c2bf9eb0ada7a4bcb99ab397aa9400;
-          4: return 512'hd1d5cbcfc5c9bfc29eb6b0a7a4a1b99ab397aa9400;
+          0: return 512'hd5d1cfc9c38e7f797c7673706d6a645849433d372825221f1c19130d0a070400;
+          1: return 512'hcf91888b8252554c46403a3122130d0400;
+          2: return 512'hd5cfcbc9c5c3bf8567615e5b4f34312e2b2216100a0d0400;
+          3: return 512'hd5d1cfc9c5c39eb0ada7a4bcb397aa9400;
+          4: return 512'hd5cfcbc9c3bf9eb6b0a7a4a1b99ab397aa946400;
           5: return 512'h100;
           6: return 512'h100;
           7: return 512'h100;
@@ -1474,10 +1484,10 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 512'hd1c5c38e85827f797c7670736d645e5b5852554f4c494643403d3a3731221f1c19160d0a0400;
-          1: return 512'hc3bf888b797c73645e525546403122100d0400;
-          2: return 512'hd5cfcbc38576706a67614f433d342e2b28251f1913100d0a070400;
-          3: return 512'hd5cfc391612e2b1c13100400;
+          0: return 512'hcbc5c3bf8e827f797c7673706d6a645e5852554f4c4643403d3a37312e2b281f221c19100d0a0400;
+          1: return 512'hc3888b797c73645e5b52554640312b221c16100d070400;
+          2: return 512'hd5cfc385767067614f49433d342e251f1913100a0400;
+          3: return 512'hd5d1cfc3916113100400;
           4: return 512'hd5d2cfccc9c6c3c09f9eb0ada7a4bcb99ab397aa9400;
           5: return 512'hd2d5cccfc6c9c3c09f9eb6b0a7a4a1b99ab397aa9400;
           6: return 512'h100;
@@ -1488,12 +1498,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 512'hd5cfc3918e827f797c766d6a5e5b584f4c403a372b28221f1c19100d0a0400;
-          1: return 512'hd5cfc5c3bf888b797c735e525546402e2b221c100d0400;
-          2: return 512'hd2d5cfccc9c6c3c09eb0bcb99aaa94888b8573706152554946433d31251c1f19100d0a0400;
-          3: return 512'hd5cccfc9c39f9eb0a1b99aaa94676131130d070400;
-          4: return 512'hd2cbc6c9c39f9eada7a4b397857670644f433d1f19130a0400;
-          5: return 512'hd1c9c39f9eb6a7a4b3976434160400;
+          0: return 512'hd5cfc9918e827f797c766d6a6152554643403d3a372e2b1f221c1916100d0a070400;
+          1: return 512'hcfcbc9c3bf888b797c73615b525546402e2b28221c100d0400;
+          2: return 512'hd5d1cfccc9c5c39f9eb0a4bcb99aaa94888b857370645e584f4c433d3125221c1f19100d0a0400;
+          3: return 512'hd5cccfc9c6c39f9eb0a4a1b99aaa94645e31100d0400;
+          4: return 512'hd5d2c9c39f9eada7b397857670674f49341f19130d0a0400;
+          5: return 512'hc9c3c09e9fb6a7b397130400;
           6: return 512'h100;
           7: return 512'h100;
           8: return 512'h100;
@@ -1503,13 +1513,13 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 512'hc385827f797c7673706d6a615852554c494643403d3a37312b281f22191c100d0a00;
-          1: return 512'hc9c3797c73676152554640312e2b1c22100d070400;
-          2: return 512'hcfc9c3918e888b857670645e5b4f433d34251f1916130a0400;
-          3: return 512'hd1cfc9c5c3bf888b645e2e13100400;
-          4: return 512'hd5d2cfccc9c3bf9eb6b0a4bcb39700;
-          5: return 512'hd5cfcbc6c9c5c39eb0a7a1b99ab397aa9400;
-          6: return 512'hd5cfc99eada7a4b99aaa9400;
+          0: return 512'hcf827f797c7673706d6a5e5b5852554c494643403d3a373125221f1c19100d0a0400;
+          1: return 512'hcfc9c5888b797c73675e52554640312e2b221c100d070400;
+          2: return 512'hcfcbc9c3bf8e888b85767064614f433d2e281f1913100d0a0400;
+          3: return 512'hd1cfc3916461342b16130400;
+          4: return 512'hd5d2cfccc9c6c39eb6b0a4bcb99ab39700;
+          5: return 512'hd5cfccc6c9c3bf9eb0a7a1b397aa9400;
+          6: return 512'hd5cfc9bf9eada7a4b99aaa9400;
           7: return 512'h100;
           8: return 512'h100;
           9: return 512'h100;
@@ -1519,14 +1529,14 @@ package lane_schedule_pkg;
       end
       4: begin
         case (unit)
-          0: return 512'hcfcbc9c5c391827f797c6d615e52554f4346403d3a2825221c19130d0a00;
-          1: return 512'hd5cfc9c3bf888b797c73615e46402b221c13100d0700;
-          2: return 512'hd5d1cfc9c3888b8576736a645b4c433d372b1c16100d0a00;
-          3: return 512'hd5cfc9c3645255312e100d00;
-          4: return 512'hd5cf8e8576705849311f190a0400;
-          5: return 512'hccc09e9fb6a7bcb397aa9467342e0400;
-          6: return 512'hd2c69f9eb0a4a1b99aaa94704f1f190a0400;
-          7: return 512'hc6c09f9eb0ada4b99ab3970400;
+          0: return 512'hd2cfc9c3918e827f797c6d6a5e52554f4643403d3a372b1f221c19100d0a0400;
+          1: return 512'hcfc9c3888b735e5b46402b28221c100d0400;
+          2: return 512'hd5cfc9c3bf888b85737061584c433d2e25221c1f19100d0a0400;
+          3: return 512'hd5cfc9c5c3797c6152552e22100d0400;
+          4: return 512'hd5cfcb8576706449341f19130d0a0400;
+          5: return 512'hd29e9fb6a7a4bcb99ab39764130400;
+          6: return 512'hd2ccc6c09f9ea7a1b397aa9476674f311f160a0700;
+          7: return 512'hccc6c09f9eb0ada4b99aaa943100;
           8: return 512'h100;
           9: return 512'h100;
           10: return 512'h100;
@@ -1540,22 +1550,22 @@ package lane_schedule_pkg;
 
   function automatic int recip_count(int variant);
     case (variant)
-      0: return 10;
+      0: return 9;
       1: return 7;
-      2: return 8;
-      3: return 6;
-      4: return 7;
+      2: return 10;
+      3: return 5;
+      4: return 10;
       default: return 0;
     endcase
   endfunction
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] recip_sources(int variant);
     case (variant)
-      0: return 512'h13250f24190a10020100;
-      1: return 512'h508040e030900;
-      2: return 512'hb2d091429280800;
-      3: return 512'h292526160600;
-      4: return 512'h10110a04010200;
+      0: return 512'h132a12291127100b00;
+      1: return 512'h24090e0b080c00;
+      2: return 512'h112c100a0b2b13040800;
+      3: return 512'h1806232200;
+      4: return 512'h170712151114160c0400;
       default: return '0;
     endcase
   endfunction
@@ -1563,9 +1573,9 @@ package lane_schedule_pkg;
   function automatic int demap_count(int variant);
     case (variant)
       0: return 5;
-      1: return 4;
-      2: return 5;
-      3: return 3;
+      1: return 6;
+      2: return 4;
+      3: return 4;
       4: return 5;
       default: return 0;
     endcase
@@ -1573,11 +1583,11 @@ package lane_schedule_pkg;
 
   function automatic logic [LIST_BITS*LIST_SIZE-1:0] demap_sources(int variant);
     case (variant)
-      0: return 512'h201b1c1817;
-      1: return 512'h1c1a1d11;
-      2: return 512'h1922041500;
-      3: return 512'h1b1c06;
-      4: return 512'h21120a1d04;
+      0: return 512'h1d221b1c17;
+      1: return 512'h1c1412111a0c;
+      2: return 512'h1c062317;
+      3: return 512'h1c1a1b19;
+      4: return 512'h1c1a1b2905;
       default: return '0;
     endcase
   endfunction
@@ -1590,8 +1600,8 @@ package lane_schedule_pkg;
           1: return 5;
           2: return 5;
           3: return 5;
-          4: return 4;
-          5: return 4;
+          4: return 3;
+          5: return 3;
           default: return 0;
         endcase
       end
@@ -1600,7 +1610,7 @@ package lane_schedule_pkg;
           0: return 5;
           1: return 5;
           2: return 5;
-          3: return 4;
+          3: return 5;
           4: return 3;
           5: return 3;
           default: return 0;
@@ -1611,7 +1621,7 @@ package lane_schedule_pkg;
           0: return 5;
           1: return 5;
           2: return 5;
-          3: return 5;
+          3: return 4;
           4: return 3;
           5: return 3;
           default: return 0;
@@ -1621,8 +1631,8 @@ package lane_schedule_pkg;
         case (lane)
           0: return 5;
           1: return 5;
-          2: return 5;
-          3: return 5;
+          2: return 4;
+          3: return 4;
           4: return 3;
           5: return 3;
           default: return 0;
@@ -1633,8 +1643,8 @@ package lane_schedule_pkg;
           0: return 5;
           1: return 5;
           2: return 5;
-          3: return 5;
-          4: return 4;
+          3: return 4;
+          4: return 3;
           5: return 3;
           default: return 0;
         endcase
@@ -1647,56 +1657,56 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (lane)
-          0: return 512'h2f16070160;
-          1: return 512'h310d0b0f60;
-          2: return 512'h300f030060;
-          3: return 512'hf04020960;
-          4: return 512'h8120560;
-          5: return 512'he020660;
+          0: return 512'h2e1606005e;
+          1: return 512'h2d010a0e5e;
+          2: return 512'h2f0c040f5e;
+          3: return 512'h6050b025e;
+          4: return 512'hd035e;
+          5: return 512'h8095e;
           default: return '0;
         endcase
       end
       1: begin
         case (lane)
-          0: return 512'h320a010960;
-          1: return 512'h3001121160;
-          2: return 512'h2f08020e60;
-          3: return 512'h3000760;
-          4: return 512'h130660;
-          5: return 512'h50a60;
+          0: return 512'h3008020c5e;
+          1: return 512'h2e02100f5e;
+          2: return 512'h2d080a055e;
+          3: return 512'h80400075e;
+          4: return 512'h11065e;
+          5: return 512'h12015e;
           default: return '0;
         endcase
       end
       2: begin
         case (lane)
-          0: return 512'h33150a0860;
-          1: return 512'h3008020960;
-          2: return 512'h2f17010b60;
-          3: return 512'h1516140560;
-          4: return 512'h70660;
-          5: return 512'h40060;
+          0: return 512'h311500085e;
+          1: return 512'h2d1609035e;
+          2: return 512'h300b020f5e;
+          3: return 512'h1604075e;
+          4: return 512'h13065e;
+          5: return 512'h14015e;
           default: return '0;
         endcase
       end
       3: begin
         case (lane)
-          0: return 512'h32020e0060;
-          1: return 512'h2f0a100160;
-          2: return 512'h340d080360;
-          3: return 512'h1604060b60;
-          4: return 512'h170560;
-          5: return 512'h160f60;
+          0: return 512'h2e160a005e;
+          1: return 512'h2d1702035e;
+          2: return 512'h3101065e;
+          3: return 512'he0c075e;
+          4: return 512'h4085e;
+          5: return 512'hb095e;
           default: return '0;
         endcase
       end
       4: begin
         case (lane)
-          0: return 512'h3307080060;
-          1: return 512'h3208130960;
-          2: return 512'h2f17120160;
-          3: return 512'h80c020b60;
-          4: return 512'he0f0660;
-          5: return 512'h50760;
+          0: return 512'h310309045e;
+          1: return 512'h2d16080a5e;
+          2: return 512'h3006020f5e;
+          3: return 512'h90e055e;
+          4: return 512'h9005e;
+          5: return 512'hc015e;
           default: return '0;
         endcase
       end
@@ -1709,11 +1719,11 @@ package lane_schedule_pkg;
   // takes LOOP_BITS bits; the others take WORD_BITS.
   function automatic logic [LIST_SIZE-1:0] loop_registers(int variant);
     case (variant)
-      0: return 64'hefffff;
-      1: return 64'h6fffff;
-      2: return 64'hf07fff;
-      3: return 64'h1c1fdff;
-      4: return 64'hf9effff;
+      0: return 64'hf9ffff;
+      1: return 64'h37fdff;
+      2: return 64'h78ffff;
+      3: return 64'h1c1ffff;
+      4: return 64'hc0ffff;
       default: return '0;
     endcase
   endfunction
@@ -1725,55 +1735,59 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
+              0: return 6;
               1: return 3;
-              2: return 3;
-              3: return 3;
-              4: return 6;
-              5: return 3;
-              6: return 3;
+              2: return 4;
+              3: return 2;
+              4: return 5;
+              5: return 5;
+              6: return 4;
               7: return 3;
-              8: return 2;
-              9: return 4;
-              10: return 4;
-              11: return 3;
-              12: return 3;
-              13: return 5;
-              14: return 4;
-              15: return 2;
+              8: return 4;
+              9: return 2;
+              10: return 5;
+              11: return 2;
+              12: return 4;
+              13: return 4;
+              14: return 3;
+              15: return 3;
               16: return 3;
-              17: return 2;
-              18: return 4;
-              19: return 5;
-              20: return 2;
+              17: return 3;
+              18: return 2;
+              19: return 3;
+              20: return 3;
               21: return 2;
               22: return 2;
               23: return 4;
-              24: return 3;
+              24: return 2;
               25: return 3;
-              26: return 3;
+              26: return 2;
               27: return 3;
               28: return 3;
-              29: return 2;
-              30: return 2;
+              29: return 1;
+              30: return 1;
               31: return 2;
               32: return 1;
               33: return 2;
-              34: return 2;
-              35: return 1;
-              36: return 3;
-              37: return 1;
+              34: return 1;
+              35: return 2;
+              36: return 1;
+              37: return 2;
               38: return 1;
-              39: return 1;
+              39: return 3;
+              40: return 1;
+              41: return 1;
+              42: return 2;
+              43: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
               0: return 3;
-              1: return 4;
+              1: return 3;
               2: return 3;
-              3: return 3;
+              3: return 2;
               4: return 2;
               5: return 2;
               default: return 0;
@@ -1823,60 +1837,59 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 5;
-              1: return 3;
+              0: return 4;
+              1: return 2;
               2: return 2;
-              3: return 6;
-              4: return 7;
+              3: return 4;
+              4: return 3;
               5: return 4;
               6: return 3;
               7: return 3;
-              8: return 8;
-              9: return 2;
+              8: return 5;
+              9: return 4;
               10: return 2;
-              11: return 2;
-              12: return 2;
+              11: return 5;
+              12: return 4;
               13: return 2;
               14: return 4;
-              15: return 4;
-              16: return 4;
-              17: return 6;
-              18: return 3;
-              19: return 4;
-              20: return 2;
+              15: return 3;
+              16: return 2;
+              17: return 7;
+              18: return 6;
+              19: return 3;
+              20: return 4;
               21: return 2;
               22: return 2;
               23: return 2;
               24: return 2;
-              25: return 2;
+              25: return 3;
               26: return 3;
-              27: return 2;
+              27: return 3;
               28: return 2;
-              29: return 4;
+              29: return 3;
               30: return 3;
-              31: return 4;
-              32: return 3;
+              31: return 3;
+              32: return 2;
               33: return 3;
-              34: return 3;
-              35: return 3;
-              36: return 1;
+              34: return 2;
+              35: return 1;
+              36: return 3;
               37: return 1;
-              38: return 2;
+              38: return 1;
               39: return 1;
-              40: return 2;
+              40: return 1;
               41: return 1;
-              42: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 5;
-              1: return 2;
+              0: return 4;
+              1: return 3;
               2: return 2;
-              3: return 3;
-              4: return 1;
-              5: return 2;
+              3: return 2;
+              4: return 2;
+              5: return 1;
               default: return 0;
             endcase
           end
@@ -1924,53 +1937,51 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 4;
+              0: return 3;
               1: return 3;
               2: return 2;
               3: return 3;
-              4: return 5;
-              5: return 3;
-              6: return 3;
-              7: return 4;
-              8: return 5;
-              9: return 6;
-              10: return 6;
+              4: return 8;
+              5: return 4;
+              6: return 6;
+              7: return 3;
+              8: return 4;
+              9: return 4;
+              10: return 2;
               11: return 6;
               12: return 2;
-              13: return 3;
+              13: return 2;
               14: return 2;
               15: return 2;
-              16: return 1;
-              17: return 1;
+              16: return 2;
+              17: return 2;
               18: return 1;
-              19: return 1;
+              19: return 6;
               20: return 4;
               21: return 5;
-              22: return 4;
-              23: return 6;
+              22: return 5;
+              23: return 4;
               24: return 3;
               25: return 3;
               26: return 3;
-              27: return 2;
-              28: return 2;
-              29: return 2;
-              30: return 2;
-              31: return 1;
-              32: return 1;
-              33: return 2;
+              27: return 1;
+              28: return 1;
+              29: return 1;
+              30: return 1;
+              31: return 2;
+              32: return 2;
+              33: return 1;
               34: return 1;
               35: return 1;
               36: return 1;
               37: return 1;
               38: return 1;
               39: return 1;
-              40: return 2;
+              40: return 1;
               41: return 2;
               42: return 1;
-              43: return 1;
-              44: return 1;
-              45: return 1;
-              46: return 1;
+              43: return 4;
+              44: return 2;
               default: return 0;
             endcase
           end
@@ -1978,11 +1989,11 @@ package lane_schedule_pkg;
             case (index)
               0: return 3;
               1: return 2;
-              2: return 3;
-              3: return 2;
-              4: return 2;
+              2: return 2;
+              3: return 3;
+              4: return 1;
               5: return 1;
-              6: return 1;
+              6: return 2;
               default: return 0;
             endcase
           end
@@ -2030,22 +2041,22 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 6;
-              1: return 4;
-              2: return 4;
-              3: return 4;
+              0: return 5;
+              1: return 2;
+              2: return 3;
+              3: return 5;
               4: return 4;
-              5: return 3;
+              5: return 4;
               6: return 5;
-              7: return 4;
-              8: return 4;
+              7: return 3;
+              8: return 5;
               9: return 3;
-              10: return 3;
+              10: return 4;
               11: return 3;
-              12: return 3;
+              12: return 6;
               13: return 3;
-              14: return 5;
-              15: return 3;
+              14: return 4;
+              15: return 4;
               16: return 2;
               17: return 2;
               18: return 2;
@@ -2054,37 +2065,33 @@ package lane_schedule_pkg;
               21: return 2;
               22: return 4;
               23: return 4;
-              24: return 4;
-              25: return 2;
-              26: return 4;
+              24: return 2;
+              25: return 4;
+              26: return 3;
               27: return 3;
-              28: return 3;
+              28: return 1;
               29: return 3;
-              30: return 2;
-              31: return 1;
-              32: return 2;
-              33: return 2;
-              34: return 1;
-              35: return 1;
-              36: return 1;
-              37: return 2;
-              38: return 3;
-              39: return 2;
-              40: return 1;
-              41: return 2;
-              42: return 1;
-              43: return 1;
+              30: return 4;
+              31: return 2;
+              32: return 3;
+              33: return 3;
+              34: return 5;
+              35: return 2;
+              36: return 2;
+              37: return 1;
+              38: return 1;
+              39: return 1;
               default: return 0;
             endcase
           end
           1: begin
             case (index)
-              0: return 2;
+              0: return 3;
               1: return 3;
-              2: return 3;
-              3: return 2;
+              2: return 2;
+              3: return 3;
               4: return 2;
-              5: return 3;
+              5: return 2;
               default: return 0;
             endcase
           end
@@ -2132,52 +2139,50 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 3;
-              1: return 5;
-              2: return 6;
-              3: return 4;
-              4: return 7;
+              0: return 6;
+              1: return 4;
+              2: return 4;
+              3: return 3;
+              4: return 5;
               5: return 4;
-              6: return 6;
+              6: return 5;
               7: return 5;
-              8: return 4;
-              9: return 5;
-              10: return 6;
-              11: return 3;
+              8: return 6;
+              9: return 4;
+              10: return 4;
+              11: return 5;
               12: return 5;
-              13: return 4;
-              14: return 4;
+              13: return 2;
+              14: return 3;
               15: return 2;
               16: return 3;
               17: return 3;
-              18: return 5;
+              18: return 3;
               19: return 2;
               20: return 2;
               21: return 2;
-              22: return 1;
-              23: return 4;
-              24: return 3;
-              25: return 3;
-              26: return 5;
-              27: return 3;
-              28: return 2;
+              22: return 3;
+              23: return 3;
+              24: return 5;
+              25: return 2;
+              26: return 4;
+              27: return 2;
+              28: return 1;
               29: return 2;
-              30: return 2;
-              31: return 1;
+              30: return 1;
+              31: return 2;
               32: return 2;
               33: return 2;
-              34: return 1;
+              34: return 2;
               35: return 2;
               36: return 2;
-              37: return 1;
+              37: return 2;
               38: return 1;
               39: return 1;
               40: return 1;
-              41: return 2;
-              42: return 2;
+              41: return 1;
+              42: return 1;
               43: return 1;
-              44: return 1;
-              45: return 1;
               default: return 0;
             endcase
           end
@@ -2186,10 +2191,10 @@ package lane_schedule_pkg;
               0: return 2;
               1: return 2;
               2: return 3;
-              3: return 3;
-              4: return 3;
+              3: return 2;
+              4: return 2;
               5: return 2;
-              6: return 2;
+              6: return 1;
               7: return 1;
               default: return 0;
             endcase
@@ -2244,94 +2249,98 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd0005;
-              1: return 512'h206;
-              2: return 512'h10007;
+              0: return 512'h100c01000205;
+              1: return 512'h20006;
+              2: return 512'hd000207;
               3: return 512'h205;
-              4: return 512'hf0d0e010006;
-              5: return 512'h10207;
-              6: return 512'h20506;
-              7: return 512'h507;
-              8: return 512'h10c;
-              9: return 512'hf030102;
-              10: return 512'h3000106;
-              11: return 512'h30201;
-              12: return 512'h30007;
-              13: return 512'h100c040201;
-              14: return 512'hd030200;
-              15: return 512'h302;
-              16: return 512'h4010c;
-              17: return 512'h105;
-              18: return 512'hc0206;
-              19: return 512'h40c000607;
-              20: return 512'h407;
-              21: return 512'h201;
-              22: return 512'h1000;
-              23: return 512'he0f0300;
-              24: return 512'h10405;
-              25: return 512'h20006;
-              26: return 512'h20c07;
-              27: return 512'hd1003;
-              28: return 512'he04;
-              29: return 512'hf03;
-              30: return 512'hf02;
-              31: return 512'h102;
-              32: return 512'h4;
-              33: return 512'h102;
-              34: return 512'h1004;
-              35: return 512'h2;
-              36: return 512'hd0110;
-              37: return 512'h2;
-              38: return 512'hc;
-              39: return 512'h0;
+              4: return 512'hf02000106;
+              5: return 512'h20c010007;
+              6: return 512'h20c0106;
+              7: return 512'hf0207;
+              8: return 512'he01020c;
+              9: return 512'h7;
+              10: return 512'he04000205;
+              11: return 512'h200;
+              12: return 512'hf030201;
+              13: return 512'h10040100;
+              14: return 512'h30206;
+              15: return 512'h30007;
+              16: return 512'h30206;
+              17: return 512'h40506;
+              18: return 512'h307;
+              19: return 512'h4020c;
+              20: return 512'h20401;
+              21: return 512'h302;
+              22: return 512'h200;
+              23: return 512'hd0e0400;
+              24: return 512'h405;
+              25: return 512'h20c06;
+              26: return 512'hc07;
+              27: return 512'h40e03;
+              28: return 512'hf0304;
+              29: return 512'h3;
+              30: return 512'h1;
+              31: return 512'h100;
+              32: return 512'h2;
+              33: return 512'h200;
+              34: return 512'h4;
+              35: return 512'h102;
+              36: return 512'h4;
+              37: return 512'h3;
+              38: return 512'h2;
+              39: return 512'he0110;
+              40: return 512'hc;
+              41: return 512'h1;
+              42: return 512'h10;
+              43: return 512'h2;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
               0: return 512'h40100;
-              1: return 512'h4030002;
-              2: return 512'h30401;
-              3: return 512'h30001;
-              4: return 512'h301;
-              5: return 512'h400;
+              1: return 512'h30002;
+              2: return 512'h40001;
+              3: return 512'h301;
+              4: return 512'h400;
+              5: return 512'h401;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h3;
-              1: return 512'h0;
-              2: return 512'h4;
-              3: return 512'h2;
-              4: return 512'h3;
+              0: return 512'h2;
+              1: return 512'h3;
+              2: return 512'h3;
+              3: return 512'h4;
+              4: return 512'h4;
               5: return 512'h0;
-              6: return 512'h4;
-              7: return 512'h2;
-              8: return 512'h3;
-              9: return 512'h0;
+              6: return 512'h2;
+              7: return 512'h0;
+              8: return 512'h4;
+              9: return 512'h4;
               10: return 512'h4;
-              11: return 512'h4;
-              12: return 512'h4;
-              13: return 512'h0;
+              11: return 512'h2;
+              12: return 512'h0;
+              13: return 512'h3;
               14: return 512'h0;
-              15: return 512'h3;
-              16: return 512'h2;
-              17: return 512'h0;
-              18: return 512'h4;
+              15: return 512'h0;
+              16: return 512'h1;
+              17: return 512'h2;
+              18: return 512'h2;
               19: return 512'h3;
-              20: return 512'h2;
-              21: return 512'h2;
+              20: return 512'h3;
+              21: return 512'h4;
               22: return 512'h4;
-              23: return 512'h3;
-              24: return 512'h4;
-              25: return 512'h2;
-              26: return 512'h4;
-              27: return 512'h3;
-              28: return 512'h0;
+              23: return 512'h0;
+              24: return 512'h2;
+              25: return 512'h3;
+              26: return 512'h3;
+              27: return 512'h4;
+              28: return 512'h4;
               29: return 512'h0;
-              30: return 512'h1;
-              31: return 512'h2;
+              30: return 512'h2;
+              31: return 512'h0;
               default: return '0;
             endcase
           end
@@ -2342,60 +2351,59 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h10030c06;
-              1: return 512'h10307;
-              2: return 512'h108;
-              3: return 512'hd04000c0207;
-              4: return 512'h20d050f030008;
-              5: return 512'h3020106;
-              6: return 512'h30106;
-              7: return 512'h20007;
-              8: return 512'hd00040e0c020108;
-              9: return 512'h6;
-              10: return 512'h302;
-              11: return 512'h208;
-              12: return 512'h100;
-              13: return 512'hc02;
-              14: return 512'h3050006;
-              15: return 512'hc040207;
-              16: return 512'h5020708;
-              17: return 512'hd050f100400;
-              18: return 512'he0001;
-              19: return 512'hc010200;
-              20: return 512'h408;
-              21: return 512'h400;
-              22: return 512'h502;
-              23: return 512'h506;
-              24: return 512'h507;
-              25: return 512'h408;
-              26: return 512'h50e04;
-              27: return 512'h205;
-              28: return 512'he04;
-              29: return 512'h10f1005;
-              30: return 512'hf0201;
-              31: return 512'hd0f0c00;
-              32: return 512'h100c03;
-              33: return 512'h100102;
-              34: return 512'hf1005;
-              35: return 512'h100c04;
-              36: return 512'h1;
-              37: return 512'h0;
-              38: return 512'hc01;
-              39: return 512'h0;
-              40: return 512'h100c;
+              0: return 512'h10c06;
+              1: return 512'h207;
+              2: return 512'h308;
+              3: return 512'h2000107;
+              4: return 512'hd0108;
+              5: return 512'hf0c0006;
+              6: return 512'h106;
+              7: return 512'hc0007;
+              8: return 512'he00010208;
+              9: return 512'h40c0706;
+              10: return 512'h7;
+              11: return 512'h502030608;
+              12: return 512'hd050400;
+              13: return 512'h2;
+              14: return 512'h3050100;
+              15: return 512'h40107;
+              16: return 512'h208;
+              17: return 512'h10d0e10040c00;
+              18: return 512'hd0e10040102;
+              19: return 512'hc0408;
+              20: return 512'hd0f0400;
+              21: return 512'h500;
+              22: return 512'h506;
+              23: return 512'h507;
+              24: return 512'h408;
+              25: return 512'he0304;
+              26: return 512'hd0f05;
+              27: return 512'he1004;
+              28: return 512'hf05;
+              29: return 512'h100c01;
+              30: return 512'h20e00;
+              31: return 512'h100103;
+              32: return 512'h1002;
+              33: return 512'hf1005;
+              34: return 512'h1001;
+              35: return 512'h0;
+              36: return 512'h50f02;
+              37: return 512'h3;
+              38: return 512'h0;
+              39: return 512'hc;
+              40: return 512'hc;
               41: return 512'h1;
-              42: return 512'h3;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h403010002;
-              1: return 512'h500;
+              0: return 512'h4030100;
+              1: return 512'h50100;
               2: return 512'h501;
-              3: return 512'h40100;
-              4: return 512'h1;
-              5: return 512'h400;
+              3: return 512'h400;
+              4: return 512'h401;
+              5: return 512'h1;
               default: return '0;
             endcase
           end
@@ -2443,85 +2451,83 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h40206;
-              1: return 512'h10507;
-              2: return 512'h408;
-              3: return 512'h50309;
-              4: return 512'hc04010206;
-              5: return 512'h20007;
-              6: return 512'h50108;
-              7: return 512'h40109;
-              8: return 512'hd04010007;
-              9: return 512'hf0205030008;
-              10: return 512'he0d01030609;
-              11: return 512'h50f0201000c;
-              12: return 512'h8;
-              13: return 512'h40306;
-              14: return 512'h207;
-              15: return 512'hc09;
-              16: return 512'h6;
-              17: return 512'h7;
-              18: return 512'h8;
-              19: return 512'h9;
-              20: return 512'h40c0502;
-              21: return 512'he04030c00;
-              22: return 512'h504010c;
-              23: return 512'hd100c040002;
-              24: return 512'he0f05;
-              25: return 512'h40d02;
-              26: return 512'hf0e03;
-              27: return 512'hd02;
-              28: return 512'hf05;
-              29: return 512'h1004;
-              30: return 512'h1;
-              31: return 512'h0;
-              32: return 512'h1;
-              33: return 512'h100;
-              34: return 512'h3;
-              35: return 512'h2;
-              36: return 512'h1;
-              37: return 512'h0;
-              38: return 512'h3;
-              39: return 512'h2;
-              40: return 512'h1003;
-              41: return 512'h10;
-              42: return 512'h2;
-              43: return 512'h1;
-              44: return 512'hc;
-              45: return 512'h3;
-              46: return 512'hc;
+              0: return 512'h20306;
+              1: return 512'h30207;
+              2: return 512'h508;
+              3: return 512'h40009;
+              4: return 512'he0c040301000206;
+              5: return 512'hf020007;
+              6: return 512'hd0c04020108;
+              7: return 512'h40009;
+              8: return 512'h5000607;
+              9: return 512'h20408;
+              10: return 512'h109;
+              11: return 512'h20e0300010c;
+              12: return 512'h6;
+              13: return 512'h307;
+              14: return 512'h208;
+              15: return 512'h409;
+              16: return 512'h307;
+              17: return 512'h408;
+              18: return 512'h9;
+              19: return 512'h5030201000c;
+              20: return 512'h10030402;
+              21: return 512'hc0f100200;
+              22: return 512'h100d04010c;
+              23: return 512'he10050c;
+              24: return 512'hf1002;
+              25: return 512'hd0e03;
+              26: return 512'h100f02;
+              27: return 512'h5;
+              28: return 512'h4;
+              29: return 512'h1;
+              30: return 512'h0;
+              31: return 512'h405;
+              32: return 512'h204;
+              33: return 512'h1;
+              34: return 512'h0;
+              35: return 512'h3;
+              36: return 512'h2;
+              37: return 512'h4;
+              38: return 512'h1;
+              39: return 512'h3;
+              40: return 512'h2;
+              41: return 512'h30c;
+              42: return 512'h0;
+              43: return 512'he010f00;
+              44: return 512'h5;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h40100;
-              1: return 512'h500;
-              2: return 512'h30502;
-              3: return 512'h401;
-              4: return 512'h300;
+              0: return 512'h30001;
+              1: return 512'h502;
+              2: return 512'h401;
+              3: return 512'h50300;
+              4: return 512'h0;
               5: return 512'h2;
-              6: return 512'h1;
+              6: return 512'h501;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h3;
-              1: return 512'h2;
-              2: return 512'h3;
+              0: return 512'h5;
+              1: return 512'h3;
+              2: return 512'h5;
               3: return 512'h4;
-              4: return 512'h0;
-              5: return 512'h5;
-              6: return 512'h1;
-              7: return 512'h1;
-              8: return 512'h2;
+              4: return 512'h1;
+              5: return 512'h3;
+              6: return 512'h2;
+              7: return 512'h4;
+              8: return 512'h5;
               9: return 512'h5;
-              10: return 512'h4;
-              11: return 512'h3;
-              12: return 512'h5;
+              10: return 512'h5;
+              11: return 512'h2;
+              12: return 512'h0;
               13: return 512'h3;
-              14: return 512'h4;
+              14: return 512'h1;
               15: return 512'h4;
               16: return 512'h0;
               17: return 512'h0;
@@ -2531,14 +2537,14 @@ package lane_schedule_pkg;
               21: return 512'h2;
               22: return 512'h3;
               23: return 512'h3;
-              24: return 512'h0;
-              25: return 512'h0;
-              26: return 512'h1;
-              27: return 512'h1;
-              28: return 512'h2;
-              29: return 512'h2;
+              24: return 512'h2;
+              25: return 512'h2;
+              26: return 512'h3;
+              27: return 512'h3;
+              28: return 512'h4;
+              29: return 512'h4;
               30: return 512'h3;
-              31: return 512'h3;
+              31: return 512'h0;
               default: return '0;
             endcase
           end
@@ -2549,98 +2555,94 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'hd0201000907;
-              1: return 512'he010008;
-              2: return 512'hf010209;
-              3: return 512'hd10000a;
-              4: return 512'hf020007;
-              5: return 512'h10308;
-              6: return 512'hc04000109;
-              7: return 512'h2090a;
-              8: return 512'h3070a;
-              9: return 512'h80a07;
-              10: return 512'h30108;
-              11: return 512'h10002;
-              12: return 512'h207;
-              13: return 512'h2010c;
-              14: return 512'hc03020001;
-              15: return 512'h30102;
-              16: return 512'h307;
-              17: return 512'h609;
-              18: return 512'h40a;
-              19: return 512'h508;
+              0: return 512'hf05010007;
+              1: return 512'h308;
+              2: return 512'h20709;
+              3: return 512'hd0200010a;
+              4: return 512'h1000207;
+              5: return 512'h2010008;
+              6: return 512'h60e020009;
+              7: return 512'h1000a;
+              8: return 512'hc02030108;
+              9: return 512'hc0209;
+              10: return 512'h1002030a;
+              11: return 512'h2010c;
+              12: return 512'hc0f04050200;
+              13: return 512'h60207;
+              14: return 512'h601000c;
+              15: return 512'h3010208;
+              16: return 512'h7;
+              17: return 512'h308;
+              18: return 512'h209;
+              19: return 512'h60a;
               20: return 512'hc09;
-              21: return 512'hc0a;
-              22: return 512'hf050c01;
-              23: return 512'h10030600;
-              24: return 512'hd0e0602;
-              25: return 512'h304;
-              26: return 512'he0d1006;
-              27: return 512'h100405;
-              28: return 512'h100504;
-              29: return 512'h20f04;
-              30: return 512'h205;
-              31: return 512'h5;
-              32: return 512'hc04;
-              33: return 512'hc06;
-              34: return 512'h4;
-              35: return 512'h6;
-              36: return 512'h5;
-              37: return 512'h305;
-              38: return 512'h100602;
-              39: return 512'h501;
-              40: return 512'h0;
-              41: return 512'h104;
-              42: return 512'h6;
-              43: return 512'h5;
+              21: return 512'h10a;
+              22: return 512'hd0f0400;
+              23: return 512'he06010c;
+              24: return 512'h3;
+              25: return 512'hd011005;
+              26: return 512'he0304;
+              27: return 512'hf0605;
+              28: return 512'h4;
+              29: return 512'h20005;
+              30: return 512'hf020506;
+              31: return 512'hc04;
+              32: return 512'h10506;
+              33: return 512'h30604;
+              34: return 512'hf02051003;
+              35: return 512'h602;
+              36: return 512'h1004;
+              37: return 512'hc;
+              38: return 512'hc;
+              39: return 512'h3;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h400;
-              1: return 512'h50302;
-              2: return 512'h60201;
-              3: return 512'h100;
-              4: return 512'h501;
-              5: return 512'h60200;
+              0: return 512'h40002;
+              1: return 512'h60100;
+              2: return 512'h501;
+              3: return 512'h60200;
+              4: return 512'h300;
+              5: return 512'h401;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 512'h0;
+              0: return 512'h2;
               1: return 512'h2;
-              2: return 512'h1;
+              2: return 512'h3;
               3: return 512'h3;
-              4: return 512'h2;
+              4: return 512'h4;
               5: return 512'h4;
-              6: return 512'h3;
+              6: return 512'h5;
               7: return 512'h5;
-              8: return 512'h2;
-              9: return 512'h4;
-              10: return 512'h3;
-              11: return 512'h5;
-              12: return 512'h4;
+              8: return 512'h4;
+              9: return 512'h5;
+              10: return 512'h5;
+              11: return 512'h6;
+              12: return 512'h6;
               13: return 512'h1;
-              14: return 512'h5;
-              15: return 512'h6;
-              16: return 512'h4;
-              17: return 512'h5;
-              18: return 512'h5;
-              19: return 512'h6;
-              20: return 512'h6;
-              21: return 512'h2;
-              22: return 512'h4;
-              23: return 512'h3;
-              24: return 512'h4;
-              25: return 512'h5;
-              26: return 512'h5;
-              27: return 512'h6;
-              28: return 512'h6;
-              29: return 512'h4;
-              30: return 512'h4;
-              31: return 512'h5;
+              14: return 512'h4;
+              15: return 512'h2;
+              16: return 512'h0;
+              17: return 512'h4;
+              18: return 512'h1;
+              19: return 512'h5;
+              20: return 512'h2;
+              21: return 512'h6;
+              22: return 512'h3;
+              23: return 512'h4;
+              24: return 512'h5;
+              25: return 512'h4;
+              26: return 512'h6;
+              27: return 512'h4;
+              28: return 512'h5;
+              29: return 512'h5;
+              30: return 512'h6;
+              31: return 512'h6;
               default: return '0;
             endcase
           end
@@ -2651,65 +2653,63 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 512'h100008;
-              1: return 512'h501030609;
-              2: return 512'h60c0400020a;
-              3: return 512'hd04020b;
-              4: return 512'he070506040108;
-              5: return 512'h10020309;
-              6: return 512'hd040601050a;
-              7: return 512'hf0102060b;
-              8: return 512'h5030709;
-              9: return 512'h1003000a08;
-              10: return 512'h70f0c02090b;
-              11: return 512'h40b;
-              12: return 512'hd00020604;
-              13: return 512'h102080a;
-              14: return 512'h10c0406;
-              15: return 512'h10c;
-              16: return 512'h50a0b;
-              17: return 512'h10008;
-              18: return 512'he0f050107;
-              19: return 512'h609;
-              20: return 512'h109;
-              21: return 512'hc0a;
-              22: return 512'hb;
-              23: return 512'hc050200;
-              24: return 512'h50403;
-              25: return 512'h60700;
-              26: return 512'h3000e0702;
-              27: return 512'hd0504;
-              28: return 512'h1005;
-              29: return 512'hf06;
-              30: return 512'h1005;
-              31: return 512'h7;
-              32: return 512'h407;
-              33: return 512'h306;
-              34: return 512'h5;
-              35: return 512'h201;
-              36: return 512'h300;
-              37: return 512'h3;
-              38: return 512'h2;
-              39: return 512'h3;
-              40: return 512'h2;
-              41: return 512'h407;
-              42: return 512'h106;
-              43: return 512'h6;
-              44: return 512'h0;
-              45: return 512'h1;
+              0: return 512'hd0604010c08;
+              1: return 512'h3000209;
+              2: return 512'h200040a;
+              3: return 512'h2060b;
+              4: return 512'h10c040008;
+              5: return 512'h1060009;
+              6: return 512'hc0106020a;
+              7: return 512'h40501090b;
+              8: return 512'h60700050b0a;
+              9: return 512'h603080b;
+              10: return 512'hd020008;
+              11: return 512'h206040109;
+              12: return 512'hc05060300;
+              13: return 512'h308;
+              14: return 512'he0002;
+              15: return 512'h409;
+              16: return 512'hf0708;
+              17: return 512'h100609;
+              18: return 512'hd070a;
+              19: return 512'he0b;
+              20: return 512'h60a;
+              21: return 512'hb;
+              22: return 512'h4010c;
+              23: return 512'h7050c;
+              24: return 512'h40c0d0107;
+              25: return 512'he05;
+              26: return 512'h40e0f07;
+              27: return 512'hf06;
+              28: return 512'h5;
+              29: return 512'h206;
+              30: return 512'h5;
+              31: return 512'h1;
+              32: return 512'h1000;
+              33: return 512'h703;
+              34: return 512'h402;
+              35: return 512'hf05;
+              36: return 512'h306;
+              37: return 512'h1005;
+              38: return 512'h7;
+              39: return 512'h1;
+              40: return 512'h0;
+              41: return 512'h7;
+              42: return 512'h1;
+              43: return 512'h0;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 512'h200;
-              1: return 512'h702;
-              2: return 512'h60103;
-              3: return 512'h70100;
-              4: return 512'h70600;
-              5: return 512'h602;
-              6: return 512'h501;
-              7: return 512'h7;
+              0: return 512'h1;
+              1: return 512'h502;
+              2: return 512'h70103;
+              3: return 512'h700;
+              4: return 512'h600;
+              5: return 512'h502;
+              6: return 512'h1;
+              7: return 512'h3;
               default: return '0;
             endcase
           end
@@ -2731,22 +2731,22 @@ package lane_schedule_pkg;
               13: return 512'h2;
               14: return 512'h3;
               15: return 512'h3;
-              16: return 512'h4;
-              17: return 512'h1;
-              18: return 512'h4;
-              19: return 512'h2;
-              20: return 512'h4;
-              21: return 512'h3;
-              22: return 512'h0;
-              23: return 512'h0;
-              24: return 512'h1;
-              25: return 512'h1;
-              26: return 512'h2;
-              27: return 512'h2;
+              16: return 512'h0;
+              17: return 512'h4;
+              18: return 512'h1;
+              19: return 512'h0;
+              20: return 512'h2;
+              21: return 512'h1;
+              22: return 512'h3;
+              23: return 512'h2;
+              24: return 512'h3;
+              25: return 512'h2;
+              26: return 512'h4;
+              27: return 512'h3;
               28: return 512'h3;
-              29: return 512'h3;
+              29: return 512'h4;
               30: return 512'h4;
-              31: return 512'h4;
+              31: return 512'h2;
               default: return '0;
             endcase
           end
@@ -2772,11 +2772,11 @@ package lane_schedule_pkg;
     case (variant)
       0: begin
         case (unit)
-          0: return 4032'h1ca00000101ba30c500000101da30ca00000101da00cc000001019030cb000000100a30c400000102183000000000f01c320b007890f01c3104107890f0fc3104207800f0fc01061c7800f0fc3106187800f01a3109140001011a32ce000001011a318500000100d8318a000000f09e318800780100da00020c000100d8714900000100181148000000f0fc3211007800e17a31031470b1011a310318000101183145000000f09c314a00780010ba000308000100d83101000001139a31470000010158010c000000f09c01ca0078001008300610080010083000380800f09c300034780010583002040001003e3001000001007a3000000001007a30c4000001007a3085000001007a3084000001007a3083000001007a3045000001007a3044000001007a0040000001007800430000001000004200080010000000300000100040000000001000500000000010085000000000e3385000009980e338524b049980e2d8124b0c7160e2d8324b2c7160e298324b287141425c324b240001423e324b00000102fa31cb00000102ba308000000102ba308c000001027ac08a0000010350e083000000100821ca0000012438f000000001243ae0920000010378e2d20000012418e24000000123f8e09000000123f8e2cf00000123f8208f00000123d8330f00000123ba328d00000101fa30cd00000101ba3;
-          1: return 4032'hc40000001010014900000010140144000000101001cb000000101001460000001000014b00000010183000000000f018310600000010d8035200000140b4020a000000100001ca0000001000000000000010000000000000101400000000001010318900000010180184000000f0140187007840101401450c0000101801080000011258010700000100180311000001001001d0000000101431cd00000010183109000000f05c010400780140700000080000101800c500000080100106000000101082ce000000100000c40000001008b000000000101c0000000800f05c320f387800101c00010408010030020738000010100000000000101400c400000010100080000000101000840000001014008200000010100040000000101400440000001010004300000010180042000000100000410008001000000034000010000000000000100040000000001000500000000010081000000000e2384000009900e230114c3099001008314c2c0000e1f830000070f141d8028c28000141b0014c0000001010010c0000001014000b00000010104009000000101050060000001018d00a000000e19821060098b0e198404a0898b1227011ca24000010183313000000e158314b0070a0f01c324a207880f01c324a187880f01c324a147890f01c024a1c7890f0f4014a0478001010014a10000010140;
-          2: return 4032'h2c010000140fc30c000000100dc020000000100d0014000000010000280000000100000000000001000000000000010083000000000f0180000000001411003c6000000100001800000001000000000000010080000000000f0180000000000801833860000008018344e000001007c344b000000f01c010100785100780241040001129801c1000000801834cd0000010018344a000001007c324800000100780181000000f05c3141007801125801000c0001409404090000001000020100000010008000000000100000000000001008b000000000101c0000000800f05c3349247800101c3100080801003c3341240001003830c0000001003c3080000000f05c00400078010030000004000010000000000000100800000000001008000000080010080000200800100800001c0800100000000808001000000018000010000000000000000000000000000000000000000000000000000000100040000000001000100000000010083000000000e1f830000070f0119a32c214000101ba334200000101da308400000101d83204000001417802050000014174c3020000001000e0820000001008e00000000122b8e00000000122b8e38f0000012278228f0000012278320c000001227af48c000001013ae3cc0000010138620300000122381202000001221833c7000000e15830870070a140f83;
-          3: return 4032'h2840000001000000000000010000000000000100800000000020271000000a0001000024c000000100800000000020239000000a00201f9024b00a00201b1018300a003519102c5000003519903c80000035191018a01a0c3519501c61c000351990187000003519101c801a0c351910386180003519903480000035191030701a0c3519102c61c000351994208000003519911c701a0c050c0018614c853419100000c000341914345000003419913040000034191020900a003419101c1000003419142c5000003419912840000034191018900a0034191014100000341914286000003419912440000034191008900a0034191010100000341950146000003419900850000034199010400a003219900c000a0032199040b00a0005168040000a000512800001ca0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca0001000000010000010000000000000000000000000000000000000000000000000000000000000000000001000000000000010140000000000101400420000001010008200000010000083000000100000000000001000c0000000001000e0000000001008e0000000012298e000000001225823c6000001225800850000012210c3c50000001014e1c80000001018e0010000012218200000000121d8044800000121d0030400000010000;
-          4: return 4032'h2050000001000000000000010000000000000100800000000020291000000a000100002cc000000100800000000020259000000a0020219000a00a00201d1004900a003519101c4000003519d03020000035191000701a0c351910040140003519900010000035191004201a0c3519502c018000351990202000003519501c101a0c3519501801c000351994082000003519d104101a0c050c0000014c853419500000c000341914205000003419d11c40000034191008600a0034195004300000341914185000003419d12840000034191000600a0034191014300000341914280000003419d1244000003419100c600a0034191010300000341910140000003419900c50000034199010400a003219900c300a0032199034b00a0005148034800a000512800001ca0005108000018a0005088000014c8305048000008c8105168000004a00050e0000014a0001000000010000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e2070000012238e0470000012238e18400000121f8e20400000121f8e30100000121f821c100000121b8038100000121b0018500000010000;
+          0: return 4032'h101da000700000101d03009000000100a000800000101983000000000f01a30020000010218300a000000f01c30c8007890f01c30861c7890f0fc30860c7800f0fc0086187800f0fc308614780113da3186100001011a324e000001011a314300000100d83141000000f09e714400780100da110008000100d83185000000e17831840070b0f0fc30c620780140be30c6100001011a308600000101183183000000f09e3181007801015a00c008000100d00081000000100081870000001008000000000010083000000800101c30003c0800f09c3046407800f09c30c00c780010583080040001003a3040000001007a3000000001007a3085000001007a3084000001007a3144000001007a3002000001007a008300000100780082000000100800810008001000000008080010000000380000100040000000001000500000000010085000000000e3185000009970e31851c7349970e2b811c2307150e2b831c22c7150e27831c2287131423a31c224000102da31ca00000102da320a000001029a3202000001029af200000001025ae2070000010338220900000123f8f18700000123fae28f0000010358e2cf00000123b8e0020000012398e28d0000012398e24c0000012398214c0000012378310c000001237a024b00000101f0310b000000100a318700000101ba300000000101ba3;
+          1: return 4032'h149000000101401400000001010008800000010000147000000101000000000001000014800000010100000000000100830c7000000f018000000000140b4028d0000001000008400000010080000000000f01000000000001014020d0000001010304800000010180042000000f0140044007840101401060c0000101800c5000001001830c40000010018004f0000014070004c00000010143006000000101800c8000000f05400c20078001010004008000010100002000000100080c70000001000800000000010080000000000101c3000000800101c32ce380800f05c324e387801003c00800400010034004000000010140000000000101000850000001010008400000010100044000000101400020000001010008300000010100082000000100800810000001000000000080010000000340000100040000000001000500000000010081000000000e1d800000098d0e1d0410b2c98d01000504b28000010081000000000e1f800000070f0e190010b3070c01014004b240000101000430000001014004a000000101040490000001010504000000010181044000000e17841800098a0e170d0840498a0101820840c0000e13831ca00709122183084200000f01c3150007870f01c3084187870f01c0144147880f01431441c788010180144080000f0d401800078001014014410000010100;
+          2: return 4032'h2c300000100fc01c300000100f00003000000100002830000001000000000000010080000000000f010300000000010083407000000115800000000014130024300000010080203000000801800000000008018035200000112b8034f000000801833ce0000010018334c000000f01c3411007861009c01c204000100980142000001127830820000010018338b00000010b8308a000001009c324200000100980202000000f05c01c2007800801801800c000112300348000000100001820000001000000000000010083000000000100a3000000801007830001c0000f05e31410078010078310008000100383081000000f05c3080007801003c00c00400010030004000000010000000000000100800000000001008000000080010000000180800100800001400001000000000080010000000100000100000000000000000000000000000000000000000000000000000000000000000000010000000000000100030000000001008300000000011fa3000000001021a3246000001021831c700000141d831c100000141b832c600000141bcc14600000141d4e2060000001008e1c600000122f8e00000000122f8e09300000122d8201300000122d83310000001229af2d0000001017ae38d000001017861c5000001225811c400000122583389000000e19830090070c141183303080001411c3;
+          3: return 4032'h201f9000000a00201f101c700a00010000387000000100800000000020199000000a0020191030600a00351510206000003515d03c90000035151018801a0a35151020d1c00035159018a0000035151020901a0a35151038d1000035159034a0000035151030901a0a3515142c81c00035159120a000003515101c901a0a34155018818000341514346000003415d13070000034151020c00a003415501cb000003415142c6000003415d12870000034151018c00a0034151014b0000034151028d000003415d82470000034151010c00a000101c40cb000000101410010008001010044e200003415100000000034155014800000341590107000003415900c600a0032159008400a0032159040f00a0005128040400a00050e800001ca00050c8000014a0005088000010c8305048000008c8105108000004a00050a0000018a000100000000c0000100000000000000000000000000000000000000000000000000000000000000000000010000000000000101400000000001010004500000010000044000000100000000000001000c0000000001000e0000000001008e0000000012218e0000000012218e38c00000121d8204c00000121d801c600000121b0c2460000001014e34b000000101820430000012178004200000121700388000000100003880000001000000000000010080;
+          4: return 4032'h1000000000000010000000000000100800000000020239000000a0020239038700a00201d9034700a00201d1008400a00351b1034400000351b9038200000351b1004101a0d351b500c820000351b9004300000351b100c201a0d351b503481c000351b9030300000351b502c201a0d351b5028124000351b900c300000351bd408201a0d050e8104114c86050e0000010c86341b100000c000341b1430500000341b912c600000341b100c400a00341b1008700000341b1428500000341b9124600000341b1004400a00341b101c700000341b1424800000341b9120600000341b1018400a00341b1014700000341b101c100000341b9018600000341b9014500a00321b9010400a00321b903ca00a000516803c900a0005148000020a000512800001ca00050a8000018c8405068000008c8205188000004a0005100000024a00010000000140000100000000000000000000000000000000000000000100000000000001000300000000010080000000001403400000000001000000000000010000000000000000000000000001000c0000000001000e0000000001008e0000000012278e0000000012278e0870000012258e2070000012258e3060000012218e1860000012218e3440000012218208400000121f8034400000121f00108000000100000080000001000000000000000000;
           5: return 4032'h10000000000000100000000000001000000000000150300000000001503007de0000015030079f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130300000040001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c028300000130300240000000100002010000001000000000000000000;
           7: return 4032'h10000000000000100000000000001000000000000150300000000001503005df0000015030059e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a00000130300249000000100002080000001000000000000000000;
@@ -2785,12 +2785,12 @@ package lane_schedule_pkg;
       end
       1: begin
         case (unit)
-          0: return 4032'h208007880f01c3146207880f0dc3143047800f0dc01431c7800f0dc31451c7801001a31460c000100fa324b00000100f831c2000000f07e318200780100ba010014000100b001c60000001008018600000114b830000000011498320600000010983286000000f07c3144007800f07e000018780100b000000c00001000018500000010083000000000100a300000080100583000440000f07c3043007800f07e30c010780100583080080000f07c0003007801003000400400001008000000000010083000000800100a3000400801005a00003c000100500002000000100000010000001000000000000000000000000000100040000000001000500000000010085000000000e3d850000099d0e35810493871a0e33831c9347190e41831c9307201431c314924000142fe3209000001039a3049000001037a3048000001043af04a00000103fa61c2000001045851c600000124781208000000e298314c009930e2383147287110f01c71472478d0f01c10472078f0f17c3147047800e2da3147147161025a31472c0001021a31c2000001019a31c600000101da01860000010150318200000010083185000001413e300000000102b83207000000f01c3;
-          1: return 4032'h14500784010080041100000f01c0000007840f01830810c00010018020c0000010074024d00000010143101000000101c010200000100700082000000101000c1000000101001040000001008008400000080180000000000801801ce000000801831cb000001123801c9000000f054000800780010100000080000100000830000001008000000000010003000000800101830002c000100380083000000f0543040007800101830c0040001003c0081000001003400800000001008000000000010080000000800100000002808001014000024000010100002000000100000010000001000000000000000000000000000100040000000001000500000000010085000000000e1d850000098d0e19810860c70c0e21830461898f0e21830462098f1417801061c00014150014600000010100086000000101400850000001014c0870000001010200400000010184001000001225011450000001008308a000000e1380000009880f014318314786010080003100000f0140000007870100001030c000010140000000000101001840000001010018200000010140002000000101030040000001008000100000140b0300000000010180143000000f0143;
-          2: return 4032'h1000000000000010080000000000f0180000000000f018328c000001001a31c80000010118724a00000100ba10c1000001011830c4000000e15a01010070a100f0014408000010000105000000100830000000011318300000000140de308b00000101380004000000f0940001007800100080c00400001000800000000010080000000000101c3000000800101e3042100801007a3044100001007a30020000010078300300000010580082000001003000400000001000000000000010083000000000100a3000000801007a00000c000100700001000000100000810000001000000000000000000000000000000000000000001000c0000000001000e0000000001008e000000001235820000000012358328d0000012338324d000000125831c8000001423e304600000102ba30c6000001029af187000001027ae0c300000102d8218300000122f800c500000122f00209000000100000890000001000000000000000000000000000100000000000001000300000000010083000000001419e3000000001021a30c200000101d830c5000001017a010100000101f031020000001008010500000011b000000000001000004200000010000;
-          3: return 4032'h100000000000001000000000000010080000000000f01800000000010010318a000000101801cb0000010054310100000010180084000000f0940081007800101400c40400001000008500000010083000000000801800000000014070020c0000001010000400000010000001000000100080000000001000800000000010080000000000101c000000080010140249100800101400c910000010100002000000101430030000001008004200000100340000000000100000000000001008000000000010000000000800101000000c000010100001000000100000410000001000000000000000000000000000000000000000001000c0000000001000e0000000001008e00000000121786000000001217812ce0000012158328e000000e11801cd00708140f00046080000101400460000001010c0870000001010e04300000010182083000001213800410000012130008800000010000188000000100000000000000000000000000010000000000000100030000000001008000000000140d0000000000010103143000000101c014100000100b400450000001010004300000010000041000000100000000000000000000000000000000;
-          4: return 4032'h3840000035191034501a0c351910303140003519902c50000035191028401a0c3519142431c0003519911850000035191014401a0c341910103180003419142c2000003419912810000034191018700a0034191014600000341914242000003419912010000034191010700a003419100c600000341914203000003419911c10000034191008700a00341910046000003419500c3000003419900820000034191004100a0001008000000000050c8000000c853219900000ca0032199040a00a0005168040000a000512800001ca0005108000018a0005088000014c8305048000008c8105148000004a00050e0000018a000100000001000001000c0000000001000e0000000001008e00000000122b8e00000000122b8e04d0000012278e24d0000012278e44b0000012278e10b0000012238e04b0000012238e009000001223824490000012238004900000121f0044900000010000447000000100000000000001000000000000010000000000000100800000000020291000000a0001000004c000000100800000000020259000000a002021903c200a00201d1018100a00351b1030600000351b903c50000035191038801a0c35195034320000351990;
-          5: return 4032'h3810000035191034201a0c3519503001c0003519902420000035195020101a0c3519541c0100003519910820000035195004101a0c34195000014000341914245000003419d12040000034191008600a00341950043000003419141c5000003419d12c40000034191000600a00341910183000003419142c0000003419d12840000034191014600a0034191010300000341910180000003419901450000034191010400a000100800c300000050c8000000c853219900000ca0032199040b00a0005148040800a0005128000018a0005108000014a0005088000010c8305048000008c8105168000004a00050e0000014a000100000001000001000c0000000001000e0000000001008e0000000012298e0000000012298e4cc0000012258e48c0000012258e20a0000012258e2ca0000012218e04a0000012218e1c9000001221822090000012218000900000121f00449000000100001030000001000000000000010000000000000100000000000001008000000000202b1000000a000100001cd000000100800000000020279000000a0020239030400a00201d1034500a00351b1004600000351bd03c20000035191038701a0c35191034020000351990;
+          0: return 4032'hf01c31c3007870f0dc3084087800f0dc7084147800f0dc1044147800f01c3044187870e13a3104047091011831041c0000f07c3082007801009a30c010000100ba00040000010118000500000114f8000200000114d830480000011498324b000000f07c0046007800f0743040107800100800400c0000f07c000000780010003040140800100a30003c000100583000000000f07e304300780100583080080000f07c3041007801003c00800400010038004000000010083000000800100a3000380801005a000034000100500002000000100000010000001000000000000000000000000000100040000000001000500000000010085000000000e41850000099f0e3b811c82871d0e37831c83071b0e45831c82c7221433c31c8240001431e31c800000103da3208000001039a3202000001035af209000001043a22060000010478408500000124b051c30000001008100a000000e2d83000009950e2783046287130f01c3046247900f01c31c6207920f1dc31c6047801417a31c618000102983186000001015a31c500000101fa3146000001023a014500000101b031430000001008014700000141943000000000100a31c600000102f83;
+          1: return 4032'h10080184000000f01c0000007870f01831c3140000801800ce000000f01c02cf007871001031830c0000101c328a000001009c0182000000f0d4010300780010100143100000101c31040000008018010200000010b802cd00000080103043000000100802cb000000f07480000078001000808008000010080000000000101c0000000800101430432c0800101c00492c0000f07430c3007800101c30800c0000f07c300300780010580080040001003c004000000010080000000800100000001408001014000010000010100002000000100000010000001000000000000000000000000000100040000000001000500000000010085000000000e2b85000009940e2781187289920e2383187047110e2b831872099414218018724000141f000c700000010140247000000101402420000001010c249000000101022480000001018418400000122d010c60000001008018c000000e1b030000098c0100831c5040000f01c40000078a0f01411c51878b0100801850c0000e1d030000070e0101802051c00010114018600000010100005000000101000060000001010300400000010080001000001413000000000001000018500000010103;
+          2: return 4032'h100000000000001000000000000010080000000000f0180000000001001831ca0000010018300e000001007a320c00000100da30c200000100ba30c100000100ba00c500000100d83084000000801800810000014094324d000000100a300200000100fa000000000100b080010000001000808300000010080000000000101c3000000800101e328608080100583146080001003a3002000001005a004000000100503082000000100800420000010030000000000010083000000000100a3000000801005a000004000100500001000000100000810000001000000000000000000000000000000000000000001000c0000000001000e0000000001008e00000000122b8200000000122b830cf000001229832cf00000011f8328a00000141de3186000001025a30c8000001023af0c7000001021ae101000001025820c9000001227800c10000012270008b0000001000010b0000001000000000000000000000000000100000000000001000300000000010083000000001411e300000000101ba3105000001019a30c4000001015a00c5000001017001470000001000314400000010080000000000113000000000001000010600000010000;
+          3: return 4032'h100000000000001000000000000010080000000000f0180000000001111830ca0000010018020d0000010054018b000000101000830000001010008100000010140082000000101030c5000000100800c100000140700000000000100000030000001010000000000010100001000000100000c40000001008000000000010000000000800100000000c000010100000000000100000020000001010000000000010103042000000100800820000010034000000000010080000000000100000000008001010000008000010100001000000100000410000001000000000000000000000000000000000000000001000c0000000001000e0000000001008e000000001213860000000012138128e00000120f8324e000000e0b801cc00705140900087040000101400870000001010c0860000001010e1010000001018208800000120d8008100000120d0014900000010000149000000100000000000000000000000000000000000000000000000000000000000000000000010000000000000101400000000001010000600000010140001000000101400450000001000004600000010080000000000f0100000000000100000c700000010000;
+          4: return 4032'h34501a0c351910303140003519902c50000035191028401a0c351914243200003519911850000035191014401a0c3419101031c0003419142c2000003419912810000034191018700a0034191014600000341914242000003419912010000034191010700a003419100c600000341914203000003419911c10000034191008700a00341910046000003419500c3000003419900820000034191004100a0001008000000000050c8000000c853219900000ca0032199040b00a0005168040000a0005128000020a0005108000018a0005088000014c8305048000008c8105148000004a00050e000001ca000100000001000001000c0000000001000e0000000001008e00000000122b8e00000000122b8e2c40000012278e2440000012278e20c0000012278e10c0000012238e2cc0000012238e3ca000001223820ca000001223802ca00000121f000ca00000010000449000000100000000000001000000000000010000000000000100800000000020291000000a000100000c6000000100800000000020259000000a0020219028200a00201d1018100a00351b1030700000351b903c500000351b1038801a0c3519503432400035199038400000351910;
+          5: return 4032'h34201a0c351950300180003519902420000035195020101a0c3519541c0100003519910820000035195004101a0c34195000014000341914245000003419d12040000034191008600a00341950043000003419141c5000003419d12c40000034191000600a00341910183000003419142c0000003419d12840000034191014600a0034191010300000341910180000003419901450000034191010400a000100800c300000050c8000000c853219900000ca0032199040c00a0005148040900a0005128000018a0005108000014a0005088000010c8305048000008c8105168000004a00050e0000014a000100000001000001000c0000000001000e0000000001008e0000000012298e0000000012298e5020000012258e4c20000012258e48b0000012258e44b0000012218e20b0000012218e1ca000001221822ca0000012218020a00000121f002ca000000100002c80000001000000000000010000000000000100000000000001008000000000202b1000000a00010000246000000100800000000020279000000a0020239024400a00201d1034500a00351b1020300000351bd03c200000351b1038701a0c3519103401c00035199038100000351910;
           6: return 4032'h79f0000015030075c0000015030071d000001503006da0000015038069b0000015030065800000150340619000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000130300418000001303003d6000001303003970000013030035400000130300315000001303002d2000001303802930000013030025000000130340211000001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503007de00000150300;
           7: return 4032'h59e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150300418000001503001de0000015030019f0000015030015c0000015030011d000001503000da0000015038009b0000015030005800000150340019000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000130300218000001303001d7000001303001960000013030015500000130300114000001303000d3000001303800920000013030005100000130340010000001303001ce0000013034018f0000013030014c0000013034010d000001303000ca000001303c008b0000013030004800000130300009000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130340208000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503005df00000150340;
           8: return 4032'h59e0000015030055d0000015030051c000001503004db0000015038049a0000015030045900000150340418000001503001de0000015034019f0000015030015c0000015034011d000001503000da000001503c009b0000015030005800000150300019000001503003df0000015030039e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000130340218000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130300010000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130340008000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130300210000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150300000040001503005df00000150300;
@@ -2799,12 +2799,12 @@ package lane_schedule_pkg;
       end
       2: begin
         case (unit)
-          0: return 4032'h24f000001001a31ce0000010218320a000000f01c3001007880f0dc4103087800f01c100314788080183003180000e138324b007090f0dc31030c7801009a30c310000100ba80c300000100f000c50000001008b0c1000000101e000000080100b8320d3c0000101c30c4000800f07c020d3c7800f0743000047800100830800c0000f07c3000007800f07c004008780100383000040000100a3000000801005a000014000100583082000000100a00020008010058c0003800001000e0010008001008e00034000123d8e00000000123d8619100000123b8519100000123b85190000000e2f85090009960e2981008287140e338f008247190e37820082c71b1425c3008300001239a318800000102ba328c000001027a3181000001031a0189000001035041c60000001000100100000010083000000000e1d800000070e0f01430462478d010080186200000f19c0000007800f01870061c0000f01a10c100000101f832c1000000e23830c1007111015a01860c0001017801460000008018014700000100183;
-          1: return 4032'h2000000010010300e000000101830cb000000f01c3145007850f09c00430c7800f01c0043087851129830030400011258324c000001007801c900000100740083000000101000030000001010000400000010000005000000100000000000001018300000000010080001000800f0540000247800100000400400001000300000000010083000000000f05c0000007801003c0040040000100000000008001010000008000010180042000000100000020008001018c0002000001000e0010008001008e0001c000122d8e00000000122d862cf00000122b852cf00000122b8528d000000e1f8d18d0098e0e1b820071070d0e238f007149901227820071800014198024a00000122700187000000101001ca0000001010018100000010100188000000101040c00000001000100100000010083000000000e17800000098a0f01430c604788010080046100000f01c3000007890f01800060c000140f031410000001018300600000140fc000500000100d40106000000101800c6000000f01800c000000100180;
-          2: return 4032'h2100000035391020d000003539931c90000035399018a01a1c0f0f4010b187803539500810c0003539931ca000003539d318901a1c1009e310824000100da308300000100ba00c500000100d0000300000010003004000000100a00000000010118300000000010080045000800f074000028780010000000080000100830000000005328300000c980f07c00001c780100383000040000536a300000a001005a3000240001005a3002000001005a00420000010058c00100000052e8e04100c9605348e00004a0012478e000200001247821c8000001245841c8000001245052cb0000001008d14b000000e2582000007120e2b8f10618994124182106040001421c018e00000123d83106000002049b318c00a001023a0311000001027801070000020431410500a0001000128f00000010080000000000e1f000000098e01008310314000203f9000000a000f01c024e0078c203b9310110a00203bb314000a00101ba318000000101583001000001413e0141000001017801050000008018014500000080100;
-          3: return 4032'h341d1428a00000341dd124b00000341d1020800a00341d101c900000341d1028b00000341d9324a00000341d9020900a001409401c8000000101000c30000001014810100000010140084000000100880830000001014000000080010183040180000101c0001000800f074004218780010000080040000100830000000005168300000c8a0105800000c0001003c004000000051a0000000a0001014000014000010140002000000101000820000001018c0010000005128e08100c8805188e00008a0012298e0001000012298224d0000012258c24d0000012250e24c0000001008224c000001223830000000012238f18900000010f8e20900000140d82046000001221801860000012210020b0000001010034b000000101801870000020271018500a000100002880000001000000000000351f1000000000351fd034f00000351f1030c01a0f351f102cd10000351f9034e00000351f1030d01a0f0101032cc1400001018008500000140b04185000000101011410000001000018100000341d50;
-          4: return 4032'h35251414e0000035259138c0000035251034b01a123425103080c000342510307000003425932c60000034259320a00a001407a318900000100ba40c1000001009011010000001000010200000342510000000003425142c8000003425911c60000034251014a00a0034251028900000342550188000003425901470000034259328600a0032259024500a0010038048d0000032259300000a000520a048500a001005830000c000051ea008000a0010058000008000051c8004100c8d05220000004a000100000000c0000100000000000001000c0000000001000e0000000001008e00000000122b8200000000122b8f1ca00000122b8234a000001413833ca000001229a3183000001017a3187000001015a01c3000001019801c40000020311020300a0001000018600000010000000000000100000000000001008000000000202d1000000a003527501ca0000035279344b000003527b340c01a131011a03c810000100d03081000000100a014300000100f000000000001008014100000112f00;
-          5: return 4032'h3515544cf0000035159130b000003515502ca01a0a3415502890c000341510288000003415d33870000034159014c00a00010500186000000101440c200000010101104000000100001030000034151000000000341514389000003415d13470000034151024c00a0034151020600000341510189000003415902480000034159320700a0032159018600a001003c048e0000032159000000a0005100048d00a000101800000c000050e0008000a000101c000008000050c8004100c8505120000004a000100000000c000010000000000000000000000000001000c0000000001000e0000000001008200000000121b8f00000000121b821c6000001409c03060000012190018400000010140307000000101401c4000000101401c5000000100000040000001000000000000000000000000000100000000000001000000000000010000000000003517100000000035179044a0000035171040b01a0b0101433c9100000101c004400000010700001000000101401420000001008000400000111d00;
+          0: return 4032'h20e0000010018310d000000f01c318a007890f01c3003087890f11c3103047800f11c300310780010d830830c000100ba3043000001015a30c3000001015ab14500000100fa80c500000100f800c4000000101c00c0000800101c004330080010003042300800100830002c0000f09c3000007800f09c3000047800f09c30800878001058000004000100383040000000100a3000000801007a3000280001007a00820000010078c0020000001000e0010008001008e000240001243820000000012418424f0000012410528b0000001008d28b000000e3586000009990e2f8520814717123f810c81c0000e398320c0071c0e3d830882071e142be3088180001031a00c800000102d03207000000100a3209000001037a000000000103b040c00000001000108700000010083000000000e2980000009930f01c31c60c7900f0183006180000f01c324b007920f1dc3006047801419c3106140001017a018600000101f030c6000000100a30c3000001023a000000000101b800c7000001001800c000000100183;
+          1: return 4032'h20e000000801830ca0000010018720b000000f01c1049007850f09c0083087800e0d830030c706112980003100001007401ca00000010140003000000101480c50000001010000500000010180004000000101400010008001000024d2800001000300000000010080000000000f054300000780010080000080000f05c300000780010080000040801003c00000c0000100000000008001010000024000010100042000000101800020000001000c0010008001000e0002000001008200000000123184000000001231051cf0000001008d1cf000000e2386000009900e1f8d1880470f122d821081c0000e278318c00992122b8010810000141d001ca00000010100108000000101001470000001000014600000010100000000000101041030000001000104700000010083000000000e19800000098b0f01c7006187890f0181006140000f01c31c40078a0e1b830060870d14118004610000100f40006000000101000c6000000100000c100000010100000000000101800c7000000801800c400000112f80;
+          2: return 4032'h40000000353d932ce00000353d9328d01a1e0f01c024c107880f0fc00c1047801143830c10c000080180106000001009433d0000000100a30c300000100da700000000100ba11010000010130010300000343d1000100000343d5020c00000343d931cb00000343d9018a00a000f07c30c90078005348008008c990f07c300020780053a8000004a00100383000140000538a300000a001005a3000280001005a00020000010058c0420000005308e04100c9705368e0001ca00124d820002400012498c2cd0000012490628b0000001008d28b00000124586000000000e278d2c900713124d82148140000e2d832cd00995124183146180001423c3191000001421e014100000102583147000002047b010700a0010290024a000000100001010000001000400000000010081000000000f0180000000000e1b001120070d353f1000410000353fd338d00000353f9334c01a1f1415e330f28000101da0004000001017030c1000000100a3105000001019a000000000101f8010600000114b0000100000353d10;
+          3: return 4032'h8e00000351d911c900000351d5018801a0e341d1014718000341d1030b00000341d932cc00000341d9014a00a0010070028d0000001000008300000010104000000000101410410000001010004300000341d1000100000341d1028700000341d9324c00000341d9020b00a000f05c008a0078005148000004c89321d930000ca00051a803d000a001003c00001800005180000000a00010140000140000101400020000001018c0420000005108e04100c8705168e00008a00122b820001000012278c1090000012270e10b0000001008e10b0000012258e00000000122b8e18d00000122b82409000001221830490000012218318f00000140d8000f00000140b00101000000101801040000020291008400a000101801cc0000020231008100a0001000010d00000010000000000000100800000000020231000000a00351f1014d00000351f9338800000351f9034901a0f1409001071800001010000400000010140041000000100000c500000010140000000000101800c6000000f010000100000351d54;
+          4: return 4032'h3ca0c00035259138d0000035255034c01a1234251030b1c0003425102cb000003425d318e0000034259028700a00140943208000000100a310200000100da400000000100b811420000001000014400080342510000180003425102ca000003425931890000034259028800a000f0740207007800100800c00400032259300000a0001008049000080100383000140000520a300000a001005a30000c0001005a00030000010058c08200000051e8204100c8e05228000008a00122f000001000001000c44d000000100020000000001008c00000000122b0e0000000001008e44700000122f820000000012298304d0000012298318f000000115a324f000001019a01c50000010178320100000202db020600a00101b004510000001000024100000010000000000000100000000000001008000000000202d1000000a003527500d10000035279340d000003527933cc01a13010fa31ca0c0001013a01850000010110010100000010000106000003527100000000035259044c0000035251040b01a12352554;
+          5: return 4032'h20c000003411d11cb0000034111034a00a003411503090000034111018c000003411d32cb0000034119028a00a00140500249000000100000c20000001010800000000010100102000000100841040000001014100000080010000410140003411100000000034111020b000003411901cc0000034119034900a0032119330a00a0032119038f00a001003c038d00000050a0000000a0001010000008000010100003000000101c00820000005088004100c83050c0000004a000100000000c00001000c000000000100020000000001008c0000000012170e0000000001008e14a0000012178e000000001217823ca0000012158034a0000012150034e0000001014014e000000101401410000001000014000000010140000000000000000c10000001000000000000010000000000000100800000000020139000000a002013102c900a00350f1034900000350f9020800000350f101c701a07010140186100000101000410000001000404500000010081000000000801000000000034115045100000341114;
           6: return 4032'h10000000000000100000000000001000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150340418000001503001df0000015034019e0000015030015d0000015034011c000001503000db000001503c009a0000015030005900000130340018000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130340210000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130340010000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           7: return 4032'h10000000000000100000000000001000000000000150300000000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000130300210000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303003c7000001303003860000013030034500000130300304000001303002c3000001303802820000013030024100000130300200000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
           8: return 4032'h10000000000000100000000000001000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503005d7000001503405960000015030055500000150340514000001503004d3000001503c04920000015030045100000130340410000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303005c6000001303405870000013030054400000130340505000001303004c2000001303c04830000013030044000000130340401000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000000000;
@@ -2814,34 +2814,34 @@ package lane_schedule_pkg;
       end
       3: begin
         case (unit)
-          0: return 4032'hf01c3045007860f09c71011c7800f09c1181087800e1183141147080f01e31410c786100fa304118000100b83083000000f09c30c0007801007a310114000100f000c1000000100830c3000000f05c3000007800f05c0081107800100830010c0800f0540000387800100830410c0000f05c3000007800f05c3081107800f05c0041087800100a3041040801003a3000340001003a3083000001003a30030000010030000200000010000000000000100000000000001000400000000010085000000000e3b850000099c0e35852061871a0e31810862c7180e3f830862471f142de3206300001037a3086000001033a320500000102fa3203000001041a720700000103d85085000000e2981088009930e258f001287120f01c21012478e124383101200000f01c3109007900f19e31010c7801023a310118000101b831c2000001013a314200000101fa31410000010178314500000141540144000000100a304100000102b83;
-          1: return 4032'hf01c3186007850f0dc008004780100180140100001001831cd000000f014028a007850101401000c0000101c3184000001009830c200000100940100000000101400c0000000100830c4000000f07cb000007800f07c8000087800101c00800408001014004e2808001008304328000010583000000001003c3040000000f07c0000007800100000c0040800101400002400001014000300000010140083000000101000820000001000008100000010000000000000000000000000001000400000000010085000000000e2581000009910e218314720710011f831471c000141d000470000001014020700000010140248000000101002420000001014c2400000001018620800000122981209000000e1b8f10c0098c0f01c21801878a122783180140000f01c308b0078b141100180040000101000800000001018308100000100f401c1000000101001c0000000101831c6000001413001c50000001000018000000010183;
-          2: return 4032'h801802500000010018024d0000008018028f00000100183249000000109a328c00000100da310000000100ba304300000100b83041000001407e308100000100d000c0000000100a308300000100fa300000000100b880c300000010080082000800101400001008001000010b1400001008300000000100383000000001003a3040000001005a3000000001005a3082000001005a3042000001005a304100000100500002000000100000010000001000000000000000000000000000000000000000001000400000000010085000000000e2b81000007150e27831c80c992141dc31c008000141be31c7000001021af1c600000101f82206000001231a3046000001023af1ce0000010298e04700000122f8e20700000122d8218800000122d0018a000000100a300a000001017a3000000001017a718500000101381183000000e19a31440070c101580080040000f0183145000000111002c60000001008010000000080180;
-          3: return 4032'h111d80000000000801802ce0000011178028a00000111383249000001005401c6000000101001000000001010010200000010183104000001407001440000001010008000000010000142000000101000000000001010808200000010080143000000101400000008001008324c080001003c300000000100383080000001003400400000001010000000000010100082000000101000c2000000101000c10000001010000200000010000001000000100000000000000000000000000000000000000000000000000000001000400000000010081000000000e118300000987140d831c504000140b001c50000001010c1c00000001018220000000121b000800000001010c24d0000001018e0850000012198e2050000012158200b00000121500008000000100000c80000001014000000000010100005000000101c300400000140940181000000101400c000000010080185000000f01000000000001000018700000010080;
-          4: return 4032'h14000000350f9018800000350f100c701a07350f101c410000350f9418600000350f110c501a07340f101430c000340f1024200000340f9420100000340f1110600a00340f1000500000340f100c400000340f9408100000340f1104200a00340f1010000000340f500c300000340f9008200000340f1004100a0001008000000000320f9000000a00320f9028900a0001008028000080050a8000018a0005088000010a000504800000cc81050c8000004a0005060000014a00010000000080000100000000000000000000000000000000000000000000000000000001000c0000000001008e00000000121d8e00000000121d8e20400000121d8e1c40000012198e1440000012198e1810000012158e2c1000001215822ca0000012130020a00000010000209000000100000000000001008000000000201b9000000a00201b9000a00a002017900ca00a002017101c400a000100800040000020119000000a002011101c000a00350f10;
-          5: return 4032'h1c70000035159024401a0a111f002031c000351510380000003515941c60000035151118501a0a34155014314000341510086000003415d4105000003415112c000a00341510281000003415100c4000003415d41020000034151104000a00341510001000003415100c3000003415900820000034151004100a0001008000000000050c8000000c853215900000ca000100803020008005128000018a0005108000014a0005088000010c8305048000008c81050e0000004a00010000000100000100000000000000000000000000000000000000000000000000000001000c0000000001008e0000000012238e0000000012238e2840000012238e2c40000012218e2c40000012218e2c900000121b8e34900000121b82348000001217002c8000000100002c700000010000000000000000000000000001000000000000010080000000000f0180000000000f018038500000201d9018500a0020191028500a003515102c500000351590;
-          6: return 4032'h28801a083511502400c0003511902820000035111024101a08351150207100003511901420000035115010101a083511500c00c0003511940820000035115104101a08341150000140003411100c5000003411d41c60000034111100300a00341110184000003411100c6000003411901c50000034111000400a000100801830000005088000000c8332119000008a00010080307000800100800001c080050c8000018a00050a8000010a000504800000cc81050e0000004a0001000000014000010000000000000000000000000000000000000000000000000000000000000000000001000c0000000001008e0000000012178e0000000012178e0000000012158e10000000121582005000001213001050000001000008900000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000100000000000001000000000000351110000000003511d02c200000351110;
-          7: return 4032'h1000000000000150340000000001503003df0000015034039e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000150340218000001503001df0000015034019e0000015030015d0000015034011c000001503000db000001503c009a0000015030005900000130340018000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130300410000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
-          8: return 4032'h1000000000000150300000000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000130300210000001303001ce0000013030018f0000013030014c0000013030010d000001303000ca0000013038008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130340201000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a00000130300249000000100002080000001000000000000010000;
-          9: return 4032'h1000000000000150340000000001503005cf0000015034058e0000015030054d0000015034050c000001503004cb000001503c048a0000015030044900000150340408000001503005c7000001503405860000015030054500000150340504000001503004c3000001503c048200000150300441000001303404000000013030038e000001303403cf0000013030030c0000013034034d0000013030028a000001303c02cb0000013030020800000130340249000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130300200000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c30000013038008200000130300041000000100000000000001000000000000010000;
-          10: return 4032'h1000000000000150300000000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130300010000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130300409000001303001ce0000013030018f0000013030014c0000013030010d000001303000ca0000013038008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a00000130300249000000100002080000001000000000000010000;
+          0: return 4032'h147000000f01c32cc007880f0dc3045047800f0dc3045147800f01c314510788100983145080000f0de30c500780100ba31050c000100ba30c600000100fa3006000001013a300700000100b0014700000010083001000000f07c000000780010083040040800f07c30002c7800f07c30000c7800f07c3000087801003a3000040001005a3000000001005a3003000001005a3084000001005800020000001000000100080010000000280000100000000000001000400000000010085000000000e3d850000099d0e37850c91871b0e3381249247190e418304920720142fe30491c0001039a3249000001035a3244000001031af24b00000103f8624a00000124385282000000e298124d009930e2500048087120100830481c0000f01c70000078e0f01c1208187900e2da320814716102383208040000f19e30c600780101ba31c80c000101f8318600000141540187000000100a3148000001017a300000000102b8018500000080183;
+          1: return 4032'h10300000112b8324d000000f01c320a007860f0bc30c5087800f01c30050c7861009c300504000100900005000000101000c50000001010008400000010100004000000101000030000001010010300000010083001000000f07c00000078001008308008080010583000240000f07c3040007800f07c300008780100340000040000101400000000001010000300000010140084000000101800020000001000000100080010000000200000100000000000001000400000000010085000000000e2985000009930e25811081c9910e218310818710011f8310814000141d00048000000101401c8000000101401c20000001010c1c90000001018e1c600000122f8600100000122d811cc000000e1b0008b0098c010083186040000f01c30000078a0f01c30061078b1411000060800001018300600000100f0000100000010100146000000101830c1000001413000c30000001000010600000010100000000000101800c700000080180;
+          2: return 4032'h1131841ca0000010018118f000000e118304e00708140b831040c0001009e310200000100fa310300000100fa30c200000100da30c100000100f8008300000112b83082000000f07401890078001008b0c0080000f07c8000007800101c0080040800101e318c1808010058314c18000100383003000001003a3040000001005a3000000001005a3002000001005a30820000010058000100000010000081000800100000001400001000000000000000000000000000000000000000001000400000000010081000000000e278300000992141dc314710000141be3007000001023a3147000001021a314200000101faf0080000010238e1480000012338214100000122faf1900000010298e18d00000122d8200100000122d001cb000000100a31cb000001019a3000000001019830c2000001413e30c1000001015a30c50000010170010600000010000102000000100000000000001000000000000010080000000000f0180;
+          3: return 4032'h11178024c000001001802cf0000010018314e00000010783209000001405400c5000000101400c40000001010004400000010140043000000101c0086000000801000840000001000024a0000001000800000000010088000000000101c0000000800101402850c0800101c30450c0001003c3003000001003400400000001010000000000010100002000000101000820000001018000100000010000081000800100000000800001000000000000000000000000000000000000000001000400000000010081000000000e118300000708140f831c804000140d0018800000010140088000000101000840000001010c18700000010182087000001215000830000001000c1cd0000001018e000000001213821830000012130000b0000001000000b00000010140000000000101830840000010094008300000010140107000000101c310600000010b0010400000010000145000000100000000000001008000000000080180;
+          4: return 4032'hc701a09351310243200003513900c40000035131024501a09351350203200003513941450000035135110401a093413100c31400034131014100000341394102000003413112c000a00341310286000003413100c1000003413941c20000034131118000a0034131008600000341310083000003413900020000034139004100a0005088000000c8301008000008080050e800001ca00050c8000014a0005048000010c8105108000004a00050a0000018a000100000000c0000100000000000000000000000000000000000000000000000000000001000c0000000001008e0000000012218e0000000012218e20800000121d8228800000121d0c3830000001008e2830000012198e0000000012198e287000001215823470000012150030400000010000004000000100000000000001008000000000201f9000000a000f018020300000201f903c700a00201b9014300a0020171014400a00351310207000003513d030500000351310;
+          5: return 4032'h351150000000003511901040000035111020501a083511101c3100003511941850000035111114401a083411501030c000341110181000003411d41420000034111100800a0034115028600000341110101000003411d42420000034111100700a003411100c6000003411500c3000003411900820000034119004100a0032119000000a003211902c900a00050e802c000a00050c8000010a000508800000cc8305048000008c81050a0000004a000100000000c0000100000000000000000000000000000000000000000000000000000001000c0000000001008e00000000121f8e00000000121f8e18b00000121f8210b00000121d0c28b0000001008e1ca0000012178e0000000012178e34300000121582303000001215002850000001000028500000010000000000000000000000000001000000000000010080000000000f018000000000201b9028900a002019901c500a0020131028300a0001000004600000010000;
+          6: return 4032'h3511902810000035119024001a0810010020314000351110107000003511900810000035111004201a0835115000314000351190082000003511d404101a080508010000cc8334111000008000341110180000003411d41c60000034111110400a003411100c500000341110183000003411901460000034119010500a003211900c400a003211902c900a000100802c600080050c8000018a00050a8000010a000504800000cc81050e0000004a00010000000140000100000000000000000000000000000000000000000000000000000001000c0000000001008e0000000012198e0000000012198e20a0000012198238a0000012170c34a0000001008e240000001215820000000012150030300000010000283000000100000000000000000000000000000000000000000000000000000001000000000000010080000000000f010000000000010000248000000100800000000020131000000a0001000008500000351110;
+          7: return 4032'h1000000000000150340000000001503005df0000015034059e0000015030055d0000015034051c000001503004db000001503c049a0000015030045900000150340418000001503001df0000015034019e0000015030015d0000015034011c000001503000db000001503c009a0000015030005900000130340018000001303003d7000001303403960000013030035500000130340314000001303002d3000001303c02920000013030025100000130340210000001303001d7000001303401960000013030015500000130340114000001303000d3000001303c00920000013030005100000130340010000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
+          8: return 4032'h1000000000000150300000000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000130300210000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303003c7000001303003860000013030034500000130300304000001303002c3000001303802820000013030024100000130300200000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
+          9: return 4032'h1000000000000150340000000001503007d7000001503407960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503005d7000001503405960000015030055500000150340514000001503004d3000001503c04920000015030045100000130340410000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303005c6000001303405870000013030054400000130340505000001303004c2000001303c04830000013030044000000130340401000001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130300201000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
+          10: return 4032'h1000000000000150300000000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000150300010000001503005d7000001503005960000015030055500000150300514000001503004d3000001503804920000015030045100000130300410000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130300408000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900000130300208000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b800100000000400001000000000000010000;
           default: return '0;
         endcase
       end
       4: begin
         case (unit)
-          0: return 4032'hc104000113581085000000e1183007007080f0bc3141147800f0bc30010c78014074000108000010000041000000100a300000000100f83000000000f05e30440078010090c0010800001008e08300000123b8200000000123b8314d000000f05c324d007800f05cc0410878001008e04104080123782000140001237a31cc000001003a31cc000001003000020000001000c0000000001008e00000000123386000000001233851ca000000e2b811ca009940e27001c70871301000418718000010081000000000e2f87000007171423810c71c0000e318318700718142540207200000100a70c700000102d81000000000e21830c80098f0f01401450c78b0100000c508000010083000000000f01e30000078c101da30c504000101583006000000f13c0080007801001a30c508000101b8010b00000100183086000000f01c3009007860f01c010110786113984;
-          1: return 4032'h1000400001008000000000112383000000001007c3046000000f0bcb0c000780140988140080000101c01000008001014000c18080010183001180000f054c1020078001018e04008000122b8e0c300000122b820cd0000012298310d000000103830cb000000f05cc0000078001008e080040801227820000800012270028900000010140289000000101000420000001000c0410000001008e0000000012258600000000122585288000000e1d812880098d0e19002860c70c01000410610000010081000000000e21000000098f010083246140001415c300000000141700206000000100002460000001010000000000010083244000000f0140000007880100001840c000010083000000000f014000000789010140184040000101831c500000100fc00c0000001001000c4000000101c01ca000000f01830c5000000f01c3247007860f01401400c786010000;
-          2: return 4032'h80000000801801ca000000801831c8000001007831c6000000f0bc30c2007800109080c4080000100800c30000001014000000080010083003200000f054c0000078001008e04108000122f8e00000000122f8208e00000122b8020e0000001008308b000800f05cc0001c78001008e04104080122982000180001229a3209000001003a3149000001003000800000001000c0000000001008e000000001227820000000012270414700000010081147000000e1d000000070e01000414010000010081000000000e25a300000991101fa314214000101b8318100000141900185000000100a31410000010210400000000010081041000000e15000000070a0100041040c000010081000000000e17800000070b1001a30840800010118318c00000100d80081000000f01a3084000001013000050000001008008200000112da300000000100f8024d00000080180;
-          3: return 4032'h800000001000000000000010083000000001005c300000000100580101000000100000c1000800100000001400001000000000000010083000000000f034c0000078001008e0410800012178e0000000012178214b0000012158018b00000010083149000800f03cc0001078001008e0410408012138200008000121300207000000101001c7000000101000800000001000c0000000001008e00000000121182000000001211001c6000000100001c600000010000000000000000000000000000000000000000010000000000000101400000000001018318500000140f40184000000100001450000001014400000000010081045000000e0d00000009850100000440c0000100000000000001008300000000140740000000000101c304200000140980082000000f01000430000001010010800000010080083000000801000000000001010024a00000010000;
-          4: return 4032'h10000000000000100a3000000001009a3000000001009800830000001000004300080010000000040000100a3000000001007a30000000010070c0820000001008e04200000121b8e00000000121b8e189000001219820890000012198f1470000010038210700000121900000000000100000c7000000100a3000000001005a3000000001005000420000001000000100000010000000000000000000000000000000000000000000000000000000000000000000000000000000000010000000000000100a3000000001013a300000000101100086000000100000c6000000100a300000000101500000000000100a30c200000101700000000000100000820000001000000000000010080000000000f01a300000000100d830c800000140b40005000000100a308400000100f0000000000010000082000000100000000000000000000000000000000;
-          5: return 4032'h30c00000341b902cb00000341b101ca00a0001010028900000010100082000000100080420000001008000000000010140000000800101001841c0000101000830000001008004300000321b9000000a00321b9041100a0005148040e00a0005148300014a001003c00001000005108000000c87050c8000008c8505160000004a00010140000180000101c00420000005120000100a000100800000c000201f1000000a000100002500000001008000000000201f1000000a00351910390000003519d03c70000035191038601a0c01010034d10000010183105000000109800c500000201d1018400a0001010024f000000100000c00000001010000000000351910100000003519902480000035199320701a0c1405001c6140000101830c000000010700100000000100000c400000010100000000000100041420000001000100000000341b1000000000341b10;
-          6: return 4032'h30800000341d902c600000341db31cc00a001009a7185000001009010c100000341d1000100000341d5010800000341d901c700000341db318600a00100700145000000100800020000005148000000c89321d9000008a00051a8348d00a00100383000140001003800400000005188000000a000510a300010c871005a3000040001005a3041000001005800010000005168008100a002023900000ca0020231040600a0001000038600000010000000000000100800000000020211000000a00351f1004d00000351f9014a00000351fb344b01a0f100d0040918000351f5010400000351f9014b00000351f1044a01a0f351f5040810000351f903cb00000351f5038a01a0f351f503490c000351f9028b00000351ff324a01a0f100b042091400001000108300000341f5000000000341f1034600000341fd430700000341d1120500a00341d1010c00000341d10;
-          7: return 4032'h2c8000003413d02860000034131020900a000101441c5000000101410c2000003413100020000034131024800000341390207000003413101c600a000101401850000001008000100000050a8000000c8432139000008a000510834cf00a001003c3000140001003c004000000050c8000000a000506000000cc82010100000040000101000410000001018000100000050e0008100a00010000000100000100000000000000000000000000010000000000000100800000000020191000000a0035151034e0000035159048c0000035151018801a0a0101c044a1800020171014400a0001000024d000003515100000000035159438c0000035151134b01a0a34155030a14000341510387000003415d03460000034151040900a000101043c5000000100011030000034151000000000341510386000003415943470000034131140500a003413103c900000341310;
-          8: return 4032'h3960000015030035500000150340314000001503002d3000001503c02920000015030025100000150340210000001503001d7000001503401960000015030015500000150340114000001503000d3000001503c00920000015030005100000130300010000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130340208040001303005ce0000013034058f0000013030054c0000013034050d000001303004ca000001303c048b0000013030044800000130300409000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503003d700000150340;
-          9: return 4032'h3960000015030035500000150300314000001503002d3000001503802920000015030025100000150300210000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130340010000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000130300208000001303003c6000001303003870000013030034400000130300305000001303002c2000001303802830000013030024000000130340201000001303001cf0000013034018e0000013030014d0000013034010c000001303000cb000001303c008a0000013030004900000130340008000001303001c7000001303401860000013030014500000130340104000001303000c3000001303c00820000013030004100000150300000000001503003d700000150300;
-          10: return 4032'h7960000015030075500000150340714000001503006d3000001503c06920000015030065100000150340610000001503003d7000001503403960000015030035500000150340314000001503002d3000001503c02920000015030025100000130300210000001303005cf0000013030058e0000013030054d0000013030050c000001303004cb0000013038048a0000013030044900000130340408000001303003ce0000013034038f0000013030034c0000013034030d000001303002ca000001303c028b0000013030024800000130300209000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150340000000001503007d700000150340;
-          11: return 4032'h39e0000015030035d0000015030031c000001503002db0000015038029a0000015030025900000150300218000001503001df0000015030019e0000015030015d0000015030011c000001503000db0000015038009a0000015030005900000130300018000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000150300410000001503003df00000150300;
+          0: return 4032'hc30c7801009000c3080000100a3083000001011a300000000100bab08000000100b80085000000101c00840008001000028e28080010083000240000f07c3000007800f07c3040047800f07c30000878010038c0000400001008200000080123da3000200001005a32cf0000010058c0020000001008e00100080123d8e0001c000123b8e24f00000123b8e24d0000012398624d0000012398524b000000e2f8524b009960e2b851c8087150e3381108147190e37831081871b142740208040000100a3188000001029a3000000001031a3189000001035001050000001000420300000010081000000000e2583000009910f01c30060478d0f01c30c60c78f0f17c30c6107801013a30c6080001021a3106000001019a314700000101da310700000101580102000001001801050000010018010c00000113f8320a000000f01c3080007870f0dc3043107800f0dc3;
+          1: return 4032'h43087061007400430c000010000043000000101400000000001010004500000010100044000000100800420000001000000000080010083000200000f054000000780010083000040000f05c3000007801003cc0000400001008200000080122300000080000101401cb0000001018c0020000001008e0010008012238e0001c00012218e18b0000012218e18a00000121f8218a00000121f0418900000010085189000000e19810000070c0e1d000c71498d0100831471800014170000000000010000107000000101000000000001010010600000010100042000000100000850000001000000000000010083000000000f01c7000007880f01c1006047890e15830460c70a100f400c6100000101400c600000010100083000000101000c3000000101800c0000000f01000c4000000100000c800000010083000000000f01c7000007850f09c1083047800e0d83;
+          2: return 4032'h8000100940100000000100a300200000100da300000000100ba30c3000001013000c200000010000083000000100000000000001008f000000000f07c200000780123383080040000f07cf2490078010038e00004000123382000000001231a3209000001005a31c80000010058c0010000001008e0410008012318e00014000122f8e18800000122f8e18700000122d8218700000122d0418600000010085186000000e2381000007110e29001041099301008310404000141f40000000000100a3144000001021a30000000010250014500000010000141000000100000000000001000400000000010081000000000e1b000000070d0100001000c00001008300000000141580000000000f01a3101000001017a3107000001019a314100000101d00140000000100000830000001000000000000010083000000000f01c3000007880f0fc000204780112b83;
+          3: return 4032'h286000001007002070000001000008200000010100000000000101400c0000000101000c2000000100001000000001000000000000010083000000000f054c0000078001008208004000121f8f000000001003ce30c00000121f8200000000121f002cc0000001010010c0000001018c0010000001008e04100080121d8e0000c000121b8e24b00000121b8e249000001217822490000012170424800000010081248000000e1500000009890100001c50800001008300000000141100000000000100000c500000010100000000000101000c6000000100000c4000000100000000000001000400000000010081000000000e0f00000009860100001410400001008300000000140bc0000000000f0100143000000101402480000001014018300000010100184000000100001000000001008000000000080183000000000f01c020a0078411198008004000080183;
+          4: return 4032'h20600000140940000000000100a308000000100dab00000000100b880c0000000101c00c300080010140184080800100000c408000010083000000000f074c0000078001008200204000121f8f000000001003ce30b00000121f8200000000121fa32cb000001005af1cb0000010058208000000121d00041000000100002880000001000000000000000000000000000000000000000000000000000000000000000000000000000000000001000000000000010083000000001413a3000000001017a3180000001015a31c0000001019001c2000000100000c000000010000000000000000000000000000000000000000000000000000000100000000000001008300000000010f00000000000100a310400000101180000000001001801450000010010028900000010000107000000100800000000008018000000000111b8020a0000008010024200000010083;
+          5: return 4032'h20900a001405003c8000000100000c2000000101000000000001018410200000050e0110300c86341b1000008000341b1038500000341b9034a00000341b9030900a00321b902c800a00321b9354d00a001003805440000005148000000a0005120000014a00010140000100000101c008000000050a8004100c8405168000004a0005100000018a000100000000c0000100000000000000000000000000000000000000000100000000000001008000000000201d9300000a0014074038e000000101401410000001014018100000010140184000003519101c1000003519d05060000035191030501a0c35195014c1c0003519903060000035191014701a0c351910445100003519902870000035191424601a0c010101205180003419500c1000003419104ca000003419d448b0000034191128800a0034191024900000341b1040b00000341b9038a00000341b93;
+          6: return 4032'h30500a000107002cc000000100a30800000010090000000000010008102000000100840000000001014100000080341f1054014000341f502c800000341f9028700000341f9024600a00321f9310500a0001038050d00000051ca300000a001005a30000c0001005a30c1000001005800810000005188004100c8b05148000008c89051a0000004a000100000000c000010000000000000000000000000000000000000000010000000000000100800000000020299300000a00010f8010e000002027b31c000a001011801c60000020259020400a0020231034500a0035211034c0000035219028a000003521101cb01a103521504c90c00035219044b000003521d340a01a10140b403c9100000100a314300000100d0000000000010000183000003521500000000035219438b0000035215134a01a103421503090c000341f103c600000341fd048700000341f93;
+          7: return 4032'h2c5000003413d02830000034131020600a000101401c2000000100000c00000001008400000000050a0100000c843413100000800034131024500000341390204000003413901c300a0032139018200a0005108050b00a0005100000018a00010100000140000101000800000001018004000000050c8000000a000506800000cc82050e0000004a0001000000010000010000000000000000000000000000000000000000000000000000000100000000000001008000000000201b1000000a000100003c4000000101800000000020199010000a0020171044600a00351510442000003515904890000035151020501a0a3515104471c0003515903890000035159334801a0a140300307140000100001010000001010000000000010084141000000f0101000000003415104ca00000341510383000003415943440000034131140200a003413103c600000341310;
+          8: return 4032'h39e0000015030035d0000015034031c000001503002db000001503c029a0000015030025900000150340218000001503001df0000015034019e0000015030015d0000015034011c000001503000db000001503c009a0000015030005900000130340018000001303005d7000001303405960000013030055500000130340514000001303004d3000001303c04920000013030045100000130300410000001303003cf0000013030038e0000013030034d0000013030030c000001303002cb0000013038028a0000013030024900b80130300208040001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80150340000040001503003df00000150340;
+          9: return 4032'h5960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503003d7000001503003960000015030035500000150300314000001503002d3000001503802920000015030025100000130300210000001303001ce0000013030018f0000013030014c0000013030010d000001303000ca0000013038008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003c6000001303403870000013030034400000130340305000001303002c2000001303c02830000013030024000000130340201000001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000150300208000001503005d700000150300;
+          10: return 4032'h58e0000015030054d0000015034050c000001503004cb000001503c048a0000015030044900000150340408000001503005c7000001503405860000015030054500000150340504000001503004c3000001503c048200000150300441000001303404000000013030038e000001303403cf0000013030030c0000013034034d0000013030028a000001303c02cb0000013030020800000130340249000001303003c7000001303403860000013030034500000130340304000001303002c3000001303c02820000013030024100000130300200000001303001cf0000013030018e0000013030014d0000013030010c000001303000cb0000013038008a0000013030004900000130300008000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100000150340000000001503005cf00000150340;
+          11: return 4032'h5960000015030055500000150300514000001503004d3000001503804920000015030045100000150300410000001503001d7000001503001960000015030015500000150300114000001503000d3000001503800920000015030005100000130300010000001303005ce0000013030058f0000013030054c0000013030050d000001303004ca0000013038048b0000013030044800000130300409000001303001ce0000013030018f0000013030014c0000013030010d000001303000ca0000013038008b0000013030004800000130300009000001303001c7000001303001860000013030014500000130300104000001303000c3000001303800820000013030004100b80130340000040001303003cf0000013034038e0000013030034d0000013034030c000001303002cb000001303c028a0000013030024900000150300208000001503005d700000150300;
           default: return '0;
         endcase
       end
@@ -2853,11 +2853,11 @@ package lane_schedule_pkg;
   // context copy, 16 fraction bits
   function automatic logic [RECIP_WORD_BITS*MAX_INTERVAL-1:0] recip_table(int variant);
     case (variant)
-      0: return 1368'h48426000000000000000000000000000000000000000000177202ce3055c50a38600000000006dc908882ba71c32e1861c40000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001350ac000000000000000000000000000000;
-      1: return 1368'h9080c0000000000000000000000000000000000000177182ce2055c30a3840000036e1869c508882b971030e1000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013506c00000000000000000000000000000000000000000000000000000000000000000000;
-      2: return 1368'h48416000000000000005dc60b38a1570c28e100000000001b71c34e2044415cb8818704000000000000000000000000000000000000000000040404000000000000000000000000000000000000000000000000000000000000000000000004d40b00000000000000000000000000000000000000000000000000000000000;
-      3: return 1368'h9082c00000000000000bb8a167102ae1851c20db8a1a70c32e2044405c382000000000000000000000000000000000000001010100000000000000000000000000000000000000000000000000000000000000000009a816000000000000000000000000000000000000000000000000000000;
-      4: return 1368'h82d670c2ae0851c2000001b71834e2065c10c38400000000004440500000000000000000000000000000000000000000010101000000000000000000000000000000000000000000000000000000000000000000000000000026a0d800000000000000000000000000000000000005dc5090;
+      0: return 1368'h4841600000000000000000000000000000000000000bb8e167142ae1851c2000000000022202edc80d38c1971030e10000000000000000000000000000000000000004040400000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000013502c000000000000000000000000000000;
+      1: return 1368'h9080c000000000000000000000000000000000bb8c167082ae1851c2000001b71834e2844415cb88187040000000000000000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013506c00000000000000000000000000000000000000000000000000000000000000000000;
+      2: return 1368'h84c000000000000000000177202ce3055c50a3880000036e4869c70cb861110570e0800000000000000000000000000000000000000000000000000002020200000000000000000000000000000000000000000000000000000000000000000000000000004d43b00000000000000000000000000000000000000000000000000000000090;
+      3: return 1368'h24203000000000000000000000000bb88167042ae1051c10db841110174e0865c30c38000000000000000000000000000000000008080800000000000000000000000000000000000000000000000000000000000000000000000000013502c0000000000000000000000000000000000000000000000000;
+      4: return 1368'h8c1571028e186dc90d38e1971430e104441500000000000000000000000000000000000000000000000202020000000000000000000000000000000000000000000000000000000000000000001350ac00000000000000000000000000000000000000000000000928340000000005dc80b3;
       default: return '0;
     endcase
   endfunction
@@ -2869,37 +2869,27 @@ package lane_schedule_pkg;
   // h21 h31 h32 h41 h42 h43), context copy (the cycle after)
   function automatic logic [NORM_WORD_BITS*MAX_INTERVAL-1:0] norm_table(int variant);
     case (variant)
-      0: return 2016'hc49804a0000000a440480000000000000000000000000000000000000000000c883611000000000000000000000000000000000000000000000000000000000000000000000000000000000000a0492000000000000000000000000000000c0924490000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000008124900000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd800d80000000d1830400000000a940080000000000000000000000d5804030000000000000000;
-      1: return 2016'h9b00a000000000000000000000000000000000000000000000000000000000000000a049200000000000000000000000000000000000000000000c09244900000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000812484000000000000000000000000000000000000000000000000000000000000000000000000000000cd88600d1800d0a9480000000000000000000000000000000d58000a0000000000000000000000000000c5824500000000a54808000000000000000c8;
-      2: return 2016'hc88044900000000000000000000000000000000000000000000000000000000a049200000000000000000000000c092449000000000000000000000000000000000000000000000000000000000000000000000000000000000000812490000000000000000000000000000000000000000000000000000000000000000000000000000000cd90600d1802c0a9400010000000000000000000000000000d5800420000000000000000000000000000c59b0120000000a44808000;
-      3: return 2016'hc89b440000000000000000000000000000000000000000000000000000000000000000a0492000000000c09244900000000000000000000000000000000000000000000000000000000000000000000000000000000000000000008124900000000000000000000000000000000000000000000000000000000000000000cd806100000000d1800c8a94800000000000000000d5804400000000000000000000000000000c581212a5400810000000000000000;
-      4: return 2016'ha0492000000000000000000000000000000c092449000000000000000000000000000000000000000000000000000000000000000000000000000008124900000000000000000000000000000000000000000000000000000000000000000cd9860000000000000000d1800d80000000d580012a940080000000000000000000000c58149000000000000000c99b00a0000000a44108000;
+      0: return 2016'hc4980920000000a4420800000000000000000000000000000000000000000000000000c88b6080000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000a0492000000000c0924490000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000008124900000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd806c00000000d18001200000000000000a94800000000000000000d58240000000000000000000000000;
+      1: return 2016'hc89b0410000000000000000000000000000000000000000000000000000000000000000000000a049200000000000000000000000c09244900000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000008124900000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd802c0d188600a94800000000000000000d5800480000000000000000000000000000000000000000000000000c58808aa5400900000000000000000;
+      2: return 2016'hc89004900000000000000000000000000000000000000000000000000000000a049200000000000000000000000c0924490000000000000000000000000000000000000000000000000000000000000000000000000000081248c0000000000000000000000000000000000000000000000000000000000000000000000000000000000000cd9b0000000000d180610a9400100000000d5800480000000000000000000000000000000000000000000000000c5980920000000a44208000;
+      3: return 2016'hc882248000000000000000000000000000000000000000000000000000000000000000a0492000000000c09244900000000000000000000000000000000000000000000000000000000000000000000000000000000000081246c00000000000000000000000000000000000000000000000000000000000000000000000cd9b000d1802100000000a948000d580048000000000000000000000000000000000000000000c598092a5490000000000000000000;
+      4: return 2016'ha04920000000000000000c0924490000000000000000000000000000000000000000000000000000000000000000000000000000081248c00000000000000000000000000000000000000000000000000000000000000000000000cd83080d180602a940002d5880400000000000000000000000000000000000000000000000000c58a090a5490000000000c9980490000000000000000;
       default: return '0;
     endcase
   endfunction
 
   // pass-loop formulas that only the inversion (phase B) or only the filter (phase C) reads, by
-  // formula number (1 for each), and the context copy that such reads take in each frame cycle
+  // formula number (1 for each); the context copy from which the engine forms the inversion's in
+  // each frame cycle; the filter's are loaded from the inversion's in the frame cycle FILTER_CAPTURE
   localparam logic [71-1:0] PHASE_B_FORMULAS = 71'b00000000000000000000001111111111111111111111111111111111111111111111110;
+  localparam logic [71-1:0] PHASE_C_FORMULAS = 71'b00000000000000000001110000000000000000000000000000000000000000000000000;
   function automatic logic [2*MAX_INTERVAL-1:0] phase_b_table(int variant);
     case (variant)
-      0: return 144'h555555555540;
-      1: return 144'h15555515555500;
-      2: return 144'h554550555540;
-      3: return 144'h555555515540;
-      4: return 144'h545515455100;
-      default: return '0;
-    endcase
-  endfunction
-
-  localparam logic [71-1:0] PHASE_C_FORMULAS = 71'b00000000000000000001110000000000000000000000000000000000000000000000000;
-  function automatic logic [2*MAX_INTERVAL-1:0] phase_c_table(int variant);
-    case (variant)
-      0: return 144'h4000000000050000000000000;
-      1: return 144'h10014000000000000000;
-      2: return 144'h1000100000000000000;
-      3: return 144'h10050000000000000;
-      4: return 144'h1005000000000000000;
+      0: return 144'h5555555555540;
+      1: return 144'h1515555505555540;
+      2: return 144'h151555550555540;
+      3: return 144'h5555555555540;
+      4: return 144'h55555505555400;
       default: return '0;
     endcase
   endfunction
@@ -2907,11 +2897,11 @@ package lane_schedule_pkg;
   // high to low: issue, source select, mode valid, layer, context copy
   function automatic logic [DEMAP_WORD_BITS*MAX_INTERVAL-1:0] demap_table(int variant);
     case (variant)
-      0: return 864'h87585581183180000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001e85d879899;
-      1: return 864'h1e85e87a83a876816852832800000000000000000000000000000;
-      2: return 864'h1e89e89a87a840000000016836800012812800000000000000000000000000000000;
-      3: return 864'h1e83e85a83a856836852832800000000000000;
-      4: return 864'h1e89e83a86001a876856820000000000012812800000000000000000000000000000000000000000000000000000000;
+      0: return 864'h85183180000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001e89e83a859875835;
+      1: return 864'h1e8be89a83a876816852832800000000000000000000000000000000;
+      2: return 864'h1e87a83a84001682001e876832812800000000000000000000000000000000000000000000;
+      3: return 864'h1e87e85a83a876816852832800000000000000000;
+      4: return 864'h1e85e89a83a856876852832800000000000000000000000000000000000000000000000000000000000000;
       default: return '0;
     endcase
   endfunction
@@ -2923,94 +2913,98 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h300000200220000000000000020000000002000000100000000000000010000000322223;
-              1: return 288'h20000000000200030000000000000000000010000200000000;
-              2: return 288'h20000000000020000000000000000200002200000000000000000010000000300000;
-              3: return 288'h3000000000000000000000000200010000000000000001233330000000000000002;
-              4: return 288'h400000000000000000000220200000000000200000000000001000002000000300605054;
-              5: return 288'h300000000000000000002010000000000000001000000000000000002000;
-              6: return 288'h3000200000000000030010000000100000000000000000000000000300;
-              7: return 288'h23003000000000000000330000000000100000000000000000000000000000;
-              8: return 288'h1000000000000000000000000000010000000000200000000002000000000;
-              9: return 288'h10000000000000000000010000300000000000000010000000002004000;
-              10: return 288'h10030000002000000000003030400000000000000000000000000000000000;
-              11: return 288'h2300300000000000000000000100000000000300000000000000000000000000000;
-              12: return 288'h10200000002000000002000000003000000000000000000000000000000000;
-              13: return 288'h200000000010040000000300030000000000200000000010005000;
-              14: return 288'h140000010000000002100000000010000000030000000000000122000000000000000021;
-              15: return 288'h100000001000000010000002000000000000001000000000000000000000;
-              16: return 288'h2000000000000000000000012000000300000000000000000000000000000000000;
-              17: return 288'h200001000000000000020000000000000000000000000000000;
-              18: return 288'h20330301000000000000040000000000000000000030020000000;
-              19: return 288'h230004001000400005000000000000000000000000000000000000;
-              20: return 288'h100000000000000000000002000000000000000000000000000000;
-              21: return 288'h10000002000000000001000000000000000000000000001000000000000000000000;
-              22: return 288'h100000000000000000001000000000000000000000000001000000000000000200000;
-              23: return 288'h301022000000000000000000000000000000000000020000000000000000100000404040;
-              24: return 288'h1002200000000030000000000000000000000000200000000000000000000000000000;
-              25: return 288'h1000000030000000000000002003000000000000000000000000000000000000000000;
-              26: return 288'h1000000000000300000000000002000000000000000000000000000000000000000000;
-              27: return 288'h100100000000100000100000000000000000000001000000000000000000000000030020;
-              28: return 288'h120010000000000300000000000000000000000010000000000000000000000000020200;
-              29: return 288'h20000000000000100000000000000000000000010000000000000000000000000000202;
-              30: return 288'h100000000000100000000000000000010000000000000000000000000020020;
-              31: return 288'h10000000000002000000000000000000000100000000000000000000000000000000;
-              32: return 288'h100000100100000100000000000000000001000000000000000000000000000000000;
-              33: return 288'h200000000000000000000000000000000001000000000000000000000000000000000;
-              34: return 288'h20000000000000100000000000000000000010000000000000000000000000000000202;
-              35: return 288'h10000000000000000000000000000000000;
-              36: return 288'h100000000000000200000000000200000000000000000000000000000000000000010300;
-              37: return 288'h10000000000100000000000000000000000000000000000000000000;
-              38: return 288'h100000000000000000000000000000000000000000000;
-              39: return 288'h1000000000000000000100000000000000000000000000000000000000000000;
+              0: return 288'h2000003050001000020000000000100000000000000010000006400600;
+              1: return 288'h30220000000002202000000000000000000000010003302020000;
+              2: return 288'h300000030333003000000000000000000200300000000000000000000010000004043334;
+              3: return 288'h20000000000000000002000000000000000001000000000000000002000;
+              4: return 288'h303000000000000000000002000000000000000000001333300000000000000045;
+              5: return 288'h4200000003404000000020000000000000000001500020000030000000000;
+              6: return 288'h2000000000000200010000000100000040000000000030000000000;
+              7: return 288'h2000000000002000000000000100000000000000000000000020330;
+              8: return 288'h200000000000000000000000000100000000000000020000000304040000;
+              9: return 288'h2000000000000200010020000000000000000000000000000000000;
+              10: return 288'h3022000000000000000000000200010000000400000000000200000000000000250;
+              11: return 288'h10000000000010010000000001000010000000000000002000000010000000000000;
+              12: return 288'h200000000010000000000003000000000002000000001004040000;
+              13: return 288'h210000100000000010000000003000000000001000000000000020040000;
+              14: return 288'h10000000002000000020000000003000000000000000000000000000000000;
+              15: return 288'h10000000000000000200000000030000000000000000000000000000000000;
+              16: return 288'h100000000230000003000000000000000000000000000000000000;
+              17: return 288'h20000000200000001000000003000000000000000000000000000000000000;
+              18: return 288'h100000001000000020000000000000000000000000000000000000;
+              19: return 288'h2000000000000000000001000100030000000000000000000000000000000000000;
+              20: return 288'h1000000000000000030000000000000000000000000002000000000000000000000;
+              21: return 288'h10200000000000000000000000000000000000200000000010000000000000000000;
+              22: return 288'h100000020000000000200000000000000000000000000010000000000000000000000;
+              23: return 288'h1220020000020000000000000000000000000002000000000000000000000040404443;
+              24: return 288'h1000000020000002000000000000000000000020000000000000000000000000000000;
+              25: return 288'h1000000300000300002000000002000000000000000000000000000000000000000000;
+              26: return 288'h1000000000000000000000000020000000000000000000000000000000000000000000;
+              27: return 288'h301100000000100000000000000000000000000010000000000000000000000020200200;
+              28: return 288'h21000000000000000000000000000000000000100000000000000000000000030303020;
+              29: return 288'h100000000000000000000000000000100000000000000000000000000000100;
+              30: return 288'h10000000000010000000000000000000000100000000000000000000000000000000;
+              31: return 288'h10000000000000200000000000000000000000100000000000000000000000000000000;
+              32: return 288'h1000000000000010000000000000000000000100000000000000000000000000000000;
+              33: return 288'h2000000000000000000000000001000000000000000000000000000000000;
+              34: return 288'h10000000000000010000000000000000000010000000000000000000000000000000000;
+              35: return 288'h2000000000000000000000000000010000000000000000000000000000000000;
+              36: return 288'h100000000000000000000000000000000000;
+              37: return 288'h20000000000100000000000000000000000000000000000;
+              38: return 288'h100000000000000000000000000000000000;
+              39: return 288'h200000000000000000000000000000000000010103001;
+              40: return 288'h100000000000000000000000000000000000000000000;
+              41: return 288'h1000000000000000000000000000000000000000000000;
+              42: return 288'h2000000000000000000000000000000000000000001010;
+              43: return 288'h1000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h1000000000000030000000000000000110000000000020000000000;
-              1: return 288'h40000000000030000000000000002010000000000000000010000;
-              2: return 288'h30000000200000000000000000001010000000010000000000000;
-              3: return 288'h3000000000000000000000020000000000100000000000000;
-              4: return 288'h200000000000000000010000000000000000000000000;
-              5: return 288'h2000000000000000000000100000000000000000000000000;
+              0: return 288'h100000000000000300000000000000010020000000002000000000000;
+              1: return 288'h30000000000300000000000000002200000000000000000100000;
+              2: return 288'h3000000000000000000200100000000100000000000000;
+              3: return 288'h200000002000000000000000000000100000000001000000000000000;
+              4: return 288'h20000000000000000000001000000000000000000000000000;
+              5: return 288'h200000000000000000000000001000000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h10000;
-              1: return 288'h100000;
-              2: return 288'h10000;
-              3: return 288'h100000;
-              4: return 288'h100000;
-              5: return 288'h1000000;
-              6: return 288'h100000;
-              7: return 288'h1000000;
-              8: return 288'h1000000;
-              9: return 288'h100000000;
-              10: return 288'h1000000;
-              11: return 288'h100000000;
-              12: return 288'h10000000;
-              13: return 288'h1000000000;
-              14: return 288'h10000000;
-              15: return 288'h1000000000;
-              16: return 288'h1000000000;
-              17: return 288'h10000000000;
-              18: return 288'h1000000000;
-              19: return 288'h10000000000;
-              20: return 288'h10000000000;
-              21: return 288'h100000000000;
-              22: return 288'h10000000000;
-              23: return 288'h100000000000;
-              24: return 288'h100000000000;
-              25: return 288'h1000000000000;
-              26: return 288'h1000000000000;
-              27: return 288'h1000000000000;
-              28: return 288'h1000000000000;
-              29: return 288'h10000000000000;
-              30: return 288'h1000000000000;
-              31: return 288'h10000000000000;
+              0: return 288'h1000000;
+              1: return 288'h10000000;
+              2: return 288'h1000000;
+              3: return 288'h10000000;
+              4: return 288'h1000000;
+              5: return 288'h10000000;
+              6: return 288'h10000000;
+              7: return 288'h100000000;
+              8: return 288'h100000000;
+              9: return 288'h10000000000;
+              10: return 288'h1000000000;
+              11: return 288'h10000000000;
+              12: return 288'h1000000000;
+              13: return 288'h10000000000;
+              14: return 288'h10000000000;
+              15: return 288'h100000000000;
+              16: return 288'h100000000000;
+              17: return 288'h1000000000000;
+              18: return 288'h100000000000;
+              19: return 288'h1000000000000;
+              20: return 288'h100000000000;
+              21: return 288'h1000000000000;
+              22: return 288'h100000000000;
+              23: return 288'h1000000000000;
+              24: return 288'h10000000000000;
+              25: return 288'h100000000000000;
+              26: return 288'h10000000000000;
+              27: return 288'h100000000000000;
+              28: return 288'h10000000000000;
+              29: return 288'h100000000000000;
+              30: return 288'h100000000000000;
+              31: return 288'h1000000000000000;
               default: return '0;
             endcase
           end
@@ -3021,97 +3015,96 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h30005000000000000000000200000000000000000000014000000000000;
-              1: return 288'h300000000000000000000200010000000000000000000000010000000000000;
-              2: return 288'h2000000000000000000000000000010000000002000;
-              3: return 288'h4000000000000000320020050000000000000000001440000466442440040000;
-              4: return 288'h300200720020050000000000000000001000606644000000000000;
-              5: return 288'h200000002000400000000000000000000000001300000000000330000000;
-              6: return 288'h3000000000000000000200000000000100000000000000000000300000000;
-              7: return 288'h200000000000100030000000000000330000000200;
-              8: return 288'h4000300070000000000200600000000000100000300080002555000000000000;
-              9: return 288'h22002000100000000002000012000000000002222000002020002000000002;
-              10: return 288'h1000000000000000000100001000000000002000000000000200000000000;
-              11: return 288'h10000002000000000200000010000000000000000000000000000000000000;
-              12: return 288'h10000000000000100000010000000000002000000000000000000200010;
-              13: return 288'h100000000001000010000000000001000002000000000000000000;
-              14: return 288'h10200000020000041000300000003000000000000000000000000000000000;
-              15: return 288'h10000000002004001000000000030000000000000000000000000000000000;
-              16: return 288'h230000001000000040000000000000000000000000000000000000;
-              17: return 288'h100000001000000020000000000010000040060430005220000000;
-              18: return 288'h1000000000000000000010000003000000000000002000;
-              19: return 288'h20002000001040042000000000000000000000022000000030000000000030;
-              20: return 288'h100000000000000200000000000000000000000000000000000000;
-              21: return 288'h2000000000000000000000000000120000;
-              22: return 288'h200000000000000000000000000020000000000000000000000000000120000;
-              23: return 288'h200000000000000000000000000000100020;
-              24: return 288'h2000000000000000000000000000000000000100000;
-              25: return 288'h2000000000000000000000000000000000000100020;
-              26: return 288'h100000000000000000000000000100000000000000020020030001000000000;
-              27: return 288'h1000000000000000000000000000000000002;
-              28: return 288'h1000000000000000000202010010000000000;
-              29: return 288'h4000000040000000000000000100000000000000000000030200010100000000;
-              30: return 288'h2000000000010000000000000100000000000000000000300000000000000000;
-              31: return 288'h100000000020000000000000100000000000000000004003000000000000000;
-              32: return 288'h100000002000000000000000100000000000000000003000000000000000000;
-              33: return 288'h100000002000000000000000100000000000000000030000000000000000000;
-              34: return 288'h1000000000000000000003002000000010000000;
-              35: return 288'h2000000000001000000000000000000000030000000000000000;
-              36: return 288'h1000000000000000000000000000000000000000;
-              37: return 288'h1000000000000000000000000000000000000000;
-              38: return 288'h102000000000000000000000000000000000000000000000;
-              39: return 288'h100000000000000000000000000000000000000000000000;
-              40: return 288'h100000000000000000000000000000000000200000000000000000;
+              0: return 288'h30002000000000000000000200000000000000000000010000000000400;
+              1: return 288'h2200000000000000000200000000000000000000000000010202000000000;
+              2: return 288'h2000000000000000000200000000000000000000000000010000000000000;
+              3: return 288'h3000000000000000000002000000000000000000001000000000000000400000;
+              4: return 288'h2000000000020000000000000000000001000002330000000000000;
+              5: return 288'h3000200000000020031000000000000000000000001000002440000000000000;
+              6: return 288'h200000030000000000000200000000000100000000000000000020000000000;
+              7: return 288'h20030000000000000200000000000100002222000000000022220000000;
+              8: return 288'h322400003003340220000000000000100202222400000350420200000000;
+              9: return 288'h10000000000003002004000010000000000000000000000000000000000000;
+              10: return 288'h10000000000000000002000010000000000000000000000000000000000000;
+              11: return 288'h3204000401000000510000000000030000000000004000000000000;
+              12: return 288'h101001000001000000010200110000000000010000400000110032000000000;
+              13: return 288'h1000000010200000110000000000010000000000002000000000000;
+              14: return 288'h400000001000000001000300000030000000020000000000000000000200010;
+              15: return 288'h100000002000000300000000000000000000000000000000000000;
+              16: return 288'h10000000000000002000000000000000000000000000000000000000000000;
+              17: return 288'h7000000000010020000000003000000000000100000002066540030300000001;
+              18: return 288'h100010000000000030000000000000200000006055400300000000020;
+              19: return 288'h100000300000000000200000000000000000000000000000000000;
+              20: return 288'h20000000000000040030200000000001000;
+              21: return 288'h2000000000000000000000000000200000000000000000000000000000100000;
+              22: return 288'h2000000000000000000000000000000100200;
+              23: return 288'h20000000000000000000000000000000000000100000;
+              24: return 288'h20000000000000000000000000000000000000100200;
+              25: return 288'h2000000000000000000000000001000000000000000030000000000000000000;
+              26: return 288'h10000000000000000200302000101100100000;
+              27: return 288'h1000000000000000000000000010000000000000000300302000000000100000;
+              28: return 288'h1000000000000000000000200100000000000000;
+              29: return 288'h10000000200000000000001000000000000000000000300000000000000000;
+              30: return 288'h300000000100000000000001000000000000000000002000000000000000000;
+              31: return 288'h10000020000000000000001000000000000000000003000000000000000000;
+              32: return 288'h10000010000000000000001000000000000000000020000000000000000000;
+              33: return 288'h10000000000000000000030020000000000000000;
+              34: return 288'h10000000000000000000200000000000000000000;
+              35: return 288'h10000000000000000000000000000000000000000;
+              36: return 288'h1000000000000001000003000000000000000000000002000000000000000000;
+              37: return 288'h1000000000000000000000000000000000000000000100000;
+              38: return 288'h1000000000000000000000000000000000000000000000000;
+              39: return 288'h100000000000000000000000000000000000000000000000000;
+              40: return 288'h10000000000000000000000000000000000000000000000000000;
               41: return 288'h100000000000000000000000000000000000000000000000000001;
-              42: return 288'h1000000001000000000000000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000000000500000000000000000300040000000000002000000000000;
-              1: return 288'h20000000200000000000000000100100000000010000000000000000;
-              2: return 288'h200000002000000000000000000000000100000000010000000000000000;
-              3: return 288'h300000003000000000000000000000021000000000100000000000000000;
-              4: return 288'h1000000000000000000000000000;
-              5: return 288'h20000000000000000000000000010000000000000000000000000000;
+              0: return 288'h10000000000004000000000000000001000300000000000002000000000000;
+              1: return 288'h300000003000000000000000002001000000000010000000000000000;
+              2: return 288'h2000000020000000000000000000000001000000000100000000000000000;
+              3: return 288'h2000000020000000000000000000000110000000000100000000000000000;
+              4: return 288'h200000000000000000000000000010000000000000000000000000000;
+              5: return 288'h100000000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h1000000000000000000;
-              1: return 288'h10000000000000000000;
-              2: return 288'h1000000000000000000;
-              3: return 288'h10000000000000000000;
-              4: return 288'h1000000000000000000;
-              5: return 288'h10000000000000000000;
-              6: return 288'h1000000000000000000;
-              7: return 288'h10000000000000000000;
-              8: return 288'h100000000000000000000;
-              9: return 288'h10000000000000000000000;
-              10: return 288'h100000000000000000000;
-              11: return 288'h10000000000000000000000;
-              12: return 288'h1000000000000000000000;
-              13: return 288'h100000000000000000000000;
-              14: return 288'h1000000000000000000000;
-              15: return 288'h100000000000000000000000;
-              16: return 288'h1000000000000000000000000;
-              17: return 288'h100000000000000000000000000;
-              18: return 288'h1000000000000000000000000;
-              19: return 288'h100000000000000000000000000;
-              20: return 288'h10000000000000000000000000;
-              21: return 288'h100000000000000000000000000;
-              22: return 288'h10000000000000000000000000;
-              23: return 288'h100000000000000000000000000;
-              24: return 288'h1000000000000000000000000000;
-              25: return 288'h10000000000000000000000000000;
-              26: return 288'h1000000000000000000000000000;
-              27: return 288'h10000000000000000000000000000;
-              28: return 288'h1000000000000000000000000000;
-              29: return 288'h10000000000000000000000000000;
-              30: return 288'h1000000000000000000000000000;
-              31: return 288'h10000000000000000000000000000;
+              0: return 288'h10000000000000000000;
+              1: return 288'h100000000000000000000;
+              2: return 288'h10000000000000000000;
+              3: return 288'h100000000000000000000;
+              4: return 288'h10000000000000000000;
+              5: return 288'h100000000000000000000;
+              6: return 288'h10000000000000000000;
+              7: return 288'h100000000000000000000;
+              8: return 288'h1000000000000000000000;
+              9: return 288'h100000000000000000000000;
+              10: return 288'h1000000000000000000000;
+              11: return 288'h100000000000000000000000;
+              12: return 288'h10000000000000000000000;
+              13: return 288'h1000000000000000000000000;
+              14: return 288'h10000000000000000000000;
+              15: return 288'h1000000000000000000000000;
+              16: return 288'h10000000000000000000000000;
+              17: return 288'h1000000000000000000000000000;
+              18: return 288'h10000000000000000000000000;
+              19: return 288'h1000000000000000000000000000;
+              20: return 288'h100000000000000000000000000;
+              21: return 288'h1000000000000000000000000000;
+              22: return 288'h100000000000000000000000000;
+              23: return 288'h1000000000000000000000000000;
+              24: return 288'h10000000000000000000000000000;
+              25: return 288'h100000000000000000000000000000;
+              26: return 288'h10000000000000000000000000000;
+              27: return 288'h100000000000000000000000000000;
+              28: return 288'h10000000000000000000000000000;
+              29: return 288'h100000000000000000000000000000;
+              30: return 288'h10000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3122,102 +3115,100 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h2320000000000200222000100000000000000012422230000000;
-              1: return 288'h3000000000000210000000000000000000000010000000000000;
-              2: return 288'h2000000000000210000000000000000000000010200000000000;
-              3: return 288'h3000000000002010000000000000000000000010000000000300;
-              4: return 288'h3050202002000002002000000000000001422200000000003220000;
-              5: return 288'h222000000000200202000000000001222200000000002223000;
-              6: return 288'h200000000000200000000000000001000000000000003003000;
-              7: return 288'h4000030004000002000303000000000001000000000000020303000;
-              8: return 288'h2000000030002042000000100000035000000000003400000003;
-              9: return 288'h20000000020000020000040000100000026000000000000003000500;
-              10: return 288'h3000000000000320000000100000036000500040000000000000;
-              11: return 288'h30200100000002006000000100000000040000500000400200000200;
+              0: return 288'h30000000000002010000000100000000000000010003000000000;
+              1: return 288'h30000000000002010000000000000000000000010000000000000;
+              2: return 288'h20000000000002010000000000000000000000010000000000000;
+              3: return 288'h30200000002000000000000000000000000000010000000000000;
+              4: return 288'h3700222000000200002200000000000001800000000056202300004;
+              5: return 288'h202020000000020002200000000000001400000000030202000000;
+              6: return 288'h25000500000002030000000000000001346000000002000300000;
+              7: return 288'h20332000000002013300000000000001022000000002300000000;
+              8: return 288'h2000340030000000100000000000000000000000000000;
+              9: return 288'h30300000000000002020000000100000400000000000040002000000;
+              10: return 288'h20000000200020000000000000100000200000000000020000020000;
+              11: return 288'h30000010300000200000001000000000043055000003000000060000;
               12: return 288'h100000000020000000000000000000000000000000000000000000;
-              13: return 288'h100000000020000000030000000000000000000000000000000000;
+              13: return 288'h100000000020000000000000000000000000000000000000000000;
               14: return 288'h100000000020000000000000000000000000000000000000000000;
-              15: return 288'h100000000200000000000000000000000000000000000000000000;
-              16: return 288'h1000000000000000000000000000000000000000000000;
-              17: return 288'h1000000000000000000000000000000000000000000000;
+              15: return 288'h100000000020000000000000000000000000000000000000000000;
+              16: return 288'h1000200000000000000000000000000000000000000000;
+              17: return 288'h1000200000000000000000000000000000000000000000;
               18: return 288'h1000000000000000000000000000000000000000000000;
-              19: return 288'h1000000000000000000000000000000000000000000000;
-              20: return 288'h10000030000003004020000000000000020000000000000001000000;
-              21: return 288'h4000030000000350000020504300000000001;
-              22: return 288'h1000000000000004000000000000030033000000200000000001;
-              23: return 288'h40000000000030000006660000500020000010000320;
-              24: return 288'h10000003320000030020000000000000;
-              25: return 288'h10000000000100300020000000000000;
-              26: return 288'h100000003300000200020000000000000;
-              27: return 288'h1000000000000000000000100000000000000020200000000000000;
-              28: return 288'h100000000000000020200100000000000;
-              29: return 288'h100000002222000020000000000000000;
-              30: return 288'h10000000000000000000100000000000000000000002000000100;
-              31: return 288'h100000000000000000000000000001000;
-              32: return 288'h100000000000000000010000000000000000000000000000010000;
-              33: return 288'h10000000000000000000000000000002000;
-              34: return 288'h10000000000000000000100100000000000000;
-              35: return 288'h10000000000000000000000000000000000000;
-              36: return 288'h10000000000000000000000000010000000000;
-              37: return 288'h10000000000000000000000000010000000000;
+              19: return 288'h310000010000600000005000000000044040000003200000600002;
+              20: return 288'h300000000000000322040000000020000000001;
+              21: return 288'h5000000000000000200000000000000210040300100000000000010;
+              22: return 288'h3000000000340505400200000000001000;
+              23: return 288'h2000000433000000010222000000000000;
+              24: return 288'h1000000300020000000010000000000000;
+              25: return 288'h10000000333020330200010000000001000;
+              26: return 288'h1000000000000000000010000000322020002000000000000000000;
+              27: return 288'h10000000000000000000000000000000000;
+              28: return 288'h10000000000000100000100000000000000;
+              29: return 288'h10000000000000000000000000000000010;
+              30: return 288'h10000000000000000000010000000000100;
+              31: return 288'h100000000000000000000000020000000002000;
+              32: return 288'h1000000000100000000000000000000002000000000000000;
+              33: return 288'h100000000000000000000000010000000000100;
+              34: return 288'h100000000000000000000000000000000001000;
+              35: return 288'h10000000000000000000101000100000000000000;
+              36: return 288'h10000000000000000000000000000000000001000;
+              37: return 288'h10000000000000000000000000000000000000000;
               38: return 288'h10000000000000000000000000000000000000000;
-              39: return 288'h10000000000000000000000000000000000000000;
-              40: return 288'h100000000000000000000000000000020000000000000;
-              41: return 288'h200000000000000000000000000000100000000000000;
-              42: return 288'h100000000000000000000000000000000000000000000;
-              43: return 288'h100000000000000000000000000000000000000000000;
-              44: return 288'h1000000000000000000000000000000000000000000000;
-              45: return 288'h10000000000000000000000000000000000000000000000;
-              46: return 288'h10000000000000000000000000000000000000000000000;
+              39: return 288'h1000000000000000000000000000000000000000000;
+              40: return 288'h1000000000000000000000000000000000000000000;
+              41: return 288'h1001000000000000000000000000000000000000000020000;
+              42: return 288'h1000000000000000000000000000000000000000000000;
+              43: return 288'h10000000000000000000044000000200000000000003000;
+              44: return 288'h100000000000000000000000000000000000000000020000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000300000000000000000000200100000000100000000000000;
-              1: return 288'h20000000200000000000000000000101000000000000000010000000;
-              2: return 288'h30000000000020000000000000000001000000000100000000000000;
-              3: return 288'h20000000000020000000000000000001000000000100000000000000;
-              4: return 288'h10000000000000000000002000;
-              5: return 288'h10000000000000000000000000;
-              6: return 288'h10000000000000000000000000;
+              0: return 288'h1000000300000000000000000010020000000000000100000000000;
+              1: return 288'h100000000000000000000010000000000100000000000002;
+              2: return 288'h200000000000000000000010000000001000000000000002;
+              3: return 288'h3000000000000000010001000000001000000000000002;
+              4: return 288'h1000000000000000000000000000;
+              5: return 288'h1000000000000000000000000000;
+              6: return 288'h1000000000000000000000020000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h100000000000000000000;
-              1: return 288'h1000000000000000000000;
-              2: return 288'h1000000000000000000000;
-              3: return 288'h1000000000000000000000;
-              4: return 288'h1000000000000000000000;
-              5: return 288'h1000000000000000000000;
-              6: return 288'h1000000000000000000000;
-              7: return 288'h100000000000000000000000;
-              8: return 288'h100000000000000000000000;
-              9: return 288'h1000000000000000000000000;
-              10: return 288'h100000000000000000000000;
-              11: return 288'h1000000000000000000000000;
-              12: return 288'h100000000000000000000000;
-              13: return 288'h10000000000000000000000000;
-              14: return 288'h1000000000000000000000000;
-              15: return 288'h10000000000000000000000000;
-              16: return 288'h1000000000000000000000000000;
-              17: return 288'h10000000000000000000000000000;
-              18: return 288'h1000000000000000000000000000;
-              19: return 288'h10000000000000000000000000000;
-              20: return 288'h1000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000;
-              22: return 288'h1000000000000000000000000000;
-              23: return 288'h10000000000000000000000000000;
-              24: return 288'h100000000000000000000000000000;
-              25: return 288'h1000000000000000000000000000000;
-              26: return 288'h100000000000000000000000000000;
-              27: return 288'h1000000000000000000000000000000;
-              28: return 288'h100000000000000000000000000000;
-              29: return 288'h1000000000000000000000000000000;
-              30: return 288'h100000000000000000000000000000;
-              31: return 288'h1000000000000000000000000000000;
+              0: return 288'h100000000000000000000000;
+              1: return 288'h1000000000000000000000000;
+              2: return 288'h1000000000000000000000000;
+              3: return 288'h1000000000000000000000000;
+              4: return 288'h1000000000000000000000000;
+              5: return 288'h10000000000000000000000000;
+              6: return 288'h1000000000000000000000000;
+              7: return 288'h10000000000000000000000000;
+              8: return 288'h10000000000000000000000000;
+              9: return 288'h10000000000000000000000000000;
+              10: return 288'h100000000000000000000000000;
+              11: return 288'h10000000000000000000000000000;
+              12: return 288'h100000000000000000000000000;
+              13: return 288'h10000000000000000000000000000;
+              14: return 288'h100000000000000000000000000;
+              15: return 288'h10000000000000000000000000000;
+              16: return 288'h1000000000000000000000000000000;
+              17: return 288'h10000000000000000000000000000000;
+              18: return 288'h1000000000000000000000000000000;
+              19: return 288'h10000000000000000000000000000000;
+              20: return 288'h1000000000000000000000000000000;
+              21: return 288'h10000000000000000000000000000000;
+              22: return 288'h1000000000000000000000000000000;
+              23: return 288'h10000000000000000000000000000000;
+              24: return 288'h100000000000000000000000000;
+              25: return 288'h100000000000000000000000000000000;
+              26: return 288'h100000000000000000000000000;
+              27: return 288'h100000000000000000000000000000000;
+              28: return 288'h100000000000000000000000000;
+              29: return 288'h100000000000000000000000000000000;
+              30: return 288'h1000000000000000000000000000;
+              31: return 288'h100000000000000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3228,98 +3219,94 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h55000004500000300000020000000000000001033363300000;
-              1: return 288'h32200002000020000200000000000000000001444440000000;
-              2: return 288'h3000300000000020000000000000000001022242000000;
-              3: return 288'h20000000002000002000000000000000000001444430000000;
-              4: return 288'h3200200000003300000000000122000000240000000000;
-              5: return 288'h2000000000200000000000000100000000300000000000;
-              6: return 288'h30500000000240000000000000100000000000000024300;
-              7: return 288'h4000330003000002000000000000000133000000000000040000;
-              8: return 288'h30000000000032000000010000000300000000000040000000;
-              9: return 288'h300000002000000010000000000000000000000000000;
-              10: return 288'h20000000021000000010000002000000000000030000000;
-              11: return 288'h2100000000110022000000000100200000000030000000;
-              12: return 288'h100000003000002000000000000000000000000000000;
-              13: return 288'h1000000000010000000001000000000000030020000000000000;
-              14: return 288'h400555000000001000000000000002000000000000000030002;
-              15: return 288'h1000000000000001000000000000003000000000020000000002;
-              16: return 288'h2000000000000000000000000000000000001;
-              17: return 288'h100000000000002000000000000000000000000000000;
+              0: return 288'h2000000300020240000010000000000000001502220002200;
+              1: return 288'h200000000000021000000000000000000000001000000000000;
+              2: return 288'h30000000000032000000000000000000000001030000000000;
+              3: return 288'h400000201000000000000000000000001555500000003;
+              4: return 288'h402322000000300022200000000000133000004230220000000;
+              5: return 288'h3000400200000030422200000000000100000000000002000000;
+              6: return 288'h20000000002001050000000000000103000002444400000000;
+              7: return 288'h3022000000002000000000000000100000000003000000000;
+              8: return 288'h20050000000002000000010000024440000000003000000000;
+              9: return 288'h200000000000002000000010000020000000300000000000000;
+              10: return 288'h20000000000002000000010000020000003044000000000000;
+              11: return 288'h2000000010000000300000000000200000000002;
+              12: return 288'h100006000100200000400300000011000000000002500000000;
+              13: return 288'h300000200000000030000000000000000000000000000001;
+              14: return 288'h2000000001001000000000400000300000000000000003000000;
+              15: return 288'h4000000020000000000030000000000000000000000000000001;
+              16: return 288'h120000000000020000000000000000000000000000000;
+              17: return 288'h100000000000020000000000000000000000000000000;
               18: return 288'h100000000000020000000000000000000000000000000;
-              19: return 288'h2000000000000000000000000000001;
-              20: return 288'h2000000000000000000000000000000000000001;
-              21: return 288'h200000000000000000000000000000000000000001;
-              22: return 288'h100000000001000000000030000010000002004000000000010;
-              23: return 288'h10000000000020000000100010010400000000013;
-              24: return 288'h200000000000000020000000001000001343000000100001;
-              25: return 288'h10000000000000000000000020000;
-              26: return 288'h100000000000000000000100000000000000343022200000000;
-              27: return 288'h1000000000000000000000100000000000000300000202010000;
-              28: return 288'h1000000000000000000000100000000000000030001010210100;
-              29: return 288'h300000000000000000001000000000000000220202200000330;
-              30: return 288'h20000000010000000000000000000000000001001;
-              31: return 288'h100000000000000000000000000000000;
-              32: return 288'h20000000000100000000000000000000000000000000;
-              33: return 288'h2000000000100000000000000000000000000010010;
-              34: return 288'h1000000000000000000000000000000000;
-              35: return 288'h1000000000000000000000000000000000;
-              36: return 288'h1000000000000000000000000001000000;
-              37: return 288'h2000000000002000010000000000000000000000000000000020;
-              38: return 288'h1000020000000000000000000003000000000000;
-              39: return 288'h1000000000000000010000000000000000000000000020000000;
-              40: return 288'h10000000000000000000000000000000000;
-              41: return 288'h20000100000000000000000000000000000000000;
-              42: return 288'h100000000000000000000000000000000000;
-              43: return 288'h100000000000000000000000000000000000;
+              19: return 288'h100000000000200000000000000000000000000000000;
+              20: return 288'h20000000000000000000000000000000000000001;
+              21: return 288'h20000000000000000000000000000000000000001;
+              22: return 288'h200000000100000014033000000010;
+              23: return 288'h300100000000000000003000000000000000024000000000010;
+              24: return 288'h10000000000000000100000000000000001020010;
+              25: return 288'h100000000000000000001000000000000004440022200110030;
+              26: return 288'h100000000000000000001000000000000003330000010110210;
+              27: return 288'h10000000000000003000000001020210;
+              28: return 288'h10000000000000000000001001000000;
+              29: return 288'h20000000100000000000000000000000000000303;
+              30: return 288'h100000000002000000000000000000440000000000030;
+              31: return 288'h200000001000000000000000000000000100000000;
+              32: return 288'h1000000000000000001000000000000000000000000020000300;
+              33: return 288'h10000000000000000000000000020000003;
+              34: return 288'h41000300000000000000000000205200000000000;
+              35: return 288'h1000200000000000000000000000000000000000;
+              36: return 288'h100000000000000000002000000000000000;
+              37: return 288'h10000000000000000000000000000000000000000000;
+              38: return 288'h100000000000000000000000000000000000000000000;
+              39: return 288'h100000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h102000200020000000000000001010000000100000000000000;
-              1: return 288'h300000000000000000000020000000000000010000000;
-              2: return 288'h300000000000000000000020000000100000000000000;
-              3: return 288'h2100000001000000000000000;
-              4: return 288'h2000000020000000000000000100000000000000000000000;
-              5: return 288'h30000000000000010200000000000000000000000;
+              0: return 288'h1000300000003000000000000020200000000000200000000000;
+              1: return 288'h30000000000000000021000000001000000000000000;
+              2: return 288'h200020002000000000000001000000001000000000000000;
+              3: return 288'h3000000000000002000000010000000000000000;
+              4: return 288'h102000000000000000000000000;
+              5: return 288'h20000000000000000100000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h1000000000000;
-              1: return 288'h10000000000000;
-              2: return 288'h1000000000000;
-              3: return 288'h10000000000000;
-              4: return 288'h1000000000000;
-              5: return 288'h10000000000000;
-              6: return 288'h1000000000000;
-              7: return 288'h10000000000000;
-              8: return 288'h100000000000000;
-              9: return 288'h1000000000000000;
-              10: return 288'h100000000000000;
-              11: return 288'h1000000000000000;
-              12: return 288'h100000000000000;
-              13: return 288'h1000000000000000;
-              14: return 288'h100000000000000;
-              15: return 288'h1000000000000000;
-              16: return 288'h10000000000000000;
-              17: return 288'h100000000000000000;
-              18: return 288'h10000000000000000;
-              19: return 288'h100000000000000000;
-              20: return 288'h10000000000000000;
-              21: return 288'h100000000000000000;
+              0: return 288'h10000000000000;
+              1: return 288'h100000000000000;
+              2: return 288'h10000000000000;
+              3: return 288'h100000000000000;
+              4: return 288'h10000000000000;
+              5: return 288'h100000000000000;
+              6: return 288'h10000000000000;
+              7: return 288'h100000000000000;
+              8: return 288'h1000000000000000;
+              9: return 288'h10000000000000000;
+              10: return 288'h1000000000000000;
+              11: return 288'h10000000000000000;
+              12: return 288'h1000000000000000;
+              13: return 288'h10000000000000000;
+              14: return 288'h10000000000000000;
+              15: return 288'h10000000000000000;
+              16: return 288'h100000000000000000;
+              17: return 288'h1000000000000000000;
+              18: return 288'h100000000000000000;
+              19: return 288'h1000000000000000000;
+              20: return 288'h100000000000000000;
+              21: return 288'h1000000000000000000;
               22: return 288'h100000000000000000;
-              23: return 288'h100000000000000000;
-              24: return 288'h1000000000000000000;
-              25: return 288'h10000000000000000000;
-              26: return 288'h1000000000000000000;
-              27: return 288'h10000000000000000000;
-              28: return 288'h1000000000000000000;
-              29: return 288'h100000000000000000000;
-              30: return 288'h10000000000000000000;
-              31: return 288'h100000000000000000000;
+              23: return 288'h10000000000000000000;
+              24: return 288'h10000000000000000000;
+              25: return 288'h100000000000000000000;
+              26: return 288'h10000000000000000000;
+              27: return 288'h1000000000000000000000;
+              28: return 288'h100000000000000000000;
+              29: return 288'h1000000000000000000000;
+              30: return 288'h100000000000000000000;
+              31: return 288'h1000000000000000000000;
               default: return '0;
             endcase
           end
@@ -3330,102 +3317,100 @@ package lane_schedule_pkg;
         case (kind)
           0: begin
             case (index)
-              0: return 288'h2002000000200030010000000000000001020000000000;
-              1: return 288'h4040300500000020000000000000000001000000000000;
-              2: return 288'h30024030600000020000000000000000001002303003035;
-              3: return 288'h20000000000204040000000000000000001003000000000;
-              4: return 288'h20050000000207070000000000146500000000303000000;
-              5: return 288'h20000000000200400000000000100030000000300000000;
-              6: return 288'h340000000000200600000000000150004000000200000000;
-              7: return 288'h300000000000200500000000000130000400002000000000;
-              8: return 288'h300000000000200000010000000004000000000300000000;
-              9: return 288'h300000300001005000025000055000000000040000030000;
-              10: return 288'h3440300602005050015000655000000040000000000000;
-              11: return 288'h100000000200033000000000000000000000000000000;
-              12: return 288'h210000100000000011500000000004040000404003033303;
-              13: return 288'h200400001000003000000000000000000000000000000;
-              14: return 288'h203000100000000101000000000004020000400000003034;
-              15: return 288'h10000000001000000000020000000000200002100;
-              16: return 288'h200003001000000000000000000000000000000000000;
-              17: return 288'h300000002000000000000000000000000000000010200;
-              18: return 288'h1000500543003000000000000030000020000;
-              19: return 288'h2000000000000000000000000000000010000;
-              20: return 288'h100000002000000000000000000000000000000000000;
-              21: return 288'h20000000000000000000000000000000000000000010000;
-              22: return 288'h10000;
-              23: return 288'h3000000000000000002000130000000040020;
-              24: return 288'h30000000000000000001000200000000000000;
-              25: return 288'h2000000000300000000103000000000000000000;
-              26: return 288'h233000033100000000000040050000;
-              27: return 288'h233000033100000000000000000000;
-              28: return 288'h100020000100000000000000000000000;
-              29: return 288'h1000201000110000000001000000000000;
-              30: return 288'h1000200000000000000000000000000000;
-              31: return 288'h1000000000010000010000000000000000;
-              32: return 288'h2000000000010000000000000000000000000000000000;
-              33: return 288'h2000000000010000010000000000000000000000000000;
-              34: return 288'h10000000000000000000000000000000000;
-              35: return 288'h10000000000000000000000000020000000;
-              36: return 288'h10000000000000000000000000020000000;
-              37: return 288'h10000000000000000000000000000000000;
-              38: return 288'h10000000000000000000000010000000000;
-              39: return 288'h1000000000000000000000000000000000000;
-              40: return 288'h1000000000000000000000000000000000000;
-              41: return 288'h10000000000000000000000000020000000000;
-              42: return 288'h10000000000000000000000000000000200000;
-              43: return 288'h1000000000000000000000000000000000000000;
-              44: return 288'h100000;
-              45: return 288'h10000000;
+              0: return 288'h542000000300002000600000000000000001040000000032;
+              1: return 288'h200320000000000000000000001020000000040;
+              2: return 288'h201430000000000000000000001300000000020;
+              3: return 288'h300000000200020000000000000000000001020000000030;
+              4: return 288'h400002000330000000000000120000002000000050240;
+              5: return 288'h222000000200300000000000000130000004022200000020;
+              6: return 288'h522000002003000000000000000100000400002000000030;
+              7: return 288'h5000003002000000000000000100000005000000000040;
+              8: return 288'h302000000010000406000000005000000040000;
+              9: return 288'h302000000010000400000000003000000033300;
+              10: return 288'h20000000000014444400000000003000000003000;
+              11: return 288'h300000200000000000010000235000000004000500002500;
+              12: return 288'h104000000030000000201140000110000000001500;
+              13: return 288'h200000000000000000000000000000000000010000;
+              14: return 288'h100000000000300000100100002000000000010000;
+              15: return 288'h200000000000000000000000000000000000012000;
+              16: return 288'h100000000002000300000000000000000000000000000;
+              17: return 288'h100002000000000300000000000000000000000000000;
+              18: return 288'h100002000000003000000000000000000000000000000;
+              19: return 288'h100000000000002000000000000000000000000000000;
+              20: return 288'h200000000000000000000000000000000000000010000;
+              21: return 288'h200000000000000000000000000000000000000010000;
+              22: return 288'h10300000000000000000000303300002000000010031000;
+              23: return 288'h300020000000000000000200001023020000000000000;
+              24: return 288'h10030000000000000000000020540000;
+              25: return 288'h10002222200000000000000000000000;
+              26: return 288'h100032222200100000000004000000000;
+              27: return 288'h100020001010101001000000100000000;
+              28: return 288'h100000001000000000000000000000000;
+              29: return 288'h1000000000000000000000200000000000;
+              30: return 288'h1000000000000000000000000000000000;
+              31: return 288'h1000000000000000000000000002000000;
+              32: return 288'h1000022222200000000000000010100000;
+              33: return 288'h1000000000000000000000000200100000;
+              34: return 288'h1000000000000000000000000200000000;
+              35: return 288'h1000000001000002000000000000000000000000000000;
+              36: return 288'h10000000000000000000000000200000000000;
+              37: return 288'h10000002000000000000000000000000000000;
+              38: return 288'h10000000000000000001000000000000000000;
+              39: return 288'h10000000000000000000000000000000000000;
+              40: return 288'h10000000000000000000000000000000000000;
+              41: return 288'h100000000000000100010000000000000000000;
+              42: return 288'h10000000000000000000000000000000000000000000;
+              43: return 288'h10000000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
           1: begin
             case (index)
-              0: return 288'h10000000200000000001;
-              1: return 288'h1000000100000000002000;
-              2: return 288'h3000000000000000000000002000000100000000000000;
-              3: return 288'h3000000000000000000020001000001000000000000000;
-              4: return 288'h11000000000030000000002000;
-              5: return 288'h1000000000000000020000000;
-              6: return 288'h1000000000000000000002000;
-              7: return 288'h10000000;
+              0: return 288'h20000000000010000000000100;
+              1: return 288'h200000000000000000010000000001000002000000000;
+              2: return 288'h20000000001000000000003000;
+              3: return 288'h20000000000000000001000000010000000020000000;
+              4: return 288'h20000000000000001100000000000000000000200000;
+              5: return 288'h100000000000000000000200000;
+              6: return 288'h100000000000000000000000000;
+              7: return 288'h100000000000000000000000000;
               default: return '0;
             endcase
           end
           2: begin
             case (index)
-              0: return 288'h100000000000000000000000000;
-              1: return 288'h1000000000000000000000000000;
-              2: return 288'h100000000000000000000000000;
-              3: return 288'h1000000000000000000000000000;
-              4: return 288'h100000000000000000000000000;
-              5: return 288'h1000000000000000000000000000;
-              6: return 288'h100000000000000000000000000;
-              7: return 288'h1000000000000000000000000000;
-              8: return 288'h100000000000000000000000000000000;
-              9: return 288'h1000000000000000000000000000000000;
-              10: return 288'h100000000000000000000000000000000;
-              11: return 288'h1000000000000000000000000000000000;
-              12: return 288'h100000000000000000000000000000000;
-              13: return 288'h1000000000000000000000000000000000;
-              14: return 288'h100000000000000000000000000000000;
-              15: return 288'h1000000000000000000000000000000000;
-              16: return 288'h10000000000000000000000000000000000;
-              17: return 288'h10000000000000000000000000000000000000;
-              18: return 288'h1000000000000000000000000000000000000;
-              19: return 288'h10000000000000000000000000000000000000;
-              20: return 288'h10000000000000000000000000000000000000;
-              21: return 288'h10000000000000000000000000000000000000;
-              22: return 288'h10000000000000000000000000000000000000;
-              23: return 288'h100000000000000000000000000000000000000;
-              24: return 288'h100000000000000000000000000000000000000;
-              25: return 288'h1000000000000000000000000000000000000000;
-              26: return 288'h100000000000000000000000000000000000000;
+              0: return 288'h10000000000000000000000000000;
+              1: return 288'h100000000000000000000000000000;
+              2: return 288'h10000000000000000000000000000;
+              3: return 288'h100000000000000000000000000000;
+              4: return 288'h10000000000000000000000000000;
+              5: return 288'h100000000000000000000000000000;
+              6: return 288'h10000000000000000000000000000;
+              7: return 288'h100000000000000000000000000000;
+              8: return 288'h1000000000000000000000000000000;
+              9: return 288'h10000000000000000000000000000000;
+              10: return 288'h1000000000000000000000000000000;
+              11: return 288'h10000000000000000000000000000000;
+              12: return 288'h1000000000000000000000000000000;
+              13: return 288'h10000000000000000000000000000000;
+              14: return 288'h1000000000000000000000000000000;
+              15: return 288'h10000000000000000000000000000000;
+              16: return 288'h100000000000000000000000000000000;
+              17: return 288'h1000000000000000000000000000000000;
+              18: return 288'h100000000000000000000000000000000;
+              19: return 288'h1000000000000000000000000000000000000;
+              20: return 288'h100000000000000000000000000000000;
+              21: return 288'h1000000000000000000000000000000000000;
+              22: return 288'h100000000000000000000000000000000;
+              23: return 288'h1000000000000000000000000000000000000;
+              24: return 288'h1000000000000000000000000000000000000;
+              25: return 288'h10000000000000000000000000000000000000;
+              26: return 288'h1000000000000000000000000000000000000;
               27: return 288'h1000000000000000000000000000000000000000;
-              28: return 288'h100000000000000000000000000000000000000;
+              28: return 288'h10000000000000000000000000000000000000;
               29: return 288'h1000000000000000000000000000000000000000;
-              30: return 288'h100000000000000000000000000000000000000;
-              31: return 288'h1000000000000000000000000000000000000000;
+              30: return 288'h10000000000000000000000000000000000000;
+              31: return 288'h10000000000000000000000000000000000000000;
               default: return '0;
             endcase
           end
