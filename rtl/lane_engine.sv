@@ -491,10 +491,16 @@ module lane_engine (
   product_shift_t t433_q;
 
   always_ff @(posedge clk_core) begin
-    e_q <= e_now;
-    stored_q <= stored_now;
-    d_q <= d_now;
-    half_d_q <= half_d_now;
+    for (int p = 1; p <= 4; p++) begin
+      e_q[p] <= e_now[p];
+    end
+    for (int p = 2; p <= 3; p++) begin
+      stored_q[p] <= stored_now[p];
+    end
+    for (int p = 1; p <= 3; p++) begin
+      d_q[p] <= d_now[p];
+      half_d_q[p] <= half_d_now[p];
+    end
 
     // cross columns
     x21_q <= cross_shift_t'(cross_rule(half_d_now[1], h_now[1], growth_now[2], stored_now[2]));
