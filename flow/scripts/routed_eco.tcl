@@ -393,6 +393,127 @@ if {[dict size $touched]} {
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 }
+# M1 SPACING BETWEEN CELLS
+# The detailed router cannot mend an M1 spacing marker between the shapes of two cells that stand
+# side by side. The right one of the two moves a site right, or the left one a site left, where its
+# row has room.
+proc eco_room {block x0 y0 x1 y1 skip} {
+  set in_row 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      set in_row 1
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    if {$inst in $skip || ![string match CORE* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The two cells that a marker's box, grown by 20 nm, touches; moved apart, they are returned.
+proc eco_separate_at {block x0 y0 x1 y1} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend cells [list [$box xMin] $inst]
+    }
+  }
+  set cells [lsort -integer -index 0 $cells]
+  if {[llength $cells] != 2} {
+    puts "eco: M1 marker at ($x0, $y0) touches [llength $cells] cells, left alone"
+    return {}
+  }
+  set left [lindex $cells 0 1]
+  set right [lindex $cells 1 1]
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  if {[$left_box xMax] != [$right_box xMin] || [$left_box yMin] != [$right_box yMin]} {
+    puts "eco: M1 marker between [$left getName] and [$right getName], which do not abut, left alone"
+    return {}
+  }
+  set skip [list $left $right]
+  if {[eco_room $block [$right_box xMax] [$right_box yMin] [expr {[$right_box xMax] + $site}] [$right_box yMax] $skip]} {
+    set cell $right
+    set step $site
+  } elseif {[eco_room $block [expr {[$left_box xMin] - $site}] [$left_box yMin] [$left_box xMin] [$left_box yMax] $skip]} {
+    set cell $left
+    set step [expr {-$site}]
+  } else {
+    puts "eco: M1 marker between [$left getName] and [$right getName], with no room on either side, left alone"
+    return {}
+  }
+  lassign [$cell getLocation] x y
+  $cell setLocation [expr {$x + $step}] $y
+  puts "eco: M1 marker between [[$left getMaster] getName] [$left getName] and [[$right getMaster] getName] [$right getName]; [$cell getName] moves a site"
+  return $skip
+}
+
+proc eco_markers {category} {
+  set found [$category getMarkers]
+  foreach sub [$category getMarkerCategories] {
+    lappend found {*}[eco_markers $sub]
+  }
+  return $found
+}
+
+proc eco_separate_m1_cells {block} {
+  set category [$block findMarkerCategory DRC]
+  if {$category eq "NULL"} {
+    return {}
+  }
+  set reach [expr {[$block getDbUnitsPerMicron] / 50}]
+  set moved {}
+  foreach marker [eco_markers $category] {
+    set layer [$marker getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne "M1"} continue
+    set rect [$marker getBBox]
+    lappend moved {*}[eco_separate_at $block [expr {[odb::Rect_xMin $rect] - $reach}] \
+      [expr {[odb::Rect_yMin $rect] - $reach}] [expr {[odb::Rect_xMax $rect] + $reach}] \
+      [expr {[odb::Rect_yMax $rect] + $reach}]]
+  }
+  return $moved
+}
+
+# The markers are the detailed router's, from this session's route or from the routed database's.
+# Each round moves the cells of the markers left, then routes their nets again.
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  if {[catch {eco_separate_m1_cells $block} separated]} {
+    puts "eco: the M1 markers could not be read: $separated"
+    global_route -end_incremental
+    break
+  }
+  set nets [dict create]
+  foreach inst $separated {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {![dict size $nets]} break
+  puts "eco: round $round moved [expr {[llength $separated] / 2}] cells apart; [dict size $nets] nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_m1_$round.rpt -verbose 1 {*}$route_args
+}
+
 filler_placement [dict keys $fillers]
 global_connect
 check_placement
