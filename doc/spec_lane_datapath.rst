@@ -28,8 +28,9 @@ pass loop (section "Pass-loop exponents") need 80,624 cells with the platform's 
 (``make lane-synth`` at a758d8c, run record ``pass-loop-precision-02``), over sign-off's bound of
 78,000, so the lane maps to the kit's fractional cells less the two-input NAND, NOR, XOR and XNOR,
 and ABC leaves buffering to the placer (section "Outline" of the lane floorplan). With the schedule
-of section "Lane schedule" the lane synthesises to 78,225 cells and passes sign-off's ``size`` check
-(run record ``cross-exponents-01``).
+of section "Lane schedule" and the registers of the pass-loop exponents the lane synthesises to
+76,820 cells, 76,502 of them counted by sign-off's ``size`` check, which passes (run record
+``exponent-registers-01``).
 
 The operation list that the scheduler places is the one that the bit-true model executes
 (``model/lane_program.py``). An operation's result depends only on its operands and on the RE's own
@@ -73,7 +74,7 @@ in ``loop_registers`` of ``lane_schedule_pkg``. The nine wide registers of the s
 bits and the 32 LLR fields 6 bits. A multiplier operand port is 19 bits if one of its sources is a
 19-bit register, which at every multiplier count holds for both ports of every shared unit, and 18
 bits on the units of phase A. Each unit's accumulator is as wide as its operations need (section
-"Accumulator width"), 38 to 59 bits at 8 multipliers.
+"Accumulator width"), 39 to 59 bits at 8 multipliers.
 
 A value of the pass loop has a static format for its kind and an exponent of its own, the
 fraction bits that it carries beyond that format (section "Pass-loop exponents"). Its fraction bits
@@ -257,7 +258,7 @@ multipliers  accumulator bits, unit 0 upward
 8            47 47 41 59 59 39 39 39
 9            47 47 39 38 59 59 39 39 39
 10           47 47 59 59 59 59 39 39 39 39
-11           47 47 43 43 59 59 59 39 39 39 39
+11           47 47 43 38 59 59 59 39 39 39 39
 12           47 47 47 43 39 59 59 59 39 39 39 39
 ===========  ===================================================
 
@@ -274,11 +275,13 @@ dynamic addend shift. Chains of two products in the inversion run as a pair: two
 multiply in the same cycle and the first one adds both products.
 
 The scheduler places phase A's sums in three orders (row 0 of G first and then the other rows, G's
-diagonal right after row 0, or the diagonal first, z last in each) and keeps the order that gives
-the lowest latency. That is the diagonal first at 8 multipliers and the rows at 9 to 12. The Schur
-exponents give their inputs no priority in the list schedule, because each is read two cycles after
-the products of its pass are issued. They would get it only at a count that no order schedules
-without it, and there is none.
+diagonal right after row 0, or the diagonal first, z last in each), each with and without priority
+for the inputs of the Schur exponents in the list schedule. Of the schedules that pass the proof it
+keeps those with the lowest latency, and of these the one with the fewest accumulator and register
+bits, an accumulator bit counted as twenty register bits (six accumulator bits on one unit of the
+8-multiplier lane synthesise to 632 cells). That is G's diagonal after row 0 with the priority at 8
+multipliers, the diagonal first with it at 9 and 11, the diagonal first without it at 10 and the
+diagonal after row 0 without it at 12. At 11 no order schedules without the priority.
 
 The filter of one RE runs on the offset units (section "Accumulator width") in the frame cycles of
 the first three passes of the next RE. At 8, 9 and 11 multipliers an inversion product therefore
@@ -294,11 +297,11 @@ package.
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 multipliers  T     products   slots/capacity  inversion   passes              latency   registers        widest mux
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
-8            72    448        472/576         72          12, 17, 22, 21      158       40 + 6 wide      32
-9            64    448        472/576         63          12, 16, 19, 16      157       43 + 6 wide      32
-10           56    448        472/560         55          12, 12, 16, 15      143       47 + 7 wide      32
-11           52    448        472/572         52          10, 11, 16, 15      125       44 + 6 wide      32
-12           48    448        472/576         48          10, 11, 10, 17      136       46 + 8 wide      32
+8            72    448        472/576         72          13, 15, 22, 22      160       44 + 6 wide      32
+9            64    448        472/576         64          13, 15, 19, 17      158       42 + 6 wide      32
+10           56    448        472/560         56          13, 13, 13, 17      145       45 + 7 wide      32
+11           52    448        472/572         52          11, 11, 13, 17      126       40 + 6 wide      32
+12           48    448        472/576         47          11, 11, 11, 14      137       44 + 8 wide      32
 ===========  ====  =========  ==============  ==========  ==================  ========  ===============  ==========
 
 "Inversion" runs from the first reciprocal to the cycle in which the last inverse entry can be read,
@@ -325,7 +328,7 @@ The scheduler proves, for every multiplier count, and fails on any violation:
 The LLR rule is strict because the engine cannot signal a result at exactly 3T. Its in-flight bits
 stop at the third frame, and the bench would see no result at all.
 
-``python3 model/scheduler.py --self-test`` breaks a proven schedule in fourteen ways and exits with
+``python3 model/scheduler.py --self-test`` breaks a proven schedule in sixteen ways and exits with
 an error if the proof misses any of them:
 
 * an update issued before its operands, a late inverse entry, an input read after T, two chains on
@@ -336,7 +339,9 @@ an error if the proof misses any of them:
 * a pass-loop addend shift below zero, a Gram exponent that leaves G no output shift, and sigma_s
   over its 16 bits,
 * an inversion product moved one frame later, so that two context copies read inversion formulas
-  in one frame cycle.
+  in one frame cycle, an inversion product moved to read its formula one cycle before the register
+  of a cross exponent in the formula's rule holds it, and the filter's last read of a captured
+  exponent moved past the next capture.
 
 Pass loop
 ~~~~~~~~~
@@ -479,11 +484,27 @@ is given by the package as ``LOOP_SHIFT_LOW`` and ``LOOP_SHIFT_HIGH``, and elabo
 it does not fit.
 
 Only one RE is in its inversion at a time, so the engine forms the 48 formulas that only the
-inversion reads once, with x, w and t, from the context copy that the package's phase-B table names
-for each frame cycle, and gives that value to every copy's entry of the formula. The filter of one
-RE runs during the inversion of the next, so its three formulas (the exponents -w41, -w42 and -w43
-of the last new inverse entries) are formed for every copy. The scheduler lists the shared formulas
-in ``SHARED_FORMULAS``, and fails when two copies' inversion formulas are read in one frame cycle.
+inversion reads once, from the context copy that the package's phase-B table names for each frame
+cycle, and gives that value to every copy's entry of the formula. The chain from the context
+through x, w and t to a unit's shift amount is longer than a clock period, so the exponents that
+the formulas add up are registers:
+
+* the context's exponents e, c, d, half(d + 3) and the reciprocal's exponent, and x21, x32, w21,
+  w32, w43, t211, t322 and t433, are formed from the context in the cycle before the read,
+* x31, w31, t311 and t312 are formed from the register of x21 and the context, and w41, w42 and the
+  products of pass 4 from the registers of x31 and x32 and the context, a cycle later than the
+  registers that they read.
+
+Each formula is then a sum of two to four registers in the cycle of the shift. The scheduler reads
+a formula's context fields as many cycles ahead of the shift as registers lie on their way (one to
+three, ``field_leads`` in ``model/scheduler.py``), and the phase-B table names the RE's copy in each
+of those cycles. The scheduler fails when two copies' inversion formulas meet in one frame cycle.
+
+The filter of one RE runs during the inversion of the next, so its three formulas (the exponents
+-w41, -w42 and -w43 of the last new inverse entries) read registers that load w41, w42 and w43 once
+a frame, in the frame cycle ``FILTER_CAPTURE`` before the filter's first read of them. The proof
+reads their context fields one cycle earlier than the inversion's registers do, and checks that the
+filter's last read comes before the next capture, T cycles later.
 
 Reciprocal
 ~~~~~~~~~~
@@ -867,10 +888,9 @@ With the lane's cell list (section "Outline" of the lane floorplan), the lane pl
 setup -2.4 ps at SS before the clock tree, and the global route's repair brought setup to +0.2 ps
 with every hold endpoint at its 15 ps margin (run record ``pass-loop-precision-03``). No level has
 been signed off with them, so the 5-cycle multiply is not yet shown to close at 860.16 MHz on
-extracted wires. The cross exponents add a deeper path from the context through x, w and t to the
-units' shift amounts. At the lane's placement it missed setup at SS by 1,140.8 ps before repair and
-680 ps after most of it, on the 79 shift-amount registers (run record ``cross-exponents-01``), so
-those formulas must still be split by a register.
+extracted wires. The registers of the pass-loop exponents (section "Pass-loop exponents") keep the
+cross exponents' chain out of the units' shift amounts; run record ``exponent-registers-01`` gives
+the lane's timing with them.
 
 Verification
 ~~~~~~~~~~~~

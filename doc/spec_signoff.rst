@@ -68,29 +68,30 @@ Surviving mutants
 Sign-off's mutants check passes at both levels. Each mutant that survived a run was traced to the
 logic it changes, except where a row below says otherwise.
 
-In ``make ci`` at commit 05fe674 the lane's check leaves 10 and 17 of its whole draw (28 of 30) and
-95 and 103 of its control draw (18 of 20), and the top's leaves 3, 14, 17 and 28 of its whole draw
-(26 of 30) and 103 of its control draw (19 of 20). Several are mutations of the rows further below
-under other numbers. Lane 10 is the row of that number, lane 17 the row lane 15 (bit 5 of the Gram
-bound), top 17 the row top 16 and top 103 the row top 104. Top 28 is the mutation of row top 30 on
-lane 3's gain exponents, whose frame cycles are those of the schedule at 7c188a5 and have not been
-traced on the present schedule. The top's extreme run ends with drawn REs whose LLRs change when
-bit 3 of one input's leading-one position is held at 1 where lane 1's exponent unit takes the
-largest of its inputs (see "Verification" under the lane datapath), so the run ``extreme`` catches
-that mutation, survivor 29 of the top's check at 6cf36b7.
+In ``make ci`` at commit 618a2dd the lane's check leaves 2, 10 and 18 of its whole draw (27 of 30)
+and 103 of its control draw (19 of 20, one set aside by rule), and the top's leaves 3, 14, 17 and
+28 of its whole draw (26 of 30) and 103 of its control draw (19 of 20). Several are mutations of the
+rows further below under other numbers. Lane 10 is the row of that number, lane 18 the row lane 15
+(bit 5 of the Gram bound), top 17 the row top 16 and top 103 the row top 104. Top 28 is the mutation
+of row top 30 on lane 3's gain exponents, whose frame cycles are those of the schedule at 7c188a5
+and have not been traced on the present schedule. The top's extreme run ends with drawn REs whose
+LLRs change when bit 3 of one input's leading-one position is held at 1 where lane 1's exponent unit
+takes the largest of its inputs (see "Verification" under the lane datapath), so the run
+``extreme`` catches that mutation, survivor 29 of the top's check at 6cf36b7.
 
 ==============  ==========================================  ============================================
 survivor        change                                      why no port shows it
 ==============  ==========================================  ============================================
-lane 95         bit 1 of the select that writes             not traced
-                ``ctx_h32`` inverted, so a cross headroom
-                goes to another context copy
+lane 2          bit 6 of the constant 0 that the write      the constant reaches the register's data
+                multiplexer of word register 14 gives when  only while its write position is 0, and
+                its write position names no writer,         position 0 also turns the register's clock
+                inverted                                    gate off, so the register never loads it
 lane 103        the cross-write condition held at 1 for     only the Schur write of d3, at frame cycle
                 ``ctx_h31``                                 68 with the same slot number, adds a write
                                                             of h31, into the copy that the cross write
-                                                            of h31 overwrites at cycle 70, before any
-                                                            read (traced in the schedule at 8
-                                                            multipliers)
+                                                            of h31 overwrites at cycle 70, before its
+                                                            first read at 71 (traced in the schedule at
+                                                            8 multipliers)
 top 3           a register gate in lane 3 clocked on the    not traced
                 inverted clock of a gate in lane 0
 top 14          the enable of regroup memory h0_m2 held     not traced

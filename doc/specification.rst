@@ -124,6 +124,10 @@ After the freeze the lane's fixed-point formats changed for four reports:
   products, with the exponent unit's cross mode, six more inputs and six context fields, for the
   report of whole layers at +-31 with wrong signs.
 
+For the sign-off report on setup at SS through those exponents (commit 73ac312), the exponents that
+the inversion's formulas add up became registers formed one to three cycles ahead of the shift,
+and the filter's three exponents registers loaded once a frame (section "Pass-loop exponents").
+
 They keep the lane interval, the phases and the depth of every unit's pipeline. The plan review was
 not repeated for the first of them, and the design review holds no row for any of them.
 

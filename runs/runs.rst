@@ -398,3 +398,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - \-
      - 11,607 with memories (11,403 at 2000993)
      - 78,225 (size passes)
+   * - exponent-registers-01
+     - lane, the pass-loop exponents in registers, the filter's capture and the schedule kept by storage, at 618a2dd and e990187
+     - clock tree (route running)
+     - +0.2 (clock tree stage)
+     - 0.0
+     - +12.5 (clock tree stage)
+     - \-
+     - \-
+     - \-
+     - 76,820 (size passes)

@@ -1,10 +1,10 @@
 name,figure,value
-mimodet,bench_latency_cycles,190
-mimodet,bench_loaded_latency_cycles,261
+mimodet,bench_latency_cycles,182
+mimodet,bench_loaded_latency_cycles,253
 mimodet,bench_multipliers,8
 mimodet,bench_re_rate_mres,47.76
-mimodet,bench_window_end_ns,19569
-mimodet,bench_window_start_ns,6169
+mimodet,bench_window_end_ns,19560
+mimodet,bench_window_start_ns,6160
 mimodet,cell_area_um2,5049.54
 mimodet,core_area_um2,160427
 mimodet,die_area_um2,162363
@@ -21,7 +21,7 @@ mimodet,synth_cells,26391
 mimodet,timed_endpoints,23668
 mimodet,wire_length_um,378292
 mimodet_lane,bench_lane_interval_cycles,72
-mimodet_lane,bench_lane_latency_cycles,174
+mimodet_lane,bench_lane_latency_cycles,166
 mimodet_lane,cell_area_um2,9730.01
 mimodet_lane,core_area_um2,22820.6
 mimodet_lane,die_area_um2,23497.2
@@ -31,6 +31,6 @@ mimodet_lane,hold_slack_ns,0.002928
 mimodet_lane,period_ns,1.16257
 mimodet_lane,power_mw,41.7022
 mimodet_lane,setup_slack_ns,0.019895
-mimodet_lane,synth_cells,71031
+mimodet_lane,synth_cells,76820
 mimodet_lane,timed_endpoints,32542
 mimodet_lane,wire_length_um,422289

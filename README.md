@@ -77,9 +77,12 @@ On Kronecker channels the pooled bit error rate is then at most 0.9% above the d
 reference up to correlation 0.9, against 6.4% at release 1.1 (width study, seed 11). The pad RE that
 closes a block after an ingress reset has an LLR scale of 0, so its LLRs are 0. The lane maps to the
 kit's fractional cells less the two-input NAND, NOR, XOR and XNOR (`LANE_DONT_USE`), and ABC leaves
-buffering to the placer. It synthesises to 78,225 cells and passes sign-off's size check (run
-record `cross-exponents-01`). In `make ci` at 05fe674 the top bench measures 180 and 251 cycles of idle
-and loaded latency and 47.76 M RE/s, and CI's lane places at 53.6%.
+buffering to the placer. The exponents that the inversion's formulas add up are registers, formed
+one to three cycles ahead of the units' shifts, so that no path runs from the context through the
+cross exponents' rules to a shift in one cycle. The lane synthesises to 76,820 cells (76,502 counted
+by sign-off's size check, which passes) and places with setup +0.8 ps at SS after the placement
+repair (run record `exponent-registers-01`). In `make ci` at 618a2dd the top bench measures 182 and
+253 cycles of idle and loaded latency and 47.76 M RE/s, and CI's lane places at 53.3%.
 
 No `make signoff` has run on the working tree. The last one, `release-2.0-attempt-5` at commit
 5803cf7, ran on the formats without the pass-loop and cross exponents and ended in `make signoff:
@@ -108,22 +111,16 @@ Open items (the first five bullets are the rows of `signoff/pending`):
   TT against 60 ps (`mimodet:clocks`), and the top's `levels` check failed with the lane
   (`mimodet:levels`). The ECO of both levels gives every register clock pin over 60 ps at SS a
   buffer of its own, which left 12.8 ps at that pin in an ECO session on that run's routed top.
-* the lane with the cross exponents misses setup at its placement: the repair started at -1,140.8 ps
-  at SS and was stopped at -680 ps, on the 79 shift-amount registers of the multiply-accumulate
-  units, which the new exponent formulas feed in one cycle (run record `cross-exponents-01`;
-  -2.4 ps at 2000993). Those formulas must be split by a register before the lane can be laid out,
-* the lane with the pass loop's exponents and 19-bit words (at 2000993, before the cross
-  exponents) has been placed (53.3%) and routed, to 6 violations after 13 passes of the detailed
-  router, 5 of them on M6 of a clock root net whose double spacing the reserved M6 tracks leave no
-  room for (run record `pass-loop-precision-03`). Holding the clock nets to M4 and M5 made hold at
-  the global route -143.9 ps and was taken back. Neither level has been through `make signoff`
-  with these changes, and the lane with the cross exponents has not been laid out; its new path
-  from the context to the units' shift amounts is untimed (run record `cross-exponents-01`),
-* In `make ci` at 05fe674 mutants 3, 14, 17 and 28 of the whole draw and 103 of the control draw
-  survive at the top (26 of 30, 19 of 20), and 10 and 17 of the whole draw and 95 and 103 of the
-  control draw at the lane (28 of 30, 18 of 20), while sign-off's mutants check passes at both
+* the lane with the exponent registers has been placed (setup +0.8 ps at SS after the placement
+  repair) and taken through the clock tree stage (setup +0.2 ps at SS, hold +12.5 ps at FF); its
+  global and detailed route, ECO and sign-off have not finished (run record
+  `exponent-registers-01`). The ECO now separates two abutting cells where the detailed router
+  leaves an M1 spacing marker between them, which no routed database has exercised yet,
+* In `make ci` at 618a2dd mutants 3, 14, 17 and 28 of the whole draw and 103 of the control draw
+  survive at the top (26 of 30, 19 of 20), and 2, 10 and 18 of the whole draw and 103 of the
+  control draw at the lane (27 of 30, 19 of 20), while sign-off's mutants check passes at both
   levels. The specification ("Surviving mutants") gives why no port shows each survivor, except
-  lane 95, top 3 and top 14, which are not traced.
+  top 3 and top 14, which are not traced.
 * `make signoff` took 6 h 32 min in `release-2.0-attempt-5`, beyond the six hours, because the
   lane's ECO routed every signal net again (73 minutes). The ECO routes again only the changed nets
   and the nets that meet a pin away from its access points (run record `eco-route-01`, 74 minutes at
@@ -145,9 +142,8 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutants checks at both levels, the lane's unit
 benches, the scheduler's proof and self-test, the project's own checks and their self-tests, the
 lane flow through global placement with its placed checks and floorplan check, and `signoff run
---early` at both levels. From a clean clone with an empty home folder it took 9.7 minutes at commit
-05fe674 with nothing else running (22.7 minutes at 7c188a5, beside a lane layout run at 4 to 8
-threads). The checks that need routed databases are not part
+--early` at both levels. From a clean clone with an empty home folder it took 12 minutes at commit
+618a2dd, beside a lane placement at 8 threads. The checks that need routed databases are not part
 of it; `make signoff` runs them (runs/release-1.1.rst).
 
 Other targets:
