@@ -491,9 +491,9 @@ the formulas add up are registers:
 
 * the context's exponents e, c, d, half(d + 3) and the reciprocal's exponent, and x21, x32, w21,
   w32, w43, t211, t322 and t433, are formed from the context in the cycle before the read,
-* x31, w31, t311 and t312 are formed from the register of x21 and the context, and w41, w42 and the
-  products of pass 4 from the registers of x31 and x32 and the context, a cycle later than the
-  registers that they read.
+* x31, w31, t311 and t312 are formed from the register of x21 and the context, and w41, w42 and
+  the products t411 to t423 of pass 4 from the registers of x31 and x32 and the context, a cycle
+  later than the registers that they read.
 
 Each formula is then a sum of two to four registers in the cycle of the shift. The scheduler reads
 a formula's context fields as many cycles ahead of the shift as registers lie on their way (one to

@@ -35,7 +35,7 @@ The engine now holds those exponents in registers. Each is formed from the conte
 phase-B table names for the cycle and from the registers of the exponents in its own rule, so a
 formula is a sum of two to four registers in the cycle of the shift. The context's exponents and
 x21, x32, w21, w32, w43, t211, t322 and t433 read the context one cycle ahead of the shift, x31,
-w31, t311 and t312 two, and w41, w42 and the products of pass 4 up to three. The scheduler reads
+w31, t311 and t312 two, and w41, w42 and the products t411 to t423 up to three. The scheduler reads
 each context field that many cycles ahead (``field_leads``), and names the RE's copy in the phase-B
 table for each of those cycles.
 
