@@ -392,10 +392,12 @@ Open items
 
 Release 1.1 (commit 8871b54, run ``release-1.1``, ``make signoff`` from a clean build in one piece)
 is signed off: both levels give SIGNOFF PASS with ``record`` passing, and every own check passes,
-flat timing included. The working tree is not signed off. Its last ``make signoff``, run
+flat timing included. The working tree is not signed off. Its lane gives SIGNOFF PASS on its own
+(run ``exponent-registers-01`` at e990187: setup +16.1 ps at SS, hold +7.9 ps), but the top has
+not been laid out or signed off with it. The top's last ``make signoff``, run
 ``release-2.0-attempt-5`` at 5803cf7, on formats without the exponents of the inversion's pass
-loop, failed both levels' sign-off (lane: rtl and clocks; top: clocks on one clock pin's slew at
-TT, and levels) and passed flat timing. ``signoff/pending`` lists:
+loop, failed the top's sign-off (clocks on one clock pin's slew at TT, and levels) and passed flat
+timing. ``signoff/pending`` lists:
 
 =====================  ==========================================================================
 key                    item and figure
@@ -418,17 +420,16 @@ model_agreement        ``make model-agreement`` fails on 2 of 109 large LLRs of 
                        the rounding of the pass loop and the filter moves x. Every other large
                        LLR of the committed sets agrees (specification, "Agreement with floating
                        point").
-mimodet_lane:clocks    Port skew 63.7 ps against 58.1 ps at SS on one lane port register,
-                       ``u_engine/gen_kind[1].gen_register[1].gen_written.position[0]``, reached
-                       from ``rst_core_n`` (clock at 369.9 ps against a mean of 306.2 ps), in
-                       ``release-2.0-attempt-5``. The lane's ECO balances its port registers'
-                       clocks as the top's does, but no routed lane has been signed off with it.
-mimodet_lane:rtl       14 of 9,076 registers' next states differed from the RTL in
-                       ``release-2.0-attempt-5``: synthesis named the flops of the Gram exponent's
-                       ``window_q`` and ``ctx_t`` by rows of a widened memory, so sign-off paired
-                       flops of other words and bits by name. The RTL keeps their names through
-                       synthesis, and the check on a synthesised lane finds neither. The row
-                       stays until a sign-off run of a final netlist passes.
+lane_output_ratio      ``make lane-output-ratio`` on the lane of ``exponent-registers-01``: the
+                       smallest ratio of the lane's early output arrival to its view's arc is
+                       0.8008 at SS, 0.8123 at TT and 0.8249 at FF (``llr_data[20]`` at 8 fF),
+                       below the early derate of 0.86 that the top's constraints put on the lane
+                       views for hold, so the top's hold through a lane output can read up to 31
+                       ps too optimistic at SS. The lane's ports are buffered with HB3xp67, and
+                       the view's arcs rise by about 8 ps/fF. The check's lane side stays at the
+                       lane constraints' 8 fF whatever load it sets, so only its 8 fF figures
+                       compare like for like. Flat timing across both levels, which has no view,
+                       is the check that the top's hold does not rest on the derate.
 mimodet:clocks         Slew 186.9 ps against 60 ps at TT on the clock pin of
                        ``u_reset.u_ingress_to_core_sync.stage1`` in ``release-2.0-attempt-5``,
                        hung by the clock tree stage on a net that drives 22 leaf buffers. The
@@ -443,14 +444,14 @@ Also open, outside ``signoff/pending``:
 
 * The ECO stage of each level routes again only the changed nets and the nets whose wires meet a
   pin away from its access points, and repairs hold with 10 ps more uncertainty below the clock
-  nets that it changes or routes again (run record ``eco-route-01``, on a copy of
-  ``release-2.0-attempt-5``'s routed lane: hold +5.8 ps at FF). No level has been signed off with
-  it.
-* Hold at FF keeps 6.1 ps in the lane (``release-2.0-attempt-5``) and 2.9 ps in release 1.1.
+  nets that it changes or routes again. The lane of ``exponent-registers-01`` was signed off with
+  it; the top has not been.
+* Hold keeps 7.9 ps in the lane's sign-off of ``exponent-registers-01`` and 2.9 ps in the lane of
+  release 1.1.
 * Five mutants survive at the top (3, 14, 17, 28 and 103; 26 of 30, and 19 of 20 in control logic)
-  and four at the lane (10, 17, 95 and 103; 28 of 30 and 18 of 20) in ``make ci`` at 05fe674, while
+  and four at the lane (2, 10, 18 and 103; 27 of 30 and 19 of 20) in ``make ci`` at 618a2dd, while
   sign-off's mutants check passes at both levels. The specification gives, under "Surviving
-  mutants", why no port shows them where they were traced; lane 95, top 3 and top 14 are not.
+  mutants", why no port shows them where they were traced; top 3 and top 14 are not.
 
 Figures of release 1.1
 ----------------------

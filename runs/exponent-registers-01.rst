@@ -94,3 +94,74 @@ Layout
 
 The clock tree hook now sets the M6 spacing of each of the tree's 93 non-default rules to the
 layer's own (32 database units), and keeps the double spacing below M6.
+
+The global route reached 0 overflow after 18 extra iterations, with 657,446 um of wire and M2 the
+fullest layer (61.5%). Its repair brought setup at SS to +0.09 ps over 262 endpoints and hold to its
+15 ps margin at FF. The detailed route, at 14 threads, reached 0 violations in 8 passes (27,493,
+4,319, 3,832, 113, 9, 6, 6, 0) in 46 minutes with a peak of 29.2 GB, and 500,829 um of wire. M6
+had markers only in the first pass, where run ``pass-loop-precision-03`` kept five M6 spacing
+markers of a clock root to its end; the last three passes before the clean one held two M1 spacing
+markers, which the router cleared.
+
+On the extracted wires of the routed lane the ECO read setup +20.7 ps at SS and hold -9.0 ps at FF
+before its repair, with no slew or capacitance violation.
+
+The ECO rerouted 229 nets on changed cells and 1,140 nets that meet a pin away from its access
+point; its detailed route reached 0 violations in 7 passes, so the M1 separation found no marker.
+After it, setup read +20.7 ps at SS and hold +7.1 ps at FF, with no slew or capacitance violation.
+The ECO took about 30 minutes at 14 threads. The final report reads::
+
+  cells 85996 (taps, fill and macros aside), area 10341.2 um2, flops 8444
+  utilisation 57.6% (cells and macros over a core of 22821 um2)
+  vt mix: LVT 80884, RVT 4121, SLVT 991 (1.2% SLVT)
+  slow: setup WNS 16.1 ps, TNS 0.0 ps; hold WNS 28.6 ps, TNS 0.0 ps
+  fast: setup WNS 225.6 ps, TNS 0.0 ps; hold WNS 6.7 ps, TNS 0.0 ps
+
+Sign-off
+--------
+
+``signoff run signoff/mimodet_lane.toml -j 12 --record`` on that lane failed only because the rows
+``mimodet_lane:rtl`` and ``mimodet_lane:clocks`` of ``signoff/pending`` no longer covered a failure
+(``nothing fails under the pending row ...: remove the row``); every check passed. The rows were
+removed and the run repeated without ``--record``::
+
+  PASS  electrical   13 of 13 items passed, 192 s
+  PASS  slack        36 of 36 items passed, 196 s
+  PASS  routing      6 of 6 items passed, 707 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mimodet_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==============================================  ====================  ====================
+figure                                          73ac312 (report)      e990187
+==============================================  ====================  ====================
+setup at SS (sign-off)                          -646.4 ps, 54 ends    +16.1 ps
+setup at TT (sign-off)                          -154.1 ps, 24 ends    met
+slew at SS                                      6 pins over 0.32 ns   none over
+routing violations                              1 (M1)                0
+hold (sign-off)                                 \-                    +7.9 ps
+cell area                                       10,643 um2            10,341 um2
+IR drop                                         \-                    0.62% (4.32 mV)
+power                                           \-                    42.3 mW
+==============================================  ====================  ====================
+
+The slew misses of 73ac312 were on pins of ``u_inverse_exponent`` in a lane whose repairs had
+worked on 646 ps of setup misses; this lane's repairs reported no slew violation after the global
+route, the ECO or the final extraction, and the cause of the earlier misses was not traced further.
+
+Own checks on this lane: ``make lane-final-floorplan`` passes, ``make lane-scan-shift`` passes (16
+chains, longest 528 flops), and ``make lane-output-ratio`` fails. Its smallest ratio of the lane's
+early arrival to the view's arc is 0.8008 at SS, 0.8123 at TT and 0.8249 at FF, at ``llr_data[20]``
+with 8 fF (418.6 ps against 522.7 ps at SS), below the top constraints' early derate of 0.86 on the
+lane views. The lane's ports are buffered with the kit's HB3xp67 (216 of 220 port buffers), which
+the lane's cell list allows, and each view arc rises by about 8 ps/fF at SS. The check's lane-side
+arrivals do not change with the load it sets (0 of 206 arcs): an ``sta`` session on the signed-off
+netlist and SPEF read 8.12 fF on ``output960/Y`` and 439.86 ps at ``llr_data[20]`` after ``set_load
+1`` and after ``set_load 8``, so the lane constraints' ``set_load 8`` stays in force and only the
+check's 8 fF figures compare like for like. The row ``lane_output_ratio`` in ``signoff/pending``
+holds the miss. Neither the port buffers, the derate nor the check was changed in this run.
+
+Not run: the top's layout and sign-off with this lane, the top's own checks, flat timing across both
+levels and ``make handoff``. ``signoff run --only rtl`` on the lane's clock tree database (a copy of
+``4_cts.odb`` in a temporary configuration) passed before the route, with 4 of 26,998 points on
+random cycles.
+

@@ -400,11 +400,11 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 78,225 (size passes)
    * - exponent-registers-01
      - lane, the pass-loop exponents in registers, the filter's capture and the schedule kept by storage, at 618a2dd and e990187
-     - clock tree (route running)
-     - +0.2 (clock tree stage)
+     - sign-off (SIGNOFF PASS, lane only)
+     - +16.1
      - 0.0
-     - +12.5 (clock tree stage)
-     - \-
-     - \-
-     - \-
-     - 76,820 (size passes)
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 10,341
+     - 76,820 synthesised, 85,996 placed

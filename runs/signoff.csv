@@ -22,15 +22,15 @@ mimodet,timed_endpoints,23668
 mimodet,wire_length_um,378292
 mimodet_lane,bench_lane_interval_cycles,72
 mimodet_lane,bench_lane_latency_cycles,166
-mimodet_lane,cell_area_um2,9730.01
+mimodet_lane,cell_area_um2,10341.2
 mimodet_lane,core_area_um2,22820.6
 mimodet_lane,die_area_um2,23497.2
 mimodet_lane,excepted_endpoints,0
 mimodet_lane,exceptions,4
-mimodet_lane,hold_slack_ns,0.002928
+mimodet_lane,hold_slack_ns,0.007927
 mimodet_lane,period_ns,1.16257
-mimodet_lane,power_mw,41.7022
-mimodet_lane,setup_slack_ns,0.019895
+mimodet_lane,power_mw,42.2821
+mimodet_lane,setup_slack_ns,0.016054
 mimodet_lane,synth_cells,76820
-mimodet_lane,timed_endpoints,32542
-mimodet_lane,wire_length_um,422289
+mimodet_lane,timed_endpoints,34492
+mimodet_lane,wire_length_um,500444

@@ -84,12 +84,17 @@ by sign-off's size check, which passes) and places with setup +0.8 ps at SS afte
 repair (run record `exponent-registers-01`). In `make ci` at 618a2dd the top bench measures 182 and
 253 cycles of idle and loaded latency and 47.76 M RE/s, and CI's lane places at 53.3%.
 
-No `make signoff` has run on the working tree. The last one, `release-2.0-attempt-5` at commit
-5803cf7, ran on the formats without the pass-loop and cross exponents and ended in `make signoff:
-FAIL`. Setup there was +12.7 ps at SS in the lane and +0.8 ps in the top, hold at FF +6.1 ps and
-+15.0 ps, and flat timing across both levels passed. `make handoff` was not run.
+The lane of the working tree passes sign-off on its own: in run `exponent-registers-01` at commit
+e990187 the lane was built through `make lane-views` and `signoff run signoff/mimodet_lane.toml`
+gave SIGNOFF PASS with 29 checks and `record` passing (setup +16.1 ps at SS, hold +7.9 ps, no slew,
+capacitance or routing violation, IR drop 0.62%, 42.3 mW). `make lane-final-floorplan` and `make
+lane-scan-shift` pass on it; `make lane-output-ratio` fails (below). The top has not been laid out
+or signed off with this lane. Its last `make signoff`, `release-2.0-attempt-5` at commit 5803cf7,
+ran on the formats without the pass-loop and cross exponents and ended in `make signoff: FAIL`;
+setup there was +0.8 ps at SS in the top and hold +15.0 ps at FF, and flat timing across both levels
+passed. `make handoff` was not run.
 
-Open items (the first five bullets are the rows of `signoff/pending`):
+Open items (the first four bullets are the rows of `signoff/pending`):
 
 * The width study (`make correlated-widths`, seed 11) holds results of the inverse and the filter
   sums at saturation with the reference inside their range, 6 at correlation 0.7 and 21 and 7 at
@@ -99,23 +104,20 @@ Open items (the first five bullets are the rows of `signoff/pending`):
 * `make model-agreement` misses two LLRs of one Kronecker regression RE at a condition number of
   12,655, which come out 0 against +3.64 and -2.98 through rounding, with no result held
   (`model_agreement`).
-* In `release-2.0-attempt-5` sign-off's `rtl` check paired 14 of the lane's 9,076 registers
-  wrongly, because synthesis named the flops of `window_q` and `ctx_t` by other indices than the
-  RTL (`mimodet_lane:rtl`). Both keep the RTL's names through synthesis in the working tree, and the
-  check finds neither on a lane synthesised from it, but no final netlist has been checked.
-* In the same run one lane port register reached from `rst_core_n` had its clock 63.7 ps from the
-  mean at SS against 58.1 ps (`mimodet_lane:clocks`). The lane's ECO balances its port registers'
-  clocks as the top's does, which put that register at +5.9 ps in an ECO session on that run's
-  routed lane (estimated wires), but no routed lane has been signed off with it.
-* In the same run the clock pin of `u_reset.u_ingress_to_core_sync.stage1` read 186.9 ps of slew at
-  TT against 60 ps (`mimodet:clocks`), and the top's `levels` check failed with the lane
+* `make lane-output-ratio` on the lane of `exponent-registers-01` finds the smallest ratio of the
+  lane's early output arrival to its view's arc at 0.801 (SS), 0.812 (TT) and 0.825 (FF) with 8 fF
+  on the output, below the top constraints' early derate of 0.86 on the lane views, so the top's
+  hold through a lane output can read up to 31 ps too optimistic (`lane_output_ratio`). The lane's
+  ports are buffered with the kit's HB3xp67, which the lane's cell list allows, and the view's arcs
+  rise by about 8 ps/fF. The check's lane side stays at the lane constraints' 8 fF whatever load it
+  sets, so only its 8 fF figures compare like for like. None of these has been changed.
+* In `release-2.0-attempt-5` the clock pin of `u_reset.u_ingress_to_core_sync.stage1` read 186.9 ps
+  of slew at TT against 60 ps (`mimodet:clocks`), and the top's `levels` check failed with the lane
   (`mimodet:levels`). The ECO of both levels gives every register clock pin over 60 ps at SS a
   buffer of its own, which left 12.8 ps at that pin in an ECO session on that run's routed top.
-* the lane with the exponent registers has been placed (setup +0.8 ps at SS after the placement
-  repair) and taken through the clock tree stage (setup +0.2 ps at SS, hold +12.5 ps at FF); its
-  global and detailed route, ECO and sign-off have not finished (run record
-  `exponent-registers-01`). The ECO now separates two abutting cells where the detailed router
-  leaves an M1 spacing marker between them, which no routed database has exercised yet,
+* The lane's ECO separates two abutting cells where the detailed router leaves an M1 spacing marker
+  between them. The route of `exponent-registers-01` left no marker, so no routed database has
+  exercised it.
 * In `make ci` at 618a2dd mutants 3, 14, 17 and 28 of the whole draw and 103 of the control draw
   survive at the top (26 of 30, 19 of 20), and 2, 10 and 18 of the whole draw and 103 of the
   control draw at the lane (27 of 30, 19 of 20), while sign-off's mutants check passes at both
@@ -123,10 +125,11 @@ Open items (the first five bullets are the rows of `signoff/pending`):
   top 3 and top 14, which are not traced.
 * `make signoff` took 6 h 32 min in `release-2.0-attempt-5`, beyond the six hours, because the
   lane's ECO routed every signal net again (73 minutes). The ECO routes again only the changed nets
-  and the nets that meet a pin away from its access points (run record `eco-route-01`, 74 minutes at
-  8 threads on a copy of that run's routed lane), and no release run has used it.
-* Hold margins are thin, 6.1 ps at FF in the lane of `release-2.0-attempt-5`, and 2.9 ps in the lane
-  and 3.6 ps flat at release 1.1.
+  and the nets that meet a pin away from its access points; in run `exponent-registers-01` the
+  lane's ECO took about 30 minutes at 14 threads, and the lane took 2 h 26 min from synthesis to the
+  end of its sign-off run. No `make signoff` of both levels has used it.
+* Hold margins are thin: 6.7 ps at FF in the final report of the lane of `exponent-registers-01`
+  (7.9 ps in its sign-off), and 2.9 ps in the lane and 3.6 ps flat at release 1.1.
 
 ## Running
 
