@@ -410,7 +410,7 @@ module lane_engine (
   // The exponents that the formulas add up are registered, because the chain from the context
   // through the cross and product exponents to a multiplier's shift is longer than a clock period.
   // Each register is formed from the context and from the registers of the exponents in its rule, so
-  // x31 follows x21 by a cycle, and the products of pass 4 follow x31 and x32. The scheduler reads a
+  // x31 follows x21 by a cycle, and t411 to t423 follow x31 and x32. The scheduler reads a
   // formula's context fields as many cycles ahead of its shift as registers lie on their way, and its
   // phase-B table names the copy for each of those cycles.
   localparam logic [2*MAX_INTERVAL-1:0] PHASE_B_TABLE = phase_b_table(VARIANT);

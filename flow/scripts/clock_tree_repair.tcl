@@ -146,9 +146,9 @@ clock_tree_split_far_sinks $::env(CLOCK_LEAF_REACH) [lindex $::env(CTS_BUF_LIST)
 
 # CLOCK WIRE SPACING ON THE RESERVED LAYER
 # The tree builder gives the clock nets a rule of double spacing. Every free M6 track lies beside a
-# track kept for the top, so a clock wire on M6 could not keep double spacing there, and the detailed
-# router left spacing violations of a queue clock root on M6. The rule keeps the layer's own spacing
-# on the reserved layer and its double spacing below it.
+# track kept for the top, so a clock wire on M6 cannot keep double spacing there and stays in
+# spacing violation. The rule keeps the layer's own spacing on the reserved layer and its double
+# spacing below it.
 set reserved_layer [[ord::get_db_tech] findLayer $::env(FLOORPLAN_RESERVED_LAYER)]
 foreach rule [[ord::get_db_block] getNonDefaultRules] {
   set layer_rule [$rule getLayerRule $reserved_layer]
