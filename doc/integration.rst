@@ -384,7 +384,7 @@ two lines above gave the same on the RTL at commit 7c891c7 with Verilator 5.046 
 72 cycles, 47.76 M RE/s), and so did the gate simulations of the synthesised and the final netlist
 in the top's sign-off run of ``top-route-05`` (commit 8f91273), from three random starts and from
 all ones each. The working tree, which is not signed off, measures 182 and 253 in ``make ci`` at
-e990187. The bench runs the ingress clock at one fixed phase to the core clock and the FIFO
+618a2dd. The bench runs the ingress clock at one fixed phase to the core clock and the FIFO
 crossing varies by up to one core cycle with that phase, so another phase can read one cycle more.
 
 Open items
