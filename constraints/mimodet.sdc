@@ -41,13 +41,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # LANE VIEWS
 # A parent times hold out of a lane on the view's latest clock tree path and its arcs, while the
 # silicon launches on the lane's early path, which is faster by more than the global early derate.
-# The lane's smallest ratio of early (derated) arrival to the view's arrival at an output is 0.864
-# at SS, 0.873 at TT and 0.880 at FF on release 1.1 (make lane-output-ratio, which fails where this
-# value lies above a corner's ratio), so the views take 0.86 for hold at every corner. Flat timing has
-# no view.
+# The lane's smallest ratio of early (derated) arrival to the view's arrival at an output, over loads
+# of 1, 4 and 8 fF, is 0.782 at SS, 0.797 at TT and 0.812 at FF, each at 1 fF (run record
+# lane-output-ratio-01 on the lane of exponent-registers-01; make lane-output-ratio fails where the
+# derate lies above a corner's ratio), so the views take 0.77 for hold at every corner. Flat timing
+# has no view.
 set lane_views [get_lib_cells -quiet */mimodet_lane]
 if {[llength $lane_views]} {
-  set_timing_derate -early -cell_delay 0.86 $lane_views
+  set_timing_derate -early -cell_delay 0.77 $lane_views
 }
 
 # TEST PINS

@@ -204,7 +204,8 @@ lane-output-ratio: kit
 	  $(SIGNOFF_LANE_RUN) $(BUILD_ROOT)/mimodet_lane/out
 
 # Saved arrivals at FF stand in for the timing sessions: a derate under the ratio passes, one over it
-# and a missing derate fail, and so does a missing arrival list.
+# and a missing derate fail, and so do a missing arrival list and a lane side whose arrivals stay
+# the same from 1 to 8 fF.
 RATIO_CASES = $(CHECK_CASES)/lane_output_ratio
 RATIO_SELFTEST = $(CHECKS_DIR)/lane_output_ratio_selftest
 RATIO_CHECK = $(REPO_ROOT)/scripts/lane_output_ratio.sh --corners FF --arrivals $(RATIO_CASES)
@@ -221,7 +222,10 @@ lane-output-ratio-selftest:
 	! $(REPO_ROOT)/scripts/lane_output_ratio.sh --corners "FF SS" --arrivals $(RATIO_CASES) \
 	  --out $(RATIO_SELFTEST)/missing --sdc $(RATIO_CASES)/good.sdc lane views > $(RATIO_SELFTEST)/missing.log
 	grep -q 'FAIL (missing .*lane_SS.log)' $(RATIO_SELFTEST)/missing.log
-	@echo "lane-output-ratio-selftest: PASS, the check failed on a derate over the ratio, on none and on a missing list"
+	! $(REPO_ROOT)/scripts/lane_output_ratio.sh --corners FF --arrivals $(RATIO_CASES)/stale \
+	  --out $(RATIO_SELFTEST)/stale --sdc $(RATIO_CASES)/good.sdc lane views > $(RATIO_SELFTEST)/stale.log
+	grep -q 'FAIL (lane_FF.log: 2 arcs do not rise with the load (llr_data\[0\] .* among them))' $(RATIO_SELFTEST)/stale.log
+	@echo "lane-output-ratio-selftest: PASS, the check failed on a derate over the ratio, on none, on a missing list and on a lane side that does not follow the load"
 
 # FLOORPLAN ON THE FINAL DATABASES
 # The lane's check reads the lane's flow settings, so it runs under the flow's 'make run' with its

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: lane_output_ratio.sh [--out DIR] [--kit DIR] [--sdc FILE] [--corners 'SS TT FF']
-#                             [--arrivals DIR] LANE VIEWS
+#                             [--loads '1 4 8'] [--arrivals DIR] LANE VIEWS
 # LANE is the lane's sign-off output folder (layout/final.v, parasitics/CORNER.spef), VIEWS the
 # folder of its timing views. With --arrivals, the arrival lists in DIR are read instead of timed.
 set -euo pipefail
@@ -11,12 +11,14 @@ kit=${KIT_DIR:-${BUILD_ROOT:-$repo/build}/kit/asap7}
 sdc=$repo/constraints/mimodet.sdc
 corners="SS TT FF"
 arrivals=""
+loads="1 4 8"
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
     --kit) kit=$2; shift 2 ;;
     --sdc) sdc=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
+    --loads) loads=$2; shift 2 ;;
     --arrivals) arrivals=$2; shift 2 ;;
     -*) echo "lane_output_ratio: FAIL, unknown option $1"; exit 2 ;;
     *) break ;;
@@ -67,11 +69,17 @@ if [ -z "$arrivals" ]; then
     [ -f "$spef" ] || fail "missing $spef"
     [ -f "$view" ] || fail "missing $view"
     for side in lane view; do
-      env RATIO_SIDE=$side RATIO_CORNER="$corner" KIT_DIR="$kit" LANE_NETLIST="$netlist" LANE_SPEF="$spef" \
-        LANE_SDC="$repo/constraints/mimodet_lane.sdc" LANE_VIEW="$view" RATIO_WRAPPER="$wrapper" \
-        RATIO_CLOCK_SLEW_PS=20 RATIO_LOADS_FF="1 4 8" SIGNOFF_MODE=func \
-        timeout 1800 sta -no_init -no_splash -threads 1 -exit "$repo/scripts/lane_output_ratio.tcl" \
-        > "$out/${side}_$corner.log" 2>&1 &
+      # One session for each load (see lane_output_ratio.tcl), one after another.
+      (
+        : > "$out/${side}_$corner.log"
+        for load in $loads; do
+          env RATIO_SIDE=$side RATIO_CORNER="$corner" RATIO_LOAD_FF=$load KIT_DIR="$kit" \
+            LANE_NETLIST="$netlist" LANE_SPEF="$spef" LANE_SDC="$repo/constraints/mimodet_lane.sdc" \
+            LANE_VIEW="$view" RATIO_WRAPPER="$wrapper" RATIO_CLOCK_SLEW_PS=20 SIGNOFF_MODE=func \
+            timeout 1800 sta -no_init -no_splash -threads 1 -exit "$repo/scripts/lane_output_ratio.tcl" \
+            >> "$out/${side}_$corner.log" 2>&1 || exit 1
+        done
+      ) &
       pids="$pids $!"
     done
   done
@@ -91,6 +99,20 @@ for corner in $corners; do
   view_log=$arrivals/view_$corner.log
   [ -f "$lane_log" ] || fail "missing $lane_log"
   [ -f "$view_log" ] || fail "missing $view_log"
+  # Each side's arrival at an output rises with the load where it was timed at more than one.
+  for log in "$lane_log" "$view_log"; do
+    stale=$(awk '
+      $1 == "ARRIVAL" {
+        key = $2 " " $3
+        if (!(key in low) || $4 + 0 < low[key]) { low[key] = $4 + 0; at_low[key] = $5 + 0 }
+        if (!(key in high) || $4 + 0 > high[key]) { high[key] = $4 + 0; at_high[key] = $5 + 0 }
+      }
+      END {
+        for (key in low) if (high[key] > low[key] && at_high[key] <= at_low[key]) { count++; first = key }
+        if (count) printf "%d arcs do not rise with the load (%s among them)\n", count, first
+      }' "$log")
+    [ -z "$stale" ] || fail "$(basename "$log"): $stale"
+  done
   result=$(awk '
     FNR == NR && $1 == "ARRIVAL" { early[$2 " " $3 " " $4] = $5; next }
     $1 == "ARRIVAL" && ($2 " " $3 " " $4) in early {
