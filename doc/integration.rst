@@ -278,7 +278,7 @@ The views have these limits:
   hold through a view reads the level's clock on its latest clock tree path and that late arc,
   derated only by the global early derate, while the silicon launches on the level's early path,
   which is faster by more than that derate. Hold through a view is therefore optimistic. For this
-  reason the top's constraints give the lane views an early cell derate of 0.86 (section LANE VIEWS
+  reason the top's constraints give the lane views an early cell derate of 0.77 (section LANE VIEWS
   of ``constraints/mimodet.sdc``), and the parent must do the same with the views it receives, by
   reading ``<level>_views.sdc`` with its own constraints.
 * The memory has a typical view only, which both levels use at every corner with a 10% derate. Every
@@ -287,9 +287,9 @@ The views have these limits:
   own cells, and with the clock propagated, so every arc includes the level's insertion delay. The
   parent balances its tree against the clock tree path of the view.
 
-The lane's derate of 0.86 follows from its smallest ratio of early (derated) arrival to the view's
-arrival at an output (``make lane-output-ratio``, which fails where the SDC's derate lies above the
-ratio of a corner). The top's own views take 0.84 in ``mimodet_views.sdc``, measured the same way
+The lane's derate of 0.77 follows from its smallest ratio of early (derated) arrival to the view's
+arrival at an output, 0.782 at SS with 1 fF on the output (``make lane-output-ratio``, which fails
+where the SDC's derate lies above the ratio of a corner; run record ``lane-output-ratio-01``). The top's own views take 0.84 in ``mimodet_views.sdc``, measured the same way
 against the flat top by ``make handoff``; the smallest ratios there are on the lane chains that pass
 through the top to ``scan_out``, while the LLR outputs stay at 0.88 or above (measured by
 ``make handoff`` on the top of ``top-route-05``; the manifest of the current hand-off states the

@@ -144,7 +144,7 @@ and its earliest LLR output (``llr_data[30]``) 39.8 ps after it, and its input r
 11.1 ps to spare against an input that changes at the mean arrival (``llr_valid``'s return
 register); at SS the same figures are 66.0, 86.4 and 30.1 ps. The top holds its receiving and
 launching registers (``u_lane_return*`` and ``u_lane_feed*``) to the lane's view, whose arcs it
-derates by 0.86 for hold (see "Top flow"), and its own hold repair keeps 15 ps over the hold time
+derates by 0.77 for hold (see "Top flow"), and its own hold repair keeps 15 ps over the hold time
 and the 8 ps hold uncertainty. The outputs get the larger share because the route to the spine is the longer one.
 In scan shift every port gets 3.0 ns outside of the 10 ns period. Inputs are driven by
 ``BUFx4_ASAP7_75t_L``, and each output sees 8 fF, the wire from the south edge to the spine. The

@@ -429,20 +429,22 @@ and 208.9 ps flat, so the top read hold on the lane's outputs 17.5 ps better tha
 which missed by 7.3 ps (run record "Top route 05"). The top's SDC therefore gives the lane's views an
 early cell derate of its own, set from the lane's measured ratio of early arrival to the view's
 arrival at each output (``make lane-output-ratio``, on sign-off's netlist and parasitics of the
-lane, at 1, 4 and 8 fF and a clock slew of 20 ps):
+lane, at 1, 4 and 8 fF and a clock slew of 20 ps, each load in a timing session of its own). On the
+lane of run ``exponent-registers-01`` (run record ``lane-output-ratio-01``) the smallest ratios are:
 
 ==========  ===============  ==================================================
 corner      smallest ratio   at
 ==========  ===============  ==================================================
-SS          0.864            ``scan_out[6]`` rising, 8 fF: 340.3 against 393.8 ps
-TT          0.873            ``scan_out[6]`` rising, 8 fF: 253.5 against 290.3 ps
-FF          0.880            ``scan_out[6]`` rising, 8 fF: 203.0 against 230.8 ps
+SS          0.782            ``llr_data[20]`` rising, 1 fF: 365.0 against 466.6 ps
+TT          0.797            ``llr_data[20]`` rising, 1 fF: 271.8 against 341.1 ps
+FF          0.812            ``llr_data[38]`` rising, 1 fF: 217.4 against 267.8 ps
 ==========  ===============  ==================================================
 
-The SDC takes 0.86 at every corner, the smallest ratio rounded down, because the flow's sessions
-load the slow and the fast corner together and a derate on one library cell would reach both. The
-check fails when the SDC's value lies above a corner's ratio. Flat timing has no view and keeps the
-global derate. Every top stage that repairs hold (after the tree, at global route and in the ECO)
+The SDC takes 0.77 at every corner, 0.01 under the smallest ratio rounded down, because the flow's
+sessions load the slow and the fast corner together and a derate on one library cell would reach
+both. The check fails when the SDC's value lies above a corner's ratio, and when a side's arrival
+at an output does not rise with the load. Flat timing has no view and keeps the global derate.
+Every top stage that repairs hold (after the tree, at global route and in the ECO)
 reads the same SDC, so each of them times the lane's outputs with their early delay.
 
 Scan flops replace every flop but the four reset synchronisers after the floorplan. After global

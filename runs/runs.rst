@@ -408,3 +408,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 10,341
      - 76,820 synthesised, 85,996 placed
+   * - lane-output-ratio-01
+     - lane of exponent-registers-01, the output ratio at 1, 4 and 8 fF each in a session of its own, at 132710d
+     - lane output ratio (0.7823 SS, 0.7967 TT, 0.8117 FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
