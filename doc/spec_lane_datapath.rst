@@ -69,9 +69,9 @@ Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
 A word register is 19 bits if it holds a value of the inversion's pass loop at any time, and 18
-bits otherwise. At 8 multipliers 28 of the 43 word registers are 19 bits. The scheduler marks them
-in ``loop_registers`` of ``lane_schedule_pkg``. The nine wide registers of the scaled inverse are 30
-bits and the 32 LLR fields 6 bits. A multiplier operand port is 19 bits if one of its sources is a
+bits otherwise. At 8 multipliers 22 of the 44 word registers are 19 bits. The scheduler marks them
+in ``loop_registers`` of ``lane_schedule_pkg``. The wide registers of the scaled inverse (six at 8
+multipliers) are 30 bits and the 32 LLR fields 6 bits. A multiplier operand port is 19 bits if one of its sources is a
 19-bit register, which at every multiplier count holds for both ports of every shared unit, and 18
 bits on the units of phase A. Each unit's accumulator is as wide as its operations need (section
 "Accumulator width"), 39 to 59 bits at 8 multipliers.
