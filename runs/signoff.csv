@@ -5,21 +5,21 @@ mimodet,bench_multipliers,8
 mimodet,bench_re_rate_mres,47.76
 mimodet,bench_window_end_ns,19560
 mimodet,bench_window_start_ns,6160
-mimodet,cell_area_um2,5049.54
+mimodet,cell_area_um2,5105.99
 mimodet,core_area_um2,160427
 mimodet,die_area_um2,162363
 mimodet,excepted_endpoints,576
 mimodet,exceptions,9
-mimodet,hold_slack_ns,0.01131
-mimodet,latency_against_plan,622
+mimodet,hold_slack_ns,0.011665
+mimodet,latency_against_plan,614
 mimodet,max_delays_ns,1.16
 mimodet,period_ns,1.16257
 mimodet,planned_rate_by_interval,3438.72
-mimodet,power_mw,207.61
-mimodet,setup_slack_ns,0.018601
-mimodet,synth_cells,26391
+mimodet,power_mw,209.919
+mimodet,setup_slack_ns,0.008732
+mimodet,synth_cells,26426
 mimodet,timed_endpoints,23668
-mimodet,wire_length_um,378292
+mimodet,wire_length_um,384846
 mimodet_lane,bench_lane_interval_cycles,72
 mimodet_lane,bench_lane_latency_cycles,166
 mimodet_lane,cell_area_um2,10341.2
