@@ -54,21 +54,47 @@ awk '
 grep -q 'mimodet u_top' "$wrapper" || fail "no wrapper written from $top_netlist"
 
 # ARRIVALS
-# One session at a time, since the flat top holds four lanes with their parasitics.
+# One corner and side at a time, since the flat top holds four lanes with their parasitics (about
+# 4 GB a session), with its three loads side by side.
 for corner in $corners; do
   name=$(echo "$corner" | tr A-Z a-z)
   for file in "$top/parasitics/$corner.spef" "$lane/parasitics/$corner.spef" "$views/mimodet_$name.lib"; do
     [ -s "$file" ] || fail "missing $file"
   done
   for side in flat view; do
+    # One session for each load (see handoff_output_ratio.tcl).
     log=$out/${side}_$corner.log
-    env RATIO_SIDE=$side RATIO_CORNER="$corner" KIT_DIR="$kit" TOP_NETLIST="$top_netlist" \
-      LANE_NETLIST="$lane_netlist" TOP_SPEF="$top/parasitics/$corner.spef" LANE_SPEF="$lane/parasitics/$corner.spef" \
-      TOP_SDC="$sdc" TOP_VIEW="$views/mimodet_$name.lib" RATIO_WRAPPER="$wrapper" \
-      RATIO_CLOCK_SLEW_PS=20 RATIO_LOADS_FF="1 5 10" SIGNOFF_MODE=func \
-      timeout 3600 sta -no_init -no_splash -threads 1 -exit "$repo/flow/scripts/handoff_output_ratio.tcl" \
-      > "$log" 2>&1 || fail "the $side session at $corner did not finish, see $log"
-    grep -q "^TOP OUTPUT RATIO $side $corner: [1-9]" "$log" || fail "no arrival in $log"
+    pids=""
+    for load in 1 5 10; do
+      env RATIO_SIDE=$side RATIO_CORNER="$corner" RATIO_LOAD_FF=$load KIT_DIR="$kit" TOP_NETLIST="$top_netlist" \
+        LANE_NETLIST="$lane_netlist" TOP_SPEF="$top/parasitics/$corner.spef" LANE_SPEF="$lane/parasitics/$corner.spef" \
+        TOP_SDC="$sdc" TOP_VIEW="$views/mimodet_$name.lib" RATIO_WRAPPER="$wrapper" \
+        RATIO_CLOCK_SLEW_PS=20 SIGNOFF_MODE=func \
+        timeout 3600 sta -no_init -no_splash -threads 1 -exit "$repo/flow/scripts/handoff_output_ratio.tcl" \
+        > "$log.$load" 2>&1 &
+      pids="$pids $!"
+    done
+    for pid in $pids; do
+      wait "$pid" || fail "a $side session at $corner did not finish, see $log.*"
+    done
+    : > "$log"
+    for load in 1 5 10; do
+      grep -q "^TOP OUTPUT RATIO $side $corner $load fF: [1-9]" "$log.$load" || fail "no arrival in $log.$load"
+      cat "$log.$load" >> "$log"
+    done
+
+    # Each arrival rises with the load.
+    stale=$(awk '
+      $1 == "ARRIVAL" {
+        key = $2 " " $3
+        if (!(key in low) || $4 + 0 < low[key]) { low[key] = $4 + 0; at_low[key] = $5 + 0 }
+        if (!(key in high) || $4 + 0 > high[key]) { high[key] = $4 + 0; at_high[key] = $5 + 0 }
+      }
+      END {
+        for (key in low) if (high[key] > low[key] && at_high[key] <= at_low[key]) { count++; first = key }
+        if (count) printf "%d arcs do not rise with the load (%s among them)\n", count, first
+      }' "$log")
+    [ -z "$stale" ] || fail "$(basename "$log"): $stale"
   done
 done
 

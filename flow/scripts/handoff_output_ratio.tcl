@@ -1,4 +1,5 @@
-# Runs in sta with one corner loaded; handoff_output_ratio.sh gives the settings in the environment.
+# Runs in sta with one corner and one output load; handoff_output_ratio.sh gives the settings in the
+# environment.
 # RATIO_SIDE flat: the top's routed netlist with the lane's linked in and both levels' parasitics,
 # its early arrival at each output with the constraints' derates. RATIO_SIDE view: the top's timing
 # view in a wrapper, its early arrival at each output without derate, as a parent times it for hold.
@@ -10,6 +11,7 @@ proc setting {name} {
 }
 set corner [setting RATIO_CORNER]
 set side [setting RATIO_SIDE]
+set load [setting RATIO_LOAD_FF]
 
 # DESIGN
 if {$side eq "flat"} {
@@ -47,6 +49,14 @@ if {$side eq "flat"} {
   proc ::sta::set_driving_cell {args} {}
   rename ::set_driving_cell {}
   interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
+  # The outputs take the session's load before the constraints time anything: the constraints'
+  # clock means time the top, and a later set_load leaves the reduced wires of the ports at the
+  # load they were first timed with.
+  set_load $load [all_outputs]
+  rename ::sta::set_load ::sta::sdc_set_load
+  proc ::sta::set_load {args} {}
+  rename ::set_load {}
+  interp alias {} ::set_load {} ::sta::set_load
   set ::clock_tree_built 1
   read_sdc [setting TOP_SDC]
   set_propagated_clock [all_clocks]
@@ -54,6 +64,7 @@ if {$side eq "flat"} {
   read_liberty [setting TOP_VIEW]
   read_verilog [setting RATIO_WRAPPER]
   link_design ratio_wrapper
+  set_load $load [all_outputs]
 
   # Both clocks get the same waveform and every output a zero delay on each, so that every path
   # launches at time zero whichever clock captures it.
@@ -68,26 +79,23 @@ if {$side eq "flat"} {
 set_input_transition [setting RATIO_CLOCK_SLEW_PS] [get_ports {clk_core clk_ingress}]
 
 # ARRIVALS
-# At each output, rising and falling, at each load that the settings name (fF).
+# At each output, rising and falling, at the session's load (fF).
 set outputs [lmap port [all_outputs] {get_full_name $port}]
 if {![llength $outputs]} {
   error "handoff_output_ratio: no outputs"
 }
 set count 0
-foreach load [setting RATIO_LOADS_FF] {
-  set_load $load [all_outputs]
-  foreach port $outputs {
-    foreach edge {rise fall} {
-      # One path for each clock that captures at the port, of which the earliest counts.
-      set paths [find_timing_paths -path_delay min -${edge}_to [get_ports $port] -group_path_count 1 \
-                   -endpoint_path_count 1]
-      if {![llength $paths]} continue
-      set arrival [tcl::mathfunc::min {*}[lmap path $paths {
-        get_property [lindex [get_property $path points] end] arrival
-      }]]
-      puts [format "ARRIVAL %s %s %s %.2f" $port $edge $load $arrival]
-      incr count
-    }
+foreach port $outputs {
+  foreach edge {rise fall} {
+    # One path for each clock that captures at the port, of which the earliest counts.
+    set paths [find_timing_paths -path_delay min -${edge}_to [get_ports $port] -group_path_count 1 \
+                 -endpoint_path_count 1]
+    if {![llength $paths]} continue
+    set arrival [tcl::mathfunc::min {*}[lmap path $paths {
+      get_property [lindex [get_property $path points] end] arrival
+    }]]
+    puts [format "ARRIVAL %s %s %s %.2f" $port $edge $load $arrival]
+    incr count
   }
 }
-puts "TOP OUTPUT RATIO $side $corner: $count arrivals"
+puts "TOP OUTPUT RATIO $side $corner $load fF: $count arrivals"
