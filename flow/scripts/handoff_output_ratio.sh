@@ -84,16 +84,7 @@ for corner in $corners; do
     done
 
     # Each arrival rises with the load.
-    stale=$(awk '
-      $1 == "ARRIVAL" {
-        key = $2 " " $3
-        if (!(key in low) || $4 + 0 < low[key]) { low[key] = $4 + 0; at_low[key] = $5 + 0 }
-        if (!(key in high) || $4 + 0 > high[key]) { high[key] = $4 + 0; at_high[key] = $5 + 0 }
-      }
-      END {
-        for (key in low) if (high[key] > low[key] && at_high[key] <= at_low[key]) { count++; first = key }
-        if (count) printf "%d arcs do not rise with the load (%s among them)\n", count, first
-      }' "$log")
+    stale=$(awk -f "$repo/scripts/arrivals_follow_load.awk" "$log")
     [ -z "$stale" ] || fail "$(basename "$log"): $stale"
   done
 done
