@@ -10,7 +10,7 @@ clock pins, resets and scan chains.
 
 The packet formats, the readout order and the cycle behaviour at the ports are stated in the
 interface document and are not repeated here. Every figure below that comes from a layout run
-stands in the table under "Figures of release 1.1", with the run that gave it, so that a new
+stands in the table under "Figures of the hand-off", with the run that gave it, so that a new
 build changes them in one place. The latency figures, which come from the bench, stand with their
 measurement.
 
@@ -289,11 +289,12 @@ The views have these limits:
 
 The lane's derate of 0.77 follows from its smallest ratio of early (derated) arrival to the view's
 arrival at an output, 0.782 at SS with 1 fF on the output (``make lane-output-ratio``, which fails
-where the SDC's derate lies above the ratio of a corner; run record ``lane-output-ratio-01``). The top's own views take 0.84 in ``mimodet_views.sdc``, measured the same way
-against the flat top by ``make handoff``; the smallest ratios there are on the lane chains that pass
-through the top to ``scan_out``, while the LLR outputs stay at 0.88 or above (measured by
-``make handoff`` on the top of ``top-route-05``; the manifest of the current hand-off states the
-value that its own measurement gave).
+where the SDC's derate lies above the ratio of a corner; run record ``lane-output-ratio-01``). The
+top's own views take 0.86 in ``mimodet_views.sdc``, measured the same way against the flat top by
+``make handoff`` at 1, 5 and 10 fF, each load in a timing session of its own. In run
+``release-2.0-attempt-6`` the smallest ratios are 0.868 at SS, 0.872 at TT and 0.876 at FF, on the
+lane chains that pass through the top to ``scan_out``. The manifest of the hand-off states the
+value that its own measurement gave.
 
 Further notes on the folder:
 
@@ -319,9 +320,8 @@ derate on the lane views the two disagree at the lanes' outputs. On the top of r
 ``top-route-05`` lane 1's LLR outputs into the top's return buffer (``u_lane_return1``) met hold at
 FF at +10.0 ps through the view and missed it by 7.3 ps flat. With the derate, and with the ECO
 counting the port budgets from the register that sign-off counts them from, flat timing passes at
-every corner and mode on release 1.1 (run ``release-1.1``, as on ``signoff-03``): setup +23.9 ps
-at SS, hold +3.6 ps at FF inside a lane and +5.7 ps through the lanes' ports. The figures are with
-the others.
+every corner and mode in run ``release-2.0-attempt-6``: setup +8.7 ps at SS, hold +7.9 ps at FF
+inside a lane and +15.1 ps through the lanes' ports. The figures are with the others.
 
 Kit
 ---
@@ -374,30 +374,24 @@ At 8 multipliers (T = 72):
 ======================  ============================  ========
 figure                  specification                 measured
 ======================  ============================  ========
-idle-lane latency       at most 236 cycles (3T + 20)  190
-loaded latency          at most 307 cycles (4T + 19)  261
+idle-lane latency       at most 236 cycles (3T + 20)  182
+loaded latency          at most 307 cycles (4T + 19)  253
 ======================  ============================  ========
 
-These are release 1.1's figures: the top's sign-off in run ``release-1.1`` (commit 8871b54) gave
-190 and 261, as in runs ``signoff-01`` to ``signoff-03``, and the figure check passed in each. The
-two lines above gave the same on the RTL at commit 7c891c7 with Verilator 5.046 (inversion 72 of
-72 cycles, 47.76 M RE/s), and so did the gate simulations of the synthesised and the final netlist
-in the top's sign-off run of ``top-route-05`` (commit 8f91273), from three random starts and from
-all ones each. The working tree, which is not signed off, measures 182 and 253 in ``make ci`` at
-618a2dd. The bench runs the ingress clock at one fixed phase to the core clock and the FIFO
-crossing varies by up to one core cycle with that phase, so another phase can read one cycle more.
+These are the figures of the top's sign-off in run ``release-2.0-attempt-6`` (commit 132710d,
+and again at b152a42 in the same build), where the figure check passed with an inversion of 72 of
+72 cycles and 47.76 M RE/s. Release 1.1 gave 190 and 261. The bench runs the ingress clock at one
+fixed phase to the core clock and the FIFO crossing varies by up to one core cycle with that phase,
+so another phase can read one cycle more.
 
 Open items
 ----------
 
-Release 1.1 (commit 8871b54, run ``release-1.1``, ``make signoff`` from a clean build in one piece)
-is signed off: both levels give SIGNOFF PASS with ``record`` passing, and every own check passes,
-flat timing included. The working tree is not signed off. Its lane gives SIGNOFF PASS on its own
-(run ``exponent-registers-01`` at e990187: setup +16.1 ps at SS, hold +7.9 ps), but the top has
-not been laid out or signed off with it. The top's last ``make signoff``, run
-``release-2.0-attempt-5`` at 5803cf7, on formats without the exponents of the inversion's pass
-loop, failed the top's sign-off (clocks on one clock pin's slew at TT, and levels) and passed flat
-timing. ``signoff/pending`` lists:
+Both levels of commit b152a42 pass sign-off (run ``release-2.0-attempt-6``). ``make signoff`` from
+a clean build at 132710d built both levels and failed only on three rows of ``signoff/pending``
+under which nothing failed any more. After b152a42 removed them, ``make signoff`` in the same build
+gave SIGNOFF PASS at both levels with ``record`` passing and flat timing passing, and ended OPEN on
+the two own checks that ``signoff/pending`` lists:
 
 =====================  ==========================================================================
 key                    item and figure
@@ -420,77 +414,51 @@ model_agreement        ``make model-agreement`` fails on 2 of 109 large LLRs of 
                        the rounding of the pass loop and the filter moves x. Every other large
                        LLR of the committed sets agrees (specification, "Agreement with floating
                        point").
-lane_output_ratio      ``make lane-output-ratio`` on the lane of ``exponent-registers-01``: the
-                       smallest ratio of the lane's early output arrival to its view's arc is
-                       0.8008 at SS, 0.8123 at TT and 0.8249 at FF (``llr_data[20]`` at 8 fF),
-                       below the early derate of 0.86 that the top's constraints put on the lane
-                       views for hold, so the top's hold through a lane output can read up to 31
-                       ps too optimistic at SS. The lane's ports are buffered with HB3xp67, and
-                       the view's arcs rise by about 8 ps/fF. The check's lane side stays at the
-                       lane constraints' 8 fF whatever load it sets, so only its 8 fF figures
-                       compare like for like. Flat timing across both levels, which has no view,
-                       is the check that the top's hold does not rest on the derate.
-mimodet:clocks         Slew 186.9 ps against 60 ps at TT on the clock pin of
-                       ``u_reset.u_ingress_to_core_sync.stage1`` in ``release-2.0-attempt-5``,
-                       hung by the clock tree stage on a net that drives 22 leaf buffers. The
-                       ECO of both levels gives every register clock pin over 60 ps at SS a
-                       buffer of its own, which left 12.8 ps at that pin in an ECO session on
-                       that run's routed top (estimated wires). No routed top has been signed
-                       off with it.
-mimodet:levels         The top's ``levels`` check fails with the lane's report.
 =====================  ==========================================================================
 
 Also open, outside ``signoff/pending``:
 
-* The ECO stage of each level routes again only the changed nets and the nets whose wires meet a
-  pin away from its access points, and repairs hold with 10 ps more uncertainty below the clock
-  nets that it changes or routes again. The lane of ``exponent-registers-01`` was signed off with
-  it; the top has not been.
-* Hold keeps 7.9 ps in the lane's sign-off of ``exponent-registers-01`` and 2.9 ps in the lane of
-  release 1.1.
+* Hold keeps 7.9 ps at FF in the lane's sign-off and 7.9 ps inside a lane in flat timing
+  (``release-2.0-attempt-6``).
 * Five mutants survive at the top (3, 14, 17, 28 and 103; 26 of 30, and 19 of 20 in control logic)
   and four at the lane (2, 10, 18 and 103; 27 of 30 and 19 of 20) in ``make ci`` at 618a2dd, while
   sign-off's mutants check passes at both levels. The specification gives, under "Surviving
   mutants", why no port shows them where they were traced; top 3 and top 14 are not.
 
-Figures of release 1.1
-----------------------
+Figures of the hand-off
+-----------------------
 
-Release 1.1 is commit 8871b54 with run ``release-1.1`` (``runs/release-1.1.rst``): ``make signoff``
-from a clean build folder at that commit, started once, which ended with ``make signoff: PASS`` in
-2 h 4 min, and ``make handoff`` in the same clone, which passed with an early derate on the top's
-views of 0.84 and manifests that name the commit with a clean working tree. Every figure below
-equals that of ``signoff-03`` (commit 1765d89). Its lane has the figures of ``lane-route-03``
-again. The latency figures are under "Latency measurement".
-
-The working tree changes the lane's fixed-point formats for correlated channels (the exponents of
-the LLR weight and the Gram matrix, the exponents and 19-bit words of the inversion's pass loop and
-the cross exponents), gives the pad RE an LLR scale of 0 in the top's scaler, and keeps the lane's
-outline, pins and the views' interface. It is not signed off, so the views to integrate are release
-1.1's, built by ``make signoff`` and ``make handoff`` at commit 8871b54.
+The hand-off is that of commit b152a42 in run ``release-2.0-attempt-6``
+(``runs/release-2.0-attempt-6.rst``): ``make signoff`` from a clean build at 132710d, then
+``make signoff`` at b152a42 in the same build, which gave SIGNOFF PASS at both levels, and ``make
+handoff`` at 6108a55 in the same clone, from the databases of that build, which passed with an
+early derate on the top's views of 0.86 and manifests that name the commit with a clean working
+tree. The latency figures are under "Latency measurement". Release 1.1 (commit 8871b54, run ``release-1.1``) is the hand-off before it, on the
+formats before the exponents of the LLR weight, the Gram matrix and the inversion's pass loop, and
+with the pad RE at the block's LLR scale.
 
 =================================================  ===============================
-figure                                             value (``release-1.1``)
+figure                                             value (``release-2.0-attempt-6``)
 =================================================  ===============================
-top sign-off                                       SIGNOFF PASS, 30 checks
-top setup WNS, SS                                  +18.6 ps
-top hold WNS, FF                                   +11.3 ps
-lane sign-off                                      SIGNOFF PASS, 29 checks
-lane setup WNS at SS, hold WNS at FF               +19.9 ps, +2.9 ps
-flat setup WNS, SS                                 +23.9 ps
-flat hold WNS, SS and FF, func and shift           +24.1 ps and +3.6 ps
-flat hold at FF, inside a lane / through a port    +3.6 ps / +5.7 ps
-lane early over view arrival, smallest             0.864 SS, 0.873 TT, 0.880 FF
+top sign-off                                       SIGNOFF PASS, 29 checks
+top setup WNS, SS                                  +8.7 ps
+top hold WNS, FF                                   +11.7 ps
+lane sign-off                                      SIGNOFF PASS, 28 checks
+lane setup WNS at SS, hold WNS at FF               +16.1 ps, +7.9 ps
+flat setup WNS, SS                                 +8.7 ps
+flat hold WNS, SS and FF, func and shift           +28.0 ps and +7.9 ps
+flat hold at FF, inside a lane / through a port    +7.9 ps / +15.1 ps
+lane early over view arrival, smallest             0.782 SS, 0.797 TT, 0.812 FF
                                                    (``make lane-output-ratio``)
-early cell derate on the lane views                0.86
-mean ``clk_core`` arrival at the top's registers   440.5 ps SS, 285.9 ps FF
-mean ``clk_ingress`` arrival at its registers      202.8 ps SS, 118.3 ps FF
-port skew of ``clk_core``, SS                      41.3 ps of 58.1 ps
-static drop, top and lane                          0.82% and 0.46%, together 1.28%
-                                                   of 3%
-power, top at TT                                   207.6 mW, of it 41.7 mW in each
+early cell derate on the lane views                0.77
+early cell derate on the top's views               0.86 (``make handoff``)
+mean ``clk_core`` arrival at the top's registers   473.2 ps SS, 304.6 ps FF
+mean ``clk_ingress`` arrival at its registers      203.4 ps SS, 118.3 ps FF
+port skew of ``clk_core``, SS                      29.3 ps of 58.1 ps
+static drop, top and lane                          0.82% and 0.62%
+power, top at TT                                   209.9 mW, of it 42.3 mW in each
                                                    lane
-scan chains                                        76, longest 516 flops, all
+scan chains                                        76, longest 528 flops, all
                                                    shifting
-SLVT share, whole block                            16.80% of 337,314 cells
+SLVT share, whole block                            1.82% of 381,035 cells
 =================================================  ===============================

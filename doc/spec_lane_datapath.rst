@@ -886,8 +886,8 @@ against release 1.1 at seed 11 only.
 The 19-bit operands widen every shared unit's multiplier on the pass loop, the lane's critical path.
 With the lane's cell list (section "Outline" of the lane floorplan), the lane placed at 53.3% with
 setup -2.4 ps at SS before the clock tree, and the global route's repair brought setup to +0.2 ps
-with every hold endpoint at its 15 ps margin (run record ``pass-loop-precision-03``). The lane with
-them is signed off on its own (run ``exponent-registers-01``, setup +16.1 ps at SS); the top is not.
+with every hold endpoint at its 15 ps margin (run record ``pass-loop-precision-03``). Both levels
+with them pass sign-off (run ``release-2.0-attempt-6``, lane setup +16.1 ps at SS).
 The registers of the pass-loop exponents (section "Pass-loop exponents") keep the
 cross exponents' chain out of the units' shift amounts; run record ``exponent-registers-01`` gives
 the lane's timing with them.

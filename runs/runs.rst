@@ -418,3 +418,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - \-
      - \-
      - \-
+   * - release-2.0-attempt-6
+     - both levels from a clean checkout at 132710d, then sign-off again at b152a42 in the same build
+     - sign-off (SIGNOFF PASS at both levels; make signoff OPEN on two listed model checks)
+     - +8.7 top, +16.1 lane
+     - 0.0
+     - +11.7 top, +7.9 lane (sign-off)
+     - 0
+     - 0
+     - 5,106 top, 10,341 lane
+     - 26,426 top and 76,820 lane synthesised
