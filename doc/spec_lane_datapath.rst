@@ -68,13 +68,13 @@ with k and t. d2, d3 and the headrooms are written by the exponent unit during t
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
-A word register is 19 bits if it holds a value of the inversion's pass loop at any time, and 18
-bits otherwise. At 8 multipliers 22 of the 44 word registers are 19 bits. The scheduler marks them
+A word register is 19 bits if it holds a value of the inversion's pass loop or of the matched filter
+z at any time, and 18 bits otherwise. At 8 multipliers 35 of the 44 word registers are 19 bits. The scheduler marks them
 in ``loop_registers`` of ``lane_schedule_pkg``. The wide registers of the scaled inverse (six at 8
 multipliers) are 30 bits and the 32 LLR fields 6 bits. A multiplier operand port is 19 bits if one of its sources is a
 19-bit register, which at every multiplier count holds for both ports of every shared unit, and 18
 bits on the units of phase A. Each unit's accumulator is as wide as its operations need (section
-"Accumulator width"), 39 to 59 bits at 8 multipliers.
+"Accumulator width"), 39 to 60 bits at 8 multipliers.
 
 A value of the pass loop has a static format for its kind and an exponent of its own, the
 fraction bits that it carries beyond that format (section "Pass-loop exponents"). Its fraction bits
@@ -85,7 +85,7 @@ quantity                bits       fraction bits          range or note
 ======================  =========  =====================  =================================================
 H, y on input           12         11                     operands are the input parts shifted left by 6
 G                       18         15                     below 4, largest diagonal bound lifted to 2^14 by t
-z                       18         13                     saturates at 16
+z                       19         15                     saturates at 8
 Schur entries, pass p   19         15 + d_p               largest diagonal below 2^17 in the word
 Schur products before   19         14 + d_(p-1)           Schur columns, before the reciprocal
 cross products before   19         14 + x                 x of the column after the pass
@@ -190,11 +190,11 @@ stage  work
 Up to 10 multipliers the unit has all six stages, and an operation issued in cycle t with k terms
 occupies its unit from t to t + k - 1 and can be read from t + k + 5. At 11 and 12 multipliers the
 pass loop leaves no room for the sixth stage, so stages 4 and 5 share one cycle and the result can be
-read from t + k + 4. Saturation is to 18 bits, to 19 bits (values of the pass loop), to 30 bits
+read from t + k + 4. Saturation is to 18 bits, to 19 bits (values of the pass loop and z), to 30 bits
 (scaled inverse), to [1, 2^17 - 1] (mu, so that 1 / mu exists) or to [-31, 31] (LLRs). Stage 4
 needs the result width before the control word of stage 5 gives the saturation mode, so the schedule
 puts the width of each result into the control word one cycle earlier. With five stages the unit
-registers that field for one cycle. The pass loop's values share the saturation code of the 18-bit
+registers that field for one cycle. The 19-bit values share the saturation code of the 18-bit
 words, and the last stage takes their 19 bits from the result width, which six stages register once
 more for it.
 
@@ -248,18 +248,18 @@ narrower accumulator gives the same result bits, because the true sum of every o
 its saturation mask is empty where the result width reaches past the top bit.
 
 The filter's operations with the product offset (the narrowed inverse, xp, x, e and u) need up to
-59 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
+60 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
 at 9 to 12), the fewest for which each count schedules. The inversion then needs at most 47 bits,
 the rest of phase C 36 and phase A 39.
 
 ===========  ===================================================
 multipliers  accumulator bits, unit 0 upward
 ===========  ===================================================
-8            47 47 41 59 59 39 39 39
-9            47 47 39 38 59 59 39 39 39
-10           47 47 59 59 59 59 39 39 39 39
-11           47 47 43 38 59 59 59 39 39 39 39
-12           47 47 47 43 39 59 59 59 39 39 39 39
+8            47 47 41 60 60 39 39 39
+9            47 47 39 38 60 60 39 39 39
+10           47 47 60 60 60 60 39 39 39 39
+11           47 47 43 38 60 60 60 39 39 39 39
+12           47 47 47 43 39 60 60 60 39 39 39 39
 ===========  ===================================================
 
 The proof checks every operation against its unit's width, and the widths are written into
@@ -604,22 +604,22 @@ where it lies outside.
 modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float  shift  held in  held out
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 QPSK        0       0.9995      0.002       0          0.2252     0.2254     4      0        0
-QPSK        5       0.9995      0.009       0          0.1367     0.1360     5      0        0
-QPSK        10      1.0000      0.020       1          0.0565     0.0563     4      0        0
-16-QAM      10      0.9997      0.004       0          0.1736     0.1735     5      0        0
-16-QAM      15      0.9995      0.013       1          0.1021     0.1022     5      0        0
-16-QAM      20      0.9994      0.040       1          0.0534     0.0539     4      0        0
-64-QAM      15      0.9993      0.006       0          0.2042     0.2042     6      0        0
-64-QAM      20      0.9966      0.108       1          0.1289     0.1292     5      0        0
-64-QAM      25      0.9987      0.041       1          0.0574     0.0573     4      0        0
-256-QAM     20      0.9976      0.074       1          0.2047     0.2040     4      0        0
-256-QAM     25      0.9956      0.161       1          0.1318     0.1328     5      0        0
-256-QAM     28      0.9925      0.397       1          0.0833     0.0821     4      0        0
-256-QAM     30      0.9950      0.278       1          0.0651     0.0639     5      0        0
+QPSK        5       1.0000      0.009       0          0.1365     0.1360     5      0        0
+QPSK        10      1.0000      0.018       1          0.0565     0.0563     4      0        0
+16-QAM      10      0.9997      0.004       0          0.1737     0.1735     5      0        0
+16-QAM      15      0.9993      0.010       1          0.1022     0.1022     5      0        0
+16-QAM      20      0.9991      0.032       1          0.0542     0.0539     4      0        0
+64-QAM      15      0.9993      0.005       0          0.2044     0.2042     6      0        0
+64-QAM      20      0.9978      0.087       1          0.1295     0.1292     5      0        0
+64-QAM      25      0.9993      0.030       0          0.0576     0.0573     4      0        0
+256-QAM     20      0.9981      0.076       1          0.2049     0.2040     4      0        0
+256-QAM     25      0.9977      0.129       1          0.1319     0.1328     5      0        0
+256-QAM     28      0.9954      0.271       1          0.0824     0.0821     4      0        0
+256-QAM     30      0.9971      0.150       1          0.0644     0.0639     5      0        0
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 
-At 256-QAM and 28 to 30 dB the fixed-point design makes 1.5% and 1.9% more bit errors than the
-reference (800 against 788.5 and 625 against 613.5 in 9,600 bits). The last pivot of an
+At 256-QAM and 28 to 30 dB the fixed-point design makes 0.4% and 0.8% more bit errors than the
+reference (791.5 against 788.5 and 618.5 against 613.5 in 9,600 bits). The last pivot of an
 ill-conditioned channel is a small difference of entries of G, so the rounding of G and of the pass
 loop reaches the weak direction of the inverse. No result of G, z, the inverse or the filter sums is
 held in the 3,900 REs.
@@ -628,21 +628,20 @@ held in the 3,900 REs.
 ``tests/cases/correlated_widths/``. Release 1.1 holds 36 results in these rows and the present
 formats none, and ten rows have the same or fewer bit errors. Three rows have more:
 
-* QPSK at 5 dB: 328 bit errors in 2,400 bits, against 327 at release 1.1 and 326.5 for the
+* QPSK at 5 dB: 327.5 bit errors in 2,400 bits, against 327 at release 1.1 and 326.5 for the
   reference,
 * QPSK at 10 dB: 135.5 bit errors in 2,400 bits, against 135 at release 1.1 and 135 for the
-  reference. The half error is one LLR whose floating-point value rounds to 0 and which comes out
-  0, where the model of commit 2000993, without the cross exponents, gives +1 with the right sign,
-* 64-QAM at 20 dB: 928 bit errors in 7,200 bits, against 922 at release 1.1 and 930 for the
+  reference,
+* 64-QAM at 20 dB: 932.5 bit errors in 7,200 bits, against 922 at release 1.1 and 930 for the
   reference, which release 1.1 beat by 8 errors while holding 14 results there.
 
 The same script runs the extreme inputs of ``model/engine_cases.py`` (sigma^2 = 0, rank-one H,
 y = 0, full-scale H, H of a few LSBs, and combinations). Where the Gram matrix has a condition number
-up to 10^6, 218 of 220 LLRs of magnitude 1 or more agree in sign. The other two are 0 against an
-infinite reference at sigma^2 = 0, in two REs with full-scale H and y and condition numbers of 55
-and 38 (found by repeating the comparison RE by RE). Both are noiseless, outside the rule of the
-next section. Results held at a saturation bound occur only in the LLR (156), mu (24) and the axis
-value (40), which limit magnitudes and keep signs. No sum of the Gram matrix, the inverse or the
+up to 10^6, 216 of 220 LLRs of magnitude 1 or more agree in sign. The other four are 0 against an
+infinite reference at sigma^2 = 0, three in an RE with full-scale H and y and a condition number of
+55 and one in another such RE at 38 (found by repeating the comparison RE by RE). All four are
+noiseless, outside the rule of the next section. Results held at a saturation bound occur only in
+the LLR (155), mu (24) and the axis value (40), which limit magnitudes and keep signs. No sum of the Gram matrix, the inverse or the
 filter saturated there. Above 10^6 (rank-one H at sigma^2 = 0) the reference is zero forcing on a
 matrix that is singular at 12-bit precision, and the clamped pivots make the engine's result a
 regularised one instead. Signs then differ in some layers.
@@ -657,12 +656,16 @@ floating-point value has a magnitude of 2 or more at LLR scale 16, where one LSB
 in sign. The check runs these inputs:
 
 * the correlated REs of the top bench's extreme run (H = 0.25 + d I) and the extreme inputs above,
-* twelve regression REs (in both benches' extreme runs): one that exposed the LLR weight, two
-  i.i.d. REs at sigma^2 of 1 LSB that exposed the rounding of G, three Kronecker REs at sigma^2 of 1
-  or 2 LSB and condition numbers of 3,280 to 7,014, and, at the end of both runs, six cross-update
-  REs at sigma^2 of 1 LSB: four (condition numbers 302 to 1,014) in which a cross update outgrows
-  a fixed exponent of its column, which turns whole layers to +-31 with wrong signs, and two
-  Kronecker REs at condition numbers of 12,655 and 16,894 whose large LLRs can round to 0,
+* fourteen regression REs. Twelve are in both benches' extreme runs: one that exposed the LLR
+  weight, two i.i.d. REs at sigma^2 of 1 LSB that exposed the rounding of G, three Kronecker REs at
+  sigma^2 of 1 or 2 LSB and condition numbers of 3,280 to 7,014, and, at the end of both runs, six
+  cross-update REs at sigma^2 of 1 LSB: four (condition numbers 302 to 1,014) in which a cross
+  update outgrows a fixed exponent of its column, which turns whole layers to +-31 with wrong
+  signs, and two Kronecker REs at condition numbers of 12,655 and 16,894 whose large LLRs can round
+  to 0. The last two are in the check only: Kronecker REs at sigma^2 of 1 LSB and condition numbers
+  of 4,043 and 14,275, the two REs with a large LLR of the wrong sign or 0 in a draw of 20,000
+  Kronecker REs at sigma^2 of 1 to 3 LSB and condition numbers above 1,000 (run with study scripts
+  that are not kept in the repository),
 * 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation on each layer),
   2,023 of them inside the rule,
 * 4,000 Kronecker REs from the channels of "Correlated channels" below, at 20 to 40 dB, with one
@@ -674,13 +677,16 @@ The i.i.d. and Kronecker REs are drawn once from fixed seeds and committed as th
 ``make model-agreement-cases`` draws them again. The check also fails when no i.i.d. RE, or no
 Kronecker RE above a condition number of 1,000, is judged.
 
-The check fails on two LLRs. In ``make model-agreement`` 41,737 of the 41,739 large LLRs of the REs
+The check fails on two LLRs. In ``make model-agreement`` 41,752 of the 41,754 large LLRs of the REs
 inside the rule agree in sign: all 22,583 in the Kronecker REs, 18,844 in the i.i.d. REs and 203 in
-the correlated and extreme REs, and 107 of 109 in the regression REs. The two are layer 2 LLR 0 and
-layer 3 LLR 0 of the cross-update RE at a condition number of 12,655, which come out 0 against +3.64
-and -2.98. No result of that RE is held: the rounding of the pass loop and the filter moves its x
-(layer 2: 0.023 + 0.472j against 0.407 + 0.384j). The row ``model_agreement`` of ``signoff/pending``
-lists the miss, and CI holds the check to that one line. The signs of the large LLRs of
+the correlated and extreme REs, and 122 of 124 in the regression REs. The two are layer 2 LLR 1 of
+the last regression RE but one (condition number 4,043) and layer 3 LLR 0 of the last (14,275),
+which come out 0 against +3.09 and -2.11. No result of either RE is held. In the model's operation
+list run with one stage or group of results exact and the rest rounded (a trace that is not kept in
+the repository), an exact z leaves both LLRs at 0. An exact G gives -2 in the second RE; in the
+first, no single stage or group mends the LLR, so the rounding of G and of the pass loop together
+moves its x (layer 2: 0.553 + 0.028j against 0.532 + 0.259j). The row ``model_agreement`` of
+``signoff/pending`` lists the miss, and CI holds the check to that one line. The signs of the large LLRs of
 ill-conditioned REs at sigma^2 of a few LSB depend on the rounding in the inverse's pass loop, which
 grows with the condition number. The Schur exponents (section "Pass-loop exponents") keep the
 significant bits of the later passes that decide them.
@@ -709,15 +715,15 @@ modulations and SNRs. "G peak" is the largest magnitude of an entry of G over it
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  held in  held out
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
-0.25 + 0.05  cancel    0.9996      0.058     1        0.0544     0.0544     5      0.140   0        0
-rho 0.5      random    0.9943      0.250     1        0.1191     0.1191     5      0.243   0        0
-rho 0.5      cancel    0.9960      0.174     1        0.1151     0.1154     7      0.250   0        0
-rho 0.7      random    0.9888      0.541     1        0.1663     0.1656     5      0.315   6        0
-rho 0.7      cancel    0.9904      0.422     1        0.1780     0.1773     7      0.281   0        0
-rho 0.9      random    0.9552      2.081     62       0.2845     0.2819     6      0.356   21       3
-rho 0.9      cancel    0.9611      1.734     62       0.3074     0.3057     7      0.319   7        2
-rho 0.95     random    0.9130      3.901     62       0.3536     0.3520     7      0.402   141      11
-rho 0.95     cancel    0.9123      3.644     62       0.3767     0.3727     7      0.423   83       12
+0.25 + 0.05  cancel    1.0000      0.022     1        0.0542     0.0544     5      0.140   0        0
+rho 0.5      random    0.9961      0.175     1        0.1190     0.1191     5      0.243   0        0
+rho 0.5      cancel    0.9975      0.121     1        0.1150     0.1154     7      0.250   0        0
+rho 0.7      random    0.9920      0.389     1        0.1665     0.1656     5      0.315   6        0
+rho 0.7      cancel    0.9939      0.266     1        0.1778     0.1773     7      0.281   0        0
+rho 0.9      random    0.9663      1.580     62       0.2839     0.2819     6      0.356   21       3
+rho 0.9      cancel    0.9735      1.163     62       0.3064     0.3057     7      0.319   7        2
+rho 0.95     random    0.9283      3.248     62       0.3525     0.3520     7      0.402   139      11
+rho 0.95     cancel    0.9365      2.684     62       0.3726     0.3727     7      0.423   83       12
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 
 The top's shift does not reach the datapath. It reaches 5 on the cancelling channel and 7 on the
@@ -733,15 +739,16 @@ be no worse than release 1.1's. ``make correlated-widths`` judges the study agai
 with six misses:
 
 * met: the pooled bit error rate is within 5% of the reference in every row up to 0.9. The largest
-  excess is 0.9% (0.9, random symbols),
+  excess is 0.7% (0.9, random symbols),
 * missed: results held with the reference in range, 6 at 0.7 with random symbols (I 2, x 4), 21 at
   0.9 with random symbols (I 4, xp 2, x 15) and 7 at 0.9 with cancelling symbols (I 1, x 6),
 * missed: the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB of the previous section.
 
-The rows at 0.95 are reported only. They are 0.5% (random) and 1.1% (cancelling) above the
-reference, with 141 and 83 in-range holds. The largest single losses are at 30 dB with rho = 0.95:
-16-QAM with cancelling symbols (bit error rate 0.306 against 0.277, sign agreement 0.878) and QPSK
-with random symbols (0.168 against 0.153, sign agreement 0.896, and 0.096 against 0.078 at 0.9).
+The rows at 0.95 are reported only. With random symbols the row is 0.2% above the reference, with
+cancelling ones 0.03% below it, with 139 and 83 in-range holds. The largest single losses are at
+30 dB with rho = 0.95: QPSK with random symbols (bit error rate 0.171 against 0.153, sign agreement
+0.920, and 0.092 against 0.078 at 0.9) and 16-QAM with cancelling symbols (0.293 against 0.277, sign
+agreement 0.929).
 
 Choice of formats
 ~~~~~~~~~~~~~~~~~
@@ -757,8 +764,9 @@ rows ran at commit b4994c4, whose LLR weight had 6 fraction bits. The row of the
 is commit a715869, without the Gram exponent. The next three rows add the Gram exponent t with the
 targets 15 and 14 (xp in Q9), and then xp in Q8 (commit ecb0708). The next two rows are the
 pass-loop exponents with 18-bit words (``LOOP_BITS = 18``, so ``SCHUR_TOP`` = 15) and as committed
-at 2000993, and the last is the present set. We ran the study again for the rows of a715869,
-ecb0708 and the last three, and the other rows keep the figures of their first runs.
+at 2000993, the next the cross exponents (commit c1191a6), and the last is the present set. We ran
+the study again for the rows of a715869, ecb0708 and the last four, and the other rows keep the
+figures of their first runs.
 
 ===================================  ===========  ===========  ===========  ===========
 formats                              0.7 random   0.7 cancel   0.9 random   0.9 cancel
@@ -773,7 +781,8 @@ Gram exponent t, target 14           +0.5%, 23    -0.2%, 0     +1.4%, 59    +1.1
 Gram exponent t, target 14, xp Q8    +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1%, 30
 Schur exponents, 18-bit pass loop    +0.9%, 0     -0.2%, 0     +0.9%, 41    +0.3%, 7
 Schur exponents, 19-bit pass loop    +0.4%, 6     +0.4%, 0     +1.2%, 21    +0.2%, 7
-present: cross exponents             +0.4%, 6     +0.4%, 0     +0.9%, 21    +0.5%, 7
+cross exponents                      +0.4%, 6     +0.4%, 0     +0.9%, 21    +0.5%, 7
+present: z in Q15, 19 bits           +0.5%, 6     +0.2%, 0     +0.7%, 21    +0.2%, 7
 ===================================  ===========  ===========  ===========  ===========
 
 * Set 1 widens the range of W and x from 16 to 64 (Q13 to Q11) and that of xp from 4096 to 2^17
@@ -822,6 +831,22 @@ present: cross exponents             +0.4%, 6     +0.4%, 0     +0.9%, 21    +0.5
   stay at 6, 21 and 7, the excess at 0.9 with random symbols falls to 0.9%, and QPSK at 10 dB
   becomes a third i.i.d. row worse than release 1.1, by the half error of one LLR that equals its
   rounded reference of 0.
+* The matched filter z is a 19-bit word in Q15 (range 8), where it was an 18-bit word in Q13
+  (range 16). In the regression RE at a condition number of 12,655 of "Agreement with floating
+  point", z's largest part is 1,039 LSB of Q13, and a trace of the operation list with one stage
+  exact at a time (not kept in the repository) put about 93% of the error of its x into the rounding
+  of z. In Q13 two of its large LLRs came out 0 (against +3.64 and -2.98); in Q15 they are +2 and
+  -2. The holds stay at 6, 21 and 7, the sign agreement rises in every correlated row (0.9552 to
+  0.9663 at 0.9 with random symbols), and the same three i.i.d. rows stay worse than release 1.1,
+  64-QAM at 20 dB with 932.5 bit errors where Q13 gave 928 (reference 930). Study runs with model
+  edits that are not kept in the repository (seed 11, the same command) gave these alternatives:
+  z in Q14 (19 bits) gives 927 there but makes 256-QAM at 25 dB a fourth such row (1,272.5 against
+  1,271); Q15 with 18 bits (range 4) gives the same figures as 19 bits in the study, but full-scale
+  H and y at k = 0 can take z to 4; and z with an exponent of its own, taken at entry from a bound
+  of the column norm of H times that of y and removed in the filter's output shifts, gives 929 and
+  the same misses, but needs a context field and two dynamic shifts of its own in the engine, and
+  was not built. At 8 multipliers the change makes 13 more word registers 19 bits and adds a bit to
+  the accumulators of units 3 and 4.
 
 W stays in Q11. Where the inverse update multiplies a cross entry by W, as in every set before the
 cross exponents, W's format also bounds that update's output shift, and W in Q10 (range 128) raises
@@ -832,8 +857,8 @@ the reciprocal, and W's format bounds no other result.
 What remains
 ~~~~~~~~~~~~
 
-The agreement rule holds on every committed set but two LLRs of one regression RE (section
-"Agreement with floating point"). The width study misses part of its targets:
+The agreement rule holds on every committed set but two LLRs of the last two regression REs
+(section "Agreement with floating point"). The width study misses part of its targets:
 
 * results held with the reference in range: 6 at 0.7 with random symbols, 21 at 0.9 with random
   symbols and 7 at 0.9 with cancelling symbols. They are entries of the scaled inverse, xp and x on
@@ -841,47 +866,51 @@ The agreement rule holds on every committed set but two LLRs of one regression R
   the bound. In the REs whose filter sums are held, the reference estimate reaches only 12.3 at 0.9
   (random) and 5.2 (cancelling), far inside the range of x (64), so those holds of x are errors of
   the inverse and not of x's range,
-* the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB, with 1, 0.5 and 6 bit errors more than
-  release 1.1.
+* the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB, with 0.5, 0.5 and 10.5 bit errors more
+  than release 1.1.
 
-At seed 11 five figures of the study are worse than with the model of commit a715869, which has no
-Gram exponent (same command):
+At seed 11 seven figures of the study are worse than with the model of commit a715869, which has no
+Gram exponent (same command, run again at a715869):
 
 =====================================  ============  =======  =========
 figure                                 present       a715869  reference
 =====================================  ============  =======  =========
-i.i.d. QPSK, 5 dB, bit errors          328           327.5    326.5
-i.i.d. 16-QAM, 10 dB, bit errors       833.5         832.5    833
-i.i.d. 256-QAM, 28 dB, bit errors      800           792.5    788.5
-0.7 cancelling, pooled excess          +0.4%         -0.4%
+i.i.d. QPSK, 10 dB, bit errors         135.5         135      135
+i.i.d. 16-QAM, 10 dB, bit errors       834           832.5    833
+i.i.d. 16-QAM, 20 dB, bit errors       260           259      258.5
+i.i.d. 64-QAM, 20 dB, bit errors       932.5         929      930
+i.i.d. 64-QAM, 25 dB, bit errors       414.5         410.5    412.5
+0.7 cancelling, pooled excess          +0.2%         -0.4%
 0.95 cancelling, held out of range     12            11
 =====================================  ============  =======  =========
 
-In two of them a715869 makes fewer bit errors than the reference (16-QAM at 10 dB, and 4,238.5
-against 4,256 at 0.7 with cancelling symbols), so a design equal to the reference would read worse
-there as well.
+In four of them a715869 makes fewer bit errors than the reference (16-QAM at 10 dB, 64-QAM at 20 and
+25 dB, and 4,238.5 against 4,256 at 0.7 with cancelling symbols) and in one as many (QPSK at 10 dB),
+so a design equal to the reference would read worse there as well.
 
 The holds change much from one draw to the next. We ran the study with seeds 12, 13 and 14
-(``python3 model/fixed_point_study.py --seed N``) at commit 2000993, the pass-loop exponents without
-the cross exponents, and at a715869. These seeds have not been run on the present formats. The
-in-range holds of 2000993 and of a715869 are:
+(``python3 model/fixed_point_study.py --seed N``) on the present formats, at commit 2000993, the
+pass-loop exponents without the cross exponents, and at a715869. The in-range holds of the present
+formats, of 2000993 and of a715869 are:
 
-====  ============  ============  ============  ============
-seed  0.7 random    0.7 cancel    0.9 random    0.9 cancel
-====  ============  ============  ============  ============
-11    6 / 44        0 / 0         21 / 31       7 / 34
-12    2 / 0         8 / 3         33 / 90       29 / 79
-13    5 / 4         6 / 32        79 / 92       24 / 47
-14    18 / 0        3 / 0         27 / 26       35 / 77
-====  ============  ============  ============  ============
+====  ================  ================  ================  ================
+seed  0.7 random        0.7 cancel        0.9 random        0.9 cancel
+====  ================  ================  ================  ================
+11    6 / 6 / 44        0 / 0 / 0         21 / 21 / 31      7 / 7 / 34
+12    2 / 2 / 0         8 / 8 / 3         19 / 33 / 90      25 / 29 / 79
+13    5 / 5 / 4         6 / 6 / 32        75 / 79 / 92      23 / 24 / 47
+14    11 / 18 / 0       3 / 3 / 0         23 / 27 / 26      34 / 35 / 77
+====  ================  ================  ================  ================
 
-At every seed the pooled bit error rate stays within 5% of the reference up to 0.9, at most +1.2%
-at 2000993 and +4.3% at a715869. At seed 12, 2000993 also holds three results in range in the
-i.i.d. row 256-QAM at 30 dB, where a715869 holds none and no seed 11 row holds any. At 0.9, 2000993
-holds fewer results than a715869 at every seed except seed 14 with random symbols (27 against 26).
-At 0.7 it holds more at seeds 12 to 14 with random symbols and at seeds 12 and 14 with cancelling
-ones. The target of no in-range hold up to 0.9 is missed at every seed. The i.i.d. rows are judged
-against release 1.1 at seed 11 only.
+At every seed the pooled bit error rate stays within 5% of the reference up to 0.9, at most +0.7%
+in the present formats, +1.2% at 2000993 and +4.3% at a715869. At seed 12 the present formats and
+2000993 also hold three results in range in the i.i.d. row 256-QAM at 30 dB, where a715869 holds
+none and no seed 11 row holds any. The present formats hold as many results as 2000993 or fewer in
+every row at every seed. At 0.9 they hold fewer than a715869 at every seed, where 2000993 held more
+at seed 14 with random symbols (27 against 26). At 0.7 they hold more at seeds 12
+to 14 with random symbols and at seeds 12 and 14 with cancelling ones. The target of no in-range
+hold up to 0.9 is missed at every seed. The i.i.d. rows are judged against release 1.1 at seed 11
+only.
 
 The 19-bit operands widen every shared unit's multiplier on the pass loop, the lane's critical path.
 With the lane's cell list (section "Outline" of the lane floorplan), the lane placed at 53.3% with
@@ -947,16 +976,15 @@ inside. ``python3 model/engine_cases.py`` writes the committed cases again, byte
 reports:
 
 * x and xp at both bounds,
-* x 283 LSB inside its bound after scaling y, and xp 254,091 LSB (0.05%) inside,
-* the new column of pass 4 at -2^17 in two draws (``m_4_13``), and 339 and 1,047 LSB inside 2^17
+* x 5,720 LSB inside its bound after scaling y, and xp 326,626 LSB (0.06%) inside,
+* the new column at -2^17 in two draws (``m_3_23``, ``m_4_23``), and 37 and 6 LSB inside 2^17
   (``m_4_03``, ``m_4_13``).
 
 The search takes 2^17 - 1, the bound of an 18-bit word, for the new column, which is a 19-bit word
 of the pass loop with the bound 2^18 - 1. So its new-column REs are not chosen at or near the
-bound. The two REs that it reports at -2^17 do hold other new-column entries (``m_3_13``,
-``m_4_03``) at +2^18 - 1. Over the whole extreme set the model holds new-column entries at
-+2^18 - 1 in seven results and at -2^18 in none, so no case drives the new column to its negative
-bound.
+bound. Over the whole extreme set the model holds no new-column entry at either bound, so no case
+drives the new column to its bounds. The only values of the pass loop held there are two inverse
+products (``t_4_00``, real part).
 
 In most REs that hold one of these results, x or the LLRs hold as well, so the LLR word would be the
 same had the result wrapped instead of holding. A second search (``observed_bound_res``) therefore
@@ -974,7 +1002,7 @@ group is built. Column 2 of H is an integer combination of columns 0 and 1, so t
 clamped and entry (0, 1) leaves the third pass at or near the wide bound. Column 3 lies near the
 span of columns 0 and 1, so the last pivot is small but not clamped, and sigma^2 is 0. The
 generator keeps an RE where ``m_4_01`` holds at output shift 11 and the LLR word changes when that
-result wraps instead. It finds four in 2,292 draws. With bit 40 of unit 0's mask stuck off in a
+result wraps instead. It finds four in 4,819 draws. With bit 40 of unit 0's mask stuck off in a
 copy of the RTL, ``lane_engine_tb`` matched the 280 REs ahead of them and mismatched all four, for
 example::
 

@@ -32,6 +32,7 @@ FRAC_QS = 14                # Schur products before the reciprocal, Schur column
 FRAC_QX = 14                # the same, cross column
 FRAC_T = 14                 # inverse products before the reciprocal
 FRAC_X = 11                 # MMSE estimate x, range 64
+FRAC_Z = 15                 # matched filter z, a loop word, range 8
 FRAC_XP = 8                 # first chain of each filter sum (xp), wide, range 2^21
 FRAC_IW = 16                # scaled inverse entries, wide
 FRAC_GI = 15                # largest inverse diagonal, normalised
@@ -219,8 +220,8 @@ def build_a(ops):
             real.append((h_part(rx, j, 1), y_part(rx, 1), False))
             imag.append((h_part(rx, j, 0), y_part(rx, 1), False))
             imag.append((h_part(rx, j, 1), y_part(rx, 0), True))
-        ops.append(Mac(f"z_{j}_re", real, 21, "g", phase="A", group=f"z{j}"))
-        ops.append(Mac(f"z_{j}_im", imag, 21, "g", phase="A", group=f"z{j}"))
+        ops.append(Mac(f"z_{j}_re", real, 34 - FRAC_Z, "g", sat=SAT_LOOP, phase="A", group=f"z{j}"))
+        ops.append(Mac(f"z_{j}_im", imag, 34 - FRAC_Z, "g", sat=SAT_LOOP, phase="A", group=f"z{j}"))
 
 
 # PASS-LOOP EXPONENTS
@@ -748,7 +749,7 @@ def build_c(ops, inverse, kinds_of, exponent):
     # z is copied once on its way to the filter, so that no word is held longer than an interval
     for j in range(4):
         for part in ("re", "im"):
-            move = Mac(f"zm_{j}_{part}", [], 1, addend=reg(f"z_{j}_{part}"), add_static=1, phase="C",
+            move = Mac(f"zm_{j}_{part}", [], 1, addend=reg(f"z_{j}_{part}"), add_static=1, sat=SAT_LOOP, phase="C",
                        group=f"zm{j}")
             move.late = True
             ops.append(move)
@@ -774,9 +775,9 @@ def build_c(ops, inverse, kinds_of, exponent):
             imag.append((g_im, zr, conj))
         # each sum is split in two chains, the first kept wide with four more fraction bits
         for part, terms in (("re", real), ("im", imag)):
-            ops.append(Mac(f"xp_{i}_{part}", terms[:4], 40 - FRAC_XP, "xn", offset=WIDE_OFFSET, sat=SAT_WIDE,
+            ops.append(Mac(f"xp_{i}_{part}", terms[:4], 27 + FRAC_Z - FRAC_XP, "xn", offset=WIDE_OFFSET, sat=SAT_WIDE,
                            phase="C", group=f"x{i}"))
-            ops.append(Mac(f"x_{i}_{part}", terms[4:], 31 + 13 - FRAC_X, "xn", addend=reg(f"xp_{i}_{part}"), add_static=40 - FRAC_XP,
+            ops.append(Mac(f"x_{i}_{part}", terms[4:], 31 + FRAC_Z - FRAC_X, "xn", addend=reg(f"xp_{i}_{part}"), add_static=27 + FRAC_Z - FRAC_XP,
                            add_dyn="xn", offset=WIDE_OFFSET, phase="C", group=f"x{i}"))
     for i in range(4):
         diag = reg(narrow[(i, i)][0])
