@@ -68,13 +68,13 @@ with k and t. d2, d3 and the headrooms are written by the exponent unit during t
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
-A word register is 19 bits if it holds a value of the inversion's pass loop or of the matched filter
-z at any time, and 18 bits otherwise. At 8 multipliers 35 of the 44 word registers are 19 bits. The scheduler marks them
+A word register is 19 bits if it holds a value of the inversion's pass loop at any time, and 18
+bits otherwise. At 8 multipliers 22 of the 44 word registers are 19 bits. The scheduler marks them
 in ``loop_registers`` of ``lane_schedule_pkg``. The wide registers of the scaled inverse (six at 8
 multipliers) are 30 bits and the 32 LLR fields 6 bits. A multiplier operand port is 19 bits if one of its sources is a
 19-bit register, which at every multiplier count holds for both ports of every shared unit, and 18
 bits on the units of phase A. Each unit's accumulator is as wide as its operations need (section
-"Accumulator width"), 39 to 60 bits at 8 multipliers.
+"Accumulator width"), 39 to 59 bits at 8 multipliers.
 
 A value of the pass loop has a static format for its kind and an exponent of its own, the
 fraction bits that it carries beyond that format (section "Pass-loop exponents"). Its fraction bits
@@ -85,7 +85,7 @@ quantity                bits       fraction bits          range or note
 ======================  =========  =====================  =================================================
 H, y on input           12         11                     operands are the input parts shifted left by 6
 G                       18         15                     below 4, largest diagonal bound lifted to 2^14 by t
-z                       19         15                     saturates at 8
+z                       18         14                     saturates at 8
 Schur entries, pass p   19         15 + d_p               largest diagonal below 2^17 in the word
 Schur products before   19         14 + d_(p-1)           Schur columns, before the reciprocal
 cross products before   19         14 + x                 x of the column after the pass
@@ -190,11 +190,11 @@ stage  work
 Up to 10 multipliers the unit has all six stages, and an operation issued in cycle t with k terms
 occupies its unit from t to t + k - 1 and can be read from t + k + 5. At 11 and 12 multipliers the
 pass loop leaves no room for the sixth stage, so stages 4 and 5 share one cycle and the result can be
-read from t + k + 4. Saturation is to 18 bits, to 19 bits (values of the pass loop and z), to 30 bits
+read from t + k + 4. Saturation is to 18 bits, to 19 bits (values of the pass loop), to 30 bits
 (scaled inverse), to [1, 2^17 - 1] (mu, so that 1 / mu exists) or to [-31, 31] (LLRs). Stage 4
 needs the result width before the control word of stage 5 gives the saturation mode, so the schedule
 puts the width of each result into the control word one cycle earlier. With five stages the unit
-registers that field for one cycle. The 19-bit values share the saturation code of the 18-bit
+registers that field for one cycle. The pass loop's values share the saturation code of the 18-bit
 words, and the last stage takes their 19 bits from the result width, which six stages register once
 more for it.
 
@@ -248,18 +248,18 @@ narrower accumulator gives the same result bits, because the true sum of every o
 its saturation mask is empty where the result width reaches past the top bit.
 
 The filter's operations with the product offset (the narrowed inverse, xp, x, e and u) need up to
-60 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
+59 bits. The scheduler keeps them on the last shared units (2 of 5 at 8 multipliers, 2, 4, 3 and 3
 at 9 to 12), the fewest for which each count schedules. The inversion then needs at most 47 bits,
 the rest of phase C 36 and phase A 39.
 
 ===========  ===================================================
 multipliers  accumulator bits, unit 0 upward
 ===========  ===================================================
-8            47 47 41 60 60 39 39 39
-9            47 47 39 38 60 60 39 39 39
-10           47 47 60 60 60 60 39 39 39 39
-11           47 47 43 38 60 60 60 39 39 39 39
-12           47 47 47 43 39 60 60 60 39 39 39 39
+8            47 47 41 59 59 39 39 39
+9            47 47 39 38 59 59 39 39 39
+10           47 47 59 59 59 59 39 39 39 39
+11           47 47 43 38 59 59 59 39 39 39 39
+12           47 47 47 43 39 59 59 59 39 39 39 39
 ===========  ===================================================
 
 The proof checks every operation against its unit's width, and the widths are written into
@@ -604,42 +604,44 @@ where it lies outside.
 modulation  SNR dB  sign agree  mean err    p99 err    BER fixed  BER float  shift  held in  held out
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 QPSK        0       0.9995      0.002       0          0.2252     0.2254     4      0        0
-QPSK        5       1.0000      0.009       0          0.1365     0.1360     5      0        0
-QPSK        10      1.0000      0.018       1          0.0565     0.0563     4      0        0
+QPSK        5       0.9995      0.008       0          0.1365     0.1360     5      0        0
+QPSK        10      1.0000      0.019       1          0.0565     0.0563     4      0        0
 16-QAM      10      0.9997      0.004       0          0.1737     0.1735     5      0        0
-16-QAM      15      0.9993      0.010       1          0.1022     0.1022     5      0        0
-16-QAM      20      0.9991      0.032       1          0.0542     0.0539     4      0        0
-64-QAM      15      0.9993      0.005       0          0.2044     0.2042     6      0        0
-64-QAM      20      0.9978      0.087       1          0.1295     0.1292     5      0        0
-64-QAM      25      0.9993      0.030       0          0.0576     0.0573     4      0        0
-256-QAM     20      0.9981      0.076       1          0.2049     0.2040     4      0        0
-256-QAM     25      0.9977      0.129       1          0.1319     0.1328     5      0        0
-256-QAM     28      0.9954      0.271       1          0.0824     0.0821     4      0        0
-256-QAM     30      0.9971      0.150       1          0.0644     0.0639     5      0        0
+16-QAM      15      0.9991      0.010       1          0.1021     0.1022     5      0        0
+16-QAM      20      0.9994      0.032       1          0.0541     0.0539     4      0        0
+64-QAM      15      0.9994      0.006       0          0.2043     0.2042     6      0        0
+64-QAM      20      0.9978      0.097       1          0.1288     0.1292     5      0        0
+64-QAM      25      0.9996      0.023       1          0.0573     0.0573     4      0        0
+256-QAM     20      0.9977      0.071       1          0.2049     0.2040     4      0        0
+256-QAM     25      0.9974      0.135       1          0.1326     0.1328     5      0        0
+256-QAM     28      0.9948      0.294       1          0.0824     0.0821     4      0        0
+256-QAM     30      0.9967      0.180       1          0.0645     0.0639     5      0        0
 ==========  ======  ==========  ==========  =========  =========  =========  =====  =======  ========
 
-At 256-QAM and 28 to 30 dB the fixed-point design makes 0.4% and 0.8% more bit errors than the
-reference (791.5 against 788.5 and 618.5 against 613.5 in 9,600 bits). The last pivot of an
+At 256-QAM and 28 to 30 dB the fixed-point design makes 0.3% and 1.0% more bit errors than the
+reference (791 against 788.5 and 619.5 against 613.5 in 9,600 bits). The last pivot of an
 ill-conditioned channel is a small difference of entries of G, so the rounding of G and of the pass
 loop reaches the weak direction of the inverse. No result of G, z, the inverse or the filter sums is
 held in the 3,900 REs.
 
 ``make correlated-widths`` compares these rows with release 1.1's, which are kept in
 ``tests/cases/correlated_widths/``. Release 1.1 holds 36 results in these rows and the present
-formats none, and ten rows have the same or fewer bit errors. Three rows have more:
+formats none, and nine rows have the same or fewer bit errors. Four rows have more:
 
 * QPSK at 5 dB: 327.5 bit errors in 2,400 bits, against 327 at release 1.1 and 326.5 for the
   reference,
 * QPSK at 10 dB: 135.5 bit errors in 2,400 bits, against 135 at release 1.1 and 135 for the
   reference,
-* 64-QAM at 20 dB: 932.5 bit errors in 7,200 bits, against 922 at release 1.1 and 930 for the
-  reference, which release 1.1 beat by 8 errors while holding 14 results there.
+* 64-QAM at 20 dB: 927 bit errors in 7,200 bits, against 922 at release 1.1 and 930 for the
+  reference, which release 1.1 beat by 8 errors while holding 14 results there,
+* 256-QAM at 25 dB: 1,272.5 bit errors in 9,600 bits, against 1,271 at release 1.1 and 1,274.5 for
+  the reference.
 
 The same script runs the extreme inputs of ``model/engine_cases.py`` (sigma^2 = 0, rank-one H,
 y = 0, full-scale H, H of a few LSBs, and combinations). Where the Gram matrix has a condition number
-up to 10^6, 216 of 220 LLRs of magnitude 1 or more agree in sign. The other four are 0 against an
-infinite reference at sigma^2 = 0, three in an RE with full-scale H and y and a condition number of
-55 and one in another such RE at 38 (found by repeating the comparison RE by RE). All four are
+up to 10^6, 217 of 220 LLRs of magnitude 1 or more agree in sign. The other three are 0 against an
+infinite reference at sigma^2 = 0, two in an RE with full-scale H and y and a condition number of 55
+and one in another such RE at 38 (found by repeating the comparison RE by RE). All three are
 noiseless, outside the rule of the next section. Results held at a saturation bound occur only in
 the LLR (155), mu (24) and the axis value (40), which limit magnitudes and keep signs. No sum of the Gram matrix, the inverse or the
 filter saturated there. Above 10^6 (rank-one H at sigma^2 = 0) the reference is zero forcing on a
@@ -656,16 +658,16 @@ floating-point value has a magnitude of 2 or more at LLR scale 16, where one LSB
 in sign. The check runs these inputs:
 
 * the correlated REs of the top bench's extreme run (H = 0.25 + d I) and the extreme inputs above,
-* fourteen regression REs. Twelve are in both benches' extreme runs: one that exposed the LLR
+* fifteen regression REs. Twelve are in both benches' extreme runs: one that exposed the LLR
   weight, two i.i.d. REs at sigma^2 of 1 LSB that exposed the rounding of G, three Kronecker REs at
   sigma^2 of 1 or 2 LSB and condition numbers of 3,280 to 7,014, and, at the end of both runs, six
   cross-update REs at sigma^2 of 1 LSB: four (condition numbers 302 to 1,014) in which a cross
   update outgrows a fixed exponent of its column, which turns whole layers to +-31 with wrong
   signs, and two Kronecker REs at condition numbers of 12,655 and 16,894 whose large LLRs can round
-  to 0. The last two are in the check only: Kronecker REs at sigma^2 of 1 LSB and condition numbers
-  of 4,043 and 14,275, the two REs with a large LLR of the wrong sign or 0 in a draw of 20,000
-  Kronecker REs at sigma^2 of 1 to 3 LSB and condition numbers above 1,000 (run with study scripts
-  that are not kept in the repository),
+  to 0. The last three are in the check only: Kronecker REs at sigma^2 of 1 LSB and condition
+  numbers of 12,038, 4,043 and 14,275, the three REs with a large LLR of the wrong sign or 0 in a
+  draw of 20,000 Kronecker REs at sigma^2 of 1 to 3 LSB and condition numbers above 1,000 (run with
+  study scripts that are not kept in the repository),
 * 2,750 i.i.d. Rayleigh REs (0 to 40 dB, amplitude 0.1 to 0.4, a random modulation on each layer),
   2,023 of them inside the rule,
 * 4,000 Kronecker REs from the channels of "Correlated channels" below, at 20 to 40 dB, with one
@@ -677,28 +679,29 @@ The i.i.d. and Kronecker REs are drawn once from fixed seeds and committed as th
 ``make model-agreement-cases`` draws them again. The check also fails when no i.i.d. RE, or no
 Kronecker RE above a condition number of 1,000, is judged.
 
-The check fails on two LLRs. In ``make model-agreement`` 41,752 of the 41,754 large LLRs of the REs
-inside the rule agree in sign: all 22,583 in the Kronecker REs, 18,844 in the i.i.d. REs and 203 in
-the correlated and extreme REs, and 122 of 124 in the regression REs. The two are layer 2 LLR 1 of
-the last regression RE but one (condition number 4,043) and layer 3 LLR 0 of the last (14,275),
-which come out 0 against +3.09 and -2.11. No result of either RE is held. In the model's operation
-list run with one stage or group of results exact and the rest rounded (a trace that is not kept in
-the repository), an exact z leaves both LLRs at 0. An exact G gives -2 in the second RE; in the
-first, no single stage or group mends the LLR, so the rounding of G and of the pass loop together
-moves its x (layer 2: 0.553 + 0.028j against 0.532 + 0.259j). The row ``model_agreement`` of
-``signoff/pending`` lists the miss, and CI holds the check to that one line. The signs of the large LLRs of
+The check fails on three LLRs. In ``make model-agreement`` 41,753 of the 41,756 large LLRs of the
+REs inside the rule agree in sign: all 22,583 in the Kronecker REs, 18,844 in the i.i.d. REs and 203
+in the correlated and extreme REs, and 123 of 126 in the regression REs. The three are the last
+three regression REs: layer 2 LLR 1 at condition numbers of 12,038 and 4,043 and layer 3 LLR 0 at
+14,275 come out 0 against -2.01, +3.09 and -2.11. No result of these REs is held. The model's
+operation list was run with one stage of results exact and the rest rounded (a trace that is not
+kept in the repository). In the first RE an exact z gives -1 and an exact G -2. In the second only
+exact Schur products of the first pass give the LLR its sign (+2), so the rounding of the pass loop
+moves its x (layer 2: 0.557 - 0.003j against 0.532 + 0.259j). In the third an exact G gives -2 and
+several exact stages of the pass loop -1. The row ``model_agreement`` of ``signoff/pending`` lists
+the miss, and CI holds the check to that one line. The cross-update RE at a condition number of
+12,655 gives +3 and -3 in layer 2 LLR 0 and layer 3 LLR 0 (+3.64 and -2.98 in floating point). The signs of the large LLRs of
 ill-conditioned REs at sigma^2 of a few LSB depend on the rounding in the inverse's pass loop, which
 grows with the condition number. The Schur exponents (section "Pass-loop exponents") keep the
 significant bits of the later passes that decide them.
 
 Noiseless REs are outside the claim. Their reference is zero forcing with unbounded LLRs, and where
 the channel is nearly singular the model's clamped pivots regularise it. The check lists them
-without judging them. 14 of the 800 large LLRs of the correlated and extreme noiseless REs differ in
-sign, 12 in the 256-QAM REs at d = 0.02 (condition number 2,596) and 2 in the extreme inputs, and 52
-of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0. The correlated REs at 30 dB (sigma^2 of 1
-LSB, condition number 1,171) agree. An RE with H = 0 leaves mu = 0, where the reference has no
-value, so its LLRs are not compared. Without the noise condition the claim would fail on the
-noiseless REs at d = 0.02. All of these REs stay in the extreme run of both benches, where the RTL
+without judging them. 3 of the 800 large LLRs of the correlated and extreme noiseless REs differ in
+sign, all in the extreme inputs, and 37 of 14,496 in the i.i.d. REs whose sigma^2 rounds to 0. The
+correlated REs at 30 dB (sigma^2 of 1 LSB, condition number 1,171) agree. An RE with H = 0 leaves
+mu = 0, where the reference has no value, so its LLRs are not compared. Without the noise condition
+the claim would fail on those noiseless extreme and i.i.d. REs. All of these REs stay in the extreme run of both benches, where the RTL
 matches the model bit for bit.
 
 Correlated channels
@@ -715,15 +718,15 @@ modulations and SNRs. "G peak" is the largest magnitude of an entry of G over it
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 channel      symbols   sign agree  mean err  p99 err  BER fixed  BER float  shift  G peak  held in  held out
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
-0.25 + 0.05  cancel    1.0000      0.022     1        0.0542     0.0544     5      0.140   0        0
-rho 0.5      random    0.9961      0.175     1        0.1190     0.1191     5      0.243   0        0
-rho 0.5      cancel    0.9975      0.121     1        0.1150     0.1154     7      0.250   0        0
-rho 0.7      random    0.9920      0.389     1        0.1665     0.1656     5      0.315   6        0
-rho 0.7      cancel    0.9939      0.266     1        0.1778     0.1773     7      0.281   0        0
-rho 0.9      random    0.9663      1.580     62       0.2839     0.2819     6      0.356   21       3
-rho 0.9      cancel    0.9735      1.163     62       0.3064     0.3057     7      0.319   7        2
-rho 0.95     random    0.9283      3.248     62       0.3525     0.3520     7      0.402   139      11
-rho 0.95     cancel    0.9365      2.684     62       0.3726     0.3727     7      0.423   83       12
+0.25 + 0.05  cancel    1.0000      0.030     1        0.0540     0.0544     5      0.140   0        0
+rho 0.5      random    0.9959      0.180     1        0.1189     0.1191     5      0.243   0        0
+rho 0.5      cancel    0.9967      0.138     1        0.1153     0.1154     7      0.250   0        0
+rho 0.7      random    0.9911      0.421     1        0.1662     0.1656     5      0.315   6        0
+rho 0.7      cancel    0.9931      0.293     1        0.1777     0.1773     7      0.281   0        0
+rho 0.9      random    0.9635      1.710     62       0.2835     0.2819     6      0.356   21       3
+rho 0.9      cancel    0.9705      1.303     62       0.3055     0.3057     7      0.319   7        2
+rho 0.95     random    0.9239      3.450     62       0.3535     0.3520     7      0.402   140      11
+rho 0.95     cancel    0.9323      2.856     62       0.3741     0.3727     7      0.423   81       12
 ===========  ========  ==========  ========  =======  =========  =========  =====  ======  =======  ========
 
 The top's shift does not reach the datapath. It reaches 5 on the cancelling channel and 7 on the
@@ -736,19 +739,19 @@ The targets for correlated channels cover every row up to rho = 0.9, with both s
 result of G, z, the inverse or the filter sums held at a saturation bound while its reference lies
 inside its range, and a pooled bit error rate at most 5% above the reference. The i.i.d. rows must
 be no worse than release 1.1's. ``make correlated-widths`` judges the study against both and fails
-with six misses:
+with seven misses:
 
 * met: the pooled bit error rate is within 5% of the reference in every row up to 0.9. The largest
-  excess is 0.7% (0.9, random symbols),
+  excess is 0.5% (0.9, random symbols),
 * missed: results held with the reference in range, 6 at 0.7 with random symbols (I 2, x 4), 21 at
   0.9 with random symbols (I 4, xp 2, x 15) and 7 at 0.9 with cancelling symbols (I 1, x 6),
-* missed: the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB of the previous section.
+* missed: the i.i.d. rows QPSK at 5 and 10 dB, 64-QAM at 20 dB and 256-QAM at 25 dB of the previous
+  section.
 
-The rows at 0.95 are reported only. With random symbols the row is 0.2% above the reference, with
-cancelling ones 0.03% below it, with 139 and 83 in-range holds. The largest single losses are at
-30 dB with rho = 0.95: QPSK with random symbols (bit error rate 0.171 against 0.153, sign agreement
-0.920, and 0.092 against 0.078 at 0.9) and 16-QAM with cancelling symbols (0.293 against 0.277, sign
-agreement 0.929).
+The rows at 0.95 are reported only. They are 0.4% (random) and 0.4% (cancelling) above the
+reference, with 140 and 81 in-range holds. The largest single losses are at 30 dB with rho = 0.95:
+QPSK with random symbols (bit error rate 0.184 against 0.153, sign agreement 0.912, and 0.100 against
+0.078 at 0.9) and 16-QAM with cancelling symbols (0.297 against 0.277, sign agreement 0.921).
 
 Choice of formats
 ~~~~~~~~~~~~~~~~~
@@ -782,7 +785,7 @@ Gram exponent t, target 14, xp Q8    +0.5%, 19    -0.1%, 0     +1.5%, 50    +1.1
 Schur exponents, 18-bit pass loop    +0.9%, 0     -0.2%, 0     +0.9%, 41    +0.3%, 7
 Schur exponents, 19-bit pass loop    +0.4%, 6     +0.4%, 0     +1.2%, 21    +0.2%, 7
 cross exponents                      +0.4%, 6     +0.4%, 0     +0.9%, 21    +0.5%, 7
-present: z in Q15, 19 bits           +0.5%, 6     +0.2%, 0     +0.7%, 21    +0.2%, 7
+present: z in Q14                    +0.3%, 6     +0.2%, 0     +0.5%, 21    -0.1%, 7
 ===================================  ===========  ===========  ===========  ===========
 
 * Set 1 widens the range of W and x from 16 to 64 (Q13 to Q11) and that of xp from 4096 to 2^17
@@ -831,22 +834,28 @@ present: z in Q15, 19 bits           +0.5%, 6     +0.2%, 0     +0.7%, 21    +0.2
   stay at 6, 21 and 7, the excess at 0.9 with random symbols falls to 0.9%, and QPSK at 10 dB
   becomes a third i.i.d. row worse than release 1.1, by the half error of one LLR that equals its
   rounded reference of 0.
-* The matched filter z is a 19-bit word in Q15 (range 8), where it was an 18-bit word in Q13
-  (range 16). In the regression RE at a condition number of 12,655 of "Agreement with floating
-  point", z's largest part is 1,039 LSB of Q13, and a trace of the operation list with one stage
-  exact at a time (not kept in the repository) put about 93% of the error of its x into the rounding
-  of z. In Q13 two of its large LLRs came out 0 (against +3.64 and -2.98); in Q15 they are +2 and
-  -2. The holds stay at 6, 21 and 7, the sign agreement rises in every correlated row (0.9552 to
-  0.9663 at 0.9 with random symbols), and the same three i.i.d. rows stay worse than release 1.1,
-  64-QAM at 20 dB with 932.5 bit errors where Q13 gave 928 (reference 930). Study runs with model
+* The matched filter z is in Q14 (range 8), where it was in Q13 (range 16). In the regression RE at
+  a condition number of 12,655 of "Agreement with floating point", z's largest part is 1,039 LSB of
+  Q13, and a trace of the operation list with one stage exact at a time (not kept in the
+  repository) put about 93% of the error of its x into the rounding of z. In Q13 two of its large
+  LLRs came out 0 (against +3.64 and -2.98); in Q14 they are +3 and -3. Range 8 covers z for k of 0
+  or less: with t > 0 the largest diagonal of G stays below 1, so each z_j stays below 2^(t/2) times
+  the norm of y, at most 2^1.5 x 2 sqrt(2) = 8, and with t = 0 below sqrt(3) x 2 sqrt(2). The holds
+  stay at 6, 21 and 7, the excess at 0.9 with random symbols falls to 0.5%, and 256-QAM at 25 dB
+  becomes a fourth i.i.d. row worse than release 1.1 (1,272.5 against 1,271, reference 1,274.5,
+  where Q13 gave 1,265). The format costs no register or accumulator bit. Study runs with model
   edits that are not kept in the repository (seed 11, the same command) gave these alternatives:
-  z in Q14 (19 bits) gives 927 there but makes 256-QAM at 25 dB a fourth such row (1,272.5 against
-  1,271); Q15 with 18 bits (range 4) gives the same figures as 19 bits in the study, but full-scale
-  H and y at k = 0 can take z to 4; and z with an exponent of its own, taken at entry from a bound
-  of the column norm of H times that of y and removed in the filter's output shifts, gives 929 and
-  the same misses, but needs a context field and two dynamic shifts of its own in the engine, and
-  was not built. At 8 multipliers the change makes 13 more word registers 19 bits and adds a bit to
-  the accumulators of units 3 and 4.
+
+  - z in Q15 as a 19-bit word (range 8) has the same three worse i.i.d. rows as Q13, with 64-QAM at
+    20 dB at 932.5, and also gives the first drawn RE of "Agreement with floating point" its sign.
+    But it makes 13 more word registers 19 bits at 8 multipliers and adds a bit to the accumulators
+    of units 3 and 4, and the lane then placed at 55.01%, beyond the floorplan check's two points
+    from 53% (run record ``z-format-01``).
+  - Q15 with 18 bits (range 4) lies below the bound above.
+  - z with an exponent of its own, taken at entry from a bound of the column norm of H times that
+    of y and removed in the filter's output shifts, gave 64-QAM at 20 dB 929 and the same three
+    worse rows as Q13, but needs a context field and two dynamic shifts of its own in the engine,
+    and was not built.
 
 W stays in Q11. Where the inverse update multiplies a cross entry by W, as in every set before the
 cross exponents, W's format also bounds that update's output shift, and W in Q10 (range 128) raises
@@ -857,7 +866,7 @@ the reciprocal, and W's format bounds no other result.
 What remains
 ~~~~~~~~~~~~
 
-The agreement rule holds on every committed set but two LLRs of the last two regression REs
+The agreement rule holds on every committed set but three LLRs of the last three regression REs
 (section "Agreement with floating point"). The width study misses part of its targets:
 
 * results held with the reference in range: 6 at 0.7 with random symbols, 21 at 0.9 with random
@@ -866,8 +875,8 @@ The agreement rule holds on every committed set but two LLRs of the last two reg
   the bound. In the REs whose filter sums are held, the reference estimate reaches only 12.3 at 0.9
   (random) and 5.2 (cancelling), far inside the range of x (64), so those holds of x are errors of
   the inverse and not of x's range,
-* the i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB, with 0.5, 0.5 and 10.5 bit errors more
-  than release 1.1.
+* the i.i.d. rows QPSK at 5 and 10 dB, 64-QAM at 20 dB and 256-QAM at 25 dB, with 0.5, 0.5, 5 and
+  1.5 bit errors more than release 1.1.
 
 At seed 11 seven figures of the study are worse than with the model of commit a715869, which has no
 Gram exponent (same command, run again at a715869):
@@ -877,15 +886,16 @@ figure                                 present       a715869  reference
 =====================================  ============  =======  =========
 i.i.d. QPSK, 10 dB, bit errors         135.5         135      135
 i.i.d. 16-QAM, 10 dB, bit errors       834           832.5    833
-i.i.d. 16-QAM, 20 dB, bit errors       260           259      258.5
-i.i.d. 64-QAM, 20 dB, bit errors       932.5         929      930
-i.i.d. 64-QAM, 25 dB, bit errors       414.5         410.5    412.5
+i.i.d. 16-QAM, 20 dB, bit errors       259.5         259      258.5
+i.i.d. 64-QAM, 25 dB, bit errors       412.5         410.5    412.5
+i.i.d. 256-QAM, 25 dB, bit errors      1,272.5       1,267.5  1,274.5
 0.7 cancelling, pooled excess          +0.2%         -0.4%
 0.95 cancelling, held out of range     12            11
 =====================================  ============  =======  =========
 
-In four of them a715869 makes fewer bit errors than the reference (16-QAM at 10 dB, 64-QAM at 20 and
-25 dB, and 4,238.5 against 4,256 at 0.7 with cancelling symbols) and in one as many (QPSK at 10 dB),
+In four of them a715869 makes fewer bit errors than the reference (16-QAM at 10 dB, 64-QAM at 25 dB,
+256-QAM at 25 dB, and 4,238.5 against 4,256 at 0.7 with cancelling symbols) and in one as many (QPSK
+at 10 dB),
 so a design equal to the reference would read worse there as well.
 
 The holds change much from one draw to the next. We ran the study with seeds 12, 13 and 14
@@ -899,10 +909,10 @@ seed  0.7 random        0.7 cancel        0.9 random        0.9 cancel
 11    6 / 6 / 44        0 / 0 / 0         21 / 21 / 31      7 / 7 / 34
 12    2 / 2 / 0         8 / 8 / 3         19 / 33 / 90      25 / 29 / 79
 13    5 / 5 / 4         6 / 6 / 32        75 / 79 / 92      23 / 24 / 47
-14    11 / 18 / 0       3 / 3 / 0         23 / 27 / 26      34 / 35 / 77
+14    11 / 18 / 0       3 / 3 / 0         24 / 27 / 26      33 / 35 / 77
 ====  ================  ================  ================  ================
 
-At every seed the pooled bit error rate stays within 5% of the reference up to 0.9, at most +0.7%
+At every seed the pooled bit error rate stays within 5% of the reference up to 0.9, at most +1.1%
 in the present formats, +1.2% at 2000993 and +4.3% at a715869. At seed 12 the present formats and
 2000993 also hold three results in range in the i.i.d. row 256-QAM at 30 dB, where a715869 holds
 none and no seed 11 row holds any. The present formats hold as many results as 2000993 or fewer in
@@ -976,7 +986,7 @@ inside. ``python3 model/engine_cases.py`` writes the committed cases again, byte
 reports:
 
 * x and xp at both bounds,
-* x 5,720 LSB inside its bound after scaling y, and xp 326,626 LSB (0.06%) inside,
+* x 7,931 LSB inside its bound after scaling y, and xp 324,109 LSB (0.06%) inside,
 * the new column at -2^17 in two draws (``m_3_23``, ``m_4_23``), and 37 and 6 LSB inside 2^17
   (``m_4_03``, ``m_4_13``).
 
@@ -992,8 +1002,7 @@ keeps an RE only where the LLR word changes when that group of results wraps, tw
 new column, x and xp. Four REs serve: two hold x and two xp. The search wraps 18-bit and wide
 results only, so a new-column result, which saturates at 19 bits, never changes the LLR word, and
 it finds no RE for the new column in 6,000 draws. In the model none of the 72 Kronecker REs holds
-a result of G, z, the inverse or the filter sums. Their holds are in the LLRs and in one axis value
-(u).
+a result of G, z, the inverse or the filter sums. Their holds are in the LLRs only.
 
 At 8 multipliers unit 0 has a 47-bit accumulator. Of its operations, only the last pass's entry
 (0, 1) (``m_4_01``, real and imaginary) can reach bit 40 of it while the result's width ends there,
@@ -1003,10 +1012,10 @@ clamped and entry (0, 1) leaves the third pass at or near the wide bound. Column
 span of columns 0 and 1, so the last pivot is small but not clamped, and sigma^2 is 0. The
 generator keeps an RE where ``m_4_01`` holds at output shift 11 and the LLR word changes when that
 result wraps instead. It finds four in 4,819 draws. With bit 40 of unit 0's mask stuck off in a
-copy of the RTL, ``lane_engine_tb`` matched the 280 REs ahead of them and mismatched all four, for
-example::
+copy of the RTL, ``lane_engine_tb +case=extreme`` matched the 280 REs ahead of them and the six
+after them, and mismatched three of the four (RE 282 matched), for example::
 
-  MISMATCH RE 280: got 109a1 0000000007df86186186186100000086185f000000000861 expected 109a10000000007df86186186186100000086185f00000000085f
+  MISMATCH RE 280: got 10e59 8617e17e18610000000007e10008618617df8618618617e1 expected 10e598617e17e18610000000007e10008618617df861861861861
 
 With Verilator, all 690 REs match bit for bit at 8 multipliers, with and without 30% random
 gaps in ``re_available`` and ``out_space`` (``make function-units``, which also runs the queue and

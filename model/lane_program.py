@@ -32,7 +32,7 @@ FRAC_QS = 14                # Schur products before the reciprocal, Schur column
 FRAC_QX = 14                # the same, cross column
 FRAC_T = 14                 # inverse products before the reciprocal
 FRAC_X = 11                 # MMSE estimate x, range 64
-FRAC_Z = 15                 # matched filter z, a loop word, range 8
+FRAC_Z = 14                 # matched filter z, range 8
 FRAC_XP = 8                 # first chain of each filter sum (xp), wide, range 2^21
 FRAC_IW = 16                # scaled inverse entries, wide
 FRAC_GI = 15                # largest inverse diagonal, normalised
@@ -220,8 +220,8 @@ def build_a(ops):
             real.append((h_part(rx, j, 1), y_part(rx, 1), False))
             imag.append((h_part(rx, j, 0), y_part(rx, 1), False))
             imag.append((h_part(rx, j, 1), y_part(rx, 0), True))
-        ops.append(Mac(f"z_{j}_re", real, 34 - FRAC_Z, "g", sat=SAT_LOOP, phase="A", group=f"z{j}"))
-        ops.append(Mac(f"z_{j}_im", imag, 34 - FRAC_Z, "g", sat=SAT_LOOP, phase="A", group=f"z{j}"))
+        ops.append(Mac(f"z_{j}_re", real, 34 - FRAC_Z, "g", phase="A", group=f"z{j}"))
+        ops.append(Mac(f"z_{j}_im", imag, 34 - FRAC_Z, "g", phase="A", group=f"z{j}"))
 
 
 # PASS-LOOP EXPONENTS
@@ -749,7 +749,7 @@ def build_c(ops, inverse, kinds_of, exponent):
     # z is copied once on its way to the filter, so that no word is held longer than an interval
     for j in range(4):
         for part in ("re", "im"):
-            move = Mac(f"zm_{j}_{part}", [], 1, addend=reg(f"z_{j}_{part}"), add_static=1, sat=SAT_LOOP, phase="C",
+            move = Mac(f"zm_{j}_{part}", [], 1, addend=reg(f"z_{j}_{part}"), add_static=1, phase="C",
                        group=f"zm{j}")
             move.late = True
             ops.append(move)

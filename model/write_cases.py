@@ -234,12 +234,15 @@ CROSS_UPDATE_RES = [
 ]
 
 
-
-# Two Kronecker REs at sigma^2 of 1 LSB and condition numbers of 4,043 and 14,275, from a draw of
-# 20,000 Kronecker REs at sigma^2 of 1 to 3 LSB, in which layer 2's LLR 1 of the first and layer 3's
-# LLR 0 of the second come out 0 against +3.09 and -2.11 with z in Q15. With z exact they stay 0; the
-# rounding of G and of the pass loop moves their x. They are judged by the agreement check only.
-PASS_LOOP_RES = [
+# Three Kronecker REs at sigma^2 of 1 LSB and condition numbers of 12,038, 4,043 and 14,275, the
+# only REs with a large LLR of 0 in a draw of 20,000 Kronecker REs at sigma^2 of 1 to 3 LSB and
+# condition numbers above 1,000: layer 2 LLR 1 of the first two and layer 3 LLR 0 of the third come
+# out 0 against -2.01, +3.09 and -2.11. No result is held. In the first, z or G computed exactly
+# gives the LLR its sign; in the second, only the Schur products of the first pass; in the third, G.
+# They are judged by the agreement check only.
+DRAWN_RES = [
+    (0xAA, "000000017ff0bd7ff03278a0687ff0f0b94eebb02e6ca65e7ab09e64bb9f2ab24ea9a88ee3b0fedfc05ecbba8e74"
+           "b1aeccba0eccb96e5cb3be27aaae73b39e81"),
     (0x00, "000000018000138008f4800a03b6c8e14771874002ab37326438f1df27e30c3cb4af46a4464723e42b93002773ff"
            "2943ce2ec2ec20c26d0a141bf7549d00e25c"),
     (0xFF, "00000001a3e800aec800bb6800bcb8020cf4af1295b113d5e70b054d03e4af09a5fd0ba6420665adfdf45e0195a002"
@@ -927,7 +930,7 @@ def agreement_rows(iid, kronecker):
         add(("iid", 0, iid_band(snr_db)), index, fields, mods)
     for index, (rho, fields, mods) in enumerate(kronecker):
         add(("kronecker", BITS_PER_SYMBOL[mods[0]], kronecker_band(rho)), index, fields, mods)
-    for index, (_, fields, mods) in enumerate(regression_res(REGRESSION_RES + CROSS_UPDATE_RES + PASS_LOOP_RES)):
+    for index, (_, fields, mods) in enumerate(regression_res(REGRESSION_RES + CROSS_UPDATE_RES + DRAWN_RES)):
         add(("regression", 0, "-"), index, fields, mods)
 
     rows = []

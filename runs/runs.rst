@@ -428,3 +428,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - 0
      - 5,106 top, 10,341 lane
      - 26,426 top and 76,820 lane synthesised
+   * - z-format-01
+     - lane with z in Q15 as a 19-bit word, from a clean checkout at c13db49, stopped at global route
+     - global route (placed utilisation 55.01%, over the floorplan check's 55%)
+     - +0.9 placed, +2.2 after the tree
+     - 0.0
+     - +14.9 after the tree
+     - 0
+     - not run
+     - 9,745 placed
+     - 77,742 synthesised
