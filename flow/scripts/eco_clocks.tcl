@@ -21,6 +21,7 @@ proc delay_clock_pin {iterm pin_name clock early name {estimate 1}} {
     insert_buffer -buffer_cell $::delay_cell -net [[$iterm getNet] getName] \
       -load_pins [sta::find_pin $pin_name] -location $location \
       -buffer_name clkdly_${name}_$count -net_name clkdly_net_${name}_$count
+    incr ::resizer_edits
     incr count
     set cell [net_driver [$iterm getNet]]
     if {$first eq ""} {

@@ -25,6 +25,8 @@ proc clock_arrival {pin_name corner {clock clk_core}} {
 # close the gap. Returns the count and the delay of one cell. On a routed database the new nets
 # keep no parasitics until extraction, so placement estimates are made only where asked.
 set ::delay_cell BUFx2_ASAP7_75t_L
+# Resizer edits of this session, counted by delay_clock_pin (see balance_port_registers).
+set ::resizer_edits 0
 proc delay_clock_pin {iterm pin_name clock early name {estimate 1}} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [pin_location $iterm] x y
@@ -36,6 +38,7 @@ proc delay_clock_pin {iterm pin_name clock early name {estimate 1}} {
       -load_pins [sta::find_pin $pin_name] \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name clkdly_${name}_$count -net_name clkdly_net_${name}_$count
+    incr ::resizer_edits
     incr count
     if {$count == 1} {
       if {$estimate} {
@@ -86,6 +89,12 @@ set ::clock_wire_lag {}
 # one can't be helped by delay cells alone. With advance, the ECO's advance_clock_pin moves it up
 # the tree and gives it delay cells from there; where it can't, the register is reported and left
 # as it was.
+# The early registers come first. A move estimates the parasitics of the nets that it touches
+# (est::estimate_parasitic_net), and OpenROAD's estimator knows the block only once a resizer edit
+# such as insert_buffer has run in the session: before that, the estimate stops the session with
+# signal 11 in computeAverageCutResistance. A routed database's session reads its parasitics from
+# SPEF and estimates nothing until then. Where no early register and no clock pin repair has placed
+# a cell, the late registers are reported and left.
 proc balance_port_registers {label bound {estimate 1} {advance 0}} {
   set means {}
   foreach clock [all_clocks] {
@@ -95,40 +104,48 @@ proc balance_port_registers {label bound {estimate 1} {advance 0}} {
   set registers [port_registers]
   set balanced 0
   set late 0
-  dict for {name entry} $registers {
-    lassign $entry inst port
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
-    set lag 0.0
-    if {[dict exists $::clock_wire_lag $name/CLK]} {
-      set lag [dict get $::clock_wire_lag $name/CLK]
-    }
-    foreach clock [dict keys $times] {
-      set offset [expr {[clock_arrival $name/CLK slow $clock] + $lag - [dict get $means $clock]}]
-      set cell_name port_[regsub -all {[^A-Za-z0-9_]} $name _]
-      if {$offset > $bound} {
-        set moved ""
-        if {$advance} {
-          set moved [advance_clock_pin $clock_pin $name/CLK $clock [dict get $means $clock] $cell_name $estimate]
-        }
-        if {$moved eq ""} {
-          puts [format "%s: port register %s (%s) %.1f ps late, beyond %.0f ps; no delay cell can help" \
-            $label $name $port $offset $bound]
-          incr late
-        } else {
-          lassign $moved net count step now
-          puts [format "%s: port register %s (%s) %.1f ps late, moved to %s, %d x %s of %.1f ps ahead of its clock pin, now %+.1f ps" \
-            $label $name $port $offset $net $count $::delay_cell $step $now]
+  foreach phase {early late} {
+    dict for {name entry} $registers {
+      lassign $entry inst port
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      sta::worst_slack_cmd max
+      set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+      set lag 0.0
+      if {[dict exists $::clock_wire_lag $name/CLK]} {
+        set lag [dict get $::clock_wire_lag $name/CLK]
+      }
+      foreach clock [dict keys $times] {
+        set offset [expr {[clock_arrival $name/CLK slow $clock] + $lag - [dict get $means $clock]}]
+        set cell_name port_[regsub -all {[^A-Za-z0-9_]} $name _]
+        if {$offset > $bound} {
+          if {$phase ne "late"} continue
+          set moved ""
+          if {$advance && $::resizer_edits} {
+            set moved [advance_clock_pin $clock_pin $name/CLK $clock [dict get $means $clock] $cell_name $estimate]
+          }
+          if {$moved eq "" && $advance && !$::resizer_edits} {
+            puts [format "%s: port register %s (%s) %.1f ps late, beyond %.0f ps; not moved, since no cell was placed before it" \
+              $label $name $port $offset $bound]
+            incr late
+          } elseif {$moved eq ""} {
+            puts [format "%s: port register %s (%s) %.1f ps late, beyond %.0f ps; no delay cell can help" \
+              $label $name $port $offset $bound]
+            incr late
+          } else {
+            lassign $moved net count step now
+            puts [format "%s: port register %s (%s) %.1f ps late, moved to %s, %d x %s of %.1f ps ahead of its clock pin, now %+.1f ps" \
+              $label $name $port $offset $net $count $::delay_cell $step $now]
+            incr balanced
+          }
+        } elseif {$offset < -$bound} {
+          if {$phase ne "early"} continue
+          lassign [delay_clock_pin $clock_pin $name/CLK $clock [expr {-$offset}] $cell_name $estimate] count step
+          puts [format "%s: port register %s (%s) %.1f ps early, %d x %s of %.1f ps ahead of its clock pin" \
+            $label $name $port [expr {-$offset}] $count $::delay_cell $step]
           incr balanced
         }
-      } elseif {$offset < -$bound} {
-        lassign [delay_clock_pin $clock_pin $name/CLK $clock [expr {-$offset}] $cell_name $estimate] count step
-        puts [format "%s: port register %s (%s) %.1f ps early, %d x %s of %.1f ps ahead of its clock pin" \
-          $label $name $port [expr {-$offset}] $count $::delay_cell $step]
-        incr balanced
       }
     }
   }
