@@ -387,33 +387,40 @@ so another phase can read one cycle more.
 Open items
 ----------
 
-Both levels of commit b152a42 pass sign-off (run ``release-2.0-attempt-6``). ``make signoff`` from
-a clean build at 132710d built both levels and failed only on three rows of ``signoff/pending``
-under which nothing failed any more. After b152a42 removed them, ``make signoff`` in the same build
-gave SIGNOFF PASS at both levels with ``record`` passing and flat timing passing, and ended OPEN on
-the two own checks that ``signoff/pending`` lists:
+The present design is not signed off. Its lane holds the matched filter z in Q14 (commit 10c2cf4),
+and in run ``release-2.0-attempt-7`` its lane misses setup at SS by 3.2 ps on one endpoint and slew
+at SS on eight pins in sign-off, and the top's global route ends with 113 gcells over capacity
+beside the channel between lanes 1 and 2. No hand-off has been made of it.
+
+Both levels of commit b152a42, with z in Q13, pass sign-off (run ``release-2.0-attempt-6``).
+``make signoff`` from a clean build at 132710d built both levels and failed only on three rows of
+``signoff/pending`` under which nothing failed any more. After b152a42 removed them, ``make
+signoff`` in the same build gave SIGNOFF PASS at both levels with ``record`` passing and flat timing
+passing, and ended OPEN on the two own checks that ``signoff/pending`` lists. The rows below are
+those of the present design:
 
 =====================  ==========================================================================
 key                    item and figure
 =====================  ==========================================================================
-correlated_widths      ``make correlated-widths`` fails with six misses. In the width study (100
-                       REs a point, seed 11), results of the inverse and the filter sums are held
-                       at saturation with the reference inside their range at correlation 0.7 (6
-                       with random symbols) and 0.9 (21 with random and 7 with cancelling
-                       symbols), and three i.i.d. rows make more bit errors than release 1.1:
-                       QPSK at 5 dB (328 against 327, reference 326.5), QPSK at 10 dB (135.5
-                       against 135, reference 135) and 64-QAM at 20 dB (928 against 922,
-                       reference 930). The pooled bit error rate is within 5% of the reference
-                       up to 0.9 (largest +0.9%). The holds are on near-singular REs, where the
-                       error of the inverse exceeds the reference's distance from the bound, and
-                       they change from seed to seed (specification, "Correlated channels" and
-                       "What remains").
-model_agreement        ``make model-agreement`` fails on 2 of 109 large LLRs of the regression
-                       REs, both of one Kronecker RE at sigma^2 of 1 LSB and a condition number
-                       of 12,655, which come out 0 against +3.64 and -2.98. No result is held;
-                       the rounding of the pass loop and the filter moves x. Every other large
-                       LLR of the committed sets agrees (specification, "Agreement with floating
-                       point").
+correlated_widths      ``make correlated-widths`` fails with seven misses. In the width study
+                       (100 REs a point, seed 11), results of the inverse and the filter sums
+                       are held at saturation with the reference inside their range at
+                       correlation 0.7 (6 with random symbols) and 0.9 (21 with random and 7
+                       with cancelling symbols), and four i.i.d. rows make more bit errors than
+                       release 1.1: QPSK at 5 dB (327.5 against 327, reference 326.5), QPSK at
+                       10 dB (135.5 against 135, reference 135), 64-QAM at 20 dB (927 against
+                       922, reference 930) and 256-QAM at 25 dB (1,272.5 against 1,271,
+                       reference 1,274.5). The pooled bit error rate is within 5% of the
+                       reference up to 0.9 (largest +0.5%). The holds are on near-singular REs,
+                       where the error of the inverse exceeds the reference's distance from the
+                       bound, and they change from seed to seed (specification, "Correlated
+                       channels" and "What remains").
+model_agreement        ``make model-agreement`` fails on 3 of 126 large LLRs of the regression
+                       REs, one in each of three Kronecker REs at sigma^2 of 1 LSB and condition
+                       numbers of 12,038, 4,043 and 14,275, which come out 0 against -2.01, +3.09
+                       and -2.11. No result is held; the rounding of G, z and the pass loop
+                       moves x. Every other large LLR of the committed sets agrees
+                       (specification, "Agreement with floating point").
 =====================  ==========================================================================
 
 Also open, outside ``signoff/pending``:
@@ -429,7 +436,8 @@ Figures of the hand-off
 -----------------------
 
 The hand-off is that of commit b152a42 in run ``release-2.0-attempt-6``
-(``runs/release-2.0-attempt-6.rst``): ``make signoff`` from a clean build at 132710d, then
+(``runs/release-2.0-attempt-6.rst``), whose lane holds z in Q13, since the present design has not
+passed sign-off: ``make signoff`` from a clean build at 132710d, then
 ``make signoff`` at b152a42 in the same build, which gave SIGNOFF PASS at both levels, and ``make
 handoff`` at 6108a55 in the same clone, from the databases of that build, which passed with an
 early derate on the top's views of 0.86 and manifests that name the commit with a clean working

@@ -273,7 +273,11 @@ cells ahead of its clock pin, as at the top. A late one climbs the tree through 
 first net that reaches it no later than the mean, and takes its delay cells from there, so that its
 pin is still driven by a cell beside it. A buffer left without a load is removed. The climb stops at
 a clock gate, whose registers must stay behind it, and a register that it can't bring within the
-bound is reported in the ECO's log as late and left where it was. The ECO also gives every register
+bound is reported in the ECO's log as late and left where it was. The early registers get their
+cells before any late one climbs: the climb estimates the parasitics of the nets that it touches,
+and OpenROAD's estimator knows the block only once an ``insert_buffer`` has run in the session (run
+``release-2.0-attempt-7``, where a climb ahead of any cell stopped the session with signal 11). With
+no cell placed before them, late registers are reported and left. The ECO also gives every register
 clock pin over sign-off's clock slew limit of 60 ps at SS a BUFx2 of its own, as at the top. On the
 routed lane of ``release-2.0-attempt-5`` this touches four of the queue's slot registers (65 to 73
 ps at SS, up to 50.9 ps at TT in sign-off). Each cell delays its register by about 30 ps at SS, so

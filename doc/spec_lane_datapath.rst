@@ -926,7 +926,10 @@ The 19-bit operands widen every shared unit's multiplier on the pass loop, the l
 With the lane's cell list (section "Outline" of the lane floorplan), the lane placed at 53.3% with
 setup -2.4 ps at SS before the clock tree, and the global route's repair brought setup to +0.2 ps
 with every hold endpoint at its 15 ps margin (run record ``pass-loop-precision-03``). Both levels
-with them pass sign-off (run ``release-2.0-attempt-6``, lane setup +16.1 ps at SS).
+with them and z in Q13 pass sign-off (run ``release-2.0-attempt-6``, lane setup +16.1 ps at SS).
+With z in Q14 the lane placed at 54.8% and its sign-off misses setup at SS by 3.2 ps on one
+endpoint and slew at SS on eight pins, and the top's global route overflows (run
+``release-2.0-attempt-7``).
 The registers of the pass-loop exponents (section "Pass-loop exponents") keep the
 cross exponents' chain out of the units' shift amounts; run record ``exponent-registers-01`` gives
 the lane's timing with them.

@@ -438,3 +438,13 @@ after it. Hold is at FF. The DRC column counts the detailed router's violations.
      - not run
      - 9,745 placed
      - 77,742 synthesised
+   * - release-2.0-attempt-7
+     - both levels with z in Q14 from a clean checkout at 10c2cf4 (lane ECO stopped, signal 11), then e7dd8fa in the same build
+     - lane sign-off (FAIL: setup and slew at SS); top global route (FAIL, 113 overflow)
+     - -3.2 lane (sign-off)
+     - -3.2 lane
+     - +6.8 lane (final report)
+     - 0 lane, 113 top
+     - 0 lane
+     - 10,438 lane (routed)
+     - 76,921 lane synthesised

@@ -8,29 +8,39 @@ four copies of one hardened lane `mimodet_lane`, and every memory is the kit's `
 
 ![Routed top: four lanes in a row, the FIFO in the north band, the spine and the regroup memories below](runs/top-routed.png)
 
-Both levels of commit b152a42 pass sign-off. In run `release-2.0-attempt-6`
-(runs/release-2.0-attempt-6.rst), `make signoff` from a clean checkout of commit 132710d, with an
-empty build folder and a new kit copy, built both levels to GDS in one start (3 h 26 min on this
-15-core machine). Its only misses were three rows of `signoff/pending` under which nothing failed
-any more. Commit b152a42 removes those rows, takes the run's figures into `runs/signoff.csv`, and
-changes no other file. `make signoff` then ran again in the same clone at b152a42 (43 min). Every
-stage of both levels was up to date, since their inputs were unchanged, so only the sign-off runs
-and the own checks ran again. Both levels gave SIGNOFF PASS with `record` passing, flat timing
-across both levels passed, and every own check passed except two checks of the bit-true model,
-`correlated_widths` and `model_agreement`, which `signoff/pending` lists. `make signoff` therefore
-ended in `make signoff: OPEN, every miss is listed in pending`. By the requirements the design is
-signed off only when those two pass as well. `make handoff` at commit 6108a55, which changes only
-the output-ratio scripts after b152a42, then ran in the same clone on those databases with a
-clean working tree and ended in `handoff: PASS` (14 min), with an early derate of 0.86 on the top's
-views. No `make signoff` of b152a42 or later has run from an empty build folder.
+The design at the head of this repository is not signed off. Its lane holds the matched filter z
+in Q14 (commit 10c2cf4), which mends the Kronecker RE whose two large LLRs came out 0, and its ECO
+balances port registers in a new order (commit e7dd8fa). In run `release-2.0-attempt-7`
+(runs/release-2.0-attempt-7.rst), `make signoff` from a clean checkout of 10c2cf4 stopped in the
+lane's ECO with signal 11 in OpenROAD's parasitics estimator; e7dd8fa mends that, and `make
+signoff` again in the same build laid out the lane and failed the top:
+
+* the lane's sign-off misses setup at SS by 3.2 ps on one endpoint, behind a hold buffer of the ECO,
+  and slew at SS on eight pins (at most 0.344 ns against 0.32 ns),
+* the top's global route ends with 113 gcells over capacity, beside the channel between lanes 1
+  and 2, where the tree stage put 192 of 193 lane-row crossing buffers.
+
+The last design signed off at both levels is that of commit b152a42, with z in Q13. In run
+`release-2.0-attempt-6` (runs/release-2.0-attempt-6.rst), `make signoff` from a clean checkout of
+132710d, with an empty build folder and a new kit copy, built both levels to GDS in one start (3 h
+26 min on this 15-core machine). Its only misses were three rows of `signoff/pending` under which
+nothing failed any more; b152a42 removes them and takes the run's figures into
+`runs/signoff.csv`. `make signoff` then ran again in the same clone at b152a42 (43 min), with every
+stage up to date: both levels gave SIGNOFF PASS with `record` passing, flat timing passed, and it
+ended in `make signoff: OPEN, every miss is listed in pending` on the two checks of the bit-true
+model. `make handoff` at commit 6108a55 in the same clone ended in `handoff: PASS` (14 min), with an
+early derate of 0.86 on the top's views. Those are the views to integrate until the present design
+passes.
 
 Release 1.1 (commit 8871b54, run `release-1.1`) is the earlier release, on the formats before the
 exponents of the LLR weight, the Gram matrix and the inversion's pass loop.
 
 ## Targets and results
 
-Figures name their run. The table is that of `release-2.0-attempt-6`, whose bench, coverage and
-mutant figures are sign-off's.
+Figures name their run. The table is that of `release-2.0-attempt-6` (b152a42, z in Q13), whose
+bench, coverage and mutant figures are sign-off's. The present design's lane figures are in
+runs/release-2.0-attempt-7.rst: 76,921 cells synthesised, 54.8% placed, and the two sign-off misses
+above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,9 +85,11 @@ lane outline and interval:
 * every value of the inversion's pass loop carries an exponent of its pass, and the loop's words
   are 19 bits,
 * the cross columns, the new inverse entries and the inverse products take exponents from bounds of
-  their own, which the exponent unit measures before each pass, so that no cross update is held.
+  their own, which the exponent unit measures before each pass, so that no cross update is held,
+* the matched filter z keeps 14 fraction bits in its 18-bit word (Q14, range 8, where Q13 rounded
+  two large LLRs of an ill-conditioned Kronecker RE to 0).
 
-On Kronecker channels the pooled bit error rate is then at most 0.9% above the double-precision
+On Kronecker channels the pooled bit error rate is then at most 0.5% above the double-precision
 reference up to correlation 0.9, against 6.4% at release 1.1 (width study, seed 11). The pad RE that
 closes a block after an ingress reset has an LLR scale of 0, so its LLRs are 0. The lane maps to the
 kit's fractional cells less the two-input NAND, NOR, XOR and XNOR (`LANE_DONT_USE`), and ABC leaves
@@ -93,15 +105,17 @@ Open items (the first two bullets are the rows of `signoff/pending`):
 
 * The width study (`make correlated-widths`, seed 11) holds results of the inverse and the filter
   sums at saturation with the reference inside their range, 6 at correlation 0.7 and 21 and 7 at
-  0.9 (random and cancelling symbols), and its i.i.d. rows QPSK at 5 and 10 dB and 64-QAM at 20 dB
-  make 1, 0.5 and 6 bit errors more than release 1.1 (`correlated_widths`). The specification
-  ("What remains") gives the figures and the cause.
-* `make model-agreement` misses two LLRs of one Kronecker regression RE at a condition number of
-  12,655, which come out 0 against +3.64 and -2.98 through rounding, with no result held
-  (`model_agreement`).
+  0.9 (random and cancelling symbols), and its i.i.d. rows QPSK at 5 and 10 dB, 64-QAM at 20 dB and
+  256-QAM at 25 dB make 0.5, 0.5, 5 and 1.5 bit errors more than release 1.1 (`correlated_widths`).
+  The specification ("What remains") gives the figures and the cause.
+* `make model-agreement` misses three LLRs of three Kronecker regression REs at sigma^2 of 1 LSB and
+  condition numbers of 4,043 to 14,275, the only such LLRs in a draw of 20,000 ill-conditioned
+  Kronecker REs. They come out 0 against -2.01, +3.09 and -2.11 through the rounding of G, z and the
+  pass loop, with no result held (`model_agreement`). z in Q15 with 19 bits gives the first its
+  sign, but the lane then placed at 55.01%, over the floorplan check's bound (run `z-format-01`).
 * The lane's ECO separates two abutting cells where the detailed router leaves an M1 spacing marker
-  between them. The routes of `exponent-registers-01` and `release-2.0-attempt-6` left no marker,
-  so no routed database has exercised it.
+  between them. The routes of `exponent-registers-01`, `release-2.0-attempt-6` and
+  `release-2.0-attempt-7` left no marker, so no routed database has exercised it.
 * In `make ci` at 618a2dd mutants 3, 14, 17 and 28 of the whole draw and 103 of the control draw
   survive at the top (26 of 30, 19 of 20), and 2, 10 and 18 of the whole draw and 103 of the
   control draw at the lane (27 of 30, 19 of 20), while sign-off's mutants check passes at both
