@@ -80,17 +80,34 @@ routed utilisation                      58.0%                                   
 The final report's worst setup path runs from ``u_engine/input_q[484]`` to
 ``u_engine/window_q[0][94]`` through ``u_engine/hold17541``, an HB4xp67 of 126.8 ps that the ECO's
 hold repair placed. The ECO read setup +13.6 ps after it on its own estimate of the wires that it
-routed again, and the final extraction read -3.2 ps. The lane's sign-off, as far as it had run when
-this record was written::
+routed again, and the final extraction read -3.2 ps. The lane's sign-off::
 
+  SIGNOFF FAIL mimodet_lane (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
   FAIL  electrical   11 of 13 items passed
         fail slew/func/SS: 8 pins over; worst u_engine/gen_mac[1].u_mac/_09366_/A1 0.3443 ns (at most 0.32), u_engine/gen_mac[0].u_mac/_10438_/B2 0.3441 ns (at most 0.32)
   FAIL  slack        35 of 36 items passed
         fail setup/func/SS: -0.003183 ns (at least 0), u_engine/input_q[484]$_DFF_P_/QN to u_engine/window_q[0][94]$_DFF_P_/D; 1 of 17145 endpoints miss, by 0.003183 ns in all
 
-The items placement, size, structure, design, equiv, lvs, grid, crossings, parasitics, macros,
-corners, coverage and power passed. ``lane_final_floorplan`` (placed 54.8%, routed 58.0%) and
-``lane_scan_shift`` (16 chains of at most 528 flops) passed.
+Every other item that applies passed, bench, coverage, mutants, gatesim, drc, ir and clocks among
+them. One of the eight slew pins is the output of the long-wire buffer ``u_engine/wire17697``
+(0.338 ns); the others are cell inputs in multiply-accumulate units 0, 1 and 3 and in the inverse
+exponent unit (0.339 to 0.344 ns). The ECO read no slew miss on the wires of the first route, and
+its detailed route routed 150 changed nets and 1,123 nets at off-grid pins again; which of those
+nets carry the eight pins was not traced. ``record`` was not compared, since the
+run wrote the figures into the clone's ``runs/signoff.csv``; that file is not taken into the
+repository, because the run failed.
+
+The second start ran 3,094 s, with peak memory in use of 40.2 GB, and ended::
+
+  lane_final_floorplan   own         20 s  PASS: FLOORPLAN CHECK: PASS
+  lane_scan_shift        own        122 s  PASS: scan_shift: PASS 16 chains, longest 528 flops
+  mimodet_lane           level     1000 s  SIGNOFF FAIL mimodet_lane (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  lane_output_ratio      own        155 s  PASS: lane_output_ratio: PASS (early derate 0.77 on the lane views, SS TT FF)
+  make signoff: items that did not run: mimodet top_final_floorplan top_scan_shift bench_figures final_slvt_share final_no_256x128 top_flat_timing ir_drop_split
+  make signoff: levels that fail: mimodet_lane
+  make signoff: FAIL
+
+with ``reset_xcheck`` passing and the two model checks failing as listed in ``signoff/pending``.
 
 The top
 -------
