@@ -131,11 +131,19 @@ start at crossing buffers in that channel. The tree stage's crossing step
   crossings: 193 buffers in the channels
 
 and placed 192 of the 193 buffers in that one channel (x 323.5 um). 185 of the nets are driven by
-the resizer's long-wire buffers (``wire*``). Run ``top-route-05`` reports 40 crossings and 19
-buffers at its ECO stage, on extracted wires. No figure of this step at the tree stage of
-``release-2.0-attempt-6`` was kept, so whether the new lane's views raised the count is not known.
-The top's placement itself is not the cause that this record can name; it was not diagnosed
-further, and the top's stages after global route did not run.
+the resizer's long-wire buffers (``wire*``, 25 of them in ``u_fifo_read``). Run ``top-route-05``
+reports 40 crossings and 19 buffers at its ECO stage, on extracted wires.
+
+For comparison, a clean clone of b152a42, the design of ``release-2.0-attempt-6``, ran ``make kit``
+and ``make top-cts`` after this run (44 minutes). Its tree stage reported::
+
+  crossings: 178 nets cross the lane row, 177 with over 272 ps at a far load (136.0 ps as estimated)
+  crossings: 177 buffers in the channels
+
+with 176 of them in the same channel and 11 driven from ``u_fifo_read``. So the crossing step
+already put about 180 buffers into one 6.9 um channel in the design whose top routed in attempt 6
+(its global route took 31 minutes), and the present design adds 16, 14 of them from
+``u_fifo_read``. The top's stages after global route did not run, and no change was tried.
 
 What is open
 ------------
@@ -143,7 +151,7 @@ What is open
 * The lane with z in Q14 misses setup at SS by 3.2 ps on one endpoint, behind a hold buffer of the
   ECO, and slew at SS on eight pins of the multiply-accumulate units.
 * The top does not route globally: 192 crossing buffers stand in the channel between lanes 1 and
-  2.
+  2, where the design of attempt 6 already had 176.
 * No ``make signoff`` has passed at both levels with z in Q14. The last one that did is
   ``release-2.0-attempt-6`` at b152a42, with z in Q13.
 * The hand-off was not run.

@@ -18,7 +18,8 @@ signoff` again in the same build laid out the lane and failed the top:
 * the lane's sign-off misses setup at SS by 3.2 ps on one endpoint, behind a hold buffer of the ECO,
   and slew at SS on eight pins (at most 0.344 ns against 0.32 ns),
 * the top's global route ends with 113 gcells over capacity, beside the channel between lanes 1
-  and 2, where the tree stage put 192 of 193 lane-row crossing buffers.
+  and 2, where the tree stage put 192 of 193 lane-row crossing buffers (176 in the design of
+  `release-2.0-attempt-6`, whose top routed).
 
 The last design signed off at both levels is that of commit b152a42, with z in Q13. In run
 `release-2.0-attempt-6` (runs/release-2.0-attempt-6.rst), `make signoff` from a clean checkout of
